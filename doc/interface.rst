@@ -1,0 +1,451 @@
+Interfaces
+==========
+
+This note fixes what is seen at the device pins, the host register port and the internal
+streams between units. The units are built and verified against it, so every width, bit
+position and ordering rule needed for that is given here once.
+
+Conventions
+-----------
+
+* Bit 0 is the least significant bit. Multi-byte fields on the wire are in network order.
+* Internal streams carry frame byte ``k`` in beat ``k / 8``, lane ``k % 8``, that is bits
+  ``8*(k%8)+7 : 8*(k%8)`` of the 64-bit data word.
+* ``bytes`` (3 bits) gives the number of valid bytes in the last beat of a frame, with 0
+  meaning eight. It is only meaningful with ``eop``.
+* Clock domains: ``rx_clk[i]`` (tap i), ``core_clk`` (90 MHz), ``tx_clk`` (125 MHz) and
+  ``spi_sclk``. Every reset in this note is active high, asserts asynchronously and
+  deasserts synchronously in its own domain (``core_rst``, ``tx_rst``, ``rx_rst[i]``).
+
+Top-level ports
+---------------
+
+Pins, banks and I/O standards are in the pin plan (pin_plan.rst) and in the constraints file.
+
+=================  =====  ==================================================================
+Port               Dir    Function
+=================  =====  ==================================================================
+clk_25m            in     25 MHz oscillator, reference of both PLLs
+tap_rxc[3:0]       in     RGMII receive clock of each tap PHY, 125 MHz
+tap_rx_ctl[3:0]    in     RGMII RX_CTL (RX_DV on the rising edge, RX_DV xor RX_ER falling)
+tap_rxd[15:0]      in     RGMII RXD, tap i on bits 4i+3:4i, low nibble on the rising edge
+tool_txc[3:0]      out    forwarded TXC, 125 MHz, from an ODDRX1F
+tool_tx_ctl[3:0]   out    RGMII TX_CTL (TX_EN rising, TX_EN xor TX_ER falling)
+tool_txd[15:0]     out    RGMII TXD, tool i on bits 4i+3:4i
+spi_sclk           in     host SPI clock, mode 0, up to 20 MHz
+spi_cs_n           in     host SPI chip select, active low
+spi_mosi           in     host SPI data in
+spi_miso           out    host SPI data out, driven low while spi_cs_n is high
+mdc                out    MDIO clock, 2.5 MHz
+mdio               inout  MDIO data, clause 22
+phy_reset_n[3:0]   out    PHY resets: tap PHYs 0 and 1, tap PHYs 2 and 3, tool PHYs 0 and
+                          1, tool PHYs 2 and 3
+=================  =====  ==================================================================
+
+The PHYs run RGMII with internal delay in both directions. Receive data is therefore
+centred on RXC, and TXC leaves the device edge-aligned with TXD.
+
+Host register port
+------------------
+
+SPI transactions
+~~~~~~~~~~~~~~~~
+
+The port uses SPI mode 0 (data sampled on the rising edge of ``spi_sclk``, changed on the
+falling edge), most significant bit first. A transaction starts with ``spi_cs_n`` falling
+and has this layout:
+
+===========  =======  ======================================================================
+Field        Bits     Contents
+===========  =======  ======================================================================
+command      8        ``0x01`` write, ``0x02`` read, any other value is no access
+address      16       register word address
+turnaround   8        reads only, MOSI ignored, MISO low
+data         32       write data on MOSI, or read data on MISO
+===========  =======  ======================================================================
+
+During the command byte the port shifts out a status byte on MISO:
+
+=====  =============================================================================
+Bit    Meaning
+=====  =============================================================================
+7:4    ``1010``, a fixed pattern by which the host recognizes the port
+3:2    zero
+1      the previous access was refused
+0      core ready: ``core_rst`` is released and the RAM sweep has finished
+=====  =============================================================================
+
+A write takes effect after its 32nd data bit. A transaction cut short by ``spi_cs_n``
+rising does nothing, because ``spi_cs_n`` high resets the shift logic asynchronously.
+Each access crosses to ``core_clk`` by a level handshake. An access is refused while the
+core is not ready, and a read is also refused when its data has not returned by the first
+data bit. A refused write is dropped and a refused read returns zero. The refusal is
+reported in bit 1 of the next transaction's status byte, so the host retries.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 32 bits at word addresses. Unmapped addresses read as zero and ignore writes.
+The key and tool map registers are shadow copies. ``COMMIT`` copies them into the active
+copies of all four parsers in the same ``core_clk`` cycle, between frames.
+
+=========  ===============  =======  ============  ================================================
+Address    Name             Access   Reset         Fields
+=========  ===============  =======  ============  ================================================
+0x0000     ID               RO       0x4E504231    ASCII ``NPB1``
+0x0001     VERSION          RO       0x00010000    major 31:16, minor 15:0
+0x0002     STATUS           RO       --            0 core ready, 7:4 tap clock present,
+                                                   11:8 tap link up (in-band status), 12 tx_clk
+                                                   domain out of reset, 13 commit pending
+0x0003     CONTROL          RW       0x000000FF    3:0 tap enable, 7:4 tool enable
+0x0004     COMMIT           WO       --            write bit 0 = 1 to commit key and tool map
+0x0005     PHY_RESET        RW       0x00000000    3:0 drive ``phy_reset_n[k]`` low when set
+0x0006     HOLD_TIMEOUT     RW       500           8:0 hold timeout in microseconds, 1 to 500
+0x0007     REASM_TIMEOUT    RW       2000          15:0 reassembly timeout in microseconds,
+                                                   1 to 65535
+0x0008     TINY_THRESHOLD   RW       0             10:0 a non-last fragment with fewer payload
+                                                   bytes is tiny, 0 turns the check off
+0x0009     MDIO_COMMAND     RW       0             see MDIO below
+0x000A     MDIO_STATUS      RO       0             see MDIO below
+0x000F     SCRATCH          RW       0             free for host tests
+0x0010+w   KEY0 .. KEY10    RW       see below     flow hash key, shadow copy
+0x0020+r   MAP0 .. MAP15    RW       0xE4E4E4E4    tool map, shadow copy
+0x0100+    counters         RO       0             see Counters below
+=========  ===============  =======  ============  ================================================
+
+Values written to ``HOLD_TIMEOUT`` and ``REASM_TIMEOUT`` outside their ranges are clamped
+to the nearest limit, and the register reads back the clamped value.
+
+**Key.** The flow hash key is 352 bits, ``K[0]`` to ``K[351]``, taken as 44 bytes with
+``K[0]`` the most significant bit of byte 0. ``KEYw`` holds bytes ``4w`` to ``4w+3``, with
+byte ``4w`` in bits 31:24. The reset value and the fixed fragment key are the 40-byte key
+of the RSS verification examples followed by its own first four bytes::
+
+    6d5a56da 255b0ec2 4167253d 43a38fb0 d0ca2bcb ae7b30b4
+    77cb2da3 8030f20c 6a42b73b beac01fa 6d5a56da
+
+**Tool map.** Entry ``n`` (0 to 255) is in ``MAP(n/16)``, bits ``2*(n%16)+1 : 2*(n%16)``.
+The reset value maps entry ``n`` to tool ``n % 4``.
+
+**MDIO.** Writing ``MDIO_COMMAND`` starts a clause 22 frame: bit 31 set for a read, bits
+25:21 PHY address, 20:16 register address, 15:0 write data. ``MDIO_STATUS`` bit 31 is busy,
+bits 15:0 the last read data.
+
+Counters
+~~~~~~~~
+
+Every counter is 48 bits, counts events since the last ``core_clk`` reset and wraps. Counter
+``n`` (0 to 15) of unit ``u`` (0 to 15) has its low word at ``0x0100 + 32u + 2n``. Reading
+the low word returns bits 31:0 and latches bits 47:32 into a snapshot, which the following
+read of ``0x0101 + 32u + 2n`` returns in bits 15:0. A counter read during an increment
+returns the value before or after it, never a mix, because both words come from one
+snapshot.
+
+Units 0 to 3 are the tap receive MACs, 4 to 7 the parsers, 8 to 11 the owners and 12 to 15
+the tool ports, each in slice order.
+
+===  ==============================  ===================================================
+n    Receive MAC (units 0 to 3)      Meaning
+===  ==============================  ===================================================
+0    RX_FRAMES                       good frames written to the receive FIFO
+1    RX_BYTES                        bytes of those frames, FCS included
+2    RX_FCS_ERRORS                   frames with a bad FCS
+3    RX_RUNTS                        frames shorter than 64 bytes
+4    RX_GIANTS                       frames longer than 2,000 bytes
+5    RX_FIFO_DROPS                   frames dropped because the receive FIFO was full,
+                                     the tap was disabled or the core was not ready
+6    RX_ERRORS                       frames with RX_ER asserted
+7    RX_CLOCK_LOSSES                 losses of RXC seen by the clock monitor
+8    RX_CUT_FRAMES                   partial frames discarded at a clock loss
+9    RX_LINK_DOWNS                   link-down transitions of the in-band status
+===  ==============================  ===================================================
+
+===  ==============================  ===================================================
+n    Parser (units 4 to 7)           Meaning
+===  ==============================  ===================================================
+0    FRAMES_IN                       frames read from the receive FIFO
+1    UNFRAGMENTED                    frames sent to a release queue
+2    FRAGMENTS                       fragments sent to an owner
+3    PLACEHOLDERS                    placeholders written to release queues
+4    RELEASE_QUEUE_DROPS             frames dropped because their release queue was full
+5-8  ADMISSION_DROPS_OWNERk          fragments refused at redirect admission, owner k
+9    RESERVE_GRANTS                  first fragments admitted on an owner's reserve
+10   IPV6_CHAIN_LIMIT                IPv6 frames whose extension chain exceeded the bound
+11   NON_IP                          frames hashed on their MAC addresses
+12   TABLE_HITS                      later fragments covered by the datagram table
+13   CONTEXT_REFUSALS                admission drops caused by missing context credit
+===  ==============================  ===================================================
+
+===  ==============================  ===================================================
+n    Owner (units 8 to 11)           Meaning
+===  ==============================  ===================================================
+0    FRAGMENTS_IN                    fragments received
+1    CONTEXTS_OPENED                 contexts opened
+2    FIRST_FRAGMENTS                 first fragments received
+3    HOLD_EXPIRIES                   holding contexts expired at the hold timeout
+4    HOLD_EXPIRED_FRAGMENTS          fragments freed by those expiries
+5    RECLAIMS                        contexts reclaimed for a new datagram
+6    UNTRACKED                       contexts that needed a ninth interval
+7    OVERLAPS                        fragments flagged as overlap
+8    DUPLICATES                      fragments flagged as duplicate
+9    TINY                            fragments flagged as tiny
+10   LATE_FRAGMENTS                  fragments that hit a lingering context
+11   FRAGMENTS_RELEASED              fragments sent towards a tool
+12   REASSEMBLY_CLOSES               contexts closed at the reassembly timeout
+13   RESERVE_USES                    first fragments held on the reserve
+===  ==============================  ===================================================
+
+===  ==============================  ===================================================
+n    Tool port (units 12 to 15)      Meaning
+===  ==============================  ===================================================
+0    TX_FRAMES                       frames transmitted
+1    TX_BYTES                        bytes transmitted, FCS included
+2    TX_OVERLAP_FRAMES               frames transmitted with the overlap flag
+3    TX_DUPLICATE_FRAMES             frames transmitted with the duplicate flag
+4    TX_TINY_FRAMES                  frames transmitted with the tiny flag
+5    TX_RESET_DISCARDS               frames discarded by a ``tx_clk`` reset
+6    TX_GROUPS                       placeholder groups served
+7    TX_OWNER_FRAMES                 frames that came from an owner
+8    TX_ABORTS                       frames ended with TX_ER by a ``core_clk`` reset
+===  ==============================  ===================================================
+
+Counter sources
+~~~~~~~~~~~~~~~
+
+Each unit reports its events to the statistics block in ``core_clk`` as a 16-bit strobe
+vector ``stat_event`` and, for counters 1 of the receive MAC and the tool port, an 11-bit
+``stat_bytes`` amount valid with ``stat_event[1]``. Every other strobe adds one. Events born
+in another clock domain are carried across by the unit that sees them.
+
+Internal streams
+----------------
+
+Frame stream
+~~~~~~~~~~~~
+
+Every internal frame path uses the signals below. Where a path has no ``ready``, the
+receiver must accept one beat per cycle, because space was reserved before the frame
+started.
+
+========  =====  ============================================================
+Signal    Width  Meaning
+========  =====  ============================================================
+valid     1      beat present
+data      64     beat
+sop       1      first beat of a frame (the first descriptor beat where present)
+eop       1      last beat of a frame
+bytes     3      valid bytes in the last beat, 0 meaning eight
+========  =====  ============================================================
+
+Receive FIFO output
+~~~~~~~~~~~~~~~~~~~
+
+The receive MAC writes frames into its FIFO and publishes the write pointer only when a
+frame ends with a good FCS and a legal length. So the parser sees only whole good frames.
+The FIFO output is a first-word-fall-through frame stream with ``ready``, frame bytes from
+the destination address to the FCS, no descriptor.
+
+Descriptors
+~~~~~~~~~~~
+
+A frame on the crossbar starts with descriptor beats. Beat D0 is common to every frame,
+beat D1 follows it on fragments travelling to their owner only.
+
+D0:
+
+=======  ==============  =================================================================
+Bits     Field           Meaning
+=======  ==============  =================================================================
+63:62    kind            0 unfragmented frame, 1 fragment, 2 placeholder, 3 group mark
+61:60    src_tap         tap on which the frame arrived (for a group mark, the list's tap)
+59:58    tool            destination tool port
+57:56    owner           owner slice of a fragment, placeholder or group mark
+55       tool_valid      fragment whose tool the parser knew, with a placeholder sent
+54       uses_reserve    first fragment admitted on its owner's reserve
+53       tiny_hint       parser's tiny test (first fragment short of its transport
+                         header, or a non-last fragment below ``TINY_THRESHOLD``)
+52       overlap         set by the owner on release
+51       duplicate       set by the owner on release
+50       tiny            set by the owner on release
+49       group_end       last entry of a placeholder group
+48:43    frag_distance   IPv6: Fragment header offset from the IPv6 header, in 8-byte
+                         units. Zero for IPv4
+42:32    length          frame bytes including FCS, 1 to 2,000. Zero for a placeholder
+                         or group mark
+31:0     flow_hash       flow hash of unfragmented frames and first fragments, else 0
+=======  ==============  =================================================================
+
+D1, fragments on the redirect path:
+
+=======  ==============  =================================================================
+Bits     Field           Meaning
+=======  ==============  =================================================================
+63:62    vlan_count      VLAN tags before the IP header, which starts at 14 + 4 x vlan_count
+61       ipv6            the fragment is IPv6
+60       more            more-fragments flag
+59:47    offset          fragment offset in 8-byte units
+46:31    payload_length  fragment data bytes after the IP header (IPv4) or after the
+                         Fragment header (IPv6)
+30       --              zero
+29:0     fingerprint     fragment hash bits 31:2
+=======  ==============  =================================================================
+
+The owner bit of D0 is the fragment hash bits 1:0. A placeholder and a group mark are a
+single beat with ``sop`` and ``eop`` set and only kind, src_tap, tool, owner and, for a
+group mark, group_end set. Frames that an owner releases keep D0 with the flags and
+group_end filled in and lose D1.
+
+Frame counts in words
+~~~~~~~~~~~~~~~~~~~~~
+
+A frame of ``L`` bytes takes ``ceil(L/8)`` data beats. In the transmit FIFO it takes the same
+number of 72-bit words. In the owner buffer it takes ``ceil(L/32)`` cells of 32 bytes, and
+this is the number of redirect credits it needs.
+
+Parser to source port
+~~~~~~~~~~~~~~~~~~~~~
+
+The parser writes whole frames (descriptors and data) into the queues of its crossbar
+source port. It writes a frame only when the queue has room for all of it, so the queue
+has no ``ready``.
+
+===========  =====  =====  ===============================================================
+Signal       Dir    Width  Meaning
+===========  =====  =====  ===============================================================
+pq_valid     out    1      beat present
+pq_queue     out    3      0 to 3 release queue of that tool, 4 redirect queue
+pq_data      out    64
+pq_sop       out    1
+pq_eop       out    1
+pq_bytes     out    3
+pq_free      in     5x10   free words of each queue, index as pq_queue. It may lag the
+                           true figure, never exceed it
+===========  =====  =====  ===============================================================
+
+Each queue holds 512 words. A frame becomes visible to the fabric only when its last word
+is written. Frames of one queue leave in the order written.
+
+Owner input
+~~~~~~~~~~~
+
+The crossbar delivers redirect frames to owner ``j`` on a frame stream without ``ready``
+(``oi_valid``, ``oi_data``, ``oi_sop``, ``oi_eop``, ``oi_bytes``): D0, D1 and the frame.
+Frames may arrive back to back. The owner must accept a beat every cycle.
+
+Owner release lists
+~~~~~~~~~~~~~~~~~~~
+
+An owner keeps 20 release lists. List ``L = 5T + s`` with ``s`` from 0 to 3 is the group list
+for tool ``T`` and source tap ``s``. List ``L = 5T + 4`` is the free list for tool ``T``.
+Entries are released fragments and group marks.
+
+==================  =====  ======  ==========================================================
+Signal              Dir    Width   Meaning
+==================  =====  ======  ==========================================================
+ol_head_valid       out    20      list L has a head entry that may be granted
+ol_head_words       out    20x9    transmit FIFO words of each head entry, 0 for a mark
+ol_grant            in     1       grant of the head of one list, one cycle
+ol_grant_list       in     5       the list granted
+oo_valid ...        out            release output, a frame stream without ``ready``
+==================  =====  ======  ==========================================================
+
+After a grant the owner removes the head entry and streams it on ``oo_*`` within 8 cycles,
+D0 first and then the frame, every beat in consecutive cycles. The crossbar issues no
+further grant to that owner until it has seen the ``eop``. A group mark is sent as its
+single beat. The ``group_end`` bit of the streamed D0 is authoritative, because the owner
+may move the end of a group that is not yet fully granted.
+
+Tool input
+~~~~~~~~~~
+
+The crossbar delivers release frames to tool ``T`` as a frame stream without ``ready``
+(``ti_*``), D0 and then the frame. Placeholders and group marks never reach the tool port.
+The tool port reports ``tx_free``, the free words of its transmit FIFO as seen in
+``core_clk`` (it may lag, never exceed), and the crossbar grants a frame only when
+``tx_free`` less the words already granted and not yet written covers it.
+
+Credit returns and reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each parser keeps, per owner, a pool of 240 cells and 15 context credits, set at the end of
+the reset sweep. A fragment is admitted only when both pools of its owner cover it, and it
+takes ``ceil(L/32)`` cells and one context credit.
+
+Each owner returns credits on one bus, pipelined to all four parsers. A parser adds the
+messages addressed to it.
+
+============  =====  ============================================================
+Signal        Width  Meaning
+============  =====  ============================================================
+cr_valid      1      message present
+cr_source     2      parser whose pools are credited
+cr_cells      6      cells returned, 0 to 63
+cr_context    1      one context credit returned
+============  =====  ============================================================
+
+A first fragment that its pools do not cover asks for the owner's reserve (63 cells and
+one context) with a one-cycle ``rsv_request`` to that owner. The owner answers on its own
+bus with ``rsv_answer_valid``, ``rsv_answer_source`` (2 bits) and ``rsv_answer_granted``.
+A parser has at most one request outstanding. After a grant the parser sends the fragment
+with ``uses_reserve`` set. Otherwise it drops the fragment and counts it. The owner frees
+the reserve when that fragment is released or expires, and it never returns reserve cells
+to a pool.
+
+Context notices
+~~~~~~~~~~~~~~~
+
+Each owner tells the parsers about contexts released to a tool and closed, so that a
+parser knows the tool of every datagram whose first fragment it forwarded.
+
+============  =====  ================================================================
+Signal        Width  Meaning
+============  =====  ================================================================
+cn_valid      1      notice present
+cn_open       1      1: the context now has a tool, 0: the context is closed
+cn_context    6      context number
+cn_tap        2      tap of the datagram's first fragment
+cn_tool       2      tool of the datagram
+cn_fingerprint 30    fingerprint of the datagram
+============  =====  ================================================================
+
+The owner sends an open notice for every first fragment it processes, including a
+duplicate one, and a close notice when a context with a tool is closed, expired or
+reclaimed.
+
+Configuration
+~~~~~~~~~~~~~
+
+The register block drives, in ``core_clk``: ``cfg_key`` (352 bits, active copy, bit
+``351 - j`` is ``K[j]``), ``cfg_map`` (512 bits, entry ``n`` at bits ``2n+1:2n``),
+``cfg_hold_us`` (9 bits), ``cfg_reasm_us`` (16 bits), ``cfg_tiny_threshold`` (11 bits),
+``cfg_tap_enable`` (4), ``cfg_tool_enable`` (4) and a one-microsecond tick ``tick_us``.
+The register block raises ``cfg_commit`` for one cycle, and only in a cycle in which all
+four parsers assert ``parser_idle`` (between frames). The active key and map change in that
+cycle, so every frame is hashed and mapped with one copy.
+
+Meeting points
+--------------
+
+Where two requests can meet on one resource, the outcome is as follows.
+
+============================================  ==================================================
+Meeting                                       Outcome
+============================================  ==================================================
+Two fragments of one context in the owner     processed in arrival order at the owner input
+                                              the second sees the first one's update
+Timer expiry and a fragment of that context   the fragment is processed first if it reached
+                                              the match stage first, otherwise it finds the
+                                              context closed
+Release completion and a match                the match sees the context after the completion
+Several sources to one tool                   order free between sources, except as the
+                                              placeholder groups require
+Several sources to one owner                  whole frames, order free between sources, in
+                                              queue order per source
+SPI access during a core reset                refused and reported in the status byte
+Counter read during an increment              value before or after, from one snapshot
+Commit in mid-frame                           takes effect in the first cycle in which all
+                                              four parsers are between frames
+Grant and group append in an owner            serialized in the owner, so an append
+                                              either extends the group or goes to the free
+                                              list after the group's last grant
+============================================  ==================================================
