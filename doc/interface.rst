@@ -415,13 +415,23 @@ reclaimed.
 Configuration
 ~~~~~~~~~~~~~
 
-The register block drives, in ``core_clk``: ``cfg_key`` (352 bits, active copy, bit
-``351 - j`` is ``K[j]``), ``cfg_map`` (512 bits, entry ``n`` at bits ``2n+1:2n``),
-``cfg_hold_us`` (9 bits), ``cfg_reasm_us`` (16 bits), ``cfg_tiny_threshold`` (11 bits),
-``cfg_tap_enable`` (4), ``cfg_tool_enable`` (4) and a one-microsecond tick ``tick_us``.
-The register block raises ``cfg_commit`` for one cycle, and only in a cycle in which all
-four parsers assert ``parser_idle`` (between frames). The active key and map change in that
-cycle, so every frame is hashed and mapped with one copy.
+The register block drives, in ``core_clk``: ``cfg_key`` (352 bits, the shadow copy, bit
+``351 - j`` is ``K[j]``), ``cfg_map`` (512 bits, the shadow copy, entry ``n`` at bits
+``2n+1:2n``), ``cfg_hold_us`` (9 bits), ``cfg_reasm_us`` (16 bits), ``cfg_tiny_threshold``
+(11 bits), ``cfg_tap_enable`` (4), ``cfg_tool_enable`` (4) and a one-microsecond strobe
+``tick_us``. These values change rarely and are registered near each user.
+
+Each parser keeps its own active key and map. A commit is a barrier:
+
+#. The register block raises ``commit_request`` and holds it.
+#. Each parser finishes the frame it is parsing, starts no new one and asserts
+   ``parser_parked``.
+#. When all four parsers are parked, the register block sends ``cfg_commit`` for one cycle
+   and drops ``commit_request``. Every parser loads its active key and map from
+   ``cfg_key`` and ``cfg_map`` in that cycle and resumes.
+
+So every frame is hashed and mapped with one copy, and the four parsers switch in the same
+cycle.
 
 Meeting points
 --------------
