@@ -23,6 +23,8 @@ tee -o $out/utilization.txt stat
 # PLACE AND ROUTE
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
   --json "$out/$top.json" --freq "$freq" --placer static --seed "$seed" \
-  --report "$out/report.json" --log "$out/pnr.log" -q || true
+  --report "$out/report.json" --log "$out/pnr.log" -q && status=0 || status=$?
 
-grep -E "Max frequency for clock|ERROR" "$out/pnr.log" || { echo "no timing in $out/pnr.log" >&2; exit 1; }
+# A timing failure also ends nextpnr with a non-zero status, after the report.
+grep -E "Max frequency for clock|ERROR" "$out/pnr.log" || echo "no timing lines in $out/pnr.log" >&2
+exit $status
