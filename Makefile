@@ -1,0 +1,64 @@
+# Build and test targets of the packet broker. `make test` is the CI set.
+
+PYTHON ?= /usr/bin/python3
+export PYTHON
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+RTL = $(shell $(PYTHON) flow/filelist.py)
+SIM_MODELS = $(wildcard sim/ecp5/*.v sim/ecp5/*.sv)
+UNITS = $(sort $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh))))
+
+.PHONY: test lint pins model-tests unit top-sim synth pack mutants model full clean
+
+test: lint pins model-tests unit top-sim synth pack mutants
+	@echo "make test: every stage finished"
+
+# LINT
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module npb_top $(RTL)
+	TMPDIR=/tmp yosys -q -p "read_slang -D SYNTHESIS --top npb_top $(RTL)"
+	iverilog -g2012 -s npb_top -o build/lint_icarus.vvp $(SIM_MODELS) $(RTL)
+
+# PIN PLAN AND MODEL
+pins:
+	$(PYTHON) scripts/check_pins.py
+
+model-tests:
+	$(PYTHON) -m pytest -q tests/model tests/pins
+
+# UNIT TESTBENCHES
+unit:
+	@fails=0; for u in $(UNITS); do \
+	  echo "== unit $$u"; bash tests/unit/$$u/run.sh || fails=$$((fails+1)); \
+	done; echo "unit testbenches: $$fails failed"; test $$fails -eq 0
+
+# TOP-LEVEL SCENARIOS
+top-sim:
+	bash tests/top/run.sh short
+
+# SYNTHESIS AND PACKING
+synth: build/synth/npb_top.json
+
+build/synth/npb_top.json: FORCE
+	@mkdir -p build/synth
+	flow/stage.sh synth "$(RTL) flow/synth.sh" $@ -- flow/synth.sh
+
+pack: build/synth/npb_top.json
+	flow/pack.sh
+
+# PLANTED BUGS
+mutants:
+	$(PYTHON) scripts/mutants.py run
+
+# PROTOCOL MODELS (outside CI)
+-include mk/model.mk
+
+# FULL-SIZE RUN (outside CI)
+full:
+	flow/full.sh
+
+clean:
+	rm -rf build/*
+
+FORCE:
