@@ -1,0 +1,260 @@
+Pin and bank plan
+=================
+
+The broker uses 59 of the 205 user pins of the LFE5U-85F in the 381-ball caBGA. The four
+tap PHYs are on the left side, the four tool PHYs on the right side, both at 2.5 V, and the
+host SPI port, MDIO and the PHY resets are on the bottom bank at 3.3 V. The top banks (0 and
+1) are unused. The pinout is frozen with the board, so ``constraints/npb.lpf`` changes only
+together with the board.
+
+The slices are horizontal bands with slice 0 at the top, so tap 0 and tool 0 sit highest on
+their sides and every tap or tool keeps its six pins within a few adjacent I/O tiles.
+
+Banks
+-----
+
+Pin counts are those of the Trellis database (``iodb.json``, package CABGA381).
+
+====  ======  =====  ========  ==============  ====  ===============================================
+Bank  Side    VCCIO  Standard  Pins (package)  Used  Signals
+====  ======  =====  ========  ==============  ====  ===============================================
+7     left    2.5 V  LVCMOS25  32              12    taps 0 and 1
+6     left    2.5 V  LVCMOS25  33              12    taps 2 and 3
+2     right   2.5 V  LVCMOS25  34              13    tools 0 and 1, 25 MHz oscillator
+3     right   2.5 V  LVCMOS25  33              12    tools 2 and 3
+8     bottom  3.3 V  LVCMOS33  13              10    host SPI, MDC, MDIO, four PHY resets
+0     top     ..     ..        27              0     unused
+1     top     ..     ..        33              0     unused
+====  ======  =====  ========  ==============  ====  ===============================================
+
+Every pin of a bank runs at the bank's VCCIO, so a bank carries exactly one I/O standard.
+Note that nextpnr writes a VCCIO setting only for banks with outputs. Banks 6 and 7 hold
+inputs only and keep the default, while each of their pins is set to LVCMOS25 input.
+The VREF pins of the used banks (B2, D20, P16, K5) carry no signal.
+
+Pins
+----
+
+The site is the Trellis PIO (row, column, letter), which is what placement and the
+floorplan see. The function column gives the special role the database records for the pin.
+
+================  ====  ====  =========  =========  ==========================
+Port              Pin   Bank  Standard   Site       Function in the database
+================  ====  ====  =========  =========  ==========================
+clk_25m           C18   2     LVCMOS25   R11C126A   URC_GPLL0T_IN
+tap_rxc[0]        F2    7     LVCMOS25   R44C0C     PCLKT7_0
+tap_rx_ctl[0]     E1    7     LVCMOS25   R38C0D
+tap_rxd[0]        D2    7     LVCMOS25   R38C0C
+tap_rxd[1]        D1    7     LVCMOS25   R38C0B
+tap_rxd[2]        C1    7     LVCMOS25   R38C0A
+tap_rxd[3]        C2    7     LVCMOS25   R35C0D
+tap_rxc[1]        G3    7     LVCMOS25   R44C0A     PCLKT7_1
+tap_rx_ctl[1]     F3    7     LVCMOS25   R44C0B     PCLKC7_1
+tap_rxd[4]        H3    7     LVCMOS25   R41C0D
+tap_rxd[5]        H5    7     LVCMOS25   R41C0C     GR_PCLK7_0
+tap_rxd[6]        G5    7     LVCMOS25   R41C0B
+tap_rxd[7]        H4    7     LVCMOS25   R41C0A     GR_PCLK7_1
+tap_rxc[2]        H2    6     LVCMOS25   R47C0C     PCLKT6_0
+tap_rx_ctl[2]     G1    6     LVCMOS25   R47C0D     PCLKC6_0
+tap_rxd[8]        J4    6     LVCMOS25   R50C0A     GR_PCLK6_0
+tap_rxd[9]        J5    6     LVCMOS25   R50C0B
+tap_rxd[10]       J3    6     LVCMOS25   R50C0C     GR_PCLK6_1
+tap_rxd[11]       K3    6     LVCMOS25   R50C0D
+tap_rxc[3]        G2    6     LVCMOS25   R47C0A     PCLKT6_1
+tap_rx_ctl[3]     F1    6     LVCMOS25   R47C0B     PCLKC6_1
+tap_rxd[12]       K2    6     LVCMOS25   R53C0A
+tap_rxd[13]       J1    6     LVCMOS25   R53C0B
+tap_rxd[14]       H1    6     LVCMOS25   R53C0C
+tap_rxd[15]       K1    6     LVCMOS25   R53C0D
+tool_txc[0]       E18   2     LVCMOS25   R14C126C
+tool_tx_ctl[0]    D18   2     LVCMOS25   R14C126A
+tool_txd[0]       E17   2     LVCMOS25   R14C126B
+tool_txd[1]       F18   2     LVCMOS25   R14C126D
+tool_txd[2]       F17   2     LVCMOS25   R17C126A
+tool_txd[3]       G18   2     LVCMOS25   R17C126B
+tool_txc[1]       F19   2     LVCMOS25   R38C126B
+tool_tx_ctl[1]    E20   2     LVCMOS25   R38C126A
+tool_txd[4]       F20   2     LVCMOS25   R38C126C
+tool_txd[5]       G20   2     LVCMOS25   R38C126D
+tool_txd[6]       E19   2     LVCMOS25   R35C126D
+tool_txd[7]       D19   2     LVCMOS25   R35C126B
+tool_txc[2]       M17   3     LVCMOS25   R53C126B
+tool_tx_ctl[2]    N16   3     LVCMOS25   R53C126A
+tool_txd[8]       N18   3     LVCMOS25   R53C126C
+tool_txd[9]       P17   3     LVCMOS25   R53C126D
+tool_txd[10]      L17   3     LVCMOS25   R50C126B
+tool_txd[11]      M18   3     LVCMOS25   R50C126D
+tool_txc[3]       T20   3     LVCMOS25   R86C126C
+tool_tx_ctl[3]    R20   3     LVCMOS25   R86C126B
+tool_txd[12]      P20   3     LVCMOS25   R86C126A
+tool_txd[13]      U20   3     LVCMOS25   R86C126D
+tool_txd[14]      T19   3     LVCMOS25   R89C126A
+tool_txd[15]      U19   3     LVCMOS25   R89C126C
+spi_sclk          T1    8     LVCMOS33   R95C4B     D6/IO6
+spi_cs_n          R1    8     LVCMOS33   R95C4A     D7/IO7
+spi_mosi          V1    8     LVCMOS33   R95C6B     D4/MOSI2/IO4
+spi_miso          U1    8     LVCMOS33   R95C6A     D5/MISO2/IO5
+mdc               W1    8     LVCMOS33   R95C9A     D3/IO3
+mdio              Y2    8     LVCMOS33   R95C9B     D2/IO2
+phy_reset_n[0]    T2    8     LVCMOS33   R95C13A    SN/CSN
+phy_reset_n[1]    U2    8     LVCMOS33   R95C13B    CS1N
+phy_reset_n[2]    R3    8     LVCMOS33   R95C15B    DOUT/CSON
+phy_reset_n[3]    T3    8     LVCMOS33   R95C18A    WRITEN
+================  ====  ====  =========  =========  ==========================
+
+
+Tap i and tool i use bits 4i+3 to 4i of their data buses. Within each side the pins of one
+tap or tool are in one DQS group of rows (left LDQ41 for taps 0 and 1, LDQ53 for taps 2
+and 3, right RDQ17, RDQ41, RDQ53 and RDQ89 for tools 0 to 3). The DQS logic itself is not
+used.
+
+Clock pins
+----------
+
+* Each RXC enters on the true pin of a primary clock pair (PCLKT7_0, PCLKT7_1, PCLKT6_0,
+  PCLKT6_1). The complement pins F3, G1 and F1 carry RX_CTL as ordinary single-ended inputs,
+  and E2 (PCLKC7_0) is left free.
+* The left side has primary clock pins only at rows 44 and 47. All four taps therefore enter
+  in rows 35 to 53, near the middle of the side, and the receive cells of slice 3 are far
+  from its band. The receive FIFO of each slice crosses that distance, and the floorplan must
+  place the IDDRX1F cells and FIFO write side near these rows.
+* The oscillator is on C18, the true input of the upper right PLL (URC_GPLL0T_IN). D17, its
+  complement, and E16 and F16 next to it are left free, so no output switches beside the
+  reference.
+* ``spi_sclk`` has no clock pin in bank 8. It reaches a global buffer through general
+  routing, which is acceptable at 20 MHz.
+
+Bank 8 and the configuration pins
+---------------------------------
+
+Bank 8 is the only bottom bank in this package and has 13 user pins, every one of them
+shared with a configuration function. The configuration clock has no PIO and is not counted.
+
+====  ==========================  ================================
+Pin   Function in the database    Use
+====  ==========================  ================================
+R2    HOLDN/DI/BUSY/CSSPIN/CEN    flash chip select, kept free
+W2    D0/MOSI/IO0                 flash data 0, kept free
+V2    D1/MISO/IO1                 flash data 1, kept free
+R1    D7/IO7                      spi_cs_n
+T1    D6/IO6                      spi_sclk
+U1    D5/MISO2/IO5                spi_miso
+V1    D4/MOSI2/IO4                spi_mosi
+W1    D3/IO3                      mdc
+Y2    D2/IO2                      mdio
+T2    SN/CSN                      phy_reset_n[0]
+U2    CS1N                        phy_reset_n[1]
+R3    DOUT/CSON                   phy_reset_n[2]
+T3    WRITEN                      phy_reset_n[3]
+====  ==========================  ================================
+
+The arithmetic:
+
+* The bank has 13 user pins, and the configuration flash keeps three (R2, W2, V2), which
+  leaves 10.
+* SPI (4), MDC and MDIO (2) and one reset per PHY (8) would need 14.
+* We keep the package figure, so the board has four reset lines: tap PHYs 0 and 1, tap PHYs
+  2 and 3, tool PHYs 0 and 1, tool PHYs 2 and 3. Bank 8 is then full (10 of 10).
+* A single PHY is reset through bit 15 of its clause 22 control register over MDIO.
+* In all, 24 tap pins, 24 tool pins, the oscillator and 10 bank 8 pins make 59 of the
+  package's 205. The requirements speak of about 70 of the 205 pins. Even with eight
+  separate resets the count would be 63, and bank 8 cannot hold them, so the package figure
+  is kept.
+
+Consequences for the board and the flow:
+
+* D2 and D3 (Y2, W1) carry MDIO and MDC, so the flash must be read in single or dual SPI
+  mode, never quad (``ecppack --spimode qspi`` must not be used).
+* The LPF sets ``SYSCONFIG MASTER_SPI_PORT=DISABLE SLAVE_SPI_PORT=DISABLE
+  SLAVE_PARALLEL_PORT=DISABLE``. This is also the database default, and it hands the shared
+  pins to the design after wake-up.
+* We have not checked what the device drives on SN, CS1N, DOUT/CSON and WRITEN before
+  wake-up. The board must hold the PHY reset lines low with its own pull-downs until the
+  design drives them.
+
+I/O settings
+------------
+
+========================  ========  ===================================================
+Ports                     Standard  Settings
+========================  ========  ===================================================
+tap inputs, clk_25m       LVCMOS25  defaults
+tool outputs              LVCMOS25  ``SLEWRATE=FAST``, default drive
+spi_sclk, spi_mosi        LVCMOS33  defaults
+spi_cs_n                  LVCMOS33  ``PULLMODE=UP``
+spi_miso                  LVCMOS33  ``DRIVE=8 SLEWRATE=SLOW``
+mdc, phy_reset_n[3:0]     LVCMOS33  ``DRIVE=4 SLEWRATE=SLOW``
+mdio                      LVCMOS33  ``DRIVE=4 SLEWRATE=SLOW PULLMODE=UP``
+========================  ========  ===================================================
+
+* Trellis sets DRIVE on 3.3 V pins only. nextpnr warns ("Trellis limitation: DRIVE can only
+  be set on 3V3 IO pins") and ignores it on LVCMOS25, so the RGMII outputs keep the default
+  drive and the checker refuses DRIVE on a 2.5 V pin.
+* The pull-up on ``spi_cs_n`` keeps the SPI shift logic in reset when no host drives the
+  line. The pull-up on ``mdio`` is weak, and clause 22 still needs the external pull-up.
+
+Clock constraints
+-----------------
+
+==============  =========  ==================================
+Clock           Frequency  LPF statement
+==============  =========  ==================================
+clk_25m         25 MHz     ``FREQUENCY PORT "clk_25m"``
+tap_rxc[0..3]   125 MHz    ``FREQUENCY PORT "tap_rxc[i]"``
+core_clk        90 MHz     ``FREQUENCY NET "core_clk"``
+tx_clk          125 MHz    ``FREQUENCY NET "tx_clk"``
+spi_sclk        20 MHz     ``FREQUENCY PORT "spi_sclk"``
+==============  =========  ==================================
+
+nextpnr-ecp5 0.11 takes no wildcards, so each RXC has its own line. ``core_clk`` and
+``tx_clk`` must be nets of that name in ``npb_top`` (the PLL outputs). A name that does not
+exist draws only a warning ("net ... does not exist in design, ignoring clock constraint"),
+and nextpnr then falls back on the frequency it derives from the PLL settings.
+
+How nextpnr reads the LPF
+-------------------------
+
+nextpnr-ecp5 0.11 acts on ``LOCATE COMP``, ``IOBUF PORT``, ``FREQUENCY PORT``,
+``FREQUENCY NET`` and ``SYSCONFIG``. In a pack-only run it skipped ``BANK 8 VCCIO 3.3 V;``
+and a made-up statement without a message, and dropped an ``IOBUF`` for a name that is not
+a port just as silently. Only an unknown IOBUF attribute drew a warning. A misspelt
+``LOCATE`` is still caught, because nextpnr stops with "IO ... is unconstrained in LPF"
+unless ``--lpf-allow-unconstrained`` is given, and the flow never gives it. Everything else is caught by the checker below.
+
+Checks
+------
+
+``scripts/check_pins.py`` reads the LPF, the port list ``scripts/pin_ports.txt`` and the
+Trellis ``iodb.json`` (found under ``/usr/local/share/trellis/database/ECP5/LFE5U-85F``, or
+given with ``--db``). It fails on any of these:
+
+* a line it cannot parse, or one statement spread over several lines,
+* a port without exactly one ``LOCATE`` and one ``IO_TYPE``, or a constraint on a name that
+  is not a port,
+* a pin that is not in CABGA381, a pin used twice, or a pin in another bank than planned,
+* a bank with mixed VCCIO, or an I/O standard other than the bank's (LVCMOS25 on banks 2, 3,
+  6 and 7, LVCMOS33 on bank 8),
+* an RXC off a PCLKT pin or the oscillator off a GPLL true input, judged by the database's
+  function names, or a clock input without ``FREQUENCY PORT``,
+* a port on a flash pin (R2, W2, V2), or a reserved pin whose database function does not
+  match,
+* output attributes on an input, DRIVE on a 2.5 V pin, or an attribute nextpnr does not
+  know.
+
+When ``rtl/npb_top.sv`` exists, the checker also compares its ANSI port list (names, widths
+and directions) with ``scripts/pin_ports.txt``. On success it prints the pin table above.
+
+``tests/pins/test_check_pins.py`` runs the checker on the real file and on bad copies
+written to a temporary folder: a pin outside the package, a pin moved to bank 3, a wrong
+I/O standard, a missing port, an RXC swapped onto a plain pin, the oscillator moved off the
+PLL input, a flash pin in use, a pin used twice, an unknown statement, a split statement,
+DRIVE on a 2.5 V pin, an RXC without a frequency and a misspelt port. Each must fail with its
+own message. It also checks an RTL top with the right ports (pass) and one without
+``mdio`` (fail), a missing database (fail), and that the pin table in this note matches the
+LPF.
+
+nextpnr-ecp5 accepted the file on a throwaway top with these ports, two PLLs driving nets
+named ``core_clk`` and ``tx_clk``, and ODDRX1F cells on the forwarded TXC, with every bank 8
+pin taken as user I/O and no warning. The run record is ``runs/pins/README.md``. No board
+has been built, so signal integrity, drive strength and the configuration-time state of the
+bank 8 pins are unchecked.
