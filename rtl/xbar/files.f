@@ -1,0 +1,2 @@
+rtl/npb_pkg.sv
+rtl/xbar/npb_xbar.sv
