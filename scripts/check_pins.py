@@ -32,6 +32,13 @@ CLOCK_FUNCTION = {
     "gpll": re.compile(r"^[UL][LR]C_GPLL\dT_IN$"),
 }
 
+# Clock targets of the specification, MHz
+CLOCK_TARGETS = {
+    ("NET", "core_clk"): 90.0, ("NET", "tx_clk"): 125.0, ("PORT", "clk_25m"): 25.0,
+    ("PORT", "spi_sclk"): 20.0,
+    **{("PORT", f"tap_rxc[{i}]"): 125.0 for i in range(4)},
+}
+
 NAME = r'"([^"\s]+)"'
 LOCATE_RE = re.compile(r"^LOCATE\s+COMP\s+" + NAME + r"\s+SITE\s+" + NAME + r"\s*;$")
 IOBUF_RE = re.compile(r"^IOBUF\s+PORT\s+" + NAME + r"((?:\s+[A-Z_]+=[A-Za-z0-9_.]+)+)\s*;$")
@@ -354,6 +361,11 @@ def main():
 
     locates, iobufs, frequencies, _ = read_lpf(args.lpf, faults)
     table = check(ports, banks, reserved, locates, iobufs, frequencies, pins, faults)
+    for key, target in CLOCK_TARGETS.items():
+        if key not in frequencies:
+            faults.append(f"no FREQUENCY {key[0]} for '{key[1]}' ({target:g} MHz)")
+        elif abs(frequencies[key][0] - target) > 1e-6:
+            faults.append(f"FREQUENCY {key[0]} '{key[1]}' is {frequencies[key][0]:g} MHz, the target is {target:g} MHz")
 
     if faults:
         for text in faults:

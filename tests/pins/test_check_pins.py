@@ -111,6 +111,8 @@ BAD_COPIES = {
                      "sets DRIVE on LVCMOS25, which Trellis ignores"),
     "rxc_without_frequency": (lambda t: t.replace('FREQUENCY PORT "tap_rxc[2]" 125 MHZ;\n', ""),
                               "clock input 'tap_rxc[2]' has no FREQUENCY PORT"),
+    "core_clock_target": (lambda t: t.replace('"core_clk" 90 MHZ', '"core_clk" 45 MHZ'),
+                          "FREQUENCY NET 'core_clk' is 45 MHz, the target is 90 MHz"),
     "misspelt_port": (lambda t: t.replace('LOCATE COMP "mdc"', 'LOCATE COMP "mdc_clk"'),
                       "'mdc_clk' is constrained in the LPF but is not a top-level port"),
 }
@@ -149,3 +151,4 @@ def test_pin_plan_table_matches_constraints():
     assert len(rows) == 59
     assert {name: pin for name, pin, _, _ in rows} == sites
     assert {name: standard for name, _, _, standard in rows} == standards
+
