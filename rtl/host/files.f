@@ -1,0 +1,2 @@
+rtl/npb_pkg.sv
+rtl/host/npb_host.sv
