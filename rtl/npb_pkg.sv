@@ -1,6 +1,9 @@
 // Shared constants of the broker: descriptor fields, kinds, sizes.
 package npb_pkg;
 
+  // Every unit uses a different subset of these constants.
+  /* verilator lint_off UNUSEDPARAM */
+
   // SIZES
   localparam int SLICES        = 4;
   localparam int MAX_FRAME     = 2000;   // bytes, FCS included
@@ -88,5 +91,7 @@ package npb_pkg;
     beat[D0_GROUP_END]            = group_end;
     return beat;
   endfunction
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -1,0 +1,2 @@
+rtl/npb_pkg.sv
+rtl/parser/npb_parser.sv
