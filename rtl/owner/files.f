@@ -1,0 +1,2 @@
+rtl/npb_pkg.sv
+rtl/owner/npb_owner.sv
