@@ -44,27 +44,102 @@ module npb_host (
   output logic                host_ready
 );
 
-  assign spi_miso           = 1'b0;
-  assign mdc                = 1'b0;
-  assign mdio_out           = 1'b1;
-  assign mdio_oe            = 1'b0;
-  assign phy_reset_n        = 4'hF;
-  assign cfg_key            = '0;
-  assign cfg_map            = '0;
-  assign cfg_hold_us        = 9'd500;
-  assign cfg_reasm_us       = 16'd2000;
-  assign cfg_tiny_threshold = '0;
-  assign cfg_tap_enable     = 4'hF;
-  assign cfg_tool_enable    = 4'hF;
-  assign tick_us            = 1'b0;
-  assign commit_request     = 1'b0;
-  assign cfg_commit         = 1'b0;
-  assign host_ready         = 1'b0;
+  // SPI PORT
+  logic        bus_request, bus_write, bus_done;
+  logic [15:0] bus_address;
+  logic [31:0] bus_wdata, bus_rdata;
+  logic        core_ready;
 
-  // verilator lint_off UNUSEDSIGNAL
-  logic unused;
-  assign unused = ^{core_clk, core_rst, spi_sclk, spi_cs_n, spi_mosi, mdio_in, parser_parked,
-                    stat_event, stat_bytes, units_ready, tap_clock_present, tap_link_up, tx_ready};
-  // verilator lint_on UNUSEDSIGNAL
+  npb_spi u_spi (
+    .spi_sclk    (spi_sclk),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .core_clk    (core_clk),
+    .core_rst    (core_rst),
+    .core_ready  (core_ready),
+    .bus_request (bus_request),
+    .bus_write   (bus_write),
+    .bus_address (bus_address),
+    .bus_wdata   (bus_wdata),
+    .bus_done    (bus_done),
+    .bus_rdata   (bus_rdata)
+  );
+
+  // REGISTERS
+  logic        counter_read, counter_valid;
+  logic [7:0]  counter_index;
+  logic [47:0] counter_value;
+  logic        mdio_start, mdio_busy;
+  logic [31:0] mdio_command;
+  logic [15:0] mdio_read_data;
+  logic        stats_ready, regs_ready;
+
+  npb_regs u_regs (
+    .clk                (core_clk),
+    .rst                (core_rst),
+    .bus_request        (bus_request),
+    .bus_write          (bus_write),
+    .bus_address        (bus_address),
+    .bus_wdata          (bus_wdata),
+    .bus_done           (bus_done),
+    .bus_rdata          (bus_rdata),
+    .counter_read       (counter_read),
+    .counter_index      (counter_index),
+    .counter_valid      (counter_valid),
+    .counter_value      (counter_value),
+    .mdio_start         (mdio_start),
+    .mdio_command       (mdio_command),
+    .mdio_busy          (mdio_busy),
+    .mdio_read_data     (mdio_read_data),
+    .stats_ready        (stats_ready),
+    .units_ready        (units_ready),
+    .tap_clock_present  (tap_clock_present),
+    .tap_link_up        (tap_link_up),
+    .tx_ready           (tx_ready),
+    .regs_ready         (regs_ready),
+    .core_ready         (core_ready),
+    .cfg_key            (cfg_key),
+    .cfg_map            (cfg_map),
+    .cfg_hold_us        (cfg_hold_us),
+    .cfg_reasm_us       (cfg_reasm_us),
+    .cfg_tiny_threshold (cfg_tiny_threshold),
+    .cfg_tap_enable     (cfg_tap_enable),
+    .cfg_tool_enable    (cfg_tool_enable),
+    .tick_us            (tick_us),
+    .phy_reset_n        (phy_reset_n),
+    .commit_request     (commit_request),
+    .parser_parked      (parser_parked),
+    .cfg_commit         (cfg_commit)
+  );
+
+  // STATISTICS
+  npb_stats u_stats (
+    .clk          (core_clk),
+    .rst          (core_rst),
+    .stat_event   (stat_event),
+    .stat_bytes   (stat_bytes),
+    .read_request (counter_read),
+    .read_index   (counter_index),
+    .read_valid   (counter_valid),
+    .read_value   (counter_value),
+    .ready        (stats_ready)
+  );
+
+  // MDIO
+  npb_mdio u_mdio (
+    .clk       (core_clk),
+    .rst       (core_rst),
+    .start     (mdio_start),
+    .command   (mdio_command),
+    .busy      (mdio_busy),
+    .read_data (mdio_read_data),
+    .mdc       (mdc),
+    .mdio_out  (mdio_out),
+    .mdio_oe   (mdio_oe),
+    .mdio_in   (mdio_in)
+  );
+
+  assign host_ready = stats_ready && regs_ready;
 
 endmodule
