@@ -50,24 +50,255 @@ module npb_xbar
     else     ready <= 1'b1;
   end
 
-  assign pq_free                 = '0;
-  assign oi_valid                = '0;
-  assign oi_data                 = '0;
-  assign oi_sop                  = '0;
-  assign oi_eop                  = '0;
-  assign oi_bytes                = '0;
-  assign ol_grant                = '0;
-  assign ol_grant_list           = '0;
-  assign ti_valid                = '0;
-  assign ti_data                 = '0;
-  assign ti_sop                  = '0;
-  assign ti_eop                  = '0;
-  assign ti_bytes                = '0;
-  assign sched_stat_groups       = '0;
-  assign sched_stat_owner_frames = '0;
+  // OWNER LIST AND TRANSMIT FIFO INPUTS
+  logic [79:0]  list_valid_r, list_valid_p;
+  logic [719:0] list_words_r, list_words_p;
+  logic [39:0]  tx_free_r, tx_free_p;
 
-  logic unused;
-  assign unused = ^{pq_valid, pq_queue, pq_data, pq_sop, pq_eop, pq_bytes, ol_head_valid,
-                    ol_head_words, oo_valid, oo_data, oo_sop, oo_eop, oo_bytes, tx_free};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      list_valid_r <= '0;
+      list_valid_p <= '0;
+      tx_free_r    <= '0;
+      tx_free_p    <= '0;
+    end else begin
+      list_valid_r <= ol_head_valid;
+      list_valid_p <= list_valid_r;
+      tx_free_r    <= tx_free;
+      tx_free_p    <= tx_free_r;
+    end
+    list_words_r <= ol_head_words;
+    list_words_p <= list_words_r;
+  end
+
+  // SOURCE PORTS
+  logic [19:0]  head_valid, head_tag, head_placeholder;
+  logic [39:0]  head_owner;
+  logic [179:0] head_words;
+  logic [3:0]   rep_done, rep_cancel, rep_d0, rep_d0_group_end, rep_d0_frame;
+  logic [7:0]   rep_cancel_tool;
+  logic [35:0]  rep_cancel_words;
+  logic [19:0]  rep_d0_list;
+
+  logic [3:0]   grant_valid, grant_owner, grant_cond;
+  logic [11:0]  grant_queue;
+  logic [19:0]  grant_list;
+  logic [31:0]  grant_dest;
+  logic [35:0]  grant_words;
+  logic [19:0]  pop;
+
+  logic [3:0]   bus_valid;
+  logic [275:0] bus_word;
+  logic [31:0]  bus_dest;
+
+  for (genvar b = 0; b < 4; b++) begin : g_source
+    npb_xbar_source source (
+      .clk              (clk),
+      .rst              (rst),
+      .ready            (ready),
+      .pq_valid         (pq_valid[b]),
+      .pq_queue         (pq_queue[3*b +: 3]),
+      .pq_data          (pq_data[64*b +: 64]),
+      .pq_sop           (pq_sop[b]),
+      .pq_eop           (pq_eop[b]),
+      .pq_bytes         (pq_bytes[3*b +: 3]),
+      .pq_free          (pq_free[50*b +: 50]),
+      .head_valid       (head_valid[5*b +: 5]),
+      .head_tag         (head_tag[5*b +: 5]),
+      .head_placeholder (head_placeholder[5*b +: 5]),
+      .head_owner       (head_owner[10*b +: 10]),
+      .head_words       (head_words[45*b +: 45]),
+      .grant_valid      (grant_valid[b]),
+      .grant_owner      (grant_owner[b]),
+      .grant_queue      (grant_queue[3*b +: 3]),
+      .grant_list       (grant_list[5*b +: 5]),
+      .grant_dest       (grant_dest[8*b +: 8]),
+      .grant_words      (grant_words[9*b +: 9]),
+      .grant_cond       (grant_cond[b]),
+      .pop              (pop[5*b +: 5]),
+      .rep_done         (rep_done[b]),
+      .rep_cancel       (rep_cancel[b]),
+      .rep_cancel_tool  (rep_cancel_tool[2*b +: 2]),
+      .rep_cancel_words (rep_cancel_words[9*b +: 9]),
+      .rep_d0           (rep_d0[b]),
+      .rep_d0_list      (rep_d0_list[5*b +: 5]),
+      .rep_d0_group_end (rep_d0_group_end[b]),
+      .rep_d0_frame     (rep_d0_frame[b]),
+      .ol_head_valid    (list_valid_r[20*b +: 20]),
+      .ol_head_words    (list_words_r[180*b +: 180]),
+      .ol_grant         (ol_grant[b]),
+      .ol_grant_list    (ol_grant_list[5*b +: 5]),
+      .oo_valid         (oo_valid[b]),
+      .oo_data          (oo_data[64*b +: 64]),
+      .oo_sop           (oo_sop[b]),
+      .oo_eop           (oo_eop[b]),
+      .oo_bytes         (oo_bytes[3*b +: 3]),
+      .bus_valid        (bus_valid[b]),
+      .bus_word         (bus_word[69*b +: 69]),
+      .bus_dest         (bus_dest[8*b +: 8])
+    );
+  end
+
+  // REQUEST AND GRANT WIRES
+  // One register stage each way carries the heads, reports and grants across the die.
+  logic [19:0]  head_valid_p, head_tag_p, head_placeholder_p;
+  logic [39:0]  head_owner_p;
+  logic [179:0] head_words_p;
+  logic [3:0]   rep_done_p, rep_cancel_p, rep_d0_p, rep_d0_group_end_p, rep_d0_frame_p;
+  logic [7:0]   rep_cancel_tool_p;
+  logic [35:0]  rep_cancel_words_p;
+  logic [19:0]  rep_d0_list_p;
+
+  logic [3:0]   sched_grant_valid, sched_grant_owner, sched_grant_cond;
+  logic [11:0]  sched_grant_queue;
+  logic [19:0]  sched_grant_list;
+  logic [31:0]  sched_grant_dest;
+  logic [35:0]  sched_grant_words;
+  logic [19:0]  sched_pop;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid_p <= '0;
+      rep_done_p   <= '0;
+      rep_cancel_p <= '0;
+      rep_d0_p     <= '0;
+      grant_valid  <= '0;
+      pop          <= '0;
+    end else begin
+      head_valid_p <= head_valid;
+      rep_done_p   <= rep_done;
+      rep_cancel_p <= rep_cancel;
+      rep_d0_p     <= rep_d0;
+      grant_valid  <= sched_grant_valid;
+      pop          <= sched_pop;
+    end
+    head_tag_p         <= head_tag;
+    head_placeholder_p <= head_placeholder;
+    head_owner_p       <= head_owner;
+    head_words_p       <= head_words;
+    rep_cancel_tool_p  <= rep_cancel_tool;
+    rep_cancel_words_p <= rep_cancel_words;
+    rep_d0_list_p      <= rep_d0_list;
+    rep_d0_group_end_p <= rep_d0_group_end;
+    rep_d0_frame_p     <= rep_d0_frame;
+    grant_owner        <= sched_grant_owner;
+    grant_queue        <= sched_grant_queue;
+    grant_list         <= sched_grant_list;
+    grant_dest         <= sched_grant_dest;
+    grant_words        <= sched_grant_words;
+    grant_cond         <= sched_grant_cond;
+  end
+
+  // SOURCE BUSES
+  // Remote slices take each bus two registers after the source register, the diagonal takes
+  // it straight from the source register.
+  logic [3:0]   bus_valid_1, bus_valid_2;
+  logic [275:0] bus_word_1, bus_word_2;
+  logic [31:0]  bus_dest_1, bus_dest_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_valid_1 <= '0;
+      bus_valid_2 <= '0;
+    end else begin
+      bus_valid_1 <= bus_valid;
+      bus_valid_2 <= bus_valid_1;
+    end
+    bus_word_1 <= bus_word;
+    bus_word_2 <= bus_word_1;
+    bus_dest_1 <= bus_dest;
+    bus_dest_2 <= bus_dest_1;
+  end
+
+  // SLICE INPUTS
+  logic [7:0] con_done, con_done_p;
+  logic [3:0] tool_beat, tool_beat_p;
+
+  for (genvar j = 0; j < 4; j++) begin : g_sink
+    logic [3:0]   tap_valid;
+    logic [275:0] tap_word;
+    logic [31:0]  tap_dest;
+    logic [68:0]  oi_word, ti_word;
+
+    for (genvar b = 0; b < 4; b++) begin : g_tap
+      if (b == j) begin : g_diagonal
+        assign tap_valid[b]          = bus_valid[b];
+        assign tap_word[69*b +: 69]  = bus_word[69*b +: 69];
+        assign tap_dest[8*b +: 8]    = bus_dest[8*b +: 8];
+      end else begin : g_remote
+        assign tap_valid[b]          = bus_valid_2[b];
+        assign tap_word[69*b +: 69]  = bus_word_2[69*b +: 69];
+        assign tap_dest[8*b +: 8]    = bus_dest_2[8*b +: 8];
+      end
+    end
+
+    npb_xbar_sink #(.SLICE(j)) sink (
+      .clk        (clk),
+      .rst        (rst),
+      .bus_valid  (tap_valid),
+      .bus_word   (tap_word),
+      .bus_dest   (tap_dest),
+      .oi_valid   (oi_valid[j]),
+      .oi_word    (oi_word),
+      .ti_valid   (ti_valid[j]),
+      .ti_word    (ti_word),
+      .owner_done (con_done[j]),
+      .tool_done  (con_done[4+j]),
+      .tool_beat  (tool_beat[j])
+    );
+
+    assign oi_data[64*j +: 64] = oi_word[63:0];
+    assign oi_sop[j]           = oi_word[64];
+    assign oi_eop[j]           = oi_word[65];
+    assign oi_bytes[3*j +: 3]  = oi_word[68:66];
+    assign ti_data[64*j +: 64] = ti_word[63:0];
+    assign ti_sop[j]           = ti_word[64];
+    assign ti_eop[j]           = ti_word[65];
+    assign ti_bytes[3*j +: 3]  = ti_word[68:66];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      con_done_p  <= '0;
+      tool_beat_p <= '0;
+    end else begin
+      con_done_p  <= con_done;
+      tool_beat_p <= tool_beat;
+    end
+  end
+
+  // ALLOCATOR
+  npb_xbar_sched sched (
+    .clk               (clk),
+    .rst               (rst),
+    .head_valid        (head_valid_p),
+    .head_tag          (head_tag_p),
+    .head_placeholder  (head_placeholder_p),
+    .head_owner        (head_owner_p),
+    .head_words        (head_words_p),
+    .rep_done          (rep_done_p),
+    .rep_cancel        (rep_cancel_p),
+    .rep_cancel_tool   (rep_cancel_tool_p),
+    .rep_cancel_words  (rep_cancel_words_p),
+    .rep_d0            (rep_d0_p),
+    .rep_d0_list       (rep_d0_list_p),
+    .rep_d0_group_end  (rep_d0_group_end_p),
+    .rep_d0_frame      (rep_d0_frame_p),
+    .ol_head_valid     (list_valid_p),
+    .ol_head_words     (list_words_p),
+    .con_done          (con_done_p),
+    .tool_beat         (tool_beat_p),
+    .tx_free           (tx_free_p),
+    .grant_valid       (sched_grant_valid),
+    .grant_owner       (sched_grant_owner),
+    .grant_queue       (sched_grant_queue),
+    .grant_list        (sched_grant_list),
+    .grant_dest        (sched_grant_dest),
+    .grant_words       (sched_grant_words),
+    .grant_cond        (sched_grant_cond),
+    .pop               (sched_pop),
+    .stat_groups       (sched_stat_groups),
+    .stat_owner_frames (sched_stat_owner_frames)
+  );
 
 endmodule

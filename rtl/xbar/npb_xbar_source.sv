@@ -1,0 +1,254 @@
+// Crossbar source port: five queues, the grant queue and the source bus of one slice.
+module npb_xbar_source (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         ready,
+
+  // PARSER
+  input  logic         pq_valid,
+  input  logic [2:0]   pq_queue,
+  input  logic [63:0]  pq_data,
+  input  logic         pq_sop,
+  input  logic         pq_eop,
+  input  logic [2:0]   pq_bytes,
+  output logic [49:0]  pq_free,
+
+  // HEAD REPORTS
+  output logic [4:0]   head_valid,
+  output logic [4:0]   head_tag,
+  output logic [4:0]   head_placeholder,
+  output logic [9:0]   head_owner,      // queue q at [2q +: 2]
+  output logic [44:0]  head_words,      // queue q at [9q +: 9]
+
+  // GRANTS AND POPS
+  input  logic         grant_valid,
+  input  logic         grant_owner,     // owner release, otherwise a queue frame
+  input  logic [2:0]   grant_queue,
+  input  logic [4:0]   grant_list,
+  input  logic [7:0]   grant_dest,      // owner inputs 3:0, tool inputs 7:4, none for a mark
+  input  logic [8:0]   grant_words,
+  input  logic         grant_cond,      // decided while another transfer was outstanding
+  input  logic [4:0]   pop,
+
+  // TRANSFER REPORTS
+  output logic         rep_done,
+  output logic         rep_cancel,
+  output logic [1:0]   rep_cancel_tool,
+  output logic [8:0]   rep_cancel_words,
+  output logic         rep_d0,
+  output logic [4:0]   rep_d0_list,
+  output logic         rep_d0_group_end,
+  output logic         rep_d0_frame,
+
+  // OWNER OF THIS SLICE
+  input  logic [19:0]  ol_head_valid,   // registered copies
+  input  logic [179:0] ol_head_words,
+  output logic         ol_grant,
+  output logic [4:0]   ol_grant_list,
+  input  logic         oo_valid,
+  input  logic [63:0]  oo_data,
+  input  logic         oo_sop,
+  input  logic         oo_eop,
+  input  logic [2:0]   oo_bytes,
+
+  // SOURCE BUS
+  output logic         bus_valid,
+  output logic [68:0]  bus_word,
+  output logic [7:0]   bus_dest
+);
+
+  // QUEUES
+  logic [4:0]   q_head_valid, q_tag, q_start, q_beat_valid, q_beat_last;
+  logic [344:0] q_out;                  // queue q at [69q +: 69]
+
+  for (genvar q = 0; q < 5; q++) begin : g_queue
+    logic [9:0] q_free;
+
+    npb_xbar_queue queue (
+      .clk        (clk),
+      .rst        (rst),
+      .wr_valid   (ready && pq_valid && pq_queue == 3'(q)),
+      .wr_word    ({pq_bytes, pq_eop, pq_sop, pq_data}),
+      .free       (q_free),
+      .head_valid (q_head_valid[q]),
+      .tag        (q_tag[q]),
+      .out_word   (q_out[69*q +: 69]),
+      .start      (q_start[q]),
+      .pop        (pop[q]),
+      .beat_valid (q_beat_valid[q]),
+      .beat_last  (q_beat_last[q])
+    );
+
+    assign pq_free[10*q +: 10] = ready ? q_free : 10'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 5; q++) begin
+      head_valid[q]         <= ready && q_head_valid[q];
+      head_tag[q]           <= q_tag[q];
+      head_placeholder[q]   <= q_out[69*q + npb_pkg::D0_KIND_LO +: 2] == npb_pkg::KIND_PLACEHOLDER;
+      head_owner[2*q +: 2]  <= q_out[69*q + npb_pkg::D0_OWNER_LO +: 2];
+      head_words[9*q +: 9]  <= npb_pkg::frame_words(q_out[69*q + npb_pkg::D0_LENGTH_LO +: 11]);
+    end
+  end
+
+  // GRANT QUEUE
+  // At most two transfers are outstanding per bus, so two entries always suffice.
+  localparam int GW = 27;
+  logic [GW-1:0] fifo0, fifo1, entry, incoming;
+  logic [1:0]    fifo_count;
+  logic          take;
+
+  assign entry    = fifo0;
+  assign incoming = {grant_owner, grant_queue, grant_list, grant_dest, grant_words, grant_cond};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_count + {1'b0, grant_valid} - {1'b0, take};
+      if (take) fifo0 <= fifo1;
+      if (grant_valid) begin
+        if (fifo_count == 2'd0 || (fifo_count == 2'd1 && take)) fifo0 <= incoming;
+        else                                                    fifo1 <= incoming;
+      end
+    end
+  end
+
+  logic       e_owner, e_cond;
+  logic [2:0] e_queue;
+  logic [4:0] e_list;
+  logic [7:0] e_dest;
+  logic [8:0] e_words;
+  assign {e_owner, e_queue, e_list, e_dest, e_words, e_cond} = entry;
+
+  // TRANSFER CONTROL
+  localparam logic [1:0] ACT_IDLE = 2'd0, ACT_QUEUE = 2'd1, ACT_OWNER = 2'd2;
+
+  logic [1:0]  act;
+  logic [2:0]  act_queue;
+  logic [4:0]  act_list;
+  logic [7:0]  act_dest;
+  logic        prev_group_end;   // the previous transfer ended a group
+  logic [4:0]  prev_list;
+  logic        owner_ok;
+
+  // Owner stream input register
+  logic        oo_valid_r, oo_sop_r, oo_eop_r;
+  logic [68:0] oo_word_r;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oo_valid_r <= 1'b0;
+      oo_sop_r   <= 1'b0;
+      oo_eop_r   <= 1'b0;
+    end else begin
+      oo_valid_r <= oo_valid;
+      oo_sop_r   <= oo_valid && oo_sop;
+      oo_eop_r   <= oo_valid && oo_eop;
+    end
+    oo_word_r <= {oo_bytes, oo_eop, oo_sop, oo_data};
+  end
+
+  assign take = act == ACT_IDLE && fifo_count != 2'd0;
+
+  // A grant decided behind an owner transfer of the same list is void when that transfer
+  // ended the group, and every owner grant must still match the list head it was sized for.
+  assign owner_ok = ol_head_valid[e_list] && ol_head_words[9*e_list +: 9] == e_words
+                    && !(e_cond && prev_group_end && prev_list == e_list);
+
+  always_comb begin
+    q_start = '0;
+    if (take && !e_owner) q_start[e_queue] = 1'b1;
+  end
+
+  logic owner_beat;
+  assign owner_beat = act == ACT_OWNER && oo_valid_r;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      act            <= ACT_IDLE;
+      prev_group_end <= 1'b0;
+      ol_grant       <= 1'b0;
+      rep_done       <= 1'b0;
+      rep_cancel     <= 1'b0;
+      rep_d0         <= 1'b0;
+    end else begin
+      ol_grant   <= 1'b0;
+      rep_done   <= 1'b0;
+      rep_cancel <= 1'b0;
+      rep_d0     <= 1'b0;
+
+      if (take) begin
+        act_queue      <= e_queue;
+        act_list       <= e_list;
+        act_dest       <= e_dest;
+        prev_group_end <= 1'b0;
+        if (!e_owner) begin
+          if (q_beat_last[e_queue]) rep_done <= 1'b1;
+          else                      act <= ACT_QUEUE;
+        end else if (owner_ok) begin
+          ol_grant <= 1'b1;
+          act      <= ACT_OWNER;
+        end else begin
+          rep_cancel <= 1'b1;
+          rep_done   <= 1'b1;
+        end
+      end
+
+      if (act == ACT_QUEUE && q_beat_last[act_queue]) begin
+        act      <= ACT_IDLE;
+        rep_done <= 1'b1;
+      end
+
+      if (owner_beat && oo_sop_r) begin
+        rep_d0         <= 1'b1;
+        prev_group_end <= oo_word_r[npb_pkg::D0_GROUP_END];
+        prev_list      <= act_list;
+      end
+      if (owner_beat && oo_eop_r) begin
+        act      <= ACT_IDLE;
+        rep_done <= 1'b1;
+      end
+    end
+
+    ol_grant_list    <= e_list;
+    rep_cancel_tool  <= e_list >= 5'd15 ? 2'd3 : e_list >= 5'd10 ? 2'd2 : e_list >= 5'd5 ? 2'd1 : 2'd0;
+    rep_cancel_words <= e_words;
+    rep_d0_list      <= act_list;
+    rep_d0_group_end <= oo_word_r[npb_pkg::D0_GROUP_END];
+    rep_d0_frame     <= oo_word_r[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO] != npb_pkg::KIND_GROUP_MARK;
+  end
+
+  // BUS OUTPUT
+  logic [68:0] word_mux;
+
+  always_comb begin
+    word_mux = owner_beat ? oo_word_r : '0;
+    for (int q = 0; q < 5; q++)
+      if (q_beat_valid[q]) word_mux = word_mux | q_out[69*q +: 69];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) bus_valid <= 1'b0;
+    else     bus_valid <= owner_beat || |q_beat_valid;
+    bus_word <= word_mux;
+    bus_dest <= take ? e_dest : act_dest;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(grant_valid && fifo_count == 2'd2 && !take))
+        else $error("xbar source: grant queue overflow");
+      assert (!(take && !e_owner && !q_head_valid[e_queue]))
+        else $error("xbar source: queue %0d granted without a head", e_queue);
+      assert ((pop & ~q_head_valid) == '0)
+        else $error("xbar source: pop without a head");
+      assert (!(oo_valid_r && act != ACT_OWNER))
+        else $error("xbar source: owner stream without a grant");
+    end
+  end
+`endif
+
+endmodule
