@@ -56,23 +56,505 @@ module npb_parser #(
   output logic              parser_idle
 );
 
-  assign rx_ready      = 1'b0;
-  assign pq_valid      = 1'b0;
-  assign pq_queue      = '0;
-  assign pq_data       = '0;
-  assign pq_sop        = 1'b0;
-  assign pq_eop        = 1'b0;
-  assign pq_bytes      = '0;
-  assign rsv_request   = '0;
-  assign parser_parked = commit_request;
-  assign stat_event    = '0;
-  assign parser_idle   = 1'b1;
+  localparam logic [351:0] RESET_KEY = {
+    128'h6d5a56da_255b0ec2_4167253d_43a38fb0, 128'hd0ca2bcb_ae7b30b4_77cb2da3_8030f20c,
+    96'h6a42b73b_beac01fa_6d5a56da};
+  localparam logic [511:0] RESET_MAP = {64{8'hE4}};
+  localparam int SETTLE_CYCLES = 4;
+
+  // INPUT REGISTERS
+  logic [3:0]       credit_valid;
+  logic [3:0][5:0]  credit_cells;
+  logic [3:0]       credit_context;
+  logic [3:0]       answer_valid;
+  logic [3:0]       answer_granted;
+  logic [4:0][9:0]  queue_free;
+  logic [10:0]      tiny_threshold;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      credit_valid[k] <= !rst && cr_valid[k] && cr_source[k] == 2'(TAP_ID);
+      answer_valid[k] <= !rst && rsv_answer_valid[k] && rsv_answer_source[k] == 2'(TAP_ID);
+    end
+    credit_cells   <= cr_cells;
+    credit_context <= cr_context;
+    answer_granted <= rsv_answer_granted;
+    queue_free     <= pq_free;
+    tiny_threshold <= cfg_tiny_threshold;
+  end
+
+  // ACTIVE KEY AND MAP
+  logic [351:0] active_key;
+  logic [511:0] active_map;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active_key <= RESET_KEY;
+      active_map <= RESET_MAP;
+    end else if (cfg_commit) begin
+      active_key <= cfg_key;
+      active_map <= cfg_map;
+    end
+  end
+
+  // FRAME STORE
+  // A ring of 512 words. Ingest writes at store_write, the forwarder reads the frame it
+  // sends and frees it at the end, and two frames of 2,000 bytes fit at once.
+  logic [63:0] store_memory [512];
+  logic [9:0]  store_write;
+  logic [9:0]  store_base;                   // first word still owned by the forwarder
+  logic [9:0]  store_used;
+  logic [8:0]  store_read_address;
+  logic [63:0] store_read_data;
+  logic        store_accept;
+
+  assign store_used = store_write - store_base;
+
+  always_ff @(posedge clk) begin
+    if (store_accept) store_memory[store_write[8:0]] <= rx_data;
+    store_read_data <= store_memory[store_read_address];
+  end
+
+  // PARSE ENGINE
+  typedef enum logic [2:0] {E_IDLE, E_INGEST, E_PARSE, E_HASH, E_MAP, E_HANDOFF} engine_t;
+  engine_t engine;
+
+  logic        handoff_valid;
+  logic        handoff_take;                 // forwarder releases the handoff slot
+  logic [9:0]  frame_start;
+  logic [8:0]  frame_words;
+  logic [2:0]  frame_last_bytes;
+
+  assign rx_ready     = engine == E_INGEST && store_used != 10'd512;
+  assign store_accept = rx_valid && rx_ready;
+
+  logic          header_valid;
+  logic [10:0]   header_length;
+  logic [1:0]    header_vlans;
+  logic          header_ipv4;
+  logic          header_ipv6;
+  logic          header_non_ip;
+  logic          header_limit;
+  logic          header_fragment;
+  logic          header_first;
+  logic          header_more;
+  logic [12:0]   header_offset;
+  logic [15:0]   header_payload;
+  logic [5:0]    header_distance;
+  logic          header_tiny;
+  logic [295:0]  header_flow_tuple;
+  logic [295:0]  header_frag_tuple;
+  logic [4:0]    header_steps;
+
+  npb_parser_header header (
+    .clk            (clk),
+    .rst            (rst),
+    .word_valid     (store_accept),
+    .word_data      (rx_data),
+    .word_sop       (rx_sop && engine == E_INGEST && frame_words == 9'd0),
+    .word_eop       (rx_eop),
+    .word_bytes     (rx_bytes),
+    .tiny_threshold (tiny_threshold),
+    .result_valid   (header_valid),
+    .length         (header_length),
+    .vlan_count     (header_vlans),
+    .is_ipv4        (header_ipv4),
+    .is_ipv6        (header_ipv6),
+    .non_ip         (header_non_ip),
+    .chain_limit    (header_limit),
+    .fragment       (header_fragment),
+    .first          (header_first),
+    .more           (header_more),
+    .offset         (header_offset),
+    .payload_length (header_payload),
+    .frag_distance  (header_distance),
+    .tiny_hint      (header_tiny),
+    .flow_tuple     (header_flow_tuple),
+    .frag_tuple     (header_frag_tuple),
+    .hash_steps     (header_steps)
+  );
+
+  // HASHES
+  logic        flow_done;
+  logic [31:0] flow_hash;
+  logic [31:0] frag_hash;
+  logic        flow_busy;
+  logic        frag_busy;
+  logic        frag_done;
+
+  npb_parser_toeplitz #(.FIXED(1'b0)) flow_hasher (
+    .clk    (clk),
+    .rst    (rst),
+    .start  (header_valid),
+    .tuple  (header_flow_tuple),
+    .steps  (header_steps),
+    .key    (active_key),
+    .busy   (flow_busy),
+    .done   (flow_done),
+    .hash   (flow_hash)
+  );
+
+  npb_parser_toeplitz #(.FIXED(1'b1), .FIXED_KEY(RESET_KEY)) frag_hasher (
+    .clk    (clk),
+    .rst    (rst),
+    .start  (header_valid),
+    .tuple  (header_frag_tuple),
+    .steps  (header_steps),
+    .key    (352'd0),
+    .busy   (frag_busy),
+    .done   (frag_done),
+    .hash   (frag_hash)
+  );
+
+  logic [7:0] map_index;
+  logic [1:0] mapped_tool;
+
+  always_ff @(posedge clk) begin
+    if (engine == E_MAP) mapped_tool <= active_map[{map_index, 1'b0} +: 2];
+  end
+
+  // ENGINE SEQUENCE
+  logic [63:0] handoff_d0;
+  logic [63:0] handoff_d1;
+  logic        handoff_fragment;
+  logic        handoff_first;
+  logic [1:0]  handoff_owner;
+  logic [29:0] handoff_fingerprint;
+  logic [1:0]  handoff_tool;
+  logic [6:0]  handoff_cells;
+  logic [9:0]  handoff_start;
+  logic [8:0]  handoff_words;
+  logic [2:0]  handoff_bytes;
+  logic        event_frames_in;
+  logic        event_chain_limit;
+  logic        event_non_ip;
+
+  always_ff @(posedge clk) begin
+    event_frames_in   <= 1'b0;
+    event_chain_limit <= 1'b0;
+    event_non_ip      <= 1'b0;
+    if (rst) begin
+      engine        <= E_IDLE;
+      store_write   <= '0;
+      frame_words   <= '0;
+      handoff_valid <= 1'b0;
+    end else begin
+      if (handoff_take) handoff_valid <= 1'b0;
+      case (engine)
+        E_IDLE: begin
+          frame_words <= '0;
+          frame_start <= store_write;
+          if (!commit_request && credits_ready && rx_valid) engine <= E_INGEST;
+        end
+        E_INGEST: begin
+          if (store_accept) begin
+            store_write <= store_write + 10'd1;
+            frame_words <= frame_words + 9'd1;
+            if (rx_eop) begin
+              frame_last_bytes <= rx_bytes;
+              event_frames_in  <= 1'b1;
+              engine           <= E_PARSE;
+            end
+          end
+        end
+        E_PARSE: begin
+          if (header_valid) begin
+            event_chain_limit <= header_limit;
+            event_non_ip      <= header_non_ip;
+            engine            <= E_HASH;
+          end
+        end
+        E_HASH: begin
+          if (flow_done) begin
+            map_index <= flow_hash[7:0];
+            engine    <= E_MAP;
+          end
+        end
+        E_MAP: engine <= E_HANDOFF;
+        E_HANDOFF: begin
+          if (!handoff_valid) begin
+            handoff_valid       <= 1'b1;
+            handoff_fragment    <= header_fragment;
+            handoff_first       <= header_fragment && header_first;
+            handoff_owner       <= frag_hash[1:0];
+            handoff_fingerprint <= frag_hash[31:2];
+            handoff_tool        <= (header_fragment && !header_first) ? 2'd0 : mapped_tool;
+            handoff_cells       <= npb_pkg::frame_cells(header_length);
+            handoff_start       <= frame_start;
+            handoff_words       <= frame_words;
+            handoff_bytes       <= frame_last_bytes;
+            handoff_d0          <= '0;
+            handoff_d1          <= '0;
+            handoff_d0[npb_pkg::D0_SRC_HI:npb_pkg::D0_SRC_LO]       <= 2'(TAP_ID);
+            handoff_d0[npb_pkg::D0_LENGTH_HI:npb_pkg::D0_LENGTH_LO] <= header_length;
+            if (header_fragment) begin
+              handoff_d0[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO]   <= npb_pkg::KIND_FRAGMENT;
+              handoff_d0[npb_pkg::D0_OWNER_HI:npb_pkg::D0_OWNER_LO] <= frag_hash[1:0];
+              handoff_d0[npb_pkg::D0_TINY_HINT]                     <= header_tiny;
+              handoff_d0[npb_pkg::D0_FRAG_DIST_HI:npb_pkg::D0_FRAG_DIST_LO] <= header_distance;
+              handoff_d0[npb_pkg::D0_HASH_HI:npb_pkg::D0_HASH_LO]   <= header_first ? flow_hash : 32'd0;
+              handoff_d1[npb_pkg::D1_VLAN_HI:npb_pkg::D1_VLAN_LO]   <= header_vlans;
+              handoff_d1[npb_pkg::D1_IPV6]                          <= header_ipv6;
+              handoff_d1[npb_pkg::D1_MORE]                          <= header_more;
+              handoff_d1[npb_pkg::D1_OFFSET_HI:npb_pkg::D1_OFFSET_LO]   <= header_offset;
+              handoff_d1[npb_pkg::D1_PAYLOAD_HI:npb_pkg::D1_PAYLOAD_LO] <= header_payload;
+              handoff_d1[npb_pkg::D1_FP_HI:npb_pkg::D1_FP_LO]       <= frag_hash[31:2];
+            end else begin
+              handoff_d0[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO]   <= npb_pkg::KIND_FRAME;
+              handoff_d0[npb_pkg::D0_HASH_HI:npb_pkg::D0_HASH_LO]   <= flow_hash;
+            end
+            engine <= E_IDLE;
+          end
+        end
+        default: engine <= E_IDLE;
+      endcase
+    end
+  end
+
+  assign parser_parked = commit_request && (engine == E_IDLE || engine == E_HANDOFF);
+
+  // DATAGRAM TABLE
+  logic        table_add;
+  logic        outstanding_full;
+  logic        search_start;
+  logic        search_done;
+  logic        search_hit;
+  logic [1:0]  search_tool;
+
+  npb_parser_table #(.TAP_ID(TAP_ID)) datagram_table (
+    .clk                (clk),
+    .rst                (rst),
+    .cn_valid           (cn_valid),
+    .cn_open            (cn_open),
+    .cn_context         (cn_context),
+    .cn_tap             (cn_tap),
+    .cn_tool            (cn_tool),
+    .cn_fingerprint     (cn_fingerprint),
+    .add_valid          (table_add),
+    .add_owner          (handoff_owner),
+    .add_fingerprint    (handoff_fingerprint),
+    .add_tool           (handoff_tool),
+    .outstanding_full   (outstanding_full),
+    .search_start       (search_start),
+    .search_owner       (handoff_owner),
+    .search_fingerprint (handoff_fingerprint),
+    .search_done        (search_done),
+    .search_hit         (search_hit),
+    .search_tool        (search_tool)
+  );
+
+  // CREDIT POOLS
+  logic [3:0][7:0] pool_cells;
+  logic [3:0][3:0] pool_contexts;
+  logic [3:0]      pool_debit;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 4; k++) begin
+        pool_cells[k]    <= 8'(npb_pkg::POOL_CELLS);
+        pool_contexts[k] <= 4'(npb_pkg::POOL_CONTEXTS);
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        pool_cells[k] <= pool_cells[k]
+                         + (credit_valid[k] ? {2'd0, credit_cells[k]} : 8'd0)
+                         - (pool_debit[k] ? {1'b0, handoff_cells} : 8'd0);
+        pool_contexts[k] <= pool_contexts[k]
+                            + {3'd0, credit_valid[k] && credit_context[k]}
+                            - {3'd0, pool_debit[k]};
+      end
+    end
+  end
+
+  // FORWARDER
+  typedef enum logic [2:0] {
+    F_IDLE, F_SEARCH, F_ADMIT, F_RESERVE, F_RESERVE_SPACE, F_SEND, F_RELEASE
+  } forward_t;
+  forward_t forward;
+
+  logic        covered;                      // tool known for a placeholder
+  logic [1:0]  send_tool;
+  logic        uses_reserve;
+  logic        with_placeholder;
+  logic        context_short;
+  logic [2:0]  settle;
+  logic [8:0]  beat;
+  logic [8:0]  beat_total;
+  logic [1:0]  header_beats;
+  logic [2:0]  send_queue;
+  logic        fits;
+  logic        redirect_room;
+  logic        release_room;
+  logic        placeholder_room;
+  logic [1:0]  owner;
+  logic [3:0]  request;
+  logic [15:0] events;
+
+  assign owner            = handoff_owner;
+  assign fits             = pool_cells[owner] >= {1'b0, handoff_cells} && pool_contexts[owner] != 4'd0;
+  assign redirect_room    = queue_free[npb_pkg::QUEUE_REDIRECT] >= {1'b0, handoff_words} + 10'd2;
+  assign release_room     = queue_free[send_tool] >= {1'b0, handoff_words} + 10'd1;
+  assign placeholder_room = queue_free[send_tool] != 10'd0;
+
+  assign search_start = forward == F_IDLE && handoff_valid && settle == '0 &&
+                        handoff_fragment && !handoff_first;
+  assign handoff_take = forward == F_RELEASE;
+
+  // Data beat i is read one cycle before it is written.
+  assign store_read_address = 9'(handoff_start + {1'b0, beat} + 10'd1 - {8'd0, header_beats});
+
+  always_ff @(posedge clk) begin
+    events      <= '0;
+    request     <= '0;
+    pool_debit  <= '0;
+    table_add   <= 1'b0;
+    pq_valid    <= 1'b0;
+    pq_sop      <= 1'b0;
+    pq_eop      <= 1'b0;
+    pq_bytes    <= '0;
+    if (rst) begin
+      forward    <= F_IDLE;
+      store_base <= '0;
+      settle     <= '0;
+    end else begin
+      if (settle != '0) settle <= settle - 3'd1;
+      case (forward)
+        F_IDLE: begin
+          covered      <= handoff_first;
+          send_tool    <= handoff_tool;
+          uses_reserve <= 1'b0;
+          beat         <= '0;
+          if (handoff_valid && settle == '0) begin
+            if (handoff_fragment && !handoff_first) forward <= F_SEARCH;
+            else                                    forward <= F_ADMIT;
+          end
+        end
+
+        F_SEARCH: begin
+          if (search_done) begin
+            covered   <= search_hit;
+            send_tool <= search_hit ? search_tool : 2'd0;
+            events[12] <= search_hit;
+            forward   <= F_ADMIT;
+          end
+        end
+
+        F_ADMIT: begin
+          context_short <= pool_contexts[owner] == 4'd0;
+          if (!handoff_fragment) begin
+            with_placeholder <= 1'b0;
+            header_beats     <= 2'd1;
+            beat_total       <= handoff_words + 9'd1;
+            send_queue       <= {1'b0, send_tool};
+            if (release_room) begin
+              events[1] <= 1'b1;
+              forward   <= F_SEND;
+            end else begin
+              events[4] <= 1'b1;
+              forward   <= F_RELEASE;
+            end
+          end else if (handoff_first && outstanding_full) begin
+            forward <= F_ADMIT;
+          end else if (fits) begin
+            if (redirect_room) begin
+              pool_debit[owner] <= 1'b1;
+              with_placeholder  <= covered && placeholder_room;
+              header_beats      <= (covered && placeholder_room) ? 2'd3 : 2'd2;
+              beat_total        <= handoff_words + ((covered && placeholder_room) ? 9'd3 : 9'd2);
+              send_queue        <= npb_pkg::QUEUE_REDIRECT;
+              table_add         <= handoff_first;
+              events[2]         <= 1'b1;
+              events[3]         <= covered && placeholder_room;
+              forward           <= F_SEND;
+            end
+          end else if (handoff_first) begin
+            request[owner] <= 1'b1;
+            forward        <= F_RESERVE;
+          end else begin
+            events[5 + 32'(owner)] <= 1'b1;
+            events[13]             <= pool_contexts[owner] == 4'd0;
+            forward                <= F_RELEASE;
+          end
+        end
+
+        F_RESERVE: begin
+          if (answer_valid[owner]) begin
+            if (answer_granted[owner]) begin
+              uses_reserve <= 1'b1;
+              events[9]    <= 1'b1;
+              forward      <= F_RESERVE_SPACE;
+            end else begin
+              events[5 + 32'(owner)] <= 1'b1;
+              events[13]             <= context_short;
+              forward                <= F_RELEASE;
+            end
+          end
+        end
+
+        F_RESERVE_SPACE: begin
+          if (redirect_room) begin
+            with_placeholder <= placeholder_room;
+            header_beats     <= placeholder_room ? 2'd3 : 2'd2;
+            beat_total       <= handoff_words + (placeholder_room ? 9'd3 : 9'd2);
+            send_queue       <= npb_pkg::QUEUE_REDIRECT;
+            table_add        <= 1'b1;
+            events[2]        <= 1'b1;
+            events[3]        <= placeholder_room;
+            forward          <= F_SEND;
+          end
+        end
+
+        F_SEND: begin
+          pq_valid <= 1'b1;
+          pq_queue <= send_queue;
+          beat     <= beat + 9'd1;
+          if (with_placeholder && beat == 9'd0) begin
+            pq_queue <= {1'b0, send_tool};
+            pq_data  <= npb_pkg::marker_beat(npb_pkg::KIND_PLACEHOLDER, 2'(TAP_ID), send_tool,
+                                             owner, 1'b0);
+            pq_sop   <= 1'b1;
+            pq_eop   <= 1'b1;
+          end else if (beat == {7'd0, header_beats} - 9'd1 - {8'd0, handoff_fragment}) begin
+            pq_data  <= handoff_d0;
+            pq_data[npb_pkg::D0_TOOL_HI:npb_pkg::D0_TOOL_LO] <= send_tool;
+            pq_data[npb_pkg::D0_TOOL_VALID]   <= with_placeholder;
+            pq_data[npb_pkg::D0_USES_RESERVE] <= uses_reserve;
+            pq_sop   <= 1'b1;
+          end else if (handoff_fragment && beat == {7'd0, header_beats} - 9'd1) begin
+            pq_data  <= handoff_d1;
+          end else begin
+            pq_data  <= store_read_data;
+          end
+          if (beat == beat_total - 9'd1) begin
+            pq_eop   <= 1'b1;
+            pq_bytes <= handoff_bytes;
+            forward  <= F_RELEASE;
+          end
+        end
+
+        F_RELEASE: begin
+          store_base <= handoff_start + {1'b0, handoff_words};
+          settle     <= 3'(SETTLE_CYCLES);
+          forward    <= F_IDLE;
+        end
+
+        default: forward <= F_IDLE;
+      endcase
+    end
+  end
+
+  assign rsv_request = request;
+
+  always_ff @(posedge clk) begin
+    stat_event     <= events;
+    stat_event[0]  <= event_frames_in;
+    stat_event[10] <= event_chain_limit;
+    stat_event[11] <= event_non_ip;
+  end
+
+  assign parser_idle = engine == E_IDLE && !handoff_valid && forward == F_IDLE;
 
   logic unused;
-  assign unused = ^{2'(TAP_ID), clk, rst, rx_valid, rx_data, rx_sop, rx_eop, rx_bytes, pq_free, cr_valid,
-                    cr_source, cr_cells, cr_context, rsv_answer_valid, rsv_answer_source,
-                    rsv_answer_granted, cn_valid, cn_open, cn_context, cn_tap, cn_tool,
-                    cn_fingerprint, cfg_key, cfg_map, cfg_tiny_threshold, cfg_commit,
-                    credits_ready};
+  assign unused = ^{flow_busy, frag_busy, frag_done, header_ipv4, store_used[9]};
 
 endmodule

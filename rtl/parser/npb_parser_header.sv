@@ -1,0 +1,502 @@
+// Streaming header parse of one frame: VLAN tags, IPv4, the IPv6 extension walk and hash tuples.
+module npb_parser_header (
+  input  logic          clk,
+  input  logic          rst,
+
+  // FRAME WORDS
+  input  logic          word_valid,
+  input  logic [63:0]   word_data,
+  input  logic          word_sop,
+  input  logic          word_eop,
+  input  logic [2:0]    word_bytes,
+  input  logic [10:0]   tiny_threshold,
+
+  // RESULT, HELD UNTIL THE NEXT FRAME STARTS
+  output logic          result_valid,     // one cycle
+  output logic [10:0]   length,           // bytes, FCS included
+  output logic [1:0]    vlan_count,
+  output logic          is_ipv4,
+  output logic          is_ipv6,
+  output logic          non_ip,
+  output logic          chain_limit,
+  output logic          fragment,
+  output logic          first,
+  output logic          more,
+  output logic [12:0]   offset,
+  output logic [15:0]   payload_length,
+  output logic [5:0]    frag_distance,
+  output logic          tiny_hint,
+  output logic [295:0]  flow_tuple,
+  output logic [295:0]  frag_tuple,
+  output logic [4:0]    hash_steps
+);
+
+  localparam logic [15:0] ETH_IPV4 = 16'h0800;
+  localparam logic [15:0] ETH_IPV6 = 16'h86DD;
+
+  function automatic logic is_tpid(input logic [15:0] value);
+    return value == 16'h8100 || value == 16'h88A8;
+  endfunction
+
+  function automatic logic is_extension(input logic [7:0] value);
+    return value == 8'd0 || value == 8'd43 || value == 8'd44 || value == 8'd60 ||
+           value == 8'd51 || value == 8'd135 || value == 8'd139 || value == 8'd140;
+  endfunction
+
+  function automatic logic has_ports(input logic [7:0] value);
+    return value == 8'd6 || value == 8'd17 || value == 8'd132;
+  endfunction
+
+  // Smallest transport header of a first fragment that is not tiny.
+  function automatic logic [4:0] transport_need(input logic [7:0] value);
+    case (value)
+      8'd6:    return 5'd20;
+      8'd17:   return 5'd8;
+      8'd132:  return 5'd12;
+      8'd1:    return 5'd8;
+      8'd58:   return 5'd8;
+      default: return 5'd0;
+    endcase
+  endfunction
+
+  // Frame byte k of a word is in lane k % 8, so network order needs a byte swap.
+  function automatic logic [63:0] network64(input logic [63:0] lanes);
+    logic [63:0] value;
+    for (int i = 0; i < 8; i++) value[63 - 8 * i -: 8] = lanes[8 * i +: 8];
+    return value;
+  endfunction
+
+  function automatic logic [31:0] network32(input logic [31:0] lanes);
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++) value[31 - 8 * i -: 8] = lanes[8 * i +: 8];
+    return value;
+  endfunction
+
+  // SEQUENCE
+  typedef enum logic [3:0] {
+    P_IDLE, P_STREAM, P_FLUSH1, P_FLUSH2, P_SETTLE, P_SIZE, P_CLASSIFY, P_ORDER, P_TUPLE
+  } phase_t;
+  phase_t phase;
+
+  logic        event_valid;                  // a real or flush word
+  logic [63:0] event_data;
+  logic [7:0]  word_index;                   // index of the event's frame word
+  logic [63:0] last_word;
+  logic [7:0]  eop_index;
+  logic [2:0]  eop_bytes;
+
+  assign event_valid = (word_valid && (word_sop || phase == P_STREAM)) ||
+                       phase == P_FLUSH1 || phase == P_FLUSH2;
+  assign event_data  = word_valid ? word_data : 64'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= P_IDLE;
+    end else begin
+      case (phase)
+        P_IDLE:     if (word_valid && word_sop && word_eop) phase <= P_FLUSH1;
+                    else if (word_valid && word_sop)   phase <= P_STREAM;
+        P_STREAM:   if (word_valid && word_eop) phase <= P_FLUSH1;
+        P_FLUSH1:   phase <= P_FLUSH2;
+        P_FLUSH2:   phase <= P_SETTLE;
+        P_SETTLE:   phase <= P_SIZE;
+        P_SIZE:     phase <= P_CLASSIFY;
+        P_CLASSIFY: phase <= P_ORDER;
+        P_ORDER:    phase <= P_TUPLE;
+        default:    phase <= P_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_valid <= phase == P_TUPLE;
+    if (event_valid) begin
+      word_index <= (word_valid && word_sop) ? 8'd1 : word_index + 8'd1;
+      last_word  <= event_data;
+    end
+    if (word_valid && word_eop) begin
+      eop_index <= (word_sop) ? 8'd0 : word_index;
+      eop_bytes <= word_bytes;
+    end
+  end
+
+  // ETHERNET HEADER
+  logic [7:0]  index_now;
+  logic [47:0] mac_destination;
+  logic [47:0] mac_source;
+  logic [15:0] type_outer;
+  logic [15:0] type_middle;
+  logic [15:0] type_inner;
+  logic        tag_outer;
+  logic        tag_inner;
+
+  logic [63:0] event_network;
+  logic [1:0]  vlan_count_now;
+
+  assign index_now      = (word_valid && word_sop) ? 8'd0 : word_index;
+  assign event_network  = network64(event_data);
+  assign vlan_count_now = tag_outer ? (tag_inner ? 2'd2 : 2'd1) : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (event_valid) begin
+      if (index_now == 8'd0) begin
+        mac_destination   <= event_network[63:16];
+        mac_source[47:32] <= event_network[15:0];
+        tag_outer         <= 1'b0;
+        tag_inner         <= 1'b0;
+      end
+      if (index_now == 8'd1) begin
+        mac_source[31:0] <= network32(event_data[31:0]);
+        type_outer       <= {event_data[39:32], event_data[47:40]};
+        tag_outer        <= is_tpid({event_data[39:32], event_data[47:40]});
+      end
+      if (index_now == 8'd2) begin
+        type_middle <= {event_data[7:0], event_data[15:8]};
+        type_inner  <= {event_data[39:32], event_data[47:40]};
+        tag_inner   <= tag_outer && is_tpid({event_data[7:0], event_data[15:8]});
+      end
+    end
+  end
+
+  // REALIGNED WORDS
+  // Word r holds the bytes from the IP header start + 8r. The IP header starts at byte
+  // 14, 18 or 22, so a realigned word takes lanes 6 and 7 (or 2 to 7) of one frame word
+  // and the rest from the next one.
+  logic        align_valid;
+  logic [63:0] align_word;
+  logic [7:0]  align_index;
+  logic        emit;
+  logic [7:0]  emit_index;
+
+  always_comb begin
+    emit       = 1'b0;
+    emit_index = '0;
+    if (!tag_outer && index_now >= 8'd2) begin
+      emit       = 1'b1;
+      emit_index = index_now - 8'd2;
+    end else if (tag_outer && index_now >= 8'd3) begin
+      emit       = 1'b1;
+      emit_index = index_now - 8'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    align_valid <= event_valid && emit && !(word_valid && word_sop);
+    align_index <= emit_index;
+    if (tag_outer && !tag_inner) align_word <= {event_data[15:0], last_word[63:16]};
+    else                         align_word <= {event_data[47:0], last_word[63:48]};
+  end
+
+  // IPV4 FIELDS
+  logic [3:0]  v4_version;
+  logic [3:0]  v4_ihl;
+  logic [15:0] v4_total;
+  logic [15:0] v4_ident;
+  logic [15:0] v4_flags;
+  logic [7:0]  v4_proto;
+  logic [31:0] v4_source;
+  logic [31:0] v4_destination;
+  logic [31:0] v4_ports;
+
+  always_ff @(posedge clk) begin
+    if (align_valid) begin
+      if (align_index == 8'd0) begin
+        v4_version <= align_word[7:4];
+        v4_ihl     <= align_word[3:0];
+        v4_total   <= {align_word[23:16], align_word[31:24]};
+        v4_ident   <= {align_word[39:32], align_word[47:40]};
+        v4_flags   <= {align_word[55:48], align_word[63:56]};
+        v4_ports   <= '0;
+      end
+      if (align_index == 8'd1) begin
+        v4_proto  <= align_word[15:8];
+        v4_source <= network32(align_word[63:32]);
+      end
+      if (align_index == 8'd2) v4_destination <= network32(align_word[31:0]);
+      if (align_index != 8'd0 && align_index == {5'd0, v4_ihl[3:1]})
+        v4_ports <= v4_ihl[0] ? network32(align_word[63:32]) : network32(align_word[31:0]);
+    end
+  end
+
+  // IPV6 FIXED HEADER
+  logic [3:0]   v6_version;
+  logic [15:0]  v6_payload;
+  logic [127:0] v6_source;
+  logic [127:0] v6_destination;
+
+  always_ff @(posedge clk) begin
+    if (align_valid) begin
+      if (align_index == 8'd0) begin
+        v6_version <= align_word[7:4];
+        v6_payload <= {align_word[39:32], align_word[47:40]};
+      end
+      if (align_index == 8'd1) v6_source[127:64]      <= network64(align_word);
+      if (align_index == 8'd2) v6_source[63:0]        <= network64(align_word);
+      if (align_index == 8'd3) v6_destination[127:64] <= network64(align_word);
+      if (align_index == 8'd4) v6_destination[63:0]   <= network64(align_word);
+    end
+  end
+
+  // IPV6 EXTENSION WALK
+  // Positions are in 4-byte units from the IPv6 header (an Authentication header may end
+  // on a 4-byte boundary). A header is read when the word after its first word arrives,
+  // so its first eight bytes are in the two-word window. The frame end is not known yet,
+  // so every header's end is kept and compared with the frame size at the end.
+  logic [63:0] previous_word;
+  logic        walk_active;
+  logic        walk_upper;                   // stopped at the upper-layer header
+  logic        walk_bound;                   // seventh header or past byte 256
+  logic [6:0]  walk_position;
+  logic [7:0]  walk_next;
+  logic        walk_next_extension;
+  logic [2:0]  walk_count;
+  logic [6:0]  walk_limit;                   // last 4-byte unit inside the first 256 bytes
+  logic [5:0][6:0] header_end;
+  logic [5:0][7:0] header_type;
+  logic        frag_found;
+  logic [6:0]  frag_position;
+  logic [12:0] frag_offset;
+  logic        frag_more;
+  logic [7:0]  frag_next;
+  logic [31:0] frag_ident;
+  logic [31:0] v6_ports;
+
+  logic [63:0] window;
+  logic [9:0]  header_length;                // in 4-byte units
+  logic [9:0]  header_end_now;
+  logic        window_ready;
+
+  assign window_ready = align_valid && walk_active && align_index == {2'd0, walk_position[6:1]} + 8'd1;
+  assign window = walk_position[0] ? {align_word[31:0], previous_word[63:32]} : previous_word;
+
+  logic [7:0] window_length;
+
+  assign window_length = window[15:8];
+  assign header_length = walk_next == 8'd44 ? 10'd2 :
+                         walk_next == 8'd51 ? {2'd0, window_length} + 10'd2 :
+                                              {1'b0, window_length, 1'b0} + 10'd2;
+  assign header_end_now = {3'd0, walk_position} + header_length;
+
+  always_ff @(posedge clk) begin
+    if (align_valid) previous_word <= align_word;
+    if (align_valid && align_index == 8'd0) begin
+      walk_active         <= 1'b1;
+      walk_upper          <= 1'b0;
+      walk_bound          <= 1'b0;
+      walk_position       <= 7'd10;
+      walk_next           <= align_word[55:48];
+      walk_next_extension <= is_extension(align_word[55:48]);
+      walk_count          <= '0;
+      walk_limit          <= 7'd60 - {5'd0, vlan_count_now};
+      frag_found          <= 1'b0;
+      v6_ports            <= '0;
+    end else if (window_ready) begin
+      if (!walk_next_extension) begin
+        walk_active <= 1'b0;
+        walk_upper  <= 1'b1;
+        v6_ports    <= network32(window[31:0]);
+      end else if (walk_count == 3'd6 || header_end_now > {3'd0, walk_limit}) begin
+        walk_active <= 1'b0;
+        walk_bound  <= 1'b1;
+      end else begin
+        walk_count                <= walk_count + 3'd1;
+        header_end[walk_count]    <= header_end_now[6:0];
+        header_type[walk_count]   <= walk_next;
+        walk_position             <= header_end_now[6:0];
+        walk_next                 <= window[7:0];
+        walk_next_extension       <= is_extension(window[7:0]);
+        if (walk_next == 8'd44 && !frag_found &&
+            ({window[23:16], window[31:27]} != 13'd0 || window[24])) begin
+          frag_found    <= 1'b1;
+          frag_position <= walk_position;
+          frag_offset   <= {window[23:16], window[31:27]};
+          frag_more     <= window[24];
+          frag_next     <= window[7:0];
+          frag_ident    <= network32(window[63:32]);
+          if ({window[23:16], window[31:27]} != 13'd0) walk_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // FRAME SIZE
+  logic [11:0] size;                         // bytes before the FCS
+  logic [11:0] available;                    // bytes from the IP header to the FCS
+  logic [15:0] ethertype;
+
+  always_ff @(posedge clk) begin
+    if (phase == P_SIZE) begin
+      length     <= {eop_index, 3'd0} + ((eop_bytes == 3'd0) ? 11'd8 : {8'd0, eop_bytes});
+      vlan_count <= vlan_count_now;
+      ethertype  <= tag_outer ? (tag_inner ? type_inner : type_middle) : type_outer;
+    end
+  end
+
+  assign size      = (length < 11'd4) ? 12'd0 : {1'b0, length} - 12'd4;
+  assign available = size - 12'd14 - {7'd0, vlan_count, 2'd0};
+
+  // CLASSIFY
+  logic        ipv4_ok;
+  logic        ipv6_ok;
+  logic [5:0]  header_fails;
+  logic        v6_size_fail;
+  logic [7:0]  v6_proto;
+  logic        v6_limit;
+  logic [7:0]  proto;
+  logic        ports_ok;
+  logic [16:0] v4_payload;
+  logic [17:0] v6_fragment_payload;
+  logic [15:0] payload_now;
+  logic signed [18:0] transport_bytes;
+
+  always_comb begin
+    ipv4_ok = ethertype == ETH_IPV4 && v4_version == 4'd4 && v4_ihl >= 4'd5 &&
+              available >= {6'd0, v4_ihl, 2'd0};
+    ipv6_ok = ethertype == ETH_IPV6 && v6_version == 4'd6 && available >= 12'd40;
+
+    // first header whose end lies past the frame size
+    for (int k = 0; k < 6; k++)
+      header_fails[k] = 3'(k) < walk_count && {3'd0, header_end[k], 2'd0} > available;
+    v6_size_fail = |header_fails;
+    v6_proto     = walk_next;
+    for (int k = 5; k >= 0; k--)
+      if (header_fails[k]) v6_proto = header_type[k];
+    v6_limit = v6_size_fail || walk_bound || (walk_active && walk_next_extension);
+
+    v4_payload          = {1'b0, v4_total} - {11'd0, v4_ihl, 2'd0};
+    v6_fragment_payload = {2'd0, v6_payload} + 18'd32 - {9'd0, frag_position, 2'd0};
+  end
+
+  logic        next_fragment;
+  logic        next_first;
+  logic [15:0] v6_payload_clamped;
+
+  logic        v4_more;
+  logic [12:0] v4_offset;
+  logic [15:0] v4_payload_clamped;
+
+  assign v6_payload_clamped = v6_fragment_payload[17] ? 16'd0 : v6_fragment_payload[15:0];
+  assign v4_payload_clamped = v4_payload[16] ? 16'd0 : v4_payload[15:0];
+  assign v4_more            = v4_flags[13];
+  assign v4_offset          = v4_flags[12:0];
+
+  always_comb begin
+    proto         = ipv4_ok ? v4_proto : v6_proto;
+    next_fragment = 1'b0;
+    next_first    = 1'b0;
+    ports_ok      = 1'b0;
+    payload_now   = '0;
+    transport_bytes = '0;
+    if (ipv4_ok) begin
+      next_fragment = v4_more || v4_offset != 13'd0;
+      next_first    = v4_offset == 13'd0;
+      ports_ok      = has_ports(v4_proto) && next_first &&
+                      available >= {6'd0, v4_ihl, 2'd0} + 12'd4;
+      payload_now   = v4_payload_clamped;
+      transport_bytes = {3'd0, payload_now};
+    end else if (ipv6_ok) begin
+      next_fragment = frag_found && !v6_limit;
+      next_first    = frag_offset == 13'd0;
+      ports_ok      = !v6_limit && walk_upper && has_ports(v6_proto) &&
+                      (!next_fragment || next_first) &&
+                      available >= {3'd0, walk_position, 2'd0} + 12'd4;
+      payload_now   = v6_payload_clamped;
+      transport_bytes = $signed({3'd0, payload_now}) + 19'sd8 -
+                        $signed({10'd0, walk_position - frag_position, 2'd0});
+    end
+  end
+
+  // Sorting keys: addresses are compared as 128-bit numbers, IPv4 and MAC at the top.
+  logic [127:0] key_source;
+  logic [127:0] key_destination;
+  logic [15:0]  port_source;
+  logic [15:0]  port_destination;
+  logic [15:0]  transport_or_type;
+
+  always_ff @(posedge clk) begin
+    if (phase == P_CLASSIFY) begin
+      is_ipv4        <= ipv4_ok;
+      is_ipv6        <= ipv6_ok;
+      non_ip         <= !ipv4_ok && !ipv6_ok;
+      chain_limit    <= ipv6_ok && v6_limit;
+      fragment       <= next_fragment;
+      first          <= next_first;
+      more           <= ipv4_ok ? v4_more : frag_more;
+      offset         <= ipv4_ok ? v4_offset : frag_offset;
+      payload_length <= next_fragment ? payload_now : 16'd0;
+      frag_distance  <= ipv4_ok ? 6'd0 : frag_position[6:1];
+      tiny_hint      <= next_fragment &&
+                        ((next_first && transport_need(proto) != 5'd0 &&
+                          transport_bytes < $signed({14'd0, transport_need(proto)})) ||
+                         ((ipv4_ok ? v4_more : frag_more) && tiny_threshold != 11'd0 &&
+                          payload_now < {5'd0, tiny_threshold}));
+      hash_steps     <= ipv6_ok ? 5'd19 : 5'd7;
+      port_source       <= ports_ok ? (ipv4_ok ? v4_ports[31:16] : v6_ports[31:16]) : 16'd0;
+      port_destination  <= ports_ok ? (ipv4_ok ? v4_ports[15:0]  : v6_ports[15:0])  : 16'd0;
+      transport_or_type <= (ipv4_ok || ipv6_ok) ? {proto, 8'd0} : ethertype;
+      if (ipv4_ok) begin
+        key_source      <= {v4_source, 96'd0};
+        key_destination <= {v4_destination, 96'd0};
+        frag_tuple      <= {v4_source, v4_destination, v4_proto, v4_ident, 208'd0};
+      end else if (ipv6_ok) begin
+        key_source      <= v6_source;
+        key_destination <= v6_destination;
+        frag_tuple      <= {v6_source, v6_destination, frag_next, frag_ident};
+      end else begin
+        key_source      <= {mac_source, 80'd0};
+        key_destination <= {mac_destination, 80'd0};
+        frag_tuple      <= '0;
+      end
+    end
+  end
+
+  // ORDER
+  // Compare in 16-bit chunks first to keep the 128-bit comparison off one carry chain.
+  logic [7:0] chunk_greater;
+  logic [7:0] chunk_equal;
+  logic       ports_greater;
+
+  always_ff @(posedge clk) begin
+    if (phase == P_ORDER) begin
+      for (int c = 0; c < 8; c++) begin
+        chunk_greater[c] <= key_source[16 * c +: 16] > key_destination[16 * c +: 16];
+        chunk_equal[c]   <= key_source[16 * c +: 16] == key_destination[16 * c +: 16];
+      end
+      ports_greater <= port_source > port_destination;
+    end
+  end
+
+  logic swap;
+  always_comb begin
+    swap = ports_greater;
+    for (int c = 0; c < 8; c++)
+      if (!chunk_equal[c]) swap = chunk_greater[c];
+  end
+
+  // TUPLE
+  logic [127:0] address_a;
+  logic [127:0] address_b;
+  logic [15:0]  port_a;
+  logic [15:0]  port_b;
+
+  assign address_a = swap ? key_destination : key_source;
+  assign address_b = swap ? key_source : key_destination;
+  assign port_a    = swap ? port_destination : port_source;
+  assign port_b    = swap ? port_source : port_destination;
+
+  always_ff @(posedge clk) begin
+    if (phase == P_TUPLE) begin
+      if (is_ipv6)
+        flow_tuple <= {address_a, address_b, transport_or_type[15:8], port_a, port_b};
+      else if (is_ipv4)
+        flow_tuple <= {address_a[127:96], address_b[127:96], transport_or_type[15:8], port_a,
+                       port_b, 192'd0};
+      else
+        flow_tuple <= {address_a[127:80], address_b[127:80], transport_or_type, 184'd0};
+    end
+  end
+
+  logic unused;
+  assign unused = ^{last_word[15:0], v4_flags[15:14], v6_fragment_payload[16]};
+
+endmodule
