@@ -41,6 +41,28 @@ def window_matrix(key, nbits, offset_bits=0):
             for j in range(nbits)]
 
 
+def solve_combination(columns, target, mask=0xFFFFFFFF):
+    """Indices of columns whose XOR equals target on the bits of mask, or None."""
+    rows = []
+    for index, column in enumerate(columns):
+        value, combo = column & mask, 1 << index
+        for pivot, pivot_combo in rows:
+            if value ^ pivot < value:
+                value ^= pivot
+                combo ^= pivot_combo
+        if value:
+            rows.append((value, combo))
+            rows.sort(reverse=True)
+    value, combo = target & mask, 0
+    for pivot, pivot_combo in rows:
+        if value ^ pivot < value:
+            value ^= pivot
+            combo ^= pivot_combo
+    if value:
+        return None
+    return [k for k in range(len(columns)) if (combo >> k) & 1]
+
+
 def solve_kernel(columns, mask):
     """Non-zero set of columns whose XOR has no bit of mask set, or None.
 

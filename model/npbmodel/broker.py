@@ -1,0 +1,800 @@
+import heapq
+from collections import defaultdict
+from dataclasses import dataclass, field
+
+from . import packet as pk
+from . import regs
+from .parser import Config, parse
+from .toeplitz import DEFAULT_KEY, key_from_registers, key_registers
+
+NS_PER_US = 1000
+
+# TIMING MARGINS
+TAP_GAP_BYTES = 12
+TAP_PREAMBLE_BYTES = 8
+TIE_NS = 5000                       # fragments of one datagram from two taps
+TIMER_SLACK_NS = 3000               # tick and timer scan
+TIMER_MARGIN_NS = 10000
+COMMIT_GUARD_NS = 3000
+SPI_MIN_NS = 2800                   # 56 bits at 20 MHz
+SPI_MAX_NS = 10000                  # 80 bits at 10 MHz and the crossing
+LOSS_DETECT_NS = 1000
+LOSS_RECOVER_NS = 100000
+LOSS_QUIET_NS = 120000
+DRAIN_NS = 200000
+RESET_BEFORE_NS = {"core": 30000, "tx": 30000, "rx": 2000}
+RESET_AFTER_NS = {"core": 60000, "tx": 30000, "rx": 20000}
+MAX_CONTEXTS = 64
+MAX_INTERVALS = 8
+POOL_CELLS = 240
+CONTEXT_CREDITS = 15
+CELL_MARGIN = 36                    # cells a source may have in flight besides held ones
+CREDIT_MARGIN = 2
+TOOL_BACKLOG_LIMIT = 6000           # bytes waiting for one tool, fluid estimate
+TOOL_BYTE_NS = 8.0
+
+
+class Ambiguous(Exception):
+    """The scenario puts an exact outcome within a timing margin."""
+
+
+def now_close(then, now):
+    return then is not None and abs(now - then) < TIE_NS + TIMER_MARGIN_NS
+
+
+def frame_cells(length):
+    return (length + 31) // 32
+
+
+@dataclass
+class Output:
+    tool: int
+    data: bytes
+    time: float
+    optional: bool = False
+    chains: list = field(default_factory=list)
+    serial: int = 0
+    flags: tuple = (False, False, False)
+    from_owner: bool = False
+
+
+@dataclass
+class Arrival:
+    tap: int
+    start: float
+    end: float
+    data: bytes
+    label: str
+    serial: int
+    uncertain: bool = False
+    cut: bool = False
+
+
+@dataclass
+class Fragment:
+    arrival: Arrival
+    parsed: object
+    tool: int = -1                  # tool the parser knew, else -1
+    covered: bool = False
+    flags: tuple = (False, False, False)
+    output: Output = None
+    lossy: bool = False
+
+
+@dataclass
+class Context:
+    number: int
+    key: tuple
+    owner: int
+    fingerprint: int
+    opener: int
+    open_time: float
+    state: str = "holding"          # holding, released, complete
+    intervals: list = field(default_factory=list)
+    exact: list = field(default_factory=list)
+    untracked: bool = False
+    last_end: int = -1
+    tool: int = -1
+    first_tap: int = -1
+    flow: bytes = b""
+    first_time: float = 0.0
+    last_time: float = 0.0
+    held: list = field(default_factory=list)
+    uncertain: bool = False
+    instance: int = 0
+    tap_times: dict = field(default_factory=dict)
+    last_tap: int = -1
+
+    def close_window(self, hold_ns, reasm_ns):
+        if self.state == "holding":
+            return (self.open_time + hold_ns,
+                    self.last_time + hold_ns + TIMER_SLACK_NS)
+        return (self.open_time + reasm_ns,
+                max(self.first_time, self.last_time) + reasm_ns + TIMER_SLACK_NS)
+
+
+def merge(intervals, start, end):
+    merged, placed = [], False
+    for low, high in sorted(intervals + [(start, end)]):
+        if merged and low <= merged[-1][1]:
+            merged[-1] = (merged[-1][0], max(merged[-1][1], high))
+        else:
+            merged.append((low, high))
+    return merged
+
+
+def covered_units(intervals, start, end):
+    total = 0
+    for low, high in intervals:
+        total += max(0, min(high, end) - max(low, start))
+    return total
+
+
+class Counters:
+    """Counters as (low, high) bounds; high None means not checked."""
+
+    def __init__(self):
+        self.values = {key: [0, 0] for key in regs.all_counters()}
+
+    def add(self, kind, index, name, amount=1, certain=True):
+        value = self.values[(kind, index, name)]
+        if certain:
+            value[0] += amount
+        if value[1] is not None:
+            value[1] += amount
+
+    def unchecked(self, kind, index, name):
+        self.values[(kind, index, name)][1] = None
+
+    def clear(self):
+        for value in self.values.values():
+            value[0] = 0
+            if value[1] is not None:
+                value[1] = 0
+
+
+@dataclass
+class Result:
+    outputs: list
+    counters: dict
+    sums: list
+    chains: dict
+    aborts_allowed: list
+    end: int
+    notes: list
+
+    def ordered_frames(self):
+        return self.outputs
+
+    def tool_frames(self, tool, optional=None):
+        return [o for o in self.outputs if o.tool == tool
+                and (optional is None or o.optional == optional)]
+
+
+class Broker:
+    def __init__(self, scenario):
+        self.scenario = scenario
+        self.counters = Counters()
+        self.outputs = []
+        self.chain_members = defaultdict(list)
+        self.flow_chain_last = {}
+        self.serial = 0
+        self.contexts = {o: {} for o in range(4)}
+        self.context_numbers = 0
+        self.tables = [dict() for _ in range(4)]
+        self.holding = defaultdict(int)
+        self.held_cells = defaultdict(int)
+        self.config = Config()
+        self.shadow_key = key_registers(DEFAULT_KEY)
+        self.shadow_map = regs.map_words(self.config.tool_map)
+        self.hold_ns = regs.HOLD_DEFAULT_US * NS_PER_US
+        self.reasm_ns = regs.REASM_DEFAULT_US * NS_PER_US
+        self.windows = []
+        self.notes = []
+        self.aborts_allowed = [False] * 4
+        self.latest_close = 0.0
+        self.forgotten = {}
+        self.refused = set()
+        self.max_held_cells = 0
+
+    # TAP TIMING
+
+    def _arrivals(self):
+        arrivals = []
+        per_tap = defaultdict(list)
+        for frame in self.scenario.frames:
+            per_tap[frame.tap].append(frame)
+        serial = 0
+        for tap, frames in per_tap.items():
+            frames.sort(key=lambda f: f.time)
+            byte_ns = 8.0 / (1.0 + self.scenario.ppm[tap] * 1e-6)
+            busy_until = -1e18
+            for frame in frames:
+                start = max(float(frame.time), busy_until)
+                end = start + (TAP_PREAMBLE_BYTES + len(frame.data)) * byte_ns
+                busy_until = end + TAP_GAP_BYTES * byte_ns
+                arrivals.append(Arrival(tap, start, end, frame.data, frame.label, serial))
+                serial += 1
+        for loss in self.scenario.losses:
+            quiet_end = loss.time + loss.duration + LOSS_QUIET_NS
+            for arrival in arrivals:
+                if arrival.tap != loss.tap:
+                    continue
+                if arrival.start <= loss.time < arrival.end:
+                    if loss.time - arrival.start < 2000 or arrival.end - loss.time < 2000:
+                        raise Ambiguous("clock loss too close to a frame edge")
+                    arrival.cut = True
+                elif loss.time - 2000 <= arrival.end and arrival.start <= quiet_end:
+                    if not arrival.cut:
+                        raise Ambiguous("frame %s on tap %d during a clock loss"
+                                        % (arrival.label, arrival.tap))
+        arrivals.sort(key=lambda a: (a.end, a.tap))
+        return arrivals
+
+    # HOST ACCESSES
+
+    def _access_events(self):
+        """Each write with the window in which it takes effect; cut writes are left out."""
+        events = []
+        start_min = end_max = 0.0
+        for access in self.scenario.accesses:
+            start_min = max(float(access.time), start_min)
+            start_max = max(float(access.time), end_max)
+            end_min = start_min + SPI_MIN_NS
+            end_max = start_max + SPI_MAX_NS
+            cut = False
+            for reset in self.scenario.resets:
+                if reset.domain != "spi" or not start_min <= reset.time <= end_max:
+                    continue
+                if start_max < reset.time < end_min:
+                    cut = True
+                else:
+                    raise Ambiguous("SPI reset may or may not cut a transaction")
+            if access.kind == "W" and not cut:
+                events.append((start_min, end_max, access))
+            start_min = end_min
+        return events
+
+    def _apply_write(self, access):
+        address, value = access.address, access.value
+        if regs.KEY_BASE <= address < regs.KEY_BASE + 11:
+            self.shadow_key[address - regs.KEY_BASE] = value
+        elif regs.MAP_BASE <= address < regs.MAP_BASE + 16:
+            self.shadow_map[address - regs.MAP_BASE] = value
+        elif address == regs.COMMIT:
+            if value & 1:
+                self.config.key = key_from_registers(self.shadow_key)
+                self.config.tool_map = [(self.shadow_map[n // 16] >> (2 * (n % 16))) & 3
+                                        for n in range(256)]
+        elif address == regs.HOLD_TIMEOUT:
+            self.hold_ns = min(max(value & 0x1FF, 1), 500) * NS_PER_US
+        elif address == regs.REASM_TIMEOUT:
+            self.reasm_ns = max(value & 0xFFFF, 1) * NS_PER_US
+        elif address == regs.TINY_THRESHOLD:
+            self.config.tiny_threshold = value & 0x7FF
+        elif address == regs.CONTROL:
+            if value & 0xFF != 0xFF:
+                raise ValueError("the model does not cover disabled taps or tools")
+
+    def _reset_core_state(self):
+        self.counters.clear()
+        for owner in range(4):
+            self.contexts[owner] = {}
+        self.tables = [dict() for _ in range(4)]
+        self.holding.clear()
+        self.held_cells.clear()
+        self.config = Config()
+        self.shadow_key = key_registers(DEFAULT_KEY)
+        self.shadow_map = regs.map_words(self.config.tool_map)
+        self.hold_ns = regs.HOLD_DEFAULT_US * NS_PER_US
+        self.reasm_ns = regs.REASM_DEFAULT_US * NS_PER_US
+
+    # UNCERTAIN WINDOWS
+
+    def _reset_windows(self):
+        for reset in self.scenario.resets:
+            if reset.domain == "spi":
+                continue
+            kind = "rx" if reset.domain.startswith("rx") else reset.domain
+            low = reset.time - RESET_BEFORE_NS[kind]
+            high = reset.time + reset.duration + RESET_AFTER_NS[kind]
+            tap = int(reset.domain[2:]) if kind == "rx" else None
+            self.windows.append((kind, tap, low, high, reset))
+            if kind in ("core", "tx"):
+                self.aborts_allowed = [True] * 4
+
+    def _in_window(self, kind, time, tap=None):
+        for window_kind, window_tap, low, high, _ in self.windows:
+            if window_kind != kind:
+                continue
+            if window_tap is not None and tap != window_tap:
+                continue
+            if low <= time <= high:
+                return True
+        return False
+
+    # OUTPUTS AND CHAINS
+
+    def _emit(self, tool, data, time, optional, flags=(False, False, False), from_owner=False):
+        output = Output(tool, bytes(data), time, optional or self._in_window("tx", time)
+                        or self._in_window("core", time), serial=self.serial, flags=flags,
+                        from_owner=from_owner)
+        self.serial += 1
+        self.outputs.append(output)
+        certain = not output.optional
+        self.counters.add("tool", tool, "TX_FRAMES", certain=certain)
+        self.counters.add("tool", tool, "TX_BYTES", len(data), certain=certain)
+        if from_owner:
+            self.counters.add("tool", tool, "TX_OWNER_FRAMES", certain=certain)
+        for name, flag in zip(("TX_OVERLAP_FRAMES", "TX_DUPLICATE_FRAMES", "TX_TINY_FRAMES"),
+                              flags):
+            if flag:
+                self.counters.add("tool", tool, name, certain=certain)
+        if output.optional and (self._in_window("tx", time) or self._in_window("core", time)):
+            self.counters.add("tool", tool, "TX_RESET_DISCARDS", certain=False)
+            self.counters.add("tool", tool, "TX_ABORTS", certain=False)
+        return output
+
+    def _chain(self, name, output):
+        self.chain_members[name].append(output)
+
+    def _flow_chain(self, flow, tap, tool, output):
+        name = ("flow", flow, tap, tool)
+        self.chain_members[name].append(output)
+        self.flow_chain_last[(flow, tap, tool)] = output
+
+    # CONTEXT TIMERS
+
+    def _advance(self, now, key=None):
+        for owner in range(4):
+            for context in list(self.contexts[owner].values()):
+                low, high = context.close_window(self.hold_ns, self.reasm_ns)
+                if high + TIMER_MARGIN_NS < now:
+                    self._close(context, low)
+                elif (low - TIMER_MARGIN_NS <= now and context.key == key
+                      and not context.uncertain):
+                    raise Ambiguous("fragment near the timeout of its context")
+
+    def _close(self, context, time):
+        owner = context.owner
+        del self.contexts[owner][context.key]
+        certain = not context.uncertain
+        if context.state == "holding":
+            self.counters.add("owner", owner, "HOLD_EXPIRIES", certain=certain)
+            self.counters.add("owner", owner, "HOLD_EXPIRED_FRAGMENTS", len(context.held),
+                              certain=certain)
+            self.holding[(context.opener, owner)] -= 1
+            for fragment in context.held:
+                self.held_cells[(fragment.arrival.tap, owner)] -= frame_cells(
+                    len(fragment.arrival.data))
+        else:
+            self.counters.add("owner", owner, "REASSEMBLY_CLOSES", certain=certain)
+        self._forget(context, time)
+        self.latest_close = max(self.latest_close, time)
+
+    def _forget(self, context, time):
+        for tap, table in enumerate(self.tables):
+            for key in [k for k, v in table.items() if v is context]:
+                del table[key]
+                self.forgotten[(tap,) + key] = time
+
+    def _reclaim(self, owner, now):
+        contexts = self.contexts[owner]
+        for state in ("complete", "released"):
+            candidates = sorted((c for c in contexts.values() if c.state == state),
+                                key=lambda c: c.last_time)
+            if candidates:
+                if (len(candidates) > 1 and candidates[0].last_tap != candidates[1].last_tap
+                        and candidates[1].last_time - candidates[0].last_time < TIE_NS):
+                    raise Ambiguous("two reclaim candidates too close in time")
+                victim = candidates[0]
+                del contexts[victim.key]
+                self.counters.add("owner", owner, "RECLAIMS", certain=not victim.uncertain)
+                self._forget(victim, now)
+                return
+        raise Ambiguous("no context can be reclaimed")
+
+    # MAIN LOOP
+
+    def run(self):
+        self._reset_windows()
+        arrivals = self._arrivals()
+        writes = self._access_events()
+        for start, latest, access in writes:
+            if access.address == regs.COMMIT or access.address in (
+                    regs.HOLD_TIMEOUT, regs.REASM_TIMEOUT, regs.TINY_THRESHOLD):
+                for arrival in arrivals:
+                    if access.address != regs.COMMIT and not self._is_fragment(arrival):
+                        continue
+                    if start - COMMIT_GUARD_NS <= arrival.end <= latest + COMMIT_GUARD_NS:
+                        raise Ambiguous("frame %s parsed during register write %04x"
+                                        % (arrival.label, access.address))
+
+        events = []
+        for arrival in arrivals:
+            events.append((arrival.end, 1, arrival.serial, ("frame", arrival)))
+        for index, (start, latest, access) in enumerate(writes):
+            events.append((latest, 0, index, ("write", access)))
+        for index, reset in enumerate(self.scenario.resets):
+            if reset.domain == "core":
+                events.append((reset.time, 0, -1 - index, ("core_reset", reset)))
+        for index, loss in enumerate(self.scenario.losses):
+            events.append((loss.time, 0, -100 - index, ("loss", loss)))
+        events.sort(key=lambda e: (e[0], e[1], e[2]))
+
+        last_event = 0.0
+        for time, _, _, (kind, item) in events:
+            last_event = max(last_event, time)
+            if kind == "write":
+                self._apply_write(item)
+            elif kind == "core_reset":
+                self._advance(time)
+                self._reset_core_state()
+            elif kind == "loss":
+                if item.duration > LOSS_DETECT_NS:
+                    self.counters.add("rx", item.tap, "RX_CLOCK_LOSSES")
+                self.counters.unchecked("rx", item.tap, "RX_LINK_DOWNS")
+            else:
+                self._frame(item)
+
+        end = self.scenario.end
+        if not end:
+            end = max(last_event + DRAIN_NS, self._final_close() + TIMER_MARGIN_NS)
+            if self.scenario.lossy:
+                end = max(end, last_event + self.hold_ns + self.reasm_ns + TIMER_MARGIN_NS)
+            end = int(end)
+            end = (end + 999) // 1000 * 1000
+        self._advance(end)
+        if any(self.contexts[o] for o in range(4)):
+            raise Ambiguous("contexts still open at the end of the scenario")
+        self._check_tool_load()
+        return self._result(end)
+
+    @staticmethod
+    def _is_fragment(arrival):
+        if not pk.fcs_ok(arrival.data) or not pk.MIN_FRAME <= len(arrival.data) <= pk.MAX_FRAME:
+            return False
+        return parse(arrival.data).fragment
+
+    def _final_close(self):
+        latest = self.latest_close
+        for owner in range(4):
+            for context in self.contexts[owner].values():
+                latest = max(latest, context.close_window(self.hold_ns, self.reasm_ns)[1])
+        return latest
+
+    # FRAMES
+
+    def _frame(self, arrival):
+        tap = arrival.tap
+        uncertain = self._in_window("rx", arrival.end, tap) or self._in_window(
+            "rx", arrival.start, tap) or self._in_window("core", arrival.end)
+        arrival.uncertain = uncertain
+        certain = not uncertain
+        if arrival.cut:
+            self.counters.add("rx", tap, "RX_CUT_FRAMES")
+            return
+        size = len(arrival.data)
+        if size < pk.MIN_FRAME:
+            self.counters.add("rx", tap, "RX_RUNTS", certain=certain)
+            return
+        if size > pk.MAX_FRAME:
+            self.counters.add("rx", tap, "RX_GIANTS", certain=certain)
+            return
+        if not pk.fcs_ok(arrival.data):
+            self.counters.add("rx", tap, "RX_FCS_ERRORS", certain=certain)
+            return
+        if uncertain:
+            for name in ("RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS", "RX_FIFO_DROPS",
+                         "RX_CUT_FRAMES", "RX_ERRORS"):
+                self.counters.add("rx", tap, name, certain=False)
+        self.counters.add("rx", tap, "RX_FRAMES", certain=certain)
+        self.counters.add("rx", tap, "RX_BYTES", size, certain=certain)
+        self.counters.add("parser", tap, "FRAMES_IN", certain=certain)
+
+        parsed = parse(arrival.data, self.config)
+        if parsed.kind == "nonip":
+            self.counters.add("parser", tap, "NON_IP", certain=certain)
+        if parsed.chain_limit:
+            self.counters.add("parser", tap, "IPV6_CHAIN_LIMIT", certain=certain)
+
+        if not parsed.fragment:
+            tool = self.config.tool_map[parsed.flow_hash & 0xFF]
+            self.counters.add("parser", tap, "UNFRAGMENTED", certain=certain)
+            output = self._emit(tool, arrival.data, arrival.end, uncertain)
+            self._flow_chain(parsed.flow_tuple, tap, tool, output)
+            return
+        if uncertain:
+            raise Ambiguous("fragment %s inside a reset window" % arrival.label)
+        self._fragment(arrival, parsed)
+
+    def _fragment(self, arrival, parsed):
+        tap, owner = arrival.tap, parsed.owner
+        self._advance(arrival.end, parsed.context_key)
+        existing = self.contexts[owner].get(parsed.context_key)
+        lossy = any(o == owner and low <= arrival.end <= high
+                    for o, low, high in self.scenario.lossy) or (
+                        existing is not None and existing.uncertain)
+        certain = not lossy
+        fragment = Fragment(arrival, parsed, lossy=lossy)
+        if lossy and existing is None and not parsed.first and (
+                self.holding[(tap, owner)] >= CONTEXT_CREDITS):
+            # every context credit of this parser is held, so the fragment is refused
+            self.refused.add(parsed.context_key)
+            for name in ("ADMISSION_DROPS_OWNER%d" % owner, "CONTEXT_REFUSALS"):
+                self.counters.add("parser", tap, name, certain=False)
+            self.counters.add("parser", tap, "FRAGMENTS", certain=False)
+            self.counters.add("owner", owner, "FRAGMENTS_IN", certain=False)
+            return
+        if parsed.context_key in self.refused and parsed.first:
+            raise Ambiguous("first fragment of a datagram that lost a refused fragment")
+
+        # PARSER: TOOL, TABLE AND ADMISSION
+        if parsed.first:
+            fragment.tool = self.config.tool_map[parsed.flow_hash & 0xFF]
+        else:
+            entry = self.tables[tap].get((owner, parsed.fingerprint))
+            if entry is not None:
+                if entry.key != parsed.context_key:
+                    raise Ambiguous("fingerprint hit on another datagram's table entry")
+                fragment.tool = entry.tool
+                fragment.covered = True
+                self.counters.add("parser", tap, "TABLE_HITS", certain=certain)
+            elif now_close(self.forgotten.get((tap, owner, parsed.fingerprint)), arrival.end):
+                raise Ambiguous("fragment %s parsed as its table entry leaves" % arrival.label)
+        if fragment.tool >= 0:
+            self.counters.add("parser", tap, "PLACEHOLDERS", certain=certain)
+            self.counters.add("tool", fragment.tool, "TX_GROUPS", certain=certain)
+        self.counters.add("parser", tap, "FRAGMENTS", certain=certain)
+        if lossy:
+            self.counters.add("parser", tap, "ADMISSION_DROPS_OWNER%d" % owner, certain=False)
+            for name in ("RESERVE_GRANTS", "CONTEXT_REFUSALS"):
+                self.counters.add("parser", tap, name, certain=False)
+            self.counters.add("owner", owner, "RESERVE_USES", certain=False)
+        self._owner(fragment)
+
+    def _owner(self, fragment):
+        arrival, parsed = fragment.arrival, fragment.parsed
+        owner, tap, now = parsed.owner, arrival.tap, arrival.end
+        lossy = fragment.lossy
+        certain = not lossy
+        contexts = self.contexts[owner]
+        count = lambda name, amount=1: self.counters.add("owner", owner, name, amount,
+                                                         certain=certain)
+        count("FRAGMENTS_IN")
+        if lossy:
+            # a dropped fragment can leave its datagram holding, expiring and reopening
+            for name in ("CONTEXTS_OPENED", "HOLD_EXPIRIES", "HOLD_EXPIRED_FRAGMENTS",
+                         "RECLAIMS", "REASSEMBLY_CLOSES"):
+                self.counters.add("owner", owner, name, certain=False)
+
+        context = contexts.get(parsed.context_key)
+        fresh = False
+        if context is None:
+            if len(contexts) >= MAX_CONTEXTS:
+                for other in contexts.values():
+                    low, high = other.close_window(self.hold_ns, self.reasm_ns)
+                    if low - TIMER_MARGIN_NS <= now <= high + TIMER_MARGIN_NS:
+                        raise Ambiguous("context table full near a timeout")
+                self._reclaim(owner, now)
+            self.context_numbers += 1
+            context = Context(self.context_numbers, parsed.context_key, owner,
+                              parsed.fingerprint, tap, now, instance=self.context_numbers,
+                              uncertain=lossy)
+            contexts[parsed.context_key] = context
+            count("CONTEXTS_OPENED")
+            fresh = True
+            if not parsed.first:
+                self.holding[(tap, owner)] += 1
+                if not lossy and self.holding[(tap, owner)] > CONTEXT_CREDITS - CREDIT_MARGIN:
+                    raise Ambiguous("parser %d holds too many contexts at owner %d"
+                                    % (tap, owner))
+        for other_tap, other_time in context.tap_times.items():
+            if other_tap != tap and now - other_time < TIE_NS and not lossy:
+                raise Ambiguous("fragments %s of one datagram from two taps too close"
+                                % arrival.label)
+        context.tap_times[tap] = now
+        context.last_time = max(context.last_time, now)
+        context.last_tap = tap
+
+        # RANGES AND FLAGS
+        start, end = parsed.units
+        new_units = (end - start) - covered_units(context.exact, start, end)
+        duplicate = new_units == 0
+        overlap = 0 < new_units < end - start
+        if context.untracked and new_units != end - start:
+            raise Ambiguous("overlap on an untracked context")
+        tiny = parsed.tiny(self.config.tiny_threshold)
+        late = context.state == "complete"
+        context.exact = merge(context.exact, start, end)
+        if not context.untracked:
+            if len(context.exact) > MAX_INTERVALS:
+                context.untracked = True
+                count("UNTRACKED")
+        if not parsed.more:
+            context.last_end = max(context.last_end, end)
+        fragment.flags = (overlap, duplicate, tiny)
+        if overlap:
+            count("OVERLAPS")
+        if duplicate:
+            count("DUPLICATES")
+        if tiny:
+            count("TINY")
+        if late:
+            count("LATE_FRAGMENTS")
+
+        # ROUTING
+        if parsed.first:
+            count("FIRST_FRAGMENTS")
+            self.tables[tap][(owner, parsed.fingerprint)] = context
+            if context.tool < 0:
+                if not fresh:
+                    self.holding[(context.opener, owner)] -= 1
+                context.state = "released"
+                context.tool, context.first_tap = fragment.tool, tap
+                context.flow, context.first_time = parsed.flow_tuple, now
+                self._release_group(context, fragment, now)
+            else:
+                if fragment.tool != context.tool:
+                    raise Ambiguous("first fragments of one datagram map to two tools")
+                fragment.covered = True
+                self._release_one(context, fragment, now)
+        elif context.state == "holding":
+            context.held.append(fragment)
+            self.held_cells[(tap, owner)] += frame_cells(len(arrival.data))
+            self.max_held_cells = max(self.max_held_cells, self.held_cells[(tap, owner)])
+            if not lossy and self.held_cells[(tap, owner)] > POOL_CELLS - CELL_MARGIN:
+                raise Ambiguous("pool of parser %d at owner %d too full" % (tap, owner))
+        else:
+            self._release_one(context, fragment, now)
+
+        if (not context.untracked and context.state == "released" and context.last_end >= 0
+                and context.exact == [(0, context.last_end)]):
+            context.state = "complete"
+
+    def _release_group(self, context, first, now):
+        owner = context.owner
+        previous = self.flow_chain_last.get((context.flow, first.arrival.tap, context.tool))
+        for fragment in context.held:
+            self.held_cells[(fragment.arrival.tap, owner)] -= frame_cells(
+                len(fragment.arrival.data))
+        taps = sorted({f.arrival.tap for f in context.held})
+        for fragment in context.held:
+            self._send(context, fragment, now)
+            if fragment.arrival.tap == first.arrival.tap:
+                self._flow_chain(context.flow, first.arrival.tap, context.tool, fragment.output)
+        self._send(context, first, now)
+        self._flow_chain(context.flow, first.arrival.tap, context.tool, first.output)
+        for tap in taps:
+            if tap == first.arrival.tap:
+                continue
+            name = ("held", context.instance, tap)
+            if previous is not None:
+                self._chain(name, previous)
+            for fragment in context.held:
+                if fragment.arrival.tap == tap:
+                    self._chain(name, fragment.output)
+            self._chain(name, first.output)
+        context.held = []
+
+    def _release_one(self, context, fragment, now):
+        self._send(context, fragment, now)
+        if fragment.covered:
+            self._flow_chain(context.flow, fragment.arrival.tap, context.tool, fragment.output)
+
+    def _send(self, context, fragment, now):
+        lossy = fragment.lossy or context.uncertain
+        self.counters.add("owner", context.owner, "FRAGMENTS_RELEASED", certain=not lossy)
+        fragment.output = self._emit(context.tool, fragment.arrival.data, now, lossy,
+                                     fragment.flags, from_owner=True)
+        self._chain(("datagram", context.instance, fragment.arrival.tap), fragment.output)
+
+    # LOAD CHECK
+
+    def _check_tool_load(self):
+        for tool in range(4):
+            times = sorted((o.time, len(o.data)) for o in self.outputs
+                           if o.tool == tool and not o.optional)
+            backlog, clock, worst = 0.0, 0.0, 0.0
+            for time, size in times:
+                backlog = max(0.0, backlog - (time - clock) / TOOL_BYTE_NS)
+                clock = time
+                backlog += size + 20
+                worst = max(worst, backlog)
+            if worst > TOOL_BACKLOG_LIMIT and not self.scenario.lossy:
+                raise Ambiguous("tool %d backlog reaches %d bytes" % (tool, worst))
+            self.notes.append("tool %d worst backlog %d bytes" % (tool, worst))
+
+    # RESULT
+
+    def _result(self, end):
+        chains, numbered = {}, 0
+        for name, members in self.chain_members.items():
+            unique = []
+            for member in members:
+                if not unique or unique[-1] is not member:
+                    unique.append(member)
+            if len(unique) < 2:
+                continue
+            numbered += 1
+            chains[numbered] = unique
+            for member in unique:
+                member.chains.append(numbered)
+        ordered = self._order(chains)
+        sums = self._sums()
+        for tap in range(4):
+            self.counters.unchecked("rx", tap, "RX_LINK_DOWNS")
+        if self.max_held_cells > POOL_CELLS // 2:
+            # released fragments still waiting for their tool hold cells too, so a first
+            # fragment may need the reserve
+            firsts = sum(self.counters.values[("owner", o, "FIRST_FRAGMENTS")][1] or 0
+                         for o in range(4))
+            for index in range(4):
+                self.counters.values[("parser", index, "RESERVE_GRANTS")] = [0, firsts]
+                self.counters.values[("owner", index, "RESERVE_USES")] = [0, firsts]
+        counters = {key: tuple(value) for key, value in self.counters.values.items()}
+        return Result(ordered, counters, sums, chains, self.aborts_allowed, end, self.notes)
+
+    def _order(self, chains):
+        successors = defaultdict(set)
+        indegree = {id(o): 0 for o in self.outputs}
+        for members in chains.values():
+            for before, after in zip(members, members[1:]):
+                if id(after) not in successors[id(before)]:
+                    successors[id(before)].add(id(after))
+                    indegree[id(after)] += 1
+        by_id = {id(o): o for o in self.outputs}
+        ready = [(o.time, o.serial, id(o)) for o in self.outputs if indegree[id(o)] == 0]
+        heapq.heapify(ready)
+        ordered = []
+        while ready:
+            _, _, key = heapq.heappop(ready)
+            ordered.append(by_id[key])
+            for after in successors[key]:
+                indegree[after] -= 1
+                if indegree[after] == 0:
+                    item = by_id[after]
+                    heapq.heappush(ready, (item.time, item.serial, after))
+        if len(ordered) != len(self.outputs):
+            raise RuntimeError("order chains form a cycle")
+        return ordered
+
+    def _sums(self):
+        address = regs.counter_address
+        sums = []
+        if not (self.scenario.lossy or self.windows):
+            return sums
+        unfragmented = defaultdict(int)
+        for output in self.outputs:
+            if not output.from_owner and not output.optional:
+                unfragmented[output.tool] += 1
+        for tap in range(4):
+            low, high = self.counters.values[("parser", tap, "FRAGMENTS")]
+            if low == high:
+                continue
+            terms = [(1, address("parser", tap, "FRAGMENTS"))]
+            terms += [(1, address("parser", tap, "ADMISSION_DROPS_OWNER%d" % o))
+                      for o in range(4)]
+            sums.append((high, terms))
+        terms = [(1, address("owner", o, "FRAGMENTS_IN")) for o in range(4)]
+        terms += [(-1, address("parser", p, "FRAGMENTS")) for p in range(4)]
+        sums.append((0, terms))
+        for owner in range(4):
+            sums.append((0, [(1, address("owner", owner, "FRAGMENTS_IN")),
+                             (-1, address("owner", owner, "FRAGMENTS_RELEASED")),
+                             (-1, address("owner", owner, "HOLD_EXPIRED_FRAGMENTS"))]))
+        terms = [(1, address("tool", t, "TX_OWNER_FRAMES")) for t in range(4)]
+        terms += [(-1, address("owner", o, "FRAGMENTS_RELEASED")) for o in range(4)]
+        if not any(kind in ("tx", "core") for kind, *_ in self.windows):
+            sums.append((0, terms))
+            for tool in range(4):
+                sums.append((unfragmented[tool], [(1, address("tool", tool, "TX_FRAMES")),
+                                                  (-1, address("tool", tool, "TX_OWNER_FRAMES"))]))
+        terms = [(1, address("parser", p, "PLACEHOLDERS")) for p in range(4)]
+        terms += [(-1, address("tool", t, "TX_GROUPS")) for t in range(4)]
+        sums.append((0, terms))
+        return sums
+
+
+def run(scenario):
+    return Broker(scenario).run()

@@ -1,0 +1,831 @@
+import argparse
+import os
+import pathlib
+import random
+import sys
+
+from . import broker
+from . import packet as pk
+from . import regs
+from .parser import Config, parse
+from .scenario import Loss, Reset, Scenario, write_expected, write_stimulus
+from .toeplitz import FRAG_KEY, key_registers, solve_kernel, toeplitz, window_matrix
+
+GENERATOR = "model/npbmodel/gen.py"
+REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
+US = 1000
+SETUP_START = 10 * US
+TRAFFIC_START = 100 * US
+TAP_MACS = ["02:00:00:00:00:%02x" % (0x10 + k) for k in range(4)]
+
+
+def wire_ns(frame):
+    return (len(frame) + 20) * 8
+
+
+class Flow:
+    """One connection; frames are built towards a chosen tool."""
+
+    def __init__(self, builder, version, proto, src, dst, sport, dport, vlans=(),
+                 macs=("02:00:00:00:00:01", "02:00:00:00:00:02")):
+        self.builder = builder
+        self.version = version
+        self.proto = proto
+        self.src = pk.ipv4(src) if version == 4 else pk.ipv6(src)
+        self.dst = pk.ipv4(dst) if version == 4 else pk.ipv6(dst)
+        self.sport, self.dport = sport, dport
+        self.vlans = tuple(vlans)
+        self.macs = macs
+
+    def transport(self, payload):
+        if self.proto == pk.PROTO_TCP:
+            return pk.tcp(self.sport, self.dport, payload, src=self.src, dst=self.dst)
+        if self.proto == pk.PROTO_UDP:
+            return pk.udp(self.sport, self.dport, payload, src=self.src, dst=self.dst)
+        if self.proto == pk.PROTO_SCTP:
+            return pk.sctp(self.sport, self.dport, payload)
+        if self.proto == pk.PROTO_ICMP:
+            return pk.icmp(payload=payload)
+        return pk.icmpv6(payload=payload, src=self.src, dst=self.dst)
+
+    def eth(self, packet, ttl_mac=None):
+        return pk.ethernet_ip(packet, self.version, vlans=self.vlans, dst=self.macs[0],
+                              src=ttl_mac or self.macs[1])
+
+    def header_bytes(self):
+        return (20 if self.version == 4 else 40) + pk.TRANSPORT_HEADER.get(self.proto, 8)
+
+    def frame(self, size, ext=()):
+        """Unfragmented frame of size bytes (at least 64) with a unique payload."""
+        extra = len(pk.ext_chain(ext, self.proto)[1]) if ext else 0
+        length = max(size - 14 - 4 * len(self.vlans) - 4 - self.header_bytes() - extra, 0)
+        payload = self.builder.payload(length)
+        upper = self.transport(payload)
+        if self.version == 4:
+            packet = pk.ipv4_header(self.src, self.dst, self.proto, len(upper)) + upper
+        else:
+            packet = pk.ipv6_packet(self.src, self.dst, self.proto, upper, ext=ext)
+        return self.eth(packet)
+
+    def tool(self, config=None):
+        return self.builder.tool_of(self.frame(64))
+
+
+class Datagram:
+    def __init__(self, flow, data_length, ident, options=b"", unfragmentable=(),
+                 fragmentable=()):
+        self.flow = flow
+        data = flow.transport(flow.builder.payload(data_length - pk.TRANSPORT_HEADER.get(
+            flow.proto, 8)))
+        if flow.version == 4:
+            self.ip = pk.Ipv4Datagram(flow.src, flow.dst, flow.proto, ident, data, options)
+            self.length = len(data)
+        else:
+            self.ip = pk.Ipv6Datagram(flow.src, flow.dst, flow.proto, ident, data,
+                                      unfragmentable, fragmentable)
+            self.length = len(self.ip.payload)
+
+    def piece(self, start, length, more=None, ttl=None, data=None):
+        if self.flow.version == 4:
+            packet = self.ip.fragment(start, length, more, ttl=ttl, data=data)
+        else:
+            packet = self.ip.fragment(start, length, more, hop_limit=ttl, data=data)
+        return self.flow.eth(packet)
+
+    def pieces(self, sizes):
+        frames, start = [], 0
+        for size in sizes:
+            frames.append(self.piece(start, size))
+            start += size
+        assert start == self.length, (start, self.length)
+        return frames
+
+    def split(self, size):
+        sizes = []
+        remaining = self.length
+        while remaining > size:
+            sizes.append(size)
+            remaining -= size
+        sizes.append(remaining)
+        return self.pieces(sizes)
+
+
+class Builder:
+    def __init__(self, name, title, seed, long):
+        self.scenario = Scenario(name, title)
+        self.random = random.Random(seed)
+        self.long = long
+        self.serial = 0
+        self.next_free = [TRAFFIC_START] * 4
+        self.config = Config()
+        self.used_fingerprints = set()
+        self.access_time = SETUP_START
+        self.flows = 0
+
+    # HOST ACCESSES
+
+    def setup(self, hold_us=100, reasm_us=200, tiny=0):
+        self.write(regs.HOLD_TIMEOUT, hold_us)
+        self.write(regs.REASM_TIMEOUT, reasm_us)
+        if tiny:
+            self.write(regs.TINY_THRESHOLD, tiny)
+
+    def write(self, address, value, time=None):
+        time = self.access_time if time is None else time
+        self.scenario.write(time, address, value)
+        self.access_time = time + 12 * US
+
+    # CONTENT
+
+    def payload(self, length):
+        self.serial += 1
+        head = self.serial.to_bytes(4, "big")
+        return (head + pk.pattern(max(length - 4, 0), self.serial))[:length]
+
+    def tool_of(self, frame):
+        parsed = parse(frame, self.config)
+        return self.config.tool_map[parsed.flow_hash & 0xFF]
+
+    def flow(self, tool, version=4, proto=pk.PROTO_UDP, vlans=(), src=None, dst=None):
+        """A new flow whose frames go to tool under the builder's configuration."""
+        self.flows += 1
+        index = self.flows
+        if src is None:
+            src = ("10.%d.%d.1" % (index >> 8, index & 255) if version == 4
+                   else "2001:db8:%x::1" % index)
+        if dst is None:
+            dst = ("192.168.%d.%d" % (index & 255, 1 + (index >> 8)) if version == 4
+                   else "2001:db8:ffff:%x::2" % index)
+        for port in range(1024, 65535):
+            flow = Flow(self, version, proto, src, dst, port, 80 if port != 80 else 81,
+                        vlans)
+            if tool is None or flow.tool() == tool:
+                return flow
+        raise RuntimeError("no port reaches tool %d" % tool)
+
+    def ident_for(self, flow, owner, start=1):
+        """An identification whose fragment hash picks owner, with a fresh fingerprint."""
+        ident = start + self.random.randrange(1, 1 << 12)
+        mask = 0xFFFF if flow.version == 4 else 0xFFFFFFFF
+        while True:
+            ident &= mask
+            if flow.version == 4:
+                key = flow.src + flow.dst + bytes([flow.proto]) + ident.to_bytes(2, "big")
+            else:
+                key = flow.src + flow.dst + bytes([flow.proto]) + ident.to_bytes(4, "big")
+            value = toeplitz(FRAG_KEY, key)
+            if (value & 3) == owner and value not in self.used_fingerprints:
+                self.used_fingerprints.add(value)
+                return ident
+            ident += 1
+
+    def datagram(self, flow, data_length, owner, **args):
+        datagram = Datagram(flow, data_length, 0, **args)
+        if flow.version == 4:
+            datagram.ip.ident = self.ident_for(flow, owner)
+        else:
+            # the IPv6 fragment hash uses the Fragment header's Next Header
+            datagram.ip.ident = self._ident6(datagram, owner)
+        return datagram
+
+    def _ident6(self, datagram, owner):
+        flow = datagram.flow
+        next_header = datagram.ip.fragment_next_header
+        ident = self.random.randrange(1, 1 << 20)
+        while True:
+            key = flow.src + flow.dst + bytes([next_header]) + ident.to_bytes(4, "big")
+            value = toeplitz(FRAG_KEY, key)
+            if (value & 3) == owner and value not in self.used_fingerprints:
+                self.used_fingerprints.add(value)
+                return ident
+            ident += 1
+
+    # SCHEDULE
+
+    def send(self, tap, frame, at=None, label=""):
+        time = self.next_free[tap] if at is None else int(at)
+        self.scenario.frame(tap, time, frame, label)
+        self.next_free[tap] = max(self.next_free[tap], time + wire_ns(frame))
+        return time
+
+    def idle(self, tap, until):
+        self.next_free[tap] = max(self.next_free[tap], int(until))
+
+    def finish(self):
+        self.scenario.frames.sort(key=lambda f: (f.time, f.tap))
+        return self.scenario
+
+
+# SCENARIOS
+
+def line_rate_min(long):
+    """Every tap at line rate with 64-byte frames, owners spread, each tool at its share."""
+    b = Builder("line_rate_min", "line-rate minimum frames on four taps, owners spread, "
+                "tool shares at their limit", 101, long)
+    b.scenario.ppm = [100, -100, 60, -60]
+    b.setup(hold_us=40, reasm_us=50)
+    blocks = 2000 if long else 16
+    flows = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
+    open_datagrams = {}
+    owner_turn = 0
+    for block in range(blocks):
+        for tap in range(4):
+            for tool in range(4):
+                flow = flows[tap][tool]
+                phase = block % 4
+                if phase in (0, 2):
+                    frame = flow.frame(64)
+                elif phase == 1:
+                    datagram = b.datagram(flow, 16, owner_turn % 4)
+                    owner_turn += 1
+                    open_datagrams[(tap, tool)] = datagram
+                    frame = datagram.piece(0, 8)
+                else:
+                    frame = open_datagrams.pop((tap, tool)).piece(8, 8)
+                b.send(tap, frame)
+    return b.finish()
+
+
+def skew_530(long):
+    """Full skew, 530-byte fragments, first fragments arriving last near the pool limit."""
+    b = Builder("skew_530", "full skew with 530-byte fragments and first fragments "
+                "arriving last, up to the envelope", 102, long)
+    b.scenario.ppm = [50, -50, 100, -100]
+    b.setup(hold_us=300, reasm_us=150)
+    option = b"\x94\x04\x00\x00"                    # router alert makes IHL 6
+    datagrams = 400 if long else 16
+    delay, period = 66 * US, 7400
+    flows = [b.flow(tool) for tool in range(4)]
+    for index in range(datagrams):
+        flow = flows[index % 4]
+        datagram = b.datagram(flow, 488 * 6, 0, options=option)
+        frames = datagram.split(488)
+        assert len(frames[1]) == 530
+        start = TRAFFIC_START + index * period
+        # five later fragments on one tap, the first fragment on another one much later
+        for k in range(1, 6):
+            b.send(index % 4, frames[k], start, "d%d.%d" % (index, k))
+        b.send((index + 2) % 4, frames[0], start + delay, "d%d.0" % index)
+    return b.finish()
+
+
+def skew_small(long):
+    """Full skew with fragments below 512 bytes: admission may drop them, never others."""
+    b = Builder("skew_small", "fragments below 512 bytes under full skew, unfragmented "
+                "traffic alongside", 103, long)
+    b.setup(hold_us=60, reasm_us=100)
+    b.scenario.lossy.append((0, 0, 10 ** 12))
+    rounds = 600 if long else 10
+    fragment_flows = [b.flow(tool) for tool in range(4)]
+    plain_flows = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
+    pending = []
+    for round_index in range(rounds):
+        for tap in range(4):
+            flow = fragment_flows[(round_index + tap) % 4]
+            datagram = b.datagram(flow, 160 * 4, 0)
+            frames = datagram.split(160)
+            for k in (1, 2, 3):
+                b.send(tap, frames[k])
+                b.send(tap, plain_flows[tap][(round_index + k) % 4].frame(96))
+            pending.append((tap, frames[0]))
+            if len(pending) > 8:
+                first_tap, first = pending.pop(0)
+                b.send(first_tap, first)
+    for first_tap, first in pending:
+        b.send(first_tap, first)
+    return b.finish()
+
+
+def reorder_taps(long):
+    """Datagrams spread over four taps with two taps lagging, and nine disjoint ranges."""
+    b = Builder("reorder_taps", "fragments reordered across taps, alternating arrival and "
+                "nine disjoint ranges", 104, long)
+    b.setup(hold_us=150, reasm_us=250)
+    step = 6 * US
+    time = TRAFFIC_START
+    cases = 24 if long else 3
+    for case in range(cases):
+        owner = case % 4
+        flow = b.flow(case % 4)
+        # ten fragments, odd ones on taps 1 and 3 first, even ones on taps 0 and 2 later
+        datagram = b.datagram(flow, 10 * 24, owner)
+        frames = datagram.split(24)
+        order = [k for k in range(10) if k % 2] + [k for k in range(10) if not k % 2]
+        for slot, k in enumerate(order):
+            b.send(k % 4, frames[k], time + slot * step, "alt%d.%d" % (case, k))
+        time += 10 * step + 20 * US
+        # eighteen fragments: nine odd ones make nine disjoint ranges
+        datagram = b.datagram(b.flow((case + 1) % 4), 18 * 24, (owner + 1) % 4)
+        frames = datagram.split(24)
+        order = [k for k in range(18) if k % 2] + [k for k in range(18) if not k % 2]
+        for slot, k in enumerate(order):
+            b.send(k % 4, frames[k], time + slot * step, "nine%d.%d" % (case, k))
+        time += 18 * step + 20 * US
+        # a random order over random taps
+        datagram = b.datagram(b.flow((case + 2) % 4), 8 * 64, (owner + 2) % 4)
+        frames = datagram.split(64)
+        order = list(range(8))
+        b.random.shuffle(order)
+        tap = b.random.randrange(4)
+        for slot, k in enumerate(order):
+            tap = (tap + 1 + b.random.randrange(3)) % 4
+            b.send(tap, frames[k], time + slot * step, "rand%d.%d" % (case, k))
+        time += 8 * step + 20 * US
+    return b.finish()
+
+
+def flow_order(long):
+    """One flow alternating datagrams and plain frames on one tap, its tool at 90%."""
+    b = Builder("flow_order", "successive fragmented datagrams and unfragmented frames of "
+                "one flow on one tap, tool loaded to 90%", 105, long)
+    b.scenario.ppm = [0, 100, -100, 50]
+    b.setup(hold_us=100, reasm_us=150)
+    tool = 1
+    flow = b.flow(tool)
+    others = [b.flow(tool) for _ in range(3)]
+    cycles = 200 if long else 8
+    cycle_ns = 18 * US
+    for cycle in range(cycles):
+        start = TRAFFIC_START + cycle * cycle_ns
+        datagram = b.datagram(flow, 800, (1, 3, 0, 2)[cycle % 4])
+        first, second = datagram.split(400)
+        if cycle % 3 == 2:
+            # the second fragment overtakes the first on the same tap
+            b.send(0, second, start, "c%d.b" % cycle)
+            b.send(0, first, label="c%d.a" % cycle)
+        else:
+            b.send(0, first, start, "c%d.a" % cycle)
+            b.send(0, second, label="c%d.b" % cycle)
+        b.send(0, flow.frame(100), label="c%d.u" % cycle)
+        # the other taps fill the tool to about 90% of its line rate
+        for tap in (1, 2, 3):
+            b.send(tap, others[tap - 1].frame(200), start + 1000 * tap)
+            b.send(tap, others[tap - 1].frame(64))
+    return b.finish()
+
+
+def flags(long):
+    """Overlaps, duplicates and tiny fragments, also after their datagram completed."""
+    b = Builder("flags", "overlaps, duplicates and tiny fragments, including late ones "
+                "after close", 106, long)
+    b.setup(hold_us=80, reasm_us=200, tiny=64)
+    time = TRAFFIC_START
+    gap = 8 * US
+    repeats = 20 if long else 1
+    late_after_close = []
+    for repeat in range(repeats):
+        for case in range(9):
+            owner = (case + repeat) % 4
+            tool = (case * 3 + repeat) % 4
+            proto = pk.PROTO_TCP if case == 2 else pk.PROTO_UDP
+            flow = b.flow(tool, proto=proto)
+            tap = (case + repeat) % 4
+            other = (tap + 1) % 4
+            if case == 0:                               # duplicate while open
+                d = b.datagram(flow, 3 * 64, owner)
+                f = d.split(64)
+                for frame in (f[0], f[1], d.piece(64, 64, ttl=33), f[2]):
+                    time = b.send(tap, frame, time) + gap
+            elif case == 1:                             # overlap while open
+                d = b.datagram(flow, 3 * 64, owner)
+                f = d.split(64)
+                for frame in (f[0], d.piece(32, 64, more=True), f[1], f[2]):
+                    time = b.send(tap, frame, time) + gap
+            elif case == 2:                             # first fragment short of TCP header
+                d = b.datagram(flow, 128, owner)
+                for frame in (d.piece(0, 16), d.piece(16, 112)):
+                    time = b.send(tap, frame, time) + gap
+            elif case == 3:                             # short non-last fragment
+                d = b.datagram(flow, 160, owner)
+                for frame in (d.piece(0, 64), d.piece(64, 32), d.piece(96, 64)):
+                    time = b.send(tap, frame, time) + gap
+            elif case == 4:                             # duplicate held before the first
+                d = b.datagram(flow, 3 * 64, owner)
+                f = d.split(64)
+                time = b.send(other, f[2], time) + gap
+                time = b.send(other, d.piece(128, 64, ttl=34), time) + gap
+                time = b.send(tap, f[0], time) + gap
+                time = b.send(tap, f[1], time) + gap
+            elif case in (5, 6):                        # late hits on a completed context
+                d = b.datagram(flow, 2 * 64, owner)
+                f = d.split(64)
+                time = b.send(tap, f[0], time) + gap
+                time = b.send(tap, f[1], time) + gap
+                # a duplicate of the first, or an overlap reaching past the end
+                late = (d.piece(0, 64, ttl=35) if case == 5
+                        else d.piece(96, 64, more=True, ttl=36, data=pk.pattern(64, 9)))
+                time = b.send(other, late, time + 20 * US) + gap
+            elif case == 7:                             # repeated first fragment
+                d = b.datagram(flow, 2 * 64, owner)
+                f = d.split(64)
+                time = b.send(tap, f[0], time) + gap
+                time = b.send(tap, d.piece(0, 64, ttl=37), time) + gap
+                time = b.send(tap, f[1], time) + gap
+            else:                                       # late after the context closed
+                d = b.datagram(flow, 2 * 64, owner)
+                f = d.split(64)
+                time = b.send(tap, f[0], time) + gap
+                time = b.send(tap, f[1], time) + gap
+                late_after_close.append((other, d.piece(64, 64, ttl=38), time))
+    close_gap = 300 * US
+    for tap, frame, when in late_after_close:
+        b.send(tap, frame, when + close_gap)
+    return b.finish()
+
+
+def ipv6_chains(long):
+    """IPv6 fragments and packets with extension chains up to and past the walk bound."""
+    b = Builder("ipv6_chains", "IPv6 fragments with extension-header chains up to and "
+                "past the bound", 107, long)
+    b.setup(hold_us=80, reasm_us=150)
+    time = TRAFFIC_START
+    gap = 8 * US
+    repeats = 12 if long else 1
+    big = (pk.EXT_DEST, {"length": 96})
+    cases = [
+        ("hop routing dest", (pk.EXT_HOP, (pk.EXT_ROUTING, {"segments": 2})), (pk.EXT_DEST,)),
+        ("six headers", (pk.EXT_HOP, pk.EXT_DEST, pk.EXT_ROUTING, pk.EXT_DEST,
+                         pk.EXT_MOBILITY), ()),
+        ("seven headers", (pk.EXT_HOP, pk.EXT_DEST, pk.EXT_ROUTING, pk.EXT_DEST,
+                           pk.EXT_HIP), (pk.EXT_DEST,)),
+        ("past 256 bytes", (big, (pk.EXT_DEST, {"length": 104})), ()),
+        ("up to 256 bytes", (big, big), ()),
+        ("authentication", (pk.EXT_HOP,), ((pk.EXT_AH, {"icv_words": 4}),)),
+        ("shim6 and dest", (pk.EXT_SHIM6,), (pk.EXT_DEST,)),
+    ]
+    for repeat in range(repeats):
+        for index, (name, unfrag, frag) in enumerate(cases):
+            tap = (index + repeat) % 4
+            vlans = ((pk.TPID_CTAG, 10 + index),) if index % 3 == 0 else ()
+            flow = b.flow((index + repeat) % 4, version=6, vlans=vlans)
+            owner = (index + 2 * repeat) % 4
+            d = b.datagram(flow, 3 * 96, owner, unfragmentable=unfrag, fragmentable=frag)
+            sizes = [96, 96, d.length - 192]
+            f = d.pieces(sizes)
+            # a later fragment first, then the first fragment, then the rest
+            time = b.send(tap, f[1], time, "%s.1" % name) + gap
+            time = b.send(tap, f[0], time, "%s.0" % name) + gap
+            time = b.send((tap + 1) % 4, f[2], time, "%s.2" % name) + gap
+        # unfragmented packets with chains, an atomic fragment, and ICMPv6
+        flow = b.flow(repeat % 4, version=6, proto=pk.PROTO_TCP)
+        time = b.send(repeat % 4, flow.frame(200, ext=(pk.EXT_HOP, pk.EXT_DEST)), time) + gap
+        chain7 = (pk.EXT_HOP, pk.EXT_DEST, pk.EXT_DEST, pk.EXT_DEST, pk.EXT_DEST,
+                  pk.EXT_DEST, pk.EXT_DEST)
+        time = b.send(repeat % 4, flow.frame(200, ext=chain7), time) + gap
+        atomic = b.datagram(b.flow(None, version=6), 96, repeat % 4)
+        time = b.send((repeat + 1) % 4, atomic.piece(0, atomic.length, more=False),
+                      time) + gap
+        icmp_flow = b.flow(None, version=6, proto=pk.PROTO_ICMPV6)
+        time = b.send((repeat + 2) % 4, icmp_flow.frame(90), time) + gap
+    return b.finish()
+
+
+def _colliding_tuple(flow_a, ident_a):
+    """Source and identification of a datagram with the same fragment hash as datagram A.
+
+    The hash is linear over GF(2), so any change of the source and identification bits
+    whose columns cancel leaves all 32 result bits as they were.
+    """
+    columns = window_matrix(FRAG_KEY, 32) + window_matrix(FRAG_KEY, 16, offset_bits=72)
+    chosen = solve_kernel(columns, 0xFFFFFFFF)
+    assert chosen
+    delta_src = delta_id = 0
+    for j in chosen:
+        if j < 32:
+            delta_src |= 1 << (31 - j)
+        else:
+            delta_id |= 1 << (15 - (j - 32))
+    src = (int.from_bytes(flow_a.src, "big") ^ delta_src).to_bytes(4, "big")
+    ident_b = ident_a ^ delta_id
+    base = flow_a.src + flow_a.dst + bytes([flow_a.proto]) + ident_a.to_bytes(2, "big")
+    other = src + flow_a.dst + bytes([flow_a.proto]) + ident_b.to_bytes(2, "big")
+    assert other != base and toeplitz(FRAG_KEY, other) == toeplitz(FRAG_KEY, base)
+    return src, ident_b
+
+
+def collisions(long):
+    """Identifications meeting on one owner, a fingerprint collision, 70 open datagrams."""
+    b = Builder("collisions", "identifications colliding on one owner, a fingerprint "
+                "collision and more than 64 open datagrams", 108, long)
+    b.setup(hold_us=100, reasm_us=400)
+    time = TRAFFIC_START
+    gap = 7 * US
+
+    # one identification, many sources, one owner, interleaved
+    flows, datagrams = [], []
+    ident = 0x5A5A
+    for index in range(6):
+        for attempt in range(1, 400):
+            flow = b.flow(index % 4, src="10.77.%d.%d" % (index, attempt))
+            key = flow.src + flow.dst + bytes([flow.proto]) + ident.to_bytes(2, "big")
+            value = toeplitz(FRAG_KEY, key)
+            if value & 3 == 2 and value not in b.used_fingerprints:
+                b.used_fingerprints.add(value)
+                break
+        datagrams.append(Datagram(flow, 3 * 64, ident))
+    pieces = [d.split(64) for d in datagrams]
+    for k in (2, 0, 1):
+        for index, frames in enumerate(pieces):
+            time = b.send(index % 4, frames[k], time) + 2 * US
+
+    # two datagrams with one fragment hash
+    time += 20 * US
+    flow_a = b.flow(1)
+    ident_a = b.ident_for(flow_a, 3)
+    src_b, ident_b = _colliding_tuple(flow_a, ident_a)
+    flow_b = Flow(b, 4, pk.PROTO_UDP, src_b, flow_a.dst, flow_a.sport, flow_a.dport)
+    a = Datagram(flow_a, 3 * 64, ident_a).split(64)
+    bb = Datagram(flow_b, 3 * 64, ident_b).split(64)
+    assert parse(a[1]).frag_hash == parse(bb[1]).frag_hash
+    for tap, frame in ((1, a[1]), (2, bb[1]), (1, a[0]), (2, bb[2]), (2, bb[0]), (1, a[2])):
+        time = b.send(tap, frame, time) + gap
+
+    # seventy datagrams opened by their first fragments, closed in reverse
+    time += 30 * US
+    count = 140 if long else 70
+    many = []
+    for index in range(count):
+        d = b.datagram(b.flow(index % 4), 2 * 64, 1)
+        many.append(d.split(64))
+    for frames in many:
+        b.send(0, frames[0], time)
+    for frames in reversed(many):
+        b.send(0, frames[1])
+    return b.finish()
+
+
+def tap_loss(long):
+    """Tap 2 loses its clock inside a fragment; the rest carries on."""
+    b = Builder("tap_loss", "a tap lost mid-datagram", 109, long)
+    b.setup(hold_us=60, reasm_us=120)
+    flows = [b.flow(tool) for tool in range(4)]
+    rounds = 40 if long else 6
+    loss_round = 1
+    time = TRAFFIC_START
+    for round_index in range(rounds):
+        # tap 2 stays quiet until its clock has been back long enough
+        taps = [0, 1, 3] if loss_round <= round_index <= loss_round + 3 else [0, 1, 2, 3]
+        for index, tap in enumerate(taps):
+            d = b.datagram(flows[index], 3 * 400, (round_index + index) % 4)
+            f = d.split(400)
+            other = taps[(index + 1) % len(taps)]
+            b.send(other, f[2], time + index * 2 * US)
+            b.send(tap, f[0], time + 20 * US + index * 2 * US)
+            b.send(tap, f[1])
+        if round_index == loss_round:
+            # the clock stops inside the first fragment of a datagram whose later
+            # fragments wait at their owner
+            start = time + 40 * US
+            big = b.datagram(flows[2], 3 * 1480, 1).split(1480)
+            b.send(3, big[2], start - 20 * US)
+            b.send(0, big[1], start - 10 * US)
+            b.send(2, big[0], start)
+            b.scenario.losses.append(Loss(2, start + 6 * US, 40 * US))
+        time += 60 * US
+    for tap in range(4):
+        b.send(tap, flows[tap].frame(128), time)
+    return b.finish()
+
+
+def commit(long):
+    """New key and tool map committed while datagrams are in flight."""
+    b = Builder("commit", "key and map commits in mid-traffic", 110, long)
+    b.setup(hold_us=300, reasm_us=400)
+    flows = [b.flow(tool) for tool in range(4)]
+    rounds = 6 if long else 1
+    round_start = TRAFFIC_START
+    for round_index in range(rounds):
+        key = bytes(b.random.randrange(256) for _ in range(44))
+        tool_map = [b.random.randrange(4) for _ in range(256)]
+        for word, value in enumerate(key_registers(key)):
+            b.write(regs.key_register(word), value, round_start + word * 1500)
+        for row, value in enumerate(regs.map_words(tool_map)):
+            b.write(regs.map_register(row), value, round_start + (11 + row) * 1500)
+        # the shadow writes may queue for 27 transactions of the slowest SPI clock
+        time = round_start + 290 * US
+        commit_time = time + 100 * US
+        b.write(regs.COMMIT, 1, commit_time)
+        held, late = [], []
+        for index in range(4):
+            d = b.datagram(flows[index], 3 * 64, index)
+            f = d.split(64)
+            # later fragments before the commit, the first fragment after it
+            b.send(index, f[1], time + index * 6 * US)
+            b.send((index + 1) % 4, f[2], time + 30 * US + index * 6 * US)
+            held.append((index, f[0]))
+            d2 = b.datagram(flows[index], 3 * 64, (index + 1) % 4)
+            f2 = d2.split(64)
+            b.send(index, f2[0], time + 60 * US + index * 6 * US)
+            late.append(((index + 2) % 4, f2[1], f2[2]))
+            b.send(index, flows[index].frame(100), time + 90 * US)
+        after = commit_time + 40 * US
+        b.config = Config(key, tool_map, 0)
+        for index, frame in held:
+            b.send(index, frame, after + index * 6 * US)
+        for index, (tap, second, third) in enumerate(late):
+            b.send(tap, second, after + 30 * US + index * 6 * US)
+            b.send(tap, third)
+        for index in range(4):
+            b.send(index, flows[index].frame(100), after + 60 * US)
+        round_start = after + 100 * US
+    return b.finish()
+
+
+def drain(long):
+    """Every redirect credit of one owner held, then drained by the hold timeout."""
+    b = Builder("drain", "the full-skew run that holds every credit and must drain", 111, long)
+    b.setup(hold_us=60, reasm_us=100)
+    flows = [b.flow(tool) for tool in range(4)]
+    for tap in range(4):
+        # large fragments exhaust the cells, small ones the context credits
+        for k in range(6 if not long else 8):
+            d = b.datagram(flows[(tap + k) % 4], 2 * 1480, 0)
+            b.send(tap, d.split(1480)[1])
+        for k in range(17):
+            d = b.datagram(flows[(tap + k) % 4], 2 * 32, 0)
+            b.send(tap, d.split(32)[1])
+    fill_end = max(b.next_free) + US
+    b.scenario.lossy.append((0, 0, fill_end))
+    # after every held fragment has expired, full skew must run clean
+    restart = fill_end + 100 * US
+    rounds = 40 if long else 4
+    for round_index in range(rounds):
+        start = restart + round_index * 20 * US
+        for tap in range(4):
+            d = b.datagram(flows[(round_index + tap) % 4], 2 * 512, 0)
+            f = d.split(512)
+            b.send(tap, f[1], start + tap * 6 * US)
+            b.send((tap + 1) % 4, f[0], start + tap * 6 * US + 12 * US)
+    return b.finish()
+
+
+def _light_traffic(b, start, stop, period=6 * US):
+    flows = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
+    time, turn = start, 0
+    while time < stop:
+        for tap in range(4):
+            b.send(tap, flows[tap][turn % 4].frame(200 + 8 * (turn % 30)), time + tap * 700)
+        turn += 1
+        time += period
+
+
+def _datagram_burst(b, start, owners=range(4)):
+    for index, owner in enumerate(owners):
+        d = b.datagram(b.flow(index % 4), 3 * 128, owner)
+        f = d.split(128)
+        b.send(index, f[2], start + index * 6 * US)
+        b.send((index + 1) % 4, f[0], start + 30 * US + index * 6 * US)
+        b.send((index + 1) % 4, f[1], start + 31 * US + index * 6 * US)
+
+
+def reset_core(long):
+    b = Builder("reset_core", "core_clk reset alone in mid-traffic, host access right after",
+                112, long)
+    b.setup(hold_us=60, reasm_us=100)
+    b.write(regs.SCRATCH, 0x12345678)
+    reset_time = TRAFFIC_START + (400 if long else 100) * US
+    _light_traffic(b, TRAFFIC_START, reset_time + 150 * US)
+    _datagram_burst(b, TRAFFIC_START + 10 * US)
+    b.scenario.resets.append(Reset("core", reset_time, 2 * US))
+    end_of_reset = reset_time + 2 * US
+    b.write(regs.HOLD_TIMEOUT, 60, end_of_reset)
+    b.write(regs.REASM_TIMEOUT, 100)
+    b.write(regs.SCRATCH, 0x0BADF00D)
+    b.scenario.check(b.access_time, regs.SCRATCH, 0x0BADF00D)
+    b.scenario.check(b.access_time + 12 * US, regs.ID, regs.ID_VALUE)
+    _datagram_burst(b, end_of_reset + 100 * US)
+    return b.finish()
+
+
+def reset_tx(long):
+    b = Builder("reset_tx", "tx_clk reset alone in mid-traffic, frames right after", 113, long)
+    b.setup(hold_us=60, reasm_us=100)
+    reset_time = TRAFFIC_START + (400 if long else 100) * US
+    _light_traffic(b, TRAFFIC_START, reset_time + 120 * US)
+    _datagram_burst(b, TRAFFIC_START + 10 * US)
+    b.scenario.resets.append(Reset("tx", reset_time, 2 * US))
+    _datagram_burst(b, reset_time + 60 * US)
+    return b.finish()
+
+
+def reset_rx(long):
+    b = Builder("reset_rx", "rx_clk reset of tap 1 alone in mid-traffic, a frame right after",
+                114, long)
+    b.setup(hold_us=60, reasm_us=100)
+    reset_time = TRAFFIC_START + (400 if long else 100) * US
+    _light_traffic(b, TRAFFIC_START, reset_time - 5 * US)
+    flow = b.flow(2)
+    # a frame is in progress on tap 1 when the reset starts, and ends inside it
+    b.send(1, flow.frame(300), reset_time - US)
+    b.scenario.resets.append(Reset("rx1", reset_time, 2 * US))
+    b.send(1, flow.frame(300), reset_time + 2 * US)
+    for tap in range(4):
+        b.idle(tap, reset_time + 30 * US)
+    _light_traffic(b, reset_time + 30 * US, reset_time + 120 * US)
+    _datagram_burst(b, reset_time + 40 * US)
+    return b.finish()
+
+
+def reset_spi(long):
+    b = Builder("reset_spi", "SPI transaction cut by chip select, an access right after",
+                115, long)
+    b.setup(hold_us=60, reasm_us=100)
+    b.write(regs.SCRATCH, 0x600DCAFE)
+    cut_at = TRAFFIC_START + 50 * US
+    _light_traffic(b, TRAFFIC_START, cut_at + 150 * US)
+    b.write(regs.SCRATCH, 0xDEADBEEF, cut_at)
+    b.scenario.resets.append(Reset("spi", cut_at + 1 * US, 1 * US))
+    b.write(regs.TINY_THRESHOLD, 200, cut_at + 2 * US)
+    b.scenario.check(cut_at + 14 * US, regs.SCRATCH, 0x600DCAFE)
+    b.scenario.check(cut_at + 26 * US, regs.TINY_THRESHOLD, 200)
+    # fragments after the write see the new threshold
+    d = b.datagram(b.flow(3), 3 * 128, 2)
+    f = d.split(128)
+    for k, frame in enumerate(f):
+        b.send(2, frame, cut_at + 60 * US + k * US)
+    return b.finish()
+
+
+def mac_errors(long):
+    """Bad FCS, runts, giants, and the largest legal frames on every path."""
+    b = Builder("mac_errors", "FCS errors, runts and giants, double-tagged 1,500-byte "
+                "packets and 2,000-byte frames", 116, long)
+    b.setup(hold_us=60, reasm_us=100)
+    repeats = 25 if long else 1
+    tags = ((pk.TPID_STAG, 100), (pk.TPID_CTAG, 200))
+    for repeat in range(repeats):
+        for tap in range(4):
+            flow = b.flow((tap + repeat) % 4)
+            tagged = b.flow((tap + repeat + 1) % 4, vlans=tags)
+            bad = flow.frame(200)
+            b.send(tap, bad[:-1] + bytes([bad[-1] ^ 0x5A]))
+            b.send(tap, pk.sized_frame("02:00:00:00:00:21", TAP_MACS[tap], 60,
+                                       seed=b.serial + tap))
+            b.send(tap, pk.sized_frame("02:00:00:00:00:22", TAP_MACS[tap], 2001,
+                                       seed=b.serial + tap))
+            b.send(tap, pk.sized_frame("02:00:00:00:00:23", TAP_MACS[tap], 2000,
+                                       seed=b.serial + 7 * tap + 1))
+            b.send(tap, tagged.frame(1526))
+            b.send(tap, flow.frame(2000))
+            bad_big = flow.frame(1518)
+            b.send(tap, bad_big[:-4] + bytes(4))
+            # fragments in 2,000-byte and double-tagged full-size frames
+            d = b.datagram(flow, 512 + 1962, (tap + repeat) % 4)
+            f = d.pieces([512, 1962])
+            assert len(f[1]) == 2000
+            b.send(tap, f[1])
+            b.send(tap, f[0])
+            d = b.datagram(tagged, 2 * 1480, (tap + repeat + 2) % 4)
+            f = d.split(1480)
+            assert len(f[0]) == 1526
+            b.send(tap, f[0])
+            b.send(tap, f[1])
+            b.send(tap, flow.frame(64))
+    return b.finish()
+
+
+SCENARIOS = [line_rate_min, skew_530, skew_small, reorder_taps, flow_order, flags,
+             ipv6_chains, collisions, tap_loss, commit, drain, reset_core, reset_tx,
+             reset_rx, reset_spi, mac_errors]
+
+
+def generate(function, long, out):
+    scenario = function(long)
+    result = broker.run(scenario)
+    scenario.end = result.end
+    _check_unique(result)
+    folder = os.path.join(out, scenario.name)
+    os.makedirs(folder, exist_ok=True)
+    write_stimulus(scenario, os.path.join(folder, "stimulus.txt"), GENERATOR)
+    write_expected(scenario, result, os.path.join(folder, "expected.txt"), GENERATOR)
+    return scenario, result
+
+
+def _check_unique(result):
+    seen = set()
+    for output in result.outputs:
+        key = (output.tool, output.data)
+        if key in seen:
+            raise RuntimeError("two expected frames at tool %d are identical" % output.tool)
+        seen.add(key)
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m npbmodel.gen")
+    parser.add_argument("--out", default=str(REPOSITORY / "tests" / "cases"))
+    parser.add_argument("--long", action="store_true", help="release-length variants")
+    parser.add_argument("--only", nargs="*", help="scenario names")
+    args = parser.parse_args(argv)
+    for function in SCENARIOS:
+        if args.only and function.__name__ not in args.only:
+            continue
+        scenario, result = generate(function, args.long, args.out)
+        expected = len(result.outputs)
+        optional = sum(o.optional for o in result.outputs)
+        print("%-14s %5d frames in, %5d out (%d optional), end %d us" % (
+            scenario.name, len(scenario.frames), expected, optional, scenario.end // US))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

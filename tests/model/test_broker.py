@@ -1,0 +1,275 @@
+import pytest
+
+from npbmodel import broker, regs
+from npbmodel import packet as pk
+from npbmodel.parser import parse
+from npbmodel.scenario import Loss, Scenario
+from npbmodel.toeplitz import FRAG_KEY, toeplitz
+
+US = 1000
+SRC, DST = pk.ipv4("10.1.0.1"), pk.ipv4("10.2.0.2")
+
+
+def ident_for_owner(owner, start=1, src=SRC):
+    ident = start
+    while toeplitz(FRAG_KEY, src + DST + bytes([17]) + ident.to_bytes(2, "big")) & 3 != owner:
+        ident += 1
+    return ident
+
+
+def datagram(owner, length=192, start=1, src=SRC, sport=1000):
+    data = pk.udp(sport, 2000, pk.pattern(length - 8, start), src, DST)
+    return pk.Ipv4Datagram(src, DST, pk.PROTO_UDP, ident_for_owner(owner, start, src), data)
+
+
+def eth(packet, mac="02:00:00:00:00:02"):
+    return pk.ethernet_ip(packet, 4, src=mac)
+
+
+def plain(size=100, sport=1000, seed=0):
+    upper = pk.udp(sport, 2000, pk.pattern(size, seed), SRC, DST)
+    return eth(pk.ipv4_header(SRC, DST, 17, len(upper)) + upper)
+
+
+def scenario(frames, hold=100, reasm=200, tiny=0):
+    s = Scenario("unit", "unit")
+    s.write(10 * US, regs.HOLD_TIMEOUT, hold)
+    s.write(22 * US, regs.REASM_TIMEOUT, reasm)
+    if tiny:
+        s.write(34 * US, regs.TINY_THRESHOLD, tiny)
+    for tap, time, frame in frames:
+        s.frame(tap, time, frame)
+    return s
+
+
+def count(result, kind, index, name):
+    low, high = result.counters[(kind, index, name)]
+    assert low == high
+    return low
+
+
+def by_data(result):
+    return {o.data: o for o in result.outputs}
+
+
+def test_unfragmented_goes_to_mapped_tool():
+    frame = plain()
+    result = broker.run(scenario([(2, 100 * US, frame)]))
+    tool = parse(frame).flow_hash & 3
+    assert [o.tool for o in result.outputs] == [tool]
+    assert count(result, "rx", 2, "RX_FRAMES") == 1
+    assert count(result, "rx", 2, "RX_BYTES") == len(frame)
+    assert count(result, "parser", 2, "UNFRAGMENTED") == 1
+    assert count(result, "tool", tool, "TX_BYTES") == len(frame)
+    assert count(result, "tool", tool, "TX_OWNER_FRAMES") == 0
+
+
+def test_held_fragments_leave_ahead_of_the_first():
+    d = datagram(owner=2)
+    f = [eth(p) for p in d.fragments([64, 64, 64])]
+    before, between, after = plain(seed=1), plain(seed=2), plain(seed=3)
+    frames = [(0, 100 * US, before), (1, 100 * US, f[2]), (0, 110 * US, f[1]),
+              (0, 112 * US, between), (0, 120 * US, f[0]), (0, 125 * US, after)]
+    result = broker.run(scenario(frames))
+    outputs = by_data(result)
+    tool = parse(f[0]).flow_hash & 3
+    assert {outputs[x].tool for x in f} == {tool}
+    flow_chain = [c for c in outputs[f[0]].chains if len(result.chains[c]) == 5][0]
+    assert [o.data for o in result.chains[flow_chain]] == [before, between, f[1], f[0], after]
+    # the fragment held from tap 1 sits between the previous frame and the first fragment
+    held_chain = [c for c in outputs[f[2]].chains if outputs[between] in result.chains[c]]
+    assert [o.data for o in result.chains[held_chain[0]]] == [between, f[2], f[0]]
+    owner = 2
+    assert count(result, "owner", owner, "CONTEXTS_OPENED") == 1
+    assert count(result, "owner", owner, "FIRST_FRAGMENTS") == 1
+    assert count(result, "owner", owner, "FRAGMENTS_RELEASED") == 3
+    assert count(result, "owner", owner, "REASSEMBLY_CLOSES") == 1
+    assert count(result, "parser", 0, "PLACEHOLDERS") == 1
+    assert count(result, "tool", tool, "TX_GROUPS") == 1
+    assert count(result, "tool", tool, "TX_OWNER_FRAMES") == 3
+
+
+def test_later_fragment_on_the_first_fragments_tap_is_covered():
+    d = datagram(owner=1)
+    f = [eth(p) for p in d.fragments([64, 64, 64])]
+    result = broker.run(scenario([(3, 100 * US, f[0]), (3, 110 * US, f[1]),
+                                  (0, 120 * US, f[2])]))
+    assert count(result, "parser", 3, "TABLE_HITS") == 1
+    assert count(result, "parser", 3, "PLACEHOLDERS") == 2
+    assert count(result, "parser", 0, "PLACEHOLDERS") == 0
+    outputs = by_data(result)
+    assert len(outputs[f[2]].chains) == 0
+
+
+def test_flags():
+    d = datagram(owner=3, length=256)
+    pieces = [eth(d.fragment(0, 64)), eth(d.fragment(64, 64)),
+              eth(d.fragment(64, 64, ttl=9)),                   # duplicate
+              eth(d.fragment(96, 64, more=True, ttl=10)),       # overlap
+              eth(d.fragment(160, 32)),                         # below the threshold
+              eth(d.fragment(192, 64))]
+    frames = [(0, 100 * US + k * 8 * US, frame) for k, frame in enumerate(pieces)]
+    result = broker.run(scenario(frames, tiny=40))
+    outputs = by_data(result)
+    assert [outputs[p].flags for p in pieces] == [
+        (False, False, False), (False, False, False), (False, True, False),
+        (True, False, False), (False, False, True), (False, False, False)]
+    assert count(result, "owner", 3, "DUPLICATES") == 1
+    assert count(result, "owner", 3, "OVERLAPS") == 1
+    assert count(result, "owner", 3, "TINY") == 1
+    tool = outputs[pieces[0]].tool
+    assert count(result, "tool", tool, "TX_DUPLICATE_FRAMES") == 1
+    assert count(result, "tool", tool, "TX_OVERLAP_FRAMES") == 1
+    assert count(result, "tool", tool, "TX_TINY_FRAMES") == 1
+
+
+def test_tiny_first_fragment_without_threshold():
+    data = pk.tcp(1000, 2000, pk.pattern(100), src=SRC, dst=DST)
+    ident = 1
+    while toeplitz(FRAG_KEY, SRC + DST + bytes([6]) + ident.to_bytes(2, "big")) & 3:
+        ident += 1
+    d = pk.Ipv4Datagram(SRC, DST, pk.PROTO_TCP, ident, data)
+    frames = [(0, 100 * US, eth(d.fragment(0, 16))), (0, 110 * US, eth(d.fragment(16, 104)))]
+    result = broker.run(scenario(frames))
+    assert count(result, "owner", 0, "TINY") == 1
+
+
+def test_late_fragments_after_completion_and_after_close():
+    d = datagram(owner=0, length=128)
+    f = [eth(p) for p in d.fragments([64, 64])]
+    late = eth(d.fragment(0, 64, ttl=3))
+    after_close = eth(d.fragment(64, 64, ttl=4))
+    frames = [(0, 100 * US, f[0]), (0, 110 * US, f[1]), (1, 150 * US, late),
+              (1, 400 * US, after_close)]
+    result = broker.run(scenario(frames, hold=60, reasm=200))
+    outputs = by_data(result)
+    assert outputs[late].flags == (False, True, False)
+    assert after_close not in outputs
+    assert count(result, "owner", 0, "LATE_FRAGMENTS") == 1
+    assert count(result, "owner", 0, "CONTEXTS_OPENED") == 2
+    assert count(result, "owner", 0, "HOLD_EXPIRIES") == 1
+    assert count(result, "owner", 0, "HOLD_EXPIRED_FRAGMENTS") == 1
+    assert count(result, "owner", 0, "REASSEMBLY_CLOSES") == 1
+
+
+def test_ninth_interval_marks_untracked():
+    d = datagram(owner=1, length=18 * 16)
+    pieces = [eth(d.fragment(16 * k, 16)) for k in range(18)]
+    order = [k for k in range(18) if k % 2] + [k for k in range(18) if not k % 2]
+    frames = [(0, 100 * US + n * 2 * US, pieces[k]) for n, k in enumerate(order)]
+    result = broker.run(scenario(frames, hold=150, reasm=300))
+    assert count(result, "owner", 1, "UNTRACKED") == 1
+    assert count(result, "owner", 1, "REASSEMBLY_CLOSES") == 1
+    assert len(result.outputs) == 18
+    # eight disjoint ranges, then the gaps fill from the top
+    order = [k for k in range(3, 18, 2)] + [k for k in range(16, -1, -2)] + [1]
+    eight = broker.run(scenario([(0, 100 * US + n * 2 * US, pieces[k])
+                                 for n, k in enumerate(order)], hold=150, reasm=300))
+    assert count(eight, "owner", 1, "UNTRACKED") == 0
+    assert count(eight, "owner", 1, "REASSEMBLY_CLOSES") == 1
+
+
+def test_reclaim_prefers_completed_contexts():
+    frames, time = [], 100 * US
+    datagrams = []
+    for index in range(65):
+        d = datagram(owner=2, length=128, start=1000 + 50 * index)
+        datagrams.append([eth(p) for p in d.fragments([64, 64])])
+    # datagram 0 completes, the other 63 stay open, the 65th needs a context
+    frames.append((0, time, datagrams[0][0]))
+    frames.append((0, time + US, datagrams[0][1]))
+    for index in range(1, 65):
+        frames.append((0, time + 10 * US + index * US, datagrams[index][0]))
+    result = broker.run(scenario(frames, hold=100, reasm=400))
+    assert count(result, "owner", 2, "CONTEXTS_OPENED") == 65
+    assert count(result, "owner", 2, "RECLAIMS") == 1
+    assert count(result, "owner", 2, "REASSEMBLY_CLOSES") == 64
+
+
+def test_hold_expiry_of_orphans():
+    d = datagram(owner=0)
+    f = [eth(p) for p in d.fragments([64, 64, 64])]
+    result = broker.run(scenario([(0, 100 * US, f[1]), (1, 110 * US, f[2])], hold=50))
+    assert result.outputs == []
+    assert count(result, "owner", 0, "HOLD_EXPIRIES") == 1
+    assert count(result, "owner", 0, "HOLD_EXPIRED_FRAGMENTS") == 2
+
+
+def test_mac_errors():
+    good = plain(100)
+    bad = good[:-1] + bytes([good[-1] ^ 1])
+    runt = pk.sized_frame("02:00:00:00:00:01", "02:00:00:00:00:02", 63)
+    giant = pk.sized_frame("02:00:00:00:00:01", "02:00:00:00:00:02", 2001)
+    largest = pk.sized_frame("02:00:00:00:00:01", "02:00:00:00:00:02", 2000)
+    frames = [(1, 100 * US + k * 20 * US, x) for k, x in enumerate([bad, runt, giant, largest])]
+    result = broker.run(scenario(frames))
+    assert count(result, "rx", 1, "RX_FCS_ERRORS") == 1
+    assert count(result, "rx", 1, "RX_RUNTS") == 1
+    assert count(result, "rx", 1, "RX_GIANTS") == 1
+    assert count(result, "rx", 1, "RX_FRAMES") == 1
+    assert count(result, "parser", 1, "NON_IP") == 1
+    assert [o.data for o in result.outputs] == [largest]
+
+
+def test_commit_changes_the_tool():
+    frame_before, frame_after = plain(seed=4), plain(seed=5)
+    s = scenario([(0, 100 * US, frame_before), (0, 400 * US, frame_after)])
+    old_tool = parse(frame_before).flow_hash & 3
+    new_tool = (old_tool + 1) % 4
+    for row in range(16):
+        s.write(150 * US + row * 3 * US, regs.MAP_BASE + row,
+                0x55555555 * new_tool)
+    s.write(350 * US, regs.COMMIT, 1)
+    result = broker.run(s)
+    outputs = by_data(result)
+    assert outputs[frame_before].tool == old_tool
+    assert outputs[frame_after].tool == new_tool
+
+
+def test_commit_during_a_frame_is_refused():
+    s = scenario([(0, 250 * US + 500, plain())])
+    s.write(250 * US, regs.COMMIT, 1)
+    with pytest.raises(broker.Ambiguous):
+        broker.run(s)
+
+
+def test_close_arrivals_from_two_taps_are_refused():
+    d = datagram(owner=0)
+    f = [eth(p) for p in d.fragments([64, 64, 64])]
+    with pytest.raises(broker.Ambiguous):
+        broker.run(scenario([(0, 100 * US, f[1]), (1, 102 * US, f[0])]))
+    broker.run(scenario([(0, 100 * US, f[1]), (0, 102 * US, f[0])]))
+
+
+def test_fragment_near_hold_timeout_is_refused():
+    d = datagram(owner=0)
+    f = [eth(p) for p in d.fragments([64, 64, 64])]
+    with pytest.raises(broker.Ambiguous):
+        broker.run(scenario([(0, 100 * US, f[1]), (0, 151 * US, f[0])], hold=50))
+
+
+def test_clock_loss_cuts_the_frame_in_progress():
+    big = plain(1400, seed=9)
+    s = scenario([(2, 100 * US, big), (2, 400 * US, plain(seed=10))])
+    s.losses.append(Loss(2, 105 * US, 20 * US))
+    result = broker.run(s)
+    assert count(result, "rx", 2, "RX_CUT_FRAMES") == 1
+    assert count(result, "rx", 2, "RX_CLOCK_LOSSES") == 1
+    assert count(result, "rx", 2, "RX_FRAMES") == 1
+    assert big not in by_data(result)
+
+
+def test_lossy_owner_gives_bounds_and_sums():
+    d = datagram(owner=1)
+    f = [eth(p) for p in d.fragments([64, 64, 64])]
+    s = scenario([(0, 100 * US, f[1]), (0, 110 * US, f[2]), (0, 120 * US, f[0]),
+                  (0, 130 * US, plain())])
+    s.lossy.append((1, 0, 10 ** 9))
+    result = broker.run(s)
+    assert result.counters[("parser", 0, "FRAGMENTS")] == (0, 3)
+    assert result.counters[("parser", 0, "UNFRAGMENTED")] == (1, 1)
+    assert all(o.optional == o.from_owner for o in result.outputs)
+    address = regs.counter_address
+    assert (3, [(1, address("parser", 0, "FRAGMENTS"))] + [
+        (1, address("parser", 0, "ADMISSION_DROPS_OWNER%d" % k)) for k in range(4)]
+    ) in result.sums
