@@ -344,7 +344,7 @@ def flow_order(long):
     flow = b.flow(tool)
     others = [b.flow(tool) for _ in range(3)]
     cycles = 200 if long else 8
-    cycle_ns = 18 * US
+    cycle_ns = 17300
     for cycle in range(cycles):
         start = TRAFFIC_START + cycle * cycle_ns
         datagram = b.datagram(flow, 800, (1, 3, 0, 2)[cycle % 4])

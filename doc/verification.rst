@@ -1,0 +1,312 @@
+Verification
+============
+
+The broker is checked against a bit-exact reference model written in Python (package
+``npbmodel`` in ``model/``, standard library only, tests with pytest). The model builds the
+traffic of every scenario, runs it through a reference broker and writes two text files per
+scenario: the stimulus that the top-level testbench drives into the device, and the frames
+and counter values it must see. The testbench is SystemVerilog and reads both files with
+``$fscanf``.
+
+We regenerate the committed scenarios and run the model's own tests with::
+
+    PYTHONPATH=model python3 -m npbmodel.gen            # writes tests/cases/<scenario>/
+    python3 -m pytest tests/model -q
+
+Release runs use the long variants, which are generated into the build tree and never
+committed::
+
+    PYTHONPATH=model python3 -m npbmodel.gen --long --out build/cases_long
+
+``--only <name> ...`` restricts the run to some scenarios. Every scenario has a fixed seed,
+so the output is the same on every machine, and a test fails when a committed file differs
+from what the generator writes now.
+
+Model
+-----
+
+The model has four parts.
+
+* ``packet``: Ethernet frames with FCS (CRC-32 of 802.3) and up to two VLAN tags, IPv4 with
+  options, checksums and real fragments of a datagram at chosen offsets, sizes and overlaps,
+  IPv6 with extension-header chains and fragments, TCP, UDP, SCTP, ICMP and ICMPv6.
+* ``toeplitz`` and ``parser``: the hashes and the header walk, bit for bit as the parser
+  does them.
+* ``broker``: the receive MACs, parsers, owners and tool ports at the level of frames and
+  counters. It processes frames in order of the end of their last byte on the tap, which
+  stands for their arrival anywhere inside the device.
+* ``gen``: the scenarios and the file writer.
+
+The reference broker does not model cycles. Every outcome that depends only on frame
+contents, arrival order and configuration is predicted exactly. Outcomes that depend on
+internal timing are either kept out of a scenario by the margins below, or bounded and
+checked by conservation.
+
+Parser rules
+~~~~~~~~~~~~
+
+* Up to two VLAN tags (TPID 0x8100 or 0x88A8, in either position) are skipped. A third tag
+  is not walked, so the frame is non-IP with EtherType 0x8100.
+* IPv4 needs version 4, IHL of at least 5 and the whole header in the frame. IPv6 needs
+  version 6 and the fixed header in the frame. Anything else is hashed on its MAC tuple and
+  counted as ``NON_IP``. "In the frame" means before the FCS.
+* The IPv6 walk follows Hop-by-Hop (0), Routing (43), Fragment (44), Destination Options
+  (60), Authentication (51, length ``(n+2)*4``), Mobility (135), HIP (139) and Shim6 (140).
+  It stops at the upper-layer header. It exceeds its bound when a seventh extension header
+  follows six, or when a header does not end within the first 256 bytes of the frame
+  (counted from the destination address). Such a frame counts in ``IPV6_CHAIN_LIMIT`` and
+  is sent as unfragmented, hashed on its addresses, the Next Header value where the walk
+  stopped and zero ports.
+* A Fragment header with a non-zero offset ends the walk, so a later fragment never exceeds
+  the bound behind its Fragment header. A first fragment walks on to its upper layer. An
+  atomic fragment (offset 0, M clear) is unfragmented.
+* Ports are taken for TCP, UDP and SCTP when the first four bytes of the transport header
+  are in the frame, otherwise both are zero.
+* The flow tuple is sorted (lower address first, ports following their addresses, equal
+  addresses ordered by port). The tool is ``MAP[flow_hash[7:0]]``.
+* The fragment tuple is unsorted: IPv4 source, destination, protocol and 16-bit
+  identification (88 bits), IPv6 source, destination, the Fragment header's Next Header and
+  32-bit identification (296 bits). The owner is ``frag_hash[1:0]`` and the fingerprint
+  ``frag_hash[31:2]``.
+
+The known-answer tests use the five IPv4 and three IPv6 examples of the RSS verification
+suite (Intel 82599 10 GbE Controller Datasheet, section 7.1.2.8.3), with and without ports,
+and single input bits 288 to 295 of a 296-bit tuple, which reach key bits 326 and beyond.
+
+Owner rules
+~~~~~~~~~~~
+
+* A fragment covers units ``offset`` to ``offset + ceil(payload/8) - 1`` in 8-byte units.
+  The payload is the IPv4 total length less the header, or the IPv6 bytes after the
+  Fragment header.
+* A fragment that adds no new unit is a duplicate, one that adds some but not all is an
+  overlap. A first fragment whose payload holds less than the transport header (TCP 20,
+  UDP 8, SCTP 12, ICMP and ICMPv6 8 bytes, counted after any extension headers that follow
+  the Fragment header) is tiny, and so is a non-last fragment with fewer payload bytes than
+  ``TINY_THRESHOLD``. The flags are independent.
+* A context that needs a ninth disjoint interval is untracked. It releases as before,
+  never completes and closes at the reassembly timeout.
+* A context completes when a last fragment has arrived and units 0 up to its end are all
+  received. It then lingers. A fragment that hits a lingering context counts in
+  ``LATE_FRAGMENTS`` and goes to the datagram's tool with its flags.
+* A holding context expires at the hold timeout, and every released context, complete or
+  not, closes at the reassembly timeout and counts in ``REASSEMBLY_CLOSES``.
+* With 64 contexts in use, a new datagram reclaims the complete context with the oldest
+  last fragment, else the released context with the oldest last fragment.
+* A later fragment is covered by the parser's datagram table (``TABLE_HITS``, a
+  placeholder) when its tap forwarded a first fragment of the same owner and fingerprint
+  and the context has not closed since.
+
+Exact and conserved outcomes
+----------------------------
+
+Exact outcomes are the tool of every frame, the set of frames at each tool, the order
+chains, and every counter in a ``K`` line. The generator keeps the events of an exact
+scenario clear of these margins, and the reference broker refuses a scenario that breaks
+one:
+
+=====================================================  ==========================
+Margin                                                 Value
+=====================================================  ==========================
+Fragments of one datagram arriving on two taps         5 us apart
+Fragment against the close of its context              10 us beyond the window
+Frame parse against a ``COMMIT`` write                 3 us beyond the window
+Fragment parse against another timer or threshold      3 us beyond the window
+Holding contexts per parser and owner                  at most 13 of 15
+Held cells per parser and owner                        at most 204 of 240
+Clock loss against a frame edge                        2 us
+=====================================================  ==========================
+
+The close window of a context runs from its opening plus the timeout to its last fragment
+plus the timeout plus 3 us, so the model holds whichever reference the owner uses and
+the timer tick and scan. A write takes effect between the earliest end of its transaction
+(56 bits at 20 MHz, 2.8 us after its start) and the latest (10 us after the later of its
+time and the previous transaction's latest end).
+
+Three kinds of scenario are checked partly by conservation:
+
+* Admission drops (``skew_small`` and the first phase of ``drain``). Every fragment at the
+  overloaded owner may be missing, and counters that such drops change get bounds.
+* Resets of one domain. Frames that arrive from 30 us before a core or tx_clk reset to
+  60 us (core) or 30 us (tx_clk) after it, and frames on a tap from 2 us before its rx_clk
+  reset to 20 us after it, may be missing, and their counts are bounds. A core reset clears
+  every counter, so ``K`` lines count from it.
+* Clock loss. The frame in progress is cut and counted exactly, and the tap stays silent
+  until 120 us after its clock returns.
+
+In these scenarios ``S`` lines tie the counters together: per parser, the fragments sent
+plus the admission drops equal the fragments offered, the owners receive what the parsers
+send, each owner releases or expires what it receives, the tools transmit what the owners
+release plus the unfragmented frames, and every placeholder is served by one group.
+
+Scenario files
+--------------
+
+Each scenario is a folder ``tests/cases/<name>/`` with ``stimulus.txt`` and
+``expected.txt``. Lines are whitespace-separated fields. Lines starting with ``#`` are
+comments, and the first line of each file says that it is generated. Numbers are decimal
+unless the table says hex. Hex fields have no prefix.
+
+stimulus.txt
+~~~~~~~~~~~~
+
+The lines after the ``P`` lines are sorted by time.
+
+=====================================  =======================================================
+Line                                   Meaning
+=====================================  =======================================================
+``P <tap> <ppm>``                      RXC offset of the tap, -100 to 100 ppm. Four lines
+``F <tap> <t> <n> <b0> ... <bn-1>``    frame of ``n`` bytes (hex, FCS included), sent on the
+                                       tap no earlier than ``t`` ns and 12 byte times after the
+                                       end of the previous frame of that tap, with the usual
+                                       seven preamble bytes and SFD. A bad FCS is a wrong
+                                       value in the last four bytes
+``W <t> <addr> <data>``                SPI write, address 4 hex digits, data 8 hex digits
+``Q <t> <addr> <data>``                SPI read whose data must equal ``data``
+``R <t> <addr>``                       SPI read without check
+``L <tap> <t> <d>``                    the tap's RXC stops at ``t`` ns for ``d`` ns. The frame
+                                       in progress is abandoned and not resent
+``X <domain> <t> <d>``                 reset of one domain (``core``, ``tx``, ``spi``, ``rx0``
+                                       to ``rx3``) asserted from ``t`` for ``d`` ns
+``E <t>``                              end of stimulus, see below
+=====================================  =======================================================
+
+SPI transactions run in file order, each starting no earlier than its time and after the
+previous one, with SCLK between 10 and 20 MHz. An access refused by the core (status bit 1
+of the following transaction) is repeated until it is accepted. ``X spi`` holds CS_N high
+for its duration. It always falls inside a write, which is abandoned and not repeated, and
+the next line starts the first transaction after it.
+
+Times count from the start of the simulation. The testbench releases its power-on resets
+well before 10 us, the first SPI access is at 10 us and the first frame at 100 us. After
+``E``, the testbench runs until time ``t`` and until no tool port has sent a frame for
+20 us, then reads the counters named in ``expected.txt`` (low word first, which latches the
+high word) and compares. The generator places ``E`` after every context has closed, so
+no counter moves after it.
+
+expected.txt
+~~~~~~~~~~~~
+
+===============================================  =============================================
+Line                                             Meaning
+===============================================  =============================================
+``A <tool>``                                     the tool may send aborted frames (TX_ER, cut
+                                                 or bad FCS), which the testbench discards.
+                                                 Without this line an aborted frame is an
+                                                 error
+``T <tool> <k> <c1>,...,<ck> <n> <b0> ...``      frame of ``n`` bytes (hex, FCS included) that
+                                                 must leave ``tool``, member of the ``k`` order
+                                                 chains listed. ``k`` is 0 and the list is
+                                                 ``-`` for a frame in no chain
+``U <tool> <k> <c1>,...,<ck> <n> <b0> ...``      as ``T``, but the frame may be missing
+``K <addr> <value>``                             48-bit counter at ``addr`` (hex, its low word)
+                                                 must read ``value``
+``B <addr> <min> <max>``                         counter must lie in ``min`` to ``max``
+``S <value> <m> <term1> ... <termm>``            the sum of ``m`` counters, each an address in
+                                                 hex with an optional ``-`` for a negative
+                                                 term, must equal ``value``
+===============================================  =============================================
+
+A counter that appears in no line is not checked (``RX_LINK_DOWNS`` never is, because it
+depends on the PHY model's in-band status).
+
+The testbench checks the tool ports as follows.
+
+* Every complete frame with a good FCS and without TX_ER is matched to the first unmatched
+  ``T`` or ``U`` line of its tool with the same bytes. A frame with no such line is an
+  error. The generator makes every expected frame of a tool unique.
+* The position of a line in a chain is its rank among the lines of that chain in file
+  order. A matched frame must come later in each of its chains than every frame already
+  matched in that chain. Frames in no common chain may leave in any order.
+* At the end every ``T`` line is matched, and each tool has sent exactly ``TX_FRAMES`` of
+  its frames.
+
+Order chains
+~~~~~~~~~~~~
+
+The chains carry the flow-order rule. For a flow (sorted flow tuple), a tap and a tool, one
+chain holds, in arrival order on that tap:
+
+* the flow's unfragmented frames,
+* each datagram whose first fragment arrived on that tap, as its held fragments from that
+  tap followed by the first fragment, at the position of the first fragment,
+* the datagram's later fragments from that tap, each at its own position.
+
+Fragments held from another tap get a chain of their own: the flow's frame just before the
+datagram on the first fragment's tap, those held fragments in their arrival order, and the
+first fragment. Every datagram also has one chain per tap with its fragments from that tap
+in arrival order. A fragment whose datagram's first fragment arrived on another tap, after
+it, is only in that last chain, so its place among other frames is free.
+
+Scenarios
+---------
+
+Each scenario has a short variant, committed, of at most a few hundred frames, and a long
+variant for release runs. Tool shares include preamble and gap.
+
+==================  ============================================================================
+Scenario            What it checks
+==================  ============================================================================
+``line_rate_min``   64-byte frames back to back on all four taps (offsets +100, -100, +60 and
+                    -60 ppm), half of them two-fragment datagrams spread over the four owners,
+                    each tool fed a quarter of every tap, so 100% of its line rate
+``skew_530``        full skew: every fragment goes to owner 0 in 530-byte frames (IPv4 with a
+                    4-byte option), five later fragments on one tap and the first fragment
+                    66 us later on another, each tap at 90%, held cells reaching 204 of a
+                    parser's 240
+``skew_small``      full skew with 198-byte fragments and first fragments late, beside
+                    unfragmented frames at the same taps. Fragments may be dropped at
+                    admission. Unfragmented frames are exact
+``reorder_taps``    ten-fragment datagrams with odd fragments on taps 1 and 3 ahead of even
+                    ones on taps 0 and 2 (five disjoint ranges), eighteen-fragment datagrams
+                    whose nine odd fragments make a ninth interval (untracked), and random
+                    orders over random taps
+``flow_order``      one UDP flow on tap 0 alternating two-fragment datagrams (owners 1, 3, 0
+                    and 2 in turn, every third one with its second fragment first) and
+                    unfragmented frames, with the other taps loading its tool to about 90%
+``flags``           duplicates and overlaps of open and held datagrams, a TCP first fragment of
+                    16 bytes, a non-last fragment below ``TINY_THRESHOLD`` (64), a repeated
+                    first fragment, late duplicates and overlaps on lingering contexts, and a
+                    fragment after the reassembly timeout that holds and expires
+``ipv6_chains``     IPv6 datagrams with Hop-by-Hop, Routing, Destination Options, Mobility, HIP,
+                    Shim6 and AH headers: six headers, a first fragment with seven, headers
+                    ending at byte 254 and at byte 262, VLAN-tagged ones, an atomic fragment,
+                    unfragmented packets with two and seven headers, and ICMPv6
+``collisions``      six datagrams with one identification on owner 2, two datagrams whose
+                    fragment hashes are equal in all 32 bits (a source change solved over
+                    GF(2)), and 70 datagrams open at owner 1 with reclaims and reopened
+                    contexts that expire
+``tap_loss``        tap 2 loses RXC for 40 us inside a first fragment whose later fragments
+                    wait at owner 1 and expire, while the other taps carry on and tap 2
+                    resumes
+``commit``          new key and tool map written to the shadow registers and committed with
+                    datagrams in flight on both sides of the commit
+``drain``           owner 0 is sent more large and small later fragments than its cells and
+                    context credits hold, none ever completes, and after the hold timeout
+                    full-skew traffic must pass exactly
+``reset_core``      core_clk reset in mid-traffic, register writes starting in the first cycle
+                    after it, a scratch read-back and the ID register
+``reset_tx``        tx_clk reset in mid-traffic, datagrams released right after it
+``reset_rx``        rx_clk reset of tap 1 while a frame arrives, a frame starting as the reset
+                    ends
+``reset_spi``       CS_N cuts a write to ``SCRATCH``, a write to ``TINY_THRESHOLD`` starts as
+                    CS_N falls again, and both registers are read back
+``mac_errors``      bad FCS, a 60-byte runt, a 2,001-byte giant, 2,000-byte non-IP and IP
+                    frames, double-tagged 1,526-byte frames, and fragments in 2,000-byte and
+                    double-tagged full-size frames
+==================  ============================================================================
+
+Limits of the model
+-------------------
+
+* Timing is not modelled. Release order inside a chain comes from the rules above, and the
+  tool load is only checked by a fluid estimate (the backlog of a tool at its line rate
+  stays under 6,000 bytes in exact scenarios).
+* Admission is modelled only in its sure cases. Where drops can occur, fragments are
+  optional and counters bounded, and the bounds on owner counters are loose.
+* Disabled taps and tools (``CONTROL``), MDIO, ``RX_ERRORS`` (the PHY model asserts no
+  RX_ER) and frames that are both short or long and have a bad FCS are not generated.
+* The model assumes that a core reset returns every register to its reset value, that a
+  frame cut by a tx_clk reset counts in ``TX_RESET_DISCARDS`` and not in ``TX_FRAMES``,
+  and that a duplicate first fragment from another tap enters that tap's datagram table.
+  The generator avoids the last case.
