@@ -1,0 +1,772 @@
+Specification
+=============
+
+The broker is four identical slices on one LFE5U-85F. Slice ``i`` receives tap ``i``,
+parses and hashes every frame, and sends it over a 4x4 crossbar in one of two credit
+classes. An unfragmented frame travels in the release class straight to the tool port
+that the tool map gives its flow. A fragment travels in the redirect class to the owner
+slice picked by its fragment hash. The owner keeps one context per datagram, holds early
+fragments until the first fragment names the flow, and then releases them, in the release
+class, to the flow's tool port in the flow's order. Four tool ports transmit on RGMII.
+
+This note states what the design does, as seen at the pins, the registers and the
+internal streams, and derives its sizes and limits. Field layouts, register addresses and
+stream signals are in the interface note, and sections of that note are cited by title.
+Every number a testbench needs is given once, here or there.
+
+Clocks
+------
+
+============  ==========================  ================================================
+Clock         Frequency                   Source
+============  ==========================  ================================================
+rx_clk[i]     125 MHz, within 100 ppm     RXC of tap PHY ``i``
+tx_clk        125 MHz                     PLL from the 25 MHz oscillator
+core_clk      90 MHz                      PLL from the same oscillator (25 x 18 / 5)
+spi_sclk      up to 20 MHz                host
+============  ==========================  ================================================
+
+``tx_clk`` and ``core_clk`` come from one oscillator, so the tool ports and the core have
+no drift between them. Each tap drifts on its own. A tool port's share of the traffic is
+measured at ``tx_clk``, so a tap running 100 ppm fast that sends everything to one tool
+exceeds that tool's rate by 100 ppm.
+
+Tap receive MAC
+---------------
+
+The receive MAC samples RXD and RX_CTL on both edges of its own RXC (rx_clk domain).
+RX_DV is RX_CTL on the rising edge, RX_ER is RX_CTL on the rising edge xor the falling
+edge. While RX_DV is high the MAC strips the preamble and the SFD (0xD5) and collects the
+frame from the destination address to the FCS. The frame length ``L`` counts those bytes.
+
+Each frame is checked when RX_DV falls, and a frame that fails is dropped whole and
+counted once, by the first check that applies in this order:
+
+#. RX_ER asserted anywhere in the frame (``RX_ERRORS``),
+#. ``L`` above 2,000 bytes (``RX_GIANTS``); the MAC stops storing after 2,000 bytes,
+#. ``L`` below 64 bytes (``RX_RUNTS``),
+#. a bad FCS (``RX_FCS_ERRORS``),
+#. no room for the whole frame in the receive FIFO, tap disabled in ``CONTROL``, or the
+   core not ready (``RX_FIFO_DROPS``).
+
+A good frame is written into the receive FIFO (512 words of 72 bits), and the write
+pointer is published when its last word is written, so the parser sees only whole good
+frames (interface note, Receive FIFO output). ``RX_FRAMES`` and ``RX_BYTES`` count them,
+FCS included.
+
+Between frames (RX_DV and RX_ER low) the PHY sends in-band status on RXD. Bit 0 is link
+up. The MAC reports it in ``STATUS`` bits 11:8 and counts every up-to-down transition in
+``RX_LINK_DOWNS``. Only 1000 Mb/s operation is supported.
+
+Events of the rx_clk domain reach the statistics block through a crossing in the MAC, so
+a counter is updated within a few microseconds of its event.
+
+Parser and hashes
+-----------------
+
+The parser reads whole frames from its receive FIFO into its frame store, counts them in
+``FRAMES_IN`` and parses the headers in ``core_clk``. It never forwards a partial frame.
+
+Headers
+~~~~~~~
+
+* Up to two VLAN tags are skipped, each with TPID 0x8100 or 0x88A8, in either position.
+  After two tags the next EtherType is taken as it is, so a third tag makes the frame
+  non-IP.
+* IPv4 (EtherType 0x0800) needs version 4, a header length of at least 20 bytes and the
+  whole header, options included, inside the frame. A datagram is fragmented when MF is
+  set or the offset is not zero. Its first fragment has offset 0.
+* IPv6 (EtherType 0x86DD) needs version 6 and the 40-byte header inside the frame. The
+  parser walks the extension headers Hop-by-Hop (0), Routing (43), Fragment (44),
+  Destination Options (60), Authentication (51, length ``(n+2) x 4``), Mobility (135),
+  HIP (139) and Shim6 (140), one per cycle. The walk stops at the first other value (the
+  upper-layer protocol), or at a Fragment header with a non-zero offset.
+* The walk is bounded. A seventh extension header, or one that would end beyond byte 256
+  of the frame (counted from the destination address), stops it. Such a frame is counted
+  in ``IPV6_CHAIN_LIMIT`` and handled as unfragmented, hashed on its addresses and on the
+  Next Header value where the walk stopped, with both ports zero.
+* An IPv6 datagram is fragmented when the walk meets a Fragment header with a non-zero
+  offset or M set. An atomic fragment (offset 0, M clear) is walked over and the frame is
+  unfragmented. Only the first Fragment header of a chain counts.
+* A frame with any other EtherType, or an IP frame too short for its header, is non-IP
+  (``NON_IP``).
+
+Flow hash and tool
+~~~~~~~~~~~~~~~~~~
+
+The flow hash is the Toeplitz hash with the host's 352-bit key (interface note, Register
+map, for the bit order) over one of these tuples, fields in network byte order:
+
+=================  ============================================================  =====
+Frame              Tuple                                                         Bits
+=================  ============================================================  =====
+IPv4               address A, address B, protocol, port A, port B                104
+IPv6               address A, address B, protocol, port A, port B                296
+non-IP             MAC A, MAC B, EtherType after the VLAN tags                   112
+=================  ============================================================  =====
+
+For input bit ``j`` (bit 0 is the most significant bit of the first tuple byte) that is
+set, the 32 key bits ``K[j]`` to ``K[j+31]`` are xored into the result, ``K[j]`` into
+result bit 31.
+
+* The pair is sorted so that both directions of a connection hash alike. A and B are the
+  source and destination, with their ports, unless the source is greater than the
+  destination as an unsigned big-endian number, or they are equal and the source port is
+  greater. Then addresses and ports are swapped together. MAC addresses are sorted the
+  same way.
+* The protocol is the IPv4 protocol field, or for IPv6 the Next Header value at which the
+  walk stopped.
+* Ports are taken for TCP (6), UDP (17) and SCTP (132) when the first four transport bytes
+  are in the frame. Otherwise both ports are zero and stay in the tuple.
+* A first fragment is hashed as an unfragmented frame. A later fragment has no flow hash.
+
+The tool is ``TOOL_MAP[flow_hash[7:0]]``.
+
+Fragment hash, owner and fingerprint
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fragment hash uses the same Toeplitz rule with the fixed internal key (the reset value
+of the host key, which never changes) over an unsorted tuple:
+
+======  ====================================================================  =====
+Frame   Tuple                                                                 Bits
+======  ====================================================================  =====
+IPv4    source, destination, protocol, identification (16 bits)               88
+IPv6    source, destination, Next Header of the Fragment header,              296
+        identification (32 bits)
+======  ====================================================================  =====
+
+The Next Header of the Fragment header is the same in every fragment of a datagram, so
+all of them reach one owner. The owner is ``frag_hash[1:0]`` and the fingerprint
+``frag_hash[31:2]``. A commit of the host key or map never moves a datagram between
+owners.
+
+Fragment fields
+~~~~~~~~~~~~~~~
+
+* The payload length of a fragment is the IPv4 total length less the header length, or
+  the IPv6 payload length less the extension headers up to and including the Fragment
+  header.
+* A fragment covers the 8-byte units from ``offset`` to ``offset + ceil(payload / 8)``,
+  end excluded. Ranges, overlaps and duplicates are judged in these units.
+* The tiny hint is set for a first fragment that holds fewer transport bytes than the
+  fixed header of its protocol (TCP 20, UDP 8, SCTP 12, ICMP 8, ICMPv6 8; other
+  protocols are never tiny by this rule), and for a fragment with M set whose payload is
+  below ``TINY_THRESHOLD`` when that register is not zero.
+
+Routing and admission
+~~~~~~~~~~~~~~~~~~~~~
+
+An unfragmented frame (``UNFRAGMENTED``) is written whole into the release queue of its
+tool, with one D0 beat. When the queue lacks room for it, it is dropped and counted in
+``RELEASE_QUEUE_DROPS``. Release queues never stall the parser.
+
+A fragment needs its owner's admission. The parser keeps, per owner, a pool of 240 cells
+and 15 context credits (interface note, Credit returns and reserve). A fragment of ``L``
+bytes is admitted when the pools hold ``ceil(L/32)`` cells and one context credit, and it
+takes them. Otherwise:
+
+* a first fragment asks that owner for the reserve (63 cells and one context). On a grant
+  it is sent with ``uses_reserve`` set and counted in ``RESERVE_GRANTS``. On a refusal it
+  is dropped,
+* a later fragment is dropped.
+
+A dropped fragment is counted in ``ADMISSION_DROPS_OWNERk`` of its owner, and also in
+``CONTEXT_REFUSALS`` when the context credit was missing. ``CONTEXT_REFUSALS`` is therefore
+a part of the admission drops, not an addition to them. This is the only place where a
+fragment is dropped for lack of space. ``FRAGMENTS`` counts the fragments sent to owners,
+so the fragments offered by a parser are ``FRAGMENTS`` plus its four admission counters.
+
+An admitted fragment is written into the redirect queue with D0, D1 and its bytes. The
+parser waits for room in that queue, which always comes because the owner input drains it
+without waiting on any release credit.
+
+Datagram table and placeholders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser knows the tool of a fragment in two cases: a first fragment (from its flow
+hash), and a later fragment whose datagram is in the parser's datagram table
+(``TABLE_HITS``). The table mirrors every owner context whose first fragment this parser
+forwarded. It holds 256 entries (4 owners x 64 contexts), filled and emptied by the
+owners' context notices (interface note, Context notices), and up to four outstanding
+first fragments that were sent but whose open notice has not yet come back. An entry
+leaves only when its owner closes the context. The table is looked up by owner and
+fingerprint.
+
+When the tool ``T`` of an admitted fragment is known, the parser writes a placeholder
+naming the owner into its release queue for ``T`` (``PLACEHOLDERS``) and sets
+``tool_valid`` in the fragment's D0. The placeholder is written no later than the
+fragment, and never for a dropped fragment.
+
+Crossbar
+--------
+
+The crossbar runs in ``core_clk`` with 64-bit paths. Each slice has one source port with
+five queues of 512 words (four release queues, one per tool, and the redirect queue), and
+one source bus, pipelined and seen by every slice. The owner of the slice sends its
+releases on the same bus. At every slice two consumers take frames from the buses: the
+owner input and the tool input. Each consumer takes one whole frame at a time from any
+bus, and each bus carries one frame at a time. The diagonal (a slice to its own
+consumers) uses the same bus with fewer register stages.
+
+* A frame becomes eligible when its last word is in its queue. Frames of one queue leave
+  in queue order.
+* Redirect frames need no credit at the crossbar, because the parser admitted them
+  against owner cells. An owner input accepts a beat every cycle.
+* Release frames need release credit: a tool's frame is granted only when the free words
+  of that tool's transmit FIFO, less the words granted and not yet written, cover it.
+  Credit for a whole frame is taken before its first beat, so no path stalls mid-frame.
+* Redirect and release traffic never share a buffer or a credit.
+
+The tool scheduler of tool ``T`` chooses among the heads of the four release queues for
+``T`` and the release lists for ``T`` of the four owners, round robin, and grants one frame
+at a time.
+
+* A frame at the head of release queue ``(s, T)`` is granted like any other.
+* A placeholder at the head of queue ``(s, T)`` blocks that queue. The scheduler then
+  grants the entries of the named owner's group list ``(T, s)`` until it has granted an
+  entry with ``group_end`` set, removes the placeholder and goes on with the queue. It
+  serves the other queues and the owners' free lists meanwhile.
+* Entries of a group list are granted only in this way. Entries of an owner's free list
+  for ``T`` are granted whenever they are at the head.
+* Group marks and placeholders are consumed by the crossbar and never reach the tool.
+
+Flow order
+----------
+
+A flow is the set of frames with one sorted flow tuple. A datagram belongs to the flow of
+its first fragment and takes its place in that flow when its first fragment arrives, on
+that tap, because only then is its flow known. The broker keeps these rules:
+
+* Frames of one flow that arrive on one tap leave their tool in arrival order,
+  unfragmented frames and datagrams alike.
+* Fragments of a datagram that arrive on the tap of its first fragment, after it, keep
+  their order relative to that tap's later frames of the flow.
+* Fragments that arrived before the first fragment leave with their datagram, just ahead
+  of the first fragment, in their arrival order per tap.
+* Fragments of one datagram that arrive on one tap keep their order among themselves.
+* The order between frames that arrived on different taps is free. So is the order of a
+  fragment whose first fragment arrived on another tap relative to the frames of its own
+  tap.
+
+The testbench checks these rules as chains: every expected frame at a tool belongs to one
+or more chains, the frames of a chain must appear in chain order, and order across chains
+is free.
+
+The rules follow from the placeholders. A placeholder stands in the release queue of its
+tap at the place of its fragment, and the group that answers it holds the datagram's
+earlier fragments, in owner arrival order, followed by the first fragment, or the one
+later fragment. Fragments that no placeholder covers go to the owner's free list, except
+that while a datagram's first group is not fully granted, its later uncovered fragments
+are appended to that group. The free list is used for that datagram only after the
+group's last entry is granted.
+
+Owner engine
+------------
+
+The owner receives redirect frames (D0, D1, frame) on its input, one beat per cycle and
+back to back, and writes each frame into its buffer of 1,024 cells of 32 bytes, taking
+``ceil(L/32)`` cells. The fragment's length, tap and flags are kept in the cell-link RAM.
+``FRAGMENTS_IN`` counts every frame.
+
+Contexts and match
+~~~~~~~~~~~~~~~~~~
+
+The owner has 64 contexts. A context holds the datagram's key (IP version, source,
+destination, protocol or Fragment-header Next Header, identification), taken from the
+frame's own IP header, its fingerprint, its state, its tool and first tap once known, up
+to eight received ranges, its opener (the source whose context credit it keeps) and its
+times of opening and of last fragment.
+
+The fingerprint of each fragment is compared against the 64 contexts, and the full key of
+every hit is then compared, one hit after another, against the key RAM. The fragment
+belongs to the hit whose key matches. When none matches, a new context is opened
+(``CONTEXTS_OPENED``). A fingerprint collision therefore never splits or merges
+datagrams. Two fragments of one context are processed in arrival order, and the second
+sees the update of the first.
+
+States
+~~~~~~
+
+=========  =======================================================================
+State      Meaning
+=========  =======================================================================
+holding    no first fragment yet, the fragments wait on a cell chain
+released   the first fragment arrived, the tool is known, bytes are missing
+complete   every unit from 0 to the end of the last fragment is received
+=========  =======================================================================
+
+* A fragment that opens a context or finds it holding is held, unless it is the first
+  fragment.
+* A first fragment (``FIRST_FRAGMENTS``) that finds its context holding, or opens it,
+  makes it released. The held chain becomes a group in the release list ``(T, s)`` of the
+  flow's tool ``T`` and the first fragment's tap ``s``: the held fragments in arrival
+  order, then the first fragment, then the group mark. The owner sends an open notice.
+* A later fragment of a released or complete context goes to the tool at once, as a
+  single-fragment group when it carries ``tool_valid``, or otherwise into the free list of
+  the tool, subject to the append rule above.
+* A second first fragment of a released context is sent to the context's tool like a
+  later fragment. The owner sends an open notice for it as well.
+* A context becomes complete when its ranges form one interval from unit 0 to the end of
+  the last fragment (the one with M clear). It keeps its key, tool and ranges, has no
+  cells and lingers until the reassembly timeout.
+* A fragment that hits a complete context is a late fragment (``LATE_FRAGMENTS``). It goes
+  to the tool with its flags.
+
+Every placeholder is answered by exactly one group in the list ``(T, s)`` named by the
+fragment's ``tool`` and ``src_tap``, in placeholder order. When a fragment carrying
+``tool_valid`` finds no released or complete context of that tool (its context was closed
+or reclaimed after the parser's table was updated, or a fingerprint collision in the table
+gave it another datagram's tool), the owner answers the placeholder at once with an empty
+group (the mark alone) and then handles the fragment as uncovered.
+
+Ranges and flags
+~~~~~~~~~~~~~~~~
+
+Received ranges are kept as up to eight merged intervals of 8-byte units.
+
+* A fragment whose units were all received before is a duplicate (``DUPLICATES``).
+* A fragment that adds some new units and repeats others is an overlap (``OVERLAPS``).
+* A fragment with the parser's tiny hint is tiny (``TINY``).
+* A fragment that would need a ninth disjoint interval marks the context untracked
+  (``UNTRACKED``, once per context). An untracked context keeps releasing, judges no
+  further duplicates or overlaps, never becomes complete and closes at the reassembly
+  timeout.
+
+The flags ride in the released frame's D0 and are counted again by the tool port
+(``TX_OVERLAP_FRAMES``, ``TX_DUPLICATE_FRAMES``, ``TX_TINY_FRAMES``). The frame bytes are
+never changed, so a flag is visible to the tool only through these counters.
+
+Timeouts
+~~~~~~~~
+
+A timer scan visits one context per cycle, so every context is seen every 64 cycles
+(0.71 us). Timeouts are counted from the context's opening in whole microseconds of
+``tick_us``, so a context closes between the timeout and the timeout plus 2 us.
+
+* A holding context closes at ``HOLD_TIMEOUT`` (1 to 500 us). Its fragments are freed
+  and their cells returned to their sources' pools, the opener's context credit is
+  returned, and ``HOLD_EXPIRIES`` and ``HOLD_EXPIRED_FRAGMENTS`` are counted.
+* A released, complete or untracked context closes at ``REASM_TIMEOUT`` (1 to 65,535 us,
+  ``REASSEMBLY_CLOSES``). The owner sends a close notice. Fragments of it that arrive
+  later open a new context, which holds them until the hold timeout.
+* A fragment and a timer expiry of its context meet as stated in the interface note
+  (Meeting points).
+
+Reclaim
+~~~~~~~
+
+When a new context is needed and all 64 are in use, the owner reclaims one and counts it
+in ``RECLAIMS``:
+
+#. the complete context with the oldest last-fragment time,
+#. otherwise the released context with the oldest last-fragment time.
+
+A holding context is never reclaimed for space. A reclaimed context with a tool gets a
+close notice. Such a context has no cells, because a released context sends every
+fragment on arrival, so a reclaim frees no buffer space and loses no held fragment. It
+does lose the datagram's state: later fragments of a reclaimed released context open a
+new holding context and expire, and late duplicates of a reclaimed complete context do
+the same.
+
+Context credits and the reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each admitted fragment carries one context credit of its source. The owner returns it
+when the fragment matched an existing context, or, for a fragment that opened a context,
+when that context stops holding (its first fragment arrives, it expires). Cells return to
+the source's pool when the fragment is released or freed.
+
+A fragment admitted on the reserve is counted in ``RESERVE_USES`` and uses the reserve's
+63 cells and its context. The owner frees the reserve when that fragment is released or
+expires, and never returns reserve cells to a pool. It grants the reserve to one fragment
+at a time and refuses other requests meanwhile.
+
+At most 4 x 15 contexts hold on pool credits and one on the reserve, 61 of 64, so a full
+table always contains a context that reclaim may take.
+
+Tool scheduler and transmit MAC
+-------------------------------
+
+Granted frames are written into the transmit FIFO (512 words of 72 bits), which crosses
+to ``tx_clk``. The tool port counts ``TX_GROUPS`` (placeholder groups served) and
+``TX_OWNER_FRAMES`` (frames from an owner) as the crossbar reports them.
+
+The transmit MAC starts a frame only when all of its words are in the FIFO. It sends
+seven preamble bytes (0x55) and the SFD (0xD5), the frame bytes, and an FCS that it
+computes over the frame and sends in place of the frame's last four bytes, then keeps at
+least 12 idle byte times. Frames that wait in the FIFO leave back to back, so a tool port
+reaches 1 Gb/s at ``tx_clk``. TX_ER is never asserted in normal operation.
+``TX_FRAMES`` and ``TX_BYTES`` count the frames sent, FCS included.
+
+TXC is forwarded by an ODDRX1F cell, edge-aligned with TXD and TX_CTL, and the PHY adds
+the delay.
+
+Host port
+---------
+
+SPI and registers
+~~~~~~~~~~~~~~~~~
+
+The transaction layout, status byte and register map are in the interface note (SPI
+transactions, Register map). The port behaves as follows.
+
+* ``spi_cs_n`` high resets the shift logic asynchronously. A transaction cut short does
+  nothing, and the next one is decoded from its first bit.
+* A write takes effect after its 32nd data bit, in ``core_clk``, through a level
+  handshake whose two ends are reset together by ``core_rst``. On release from reset each
+  end copies the other's level, so no access is replayed or invented.
+* While the core is not ready (in reset or in the RAM sweep after it), every access is
+  refused. A read is also refused when its data has not returned by its first data bit.
+  A refused write is dropped, a refused read returns zero, and status bit 1 of the next
+  transaction reports the refusal.
+* ``HOLD_TIMEOUT`` and ``REASM_TIMEOUT`` are clamped to their ranges and read back
+  clamped. They apply to the next timer scan of every context.
+
+Statistics
+~~~~~~~~~~
+
+Counters are 48 bits, kept in block RAM and updated by a read-modify-write pipeline in
+``core_clk`` from each unit's event strobes (interface note, Counter sources). The pipeline
+takes every event of every unit in the cycle it is raised, so no event is lost. Reading a
+low word returns bits 31:0 and latches bits 47:32 for the following read of the high
+word. Counters are zeroed by the sweep after a ``core_clk`` reset and are not otherwise
+cleared.
+
+MDIO
+~~~~
+
+MDIO is a clause 22 master. MDC is ``core_clk`` divided by 36, 2.5 MHz. Writing
+``MDIO_COMMAND`` sends a frame of 32 preamble ones, start 01, the operation (10 read,
+01 write), the PHY and register addresses, the turnaround and 16 data bits, MSB first.
+``MDIO_STATUS`` bit 31 is set from the write until the frame ends, and a read leaves its
+data in bits 15:0. A command written while busy is ignored. A single PHY is reset by
+setting bit 15 of its control register (register 0), because the board has only four
+reset lines (see Pins of bank 8).
+
+Sizes and rates
+---------------
+
+Line rates
+~~~~~~~~~~
+
+A minimum frame is 64 bytes. On the wire it adds 8 bytes of preamble and SFD and a gap of
+12, so it takes 84 byte times. A fragment of 512 bytes is an IP packet of at least 512
+bytes, so its frame is at least 14 + 512 + 4 = 530 bytes, 550 byte times on the wire.
+
+=====================================  ===========================================  ================
+Figure                                 Arithmetic                                   Result
+=====================================  ===========================================  ================
+Tap, minimum frames                    125 MB/s / 84 B                              1.488 Mframes/s
+Core cycles per minimum frame          90 MHz / 1.488 MHz                           60.5
+Tap at +100 ppm, minimum frames        1.488 M x 1.0001                             1.4882 Mframes/s
+Tap, 530 B fragments                   125 MB/s / 550 B                             227.3 kframes/s
+Owner input, full skew, 530 B          4 taps x 227.3 k = 909 k/s, 90 M / 909 k     99 cycles each
+  beats per fragment                   ceil(530/8) = 67 data + 2 descriptor         69 beats, 70%
+Owner input, full skew, 64 B           4 x 1.488 M = 5.95 M/s, 15.1 cycles each,    66%
+                                       8 data + 2 descriptor beats
+Tool input, tool at line rate, 64 B    1.488 M/s x (8 + 1) beats / 90 M             15%
+Tool input, tool at line rate, 530 B   227.3 k/s x (67 + 1) beats / 90 M            17%
+Requirements' port figure, 530 B       owner input 70% + tool input 17%             87% of 5.76 Gb/s
+=====================================  ===========================================  ================
+
+The requirements count one crossbar port carrying 4 Gb/s of redirected fragments plus its
+tool's 1 Gb/s and headers. Even on a single shared port that is 87% of 64 bits at 90 MHz
+(5.76 Gb/s). Our owner and tool inputs are separate consumers, so each carries its own
+part.
+
+Source bus of the owner's slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The owner's releases share the source bus of its slice with that slice's own tap. At full
+skew every fragment of the four taps is released by one owner, so its bus carries, per
+fragment (99 cycles at 530 B):
+
+========================================  =========================  ==============
+Item                                      Arithmetic                 Beats
+========================================  =========================  ==============
+released fragment                         D0 + 67 data               68
+group mark, when every fragment is a      1                          1
+group (two-fragment datagrams in order)
+own tap's share of the arrivals           1/4 x (2 + 67)             17.3
+Total                                                                86.3 of 99
+========================================  =========================  ==============
+
+That leaves 12.7 idle cycles per fragment for the gaps between transfers on the bus, two
+owner transfers (fragment and mark) and a quarter of a queue transfer. The average gap per
+owner transfer, from the grant to the first beat on the bus, must therefore stay at or
+below 6 cycles. The interface note allows the owner 8 cycles from grant to first beat,
+which with the registers on either side gives up to 11, and at 11 the bus needs 109% of
+its cycles and the full-skew 530-byte case is not lossless. For frames of 1,000 bytes and
+more the data take 87% of the bus and an 11-cycle gap still fits (99%).
+
+At 64-byte full skew the owner's bus cannot keep up in any case (12.5 beats and two owner
+transfers in 15.1 cycles), its release lists back up, the pools fill and fragments are
+dropped at admission, as the requirements allow below 512 bytes. Unfragmented frames of
+that slice keep their rate only because the bus round robin serves the parser's queues
+between owner transfers: the parser needs at most 18% of the bus.
+
+Owner buffer against the requirements' 65 us
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================================  ===========================  ========
+Step                                                   Arithmetic                   Time
+=====================================================  ===========================  ========
+32 KB at 4 Gb/s (the requirements' figure)             32,768 x 8 / 4 Gb/s          65.5 us
+in 530-byte fragments at 909 kframes/s                 32,768 / 530 = 61.8 frames   68.0 us
+in 32-byte cells                                       ceil(530/32) = 17 cells,     66.3 us
+                                                       1,024 / 17 = 60.2 frames
+less the reserve, in four pools                        240 / 17 = 14 per pool,      61.6 us
+                                                       56 per owner
+=====================================================  ===========================  ========
+
+The 65 us of the requirements is the raw 32 KB at 4 Gb/s. The fragments' own overhead on
+the wire (550 byte times carry 530 bytes) gives some back, and cell rounding (17 cells
+hold 544 bytes), the first-fragment reserve (63 cells) and the split into four pools of
+240 take the rest, leaving 61.6 us. The cells add up as 4 x 240 + 63 = 1,023, and one
+cell stays unused.
+
+Buffers against the largest frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======================  ===============================  ====================================
+Buffer                   Size                             Against a 2,000-byte frame
+=======================  ===============================  ====================================
+Receive FIFO             512 x 8 B = 4 KB                 2 frames (250 words each)
+Frame store              4 KB                             2 frames
+Receive path in all      8 KB, 65.5 us of one tap         4 frames
+Release queue            512 words                        2 frames with D0 (251 words each)
+Redirect queue           512 words                        2 fragments with D0 and D1 (252)
+Transmit FIFO            512 words                        2 frames (250), or 2,004-byte
+                                                          frames with an outer tag (251)
+Pool per source, owner   240 cells                        3 frames (63 cells each)
+Reserve per owner        63 cells                         1 frame
+=======================  ===============================  ====================================
+
+Contexts
+~~~~~~~~
+
+============================================  =========================================
+Figure                                        Value
+============================================  =========================================
+contexts per owner                            64
+holding contexts per source and owner         at most 15 (context credits), in-flight
+                                              fragments included
+holding contexts on the reserve               at most 1
+holding contexts in all                       4 x 15 + 1 = 61, so at least 3 of 64 can be
+                                              reclaimed
+context credit round trip                     15 fragments of 64 B at line rate last
+                                              15 x 60.5 = 907 cycles, far above the
+                                              admission to owner match delay
+parser datagram table                         4 owners x 64 contexts = 256, plus 4
+                                              outstanding first fragments
+============================================  =========================================
+
+Lossless envelope
+-----------------
+
+The broker loses no frame, beyond the errored frames of the receive MAC, while the
+traffic stays inside these conditions.
+
+Tool share
+~~~~~~~~~~
+
+For every tool ``T`` and every window of length ``t``, measured at ``tx_clk``, the frames
+for ``T`` that end on any tap within the window, each counted as its length plus 20 byte
+times, must fit in ``t / 8 ns + B`` byte times. ``B`` is the burst tolerance:
+
+* The transmit FIFO holds 512 words. While frames wait, the next frame did not fit, so it
+  holds at least 512 - 250 = 262 words, 2,096 bytes, of frames ready to send.
+* A release queue holds 512 words. A frame takes ``ceil(L/8) + 1`` words, which is at
+  most ``(L + 20) / 8``, so the queue holds at least 4,096 byte times of frames.
+* A placeholder blocks its queue while its fragment crosses the redirect path, at most
+  12 us with 2,000-byte frames ahead of it at the owner input (four of them) and at most
+  4 us with frames up to 600 bytes. A tap fills its queue by 1,500 or 500 bytes in that
+  time.
+
+========================  ======================================  =====================
+Largest frame             B                                       Time at 1 Gb/s
+========================  ======================================  =====================
+2,000 bytes               2,096 + 4,096 - 1,500 = 4,692 bytes     37.5 us
+600 bytes                 3,488 + 4,096 - 500 = 7,084 bytes       56.7 us
+========================  ======================================  =====================
+
+For example, with minimum frames the taps may send one tool 4,692 / 84 = 55 frames more
+than it can send in the same window. A tap 100 ppm fast that sends all of its traffic to
+one tool gains 12.5 bytes per millisecond on it and exceeds ``B`` after 375 ms, so a test
+that loads a tool to its full share keeps every tap that feeds it at or below the tool's
+clock. Beyond ``B`` the parser drops at its release queue (``RELEASE_QUEUE_DROPS``), and a
+backlog of fragments holds owner cells (see below).
+
+First fragments arriving late
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Held fragments, and released fragments waiting for their tool, occupy their source's
+pool at the owner. For every owner and source:
+
+* the cells of that source's fragments held or waiting at the owner, plus the cells of
+  its next first fragment, must not exceed 240. One first fragment per owner at a time
+  may exceed this on the reserve (63 cells).
+* the first fragment must reach the owner before the hold timeout of its context, counted
+  from the first held fragment (500 us at reset).
+
+At full skew with 530-byte fragments, each tap may have 13 fragments held at one owner
+(13 x 4.4 us = 57.2 us of its line rate) and still send its first fragment from the pool
+(14 x 17 = 238 cells). A 14th held fragment (61.6 us) is covered by the reserve for one
+datagram per owner at a time. If several taps reach 14 held fragments together, all but
+one of their first fragments are dropped at admission.
+
+Open datagrams
+~~~~~~~~~~~~~~
+
+* At most 15 datagrams from one tap may be holding at one owner at once, counting the
+  fragments of that tap in flight to the owner. Further later fragments are dropped at
+  admission (``CONTEXT_REFUSALS``), and a further first fragment takes the reserve.
+* At most 64 datagrams may be open at one owner at once, counted from their first
+  fragment's arrival to the arrival of their last byte. Beyond that a released context is
+  reclaimed and its later fragments are lost at the hold timeout.
+* A late duplicate or overlap reaches its tool only while its context lingers, within
+  ``REASM_TIMEOUT`` and while fewer than 64 contexts are needed.
+
+Drop points
+-----------
+
+Every frame that enters a tap and does not leave a tool is counted at one of these
+points, except frames lost to a ``core_clk`` reset, which also clears the counters.
+Addresses are the low words, for slice (or tap, owner, tool) ``k`` from 0 to 3.
+
+=========================  ==============================================  =========================
+Where                      Condition                                       Counter, address
+=========================  ==============================================  =========================
+receive MAC                RX_ER in the frame                              RX_ERRORS, 0x010C + 0x20k
+receive MAC                longer than 2,000 bytes                         RX_GIANTS, 0x0108 + 0x20k
+receive MAC                shorter than 64 bytes                           RX_RUNTS, 0x0106 + 0x20k
+receive MAC                bad FCS                                         RX_FCS_ERRORS,
+                                                                           0x0104 + 0x20k
+receive MAC                receive FIFO full, tap disabled, core not       RX_FIFO_DROPS,
+                           ready                                           0x010A + 0x20k
+receive MAC                partial frame at a clock loss or rx_clk reset   RX_CUT_FRAMES,
+                                                                           0x0110 + 0x20k
+parser                     release queue full                              RELEASE_QUEUE_DROPS,
+                                                                           0x0188 + 0x20k
+parser                     no pool cells or context credit at owner        ADMISSION_DROPS_OWNERj,
+                           ``j``, and no reserve for a first fragment      0x018A + 2j + 0x20k
+parser                     the same, for lack of a context credit (a       CONTEXT_REFUSALS,
+                           part of the line above)                         0x019A + 0x20k
+owner                      holding context expired                         HOLD_EXPIRED_FRAGMENTS,
+                                                                           0x0208 + 0x20k
+tool port                  frames in the transmit FIFO at a tx_clk reset   TX_RESET_DISCARDS,
+                                                                           0x028A + 0x20k
+tool port                  frame cut by a ``core_clk`` reset, ended with   TX_ABORTS, 0x0290 + 0x20k
+                           TX_ER
+=========================  ==============================================  =========================
+
+Without resets and clock losses, conservation holds: per parser, fragments offered equal
+``FRAGMENTS`` plus the four admission counters; the owners' ``FRAGMENTS_IN`` add up to the
+parsers' ``FRAGMENTS``; per owner, ``FRAGMENTS_IN`` equals ``FRAGMENTS_RELEASED`` plus
+``HOLD_EXPIRED_FRAGMENTS`` once every context has closed.
+
+Resets, clock loss and link loss
+--------------------------------
+
+Every reset asserts asynchronously and is released through a synchronizer in its own
+domain. Each clock crossing is reset as a pair: a reset on either side holds both
+pointers, and the side with a running clock releases last. No port accepts a transfer
+while the logic behind it is in reset, and an access in the first cycle after a reset
+ends is taken normally.
+
+=================  =========================================================================
+Reset              What happens
+=================  =========================================================================
+rx_clk of tap i    The receive MAC and the receive FIFO of tap ``i`` are reset together.
+                   The frame in progress is cut and counted in ``RX_CUT_FRAMES``, and frames
+                   in the FIFO not yet read are discarded. A frame the parser was reading is
+                   discarded whole. The other taps and every other unit run on. Fragments
+                   held for datagrams of that tap wait for their first fragments or expire.
+                   The first frame whose RX_DV rises after the synchronized release is
+                   received.
+core_clk           Parsers, crossbar, owners, schedulers, the register file and the
+                   statistics return to their reset state, and every frame inside the core
+                   is lost uncounted. The receive MACs drop whole frames, the transmit MACs
+                   end a frame in progress with TX_ER asserted to its end, keep the gap and
+                   discard the frames not yet started (``TX_ABORTS``, counted after the
+                   sweep). After the reset a sweep initializes the cell links, context
+                   state, parser tables and counters (1,024 cycles for the cell links, the
+                   longest). Status bit 0 is low and every port stays closed until the sweep
+                   ends. Registers return to their reset values, so the host writes its key,
+                   map and timeouts again.
+tx_clk             The transmit MACs and the read sides of the transmit FIFOs are reset. A
+                   frame on the wire stops at once without a valid FCS, and the frames in
+                   the FIFOs are discarded and counted (``TX_RESET_DISCARDS``). Their release
+                   credits return. The schedulers grant nothing while ``tx_clk`` is in
+                   reset, so release queues and owner lists back up, and beyond the burst
+                   tolerance the parsers drop. Status bit 12 shows the domain out of reset.
+SPI (CS_N high)    The shift logic is reset. A transaction in progress does nothing. The
+                   handshake and registers are not touched.
+=================  =========================================================================
+
+Tap clock loss
+~~~~~~~~~~~~~~
+
+A clock monitor in ``core_clk`` watches each RXC through a divided toggle that no reset
+stops.
+
+* After 1 us without a toggle it resets that tap's crossing and MAC, discards the partial
+  frame (``RX_CUT_FRAMES``), counts ``RX_CLOCK_LOSSES`` and clears the tap's clock bit in
+  ``STATUS``.
+* After 100 us of clean toggles it releases the reset. The tap then receives the first
+  frame that starts after the release, about 100 us after the clock returns and well
+  within the 1 ms of the requirements.
+* The other slices do not stall. The parser, the crossbar and the owner of the lost slice
+  keep running. Fragments held for datagrams whose first fragment was lost expire at the
+  hold timeout and are counted, and their cells and credits return.
+
+A loss of link in the in-band status is counted in ``RX_LINK_DOWNS`` and shown in
+``STATUS``. It has no other effect, because no frames arrive while the link is down.
+
+Configuration changes in traffic
+--------------------------------
+
+* Key and tool map are written into shadow registers, which take effect on a commit
+  (interface note, Configuration). The four parsers finish the frame in hand, park, and
+  load the active copies in one ``core_clk`` cycle. Every frame is hashed and mapped with
+  one copy, and a frame parsed after the commit uses the new one. ``STATUS`` bit 13 shows
+  the commit pending, and the host waits for it to clear before writing the shadow again,
+  because the copy is taken at the commit cycle.
+* A flow moved to another tool by a commit may have frames on both tools at once, and
+  their order across the two tools is free. A datagram keeps the tool its context took from
+  its first fragment, and a first fragment parsed after the commit with another tool is
+  sent to the context's tool, its placeholder answered by an empty group.
+* The fragment key never changes, so no datagram moves between owners.
+* ``HOLD_TIMEOUT`` and ``REASM_TIMEOUT`` apply at once to every context, including open
+  ones. ``TINY_THRESHOLD`` applies to the frames parsed after the write.
+* A tap disabled in ``CONTROL`` drops whole frames from the next frame on
+  (``RX_FIFO_DROPS``).
+
+Pins of bank 8
+--------------
+
+The requirements put SPI, MDIO and the PHY resets on the bottom bank at 3.3 V and speak
+of about 70 of the 205 pins. Bank 8 is the only bottom bank of the 381-ball package and
+has 13 user pins, and the configuration flash keeps three of them (chip select and two
+data lines), which leaves 10. SPI (4), MDC and MDIO (2) and one reset per PHY (8) would
+need 14. We keep the package figure: the board has four reset lines (tap PHYs 0 and 1,
+tap PHYs 2 and 3, tool PHYs 0 and 1, tool PHYs 2 and 3) and a single PHY is reset over
+MDIO. The design uses 24 tap pins, 24 tool pins, the oscillator and 10 bank 8 pins, 59 in
+all. With eight separate resets it would use 63, still short of 70 and not placeable on
+bank 8. The pin plan note has the pin table.
+
+Protocol models
+---------------
+
+The credit and placeholder protocol and the owner pipeline are model-checked with Rumur
+(``make model``). The models' results are recorded in the protocol model notes. The
+message model checks these rules of the owner and crossbar:
+
+* reclaim takes a complete context first, then a released one, never a holding one,
+* context credits are taken at admission, returned on a match or when the opened context
+  stops holding, and the reserve carries one context,
+* uncovered fragments are appended to a datagram's group until it is fully granted,
+* the parser's table entries leave only at a close notice, with outstanding first
+  fragments covered,
+* every placeholder is answered by exactly one group, and every credit returns.
