@@ -1,0 +1,274 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and
+the plan, working concrete cases through it. A second review of the revised plan covered
+the owner engine and the placeholder protocol. Further rows come from deriving the
+specification. Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. A test named "planned" does not exist yet.
+
+Tests are named by their place in the repository: scenario folders under
+``tests/cases/``, unit testbenches under ``tests/unit/``, the Rumur models under
+``models/`` and the reference model's own tests under ``tests/model/``. A test of the
+reference model alone checks the expected results, not the design.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Datagrams D1 and D2 of one flow arrive in order on one tap, and their fragments
+       go to owners 1 and 3. The tool's round robin by source emits them interleaved, and
+       an unfragmented frame after D1 overtakes D1's second fragment.
+     - high
+     - Placeholders in the parser's release queue, a datagram table per parser, owner
+       release lists per tool and tap, one group per placeholder. The table became the
+       256-entry mirror of row B4.
+     - ``models/credit.m`` (order and the one-group invariant). Top-level scenario of a
+       flow alternating datagrams and unfragmented frames on one tap with its tool at
+       90% of its share: planned.
+   * - A2
+     - A context closes on its last fragment, and a later overlap opens a holding
+       context that expires unflagged. Late duplicates fill the table with contexts that
+       wait for ever.
+     - high
+     - Completed contexts linger with key, tool and ranges until the reassembly timeout.
+       Late hits go to the tool flagged.
+     - ``tests/model/test_broker.py`` (late fragments after completion and after close,
+       reference model only). Owner testbench and top-level scenario: planned.
+   * - A3
+     - Datagram B shares A's fingerprint. One key compare picks A's context, fails, and
+       B's second fragment opens a third context, splitting B.
+     - medium
+     - The key of every hit is compared, and a context opens only when none matches.
+     - Owner pipeline model and top-level scenario with two datagrams of one fingerprint
+       under the fragment key: planned.
+   * - A4
+     - A 320-bit key leaves IPv6 input bits 289 to 295 without a key window.
+     - medium
+     - 352-bit key with the bit order in the interface note.
+     - ``tests/model/test_toeplitz.py`` (published known answers). Parser testbench
+       against the model on IPv6 tuples with the last bits set: planned.
+   * - A5
+     - A double-tagged 1,500-byte packet is a 1,526-byte frame, above a 1,522-byte giant
+       limit.
+     - medium
+     - 2,000-byte maximum frame everywhere.
+     - ``tests/model/test_packet.py`` (double-tagged full size, model only). Top-level
+       scenario with 2,000-byte frames on every path and a 2,001-byte giant: planned.
+   * - A6
+     - A write-side reset alone of a receive FIFO makes the reader see stale words. A
+       monitor inside the reset never sees the clock return. A tx_clk reset replays
+       frames with a fresh FCS. Stale cell links in RAM are followed after a core reset.
+     - high
+     - Crossings reset as pairs, the clock monitor outside every reset, the transmit
+       FIFO flushed with its credits returned, a RAM sweep before any port opens.
+     - Top-level scenarios with each domain's reset alone in mid-traffic and an access in
+       the first cycle after it, and RXC stopped mid-frame: planned.
+   * - A7
+     - At full skew, 554-byte later fragments fill a pool ahead of 1,518-byte first
+       fragments, the first fragment is refused, and nothing frees until the hold
+       timeout.
+     - high
+     - Shared first-fragment reserve of one 2,000-byte frame per owner, hold timeout at
+       most 500 us.
+     - ``models/credit.m`` (reserve conservation). Top-level full-skew scenario with
+       large first fragments last: planned.
+   * - A8
+     - Sixteen interleaved datagrams per tap open all 64 contexts at one owner. Credits
+       tied to contexts never return and the owner locks until the reassembly timeout.
+     - high
+     - No cell credit tied to contexts, and reclaim of a context without cells. Context
+       credits were added back in a bounded form by row B2.
+     - ``models/credit.m`` (holding contexts within the context credits),
+       ``tests/model/test_broker.py`` (reclaim order, model only). Top-level scenario with
+       more than 64 open datagrams at one owner: planned.
+   * - A9
+     - A reset released through a synchronizer on SCLK eats the first edges of the next
+       command. A transaction cut after 20 bits misframes the next. A one-sided handshake
+       reset replays or invents an access.
+     - high
+     - CS_N resets the shift logic asynchronously, a write acts after its last bit, a
+       status byte reports ready and refusals, both handshake ends reset together.
+     - Host testbench (``tests/unit/host``) with a cut transaction, an access in the
+       first transaction after each reset and accesses refused during a core reset:
+       planned.
+   * - A10
+     - A key commit while a datagram's later fragment is held at owner 3 sends its first
+       fragment to owner 0, and both halves are lost.
+     - medium
+     - Fixed internal fragment key, commit as a barrier over the four parsers.
+     - ``tests/model/test_broker.py`` (commit changes the tool, model only). Top-level
+       scenario with commits in mid-traffic and datagrams in flight: planned.
+   * - A11
+     - A ten-fragment datagram sent round robin over four taps, two of them late, leaves
+       five disjoint ranges. Four intervals either close it early or waste a context.
+     - high
+     - Eight intervals, a ninth marks the context untracked, which releases on, closes at
+       the reassembly timeout and is counted.
+     - ``tests/model/test_broker.py`` (ninth interval, model only). Owner testbench and
+       top-level scenario: planned.
+   * - A12
+     - Fragment descriptors need 83 bits, so two beats, and 64-byte cells hold 14
+       fragments of 518 bytes per pool, 60 us rather than 65.
+     - medium
+     - Two descriptor beats in every rate figure, 1,024 cells of 32 bytes, per-fragment
+       data in the link RAM, arithmetic in the specification (Sizes and rates).
+     - Specification, Sizes and rates. Top-level full-skew 530-byte scenario with first
+       fragments late and lossless, kept within the envelope of row C4: planned.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Status and coverage
+   * - B1
+     - A long datagram arrives in order, so each fragment is released on arrival and its
+       context holds no cells. With the table full, the old reclaim rule (oldest context
+       without cells) takes it while completed contexts merely linger, and the rest of
+       the datagram is held, expires and is lost.
+     - high
+     - Reclaim takes the complete context with the oldest last fragment first, then the
+       released one with the oldest last fragment, and never a holding one.
+     - Fixed in the plan. ``models/credit.m``, ``tests/model/test_broker.py`` (reclaim
+       order, model only). Owner testbench: planned.
+   * - B2
+     - Admission counted only cells. With two-fragment datagrams of 64-byte frames whose
+       second fragment arrives 30 us ahead at one owner, contexts run out long before
+       cells, and admitted fragments are lost inside the owner.
+     - high
+     - Context credits: 15 per parser and owner, taken at admission, returned on a match
+       or when the opened context stops holding. The reserve carries one context.
+     - Fixed in the plan. ``models/credit.m`` (context credit conservation). Top-level
+       scenario: planned.
+   * - B3
+     - A fragment without a placeholder went to the free list and left ahead of an
+       earlier fragment of its own datagram from the same tap, still waiting in a
+       placeholder group.
+     - high
+     - Uncovered fragments are appended to the datagram's group until its last entry is
+       granted, and only then go to the free list.
+     - Fixed in the plan. ``models/credit.m``. Top-level scenario: planned.
+   * - B4
+     - The 16-entry recent-datagram table dropped a datagram whose first fragment its
+       parser had forwarded. Its last fragment went uncovered, and a later unfragmented
+       frame of the flow on the same tap overtook it.
+     - high
+     - Each parser mirrors every owner context whose first fragment it forwarded (256
+       entries) from context notices, plus up to four outstanding first fragments. An
+       entry leaves only at the context's close.
+     - Fixed in the plan. ``models/credit.m``. Parser testbench and top-level scenario:
+       planned.
+   * - B5
+     - The protocol field of the IPv6 fragment hash was undefined. Taking the walked
+       upper-layer value splits a datagram, because later fragments do not carry the
+       chain.
+     - medium
+     - The Fragment header's own Next Header field, the same in every fragment.
+     - Fixed in the plan. ``tests/model/test_parser.py`` (IPv6 fragment walk, model
+       only). Parser testbench: planned.
+   * - B6
+     - A core reset during transmission flushed the transmit FIFO, and the MAC could end
+       the truncated frame with a freshly computed, valid FCS.
+     - high
+     - The MAC ends the frame with TX_ER asserted to its end, keeps the gap and discards
+       frames not yet started.
+     - Fixed in the plan. Tool testbench and top-level core reset scenario: planned.
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Status and coverage
+   * - C1
+     - The owner's releases share its slice's source bus. At full skew with 530-byte
+       fragments in two-fragment datagrams that arrive in order, the bus needs 86.3
+       beats per 99 cycles and has room for about 6 idle cycles per owner transfer.
+       The interface note lets the owner take 8 cycles from grant to first beat, up to 11
+       idle bus cycles with the registers, and the bus then needs 109% of its cycles.
+     - high
+     - Keep the gap per owner transfer at 6 cycles or less. Ways to get there: the owner
+       streams within 3 cycles of its grant, or the source takes the next owner grant
+       while the current transfer streams, or a group is ended by ``group_end`` on its
+       last frame, so that only an empty group needs a mark.
+     - Open. Full-skew 530-byte scenario with in-order two-fragment datagrams and a
+       crossbar testbench measuring the gap: planned.
+   * - C2
+     - A fragment with ``tool_valid`` finds no released context of that tool: its
+       context was reclaimed or closed after the table was updated, a fingerprint
+       collision in the table gave it another datagram's tool, or a commit changed the
+       tool of a duplicate first fragment. If the owner holds it without answering, the
+       placeholder blocks the release queue until the hold timeout (500 us), and the tap
+       overflows that queue in 33 us.
+     - high
+     - The owner answers the placeholder at once with an empty group and handles the
+       fragment as uncovered (specification, Owner engine).
+     - Rule added to the specification. Owner testbench and a top-level scenario with a
+       reclaim race: planned.
+   * - C3
+     - An IPv6 first fragment whose extension chain exceeds the bound is sent as
+       unfragmented, while its later fragments, with a shorter chain, go to the owner,
+       wait for a first fragment that never comes, and expire.
+     - low
+     - None yet, the loss is counted (``IPV6_CHAIN_LIMIT``, ``HOLD_EXPIRED_FRAGMENTS``).
+       Proposed: a frame that hits the bound after a Fragment header with offset 0 and M
+       set is a first fragment, hashed with ports zero.
+     - Open. Top-level scenario: planned.
+   * - C4
+     - The test of row A12 (first fragments 60 us late at full skew) exceeds a pool when
+       several taps hold 14 fragments at one owner at once: 14 x 17 + 17 = 255 cells.
+       The reserve serves one first fragment per owner at a time.
+     - low
+     - The envelope allows 13 held fragments per tap (57.2 us) and one datagram per
+       owner on the reserve (61.6 us), and the scenario keeps to it.
+     - Fixed in the specification (Lossless envelope). Scenario: planned.
+   * - C5
+     - The tool enable bits of ``CONTROL`` have no stated behaviour. If a disabled tool
+       simply gets no grants, fragments for it hold owner cells that every tool shares,
+       and fragments for enabled tools are dropped at admission.
+     - medium
+     - Proposed: a disabled tool port takes its frames and discards them, counted in a
+       new tool counter.
+     - Open. The reference model refuses scenarios with a disabled tap or tool.
+   * - C6
+     - ``TX_ABORTS`` counts frames cut by a ``core_clk`` reset, but that reset's sweep
+       clears every counter.
+     - low
+     - The tool port keeps the abort in ``tx_clk`` and reports it after the sweep.
+     - Stated in the specification. Top-level core reset scenario: planned.
+   * - C7
+     - ``CONTEXT_REFUSALS`` could be read as a separate drop or as a part of
+       ``ADMISSION_DROPS_OWNERk``, and conservation sums differ by it.
+     - low
+     - It is a part of the admission drops (specification, Routing and admission), as the
+       reference model counts it.
+     - Fixed in the specification.
+   * - C8
+     - The reference model accepts scenarios whose tool backlog reaches 6,000 bytes, but
+       with 2,000-byte frames the guaranteed burst tolerance is 4,692 bytes.
+     - low
+     - The model's limit follows the specification's figure for the largest frame of
+       the scenario (4,692 or 7,084 bytes).
+     - Open.
