@@ -1,0 +1,330 @@
+// Tool port of one slice: transmit FIFO from core_clk, transmit MAC and RGMII output.
+module npb_tool #(
+  parameter int FREE_MARGIN = 8         // words kept out of tx_free to cover its lag
+) (
+  // CORE DOMAIN
+  input  logic        core_clk,
+  input  logic        core_rst,
+  input  logic        core_ready,       // reset sweep finished
+
+  // TOOL INPUT, D0 then the frame, no ready
+  input  logic        ti_valid,
+  input  logic [63:0] ti_data,
+  input  logic        ti_sop,
+  input  logic        ti_eop,
+  input  logic [2:0]  ti_bytes,
+  output logic [9:0]  tx_free,          // free transmit FIFO words, may lag, never exceeds
+  output logic        tx_up,            // tx_clk domain out of reset and the FIFO open
+
+  // STATUS AND COUNTERS
+  output logic [15:0] stat_event,
+  output logic [10:0] stat_bytes,
+
+  // TOOL PINS
+  input  logic        tx_clk,
+  input  logic        tx_rst,           // tx_clk domain reset request, asynchronous
+  output logic        rgmii_txc,
+  output logic        rgmii_tx_ctl,
+  output logic [3:0]  rgmii_txd
+);
+
+  import npb_pkg::*;
+
+  // TX_CLK RESETS
+  logic tx_domain_rst;
+  logic tx_core_rst;
+
+  npb_reset_sync tx_reset      (.clk(tx_clk), .rst_in(tx_rst),   .rst_out(tx_domain_rst));
+  npb_reset_sync tx_core_reset (.clk(tx_clk), .rst_in(core_rst), .rst_out(tx_core_rst));
+
+  // TRANSMIT FIFO
+  logic        wr_open;
+  logic        wr_en;
+  logic [71:0] wr_data;
+  logic        wr_commit;
+  logic        wr_rewind;
+  logic [9:0]  wr_used;
+  logic        rd_open;
+  logic        rd_hold;
+  logic [9:0]  rd_ptr;
+  logic [9:0]  rd_limit;
+  logic        rd_release;
+  logic        rd_en;
+  logic [8:0]  rd_addr;
+  logic [71:0] rd_data;
+
+  npb_async_fifo #(.WIDTH(72), .ADDR_BITS(9), .READ_MASTER(1'b0)) fifo (
+    .wr_clk    (core_clk),
+    .wr_rst    (core_rst),
+    .wr_open   (wr_open),
+    .wr_en     (wr_en),
+    .wr_data   (wr_data),
+    .wr_commit (wr_commit),
+    .wr_rewind (wr_rewind),
+    .wr_used   (wr_used),
+    .rd_clk    (tx_clk),
+    .rd_rst    (tx_domain_rst),
+    .rd_open   (rd_open),
+    .rd_hold   (rd_hold),
+    .rd_ptr    (rd_ptr),
+    .rd_limit  (rd_limit),
+    .rd_release(rd_release),
+    .rd_en     (rd_en),
+    .rd_addr   (rd_addr),
+    .rd_data   (rd_data)
+  );
+
+  // INPUT AND FCS STRIP
+  // Each data beat is held for one cycle, so that the old FCS can be cut from the last
+  // one or two beats. When the FCS lies wholly in the last beat, that beat is written one
+  // cycle later, in the cycle of the next frame's D0, which writes nothing.
+  logic        data_beat;
+  logic        in_frame;
+  logic        writable;
+  logic        first;             // next word written opens the frame
+  logic [2:0]  flags;             // tiny, duplicate, overlap from D0
+  logic        held_valid;
+  logic [63:0] held;
+  logic        flush_valid;
+  logic        flush_first;
+  logic [63:0] flush_data;
+  logic [2:0]  flush_bytes;
+  logic        tail_short;        // the last beat holds four bytes or fewer
+  logic        frame_end;
+  logic        frame_kept;
+  logic        frame_lost;
+  logic        fifo_full;
+
+  assign data_beat  = ti_valid && !ti_sop && in_frame;
+  assign tail_short = ti_bytes != 3'd0 && ti_bytes <= 3'd4;
+  assign fifo_full  = wr_used == 10'd512;
+
+  always_comb begin
+    wr_en     = 1'b0;
+    wr_data   = '0;
+    wr_commit = 1'b0;
+    frame_end = 1'b0;
+    if (flush_valid) begin
+      wr_en          = writable;
+      wr_data        = {flags, flush_bytes, 1'b1, flush_first, flush_data};
+      wr_commit      = writable;
+      frame_end      = 1'b1;
+    end else if (data_beat && held_valid) begin
+      wr_en          = writable;
+      wr_data[63:0]  = held;
+      wr_data[64]    = first;
+      wr_data[71:69] = flags;
+      if (ti_eop && tail_short) begin
+        wr_data[65]    = 1'b1;
+        wr_data[68:66] = ti_bytes + 3'd4;
+        wr_commit      = writable;
+        frame_end      = 1'b1;
+      end
+    end
+  end
+
+  // A frame that met a closed or full FIFO is not committed, and its words are forgotten.
+  assign frame_kept = frame_end && writable && wr_open && !(wr_en && fifo_full);
+  assign frame_lost = frame_end && !frame_kept;
+  assign wr_rewind  = frame_lost;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      in_frame    <= 1'b0;
+      writable    <= 1'b0;
+      first       <= 1'b0;
+      flags       <= '0;
+      held_valid  <= 1'b0;
+      held        <= '0;
+      flush_valid <= 1'b0;
+      flush_first <= 1'b0;
+      flush_data  <= '0;
+      flush_bytes <= '0;
+    end else begin
+      flush_valid <= 1'b0;
+      if (wr_en && fifo_full) writable <= 1'b0;
+      if (!wr_open) writable <= 1'b0;
+
+      if (ti_valid && ti_sop) begin
+        in_frame   <= !ti_eop;
+        writable   <= wr_open;
+        first      <= 1'b1;
+        flags      <= {ti_data[D0_TINY], ti_data[D0_DUPLICATE], ti_data[D0_OVERLAP]};
+        held_valid <= 1'b0;
+      end else if (data_beat) begin
+        if (held_valid) first <= 1'b0;
+        if (ti_eop) begin
+          in_frame   <= 1'b0;
+          held_valid <= 1'b0;
+          if (!tail_short) begin
+            flush_valid <= 1'b1;
+            flush_first <= first && !held_valid;
+            flush_data  <= ti_data;
+            flush_bytes <= ti_bytes - 3'd4;
+          end
+        end else begin
+          held_valid <= 1'b1;
+          held       <= ti_data;
+        end
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge core_clk) begin
+    assert (!(flush_valid && data_beat)) else $error("npb_tool: data beat right after eop");
+    assert (!(wr_en && fifo_full)) else $error("npb_tool: transmit FIFO overflow");
+  end
+`endif
+
+  // FREE WORDS
+  logic [10:0] committed_words;
+
+  assign committed_words = 11'(wr_used) + 11'(held_valid) + 11'(flush_valid) + 11'(FREE_MARGIN);
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) tx_free <= '0;
+    else if (!wr_open || committed_words >= 11'd512) tx_free <= '0;
+    else tx_free <= 10'(11'd512 - committed_words);
+  end
+
+  assign tx_up = wr_open;
+
+  // TRANSMIT MAC
+  logic [7:0]  tx_byte;
+  logic        tx_en;
+  logic        tx_er;
+  logic        frame_done;
+  logic [10:0] frame_bytes;
+  logic [2:0]  frame_flags;
+  logic        frame_aborted;
+
+  npb_tx_mac mac (
+    .tx_clk       (tx_clk),
+    .tx_rst       (tx_domain_rst),
+    .rd_open      (rd_open),
+    .rd_ptr       (rd_ptr),
+    .rd_limit     (rd_limit),
+    .rd_release   (rd_release),
+    .rd_en        (rd_en),
+    .rd_addr      (rd_addr),
+    .rd_data      (rd_data),
+    .rd_hold      (rd_hold),
+    .tx_byte      (tx_byte),
+    .tx_en        (tx_en),
+    .tx_er        (tx_er),
+    .frame_done   (frame_done),
+    .frame_bytes  (frame_bytes),
+    .frame_flags  (frame_flags),
+    .frame_aborted(frame_aborted)
+  );
+
+  npb_rgmii_tx rgmii (
+    .tx_clk      (tx_clk),
+    .tx_byte     (tx_byte),
+    .tx_en       (tx_en),
+    .tx_er       (tx_er),
+    .rgmii_txc   (rgmii_txc),
+    .rgmii_tx_ctl(rgmii_tx_ctl),
+    .rgmii_txd   (rgmii_txd)
+  );
+
+  // TX_CLK EVENTS
+  // An abort happens during a core reset, so it is held until the counters are live again.
+  // A tx_clk reset sends a marker behind the completions of the frames sent before it.
+  logic       counters_live;
+  logic       tx_reset_seen;
+  logic       tx_reset_last;
+  logic       abort_pending;
+  logic       abort_event;
+  logic [5:0] tx_event;
+
+  npb_sync #(.WIDTH(2)) tx_status_sync (
+    .clk(tx_clk), .rst(tx_core_rst), .d({core_ready, tx_domain_rst}), .q({counters_live, tx_reset_seen})
+  );
+
+  always_ff @(posedge tx_clk or posedge tx_core_rst) begin
+    if (tx_core_rst) begin
+      tx_reset_last <= 1'b0;
+      abort_pending <= 1'b0;
+      abort_event   <= 1'b0;
+    end else begin
+      tx_reset_last <= tx_reset_seen;
+      abort_event   <= abort_pending && counters_live;
+      if (frame_aborted)                     abort_pending <= 1'b1;
+      else if (abort_pending && counters_live) abort_pending <= 1'b0;
+    end
+  end
+
+  assign tx_event = {tx_reset_seen && !tx_reset_last, abort_event, frame_flags & {3{frame_done}}, frame_done};
+
+  logic [5:0]  crossed_event;
+  logic        crossed_bytes_valid;
+  logic [10:0] crossed_bytes;
+
+  npb_event_cross #(.EVENTS(6), .COUNT_BITS(4), .AMOUNT_BITS(11), .ACCUMULATOR_BITS(16)) events (
+    .src_clk         (tx_clk),
+    .src_event       (tx_event),
+    .src_amount      (frame_bytes),
+    .dst_clk         (core_clk),
+    .dst_rst         (core_rst),
+    .dst_event       (crossed_event),
+    .dst_amount_valid(crossed_bytes_valid),
+    .dst_amount      (crossed_bytes)
+  );
+
+  // DISCARD ACCOUNTING
+  // Frames committed and not yet reported sent are outstanding. When the FIFO closes after
+  // a tx_clk reset they become suspect: completions still in flight take them back one by
+  // one, and the reset marker turns the remainder into discards.
+  logic       done;
+  logic       marker;
+  logic       open_last;
+  logic       awaiting_marker;
+  logic [6:0] outstanding;
+  logic [6:0] suspect;
+  logic [7:0] discards;
+  logic [6:0] outstanding_next;
+  logic [6:0] suspect_next;
+
+  assign done   = crossed_event[0];
+  assign marker = crossed_event[5];
+
+  always_comb begin
+    outstanding_next = outstanding + 7'(wr_commit && frame_kept) - 7'(done && !awaiting_marker);
+    suspect_next     = suspect - 7'(done && awaiting_marker && suspect != '0);
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      open_last       <= 1'b0;
+      awaiting_marker <= 1'b0;
+      outstanding     <= '0;
+      suspect         <= '0;
+      discards        <= '0;
+    end else begin
+      open_last <= wr_open;
+      if (open_last && !wr_open) begin
+        suspect         <= suspect_next + outstanding_next;
+        outstanding     <= '0;
+        awaiting_marker <= 1'b1;
+      end else begin
+        outstanding <= outstanding_next;
+        suspect     <= suspect_next;
+        if (marker && awaiting_marker) begin
+          suspect         <= '0;
+          awaiting_marker <= 1'b0;
+        end
+      end
+      discards <= discards - 8'(discards != '0)
+                + 8'(frame_lost)
+                + ((marker && awaiting_marker && !(open_last && !wr_open)) ? 8'(suspect_next) : 8'd0);
+    end
+  end
+
+  // COUNTERS
+  assign stat_event = {7'd0, crossed_event[4], 2'b00, discards != '0, crossed_event[3:1],
+                       crossed_bytes_valid, crossed_event[0]};
+  assign stat_bytes = crossed_bytes_valid ? crossed_bytes : 11'd0;
+
+endmodule

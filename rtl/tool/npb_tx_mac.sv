@@ -1,0 +1,179 @@
+// Transmit MAC: whole frames from the transmit FIFO with preamble, a new FCS and the gap.
+module npb_tx_mac (
+  input  logic        tx_clk,
+  input  logic        tx_rst,
+
+  // TRANSMIT FIFO READ SIDE
+  input  logic        rd_open,
+  input  logic [9:0]  rd_ptr,
+  input  logic [9:0]  rd_limit,
+  output logic        rd_release,
+  output logic        rd_en,
+  output logic [8:0]  rd_addr,
+  input  logic [71:0] rd_data,       // 71 tiny, 70 duplicate, 69 overlap, 68:66 bytes, 65 eop, 64 sop
+  output logic        rd_hold,
+
+  // BYTES TO THE RGMII CELLS
+  output logic [7:0]  tx_byte,
+  output logic        tx_en,
+  output logic        tx_er,
+
+  // EVENTS
+  output logic        frame_done,
+  output logic [10:0] frame_bytes,
+  output logic [2:0]  frame_flags,   // tiny, duplicate, overlap, with frame_done
+  output logic        frame_aborted
+);
+
+  import npb_crc_pkg::*;
+
+  localparam logic [7:0] PREAMBLE_BYTE = 8'h55;
+  localparam logic [7:0] SFD_BYTE      = 8'hD5;
+  localparam logic [3:0] GAP_CYCLES    = 4'd11;  // the idle cycle before a start makes twelve
+
+  typedef enum logic [2:0] {IDLE, PREAMBLE, DATA, FCS, GAP} state_t;
+
+  state_t      state;
+  logic [3:0]  index;            // byte within preamble, FCS or gap
+  logic [2:0]  lane;
+  logic [9:0]  address;          // next word to fetch
+  logic        landing;
+  logic [71:0] next_word;
+  logic [71:0] word;
+  logic [31:0] crc;
+  logic [10:0] count;
+  logic        aborting;
+  logic [2:0]  flags;
+
+  logic        start;
+  logic        load;
+  logic        last_byte;
+  logic [2:0]  last_lane;
+  logic [7:0]  data_byte;
+  logic [31:0] fcs;
+
+  assign start     = state == IDLE && rd_open && rd_limit != rd_ptr;
+  assign last_lane = word[68:66] - 1'b1;
+  assign last_byte = word[65] && lane == last_lane;
+  assign data_byte = word[8*lane +: 8];
+  assign fcs       = ~crc;
+
+  // The next word is fetched as soon as the current one is loaded, so it has waited in
+  // next_word for at least six cycles when it is needed.
+  assign load = (state == PREAMBLE && index == 4'd7) || (state == DATA && lane == 3'd7 && !last_byte);
+
+  assign rd_en   = start || load;
+  assign rd_addr = start ? rd_ptr[8:0] : address[8:0];
+
+  // Words of a frame aborted by a pair reset are not released, because the read pointer
+  // has already been cleared.
+  assign rd_release = !aborting && rd_open && state == DATA && (load || last_byte);
+  assign rd_hold    = state != IDLE;
+
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst) begin
+      state    <= IDLE;
+      index    <= '0;
+      lane     <= '0;
+      address  <= '0;
+      landing  <= 1'b0;
+      crc      <= CRC_INIT;
+      count    <= '0;
+      aborting <= 1'b0;
+      flags    <= '0;
+    end else begin
+      landing <= rd_en;
+      if (start)     address <= rd_ptr + 1'b1;
+      else if (load) address <= address + 1'b1;
+
+      if (state != IDLE && !rd_open) aborting <= 1'b1;
+
+      case (state)
+        IDLE:
+          if (start) begin
+            state    <= PREAMBLE;
+            index    <= '0;
+            aborting <= 1'b0;
+          end
+        PREAMBLE: begin
+          index <= index + 1'b1;
+          if (index == 4'd7) begin
+            state <= DATA;
+            lane  <= '0;
+            crc   <= CRC_INIT;
+            count <= '0;
+            flags <= next_word[71:69];
+          end
+        end
+        DATA: begin
+          lane  <= lane + 1'b1;
+          crc   <= crc32_byte(crc, data_byte);
+          count <= count + 1'b1;
+          if (last_byte) begin
+            state <= FCS;
+            index <= '0;
+          end
+        end
+        FCS: begin
+          index <= index + 1'b1;
+          if (index == 4'd3) begin
+            state <= GAP;
+            index <= '0;
+          end
+        end
+        default: begin
+          index <= index + 1'b1;
+          if (index == GAP_CYCLES - 1'b1) state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (landing) next_word <= rd_data;
+    if (load)    word      <= next_word;
+  end
+
+  // OUTPUT BYTES
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst) begin
+      tx_byte <= '0;
+      tx_en   <= 1'b0;
+      tx_er   <= 1'b0;
+    end else begin
+      tx_en <= state == PREAMBLE || state == DATA || state == FCS;
+      tx_er <= (state == PREAMBLE || state == DATA || state == FCS) && (aborting || !rd_open);
+      case (state)
+        PREAMBLE: tx_byte <= (index == 4'd7) ? SFD_BYTE : PREAMBLE_BYTE;
+        DATA:     tx_byte <= data_byte;
+        FCS:      tx_byte <= fcs[8*index[1:0] +: 8];
+        default:  tx_byte <= 8'h00;
+      endcase
+    end
+  end
+
+  // EVENTS
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst) begin
+      frame_done    <= 1'b0;
+      frame_bytes   <= '0;
+      frame_flags   <= '0;
+      frame_aborted <= 1'b0;
+    end else begin
+      frame_done    <= 1'b0;
+      frame_bytes   <= '0;
+      frame_flags   <= '0;
+      frame_aborted <= 1'b0;
+      if (state == FCS && index == 4'd3) begin
+        if (aborting || !rd_open) begin
+          frame_aborted <= 1'b1;
+        end else begin
+          frame_done  <= 1'b1;
+          frame_bytes <= count + 11'd4;
+          frame_flags <= flags;
+        end
+      end
+    end
+  end
+
+endmodule
