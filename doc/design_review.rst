@@ -19,7 +19,7 @@ Review of the plan
    :header-rows: 1
    :widths: 4 34 8 28 26
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
@@ -132,7 +132,7 @@ Second review
    :header-rows: 1
    :widths: 4 34 8 28 26
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
@@ -197,7 +197,7 @@ Found while writing the specification
    :header-rows: 1
    :widths: 4 34 8 28 26
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix
