@@ -32,9 +32,9 @@ Review of the plan
      - Placeholders in the parser's release queue, a datagram table per parser, owner
        release lists per tool and tap, one group per placeholder. The table became the
        256-entry mirror of row B4.
-     - ``models/credit.m`` (order and the one-group invariant). Top-level scenario of a
-       flow alternating datagrams and unfragmented frames on one tap with its tool at
-       90% of its share: planned.
+     - ``tests/cases/flow_order`` (one flow alternating datagrams over four owners and
+       unfragmented frames on one tap, its tool loaded to about 90%),
+       ``models/credit.m`` (order, one group per placeholder).
    * - A2
      - A context closes on its last fragment, and a later overlap opens a holding
        context that expires unflagged. Late duplicates fill the table with contexts that
@@ -42,28 +42,29 @@ Review of the plan
      - high
      - Completed contexts linger with key, tool and ranges until the reassembly timeout.
        Late hits go to the tool flagged.
-     - ``tests/model/test_broker.py`` (late fragments after completion and after close,
-       reference model only). Owner testbench and top-level scenario: planned.
+     - ``tests/cases/flags`` (late duplicates and overlaps on lingering contexts, a
+       fragment after the reassembly timeout). Owner testbench: planned.
    * - A3
      - Datagram B shares A's fingerprint. One key compare picks A's context, fails, and
        B's second fragment opens a third context, splitting B.
      - medium
      - The key of every hit is compared, and a context opens only when none matches.
-     - Owner pipeline model and top-level scenario with two datagrams of one fingerprint
-       under the fragment key: planned.
+     - ``tests/cases/collisions`` (two datagrams with equal 32-bit fragment hashes, six
+       with one identification). Owner pipeline model: planned.
    * - A4
      - A 320-bit key leaves IPv6 input bits 289 to 295 without a key window.
      - medium
      - 352-bit key with the bit order in the interface note.
-     - ``tests/model/test_toeplitz.py`` (published known answers). Parser testbench
-       against the model on IPv6 tuples with the last bits set: planned.
+     - ``tests/model/test_toeplitz.py`` (published known answers, input bits 288 to
+       295). At the top level (``tests/cases/ipv6_chains``) only the tool and owner bits
+       of a hash are visible. Parser testbench comparing whole hashes: planned.
    * - A5
      - A double-tagged 1,500-byte packet is a 1,526-byte frame, above a 1,522-byte giant
        limit.
      - medium
      - 2,000-byte maximum frame everywhere.
-     - ``tests/model/test_packet.py`` (double-tagged full size, model only). Top-level
-       scenario with 2,000-byte frames on every path and a 2,001-byte giant: planned.
+     - ``tests/cases/mac_errors`` (2,000-byte IP and non-IP frames, double-tagged
+       1,526-byte frames, fragments in 2,000-byte frames, a 2,001-byte giant).
    * - A6
      - A write-side reset alone of a receive FIFO makes the reader see stale words. A
        monitor inside the reset never sees the clock return. A tx_clk reset replays
@@ -71,8 +72,9 @@ Review of the plan
      - high
      - Crossings reset as pairs, the clock monitor outside every reset, the transmit
        FIFO flushed with its credits returned, a RAM sweep before any port opens.
-     - Top-level scenarios with each domain's reset alone in mid-traffic and an access in
-       the first cycle after it, and RXC stopped mid-frame: planned.
+     - ``tests/cases/reset_core``, ``reset_tx``, ``reset_rx``, ``reset_spi`` (each
+       domain alone in mid-traffic, an access as the reset ends), ``tests/cases/tap_loss``
+       (RXC stopped inside a frame).
    * - A7
      - At full skew, 554-byte later fragments fill a pool ahead of 1,518-byte first
        fragments, the first fragment is refused, and nothing frees until the hold
@@ -80,17 +82,18 @@ Review of the plan
      - high
      - Shared first-fragment reserve of one 2,000-byte frame per owner, hold timeout at
        most 500 us.
-     - ``models/credit.m`` (reserve conservation). Top-level full-skew scenario with
-       large first fragments last: planned.
+     - ``models/credit.m`` (reserve conservation). ``tests/cases/skew_530`` fills pools
+       to 204 of 240 cells and never needs the reserve. A top-level case that takes the
+       reserve: planned.
    * - A8
      - Sixteen interleaved datagrams per tap open all 64 contexts at one owner. Credits
        tied to contexts never return and the owner locks until the reassembly timeout.
      - high
      - No cell credit tied to contexts, and reclaim of a context without cells. Context
        credits were added back in a bounded form by row B2.
-     - ``models/credit.m`` (holding contexts within the context credits),
-       ``tests/model/test_broker.py`` (reclaim order, model only). Top-level scenario with
-       more than 64 open datagrams at one owner: planned.
+     - ``tests/cases/collisions`` (70 datagrams open at one owner, reclaims),
+       ``tests/cases/drain`` (cells and context credits exhausted, then full traffic),
+       ``models/credit.m`` (holding contexts within the context credits).
    * - A9
      - A reset released through a synchronizer on SCLK eats the first edges of the next
        command. A transaction cut after 20 bits misframes the next. A one-sided handshake
@@ -98,32 +101,32 @@ Review of the plan
      - high
      - CS_N resets the shift logic asynchronously, a write acts after its last bit, a
        status byte reports ready and refusals, both handshake ends reset together.
-     - Host testbench (``tests/unit/host``) with a cut transaction, an access in the
-       first transaction after each reset and accesses refused during a core reset:
-       planned.
+     - ``tests/cases/reset_spi`` (a cut write, then a write as CS_N falls again),
+       ``tests/cases/reset_core`` (writes from the first cycle after the reset). Host
+       testbench: planned.
    * - A10
      - A key commit while a datagram's later fragment is held at owner 3 sends its first
        fragment to owner 0, and both halves are lost.
      - medium
      - Fixed internal fragment key, commit as a barrier over the four parsers.
-     - ``tests/model/test_broker.py`` (commit changes the tool, model only). Top-level
-       scenario with commits in mid-traffic and datagrams in flight: planned.
+     - ``tests/cases/commit`` (key and map committed with datagrams in flight on both
+       sides).
    * - A11
      - A ten-fragment datagram sent round robin over four taps, two of them late, leaves
        five disjoint ranges. Four intervals either close it early or waste a context.
      - high
      - Eight intervals, a ninth marks the context untracked, which releases on, closes at
        the reassembly timeout and is counted.
-     - ``tests/model/test_broker.py`` (ninth interval, model only). Owner testbench and
-       top-level scenario: planned.
+     - ``tests/cases/reorder_taps`` (five disjoint ranges, a ninth interval). Owner
+       testbench: planned.
    * - A12
      - Fragment descriptors need 83 bits, so two beats, and 64-byte cells hold 14
        fragments of 518 bytes per pool, 60 us rather than 65.
      - medium
      - Two descriptor beats in every rate figure, 1,024 cells of 32 bytes, per-fragment
        data in the link RAM, arithmetic in the specification (Sizes and rates).
-     - Specification, Sizes and rates. Top-level full-skew 530-byte scenario with first
-       fragments late and lossless, kept within the envelope of row C4: planned.
+     - Specification, Sizes and rates. ``tests/cases/skew_530`` (full skew, first
+       fragments 66 us after five later ones, taps at 90%, pools to 204 cells).
 
 Second review
 -------------
@@ -145,8 +148,8 @@ Second review
      - high
      - Reclaim takes the complete context with the oldest last fragment first, then the
        released one with the oldest last fragment, and never a holding one.
-     - Fixed in the plan. ``models/credit.m``, ``tests/model/test_broker.py`` (reclaim
-       order, model only). Owner testbench: planned.
+     - Fixed in the plan. ``models/credit.m``, ``tests/cases/collisions`` (reclaims at
+       one owner). Owner testbench: planned.
    * - B2
      - Admission counted only cells. With two-fragment datagrams of 64-byte frames whose
        second fragment arrives 30 us ahead at one owner, contexts run out long before
@@ -154,8 +157,8 @@ Second review
      - high
      - Context credits: 15 per parser and owner, taken at admission, returned on a match
        or when the opened context stops holding. The reserve carries one context.
-     - Fixed in the plan. ``models/credit.m`` (context credit conservation). Top-level
-       scenario: planned.
+     - Fixed in the plan. ``models/credit.m`` (context credit conservation),
+       ``tests/cases/drain`` and ``tests/cases/skew_small`` (drops at admission only).
    * - B3
      - A fragment without a placeholder went to the free list and left ahead of an
        earlier fragment of its own datagram from the same tap, still waiting in a
@@ -163,7 +166,8 @@ Second review
      - high
      - Uncovered fragments are appended to the datagram's group until its last entry is
        granted, and only then go to the free list.
-     - Fixed in the plan. ``models/credit.m``. Top-level scenario: planned.
+     - Fixed in the plan. ``models/credit.m``. At the top level the case depends on
+       timing and is not forced by any scenario.
    * - B4
      - The 16-entry recent-datagram table dropped a datagram whose first fragment its
        parser had forwarded. Its last fragment went uncovered, and a later unfragmented
@@ -172,23 +176,24 @@ Second review
      - Each parser mirrors every owner context whose first fragment it forwarded (256
        entries) from context notices, plus up to four outstanding first fragments. An
        entry leaves only at the context's close.
-     - Fixed in the plan. ``models/credit.m``. Parser testbench and top-level scenario:
-       planned.
+     - Fixed in the plan. ``models/credit.m``, ``tests/cases/flow_order``. Parser
+       testbench: planned.
    * - B5
      - The protocol field of the IPv6 fragment hash was undefined. Taking the walked
        upper-layer value splits a datagram, because later fragments do not carry the
        chain.
      - medium
      - The Fragment header's own Next Header field, the same in every fragment.
-     - Fixed in the plan. ``tests/model/test_parser.py`` (IPv6 fragment walk, model
-       only). Parser testbench: planned.
+     - Fixed in the plan. ``tests/cases/ipv6_chains`` (fragments with extension
+       chains), ``tests/model/test_parser.py``. Parser testbench: planned.
    * - B6
      - A core reset during transmission flushed the transmit FIFO, and the MAC could end
        the truncated frame with a freshly computed, valid FCS.
      - high
      - The MAC ends the frame with TX_ER asserted to its end, keeps the gap and discards
        frames not yet started.
-     - Fixed in the plan. Tool testbench and top-level core reset scenario: planned.
+     - Fixed in the plan. ``tests/cases/reset_core`` (aborted frames allowed, checked for
+       TX_ER or a bad FCS). Tool testbench: planned.
 
 Found while writing the specification
 -------------------------------------
@@ -213,7 +218,8 @@ Found while writing the specification
        streams within 3 cycles of its grant, or the source takes the next owner grant
        while the current transfer streams, or a group is ended by ``group_end`` on its
        last frame, so that only an empty group needs a mark.
-     - Open. Full-skew 530-byte scenario with in-order two-fragment datagrams and a
+     - Open. ``tests/cases/skew_530`` runs the taps at 90%, which leaves the bus 9 cycles
+       more per fragment. A case at 100% with in-order two-fragment datagrams and a
        crossbar testbench measuring the gap: planned.
    * - C2
      - A fragment with ``tool_valid`` finds no released context of that tool: its

@@ -195,8 +195,11 @@ fingerprint.
 
 When the tool ``T`` of an admitted fragment is known, the parser writes a placeholder
 naming the owner into its release queue for ``T`` (``PLACEHOLDERS``) and sets
-``tool_valid`` in the fragment's D0. The placeholder is written no later than the
-fragment, and never for a dropped fragment.
+``tool_valid`` in the fragment's D0. The placeholder is written just ahead of the
+fragment, and never for a dropped fragment. When the release queue for ``T`` has no free
+word for the placeholder, the fragment is sent without one, with ``tool_valid`` clear,
+and the owner handles it as uncovered. A first fragment waits in the parser while four
+first fragments are outstanding, so that every forwarded first fragment is in the table.
 
 Crossbar
 --------
@@ -301,7 +304,9 @@ complete   every unit from 0 to the end of the last fragment is received
 * A first fragment (``FIRST_FRAGMENTS``) that finds its context holding, or opens it,
   makes it released. The held chain becomes a group in the release list ``(T, s)`` of the
   flow's tool ``T`` and the first fragment's tap ``s``: the held fragments in arrival
-  order, then the first fragment, then the group mark. The owner sends an open notice.
+  order, then the first fragment, then the group mark. A first fragment without
+  ``tool_valid`` has no placeholder, and the same fragments go to the free list of ``T``
+  in the same order. The owner sends an open notice either way.
 * A later fragment of a released or complete context goes to the tool at once, as a
   single-fragment group when it carries ``tool_valid``, or otherwise into the free list of
   the tool, subject to the append rule above.
