@@ -540,17 +540,18 @@ def collisions(long):
     for tap, frame in ((1, a[1]), (2, bb[1]), (1, a[0]), (2, bb[2]), (2, bb[0]), (1, a[2])):
         time = b.send(tap, frame, time) + gap
 
-    # seventy datagrams opened by their first fragments, closed in reverse
+    # seventy datagrams opened by their first fragments, completed in reverse order
     time += 30 * US
-    count = 140 if long else 70
-    many = []
-    for index in range(count):
-        d = b.datagram(b.flow(index % 4), 2 * 64, 1)
-        many.append(d.split(64))
-    for frames in many:
-        b.send(0, frames[0], time)
-    for frames in reversed(many):
-        b.send(0, frames[1])
+    for batch in range(4 if long else 1):
+        many = []
+        for index in range(70):
+            d = b.datagram(b.flow(index % 4), 2 * 64, 1)
+            many.append(d.split(64))
+        for frames in many:
+            b.send(batch, frames[0], time)
+        for frames in reversed(many):
+            b.send(batch, frames[1])
+        time = b.next_free[batch] + 600 * US
     return b.finish()
 
 
@@ -732,7 +733,7 @@ def reset_spi(long):
     b.setup(hold_us=60, reasm_us=100)
     b.write(regs.SCRATCH, 0x600DCAFE)
     cut_at = TRAFFIC_START + 50 * US
-    _light_traffic(b, TRAFFIC_START, cut_at + 150 * US)
+    _light_traffic(b, TRAFFIC_START, cut_at + (600 if long else 150) * US)
     b.write(regs.SCRATCH, 0xDEADBEEF, cut_at)
     b.scenario.resets.append(Reset("spi", cut_at + 1 * US, 1 * US))
     b.write(regs.TINY_THRESHOLD, 200, cut_at + 2 * US)

@@ -180,10 +180,15 @@ def test_reclaim_prefers_completed_contexts():
     frames.append((0, time + US, datagrams[0][1]))
     for index in range(1, 65):
         frames.append((0, time + 10 * US + index * US, datagrams[index][0]))
+    # a late copy of datagram 0's first fragment finds no lingering context, so it opens one
+    late = eth(datagram(owner=2, length=128, start=1000).fragment(0, 64, ttl=5))
+    frames.append((0, time + 120 * US, late))
     result = broker.run(scenario(frames, hold=100, reasm=400))
-    assert count(result, "owner", 2, "CONTEXTS_OPENED") == 65
-    assert count(result, "owner", 2, "RECLAIMS") == 1
+    assert count(result, "owner", 2, "CONTEXTS_OPENED") == 66
+    assert count(result, "owner", 2, "RECLAIMS") == 2
+    assert count(result, "owner", 2, "LATE_FRAGMENTS") == 0
     assert count(result, "owner", 2, "REASSEMBLY_CLOSES") == 64
+    assert late in by_data(result)
 
 
 def test_hold_expiry_of_orphans():
