@@ -178,7 +178,8 @@ for its duration. It always falls inside a write, which is abandoned and not rep
 the next line starts the first transaction after it.
 
 Times count from the start of the simulation. The testbench releases its power-on resets
-well before 10 us, the first SPI access is at 10 us and the first frame at 100 us. After
+well before 10 us, the first SPI access is at 10 us and the first frame at 100 us. The model
+assumes that the core is ready and the setup writes have landed before 90 us. After
 ``E``, the testbench runs until time ``t`` and until no tool port has sent a frame for
 20 us, then reads the counters named in ``expected.txt`` (low word first, which latches the
 high word) and compares. The generator places ``E`` after every context has closed, so
