@@ -64,9 +64,7 @@ module npb_mdio (
       if (phase == PHASE_LAST) begin
         bit_index <= bit_index - 6'd1;
         if (bit_index == 6'd0) begin
-          busy    <= 1'b0;
-          mdc     <= 1'b0;
-          mdio_oe <= 1'b0;
+          busy <= 1'b0;
           if (reading)
             read_data <= data_in;
         end

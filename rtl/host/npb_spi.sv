@@ -113,7 +113,7 @@ module npb_spi (
   logic       read_back;
 
   assign status_byte = {4'b1010, 2'b00, refused, ready_sync[1]};
-  assign read_back   = read_sent && !refused && (ack_sync[1] == request);
+  assign read_back   = read_sent && (ack_sync[1] == request);
 
   always_ff @(negedge spi_sclk or posedge spi_cs_n) begin
     if (spi_cs_n) begin

@@ -1,0 +1,446 @@
+// Unit testbench of the host block: SPI host model, MDIO PHY model, event sources with a count model.
+module tb_host;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // CLOCK AND DUT
+  logic         core_clk = 1'b0;
+  logic         core_rst = 1'b1;
+  logic         spi_sclk = 1'b0;
+  logic         spi_cs_n = 1'b1;
+  logic         spi_mosi = 1'b0;
+  logic         spi_miso;
+  logic         mdc, mdio_out, mdio_oe, mdio_in;
+  logic [3:0]   phy_reset_n;
+  logic [351:0] cfg_key;
+  logic [511:0] cfg_map;
+  logic [8:0]   cfg_hold_us;
+  logic [15:0]  cfg_reasm_us;
+  logic [10:0]  cfg_tiny_threshold;
+  logic [3:0]   cfg_tap_enable, cfg_tool_enable;
+  logic         tick_us;
+  logic         commit_request, cfg_commit;
+  logic [3:0]   parser_parked = '0;
+  logic [255:0] stat_event = '0;
+  logic [175:0] stat_bytes = '0;
+  logic         units_ready = 1'b0;
+  logic [3:0]   tap_clock_present = '0;
+  logic [3:0]   tap_link_up = '0;
+  logic         tx_ready = 1'b0;
+  logic         host_ready;
+
+  always #5.556 core_clk = ~core_clk;
+
+  npb_host dut (.*);
+
+  // RESULTS
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input string name, input bit ok);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t: %s", $realtime, name);
+    end
+  endtask
+
+  task automatic check_value(input string name, input logic [63:0] got, input logic [63:0] want);
+    if (got === want) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t: %s: got %h, expected %h", $realtime, name, got, want);
+    end
+  endtask
+
+  // CONSTANTS OF THE INTERFACE NOTE
+  localparam logic [15:0] A_ID = 16'h0000, A_VERSION = 16'h0001, A_STATUS = 16'h0002;
+  localparam logic [15:0] A_CONTROL = 16'h0003, A_COMMIT = 16'h0004, A_PHY_RESET = 16'h0005;
+  localparam logic [15:0] A_HOLD = 16'h0006, A_REASM = 16'h0007, A_TINY = 16'h0008;
+  localparam logic [15:0] A_MDIO_COMMAND = 16'h0009, A_MDIO_STATUS = 16'h000A;
+  localparam logic [15:0] A_SCRATCH = 16'h000F, A_KEY = 16'h0010, A_MAP = 16'h0020;
+  localparam logic [351:0] KEY_RESET = 352'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa6d5a56da;
+
+  function automatic bit defined_counter(input int index);
+    int kind = index / 64;
+    int n = index % 16;
+    case (kind)
+      0:       return n <= 9;
+      1, 2:    return n <= 13;
+      default: return n <= 8;
+    endcase
+  endfunction
+
+  function automatic bit byte_counter(input int index);
+    return index % 16 == 1 && (index / 64 == 0 || index / 64 == 3);
+  endfunction
+
+  // SPI HOST MODEL
+  // Mode 0: MOSI changes after the falling edge, MISO is taken just before the rising edge.
+  realtime spi_half     = 25.0;       // 20 MHz
+  int      spi_gap_bits = 0;          // pause SCLK after every so many bits, 0 for none
+  realtime spi_gap      = 0.0;
+
+  task automatic spi_raw(input logic [63:0] bits_out, input int count, output logic [63:0] bits_in);
+    bits_in  = '0;
+    spi_cs_n = 1'b0;
+    #(spi_half);
+    for (int k = 0; k < count; k++) begin
+      spi_mosi = bits_out[63 - k];
+      #(spi_half);
+      bits_in[63 - k] = spi_miso;
+      spi_sclk = 1'b1;
+      #(spi_half);
+      spi_sclk = 1'b0;
+      if (spi_gap_bits != 0 && k % spi_gap_bits == spi_gap_bits - 1)
+        #(spi_gap);
+    end
+    #(spi_half);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(2 * spi_half);
+  endtask
+
+  task automatic spi_write(input logic [15:0] address, input logic [31:0] data,
+                           output logic [7:0] status);
+    logic [63:0] bits_in;
+    spi_raw({8'h01, address, data, 8'h00}, 56, bits_in);
+    status = bits_in[63:56];
+    check("MISO low after the status byte of a write", bits_in[55:8] == '0);
+  endtask
+
+  task automatic spi_read(input logic [15:0] address, output logic [31:0] data,
+                          output logic [7:0] status);
+    logic [63:0] bits_in;
+    spi_raw({8'h02, address, 40'h0}, 64, bits_in);
+    status = bits_in[63:56];
+    data   = bits_in[31:0];
+    check("MISO low during address and turnaround", bits_in[55:32] == '0);
+  endtask
+
+  task automatic spi_status(output logic [7:0] status);
+    logic [63:0] bits_in;
+    spi_raw(64'h0, 8, bits_in);
+    status = bits_in[63:56];
+  endtask
+
+  // Accesses that must be accepted: the next status byte is checked too.
+  task automatic write_ok(input logic [15:0] address, input logic [31:0] data);
+    logic [7:0] status;
+    spi_write(address, data, status);
+    spi_status(status);
+    check_value($sformatf("status after write of %h", address), status, 8'hA1);
+  endtask
+
+  task automatic read_ok(input logic [15:0] address, output logic [31:0] data);
+    logic [7:0] status;
+    spi_read(address, data, status);
+    spi_status(status);
+    check_value($sformatf("status after read of %h", address), status, 8'hA1);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] want);
+    logic [31:0] data;
+    read_ok(address, data);
+    check_value($sformatf("register %h", address), data, want);
+  endtask
+
+  // CORE RESET
+  // Asserted and released on a core_clk edge; the other units become ready 1 us later.
+  task automatic core_reset(input realtime duration);
+    @(posedge core_clk);
+    core_rst    <= 1'b1;
+    units_ready <= 1'b0;
+    #(duration);
+    @(posedge core_clk);
+    core_rst <= 1'b0;
+    fork
+      begin
+        #1000;
+        @(posedge core_clk);
+        units_ready <= 1'b1;
+      end
+    join_none
+  endtask
+
+  // Starts a core reset and returns once the port is closed.
+  task automatic reset_start(input realtime duration);
+    fork
+      core_reset(duration);
+    join_none
+    @(posedge core_rst);
+    @(posedge core_clk);
+    #1;
+    check("port closed by the reset", dut.u_regs.core_ready === 1'b0);
+  endtask
+
+  task automatic wait_ready();
+    fork : wait_block
+      wait (dut.u_regs.core_ready === 1'b1);
+      begin
+        #100000;
+        check("core ready within 100 us", 1'b0);
+      end
+    join_any
+    disable wait_block;
+  endtask
+
+  // EVENT SOURCES AND COUNT MODEL
+  longint unsigned model [256];
+  int              next_fire [256];
+  int              event_mode    = 0;   // 0 off, 1 random spacing, 2 all counters in phase
+  int              spacing_min   = 10;
+  int              spacing_max   = 40;
+  int              follow_index  = -1;  // also fires when the host read slot takes this counter
+  longint          cycle         = 0;
+  int              follow_hits   = 0;   // events in the cycle of a host read of their counter
+
+  always @(posedge core_clk) begin
+    logic [255:0] events;
+    logic [175:0] amounts;
+    cycle++;
+    events  = '0;
+    amounts = '0;
+    for (int i = 0; i < 256; i++) begin
+      bit fire;
+      fire = 1'b0;
+      if (event_mode != 0 && cycle >= next_fire[i]) begin
+        fire = 1'b1;
+        next_fire[i] = int'(cycle) + (event_mode == 2 ? spacing_min
+                                                       : $urandom_range(spacing_max, spacing_min));
+      end
+      if (follow_index == i && dut.u_stats.op0 == 2'd3 && dut.u_stats.index0 == 8'(i)) begin
+        fire = 1'b1;
+        follow_hits++;
+      end
+      if (fire) begin
+        events[i] = 1'b1;
+        if (byte_counter(i)) begin
+          logic [10:0] amount;
+          amount = event_mode == 2 ? 11'd2000 : 11'($urandom_range(2000, 1));
+          amounts[11 * (i / 16) +: 11] = amount;
+          model[i] += amount;
+        end else if (defined_counter(i)) begin
+          model[i] += 1;
+        end
+      end
+    end
+    stat_event <= events;
+    stat_bytes <= amounts;
+  end
+
+  task automatic events_start(input int mode, input int minimum, input int maximum);
+    spacing_min = minimum;
+    spacing_max = maximum;
+    for (int i = 0; i < 256; i++)
+      next_fire[i] = int'(cycle) + 1 + (mode == 2 ? 0 : $urandom_range(maximum, 0));
+    event_mode = mode;
+  endtask
+
+  task automatic events_stop();
+    event_mode = 0;
+    follow_index = -1;
+    // two scan intervals drain every accumulator
+    repeat (600) @(posedge core_clk);
+  endtask
+
+  task automatic model_clear();
+    for (int i = 0; i < 256; i++)
+      model[i] = 0;
+  endtask
+
+  task automatic read_counter(input int index, output logic [47:0] value);
+    logic [31:0] low, high;
+    read_ok(16'h0100 + 16'(2 * index), low);
+    read_ok(16'h0101 + 16'(2 * index), high);
+    check("counter high word bits 31:16 zero", high[31:16] == '0);
+    value = {high[15:0], low};
+  endtask
+
+  task automatic compare_all_counters(input string phase);
+    int mismatches;
+    mismatches = 0;
+    for (int i = 0; i < 256; i++) begin
+      logic [47:0] value;
+      read_counter(i, value);
+      if (value !== 48'(model[i])) begin
+        mismatches++;
+        $display("  counter %0d (unit %0d, n %0d): read %0d, model %0d", i, i / 16, i % 16,
+                 value, model[i]);
+      end
+    end
+    check_value({phase, ": counters matching the model"}, 64'(mismatches), 64'd0);
+  endtask
+
+  // Sets a counter in the RAM with the events stopped. The write is repeated after five
+  // cycles, because a drain of that counter in flight would put back the old value.
+  task automatic preload_counter(input int index, input logic [47:0] value);
+    repeat (2) begin
+      @(negedge core_clk);
+      dut.u_stats.counters[index][47:0] = value;
+      repeat (5) @(posedge core_clk);
+    end
+    model[index] = 64'(value);
+  endtask
+
+  // MDIO PHY MODEL
+  // Clause 22 slave at address 5; it drives read data 250 ns after the rising MDC edge.
+  localparam logic [4:0] PHY_ADDRESS = 5'd5;
+  realtime     phy_delay = 250.0;
+  logic        phy_drive = 1'b0;
+  logic        phy_out   = 1'b1;
+  logic [15:0] phy_registers [32];
+  int          phy_frames_written = 0;
+  int          phy_frames_read    = 0;
+  int          contention         = 0;
+  logic [4:0]  phy_last_register;
+  logic [15:0] phy_last_data;
+
+  assign mdio_in = mdio_oe ? mdio_out : (phy_drive ? phy_out : 1'b1);
+
+  always @(posedge core_clk)
+    if (mdio_oe && phy_drive)
+      contention++;
+
+  task automatic phy_drive_later(input logic drive, input logic value);
+    fork
+      begin
+        #(phy_delay);
+        phy_drive = drive;
+        phy_out   = value;
+      end
+    join_none
+  endtask
+
+  initial begin : phy
+    int          ones;
+    int          state;
+    int          count;
+    logic [11:0] header;
+    logic [17:0] payload;
+    logic [15:0] read_value;
+    ones = 0;
+    state = 0;
+    count = 0;
+    header = '0;
+    payload = '0;
+    read_value = '0;
+    forever begin
+      @(posedge mdc);
+      case (state)
+        0: begin
+          if (mdio_in) begin
+            ones++;
+          end else begin
+            if (ones >= 32)
+              state = 1;
+            ones = 0;
+          end
+        end
+        1: begin
+          state = mdio_in ? 2 : 0;
+          count = 0;
+        end
+        2: begin
+          header = {header[10:0], mdio_in};
+          count++;
+          if (count == 12) begin
+            count = 0;
+            if (header[11:10] == 2'b10 && header[9:5] == PHY_ADDRESS) begin
+              state = 3;
+              read_value = phy_registers[header[4:0]];
+              phy_last_register = header[4:0];
+            end else if (header[11:10] == 2'b01) begin
+              state = 5;
+            end else begin
+              state = 0;
+            end
+          end
+        end
+        3: begin
+          // first turnaround bit: both sides released, then drive the zero
+          check("MDIO released in the first turnaround bit", mdio_in === 1'b1);
+          phy_drive_later(1'b1, 1'b0);
+          state = 4;
+          count = 15;
+        end
+        4: begin
+          if (count >= 0) begin
+            phy_drive_later(1'b1, read_value[count]);
+            count--;
+          end else begin
+            phy_drive_later(1'b0, 1'b1);
+            phy_frames_read++;
+            state = 0;
+            ones = 0;
+          end
+        end
+        5: begin
+          payload = {payload[16:0], mdio_in};
+          count++;
+          if (count == 18) begin
+            check_value("MDIO write turnaround", 64'(payload[17:16]), 64'd2);
+            if (header[9:5] == PHY_ADDRESS) begin
+              phy_registers[header[4:0]] = payload[15:0];
+              phy_last_register = header[4:0];
+              phy_last_data = payload[15:0];
+              phy_frames_written++;
+            end
+            state = 0;
+            ones = 0;
+          end
+        end
+        default: state = 0;
+      endcase
+    end
+  end
+
+  // MDC period check
+  realtime mdc_rise = 0.0, mdc_fall = 0.0;
+  int      mdc_bad = 0, mdc_edges = 0;
+
+  always @(posedge mdc) begin
+    mdc_rise = $realtime;
+    if (mdc_fall > 0.0 && ($realtime - mdc_fall < 199.0 || $realtime - mdc_fall > 201.0) &&
+        $realtime - mdc_fall < 1000.0)
+      mdc_bad++;
+    mdc_edges++;
+  end
+
+  always @(negedge mdc) begin
+    mdc_fall = $realtime;
+    if ($realtime - mdc_rise < 199.0 || $realtime - mdc_rise > 201.0)
+      mdc_bad++;
+  end
+
+  // TICK CHECK
+  longint tick_last = -1;
+  int     tick_bad = 0, tick_count = 0;
+
+  always @(posedge core_clk)
+    if (core_rst) begin
+      tick_last = -1;
+    end else if (tick_us) begin
+      if (tick_last >= 0 && cycle - tick_last != 90)
+        tick_bad++;
+      tick_last = cycle;
+      tick_count++;
+    end
+
+  // COMMIT CHECK
+  int           commit_pulses = 0;
+  logic [351:0] key_at_commit;
+
+  always @(posedge core_clk)
+    if (cfg_commit) begin
+      commit_pulses++;
+      key_at_commit = cfg_key;
+      check("commit only with every parser parked", parser_parked == 4'hF);
+    end
+
+  // TESTS
+  `include "tb_host_tests.svh"
+
+endmodule

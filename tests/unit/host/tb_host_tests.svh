@@ -1,0 +1,579 @@
+  // RESET VALUES
+  task automatic test_reset_values();
+    expect_register(A_ID, 32'h4E504231);
+    expect_register(A_VERSION, 32'h00010000);
+    expect_register(A_CONTROL, 32'h000000FF);
+    expect_register(A_COMMIT, 32'h0);
+    expect_register(A_PHY_RESET, 32'h0);
+    expect_register(A_HOLD, 32'd500);
+    expect_register(A_REASM, 32'd2000);
+    expect_register(A_TINY, 32'h0);
+    expect_register(A_MDIO_COMMAND, 32'h0);
+    expect_register(A_SCRATCH, 32'h0);
+    for (int w = 0; w < 11; w++)
+      expect_register(A_KEY + 16'(w), KEY_RESET[32 * (10 - w) +: 32]);
+    for (int r = 0; r < 16; r++)
+      expect_register(A_MAP + 16'(r), 32'hE4E4E4E4);
+    check_value("cfg_key reset", cfg_key[351:288], KEY_RESET[351:288]);
+    check("cfg_key reset, all bits", cfg_key == KEY_RESET);
+    check("cfg_map reset", cfg_map == {16{32'hE4E4E4E4}});
+    for (int n = 0; n < 256; n++)
+      if (cfg_map[2 * n +: 2] != 2'(n % 4))
+        check($sformatf("map entry %0d maps to tool n %% 4", n), 1'b0);
+    check_value("cfg_hold_us reset", 64'(cfg_hold_us), 64'd500);
+    check_value("cfg_reasm_us reset", 64'(cfg_reasm_us), 64'd2000);
+    check_value("cfg_tiny_threshold reset", 64'(cfg_tiny_threshold), 64'd0);
+    check_value("tap and tool enables reset", 64'({cfg_tool_enable, cfg_tap_enable}), 64'hFF);
+    check_value("PHY resets released", 64'(phy_reset_n), 64'hF);
+    check("no commit request after reset", !commit_request);
+  endtask
+
+  // READ AND WRITE OF EVERY REGISTER
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] key_words [11];
+    logic [31:0] map_words [16];
+
+    write_ok(A_SCRATCH, 32'hDEADBEEF);
+    expect_register(A_SCRATCH, 32'hDEADBEEF);
+    write_ok(A_SCRATCH, 32'h12345678);
+    expect_register(A_SCRATCH, 32'h12345678);
+
+    write_ok(A_CONTROL, 32'hFFFF_FF5A);
+    expect_register(A_CONTROL, 32'h0000005A);
+    check_value("tap enable", 64'(cfg_tap_enable), 64'hA);
+    check_value("tool enable", 64'(cfg_tool_enable), 64'h5);
+    write_ok(A_CONTROL, 32'h000000FF);
+
+    write_ok(A_PHY_RESET, 32'hFFFF_FFF6);
+    expect_register(A_PHY_RESET, 32'h6);
+    check_value("PHY reset pins", 64'(phy_reset_n), 64'h9);
+    write_ok(A_PHY_RESET, 32'h0);
+    check_value("PHY reset pins released", 64'(phy_reset_n), 64'hF);
+
+    write_ok(A_TINY, 32'hFFFF_FFFF);
+    expect_register(A_TINY, 32'h7FF);
+    check_value("tiny threshold", 64'(cfg_tiny_threshold), 64'h7FF);
+    write_ok(A_TINY, 32'd200);
+    expect_register(A_TINY, 32'd200);
+    check_value("tiny threshold 200", 64'(cfg_tiny_threshold), 64'd200);
+
+    // clamping
+    write_ok(A_HOLD, 32'd0);
+    expect_register(A_HOLD, 32'd1);
+    check_value("hold clamped to 1", 64'(cfg_hold_us), 64'd1);
+    write_ok(A_HOLD, 32'd501);
+    expect_register(A_HOLD, 32'd500);
+    write_ok(A_HOLD, 32'hFFFF_FFFF);
+    expect_register(A_HOLD, 32'd500);
+    check_value("hold clamped to 500", 64'(cfg_hold_us), 64'd500);
+    write_ok(A_HOLD, 32'h0000_0200);
+    expect_register(A_HOLD, 32'd500);
+    write_ok(A_HOLD, 32'd123);
+    expect_register(A_HOLD, 32'd123);
+    check_value("hold 123", 64'(cfg_hold_us), 64'd123);
+    write_ok(A_HOLD, 32'd500);
+    expect_register(A_HOLD, 32'd500);
+
+    write_ok(A_REASM, 32'd0);
+    expect_register(A_REASM, 32'd1);
+    check_value("reassembly clamped to 1", 64'(cfg_reasm_us), 64'd1);
+    write_ok(A_REASM, 32'd70000);
+    expect_register(A_REASM, 32'd65535);
+    check_value("reassembly clamped to 65535", 64'(cfg_reasm_us), 64'd65535);
+    write_ok(A_REASM, 32'h8000_0001);
+    expect_register(A_REASM, 32'd65535);
+    write_ok(A_REASM, 32'd2000);
+    expect_register(A_REASM, 32'd2000);
+    check_value("reassembly 2000", 64'(cfg_reasm_us), 64'd2000);
+
+    // key and map
+    for (int w = 0; w < 11; w++) begin
+      key_words[w] = $urandom;
+      write_ok(A_KEY + 16'(w), key_words[w]);
+    end
+    for (int r = 0; r < 16; r++) begin
+      map_words[r] = $urandom;
+      write_ok(A_MAP + 16'(r), map_words[r]);
+    end
+    for (int w = 0; w < 11; w++) begin
+      expect_register(A_KEY + 16'(w), key_words[w]);
+      check_value($sformatf("cfg_key word %0d", w), 64'(cfg_key[32 * (10 - w) +: 32]),
+                  64'(key_words[w]));
+    end
+    for (int r = 0; r < 16; r++) begin
+      expect_register(A_MAP + 16'(r), map_words[r]);
+      check_value($sformatf("cfg_map word %0d", r), 64'(cfg_map[32 * r +: 32]), 64'(map_words[r]));
+    end
+    check_value("key bit 351 is the MSB of key byte 0", 64'(cfg_key[351]), 64'(key_words[0][31]));
+
+    // read-only registers ignore writes
+    write_ok(A_ID, 32'h0);
+    expect_register(A_ID, 32'h4E504231);
+    write_ok(A_VERSION, 32'h0);
+    expect_register(A_VERSION, 32'h00010000);
+    write_ok(A_MDIO_STATUS, 32'hFFFF_FFFF);
+    expect_register(A_MDIO_STATUS, 32'h0);
+    write_ok(A_STATUS, 32'hFFFF_FFFF);
+
+    // unmapped addresses read zero and do not alias into the map
+    begin
+      logic [15:0] unmapped [15];
+      unmapped = '{16'h000B, 16'h000C, 16'h000E, 16'h001B, 16'h001F, 16'h0030, 16'h003F,
+                   16'h0040, 16'h0050, 16'h0060, 16'h00FF, 16'h0300, 16'h0500, 16'h8010,
+                   16'hFFFF};
+      foreach (unmapped[k]) begin
+        write_ok(unmapped[k], 32'hFFFF_FFFF);
+        expect_register(unmapped[k], 32'h0);
+      end
+    end
+    expect_register(A_KEY, key_words[0]);
+    expect_register(A_MAP, map_words[0]);
+    expect_register(A_SCRATCH, 32'h12345678);
+
+    // status inputs
+    tap_clock_present = 4'b1010;
+    tap_link_up       = 4'b0110;
+    tx_ready          = 1'b1;
+    repeat (4) @(posedge core_clk);
+    read_ok(A_STATUS, data);
+    check_value("STATUS fields", 64'(data), 64'({2'b0, 1'b1, 4'b0110, 4'b1010, 3'b0, 1'b1}));
+    tap_clock_present = 4'b0101;
+    tap_link_up       = 4'b1001;
+    tx_ready          = 1'b0;
+    repeat (4) @(posedge core_clk);
+    read_ok(A_STATUS, data);
+    check_value("STATUS fields, other pattern", 64'(data),
+                64'({2'b0, 1'b0, 4'b1001, 4'b0101, 3'b0, 1'b1}));
+  endtask
+
+  // STATUS BYTE, SCLK RATES AND GAPS
+  task automatic test_rates();
+    logic [31:0] data;
+    logic [7:0]  status;
+
+    spi_status(status);
+    check_value("status byte, ready and nothing refused", 64'(status), 64'hA1);
+
+    begin
+      realtime halves [4];
+      halves = '{25.0, 50.0, 100.0, 500.0};
+      foreach (halves[k]) begin
+        spi_half = halves[k];
+        write_ok(A_SCRATCH, 32'hA5A50000 + 32'(k));
+        expect_register(A_SCRATCH, 32'hA5A50000 + 32'(k));
+        expect_register(A_KEY + 16'd3, dut.u_regs.cfg_key[32 * 7 +: 32]);
+      end
+    end
+
+    // SCLK stopped between bytes and inside the fields
+    spi_half = 25.0;
+    spi_gap_bits = 8;
+    spi_gap = 2000.0;
+    write_ok(A_SCRATCH, 32'h0BADCAFE);
+    expect_register(A_SCRATCH, 32'h0BADCAFE);
+    spi_gap_bits = 3;
+    spi_gap = 333.0;
+    write_ok(A_SCRATCH, 32'h13572468);
+    expect_register(A_SCRATCH, 32'h13572468);
+    spi_gap_bits = 1;
+    spi_gap = 70.0;
+    expect_register(A_ID, 32'h4E504231);
+    spi_gap_bits = 0;
+
+    // a counter read is too slow for the turnaround at 100 MHz: refused, zero data,
+    // reported in the next status byte
+    spi_half = 5.0;
+    spi_read(16'h0100, data, status);
+    check_value("counter read at 100 MHz returns zero", 64'(data), 64'h0);
+    spi_half = 25.0;
+    spi_status(status);
+    check_value("counter read at 100 MHz reported as refused", 64'(status), 64'hA3);
+    expect_register(A_SCRATCH, 32'h13572468);
+    spi_status(status);
+    check_value("refused flag cleared by an accepted access", 64'(status), 64'hA1);
+
+    // a 100 MHz write has no turnaround and is accepted
+    spi_half = 5.0;
+    spi_write(A_SCRATCH, 32'h600DF00D, status);
+    spi_half = 25.0;
+    #200;
+    expect_register(A_SCRATCH, 32'h600DF00D);
+  endtask
+
+  // CUT TRANSACTIONS
+  task automatic test_cut();
+    logic [63:0] bits_in;
+    logic [31:0] data;
+    logic [7:0]  status;
+    int          write_cuts [9];
+    int          read_cuts [7];
+
+    write_ok(A_SCRATCH, 32'h11111111);
+    write_cuts = '{1, 4, 7, 8, 16, 24, 31, 40, 55};
+    foreach (write_cuts[k]) begin
+      spi_raw({8'h01, A_SCRATCH, 32'hBAD0BAD0 + 32'(k), 8'h00}, write_cuts[k], bits_in);
+      read_ok(A_SCRATCH, data);
+      check_value($sformatf("write cut after %0d bits does nothing", write_cuts[k]), 64'(data),
+                  64'h11111111);
+      write_ok(A_SCRATCH, 32'h11111111 + 32'(k));
+      expect_register(A_SCRATCH, 32'h11111111 + 32'(k));
+      write_ok(A_SCRATCH, 32'h11111111);
+    end
+
+    // a write cut in its last bit, then one on a neighbouring register
+    spi_raw({8'h01, A_KEY, 32'hFFFFFFFF, 8'h00}, 55, bits_in);
+    write_ok(A_KEY + 16'd1, 32'h01020304);
+    expect_register(A_KEY + 16'd1, 32'h01020304);
+    check("key word 0 untouched by the cut write", cfg_key[351:320] != 32'hFFFFFFFF);
+
+    read_cuts = '{3, 10, 23, 24, 30, 33, 50};
+    foreach (read_cuts[k]) begin
+      spi_raw({8'h02, A_ID, 40'h0}, read_cuts[k], bits_in);
+      expect_register(A_SCRATCH, 32'h11111111);
+    end
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    logic [63:0] bits_in;
+    logic [31:0] data;
+    logic [7:0]  status;
+
+    write_ok(A_SCRATCH, 32'h55AA55AA);
+
+    // a write during the reset is refused, reported, and retried after it
+    fork
+      core_reset(20000.0);
+    join_none
+    #500;
+    spi_write(A_SCRATCH, 32'hC0FFEE00, status);
+    check_value("status byte during reset: not ready", 64'(status & 8'hF1), 64'hA0);
+    spi_status(status);
+    check_value("write during reset refused", 64'(status), 64'hA2);
+    spi_read(A_SCRATCH, data, status);
+    spi_status(status);
+    check_value("read during reset refused", 64'(status), 64'hA2);
+    check_value("read during reset returns zero", 64'(data), 64'h0);
+    wait_ready();
+    spi_write(A_SCRATCH, 32'hC0FFEE00, status);
+    check_value("first status after reset: refused set by the reset, ready", 64'(status), 64'hA3);
+    spi_status(status);
+    check_value("retried write accepted", 64'(status), 64'hA1);
+    expect_register(A_SCRATCH, 32'hC0FFEE00);
+    expect_register(A_KEY, KEY_RESET[351:320]);
+    expect_register(A_HOLD, 32'd500);
+
+    // a read during the sweep, after core_rst has gone
+    fork
+      core_reset(1000.0);
+    join_none
+    @(negedge core_rst);
+    spi_read(A_ID, data, status);
+    check_value("read during the sweep returns zero", 64'(data), 64'h0);
+    spi_status(status);
+    check_value("read during the sweep refused", 64'(status & 8'hFE), 64'hA2);
+    wait_ready();
+
+    // a reset inside the turnaround of a slow read: the data must not be taken
+    spi_half = 1000.0;
+    fork
+      begin
+        #((2 * 24 + 4) * 1000.0);
+        core_reset(200.0);
+      end
+    join_none
+    spi_read(A_ID, data, status);
+    check_value("read cut by a core reset returns zero", 64'(data), 64'h0);
+    spi_half = 25.0;
+    spi_status(status);
+    check_value("read cut by a core reset refused", 64'(status & 8'hFE), 64'hA2);
+    wait_ready();
+
+    // a reset in the data phase of a slow write that lasts past its last bit
+    spi_half = 500.0;
+    fork
+      begin
+        #((2 * 40) * 500.0);
+        core_reset(30000.0);
+      end
+    join_none
+    spi_write(A_SCRATCH, 32'h77777777, status);
+    spi_half = 25.0;
+    spi_status(status);
+    check_value("write ending in a core reset refused", 64'(status), 64'hA2);
+    wait_ready();
+    expect_register(A_SCRATCH, 32'h0);
+
+    // a short reset early in a slow write: the core is ready again at its last bit
+    spi_half = 500.0;
+    fork
+      begin
+        #((2 * 10) * 500.0);
+        core_reset(200.0);
+      end
+    join_none
+    spi_write(A_SCRATCH, 32'h77777777, status);
+    spi_half = 25.0;
+    spi_status(status);
+    check_value("write after a short reset inside it accepted", 64'(status), 64'hA1);
+    expect_register(A_SCRATCH, 32'h77777777);
+
+    // the first transaction after the reset and the sweep end, started on that edge
+    reset_start(3000.0);
+    wait_ready();
+    spi_read(A_ID, data, status);
+    check_value("first read after the reset: data", 64'(data), 64'h4E504231);
+    check_value("first read after the reset: status", 64'(status), 64'hA3);
+    spi_status(status);
+    check_value("first read after the reset accepted", 64'(status), 64'hA1);
+    reset_start(3000.0);
+    wait_ready();
+    spi_write(A_SCRATCH, 32'h31415926, status);
+    check_value("first write after the reset: status", 64'(status), 64'hA3);
+    expect_register(A_SCRATCH, 32'h31415926);
+  endtask
+
+  // COMMIT BARRIER
+  task automatic test_commit();
+    logic [31:0] data;
+    int          pulses;
+
+    parser_parked = 4'h0;
+    pulses = commit_pulses;
+    write_ok(A_COMMIT, 32'h0000_0002);
+    check("bit 0 clear: no commit", !commit_request);
+    write_ok(A_KEY, 32'hCAFEF00D);
+    write_ok(A_COMMIT, 32'h1);
+    check("commit request raised", commit_request);
+    read_ok(A_STATUS, data);
+    check("STATUS commit pending", data[13]);
+    expect_register(A_COMMIT, 32'h0);
+    begin
+      logic [3:0] partial [5];
+      partial = '{4'b0001, 4'b0011, 4'b0111, 4'b1011, 4'b1110};
+      foreach (partial[k]) begin
+        @(negedge core_clk);
+        parser_parked = partial[k];
+        repeat (20) @(posedge core_clk);
+        check("no commit with a parser still running", commit_pulses == pulses && commit_request);
+      end
+    end
+    @(negedge core_clk);
+    parser_parked = 4'hF;
+    repeat (3) @(posedge core_clk);
+    check_value("one commit pulse", 64'(commit_pulses - pulses), 64'd1);
+    check("commit request dropped", !commit_request);
+    check_value("key seen at the commit", 64'(key_at_commit[351:320]), 64'hCAFEF00D);
+    repeat (50) @(posedge core_clk);
+    check_value("still one commit pulse", 64'(commit_pulses - pulses), 64'd1);
+    read_ok(A_STATUS, data);
+    check("STATUS commit no longer pending", !data[13]);
+
+    // parsers already parked: the commit follows at once
+    write_ok(A_COMMIT, 32'h1);
+    repeat (3) @(posedge core_clk);
+    check_value("second commit", 64'(commit_pulses - pulses), 64'd2);
+    @(negedge core_clk);
+    parser_parked = 4'h0;
+  endtask
+
+  // MDIO
+  task automatic wait_mdio(output logic [31:0] status_value);
+    int polls;
+    polls = 0;
+    do begin
+      read_ok(A_MDIO_STATUS, status_value);
+      polls++;
+    end while (status_value[31] && polls < 100);
+    check("MDIO frame finished", !status_value[31]);
+  endtask
+
+  task automatic test_mdio();
+    logic [31:0] data;
+    int          written, reads;
+
+    written = phy_frames_written;
+    reads   = phy_frames_read;
+    phy_registers[2] = 16'h0141;
+    phy_registers[9] = 16'h0000;
+
+    write_ok(A_MDIO_COMMAND, {1'b0, 5'd0, PHY_ADDRESS, 5'd9, 16'hBEEF});
+    read_ok(A_MDIO_STATUS, data);
+    check("MDIO busy after a command", data[31]);
+    // a command while busy is ignored
+    write_ok(A_MDIO_COMMAND, {1'b0, 5'd0, PHY_ADDRESS, 5'd4, 16'h1111});
+    expect_register(A_MDIO_COMMAND, {1'b0, 5'd0, PHY_ADDRESS, 5'd9, 16'hBEEF});
+    wait_mdio(data);
+    check_value("PHY saw one write", 64'(phy_frames_written - written), 64'd1);
+    check_value("PHY write register", 64'(phy_last_register), 64'd9);
+    check_value("PHY write data", 64'(phy_last_data), 64'hBEEF);
+
+    write_ok(A_MDIO_COMMAND, {1'b1, 5'd0, PHY_ADDRESS, 5'd2, 16'h0});
+    wait_mdio(data);
+    check_value("MDIO read data", 64'(data), 64'h0141);
+    check_value("PHY answered one read", 64'(phy_frames_read - reads), 64'd1);
+
+    write_ok(A_MDIO_COMMAND, {1'b1, 5'd0, PHY_ADDRESS, 5'd9, 16'h0});
+    wait_mdio(data);
+    check_value("MDIO read back of the written register", 64'(data), 64'hBEEF);
+
+    phy_delay = 290.0;
+    phy_registers[3] = 16'hA55A;
+    write_ok(A_MDIO_COMMAND, {1'b1, 5'd0, PHY_ADDRESS, 5'd3, 16'h0});
+    wait_mdio(data);
+    check_value("MDIO read with 290 ns PHY delay", 64'(data), 64'hA55A);
+    phy_delay = 250.0;
+
+    // no PHY at that address: the pull-up reads ones
+    write_ok(A_MDIO_COMMAND, {1'b1, 5'd0, 5'd17, 5'd2, 16'h0});
+    wait_mdio(data);
+    check_value("MDIO read of an absent PHY", 64'(data), 64'hFFFF);
+
+    check_value("MDIO contention cycles", 64'(contention), 64'd0);
+    check_value("MDC half periods not 200 ns", 64'(mdc_bad), 64'd0);
+    check("MDC ran", mdc_edges >= 5 * 64);
+    check("MDC low when idle", mdc == 1'b0 && mdio_oe == 1'b0);
+  endtask
+
+  // COUNTERS
+  task automatic test_counters_random();
+    logic [47:0] value;
+    logic [47:0] last [256];
+
+    model_clear();
+    reset_start(1000.0);
+    wait_ready();
+    for (int i = 0; i < 256; i++)
+      last[i] = 0;
+
+    // random spacing from 10 cycles, reads of busy counters on the way
+    events_start(1, 10, 30);
+    for (int k = 0; k < 60; k++) begin
+      int index;
+      longint unsigned value_before;
+      index = $urandom_range(255, 0);
+      value_before = model[index];
+      read_counter(index, value);
+      check($sformatf("counter %0d under load: no more than the model", index),
+            64'(value) <= model[index]);
+      check($sformatf("counter %0d under load: not below its last read", index),
+            value >= last[index]);
+      check($sformatf("counter %0d under load: lag of at most 31 events", index),
+            byte_counter(index) || 64'(value) + 31 >= value_before);
+      last[index] = value;
+    end
+    events_stop();
+    compare_all_counters("random events from every unit");
+
+    // every counter of every unit at once, every 10 cycles, bytes at 2,000 per event
+    model_clear();
+    reset_start(1000.0);
+    wait_ready();
+    events_start(2, 10, 10);
+    repeat (20000) @(posedge core_clk);
+    events_stop();
+    compare_all_counters("all counters every 10 cycles");
+
+    // the design margin: every 7 cycles
+    model_clear();
+    reset_start(1000.0);
+    wait_ready();
+    events_start(2, 7, 7);
+    repeat (20000) @(posedge core_clk);
+    events_stop();
+    compare_all_counters("all counters every 7 cycles");
+  endtask
+
+  // A counter incremented while its two words are read, across a carry into bit 32.
+  task automatic test_counter_snapshot();
+    logic [31:0] low, high;
+    logic [47:0] value;
+    int          index;
+    longint unsigned value_before;
+
+    index = 16 * 9 + 0;
+    for (int round = 0; round < 6; round++) begin
+      model_clear();
+      preload_counter(index, 48'h0_FFFF_FFFF - 48'(20 + 10 * round));
+      follow_index = index;
+      events_start(2, 10, 10);
+      value_before = model[index];
+      read_ok(16'h0100 + 16'(2 * index), low);
+      read_ok(16'h0101 + 16'(2 * index), high);
+      value = {high[15:0], low};
+      check($sformatf("snapshot round %0d: not above the model", round), 64'(value) <= model[index]);
+      check($sformatf("snapshot round %0d: not below the value before", round),
+            64'(value) + 31 >= value_before);
+      check($sformatf("snapshot round %0d: consistent words (%h)", round, value),
+            value >= 48'h0_FFFF_FF00 && value <= 48'h1_0000_0100);
+      while (model[index] < 64'h1_0000_0010)
+        @(posedge core_clk);
+      events_stop();
+      read_counter(index, value);
+      check_value($sformatf("snapshot round %0d: final count", round), 64'(value), model[index]);
+      check($sformatf("snapshot round %0d: carry into the high word", round), value[47:32] == 16'd1);
+    end
+
+    check("events fired in the cycle of their counter's host read", follow_hits >= 6);
+
+    // a high word read without its low word gives the live value
+    read_ok(16'h0100, low);
+    read_ok(16'h0101 + 16'(2 * index), high);
+    check_value("high word without snapshot", 64'(high), 64'h1);
+
+    // a byte counter across the carry
+    index = 16 * 13 + 1;
+    model_clear();
+    preload_counter(index, 48'h0_FFFF_0000);
+    events_start(2, 10, 10);
+    repeat (6) begin
+      value_before = model[index];
+      read_counter(index, value);
+      check("byte counter under load: not above the model", 64'(value) <= model[index]);
+      check("byte counter under load: consistent words", value >= 48'h0_FFFF_0000 &&
+            64'(value) + 64'd62000 >= value_before);
+    end
+    events_stop();
+    read_counter(index, value);
+    check_value("byte counter final count", 64'(value), model[index]);
+    check("byte counter carried into the high word", value[47:32] == 16'd1);
+  endtask
+
+  initial begin
+    for (int i = 0; i < 256; i++) begin
+      model[i] = 0;
+      next_fire[i] = 0;
+    end
+    for (int r = 0; r < 32; r++)
+      phy_registers[r] = 16'(r * 16'h0101);
+
+    #300;
+    @(posedge core_clk);
+    core_rst <= 1'b0;
+    #1000;
+    units_ready <= 1'b1;
+    wait_ready();
+    test_reset_values();
+    test_registers();
+    test_rates();
+    test_cut();
+    test_commit();
+    test_mdio();
+    test_core_reset();
+    test_counter_snapshot();
+    test_counters_random();
+    check_value("microsecond tick period", 64'(tick_bad), 64'd0);
+    check("microsecond tick seen", tick_count > 100);
+
+    $display("host: %0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "host unit test failed");
+    $finish;
+  end
+
+  initial begin
+    #200ms;
+    $display("host: %0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "time-out");
+  end
