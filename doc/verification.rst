@@ -45,6 +45,8 @@ checked by conservation.
 Parser rules
 ~~~~~~~~~~~~
 
+* The receive MAC drops a frame of more than 2,000 bytes as a giant, then one of fewer
+  than 64 bytes as a runt, then one with a bad FCS.
 * Up to two VLAN tags (TPID 0x8100 or 0x88A8, in either position) are skipped. A third tag
   is not walked, so the frame is non-IP with EtherType 0x8100.
 * IPv4 needs version 4, IHL of at least 5 and the whole header in the frame. IPv6 needs
@@ -85,7 +87,8 @@ Owner rules
   the Fragment header) is tiny, and so is a non-last fragment with fewer payload bytes than
   ``TINY_THRESHOLD``. The flags are independent.
 * A context that needs a ninth disjoint interval is untracked. It releases as before,
-  never completes and closes at the reassembly timeout.
+  flags no further duplicates or overlaps, never completes and closes at the reassembly
+  timeout.
 * A context completes when a last fragment has arrived and units 0 up to its end are all
   received. It then lingers. A fragment that hits a lingering context counts in
   ``LATE_FRAGMENTS`` and goes to the datagram's tool with its flags.
@@ -95,7 +98,9 @@ Owner rules
   last fragment, else the released context with the oldest last fragment.
 * A later fragment is covered by the parser's datagram table (``TABLE_HITS``, a
   placeholder) when its tap forwarded a first fragment of the same owner and fingerprint
-  and the context has not closed since.
+  and the context has not closed since. A hit on another datagram's entry (equal
+  fingerprints) serves an empty group at that entry's tool, and the fragment goes out
+  uncovered.
 
 Exact and conserved outcomes
 ----------------------------
@@ -219,8 +224,8 @@ The testbench checks the tool ports as follows.
 * The position of a line in a chain is its rank among the lines of that chain in file
   order. A matched frame must come later in each of its chains than every frame already
   matched in that chain. Frames in no common chain may leave in any order.
-* At the end every ``T`` line is matched, and each tool has sent exactly ``TX_FRAMES`` of
-  its frames.
+* At the end every ``T`` line is matched. In a scenario without ``A`` lines each tool
+  has sent exactly ``TX_FRAMES`` frames.
 
 Order chains
 ~~~~~~~~~~~~
@@ -305,9 +310,8 @@ Limits of the model
   stays under 6,000 bytes in exact scenarios).
 * Admission is modelled only in its sure cases. Where drops can occur, fragments are
   optional and counters bounded, and the bounds on owner counters are loose.
-* Disabled taps and tools (``CONTROL``), MDIO, ``RX_ERRORS`` (the PHY model asserts no
-  RX_ER) and frames that are both short or long and have a bad FCS are not generated.
-* The model assumes that a core reset returns every register to its reset value, that a
-  frame cut by a tx_clk reset counts in ``TX_RESET_DISCARDS`` and not in ``TX_FRAMES``,
-  and that a duplicate first fragment from another tap enters that tap's datagram table.
-  The generator avoids the last case.
+* Disabled taps and tools (``CONTROL``), MDIO and ``RX_ERRORS`` (the PHY model asserts no
+  RX_ER) are not generated. Runts and giants carry a good FCS.
+* A frame cut on the wire by a tx_clk reset may count in ``TX_RESET_DISCARDS`` or not,
+  so both counters are bounds in that scenario. A lookup that meets two table entries of
+  one parser with equal fingerprints is refused by the model and not generated.

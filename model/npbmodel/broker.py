@@ -195,6 +195,7 @@ class Broker:
         self.latest_close = 0.0
         self.forgotten = {}
         self.refused = set()
+        self.doubled = set()
         self.max_held_cells = 0
 
     # TAP TIMING
@@ -535,10 +536,12 @@ class Broker:
         else:
             entry = self.tables[tap].get((owner, parsed.fingerprint))
             if entry is not None:
-                if entry.key != parsed.context_key:
-                    raise Ambiguous("fingerprint hit on another datagram's table entry")
+                if (tap, owner, parsed.fingerprint) in self.doubled:
+                    raise Ambiguous("two table entries share a fingerprint")
                 fragment.tool = entry.tool
-                fragment.covered = True
+                # a hit on another datagram's entry gets an empty group at that tool, and
+                # the fragment itself goes out uncovered
+                fragment.covered = entry.key == parsed.context_key
                 self.counters.add("parser", tap, "TABLE_HITS", certain=certain)
             elif now_close(self.forgotten.get((tap, owner, parsed.fingerprint)), arrival.end):
                 raise Ambiguous("fragment %s parsed as its table entry leaves" % arrival.label)
@@ -600,10 +603,9 @@ class Broker:
         # RANGES AND FLAGS
         start, end = parsed.units
         new_units = (end - start) - covered_units(context.exact, start, end)
-        duplicate = new_units == 0
-        overlap = 0 < new_units < end - start
-        if context.untracked and new_units != end - start:
-            raise Ambiguous("overlap on an untracked context")
+        # an untracked context no longer judges duplicates or overlaps
+        duplicate = new_units == 0 and not context.untracked
+        overlap = 0 < new_units < end - start and not context.untracked
         tiny = parsed.tiny(self.config.tiny_threshold)
         late = context.state == "complete"
         context.exact = merge(context.exact, start, end)
@@ -626,6 +628,9 @@ class Broker:
         # ROUTING
         if parsed.first:
             count("FIRST_FRAGMENTS")
+            present = self.tables[tap].get((owner, parsed.fingerprint))
+            if present is not None and present is not context:
+                self.doubled.add((tap, owner, parsed.fingerprint))
             self.tables[tap][(owner, parsed.fingerprint)] = context
             if context.tool < 0:
                 if not fresh:

@@ -278,3 +278,45 @@ def test_lossy_owner_gives_bounds_and_sums():
     assert (3, [(1, address("parser", 0, "FRAGMENTS"))] + [
         (1, address("parser", 0, "ADMISSION_DROPS_OWNER%d" % k)) for k in range(4)]
     ) in result.sums
+
+
+def test_untracked_context_judges_no_duplicates():
+    d = datagram(owner=1, length=18 * 16)
+    pieces = [eth(d.fragment(16 * k, 16)) for k in range(18)]
+    odd = [k for k in range(18) if k % 2]
+    frames = [(0, 100 * US + n * 2 * US, pieces[k]) for n, k in enumerate(odd)]
+    frames.append((0, 150 * US, eth(d.fragment(48, 16, ttl=7))))
+    frames.append((0, 160 * US, pieces[0]))
+    result = broker.run(scenario(frames, hold=150, reasm=300))
+    assert count(result, "owner", 1, "UNTRACKED") == 1
+    assert count(result, "owner", 1, "DUPLICATES") == 0
+    tracked = broker.run(scenario(frames[1:], hold=150, reasm=300))
+    assert count(tracked, "owner", 1, "DUPLICATES") == 1
+
+
+def test_fingerprint_hit_on_another_datagrams_entry():
+    from npbmodel import gen
+    flow_a = gen.Flow(gen.Builder("x", "x", 1, False), 4, pk.PROTO_UDP, "10.9.0.1",
+                      "10.9.0.2", 1000, 2000)
+    ident_a = ident_for_owner(2, src=flow_a.src)
+    src_b, ident_b = gen._colliding_tuple(flow_a, ident_a)
+    a = pk.Ipv4Datagram(flow_a.src, flow_a.dst, 17, ident_a,
+                        pk.udp(1000, 2000, pk.pattern(120, 1), flow_a.src, flow_a.dst))
+    b = pk.Ipv4Datagram(src_b, flow_a.dst, 17, ident_b,
+                        pk.udp(1000, 2000, pk.pattern(120, 2), src_b, flow_a.dst))
+    fa = [eth(p) for p in a.fragments([64, 64])]
+    fb = [eth(p) for p in b.fragments([64, 64])]
+    assert parse(fa[1]).frag_hash == parse(fb[1]).frag_hash
+    frames = [(1, 100 * US, fb[0]), (0, 110 * US, fa[0]), (0, 120 * US, fb[1]),
+              (0, 130 * US, fa[1])]
+    result = broker.run(scenario(frames))
+    outputs = by_data(result)
+    tool_a, tool_b = outputs[fa[0]].tool, outputs[fb[0]].tool
+    assert outputs[fb[1]].tool == tool_b
+    assert count(result, "parser", 0, "TABLE_HITS") == 2
+    assert count(result, "owner", 2, "CONTEXTS_OPENED") == 2
+    groups = [count(result, "tool", t, "TX_GROUPS") for t in range(4)]
+    expected = [0] * 4
+    for tool in (tool_b, tool_a, tool_a, tool_a):
+        expected[tool] += 1
+    assert groups == expected
