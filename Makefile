@@ -16,9 +16,9 @@ test: lint pins model-tests unit top-sim synth pack mutants
 
 # LINT
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module npb_top $(RTL)
+	verilator --lint-only -Wall --top-module npb_top flow/lint.vlt $(RTL)
 	TMPDIR=/tmp yosys -q -p "read_slang -D SYNTHESIS --top npb_top $(RTL)"
-	iverilog -g2012 -s npb_top -o build/lint_icarus.vvp $(SIM_MODELS) $(RTL)
+	iverilog -g2012 -s npb_top -o build/lint_icarus.vvp $(RTL)
 
 # PIN PLAN AND MODEL
 pins:

@@ -4,7 +4,7 @@ import pathlib
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-ORDER = ["common", "tap", "tool", "parser", "xbar", "owner", "host"]
+ORDER = ["tap", "tool", "parser", "xbar", "owner", "host"]
 
 
 def main():
@@ -21,7 +21,7 @@ def main():
                 sys.exit(f"filelist: {path.relative_to(ROOT)} names missing {line}")
             if line not in seen:
                 seen.append(line)
-    for extra in ["rtl/npb_clocks.sv", "rtl/npb_top.sv"]:
+    for extra in ["sim/ecp5/EHXPLLL.v", "rtl/npb_pipe.sv", "rtl/npb_clocks.sv", "rtl/npb_top.sv"]:
         if extra not in seen:
             seen.append(extra)
     print("\n".join(seen))

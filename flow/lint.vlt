@@ -1,0 +1,7 @@
+`verilator_config
+// Behavioural models of the vendor primitives are simulation code, not design RTL.
+lint_off -file "*sim/ecp5/*"
+lint_off -rule ZERODLY -file "*sim/ecp5/*"
+// core_rst deasserts synchronously to core_clk, so it may clear the pair-reset crossings
+// asynchronously and the rest of the core synchronously.
+lint_off -rule SYNCASYNCNET -file "*rtl/tap/*"
