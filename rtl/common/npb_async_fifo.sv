@@ -74,10 +74,11 @@ module npb_async_fifo #(
   logic [ADDR_BITS:0] committed_gray;
   logic [ADDR_BITS:0] rd_gray;
   logic [ADDR_BITS:0] rd_gray_sync [2];
+  logic [ADDR_BITS:0] rd_seen;        // read pointer in binary, one cycle after the synchronizer
   logic [ADDR_BITS:0] working_next;
   logic               write;
 
-  assign wr_used      = working - from_gray(rd_gray_sync[1]);
+  assign wr_used      = working - rd_seen;
   assign write        = wr_en && !wr_closed && !wr_rewind && (wr_used != FULL);
   assign working_next = working + (ADDR_BITS + 1)'(write);
 
@@ -85,9 +86,11 @@ module npb_async_fifo #(
     if (wr_closed) begin
       rd_gray_sync[0] <= '0;
       rd_gray_sync[1] <= '0;
+      rd_seen         <= '0;
     end else begin
       rd_gray_sync[0] <= rd_gray;
       rd_gray_sync[1] <= rd_gray_sync[0];
+      rd_seen         <= from_gray(rd_gray_sync[1]);
     end
 
     if (wr_clear) begin
@@ -110,15 +113,15 @@ module npb_async_fifo #(
   // READ POINTERS
   logic [ADDR_BITS:0] wr_gray_sync [2];
 
-  assign rd_limit = from_gray(wr_gray_sync[1]);
-
   always_ff @(posedge rd_clk) begin
     if (rd_closed) begin
       wr_gray_sync[0] <= '0;
       wr_gray_sync[1] <= '0;
+      rd_limit        <= '0;
     end else begin
       wr_gray_sync[0] <= committed_gray;
       wr_gray_sync[1] <= wr_gray_sync[0];
+      rd_limit        <= from_gray(wr_gray_sync[1]);
     end
 
     if (rd_clear) begin

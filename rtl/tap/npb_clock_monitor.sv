@@ -7,6 +7,7 @@ module npb_clock_monitor #(
   input  logic core_rst,
   input  logic tick_us,
   input  logic in_frame,       // rx_clk domain, the receive MAC is inside a frame
+  input  logic rx_rst,         // rx_clk domain reset request from the top level
   output logic loss_reset,     // resets the tap's rx_clk domain
   output logic clock_present,
   output logic clock_lost,     // one-cycle strobes for the counters
@@ -30,12 +31,16 @@ module npb_clock_monitor #(
   logic toggle;
   logic toggle_last;
   logic in_frame_seen;
+  logic rx_rst_seen;
+  logic rx_rst_last;
+  logic [3:0] in_frame_recent;
   logic activity;
   logic active_in_interval;
   logic [6:0] clean_intervals;
 
-  npb_sync #(.WIDTH(2)) sampler (
-    .clk(core_clk), .rst(core_rst), .d({in_frame, divider[2]}), .q({in_frame_seen, toggle})
+  npb_sync #(.WIDTH(3)) sampler (
+    .clk(core_clk), .rst(core_rst), .d({rx_rst, in_frame, divider[2]}),
+    .q({rx_rst_seen, in_frame_seen, toggle})
   );
 
   assign activity = toggle != toggle_last;
@@ -45,15 +50,24 @@ module npb_clock_monitor #(
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       toggle_last        <= 1'b0;
+      rx_rst_last        <= 1'b0;
+      in_frame_recent    <= '0;
       active_in_interval <= 1'b0;
       clean_intervals    <= '0;
       loss_reset         <= 1'b0;
       clock_lost         <= 1'b0;
       frame_cut          <= 1'b0;
     end else begin
-      toggle_last <= toggle;
-      clock_lost  <= 1'b0;
-      frame_cut   <= 1'b0;
+      toggle_last     <= toggle;
+      rx_rst_last     <= rx_rst_seen;
+      in_frame_recent <= {in_frame_recent[2:0], in_frame_seen};
+      clock_lost      <= 1'b0;
+      frame_cut       <= 1'b0;
+
+      // The MAC's in_frame clears as soon as the reset reaches it, and both signals cross
+      // separately, so the frame is looked for in the last few cycles before the reset.
+      if (rx_rst_seen && !rx_rst_last && !loss_reset && (in_frame_seen || in_frame_recent != '0))
+        frame_cut <= 1'b1;
 
       if (tick_us) active_in_interval <= activity;
       else if (activity) active_in_interval <= 1'b1;

@@ -1,6 +1,7 @@
 // RGMII receive input cells: one byte with RX_DV and RX_ER per rx_clk cycle.
 module npb_rgmii_rx #(
-  parameter int DELAY = 0               // DELAYG taps on RXD and RX_CTL
+  parameter int DELAY    = 0,           // DELAYG taps on RXD and RX_CTL
+  parameter bit IO_CELLS = 1'b1         // 0 only for timing the unit without pads
 ) (
   input  logic       rx_clk,
   input  logic       rgmii_rx_ctl,
@@ -18,22 +19,38 @@ module npb_rgmii_rx #(
   assign pins = {rgmii_rx_ctl, rgmii_rxd};
 
   // INPUT CELLS
-  for (genvar i = 0; i < 5; i++) begin : lane
-    DELAYG #(
-      .DEL_MODE ("USER_DEFINED"),
-      .DEL_VALUE(DELAY)
-    ) delay (
-      .A(pins[i]),
-      .Z(delayed[i])
-    );
+  if (IO_CELLS) begin : cells
+    for (genvar i = 0; i < 5; i++) begin : lane
+      DELAYG #(
+        .DEL_MODE ("USER_DEFINED"),
+        .DEL_VALUE(DELAY)
+      ) delay (
+        .A(pins[i]),
+        .Z(delayed[i])
+      );
 
-    IDDRX1F capture (
-      .D   (delayed[i]),
-      .SCLK(rx_clk),
-      .RST (1'b0),
-      .Q0  (rising[i]),
-      .Q1  (falling[i])
-    );
+      IDDRX1F capture (
+        .D   (delayed[i]),
+        .SCLK(rx_clk),
+        .RST (1'b0),
+        .Q0  (rising[i]),
+        .Q1  (falling[i])
+      );
+    end
+  end else begin : fabric
+    // Out-of-context builds have no pads, so nextpnr cannot place the I/O cells there.
+    logic [4:0] rising_early;
+    logic [4:0] falling_early;
+
+    assign delayed = pins;
+
+    always_ff @(posedge rx_clk) rising_early <= delayed;
+    always_ff @(negedge rx_clk) falling_early <= delayed;
+
+    always_ff @(posedge rx_clk) begin
+      rising  <= rising_early;
+      falling <= falling_early;
+    end
   end
 
   // BYTE

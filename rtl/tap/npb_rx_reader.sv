@@ -5,7 +5,9 @@ module npb_rx_reader (
 
   // RECEIVE FIFO READ SIDE
   input  logic        rd_open,
-  input  logic [9:0]  rd_ptr,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [9:0]  rd_ptr,        // not needed, address runs ahead of it by the queued words
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [9:0]  rd_limit,
   output logic        rd_release,
   output logic        rd_en,
@@ -34,19 +36,16 @@ module npb_rx_reader (
   logic        issue;
   logic        keep;
   logic        pop;
-  logic [9:0]  occupancy;
-  logic [9:0]  fetched;
 
   // FETCH
   // While the pair is open, a word is fetched only below the published write pointer.
   // After a pair reset the frame already begun is fetched to its end from the RAM by
-  // address alone, because the write side stays closed until rd_hold drops.
-  assign occupancy = rd_limit - rd_ptr;
-  assign fetched   = address - rd_ptr;
-  assign pop       = rx_valid && rx_ready;
+  // address alone, because the write side stays closed until rd_hold drops. Pointers
+  // change only by the handshake, which keeps address between rd_ptr and rd_limit.
+  assign pop = rx_valid && rx_ready;
 
   always_comb begin
-    if (rd_open) issue = fetched < occupancy;
+    if (rd_open) issue = address != rd_limit;
     else         issue = mid_frame;
     if (2'(count) + 2'(in_flight) >= 2'(QUEUE)) issue = 1'b0;
   end

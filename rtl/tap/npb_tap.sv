@@ -1,7 +1,8 @@
 // Tap port of one slice: RGMII input, receive MAC and receive FIFO into core_clk.
 module npb_tap #(
   parameter int RX_DELAY   = 0,         // DELAYG taps on RXD and RX_CTL
-  parameter int RELEASE_US = 100        // clean clock needed before the tap reopens
+  parameter int RELEASE_US = 100,       // clean clock needed before the tap reopens
+  parameter bit IO_CELLS   = 1'b1       // 0 only for timing the unit without pads
 ) (
   // TAP PINS
   input  logic        rgmii_rxc,
@@ -46,7 +47,7 @@ module npb_tap #(
   logic       rx_dv;
   logic       rx_er;
 
-  npb_rgmii_rx #(.DELAY(RX_DELAY)) rgmii (
+  npb_rgmii_rx #(.DELAY(RX_DELAY), .IO_CELLS(IO_CELLS)) rgmii (
     .rx_clk      (rx_clk),
     .rgmii_rx_ctl(rgmii_rx_ctl),
     .rgmii_rxd   (rgmii_rxd),
@@ -151,6 +152,7 @@ module npb_tap #(
     .core_rst     (core_rst),
     .tick_us      (tick_us),
     .in_frame     (in_frame),
+    .rx_rst       (rx_rst),
     .loss_reset   (loss_reset),
     .clock_present(clock_present),
     .clock_lost   (clock_lost),

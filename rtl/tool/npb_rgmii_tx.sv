@@ -1,5 +1,7 @@
 // RGMII transmit output cells, TXC forwarded through its own ODDRX1F.
-module npb_rgmii_tx (
+module npb_rgmii_tx #(
+  parameter bit IO_CELLS = 1'b1         // 0 only for timing the unit without pads
+) (
   input  logic       tx_clk,
   input  logic [7:0] tx_byte,
   input  logic       tx_en,
@@ -9,33 +11,40 @@ module npb_rgmii_tx (
   output logic [3:0] rgmii_txd
 );
 
-  // DATA
-  for (genvar i = 0; i < 4; i++) begin : lane
-    ODDRX1F data_cell (
-      .SCLK(tx_clk),
-      .RST (1'b0),
-      .D0  (tx_byte[i]),
-      .D1  (tx_byte[i+4]),
-      .Q   (rgmii_txd[i])
-    );
+  logic [5:0] first;
+  logic [5:0] second;
+  logic [5:0] pins;
+
+  assign first  = {1'b1, tx_en, tx_byte[3:0]};
+  assign second = {1'b0, tx_en ^ tx_er, tx_byte[7:4]};
+  assign {rgmii_txc, rgmii_tx_ctl, rgmii_txd} = pins;
+
+  // OUTPUT CELLS
+  if (IO_CELLS) begin : cells
+    for (genvar i = 0; i < 6; i++) begin : lane
+      ODDRX1F output_cell (
+        .SCLK(tx_clk),
+        .RST (1'b0),
+        .D0  (first[i]),
+        .D1  (second[i]),
+        .Q   (pins[i])
+      );
+    end
+  end else begin : fabric
+    // Out-of-context builds have no pads. Two flops with an exclusive or stand in for each
+    // cell, so that the logic feeding the cells is kept and timed.
+    logic [5:0] rising;
+    logic [5:0] falling;
+    logic [5:0] second_held;
+
+    always_ff @(posedge tx_clk) begin
+      rising      <= first ^ falling;
+      second_held <= second;
+    end
+
+    always_ff @(negedge tx_clk) falling <= second_held ^ rising;
+
+    assign pins = rising ^ falling;
   end
-
-  // CONTROL
-  ODDRX1F control_cell (
-    .SCLK(tx_clk),
-    .RST (1'b0),
-    .D0  (tx_en),
-    .D1  (tx_en ^ tx_er),
-    .Q   (rgmii_tx_ctl)
-  );
-
-  // CLOCK
-  ODDRX1F clock_cell (
-    .SCLK(tx_clk),
-    .RST (1'b0),
-    .D0  (1'b1),
-    .D1  (1'b0),
-    .Q   (rgmii_txc)
-  );
 
 endmodule

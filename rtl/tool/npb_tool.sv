@@ -1,6 +1,7 @@
 // Tool port of one slice: transmit FIFO from core_clk, transmit MAC and RGMII output.
 module npb_tool #(
-  parameter int FREE_MARGIN = 8         // words kept out of tx_free to cover its lag
+  parameter int FREE_MARGIN = 8,        // words kept out of tx_free to cover its lag
+  parameter bit IO_CELLS    = 1'b1      // 0 only for timing the unit without pads
 ) (
   // CORE DOMAIN
   input  logic        core_clk,
@@ -219,7 +220,7 @@ module npb_tool #(
     .frame_aborted(frame_aborted)
   );
 
-  npb_rgmii_tx rgmii (
+  npb_rgmii_tx #(.IO_CELLS(IO_CELLS)) rgmii (
     .tx_clk      (tx_clk),
     .tx_byte     (tx_byte),
     .tx_en       (tx_en),
@@ -276,9 +277,13 @@ module npb_tool #(
   // DISCARD ACCOUNTING
   // Frames committed and not yet reported sent are outstanding. When the FIFO closes after
   // a tx_clk reset they become suspect: completions still in flight take them back one by
-  // one, and the reset marker turns the remainder into discards.
+  // one, and the reset marker turns the remainder into discards. The inputs are registered
+  // first to keep the FIFO pointer compare out of this arithmetic.
+  logic       kept;
+  logic       lost;
   logic       done;
   logic       marker;
+  logic       closing;
   logic       open_last;
   logic       awaiting_marker;
   logic [6:0] outstanding;
@@ -287,24 +292,37 @@ module npb_tool #(
   logic [6:0] outstanding_next;
   logic [6:0] suspect_next;
 
-  assign done   = crossed_event[0];
-  assign marker = crossed_event[5];
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      kept      <= 1'b0;
+      lost      <= 1'b0;
+      done      <= 1'b0;
+      marker    <= 1'b0;
+      open_last <= 1'b0;
+    end else begin
+      kept      <= frame_kept;
+      lost      <= frame_lost;
+      done      <= crossed_event[0];
+      marker    <= crossed_event[5];
+      open_last <= wr_open;
+    end
+  end
+
+  assign closing = open_last && !wr_open;
 
   always_comb begin
-    outstanding_next = outstanding + 7'(wr_commit && frame_kept) - 7'(done && !awaiting_marker);
+    outstanding_next = outstanding + 7'(kept) - 7'(done && !awaiting_marker);
     suspect_next     = suspect - 7'(done && awaiting_marker && suspect != '0);
   end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      open_last       <= 1'b0;
       awaiting_marker <= 1'b0;
       outstanding     <= '0;
       suspect         <= '0;
       discards        <= '0;
     end else begin
-      open_last <= wr_open;
-      if (open_last && !wr_open) begin
+      if (closing) begin
         suspect         <= suspect_next + outstanding_next;
         outstanding     <= '0;
         awaiting_marker <= 1'b1;
@@ -316,9 +334,8 @@ module npb_tool #(
           awaiting_marker <= 1'b0;
         end
       end
-      discards <= discards - 8'(discards != '0)
-                + 8'(frame_lost)
-                + ((marker && awaiting_marker && !(open_last && !wr_open)) ? 8'(suspect_next) : 8'd0);
+      discards <= discards - 8'(discards != '0) + 8'(lost)
+                + ((marker && awaiting_marker && !closing) ? 8'(suspect_next) : 8'd0);
     end
   end
 

@@ -63,7 +63,7 @@ module npb_tx_mac (
   assign load = (state == PREAMBLE && index == 4'd7) || (state == DATA && lane == 3'd7 && !last_byte);
 
   assign rd_en   = start || load;
-  assign rd_addr = start ? rd_ptr[8:0] : address[8:0];
+  assign rd_addr = address[8:0];
 
   // Words of a frame aborted by a pair reset are not released, because the read pointer
   // has already been cleared.
@@ -83,8 +83,8 @@ module npb_tx_mac (
       flags    <= '0;
     end else begin
       landing <= rd_en;
-      if (start)     address <= rd_ptr + 1'b1;
-      else if (load) address <= address + 1'b1;
+      if (rd_en)              address <= address + 1'b1;
+      else if (state == IDLE || state == GAP) address <= rd_ptr;
 
       if (state != IDLE && !rd_open) aborting <= 1'b1;
 
