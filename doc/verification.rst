@@ -119,6 +119,7 @@ Frame parse against a ``COMMIT`` write                 3 us beyond the window
 Fragment parse against another timer or threshold      3 us beyond the window
 Holding contexts per parser and owner                  at most 13 of 15
 Held cells per parser and owner                        at most 204 of 240
+Held and waiting cells per parser and owner            at most 240 with the new fragment
 Clock loss against a frame edge                        2 us
 =====================================================  ==========================
 
@@ -257,9 +258,10 @@ Scenario            What it checks
                     -60 ppm), half of them two-fragment datagrams spread over the four owners,
                     each tool fed a quarter of every tap, so 100% of its line rate
 ``skew_530``        full skew: every fragment goes to owner 0 in 530-byte frames (IPv4 with a
-                    4-byte option), five later fragments on one tap and the first fragment
-                    66 us later on another, each tap at 90%, held cells reaching 204 of a
-                    parser's 240
+                    4-byte option), four later fragments on one tap and the first fragment
+                    66 us later on another, each tap at 74%. A source's held and waiting
+                    cells reach 221 of its 240 (13 fragments), one fragment short of the
+                    specification's envelope
 ``skew_small``      full skew with 198-byte fragments and first fragments late, beside
                     unfragmented frames at the same taps. Fragments may be dropped at
                     admission. Unfragmented frames are exact
@@ -306,8 +308,9 @@ Limits of the model
 -------------------
 
 * Timing is not modelled. Release order inside a chain comes from the rules above, and the
-  tool load is only checked by a fluid estimate (the backlog of a tool at its line rate
-  stays under 6,000 bytes in exact scenarios).
+  tool load is only checked by a fluid estimate: each tool sends its frames in release
+  order at line rate, its backlog stays under 6,000 bytes in exact scenarios, and a
+  released fragment holds its cells until it has left the tool plus 2 us.
 * Admission is modelled only in its sure cases. Where drops can occur, fragments are
   optional and counters bounded, and the bounds on owner counters are loose.
 * Disabled taps and tools (``CONTROL``), MDIO and ``RX_ERRORS`` (the PHY model asserts no

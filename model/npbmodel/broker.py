@@ -32,6 +32,7 @@ CELL_MARGIN = 36                    # cells a source may have in flight besides 
 CREDIT_MARGIN = 2
 TOOL_BACKLOG_LIMIT = 6000           # bytes waiting for one tool, fluid estimate
 TOOL_BYTE_NS = 8.0
+RELEASE_LATENCY_NS = 2000
 
 
 class Ambiguous(Exception):
@@ -56,6 +57,10 @@ class Output:
     serial: int = 0
     flags: tuple = (False, False, False)
     from_owner: bool = False
+    source: int = -1
+    owner: int = -1
+    arrival: float = 0.0
+    exact: bool = True
 
 
 @dataclass
@@ -196,7 +201,10 @@ class Broker:
         self.forgotten = {}
         self.refused = set()
         self.doubled = set()
+        self.pool_spans = []
+        self.admissions = []
         self.max_held_cells = 0
+        self.max_pool_cells = 0
 
     # TAP TIMING
 
@@ -368,6 +376,9 @@ class Broker:
             for fragment in context.held:
                 self.held_cells[(fragment.arrival.tap, owner)] -= frame_cells(
                     len(fragment.arrival.data))
+                self.pool_spans.append((fragment.arrival.tap, owner, fragment.arrival.end,
+                                        context.close_window(self.hold_ns, self.reasm_ns)[1],
+                                        frame_cells(len(fragment.arrival.data))))
         else:
             self.counters.add("owner", owner, "REASSEMBLY_CLOSES", certain=certain)
         self._forget(context, time)
@@ -549,6 +560,9 @@ class Broker:
             self.counters.add("parser", tap, "PLACEHOLDERS", certain=certain)
             self.counters.add("tool", fragment.tool, "TX_GROUPS", certain=certain)
         self.counters.add("parser", tap, "FRAGMENTS", certain=certain)
+        if not lossy:
+            self.admissions.append((tap, owner, arrival.end, frame_cells(len(arrival.data)),
+                                    arrival.label))
         if lossy:
             self.counters.add("parser", tap, "ADMISSION_DROPS_OWNER%d" % owner, certain=False)
             for name in ("RESERVE_GRANTS", "CONTEXT_REFUSALS"):
@@ -692,23 +706,48 @@ class Broker:
         self.counters.add("owner", context.owner, "FRAGMENTS_RELEASED", certain=not lossy)
         fragment.output = self._emit(context.tool, fragment.arrival.data, now, lossy,
                                      fragment.flags, from_owner=True)
+        fragment.output.source = fragment.arrival.tap
+        fragment.output.owner = context.owner
+        fragment.output.arrival = fragment.arrival.end
+        fragment.output.exact = not lossy
         self._chain(("datagram", context.instance, fragment.arrival.tap), fragment.output)
 
     # LOAD CHECK
 
     def _check_tool_load(self):
+        """Fluid estimate of each tool and of the owner cells its waiting frames hold."""
         for tool in range(4):
-            times = sorted((o.time, len(o.data)) for o in self.outputs
-                           if o.tool == tool and not o.optional)
-            backlog, clock, worst = 0.0, 0.0, 0.0
-            for time, size in times:
-                backlog = max(0.0, backlog - (time - clock) / TOOL_BYTE_NS)
-                clock = time
-                backlog += size + 20
+            backlog, clock, worst, departs = 0.0, 0.0, 0.0, 0.0
+            for output in sorted((o for o in self.outputs if o.tool == tool),
+                                 key=lambda o: (o.time, o.serial)):
+                wire = (len(output.data) + 20) * TOOL_BYTE_NS
+                departs = max(departs, output.time) + wire
+                if output.from_owner:
+                    self.pool_spans.append((output.source, output.owner, output.arrival,
+                                            departs + RELEASE_LATENCY_NS,
+                                            frame_cells(len(output.data))))
+                if output.optional:
+                    continue
+                backlog = max(0.0, backlog - (output.time - clock) / TOOL_BYTE_NS)
+                clock = output.time
+                backlog += len(output.data) + 20
                 worst = max(worst, backlog)
             if worst > TOOL_BACKLOG_LIMIT and not self.scenario.lossy:
                 raise Ambiguous("tool %d backlog reaches %d bytes" % (tool, worst))
             self.notes.append("tool %d worst backlog %d bytes" % (tool, worst))
+        # every admitted fragment must find room in its source's pool at its owner
+        spans = defaultdict(list)
+        for source, owner, start, end, cells in self.pool_spans:
+            spans[(source, owner)].append((start, end, cells))
+        worst = 0
+        for source, owner, time, cells, label in self.admissions:
+            used = sum(c for start, end, c in spans[(source, owner)] if start < time < end)
+            worst = max(worst, used + cells)
+            if used + cells > POOL_CELLS:
+                raise Ambiguous("fragment %s from tap %d finds %d cells in use at owner %d"
+                                % (label, source, used, owner))
+        self.max_pool_cells = worst
+        self.notes.append("largest pool use %d cells" % worst)
 
     # RESULT
 
@@ -729,7 +768,7 @@ class Broker:
         sums = self._sums()
         for tap in range(4):
             self.counters.unchecked("rx", tap, "RX_LINK_DOWNS")
-        if self.max_held_cells > POOL_CELLS // 2:
+        if max(self.max_held_cells, self.max_pool_cells) > POOL_CELLS // 2:
             # released fragments still waiting for their tool hold cells too, so a first
             # fragment may need the reserve
             firsts = sum(self.counters.values[("owner", o, "FIRST_FRAGMENTS")][1] or 0

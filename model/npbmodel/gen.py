@@ -258,12 +258,12 @@ def skew_530(long):
     flows = [b.flow(tool) for tool in range(4)]
     for index in range(datagrams):
         flow = flows[index % 4]
-        datagram = b.datagram(flow, 488 * 6, 0, options=option)
+        datagram = b.datagram(flow, 488 * 5, 0, options=option)
         frames = datagram.split(488)
         assert len(frames[1]) == 530
         start = TRAFFIC_START + index * period
-        # five later fragments on one tap, the first fragment on another one much later
-        for k in range(1, 6):
+        # four later fragments on one tap, the first fragment on another one much later
+        for k in range(1, 5):
             b.send(index % 4, frames[k], start, "d%d.%d" % (index, k))
         b.send((index + 2) % 4, frames[0], start + delay, "d%d.0" % index)
     return b.finish()
