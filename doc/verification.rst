@@ -309,8 +309,8 @@ Limits of the model
 
 * Timing is not modelled. Release order inside a chain comes from the rules above, and the
   tool load is only checked by a fluid estimate: each tool sends its frames in release
-  order at line rate, its backlog stays within the burst tolerance of 4,692 bytes in exact scenarios, and a
-  released fragment holds its cells until it has left the tool plus 2 us.
+  order at line rate, its backlog stays within the burst tolerance of 4,692 bytes in exact
+  scenarios, and a released fragment holds its cells until it has left the tool plus 2 us.
 * Admission is modelled only in its sure cases. Where drops can occur, fragments are
   optional and counters bounded, and the bounds on owner counters are loose.
 * Disabled taps and tools (``CONTROL``), MDIO and ``RX_ERRORS`` (the PHY model asserts no

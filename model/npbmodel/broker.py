@@ -30,7 +30,7 @@ POOL_CELLS = 240
 CONTEXT_CREDITS = 15
 CELL_MARGIN = 36                    # cells a source may have in flight besides held ones
 CREDIT_MARGIN = 2
-TOOL_BACKLOG_LIMIT = 6000           # bytes waiting for one tool, fluid estimate
+TOOL_BACKLOG_LIMIT = 4692           # burst tolerance with 2,000-byte frames
 TOOL_BYTE_NS = 8.0
 RELEASE_LATENCY_NS = 2000
 
