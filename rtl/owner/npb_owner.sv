@@ -52,35 +52,171 @@ module npb_owner #(
   output logic [15:0]  stat_event
 );
 
+  import npb_owner_pkg::*;
+
+  // FREE CELLS
+  logic       swept;
+  logic       push;
+  logic [9:0] push_cell;
+  logic       free_take;
+  logic       free_valid;
+  logic [9:0] free_cell;
+  logic       free_empty_take;
+
+  npb_owner_free free_cells (
+    .clk, .rst, .swept, .push, .push_cell, .take(free_take), .cell_valid(free_valid),
+    .next_cell(free_cell), .empty_take(free_empty_take)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) ready <= 1'b0;
-    else     ready <= 1'b1;
+    else     ready <= swept;
   end
 
-  assign ol_head_valid      = '0;
-  assign ol_head_words      = '0;
-  assign oo_valid           = 1'b0;
-  assign oo_data            = '0;
-  assign oo_sop             = 1'b0;
-  assign oo_eop             = 1'b0;
-  assign oo_bytes           = '0;
-  assign cr_valid           = 1'b0;
-  assign cr_source          = '0;
-  assign cr_cells           = '0;
-  assign cr_context         = 1'b0;
-  assign rsv_answer_valid   = 1'b0;
-  assign rsv_answer_source  = '0;
-  assign rsv_answer_granted = 1'b0;
-  assign cn_valid           = 1'b0;
-  assign cn_open            = 1'b0;
-  assign cn_context         = '0;
-  assign cn_tap             = '0;
-  assign cn_tool            = '0;
-  assign cn_fingerprint     = '0;
-  assign stat_event         = '0;
+  // INPUT
+  logic              buffer_write;
+  logic [11:0]       buffer_write_address;
+  logic [71:0]       buffer_write_data;
+  logic              link_write;
+  logic [9:0]        link_write_address;
+  logic [17:0]       link_write_data;
+  logic              desc_push;
+  logic [DESC_W-1:0] desc;
+  logic              fragment_event;
 
+  npb_owner_input input_path (
+    .clk, .rst, .enable(ready), .oi_valid, .oi_data, .oi_sop, .oi_eop,
+    .free_cell, .free_take,
+    .buffer_write, .buffer_address(buffer_write_address), .buffer_data(buffer_write_data),
+    .link_write, .link_address(link_write_address), .link_data(link_write_data),
+    .desc_push, .desc, .fragment_event
+  );
+
+  // BUFFER AND CELL LINKS
+  logic [11:0] buffer_read_address;
+  logic [71:0] buffer_read_data;
+  logic [9:0]  link_read_address;
+  logic [17:0] link_read_data;
+
+  npb_owner_ram #(.WIDTH(72), .DEPTH(4096)) buffer (
+    .clk, .write(buffer_write), .write_address(buffer_write_address), .write_data(buffer_write_data),
+    .read_address(buffer_read_address), .read_data(buffer_read_data)
+  );
+
+  npb_owner_ram #(.WIDTH(LINK_W), .DEPTH(1024)) links (
+    .clk, .write(link_write), .write_address(link_write_address), .write_data(link_write_data),
+    .read_address(link_read_address), .read_data(link_read_data)
+  );
+
+  // CONTEXTS
+  logic            desc_overflow;
+  logic            op_push;
+  logic [OP_W-1:0] op;
+  logic            op_space;
+  logic            context0_valid;
+  logic [1:0]      context0_source;
+  logic            context1_valid;
+  logic [1:0]      context1_source;
+  logic [15:0]     match_event;
+  logic [8:0]      hold_us;
+  logic [15:0]     reasm_us;
+
+  always_ff @(posedge clk) begin
+    hold_us  <= cfg_hold_us;
+    reasm_us <= cfg_reasm_us;
+  end
+
+  npb_owner_match match (
+    .clk, .rst, .desc_push, .desc, .desc_overflow, .op_push, .op, .op_space,
+    .context0_valid, .context0_source, .context1_valid, .context1_source,
+    .cn_valid, .cn_open, .cn_context, .cn_tap, .cn_tool, .cn_fingerprint,
+    .cfg_hold_us(hold_us), .cfg_reasm_us(reasm_us), .tick_us, .stat_event(match_event)
+  );
+
+  // RELEASE LISTS
+  logic        release_start;
+  logic        release_mark;
+  logic [4:0]  release_list;
+  logic [9:0]  release_frame;
+  logic [15:0] release_rec;
+  logic        release_group_end;
+  logic        walk_start;
+  logic [9:0]  walk_head;
+  logic [9:0]  walk_tail;
+  logic        walk_busy;
+  logic        walk_read;
+  logic [9:0]  walk_address;
+  logic        walk_granted;
+  logic        walk_data_valid;
+  logic [35:0] walk_data;
+  logic        marks_overflow;
+
+  npb_owner_lists lists (
+    .clk, .rst, .op_push, .op, .op_space,
+    .ol_grant(ol_grant && ready), .ol_grant_list, .ol_head_valid, .ol_head_words,
+    .release_start, .release_mark, .release_list, .release_frame, .release_rec, .release_group_end,
+    .walk_start, .walk_head, .walk_tail, .walk_busy, .walk_read, .walk_address, .walk_granted,
+    .walk_data_valid, .walk_data, .marks_overflow
+  );
+
+  // RELEASE OUTPUT AND EXPIRY WALK
+  logic       stream_return;
+  logic [1:0] stream_source;
+  logic [6:0] stream_cells;
+  logic       stream_reserve;
+  logic       walk_return;
+  logic [1:0] walk_source;
+  logic [6:0] walk_cells;
+  logic       walk_reserve;
+  logic       released_event;
+  logic       expired_event;
+
+  npb_owner_release #(.OWNER_ID(OWNER_ID)) release_path (
+    .clk, .rst, .release_start, .release_mark, .release_list, .release_frame, .release_rec,
+    .release_group_end,
+    .buffer_address(buffer_read_address), .buffer_data(buffer_read_data),
+    .link_address(link_read_address), .link_data(link_read_data),
+    .push, .push_cell,
+    .walk_start, .walk_head, .walk_tail, .walk_busy, .walk_read, .walk_address, .walk_granted,
+    .walk_data_valid, .walk_data,
+    .stream_return, .stream_source, .stream_cells, .stream_reserve,
+    .walk_return, .walk_source, .walk_cells, .walk_reserve,
+    .oo_valid, .oo_data, .oo_sop, .oo_eop, .oo_bytes,
+    .released_event, .expired_event
+  );
+
+  // CREDITS AND RESERVE
+  npb_owner_credit credit (
+    .clk, .rst, .enable(ready), .rsv_request, .rsv_answer_valid, .rsv_answer_source,
+    .rsv_answer_granted,
+    .context0_valid, .context0_source, .context1_valid, .context1_source,
+    .cells0_valid(stream_return), .cells0_source(stream_source), .cells0_count(stream_cells),
+    .cells0_reserve(stream_reserve),
+    .cells1_valid(walk_return), .cells1_source(walk_source), .cells1_count(walk_cells),
+    .cells1_reserve(walk_reserve),
+    .cr_valid, .cr_source, .cr_cells, .cr_context
+  );
+
+  // The length comes from D0, and the cell credits guarantee a free cell.
   logic unused;
-  assign unused = ^{oi_valid, oi_data, oi_sop, oi_eop, oi_bytes, ol_grant, ol_grant_list,
-                    rsv_request, cfg_hold_us, cfg_reasm_us, tick_us, OWNER_ID[1:0]};
+  assign unused = ^{oi_bytes, free_valid};
+
+  // COUNTER EVENTS
+  always @* begin
+    stat_event     = match_event;
+    stat_event[0]  = fragment_event;
+    stat_event[4]  = expired_event;
+    stat_event[11] = released_event;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!desc_overflow)   else $error("owner %0d: descriptor queue overflow", OWNER_ID);
+      assert (!free_empty_take) else $error("owner %0d: no free cell", OWNER_ID);
+      assert (!marks_overflow)  else $error("owner %0d: mark count overflow", OWNER_ID);
+    end
+  end
+`endif
 
 endmodule

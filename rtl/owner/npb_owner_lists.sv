@@ -1,0 +1,571 @@
+// Owner release lists: frame entries, group marks, grants and open groups per context.
+module npb_owner_lists
+  import npb_pkg::*;
+  import npb_owner_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst,
+
+  input  logic            op_push,
+  input  logic [OP_W-1:0] op,
+  output logic            op_space,
+
+  input  logic            ol_grant,
+  input  logic [4:0]      ol_grant_list,
+  output logic [19:0]     ol_head_valid,
+  output logic [179:0]    ol_head_words,
+
+  output logic            release_start,
+  output logic            release_mark,
+  output logic [4:0]      release_list,
+  output logic [9:0]      release_frame,
+  output logic [15:0]     release_rec,
+  output logic            release_group_end,
+
+  output logic            walk_start,
+  output logic [9:0]      walk_head,
+  output logic [9:0]      walk_tail,
+  input  logic            walk_busy,
+  input  logic            walk_read,
+  input  logic [9:0]      walk_address,
+  output logic            walk_granted,
+  output logic            walk_data_valid,
+  output logic [35:0]     walk_data,
+
+  output logic            marks_overflow
+);
+
+  localparam int LISTS = 20;
+
+  localparam logic [2:0] A_NONE        = 3'd0;
+  localparam logic [2:0] A_MARK        = 3'd1;
+  localparam logic [2:0] A_LINK        = 3'd2;
+  localparam logic [2:0] A_APPEND_TAIL = 3'd3;
+  localparam logic [2:0] A_APPEND_HEAD = 3'd4;
+
+  // FRAME RAM
+  logic        w_valid;
+  logic [9:0]  w_address;
+  logic [35:0] w_data;
+  logic [9:0]  r_address;
+  logic [35:0] r_data;
+
+  npb_owner_ram #(.WIDTH(ENTRY_W), .DEPTH(1024)) frame_ram (
+    .clk, .write(w_valid), .write_address(w_address), .write_data(w_data),
+    .read_address(r_address), .read_data(r_data)
+  );
+
+  // LIST REGISTERS
+  logic [9:0]  head_marks [LISTS];   // marks ahead of the head frame
+  logic        head_valid [LISTS];   // the list holds at least one frame
+  logic [9:0]  head_frame [LISTS];
+  logic        head_loaded [LISTS];  // head_entry holds the head frame's entry
+  logic [35:0] head_entry [LISTS];
+  logic [9:0]  tail_frame [LISTS];
+  logic [15:0] tail_rec   [LISTS];
+  logic [9:0]  tail_marks [LISTS];   // marks behind the tail frame
+
+  // OPEN GROUP PER CONTEXT
+  logic        group_open [64];
+  logic [9:0]  group_tail [64];
+  logic [4:0]  group_in   [64];
+
+  // OPERATION QUEUE
+  logic [OP_W-1:0] queue [4];
+  logic [2:0]      queue_write;
+  logic [2:0]      queue_read;
+  logic            queue_filled;
+  logic            take_op;
+
+  assign queue_filled = queue_write != queue_read;
+  assign op_space     = (queue_write - queue_read) < 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_write <= '0;
+      queue_read  <= '0;
+    end else begin
+      if (op_push) begin
+        queue[queue_write[1:0]] <= op;
+        queue_write <= queue_write + 3'd1;
+      end
+      if (take_op) queue_read <= queue_read + 3'd1;
+    end
+  end
+
+  // ==========================================================================================
+  // GRANT
+  // ==========================================================================================
+  logic        grant_valid;
+  logic [4:0]  gl;
+  logic        grant_mark;
+  logic        grant_frame;
+  logic [9:0]  granted_frame;
+  logic [35:0] granted_entry;
+  logic        granted_tail;
+  logic        granted_group_end;
+
+  assign gl            = ol_grant_list;
+  assign grant_valid   = ol_grant && gl < 5'd20;
+  assign granted_frame = head_frame[gl];
+  assign granted_entry = head_entry[gl];
+  assign granted_tail  = head_frame[gl] == tail_frame[gl];
+  assign grant_mark    = grant_valid && head_marks[gl] != 10'd0;
+  assign grant_frame   = grant_valid && !grant_mark && head_valid[gl] && head_loaded[gl];
+  assign granted_group_end = gl != 5'd4 && gl != 5'd9 && gl != 5'd14 && gl != 5'd19
+                           && (granted_tail || granted_entry[EN_MARKS +: 9] != 9'd0
+                               || granted_entry[EN_NGS]);
+
+  // post-grant view of every list
+  logic [9:0] hm_g    [LISTS];
+  logic       hv_g    [LISTS];
+  logic [9:0] hf_g    [LISTS];
+  logic       hload_g [LISTS];
+  logic [9:0] tm_g    [LISTS];
+
+  always @* begin
+    for (int l = 0; l < LISTS; l++) begin
+      hm_g[l]    = head_marks[l];
+      hv_g[l]    = head_valid[l];
+      hf_g[l]    = head_frame[l];
+      hload_g[l] = head_loaded[l];
+      tm_g[l]    = tail_marks[l];
+    end
+    if (grant_mark) begin
+      hm_g[gl] = head_marks[gl] - 10'd1;
+    end else if (grant_frame) begin
+      if (granted_tail) begin
+        hv_g[gl] = 1'b0;
+        hm_g[gl] = tail_marks[gl];
+        tm_g[gl] = '0;
+      end else begin
+        hf_g[gl]    = granted_entry[EN_NEXT +: 10];
+        hload_g[gl] = 1'b0;
+        hm_g[gl]    = {1'b0, granted_entry[EN_MARKS +: 9]};
+      end
+    end
+  end
+
+  // ==========================================================================================
+  // ENGINE
+  // ==========================================================================================
+  logic            e_active;
+  logic [OP_W-1:0] e_op;
+  logic [2:0]      e_step;
+  logic [9:0]      e_target;        // entry read for a mid-list append
+  logic [35:0]     e_old;
+  logic            e_block;
+  logic [4:0]      e_block_list;
+
+  logic [2:0]  e_kind;
+  logic [4:0]  e_list;
+  logic [4:0]  e_mark_list;
+  logic [5:0]  e_ctx;
+  logic [9:0]  e_frame;
+  logic [15:0] e_rec;
+  logic [9:0]  e_chain_head;
+  logic [9:0]  e_chain_tail;
+  logic [15:0] e_tail_rec;
+  logic [1:0]  e_tool;
+  logic [35:0] e_plain;
+
+  assign e_kind       = e_op[OP_KIND +: 3];
+  assign e_list       = e_op[OP_LIST +: 5];
+  assign e_mark_list  = e_op[OP_MARK_LIST +: 5];
+  assign e_ctx        = e_op[OP_CONTEXT +: 6];
+  assign e_frame      = e_op[OP_FRAME +: 10];
+  assign e_rec        = e_op[OP_REC +: 16];
+  assign e_chain_head = e_op[OP_CHAIN_HEAD +: 10];
+  assign e_chain_tail = e_op[OP_CHAIN_TAIL +: 10];
+  assign e_tail_rec   = e_op[OP_TAIL_REC +: 16];
+  assign e_tool       = e_op[OP_TOOL +: 2];
+  assign e_plain      = {10'd0, 9'd0, 1'b0, e_rec};
+
+  // open group of the operation's context, closed by a grant of its last frame this cycle
+  logic        g_open;
+  logic [4:0]  g_list;
+  logic [9:0]  g_tail;
+
+  assign g_list = group_in[e_ctx];
+  assign g_tail = group_tail[e_ctx];
+  assign g_open = group_open[e_ctx] && !(grant_frame && granted_frame == g_tail);
+
+  // one action per cycle
+  logic [2:0]  act;
+  logic [4:0]  act_list;
+  logic [9:0]  act_first;
+  logic        act_first_known;
+  logic        act_group_start;
+  logic        e_read;
+  logic        e_done;
+  logic [2:0]  e_next_step;
+  logic        track_set;
+  logic        track_clear;
+  logic        track_move;
+  logic        e_start_block;
+  logic        e_end_block;
+
+  logic        rd2_valid;
+  logic [1:0]  rd2_who;
+
+  always @* begin
+    act             = A_NONE;
+    act_list        = e_list;
+    act_first       = e_frame;
+    act_first_known = 1'b1;
+    act_group_start = e_op[OP_GROUP];
+    w_valid         = 1'b0;
+    w_address       = e_frame;
+    w_data          = e_plain;
+    e_read          = 1'b0;
+    e_done          = 1'b0;
+    e_next_step     = e_step + 3'd1;
+    track_set       = 1'b0;
+    track_clear     = 1'b0;
+    track_move      = 1'b0;
+    walk_start      = 1'b0;
+    e_start_block   = 1'b0;
+    e_end_block     = 1'b0;
+
+    if (e_active) begin
+      if (e_step == 3'd0) begin
+        act      = A_MARK;
+        act_list = e_mark_list;
+        e_done   = e_kind == OP_NONE;
+      end else begin
+        case (e_kind)
+          OP_HOLD: begin
+            if (e_step == 3'd1) begin
+              w_valid = 1'b1;
+              e_done  = !e_op[OP_HAS_CHAIN];
+            end else begin
+              w_valid   = 1'b1;
+              w_address = e_chain_tail;
+              w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
+              e_done    = 1'b1;
+            end
+          end
+          OP_ENQUEUE: begin
+            if (e_step == 3'd1) begin
+              w_valid = 1'b1;
+            end else begin
+              act         = A_LINK;
+              track_set   = e_op[OP_TRACK];
+              track_clear = !e_op[OP_TRACK];
+              e_done      = 1'b1;
+            end
+          end
+          OP_SPLICE: begin
+            if (e_step == 3'd1) begin
+              w_valid = 1'b1;
+            end else if (e_step == 3'd2) begin
+              w_valid   = 1'b1;
+              w_address = e_chain_tail;
+              w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
+            end else begin
+              act             = A_LINK;
+              act_first       = e_chain_head;
+              act_first_known = 1'b0;
+              track_set       = e_op[OP_TRACK];
+              track_clear     = !e_op[OP_TRACK];
+              e_done          = 1'b1;
+            end
+          end
+          OP_APPEND: begin
+            case (e_step)
+              3'd1: w_valid = 1'b1;
+              3'd2: begin
+                act_list = g_list;
+                if (!g_open) begin
+                  // the group is fully granted: the frame goes to its tool's free list
+                  act             = A_LINK;
+                  act_list        = free_list(e_tool);
+                  act_group_start = 1'b0;
+                  e_done          = 1'b1;
+                end else if (hv_g[g_list] && tail_frame[g_list] == g_tail) begin
+                  act        = A_APPEND_TAIL;
+                  track_move = 1'b1;
+                  e_done     = 1'b1;
+                end else if (hv_g[g_list] && hf_g[g_list] == g_tail) begin
+                  if (hload_g[g_list]) begin
+                    act        = A_APPEND_HEAD;
+                    track_move = 1'b1;
+                    e_done     = 1'b1;
+                  end else begin
+                    e_next_step = 3'd2;
+                  end
+                end else begin
+                  // inside the list: read the group's last entry, refills of this list wait
+                  e_read        = 1'b1;
+                  e_start_block = 1'b1;
+                end
+              end
+              3'd3: begin
+                if (!(rd2_valid && rd2_who == 2'd0)) e_next_step = 3'd3;
+              end
+              3'd4: begin
+                w_valid = 1'b1;
+                w_data  = {e_old[35:16], e_rec};
+              end
+              default: begin
+                w_valid     = 1'b1;
+                w_address   = e_target;
+                w_data      = {e_frame, 9'd0, 1'b0, e_old[15:0]};
+                track_move  = 1'b1;
+                e_end_block = 1'b1;
+                e_done      = 1'b1;
+              end
+            endcase
+          end
+          OP_FREE_CHAIN: begin
+            if (!walk_busy) begin
+              walk_start = 1'b1;
+              e_done     = 1'b1;
+            end else begin
+              e_next_step = 3'd1;
+            end
+          end
+          default: e_done = 1'b1;
+        endcase
+      end
+    end
+
+    // the link of a new item behind the tail is written here, since it needs post-grant state
+    if (act == A_LINK && hv_g[act_list]) begin
+      w_valid   = 1'b1;
+      w_address = tail_frame[act_list];
+      w_data    = {act_first, tm_g[act_list][8:0], act_group_start, tail_rec[act_list]};
+    end else if (act == A_APPEND_TAIL) begin
+      w_valid   = 1'b1;
+      w_address = g_tail;
+      w_data    = {e_frame, 9'd0, 1'b0, tail_rec[act_list]};
+    end else if (act == A_APPEND_HEAD) begin
+      w_valid   = 1'b1;
+      w_address = e_frame;
+      w_data    = {head_entry[act_list][35:16], e_rec};
+    end
+  end
+
+  assign take_op = (!e_active || e_done) && queue_filled;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e_active <= 1'b0;
+      e_block  <= 1'b0;
+    end else begin
+      if (take_op) begin
+        e_active <= 1'b1;
+        e_op     <= queue[queue_read[1:0]];
+        e_step   <= queue[queue_read[1:0]][OP_MARK] ? 3'd0 : 3'd1;
+      end else if (e_done) begin
+        e_active <= 1'b0;
+      end else if (e_active) begin
+        e_step <= e_next_step;
+      end
+      if (e_start_block) begin
+        e_block      <= 1'b1;
+        e_block_list <= g_list;
+        e_target     <= g_tail;
+      end
+      if (e_end_block) e_block <= 1'b0;
+      if (e_active && e_step == 3'd3 && rd2_valid && rd2_who == 2'd0) e_old <= walk_data;
+    end
+  end
+
+  // ==========================================================================================
+  // READ PORT: engine, then head refills, then the walker
+  // ==========================================================================================
+  logic [LISTS-1:0] refill_need;
+  logic [LISTS-1:0] refill_inflight;
+  logic [LISTS-1:0] refill_dirty;
+  logic             refill_issue;
+  logic [4:0]       refill_list;
+  logic             rd1_valid;
+  logic [1:0]       rd1_who;
+  logic [4:0]       rd1_list;
+  logic [4:0]       rd2_list;
+
+  always @* begin
+    for (int l = 0; l < LISTS; l++) begin
+      refill_need[l] = head_valid[l] && !head_loaded[l] && !refill_inflight[l]
+                     && !(e_block && e_block_list == 5'(l));
+    end
+    refill_list = '0;
+    for (int l = LISTS - 1; l >= 0; l--) if (refill_need[l]) refill_list = 5'(l);
+  end
+
+  assign refill_issue = !e_read && |refill_need;
+  assign walk_granted = walk_read && !e_read && !refill_issue;
+
+  always @* begin
+    r_address = walk_address;
+    if (e_read)            r_address = g_tail;
+    else if (refill_issue) r_address = head_frame[refill_list];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd1_valid <= 1'b0;
+      rd2_valid <= 1'b0;
+    end else begin
+      rd1_valid <= e_read || refill_issue || walk_granted;
+      rd1_who   <= e_read ? 2'd0 : refill_issue ? 2'd1 : 2'd2;
+      rd1_list  <= refill_list;
+      rd2_valid <= rd1_valid;
+      rd2_who   <= rd1_who;
+      rd2_list  <= rd1_list;
+      walk_data <= r_data;
+    end
+  end
+
+  assign walk_data_valid = rd2_valid && rd2_who == 2'd2;
+
+  // ==========================================================================================
+  // LIST AND GROUP UPDATE
+  // ==========================================================================================
+  logic [9:0]  hm_n    [LISTS];
+  logic        hv_n    [LISTS];
+  logic [9:0]  hf_n    [LISTS];
+  logic        hload_n [LISTS];
+  logic [35:0] he_n    [LISTS];
+  logic [9:0]  tf_n    [LISTS];
+  logic [15:0] trec_n  [LISTS];
+  logic [9:0]  tm_n    [LISTS];
+  logic [LISTS-1:0] snoop_hit;
+
+  always @* begin
+    for (int l = 0; l < LISTS; l++) begin
+      hm_n[l]    = hm_g[l];
+      hv_n[l]    = hv_g[l];
+      hf_n[l]    = hf_g[l];
+      hload_n[l] = hload_g[l];
+      he_n[l]    = head_entry[l];
+      tf_n[l]    = tail_frame[l];
+      trec_n[l]  = tail_rec[l];
+      tm_n[l]    = tm_g[l];
+    end
+
+    case (act)
+      A_MARK: begin
+        if (hv_g[act_list]) tm_n[act_list] = tm_g[act_list] + 10'd1;
+        else                hm_n[act_list] = hm_g[act_list] + 10'd1;
+      end
+      A_LINK: begin
+        if (hv_g[act_list]) begin
+          tm_n[act_list] = '0;
+        end else begin
+          hv_n[act_list]    = 1'b1;
+          hf_n[act_list]    = act_first;
+          hload_n[act_list] = act_first_known;
+          he_n[act_list]    = e_plain;
+        end
+        tf_n[act_list]   = e_frame;
+        trec_n[act_list] = e_rec;
+      end
+      A_APPEND_TAIL: begin
+        tf_n[act_list]   = e_frame;
+        trec_n[act_list] = e_rec;
+      end
+      A_APPEND_HEAD: begin
+        he_n[act_list][35:16] = {e_frame, 9'd0, 1'b0};
+      end
+      default: ;
+    endcase
+
+    // a write to a list's head frame refreshes its copy
+    for (int l = 0; l < LISTS; l++) begin
+      snoop_hit[l] = w_valid && hv_n[l] && hf_n[l] == w_address;
+      if (snoop_hit[l]) begin
+        he_n[l]    = w_data;
+        hload_n[l] = 1'b1;
+      end
+    end
+
+    // refill data
+    if (rd2_valid && rd2_who == 2'd1 && !refill_dirty[rd2_list] && !snoop_hit[rd2_list]
+        && hv_n[rd2_list] && !hload_n[rd2_list]) begin
+      he_n[rd2_list]    = walk_data;
+      hload_n[rd2_list] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < LISTS; l++) begin
+        head_marks[l]  <= '0;
+        head_valid[l]  <= 1'b0;
+        head_loaded[l] <= 1'b0;
+        tail_marks[l]  <= '0;
+      end
+      refill_inflight <= '0;
+      refill_dirty    <= '0;
+      for (int k = 0; k < 64; k++) group_open[k] <= 1'b0;
+      marks_overflow  <= 1'b0;
+    end else begin
+      for (int l = 0; l < LISTS; l++) begin
+        head_marks[l]  <= hm_n[l];
+        head_valid[l]  <= hv_n[l];
+        head_frame[l]  <= hf_n[l];
+        head_loaded[l] <= hload_n[l];
+        head_entry[l]  <= he_n[l];
+        tail_frame[l]  <= tf_n[l];
+        tail_rec[l]    <= trec_n[l];
+        tail_marks[l]  <= tm_n[l];
+      end
+
+      // refills in flight, made stale by a snooped write
+      for (int l = 0; l < LISTS; l++) begin
+        if (rd2_valid && rd2_who == 2'd1 && rd2_list == 5'(l)) begin
+          refill_inflight[l] <= 1'b0;
+          refill_dirty[l]    <= 1'b0;
+        end
+        if (refill_issue && refill_list == 5'(l)) refill_inflight[l] <= 1'b1;
+        if (snoop_hit[l] && (refill_inflight[l] || (refill_issue && refill_list == 5'(l))))
+          refill_dirty[l] <= 1'b1;
+      end
+
+      // a grant of a group's last frame closes it
+      if (grant_frame) begin
+        for (int k = 0; k < 64; k++) begin
+          if (group_open[k] && group_tail[k] == granted_frame) group_open[k] <= 1'b0;
+        end
+      end
+      if (track_set) begin
+        group_open[e_ctx] <= 1'b1;
+        group_tail[e_ctx] <= e_frame;
+        group_in[e_ctx]   <= act_list;
+      end
+      if (track_clear) group_open[e_ctx] <= 1'b0;
+      if (track_move)  group_tail[e_ctx] <= e_frame;
+
+      marks_overflow <= (act == A_LINK && hv_g[act_list] && tm_g[act_list] > 10'd511)
+                      || (act == A_MARK && (tm_g[act_list] == 10'd1023 || hm_g[act_list] == 10'd1023));
+    end
+  end
+
+  // ==========================================================================================
+  // OUTPUTS
+  // ==========================================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ol_head_valid <= '0;
+      release_start <= 1'b0;
+    end else begin
+      for (int l = 0; l < LISTS; l++) begin
+        ol_head_valid[l]        <= head_marks[l] != 10'd0 || (head_valid[l] && head_loaded[l]);
+        ol_head_words[9 * l +: 9] <= head_marks[l] != 10'd0 ? 9'd0
+                                   : frame_words(head_entry[l][15:5]);
+      end
+      release_start     <= grant_mark || grant_frame;
+      release_mark      <= grant_mark;
+      release_list      <= gl;
+      release_frame     <= granted_frame;
+      release_rec       <= granted_entry[15:0];
+      release_group_end <= granted_group_end;
+    end
+  end
+
+  assign walk_head = e_chain_head;
+  assign walk_tail = e_chain_tail;
+
+endmodule

@@ -1,0 +1,100 @@
+// Owner engine layouts: context states, descriptor, list entry, link entry and list operations.
+package npb_owner_pkg;
+
+  /* verilator lint_off UNUSEDPARAM */
+
+  // CONTEXT STATES
+  localparam logic [2:0] ST_FREE      = 3'd0;
+  localparam logic [2:0] ST_HOLDING   = 3'd1;
+  localparam logic [2:0] ST_RELEASED  = 3'd2;
+  localparam logic [2:0] ST_LINGERING = 3'd3;
+  localparam logic [2:0] ST_UNTRACKED = 3'd4;
+
+  // MATCH DESCRIPTOR
+  localparam int DS_KEY    = 0;     // 288 bits, nine 32-bit key slots
+  localparam int DS_NH     = 288;   // 8
+  localparam int DS_FP     = 296;   // 30
+  localparam int DS_END    = 326;   // 14, end of the fragment in 8-byte units
+  localparam int DS_START  = 340;   // 13, fragment offset in 8-byte units
+  localparam int DS_MORE   = 353;
+  localparam int DS_IPV6   = 354;
+  localparam int DS_LENGTH = 355;   // 11
+  localparam int DS_TINY   = 366;
+  localparam int DS_RSV    = 367;
+  localparam int DS_TV     = 368;
+  localparam int DS_TOOL   = 369;   // 2
+  localparam int DS_SRC    = 371;   // 2
+  localparam int DS_HEAD   = 373;   // 10
+  localparam int DESC_W    = 383;
+
+  // FRAME RECORD: length, source tap, tool_valid, overlap, duplicate
+  localparam int REC_W     = 16;
+
+  // LIST ENTRY: next frame, marks after this frame, next frame starts a group, record
+  localparam int EN_NEXT   = 26;    // 10
+  localparam int EN_MARKS  = 17;    // 9
+  localparam int EN_NGS    = 16;
+  localparam int ENTRY_W   = 36;
+
+  // LINK ENTRY: uses_reserve, tiny_hint, frag_distance of the head cell, next cell
+  localparam int LINK_W    = 18;
+
+  // LIST OPERATIONS
+  localparam logic [2:0] OP_NONE       = 3'd0;
+  localparam logic [2:0] OP_HOLD       = 3'd1;
+  localparam logic [2:0] OP_ENQUEUE    = 3'd2;
+  localparam logic [2:0] OP_SPLICE     = 3'd3;
+  localparam logic [2:0] OP_APPEND     = 3'd4;
+  localparam logic [2:0] OP_FREE_CHAIN = 3'd5;
+
+  localparam int OP_KIND       = 0;   // 3
+  localparam int OP_MARK       = 3;
+  localparam int OP_MARK_LIST  = 4;   // 5
+  localparam int OP_LIST       = 9;   // 5
+  localparam int OP_GROUP      = 14;  // target list is a group list
+  localparam int OP_TRACK      = 15;  // the frame becomes the context's open group
+  localparam int OP_CONTEXT    = 16;  // 6
+  localparam int OP_FRAME      = 22;  // 10
+  localparam int OP_REC        = 32;  // 16
+  localparam int OP_CHAIN_HEAD = 48;  // 10
+  localparam int OP_CHAIN_TAIL = 58;  // 10
+  localparam int OP_TAIL_REC   = 68;  // 16
+  localparam int OP_HAS_CHAIN  = 84;
+  localparam int OP_TOOL       = 85;  // 2
+  localparam int OP_W          = 87;
+
+  // CONTEXT RECORD
+  localparam int CX_TOOL       = 0;   // 2
+  localparam int CX_FIRST_TAP  = 2;   // 2
+  localparam int CX_OPENER     = 4;   // 2
+  localparam int CX_OPENER_RSV = 6;
+  localparam int CX_CHAIN_HEAD = 7;   // 10
+  localparam int CX_CHAIN_TAIL = 17;  // 10
+  localparam int CX_TAIL_REC   = 27;  // 16
+  localparam int CX_HAVE_LAST  = 43;
+  localparam int CX_LAST_END   = 44;  // 14
+  localparam int CX_UNTRACKED  = 58;
+  localparam int CX_FP         = 59;  // 30
+  localparam int CX_W          = 89;
+
+  // INTERVALS: eight of start (13 bits) and end (14 bits), end zero when unused
+  localparam int IV_W          = 27;
+  localparam int IVS_W         = 216;
+
+  /* verilator lint_on UNUSEDPARAM */
+
+  function automatic logic [15:0] make_rec(input logic [10:0] length, input logic [1:0] src,
+                                           input logic tool_valid, input logic overlap,
+                                           input logic duplicate);
+    return {length, src, tool_valid, overlap, duplicate};
+  endfunction
+
+  function automatic logic [4:0] group_list(input logic [1:0] tool, input logic [1:0] tap);
+    return 5'({tool, 2'b00}) + 5'(tool) + 5'(tap);
+  endfunction
+
+  function automatic logic [4:0] free_list(input logic [1:0] tool);
+    return 5'({tool, 2'b00}) + 5'(tool) + 5'd4;
+  endfunction
+
+endpackage
