@@ -78,8 +78,10 @@ module npb_async_fifo #(
   logic [ADDR_BITS:0] working_next;
   logic               write;
 
+  // The writer must keep wr_used at or below the depth. No full check is made here, because
+  // it would lengthen the path from the synchronized pointer to the write address.
   assign wr_used      = working - rd_seen;
-  assign write        = wr_en && !wr_closed && !wr_rewind && (wr_used != FULL);
+  assign write        = wr_en && !wr_closed && !wr_rewind;
   assign working_next = working + (ADDR_BITS + 1)'(write);
 
   always_ff @(posedge wr_clk) begin
@@ -109,6 +111,12 @@ module npb_async_fifo #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge wr_clk) begin
+    assert (!(write && wr_used == FULL)) else $error("npb_async_fifo: write into a full FIFO");
+  end
+`endif
 
   // READ POINTERS
   logic [ADDR_BITS:0] wr_gray_sync [2];

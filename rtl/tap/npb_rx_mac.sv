@@ -60,7 +60,13 @@ module npb_rx_mac (
   assign frame_byte  = state == DATA && rx_dv;
   assign frame_end   = state == DATA && !rx_dv;
   assign lane        = count[2:0];
-  assign full        = wr_used == 10'd512;
+  // The room check is registered with two words of slack, because two words can be written
+  // in consecutive cycles at the end of a frame.
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) full <= 1'b1;
+    else        full <= wr_used >= 10'd510;
+  end
+
   assign giant       = count > MAX_BYTES;
   assign runt        = count < MIN_BYTES;
   assign fcs_bad     = crc != CRC_RESIDUE;
