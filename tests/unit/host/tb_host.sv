@@ -415,6 +415,21 @@ module tb_host;
       mdc_bad++;
   end
 
+  // HANDSHAKE LATENCY
+  // From the request level leaving the SCLK domain to the acknowledge leaving core_clk.
+  realtime request_time = 0.0;
+  realtime longest_read = 0.0;
+  bit      request_is_read = 1'b0;
+
+  always @(dut.u_spi.request) begin
+    request_time    = $realtime;
+    request_is_read = !dut.u_spi.held_write;
+  end
+
+  always @(dut.u_spi.ack)
+    if (!core_rst && request_is_read && $realtime - request_time > longest_read)
+      longest_read = $realtime - request_time;
+
   // TICK CHECK
   longint tick_last = -1;
   int     tick_bad = 0, tick_count = 0;

@@ -149,6 +149,7 @@
 
   // STATUS BYTE, SCLK RATES AND GAPS
   task automatic test_rates();
+    logic [63:0] bits_in;
     logic [31:0] data;
     logic [7:0]  status;
 
@@ -192,6 +193,19 @@
     expect_register(A_SCRATCH, 32'h13572468);
     spi_status(status);
     check_value("refused flag cleared by an accepted access", 64'(status), 64'hA1);
+
+    // An access never overtakes one still in the core. A counter read is cut just after
+    // its request leaves, and a write follows at once, far above the SCLK limit, so that
+    // its last bit comes before the read's acknowledge.
+    expect_register(A_SCRATCH, 32'h13572468);
+    spi_half = 5.0;
+    spi_raw({8'h02, 16'h0100, 40'h0}, 24, bits_in);
+    spi_half = 0.5;
+    spi_write(A_SCRATCH, 32'hFA57FA57, status);
+    spi_half = 25.0;
+    spi_status(status);
+    check_value("write during a pending read refused", 64'(status), 64'hA3);
+    expect_register(A_SCRATCH, 32'h13572468);
 
     // a 100 MHz write has no turnaround and is accepted
     spi_half = 5.0;
@@ -563,6 +577,8 @@
     test_core_reset();
     test_counter_snapshot();
     test_counters_random();
+    $display("longest read handshake: %0.1f ns", longest_read);
+    check("read handshake within 12 core cycles", longest_read > 0.0 && longest_read < 12 * 11.112);
     check_value("microsecond tick period", 64'(tick_bad), 64'd0);
     check("microsecond tick seen", tick_count > 100);
 

@@ -1,0 +1,236 @@
+Host block
+==========
+
+The host block holds the SPI register port, the register map, the statistics counters and
+the MDIO master. Everything except the SPI shift logic runs on ``core_clk``. The SPI side
+runs on ``spi_sclk``, which toggles only while the host clocks a transaction, and every
+access crosses to ``core_clk`` through one level handshake.
+
+=============  ==========================================================================
+Module         Contents
+=============  ==========================================================================
+npb_spi        SPI slave, status byte, handshake (SPI and core ends)
+npb_regs       register map, readback mirror, clamping, commit barrier, microsecond tick,
+               counter snapshot, status synchronizers
+npb_stats      event accumulators, counter RAM and its read-modify-write pipeline
+npb_mdio       clause 22 master
+npb_host       wrapper for the top level
+=============  ==========================================================================
+
+Ports of npb_host
+-----------------
+
+====================  =====  ==================================================================
+Port                  Dir    Function
+====================  =====  ==================================================================
+core_clk, core_rst    in     90 MHz clock and its reset (synchronous release)
+spi_sclk              in     SCLK, on a global clock
+spi_cs_n, spi_mosi    in     SPI pins
+spi_miso              out    low while ``spi_cs_n`` is high
+mdc                   out    MDIO clock, low between frames
+mdio_out, mdio_oe     out    MDIO data and output enable, for the tristate at the top level
+mdio_in               in     MDIO pin as seen by the input buffer
+phy_reset_n[3:0]      out    PHY reset lines, registered
+cfg_*, tick_us        out    configuration of the interface note, in ``core_clk``
+commit_request        out    commit barrier, raised by a write of COMMIT
+parser_parked[3:0]    in     one per parser
+cfg_commit            out    one cycle, when all four parsers are parked
+stat_event[255:0]     in     unit ``u``, counter ``n`` at bit ``16u + n``
+stat_bytes[175:0]     in     unit ``u`` at bits ``11u + 10 : 11u``, units 0 to 3 and 12 to 15
+units_ready           in     sweeps of every other unit done, without ``host_ready``
+tap_clock_present     in     4 bits, synchronized here
+tap_link_up           in     4 bits, synchronized here
+tx_ready              in     ``tx_clk`` domain out of reset, synchronized here
+host_ready            out    counter sweep and register defaults done
+====================  =====  ==================================================================
+
+Core ready (status byte bit 0, STATUS bit 0) is ``units_ready`` and ``host_ready`` with
+``core_rst`` released, registered in ``core_clk``.
+
+SPI port
+--------
+
+Transactions follow the interface note. The slave counts SCLK rising edges from 0 at the
+first command bit. The command is complete at edge 7 and the address at edge 23. A read is
+handed to the core at edge 23. A write is handed over at edge 55, its last bit, so a
+transaction cut before that edge does nothing. MISO changes on falling edges. The status
+byte is taken from live flags while it is shifted out, so bit 0 shows the ready level
+after two SCLK edges of resynchronization.
+
+An access is accepted only when the SPI side sees the core ready and the acknowledge of the
+previous access has returned. Otherwise it is refused, and the refused flag (status bit 1)
+is set. Each accepted access clears the flag, and a read that misses its data deadline sets
+it again at the first data bit.
+
+Read timing budget
+~~~~~~~~~~~~~~~~~~
+
+We take the read data on the falling edge that ends turnaround bit 31 (edge 31), which
+gains half a period over a decision on a rising edge. The SPI side loads it only if the
+acknowledge has passed its two-flop synchronizer, whose first flop samples on rising
+edge 30. So the acknowledge must leave ``core_clk`` within 7 SCLK periods of the request.
+SCLK edges exist throughout, because the host is clocking the turnaround byte.
+
+=======================================================  ===========  ==========
+Figure                                                   Cycles       ns
+=======================================================  ===========  ==========
+Time from request to acknowledge allowed at 20 MHz       31.5         350
+Request synchronizer, including the phase                up to 3      33
+Register read (bus request, mirror read, done, ack)      up to 6      67
+Counter read (snapshot, slot, RAM, pipeline, done, ack)  up to 11     122
+Margin of a counter read at 20 MHz                       20           228
+=======================================================  ===========  ==========
+
+A counter read can wait one cycle more when its slot would read the RAM word being written,
+which is included above. The testbench measures the longest request-to-acknowledge time
+of every read it makes and requires less than 12 cycles. The highest SCLK rate at which a
+counter read still makes its deadline is about 57 MHz (122 ns over 7 periods), and a read
+of any other register about 105 MHz. The SPI-side synchronizer flops have a whole SCLK
+period to resolve.
+
+A write has no deadline. Its acknowledge is needed only by the next access, whose issue
+point comes at least 24 SCLK edges after its ``spi_cs_n`` falls, and the core finishes a
+write within 6 cycles. So back-to-back transactions at 20 MHz are never refused for a
+pending acknowledge.
+
+Handshake and reset rules
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The SPI side owns the request level and the held command, address and write data. They
+  change only when an access is issued, and the core samples them two synchronizer flops
+  after the request level changes. The core side owns the acknowledge level and the read
+  result, which change together when an access completes.
+* ``spi_cs_n`` high resets the shift logic asynchronously: bit counter, shift register,
+  command, address, the read-issued flag and the MISO register. It leaves the handshake
+  alone, so a read cut after edge 23 still completes in the core and the next access waits
+  for its acknowledge.
+* ``core_rst`` resets both ends together. It clears the SPI-side request level, both
+  synchronizers and the held data asynchronously, and the core end synchronously. When it
+  is released, every SPI-side flop already has its reset value at its D input, because
+  the ready synchronizer is low and so no access can be issued. Its release therefore needs
+  no SCLK edge and cannot violate recovery in a useful way.
+* While the core is not ready the acknowledge copies the synchronized request level instead
+  of looking for a change, so a release from reset never starts an access.
+* ``core_rst`` presets the refused flag, because an access in flight at that moment is lost.
+  The first status byte after any core reset shows bit 1 set, and the host repeats its last
+  access. A read whose request was issued before a reset returns zero.
+* An access is judged at its issue point. A write whose last bit comes after the reset and
+  the sweeps have ended is accepted, even if the reset happened during its earlier bits.
+
+Register map
+------------
+
+The map is the one of the interface note. Every writable register (CONTROL, PHY_RESET,
+HOLD_TIMEOUT, REASM_TIMEOUT, TINY_THRESHOLD, MDIO_COMMAND, SCRATCH, KEY0 to KEY10 and MAP0
+to MAP15) is also written into a 64-word block RAM, which serves its readback. This takes
+one DP16KD instead of a 27-word read multiplexer, about 800 LUTs. After a core reset a
+64-cycle sweep loads the reset values into the mirror, and the flops take them directly.
+
+* HOLD_TIMEOUT and REASM_TIMEOUT clamp the whole 32-bit written value: 0 becomes 1, and
+  anything above 500 (65,535) becomes 500 (65,535). TINY_THRESHOLD and CONTROL keep their
+  own field bits and read the others as zero.
+* A write of MDIO_COMMAND while the master is busy is ignored, and the readback keeps the
+  command that runs.
+* COMMIT with bit 0 set raises ``commit_request``. In the first cycle in which all four
+  ``parser_parked`` are high, ``cfg_commit`` is asserted for one cycle and the request drops
+  with it. Key and map writes that reach the shadow registers before that cycle are part
+  of the commit. STATUS bit 13 shows the pending request.
+* ``tick_us`` is a one-cycle strobe every 90 cycles.
+* Status inputs from other domains pass a two-flop synchronizer.
+
+Statistics
+----------
+
+The 256 counters of 48 bits are kept in one 256 x 64 RAM (two DP16KD used as 512 x 36).
+Bits 47:0 of a word hold the count, bits 63:48 the state that the counter's accumulator had
+when it was last drained. The interface note defines 188 counters: 10 per receive MAC, 14
+per parser, 14 per owner and 9 per tool port. Only those have an accumulator, and the
+strobes of the others are not connected, so those counters read zero.
+
+Accumulators
+~~~~~~~~~~~~
+
+Every strobe steps its own accumulator, so events from all units in the same cycle are all
+kept. An event accumulator is a free-running 5-bit LFSR (x^5 + x^3 + 1, period 31) with the
+strobe as clock enable. It costs one LUT, where a binary counter with a clear costs five or
+six. Nothing ever clears it: the drain looks up the discrete logarithm of the LFSR state in
+a 31-entry table, subtracts the logarithm stored with the count modulo 31, adds the
+difference and stores the new logarithm. A byte accumulator is a 16-bit binary sum, drained
+the same way by subtraction modulo 2^16.
+
+Sizing:
+
+* The scan drains one defined counter per cycle, 188 in turn, so each is drained every 188
+  cycles. A host counter read takes one slot. A read transaction lasts at least 64 SCLK
+  periods, 3.2 us or 288 cycles at 20 MHz, so at most one slot is taken in a scan, and the
+  longest time between two drains of a counter is 189 cycles.
+* An event counter fires at most once per 10 cycles, so it gets at most 19 events between
+  drains. The LFSR tells apart 0 to 30 events, so a counter may fire as often as once per
+  6.3 cycles, sustained, without loss.
+* A byte counter adds at most 2,000 per event, so at most 60,000 in 30 events, below 65,536.
+  At the gigabit line rate it sees only about 260 bytes between drains.
+
+Pipeline
+~~~~~~~~
+
+====  ==================================================================================
+Stage  Work
+====  ==================================================================================
+0     slot: reset sweep, host read, or the next defined counter of the scan
+1     RAM read, accumulator of the counter's position in each unit (16:1 per unit)
+2     unit select (16:1), RAM word registered; a host read returns here
+3     logarithm lookup and difference modulo 31, or byte difference
+4     count plus difference, written back
+====  ==================================================================================
+
+A counter is read in stage 1 and written in stage 4, and the scan comes back to it only 188
+cycles later, so the pipeline needs no bypass. A host read never writes. Its slot is
+delayed by one cycle when it would read the word that stage 4 writes in the same cycle,
+because the RAM gives no defined data on that collision.
+
+The count that the host reads is the RAM word, which lacks the events still in the
+accumulators (at most 189 cycles' worth) and in the pipeline. So a read during an increment
+returns the value before it. Reading a low word latches bits 47:32 and the counter number
+into a snapshot. A read of that counter's high word returns the snapshot. A high word read
+of another counter reads the RAM.
+
+After a core reset the sweep writes every word with a zero count and the current
+accumulator state, 256 cycles plus the pipeline, about 2.9 us, and ``host_ready`` stays low
+until it ends.
+
+MDIO
+----
+
+MDC runs only during a frame, 36 cycles per bit (2.5 MHz), low for 18 cycles and high for 18.
+The master changes MDIO 18 cycles before each rising edge and holds it until the next
+falling edge, 200 ns of setup and of hold. A frame is 32 preamble bits and 32 frame bits,
+25.6 us. On a read the master releases MDIO for both turnaround bits and the data. It
+samples MDIO at each rising MDC edge through a two-flop synchronizer, which shows the pin as
+it was about 2 cycles earlier, 378 ns after the previous rising edge. A PHY that answers
+within the clause 22 limit of 300 ns therefore leaves 78 ns for board and I/O delays.
+MDIO_STATUS bit 31 is busy, and bits 15:0 keep the last read data until the next read ends.
+
+Verification
+------------
+
+The unit testbench (tests/unit/host/run.sh, Verilator) drives the pins with a mode 0 SPI
+host model and an MDIO PHY model. It checks:
+
+* reset values and a read and write of every register, the ``cfg_*`` outputs and PHY reset
+  pins behind them, clamping, read-only registers and unmapped addresses (which must not
+  alias into the mirror),
+* the status byte, SCLK at 20, 10, 5 and 1 MHz and with SCLK stopped inside fields, and a
+  counter read at 100 MHz, which must be refused with zero data,
+* writes cut at nine points and reads cut at seven, each followed by good accesses,
+* accesses during a core reset, during the sweep, a reset inside a slow read's turnaround,
+  a reset across a write's last bit, and the first read and write after a reset ends,
+* the commit barrier with every partial set of parked parsers,
+* MDIO writes and reads against the PHY model with 250 ns and 290 ns PHY delays, an absent
+  PHY, a command while busy, MDC half periods and bus contention,
+* counters against a model count: random events from every unit, every counter of every
+  unit in the same cycle every 10 cycles and every 7 cycles, reads under load, and a counter
+  carried into its high word while both words are read, with events fired in the very
+  cycle of the host read slot.
+
+Out-of-context timing is recorded in the run record of the host block. Not done: a
+gate-level run and the four-state Icarus run of this block alone.
