@@ -231,8 +231,8 @@ Found while writing the specification
      - high
      - The owner answers the placeholder at once with an empty group and handles the
        fragment as uncovered (specification, Owner engine).
-     - Rule added to the specification. Owner testbench and a top-level scenario with a
-       reclaim race: planned.
+     - Fixed. The owner's match stage queues the mark alone for such a fragment. Owner
+       testbench and a top-level scenario with a reclaim race: planned.
    * - C3
      - An IPv6 first fragment whose extension chain exceeds the bound is sent as
        unfragmented, while its later fragments, with a shorter chain, go to the owner,
@@ -275,6 +275,15 @@ Found while writing the specification
      - The reference model accepts scenarios whose tool backlog reaches 6,000 bytes, but
        with 2,000-byte frames the guaranteed burst tolerance is 4,692 bytes.
      - low
-     - The model's limit follows the specification's figure for the largest frame of
-       the scenario (4,692 or 7,084 bytes).
-     - Open.
+     - The model's limit is the specification's figure for 2,000-byte frames.
+     - Fixed. The reference model refuses exact scenarios whose backlog exceeds 4,692
+       bytes.
+   * - C9
+     - A value above a timeout's field is read two ways. The host block clamps the whole
+       32-bit word (0x200 written to ``HOLD_TIMEOUT`` gives 500), while the reference model
+       first keeps the field bits (0x200 gives 0, clamped to 1).
+     - low
+     - The whole written value is clamped (specification, SPI and registers), and the
+       model follows it.
+     - Open for the model. The committed scenarios write values inside the ranges, so no
+       expected result depends on it yet.

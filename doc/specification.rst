@@ -82,7 +82,8 @@ Headers
   HIP (139) and Shim6 (140), one per cycle. The walk stops at the first other value (the
   upper-layer protocol), or at a Fragment header with a non-zero offset.
 * The walk is bounded. A seventh extension header, or one that would end beyond byte 256
-  of the frame (counted from the destination address), stops it. Such a frame is counted
+  of the frame (counted from the destination address) or beyond the end of the frame
+  (FCS excluded), stops it. Such a frame is counted
   in ``IPV6_CHAIN_LIMIT`` and handled as unfragmented, hashed on its addresses and on the
   Next Header value where the walk stopped, with both ports zero.
 * An IPv6 datagram is fragmented when the walk meets a Fragment header with a non-zero
@@ -421,33 +422,42 @@ transactions, Register map). The port behaves as follows.
 * A write takes effect after its 32nd data bit, in ``core_clk``, through a level
   handshake whose two ends are reset together by ``core_rst``. On release from reset each
   end copies the other's level, so no access is replayed or invented.
-* While the core is not ready (in reset or in the RAM sweep after it), every access is
-  refused. A read is also refused when its data has not returned by its first data bit.
-  A refused write is dropped, a refused read returns zero, and status bit 1 of the next
-  transaction reports the refusal.
-* ``HOLD_TIMEOUT`` and ``REASM_TIMEOUT`` are clamped to their ranges and read back
-  clamped. They apply to the next timer scan of every context.
+* While the core is not ready (in reset or in the RAM sweeps after it), every access is
+  refused. A read is also refused when its data has not returned by its first data bit,
+  which a read at up to 20 MHz always meets. A refused write is dropped, a refused read
+  returns zero, and status bit 1 of the next transaction reports the refusal.
+* A ``core_clk`` reset sets the refused flag, because an access in flight at that moment
+  is lost. The first status byte after a core reset therefore shows bit 1, and the host
+  repeats its last access.
+* The whole 32-bit value written to ``HOLD_TIMEOUT`` or ``REASM_TIMEOUT`` is clamped: 0
+  becomes 1, and a value above 500 (65,535) becomes 500 (65,535). The register reads back
+  the clamped value. It applies from the next timer scan of every context.
+* A write to ``MDIO_COMMAND`` while the master is busy is ignored.
 
 Statistics
 ~~~~~~~~~~
 
 Counters are 48 bits, kept in block RAM and updated by a read-modify-write pipeline in
-``core_clk`` from each unit's event strobes (interface note, Counter sources). The pipeline
-takes every event of every unit in the cycle it is raised, so no event is lost. Reading a
-low word returns bits 31:0 and latches bits 47:32 for the following read of the high
-word. Counters are zeroed by the sweep after a ``core_clk`` reset and are not otherwise
-cleared.
+``core_clk`` from each unit's event strobes (interface note, Counter sources). Every strobe
+steps an accumulator of its own in the cycle it is raised, so events of all units in one
+cycle are all kept, and a scan drains each accumulator into the RAM at least every 189
+cycles. A count read by the host therefore lags its events by at most 2.1 us, and a test
+reads counters only after the traffic has settled. Reading a low word returns bits 31:0
+and latches bits 47:32 for the following read of the high word. Counters are zeroed by the
+sweep after a ``core_clk`` reset and are not otherwise cleared.
 
 MDIO
 ~~~~
 
-MDIO is a clause 22 master. MDC is ``core_clk`` divided by 36, 2.5 MHz. Writing
-``MDIO_COMMAND`` sends a frame of 32 preamble ones, start 01, the operation (10 read,
-01 write), the PHY and register addresses, the turnaround and 16 data bits, MSB first.
+MDIO is a clause 22 master. MDC is ``core_clk`` divided by 36, 2.5 MHz, and runs only
+during a frame. Writing ``MDIO_COMMAND`` sends a frame of 32 preamble ones, start 01, the
+operation (10 read, 01 write), the PHY and register addresses, the turnaround and 16 data
+bits, MSB first, 25.6 us in all. The master changes MDIO 200 ns before each rising edge of
+MDC and samples read data at the rising edge, so a PHY must drive its data within 300 ns
+of the previous rising edge (the clause 22 limit), leaving 78 ns for the board.
 ``MDIO_STATUS`` bit 31 is set from the write until the frame ends, and a read leaves its
-data in bits 15:0. A command written while busy is ignored. A single PHY is reset by
-setting bit 15 of its control register (register 0), because the board has only four
-reset lines (see Pins of bank 8).
+data in bits 15:0. A single PHY is reset by setting bit 15 of its control register
+(register 0), because the board has only four reset lines (see Pins of bank 8).
 
 Sizes and rates
 ---------------
