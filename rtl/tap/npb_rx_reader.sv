@@ -79,11 +79,16 @@ module npb_rx_reader (
 
   assign write_slot = count - 2'(pop);
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      for (int i = 0; i < QUEUE - 1; i++) queue[i] <= queue[i+1];
+  // The queue is reset so that sop, eop and bytes are never unknown, even while invalid.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int i = 0; i < QUEUE; i++) queue[i] <= '0;
+    end else begin
+      if (pop) begin
+        for (int i = 0; i < QUEUE - 1; i++) queue[i] <= queue[i+1];
+      end
+      if (keep) queue[write_slot] <= {rd_data[65], rd_data[68:66], rd_data[64], rd_data[63:0]};
     end
-    if (keep) queue[write_slot] <= {rd_data[65], rd_data[68:66], rd_data[64], rd_data[63:0]};
   end
 
   assign rx_valid = count != 2'd0;
