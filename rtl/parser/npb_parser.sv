@@ -416,6 +416,7 @@ module npb_parser #(
       forward    <= F_IDLE;
       store_base <= '0;
       settle     <= '0;
+      pq_queue   <= '0;
     end else begin
       if (settle != '0) settle <= settle - 3'd1;
       case (forward)

@@ -74,7 +74,8 @@ module npb_parser_header (
 
   // SEQUENCE
   typedef enum logic [3:0] {
-    P_IDLE, P_STREAM, P_FLUSH1, P_FLUSH2, P_SETTLE, P_SIZE, P_CLASSIFY, P_ORDER, P_TUPLE
+    P_IDLE, P_STREAM, P_FLUSH1, P_FLUSH2, P_SETTLE, P_SIZE, P_COMPARE, P_CLASSIFY, P_ORDER,
+    P_TUPLE
   } phase_t;
   phase_t phase;
 
@@ -100,7 +101,8 @@ module npb_parser_header (
         P_FLUSH1:   phase <= P_FLUSH2;
         P_FLUSH2:   phase <= P_SETTLE;
         P_SETTLE:   phase <= P_SIZE;
-        P_SIZE:     phase <= P_CLASSIFY;
+        P_SIZE:     phase <= P_COMPARE;
+        P_COMPARE:  phase <= P_CLASSIFY;
         P_CLASSIFY: phase <= P_ORDER;
         P_ORDER:    phase <= P_TUPLE;
         default:    phase <= P_IDLE;
@@ -165,6 +167,7 @@ module npb_parser_header (
   logic        align_valid;
   logic [63:0] align_word;
   logic [7:0]  align_index;
+  logic [7:0]  align_previous;               // align_index - 1
   logic        emit;
   logic [7:0]  emit_index;
 
@@ -181,8 +184,9 @@ module npb_parser_header (
   end
 
   always_ff @(posedge clk) begin
-    align_valid <= event_valid && emit && !(word_valid && word_sop);
-    align_index <= emit_index;
+    align_valid    <= event_valid && emit && !(word_valid && word_sop);
+    align_index    <= emit_index;
+    align_previous <= emit_index - 8'd1;
     if (tag_outer && !tag_inner) align_word <= {event_data[15:0], last_word[63:16]};
     else                         align_word <= {event_data[47:0], last_word[63:48]};
   end
@@ -247,10 +251,12 @@ module npb_parser_header (
   logic        walk_upper;                   // stopped at the upper-layer header
   logic        walk_bound;                   // seventh header or past byte 256
   logic [6:0]  walk_position;
+  logic signed [9:0] walk_room;              // units left before byte 256, less two
   logic [7:0]  walk_next;
   logic        walk_next_extension;
+  logic        walk_next_fragment;
+  logic        walk_next_authentication;
   logic [2:0]  walk_count;
-  logic [6:0]  walk_limit;                   // last 4-byte unit inside the first 256 bytes
   logic [5:0][6:0] header_end;
   logic [5:0][7:0] header_type;
   logic        frag_found;
@@ -262,149 +268,179 @@ module npb_parser_header (
   logic [31:0] v6_ports;
 
   logic [63:0] window;
+  logic [7:0]  window_length;
   logic [9:0]  header_length;                // in 4-byte units
-  logic [9:0]  header_end_now;
+  logic [6:0]  header_end_now;
+  logic        header_out_of_bound;
   logic        window_ready;
+  logic        fragment_header;
 
-  assign window_ready = align_valid && walk_active && align_index == {2'd0, walk_position[6:1]} + 8'd1;
-  assign window = walk_position[0] ? {align_word[31:0], previous_word[63:32]} : previous_word;
-
-  logic [7:0] window_length;
-
+  // The loop from one header to the next is window, length and bound. The bound test is a
+  // single compare against the room left, and the header records and Fragment fields are
+  // written without it, because a chain limit masks them later.
+  assign window_ready  = align_valid && walk_active && align_previous == {2'd0, walk_position[6:1]};
+  assign window        = walk_position[0] ? {align_word[31:0], previous_word[63:32]} : previous_word;
   assign window_length = window[15:8];
-  assign header_length = walk_next == 8'd44 ? 10'd2 :
-                         walk_next == 8'd51 ? {2'd0, window_length} + 10'd2 :
-                                              {1'b0, window_length, 1'b0} + 10'd2;
-  assign header_end_now = {3'd0, walk_position} + header_length;
+  assign header_length = walk_next_fragment       ? 10'd2 :
+                         walk_next_authentication ? {2'd0, window_length} + 10'd2 :
+                                                    {1'b0, window_length, 1'b0} + 10'd2;
+  assign header_end_now = walk_position + header_length[6:0];
+  assign header_out_of_bound =
+      walk_count == 3'd6 ||
+      (walk_next_fragment       ? walk_room < 10'sd0 :
+       walk_next_authentication ? $signed({2'd0, window_length}) > walk_room :
+                                  $signed({1'b0, window_length, 1'b0}) > walk_room);
+  assign fragment_header = window_ready && walk_next_fragment && !frag_found &&
+                           ({window[23:16], window[31:27]} != 13'd0 || window[24]);
 
   always_ff @(posedge clk) begin
     if (align_valid) previous_word <= align_word;
     if (align_valid && align_index == 8'd0) begin
-      walk_active         <= 1'b1;
-      walk_upper          <= 1'b0;
-      walk_bound          <= 1'b0;
-      walk_position       <= 7'd10;
-      walk_next           <= align_word[55:48];
-      walk_next_extension <= is_extension(align_word[55:48]);
-      walk_count          <= '0;
-      walk_limit          <= 7'd60 - {5'd0, vlan_count_now};
-      frag_found          <= 1'b0;
-      v6_ports            <= '0;
+      walk_active              <= 1'b1;
+      walk_upper               <= 1'b0;
+      walk_bound               <= 1'b0;
+      walk_position            <= 7'd10;
+      walk_room                <= 10'sd48 - $signed({8'd0, vlan_count_now});
+      walk_next                <= align_word[55:48];
+      walk_next_extension      <= is_extension(align_word[55:48]);
+      walk_next_fragment       <= align_word[55:48] == 8'd44;
+      walk_next_authentication <= align_word[55:48] == 8'd51;
+      walk_count               <= '0;
+      frag_found               <= 1'b0;
+      v6_ports                 <= '0;
     end else if (window_ready) begin
       if (!walk_next_extension) begin
         walk_active <= 1'b0;
         walk_upper  <= 1'b1;
         v6_ports    <= network32(window[31:0]);
-      end else if (walk_count == 3'd6 || header_end_now > {3'd0, walk_limit}) begin
+      end else if (header_out_of_bound) begin
         walk_active <= 1'b0;
         walk_bound  <= 1'b1;
       end else begin
-        walk_count                <= walk_count + 3'd1;
-        header_end[walk_count]    <= header_end_now[6:0];
-        header_type[walk_count]   <= walk_next;
-        walk_position             <= header_end_now[6:0];
-        walk_next                 <= window[7:0];
-        walk_next_extension       <= is_extension(window[7:0]);
-        if (walk_next == 8'd44 && !frag_found &&
-            ({window[23:16], window[31:27]} != 13'd0 || window[24])) begin
-          frag_found    <= 1'b1;
-          frag_position <= walk_position;
-          frag_offset   <= {window[23:16], window[31:27]};
-          frag_more     <= window[24];
-          frag_next     <= window[7:0];
-          frag_ident    <= network32(window[63:32]);
-          if ({window[23:16], window[31:27]} != 13'd0) walk_active <= 1'b0;
-        end
+        walk_count               <= walk_count + 3'd1;
+        walk_position            <= header_end_now;
+        walk_room                <= walk_room - $signed(header_length);
+        walk_next                <= window[7:0];
+        walk_next_extension      <= is_extension(window[7:0]);
+        walk_next_fragment       <= window[7:0] == 8'd44;
+        walk_next_authentication <= window[7:0] == 8'd51;
+        if (fragment_header && {window[23:16], window[31:27]} != 13'd0) walk_active <= 1'b0;
       end
+    end
+    if (window_ready && walk_next_extension && walk_count != 3'd6) begin
+      header_end[walk_count]  <= header_end_now;
+      header_type[walk_count] <= walk_next;
+    end
+    if (fragment_header) begin
+      frag_found    <= 1'b1;
+      frag_position <= walk_position;
+      frag_offset   <= {window[23:16], window[31:27]};
+      frag_more     <= window[24];
+      frag_next     <= window[7:0];
+      frag_ident    <= network32(window[63:32]);
     end
   end
 
   // FRAME SIZE
-  logic [11:0] size;                         // bytes before the FCS
+  // The frame end is known from here on. Sizes are compared in their own stage, and the
+  // classification only combines the registered results.
   logic [11:0] available;                    // bytes from the IP header to the FCS
   logic [15:0] ethertype;
+  logic [15:0] v4_payload_clamped;
+  logic [15:0] v6_payload_clamped;
+  logic        v4_short;                     // first fragment short of its transport header
+  logic        v6_short;
+  logic        v4_below_threshold;
+  logic        v6_below_threshold;
+  logic        v4_port_protocol;
+  logic        v6_port_protocol;
+
+  logic [16:0] v4_payload;
+  logic [17:0] v6_fragment_payload;
+  logic signed [18:0] v6_transport_bytes;
+  logic [12:0] size_margin;
+
+  assign v4_payload          = {1'b0, v4_total} - {11'd0, v4_ihl, 2'd0};
+  assign v6_fragment_payload = {2'd0, v6_payload} + 18'd32 - {9'd0, frag_position, 2'd0};
+  assign v6_transport_bytes  = $signed({3'd0, v6_payload_clamped}) + 19'sd8 -
+                               $signed({10'd0, walk_position - frag_position, 2'd0});
+  assign size_margin         = {2'd0, length} - 13'd18 - {9'd0, vlan_count, 2'd0};
 
   always_ff @(posedge clk) begin
-    if (phase == P_SIZE) begin
+    if (phase == P_SETTLE) begin
       length     <= {eop_index, 3'd0} + ((eop_bytes == 3'd0) ? 11'd8 : {8'd0, eop_bytes});
       vlan_count <= vlan_count_now;
       ethertype  <= tag_outer ? (tag_inner ? type_inner : type_middle) : type_outer;
+      v4_payload_clamped <= v4_payload[16] ? 16'd0 : v4_payload[15:0];
+      v6_payload_clamped <= v6_fragment_payload[17] ? 16'd0 : v6_fragment_payload[15:0];
+      v4_port_protocol   <= has_ports(v4_proto);
+      v6_port_protocol   <= has_ports(walk_next);
+    end
+    if (phase == P_SIZE) begin
+      available <= size_margin[12] ? 12'd0 : size_margin[11:0];
+      v4_short  <= transport_need(v4_proto) != 5'd0 &&
+                   v4_payload_clamped < {11'd0, transport_need(v4_proto)};
+      v6_short  <= transport_need(walk_next) != 5'd0 &&
+                   v6_transport_bytes < $signed({14'd0, transport_need(walk_next)});
+      v4_below_threshold <= tiny_threshold != 11'd0 && v4_payload_clamped < {5'd0, tiny_threshold};
+      v6_below_threshold <= tiny_threshold != 11'd0 && v6_payload_clamped < {5'd0, tiny_threshold};
     end
   end
 
-  assign size      = (length < 11'd4) ? 12'd0 : {1'b0, length} - 12'd4;
-  assign available = size - 12'd14 - {7'd0, vlan_count, 2'd0};
+  // COMPARE
+  logic [5:0]  header_fails;
+  logic        v4_header_ok;
+  logic        v4_ports_fit;
+  logic        v6_header_ok;
+  logic        v6_ports_fit;
+
+  always_ff @(posedge clk) begin
+    if (phase == P_COMPARE) begin
+      for (int k = 0; k < 6; k++)
+        header_fails[k] <= 3'(k) < walk_count && {3'd0, header_end[k], 2'd0} > available;
+      v4_header_ok <= ethertype == ETH_IPV4 && v4_version == 4'd4 && v4_ihl >= 4'd5 &&
+                      available >= {6'd0, v4_ihl, 2'd0};
+      v4_ports_fit <= available >= {6'd0, v4_ihl, 2'd0} + 12'd4;
+      v6_header_ok <= ethertype == ETH_IPV6 && v6_version == 4'd6 && available >= 12'd40;
+      v6_ports_fit <= available >= {3'd0, walk_position, 2'd0} + 12'd4;
+    end
+  end
 
   // CLASSIFY
   logic        ipv4_ok;
   logic        ipv6_ok;
-  logic [5:0]  header_fails;
-  logic        v6_size_fail;
   logic [7:0]  v6_proto;
   logic        v6_limit;
   logic [7:0]  proto;
   logic        ports_ok;
-  logic [16:0] v4_payload;
-  logic [17:0] v6_fragment_payload;
-  logic [15:0] payload_now;
-  logic signed [18:0] transport_bytes;
-
-  always_comb begin
-    ipv4_ok = ethertype == ETH_IPV4 && v4_version == 4'd4 && v4_ihl >= 4'd5 &&
-              available >= {6'd0, v4_ihl, 2'd0};
-    ipv6_ok = ethertype == ETH_IPV6 && v6_version == 4'd6 && available >= 12'd40;
-
-    // first header whose end lies past the frame size
-    for (int k = 0; k < 6; k++)
-      header_fails[k] = 3'(k) < walk_count && {3'd0, header_end[k], 2'd0} > available;
-    v6_size_fail = |header_fails;
-    v6_proto     = walk_next;
-    for (int k = 5; k >= 0; k--)
-      if (header_fails[k]) v6_proto = header_type[k];
-    v6_limit = v6_size_fail || walk_bound || (walk_active && walk_next_extension);
-
-    v4_payload          = {1'b0, v4_total} - {11'd0, v4_ihl, 2'd0};
-    v6_fragment_payload = {2'd0, v6_payload} + 18'd32 - {9'd0, frag_position, 2'd0};
-  end
-
   logic        next_fragment;
   logic        next_first;
-  logic [15:0] v6_payload_clamped;
-
   logic        v4_more;
   logic [12:0] v4_offset;
-  logic [15:0] v4_payload_clamped;
+  logic        v4_fragment;
+  logic        v6_fragment;
 
-  assign v6_payload_clamped = v6_fragment_payload[17] ? 16'd0 : v6_fragment_payload[15:0];
-  assign v4_payload_clamped = v4_payload[16] ? 16'd0 : v4_payload[15:0];
-  assign v4_more            = v4_flags[13];
-  assign v4_offset          = v4_flags[12:0];
+  assign ipv4_ok     = v4_header_ok;
+  assign ipv6_ok     = v6_header_ok;
+  assign v4_more     = v4_flags[13];
+  assign v4_offset   = v4_flags[12:0];
+  assign v4_fragment = v4_more || v4_offset != 13'd0;
+  assign v6_limit    = |header_fails || walk_bound || (walk_active && walk_next_extension);
+  assign v6_fragment = frag_found && !v6_limit;
 
   always_comb begin
-    proto         = ipv4_ok ? v4_proto : v6_proto;
-    next_fragment = 1'b0;
-    next_first    = 1'b0;
-    ports_ok      = 1'b0;
-    payload_now   = '0;
-    transport_bytes = '0;
-    if (ipv4_ok) begin
-      next_fragment = v4_more || v4_offset != 13'd0;
-      next_first    = v4_offset == 13'd0;
-      ports_ok      = has_ports(v4_proto) && next_first &&
-                      available >= {6'd0, v4_ihl, 2'd0} + 12'd4;
-      payload_now   = v4_payload_clamped;
-      transport_bytes = {3'd0, payload_now};
-    end else if (ipv6_ok) begin
-      next_fragment = frag_found && !v6_limit;
-      next_first    = frag_offset == 13'd0;
-      ports_ok      = !v6_limit && walk_upper && has_ports(v6_proto) &&
-                      (!next_fragment || next_first) &&
-                      available >= {3'd0, walk_position, 2'd0} + 12'd4;
-      payload_now   = v6_payload_clamped;
-      transport_bytes = $signed({3'd0, payload_now}) + 19'sd8 -
-                        $signed({10'd0, walk_position - frag_position, 2'd0});
-    end
+    // the first header that ends past the frame names the protocol
+    v6_proto = walk_next;
+    for (int k = 5; k >= 0; k--)
+      if (header_fails[k]) v6_proto = header_type[k];
   end
+
+  assign proto         = ipv4_ok ? v4_proto : v6_proto;
+  assign next_fragment = ipv4_ok ? v4_fragment : ipv6_ok && v6_fragment;
+  assign next_first    = ipv4_ok ? v4_offset == 13'd0 : frag_offset == 13'd0;
+  assign ports_ok      = ipv4_ok ? v4_port_protocol && v4_offset == 13'd0 && v4_ports_fit :
+                         ipv6_ok && !v6_limit && walk_upper && v6_port_protocol &&
+                         (!frag_found || frag_offset == 13'd0) && v6_ports_fit;
 
   // Sorting keys: addresses are compared as 128-bit numbers, IPv4 and MAC at the top.
   logic [127:0] key_source;
@@ -423,16 +459,16 @@ module npb_parser_header (
       first          <= next_first;
       more           <= ipv4_ok ? v4_more : frag_more;
       offset         <= ipv4_ok ? v4_offset : frag_offset;
-      payload_length <= next_fragment ? payload_now : 16'd0;
+      payload_length <= !next_fragment ? 16'd0 : ipv4_ok ? v4_payload_clamped : v6_payload_clamped;
       frag_distance  <= ipv4_ok ? 6'd0 : frag_position[6:1];
-      tiny_hint      <= next_fragment &&
-                        ((next_first && transport_need(proto) != 5'd0 &&
-                          transport_bytes < $signed({14'd0, transport_need(proto)})) ||
-                         ((ipv4_ok ? v4_more : frag_more) && tiny_threshold != 11'd0 &&
-                          payload_now < {5'd0, tiny_threshold}));
+      tiny_hint      <= ipv4_ok ? v4_fragment && ((v4_offset == 13'd0 && v4_short) ||
+                                                  (v4_more && v4_below_threshold))
+                                : ipv6_ok && v6_fragment &&
+                                  ((frag_offset == 13'd0 && v6_short) ||
+                                   (frag_more && v6_below_threshold));
       hash_steps     <= ipv6_ok ? 5'd19 : 5'd7;
-      port_source       <= ports_ok ? (ipv4_ok ? v4_ports[31:16] : v6_ports[31:16]) : 16'd0;
-      port_destination  <= ports_ok ? (ipv4_ok ? v4_ports[15:0]  : v6_ports[15:0])  : 16'd0;
+      port_source       <= !ports_ok ? 16'd0 : ipv4_ok ? v4_ports[31:16] : v6_ports[31:16];
+      port_destination  <= !ports_ok ? 16'd0 : ipv4_ok ? v4_ports[15:0]  : v6_ports[15:0];
       transport_or_type <= (ipv4_ok || ipv6_ok) ? {proto, 8'd0} : ethertype;
       if (ipv4_ok) begin
         key_source      <= {v4_source, 96'd0};
