@@ -1,0 +1,264 @@
+Tap and tool ports
+==================
+
+Each slice has a tap port (``npb_tap``), which turns RGMII receive data into whole frames
+in ``core_clk``, and a tool port (``npb_tool``), which takes granted frames in ``core_clk``
+and sends them on RGMII at ``tx_clk``. Both cross their clock boundary through
+``npb_async_fifo``, a 512 x 72 Gray-pointer FIFO in two DP16KD, and carry their counter
+events across with ``npb_event_cross``. The common library in ``rtl/common`` also holds
+the synchronizers, the CRC-32 package and black-box declarations of the ECP5 cells for
+synthesis. Behavioural models of IDDRX1F, ODDRX1F, DELAYG and EHXPLLL for simulation are
+in ``sim/ecp5``.
+
+Receive path
+------------
+
+* ``npb_rgmii_rx`` passes RXD[3:0] and RX_CTL through a DELAYG (``RX_DELAY`` taps, 0 by
+  default) into an IDDRX1F clocked by the tap's own RXC. One register stage then gives a
+  byte per ``rx_clk`` cycle, with RX_DV from the rising edge and RX_ER as the xor of the
+  two edges. The IDDRX1F is taken to deliver the rising-edge bit on Q0 together with the
+  falling-edge bit that followed it on Q1. The model in ``sim/ecp5`` does the same, and
+  this alignment has not been checked on hardware.
+* ``npb_rx_mac`` waits for RX_DV low after its reset, so that it never starts inside a
+  frame. It accepts an SFD after any number of preamble bytes, including none.
+* It computes the CRC over every frame byte and packs the bytes into 64-bit words, which
+  it writes one behind, so that the last word always carries ``eop`` and ``bytes``. The
+  word layout is bits 63:0 data, 64 ``sop``, 65 ``eop`` and 68:66 ``bytes``.
+* When RX_DV falls, the frame is counted once, by the first rule that applies: RX_ER
+  anywhere in the frame or its preamble (``RX_ERRORS``), more than 2,000 bytes
+  (``RX_GIANTS``), fewer than 64 (``RX_RUNTS``), a bad FCS (``RX_FCS_ERRORS``), then a
+  frame that could not be kept (``RX_FIFO_DROPS``). A frame that passes is committed,
+  which publishes the write pointer, and counted in ``RX_FRAMES`` and ``RX_BYTES``.
+  Any other frame is rewound.
+* A frame can not be kept when the tap is disabled or the core is not ready at its SFD,
+  when the FIFO closes during it, or when the FIFO has no room for its next word. The MAC
+  stops writing after 2,000 bytes, so a giant never fills the FIFO.
+* Between frames (RX_DV and RX_ER low) the MAC takes RXD[0] as the in-band link status.
+  Every up-to-down transition counts ``RX_LINK_DOWNS``, and the level drives ``link_up``.
+* ``npb_rx_reader`` turns the raw read port into the first-word-fall-through stream
+  ``rx_*``. It fetches a word only below the published write pointer and keeps up to
+  three words in a small output queue, so it delivers one beat per cycle while
+  ``rx_ready`` is high, and ``rx_ready`` has no combinational path to the RAM address.
+
+Transmit path
+-------------
+
+* The core side of ``npb_tool`` takes D0 and the frame on ``ti_*``. It keeps the
+  overlap, duplicate and tiny flags of D0 and holds every data beat for one cycle, so
+  that it can cut the old FCS from the last one or two beats. A frame whose last beat
+  holds five bytes or more writes that beat one cycle after it arrives, in the cycle of
+  the next D0, which writes nothing. The flags ride in bits 71:69 of every word.
+* The write pointer is published at the last word of a frame, so the transmit MAC sees
+  only whole frames and starts one only when all of it is in the FIFO.
+* ``npb_tx_mac`` sends seven 0x55 bytes and the SFD, the frame without its old FCS, the
+  new FCS and then eleven idle cycles, which with the idle cycle of its start check make
+  a gap of exactly 12 bytes between frames that wait in the FIFO. A tool port therefore
+  runs at 1 Gb/s of ``tx_clk``. It fetches each word one word ahead, so a fetch has at
+  least six cycles of slack.
+* ``npb_rgmii_tx`` drives TXD and TX_CTL through ODDRX1F cells (TX_EN on the rising half,
+  TX_EN xor TX_ER on the falling half) and forwards TXC through its own ODDRX1F with D0 = 1
+  and D1 = 0, so TXC leaves edge-aligned with the data and the PHY adds the delay.
+* ``tx_free`` is registered and counts written words, words held in the strip stage and
+  a margin of 8 words (``FREE_MARGIN``). The margin covers up to 6 cycles between a beat
+  on ``ti_*`` and its effect on the figure that the crossbar compares. It reads 504 when
+  the FIFO is empty and 0 while the FIFO is closed.
+* ``TX_FRAMES``, ``TX_BYTES`` and the three flag counters are counted when the last FCS
+  byte leaves, in ``tx_clk``, and crossed to ``core_clk``. ``TX_GROUPS`` and
+  ``TX_OWNER_FRAMES`` (bits 6 and 7 of ``stat_event``) are left at zero here, because the
+  crossbar reports them.
+
+FIFO crossing and pair reset
+----------------------------
+
+The write side owns the working and committed pointers and publishes the committed one
+in Gray code. The read side publishes its release pointer in Gray code. Each side takes
+the far pointer through two flops and converts it to binary in a third, so that the Gray
+decode is not in series with the pointer compare.
+
+A crossing is reset as a pair by ``npb_pair_reset``. The side whose clock always runs
+(``core_clk``) is the master, so the receive FIFO has a read master and the transmit
+FIFO a write master. Pointers are cleared only by the handshake, never by a reset alone.
+
+#. A reset of either domain closes its own side at once and tells the far side, through
+   a two-flop synchronizer, that the pair must close.
+#. The slave closes, waits until its reader is no longer draining, clears its pointers
+   and acknowledges.
+#. The master takes an acknowledge seen for eight cycles in a row as fresh, clears its
+   pointers, waits two cycles and then waits until both resets have ended and its own
+   reader no longer drains. It then reopens.
+#. The slave reopens when it sees the master's request fall.
+
+A published pointer therefore changes only while the far side is closed, and no side can
+see the other's pointer move backwards. A slave whose clock has stopped holds the whole
+pair closed until its clock returns, and the side with the running clock reopens last in
+the sense that matters: it never reopens before the stopped side has cleared.
+
+The read port of the RAM stays live while a side is closed. A reader that was inside a
+frame when the pair closed fetches the rest of that frame by address (``rd_hold``), and
+the write side stays closed until it has finished.
+
+* On the receive side the parser gets the frame it was reading, and the one whose first
+  word was already in the output queue, whole and good. Frames committed behind it are
+  discarded with the pair. They were counted in ``RX_FRAMES`` when they were received.
+* On the transmit side a ``core_clk`` reset closes the pair while the MAC may be inside a
+  frame. The MAC keeps reading that frame, sends the rest of it and its FCS with TX_ER
+  asserted, keeps the gap, and only then lets the pair clear. The frames not yet started
+  are discarded.
+
+Clock monitor
+-------------
+
+``npb_clock_monitor`` divides RXC by eight in a counter that only the monitor's own
+``core_clk`` reset touches, so the loss reset it drives never stops it. Its top bit
+changes every 32 ns and is sampled in ``core_clk`` through two flops.
+
+======================================  =====================================================
+Rule                                    Figure
+======================================  =====================================================
+Loss declared                           a whole ``tick_us`` interval without an edge, so
+                                        after 1 to 2 us of silence
+Reset held                              the tap's ``rx_clk`` domain, hence the MAC and the
+                                        receive FIFO pair
+Counted at the loss                     ``RX_CLOCK_LOSSES``, and ``RX_CUT_FRAMES`` when the
+                                        MAC was inside a frame
+Release                                 100 consecutive tick intervals each with an edge,
+                                        100 to 101 us after the clock returns
+Tap receives again                      first frame whose RX_DV rises after the release and
+                                        the pair handshake, well within the 1 ms of the
+                                        specification
+======================================  =====================================================
+
+An ``rx_rst`` from the top level also counts ``RX_CUT_FRAMES`` when the MAC was inside a
+frame. Because the MAC's frame level clears as the reset reaches it and both signals cross
+separately, the monitor looks at the last four cycles before the reset edge. A reset within
+about 45 ns of the end of a good frame is therefore counted as a cut frame as well.
+
+Counter events
+--------------
+
+``npb_event_cross`` accumulates each event in a 4-bit counter and the byte amounts in a
+16-bit one in the source domain. When the previous handshake has finished it hands over
+the totals by a toggle and the destination replays them as strobes, one per cycle, with
+byte amounts in chunks of at most 1,024. A round trip takes about ten cycles, against one
+frame per 84 ``rx_clk`` cycles at most, so the accumulators never come close to
+overflowing. The crossing belongs to the counter domain and only ``core_rst`` resets it,
+so an ``rx_clk`` or ``tx_clk`` reset neither loses nor invents events that happened before
+it.
+
+The tool port also counts:
+
+* ``TX_RESET_DISCARDS``: frames committed and not yet reported sent become suspect when
+  the FIFO closes after a ``tx_clk`` reset. Completions still in flight clear them one by
+  one, and a marker that the ``tx_clk`` side sends behind them at its reset turns the rest
+  into discards. The frame on the wire at the reset is among them, and so is a frame that
+  arrived on ``ti_*`` while the FIFO was closed. A frame written after the reset completes
+  at least 84 cycles after it, long after the marker, so completions and the marker
+  arrive in order and every frame is counted once, as sent or as discarded.
+* ``TX_ABORTS``: the transmit MAC holds the abort in ``tx_clk`` until ``core_ready``
+  returns, so it is counted after the reset sweep.
+
+Budgets
+-------
+
+* Receive FIFO: 512 words of 8 bytes. A 2,000-byte frame takes 250 words, so two fit.
+  The room check is registered with two words of slack, so a frame is kept while at most
+  510 words are in use. Three frames of 1,500 bytes (188 words each) do not fit, and the
+  third is dropped whole.
+* The reader drains at 8 bytes per ``core_clk`` cycle, 720 MB/s against 125 MB/s of one
+  tap, so the FIFO only fills while the parser holds ``rx_ready`` low.
+* Transmit FIFO: 512 words. ``tx_free`` can reach 504, which holds two frames of 2,004
+  bytes (251 words each, 502), the size with the outer tag.
+* LUT and RAM figures of both units are in the out-of-context run records.
+
+Ports
+-----
+
+``npb_tap`` (parameters ``RX_DELAY`` = 0, ``RELEASE_US`` = 100, ``IO_CELLS`` = 1):
+
+==================  =====  =====  ==============================================================
+Port                Dir    Width  Function
+==================  =====  =====  ==============================================================
+rgmii_rxc           in     1      RXC of the tap PHY, the tap's ``rx_clk``
+rgmii_rx_ctl        in     1      RX_CTL
+rgmii_rxd           in     4      RXD
+rx_rst              in     1      ``rx_clk`` domain reset request, any domain, asynchronous
+core_clk, core_rst  in     1      core clock and its synchronized reset
+core_ready          in     1      reset sweep finished, frames are kept only while high
+tap_enable          in     1      ``CONTROL`` bit of this tap
+tick_us             in     1      one-microsecond strobe in ``core_clk``
+rx_valid ...        out           receive FIFO stream, as in the interface note
+rx_ready            in     1
+clock_present       out    1      ``STATUS`` tap clock bit
+link_up             out    1      ``STATUS`` in-band link bit
+stat_event          out    16     counters 0 to 9 of the receive MAC
+stat_bytes          out    11     ``RX_BYTES`` amount with ``stat_event[1]``
+==================  =====  =====  ==============================================================
+
+``npb_tool`` (parameters ``FREE_MARGIN`` = 8, ``IO_CELLS`` = 1):
+
+==================  =====  =====  ==============================================================
+Port                Dir    Width  Function
+==================  =====  =====  ==============================================================
+core_clk, core_rst  in     1      core clock and its synchronized reset
+core_ready          in     1      reset sweep finished, an abort is counted only then
+ti_valid ...        in            tool input, D0 then the frame, no ``ready``
+tx_free             out    10     free transmit FIFO words, lags and never exceeds
+tx_up               out    1      ``STATUS`` bit 12, the transmit FIFO is open
+stat_event          out    16     counters 0 to 5 and 8 of the tool port
+stat_bytes          out    11     ``TX_BYTES`` amount with ``stat_event[1]``
+tx_clk              in     1      shared transmit clock
+tx_rst              in     1      ``tx_clk`` domain reset request, asynchronous
+rgmii_txc           out    1      forwarded TXC
+rgmii_tx_ctl        out    1      TX_CTL
+rgmii_txd           out    4      TXD
+==================  =====  =====  ==============================================================
+
+``IO_CELLS`` = 0 replaces the I/O cells by fabric flops. It exists only for the
+out-of-context timing runs (``npb_tap_ooc``, ``npb_tool_ooc``), because nextpnr places
+IDDRX1F, ODDRX1F and DELAYG only next to a pad.
+
+Verification
+------------
+
+================================  ===============================================================
+Testbench                         What it checks
+================================  ===============================================================
+``tests/unit/common``             Frames through both FIFO orientations with resets of each side
+                                  in mid-traffic, overlapping resets, a master reset as the
+                                  pair reopens, and the slave clock stopped with and without a
+                                  reset. No frame is replayed, reordered, cut outside a reset
+                                  or lost after the writer reopens. An Icarus four-state run of
+                                  both port units shows no unknown output after reset.
+``tests/unit/tap``                PHY model whose RXC drifts between -100 and +100 ppm. Good
+                                  frames of 64 to 2,000 bytes back to back, a short preamble,
+                                  bad FCS, runts, a 2,001-byte giant against a 2,000-byte frame,
+                                  RX_ER, a full FIFO, a disabled tap, core not ready, link down,
+                                  RXC stopped mid-frame with frames waiting (reopens after 100
+                                  us and within 1 ms, no stale frame), an ``rx_clk`` reset and a
+                                  core reset in mid-frame. Every counter is compared.
+``tests/unit/tool``               Crossbar model that grants on ``tx_free``, RGMII receiver
+                                  model that checks preamble, SFD, FCS, gap and TX_ER. Frames of
+                                  64 to 2,000 bytes with flags, a 12-byte gap at full rate, a
+                                  ``tx_clk`` reset in traffic (sent plus discarded equals
+                                  offered, ``tx_free`` recovers), and a core reset during a
+                                  2,000-byte frame (ended with TX_ER at full length, one
+                                  ``TX_ABORTS`` after ``core_ready``).
+================================  ===============================================================
+
+Each testbench was seen to fail on a planted fault: an 11-byte gap, no TX_ER on an abort,
+no suspect frames at a ``tx_clk`` reset (tool), a 2,001-byte limit, a release after 10 us,
+a reader that keeps words fetched past a drained frame (tap), a write pointer not cleared
+by the handshake, and an output queue without reset (common).
+
+Limits
+------
+
+* Frames committed but not yet read when a tap's pair resets are discarded without a
+  counter of their own.
+* The specification says that a frame the parser was reading at an ``rx_clk`` reset is
+  discarded whole. Here the reader completes it instead, because the stream has no abort
+  signal. The frame is whole and has a good FCS.
+* A runt pulse on RXC as a PHY stops its clock could upset the ``rx_clk`` registers during
+  the 1 to 2 us before the monitor reacts. Only the reset that follows clears them.
+* DELAYG values are not tuned, and the IDDRX1F and ODDRX1F alignment of the models is
+  assumed from the cell descriptions. The EHXPLLL model gives frequencies and lock only.
