@@ -26,7 +26,7 @@ vvp -n "$out/xcheck.vvp" > "$out/xcheck.log" 2>&1 || true
 cat "$out/xcheck.log"
 
 # SUMMARY
-fifo=$(grep -E "^common: [0-9]+ passed, [0-9]+ failed" "$out/run.log" | tail -1 || true)
+fifo=$(grep -E "^async_fifo: [0-9]+ passed, [0-9]+ failed" "$out/run.log" | tail -1 || true)
 xcheck=$(grep -E "^xcheck: [0-9]+ passed, [0-9]+ failed" "$out/xcheck.log" | tail -1 || true)
 if [[ -z $fifo || -z $xcheck ]]; then
   echo "common: 0 passed, 1 failed (a testbench did not report)"

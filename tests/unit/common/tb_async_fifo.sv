@@ -338,7 +338,7 @@ module tb_async_fifo;
       int failed;
       passed = read_master.passed + write_master.passed;
       failed = read_master.errors + write_master.errors;
-      $display("common: %0d passed, %0d failed", passed, failed);
+      $display("async_fifo: %0d passed, %0d failed", passed, failed);
       if (failed != 0) $fatal(1, "async FIFO test failed");
       $finish;
     end
@@ -346,7 +346,7 @@ module tb_async_fifo;
 
   initial begin
     #2ms;
-    $display("common: 0 passed, 1 failed (time-out)");
+    $display("async_fifo: 0 passed, 1 failed (time-out)");
     $fatal(1, "time-out");
   end
 
