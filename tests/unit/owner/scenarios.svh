@@ -1,0 +1,407 @@
+// Directed scenarios of the owner unit testbench, included into tb_owner.
+
+  localparam logic [127:0] V6_A = 128'h20010db8_00000000_00000000_0000000a;
+  localparam logic [127:0] V6_B = 128'h20010db8_00000000_00000000_0000000b;
+
+  // CONTEXT CLEAN-UP BETWEEN SCENARIOS
+  task automatic settle(input string what);
+    drain();
+    wait_us(REASM + 20);
+    drain();
+    all_lists_empty(what);
+    notices = {};
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // First fragment last: held fragments and the first one leave as one group
+  // ------------------------------------------------------------------------------------------
+  task automatic scenario_first_last();
+    int ta, tb, tc;
+    logic [29:0] fp;
+    mark_counters();
+    grant_enable = 1;
+    set_ipv4(32'h0a000001, 32'h0a000002, 16'h1001, 8'd17);
+    fp = current_fp();
+    set_route(0, 1, 0); set_piece(3, 24, 1); send(tb);
+    set_route(0, 1, 0); set_piece(6, 20, 0); send(tc);
+    wait_cycles(200);
+    check(ol_head_valid == '0 && released_total == 0, "first last: nothing released while holding");
+    expect_count(1, 1, "first last: one context opened for two fragments");
+    grant_enable = 0;
+    set_route(0, 1, 1); f_hash = 32'habcd0001; set_piece(0, 24, 1); send(ta);
+    drain();
+    expect_frame(tb); expect_frame(tc); expect_frame(ta, 1);
+    expect_list(5, "first last");
+    expect_count(0, 3, "first last: fragments in");
+    expect_count(2, 1, "first last: first fragments");
+    expect_count(11, 3, "first last: released");
+    expect_count(7, 0, "first last: overlaps");
+    expect_count(8, 0, "first last: duplicates");
+    expect_notice(1, 0, 1, fp, "first last: open notice");
+    expect_no_notice("first last");
+    for (int s = 0; s < 4; s++) begin
+      check(credit_cells[s] == expect_cells[s] && credit_ctx[s] == expect_ctx[s],
+            $sformatf("first last: credits of source %0d (cells %0d/%0d, contexts %0d/%0d)", s,
+                      credit_cells[s], expect_cells[s], credit_ctx[s], expect_ctx[s]));
+    end
+    // closes at the reassembly timeout, complete
+    mark_counters();
+    wait_us(REASM + 20);
+    expect_count(12, 1, "first last: reassembly close");
+    expect_notice(0, 0, 1, fp, "first last: close notice");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // IPv6 behind a VLAN tag and an extension header: covered, uncovered, mark, late fragments
+  // ------------------------------------------------------------------------------------------
+  task automatic scenario_later_fragments();
+    int t1, t2, t3, t4, t5, t6, t7, t8;
+    logic [29:0] fp;
+    mark_counters();
+    grant_enable = 0;
+    set_ipv6(V6_A, V6_B, 32'h00012345, 8'd17);
+    f_vlans = 1; f_ext = 1;
+    fp = current_fp();
+    set_route(2, 3, 1); f_hash = 32'h5eed0002; set_piece(0, 48, 1); send(t1);
+    set_route(2, 3, 1); set_piece(6, 48, 1); send(t2);
+    set_route(0, 0, 0); set_piece(12, 48, 1); send(t3);
+    set_route(1, 0, 1); set_piece(18, 48, 1); send(t4);
+    drain();
+    expect_frame(t1, 1); expect_frame(t2); expect_frame(t3); expect_frame(t4, 1);
+    expect_list(17, "later: groups of the first and of a covered fragment");
+    expect_mark();
+    expect_list(1, "later: placeholder with another tool answered by a mark");
+    set_route(3, 0, 0); set_piece(24, 48, 1); send(t5);
+    drain();
+    expect_frame(t5);
+    expect_list(19, "later: uncovered after the group was granted goes to the free list");
+    set_route(2, 3, 1); set_piece(30, 10, 0); send(t6);
+    drain();
+    expect_frame(t6, 1);
+    expect_list(17, "later: last fragment covered");
+    set_route(2, 3, 0); set_piece(6, 48, 1); send(t7);
+    drain();
+    set_route(2, 3, 0); set_piece(30, 40, 1); send(t8);
+    drain();
+    expect_frame(t7, 0, 0, 1); expect_frame(t8, 0, 1, 0);
+    expect_list(19, "later: duplicate and overlap after completion");
+    expect_count(0, 8, "later: fragments in");
+    expect_count(1, 1, "later: contexts opened");
+    expect_count(11, 8, "later: released");
+    expect_count(8, 1, "later: duplicates");
+    expect_count(7, 1, "later: overlaps");
+    expect_count(10, 2, "later: late fragments");
+    expect_notice(1, 2, 3, fp, "later: open notice");
+    expect_no_notice("later");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Six datagrams with one fingerprint and different keys
+  // ------------------------------------------------------------------------------------------
+  task automatic collision_datagram(input int which);
+    case (which)
+      0: begin set_ipv4(32'hc0a80001, 32'hc0a80002, 16'h2000, 8'd6); f_vlans = 2; end
+      1: begin set_ipv4(32'hc0a80001, 32'hc0a80002, 16'h2001, 8'd6); f_vlans = 2; end
+      2: begin set_ipv6(V6_A, V6_B, 32'h00030000, 8'd17); f_ext = 2; f_vlans = 2; end
+      3: begin set_ipv6(V6_A, V6_B, 32'h00030001, 8'd17); f_ext = 2; f_vlans = 2; end
+      4: begin set_ipv6(V6_A ^ {8'h80, 120'd0}, V6_B, 32'h00030000, 8'd17); f_ext = 2; f_vlans = 2; end
+      default: begin set_ipv6(V6_A, V6_B, 32'h00030000, 8'd6); f_ext = 2; f_vlans = 2; end
+    endcase
+    f_fp_forced = 1;
+    f_fp = 30'h0abcdef;
+  endtask
+
+  task automatic scenario_collision();
+    int first_tag [6];
+    int later_tag [6];
+    int tool [6];
+    int tap  [6];
+    tool = '{0, 2, 1, 3, 0, 2};
+    tap  = '{1, 1, 1, 1, 2, 2};
+    mark_counters();
+    grant_enable = 0;
+    for (int d = 0; d < 6; d++) begin
+      collision_datagram(d);
+      set_route(tap[d], tool[d], 1); f_hash = 32'h0c0110de + d; set_piece(0, 16, 1);
+      send(first_tag[d]);
+    end
+    for (int d = 5; d >= 0; d--) begin
+      collision_datagram(d);
+      set_route(3, 0, 0); set_piece(2, 16, 1);
+      send(later_tag[d]);
+    end
+    drain();
+    for (int d = 0; d < 6; d++) begin
+      expect_frame(first_tag[d]); expect_frame(later_tag[d], 1);
+      expect_list(5 * tool[d] + tap[d], $sformatf("collision: datagram %0d", d));
+    end
+    expect_count(1, 6, "collision: contexts opened");
+    expect_count(2, 6, "collision: first fragments");
+    for (int d = 0; d < 6; d++) expect_notice(1, tap[d], tool[d], 30'h0abcdef, "collision: open");
+    expect_no_notice("collision");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // More than 64 datagrams: lingering first, then the oldest released, never a holding one
+  // ------------------------------------------------------------------------------------------
+  task automatic reclaim_datagram(input int i);
+    set_ipv4(32'h0b000000 + i, 32'h0c000001, 16'(16'h4000 + i), 8'd17);
+  endtask
+
+  task automatic scenario_reclaim();
+    logic [29:0] fp [70];
+    int tag;
+    mark_counters();
+    grant_enable = 1;
+    for (int i = 0; i < 70; i++) begin
+      reclaim_datagram(i);
+      fp[i] = current_fp();
+    end
+    for (int i = 0; i < 64; i++) begin
+      reclaim_datagram(i);
+      set_route(0, i % 4, 1); set_piece(0, 16, 1); send(tag);
+    end
+    drain();
+    expect_count(1, 64, "reclaim: 64 contexts opened");
+    reclaim_datagram(5);
+    set_route(0, 1, 0); set_piece(2, 16, 0); send(tag);
+    drain();
+    reclaim_datagram(64); set_route(0, 0, 1); set_piece(0, 16, 1); send(tag);
+    reclaim_datagram(65); set_route(0, 1, 1); set_piece(0, 16, 1); send(tag);
+    drain();
+    reclaim_datagram(1);  set_route(1, 0, 0); set_piece(2, 16, 1); send(tag);
+    reclaim_datagram(0);  set_route(1, 0, 0); set_piece(2, 16, 1); send(tag);
+    reclaim_datagram(66); set_route(0, 2, 1); set_piece(0, 16, 1); send(tag);
+    drain();
+    expect_count(5, 4, "reclaim: reclaims");
+    expect_count(1, 68, "reclaim: contexts opened");
+    for (int i = 0; i < 64; i++) expect_notice(1, 0, i % 4, fp[i], "reclaim: open");
+    expect_notice(0, 0, 1, fp[5], "reclaim: lingering datagram goes first");
+    expect_notice(1, 0, 0, fp[64], "reclaim: open");
+    expect_notice(0, 0, 0, fp[0], "reclaim: then the oldest released one");
+    expect_notice(1, 0, 1, fp[65], "reclaim: open");
+    expect_notice(0, 0, 2, fp[2], "reclaim: the touched datagram moved behind");
+    expect_notice(0, 0, 3, fp[3], "reclaim: the holding context is skipped");
+    expect_notice(1, 0, 2, fp[66], "reclaim: open");
+    expect_no_notice("reclaim");
+    check(list_count(9) == 2, "reclaim: two uncovered fragments of open datagrams in free list 9");
+    forget_releases();
+    mark_counters();
+    wait_us(HOLD + 20);
+    expect_count(3, 1, "reclaim: the reopened datagram expires while holding");
+    expect_count(4, 1, "reclaim: its fragment freed");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Hold expiry: cells of three taps and a large frame, a mark for a stale placeholder
+  // ------------------------------------------------------------------------------------------
+  task automatic scenario_hold_expiry();
+    int t1, t2, t3;
+    int cells_before [4];
+    int ctx_before [4];
+    mark_counters();
+    grant_enable = 1;
+    set_ipv4(32'h0d000001, 32'h0d000002, 16'h5555, 8'd17);
+    set_route(0, 0, 0); set_piece(3, 1480, 1); send(t1);
+    set_route(1, 2, 1); set_piece(200, 24, 1); send(t2);
+    set_route(2, 0, 0); set_piece(210, 24, 1); send(t3);
+    drain();
+    expect_mark();
+    expect_list(11, "expiry: mark answers the placeholder of a held fragment");
+    for (int s = 0; s < 4; s++) begin
+      cells_before[s] = credit_cells[s];
+      ctx_before[s] = credit_ctx[s];
+    end
+    check(credit_ctx[0] == expect_ctx[0] - 1, "expiry: opener's context credit held");
+    check(credit_ctx[1] == expect_ctx[1] && credit_ctx[2] == expect_ctx[2],
+          "expiry: matching fragments return their context credit at once");
+    check(credit_cells[0] == expect_cells[0] - 48, "expiry: cells held until expiry");
+    wait_us(HOLD + 20);
+    expect_count(3, 1, "expiry: hold expiries");
+    expect_count(4, 3, "expiry: fragments freed");
+    expect_count(11, 0, "expiry: nothing released");
+    for (int s = 0; s < 3; s++) begin
+      check(credit_cells[s] == expect_cells[s] && credit_ctx[s] == expect_ctx[s],
+            $sformatf("expiry: credits of source %0d back (cells %0d/%0d, contexts %0d/%0d)", s,
+                      credit_cells[s], expect_cells[s], credit_ctx[s], expect_ctx[s]));
+    end
+    expect_no_notice("expiry: a context without a tool sends no close notice");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Reserve: one first fragment at a time, its cells never credited to a pool
+  // ------------------------------------------------------------------------------------------
+  task automatic request_reserve(input logic [3:0] who);
+    @(negedge clk);
+    rsv_request = who;
+    @(negedge clk);
+    rsv_request = '0;
+    wait_cycles(8);
+  endtask
+
+  task automatic expect_answer(input int source, input bit granted, input string what);
+    logic [2:0] a;
+    if (answers.size() == 0) begin
+      check(0, $sformatf("%s: no reserve answer", what));
+      return;
+    end
+    a = answers.pop_front();
+    check(a == {granted, 2'(source)}, $sformatf("%s: answer source %0d granted %0d", what, a[1:0], a[2]));
+  endtask
+
+  task automatic scenario_reserve();
+    int tag;
+    int cells_before [4];
+    int ctx_before [4];
+    mark_counters();
+    grant_enable = 1;
+    for (int s = 0; s < 4; s++) begin
+      cells_before[s] = credit_cells[s];
+      ctx_before[s] = credit_ctx[s];
+    end
+    request_reserve(4'b0100);
+    expect_answer(2, 1, "reserve: first request");
+    request_reserve(4'b0001);
+    expect_answer(0, 0, "reserve: second request while busy");
+    set_ipv4(32'h0e000001, 32'h0e000002, 16'h6666, 8'd17);
+    set_route(2, 1, 1); f_rsv = 1; f_hash = 32'h12345678; set_piece(0, 1960, 1); send(tag);
+    drain();
+    expect_frame(tag, 1);
+    expect_list(7, "reserve: large first fragment released");
+    request_reserve(4'b0001);
+    expect_answer(0, 1, "reserve: free again after the release");
+    set_ipv4(32'h0e000003, 32'h0e000004, 16'h6667, 8'd17);
+    set_route(0, 2, 1); f_rsv = 1; set_piece(0, 16, 1); send(tag);
+    drain();
+    expect_frame(tag, 1);
+    expect_list(10, "reserve: second reserve fragment");
+    request_reserve(4'b1010);
+    expect_answer(1, 1, "reserve: two requests, lower source first");
+    expect_answer(3, 0, "reserve: two requests, the other refused");
+    set_ipv4(32'h0e000005, 32'h0e000006, 16'h6668, 8'd17);
+    set_route(1, 3, 1); f_rsv = 1; set_piece(0, 16, 1); send(tag);
+    drain();
+    expect_frame(tag, 1);
+    expect_list(16, "reserve: third reserve fragment");
+    expect_count(13, 3, "reserve: reserve uses");
+    for (int s = 0; s < 4; s++) begin
+      check(credit_cells[s] == cells_before[s] && credit_ctx[s] == ctx_before[s],
+            $sformatf("reserve: no pool credit for reserve fragments, source %0d", s));
+    end
+    check(answers.size() == 0, "reserve: no extra answers");
+    expect_notice(1, 2, 1, fp_of_reserve(0), "reserve: open");
+    notices = {};
+  endtask
+
+  function automatic logic [29:0] fp_of_reserve(input int i);
+    set_ipv4(32'h0e000001 + 2 * i, 32'h0e000002 + 2 * i, 16'(16'h6666 + i), 8'd17);
+    return current_fp();
+  endfunction
+
+  // ------------------------------------------------------------------------------------------
+  // A ninth disjoint interval: the context keeps releasing and never completes
+  // ------------------------------------------------------------------------------------------
+  task automatic scenario_untracked();
+    int held [9];
+    int first_tag;
+    int filler [9];
+    int extra;
+    logic [29:0] fp;
+    mark_counters();
+    grant_enable = 0;
+    set_ipv4(32'h0f000001, 32'h0f000002, 16'h7777, 8'd17);
+    fp = current_fp();
+    for (int i = 0; i < 9; i++) begin
+      set_route(0, 2, 0); set_piece(1 + 2 * i, 8, 1); send(held[i]);
+    end
+    set_route(0, 2, 1); set_piece(0, 8, 1); send(first_tag);
+    drain();
+    for (int i = 0; i < 9; i++) expect_frame(held[i]);
+    expect_frame(first_tag, 1);
+    expect_list(10, "untracked: held fragments and the first one");
+    expect_count(6, 1, "untracked: counted once");
+    for (int i = 0; i < 9; i++) begin
+      set_route(1, 0, 0); set_piece(2 + 2 * i, 8, i != 8); send(filler[i]);
+      drain();
+    end
+    set_route(1, 0, 0); set_piece(0, 8, 1); send(extra);
+    drain();
+    for (int i = 0; i < 9; i++) expect_frame(filler[i]);
+    expect_frame(extra, 0, 0, 1);
+    expect_list(14, "untracked: later fragments keep releasing");
+    expect_count(10, 0, "untracked: never lingering, so nothing is late");
+    expect_count(8, 1, "untracked: duplicate still flagged");
+    expect_notice(1, 0, 2, fp, "untracked: open");
+    expect_notice(1, 1, 2, fp, "untracked: a duplicate first fragment is noticed too");
+    mark_counters();
+    wait_us(REASM + 20);
+    expect_count(12, 1, "untracked: closes at the reassembly timeout");
+    expect_notice(0, 0, 2, fp, "untracked: close notice");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Minimum frames back to back: 120 IPv4 and 40 IPv6 datagrams of two fragments each
+  // ------------------------------------------------------------------------------------------
+  task automatic scenario_rate();
+    int tag;
+    int later [160];
+    int first [160];
+    int start_cycle;
+    int lists [160];
+    mark_counters();
+    grant_enable = 1;
+    start_cycle = cycle;
+    for (int d = 0; d < 160; d++) begin
+      if (d < 120) set_ipv4(32'h10000000 + d, 32'h20000000, 16'(d), 8'd17);
+      else         set_ipv6(V6_A + d, V6_B, 32'(d), 8'd17);
+      set_route(d % 4, 0, 0); set_piece(2, d < 120 ? 16 : 8, 0); send(later[d]);
+      set_route(d % 4, d / 4 % 4, 1); set_piece(0, 16, 1); send(first[d]);
+      lists[d] = 5 * (d / 4 % 4) + d % 4;
+    end
+    $display("rate: 320 minimum fragments sent in %0d cycles", cycle - start_cycle);
+    drain();
+    check(!dut.match.desc_overflow, "rate: descriptor queue never overflowed");
+    expect_count(0, 320, "rate: fragments in");
+    expect_count(11, 320, "rate: released");
+    expect_count(5, 96, "rate: completed datagrams reclaimed beyond 64 contexts");
+    for (int l = 0; l < 20; l++) begin
+      for (int d = 0; d < 160; d++) begin
+        if (lists[d] == l) begin
+          expect_frame(later[d]); expect_frame(first[d], 1);
+        end
+      end
+      if (l % 5 != 4) expect_list(l, "rate: groups in arrival order");
+    end
+    notices = {};
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  task automatic run_scenarios();
+    scenario_first_last();
+    settle("first last");
+    scenario_later_fragments();
+    settle("later");
+    scenario_collision();
+    settle("collision");
+    scenario_reclaim();
+    settle("reclaim");
+    scenario_hold_expiry();
+    settle("expiry");
+    scenario_reserve();
+    settle("reserve");
+    scenario_untracked();
+    settle("untracked");
+    scenario_rate();
+    settle("rate");
+
+    // conservation over the whole run
+    check(counter[0] == sent_fragments, $sformatf("fragments in %0d of %0d sent", counter[0], sent_fragments));
+    check(counter[11] + counter[4] == sent_fragments,
+          $sformatf("released %0d plus expired %0d equals sent %0d", counter[11], counter[4], sent_fragments));
+    for (int s = 0; s < 4; s++) begin
+      check(credit_cells[s] == expect_cells[s],
+            $sformatf("source %0d cell credits %0d of %0d", s, credit_cells[s], expect_cells[s]));
+      check(credit_ctx[s] == expect_ctx[s],
+            $sformatf("source %0d context credits %0d of %0d", s, credit_ctx[s], expect_ctx[s]));
+    end
+  endtask

@@ -1,0 +1,535 @@
+// Unit testbench of the owner engine: real IPv4 and IPv6 fragments in, released groups out.
+`timescale 1ns / 1ps
+
+module tb_owner;
+  import npb_pkg::*;
+
+  localparam int OWNER = 1;
+  localparam int TICK  = 10;       // cycles per microsecond tick
+  localparam int HOLD  = 50;       // microseconds
+  localparam int REASM = 1000;
+
+  logic         clk = 1'b0;
+  logic         rst = 1'b1;
+  logic         ready;
+  logic         oi_valid = 1'b0;
+  logic [63:0]  oi_data  = '0;
+  logic         oi_sop   = 1'b0;
+  logic         oi_eop   = 1'b0;
+  logic [2:0]   oi_bytes = '0;
+  logic [19:0]  ol_head_valid;
+  logic [179:0] ol_head_words;
+  logic         ol_grant = 1'b0;
+  logic [4:0]   ol_grant_list = '0;
+  logic         oo_valid;
+  logic [63:0]  oo_data;
+  logic         oo_sop;
+  logic         oo_eop;
+  logic [2:0]   oo_bytes;
+  logic         cr_valid;
+  logic [1:0]   cr_source;
+  logic [5:0]   cr_cells;
+  logic         cr_context;
+  logic [3:0]   rsv_request = '0;
+  logic         rsv_answer_valid;
+  logic [1:0]   rsv_answer_source;
+  logic         rsv_answer_granted;
+  logic         cn_valid;
+  logic         cn_open;
+  logic [5:0]   cn_context;
+  logic [1:0]   cn_tap;
+  logic [1:0]   cn_tool;
+  logic [29:0]  cn_fingerprint;
+  logic         tick_us = 1'b0;
+  logic [15:0]  stat_event;
+
+  npb_owner #(.OWNER_ID(OWNER)) dut (
+    .clk, .rst, .ready, .oi_valid, .oi_data, .oi_sop, .oi_eop, .oi_bytes,
+    .ol_head_valid, .ol_head_words, .ol_grant, .ol_grant_list,
+    .oo_valid, .oo_data, .oo_sop, .oo_eop, .oo_bytes,
+    .cr_valid, .cr_source, .cr_cells, .cr_context,
+    .rsv_request, .rsv_answer_valid, .rsv_answer_source, .rsv_answer_granted,
+    .cn_valid, .cn_open, .cn_context, .cn_tap, .cn_tool, .cn_fingerprint,
+    .cfg_hold_us(9'(HOLD)), .cfg_reasm_us(16'(REASM)), .tick_us, .stat_event
+  );
+
+  always #5 clk = ~clk;
+
+  int cycle = 0;
+  always @(posedge clk) begin
+    cycle   <= cycle + 1;
+    tick_us <= (cycle % TICK) == 0;
+  end
+
+  // ==========================================================================================
+  // CHECK BOOKKEEPING
+  // ==========================================================================================
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void check(input bit condition, input string what);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL at cycle %0d: %s", cycle, what);
+    end
+  endfunction
+
+  // ==========================================================================================
+  // FRAME BUILDER
+  // ==========================================================================================
+  byte unsigned all_bytes [$];
+  int           tag_start  [4096];
+  int           tag_length [4096];
+  logic [63:0]  tag_d0     [4096];
+  int           next_tag = 1;
+
+  // fragment fields, set before each send
+  int           f_tap;
+  int           f_tool;
+  bit           f_tv;
+  bit           f_rsv;
+  bit           f_tiny;
+  bit           f_ipv6;
+  int           f_vlans;
+  int           f_ext;
+  logic [127:0] f_src;
+  logic [127:0] f_dst;
+  logic [31:0]  f_id;
+  logic [7:0]   f_proto;
+  int           f_offset;     // 8-byte units
+  int           f_payload;    // bytes
+  bit           f_more;
+  logic [29:0]  f_fp;
+  logic [31:0]  f_hash;
+  bit           f_fp_forced;
+
+  function automatic logic [29:0] fold_key();
+    logic [31:0] h;
+    h = f_src[31:0] ^ f_src[63:32] ^ f_src[95:64] ^ f_src[127:96] ^ {f_dst[15:0], f_dst[31:16]}
+      ^ f_dst[63:32] ^ f_dst[95:64] ^ f_dst[127:96] ^ (f_id * 32'h9E3779B1) ^ {24'd0, f_proto}
+      ^ {31'd0, f_ipv6};
+    return h[29:0] ^ h[31:2];
+  endfunction
+
+  function automatic void set_ipv4(input logic [31:0] src, input logic [31:0] dst, input logic [15:0] id,
+                          input logic [7:0] proto);
+    f_ipv6 = 0; f_src = {96'd0, src}; f_dst = {96'd0, dst}; f_id = {16'd0, id}; f_proto = proto;
+    f_vlans = 0; f_ext = 0; f_fp_forced = 0;
+  endfunction
+
+  function automatic void set_ipv6(input logic [127:0] src, input logic [127:0] dst, input logic [31:0] id,
+                          input logic [7:0] nh);
+    f_ipv6 = 1; f_src = src; f_dst = dst; f_id = id; f_proto = nh;
+    f_vlans = 0; f_ext = 0; f_fp_forced = 0;
+  endfunction
+
+  function automatic void set_route(input int tap, input int tool, input bit tv);
+    f_tap = tap; f_tool = tool; f_tv = tv; f_rsv = 0; f_tiny = 0; f_hash = 0;
+  endfunction
+
+  function automatic void set_piece(input int offset, input int payload, input bit more);
+    f_offset = offset; f_payload = payload; f_more = more;
+  endfunction
+
+  // Builds the frame bytes of the current fragment, stores them under a new tag and returns it.
+  function automatic int build(output logic [63:0] d0, output logic [63:0] d1);
+    byte unsigned f [$];
+    int tag;
+    int ip_start;
+    int frag_distance;
+    int checksum;
+    int length;
+
+    tag = next_tag;
+    next_tag++;
+    f = {};
+    // Ethernet and VLAN tags, the tag in the source address
+    f.push_back(8'h02); f.push_back(8'h00); f.push_back(8'h5e); f.push_back(8'h10);
+    f.push_back(8'h00); f.push_back(8'h01);
+    f.push_back(8'h02); f.push_back(8'h00); f.push_back(8'h00); f.push_back(8'h00);
+    f.push_back(8'(tag >> 8)); f.push_back(8'(tag));
+    for (int v = 0; v < f_vlans; v++) begin
+      f.push_back(v == 0 ? 8'h88 : 8'h81); f.push_back(v == 0 ? 8'ha8 : 8'h00);
+      f.push_back(8'h00); f.push_back(8'(10 + v));
+    end
+    f.push_back(f_ipv6 ? 8'h86 : 8'h08); f.push_back(f_ipv6 ? 8'hdd : 8'h00);
+    ip_start = f.size();
+    frag_distance = 0;
+    if (!f_ipv6) begin
+      f.push_back(8'h45); f.push_back(8'h00);
+      f.push_back(8'((20 + f_payload) >> 8)); f.push_back(8'(20 + f_payload));
+      f.push_back(f_id[15:8]); f.push_back(f_id[7:0]);
+      f.push_back(8'({f_more, 2'b00} << 5 | (f_offset >> 8)));
+      f.push_back(8'(f_offset));
+      f.push_back(8'd64); f.push_back(f_proto);
+      f.push_back(8'h00); f.push_back(8'h00);
+      for (int i = 3; i >= 0; i--) f.push_back(f_src[8 * i +: 8]);
+      for (int i = 3; i >= 0; i--) f.push_back(f_dst[8 * i +: 8]);
+      checksum = 0;
+      for (int i = 0; i < 20; i += 2) checksum += {f[ip_start + i], f[ip_start + i + 1]};
+      checksum = (checksum & 16'hffff) + (checksum >> 16);
+      checksum = ~checksum;
+      f[ip_start + 10] = 8'(checksum >> 8);
+      f[ip_start + 11] = 8'(checksum);
+    end else begin
+      f.push_back(8'h60); f.push_back(8'h00); f.push_back(8'h00); f.push_back(8'h00);
+      f.push_back(8'((8 * f_ext + 8 + f_payload) >> 8)); f.push_back(8'(8 * f_ext + 8 + f_payload));
+      f.push_back(f_ext > 0 ? 8'd0 : 8'd44); f.push_back(8'd64);
+      for (int i = 15; i >= 0; i--) f.push_back(f_src[8 * i +: 8]);
+      for (int i = 15; i >= 0; i--) f.push_back(f_dst[8 * i +: 8]);
+      for (int e = 0; e < f_ext; e++) begin
+        f.push_back(e == f_ext - 1 ? 8'd44 : 8'd60); f.push_back(8'd0);
+        for (int i = 0; i < 6; i++) f.push_back(8'h01);
+      end
+      frag_distance = 5 + f_ext;
+      f.push_back(f_proto); f.push_back(8'h00);
+      f.push_back(8'(f_offset >> 5)); f.push_back(8'((f_offset << 3) | int'(f_more)));
+      for (int i = 3; i >= 0; i--) f.push_back(f_id[8 * i +: 8]);
+    end
+    for (int i = 0; i < f_payload; i++) f.push_back(8'(tag * 7 + i));
+    while (f.size() < 60) f.push_back(8'h00);
+    for (int i = 0; i < 4; i++) f.push_back(8'(8'hc0 + tag + i));
+    length = f.size();
+
+    tag_start[tag]  = all_bytes.size();
+    tag_length[tag] = length;
+    foreach (f[i]) all_bytes.push_back(f[i]);
+
+    d0 = '0;
+    d0[D0_KIND_HI:D0_KIND_LO]         = KIND_FRAGMENT;
+    d0[D0_SRC_HI:D0_SRC_LO]           = 2'(f_tap);
+    d0[D0_TOOL_HI:D0_TOOL_LO]         = 2'(f_tool);
+    d0[D0_OWNER_HI:D0_OWNER_LO]       = 2'(OWNER);
+    d0[D0_TOOL_VALID]                 = f_tv;
+    d0[D0_USES_RESERVE]               = f_rsv;
+    d0[D0_TINY_HINT]                  = f_tiny;
+    d0[D0_FRAG_DIST_HI:D0_FRAG_DIST_LO] = 6'(frag_distance);
+    d0[D0_LENGTH_HI:D0_LENGTH_LO]     = 11'(length);
+    d0[D0_HASH_HI:D0_HASH_LO]         = f_hash;
+    tag_d0[tag] = d0;
+
+    d1 = '0;
+    d1[D1_VLAN_HI:D1_VLAN_LO]       = 2'(f_vlans);
+    d1[D1_IPV6]                     = f_ipv6;
+    d1[D1_MORE]                     = f_more;
+    d1[D1_OFFSET_HI:D1_OFFSET_LO]   = 13'(f_offset);
+    d1[D1_PAYLOAD_HI:D1_PAYLOAD_LO] = 16'(f_payload);
+    d1[D1_FP_HI:D1_FP_LO]           = f_fp_forced ? f_fp : fold_key();
+    return tag;
+  endfunction
+
+  // Expected credits per source, kept as fragments are sent.
+  int expect_cells [4];
+  int expect_ctx   [4];
+  int sent_fragments = 0;
+
+  // Sends the current fragment back to back with the previous frame and returns its tag.
+  task automatic send(output int tag, input int gap = 0);
+    logic [63:0] d0, d1;
+    int start, length, beats;
+    tag    = build(d0, d1);
+    start  = tag_start[tag];
+    length = tag_length[tag];
+    beats  = (length + 7) / 8;
+    sent_fragments++;
+    if (!f_rsv) begin
+      expect_cells[f_tap] += (length + 31) / 32;
+      expect_ctx[f_tap]   += 1;
+    end
+    @(negedge clk);
+    oi_valid = 1; oi_sop = 1; oi_eop = 0; oi_data = d0;
+    @(negedge clk);
+    oi_sop = 0; oi_data = d1;
+    for (int b = 0; b < beats; b++) begin
+      @(negedge clk);
+      oi_data = '0;
+      for (int j = 0; j < 8; j++) if (8 * b + j < length) oi_data[8 * j +: 8] = all_bytes[start + 8 * b + j];
+      oi_eop   = b == beats - 1;
+      oi_bytes = b == beats - 1 ? 3'(length % 8) : 3'd0;
+    end
+    @(negedge clk);
+    oi_valid = 0; oi_eop = 0;
+    for (int g = 0; g < gap; g++) @(negedge clk);
+  endtask
+
+  // ==========================================================================================
+  // SCHEDULER MODEL AND RELEASE MONITOR
+  // ==========================================================================================
+  bit          grant_enable = 0;
+  logic [19:0] grant_mask   = '1;
+  bit          sched_busy   = 0;
+  int          grant_cycle;
+  int          grant_list;
+  int          grant_words;
+  int          turn = 0;
+
+  always @(posedge clk) begin
+    ol_grant <= 1'b0;
+    if (!rst && grant_enable && !sched_busy) begin
+      for (int k = 0; k < 20; k++) begin
+        automatic int l = (turn + k) % 20;
+        if (!sched_busy && ol_head_valid[l] && grant_mask[l]) begin
+          ol_grant      <= 1'b1;
+          ol_grant_list <= 5'(l);
+          sched_busy    = 1;
+          grant_cycle   <= cycle + 1;
+          grant_list    <= l;
+          grant_words   <= int'(ol_head_words[9 * l +: 9]);
+          turn          <= l + 1;
+        end
+      end
+    end
+    if (oo_valid && oo_eop) sched_busy = 0;
+  end
+
+  // one record per released entry, per list
+  int rec_list [$];
+  int rec_tag  [$];
+  int rec_bits [$];       // 0 mark, 1 group_end, 2 overlap, 3 duplicate, 4 tiny
+  int released_total = 0;
+  bit debug = 0;
+  int marks_total = 0;
+
+  byte unsigned out_bytes [$];
+  logic [63:0]  out_d0;
+  bit           in_frame = 0;
+  int           first_beat_cycle;
+
+  task automatic finish_frame(input int list);
+    int tag, start, bits;
+    logic [63:0] sd0;
+    tag = {out_bytes[10], out_bytes[11]};
+    check(tag > 0 && tag < next_tag, $sformatf("released frame has a known tag (%0d)", tag));
+    if (!(tag > 0 && tag < next_tag)) return;
+    start = tag_start[tag];
+    sd0   = tag_d0[tag];
+    check(out_bytes.size() == tag_length[tag],
+          $sformatf("tag %0d released with %0d bytes, sent %0d", tag, out_bytes.size(), tag_length[tag]));
+    begin
+      bit same = out_bytes.size() == tag_length[tag];
+      for (int i = 0; same && i < out_bytes.size(); i++) same = out_bytes[i] == all_bytes[start + i];
+      check(same, $sformatf("tag %0d frame bytes unchanged", tag));
+    end
+    check(out_d0[D0_KIND_HI:D0_KIND_LO] == KIND_FRAGMENT, $sformatf("tag %0d kind", tag));
+    check(out_d0[D0_SRC_HI:D0_SRC_LO] == sd0[D0_SRC_HI:D0_SRC_LO], $sformatf("tag %0d src_tap", tag));
+    check(out_d0[D0_TOOL_HI:D0_TOOL_LO] == 2'(list / 5), $sformatf("tag %0d tool of its list", tag));
+    check(out_d0[D0_OWNER_HI:D0_OWNER_LO] == 2'(OWNER), $sformatf("tag %0d owner", tag));
+    check(out_d0[D0_TOOL_VALID] == sd0[D0_TOOL_VALID] && out_d0[D0_USES_RESERVE] == sd0[D0_USES_RESERVE]
+          && out_d0[D0_TINY_HINT] == sd0[D0_TINY_HINT] && out_d0[D0_TINY] == sd0[D0_TINY_HINT],
+          $sformatf("tag %0d tool_valid, reserve and tiny bits", tag));
+    check(out_d0[48:32] == sd0[48:32] && out_d0[31:0] == sd0[31:0],
+          $sformatf("tag %0d frag_distance, length and flow hash", tag));
+    check(list % 5 != 4 || !out_d0[D0_GROUP_END], $sformatf("tag %0d no group end in a free list", tag));
+    check(grant_words == (tag_length[tag] + 7) / 8, $sformatf("tag %0d head words", tag));
+    bits = {out_d0[D0_TINY], out_d0[D0_DUPLICATE], out_d0[D0_OVERLAP], out_d0[D0_GROUP_END], 1'b0};
+    if (debug) $display("release list %0d tag %0d d0 %h at %0d", list, tag, out_d0, cycle);
+    rec_list.push_back(list);
+    rec_tag.push_back(tag);
+    rec_bits.push_back(bits);
+    released_total++;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (in_frame && !oo_valid) check(0, "release stream without gaps");
+      if (oo_valid) begin
+        if (oo_sop) begin
+          check(!in_frame, "sop inside a frame");
+          check(cycle - grant_cycle <= 8 && cycle - grant_cycle >= 0,
+                $sformatf("descriptor %0d cycles after the grant", cycle - grant_cycle));
+          out_d0 = oo_data;
+          out_bytes = {};
+          if (oo_data[D0_KIND_HI:D0_KIND_LO] == KIND_GROUP_MARK) begin
+            check(oo_eop, "group mark is a single beat");
+            check(oo_data == marker_beat(KIND_GROUP_MARK, 2'(grant_list % 5), 2'(grant_list / 5),
+                                         2'(OWNER), 1'b1), "group mark fields");
+            check(grant_words == 0, "mark head words zero");
+            rec_list.push_back(grant_list);
+            rec_tag.push_back(0);
+            rec_bits.push_back(3);
+            marks_total++;
+          end else begin
+            in_frame = 1;
+          end
+        end else begin
+          for (int j = 0; j < 8; j++) out_bytes.push_back(oo_data[8 * j +: 8]);
+          if (oo_eop) begin
+            int drop;
+            drop = oo_bytes == 3'd0 ? 0 : 8 - int'(oo_bytes);
+            for (int j = 0; j < drop; j++) void'(out_bytes.pop_back());
+            in_frame = 0;
+            finish_frame(grant_list);
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================================
+  // CREDITS, NOTICES, RESERVE ANSWERS, COUNTERS
+  // ==========================================================================================
+  int credit_cells [4];
+  int credit_ctx   [4];
+  int counter      [16];
+  logic [40:0] notices [$];
+  logic [2:0]  answers [$];
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (cr_valid) begin
+        credit_cells[cr_source] += int'(cr_cells);
+        credit_ctx[cr_source]   += int'(cr_context);
+      end
+      if (cn_valid) notices.push_back({cn_open, cn_context, cn_tap, cn_tool, cn_fingerprint});
+      if (rsv_answer_valid) answers.push_back({rsv_answer_granted, rsv_answer_source});
+      for (int n = 0; n < 16; n++) if (stat_event[n]) counter[n]++;
+    end
+  end
+
+  // ==========================================================================================
+  // EXPECTATION HELPERS
+  // ==========================================================================================
+  int expect_tag  [$];
+  int expect_bits [$];
+  int counter_base [16];
+
+  task automatic expect_clear();
+    expect_tag = {};
+    expect_bits = {};
+  endtask
+
+  task automatic expect_frame(input int tag, input bit group_end = 0, input bit overlap = 0,
+                              input bit duplicate = 0, input bit tiny = 0);
+    expect_tag.push_back(tag);
+    expect_bits.push_back({tiny, duplicate, overlap, group_end, 1'b0});
+  endtask
+
+  task automatic expect_mark();
+    expect_tag.push_back(0);
+    expect_bits.push_back(3);
+  endtask
+
+  // Compares, and then forgets, everything released from one list.
+  task automatic expect_list(input int list, input string what);
+    string seen, want;
+    int keep_list [$];
+    int keep_tag  [$];
+    int keep_bits [$];
+    seen = ""; want = "";
+    foreach (rec_tag[i]) begin
+      if (rec_list[i] == list) begin
+        seen = {seen, $sformatf(" %0d/%0h", rec_tag[i], rec_bits[i])};
+      end else begin
+        keep_list.push_back(rec_list[i]);
+        keep_tag.push_back(rec_tag[i]);
+        keep_bits.push_back(rec_bits[i]);
+      end
+    end
+    foreach (expect_tag[i]) want = {want, $sformatf(" %0d/%0h", expect_tag[i], expect_bits[i])};
+    check(seen == want, $sformatf("%s: list %0d released [%s ] expected [%s ]", what, list, seen, want));
+    rec_list = keep_list;
+    rec_tag  = keep_tag;
+    rec_bits = keep_bits;
+    expect_clear();
+  endtask
+
+  function automatic int list_count(input int list);
+    int n = 0;
+    foreach (rec_list[i]) if (rec_list[i] == list) n++;
+    return n;
+  endfunction
+
+  task automatic forget_releases();
+    rec_list = {};
+    rec_tag  = {};
+    rec_bits = {};
+  endtask
+
+  task automatic mark_counters();
+    for (int n = 0; n < 16; n++) counter_base[n] = counter[n];
+  endtask
+
+  task automatic expect_count(input int n, input int delta, input string what);
+    check(counter[n] - counter_base[n] == delta,
+          $sformatf("%s: counter %0d moved by %0d, expected %0d", what, n, counter[n] - counter_base[n], delta));
+  endtask
+
+  task automatic expect_notice(input bit open, input int tap, input int tool, input logic [29:0] fp,
+                               input string what);
+    logic [40:0] n;
+    if (notices.size() == 0) begin
+      check(0, $sformatf("%s: notice missing", what));
+      return;
+    end
+    n = notices.pop_front();
+    check(n[40] == open && n[33:32] == 2'(tap) && n[31:30] == 2'(tool) && n[29:0] == fp,
+          $sformatf("%s: notice open %0d tap %0d tool %0d fp %h, expected %0d %0d %0d %h",
+                    what, n[40], n[33:32], n[31:30], n[29:0], open, tap, tool, fp));
+  endtask
+
+  task automatic expect_no_notice(input string what);
+    check(notices.size() == 0, $sformatf("%s: %0d unexpected notices", what, notices.size()));
+    notices = {};
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // Lets the scheduler drain every list.
+  // Lets the fragments in the pipeline finish, then the scheduler drains every list.
+  task automatic wait_idle();
+    wait_cycles(4);
+    while (dut.match.fifo_filled || dut.match.k_state != 3'd0 || dut.match.c_phase != 3'd0
+           || dut.lists.queue_filled || dut.lists.e_active) wait_cycles(1);
+    wait_cycles(4);
+  endtask
+
+  task automatic drain();
+    wait_idle();
+    grant_enable = 1;
+    wait_cycles(40);
+    while (ol_head_valid != '0 || sched_busy) wait_cycles(10);
+    wait_cycles(40);
+  endtask
+
+  task automatic wait_us(input int us);
+    wait_cycles(us * TICK + 200);
+  endtask
+
+  task automatic all_lists_empty(input string what);
+    check(rec_tag.size() == 0, $sformatf("%s: %0d released entries not accounted for", what, rec_tag.size()));
+    forget_releases();
+  endtask
+
+  logic [29:0] fp_of_last;
+  function automatic logic [29:0] current_fp();
+    return f_fp_forced ? f_fp : fold_key();
+  endfunction
+
+  // ==========================================================================================
+  // SCENARIOS
+  // ==========================================================================================
+  `include "scenarios.svh"
+
+  initial begin
+    repeat (5) @(posedge clk);
+    rst = 0;
+    wait (ready);
+    check(1, "sweep finished");
+    run_scenarios();
+    $display("owner: %0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "owner unit test failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL: time-out");
+    $display("owner: %0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "owner unit test timed out");
+  end
+
+endmodule
