@@ -12,7 +12,7 @@ UNITS = $(sort $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh))))
 .PHONY: test lint pins model-tests unit top-sim synth pack mutants model full clean
 
 test: lint pins model-tests unit top-sim synth pack mutants
-	@echo "make test: every stage finished"
+	@echo "ci stages: 8 passed, 0 failed"
 
 # LINT
 lint:
@@ -29,9 +29,10 @@ model-tests:
 
 # UNIT TESTBENCHES
 unit:
-	@fails=0; for u in $(UNITS); do \
-	  echo "== unit $$u"; bash tests/unit/$$u/run.sh || fails=$$((fails+1)); \
-	done; echo "unit testbenches: $$fails failed"; test $$fails -eq 0
+	@mkdir -p build/unit
+	@printf '%s\n' $(UNITS) | xargs -P 4 -I{} sh -c \
+	  'bash tests/unit/{}/run.sh > build/unit/{}.log 2>&1 && echo "unit {}: pass" || { echo "unit {}: FAIL"; tail -n 20 build/unit/{}.log; exit 1; }'
+	@test -n "$(UNITS)" || { echo "no unit testbenches found"; exit 1; }
 
 # TOP-LEVEL SCENARIOS
 top-sim:
