@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Synthesize the whole broker for the LFE5U-85F.
+# usage: flow/synth.sh [OUTDIR]
 set -euo pipefail
+out=$(realpath -m "${1:-build/synth}")
 cd "$(dirname "$0")/.."
 
-out=build/synth
 mkdir -p "$out"
 sources=$(${PYTHON:-/usr/bin/python3} flow/filelist.py | tr '\n' ' ')
 
