@@ -5,9 +5,9 @@ module tb_host;
 
   // CLOCK AND DUT
   logic         core_clk = 1'b0;
-  logic         core_rst = 1'b1;
+  logic         core_rst;
   logic         spi_sclk = 1'b0;
-  logic         spi_cs_n = 1'b1;
+  logic         spi_cs_n;
   logic         spi_mosi = 1'b0;
   logic         spi_miso;
   logic         mdc, mdio_out, mdio_oe, mdio_in;
@@ -30,6 +30,14 @@ module tb_host;
   logic         host_ready;
 
   always #5.556 core_clk = ~core_clk;
+
+  // The asynchronous resets act on an edge in simulation, so core_rst and spi_cs_n rise
+  // from unknown, as they do at the top level. In the device both act on their level.
+  initial begin
+    #1;
+    core_rst = 1'b1;
+    spi_cs_n = 1'b1;
+  end
 
   npb_host dut (.*);
 
@@ -417,18 +425,24 @@ module tb_host;
 
   // HANDSHAKE LATENCY
   // From the request level leaving the SCLK domain to the acknowledge leaving core_clk.
+  // Sampled on core_clk, so a figure can be up to one cycle long.
   realtime request_time = 0.0;
   realtime longest_read = 0.0;
   bit      request_is_read = 1'b0;
+  logic    request_seen = 1'b0;
+  logic    ack_seen = 1'b0;
 
-  always @(dut.u_spi.request) begin
-    request_time    = $realtime;
-    request_is_read = !dut.u_spi.held_write;
-  end
-
-  always @(dut.u_spi.ack)
-    if (!core_rst && request_is_read && $realtime - request_time > longest_read)
+  always @(posedge core_clk) begin
+    if (dut.u_spi.request !== request_seen) begin
+      request_time    = $realtime;
+      request_is_read = !dut.u_spi.held_write;
+    end
+    if (dut.u_spi.ack !== ack_seen && !core_rst && request_is_read &&
+        $realtime - request_time > longest_read)
       longest_read = $realtime - request_time;
+    request_seen = dut.u_spi.request;
+    ack_seen     = dut.u_spi.ack;
+  end
 
   // TICK CHECK
   longint tick_last = -1;
