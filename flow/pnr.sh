@@ -1,20 +1,28 @@
 #!/usr/bin/env bash
 # Place and route the synthesized broker on the LFE5U-85F-8BG381 with one seed.
-# usage: flow/pnr.sh SEED
+# usage: flow/pnr.sh SEED [NETLIST] [OUTDIR]
 set -euo pipefail
+seed=$1
+netlist=$(realpath "${2:-build/synth/npb_top.json}")
+out=$(realpath -m "${3:-build/pnr/seed$seed}")
 cd "$(dirname "$0")/.."
 
-seed=$1
-out=build/pnr/seed$seed
 mkdir -p "$out"
-
+rm -f "$out/status" "$out/report.json" "$out/routed.json"
+start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
-  --json build/synth/npb_top.json --lpf constraints/npb.lpf \
-  --placer static --seed "$seed" \
+  --json "$netlist" --lpf constraints/npb.lpf \
+  --placer static --seed "$seed" --threads 1 \
   --write "$out/routed.json" --textcfg "$out/npb_top.config" \
-  --report "$out/report.json" --log "$out/pnr.log" -q && status=0 || status=$?
-
-# A timing miss ends nextpnr with a non-zero status after the report is written.
-grep -E "Max frequency for clock|Device utilisation|ERROR" "$out/pnr.log" || true
+  --report "$out/report.json" --detailed-timing-report \
+  --log "$out/pnr.log" -q && status=0 || status=$?
+echo $(( $(date +%s) - start )) > "$out/seconds"
 echo "$status" > "$out/status"
-exit $status
+grep -E "Max frequency for clock|ERROR" "$out/pnr.log" || true
+
+# A timing miss ends nextpnr with status 1 after every output is written, and the report
+# stage judges it. Any other failure leaves no usable result.
+if [ "$status" -gt 1 ] || [ ! -s "$out/report.json" ] || [ ! -s "$out/routed.json" ]; then
+  echo "pnr: seed $seed failed with status $status, see $out/pnr.log" >&2
+  exit 1
+fi
