@@ -577,22 +577,6 @@
           {spi_miso, mdc, mdio_out, mdio_oe, phy_reset_n, cfg_key, cfg_map, cfg_hold_us,
            cfg_reasm_us, cfg_tiny_threshold, cfg_tap_enable, cfg_tool_enable, tick_us,
            commit_request, cfg_commit, host_ready}));
-    if ($test$plusargs("quick")) begin
-      write_ok(A_SCRATCH, 32'h89ABCDEF);
-      expect_register(A_SCRATCH, 32'h89ABCDEF);
-      events_start(1, 10, 30);
-      repeat (3000) @(posedge core_clk);
-      events_stop();
-      for (int i = 0; i < 256; i += 37) begin
-        logic [47:0] value;
-        read_counter(i, value);
-        check_value($sformatf("counter %0d, short run", i), 64'(value), model[i]);
-      end
-      $display("host: %0d passed, %0d failed", passed, failed);
-      if (failed != 0)
-        $fatal(1, "host unit test failed");
-      $finish;
-    end
     test_registers();
     test_rates();
     test_cut();
