@@ -232,5 +232,9 @@ host model and an MDIO PHY model. It checks:
   carried into its high word while both words are read, with events fired in the very
   cycle of the host read slot.
 
-Out-of-context timing is recorded in the run record of the host block. Not done: a
-gate-level run and the four-state Icarus run of this block alone.
+The longest request-to-acknowledge time of a read seen in the run is 122 ns, sampled on
+``core_clk``. A short four-state run on Icarus checks that every output is known in reset
+and after it, and makes a first read, write and counter read. The asynchronous resets act
+on an edge in simulation, so a testbench must let ``core_rst`` and ``spi_cs_n`` rise from
+unknown (in the device both act on their level). Out-of-context timing is recorded in the
+run record of the host block. Not done: a gate-level run.
