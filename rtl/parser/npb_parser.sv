@@ -125,7 +125,12 @@ module npb_parser #(
   logic [8:0]  frame_words;
   logic [2:0]  frame_last_bytes;
 
-  assign rx_ready     = engine == E_INGEST && store_used != 10'd512;
+  // The room test is registered with two words of margin, one word being written a cycle.
+  logic store_room;
+
+  always_ff @(posedge clk) store_room <= store_used <= 10'd509;
+
+  assign rx_ready     = engine == E_INGEST && store_room;
   assign store_accept = rx_valid && rx_ready;
 
   logic          header_valid;
@@ -225,6 +230,8 @@ module npb_parser #(
   logic [9:0]  handoff_start;
   logic [8:0]  handoff_words;
   logic [2:0]  handoff_bytes;
+  logic [9:0]  handoff_redirect_words;       // D0, D1 and the frame
+  logic [9:0]  handoff_release_words;        // D0 and the frame
   logic        event_frames_in;
   logic        event_chain_limit;
   logic        event_non_ip;
@@ -282,6 +289,8 @@ module npb_parser #(
             handoff_cells       <= npb_pkg::frame_cells(header_length);
             handoff_start       <= frame_start;
             handoff_words       <= frame_words;
+            handoff_redirect_words <= {1'b0, frame_words} + 10'd2;
+            handoff_release_words  <= {1'b0, frame_words} + 10'd1;
             handoff_bytes       <= frame_last_bytes;
             handoff_d0          <= '0;
             handoff_d1          <= '0;
@@ -372,15 +381,17 @@ module npb_parser #(
   } forward_t;
   forward_t forward;
 
+  typedef enum logic [1:0] {B_PLACEHOLDER, B_D0, B_D1, B_DATA} beat_t;
+  beat_t beat_kind;
+
   logic        covered;                      // tool known for a placeholder
   logic [1:0]  send_tool;
   logic        uses_reserve;
   logic        with_placeholder;
   logic        context_short;
   logic [2:0]  settle;
-  logic [8:0]  beat;
-  logic [8:0]  beat_total;
-  logic [1:0]  header_beats;
+  logic [8:0]  words_left;
+  logic [8:0]  read_pointer;
   logic [2:0]  send_queue;
   logic        fits;
   logic        redirect_room;
@@ -389,19 +400,23 @@ module npb_parser #(
   logic [1:0]  owner;
   logic [3:0]  request;
   logic [15:0] events;
+  logic [9:0]  pool_cells_owner;
+  logic [9:0]  release_free;
 
   assign owner            = handoff_owner;
-  assign fits             = pool_cells[owner] >= {1'b0, handoff_cells} && pool_contexts[owner] != 4'd0;
-  assign redirect_room    = queue_free[npb_pkg::QUEUE_REDIRECT] >= {1'b0, handoff_words} + 10'd2;
-  assign release_room     = queue_free[send_tool] >= {1'b0, handoff_words} + 10'd1;
-  assign placeholder_room = queue_free[send_tool] != 10'd0;
+  assign pool_cells_owner = {2'd0, pool_cells[owner]};
+  assign release_free     = queue_free[send_tool];
+  assign fits             = pool_cells_owner >= {3'd0, handoff_cells} && pool_contexts[owner] != 4'd0;
+  assign redirect_room    = queue_free[npb_pkg::QUEUE_REDIRECT] >= handoff_redirect_words;
+  assign release_room     = release_free >= handoff_release_words;
+  assign placeholder_room = release_free != 10'd0;
 
   assign search_start = forward == F_IDLE && handoff_valid && settle == '0 &&
                         handoff_fragment && !handoff_first;
   assign handoff_take = forward == F_RELEASE;
 
-  // Data beat i is read one cycle before it is written.
-  assign store_read_address = 9'(handoff_start + {1'b0, beat} + 10'd1 - {8'd0, header_beats});
+  // The store is read one cycle ahead: the address moves on from the last descriptor beat.
+  assign store_read_address = read_pointer;
 
   always_ff @(posedge clk) begin
     events      <= '0;
@@ -424,7 +439,8 @@ module npb_parser #(
           covered      <= handoff_first;
           send_tool    <= handoff_tool;
           uses_reserve <= 1'b0;
-          beat         <= '0;
+          read_pointer <= handoff_start[8:0];
+          words_left   <= handoff_words - 9'd1;
           if (handoff_valid && settle == '0) begin
             if (handoff_fragment && !handoff_first) forward <= F_SEARCH;
             else                                    forward <= F_ADMIT;
@@ -433,10 +449,10 @@ module npb_parser #(
 
         F_SEARCH: begin
           if (search_done) begin
-            covered   <= search_hit;
-            send_tool <= search_hit ? search_tool : 2'd0;
+            covered    <= search_hit;
+            send_tool  <= search_hit ? search_tool : 2'd0;
             events[12] <= search_hit;
-            forward   <= F_ADMIT;
+            forward    <= F_ADMIT;
           end
         end
 
@@ -444,8 +460,7 @@ module npb_parser #(
           context_short <= pool_contexts[owner] == 4'd0;
           if (!handoff_fragment) begin
             with_placeholder <= 1'b0;
-            header_beats     <= 2'd1;
-            beat_total       <= handoff_words + 9'd1;
+            beat_kind        <= B_D0;
             send_queue       <= {1'b0, send_tool};
             if (release_room) begin
               events[1] <= 1'b1;
@@ -460,8 +475,7 @@ module npb_parser #(
             if (redirect_room) begin
               pool_debit[owner] <= 1'b1;
               with_placeholder  <= covered && placeholder_room;
-              header_beats      <= (covered && placeholder_room) ? 2'd3 : 2'd2;
-              beat_total        <= handoff_words + ((covered && placeholder_room) ? 9'd3 : 9'd2);
+              beat_kind         <= (covered && placeholder_room) ? B_PLACEHOLDER : B_D0;
               send_queue        <= npb_pkg::QUEUE_REDIRECT;
               table_add         <= handoff_first;
               events[2]         <= 1'b1;
@@ -495,8 +509,7 @@ module npb_parser #(
         F_RESERVE_SPACE: begin
           if (redirect_room) begin
             with_placeholder <= placeholder_room;
-            header_beats     <= placeholder_room ? 2'd3 : 2'd2;
-            beat_total       <= handoff_words + (placeholder_room ? 9'd3 : 9'd2);
+            beat_kind        <= placeholder_room ? B_PLACEHOLDER : B_D0;
             send_queue       <= npb_pkg::QUEUE_REDIRECT;
             table_add        <= 1'b1;
             events[2]        <= 1'b1;
@@ -508,29 +521,40 @@ module npb_parser #(
         F_SEND: begin
           pq_valid <= 1'b1;
           pq_queue <= send_queue;
-          beat     <= beat + 9'd1;
-          if (with_placeholder && beat == 9'd0) begin
-            pq_queue <= {1'b0, send_tool};
-            pq_data  <= npb_pkg::marker_beat(npb_pkg::KIND_PLACEHOLDER, 2'(TAP_ID), send_tool,
-                                             owner, 1'b0);
-            pq_sop   <= 1'b1;
-            pq_eop   <= 1'b1;
-          end else if (beat == {7'd0, header_beats} - 9'd1 - {8'd0, handoff_fragment}) begin
-            pq_data  <= handoff_d0;
-            pq_data[npb_pkg::D0_TOOL_HI:npb_pkg::D0_TOOL_LO] <= send_tool;
-            pq_data[npb_pkg::D0_TOOL_VALID]   <= with_placeholder;
-            pq_data[npb_pkg::D0_USES_RESERVE] <= uses_reserve;
-            pq_sop   <= 1'b1;
-          end else if (handoff_fragment && beat == {7'd0, header_beats} - 9'd1) begin
-            pq_data  <= handoff_d1;
-          end else begin
-            pq_data  <= store_read_data;
-          end
-          if (beat == beat_total - 9'd1) begin
-            pq_eop   <= 1'b1;
-            pq_bytes <= handoff_bytes;
-            forward  <= F_RELEASE;
-          end
+          case (beat_kind)
+            B_PLACEHOLDER: begin
+              pq_queue  <= {1'b0, send_tool};
+              pq_data   <= npb_pkg::marker_beat(npb_pkg::KIND_PLACEHOLDER, 2'(TAP_ID),
+                                                send_tool, owner, 1'b0);
+              pq_sop    <= 1'b1;
+              pq_eop    <= 1'b1;
+              beat_kind <= B_D0;
+            end
+            B_D0: begin
+              pq_data <= handoff_d0;
+              pq_data[npb_pkg::D0_TOOL_HI:npb_pkg::D0_TOOL_LO] <= send_tool;
+              pq_data[npb_pkg::D0_TOOL_VALID]   <= with_placeholder;
+              pq_data[npb_pkg::D0_USES_RESERVE] <= uses_reserve;
+              pq_sop    <= 1'b1;
+              beat_kind <= handoff_fragment ? B_D1 : B_DATA;
+              if (!handoff_fragment) read_pointer <= read_pointer + 9'd1;
+            end
+            B_D1: begin
+              pq_data      <= handoff_d1;
+              beat_kind    <= B_DATA;
+              read_pointer <= read_pointer + 9'd1;
+            end
+            default: begin
+              pq_data      <= store_read_data;
+              read_pointer <= read_pointer + 9'd1;
+              words_left   <= words_left - 9'd1;
+              if (words_left == 9'd0) begin
+                pq_eop   <= 1'b1;
+                pq_bytes <= handoff_bytes;
+                forward  <= F_RELEASE;
+              end
+            end
+          endcase
         end
 
         F_RELEASE: begin

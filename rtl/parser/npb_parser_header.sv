@@ -110,14 +110,14 @@ module npb_parser_header (
     end
   end
 
+  // The word index returns to zero after each frame, so no frame start is needed to find it.
   always_ff @(posedge clk) begin
     result_valid <= phase == P_TUPLE;
-    if (event_valid) begin
-      word_index <= (word_valid && word_sop) ? 8'd1 : word_index + 8'd1;
-      last_word  <= event_data;
-    end
+    if (rst || phase == P_SETTLE) word_index <= '0;
+    else if (event_valid)         word_index <= word_index + 8'd1;
+    if (event_valid) last_word <= event_data;
     if (word_valid && word_eop) begin
-      eop_index <= (word_sop) ? 8'd0 : word_index;
+      eop_index <= word_index;
       eop_bytes <= word_bytes;
     end
   end
@@ -135,7 +135,7 @@ module npb_parser_header (
   logic [63:0] event_network;
   logic [1:0]  vlan_count_now;
 
-  assign index_now      = (word_valid && word_sop) ? 8'd0 : word_index;
+  assign index_now      = word_index;
   assign event_network  = network64(event_data);
   assign vlan_count_now = tag_outer ? (tag_inner ? 2'd2 : 2'd1) : 2'd0;
 
@@ -184,7 +184,7 @@ module npb_parser_header (
   end
 
   always_ff @(posedge clk) begin
-    align_valid    <= event_valid && emit && !(word_valid && word_sop);
+    align_valid    <= event_valid && emit;
     align_index    <= emit_index;
     align_previous <= emit_index - 8'd1;
     if (tag_outer && !tag_inner) align_word <= {event_data[15:0], last_word[63:16]};
@@ -362,8 +362,10 @@ module npb_parser_header (
 
   assign v4_payload          = {1'b0, v4_total} - {11'd0, v4_ihl, 2'd0};
   assign v6_fragment_payload = {2'd0, v6_payload} + 18'd32 - {9'd0, frag_position, 2'd0};
+  logic [6:0] chain_after_fragment;          // 4-byte units from the Fragment header on
+
   assign v6_transport_bytes  = $signed({3'd0, v6_payload_clamped}) + 19'sd8 -
-                               $signed({10'd0, walk_position - frag_position, 2'd0});
+                               $signed({10'd0, chain_after_fragment, 2'd0});
   assign size_margin         = {2'd0, length} - 13'd18 - {9'd0, vlan_count, 2'd0};
 
   always_ff @(posedge clk) begin
@@ -375,6 +377,7 @@ module npb_parser_header (
       v6_payload_clamped <= v6_fragment_payload[17] ? 16'd0 : v6_fragment_payload[15:0];
       v4_port_protocol   <= has_ports(v4_proto);
       v6_port_protocol   <= has_ports(walk_next);
+      chain_after_fragment <= walk_position - frag_position;
     end
     if (phase == P_SIZE) begin
       available <= size_margin[12] ? 12'd0 : size_margin[11:0];
