@@ -71,15 +71,15 @@ acknowledge has passed its two-flop synchronizer, whose first flop samples on ri
 edge 30. So the acknowledge must leave ``core_clk`` within 7 SCLK periods of the request.
 SCLK edges exist throughout, because the host is clocking the turnaround byte.
 
-=======================================================  ===========  ==========
-Figure                                                   Cycles       ns
-=======================================================  ===========  ==========
-Time from request to acknowledge allowed at 20 MHz       31.5         350
-Request synchronizer, including the phase                up to 3      33
-Register read (bus request, mirror read, done, ack)      up to 6      67
-Counter read (snapshot, slot, RAM, pipeline, done, ack)  up to 11     122
-Margin of a counter read at 20 MHz                       20           228
-=======================================================  ===========  ==========
+=========================================================  ===========  ==========
+Figure                                                     Cycles       ns
+=========================================================  ===========  ==========
+Time from request to acknowledge allowed at 20 MHz         31.5         350
+Request synchronizer, including the phase                  up to 3      33
+Register read, request to acknowledge, synchronizer incl.  up to 6      67
+Counter read, request to acknowledge, synchronizer incl.   up to 11     122
+Margin of a counter read at 20 MHz                         20           228
+=========================================================  ===========  ==========
 
 A counter read can wait one cycle more when its slot would read the RAM word being written,
 which is included above. The testbench measures the longest request-to-acknowledge time
@@ -107,8 +107,8 @@ Handshake and reset rules
 * ``core_rst`` resets both ends together. It clears the SPI-side request level, both
   synchronizers and the held data asynchronously, and the core end synchronously. When it
   is released, every SPI-side flop already has its reset value at its D input, because
-  the ready synchronizer is low and so no access can be issued. Its release therefore needs
-  no SCLK edge and cannot violate recovery in a useful way.
+  the ready synchronizer is low and so no access can be issued. A recovery violation at an
+  SCLK edge near the release therefore leaves every flop at the same value.
 * While the core is not ready the acknowledge copies the synchronized request level instead
   of looking for a change, so a release from reset never starts an access.
 * ``core_rst`` presets the refused flag, because an access in flight at that moment is lost.
@@ -123,7 +123,7 @@ Register map
 The map is the one of the interface note. Every writable register (CONTROL, PHY_RESET,
 HOLD_TIMEOUT, REASM_TIMEOUT, TINY_THRESHOLD, MDIO_COMMAND, SCRATCH, KEY0 to KEY10 and MAP0
 to MAP15) is also written into a 64-word block RAM, which serves its readback. This takes
-one DP16KD instead of a 27-word read multiplexer, about 800 LUTs. After a core reset a
+one DP16KD instead of a 27-word read multiplexer of about 800 LUT4s. After a core reset a
 64-cycle sweep loads the reset values into the mirror, and the flops take them directly.
 
 * HOLD_TIMEOUT and REASM_TIMEOUT clamp the whole 32-bit written value: 0 becomes 1, and
@@ -173,15 +173,15 @@ Sizing:
 Pipeline
 ~~~~~~~~
 
-====  ==================================================================================
+=====  =================================================================================
 Stage  Work
-====  ==================================================================================
-0     slot: reset sweep, host read, or the next defined counter of the scan
-1     RAM read, accumulator of the counter's position in each unit (16:1 per unit)
-2     unit select (16:1), RAM word registered; a host read returns here
-3     logarithm lookup and difference modulo 31, or byte difference
-4     count plus difference, written back
-====  ==================================================================================
+=====  =================================================================================
+0      slot: reset sweep, host read, or the next defined counter of the scan
+1      RAM read, accumulator of the counter's position in each unit (16:1 per unit)
+2      unit select (16:1), RAM word registered; a host read returns here
+3      logarithm lookup and difference modulo 31, or byte difference
+4      count plus difference, written back
+=====  =================================================================================
 
 A counter is read in stage 1 and written in stage 4, and the scan comes back to it only 188
 cycles later, so the pipeline needs no bypass. A host read never writes. Its slot is
@@ -237,4 +237,6 @@ The longest request-to-acknowledge time of a read seen in the run is 122 ns, sam
 and after it, and makes a first read, write and counter read. The asynchronous resets act
 on an edge in simulation, so a testbench must let ``core_rst`` and ``spi_cs_n`` rise from
 unknown (in the device both act on their level). Out-of-context timing is recorded in the
-run record of the host block. Not done: a gate-level run.
+run record of the host block. Not done: a gate-level run. The simulation model of the RAM
+returns the old word when a read meets a write of the same word, so the unit testbench
+cannot show what the delayed host read slot prevents.
