@@ -475,7 +475,8 @@ module npb_parser #(
             if (redirect_room) begin
               pool_debit[owner] <= 1'b1;
               with_placeholder  <= covered && placeholder_room;
-              beat_kind         <= (covered && placeholder_room) ? B_PLACEHOLDER : B_D0;
+              if (covered && placeholder_room) beat_kind <= B_PLACEHOLDER;
+              else                             beat_kind <= B_D0;
               send_queue        <= npb_pkg::QUEUE_REDIRECT;
               table_add         <= handoff_first;
               events[2]         <= 1'b1;
@@ -509,7 +510,8 @@ module npb_parser #(
         F_RESERVE_SPACE: begin
           if (redirect_room) begin
             with_placeholder <= placeholder_room;
-            beat_kind        <= placeholder_room ? B_PLACEHOLDER : B_D0;
+            if (placeholder_room) beat_kind <= B_PLACEHOLDER;
+            else                  beat_kind <= B_D0;
             send_queue       <= npb_pkg::QUEUE_REDIRECT;
             table_add        <= 1'b1;
             events[2]        <= 1'b1;
@@ -536,7 +538,8 @@ module npb_parser #(
               pq_data[npb_pkg::D0_TOOL_VALID]   <= with_placeholder;
               pq_data[npb_pkg::D0_USES_RESERVE] <= uses_reserve;
               pq_sop    <= 1'b1;
-              beat_kind <= handoff_fragment ? B_D1 : B_DATA;
+              if (handoff_fragment) beat_kind <= B_D1;
+              else                  beat_kind <= B_DATA;
               if (!handoff_fragment) read_pointer <= read_pointer + 9'd1;
             end
             B_D1: begin
