@@ -1,0 +1,116 @@
+#!/usr/bin/env bash
+# Full-size build of the committed tree: synthesis, out-of-context timing, four seeds, reports, bitstream.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export TMPDIR=/tmp PYTHON=${PYTHON:-/usr/bin/python3}
+
+# Each nextpnr or yosys job takes one core, and the machine's share is three.
+jobs_max=${JOBS:-3}
+out=build/full
+src=$out/src
+committed_seed=1
+seeds="1 2 3 4"
+
+# COMMITTED TREE
+# Build from an export of HEAD, so edits in the working tree never reach a release result.
+commit=$(git rev-parse HEAD) || { echo "full: not a git checkout" >&2; exit 1; }
+rm -rf "$src" "$out/state"
+mkdir -p "$src" "$out/state" "$out/logs"
+git archive "$commit" | tar -x -C "$src" || { echo "full: cannot export $commit" >&2; exit 1; }
+echo "$commit" > "$out/commit"
+echo "full: commit $commit, $jobs_max jobs at a time"
+
+declare -A pid
+run() {
+  local name=$1
+  shift
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs_max" ]; do wait -n; done
+  echo "full: start $name"
+  ( "$@" > "$out/logs/$name.log" 2>&1; echo $? > "$out/state/$name" ) &
+  pid[$name]=$!
+}
+passed() { [ "$(cat "$out/state/$1" 2>/dev/null)" = 0 ]; }
+
+# SYNTHESIS
+rtl=$(cd "$src" && $PYTHON flow/filelist.py | sed "s#^#$src/#" | tr '\n' ' ')
+run synth "$src/flow/stage.sh" full-synth "$rtl $src/flow/synth.sh $src/flow/filelist.py" "$out/synth/npb_top.json" \
+  -- "$src/flow/synth.sh" "$out/synth"
+
+# OUT-OF-CONTEXT TIMING AT 120 MHZ
+# A third above core_clk, so the units keep margin for the full placement.
+for unit in owner xbar parser; do
+  dir=$out/ooc/$unit
+  mkdir -p "$dir"
+  list=$src/rtl/$unit/files.f
+  sources=$(grep -v '^\s*#' "$list" | grep -v '^\s*$' | sed "s#^#$src/#" | tr '\n' ' ')
+  run "ooc-$unit" "$src/flow/stage.sh" "full-ooc-$unit" "$sources $list $src/flow/ooc.sh" "$dir/report.json" \
+    -- bash -c "$src/flow/ooc.sh npb_$unit $list 120 $dir || test \"\$(cat $dir/status 2>/dev/null)\" = 1"
+done
+
+# PLACE AND ROUTE
+wait "${pid[synth]}"
+if passed synth; then
+  for seed in $seeds; do
+    dir=$out/pnr/seed$seed
+    run "pnr-$seed" "$src/flow/stage.sh" "full-pnr-$seed" "$out/synth/npb_top.json $src/constraints/npb.lpf $src/flow/pnr.sh" \
+      "$dir/report.json" -- "$src/flow/pnr.sh" "$seed" "$out/synth/npb_top.json" "$dir"
+  done
+else
+  echo "full: synthesis failed, see $out/logs/synth.log" >&2
+fi
+
+# UNIT UTILIZATION
+# Synthesis alone for the units that are timed in their own notes.
+for unit in tap tool host; do
+  dir=$out/ooc/$unit
+  mkdir -p "$dir"
+  list=$src/rtl/$unit/files.f
+  sources=$(grep -v '^\s*#' "$list" | grep -v '^\s*$' | sed "s#^#$src/#" | tr '\n' ' ')
+  run "unit-$unit" "$src/flow/stage.sh" "full-unit-$unit" "$sources $list" "$dir/utilization.txt" \
+    -- yosys -q -l "$dir/synth.log" -p "read_slang -D SYNTHESIS --top npb_$unit $sources
+synth_ecp5 -top npb_$unit -nowidelut
+tee -q -o $dir/utilization.txt stat"
+done
+wait
+
+# REPORTS
+$PYTHON "$src/flow/report.py" --synth "$out/synth" --ooc "$out/ooc" --pnr "$out/pnr" \
+  --seeds "${seeds// /,}" --committed "$committed_seed" --output "$out/report.md"
+echo $? > "$out/state/report"
+
+seed_dir=$out/pnr/seed$committed_seed
+$PYTHON "$src/flow/placement_png.py" "$seed_dir/routed.json" "$out/placement.png"
+echo $? > "$out/state/placement"
+
+# BITSTREAM
+# Never --spimode qspi: W1 and Y2 are flash D3 and D2 and carry MDC and MDIO.
+"$src/flow/stage.sh" full-bitstream "$seed_dir/npb_top.config" "$out/npb_top.bit" \
+  -- ecppack "$seed_dir/npb_top.config" "$out/npb_top.bit"
+echo $? > "$out/state/bitstream"
+
+# VERIFICATION ON THE NETLIST
+# Coverage, the netlist smoke test and the four-state run belong to the verification flow.
+export NPB_NETLIST=$PWD/$out/synth/npb_top.json
+for check in coverage netlist_smoke four_state; do
+  script=$src/tests/release/$check.sh
+  if [ -f "$script" ]; then
+    (cd "$src" && bash "tests/release/$check.sh") > "$out/logs/$check.log" 2>&1
+    echo $? > "$out/state/$check"
+  else
+    echo "full: tests/release/$check.sh does not exist in $commit, so $check did not run" >&2
+    echo missing > "$out/state/$check"
+  fi
+done
+
+# RESULT
+echo
+echo "full: commit $commit"
+status=0
+for stage in synth ooc-owner ooc-xbar ooc-parser $(printf 'pnr-%s ' $seeds) unit-tap unit-tool unit-host \
+    report placement bitstream coverage netlist_smoke four_state; do
+  state=$(cat "$out/state/$stage" 2>/dev/null || echo "not run")
+  [ "$state" = 0 ] && result=pass || { result="FAIL ($state)"; status=1; }
+  printf '  %-14s %s\n' "$stage" "$result"
+done
+echo "full: report in $out/report.md"
+exit $status
