@@ -43,28 +43,31 @@ Review of the plan
      - Completed contexts linger with key, tool and ranges until the reassembly timeout.
        Late hits go to the tool flagged.
      - ``tests/cases/flags`` (late duplicates and overlaps on lingering contexts, a
-       fragment after the reassembly timeout). Owner testbench: planned.
+       fragment after the reassembly timeout), ``tests/unit/owner`` (late fragments).
    * - A3
      - Datagram B shares A's fingerprint. One key compare picks A's context, fails, and
        B's second fragment opens a third context, splitting B.
      - medium
      - The key of every hit is compared, and a context opens only when none matches.
      - ``tests/cases/collisions`` (two datagrams with equal 32-bit fragment hashes, six
-       with one identification). Owner pipeline model: planned.
+       with one identification), ``tests/unit/owner`` (six datagrams with one
+       fingerprint). Owner pipeline model: planned.
    * - A4
      - A 320-bit key leaves IPv6 input bits 289 to 295 without a key window.
      - medium
      - 352-bit key with the bit order in the interface note.
      - ``tests/model/test_toeplitz.py`` (published known answers, input bits 288 to
        295). At the top level (``tests/cases/ipv6_chains``) only the tool and owner bits
-       of a hash are visible. Parser testbench comparing whole hashes: planned.
+       of a hash are visible. ``tests/unit/parser`` compares whole hashes with the model
+       and the known answers on both hash units.
    * - A5
      - A double-tagged 1,500-byte packet is a 1,526-byte frame, above a 1,522-byte giant
        limit.
      - medium
      - 2,000-byte maximum frame everywhere.
      - ``tests/cases/mac_errors`` (2,000-byte IP and non-IP frames, double-tagged
-       1,526-byte frames, fragments in 2,000-byte frames, a 2,001-byte giant).
+       1,526-byte frames, fragments in 2,000-byte frames, a 2,001-byte giant),
+       ``tests/unit/tap`` (a 2,001-byte giant against a 2,000-byte frame).
    * - A6
      - A write-side reset alone of a receive FIFO makes the reader see stale words. A
        monitor inside the reset never sees the clock return. A tx_clk reset replays
@@ -74,7 +77,8 @@ Review of the plan
        FIFO flushed with its credits returned, a RAM sweep before any port opens.
      - ``tests/cases/reset_core``, ``reset_tx``, ``reset_rx``, ``reset_spi`` (each
        domain alone in mid-traffic, an access as the reset ends), ``tests/cases/tap_loss``
-       (RXC stopped inside a frame).
+       (RXC stopped inside a frame), ``tests/unit/common`` (pair resets of both FIFO
+       orientations, a stopped slave clock), ``tests/unit/tap`` and ``tests/unit/tool``.
    * - A7
      - At full skew, 554-byte later fragments fill a pool ahead of 1,518-byte first
        fragments, the first fragment is refused, and nothing frees until the hold
@@ -82,9 +86,9 @@ Review of the plan
      - high
      - Shared first-fragment reserve of one 2,000-byte frame per owner, hold timeout at
        most 500 us.
-     - ``models/credit.m`` (reserve conservation). ``tests/cases/skew_530`` fills pools
-       to 204 of 240 cells and never needs the reserve. A top-level case that takes the
-       reserve: planned.
+     - ``models/credit.m`` (reserve conservation), ``tests/unit/owner`` (one reserve at a
+       time, its cells never credited to a pool). ``tests/cases/skew_530`` stays inside
+       the pools and never needs the reserve. A top-level case that takes it: planned.
    * - A8
      - Sixteen interleaved datagrams per tap open all 64 contexts at one owner. Credits
        tied to contexts never return and the owner locks until the reassembly timeout.
@@ -93,7 +97,8 @@ Review of the plan
        credits were added back in a bounded form by row B2.
      - ``tests/cases/collisions`` (70 datagrams open at one owner, reclaims),
        ``tests/cases/drain`` (cells and context credits exhausted, then full traffic),
-       ``models/credit.m`` (holding contexts within the context credits).
+       ``tests/unit/owner`` (more than 64 datagrams), ``models/credit.m`` (holding
+       contexts within the context credits).
    * - A9
      - A reset released through a synchronizer on SCLK eats the first edges of the next
        command. A transaction cut after 20 bits misframes the next. A one-sided handshake
@@ -101,9 +106,9 @@ Review of the plan
      - high
      - CS_N resets the shift logic asynchronously, a write acts after its last bit, a
        status byte reports ready and refusals, both handshake ends reset together.
-     - ``tests/cases/reset_spi`` (a cut write, then a write as CS_N falls again),
-       ``tests/cases/reset_core`` (writes from the first cycle after the reset). Host
-       testbench: planned.
+     - ``tests/unit/host`` (writes cut at nine points and reads at seven, accesses during
+       a core reset and the sweep, the first access after a reset),
+       ``tests/cases/reset_spi``, ``tests/cases/reset_core``.
    * - A10
      - A key commit while a datagram's later fragment is held at owner 3 sends its first
        fragment to owner 0, and both halves are lost.
@@ -117,8 +122,8 @@ Review of the plan
      - high
      - Eight intervals, a ninth marks the context untracked, which releases on, closes at
        the reassembly timeout and is counted.
-     - ``tests/cases/reorder_taps`` (five disjoint ranges, a ninth interval). Owner
-       testbench: planned.
+     - ``tests/cases/reorder_taps`` (five disjoint ranges, a ninth interval),
+       ``tests/unit/owner`` (ninth interval).
    * - A12
      - Fragment descriptors need 83 bits, so two beats, and 64-byte cells hold 14
        fragments of 518 bytes per pool, 60 us rather than 65.
@@ -149,7 +154,8 @@ Second review
      - Reclaim takes the complete context with the oldest last fragment first, then the
        released one with the oldest last fragment, and never a holding one.
      - Fixed in the plan. ``models/credit.m``, ``tests/cases/collisions`` (reclaims at
-       one owner). Owner testbench: planned.
+       one owner), ``tests/unit/owner`` (complete contexts first, then the oldest released,
+       never a holding one).
    * - B2
      - Admission counted only cells. With two-fragment datagrams of 64-byte frames whose
        second fragment arrives 30 us ahead at one owner, contexts run out long before
@@ -176,8 +182,9 @@ Second review
      - Each parser mirrors every owner context whose first fragment it forwarded (256
        entries) from context notices, plus up to four outstanding first fragments. An
        entry leaves only at the context's close.
-     - Fixed in the plan. ``models/credit.m``, ``tests/cases/flow_order``. Parser
-       testbench: planned.
+     - Fixed in the plan. ``models/credit.m``, ``tests/cases/flow_order``,
+       ``tests/unit/parser`` (all 64 contexts of an owner, a fifth outstanding first
+       fragment waiting for its notice).
    * - B5
      - The protocol field of the IPv6 fragment hash was undefined. Taking the walked
        upper-layer value splits a datagram, because later fragments do not carry the
@@ -185,15 +192,16 @@ Second review
      - medium
      - The Fragment header's own Next Header field, the same in every fragment.
      - Fixed in the plan. ``tests/cases/ipv6_chains`` (fragments with extension
-       chains), ``tests/model/test_parser.py``. Parser testbench: planned.
+       chains), ``tests/unit/parser`` (IPv6 first, middle and last fragments against the
+       model).
    * - B6
      - A core reset during transmission flushed the transmit FIFO, and the MAC could end
        the truncated frame with a freshly computed, valid FCS.
      - high
      - The MAC ends the frame with TX_ER asserted to its end, keeps the gap and discards
        frames not yet started.
-     - Fixed in the plan. ``tests/cases/reset_core`` (aborted frames allowed, checked for
-       TX_ER or a bad FCS). Tool testbench: planned.
+     - Fixed in the plan. ``tests/unit/tool`` (core reset during a 2,000-byte frame, ended
+       with TX_ER at full length), ``tests/cases/reset_core``.
 
 Found while writing the specification
 -------------------------------------
@@ -231,8 +239,9 @@ Found while writing the specification
      - high
      - The owner answers the placeholder at once with an empty group and handles the
        fragment as uncovered (specification, Owner engine).
-     - Fixed. The owner's match stage queues the mark alone for such a fragment. Owner
-       testbench and a top-level scenario with a reclaim race: planned.
+     - Fixed. The owner's match stage queues the mark alone for such a fragment.
+       ``tests/unit/owner`` (a mark for a stale placeholder). A top-level reclaim race:
+       planned.
    * - C3
      - An IPv6 first fragment whose extension chain exceeds the bound is sent as
        unfragmented, while its later fragments, with a shorter chain, go to the owner,
@@ -263,7 +272,7 @@ Found while writing the specification
        clears every counter.
      - low
      - The tool port keeps the abort in ``tx_clk`` and reports it after the sweep.
-     - Stated in the specification. Top-level core reset scenario: planned.
+     - Fixed. ``tests/unit/tool`` (one ``TX_ABORTS`` after core ready).
    * - C7
      - ``CONTEXT_REFUSALS`` could be read as a separate drop or as a part of
        ``ADMISSION_DROPS_OWNERk``, and conservation sums differ by it.
@@ -275,9 +284,10 @@ Found while writing the specification
      - The reference model accepts scenarios whose tool backlog reaches 6,000 bytes, but
        with 2,000-byte frames the guaranteed burst tolerance is 4,692 bytes.
      - low
-     - The model's limit is the specification's figure for 2,000-byte frames.
-     - Fixed. The reference model refuses exact scenarios whose backlog exceeds 4,692
-       bytes.
+     - The model's limit is the specification's figure for 2,000-byte frames, 4,628
+       bytes once the transmit FIFO's margin of 8 words is counted.
+     - Open. The reference model now refuses exact scenarios whose backlog exceeds 4,692
+       bytes, the figure before that margin, 64 bytes too high.
    * - C9
      - A value above a timeout's field is read two ways. The host block clamps the whole
        32-bit word (0x200 written to ``HOLD_TIMEOUT`` gives 500), while the reference model
@@ -287,3 +297,12 @@ Found while writing the specification
        model follows it.
      - Open for the model. The committed scenarios write values inside the ranges, so no
        expected result depends on it yet.
+   * - C10
+     - When a tap's crossing resets (``rx_clk`` reset or clock loss), frames stored in the
+       receive FIFO behind the one the parser reads are discarded without a counter of
+       their own, although ``RX_FRAMES`` counted them.
+     - low
+     - None so far. They show as the difference of ``RX_FRAMES`` and the parser's
+       ``FRAMES_IN`` (specification, Drop points). A counter for them would make every
+       drop point counted.
+     - Open. ``tests/unit/tap`` (clock stopped with frames waiting, no stale frame).

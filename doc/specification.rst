@@ -38,6 +38,8 @@ The receive MAC samples RXD and RX_CTL on both edges of its own RXC (rx_clk doma
 RX_DV is RX_CTL on the rising edge, RX_ER is RX_CTL on the rising edge xor the falling
 edge. While RX_DV is high the MAC strips the preamble and the SFD (0xD5) and collects the
 frame from the destination address to the FCS. The frame length ``L`` counts those bytes.
+An SFD is accepted after any number of preamble bytes, none included. After its reset the
+MAC waits for RX_DV low, so it never starts inside a frame.
 
 Each frame is checked when RX_DV falls, and a frame that fails is dropped whole and
 counted once, by the first check that applies in this order:
@@ -46,8 +48,8 @@ counted once, by the first check that applies in this order:
 #. ``L`` above 2,000 bytes (``RX_GIANTS``); the MAC stops storing after 2,000 bytes,
 #. ``L`` below 64 bytes (``RX_RUNTS``),
 #. a bad FCS (``RX_FCS_ERRORS``),
-#. no room for the whole frame in the receive FIFO, tap disabled in ``CONTROL``, or the
-   core not ready (``RX_FIFO_DROPS``).
+#. tap disabled in ``CONTROL`` or core not ready at the SFD, receive FIFO closed during
+   the frame, or no room in it for the next word (``RX_FIFO_DROPS``).
 
 A good frame is written into the receive FIFO (512 words of 72 bits), and the write
 pointer is published when its last word is written, so the parser sees only whole good
@@ -441,8 +443,9 @@ Counters are 48 bits, kept in block RAM and updated by a read-modify-write pipel
 ``core_clk`` from each unit's event strobes (interface note, Counter sources). Every strobe
 steps an accumulator of its own in the cycle it is raised, so events of all units in one
 cycle are all kept, and a scan drains each accumulator into the RAM at least every 189
-cycles. A count read by the host therefore lags its events by at most 2.1 us, and a test
-reads counters only after the traffic has settled. Reading a low word returns bits 31:0
+cycles. A count read by the host may miss the events of the last 200 cycles (2.2 us),
+and a test reads counters only after the traffic has settled. Every unit may raise each
+strobe up to 30 times in any 189 cycles, far above its needs. Reading a low word returns bits 31:0
 and latches bits 47:32 for the following read of the high word. Counters are zeroed by the
 sweep after a ``core_clk`` reset and are not otherwise cleared.
 
@@ -552,7 +555,7 @@ Frame store              4 KB                             2 frames
 Receive path in all      8 KB, 65.5 us of one tap         4 frames
 Release queue            512 words                        2 frames with D0 (251 words each)
 Redirect queue           512 words                        2 fragments with D0 and D1 (252)
-Transmit FIFO            512 words                        2 frames (250), or 2,004-byte
+Transmit FIFO            512 words, 504 offered           2 frames (250), or 2,004-byte
                                                           frames with an outer tag (251)
 Pool per source, owner   240 cells                        3 frames (63 cells each)
 Reserve per owner        63 cells                         1 frame
@@ -590,8 +593,9 @@ For every tool ``T`` and every window of length ``t``, measured at ``tx_clk``, t
 for ``T`` that end on any tap within the window, each counted as its length plus 20 byte
 times, must fit in ``t / 8 ns + B`` byte times. ``B`` is the burst tolerance:
 
-* The transmit FIFO holds 512 words. While frames wait, the next frame did not fit, so it
-  holds at least 512 - 250 = 262 words, 2,096 bytes, of frames ready to send.
+* The transmit FIFO offers 504 of its 512 words (``tx_free`` keeps a margin of 8 for
+  its lag). While frames wait, the next frame did not fit, so it holds at least
+  504 - 250 = 254 words, 2,032 bytes, of frames ready to send.
 * A release queue holds 512 words. A frame takes ``ceil(L/8) + 1`` words, which is at
   most ``(L + 20) / 8``, so the queue holds at least 4,096 byte times of frames.
 * A placeholder blocks its queue while its fragment crosses the redirect path, at most
@@ -602,13 +606,13 @@ times, must fit in ``t / 8 ns + B`` byte times. ``B`` is the burst tolerance:
 ========================  ======================================  =====================
 Largest frame             B                                       Time at 1 Gb/s
 ========================  ======================================  =====================
-2,000 bytes               2,096 + 4,096 - 1,500 = 4,692 bytes     37.5 us
-600 bytes                 3,488 + 4,096 - 500 = 7,084 bytes       56.7 us
+2,000 bytes               2,032 + 4,096 - 1,500 = 4,628 bytes     37.0 us
+600 bytes                 3,424 + 4,096 - 500 = 7,020 bytes       56.2 us
 ========================  ======================================  =====================
 
-For example, with minimum frames the taps may send one tool 4,692 / 84 = 55 frames more
+For example, with minimum frames the taps may send one tool 4,628 / 84 = 55 frames more
 than it can send in the same window. A tap 100 ppm fast that sends all of its traffic to
-one tool gains 12.5 bytes per millisecond on it and exceeds ``B`` after 375 ms, so a test
+one tool gains 12.5 bytes per millisecond on it and exceeds ``B`` after 370 ms, so a test
 that loads a tool to its full share keeps every tap that feeds it at or below the tool's
 clock. Beyond ``B`` the parser drops at its release queue (``RELEASE_QUEUE_DROPS``), and a
 backlog of fragments holds owner cells (see below).
@@ -647,7 +651,8 @@ Drop points
 -----------
 
 Every frame that enters a tap and does not leave a tool is counted at one of these
-points, except frames lost to a ``core_clk`` reset, which also clears the counters.
+points, with two exceptions: frames lost to a ``core_clk`` reset, which also clears the
+counters, and frames discarded from a receive FIFO when its crossing resets.
 Addresses are the low words, for slice (or tap, owner, tool) ``k`` from 0 to 3.
 
 =========================  ==============================================  =========================
@@ -662,6 +667,9 @@ receive MAC                receive FIFO full, tap disabled, core not       RX_FI
                            ready                                           0x010A + 0x20k
 receive MAC                partial frame at a clock loss or rx_clk reset   RX_CUT_FRAMES,
                                                                            0x0110 + 0x20k
+receive FIFO               frames stored but not yet read when the         none (the difference
+                           tap's crossing resets (rx_clk reset, clock      of RX_FRAMES and
+                           loss)                                           FRAMES_IN)
 parser                     release queue full                              RELEASE_QUEUE_DROPS,
                                                                            0x0188 + 0x20k
 parser                     no pool cells or context credit at owner        ADMISSION_DROPS_OWNERj,
@@ -694,12 +702,15 @@ ends is taken normally.
 Reset              What happens
 =================  =========================================================================
 rx_clk of tap i    The receive MAC and the receive FIFO of tap ``i`` are reset together.
-                   The frame in progress is cut and counted in ``RX_CUT_FRAMES``, and frames
-                   in the FIFO not yet read are discarded. A frame the parser was reading is
-                   discarded whole. The other taps and every other unit run on. Fragments
-                   held for datagrams of that tap wait for their first fragments or expire.
-                   The first frame whose RX_DV rises after the synchronized release is
-                   received.
+                   The frame in progress is cut and counted in ``RX_CUT_FRAMES``. The
+                   parser still gets, whole and good, the frame it was reading and the one
+                   already in the reader's output queue. Frames stored behind them are
+                   discarded without a counter (they were counted in ``RX_FRAMES``). A reset
+                   within about 45 ns after the end of a good frame may count it as cut as
+                   well. The other taps and every other unit run on. Fragments held for
+                   datagrams of that tap wait for their first fragments or expire. The
+                   first frame whose RX_DV rises after the release and the crossing's
+                   reopening is received.
 core_clk           Parsers, crossbar, owners, schedulers, the register file and the
                    statistics return to their reset state, and every frame inside the core
                    is lost uncounted. The receive MACs drop whole frames, the transmit MACs
@@ -711,9 +722,11 @@ core_clk           Parsers, crossbar, owners, schedulers, the register file and 
                    ends. Registers return to their reset values, so the host writes its key,
                    map and timeouts again.
 tx_clk             The transmit MACs and the read sides of the transmit FIFOs are reset. A
-                   frame on the wire stops at once without a valid FCS, and the frames in
-                   the FIFOs are discarded and counted (``TX_RESET_DISCARDS``). Their release
-                   credits return. The schedulers grant nothing while ``tx_clk`` is in
+                   frame on the wire stops at once without a valid FCS. It is counted in
+                   ``TX_RESET_DISCARDS`` with the frames in the FIFOs and any frame that
+                   reaches the tool port while its FIFO is closed, and none of them in
+                   ``TX_FRAMES``. Their release credits return, and ``tx_free`` reads 0
+                   while the FIFO is closed. The schedulers grant nothing while ``tx_clk`` is in
                    reset, so release queues and owner lists back up, and beyond the burst
                    tolerance the parsers drop. Status bit 12 shows the domain out of reset.
 SPI (CS_N high)    The shift logic is reset. A transaction in progress does nothing. The
@@ -726,12 +739,12 @@ Tap clock loss
 A clock monitor in ``core_clk`` watches each RXC through a divided toggle that no reset
 stops.
 
-* After 1 us without a toggle it resets that tap's crossing and MAC, discards the partial
-  frame (``RX_CUT_FRAMES``), counts ``RX_CLOCK_LOSSES`` and clears the tap's clock bit in
-  ``STATUS``.
-* After 100 us of clean toggles it releases the reset. The tap then receives the first
-  frame that starts after the release, about 100 us after the clock returns and well
-  within the 1 ms of the requirements.
+* After a whole ``tick_us`` interval without a toggle, 1 to 2 us after RXC stops, it
+  resets that tap's crossing and MAC, discards the partial frame (``RX_CUT_FRAMES``),
+  counts ``RX_CLOCK_LOSSES`` and clears the tap's clock bit in ``STATUS``.
+* After 100 consecutive intervals with toggles, 100 to 101 us after RXC returns, it
+  releases the reset. The tap then receives the first frame that starts after the
+  release and the crossing's reopening, well within the 1 ms of the requirements.
 * The other slices do not stall. The parser, the crossbar and the owner of the lost slice
   keep running. Fragments held for datagrams whose first fragment was lost expire at the
   hold timeout and are counted, and their cells and credits return.
