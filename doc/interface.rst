@@ -407,16 +407,16 @@ Context notices
 Each owner tells the parsers about contexts released to a tool and closed, so that a
 parser knows the tool of every datagram whose first fragment it forwarded.
 
-============  =====  ================================================================
-Signal        Width  Meaning
-============  =====  ================================================================
-cn_valid      1      notice present
-cn_open       1      1: the context now has a tool, 0: the context is closed
-cn_context    6      context number
-cn_tap        2      tap of the datagram's first fragment
-cn_tool       2      tool of the datagram
-cn_fingerprint 30    fingerprint of the datagram
-============  =====  ================================================================
+================  =====  ================================================================
+Signal            Width  Meaning
+================  =====  ================================================================
+cn_valid          1      notice present
+cn_open           1      1: the context now has a tool, 0: the context is closed
+cn_context        6      context number
+cn_tap            2      tap of the datagram's first fragment
+cn_tool           2      tool of the datagram
+cn_fingerprint    30     fingerprint of the datagram
+================  =====  ================================================================
 
 The owner sends an open notice for every first fragment it processes, including a
 duplicate one, and a close notice when a context with a tool is closed, expired or
