@@ -129,14 +129,19 @@ module npb_parser_table #(
   end
 
   // SEARCH
-  // Cycles 0 to 15 read the owner's groups of four entries and cycles 1 to 16 compare them.
-  // Notices from the owner are watched for the whole search, so an entry that moves from
-  // the outstanding set into a group already read is still found.
+  // Cycles 0 to 15 read the owner's groups of four entries, the next cycle compares a group
+  // and the one after takes the result. Notices from the owner are compared for the whole
+  // search too, so an entry that moves from the outstanding set into a group already read
+  // is still found.
   logic [1:0]  owner;
   logic [29:0] fingerprint;
-  logic        compare_valid;
+  logic        read_stage;                   // read_entry holds a group of this search
   logic        found;
   logic [1:0]  found_tool;
+  logic [3:0]  bank_match;
+  logic [1:0]  bank_tool;
+  logic        notice_match;
+  logic [1:0]  notice_match_tool;
 
   logic [3:0][31:0] owner_entry;
   logic [3:0]       owner_valid;
@@ -148,18 +153,11 @@ module npb_parser_table #(
                        owner == 2'd2 ? read_valid[2] : read_valid[3];
 
   for (genvar b = 0; b < 4; b++) begin : g_compare
-    assign bank_hit[b] = owner_valid[b] && owner_entry[b][31:2] == fingerprint;
+    assign bank_hit[b] = read_stage && owner_valid[b] && owner_entry[b][31:2] == fingerprint;
   end
 
   logic        outstanding_hit;
   logic [1:0]  outstanding_tool;
-  logic        notice_hit;
-  logic        entry_hit;
-  logic [1:0]  entry_tool;
-
-  assign entry_hit  = |bank_hit;
-  assign entry_tool = bank_hit[0] ? owner_entry[0][1:0] : bank_hit[1] ? owner_entry[1][1:0] :
-                      bank_hit[2] ? owner_entry[2][1:0] : owner_entry[3][1:0];
 
   always_comb begin
     outstanding_hit  = 1'b0;
@@ -170,38 +168,43 @@ module npb_parser_table #(
         outstanding_hit  = 1'b1;
         outstanding_tool = pending_tool[i];
       end
+  end
 
-    notice_hit = notice_valid[owner] && notice_open[owner] &&
-                 notice_fingerprint[owner] == fingerprint;
-
+  always_ff @(posedge clk) begin
+    bank_match        <= bank_hit;
+    bank_tool         <= bank_hit[0] ? owner_entry[0][1:0] : bank_hit[1] ? owner_entry[1][1:0] :
+                         bank_hit[2] ? owner_entry[2][1:0] : owner_entry[3][1:0];
+    notice_match      <= searching && notice_valid[owner] && notice_open[owner] &&
+                         notice_fingerprint[owner] == fingerprint;
+    notice_match_tool <= notice_tool[owner];
   end
 
   always_ff @(posedge clk) begin
     search_done <= 1'b0;
     if (rst) begin
-      searching     <= 1'b0;
-      compare_valid <= 1'b0;
-      search_cycle  <= '0;
-      found         <= 1'b0;
+      searching    <= 1'b0;
+      read_stage   <= 1'b0;
+      search_cycle <= '0;
+      found        <= 1'b0;
     end else if (search_start) begin
-      searching     <= 1'b1;
-      compare_valid <= 1'b0;
-      search_cycle  <= '0;
-      owner         <= search_owner;
-      fingerprint   <= search_fingerprint;
-      found         <= outstanding_hit;
-      found_tool    <= outstanding_tool;
+      searching    <= 1'b1;
+      read_stage   <= 1'b0;
+      search_cycle <= '0;
+      owner        <= search_owner;
+      fingerprint  <= search_fingerprint;
+      found        <= outstanding_hit;
+      found_tool   <= outstanding_tool;
     end else if (searching) begin
-      search_cycle  <= search_cycle + 5'd1;
-      compare_valid <= search_cycle < 5'd16;
-      if (!found && compare_valid && entry_hit) begin
+      search_cycle <= search_cycle + 5'd1;
+      read_stage   <= search_cycle < 5'd16;
+      if (!found && |bank_match) begin
         found      <= 1'b1;
-        found_tool <= entry_tool;
-      end else if (!found && notice_hit) begin
+        found_tool <= bank_tool;
+      end else if (!found && notice_match) begin
         found      <= 1'b1;
-        found_tool <= notice_tool[owner];
+        found_tool <= notice_match_tool;
       end
-      if (search_cycle == 5'd17) begin
+      if (search_cycle == 5'd18) begin
         searching   <= 1'b0;
         search_done <= 1'b1;
         search_hit  <= found;
