@@ -257,6 +257,7 @@ module npb_parser_header (
   logic        walk_next_fragment;
   logic        walk_next_authentication;
   logic [2:0]  walk_count;
+  logic        walk_full;                    // six headers taken
   logic [5:0][6:0] header_end;
   logic [5:0][7:0] header_type;
   logic        frag_found;
@@ -268,7 +269,6 @@ module npb_parser_header (
   logic [31:0] v6_ports;
 
   logic [63:0] window;
-  logic [7:0]  window_length;
   logic [9:0]  header_length;                // in 4-byte units
   logic [6:0]  header_end_now;
   logic        header_out_of_bound;
@@ -278,18 +278,30 @@ module npb_parser_header (
   // The loop from one header to the next is window, length and bound. The bound test is a
   // single compare against the room left, and the header records and Fragment fields are
   // written without it, because a chain limit masks them later.
-  assign window_ready  = align_valid && walk_active && align_previous == {2'd0, walk_position[6:1]};
-  assign window        = walk_position[0] ? {align_word[31:0], previous_word[63:32]} : previous_word;
-  assign window_length = window[15:8];
-  assign header_length = walk_next_fragment       ? 10'd2 :
-                         walk_next_authentication ? {2'd0, window_length} + 10'd2 :
-                                                    {1'b0, window_length, 1'b0} + 10'd2;
+  // Both halves of the window are tested against the bound, and the position picks one.
+  logic [1:0][7:0] half_length;
+  logic [1:0]      half_out_of_bound;
+  logic [1:0][9:0] half_header_length;
+
+  assign half_length[0] = previous_word[15:8];
+  assign half_length[1] = previous_word[47:40];
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign half_header_length[h] =
+        walk_next_fragment       ? 10'd2 :
+        walk_next_authentication ? {2'd0, half_length[h]} + 10'd2 :
+                                   {1'b0, half_length[h], 1'b0} + 10'd2;
+    assign half_out_of_bound[h] =
+        walk_next_fragment       ? walk_room < 10'sd0 :
+        walk_next_authentication ? $signed({2'd0, half_length[h]}) > walk_room :
+                                   $signed({1'b0, half_length[h], 1'b0}) > walk_room;
+  end
+
+  assign window_ready   = align_valid && walk_active && align_previous == {2'd0, walk_position[6:1]};
+  assign window         = walk_position[0] ? {align_word[31:0], previous_word[63:32]} : previous_word;
+  assign header_length  = half_header_length[walk_position[0]];
   assign header_end_now = walk_position + header_length[6:0];
-  assign header_out_of_bound =
-      walk_count == 3'd6 ||
-      (walk_next_fragment       ? walk_room < 10'sd0 :
-       walk_next_authentication ? $signed({2'd0, window_length}) > walk_room :
-                                  $signed({1'b0, window_length, 1'b0}) > walk_room);
+  assign header_out_of_bound = walk_full || half_out_of_bound[walk_position[0]];
   assign fragment_header = window_ready && walk_next_fragment && !frag_found &&
                            ({window[23:16], window[31:27]} != 13'd0 || window[24]);
 
@@ -306,6 +318,7 @@ module npb_parser_header (
       walk_next_fragment       <= align_word[55:48] == 8'd44;
       walk_next_authentication <= align_word[55:48] == 8'd51;
       walk_count               <= '0;
+      walk_full                <= 1'b0;
       frag_found               <= 1'b0;
       v6_ports                 <= '0;
     end else if (window_ready) begin
@@ -318,6 +331,7 @@ module npb_parser_header (
         walk_bound  <= 1'b1;
       end else begin
         walk_count               <= walk_count + 3'd1;
+        walk_full                <= walk_count == 3'd5;
         walk_position            <= header_end_now;
         walk_room                <= walk_room - $signed(header_length);
         walk_next                <= window[7:0];
@@ -327,7 +341,7 @@ module npb_parser_header (
         if (fragment_header && {window[23:16], window[31:27]} != 13'd0) walk_active <= 1'b0;
       end
     end
-    if (window_ready && walk_next_extension && walk_count != 3'd6) begin
+    if (window_ready && walk_next_extension && !walk_full) begin
       header_end[walk_count]  <= header_end_now;
       header_type[walk_count] <= walk_next;
     end

@@ -130,9 +130,9 @@ module npb_parser_table #(
 
   // SEARCH
   // Cycles 0 to 15 read the owner's groups of four entries, the next cycle compares a group
-  // and the one after takes the result. Notices from the owner are compared for the whole
-  // search too, so an entry that moves from the outstanding set into a group already read
-  // is still found.
+  // and the one after takes the result. The outstanding set is checked in the start cycle.
+  // One registered notice clears an outstanding entry and writes the table in the same
+  // cycle, so a datagram moving between the two during a search is found in one of them.
   logic [1:0]  owner;
   logic [29:0] fingerprint;
   logic        read_stage;                   // read_entry holds a group of this search
@@ -140,8 +140,6 @@ module npb_parser_table #(
   logic [1:0]  found_tool;
   logic [3:0]  bank_match;
   logic [1:0]  bank_tool;
-  logic        notice_match;
-  logic [1:0]  notice_match_tool;
 
   logic [3:0][31:0] owner_entry;
   logic [3:0]       owner_valid;
@@ -174,9 +172,6 @@ module npb_parser_table #(
     bank_match        <= bank_hit;
     bank_tool         <= bank_hit[0] ? owner_entry[0][1:0] : bank_hit[1] ? owner_entry[1][1:0] :
                          bank_hit[2] ? owner_entry[2][1:0] : owner_entry[3][1:0];
-    notice_match      <= searching && notice_valid[owner] && notice_open[owner] &&
-                         notice_fingerprint[owner] == fingerprint;
-    notice_match_tool <= notice_tool[owner];
   end
 
   always_ff @(posedge clk) begin
@@ -200,9 +195,6 @@ module npb_parser_table #(
       if (!found && |bank_match) begin
         found      <= 1'b1;
         found_tool <= bank_tool;
-      end else if (!found && notice_match) begin
-        found      <= 1'b1;
-        found_tool <= notice_match_tool;
       end
       if (search_cycle == 5'd18) begin
         searching   <= 1'b0;
