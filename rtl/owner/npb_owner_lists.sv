@@ -55,20 +55,21 @@ module npb_owner_lists
     .read_address(r_address), .read_data(r_data)
   );
 
-  // LIST REGISTERS
-  logic [9:0]  head_marks [LISTS];   // marks ahead of the head frame
-  logic        head_valid [LISTS];   // the list holds at least one frame
-  logic [9:0]  head_frame [LISTS];
-  logic        head_loaded [LISTS];  // head_entry holds the head frame's entry
-  logic [35:0] head_entry [LISTS];
-  logic [9:0]  tail_frame [LISTS];
-  logic [15:0] tail_rec   [LISTS];
-  logic [9:0]  tail_marks [LISTS];   // marks behind the tail frame
+  // LIST REGISTERS, written through one update port per cycle
+  logic [9:0]  head_marks  [LISTS];   // marks ahead of the head frame
+  logic        head_valid  [LISTS];   // the list holds at least one frame
+  logic [9:0]  head_frame  [LISTS];
+  logic        head_loaded [LISTS];   // head_entry and head_words hold the head frame's
+  logic [35:0] head_entry  [LISTS];
+  logic [8:0]  head_words  [LISTS];
+  logic [9:0]  tail_frame  [LISTS];
+  logic [15:0] tail_rec    [LISTS];
+  logic [9:0]  tail_marks  [LISTS];   // marks behind the tail frame
 
-  // OPEN GROUP PER CONTEXT
+  // OPEN GROUP PER CONTEXT: flags and tails in registers for the grant compare, a copy of
+  // tail and list in distributed RAM for the engine
   logic        group_open [64];
   logic [9:0]  group_tail [64];
-  logic [4:0]  group_in   [64];
 
   // OPERATION QUEUE
   logic [OP_W-1:0] queue [4];
@@ -96,7 +97,9 @@ module npb_owner_lists
   // ==========================================================================================
   // GRANT
   // ==========================================================================================
-  logic        grant_valid;
+  // The grant is registered and owns the update port in its cycle, so a grant never chains
+  // into an operation.
+  logic        grant_q;
   logic [4:0]  gl;
   logic        grant_mark;
   logic        grant_frame;
@@ -105,46 +108,20 @@ module npb_owner_lists
   logic        granted_tail;
   logic        granted_group_end;
 
-  assign gl            = ol_grant_list;
-  assign grant_valid   = ol_grant && gl < 5'd20;
+  always_ff @(posedge clk) begin
+    if (rst) grant_q <= 1'b0;
+    else     grant_q <= ol_grant && ol_grant_list < 5'd20;
+    gl <= ol_grant_list;
+  end
+
   assign granted_frame = head_frame[gl];
   assign granted_entry = head_entry[gl];
   assign granted_tail  = head_frame[gl] == tail_frame[gl];
-  assign grant_mark    = grant_valid && head_marks[gl] != 10'd0;
-  assign grant_frame   = grant_valid && !grant_mark && head_valid[gl] && head_loaded[gl];
+  assign grant_mark    = grant_q && head_marks[gl] != 10'd0;
+  assign grant_frame   = grant_q && !grant_mark && head_valid[gl] && head_loaded[gl];
   assign granted_group_end = gl != 5'd4 && gl != 5'd9 && gl != 5'd14 && gl != 5'd19
                            && (granted_tail || granted_entry[EN_MARKS +: 9] != 9'd0
                                || granted_entry[EN_NGS]);
-
-  // post-grant view of every list
-  logic [9:0] hm_g    [LISTS];
-  logic       hv_g    [LISTS];
-  logic [9:0] hf_g    [LISTS];
-  logic       hload_g [LISTS];
-  logic [9:0] tm_g    [LISTS];
-
-  always @* begin
-    for (int l = 0; l < LISTS; l++) begin
-      hm_g[l]    = head_marks[l];
-      hv_g[l]    = head_valid[l];
-      hf_g[l]    = head_frame[l];
-      hload_g[l] = head_loaded[l];
-      tm_g[l]    = tail_marks[l];
-    end
-    if (grant_mark) begin
-      hm_g[gl] = head_marks[gl] - 10'd1;
-    end else if (grant_frame) begin
-      if (granted_tail) begin
-        hv_g[gl] = 1'b0;
-        hm_g[gl] = tail_marks[gl];
-        tm_g[gl] = '0;
-      end else begin
-        hf_g[gl]    = granted_entry[EN_NEXT +: 10];
-        hload_g[gl] = 1'b0;
-        hm_g[gl]    = {1'b0, granted_entry[EN_MARKS +: 9]};
-      end
-    end
-  end
 
   // ==========================================================================================
   // ENGINE
@@ -152,7 +129,7 @@ module npb_owner_lists
   logic            e_active;
   logic [OP_W-1:0] e_op;
   logic [2:0]      e_step;
-  logic [9:0]      e_target;        // entry read for a mid-list append
+  logic [9:0]      e_target;        // entry read for an append inside a list
   logic [35:0]     e_old;
   logic            e_block;
   logic [4:0]      e_block_list;
@@ -181,14 +158,27 @@ module npb_owner_lists
   assign e_tool       = e_op[OP_TOOL +: 2];
   assign e_plain      = {10'd0, 9'd0, 1'b0, e_rec};
 
-  // open group of the operation's context, closed by a grant of its last frame this cycle
+  // open group of the operation's context
+  logic        track_write;
+  logic [14:0] track_data;
+  logic [14:0] group_read;
   logic        g_open;
   logic [4:0]  g_list;
   logic [9:0]  g_tail;
 
-  assign g_list = group_in[e_ctx];
-  assign g_tail = group_tail[e_ctx];
-  assign g_open = group_open[e_ctx] && !(grant_frame && granted_frame == g_tail);
+  npb_owner_lutram #(.WIDTH(15), .DEPTH(64)) group_ram (
+    .clk, .write(track_write), .write_address(e_ctx), .write_data(track_data),
+    .read_address(e_ctx), .read_data(group_read)
+  );
+
+  assign g_list = group_read[14:10];
+  assign g_tail = group_read[9:0];
+  assign g_open = group_open[e_ctx];
+
+  // refills in flight per list
+  logic [LISTS-1:0] refill_busy;
+  logic             port_grant;
+  logic             port_refill;
 
   // one action per cycle
   logic [2:0]  act;
@@ -204,6 +194,7 @@ module npb_owner_lists
   logic        track_move;
   logic        e_start_block;
   logic        e_end_block;
+  logic        e_stall;
 
   logic        rd2_valid;
   logic [1:0]  rd2_who;
@@ -282,12 +273,13 @@ module npb_owner_lists
                   act_list        = free_list(e_tool);
                   act_group_start = 1'b0;
                   e_done          = 1'b1;
-                end else if (hv_g[g_list] && tail_frame[g_list] == g_tail) begin
+                end else if (head_valid[g_list] && tail_frame[g_list] == g_tail) begin
                   act        = A_APPEND_TAIL;
                   track_move = 1'b1;
                   e_done     = 1'b1;
-                end else if (hv_g[g_list] && hf_g[g_list] == g_tail) begin
-                  if (hload_g[g_list]) begin
+                end else if (head_valid[g_list] && head_frame[g_list] == g_tail) begin
+                  // the group's last frame is the head: wait until its entry is loaded
+                  if (head_loaded[g_list]) begin
                     act        = A_APPEND_HEAD;
                     track_move = 1'b1;
                     e_done     = 1'b1;
@@ -330,11 +322,11 @@ module npb_owner_lists
       end
     end
 
-    // the link of a new item behind the tail is written here, since it needs post-grant state
-    if (act == A_LINK && hv_g[act_list]) begin
+    // the link of a new item behind the tail frame
+    if (act == A_LINK && head_valid[act_list]) begin
       w_valid   = 1'b1;
       w_address = tail_frame[act_list];
-      w_data    = {act_first, tm_g[act_list][8:0], act_group_start, tail_rec[act_list]};
+      w_data    = {act_first, tail_marks[act_list][8:0], act_group_start, tail_rec[act_list]};
     end else if (act == A_APPEND_TAIL) begin
       w_valid   = 1'b1;
       w_address = g_tail;
@@ -344,9 +336,25 @@ module npb_owner_lists
       w_address = e_frame;
       w_data    = {head_entry[act_list][35:16], e_rec};
     end
+
+    // A list action waits while the update port is taken by a grant or a refill, or while a
+    // refill of the same list is in flight, so the head copy is never overwritten by stale data.
+    e_stall = act != A_NONE && (port_grant || port_refill || refill_busy[act_list]);
+    if (e_stall) begin
+      act           = A_NONE;
+      w_valid       = 1'b0;
+      e_done        = 1'b0;
+      e_next_step   = e_step;
+      track_set     = 1'b0;
+      track_clear   = 1'b0;
+      track_move    = 1'b0;
+    end
   end
 
   assign take_op = (!e_active || e_done) && queue_filled;
+
+  assign track_write = track_set || track_move;
+  assign track_data  = {track_set ? act_list : g_list, e_frame};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -376,25 +384,31 @@ module npb_owner_lists
   // READ PORT: engine, then head refills, then the walker
   // ==========================================================================================
   logic [LISTS-1:0] refill_need;
-  logic [LISTS-1:0] refill_inflight;
-  logic [LISTS-1:0] refill_dirty;
   logic             refill_issue;
   logic [4:0]       refill_list;
   logic             rd1_valid;
   logic [1:0]       rd1_who;
   logic [4:0]       rd1_list;
   logic [4:0]       rd2_list;
+  logic             pending_valid;
+  logic [4:0]       pending_list;
+  logic [35:0]      pending_data;
+  logic             refill_arrive;
+  logic             refill_apply;
+  logic [4:0]       refill_apply_list;
+  logic [35:0]      refill_apply_data;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
-      refill_need[l] = head_valid[l] && !head_loaded[l] && !refill_inflight[l]
-                     && !(e_block && e_block_list == 5'(l));
+      refill_need[l] = head_valid[l] && !head_loaded[l] && !refill_busy[l]
+                     && !(e_block && e_block_list == 5'(l))
+                     && !(act != A_NONE && act_list == 5'(l));
     end
     refill_list = '0;
     for (int l = LISTS - 1; l >= 0; l--) if (refill_need[l]) refill_list = 5'(l);
   end
 
-  assign refill_issue = !e_read && |refill_need;
+  assign refill_issue = !e_read && !pending_valid && |refill_need;
   assign walk_granted = walk_read && !e_read && !refill_issue;
 
   always @* begin
@@ -420,72 +434,133 @@ module npb_owner_lists
 
   assign walk_data_valid = rd2_valid && rd2_who == 2'd2;
 
+  // refill data waits one cycle when it meets a grant
+  assign refill_arrive     = rd2_valid && rd2_who == 2'd1;
+  assign port_grant        = grant_mark || grant_frame;
+  assign refill_apply      = !port_grant && (pending_valid || refill_arrive);
+  assign port_refill       = refill_apply;
+  assign refill_apply_list = pending_valid ? pending_list : rd2_list;
+  assign refill_apply_data = pending_valid ? pending_data : walk_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+      refill_busy   <= '0;
+    end else begin
+      if (refill_arrive && (port_grant || pending_valid)) begin
+        pending_valid <= 1'b1;
+        pending_list  <= rd2_list;
+        pending_data  <= walk_data;
+      end else if (refill_apply && pending_valid) begin
+        pending_valid <= 1'b0;
+      end
+      for (int l = 0; l < LISTS; l++) begin
+        if (refill_issue && refill_list == 5'(l)) refill_busy[l] <= 1'b1;
+        if (refill_apply && refill_apply_list == 5'(l)) refill_busy[l] <= 1'b0;
+      end
+    end
+  end
+
   // ==========================================================================================
-  // LIST AND GROUP UPDATE
+  // UPDATE PORT
   // ==========================================================================================
-  logic [9:0]  hm_n    [LISTS];
-  logic        hv_n    [LISTS];
-  logic [9:0]  hf_n    [LISTS];
-  logic        hload_n [LISTS];
-  logic [35:0] he_n    [LISTS];
-  logic [9:0]  tf_n    [LISTS];
-  logic [15:0] trec_n  [LISTS];
-  logic [9:0]  tm_n    [LISTS];
-  logic [LISTS-1:0] snoop_hit;
+  logic        u_valid;
+  logic [4:0]  u_list;
+  logic        u_marks;
+  logic [9:0]  u_marks_value;
+  logic        u_valid_flag;
+  logic        u_valid_value;
+  logic        u_frame;
+  logic [9:0]  u_frame_value;
+  logic        u_loaded;
+  logic        u_loaded_value;
+  logic        u_link;            // head entry bits 35:16
+  logic        u_rec;             // head entry bits 15:0 and head words
+  logic [35:0] u_entry;
+  logic        u_tail;
+  logic [9:0]  u_tail_frame;
+  logic [15:0] u_tail_rec;
+  logic        u_tail_marks;
+  logic [9:0]  u_tail_marks_value;
 
   always @* begin
-    for (int l = 0; l < LISTS; l++) begin
-      hm_n[l]    = hm_g[l];
-      hv_n[l]    = hv_g[l];
-      hf_n[l]    = hf_g[l];
-      hload_n[l] = hload_g[l];
-      he_n[l]    = head_entry[l];
-      tf_n[l]    = tail_frame[l];
-      trec_n[l]  = tail_rec[l];
-      tm_n[l]    = tm_g[l];
-    end
+    u_valid = 1'b0;
+    u_list  = act_list;
+    u_marks = 1'b0;        u_marks_value  = '0;
+    u_valid_flag = 1'b0;   u_valid_value  = 1'b0;
+    u_frame = 1'b0;        u_frame_value  = act_first;
+    u_loaded = 1'b0;       u_loaded_value = 1'b0;
+    u_link = 1'b0;         u_rec = 1'b0;  u_entry = e_plain;
+    u_tail = 1'b0;         u_tail_frame = e_frame; u_tail_rec = e_rec;
+    u_tail_marks = 1'b0;   u_tail_marks_value = '0;
 
-    case (act)
-      A_MARK: begin
-        if (hv_g[act_list]) tm_n[act_list] = tm_g[act_list] + 10'd1;
-        else                hm_n[act_list] = hm_g[act_list] + 10'd1;
+    if (port_grant) begin
+      u_valid = 1'b1;
+      u_list  = gl;
+      u_marks = 1'b1;
+      if (grant_mark) begin
+        u_marks_value = head_marks[gl] - 10'd1;
+      end else if (granted_tail) begin
+        u_marks_value = tail_marks[gl];
+        u_valid_flag  = 1'b1;
+        u_tail_marks  = 1'b1;
+      end else begin
+        u_marks_value = {1'b0, granted_entry[EN_MARKS +: 9]};
+        u_frame       = 1'b1;
+        u_frame_value = granted_entry[EN_NEXT +: 10];
+        u_loaded      = 1'b1;
       end
-      A_LINK: begin
-        if (hv_g[act_list]) begin
-          tm_n[act_list] = '0;
-        end else begin
-          hv_n[act_list]    = 1'b1;
-          hf_n[act_list]    = act_first;
-          hload_n[act_list] = act_first_known;
-          he_n[act_list]    = e_plain;
+    end else if (port_refill) begin
+      u_valid        = head_valid[refill_apply_list] && !head_loaded[refill_apply_list];
+      u_list         = refill_apply_list;
+      u_loaded       = 1'b1;
+      u_loaded_value = 1'b1;
+      u_link         = 1'b1;
+      u_rec          = 1'b1;
+      u_entry        = refill_apply_data;
+    end else if (act != A_NONE) begin
+      u_valid = 1'b1;
+      case (act)
+        A_MARK: begin
+          if (head_valid[act_list]) begin
+            u_tail_marks       = 1'b1;
+            u_tail_marks_value = tail_marks[act_list] + 10'd1;
+          end else begin
+            u_marks       = 1'b1;
+            u_marks_value = head_marks[act_list] + 10'd1;
+          end
         end
-        tf_n[act_list]   = e_frame;
-        trec_n[act_list] = e_rec;
-      end
-      A_APPEND_TAIL: begin
-        tf_n[act_list]   = e_frame;
-        trec_n[act_list] = e_rec;
-      end
-      A_APPEND_HEAD: begin
-        he_n[act_list][35:16] = {e_frame, 9'd0, 1'b0};
-      end
-      default: ;
-    endcase
-
-    // a write to a list's head frame refreshes its copy
-    for (int l = 0; l < LISTS; l++) begin
-      snoop_hit[l] = w_valid && hv_n[l] && hf_n[l] == w_address;
-      if (snoop_hit[l]) begin
-        he_n[l]    = w_data;
-        hload_n[l] = 1'b1;
-      end
-    end
-
-    // refill data
-    if (rd2_valid && rd2_who == 2'd1 && !refill_dirty[rd2_list] && !snoop_hit[rd2_list]
-        && hv_n[rd2_list] && !hload_n[rd2_list]) begin
-      he_n[rd2_list]    = walk_data;
-      hload_n[rd2_list] = 1'b1;
+        A_LINK: begin
+          if (head_valid[act_list]) begin
+            u_tail_marks = 1'b1;
+            // the tail was also the head: its copy gets the new link
+            if (tail_frame[act_list] == head_frame[act_list] && head_loaded[act_list]) begin
+              u_link  = 1'b1;
+              u_entry = w_data;
+            end
+          end else begin
+            u_valid_flag   = 1'b1;
+            u_valid_value  = 1'b1;
+            u_frame        = 1'b1;
+            u_loaded       = 1'b1;
+            u_loaded_value = act_first_known;
+            u_link         = 1'b1;
+            u_rec          = 1'b1;
+          end
+          u_tail = 1'b1;
+        end
+        A_APPEND_TAIL: begin
+          u_tail = 1'b1;
+          if (g_tail == head_frame[act_list] && head_loaded[act_list]) begin
+            u_link  = 1'b1;
+            u_entry = w_data;
+          end
+        end
+        default: begin
+          u_link  = 1'b1;
+          u_entry = {e_frame, 9'd0, 1'b0, e_rec};
+        end
+      endcase
     end
   end
 
@@ -497,49 +572,47 @@ module npb_owner_lists
         head_loaded[l] <= 1'b0;
         tail_marks[l]  <= '0;
       end
-      refill_inflight <= '0;
-      refill_dirty    <= '0;
-      for (int k = 0; k < 64; k++) group_open[k] <= 1'b0;
-      marks_overflow  <= 1'b0;
     end else begin
       for (int l = 0; l < LISTS; l++) begin
-        head_marks[l]  <= hm_n[l];
-        head_valid[l]  <= hv_n[l];
-        head_frame[l]  <= hf_n[l];
-        head_loaded[l] <= hload_n[l];
-        head_entry[l]  <= he_n[l];
-        tail_frame[l]  <= tf_n[l];
-        tail_rec[l]    <= trec_n[l];
-        tail_marks[l]  <= tm_n[l];
-      end
-
-      // refills in flight, made stale by a snooped write
-      for (int l = 0; l < LISTS; l++) begin
-        if (rd2_valid && rd2_who == 2'd1 && rd2_list == 5'(l)) begin
-          refill_inflight[l] <= 1'b0;
-          refill_dirty[l]    <= 1'b0;
+        if (u_valid && u_list == 5'(l)) begin
+          if (u_marks)      head_marks[l]  <= u_marks_value;
+          if (u_valid_flag) head_valid[l]  <= u_valid_value;
+          if (u_frame)      head_frame[l]  <= u_frame_value;
+          if (u_loaded)     head_loaded[l] <= u_loaded_value;
+          if (u_link)       head_entry[l][35:16] <= u_entry[35:16];
+          if (u_rec) begin
+            head_entry[l][15:0] <= u_entry[15:0];
+            head_words[l]       <= frame_words(u_entry[15:5]);
+          end
+          if (u_tail) begin
+            tail_frame[l] <= u_tail_frame;
+            tail_rec[l]   <= u_tail_rec;
+          end
+          if (u_tail_marks) tail_marks[l] <= u_tail_marks_value;
         end
-        if (refill_issue && refill_list == 5'(l)) refill_inflight[l] <= 1'b1;
-        if (snoop_hit[l] && (refill_inflight[l] || (refill_issue && refill_list == 5'(l))))
-          refill_dirty[l] <= 1'b1;
       end
+    end
+  end
 
+  // GROUP FLAGS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int k = 0; k < 64; k++) group_open[k] <= 1'b0;
+      marks_overflow <= 1'b0;
+    end else begin
       // a grant of a group's last frame closes it
       if (grant_frame) begin
         for (int k = 0; k < 64; k++) begin
           if (group_open[k] && group_tail[k] == granted_frame) group_open[k] <= 1'b0;
         end
       end
-      if (track_set) begin
-        group_open[e_ctx] <= 1'b1;
-        group_tail[e_ctx] <= e_frame;
-        group_in[e_ctx]   <= act_list;
-      end
+      if (track_set)   group_open[e_ctx] <= 1'b1;
       if (track_clear) group_open[e_ctx] <= 1'b0;
-      if (track_move)  group_tail[e_ctx] <= e_frame;
+      if (track_write) group_tail[e_ctx] <= e_frame;
 
-      marks_overflow <= (act == A_LINK && hv_g[act_list] && tm_g[act_list] > 10'd511)
-                      || (act == A_MARK && (tm_g[act_list] == 10'd1023 || hm_g[act_list] == 10'd1023));
+      marks_overflow <= (act == A_LINK && head_valid[act_list] && tail_marks[act_list] > 10'd511)
+                      || (act == A_MARK && (tail_marks[act_list] == 10'd1023
+                                            || head_marks[act_list] == 10'd1023));
     end
   end
 
@@ -552,11 +625,10 @@ module npb_owner_lists
       release_start <= 1'b0;
     end else begin
       for (int l = 0; l < LISTS; l++) begin
-        ol_head_valid[l]        <= head_marks[l] != 10'd0 || (head_valid[l] && head_loaded[l]);
-        ol_head_words[9 * l +: 9] <= head_marks[l] != 10'd0 ? 9'd0
-                                   : frame_words(head_entry[l][15:5]);
+        ol_head_valid[l]          <= head_marks[l] != 10'd0 || (head_valid[l] && head_loaded[l]);
+        ol_head_words[9 * l +: 9] <= head_marks[l] != 10'd0 ? 9'd0 : head_words[l];
       end
-      release_start     <= grant_mark || grant_frame;
+      release_start     <= port_grant;
       release_mark      <= grant_mark;
       release_list      <= gl;
       release_frame     <= granted_frame;

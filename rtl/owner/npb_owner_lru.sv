@@ -12,29 +12,65 @@ module npb_owner_lru (
   output logic [5:0] victim
 );
 
-  logic [5:0] next_index     [64];
-  logic [5:0] previous_index [64];
   logic [63:0] member;
   logic [63:0] member_released;
-  logic [5:0] head  [2];
-  logic [5:0] tail  [2];
-  logic [1:0] filled;
+  logic [5:0]  head [2];
+  logic [5:0]  tail [2];
+  logic [1:0]  filled;
 
   assign victim_valid = |filled;
   assign victim       = filled[0] ? head[0] : head[1];
 
-  // LIST UPDATE
+  // LINKS: one write to each of the two link RAMs per operation
   logic       list;
   logic [5:0] previous;
   logic [5:0] next;
   logic       at_head;
   logic       at_tail;
+  logic       unlink;
+  logic       link;
+  logic       next_write;
+  logic [5:0] next_address;
+  logic [5:0] next_data;
+  logic       previous_write;
+  logic [5:0] previous_address;
+  logic [5:0] previous_data;
 
-  assign list     = member_released[index];
-  assign previous = previous_index[index];
-  assign next     = next_index[index];
-  assign at_head  = head[list] == index;
-  assign at_tail  = tail[list] == index;
+  npb_owner_lutram #(.WIDTH(6), .DEPTH(64)) next_ram (
+    .clk, .write(next_write), .write_address(next_address), .write_data(next_data),
+    .read_address(index), .read_data(next)
+  );
+
+  npb_owner_lutram #(.WIDTH(6), .DEPTH(64)) previous_ram (
+    .clk, .write(previous_write), .write_address(previous_address), .write_data(previous_data),
+    .read_address(index), .read_data(previous)
+  );
+
+  assign list    = member_released[index];
+  assign at_head = head[list] == index;
+  assign at_tail = tail[list] == index;
+  assign unlink  = remove && member[index];
+  assign link    = !unlink && append && !member[index];
+
+  always @* begin
+    next_write       = 1'b0;
+    next_address     = previous;
+    next_data        = next;
+    previous_write   = 1'b0;
+    previous_address = next;
+    previous_data    = previous;
+    if (unlink) begin
+      next_write     = !at_head && !at_tail;
+      previous_write = !at_head && !at_tail;
+    end else if (link) begin
+      next_write       = filled[append_released];
+      next_address     = tail[append_released];
+      next_data        = index;
+      previous_write   = 1'b1;
+      previous_address = index;
+      previous_data    = tail[append_released];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -45,28 +81,18 @@ module npb_owner_lru (
         head[l] <= '0;
         tail[l] <= '0;
       end
-    end else if (remove && member[index]) begin
+    end else if (unlink) begin
       member[index] <= 1'b0;
-      if (at_head && at_tail) begin
-        filled[list] <= 1'b0;
-      end else if (at_head) begin
-        head[list] <= next;
-      end else if (at_tail) begin
-        tail[list] <= previous;
-      end else begin
-        next_index[previous] <= next;
-        previous_index[next] <= previous;
-      end
-    end else if (append && !member[index]) begin
+      if (at_head && at_tail) filled[list] <= 1'b0;
+      else if (at_head)       head[list]   <= next;
+      else if (at_tail)       tail[list]   <= previous;
+    end else if (link) begin
       member[index]          <= 1'b1;
       member_released[index] <= append_released;
       tail[append_released]  <= index;
       if (!filled[append_released]) begin
         filled[append_released] <= 1'b1;
         head[append_released]   <= index;
-      end else begin
-        next_index[tail[append_released]] <= index;
-        previous_index[index]             <= tail[append_released];
       end
     end
   end

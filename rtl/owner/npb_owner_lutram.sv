@@ -11,7 +11,7 @@ module npb_owner_lutram #(
   output logic [WIDTH-1:0]         read_data
 );
 
-  logic [WIDTH-1:0] cells [DEPTH];
+  (* ram_style = "distributed" *) logic [WIDTH-1:0] cells [DEPTH];
 
   always_ff @(posedge clk) begin
     if (write) cells[write_address] <= write_data;

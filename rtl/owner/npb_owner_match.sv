@@ -354,9 +354,14 @@ module npb_owner_match
   logic       c0_go;
   logic [5:0] chosen;
 
+  // The free context is chosen from last cycle's state. Every state change is at least one
+  // cycle ahead of a C0, and a C0 held up by a stale view only waits one more cycle.
+  always_ff @(posedge clk) begin
+    any_free   <= ~&in_use;
+    first_free <= lowest(~in_use);
+  end
+
   assign match_ok   = c_match && in_use[c_kctx];
-  assign any_free   = ~&in_use;
-  assign first_free = lowest(~in_use);
   assign c0_go      = c_phase == C_0 && (match_ok || any_free || victim_valid);
   assign chosen     = match_ok ? c_kctx : any_free ? first_free : victim;
 

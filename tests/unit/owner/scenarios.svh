@@ -376,6 +376,42 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // Appends at the head, inside and at the tail of a list, with a mark between two groups
+  // ------------------------------------------------------------------------------------------
+  task automatic position_datagram(input int which);
+    set_ipv4(32'h11000000 + which, 32'h11000100, 16'(16'h8000 + which), 8'd17);
+  endtask
+
+  task automatic scenario_append_positions();
+    int x1, x2, a1, a2, a3, b1, b2, c1, c2;
+    mark_counters();
+    grant_enable = 0;
+    position_datagram(0); set_route(1, 2, 1); set_piece(0, 16, 1); send(x1);
+    position_datagram(1); set_route(1, 2, 1); set_piece(0, 16, 1); send(a1);
+    position_datagram(3); set_route(0, 3, 1); set_piece(0, 16, 1); send(c1);
+    // a placeholder for tool 2 on tap 1 whose datagram went to tool 3: a mark behind a1
+    position_datagram(3); set_route(1, 2, 1); set_piece(2, 16, 1); send(c2);
+    position_datagram(2); set_route(1, 2, 1); set_piece(0, 16, 1); send(b1);
+    position_datagram(1); set_route(3, 0, 0); set_piece(2, 16, 1); send(a2);
+    position_datagram(0); set_route(3, 0, 0); set_piece(2, 16, 1); send(x2);
+    position_datagram(2); set_route(3, 0, 0); set_piece(2, 16, 1); send(b2);
+    position_datagram(1); set_route(2, 0, 0); set_piece(4, 16, 1); send(a3);
+    wait_idle();
+    check(cover_append_inside >= 2 && cover_append_head >= 1 && cover_append_tail >= 1,
+          $sformatf("positions: appends inside %0d, at the head %0d, at the tail %0d",
+                    cover_append_inside, cover_append_head, cover_append_tail));
+    drain();
+    expect_frame(x1); expect_frame(x2, 1);
+    expect_frame(a1); expect_frame(a2); expect_frame(a3, 1);
+    expect_mark();
+    expect_frame(b1); expect_frame(b2, 1);
+    expect_list(11, "positions: groups keep their order, appends stay in their group");
+    expect_frame(c1); expect_frame(c2, 1);
+    expect_list(15, "positions: the disagreeing fragment joins its own datagram");
+    notices = {};
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   task automatic run_scenarios();
     scenario_first_last();
     settle("first last");
@@ -391,6 +427,8 @@
     settle("reserve");
     scenario_untracked();
     settle("untracked");
+    scenario_append_positions();
+    settle("positions");
     scenario_rate();
     settle("rate");
 

@@ -389,6 +389,32 @@ module tb_owner;
   end
 
   // ==========================================================================================
+  // INTERNAL EVENTS SEEN, reported at the end
+  // ==========================================================================================
+  int cover_append_inside = 0;
+  int cover_append_head   = 0;
+  int cover_append_tail   = 0;
+  int cover_refill_wait   = 0;
+  int cover_key_retry     = 0;
+  int cover_commit_wait   = 0;
+  int cover_engine_stall  = 0;
+  int cover_queue_peak    = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (dut.lists.e_start_block) cover_append_inside++;
+      if (dut.lists.act == 3'd4) cover_append_head++;
+      if (dut.lists.act == 3'd3) cover_append_tail++;
+      if (dut.lists.refill_arrive && dut.lists.port_grant) cover_refill_wait++;
+      if (dut.match.retry_now) cover_key_retry++;
+      if (dut.match.c_phase == 3'd1 && !dut.match.c0_go) cover_commit_wait++;
+      if (dut.lists.e_stall) cover_engine_stall++;
+      if (int'(dut.match.fifo_write - dut.match.fifo_read) > cover_queue_peak)
+        cover_queue_peak = int'(dut.match.fifo_write - dut.match.fifo_read);
+    end
+  end
+
+  // ==========================================================================================
   // EXPECTATION HELPERS
   // ==========================================================================================
   int expect_tag  [$];
@@ -520,6 +546,10 @@ module tb_owner;
     wait (ready);
     check(1, "sweep finished");
     run_scenarios();
+    $display("seen: appends inside %0d, at the head %0d, at the tail %0d; refills behind a grant %0d;",
+             cover_append_inside, cover_append_head, cover_append_tail, cover_refill_wait);
+    $display("seen: key retries %0d, commits waiting for a context %0d, engine stalls %0d, descriptor queue peak %0d",
+             cover_key_retry, cover_commit_wait, cover_engine_stall, cover_queue_peak);
     $display("owner: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "owner unit test failed");
     $finish;
