@@ -614,6 +614,32 @@ def commit_cases(v, rng):
     v.check_counts()
 
 
+def reset_cases(v, rng):
+    # a core reset in the middle of a frame, with frames waiting through the sweep
+    v.section("reset")
+    burst = [v4_frame("10.33.0.%d" % k, "10.34.0.1", 17, pk.udp(k, 7), size=1500)
+             for k in range(4)]
+    for frame in burst:
+        v.frame(frame)
+    v.line("RESET 2")
+    v.pools = [[240, 15] for _ in range(4)]
+    v.outstanding = []
+    v.table = {}
+    v.counts = [0] * 16
+    v.config = Config()
+    v.next_context = [0] * 4
+    data = pk.udp(5, 6, bytes(300))
+    d = pk.Ipv4Datagram(pk.ipv4("10.35.0.1"), pk.ipv4("10.35.0.2"), 17, 0x7171, data)
+    v.frame(pk.ethernet_ip(d.fragment(160, len(data) - 160), 4))
+    v.frame(burst[0])
+    v.line("NOT_TAKEN 20")
+    v.line("READY")
+    v.wait_idle()
+    v.frame(pk.ethernet_ip(d.fragment(0, 160), 4))
+    v.wait_idle()
+    v.check_counts()
+
+
 def rate_cases(v, rng):
     # 64-byte unfragmented IPv4, then later fragments that search the table, then
     # the shortest IPv6 frames; all queued at once, the parser's own pace is measured
@@ -667,6 +693,7 @@ def main():
     admission_cases(v, rng)
     queue_cases(v, rng)
     commit_cases(v, rng)
+    reset_cases(v, rng)
     rate_cases(v, rng)
     v.write(out)
 

@@ -79,8 +79,12 @@ module tb_parser;
   int first_sop_cycle = -1;
   int rate_base = 0;                          // sop_accepts at RATE_BEGIN
 
+  bit flush_request = 1'b0;                  // a core reset empties the receive FIFO
+
   always @(posedge clk) begin
-    if (rx_valid && rx_ready) begin
+    if (flush_request) begin
+      stream_head <= stream_tail;
+    end else if (rx_valid && rx_ready) begin
       stream_head <= stream_head + 1;
       if (rx_sop) begin
         sop_accepts    <= sop_accepts + 1;
@@ -162,7 +166,11 @@ module tb_parser;
   endtask
 
   always @(posedge clk) begin
-    if (pq_valid) begin
+    if (rst) begin
+      // frames not yet written when the core is reset are lost
+      expect_next = expect_count;
+      seen_beats  = 0;
+    end else if (pq_valid) begin
       if (pq_sop != (seen_beats == 0)) begin
         $display("FAIL [%s] sop out of place on beat %0d", section, seen_beats);
         failed++;
@@ -201,7 +209,9 @@ module tb_parser;
   int counter [16];
   initial for (int n = 0; n < 16; n++) counter[n] = 0;
   always @(posedge clk)
-    for (int n = 0; n < 16; n++) if (stat_event[n]) counter[n] = counter[n] + 1;
+    for (int n = 0; n < 16; n++)
+      if (rst)                counter[n] = 0;
+      else if (stat_event[n]) counter[n] = counter[n] + 1;
 
   // CREDIT RETURNS
   int command_owner [256];
@@ -597,6 +607,39 @@ module tb_parser;
           end
         end
         "AUTOCREDIT": auto_credit = tokens[1].atoi() != 0;
+        "RESET": begin
+          // in the middle of a frame's ingest after the given number of frames, while
+          // the previous frame is still being forwarded, then the sweep keeps the parser
+          // closed
+          int target;
+          target = eop_accepts + tokens[1].atoi();
+          while (eop_accepts < target) @(negedge clk);
+          while (!(rx_valid && rx_ready && !rx_sop)) @(negedge clk);
+          if (!dut.handoff_valid) begin
+            failed++;
+            $display("FAIL [%s] reset came with no frame in the forwarder", section);
+          end
+          rst           = 1'b1;
+          credits_ready = 1'b0;
+          flush_request = 1'b1;
+          repeat (3) @(negedge clk);
+          flush_request = 1'b0;
+          rst           = 1'b0;
+        end
+        "NOT_TAKEN": begin
+          bit taken;
+          taken = 1'b0;
+          repeat (tokens[1].atoi()) begin
+            @(negedge clk);
+            if (rx_ready || pq_valid || stat_event != '0) taken = 1'b1;
+          end
+          if (!taken && rx_valid) passed++;
+          else begin
+            failed++;
+            $display("FAIL [%s] frame taken or written during the sweep", section);
+          end
+        end
+        "READY": credits_ready = 1'b1;
         "RATE_BEGIN": begin
           rate_base = sop_accepts;
           first_sop_cycle = -1;
