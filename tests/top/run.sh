@@ -1,0 +1,132 @@
+#!/usr/bin/env bash
+# Usage: tests/top/run.sh [short|all|long|<scenario>...]
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+out=build/top
+mkdir -p "$out/logs"
+python=${PYTHON:-/usr/bin/python3}
+jobs=${TOP_JOBS:-3}
+run_limit=${TOP_RUN_LIMIT:-1200}
+started=$(date +%s)
+
+# SCENARIO LIST
+cases=tests/cases
+names=()
+case "${1:-short}" in
+  short)
+    mapfile -t names < <(grep -v '^\s*#' tests/top/short.txt | awk 'NF {print $1}')
+    ;;
+  all)
+    mapfile -t names < <(cd "$cases" && ls -d */ | tr -d / | while read -r name; do
+      [ -f "$name/stimulus.txt" ] && echo "$name"; done)
+    ;;
+  long)
+    cases=build/cases_long
+    PYTHONPATH=model "$python" -m npbmodel.gen --long --out "$cases" \
+      || { echo "top: long scenarios could not be generated"; exit 1; }
+    mapfile -t names < <(cd "$cases" && ls -d */ | tr -d /)
+    ;;
+  *)
+    names=("$@")
+    ;;
+esac
+if [ ${#names[@]} -eq 0 ]; then
+  echo "top: no scenarios to run"
+  exit 1
+fi
+
+# BUILD
+# The binary is rebuilt only when a source or this script is newer than it.
+sources=$("$python" flow/filelist.py) || { echo "top: file list failed"; exit 1; }
+bench="tests/top/tb_pkg.sv tests/top/tb_rgmii_phy.sv tests/top/tb_rgmii_monitor.sv
+  tests/top/tb_mdio_phy.sv tests/top/tb_top.sv"
+status=0
+if [ ! -x "$out/obj/tb_top" ] || [ -n "$(find $sources $bench tests/top/run.sh -newer "$out/obj/tb_top")" ]; then
+  echo "top: building into $out"
+  verilator --binary --timing -O3 -j 3 --x-assign unique --x-initial unique \
+    --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
+    --top-module tb_top --Mdir "$out/obj" -o tb_top \
+    $sources $bench > "$out/build.log" 2>&1
+  status=$?
+else
+  echo "top: $out/obj/tb_top is up to date"
+fi
+if [ $status -ne 0 ]; then
+  tail -40 "$out/build.log"
+  echo "top: build failed, ${#names[@]} scenarios not run"
+  exit 1
+fi
+echo "top: build step took $(( $(date +%s) - started )) s"
+
+# MODEL CHECK
+# The PHY model and the tool port monitor against each other and against planted faults.
+models="tests/top/tb_pkg.sv tests/top/tb_rgmii_phy.sv tests/top/tb_rgmii_monitor.sv tests/top/tb_loop.sv"
+loop_verdict="FAIL loop: build failed"
+if [ ! -x "$out/loop/tb_loop" ] || [ -n "$(find $models tests/top/run.sh -newer "$out/loop/tb_loop")" ]; then
+  verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_loop --Mdir "$out/loop" -o tb_loop $models > "$out/loop_build.log" 2>&1
+fi
+if [ -x "$out/loop/tb_loop" ]; then
+  "$out/loop/tb_loop" > "$out/logs/loop.log" 2>&1
+  status=$?
+  score=$(grep -E "^loop: [0-9]+ passed, [0-9]+ failed$" "$out/logs/loop.log")
+  loop_verdict="FAIL loop: ${score#*: }"
+  [ $status -eq 0 ] && [[ $score =~ \ 0\ failed$ ]] && loop_verdict="PASS loop: ${score#*: }"
+fi
+
+# RUNS
+# Scenarios named checker_selftest_* carry a planted error and must fail with the report
+# named in their planted.txt.
+run_one() {
+  local name=$1 log=$out/logs/$1.log begin=$(date +%s) status verdict
+  if [ ! -f "$cases/$name/stimulus.txt" ] || [ ! -f "$cases/$name/expected.txt" ]; then
+    echo "FAIL $name: no scenario files in $cases/$name" > "$out/logs/$name.verdict"
+    return
+  fi
+  local plusargs=""
+  [ -f "$cases/$name/plusargs.txt" ] && plusargs=$(cat "$cases/$name/plusargs.txt")
+  timeout "$run_limit" "$out/obj/tb_top" +scenario="$cases/$name" +mdio \
+    +verilator+rand+reset+2 +verilator+seed+7 $plusargs > "$log" 2>&1
+  status=$?
+  local score
+  score=$(grep -E "^$name: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
+  if [[ $name == checker_selftest_* ]]; then
+    verdict="PASS (failed as planted)"
+    if [ $status -eq 0 ] || ! [[ $score =~ [1-9][0-9]*\ failed$ ]] || [ ! -s "$cases/$name/planted.txt" ]; then
+      verdict="FAIL (planted error not caught)"
+    fi
+    while read -r report; do
+      grep "^MISMATCH" "$log" | grep -qF "$report" || verdict="FAIL (planted error not caught: $report)"
+    done < "$cases/$name/planted.txt"
+  elif [ $status -eq 0 ] && [[ $score =~ \ 0\ failed$ ]]; then
+    verdict=PASS
+  elif [ $status -eq 124 ]; then
+    verdict="FAIL (no result after $run_limit s)"
+  else
+    verdict="FAIL (exit $status)"
+  fi
+  echo "$verdict $name: ${score#*: } in $(( $(date +%s) - begin )) s" > "$out/logs/$name.verdict"
+}
+
+rm -f "$out"/logs/*.verdict
+for name in "${names[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+  run_one "$name" &
+done
+wait
+
+# SUMMARY
+failed=0
+echo "$loop_verdict"
+[[ $loop_verdict == PASS* ]] || { failed=1; grep -m 5 "ERROR" "$out/logs/loop.log" | sed 's/^/    /'; }
+for name in "${names[@]}"; do
+  line=$(cat "$out/logs/$name.verdict" 2>/dev/null || echo "FAIL $name: no verdict")
+  echo "$line"
+  [[ $line == PASS* ]] || failed=$((failed + 1))
+  [[ $line == PASS\ $name* ]] || grep -m 5 "MISMATCH\|%Error\|%Fatal" "$out/logs/$name.log" 2>/dev/null | sed 's/^/    /'
+done
+echo "top: ${#names[@]} scenarios and the model check, $failed failed, $(( $(date +%s) - started )) s in all"
+[ $failed -eq 0 ]

@@ -1,0 +1,243 @@
+`timescale 1ns / 1ps
+
+package tb_pkg;
+
+  typedef byte unsigned bytes_t [];
+
+  // SCENARIO RECORDS
+  class TapFrame;
+    int     line;
+    real    start_ns;
+    bytes_t data;
+  endclass
+
+  class ClockStop;
+    int  line;
+    real start_ns;
+    real duration_ns;
+  endclass
+
+  class ExpectedFrame;
+    int     line;
+    int     tool;
+    bit     optional;                   // U line
+    int     chains [$];
+    int     ranks [$];                  // position in each chain
+    bytes_t data;
+    bit     matched;
+    int     received_index;
+  endclass
+
+  // TAP STIMULUS, READ BY THE PHY MODELS
+  real      tap_ppm [4];
+  TapFrame  tap_frames [4][$];
+  ClockStop tap_stops [4][$];
+  int       tap_frames_sent [4];
+  int       tap_frames_cut [4];
+
+  function automatic logic [31:0] crc32(input bytes_t data, input int length);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < length; i++) begin
+      crc = crc ^ 32'(data[i]);
+      for (int b = 0; b < 8; b++) crc = crc[0] ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    end
+    return ~crc;
+  endfunction
+
+  function automatic bit fcs_good(input bytes_t data);
+    logic [31:0] fcs;
+    if (data.size() < 5) return 0;
+    fcs = crc32(data, data.size() - 4);
+    for (int i = 0; i < 4; i++)
+      if (data[data.size() - 4 + i] != fcs[8*i +: 8]) return 0;
+    return 1;
+  endfunction
+
+  // SCOREBOARD
+  class Scoreboard;
+    string        scenario;
+    int           passed;
+    int           failed;
+    ExpectedFrame expected [4][$];
+    int           chain_size [int];     // lines seen per chain while reading
+    int           chain_last [int];     // highest rank matched per chain
+    int           chain_last_line [int];
+    bit           allow_abort [4];
+    int           received [4];
+    int           good [4];
+    int           aborted [4];
+    real          last_activity [4];
+
+    function new(string name);
+      scenario = name;
+      foreach (last_activity[t]) last_activity[t] = 0.0;
+    endfunction
+
+    function void pass();
+      passed++;
+    endfunction
+
+    function void fail(string what);
+      failed++;
+      $display("MISMATCH %s: %s", scenario, what);
+    endfunction
+
+    function void check(bit condition, string what);
+      if (condition) passed++;
+      else fail(what);
+    endfunction
+
+    function void add_expected(ExpectedFrame frame);
+      foreach (frame.chains[c]) begin
+        int id = frame.chains[c];
+        if (!chain_size.exists(id)) chain_size[id] = 0;
+        frame.ranks.push_back(chain_size[id]);
+        chain_size[id] = chain_size[id] + 1;
+      end
+      expected[frame.tool].push_back(frame);
+    endfunction
+
+    function int expected_count(int tool, bit with_optional);
+      int count = 0;
+      foreach (expected[tool][i])
+        if (with_optional || !expected[tool][i].optional) count++;
+      return count;
+    endfunction
+
+    static function string chain_list(ExpectedFrame frame);
+      string text = "";
+      foreach (frame.chains[c]) text = {text, c > 0 ? "," : "", $sformatf("%0d", frame.chains[c])};
+      return frame.chains.size() > 0 ? text : "-";
+    endfunction
+
+    static function int common_prefix(bytes_t a, bytes_t b);
+      int limit = a.size() < b.size() ? a.size() : b.size();
+      for (int i = 0; i < limit; i++) if (a[i] != b[i]) return i;
+      return limit;
+    endfunction
+
+    static function bit same(bytes_t a, bytes_t b);
+      if (a.size() != b.size()) return 0;
+      foreach (a[i]) if (a[i] != b[i]) return 0;
+      return 1;
+    endfunction
+
+    // A frame that was not aborted, matched to the first unmatched line of its tool.
+    // Frames are numbered in wire order at their tool, aborted ones included.
+    function void frame_received(int tool, int index, bytes_t data, real now);
+      int found = -1;
+      good[tool]++;
+      foreach (expected[tool][i]) begin
+        if (!expected[tool][i].matched && same(expected[tool][i].data, data)) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) begin
+        report_unexpected(tool, index, data, now);
+        return;
+      end
+      begin
+        ExpectedFrame line = expected[tool][found];
+        bit in_order = 1;
+        line.matched = 1;
+        line.received_index = index;
+        foreach (line.chains[c]) begin
+          int id = line.chains[c];
+          if (chain_last.exists(id) && chain_last[id] > line.ranks[c]) begin
+            in_order = 0;
+            fail($sformatf("tool %0d frame %0d at %0.1f ns (expected line %0d) leaves chain %0d out of order: rank %0d after rank %0d (expected line %0d)",
+                           tool, index, now, line.line, id, line.ranks[c], chain_last[id],
+                           chain_last_line[id]));
+          end
+          if (!chain_last.exists(id) || chain_last[id] < line.ranks[c]) begin
+            chain_last[id] = line.ranks[c];
+            chain_last_line[id] = line.line;
+          end
+        end
+        if (in_order) pass();
+      end
+    endfunction
+
+    function void report_unexpected(int tool, int index, bytes_t data, real now);
+      int best = -1;
+      int best_prefix = -1;
+      string where = "";
+      for (int t = 0; t < 4; t++) begin
+        if (t == tool) continue;
+        foreach (expected[t][i])
+          if (same(expected[t][i].data, data)) begin
+            where = $sformatf(", it is expected at tool %0d (expected line %0d%s)", t,
+                              expected[t][i].line, expected[t][i].matched ? ", already matched" : "");
+            break;
+          end
+      end
+      if (where == "")
+        foreach (expected[tool][i])
+          if (same(expected[tool][i].data, data)) begin
+            where = $sformatf(", a duplicate of expected line %0d", expected[tool][i].line);
+            break;
+          end
+      if (where == "") begin
+        foreach (expected[tool][i]) begin
+          int prefix;
+          if (expected[tool][i].matched) continue;
+          prefix = common_prefix(expected[tool][i].data, data);
+          if (expected[tool][i].data.size() == data.size()) prefix += 100000;
+          if (prefix > best_prefix) begin
+            best_prefix = prefix;
+            best = i;
+          end
+        end
+        if (best >= 0) begin
+          ExpectedFrame line = expected[tool][best];
+          int at = common_prefix(line.data, data);
+          if (at < line.data.size() && at < data.size())
+            where = $sformatf(", nearest is expected line %0d (%0d bytes), first difference at byte %0d: got %02x, expected %02x",
+                              line.line, line.data.size(), at, data[at], line.data[at]);
+          else
+            where = $sformatf(", nearest is expected line %0d (%0d bytes)", line.line,
+                              line.data.size());
+        end
+      end
+      fail($sformatf("tool %0d frame %0d at %0.1f ns: unexpected frame of %0d bytes%s", tool,
+                     index, now, data.size(), where));
+    endfunction
+
+    function void aborted_frame(int tool, int index, string why, int length, real now);
+      aborted[tool]++;
+      if (allow_abort[tool])
+        $display("note %s: tool %0d frame %0d at %0.1f ns discarded as aborted (%s, %0d bytes)",
+                 scenario, tool, index, now, why, length);
+      else
+        fail($sformatf("tool %0d frame %0d at %0.1f ns: aborted frame (%s, %0d bytes)", tool,
+                       index, now, why, length));
+    endfunction
+
+    // Every T line matched, and something received wherever something was expected.
+    function void final_frames();
+      for (int t = 0; t < 4; t++) begin
+        int missing = 0;
+        int required = expected_count(t, 0);
+        if (required > 0 && good[t] == 0)
+          fail($sformatf("tool %0d: nothing received, %0d frames expected", t, required));
+        foreach (expected[t][i]) begin
+          ExpectedFrame line = expected[t][i];
+          if (line.optional) continue;
+          if (line.matched) pass();
+          else begin
+            missing++;
+            fail($sformatf("tool %0d: expected line %0d (%0d bytes, chains %s) never received",
+                           t, line.line, line.data.size(), chain_list(line)));
+          end
+        end
+        $display("tool %0d: %0d good frames, %0d aborted, %0d required lines missing", t,
+                 good[t], aborted[t], missing);
+      end
+    endfunction
+  endclass
+
+  Scoreboard board;
+
+endpackage

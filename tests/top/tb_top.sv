@@ -1,0 +1,632 @@
+`timescale 1ns / 1ps
+
+module tb_top;
+
+  import tb_pkg::*;
+
+  localparam real DRAIN_IDLE_NS   = 20_000.0;      // no tool active for this long
+  localparam real WATCHDOG_NS     = 8_000_000.0;   // after E
+  localparam int  ACCESS_ATTEMPTS = 400;
+
+  // OSCILLATOR
+  logic clk_25m = 1'b0;
+  always #20.0 clk_25m = !clk_25m;
+
+  // DUT
+  logic        start = 1'b0;
+  logic [3:0]  tap_rxc, tap_rx_ctl;
+  logic [15:0] tap_rxd;
+  logic [3:0]  tool_txc, tool_tx_ctl;
+  logic [15:0] tool_txd;
+  logic        spi_sclk = 1'b0;
+  logic        spi_host_cs_n = 1'b0;
+  logic        spi_cut = 1'b0;
+  logic        spi_cs_n;
+  logic        spi_mosi = 1'b0;
+  logic        spi_miso;
+  logic        mdc;
+  wire         mdio;
+  logic [3:0]  phy_reset_n;
+
+  assign spi_cs_n = spi_host_cs_n || spi_cut;
+
+  npb_top dut (
+    .clk_25m, .tap_rxc, .tap_rx_ctl, .tap_rxd, .tool_txc, .tool_tx_ctl, .tool_txd,
+    .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .mdc, .mdio, .phy_reset_n
+  );
+
+  // PHY MODELS
+  for (genvar i = 0; i < 4; i++) begin : taps
+    tb_rgmii_phy #(.TAP(i)) phy (
+      .start  (start),
+      .rxc    (tap_rxc[i]),
+      .rx_ctl (tap_rx_ctl[i]),
+      .rxd    (tap_rxd[4*i +: 4])
+    );
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : tools
+    tb_rgmii_monitor #(.TOOL(i)) monitor (
+      .txc    (tool_txc[i]),
+      .tx_ctl (tool_tx_ctl[i]),
+      .txd    (tool_txd[4*i +: 4])
+    );
+  end
+
+  tb_mdio_phy #(.ADDRESS(1)) mdio_phy (.mdc(mdc), .mdio(mdio));
+
+  // SCENARIO RECORDS
+  class HostAccess;
+    int          line;
+    byte         kind;                  // W, Q or R
+    real         start_ns;
+    logic [15:0] address;
+    logic [31:0] data;
+  endclass
+
+  class DomainReset;
+    int    line;
+    string domain;
+    real   start_ns;
+    real   duration_ns;
+  endclass
+
+  class CounterCheck;
+    int          line;
+    byte         kind;                  // K, B or S
+    longint      value;
+    longint      low;
+    longint      high;
+    logic [15:0] addresses [$];
+    int          signs [$];
+  endclass
+
+  string       scenario;
+  string       scenario_dir;
+  HostAccess   accesses [$];
+  DomainReset  resets [$];
+  CounterCheck counter_checks [$];
+  real         end_ns = -1.0;
+  bit          any_abort_line = 0;
+  int          parse_errors = 0;
+  longint      counters [logic [15:0]];
+  bit          host_done = 0;
+  int          status_pattern_errors = 0;
+  int          spi_cut_count = 0;
+  int          spi_cut_lines = 0;
+  real         drain_limit_ns = 2_000_000.0;       // after E
+  bit          spi_trace = $test$plusargs("spi_trace");
+
+  // FILE READING
+  function automatic void split(input string line, ref string tokens [$]);
+    string token = "";
+    tokens.delete();
+    for (int i = 0; i < line.len(); i++) begin
+      byte c = line.getc(i);
+      if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
+        if (token.len() > 0) tokens.push_back(token);
+        token = "";
+      end else begin
+        token = {token, string'(c)};
+      end
+    end
+    if (token.len() > 0) tokens.push_back(token);
+  endfunction
+
+  function automatic bit parse_hex(input string text, output longint value);
+    value = 0;
+    if (text.len() == 0 || text.len() > 16) return 0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text.getc(i);
+      value = value << 4;
+      if (c >= "0" && c <= "9") value = value | longint'(c - "0");
+      else if (c >= "a" && c <= "f") value = value | longint'(c - "a" + 10);
+      else if (c >= "A" && c <= "F") value = value | longint'(c - "A" + 10);
+      else return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit parse_dec(input string text, output longint value);
+    bit negative = 0;
+    int first = 0;
+    value = 0;
+    if (text.len() > 0 && text.getc(0) == "-") begin
+      negative = 1;
+      first = 1;
+    end
+    if (text.len() == first) return 0;
+    for (int i = first; i < text.len(); i++) begin
+      byte c = text.getc(i);
+      if (c < "0" || c > "9") return 0;
+      value = value * 10 + longint'(c - "0");
+    end
+    if (negative) value = -value;
+    return 1;
+  endfunction
+
+  function automatic void parse_error(input string file, input int line, input string why);
+    parse_errors++;
+    board.fail($sformatf("%s line %0d: %s", file, line, why));
+  endfunction
+
+  // Frame bytes from tokens[first] onwards, exactly count of them.
+  function automatic bit parse_bytes(ref string tokens [$], input int first, input longint count,
+                                     output bytes_t data);
+    longint value;
+    if (count < 1 || tokens.size() != first + count) return 0;
+    data = new[count];
+    for (int i = 0; i < count; i++) begin
+      if (tokens[first + i].len() != 2 || !parse_hex(tokens[first + i], value)) return 0;
+      data[i] = 8'(value);
+    end
+    return 1;
+  endfunction
+
+  function automatic void read_stimulus(input string path);
+    int    fd;
+    int    number = 0;
+    string line;
+    string tokens [$];
+    longint a, b, c;
+    longint last_time = 0;
+    int     ppm_lines = 0;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      parse_error(path, 0, "cannot open");
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      number++;
+      split(line, tokens);
+      if (tokens.size() == 0 || tokens[0].getc(0) == "#") continue;
+
+      // ORDER
+      if (tokens[0] == "P") begin
+        if (last_time > 0 || ppm_lines == 4) parse_error(path, number, "P line out of place");
+        ppm_lines++;
+      end else begin
+        longint at;
+        int field = tokens[0] inside {"F", "L", "X"} ? 2 : 1;
+        if (ppm_lines != 4) parse_error(path, number, "four P lines must come first");
+        if (field < tokens.size() && parse_dec(tokens[field], at)) begin
+          if (at < last_time) parse_error(path, number, "line out of time order");
+          last_time = at;
+        end
+      end
+
+      case (tokens[0])
+        "P": begin
+          if (tokens.size() != 3 || !parse_dec(tokens[1], a) || !parse_dec(tokens[2], b)
+              || a < 0 || a > 3 || b < -100 || b > 100)
+            parse_error(path, number, "bad P line");
+          else tap_ppm[a] = real'(b);
+        end
+        "F": begin
+          TapFrame frame = new();
+          if (tokens.size() < 5 || !parse_dec(tokens[1], a) || !parse_dec(tokens[2], b)
+              || !parse_dec(tokens[3], c) || a < 0 || a > 3
+              || !parse_bytes(tokens, 4, c, frame.data))
+            parse_error(path, number, "bad F line");
+          else begin
+            frame.line = number;
+            frame.start_ns = real'(b);
+            tap_frames[a].push_back(frame);
+          end
+        end
+        "W", "Q", "R": begin
+          HostAccess access = new();
+          bit good = tokens.size() == (tokens[0] == "R" ? 3 : 4) && parse_dec(tokens[1], a)
+                     && tokens[2].len() == 4 && parse_hex(tokens[2], b);
+          if (good && tokens[0] != "R") good = tokens[3].len() == 8 && parse_hex(tokens[3], c);
+          if (!good) parse_error(path, number, $sformatf("bad %s line", tokens[0]));
+          else begin
+            access.line     = number;
+            access.kind     = tokens[0].getc(0);
+            access.start_ns = real'(a);
+            access.address  = 16'(b);
+            access.data     = tokens[0] == "R" ? 32'h0 : 32'(c);
+            accesses.push_back(access);
+          end
+        end
+        "L": begin
+          ClockStop stop = new();
+          if (tokens.size() != 4 || !parse_dec(tokens[1], a) || !parse_dec(tokens[2], b)
+              || !parse_dec(tokens[3], c) || a < 0 || a > 3 || c <= 0)
+            parse_error(path, number, "bad L line");
+          else begin
+            stop.line        = number;
+            stop.start_ns    = real'(b);
+            stop.duration_ns = real'(c);
+            tap_stops[a].push_back(stop);
+          end
+        end
+        "X": begin
+          DomainReset reset = new();
+          if (tokens.size() != 4 || !parse_dec(tokens[2], b) || !parse_dec(tokens[3], c)
+              || c <= 0 || !(tokens[1] inside {"core", "tx", "spi", "rx0", "rx1", "rx2", "rx3"}))
+            parse_error(path, number, "bad X line");
+          else begin
+            reset.line        = number;
+            reset.domain      = tokens[1];
+            reset.start_ns    = real'(b);
+            reset.duration_ns = real'(c);
+            resets.push_back(reset);
+            if (reset.domain == "spi") spi_cut_lines++;
+          end
+        end
+        "E": begin
+          if (tokens.size() != 2 || !parse_dec(tokens[1], a)) parse_error(path, number, "bad E line");
+          else end_ns = real'(a);
+        end
+        default: parse_error(path, number, $sformatf("unknown line type %s", tokens[0]));
+      endcase
+    end
+    $fclose(fd);
+    if (end_ns < 0.0) parse_error(path, number, "no E line");
+  endfunction
+
+  function automatic void read_expected(input string path);
+    int    fd;
+    int    number = 0;
+    string line;
+    string tokens [$];
+    string chain_tokens [$];
+    longint a, b, c;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      parse_error(path, 0, "cannot open");
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      number++;
+      split(line, tokens);
+      if (tokens.size() == 0 || tokens[0].getc(0) == "#") continue;
+      case (tokens[0])
+        "A": begin
+          if (tokens.size() != 2 || !parse_dec(tokens[1], a) || a < 0 || a > 3)
+            parse_error(path, number, "bad A line");
+          else begin
+            board.allow_abort[a] = 1;
+            any_abort_line = 1;
+          end
+        end
+        "T", "U": begin
+          ExpectedFrame frame = new();
+          bit good = tokens.size() >= 6 && parse_dec(tokens[1], a) && a >= 0 && a <= 3
+                     && parse_dec(tokens[2], b) && b >= 0 && parse_dec(tokens[4], c);
+          if (good) begin
+            if (b == 0) good = tokens[3] == "-";
+            else begin
+              string list = tokens[3];
+              for (int i = 0; i < list.len(); i++) if (list.getc(i) == ",") list.putc(i, " ");
+              split(list, chain_tokens);
+              good = chain_tokens.size() == b;
+              foreach (chain_tokens[i]) begin
+                longint id;
+                if (!parse_dec(chain_tokens[i], id) || id < 0) good = 0;
+                else frame.chains.push_back(int'(id));
+              end
+            end
+          end
+          if (good) good = parse_bytes(tokens, 5, c, frame.data);
+          if (!good) parse_error(path, number, $sformatf("bad %s line", tokens[0]));
+          else begin
+            frame.line     = number;
+            frame.tool     = int'(a);
+            frame.optional = tokens[0] == "U";
+            board.add_expected(frame);
+          end
+        end
+        "K", "B", "S": begin
+          CounterCheck check = new();
+          bit good;
+          check.line = number;
+          check.kind = tokens[0].getc(0);
+          if (tokens[0] == "K") begin
+            good = tokens.size() == 3 && parse_hex(tokens[1], a) && parse_dec(tokens[2], check.value);
+            check.addresses.push_back(16'(a));
+            check.signs.push_back(1);
+          end else if (tokens[0] == "B") begin
+            good = tokens.size() == 4 && parse_hex(tokens[1], a) && parse_dec(tokens[2], check.low)
+                   && parse_dec(tokens[3], check.high);
+            check.addresses.push_back(16'(a));
+            check.signs.push_back(1);
+          end else begin
+            good = tokens.size() >= 3 && parse_dec(tokens[1], check.value)
+                   && parse_dec(tokens[2], b) && tokens.size() == 3 + b;
+            for (int i = 3; good && i < tokens.size(); i++) begin
+              string term = tokens[i];
+              int sign = 1;
+              if (term.getc(0) == "-") begin
+                sign = -1;
+                term = term.substr(1, term.len() - 1);
+              end
+              good = parse_hex(term, a);
+              check.addresses.push_back(16'(a));
+              check.signs.push_back(sign);
+            end
+          end
+          foreach (check.addresses[i])
+            if (check.addresses[i] < 16'h0100 || check.addresses[i] > 16'h02ff
+                || check.addresses[i][0]) good = 0;
+          if (!good) parse_error(path, number, $sformatf("bad %s line", tokens[0]));
+          else counter_checks.push_back(check);
+        end
+        default: parse_error(path, number, $sformatf("unknown line type %s", tokens[0]));
+      endcase
+    end
+    $fclose(fd);
+  endfunction
+
+  // SPI HOST
+  localparam real SPI_HALF_NS = 25.0;              // 20 MHz
+
+  // One transaction of bits MSB first. The status byte comes back in the first eight.
+  task automatic spi_transfer(input logic [63:0] out, input int bits, output logic [63:0] in,
+                              output bit cut);
+    cut = 0;
+    in  = '0;
+    wait (!spi_cut);
+    spi_host_cs_n = 1'b0;
+    #(SPI_HALF_NS);
+    for (int i = 0; i < bits; i++) begin
+      spi_mosi = out[63 - i];
+      #(SPI_HALF_NS);
+      if (spi_cut) begin
+        cut = 1;
+        spi_cut_count++;
+        break;
+      end
+      in[63 - i] = spi_miso;
+      spi_sclk = 1'b1;
+      #(SPI_HALF_NS);
+      spi_sclk = 1'b0;
+    end
+    spi_mosi = 1'b0;
+    if (spi_trace)
+      $display("spi %0.1f ns: %0d bits out %016x in %016x%s", $realtime, bits, out, in,
+               cut ? " cut" : "");
+    if (!cut) #(SPI_HALF_NS);
+    spi_host_cs_n = 1'b1;
+    if (cut) wait (!spi_cut);
+    else #(2 * SPI_HALF_NS);
+  endtask
+
+  function automatic void check_status(input logic [7:0] status);
+    if (status[7:2] != 6'b101000) begin
+      status_pattern_errors++;
+      board.fail($sformatf("SPI status byte %02x at %0.1f ns lacks the 1010 00 pattern", status,
+                           $realtime));
+    end
+  endfunction
+
+  // An access followed by a status-only transaction, repeated while the core refuses it.
+  task automatic spi_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            input int line, output logic [31:0] result, output bit done);
+    logic [63:0] out, in;
+    bit cut;
+    done   = 0;
+    result = '0;
+    for (int attempt = 0; attempt < ACCESS_ATTEMPTS; attempt++) begin
+      if (write) spi_transfer({8'h01, address, data, 8'h00}, 56, in, cut);
+      else       spi_transfer({8'h02, address, 8'h00, 32'h0}, 64, in, cut);
+      if (cut) return;
+      check_status(in[63:56]);
+      result = in[31:0];
+      spi_transfer('0, 8, in, cut);
+      if (cut) return;
+      check_status(in[63:56]);
+      if (!in[57]) begin
+        done = 1;
+        return;
+      end
+    end
+    board.fail($sformatf("%s line %0d: %s of %04x refused %0d times", scenario_dir, line,
+                         write ? "write" : "read", address, ACCESS_ATTEMPTS));
+  endtask
+
+  task automatic run_host();
+    logic [31:0] result;
+    bit done;
+    foreach (accesses[i]) begin
+      HostAccess access = accesses[i];
+      if ($realtime < access.start_ns) #(access.start_ns - $realtime);
+      spi_access(access.kind == "W", access.address, access.data, access.line, result, done);
+      if (!done) begin
+        $display("note %s: stimulus line %0d at %0.1f ns, the access was cut by chip select",
+                 scenario, access.line, $realtime);
+        continue;
+      end
+      if (access.kind == "Q")
+        board.check(result == access.data,
+                    $sformatf("stimulus line %0d: read of %04x returned %08x, expected %08x",
+                              access.line, access.address, result, access.data));
+    end
+    host_done = 1;
+  endtask
+
+  // DOMAIN RESETS
+  task automatic run_reset(input DomainReset reset);
+    #(reset.start_ns - $realtime);
+    $display("note %s: %s reset from %0.1f ns for %0.1f ns", scenario, reset.domain, $realtime,
+             reset.duration_ns);
+    case (reset.domain)
+      "core": dut.sim_core_reset = 1'b1;
+      "tx":   dut.sim_tx_reset = 1'b1;
+      "spi":  spi_cut = 1'b1;
+      "rx0":  dut.sim_rx_reset[0] = 1'b1;
+      "rx1":  dut.sim_rx_reset[1] = 1'b1;
+      "rx2":  dut.sim_rx_reset[2] = 1'b1;
+      default: dut.sim_rx_reset[3] = 1'b1;
+    endcase
+    #(reset.duration_ns);
+    case (reset.domain)
+      "core": dut.sim_core_reset = 1'b0;
+      "tx":   dut.sim_tx_reset = 1'b0;
+      "spi":  spi_cut = 1'b0;
+      "rx0":  dut.sim_rx_reset[0] = 1'b0;
+      "rx1":  dut.sim_rx_reset[1] = 1'b0;
+      "rx2":  dut.sim_rx_reset[2] = 1'b0;
+      default: dut.sim_rx_reset[3] = 1'b0;
+    endcase
+  endtask
+
+  // COUNTERS
+  task automatic read_counter(input logic [15:0] address);
+    logic [31:0] low, high;
+    bit done_low, done_high;
+    spi_access(0, address, '0, 0, low, done_low);
+    spi_access(0, address + 16'd1, '0, 0, high, done_high);
+    if (!done_low || !done_high)
+      board.fail($sformatf("counter %04x could not be read", address));
+    counters[address] = {16'h0, high[15:0], low};
+  endtask
+
+  function automatic string counter_name(input logic [15:0] address);
+    int unit_number = (address - 16'h0100) / 32;
+    int number = ((address - 16'h0100) % 32) / 2;
+    string units [4] = '{"rx", "parser", "owner", "tool"};
+    return $sformatf("%04x (%s %0d counter %0d)", address, units[unit_number / 4],
+                     unit_number % 4, number);
+  endfunction
+
+  task automatic check_counters();
+    foreach (counter_checks[i])
+      foreach (counter_checks[i].addresses[j])
+        if (!counters.exists(counter_checks[i].addresses[j]))
+          read_counter(counter_checks[i].addresses[j]);
+    for (int t = 0; t < 4; t++)
+      if (!counters.exists(16'h0100 + 16'(32 * (12 + t)))) read_counter(16'h0100 + 16'(32 * (12 + t)));
+
+    foreach (counter_checks[i]) begin
+      CounterCheck check = counter_checks[i];
+      longint value = counters[check.addresses[0]];
+      case (check.kind)
+        "K": board.check(value == check.value,
+                         $sformatf("expected line %0d: counter %s reads %0d, expected %0d",
+                                   check.line, counter_name(check.addresses[0]), value, check.value));
+        "B": board.check(value >= check.low && value <= check.high,
+                         $sformatf("expected line %0d: counter %s reads %0d, expected %0d to %0d",
+                                   check.line, counter_name(check.addresses[0]), value, check.low,
+                                   check.high));
+        default: begin
+          longint sum = 0;
+          string terms = "";
+          foreach (check.addresses[j]) begin
+            sum += check.signs[j] * counters[check.addresses[j]];
+            terms = {terms, $sformatf(" %s%04x=%0d", check.signs[j] < 0 ? "-" : "+",
+                                      check.addresses[j], counters[check.addresses[j]])};
+          end
+          board.check(sum == check.value,
+                      $sformatf("expected line %0d: sum is %0d, expected %0d:%s", check.line, sum,
+                                check.value, terms));
+        end
+      endcase
+    end
+
+    // Without A lines every frame on the wire is one that TX_FRAMES counted.
+    if (!any_abort_line)
+      for (int t = 0; t < 4; t++) begin
+        longint sent = counters[16'h0100 + 16'(32 * (12 + t))];
+        board.check(sent == longint'(board.received[t]),
+                    $sformatf("tool %0d: %0d frames on the wire, TX_FRAMES reads %0d", t,
+                              board.received[t], sent));
+      end
+  endtask
+
+  // MDIO READ
+  task automatic check_mdio();
+    logic [31:0] result;
+    bit done;
+    spi_access(1, 16'h0009, {1'b1, 5'b0, 5'd1, 5'd2, 16'h0}, 0, result, done);
+    for (int i = 0; i < 100 && done; i++) begin
+      spi_access(0, 16'h000A, '0, 0, result, done);
+      if (!result[31]) break;
+    end
+    board.check(done && !result[31] && result[15:0] == mdio_phy.registers[2],
+                $sformatf("MDIO read of PHY 1 register 2 returned %08x, expected %04x", result,
+                          mdio_phy.registers[2]));
+  endtask
+
+  // MAIN
+  initial begin
+    bit   idle;
+    real  drain_start;
+    int   drain_limit;
+    if (!$value$plusargs("scenario=%s", scenario_dir)) scenario_dir = "tests/cases/line_rate_min";
+    scenario = scenario_dir;
+    for (int i = scenario_dir.len() - 1; i >= 0; i--)
+      if (scenario_dir.getc(i) == "/") begin
+        scenario = scenario_dir.substr(i + 1, scenario_dir.len() - 1);
+        break;
+      end
+    board = new(scenario);
+    if ($value$plusargs("drain_limit_ns=%d", drain_limit)) drain_limit_ns = real'(drain_limit);
+    read_stimulus({scenario_dir, "/stimulus.txt"});
+    read_expected({scenario_dir, "/expected.txt"});
+    if (parse_errors > 0) begin
+      $display("%s: %0d passed, %0d failed", scenario, board.passed, board.failed);
+      $fatal(1, "%s: scenario files could not be read", scenario);
+    end
+    $display("note %s: %0d frames, %0d host accesses, %0d resets, end at %0.0f ns", scenario,
+             tap_frames[0].size() + tap_frames[1].size() + tap_frames[2].size()
+             + tap_frames[3].size(), accesses.size(), resets.size(), end_ns);
+
+    fork
+      begin
+        #(end_ns + WATCHDOG_NS);
+        $display("%s: %0d passed, %0d failed", scenario, board.passed, board.failed + 1);
+        $fatal(1, "%s: timeout at %0.1f ns", scenario, $realtime);
+      end
+    join_none
+
+    // CS_N rises once so that the shift logic is cleared as the device would be after
+    // configuration. Its flops reset on the edge in simulation, not on the level.
+    #1.0;
+    spi_host_cs_n = 1'b1;
+    start = 1'b1;
+    fork
+      run_host();
+    join_none
+    foreach (resets[i]) begin
+      automatic DomainReset reset = resets[i];
+      fork
+        run_reset(reset);
+      join_none
+    end
+
+    // DRAIN
+    #(end_ns);
+    drain_start = $realtime;
+    forever begin
+      idle = host_done;
+      for (int t = 0; t < 4; t++)
+        if ($realtime - board.last_activity[t] < DRAIN_IDLE_NS) idle = 0;
+      for (int t = 0; t < 4; t++) if (tap_frames[t].size() > 0) idle = 0;
+      if (idle) break;
+      if ($realtime - drain_start > drain_limit_ns) begin
+        board.fail($sformatf("outputs not idle %0.0f ns after E (taps left %0d %0d %0d %0d, host done %0d)",
+                             drain_limit_ns, tap_frames[0].size(), tap_frames[1].size(),
+                             tap_frames[2].size(), tap_frames[3].size(), host_done));
+        break;
+      end
+      #1000.0;
+    end
+    $display("note %s: drained at %0.1f ns", scenario, $realtime);
+
+    // CHECKS
+    board.final_frames();
+    wait (host_done);
+    check_counters();
+    if ($test$plusargs("mdio")) check_mdio();
+    board.check(status_pattern_errors == 0, "SPI status bytes");
+    board.check(spi_cut_count == spi_cut_lines,
+                $sformatf("%0d SPI transactions cut, %0d X spi lines", spi_cut_count, spi_cut_lines));
+    $display("note %s: finished at %0.1f ns", scenario, $realtime);
+    $display("%s: %0d passed, %0d failed", scenario, board.passed, board.failed);
+    if (board.failed > 0) $fatal(1, "%s failed", scenario);
+    $finish;
+  end
+
+endmodule
