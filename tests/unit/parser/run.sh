@@ -19,5 +19,10 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
   exit 1
 }
 
-timeout 120 "$build/obj/tb_parser" +vectors="$vectors" | tee "$build/run.log" || true
-tail -n 1 "$build/run.log" | grep -Eq '^parser: [0-9]+ passed, 0 failed$'
+timeout 120 "$build/obj/tb_parser" +vectors="$vectors" > "$build/run.log" 2>&1 || true
+grep -v '^- ' "$build/run.log"
+
+# Verilator's own report follows the summary, so look for the summary line itself.
+summary=$(grep -E '^parser: [0-9]+ passed, [0-9]+ failed' "$build/run.log" | tail -n 1)
+[ -n "$summary" ] || { echo "parser: 0 passed, 1 failed (no summary)"; exit 1; }
+echo "$summary" | grep -Eq ' 0 failed$'
