@@ -23,7 +23,10 @@ module npb_xbar
 
   // OWNER RELEASE LISTS
   input  logic [79:0]  ol_head_valid,  // owner o list L at [20o + L]
+  // Unused: a grant reserves the largest frame and the tool input returns the difference.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [719:0] ol_head_words,  // owner o list L at [180o + 9L +: 9]
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   ol_grant,
   output logic [19:0]  ol_grant_list,  // owner o at [5o +: 5]
   input  logic [3:0]   oo_valid,
@@ -52,7 +55,6 @@ module npb_xbar
 
   // OWNER LIST AND TRANSMIT FIFO INPUTS
   logic [79:0]  list_valid_r, list_valid_p;
-  logic [719:0] list_words_r, list_words_p;
   logic [39:0]  tx_free_r, tx_free_p;
 
   always_ff @(posedge clk) begin
@@ -67,24 +69,19 @@ module npb_xbar
       tx_free_r    <= tx_free;
       tx_free_p    <= tx_free_r;
     end
-    list_words_r <= ol_head_words;
-    list_words_p <= list_words_r;
   end
 
   // SOURCE PORTS
   logic [19:0]  head_valid, head_tag, head_placeholder;
   logic [39:0]  head_owner;
-  logic [179:0] head_words;
   logic [3:0]   rep_done, rep_cancel, rep_d0, rep_d0_group_end, rep_d0_frame;
-  logic [7:0]   rep_cancel_tool;
-  logic [35:0]  rep_cancel_words;
-  logic [19:0]  rep_d0_list;
+  logic [7:0]   rep_tool;
+  logic [11:0]  rep_d0_sub;
 
   logic [3:0]   grant_valid, grant_owner, grant_cond;
   logic [11:0]  grant_queue;
   logic [19:0]  grant_list;
   logic [31:0]  grant_dest;
-  logic [35:0]  grant_words;
   logic [19:0]  pop;
 
   logic [3:0]   bus_valid;
@@ -107,25 +104,21 @@ module npb_xbar
       .head_tag         (head_tag[5*b +: 5]),
       .head_placeholder (head_placeholder[5*b +: 5]),
       .head_owner       (head_owner[10*b +: 10]),
-      .head_words       (head_words[45*b +: 45]),
       .grant_valid      (grant_valid[b]),
       .grant_owner      (grant_owner[b]),
       .grant_queue      (grant_queue[3*b +: 3]),
       .grant_list       (grant_list[5*b +: 5]),
       .grant_dest       (grant_dest[8*b +: 8]),
-      .grant_words      (grant_words[9*b +: 9]),
       .grant_cond       (grant_cond[b]),
       .pop              (pop[5*b +: 5]),
       .rep_done         (rep_done[b]),
       .rep_cancel       (rep_cancel[b]),
-      .rep_cancel_tool  (rep_cancel_tool[2*b +: 2]),
-      .rep_cancel_words (rep_cancel_words[9*b +: 9]),
+      .rep_tool         (rep_tool[2*b +: 2]),
       .rep_d0           (rep_d0[b]),
-      .rep_d0_list      (rep_d0_list[5*b +: 5]),
+      .rep_d0_sub       (rep_d0_sub[3*b +: 3]),
       .rep_d0_group_end (rep_d0_group_end[b]),
       .rep_d0_frame     (rep_d0_frame[b]),
       .ol_head_valid    (list_valid_r[20*b +: 20]),
-      .ol_head_words    (list_words_r[180*b +: 180]),
       .ol_grant         (ol_grant[b]),
       .ol_grant_list    (ol_grant_list[5*b +: 5]),
       .oo_valid         (oo_valid[b]),
@@ -143,17 +136,14 @@ module npb_xbar
   // One register stage each way carries the heads, reports and grants across the die.
   logic [19:0]  head_valid_p, head_tag_p, head_placeholder_p;
   logic [39:0]  head_owner_p;
-  logic [179:0] head_words_p;
   logic [3:0]   rep_done_p, rep_cancel_p, rep_d0_p, rep_d0_group_end_p, rep_d0_frame_p;
-  logic [7:0]   rep_cancel_tool_p;
-  logic [35:0]  rep_cancel_words_p;
-  logic [19:0]  rep_d0_list_p;
+  logic [7:0]   rep_tool_p;
+  logic [11:0]  rep_d0_sub_p;
 
   logic [3:0]   sched_grant_valid, sched_grant_owner, sched_grant_cond;
   logic [11:0]  sched_grant_queue;
   logic [19:0]  sched_grant_list;
   logic [31:0]  sched_grant_dest;
-  logic [35:0]  sched_grant_words;
   logic [19:0]  sched_pop;
 
   always_ff @(posedge clk) begin
@@ -175,17 +165,14 @@ module npb_xbar
     head_tag_p         <= head_tag;
     head_placeholder_p <= head_placeholder;
     head_owner_p       <= head_owner;
-    head_words_p       <= head_words;
-    rep_cancel_tool_p  <= rep_cancel_tool;
-    rep_cancel_words_p <= rep_cancel_words;
-    rep_d0_list_p      <= rep_d0_list;
+    rep_tool_p         <= rep_tool;
+    rep_d0_sub_p       <= rep_d0_sub;
     rep_d0_group_end_p <= rep_d0_group_end;
     rep_d0_frame_p     <= rep_d0_frame;
     grant_owner        <= sched_grant_owner;
     grant_queue        <= sched_grant_queue;
     grant_list         <= sched_grant_list;
     grant_dest         <= sched_grant_dest;
-    grant_words        <= sched_grant_words;
     grant_cond         <= sched_grant_cond;
   end
 
@@ -212,7 +199,8 @@ module npb_xbar
 
   // SLICE INPUTS
   logic [7:0] con_done, con_done_p;
-  logic [3:0] tool_beat, tool_beat_p;
+  logic [3:0] tool_beat, tool_beat_p, tool_refund, tool_refund_p;
+  logic [31:0] tool_refund_words, tool_refund_words_p;
 
   for (genvar j = 0; j < 4; j++) begin : g_sink
     logic [3:0]   tap_valid;
@@ -244,7 +232,9 @@ module npb_xbar
       .ti_word    (ti_word),
       .owner_done (con_done[j]),
       .tool_done  (con_done[4+j]),
-      .tool_beat  (tool_beat[j])
+      .tool_beat  (tool_beat[j]),
+      .tool_refund       (tool_refund[j]),
+      .tool_refund_words (tool_refund_words[8*j +: 8])
     );
 
     assign oi_data[64*j +: 64] = oi_word[63:0];
@@ -259,12 +249,15 @@ module npb_xbar
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      con_done_p  <= '0;
-      tool_beat_p <= '0;
+      con_done_p    <= '0;
+      tool_beat_p   <= '0;
+      tool_refund_p <= '0;
     end else begin
-      con_done_p  <= con_done;
-      tool_beat_p <= tool_beat;
+      con_done_p    <= con_done;
+      tool_beat_p   <= tool_beat;
+      tool_refund_p <= tool_refund;
     end
+    tool_refund_words_p <= tool_refund_words;
   end
 
   // ALLOCATOR
@@ -275,26 +268,24 @@ module npb_xbar
     .head_tag          (head_tag_p),
     .head_placeholder  (head_placeholder_p),
     .head_owner        (head_owner_p),
-    .head_words        (head_words_p),
     .rep_done          (rep_done_p),
     .rep_cancel        (rep_cancel_p),
-    .rep_cancel_tool   (rep_cancel_tool_p),
-    .rep_cancel_words  (rep_cancel_words_p),
+    .rep_tool          (rep_tool_p),
     .rep_d0            (rep_d0_p),
-    .rep_d0_list       (rep_d0_list_p),
+    .rep_d0_sub        (rep_d0_sub_p),
     .rep_d0_group_end  (rep_d0_group_end_p),
     .rep_d0_frame      (rep_d0_frame_p),
     .ol_head_valid     (list_valid_p),
-    .ol_head_words     (list_words_p),
     .con_done          (con_done_p),
     .tool_beat         (tool_beat_p),
+    .tool_refund       (tool_refund_p),
+    .tool_refund_words (tool_refund_words_p),
     .tx_free           (tx_free_p),
     .grant_valid       (sched_grant_valid),
     .grant_owner       (sched_grant_owner),
     .grant_queue       (sched_grant_queue),
     .grant_list        (sched_grant_list),
     .grant_dest        (sched_grant_dest),
-    .grant_words       (sched_grant_words),
     .grant_cond        (sched_grant_cond),
     .pop               (sched_pop),
     .stat_groups       (sched_stat_groups),

@@ -18,7 +18,9 @@ module npb_xbar_queue (
 
   localparam logic [1:0] IDLE = 2'd0, FETCH = 2'd1, HEAD = 2'd2, STREAM = 2'd3;
 
-  logic [68:0] mem [512];
+  // No collision logic: only a read one word past a frame end can meet a write, and its word
+  // is dropped.
+  (* no_rw_check *) logic [68:0] mem [512];
   logic [9:0]  wr_ptr, commit_ptr, rd_ptr;
   logic [9:0]  next_addr, out_addr;
   logic [1:0]  state;

@@ -16,11 +16,18 @@ module npb_xbar_sink #(
 
   output logic            owner_done,   // aligned with the eop on oi
   output logic            tool_done,
-  output logic            tool_beat     // a data word on ti
+  output logic            tool_beat,    // a data word on ti
+  output logic            tool_refund,  // a D0 at the tool input returns reserved words
+  output logic [7:0]      tool_refund_words
 );
 
   logic [3:0]  take_owner, take_tool;
   logic [68:0] owner_mux, tool_mux;
+  logic        tool_mark;
+
+  // Group marks end at the tool input: they hold the input like a frame but are not passed on.
+  assign tool_mark = tool_mux[64]
+                     && tool_mux[npb_pkg::D0_KIND_LO +: 2] == npb_pkg::KIND_GROUP_MARK;
 
   always_comb begin
     owner_mux = '0;
@@ -40,13 +47,17 @@ module npb_xbar_sink #(
       owner_done <= 1'b0;
       tool_done  <= 1'b0;
       tool_beat  <= 1'b0;
+      tool_refund <= 1'b0;
     end else begin
       oi_valid   <= |take_owner;
-      ti_valid   <= |take_tool;
+      ti_valid   <= |take_tool && !tool_mark;
       owner_done <= |take_owner && owner_mux[65];
       tool_done  <= |take_tool && tool_mux[65];
       tool_beat  <= |take_tool && !tool_mux[64];
+      tool_refund <= |take_tool && tool_mux[64];
     end
+    // The grant reserved 250 words, the frame needs its own count and a group mark none.
+    tool_refund_words <= 8'(9'd250 - npb_pkg::frame_words(tool_mux[npb_pkg::D0_LENGTH_LO +: 11]));
     oi_word <= owner_mux;
     ti_word <= tool_mux;
   end

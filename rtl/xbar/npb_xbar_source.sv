@@ -18,31 +18,27 @@ module npb_xbar_source (
   output logic [4:0]   head_tag,
   output logic [4:0]   head_placeholder,
   output logic [9:0]   head_owner,      // queue q at [2q +: 2]
-  output logic [44:0]  head_words,      // queue q at [9q +: 9]
 
   // GRANTS AND POPS
   input  logic         grant_valid,
   input  logic         grant_owner,     // owner release, otherwise a queue frame
   input  logic [2:0]   grant_queue,
   input  logic [4:0]   grant_list,
-  input  logic [7:0]   grant_dest,      // owner inputs 3:0, tool inputs 7:4, none for a mark
-  input  logic [8:0]   grant_words,
+  input  logic [7:0]   grant_dest,      // owner inputs 3:0, tool inputs 7:4
   input  logic         grant_cond,      // decided while another transfer was outstanding
   input  logic [4:0]   pop,
 
   // TRANSFER REPORTS
   output logic         rep_done,
   output logic         rep_cancel,
-  output logic [1:0]   rep_cancel_tool,
-  output logic [8:0]   rep_cancel_words,
+  output logic [1:0]   rep_tool,        // of a cancelled grant or a streamed D0
   output logic         rep_d0,
-  output logic [4:0]   rep_d0_list,
+  output logic [2:0]   rep_d0_sub,
   output logic         rep_d0_group_end,
   output logic         rep_d0_frame,
 
   // OWNER OF THIS SLICE
-  input  logic [19:0]  ol_head_valid,   // registered copies
-  input  logic [179:0] ol_head_words,
+  input  logic [19:0]  ol_head_valid,   // registered copy
   output logic         ol_grant,
   output logic [4:0]   ol_grant_list,
   input  logic         oo_valid,
@@ -88,19 +84,18 @@ module npb_xbar_source (
       head_tag[q]           <= q_tag[q];
       head_placeholder[q]   <= q_out[69*q + npb_pkg::D0_KIND_LO +: 2] == npb_pkg::KIND_PLACEHOLDER;
       head_owner[2*q +: 2]  <= q_out[69*q + npb_pkg::D0_OWNER_LO +: 2];
-      head_words[9*q +: 9]  <= npb_pkg::frame_words(q_out[69*q + npb_pkg::D0_LENGTH_LO +: 11]);
     end
   end
 
   // GRANT QUEUE
   // At most two transfers are outstanding per bus, so two entries always suffice.
-  localparam int GW = 27;
+  localparam int GW = 18;
   logic [GW-1:0] fifo0, fifo1, entry, incoming;
   logic [1:0]    fifo_count;
   logic          take;
 
   assign entry    = fifo0;
-  assign incoming = {grant_owner, grant_queue, grant_list, grant_dest, grant_words, grant_cond};
+  assign incoming = {grant_owner, grant_queue, grant_list, grant_dest, grant_cond};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -119,8 +114,7 @@ module npb_xbar_source (
   logic [2:0] e_queue;
   logic [4:0] e_list;
   logic [7:0] e_dest;
-  logic [8:0] e_words;
-  assign {e_owner, e_queue, e_list, e_dest, e_words, e_cond} = entry;
+  assign {e_owner, e_queue, e_list, e_dest, e_cond} = entry;
 
   // TRANSFER CONTROL
   localparam logic [1:0] ACT_IDLE = 2'd0, ACT_QUEUE = 2'd1, ACT_OWNER = 2'd2;
@@ -153,9 +147,8 @@ module npb_xbar_source (
   assign take = act == ACT_IDLE && fifo_count != 2'd0;
 
   // A grant decided behind an owner transfer of the same list is void when that transfer
-  // ended the group, and every owner grant must still match the list head it was sized for.
-  assign owner_ok = ol_head_valid[e_list] && ol_head_words[9*e_list +: 9] == e_words
-                    && !(e_cond && prev_group_end && prev_list == e_list);
+  // ended the group, and so is one whose list has emptied meanwhile.
+  assign owner_ok = ol_head_valid[e_list] && !(e_cond && prev_group_end && prev_list == e_list);
 
   always_comb begin
     q_start = '0;
@@ -213,9 +206,9 @@ module npb_xbar_source (
     end
 
     ol_grant_list    <= e_list;
-    rep_cancel_tool  <= e_list >= 5'd15 ? 2'd3 : e_list >= 5'd10 ? 2'd2 : e_list >= 5'd5 ? 2'd1 : 2'd0;
-    rep_cancel_words <= e_words;
-    rep_d0_list      <= act_list;
+    rep_tool         <= take ? e_queue[1:0] : act_queue[1:0];
+    rep_d0_sub       <= act_list >= 5'd15 ? 3'(act_list - 5'd15) : act_list >= 5'd10 ? 3'(act_list - 5'd10)
+                        : act_list >= 5'd5 ? 3'(act_list - 5'd5) : 3'(act_list);
     rep_d0_group_end <= oo_word_r[npb_pkg::D0_GROUP_END];
     rep_d0_frame     <= oo_word_r[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO] != npb_pkg::KIND_GROUP_MARK;
   end

@@ -1,0 +1,669 @@
+// Unit testbench of the crossbar with parser, owner and tool models.
+module tb_xbar;
+
+  // SETTINGS
+  string       test;
+  int          seed;
+  int          frames_per_source;
+  int          owner_latency;         // 0 draws 1 to 8 per grant
+  int          write_lag;             // cycles before a written tool word shows in tx_free
+  int          read_lag;
+  int          skew_owner;
+
+  localparam int TX_WORDS = 512;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  longint cycle = 0;
+
+  always #5 clk = ~clk;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DUT
+  logic         ready;
+  logic [3:0]   pq_valid, pq_sop, pq_eop;
+  logic [11:0]  pq_queue, pq_bytes;
+  logic [255:0] pq_data;
+  logic [199:0] pq_free;
+  logic [3:0]   oi_valid, oi_sop, oi_eop;
+  logic [255:0] oi_data;
+  logic [11:0]  oi_bytes;
+  logic [79:0]  ol_head_valid;
+  logic [719:0] ol_head_words;
+  logic [3:0]   ol_grant;
+  logic [19:0]  ol_grant_list;
+  logic [3:0]   oo_valid, oo_sop, oo_eop;
+  logic [255:0] oo_data;
+  logic [11:0]  oo_bytes;
+  logic [3:0]   ti_valid, ti_sop, ti_eop;
+  logic [255:0] ti_data;
+  logic [11:0]  ti_bytes;
+  logic [39:0]  tx_free;
+  logic [3:0]   stat_groups, stat_owner_frames;
+
+  npb_xbar dut (
+    .clk (clk), .rst (rst), .ready (ready),
+    .pq_valid (pq_valid), .pq_queue (pq_queue), .pq_data (pq_data), .pq_sop (pq_sop),
+    .pq_eop (pq_eop), .pq_bytes (pq_bytes), .pq_free (pq_free),
+    .oi_valid (oi_valid), .oi_data (oi_data), .oi_sop (oi_sop), .oi_eop (oi_eop),
+    .oi_bytes (oi_bytes),
+    .ol_head_valid (ol_head_valid), .ol_head_words (ol_head_words), .ol_grant (ol_grant),
+    .ol_grant_list (ol_grant_list),
+    .oo_valid (oo_valid), .oo_data (oo_data), .oo_sop (oo_sop), .oo_eop (oo_eop),
+    .oo_bytes (oo_bytes),
+    .ti_valid (ti_valid), .ti_data (ti_data), .ti_sop (ti_sop), .ti_eop (ti_eop),
+    .ti_bytes (ti_bytes), .tx_free (tx_free),
+    .sched_stat_groups (stat_groups), .sched_stat_owner_frames (stat_owner_frames)
+  );
+
+  // FRAME IDENTITY
+  // id: 31:30 type, 29:28 source, 27:26 owner, 25:24 tool, 23:0 sequence
+  localparam int T_QUEUE = 0, T_FRAGMENT = 1, T_GROUP = 2, T_FREE = 3;
+
+  int errors = 0;
+  int sequence_number = 0;
+
+  function automatic int make_id(int kind, int source, int owner, int tool);
+    sequence_number++;
+    return (kind << 30) | (source << 28) | (owner << 26) | (tool << 24)
+           | (sequence_number & 32'hFFFFFF);
+  endfunction
+
+  function automatic logic [63:0] data_word(int id, int k, int length);
+    return {id[31:0], 16'(k), 5'd0, 11'(length)} ^ {32'h0, 32'(id) * 32'h9E3779B1};
+  endfunction
+
+  function automatic logic [63:0] d0_word(int kind, int source, int tool, int owner,
+                                          bit group_end, int length, int id);
+    logic [63:0] d;
+    d = '0;
+    d[63:62] = 2'(kind);
+    d[61:60] = 2'(source);
+    d[59:58] = 2'(tool);
+    d[57:56] = 2'(owner);
+    d[49]    = group_end;
+    d[42:32] = 11'(length);
+    d[31:0]  = id;
+    return d;
+  endfunction
+
+  task automatic fail(string what);
+    errors++;
+    if (errors <= 20) $display("ERROR at cycle %0d: %s", cycle, what);
+  endtask
+
+  // EXPECTED ORDER
+  int exp_owner_input[4][4][$];        // owner j, source i: redirect frames
+  int exp_tool_queue[4][4][$];         // tool T, source i: queue frames and group entries
+  int exp_tool_free[4][4][$];          // tool T, owner o: free list entries
+  int delivered_tool[4];
+  int delivered_owner[4];
+  longint last_delivery = 0;
+
+  // PARSER MODELS
+  typedef struct {
+    int     source;
+    int     queue;
+    int     kind;                      // descriptor kind
+    int     id;
+    int     length;
+    int     tool;
+    int     owner;
+    longint born;
+  } frame_t;
+
+  frame_t parser_fifo[4][$];
+  int     parser_beat[4];
+  int     parser_drops = 0;
+  int     parser_backlog_max = 0;
+  int     queue_used_max[4][5];
+
+  function automatic int frame_beats(frame_t f);
+    if (f.kind == 2) return 1;
+    return (f.queue == 4 ? 2 : 1) + (f.length + 7) / 8;
+  endfunction
+
+  function automatic logic [63:0] parser_word(frame_t f, int k);
+    if (k == 0) return d0_word(f.kind, f.source, f.tool, f.owner, 1'b0,
+                               f.kind == 2 ? 0 : f.length, f.id);
+    if (f.queue == 4 && k == 1) return ~{f.id, f.id};
+    return data_word(f.id, f.queue == 4 ? k - 1 : k, f.length);
+  endfunction
+
+  always @(negedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      pq_valid[i] <= 1'b0;
+      if (!rst && ready) begin
+        if (parser_beat[i] == 0 && parser_fifo[i].size() > 0) begin
+          frame_t f;
+          f = parser_fifo[i][0];
+          if (pq_free[50*i + 10*f.queue +: 10] >= 10'(frame_beats(f))) parser_beat[i] = 1;
+        end
+        if (parser_beat[i] > 0) begin
+          frame_t f;
+          int k, beats;
+          f = parser_fifo[i][0];
+          k = parser_beat[i] - 1;
+          beats = frame_beats(f);
+          pq_valid[i]         <= 1'b1;
+          pq_queue[3*i +: 3]  <= 3'(f.queue);
+          pq_data[64*i +: 64] <= parser_word(f, k);
+          pq_sop[i]           <= k == 0;
+          pq_eop[i]           <= k == beats - 1;
+          pq_bytes[3*i +: 3]  <= k == beats - 1 && f.kind != 2 ? 3'(f.length % 8) : 3'd0;
+          if (k == beats - 1) begin
+            parser_beat[i] = 0;
+            void'(parser_fifo[i].pop_front());
+          end else begin
+            parser_beat[i]++;
+          end
+        end
+        for (int q = 0; q < 5; q++)
+          if (512 - int'(pq_free[50*i + 10*q +: 10]) > queue_used_max[i][q])
+            queue_used_max[i][q] = 512 - int'(pq_free[50*i + 10*q +: 10]);
+      end
+    end
+  end
+
+  // OWNER LIST MODELS
+  typedef struct {
+    int     id;
+    int     length;                    // 0 for a mark
+    bit     group_end;
+    longint ready_at;
+    int     source;
+  } entry_t;
+
+  // Arrays of queues are sized to powers of two: Verilator 5.046 loses pushes into an array
+  // of queues of any other size when it is indexed by a variable.
+  entry_t lists[128][$];               // owner o, list L at 32o + L
+  longint list_last_ready[4][20];
+  int     list_backlog_max = 0;
+
+  bit     owner_busy[4];               // granted and not yet at eop
+  entry_t owner_entry[4];
+  int     owner_list[4];
+  longint owner_stream_at[4];
+  int     owner_beat[4];
+  int     owner_grants = 0;
+  int     groups_sent[4];
+  int     owner_frames_sent[4];
+
+  function automatic int entry_words(entry_t e);
+    return e.length == 0 ? 0 : (e.length + 7) / 8;
+  endfunction
+
+  task automatic add_entry(int owner, int list, int id, int length, bit group_end,
+                           int source, int delay);
+    entry_t e;
+    longint at;
+    at = cycle + delay;
+    if (at < list_last_ready[owner][list]) at = list_last_ready[owner][list];
+    list_last_ready[owner][list] = at;
+    e.id        = id;
+    e.length    = length;
+    e.group_end = group_end;
+    e.ready_at  = at;
+    e.source    = source;
+    lists[32*owner + list].push_back(e);
+  endtask
+
+  always @(negedge clk) begin
+    for (int o = 0; o < 4; o++) begin
+      oo_valid[o] <= 1'b0;
+
+      // Grant check and removal of the head
+      if (!rst && ol_grant[o]) begin
+        int list;
+        list = int'(ol_grant_list[5*o +: 5]);
+        owner_grants++;
+        if (owner_busy[o]) fail($sformatf("owner %0d granted during a stream", o));
+        else if (list >= 20 || lists[32*o + list].size() == 0
+                 || lists[32*o + list][0].ready_at > cycle - 1)
+          fail($sformatf("owner %0d granted list %0d without a head", o, list));
+        else begin
+          owner_busy[o]      = 1'b1;
+          owner_entry[o]     = lists[32*o + list][0];
+          void'(lists[32*o + list].pop_front());
+          owner_list[o]      = list;
+          owner_stream_at[o] = cycle + (owner_latency > 0 ? owner_latency
+                                                          : 1 + $urandom_range(0, 7));
+          owner_beat[o]      = 0;
+        end
+      end
+
+      // Release stream
+      if (owner_busy[o] && cycle >= owner_stream_at[o]) begin
+        entry_t e;
+        int beats, k, tool;
+        e     = owner_entry[o];
+        beats = 1 + entry_words(e);
+        k     = owner_beat[o];
+        tool  = owner_list[o] / 5;
+        oo_valid[o] <= 1'b1;
+        oo_sop[o]   <= k == 0;
+        oo_eop[o]   <= k == beats - 1;
+        oo_bytes[3*o +: 3] <= k == beats - 1 && e.length != 0 ? 3'(e.length % 8) : 3'd0;
+        if (k == 0) begin
+          oo_data[64*o +: 64] <= d0_word(e.length == 0 ? 3 : 1, e.source, tool, o, e.group_end,
+                                         e.length, e.id);
+          if (e.group_end && owner_list[o] % 5 != 4) groups_sent[tool]++;
+          if (e.length != 0) owner_frames_sent[tool]++;
+        end else begin
+          oo_data[64*o +: 64] <= data_word(e.id, k, e.length);
+        end
+        owner_beat[o]++;
+        if (k == beats - 1) owner_busy[o] = 1'b0;
+      end
+
+      // Heads seen by the crossbar from the next edge
+      for (int l = 0; l < 20; l++) begin
+        bit v;
+        v = lists[32*o + l].size() > 0 && lists[32*o + l][0].ready_at <= cycle;
+        ol_head_valid[20*o + l]       <= v;
+        ol_head_words[9*(20*o + l) +: 9] <= v ? 9'(entry_words(lists[32*o + l][0])) : 9'd0;
+        if (lists[32*o + l].size() > list_backlog_max) list_backlog_max = lists[32*o + l].size();
+      end
+    end
+  end
+
+  // OWNER INPUT CHECKS
+  int     oi_beat[4];
+  int     oi_id[4], oi_length[4], oi_source[4];
+  longint oi_busy_cycles[4];
+  int     skew_released = 0;
+
+  always @(negedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (!rst && oi_valid[j]) oi_busy_cycles[j]++;
+      if (!rst && oi_beat[j] > 0 && !oi_valid[j]) begin
+        fail($sformatf("owner input %0d: gap inside a frame", j));
+        oi_beat[j] = 0;
+      end
+      if (!rst && oi_valid[j]) begin
+        logic [63:0] w;
+        w = oi_data[64*j +: 64];
+        if (oi_sop[j]) begin
+          if (oi_beat[j] != 0) fail($sformatf("owner input %0d: sop inside a frame", j));
+          oi_id[j]     = int'(w[31:0]);
+          oi_length[j] = int'(w[42:32]);
+          oi_source[j] = int'(w[61:60]);
+          if (w[63:62] != 2'd1 || int'(w[57:56]) != j)
+            fail($sformatf("owner input %0d: wrong D0 %h", j, w));
+          else if (exp_owner_input[j][oi_source[j]].size() == 0)
+            fail($sformatf("owner input %0d: unexpected frame %h", j, oi_id[j]));
+          else if (exp_owner_input[j][oi_source[j]][0] != oi_id[j])
+            fail($sformatf("owner input %0d: frame %h out of order, expected %h", j, oi_id[j],
+                           exp_owner_input[j][oi_source[j]][0]));
+          else
+            void'(exp_owner_input[j][oi_source[j]].pop_front());
+          oi_beat[j] = 1;
+        end else if (oi_beat[j] == 0) begin
+          fail($sformatf("owner input %0d: beat outside a frame", j));
+        end else begin
+          logic [63:0] expect_word;
+          int k, nbytes;
+          k = oi_beat[j];
+          expect_word = k == 1 ? ~{oi_id[j], oi_id[j]} : data_word(oi_id[j], k - 1, oi_length[j]);
+          nbytes = oi_eop[j] && oi_length[j] % 8 != 0 ? oi_length[j] % 8 : 8;
+          for (int n = 0; n < nbytes; n++)
+            if (w[8*n +: 8] != expect_word[8*n +: 8])
+              fail($sformatf("owner input %0d: frame %h beat %0d corrupt", j, oi_id[j], k));
+          oi_beat[j]++;
+        end
+        if (oi_eop[j]) begin
+          if (oi_beat[j] != 2 + (oi_length[j] + 7) / 8)
+            fail($sformatf("owner input %0d: frame %h has %0d beats", j, oi_id[j], oi_beat[j]));
+          if (oi_bytes[3*j +: 3] != 3'(oi_length[j] % 8))
+            fail($sformatf("owner input %0d: frame %h bytes field", j, oi_id[j]));
+          oi_beat[j] = 0;
+          delivered_owner[j]++;
+          last_delivery = cycle;
+          // The full-skew run releases every fragment that reaches the owner.
+          if (test == "skew") begin
+            int tool, id;
+            tool = skew_released % 4;
+            skew_released++;
+            id = make_id(T_FREE, 0, j, tool);
+            exp_tool_free[tool][j].push_back(id);
+            add_entry(j, 5*tool + 4, id, 530, 1'b0, 0, 20);
+          end
+        end
+      end
+    end
+  end
+
+  // TOOL MODELS
+  int     ti_beat[4];
+  int     ti_id[4], ti_length[4];
+  int     fifo_used[4];
+  int     fifo_used_max[4];
+  int     fifo_frames[4][$];           // lengths of complete frames waiting
+  int     fifo_partial_words[4];
+  int     mac_length[4];               // frame in transmission, 0 when idle
+  int     mac_units[4];
+  int     mac_freed[4];
+  longint words_written[4], words_read[4];
+  longint written_at[4][$], read_at[4][$];
+  int     groups_counted[4], owner_frames_counted[4];
+
+  always @(negedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      if (!rst) begin
+        groups_counted[t]       += int'(stat_groups[t]);
+        owner_frames_counted[t] += int'(stat_owner_frames[t]);
+      end
+
+      if (!rst && ti_beat[t] > 0 && !ti_valid[t]) begin
+        fail($sformatf("tool input %0d: gap inside a frame", t));
+        ti_beat[t] = 0;
+      end
+
+      if (!rst && ti_valid[t]) begin
+        logic [63:0] w;
+        w = ti_data[64*t +: 64];
+        if (ti_sop[t]) begin
+          int id, kind, source, owner;
+          if (ti_beat[t] != 0) fail($sformatf("tool input %0d: sop inside a frame", t));
+          id     = int'(w[31:0]);
+          kind   = id >>> 30 & 3;
+          source = id >> 28 & 3;
+          owner  = id >> 26 & 3;
+          ti_id[t]     = id;
+          ti_length[t] = int'(w[42:32]);
+          if (int'(w[59:58]) != t || w[63:62] > 2'd1)
+            fail($sformatf("tool input %0d: wrong D0 %h", t, w));
+          else if (kind == T_QUEUE || kind == T_GROUP) begin
+            if (exp_tool_queue[t][source].size() == 0 || exp_tool_queue[t][source][0] != id)
+              fail($sformatf("tool input %0d: frame %h out of order (source %0d, expected %h)",
+                             t, id, source, exp_tool_queue[t][source].size() > 0
+                             ? exp_tool_queue[t][source][0] : -1));
+            else
+              void'(exp_tool_queue[t][source].pop_front());
+          end else if (kind == T_FREE) begin
+            if (exp_tool_free[t][owner].size() == 0 || exp_tool_free[t][owner][0] != id)
+              fail($sformatf("tool input %0d: free entry %h out of order", t, id));
+            else
+              void'(exp_tool_free[t][owner].pop_front());
+          end else begin
+            fail($sformatf("tool input %0d: fragment %h reached a tool", t, id));
+          end
+          ti_beat[t] = 1;
+        end else if (ti_beat[t] == 0) begin
+          fail($sformatf("tool input %0d: beat outside a frame", t));
+        end else begin
+          logic [63:0] expect_word;
+          int nbytes;
+          expect_word = data_word(ti_id[t], ti_beat[t], ti_length[t]);
+          nbytes = ti_eop[t] && ti_length[t] % 8 != 0 ? ti_length[t] % 8 : 8;
+          for (int n = 0; n < nbytes; n++)
+            if (w[8*n +: 8] != expect_word[8*n +: 8])
+              fail($sformatf("tool input %0d: frame %h beat %0d corrupt", t, ti_id[t],
+                             ti_beat[t]));
+          ti_beat[t]++;
+          fifo_used[t]++;
+          fifo_partial_words[t]++;
+          words_written[t]++;
+          if (fifo_used[t] > fifo_used_max[t]) fifo_used_max[t] = fifo_used[t];
+          if (fifo_used[t] > TX_WORDS)
+            fail($sformatf("tool %0d: transmit FIFO overrun, %0d words", t, fifo_used[t]));
+        end
+        if (ti_eop[t]) begin
+          if (ti_beat[t] != 1 + (ti_length[t] + 7) / 8)
+            fail($sformatf("tool input %0d: frame %h has %0d beats", t, ti_id[t], ti_beat[t]));
+          if (ti_bytes[3*t +: 3] != 3'(ti_length[t] % 8))
+            fail($sformatf("tool input %0d: frame %h bytes field", t, ti_id[t]));
+          fifo_frames[t].push_back(ti_length[t]);
+          fifo_partial_words[t] = 0;
+          ti_beat[t] = 0;
+          delivered_tool[t]++;
+          last_delivery = cycle;
+        end
+      end
+
+      // Transmit MAC at line rate: 125 MB/s against 90 MHz is 25/18 bytes per cycle, and a
+      // frame costs its length plus 20 bytes of preamble and gap.
+      if (!rst) begin
+        if (mac_length[t] == 0 && fifo_frames[t].size() > 0) begin
+          mac_length[t] = fifo_frames[t].pop_front();
+          mac_units[t]  = 0;
+          mac_freed[t]  = 0;
+        end
+        if (mac_length[t] != 0) begin
+          int target;
+          mac_units[t] += 25;
+          target = mac_units[t] / 144;
+          if (target > (mac_length[t] + 7) / 8) target = (mac_length[t] + 7) / 8;
+          while (mac_freed[t] < target) begin
+            mac_freed[t]++;
+            fifo_used[t]--;
+            words_read[t]++;
+          end
+          if (mac_units[t] >= (mac_length[t] + 20) * 18) mac_length[t] = 0;
+        end
+      end
+
+      // Reported free words: writes show after write_lag cycles, reads after read_lag.
+      written_at[t].push_back(words_written[t]);
+      read_at[t].push_back(words_read[t]);
+      while (written_at[t].size() > write_lag + 1) void'(written_at[t].pop_front());
+      while (read_at[t].size() > read_lag + 1) void'(read_at[t].pop_front());
+      tx_free[10*t +: 10] <= rst ? 10'd0
+                             : 10'(TX_WORDS - int'(written_at[t][0] - read_at[t][0]));
+    end
+  end
+
+  // TRAFFIC
+  task automatic queue_frame(int source, int queue, int kind, int id, int length, int tool,
+                             int owner);
+    frame_t f;
+    f.source = source;
+    f.queue  = queue;
+    f.kind   = kind;
+    f.id     = id;
+    f.length = length;
+    f.tool   = tool;
+    f.owner  = owner;
+    f.born   = cycle;
+    parser_fifo[source].push_back(f);
+    if (parser_fifo[source].size() > parser_backlog_max)
+      parser_backlog_max = parser_fifo[source].size();
+  endtask
+
+  function automatic int random_length();
+    int r;
+    r = $urandom_range(0, 99);
+    if (r < 45) return $urandom_range(64, 128);
+    if (r < 55) return $urandom_range(1, 63);
+    return $urandom_range(129, 2000);
+  endfunction
+
+  // A placeholder in queue (i, T) naming owner o, answered by a group of 0 to 3 entries.
+  task automatic placeholder(int source, int tool, int owner);
+    int entries, list;
+    bit end_on_fragment;
+    list = 5*tool + source;
+    entries = $urandom_range(0, 3);
+    end_on_fragment = entries > 0 && $urandom_range(0, 1) == 1;
+    queue_frame(source, tool, 2, make_id(T_QUEUE, source, owner, tool), 0, tool, owner);
+    for (int n = 0; n < entries; n++) begin
+      int id, length;
+      id = make_id(T_GROUP, source, owner, tool);
+      length = random_length();
+      exp_tool_queue[tool][source].push_back(id);
+      add_entry(owner, list, id, length, end_on_fragment && n == entries - 1, source,
+                $urandom_range(0, 400));
+    end
+    if (!end_on_fragment)
+      add_entry(owner, list, make_id(T_GROUP, source, owner, tool), 0, 1'b1, source,
+                $urandom_range(0, 400));
+  endtask
+
+  task automatic random_traffic();
+    int made[4];
+    int free_made;
+    made = '{default: 0};
+    free_made = 0;
+    while (made[0] < frames_per_source || made[1] < frames_per_source
+           || made[2] < frames_per_source || made[3] < frames_per_source) begin
+      @(negedge clk);
+      for (int i = 0; i < 4; i++)
+        if (made[i] < frames_per_source && parser_fifo[i].size() < 4
+            && $urandom_range(0, 99) < 4) begin
+          int r, tool, owner, length, id;
+          r      = $urandom_range(0, 99);
+          tool   = $urandom_range(0, 3);
+          owner  = $urandom_range(0, 3);
+          made[i]++;
+          if (r < 30) begin
+            length = $urandom_range(64, 2000);
+            id = make_id(T_FRAGMENT, i, owner, 0);
+            exp_owner_input[owner][i].push_back(id);
+            queue_frame(i, 4, 1, id, length, 0, owner);
+          end else if (r < 50) begin
+            placeholder(i, tool, owner);
+          end else begin
+            length = random_length();
+            id = make_id(T_QUEUE, i, 0, tool);
+            exp_tool_queue[tool][i].push_back(id);
+            queue_frame(i, tool, 0, id, length, tool, 0);
+          end
+        end
+      // Free list entries appear at the owners on their own.
+      if (free_made < frames_per_source && $urandom_range(0, 99) < 3) begin
+        int owner, tool, id;
+        owner = $urandom_range(0, 3);
+        tool  = $urandom_range(0, 3);
+        id    = make_id(T_FREE, 0, owner, tool);
+        exp_tool_free[tool][owner].push_back(id);
+        add_entry(owner, 5*tool + 4, id, random_length(), 1'b0, 0, $urandom_range(0, 50));
+        free_made++;
+      end
+    end
+  endtask
+
+  // Minimum frames on every tap at line rate, tap i to tool i + 1: one frame every 60.5 cycles.
+  task automatic line_rate_traffic();
+    for (int n = 0; n < frames_per_source; n++) begin
+      for (int i = 0; i < 4; i++) begin
+        int tool, id;
+        tool = (i + 1) % 4;
+        if (pq_free[50*i + 10*tool +: 10] < 10'd9 || parser_fifo[i].size() > 0) parser_drops++;
+        id = make_id(T_QUEUE, i, 0, tool);
+        exp_tool_queue[tool][i].push_back(id);
+        queue_frame(i, tool, 0, id, 64, tool, 0);
+      end
+      repeat (n % 2 == 0 ? 60 : 61) @(negedge clk);
+    end
+  endtask
+
+  // Full skew: 530-byte fragments from every tap at 1 Gb/s into one owner, one every 396
+  // cycles per tap, taps a quarter period apart.
+  task automatic skew_traffic();
+    for (int n = 0; n < frames_per_source; n++)
+      for (int i = 0; i < 4; i++) begin
+        int id;
+        if (pq_free[50*i + 40 +: 10] < 10'd69 || parser_fifo[i].size() > 0) parser_drops++;
+        id = make_id(T_FRAGMENT, i, skew_owner, 0);
+        exp_owner_input[skew_owner][i].push_back(id);
+        queue_frame(i, 4, 1, id, 530, 0, skew_owner);
+        repeat (99) @(negedge clk);
+      end
+  endtask
+
+  // RUN
+  function automatic int outstanding_expected();
+    int n;
+    n = 0;
+    for (int a = 0; a < 4; a++)
+      for (int b = 0; b < 4; b++)
+        n += exp_owner_input[a][b].size() + exp_tool_queue[a][b].size()
+             + exp_tool_free[a][b].size();
+    for (int i = 0; i < 4; i++)
+      n += parser_fifo[i].size() + (oi_beat[i] != 0 ? 1 : 0) + (ti_beat[i] != 0 ? 1 : 0);
+    for (int l = 0; l < 128; l++) n += lists[l].size();
+    return n;
+  endfunction
+
+  initial begin
+    longint start, stop, limit;
+    if (!$value$plusargs("test=%s", test)) test = "random";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("frames=%d", frames_per_source)) frames_per_source = 600;
+    if (!$value$plusargs("owner_latency=%d", owner_latency)) owner_latency = 0;
+    if (!$value$plusargs("write_lag=%d", write_lag)) write_lag = 2;
+    if (!$value$plusargs("read_lag=%d", read_lag)) read_lag = 8;
+    if (!$value$plusargs("skew_owner=%d", skew_owner)) skew_owner = 2;
+    void'($urandom(seed));
+
+    pq_valid = '0; pq_sop = '0; pq_eop = '0; pq_queue = '0; pq_bytes = '0; pq_data = '0;
+    oo_valid = '0; oo_sop = '0; oo_eop = '0; oo_bytes = '0; oo_data = '0;
+    ol_head_valid = '0; ol_head_words = '0; tx_free = '0;
+
+    repeat (10) @(negedge clk);
+    rst = 1'b0;
+    wait (ready);
+    @(negedge clk);
+    start = cycle;
+
+    case (test)
+      "random": random_traffic();
+      "line":   line_rate_traffic();
+      "skew":   skew_traffic();
+      default:  fail({"unknown test ", test});
+    endcase
+    stop = cycle;
+
+    limit = cycle + 400000;
+    while (outstanding_expected() > 0 && cycle < limit) @(negedge clk);
+    repeat (50) @(negedge clk);
+
+    if (outstanding_expected() > 0)
+      fail($sformatf("%0d frames never delivered", outstanding_expected()));
+    for (int o = 0; o < 4; o++)
+      for (int l = 0; l < 20; l++)
+        if (lists[32*o + l].size() > 0)
+          fail($sformatf("owner %0d list %0d still holds %0d entries", o, l, lists[32*o + l].size()));
+    for (int t = 0; t < 4; t++) begin
+      if (groups_counted[t] != groups_sent[t])
+        fail($sformatf("tool %0d: %0d group strobes for %0d groups", t, groups_counted[t],
+                       groups_sent[t]));
+      if (owner_frames_counted[t] != owner_frames_sent[t])
+        fail($sformatf("tool %0d: %0d owner frame strobes for %0d frames", t,
+                       owner_frames_counted[t], owner_frames_sent[t]));
+    end
+    if (parser_drops > 0) fail($sformatf("%0d frames found their queue full", parser_drops));
+
+    // Rate checks: the fabric keeps pace with the offered load, so the last frame leaves
+    // shortly after the last one is offered and no backlog builds anywhere.
+    if (test == "line" && last_delivery - stop > 200)
+      fail($sformatf("line: last frame delivered %0d cycles after the offer ended",
+                     last_delivery - stop));
+    if (test == "skew" && last_delivery - stop > 800)
+      fail($sformatf("skew: last release delivered %0d cycles after the offer ended",
+                     last_delivery - stop));
+    if (test == "skew" && list_backlog_max > 4)
+      fail($sformatf("skew: owner release list grew to %0d entries", list_backlog_max));
+
+    $display("%s: offered over %0d cycles, last delivery %0d cycles after the start",
+             test, stop - start, last_delivery - start);
+    $display("%s: tool frames %0d %0d %0d %0d, owner frames %0d %0d %0d %0d, owner grants %0d",
+             test, delivered_tool[0], delivered_tool[1], delivered_tool[2], delivered_tool[3],
+             delivered_owner[0], delivered_owner[1], delivered_owner[2], delivered_owner[3],
+             owner_grants);
+    $display("%s: transmit FIFO peak %0d %0d %0d %0d words, parser backlog peak %0d, list peak %0d",
+             test, fifo_used_max[0], fifo_used_max[1], fifo_used_max[2], fifo_used_max[3],
+             parser_backlog_max, list_backlog_max);
+    if (test == "line")
+      $display("line: %0d frames per tool in %0d cycles, %.2f cycles per frame per tap",
+               frames_per_source, last_delivery - start,
+               real'(last_delivery - start) / real'(frames_per_source));
+    if (test == "skew")
+      $display("skew: owner %0d input busy %.1f%% of %0d cycles, %0d fragments released",
+               skew_owner, 100.0 * real'(oi_busy_cycles[skew_owner]) / real'(stop - start),
+               stop - start, skew_released);
+    $display("%s: %s, %0d errors", test, errors == 0 ? "PASS" : "FAIL", errors);
+    $finish;
+  end
+
+endmodule
