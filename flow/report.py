@@ -433,7 +433,7 @@ def bus_name(name):
 def source_file(cell, synth_cells):
     attributes = synth_cells.get(cell, {}).get("attributes", {})
     src = attributes.get("src", "")
-    match = re.match(r"(rtl/[^:|]+)", src)
+    match = re.search(r"(rtl/[^:|]+)", src)
     return match.group(1) if match else None
 
 
