@@ -133,6 +133,9 @@ module npb_owner_lists
   logic [35:0]     e_old;
   logic            e_block;
   logic [4:0]      e_block_list;
+  logic            busy_mark;       // lists of the operation in progress, not refilled meanwhile
+  logic [4:0]      mark_list;
+  logic [4:0]      busy_list;
 
   logic [2:0]  e_kind;
   logic [4:0]  e_list;
@@ -171,9 +174,14 @@ module npb_owner_lists
     .read_address(e_ctx), .read_data(group_read)
   );
 
-  assign g_list = group_read[14:10];
-  assign g_tail = group_read[9:0];
-  assign g_open = group_open[e_ctx];
+  // read at step 1 of an append, kept up to date with grants until step 2
+  logic        g_open_q;
+  logic [4:0]  g_list_q;
+  logic [9:0]  g_tail_q;
+
+  assign g_list = g_list_q;
+  assign g_tail = g_tail_q;
+  assign g_open = g_open_q;
 
   // refills in flight per list
   logic [LISTS-1:0] refill_busy;
@@ -370,6 +378,19 @@ module npb_owner_lists
       end else if (e_active) begin
         e_step <= e_next_step;
       end
+      if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
+        g_open_q <= group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0]);
+        g_list_q <= group_read[14:10];
+        g_tail_q <= group_read[9:0];
+        busy_list <= group_open[e_ctx] ? group_read[14:10] : free_list(e_tool);
+      end else if (grant_frame && granted_frame == g_tail_q) begin
+        g_open_q <= 1'b0;
+      end
+      if (take_op) begin
+        busy_mark <= queue[queue_read[1:0]][OP_MARK];
+        mark_list <= queue[queue_read[1:0]][OP_MARK_LIST +: 5];
+        busy_list <= queue[queue_read[1:0]][OP_LIST +: 5];
+      end
       if (e_start_block) begin
         e_block      <= 1'b1;
         e_block_list <= g_list;
@@ -398,23 +419,41 @@ module npb_owner_lists
   logic [4:0]       refill_apply_list;
   logic [35:0]      refill_apply_data;
 
+  // The list to refill and its head frame are picked one cycle ahead, from registers only.
+  logic             pick_valid;
+  logic [4:0]       pick_list;
+  logic [9:0]       pick_frame;
+  logic [4:0]       pick_next;
+
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
       refill_need[l] = head_valid[l] && !head_loaded[l] && !refill_busy[l]
                      && !(e_block && e_block_list == 5'(l))
-                     && !(act != A_NONE && act_list == 5'(l));
+                     && !(e_active && busy_list == 5'(l))
+                     && !(e_active && busy_mark && mark_list == 5'(l));
     end
-    refill_list = '0;
-    for (int l = LISTS - 1; l >= 0; l--) if (refill_need[l]) refill_list = 5'(l);
+    pick_next = '0;
+    for (int l = LISTS - 1; l >= 0; l--) if (refill_need[l]) pick_next = 5'(l);
   end
 
-  assign refill_issue = !e_read && !pending_valid && |refill_need;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= |refill_need && !refill_issue;
+      pick_list  <= pick_next;
+      pick_frame <= head_frame[pick_next];
+    end
+  end
+
+  assign refill_list  = pick_list;
+  assign refill_issue = pick_valid && refill_need[pick_list] && !e_read && !pending_valid;
   assign walk_granted = walk_read && !e_read && !refill_issue;
 
   always @* begin
     r_address = walk_address;
     if (e_read)            r_address = g_tail;
-    else if (refill_issue) r_address = head_frame[refill_list];
+    else if (refill_issue) r_address = pick_frame;
   end
 
   always_ff @(posedge clk) begin

@@ -11,7 +11,9 @@ module npb_owner_ram #(
   output logic [WIDTH-1:0]         read_data
 );
 
-  logic [WIDTH-1:0] cells [DEPTH];
+  // Reads and writes of one address never meet in the same cycle in this design, so no
+  // collision logic is wanted around the block RAM.
+  (* no_rw_check *) logic [WIDTH-1:0] cells [DEPTH];
 
   always_ff @(posedge clk) begin
     if (write) cells[write_address] <= write_data;
