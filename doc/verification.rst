@@ -304,6 +304,36 @@ Scenario            What it checks
                     double-tagged full-size frames
 ==================  ============================================================================
 
+Second review scenarios
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``review_*`` scenarios (module ``review``) hold the cases of the second design review.
+The comment lines at the top of each file say what it contains and checks, and
+``tests/model/test_review.py`` checks the model's own answer on each. They are short
+(at most 320 frames, under 1 ms) and have no long variant.
+
+* ``review_reclaim_long``: a 33-fragment in-order datagram on tap 0 stays open while 73
+  two-fragment datagrams of 530 bytes from taps 1 to 3 fill owner 0's contexts, and the 10
+  reclaims take only complete contexts.
+* ``review_context_credit``: 20 datagrams per tap in 64-byte frames wait at owner 0 with
+  their second fragment 280 us ahead, so the context credits run out, and fragments are
+  dropped only at admission (conservation).
+* ``review_group_append``: a fragment without a placeholder arrives on the tap of an
+  earlier held fragment while its datagram's group waits behind a loaded tool, and leaves
+  after it.
+* ``review_table_eviction``: a last fragment after 20 newer first fragments on its tap is
+  still covered by the datagram table and leaves ahead of the flow's next frame.
+* ``review_ipv6_next_header``: IPv6 fragments with Destination Options after the Fragment
+  header meet in one context, with identifications that an upper-layer hash would split.
+* ``review_core_reset_tx``: a core_clk reset while every tool sends a 2,000-byte frame,
+  which may leave aborted or whole but never cut with a valid FCS.
+
+For them the model gained two rules. Inside a lossy window, the first fragment of a
+datagram whose later fragment was refused opens a context of its own, where the model
+used to refuse the scenario. A core reset leaves each tool that had a frame in the 30 us
+before it a ``TX_ABORTS`` bound of one, because the abort is counted after the sweep that
+clears the counters.
+
 Limits of the model
 -------------------
 

@@ -205,6 +205,8 @@ class Broker:
         self.admissions = []
         self.max_held_cells = 0
         self.max_pool_cells = 0
+        self.max_holding = defaultdict(int)         # (tap, owner) and (None, owner)
+        self.reclaimed = []                         # (time, state of the victim, key)
 
     # TAP TIMING
 
@@ -297,6 +299,14 @@ class Broker:
         self.shadow_map = regs.map_words(self.config.tool_map)
         self.hold_ns = regs.HOLD_DEFAULT_US * NS_PER_US
         self.reasm_ns = regs.REASM_DEFAULT_US * NS_PER_US
+
+    def _allow_aborts(self, reset):
+        # A frame still on the wire at a core reset ends with TX_ER, and the tool port
+        # counts it in TX_ABORTS after the sweep, so the cleared counter may read one.
+        since = reset.time - RESET_BEFORE_NS["core"]
+        for tool in range(4):
+            if any(o.tool == tool and since <= o.time <= reset.time for o in self.outputs):
+                self.counters.add("tool", tool, "TX_ABORTS", certain=False)
 
     # UNCERTAIN WINDOWS
 
@@ -401,6 +411,7 @@ class Broker:
                     raise Ambiguous("two reclaim candidates too close in time")
                 victim = candidates[0]
                 del contexts[victim.key]
+                self.reclaimed.append((now, victim.state, victim.key))
                 self.counters.add("owner", owner, "RECLAIMS", certain=not victim.uncertain)
                 self._forget(victim, now)
                 return
@@ -442,6 +453,7 @@ class Broker:
             elif kind == "core_reset":
                 self._advance(time)
                 self._reset_core_state()
+                self._allow_aborts(item)
             elif kind == "loss":
                 if item.duration > LOSS_DETECT_NS:
                     self.counters.add("rx", item.tap, "RX_CLOCK_LOSSES")
@@ -538,7 +550,9 @@ class Broker:
             self.counters.add("parser", tap, "FRAGMENTS", certain=False)
             self.counters.add("owner", owner, "FRAGMENTS_IN", certain=False)
             return
-        if parsed.context_key in self.refused and parsed.first:
+        # inside a lossy window the first fragment of a refused datagram opens a context
+        # of its own, and every outcome of it is already optional
+        if parsed.context_key in self.refused and parsed.first and not lossy:
             raise Ambiguous("first fragment of a datagram that lost a refused fragment")
 
         # PARSER: TOOL, TABLE AND ADMISSION
@@ -603,6 +617,7 @@ class Broker:
             fresh = True
             if not parsed.first:
                 self.holding[(tap, owner)] += 1
+                self._note_holding(tap, owner)
                 if not lossy and self.holding[(tap, owner)] > CONTEXT_CREDITS - CREDIT_MARGIN:
                     raise Ambiguous("parser %d holds too many contexts at owner %d"
                                     % (tap, owner))
@@ -670,6 +685,12 @@ class Broker:
         if (not context.untracked and context.state == "released" and context.last_end >= 0
                 and context.exact == [(0, context.last_end)]):
             context.state = "complete"
+
+    def _note_holding(self, tap, owner):
+        total = sum(self.holding[(source, owner)] for source in range(4))
+        self.max_holding[(tap, owner)] = max(self.max_holding[(tap, owner)],
+                                             self.holding[(tap, owner)])
+        self.max_holding[(None, owner)] = max(self.max_holding[(None, owner)], total)
 
     def _release_group(self, context, first, now):
         owner = context.owner

@@ -790,6 +790,12 @@ SCENARIOS = [line_rate_min, skew_530, skew_small, reorder_taps, flow_order, flag
              reset_rx, reset_spi, mac_errors]
 
 
+def all_scenarios():
+    # imported here because the review module imports this one
+    from .review import REVIEW_SCENARIOS
+    return SCENARIOS + REVIEW_SCENARIOS
+
+
 def generate(function, long, out):
     scenario = function(long)
     result = broker.run(scenario)
@@ -817,7 +823,7 @@ def main(argv=None):
     parser.add_argument("--long", action="store_true", help="release-length variants")
     parser.add_argument("--only", nargs="*", help="scenario names")
     args = parser.parse_args(argv)
-    for function in SCENARIOS:
+    for function in all_scenarios():
         if args.only and function.__name__ not in args.only:
             continue
         scenario, result = generate(function, args.long, args.out)

@@ -7,7 +7,8 @@ from npbmodel import gen
 from npbmodel.scenario import read_lines
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
-NAMES = [function.__name__ for function in gen.SCENARIOS]
+FUNCTIONS = {function.__name__: function for function in gen.all_scenarios()}
+NAMES = list(FUNCTIONS)
 DOMAINS = {"core", "tx", "spi", "rx0", "rx1", "rx2", "rx3"}
 
 
@@ -68,7 +69,7 @@ def parse_expected(path):
 
 @pytest.mark.parametrize("name", NAMES)
 def test_committed_case_matches_generator(name, tmp_path):
-    function = getattr(gen, name)
+    function = FUNCTIONS[name]
     gen.generate(function, False, str(tmp_path))
     for file in ("stimulus.txt", "expected.txt"):
         committed = CASES / name / file
