@@ -22,7 +22,8 @@ module npb_xbar_queue (
   // is dropped.
   (* no_rw_check *) logic [68:0] mem [512];
   logic [9:0]  wr_ptr, commit_ptr, rd_ptr;
-  logic [9:0]  next_addr, out_addr;
+  logic [9:0]  next_addr;       // word after the last one read
+  logic [9:0]  free_words;
   logic [1:0]  state;
   logic        ren;
   logic [9:0]  raddr;
@@ -42,8 +43,13 @@ module npb_xbar_queue (
     end
   end
 
-  // Words of the frame being streamed are freed only at its end, so free never runs ahead.
-  assign free = 10'd512 - (wr_ptr - rd_ptr);
+  // A word is free again once it has left as a beat or been dropped with its placeholder.
+  always_ff @(posedge clk) begin
+    if (rst) free_words <= 10'd512;
+    else     free_words <= free_words - {9'd0, wr_valid} + {9'd0, beat_valid || (head_valid && pop)};
+  end
+
+  assign free = free_words;
 
   // READ SIDE
   assign head_valid = state == HEAD;
@@ -55,7 +61,7 @@ module npb_xbar_queue (
     raddr = next_addr;
     case (state)
       IDLE:    begin ren = rd_ptr != commit_ptr; raddr = rd_ptr; end
-      HEAD:    begin ren = start; raddr = rd_ptr + 10'd1; end
+      HEAD:    ren = start;
       STREAM:  ren = 1'b1;
       default: ren = 1'b0;
     endcase
@@ -65,11 +71,10 @@ module npb_xbar_queue (
     if (ren) out_word <= mem[raddr[8:0]];
   end
 
+  // In a stream next_addr runs one word ahead of out_word, so at the last beat it already
+  // points at the next frame.
   always_ff @(posedge clk) begin
-    if (ren) begin
-      out_addr  <= raddr;
-      next_addr <= raddr + 10'd1;
-    end
+    if (ren) next_addr <= raddr + 10'd1;
   end
 
   always_ff @(posedge clk) begin
@@ -84,7 +89,7 @@ module npb_xbar_queue (
         HEAD: begin
           if (start || pop) tag <= ~tag;
           if (pop || (start && out_word[65])) begin
-            rd_ptr <= rd_ptr + 10'd1;
+            rd_ptr <= next_addr;
             state  <= IDLE;
           end else if (start) begin
             state <= STREAM;
@@ -92,7 +97,7 @@ module npb_xbar_queue (
         end
         default: begin
           if (out_word[65]) begin
-            rd_ptr <= out_addr + 10'd1;
+            rd_ptr <= next_addr;
             state  <= IDLE;
           end
         end

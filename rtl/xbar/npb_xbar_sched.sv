@@ -84,7 +84,7 @@ module npb_xbar_sched #(
   logic [31:0]           wait_owner;
   logic [39:0]           outstanding;    // words reserved at tool T and not yet written
   logic [3:0]            credit_ok;
-  logic [7:0]            recent;         // tool T granted one or two cycles ago
+  logic [11:0]           recent;         // tool T granted in one of the last three cycles
   logic [4*FREE_LAG-1:0] beat_delay;
   logic [11:0]           tool_rr;
   logic [7:0]            owner_rr;
@@ -144,7 +144,7 @@ module npb_xbar_sched #(
             avail[i] = stream_valid[4*t + i] && bus_free[b] && con_open[4*(4 + t) + b];
         avail[4+i] = free_valid[4*t + i] && bus_free[i] && con_open[4*(4 + t) + i];
       end
-      if (!credit_ok[t] || recent[2*t +: 2] != 2'b00) avail = '0;
+      if (!credit_ok[t] || recent[3*t +: 3] != 3'b000) avail = '0;
       k = rr_pick(avail, tool_rr[3*t +: 3]);
       tp_valid[t]      <= avail != '0;
       tp_k[3*t +: 3]   <= k;
@@ -193,7 +193,7 @@ module npb_xbar_sched #(
         end
       for (int t = 0; t < 4; t++)
         req[5*b + 1 + t] = tp_valid[t] && tp_bus[2*t +: 2] == 2'(b) && pick_ok[4*t + b]
-                           && con_open[4*(4 + t) + b] && !recent[2*t];
+                           && con_open[4*(4 + t) + b] && !recent[3*t];
       if (!bus_free[b]) req[5*b +: 5] = '0;
       granted[b]    = req[5*b +: 5] != 5'd0;
       win[3*b +: 3] = rr_pick({3'b000, req[5*b +: 5]}, bus_rr[3*b +: 3]);
@@ -299,36 +299,39 @@ module npb_xbar_sched #(
         end
       end
       for (int t = 0; t < 4; t++)
-        recent[2*t +: 2] <= {recent[2*t], tool_granted[t]};
+        recent[3*t +: 3] <= {recent[3*t +: 2], tool_granted[t]};
     end
   end
 
   // TRANSMIT FIFO CREDIT
-  logic [39:0] refund;
-
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      refund[10*t +: 10] = tool_refund[t] ? {2'b00, tool_refund_words[8*t +: 8]} : 10'd0;
-      for (int b = 0; b < 4; b++)
-        if (rep_cancel[b] && rep_tool[2*b +: 2] == 2'(t))
-          refund[10*t +: 10] = refund[10*t +: 10] + MAX_WORDS;
-    end
-  end
+  // The count is kept in three registered steps (change, count, comparison), so a grant shows
+  // in credit_ok three cycles later and recent masks the tool until then.
+  logic [3:0]  granted_r;
+  logic [43:0] delta;                    // signed change per tool, 11 bits each
+  logic [43:0] limit;                    // tx_free less one largest frame, signed
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      granted_r   <= '0;
+      delta       <= '0;
+      limit       <= '0;
       outstanding <= '0;
       credit_ok   <= '0;
       beat_delay  <= '0;
     end else begin
+      granted_r <= tool_granted;
       for (int t = 0; t < 4; t++) begin
+        logic [10:0] cancelled;
+        cancelled = '0;
+        for (int b = 0; b < 4; b++)
+          if (rep_cancel[b] && rep_tool[2*b +: 2] == 2'(t)) cancelled = {1'b0, MAX_WORDS};
         beat_delay[FREE_LAG*t +: FREE_LAG] <= {beat_delay[FREE_LAG*t +: FREE_LAG-1], tool_beat[t]};
-        outstanding[10*t +: 10] <= outstanding[10*t +: 10]
-                                   + (tool_granted[t] ? MAX_WORDS : 10'd0)
-                                   - refund[10*t +: 10]
-                                   - {9'd0, beat_delay[FREE_LAG*t + FREE_LAG-1]};
-        credit_ok[t] <= {1'b0, tx_free[10*t +: 10]}
-                        >= {1'b0, outstanding[10*t +: 10]} + {1'b0, MAX_WORDS};
+        delta[11*t +: 11] <= (granted_r[t] ? {1'b0, MAX_WORDS} : 11'd0)
+                             - (tool_refund[t] ? {3'd0, tool_refund_words[8*t +: 8]} : 11'd0)
+                             - cancelled - {10'd0, beat_delay[FREE_LAG*t + FREE_LAG-1]};
+        outstanding[10*t +: 10] <= outstanding[10*t +: 10] + delta[11*t +: 10];
+        limit[11*t +: 11] <= {1'b0, tx_free[10*t +: 10]} - {1'b0, MAX_WORDS};
+        credit_ok[t] <= $signed(limit[11*t +: 11]) >= $signed({1'b0, outstanding[10*t +: 10]});
       end
     end
   end

@@ -571,6 +571,17 @@ module tb_xbar;
       end
   endtask
 
+  // WATCHDOG
+  longint max_cycles;
+
+  always @(posedge clk) begin
+    if (max_cycles > 0 && cycle > max_cycles) begin
+      fail($sformatf("watchdog: still running after %0d cycles", max_cycles));
+      $display("%s: FAIL, %0d errors", test, errors);
+      $finish;
+    end
+  end
+
   // RUN
   function automatic int outstanding_expected();
     int n;
@@ -594,6 +605,7 @@ module tb_xbar;
     if (!$value$plusargs("write_lag=%d", write_lag)) write_lag = 2;
     if (!$value$plusargs("read_lag=%d", read_lag)) read_lag = 8;
     if (!$value$plusargs("skew_owner=%d", skew_owner)) skew_owner = 2;
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 1500000;
     void'($urandom(seed));
 
     pq_valid = '0; pq_sop = '0; pq_eop = '0; pq_queue = '0; pq_bytes = '0; pq_data = '0;
