@@ -55,21 +55,30 @@ def wrong_counters(expected):
 
 
 def wrong_read(stimulus):
-    # SCRATCH keeps its reset value of zero in the base scenario.
+    # SCRATCH keeps its reset value of zero in the base scenario, and the chip select cut
+    # falls where no transaction runs.
     out = list(stimulus)
     index = next(i for i, line in enumerate(out) if line.startswith("F "))
     time = int(out[index].split()[2]) - 40000
     out.insert(index, f"Q {time} 000f 00000001")
-    return out, f"stimulus line {index + 2}: read of 000f returned 00000000, expected 00000001"
+    out.insert(index + 1, f"X spi {time + 20000} 1000")
+    return out, [f"stimulus line {index + 2}: read of 000f returned 00000000, expected 00000001",
+                 "0 SPI transactions cut, 1 X spi lines"]
 
 
-def bad_length(stimulus):
+def bad_lines(stimulus):
+    # The first frame claims one byte more than it has, and the second W line goes back in time.
     out = list(stimulus)
     index = next(i for i, line in enumerate(out) if line.startswith("F "))
     fields = out[index].split()
     fields[3] = str(int(fields[3]) + 1)
     out[index] = " ".join(fields)
-    return out, f"stimulus.txt line {index + 2}: bad F line"
+    writes = [i for i, line in enumerate(out) if line.startswith("W ")]
+    fields = out[writes[1]].split()
+    fields[1] = "1000"
+    out[writes[1]] = " ".join(fields)
+    return out, [f"stimulus.txt line {index + 2}: bad F line",
+                 f"stimulus.txt line {writes[1] + 2}: line out of time order"]
 
 
 def early_end(stimulus):
@@ -99,13 +108,17 @@ def main():
     write("order", "two frames of one chain swapped", ["out of order"], stimulus,
           swapped_chain(expected))
     counters, reports = wrong_counters(expected)
-    reading, report = wrong_read(stimulus)
-    write("counter", "wrong K, B, S and Q values", reports + [report], reading, counters)
+    reading, read_reports = wrong_read(stimulus)
+    write("counter", "wrong K, B, S and Q values and a chip select cut that meets no transaction",
+          reports + read_reports, reading, counters)
     write("silent", "no frames sent", ["nothing received"], silent, expected)
-    parse, report = bad_length(stimulus)
-    write("parse", "a frame one byte short of its length", [report], parse, expected)
+    parse, parse_reports = bad_lines(stimulus)
+    write("parse", "a frame one byte short of its length and a line out of time order",
+          parse_reports, parse, expected)
     write("drain", "end before the traffic with a short drain limit", ["outputs not idle"],
           early_end(stimulus), expected, "+drain_limit_ns=50000")
+    write("timeout", "a watchdog shorter than the counter readout", ["timeout at"], stimulus,
+          expected, "+watchdog_ns=100000")
 
 
 if __name__ == "__main__":

@@ -38,6 +38,9 @@ if [ ${#names[@]} -eq 0 ]; then
 fi
 
 # BUILD
+rtl_state="RTL at commit $(git rev-parse --short HEAD 2>/dev/null)"
+git diff --quiet HEAD -- rtl sim 2>/dev/null || rtl_state="$rtl_state with uncommitted changes"
+echo "top: $rtl_state"
 # The binary is rebuilt only when a source or this script is newer than it.
 sources=$("$python" flow/filelist.py) || { echo "top: file list failed"; exit 1; }
 bench="tests/top/tb_pkg.sv tests/top/tb_rgmii_phy.sv tests/top/tb_rgmii_monitor.sv

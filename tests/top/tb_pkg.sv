@@ -168,8 +168,10 @@ package tb_pkg;
         if (t == tool) continue;
         foreach (expected[t][i])
           if (same(expected[t][i].data, data)) begin
+            string state = "";
+            if (expected[t][i].matched) state = ", already matched";
             where = $sformatf(", it is expected at tool %0d (expected line %0d%s)", t,
-                              expected[t][i].line, expected[t][i].matched ? ", already matched" : "");
+                              expected[t][i].line, state);
             break;
           end
       end

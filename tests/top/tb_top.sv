@@ -5,7 +5,6 @@ module tb_top;
   import tb_pkg::*;
 
   localparam real DRAIN_IDLE_NS   = 20_000.0;      // no tool active for this long
-  localparam real WATCHDOG_NS     = 8_000_000.0;   // after E
   localparam int  ACCESS_ATTEMPTS = 400;
 
   // OSCILLATOR
@@ -95,6 +94,7 @@ module tb_top;
   int          spi_cut_count = 0;
   int          spi_cut_lines = 0;
   real         drain_limit_ns = 2_000_000.0;       // after E
+  real         watchdog_ns = 8_000_000.0;          // after E
   bit          spi_trace = $test$plusargs("spi_trace");
 
   // FILE READING
@@ -360,7 +360,9 @@ module tb_top;
   endfunction
 
   // SPI HOST
-  localparam real SPI_HALF_NS = 25.0;              // 20 MHz
+  // Scenario accesses run at a random SCLK from 10 to 20 MHz, the counter readout at 20 MHz.
+  real spi_half_ns = 25.0;
+  int  fixed_half_ns = 0;
 
   // One transaction of bits MSB first. The status byte comes back in the first eight.
   task automatic spi_transfer(input logic [63:0] out, input int bits, output logic [63:0] in,
@@ -369,10 +371,10 @@ module tb_top;
     in  = '0;
     wait (!spi_cut);
     spi_host_cs_n = 1'b0;
-    #(SPI_HALF_NS);
+    #(spi_half_ns);
     for (int i = 0; i < bits; i++) begin
       spi_mosi = out[63 - i];
-      #(SPI_HALF_NS);
+      #(spi_half_ns);
       if (spi_cut) begin
         cut = 1;
         spi_cut_count++;
@@ -380,17 +382,17 @@ module tb_top;
       end
       in[63 - i] = spi_miso;
       spi_sclk = 1'b1;
-      #(SPI_HALF_NS);
+      #(spi_half_ns);
       spi_sclk = 1'b0;
     end
     spi_mosi = 1'b0;
     if (spi_trace)
       $display("spi %0.1f ns: %0d bits out %016x in %016x%s", $realtime, bits, out, in,
                cut ? " cut" : "");
-    if (!cut) #(SPI_HALF_NS);
+    if (!cut) #(spi_half_ns);
     spi_host_cs_n = 1'b1;
     if (cut) wait (!spi_cut);
-    else #(2 * SPI_HALF_NS);
+    else #(2 * spi_half_ns);
   endtask
 
   function automatic void check_status(input logic [7:0] status);
@@ -432,6 +434,7 @@ module tb_top;
     foreach (accesses[i]) begin
       HostAccess access = accesses[i];
       if ($realtime < access.start_ns) #(access.start_ns - $realtime);
+      spi_half_ns = fixed_half_ns > 0 ? real'(fixed_half_ns) : real'($urandom_range(25, 50));
       spi_access(access.kind == "W", access.address, access.data, access.line, result, done);
       if (!done) begin
         $display("note %s: stimulus line %0d at %0.1f ns, the access was cut by chip select",
@@ -443,6 +446,7 @@ module tb_top;
                     $sformatf("stimulus line %0d: read of %04x returned %08x, expected %08x",
                               access.line, access.address, result, access.data));
     end
+    spi_half_ns = 25.0;
     host_done = 1;
   endtask
 
@@ -553,7 +557,7 @@ module tb_top;
   initial begin
     bit   idle;
     real  drain_start;
-    int   drain_limit;
+    int   limit;
     if (!$value$plusargs("scenario=%s", scenario_dir)) scenario_dir = "tests/cases/line_rate_min";
     scenario = scenario_dir;
     for (int i = scenario_dir.len() - 1; i >= 0; i--)
@@ -562,7 +566,9 @@ module tb_top;
         break;
       end
     board = new(scenario);
-    if ($value$plusargs("drain_limit_ns=%d", drain_limit)) drain_limit_ns = real'(drain_limit);
+    if ($value$plusargs("drain_limit_ns=%d", limit)) drain_limit_ns = real'(limit);
+    if ($value$plusargs("watchdog_ns=%d", limit)) watchdog_ns = real'(limit);
+    void'($value$plusargs("spi_half_ns=%d", fixed_half_ns));
     read_stimulus({scenario_dir, "/stimulus.txt"});
     read_expected({scenario_dir, "/expected.txt"});
     if (parse_errors > 0) begin
@@ -575,9 +581,10 @@ module tb_top;
 
     fork
       begin
-        #(end_ns + WATCHDOG_NS);
-        $display("%s: %0d passed, %0d failed", scenario, board.passed, board.failed + 1);
-        $fatal(1, "%s: timeout at %0.1f ns", scenario, $realtime);
+        #(end_ns + watchdog_ns);
+        board.fail($sformatf("timeout at %0.1f ns", $realtime));
+        $display("%s: %0d passed, %0d failed", scenario, board.passed, board.failed);
+        $fatal(1, "%s: timeout", scenario);
       end
     join_none
 
