@@ -140,6 +140,13 @@ module npb_owner #(
   logic [9:0]  release_frame;
   logic [15:0] release_rec;
   logic        release_group_end;
+  logic [49:0] release_prefetch;
+  logic        prefetch_request;
+  logic [9:0]  prefetch_frame;
+  logic        prefetch_accept;
+  logic        prefetch_done;
+  logic        prefetch_abort;
+  logic [49:0] prefetch_data;
   logic        walk_start;
   logic [9:0]  walk_head;
   logic [9:0]  walk_tail;
@@ -155,6 +162,8 @@ module npb_owner #(
     .clk, .rst, .op_push, .op, .op_space,
     .ol_grant(ol_grant && ready), .ol_grant_list, .ol_head_valid, .ol_head_words,
     .release_start, .release_mark, .release_list, .release_frame, .release_rec, .release_group_end,
+    .release_prefetch, .prefetch_request, .prefetch_frame, .prefetch_accept,
+    .prefetch_done, .prefetch_abort, .prefetch_data,
     .walk_start, .walk_head, .walk_tail, .walk_busy, .walk_read, .walk_address, .walk_granted,
     .walk_data_valid, .walk_data, .marks_overflow
   );
@@ -173,7 +182,9 @@ module npb_owner #(
 
   npb_owner_release #(.OWNER_ID(OWNER_ID)) release_path (
     .clk, .rst, .release_start, .release_mark, .release_list, .release_frame, .release_rec,
-    .release_group_end,
+    .release_group_end, .release_prefetch,
+    .prefetch_request, .prefetch_frame, .prefetch_accept, .prefetch_done,
+    .prefetch_abort, .prefetch_data,
     .buffer_address(buffer_read_address), .buffer_data(buffer_read_data),
     .link_address(link_read_address), .link_data(link_read_data),
     .push, .push_cell,

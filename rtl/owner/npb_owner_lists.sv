@@ -21,6 +21,14 @@ module npb_owner_lists
   output logic [9:0]      release_frame,
   output logic [15:0]     release_rec,
   output logic            release_group_end,
+  output logic [49:0]     release_prefetch,   // second cell, head link spare, flow hash
+
+  output logic            prefetch_request,
+  output logic [9:0]      prefetch_frame,
+  input  logic            prefetch_accept,
+  input  logic            prefetch_done,
+  input  logic            prefetch_abort,
+  input  logic [49:0]     prefetch_data,
 
   output logic            walk_start,
   output logic [9:0]      walk_head,
@@ -71,6 +79,19 @@ module npb_owner_lists
   logic        group_open [64];
   logic [9:0]  group_tail [64];
 
+  // HEAD PREFETCH: what the descriptor of a head frame needs from the buffer and the links,
+  // read ahead so that a grant can be answered from registers
+  logic [LISTS-1:0] prefetched;
+  logic [4:0]       prefetch_list;
+  logic             prefetch_busy;
+  logic [4:0]       prefetch_busy_list;
+  logic [49:0]      grant_prefetch;
+
+  npb_owner_lutram #(.WIDTH(50), .DEPTH(32)) prefetch_ram (
+    .clk, .write(prefetch_done), .write_address(prefetch_busy_list), .write_data(prefetch_data),
+    .read_address(ol_grant_list), .read_data(grant_prefetch)
+  );
+
   // OPERATION QUEUE
   logic [OP_W-1:0] queue [4];
   logic [2:0]      queue_write;
@@ -104,9 +125,8 @@ module npb_owner_lists
   logic        grant_mark;
   logic        grant_frame;
   logic [9:0]  granted_frame;
-  logic [35:0] granted_entry;
+  logic [35:17] granted_entry;
   logic        granted_tail;
-  logic        granted_group_end;
 
   always_ff @(posedge clk) begin
     if (rst) grant_q <= 1'b0;
@@ -114,15 +134,29 @@ module npb_owner_lists
     gl <= ol_grant_list;
   end
 
+  // The release starts from the raw grant, while the list itself is updated a cycle later;
+  // the engine leaves the granted list alone in the grant cycle, so both see the same head.
+  logic        raw_grant;
+  logic [4:0]  rl;
+  logic        raw_mark;
+  logic        raw_frame;
+  logic [35:0] raw_entry;
+  logic        raw_group_end;
+
+  assign raw_grant = ol_grant && ol_grant_list < 5'd20;
+  assign rl        = ol_grant_list;
+  assign raw_entry = head_entry[rl];
+  assign raw_mark  = raw_grant && head_marks[rl] != 10'd0;
+  assign raw_frame = raw_grant && !raw_mark && head_valid[rl] && head_loaded[rl];
+  assign raw_group_end = rl != 5'd4 && rl != 5'd9 && rl != 5'd14 && rl != 5'd19
+                       && (head_frame[rl] == tail_frame[rl] || raw_entry[EN_MARKS +: 9] != 9'd0
+                           || raw_entry[EN_NGS]);
+
   assign granted_frame = head_frame[gl];
-  assign granted_entry = head_entry[gl];
+  assign granted_entry = head_entry[gl][35:17];
   assign granted_tail  = head_frame[gl] == tail_frame[gl];
   assign grant_mark    = grant_q && head_marks[gl] != 10'd0;
   assign grant_frame   = grant_q && !grant_mark && head_valid[gl] && head_loaded[gl];
-  assign granted_group_end = gl != 5'd4 && gl != 5'd9 && gl != 5'd14 && gl != 5'd19
-                           && (granted_tail || granted_entry[EN_MARKS +: 9] != 9'd0
-                               || granted_entry[EN_NGS]);
-
   // ==========================================================================================
   // ENGINE
   // ==========================================================================================
@@ -347,7 +381,8 @@ module npb_owner_lists
 
     // A list action waits while the update port is taken by a grant or a refill, or while a
     // refill of the same list is in flight, so the head copy is never overwritten by stale data.
-    e_stall = act != A_NONE && (port_grant || port_refill || refill_busy[act_list]);
+    e_stall = act != A_NONE && (port_grant || port_refill || refill_busy[act_list]
+                                || (raw_grant && rl == act_list));
     if (e_stall) begin
       act           = A_NONE;
       w_valid       = 1'b0;
@@ -656,6 +691,53 @@ module npb_owner_lists
   end
 
   // ==========================================================================================
+  // HEAD PREFETCH
+  // ==========================================================================================
+  logic [LISTS-1:0] prefetch_need;
+  logic [4:0]       prefetch_next;
+
+  always @* begin
+    for (int l = 0; l < LISTS; l++) begin
+      prefetch_need[l] = head_valid[l] && head_loaded[l] && !prefetched[l]
+                       && !(prefetch_busy && prefetch_busy_list == 5'(l));
+    end
+    prefetch_next = '0;
+    for (int l = LISTS - 1; l >= 0; l--) if (prefetch_need[l]) prefetch_next = 5'(l);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefetched       <= '0;
+      prefetch_busy    <= 1'b0;
+      prefetch_request <= 1'b0;
+    end else begin
+      // a new head frame needs its own prefetch
+      for (int l = 0; l < LISTS; l++) begin
+        if (u_valid && u_list == 5'(l) && (u_frame || u_valid_flag)) prefetched[l] <= 1'b0;
+      end
+      if (prefetch_done) begin
+        prefetched[prefetch_busy_list] <= head_frame[prefetch_busy_list] == prefetch_frame
+                                          && head_valid[prefetch_busy_list];
+        prefetch_busy <= 1'b0;
+      end
+      if (prefetch_abort) prefetch_busy <= 1'b0;
+      if (prefetch_accept) begin
+        prefetch_busy      <= 1'b1;
+        prefetch_busy_list <= prefetch_list;
+      end
+
+      // one request at a time, picked from registers
+      if (prefetch_accept || prefetch_busy || prefetch_done || prefetch_abort) begin
+        prefetch_request <= 1'b0;
+      end else begin
+        prefetch_request <= |prefetch_need;
+        prefetch_list    <= prefetch_next;
+        prefetch_frame   <= head_frame[prefetch_next];
+      end
+    end
+  end
+
+  // ==========================================================================================
   // OUTPUTS
   // ==========================================================================================
   always_ff @(posedge clk) begin
@@ -664,15 +746,17 @@ module npb_owner_lists
       release_start <= 1'b0;
     end else begin
       for (int l = 0; l < LISTS; l++) begin
-        ol_head_valid[l]          <= head_marks[l] != 10'd0 || (head_valid[l] && head_loaded[l]);
+        ol_head_valid[l]          <= head_marks[l] != 10'd0
+                                   || (head_valid[l] && head_loaded[l] && prefetched[l]);
         ol_head_words[9 * l +: 9] <= head_marks[l] != 10'd0 ? 9'd0 : head_words[l];
       end
-      release_start     <= port_grant;
-      release_mark      <= grant_mark;
-      release_list      <= gl;
-      release_frame     <= granted_frame;
-      release_rec       <= granted_entry[15:0];
-      release_group_end <= granted_group_end;
+      release_start     <= raw_mark || raw_frame;
+      release_mark      <= raw_mark;
+      release_list      <= rl;
+      release_frame     <= head_frame[rl];
+      release_rec       <= raw_entry[15:0];
+      release_group_end <= raw_group_end;
+      release_prefetch  <= grant_prefetch;
     end
   end
 

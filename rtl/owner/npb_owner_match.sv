@@ -129,11 +129,13 @@ module npb_owner_match
   );
 
   logic [5:0]  scan_index;
+  logic [5:0]  job_index;
+  logic        job_pending;
   logic [16:0] scan_open_time;
 
   npb_owner_lutram #(.WIDTH(17), .DEPTH(64)) time_ram (
     .clk, .write(meta_write), .write_address(meta_write_address), .write_data(now),
-    .read_address(scan_index), .read_data(scan_open_time)
+    .read_address(job_pending ? job_index : scan_index), .read_data(scan_open_time)
   );
 
   logic             record_write;
@@ -145,7 +147,7 @@ module npb_owner_match
   logic [5:0]       c_ctx;
   logic [1:0]       job_phase;
 
-  assign record_address = job_phase != 2'd0 ? scan_index : c_ctx;
+  assign record_address = job_phase != 2'd0 ? job_index : c_ctx;
 
   npb_owner_lutram #(.WIDTH(CX_W), .DEPTH(64)) record_ram (
     .clk, .write(record_write), .write_address(c_ctx), .write_data(record_write_data),
@@ -182,7 +184,6 @@ module npb_owner_match
   logic        result_match;
   logic [5:0]  result_ctx;
   logic [2:0]  c_phase;
-  logic        job_pending;
   logic        key_writing;
 
   logic        f_fire;
@@ -444,8 +445,9 @@ module npb_owner_match
     any_touch = |cmp_touch;
     slot      = any_touch ? 3'(lowest({56'd0, cmp_touch})) : 3'(lowest({56'd0, ~cmp_valid}));
     overflow  = !cmp_empty && !any_touch && &cmp_valid;
-    duplicate = cmp_empty || |cmp_cover;
-    overlap   = !duplicate && |cmp_overlap;
+    // an untracked context judges no more duplicates or overlaps
+    duplicate = !m_q[CX_UNTRACKED] && (cmp_empty || |cmp_cover);
+    overlap   = !m_q[CX_UNTRACKED] && !duplicate && |cmp_overlap;
 
     iv_new = iv_q;
     if (!cmp_empty && !overflow) begin
@@ -635,7 +637,7 @@ module npb_owner_match
         default: c_phase <= C_IDLE;
       endcase
 
-      if (j2_done && j_valid) state[scan_index] <= ST_FREE;
+      if (j2_done && j_valid) state[job_index] <= ST_FREE;
     end
   end
 
@@ -650,43 +652,56 @@ module npb_owner_match
   // ==========================================================================================
   // TIMER SCAN AND JOBS
   // ==========================================================================================
-  logic        scan_check;
+  // One context is read each cycle and checked the next, so every context is seen every
+  // 64 cycles. A due context stops the scan until its job is done.
+  logic        scan_valid;
+  logic [5:0]  scan_checked;
   logic [2:0]  scan_state;
+  logic [16:0] scan_time;
   logic [16:0] scan_age;
   logic        hold_due;
   logic        reasm_due;
+  logic [16:0] job_age;
+  logic        job_hold_due;
+  logic        job_reasm_due;
 
-  assign scan_age  = now - scan_open_time;
-  assign hold_due  = scan_state == ST_HOLDING && scan_age >= {8'd0, cfg_hold_us};
-  assign reasm_due = (scan_state == ST_RELEASED || scan_state == ST_LINGERING
-                      || scan_state == ST_UNTRACKED) && scan_age >= {1'b0, cfg_reasm_us};
+  assign scan_age  = now - scan_time;
+  assign hold_due  = scan_valid && scan_state == ST_HOLDING && scan_age >= {8'd0, cfg_hold_us};
+  assign reasm_due = scan_valid && (scan_state == ST_RELEASED || scan_state == ST_LINGERING
+                                    || scan_state == ST_UNTRACKED) && scan_age >= {1'b0, cfg_reasm_us};
+
+  // the job checks its context again, since a commit may have changed it meanwhile
+  assign job_age       = now - scan_open_time;
+  assign job_hold_due  = state[job_index] == ST_HOLDING && job_age >= {8'd0, cfg_hold_us};
+  assign job_reasm_due = (state[job_index] == ST_RELEASED || state[job_index] == ST_LINGERING
+                          || state[job_index] == ST_UNTRACKED) && job_age >= {1'b0, cfg_reasm_us};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_index  <= '0;
-      scan_check  <= 1'b0;
+      scan_valid  <= 1'b0;
       job_pending <= 1'b0;
       job_phase   <= 2'd0;
     end else begin
       if (!job_pending) begin
-        // read the context, then check it the next cycle
-        scan_state <= state[scan_index];
-        scan_check <= !scan_check;
-        if (scan_check) begin
-          if (hold_due || reasm_due) begin
-            job_pending <= 1'b1;
-            job_kind    <= hold_due;
-          end else begin
-            scan_index <= scan_index + 6'd1;
-          end
+        scan_valid   <= 1'b1;
+        scan_checked <= scan_index;
+        scan_state   <= state[scan_index];
+        scan_time    <= scan_open_time;
+        scan_index   <= scan_index + 6'd1;
+        if (hold_due || reasm_due) begin
+          job_pending <= 1'b1;
+          job_index   <= scan_checked;
+          job_kind    <= hold_due;
+          scan_valid  <= 1'b0;
+          scan_index  <= scan_checked + 6'd1;
         end
       end else begin
-        scan_state <= state[scan_index];
         case (job_phase)
           // a commit stalled for want of a context lets a hold expiry through
           2'd0: if (c_phase == C_IDLE || (c_phase == C_0 && !c0_go)) job_phase <= 2'd1;
           2'd1: begin
-            j_valid   <= job_kind ? hold_due : reasm_due;
+            j_valid   <= job_kind ? job_hold_due : job_reasm_due;
             j_record  <= record_read_data;
             job_phase <= 2'd2;
           end
@@ -694,8 +709,6 @@ module npb_owner_match
             if (j2_done) begin
               job_phase   <= 2'd0;
               job_pending <= 1'b0;
-              scan_check  <= 1'b0;
-              scan_index  <= scan_index + 6'd1;
             end
           end
         endcase
@@ -734,7 +747,7 @@ module npb_owner_match
       lru_append = r_state == ST_RELEASED || r_state == ST_LINGERING || r_state == ST_UNTRACKED;
     end else if (j2_done && j_valid && !job_kind) begin
       lru_remove = 1'b1;
-      lru_index  = scan_index;
+      lru_index  = job_index;
     end
   end
 
@@ -749,7 +762,7 @@ module npb_owner_match
       nq_push = 1'b1;
     end else if (j2_done && j_valid && !job_kind) begin
       nq_push = 1'b1;
-      nq_data = {1'b0, scan_index, j_record[CX_FIRST_TAP +: 2], j_record[CX_TOOL +: 2],
+      nq_data = {1'b0, job_index, j_record[CX_FIRST_TAP +: 2], j_record[CX_TOOL +: 2],
                  j_record[CX_FP +: 30]};
     end
   end

@@ -14,6 +14,14 @@ module npb_owner_release
   input  logic [9:0]   release_frame,
   input  logic [15:0]  release_rec,
   input  logic         release_group_end,
+  input  logic [49:0]  release_prefetch,
+
+  input  logic         prefetch_request,
+  input  logic [9:0]   prefetch_frame,
+  output logic         prefetch_accept,
+  output logic         prefetch_done,
+  output logic         prefetch_abort,
+  output logic [49:0]  prefetch_data,
 
   output logic [11:0]  buffer_address,
   input  logic [71:0]  buffer_data,
@@ -75,71 +83,72 @@ module npb_owner_release
   // ==========================================================================================
   // STREAMER
   // ==========================================================================================
+  // The descriptor comes from the grant and the head prefetch, so it leaves the cycle after
+  // the start while the first word is read, and the words follow without a gap.
   logic        s_reading;
-  logic [9:0]  rd_count;          // 0 to 3 flow hash pass, then data words from 4
+  logic [8:0]  rd_count;          // data word being read
   logic [8:0]  words;
-  logic [9:0]  head;
   logic [9:0]  current;
   logic [9:0]  next_cell;
   logic [10:0] length;
   logic [1:0]  source;
-  logic        tool_valid;
-  logic        overlap;
-  logic        duplicate;
-  logic        group_end;
-  logic [4:0]  list;
-  logic [7:0]  head_spare;
-  logic [23:0] hash_low;
+  logic        reserve;
+  logic        descriptor_due;
+  logic [63:0] descriptor;
   logic        push_pending;
   logic [9:0]  push_pending_cell;
   logic        frame_pushed;
-
   logic        s_link_read;
-  logic [8:0]  data_word;
-  logic        data_pass;
   logic        last_word;
 
-  assign data_word   = 9'(rd_count - 10'd4);
-  assign data_pass   = rd_count >= 10'd4;
-  assign last_word   = data_pass && data_word == words - 9'd1;
-  assign s_link_read = (release_start && !release_mark)
-                     || (s_reading && data_pass && data_word[1:0] == 2'd0 && data_word != 9'd0);
+  assign last_word   = rd_count == words - 9'd1;
+  assign s_link_read = s_reading && rd_count[1:0] == 2'd0 && rd_count != 9'd0;
+
+  // prefetch of a list head: its link, then the spare bytes of its first four words
+  logic       p_active;
+  logic [2:0] p_count;
+  logic [9:0] p_frame;
+  logic       p_link_read;
+  logic       p_read;
+
+  assign prefetch_accept = prefetch_request && !p_active && !s_reading && !release_start;
+  assign p_read          = p_active && p_count < 3'd4 && !s_reading && !release_start;
+  assign p_link_read     = p_read && p_count == 3'd0;
+  assign prefetch_abort  = p_active && (s_reading || release_start);
 
   always @* begin
-    buffer_address = {current, data_word[1:0]};
-    if (release_start)        buffer_address = {release_frame, 2'd0};
-    else if (!data_pass)      buffer_address = {head, rd_count[1:0]};
+    buffer_address = {current, rd_count[1:0]};
+    if (release_start)   buffer_address = {release_frame, 2'd0};
+    else if (!s_reading) buffer_address = {p_frame, p_count[1:0]};
   end
 
   // read tags, two cycles to the registered data
   logic        t1_valid, t2_valid;
-  logic        t1_data,  t2_data;
   logic        t1_last,  t2_last;
+  logic        t1_pre,   t2_pre;
   logic [1:0]  t1_index, t2_index;
   logic [71:0] buffer_q;
-  logic        l1_walk, l2_walk, l1_valid, l2_valid;
+  logic [1:0]  l1_who, l2_who;    // 0 none, 1 streamer, 2 prefetch, 3 walker
   logic [17:0] link_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       t1_valid <= 1'b0;
       t2_valid <= 1'b0;
-      l1_valid <= 1'b0;
-      l2_valid <= 1'b0;
+      l1_who   <= 2'd0;
+      l2_who   <= 2'd0;
     end else begin
-      t1_valid <= (release_start && !release_mark) || s_reading;
-      t1_data  <= !release_start && data_pass;
-      t1_last  <= !release_start && last_word;
-      t1_index <= release_start ? 2'd0 : rd_count[1:0];
-      t2_valid <= t1_valid;
-      t2_data  <= t1_data;
+      t1_valid <= (release_start && !release_mark) || s_reading || p_read;
+      t1_pre   <= !release_start && !s_reading;
+      t1_last  <= release_start ? frame_words(release_rec[15:5]) == 9'd1 : s_reading && last_word;
+      t1_index <= release_start ? 2'd0 : s_reading ? rd_count[1:0] : p_count[1:0];
+      t2_valid <= t1_valid && !(t1_pre && prefetch_abort);
+      t2_pre   <= t1_pre;
       t2_last  <= t1_last;
       t2_index <= t1_index;
       buffer_q <= buffer_data;
-      l1_valid <= s_link_read || walk_link_read;
-      l1_walk  <= !s_link_read;
-      l2_valid <= l1_valid;
-      l2_walk  <= l1_walk;
+      l1_who   <= s_link_read ? 2'd1 : p_link_read ? 2'd2 : walk_link_read ? 2'd3 : 2'd0;
+      l2_who   <= l1_who;
       link_q   <= link_data;
     end
   end
@@ -151,27 +160,34 @@ module npb_owner_release
       push_pending   <= 1'b0;
       frame_pushed   <= 1'b0;
       released_event <= 1'b0;
+      descriptor_due <= 1'b0;
     end else begin
       released_event <= release_start && !release_mark;
       push_pending   <= 1'b0;
       frame_pushed   <= 1'b0;
+      descriptor_due <= release_start && !release_mark;
 
       if (release_start && !release_mark) begin
-        s_reading  <= 1'b1;
-        rd_count   <= 10'd1;
-        head       <= release_frame;
+        s_reading  <= frame_words(release_rec[15:5]) != 9'd1;
+        rd_count   <= 9'd1;
         current    <= release_frame;
+        next_cell  <= release_prefetch[49:40];
         length     <= release_rec[15:5];
         words      <= frame_words(release_rec[15:5]);
         source     <= release_rec[4:3];
-        tool_valid <= release_rec[2];
-        overlap    <= release_rec[1];
-        duplicate  <= release_rec[0];
-        group_end  <= release_group_end;
-        list       <= release_list;
+        reserve    <= release_prefetch[39];
+        descriptor <= {KIND_FRAGMENT, release_rec[4:3], list_tool(release_list), 2'(OWNER_ID),
+                       release_rec[2], release_prefetch[39], release_prefetch[38], release_rec[1],
+                       release_rec[0], release_prefetch[38], release_group_end,
+                       release_prefetch[37:32], release_rec[15:5], release_prefetch[31:0]};
+        if (frame_words(release_rec[15:5]) == 9'd1) begin
+          push_pending      <= 1'b1;
+          push_pending_cell <= release_frame;
+          frame_pushed      <= 1'b1;
+        end
       end else if (s_reading) begin
-        rd_count <= rd_count + 10'd1;
-        if (data_pass && (data_word[1:0] == 2'd3 || last_word)) begin
+        rd_count <= rd_count + 9'd1;
+        if (rd_count[1:0] == 2'd3 || last_word) begin
           push_pending      <= 1'b1;
           push_pending_cell <= current;
           frame_pushed      <= last_word;
@@ -180,16 +196,11 @@ module npb_owner_release
         if (last_word) s_reading <= 1'b0;
       end
 
-      if (l2_valid && !l2_walk) begin
-        next_cell <= link_q[9:0];
-        if (!data_pass || data_word < 9'd4) head_spare <= link_q[17:10];
-      end
-      if (t2_valid && !t2_data && t2_index != 2'd3) hash_low[8 * t2_index +: 8] <= buffer_q[71:64];
+      if (l2_who == 2'd1) next_cell <= link_q[9:0];
     end
   end
 
-  // The head link read is issued with the start, so its spare bits arrive before the
-  // descriptor, and the data pass re-reads the first cell after the flow hash pass.
+  // the first word's cell is freed with the later ones, its read was issued at the start
   assign push      = push_pending || walk_push;
   assign push_cell = push_pending ? push_pending_cell : walk_cell;
 
@@ -200,31 +211,42 @@ module npb_owner_release
       stream_return  <= frame_pushed;
       stream_source  <= source;
       stream_cells   <= frame_cells(length);
-      stream_reserve <= head_spare[7];
+      stream_reserve <= reserve;
+    end
+  end
+
+  // prefetch sequence
+  logic [23:0] p_hash_low;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_active      <= 1'b0;
+      prefetch_done <= 1'b0;
+    end else begin
+      prefetch_done <= 1'b0;
+      if (prefetch_accept) begin
+        p_active <= 1'b1;
+        p_count  <= 3'd0;
+        p_frame  <= prefetch_frame;
+      end else if (prefetch_abort) begin
+        p_active <= 1'b0;
+      end else if (p_read) begin
+        p_count <= p_count + 3'd1;
+      end
+      if (l2_who == 2'd2) prefetch_data[49:32] <= {link_q[9:0], link_q[17:10]};
+      if (p_active && t2_valid && t2_pre) begin
+        if (t2_index != 2'd3) begin
+          p_hash_low[8 * t2_index +: 8] <= buffer_q[71:64];
+        end else begin
+          prefetch_data[31:0] <= {buffer_q[71:64], p_hash_low};
+          prefetch_done       <= 1'b1;
+          p_active            <= 1'b0;
+        end
+      end
     end
   end
 
   // OUTPUT
-  logic [63:0] descriptor;
-
-  always @* begin
-    descriptor = '0;
-    descriptor[D0_KIND_HI:D0_KIND_LO]         = KIND_FRAGMENT;
-    descriptor[D0_SRC_HI:D0_SRC_LO]           = source;
-    descriptor[D0_TOOL_HI:D0_TOOL_LO]         = list_tool(list);
-    descriptor[D0_OWNER_HI:D0_OWNER_LO]       = 2'(OWNER_ID);
-    descriptor[D0_TOOL_VALID]                 = tool_valid;
-    descriptor[D0_USES_RESERVE]               = head_spare[7];
-    descriptor[D0_TINY_HINT]                  = head_spare[6];
-    descriptor[D0_OVERLAP]                    = overlap;
-    descriptor[D0_DUPLICATE]                  = duplicate;
-    descriptor[D0_TINY]                       = head_spare[6];
-    descriptor[D0_GROUP_END]                  = group_end;
-    descriptor[D0_FRAG_DIST_HI:D0_FRAG_DIST_LO] = head_spare[5:0];
-    descriptor[D0_LENGTH_HI:D0_LENGTH_LO]     = length;
-    descriptor[D0_HASH_HI:D0_HASH_LO]         = {buffer_q[71:64], hash_low};
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       oo_valid <= 1'b0;
@@ -241,11 +263,11 @@ module npb_owner_release
         oo_eop   <= 1'b1;
         oo_data  <= marker_beat(KIND_GROUP_MARK, list_tap(release_list), list_tool(release_list),
                                 2'(OWNER_ID), 1'b1);
-      end else if (t2_valid && !t2_data && t2_index == 2'd3) begin
+      end else if (descriptor_due) begin
         oo_valid <= 1'b1;
         oo_sop   <= 1'b1;
         oo_data  <= descriptor;
-      end else if (t2_valid && t2_data) begin
+      end else if (t2_valid && !t2_pre) begin
         oo_valid <= 1'b1;
         oo_data  <= buffer_q[63:0];
         oo_eop   <= t2_last;
@@ -271,9 +293,9 @@ module npb_owner_release
   assign walk_busy      = w_state != W_IDLE;
   assign walk_read      = w_state == W_FRAME;
   assign walk_address   = w_frame;
-  assign walk_link_read = w_state == W_LINK && !s_link_read;
+  assign walk_link_read = w_state == W_LINK && !s_link_read && !p_link_read;
   assign walk_push      = w_state == W_PUSH && !push_pending;
-  assign link_address   = s_link_read ? (release_start ? release_frame : current) : walk_cell;
+  assign link_address   = s_link_read ? current : p_link_read ? p_frame : walk_cell;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -309,7 +331,7 @@ module npb_owner_release
           if (walk_link_read) w_state <= W_LINK_WAIT;
         end
         W_LINK_WAIT: begin
-          if (l2_valid && l2_walk) begin
+          if (l2_who == 2'd3) begin
             w_next_cell <= link_q[9:0];
             if (w_first) walk_reserve <= link_q[17];
             w_first <= 1'b0;

@@ -327,10 +327,10 @@
     set_route(1, 0, 0); set_piece(0, 8, 1); send(extra);
     drain();
     for (int i = 0; i < 9; i++) expect_frame(filler[i]);
-    expect_frame(extra, 0, 0, 1);
+    expect_frame(extra);
     expect_list(14, "untracked: later fragments keep releasing");
     expect_count(10, 0, "untracked: never lingering, so nothing is late");
-    expect_count(8, 1, "untracked: duplicate still flagged");
+    expect_count(8, 0, "untracked: no duplicate judged any more");
     expect_notice(1, 0, 2, fp, "untracked: open");
     expect_notice(1, 1, 2, fp, "untracked: a duplicate first fragment is noticed too");
     mark_counters();
@@ -351,6 +351,7 @@
     mark_counters();
     grant_enable = 1;
     start_cycle = cycle;
+    back_to_back = 1;
     for (int d = 0; d < 160; d++) begin
       if (d < 120) set_ipv4(32'h10000000 + d, 32'h20000000, 16'(d), 8'd17);
       else         set_ipv6(V6_A + d, V6_B, 32'(d), 8'd17);
@@ -358,7 +359,11 @@
       set_route(d % 4, d / 4 % 4, 1); set_piece(0, 16, 1); send(first[d]);
       lists[d] = 5 * (d / 4 % 4) + d % 4;
     end
-    $display("rate: 320 minimum fragments sent in %0d cycles", cycle - start_cycle);
+    stop_input();
+    back_to_back = 0;
+    $display("rate: 320 minimum fragments sent back to back in %0d cycles", cycle - start_cycle);
+    wait_idle();
+    $display("rate: all processed %0d cycles after the first beat", cycle - start_cycle);
     drain();
     check(!dut.match.desc_overflow, "rate: descriptor queue never overflowed");
     expect_count(0, 320, "rate: fragments in");

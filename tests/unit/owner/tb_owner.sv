@@ -224,6 +224,7 @@ module tb_owner;
   int expect_cells [4];
   int expect_ctx   [4];
   int sent_fragments = 0;
+  bit back_to_back = 0;     // the next frame follows without an idle cycle
 
   // Sends the current fragment back to back with the previous frame and returns its tag.
   task automatic send(output int tag, input int gap = 0);
@@ -249,9 +250,16 @@ module tb_owner;
       oi_eop   = b == beats - 1;
       oi_bytes = b == beats - 1 ? 3'(length % 8) : 3'd0;
     end
+    if (!back_to_back) begin
+      @(negedge clk);
+      oi_valid = 0; oi_eop = 0;
+      for (int g = 0; g < gap; g++) @(negedge clk);
+    end
+  endtask
+
+  task automatic stop_input();
     @(negedge clk);
     oi_valid = 0; oi_eop = 0;
-    for (int g = 0; g < gap; g++) @(negedge clk);
   endtask
 
   // ==========================================================================================
@@ -337,7 +345,7 @@ module tb_owner;
       if (oo_valid) begin
         if (oo_sop) begin
           check(!in_frame, "sop inside a frame");
-          check(cycle - grant_cycle <= 8 && cycle - grant_cycle >= 0,
+          check(cycle - grant_cycle <= 3 && cycle - grant_cycle >= 0,
                 $sformatf("descriptor %0d cycles after the grant", cycle - grant_cycle));
           out_d0 = oo_data;
           out_bytes = {};
@@ -513,11 +521,22 @@ module tb_owner;
     wait_cycles(4);
   endtask
 
+  function automatic bit lists_empty();
+    for (int l = 0; l < 20; l++)
+      if (dut.lists.head_valid[l] || dut.lists.head_marks[l] != 0) return 0;
+    return 1;
+  endfunction
+
   task automatic drain();
+    int waited = 0;
     wait_idle();
     grant_enable = 1;
     wait_cycles(40);
-    while (ol_head_valid != '0 || sched_busy) wait_cycles(10);
+    while ((!lists_empty() || sched_busy) && waited < 20000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    check(waited < 20000, "lists drained");
     wait_cycles(40);
   endtask
 
