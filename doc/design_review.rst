@@ -153,8 +153,8 @@ Second review
      - high
      - Reclaim takes the complete context with the oldest last fragment first, then the
        released one with the oldest last fragment, and never a holding one.
-     - Fixed in the plan. ``models/credit.m``, ``tests/cases/collisions`` (reclaims at
-       one owner), ``tests/unit/owner`` (complete contexts first, then the oldest released,
+     - Fixed in the plan. ``tests/cases/review_reclaim_long``, ``models/credit.m``,
+       ``tests/cases/collisions`` (reclaims at one owner), ``tests/unit/owner`` (complete contexts first, then the oldest released,
        never a holding one).
    * - B2
      - Admission counted only cells. With two-fragment datagrams of 64-byte frames whose
@@ -163,8 +163,9 @@ Second review
      - high
      - Context credits: 15 per parser and owner, taken at admission, returned on a match
        or when the opened context stops holding. The reserve carries one context.
-     - Fixed in the plan. ``models/credit.m`` (context credit conservation),
-       ``tests/cases/drain`` and ``tests/cases/skew_small`` (drops at admission only).
+     - Fixed in the plan. ``tests/cases/review_context_credit``, ``models/credit.m``
+       (context credit conservation), ``tests/cases/drain`` and ``tests/cases/skew_small``
+       (drops at admission only).
    * - B3
      - A fragment without a placeholder went to the free list and left ahead of an
        earlier fragment of its own datagram from the same tap, still waiting in a
@@ -172,8 +173,8 @@ Second review
      - high
      - Uncovered fragments are appended to the datagram's group until its last entry is
        granted, and only then go to the free list.
-     - Fixed in the plan. ``models/credit.m``. At the top level the case depends on
-       timing and is not forced by any scenario.
+     - Fixed in the plan. ``tests/cases/review_group_append`` (the group held back by a
+       loaded tool), ``models/credit.m``.
    * - B4
      - The 16-entry recent-datagram table dropped a datagram whose first fragment its
        parser had forwarded. Its last fragment went uncovered, and a later unfragmented
@@ -182,7 +183,8 @@ Second review
      - Each parser mirrors every owner context whose first fragment it forwarded (256
        entries) from context notices, plus up to four outstanding first fragments. An
        entry leaves only at the context's close.
-     - Fixed in the plan. ``models/credit.m``, ``tests/cases/flow_order``,
+     - Fixed in the plan. ``tests/cases/review_table_eviction``, ``models/credit.m``,
+       ``tests/cases/flow_order``,
        ``tests/unit/parser`` (all 64 contexts of an owner, a fifth outstanding first
        fragment waiting for its notice).
    * - B5
@@ -191,8 +193,8 @@ Second review
        chain.
      - medium
      - The Fragment header's own Next Header field, the same in every fragment.
-     - Fixed in the plan. ``tests/cases/ipv6_chains`` (fragments with extension
-       chains), ``tests/unit/parser`` (IPv6 first, middle and last fragments against the
+     - Fixed in the plan. ``tests/cases/review_ipv6_next_header``,
+       ``tests/cases/ipv6_chains`` (fragments with extension chains), ``tests/unit/parser`` (IPv6 first, middle and last fragments against the
        model).
    * - B6
      - A core reset during transmission flushed the transmit FIFO, and the MAC could end
@@ -200,8 +202,9 @@ Second review
      - high
      - The MAC ends the frame with TX_ER asserted to its end, keeps the gap and discards
        frames not yet started.
-     - Fixed in the plan. ``tests/unit/tool`` (core reset during a 2,000-byte frame, ended
-       with TX_ER at full length), ``tests/cases/reset_core``.
+     - Fixed in the plan. ``tests/cases/review_core_reset_tx``, ``tests/unit/tool`` (core
+       reset during a 2,000-byte frame, ended with TX_ER at full length),
+       ``tests/cases/reset_core``.
 
 Found while writing the specification
 -------------------------------------
@@ -219,16 +222,16 @@ Found while writing the specification
      - The owner's releases share its slice's source bus. At full skew with 530-byte
        fragments in two-fragment datagrams that arrive in order, the bus needs 86.3
        beats per 99 cycles and has room for about 6 idle cycles per owner transfer.
-       The interface note lets the owner take 8 cycles from grant to first beat, up to 11
-       idle bus cycles with the registers, and the bus then needs 109% of its cycles.
+       The interface note lets the owner take 8 cycles from grant to first beat, a gap of
+       10 with the grant, and the bus then needs 107% of its cycles.
      - high
-     - Keep the gap per owner transfer at 6 cycles or less. Ways to get there: the owner
-       streams within 3 cycles of its grant, or the source takes the next owner grant
-       while the current transfer streams, or a group is ended by ``group_end`` on its
-       last frame, so that only an empty group needs a mark.
-     - Open. ``tests/cases/skew_530`` runs the taps at 90%, which leaves the bus 9 cycles
-       more per fragment. A case at 100% with in-order two-fragment datagrams and a
-       crossbar testbench measuring the gap: planned.
+     - The owner sends its first beat 3 cycles after the grant, a gap of 5, and the bus
+       needs 97% (specification, Source bus of the owner's slice). The interface bound of
+       8 cycles stays, and the margin is recorded as 3%.
+     - Fixed in the owner. ``tests/unit/xbar`` runs full skew at 1 Gb/s per tap with
+       owner latencies of 2 and 8, but through the free lists without marks.
+       ``tests/cases/skew_530`` runs the taps at 90%. A full-rate case with a mark per
+       fragment: planned.
    * - C2
      - A fragment with ``tool_valid`` finds no released context of that tool: its
        context was reclaimed or closed after the table was updated, a fingerprint
@@ -306,3 +309,12 @@ Found while writing the specification
        ``FRAMES_IN`` (specification, Drop points). A counter for them would make every
        drop point counted.
      - Open. ``tests/unit/tap`` (clock stopped with frames waiting, no stale frame).
+   * - C11
+     - The plan gives the crossbar 8 block RAMs per source for five queues of 512 words,
+       and the requirements' table 32 in all. Five queues of 512 x 64 bits are 163,840
+       bits, more than the 147,456 of eight DP16KD, so the queues cannot fit at any width.
+     - medium
+     - The queues keep the interface note's 512 words and take 40 block RAMs (two per
+       queue), 8 above the requirements' figure. The device has 208.
+     - Accepted and recorded against the requirements' table. Utilization report of the
+       full-size run.

@@ -85,9 +85,9 @@ Headers
   upper-layer protocol), or at a Fragment header with a non-zero offset.
 * The walk is bounded. A seventh extension header, or one that would end beyond byte 256
   of the frame (counted from the destination address) or beyond the end of the frame
-  (FCS excluded), stops it. Such a frame is counted
-  in ``IPV6_CHAIN_LIMIT`` and handled as unfragmented, hashed on its addresses and on the
-  Next Header value where the walk stopped, with both ports zero.
+  (FCS excluded), stops it. Such a frame is counted in ``IPV6_CHAIN_LIMIT`` and handled
+  as unfragmented, hashed on its addresses and on the Next Header value where the walk
+  stopped, with both ports zero.
 * An IPv6 datagram is fragmented when the walk meets a Fragment header with a non-zero
   offset or M set. An atomic fragment (offset 0, M clear) is walked over and the frame is
   unfragmented. Only the first Fragment header of a chain counts.
@@ -481,6 +481,7 @@ Tap at +100 ppm, minimum frames        1.488 M x 1.0001                         
 Tap, 530 B fragments                   125 MB/s / 550 B                             227.3 kframes/s
 Owner input, full skew, 530 B          4 taps x 227.3 k = 909 k/s, 90 M / 909 k     99 cycles each
   beats per fragment                   ceil(530/8) = 67 data + 2 descriptor         69 beats, 70%
+  with a switch between buses          69 + about 10 cycles                         79 cycles, 80%
 Owner input, full skew, 64 B           4 x 1.488 M = 5.95 M/s, 15.1 cycles each,    66%
                                        8 data + 2 descriptor beats
 Tool input, tool at line rate, 64 B    1.488 M/s x (8 + 1) beats / 90 M             15%
@@ -510,19 +511,35 @@ own tap's share of the arrivals           1/4 x (2 + 67)             17.3
 Total                                                                86.3 of 99
 ========================================  =========================  ==============
 
-That leaves 12.7 idle cycles per fragment for the gaps between transfers on the bus, two
-owner transfers (fragment and mark) and a quarter of a queue transfer. The average gap per
-owner transfer, from the grant to the first beat on the bus, must therefore stay at or
-below 6 cycles. The interface note allows the owner 8 cycles from grant to first beat,
-which with the registers on either side gives up to 11, and at 11 the bus needs 109% of
-its cycles and the full-skew 530-byte case is not lossless. For frames of 1,000 bytes and
-more the data take 87% of the bus and an 11-cycle gap still fits (99%).
+That leaves 12.7 idle cycles per fragment for the gaps between transfers: two owner
+transfers (fragment and mark) and a quarter of a queue transfer. A bus takes its next
+grant while a transfer runs, so a queue transfer follows without a gap, but an owner
+transfer starts only after the previous ``eop``: two cycles for the grant, then the owner's
+own latency from grant to first beat. The average gap per owner transfer must therefore
+stay at or below 6 cycles.
 
-At 64-byte full skew the owner's bus cannot keep up in any case (12.5 beats and two owner
-transfers in 15.1 cycles), its release lists back up, the pools fill and fragments are
-dropped at admission, as the requirements allow below 512 bytes. Unfragmented frames of
-that slice keep their rate only because the bus round robin serves the parser's queues
-between owner transfers: the parser needs at most 18% of the bus.
+==============================  ============================  ==================
+Owner latency, grant to beat    Gap per owner transfer        Bus at 530 B
+==============================  ============================  ==================
+3 cycles (the owner as built)   5 cycles                      96.3 of 99, 97%
+8 cycles (the interface bound)  10 cycles                     106.3 of 99, 107%
+==============================  ============================  ==================
+
+So the full-skew 530-byte case with a group mark per fragment is lossless with the owner
+as built, with 3% of the bus to spare, and would not be at the interface's bound. Without
+marks (fragments held until a late first fragment, then released in one group per
+datagram) the 8-cycle bound still fits at 96%. For frames of 1,000 bytes and more the data
+take 87% of the bus and a 10-cycle gap fits even with marks (97%).
+
+At 64-byte full skew neither the owner input nor the owner's bus keeps up. The owner input
+takes a frame of 10 beats and, when consecutive frames come from different buses, about
+10 cycles to switch, 20 cycles against 15.1 (it keeps up from about 160 bytes). The bus
+needs 12.5 beats and two owner transfers in 15.1 cycles. Fragments then wait in flight,
+each holding a context credit, so the redirect queues stay short (15 fragments of 10 words
+at most), the parser never stalls on them, and the excess is dropped at admission, as the
+requirements allow below 512 bytes. Unfragmented frames of that slice keep their rate
+because the bus round robin serves the parser's release queues between owner transfers,
+and the parser needs at most 18% of the bus.
 
 Owner buffer against the requirements' 65 us
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
