@@ -316,5 +316,5 @@ Found while writing the specification
      - medium
      - The queues keep the interface note's 512 words and take 40 block RAMs (two per
        queue), 8 above the requirements' figure. The device has 208.
-     - Accepted and recorded against the requirements' table. Utilization report of the
-       full-size run.
+     - Recorded as a miss of the requirements' figure (40 against 32). Utilization report
+       of the full-size run.
