@@ -62,10 +62,22 @@ module npb_owner #(
   logic       free_valid;
   logic [9:0] free_cell;
   logic       free_empty_take;
+  logic       free_link_write;
+  logic [9:0] free_link_address;
+  logic [9:0] free_link_data;
+  logic       pop_read;
+  logic [9:0] pop_address;
+  logic       pop_granted;
+  logic       pop_data_valid;
+  logic [9:0] pop_data;
+  logic       link_write;
 
   npb_owner_free free_cells (
     .clk, .rst, .swept, .push, .push_cell, .take(free_take), .cell_valid(free_valid),
-    .next_cell(free_cell), .empty_take(free_empty_take)
+    .next_cell(free_cell), .empty_take(free_empty_take),
+    .input_writes(link_write), .link_write(free_link_write), .link_address(free_link_address),
+    .link_data(free_link_data),
+    .pop_read, .pop_address, .pop_granted, .pop_data_valid, .pop_data
   );
 
   always_ff @(posedge clk) begin
@@ -77,7 +89,6 @@ module npb_owner #(
   logic              buffer_write;
   logic [11:0]       buffer_write_address;
   logic [71:0]       buffer_write_data;
-  logic              link_write;
   logic [9:0]        link_write_address;
   logic [17:0]       link_write_data;
   logic              desc_push;
@@ -103,8 +114,11 @@ module npb_owner #(
     .read_address(buffer_read_address), .read_data(buffer_read_data)
   );
 
+  // the input path owns the write port, the free stack takes the cycles it leaves
   npb_owner_ram #(.WIDTH(LINK_W), .DEPTH(1024)) links (
-    .clk, .write(link_write), .write_address(link_write_address), .write_data(link_write_data),
+    .clk, .write(link_write || free_link_write),
+    .write_address(link_write ? link_write_address : free_link_address),
+    .write_data(link_write ? link_write_data : {8'd0, free_link_data}),
     .read_address(link_read_address), .read_data(link_read_data)
   );
 
@@ -187,7 +201,7 @@ module npb_owner #(
     .prefetch_abort, .prefetch_data,
     .buffer_address(buffer_read_address), .buffer_data(buffer_read_data),
     .link_address(link_read_address), .link_data(link_read_data),
-    .push, .push_cell,
+    .push, .push_cell, .pop_read, .pop_address, .pop_granted, .pop_data_valid, .pop_data,
     .walk_start, .walk_head, .walk_tail, .walk_busy, .walk_read, .walk_address, .walk_granted,
     .walk_data_valid, .walk_data,
     .stream_return, .stream_source, .stream_cells, .stream_reserve,

@@ -31,6 +31,12 @@ module npb_owner_release
   output logic         push,
   output logic [9:0]   push_cell,
 
+  input  logic         pop_read,
+  input  logic [9:0]   pop_address,
+  output logic         pop_granted,
+  output logic         pop_data_valid,
+  output logic [9:0]   pop_data,
+
   input  logic         walk_start,
   input  logic [9:0]   walk_head,
   input  logic [9:0]   walk_tail,
@@ -112,7 +118,8 @@ module npb_owner_release
   logic       p_read;
 
   assign prefetch_accept = prefetch_request && !p_active && !s_reading && !release_start;
-  assign p_read          = p_active && p_count < 3'd4 && !s_reading && !release_start;
+  assign p_read          = p_active && p_count < 3'd4 && !s_reading && !release_start
+                         && !(p_count == 3'd0 && pop_read);
   assign p_link_read     = p_read && p_count == 3'd0;
   assign prefetch_abort  = p_active && (s_reading || release_start);
 
@@ -128,15 +135,15 @@ module npb_owner_release
   logic        t1_pre,   t2_pre;
   logic [1:0]  t1_index, t2_index;
   logic [71:0] buffer_q;
-  logic [1:0]  l1_who, l2_who;    // 0 none, 1 streamer, 2 prefetch, 3 walker
+  logic [2:0]  l1_who, l2_who;    // 0 none, 1 streamer, 2 prefetch, 3 walker, 4 stack pop
   logic [17:0] link_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       t1_valid <= 1'b0;
       t2_valid <= 1'b0;
-      l1_who   <= 2'd0;
-      l2_who   <= 2'd0;
+      l1_who   <= 3'd0;
+      l2_who   <= 3'd0;
     end else begin
       t1_valid <= (release_start && !release_mark) || s_reading || p_read;
       t1_pre   <= !release_start && !s_reading;
@@ -147,7 +154,8 @@ module npb_owner_release
       t2_last  <= t1_last;
       t2_index <= t1_index;
       buffer_q <= buffer_data;
-      l1_who   <= s_link_read ? 2'd1 : p_link_read ? 2'd2 : walk_link_read ? 2'd3 : 2'd0;
+      l1_who   <= s_link_read ? 3'd1 : pop_granted ? 3'd4 : p_link_read ? 3'd2
+                : walk_link_read ? 3'd3 : 3'd0;
       l2_who   <= l1_who;
       link_q   <= link_data;
     end
@@ -196,7 +204,7 @@ module npb_owner_release
         if (last_word) s_reading <= 1'b0;
       end
 
-      if (l2_who == 2'd1) next_cell <= link_q[9:0];
+      if (l2_who == 3'd1) next_cell <= link_q[9:0];
     end
   end
 
@@ -233,7 +241,7 @@ module npb_owner_release
       end else if (p_read) begin
         p_count <= p_count + 3'd1;
       end
-      if (l2_who == 2'd2) prefetch_data[49:32] <= {link_q[9:0], link_q[17:10]};
+      if (l2_who == 3'd2) prefetch_data[49:32] <= {link_q[9:0], link_q[17:10]};
       if (p_active && t2_valid && t2_pre) begin
         if (t2_index != 2'd3) begin
           p_hash_low[8 * t2_index +: 8] <= buffer_q[71:64];
@@ -293,9 +301,13 @@ module npb_owner_release
   assign walk_busy      = w_state != W_IDLE;
   assign walk_read      = w_state == W_FRAME;
   assign walk_address   = w_frame;
-  assign walk_link_read = w_state == W_LINK && !s_link_read && !p_link_read;
+  assign pop_granted    = pop_read && !s_link_read;
+  assign pop_data_valid = l2_who == 3'd4;
+  assign pop_data       = link_q[9:0];
+  assign walk_link_read = w_state == W_LINK && !s_link_read && !pop_read && !p_link_read;
   assign walk_push      = w_state == W_PUSH && !push_pending;
-  assign link_address   = s_link_read ? current : p_link_read ? p_frame : walk_cell;
+  assign link_address   = s_link_read ? current : pop_read ? pop_address
+                        : p_link_read ? p_frame : walk_cell;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -331,7 +343,7 @@ module npb_owner_release
           if (walk_link_read) w_state <= W_LINK_WAIT;
         end
         W_LINK_WAIT: begin
-          if (l2_who == 2'd3) begin
+          if (l2_who == 3'd3) begin
             w_next_cell <= link_q[9:0];
             if (w_first) walk_reserve <= link_q[17];
             w_first <= 1'b0;

@@ -407,6 +407,32 @@ module tb_owner;
   int cover_commit_wait   = 0;
   int cover_engine_stall  = 0;
   int cover_queue_peak    = 0;
+  int cover_pops          = 0;
+  int cover_stack_pushes  = 0;
+  int cover_bypasses      = 0;
+
+  // every cell is handed out once and freed once
+  bit cell_used [1024];
+  int cells_in_use = 0;
+  int cell_errors = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (dut.free_take) begin
+        if (cell_used[dut.free_cell]) cell_errors++;
+        cell_used[dut.free_cell] = 1;
+        cells_in_use++;
+      end
+      if (dut.push) begin
+        if (!cell_used[dut.push_cell]) cell_errors++;
+        cell_used[dut.push_cell] = 0;
+        cells_in_use--;
+      end
+      if (dut.pop_granted) cover_pops++;
+      if (dut.free_cells.stack_push) cover_stack_pushes++;
+      if (dut.free_cells.bypass) cover_bypasses++;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -565,10 +591,14 @@ module tb_owner;
     wait (ready);
     check(1, "sweep finished");
     run_scenarios();
+    check(cell_errors == 0, $sformatf("%0d cells handed out twice or freed while free", cell_errors));
+    check(cells_in_use == 0, $sformatf("%0d cells still in use at the end", cells_in_use));
     $display("seen: appends inside %0d, at the head %0d, at the tail %0d; refills behind a grant %0d;",
              cover_append_inside, cover_append_head, cover_append_tail, cover_refill_wait);
     $display("seen: key retries %0d, commits waiting for a context %0d, engine stalls %0d, descriptor queue peak %0d",
              cover_key_retry, cover_commit_wait, cover_engine_stall, cover_queue_peak);
+    $display("seen: cells popped %0d, pushed on the stack %0d, handed on directly %0d",
+             cover_pops, cover_stack_pushes, cover_bypasses);
     $display("owner: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "owner unit test failed");
     $finish;
