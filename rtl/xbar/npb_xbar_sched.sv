@@ -84,11 +84,13 @@ module npb_xbar_sched #(
   logic [31:0]           wait_owner;
   logic [39:0]           outstanding;    // words reserved at tool T and not yet written
   logic [3:0]            credit_ok;
-  logic [11:0]           recent;         // tool T granted in one of the last three cycles
+  logic [19:0]           recent;         // tool T granted in one of the last five cycles
+  logic [7:0]            recent_input;   // owner input j granted in one of the last two cycles
+  logic [7:0]            group_ended;    // a group of tool T ended in one of the last two cycles
   logic [4*FREE_LAG-1:0] beat_delay;
   logic [11:0]           tool_rr;
   logic [7:0]            owner_rr;
-  logic [11:0]           bus_rr;
+  logic [19:0]           bus_mask;       // 5b + r: requesters above the one served last
 
   // CURRENT CONDITIONS
   logic [19:0] fresh;
@@ -125,6 +127,34 @@ module npb_xbar_sched #(
       end
   end
 
+  // CANDIDATE REGISTERS
+  // Availability, pick and bus grant are three registered steps. A grant changes what the
+  // earlier steps saw, so a tool is held back for five cycles after its grant (until credit_ok
+  // includes it), an owner input for two, and a tool for two after one of its groups ends.
+  logic [31:0] t_avail;                  // 8T + k
+  logic [31:0] t_bus;                    // 2(4T + i): bus of stream i
+  logic [15:0] t_group;                  // stream i is a group list
+  logic [15:0] r_avail;                  // 4j + b
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++)
+      for (int i = 0; i < 4; i++) begin
+        t_avail[8*t + i] <= 1'b0;
+        for (int b = 0; b < 4; b++)
+          if (stream_bus[2*(4*t + i) +: 2] == 2'(b))
+            t_avail[8*t + i] <= stream_valid[4*t + i] && bus_free[b] && con_open[4*(4 + t) + b]
+                                && credit_ok[t];
+        t_avail[8*t + 4 + i] <= free_valid[4*t + i] && bus_free[i] && con_open[4*(4 + t) + i]
+                                && credit_ok[t];
+        t_bus[2*(4*t + i) +: 2] <= stream_bus[2*(4*t + i) +: 2];
+        t_group[4*t + i]        <= wait_group[4*t + i];
+      end
+    for (int j = 0; j < 4; j++)
+      for (int b = 0; b < 4; b++)
+        r_avail[4*j + b] <= fresh[5*b + 4] && head_owner[2*(5*b + 4) +: 2] == 2'(j)
+                            && bus_free[b] && con_open[4*j + b];
+  end
+
   // CONSUMER PICKS
   logic [3:0]  tp_valid;
   logic [11:0] tp_k;
@@ -135,129 +165,135 @@ module npb_xbar_sched #(
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      logic [7:0] avail;
       logic [2:0] k;
-      for (int i = 0; i < 4; i++) begin
-        avail[i] = stream_valid[4*t + i];
-        for (int b = 0; b < 4; b++)
-          if (stream_bus[2*(4*t + i) +: 2] == 2'(b))
-            avail[i] = stream_valid[4*t + i] && bus_free[b] && con_open[4*(4 + t) + b];
-        avail[4+i] = free_valid[4*t + i] && bus_free[i] && con_open[4*(4 + t) + i];
-      end
-      if (!credit_ok[t] || recent[3*t +: 3] != 3'b000) avail = '0;
-      k = rr_pick(avail, tool_rr[3*t +: 3]);
-      tp_valid[t]      <= avail != '0;
+      k = rr_pick(t_avail[8*t +: 8], tool_rr[3*t +: 3]);
+      tp_valid[t]      <= t_avail[8*t +: 8] != 8'd0;
       tp_k[3*t +: 3]   <= k;
-      tp_owner[t]      <= k[2] || wait_group[4*t + int'(k[1:0])];
+      tp_owner[t]      <= 1'b1;
       tp_bus[2*t +: 2] <= k[1:0];
       for (int i = 0; i < 4; i++)
-        if (!k[2] && k[1:0] == 2'(i)) tp_bus[2*t +: 2] <= stream_bus[2*(4*t + i) +: 2];
+        if (k == 3'(i)) begin
+          tp_owner[t]      <= t_group[4*t + i];
+          tp_bus[2*t +: 2] <= t_bus[2*(4*t + i) +: 2];
+        end
     end
     for (int j = 0; j < 4; j++) begin
-      logic [7:0] avail;
-      avail = '0;
-      for (int b = 0; b < 4; b++)
-        avail[b] = fresh[5*b + 4] && head_owner[2*(5*b + 4) +: 2] == 2'(j) && bus_free[b]
-                   && con_open[4*j + b];
-      rp_valid[j]      <= avail != '0;
-      rp_bus[3*j +: 3] <= rr_pick(avail, {1'b0, owner_rr[2*j +: 2]});
+      rp_valid[j]      <= r_avail[4*j +: 4] != 4'd0;
+      rp_bus[3*j +: 3] <= rr_pick({4'd0, r_avail[4*j +: 4]}, {1'b0, owner_rr[2*j +: 2]});
     end
   end
 
   // BUS GRANTS
-  // Requester 0 of a bus is its redirect queue, requester 1 + T is tool T.
+  // Requester 0 of a bus is its redirect queue, requester 1 + T is tool T. The arbiter is
+  // one-hot: the lowest requester above the last one served, else the lowest.
   logic [19:0] req;                      // 5b + r
+  logic [19:0] grant;                    // one-hot per bus
   logic [7:0]  req_input;                // owner input asking for bus b
-  logic [11:0] win;
   logic [3:0]  granted;
-  logic [15:0] pick_ok;                  // 4T + b: tool T's pick still holds on bus b
+  logic [3:0]  tool_granted;
+  logic [3:0]  input_granted;
 
   always_comb begin
-    for (int t = 0; t < 4; t++)
-      for (int b = 0; b < 4; b++) begin
-        pick_ok[4*t + b] = 1'b1;
-        for (int i = 0; i < 4; i++)
-          if (tp_k[3*t +: 3] == 3'(i))
-            pick_ok[4*t + b] = wait_group[4*t + i]
-                               ? tp_owner[t] && wait_owner[2*(4*t + i) +: 2] == 2'(b)
-                               : !tp_owner[t] && fresh[5*b + t];
-      end
-
     req       = '0;
     req_input = '0;
     for (int b = 0; b < 4; b++) begin
       for (int j = 3; j >= 0; j--)
-        if (rp_valid[j] && rp_bus[3*j +: 3] == 3'(b) && fresh[5*b + 4] && con_open[4*j + b]) begin
+        if (rp_valid[j] && rp_bus[3*j +: 3] == 3'(b) && recent_input[2*j +: 2] == 2'b00) begin
           req[5*b]            = 1'b1;
           req_input[2*b +: 2] = 2'(j);
         end
       for (int t = 0; t < 4; t++)
-        req[5*b + 1 + t] = tp_valid[t] && tp_bus[2*t +: 2] == 2'(b) && pick_ok[4*t + b]
-                           && con_open[4*(4 + t) + b] && !recent[3*t];
+        req[5*b + 1 + t] = tp_valid[t] && tp_bus[2*t +: 2] == 2'(b)
+                           && recent[5*t +: 5] == 5'd0 && group_ended[2*t +: 2] == 2'b00;
       if (!bus_free[b]) req[5*b +: 5] = '0;
-      granted[b]    = req[5*b +: 5] != 5'd0;
-      win[3*b +: 3] = rr_pick({3'b000, req[5*b +: 5]}, bus_rr[3*b +: 3]);
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      logic [4:0] high, pick;
+      logic       found;
+      high  = req[5*b +: 5] & bus_mask[5*b +: 5];
+      pick  = '0;
+      found = 1'b0;
+      for (int r = 0; r < 5; r++)
+        if (!found && high[r]) begin
+          pick[r] = 1'b1;
+          found   = 1'b1;
+        end
+      for (int r = 0; r < 5; r++)
+        if (!found && req[5*b + r]) begin
+          pick[r] = 1'b1;
+          found   = 1'b1;
+        end
+      grant[5*b +: 5] = pick;
+      granted[b]      = found;
+    end
+
+    for (int t = 0; t < 4; t++)
+      tool_granted[t] = grant[1 + t] || grant[6 + t] || grant[11 + t] || grant[16 + t];
+    for (int j = 0; j < 4; j++) begin
+      input_granted[j] = 1'b0;
+      for (int b = 0; b < 4; b++)
+        if (grant[5*b] && req_input[2*b +: 2] == 2'(j)) input_granted[j] = 1'b1;
     end
   end
 
   // RESERVATION COUNTS
   logic [7:0]  bus_next;
   logic [15:0] con_next;
-  logic [3:0]  tool_granted;
 
   always_comb begin
-    bus_next     = bus_count;
-    con_next     = con_count;
-    tool_granted = '0;
+    bus_next = bus_count;
+    con_next = con_count;
     for (int c = 0; c < 8; c++)
       if (con_done[c]) con_next[2*c +: 2] = con_next[2*c +: 2] - 2'd1;
     for (int b = 0; b < 4; b++) begin
       if (rep_done[b]) bus_next[2*b +: 2] = bus_next[2*b +: 2] - 2'd1;
+      if (granted[b])  bus_next[2*b +: 2] = bus_next[2*b +: 2] + 2'd1;
       for (int t = 0; t < 4; t++)
         if (rep_cancel[b] && rep_tool[2*b +: 2] == 2'(t))
           con_next[2*(4 + t) +: 2] = con_next[2*(4 + t) +: 2] - 2'd1;
     end
-    for (int b = 0; b < 4; b++)
-      if (granted[b]) begin
-        bus_next[2*b +: 2] = bus_next[2*b +: 2] + 2'd1;
-        for (int j = 0; j < 4; j++)
-          if (win[3*b +: 3] == 3'd0 && req_input[2*b +: 2] == 2'(j))
-            con_next[2*j +: 2] = con_next[2*j +: 2] + 2'd1;
-        for (int t = 0; t < 4; t++)
-          if (win[3*b +: 3] == 3'(t + 1)) begin
-            con_next[2*(4 + t) +: 2] = con_next[2*(4 + t) +: 2] + 2'd1;
-            tool_granted[t] = 1'b1;
-          end
-      end
+    for (int j = 0; j < 4; j++)
+      if (input_granted[j]) con_next[2*j +: 2] = con_next[2*j +: 2] + 2'd1;
+    for (int t = 0; t < 4; t++)
+      if (tool_granted[t]) con_next[2*(4 + t) +: 2] = con_next[2*(4 + t) +: 2] + 2'd1;
   end
 
   // STATE UPDATE
   always_ff @(posedge clk) begin
     if (rst) begin
-      bus_count   <= '0;
-      con_count   <= '0;
-      con_bus     <= '0;
-      exp_tag     <= '0;
-      wait_group  <= '0;
-      wait_owner  <= '0;
-      recent      <= '0;
-      tool_rr     <= '0;
-      owner_rr    <= '0;
-      bus_rr      <= '0;
-      grant_valid <= '0;
-      pop         <= '0;
+      bus_count    <= '0;
+      con_count    <= '0;
+      con_bus      <= '0;
+      exp_tag      <= '0;
+      wait_group   <= '0;
+      wait_owner   <= '0;
+      recent       <= '0;
+      recent_input <= '0;
+      group_ended  <= '0;
+      tool_rr      <= '0;
+      owner_rr     <= '0;
+      bus_mask     <= '0;
+      grant_valid  <= '0;
+      pop          <= '0;
     end else begin
       bus_count   <= bus_next;
       con_count   <= con_next;
       grant_valid <= granted;
 
       // Group ends, then placeholder pops
-      for (int b = 0; b < 4; b++)
-        for (int t = 0; t < 4; t++)
+      for (int t = 0; t < 4; t++) begin
+        logic ended;
+        ended = 1'b0;
+        for (int b = 0; b < 4; b++)
           for (int i = 0; i < 4; i++)
             if (rep_d0[b] && rep_d0_group_end[b] && rep_tool[2*b +: 2] == 2'(t)
-                && rep_d0_sub[3*b +: 3] == 3'(i))
+                && rep_d0_sub[3*b +: 3] == 3'(i)) begin
               wait_group[4*t + i] <= 1'b0;
+              ended = 1'b1;
+            end
+        group_ended[2*t +: 2] <= {group_ended[2*t], ended};
+      end
 
       for (int t = 0; t < 4; t++)
         for (int i = 0; i < 4; i++) begin
@@ -278,16 +314,17 @@ module npb_xbar_sched #(
         grant_list[5*b +: 5]  <= '0;
         grant_dest[8*b +: 8]  <= '0;
         if (granted[b]) begin
-          bus_rr[3*b +: 3] <= win[3*b +: 3];
-          if (win[3*b +: 3] == 3'd0) exp_tag[5*b + 4] <= ~exp_tag[5*b + 4];
+          for (int r = 0; r < 5; r++)
+            if (grant[5*b + r]) bus_mask[5*b +: 5] <= 5'(5'b11110 << r);
+          if (grant[5*b]) exp_tag[5*b + 4] <= ~exp_tag[5*b + 4];
           for (int j = 0; j < 4; j++)
-            if (win[3*b +: 3] == 3'd0 && req_input[2*b +: 2] == 2'(j)) begin
-              con_bus[2*j +: 2]    <= 2'(b);
-              owner_rr[2*j +: 2]   <= 2'(b);
-              grant_dest[8*b + j]  <= 1'b1;
+            if (grant[5*b] && req_input[2*b +: 2] == 2'(j)) begin
+              con_bus[2*j +: 2]   <= 2'(b);
+              owner_rr[2*j +: 2]  <= 2'(b);
+              grant_dest[8*b + j] <= 1'b1;
             end
           for (int t = 0; t < 4; t++)
-            if (win[3*b +: 3] == 3'(t + 1)) begin
+            if (grant[5*b + 1 + t]) begin
               con_bus[2*(4 + t) +: 2] <= 2'(b);
               tool_rr[3*t +: 3]       <= tp_k[3*t +: 3];
               grant_dest[8*b + 4 + t] <= 1'b1;
@@ -299,13 +336,15 @@ module npb_xbar_sched #(
         end
       end
       for (int t = 0; t < 4; t++)
-        recent[3*t +: 3] <= {recent[3*t +: 2], tool_granted[t]};
+        recent[5*t +: 5] <= {recent[5*t +: 4], tool_granted[t]};
+      for (int j = 0; j < 4; j++)
+        recent_input[2*j +: 2] <= {recent_input[2*j], input_granted[j]};
     end
   end
 
   // TRANSMIT FIFO CREDIT
   // The count is kept in three registered steps (change, count, comparison), so a grant shows
-  // in credit_ok three cycles later and recent masks the tool until then.
+  // in credit_ok three cycles later.
   logic [3:0]  granted_r;
   logic [43:0] delta;                    // signed change per tool, 11 bits each
   logic [43:0] limit;                    // tx_free less one largest frame, signed

@@ -1,0 +1,180 @@
+Crossbar
+========
+
+The crossbar (``npb_xbar``, one instance, ``core_clk``) joins the four parsers to the four
+owner inputs and the four tool inputs. Each slice has a source port with five queues, one
+64-bit source bus that is broadcast to all slices, and two consumers: the input of its owner
+engine and the input of its tool port. A central allocator decides which frame crosses next.
+A frame starts only when its consumer is reserved for it and, for a tool, when its words are
+covered by transmit FIFO credit, so no bus or consumer ever stalls inside a frame.
+
+Structure
+---------
+
+==================  ==========================================================================
+Block               Contents
+==================  ==========================================================================
+npb_xbar_queue      one queue: 512 words of 69 bits (data, sop, eop, bytes) in block RAM,
+                    a free-word counter for ``pq_free``, and a head register stage
+npb_xbar_source     five queues (release queues 0 to 3 by tool, redirect queue 4), a grant
+                    queue of two entries, the owner grant port and the source bus register
+npb_xbar_sink       owner input and tool input of one slice, each a 4:1 select over the buses
+npb_xbar_sched      owner input arbiters, tool schedulers, bus arbiters and tool credit
+npb_xbar            the above, plus the register stages on the long wires
+==================  ==========================================================================
+
+A queue makes a frame visible when its last word is written. It then reads the frame's D0
+into the RAM output register and reports the head (kind, owner) to the allocator. When
+granted it streams the frame one beat per cycle from the RAM. ``pq_free`` counts a word free
+again once it has left as a beat, and it is updated in the cycle after each write, so it never
+runs ahead of the true figure. ``pq_free`` reads zero until ``ready``.
+
+Every transfer on a bus is one of three kinds: a redirect frame from queue 4 to an owner
+input, a release frame from queue T to tool input T, or an owner release, for which the source
+issues ``ol_grant`` and forwards the owner's ``oo_*`` stream to tool input T. Each beat on a
+bus carries a one-hot destination, so a consumer takes the beats addressed to it.
+
+Pipeline and latencies
+----------------------
+
+The source buses and the request and grant wires span the die, so they are registered. All
+figures are cycles of ``core_clk`` counted from the RTL.
+
+=====================================  =======  ===========================================
+Path                                   Cycles   Stages
+=====================================  =======  ===========================================
+source bus to a remote slice           3        source register, two bus registers
+source bus to its own slice            1        source register only
+head report to the allocator           2        head register, wire register
+allocator decision                     2        consumer pick, bus arbitration
+grant to the source                    2        grant register, wire register
+consumer done to the allocator         2        output register, wire register
+last word written to first beat at     13       3 to load the head, 4 to report and
+a remote consumer, all idle                     decide, 3 to start, 3 on the bus
+=====================================  =======  ===========================================
+
+A consumer that finishes a frame can receive the next one about 10 cycles later when the
+bus has to be granted afresh. A bus accepts a second grant while its first transfer runs, so
+a source switches between transfers without an idle cycle. After an owner's ``eop`` the next
+owner grant, if already decided, leaves two cycles later, so back-to-back owner releases are
+separated by the owner's own latency plus two cycles.
+
+Arbitration
+-----------
+
+The allocator keeps, per bus, the count of transfers granted and not yet done (at most two,
+the running one and one waiting in the source's grant queue), and per consumer the count of
+reservations (at most two, and only when both are on the same bus, because frames on one bus
+arrive in order).
+
+* Each owner input picks among the redirect queues whose head names it, round robin over the
+  sources.
+* Each tool scheduler picks among eight candidates, round robin: the four streams (i, T) and
+  the four owners' free lists for T.
+* Each bus then grants one of its requesters, round robin over its redirect queue and the four
+  tools.
+
+Picks and grants are made in two registered steps, and every condition that a grant one cycle
+earlier can change (bus count, consumer reservations, queue head tag, group wait) is checked
+again at the second step. A queue head carries a tag that flips each time the head is taken,
+so a head that has been granted is not granted again before its successor is reported.
+
+Tool scheduler state
+--------------------
+
+Scheduler T keeps, for each source i, a wait flag and an owner number. Stream (i, T) is:
+
+* the head of queue (i, T) while the flag is clear,
+* list ``5T + i`` of the named owner while the flag is set.
+
+A placeholder at the head of queue (i, T) is popped at once, without using the bus or the tool
+input. The pop sets the flag and records the owner named in the placeholder. The owner's list
+is then granted one entry at a time. The flag clears when the source reports a streamed D0 of
+that list with ``group_end`` set, and queue (i, T) resumes behind the group. The other sources
+and the free lists are served meanwhile. Free list entries need no state.
+
+Owner grants
+------------
+
+An owner grant waits in the source's grant queue until the bus is free, so ``ol_grant`` is
+issued only after the ``eop`` of the previous transfer of that bus, and an owner never has two
+grants outstanding. Because the allocator may decide an owner grant while the previous one is
+still streaming, the source checks it once more before issuing it, and cancels it when
+
+* the list is empty by then, or
+* the grant was decided while another transfer of the bus was outstanding, that transfer was
+  an owner release of the same list, and its D0 carried ``group_end``.
+
+A cancel returns the reservations. A group mark is granted like a frame, holds the tool input
+for its single beat and is dropped there, so it never reaches ``ti_*``.
+
+Transmit FIFO credit
+--------------------
+
+Each tool grant reserves 250 words, the largest frame, because the allocator sees no word
+counts. When the frame's D0 reaches the tool input, the difference to ``ceil(L/8)`` is
+returned (all 250 for a mark), and each data word written on ``ti_*`` is returned as it
+passes. A tool is offered a frame only while
+
+``tx_free - 250 >= words reserved and not yet written``
+
+so no frame can overrun the 512-word FIFO. The count and the comparison take three registered
+steps. A tool is therefore not offered another frame for three cycles after a grant.
+
+The return of a written word is delayed by ``FREE_LAG`` (4) cycles, so ``tx_free`` may show a
+written word up to four cycles late without an overrun.
+
+``ol_head_words`` is not used.
+
+Statistics
+----------
+
+``sched_stat_groups[T]`` pulses once for each placeholder group of tool T whose end has been
+streamed (counter 6, TX_GROUPS), and ``sched_stat_owner_frames[T]`` once for each frame, not
+mark, that an owner streams to tool T (counter 7, TX_OWNER_FRAMES). Streams to one tool hold
+its input one at a time, so at most one pulse per tool and cycle is needed.
+
+Block RAM
+---------
+
+Each queue of 512 words of 69 bits takes two DP16KD in 512 x 36 mode, so the crossbar uses
+5 x 4 x 2 = 40 block RAMs. The requirements' table allows 32, and the architecture lists 8 per
+source. Five queues of 512 x 64 bits are 163,840 bits, above the 147,456 bits of eight
+DP16KD, so the 512-word queues of the interface cannot fit in 32 RAMs at any width. We keep
+the interface figure and record the miss (40 against 32). The device has 208 block RAMs.
+
+Rates
+-----
+
+The unit testbench offers the rates of the architecture's "Rates and sizes" section and
+counts cycles. The tool models drain at line rate (25/18 bytes per cycle, plus 20 bytes of
+preamble and gap per frame).
+
+======================================  ===========================================================
+Run                                     Result
+======================================  ===========================================================
+line rate, 64-byte frames, tap i to     2,000 frames per tap offered one per 60.5 cycles,
+tool i + 1                              every frame written to its queue on arrival, last frame
+                                        delivered 120,968 cycles after the start (60.48 per frame)
+full skew, 530-byte fragments, 4 taps   1,200 fragments, one per 396 cycles per tap, the owner
+into owner 2 at 1 Gb/s each             input busy 69.7% of the cycles, every fragment released
+                                        to tools 0 to 3 through the free lists, release list
+                                        never above one entry, owner latency 2 and 8 cycles
+======================================  ===========================================================
+
+Verification
+------------
+
+``tests/unit/xbar/run.sh`` builds the testbench with Verilator and runs three random seeds,
+the line-rate run and the full-skew run with owner latencies of 2 and 8. The random runs mix
+redirect frames, release frames, placeholders answered by groups of 0 to 3 entries (ended by
+a mark, or by ``group_end`` on the last fragment), free list entries, lengths from 1 to 2,000
+bytes, owner latencies of 1 to 8 cycles and heads that appear up to 400 cycles late. They check
+that every frame arrives exactly once, whole, with consecutive beats and in queue order per
+source and consumer, that each group arrives at its placeholder's position, that no transmit
+FIFO exceeds 512 words with ``tx_free`` lagging writes by 2 or 4 cycles, that no owner is
+granted twice or without a head, and that the statistics strobes match the groups and owner
+frames sent.
+
+The following were not run: resets in mid-traffic, an owner that changes a head entry after
+showing it, and any floorplanned placement of the bus registers.
