@@ -167,13 +167,11 @@ module npb_owner_lists
   logic [35:0]     e_old;
   logic            e_block;
   logic [4:0]      e_block_list;
-  logic            busy_mark;       // lists of the operation in progress, not refilled meanwhile
-  logic [4:0]      mark_list;
-  logic [4:0]      busy_list;
+  logic [4:0]      act_list_q;      // list of this step's action, known a step ahead
+  logic [8:0]      e_words;         // transmit words of the operation's frame
 
   logic [2:0]  e_kind;
   logic [4:0]  e_list;
-  logic [4:0]  e_mark_list;
   logic [5:0]  e_ctx;
   logic [9:0]  e_frame;
   logic [15:0] e_rec;
@@ -185,7 +183,6 @@ module npb_owner_lists
 
   assign e_kind       = e_op[OP_KIND +: 3];
   assign e_list       = e_op[OP_LIST +: 5];
-  assign e_mark_list  = e_op[OP_MARK_LIST +: 5];
   assign e_ctx        = e_op[OP_CONTEXT +: 6];
   assign e_frame      = e_op[OP_FRAME +: 10];
   assign e_rec        = e_op[OP_REC +: 16];
@@ -243,7 +240,7 @@ module npb_owner_lists
 
   always @* begin
     act             = A_NONE;
-    act_list        = e_list;
+    act_list        = act_list_q;
     act_first       = e_frame;
     act_first_known = 1'b1;
     act_group_start = e_op[OP_GROUP];
@@ -263,7 +260,6 @@ module npb_owner_lists
     if (e_active) begin
       if (e_step == 3'd0) begin
         act      = A_MARK;
-        act_list = e_mark_list;
         e_done   = e_kind == OP_NONE;
       end else begin
         case (e_kind)
@@ -308,20 +304,18 @@ module npb_owner_lists
             case (e_step)
               3'd1: w_valid = 1'b1;
               3'd2: begin
-                act_list = g_list;
                 if (!g_open) begin
                   // the group is fully granted: the frame goes to its tool's free list
                   act             = A_LINK;
-                  act_list        = free_list(e_tool);
                   act_group_start = 1'b0;
                   e_done          = 1'b1;
-                end else if (head_valid[g_list] && tail_frame[g_list] == g_tail) begin
+                end else if (head_valid[act_list] && tail_frame[act_list] == g_tail) begin
                   act        = A_APPEND_TAIL;
                   track_move = 1'b1;
                   e_done     = 1'b1;
-                end else if (head_valid[g_list] && head_frame[g_list] == g_tail) begin
+                end else if (head_valid[act_list] && head_frame[act_list] == g_tail) begin
                   // the group's last frame is the head: wait until its entry is loaded
-                  if (head_loaded[g_list]) begin
+                  if (head_loaded[act_list]) begin
                     act        = A_APPEND_HEAD;
                     track_move = 1'b1;
                     e_done     = 1'b1;
@@ -397,7 +391,7 @@ module npb_owner_lists
   assign take_op = (!e_active || e_done) && queue_filled;
 
   assign track_write = track_set || track_move;
-  assign track_data  = {track_set ? act_list : g_list, e_frame};
+  assign track_data  = {act_list, e_frame};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -413,18 +407,23 @@ module npb_owner_lists
       end else if (e_active) begin
         e_step <= e_next_step;
       end
+      // the group of an append is read at its first step; a grant of the group's last frame
+      // before the append sends the frame to the free list instead
       if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
-        g_open_q <= group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0]);
-        g_list_q <= group_read[14:10];
-        g_tail_q <= group_read[9:0];
-        busy_list <= group_open[e_ctx] ? group_read[14:10] : free_list(e_tool);
-      end else if (grant_frame && granted_frame == g_tail_q) begin
-        g_open_q <= 1'b0;
+        g_open_q   <= group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0]);
+        g_list_q   <= group_read[14:10];
+        g_tail_q   <= group_read[9:0];
+        act_list_q <= group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0])
+                    ? group_read[14:10] : free_list(e_tool);
+      end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
+        g_open_q   <= 1'b0;
+        act_list_q <= free_list(e_tool);
       end
+      if (e_active && e_step == 3'd0 && !e_stall) act_list_q <= e_list;
       if (take_op) begin
-        busy_mark <= queue[queue_read[1:0]][OP_MARK];
-        mark_list <= queue[queue_read[1:0]][OP_MARK_LIST +: 5];
-        busy_list <= queue[queue_read[1:0]][OP_LIST +: 5];
+        act_list_q <= queue[queue_read[1:0]][OP_MARK] ? queue[queue_read[1:0]][OP_MARK_LIST +: 5]
+                                                      : queue[queue_read[1:0]][OP_LIST +: 5];
+        e_words    <= frame_words(queue[queue_read[1:0]][OP_REC + 5 +: 11]);
       end
       if (e_start_block) begin
         e_block      <= 1'b1;
@@ -464,8 +463,7 @@ module npb_owner_lists
     for (int l = 0; l < LISTS; l++) begin
       refill_need[l] = head_valid[l] && !head_loaded[l] && !refill_busy[l]
                      && !(e_block && e_block_list == 5'(l))
-                     && !(e_active && busy_list == 5'(l))
-                     && !(e_active && busy_mark && mark_list == 5'(l));
+                     && !(e_active && act_list_q == 5'(l));
     end
     pick_next = '0;
     for (int l = LISTS - 1; l >= 0; l--) if (refill_need[l]) pick_next = 5'(l);
@@ -510,7 +508,7 @@ module npb_owner_lists
 
   // refill data waits one cycle when it meets a grant
   assign refill_arrive     = rd2_valid && rd2_who == 2'd1;
-  assign port_grant        = grant_mark || grant_frame;
+  assign port_grant        = grant_q;
   assign refill_apply      = !port_grant && (pending_valid || refill_arrive);
   assign port_refill       = refill_apply;
   assign refill_apply_list = pending_valid ? pending_list : rd2_list;
@@ -550,6 +548,8 @@ module npb_owner_lists
   logic        u_loaded_value;
   logic        u_link;            // head entry bits 35:16
   logic        u_rec;             // head entry bits 15:0 and head words
+  logic [8:0]  u_words;
+  logic [LISTS-1:0] tail_is_head;
   logic [35:0] u_entry;
   logic        u_tail;
   logic [9:0]  u_tail_frame;
@@ -558,8 +558,13 @@ module npb_owner_lists
   logic [9:0]  u_tail_marks_value;
 
   always @* begin
+    for (int l = 0; l < LISTS; l++) tail_is_head[l] = head_frame[l] == tail_frame[l];
+  end
+
+  always @* begin
     u_valid = 1'b0;
     u_list  = act_list;
+    u_words = e_words;
     u_marks = 1'b0;        u_marks_value  = '0;
     u_valid_flag = 1'b0;   u_valid_value  = 1'b0;
     u_frame = 1'b0;        u_frame_value  = act_first;
@@ -569,7 +574,7 @@ module npb_owner_lists
     u_tail_marks = 1'b0;   u_tail_marks_value = '0;
 
     if (port_grant) begin
-      u_valid = 1'b1;
+      u_valid = grant_mark || grant_frame;
       u_list  = gl;
       u_marks = 1'b1;
       if (grant_mark) begin
@@ -592,6 +597,7 @@ module npb_owner_lists
       u_link         = 1'b1;
       u_rec          = 1'b1;
       u_entry        = refill_apply_data;
+      u_words        = frame_words(refill_apply_data[15:5]);
     end else if (act != A_NONE) begin
       u_valid = 1'b1;
       case (act)
@@ -608,7 +614,7 @@ module npb_owner_lists
           if (head_valid[act_list]) begin
             u_tail_marks = 1'b1;
             // the tail was also the head: its copy gets the new link
-            if (tail_frame[act_list] == head_frame[act_list] && head_loaded[act_list]) begin
+            if (tail_is_head[act_list] && head_loaded[act_list]) begin
               u_link  = 1'b1;
               u_entry = w_data;
             end
@@ -656,7 +662,7 @@ module npb_owner_lists
           if (u_link)       head_entry[l][35:16] <= u_entry[35:16];
           if (u_rec) begin
             head_entry[l][15:0] <= u_entry[15:0];
-            head_words[l]       <= frame_words(u_entry[15:5]);
+            head_words[l]       <= u_words;
           end
           if (u_tail) begin
             tail_frame[l] <= u_tail_frame;
