@@ -37,8 +37,9 @@ bus carries a one-hot destination, so a consumer takes the beats addressed to it
 Pipeline and latencies
 ----------------------
 
-The source buses and the request and grant wires span the die, so they are registered. All
-figures are cycles of ``core_clk`` counted from the RTL.
+The source buses and the request and grant wires span the die, so they are registered. The
+figures are cycles of ``core_clk`` counted from the RTL, and the last row is also measured by
+the line-rate run of the testbench.
 
 =====================================  =======  ===========================================
 Path                                   Cycles   Stages
@@ -46,14 +47,14 @@ Path                                   Cycles   Stages
 source bus to a remote slice           3        source register, two bus registers
 source bus to its own slice            1        source register only
 head report to the allocator           2        head register, wire register
-allocator decision                     2        consumer pick, bus arbitration
+allocator decision                     3        availability, consumer pick, bus grant
 grant to the source                    2        grant register, wire register
 consumer done to the allocator         2        output register, wire register
-last word written to first beat at     13       3 to load the head, 4 to report and
-a remote consumer, all idle                     decide, 3 to start, 3 on the bus
+last word written to D0 at a remote    14       3 to load the head, 5 to report and
+consumer, all idle                              decide, 3 to start, 3 on the bus
 =====================================  =======  ===========================================
 
-A consumer that finishes a frame can receive the next one about 10 cycles later when the
+A consumer that finishes a frame can receive the next one about 11 cycles later when the
 bus has to be granted afresh. A bus accepts a second grant while its first transfer runs, so
 a source switches between transfers without an idle cycle. After an owner's ``eop`` the next
 owner grant, if already decided, leaves two cycles later, so back-to-back owner releases are
@@ -74,10 +75,13 @@ arrive in order).
 * Each bus then grants one of its requesters, round robin over its redirect queue and the four
   tools.
 
-Picks and grants are made in two registered steps, and every condition that a grant one cycle
-earlier can change (bus count, consumer reservations, queue head tag, group wait) is checked
-again at the second step. A queue head carries a tag that flips each time the head is taken,
-so a head that has been granted is not granted again before its successor is reported.
+Availability, picks and grants are three registered steps, so a grant is decided on state
+that is up to two cycles old. The bus count is checked again at the grant. Everything else
+that a grant or a group end changes is covered by holding the consumer back: a tool for five
+cycles after its grant (until its credit includes the grant), an owner input for two cycles
+after its grant, and a tool for two cycles after one of its groups ends. A queue head carries
+a tag that flips each time the head is taken, so a head that has been granted is not granted
+again before its successor is reported.
 
 Tool scheduler state
 --------------------
@@ -119,7 +123,8 @@ passes. A tool is offered a frame only while
 ``tx_free - 250 >= words reserved and not yet written``
 
 so no frame can overrun the 512-word FIFO. The count and the comparison take three registered
-steps. A tool is therefore not offered another frame for three cycles after a grant.
+steps, and with the two steps of the pick this is why a tool is held back for five cycles
+after a grant.
 
 The return of a written word is delayed by ``FREE_LAG`` (4) cycles, so ``tx_free`` may show a
 written word up to four cycles late without an overrun.

@@ -23,9 +23,12 @@ module npb_xbar_queue (
   (* no_rw_check *) logic [68:0] mem [512];
   logic [9:0]  wr_ptr, commit_ptr, rd_ptr;
   logic [9:0]  next_addr;       // word after the last one read
+  logic [9:0]  ram_addr;        // word in ram_word
+  logic [68:0] ram_word;        // RAM output
   logic [9:0]  free_words;
   logic [1:0]  state;
   logic        ren;
+  logic        advance;
   logic [9:0]  raddr;
 
   // WRITE SIDE
@@ -52,29 +55,32 @@ module npb_xbar_queue (
   assign free = free_words;
 
   // READ SIDE
+  // The slow RAM output feeds only out_word, which is copied from ram_word one word behind.
+  // The head's D0 waits in out_word and its next word in ram_word, so a stream starts at once.
   assign head_valid = state == HEAD;
   assign beat_valid = (state == HEAD && start) || state == STREAM;
   assign beat_last  = beat_valid && out_word[65];
+  assign advance    = state == FETCH || beat_valid;
 
   always_comb begin
-    ren   = 1'b0;
+    ren   = advance;
     raddr = next_addr;
-    case (state)
-      IDLE:    begin ren = rd_ptr != commit_ptr; raddr = rd_ptr; end
-      HEAD:    ren = start;
-      STREAM:  ren = 1'b1;
-      default: ren = 1'b0;
-    endcase
+    if (state == IDLE) begin
+      ren   = rd_ptr != commit_ptr;
+      raddr = rd_ptr;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (ren) out_word <= mem[raddr[8:0]];
+    if (ren) ram_word <= mem[raddr[8:0]];
   end
 
-  // In a stream next_addr runs one word ahead of out_word, so at the last beat it already
-  // points at the next frame.
   always_ff @(posedge clk) begin
-    if (ren) next_addr <= raddr + 10'd1;
+    if (ren) begin
+      next_addr <= raddr + 10'd1;
+      ram_addr  <= raddr;
+    end
+    if (advance) out_word <= ram_word;
   end
 
   always_ff @(posedge clk) begin
@@ -89,7 +95,7 @@ module npb_xbar_queue (
         HEAD: begin
           if (start || pop) tag <= ~tag;
           if (pop || (start && out_word[65])) begin
-            rd_ptr <= next_addr;
+            rd_ptr <= ram_addr;
             state  <= IDLE;
           end else if (start) begin
             state <= STREAM;
@@ -97,7 +103,7 @@ module npb_xbar_queue (
         end
         default: begin
           if (out_word[65]) begin
-            rd_ptr <= next_addr;
+            rd_ptr <= ram_addr;
             state  <= IDLE;
           end
         end

@@ -115,6 +115,7 @@ module tb_xbar;
   frame_t parser_fifo[4][$];
   int     parser_beat[4];
   int     parser_drops = 0;
+  longint first_written = 0, first_delivered = 0;   // first frame's last word and its D0 out
   int     parser_backlog_max = 0;
   int     queue_used_max[4][5];
 
@@ -152,6 +153,7 @@ module tb_xbar;
           pq_eop[i]           <= k == beats - 1;
           pq_bytes[3*i +: 3]  <= k == beats - 1 && f.kind != 2 ? 3'(f.length % 8) : 3'd0;
           if (k == beats - 1) begin
+            if (first_written == 0) first_written = cycle;
             parser_beat[i] = 0;
             void'(parser_fifo[i].pop_front());
           end else begin
@@ -389,6 +391,7 @@ module tb_xbar;
             fail($sformatf("tool input %0d: fragment %h reached a tool", t, id));
           end
           ti_beat[t] = 1;
+          if (first_delivered == 0) first_delivered = cycle;
         end else if (ti_beat[t] == 0) begin
           fail($sformatf("tool input %0d: beat outside a frame", t));
         end else begin
@@ -666,6 +669,9 @@ module tb_xbar;
     $display("%s: transmit FIFO peak %0d %0d %0d %0d words, parser backlog peak %0d, list peak %0d",
              test, fifo_used_max[0], fifo_used_max[1], fifo_used_max[2], fifo_used_max[3],
              parser_backlog_max, list_backlog_max);
+    if (test == "line")
+      $display("line: first frame's D0 at its tool %0d cycles after its last word was written",
+               first_delivered - first_written);
     if (test == "line")
       $display("line: %0d frames per tool in %0d cycles, %.2f cycles per frame per tap",
                frames_per_source, last_delivery - start,
