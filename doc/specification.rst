@@ -481,7 +481,7 @@ Tap at +100 ppm, minimum frames        1.488 M x 1.0001                         
 Tap, 530 B fragments                   125 MB/s / 550 B                             227.3 kframes/s
 Owner input, full skew, 530 B          4 taps x 227.3 k = 909 k/s, 90 M / 909 k     99 cycles each
   beats per fragment                   ceil(530/8) = 67 data + 2 descriptor         69 beats, 70%
-  with a switch between buses          69 + about 10 cycles                         79 cycles, 80%
+  with a switch between buses          69 + about 11 cycles                         80 cycles, 81%
 Owner input, full skew, 64 B           4 x 1.488 M = 5.95 M/s, 15.1 cycles each,    66%
                                        8 data + 2 descriptor beats
 Tool input, tool at line rate, 64 B    1.488 M/s x (8 + 1) beats / 90 M             15%
@@ -533,7 +533,7 @@ take 87% of the bus and a 10-cycle gap fits even with marks (97%).
 
 At 64-byte full skew neither the owner input nor the owner's bus keeps up. The owner input
 takes a frame of 10 beats and, when consecutive frames come from different buses, about
-10 cycles to switch, 20 cycles against 15.1 (it keeps up from about 160 bytes). The bus
+11 cycles to switch, 21 cycles against 15.1 (it keeps up from about 170 bytes). The bus
 needs 12.5 beats and two owner transfers in 15.1 cycles. Fragments then wait in flight,
 each holding a context credit, so the redirect queues stay short (15 fragments of 10 words
 at most), the parser never stalls on them, and the excess is dropped at admission, as the
