@@ -362,7 +362,7 @@ module npb_owner_match
     first_free <= lowest(~in_use);
   end
 
-  assign match_ok   = c_match && in_use[c_kctx];
+  assign match_ok   = c_match;
   assign c0_go      = c_phase == C_0 && (match_ok || any_free || victim_valid);
   assign chosen     = match_ok ? c_kctx : any_free ? first_free : victim;
 
@@ -574,9 +574,13 @@ module npb_owner_match
 
       case (c_phase)
         C_IDLE: begin
+          // The descriptor is copied every idle cycle once the key rows of the last commit are
+          // written, so the handover itself only moves the match result. The context is
+          // checked for being in use here, ahead of C0.
+          if (!key_writing) cdesc <= head;
           if (c_load) begin
-            cdesc   <= head;
-            c_match <= k_state == K_DONE ? result_match : final_match;
+            c_match <= k_state == K_DONE ? result_match && in_use[result_ctx]
+                                         : final_match && in_use[candidate];
             c_kctx  <= k_state == K_DONE ? result_ctx : candidate;
             c_phase <= C_0;
           end
@@ -671,10 +675,13 @@ module npb_owner_match
                                     || scan_state == ST_UNTRACKED) && scan_age >= {1'b0, cfg_reasm_us};
 
   // the job checks its context again, since a commit may have changed it meanwhile
-  assign job_age       = now - scan_open_time;
-  assign job_hold_due  = state[job_index] == ST_HOLDING && job_age >= {8'd0, cfg_hold_us};
-  assign job_reasm_due = (state[job_index] == ST_RELEASED || state[job_index] == ST_LINGERING
-                          || state[job_index] == ST_UNTRACKED) && job_age >= {1'b0, cfg_reasm_us};
+  logic [2:0]  job_state;
+  logic [16:0] job_time;
+
+  assign job_age       = now - job_time;
+  assign job_hold_due  = job_state == ST_HOLDING && job_age >= {8'd0, cfg_hold_us};
+  assign job_reasm_due = (job_state == ST_RELEASED || job_state == ST_LINGERING
+                          || job_state == ST_UNTRACKED) && job_age >= {1'b0, cfg_reasm_us};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -701,8 +708,13 @@ module npb_owner_match
           // a commit stalled for want of a context lets a hold expiry through
           2'd0: if (c_phase == C_IDLE || (c_phase == C_0 && !c0_go)) job_phase <= 2'd1;
           2'd1: begin
-            j_valid   <= job_kind ? job_hold_due : job_reasm_due;
+            job_state <= state[job_index];
+            job_time  <= scan_open_time;
             j_record  <= record_read_data;
+            job_phase <= 2'd3;
+          end
+          2'd3: begin
+            j_valid   <= job_kind ? job_hold_due : job_reasm_due;
             job_phase <= 2'd2;
           end
           default: begin
