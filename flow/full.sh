@@ -47,16 +47,33 @@ for unit in owner xbar parser; do
     -- bash -c "$src/flow/ooc.sh npb_$unit $list 120 $dir || test \"\$(cat $dir/status 2>/dev/null)\" = 1"
 done
 
-# PLACE AND ROUTE
+# FIT
+# A netlist over the device's capacity never places, and the placer would spin for hours.
 wait "${pid[synth]}"
+fits=no
 if passed synth; then
+  mkdir -p "$out/pack"
+  "$src/flow/stage.sh" full-pack "$out/synth/npb_top.json $src/constraints/npb.lpf" "$out/pack/pack.log" \
+    -- nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json "$out/synth/npb_top.json" \
+       --lpf "$src/constraints/npb.lpf" --pack-only --log "$out/pack/pack.log" -q > "$out/logs/pack.log" 2>&1
+  echo $? > "$out/state/pack"
+  awk '/Device utilisation/ { table = 1 }
+       table && $3 ~ /^[0-9]+\/$/ { used = $3 + 0; if (used > $4 + 0) { print "full: " $2 " " used " of " $4; over = 1 } }
+       END { exit over || !table }' "$out/pack/pack.log" > "$out/logs/fit.log"
+  echo $? > "$out/state/fit"
+  cat "$out/logs/fit.log"
+  passed pack && passed fit && fits=yes
+fi
+
+# PLACE AND ROUTE
+if [ "$fits" = yes ]; then
   for seed in $seeds; do
     dir=$out/pnr/seed$seed
     run "pnr-$seed" "$src/flow/stage.sh" "full-pnr-$seed" "$out/synth/npb_top.json $src/constraints/npb.lpf $src/flow/pnr.sh" \
       "$dir/report.json" -- "$src/flow/pnr.sh" "$seed" "$out/synth/npb_top.json" "$dir"
   done
 else
-  echo "full: synthesis failed, see $out/logs/synth.log" >&2
+  echo "full: no placement, the netlist did not synthesize or does not fit the device" >&2
 fi
 
 # UNIT UTILIZATION
@@ -74,7 +91,7 @@ done
 wait
 
 # REPORTS
-$PYTHON "$src/flow/report.py" --synth "$out/synth" --ooc "$out/ooc" --pnr "$out/pnr" \
+$PYTHON "$src/flow/report.py" --synth "$out/synth" --pack "$out/pack/pack.log" --ooc "$out/ooc" --pnr "$out/pnr" \
   --seeds "${seeds// /,}" --committed "$committed_seed" --output "$out/report.md"
 echo $? > "$out/state/report"
 
@@ -106,7 +123,7 @@ done
 echo
 echo "full: commit $commit"
 status=0
-for stage in synth ooc-owner ooc-xbar ooc-parser $(printf 'pnr-%s ' $seeds) unit-tap unit-tool unit-host \
+for stage in synth pack fit ooc-owner ooc-xbar ooc-parser $(printf 'pnr-%s ' $seeds) unit-tap unit-tool unit-host \
     report placement bitstream coverage netlist_smoke four_state; do
   state=$(cat "$out/state/$stage" 2>/dev/null || echo "not run")
   [ "$state" = 0 ] && result=pass || { result="FAIL ($state)"; status=1; }

@@ -83,6 +83,15 @@ def yosys_stat(path):
     return counts
 
 
+def pack_utilization(path):
+    table = {}
+    for match in re.finditer(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)", pathlib.Path(path).read_text()):
+        table[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    if "TRELLIS_COMB" not in table:
+        raise ValueError(f"no utilisation table in {path}")
+    return table
+
+
 def lut_equivalent(counts):
     # A CCU2C fills two LUT4 sites and a 16x4 dual-port LUT RAM four.
     return counts["LUT4"] + 2 * counts["CCU2C"] + 4 * counts["TRELLIS_DPR16X4"]
@@ -103,6 +112,20 @@ def utilization(args, out):
         ratio = f"{value / estimate:.2f}" if estimate else ("ok" if value == 0 else "over")
         lines.append(f"| {label} | {value} | {estimate} | {ratio} |")
     lines.append(f"| TRELLIS_FF | {total['TRELLIS_FF']} | | |")
+    lines.append("")
+    try:
+        packed = pack_utilization(args.pack)
+        lines += ["Packed for the LFE5U-85F (nextpnr, before placement):", "",
+                  "| Cell | Used | Available | Share |", "|---|---|---|---|"]
+        for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO"):
+            used, available = packed.get(kind, (0, 0))
+            share = f"{100 * used / available:.0f}%" if available else "-"
+            lines.append(f"| {kind} | {used} | {available} | {share} |")
+            if used > available:
+                fail(f"{kind} needs {used} of the device's {available}, so the design does not fit")
+        out["packed"] = packed
+    except (OSError, ValueError) as error:
+        fail(f"packed utilization unreadable: {error}")
     lines.append("")
     lines.append(f"LUT4 equivalents are LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4 "
                  f"({total['LUT4']} + 2 x {total['CCU2C']} + 4 x {total['TRELLIS_DPR16X4']}).")
@@ -668,6 +691,7 @@ def bank8_report(directory):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", type=pathlib.Path, required=True)
+    parser.add_argument("--pack", type=pathlib.Path, required=True)
     parser.add_argument("--ooc", type=pathlib.Path, required=True)
     parser.add_argument("--pnr", type=pathlib.Path, required=True)
     parser.add_argument("--seeds", default="1,2,3,4")
