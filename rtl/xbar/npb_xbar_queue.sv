@@ -12,8 +12,7 @@ module npb_xbar_queue (
   output logic [68:0] out_word,
   input  logic        start,       // stream the head frame, D0 in this cycle
   input  logic        pop,         // drop the head frame
-  output logic        beat_valid,  // out_word is a stream beat in this cycle
-  output logic        beat_last
+  output logic        beat_valid   // out_word is a stream beat in this cycle
 );
 
   localparam logic [1:0] IDLE = 2'd0, FETCH = 2'd1, HEAD = 2'd2, STREAM = 2'd3;
@@ -59,7 +58,6 @@ module npb_xbar_queue (
   // The head's D0 waits in out_word and its next word in ram_word, so a stream starts at once.
   assign head_valid = state == HEAD;
   assign beat_valid = (state == HEAD && start) || state == STREAM;
-  assign beat_last  = beat_valid && out_word[65];
   assign advance    = state == FETCH || beat_valid;
 
   always_comb begin

@@ -54,7 +54,7 @@ module npb_xbar_source (
 );
 
   // QUEUES
-  logic [4:0]   q_head_valid, q_tag, q_start, q_beat_valid, q_beat_last;
+  logic [4:0]   q_head_valid, q_tag, q_start, q_beat_valid;
   logic [344:0] q_out;                  // queue q at [69q +: 69]
 
   for (genvar q = 0; q < 5; q++) begin : g_queue
@@ -71,8 +71,7 @@ module npb_xbar_source (
       .out_word   (q_out[69*q +: 69]),
       .start      (q_start[q]),
       .pop        (pop[q]),
-      .beat_valid (q_beat_valid[q]),
-      .beat_last  (q_beat_last[q])
+      .beat_valid (q_beat_valid[q])
     );
 
     assign pq_free[10*q +: 10] = ready ? q_free : 10'd0;
@@ -146,6 +145,14 @@ module npb_xbar_source (
 
   assign take = act == ACT_IDLE && fifo_count != 2'd0;
 
+  // The last beat is seen in the queue's output register, which holds the D0 at a start and
+  // the current beat in a stream, so the end of a transfer never waits for the start logic.
+  logic [4:0] head_eop;
+
+  always_comb begin
+    for (int q = 0; q < 5; q++) head_eop[q] = q_out[69*q + 65];
+  end
+
   // A grant decided behind an owner transfer of the same list is void when that transfer
   // ended the group, and so is one whose list has emptied meanwhile.
   assign owner_ok = ol_head_valid[e_list] && !(e_cond && prev_group_end && prev_list == e_list);
@@ -178,8 +185,8 @@ module npb_xbar_source (
         act_dest       <= e_dest;
         prev_group_end <= 1'b0;
         if (!e_owner) begin
-          if (q_beat_last[e_queue]) rep_done <= 1'b1;
-          else                      act <= ACT_QUEUE;
+          if (head_eop[e_queue]) rep_done <= 1'b1;
+          else                   act <= ACT_QUEUE;
         end else if (owner_ok) begin
           ol_grant <= 1'b1;
           act      <= ACT_OWNER;
@@ -189,7 +196,7 @@ module npb_xbar_source (
         end
       end
 
-      if (act == ACT_QUEUE && q_beat_last[act_queue]) begin
+      if (act == ACT_QUEUE && head_eop[act_queue]) begin
         act      <= ACT_IDLE;
         rep_done <= 1'b1;
       end
