@@ -73,6 +73,11 @@ module npb_owner_lists
   logic [9:0]  tail_frame  [LISTS];
   logic [15:0] tail_rec    [LISTS];
   logic [9:0]  tail_marks  [LISTS];   // marks behind the tail frame
+  logic [LISTS-1:0] marks_ahead;
+
+  always @* begin
+    for (int l = 0; l < LISTS; l++) marks_ahead[l] = head_marks[l] != 10'd0;
+  end
 
   // OPEN GROUP PER CONTEXT: flags and tails in registers for the grant compare, a copy of
   // tail and list in distributed RAM for the engine
@@ -146,7 +151,7 @@ module npb_owner_lists
   assign raw_grant = ol_grant && ol_grant_list < 5'd20;
   assign rl        = ol_grant_list;
   assign raw_entry = head_entry[rl];
-  assign raw_mark  = raw_grant && head_marks[rl] != 10'd0;
+  assign raw_mark  = raw_grant && marks_ahead[rl];
   assign raw_frame = raw_grant && !raw_mark && head_valid[rl] && head_loaded[rl];
   assign raw_group_end = rl != 5'd4 && rl != 5'd9 && rl != 5'd14 && rl != 5'd19
                        && (head_frame[rl] == tail_frame[rl] || raw_entry[EN_MARKS +: 9] != 9'd0
@@ -155,7 +160,7 @@ module npb_owner_lists
   assign granted_frame = head_frame[gl];
   assign granted_entry = head_entry[gl][35:17];
   assign granted_tail  = head_frame[gl] == tail_frame[gl];
-  assign grant_mark    = grant_q && head_marks[gl] != 10'd0;
+  assign grant_mark    = grant_q && marks_ahead[gl];
   assign grant_frame   = grant_q && !grant_mark && head_valid[gl] && head_loaded[gl];
   // ==========================================================================================
   // ENGINE

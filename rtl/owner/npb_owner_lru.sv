@@ -3,14 +3,33 @@ module npb_owner_lru (
   input  logic       clk,
   input  logic       rst,
 
-  input  logic       remove,
-  input  logic       append,
-  input  logic [5:0] index,
-  input  logic       append_released,   // 0 lingering list, 1 released list
+  input  logic       remove_in,
+  input  logic       append_in,
+  input  logic [5:0] index_in,
+  input  logic       released_in,       // append to the released list, else the lingering one
 
   output logic       victim_valid,
   output logic [5:0] victim
 );
+
+  // Commands take effect a cycle late. Every command is at least two cycles ahead of the next
+  // victim choice, so the victim is never stale.
+  logic        remove;
+  logic        append;
+  logic [5:0]  index;
+  logic        append_released;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      remove <= 1'b0;
+      append <= 1'b0;
+    end else begin
+      remove <= remove_in;
+      append <= append_in;
+    end
+    index           <= index_in;
+    append_released <= released_in;
+  end
 
   logic [63:0] member;
   logic [63:0] member_released;

@@ -168,8 +168,8 @@ module npb_owner_match
   logic [5:0] victim;
 
   npb_owner_lru lru (
-    .clk, .rst, .remove(lru_remove), .append(lru_append), .index(lru_index),
-    .append_released(lru_released), .victim_valid, .victim
+    .clk, .rst, .remove_in(lru_remove), .append_in(lru_append), .index_in(lru_index),
+    .released_in(lru_released), .victim_valid, .victim
   );
 
   // ==========================================================================================
