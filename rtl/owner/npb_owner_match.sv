@@ -45,6 +45,7 @@ module npb_owner_match
   localparam logic [2:0] C_2    = 3'd3;
   localparam logic [2:0] C_3    = 3'd4;
   localparam logic [2:0] C_4    = 3'd5;
+  localparam logic [2:0] C_M    = 3'd6;   // interval merge, between C2 and C3
 
   // DESCRIPTOR QUEUE
   logic [4:0]        fifo_write;
@@ -204,8 +205,18 @@ module npb_owner_match
   logic [35:0] slice_q;
   logic        row_equal;
 
+  // The head's fingerprint is registered, so the 64 compares start from a register; a head
+  // is matched from its second cycle at the head of the queue.
+  logic [29:0] head_fp_q;
+  logic        head_seen;
+
+  always_ff @(posedge clk) begin
+    head_fp_q <= head_fp;
+    head_seen <= !rst && fifo_filled && !fifo_pop;
+  end
+
   always @* begin
-    for (int i = 0; i < 64; i++) fp_hits[i] = in_use[i] && fingerprint[i] == head_fp;
+    for (int i = 0; i < 64; i++) fp_hits[i] = in_use[i] && fingerprint[i] == head_fp_q;
   end
 
   assign pick      = lowest(hits);
@@ -214,7 +225,7 @@ module npb_owner_match
 
   // A fragment starts its fingerprint match only once the commit ahead of it has updated the
   // fingerprint and state registers, so a context opened by that commit is seen.
-  assign f_fire    = k_state == K_IDLE && fifo_filled && c_phase != C_0;
+  assign f_fire    = k_state == K_IDLE && head_seen && c_phase != C_0;
   assign c_accept  = c_phase == C_IDLE && job_phase == 2'd0 && !job_pending && !key_writing;
 
   always @* begin
@@ -407,7 +418,6 @@ module npb_owner_match
   logic [12:0]      merged_start;
   logic [13:0]      merged_end;
   logic [2:0]       slot;
-  logic             any_touch;
   logic             overflow;
   logic             duplicate;
   logic             overlap;
@@ -430,25 +440,46 @@ module npb_owner_match
   logic             d_notice;
   logic [15:0]      d_stat;
 
+  // C2 to C3: merge of the touched intervals, registered before the decision
+  logic [12:0] merged_start_d;
+  logic [13:0] merged_end_d;
+  logic [2:0]  slot_d;
+  logic        any_touch_d;
+  logic        overflow_d;
+  logic        duplicate_d;
+  logic        overlap_d;
+
   always @* begin
-    merged_start = c_start;
-    merged_end   = c_end;
+    merged_start_d = c_start;
+    merged_end_d   = c_end;
     if (|cmp_cs) begin
-      merged_start = '0;
-      for (int i = 0; i < 8; i++) if (cmp_cs[i]) merged_start = merged_start | iv_start[i];
+      merged_start_d = '0;
+      for (int i = 0; i < 8; i++) if (cmp_cs[i]) merged_start_d = merged_start_d | iv_start[i];
     end
     if (|cmp_ce) begin
-      merged_end = '0;
-      for (int i = 0; i < 8; i++) if (cmp_ce[i]) merged_end = merged_end | iv_end[i];
+      merged_end_d = '0;
+      for (int i = 0; i < 8; i++) if (cmp_ce[i]) merged_end_d = merged_end_d | iv_end[i];
     end
-
-    any_touch = |cmp_touch;
-    slot      = any_touch ? 3'(lowest({56'd0, cmp_touch})) : 3'(lowest({56'd0, ~cmp_valid}));
-    overflow  = !cmp_empty && !any_touch && &cmp_valid;
+    any_touch_d = |cmp_touch;
+    slot_d      = any_touch_d ? 3'(lowest({56'd0, cmp_touch})) : 3'(lowest({56'd0, ~cmp_valid}));
+    overflow_d  = !cmp_empty && !any_touch_d && &cmp_valid;
     // an untracked context judges no more duplicates or overlaps
-    duplicate = !m_q[CX_UNTRACKED] && (cmp_empty || |cmp_cover);
-    overlap   = !m_q[CX_UNTRACKED] && !duplicate && |cmp_overlap;
+    duplicate_d = !m_q[CX_UNTRACKED] && (cmp_empty || |cmp_cover);
+    overlap_d   = !m_q[CX_UNTRACKED] && !duplicate_d && |cmp_overlap;
+  end
 
+  always_ff @(posedge clk) begin
+    if (c_phase == C_M) begin
+      merged_start <= merged_start_d;
+      merged_end   <= merged_end_d;
+      slot         <= slot_d;
+      overflow     <= overflow_d;
+      duplicate    <= duplicate_d;
+      overlap      <= overlap_d;
+    end
+  end
+
+  always @* begin
     iv_new = iv_q;
     if (!cmp_empty && !overflow) begin
       for (int i = 0; i < 8; i++) begin
@@ -617,7 +648,10 @@ module npb_owner_match
             cmp_overlap[i] <= iv_end[i] != 14'd0 && {1'b0, iv_start[i]} < c_end && {1'b0, c_start} < iv_end[i];
           end
           cmp_empty <= c_end <= {1'b0, c_start};
-          c_phase   <= C_3;
+          c_phase   <= C_M;
+        end
+        C_M: begin
+          c_phase <= C_3;
         end
         C_3: begin
           r_record    <= d_record;
