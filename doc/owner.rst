@@ -145,15 +145,17 @@ A descriptor goes through a fingerprint stage, a key stage and a commit stage:
 ======  ===============================================================================
 Stage   Work
 ======  ===============================================================================
-F       compare the queue head's fingerprint with the 64 context fingerprints
+F       compare the queue head's fingerprint (registered when the head arrives) with the 64
+        context fingerprints
 K       for each hit, lowest first: read the key rows, compare them and the key meta
 C0      pick the context: the matched one, else the lowest free one, else the reclaim
         victim; a new context gets its fingerprint, state, meta and opening time, and its
         key rows are written from C1 on, one row a cycle
 C1      read the context record and intervals; a reclaim sends its close notice
 C2      compare the fragment's units with the eight intervals
-C3      merge, flags, completion, new state, list operation, credits, notice
-C4      write the record and intervals, push the list operation, return credits, count
+C3      merge the touched intervals, flags
+C4      completion, new intervals, new state, list operation, credits, notice
+C5      write the record and intervals, push the list operation, return credits, count
 ======  ===============================================================================
 
 The key stage reads one row a cycle and decides two cycles after the last row, so it takes
@@ -309,15 +311,16 @@ have exactly these and no others.
 2    The key rows of a context opened at C0 are written from C1, one row per cycle in row
      order; a key check reads its first row no earlier than C2 and one row per cycle, so every
      row is read after it is written.
-3    Commits do not overlap: C0 of ``n+1`` follows C4 of ``n`` and the end of its key writes.
-4    The context record and intervals are written at C4 and read at C1 of the next commit or
+3    Commits do not overlap: C0 of ``n+1`` follows C5 of ``n`` and the end of its key writes.
+4    The context record and intervals are written at C5 and read at C1 of the next commit or
      by a job. No bypass is needed, since rule 3 orders them.
-5    A job never overlaps C0 to C4, except that a commit stalled in C0 for want of a context
+5    A job never overlaps C0 to C5, except that a commit stalled in C0 for want of a context
      lets a job run. At the handover the matched context is checked to be still in use; if a
      job closed it after the match, the fragment opens a new context.
 6    The free context is chosen from a one-cycle-old view of the states; every state change
-     is at least one cycle ahead of a C0.
-7    List operations run in commit order; a commit waits in C4 while the operation queue is
+     is at least one cycle ahead of a C0. Reclaim-order commands take effect one cycle late
+     and are at least two cycles ahead of the next victim choice.
+7    List operations run in commit order; a commit waits in C5 while the operation queue is
      full. An expiry's chain is walked only after the operations queued before it.
 8    A grant is answered from the list registers in its own cycle and the list is updated in
      the next cycle; the engine takes no action on the granted list in either cycle.

@@ -43,9 +43,9 @@ module npb_owner_match
   localparam logic [2:0] C_0    = 3'd1;
   localparam logic [2:0] C_1    = 3'd2;
   localparam logic [2:0] C_2    = 3'd3;
-  localparam logic [2:0] C_3    = 3'd4;
-  localparam logic [2:0] C_4    = 3'd5;
-  localparam logic [2:0] C_M    = 3'd6;   // interval merge, between C2 and C3
+  localparam logic [2:0] C_3    = 3'd4;   // interval merge
+  localparam logic [2:0] C_4    = 3'd5;   // decision
+  localparam logic [2:0] C_5    = 3'd6;   // writes
 
   // DESCRIPTOR QUEUE
   logic [4:0]        fifo_write;
@@ -386,7 +386,7 @@ module npb_owner_match
   assign key_write_address = {kw_ctx, kw_row[2:0]};
   assign key_write_data    = cdesc[36 * kw_row[2:0] +: 36];
 
-  // C1 to C3 registers
+  // C1 to C4 registers
   logic [CX_W-1:0]  m_q;
   logic [IVS_W-1:0] iv_q;
   logic [7:0]       cmp_cs, cmp_ce, cmp_touch, cmp_cover, cmp_overlap, cmp_valid;
@@ -414,7 +414,7 @@ module npb_owner_match
     end
   end
 
-  // C3 merge and decision
+  // C4 decision
   logic [12:0]      merged_start;
   logic [13:0]      merged_end;
   logic [2:0]       slot;
@@ -440,7 +440,7 @@ module npb_owner_match
   logic             d_notice;
   logic [15:0]      d_stat;
 
-  // C2 to C3: merge of the touched intervals, registered before the decision
+  // C3: merge of the touched intervals, registered before the decision
   logic [12:0] merged_start_d;
   logic [13:0] merged_end_d;
   logic [2:0]  slot_d;
@@ -469,7 +469,7 @@ module npb_owner_match
   end
 
   always_ff @(posedge clk) begin
-    if (c_phase == C_M) begin
+    if (c_phase == C_3) begin
       merged_start <= merged_start_d;
       merged_end   <= merged_end_d;
       slot         <= slot_d;
@@ -575,9 +575,9 @@ module npb_owner_match
   logic [1:0]       r_opener;
   logic             r_notice;
   logic [15:0]      r_stat;
-  logic             c4_done;
+  logic             c5_done;
 
-  assign c4_done = c_phase == C_4 && (!r_op_valid || op_space);
+  assign c5_done = c_phase == C_5 && (!r_op_valid || op_space);
 
   // notice queue input
   logic        nq_push;
@@ -648,12 +648,12 @@ module npb_owner_match
             cmp_overlap[i] <= iv_end[i] != 14'd0 && {1'b0, iv_start[i]} < c_end && {1'b0, c_start} < iv_end[i];
           end
           cmp_empty <= c_end <= {1'b0, c_start};
-          c_phase   <= C_M;
-        end
-        C_M: begin
-          c_phase <= C_3;
+          c_phase   <= C_3;
         end
         C_3: begin
+          c_phase <= C_4;
+        end
+        C_4: begin
           r_record    <= d_record;
           r_intervals <= iv_new;
           r_state     <= d_state;
@@ -664,10 +664,10 @@ module npb_owner_match
           r_opener    <= m_q[CX_OPENER +: 2];
           r_notice    <= d_notice;
           r_stat      <= d_stat;
-          c_phase     <= C_4;
+          c_phase     <= C_5;
         end
-        C_4: begin
-          if (c4_done) begin
+        C_5: begin
+          if (c5_done) begin
             state[c_ctx] <= r_state;
             c_phase      <= C_IDLE;
           end
@@ -679,8 +679,8 @@ module npb_owner_match
     end
   end
 
-  // C4 writes
-  assign record_write         = c4_done;
+  // C5 writes
+  assign record_write         = c5_done;
   assign record_write_data    = r_record;
   assign intervals_write_data = r_intervals;
   assign meta_write           = c0_go && !match_ok;
@@ -768,7 +768,7 @@ module npb_owner_match
   always @* begin
     op_push = 1'b0;
     op      = r_op;
-    if (c4_done && r_op_valid) begin
+    if (c5_done && r_op_valid) begin
       op_push = 1'b1;
     end else if (j2_done && j_valid && job_kind) begin
       op_push = 1'b1;
@@ -789,7 +789,7 @@ module npb_owner_match
       lru_index  = victim;
     end else if (c_phase == C_1 && !c_open) begin
       lru_remove = 1'b1;
-    end else if (c4_done) begin
+    end else if (c5_done) begin
       lru_append = r_state == ST_RELEASED || r_state == ST_LINGERING || r_state == ST_UNTRACKED;
     end else if (j2_done && j_valid && !job_kind) begin
       lru_remove = 1'b1;
@@ -804,7 +804,7 @@ module npb_owner_match
       nq_push = 1'b1;
       nq_data = {1'b0, c_ctx, record_read_data[CX_FIRST_TAP +: 2], record_read_data[CX_TOOL +: 2],
                  record_read_data[CX_FP +: 30]};
-    end else if (c4_done && r_notice) begin
+    end else if (c5_done && r_notice) begin
       nq_push = 1'b1;
     end else if (j2_done && j_valid && !job_kind) begin
       nq_push = 1'b1;
@@ -819,13 +819,13 @@ module npb_owner_match
       context1_valid <= 1'b0;
       stat_event     <= '0;
     end else begin
-      context0_valid  <= c4_done && r_credit0;
+      context0_valid  <= c5_done && r_credit0;
       context0_source <= c_src;
-      context1_valid  <= (c4_done && r_credit1)
+      context1_valid  <= (c5_done && r_credit1)
                        || (j2_done && j_valid && job_kind && !j_record[CX_OPENER_RSV]);
-      context1_source <= c4_done ? r_opener : j_record[CX_OPENER +: 2];
+      context1_source <= c5_done ? r_opener : j_record[CX_OPENER +: 2];
       stat_event      <= '0;
-      if (c4_done) stat_event <= r_stat;
+      if (c5_done) stat_event <= r_stat;
       if (c_phase == C_1 && c_reclaim) stat_event[5] <= 1'b1;
       if (j2_done && j_valid) begin
         stat_event[3]  <= job_kind;
