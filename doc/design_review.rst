@@ -318,3 +318,17 @@ Found while writing the specification
        queue), 8 above the requirements' figure. The device has 208.
      - Recorded as a miss of the requirements' figure (40 against 32). Utilization report
        of the full-size run.
+   * - C12
+     - The fragment key is fixed and public and the hash is linear, so datagrams with one
+       fingerprint are easy to craft. Each further hit costs the match 7 (IPv4) or 12
+       (IPv6) cycles, while IPv6 minimum fragments at full skew arrive every 17 cycles, so
+       one colliding pair per fragment already outruns the match. The 16-entry
+       descriptor queue then overflows, and the owner loses a descriptor and its cells,
+       which never return to the pool.
+     - high
+     - Proposed: every fragment waiting for the match holds a context credit, so at most
+       4 x 15 + 1 = 61 can wait. A descriptor queue of 64 entries never overflows, and
+       colliding traffic then only slows the owner until its sources are refused at
+       admission (``CONTEXT_REFUSALS``).
+     - Open. The overflow is caught by a simulation assertion only. A top-level case with
+       crafted collisions at full skew: planned.

@@ -291,6 +291,11 @@ belongs to the hit whose key matches. When none matches, a new context is opened
 datagrams. Two fragments of one context are processed in arrival order, and the second
 sees the update of the first.
 
+Fragments wait for the match in a descriptor queue of 16 frames. Without a collision a
+fragment is committed every 7 cycles (IPv4) or 12 cycles (IPv6), while the shortest
+fragments take 10 and 12 beats on the input, so the queue stays short. Each further
+fingerprint hit costs another 7 or 12 cycles.
+
 States
 ~~~~~~
 
@@ -314,7 +319,8 @@ complete   every unit from 0 to the end of the last fragment is received
   single-fragment group when it carries ``tool_valid``, or otherwise into the free list of
   the tool, subject to the append rule above.
 * A second first fragment of a released context is sent to the context's tool like a
-  later fragment. The owner sends an open notice for it as well.
+  later fragment. The owner sends an open notice for it as well, with its own tap, so the
+  parser of that tap covers the datagram's later fragments too.
 * A context becomes complete when its ranges form one interval from unit 0 to the end of
   the last fragment (the one with M clear). It keeps its key, tool and ranges, has no
   cells and lingers until the reassembly timeout.
@@ -333,7 +339,8 @@ Ranges and flags
 
 Received ranges are kept as up to eight merged intervals of 8-byte units.
 
-* A fragment whose units were all received before is a duplicate (``DUPLICATES``).
+* A fragment whose units were all received before, or that has no payload, is a
+  duplicate (``DUPLICATES``).
 * A fragment that adds some new units and repeats others is an overlap (``OVERLAPS``).
 * A fragment with the parser's tiny hint is tiny (``TINY``).
 * A fragment that would need a ninth disjoint interval marks the context untracked
