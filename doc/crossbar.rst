@@ -15,7 +15,7 @@ Structure
 Block               Contents
 ==================  ==========================================================================
 npb_xbar_queue      one queue: 512 words of 69 bits (data, sop, eop, bytes) in block RAM,
-                    a free-word counter for ``pq_free``, and a head register stage
+                    a fabric register behind the RAM output, and a free-word counter
 npb_xbar_source     five queues (release queues 0 to 3 by tool, redirect queue 4), a grant
                     queue of two entries, the owner grant port and the source bus register
 npb_xbar_sink       owner input and tool input of one slice, each a 4:1 select over the buses
@@ -24,7 +24,9 @@ npb_xbar            the above, plus the register stages on the long wires
 ==================  ==========================================================================
 
 A queue makes a frame visible when its last word is written. It then reads the frame's D0
-into the RAM output register and reports the head (kind, owner) to the allocator. When
+and the word after it, so that the D0 waits in the fabric register and the next word in the
+RAM output, and reports the head (kind, owner) to the allocator. The RAM's clock-to-out
+(about 4.3 ns) thus feeds only a register. When
 granted it streams the frame one beat per cycle from the RAM. ``pq_free`` counts a word free
 again once it has left as a beat, and it is updated in the cycle after each write, so it never
 runs ahead of the true figure. ``pq_free`` reads zero until ``ready``.
@@ -147,6 +149,15 @@ Each queue of 512 words of 69 bits takes two DP16KD in 512 x 36 mode, so the cro
 source. Five queues of 512 x 64 bits are 163,840 bits, above the 147,456 bits of eight
 DP16KD, so the 512-word queues of the interface cannot fit in 32 RAMs at any width. We keep
 the interface figure and record the miss (40 against 32). The device has 208 block RAMs.
+
+Logic
+-----
+
+Out of context the crossbar takes 5,775 LUT4 and 458 carry cells (7,081 slice LUT sites),
+5,985 flip-flops, 40 DP16KD and no multiplier, and reaches 122 MHz on the committed seed. The
+requirements' table allows 6,000 LUTs, which holds for the LUT4 count but not once carries are
+counted. The eight 4:1 consumer selects of 69 bits (about 1,700 LUTs) and the four 6:1 bus
+selects of the sources (about 1,100) are most of it.
 
 Rates
 -----
