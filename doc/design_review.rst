@@ -321,10 +321,10 @@ Found while writing the specification
    * - C12
      - The fragment key is fixed and public and the hash is linear, so datagrams with one
        fingerprint are easy to craft. Each further hit costs the match 7 (IPv4) or 12
-       (IPv6) cycles, while IPv6 minimum fragments at full skew arrive every 17 cycles, so
-       one colliding pair per fragment already outruns the match. The 16-entry
-       descriptor queue then overflows, and the owner loses a descriptor and its cells,
-       which never return to the pool.
+       (IPv6) cycles. With three open contexts on one fingerprint an IPv6 fragment takes
+       36 cycles to match, while at full skew the owner input delivers a minimum IPv6
+       fragment every 17 to 23 cycles. The 16-entry descriptor queue then overflows, and
+       the owner loses a descriptor and its cells, which never return to the pool.
      - high
      - Proposed: every fragment waiting for the match holds a context credit, so at most
        4 x 15 + 1 = 61 can wait. A descriptor queue of 64 entries never overflows, and
