@@ -812,13 +812,27 @@ Protocol models
 ---------------
 
 The credit and placeholder protocol and the owner pipeline are model-checked with Rumur
-(``make model``). The models' results are recorded in the protocol model notes. The
-message model checks these rules of the owner and crossbar:
+(``make model``, outside CI), and the models' results and the decisions their writing
+took are recorded in the protocol model notes. The rules of the second review that they
+check are these:
 
-* reclaim takes a complete context first, then a released one, never a holding one,
-* context credits are taken at admission, returned on a match or when the opened context
-  stops holding, and the reserve carries one context,
-* uncovered fragments are appended to a datagram's group until it is fully granted,
-* the parser's table entries leave only at a close notice, with outstanding first
-  fragments covered,
-* every placeholder is answered by exactly one group, and every credit returns.
+==========================================================  ==============================
+Rule                                                        Model
+==========================================================  ==============================
+context credits taken at admission, returned on a match     message model
+or when the opened context stops holding, conserved with
+the cell credits and the reserve
+at most 4 x 15 + 1 holding contexts per owner               message model
+uncovered fragments appended to a datagram's group until    message model
+its last entry is granted, then the free list
+a parser's table entry leaves only at the context's close   message model
+notice, and outstanding first fragments are covered
+every placeholder answered by exactly one group, no frame   message model
+lost, held twice or out of the flow order
+reclaim of a complete context first, then a released one,   owner pipeline model
+never a holding one
+the stalls and bypasses of the owner's hazard rules         owner pipeline model
+==========================================================  ==============================
+
+The message model is ``models/credit.m``. The owner pipeline model is not yet in the
+repository, so the last two rules are checked only by the owner testbench for now.
