@@ -332,3 +332,15 @@ Found while writing the specification
        admission (``CONTEXT_REFUSALS``).
      - Open. The overflow is caught by a simulation assertion only. A top-level case with
        crafted collisions at full skew: planned.
+   * - C13
+     - A repeated first fragment from a second tap sends an open notice with that tap, so
+       the second tap's parser enters the datagram, but the close notice names only the
+       first fragment's tap. The second tap's entry then outlives the context. A later
+       fragment with the same owner and fingerprint hits it and gets a placeholder, which
+       the owner answers with a mark alone (row C2), so nothing is lost but that
+       fragment's order is free and the interface note's ``cn_tap`` (the datagram's first
+       tap) does not hold for that open notice.
+     - low
+     - Proposed: a parser clears its entry for a context at any close notice of that
+       owner and context, whatever its tap.
+     - Open. The reference model does not generate the case.
