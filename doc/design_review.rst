@@ -269,7 +269,8 @@ Found while writing the specification
      - medium
      - Proposed: a disabled tool port takes its frames and discards them, counted in a
        new tool counter.
-     - Open. The reference model refuses scenarios with a disabled tap or tool.
+     - Open. The bits are stored and read back and drive nothing. The reference model
+       refuses scenarios with a disabled tap or tool.
    * - C6
      - ``TX_ABORTS`` counts frames cut by a ``core_clk`` reset, but that reset's sweep
        clears every counter.

@@ -794,6 +794,8 @@ Configuration changes in traffic
   ones. ``TINY_THRESHOLD`` applies to the frames parsed after the write.
 * A tap disabled in ``CONTROL`` drops whole frames from the next frame on
   (``RX_FIFO_DROPS``).
+* The tool enable bits of ``CONTROL`` are stored and read back, and have no effect: every
+  tool port transmits whatever it is granted (design review, row C5).
 
 Pins of bank 8
 --------------
