@@ -5,7 +5,6 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 out=build/top
-mkdir -p "$out/logs"
 python=${PYTHON:-/usr/bin/python3}
 jobs=${TOP_JOBS:-3}
 run_limit=${TOP_RUN_LIMIT:-1200}
@@ -36,12 +35,16 @@ if [ ${#names[@]} -eq 0 ]; then
   echo "top: no scenarios to run"
   exit 1
 fi
+logs=$out/logs/$(basename "$cases")
+mkdir -p "$logs"
+seed=${TOP_SEED:-7}
 
 # BUILD
 rtl_state="RTL at commit $(git rev-parse --short HEAD 2>/dev/null)"
 git diff --quiet HEAD -- rtl sim 2>/dev/null || rtl_state="$rtl_state with uncommitted changes"
 echo "top: $rtl_state"
-# The binary is rebuilt only when a source or this script is newer than it.
+# The binary is rebuilt only when a source or this script is newer than it. Smaller output
+# files let the three compile jobs share the work, and the run-once code is not optimized.
 sources=$("$python" flow/filelist.py) || { echo "top: file list failed"; exit 1; }
 bench="tests/top/tb_pkg.sv tests/top/tb_rgmii_phy.sv tests/top/tb_rgmii_monitor.sv
   tests/top/tb_mdio_phy.sv tests/top/tb_top.sv"
@@ -50,7 +53,7 @@ if [ ! -x "$out/obj/tb_top" ] || [ -n "$(find $sources $bench tests/top/run.sh -
   echo "top: building into $out"
   verilator --binary --timing -O3 -j 3 --x-assign unique --x-initial unique \
     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
+    -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O2" --output-split 8000 \
     --top-module tb_top --Mdir "$out/obj" -o tb_top \
     $sources $bench > "$out/build.log" 2>&1
   status=$?
@@ -73,9 +76,9 @@ if [ ! -x "$out/loop/tb_loop" ] || [ -n "$(find $models tests/top/run.sh -newer 
     --top-module tb_loop --Mdir "$out/loop" -o tb_loop $models > "$out/loop_build.log" 2>&1
 fi
 if [ -x "$out/loop/tb_loop" ]; then
-  "$out/loop/tb_loop" > "$out/logs/loop.log" 2>&1
+  "$out/loop/tb_loop" > "$logs/loop.log" 2>&1
   status=$?
-  score=$(grep -E "^loop: [0-9]+ passed, [0-9]+ failed$" "$out/logs/loop.log")
+  score=$(grep -E "^loop: [0-9]+ passed, [0-9]+ failed$" "$logs/loop.log")
   loop_verdict="FAIL loop: ${score#*: }"
   [ $status -eq 0 ] && [[ $score =~ \ 0\ failed$ ]] && loop_verdict="PASS loop: ${score#*: }"
 fi
@@ -84,15 +87,15 @@ fi
 # Scenarios named checker_selftest_* carry a planted error and must fail with the report
 # named in their planted.txt.
 run_one() {
-  local name=$1 log=$out/logs/$1.log begin=$(date +%s) status verdict
+  local name=$1 log=$logs/$1.log begin=$(date +%s) status verdict
   if [ ! -f "$cases/$name/stimulus.txt" ] || [ ! -f "$cases/$name/expected.txt" ]; then
-    echo "FAIL $name: no scenario files in $cases/$name" > "$out/logs/$name.verdict"
+    echo "FAIL $name: no scenario files in $cases/$name" > "$logs/$name.verdict"
     return
   fi
   local plusargs=""
   [ -f "$cases/$name/plusargs.txt" ] && plusargs=$(cat "$cases/$name/plusargs.txt")
   timeout "$run_limit" "$out/obj/tb_top" +scenario="$cases/$name" +mdio \
-    +verilator+rand+reset+2 +verilator+seed+7 $plusargs > "$log" 2>&1
+    +verilator+rand+reset+2 +verilator+seed+$seed $plusargs > "$log" 2>&1
   status=$?
   local score
   score=$(grep -E "^$name: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
@@ -111,10 +114,10 @@ run_one() {
   else
     verdict="FAIL (exit $status)"
   fi
-  echo "$verdict $name: ${score#*: } in $(( $(date +%s) - begin )) s" > "$out/logs/$name.verdict"
+  echo "$verdict $name: ${score#*: } in $(( $(date +%s) - begin )) s" > "$logs/$name.verdict"
 }
 
-rm -f "$out"/logs/*.verdict
+rm -f "$logs"/*.verdict
 for name in "${names[@]}"; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
   run_one "$name" &
@@ -124,12 +127,12 @@ wait
 # SUMMARY
 failed=0
 echo "$loop_verdict"
-[[ $loop_verdict == PASS* ]] || { failed=1; grep -m 5 "ERROR" "$out/logs/loop.log" | sed 's/^/    /'; }
+[[ $loop_verdict == PASS* ]] || { failed=1; grep -m 5 "ERROR" "$logs/loop.log" | sed 's/^/    /'; }
 for name in "${names[@]}"; do
-  line=$(cat "$out/logs/$name.verdict" 2>/dev/null || echo "FAIL $name: no verdict")
+  line=$(cat "$logs/$name.verdict" 2>/dev/null || echo "FAIL $name: no verdict")
   echo "$line"
   [[ $line == PASS* ]] || failed=$((failed + 1))
-  [[ $line == PASS\ $name* ]] || grep -m 5 "MISMATCH\|%Error\|%Fatal" "$out/logs/$name.log" 2>/dev/null | sed 's/^/    /'
+  [[ $line == PASS\ $name* ]] || grep -m 5 "MISMATCH\|%Error\|%Fatal" "$logs/$name.log" 2>/dev/null | sed 's/^/    /'
 done
 echo "top: ${#names[@]} scenarios and the model check, $failed failed, $(( $(date +%s) - started )) s in all"
 [ $failed -eq 0 ]
