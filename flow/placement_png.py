@@ -39,7 +39,8 @@ def write_png(path, width, height, pixels):
 
 
 def main(routed, png):
-    cells = json.load(open(routed))["modules"]["npb_top"]["cells"]
+    # nextpnr writes the routed design as its only module
+    cells = next(iter(json.load(open(routed))["modules"].values()))["cells"]
     points = []
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")

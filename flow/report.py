@@ -43,6 +43,8 @@ SYNC_FILES = {
     "rtl/host/npb_spi.sv": None,
 }
 FIFO_FILE = "rtl/common/npb_async_fifo.sv"
+AUTO_NAME = re.compile(r"(_LUT4_|_CCU2C_|_TRELLIS_FF|\$)")
+RESET_SYNC_FILE = "rtl/common/npb_reset_sync.sv"
 FIRST_STAGE = re.compile(r"(_sync\b|\.first\b|\.stages\b)")
 
 # Largest disagreement allowed between our worst path and the one nextpnr prints.
@@ -193,7 +195,8 @@ def ooc_report(args):
 
 class Netlist:
     def __init__(self, routed, report):
-        module = routed["modules"]["npb_top"]
+        # nextpnr writes the routed design as its only module
+        module = next(iter(routed["modules"].values()))
         self.cells = module["cells"]
         self.driver = {}
         self.sinks = collections.defaultdict(list)
@@ -269,12 +272,20 @@ def classify(netlist):
                     capture[(name, port)] = (clock, edge)
         elif kind == "DP16KD":
             clocks = {side: netlist.clock_of(name, "CLK" + side) for side in "AB"}
+            # At 36 bits the block is pseudo dual port: port A writes on DIA and DIB, port B
+            # reads on DOA and DOB.
+            wide = any(int(str(params.get(f"DATA_WIDTH_{side}", "0")).strip() or "0", 2) == 36 for side in "AB")
             for port in inputs + outputs:
                 match = RAM_PORT.match(port)
                 if not match:
                     continue
+                side = match.group(2)
+                if wide and match.group(1) == "DI":
+                    side = "A"
+                if wide and match.group(1) == "DO":
+                    side = "B"
                 target = launch if port.startswith("DO") else capture
-                target[(name, port)] = (clocks[match.group(2)], "pos")
+                target[(name, port)] = (clocks[side], "pos")
         elif kind == "TRELLIS_COMB" and str(params.get("MODE", "")).strip() == "DPRAM":
             clock = netlist.clock_of(name, "WCK")
             write = [p for p in inputs if re.match(r"^(WAD\d|WD\d?|WRE)$", p)]
@@ -310,152 +321,171 @@ def classify(netlist):
     return launch, capture, arcs
 
 
+# Setup and hold of the capture pins (ns), ECP5 grade 8 timing database, worst of its corners.
+SETUP_HOLD = {
+    ("TRELLIS_FF", "DI"): (0.0, 0.232), ("TRELLIS_FF", "M"): (0.0, 0.232),
+    ("TRELLIS_FF", "CE"): (0.0, 0.116), ("TRELLIS_FF", "LSR"): (0.287, 0.0),
+    ("DP16KD", "DI"): (0.179, 0.197), ("DP16KD", "AD"): (0.202, 0.086),
+    ("DP16KD", "CE"): (0.256, 0.074), ("DP16KD", "WE"): (0.129, 0.323),
+    ("DP16KD", "CS"): (0.027, 0.297), ("DP16KD", "OCE"): (0.196, 0.0),
+    ("DP16KD", "RST"): (0.449, 0.0),
+}
+
+
+def setup_hold(kind, port):
+    stem = re.sub(r"[AB]?\d*$", "", port) if kind == "DP16KD" else port
+    return SETUP_HOLD.get((kind, stem), (0.0, 0.0))
+
+
+# Logic delays of nextpnr's ECP5 model (ns), by input and output pin
+LOGIC_DELAY = {("FCI", "FCO"): 0.056, ("FCI", "F"): 0.33, ("A", "FCO"): 0.355, ("B", "FCO"): 0.355,
+               ("C", "FCO"): 0.355, ("D", "FCO"): 0.355}
+
+
+def event_clock(event):
+    if not event or event.startswith("<"):
+        return None
+    edge, _, net = event.partition(" ")
+    return (clock_name(net), "neg" if edge == "negedge" else "pos")
+
+
 class Timing:
-    """Longest-path arrival per launch clock over nextpnr's routed net delays."""
+    """Arrival times at every pin as nextpnr computed them, from its detailed net timings."""
 
     def __init__(self, netlist, report):
         self.netlist = netlist
         self.launch, self.capture, self.arcs = classify(netlist)
-        self.calibrate(report)
-        self.defaults_used = collections.Counter()
-        self.arrival = {}
-        self.propagate()
-
-    def calibrate(self, report):
-        self.logic = {}
-        self.logic_by_type = collections.defaultdict(float)
-        self.clk_q = collections.defaultdict(float)
-        self.setup = collections.defaultdict(float)
-        cells = self.netlist.cells
-        for path in report.get("critical_paths", []):
-            for segment in path["path"]:
-                cell = segment["from"]["cell"] if segment["type"] != "setup" else segment["to"]["cell"]
-                if cell not in cells:
-                    continue
-                kind = cells[cell]["type"]
-                delay = segment["delay"]
-                if segment["type"] == "logic":
-                    key = (kind, segment["from"]["port"], segment["to"]["port"])
-                    self.logic[key] = max(self.logic.get(key, 0.0), delay)
-                    self.logic_by_type[kind] = max(self.logic_by_type[kind], delay)
-                elif segment["type"] == "clk-to-q":
-                    self.clk_q[kind] = max(self.clk_q[kind], delay)
-                elif segment["type"] == "setup":
-                    self.setup[kind] = max(self.setup[kind], delay)
-        # Figures of the ECP5 grade 8 timing database, used where no reported path gives one.
-        for kind, value in (("TRELLIS_FF", 0.40), ("DP16KD", 4.30), ("IOLOGIC", 0.40),
-                            ("TRELLIS_COMB", 0.40), ("MULT18X18D", 3.10)):
-            self.clk_q.setdefault(kind, value)
-        for kind, value in (("TRELLIS_FF", 0.0), ("DP16KD", 0.20), ("IOLOGIC", 0.0),
-                            ("TRELLIS_COMB", 0.28), ("MULT18X18D", 0.20)):
-            self.setup.setdefault(kind, value)
-
-    def arc_delay(self, cell, from_port, to_port):
-        kind = self.netlist.cells[cell]["type"]
-        if (kind, from_port, to_port) in self.logic:
-            return self.logic[(kind, from_port, to_port)]
-        if kind == "TRELLIS_RAMW":
-            return 0.0
-        self.defaults_used[kind] += 1
-        if kind in self.logic_by_type:
-            return self.logic_by_type[kind]
-        return {"MULT18X18D": 3.1}.get(kind, 0.45)
-
-    def pin_arrival(self, cell, port):
-        """Arrival at an input pin: {clock key: (time, driver pin)}."""
-        bit = self.netlist.bit(cell, port)
-        source = self.netlist.driver.get(bit)
-        if source is None or source not in self.arrival:
-            return {}
-        wire = self.netlist.route_delay.get((cell, port), 0.0)
-        return {key: (time + wire, source) for key, (time, _, _) in self.arrival[source].items()}
-
-    def propagate(self):
-        cells = self.netlist.cells
-        for (cell, port), key in self.launch.items():
-            if key[0] is None:
-                continue
-            kind = cells[cell]["type"]
-            self.arrival[(cell, port)] = {key: (self.clk_q[kind], None, cell)}
-        # order the combinational cells
-        depends = {}
-        users = collections.defaultdict(list)
-        for cell, (inputs, _) in self.arcs.items():
-            sources = set()
-            for port in inputs:
-                source = self.netlist.driver.get(self.netlist.bit(cell, port))
-                if source and source[0] in self.arcs and source[0] != cell:
-                    sources.add(source[0])
-            depends[cell] = len(sources)
-            for source in sources:
-                users[source].append(cell)
-        ready = [cell for cell, count in depends.items() if count == 0]
-        done = 0
-        while ready:
-            cell = ready.pop()
-            done += 1
-            inputs, outputs = self.arcs[cell]
-            seen = {port: self.pin_arrival(cell, port) for port in inputs}
-            for out_port in outputs:
-                result = self.arrival.get((cell, out_port), {}).copy()
-                for in_port, times in seen.items():
-                    if not times:
-                        continue
-                    delay = self.arc_delay(cell, in_port, out_port)
-                    for key, (time, _) in times.items():
-                        if key not in result or time + delay > result[key][0]:
-                            result[key] = (time + delay, in_port, self.start_of(times[key][1], key))
-                if result:
-                    self.arrival[(cell, out_port)] = result
-            for user in users[cell]:
-                depends[user] -= 1
-                if depends[user] == 0:
-                    ready.append(user)
-        self.loops = len(depends) - done
-
-    def start_of(self, pin, key):
-        return self.arrival[pin][key][2]
+        self.arrival = collections.defaultdict(dict)     # pin -> {launch clock: (min, max)}
+        self.capture_clock = {}
+        for net in report.get("detailed_net_timings", []):
+            launch = event_clock(net["event"])
+            for end in net["endpoints"]:
+                pin = (end["cell"], end["port"])
+                low, high = end["delay"]
+                old = self.arrival[pin].get(launch)
+                if old:
+                    low, high = min(low, old[0]), max(high, old[1])
+                self.arrival[pin][launch] = (low, high)
+                if event_clock(end["event"]):
+                    self.capture_clock[pin] = event_clock(end["event"])
 
     def endpoints(self):
-        """Yield (capture pin, capture key, launch key, arrival, driver pin)."""
-        for (cell, port), capture_key in self.capture.items():
-            if capture_key[0] is None:
+        """Yield (capture pin, capture clock, launch clock, min and max arrival) of sequential inputs."""
+        for pin in self.capture:
+            capture = self.capture_clock.get(pin) or self.capture[pin]
+            if capture[0] is None:
                 continue
-            for launch_key, (time, source) in self.pin_arrival(cell, port).items():
-                yield (cell, port), capture_key, launch_key, time, source
+            for launch, (low, high) in self.arrival.get(pin, {}).items():
+                if launch is not None:
+                    yield pin, capture, launch, low, high
 
-    def trace(self, pin, key):
-        """Cells from the launch register to the given output pin, and the logic count."""
+    def trace(self, pin, launch):
+        """Cells from the launching register to the endpoint.
+
+        nextpnr reports arrival times at sequential inputs only, so the way back through logic
+        follows the latest estimated arrival: its logic delays, and wire delays estimated from
+        the placement distance.
+        """
+        memo = {}
+
+        def location(cell):
+            match = re.match(r"X(\d+)/Y(\d+)/", self.netlist.cells[cell].get("attributes", {}).get("NEXTPNR_BEL", ""))
+            return (int(match.group(1)), int(match.group(2))) if match else (0, 0)
+
+        def wire(source, sink):
+            (x0, y0), (x1, y1) = location(source), location(sink)
+            return 0.45 + 0.04 * (abs(x1 - x0) + abs(y1 - y0))
+
+        def arrive(driver):
+            if driver in memo:
+                return memo[driver]
+            memo[driver] = (-1.0, None)
+            if driver in self.launch and self.launch[driver][0] == launch[0]:
+                memo[driver] = (0.4, None)
+                return memo[driver]
+            if driver[0] not in self.arcs:
+                return memo[driver]
+            best = (-1.0, None)
+            for port in self.arcs[driver[0]][0]:
+                source = self.netlist.driver.get(self.netlist.bit(driver[0], port))
+                if source is None:
+                    continue
+                time, _ = arrive(source)
+                if time < 0:
+                    continue
+                time += wire(source[0], driver[0]) + LOGIC_DELAY.get((port[:3], driver[1]), 0.18)
+                if time > best[0]:
+                    best = (time, source)
+            memo[driver] = best
+            return best
+
+        limit = sys.getrecursionlimit()
+        sys.setrecursionlimit(max(limit, 200000))
         cells = []
-        while pin is not None:
-            cells.append(pin[0])
-            time, via, _ = self.arrival[pin][key]
-            if via is None:
-                break
-            source = self.netlist.driver.get(self.netlist.bit(pin[0], via))
-            pin = source
+        driver = self.netlist.driver.get(self.netlist.bit(*pin))
+        if driver is not None and arrive(driver)[0] >= 0:
+            while driver is not None:
+                cells.append(driver[0])
+                driver = memo[driver][1]
+        sys.setrecursionlimit(limit)
         cells.reverse()
         return cells, max(0, len(cells) - 1)
 
 
-def register_name(netlist, cell, port=None):
-    kind = netlist.cells[cell]["type"]
-    if kind == "TRELLIS_FF":
-        bit = netlist.bit(cell, "Q")
-        name = netlist.bit_name.get(bit, cell)
-        if name.startswith("$"):
-            name = re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", cell)
-        return name
-    return f"{cell} ({kind})"
+class Design:
+    """Register names and source files from the synthesized netlist, whose cell names nextpnr keeps."""
+
+    def __init__(self, module):
+        self.cells = module.get("cells", {})
+        self.bit_name = {}
+        for name, net in module.get("netnames", {}).items():
+            if net.get("hide_name"):
+                continue
+            for index, bit in enumerate(net["bits"]):
+                label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
+                old = self.bit_name.get(bit)
+                if old is None or len(label) < len(old):
+                    self.bit_name[bit] = label
+        self.scope_file = {}
+        for name, cell in self.cells.items():
+            path = source_file(cell)
+            if cell["type"] == "TRELLIS_FF" and path and "." in name:
+                self.scope_file.setdefault(name.rsplit(".", 1)[0], path)
+
+    def file_of(self, name, netlist_cell=None):
+        path = source_file(self.cells.get(name, {})) or source_file(netlist_cell or {})
+        if path:
+            return path
+        scope = name
+        while "." in scope:
+            scope = scope.rsplit(".", 1)[0]
+            if scope in self.scope_file:
+                return self.scope_file[scope]
+        return None
+
+    def register(self, netlist, cell):
+        kind = netlist.cells[cell]["type"]
+        name = cell
+        if kind == "TRELLIS_FF":
+            bits = self.cells.get(cell, {}).get("connections", {}).get("Q", [])
+            name = self.bit_name.get(bits[0], cell) if bits else cell
+            name = re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", name)
+        # Registers that synthesis named after the logic they feed are shown by their source line.
+        if AUTO_NAME.search(name):
+            src = self.cells.get(cell, {}).get("attributes", {}).get("src", "") or \
+                netlist.cells[cell].get("attributes", {}).get("src", "")
+            match = re.search(r"rtl/([^:|]+:\d+)", src)
+            if match:
+                return match.group(1) if kind == "TRELLIS_FF" else f"{match.group(1)} ({kind})"
+        return name if kind == "TRELLIS_FF" else f"{name} ({kind})"
 
 
 def bus_name(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
-def source_file(cell, synth_cells):
-    attributes = synth_cells.get(cell, {}).get("attributes", {})
-    src = attributes.get("src", "")
+def source_file(cell):
+    src = cell.get("attributes", {}).get("src", "")
     match = re.search(r"(rtl/[^:|]+)", src)
     return match.group(1) if match else None
 
@@ -466,7 +496,7 @@ def period(clock):
     return 1000.0 / TARGETS[clock] if clock in TARGETS else None
 
 
-def seed_report(seed, directory, synth_cells, out):
+def seed_report(seed, directory, design, out):
     lines = [f"## Seed {seed}", ""]
     result = {"seed": seed, "clocks": {}, "met": False}
     out["seeds"].append(result)
@@ -534,26 +564,30 @@ def seed_report(seed, directory, synth_cells, out):
         fail(f"seed {seed}: report.json has no detailed net timings")
         return lines
     timing = Timing(netlist, report)
-    if timing.loops:
-        fail(f"seed {seed}: {timing.loops} combinational cells left unordered (loop)")
 
-    # worst paths per clock
+    # worst paths per clock, and hold on the same clock
     worst = collections.defaultdict(dict)
+    hold_worst = {}
     crossings = []
-    for pin, capture_key, launch_key, time, source in timing.endpoints():
+    for pin, capture, launch, low, high in timing.endpoints():
         kind = netlist.cells[pin[0]]["type"]
-        if launch_key[0] == capture_key[0]:
-            clock = capture_key[0]
-            if clock not in TARGETS:
-                continue
-            required = period(clock) * (0.5 if launch_key[1] != capture_key[1] else 1.0)
-            total = time + timing.setup[kind]
-            slack = required - total
-            best = worst[clock].get(pin[0])
-            if best is None or slack < best[0]:
-                worst[clock][pin[0]] = (slack, total, pin, launch_key, source)
-        else:
-            crossings.append((pin, capture_key, launch_key, time, source))
+        setup, hold = setup_hold(kind, pin[1])
+        if launch[0] != capture[0]:
+            crossings.append((pin, capture, launch, high))
+            continue
+        clock = capture[0]
+        if clock not in TARGETS:
+            continue
+        required = period(clock) * (0.5 if launch[1] != capture[1] else 1.0)
+        total = high + setup
+        slack = required - total
+        best = worst[clock].get(pin[0])
+        if best is None or slack < best[0]:
+            worst[clock][pin[0]] = (slack, total, pin, launch)
+        if launch[1] == capture[1]:
+            hold_slack = low - hold
+            if clock not in hold_worst or hold_slack < hold_worst[clock][0]:
+                hold_worst[clock] = (hold_slack, pin)
 
     lines += ["Worst paths per clock (three endpoints each):", ""]
     reported = {}
@@ -566,10 +600,10 @@ def seed_report(seed, directory, synth_cells, out):
         if not ranked:
             continue
         lines.append(f"- {clock} (period {period(clock):.2f} ns):")
-        for slack, total, pin, launch_key, source in ranked:
-            cells, levels = timing.trace(source, launch_key)
-            start = register_name(netlist, cells[0])
-            end = register_name(netlist, pin[0])
+        for slack, total, pin, launch in ranked:
+            cells, levels = timing.trace(pin, launch)
+            start = design.register(netlist, cells[0])
+            end = design.register(netlist, pin[0])
             lines.append(f"  - {total:.2f} ns, slack {slack:+.2f} ns, {levels} logic cells: "
                          f"{start} -> {end} ({pin[1]})")
         mine = ranked[0][1]
@@ -580,10 +614,14 @@ def seed_report(seed, directory, synth_cells, out):
             lines.append(f"  - nextpnr's own critical path: {theirs:.2f} ns")
             if abs(theirs - mine) > MODEL_TOLERANCE_NS:
                 fail(f"seed {seed}: path ranking for {clock} is {mine:.2f} ns, nextpnr says {theirs:.2f} ns")
-    if timing.defaults_used:
-        lines.append("")
-        lines.append("Cell arcs without a reported delay, taken at the largest seen for their type: " +
-                     ", ".join(f"{k} {v}" for k, v in sorted(timing.defaults_used.items())))
+    lines += ["", "Hold on same-clock register paths, least arrival against the database's hold time "
+              "(zero clock skew, as nextpnr assumes):", ""]
+    for clock, (hold_slack, pin) in sorted(hold_worst.items()):
+        lines.append(f"- {clock}: worst hold slack {hold_slack:+.3f} ns at {design.register(netlist, pin[0])} ({pin[1]})")
+        if hold_slack < 0:
+            fail(f"seed {seed}: hold violated on {clock}")
+            result["met"] = False
+    result["hold_slack"] = {clock: round(v[0], 3) for clock, v in hold_worst.items()}
     lines.append("")
     result["netlist"] = netlist
     result["timing"] = timing
@@ -593,28 +631,28 @@ def seed_report(seed, directory, synth_cells, out):
 
 # CLOCK CROSSINGS
 
-def crossing_report(seed_result, synth_cells):
+def crossing_report(seed_result, design):
     netlist = seed_result["netlist"]
     timing = seed_result["timing"]
     lines = [f"## Clock crossings (seed {seed_result['seed']})", ""]
     groups = {}
-    for pin, capture_key, launch_key, time, source in seed_result["crossings"]:
-        if launch_key[0] is None or capture_key[0] is None:
-            continue
-        cells, levels = timing.trace(source, launch_key)
+    for pin, capture_key, launch_key, time in seed_result["crossings"]:
+        cells, levels = timing.trace(pin, launch_key)
         start_cell = cells[0]
         start_kind = netlist.cells[start_cell]["type"]
-        end_name = register_name(netlist, pin[0])
-        start_name = register_name(netlist, start_cell)
-        end_file = source_file(pin[0], synth_cells) or source_file(pin[0], netlist.cells)
-        start_file = source_file(start_cell, synth_cells) or source_file(start_cell, netlist.cells)
+        end_name = design.register(netlist, pin[0])
+        start_name = design.register(netlist, start_cell)
+        end_file = design.file_of(pin[0], netlist.cells[pin[0]])
+        start_file = design.file_of(start_cell, netlist.cells[start_cell])
         if start_kind in ("DP16KD", "TRELLIS_COMB") and start_file == FIFO_FILE:
             verdict = "FIFO storage"
         elif end_file in SYNC_FILES and (SYNC_FILES[end_file] is None or SYNC_FILES[end_file].search(end_name)):
             verdict = "synchronizer" if FIRST_STAGE.search(end_name) else "handshake data"
         else:
             verdict = "UNSYNCHRONIZED"
-        if verdict == "synchronizer" and levels > 0:
+        if end_file == RESET_SYNC_FILE and pin[1] == "LSR":
+            verdict = "reset synchronizer"
+        elif verdict == "synchronizer" and levels > 0:
             verdict = "LOGIC BEFORE SYNCHRONIZER"
         periods = [p for p in (period(launch_key[0]), period(capture_key[0])) if p]
         bound = min(periods) if periods else None
@@ -632,7 +670,7 @@ def crossing_report(seed_result, synth_cells):
         entry = groups[key]
         bound = entry["bound"]
         over = bound is not None and entry["delay"] > bound
-        if verdict not in ("synchronizer", "handshake data", "FIFO storage") or over:
+        if verdict not in ("synchronizer", "reset synchronizer", "handshake data", "FIFO storage") or over:
             flagged += 1
         note = verdict + (", OVER BOUND" if over else "")
         lines.append(f"| {launch} | {capture} | {start} | {end} | {port} | {entry['bits']} | {entry['levels']} | "
@@ -655,7 +693,7 @@ def crossing_report(seed_result, synth_cells):
         clocks = {netlist.clock_of(name, "CLKA"), netlist.clock_of(name, "CLKB")} - {None}
         if len(clocks) > 1:
             count += 1
-            where = source_file(name, synth_cells) or source_file(name, netlist.cells)
+            where = design.file_of(name, cell)
             ok = where == FIFO_FILE
             if not ok:
                 fail(f"block RAM {name} has two clocks outside the asynchronous FIFO")
@@ -703,20 +741,20 @@ def main():
     lines = ["# Full-size run report", ""]
     lines += utilization(args, out)
     try:
-        synth_cells = json.loads((args.synth / "npb_top.json").read_text())["modules"]["npb_top"]["cells"]
+        design = Design(json.loads((args.synth / "npb_top.json").read_text())["modules"]["npb_top"])
     except (OSError, ValueError, KeyError) as error:
         fail(f"synthesized netlist unreadable: {error}")
-        synth_cells = {}
+        design = Design({})
 
     ooc_lines, notes = ooc_report(args)
     lines += ooc_lines
 
     seeds = [int(s) for s in args.seeds.split(",")]
     for seed in seeds:
-        lines += seed_report(seed, args.pnr / f"seed{seed}", synth_cells, out)
+        lines += seed_report(seed, args.pnr / f"seed{seed}", design, out)
         result = out["seeds"][-1]
         if seed == args.committed and "netlist" in result:
-            lines += crossing_report(result, synth_cells)
+            lines += crossing_report(result, design)
             bank_lines, _ = bank8_report(args.pnr / f"seed{seed}")
             lines += bank_lines
         result.pop("netlist", None)
