@@ -705,25 +705,34 @@ def crossing_report(seed_result, design):
 
 # BANK 8
 
-def bank8_report(directory):
+def bank8_report(pack_log, config):
+    """Bank 8 ports on their planned configuration-pin sites, and the bank's VCCIO."""
     lines = ["## Bank 8 pins", ""]
-    log = (directory / "pnr.log").read_text(errors="replace")
-    ok = True
+    try:
+        log = pathlib.Path(pack_log).read_text(errors="replace")
+    except OSError:
+        log = ""
+    placed = 0
     for port, bel in BANK8.items():
         pattern = re.compile(r"pin '" + re.escape(port) + r"\$tr_io' constrained to Bel '" + re.escape(bel) + "'")
-        if not pattern.search(log):
-            ok = False
+        if pattern.search(log):
+            placed += 1
+        else:
             fail(f"bank 8 port {port} not placed on {bel}")
-            lines.append(f"- {port}: not found on {bel}")
-    config = directory / "npb_top.config"
-    vccio = config.exists() and re.search(r"BANK\.VCCIO 3V3", config.read_text(errors="replace"))
-    if not vccio:
-        ok = False
-        fail("bank 8 VCCIO 3V3 not set in the configuration")
-    lines.append(f"All {len(BANK8)} bank 8 ports placed on their planned sites, VCCIO 3V3 set: "
-                 f"{'yes' if ok else 'NO'}.")
+            lines.append(f"- {port}: not placed on {bel}")
+    lines.append(f"{placed} of {len(BANK8)} bank 8 ports placed on their planned sites when packed.")
+    text = config.read_text(errors="replace") if config.exists() else ""
+    match = re.search(r"\.tile \S+:BANKREF8\s+enum: BANK\.VCCIO (\S+)", text)
+    if not text:
+        fail("no routed configuration, so the bank 8 VCCIO setting was not checked")
+        lines.append("Bank 8 VCCIO: not checked, no routed configuration.")
+    elif not match or match.group(1) != "3V3":
+        fail("bank 8 VCCIO is not 3V3 in the configuration")
+        lines.append(f"Bank 8 VCCIO: {match.group(1) if match else 'missing'}, expected 3V3.")
+    else:
+        lines.append("Bank 8 VCCIO: 3V3 in the routed configuration.")
     lines.append("")
-    return lines, ok
+    return lines
 
 
 def main():
@@ -753,10 +762,12 @@ def main():
     for seed in seeds:
         lines += seed_report(seed, args.pnr / f"seed{seed}", design, out)
         result = out["seeds"][-1]
-        if seed == args.committed and "netlist" in result:
-            lines += crossing_report(result, design)
-            bank_lines, _ = bank8_report(args.pnr / f"seed{seed}")
-            lines += bank_lines
+        if seed == args.committed:
+            if "netlist" in result:
+                lines += crossing_report(result, design)
+            else:
+                fail("no routed netlist of the committed seed, so no clock crossing was listed")
+            lines += bank8_report(args.pack, args.pnr / f"seed{seed}" / "npb_top.config")
         result.pop("netlist", None)
         result.pop("timing", None)
         result.pop("crossings", None)
