@@ -173,6 +173,8 @@ module npb_owner_lists
   logic            e_block;
   logic [4:0]      e_block_list;
   logic [4:0]      act_list_q;      // list of this step's action, known a step ahead
+  logic            at_tail_q;       // an append's group ends at the tail of its list
+  logic            at_head_q;       // an append's group ends at the head of its list
   logic [8:0]      e_words;         // transmit words of the operation's frame
 
   logic [2:0]  e_kind;
@@ -308,24 +310,25 @@ module npb_owner_lists
           OP_APPEND: begin
             case (e_step)
               3'd1: w_valid = 1'b1;
-              3'd2: begin
+              3'd2: ;  // where the group's last frame lies is registered here
+              3'd3: begin
                 if (!g_open) begin
                   // the group is fully granted: the frame goes to its tool's free list
                   act             = A_LINK;
                   act_group_start = 1'b0;
                   e_done          = 1'b1;
-                end else if (head_valid[act_list] && tail_frame[act_list] == g_tail) begin
+                end else if (at_tail_q) begin
                   act        = A_APPEND_TAIL;
                   track_move = 1'b1;
                   e_done     = 1'b1;
-                end else if (head_valid[act_list] && head_frame[act_list] == g_tail) begin
+                end else if (at_head_q) begin
                   // the group's last frame is the head: wait until its entry is loaded
                   if (head_loaded[act_list]) begin
                     act        = A_APPEND_HEAD;
                     track_move = 1'b1;
                     e_done     = 1'b1;
                   end else begin
-                    e_next_step = 3'd2;
+                    e_next_step = 3'd3;
                   end
                 end else begin
                   // inside the list: read the group's last entry, refills of this list wait
@@ -333,10 +336,10 @@ module npb_owner_lists
                   e_start_block = 1'b1;
                 end
               end
-              3'd3: begin
-                if (!(rd2_valid && rd2_who == 2'd0)) e_next_step = 3'd3;
-              end
               3'd4: begin
+                if (!(rd2_valid && rd2_who == 2'd0)) e_next_step = 3'd4;
+              end
+              3'd5: begin
                 w_valid = 1'b1;
                 w_data  = {e_old[35:16], e_rec};
               end
@@ -393,7 +396,9 @@ module npb_owner_lists
     end
   end
 
-  assign take_op = (!e_active || e_done) && queue_filled;
+  // a new operation is taken in the cycle after the last one ends, so the end of an
+  // operation never chains into the next one's start
+  assign take_op = !e_active && queue_filled;
 
   assign track_write = track_set || track_move;
   assign track_data  = {act_list, e_frame};
@@ -425,6 +430,10 @@ module npb_owner_lists
         act_list_q <= free_list(e_tool);
       end
       if (e_active && e_step == 3'd0 && !e_stall) act_list_q <= e_list;
+      if (e_active && e_kind == OP_APPEND && e_step == 3'd2) begin
+        at_tail_q <= head_valid[act_list_q] && tail_frame[act_list_q] == g_tail_q;
+        at_head_q <= head_valid[act_list_q] && head_frame[act_list_q] == g_tail_q;
+      end
       if (take_op) begin
         act_list_q <= queue[queue_read[1:0]][OP_MARK] ? queue[queue_read[1:0]][OP_MARK_LIST +: 5]
                                                       : queue[queue_read[1:0]][OP_LIST +: 5];
@@ -436,7 +445,7 @@ module npb_owner_lists
         e_target     <= g_tail;
       end
       if (e_end_block) e_block <= 1'b0;
-      if (e_active && e_step == 3'd3 && rd2_valid && rd2_who == 2'd0) e_old <= walk_data;
+      if (e_active && e_step == 3'd4 && rd2_valid && rd2_who == 2'd0) e_old <= walk_data;
     end
   end
 
@@ -636,7 +645,7 @@ module npb_owner_lists
         end
         A_APPEND_TAIL: begin
           u_tail = 1'b1;
-          if (g_tail == head_frame[act_list] && head_loaded[act_list]) begin
+          if (at_head_q && head_loaded[act_list]) begin
             u_link  = 1'b1;
             u_entry = w_data;
           end
