@@ -1,4 +1,5 @@
 rtl/npb_pkg.sv
+rtl/parser/npb_parser_equal.sv
 rtl/parser/npb_parser_toeplitz.sv
 rtl/parser/npb_parser_header.sv
 rtl/parser/npb_parser_table.sv

@@ -116,6 +116,8 @@ module npb_parser #(
   end
 
   // PARSE ENGINE
+  logic table_ready;
+
   typedef enum logic [2:0] {E_IDLE, E_INGEST, E_PARSE, E_HASH, E_MAP, E_HANDOFF} engine_t;
   engine_t engine;
 
@@ -251,7 +253,7 @@ module npb_parser #(
         E_IDLE: begin
           frame_words <= '0;
           frame_start <= store_write;
-          if (!commit_request && credits_ready && rx_valid) engine <= E_INGEST;
+          if (!commit_request && credits_ready && table_ready && rx_valid) engine <= E_INGEST;
         end
         E_INGEST: begin
           if (store_accept) begin
@@ -333,6 +335,7 @@ module npb_parser #(
   npb_parser_table #(.TAP_ID(TAP_ID)) datagram_table (
     .clk                (clk),
     .rst                (rst),
+    .ready              (table_ready),
     .cn_valid           (cn_valid),
     .cn_open            (cn_open),
     .cn_context         (cn_context),

@@ -4,6 +4,7 @@ module npb_parser_table #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  output logic             ready,            // sweep after reset finished
 
   // CONTEXT NOTICES, ONE BUS PER OWNER
   input  logic [3:0]       cn_valid,
@@ -48,59 +49,90 @@ module npb_parser_table #(
     notice_fingerprint <= cn_fingerprint;
   end
 
-  // ENTRIES
-  // Each owner has four banks of sixteen entries (context % 4, context / 4), written only
-  // by that owner's notices, so four notices can land in one cycle. Valid bits are
-  // flip-flops so that a reset clears the table without a sweep.
-  logic [3:0][63:0]     entry_valid;
-  logic [4:0]           search_cycle;
-  logic                 searching;
-  logic [3:0]           read_group;
-  logic [3:0][3:0][31:0] read_entry;         // owner, bank
-  logic [3:0][3:0]      read_valid;
+  // SWEEP
+  // The valid bits live in the entry RAM, so a reset is followed by sixteen cycles that
+  // write every entry invalid. No owner can send a notice for this tap before the parser
+  // has sent it a first fragment, so the sweep may take the write ports.
+  logic       sweeping;
+  logic [3:0] sweep_address;
 
-  assign read_group = search_cycle[3:0];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweeping      <= 1'b1;
+      sweep_address <= '0;
+      ready         <= 1'b0;
+    end else if (sweeping) begin
+      sweep_address <= sweep_address + 4'd1;
+      if (sweep_address == 4'd15) begin
+        sweeping <= 1'b0;
+        ready    <= 1'b1;
+      end
+    end
+  end
+
+  // ENTRIES
+  // Each owner has four banks of sixteen entries (context % 4, context / 4), written only by
+  // that owner's notices, so four notices can land in one cycle. An entry is valid,
+  // fingerprint and tool. The search reads one group of every bank a cycle and compares
+  // all sixteen banks, because a comparator costs less than an owner multiplexer.
+  logic [3:0]            read_group;
+  logic [29:0]           fingerprint;
+  logic [15:0]           entry_hit;          // 4 x owner + bank
+  logic [15:0][1:0]      entry_tool;
 
   for (genvar k = 0; k < 4; k++) begin : g_owner
+    logic [3:0] write_address;
+    logic       write_valid;
+
+    assign write_address = sweeping ? sweep_address : notice_context[k][5:2];
+    assign write_valid   = notice_open[k] && !sweeping;
+
     for (genvar b = 0; b < 4; b++) begin : g_bank
-      (* ram_style = "distributed" *) logic [31:0] bank_memory [16];
+      (* ram_style = "distributed" *) logic [32:0] bank_memory [16];
+      logic [32:0] entry;
 
       always_ff @(posedge clk) begin
-        if (notice_valid[k] && notice_open[k] && notice_context[k][1:0] == 2'(b))
-          bank_memory[notice_context[k][5:2]] <= {notice_fingerprint[k], notice_tool[k]};
-        read_entry[k][b] <= bank_memory[read_group];
+        if (sweeping || (notice_valid[k] && notice_context[k][1:0] == 2'(b)))
+          bank_memory[write_address] <= {write_valid, notice_fingerprint[k], notice_tool[k]};
       end
 
-      always_ff @(posedge clk) read_valid[k][b] <= entry_valid[k][{read_group, 2'(b)}];
-    end
+      assign entry = bank_memory[read_group];
 
-    always_ff @(posedge clk) begin
-      if (rst) entry_valid[k] <= '0;
-      else if (notice_valid[k]) entry_valid[k][notice_context[k]] <= notice_open[k];
+      npb_parser_equal #(.WIDTH(31)) compare (
+        .a     (entry[32:2]),
+        .b     ({1'b1, fingerprint}),
+        .equal (entry_hit[4 * k + b])
+      );
+
+      assign entry_tool[4 * k + b] = entry[1:0];
     end
   end
 
   // OUTSTANDING FIRST FRAGMENTS
+  // An owner sends one open notice for every first fragment it processes, and it processes
+  // the fragments of one source in queue order. So an open notice of owner k clears the
+  // oldest outstanding entry of owner k. The age order is kept as a matrix.
   logic [OUTSTANDING-1:0]        pending_valid;
   logic [OUTSTANDING-1:0][1:0]   pending_owner;
   logic [OUTSTANDING-1:0][29:0]  pending_fingerprint;
   logic [OUTSTANDING-1:0][1:0]   pending_tool;
+  logic [OUTSTANDING*OUTSTANDING-1:0] older;   // bit 4i + j: entry i was added before j
   logic [OUTSTANDING-1:0]        pending_clear;
   logic [OUTSTANDING-1:0]        pending_add;
 
-  // An open notice clears one matching entry only, the lowest, because a duplicate first
-  // fragment may be outstanding twice.
   always_comb begin
     pending_clear = '0;
     for (int k = 0; k < 4; k++) begin
-      logic taken;
-      taken = 1'b0;
+      logic [OUTSTANDING-1:0] candidate;
+      for (int i = 0; i < OUTSTANDING; i++)
+        candidate[i] = notice_valid[k] && notice_open[k] && pending_valid[i] &&
+                       pending_owner[i] == 2'(k);
       for (int i = 0; i < OUTSTANDING; i++) begin
-        if (!taken && notice_valid[k] && notice_open[k] && pending_valid[i] &&
-            pending_owner[i] == 2'(k) && pending_fingerprint[i] == notice_fingerprint[k]) begin
-          pending_clear[i] = 1'b1;
-          taken = 1'b1;
-        end
+        logic younger;
+        younger = 1'b0;
+        for (int j = 0; j < OUTSTANDING; j++)
+          if (j != i && candidate[j] && older[OUTSTANDING * j + i]) younger = 1'b1;
+        if (candidate[i] && !younger) pending_clear[i] = 1'b1;
       end
     end
     pending_add = '0;
@@ -121,6 +153,10 @@ module npb_parser_table #(
           pending_owner[i]       <= add_owner;
           pending_fingerprint[i] <= add_fingerprint;
           pending_tool[i]        <= add_tool;
+          for (int j = 0; j < OUTSTANDING; j++) begin
+            older[OUTSTANDING * i + j] <= 1'b0;
+            older[OUTSTANDING * j + i] <= 1'b1;
+          end
         end else if (pending_clear[i]) begin
           pending_valid[i] <= 1'b0;
         end
@@ -129,61 +165,65 @@ module npb_parser_table #(
   end
 
   // SEARCH
-  // Cycles 0 to 15 read the owner's groups of four entries, the next cycle compares a group
-  // and the one after takes the result. The outstanding set is checked in the start cycle.
-  // One registered notice clears an outstanding entry and writes the table in the same
-  // cycle, so a datagram moving between the two during a search is found in one of them.
+  // The outstanding set is checked in the start cycle, then cycles 0 to 15 read and
+  // compare the groups of four entries, and the cycle after takes each result. One
+  // registered notice clears an outstanding entry and writes the table in the same cycle,
+  // so a datagram moving between the two during a search is found in one of them.
+  logic [4:0]  search_cycle;
+  logic        searching;
   logic [1:0]  owner;
-  logic [29:0] fingerprint;
-  logic        read_stage;                   // read_entry holds a group of this search
   logic        found;
   logic [1:0]  found_tool;
-  logic [3:0]  bank_match;
-  logic [1:0]  bank_tool;
+  logic [3:0]  group_hit;
+  logic [1:0]  group_tool;
+  logic [3:0]  owner_hit;
+  logic [3:0][1:0] owner_tool;
 
-  logic [3:0][31:0] owner_entry;
-  logic [3:0]       owner_valid;
-  logic [3:0]       bank_hit;
+  logic scanning;                          // read_group holds a group of this search
 
-  assign owner_entry = owner == 2'd0 ? read_entry[0] : owner == 2'd1 ? read_entry[1] :
-                       owner == 2'd2 ? read_entry[2] : read_entry[3];
-  assign owner_valid = owner == 2'd0 ? read_valid[0] : owner == 2'd1 ? read_valid[1] :
-                       owner == 2'd2 ? read_valid[2] : read_valid[3];
-
-  for (genvar b = 0; b < 4; b++) begin : g_compare
-    assign bank_hit[b] = read_stage && owner_valid[b] && owner_entry[b][31:2] == fingerprint;
-  end
-
-  logic        outstanding_hit;
-  logic [1:0]  outstanding_tool;
+  assign read_group = search_cycle[3:0];
+  assign scanning   = searching && !search_cycle[4];
 
   always_comb begin
-    outstanding_hit  = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      owner_hit[b]  = scanning && entry_hit[{owner, 2'(b)}];
+      owner_tool[b] = entry_tool[{owner, 2'(b)}];
+    end
+  end
+
+  logic [OUTSTANDING-1:0] outstanding_match;
+  logic                   outstanding_hit;
+  logic [1:0]             outstanding_tool;
+
+  for (genvar i = 0; i < OUTSTANDING; i++) begin : g_outstanding
+    npb_parser_equal #(.WIDTH(33)) compare (
+      .a     ({pending_valid[i], pending_owner[i], pending_fingerprint[i]}),
+      .b     ({1'b1, search_owner, search_fingerprint}),
+      .equal (outstanding_match[i])
+    );
+  end
+
+  always_comb begin
+    outstanding_hit  = |outstanding_match;
     outstanding_tool = '0;
     for (int i = OUTSTANDING - 1; i >= 0; i--)
-      if (pending_valid[i] && pending_owner[i] == search_owner &&
-          pending_fingerprint[i] == search_fingerprint) begin
-        outstanding_hit  = 1'b1;
-        outstanding_tool = pending_tool[i];
-      end
+      if (outstanding_match[i]) outstanding_tool = pending_tool[i];
   end
 
   always_ff @(posedge clk) begin
-    bank_match        <= bank_hit;
-    bank_tool         <= bank_hit[0] ? owner_entry[0][1:0] : bank_hit[1] ? owner_entry[1][1:0] :
-                         bank_hit[2] ? owner_entry[2][1:0] : owner_entry[3][1:0];
+    group_hit  <= owner_hit;
+    group_tool <= owner_hit[0] ? owner_tool[0] : owner_hit[1] ? owner_tool[1] :
+                  owner_hit[2] ? owner_tool[2] : owner_tool[3];
   end
 
   always_ff @(posedge clk) begin
     search_done <= 1'b0;
     if (rst) begin
       searching    <= 1'b0;
-      read_stage   <= 1'b0;
       search_cycle <= '0;
       found        <= 1'b0;
     end else if (search_start) begin
       searching    <= 1'b1;
-      read_stage   <= 1'b0;
       search_cycle <= '0;
       owner        <= search_owner;
       fingerprint  <= search_fingerprint;
@@ -191,16 +231,15 @@ module npb_parser_table #(
       found_tool   <= outstanding_tool;
     end else if (searching) begin
       search_cycle <= search_cycle + 5'd1;
-      read_stage   <= search_cycle < 5'd16;
-      if (!found && |bank_match) begin
+      if (!found && |group_hit) begin
         found      <= 1'b1;
-        found_tool <= bank_tool;
+        found_tool <= group_tool;
       end
-      if (search_cycle == 5'd18) begin
+      if (search_cycle == 5'd16) begin
         searching   <= 1'b0;
         search_done <= 1'b1;
-        search_hit  <= found;
-        search_tool <= found_tool;
+        search_hit  <= found || |group_hit;
+        search_tool <= found ? found_tool : group_tool;
       end
     end
   end

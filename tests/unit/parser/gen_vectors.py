@@ -72,8 +72,9 @@ class Vectors:
         if tap == TAP:
             if is_open:
                 self.table[(owner, context)] = (fingerprint, tool)
+                # the owner answers this tap's first fragments in the order sent
                 for index, entry in enumerate(self.outstanding):
-                    if entry[0] == owner and entry[1] == fingerprint:
+                    if entry[0] == owner:
                         del self.outstanding[index]
                         break
             else:
