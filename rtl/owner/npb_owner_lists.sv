@@ -51,6 +51,10 @@ module npb_owner_lists
   localparam logic [2:0] A_APPEND_TAIL = 3'd3;
   localparam logic [2:0] A_APPEND_HEAD = 3'd4;
 
+  function automatic logic [19:0] onehot(input logic [4:0] list);
+    return 20'(1) << list;
+  endfunction
+
   // FRAME RAM
   logic        w_valid;
   logic [9:0]  w_address;
@@ -133,10 +137,13 @@ module npb_owner_lists
   logic [35:17] granted_entry;
   logic        granted_tail;
 
+  logic [19:0] gl_onehot;
+
   always_ff @(posedge clk) begin
     if (rst) grant_q <= 1'b0;
     else     grant_q <= ol_grant && ol_grant_list < 5'd20;
-    gl <= ol_grant_list;
+    gl        <= ol_grant_list;
+    gl_onehot <= onehot(ol_grant_list);
   end
 
   // The release starts from the raw grant, while the list itself is updated a cycle later;
@@ -173,6 +180,7 @@ module npb_owner_lists
   logic            e_block;
   logic [4:0]      e_block_list;
   logic [4:0]      act_list_q;      // list of this step's action, known a step ahead
+  logic [19:0]     act_onehot;
   logic            at_tail_q;       // an append's group ends at the tail of its list
   logic            at_head_q;       // an append's group ends at the head of its list
   logic [8:0]      e_words;         // transmit words of the operation's frame
@@ -223,6 +231,39 @@ module npb_owner_lists
 
   // refills in flight per list
   logic [LISTS-1:0] refill_busy;
+
+  // views of the action's list, selected by a one-hot register to keep the muxes flat
+  logic        sel_valid;
+  logic        sel_loaded;
+  logic        sel_busy;
+  logic        sel_tail_is_head;
+  logic [9:0]  sel_tail_frame;
+  logic [9:0]  sel_tail_marks;
+  logic [15:0] sel_tail_rec;
+  logic [9:0]  sel_head_marks;
+  logic [19:0] sel_head_link;
+  logic [9:0]  sel_head_frame;
+  logic [LISTS-1:0] tail_is_head;
+
+  always @* begin
+    sel_valid = 1'b0;  sel_loaded = 1'b0;  sel_busy = 1'b0;  sel_tail_is_head = 1'b0;
+    sel_tail_frame = '0;  sel_tail_marks = '0;  sel_tail_rec = '0;  sel_head_marks = '0;
+    sel_head_link = '0;  sel_head_frame = '0;
+    for (int l = 0; l < LISTS; l++) begin
+      if (act_onehot[l]) begin
+        sel_valid        = sel_valid        | head_valid[l];
+        sel_loaded       = sel_loaded       | head_loaded[l];
+        sel_busy         = sel_busy         | refill_busy[l];
+        sel_tail_is_head = sel_tail_is_head | tail_is_head[l];
+        sel_tail_frame   = sel_tail_frame   | tail_frame[l];
+        sel_tail_marks   = sel_tail_marks   | tail_marks[l];
+        sel_tail_rec     = sel_tail_rec     | tail_rec[l];
+        sel_head_marks   = sel_head_marks   | head_marks[l];
+        sel_head_link    = sel_head_link    | head_entry[l][35:16];
+        sel_head_frame   = sel_head_frame   | head_frame[l];
+      end
+    end
+  end
   logic             port_grant;
   logic             port_refill;
 
@@ -323,7 +364,7 @@ module npb_owner_lists
                   e_done     = 1'b1;
                 end else if (at_head_q) begin
                   // the group's last frame is the head: wait until its entry is loaded
-                  if (head_loaded[act_list]) begin
+                  if (sel_loaded) begin
                     act        = A_APPEND_HEAD;
                     track_move = 1'b1;
                     e_done     = 1'b1;
@@ -367,23 +408,23 @@ module npb_owner_lists
     end
 
     // the link of a new item behind the tail frame
-    if (act == A_LINK && head_valid[act_list]) begin
+    if (act == A_LINK && sel_valid) begin
       w_valid   = 1'b1;
-      w_address = tail_frame[act_list];
-      w_data    = {act_first, tail_marks[act_list][8:0], act_group_start, tail_rec[act_list]};
+      w_address = sel_tail_frame;
+      w_data    = {act_first, sel_tail_marks[8:0], act_group_start, sel_tail_rec};
     end else if (act == A_APPEND_TAIL) begin
       w_valid   = 1'b1;
       w_address = g_tail;
-      w_data    = {e_frame, 9'd0, 1'b0, tail_rec[act_list]};
+      w_data    = {e_frame, 9'd0, 1'b0, sel_tail_rec};
     end else if (act == A_APPEND_HEAD) begin
       w_valid   = 1'b1;
       w_address = e_frame;
-      w_data    = {head_entry[act_list][35:16], e_rec};
+      w_data    = {sel_head_link, e_rec};
     end
 
     // A list action waits while the update port is taken by a grant or a refill, or while a
     // refill of the same list is in flight, so the head copy is never overwritten by stale data.
-    e_stall = act != A_NONE && (port_grant || port_refill || refill_busy[act_list]
+    e_stall = act != A_NONE && (port_grant || port_refill || sel_busy
                                 || (raw_grant && rl == act_list));
     if (e_stall) begin
       act           = A_NONE;
@@ -399,6 +440,31 @@ module npb_owner_lists
   // a new operation is taken in the cycle after the last one ends, so the end of an
   // operation never chains into the next one's start
   assign take_op = !e_active && queue_filled;
+
+  // list of the next action
+  logic            group_still_open;
+  logic            list_load;
+  logic [4:0]      list_next;
+  logic [OP_W-1:0] queue_head;
+
+  assign queue_head       = queue[queue_read[1:0]];
+  assign group_still_open = group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0]);
+
+  always @* begin
+    list_load = 1'b1;
+    list_next = act_list_q;
+    if (take_op) begin
+      list_next = queue_head[OP_MARK] ? queue_head[OP_MARK_LIST +: 5] : queue_head[OP_LIST +: 5];
+    end else if (e_active && e_step == 3'd0 && !e_stall) begin
+      list_next = e_list;
+    end else if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
+      list_next = group_still_open ? group_read[14:10] : free_list(e_tool);
+    end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
+      list_next = free_list(e_tool);
+    end else begin
+      list_load = 1'b0;
+    end
+  end
 
   assign track_write = track_set || track_move;
   assign track_data  = {act_list, e_frame};
@@ -420,25 +486,21 @@ module npb_owner_lists
       // the group of an append is read at its first step; a grant of the group's last frame
       // before the append sends the frame to the free list instead
       if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
-        g_open_q   <= group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0]);
-        g_list_q   <= group_read[14:10];
-        g_tail_q   <= group_read[9:0];
-        act_list_q <= group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0])
-                    ? group_read[14:10] : free_list(e_tool);
+        g_open_q <= group_still_open;
+        g_list_q <= group_read[14:10];
+        g_tail_q <= group_read[9:0];
       end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
-        g_open_q   <= 1'b0;
-        act_list_q <= free_list(e_tool);
+        g_open_q <= 1'b0;
       end
-      if (e_active && e_step == 3'd0 && !e_stall) act_list_q <= e_list;
+      if (list_load) begin
+        act_list_q <= list_next;
+        act_onehot <= onehot(list_next);
+      end
       if (e_active && e_kind == OP_APPEND && e_step == 3'd2) begin
-        at_tail_q <= head_valid[act_list_q] && tail_frame[act_list_q] == g_tail_q;
-        at_head_q <= head_valid[act_list_q] && head_frame[act_list_q] == g_tail_q;
+        at_tail_q <= sel_valid && sel_tail_frame == g_tail_q;
+        at_head_q <= sel_valid && sel_head_frame == g_tail_q;
       end
-      if (take_op) begin
-        act_list_q <= queue[queue_read[1:0]][OP_MARK] ? queue[queue_read[1:0]][OP_MARK_LIST +: 5]
-                                                      : queue[queue_read[1:0]][OP_LIST +: 5];
-        e_words    <= frame_words(queue[queue_read[1:0]][OP_REC + 5 +: 11]);
-      end
+      if (take_op) e_words <= frame_words(queue[queue_read[1:0]][OP_REC + 5 +: 11]);
       if (e_start_block) begin
         e_block      <= 1'b1;
         e_block_list <= g_list;
@@ -551,7 +613,7 @@ module npb_owner_lists
   // UPDATE PORT
   // ==========================================================================================
   logic        u_valid;
-  logic [4:0]  u_list;
+  logic [19:0] u_onehot;
   logic        u_marks;
   logic [9:0]  u_marks_value;
   logic        u_valid_flag;
@@ -563,7 +625,6 @@ module npb_owner_lists
   logic        u_link;            // head entry bits 35:16
   logic        u_rec;             // head entry bits 15:0 and head words
   logic [8:0]  u_words;
-  logic [LISTS-1:0] tail_is_head;
   logic [35:0] u_entry;
   logic        u_tail;
   logic [9:0]  u_tail_frame;
@@ -576,8 +637,8 @@ module npb_owner_lists
   end
 
   always @* begin
-    u_valid = 1'b0;
-    u_list  = act_list;
+    u_valid  = 1'b0;
+    u_onehot = act_onehot;
     u_words = e_words;
     u_marks = 1'b0;        u_marks_value  = '0;
     u_valid_flag = 1'b0;   u_valid_value  = 1'b0;
@@ -588,8 +649,8 @@ module npb_owner_lists
     u_tail_marks = 1'b0;   u_tail_marks_value = '0;
 
     if (port_grant) begin
-      u_valid = grant_mark || grant_frame;
-      u_list  = gl;
+      u_valid  = grant_mark || grant_frame;
+      u_onehot = gl_onehot;
       u_marks = 1'b1;
       if (grant_mark) begin
         u_marks_value = head_marks[gl] - 10'd1;
@@ -605,7 +666,7 @@ module npb_owner_lists
       end
     end else if (port_refill) begin
       u_valid        = head_valid[refill_apply_list] && !head_loaded[refill_apply_list];
-      u_list         = refill_apply_list;
+      u_onehot       = onehot(refill_apply_list);
       u_loaded       = 1'b1;
       u_loaded_value = 1'b1;
       u_link         = 1'b1;
@@ -616,19 +677,19 @@ module npb_owner_lists
       u_valid = 1'b1;
       case (act)
         A_MARK: begin
-          if (head_valid[act_list]) begin
+          if (sel_valid) begin
             u_tail_marks       = 1'b1;
-            u_tail_marks_value = tail_marks[act_list] + 10'd1;
+            u_tail_marks_value = sel_tail_marks + 10'd1;
           end else begin
             u_marks       = 1'b1;
-            u_marks_value = head_marks[act_list] + 10'd1;
+            u_marks_value = sel_head_marks + 10'd1;
           end
         end
         A_LINK: begin
-          if (head_valid[act_list]) begin
+          if (sel_valid) begin
             u_tail_marks = 1'b1;
             // the tail was also the head: its copy gets the new link
-            if (tail_is_head[act_list] && head_loaded[act_list]) begin
+            if (sel_tail_is_head && sel_loaded) begin
               u_link  = 1'b1;
               u_entry = w_data;
             end
@@ -645,7 +706,7 @@ module npb_owner_lists
         end
         A_APPEND_TAIL: begin
           u_tail = 1'b1;
-          if (at_head_q && head_loaded[act_list]) begin
+          if (at_head_q && sel_loaded) begin
             u_link  = 1'b1;
             u_entry = w_data;
           end
@@ -668,7 +729,7 @@ module npb_owner_lists
       end
     end else begin
       for (int l = 0; l < LISTS; l++) begin
-        if (u_valid && u_list == 5'(l)) begin
+        if (u_valid && u_onehot[l]) begin
           if (u_marks)      head_marks[l]  <= u_marks_value;
           if (u_valid_flag) head_valid[l]  <= u_valid_value;
           if (u_frame)      head_frame[l]  <= u_frame_value;
@@ -704,9 +765,8 @@ module npb_owner_lists
       if (track_clear) group_open[e_ctx] <= 1'b0;
       if (track_write) group_tail[e_ctx] <= e_frame;
 
-      marks_overflow <= (act == A_LINK && head_valid[act_list] && tail_marks[act_list] > 10'd511)
-                      || (act == A_MARK && (tail_marks[act_list] == 10'd1023
-                                            || head_marks[act_list] == 10'd1023));
+      marks_overflow <= (act == A_LINK && sel_valid && sel_tail_marks > 10'd511)
+                      || (act == A_MARK && (sel_tail_marks == 10'd1023 || sel_head_marks == 10'd1023));
     end
   end
 
@@ -733,7 +793,7 @@ module npb_owner_lists
     end else begin
       // a new head frame needs its own prefetch
       for (int l = 0; l < LISTS; l++) begin
-        if (u_valid && u_list == 5'(l) && (u_frame || u_valid_flag)) prefetched[l] <= 1'b0;
+        if (u_valid && u_onehot[l] && (u_frame || u_valid_flag)) prefetched[l] <= 1'b0;
       end
       if (prefetch_done) begin
         prefetched[prefetch_busy_list] <= head_frame[prefetch_busy_list] == prefetch_frame
