@@ -219,19 +219,21 @@ Found while writing the specification
      - Fix
      - Status and coverage
    * - C1
-     - The owner's releases share its slice's source bus. At full skew with 530-byte
-       fragments in two-fragment datagrams that arrive in order, the bus needs 86.3
-       beats per 99 cycles and has room for about 6 idle cycles per owner transfer.
-       The interface note lets the owner take 8 cycles from grant to first beat, a gap of
-       10 with the grant, and the bus then needs 107% of its cycles.
+     - The owner's releases share its slice's source bus, and an owner transfer starts
+       only after the previous one ends. The plan ends every group with a mark beat. At
+       full skew with 530-byte fragments in two-fragment datagrams that arrive in order,
+       every fragment is a group, so the bus needs 86.3 beats and two owner transfers per
+       99 cycles. With the interface note's 8 cycles from grant to first beat (a gap of
+       10 with the grant) that is 107% of the bus.
      - high
-     - The owner sends its first beat 3 cycles after the grant, a gap of 5, and the bus
-       needs 97% (specification, Source bus of the owner's slice). The interface bound of
-       8 cycles stays, and the margin is recorded as 3%.
-     - Fixed in the owner. ``tests/unit/xbar`` runs full skew at 1 Gb/s per tap with
-       owner latencies of 2 and 8, but through the free lists without marks.
-       ``tests/cases/skew_530`` runs the taps at 90%. A full-rate case with a mark per
-       fragment: planned.
+     - A group ends with ``group_end`` on its last frame and only an empty group takes a
+       mark, and the owner sends its first beat 3 cycles after the grant. The bus then
+       needs 91%, and 96% at the interface's bound (specification, Source bus of the
+       owner's slice).
+     - Fixed in the owner. ``tests/unit/owner`` checks the 3-cycle latency and the group
+       ends. ``tests/unit/xbar`` runs full skew at 1 Gb/s per tap with owner latencies of
+       2 and 8, through the free lists. ``tests/cases/skew_530`` runs the taps at 90%. A
+       full-rate case with in-order two-fragment datagrams: planned.
    * - C2
      - A fragment with ``tool_valid`` finds no released context of that tool: its
        context was reclaimed or closed after the table was updated, a fingerprint

@@ -219,9 +219,11 @@ consumers) uses the same bus with fewer register stages.
   in queue order.
 * Redirect frames need no credit at the crossbar, because the parser admitted them
   against owner cells. An owner input accepts a beat every cycle.
-* Release frames need release credit: a tool's frame is granted only when the free words
-  of that tool's transmit FIFO, less the words granted and not yet written, cover it.
-  Credit for a whole frame is taken before its first beat, so no path stalls mid-frame.
+* Release frames need release credit. The allocator does not see frame lengths, so each
+  grant to a tool reserves 250 words, the largest frame, and the difference to the
+  frame's own words is returned when its D0 reaches the tool input. A tool is offered a
+  frame only while its ``tx_free`` less 250 covers the words reserved and not yet
+  written. Credit is taken before the first beat, so no path stalls mid-frame.
 * Redirect and release traffic never share a buffer or a credit.
 
 The tool scheduler of tool ``T`` chooses among the heads of the four release queues for
@@ -312,9 +314,9 @@ complete   every unit from 0 to the end of the last fragment is received
 * A first fragment (``FIRST_FRAGMENTS``) that finds its context holding, or opens it,
   makes it released. The held chain becomes a group in the release list ``(T, s)`` of the
   flow's tool ``T`` and the first fragment's tap ``s``: the held fragments in arrival
-  order, then the first fragment, then the group mark. A first fragment without
-  ``tool_valid`` has no placeholder, and the same fragments go to the free list of ``T``
-  in the same order. The owner sends an open notice either way.
+  order, then the first fragment. A first fragment without ``tool_valid`` has no
+  placeholder, and the same fragments go to the free list of ``T`` in the same order. The
+  owner sends an open notice either way.
 * A later fragment of a released or complete context goes to the tool at once, as a
   single-fragment group when it carries ``tool_valid``, or otherwise into the free list of
   the tool, subject to the append rule above.
@@ -328,7 +330,10 @@ complete   every unit from 0 to the end of the last fragment is received
   to the tool with its flags.
 
 Every placeholder is answered by exactly one group in the list ``(T, s)`` named by the
-fragment's ``tool`` and ``src_tap``, in placeholder order. When a fragment carrying
+fragment's ``tool`` and ``src_tap``, in placeholder order. A group ends with ``group_end``
+set in the D0 of its last frame, which the owner sets at the grant when the frame is the
+list's tail, or the next entry starts a group or is a mark. Only an empty group takes a
+group mark, a single beat that the crossbar consumes. When a fragment carrying
 ``tool_valid`` finds no released or complete context of that tool (its context was closed
 or reclaimed after the parser's table was updated, or a fingerprint collision in the table
 gave it another datagram's tool), the owner answers the placeholder at once with an empty
@@ -512,36 +517,33 @@ fragment (99 cycles at 530 B):
 Item                                      Arithmetic                 Beats
 ========================================  =========================  ==============
 released fragment                         D0 + 67 data               68
-group mark, when every fragment is a      1                          1
-group (two-fragment datagrams in order)
 own tap's share of the arrivals           1/4 x (2 + 67)             17.3
-Total                                                                86.3 of 99
+Total                                                                85.3 of 99
 ========================================  =========================  ==============
 
-That leaves 12.7 idle cycles per fragment for the gaps between transfers: two owner
-transfers (fragment and mark) and a quarter of a queue transfer. A bus takes its next
-grant while a transfer runs, so a queue transfer follows without a gap, but an owner
-transfer starts only after the previous ``eop``: two cycles for the grant, then the owner's
-own latency from grant to first beat. The average gap per owner transfer must therefore
-stay at or below 6 cycles.
+A bus takes its next grant while a transfer runs, so a queue transfer follows without a
+gap, but an owner transfer starts only after the previous ``eop``: two cycles for the
+grant, then the owner's own latency from grant to first beat.
 
-==============================  ============================  ==================
+==============================  ============================  ======================
 Owner latency, grant to beat    Gap per owner transfer        Bus at 530 B
-==============================  ============================  ==================
-3 cycles (the owner as built)   5 cycles                      96.3 of 99, 97%
-8 cycles (the interface bound)  10 cycles                     106.3 of 99, 107%
-==============================  ============================  ==================
+==============================  ============================  ======================
+3 cycles (the owner as built)   5 cycles                      90.3 of 99, 91%
+8 cycles (the interface bound)  10 cycles                     95.3 of 99, 96%
+==============================  ============================  ======================
 
-So the full-skew 530-byte case with a group mark per fragment is lossless with the owner
-as built, with 3% of the bus to spare, and would not be at the interface's bound. Without
-marks (fragments held until a late first fragment, then released in one group per
-datagram) the 8-cycle bound still fits at 96%. For frames of 1,000 bytes and more the data
-take 87% of the bus and a 10-cycle gap fits even with marks (97%).
+The full-skew 530-byte case therefore fits with 9% of the bus to spare. It relies on
+groups ending on their last frame. With a separate mark beat per group, as the plan first
+had it, two-fragment datagrams arriving in order would need two owner transfers per
+fragment, 96.3 cycles with the owner as built and 106.3 (107%) at the interface's bound.
+Marks are only sent for empty groups, which are rare. For frames of 1,000 bytes and more
+the data take 87% of the bus, and a 10-cycle gap fits even with a mark per fragment
+(97%).
 
 At 64-byte full skew neither the owner input nor the owner's bus keeps up. The owner input
 takes a frame of 10 beats and, when consecutive frames come from different buses, about
 11 cycles to switch, 21 cycles against 15.1 (it keeps up from about 170 bytes). The bus
-needs 12.5 beats and two owner transfers in 15.1 cycles. Fragments then wait in flight,
+needs 11.5 beats and an owner transfer with its gap in 15.1 cycles. Fragments then wait in flight,
 each holding a context credit, so the redirect queues stay short (15 fragments of 10 words
 at most), the parser never stalls on them, and the excess is dropped at admission, as the
 requirements allow below 512 bytes. Unfragmented frames of that slice keep their rate
