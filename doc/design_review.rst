@@ -287,8 +287,8 @@ Found while writing the specification
        reference model counts it.
      - Fixed in the specification.
    * - C8
-     - The reference model accepts scenarios whose tool backlog reaches 6,000 bytes, but
-       with 2,000-byte frames the guaranteed burst tolerance is 4,692 bytes.
+     - The reference model accepted scenarios whose tool backlog reached 6,000 bytes,
+       above the burst tolerance guaranteed with 2,000-byte frames (4,628 bytes).
      - low
      - The model's limit is the specification's figure for 2,000-byte frames, 4,628
        bytes once the transmit FIFO's margin of 8 words is counted.

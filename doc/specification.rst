@@ -624,16 +624,17 @@ times, must fit in ``t / 8 ns + B`` byte times. ``B`` is the burst tolerance:
   504 - 250 = 254 words, 2,032 bytes, of frames ready to send.
 * A release queue holds 512 words. A frame takes ``ceil(L/8) + 1`` words, which is at
   most ``(L + 20) / 8``, so the queue holds at least 4,096 byte times of frames.
-* A placeholder blocks its queue while its fragment crosses the redirect path, at most
-  12 us with 2,000-byte frames ahead of it at the owner input (four of them) and at most
-  4 us with frames up to 600 bytes. A tap fills its queue by 1,500 or 500 bytes in that
-  time.
+* A placeholder blocks its queue while its fragment crosses the redirect path. In
+  traffic inside the other conditions the fragment waits at the owner input for at most
+  one frame from each source, 4 x (252 + 11) cycles and the match, about 12 us with
+  2,000-byte frames and 4.5 us with frames up to 600 bytes. A tap fills its queue by
+  1,500 or 600 bytes in that time.
 
 ========================  ======================================  =====================
 Largest frame             B                                       Time at 1 Gb/s
 ========================  ======================================  =====================
 2,000 bytes               2,032 + 4,096 - 1,500 = 4,628 bytes     37.0 us
-600 bytes                 3,424 + 4,096 - 500 = 7,020 bytes       56.2 us
+600 bytes                 3,424 + 4,096 - 600 = 6,920 bytes       55.4 us
 ========================  ======================================  =====================
 
 For example, with minimum frames the taps may send one tool 4,628 / 84 = 55 frames more
@@ -649,8 +650,8 @@ First fragments arriving late
 Held fragments, and released fragments waiting for their tool, occupy their source's
 pool at the owner. For every owner and source:
 
-* the cells of that source's fragments held or waiting at the owner, plus the cells of
-  its next first fragment, must not exceed 240. One first fragment per owner at a time
+* the cells of that source's fragments in flight to the owner, held there or waiting
+  there for their tool, plus the cells of its next first fragment, must not exceed 240. One first fragment per owner at a time
   may exceed this on the reserve (63 cells).
 * the first fragment must reach the owner before the hold timeout of its context, counted
   from the first held fragment (500 us at reset).
