@@ -690,8 +690,8 @@ receive MAC                longer than 2,000 bytes                         RX_GI
 receive MAC                shorter than 64 bytes                           RX_RUNTS, 0x0106 + 0x20k
 receive MAC                bad FCS                                         RX_FCS_ERRORS,
                                                                            0x0104 + 0x20k
-receive MAC                receive FIFO full, tap disabled, core not       RX_FIFO_DROPS,
-                           ready                                           0x010A + 0x20k
+receive MAC                receive FIFO full or closed, tap disabled,      RX_FIFO_DROPS,
+                           core not ready                                  0x010A + 0x20k
 receive MAC                partial frame at a clock loss or rx_clk reset   RX_CUT_FRAMES,
                                                                            0x0110 + 0x20k
 receive FIFO               frames stored but not yet read when the         none (the difference
@@ -740,22 +740,23 @@ rx_clk of tap i    The receive MAC and the receive FIFO of tap ``i`` are reset t
                    reopening is received.
 core_clk           Parsers, crossbar, owners, schedulers, the register file and the
                    statistics return to their reset state, and every frame inside the core
-                   is lost uncounted. The receive MACs drop whole frames, the transmit MACs
-                   end a frame in progress with TX_ER asserted to its end, keep the gap and
-                   discard the frames not yet started (``TX_ABORTS``, counted after the
-                   sweep). After the reset a sweep initializes the cell links, context
-                   state, parser tables and counters (1,024 cycles for the cell links, the
-                   longest). Status bit 0 is low and every port stays closed until the sweep
-                   ends. Registers return to their reset values, so the host writes its key,
-                   map and timeouts again.
+                   is lost uncounted. The receive MACs drop whole frames uncounted. The
+                   transmit MACs send the rest of a frame in progress with TX_ER asserted,
+                   its FCS included, keep the gap and discard the frames not yet started
+                   (``TX_ABORTS``, counted after the sweep). After the reset a sweep
+                   initializes the cell links, context state, parser tables and counters
+                   (1,024 cycles for the cell links, the longest). Status bit 0 is low, and
+                   every port stays closed until the sweep ends. The first status byte
+                   after the reset shows bit 1 set. Registers return to their reset
+                   values, so the host writes its key, map and timeouts again.
 tx_clk             The transmit MACs and the read sides of the transmit FIFOs are reset. A
                    frame on the wire stops at once without a valid FCS. It is counted in
                    ``TX_RESET_DISCARDS`` with the frames in the FIFOs and any frame that
                    reaches the tool port while its FIFO is closed, and none of them in
                    ``TX_FRAMES``. Their release credits return, and ``tx_free`` reads 0
-                   while the FIFO is closed. The schedulers grant nothing while ``tx_clk`` is in
-                   reset, so release queues and owner lists back up, and beyond the burst
-                   tolerance the parsers drop. Status bit 12 shows the domain out of reset.
+                   while the FIFO is closed, so the schedulers grant nothing to that tool.
+                   Release queues and owner lists back up, and beyond the burst tolerance
+                   the parsers drop. Status bit 12 shows the domain out of reset.
 SPI (CS_N high)    The shift logic is reset. A transaction in progress does nothing. The
                    handshake and registers are not touched.
 =================  =========================================================================
@@ -763,8 +764,8 @@ SPI (CS_N high)    The shift logic is reset. A transaction in progress does noth
 Tap clock loss
 ~~~~~~~~~~~~~~
 
-A clock monitor in ``core_clk`` watches each RXC through a divided toggle that no reset
-stops.
+A clock monitor in ``core_clk`` watches each RXC divided by eight, in a counter that the
+loss reset it drives never touches.
 
 * After a whole ``tick_us`` interval without a toggle, 1 to 2 us after RXC stops, it
   resets that tap's crossing and MAC, discards the partial frame (``RX_CUT_FRAMES``),
