@@ -1,6 +1,6 @@
 rtl/npb_pkg.sv
 rtl/parser/npb_parser_equal.sv
-rtl/parser/npb_parser_toeplitz.sv
+rtl/parser/npb_parser_hash.sv
 rtl/parser/npb_parser_header.sv
 rtl/parser/npb_parser_table.sv
 rtl/parser/npb_parser.sv

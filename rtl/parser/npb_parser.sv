@@ -115,10 +115,13 @@ module npb_parser #(
     store_read_data <= store_memory[store_read_address];
   end
 
-  // PARSE ENGINE
+  // INGEST
+  // The ingest engine writes a frame into the store while the header parse runs on its
+  // words, and it takes the next frame once the parse has handed its result to the hash
+  // stage. So one frame is parsed while the one before it is hashed.
   logic table_ready;
 
-  typedef enum logic [2:0] {E_IDLE, E_INGEST, E_PARSE, E_HASH, E_MAP, E_HANDOFF} engine_t;
+  typedef enum logic [1:0] {E_IDLE, E_INGEST, E_PARSE} engine_t;
   engine_t engine;
 
   logic        handoff_valid;
@@ -126,6 +129,7 @@ module npb_parser #(
   logic [9:0]  frame_start;
   logic [8:0]  frame_words;
   logic [2:0]  frame_last_bytes;
+  logic        frame_half;                   // half of the header memory for this frame
 
   // The room test is registered with two words of margin, one word being written a cycle.
   logic store_room;
@@ -149,111 +153,66 @@ module npb_parser #(
   logic [15:0]   header_payload;
   logic [5:0]    header_distance;
   logic          header_tiny;
-  logic [295:0]  header_flow_tuple;
-  logic [295:0]  header_frag_tuple;
-  logic [4:0]    header_steps;
+  logic [7:0]    header_tail_first;
+  logic [15:0]   header_port_source;
+  logic [15:0]   header_port_destination;
+  logic [7:0]    header_frag_next;
+  logic [31:0]   header_frag_ident;
+  logic          hash_stage_busy;
 
   npb_parser_header header (
-    .clk            (clk),
-    .rst            (rst),
-    .word_valid     (store_accept),
-    .word_data      (rx_data),
-    .word_sop       (rx_sop && engine == E_INGEST && frame_words == 9'd0),
-    .word_eop       (rx_eop),
-    .word_bytes     (rx_bytes),
-    .tiny_threshold (tiny_threshold),
-    .result_valid   (header_valid),
-    .length         (header_length),
-    .vlan_count     (header_vlans),
-    .is_ipv4        (header_ipv4),
-    .is_ipv6        (header_ipv6),
-    .non_ip         (header_non_ip),
-    .chain_limit    (header_limit),
-    .fragment       (header_fragment),
-    .first          (header_first),
-    .more           (header_more),
-    .offset         (header_offset),
-    .payload_length (header_payload),
-    .frag_distance  (header_distance),
-    .tiny_hint      (header_tiny),
-    .flow_tuple     (header_flow_tuple),
-    .frag_tuple     (header_frag_tuple),
-    .hash_steps     (header_steps)
+    .clk              (clk),
+    .rst              (rst),
+    .word_valid       (store_accept),
+    .word_data        (rx_data),
+    .word_sop         (rx_sop && engine == E_INGEST && frame_words == 9'd0),
+    .word_eop         (rx_eop),
+    .word_bytes       (rx_bytes),
+    .tiny_threshold   (tiny_threshold),
+    .hold             (hash_stage_busy),
+    .result_valid     (header_valid),
+    .length           (header_length),
+    .vlan_count       (header_vlans),
+    .is_ipv4          (header_ipv4),
+    .is_ipv6          (header_ipv6),
+    .non_ip           (header_non_ip),
+    .chain_limit      (header_limit),
+    .fragment         (header_fragment),
+    .first            (header_first),
+    .more             (header_more),
+    .offset           (header_offset),
+    .payload_length   (header_payload),
+    .frag_distance    (header_distance),
+    .tiny_hint        (header_tiny),
+    .tail_first       (header_tail_first),
+    .port_source      (header_port_source),
+    .port_destination (header_port_destination),
+    .frag_next        (header_frag_next),
+    .frag_ident       (header_frag_ident)
   );
 
-  // HASHES
-  logic        flow_done;
-  logic [31:0] flow_hash;
-  logic [31:0] frag_hash;
-  logic        flow_busy;
-  logic        frag_busy;
-  logic        frag_done;
-
-  npb_parser_toeplitz #(.FIXED(1'b0)) flow_hasher (
-    .clk    (clk),
-    .rst    (rst),
-    .start  (header_valid),
-    .tuple  (header_flow_tuple),
-    .steps  (header_steps),
-    .key    (active_key),
-    .busy   (flow_busy),
-    .done   (flow_done),
-    .hash   (flow_hash)
-  );
-
-  npb_parser_toeplitz #(.FIXED(1'b1), .FIXED_KEY(RESET_KEY)) frag_hasher (
-    .clk    (clk),
-    .rst    (rst),
-    .start  (header_valid),
-    .tuple  (header_frag_tuple),
-    .steps  (header_steps),
-    .key    (352'd0),
-    .busy   (frag_busy),
-    .done   (frag_done),
-    .hash   (frag_hash)
-  );
-
-  logic [7:0] map_index;
-  logic [1:0] mapped_tool;
-
-  always_ff @(posedge clk) begin
-    if (engine == E_MAP) mapped_tool <= active_map[{map_index, 1'b0} +: 2];
-  end
-
-  // ENGINE SEQUENCE
-  logic [63:0] handoff_d0;
-  logic [63:0] handoff_d1;
-  logic        handoff_fragment;
-  logic        handoff_first;
-  logic [1:0]  handoff_owner;
-  logic [29:0] handoff_fingerprint;
-  logic [1:0]  handoff_tool;
-  logic [6:0]  handoff_cells;
-  logic [9:0]  handoff_start;
-  logic [8:0]  handoff_words;
-  logic [2:0]  handoff_bytes;
-  logic [9:0]  handoff_redirect_words;       // D0, D1 and the frame
-  logic [9:0]  handoff_release_words;        // D0 and the frame
-  logic        event_frames_in;
-  logic        event_chain_limit;
-  logic        event_non_ip;
+  logic event_frames_in;
+  logic event_chain_limit;
+  logic event_non_ip;
 
   always_ff @(posedge clk) begin
     event_frames_in   <= 1'b0;
     event_chain_limit <= 1'b0;
     event_non_ip      <= 1'b0;
     if (rst) begin
-      engine        <= E_IDLE;
-      store_write   <= '0;
-      frame_words   <= '0;
-      handoff_valid <= 1'b0;
+      engine      <= E_IDLE;
+      store_write <= '0;
+      frame_words <= '0;
+      frame_half  <= 1'b0;
     end else begin
-      if (handoff_take) handoff_valid <= 1'b0;
       case (engine)
         E_IDLE: begin
           frame_words <= '0;
           frame_start <= store_write;
-          if (!commit_request && credits_ready && table_ready && rx_valid) engine <= E_INGEST;
+          if (!commit_request && credits_ready && table_ready && rx_valid) begin
+            frame_half <= !frame_half;
+            engine     <= E_INGEST;
+          end
         end
         E_INGEST: begin
           if (store_accept) begin
@@ -270,17 +229,94 @@ module npb_parser #(
           if (header_valid) begin
             event_chain_limit <= header_limit;
             event_non_ip      <= header_non_ip;
-            engine            <= E_HASH;
+            engine            <= E_IDLE;
           end
         end
-        E_HASH: begin
-          if (flow_done) begin
-            map_index <= flow_hash[7:0];
-            engine    <= E_MAP;
+        default: engine <= E_IDLE;
+      endcase
+    end
+  end
+
+  // HASHES
+  logic        hash_done;
+  logic [31:0] flow_hash;
+  logic [31:0] frag_hash;
+
+  npb_parser_hash #(.FRAGMENT_KEY(RESET_KEY)) hashes (
+    .clk              (clk),
+    .rst              (rst),
+    .word_write       (store_accept && frame_words < 9'd8),
+    .word_address     ({frame_half, frame_words[2:0]}),
+    .word_data        (rx_data),
+    .start            (header_valid),
+    .half             (frame_half),
+    .ipv4             (header_ipv4),
+    .ipv6             (header_ipv6),
+    .vlan_count       (header_vlans),
+    .tail_first       (header_tail_first),
+    .port_source      (header_port_source),
+    .port_destination (header_port_destination),
+    .frag_next        (header_frag_next),
+    .frag_ident       (header_frag_ident),
+    .key              (active_key),
+    .done             (hash_done),
+    .flow_hash        (flow_hash),
+    .frag_hash        (frag_hash)
+  );
+
+  // HASH STAGE
+  // The header result stays in place until this stage is idle again, because the parse
+  // of the next frame waits for it.
+  typedef enum logic [1:0] {H_IDLE, H_HASH, H_MAP, H_HANDOFF} hash_stage_t;
+  hash_stage_t hash_stage;
+
+  logic [9:0]  job_start;
+  logic [8:0]  job_words;
+  logic [2:0]  job_last_bytes;
+  logic [7:0]  map_index;
+  logic [1:0]  mapped_tool;
+
+  assign hash_stage_busy = hash_stage != H_IDLE;
+
+  always_ff @(posedge clk) begin
+    if (hash_stage == H_MAP) mapped_tool <= active_map[{map_index, 1'b0} +: 2];
+  end
+
+  logic [63:0] handoff_d0;
+  logic [63:0] handoff_d1;
+  logic        handoff_fragment;
+  logic        handoff_first;
+  logic [1:0]  handoff_owner;
+  logic [29:0] handoff_fingerprint;
+  logic [1:0]  handoff_tool;
+  logic [6:0]  handoff_cells;
+  logic [9:0]  handoff_start;
+  logic [8:0]  handoff_words;
+  logic [2:0]  handoff_bytes;
+  logic [9:0]  handoff_redirect_words;       // D0, D1 and the frame
+  logic [9:0]  handoff_release_words;        // D0 and the frame
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hash_stage    <= H_IDLE;
+      handoff_valid <= 1'b0;
+    end else begin
+      if (handoff_take) handoff_valid <= 1'b0;
+      case (hash_stage)
+        H_IDLE: begin
+          job_start      <= frame_start;
+          job_words      <= frame_words;
+          job_last_bytes <= frame_last_bytes;
+          if (header_valid) hash_stage <= H_HASH;
+        end
+        H_HASH: begin
+          if (hash_done) begin
+            map_index  <= flow_hash[7:0];
+            hash_stage <= H_MAP;
           end
         end
-        E_MAP: engine <= E_HANDOFF;
-        E_HANDOFF: begin
+        H_MAP: hash_stage <= H_HANDOFF;
+        H_HANDOFF: begin
           if (!handoff_valid) begin
             handoff_valid       <= 1'b1;
             handoff_fragment    <= header_fragment;
@@ -289,11 +325,11 @@ module npb_parser #(
             handoff_fingerprint <= frag_hash[31:2];
             handoff_tool        <= (header_fragment && !header_first) ? 2'd0 : mapped_tool;
             handoff_cells       <= npb_pkg::frame_cells(header_length);
-            handoff_start       <= frame_start;
-            handoff_words       <= frame_words;
-            handoff_redirect_words <= {1'b0, frame_words} + 10'd2;
-            handoff_release_words  <= {1'b0, frame_words} + 10'd1;
-            handoff_bytes       <= frame_last_bytes;
+            handoff_start       <= job_start;
+            handoff_words       <= job_words;
+            handoff_redirect_words <= {1'b0, job_words} + 10'd2;
+            handoff_release_words  <= {1'b0, job_words} + 10'd1;
+            handoff_bytes       <= job_last_bytes;
             handoff_d0          <= '0;
             handoff_d1          <= '0;
             handoff_d0[npb_pkg::D0_SRC_HI:npb_pkg::D0_SRC_LO]       <= 2'(TAP_ID);
@@ -314,15 +350,18 @@ module npb_parser #(
               handoff_d0[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO]   <= npb_pkg::KIND_FRAME;
               handoff_d0[npb_pkg::D0_HASH_HI:npb_pkg::D0_HASH_LO]   <= flow_hash;
             end
-            engine <= E_IDLE;
+            hash_stage <= H_IDLE;
           end
         end
-        default: engine <= E_IDLE;
+        default: hash_stage <= H_IDLE;
       endcase
     end
   end
 
-  assign parser_parked = commit_request && (engine == E_IDLE || engine == E_HANDOFF);
+  // A frame in the hash stage is hashed with the key it started with, and a parse that is
+  // still running finishes first, so every frame sees one key and one map.
+  assign parser_parked = commit_request && engine == E_IDLE &&
+                         (hash_stage == H_IDLE || hash_stage == H_HANDOFF);
 
   // DATAGRAM TABLE
   logic        table_add;
@@ -583,9 +622,10 @@ module npb_parser #(
     stat_event[11] <= event_non_ip;
   end
 
-  assign parser_idle = engine == E_IDLE && !handoff_valid && forward == F_IDLE;
+  assign parser_idle = engine == E_IDLE && hash_stage == H_IDLE && !handoff_valid &&
+                       forward == F_IDLE;
 
   logic unused;
-  assign unused = ^{flow_busy, frag_busy, frag_done, header_ipv4, store_used[9]};
+  assign unused = ^{store_used[9]};
 
 endmodule

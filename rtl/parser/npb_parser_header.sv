@@ -1,4 +1,4 @@
-// Streaming header parse of one frame: VLAN tags, IPv4, the IPv6 extension walk and hash tuples.
+// Streaming header parse of one frame: VLAN tags, IPv4, the IPv6 extension walk and hash fields.
 module npb_parser_header (
   input  logic          clk,
   input  logic          rst,
@@ -10,8 +10,9 @@ module npb_parser_header (
   input  logic          word_eop,
   input  logic [2:0]    word_bytes,
   input  logic [10:0]   tiny_threshold,
+  input  logic          hold,             // the hash stage still uses the last result
 
-  // RESULT, HELD UNTIL THE NEXT FRAME STARTS
+  // RESULT, HELD UNTIL THE NEXT RESULT
   output logic          result_valid,     // one cycle
   output logic [10:0]   length,           // bytes, FCS included
   output logic [1:0]    vlan_count,
@@ -26,9 +27,11 @@ module npb_parser_header (
   output logic [15:0]   payload_length,
   output logic [5:0]    frag_distance,
   output logic          tiny_hint,
-  output logic [295:0]  flow_tuple,
-  output logic [295:0]  frag_tuple,
-  output logic [4:0]    hash_steps
+  output logic [7:0]    tail_first,       // protocol, or the EtherType high byte
+  output logic [15:0]   port_source,      // the EtherType low byte twice for MAC tuples
+  output logic [15:0]   port_destination,
+  output logic [7:0]    frag_next,
+  output logic [31:0]   frag_ident
 );
 
   localparam logic [15:0] ETH_IPV4 = 16'h0800;
@@ -60,12 +63,6 @@ module npb_parser_header (
   endfunction
 
   // Frame byte k of a word is in lane k % 8, so network order needs a byte swap.
-  function automatic logic [63:0] network64(input logic [63:0] lanes);
-    logic [63:0] value;
-    for (int i = 0; i < 8; i++) value[63 - 8 * i -: 8] = lanes[8 * i +: 8];
-    return value;
-  endfunction
-
   function automatic logic [31:0] network32(input logic [31:0] lanes);
     logic [31:0] value;
     for (int i = 0; i < 4; i++) value[31 - 8 * i -: 8] = lanes[8 * i +: 8];
@@ -73,9 +70,8 @@ module npb_parser_header (
   endfunction
 
   // SEQUENCE
-  typedef enum logic [3:0] {
-    P_IDLE, P_STREAM, P_FLUSH1, P_FLUSH2, P_SETTLE, P_SIZE, P_COMPARE, P_CLASSIFY, P_ORDER,
-    P_TUPLE
+  typedef enum logic [2:0] {
+    P_IDLE, P_STREAM, P_FLUSH1, P_FLUSH2, P_SETTLE, P_SIZE, P_COMPARE, P_CLASSIFY
   } phase_t;
   phase_t phase;
 
@@ -103,8 +99,7 @@ module npb_parser_header (
         P_SETTLE:   phase <= P_SIZE;
         P_SIZE:     phase <= P_COMPARE;
         P_COMPARE:  phase <= P_CLASSIFY;
-        P_CLASSIFY: phase <= P_ORDER;
-        P_ORDER:    phase <= P_TUPLE;
+        P_CLASSIFY: if (!hold) phase <= P_IDLE;
         default:    phase <= P_IDLE;
       endcase
     end
@@ -112,7 +107,7 @@ module npb_parser_header (
 
   // The word index returns to zero after each frame, so no frame start is needed to find it.
   always_ff @(posedge clk) begin
-    result_valid <= phase == P_TUPLE;
+    result_valid <= phase == P_CLASSIFY && !hold;
     if (rst || phase == P_SETTLE) word_index <= '0;
     else if (event_valid)         word_index <= word_index + 8'd1;
     if (event_valid) last_word <= event_data;
@@ -124,31 +119,24 @@ module npb_parser_header (
 
   // ETHERNET HEADER
   logic [7:0]  index_now;
-  logic [47:0] mac_destination;
-  logic [47:0] mac_source;
   logic [15:0] type_outer;
   logic [15:0] type_middle;
   logic [15:0] type_inner;
   logic        tag_outer;
   logic        tag_inner;
 
-  logic [63:0] event_network;
   logic [1:0]  vlan_count_now;
 
   assign index_now      = word_index;
-  assign event_network  = network64(event_data);
   assign vlan_count_now = tag_outer ? (tag_inner ? 2'd2 : 2'd1) : 2'd0;
 
   always_ff @(posedge clk) begin
     if (event_valid) begin
       if (index_now == 8'd0) begin
-        mac_destination   <= event_network[63:16];
-        mac_source[47:32] <= event_network[15:0];
-        tag_outer         <= 1'b0;
-        tag_inner         <= 1'b0;
+        tag_outer <= 1'b0;
+        tag_inner <= 1'b0;
       end
       if (index_now == 8'd1) begin
-        mac_source[31:0] <= network32(event_data[31:0]);
         type_outer       <= {event_data[39:32], event_data[47:40]};
         tag_outer        <= is_tpid({event_data[39:32], event_data[47:40]});
       end
@@ -198,8 +186,6 @@ module npb_parser_header (
   logic [15:0] v4_ident;
   logic [15:0] v4_flags;
   logic [7:0]  v4_proto;
-  logic [31:0] v4_source;
-  logic [31:0] v4_destination;
   logic [31:0] v4_ports;
 
   always_ff @(posedge clk) begin
@@ -212,11 +198,7 @@ module npb_parser_header (
         v4_flags   <= {align_word[55:48], align_word[63:56]};
         v4_ports   <= '0;
       end
-      if (align_index == 8'd1) begin
-        v4_proto  <= align_word[15:8];
-        v4_source <= network32(align_word[63:32]);
-      end
-      if (align_index == 8'd2) v4_destination <= network32(align_word[31:0]);
+      if (align_index == 8'd1) v4_proto <= align_word[15:8];
       if (align_index != 8'd0 && align_index == {5'd0, v4_ihl[3:1]})
         v4_ports <= v4_ihl[0] ? network32(align_word[63:32]) : network32(align_word[31:0]);
     end
@@ -225,8 +207,6 @@ module npb_parser_header (
   // IPV6 FIXED HEADER
   logic [3:0]   v6_version;
   logic [15:0]  v6_payload;
-  logic [127:0] v6_source;
-  logic [127:0] v6_destination;
 
   always_ff @(posedge clk) begin
     if (align_valid) begin
@@ -234,10 +214,6 @@ module npb_parser_header (
         v6_version <= align_word[7:4];
         v6_payload <= {align_word[39:32], align_word[47:40]};
       end
-      if (align_index == 8'd1) v6_source[127:64]      <= network64(align_word);
-      if (align_index == 8'd2) v6_source[63:0]        <= network64(align_word);
-      if (align_index == 8'd3) v6_destination[127:64] <= network64(align_word);
-      if (align_index == 8'd4) v6_destination[63:0]   <= network64(align_word);
     end
   end
 
@@ -264,8 +240,8 @@ module npb_parser_header (
   logic [6:0]  frag_position;
   logic [12:0] frag_offset;
   logic        frag_more;
-  logic [7:0]  frag_next;
-  logic [31:0] frag_ident;
+  logic [7:0]  frag_next_header;
+  logic [31:0] frag_identification;
   logic [31:0] v6_ports;
 
   logic [63:0] window;
@@ -350,14 +326,16 @@ module npb_parser_header (
       frag_position <= walk_position;
       frag_offset   <= {window[23:16], window[31:27]};
       frag_more     <= window[24];
-      frag_next     <= window[7:0];
-      frag_ident    <= network32(window[63:32]);
+      frag_next_header    <= window[7:0];
+      frag_identification <= network32(window[63:32]);
     end
   end
 
   // FRAME SIZE
   // The frame end is known from here on. Sizes are compared in their own stage, and the
   // classification only combines the registered results.
+  logic [10:0] frame_length;
+  logic [1:0]  frame_vlans;
   logic [11:0] available;                    // bytes from the IP header to the FCS
   logic [15:0] ethertype;
   logic [15:0] v4_payload_clamped;
@@ -380,12 +358,12 @@ module npb_parser_header (
 
   assign v6_transport_bytes  = $signed({3'd0, v6_payload_clamped}) + 19'sd8 -
                                $signed({10'd0, chain_after_fragment, 2'd0});
-  assign size_margin         = {2'd0, length} - 13'd18 - {9'd0, vlan_count, 2'd0};
+  assign size_margin         = {2'd0, frame_length} - 13'd18 - {9'd0, frame_vlans, 2'd0};
 
   always_ff @(posedge clk) begin
     if (phase == P_SETTLE) begin
-      length     <= {eop_index, 3'd0} + ((eop_bytes == 3'd0) ? 11'd8 : {8'd0, eop_bytes});
-      vlan_count <= vlan_count_now;
+      frame_length <= {eop_index, 3'd0} + ((eop_bytes == 3'd0) ? 11'd8 : {8'd0, eop_bytes});
+      frame_vlans  <= vlan_count_now;
       ethertype  <= tag_outer ? (tag_inner ? type_inner : type_middle) : type_outer;
       v4_payload_clamped <= v4_payload[16] ? 16'd0 : v4_payload[15:0];
       v6_payload_clamped <= v6_fragment_payload[17] ? 16'd0 : v6_fragment_payload[15:0];
@@ -459,15 +437,14 @@ module npb_parser_header (
                          ipv6_ok && !v6_limit && walk_upper && v6_port_protocol &&
                          (!frag_found || frag_offset == 13'd0) && v6_ports_fit;
 
-  // Sorting keys: addresses are compared as 128-bit numbers, IPv4 and MAC at the top.
-  logic [127:0] key_source;
-  logic [127:0] key_destination;
-  logic [15:0]  port_source;
-  logic [15:0]  port_destination;
-  logic [15:0]  transport_or_type;
+  logic classify;
+
+  assign classify = phase == P_CLASSIFY && !hold;
 
   always_ff @(posedge clk) begin
-    if (phase == P_CLASSIFY) begin
+    if (classify) begin
+      length         <= frame_length;
+      vlan_count     <= frame_vlans;
       is_ipv4        <= ipv4_ok;
       is_ipv6        <= ipv6_ok;
       non_ip         <= !ipv4_ok && !ipv6_ok;
@@ -483,69 +460,16 @@ module npb_parser_header (
                                 : ipv6_ok && v6_fragment &&
                                   ((frag_offset == 13'd0 && v6_short) ||
                                    (frag_more && v6_below_threshold));
-      hash_steps     <= ipv6_ok ? 5'd19 : 5'd7;
-      port_source       <= !ports_ok ? 16'd0 : ipv4_ok ? v4_ports[31:16] : v6_ports[31:16];
-      port_destination  <= !ports_ok ? 16'd0 : ipv4_ok ? v4_ports[15:0]  : v6_ports[15:0];
-      transport_or_type <= (ipv4_ok || ipv6_ok) ? {proto, 8'd0} : ethertype;
-      if (ipv4_ok) begin
-        key_source      <= {v4_source, 96'd0};
-        key_destination <= {v4_destination, 96'd0};
-        frag_tuple      <= {v4_source, v4_destination, v4_proto, v4_ident, 208'd0};
-      end else if (ipv6_ok) begin
-        key_source      <= v6_source;
-        key_destination <= v6_destination;
-        frag_tuple      <= {v6_source, v6_destination, frag_next, frag_ident};
+      tail_first     <= (ipv4_ok || ipv6_ok) ? proto : ethertype[15:8];
+      if (!ipv4_ok && !ipv6_ok) begin
+        port_source      <= {ethertype[7:0], 8'd0};
+        port_destination <= {ethertype[7:0], 8'd0};
       end else begin
-        key_source      <= {mac_source, 80'd0};
-        key_destination <= {mac_destination, 80'd0};
-        frag_tuple      <= '0;
+        port_source      <= !ports_ok ? 16'd0 : ipv4_ok ? v4_ports[31:16] : v6_ports[31:16];
+        port_destination <= !ports_ok ? 16'd0 : ipv4_ok ? v4_ports[15:0]  : v6_ports[15:0];
       end
-    end
-  end
-
-  // ORDER
-  // Compare in 16-bit chunks first to keep the 128-bit comparison off one carry chain.
-  logic [7:0] chunk_greater;
-  logic [7:0] chunk_equal;
-  logic       ports_greater;
-
-  always_ff @(posedge clk) begin
-    if (phase == P_ORDER) begin
-      for (int c = 0; c < 8; c++) begin
-        chunk_greater[c] <= key_source[16 * c +: 16] > key_destination[16 * c +: 16];
-        chunk_equal[c]   <= key_source[16 * c +: 16] == key_destination[16 * c +: 16];
-      end
-      ports_greater <= port_source > port_destination;
-    end
-  end
-
-  logic swap;
-  always_comb begin
-    swap = ports_greater;
-    for (int c = 0; c < 8; c++)
-      if (!chunk_equal[c]) swap = chunk_greater[c];
-  end
-
-  // TUPLE
-  logic [127:0] address_a;
-  logic [127:0] address_b;
-  logic [15:0]  port_a;
-  logic [15:0]  port_b;
-
-  assign address_a = swap ? key_destination : key_source;
-  assign address_b = swap ? key_source : key_destination;
-  assign port_a    = swap ? port_destination : port_source;
-  assign port_b    = swap ? port_source : port_destination;
-
-  always_ff @(posedge clk) begin
-    if (phase == P_TUPLE) begin
-      if (is_ipv6)
-        flow_tuple <= {address_a, address_b, transport_or_type[15:8], port_a, port_b};
-      else if (is_ipv4)
-        flow_tuple <= {address_a[127:96], address_b[127:96], transport_or_type[15:8], port_a,
-                       port_b, 192'd0};
-      else
-        flow_tuple <= {address_a[127:80], address_b[127:80], transport_or_type, 184'd0};
+      frag_next      <= ipv4_ok ? v4_proto : frag_next_header;
+      frag_ident     <= ipv4_ok ? {v4_ident, 16'd0} : frag_identification;
     end
   end
 

@@ -284,72 +284,104 @@ module tb_parser;
   end
 
   // TOEPLITZ KNOWN ANSWERS
-  logic         kat_start = 1'b0;
-  logic [295:0] kat_tuple;
-  logic [4:0]   kat_steps;
-  logic         kat_busy;
-  logic         kat_done;
-  logic [31:0]  kat_hash;
+  // A second hash unit is loaded with the example tuples directly. Its fragment hash runs
+  // the fixed key on address, address and five tail bytes, so every example fits it. The
+  // flow hash sorts the addresses, so it is compared on address-only examples whose
+  // source is the lower address.
   localparam logic [351:0] RESET_KEY = {
     128'h6d5a56da_255b0ec2_4167253d_43a38fb0, 128'hd0ca2bcb_ae7b30b4_77cb2da3_8030f20c,
     96'h6a42b73b_beac01fa_6d5a56da};
 
-  npb_parser_toeplitz #(.FIXED(1'b0)) kat_hasher (
-    .clk   (clk),
-    .rst   (rst),
-    .start (kat_start),
-    .tuple (kat_tuple),
-    .steps (kat_steps),
-    .key   (RESET_KEY),
-    .busy  (kat_busy),
-    .done  (kat_done),
-    .hash  (kat_hash)
+  logic         kat_write = 1'b0;
+  logic [3:0]   kat_address;
+  logic [63:0]  kat_word;
+  logic         kat_start = 1'b0;
+  logic         kat_ipv6;
+  logic [7:0]   kat_next;
+  logic [31:0]  kat_ident;
+  logic         kat_done;
+  logic [31:0]  kat_flow;
+  logic [31:0]  kat_frag;
+
+  npb_parser_hash #(.FRAGMENT_KEY(RESET_KEY)) kat_hasher (
+    .clk              (clk),
+    .rst              (rst),
+    .word_write       (kat_write),
+    .word_address     (kat_address),
+    .word_data        (kat_word),
+    .start            (kat_start),
+    .half             (1'b0),
+    .ipv4             (!kat_ipv6),
+    .ipv6             (kat_ipv6),
+    .vlan_count       (2'd0),
+    .tail_first       (8'd0),
+    .port_source      (16'd0),
+    .port_destination (16'd0),
+    .frag_next        (kat_next),
+    .frag_ident       (kat_ident),
+    .key              (RESET_KEY),
+    .done             (kat_done),
+    .flow_hash        (kat_flow),
+    .frag_hash        (kat_frag)
   );
 
-  npb_parser_toeplitz #(.FIXED(1'b1), .FIXED_KEY(RESET_KEY)) kat_fixed (
-    .clk   (clk),
-    .rst   (rst),
-    .start (kat_start),
-    .tuple (kat_tuple),
-    .steps (kat_steps),
-    .key   ('0),
-    .busy  (),
-    .done  (),
-    .hash  ()
-  );
-
-  task automatic known_answer(input string name, input logic [295:0] tuple, input int bits,
+  // tuple bit j is tuple[295 - j]; addresses of 4 or 16 bytes, then five tail bytes
+  task automatic known_answer(input string name, input logic [295:0] tuple, input bit ipv6,
                               input logic [31:0] expected);
+    logic [7:0]   frame [64];
+    logic [127:0] source;
+    logic [127:0] destination;
+    int           length;
+    int           first;
+    bit           sorted;
+    length = ipv6 ? 16 : 4;
+    first  = ipv6 ? 22 : 26;
+    source      = ipv6 ? tuple[295 -: 128] : {tuple[295 -: 32], 96'd0};
+    destination = ipv6 ? tuple[167 -: 128] : {tuple[263 -: 32], 96'd0};
+    for (int k = 0; k < 64; k++) frame[k] = 8'(k * 7 + 3);
+    for (int k = 0; k < length; k++) begin
+      frame[first + k]          = source[127 - 8 * k -: 8];
+      frame[first + length + k] = destination[127 - 8 * k -: 8];
+    end
+    sorted = source < destination && (ipv6 ? tuple[39:0] == '0 : tuple[231:192] == '0);
     @(negedge clk);
-    kat_tuple = tuple;
-    kat_steps = 5'((bits + 15) / 16);
+    for (int w = 0; w < 8; w++) begin
+      kat_write   = 1'b1;
+      kat_address = 4'(w);
+      for (int b = 0; b < 8; b++) kat_word[8 * b +: 8] = frame[8 * w + b];
+      @(negedge clk);
+    end
+    kat_write = 1'b0;
+    kat_ipv6  = ipv6;
+    kat_next  = ipv6 ? tuple[39 -: 8] : tuple[231 -: 8];
+    kat_ident = ipv6 ? tuple[31:0] : tuple[223 -: 32];
     kat_start = 1'b1;
     @(negedge clk);
     kat_start = 1'b0;
     while (!kat_done) @(negedge clk);
-    if (kat_hash === expected && kat_fixed.hash === expected) begin
+    if (kat_frag === expected && (!sorted || kat_flow === expected)) begin
       passed++;
     end else begin
       failed++;
-      $display("FAIL [toeplitz] %s: %08h and fixed key %08h, expected %08h", name, kat_hash,
-               kat_fixed.hash, expected);
+      $display("FAIL [toeplitz] %s: fixed key %08h, flow %08h (checked %0d), expected %08h",
+               name, kat_frag, kat_flow, sorted, expected);
     end
   endtask
 
   task automatic rss_ipv4(input logic [31:0] source, input logic [31:0] destination,
                           input logic [15:0] source_port, input logic [15:0] destination_port,
                           input logic [31:0] address_hash, input logic [31:0] port_hash);
-    known_answer("IPv4 addresses", {source, destination, 232'd0}, 64, address_hash);
+    known_answer("IPv4 addresses", {source, destination, 232'd0}, 1'b0, address_hash);
     known_answer("IPv4 with ports", {source, destination, source_port, destination_port,
-                                     200'd0}, 96, port_hash);
+                                     200'd0}, 1'b0, port_hash);
   endtask
 
   task automatic rss_ipv6(input logic [127:0] source, input logic [127:0] destination,
                           input logic [15:0] source_port, input logic [15:0] destination_port,
                           input logic [31:0] address_hash, input logic [31:0] port_hash);
-    known_answer("IPv6 addresses", {source, destination, 40'd0}, 256, address_hash);
+    known_answer("IPv6 addresses", {source, destination, 40'd0}, 1'b1, address_hash);
     known_answer("IPv6 with ports", {source, destination, source_port, destination_port,
-                                     8'd0}, 288, port_hash);
+                                     8'd0}, 1'b1, port_hash);
   endtask
 
   // Figures of the RSS verification examples (Microsoft, "Verifying the RSS Hash
@@ -376,9 +408,9 @@ module tb_parser;
              128'hfe80_0000_0000_0000_0200_f8ff_fe21_67cf, 16'd44251, 16'd38024,
              32'h4b61e985, 32'h02d1feef);
     // last input bits of the 296-bit tuple, from key bits 288 to 326 by hand
-    known_answer("input bit 295", 296'd1, 296, 32'h5600fd36);
-    known_answer("input bits 289 to 295", 296'h7f, 296, 32'hb0c8a888);
-    known_answer("input bit 288", 296'h80, 296, 32'hbeac01fa);
+    known_answer("input bit 295", 296'd1, 1'b1, 32'h5600fd36);
+    known_answer("input bits 289 to 295", 296'h7f, 1'b1, 32'hb0c8a888);
+    known_answer("input bit 288", 296'h80, 1'b1, 32'hbeac01fa);
   endtask
 
   // COMMAND HELPERS
