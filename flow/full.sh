@@ -95,15 +95,18 @@ $PYTHON "$src/flow/report.py" --synth "$out/synth" --pack "$out/pack/pack.log" -
   --seeds "${seeds// /,}" --committed "$committed_seed" --output "$out/report.md"
 echo $? > "$out/state/report"
 
-seed_dir=$out/pnr/seed$committed_seed
-$PYTHON "$src/flow/placement_png.py" "$seed_dir/routed.json" "$out/placement.png"
-echo $? > "$out/state/placement"
-
-# BITSTREAM
+# PICTURE AND BITSTREAM
 # Never --spimode qspi: W1 and Y2 are flash D3 and D2 and carry MDC and MDIO.
-"$src/flow/stage.sh" full-bitstream "$seed_dir/npb_top.config" "$out/npb_top.bit" \
-  -- ecppack "$seed_dir/npb_top.config" "$out/npb_top.bit"
-echo $? > "$out/state/bitstream"
+seed_dir=$out/pnr/seed$committed_seed
+if [ -s "$seed_dir/routed.json" ] && [ -s "$seed_dir/npb_top.config" ]; then
+  $PYTHON "$src/flow/placement_png.py" "$seed_dir/routed.json" "$out/placement.png"
+  echo $? > "$out/state/placement"
+  "$src/flow/stage.sh" full-bitstream "$seed_dir/npb_top.config" "$out/npb_top.bit" \
+    -- ecppack "$seed_dir/npb_top.config" "$out/npb_top.bit"
+  echo $? > "$out/state/bitstream"
+else
+  echo "full: seed $committed_seed has no routed design, so there is no placement picture and no bitstream" >&2
+fi
 
 # VERIFICATION ON THE NETLIST
 # Coverage, the netlist smoke test and the four-state run belong to the verification flow.
