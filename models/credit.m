@@ -1,0 +1,1054 @@
+-- Credit classes, placeholders and release lists of the broker
+
+const
+  SLICES: 2;
+  FRAMES: 4;            -- frames alive at once
+  DATAGRAMS: 2;
+  LATERS: 2;            -- later fragments per datagram
+  QUEUE_DEPTH: 2;       -- release queue entries per source and tool
+  LIST_DEPTH: 6;        -- owner release list entries, marks included
+  MAX_POOL: 2;
+  BUDGET: 4;            -- arrivals between two empty states
+
+type
+  Slice: scalarset(SLICES);    -- tap, source, owner and tool i form slice i
+  FrameId: scalarset(FRAMES);
+  Dgram: scalarset(DATAGRAMS);
+  Rank: 0..FRAMES-1;
+  Count: 0..MAX_POOL;
+  PoolSize: 1..MAX_POOL;
+
+  Kind: enum { UNFRAG, FIRST, LATER };
+  Charge: enum { NO_CHARGE, POOL, RESERVE };
+  ContextState: enum { CLOSED, HOLDING, RELEASED };
+
+  Frame: record
+    kind: Kind;
+    tap: Slice;
+    flow: Slice;                -- the tool map sends flow f to tool f
+    dgram: Dgram;
+    covered: boolean;           -- a placeholder was queued for it
+    charge: Charge;
+    context_credit: boolean;    -- still carries its context credit
+    seq: Rank;                  -- arrival rank on its tap
+    pos: Rank;                  -- place in the flow chain of its tap
+    placed: boolean;            -- pos is defined
+    overtaken: boolean;         -- a later frame of its chain has left
+  end;
+
+  QueueEntry: record
+    placeholder: boolean;
+    frame: FrameId;
+    owner: Slice;
+  end;
+
+  ListEntry: record
+    mark: boolean;
+    frame: FrameId;
+    first_group: boolean;       -- mark ends the datagram's first group
+    dgram: Dgram;
+  end;
+
+  Context: record
+    state: ContextState;
+    tool: Slice;
+    first_tap: Slice;
+    opener: Slice;              -- source whose context credit it keeps
+    chain: array [0..LATERS-1] of FrameId;
+    chain_len: 0..LATERS;
+    group_open: boolean;        -- first group not fully granted
+  end;
+
+  Datagram: record
+    active: boolean;
+    owner: Slice;
+    flow: Slice;
+    first_arrived: boolean;
+    laters: 0..LATERS;          -- later fragments arrived
+    first_tap: Slice;
+    first_admitted: boolean;
+  end;
+
+var
+  -- POOL SIZES
+  cell_pool: PoolSize;
+  context_pool: PoolSize;
+  fifo_size: PoolSize;
+
+  -- FRAMES AND DATAGRAMS
+  budget: 0..BUDGET;
+  live: array [FrameId] of boolean;
+  fr: array [FrameId] of Frame;
+  dg: array [Dgram] of Datagram;
+
+  -- PARSERS
+  cells: array [Slice] of array [Slice] of Count;      -- [source][owner]
+  contexts: array [Slice] of array [Slice] of Count;
+  known: array [Slice] of array [Dgram] of boolean;    -- datagram table
+  waiting: array [Slice] of boolean;
+  wait_frame: array [Slice] of FrameId;
+
+  -- QUEUES AT THE SOURCE PORTS
+  redq: array [Slice] of array [0..FRAMES-1] of FrameId;
+  redq_len: array [Slice] of 0..FRAMES;
+  relq: array [Slice] of array [Slice] of array [0..QUEUE_DEPTH-1] of QueueEntry;
+  relq_len: array [Slice] of array [Slice] of 0..QUEUE_DEPTH;
+
+  -- OWNERS
+  ctx: array [Dgram] of Context;
+  reserve_free: array [Slice] of boolean;
+  list: array [Slice] of array [Slice] of array [Slice] of array [0..LIST_DEPTH-1] of ListEntry;
+  list_len: array [Slice] of array [Slice] of array [Slice] of 0..LIST_DEPTH;   -- [owner][tool][tap]
+  free: array [Slice] of array [Slice] of array [0..FRAMES-1] of FrameId;
+  free_len: array [Slice] of array [Slice] of 0..FRAMES;                         -- [owner][tool]
+
+  -- TOOLS
+  fifo: array [Slice] of array [0..MAX_POOL-1] of FrameId;
+  fifo_len: array [Slice] of 0..MAX_POOL;
+  tx_credit: array [Slice] of Count;
+
+  -- MESSAGES IN FLIGHT
+  reserve_req: array [Slice] of boolean;
+  reserve_req_owner: array [Slice] of Slice;
+  cell_return: array [Slice] of array [Slice] of Count;
+  context_return: array [Slice] of array [Slice] of Count;
+  notice: array [Dgram] of boolean;                   -- context closed
+  notice_to: array [Dgram] of Slice;
+
+-- FRAME TABLE
+
+function TapCount(s: Slice): 0..FRAMES;
+var n: 0..FRAMES;
+begin
+  n := 0;
+  for x: FrameId do
+    if live[x] & fr[x].tap = s then n := n + 1; end;
+  end;
+  return n;
+end;
+
+function FreeFrameExists(): boolean;
+begin
+  return exists x: FrameId do !live[x] end;
+end;
+
+-- Arrival ranks stay dense so equal histories give equal states.
+procedure Remove(x: FrameId);
+var s: Slice; r: Rank;
+begin
+  s := fr[x].tap;
+  r := fr[x].seq;
+  live[x] := false;
+  undefine fr[x];
+  for y: FrameId do
+    if live[y] & fr[y].tap = s then
+      if fr[y].seq > r then fr[y].seq := fr[y].seq - 1; end;
+      if fr[y].placed & fr[y].pos > r then fr[y].pos := fr[y].pos - 1; end;
+    end;
+  end;
+end;
+
+-- Every loss goes through here and is counted by the reason's counter.
+procedure Drop(x: FrameId);
+begin
+  Remove(x);
+end;
+
+-- QUEUES
+
+procedure RelqPush(s: Slice; t: Slice; e: QueueEntry);
+begin
+  assert relq_len[s][t] < QUEUE_DEPTH "release queue overrun";
+  relq[s][t][relq_len[s][t]] := e;
+  relq_len[s][t] := relq_len[s][t] + 1;
+end;
+
+procedure RelqPop(s: Slice; t: Slice);
+begin
+  for i := 0 to QUEUE_DEPTH - 2 do
+    if i + 1 < relq_len[s][t] then relq[s][t][i] := relq[s][t][i + 1]; end;
+  end;
+  relq_len[s][t] := relq_len[s][t] - 1;
+  undefine relq[s][t][relq_len[s][t]];
+end;
+
+procedure RedqPush(s: Slice; x: FrameId);
+begin
+  assert redq_len[s] < FRAMES "redirect queue overrun";
+  redq[s][redq_len[s]] := x;
+  redq_len[s] := redq_len[s] + 1;
+end;
+
+procedure RedqPop(s: Slice);
+begin
+  for i := 0 to FRAMES - 2 do
+    if i + 1 < redq_len[s] then redq[s][i] := redq[s][i + 1]; end;
+  end;
+  redq_len[s] := redq_len[s] - 1;
+  undefine redq[s][redq_len[s]];
+end;
+
+procedure ListPushFrame(o: Slice; t: Slice; s: Slice; x: FrameId);
+var e: ListEntry;
+begin
+  assert list_len[o][t][s] < LIST_DEPTH "release list overrun";
+  undefine e;
+  e.mark := false;
+  e.frame := x;
+  list[o][t][s][list_len[o][t][s]] := e;
+  list_len[o][t][s] := list_len[o][t][s] + 1;
+end;
+
+procedure ListPushMark(o: Slice; t: Slice; s: Slice; first: boolean; d: Dgram);
+var e: ListEntry;
+begin
+  assert list_len[o][t][s] < LIST_DEPTH "release list overrun";
+  undefine e;
+  e.mark := true;
+  e.first_group := first;
+  if first then e.dgram := d; end;
+  list[o][t][s][list_len[o][t][s]] := e;
+  list_len[o][t][s] := list_len[o][t][s] + 1;
+end;
+
+procedure ListPop(o: Slice; t: Slice; s: Slice);
+begin
+  for i := 0 to LIST_DEPTH - 2 do
+    if i + 1 < list_len[o][t][s] then list[o][t][s][i] := list[o][t][s][i + 1]; end;
+  end;
+  list_len[o][t][s] := list_len[o][t][s] - 1;
+  undefine list[o][t][s][list_len[o][t][s]];
+end;
+
+-- The end mark of the first group moves back by one entry.
+procedure ListInsertBeforeFirstMark(o: Slice; t: Slice; s: Slice; d: Dgram; x: FrameId);
+var at: 0..LIST_DEPTH; found: boolean; e: ListEntry;
+begin
+  found := false;
+  at := 0;
+  for i := 0 to LIST_DEPTH - 1 do
+    if !found & i < list_len[o][t][s] then
+      if list[o][t][s][i].mark & list[o][t][s][i].first_group then
+        if list[o][t][s][i].dgram = d then
+          found := true;
+          at := i;
+        end;
+      end;
+    end;
+  end;
+  assert found "open first group has no mark";
+  assert list_len[o][t][s] < LIST_DEPTH "release list overrun";
+  for i := LIST_DEPTH - 1 to 1 by -1 do
+    if i > at & i <= list_len[o][t][s] then
+      list[o][t][s][i] := list[o][t][s][i - 1];
+    end;
+  end;
+  undefine e;
+  e.mark := false;
+  e.frame := x;
+  list[o][t][s][at] := e;
+  list_len[o][t][s] := list_len[o][t][s] + 1;
+end;
+
+procedure FreePush(o: Slice; t: Slice; x: FrameId);
+begin
+  assert free_len[o][t] < FRAMES "free list overrun";
+  free[o][t][free_len[o][t]] := x;
+  free_len[o][t] := free_len[o][t] + 1;
+end;
+
+procedure FreePop(o: Slice; t: Slice);
+begin
+  for i := 0 to FRAMES - 2 do
+    if i + 1 < free_len[o][t] then free[o][t][i] := free[o][t][i + 1]; end;
+  end;
+  free_len[o][t] := free_len[o][t] - 1;
+  undefine free[o][t][free_len[o][t]];
+end;
+
+-- CREDIT RETURNS
+
+procedure ReturnContext(s: Slice; o: Slice);
+begin
+  assert context_return[s][o] < MAX_POOL "context return overflow";
+  context_return[s][o] := context_return[s][o] + 1;
+end;
+
+-- Cells go back when the fragment has crossed to its tool.
+procedure ReleaseCells(x: FrameId);
+var o: Slice;
+begin
+  o := dg[fr[x].dgram].owner;
+  if fr[x].charge = RESERVE then
+    assert !reserve_free[o] "reserve returned twice";
+    reserve_free[o] := true;
+  else
+    assert fr[x].charge = POOL "fragment without cells";
+    assert cell_return[fr[x].tap][o] < MAX_POOL "cell return overflow";
+    cell_return[fr[x].tap][o] := cell_return[fr[x].tap][o] + 1;
+  end;
+  fr[x].charge := NO_CHARGE;
+end;
+
+-- ADMISSION AT THE PARSER
+
+-- A first fragment takes its place in the flow of its own tap, and the
+-- fragments of its tap that came before it move up to sit just ahead of it.
+procedure PlaceFirst(x: FrameId);
+var d: Dgram; s: Slice;
+begin
+  d := fr[x].dgram;
+  s := fr[x].tap;
+  dg[d].first_tap := s;
+  dg[d].first_admitted := true;
+  fr[x].placed := true;
+  fr[x].pos := fr[x].seq;
+  for y: FrameId do
+    if live[y] & y != x & fr[y].tap = s & fr[y].kind = LATER then
+      if fr[y].dgram = d & !fr[y].placed then
+        fr[y].placed := true;
+        fr[y].pos := fr[x].seq;
+      end;
+    end;
+  end;
+end;
+
+procedure SendRedirect(x: FrameId; charge: Charge);
+var s: Slice; e: QueueEntry; d: Dgram;
+begin
+  s := fr[x].tap;
+  d := fr[x].dgram;
+  fr[x].charge := charge;
+  fr[x].context_credit := (charge = POOL);
+  RedqPush(s, x);
+  if fr[x].covered then
+    undefine e;
+    e.placeholder := true;
+    e.owner := dg[d].owner;
+    RelqPush(s, fr[x].flow, e);
+  end;
+  if fr[x].kind = FIRST then
+    known[s][d] := true;
+    PlaceFirst(x);
+  end;
+end;
+
+-- OWNER RECEIVE
+
+procedure Hold(x: FrameId);
+var d: Dgram;
+begin
+  d := fr[x].dgram;
+  assert ctx[d].chain_len < LATERS "hold chain overrun";
+  ctx[d].chain[ctx[d].chain_len] := x;
+  ctx[d].chain_len := ctx[d].chain_len + 1;
+end;
+
+procedure OwnerReceive(x: FrameId);
+var d: Dgram; o: Slice; s: Slice; t: Slice;
+begin
+  d := fr[x].dgram;
+  o := dg[d].owner;
+  s := fr[x].tap;
+
+  if fr[x].kind = FIRST then
+    if ctx[d].state = RELEASED then
+      error "first fragment for a released context";
+    end;
+    t := fr[x].flow;
+    if fr[x].context_credit then
+      ReturnContext(s, o);
+      fr[x].context_credit := false;
+    end;
+
+    -- held chain, then the first fragment
+    if ctx[d].state = HOLDING then
+      ReturnContext(ctx[d].opener, o);
+      for i := 0 to LATERS - 1 do
+        if i < ctx[d].chain_len then
+          ListPushFrame(o, t, s, ctx[d].chain[i]);
+        end;
+      end;
+    end;
+    ListPushFrame(o, t, s, x);
+    ListPushMark(o, t, s, true, d);
+
+    undefine ctx[d];
+    ctx[d].state := RELEASED;
+    ctx[d].tool := t;
+    ctx[d].first_tap := s;
+    ctx[d].chain_len := 0;
+    ctx[d].group_open := true;
+    return;
+  end;
+
+  -- later fragment with a placeholder and a released context
+  if fr[x].covered & ctx[d].state = RELEASED then
+    assert ctx[d].tool = fr[x].flow "descriptor tool differs from context";
+    ReturnContext(s, o);
+    fr[x].context_credit := false;
+    ListPushFrame(o, fr[x].flow, s, x);
+    ListPushMark(o, fr[x].flow, s, false, d);
+    return;
+  end;
+
+  -- A placeholder whose context has closed gets an empty group, because the
+  -- tool scheduler waits at it until the group's mark arrives.
+  if fr[x].covered then
+    ListPushMark(o, fr[x].flow, s, false, d);
+  end;
+
+  if ctx[d].state = CLOSED then
+    undefine ctx[d];
+    ctx[d].state := HOLDING;
+    ctx[d].opener := s;
+    ctx[d].chain_len := 0;
+    fr[x].context_credit := false;
+    Hold(x);
+  elsif ctx[d].state = HOLDING then
+    ReturnContext(s, o);
+    fr[x].context_credit := false;
+    Hold(x);
+  else
+    ReturnContext(s, o);
+    fr[x].context_credit := false;
+    if ctx[d].group_open then
+      ListInsertBeforeFirstMark(o, ctx[d].tool, ctx[d].first_tap, d, x);
+    else
+      FreePush(o, ctx[d].tool, x);
+    end;
+  end;
+end;
+
+-- TOOL OUTPUT AND ORDER CHECK
+
+function Before(y: FrameId; x: FrameId): boolean;
+begin
+  return fr[y].pos < fr[x].pos | (fr[y].pos = fr[x].pos & fr[y].seq < fr[x].seq);
+end;
+
+-- A frame that must go ahead of x but is still inside is marked. The order
+-- is broken only if a marked frame reaches its tool, since a frame that is
+-- later dropped and counted constrains nothing.
+procedure CheckOrder(x: FrameId);
+begin
+  assert !fr[x].overtaken "frame leaves after a frame that had to follow it";
+  for y: FrameId do
+    if live[y] & y != x & fr[y].tap = fr[x].tap then
+      if fr[x].placed & fr[y].placed & fr[x].flow = fr[y].flow then
+        if Before(y, x) then fr[y].overtaken := true; end;
+      end;
+      if fr[x].kind != UNFRAG & fr[y].kind != UNFRAG then
+        if fr[x].dgram = fr[y].dgram & fr[y].seq < fr[x].seq then
+          fr[y].overtaken := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure Grant(t: Slice; x: FrameId);
+begin
+  assert tx_credit[t] > 0 "grant without release credit";
+  assert fifo_len[t] < fifo_size "transmit FIFO overrun";
+  tx_credit[t] := tx_credit[t] - 1;
+  fifo[t][fifo_len[t]] := x;
+  fifo_len[t] := fifo_len[t] + 1;
+  if fr[x].kind != UNFRAG then
+    ReleaseCells(x);
+  end;
+end;
+
+-- EMPTY SYSTEM
+
+function DatagramFrame(x: FrameId; d: Dgram): boolean;
+begin
+  if !live[x] then return false; end;
+  if fr[x].kind = UNFRAG then return false; end;
+  return fr[x].dgram = d;
+end;
+
+function Empty(): boolean;
+begin
+  return (forall x: FrameId do !live[x] end)
+       & (forall d: Dgram do !dg[d].active & !notice[d] end)
+       & (forall s: Slice do
+            !waiting[s] & !reserve_req[s] & reserve_free[s]
+            & tx_credit[s] = fifo_size
+            & (forall o: Slice do
+                 cells[s][o] = cell_pool & contexts[s][o] = context_pool
+                 & cell_return[s][o] = 0 & context_return[s][o] = 0
+                 & relq_len[s][o] = 0
+                 & (forall t: Slice do list_len[o][t][s] = 0 end)
+               end)
+          end);
+end;
+
+-- SETTLE AFTER EVERY RULE
+
+-- A datagram leaves once nothing refers to it, and the arrival budget is
+-- refilled whenever the system is empty.
+procedure Settle();
+begin
+  for d: Dgram do
+    if dg[d].active & ctx[d].state = CLOSED & !notice[d] then
+      if (forall s: Slice do !known[s][d] end) & (forall x: FrameId do !DatagramFrame(x, d) end) then
+        undefine dg[d];
+        dg[d].active := false;
+      end;
+    end;
+  end;
+  if Empty() then budget := BUDGET; end;
+end;
+
+-- RULE GUARDS
+
+function ReserveRequestReady(s: Slice): boolean;
+begin
+  return reserve_req[s];
+end;
+
+function RedirectReady(s: Slice): boolean;
+begin
+  return redq_len[s] > 0;
+end;
+
+function QueueFrameReady(t: Slice; s: Slice): boolean;
+begin
+  return relq_len[s][t] > 0 & !relq[s][t][0].placeholder & tx_credit[t] > 0;
+end;
+
+function GroupEntryReady(t: Slice; s: Slice): boolean;
+begin
+  if relq_len[s][t] = 0 then return false; end;
+  if !relq[s][t][0].placeholder then return false; end;
+  if list_len[relq[s][t][0].owner][t][s] = 0 then return false; end;
+  return !list[relq[s][t][0].owner][t][s][0].mark & tx_credit[t] > 0;
+end;
+
+function GroupMarkReady(t: Slice; s: Slice): boolean;
+begin
+  if relq_len[s][t] = 0 then return false; end;
+  if !relq[s][t][0].placeholder then return false; end;
+  if list_len[relq[s][t][0].owner][t][s] = 0 then return false; end;
+  return list[relq[s][t][0].owner][t][s][0].mark;
+end;
+
+function FreeListReady(t: Slice; o: Slice): boolean;
+begin
+  return free_len[o][t] > 0 & tx_credit[t] > 0;
+end;
+
+function TransmitReady(t: Slice): boolean;
+begin
+  return fifo_len[t] > 0;
+end;
+
+function ReturnReady(s: Slice; o: Slice): boolean;
+begin
+  return cell_return[s][o] + context_return[s][o] > 0;
+end;
+
+function HoldTimeoutReady(d: Dgram): boolean;
+begin
+  return ctx[d].state = HOLDING;
+end;
+
+function ReassemblyTimeoutReady(d: Dgram): boolean;
+begin
+  return ctx[d].state = RELEASED;
+end;
+
+function NoticeReady(d: Dgram): boolean;
+begin
+  return notice[d];
+end;
+
+-- Every rule but the arrivals moves some item one stage on, so without
+-- arrivals the state graph has no cycle. A state in which none of these
+-- rules is enabled must then be the empty one for every state to drain.
+function Progress(): boolean;
+begin
+  return (exists s: Slice do
+            ReserveRequestReady(s) | RedirectReady(s) | TransmitReady(s)
+            | (exists u: Slice do
+                 QueueFrameReady(s, u) | GroupEntryReady(s, u) | GroupMarkReady(s, u)
+                 | FreeListReady(s, u) | ReturnReady(s, u)
+               end)
+          end)
+       | (exists d: Dgram do
+            HoldTimeoutReady(d) | ReassemblyTimeoutReady(d) | NoticeReady(d)
+          end);
+end;
+
+-- START
+
+ruleset c: PoolSize; k: PoolSize; f: PoolSize do
+startstate "pools"
+begin
+  budget := BUDGET;
+  cell_pool := c;
+  context_pool := k;
+  fifo_size := f;
+  for x: FrameId do live[x] := false; undefine fr[x]; end;
+  for d: Dgram do
+    undefine dg[d];
+    dg[d].active := false;
+    undefine ctx[d];
+    ctx[d].state := CLOSED;
+    notice[d] := false;
+    undefine notice_to[d];
+  end;
+  for s: Slice do
+    waiting[s] := false;
+    undefine wait_frame[s];
+    undefine redq[s];
+    redq_len[s] := 0;
+    reserve_free[s] := true;
+    undefine fifo[s];
+    fifo_len[s] := 0;
+    tx_credit[s] := f;
+    reserve_req[s] := false;
+    undefine reserve_req_owner[s];
+    for d: Dgram do known[s][d] := false; end;
+    for o: Slice do
+      cells[s][o] := c;
+      contexts[s][o] := k;
+      cell_return[s][o] := 0;
+      context_return[s][o] := 0;
+      undefine relq[s][o];
+      relq_len[s][o] := 0;
+      undefine free[s][o];
+      free_len[s][o] := 0;
+      for t: Slice do
+        undefine list[s][o][t];
+        list_len[s][o][t] := 0;
+      end;
+    end;
+  end;
+end;
+end;
+
+-- TAP ARRIVALS
+
+-- Unfragmented frame of flow f on tap s. The tool map sends flow f to tool f.
+ruleset s: Slice; f: Slice do
+rule "arrive unfragmented"
+  !waiting[s] & budget > 0 & FreeFrameExists()
+==>
+var x: FrameId; e: QueueEntry; found: boolean;
+begin
+  budget := budget - 1;
+  found := false;
+  for y: FrameId do
+    if !found & !live[y] then x := y; found := true; end;
+  end;
+  live[x] := true;
+  undefine fr[x];
+  fr[x].kind := UNFRAG;
+  fr[x].tap := s;
+  fr[x].flow := f;
+  fr[x].covered := false;
+  fr[x].charge := NO_CHARGE;
+  fr[x].context_credit := false;
+  fr[x].seq := TapCount(s) - 1;
+  fr[x].placed := true;
+  fr[x].pos := fr[x].seq;
+  fr[x].overtaken := false;
+  if relq_len[s][f] = QUEUE_DEPTH then
+    Drop(x);                    -- release queue drop
+  else
+    undefine e;
+    e.placeholder := false;
+    e.frame := x;
+    RelqPush(s, f, e);
+  end;
+  Settle();
+end;
+end;
+
+-- A fragment of datagram d on tap s. A new datagram picks owner o and flow f.
+ruleset s: Slice; d: Dgram; first: boolean; o: Slice; f: Slice do
+rule "arrive fragment"
+  !waiting[s] & budget > 0 & FreeFrameExists()
+  & (dg[d].active -> (dg[d].owner = o & dg[d].flow = f
+                      & (first ? !dg[d].first_arrived : dg[d].laters < LATERS)))
+==>
+var x: FrameId; found: boolean; t: Slice;
+begin
+  budget := budget - 1;
+  if !dg[d].active then
+    undefine dg[d];
+    dg[d].active := true;
+    dg[d].owner := o;
+    dg[d].flow := f;
+    dg[d].first_arrived := false;
+    dg[d].laters := 0;
+    dg[d].first_admitted := false;
+  end;
+  if first then
+    dg[d].first_arrived := true;
+  else
+    dg[d].laters := dg[d].laters + 1;
+  end;
+  t := f;
+
+  found := false;
+  for y: FrameId do
+    if !found & !live[y] then x := y; found := true; end;
+  end;
+  live[x] := true;
+  undefine fr[x];
+  fr[x].tap := s;
+  fr[x].flow := f;
+  fr[x].dgram := d;
+  fr[x].kind := (first ? FIRST : LATER);
+  fr[x].covered := (first | known[s][d]);
+  fr[x].charge := NO_CHARGE;
+  fr[x].context_credit := false;
+  fr[x].seq := TapCount(s) - 1;
+  fr[x].placed := false;
+  fr[x].overtaken := false;
+  if !first & dg[d].first_admitted then
+    if dg[d].first_tap = s then
+      fr[x].placed := true;
+      fr[x].pos := fr[x].seq;
+    end;
+  end;
+
+  -- a placeholder that does not fit drops its fragment
+  if fr[x].covered & relq_len[s][t] = QUEUE_DEPTH then
+    Drop(x);                    -- release queue drop
+  elsif cells[s][o] > 0 & contexts[s][o] > 0 then
+    cells[s][o] := cells[s][o] - 1;
+    contexts[s][o] := contexts[s][o] - 1;
+    SendRedirect(x, POOL);
+  elsif first then
+    waiting[s] := true;
+    wait_frame[s] := x;
+    reserve_req[s] := true;
+    reserve_req_owner[s] := o;
+  else
+    Drop(x);                    -- admission drop
+  end;
+  Settle();
+end;
+end;
+
+-- FIRST-FRAGMENT RESERVE
+
+-- The parser is stalled for the whole round trip, so the owner's answer is
+-- taken in the same step as the request.
+ruleset s: Slice do
+rule "reserve round trip"
+  ReserveRequestReady(s)
+==>
+var o: Slice; x: FrameId;
+begin
+  if !waiting[s] then error "reserve request without a waiting first fragment"; end;
+  o := reserve_req_owner[s];
+  x := wait_frame[s];
+  reserve_req[s] := false;
+  undefine reserve_req_owner[s];
+  waiting[s] := false;
+  undefine wait_frame[s];
+  if reserve_free[o] then
+    reserve_free[o] := false;
+    SendRedirect(x, RESERVE);
+  else
+    Drop(x);                    -- admission drop
+  end;
+  Settle();
+end;
+end;
+
+-- REDIRECT TRANSFER
+
+ruleset s: Slice do
+rule "redirect frame reaches its owner"
+  RedirectReady(s)
+==>
+var x: FrameId;
+begin
+  x := redq[s][0];
+  RedqPop(s);
+  OwnerReceive(x);
+  Settle();
+end;
+end;
+
+-- TOOL SCHEDULER
+
+ruleset t: Slice; s: Slice do
+rule "grant frame from release queue"
+  QueueFrameReady(t, s)
+==>
+begin
+  Grant(t, relq[s][t][0].frame);
+  RelqPop(s, t);
+  Settle();
+end;
+
+rule "grant group entry for placeholder"
+  GroupEntryReady(t, s)
+==>
+var o: Slice;
+begin
+  o := relq[s][t][0].owner;
+  Grant(t, list[o][t][s][0].frame);
+  ListPop(o, t, s);
+  Settle();
+end;
+
+rule "take group mark for placeholder"
+  GroupMarkReady(t, s)
+==>
+var o: Slice; d: Dgram;
+begin
+  o := relq[s][t][0].owner;
+  if list[o][t][s][0].first_group then
+    d := list[o][t][s][0].dgram;
+    if ctx[d].state = RELEASED then
+      if ctx[d].group_open then ctx[d].group_open := false; end;
+    end;
+  end;
+  ListPop(o, t, s);
+  RelqPop(s, t);
+  Settle();
+end;
+end;
+
+ruleset t: Slice; o: Slice do
+rule "grant from free list"
+  FreeListReady(t, o)
+==>
+begin
+  Grant(t, free[o][t][0]);
+  FreePop(o, t);
+  Settle();
+end;
+end;
+
+-- TRANSMIT
+
+ruleset t: Slice do
+rule "transmit frame"
+  TransmitReady(t)
+==>
+var x: FrameId;
+begin
+  x := fifo[t][0];
+  CheckOrder(x);
+  for i := 0 to MAX_POOL - 2 do
+    if i + 1 < fifo_len[t] then fifo[t][i] := fifo[t][i + 1]; end;
+  end;
+  fifo_len[t] := fifo_len[t] - 1;
+  undefine fifo[t][fifo_len[t]];
+  if tx_credit[t] = fifo_size then error "release credit above pool size"; end;
+  tx_credit[t] := tx_credit[t] + 1;
+  Remove(x);
+  Settle();
+end;
+end;
+
+-- REDIRECT CREDIT RETURNS
+
+ruleset s: Slice; o: Slice do
+-- Cell and context credits share one return path per pool, and whatever is
+-- on it arrives together.
+rule "redirect credits return"
+  ReturnReady(s, o)
+==>
+begin
+  if cells[s][o] + cell_return[s][o] > cell_pool then error "cell credit above pool size"; end;
+  if contexts[s][o] + context_return[s][o] > context_pool then error "context credit above pool size"; end;
+  cells[s][o] := cells[s][o] + cell_return[s][o];
+  contexts[s][o] := contexts[s][o] + context_return[s][o];
+  cell_return[s][o] := 0;
+  context_return[s][o] := 0;
+  Settle();
+end;
+end;
+
+-- TIMEOUTS AND CONTEXT NOTICES
+
+
+ruleset d: Dgram do
+rule "hold timeout"
+  HoldTimeoutReady(d)
+==>
+var o: Slice;
+begin
+  o := dg[d].owner;
+  for i := 0 to LATERS - 1 do
+    if i < ctx[d].chain_len then
+      ReleaseCells(ctx[d].chain[i]);
+      Drop(ctx[d].chain[i]);    -- expiry drop
+    end;
+  end;
+  ReturnContext(ctx[d].opener, o);
+  undefine ctx[d];
+  ctx[d].state := CLOSED;
+  Settle();
+end;
+
+rule "reassembly timeout"
+  ReassemblyTimeoutReady(d)
+==>
+begin
+  if notice[d] then error "second close notice in flight"; end;
+  notice[d] := true;
+  notice_to[d] := ctx[d].first_tap;
+  undefine ctx[d];
+  ctx[d].state := CLOSED;
+  Settle();
+end;
+
+rule "parser takes close notice"
+  NoticeReady(d)
+==>
+begin
+  if !known[notice_to[d]][d] then error "close notice for an unknown datagram"; end;
+  known[notice_to[d]][d] := false;
+  notice[d] := false;
+  undefine notice_to[d];
+  Settle();
+end;
+
+end;
+
+-- INVARIANTS
+
+function PoolConsistent(s: Slice; o: Slice): boolean;
+var charged: 0..FRAMES; carried: 0..FRAMES;
+begin
+  charged := 0;
+  carried := 0;
+  for x: FrameId do
+    if live[x] then
+      if fr[x].kind != UNFRAG then
+        if fr[x].tap = s & dg[fr[x].dgram].owner = o then
+          if fr[x].charge = POOL then charged := charged + 1; end;
+          if fr[x].context_credit then carried := carried + 1; end;
+        end;
+      end;
+    end;
+  end;
+  for d: Dgram do
+    if ctx[d].state = HOLDING then
+      if ctx[d].opener = s & dg[d].owner = o then carried := carried + 1; end;
+    end;
+  end;
+  assert cells[s][o] + charged + cell_return[s][o] = cell_pool "cell credit conservation";
+  assert contexts[s][o] + carried + context_return[s][o] = context_pool "context credit conservation";
+  return true;
+end;
+
+function OwnerConsistent(o: Slice): boolean;
+var reserved: 0..FRAMES; holding: 0..DATAGRAMS;
+begin
+  reserved := 0;
+  holding := 0;
+  for x: FrameId do
+    if live[x] then
+      if fr[x].kind = FIRST then
+        if fr[x].charge = RESERVE & dg[fr[x].dgram].owner = o then reserved := reserved + 1; end;
+      end;
+    end;
+  end;
+  for d: Dgram do
+    if ctx[d].state = HOLDING then
+      if dg[d].owner = o then holding := holding + 1; end;
+    end;
+  end;
+  assert (reserve_free[o] ? 1 : 0) + reserved = 1 "reserve conservation";
+  assert holding <= SLICES * context_pool "holding contexts within the context credits";
+  return true;
+end;
+
+-- Placeholders naming owner o in queue (s, t) must match the marks in o's
+-- list for (t, s), counting the covered fragments still on their way to o.
+-- Frames held in some structure must match the live ones, so a frame that is
+-- lost or held twice changes the count.
+function QueuesConsistent(): boolean;
+var
+  held: 0..FRAMES * 8;
+  alive: 0..FRAMES;
+  placeholders: array [Slice] of 0..QUEUE_DEPTH;
+  marks: array [Slice] of 0..LIST_DEPTH + FRAMES;
+  i: 0..LIST_DEPTH;
+  n: 0..LIST_DEPTH;
+  x: FrameId;
+begin
+  held := 0;
+  alive := 0;
+  for y: FrameId do
+    if live[y] then alive := alive + 1; end;
+  end;
+  for d: Dgram do
+    if ctx[d].state = HOLDING then held := held + ctx[d].chain_len; end;
+  end;
+  for s: Slice do
+    if waiting[s] then held := held + 1; end;
+    held := held + redq_len[s] + fifo_len[s];
+    for t: Slice do
+      held := held + free_len[s][t];
+      for o: Slice do placeholders[o] := 0; marks[o] := 0; end;
+
+      i := 0;
+      n := relq_len[s][t];
+      while i < n do
+        if relq[s][t][i].placeholder then
+          placeholders[relq[s][t][i].owner] := placeholders[relq[s][t][i].owner] + 1;
+        else
+          held := held + 1;
+        end;
+        i := i + 1;
+      end;
+
+      i := 0;
+      n := redq_len[s];
+      while i < n do
+        x := redq[s][i];
+        if fr[x].covered & fr[x].flow = t then
+          marks[dg[fr[x].dgram].owner] := marks[dg[fr[x].dgram].owner] + 1;
+        end;
+        i := i + 1;
+      end;
+
+      for o: Slice do
+        i := 0;
+        n := list_len[o][t][s];
+        while i < n do
+          if list[o][t][s][i].mark then
+            marks[o] := marks[o] + 1;
+          else
+            held := held + 1;
+          end;
+          i := i + 1;
+        end;
+        assert placeholders[o] = marks[o] "every placeholder is answered by exactly one group";
+      end;
+    end;
+  end;
+  assert held = alive "every live frame is in exactly one place";
+  return true;
+end;
+
+function Consistent(): boolean;
+begin
+  for s: Slice do
+    assert tx_credit[s] + fifo_len[s] = fifo_size "release credit conservation";
+    if !OwnerConsistent(s) then return false; end;
+    for u: Slice do
+      if !PoolConsistent(s, u) then return false; end;
+    end;
+  end;
+  return QueuesConsistent();
+end;
+
+invariant "protocol state consistent"
+  Consistent();
+
+invariant "only the empty state waits for arrivals"
+  Empty() | Progress();
