@@ -118,17 +118,23 @@ module npb_parser_header (
   end
 
   // ETHERNET HEADER
+  // The EtherType register follows the tags, so it holds the type after them from the
+  // third frame word on, before the first realigned word.
   logic [7:0]  index_now;
-  logic [15:0] type_outer;
-  logic [15:0] type_middle;
-  logic [15:0] type_inner;
+  logic [15:0] ethertype;
   logic        tag_outer;
   logic        tag_inner;
+  logic [15:0] type_high;                    // lanes 4 and 5
+  logic [15:0] type_low;                     // lanes 0 and 1
+  logic        is_ipv4_type;
 
   logic [1:0]  vlan_count_now;
 
   assign index_now      = word_index;
   assign vlan_count_now = tag_outer ? (tag_inner ? 2'd2 : 2'd1) : 2'd0;
+  assign type_high      = {event_data[39:32], event_data[47:40]};
+  assign type_low       = {event_data[7:0], event_data[15:8]};
+  assign is_ipv4_type   = ethertype == ETH_IPV4;
 
   always_ff @(posedge clk) begin
     if (event_valid) begin
@@ -137,13 +143,12 @@ module npb_parser_header (
         tag_inner <= 1'b0;
       end
       if (index_now == 8'd1) begin
-        type_outer       <= {event_data[39:32], event_data[47:40]};
-        tag_outer        <= is_tpid({event_data[39:32], event_data[47:40]});
+        ethertype <= type_high;
+        tag_outer <= is_tpid(type_high);
       end
-      if (index_now == 8'd2) begin
-        type_middle <= {event_data[7:0], event_data[15:8]};
-        type_inner  <= {event_data[39:32], event_data[47:40]};
-        tag_inner   <= tag_outer && is_tpid({event_data[7:0], event_data[15:8]});
+      if (index_now == 8'd2 && tag_outer) begin
+        tag_inner <= is_tpid(type_low);
+        ethertype <= is_tpid(type_low) ? type_high : type_low;
       end
     end
   end
@@ -179,41 +184,27 @@ module npb_parser_header (
     else                         align_word <= {event_data[47:0], last_word[63:48]};
   end
 
-  // IPV4 FIELDS
-  logic [3:0]  v4_version;
+  // IP FIXED HEADERS
+  // IPv4 ports are read by the walk below, started at the end of the IPv4 header.
+  logic [3:0]  ip_version;
   logic [3:0]  v4_ihl;
   logic [15:0] v4_total;
   logic [15:0] v4_ident;
   logic [15:0] v4_flags;
   logic [7:0]  v4_proto;
-  logic [31:0] v4_ports;
+  logic [15:0] v6_payload;
 
   always_ff @(posedge clk) begin
     if (align_valid) begin
       if (align_index == 8'd0) begin
-        v4_version <= align_word[7:4];
+        ip_version <= align_word[7:4];
         v4_ihl     <= align_word[3:0];
         v4_total   <= {align_word[23:16], align_word[31:24]};
         v4_ident   <= {align_word[39:32], align_word[47:40]};
         v4_flags   <= {align_word[55:48], align_word[63:56]};
-        v4_ports   <= '0;
-      end
-      if (align_index == 8'd1) v4_proto <= align_word[15:8];
-      if (align_index != 8'd0 && align_index == {5'd0, v4_ihl[3:1]})
-        v4_ports <= v4_ihl[0] ? network32(align_word[63:32]) : network32(align_word[31:0]);
-    end
-  end
-
-  // IPV6 FIXED HEADER
-  logic [3:0]   v6_version;
-  logic [15:0]  v6_payload;
-
-  always_ff @(posedge clk) begin
-    if (align_valid) begin
-      if (align_index == 8'd0) begin
-        v6_version <= align_word[7:4];
         v6_payload <= {align_word[39:32], align_word[47:40]};
       end
+      if (align_index == 8'd1) v4_proto <= align_word[15:8];
     end
   end
 
@@ -242,7 +233,7 @@ module npb_parser_header (
   logic        frag_more;
   logic [7:0]  frag_next_header;
   logic [31:0] frag_identification;
-  logic [31:0] v6_ports;
+  logic [31:0] ports;
 
   logic [63:0] window;
   logic [9:0]  header_length;                // in 4-byte units
@@ -287,21 +278,21 @@ module npb_parser_header (
       walk_active              <= 1'b1;
       walk_upper               <= 1'b0;
       walk_bound               <= 1'b0;
-      walk_position            <= 7'd10;
+      walk_position            <= is_ipv4_type ? {3'd0, align_word[3:0]} : 7'd10;
       walk_room                <= 10'sd48 - $signed({8'd0, vlan_count_now});
       walk_next                <= align_word[55:48];
-      walk_next_extension      <= is_extension(align_word[55:48]);
-      walk_next_fragment       <= align_word[55:48] == 8'd44;
+      walk_next_extension      <= !is_ipv4_type && is_extension(align_word[55:48]);
+      walk_next_fragment       <= !is_ipv4_type && align_word[55:48] == 8'd44;
       walk_next_authentication <= align_word[55:48] == 8'd51;
       walk_count               <= '0;
       walk_full                <= 1'b0;
       frag_found               <= 1'b0;
-      v6_ports                 <= '0;
+      ports                    <= '0;
     end else if (window_ready) begin
       if (!walk_next_extension) begin
         walk_active <= 1'b0;
         walk_upper  <= 1'b1;
-        v6_ports    <= network32(window[31:0]);
+        ports       <= network32(window[31:0]);
       end else if (header_out_of_bound) begin
         walk_active <= 1'b0;
         walk_bound  <= 1'b1;
@@ -333,71 +324,63 @@ module npb_parser_header (
 
   // FRAME SIZE
   // The frame end is known from here on. Sizes are compared in their own stage, and the
-  // classification only combines the registered results.
+  // classification only combines the registered results. Lengths against the frame are
+  // compared in 4-byte units, because every header end is a multiple of four bytes. IPv4
+  // and IPv6 share the payload arithmetic, chosen by the EtherType.
   logic [10:0] frame_length;
   logic [1:0]  frame_vlans;
-  logic [11:0] available;                    // bytes from the IP header to the FCS
-  logic [15:0] ethertype;
-  logic [15:0] v4_payload_clamped;
-  logic [15:0] v6_payload_clamped;
-  logic        v4_short;                     // first fragment short of its transport header
-  logic        v6_short;
-  logic        v4_below_threshold;
-  logic        v6_below_threshold;
-  logic        v4_port_protocol;
-  logic        v6_port_protocol;
+  logic [9:0]  available;                    // 4-byte units from the IP header to the FCS
+  logic        ipv4_type;
+  logic        ipv6_type;
+  logic [15:0] payload_clamped;
+  logic [4:0]  transport_needed;
+  logic        port_protocol;
+  logic [6:0]  chain_after_fragment;         // 4-byte units from the Fragment header on
+  logic        transport_short;              // first fragment short of its transport header
+  logic        below_threshold;
 
-  logic [16:0] v4_payload;
-  logic [17:0] v6_fragment_payload;
-  logic signed [18:0] v6_transport_bytes;
+  logic [16:0] payload;
   logic [12:0] size_margin;
+  logic [9:0]  short_limit;
 
-  assign v4_payload          = {1'b0, v4_total} - {11'd0, v4_ihl, 2'd0};
-  assign v6_fragment_payload = {2'd0, v6_payload} + 18'd32 - {9'd0, frag_position, 2'd0};
-  logic [6:0] chain_after_fragment;          // 4-byte units from the Fragment header on
-
-  assign v6_transport_bytes  = $signed({3'd0, v6_payload_clamped}) + 19'sd8 -
-                               $signed({10'd0, chain_after_fragment, 2'd0});
-  assign size_margin         = {2'd0, frame_length} - 13'd18 - {9'd0, frame_vlans, 2'd0};
+  assign payload     = is_ipv4_type ? {1'b0, v4_total} - {11'd0, v4_ihl, 2'd0}
+                                    : {1'b0, v6_payload} - {8'd0, frag_position - 7'd8, 2'd0};
+  assign size_margin = {2'd0, frame_length} - 13'd18 - {9'd0, frame_vlans, 2'd0};
+  assign short_limit = {5'd0, transport_needed} +
+                       (ipv4_type ? 10'd0 : {1'b0, chain_after_fragment - 7'd2, 2'd0});
 
   always_ff @(posedge clk) begin
     if (phase == P_SETTLE) begin
-      frame_length <= {eop_index, 3'd0} + ((eop_bytes == 3'd0) ? 11'd8 : {8'd0, eop_bytes});
-      frame_vlans  <= vlan_count_now;
-      ethertype  <= tag_outer ? (tag_inner ? type_inner : type_middle) : type_outer;
-      v4_payload_clamped <= v4_payload[16] ? 16'd0 : v4_payload[15:0];
-      v6_payload_clamped <= v6_fragment_payload[17] ? 16'd0 : v6_fragment_payload[15:0];
-      v4_port_protocol   <= has_ports(v4_proto);
-      v6_port_protocol   <= has_ports(walk_next);
+      frame_length     <= eop_bytes == 3'd0 ? {eop_index + 8'd1, 3'd0} : {eop_index, eop_bytes};
+      frame_vlans      <= vlan_count_now;
+      ipv4_type        <= is_ipv4_type;
+      ipv6_type        <= ethertype == ETH_IPV6;
+      payload_clamped  <= payload[16] ? 16'd0 : payload[15:0];
+      transport_needed <= transport_need(is_ipv4_type ? v4_proto : walk_next);
+      port_protocol    <= is_ipv4_type ? has_ports(v4_proto) : has_ports(walk_next);
       chain_after_fragment <= walk_position - frag_position;
     end
     if (phase == P_SIZE) begin
-      available <= size_margin[12] ? 12'd0 : size_margin[11:0];
-      v4_short  <= transport_need(v4_proto) != 5'd0 &&
-                   v4_payload_clamped < {11'd0, transport_need(v4_proto)};
-      v6_short  <= transport_need(walk_next) != 5'd0 &&
-                   v6_transport_bytes < $signed({14'd0, transport_need(walk_next)});
-      v4_below_threshold <= tiny_threshold != 11'd0 && v4_payload_clamped < {5'd0, tiny_threshold};
-      v6_below_threshold <= tiny_threshold != 11'd0 && v6_payload_clamped < {5'd0, tiny_threshold};
+      available       <= size_margin[12] ? 10'd0 : size_margin[11:2];
+      transport_short <= transport_needed != 5'd0 && payload_clamped < {6'd0, short_limit};
+      below_threshold <= tiny_threshold != 11'd0 && payload_clamped < {5'd0, tiny_threshold};
     end
   end
 
   // COMPARE
   logic [5:0]  header_fails;
   logic        v4_header_ok;
-  logic        v4_ports_fit;
   logic        v6_header_ok;
-  logic        v6_ports_fit;
+  logic        ports_fit;
 
   always_ff @(posedge clk) begin
     if (phase == P_COMPARE) begin
       for (int k = 0; k < 6; k++)
-        header_fails[k] <= 3'(k) < walk_count && {3'd0, header_end[k], 2'd0} > available;
-      v4_header_ok <= ethertype == ETH_IPV4 && v4_version == 4'd4 && v4_ihl >= 4'd5 &&
-                      available >= {6'd0, v4_ihl, 2'd0};
-      v4_ports_fit <= available >= {6'd0, v4_ihl, 2'd0} + 12'd4;
-      v6_header_ok <= ethertype == ETH_IPV6 && v6_version == 4'd6 && available >= 12'd40;
-      v6_ports_fit <= available >= {3'd0, walk_position, 2'd0} + 12'd4;
+        header_fails[k] <= 3'(k) < walk_count && {3'd0, header_end[k]} > available;
+      v4_header_ok <= ipv4_type && ip_version == 4'd4 && v4_ihl >= 4'd5 &&
+                      available >= {6'd0, v4_ihl};
+      v6_header_ok <= ipv6_type && ip_version == 4'd6 && available >= 10'd10;
+      ports_fit    <= available > {3'd0, walk_position};
     end
   end
 
@@ -433,9 +416,10 @@ module npb_parser_header (
   assign proto         = ipv4_ok ? v4_proto : v6_proto;
   assign next_fragment = ipv4_ok ? v4_fragment : ipv6_ok && v6_fragment;
   assign next_first    = ipv4_ok ? v4_offset == 13'd0 : frag_offset == 13'd0;
-  assign ports_ok      = ipv4_ok ? v4_port_protocol && v4_offset == 13'd0 && v4_ports_fit :
-                         ipv6_ok && !v6_limit && walk_upper && v6_port_protocol &&
-                         (!frag_found || frag_offset == 13'd0) && v6_ports_fit;
+  assign ports_ok      = port_protocol && ports_fit &&
+                         (ipv4_ok ? v4_offset == 13'd0 :
+                                    ipv6_ok && !v6_limit && walk_upper &&
+                                    (!frag_found || frag_offset == 13'd0));
 
   logic classify;
 
@@ -453,20 +437,17 @@ module npb_parser_header (
       first          <= next_first;
       more           <= ipv4_ok ? v4_more : frag_more;
       offset         <= ipv4_ok ? v4_offset : frag_offset;
-      payload_length <= !next_fragment ? 16'd0 : ipv4_ok ? v4_payload_clamped : v6_payload_clamped;
+      payload_length <= !next_fragment ? 16'd0 : payload_clamped;
       frag_distance  <= ipv4_ok ? 6'd0 : frag_position[6:1];
-      tiny_hint      <= ipv4_ok ? v4_fragment && ((v4_offset == 13'd0 && v4_short) ||
-                                                  (v4_more && v4_below_threshold))
-                                : ipv6_ok && v6_fragment &&
-                                  ((frag_offset == 13'd0 && v6_short) ||
-                                   (frag_more && v6_below_threshold));
+      tiny_hint      <= next_fragment && ((next_first && transport_short) ||
+                                          ((ipv4_ok ? v4_more : frag_more) && below_threshold));
       tail_first     <= (ipv4_ok || ipv6_ok) ? proto : ethertype[15:8];
       if (!ipv4_ok && !ipv6_ok) begin
         port_source      <= {ethertype[7:0], 8'd0};
         port_destination <= {ethertype[7:0], 8'd0};
       end else begin
-        port_source      <= !ports_ok ? 16'd0 : ipv4_ok ? v4_ports[31:16] : v6_ports[31:16];
-        port_destination <= !ports_ok ? 16'd0 : ipv4_ok ? v4_ports[15:0]  : v6_ports[15:0];
+        port_source      <= ports_ok ? ports[31:16] : 16'd0;
+        port_destination <= ports_ok ? ports[15:0] : 16'd0;
       end
       frag_next      <= ipv4_ok ? v4_proto : frag_next_header;
       frag_ident     <= ipv4_ok ? {v4_ident, 16'd0} : frag_identification;
@@ -474,6 +455,6 @@ module npb_parser_header (
   end
 
   logic unused;
-  assign unused = ^{last_word[15:0], v4_flags[15:14], v6_fragment_payload[16]};
+  assign unused = ^{last_word[15:0], v4_flags[15:14], size_margin[1:0]};
 
 endmodule
