@@ -111,11 +111,12 @@ module npb_parser_table #(
   // OUTSTANDING FIRST FRAGMENTS
   // An owner sends one open notice for every first fragment it processes, and it processes
   // the fragments of one source in queue order. So an open notice of owner k clears the
-  // oldest outstanding entry of owner k. The age order is kept as a matrix.
+  // oldest outstanding entry of owner k. The age order is kept as a matrix. Fingerprint and
+  // tool stay in a small LUT RAM, which the search reads one entry a cycle.
   logic [OUTSTANDING-1:0]        pending_valid;
   logic [OUTSTANDING-1:0][1:0]   pending_owner;
-  logic [OUTSTANDING-1:0][29:0]  pending_fingerprint;
-  logic [OUTSTANDING-1:0][1:0]   pending_tool;
+  logic [1:0]                    pending_slot;
+  (* ram_style = "distributed" *) logic [31:0] pending_memory [OUTSTANDING];
   logic [OUTSTANDING*OUTSTANDING-1:0] older;   // bit 4i + j: entry i was added before j
   logic [OUTSTANDING-1:0]        pending_clear;
   logic [OUTSTANDING-1:0]        pending_add;
@@ -135,10 +136,18 @@ module npb_parser_table #(
         if (candidate[i] && !younger) pending_clear[i] = 1'b1;
       end
     end
-    pending_add = '0;
+    pending_add  = '0;
+    pending_slot = '0;
     for (int i = OUTSTANDING - 1; i >= 0; i--)
-      if (!pending_valid[i]) pending_add = OUTSTANDING'(1) << i;
+      if (!pending_valid[i]) begin
+        pending_add  = OUTSTANDING'(1) << i;
+        pending_slot = 2'(i);
+      end
     if (!add_valid) pending_add = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (add_valid) pending_memory[pending_slot] <= {add_fingerprint, add_tool};
   end
 
   assign outstanding_full = &pending_valid;
@@ -149,10 +158,8 @@ module npb_parser_table #(
     end else begin
       for (int i = 0; i < OUTSTANDING; i++) begin
         if (pending_add[i]) begin
-          pending_valid[i]       <= 1'b1;
-          pending_owner[i]       <= add_owner;
-          pending_fingerprint[i] <= add_fingerprint;
-          pending_tool[i]        <= add_tool;
+          pending_valid[i] <= 1'b1;
+          pending_owner[i] <= add_owner;
           for (int j = 0; j < OUTSTANDING; j++) begin
             older[OUTSTANDING * i + j] <= 1'b0;
             older[OUTSTANDING * j + i] <= 1'b1;
@@ -165,19 +172,21 @@ module npb_parser_table #(
   end
 
   // SEARCH
-  // The outstanding set is checked in the start cycle, then cycles 0 to 15 read and
-  // compare the groups of four entries, and the cycle after takes each result. One
-  // registered notice clears an outstanding entry and writes the table in the same cycle,
-  // so a datagram moving between the two during a search is found in one of them.
+  // The outstanding entries of the owner are noted in the start cycle and compared in
+  // cycles 0 to 3, while cycles 0 to 15 read and compare the groups of four table
+  // entries. The cycle after each compare takes its result. One registered notice clears
+  // an outstanding entry and writes the table in the same cycle, and no entry is added
+  // during a search, so a datagram moving between the two during a search is found in one
+  // of them.
   logic [4:0]  search_cycle;
   logic        searching;
   logic [1:0]  owner;
-  logic        found;
-  logic [1:0]  found_tool;
   logic [3:0]  group_hit;
   logic [1:0]  group_tool;
   logic [3:0]  owner_hit;
   logic [3:0][1:0] owner_tool;
+  logic        table_found;
+  logic [1:0]  table_tool;
 
   logic scanning;                          // read_group holds a group of this search
 
@@ -191,29 +200,33 @@ module npb_parser_table #(
     end
   end
 
-  logic [OUTSTANDING-1:0] outstanding_match;
-  logic                   outstanding_hit;
-  logic [1:0]             outstanding_tool;
-
-  for (genvar i = 0; i < OUTSTANDING; i++) begin : g_outstanding
-    npb_parser_equal #(.WIDTH(33)) compare (
-      .a     ({pending_valid[i], pending_owner[i], pending_fingerprint[i]}),
-      .b     ({1'b1, search_owner, search_fingerprint}),
-      .equal (outstanding_match[i])
-    );
-  end
-
-  always_comb begin
-    outstanding_hit  = |outstanding_match;
-    outstanding_tool = '0;
-    for (int i = OUTSTANDING - 1; i >= 0; i--)
-      if (outstanding_match[i]) outstanding_tool = pending_tool[i];
-  end
-
   always_ff @(posedge clk) begin
     group_hit  <= owner_hit;
     group_tool <= owner_hit[0] ? owner_tool[0] : owner_hit[1] ? owner_tool[1] :
                   owner_hit[2] ? owner_tool[2] : owner_tool[3];
+  end
+
+  logic [OUTSTANDING-1:0] candidates;
+  logic [31:0]            pending_entry;
+  logic                   pending_match;
+  logic                   candidate_hit;
+  logic [1:0]             candidate_tool;
+  logic                   pending_found;
+  logic [1:0]             pending_tool;
+  logic                   checking;          // search cycles 0 to 3
+
+  assign pending_entry = pending_memory[search_cycle[1:0]];
+  assign checking      = searching && search_cycle[4:2] == 3'd0;
+
+  npb_parser_equal #(.WIDTH(30)) pending_compare (
+    .a     (pending_entry[31:2]),
+    .b     (fingerprint),
+    .equal (pending_match)
+  );
+
+  always_ff @(posedge clk) begin
+    candidate_hit  <= checking && candidates[search_cycle[1:0]] && pending_match;
+    candidate_tool <= pending_entry[1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -221,25 +234,30 @@ module npb_parser_table #(
     if (rst) begin
       searching    <= 1'b0;
       search_cycle <= '0;
-      found        <= 1'b0;
     end else if (search_start) begin
-      searching    <= 1'b1;
-      search_cycle <= '0;
-      owner        <= search_owner;
-      fingerprint  <= search_fingerprint;
-      found        <= outstanding_hit;
-      found_tool   <= outstanding_tool;
+      searching     <= 1'b1;
+      search_cycle  <= '0;
+      owner         <= search_owner;
+      fingerprint   <= search_fingerprint;
+      pending_found <= 1'b0;
+      table_found   <= 1'b0;
+      for (int i = 0; i < OUTSTANDING; i++)
+        candidates[i] <= pending_valid[i] && pending_owner[i] == search_owner;
     end else if (searching) begin
       search_cycle <= search_cycle + 5'd1;
-      if (!found && |group_hit) begin
-        found      <= 1'b1;
-        found_tool <= group_tool;
+      if (!pending_found && candidate_hit) begin
+        pending_found <= 1'b1;
+        pending_tool  <= candidate_tool;
+      end
+      if (!table_found && |group_hit) begin
+        table_found <= 1'b1;
+        table_tool  <= group_tool;
       end
       if (search_cycle == 5'd16) begin
         searching   <= 1'b0;
         search_done <= 1'b1;
-        search_hit  <= found || |group_hit;
-        search_tool <= found ? found_tool : group_tool;
+        search_hit  <= pending_found || table_found || |group_hit;
+        search_tool <= pending_found ? pending_tool : table_found ? table_tool : group_tool;
       end
     end
   end
