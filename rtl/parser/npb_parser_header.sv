@@ -189,7 +189,6 @@ module npb_parser_header (
   logic [3:0]  ip_version;
   logic [3:0]  v4_ihl;
   logic [15:0] v4_total;
-  logic [15:0] v4_ident;
   logic [15:0] v4_flags;
   logic [7:0]  v4_proto;
   logic [15:0] v6_payload;
@@ -200,7 +199,6 @@ module npb_parser_header (
         ip_version <= align_word[7:4];
         v4_ihl     <= align_word[3:0];
         v4_total   <= {align_word[23:16], align_word[31:24]};
-        v4_ident   <= {align_word[39:32], align_word[47:40]};
         v4_flags   <= {align_word[55:48], align_word[63:56]};
         v6_payload <= {align_word[39:32], align_word[47:40]};
       end
@@ -288,6 +286,7 @@ module npb_parser_header (
       walk_full                <= 1'b0;
       frag_found               <= 1'b0;
       ports                    <= '0;
+      frag_identification      <= {align_word[39:32], align_word[47:40], 16'd0};
     end else if (window_ready) begin
       if (!walk_next_extension) begin
         walk_active <= 1'b0;
@@ -340,12 +339,16 @@ module npb_parser_header (
   logic        below_threshold;
 
   logic [16:0] payload;
+  logic [15:0] payload_total;
+  logic [6:0]  payload_header;               // 4-byte units before the payload
   logic [12:0] size_margin;
   logic [9:0]  short_limit;
 
-  assign payload     = is_ipv4_type ? {1'b0, v4_total} - {11'd0, v4_ihl, 2'd0}
-                                    : {1'b0, v6_payload} - {8'd0, frag_position - 7'd8, 2'd0};
-  assign size_margin = {2'd0, frame_length} - 13'd18 - {9'd0, frame_vlans, 2'd0};
+  // IPv6 counts the Fragment header offset from the end of the fixed header.
+  assign payload_total  = is_ipv4_type ? v4_total : v6_payload;
+  assign payload_header = is_ipv4_type ? {3'd0, v4_ihl} : frag_position - 7'd8;
+  assign payload        = {1'b0, payload_total} - {8'd0, payload_header, 2'd0};
+  assign size_margin    = {2'd0, frame_length} - {8'd0, 3'd4 + {1'b0, frame_vlans}, 2'd2};
   assign short_limit = {5'd0, transport_needed} +
                        (ipv4_type ? 10'd0 : {1'b0, chain_after_fragment - 7'd2, 2'd0});
 
@@ -373,10 +376,14 @@ module npb_parser_header (
   logic        v6_header_ok;
   logic        ports_fit;
 
+  logic [6:0] available_short;               // header ends reach 127 units at most
+
+  assign available_short = available[9:7] != 3'd0 ? 7'd127 : available[6:0];
+
   always_ff @(posedge clk) begin
     if (phase == P_COMPARE) begin
       for (int k = 0; k < 6; k++)
-        header_fails[k] <= 3'(k) < walk_count && {3'd0, header_end[k]} > available;
+        header_fails[k] <= 3'(k) < walk_count && header_end[k] > available_short;
       v4_header_ok <= ipv4_type && ip_version == 4'd4 && v4_ihl >= 4'd5 &&
                       available >= {6'd0, v4_ihl};
       v6_header_ok <= ipv6_type && ip_version == 4'd6 && available >= 10'd10;
@@ -450,7 +457,7 @@ module npb_parser_header (
         port_destination <= ports_ok ? ports[15:0] : 16'd0;
       end
       frag_next      <= ipv4_ok ? v4_proto : frag_next_header;
-      frag_ident     <= ipv4_ok ? {v4_ident, 16'd0} : frag_identification;
+      frag_ident     <= frag_identification;
     end
   end
 
