@@ -408,16 +408,18 @@ table always contains a context that reclaim may take.
 Tool scheduler and transmit MAC
 -------------------------------
 
-Granted frames are written into the transmit FIFO (512 words of 72 bits), which crosses
-to ``tx_clk``. The tool port counts ``TX_GROUPS`` (placeholder groups served) and
-``TX_OWNER_FRAMES`` (frames from an owner) as the crossbar reports them.
+The tool scheduler is part of the crossbar (see Crossbar). Granted frames are written
+into the transmit FIFO of the tool port (512 words of 72 bits), which crosses to
+``tx_clk``. ``TX_GROUPS`` (placeholder groups served) and ``TX_OWNER_FRAMES`` (frames from
+an owner) are counted by the crossbar.
 
 The transmit MAC starts a frame only when all of its words are in the FIFO. It sends
 seven preamble bytes (0x55) and the SFD (0xD5), the frame bytes, and an FCS that it
-computes over the frame and sends in place of the frame's last four bytes, then keeps at
-least 12 idle byte times. Frames that wait in the FIFO leave back to back, so a tool port
-reaches 1 Gb/s at ``tx_clk``. TX_ER is never asserted in normal operation.
-``TX_FRAMES`` and ``TX_BYTES`` count the frames sent, FCS included.
+computes over the frame and sends in place of the frame's last four bytes, then keeps 12
+idle byte times. Frames that wait in the FIFO leave with exactly that gap, so a tool port
+reaches 1 Gb/s at ``tx_clk``. TX_ER is never asserted in normal operation. ``TX_FRAMES``,
+``TX_BYTES`` (FCS included) and the three flag counters count a frame when its last byte
+has left.
 
 TXC is forwarded by an ODDRX1F cell, edge-aligned with TXD and TX_CTL, and the PHY adds
 the delay.
@@ -457,9 +459,9 @@ steps an accumulator of its own in the cycle it is raised, so events of all unit
 cycle are all kept, and a scan drains each accumulator into the RAM at least every 189
 cycles. A count read by the host may miss the events of the last 200 cycles (2.2 us),
 and a test reads counters only after the traffic has settled. Every unit may raise each
-strobe up to 30 times in any 189 cycles, far above its needs. Reading a low word returns bits 31:0
-and latches bits 47:32 for the following read of the high word. Counters are zeroed by the
-sweep after a ``core_clk`` reset and are not otherwise cleared.
+strobe up to 30 times in any 189 cycles, far above its needs. Reading a low word returns
+bits 31:0 and latches bits 47:32 for the following read of the high word. Counters are
+zeroed by the sweep after a ``core_clk`` reset and are not otherwise cleared.
 
 MDIO
 ~~~~
