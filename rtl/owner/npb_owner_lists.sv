@@ -541,8 +541,7 @@ module npb_owner_lists
                      && !(e_block && e_block_list == 5'(l))
                      && !(e_active && act_list_q == 5'(l));
     end
-    pick_next = '0;
-    for (int l = LISTS - 1; l >= 0; l--) if (refill_need[l]) pick_next = 5'(l);
+    pick_next = 5'(lowest_set({44'd0, refill_need}));
   end
 
   always_ff @(posedge clk) begin
@@ -781,8 +780,7 @@ module npb_owner_lists
       prefetch_need[l] = head_valid[l] && head_loaded[l] && !prefetched[l]
                        && !(prefetch_busy && prefetch_busy_list == 5'(l));
     end
-    prefetch_next = '0;
-    for (int l = LISTS - 1; l >= 0; l--) if (prefetch_need[l]) prefetch_next = 5'(l);
+    prefetch_next = 5'(lowest_set({44'd0, prefetch_need}));
   end
 
   always_ff @(posedge clk) begin

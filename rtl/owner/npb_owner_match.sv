@@ -90,12 +90,6 @@ module npb_owner_match
     for (int i = 0; i < 64; i++) in_use[i] = state[i] != ST_FREE;
   end
 
-  function automatic logic [5:0] lowest(input logic [63:0] vector);
-    logic [5:0] index;
-    index = '0;
-    for (int i = 63; i >= 0; i--) if (vector[i]) index = 6'(i);
-    return index;
-  endfunction
 
   // MICROSECOND TIME
   logic [16:0] now;
@@ -219,7 +213,7 @@ module npb_owner_match
     for (int i = 0; i < 64; i++) fp_hits[i] = in_use[i] && fingerprint[i] == head_fp_q;
   end
 
-  assign pick      = lowest(hits);
+  assign pick      = lowest_set(hits);
   assign any_hit   = |hits;
   assign row_equal = key_q == slice_q;
 
@@ -370,7 +364,7 @@ module npb_owner_match
   // cycle ahead of a C0, and a C0 held up by a stale view only waits one more cycle.
   always_ff @(posedge clk) begin
     any_free   <= ~&in_use;
-    first_free <= lowest(~in_use);
+    first_free <= lowest_set(~in_use);
   end
 
   assign match_ok   = c_match;
@@ -461,7 +455,7 @@ module npb_owner_match
       for (int i = 0; i < 8; i++) if (cmp_ce[i]) merged_end_d = merged_end_d | iv_end[i];
     end
     any_touch_d = |cmp_touch;
-    slot_d      = any_touch_d ? 3'(lowest({56'd0, cmp_touch})) : 3'(lowest({56'd0, ~cmp_valid}));
+    slot_d      = any_touch_d ? 3'(lowest_set({56'd0, cmp_touch})) : 3'(lowest_set({56'd0, ~cmp_valid}));
     overflow_d  = !cmp_empty && !any_touch_d && &cmp_valid;
     // an untracked context judges no more duplicates or overlaps
     duplicate_d = !m_q[CX_UNTRACKED] && (cmp_empty || |cmp_cover);

@@ -83,6 +83,21 @@ package npb_owner_pkg;
 
   /* verilator lint_on UNUSEDPARAM */
 
+  // Index of the lowest set bit. The bit is isolated by a carry chain and then encoded by
+  // OR trees, because a priority loop would be synthesized as a chain of 64 muxes.
+  function automatic logic [5:0] lowest_set(input logic [63:0] vector);
+    logic [63:0] single;
+    logic [5:0]  index;
+    single = vector & (~vector + 64'd1);
+    index  = '0;
+    for (int b = 0; b < 6; b++) begin
+      for (int i = 0; i < 64; i++) begin
+        if (((i >> b) & 1) == 1) index[b] = index[b] | single[i];
+      end
+    end
+    return index;
+  endfunction
+
   function automatic logic [15:0] make_rec(input logic [10:0] length, input logic [1:0] src,
                                            input logic tool_valid, input logic overlap,
                                            input logic duplicate);
