@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tests/top/run.sh [short|all|long|<scenario>...]
+# Usage: tests/top/run.sh [short|all|long|coverage|<scenario>...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -13,6 +13,7 @@ started=$(date +%s)
 # SCENARIO LIST
 cases=tests/cases
 names=()
+coverage=""
 case "${1:-short}" in
   short)
     mapfile -t names < <(grep -v '^\s*#' tests/top/short.txt | awk 'NF {print $1}')
@@ -20,6 +21,12 @@ case "${1:-short}" in
   all)
     mapfile -t names < <(cd "$cases" && ls -d */ | tr -d / | while read -r name; do
       [ -f "$name/stimulus.txt" ] && echo "$name"; done)
+    ;;
+  coverage)
+    out=build/top_cov
+    coverage=--coverage-line
+    mapfile -t names < <(cd "$cases" && ls -d */ | tr -d / | grep -v '^checker_selftest_' \
+      | while read -r name; do [ -f "$name/stimulus.txt" ] && echo "$name"; done)
     ;;
   long)
     cases=build/cases_long
@@ -54,7 +61,7 @@ if [ ! -x "$out/obj/tb_top" ] || [ -n "$(find $sources $bench tests/top/run.sh -
   verilator --binary --timing -O3 -j 3 --x-assign unique --x-initial unique \
     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O2" --output-split 8000 \
-    --top-module tb_top --Mdir "$out/obj" -o tb_top \
+    --top-module tb_top --Mdir "$out/obj" -o tb_top $coverage \
     $sources $bench > "$out/build.log" 2>&1
   status=$?
 else
@@ -94,6 +101,7 @@ run_one() {
   fi
   local plusargs=""
   [ -f "$cases/$name/plusargs.txt" ] && plusargs=$(cat "$cases/$name/plusargs.txt")
+  [ -n "$coverage" ] && plusargs="$plusargs +verilator+coverage+file+$logs/$name.dat"
   timeout "$run_limit" "$out/obj/tb_top" +scenario="$cases/$name" +mdio \
     +verilator+rand+reset+2 +verilator+seed+$seed $plusargs > "$log" 2>&1
   status=$?
@@ -134,5 +142,18 @@ for name in "${names[@]}"; do
   [[ $line == PASS* ]] || failed=$((failed + 1))
   [[ $line == PASS\ $name* ]] || grep -m 5 "MISMATCH\|%Error\|%Fatal" "$logs/$name.log" 2>/dev/null | sed 's/^/    /'
 done
+# LINE COVERAGE OF THE RTL
+if [ -n "$coverage" ]; then
+  rm -f "$out/coverage.info"
+  verilator_coverage --write-info "$out/coverage.info" "$logs"/*.dat > /dev/null \
+    || { echo "top: coverage could not be merged"; failed=$((failed + 1)); }
+  awk -F'[:,]' '
+    /^SF:/ { file = $2; sub(".*/rtl/", "rtl/", file); keep = file ~ /^rtl\// }
+    /^DA:/ && keep { lines[file]++; total++; if ($3 > 0) { hit[file]++; covered++ } }
+    END {
+      for (f in lines) printf "  %-36s %5d of %5d lines, %5.1f%%\n", f, hit[f], lines[f], 100 * hit[f] / lines[f]
+      if (total) printf "top: RTL line coverage %d of %d, %.1f%%\n", covered, total, 100 * covered / total
+    }' "$out/coverage.info" | sort
+fi
 echo "top: ${#names[@]} scenarios and the model check, $failed failed, $(( $(date +%s) - started )) s in all"
 [ $failed -eq 0 ]

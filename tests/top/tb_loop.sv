@@ -56,15 +56,17 @@ module tb_loop;
   tb_rgmii_monitor #(.TOOL(0)) monitor (.txc(txc), .tx_ctl(tx_ctl), .txd(txd));
 
   // One byte per cycle, edge-aligned with TXC as the device drives it.
+  real tx_half_ns = 4.0;
+
   task automatic tx_byte(input logic [7:0] value, input logic en, input logic er);
     txd    = value[3:0];
     tx_ctl = en;
     txc    = 1'b1;
-    #4.0;
+    #(tx_half_ns);
     txd    = value[7:4];
     tx_ctl = en ^ er;
     txc    = 1'b0;
-    #4.0;
+    #(tx_half_ns);
   endtask
 
   task automatic tx_frame(input bytes_t data, input int gap = 12, input int preamble = 7,
@@ -119,10 +121,14 @@ module tb_loop;
     expect_report("unexpected frame", 1, frames[5]);
     board.allow_abort[0] = 1;
     expect_report("TX_ER on a tool with an A line", 0, frames[1], 12, 7, 10);
+    tx_half_ns = 4.1;
+    expect_report("TXC at 122 MHz", 1, frames[1], 12, 7, 10);
+    tx_half_ns = 4.0;
+    expect_report("TXC at 122 MHz, reported once", 0, frames[1], 12, 7, 10);
     board.final_frames();
-    check(board.failed == 6, $sformatf("%0d board failures in all, 6 expected", board.failed));
-    check(board.good[0] == 5 && board.aborted[0] == 4,
-          $sformatf("%0d good and %0d aborted frames, 5 and 4 expected", board.good[0],
+    check(board.failed == 7, $sformatf("%0d board failures in all, 7 expected", board.failed));
+    check(board.good[0] == 5 && board.aborted[0] == 6,
+          $sformatf("%0d good and %0d aborted frames, 5 and 6 expected", board.good[0],
                     board.aborted[0]));
 
     // PHY MODEL

@@ -25,6 +25,8 @@ module tb_rgmii_monitor #(
   int         gap_count = 1000;
   int         short_gap;
   real        frame_start_ns;
+  real        last_rise_ns = -1.0;
+  bit         period_reported = 1'b0;
 
   task automatic frame_end();
     string why = "";
@@ -47,6 +49,13 @@ module tb_rgmii_monitor #(
   endtask
 
   always @(posedge txc) begin
+    if (board != null && last_rise_ns >= ARM_NS && !period_reported
+        && ($realtime - last_rise_ns < 7.99 || $realtime - last_rise_ns > 8.01)) begin
+      period_reported = 1'b1;
+      board.fail($sformatf("tool %0d: TXC period of %0.3f ns at %0.1f ns", TOOL,
+                           $realtime - last_rise_ns, $realtime));
+    end
+    last_rise_ns = $realtime;
     #(SAMPLE_DELAY_NS);
     low_nibble = txd;
     tx_en      = tx_ctl;
