@@ -271,6 +271,18 @@ def parse_cases(v, rng):
     v.frame(v4_frame("10.0.0.1", "10.0.0.1", 6, pk.tcp(1234, 80)))
     v.frame(v4_frame("192.168.1.1", "10.0.0.1", 47, b"\x00" * 30))
     v.wait_idle()
+    # transport header cut by the frame end: ports only when all four bytes are inside
+    for vlans in range(3):
+        for cut in (2, 3, 4, 5):
+            header = pk.ipv4_header("10.0.0.9", "10.0.0.1", 17, 8, options=bytes([1] * 24))
+            v.frame(pk.ethernet(MAC_A, MAC_B, pk.ETH_IPV4, header + pk.udp(1234, 5678)[:cut],
+                                vlan_tags(vlans)))
+    v.wait_idle()
+    for cut in (2, 3, 4, 5):
+        v.frame(raw_v6_frame("2001:db8::10", "2001:db8::2", 60,
+                             bytes([17, 0]) + bytes(6) + pk.udp(1234, 5678)[:cut],
+                             payload_length=16))
+    v.wait_idle()
     # IPv4 header longer than the frame, version mismatch
     long_header = pk.ipv4_header("1.2.3.4", "5.6.7.8", 17, 8, options=bytes(40))
     v.frame(pk.ethernet(MAC_A, MAC_B, pk.ETH_IPV4, long_header[:45]))
@@ -462,6 +474,35 @@ def table_cases(v, rng):
              fifth_info.fingerprint)
     v.wait_idle()
     v.frame(fifth_frames[1])
+    v.wait_idle()
+    v.check_counts()
+
+    # two outstanding first fragments of one owner with different tools: the owner's
+    # first notice clears the older one, so the younger still covers its later fragment
+    v.section("owner_order")
+    pair = []
+    for k in range(1, 400):
+        d = pk.Ipv4Datagram(pk.ipv4("10.6.%d.%d" % (k >> 8, k & 255)), pk.ipv4("10.8.0.1"), 17,
+                            0x900 + k, data)
+        f = [pk.ethernet_ip(p, 4) for p in d.fragments([200, len(data) - 200])]
+        p0 = parse(f[0], v.config)
+        tool = v.config.tool_map[p0.flow_hash & 0xFF]
+        if not pair or (p0.owner == pair[0][1].owner and tool != pair[0][2]):
+            pair.append((f, p0, tool))
+        if len(pair) == 2:
+            break
+    assert len(pair) == 2
+    (older, older_info, older_tool), (younger, younger_info, younger_tool) = pair
+    v.frame(older[0])
+    v.frame(younger[0])
+    v.wait_idle()
+    v.notice(older_info.owner, 1, 30, TAP, older_tool, older_info.fingerprint)
+    v.wait_idle()
+    v.frame(younger[1])
+    v.wait_idle()
+    v.frame(older[1])
+    v.wait_idle()
+    v.notice(younger_info.owner, 1, 31, TAP, younger_tool, younger_info.fingerprint)
     v.wait_idle()
     v.check_counts()
 
