@@ -265,7 +265,8 @@ Found while writing the specification
      - low
      - The envelope allows 13 held fragments per tap (57.2 us) and one datagram per
        owner on the reserve (61.6 us), and the scenario keeps to it.
-     - Fixed in the specification (Lossless envelope). Scenario: planned.
+     - Fixed in the specification (Lossless envelope). ``tests/cases/skew_530`` keeps to
+       it, with pools at most 204 of 240 cells.
    * - C5
      - The tool enable bits of ``CONTROL`` have no stated behaviour. If a disabled tool
        simply gets no grants, fragments for it hold owner cells that every tool shares,
