@@ -104,14 +104,14 @@ def main():
     expected = read("expected.txt")
     silent = [line for line in stimulus if not line.startswith("F ")]
     write("byte", "one expected byte changed", ["unexpected frame"], stimulus,
-          changed_byte(expected))
+          changed_byte(expected), "+no_counters")
     write("order", "two frames of one chain swapped", ["out of order"], stimulus,
-          swapped_chain(expected))
+          swapped_chain(expected), "+no_counters")
     counters, reports = wrong_counters(expected)
     reading, read_reports = wrong_read(stimulus)
     write("counter", "wrong K, B, S and Q values and a chip select cut that meets no transaction",
           reports + read_reports, reading, counters)
-    write("silent", "no frames sent", ["nothing received"], silent, expected)
+    write("silent", "no frames sent", ["nothing received"], silent, expected, "+no_counters")
     parse, parse_reports = bad_lines(stimulus)
     write("parse", "a frame one byte short of its length and a line out of time order",
           parse_reports, parse, expected)

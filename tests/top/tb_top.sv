@@ -625,7 +625,7 @@ module tb_top;
     // CHECKS
     board.final_frames();
     wait (host_done);
-    check_counters();
+    if (!$test$plusargs("no_counters")) check_counters();
     if ($test$plusargs("mdio")) check_mdio();
     board.check(status_pattern_errors == 0, "SPI status bytes");
     board.check(spi_cut_count == spi_cut_lines,
