@@ -4,25 +4,27 @@ Parser and hashes
 Each slice has one parser (``npb_parser``, ``core_clk``). It takes whole frames from the
 receive FIFO, parses the headers while the frame is written into its frame store, computes
 the flow and fragment hashes, decides where the frame goes and writes the descriptors and
-the frame into one queue of the crossbar source port. Two engines run side by side:
+the frame into one queue of the crossbar source port. Three stages run side by side:
 
-* The parse engine reads a frame into the store, finishes the header parse, runs both
-  Toeplitz hashes and maps the flow hash to a tool. It then leaves the result in a one-frame
-  handoff register.
+* The ingest engine reads a frame into the store while the header parse runs on its words.
+  The parse ends by classifying the frame, which waits until the hash stage is free.
+* The hash stage runs both Toeplitz hashes, one tuple byte a cycle, and maps the flow hash
+  to a tool. It then leaves the result in a one-frame handoff register.
 * The forwarder takes the handoff, searches the datagram table for a later fragment, checks
   credits and queue room, and writes the placeholder, D0, D1 and the frame beats.
 
-So the next frame is parsed while the previous one is forwarded. The frame store is a
-512-word ring (two DP16KD) and holds two frames of 2,000 bytes, the one being forwarded and
-the one being parsed.
+So one frame is ingested while the one before it is hashed and the one before that is
+forwarded. The frame store is a 512-word ring (two DP16KD) and holds two frames of 2,000
+bytes, the one being forwarded and the one being ingested.
 
 ========  ======================  ===========================================================
 Module    File                    Contents
 ========  ======================  ===========================================================
-parser    npb_parser.sv           frame store, engines, pools, reserve, counters, commit
-header    npb_parser_header.sv    streaming header parse, classification, hash tuples
-toeplitz  npb_parser_toeplitz.sv  Toeplitz hash, 16 input bits a cycle
+parser    npb_parser.sv           frame store, stages, pools, reserve, counters, commit
+header    npb_parser_header.sv    streaming header parse, classification, hash fields
+hash      npb_parser_hash.sv      header word memory, flow and fragment Toeplitz hashes
 table     npb_parser_table.sv     datagram table and outstanding first fragments
+equal     npb_parser_equal.sv     wide equality as bit pairs and an AND tree
 ========  ======================  ===========================================================
 
 Ports
@@ -32,49 +34,55 @@ All ports are in ``core_clk``. Buses with one set per owner are packed arrays in
 owner (``cr_cells[k]`` is owner k's bus). Stream and bus formats are those of the interface
 note.
 
-=========================  =====  ==========  ==================================================
-Port                       Dir    Width       Use
-=========================  =====  ==========  ==================================================
-TAP_ID                     param  int         tap of this slice, 0 to 3
-clk, rst                   in     1           ``core_clk`` and its reset
-rx_valid, rx_ready         in/out 1           receive FIFO output, first-word fall-through
-rx_data, rx_sop, rx_eop    in     64, 1, 1
-rx_bytes                   in     3
-pq_valid, pq_queue         out    1, 3        writes into the source port queues
-pq_data, pq_sop, pq_eop    out    64, 1, 1
-pq_bytes                   out    3
-pq_free                    in     5 x 10      free words per queue, index as ``pq_queue``
-cr_valid, cr_source        in     4, 4 x 2    credit returns of the four owners
-cr_cells, cr_context       in     4 x 6, 4
-rsv_request                out    4           one-cycle reserve request per owner
-rsv_answer_valid           in     4           reserve answers of the four owners
-rsv_answer_source          in     4 x 2
-rsv_answer_granted         in     4
-cn_valid, cn_open          in     4, 4        context notices of the four owners
-cn_context, cn_tap         in     4 x 6, 4 x 2
-cn_tool, cn_fingerprint    in     4 x 2, 4 x 30
-cfg_key, cfg_map           in     352, 512    shadow key and tool map
-cfg_tiny_threshold         in     11
-commit_request, cfg_commit in     1, 1        commit barrier
-parser_parked              out    1
-credits_ready              in     1           owners' sweeps done, frames may be taken
-stat_event                 out    16          counter strobes, parser counters 0 to 13
-parser_idle                out    1           no frame inside the parser
-=========================  =====  ==========  ==================================================
+=========================  ======  ==============  ==================================================
+Port                       Dir     Width           Use
+=========================  ======  ==============  ==================================================
+TAP_ID                     param   int             tap of this slice, 0 to 3
+clk, rst                   in      1               ``core_clk`` and its reset
+rx_valid, rx_ready         in/out  1               receive FIFO output, first-word fall-through
+rx_data, rx_sop, rx_eop    in      64, 1, 1
+rx_bytes                   in      3
+pq_valid, pq_queue         out     1, 3            writes into the source port queues
+pq_data, pq_sop, pq_eop    out     64, 1, 1
+pq_bytes                   out     3
+pq_free                    in      5 x 10          free words per queue, index as ``pq_queue``
+cr_valid, cr_source        in      4, 4 x 2        credit returns of the four owners
+cr_cells, cr_context       in      4 x 6, 4
+rsv_request                out     4               one-cycle reserve request per owner
+rsv_answer_valid           in      4               reserve answers of the four owners
+rsv_answer_source          in      4 x 2
+rsv_answer_granted         in      4
+cn_valid, cn_open          in      4, 4            context notices of the four owners
+cn_context, cn_tap         in      4 x 6, 4 x 2
+cn_tool, cn_fingerprint    in      4 x 2, 4 x 30
+cfg_key, cfg_map           in      352, 512        shadow key and tool map
+cfg_tiny_threshold         in      11
+commit_request             in      1               commit barrier
+cfg_commit                 in      1               load the active key and map
+parser_parked              out     1
+credits_ready              in      1               owners' sweeps done, frames may be taken
+stat_event                 out     16              counter strobes, parser counters 0 to 13
+parser_idle                out     1               no frame inside the parser
+=========================  ======  ==============  ==================================================
 
 Header parse
 ------------
 
 The parse runs on the words as they are written into the store, so it costs no extra pass
-over the frame. Frame words 0 to 2 give the MAC addresses and up to two VLAN tags (TPID
-0x8100 or 0x88A8 in either position). From then on a realigner builds *realigned words*:
-word r holds the eight bytes from the IP header start plus 8r. The IP header starts at
-byte 14, 18 or 22, so a realigned word is lanes 6 and 7 (or 2 to 7) of one frame word
-followed by the start of the next, a fixed two-way shift per frame. After the last word two
-zero words are pushed through, so every header that starts inside the frame is seen.
+over the frame. Frame words 1 and 2 give up to two VLAN tags (TPID 0x8100 or 0x88A8 in
+either position), and one EtherType register follows the tags, so it holds the type after
+them before the IP header starts. From then on a realigner builds *realigned words*: word r
+holds the eight bytes from the IP header start plus 8r. The IP header starts at byte 14, 18
+or 22, so a realigned word is lanes 6 and 7 (or 2 to 7) of one frame word followed by the
+start of the next, a fixed two-way shift per frame. After the last word two zero words are
+pushed through, so every header that starts inside the frame is seen.
 
-IPv4 fields are taken from realigned words 0 to 2, and the ports from word ``IHL/2`` (lanes
-4 to 7 when IHL is odd). IPv6 takes words 0 to 4 for the fixed header.
+The parse keeps no addresses. Frame words 0 to 7 also go into the hash stage's header word
+memory, which holds every MAC, IPv4 and IPv6 address byte (the last IPv6 destination byte is
+frame byte 61 with two tags). IPv4 takes version, IHL, length, identification, flags and
+protocol from realigned words 0 and 1. Its ports are read by the walk below, started at the
+end of the IPv4 header with no extension header to follow. IPv6 takes version, payload
+length and next header from realigned word 0.
 
 The IPv6 extension walk handles one header per realigned word. Header positions are kept
 in 4-byte units from the IPv6 header, because an Authentication header of odd length ends
@@ -105,62 +113,94 @@ first header that ends past the frame size turns the result into a chain limit w
 header's type as the protocol. Bytes read past the end are zero or FCS bytes, and the
 size check discards every decision taken from them.
 
-After the frame, four stages finish the parse: sizes, comparisons against the size,
-classification, and address ordering with the tuple build. Non-IP frames and IP frames
-too short for their header are hashed on the sorted MAC addresses and the EtherType after
-the tags (``NON_IP``).
+After the frame, three stages finish the parse: sizes, comparisons against the size, and
+classification. Header ends and the bytes available after the IP header are compared in
+4-byte units, and IPv4 and IPv6 share one payload subtractor and one tiny test, chosen by
+the EtherType. Non-IP frames and IP frames too short for their header are hashed on the
+sorted MAC addresses and the EtherType after the tags (``NON_IP``). The classification
+writes every result register at once, so the hash stage and the handoff see one frame's
+results until the next classification.
 
 Hashes
 ------
 
-Both hashes use one Toeplitz unit each and run together. A unit holds the tuple left-aligned
-in a 296-bit shift register (tuple bit j is register bit 295 - j) and takes its top 16 bits
-each cycle. Step s needs key bits ``K[16s]`` to ``K[16s+46]``. For the host key these come
-from a 352-bit copy of the active key that shifts by 16 with the tuple. The fragment key is
-fixed, so its 47-bit window comes from a constant table indexed by the step. Each cycle the
-result takes, for every set input bit i of the step, the 32-bit window starting at key bit
-``16s + i`` with ``K[j]`` as result bit 31. That is the definition of the team's hash
-decision word for word, and zero bits after the tuple add nothing, so every tuple is
-padded to the register width.
+The hash stage reads the tuple bytes, puts them in order and feeds one byte a cycle into
+two Toeplitz accumulators, one with the active host key and one with the fixed fragment key.
+Tuples are two addresses and a tail:
 
-=================  ===========================================  ====  =====
-Tuple              Layout, first bit first                      Bits  Steps
-=================  ===========================================  ====  =====
-IPv4 flow          address A, address B, protocol, port A, B    104   7
-IPv6 flow          address A, address B, protocol, port A, B    296   19
-MAC flow           MAC A, MAC B, EtherType                      112   7
-IPv4 fragment      source, destination, protocol, ident (16)    88    7
-IPv6 fragment      source, destination, fragment NH, ident (32) 296   19
-=================  ===========================================  ====  =====
+=================  ============================================  =====  =====
+Tuple              Layout, first byte first                      Bytes  Steps
+=================  ============================================  =====  =====
+IPv4 flow          address A, address B, protocol, port A, B     13     13
+IPv6 flow          address A, address B, protocol, port A, B     37     37
+MAC flow           MAC A, MAC B, EtherType                       14     14
+IPv4 fragment      source, destination, protocol, ident (16)     11     13
+IPv6 fragment      source, destination, fragment NH, ident (32)  37     37
+=================  ============================================  =====  =====
 
-A and B are the lower and the higher address, and the ports follow the addresses. The
-addresses are compared as 128-bit numbers (IPv4 and MAC at the top) in 16-bit chunks, which
-are registered before the chunk results are combined. The owner is bits 1:0 of the
-fragment hash, the fingerprint bits 31:2, and the tool is entry ``flow_hash[7:0]`` of the
-active map, read in its own cycle.
+Both hashes take the same steps, and the IPv4 fragment tuple ends in two zero bytes, which
+add nothing.
+
+Addresses come from the header word memory, a LUT RAM of sixteen 64-bit words (frame words
+0 to 7 of two frames, so the next frame is written while this one is hashed). It is kept
+twice, because each step reads byte i of both addresses, at these frame offsets:
+
+================  ======================  ======================
+Tuple             First address           Second address
+================  ======================  ======================
+IPv6              22 + 4 x VLAN tags      38 + 4 x VLAN tags
+IPv4              26 + 4 x VLAN tags      30 + 4 x VLAN tags
+MAC               0 (destination)         6 (source)
+================  ======================  ======================
+
+The first pass reads both addresses byte by byte and the second pass reads them again.
+Address A is the lower address, and the two are compared from the most significant byte.
+While no pair of bytes has differed, both bytes are equal and either is the byte of A. The
+first pair that differs decides, so the first pass feeds the lower byte of each pair and
+records the order, and the second pass feeds the other address. Equal addresses leave the
+order to the ports, which go through the same rule in the tail. The fragment hash takes the
+source in the first pass and the destination in the second. A MAC tuple passes its
+EtherType low byte as both ports, so its tail is the EtherType.
+
+Step s needs key bits ``K[8s]`` to ``K[8s+38]``. The host key is copied from the active key
+into a 352-bit register at the start and shifts by eight with each step. The fragment key
+register is loaded from a constant by its synchronous reset, so it costs no logic. Each
+set input bit i of the step adds the 32-bit window starting at key bit ``8s + i`` with
+``K[j]`` as result bit 31, which is the team's hash definition word for word.
+
+The stage is a three-cycle pipeline (memory read, ordering, accumulation). The owner is bits
+1:0 of the fragment hash, the fingerprint bits 31:2, and the tool is entry
+``flow_hash[7:0]`` of the active map, read in its own cycle.
 
 Datagram table
 --------------
 
 The table mirrors the owner contexts whose first fragment came from this tap. Each owner
-has 64 entries (fingerprint and tool) in four LUT-RAM banks of 16, banked by context
+has 64 entries (valid, fingerprint and tool) in four LUT-RAM banks of 16, banked by context
 number modulo 4. Every owner's notices write only that owner's banks, so notices of all
-four owners can land in the same cycle. The valid bits are flip-flops and a reset clears
-them. Notices are registered once at the input and only those with ``cn_tap`` equal to
-``TAP_ID`` are kept. An open notice writes its entry, a close notice clears it.
+four owners can land in the same cycle. Because the valid bits are in the RAM, a reset is
+followed by a 16-cycle sweep that writes every entry invalid, and the parser takes no frame
+before it ends. Notices are registered once at the input and only those with ``cn_tap``
+equal to ``TAP_ID`` are kept. An open notice writes a valid entry, a close notice an
+invalid one.
 
-A later fragment searches the 64 entries of its owner, four a cycle. The outstanding first
-fragments are checked in the start cycle, then 16 cycles read the groups of four, each
-group is compared in the next cycle and the result is taken in the one after, 19 cycles
-in all. One registered notice clears an outstanding entry and writes the table entry in the
-same cycle, and the forwarder sends no first fragment during a search, so a datagram that
-moves from the outstanding set into the table during a search is found in one of them. The
-first hit gives the tool. A close notice that arrives during a search may or may not be
-seen, which only decides whether that fragment is covered.
+A later fragment searches the 64 entries of its owner. Cycles 0 to 15 read one group of
+four entries from every bank, and all sixteen banks are compared straight from the RAM,
+because a 31-bit comparator costs less than a 4:1 owner multiplexer in front of four. The
+owner's results are registered and the first hit gives the tool. The outstanding first
+fragments of the owner are noted in the start cycle and compared in cycles 0 to 3. The
+search takes 18 cycles. One registered notice clears an outstanding entry and writes the
+table entry in the same cycle, no outstanding entry is added during a search, and the
+forwarder sends no first fragment during one. So a datagram that moves from the
+outstanding set into the table during a search is found in one of them. A close notice that
+arrives during a search may or may not be seen, which only decides whether that fragment is
+covered.
 
 Up to four first fragments that were sent but not yet noticed are kept as outstanding
-entries (owner, fingerprint, tool). An open notice of that owner with the same fingerprint
-clears the lowest matching entry. A first fragment waits while all four are in use.
+entries (owner, fingerprint and tool, the last two in a small LUT RAM). An owner sends one
+open notice for every first fragment it processes and processes one source's fragments in
+queue order, so an open notice of owner k clears the oldest outstanding entry of owner k.
+The order is kept as an age matrix. A first fragment waits while all four are in use.
 
 Admission and queues
 --------------------
@@ -194,34 +234,37 @@ the search, before admission, as the model does. ``UNFRAGMENTED``, ``FRAGMENTS``
 Commit
 ------
 
-While ``commit_request`` is high the parse engine starts no new frame, and it raises
-``parser_parked`` once it is idle or holds a finished frame in the handoff register. The
-hashes and the map lookup are then complete, so the forwarder may go on sending. On
-``cfg_commit`` the active key and map are loaded from ``cfg_key`` and ``cfg_map``. The fragment
-key is a constant, so a commit never moves a datagram to another owner.
+While ``commit_request`` is high the ingest engine starts no new frame. A frame that is
+being parsed is still classified and hashed with the old key. The parser raises
+``parser_parked`` once the ingest engine is idle and the hash stage is idle or holds a
+finished frame for the handoff register. Its hashes and map lookup are then complete, so
+the forwarder may go on sending. On ``cfg_commit`` the active key and map are loaded from
+``cfg_key`` and ``cfg_map``. The fragment key is a constant, so a commit never moves a
+datagram to another owner.
 
 Cycle budget
 ------------
 
-A minimum frame arrives every 60.5 cycles (84 bytes at 1 Gb/s in 90 MHz cycles). The parse
-engine spends one cycle to start, one per frame word, two flush cycles, five cycles to
-classify and build the tuples, one to load the hashers, 7 or 19 hash steps, one for the map
-and one for the handoff. The forwarder spends one cycle to start, 20 for a table search
+A minimum frame arrives every 60.5 cycles (84 bytes at 1 Gb/s in 90 MHz cycles). The ingest
+engine spends one cycle to start and one per frame word, and the parse six more after the
+last word (two flush cycles, sizes, compares and classification). The hash stage spends one
+cycle to start, one per tuple byte (13, 14 or 37), three cycles of pipeline, one for the
+map and one for the handoff. The forwarder spends one cycle to start, 18 for a table search
 (later fragments only), one for admission, one per beat, one to release the frame, and
-four cycles of settling. The unit testbench queues 120 frames at once and measures the
-interval between frame starts:
+four cycles of settling. The three stages overlap, so the slowest one sets the pace. The
+unit testbench queues 120 frames at once and measures the interval between frame starts:
 
 ======================================  ===========  ====================  ==========
 Frames                                  Bytes        Cycles a frame        Line rate
 ======================================  ===========  ====================  ==========
-IPv4 UDP, unfragmented                  64           28.0                  60.48
-IPv4 later fragments (table search)     64           36.9                  60.48
-IPv6 UDP, unfragmented                  66           41.0                  61.92
-IPv6 later fragments (table search)     74           42.0                  67.68
+IPv4 UDP, unfragmented                  64           20.0                  60.48
+IPv4 later fragments (table search)     64           34.7                  60.48
+IPv6 UDP, unfragmented                  66           43.8                  61.92
+IPv6 later fragments (table search)     74           43.8                  67.68
 ======================================  ===========  ====================  ==========
 
-The slowest case, the 64-byte later fragment, uses 61% of its line-rate interval, and the
-IPv6 cases are bound by the 19 hash steps.
+The tightest case is the 66-byte IPv6 frame, which uses 71% of its line-rate interval and
+is bound by the 37 hash steps.
 
 Verification
 ------------
@@ -236,19 +279,23 @@ testbench models the receive FIFO, fixed queue free figures, credit returns, res
 answers (and another parser's answers on the same bus) and context notices.
 
 * Toeplitz known answers: the five IPv4 and three IPv6 examples of the RSS verification
-  suite, with and without ports, on both the host-key and the fixed-key unit, and input
-  bits 288 to 295 of a 296-bit tuple against key bits typed in from the key.
+  suite, with and without ports, and input bits 288 to 295 of a 296-bit tuple against key
+  bits typed in from the key. A second hash unit is loaded with the tuples directly. Its
+  fragment hash is checked on every example, with the example's ports in the tail bytes,
+  and its flow hash on the address-only examples whose source is the lower address.
 * Parse: non-IP frames with 0 to 3 tags, IPv4 with 0 to 40 option bytes and TCP, UDP, SCTP
   and ICMP, equal addresses with swapped ports, a header longer than the frame, a version
   mismatch, IPv6 chains of 0 to 7 headers with every header type, chains ending before and
   past byte 256, odd Authentication lengths with and without a following Fragment header,
-  truncated chains, a frame too short for the IPv6 header, tuples with their last bits set
-  and 60 random frames of 64 to 2,000 bytes.
+  truncated chains, a frame too short for the IPv6 header, transport headers cut by the
+  FCS after 2, 3, 4 and 5 bytes (IPv4 with 0 to 2 tags and IPv6), tuples with their last
+  bits set and 60 random frames of 64 to 2,000 bytes.
 * Fragments: IPv4 and IPv6 first, middle and last fragments, tiny first fragments and the
   tiny threshold, an atomic fragment.
 * Table: a later fragment before its first fragment, covered from the outstanding set, from
-  the table, notices of another tap or owner, a close, all 64 contexts of one owner, and
-  the fifth outstanding first fragment waiting for a notice.
+  the table, notices of another tap or owner, a close, all 64 contexts of one owner, the
+  fifth outstanding first fragment waiting for a notice, and two outstanding first
+  fragments of one owner with different tools, the older one noticed first.
 * Admission: context credits used up, credits of another parser ignored, cells used up,
   a reserve grant and a refusal.
 * Queues: release queue one word short and exact, a placeholder queue without room, the
@@ -265,17 +312,43 @@ Every check was seen to fail on a planted fault in a scratch copy of the RTL (a 
 key window, the 256-byte bound moved by four bytes, a wrong Authentication length, notices
 of other taps accepted, reversed address order, a wrong Fragment header distance, a
 redirect room test one word short, the context credit ignored, frames taken before
-``credits_ready``, and the handoff slot left full by a reset).
+``credits_ready``, and the handoff slot left full by a reset). After the rework for area
+three more faults were planted in the new code and caught: the younger outstanding entry
+cleared first, the higher address byte fed first, and the port fit test one unit loose.
 
 Not covered by this testbench: the receive FIFO's own timing, a crossbar whose ``pq_free``
 lags by more than three cycles, fingerprint collisions inside the table (the model leaves
 them ambiguous) and a four-state run (the testbench needs Verilator).
 
-Timing
-------
+Timing and area
+---------------
 
-Out of context at 120 MHz the parser reaches 135.7 MHz on seed 1 and 129.0 MHz on seed 2,
-with 7,953 LUTs, 5,585 flip-flops, two DP16KD and 128 LUT-RAM blocks. The IPv6 walk was
-the hardest loop. Its bound is tested as one compare against the room left before byte
-256, on both window halves at once, and the Fragment fields and header records are
-written without waiting for the bound, because a chain limit masks them later.
+Out of context at 120 MHz the parser reaches 127.9 MHz on seed 1 and 127.1 MHz on seed 2.
+The worst path is the table search, from the bank read through the fingerprint compare and
+the owner's hit to the registered tool. The IPv6 walk was the hardest loop of the first
+version. Its bound is tested as one compare against the room left before byte 256, on both
+window halves at once, and the Fragment fields and header records are written without
+waiting for the bound, because a chain limit masks them later.
+
+One instance synthesizes to 3,266 LUT4, 239 CCU2C, 184 TRELLIS_DPR16X4, 3,365 flip-flops
+and two DP16KD, which is 4,112 LUTs when a CCU2C and a DPR16X4 each count as two. Placed, it
+takes 5,068 TRELLIS_COMB, because nextpnr places a DPR16X4 in four of them. The
+specification's budget is 3,000 LUTs per parser, and this is not met. About 2,000 of the
+figure goes to six parts that the unit cannot do without:
+
+================================================  =========
+Part                                              LUTs
+================================================  =========
+active map and its 256-way tool multiplexer       about 460
+host key copy that shifts with the hash steps     about 350
+datagram table, 256 entries in LUT RAM            about 300
+sixteen table comparators                         about 340
+two 8-bit Toeplitz accumulators                   about 390
+header word memory and its byte lanes             about 180
+================================================  =========
+
+The map and the key are loaded in one cycle from 864 parallel bits, and any way of reading
+them out costs about one LUT a bit. A configuration bus that broadcast the active key and
+map as 32-bit words after a commit would let both live in LUT RAM and save about 690 LUTs
+per parser. That needs a change to the register block and the interface note, and it has
+not been made.

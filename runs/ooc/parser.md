@@ -1,42 +1,81 @@
 # npb_parser out of context at 120 MHz
 
-`flow/ooc.sh npb_parser rtl/parser/files.f 120 build/ooc/parser_s<seed> <seed>` on commit
-62ac77c (the RTL is unchanged in the later test commits). Yosys 0.69 `synth_ecp5
--nowidelut`, nextpnr-ecp5 0.11 `--out-of-context --placer static`.
+`flow/ooc.sh npb_parser rtl/parser/files.f 120 build/ooc/parser_area [seed]` on commit
+2bc73ba (the later commits change tests and notes only). Yosys 0.69 `synth_ecp5 -nowidelut`,
+nextpnr-ecp5 0.11 `--out-of-context --placer static`.
 
 | Seed | Fmax after routing | Worst path |
 |---|---|---|
-| 1 | 135.69 MHz | table search: `owner` select of the read entries, compare, `bank_tool`, 7.37 ns |
-| 2 | 128.98 MHz | `frame_words` and `rx_sop`/`rx_eop` into the header word enable, 7.75 ns |
+| 1 | 127.94 MHz | table search: bank read, fingerprint compare, owner hit, `group_tool`, 7.8 ns |
+| 2 | 127.08 MHz | the same path |
 
 ```
-Info: Max frequency for clock 'clk': 135.69 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 127.94 MHz (PASS at 120.00 MHz)
 Info:           DP16KD:       2/    208     0%
-Info:       TRELLIS_FF:    5585/  83640     6%
-Info:     TRELLIS_COMB:    7953/  83640     9%
-Info:     TRELLIS_RAMW:     128/  10455     1%
+Info:       TRELLIS_FF:    3365/  83640     4%
+Info:     TRELLIS_COMB:    5068/  83640     6%
+Info:     TRELLIS_RAMW:     184/  10455     1%
 ```
 
-Synthesis gives 6,185 LUT4, 364 CCU2C, 128 TRELLIS_DPR16X4 (the datagram table), 5,585
-flip-flops and 2 DP16KD (the frame store). The 7,953 TRELLIS_COMB of the placed design
-stay under the 12,000 LUTs per parser of the specification's budget.
+## Area rework
 
-## How it got there
+The whole design did not fit the LFE5U-85F, and the parser took about 7,200 LUTs per
+instance against the specification's 3,000. Each step below was measured with
+`synth_ecp5 -nowidelut` and `stat` of npb_parser and passed the unit testbench before it
+was committed. LUTs count LUT4 plus two for each CCU2C and each TRELLIS_DPR16X4.
 
-The first complete parser reached 62.86 MHz. Each run showed one cause, fixed at its
-source and rerun on seed 1:
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | FF | LUTs |
+|---|---|---|---|---|---|---|
+| 62ac77c | before | 6,185 | 364 | 128 | 5,585 | 7,169 |
+| d147593 | table: valid bit in the entry RAM, compare straight from the RAM, outstanding entries cleared in owner order | 5,041 | 364 | 144 | 4,822 | 6,057 |
+| ddbbbdf | hashes one byte a cycle from a header word memory, address order found during the hash, no tuple registers | 3,436 | 301 | 176 | 3,580 | 4,390 |
+| 420f785 | header: one EtherType register, IPv4 ports through the walk window, shared payload arithmetic, 4-byte compares | 3,318 | 264 | 176 | 3,483 | 4,198 |
+| abd28aa | table: outstanding fingerprints in LUT RAM, one comparator | 3,245 | 264 | 184 | 3,365 | 4,141 |
+| 2bc73ba | header: one payload subtractor, shorter header-end compares | 3,266 | 239 | 184 | 3,365 | 4,112 |
+
+The old table compared its 16 banks, the four outstanding entries against four notices,
+and the search, all as wide equalities, and ABC mapped each 31-bit equality into 36 LUT4
+chasing depth. Equalities are now built as bit pairs kept apart from an AND tree (21 LUT4),
+and the notice compares went away with the owner-order rule. The two 16-bit Toeplitz units
+shifted 296-bit tuples and a 352-bit positional key multiplexer, and the header built two
+296-bit tuples and 256 bits of sort keys. Now the addresses stay in a LUT RAM of header
+words, two 8-bit accumulators take one byte a cycle, and the order of the addresses is
+found byte by byte in the first pass. The fixed fragment key loads by synchronous reset and
+costs no LUTs.
+
+Placed, one instance went from 7,953 to 5,068 TRELLIS_COMB and from 5,585 to 3,365
+flip-flops.
+
+## Still over budget
+
+4,112 LUTs is 1,112 over the specification's 3,000 per parser. The active tool map (512
+flip-flops and a 256-way 2-bit multiplexer, about 460 LUTs) and the host key copy that
+shifts with the steps (about 350) are loaded in one cycle from 864 parallel configuration
+bits. Any way of reading them out costs about a LUT a bit. A register-block change that
+broadcast the active key and map as words after a commit would put both in LUT RAM and save
+about 690 LUTs per parser. It is outside the parser and has not been made. The
+datagram table (about 640 with its comparators) and the two accumulators (about 390) are
+near their floor in LUT RAM.
+
+## Rates and tests
+
+Unit testbench, 120 frames queued at once (cycles between frame starts): IPv4 64 bytes
+20.0 (was 28.0), IPv4 later fragments 34.7 (36.9), IPv6 66 bytes 43.8 (41.0), IPv6 later
+fragments 43.8 (42.0), against 60.48, 60.48, 61.92 and 67.68 at line rate. `parser: 1105
+passed, 0 failed`. The top-level short scenarios ran from a clean export of commit 07e28b1
+into its own build folder, to stay clear of `build/top`: 18 scenarios and the model check,
+0 failed.
+
+## Timing history of the first version
 
 | Run | Fmax | Worst path | Fix |
 |---|---|---|---|
 | b161311 | 62.86 MHz | frame length, size, six header-end compares, chain limit, ports and tiny test in one cycle, 15.9 ns | size, compare and classify in three registered stages |
 | classify split | 95.91 MHz | IPv6 walk: window, length adder, end adder, bound compare, enables of the Fragment fields, 10.4 ns | bound tested as one compare against the room left, header records and Fragment fields written without the bound |
 | 8358cfa | 105.65 MHz | store occupancy, `rx_ready`, frame-start mux of the word index, emit index, 9.5 ns | registered store room test with two words of margin, word index cleared after each frame |
-| c4a0917 | 113.78 MHz | table search: owner select, fingerprint compare, found and tool in one cycle, 8.8 ns | compare in a registered stage of its own (search 19 cycles) |
+| c4a0917 | 113.78 MHz | table search: owner select, fingerprint compare, found and tool in one cycle, 8.8 ns | compare in a registered stage of its own |
 | 0a82d9c | 116.77 MHz | IPv6 walk: window half select ahead of the bound compare, 8.6 ns | bound tested on both halves in parallel, the position picks the result |
-| 62ac77c | 135.69 MHz | see above | |
-
-The forwarder's beat arithmetic (read address as start plus beat less descriptor beats) was
-moved to a read pointer and a beat-kind register at c4a0917 before it showed up as worst.
+| 62ac77c | 135.69 MHz | table search, 7.37 ns | |
 
 ## Not checked
 
