@@ -1,0 +1,156 @@
+# Full-size place and route
+
+`make full` runs `flow/full.sh`. It exports the committed tree of HEAD into `build/full/src` and
+builds only from that copy, so edits in the working tree never reach a result. The stages are:
+synthesis of the whole broker, a pack-only run of nextpnr with the real LPF, out-of-context
+timing of the owner engine, crossbar and parser at 120 MHz, place and route on seeds 1 (the
+committed seed), 2, 3 and 4 with `--placer static` and neither `--timing-allow-fail` nor
+`--lpf-allow-unconstrained`, the reports of `flow/report.py`, the placement picture and
+`ecppack` of seed 1, and the release checks under `tests/release/`. Every expensive stage goes
+through `flow/stage.sh`, so a rerun with unchanged inputs reuses its outputs. At most three
+tools run at once, so seed 4 starts when a core frees up.
+
+Before placement the flow reads nextpnr's utilisation table of the packed netlist. When any
+resource is above the device's count, no seed is started: the static placer then iterates for
+as long as it is left, because no legal placement exists. The seeds, the crossing listing, the
+bank 8 VCCIO check, the picture and the bitstream are then reported as failed, not skipped.
+
+## Runs
+
+| Run | Commit | Packed TRELLIS_COMB | Result |
+|---|---|---|---|
+| 1 | daebd55 | 126,576 of 83,640 (151%) | seeds 1 to 3 started, stopped by hand after 7 minutes of global placement |
+| 2 | 226e82a | 123,869 (148%) | stopped before placement by the fit check |
+| 3 | b0657eb | 111,800 (133%) | stopped before placement by the fit check |
+
+```
+Info:           TRELLIS_COMB:  111800/  83640   133%
+Info:             TRELLIS_FF:   59226/  83640    70%
+Info:                 DP16KD:     147/    208    70%
+full: TRELLIS_COMB: 111800 of 83640
+```
+
+No run has placed the design, so there is no figure yet for any clock on any seed, no routed
+clock crossing, no hold figure, no placement picture and no bitstream.
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 90 MHz | not placed | not placed | not placed | not placed |
+| tx_clk | 125 MHz | not placed | not placed | not placed | not placed |
+| tap_rxc[0..3] | 125 MHz | not placed | not placed | not placed | not placed |
+| spi_sclk | 20 MHz | not placed | not placed | not placed | not placed |
+
+## Utilization against the estimate
+
+LUT4 equivalents count a CCU2C as two LUT4 and a 16x4 distributed RAM as four, as they are
+packed. The unit figures come from synthesis of one instance out of context, times the
+instance count.
+
+| Resource | Run 1 | Run 2 | Run 3 | Estimate |
+|---|---|---|---|---|
+| LUT4 equivalents | 116,521 | 115,274 | 102,945 | 52,100 |
+| TRELLIS_FF | 65,314 | 66,782 | 59,226 | |
+| DP16KD | 147 | 147 | 147 | 140 |
+| MULT18X18D | 0 | 0 | 0 | 0 |
+
+| Unit, all instances | Run 1 LUT4 eq. | Run 3 LUT4 eq. | Estimate | Run 3 DP16KD | Estimate |
+|---|---|---|---|---|---|
+| tap (4) | 3,560 | 3,560 | 4,800 | 8 | 8 |
+| parser (4) | 29,700 | 18,968 | 12,000 | 8 | 8 |
+| xbar (1) | 8,239 | 6,691 | 6,000 | 40 | 32 |
+| owner (4) | 71,116 | 69,228 | 20,000 | 80 | 80 |
+| tool (4) | 3,084 | 3,084 | 6,800 | 8 | 8 |
+| host (1) | 2,074 | 2,074 | 2,500 | 3 | 4 |
+
+The owner engine alone is 3.5 times its share and 83% of the device. With the owner at its
+estimate and everything else as in run 3, the design would come to about 54,000 LUT4
+equivalents, 64% of the device before packing, which added 9% in run 3.
+
+## Out-of-context timing at 120 MHz
+
+| Unit | Run 1 | Run 2 | Run 3 |
+|---|---|---|---|
+| owner | 40.24 MHz | 52.13 MHz | 64.21 MHz |
+| xbar | 81.66 MHz | 114.84 MHz | 122.31 MHz |
+| parser | 135.69 MHz | 135.69 MHz | 124.52 MHz |
+
+```
+ERROR: Max frequency for clock 'clk': 64.21 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock 'clk': 122.31 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 124.52 MHz (PASS at 120.00 MHz)
+```
+
+## Causes and proposed fixes
+
+Owner size. Most of the area is in the match stage (9,600 LUT4 equivalents per instance in
+run 2) and the release lists (6,600). The match keeps its interval state, records and
+descriptor queue in distributed RAM (463 16x4 cells) and searches 64 contexts with wide
+priority logic, and the lists hold 20 heads, tails and frame fields in registers (3,400
+flip-flops) with multiplexers around them. We propose that the owner moves the interval
+state, context records, descriptor queue and list frame fields into block RAM (61 DP16KD
+are free on the device, about 15 per owner), and keeps a free-context list in RAM instead of
+a 64-wide search. The target is the requirements' 5,000 per owner.
+
+Owner timing. In run 3 the worst path (15.57 ns, 28 logic cells, 10.6 ns of routing) runs
+from `credit.pending_contexts` through the choice of the next source to credit
+(`send_source`, ten LUT levels), the cell count subtraction and the reserve walk in
+`release_path` back into `credit.pending_cells`. Registering the chosen source one cycle
+ahead of the subtraction splits it in two. In runs 1 and 2 the worst paths were the release
+list head update (27 LUT levels) and the free or reclaim choice feeding the LRU RAM write
+enable (21 levels), and neither is the worst in run 3.
+
+Parser size. The parser is at 4,742 LUT4 equivalents per instance against 3,000. In run 2 its
+header walk (2,400) and datagram table (2,100) were the largest parts. Commits after run 3
+state 4,112, which the next run will measure.
+
+Crossbar. It uses 40 block RAMs against 32 in the estimate, which the design review table
+records as a miss, and it now meets 120 MHz out of context.
+
+## Checks of the report script
+
+`flow/report.py` takes every arrival time from nextpnr's own `--detailed-timing-report`. The
+report lists the three worst endpoints of each clock, hold slack from the least arrival
+against the grade 8 database's hold times, and every net path between clock domains with its
+source and destination registers and its routed arrival, judged by the source file of the
+destination register. Since the full design has not been placed, we ran it on the tap unit out
+of context (`npb_tap_ooc`, routed with the detailed report) to see each part work and fail.
+
+- Its worst path per clock equals nextpnr's critical path (7.33 ns rx clock, 5.57 against
+  5.60 ns core clock), and the worst hold slack was +0.41 ns on both clocks.
+- It listed 15 crossing groups (Gray pointers, pair-reset handshake, event crossing request,
+  acknowledge and held counts, clock monitor and link status samplers, reset synchronizers)
+  and the two FIFO block RAMs with two clocks, none flagged.
+- With the source file of `link_sync.first` moved to another file, that crossing was flagged
+  "UNSYNCHRONIZED" and the report failed.
+- A pack log without the `mdc` line, and a configuration with bank 8 at 2V5, each failed the
+  bank 8 check. The fit check failed on run 1's log (151%) and passed on a 48% pack log.
+
+## Bank 8
+
+nextpnr placed all ten bank 8 ports of the real design on their planned sites when packing
+(run 3), the configuration pins included:
+
+```
+Info: pin 'mdio$tr_io' constrained to Bel 'X9/Y95/PIOB'.
+Info: pin 'phy_reset_n[0]$tr_io' constrained to Bel 'X13/Y95/PIOA'.
+```
+
+The bank's VCCIO in a routed configuration was not checked, because nothing was routed.
+
+## Hold in nextpnr 0.11
+
+nextpnr's timing report prints "N Hold/min time violations" and fails only when N is above
+zero, so a clean log has no hold line, and `report.json` carries no hold figure. The detailed net timings
+do carry the least arrival at each endpoint, which is what our hold check uses. nextpnr models
+no clock skew, so same-clock hold on the fabric can only fail by more than the database's
+0.23 ns hold time, and the I/O cells' hold against the PHYs is not analysed by either.
+
+## Not run or not checked
+
+- Place and route of every seed, the clock table per seed, the worst paths, the crossing
+  listing, hold, the placement picture and the bitstream of the full design: the design does
+  not fit.
+- The release checks under `tests/release/` were not part of commits daebd55 to b0657eb, so
+  those runs report them as missing.
+- Time per seed is unknown. Run 1's seeds had reached iteration 151 of global placement after
+  7 minutes.
