@@ -121,7 +121,7 @@ def utilization(args, out):
                   "| Cell | Used | Available | Share |", "|---|---|---|---|"]
         for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "TRELLIS_IO"):
             used, available = packed.get(kind, (0, 0))
-            share = f"{100 * used / available:.0f}%" if available else "-"
+            share = f"{100 * used // available}%" if available else "-"
             lines.append(f"| {kind} | {used} | {available} | {share} |")
             if used > available:
                 fail(f"{kind} needs {used} of the device's {available}, so the design does not fit")
@@ -503,7 +503,7 @@ def seed_report(seed, directory, design, out):
     status_file = directory / "status"
     if not status_file.exists() or not (directory / "report.json").exists():
         fail(f"seed {seed}: no place-and-route result in {directory}")
-        lines.append("No result: the run did not finish.")
+        lines += ["No result: the run did not finish.", ""]
         return lines
     status = int(status_file.read_text().strip() or 99)
     seconds = int((directory / "seconds").read_text().strip()) if (directory / "seconds").exists() else None
