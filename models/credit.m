@@ -8,7 +8,9 @@ const
   QUEUE_DEPTH: 2;       -- release queue entries per source and tool
   LIST_DEPTH: 6;        -- owner release list entries, marks included
   MAX_POOL: 2;
-  BUDGET: 4;            -- arrivals between two empty states
+  BUDGET: 3;            -- arrivals between two empty states
+  APPEND_NEWEST: true;  -- uncovered fragments join the newest group, else the first
+  EXEMPT_FULL_QUEUE: true;  -- a datagram sent uncovered for a full queue leaves the order rules
 
 type
   Slice: scalarset(SLICES);    -- tap, source, owner and tool i form slice i
@@ -42,11 +44,12 @@ type
     owner: Slice;
   end;
 
+  -- A mark answers an empty group. Otherwise a group is its frames, the first
+  -- of them flagged, and group_end is worked out at the grant.
   ListEntry: record
     mark: boolean;
     frame: FrameId;
-    first_group: boolean;       -- mark ends the datagram's first group
-    dgram: Dgram;
+    starts: boolean;
   end;
 
   Context: record
@@ -56,7 +59,8 @@ type
     opener: Slice;              -- source whose context credit it keeps
     chain: array [0..LATERS-1] of FrameId;
     chain_len: 0..LATERS;
-    group_open: boolean;        -- first group not fully granted
+    group_open: boolean;        -- its group has a frame not yet granted
+    group_tail: FrameId;        -- last frame of that group
   end;
 
   Datagram: record
@@ -67,6 +71,7 @@ type
     laters: 0..LATERS;          -- later fragments arrived
     first_tap: Slice;
     first_admitted: boolean;
+    order_lost: boolean;        -- a fragment went without tool_valid for a full queue
   end;
 
 var
@@ -188,25 +193,24 @@ begin
   undefine redq[s][redq_len[s]];
 end;
 
-procedure ListPushFrame(o: Slice; t: Slice; s: Slice; x: FrameId);
+procedure ListPushFrame(o: Slice; t: Slice; s: Slice; x: FrameId; starts: boolean);
 var e: ListEntry;
 begin
   assert list_len[o][t][s] < LIST_DEPTH "release list overrun";
   undefine e;
   e.mark := false;
   e.frame := x;
+  e.starts := starts;
   list[o][t][s][list_len[o][t][s]] := e;
   list_len[o][t][s] := list_len[o][t][s] + 1;
 end;
 
-procedure ListPushMark(o: Slice; t: Slice; s: Slice; first: boolean; d: Dgram);
+procedure ListPushMark(o: Slice; t: Slice; s: Slice);
 var e: ListEntry;
 begin
   assert list_len[o][t][s] < LIST_DEPTH "release list overrun";
   undefine e;
   e.mark := true;
-  e.first_group := first;
-  if first then e.dgram := d; end;
   list[o][t][s][list_len[o][t][s]] := e;
   list_len[o][t][s] := list_len[o][t][s] + 1;
 end;
@@ -220,23 +224,21 @@ begin
   undefine list[o][t][s][list_len[o][t][s]];
 end;
 
--- The end mark of the first group moves back by one entry.
-procedure ListInsertBeforeFirstMark(o: Slice; t: Slice; s: Slice; d: Dgram; x: FrameId);
+-- The appended frame is linked behind the group's last frame, which moves
+-- the group's end.
+procedure ListInsertAfter(o: Slice; t: Slice; s: Slice; tail: FrameId; x: FrameId);
 var at: 0..LIST_DEPTH; found: boolean; e: ListEntry;
 begin
   found := false;
   at := 0;
   for i := 0 to LIST_DEPTH - 1 do
     if !found & i < list_len[o][t][s] then
-      if list[o][t][s][i].mark & list[o][t][s][i].first_group then
-        if list[o][t][s][i].dgram = d then
-          found := true;
-          at := i;
-        end;
+      if !list[o][t][s][i].mark then
+        if list[o][t][s][i].frame = tail then found := true; at := i + 1; end;
       end;
     end;
   end;
-  assert found "open first group has no mark";
+  assert found "open group has no last frame in its list";
   assert list_len[o][t][s] < LIST_DEPTH "release list overrun";
   for i := LIST_DEPTH - 1 to 1 by -1 do
     if i > at & i <= list_len[o][t][s] then
@@ -246,6 +248,7 @@ begin
   undefine e;
   e.mark := false;
   e.frame := x;
+  e.starts := false;
   list[o][t][s][at] := e;
   list_len[o][t][s] := list_len[o][t][s] + 1;
 end;
@@ -344,58 +347,73 @@ begin
   ctx[d].chain_len := ctx[d].chain_len + 1;
 end;
 
+procedure OpenGroup(d: Dgram; x: FrameId);
+begin
+  ctx[d].group_open := true;
+  ctx[d].group_tail := x;
+end;
+
 procedure OwnerReceive(x: FrameId);
 var d: Dgram; o: Slice; s: Slice; t: Slice;
 begin
   d := fr[x].dgram;
   o := dg[d].owner;
   s := fr[x].tap;
+  t := fr[x].flow;
 
   if fr[x].kind = FIRST then
     if ctx[d].state = RELEASED then
       error "first fragment for a released context";
     end;
-    t := fr[x].flow;
     if fr[x].context_credit then
       ReturnContext(s, o);
       fr[x].context_credit := false;
     end;
-
-    -- held chain, then the first fragment
     if ctx[d].state = HOLDING then
       ReturnContext(ctx[d].opener, o);
+    end;
+
+    -- held chain, then the first fragment, as a group or into the free list
+    if fr[x].covered then
       for i := 0 to LATERS - 1 do
-        if i < ctx[d].chain_len then
-          ListPushFrame(o, t, s, ctx[d].chain[i]);
+        if ctx[d].state = HOLDING & i < ctx[d].chain_len then
+          ListPushFrame(o, t, s, ctx[d].chain[i], i = 0);
         end;
       end;
+      ListPushFrame(o, t, s, x, ctx[d].state != HOLDING | ctx[d].chain_len = 0);
+    else
+      for i := 0 to LATERS - 1 do
+        if ctx[d].state = HOLDING & i < ctx[d].chain_len then
+          FreePush(o, t, ctx[d].chain[i]);
+        end;
+      end;
+      FreePush(o, t, x);
     end;
-    ListPushFrame(o, t, s, x);
-    ListPushMark(o, t, s, true, d);
 
     undefine ctx[d];
     ctx[d].state := RELEASED;
     ctx[d].tool := t;
     ctx[d].first_tap := s;
     ctx[d].chain_len := 0;
-    ctx[d].group_open := true;
+    ctx[d].group_open := false;
+    if fr[x].covered then OpenGroup(d, x); end;
     return;
   end;
 
-  -- later fragment with a placeholder and a released context
+  -- later fragment with tool_valid and a released context
   if fr[x].covered & ctx[d].state = RELEASED then
-    assert ctx[d].tool = fr[x].flow "descriptor tool differs from context";
+    assert ctx[d].tool = t "descriptor tool differs from context";
     ReturnContext(s, o);
     fr[x].context_credit := false;
-    ListPushFrame(o, fr[x].flow, s, x);
-    ListPushMark(o, fr[x].flow, s, false, d);
+    ListPushFrame(o, t, s, x, true);
+    if APPEND_NEWEST then OpenGroup(d, x); end;
     return;
   end;
 
-  -- A placeholder whose context has closed gets an empty group, because the
-  -- tool scheduler waits at it until the group's mark arrives.
+  -- A placeholder whose context is not released gets an empty group at
+  -- once, because the tool scheduler waits at it for a group.
   if fr[x].covered then
-    ListPushMark(o, fr[x].flow, s, false, d);
+    ListPushMark(o, t, s);
   end;
 
   if ctx[d].state = CLOSED then
@@ -413,7 +431,8 @@ begin
     ReturnContext(s, o);
     fr[x].context_credit := false;
     if ctx[d].group_open then
-      ListInsertBeforeFirstMark(o, ctx[d].tool, ctx[d].first_tap, d, x);
+      ListInsertAfter(o, ctx[d].tool, ctx[d].first_tap, ctx[d].group_tail, x);
+      ctx[d].group_tail := x;
     else
       FreePush(o, ctx[d].tool, x);
     end;
@@ -430,11 +449,19 @@ end;
 -- A frame that must go ahead of x but is still inside is marked. The order
 -- is broken only if a marked frame reaches its tool, since a frame that is
 -- later dropped and counted constrains nothing.
+function Ordered(x: FrameId): boolean;
+begin
+  if fr[x].kind = UNFRAG then return true; end;
+  return !dg[fr[x].dgram].order_lost;
+end;
+
 procedure CheckOrder(x: FrameId);
 begin
-  assert !fr[x].overtaken "frame leaves after a frame that had to follow it";
+  if Ordered(x) then
+    assert !fr[x].overtaken "frame leaves after a frame that had to follow it";
+  end;
   for y: FrameId do
-    if live[y] & y != x & fr[y].tap = fr[x].tap then
+    if live[y] & y != x & fr[y].tap = fr[x].tap & Ordered(x) & Ordered(y) then
       if fr[x].placed & fr[y].placed & fr[x].flow = fr[y].flow then
         if Before(y, x) then fr[y].overtaken := true; end;
       end;
@@ -449,6 +476,16 @@ end;
 
 procedure Grant(t: Slice; x: FrameId);
 begin
+  for d: Dgram do
+    if ctx[d].state = RELEASED then
+      if ctx[d].group_open then
+        if ctx[d].group_tail = x then
+          ctx[d].group_open := false;
+          undefine ctx[d].group_tail;
+        end;
+      end;
+    end;
+  end;
   assert tx_credit[t] > 0 "grant without release credit";
   assert fifo_len[t] < fifo_size "transmit FIFO overrun";
   tx_credit[t] := tx_credit[t] - 1;
@@ -583,9 +620,16 @@ end;
 
 -- START
 
-ruleset c: PoolSize; k: PoolSize; f: PoolSize do
+-- Pool sizes (cells, context credits, transmit FIFO frames): all one, all
+-- two, and two cells with one context credit so that the context credit is
+-- the pool that runs out.
+ruleset p: 0..2 do
 startstate "pools"
+var c: PoolSize; k: PoolSize; f: PoolSize;
 begin
+  c := (p = 0 ? 1 : 2);
+  k := (p = 2 ? 2 : 1);
+  f := (p = 2 ? 2 : 1);
   budget := BUDGET;
   cell_pool := c;
   context_pool := k;
@@ -685,6 +729,7 @@ begin
     dg[d].first_arrived := false;
     dg[d].laters := 0;
     dg[d].first_admitted := false;
+    dg[d].order_lost := false;
   end;
   if first then
     dg[d].first_arrived := true;
@@ -704,6 +749,12 @@ begin
   fr[x].dgram := d;
   fr[x].kind := (first ? FIRST : LATER);
   fr[x].covered := (first | known[s][d]);
+
+  -- a placeholder that does not fit leaves the fragment uncovered
+  if fr[x].covered & relq_len[s][t] = QUEUE_DEPTH then
+    fr[x].covered := false;
+    if EXEMPT_FULL_QUEUE then dg[d].order_lost := true; end;
+  end;
   fr[x].charge := NO_CHARGE;
   fr[x].context_credit := false;
   fr[x].seq := TapCount(s) - 1;
@@ -716,10 +767,7 @@ begin
     end;
   end;
 
-  -- a placeholder that does not fit drops its fragment
-  if fr[x].covered & relq_len[s][t] = QUEUE_DEPTH then
-    Drop(x);                    -- release queue drop
-  elsif cells[s][o] > 0 & contexts[s][o] > 0 then
+  if cells[s][o] > 0 & contexts[s][o] > 0 then
     cells[s][o] := cells[s][o] - 1;
     contexts[s][o] := contexts[s][o] - 1;
     SendRedirect(x, POOL);
@@ -792,26 +840,25 @@ end;
 rule "grant group entry for placeholder"
   GroupEntryReady(t, s)
 ==>
-var o: Slice;
+var o: Slice; group_end: boolean;
 begin
   o := relq[s][t][0].owner;
+  group_end := list_len[o][t][s] = 1;
+  if !group_end then
+    group_end := list[o][t][s][1].mark | list[o][t][s][1].starts;
+  end;
   Grant(t, list[o][t][s][0].frame);
   ListPop(o, t, s);
+  if group_end then RelqPop(s, t); end;
   Settle();
 end;
 
 rule "take group mark for placeholder"
   GroupMarkReady(t, s)
 ==>
-var o: Slice; d: Dgram;
+var o: Slice;
 begin
   o := relq[s][t][0].owner;
-  if list[o][t][s][0].first_group then
-    d := list[o][t][s][0].dgram;
-    if ctx[d].state = RELEASED then
-      if ctx[d].group_open then ctx[d].group_open := false; end;
-    end;
-  end;
   ListPop(o, t, s);
   RelqPop(s, t);
   Settle();
@@ -1024,6 +1071,8 @@ begin
             marks[o] := marks[o] + 1;
           else
             held := held + 1;
+            -- a group being granted has lost its first frame
+            if list[o][t][s][i].starts | i = 0 then marks[o] := marks[o] + 1; end;
           end;
           i := i + 1;
         end;

@@ -1,0 +1,661 @@
+-- Owner match and commit pipeline, cycle by cycle, against a serial reference
+
+const
+  CONTEXTS: 2;
+  KEYS: 3;              -- keys 0 and 1 share a fingerprint and differ in key row 1
+  ROWS: 2;              -- key rows read by a key check
+  UNITS: 3;             -- 8-byte units of a datagram, unit 0 is the first fragment
+  BUDGET: 3;            -- fragments between two idle states
+  TICKETS: 3;           -- open groups whose last frame is not yet granted
+
+type
+  Ctx: 0..CONTEXTS-1;
+  Key: 0..KEYS-1;
+  Row: 0..ROWS-1;
+  Unit: 0..UNITS-1;
+  Bound: 0..UNITS;
+  Ticket: 0..TICKETS-1;
+  Bit: 0..1;
+  Age: 0..CONTEXTS-1;   -- 0 is the oldest last fragment
+  Count: 0..BUDGET;
+  Cycle: 0..7;
+
+  State: enum { FREE, HOLDING, RELEASED, LINGERING, UNTRACKED };
+  Phase: enum { NONE, FINGERPRINT, KEY, READY };
+  Job: enum { NO_JOB, DUE, J1, J2, J3 };
+
+  -- context record and intervals, one interval at this size
+  Word: record
+    state: State;
+    lo: Bound;
+    hi: Bound;
+    count: Count;               -- fragments absorbed, duplicates included
+  end;
+
+  Fragment: record
+    key: Key;
+    unit: Unit;
+  end;
+
+  Match: record
+    phase: Phase;
+    frag: Fragment;
+    hits: array [Ctx] of boolean;
+    cand: Ctx;                  -- candidate under key check
+    step: Cycle;                -- cycle within the candidate's key check
+    rows_equal: boolean;
+    matched: boolean;
+    ctx: Ctx;
+  end;
+
+  Commit: record
+    stage: 0..6;                -- C0 to C5, 6 when empty
+    frag: Fragment;
+    ctx: Ctx;
+    opened: boolean;
+    data: Word;
+    expect: Word;
+    expect_duplicate: boolean;
+  end;
+
+  Reference: record
+    present: boolean;
+    rec: Word;
+    age: Age;
+    group: boolean;             -- newest group has a frame not yet granted
+  end;
+
+  GroupTicket: record
+    valid: boolean;
+    ctx: Ctx;
+    key: Key;                   -- ghost
+  end;
+
+var
+  -- REGISTERS READ BY THE MATCH
+  state_reg: array [Ctx] of State;
+  state_old: array [Ctx] of State;      -- one cycle old, used to pick a free context
+  fingerprint: array [Ctx] of Bit;
+  age: array [Ctx] of Age;
+  age_pending: boolean;                 -- reclaim order command one cycle late
+  age_ctx: Ctx;
+  owner_key: array [Ctx] of Key;        -- ghost, the key the context was opened for
+  opening: array [Ctx] of Bit;          -- opening time, told apart by a toggle
+
+  -- RAMS
+  key_rows: array [Ctx] of array [Row] of Bit;
+  record_ram: array [Ctx] of Word;
+
+  -- GROUP FLAGS
+  group_open: array [Ctx] of boolean;
+  group_tail: array [Ctx] of Ticket;
+  tickets: array [Ticket] of GroupTicket;
+
+  -- PIPELINE
+  head_valid: boolean;                  -- descriptor queue head
+  head: Fragment;
+  m: Match;
+  cm: Commit;
+  job: Job;
+  job_ctx: Ctx;
+  job_data: Word;
+  job_opening: Bit;
+  job_closed: boolean;                  -- a job closed a context in the cycle before
+  scan: Ctx;
+  scan_read: boolean;                   -- state read last cycle, checked now
+  scan_ctx: Ctx;
+  scan_opening: Bit;
+
+  -- SERIAL REFERENCE
+  ref: array [Key] of Reference;
+  budget: Count;
+
+-- KEYS AND INTERVALS
+
+function FingerprintOf(k: Key): Bit;
+begin
+  return (k = 2 ? 1 : 0);
+end;
+
+function KeyRow(k: Key; r: Row): Bit;
+begin
+  if r = 0 then return (k = 2 ? 1 : 0); end;
+  return (k = 1 ? 1 : 0);
+end;
+
+function EmptyRecord(): Word;
+var w: Word;
+begin
+  undefine w;
+  w.state := FREE;
+  return w;
+end;
+
+-- Interval update of C2 to C4 and of the serial reference. A second disjoint
+-- interval does not fit, so the context becomes untracked.
+procedure Absorb(var w: Word; opened: boolean; u: Unit; var duplicate: boolean);
+begin
+  if opened then
+    undefine w;
+    w.state := HOLDING;
+    w.lo := u;
+    w.hi := u + 1;
+    w.count := 1;
+    duplicate := false;
+  else
+    assert w.state != FREE "fragment merged into a free record";
+    duplicate := false;
+    if w.state != UNTRACKED then
+      if w.lo <= u & u < w.hi then
+        duplicate := true;
+      elsif u + 1 = w.lo then
+        w.lo := u;
+      elsif u = w.hi then
+        w.hi := u + 1;
+      else
+        w.state := UNTRACKED;
+        undefine w.lo;
+        undefine w.hi;
+      end;
+    end;
+    if w.count < BUDGET then w.count := w.count + 1; end;
+  end;
+  if u = 0 & w.state = HOLDING then w.state := RELEASED; end;
+  if w.state = RELEASED then
+    if w.lo = 0 & w.hi = UNITS then w.state := LINGERING; end;
+  end;
+end;
+
+function SameRecord(a: Word; b: Word): boolean;
+begin
+  if a.state != b.state then return false; end;
+  if a.state = FREE then return true; end;
+  if a.count != b.count then return false; end;
+  if a.state = UNTRACKED then return true; end;
+  return a.lo = b.lo & a.hi = b.hi;
+end;
+
+function Reclaimable(s: State): boolean;
+begin
+  return s = LINGERING | s = RELEASED | s = UNTRACKED;
+end;
+
+-- The lingering list goes first, then the released and untracked list, each
+-- in the order of the commits of their last fragments.
+function Better(state_a: State; age_a: Age; state_b: State; age_b: Age): boolean;
+begin
+  if state_a = LINGERING & state_b != LINGERING then return true; end;
+  if state_a != LINGERING & state_b = LINGERING then return false; end;
+  return age_a < age_b;
+end;
+
+-- SERIAL REFERENCE
+
+function RefUsed(): 0..KEYS;
+var n: 0..KEYS;
+begin
+  n := 0;
+  for k: Key do if ref[k].present then n := n + 1; end; end;
+  return n;
+end;
+
+procedure RefRemove(k: Key);
+begin
+  for j: Key do
+    if ref[j].present & ref[j].age > ref[k].age then ref[j].age := ref[j].age - 1; end;
+  end;
+  undefine ref[k];
+  ref[k].present := false;
+end;
+
+procedure RefTouch(k: Key);
+begin
+  for j: Key do
+    if j != k & ref[j].present & ref[j].age > ref[k].age then ref[j].age := ref[j].age - 1; end;
+  end;
+  ref[k].age := RefUsed() - 1;
+end;
+
+-- RECLAIM ORDER REGISTERS
+
+function Used(): 0..CONTEXTS;
+var n: 0..CONTEXTS;
+begin
+  n := 0;
+  for c: Ctx do if state_reg[c] != FREE then n := n + 1; end; end;
+  return n;
+end;
+
+procedure AgeRemove(c: Ctx);
+begin
+  for d: Ctx do
+    if d != c & state_reg[d] != FREE & age[d] > age[c] then age[d] := age[d] - 1; end;
+  end;
+  undefine age[c];
+end;
+
+procedure AgeTouch(c: Ctx);
+begin
+  for d: Ctx do
+    if d != c & state_reg[d] != FREE & age[d] > age[c] then age[d] := age[d] - 1; end;
+  end;
+  age[c] := Used() - 1;
+end;
+
+-- CLOSE
+
+-- A close by a job or a reclaim frees the context's registers at once.
+procedure CloseContext(c: Ctx);
+begin
+  AgeRemove(c);
+  if age_pending & age_ctx = c then age_pending := false; undefine age_ctx; end;
+  state_reg[c] := FREE;
+  undefine fingerprint[c];
+  undefine owner_key[c];
+  group_open[c] := false;
+  undefine group_tail[c];
+end;
+
+-- IDLE STATE
+
+function PipelineEmpty(): boolean;
+begin
+  return !head_valid & m.phase = NONE & cm.stage = 6 & job = NO_JOB & !scan_read & !age_pending
+       & !job_closed;
+end;
+
+function Idle(): boolean;
+begin
+  return PipelineEmpty()
+       & (forall c: Ctx do state_reg[c] = FREE end)
+       & (forall t: Ticket do !tickets[t].valid end);
+end;
+
+-- START
+
+startstate
+begin
+  for c: Ctx do
+    state_reg[c] := FREE;
+    state_old[c] := FREE;
+    undefine fingerprint[c];
+    undefine age[c];
+    undefine owner_key[c];
+    opening[c] := 0;
+    undefine key_rows[c];
+    record_ram[c] := EmptyRecord();
+    group_open[c] := false;
+    undefine group_tail[c];
+  end;
+  age_pending := false;
+  undefine age_ctx;
+  for t: Ticket do undefine tickets[t]; tickets[t].valid := false; end;
+  head_valid := false;
+  undefine head;
+  undefine m; m.phase := NONE;
+  undefine cm; cm.stage := 6;
+  job := NO_JOB;
+  undefine job_ctx;
+  undefine job_data;
+  undefine job_opening;
+  job_closed := false;
+  scan := 0;
+  scan_read := false;
+  undefine scan_ctx;
+  undefine scan_opening;
+  for k: Key do undefine ref[k]; ref[k].present := false; end;
+  budget := BUDGET;
+end;
+
+-- CLOCK
+
+-- One firing is one core_clk cycle. The environment may queue a fragment,
+-- decides whether the context checked by the scan is due, and may grant the
+-- last frame of one open group.
+ruleset offer: boolean; k: Key; u: Unit; due: boolean; grant: boolean; t: Ticket do
+rule "cycle"
+  (offer -> (budget > 0 & !head_valid))
+  & (!offer -> (k = 0 & u = 0))
+  & (grant -> tickets[t].valid)
+  & (!grant -> t = 0)
+  & (due -> scan_read)
+==>
+var
+  old_state: array [Ctx] of State;
+  old_fingerprint: array [Ctx] of Bit;
+  old_rows: array [Ctx] of array [Row] of Bit;
+  c0_stalled: boolean;
+  w: Word;
+  duplicate: boolean;
+  found: boolean;
+  c: Ctx;
+  best: Ctx;
+  ref_victim: Key;
+  ref_found: boolean;
+  commit_busy: boolean;
+  start_f: boolean;
+  formed: boolean;
+begin
+  -- registers and key rows as they stand at the start of the cycle
+  for d: Ctx do
+    old_state[d] := state_reg[d];
+    if state_reg[d] != FREE then old_fingerprint[d] := fingerprint[d]; else undefine old_fingerprint[d]; end;
+    for r: Row do
+      if !isundefined(key_rows[d][r]) then old_rows[d][r] := key_rows[d][r]; else undefine old_rows[d][r]; end;
+    end;
+  end;
+  c0_stalled := false;
+
+  -- GRANT OF A GROUP'S LAST FRAME
+  -- The group flags are compared with the granted frame, so a grant of a
+  -- group that belonged to an earlier use of the context changes nothing.
+  if grant then
+    c := tickets[t].ctx;
+    if group_open[c] then
+      if group_tail[c] = t then
+        assert owner_key[c] = tickets[t].key "grant closed another datagram's group";
+        group_open[c] := false;
+        undefine group_tail[c];
+        ref[tickets[t].key].group := false;
+      end;
+    end;
+    undefine tickets[t];
+    tickets[t].valid := false;
+  end;
+
+  -- RECLAIM ORDER COMMAND OF THE CYCLE BEFORE
+  if age_pending then
+    AgeTouch(age_ctx);
+    age_pending := false;
+    undefine age_ctx;
+  end;
+
+  -- C5: write the record, state, group flag and list operation
+  if cm.stage = 5 then
+    w := cm.data;
+    Absorb(w, cm.opened, cm.frag.unit, duplicate);
+    assert SameRecord(w, cm.expect) "record differs from the serial reference";
+    assert duplicate = cm.expect_duplicate "duplicate flag differs from the serial reference";
+    formed := cm.frag.unit = 0 & (cm.opened | cm.data.state = HOLDING);
+    record_ram[cm.ctx] := w;
+    state_reg[cm.ctx] := w.state;
+    if formed then
+      found := false;
+      for t2: Ticket do
+        if !found & !tickets[t2].valid then
+          found := true;
+          tickets[t2].valid := true;
+          tickets[t2].ctx := cm.ctx;
+          tickets[t2].key := cm.frag.key;
+          group_open[cm.ctx] := true;
+          group_tail[cm.ctx] := t2;
+        end;
+      end;
+      assert found "no free group ticket";
+    elsif cm.frag.unit != 0 & !cm.opened & cm.data.state != HOLDING then
+      -- append to the context's open group, else the free list
+      if group_open[cm.ctx] then
+        assert tickets[group_tail[cm.ctx]].key = cm.frag.key "append joined another datagram's group";
+      end;
+    end;
+    age_pending := true;
+    age_ctx := cm.ctx;
+    undefine cm;
+    cm.stage := 6;
+  elsif cm.stage < 5 & cm.stage > 0 then
+    -- C1 reads the record; key rows are written at C1 and C2
+    if cm.stage = 1 then cm.data := record_ram[cm.ctx]; end;
+    if cm.opened & cm.stage <= ROWS then
+      key_rows[cm.ctx][cm.stage - 1] := KeyRow(cm.frag.key, cm.stage - 1);
+    end;
+    cm.stage := cm.stage + 1;
+  end;
+
+  -- C0: pick the context where the key check handed over
+  commit_busy := cm.stage != 6;
+  -- The free pick sees a job's close one cycle late, so C0 skips that cycle.
+  if !commit_busy & m.phase = READY & job != J1 & job != J2 & job != J3 & !job_closed then
+    found := false;
+    if m.matched then
+      -- handover check: a job may have closed the context after the match
+      if state_reg[m.ctx] != FREE then found := true; c := m.ctx; end;
+    end;
+    if found then
+      assert ref[m.frag.key].present "matched a key the reference does not hold";
+      cm.opened := false;
+      RefTouch(m.frag.key);
+    else
+      for d: Ctx do
+        if !found & state_old[d] = FREE then found := true; c := d; end;
+      end;
+      if found then
+        assert state_reg[c] = FREE "context opened while in use";
+        assert RefUsed() < CONTEXTS "free context while the reference has none";
+      else
+        for d: Ctx do
+          if Reclaimable(state_reg[d]) then
+            if !found then
+              found := true; best := d;
+            elsif Better(state_reg[d], age[d], state_reg[best], age[best]) then
+              best := d;
+            end;
+          end;
+        end;
+        if found then
+          c := best;
+          ref_found := false;
+          for j: Key do
+            if ref[j].present & Reclaimable(ref[j].rec.state) then
+              if !ref_found then
+                ref_found := true; ref_victim := j;
+              elsif Better(ref[j].rec.state, ref[j].age, ref[ref_victim].rec.state, ref[ref_victim].age) then
+                ref_victim := j;
+              end;
+            end;
+          end;
+          assert RefUsed() = CONTEXTS "reclaim while the reference has a free context";
+          assert ref_found "reclaim where the serial reference has no candidate";
+          assert ref_victim = owner_key[c] "reclaim differs from the serial reference";
+          RefRemove(owner_key[c]);
+          CloseContext(c);
+        end;
+      end;
+      if found then
+        assert !ref[m.frag.key].present "context opened for a key the reference holds";
+        state_reg[c] := HOLDING;
+        fingerprint[c] := FingerprintOf(m.frag.key);
+        owner_key[c] := m.frag.key;
+        opening[c] := 1 - opening[c];
+        group_open[c] := false;
+        undefine group_tail[c];
+        age[c] := Used() - 1;
+        cm.opened := true;
+        ref[m.frag.key].present := true;
+        ref[m.frag.key].group := false;
+        undefine ref[m.frag.key].rec;
+        ref[m.frag.key].age := RefUsed() - 1;
+      end;
+    end;
+    if found then
+      -- serial reference applies the fragment here
+      w := ref[m.frag.key].rec;
+      formed := m.frag.unit = 0 & (cm.opened | w.state = HOLDING);
+      Absorb(w, cm.opened, m.frag.unit, duplicate);
+      ref[m.frag.key].rec := w;
+      if formed then ref[m.frag.key].group := true; end;
+      cm.stage := 1;
+      cm.frag := m.frag;
+      cm.ctx := c;
+      cm.expect := w;
+      cm.expect_duplicate := duplicate;
+      undefine cm.data;
+      undefine m;
+      m.phase := NONE;
+    else
+      -- Every context is holding, which the context credits rule out. The
+      -- commit waits in C0, and a job may run meanwhile.
+      assert forall j: Key do ref[j].present -> ref[j].rec.state = HOLDING end
+        "commit waits while the reference can reclaim";
+      c0_stalled := true;
+    end;
+  end;
+
+  -- K: one key row a cycle for each hit, lowest hit first
+  if m.phase = KEY then
+    if m.step < ROWS then
+      if isundefined(old_rows[m.cand][m.step]) then
+        m.rows_equal := false;
+      elsif old_rows[m.cand][m.step] != KeyRow(m.frag.key, m.step) then
+        m.rows_equal := false;
+      end;
+      m.step := m.step + 1;
+    elsif m.step = ROWS then
+      m.step := m.step + 1;
+    else
+      -- decided two cycles after the last row
+      if m.rows_equal then
+        m.matched := true;
+        m.ctx := m.cand;
+        m.phase := READY;
+        undefine m.cand; undefine m.step; undefine m.rows_equal;
+      else
+        m.hits[m.cand] := false;
+        found := false;
+        for d: Ctx do
+          if !found & m.hits[d] then found := true; c := d; end;
+        end;
+        if found then
+          m.cand := c; m.step := 0; m.rows_equal := true;
+        else
+          m.matched := false;
+          m.phase := READY;
+          undefine m.cand; undefine m.step; undefine m.rows_equal;
+        end;
+      end;
+    end;
+  end;
+
+  -- F: the head enters no earlier than C1 of the fragment ahead
+  if m.phase = FINGERPRINT then
+    found := false;
+    for d: Ctx do
+      m.hits[d] := old_state[d] != FREE;
+      if m.hits[d] then m.hits[d] := old_fingerprint[d] = FingerprintOf(m.frag.key); end;
+      if !found & m.hits[d] then found := true; c := d; end;
+    end;
+    if found then
+      m.phase := KEY; m.cand := c; m.step := 0; m.rows_equal := true;
+    else
+      m.phase := READY; m.matched := false;
+    end;
+  end;
+  start_f := head_valid & m.phase = NONE;
+  if start_f then
+    undefine m;
+    m.phase := FINGERPRINT;
+    m.frag := head;
+    head_valid := false;
+    undefine head;
+  end;
+
+  -- TIMER JOB, between commits only
+  job_closed := false;
+  if job = J3 then
+    job_closed := true;
+    -- close: the reference must hold the state the job read
+    assert opening[job_ctx] = job_opening "job closed a context opened after its scan";
+    assert ref[owner_key[job_ctx]].present "job closed a key the reference does not hold";
+    assert SameRecord(job_data, ref[owner_key[job_ctx]].rec) "job closed a state the reference does not hold";
+    RefRemove(owner_key[job_ctx]);
+    record_ram[job_ctx] := EmptyRecord();
+    CloseContext(job_ctx);
+    job := NO_JOB;
+    undefine job_ctx;
+    undefine job_data;
+    undefine job_opening;
+  elsif job = J2 then
+    -- checks the context again
+    if job_data.state = FREE | opening[job_ctx] != job_opening then
+      job := NO_JOB; undefine job_ctx; undefine job_data; undefine job_opening;
+    else
+      job := J3;
+    end;
+  elsif job = J1 then
+    job_data := record_ram[job_ctx];
+    job := J2;
+  elsif job = DUE & cm.stage = 6 & (m.phase != READY | c0_stalled) then
+    job := J1;
+  end;
+
+  -- SCAN: read one context's state a cycle, check it the next
+  if scan_read then
+    if due & job = NO_JOB then
+      job := DUE;
+      job_ctx := scan_ctx;
+      job_opening := scan_opening;
+    end;
+    scan_read := false;
+    undefine scan_ctx;
+    undefine scan_opening;
+  end;
+  if job = NO_JOB then
+    if state_reg[scan] != FREE then
+      scan_read := true;
+      scan_ctx := scan;
+      scan_opening := opening[scan];
+    end;
+    if scan = CONTEXTS - 1 then scan := 0; else scan := scan + 1; end;
+  end;
+
+  -- DESCRIPTOR QUEUE
+  if offer then
+    head_valid := true;
+    head.key := k;
+    head.unit := u;
+    budget := budget - 1;
+  end;
+
+  for d: Ctx do state_old[d] := old_state[d]; end;
+  if Idle() then budget := BUDGET; end;
+end;
+end;
+
+-- INVARIANTS
+
+function KeysDistinct(): boolean;
+begin
+  for c: Ctx do
+    for d: Ctx do
+      if c != d & state_reg[c] != FREE & state_reg[d] != FREE then
+        if owner_key[c] = owner_key[d] then return false; end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function MatchesReference(): boolean;
+var k: Key;
+begin
+  for c: Ctx do
+    if state_reg[c] != FREE then
+      k := owner_key[c];
+      if !ref[k].present then return false; end;
+      if age[c] != ref[k].age then return false; end;
+      if group_open[c] != ref[k].group then return false; end;
+      if !SameRecord(record_ram[c], ref[k].rec) then return false; end;
+    end;
+  end;
+  for j: Key do
+    if ref[j].present then
+      if !(exists c: Ctx do state_reg[c] != FREE & owner_key[c] = j end) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+invariant "no two contexts hold the same key"
+  KeysDistinct();
+
+invariant "idle state equals the serial reference"
+  PipelineEmpty() -> MatchesReference();

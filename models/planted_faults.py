@@ -1,0 +1,119 @@
+#!/usr/bin/env python3
+"""Plant one fault at a time into a copy of a protocol model and require Rumur to report it."""
+
+import argparse
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent
+
+# model, name, text to replace, replacement, message the checker must print
+FAULTS = [
+    ("credit", "no_group_append",
+     "    if ctx[d].group_open then\n      ListInsertAfter(",
+     "    if false then\n      ListInsertAfter(",
+     "frame leaves after a frame that had to follow it"),
+    ("credit", "cell_credit_returned_twice",
+     "    cell_return[fr[x].tap][o] := cell_return[fr[x].tap][o] + 1;\n  end;",
+     "    cell_return[fr[x].tap][o] := cell_return[fr[x].tap][o] + 1;\n"
+     "    if cell_return[fr[x].tap][o] < MAX_POOL then\n"
+     "      cell_return[fr[x].tap][o] := cell_return[fr[x].tap][o] + 1;\n    end;\n  end;",
+     "cell credit"),
+    ("credit", "no_empty_group_for_closed_context",
+     "  if fr[x].covered then\n    ListPushMark(o, t, s);\n  end;",
+     "",
+     "every placeholder is answered by exactly one group"),
+    ("credit", "no_hold_timeout",
+     "  return ctx[d].state = HOLDING;",
+     "  return false;",
+     "only the empty state waits for arrivals"),
+    ("credit", "context_credit_kept_on_match",
+     "  elsif ctx[d].state = HOLDING then\n    ReturnContext(s, o);",
+     "  elsif ctx[d].state = HOLDING then",
+     "context credit conservation"),
+    ("owner_pipeline", "fingerprint_stage_sees_old_registers",
+     "      m.hits[d] := old_state[d] != FREE;",
+     "      m.hits[d] := state_old[d] != FREE;",
+     "context opened for a key the reference holds"),
+    ("owner_pipeline", "key_rows_written_a_cycle_late",
+     "    if cm.opened & cm.stage <= ROWS then\n"
+     "      key_rows[cm.ctx][cm.stage - 1] := KeyRow(cm.frag.key, cm.stage - 1);",
+     "    if cm.opened & cm.stage >= 2 & cm.stage <= ROWS + 1 then\n"
+     "      key_rows[cm.ctx][cm.stage - 2] := KeyRow(cm.frag.key, cm.stage - 2);",
+     "context opened for a key the reference holds"),
+    ("owner_pipeline", "no_handover_check",
+     "      if state_reg[m.ctx] != FREE then found := true; c := m.ctx; end;",
+     "      found := true; c := m.ctx;",
+     "matched a key the reference does not hold"),
+    ("owner_pipeline", "job_does_not_recheck",
+     "    if job_data.state = FREE | opening[job_ctx] != job_opening then",
+     "    if job_data.state = FREE then",
+     "job closed a context opened after its scan"),
+    ("owner_pipeline", "grant_without_tail_compare",
+     "      if group_tail[c] = t then",
+     "      if true then",
+     "grant closed another datagram's group"),
+    ("owner_pipeline", "open_right_after_job_close",
+     "& !job_closed then",
+     " then",
+     "reclaim while the reference has a free context"),
+]
+
+
+def run(cmd, **kw):
+    return subprocess.run(cmd, capture_output=True, text=True, **kw)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--threads", default="3")
+    parser.add_argument("--timeout", type=int, default=300)
+    args = parser.parse_args()
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    failed = 0
+    for model, name, old, new, message in FAULTS:
+        text = (ROOT / f"{model}.m").read_text()
+        if text.count(old) != 1:
+            print(f"fault {name}: FAIL, its line is not found once in {model}.m")
+            failed += 1
+            continue
+        source = out / f"{model}_{name}.m"
+        source.write_text(text.replace(old, new))
+        binary = out / f"{model}_{name}"
+        log = out / f"{model}_{name}.log"
+
+        gen = run(["rumur", "--deadlock-detection", "stuck", "--threads", args.threads,
+                   str(source), "-o", f"{binary}.c"])
+        if gen.returncode != 0:
+            print(f"fault {name}: FAIL, rumur: {gen.stderr.strip()[:200]}")
+            failed += 1
+            continue
+        cc = run(["cc", "-O2", "-mcx16", "-o", str(binary), f"{binary}.c", "-lpthread"])
+        if cc.returncode != 0:
+            print(f"fault {name}: FAIL, cc: {cc.stderr.strip()[:200]}")
+            failed += 1
+            continue
+        try:
+            check = run([str(binary)], timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            print(f"fault {name}: FAIL, no result within {args.timeout} s")
+            failed += 1
+            continue
+        log.write_text(check.stdout + check.stderr)
+        if check.returncode != 0 and message in check.stdout:
+            states = [l.strip() for l in check.stdout.splitlines() if "states," in l]
+            print(f"fault {name}: caught, {message!r} after {states[-1] if states else '?'}")
+        else:
+            print(f"fault {name}: FAIL, not reported as {message!r}")
+            failed += 1
+
+    print(f"planted faults: {len(FAULTS) - failed} caught, {failed} missed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
