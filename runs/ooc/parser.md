@@ -62,9 +62,10 @@ near their floor in LUT RAM.
 Unit testbench, 120 frames queued at once (cycles between frame starts): IPv4 64 bytes
 20.0 (was 28.0), IPv4 later fragments 34.7 (36.9), IPv6 66 bytes 43.8 (41.0), IPv6 later
 fragments 43.8 (42.0), against 60.48, 60.48, 61.92 and 67.68 at line rate. `parser: 1105
-passed, 0 failed`. The top-level short scenarios ran from a clean export of commit 07e28b1
-into its own build folder, to stay clear of `build/top`: 18 scenarios and the model check,
-0 failed.
+passed, 0 failed`. The top-level short scenarios ran from clean exports into their own
+build folders, to stay clear of `build/top`: on commit 07e28b1 18 scenarios and the model
+check passed, and on commit 52a9abb, whose short list adds the six second-review scenarios,
+24 scenarios and the model check passed, with every checker self-test failing as planted.
 
 ## Timing history of the first version
 
