@@ -174,7 +174,7 @@ n    Parser (units 4 to 7)           Meaning
 9    RESERVE_GRANTS                  first fragments admitted on an owner's reserve
 10   IPV6_CHAIN_LIMIT                IPv6 frames whose extension chain exceeded the bound
 11   NON_IP                          frames hashed on their MAC addresses
-12   TABLE_HITS                      later fragments covered by the datagram table
+12   TABLE_HITS                      later fragments that hit the datagram table
 13   CONTEXT_REFUSALS                admission drops caused by missing context credit
 ===  ==============================  ===================================================
 
@@ -420,7 +420,9 @@ cn_fingerprint    30     fingerprint of the datagram
 
 The owner sends an open notice for every first fragment it processes, including a
 duplicate one, and a close notice when a context with a tool is closed, expired or
-reclaimed.
+reclaimed. Open notices for the first fragments of one source tap leave an owner in the order in
+which that tap's first fragments arrived at it, and a parser relies on this to retire its
+outstanding entries oldest first.
 
 Configuration
 ~~~~~~~~~~~~~
