@@ -29,22 +29,26 @@ module npb_owner_credit (
 );
 
   // PENDING CREDITS PER SOURCE
+  // A message is chosen from registered counts and taken off the counts a cycle later, so
+  // the source just sent is skipped in the cycle between.
   logic [10:0] pending_cells    [4];
   logic [6:0]  pending_contexts [4];
   logic [1:0]  turn;
+  logic [3:0]  eligible;
   logic        send;
   logic [1:0]  send_source;
   logic [5:0]  send_cells;
   logic        send_context;
 
   always @* begin
-    send        = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      eligible[k] = (pending_cells[k] != 11'd0 || pending_contexts[k] != 7'd0)
+                  && !(cr_valid && cr_source == 2'(k));
+    end
+    send        = |eligible;
     send_source = turn;
     for (int k = 3; k >= 0; k--) begin
-      if (pending_cells[2'(turn + 2'(k))] != 11'd0 || pending_contexts[2'(turn + 2'(k))] != 7'd0) begin
-        send        = 1'b1;
-        send_source = 2'(turn + 2'(k));
-      end
+      if (eligible[2'(turn + 2'(k))]) send_source = 2'(turn + 2'(k));
     end
     send_cells   = pending_cells[send_source] > 11'd63 ? 6'd63 : pending_cells[send_source][5:0];
     send_context = pending_contexts[send_source] != 7'd0;
@@ -63,11 +67,11 @@ module npb_owner_credit (
         pending_cells[s] <= pending_cells[s]
           + (cells0_valid && !cells0_reserve && cells0_source == 2'(s) ? 11'(cells0_count) : 11'd0)
           + (cells1_valid && !cells1_reserve && cells1_source == 2'(s) ? 11'(cells1_count) : 11'd0)
-          - (send && send_source == 2'(s) ? 11'(send_cells) : 11'd0);
+          - (cr_valid && cr_source == 2'(s) ? 11'(cr_cells) : 11'd0);
         pending_contexts[s] <= pending_contexts[s]
           + (context0_valid && context0_source == 2'(s) ? 7'd1 : 7'd0)
           + (context1_valid && context1_source == 2'(s) ? 7'd1 : 7'd0)
-          - (send && send_source == 2'(s) && send_context ? 7'd1 : 7'd0);
+          - (cr_valid && cr_source == 2'(s) && cr_context ? 7'd1 : 7'd0);
       end
       cr_valid   <= send;
       cr_source  <= send_source;
