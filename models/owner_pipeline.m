@@ -325,6 +325,7 @@ var
   old_fingerprint: array [Ctx] of Bit;
   old_rows: array [Ctx] of array [Row] of Bit;
   c0_stalled: boolean;
+  commit_was_busy: boolean;
   w: Word;
   duplicate: boolean;
   found: boolean;
@@ -345,6 +346,7 @@ begin
     end;
   end;
   c0_stalled := false;
+  commit_was_busy := cm.stage != 6;
 
   -- GRANT OF A GROUP'S LAST FRAME
   -- The group flags are compared with the granted frame, so a grant of a
@@ -411,8 +413,8 @@ begin
     cm.stage := cm.stage + 1;
   end;
 
-  -- C0: pick the context where the key check handed over
-  commit_busy := cm.stage != 6;
+  -- C0: pick the context where the key check handed over, a cycle after C5
+  commit_busy := commit_was_busy;
   -- The free pick sees a job's close one cycle late, so C0 skips that cycle.
   if !commit_busy & m.phase = READY & job != J1 & job != J2 & job != J3 & !job_closed then
     found := false;
