@@ -161,14 +161,21 @@ module npb_owner_lists
   assign raw_mark  = raw_grant && marks_ahead[rl];
   assign raw_frame = raw_grant && !raw_mark && head_valid[rl] && head_loaded[rl];
   assign raw_group_end = rl != 5'd4 && rl != 5'd9 && rl != 5'd14 && rl != 5'd19
-                       && (head_frame[rl] == tail_frame[rl] || raw_entry[EN_MARKS +: 9] != 9'd0
+                       && (tail_is_head[rl] || raw_entry[EN_MARKS +: 9] != 9'd0
                            || raw_entry[EN_NGS]);
 
-  assign granted_frame = head_frame[gl];
-  assign granted_entry = head_entry[gl][35:17];
-  assign granted_tail  = head_frame[gl] == tail_frame[gl];
-  assign grant_mark    = grant_q && marks_ahead[gl];
-  assign grant_frame   = grant_q && !grant_mark && head_valid[gl] && head_loaded[gl];
+  // what the grant found, registered in the grant cycle itself
+  logic        raw_mark_q;
+  logic        raw_frame_q;
+  logic [9:0]  raw_head_q;
+  logic [35:17] raw_link_q;
+  logic        raw_tail_q;
+
+  assign granted_frame = raw_head_q;
+  assign granted_entry = raw_link_q;
+  assign granted_tail  = raw_tail_q;
+  assign grant_mark    = raw_mark_q;
+  assign grant_frame   = raw_frame_q;
   // ==========================================================================================
   // ENGINE
   // ==========================================================================================
@@ -181,6 +188,7 @@ module npb_owner_lists
   logic [4:0]      e_block_list;
   logic [4:0]      act_list_q;      // list of this step's action, known a step ahead
   logic [19:0]     act_onehot;
+  logic            list_quiet;      // no refill of the action's list in flight, seen a cycle ago
   logic            at_tail_q;       // an append's group ends at the tail of its list
   logic            at_head_q;       // an append's group ends at the head of its list
   logic [8:0]      e_words;         // transmit words of the operation's frame
@@ -424,7 +432,7 @@ module npb_owner_lists
 
     // A list action waits while the update port is taken by a grant or a refill, or while a
     // refill of the same list is in flight, so the head copy is never overwritten by stale data.
-    e_stall = act != A_NONE && (port_grant || port_refill || sel_busy
+    e_stall = act != A_NONE && (port_grant || port_refill || !list_quiet
                                 || (raw_grant && rl == act_list));
     if (e_stall) begin
       act           = A_NONE;
@@ -492,6 +500,9 @@ module npb_owner_lists
       end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
         g_open_q <= 1'b0;
       end
+      // No refill of the action's list is issued while the operation runs, so once quiet
+      // the list stays quiet; a new list is taken as busy for its first cycle.
+      list_quiet <= !list_load && !sel_busy;
       if (list_load) begin
         act_list_q <= list_next;
         act_onehot <= onehot(list_next);
@@ -822,12 +833,19 @@ module npb_owner_lists
     if (rst) begin
       ol_head_valid <= '0;
       release_start <= 1'b0;
+      raw_mark_q    <= 1'b0;
+      raw_frame_q   <= 1'b0;
     end else begin
       for (int l = 0; l < LISTS; l++) begin
         ol_head_valid[l]          <= head_marks[l] != 10'd0
                                    || (head_valid[l] && head_loaded[l] && prefetched[l]);
         ol_head_words[9 * l +: 9] <= head_marks[l] != 10'd0 ? 9'd0 : head_words[l];
       end
+      raw_mark_q        <= raw_mark;
+      raw_frame_q       <= raw_frame;
+      raw_head_q        <= head_frame[rl];
+      raw_link_q        <= raw_entry[35:17];
+      raw_tail_q        <= tail_is_head[rl];
       release_start     <= raw_mark || raw_frame;
       release_mark      <= raw_mark;
       release_list      <= rl;
