@@ -199,7 +199,7 @@ fingerprint.
 When the tool ``T`` of an admitted fragment is known, the parser writes a placeholder
 naming the owner into its release queue for ``T`` (``PLACEHOLDERS``) and sets
 ``tool_valid`` in the fragment's D0. The placeholder is written just ahead of the
-fragment, and never for a dropped fragment. When the release queue for ``T`` has no free
+fragment, after any reserve answer, and never for a dropped fragment. When the release queue for ``T`` has no free
 word for the placeholder, the fragment is sent without one, with ``tool_valid`` clear,
 and the owner handles it as uncovered. A first fragment waits in the parser while four
 first fragments are outstanding, so that every forwarded first fragment is in the table.
@@ -257,6 +257,15 @@ that tap, because only then is its flow known. The broker keeps these rules:
   fragment whose first fragment arrived on another tap relative to the frames of its own
   tap.
 
+The rules bind only frames that reach a tool, and they have two exceptions:
+
+* A fragment that arrives after its context closed (reassembly timeout, reclaim) opens a
+  new holding context and expires, so it has no place in its flow.
+* When the release queue of a fragment's tool has no room for its placeholder, the
+  fragment is sent uncovered, and its datagram leaves the rules, towards the earlier
+  frames of its flow on its tap as well as within itself. Inside the tool share envelope
+  below this does not happen.
+
 The testbench checks these rules as chains: every expected frame at a tool belongs to one
 or more chains, the frames of a chain must appear in chain order, and order across chains
 is free.
@@ -265,9 +274,9 @@ The rules follow from the placeholders. A placeholder stands in the release queu
 tap at the place of its fragment, and the group that answers it holds the datagram's
 earlier fragments, in owner arrival order, followed by the first fragment, or the one
 later fragment. Fragments that no placeholder covers go to the owner's free list, except
-that while a datagram's first group is not fully granted, its later uncovered fragments
-are appended to that group. The free list is used for that datagram only after the
-group's last entry is granted.
+that while the datagram's newest group is not fully granted, its later uncovered
+fragments are appended to that group. The free list is used for that datagram only after
+the group's last entry is granted.
 
 Owner engine
 ------------
@@ -402,8 +411,9 @@ A fragment admitted on the reserve is counted in ``RESERVE_USES`` and uses the r
 expires, and never returns reserve cells to a pool. It grants the reserve to one fragment
 at a time and refuses other requests meanwhile.
 
-At most 4 x 15 contexts hold on pool credits and one on the reserve, 61 of 64, so a full
-table always contains a context that reclaim may take.
+At most 4 x 15 contexts hold on pool credits, and a fragment on the reserve is a first
+fragment and never holds. Even counting the reserve's context, 4 x 15 + 1 = 61 of 64, so
+a full table always contains a context that reclaim may take.
 
 Tool scheduler and transmit MAC
 -------------------------------
@@ -598,8 +608,9 @@ Figure                                        Value
 contexts per owner                            64
 holding contexts per source and owner         at most 15 (context credits), in-flight
                                               fragments included
-holding contexts on the reserve               at most 1
-holding contexts in all                       4 x 15 + 1 = 61, so at least 3 of 64 can be
+holding contexts on the reserve               none, a reserve fragment is a first fragment
+holding contexts in all                       at most 4 x 15 = 60, or 61 counting the
+                                              reserve's context, so at least 3 of 64 can be
                                               reclaimed
 context credit round trip                     15 fragments of 64 B at line rate last
                                               15 x 60.5 = 907 cycles, far above the
@@ -820,27 +831,48 @@ Protocol models
 ---------------
 
 The credit and placeholder protocol and the owner pipeline are model-checked with Rumur
-(``make model``, outside CI), and the models' results and the decisions their writing
-took are recorded in the protocol model notes. The rules of the second review that they
-check are these:
+(``make model``, outside CI). The protocol model notes describe both models, their sizes
+and what they leave out. The message model (``models/credit.m``) has two slices, both
+credit classes, placeholders, release lists, datagram tables and the reserve. The
+pipeline model (``models/owner_pipeline.m``) follows the owner's match and commit stages
+cycle by cycle at two contexts against a serial reference.
 
-==========================================================  ==============================
-Rule                                                        Model
-==========================================================  ==============================
-context credits taken at admission, returned on a match     message model
-or when the opened context stops holding, conserved with
-the cell credits and the reserve
-at most 4 x 15 + 1 holding contexts per owner               message model
-uncovered fragments appended to a datagram's group until    message model
-its last entry is granted, then the free list
-a parser's table entry leaves only at the context's close   message model
-notice, and outstanding first fragments are covered
-every placeholder answered by exactly one group, no frame   message model
-lost, held twice or out of the flow order
-reclaim of a complete context first, then a released one,   owner pipeline model
-never a holding one
-the stalls and bypasses of the owner's hazard rules         owner pipeline model
-==========================================================  ==============================
+==============  ==========  ============  ======  ========
+Model           States      Rules fired   Time    Result
+==============  ==========  ============  ======  ========
+credit          2,347,871   10,573,870    171 s   no error
+owner_pipeline  3,215,705   8,813,669     65 s    no error
+==============  ==========  ============  ======  ========
 
-The message model is ``models/credit.m``. The owner pipeline model is not yet in the
-repository, so the last two rules are checked only by the owner testbench for now.
+They check credit conservation (cells, contexts, reserve, release credit), no lost or
+doubled frame, one group per placeholder, the flow order rules, drain to the empty state,
+and for the pipeline that every commit, match and reclaim agrees with the serial
+reference. Each check was seen to fail on a planted fault (``make model-faults``).
+
+Writing the models fixed these rules, which this specification keeps:
+
+* The parser sets ``tool_valid`` exactly when it writes the placeholder, and writes the
+  placeholder only for an admitted fragment, after the reserve answer.
+* A fragment with ``tool_valid`` whose context is not released answers its placeholder at
+  once with an empty group and is then handled as uncovered (Owner engine).
+* A fragment that arrives after its context closed is held in a new context and expires.
+  It has no place in its flow.
+* A datagram with a fragment sent without ``tool_valid`` because the release queue was
+  full leaves the flow order rules (Flow order).
+* Uncovered fragments are appended to the context's newest group while it has an entry
+  not yet granted. A grant clears the context's group flag only when it grants that
+  group's last frame.
+* Cell and context credits of one pool return together on one path. A first fragment on
+  the reserve takes and returns no pool credit, and the reserve is free again once that
+  fragment has been sent.
+* At most 4 x 15 contexts hold, because a fragment on the reserve is a first fragment and
+  never holds.
+* In the owner pipeline the fingerprint and key stages use registers and key rows as they
+  stand at the start of the cycle, a timer job checks the context's opening time against
+  the one its scan saw, and no context is picked in the cycle after a job closes one.
+
+The last rule came from a counterexample. A job closed the context that a fragment had
+matched, the fragment then had to open a new context, and the one-cycle-old view still
+showed the closed context in use, so the fragment reclaimed another released context
+although one was free. Every counterexample is kept as an event list under ``tests/cases``
+(``model_cex_*.txt``).
