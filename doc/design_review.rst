@@ -53,7 +53,7 @@ Review of the plan
      - The key of every hit is compared, and a context opens only when none matches.
      - ``tests/cases/collisions`` (two datagrams with equal 32-bit fragment hashes, six
        with one identification), ``tests/unit/owner`` (six datagrams with one
-       fingerprint). Owner pipeline model: planned.
+       fingerprint), ``models/owner_pipeline.m`` (two keys on one fingerprint).
    * - A4
      - A 320-bit key leaves IPv6 input bits 289 to 295 without a key window.
      - medium
@@ -155,7 +155,8 @@ Second review
      - high
      - Reclaim takes the complete context with the oldest last fragment first, then the
        released one with the oldest last fragment, and never a holding one.
-     - Fixed in the plan. ``tests/cases/review_reclaim_long``, ``models/credit.m``,
+     - Fixed in the plan. ``tests/cases/review_reclaim_long``,
+       ``models/owner_pipeline.m`` (every reclaim victim against a serial reference),
        ``tests/cases/collisions`` (reclaims at one owner), ``tests/unit/owner`` (complete contexts first, then the oldest released,
        never a holding one).
    * - B2
@@ -176,7 +177,8 @@ Second review
      - Uncovered fragments are appended to the datagram's group until its last entry is
        granted, and only then go to the free list.
      - Fixed in the plan. ``tests/cases/review_group_append`` (the group held back by a
-       loaded tool), ``models/credit.m``.
+       loaded tool), ``models/credit.m`` with the planted fault of
+       ``tests/cases/model_cex_no_group_append.txt``.
    * - B4
      - The 16-entry recent-datagram table dropped a datagram whose first fragment its
        parser had forwarded. Its last fragment went uncovered, and a later unfragmented
@@ -247,8 +249,9 @@ Found while writing the specification
      - The owner answers the placeholder at once with an empty group and handles the
        fragment as uncovered (specification, Owner engine).
      - Fixed. The owner's match stage queues the mark alone for such a fragment.
-       ``tests/unit/owner`` (a mark for a stale placeholder). A top-level reclaim race:
-       planned.
+       ``tests/unit/owner`` (a mark for a stale placeholder), ``models/credit.m`` (the
+       planted fault without the empty group stops the scheduler). A top-level reclaim
+       race: planned.
    * - C3
      - An IPv6 first fragment whose extension chain exceeds the bound is sent as
        unfragmented, while its later fragments, with a shorter chain, go to the owner,
@@ -350,3 +353,23 @@ Found while writing the specification
      - Proposed: a parser clears its entry for a context at any close notice of that
        owner and context, whatever its tap.
      - Open. The reference model does not generate the case.
+   * - C14
+     - Found by the pipeline model. A timer job closes the context that a fragment has
+       matched, and the handover follows in the next cycle. The fragment must open a new
+       context, but the one-cycle-old view of the states still shows the closed one in
+       use, so the fragment reclaims another released context although one is free, and
+       that datagram's later fragments expire.
+     - medium
+     - No context is picked in the cycle after a job closes one.
+     - Fixed in the model. The owner's hazard rule 6 (every state change at least one
+       cycle ahead of a pick) excludes the case if the engine keeps it, which no owner
+       testbench case shows yet. ``tests/cases/model_cex_job_close_then_open.txt``.
+   * - C15
+     - Found by the message model. When a fragment is sent without a placeholder because
+       its release queue is full, its datagram overtakes the earlier frames of its flow on
+       its tap, not only its own fragments, which the flow order rules forbade without
+       exception.
+     - low
+     - The exception is stated in the specification (Flow order). It arises only beyond
+       the burst tolerance, which exact scenarios never reach.
+     - Fixed in the specification. ``tests/cases/model_cex_full_queue_uncovered.txt``.
