@@ -4,10 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and
 the plan, working concrete cases through it. A second review of the revised plan covered
 the owner engine and the placeholder protocol. Further rows come from deriving the
-specification and checking it against the unit notes. Each row gives the failing case,
-its severity, the fix or the reason for none, and the test or run that covers it. A test
-named "planned" does not exist yet. The table names coverage, not results, which are in
-the run records and the testbenches' own reports.
+specification, checking it against the unit notes, and writing the protocol models.
+Each row gives the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it. A test named "planned" does not exist yet. The table names
+coverage, not results, which are in the run records and the testbenches' own reports.
 
 Tests are named by their place in the repository: scenario folders under
 ``tests/cases/``, unit testbenches under ``tests/unit/``, the Rumur models under
@@ -210,8 +210,8 @@ Second review
        reset during a 2,000-byte frame, ended with TX_ER at full length),
        ``tests/cases/reset_core``.
 
-Found while writing the specification
--------------------------------------
+Found during the design
+-----------------------
 
 .. list-table::
    :header-rows: 1
