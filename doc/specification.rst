@@ -508,6 +508,7 @@ Owner input, full skew, 530 B          4 taps x 227.3 k = 909 k/s, 90 M / 909 k 
   with a switch between buses          69 + about 11 cycles                         80 cycles, 81%
 Owner input, full skew, 64 B           4 x 1.488 M = 5.95 M/s, 15.1 cycles each,    66%
                                        8 data + 2 descriptor beats
+  with a switch between buses          10 + about 11 cycles                         21 cycles, 139%
 Tool input, tool at line rate, 64 B    1.488 M/s x (8 + 1) beats / 90 M             15%
 Tool input, tool at line rate, 530 B   227.3 k/s x (67 + 1) beats / 90 M            17%
 Requirements' port figure, 530 B       owner input 70% + tool input 17%             87% of 5.76 Gb/s
@@ -555,10 +556,10 @@ the data take 87% of the bus, and a 10-cycle gap fits even with a mark per fragm
 At 64-byte full skew neither the owner input nor the owner's bus keeps up. The owner input
 takes a frame of 10 beats and, when consecutive frames come from different buses, about
 11 cycles to switch, 21 cycles against 15.1 (it keeps up from about 170 bytes). The bus
-needs 11.5 beats and an owner transfer with its gap in 15.1 cycles. Fragments then wait in flight,
-each holding a context credit, so the redirect queues stay short (15 fragments of 10 words
-at most), the parser never stalls on them, and the excess is dropped at admission, as the
-requirements allow below 512 bytes. Unfragmented frames of that slice keep their rate
+needs 11.5 beats and a 5-cycle gap, 16.5 cycles against 15.1. Fragments then wait in
+flight, each holding a context credit, so the redirect queues stay short (15 fragments of
+10 words at most), the parser never stalls on them, and the excess is dropped at
+admission, as the requirements allow below 512 bytes. Unfragmented frames of that slice keep their rate
 because the bus round robin serves the parser's release queues between owner transfers,
 and the parser needs at most 18% of the bus.
 
