@@ -45,7 +45,7 @@ Each frame is checked when RX_DV falls, and a frame that fails is dropped whole 
 counted once, by the first check that applies in this order:
 
 #. RX_ER asserted anywhere in the frame (``RX_ERRORS``),
-#. ``L`` above 2,000 bytes (``RX_GIANTS``); the MAC stops storing after 2,000 bytes,
+#. ``L`` above 2,000 bytes (``RX_GIANTS``), of which the MAC stores only 2,000,
 #. ``L`` below 64 bytes (``RX_RUNTS``),
 #. a bad FCS (``RX_FCS_ERRORS``),
 #. tap disabled in ``CONTROL`` or core not ready at the SFD, receive FIFO closed during
@@ -153,8 +153,8 @@ Fragment fields
 * A fragment covers the 8-byte units from ``offset`` to ``offset + ceil(payload / 8)``,
   end excluded. Ranges, overlaps and duplicates are judged in these units.
 * The tiny hint is set for a first fragment that holds fewer transport bytes than the
-  fixed header of its protocol (TCP 20, UDP 8, SCTP 12, ICMP 8, ICMPv6 8; other
-  protocols are never tiny by this rule), and for a fragment with M set whose payload is
+  fixed header of its protocol (TCP 20, UDP 8, SCTP 12, ICMP 8, ICMPv6 8, and none for
+  other protocols), and for a fragment with M set whose payload is
   below ``TINY_THRESHOLD`` when that register is not zero.
 
 Routing and admission
@@ -426,7 +426,7 @@ an owner) are counted by the crossbar.
 The transmit MAC starts a frame only when all of its words are in the FIFO. It sends
 seven preamble bytes (0x55) and the SFD (0xD5), the frame bytes, and an FCS that it
 computes over the frame and sends in place of the frame's last four bytes, then keeps 12
-idle byte times. Frames that wait in the FIFO leave with exactly that gap, so a tool port
+idle byte times. Frames that wait in the FIFO leave with that gap and no more, so a tool port
 reaches 1 Gb/s at ``tx_clk``. TX_ER is never asserted in normal operation. ``TX_FRAMES``,
 ``TX_BYTES`` (FCS included) and the three flag counters count a frame when its last byte
 has left.
@@ -725,10 +725,12 @@ tool port                  frame cut by a ``core_clk`` reset, ended with   TX_AB
                            TX_ER
 =========================  ==============================================  =========================
 
-Without resets and clock losses, conservation holds: per parser, fragments offered equal
-``FRAGMENTS`` plus the four admission counters; the owners' ``FRAGMENTS_IN`` add up to the
-parsers' ``FRAGMENTS``; per owner, ``FRAGMENTS_IN`` equals ``FRAGMENTS_RELEASED`` plus
-``HOLD_EXPIRED_FRAGMENTS`` once every context has closed.
+Without resets and clock losses, conservation holds:
+
+* per parser, the fragments offered equal ``FRAGMENTS`` plus the four admission counters,
+* the owners' ``FRAGMENTS_IN`` add up to the parsers' ``FRAGMENTS``,
+* per owner, ``FRAGMENTS_IN`` equals ``FRAGMENTS_RELEASED`` plus ``HOLD_EXPIRED_FRAGMENTS``
+  once every context has closed.
 
 Resets, clock loss and link loss
 --------------------------------
@@ -852,8 +854,8 @@ reference. Each check was seen to fail on a planted fault (``make model-faults``
 
 Writing the models fixed these rules, which this specification keeps:
 
-* The parser sets ``tool_valid`` exactly when it writes the placeholder, and writes the
-  placeholder only for an admitted fragment, after the reserve answer.
+* The parser sets ``tool_valid`` when it writes the placeholder and at no other time, and
+  writes the placeholder only for an admitted fragment, after the reserve answer.
 * A fragment with ``tool_valid`` whose context is not released answers its placeholder at
   once with an empty group and is then handled as uncovered (Owner engine).
 * A fragment that arrives after its context closed is held in a new context and expires.
