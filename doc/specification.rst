@@ -199,10 +199,11 @@ fingerprint.
 When the tool ``T`` of an admitted fragment is known, the parser writes a placeholder
 naming the owner into its release queue for ``T`` (``PLACEHOLDERS``) and sets
 ``tool_valid`` in the fragment's D0. The placeholder is written just ahead of the
-fragment, after any reserve answer, and never for a dropped fragment. When the release queue for ``T`` has no free
-word for the placeholder, the fragment is sent without one, with ``tool_valid`` clear,
-and the owner handles it as uncovered. A first fragment waits in the parser while four
-first fragments are outstanding, so that every forwarded first fragment is in the table.
+fragment, after any reserve answer, and never for a dropped fragment. When the release
+queue for ``T`` has no free word for the placeholder, the fragment is sent without one,
+with ``tool_valid`` clear, and the owner handles it as uncovered. A first fragment waits
+in the parser while four first fragments are outstanding, so that every forwarded first
+fragment is in the table.
 
 Crossbar
 --------
@@ -426,10 +427,10 @@ an owner) are counted by the crossbar.
 The transmit MAC starts a frame only when all of its words are in the FIFO. It sends
 seven preamble bytes (0x55) and the SFD (0xD5), the frame bytes, and an FCS that it
 computes over the frame and sends in place of the frame's last four bytes, then keeps 12
-idle byte times. Frames that wait in the FIFO leave with that gap and no more, so a tool port
-reaches 1 Gb/s at ``tx_clk``. TX_ER is never asserted in normal operation. ``TX_FRAMES``,
-``TX_BYTES`` (FCS included) and the three flag counters count a frame when its last byte
-has left.
+idle byte times. Frames that wait in the FIFO leave with that gap and no more, so a tool
+port reaches 1 Gb/s at ``tx_clk``. TX_ER is never asserted in normal operation.
+``TX_FRAMES``, ``TX_BYTES`` (FCS included) and the three flag counters count a frame when
+its last byte has left.
 
 TXC is forwarded by an ODDRX1F cell, edge-aligned with TXD and TX_CTL, and the PHY adds
 the delay.
