@@ -560,9 +560,9 @@ takes a frame of 10 beats and, when consecutive frames come from different buses
 needs 11.5 beats and a 5-cycle gap, 16.5 cycles against 15.1. Fragments then wait in
 flight, each holding a context credit, so the redirect queues stay short (15 fragments of
 10 words at most), the parser never stalls on them, and the excess is dropped at
-admission, as the requirements allow below 512 bytes. Unfragmented frames of that slice keep their rate
-because the bus round robin serves the parser's release queues between owner transfers,
-and the parser needs at most 18% of the bus.
+admission, as the requirements allow below 512 bytes. Unfragmented frames of that slice
+keep their rate because the bus round robin serves the parser's release queues between
+owner transfers, and the parser needs at most 18% of the bus.
 
 Owner buffer against the requirements' 65 us
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
