@@ -562,7 +562,8 @@ flight, each holding a context credit, so the redirect queues stay short (15 fra
 10 words at most), the parser never stalls on them, and the excess is dropped at
 admission, as the requirements allow below 512 bytes. Unfragmented frames of that slice
 keep their rate because the bus round robin serves the parser's release queues between
-owner transfers, and the parser needs at most 18% of the bus.
+owner transfers, and the parser needs at most 18% of the bus. The ``skew_small``
+scenario checks this with 198-byte fragments, and no run has measured it at 64 bytes.
 
 Owner buffer against the requirements' 65 us
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
