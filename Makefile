@@ -49,7 +49,7 @@ pack: build/synth/npb_top.json
 	flow/pack.sh
 
 # PLANTED BUGS
-mutants:
+mutants: lint pins unit top-sim
 	$(PYTHON) scripts/mutants.py run
 
 # PROTOCOL MODELS (outside CI)
