@@ -148,6 +148,7 @@ module npb_owner_lists
 
   // The release starts from the raw grant, while the list itself is updated a cycle later;
   // the engine leaves the granted list alone in the grant cycle, so both see the same head.
+  logic [LISTS-1:0] tail_is_head;
   logic        raw_grant;
   logic [4:0]  rl;
   logic        raw_mark;
@@ -251,7 +252,6 @@ module npb_owner_lists
   logic [9:0]  sel_head_marks;
   logic [19:0] sel_head_link;
   logic [9:0]  sel_head_frame;
-  logic [LISTS-1:0] tail_is_head;
 
   always @* begin
     sel_valid = 1'b0;  sel_loaded = 1'b0;  sel_busy = 1'b0;  sel_tail_is_head = 1'b0;
