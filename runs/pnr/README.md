@@ -22,12 +22,13 @@ bank 8 VCCIO check, the picture and the bitstream are then reported as failed, n
 | 1 | daebd55 | 126,576 of 83,640 (151%) | seeds 1 to 3 started, stopped by hand after 7 minutes of global placement |
 | 2 | 226e82a | 123,869 (148%) | stopped before placement by the fit check |
 | 3 | b0657eb | 111,800 (133%) | stopped before placement by the fit check |
+| 4 | 435c523 | 111,596 (133%) | stopped before placement by the fit check, release checks run |
 
 ```
-Info:           TRELLIS_COMB:  111800/  83640   133%
-Info:             TRELLIS_FF:   59226/  83640    70%
+Info:           TRELLIS_COMB:  111596/  83640   133%
+Info:             TRELLIS_FF:   58346/  83640    69%
 Info:                 DP16KD:     147/    208    70%
-full: TRELLIS_COMB: 111800 of 83640
+full: TRELLIS_COMB: 111596 of 83640
 ```
 
 No run has placed the design, so there is no figure yet for any clock on any seed, no routed
@@ -46,38 +47,38 @@ LUT4 equivalents count a CCU2C as two LUT4 and a 16x4 distributed RAM as four, a
 packed. The unit figures come from synthesis of one instance out of context, times the
 instance count.
 
-| Resource | Run 1 | Run 2 | Run 3 | Estimate |
-|---|---|---|---|---|
-| LUT4 equivalents | 116,521 | 115,274 | 102,945 | 52,100 |
-| TRELLIS_FF | 65,314 | 66,782 | 59,226 | |
-| DP16KD | 147 | 147 | 147 | 140 |
-| MULT18X18D | 0 | 0 | 0 | 0 |
+| Resource | Run 1 | Run 2 | Run 3 | Run 4 | Estimate |
+|---|---|---|---|---|---|
+| LUT4 equivalents | 116,521 | 115,274 | 102,945 | 102,665 | 52,100 |
+| TRELLIS_FF | 65,314 | 66,782 | 59,226 | 58,346 | |
+| DP16KD | 147 | 147 | 147 | 147 | 140 |
+| MULT18X18D | 0 | 0 | 0 | 0 | 0 |
 
-| Unit, all instances | Run 1 LUT4 eq. | Run 3 LUT4 eq. | Estimate | Run 3 DP16KD | Estimate |
+| Unit, all instances | Run 1 LUT4 eq. | Run 4 LUT4 eq. | Estimate | Run 4 DP16KD | Estimate |
 |---|---|---|---|---|---|
 | tap (4) | 3,560 | 3,560 | 4,800 | 8 | 8 |
-| parser (4) | 29,700 | 18,968 | 12,000 | 8 | 8 |
+| parser (4) | 29,700 | 17,920 | 12,000 | 8 | 8 |
 | xbar (1) | 8,239 | 6,691 | 6,000 | 40 | 32 |
-| owner (4) | 71,116 | 69,228 | 20,000 | 80 | 80 |
+| owner (4) | 71,116 | 70,216 | 20,000 | 80 | 80 |
 | tool (4) | 3,084 | 3,084 | 6,800 | 8 | 8 |
 | host (1) | 2,074 | 2,074 | 2,500 | 3 | 4 |
 
-The owner engine alone is 3.5 times its share and 83% of the device. With the owner at its
-estimate and everything else as in run 3, the design would come to about 54,000 LUT4
-equivalents, 64% of the device before packing, which added 9% in run 3.
+The owner engine alone is 3.5 times its share and 84% of the device. With the owner at its
+estimate and everything else as in run 4, the design would come to about 52,500 LUT4
+equivalents, 63% of the device before packing, which added 9% in run 4.
 
 ## Out-of-context timing at 120 MHz
 
-| Unit | Run 1 | Run 2 | Run 3 |
-|---|---|---|---|
-| owner | 40.24 MHz | 52.13 MHz | 64.21 MHz |
-| xbar | 81.66 MHz | 114.84 MHz | 122.31 MHz |
-| parser | 135.69 MHz | 135.69 MHz | 124.52 MHz |
+| Unit | Run 1 | Run 2 | Run 3 | Run 4 |
+|---|---|---|---|---|
+| owner | 40.24 MHz | 52.13 MHz | 64.21 MHz | 72.28 MHz |
+| xbar | 81.66 MHz | 114.84 MHz | 122.31 MHz | 122.31 MHz |
+| parser | 135.69 MHz | 135.69 MHz | 124.52 MHz | 127.94 MHz |
 
 ```
-ERROR: Max frequency for clock 'clk': 64.21 MHz (FAIL at 120.00 MHz)
+ERROR: Max frequency for clock 'clk': 72.28 MHz (FAIL at 120.00 MHz)
 Info: Max frequency for clock 'clk': 122.31 MHz (PASS at 120.00 MHz)
-Info: Max frequency for clock 'clk': 124.52 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 127.94 MHz (PASS at 120.00 MHz)
 ```
 
 ## Causes and proposed fixes
@@ -91,17 +92,17 @@ state, context records, descriptor queue and list frame fields into block RAM (6
 are free on the device, about 15 per owner), and keeps a free-context list in RAM instead of
 a 64-wide search. The target is the requirements' 5,000 per owner.
 
-Owner timing. In run 3 the worst path (15.57 ns, 28 logic cells, 10.6 ns of routing) runs
-from `credit.pending_contexts` through the choice of the next source to credit
-(`send_source`, ten LUT levels), the cell count subtraction and the reserve walk in
-`release_path` back into `credit.pending_cells`. Registering the chosen source one cycle
-ahead of the subtraction splits it in two. In runs 1 and 2 the worst paths were the release
-list head update (27 LUT levels) and the free or reclaim choice feeding the LRU RAM write
-enable (21 levels), and neither is the worst in run 3.
+Owner timing. In runs 3 and 4 the worst path (15.57 and 13.84 ns, 28 logic cells in run 3
+with 10.6 ns of routing) runs from `credit.pending_contexts` through the choice of the next
+source to credit (`send_source`, ten LUT levels), the cell count subtraction and the reserve
+walk in `release_path` back into `credit.pending_cells`. Registering the chosen source one
+cycle ahead of the subtraction splits it in two, and a commit after run 4 does that. In runs 1
+and 2 the worst paths were the release list head update (27 LUT levels) and the free or
+reclaim choice feeding the LRU RAM write enable (21 levels), and neither is the worst now.
+The owner still needs 8.3 ns at 120 MHz from 13.8 ns, so more than this one path must be cut.
 
-Parser size. The parser is at 4,742 LUT4 equivalents per instance against 3,000. In run 2 its
-header walk (2,400) and datagram table (2,100) were the largest parts. Commits after run 3
-state 4,112, which the next run will measure.
+Parser size. The parser is at 4,480 LUT4 equivalents per instance in run 4 against 3,000. In
+run 2 its header walk (2,400) and datagram table (2,100) were the largest parts.
 
 Crossbar. It uses 40 block RAMs against 32 in the estimate, which the design review table
 records as a miss, and it now meets 120 MHz out of context.
@@ -151,6 +152,7 @@ no clock skew, so same-clock hold on the fabric can only fail by more than the d
   listing, hold, the placement picture and the bitstream of the full design: the design does
   not fit.
 - The release checks under `tests/release/` were not part of commits daebd55 to b0657eb, so
-  those runs report them as missing.
+  those runs report them as missing. In run 4 the line coverage check passed (17 scenarios,
+  95.8% of 3,124 RTL lines against the bar of 90%).
 - Time per seed is unknown. Run 1's seeds had reached iteration 151 of global placement after
   7 minutes.
