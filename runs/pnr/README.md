@@ -11,8 +11,9 @@ through `flow/stage.sh`, so a rerun with unchanged inputs reuses its outputs. At
 tools run at once, so seed 4 starts when a core frees up.
 
 Before placement the flow reads nextpnr's utilisation table of the packed netlist. When any
-resource is above the device's count, no seed is started: the static placer then iterates for
-as long as it is left, because no legal placement exists. The seeds, the crossing listing, the
+resource is above the device's count, no seed is started, because no legal placement exists
+and nextpnr does not stop on its own: in run 1 the static placer was still spreading cells at
+99% overlap after 7 minutes. The seeds, the crossing listing, the
 bank 8 VCCIO check, the picture and the bitstream are then reported as failed, not skipped.
 
 ## Runs
