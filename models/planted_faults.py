@@ -19,7 +19,7 @@ FAULTS = [
      "    cell_return[fr[x].tap][o] := cell_return[fr[x].tap][o] + 1;\n"
      "    if cell_return[fr[x].tap][o] < MAX_POOL then\n"
      "      cell_return[fr[x].tap][o] := cell_return[fr[x].tap][o] + 1;\n    end;\n  end;",
-     "cell credit"),
+     "cell credit conservation"),
     ("credit", "no_empty_group_for_closed_context",
      "  if fr[x].covered then\n    ListPushMark(o, t, s);\n  end;",
      "",
@@ -34,7 +34,7 @@ FAULTS = [
      "context credit conservation"),
     ("owner_pipeline", "fingerprint_stage_sees_old_registers",
      "      m.hits[d] := old_state[d] != FREE;",
-     "      m.hits[d] := state_old[d] != FREE;",
+     "      m.hits[d] := old_state[d] != FREE & state_old[d] != FREE;",
      "context opened for a key the reference holds"),
     ("owner_pipeline", "key_rows_written_a_cycle_late",
      "    if cm.opened & cm.stage <= ROWS then\n"

@@ -1,0 +1,283 @@
+Protocol models
+===============
+
+Two Rumur models check the protocols whose ordering and credit rules are the main job of
+their blocks. The message model (``models/credit.m``) covers the two credit classes, the
+placeholders, the owner's release lists and the parsers' datagram tables. The pipeline
+model (``models/owner_pipeline.m``) follows the owner's match and commit pipeline cycle by
+cycle and compares every step with a serial reference. ``make model`` generates, compiles
+(``cc -O2 -mcx16``) and runs both into ``build/model/`` and fails on any error or on a run
+longer than 300 seconds. ``make model-faults`` plants the faults listed below one at a time
+and fails unless each is reported. Neither target is part of CI.
+
+Message model
+-------------
+
+The model has two slices. Slice i holds tap i, its parser and crossbar source, owner i and
+tool i, and the tool map sends flow f to tool f. With that map the two slices are
+interchangeable, so the slice index is a Murphi scalarset and Rumur checks each state
+once up to a swap of the slices. Frames and datagrams are scalarsets too.
+
+* Traffic: unfragmented frames of either flow on either tap, and two datagram slots of a
+  first fragment and up to two later fragments each. A datagram picks its owner and flow
+  when its first frame (of any kind) arrives. Every fragment takes one cell.
+* Parser: admission against the cell pool and the context pool of the owner, the reserve
+  round trip for a first fragment that the pools do not cover, the placeholder in the
+  release queue of the tool, ``tool_valid`` in the descriptor, and the datagram table.
+  The table gets its entry when the first fragment is forwarded and loses it at the close
+  notice.
+* Source port: one redirect queue and a release queue of two entries per tool.
+* Owner: contexts (closed, holding, released) with the opener's context credit, held
+  chains, group lists per (tool, tap) and free lists per tool, the group flag and group
+  tail, the reserve, and the close notice.
+* Tool: the scheduler with its placeholder rule, and a transmit FIFO whose space is the
+  release credit.
+* Returns: cell and context credits travel back on one path per pool and arrive together.
+* Hold timeout and reassembly timeout fire at any time as nondeterministic events.
+
+Unexpected messages are errors: a first fragment at a released context, a credit that
+would raise a pool above its size, a second close notice of one datagram, a close notice
+for a datagram that the parser does not hold, and overruns of every queue and list.
+
+The order rules of the specification (Flow order) are checked with ghost ranks. Every
+frame keeps its arrival rank on its tap. A first fragment places itself and the earlier
+fragments of its datagram on its own tap at its rank, and later fragments on that tap
+take their own ranks. When a frame leaves its tool, every frame that must precede it but
+is still inside is marked, and a marked frame that later reaches a tool is an error.
+Fragments of one datagram on one tap are ordered the same way. A marked frame that is
+dropped and counted instead constrains nothing.
+
+Properties, all checked in every state:
+
+==========================================  ======================================================
+Property                                    Form
+==========================================  ======================================================
+cell credit conservation                    pool counter + cells of admitted, not yet granted
+                                            fragments + cells on the return path = pool size,
+                                            per source and owner
+context credit conservation                 pool counter + credits carried by fragments on their
+                                            way + credits kept by holding contexts + credits on
+                                            the return path = pool size
+reserve conservation                        free reserve + first fragments holding it = 1 per owner
+release credit conservation                 tool credit + frames in the transmit FIFO = FIFO size
+no buffer overrun                           every push checks its queue, list or FIFO; holding
+                                            contexts per owner at most 2 x context pool
+placeholders                                placeholders naming owner o in queue (s, T) = groups in
+                                            list (T, s) of o + covered fragments still on their way
+no lost or doubled frame                    frames held by the structures = live frames
+flow order                                  as above
+drain                                       a state in which no rule other than an arrival is
+                                            enabled is the empty state
+==========================================  ======================================================
+
+Every rule other than an arrival moves one item a stage on (a frame through queue, owner,
+list, FIFO and wire, a credit along its return path, a context towards closed, a notice to
+its parser), so without arrivals the state graph has no cycle and every path ends in a
+state where none of these rules is enabled. The drain invariant therefore gives that
+every reachable state can drain to the empty one. We first wrote this as a Rumur
+``liveness`` property, but its backward fixpoint proved about a thousand states a second
+with two million to go, so it cannot finish in the time allowed.
+
+The size is two slices, four live frames, at most three arrivals between two empty
+states, and three pool settings in one run: all pools one, all pools two, and two cells
+with one context credit and one transmit frame.
+
+Pipeline model
+--------------
+
+The pipeline model is the owner engine as its design note describes it (Match pipeline,
+Timers, reclaim and expiry, Hazard rules), at two contexts, three keys, two key rows and
+three units of 8 bytes. Keys K0 and K1 share a fingerprint and differ in key row 1, K2 has
+its own fingerprint. Every rule firing is one ``core_clk`` cycle, in which the environment
+may queue a descriptor, decides whether the context that the timer scan checks is due,
+and may grant the last frame of an open group.
+
+======  ==================================================================================
+Stage   Work in the model
+======  ==================================================================================
+F       fingerprints and states of the contexts compared, as they stand at the cycle start
+K       per hit, lowest first: row 0 and row 1 read (as at the cycle start), decision two
+        cycles after the last row
+C0      the matched context after the handover check, else the lowest free context in the
+        one-cycle-old view, else the head of the lingering list, else of the released list;
+        a new context takes its fingerprint and state here
+C1      record read; key row 0 written for a new context
+C2      key row 1 written
+C3, C4  pass through
+C5      record and state written, group flag set by a first fragment, append checked,
+        reclaim order command issued (applied one cycle later)
+job     read, check (state and opening time), close; between commits only
+======  ==================================================================================
+
+The serial reference holds, per key, the record, the last-fragment order and the group
+flag. A fragment takes effect in the reference at its C0, a job at its close and a grant in
+its cycle. C5 compares the written record and the duplicate flag with the reference's, C0
+compares the match or the reclaim victim, and a job compares the record it read. Whenever
+the pipeline is empty, every context must equal the reference entry of its key, and no two
+contexts may hold one key at any time.
+
+These are the stalls and bypasses in the model. They are the owner's hazard rules 1 to 6,
+made precise where the model needed it (marked), and the group flag part of rule 11:
+
+===  ============================================  ============================================
+#    Hazard                                        Resolution
+===  ============================================  ============================================
+1    a fragment opened or reclaimed at C0 and the  stall: F no earlier than C1
+     next fragment's F
+2    key rows of a new context and the next        stall: rows written at C1 and C2, read from
+     fragment's key check                          C2 on
+3    two commits on one record                     stall: C0 a cycle after C5
+4    record written at C5, read at C1 or by a job  none, by rule 3
+5    a job and a commit on one record              stall: a job runs only between commits or
+                                                   beside a C0 that waits for a context
+5a   a job closes the matched context before the   handover check: the fragment opens a new
+     handover                                      context
+5b   a job scheduled for a context that is         the job compares the opening time and drops
+     reopened before it runs (made precise)        itself
+6    the free pick from a one-cycle-old view       stall: no C0 in the cycle after a job's
+                                                   close (added, see below)
+11   a grant of a group's last frame and a later   the grant clears the flag only if the frame
+     use of the context                            is the group's tail
+===  ============================================  ============================================
+
+Rules that the model had to fix
+-------------------------------
+
+Writing the models required these decisions. They are stated as rules for the
+specification.
+
+* The owner tells a covered fragment from an uncovered one only by ``tool_valid``, so the
+  parser sets it exactly when it writes the placeholder, and writes the placeholder only
+  for an admitted fragment, after the reserve answer.
+* A fragment with ``tool_valid`` whose context is not released (closed by a timeout or a
+  reclaim while the close notice was on its way, or still holding) answers its
+  placeholder at once with an empty group and is then handled as uncovered. Without the
+  empty group the scheduler waits at the placeholder for ever.
+* A fragment that arrives after its context closed is held in a new context and expires.
+  It has no place in its flow, and the order rules bind only frames that reach a tool.
+* A datagram whose fragment was sent without ``tool_valid`` because the release queue had
+  no room leaves the flow-order rules, towards the earlier frames of its flow as well as
+  within itself.
+* A context's group flag names its group by the group's last frame. A grant clears the
+  flag only when it grants that frame, so the group of an earlier use of a reclaimed
+  context changes nothing.
+* Cell and context credits of one pool return on one path and are counted together.
+* A first fragment on the reserve takes no pool credit and returns none. The reserve is
+  free again when that fragment is granted.
+* Holding contexts per owner are at most the sum of the sources' context credits
+  (4 x 15), because a reserve fragment is a first fragment and never holds.
+* Owner pipeline: F and K use registers and key rows as they stand at the start of the
+  cycle. A job checks the context's opening time against the one seen by the scan. A C0
+  never falls in the cycle after a job's close.
+
+Faults found in the plan and the notes
+--------------------------------------
+
+* Owner hazard rules 5 and 6. Suppose a job closes the context that a fragment matched,
+  and the handover follows in the next cycle. The fragment must open a new context, but
+  the one-cycle-old view still shows the closed context in use. The fragment then reclaims
+  another released context (or waits) although a context is free, and the reclaimed
+  datagram's later fragments expire. The fix in the model: no C0 in the cycle after a job's
+  close. Case ``model_cex_job_close_then_open``.
+* The parser sends a fragment without ``tool_valid`` when its release queue is full, and
+  calls the loss of order limited to that datagram. The model shows that the datagram also
+  overtakes the earlier frames of its flow on its tap, which the specification's flow-order
+  rules forbid without exception. The exception must be stated there and in the
+  testbench's chains. Case ``model_cex_full_queue_uncovered``.
+* The specification appends uncovered fragments to the datagram's first group, and the
+  owner notes append them to the context's newest group. Both pass the message model at
+  its size (``APPEND_NEWEST``). The model runs the owner's rule, and the specification
+  should say the same.
+
+Counterexamples
+---------------
+
+Every counterexample met while writing the models is kept as a case: an event list, one
+event a line, in ``tests/cases/``. A line is ``<step> <event> <field>=<value> ...``, with
+taps, owners and tools named by slice (A, B). Lines ``model``, ``config``, ``note`` and
+``planted`` describe the run, and ``expect`` lines give the required outcome of the
+correct design (``expect with_fault`` the outcome the fault produced).
+
+=========================================  ============  ==================================================
+Case                                       Model         Cause and fix
+=========================================  ============  ==================================================
+model_cex_late_fragment_after_close        message       first order check too strict: a fragment that
+                                                         arrived after the reassembly timeout was later
+                                                         dropped; the check now marks and fails on delivery
+model_cex_credit_after_grant               message       conservation counted a granted fragment's cells
+                                                         twice; cells count until the grant
+model_cex_group_partly_granted             message       the placeholder invariant counted groups by their
+                                                         first frame, which a partly granted group has lost
+model_cex_full_queue_uncovered             message       specification gap, above
+model_cex_no_group_append                  message       planted fault: no append, the free list lets L2
+                                                         overtake L1 of the same tap
+model_cex_job_close_then_open              pipeline      owner hazard rules, above
+model_cex_second_first_fragment            pipeline      the reference opened a group for a second first
+                                                         fragment of a released context
+model_cex_fingerprint_stage_early          pipeline      planted fault: F reads the view of the cycle
+                                                         before and opens a second context for K1
+=========================================  ============  ==================================================
+
+Checks seen to fail
+-------------------
+
+``make model-faults`` plants each fault into a copy of its model and requires the named
+report:
+
+=========================================  ============  ==================================================
+Fault                                      Model         Report
+=========================================  ============  ==================================================
+no_group_append                            message       frame leaves after a frame that had to follow it
+cell_credit_returned_twice                 message       cell credit conservation
+no_empty_group_for_closed_context          message       every placeholder is answered by exactly one group
+no_hold_timeout                            message       only the empty state waits for arrivals
+context_credit_kept_on_match               message       context credit conservation
+fingerprint_stage_sees_old_registers       pipeline      context opened for a key the reference holds
+key_rows_written_a_cycle_late              pipeline      context opened for a key the reference holds
+no_handover_check                          pipeline      matched a key the reference does not hold
+job_does_not_recheck                       pipeline      job closed a context opened after its scan
+grant_without_tail_compare                 pipeline      grant closed another datagram's group
+open_right_after_job_close                 pipeline      reclaim while the reference has a free context
+=========================================  ============  ==================================================
+
+A C0 that leaves the group flag of the context it opens was also tried. It is not a fault
+here, because every close and reclaim already clears the flag.
+
+What the models leave out
+-------------------------
+
+Message model:
+
+* four slices (two are modelled), more than one cell per fragment, more than three
+  arrivals between empty states, and five of the eight combinations of pool sizes;
+* the shared source bus and the beat timing of the fabric (a transfer is one step);
+* the parser's limit of four outstanding first fragments and its table lookup by
+  fingerprint (a datagram is known by its identity, so table collisions are out);
+* second first fragments, duplicates, overlaps, a disagreeing tool, untracked contexts and
+  the lingering state (complete and released contexts behave alike here), and reclaim,
+  which the pipeline model covers;
+* resets, the lowest-source-first order of reserve grants, and the crossing of the
+  transmit FIFO (space is returned when the frame leaves).
+
+Pipeline model:
+
+* 64 contexts, eight intervals (one interval is kept, so a second disjoint range makes a
+  context untracked), the real 3 and 8 key rows, a descriptor queue deeper than one, and
+  more than three fragments between idle states;
+* the list operations and hazard rules 7 to 10, 12 and 13, except the group flags and their
+  comparison at each grant;
+* credits, notices, cell chains and the work of C2 to C4 (done at C5);
+* the length of the timeouts (a scanned context is due when the environment says so).
+
+Results
+-------
+
+Rumur v2025.02.02-1, generated C compiled with ``cc -O2 -mcx16`` (GCC 12.4.0), three
+threads, ``--deadlock-detection stuck``. The run record is in ``runs/model/``.
+
+================  ==========  ============  ======  ========
+Model             States      Rules fired   Time    Result
+================  ==========  ============  ======  ========
+credit            2,347,871   10,573,870    166 s   no error
+owner_pipeline    3,215,705    8,813,669     77 s   no error
+================  ==========  ============  ======  ========
