@@ -455,9 +455,11 @@ Meeting                                       Outcome
 ============================================  ==================================================
 Two fragments of one context in the owner     processed in arrival order at the owner input
                                               the second sees the first one's update
-Timer expiry and a fragment of that context   the fragment is processed first if it reached
-                                              the match stage first, otherwise it finds the
-                                              context closed
+Timer expiry and a fragment of that context   decided when the fragment's match hands over
+                                              to its commit: an expiry before that point
+                                              closes the context and the fragment opens a
+                                              new one, an expiry after it waits for the
+                                              commit
 Release completion and a match                the match sees the context after the completion
 Several sources to one tool                   order free between sources, except as the
                                               placeholder groups require
