@@ -78,6 +78,7 @@ module npb_owner_lists
   logic [15:0] tail_rec    [LISTS];
   logic [9:0]  tail_marks  [LISTS];   // marks behind the tail frame
   logic [LISTS-1:0] marks_ahead;
+  logic [LISTS-1:0] tail_is_head;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) marks_ahead[l] = head_marks[l] != 10'd0;
@@ -148,7 +149,6 @@ module npb_owner_lists
 
   // The release starts from the raw grant, while the list itself is updated a cycle later;
   // the engine leaves the granted list alone in the grant cycle, so both see the same head.
-  logic [LISTS-1:0] tail_is_head;
   logic        raw_grant;
   logic [4:0]  rl;
   logic        raw_mark;
