@@ -690,17 +690,30 @@ module npb_owner_match
   logic [5:0]  scan_checked;
   logic [2:0]  scan_state;
   logic [16:0] scan_time;
-  logic [16:0] scan_age;
   logic        hold_due;
   logic        reasm_due;
   logic [16:0] job_age;
   logic        job_hold_due;
   logic        job_reasm_due;
 
-  assign scan_age  = now - scan_time;
-  assign hold_due  = scan_valid && scan_state == ST_HOLDING && scan_age >= {8'd0, cfg_hold_us};
+  // The latest due opening times are kept in registers, so a check is one subtraction: a
+  // context is due when it opened no later than the threshold. Every open context is seen
+  // well within 2^16 microseconds, so the sign of the difference decides.
+  logic [16:0] hold_threshold;
+  logic [16:0] reasm_threshold;
+  logic [16:0] hold_margin;
+  logic [16:0] reasm_margin;
+
+  always_ff @(posedge clk) begin
+    hold_threshold  <= now - {8'd0, cfg_hold_us};
+    reasm_threshold <= now - {1'b0, cfg_reasm_us};
+  end
+
+  assign hold_margin  = hold_threshold - scan_time;
+  assign reasm_margin = reasm_threshold - scan_time;
+  assign hold_due  = scan_valid && scan_state == ST_HOLDING && !hold_margin[16];
   assign reasm_due = scan_valid && (scan_state == ST_RELEASED || scan_state == ST_LINGERING
-                                    || scan_state == ST_UNTRACKED) && scan_age >= {1'b0, cfg_reasm_us};
+                                    || scan_state == ST_UNTRACKED) && !reasm_margin[16];
 
   // the job checks its context again, since a commit may have changed it meanwhile
   logic [2:0]  job_state;
