@@ -711,9 +711,9 @@ module npb_owner_match
 
   assign hold_margin  = hold_threshold - scan_time;
   assign reasm_margin = reasm_threshold - scan_time;
-  assign hold_due  = scan_valid && scan_state == ST_HOLDING && !hold_margin[16];
+  assign hold_due  = scan_valid && scan_state == ST_HOLDING && hold_margin < 17'h10000;
   assign reasm_due = scan_valid && (scan_state == ST_RELEASED || scan_state == ST_LINGERING
-                                    || scan_state == ST_UNTRACKED) && !reasm_margin[16];
+                                    || scan_state == ST_UNTRACKED) && reasm_margin < 17'h10000;
 
   // the job checks its context again, since a commit may have changed it meanwhile
   logic [2:0]  job_state;
