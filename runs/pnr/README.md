@@ -13,8 +13,8 @@ tools run at once, so seed 4 starts when a core frees up.
 Before placement the flow reads nextpnr's utilisation table of the packed netlist. When any
 resource is above the device's count, no seed is started, because no legal placement exists
 and nextpnr does not stop on its own: in run 1 the static placer was still spreading cells at
-99% overlap after 7 minutes. The seeds, the crossing listing, the
-bank 8 VCCIO check, the picture and the bitstream are then reported as failed, not skipped.
+99% overlap after 7 minutes. The seeds, the crossing listing, the bank 8 VCCIO check, the
+picture and the bitstream are then reported as failed, not skipped.
 
 ## Runs
 
@@ -130,7 +130,7 @@ of context (`npb_tap_ooc`, routed with the detailed report) to see each part wor
 ## Bank 8
 
 nextpnr placed all ten bank 8 ports of the real design on their planned sites when packing
-(run 3), the configuration pins included:
+(runs 3 and 4), the configuration pins included:
 
 ```
 Info: pin 'mdio$tr_io' constrained to Bel 'X9/Y95/PIOB'.
@@ -142,10 +142,11 @@ The bank's VCCIO in a routed configuration was not checked, because nothing was 
 ## Hold in nextpnr 0.11
 
 nextpnr's timing report prints "N Hold/min time violations" and fails only when N is above
-zero, so a clean log has no hold line, and `report.json` carries no hold figure. The detailed net timings
-do carry the least arrival at each endpoint, which is what our hold check uses. nextpnr models
-no clock skew, so same-clock hold on the fabric can only fail by more than the database's
-0.23 ns hold time, and the I/O cells' hold against the PHYs is not analysed by either.
+zero, so a clean log has no hold line, and `report.json` carries no hold figure. The detailed
+net timings do carry the least arrival at each endpoint, which is what our hold check uses.
+nextpnr models no clock skew, so a same-clock fabric path fails hold only if its least arrival
+is below the database's hold time of at most 0.23 ns, which the 0.33 ns clock-to-out alone
+exceeds. The hold of the I/O cells against the PHYs is analysed by neither.
 
 ## Not run or not checked
 
