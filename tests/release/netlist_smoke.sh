@@ -36,10 +36,12 @@ fi
 echo "netlist: $netlist of $(date -r "$netlist" '+%F %T'), commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 
 # The netlist is renamed, so a wrapper can stand in for the RTL top with its reset hooks.
+# Internal net names are dropped to keep the C++ that Verilator writes small.
 if [ ! -s "$out/netlist.v" ] || [ "$netlist" -nt "$out/netlist.v" ]; then
   rm -f "$out/netlist.v"
   TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "read_json $netlist
 hierarchy -top npb_top
+opt_clean -purge
 rename npb_top npb_top_netlist
 tee -q -o $out/cells.txt stat
 write_verilog -noattr $out/netlist.v.tmp" > /dev/null 2>&1 \
@@ -63,11 +65,13 @@ awk '/ cells$/ { listing = 1 } listing && NF >= 2' "$out/cells.txt" | sed 's/^ *
 bench="tests/top/tb_pkg.sv tests/top/tb_rgmii_phy.sv tests/top/tb_rgmii_monitor.sv
   tests/top/tb_mdio_phy.sv tests/top/tb_top.sv"
 if [ ! -x "$out/obj/tb_top" ] || [ -n "$(find "$out/netlist.v" $models $bench tests/release/netlist_smoke.sh -newer "$out/obj/tb_top")" ]; then
+  # Unknown state starts at zero, as the configured device's LUT RAMs and block RAMs do.
+  # Every flip-flop model carries its own initial value.
   echo "netlist: building into $out/obj"
   rm -rf "$out/obj"
-  verilator --binary --timing -O3 -j "${NETLIST_JOBS:-3}" --x-assign unique --x-initial unique \
+  verilator --binary --timing -O3 -j "${NETLIST_JOBS:-3}" --x-assign 0 --x-initial 0 \
     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --output-split 20000 \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --output-split 20000 --output-groups 12 \
     --top-module tb_top --Mdir "$out/obj" -o tb_top -I"$cells" \
     $models "$out/netlist.v" $bench > "$out/build.log" 2>&1
   if [ $? -ne 0 ] || [ ! -x "$out/obj/tb_top" ]; then
@@ -90,7 +94,7 @@ if grep -q '^X ' "tests/cases/$scenario/stimulus.txt"; then
 fi
 log=$out/$scenario.log
 timeout "$run_limit" "$out/obj/tb_top" +scenario="tests/cases/$scenario" +mdio \
-  +verilator+rand+reset+2 +verilator+seed+$seed > "$log" 2>&1
+  +verilator+seed+$seed > "$log" 2>&1
 status=$?
 score=$(grep -E "^$scenario: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
 grep -m 10 "MISMATCH\|%Error\|%Fatal" "$log" | sed 's/^/    /'
