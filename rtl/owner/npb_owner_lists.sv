@@ -275,15 +275,31 @@ module npb_owner_lists
   logic             port_grant;
   logic             port_refill;
 
-  // one action per cycle
-  logic [2:0]  act;
+  // An engine step is computed from registers in one cycle and applied in the next, unless
+  // a grant or a refill took or touched its list in between, in which case it is computed
+  // again. So no list register is written from a decision made in the same cycle.
+  logic [2:0]  c_act;
   logic [4:0]  act_list;
-  logic [9:0]  act_first;
-  logic        act_first_known;
-  logic        act_group_start;
+  logic [9:0]  c_act_first;
+  logic        c_act_first_known;
+  logic        c_act_group_start;
+  logic        c_w_valid;
+  logic [9:0]  c_w_address;
+  logic [35:0] c_w_data;
+  logic        c_e_read;
+  logic        c_e_done;
+  logic [2:0]  c_e_next_step;
+  logic        c_track_set;
+  logic        c_track_clear;
+  logic        c_track_move;
+  logic        c_walk_start;
+  logic        c_e_start_block;
+  logic        c_e_end_block;
+
+  // applied
+  logic [2:0]  act;
   logic        e_read;
   logic        e_done;
-  logic [2:0]  e_next_step;
   logic        track_set;
   logic        track_clear;
   logic        track_move;
@@ -295,153 +311,287 @@ module npb_owner_lists
   logic [1:0]  rd2_who;
 
   always @* begin
-    act             = A_NONE;
-    act_list        = act_list_q;
-    act_first       = e_frame;
-    act_first_known = 1'b1;
-    act_group_start = e_op[OP_GROUP];
-    w_valid         = 1'b0;
-    w_address       = e_frame;
-    w_data          = e_plain;
-    e_read          = 1'b0;
-    e_done          = 1'b0;
-    e_next_step     = e_step + 3'd1;
-    track_set       = 1'b0;
-    track_clear     = 1'b0;
-    track_move      = 1'b0;
-    walk_start      = 1'b0;
-    e_start_block   = 1'b0;
-    e_end_block     = 1'b0;
+    act_list = act_list_q;
+  end
+
+  always @* begin
+    c_act             = A_NONE;
+    c_act_first       = e_frame;
+    c_act_first_known = 1'b1;
+    c_act_group_start = e_op[OP_GROUP];
+    c_w_valid         = 1'b0;
+    c_w_address       = e_frame;
+    c_w_data          = e_plain;
+    c_e_read          = 1'b0;
+    c_e_done          = 1'b0;
+    c_e_next_step     = e_step + 3'd1;
+    c_track_set       = 1'b0;
+    c_track_clear     = 1'b0;
+    c_track_move      = 1'b0;
+    c_walk_start      = 1'b0;
+    c_e_start_block   = 1'b0;
+    c_e_end_block     = 1'b0;
 
     if (e_active) begin
       if (e_step == 3'd0) begin
-        act      = A_MARK;
-        e_done   = e_kind == OP_NONE;
+        c_act      = A_MARK;
+        c_e_done   = e_kind == OP_NONE;
       end else begin
         case (e_kind)
           OP_HOLD: begin
             if (e_step == 3'd1) begin
-              w_valid = 1'b1;
-              e_done  = !e_op[OP_HAS_CHAIN];
+              c_w_valid = 1'b1;
+              c_e_done  = !e_op[OP_HAS_CHAIN];
             end else begin
-              w_valid   = 1'b1;
-              w_address = e_chain_tail;
-              w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
-              e_done    = 1'b1;
+              c_w_valid   = 1'b1;
+              c_w_address = e_chain_tail;
+              c_w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
+              c_e_done    = 1'b1;
             end
           end
           OP_ENQUEUE: begin
             if (e_step == 3'd1) begin
-              w_valid = 1'b1;
+              c_w_valid = 1'b1;
             end else begin
-              act         = A_LINK;
-              track_set   = e_op[OP_TRACK];
-              track_clear = !e_op[OP_TRACK];
-              e_done      = 1'b1;
+              c_act         = A_LINK;
+              c_track_set   = e_op[OP_TRACK];
+              c_track_clear = !e_op[OP_TRACK];
+              c_e_done      = 1'b1;
             end
           end
           OP_SPLICE: begin
             if (e_step == 3'd1) begin
-              w_valid = 1'b1;
+              c_w_valid = 1'b1;
             end else if (e_step == 3'd2) begin
-              w_valid   = 1'b1;
-              w_address = e_chain_tail;
-              w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
+              c_w_valid   = 1'b1;
+              c_w_address = e_chain_tail;
+              c_w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
             end else begin
-              act             = A_LINK;
-              act_first       = e_chain_head;
-              act_first_known = 1'b0;
-              track_set       = e_op[OP_TRACK];
-              track_clear     = !e_op[OP_TRACK];
-              e_done          = 1'b1;
+              c_act             = A_LINK;
+              c_act_first       = e_chain_head;
+              c_act_first_known = 1'b0;
+              c_track_set       = e_op[OP_TRACK];
+              c_track_clear     = !e_op[OP_TRACK];
+              c_e_done          = 1'b1;
             end
           end
           OP_APPEND: begin
             case (e_step)
-              3'd1: w_valid = 1'b1;
+              3'd1: c_w_valid = 1'b1;
               3'd2: ;  // where the group's last frame lies is registered here
               3'd3: begin
                 if (!g_open) begin
                   // the group is fully granted: the frame goes to its tool's free list
-                  act             = A_LINK;
-                  act_group_start = 1'b0;
-                  e_done          = 1'b1;
+                  c_act             = A_LINK;
+                  c_act_group_start = 1'b0;
+                  c_e_done          = 1'b1;
                 end else if (at_tail_q) begin
-                  act        = A_APPEND_TAIL;
-                  track_move = 1'b1;
-                  e_done     = 1'b1;
+                  c_act        = A_APPEND_TAIL;
+                  c_track_move = 1'b1;
+                  c_e_done     = 1'b1;
                 end else if (at_head_q) begin
                   // the group's last frame is the head: wait until its entry is loaded
                   if (sel_loaded) begin
-                    act        = A_APPEND_HEAD;
-                    track_move = 1'b1;
-                    e_done     = 1'b1;
+                    c_act        = A_APPEND_HEAD;
+                    c_track_move = 1'b1;
+                    c_e_done     = 1'b1;
                   end else begin
-                    e_next_step = 3'd3;
+                    c_e_next_step = 3'd3;
                   end
                 end else begin
                   // inside the list: read the group's last entry, refills of this list wait
-                  e_read        = 1'b1;
-                  e_start_block = 1'b1;
+                  c_e_read        = 1'b1;
+                  c_e_start_block = 1'b1;
                 end
               end
               3'd4: begin
-                if (!(rd2_valid && rd2_who == 2'd0)) e_next_step = 3'd4;
+                if (!(rd2_valid && rd2_who == 2'd0)) c_e_next_step = 3'd4;
               end
               3'd5: begin
-                w_valid = 1'b1;
-                w_data  = {e_old[35:16], e_rec};
+                c_w_valid = 1'b1;
+                c_w_data  = {e_old[35:16], e_rec};
               end
               default: begin
-                w_valid     = 1'b1;
-                w_address   = e_target;
-                w_data      = {e_frame, 9'd0, 1'b0, e_old[15:0]};
-                track_move  = 1'b1;
-                e_end_block = 1'b1;
-                e_done      = 1'b1;
+                c_w_valid     = 1'b1;
+                c_w_address   = e_target;
+                c_w_data      = {e_frame, 9'd0, 1'b0, e_old[15:0]};
+                c_track_move  = 1'b1;
+                c_e_end_block = 1'b1;
+                c_e_done      = 1'b1;
               end
             endcase
           end
           OP_FREE_CHAIN: begin
             if (!walk_busy) begin
-              walk_start = 1'b1;
-              e_done     = 1'b1;
+              c_walk_start = 1'b1;
+              c_e_done     = 1'b1;
             end else begin
-              e_next_step = 3'd1;
+              c_e_next_step = 3'd1;
             end
           end
-          default: e_done = 1'b1;
+          default: c_e_done = 1'b1;
         endcase
       end
     end
 
     // the link of a new item behind the tail frame
-    if (act == A_LINK && sel_valid) begin
-      w_valid   = 1'b1;
-      w_address = sel_tail_frame;
-      w_data    = {act_first, sel_tail_marks[8:0], act_group_start, sel_tail_rec};
-    end else if (act == A_APPEND_TAIL) begin
-      w_valid   = 1'b1;
-      w_address = g_tail;
-      w_data    = {e_frame, 9'd0, 1'b0, sel_tail_rec};
-    end else if (act == A_APPEND_HEAD) begin
-      w_valid   = 1'b1;
-      w_address = e_frame;
-      w_data    = {sel_head_link, e_rec};
+    if (c_act == A_LINK && sel_valid) begin
+      c_w_valid   = 1'b1;
+      c_w_address = sel_tail_frame;
+      c_w_data    = {c_act_first, sel_tail_marks[8:0], c_act_group_start, sel_tail_rec};
+    end else if (c_act == A_APPEND_TAIL) begin
+      c_w_valid   = 1'b1;
+      c_w_address = g_tail;
+      c_w_data    = {e_frame, 9'd0, 1'b0, sel_tail_rec};
+    end else if (c_act == A_APPEND_HEAD) begin
+      c_w_valid   = 1'b1;
+      c_w_address = e_frame;
+      c_w_data    = {sel_head_link, e_rec};
     end
+  end
 
-    // A list action waits while the update port is taken by a grant or a refill, or while a
-    // refill of the same list is in flight, so the head copy is never overwritten by stale data.
-    e_stall = act != A_NONE && (port_grant || port_refill || !list_quiet
-                                || (raw_grant && rl == act_list));
-    if (e_stall) begin
-      act           = A_NONE;
-      w_valid       = 1'b0;
-      e_done        = 1'b0;
-      e_next_step   = e_step;
-      track_set     = 1'b0;
-      track_clear   = 1'b0;
-      track_move    = 1'b0;
+  // engine's own list update, computed with its step
+  logic        c_u_marks;
+  logic [9:0]  c_u_marks_value;
+  logic        c_u_valid_flag;
+  logic        c_u_frame;
+  logic        c_u_loaded;
+  logic        c_u_link;
+  logic        c_u_rec;
+  logic [35:0] c_u_entry;
+  logic        c_u_tail;
+  logic        c_u_tail_marks;
+  logic [9:0]  c_u_tail_marks_value;
+
+  always @* begin
+    c_u_marks = 1'b0;       c_u_marks_value = '0;
+    c_u_valid_flag = 1'b0;  c_u_frame = 1'b0;  c_u_loaded = 1'b0;
+    c_u_link = 1'b0;        c_u_rec = 1'b0;    c_u_entry = e_plain;
+    c_u_tail = 1'b0;        c_u_tail_marks = 1'b0;  c_u_tail_marks_value = '0;
+    case (c_act)
+      A_MARK: begin
+        if (sel_valid) begin
+          c_u_tail_marks       = 1'b1;
+          c_u_tail_marks_value = sel_tail_marks + 10'd1;
+        end else begin
+          c_u_marks       = 1'b1;
+          c_u_marks_value = sel_head_marks + 10'd1;
+        end
+      end
+      A_LINK: begin
+        if (sel_valid) begin
+          c_u_tail_marks = 1'b1;
+          // the tail was also the head: its copy gets the new link
+          if (sel_tail_is_head && sel_loaded) begin
+            c_u_link  = 1'b1;
+            c_u_entry = c_w_data;
+          end
+        end else begin
+          c_u_valid_flag = 1'b1;
+          c_u_frame      = 1'b1;
+          c_u_loaded     = 1'b1;
+          c_u_link       = 1'b1;
+          c_u_rec        = 1'b1;
+        end
+        c_u_tail = 1'b1;
+      end
+      A_APPEND_TAIL: begin
+        c_u_tail = 1'b1;
+        if (at_head_q && sel_loaded) begin
+          c_u_link  = 1'b1;
+          c_u_entry = c_w_data;
+        end
+      end
+      A_APPEND_HEAD: begin
+        c_u_link  = 1'b1;
+        c_u_entry = {e_frame, 9'd0, 1'b0, e_rec};
+      end
+      default: ;
+    endcase
+  end
+
+  // pending step
+  logic        e_phase;           // 0 compute, 1 apply
+  logic        c_wait;
+  logic        touched;           // a grant or refill wrote the action's list last cycle
+  logic [2:0]  p_act;
+  logic [9:0]  p_act_first;
+  logic        p_act_first_known;
+  logic        p_w_valid;
+  logic [9:0]  p_w_address;
+  logic [35:0] p_w_data;
+  logic        p_e_read;
+  logic        p_e_done;
+  logic [2:0]  p_e_next_step;
+  logic        p_track_set;
+  logic        p_track_clear;
+  logic        p_track_move;
+  logic        p_walk_start;
+  logic        p_e_start_block;
+  logic        p_e_end_block;
+  logic        p_u_marks;
+  logic [9:0]  p_u_marks_value;
+  logic        p_u_valid_flag;
+  logic        p_u_frame;
+  logic        p_u_loaded;
+  logic        p_u_link;
+  logic        p_u_rec;
+  logic [35:0] p_u_entry;
+  logic        p_u_tail;
+  logic        p_u_tail_marks;
+  logic [9:0]  p_u_tail_marks_value;
+  logic        apply_go;
+
+  assign c_wait = c_act == A_NONE && !c_w_valid && !c_e_read && !c_walk_start && !c_track_set
+                && !c_track_clear && !c_track_move && !c_e_start_block && !c_e_end_block
+                && !c_e_done && c_e_next_step == e_step;
+
+  assign e_stall  = e_active && e_phase && p_act != A_NONE
+                  && (port_grant || port_refill || !list_quiet || touched
+                      || (raw_grant && rl == act_list_q));
+  assign apply_go = e_active && e_phase && !e_stall;
+
+  assign act           = apply_go ? p_act : A_NONE;
+  assign w_valid       = apply_go && p_w_valid;
+  assign w_address     = p_w_address;
+  assign w_data        = p_w_data;
+  assign e_read        = apply_go && p_e_read;
+  assign e_done        = apply_go && p_e_done;
+  assign track_set     = apply_go && p_track_set;
+  assign track_clear   = apply_go && p_track_clear;
+  assign track_move    = apply_go && p_track_move;
+  assign walk_start    = apply_go && p_walk_start;
+  assign e_start_block = apply_go && p_e_start_block;
+  assign e_end_block   = apply_go && p_e_end_block;
+
+  always_ff @(posedge clk) begin
+    if (e_active && !e_phase && !c_wait) begin
+      p_act                <= c_act;
+      p_act_first          <= c_act_first;
+      p_act_first_known    <= c_act_first_known;
+      p_w_valid            <= c_w_valid;
+      p_w_address          <= c_w_address;
+      p_w_data             <= c_w_data;
+      p_e_read             <= c_e_read;
+      p_e_done             <= c_e_done;
+      p_e_next_step        <= c_e_next_step;
+      p_track_set          <= c_track_set;
+      p_track_clear        <= c_track_clear;
+      p_track_move         <= c_track_move;
+      p_walk_start         <= c_walk_start;
+      p_e_start_block      <= c_e_start_block;
+      p_e_end_block        <= c_e_end_block;
+      p_u_marks            <= c_u_marks;
+      p_u_marks_value      <= c_u_marks_value;
+      p_u_valid_flag       <= c_u_valid_flag;
+      p_u_frame            <= c_u_frame;
+      p_u_loaded           <= c_u_loaded;
+      p_u_link             <= c_u_link;
+      p_u_rec              <= c_u_rec;
+      p_u_entry            <= c_u_entry;
+      p_u_tail             <= c_u_tail;
+      p_u_tail_marks       <= c_u_tail_marks;
+      p_u_tail_marks_value <= c_u_tail_marks_value;
     end
   end
 
@@ -463,9 +613,9 @@ module npb_owner_lists
     list_next = act_list_q;
     if (take_op) begin
       list_next = queue_head[OP_MARK] ? queue_head[OP_MARK_LIST +: 5] : queue_head[OP_LIST +: 5];
-    end else if (e_active && e_step == 3'd0 && !e_stall) begin
+    end else if (apply_go && e_step == 3'd0) begin
       list_next = e_list;
-    end else if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
+    end else if (apply_go && e_kind == OP_APPEND && e_step == 3'd1) begin
       list_next = group_still_open ? group_read[14:10] : free_list(e_tool);
     end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
       list_next = free_list(e_tool);
@@ -484,16 +634,19 @@ module npb_owner_lists
     end else begin
       if (take_op) begin
         e_active <= 1'b1;
+        e_phase  <= 1'b0;
         e_op     <= queue[queue_read[1:0]];
         e_step   <= queue[queue_read[1:0]][OP_MARK] ? 3'd0 : 3'd1;
-      end else if (e_done) begin
-        e_active <= 1'b0;
+      end else if (e_active && !e_phase) begin
+        if (!c_wait) e_phase <= 1'b1;
       end else if (e_active) begin
-        e_step <= e_next_step;
+        e_phase <= 1'b0;
+        if (e_done)        e_active <= 1'b0;
+        else if (apply_go) e_step   <= p_e_next_step;
       end
       // the group of an append is read at its first step; a grant of the group's last frame
       // before the append sends the frame to the free list instead
-      if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
+      if (apply_go && e_kind == OP_APPEND && e_step == 3'd1) begin
         g_open_q <= group_still_open;
         g_list_q <= group_read[14:10];
         g_tail_q <= group_read[9:0];
@@ -507,7 +660,7 @@ module npb_owner_lists
         act_list_q <= list_next;
         act_onehot <= onehot(list_next);
       end
-      if (e_active && e_kind == OP_APPEND && e_step == 3'd2) begin
+      if (apply_go && e_kind == OP_APPEND && e_step == 3'd2) begin
         at_tail_q <= sel_valid && sel_tail_frame == g_tail_q;
         at_head_q <= sel_valid && sel_head_frame == g_tail_q;
       end
@@ -652,7 +805,7 @@ module npb_owner_lists
     u_words = e_words;
     u_marks = 1'b0;        u_marks_value  = '0;
     u_valid_flag = 1'b0;   u_valid_value  = 1'b0;
-    u_frame = 1'b0;        u_frame_value  = act_first;
+    u_frame = 1'b0;        u_frame_value  = p_act_first;
     u_loaded = 1'b0;       u_loaded_value = 1'b0;
     u_link = 1'b0;         u_rec = 1'b0;  u_entry = e_plain;
     u_tail = 1'b0;         u_tail_frame = e_frame; u_tail_rec = e_rec;
@@ -684,48 +837,21 @@ module npb_owner_lists
       u_entry        = refill_apply_data;
       u_words        = frame_words(refill_apply_data[15:5]);
     end else if (act != A_NONE) begin
-      u_valid = 1'b1;
-      case (act)
-        A_MARK: begin
-          if (sel_valid) begin
-            u_tail_marks       = 1'b1;
-            u_tail_marks_value = sel_tail_marks + 10'd1;
-          end else begin
-            u_marks       = 1'b1;
-            u_marks_value = sel_head_marks + 10'd1;
-          end
-        end
-        A_LINK: begin
-          if (sel_valid) begin
-            u_tail_marks = 1'b1;
-            // the tail was also the head: its copy gets the new link
-            if (sel_tail_is_head && sel_loaded) begin
-              u_link  = 1'b1;
-              u_entry = w_data;
-            end
-          end else begin
-            u_valid_flag   = 1'b1;
-            u_valid_value  = 1'b1;
-            u_frame        = 1'b1;
-            u_loaded       = 1'b1;
-            u_loaded_value = act_first_known;
-            u_link         = 1'b1;
-            u_rec          = 1'b1;
-          end
-          u_tail = 1'b1;
-        end
-        A_APPEND_TAIL: begin
-          u_tail = 1'b1;
-          if (at_head_q && sel_loaded) begin
-            u_link  = 1'b1;
-            u_entry = w_data;
-          end
-        end
-        default: begin
-          u_link  = 1'b1;
-          u_entry = {e_frame, 9'd0, 1'b0, e_rec};
-        end
-      endcase
+      u_valid            = 1'b1;
+      u_marks            = p_u_marks;
+      u_marks_value      = p_u_marks_value;
+      u_valid_flag       = p_u_valid_flag;
+      u_valid_value      = 1'b1;
+      u_frame            = p_u_frame;
+      u_frame_value      = p_act_first;
+      u_loaded           = p_u_loaded;
+      u_loaded_value     = p_act_first_known;
+      u_link             = p_u_link;
+      u_rec              = p_u_rec;
+      u_entry            = p_u_entry;
+      u_tail             = p_u_tail;
+      u_tail_marks       = p_u_tail_marks;
+      u_tail_marks_value = p_u_tail_marks_value;
     end
   end
 
@@ -757,6 +883,11 @@ module npb_owner_lists
         end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) touched <= 1'b0;
+    else     touched <= (port_grant || port_refill) && u_valid && |(u_onehot & act_onehot);
   end
 
   // GROUP FLAGS
