@@ -36,7 +36,7 @@ echo "coverage: commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 if [ ! -x "$out/obj/tb_top" ] || [ -n "$(find $sources $bench tests/release/coverage.sh -newer "$out/obj/tb_top")" ]; then
   echo "coverage: building into $out/obj"
   rm -rf "$out/obj"
-  verilator --binary --timing --coverage-line -O3 -j 3 --x-assign unique --x-initial unique \
+  verilator --binary --timing --coverage-line -O3 -j "$jobs" --x-assign unique --x-initial unique \
     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O2" --output-split 8000 \
     --top-module tb_top --Mdir "$out/obj" -o tb_top \
@@ -91,7 +91,6 @@ verilator_coverage --write "$out/merged.dat" --write-info "$out/merged.info" "${
 "$python" tests/release/coverage_report.py --info "$out/merged.info" --sources $sources \
   --exclusions tests/release/coverage_exclusions.txt --bar 90 --output "$out/summary.txt"
 report=$?
-cat "$out/summary.txt" 2>/dev/null
 
 echo "coverage: ${#names[@]} scenarios, $failed failed, $(( $(date +%s) - started )) s in all"
 [ $failed -eq 0 ] && [ $report -eq 0 ]
