@@ -237,21 +237,23 @@ The ``group_end`` of a granted frame is set when the frame is the tail, has mark
 or its next frame starts a group. Free-list frames never set it. The streamed bit is
 therefore exactly the list's state at the grant.
 
-List operations, one at a time from a 4-entry queue:
+List operations, one at a time from a 4-entry queue. Each step is computed from registers
+in one cycle and applied in the next, and an operation starts in the cycle after the last
+one ended:
 
 ===========  ===================================================================  ======
-Operation    Work                                                                 Cycles
+Operation    Steps                                                                Cycles
 ===========  ===================================================================  ======
-mark         count one mark behind the tail, or ahead of an empty list's head     1
-hold         write the frame entry, link it behind the chain's tail               1 to 2
-enqueue      write the frame entry, link it behind the list's tail                2
-splice       write the first fragment, link it behind the chain, link the chain   3
+mark         count one mark behind the tail, or ahead of an empty list's head     2
+hold         write the frame entry, link it behind the chain's tail               2 or 4
+enqueue      write the frame entry, link it behind the list's tail                4
+splice       write the first fragment, link it behind the chain, link the chain   6
              behind the list's tail
-append       write the frame, then either link it behind the group's last frame   2 or 6
-             (at the tail, at the head from the head copy, or inside the list by
-             reading and rewriting the last frame's entry) or enqueue it in the
-             free list
-free chain   hand an expired chain to the walker                                  1
+append       write the frame, read the group's open flag and list, find where     6, or
+             the group's last frame lies, then link the frame behind it (at the    about 11
+             tail, at the head from the head copy, or inside the list by reading   inside
+             and rewriting the last frame's entry) or enqueue it in the free list  a list
+free chain   hand an expired chain to the walker                                  2
 ===========  ===================================================================  ======
 
 The per-list registers are written through one update port per cycle, taken in this order:
@@ -323,17 +325,20 @@ have exactly these and no others.
 7    List operations run in commit order; a commit waits in C5 while the operation queue is
      full. An expiry's chain is walked only after the operations queued before it.
 8    A grant is answered from the list registers in its own cycle and the list is updated in
-     the next cycle; the engine takes no action on the granted list in either cycle.
-9    One list update per cycle: grant, then refill data (which waits one cycle behind a
+     the next cycle; the engine applies no action on the granted list in either cycle.
+9    An engine step is computed from registers in one cycle and applied in the next. It is
+     computed again when, in the cycle between, a grant or refill wrote its list or the grant
+     of its group's last frame closed the group.
+10   One list update per cycle: grant, then refill data (which waits one cycle behind a
      grant), then the engine.
-10   The engine does not act on a list while a refill of that list is in flight, and no
+11   The engine does not act on a list while a refill of that list is in flight, and no
      refill of the list the current operation works on is issued. An append inside a list
      blocks refills of that list from reading the last frame's entry to rewriting it.
-11   An append reads its group's flag at step 1; a grant of the group's last frame before the
-     append's step 2 clears it, and the frame goes to the free list.
-12   A head is offered for a grant only with its entry loaded and its prefetch done. A grant
+12   An append reads its group's flag at its first step; a grant of the group's last frame
+     before the append links the frame clears it, and the frame goes to the free list.
+13   A head is offered for a grant only with its entry loaded and its prefetch done. A grant
      takes the buffer port from the prefetcher, which drops its work and starts again later.
-13   A freed cell joins the stack only after its link was read, and the stack is read only
+14   A freed cell joins the stack only after its link was read, and the stack is read only
      when no freed cell waits.
 ===  =========================================================================================
 
