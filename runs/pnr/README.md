@@ -102,6 +102,13 @@ and 2 the worst paths were the release list head update (27 LUT levels) and the 
 reclaim choice feeding the LRU RAM write enable (21 levels), and neither is the worst now.
 The owner still needs 8.3 ns at 120 MHz from 13.8 ns, so more than this one path must be cut.
 
+We ran the owner alone once more on b3ff578, after those commits: 74.65 MHz and 16,997 LUT4
+equivalents. Its worst path (13.40 ns) is now in the release lists, from the one-hot action
+register `act_onehot` through `head_loaded`, `at_head` and the refill decision to the clock
+enable of `head_words`. It has 11 LUT levels but 11.0 ns of routing, because the action
+selects across all 20 lists of an owner spread over a large area. A registered copy of the
+action and of `at_head` per list, and a smaller owner, both shorten it.
+
 Parser size. The parser is at 4,480 LUT4 equivalents per instance in run 4 against 3,000. In
 run 2 its header walk (2,400) and datagram table (2,100) were the largest parts.
 
