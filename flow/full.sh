@@ -73,6 +73,7 @@ if [ "$fits" = yes ]; then
       "$dir/report.json" -- "$src/flow/pnr.sh" "$seed" "$out/synth/npb_top.json" "$dir"
   done
 else
+  rm -rf "$out/pnr"
   echo "full: no placement, the netlist did not synthesize or does not fit the device" >&2
 fi
 

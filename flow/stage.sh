@@ -18,7 +18,8 @@ if [ -e "$output" ] && [ -f "$stamps/$name" ] && [ "$(cat "$stamps/$name")" = "$
   exit 0
 fi
 
-rm -f "$stamps/$name"
+# A failed run must not leave the previous output behind as if it were this one's.
+rm -f "$stamps/$name" "$output"
 "$@"
 [ -e "$output" ] || { echo "stage $name: $output was not produced" >&2; exit 1; }
 echo "$digest" > "$stamps/$name"
