@@ -111,7 +111,8 @@ fi
 
 # VERIFICATION ON THE NETLIST
 # Coverage, the netlist smoke test and the four-state run belong to the verification flow.
-export NPB_NETLIST=$PWD/$out/synth/npb_top.json
+# Verilator's own process runs beside the compiler jobs, so the netlist build takes two jobs.
+export NPB_NETLIST=$PWD/$out/synth/npb_top.json NETLIST_JOBS=2
 for check in coverage netlist_smoke four_state; do
   script=$src/tests/release/$check.sh
   if [ -f "$script" ]; then
