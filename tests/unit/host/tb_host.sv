@@ -155,6 +155,16 @@ module tb_host;
     check_value($sformatf("register %h", address), data, want);
   endtask
 
+  // PORTS CLOSED DURING THE SWEEPS
+  // The other units open their ports on host_ready, so it must stay low until both the
+  // counter sweep and the register mirror sweep have finished.
+  int early_ready = 0;
+
+  always @(posedge core_clk) begin
+    if (host_ready === 1'b1 && !(dut.u_stats.ready === 1'b1 && dut.u_regs.regs_ready === 1'b1))
+      early_ready <= early_ready + 1;
+  end
+
   // CORE RESET
   // Asserted and released on a core_clk edge; the other units become ready 1 us later.
   task automatic core_reset(input realtime duration);

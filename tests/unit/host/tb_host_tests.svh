@@ -589,6 +589,7 @@
     check("read handshake within 12 core cycles", longest_read > 0.0 && longest_read < 12 * 11.112);
     check_value("microsecond tick period", 64'(tick_bad), 64'd0);
     check("microsecond tick seen", tick_count > 100);
+    check_value("cycles with host_ready before both sweeps ended", 64'(early_ready), 64'd0);
 
     $display("host: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
