@@ -23,7 +23,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 1 | daebd55 | 126,576 of 83,640 (151%) | seeds 1 to 3 started, stopped by hand after 7 minutes of global placement |
 | 2 | 226e82a | 123,869 (148%) | stopped before placement by the fit check |
 | 3 | b0657eb | 111,800 (133%) | stopped before placement by the fit check |
-| 4 | 435c523 | 111,596 (133%) | stopped before placement by the fit check, release checks run |
+| 4 | 435c523 | 111,596 (133%) | stopped before placement by the fit check, coverage run |
 
 ```
 Info:           TRELLIS_COMB:  111596/  83640   133%
@@ -162,6 +162,8 @@ exceeds. The hold of the I/O cells against the PHYs is analysed by neither.
   not fit.
 - The release checks under `tests/release/` were not part of commits daebd55 to b0657eb, so
   those runs report them as missing. In run 4 the line coverage check passed (17 scenarios,
-  95.8% of 3,124 RTL lines against the bar of 90%).
+  95.8% of 3,124 RTL lines against the bar of 90%). The netlist smoke test was still
+  compiling the synthesized netlist in Verilator after 65 minutes, and we stopped the run
+  there, so neither it nor the four-state run has a result.
 - Time per seed is unknown. Run 1's seeds had reached iteration 151 of global placement after
   7 minutes.
