@@ -698,6 +698,8 @@ module npb_owner_lists
   logic [4:0]       pick_list;
   logic [9:0]       pick_frame;
   logic [4:0]       pick_next;
+  logic [19:0]      pick_one;
+  logic [9:0]       pick_head;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
@@ -705,7 +707,10 @@ module npb_owner_lists
                      && !(e_block && e_block_list == 5'(l))
                      && !(e_active && act_list_q == 5'(l));
     end
-    pick_next = 5'(lowest_set({44'd0, refill_need}));
+    pick_one  = lowest_one(refill_need);
+    pick_next = encode20(pick_one);
+    pick_head = '0;
+    for (int l = 0; l < LISTS; l++) if (pick_one[l]) pick_head = pick_head | head_frame[l];
   end
 
   always_ff @(posedge clk) begin
@@ -714,7 +719,7 @@ module npb_owner_lists
     end else begin
       pick_valid <= |refill_need && !refill_issue;
       pick_list  <= pick_next;
-      pick_frame <= head_frame[pick_next];
+      pick_frame <= pick_head;
     end
   end
 
@@ -828,7 +833,8 @@ module npb_owner_lists
         u_loaded      = 1'b1;
       end
     end else if (port_refill) begin
-      u_valid        = head_valid[refill_apply_list] && !head_loaded[refill_apply_list];
+      // a refill is issued only for a head that stays unloaded until its data comes back
+      u_valid        = 1'b1;
       u_onehot       = onehot(refill_apply_list);
       u_loaded       = 1'b1;
       u_loaded_value = 1'b1;
@@ -916,13 +922,18 @@ module npb_owner_lists
   // ==========================================================================================
   logic [LISTS-1:0] prefetch_need;
   logic [4:0]       prefetch_next;
+  logic [19:0]      prefetch_one;
+  logic [9:0]       prefetch_head;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
       prefetch_need[l] = head_valid[l] && head_loaded[l] && !prefetched[l]
                        && !(prefetch_busy && prefetch_busy_list == 5'(l));
     end
-    prefetch_next = 5'(lowest_set({44'd0, prefetch_need}));
+    prefetch_one  = lowest_one(prefetch_need);
+    prefetch_next = encode20(prefetch_one);
+    prefetch_head = '0;
+    for (int l = 0; l < LISTS; l++) if (prefetch_one[l]) prefetch_head = prefetch_head | head_frame[l];
   end
 
   always_ff @(posedge clk) begin
@@ -952,7 +963,7 @@ module npb_owner_lists
       end else begin
         prefetch_request <= |prefetch_need;
         prefetch_list    <= prefetch_next;
-        prefetch_frame   <= head_frame[prefetch_next];
+        prefetch_frame   <= prefetch_head;
       end
     end
   end

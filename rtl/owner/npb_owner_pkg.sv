@@ -98,6 +98,22 @@ package npb_owner_pkg;
     return index;
   endfunction
 
+  // Lowest set bit of a 20-bit vector, as a one-hot vector, by a carry chain.
+  function automatic logic [19:0] lowest_one(input logic [19:0] vector);
+    return vector & (~vector + 20'd1);
+  endfunction
+
+  function automatic logic [4:0] encode20(input logic [19:0] single);
+    logic [4:0] index;
+    index = '0;
+    for (int b = 0; b < 5; b++) begin
+      for (int i = 0; i < 20; i++) begin
+        if (((i >> b) & 1) == 1) index[b] = index[b] | single[i];
+      end
+    end
+    return index;
+  endfunction
+
   function automatic logic [15:0] make_rec(input logic [10:0] length, input logic [1:0] src,
                                            input logic tool_valid, input logic overlap,
                                            input logic duplicate);
