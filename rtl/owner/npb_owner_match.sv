@@ -209,9 +209,6 @@ module npb_owner_match
     head_seen <= !rst && fifo_filled && !fifo_pop;
   end
 
-  always @* begin
-    for (int i = 0; i < 64; i++) fp_hits[i] = in_use[i] && fingerprint[i] == head_fp_q;
-  end
 
   assign pick      = lowest_set(hits);
   assign any_hit   = |hits;
@@ -352,6 +349,19 @@ module npb_owner_match
   assign c_length = cdesc[DS_LENGTH +: 11];
   assign c_frame  = cdesc[DS_HEAD +: 10];
   assign c_fp     = cdesc[DS_FP +: 30];
+
+  logic opening;
+  logic open_hit;
+
+  assign opening  = c_phase == C_1 && c_open;
+  assign open_hit = c_fp == head_fp_q;
+
+  always @* begin
+    for (int i = 0; i < 64; i++) begin
+      fp_hits[i] = in_use[i] && fingerprint[i] == head_fp_q;
+      if (opening && c_ctx == 6'(i)) fp_hits[i] = open_hit;
+    end
+  end
 
   // C0 context choice
   logic       match_ok;
@@ -617,8 +627,6 @@ module npb_owner_match
             c_reclaim    <= !match_ok && !any_free;
             c_prev_state <= match_ok ? state[c_kctx] : ST_FREE;
             if (!match_ok) begin
-              state[chosen]       <= c_first ? ST_RELEASED : ST_HOLDING;
-              fingerprint[chosen] <= c_fp;
               key_writing         <= 1'b1;
               kw_row              <= 4'd0;
               kw_rows             <= cdesc[DS_IPV6] ? 4'd8 : 4'd3;
@@ -628,6 +636,12 @@ module npb_owner_match
           end
         end
         C_1: begin
+          // the opened context is written here from registers; the fingerprint stage of the
+          // next fragment, which may run in this cycle, sees it through a bypass
+          if (c_open) begin
+            state[c_ctx]       <= c_first ? ST_RELEASED : ST_HOLDING;
+            fingerprint[c_ctx] <= c_fp;
+          end
           m_q     <= c_open ? open_record : record_read_data;
           iv_q    <= c_open ? '0 : intervals_read_data;
           c_phase <= C_2;
@@ -677,8 +691,8 @@ module npb_owner_match
   assign record_write         = c5_done;
   assign record_write_data    = r_record;
   assign intervals_write_data = r_intervals;
-  assign meta_write           = c0_go && !match_ok;
-  assign meta_write_address   = chosen;
+  assign meta_write           = c_phase == C_1 && c_open;
+  assign meta_write_address   = c_ctx;
   assign meta_write_data      = {cdesc[DS_IPV6], cdesc[DS_NH +: 8]};
 
   // ==========================================================================================

@@ -408,6 +408,7 @@ module tb_owner;
   int cover_engine_stall  = 0;
   int cover_queue_peak    = 0;
   int cover_pops          = 0;
+  int cover_open_bypass   = 0;
   int cover_stack_pushes  = 0;
   int cover_bypasses      = 0;
 
@@ -429,6 +430,7 @@ module tb_owner;
         cells_in_use--;
       end
       if (dut.pop_granted) cover_pops++;
+      if (dut.match.opening && dut.match.f_fire && dut.match.open_hit) cover_open_bypass++;
       if (dut.free_cells.stack_push) cover_stack_pushes++;
       if (dut.free_cells.bypass) cover_bypasses++;
     end
@@ -597,8 +599,8 @@ module tb_owner;
              cover_append_inside, cover_append_head, cover_append_tail, cover_refill_wait);
     $display("seen: key retries %0d, commits waiting for a context %0d, engine stalls %0d, descriptor queue peak %0d",
              cover_key_retry, cover_commit_wait, cover_engine_stall, cover_queue_peak);
-    $display("seen: cells popped %0d, pushed on the stack %0d, handed on directly %0d",
-             cover_pops, cover_stack_pushes, cover_bypasses);
+    $display("seen: cells popped %0d, pushed on the stack %0d, handed on directly %0d; opened contexts matched through the bypass %0d",
+             cover_pops, cover_stack_pushes, cover_bypasses, cover_open_bypass);
     $display("owner: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "owner unit test failed");
     $finish;
