@@ -149,9 +149,9 @@ F       compare the queue head's fingerprint (registered when the head arrives) 
         context fingerprints
 K       for each hit, lowest first: read the key rows, compare them and the key meta
 C0      pick the context: the matched one, else the lowest free one, else the reclaim
-        victim; a new context gets its fingerprint, state, meta and opening time, and its
-        key rows are written from C1 on, one row a cycle
-C1      read the context record and intervals; a reclaim sends its close notice
+        victim; the key rows of a new context are written from C1 on, one row a cycle
+C1      a new context gets its fingerprint, state, meta and opening time; read the context
+        record and intervals; a reclaim sends its close notice
 C2      compare the fragment's units with the eight intervals
 C3      merge the touched intervals, flags
 C4      completion, new intervals, new state, list operation, credits, notice
@@ -308,8 +308,9 @@ have exactly these and no others.
 ===  =========================================================================================
 #    Rule
 ===  =========================================================================================
-1    Fragment ``n+1`` enters the fingerprint stage no earlier than C1 of fragment ``n``, so it
-     sees a context that ``n`` opened or reclaimed.
+1    Fragment ``n+1`` enters the fingerprint stage no earlier than C1 of fragment ``n``. A
+     context that ``n`` opens or reclaims is written at C1, and a fingerprint stage in that
+     same cycle compares with ``n``'s fingerprint in its place (bypass).
 2    The key rows of a context opened at C0 are written from C1, one row per cycle in row
      order; a key check reads its first row no earlier than C2 and one row per cycle, so every
      row is read after it is written.
