@@ -89,6 +89,8 @@ module npb_owner_lists
   logic        group_open [64];
   logic [9:0]  group_tail [64];
 
+  logic [4:0]  gl;                // list of the grant of the last cycle
+
   // HEAD PREFETCH: what the descriptor of a head frame needs from the buffer and the links,
   // read ahead so that a grant can be answered from registers
   logic [LISTS-1:0] prefetched;
@@ -99,7 +101,7 @@ module npb_owner_lists
 
   npb_owner_lutram #(.WIDTH(50), .DEPTH(32)) prefetch_ram (
     .clk, .write(prefetch_done), .write_address(prefetch_busy_list), .write_data(prefetch_data),
-    .read_address(ol_grant_list), .read_data(grant_prefetch)
+    .read_address(gl), .read_data(grant_prefetch)
   );
 
   // OPERATION QUEUE
@@ -131,24 +133,28 @@ module npb_owner_lists
   // The grant is registered and owns the update port in its cycle, so a grant never chains
   // into an operation.
   logic        grant_q;
-  logic [4:0]  gl;
   logic        grant_mark;
   logic        grant_frame;
   logic [9:0]  granted_frame;
   logic [35:17] granted_entry;
   logic        granted_tail;
 
-  logic [19:0] gl_onehot;
+  logic [19:0] gl_onehot;         // list of the grant being applied
+
+  logic grant_qq;
 
   always_ff @(posedge clk) begin
     if (rst) grant_q <= 1'b0;
     else     grant_q <= ol_grant && ol_grant_list < 5'd20;
+    if (rst) grant_qq <= 1'b0;
+    else     grant_qq <= grant_q;
     gl        <= ol_grant_list;
-    gl_onehot <= onehot(ol_grant_list);
+    gl_onehot <= onehot(gl);
   end
 
-  // The release starts from the raw grant, while the list itself is updated a cycle later;
-  // the engine leaves the granted list alone in the grant cycle, so both see the same head.
+  // The grant is looked up in the cycle after it arrives and the list is updated in the
+  // cycle after that; the engine leaves the granted list alone from the grant on, so the
+  // lookup and the update see the same head.
   logic        raw_grant;
   logic [4:0]  rl;
   logic        raw_mark;
@@ -156,8 +162,8 @@ module npb_owner_lists
   logic [35:0] raw_entry;
   logic        raw_group_end;
 
-  assign raw_grant = ol_grant && ol_grant_list < 5'd20;
-  assign rl        = ol_grant_list;
+  assign raw_grant = grant_q;
+  assign rl        = gl;
   assign raw_entry = head_entry[rl];
   assign raw_mark  = raw_grant && marks_ahead[rl];
   assign raw_frame = raw_grant && !raw_mark && head_valid[rl] && head_loaded[rl];
@@ -171,6 +177,8 @@ module npb_owner_lists
   logic [9:0]  raw_head_q;
   logic [35:17] raw_link_q;
   logic        raw_tail_q;
+  logic [9:0]  raw_marks_less_q;
+  logic [9:0]  raw_tail_marks_q;
 
   assign granted_frame = raw_head_q;
   assign granted_entry = raw_link_q;
@@ -513,7 +521,8 @@ module npb_owner_lists
   // pending step
   logic        e_phase;           // 0 compute, 1 apply
   logic        c_wait;
-  logic        touched;           // a grant or refill wrote the action's list last cycle
+  logic        touched;           // a grant or refill updated the action's list last cycle
+  logic        touched_late;      // or the cycle before
   logic [2:0]  p_act;
   logic [9:0]  p_act_first;
   logic        p_act_first_known;
@@ -547,8 +556,9 @@ module npb_owner_lists
                 && !c_e_done && c_e_next_step == e_step;
 
   assign e_stall  = e_active && e_phase && p_act != A_NONE
-                  && (port_grant || port_refill || !list_quiet || touched
-                      || (raw_grant && rl == act_list_q));
+                  && (port_grant || port_refill || !list_quiet || touched || touched_late
+                      || (ol_grant && ol_grant_list == act_list_q)
+                      || (grant_q && gl == act_list_q));
   assign apply_go = e_active && e_phase && !e_stall;
 
   assign act           = apply_go ? p_act : A_NONE;
@@ -690,6 +700,8 @@ module npb_owner_lists
   logic [35:0]      pending_data;
   logic             refill_arrive;
   logic             refill_apply;
+  logic             refill_landing;
+  logic [4:0]       refill_landing_list;
   logic [4:0]       refill_apply_list;
   logic [35:0]      refill_apply_data;
 
@@ -752,7 +764,7 @@ module npb_owner_lists
 
   // refill data waits one cycle when it meets a grant
   assign refill_arrive     = rd2_valid && rd2_who == 2'd1;
-  assign port_grant        = grant_q;
+  assign port_grant        = grant_qq;
   assign refill_apply      = !port_grant && (pending_valid || refill_arrive);
   assign port_refill       = refill_apply;
   assign refill_apply_list = pending_valid ? pending_list : rd2_list;
@@ -770,9 +782,12 @@ module npb_owner_lists
       end else if (refill_apply && pending_valid) begin
         pending_valid <= 1'b0;
       end
+      // a list stays busy until its refilled head is written into the list registers
+      refill_landing      <= refill_apply;
+      refill_landing_list <= refill_apply_list;
       for (int l = 0; l < LISTS; l++) begin
         if (refill_issue && refill_list == 5'(l)) refill_busy[l] <= 1'b1;
-        if (refill_apply && refill_apply_list == 5'(l)) refill_busy[l] <= 1'b0;
+        if (refill_landing && refill_landing_list == 5'(l)) refill_busy[l] <= 1'b0;
       end
     end
   end
@@ -821,9 +836,9 @@ module npb_owner_lists
       u_onehot = gl_onehot;
       u_marks = 1'b1;
       if (grant_mark) begin
-        u_marks_value = head_marks[gl] - 10'd1;
+        u_marks_value = raw_marks_less_q;
       end else if (granted_tail) begin
-        u_marks_value = tail_marks[gl];
+        u_marks_value = raw_tail_marks_q;
         u_valid_flag  = 1'b1;
         u_tail_marks  = 1'b1;
       end else begin
@@ -861,6 +876,52 @@ module npb_owner_lists
     end
   end
 
+  // The update is registered and written a cycle later, so the wide enables of the list
+  // registers start from flip-flops. The list registers thus show an update two cycles
+  // after it was decided, which the stall rules of the engine allow for.
+  logic        w_u_valid;
+  logic [19:0] w_u_onehot;
+  logic        w_u_marks;
+  logic [9:0]  w_u_marks_value;
+  logic        w_u_valid_flag;
+  logic        w_u_valid_value;
+  logic        w_u_frame;
+  logic [9:0]  w_u_frame_value;
+  logic        w_u_loaded;
+  logic        w_u_loaded_value;
+  logic        w_u_link;
+  logic        w_u_rec;
+  logic [8:0]  w_u_words;
+  logic [35:0] w_u_entry;
+  logic        w_u_tail;
+  logic [9:0]  w_u_tail_frame;
+  logic [15:0] w_u_tail_rec;
+  logic        w_u_tail_marks;
+  logic [9:0]  w_u_tail_marks_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) w_u_valid <= 1'b0;
+    else     w_u_valid <= u_valid;
+    w_u_onehot           <= u_onehot;
+    w_u_marks            <= u_marks;
+    w_u_marks_value      <= u_marks_value;
+    w_u_valid_flag       <= u_valid_flag;
+    w_u_valid_value      <= u_valid_value;
+    w_u_frame            <= u_frame;
+    w_u_frame_value      <= u_frame_value;
+    w_u_loaded           <= u_loaded;
+    w_u_loaded_value     <= u_loaded_value;
+    w_u_link             <= u_link;
+    w_u_rec              <= u_rec;
+    w_u_words            <= u_words;
+    w_u_entry            <= u_entry;
+    w_u_tail             <= u_tail;
+    w_u_tail_frame       <= u_tail_frame;
+    w_u_tail_rec         <= u_tail_rec;
+    w_u_tail_marks       <= u_tail_marks;
+    w_u_tail_marks_value <= u_tail_marks_value;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int l = 0; l < LISTS; l++) begin
@@ -871,29 +932,35 @@ module npb_owner_lists
       end
     end else begin
       for (int l = 0; l < LISTS; l++) begin
-        if (u_valid && u_onehot[l]) begin
-          if (u_marks)      head_marks[l]  <= u_marks_value;
-          if (u_valid_flag) head_valid[l]  <= u_valid_value;
-          if (u_frame)      head_frame[l]  <= u_frame_value;
-          if (u_loaded)     head_loaded[l] <= u_loaded_value;
-          if (u_link)       head_entry[l][35:16] <= u_entry[35:16];
-          if (u_rec) begin
-            head_entry[l][15:0] <= u_entry[15:0];
-            head_words[l]       <= u_words;
+        if (w_u_valid && w_u_onehot[l]) begin
+          if (w_u_marks)      head_marks[l]  <= w_u_marks_value;
+          if (w_u_valid_flag) head_valid[l]  <= w_u_valid_value;
+          if (w_u_frame)      head_frame[l]  <= w_u_frame_value;
+          if (w_u_loaded)     head_loaded[l] <= w_u_loaded_value;
+          if (w_u_link)       head_entry[l][35:16] <= w_u_entry[35:16];
+          if (w_u_rec) begin
+            head_entry[l][15:0] <= w_u_entry[15:0];
+            head_words[l]       <= w_u_words;
           end
-          if (u_tail) begin
-            tail_frame[l] <= u_tail_frame;
-            tail_rec[l]   <= u_tail_rec;
+          if (w_u_tail) begin
+            tail_frame[l] <= w_u_tail_frame;
+            tail_rec[l]   <= w_u_tail_rec;
           end
-          if (u_tail_marks) tail_marks[l] <= u_tail_marks_value;
+          if (w_u_tail_marks) tail_marks[l] <= w_u_tail_marks_value;
         end
       end
     end
   end
 
+  // a grant or refill update of the action's list decided in either of the last two cycles
   always_ff @(posedge clk) begin
-    if (rst) touched <= 1'b0;
-    else     touched <= (port_grant || port_refill) && u_valid && |(u_onehot & act_onehot);
+    if (rst) begin
+      touched      <= 1'b0;
+      touched_late <= 1'b0;
+    end else begin
+      touched      <= (port_grant || port_refill) && u_valid && |(u_onehot & act_onehot);
+      touched_late <= touched;
+    end
   end
 
   // GROUP FLAGS
@@ -944,7 +1011,7 @@ module npb_owner_lists
     end else begin
       // a new head frame needs its own prefetch
       for (int l = 0; l < LISTS; l++) begin
-        if (u_valid && u_onehot[l] && (u_frame || u_valid_flag)) prefetched[l] <= 1'b0;
+        if (w_u_valid && w_u_onehot[l] && (w_u_frame || w_u_valid_flag)) prefetched[l] <= 1'b0;
       end
       if (prefetch_done) begin
         prefetched[prefetch_busy_list] <= head_frame[prefetch_busy_list] == prefetch_frame
@@ -978,9 +1045,14 @@ module npb_owner_lists
       raw_mark_q    <= 1'b0;
       raw_frame_q   <= 1'b0;
     end else begin
+      // A granted list shows no head until its registers hold the grant's update, so the
+      // crossbar, which may grant again right after the end of a mark, never sees a stale head.
       for (int l = 0; l < LISTS; l++) begin
-        ol_head_valid[l]          <= head_marks[l] != 10'd0
-                                   || (head_valid[l] && head_loaded[l] && prefetched[l]);
+        ol_head_valid[l]          <= (marks_ahead[l] || (head_valid[l] && head_loaded[l] && prefetched[l]))
+                                   && !(ol_grant && ol_grant_list == 5'(l))
+                                   && !(grant_q && gl == 5'(l))
+                                   && !(grant_qq && gl_onehot[l])
+                                   && !(w_u_valid && w_u_onehot[l]);
         ol_head_words[9 * l +: 9] <= head_marks[l] != 10'd0 ? 9'd0 : head_words[l];
       end
       raw_mark_q        <= raw_mark;
@@ -988,6 +1060,8 @@ module npb_owner_lists
       raw_head_q        <= head_frame[rl];
       raw_link_q        <= raw_entry[35:17];
       raw_tail_q        <= tail_is_head[rl];
+      raw_marks_less_q  <= head_marks[rl] - 10'd1;
+      raw_tail_marks_q  <= tail_marks[rl];
       release_start     <= raw_mark || raw_frame;
       release_mark      <= raw_mark;
       release_list      <= rl;

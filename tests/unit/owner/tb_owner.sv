@@ -345,7 +345,7 @@ module tb_owner;
       if (oo_valid) begin
         if (oo_sop) begin
           check(!in_frame, "sop inside a frame");
-          check(cycle - grant_cycle <= 3 && cycle - grant_cycle >= 0,
+          check(cycle - grant_cycle <= 4 && cycle - grant_cycle >= 0,
                 $sformatf("descriptor %0d cycles after the grant", cycle - grant_cycle));
           out_d0 = oo_data;
           out_bytes = {};
