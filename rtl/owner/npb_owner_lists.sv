@@ -616,7 +616,21 @@ module npb_owner_lists
   logic [OP_W-1:0] queue_head;
 
   assign queue_head       = queue[queue_read[1:0]];
-  assign group_still_open = group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0]);
+  // The group of an append is read while its first step is computed and checked again
+  // against a grant of its last frame when the step is applied.
+  logic            p_group_open;
+  logic [4:0]      p_group_list;
+  logic [9:0]      p_group_tail;
+
+  always_ff @(posedge clk) begin
+    if (e_active && !e_phase && e_kind == OP_APPEND && e_step == 3'd1) begin
+      p_group_open <= group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0]);
+      p_group_list <= group_read[14:10];
+      p_group_tail <= group_read[9:0];
+    end
+  end
+
+  assign group_still_open = p_group_open && !(grant_frame && granted_frame == p_group_tail);
 
   always @* begin
     list_load = 1'b1;
@@ -626,7 +640,7 @@ module npb_owner_lists
     end else if (apply_go && e_step == 3'd0) begin
       list_next = e_list;
     end else if (apply_go && e_kind == OP_APPEND && e_step == 3'd1) begin
-      list_next = group_still_open ? group_read[14:10] : free_list(e_tool);
+      list_next = group_still_open ? p_group_list : free_list(e_tool);
     end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
       list_next = free_list(e_tool);
     end else begin
@@ -658,8 +672,8 @@ module npb_owner_lists
       // before the append sends the frame to the free list instead
       if (apply_go && e_kind == OP_APPEND && e_step == 3'd1) begin
         g_open_q <= group_still_open;
-        g_list_q <= group_read[14:10];
-        g_tail_q <= group_read[9:0];
+        g_list_q <= p_group_list;
+        g_tail_q <= p_group_tail;
       end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
         g_open_q <= 1'b0;
       end
