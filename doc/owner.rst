@@ -257,17 +257,23 @@ free chain   hand an expired chain to the walker                                
 ===========  ===================================================================  ======
 
 The per-list registers are written through one update port per cycle, taken in this order:
-the grant of the cycle before, refill data, an operation's action. A list's head entry is
+a grant, refill data, an operation's action. The port's update is registered and written a
+cycle later, so the list registers show an update two cycles after it was decided. A list's head entry is
 loaded from the frame RAM (refill) and its prefetch (second cell, spare bits and flow hash)
 is read from the link and buffer RAMs; only then is the head offered in ``ol_head_valid``.
 
 Release output
 ~~~~~~~~~~~~~~
 
-The owner takes the head from registers in the grant cycle, so the descriptor leaves the
-owner three cycles after the grant cycle and the frame's words follow without a gap. A mark
-leaves two cycles after the grant. The interface note allows 8 cycles; the specification's
-bus budget for 530-byte full skew asks for at most 6 from grant to bus, registers included.
+The owner registers the grant, looks the head up in the next cycle and updates the list in
+the cycle after that. The descriptor leaves the owner four cycles after the grant cycle and
+the frame's words follow without a gap; a mark leaves three cycles after it. The interface
+note allows 8 cycles; the specification's bus budget for 530-byte full skew asks for at
+most 6 from grant to bus, registers included, which leaves two for the crossbar.
+
+A granted list shows no head in ``ol_head_valid`` until the list registers hold the grant's
+update, so a crossbar that grants again right after a mark's single beat never sees the old
+head.
 
 The streamer reads one word a cycle. A cell's link is read with its first word and arrives
 two cycles later, before the cell's last word, and the cell is freed after its last word is
@@ -325,11 +331,14 @@ have exactly these and no others.
      and are at least two cycles ahead of the next victim choice.
 7    List operations run in commit order; a commit waits in C5 while the operation queue is
      full. An expiry's chain is walked only after the operations queued before it.
-8    A grant is answered from the list registers in its own cycle and the list is updated in
-     the next cycle; the engine applies no action on the granted list in either cycle.
+8    A grant is looked up in the list registers the cycle after it arrives and the list is
+     updated through the port in the cycle after that; the engine applies no action on the
+     granted list in the grant cycle or the lookup cycle, and the port is the grant's in the
+     update cycle.
 9    An engine step is computed from registers in one cycle and applied in the next. It is
-     computed again when, in the cycle between, a grant or refill wrote its list or the grant
-     of its group's last frame closed the group.
+     computed again when a grant or refill update of its list was decided in either of the
+     two cycles before (the registers show updates two cycles late), or when the grant of its
+     group's last frame closed the group.
 10   One list update per cycle: grant, then refill data (which waits one cycle behind a
      grant), then the engine.
 11   The engine does not act on a list while a refill of that list is in flight, and no
@@ -337,8 +346,10 @@ have exactly these and no others.
      blocks refills of that list from reading the last frame's entry to rewriting it.
 12   An append reads its group's flag at its first step; a grant of the group's last frame
      before the append links the frame clears it, and the frame goes to the free list.
-13   A head is offered for a grant only with its entry loaded and its prefetch done. A grant
-     takes the buffer port from the prefetcher, which drops its work and starts again later.
+13   A head is offered for a grant only with its entry loaded and its prefetch done, and not
+     while a grant of its list is on its way through the lookup, the port and the write. A
+     grant takes the buffer port from the prefetcher, which drops its work and starts again
+     later. A list stays marked as refilling until its refilled head is written.
 14   A freed cell joins the stack only after its link was read, and the stack is read only
      when no freed cell waits.
 ===  =========================================================================================
