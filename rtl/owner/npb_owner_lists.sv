@@ -189,6 +189,7 @@ module npb_owner_lists
   // ENGINE
   // ==========================================================================================
   logic            e_active;
+  logic            e_ended;         // an operation ended last cycle
   logic [OP_W-1:0] e_op;
   logic [2:0]      e_step;
   logic [9:0]      e_target;        // entry read for an append inside a list
@@ -198,6 +199,7 @@ module npb_owner_lists
   logic [4:0]      act_list_q;      // list of this step's action, known a step ahead
   logic [19:0]     act_onehot;
   logic            list_quiet;      // no refill of the action's list in flight, seen a cycle ago
+  logic            list_load_q;
   logic            at_tail_q;       // an append's group ends at the tail of its list
   logic            at_head_q;       // an append's group ends at the head of its list
   logic [8:0]      e_words;         // transmit words of the operation's frame
@@ -249,7 +251,9 @@ module npb_owner_lists
   // refills in flight per list
   logic [LISTS-1:0] refill_busy;
 
-  // views of the action's list, selected by a one-hot register to keep the muxes flat
+  // views of the action's list, selected by a one-hot register to keep the muxes flat and
+  // registered, so an engine step starts from flip-flops; they are a cycle older than the
+  // list registers, which the stall rules allow for
   logic        sel_valid;
   logic        sel_loaded;
   logic        sel_busy;
@@ -261,24 +265,41 @@ module npb_owner_lists
   logic [19:0] sel_head_link;
   logic [9:0]  sel_head_frame;
 
-  always @* begin
-    sel_valid = 1'b0;  sel_loaded = 1'b0;  sel_busy = 1'b0;  sel_tail_is_head = 1'b0;
-    sel_tail_frame = '0;  sel_tail_marks = '0;  sel_tail_rec = '0;  sel_head_marks = '0;
-    sel_head_link = '0;  sel_head_frame = '0;
+  always_ff @(posedge clk) begin
+    logic        valid_or, loaded_or, tail_is_head_or;
+    logic [9:0]  tail_frame_or, tail_marks_or, head_marks_or, head_frame_or;
+    logic [15:0] tail_rec_or;
+    logic [19:0] head_link_or;
+    valid_or = 1'b0;  loaded_or = 1'b0;  tail_is_head_or = 1'b0;
+    tail_frame_or = '0;  tail_marks_or = '0;  head_marks_or = '0;  head_frame_or = '0;
+    tail_rec_or = '0;  head_link_or = '0;
     for (int l = 0; l < LISTS; l++) begin
       if (act_onehot[l]) begin
-        sel_valid        = sel_valid        | head_valid[l];
-        sel_loaded       = sel_loaded       | head_loaded[l];
-        sel_busy         = sel_busy         | refill_busy[l];
-        sel_tail_is_head = sel_tail_is_head | tail_is_head[l];
-        sel_tail_frame   = sel_tail_frame   | tail_frame[l];
-        sel_tail_marks   = sel_tail_marks   | tail_marks[l];
-        sel_tail_rec     = sel_tail_rec     | tail_rec[l];
-        sel_head_marks   = sel_head_marks   | head_marks[l];
-        sel_head_link    = sel_head_link    | head_entry[l][35:16];
-        sel_head_frame   = sel_head_frame   | head_frame[l];
+        valid_or        = valid_or        | head_valid[l];
+        loaded_or       = loaded_or       | head_loaded[l];
+        tail_is_head_or = tail_is_head_or | tail_is_head[l];
+        tail_frame_or   = tail_frame_or   | tail_frame[l];
+        tail_marks_or   = tail_marks_or   | tail_marks[l];
+        tail_rec_or     = tail_rec_or     | tail_rec[l];
+        head_marks_or   = head_marks_or   | head_marks[l];
+        head_link_or    = head_link_or    | head_entry[l][35:16];
+        head_frame_or   = head_frame_or   | head_frame[l];
       end
     end
+    sel_valid        <= valid_or;
+    sel_loaded       <= loaded_or;
+    sel_tail_is_head <= tail_is_head_or;
+    sel_tail_frame   <= tail_frame_or;
+    sel_tail_marks   <= tail_marks_or;
+    sel_tail_rec     <= tail_rec_or;
+    sel_head_marks   <= head_marks_or;
+    sel_head_link    <= head_link_or;
+    sel_head_frame   <= head_frame_or;
+  end
+
+  always @* begin
+    sel_busy = 1'b0;
+    for (int l = 0; l < LISTS; l++) if (act_onehot[l]) sel_busy = sel_busy | refill_busy[l];
   end
   logic             port_grant;
   logic             port_refill;
@@ -523,6 +544,7 @@ module npb_owner_lists
   logic        c_wait;
   logic        touched;           // a grant or refill updated the action's list last cycle
   logic        touched_late;      // or the cycle before
+  logic        touched_old;       // or the one before that
   logic [2:0]  p_act;
   logic [9:0]  p_act_first;
   logic        p_act_first_known;
@@ -556,7 +578,7 @@ module npb_owner_lists
                 && !c_e_done && c_e_next_step == e_step;
 
   assign e_stall  = e_active && e_phase && p_act != A_NONE
-                  && (port_grant || port_refill || !list_quiet || touched || touched_late
+                  && (port_grant || port_refill || !list_quiet || touched || touched_late || touched_old
                       || (ol_grant && ol_grant_list == act_list_q)
                       || (grant_q && gl == act_list_q));
   assign apply_go = e_active && e_phase && !e_stall;
@@ -575,7 +597,7 @@ module npb_owner_lists
   assign e_end_block   = apply_go && p_e_end_block;
 
   always_ff @(posedge clk) begin
-    if (e_active && !e_phase && !c_wait) begin
+    if (e_active && !e_phase) begin
       p_act                <= c_act;
       p_act_first          <= c_act_first;
       p_act_first_known    <= c_act_first_known;
@@ -607,7 +629,7 @@ module npb_owner_lists
 
   // a new operation is taken in the cycle after the last one ends, so the end of an
   // operation never chains into the next one's start
-  assign take_op = !e_active && queue_filled;
+  assign take_op = !e_active && !e_ended && queue_filled;
 
   // list of the next action
   logic            group_still_open;
@@ -656,6 +678,7 @@ module npb_owner_lists
       e_active <= 1'b0;
       e_block  <= 1'b0;
     end else begin
+      e_ended <= e_done;
       if (take_op) begin
         e_active <= 1'b1;
         e_phase  <= 1'b0;
@@ -679,7 +702,8 @@ module npb_owner_lists
       end
       // No refill of the action's list is issued while the operation runs, so once quiet
       // the list stays quiet; a new list is taken as busy for its first cycle.
-      list_quiet <= !list_load && !sel_busy;
+      list_load_q <= list_load;
+      list_quiet  <= !list_load && !list_load_q && !sel_busy;
       if (list_load) begin
         act_list_q <= list_next;
         act_onehot <= onehot(list_next);
@@ -971,9 +995,11 @@ module npb_owner_lists
     if (rst) begin
       touched      <= 1'b0;
       touched_late <= 1'b0;
+      touched_old  <= 1'b0;
     end else begin
       touched      <= (port_grant || port_refill) && u_valid && |(u_onehot & act_onehot);
       touched_late <= touched;
+      touched_old  <= touched_late;
     end
   end
 
