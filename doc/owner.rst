@@ -238,13 +238,14 @@ or its next frame starts a group. Free-list frames never set it. The streamed bi
 therefore exactly the list's state at the grant.
 
 List operations, one at a time from a 4-entry queue. Each step is computed from registers
-in one cycle and applied in the next, and an operation starts in the cycle after the last
-one ended:
+in one cycle and applied in the next, and operations are two cycles apart. A step on a list
+waits two more cycles when its list has just changed. The cycles below leave out these
+waits:
 
 ===========  ===================================================================  ======
 Operation    Steps                                                                Cycles
 ===========  ===================================================================  ======
-mark         count one mark behind the tail, or ahead of an empty list's head     2
+mark         count one mark behind the tail, or ahead of an empty list's head     4
 hold         write the frame entry, link it behind the chain's tail               2 or 4
 enqueue      write the frame entry, link it behind the list's tail                4
 splice       write the first fragment, link it behind the chain, link the chain   6
@@ -335,10 +336,12 @@ have exactly these and no others.
      updated through the port in the cycle after that; the engine applies no action on the
      granted list in the grant cycle or the lookup cycle, and the port is the grant's in the
      update cycle.
-9    An engine step is computed from registers in one cycle and applied in the next. It is
-     computed again when a grant or refill update of its list was decided in either of the
-     two cycles before (the registers show updates two cycles late), or when the grant of its
-     group's last frame closed the group.
+9    An engine step is computed in one cycle from a registered view of its list and applied
+     in the next. The list registers show an update two cycles after it was decided and the
+     view one cycle later still, so a step is computed again when a grant or refill update of
+     its list was decided in any of the three cycles before, in the two cycles after its list
+     changed, or when the grant of its group's last frame closed the group. An operation
+     starts two cycles after the last one applied its final step.
 10   One list update per cycle: grant, then refill data (which waits one cycle behind a
      grant), then the engine.
 11   The engine does not act on a list while a refill of that list is in flight, and no
@@ -413,7 +416,7 @@ Verification
 ``tests/unit/owner/run.sh`` builds the testbench with Verilator and prints
 ``owner: N passed, M failed``. The testbench builds real IPv4 and IPv6 fragments (VLAN tags,
 IPv6 extension headers before the Fragment header), models the crossbar's grants, checks
-every released frame byte for byte against what was sent, its D0 fields, the three-cycle
+every released frame byte for byte against what was sent, its D0 fields, the four-cycle
 grant latency and the gapless stream, and checks credits, notices, reserve answers and
 counters:
 
