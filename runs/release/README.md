@@ -1,0 +1,144 @@
+# Release checks: coverage, netlist smoke test, four-state run
+
+The full-size flow (`make full`) runs three verification checks after the bitstream, each a
+script in `tests/release/` that exits non-zero when it cannot run or misses its bar. The flow
+runs them from its export of the commit and passes its own synthesis result in `NPB_NETLIST`.
+Each can also be run by hand from a checkout.
+
+| Check | Script | Bar |
+|---|---|---|
+| Line coverage of `rtl/` by the top-level testbench | `coverage.sh` | 90% of the lines, short list |
+| Synthesized netlist under the top-level testbench | `netlist_smoke.sh` | `line_rate_min` passes |
+| Icarus four-state run from power-on | `four_state.sh` | no unknown control output after reset, ID reads `0x4E504231` |
+
+We ran all three on commit a03d125 (RTL, testbench and scenarios) from a `git archive`
+export, with the release scripts as of the following commit (a job-count option and
+exclusion wording only). Synthesis of that commit with `flow/synth.sh` gave 80,627 LUT4,
+58,566 flip-flops, 2,856 LUT RAMs and 147 DP16KD.
+
+## Results
+
+| Check | Result | Figures | Build | Run |
+|---|---|---|---|---|
+| Coverage | pass | 95.8% (3,005 of 3,136 lines), 13 lines excluded, 17 scenarios pass | 325 s (one job) | 817 s (one job) |
+| Netlist smoke test | pass | `line_rate_min`, 703 checks, 256 frames over all four slices | 1,923 s (two jobs) | 747 s |
+| Four-state run | pass | 79,206 checks from 21.6 us to 84.8 us, ID `4e504231` | 1 s | 90 s |
+
+## Coverage
+
+The testbench is built with Verilator `--coverage-line` into `build/coverage/`, runs every
+scenario of `tests/top/short.txt` except the checker self-tests (their planted errors are in
+the expected files and test the checker), and the runs are merged with
+`verilator_coverage`. A scenario that fails fails the check, and its data is dropped.
+The table per file goes to `build/coverage/summary.txt` with every excluded and every
+missed line.
+
+The weakest files at a03d125:
+
+| File | Lines | Hit | Cover |
+|---|---|---|---|
+| `rtl/host/npb_regs.sv` | 142 | 120 | 84.5% |
+| `rtl/owner/npb_owner_lists.sv` | 397 | 346 | 87.2% |
+| `rtl/tap/npb_rx_mac.sv` | 89 | 83 | 93.3% |
+| `rtl/owner/npb_owner_release.sv` | 171 | 160 | 93.6% |
+| `rtl/parser/npb_parser.sv` | 242 | 229 | 94.6% |
+| Total | 3,136 | 3,005 | 95.8% |
+
+In `npb_regs.sv` the short list never writes the key, map or `PHY_RESET` registers, never
+commits and never reads `VERSION` or `STATUS` (the `commit` scenario is not in the short
+list). Eleven of its missed lines are the body of `reset_value()`, which runs during every
+sweep but is called from a continuous assignment, where Verilator places no line points.
+In `npb_owner_lists.sv` the misses are the append to a group whose end is the head of its
+list, the group-mark action and a list refill held back while the read port is busy. In
+`npb_rx_mac.sv` they are the SKIP state (a frame without a proper preamble) and frames
+with RX_ER or a preamble error.
+
+Exclusions are in `tests/release/coverage_exclusions.txt`, one rule a line with its
+reason, and a rule that matches no line fails the check:
+
+- the body of `log_table()` in `npb_stats.sv`, a constant function for a localparam,
+- four `default:` branches that only recover from an illegal state encoding (parser engine
+  and forward states, owner key-check states and commit phases). Each rule matches the
+  source text, so it follows the line, and a change to those state sets needs a look at it.
+
+Files with no procedural code (`npb_pkg.sv`, `npb_crc_pkg.sv`, `npb_owner_pkg.sv`,
+`npb_ecp5_cells.sv`, `npb_rgmii_tx.sv`, `npb_parser_equal.sv`, `npb_host.sv`) have no line
+points in Verilator and show as `-`. Continuous assignments are not measured at all.
+
+Seen to fail: with `reset_spi` alone the figure is 89.8% and the check exits 1, and a rule
+that matches no line is reported as an error.
+
+## Netlist smoke test
+
+Yosys reads the JSON netlist, drops unused net names (`opt_clean -purge`), renames the top
+to `npb_top_netlist` and writes Verilog. A wrapper named `npb_top` (`netlist_top.sv`)
+instantiates it under the testbench and holds the testbench's domain-reset hooks, which
+the netlist has tied off, so a scenario with `X` lines is refused. The cell models are
+`common_sim.vh` and `ccu2c_sim.vh` from the Yosys share directory (LUT4, TRELLIS_FF,
+TRELLIS_DPR16X4, CCU2C), the team's IDDRX1F, ODDRX1F, DELAYG and EHXPLLL models in
+`sim/ecp5/`, and `tests/release/DP16KD.v`. We use Verilator, because Icarus cannot compile
+the testbench's classes and associative arrays and would be far too slow on 170,000 cells.
+
+In Yosys 0.69 `cells_sim.v` declares DP16KD as a black box, so we wrote a behavioural model
+of the modes that `synth_ecp5` produces: 9, 18 and 36 bits with equal widths on both ports,
+no output register, byte enables on the low address bits and WRITEMODE as the Yosys memory
+mapper describes it. Any other mode stops the simulation. A read on one port in the cycle
+of a write to the same word on the other port returns the old word, which the silicon does
+not promise, so the model cannot catch a design that depends on it. Unknown state starts
+at zero (`--x-initial 0`), as the configured device's RAMs do, and every flip-flop model
+starts at its own reset value.
+
+| Netlist | Scenario | Result | Build | Run |
+|---|---|---|---|---|
+| 8c483ad, 93,992 LUT4 | `line_rate_min` | pass, 703 checks | 1,593 s (three jobs) | 793 s |
+| 8c483ad with a stuck-at-0 on tool 1 TXD bit 6 | `line_rate_min` | fail, 129 of 704 checks | 2,160 s (two jobs) | about 740 s |
+| a03d125, 80,627 LUT4 | `line_rate_min` | pass, 703 checks | 1,923 s (two jobs) | 747 s |
+
+The stuck-at fault was planted in a copy of the written Verilog (the D1 input of tool 1's
+third TXD output cell tied low), and the testbench reports all 64 frames of tool 1 as
+aborted. `line_rate_min` is the shortest scenario that loads all four taps, owners and
+tools. The simulation runs at 2.3 to 2.6 us of device time a second, and most of the run is
+the counter readout after the traffic (1.4 ms of SPI reads).
+
+## Four-state run
+
+`tb_four_state.sv` drives the oscillator, four tap clocks between -100 and +100 ppm with idle
+receive lines, an idle SPI port whose CS_N rises out of the unknown state, and a pull-up on
+MDIO as clause 22 requires. Nothing inside the device is initialized by the testbench. From
+the moment `core_ready` and every `tool_up` are high it checks `tool_tx_ctl`, `tool_txc`,
+`spi_miso`, `mdc`, the MDIO output enable and `phy_reset_n` on every change and every
+nanosecond, and MDIO itself whenever it is driven. It then reads ID as its first SPI
+access and runs one MDIO read.
+
+```
+note: at power-on core_rst x, tx_rst x
+note: tx_rst asserted at 64.0 ns
+note: core_rst asserted at 65.6 ns
+note: core_rst released at 10233.0 ns
+note: core ready and transmitters out of reset at 21622.8 ns
+note: first status byte 10100011
+note: first read of ID returned 4e504231
+note: 79206 checks of the control outputs from 21622.8 to 84822.8 ns, TXD unknown in 0
+four_state: PASS
+four_state: 56 RTL assertion messages before the core was ready
+```
+
+The status byte of the first transaction has bit 1 (refused) set, which the interface
+allows because `core_rst` was asserted after the previous access, of which there was
+none. The read itself was accepted, as the next status byte showed. An RTL assertion that
+fires after the core is ready fails the check.
+
+Seen to fail: with `phy_reset` bits 2 to 0 left out of the reset in a copy of
+`npb_regs.sv`, the run reports `phy_reset_n[2:0]` unknown in all 79,206 checks and exits 1.
+
+## Open points
+
+- The immediate assertions in `npb_event_cross.sv` (accumulator overflow) and `npb_tool.sv`
+  (data beat after eop) are evaluated on unknown state before the reset reaches them and
+  print 56 errors in the four-state run. They are harmless there but hide real messages in
+  the log. Gating them with the domain's reset would silence them.
+- The short list leaves the key and map writes, `COMMIT`, `PHY_RESET` and the `VERSION`
+  and `STATUS` reads unexercised. `tests/top/run.sh coverage` measures all committed
+  scenarios without a bar.
+- The netlist smoke test covers one scenario. A build takes about half an hour, so the full
+  flow's run of the three checks adds about 50 minutes.
