@@ -12,8 +12,8 @@ Each can also be run by hand from a checkout.
 | Icarus four-state run from power-on | `four_state.sh` | no unknown control output after reset, ID reads `0x4E504231` |
 
 We ran all three on commit a03d125 (RTL, testbench and scenarios) from a `git archive`
-export, with the release scripts as of the following commit (a job-count option and
-exclusion wording only). Synthesis of that commit with `flow/synth.sh` gave 80,627 LUT4,
+export, with `coverage.sh` as of 63cbee7, which only adds the job-count option. The reasons
+in the exclusion list were reworded afterwards, with the same patterns. Synthesis of that commit with `flow/synth.sh` gave 80,627 LUT4,
 58,566 flip-flops, 2,856 LUT RAMs and 147 DP16KD.
 
 ## Results
@@ -140,5 +140,6 @@ Seen to fail: with `phy_reset` bits 2 to 0 left out of the reset in a copy of
 - The short list leaves the key and map writes, `COMMIT`, `PHY_RESET` and the `VERSION`
   and `STATUS` reads unexercised. `tests/top/run.sh coverage` measures all committed
   scenarios without a bar.
-- The netlist smoke test covers one scenario. A build takes about half an hour, so the full
-  flow's run of the three checks adds about 50 minutes.
+- The netlist smoke test covers one scenario. Its build takes about half an hour with two
+  compiler jobs on a quiet machine, so the three checks add about 50 minutes to the full
+  flow, which passes `NETLIST_JOBS=2`.
