@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Line coverage of the RTL per file from a merged Verilator coverage file in lcov format."""
 import argparse
 import pathlib
 import re
