@@ -93,6 +93,9 @@ module npb_owner #(
   logic [17:0]       link_write_data;
   logic              desc_push;
   logic [DESC_W-1:0] desc;
+  logic              key_write;
+  logic [7:0]        key_address;
+  logic [35:0]       key_data;
   logic              fragment_event;
 
   npb_owner_input input_path (
@@ -100,7 +103,7 @@ module npb_owner #(
     .free_cell, .free_take,
     .buffer_write, .buffer_address(buffer_write_address), .buffer_data(buffer_write_data),
     .link_write, .link_address(link_write_address), .link_data(link_write_data),
-    .desc_push, .desc, .fragment_event
+    .desc_push, .desc, .key_write, .key_address, .key_data, .fragment_event
   );
 
   // BUFFER AND CELL LINKS
@@ -141,7 +144,8 @@ module npb_owner #(
   end
 
   npb_owner_match match (
-    .clk, .rst, .desc_push, .desc, .desc_overflow, .op_push, .op, .op_space,
+    .clk, .rst, .desc_push, .desc, .key_write, .key_address, .key_data, .desc_overflow,
+    .op_push, .op, .op_space,
     .context0_valid, .context0_source, .context1_valid, .context1_source,
     .cn_valid, .cn_open, .cn_context, .cn_tap, .cn_tool, .cn_fingerprint,
     .cfg_hold_us(hold_us), .cfg_reasm_us(reasm_us), .tick_us, .stat_event(match_event)

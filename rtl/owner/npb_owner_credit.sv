@@ -29,26 +29,32 @@ module npb_owner_credit (
 );
 
   // PENDING CREDITS PER SOURCE
-  // A message is chosen from registered counts and taken off the counts a cycle later, so
-  // the source just sent is skipped in the cycle between.
   logic [10:0] pending_cells    [4];
   logic [6:0]  pending_contexts [4];
   logic [1:0]  turn;
-  logic [3:0]  eligible;
   logic        send;
   logic [1:0]  send_source;
   logic [5:0]  send_cells;
   logic        send_context;
 
+  // The choice is registered and taken from the counters in the following cycle, and no
+  // choice is made in that cycle, so a choice never sees a count that is about to drop.
+  logic        chosen;
+  logic [1:0]  chosen_source;
+  logic [5:0]  chosen_cells;
+  logic        chosen_context;
+
+  logic [3:0] waiting;
+
   always @* begin
-    for (int k = 0; k < 4; k++) begin
-      eligible[k] = (pending_cells[k] != 11'd0 || pending_contexts[k] != 7'd0)
-                  && !(cr_valid && cr_source == 2'(k));
-    end
-    send        = |eligible;
+    for (int s = 0; s < 4; s++) waiting[s] = pending_cells[s] != 11'd0 || pending_contexts[s] != 7'd0;
+    send        = 1'b0;
     send_source = turn;
     for (int k = 3; k >= 0; k--) begin
-      if (eligible[2'(turn + 2'(k))]) send_source = 2'(turn + 2'(k));
+      if (!chosen && waiting[2'(turn + 2'(k))]) begin
+        send        = 1'b1;
+        send_source = 2'(turn + 2'(k));
+      end
     end
     send_cells   = pending_cells[send_source] > 11'd63 ? 6'd63 : pending_cells[send_source][5:0];
     send_context = pending_contexts[send_source] != 7'd0;
@@ -62,21 +68,26 @@ module npb_owner_credit (
       end
       turn     <= '0;
       cr_valid <= 1'b0;
+      chosen   <= 1'b0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         pending_cells[s] <= pending_cells[s]
           + (cells0_valid && !cells0_reserve && cells0_source == 2'(s) ? 11'(cells0_count) : 11'd0)
           + (cells1_valid && !cells1_reserve && cells1_source == 2'(s) ? 11'(cells1_count) : 11'd0)
-          - (cr_valid && cr_source == 2'(s) ? 11'(cr_cells) : 11'd0);
+          - (chosen && chosen_source == 2'(s) ? 11'(chosen_cells) : 11'd0);
         pending_contexts[s] <= pending_contexts[s]
           + (context0_valid && context0_source == 2'(s) ? 7'd1 : 7'd0)
           + (context1_valid && context1_source == 2'(s) ? 7'd1 : 7'd0)
-          - (cr_valid && cr_source == 2'(s) && cr_context ? 7'd1 : 7'd0);
+          - (chosen && chosen_source == 2'(s) && chosen_context ? 7'd1 : 7'd0);
       end
-      cr_valid   <= send;
-      cr_source  <= send_source;
-      cr_cells   <= send_cells;
-      cr_context <= send_context;
+      chosen         <= send;
+      chosen_source  <= send_source;
+      chosen_cells   <= send_cells;
+      chosen_context <= send_context;
+      cr_valid       <= chosen;
+      cr_source      <= chosen_source;
+      cr_cells       <= chosen_cells;
+      cr_context     <= chosen_context;
       if (send) turn <= send_source + 2'd1;
     end
   end

@@ -24,6 +24,9 @@ module npb_owner_input
 
   output logic              desc_push,
   output logic [DESC_W-1:0] desc,
+  output logic              key_write,
+  output logic [7:0]        key_address,    // descriptor entry and row
+  output logic [35:0]       key_data,
   output logic              fragment_event
 );
 
@@ -167,7 +170,6 @@ module npb_owner_input
   always_ff @(posedge clk) begin
     if (sop_beat) begin
       d0 <= oi_data;
-      for (int i = 0; i < 9; i++) slot[i] <= '0;
       next_header <= '0;
     end
 
@@ -200,19 +202,50 @@ module npb_owner_input
     end
   end
 
-  // DESCRIPTOR
+  // KEY ROWS
+  // The slots are not cleared between frames. The rows of a frame are written in the eight
+  // cycles after its end, ahead of the first slot capture of the next frame (beat 3), and the
+  // slots an IPv4 key leaves unused are written as zero.
   logic [287:0] key;
+  logic         row_active;
+  logic [2:0]   row;
+  logic         row_ipv6;
+  logic [4:0]   entry;
+  logic [4:0]   row_entry;
 
   always @* begin
     for (int i = 0; i < 9; i++) key[32 * i +: 32] = slot[i];
-    if (!ipv6) key[64 +: 32] = {16'd0, slot[2][15:0]};
+    if (!row_ipv6) begin
+      key[64 +: 32] = {16'd0, slot[2][15:0]};
+      key[287:96]   = '0;
+    end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_active <= 1'b0;
+      entry      <= '0;
+    end else if (frame_done) begin
+      row_active <= 1'b1;
+      row        <= 3'd0;
+      row_ipv6   <= ipv6;
+      row_entry  <= entry;
+      entry      <= entry + 5'd1;
+    end else if (row_active) begin
+      row <= row + 3'd1;
+      if (row == 3'd7) row_active <= 1'b0;
+    end
+  end
+
+  assign key_write   = row_active;
+  assign key_address = {row_entry, row};
+  assign key_data    = key[36 * row +: 36];
+
+  // DESCRIPTOR
   assign desc_push = frame_done;
 
   always @* begin
     desc = '0;
-    desc[DS_KEY +: 288]    = key;
     desc[DS_NH +: 8]       = next_header;
     desc[DS_FP +: 30]      = fingerprint;
     desc[DS_END +: 14]     = end_unit;

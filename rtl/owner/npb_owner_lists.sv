@@ -67,34 +67,119 @@ module npb_owner_lists
     .read_address(r_address), .read_data(r_data)
   );
 
-  // LIST REGISTERS, written through one update port per cycle
-  logic [9:0]  head_marks  [LISTS];   // marks ahead of the head frame
-  logic        head_valid  [LISTS];   // the list holds at least one frame
-  logic [9:0]  head_frame  [LISTS];
-  logic        head_loaded [LISTS];   // head_entry and head_words hold the head frame's
-  logic [35:0] head_entry  [LISTS];
-  logic [8:0]  head_words  [LISTS];
-  logic [9:0]  tail_frame  [LISTS];
-  logic [15:0] tail_rec    [LISTS];
-  logic [9:0]  tail_marks  [LISTS];   // marks behind the tail frame
-  logic [LISTS-1:0] marks_ahead;
-  logic [LISTS-1:0] tail_is_head;
+  // context of each frame, written when its operation is taken, read with its entry
+  logic       ctx_write;
+  logic [9:0] ctx_write_address;
+  logic [5:0] ctx_write_data;
+  logic [5:0] r_ctx;
 
-  always @* begin
-    for (int l = 0; l < LISTS; l++) marks_ahead[l] = head_marks[l] != 10'd0;
+  npb_owner_ram #(.WIDTH(6), .DEPTH(1024)) frame_ctx_ram (
+    .clk, .write(ctx_write), .write_address(ctx_write_address), .write_data(ctx_write_data),
+    .read_address(r_address), .read_data(r_ctx)
+  );
+
+  // LIST STATE, written through one update port per cycle. The fields live in distributed
+  // RAMs with one copy per reader, the flags that every list needs at once in registers.
+  logic [LISTS-1:0] head_valid;       // the list holds at least one frame
+  logic [LISTS-1:0] head_loaded;      // the head entry and words hold the head frame's
+  logic [LISTS-1:0] marks_ahead;      // marks ahead of the head frame
+  logic [8:0]       head_words [LISTS];
+
+  logic        u_write;
+  logic [4:0]  u_list;
+  logic        sweeping;
+  logic [4:0]  sweep_list;
+
+  // readers: the raw grant (rl), the engine's list (act_list_q), refill, prefetch and its check
+  logic [4:0]  rl;
+  logic [4:0]  act_list_q;
+  logic [4:0]  pick_next;
+  logic [4:0]  prefetch_next;
+  logic [4:0]  prefetch_busy_list;
+
+  logic [9:0]  hm_rl, hm_act;         // marks ahead of the head frame
+  logic [9:0]  hf_rl, hf_act, hf_pick, hf_prefetch, hf_busy;
+  logic [19:0] hl_rl, hl_act;         // head entry bits 35:16
+  logic [15:0] hr_rl;                 // head entry bits 15:0
+  logic [5:0]  hc_rl;                 // context of the head frame
+  logic [9:0]  tf_rl, tf_act;
+  logic [15:0] tr_act;
+  logic [9:0]  tm_rl, tm_act;         // marks behind the tail frame
+
+  logic        u_marks;
+  logic [9:0]  u_marks_value;
+  logic        u_frame;
+  logic [9:0]  u_frame_value;
+  logic        u_link;
+  logic        u_rec;
+  logic [35:0] u_entry;
+  logic [5:0]  u_ctx;
+  logic        u_tail;
+  logic [9:0]  u_tail_frame;
+  logic [15:0] u_tail_rec;
+  logic        u_tail_marks;
+  logic [9:0]  u_tail_marks_value;
+
+  // the marks RAMs are cleared by a sweep after reset, the other fields are written before use
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_rl_ram (.clk,
+    .write(sweeping || (u_write && u_marks)), .write_address(sweeping ? sweep_list : u_list),
+    .write_data(sweeping ? 10'd0 : u_marks_value), .read_address(rl), .read_data(hm_rl));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_act_ram (.clk,
+    .write(sweeping || (u_write && u_marks)), .write_address(sweeping ? sweep_list : u_list),
+    .write_data(sweeping ? 10'd0 : u_marks_value), .read_address(act_list_q), .read_data(hm_act));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tm_rl_ram (.clk,
+    .write(sweeping || (u_write && u_tail_marks)), .write_address(sweeping ? sweep_list : u_list),
+    .write_data(sweeping ? 10'd0 : u_tail_marks_value), .read_address(rl), .read_data(tm_rl));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tm_act_ram (.clk,
+    .write(sweeping || (u_write && u_tail_marks)), .write_address(sweeping ? sweep_list : u_list),
+    .write_data(sweeping ? 10'd0 : u_tail_marks_value), .read_address(act_list_q), .read_data(tm_act));
+
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_rl_ram (.clk, .write(u_write && u_frame),
+    .write_address(u_list), .write_data(u_frame_value), .read_address(rl), .read_data(hf_rl));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_act_ram (.clk, .write(u_write && u_frame),
+    .write_address(u_list), .write_data(u_frame_value), .read_address(act_list_q), .read_data(hf_act));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_pick_ram (.clk, .write(u_write && u_frame),
+    .write_address(u_list), .write_data(u_frame_value), .read_address(pick_next), .read_data(hf_pick));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_prefetch_ram (.clk, .write(u_write && u_frame),
+    .write_address(u_list), .write_data(u_frame_value), .read_address(prefetch_next),
+    .read_data(hf_prefetch));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_busy_ram (.clk, .write(u_write && u_frame),
+    .write_address(u_list), .write_data(u_frame_value), .read_address(prefetch_busy_list),
+    .read_data(hf_busy));
+
+  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_rl_ram (.clk, .write(u_write && u_link),
+    .write_address(u_list), .write_data(u_entry[35:16]), .read_address(rl), .read_data(hl_rl));
+  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_act_ram (.clk, .write(u_write && u_link),
+    .write_address(u_list), .write_data(u_entry[35:16]), .read_address(act_list_q), .read_data(hl_act));
+  npb_owner_lutram #(.WIDTH(22), .DEPTH(32)) hr_rl_ram (.clk, .write(u_write && u_rec),
+    .write_address(u_list), .write_data({u_ctx, u_entry[15:0]}), .read_address(rl),
+    .read_data({hc_rl, hr_rl}));
+
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tf_rl_ram (.clk, .write(u_write && u_tail),
+    .write_address(u_list), .write_data(u_tail_frame), .read_address(rl), .read_data(tf_rl));
+  npb_owner_lutram #(.WIDTH(26), .DEPTH(32)) tf_act_ram (.clk, .write(u_write && u_tail),
+    .write_address(u_list), .write_data({u_tail_rec, u_tail_frame}), .read_address(act_list_q),
+    .read_data({tr_act, tf_act}));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweeping   <= 1'b1;
+      sweep_list <= '0;
+    end else if (sweeping) begin
+      sweep_list <= sweep_list + 5'd1;
+      if (sweep_list == 5'd31) sweeping <= 1'b0;
+    end
   end
 
-  // OPEN GROUP PER CONTEXT: flags and tails in registers for the grant compare, a copy of
-  // tail and list in distributed RAM for the engine
-  logic        group_open [64];
-  logic [9:0]  group_tail [64];
+  // OPEN GROUP PER CONTEXT: flags in registers, the group's last frame in distributed RAM for
+  // the grant check, and a copy of that frame and the list for the engine
+  logic [63:0] group_open;
 
   // HEAD PREFETCH: what the descriptor of a head frame needs from the buffer and the links,
   // read ahead so that a grant can be answered from registers
   logic [LISTS-1:0] prefetched;
   logic [4:0]       prefetch_list;
   logic             prefetch_busy;
-  logic [4:0]       prefetch_busy_list;
   logic [49:0]      grant_prefetch;
 
   npb_owner_lutram #(.WIDTH(50), .DEPTH(32)) prefetch_ram (
@@ -102,26 +187,28 @@ module npb_owner_lists
     .read_address(ol_grant_list), .read_data(grant_prefetch)
   );
 
-  // OPERATION QUEUE
-  logic [OP_W-1:0] queue [4];
-  logic [2:0]      queue_write;
-  logic [2:0]      queue_read;
+  // OPERATION QUEUE: three operations at most, in a 16-entry distributed RAM
+  logic [3:0]      queue_write;
+  logic [3:0]      queue_read;
   logic            queue_filled;
   logic            take_op;
+  logic [OP_W-1:0] queue_head;
+
+  npb_owner_lutram #(.WIDTH(OP_W), .DEPTH(16)) queue (
+    .clk, .write(op_push), .write_address(queue_write), .write_data(op),
+    .read_address(queue_read), .read_data(queue_head)
+  );
 
   assign queue_filled = queue_write != queue_read;
-  assign op_space     = (queue_write - queue_read) < 3'd3;
+  assign op_space     = (queue_write - queue_read) < 4'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write <= '0;
       queue_read  <= '0;
     end else begin
-      if (op_push) begin
-        queue[queue_write[1:0]] <= op;
-        queue_write <= queue_write + 3'd1;
-      end
-      if (take_op) queue_read <= queue_read + 3'd1;
+      if (op_push) queue_write <= queue_write + 4'd1;
+      if (take_op) queue_read <= queue_read + 4'd1;
     end
   end
 
@@ -137,20 +224,18 @@ module npb_owner_lists
   logic [9:0]  granted_frame;
   logic [35:17] granted_entry;
   logic        granted_tail;
+  logic [9:0]  granted_marks;
+  logic [9:0]  granted_tail_marks;
+  logic [5:0]  granted_ctx;
+  logic        granted_mark_ahead;
+  logic        granted_ready;
 
   logic [19:0] gl_onehot;
 
-  always_ff @(posedge clk) begin
-    if (rst) grant_q <= 1'b0;
-    else     grant_q <= ol_grant && ol_grant_list < 5'd20;
-    gl        <= ol_grant_list;
-    gl_onehot <= onehot(ol_grant_list);
-  end
-
   // The release starts from the raw grant, while the list itself is updated a cycle later;
-  // the engine leaves the granted list alone in the grant cycle, so both see the same head.
+  // the engine leaves the granted list alone in the grant cycle, so both see the same head,
+  // and the list's fields are taken along from the raw grant's reads.
   logic        raw_grant;
-  logic [4:0]  rl;
   logic        raw_mark;
   logic        raw_frame;
   logic [35:0] raw_entry;
@@ -158,25 +243,30 @@ module npb_owner_lists
 
   assign raw_grant = ol_grant && ol_grant_list < 5'd20;
   assign rl        = ol_grant_list;
-  assign raw_entry = head_entry[rl];
+  assign raw_entry = {hl_rl, hr_rl};
   assign raw_mark  = raw_grant && marks_ahead[rl];
   assign raw_frame = raw_grant && !raw_mark && head_valid[rl] && head_loaded[rl];
   assign raw_group_end = rl != 5'd4 && rl != 5'd9 && rl != 5'd14 && rl != 5'd19
-                       && (tail_is_head[rl] || raw_entry[EN_MARKS +: 9] != 9'd0
+                       && (hf_rl == tf_rl || raw_entry[EN_MARKS +: 9] != 9'd0
                            || raw_entry[EN_NGS]);
 
-  // what the grant found, registered in the grant cycle itself
-  logic        raw_mark_q;
-  logic        raw_frame_q;
-  logic [9:0]  raw_head_q;
-  logic [35:17] raw_link_q;
-  logic        raw_tail_q;
+  always_ff @(posedge clk) begin
+    if (rst) grant_q <= 1'b0;
+    else     grant_q <= raw_grant;
+    gl                 <= ol_grant_list;
+    gl_onehot          <= onehot(ol_grant_list);
+    granted_frame      <= hf_rl;
+    granted_entry      <= raw_entry[35:17];
+    granted_tail       <= hf_rl == tf_rl;
+    granted_marks      <= hm_rl;
+    granted_tail_marks <= tm_rl;
+    granted_ctx        <= hc_rl;
+    granted_mark_ahead <= marks_ahead[rl];
+    granted_ready      <= head_valid[rl] && head_loaded[rl];
+  end
 
-  assign granted_frame = raw_head_q;
-  assign granted_entry = raw_link_q;
-  assign granted_tail  = raw_tail_q;
-  assign grant_mark    = raw_mark_q;
-  assign grant_frame   = raw_frame_q;
+  assign grant_mark    = grant_q && granted_mark_ahead;
+  assign grant_frame   = grant_q && !grant_mark && granted_ready;
   // ==========================================================================================
   // ENGINE
   // ==========================================================================================
@@ -187,9 +277,7 @@ module npb_owner_lists
   logic [35:0]     e_old;
   logic            e_block;
   logic [4:0]      e_block_list;
-  logic [4:0]      act_list_q;      // list of this step's action, known a step ahead
   logic [19:0]     act_onehot;
-  logic            list_quiet;      // no refill of the action's list in flight, seen a cycle ago
   logic            at_tail_q;       // an append's group ends at the tail of its list
   logic            at_head_q;       // an append's group ends at the head of its list
   logic [8:0]      e_words;         // transmit words of the operation's frame
@@ -224,10 +312,18 @@ module npb_owner_lists
   logic [4:0]  g_list;
   logic [9:0]  g_tail;
 
+  // The group of the next operation is read when the operation is taken, so the append's
+  // list choice at step 1 starts from a register. No track write falls between the two.
+  logic [14:0] group_next;
+
   npb_owner_lutram #(.WIDTH(15), .DEPTH(64)) group_ram (
     .clk, .write(track_write), .write_address(e_ctx), .write_data(track_data),
-    .read_address(e_ctx), .read_data(group_read)
+    .read_address(queue_head[OP_CONTEXT +: 6]), .read_data(group_next)
   );
+
+  always_ff @(posedge clk) begin
+    if (take_op) group_read <= group_next;
+  end
 
   // read at step 1 of an append, kept up to date with grants until step 2
   logic        g_open_q;
@@ -241,7 +337,7 @@ module npb_owner_lists
   // refills in flight per list
   logic [LISTS-1:0] refill_busy;
 
-  // views of the action's list, selected by a one-hot register to keep the muxes flat
+  // views of the action's list
   logic        sel_valid;
   logic        sel_loaded;
   logic        sel_busy;
@@ -254,52 +350,29 @@ module npb_owner_lists
   logic [9:0]  sel_head_frame;
 
   always @* begin
-    sel_valid = 1'b0;  sel_loaded = 1'b0;  sel_busy = 1'b0;  sel_tail_is_head = 1'b0;
-    sel_tail_frame = '0;  sel_tail_marks = '0;  sel_tail_rec = '0;  sel_head_marks = '0;
-    sel_head_link = '0;  sel_head_frame = '0;
-    for (int l = 0; l < LISTS; l++) begin
-      if (act_onehot[l]) begin
-        sel_valid        = sel_valid        | head_valid[l];
-        sel_loaded       = sel_loaded       | head_loaded[l];
-        sel_busy         = sel_busy         | refill_busy[l];
-        sel_tail_is_head = sel_tail_is_head | tail_is_head[l];
-        sel_tail_frame   = sel_tail_frame   | tail_frame[l];
-        sel_tail_marks   = sel_tail_marks   | tail_marks[l];
-        sel_tail_rec     = sel_tail_rec     | tail_rec[l];
-        sel_head_marks   = sel_head_marks   | head_marks[l];
-        sel_head_link    = sel_head_link    | head_entry[l][35:16];
-        sel_head_frame   = sel_head_frame   | head_frame[l];
-      end
-    end
+    sel_valid        = |(head_valid & act_onehot);
+    sel_loaded       = |(head_loaded & act_onehot);
+    sel_busy         = |(refill_busy & act_onehot);
+    sel_tail_is_head = hf_act == tf_act;
+    sel_tail_frame   = tf_act;
+    sel_tail_marks   = tm_act;
+    sel_tail_rec     = tr_act;
+    sel_head_marks   = hm_act;
+    sel_head_link    = hl_act;
+    sel_head_frame   = hf_act;
   end
   logic             port_grant;
   logic             port_refill;
 
-  // An engine step is computed from registers in one cycle and applied in the next, unless
-  // a grant or a refill took or touched its list in between, in which case it is computed
-  // again. So no list register is written from a decision made in the same cycle.
-  logic [2:0]  c_act;
-  logic [4:0]  act_list;
-  logic [9:0]  c_act_first;
-  logic        c_act_first_known;
-  logic        c_act_group_start;
-  logic        c_w_valid;
-  logic [9:0]  c_w_address;
-  logic [35:0] c_w_data;
-  logic        c_e_read;
-  logic        c_e_done;
-  logic [2:0]  c_e_next_step;
-  logic        c_track_set;
-  logic        c_track_clear;
-  logic        c_track_move;
-  logic        c_walk_start;
-  logic        c_e_start_block;
-  logic        c_e_end_block;
-
-  // applied
+  // one action per cycle
   logic [2:0]  act;
+  logic [4:0]  act_list;
+  logic [9:0]  act_first;
+  logic        act_first_known;
+  logic        act_group_start;
   logic        e_read;
   logic        e_done;
+  logic [2:0]  e_next_step;
   logic        track_set;
   logic        track_clear;
   logic        track_move;
@@ -311,287 +384,153 @@ module npb_owner_lists
   logic [1:0]  rd2_who;
 
   always @* begin
-    act_list = act_list_q;
-  end
-
-  always @* begin
-    c_act             = A_NONE;
-    c_act_first       = e_frame;
-    c_act_first_known = 1'b1;
-    c_act_group_start = e_op[OP_GROUP];
-    c_w_valid         = 1'b0;
-    c_w_address       = e_frame;
-    c_w_data          = e_plain;
-    c_e_read          = 1'b0;
-    c_e_done          = 1'b0;
-    c_e_next_step     = e_step + 3'd1;
-    c_track_set       = 1'b0;
-    c_track_clear     = 1'b0;
-    c_track_move      = 1'b0;
-    c_walk_start      = 1'b0;
-    c_e_start_block   = 1'b0;
-    c_e_end_block     = 1'b0;
+    act             = A_NONE;
+    act_list        = act_list_q;
+    act_first       = e_frame;
+    act_first_known = 1'b1;
+    act_group_start = e_op[OP_GROUP];
+    w_valid         = 1'b0;
+    w_address       = e_frame;
+    w_data          = e_plain;
+    e_read          = 1'b0;
+    e_done          = 1'b0;
+    e_next_step     = e_step + 3'd1;
+    track_set       = 1'b0;
+    track_clear     = 1'b0;
+    track_move      = 1'b0;
+    walk_start      = 1'b0;
+    e_start_block   = 1'b0;
+    e_end_block     = 1'b0;
 
     if (e_active) begin
       if (e_step == 3'd0) begin
-        c_act      = A_MARK;
-        c_e_done   = e_kind == OP_NONE;
+        act      = A_MARK;
+        e_done   = e_kind == OP_NONE;
       end else begin
         case (e_kind)
           OP_HOLD: begin
             if (e_step == 3'd1) begin
-              c_w_valid = 1'b1;
-              c_e_done  = !e_op[OP_HAS_CHAIN];
+              w_valid = 1'b1;
+              e_done  = !e_op[OP_HAS_CHAIN];
             end else begin
-              c_w_valid   = 1'b1;
-              c_w_address = e_chain_tail;
-              c_w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
-              c_e_done    = 1'b1;
+              w_valid   = 1'b1;
+              w_address = e_chain_tail;
+              w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
+              e_done    = 1'b1;
             end
           end
           OP_ENQUEUE: begin
             if (e_step == 3'd1) begin
-              c_w_valid = 1'b1;
+              w_valid = 1'b1;
             end else begin
-              c_act         = A_LINK;
-              c_track_set   = e_op[OP_TRACK];
-              c_track_clear = !e_op[OP_TRACK];
-              c_e_done      = 1'b1;
+              act         = A_LINK;
+              track_set   = e_op[OP_TRACK];
+              track_clear = !e_op[OP_TRACK];
+              e_done      = 1'b1;
             end
           end
           OP_SPLICE: begin
             if (e_step == 3'd1) begin
-              c_w_valid = 1'b1;
+              w_valid = 1'b1;
             end else if (e_step == 3'd2) begin
-              c_w_valid   = 1'b1;
-              c_w_address = e_chain_tail;
-              c_w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
+              w_valid   = 1'b1;
+              w_address = e_chain_tail;
+              w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
             end else begin
-              c_act             = A_LINK;
-              c_act_first       = e_chain_head;
-              c_act_first_known = 1'b0;
-              c_track_set       = e_op[OP_TRACK];
-              c_track_clear     = !e_op[OP_TRACK];
-              c_e_done          = 1'b1;
+              act             = A_LINK;
+              act_first       = e_chain_head;
+              act_first_known = 1'b0;
+              track_set       = e_op[OP_TRACK];
+              track_clear     = !e_op[OP_TRACK];
+              e_done          = 1'b1;
             end
           end
           OP_APPEND: begin
             case (e_step)
-              3'd1: c_w_valid = 1'b1;
+              3'd1: w_valid = 1'b1;
               3'd2: ;  // where the group's last frame lies is registered here
               3'd3: begin
                 if (!g_open) begin
                   // the group is fully granted: the frame goes to its tool's free list
-                  c_act             = A_LINK;
-                  c_act_group_start = 1'b0;
-                  c_e_done          = 1'b1;
+                  act             = A_LINK;
+                  act_group_start = 1'b0;
+                  e_done          = 1'b1;
                 end else if (at_tail_q) begin
-                  c_act        = A_APPEND_TAIL;
-                  c_track_move = 1'b1;
-                  c_e_done     = 1'b1;
+                  act        = A_APPEND_TAIL;
+                  track_move = 1'b1;
+                  e_done     = 1'b1;
                 end else if (at_head_q) begin
                   // the group's last frame is the head: wait until its entry is loaded
                   if (sel_loaded) begin
-                    c_act        = A_APPEND_HEAD;
-                    c_track_move = 1'b1;
-                    c_e_done     = 1'b1;
+                    act        = A_APPEND_HEAD;
+                    track_move = 1'b1;
+                    e_done     = 1'b1;
                   end else begin
-                    c_e_next_step = 3'd3;
+                    e_next_step = 3'd3;
                   end
                 end else begin
                   // inside the list: read the group's last entry, refills of this list wait
-                  c_e_read        = 1'b1;
-                  c_e_start_block = 1'b1;
+                  e_read        = 1'b1;
+                  e_start_block = 1'b1;
                 end
               end
               3'd4: begin
-                if (!(rd2_valid && rd2_who == 2'd0)) c_e_next_step = 3'd4;
+                if (!(rd2_valid && rd2_who == 2'd0)) e_next_step = 3'd4;
               end
               3'd5: begin
-                c_w_valid = 1'b1;
-                c_w_data  = {e_old[35:16], e_rec};
+                w_valid = 1'b1;
+                w_data  = {e_old[35:16], e_rec};
               end
               default: begin
-                c_w_valid     = 1'b1;
-                c_w_address   = e_target;
-                c_w_data      = {e_frame, 9'd0, 1'b0, e_old[15:0]};
-                c_track_move  = 1'b1;
-                c_e_end_block = 1'b1;
-                c_e_done      = 1'b1;
+                w_valid     = 1'b1;
+                w_address   = e_target;
+                w_data      = {e_frame, 9'd0, 1'b0, e_old[15:0]};
+                track_move  = 1'b1;
+                e_end_block = 1'b1;
+                e_done      = 1'b1;
               end
             endcase
           end
           OP_FREE_CHAIN: begin
             if (!walk_busy) begin
-              c_walk_start = 1'b1;
-              c_e_done     = 1'b1;
+              walk_start = 1'b1;
+              e_done     = 1'b1;
             end else begin
-              c_e_next_step = 3'd1;
+              e_next_step = 3'd1;
             end
           end
-          default: c_e_done = 1'b1;
+          default: e_done = 1'b1;
         endcase
       end
     end
 
     // the link of a new item behind the tail frame
-    if (c_act == A_LINK && sel_valid) begin
-      c_w_valid   = 1'b1;
-      c_w_address = sel_tail_frame;
-      c_w_data    = {c_act_first, sel_tail_marks[8:0], c_act_group_start, sel_tail_rec};
-    end else if (c_act == A_APPEND_TAIL) begin
-      c_w_valid   = 1'b1;
-      c_w_address = g_tail;
-      c_w_data    = {e_frame, 9'd0, 1'b0, sel_tail_rec};
-    end else if (c_act == A_APPEND_HEAD) begin
-      c_w_valid   = 1'b1;
-      c_w_address = e_frame;
-      c_w_data    = {sel_head_link, e_rec};
+    if (act == A_LINK && sel_valid) begin
+      w_valid   = 1'b1;
+      w_address = sel_tail_frame;
+      w_data    = {act_first, sel_tail_marks[8:0], act_group_start, sel_tail_rec};
+    end else if (act == A_APPEND_TAIL) begin
+      w_valid   = 1'b1;
+      w_address = g_tail;
+      w_data    = {e_frame, 9'd0, 1'b0, sel_tail_rec};
+    end else if (act == A_APPEND_HEAD) begin
+      w_valid   = 1'b1;
+      w_address = e_frame;
+      w_data    = {sel_head_link, e_rec};
     end
-  end
 
-  // engine's own list update, computed with its step
-  logic        c_u_marks;
-  logic [9:0]  c_u_marks_value;
-  logic        c_u_valid_flag;
-  logic        c_u_frame;
-  logic        c_u_loaded;
-  logic        c_u_link;
-  logic        c_u_rec;
-  logic [35:0] c_u_entry;
-  logic        c_u_tail;
-  logic        c_u_tail_marks;
-  logic [9:0]  c_u_tail_marks_value;
-
-  always @* begin
-    c_u_marks = 1'b0;       c_u_marks_value = '0;
-    c_u_valid_flag = 1'b0;  c_u_frame = 1'b0;  c_u_loaded = 1'b0;
-    c_u_link = 1'b0;        c_u_rec = 1'b0;    c_u_entry = e_plain;
-    c_u_tail = 1'b0;        c_u_tail_marks = 1'b0;  c_u_tail_marks_value = '0;
-    case (c_act)
-      A_MARK: begin
-        if (sel_valid) begin
-          c_u_tail_marks       = 1'b1;
-          c_u_tail_marks_value = sel_tail_marks + 10'd1;
-        end else begin
-          c_u_marks       = 1'b1;
-          c_u_marks_value = sel_head_marks + 10'd1;
-        end
-      end
-      A_LINK: begin
-        if (sel_valid) begin
-          c_u_tail_marks = 1'b1;
-          // the tail was also the head: its copy gets the new link
-          if (sel_tail_is_head && sel_loaded) begin
-            c_u_link  = 1'b1;
-            c_u_entry = c_w_data;
-          end
-        end else begin
-          c_u_valid_flag = 1'b1;
-          c_u_frame      = 1'b1;
-          c_u_loaded     = 1'b1;
-          c_u_link       = 1'b1;
-          c_u_rec        = 1'b1;
-        end
-        c_u_tail = 1'b1;
-      end
-      A_APPEND_TAIL: begin
-        c_u_tail = 1'b1;
-        if (at_head_q && sel_loaded) begin
-          c_u_link  = 1'b1;
-          c_u_entry = c_w_data;
-        end
-      end
-      A_APPEND_HEAD: begin
-        c_u_link  = 1'b1;
-        c_u_entry = {e_frame, 9'd0, 1'b0, e_rec};
-      end
-      default: ;
-    endcase
-  end
-
-  // pending step
-  logic        e_phase;           // 0 compute, 1 apply
-  logic        c_wait;
-  logic        touched;           // a grant or refill wrote the action's list last cycle
-  logic [2:0]  p_act;
-  logic [9:0]  p_act_first;
-  logic        p_act_first_known;
-  logic        p_w_valid;
-  logic [9:0]  p_w_address;
-  logic [35:0] p_w_data;
-  logic        p_e_read;
-  logic        p_e_done;
-  logic [2:0]  p_e_next_step;
-  logic        p_track_set;
-  logic        p_track_clear;
-  logic        p_track_move;
-  logic        p_walk_start;
-  logic        p_e_start_block;
-  logic        p_e_end_block;
-  logic        p_u_marks;
-  logic [9:0]  p_u_marks_value;
-  logic        p_u_valid_flag;
-  logic        p_u_frame;
-  logic        p_u_loaded;
-  logic        p_u_link;
-  logic        p_u_rec;
-  logic [35:0] p_u_entry;
-  logic        p_u_tail;
-  logic        p_u_tail_marks;
-  logic [9:0]  p_u_tail_marks_value;
-  logic        apply_go;
-
-  assign c_wait = c_act == A_NONE && !c_w_valid && !c_e_read && !c_walk_start && !c_track_set
-                && !c_track_clear && !c_track_move && !c_e_start_block && !c_e_end_block
-                && !c_e_done && c_e_next_step == e_step;
-
-  assign e_stall  = e_active && e_phase && p_act != A_NONE
-                  && (port_grant || port_refill || !list_quiet || touched
-                      || (raw_grant && rl == act_list_q));
-  assign apply_go = e_active && e_phase && !e_stall;
-
-  assign act           = apply_go ? p_act : A_NONE;
-  assign w_valid       = apply_go && p_w_valid;
-  assign w_address     = p_w_address;
-  assign w_data        = p_w_data;
-  assign e_read        = apply_go && p_e_read;
-  assign e_done        = apply_go && p_e_done;
-  assign track_set     = apply_go && p_track_set;
-  assign track_clear   = apply_go && p_track_clear;
-  assign track_move    = apply_go && p_track_move;
-  assign walk_start    = apply_go && p_walk_start;
-  assign e_start_block = apply_go && p_e_start_block;
-  assign e_end_block   = apply_go && p_e_end_block;
-
-  always_ff @(posedge clk) begin
-    if (e_active && !e_phase && !c_wait) begin
-      p_act                <= c_act;
-      p_act_first          <= c_act_first;
-      p_act_first_known    <= c_act_first_known;
-      p_w_valid            <= c_w_valid;
-      p_w_address          <= c_w_address;
-      p_w_data             <= c_w_data;
-      p_e_read             <= c_e_read;
-      p_e_done             <= c_e_done;
-      p_e_next_step        <= c_e_next_step;
-      p_track_set          <= c_track_set;
-      p_track_clear        <= c_track_clear;
-      p_track_move         <= c_track_move;
-      p_walk_start         <= c_walk_start;
-      p_e_start_block      <= c_e_start_block;
-      p_e_end_block        <= c_e_end_block;
-      p_u_marks            <= c_u_marks;
-      p_u_marks_value      <= c_u_marks_value;
-      p_u_valid_flag       <= c_u_valid_flag;
-      p_u_frame            <= c_u_frame;
-      p_u_loaded           <= c_u_loaded;
-      p_u_link             <= c_u_link;
-      p_u_rec              <= c_u_rec;
-      p_u_entry            <= c_u_entry;
-      p_u_tail             <= c_u_tail;
-      p_u_tail_marks       <= c_u_tail_marks;
-      p_u_tail_marks_value <= c_u_tail_marks_value;
+    // A list action waits while the update port is taken by a grant or a refill, or while a
+    // refill of the same list is in flight, so the head copy is never overwritten by stale data.
+    e_stall = act != A_NONE && (port_grant || port_refill || sel_busy
+                                || (raw_grant && rl == act_list));
+    if (e_stall) begin
+      act           = A_NONE;
+      w_valid       = 1'b0;
+      e_done        = 1'b0;
+      e_next_step   = e_step;
+      track_set     = 1'b0;
+      track_clear   = 1'b0;
+      track_move    = 1'b0;
     end
   end
 
@@ -599,13 +538,18 @@ module npb_owner_lists
   // operation never chains into the next one's start
   assign take_op = !e_active && queue_filled;
 
+  logic [2:0] queue_kind;
+
+  assign queue_kind        = queue_head[OP_KIND +: 3];
+  assign ctx_write         = take_op && (queue_kind == OP_HOLD || queue_kind == OP_ENQUEUE
+                                         || queue_kind == OP_SPLICE || queue_kind == OP_APPEND);
+  assign ctx_write_address = queue_head[OP_FRAME +: 10];
+  assign ctx_write_data    = queue_head[OP_CONTEXT +: 6];
+
   // list of the next action
   logic            group_still_open;
   logic            list_load;
   logic [4:0]      list_next;
-  logic [OP_W-1:0] queue_head;
-
-  assign queue_head       = queue[queue_read[1:0]];
   assign group_still_open = group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0]);
 
   always @* begin
@@ -613,9 +557,9 @@ module npb_owner_lists
     list_next = act_list_q;
     if (take_op) begin
       list_next = queue_head[OP_MARK] ? queue_head[OP_MARK_LIST +: 5] : queue_head[OP_LIST +: 5];
-    end else if (apply_go && e_step == 3'd0) begin
+    end else if (e_active && e_step == 3'd0 && !e_stall) begin
       list_next = e_list;
-    end else if (apply_go && e_kind == OP_APPEND && e_step == 3'd1) begin
+    end else if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
       list_next = group_still_open ? group_read[14:10] : free_list(e_tool);
     end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
       list_next = free_list(e_tool);
@@ -634,37 +578,31 @@ module npb_owner_lists
     end else begin
       if (take_op) begin
         e_active <= 1'b1;
-        e_phase  <= 1'b0;
-        e_op     <= queue[queue_read[1:0]];
-        e_step   <= queue[queue_read[1:0]][OP_MARK] ? 3'd0 : 3'd1;
-      end else if (e_active && !e_phase) begin
-        if (!c_wait) e_phase <= 1'b1;
+        e_op     <= queue_head;
+        e_step   <= queue_head[OP_MARK] ? 3'd0 : 3'd1;
+      end else if (e_done) begin
+        e_active <= 1'b0;
       end else if (e_active) begin
-        e_phase <= 1'b0;
-        if (e_done)        e_active <= 1'b0;
-        else if (apply_go) e_step   <= p_e_next_step;
+        e_step <= e_next_step;
       end
       // the group of an append is read at its first step; a grant of the group's last frame
       // before the append sends the frame to the free list instead
-      if (apply_go && e_kind == OP_APPEND && e_step == 3'd1) begin
+      if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
         g_open_q <= group_still_open;
         g_list_q <= group_read[14:10];
         g_tail_q <= group_read[9:0];
       end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
         g_open_q <= 1'b0;
       end
-      // No refill of the action's list is issued while the operation runs, so once quiet
-      // the list stays quiet; a new list is taken as busy for its first cycle.
-      list_quiet <= !list_load && !sel_busy;
       if (list_load) begin
         act_list_q <= list_next;
         act_onehot <= onehot(list_next);
       end
-      if (apply_go && e_kind == OP_APPEND && e_step == 3'd2) begin
+      if (e_active && e_kind == OP_APPEND && e_step == 3'd2) begin
         at_tail_q <= sel_valid && sel_tail_frame == g_tail_q;
         at_head_q <= sel_valid && sel_head_frame == g_tail_q;
       end
-      if (take_op) e_words <= frame_words(queue[queue_read[1:0]][OP_REC + 5 +: 11]);
+      if (take_op) e_words <= frame_words(queue_head[OP_REC + 5 +: 11]);
       if (e_start_block) begin
         e_block      <= 1'b1;
         e_block_list <= g_list;
@@ -681,6 +619,10 @@ module npb_owner_lists
   logic [LISTS-1:0] refill_need;
   logic             refill_issue;
   logic [4:0]       refill_list;
+  logic [9:0]       read_address;
+  logic             rd0_valid;
+  logic [1:0]       rd0_who;
+  logic [4:0]       rd0_list;
   logic             rd1_valid;
   logic [1:0]       rd1_who;
   logic [4:0]       rd1_list;
@@ -688,6 +630,9 @@ module npb_owner_lists
   logic             pending_valid;
   logic [4:0]       pending_list;
   logic [35:0]      pending_data;
+  logic [5:0]       pending_ctx;
+  logic [5:0]       read_ctx;
+  logic [5:0]       refill_apply_ctx;
   logic             refill_arrive;
   logic             refill_apply;
   logic [4:0]       refill_apply_list;
@@ -697,9 +642,6 @@ module npb_owner_lists
   logic             pick_valid;
   logic [4:0]       pick_list;
   logic [9:0]       pick_frame;
-  logic [4:0]       pick_next;
-  logic [19:0]      pick_one;
-  logic [9:0]       pick_head;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
@@ -707,10 +649,8 @@ module npb_owner_lists
                      && !(e_block && e_block_list == 5'(l))
                      && !(e_active && act_list_q == 5'(l));
     end
-    pick_one  = lowest_one(refill_need);
-    pick_next = encode20(pick_one);
-    pick_head = '0;
-    for (int l = 0; l < LISTS; l++) if (pick_one[l]) pick_head = pick_head | head_frame[l];
+    pick_next = '0;
+    pick_next = 5'(lowest_set({44'd0, refill_need}));
   end
 
   always_ff @(posedge clk) begin
@@ -719,7 +659,7 @@ module npb_owner_lists
     end else begin
       pick_valid <= |refill_need && !refill_issue;
       pick_list  <= pick_next;
-      pick_frame <= pick_head;
+      pick_frame <= hf_pick;
     end
   end
 
@@ -727,24 +667,32 @@ module npb_owner_lists
   assign refill_issue = pick_valid && refill_need[pick_list] && !e_read && !pending_valid;
   assign walk_granted = walk_read && !e_read && !refill_issue;
 
+  // The read address is registered ahead of the RAM to keep the issue decision off its
+  // address pins. A refill in flight one cycle longer is still covered by refill_busy.
   always @* begin
-    r_address = walk_address;
-    if (e_read)            r_address = g_tail;
-    else if (refill_issue) r_address = pick_frame;
+    read_address = walk_address;
+    if (e_read)            read_address = g_tail;
+    else if (refill_issue) read_address = pick_frame;
   end
 
   always_ff @(posedge clk) begin
+    r_address <= read_address;
     if (rst) begin
+      rd0_valid <= 1'b0;
       rd1_valid <= 1'b0;
       rd2_valid <= 1'b0;
     end else begin
-      rd1_valid <= e_read || refill_issue || walk_granted;
-      rd1_who   <= e_read ? 2'd0 : refill_issue ? 2'd1 : 2'd2;
-      rd1_list  <= refill_list;
+      rd0_valid <= e_read || refill_issue || walk_granted;
+      rd0_who   <= e_read ? 2'd0 : refill_issue ? 2'd1 : 2'd2;
+      rd0_list  <= refill_list;
+      rd1_valid <= rd0_valid;
+      rd1_who   <= rd0_who;
+      rd1_list  <= rd0_list;
       rd2_valid <= rd1_valid;
       rd2_who   <= rd1_who;
       rd2_list  <= rd1_list;
       walk_data <= r_data;
+      read_ctx  <= r_ctx;
     end
   end
 
@@ -757,6 +705,7 @@ module npb_owner_lists
   assign port_refill       = refill_apply;
   assign refill_apply_list = pending_valid ? pending_list : rd2_list;
   assign refill_apply_data = pending_valid ? pending_data : walk_data;
+  assign refill_apply_ctx  = pending_valid ? pending_ctx : read_ctx;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -767,6 +716,7 @@ module npb_owner_lists
         pending_valid <= 1'b1;
         pending_list  <= rd2_list;
         pending_data  <= walk_data;
+        pending_ctx   <= read_ctx;
       end else if (refill_apply && pending_valid) begin
         pending_valid <= 1'b0;
       end
@@ -782,35 +732,23 @@ module npb_owner_lists
   // ==========================================================================================
   logic        u_valid;
   logic [19:0] u_onehot;
-  logic        u_marks;
-  logic [9:0]  u_marks_value;
   logic        u_valid_flag;
   logic        u_valid_value;
-  logic        u_frame;
-  logic [9:0]  u_frame_value;
   logic        u_loaded;
   logic        u_loaded_value;
-  logic        u_link;            // head entry bits 35:16
-  logic        u_rec;             // head entry bits 15:0 and head words
   logic [8:0]  u_words;
-  logic [35:0] u_entry;
-  logic        u_tail;
-  logic [9:0]  u_tail_frame;
-  logic [15:0] u_tail_rec;
-  logic        u_tail_marks;
-  logic [9:0]  u_tail_marks_value;
 
-  always @* begin
-    for (int l = 0; l < LISTS; l++) tail_is_head[l] = head_frame[l] == tail_frame[l];
-  end
+  assign u_write = u_valid;
 
   always @* begin
     u_valid  = 1'b0;
     u_onehot = act_onehot;
+    u_list   = act_list_q;
+    u_ctx    = e_ctx;
     u_words = e_words;
     u_marks = 1'b0;        u_marks_value  = '0;
     u_valid_flag = 1'b0;   u_valid_value  = 1'b0;
-    u_frame = 1'b0;        u_frame_value  = p_act_first;
+    u_frame = 1'b0;        u_frame_value  = act_first;
     u_loaded = 1'b0;       u_loaded_value = 1'b0;
     u_link = 1'b0;         u_rec = 1'b0;  u_entry = e_plain;
     u_tail = 1'b0;         u_tail_frame = e_frame; u_tail_rec = e_rec;
@@ -819,11 +757,12 @@ module npb_owner_lists
     if (port_grant) begin
       u_valid  = grant_mark || grant_frame;
       u_onehot = gl_onehot;
+      u_list   = gl;
       u_marks = 1'b1;
       if (grant_mark) begin
-        u_marks_value = head_marks[gl] - 10'd1;
+        u_marks_value = granted_marks - 10'd1;
       end else if (granted_tail) begin
-        u_marks_value = tail_marks[gl];
+        u_marks_value = granted_tail_marks;
         u_valid_flag  = 1'b1;
         u_tail_marks  = 1'b1;
       end else begin
@@ -833,9 +772,10 @@ module npb_owner_lists
         u_loaded      = 1'b1;
       end
     end else if (port_refill) begin
-      // a refill is issued only for a head that stays unloaded until its data comes back
-      u_valid        = 1'b1;
+      u_valid        = head_valid[refill_apply_list] && !head_loaded[refill_apply_list];
       u_onehot       = onehot(refill_apply_list);
+      u_list         = refill_apply_list;
+      u_ctx          = refill_apply_ctx;
       u_loaded       = 1'b1;
       u_loaded_value = 1'b1;
       u_link         = 1'b1;
@@ -843,74 +783,90 @@ module npb_owner_lists
       u_entry        = refill_apply_data;
       u_words        = frame_words(refill_apply_data[15:5]);
     end else if (act != A_NONE) begin
-      u_valid            = 1'b1;
-      u_marks            = p_u_marks;
-      u_marks_value      = p_u_marks_value;
-      u_valid_flag       = p_u_valid_flag;
-      u_valid_value      = 1'b1;
-      u_frame            = p_u_frame;
-      u_frame_value      = p_act_first;
-      u_loaded           = p_u_loaded;
-      u_loaded_value     = p_act_first_known;
-      u_link             = p_u_link;
-      u_rec              = p_u_rec;
-      u_entry            = p_u_entry;
-      u_tail             = p_u_tail;
-      u_tail_marks       = p_u_tail_marks;
-      u_tail_marks_value = p_u_tail_marks_value;
+      u_valid = 1'b1;
+      case (act)
+        A_MARK: begin
+          if (sel_valid) begin
+            u_tail_marks       = 1'b1;
+            u_tail_marks_value = sel_tail_marks + 10'd1;
+          end else begin
+            u_marks       = 1'b1;
+            u_marks_value = sel_head_marks + 10'd1;
+          end
+        end
+        A_LINK: begin
+          if (sel_valid) begin
+            u_tail_marks = 1'b1;
+            // the tail was also the head: its copy gets the new link
+            if (sel_tail_is_head && sel_loaded) begin
+              u_link  = 1'b1;
+              u_entry = w_data;
+            end
+          end else begin
+            u_valid_flag   = 1'b1;
+            u_valid_value  = 1'b1;
+            u_frame        = 1'b1;
+            u_loaded       = 1'b1;
+            u_loaded_value = act_first_known;
+            u_link         = 1'b1;
+            u_rec          = 1'b1;
+          end
+          u_tail = 1'b1;
+        end
+        A_APPEND_TAIL: begin
+          u_tail = 1'b1;
+          if (at_head_q && sel_loaded) begin
+            u_link  = 1'b1;
+            u_entry = w_data;
+          end
+        end
+        default: begin
+          u_link  = 1'b1;
+          u_entry = {e_frame, 9'd0, 1'b0, e_rec};
+        end
+      endcase
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int l = 0; l < LISTS; l++) begin
-        head_marks[l]  <= '0;
-        head_valid[l]  <= 1'b0;
-        head_loaded[l] <= 1'b0;
-        tail_marks[l]  <= '0;
-      end
+      head_valid  <= '0;
+      head_loaded <= '0;
+      marks_ahead <= '0;
     end else begin
       for (int l = 0; l < LISTS; l++) begin
         if (u_valid && u_onehot[l]) begin
-          if (u_marks)      head_marks[l]  <= u_marks_value;
+          if (u_marks)      marks_ahead[l] <= u_marks_value != 10'd0;
           if (u_valid_flag) head_valid[l]  <= u_valid_value;
-          if (u_frame)      head_frame[l]  <= u_frame_value;
           if (u_loaded)     head_loaded[l] <= u_loaded_value;
-          if (u_link)       head_entry[l][35:16] <= u_entry[35:16];
-          if (u_rec) begin
-            head_entry[l][15:0] <= u_entry[15:0];
-            head_words[l]       <= u_words;
-          end
-          if (u_tail) begin
-            tail_frame[l] <= u_tail_frame;
-            tail_rec[l]   <= u_tail_rec;
-          end
-          if (u_tail_marks) tail_marks[l] <= u_tail_marks_value;
         end
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) touched <= 1'b0;
-    else     touched <= (port_grant || port_refill) && u_valid && |(u_onehot & act_onehot);
+    for (int l = 0; l < LISTS; l++) begin
+      if (u_valid && u_onehot[l] && u_rec) head_words[l] <= u_words;
+    end
   end
 
   // GROUP FLAGS
+  // The granted frame's context is read with its entry, so a grant checks one group only.
+  logic [9:0] granted_group_tail;
+
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(64)) group_tail_ram (
+    .clk, .write(track_write), .write_address(e_ctx), .write_data(e_frame),
+    .read_address(granted_ctx), .read_data(granted_group_tail)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int k = 0; k < 64; k++) group_open[k] <= 1'b0;
+      group_open     <= '0;
       marks_overflow <= 1'b0;
     end else begin
       // a grant of a group's last frame closes it
-      if (grant_frame) begin
-        for (int k = 0; k < 64; k++) begin
-          if (group_open[k] && group_tail[k] == granted_frame) group_open[k] <= 1'b0;
-        end
+      if (grant_frame && group_open[granted_ctx] && granted_group_tail == granted_frame) begin
+        group_open[granted_ctx] <= 1'b0;
       end
       if (track_set)   group_open[e_ctx] <= 1'b1;
       if (track_clear) group_open[e_ctx] <= 1'b0;
-      if (track_write) group_tail[e_ctx] <= e_frame;
 
       marks_overflow <= (act == A_LINK && sel_valid && sel_tail_marks > 10'd511)
                       || (act == A_MARK && (sel_tail_marks == 10'd1023 || sel_head_marks == 10'd1023));
@@ -921,19 +877,14 @@ module npb_owner_lists
   // HEAD PREFETCH
   // ==========================================================================================
   logic [LISTS-1:0] prefetch_need;
-  logic [4:0]       prefetch_next;
-  logic [19:0]      prefetch_one;
-  logic [9:0]       prefetch_head;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
       prefetch_need[l] = head_valid[l] && head_loaded[l] && !prefetched[l]
                        && !(prefetch_busy && prefetch_busy_list == 5'(l));
     end
-    prefetch_one  = lowest_one(prefetch_need);
-    prefetch_next = encode20(prefetch_one);
-    prefetch_head = '0;
-    for (int l = 0; l < LISTS; l++) if (prefetch_one[l]) prefetch_head = prefetch_head | head_frame[l];
+    prefetch_next = '0;
+    prefetch_next = 5'(lowest_set({44'd0, prefetch_need}));
   end
 
   always_ff @(posedge clk) begin
@@ -947,7 +898,7 @@ module npb_owner_lists
         if (u_valid && u_onehot[l] && (u_frame || u_valid_flag)) prefetched[l] <= 1'b0;
       end
       if (prefetch_done) begin
-        prefetched[prefetch_busy_list] <= head_frame[prefetch_busy_list] == prefetch_frame
+        prefetched[prefetch_busy_list] <= hf_busy == prefetch_frame
                                           && head_valid[prefetch_busy_list];
         prefetch_busy <= 1'b0;
       end
@@ -963,7 +914,7 @@ module npb_owner_lists
       end else begin
         prefetch_request <= |prefetch_need;
         prefetch_list    <= prefetch_next;
-        prefetch_frame   <= prefetch_head;
+        prefetch_frame   <= hf_prefetch;
       end
     end
   end
@@ -975,23 +926,15 @@ module npb_owner_lists
     if (rst) begin
       ol_head_valid <= '0;
       release_start <= 1'b0;
-      raw_mark_q    <= 1'b0;
-      raw_frame_q   <= 1'b0;
     end else begin
       for (int l = 0; l < LISTS; l++) begin
-        ol_head_valid[l]          <= head_marks[l] != 10'd0
-                                   || (head_valid[l] && head_loaded[l] && prefetched[l]);
-        ol_head_words[9 * l +: 9] <= head_marks[l] != 10'd0 ? 9'd0 : head_words[l];
+        ol_head_valid[l]          <= marks_ahead[l] || (head_valid[l] && head_loaded[l] && prefetched[l]);
+        ol_head_words[9 * l +: 9] <= marks_ahead[l] ? 9'd0 : head_words[l];
       end
-      raw_mark_q        <= raw_mark;
-      raw_frame_q       <= raw_frame;
-      raw_head_q        <= head_frame[rl];
-      raw_link_q        <= raw_entry[35:17];
-      raw_tail_q        <= tail_is_head[rl];
       release_start     <= raw_mark || raw_frame;
       release_mark      <= raw_mark;
       release_list      <= rl;
-      release_frame     <= head_frame[rl];
+      release_frame     <= hf_rl;
       release_rec       <= raw_entry[15:0];
       release_group_end <= raw_group_end;
       release_prefetch  <= grant_prefetch;

@@ -8,6 +8,9 @@ module npb_owner_match
 
   input  logic              desc_push,
   input  logic [DESC_W-1:0] desc,
+  input  logic              key_write,
+  input  logic [7:0]        key_address,
+  input  logic [35:0]       key_data,
   output logic              desc_overflow,
 
   output logic              op_push,
@@ -39,13 +42,21 @@ module npb_owner_match
   localparam logic [2:0] K_WAIT = 3'd3;
   localparam logic [2:0] K_DONE = 3'd4;
 
-  localparam logic [2:0] C_IDLE = 3'd0;
-  localparam logic [2:0] C_0    = 3'd1;
-  localparam logic [2:0] C_1    = 3'd2;
-  localparam logic [2:0] C_2    = 3'd3;
-  localparam logic [2:0] C_3    = 3'd4;   // interval merge
-  localparam logic [2:0] C_4    = 3'd5;   // decision
-  localparam logic [2:0] C_5    = 3'd6;   // writes
+  // C0 reads the record and interval pair 0 of the matched context, C1 to C3 read pairs 1
+  // to 3, C2 to C5 compare one pair each
+  localparam logic [3:0] C_IDLE = 4'd0;
+  localparam logic [3:0] C_0    = 4'd1;
+  localparam logic [3:0] C_1    = 4'd2;   // record arrives
+  localparam logic [3:0] C_2    = 4'd3;   // reclaim victim's record arrives
+  localparam logic [3:0] C_4    = 4'd5;
+  localparam logic [3:0] C_6    = 4'd7;   // merge and decision
+  localparam logic [3:0] C_7    = 4'd8;   // writes
+
+  localparam logic [2:0] J_WAIT  = 3'd0;
+  localparam logic [2:0] J_READ  = 3'd1;
+  localparam logic [2:0] J_LOAD  = 3'd2;
+  localparam logic [2:0] J_CHECK = 3'd3;
+  localparam logic [2:0] J_DONE  = 3'd4;
 
   // DESCRIPTOR QUEUE
   logic [4:0]        fifo_write;
@@ -73,6 +84,24 @@ module npb_owner_match
     end
   end
 
+  // DESCRIPTOR KEYS: one copy for the key check of the head, one for the key rows of a context
+  // opened by the commit
+  logic [4:0]  c_slot;
+  logic [7:0]  check_row_address;
+  logic [7:0]  copy_row_address;
+  logic [35:0] check_row;
+  logic [35:0] copy_row;
+
+  npb_owner_ram #(.WIDTH(36), .DEPTH(8 * DESC_KEYS)) check_keys (
+    .clk, .write(key_write), .write_address(key_address), .write_data(key_data),
+    .read_address(check_row_address), .read_data(check_row)
+  );
+
+  npb_owner_ram #(.WIDTH(36), .DEPTH(8 * DESC_KEYS)) copy_keys (
+    .clk, .write(key_write), .write_address(key_address), .write_data(key_data),
+    .read_address(copy_row_address), .read_data(copy_row)
+  );
+
   logic [29:0] head_fp;
   logic [8:0]  head_meta;
   logic        head_ipv6;
@@ -82,12 +111,12 @@ module npb_owner_match
   assign head_meta = {head_ipv6, head[DS_NH +: 8]};
 
   // CONTEXT REGISTERS
-  logic [2:0]  state       [64];
+  logic [63:0] open_flags;
   logic [29:0] fingerprint [64];
   logic [63:0] in_use;
 
   always @* begin
-    for (int i = 0; i < 64; i++) in_use[i] = state[i] != ST_FREE;
+    for (int i = 0; i < 64; i++) in_use[i] = open_flags[i];
   end
 
 
@@ -100,15 +129,15 @@ module npb_owner_match
   end
 
   // KEY RAM: eight rows of 36 bits per context
-  logic        key_write;
-  logic [8:0]  key_write_address;
-  logic [35:0] key_write_data;
-  logic [8:0]  key_read_address;
-  logic [35:0] key_read_data;
+  logic        ctx_key_write;
+  logic [8:0]  ctx_key_write_address;
+  logic [35:0] ctx_key_write_data;
+  logic [8:0]  ctx_key_read_address;
+  logic [35:0] ctx_key_read_data;
 
   npb_owner_ram #(.WIDTH(36), .DEPTH(512)) key_ram (
-    .clk, .write(key_write), .write_address(key_write_address), .write_data(key_write_data),
-    .read_address(key_read_address), .read_data(key_read_data)
+    .clk, .write(ctx_key_write), .write_address(ctx_key_write_address), .write_data(ctx_key_write_data),
+    .read_address(ctx_key_read_address), .read_data(ctx_key_read_data)
   );
 
   // PER-CONTEXT RAMS
@@ -137,21 +166,61 @@ module npb_owner_match
   logic [5:0]       record_address;
   logic [CX_W-1:0]  record_write_data;
   logic [CX_W-1:0]  record_read_data;
-  logic [IVS_W-1:0] intervals_write_data;
-  logic [IVS_W-1:0] intervals_read_data;
   logic [5:0]       c_ctx;
-  logic [1:0]       job_phase;
+  logic [5:0]       c_kctx;
+  logic [3:0]       c_phase;
+  logic [2:0]       job_phase;
 
-  assign record_address = job_phase != 2'd0 ? job_index : c_ctx;
+  // STATE RAM: one write a cycle, from C0 (open), C7 (commit) or a job (close); a free
+  // context's entry is stale, so readers qualify it with its open flag
+  logic       state_write;
+  logic [5:0] state_address;
+  logic [2:0] state_data;
+  logic [2:0] state_commit;
+  logic [2:0] state_job;
+  logic [2:0] state_scan;
 
-  npb_owner_lutram #(.WIDTH(CX_W), .DEPTH(64)) record_ram (
+  npb_owner_lutram #(.WIDTH(3), .DEPTH(64)) state_commit_ram (
+    .clk, .write(state_write), .write_address(state_address), .write_data(state_data),
+    .read_address(c_kctx), .read_data(state_commit)
+  );
+
+  npb_owner_lutram #(.WIDTH(3), .DEPTH(64)) state_job_ram (
+    .clk, .write(state_write), .write_address(state_address), .write_data(state_data),
+    .read_address(job_index), .read_data(state_job)
+  );
+
+  npb_owner_lutram #(.WIDTH(3), .DEPTH(64)) state_scan_ram (
+    .clk, .write(state_write), .write_address(state_address), .write_data(state_data),
+    .read_address(scan_index), .read_data(state_scan)
+  );
+
+  // A matched context is read from C0, so its record and first interval pair are on their way
+  // before the choice. An opened context ignores what was read, since its mask is empty.
+  assign record_address = job_phase != J_WAIT ? job_index : c_phase == C_0 ? c_kctx : c_ctx;
+
+  npb_owner_ram #(.WIDTH(CX_W), .DEPTH(64)) record_ram (
     .clk, .write(record_write), .write_address(c_ctx), .write_data(record_write_data),
     .read_address(record_address), .read_data(record_read_data)
   );
 
-  npb_owner_lutram #(.WIDTH(IVS_W), .DEPTH(64)) interval_ram (
-    .clk, .write(record_write), .write_address(c_ctx), .write_data(intervals_write_data),
-    .read_address(c_ctx), .read_data(intervals_read_data)
+  // INTERVAL RAMS: even and odd intervals, row {context, pair}, one pair read a cycle
+  logic             iv_write;
+  logic [2:0]       iv_write_slot;
+  logic [IV_W-1:0]  iv_write_data;
+  logic [5:0]       iv_ctx;
+  logic [1:0]       iv_pair;
+  logic [IV_W-1:0]  iv_even_data;
+  logic [IV_W-1:0]  iv_odd_data;
+
+  npb_owner_ram #(.WIDTH(IV_W), .DEPTH(256)) interval_even (
+    .clk, .write(iv_write && !iv_write_slot[0]), .write_address({c_ctx, iv_write_slot[2:1]}),
+    .write_data(iv_write_data), .read_address({iv_ctx, iv_pair}), .read_data(iv_even_data)
+  );
+
+  npb_owner_ram #(.WIDTH(IV_W), .DEPTH(256)) interval_odd (
+    .clk, .write(iv_write && iv_write_slot[0]), .write_address({c_ctx, iv_write_slot[2:1]}),
+    .write_data(iv_write_data), .read_address({iv_ctx, iv_pair}), .read_data(iv_odd_data)
   );
 
   // LRU RECLAIM ORDER
@@ -178,7 +247,6 @@ module npb_owner_match
   logic        acc_eq;
   logic        result_match;
   logic [5:0]  result_ctx;
-  logic [2:0]  c_phase;
   logic        key_writing;
 
   logic        f_fire;
@@ -187,6 +255,7 @@ module npb_owner_match
   logic        any_hit;
   logic        c_accept;
   logic        c_load;
+  logic [5:0]  handover_ctx;
   logic        final_now;
   logic        final_match;
   logic        retry_now;
@@ -194,7 +263,6 @@ module npb_owner_match
   // compare pipeline
   logic        tag1_valid, tag2_valid;
   logic        tag1_last,  tag2_last;
-  logic [2:0]  tag1_row;
   logic [35:0] key_q;
   logic [35:0] slice_q;
   logic        row_equal;
@@ -209,8 +277,15 @@ module npb_owner_match
     head_seen <= !rst && fifo_filled && !fifo_pop;
   end
 
+  // The compare is kept as 2-bit equalities and an AND, one LUT level each. Left whole, the
+  // 64 compares are mapped to about 80% more LUTs.
+  (* keep *) logic [14:0] fp_pairs [64];
+
   always @* begin
-    for (int i = 0; i < 64; i++) fp_hits[i] = in_use[i] && fingerprint[i] == head_fp_q;
+    for (int i = 0; i < 64; i++) begin
+      for (int j = 0; j < 15; j++) fp_pairs[i][j] = fingerprint[i][2 * j +: 2] == head_fp_q[2 * j +: 2];
+      fp_hits[i] = in_use[i] && &fp_pairs[i];
+    end
   end
 
   assign pick      = lowest_set(hits);
@@ -220,7 +295,7 @@ module npb_owner_match
   // A fragment starts its fingerprint match only once the commit ahead of it has updated the
   // fingerprint and state registers, so a context opened by that commit is seen.
   assign f_fire    = k_state == K_IDLE && head_seen && c_phase != C_0;
-  assign c_accept  = c_phase == C_IDLE && job_phase == 2'd0 && !job_pending && !key_writing;
+  assign c_accept  = c_phase == C_IDLE && job_phase == J_WAIT && !job_pending && !key_writing;
 
   always @* begin
     final_now   = 1'b0;
@@ -240,13 +315,16 @@ module npb_owner_match
     end
   end
 
-  assign c_load   = c_accept && (final_now || k_state == K_DONE);
+  assign c_load       = c_accept && (final_now || k_state == K_DONE);
+  assign handover_ctx = k_state == K_DONE ? result_ctx : candidate;
   assign fifo_pop = c_load;
 
   always @* begin
-    key_read_address = {candidate, row_next[2:0]};
-    if (k_state == K_PICK) key_read_address = {pick, 3'd0};
+    ctx_key_read_address = {candidate, row_next[2:0]};
+    if (k_state == K_PICK) ctx_key_read_address = {pick, 3'd0};
   end
+
+  assign check_row_address = {fifo_read, ctx_key_read_address[2:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -257,8 +335,8 @@ module npb_owner_match
       tag1_valid <= 1'b0;
       tag2_valid <= tag1_valid;
       tag2_last  <= tag1_last;
-      key_q      <= key_read_data;
-      slice_q    <= head[36 * tag1_row +: 36];
+      key_q      <= ctx_key_read_data;
+      slice_q    <= check_row;
 
       case (k_state)
         K_IDLE: begin
@@ -275,7 +353,6 @@ module npb_owner_match
             row_next        <= 4'd1;
             acc_eq          <= 1'b1;
             tag1_valid      <= 1'b1;
-            tag1_row        <= 3'd0;
             tag1_last       <= 1'b0;
             k_state         <= K_READ;
           end else if (c_load) begin
@@ -287,7 +364,6 @@ module npb_owner_match
         end
         K_READ: begin
           tag1_valid <= 1'b1;
-          tag1_row   <= row_next[2:0];
           tag1_last  <= row_next == rows_total - 4'd1;
           row_next   <= row_next + 4'd1;
           if (row_next == 4'd1) meta_ok <= candidate_meta == head_meta;
@@ -322,7 +398,6 @@ module npb_owner_match
   // ==========================================================================================
   logic [DESC_W-1:0] cdesc;
   logic              c_match;
-  logic [5:0]        c_kctx;
   logic              c_open;
   logic              c_reclaim;
   logic [2:0]        c_prev_state;
@@ -368,7 +443,7 @@ module npb_owner_match
   end
 
   assign match_ok   = c_match;
-  assign c0_go      = c_phase == C_0 && (match_ok || any_free || victim_valid);
+  assign c0_go      = c_phase == C_0 && job_phase == J_WAIT && (match_ok || any_free || victim_valid);
   assign chosen     = match_ok ? c_kctx : any_free ? first_free : victim;
 
   // key rows of an opened context
@@ -376,16 +451,13 @@ module npb_owner_match
   logic [3:0]  kw_rows;
   logic [5:0]  kw_ctx;
 
-  assign key_write         = key_writing;
-  assign key_write_address = {kw_ctx, kw_row[2:0]};
-  assign key_write_data    = cdesc[36 * kw_row[2:0] +: 36];
+  assign ctx_key_write     = key_writing;
+  assign ctx_key_write_address = {kw_ctx, kw_row[2:0]};
+  assign ctx_key_write_data    = copy_row;
+  assign copy_row_address      = {c_slot, key_writing ? kw_row[2:0] + 3'd1 : 3'd0};
 
-  // C1 to C4 registers
+  // C1 to C8 registers
   logic [CX_W-1:0]  m_q;
-  logic [IVS_W-1:0] iv_q;
-  logic [7:0]       cmp_cs, cmp_ce, cmp_touch, cmp_cover, cmp_overlap, cmp_valid;
-  logic             cmp_empty;
-
   logic [CX_W-1:0]  open_record;
 
   always @* begin
@@ -397,18 +469,51 @@ module npb_owner_match
     open_record[CX_FP +: 30]       = c_fp;
   end
 
-  // C2 comparisons
-  logic [12:0] iv_start [8];
-  logic [13:0] iv_end   [8];
+  // INTERVAL COMPARE, one pair a cycle from C2 to C5
+  logic [IV_W-1:0] pair_q [2];
+  logic [1:0]      pair_index;
+  logic            pair_valid;
+  logic [7:0]      iv_mask;
+  logic [7:0]      touched;
+  logic [12:0]     acc_start;
+  logic [13:0]     acc_end;
+  logic            any_cover;
+  logic            any_overlap;
+  logic            fragment_empty;
 
-  always @* begin
-    for (int i = 0; i < 8; i++) begin
-      iv_start[i] = iv_q[IV_W * i +: 13];
-      iv_end[i]   = iv_q[IV_W * i + 13 +: 14];
+  assign iv_mask = m_q[CX_MASK +: 8];
+
+  always_ff @(posedge clk) begin
+    pair_q[0]  <= iv_even_data;
+    pair_q[1]  <= iv_odd_data;
+    pair_valid <= c_phase >= C_1 && c_phase <= C_4;
+    pair_index <= 2'(c_phase - C_1);
+
+    if (c_phase == C_1) begin
+      touched        <= '0;
+      acc_start      <= c_start;
+      acc_end        <= c_end;
+      any_cover      <= 1'b0;
+      any_overlap    <= 1'b0;
+      fragment_empty <= c_end <= {1'b0, c_start};
+    end else if (pair_valid) begin
+      for (int h = 0; h < 2; h++) begin
+        logic [12:0] s;
+        logic [13:0] e;
+        logic        used;
+        s    = pair_q[h][12:0];
+        e    = pair_q[h][IV_W-1:13];
+        used = iv_mask[{pair_index, 1'(h)}];
+        if (used && {1'b0, s} <= c_end && {1'b0, c_start} <= e) touched[{pair_index, 1'(h)}] <= 1'b1;
+        if (used && s <= c_start && {1'b0, c_start} <= e) acc_start <= s;
+        if (used && {1'b0, s} <= c_end && c_end <= e) acc_end <= e;
+        if (used && s <= c_start && c_end <= e) any_cover <= 1'b1;
+        if (used && {1'b0, s} < c_end && {1'b0, c_start} < e) any_overlap <= 1'b1;
+      end
     end
   end
 
-  // C4 decision
+  // C6 merge and decision
   logic [12:0]      merged_start;
   logic [13:0]      merged_end;
   logic [2:0]       slot;
@@ -419,7 +524,8 @@ module npb_owner_match
   logic [13:0]      last_end_new;
   logic             untracked_new;
   logic             complete;
-  logic [IVS_W-1:0] iv_new;
+  logic [7:0]       mask_new;
+  logic             iv_change;
   logic [15:0]      frame_rec;
   logic [1:0]       m_tool;
   logic             holding_like;
@@ -434,53 +540,16 @@ module npb_owner_match
   logic             d_notice;
   logic [15:0]      d_stat;
 
-  // C3: merge of the touched intervals, registered before the decision
-  logic [12:0] merged_start_d;
-  logic [13:0] merged_end_d;
-  logic [2:0]  slot_d;
-  logic        any_touch_d;
-  logic        overflow_d;
-  logic        duplicate_d;
-  logic        overlap_d;
-
   always @* begin
-    merged_start_d = c_start;
-    merged_end_d   = c_end;
-    if (|cmp_cs) begin
-      merged_start_d = '0;
-      for (int i = 0; i < 8; i++) if (cmp_cs[i]) merged_start_d = merged_start_d | iv_start[i];
-    end
-    if (|cmp_ce) begin
-      merged_end_d = '0;
-      for (int i = 0; i < 8; i++) if (cmp_ce[i]) merged_end_d = merged_end_d | iv_end[i];
-    end
-    any_touch_d = |cmp_touch;
-    slot_d      = any_touch_d ? 3'(lowest_set({56'd0, cmp_touch})) : 3'(lowest_set({56'd0, ~cmp_valid}));
-    overflow_d  = !cmp_empty && !any_touch_d && &cmp_valid;
+    merged_start = acc_start;
+    merged_end   = acc_end;
+    slot         = |touched ? 3'(lowest_set({56'd0, touched})) : 3'(lowest_set({56'd0, ~iv_mask}));
+    overflow     = !fragment_empty && !(|touched) && &iv_mask;
     // an untracked context judges no more duplicates or overlaps
-    duplicate_d = !m_q[CX_UNTRACKED] && (cmp_empty || |cmp_cover);
-    overlap_d   = !m_q[CX_UNTRACKED] && !duplicate_d && |cmp_overlap;
-  end
-
-  always_ff @(posedge clk) begin
-    if (c_phase == C_3) begin
-      merged_start <= merged_start_d;
-      merged_end   <= merged_end_d;
-      slot         <= slot_d;
-      overflow     <= overflow_d;
-      duplicate    <= duplicate_d;
-      overlap      <= overlap_d;
-    end
-  end
-
-  always @* begin
-    iv_new = iv_q;
-    if (!cmp_empty && !overflow) begin
-      for (int i = 0; i < 8; i++) begin
-        if (3'(i) == slot)     iv_new[IV_W * i +: IV_W] = {merged_end, merged_start};
-        else if (cmp_touch[i]) iv_new[IV_W * i +: IV_W] = '0;
-      end
-    end
+    duplicate    = !m_q[CX_UNTRACKED] && (fragment_empty || any_cover);
+    overlap      = !m_q[CX_UNTRACKED] && !duplicate && any_overlap;
+    iv_change    = !fragment_empty && !overflow;
+    mask_new     = iv_change ? (iv_mask & ~touched) | (8'd1 << slot) : iv_mask;
 
     have_last_new = m_q[CX_HAVE_LAST] | ~c_more;
     last_end_new  = c_more ? m_q[CX_LAST_END +: 14] : c_end;
@@ -493,10 +562,10 @@ module npb_owner_match
     covered       = c_tv && c_tool == m_tool;
 
     d_record = m_q;
-    d_record[CX_HAVE_LAST]     = have_last_new;
+    d_record[CX_HAVE_LAST]      = have_last_new;
     d_record[CX_LAST_END +: 14] = last_end_new;
-    d_record[CX_UNTRACKED]     = untracked_new;
-
+    d_record[CX_UNTRACKED]      = untracked_new;
+    d_record[CX_MASK +: 8]      = mask_new;
     d_op = '0;
     d_op[OP_FRAME +: 10]      = c_frame;
     d_op[OP_REC +: 16]        = frame_rec;
@@ -560,7 +629,9 @@ module npb_owner_match
 
   // commit registers
   logic [CX_W-1:0]  r_record;
-  logic [IVS_W-1:0] r_intervals;
+  logic             r_iv_write;
+  logic [IV_W-1:0]  r_iv_data;
+  logic [2:0]       r_slot;
   logic [2:0]       r_state;
   logic [OP_W-1:0]  r_op;
   logic             r_op_valid;
@@ -571,7 +642,7 @@ module npb_owner_match
   logic [15:0]      r_stat;
   logic             c5_done;
 
-  assign c5_done = c_phase == C_5 && (!r_op_valid || op_space);
+  assign c5_done = c_phase == C_7 && (!r_op_valid || op_space);
 
   // notice queue input
   logic        nq_push;
@@ -583,13 +654,16 @@ module npb_owner_match
   logic [CX_W-1:0] j_record;
   logic        j2_done;
 
-  assign j2_done = job_phase == 2'd2 && (!j_valid || !job_kind || op_space);
+  assign j2_done = job_phase == J_DONE && (!j_valid || !job_kind || op_space);
+
+  assign iv_ctx  = c_phase == C_0 ? c_kctx : c_ctx;
+  assign iv_pair = 2'(c_phase - C_0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       c_phase     <= C_IDLE;
       key_writing <= 1'b0;
-      for (int i = 0; i < 64; i++) state[i] <= ST_FREE;
+      open_flags  <= '0;
     end else begin
       // key rows of an opened context, one per cycle from C1
       if (key_writing) begin
@@ -602,11 +676,13 @@ module npb_owner_match
           // The descriptor is copied every idle cycle once the key rows of the last commit are
           // written, so the handover itself only moves the match result. The context is
           // checked for being in use here, ahead of C0.
-          if (!key_writing) cdesc <= head;
+          if (!key_writing) begin
+            cdesc  <= head;
+            c_slot <= fifo_read;
+          end
           if (c_load) begin
-            c_match <= k_state == K_DONE ? result_match && in_use[result_ctx]
-                                         : final_match && in_use[candidate];
-            c_kctx  <= k_state == K_DONE ? result_ctx : candidate;
+            c_match <= (k_state == K_DONE ? result_match : final_match) && in_use[handover_ctx];
+            c_kctx  <= handover_ctx;
             c_phase <= C_0;
           end
         end
@@ -615,9 +691,9 @@ module npb_owner_match
             c_ctx        <= chosen;
             c_open       <= !match_ok;
             c_reclaim    <= !match_ok && !any_free;
-            c_prev_state <= match_ok ? state[c_kctx] : ST_FREE;
+            c_prev_state <= match_ok ? state_commit : ST_FREE;
             if (!match_ok) begin
-              state[chosen]       <= c_first ? ST_RELEASED : ST_HOLDING;
+              open_flags[chosen]  <= 1'b1;
               fingerprint[chosen] <= c_fp;
               key_writing         <= 1'b1;
               kw_row              <= 4'd0;
@@ -629,27 +705,13 @@ module npb_owner_match
         end
         C_1: begin
           m_q     <= c_open ? open_record : record_read_data;
-          iv_q    <= c_open ? '0 : intervals_read_data;
           c_phase <= C_2;
         end
-        C_2: begin
-          for (int i = 0; i < 8; i++) begin
-            cmp_valid[i]   <= iv_end[i] != 14'd0;
-            cmp_cs[i]      <= iv_end[i] != 14'd0 && iv_start[i] <= c_start && {1'b0, c_start} <= iv_end[i];
-            cmp_ce[i]      <= iv_end[i] != 14'd0 && {1'b0, iv_start[i]} <= c_end && c_end <= iv_end[i];
-            cmp_touch[i]   <= iv_end[i] != 14'd0 && {1'b0, iv_start[i]} <= c_end && {1'b0, c_start} <= iv_end[i];
-            cmp_cover[i]   <= iv_end[i] != 14'd0 && iv_start[i] <= c_start && c_end <= iv_end[i];
-            cmp_overlap[i] <= iv_end[i] != 14'd0 && {1'b0, iv_start[i]} < c_end && {1'b0, c_start} < iv_end[i];
-          end
-          cmp_empty <= c_end <= {1'b0, c_start};
-          c_phase   <= C_3;
-        end
-        C_3: begin
-          c_phase <= C_4;
-        end
-        C_4: begin
+        C_6: begin
           r_record    <= d_record;
-          r_intervals <= iv_new;
+          r_iv_write  <= iv_change;
+          r_iv_data   <= {merged_end, merged_start};
+          r_slot      <= slot;
           r_state     <= d_state;
           r_op        <= d_op;
           r_op_valid  <= d_op_valid;
@@ -658,28 +720,48 @@ module npb_owner_match
           r_opener    <= m_q[CX_OPENER +: 2];
           r_notice    <= d_notice;
           r_stat      <= d_stat;
-          c_phase     <= C_5;
+          c_phase     <= C_7;
         end
-        C_5: begin
+        C_7: begin
           if (c5_done) begin
-            state[c_ctx] <= r_state;
             c_phase      <= C_IDLE;
           end
         end
-        default: c_phase <= C_IDLE;
+        default: c_phase <= c_phase + 4'd1;
       endcase
 
-      if (j2_done && j_valid) state[job_index] <= ST_FREE;
+      if (j2_done && j_valid) open_flags[job_index] <= 1'b0;
     end
   end
 
-  // C5 writes
+  // STATE WRITES
+  always @* begin
+    state_write   = 1'b0;
+    state_address = c_ctx;
+    state_data    = r_state;
+    if (c0_go && !match_ok) begin
+      state_write   = 1'b1;
+      state_address = chosen;
+      state_data    = c_first ? ST_RELEASED : ST_HOLDING;
+    end else if (c5_done) begin
+      state_write   = 1'b1;
+    end else if (j2_done && j_valid) begin
+      state_write   = 1'b1;
+      state_address = job_index;
+      state_data    = ST_FREE;
+    end
+  end
+
+  // C7 writes
   assign record_write         = c5_done;
   assign record_write_data    = r_record;
-  assign intervals_write_data = r_intervals;
+  assign iv_write             = c5_done && r_iv_write;
+  assign iv_write_slot        = r_slot;
+  assign iv_write_data        = r_iv_data;
   assign meta_write           = c0_go && !match_ok;
   assign meta_write_address   = chosen;
   assign meta_write_data      = {cdesc[DS_IPV6], cdesc[DS_NH +: 8]};
+
 
   // ==========================================================================================
   // TIMER SCAN AND JOBS
@@ -690,30 +772,17 @@ module npb_owner_match
   logic [5:0]  scan_checked;
   logic [2:0]  scan_state;
   logic [16:0] scan_time;
+  logic [16:0] scan_age;
   logic        hold_due;
   logic        reasm_due;
   logic [16:0] job_age;
   logic        job_hold_due;
   logic        job_reasm_due;
 
-  // The latest due opening times are kept in registers, so a check is one subtraction: a
-  // context is due when it opened no later than the threshold. Every open context is seen
-  // well within 2^16 microseconds, so the sign of the difference decides.
-  logic [16:0] hold_threshold;
-  logic [16:0] reasm_threshold;
-  logic [16:0] hold_margin;
-  logic [16:0] reasm_margin;
-
-  always_ff @(posedge clk) begin
-    hold_threshold  <= now - {8'd0, cfg_hold_us};
-    reasm_threshold <= now - {1'b0, cfg_reasm_us};
-  end
-
-  assign hold_margin  = hold_threshold - scan_time;
-  assign reasm_margin = reasm_threshold - scan_time;
-  assign hold_due  = scan_valid && scan_state == ST_HOLDING && hold_margin < 17'h10000;
+  assign scan_age  = now - scan_time;
+  assign hold_due  = scan_valid && scan_state == ST_HOLDING && scan_age >= {8'd0, cfg_hold_us};
   assign reasm_due = scan_valid && (scan_state == ST_RELEASED || scan_state == ST_LINGERING
-                                    || scan_state == ST_UNTRACKED) && reasm_margin < 17'h10000;
+                                    || scan_state == ST_UNTRACKED) && scan_age >= {1'b0, cfg_reasm_us};
 
   // the job checks its context again, since a commit may have changed it meanwhile
   logic [2:0]  job_state;
@@ -729,12 +798,12 @@ module npb_owner_match
       scan_index  <= '0;
       scan_valid  <= 1'b0;
       job_pending <= 1'b0;
-      job_phase   <= 2'd0;
+      job_phase   <= J_WAIT;
     end else begin
       if (!job_pending) begin
         scan_valid   <= 1'b1;
         scan_checked <= scan_index;
-        scan_state   <= state[scan_index];
+        scan_state   <= in_use[scan_index] ? state_scan : ST_FREE;
         scan_time    <= scan_open_time;
         scan_index   <= scan_index + 6'd1;
         if (hold_due || reasm_due) begin
@@ -747,20 +816,21 @@ module npb_owner_match
       end else begin
         case (job_phase)
           // a commit stalled for want of a context lets a hold expiry through
-          2'd0: if (c_phase == C_IDLE || (c_phase == C_0 && !c0_go)) job_phase <= 2'd1;
-          2'd1: begin
-            job_state <= state[job_index];
+          J_WAIT: if (c_phase == C_IDLE || (c_phase == C_0 && !c0_go)) job_phase <= J_READ;
+          J_READ: job_phase <= J_LOAD;
+          J_LOAD: begin
+            job_state <= in_use[job_index] ? state_job : ST_FREE;
             job_time  <= scan_open_time;
             j_record  <= record_read_data;
-            job_phase <= 2'd3;
+            job_phase <= J_CHECK;
           end
-          2'd3: begin
+          J_CHECK: begin
             j_valid   <= job_kind ? job_hold_due : job_reasm_due;
-            job_phase <= 2'd2;
+            job_phase <= J_DONE;
           end
           default: begin
             if (j2_done) begin
-              job_phase   <= 2'd0;
+              job_phase   <= J_WAIT;
               job_pending <= 1'b0;
             end
           end
@@ -807,7 +877,7 @@ module npb_owner_match
   always @* begin
     nq_push = 1'b0;
     nq_data = {1'b1, c_ctx, c_src, r_record[CX_TOOL +: 2], c_fp};
-    if (c_phase == C_1 && c_reclaim) begin
+    if (c_phase == C_2 && c_reclaim) begin
       nq_push = 1'b1;
       nq_data = {1'b0, c_ctx, record_read_data[CX_FIRST_TAP +: 2], record_read_data[CX_TOOL +: 2],
                  record_read_data[CX_FP +: 30]};
@@ -841,10 +911,15 @@ module npb_owner_match
     end
   end
 
-  // NOTICE QUEUE
-  logic [40:0] notice_queue [4];
-  logic [2:0]  nq_write;
-  logic [2:0]  nq_read;
+  // NOTICE QUEUE: 16 entries, so that it is mapped to distributed RAM rather than registers
+  logic [3:0]  nq_write;
+  logic [3:0]  nq_read;
+  logic [40:0] nq_head;
+
+  npb_owner_lutram #(.WIDTH(41), .DEPTH(16)) notice_queue (
+    .clk, .write(nq_push), .write_address(nq_write), .write_data(nq_data),
+    .read_address(nq_read), .read_data(nq_head)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -852,14 +927,11 @@ module npb_owner_match
       nq_read  <= '0;
       cn_valid <= 1'b0;
     end else begin
-      if (nq_push) begin
-        notice_queue[nq_write[1:0]] <= nq_data;
-        nq_write <= nq_write + 3'd1;
-      end
+      if (nq_push) nq_write <= nq_write + 4'd1;
       cn_valid <= nq_write != nq_read;
       if (nq_write != nq_read) begin
-        {cn_open, cn_context, cn_tap, cn_tool, cn_fingerprint} <= notice_queue[nq_read[1:0]];
-        nq_read <= nq_read + 3'd1;
+        {cn_open, cn_context, cn_tap, cn_tool, cn_fingerprint} <= nq_head;
+        nq_read <= nq_read + 4'd1;
       end
     end
   end

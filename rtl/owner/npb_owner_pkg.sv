@@ -10,22 +10,22 @@ package npb_owner_pkg;
   localparam logic [2:0] ST_LINGERING = 3'd3;
   localparam logic [2:0] ST_UNTRACKED = 3'd4;
 
-  // MATCH DESCRIPTOR
-  localparam int DS_KEY    = 0;     // 288 bits, nine 32-bit key slots
-  localparam int DS_NH     = 288;   // 8
-  localparam int DS_FP     = 296;   // 30
-  localparam int DS_END    = 326;   // 14, end of the fragment in 8-byte units
-  localparam int DS_START  = 340;   // 13, fragment offset in 8-byte units
-  localparam int DS_MORE   = 353;
-  localparam int DS_IPV6   = 354;
-  localparam int DS_LENGTH = 355;   // 11
-  localparam int DS_TINY   = 366;
-  localparam int DS_RSV    = 367;
-  localparam int DS_TV     = 368;
-  localparam int DS_TOOL   = 369;   // 2
-  localparam int DS_SRC    = 371;   // 2
-  localparam int DS_HEAD   = 373;   // 10
-  localparam int DESC_W    = 383;
+  // MATCH DESCRIPTOR, the key goes to its own block RAM in eight rows of 36 bits
+  localparam int DS_NH     = 0;     // 8
+  localparam int DS_FP     = 8;     // 30
+  localparam int DS_END    = 38;    // 14, end of the fragment in 8-byte units
+  localparam int DS_START  = 52;    // 13, fragment offset in 8-byte units
+  localparam int DS_MORE   = 65;
+  localparam int DS_IPV6   = 66;
+  localparam int DS_LENGTH = 67;    // 11
+  localparam int DS_TINY   = 78;
+  localparam int DS_RSV    = 79;
+  localparam int DS_TV     = 80;
+  localparam int DS_TOOL   = 81;    // 2
+  localparam int DS_SRC    = 83;    // 2
+  localparam int DS_HEAD   = 85;    // 10
+  localparam int DESC_W    = 95;
+  localparam int DESC_KEYS = 32;    // key RAM entries, twice the descriptor queue
 
   // FRAME RECORD: length, source tap, tool_valid, overlap, duplicate
   localparam int REC_W     = 16;
@@ -75,11 +75,11 @@ package npb_owner_pkg;
   localparam int CX_LAST_END   = 44;  // 14
   localparam int CX_UNTRACKED  = 58;
   localparam int CX_FP         = 59;  // 30
-  localparam int CX_W          = 89;
+  localparam int CX_MASK       = 89;  // 8, intervals in use
+  localparam int CX_W          = 97;
 
-  // INTERVALS: eight of start (13 bits) and end (14 bits), end zero when unused
+  // INTERVAL: start (13 bits) and end (14 bits), two banks of four per context
   localparam int IV_W          = 27;
-  localparam int IVS_W         = 216;
 
   /* verilator lint_on UNUSEDPARAM */
 
@@ -92,22 +92,6 @@ package npb_owner_pkg;
     index  = '0;
     for (int b = 0; b < 6; b++) begin
       for (int i = 0; i < 64; i++) begin
-        if (((i >> b) & 1) == 1) index[b] = index[b] | single[i];
-      end
-    end
-    return index;
-  endfunction
-
-  // Lowest set bit of a 20-bit vector, as a one-hot vector, by a carry chain.
-  function automatic logic [19:0] lowest_one(input logic [19:0] vector);
-    return vector & (~vector + 20'd1);
-  endfunction
-
-  function automatic logic [4:0] encode20(input logic [19:0] single);
-    logic [4:0] index;
-    index = '0;
-    for (int b = 0; b < 5; b++) begin
-      for (int i = 0; i < 20; i++) begin
         if (((i >> b) & 1) == 1) index[b] = index[b] | single[i];
       end
     end

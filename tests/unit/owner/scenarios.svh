@@ -55,7 +55,7 @@
   // IPv6 behind a VLAN tag and an extension header: covered, uncovered, mark, late fragments
   // ------------------------------------------------------------------------------------------
   task automatic scenario_later_fragments();
-    int t1, t2, t3, t4, t5, t6, t7, t8;
+    int t1, t2, t3, t4, t5, t6, t7, t8, t9;
     logic [29:0] fp;
     mark_counters();
     grant_enable = 0;
@@ -83,15 +83,19 @@
     drain();
     set_route(2, 3, 0); set_piece(30, 40, 1); send(t8);
     drain();
-    expect_frame(t7, 0, 0, 1); expect_frame(t8, 0, 1, 0);
+    // a duplicate that starts exactly where the merged interval starts
+    set_route(2, 3, 0); set_piece(0, 48, 1); send(t9);
+    drain();
+    expect_frame(t7, 0, 0, 1); expect_frame(t8, 0, 1, 0); expect_frame(t9, 0, 0, 1);
     expect_list(19, "later: duplicate and overlap after completion");
-    expect_count(0, 8, "later: fragments in");
+    expect_count(0, 9, "later: fragments in");
     expect_count(1, 1, "later: contexts opened");
-    expect_count(11, 8, "later: released");
-    expect_count(8, 1, "later: duplicates");
+    expect_count(11, 9, "later: released");
+    expect_count(8, 2, "later: duplicates");
     expect_count(7, 1, "later: overlaps");
-    expect_count(10, 2, "later: late fragments");
+    expect_count(10, 3, "later: late fragments");
     expect_notice(1, 2, 3, fp, "later: open notice");
+    expect_notice(1, 2, 3, fp, "later: open notice of the duplicate first fragment");
     expect_no_notice("later");
   endtask
 

@@ -549,7 +549,7 @@ module tb_owner;
 
   function automatic bit lists_empty();
     for (int l = 0; l < 20; l++)
-      if (dut.lists.head_valid[l] || dut.lists.head_marks[l] != 0) return 0;
+      if (dut.lists.head_valid[l] || dut.lists.marks_ahead[l]) return 0;
     return 1;
   endfunction
 
