@@ -421,6 +421,76 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // A job closes the context a fragment has matched, the handover follows in the next cycle
+  // ------------------------------------------------------------------------------------------
+  // Every other context is released, so a C0 that still saw the closed context in use would
+  // reclaim one. The later fragment is timed from the scan position and from the latency of
+  // a calibration fragment of the same shape, so that its key check ends while the job runs.
+  task automatic scenario_job_close_handover();
+    int tag;
+    int x;
+    int start;
+    int latency;
+    int due_cycle;
+    int detect_cycle;
+    int send_cycle;
+    int seen_before;
+    int scan_now;
+    logic [29:0] fp_x;
+    mark_counters();
+    grant_enable = 1;
+    reclaim_datagram(400); fp_x = current_fp();
+    set_route(1, 2, 1); set_piece(0, 16, 1); send(tag);
+    wait_idle();
+    x = int'(dut.match.c_ctx);
+    wait_us(100);
+    for (int i = 0; i < 63; i++) begin
+      reclaim_datagram(401 + i); set_route(i % 4, 3, 1); set_piece(0, 16, 1); send(tag);
+    end
+    drain();
+    check(dut.match.open_flags == '1, "handover: every context in use");
+
+    // latency from the send call to the handover of a matching later fragment
+    reclaim_datagram(401); set_route(0, 3, 0); set_piece(2, 16, 1);
+    @(posedge clk);
+    start = cycle;
+    send(tag);
+    wait_idle();
+    latency = last_load_cycle - start;
+
+    // the cycle in which the scan finds X due
+    check(int'(dut.match.now) < open_time[x] + REASM - 20, "handover: set up well ahead of X's timeout");
+    while (int'(dut.match.now) != open_time[x] + REASM - 5) @(posedge clk);
+    due_cycle = cycle + 5 * TICK;
+    scan_now  = int'(dut.match.scan_index);
+    detect_cycle = cycle + ((x + 1 - scan_now) % 64 + 64) % 64;
+    while (detect_cycle < due_cycle) detect_cycle += 64;
+    send_cycle = detect_cycle + 3 - latency;
+    check(send_cycle > cycle, "handover: the later fragment can be timed");
+    while (cycle < send_cycle) @(posedge clk);
+
+    mark_counters();
+    notices = {};
+    forget_releases();
+    seen_before = cover_close_handover;
+    reclaim_datagram(400); set_route(0, 0, 0); set_piece(2, 16, 1); send(tag);
+    wait_us(5);
+    $display("handover: calibrated latency %0d cycles, job found at cycle %0d, fragment sent at %0d",
+             latency, detect_cycle, send_cycle);
+    check(cover_close_handover == seen_before + 1,
+          "handover: the match was handed over in the cycle after its context closed");
+    expect_count(12, 1, "handover: X closed by its job");
+    expect_count(5, 0, "handover: no reclaim while a context is free");
+    expect_count(1, 1, "handover: the later fragment opened a context");
+    check(dut.match.open_flags == '1, "handover: the fragment took the free context");
+    expect_notice(0, 1, 2, fp_x, "handover: close notice of X");
+    expect_no_notice("handover: no other datagram closed");
+    wait_us(HOLD + 20);
+    expect_count(3, 1, "handover: the new holding context expires");
+    forget_releases();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   task automatic run_scenarios();
     scenario_first_last();
     settle("first last");
@@ -440,6 +510,8 @@
     settle("positions");
     scenario_rate();
     settle("rate");
+    scenario_job_close_handover();
+    settle("handover");
 
     // conservation over the whole run
     check(counter[0] == sent_fragments, $sformatf("fragments in %0d of %0d sent", counter[0], sent_fragments));

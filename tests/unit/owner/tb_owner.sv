@@ -410,6 +410,11 @@ module tb_owner;
   int cover_pops          = 0;
   int cover_stack_pushes  = 0;
   int cover_bypasses      = 0;
+  int cover_close_handover = 0;   // handovers in the cycle after a job closed the matched context
+  int last_load_cycle     = 0;
+  int open_time [64];
+  bit job_closed_last     = 0;
+  int job_closed_context  = 0;
 
   // every cell is handed out once and freed once
   bit cell_used [1024];
@@ -443,6 +448,13 @@ module tb_owner;
       if (dut.match.retry_now) cover_key_retry++;
       if (dut.match.c_phase == 3'd1 && !dut.match.c0_go) cover_commit_wait++;
       if (dut.lists.e_stall) cover_engine_stall++;
+      if (dut.match.meta_write) open_time[dut.match.meta_write_address] = int'(dut.match.now);
+      if (dut.match.c_load) last_load_cycle = cycle;
+      if (dut.match.c_load && job_closed_last && int'(dut.match.handover_ctx) == job_closed_context
+          && (dut.match.k_state == 3'd4 ? dut.match.result_match : dut.match.final_match))
+        cover_close_handover++;
+      job_closed_last    = dut.match.j2_done && dut.match.j_valid;
+      job_closed_context = int'(dut.match.job_index);
       if (int'(dut.match.fifo_write - dut.match.fifo_read) > cover_queue_peak)
         cover_queue_peak = int'(dut.match.fifo_write - dut.match.fifo_read);
     end
