@@ -94,7 +94,7 @@ module npb_owner #(
   logic              desc_push;
   logic [DESC_W-1:0] desc;
   logic              key_write;
-  logic [7:0]        key_address;
+  logic [8:0]        key_address;
   logic [35:0]       key_data;
   logic              fragment_event;
 

@@ -25,7 +25,7 @@ module npb_owner_input
   output logic              desc_push,
   output logic [DESC_W-1:0] desc,
   output logic              key_write,
-  output logic [7:0]        key_address,    // descriptor entry and row
+  output logic [8:0]        key_address,    // descriptor entry and row
   output logic [35:0]       key_data,
   output logic              fragment_event
 );
@@ -210,8 +210,8 @@ module npb_owner_input
   logic         row_active;
   logic [2:0]   row;
   logic         row_ipv6;
-  logic [4:0]   entry;
-  logic [4:0]   row_entry;
+  logic [5:0]   entry;
+  logic [5:0]   row_entry;
 
   always @* begin
     for (int i = 0; i < 9; i++) key[32 * i +: 32] = slot[i];
@@ -230,7 +230,7 @@ module npb_owner_input
       row        <= 3'd0;
       row_ipv6   <= ipv6;
       row_entry  <= entry;
-      entry      <= entry + 5'd1;
+      entry      <= entry + 6'd1;
     end else if (row_active) begin
       row <= row + 3'd1;
       if (row == 3'd7) row_active <= 1'b0;

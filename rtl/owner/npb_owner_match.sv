@@ -9,7 +9,7 @@ module npb_owner_match
   input  logic              desc_push,
   input  logic [DESC_W-1:0] desc,
   input  logic              key_write,
-  input  logic [7:0]        key_address,
+  input  logic [8:0]        key_address,
   input  logic [35:0]       key_data,
   output logic              desc_overflow,
 
@@ -59,15 +59,15 @@ module npb_owner_match
   localparam logic [2:0] J_DONE  = 3'd4;
 
   // DESCRIPTOR QUEUE
-  logic [4:0]        fifo_write;
-  logic [4:0]        fifo_read;
+  logic [6:0]        fifo_write;
+  logic [6:0]        fifo_read;
   logic [DESC_W-1:0] head;
   logic              fifo_filled;
   logic              fifo_pop;
 
-  npb_owner_lutram #(.WIDTH(DESC_W), .DEPTH(16)) desc_queue (
-    .clk, .write(desc_push), .write_address(fifo_write[3:0]), .write_data(desc),
-    .read_address(fifo_read[3:0]), .read_data(head)
+  npb_owner_lutram #(.WIDTH(DESC_W), .DEPTH(DESC_DEPTH)) desc_queue (
+    .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc),
+    .read_address(fifo_read[5:0]), .read_data(head)
   );
 
   assign fifo_filled = fifo_write != fifo_read;
@@ -78,26 +78,26 @@ module npb_owner_match
       fifo_read     <= '0;
       desc_overflow <= 1'b0;
     end else begin
-      if (desc_push) fifo_write <= fifo_write + 5'd1;
-      if (fifo_pop)  fifo_read  <= fifo_read + 5'd1;
-      desc_overflow <= desc_push && (fifo_write - fifo_read) == 5'd16;
+      if (desc_push) fifo_write <= fifo_write + 7'd1;
+      if (fifo_pop)  fifo_read  <= fifo_read + 7'd1;
+      desc_overflow <= desc_push && (fifo_write - fifo_read) == 7'(DESC_DEPTH);
     end
   end
 
   // DESCRIPTOR KEYS: one copy for the key check of the head, one for the key rows of a context
   // opened by the commit
-  logic [4:0]  c_slot;
-  logic [7:0]  check_row_address;
-  logic [7:0]  copy_row_address;
+  logic [5:0]  c_slot;
+  logic [8:0]  check_row_address;
+  logic [8:0]  copy_row_address;
   logic [35:0] check_row;
   logic [35:0] copy_row;
 
-  npb_owner_ram #(.WIDTH(36), .DEPTH(8 * DESC_KEYS)) check_keys (
+  npb_owner_ram #(.WIDTH(36), .DEPTH(8 * DESC_DEPTH)) check_keys (
     .clk, .write(key_write), .write_address(key_address), .write_data(key_data),
     .read_address(check_row_address), .read_data(check_row)
   );
 
-  npb_owner_ram #(.WIDTH(36), .DEPTH(8 * DESC_KEYS)) copy_keys (
+  npb_owner_ram #(.WIDTH(36), .DEPTH(8 * DESC_DEPTH)) copy_keys (
     .clk, .write(key_write), .write_address(key_address), .write_data(key_data),
     .read_address(copy_row_address), .read_data(copy_row)
   );
@@ -324,7 +324,7 @@ module npb_owner_match
     if (k_state == K_PICK) ctx_key_read_address = {pick, 3'd0};
   end
 
-  assign check_row_address = {fifo_read, ctx_key_read_address[2:0]};
+  assign check_row_address = {fifo_read[5:0], ctx_key_read_address[2:0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -678,7 +678,7 @@ module npb_owner_match
           // checked for being in use here, ahead of C0.
           if (!key_writing) begin
             cdesc  <= head;
-            c_slot <= fifo_read;
+            c_slot <= fifo_read[5:0];
           end
           if (c_load) begin
             c_match <= (k_state == K_DONE ? result_match : final_match) && in_use[handover_ctx];

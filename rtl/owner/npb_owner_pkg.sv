@@ -25,7 +25,11 @@ package npb_owner_pkg;
   localparam int DS_SRC    = 83;    // 2
   localparam int DS_HEAD   = 85;    // 10
   localparam int DESC_W    = 95;
-  localparam int DESC_KEYS = 32;    // key RAM entries, twice the descriptor queue
+
+  // Every fragment between admission and commit holds a context credit, and there are 61
+  // (4 x 15 and the reserve), so 64 queue entries never overflow. A key entry is reused only
+  // 64 frames later, when its own frame must have been committed.
+  localparam int DESC_DEPTH = 64;
 
   // FRAME RECORD: length, source tap, tool_valid, overlap, duplicate
   localparam int REC_W     = 16;

@@ -146,6 +146,59 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // Colliding fingerprints back to back: the descriptor queue must hold what the credits allow
+  // ------------------------------------------------------------------------------------------
+  task automatic burst_datagram(input int which);
+    set_ipv6(V6_B, V6_A, 32'h000b0000 + which, 8'd17);
+    f_fp_forced = 1;
+    f_fp = 30'h1357bdf;
+  endtask
+
+  // Eight datagrams share one fingerprint, and sixty later fragments of the eighth (fifteen
+  // from each source) arrive back to back, followed by a first fragment on the reserve. That
+  // is every fragment the context credits let wait at once, and each takes eight key checks.
+  task automatic scenario_collision_burst();
+    int first_tag [9];
+    int later_tag [60];
+    mark_counters();
+    grant_enable = 0;
+    for (int d = 0; d < 8; d++) begin
+      burst_datagram(d); set_route(d / 4, d % 4, 1); set_piece(0, 16, 1); send(first_tag[d]);
+    end
+    wait_idle();
+    request_reserve(4'b0100);
+    expect_answer(2, 1, "burst: reserve");
+    cover_queue_peak = 0;
+    back_to_back = 1;
+    for (int i = 0; i < 60; i++) begin
+      burst_datagram(7); set_route(i % 4, 0, 0); set_piece(2 + i, 8, 1); send(later_tag[i]);
+    end
+    burst_datagram(8); set_route(2, 1, 1); f_rsv = 1; set_piece(0, 16, 1); send(first_tag[8]);
+    stop_input();
+    back_to_back = 0;
+    wait_idle();
+    $display("burst: descriptor queue peak %0d", cover_queue_peak);
+    check(cover_queue_peak > 16 && cover_queue_peak <= 61,
+          $sformatf("burst: descriptor queue peak %0d, above the old 16 entries", cover_queue_peak));
+    drain();
+    for (int d = 0; d < 7; d++) begin
+      expect_frame(first_tag[d], 1);
+      expect_list(5 * (d % 4) + d / 4, $sformatf("burst: datagram %0d", d));
+    end
+    expect_frame(first_tag[7]);
+    for (int i = 0; i < 60; i++) expect_frame(later_tag[i], i == 59);
+    expect_list(16, "burst: later fragments appended to their group in arrival order");
+    expect_frame(first_tag[8], 1);
+    expect_list(7, "burst: first fragment on the reserve behind the burst");
+    expect_count(0, 69, "burst: fragments in");
+    expect_count(1, 9, "burst: contexts opened");
+    expect_count(11, 69, "burst: released");
+    expect_count(8, 0, "burst: duplicates");
+    expect_count(13, 1, "burst: reserve uses");
+    notices = {};
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   // More than 64 datagrams: lingering first, then the oldest released, never a holding one
   // ------------------------------------------------------------------------------------------
   task automatic reclaim_datagram(input int i);
@@ -498,6 +551,8 @@
     settle("later");
     scenario_collision();
     settle("collision");
+    scenario_collision_burst();
+    settle("burst");
     scenario_reclaim();
     settle("reclaim");
     scenario_hold_expiry();
