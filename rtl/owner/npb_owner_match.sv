@@ -586,6 +586,7 @@ module npb_owner_match
       d_state = complete ? ST_LINGERING : untracked_new ? ST_UNTRACKED : ST_RELEASED;
       d_record[CX_TOOL +: 2]      = c_tool;
       d_record[CX_FIRST_TAP +: 2] = c_src;
+      d_record[CX_TAPS +: 4]      = 4'd1 << c_src;
       d_op[OP_KIND +: 3]  = c_prev_state == ST_HOLDING ? OP_SPLICE : OP_ENQUEUE;
       d_op[OP_LIST +: 5]  = c_tv ? group_list(c_tool, c_src) : free_list(c_tool);
       d_op[OP_GROUP]      = c_tv;
@@ -614,6 +615,7 @@ module npb_owner_match
         d_op[OP_MARK]      = c_tv;
       end
       d_notice = c_first;
+      if (c_first) d_record[CX_TAPS +: 4] = m_q[CX_TAPS +: 4] | 4'd1 << c_src;
     end
 
     d_stat = '0;
@@ -646,7 +648,7 @@ module npb_owner_match
 
   // notice queue input
   logic        nq_push;
-  logic [40:0] nq_data;
+  logic [42:0] nq_data;
 
   // jobs
   logic        job_kind;        // 1 hold expiry, 0 reassembly close
@@ -874,18 +876,20 @@ module npb_owner_match
     end
   end
 
+  // A close notice goes to every tap that was sent an open notice for the context, so that
+  // a repeated first fragment from another tap leaves no stale entry in that parser's table.
   always @* begin
     nq_push = 1'b0;
-    nq_data = {1'b1, c_ctx, c_src, r_record[CX_TOOL +: 2], c_fp};
+    nq_data = {1'b1, c_ctx, 4'd1 << c_src, r_record[CX_TOOL +: 2], c_fp};
     if (c_phase == C_2 && c_reclaim) begin
       nq_push = 1'b1;
-      nq_data = {1'b0, c_ctx, record_read_data[CX_FIRST_TAP +: 2], record_read_data[CX_TOOL +: 2],
+      nq_data = {1'b0, c_ctx, record_read_data[CX_TAPS +: 4], record_read_data[CX_TOOL +: 2],
                  record_read_data[CX_FP +: 30]};
     end else if (c5_done && r_notice) begin
       nq_push = 1'b1;
     end else if (j2_done && j_valid && !job_kind) begin
       nq_push = 1'b1;
-      nq_data = {1'b0, job_index, j_record[CX_FIRST_TAP +: 2], j_record[CX_TOOL +: 2],
+      nq_data = {1'b0, job_index, j_record[CX_TAPS +: 4], j_record[CX_TOOL +: 2],
                  j_record[CX_FP +: 30]};
     end
   end
@@ -911,29 +915,53 @@ module npb_owner_match
     end
   end
 
-  // NOTICE QUEUE: 16 entries, so that it is mapped to distributed RAM rather than registers
+  // NOTICE QUEUE: 16 entries, so that it is mapped to distributed RAM rather than registers.
+  // An entry names a set of taps and leaves as one notice per tap, lowest first.
   logic [3:0]  nq_write;
   logic [3:0]  nq_read;
-  logic [40:0] nq_head;
+  logic [42:0] nq_head;
+  logic [3:0]  nq_sent;
+  logic [3:0]  nq_left;
+  logic [1:0]  nq_tap;
 
-  npb_owner_lutram #(.WIDTH(41), .DEPTH(16)) notice_queue (
+  npb_owner_lutram #(.WIDTH(43), .DEPTH(16)) notice_queue (
     .clk, .write(nq_push), .write_address(nq_write), .write_data(nq_data),
     .read_address(nq_read), .read_data(nq_head)
   );
+
+  assign nq_left = nq_head[35:32] & ~nq_sent;
+  assign nq_tap  = nq_left[0] ? 2'd0 : nq_left[1] ? 2'd1 : nq_left[2] ? 2'd2 : 2'd3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       nq_write <= '0;
       nq_read  <= '0;
+      nq_sent  <= '0;
       cn_valid <= 1'b0;
     end else begin
       if (nq_push) nq_write <= nq_write + 4'd1;
       cn_valid <= nq_write != nq_read;
       if (nq_write != nq_read) begin
-        {cn_open, cn_context, cn_tap, cn_tool, cn_fingerprint} <= nq_head;
-        nq_read <= nq_read + 4'd1;
+        {cn_open, cn_context} <= nq_head[42:36];
+        cn_tap                <= nq_tap;
+        {cn_tool, cn_fingerprint} <= nq_head[31:0];
+        if ((nq_left & (nq_left - 4'd1)) == 4'd0) begin
+          nq_read <= nq_read + 4'd1;
+          nq_sent <= '0;
+        end else begin
+          nq_sent <= nq_sent | 4'd1 << nq_tap;
+        end
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (!rst && nq_push) begin
+      assert (nq_data[35:32] != 4'd0) else $error("owner notice without a tap");
+      assert (nq_write + 4'd1 != nq_read) else $error("owner notice queue overflow");
+    end
+  end
+`endif
 
 endmodule

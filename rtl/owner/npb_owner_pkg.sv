@@ -80,7 +80,8 @@ package npb_owner_pkg;
   localparam int CX_UNTRACKED  = 58;
   localparam int CX_FP         = 59;  // 30
   localparam int CX_MASK       = 89;  // 8, intervals in use
-  localparam int CX_W          = 97;
+  localparam int CX_TAPS       = 97;  // 4, taps sent an open notice
+  localparam int CX_W          = 101;
 
   // INTERVAL: start (13 bits) and end (14 bits), two banks of four per context
   localparam int IV_W          = 27;

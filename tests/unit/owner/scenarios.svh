@@ -146,6 +146,34 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // Repeated first fragments from other taps: every tap with an open notice gets a close one
+  // ------------------------------------------------------------------------------------------
+  task automatic scenario_repeated_first();
+    int tag;
+    int taps [5];
+    logic [29:0] fp;
+    taps = '{0, 2, 3, 0, 2};
+    mark_counters();
+    grant_enable = 1;
+    set_ipv4(32'h12000001, 32'h12000002, 16'h9999, 8'd17);
+    fp = current_fp();
+    for (int i = 0; i < 5; i++) begin
+      set_route(taps[i], 1, 1); set_piece(0, 16, 1); send(tag);
+      drain();
+    end
+    for (int i = 0; i < 5; i++) expect_notice(1, taps[i], 1, fp, "repeated first: open notice with its own tap");
+    expect_no_notice("repeated first: opened");
+    mark_counters();
+    wait_us(REASM + 20);
+    expect_count(12, 1, "repeated first: reassembly close");
+    expect_notice(0, 0, 1, fp, "repeated first: close notice to the first tap");
+    expect_notice(0, 2, 1, fp, "repeated first: close notice to the second tap");
+    expect_notice(0, 3, 1, fp, "repeated first: close notice to the third tap");
+    expect_no_notice("repeated first: one close notice per tap");
+    forget_releases();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   // Colliding fingerprints back to back: the descriptor queue must hold what the credits allow
   // ------------------------------------------------------------------------------------------
   task automatic burst_datagram(input int which);
@@ -223,6 +251,9 @@
     reclaim_datagram(5);
     set_route(0, 1, 0); set_piece(2, 16, 0); send(tag);
     drain();
+    reclaim_datagram(5);
+    set_route(3, 1, 1); set_piece(0, 16, 1); send(tag);
+    drain();
     reclaim_datagram(64); set_route(0, 0, 1); set_piece(0, 16, 1); send(tag);
     reclaim_datagram(65); set_route(0, 1, 1); set_piece(0, 16, 1); send(tag);
     drain();
@@ -233,7 +264,9 @@
     expect_count(5, 4, "reclaim: reclaims");
     expect_count(1, 68, "reclaim: contexts opened");
     for (int i = 0; i < 64; i++) expect_notice(1, 0, i % 4, fp[i], "reclaim: open");
+    expect_notice(1, 3, 1, fp[5], "reclaim: open notice of a repeated first fragment");
     expect_notice(0, 0, 1, fp[5], "reclaim: lingering datagram goes first");
+    expect_notice(0, 3, 1, fp[5], "reclaim: close notice to the repeated first fragment's tap");
     expect_notice(1, 0, 0, fp[64], "reclaim: open");
     expect_notice(0, 0, 0, fp[0], "reclaim: then the oldest released one");
     expect_notice(1, 0, 1, fp[65], "reclaim: open");
@@ -394,6 +427,8 @@
     wait_us(REASM + 20);
     expect_count(12, 1, "untracked: closes at the reassembly timeout");
     expect_notice(0, 0, 2, fp, "untracked: close notice");
+    expect_notice(0, 1, 2, fp, "untracked: close notice to the tap of the duplicate first fragment");
+    expect_no_notice("untracked: closed");
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -553,6 +588,8 @@
     settle("collision");
     scenario_collision_burst();
     settle("burst");
+    scenario_repeated_first();
+    settle("repeated first");
     scenario_reclaim();
     settle("reclaim");
     scenario_hold_expiry();
