@@ -149,9 +149,9 @@ F       compare the queue head's fingerprint (registered when the head arrives) 
         context fingerprints
 K       for each hit, lowest first: read the key rows, compare them and the key meta
 C0      pick the context: the matched one, else the lowest free one, else the reclaim
-        victim; the key rows of a new context are written from C1 on, one row a cycle
-C1      a new context gets its fingerprint, state, meta and opening time; read the context
-        record and intervals; a reclaim sends its close notice
+        victim; a new context gets its fingerprint, state, meta and opening time, and its
+        key rows are written from C1 on, one row a cycle
+C1      read the context record and intervals; a reclaim sends its close notice
 C2      compare the fragment's units with the eight intervals
 C3      merge the touched intervals, flags
 C4      completion, new intervals, new state, list operation, credits, notice
@@ -238,14 +238,13 @@ or its next frame starts a group. Free-list frames never set it. The streamed bi
 therefore exactly the list's state at the grant.
 
 List operations, one at a time from a 4-entry queue. Each step is computed from registers
-in one cycle and applied in the next, and operations are two cycles apart. A step on a list
-waits two more cycles when its list has just changed. The cycles below leave out these
-waits:
+in one cycle and applied in the next, and an operation starts in the cycle after the last
+one ended:
 
 ===========  ===================================================================  ======
 Operation    Steps                                                                Cycles
 ===========  ===================================================================  ======
-mark         count one mark behind the tail, or ahead of an empty list's head     4
+mark         count one mark behind the tail, or ahead of an empty list's head     2
 hold         write the frame entry, link it behind the chain's tail               2 or 4
 enqueue      write the frame entry, link it behind the list's tail                4
 splice       write the first fragment, link it behind the chain, link the chain   6
@@ -258,23 +257,17 @@ free chain   hand an expired chain to the walker                                
 ===========  ===================================================================  ======
 
 The per-list registers are written through one update port per cycle, taken in this order:
-a grant, refill data, an operation's action. The port's update is registered and written a
-cycle later, so the list registers show an update two cycles after it was decided. A list's head entry is
+the grant of the cycle before, refill data, an operation's action. A list's head entry is
 loaded from the frame RAM (refill) and its prefetch (second cell, spare bits and flow hash)
 is read from the link and buffer RAMs; only then is the head offered in ``ol_head_valid``.
 
 Release output
 ~~~~~~~~~~~~~~
 
-The owner registers the grant, looks the head up in the next cycle and updates the list in
-the cycle after that. The descriptor leaves the owner four cycles after the grant cycle and
-the frame's words follow without a gap; a mark leaves three cycles after it. The interface
-note allows 8 cycles; the specification's bus budget for 530-byte full skew asks for at
-most 6 from grant to bus, registers included, which leaves two for the crossbar.
-
-A granted list shows no head in ``ol_head_valid`` until the list registers hold the grant's
-update, so a crossbar that grants again right after a mark's single beat never sees the old
-head.
+The owner takes the head from registers in the grant cycle, so the descriptor leaves the
+owner three cycles after the grant cycle and the frame's words follow without a gap. A mark
+leaves two cycles after the grant. The interface note allows 8 cycles; the specification's
+bus budget for 530-byte full skew asks for at most 6 from grant to bus, registers included.
 
 The streamer reads one word a cycle. A cell's link is read with its first word and arrives
 two cycles later, before the cell's last word, and the cell is freed after its last word is
@@ -315,9 +308,8 @@ have exactly these and no others.
 ===  =========================================================================================
 #    Rule
 ===  =========================================================================================
-1    Fragment ``n+1`` enters the fingerprint stage no earlier than C1 of fragment ``n``. A
-     context that ``n`` opens or reclaims is written at C1, and a fingerprint stage in that
-     same cycle compares with ``n``'s fingerprint in its place (bypass).
+1    Fragment ``n+1`` enters the fingerprint stage no earlier than C1 of fragment ``n``, so it
+     sees a context that ``n`` opened or reclaimed.
 2    The key rows of a context opened at C0 are written from C1, one row per cycle in row
      order; a key check reads its first row no earlier than C2 and one row per cycle, so every
      row is read after it is written.
@@ -332,16 +324,11 @@ have exactly these and no others.
      and are at least two cycles ahead of the next victim choice.
 7    List operations run in commit order; a commit waits in C5 while the operation queue is
      full. An expiry's chain is walked only after the operations queued before it.
-8    A grant is looked up in the list registers the cycle after it arrives and the list is
-     updated through the port in the cycle after that; the engine applies no action on the
-     granted list in the grant cycle or the lookup cycle, and the port is the grant's in the
-     update cycle.
-9    An engine step is computed in one cycle from a registered view of its list and applied
-     in the next. The list registers show an update two cycles after it was decided and the
-     view one cycle later still, so a step is computed again when a grant or refill update of
-     its list was decided in any of the three cycles before, in the two cycles after its list
-     changed, or when the grant of its group's last frame closed the group. An operation
-     starts two cycles after the last one applied its final step.
+8    A grant is answered from the list registers in its own cycle and the list is updated in
+     the next cycle; the engine applies no action on the granted list in either cycle.
+9    An engine step is computed from registers in one cycle and applied in the next. It is
+     computed again when, in the cycle between, a grant or refill wrote its list or the grant
+     of its group's last frame closed the group.
 10   One list update per cycle: grant, then refill data (which waits one cycle behind a
      grant), then the engine.
 11   The engine does not act on a list while a refill of that list is in flight, and no
@@ -349,10 +336,8 @@ have exactly these and no others.
      blocks refills of that list from reading the last frame's entry to rewriting it.
 12   An append reads its group's flag at its first step; a grant of the group's last frame
      before the append links the frame clears it, and the frame goes to the free list.
-13   A head is offered for a grant only with its entry loaded and its prefetch done, and not
-     while a grant of its list is on its way through the lookup, the port and the write. A
-     grant takes the buffer port from the prefetcher, which drops its work and starts again
-     later. A list stays marked as refilling until its refilled head is written.
+13   A head is offered for a grant only with its entry loaded and its prefetch done. A grant
+     takes the buffer port from the prefetcher, which drops its work and starts again later.
 14   A freed cell joins the stack only after its link was read, and the stack is read only
      when no freed cell waits.
 ===  =========================================================================================
@@ -416,7 +401,7 @@ Verification
 ``tests/unit/owner/run.sh`` builds the testbench with Verilator and prints
 ``owner: N passed, M failed``. The testbench builds real IPv4 and IPv6 fragments (VLAN tags,
 IPv6 extension headers before the Fragment header), models the crossbar's grants, checks
-every released frame byte for byte against what was sent, its D0 fields, the four-cycle
+every released frame byte for byte against what was sent, its D0 fields, the three-cycle
 grant latency and the gapless stream, and checks credits, notices, reserve answers and
 counters:
 

@@ -55,7 +55,7 @@
   // IPv6 behind a VLAN tag and an extension header: covered, uncovered, mark, late fragments
   // ------------------------------------------------------------------------------------------
   task automatic scenario_later_fragments();
-    int t1, t2, t3, t4, t5, t6, t7, t8;
+    int t1, t2, t3, t4, t5, t6, t7, t8, t9;
     logic [29:0] fp;
     mark_counters();
     grant_enable = 0;
@@ -83,15 +83,19 @@
     drain();
     set_route(2, 3, 0); set_piece(30, 40, 1); send(t8);
     drain();
-    expect_frame(t7, 0, 0, 1); expect_frame(t8, 0, 1, 0);
+    // a duplicate that starts exactly where the merged interval starts
+    set_route(2, 3, 0); set_piece(0, 48, 1); send(t9);
+    drain();
+    expect_frame(t7, 0, 0, 1); expect_frame(t8, 0, 1, 0); expect_frame(t9, 0, 0, 1);
     expect_list(19, "later: duplicate and overlap after completion");
-    expect_count(0, 8, "later: fragments in");
+    expect_count(0, 9, "later: fragments in");
     expect_count(1, 1, "later: contexts opened");
-    expect_count(11, 8, "later: released");
-    expect_count(8, 1, "later: duplicates");
+    expect_count(11, 9, "later: released");
+    expect_count(8, 2, "later: duplicates");
     expect_count(7, 1, "later: overlaps");
-    expect_count(10, 2, "later: late fragments");
+    expect_count(10, 3, "later: late fragments");
     expect_notice(1, 2, 3, fp, "later: open notice");
+    expect_notice(1, 2, 3, fp, "later: open notice of the duplicate first fragment");
     expect_no_notice("later");
   endtask
 
@@ -142,6 +146,87 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // Repeated first fragments from other taps: every tap with an open notice gets a close one
+  // ------------------------------------------------------------------------------------------
+  task automatic scenario_repeated_first();
+    int tag;
+    int taps [5];
+    logic [29:0] fp;
+    taps = '{0, 2, 3, 0, 2};
+    mark_counters();
+    grant_enable = 1;
+    set_ipv4(32'h12000001, 32'h12000002, 16'h9999, 8'd17);
+    fp = current_fp();
+    for (int i = 0; i < 5; i++) begin
+      set_route(taps[i], 1, 1); set_piece(0, 16, 1); send(tag);
+      drain();
+    end
+    for (int i = 0; i < 5; i++) expect_notice(1, taps[i], 1, fp, "repeated first: open notice with its own tap");
+    expect_no_notice("repeated first: opened");
+    mark_counters();
+    wait_us(REASM + 20);
+    expect_count(12, 1, "repeated first: reassembly close");
+    expect_notice(0, 0, 1, fp, "repeated first: close notice to the first tap");
+    expect_notice(0, 2, 1, fp, "repeated first: close notice to the second tap");
+    expect_notice(0, 3, 1, fp, "repeated first: close notice to the third tap");
+    expect_no_notice("repeated first: one close notice per tap");
+    forget_releases();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Colliding fingerprints back to back: the descriptor queue must hold what the credits allow
+  // ------------------------------------------------------------------------------------------
+  task automatic burst_datagram(input int which);
+    set_ipv6(V6_B, V6_A, 32'h000b0000 + which, 8'd17);
+    f_fp_forced = 1;
+    f_fp = 30'h1357bdf;
+  endtask
+
+  // Eight datagrams share one fingerprint, and sixty later fragments of the eighth (fifteen
+  // from each source) arrive back to back, followed by a first fragment on the reserve. That
+  // is every fragment the context credits let wait at once, and each takes eight key checks.
+  task automatic scenario_collision_burst();
+    int first_tag [9];
+    int later_tag [60];
+    mark_counters();
+    grant_enable = 0;
+    for (int d = 0; d < 8; d++) begin
+      burst_datagram(d); set_route(d / 4, d % 4, 1); set_piece(0, 16, 1); send(first_tag[d]);
+    end
+    wait_idle();
+    request_reserve(4'b0100);
+    expect_answer(2, 1, "burst: reserve");
+    cover_queue_peak = 0;
+    back_to_back = 1;
+    for (int i = 0; i < 60; i++) begin
+      burst_datagram(7); set_route(i % 4, 0, 0); set_piece(2 + i, 8, 1); send(later_tag[i]);
+    end
+    burst_datagram(8); set_route(2, 1, 1); f_rsv = 1; set_piece(0, 16, 1); send(first_tag[8]);
+    stop_input();
+    back_to_back = 0;
+    wait_idle();
+    $display("burst: descriptor queue peak %0d", cover_queue_peak);
+    check(cover_queue_peak > 16 && cover_queue_peak <= 61,
+          $sformatf("burst: descriptor queue peak %0d, above the old 16 entries", cover_queue_peak));
+    drain();
+    for (int d = 0; d < 7; d++) begin
+      expect_frame(first_tag[d], 1);
+      expect_list(5 * (d % 4) + d / 4, $sformatf("burst: datagram %0d", d));
+    end
+    expect_frame(first_tag[7]);
+    for (int i = 0; i < 60; i++) expect_frame(later_tag[i], i == 59);
+    expect_list(16, "burst: later fragments appended to their group in arrival order");
+    expect_frame(first_tag[8], 1);
+    expect_list(7, "burst: first fragment on the reserve behind the burst");
+    expect_count(0, 69, "burst: fragments in");
+    expect_count(1, 9, "burst: contexts opened");
+    expect_count(11, 69, "burst: released");
+    expect_count(8, 0, "burst: duplicates");
+    expect_count(13, 1, "burst: reserve uses");
+    notices = {};
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   // More than 64 datagrams: lingering first, then the oldest released, never a holding one
   // ------------------------------------------------------------------------------------------
   task automatic reclaim_datagram(input int i);
@@ -166,6 +251,9 @@
     reclaim_datagram(5);
     set_route(0, 1, 0); set_piece(2, 16, 0); send(tag);
     drain();
+    reclaim_datagram(5);
+    set_route(3, 1, 1); set_piece(0, 16, 1); send(tag);
+    drain();
     reclaim_datagram(64); set_route(0, 0, 1); set_piece(0, 16, 1); send(tag);
     reclaim_datagram(65); set_route(0, 1, 1); set_piece(0, 16, 1); send(tag);
     drain();
@@ -176,7 +264,9 @@
     expect_count(5, 4, "reclaim: reclaims");
     expect_count(1, 68, "reclaim: contexts opened");
     for (int i = 0; i < 64; i++) expect_notice(1, 0, i % 4, fp[i], "reclaim: open");
+    expect_notice(1, 3, 1, fp[5], "reclaim: open notice of a repeated first fragment");
     expect_notice(0, 0, 1, fp[5], "reclaim: lingering datagram goes first");
+    expect_notice(0, 3, 1, fp[5], "reclaim: close notice to the repeated first fragment's tap");
     expect_notice(1, 0, 0, fp[64], "reclaim: open");
     expect_notice(0, 0, 0, fp[0], "reclaim: then the oldest released one");
     expect_notice(1, 0, 1, fp[65], "reclaim: open");
@@ -337,6 +427,8 @@
     wait_us(REASM + 20);
     expect_count(12, 1, "untracked: closes at the reassembly timeout");
     expect_notice(0, 0, 2, fp, "untracked: close notice");
+    expect_notice(0, 1, 2, fp, "untracked: close notice to the tap of the duplicate first fragment");
+    expect_no_notice("untracked: closed");
   endtask
 
   // ------------------------------------------------------------------------------------------
@@ -417,6 +509,76 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // A job closes the context a fragment has matched, the handover follows in the next cycle
+  // ------------------------------------------------------------------------------------------
+  // Every other context is released, so a C0 that still saw the closed context in use would
+  // reclaim one. The later fragment is timed from the scan position and from the latency of
+  // a calibration fragment of the same shape, so that its key check ends while the job runs.
+  task automatic scenario_job_close_handover();
+    int tag;
+    int x;
+    int start;
+    int latency;
+    int due_cycle;
+    int detect_cycle;
+    int send_cycle;
+    int seen_before;
+    int scan_now;
+    logic [29:0] fp_x;
+    mark_counters();
+    grant_enable = 1;
+    reclaim_datagram(400); fp_x = current_fp();
+    set_route(1, 2, 1); set_piece(0, 16, 1); send(tag);
+    wait_idle();
+    x = int'(dut.match.c_ctx);
+    wait_us(100);
+    for (int i = 0; i < 63; i++) begin
+      reclaim_datagram(401 + i); set_route(i % 4, 3, 1); set_piece(0, 16, 1); send(tag);
+    end
+    drain();
+    check(dut.match.open_flags == '1, "handover: every context in use");
+
+    // latency from the send call to the handover of a matching later fragment
+    reclaim_datagram(401); set_route(0, 3, 0); set_piece(2, 16, 1);
+    @(posedge clk);
+    start = cycle;
+    send(tag);
+    wait_idle();
+    latency = last_load_cycle - start;
+
+    // the cycle in which the scan finds X due
+    check(int'(dut.match.now) < open_time[x] + REASM - 20, "handover: set up well ahead of X's timeout");
+    while (int'(dut.match.now) != open_time[x] + REASM - 5) @(posedge clk);
+    due_cycle = cycle + 5 * TICK;
+    scan_now  = int'(dut.match.scan_index);
+    detect_cycle = cycle + ((x + 1 - scan_now) % 64 + 64) % 64;
+    while (detect_cycle < due_cycle) detect_cycle += 64;
+    send_cycle = detect_cycle + 3 - latency;
+    check(send_cycle > cycle, "handover: the later fragment can be timed");
+    while (cycle < send_cycle) @(posedge clk);
+
+    mark_counters();
+    notices = {};
+    forget_releases();
+    seen_before = cover_close_handover;
+    reclaim_datagram(400); set_route(0, 0, 0); set_piece(2, 16, 1); send(tag);
+    wait_us(5);
+    $display("handover: calibrated latency %0d cycles, job found at cycle %0d, fragment sent at %0d",
+             latency, detect_cycle, send_cycle);
+    check(cover_close_handover == seen_before + 1,
+          "handover: the match was handed over in the cycle after its context closed");
+    expect_count(12, 1, "handover: X closed by its job");
+    expect_count(5, 0, "handover: no reclaim while a context is free");
+    expect_count(1, 1, "handover: the later fragment opened a context");
+    check(dut.match.open_flags == '1, "handover: the fragment took the free context");
+    expect_notice(0, 1, 2, fp_x, "handover: close notice of X");
+    expect_no_notice("handover: no other datagram closed");
+    wait_us(HOLD + 20);
+    expect_count(3, 1, "handover: the new holding context expires");
+    forget_releases();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   task automatic run_scenarios();
     scenario_first_last();
     settle("first last");
@@ -424,6 +586,10 @@
     settle("later");
     scenario_collision();
     settle("collision");
+    scenario_collision_burst();
+    settle("burst");
+    scenario_repeated_first();
+    settle("repeated first");
     scenario_reclaim();
     settle("reclaim");
     scenario_hold_expiry();
@@ -436,6 +602,8 @@
     settle("positions");
     scenario_rate();
     settle("rate");
+    scenario_job_close_handover();
+    settle("handover");
 
     // conservation over the whole run
     check(counter[0] == sent_fragments, $sformatf("fragments in %0d of %0d sent", counter[0], sent_fragments));

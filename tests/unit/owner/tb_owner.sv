@@ -345,7 +345,7 @@ module tb_owner;
       if (oo_valid) begin
         if (oo_sop) begin
           check(!in_frame, "sop inside a frame");
-          check(cycle - grant_cycle <= 4 && cycle - grant_cycle >= 0,
+          check(cycle - grant_cycle <= 3 && cycle - grant_cycle >= 0,
                 $sformatf("descriptor %0d cycles after the grant", cycle - grant_cycle));
           out_d0 = oo_data;
           out_bytes = {};
@@ -408,9 +408,13 @@ module tb_owner;
   int cover_engine_stall  = 0;
   int cover_queue_peak    = 0;
   int cover_pops          = 0;
-  int cover_open_bypass   = 0;
   int cover_stack_pushes  = 0;
   int cover_bypasses      = 0;
+  int cover_close_handover = 0;   // handovers in the cycle after a job closed the matched context
+  int last_load_cycle     = 0;
+  int open_time [64];
+  bit job_closed_last     = 0;
+  int job_closed_context  = 0;
 
   // every cell is handed out once and freed once
   bit cell_used [1024];
@@ -430,7 +434,6 @@ module tb_owner;
         cells_in_use--;
       end
       if (dut.pop_granted) cover_pops++;
-      if (dut.match.opening && dut.match.f_fire && dut.match.open_hit) cover_open_bypass++;
       if (dut.free_cells.stack_push) cover_stack_pushes++;
       if (dut.free_cells.bypass) cover_bypasses++;
     end
@@ -445,6 +448,13 @@ module tb_owner;
       if (dut.match.retry_now) cover_key_retry++;
       if (dut.match.c_phase == 3'd1 && !dut.match.c0_go) cover_commit_wait++;
       if (dut.lists.e_stall) cover_engine_stall++;
+      if (dut.match.meta_write) open_time[dut.match.meta_write_address] = int'(dut.match.now);
+      if (dut.match.c_load) last_load_cycle = cycle;
+      if (dut.match.c_load && job_closed_last && int'(dut.match.handover_ctx) == job_closed_context
+          && (dut.match.k_state == 3'd4 ? dut.match.result_match : dut.match.final_match))
+        cover_close_handover++;
+      job_closed_last    = dut.match.j2_done && dut.match.j_valid;
+      job_closed_context = int'(dut.match.job_index);
       if (int'(dut.match.fifo_write - dut.match.fifo_read) > cover_queue_peak)
         cover_queue_peak = int'(dut.match.fifo_write - dut.match.fifo_read);
     end
@@ -551,7 +561,7 @@ module tb_owner;
 
   function automatic bit lists_empty();
     for (int l = 0; l < 20; l++)
-      if (dut.lists.head_valid[l] || dut.lists.head_marks[l] != 0) return 0;
+      if (dut.lists.head_valid[l] || dut.lists.marks_ahead[l]) return 0;
     return 1;
   endfunction
 
@@ -599,8 +609,8 @@ module tb_owner;
              cover_append_inside, cover_append_head, cover_append_tail, cover_refill_wait);
     $display("seen: key retries %0d, commits waiting for a context %0d, engine stalls %0d, descriptor queue peak %0d",
              cover_key_retry, cover_commit_wait, cover_engine_stall, cover_queue_peak);
-    $display("seen: cells popped %0d, pushed on the stack %0d, handed on directly %0d; opened contexts matched through the bypass %0d",
-             cover_pops, cover_stack_pushes, cover_bypasses, cover_open_bypass);
+    $display("seen: cells popped %0d, pushed on the stack %0d, handed on directly %0d",
+             cover_pops, cover_stack_pushes, cover_bypasses);
     $display("owner: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "owner unit test failed");
     $finish;
