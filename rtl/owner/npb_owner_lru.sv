@@ -65,29 +65,70 @@ module npb_owner_lru (
     .read_address(index), .read_data(previous)
   );
 
-  assign list    = member_released[index];
-  assign at_head = head[list] == index;
-  assign at_tail = tail[list] == index;
-  assign unlink  = remove && member[index];
-  assign link    = !unlink && append && !member[index];
+  // The lists are read in the cycle after a command arrives and written in the cycle after
+  // that. Commands come at least two cycles apart, so a command always reads the lists as
+  // the one before left them.
+  logic       list_now;
+  logic       unlink_now;
+  logic       link_now;
+  logic       r_unlink;
+  logic       r_link;
+  logic [5:0] r_index;
+  logic       r_list;
+  logic       r_released;
+  logic [5:0] r_previous;
+  logic [5:0] r_next;
+  logic       r_at_head;
+  logic       r_at_tail;
+  logic       r_filled;
+  logic [5:0] r_tail;
+
+  assign list_now   = member_released[index];
+  assign unlink_now = remove && member[index];
+  assign link_now   = !unlink_now && append && !member[index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_unlink <= 1'b0;
+      r_link   <= 1'b0;
+    end else begin
+      r_unlink <= unlink_now;
+      r_link   <= link_now;
+    end
+    r_index    <= index;
+    r_list     <= list_now;
+    r_released <= append_released;
+    r_previous <= previous;
+    r_next     <= next;
+    r_at_head  <= head[list_now] == index;
+    r_at_tail  <= tail[list_now] == index;
+    r_filled   <= filled[append_released];
+    r_tail     <= tail[append_released];
+  end
+
+  assign list    = r_list;
+  assign at_head = r_at_head;
+  assign at_tail = r_at_tail;
+  assign unlink  = r_unlink;
+  assign link    = r_link;
 
   always @* begin
     next_write       = 1'b0;
-    next_address     = previous;
-    next_data        = next;
+    next_address     = r_previous;
+    next_data        = r_next;
     previous_write   = 1'b0;
-    previous_address = next;
-    previous_data    = previous;
+    previous_address = r_next;
+    previous_data    = r_previous;
     if (unlink) begin
       next_write     = !at_head && !at_tail;
       previous_write = !at_head && !at_tail;
     end else if (link) begin
-      next_write       = filled[append_released];
-      next_address     = tail[append_released];
-      next_data        = index;
+      next_write       = r_filled;
+      next_address     = r_tail;
+      next_data        = r_index;
       previous_write   = 1'b1;
-      previous_address = index;
-      previous_data    = tail[append_released];
+      previous_address = r_index;
+      previous_data    = r_tail;
     end
   end
 
@@ -101,17 +142,17 @@ module npb_owner_lru (
         tail[l] <= '0;
       end
     end else if (unlink) begin
-      member[index] <= 1'b0;
+      member[r_index] <= 1'b0;
       if (at_head && at_tail) filled[list] <= 1'b0;
-      else if (at_head)       head[list]   <= next;
-      else if (at_tail)       tail[list]   <= previous;
+      else if (at_head)       head[list]   <= r_next;
+      else if (at_tail)       tail[list]   <= r_previous;
     end else if (link) begin
-      member[index]          <= 1'b1;
-      member_released[index] <= append_released;
-      tail[append_released]  <= index;
-      if (!filled[append_released]) begin
-        filled[append_released] <= 1'b1;
-        head[append_released]   <= index;
+      member[r_index]          <= 1'b1;
+      member_released[r_index] <= r_released;
+      tail[r_released]         <= r_index;
+      if (!r_filled) begin
+        filled[r_released] <= 1'b1;
+        head[r_released]   <= r_index;
       end
     end
   end
