@@ -7,7 +7,7 @@ the context's received ranges and then either holds the frame or puts it into on
 20 release lists. The crossbar grants the heads of those lists, and the owner streams the
 granted frame out of its cells.
 
-The engine is split into six modules:
+The engine is split into these modules:
 
 =========  =====================  ==========================================================
 Module     File                   Contents
@@ -52,14 +52,25 @@ Storage
 Block RAMs
 ~~~~~~~~~~
 
-=============  ===========  ======  ============================================================
-RAM            Size         DP16KD  Contents
-=============  ===========  ======  ============================================================
-buffer         4096 x 72    16      cell ``c`` at words ``4c`` to ``4c+3``, bits 63:0 frame bytes
-cell links     1024 x 18    1       per cell, see below
-keys           512 x 36     1       context ``k`` at rows ``8k`` to ``8k+7``
-frame entries  1024 x 36    2       per frame, indexed by its first cell, see below
-=============  ===========  ======  ============================================================
+Every block RAM has a registered read port. Together they take 28 DP16KD.
+
+================  ===========  ======  =========================================================
+RAM               Size         DP16KD  Contents
+================  ===========  ======  =========================================================
+buffer            4096 x 72    16      cell ``c`` at words ``4c`` to ``4c+3``, bits 63:0 frame
+                                       bytes
+cell links        1024 x 18    1       per cell, see below
+frame entries     1024 x 36    2       per frame, indexed by its first cell, see below
+frame contexts    1024 x 6     1       context of each frame, written when its list operation
+                                       is taken and read with the entry at a head refill
+context keys      512 x 36     1       context ``k`` at rows ``8k`` to ``8k+7``
+descriptor keys   2 x 512x36   2       key of descriptor queue entry ``e`` at rows ``8e`` to
+                                       ``8e+7``, one copy for the key check and one for the
+                                       key rows of an opened context
+context records   64 x 101     3       see below
+intervals         2 x 256x27   2       even and odd intervals, row ``4k + pair``, start (13
+                                       bits) and end (14 bits) in 8-byte units
+================  ===========  ======  =========================================================
 
 The spare byte of a buffer word (bits 71:64) holds byte ``i`` of the flow hash in word
 ``i`` of a frame's first cell, and is unused elsewhere.
@@ -91,36 +102,66 @@ Bits     Contents
 0        duplicate
 =======  ==============================================================================
 
-The key of a context is 288 bits in nine 32-bit slots, row ``r`` being bits ``36r+35 : 36r``.
-For IPv6 the slots are the source address (0 to 3), the destination (4 to 7) and the
-Fragment header's Identification (8). For IPv4 they are the source (0), the destination (1)
-and the Identification (2, upper 16 bits zero). The version bit and the Next Header of the
-Fragment header (IPv4: the protocol) are kept per context in a small distributed RAM. An
-IPv4 key check reads rows 0 to 2, an IPv6 one rows 0 to 7.
+Context record (101 bits):
+
+=======  ==============================================================================
+Bits     Contents
+=======  ==============================================================================
+1:0      tool
+3:2      first tap, the tap of the first fragment that released the context
+5:4      opener tap, whose context credit a holding context keeps
+6        the opener used the reserve
+16:7     held chain head
+26:17    held chain tail
+42:27    frame record of the chain tail
+43       last fragment seen
+57:44    end of the last fragment in 8-byte units
+58       untracked
+88:59    fingerprint
+96:89    intervals in use, one bit per interval
+100:97   taps that were sent an open notice
+=======  ==============================================================================
+
+An opened context starts with no interval in use, so the rows of its earlier use are
+ignored and the interval RAMs need no sweep.
+
+The key of a context is 288 bits in nine 32-bit slots, row ``r`` being bits
+``36r+35 : 36r``. For IPv6 the slots are the source address (0 to 3), the destination
+(4 to 7) and the Fragment header's Identification (8). For IPv4 they are the source (0),
+the destination (1) and the Identification (2, upper 16 bits zero). The version bit and the
+Next Header of the Fragment header (IPv4: the protocol) are kept per context in the key
+meta RAM. An IPv4 key check reads rows 0 to 2, an IPv6 one rows 0 to 7.
 
 Distributed RAMs and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==================  =========  ================================================================
-Store               Size       Contents
-==================  =========  ================================================================
-descriptor queue    16 x 383   one entry per frame: key, Next Header, fingerprint, start and
-                               end unit, flags, length, tap, tool, first cell
-context record      64 x 89    tool, first tap, opener tap and reserve flag, held chain head
-                               and tail, tail frame record, last-fragment flag and end,
-                               untracked flag, fingerprint
-intervals           64 x 216   eight intervals of start (13 bits) and end (14 bits) in 8-byte
-                               units, end zero when unused
-key meta            64 x 9     IP version, Next Header
-open time           64 x 17    microsecond count at opening
-reclaim links       2 x 64x6   next and previous context in the reclaim lists
-open group          64 x 15    list and last frame of the context's newest group
-head prefetch       32 x 50    per list: second cell, link spare bits and flow hash of the head
-state, fingerprint  registers  64 x 3 and 64 x 30, read in parallel by the match
-group flags         registers  64 open flags and 64 x 10 group tails, compared at each grant
-list registers      registers  per list: head marks, head frame, its entry and words, load and
-                               prefetch flags, tail frame, tail record, tail marks
-==================  =========  ================================================================
+==================  ============  ==============================================================
+Store               Size          Contents
+==================  ============  ==============================================================
+descriptor queue    64 x 95       one entry per frame: Next Header, fingerprint, start and end
+                                  unit, flags, length, tap, tool, first cell
+context states      3 x 64x3      one write port, read copies for the commit, the job and the
+                                  scan; a free context's entry is stale
+key meta            64 x 9        IP version, Next Header
+open time           64 x 17       microsecond count at opening
+reclaim links       2 x 64x6      next and previous context in the reclaim lists
+open group          64 x 15       list and last frame of the context's newest group
+group tails         64 x 10       last frame of the context's newest group, for the grant check
+list fields         32 x 10..26   per list: marks ahead of the head, head frame, head entry,
+                                  tail frame and record, marks behind the tail, one copy per
+                                  reader (raw grant, engine, refill pick, prefetch pick and
+                                  check)
+head prefetch       32 x 50       per list: second cell, link spare bits and flow hash of the
+                                  head
+operation queue     16 x 87       list operations, three at most
+notice queue        16 x 43       context notices, each with a set of taps
+open flags          64 registers  context in use, read by the fingerprint compare and the free
+                                  choice
+fingerprints        64 x 30 regs  compared with the queue head in parallel
+group flags         64 registers  the context's newest group has a frame not yet granted
+list flags          5 x 20 regs   head valid, head loaded, marks ahead, prefetched, refill busy
+head words          20 x 9 regs   ``ol_head_words``
+==================  ============  ==============================================================
 
 Input
 -----
@@ -140,38 +181,89 @@ written into the descriptor queue.
 Match pipeline
 --------------
 
-A descriptor goes through a fingerprint stage, a key stage and a commit stage:
+A descriptor goes through a fingerprint stage, a key stage, a handover and an eight-cycle
+commit:
 
 ======  ===============================================================================
 Stage   Work
 ======  ===============================================================================
 F       compare the queue head's fingerprint (registered when the head arrives) with the 64
-        context fingerprints
-K       for each hit, lowest first: read the key rows, compare them and the key meta
+        context fingerprints, qualified by the open flags
+K       for each hit, lowest first: read the key rows of the context and of the descriptor,
+        compare them and the key meta
+H       handover: take the key stage's result and check that the matched context is still
+        open; read the descriptor into the commit
 C0      pick the context: the matched one, else the lowest free one, else the reclaim
-        victim; a new context gets its fingerprint, state, meta and opening time, and its
-        key rows are written from C1 on, one row a cycle
-C1      read the context record and intervals; a reclaim sends its close notice
-C2      compare the fragment's units with the eight intervals
-C3      merge the touched intervals, flags
-C4      completion, new intervals, new state, list operation, credits, notice
-C5      write the record and intervals, push the list operation, return credits, count
+        victim. Read the matched record and interval pair 0. A new context gets its open
+        flag, fingerprint, state, meta and opening time, and its key rows are written from
+        C1 on, one row a cycle
+C1      record arrives; read interval pair 1; a reclaim reads the victim's record
+C2      read pair 2, compare pair 0; a reclaim sends the victim's close notice
+C3      read pair 3, compare pair 1
+C4, C5  compare pairs 2 and 3, keeping the touched intervals, the merged start and end,
+        cover and overlap
+C6      completion, merged interval and its slot, new state, list operation, credits,
+        notice
+C7      write the record, the merged interval and the state, push the list operation,
+        return credits, queue the notice; waits while the operation queue is full
 ======  ===============================================================================
 
-The key stage reads one row a cycle and decides two cycles after the last row, so it takes
-``R + 4`` cycles per candidate from the fingerprint stage, with ``R`` = 3 rows for IPv4 and
-8 for IPv6. A fragment starts its fingerprint stage in C1 of the fragment ahead, so without
-collisions a fragment is committed every 7 cycles (IPv4) or 12 cycles (IPv6). The shortest
-fragments take 10 beats (IPv4, 64-byte frame) and 12 beats (IPv6, 74-byte frame) on the
-input, so the pipeline keeps up with back-to-back minimum fragments. The unit testbench
-sends 320 minimum fragments back to back and finds the last one committed 26 cycles after
-its last beat, with at most 7 descriptors queued.
+A commit takes nine cycles from H to C7. The key stage reads one row a cycle and decides
+two cycles after the last row, so a candidate costs ``R + 2`` cycles, with ``R`` = 3 rows
+for IPv4 and 8 for IPv6, and H can fall in the decision cycle. A fragment's F is no
+earlier than C1 of the fragment ahead. Without collisions a commit therefore follows every
+9 cycles (IPv4) or 12 cycles (IPv6, bound by the key stage). The shortest fragments take 10
+beats (IPv4, 64-byte frame) and 12 beats (IPv6, 74-byte frame) on the input, so the pipeline
+keeps up with back-to-back minimum fragments.
 
-The descriptor queue holds 16 frames. Extra time comes from fingerprint collisions (each
-further hit costs ``R + 4`` cycles), timer jobs (three cycles, only between commits) and a
-full list operation queue. Sixteen entries cover 160 cycles of IPv4 minimum frames at full
-rate. An overflow loses a descriptor and its cells, and is caught only by a simulation
-assertion.
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+Every fragment between its admission at a parser and its commit holds a context credit.
+There are 4 x 15 pooled credits and the reserve, so at most 61 fragments wait for the match
+at once, and the 64-entry queue never overflows. A descriptor's key rows are written into
+entry ``e mod 64`` of the descriptor key RAMs in the eight cycles after its frame ends. That
+entry's previous user came 64 frames earlier. While it was still queued or in its commit,
+the 63 frames between it and the new one would be waiting as well, which the 61 credits rule
+out.
+
+Fingerprint collisions therefore only slow the owner. Each further hit costs ``R + 2``
+cycles, and once the queue holds the 61 fragments the credits allow, the parsers refuse
+fragments at admission (``CONTEXT_REFUSALS``).
+
+Cycle budget
+~~~~~~~~~~~~
+
+At 90 MHz, with one owner taking every fragment (full skew):
+
+===============================  ====================  ==========  =====================
+Traffic                          Fragments per second  Cycles per  Input beats per
+                                                       fragment    fragment
+===============================  ====================  ==========  =====================
+64 B IPv4 frames, 84 B on wire   4 x 1.488 M = 5.95 M  15.1        10
+74 B IPv6 frames, 94 B on wire   4 x 1.330 M = 5.32 M  16.9        12
+530 B frames                     4 x 227 k = 909 k     99          69
+===============================  ====================  ==========  =====================
+
+=====================================  ====================  ==========================
+Work per fragment                      Cycles                Note
+=====================================  ====================  ==========================
+fingerprint                            1                     from C1 of the fragment
+                                                             ahead
+key check                              ``R + 2`` per         overlapped with the commit
+                                       candidate             ahead
+handover and C0                        2
+interval reads and compares, C1 to C5  5                     two intervals a cycle
+decision and writes, C6 and C7         2
+commit                                 9
+timer job                              5                     only between commits
+=====================================  ====================  ==========================
+
+A commit every 9 cycles leaves about 6 of the 15.1 cycles at IPv4 full skew for collisions
+and timer jobs. IPv6 is bound by its key check, 12 cycles against 12 beats and 16.9 cycles.
+The unit testbench sends 320 minimum fragments back to back and finds them all committed 30
+cycles after the last beat. Sixty fragments that each
+take eight IPv6 key checks, followed by a first fragment on the reserve, peak at 53 queued.
 
 Context states
 ~~~~~~~~~~~~~~
@@ -237,7 +329,7 @@ The ``group_end`` of a granted frame is set when the frame is the tail, has mark
 or its next frame starts a group. Free-list frames never set it. The streamed bit is
 therefore exactly the list's state at the grant.
 
-List operations, one at a time from a 4-entry queue. Each step is computed from registers
+List operations, one at a time from a queue that holds three. Each step is computed from registers
 in one cycle and applied in the next, and an operation starts in the cycle after the last
 one ended:
 
@@ -256,7 +348,8 @@ append       write the frame, read the group's open flag and list, find where   
 free chain   hand an expired chain to the walker                                  2
 ===========  ===================================================================  ======
 
-The per-list registers are written through one update port per cycle, taken in this order:
+The per-list fields and flags are written through one update port per cycle, taken in this
+order:
 the grant of the cycle before, refill data, an operation's action. A list's head entry is
 loaded from the frame RAM (refill) and its prefetch (second cell, spare bits and flow hash)
 is read from the link and buffer RAMs; only then is the head offered in ``ol_head_valid``.
@@ -264,7 +357,8 @@ is read from the link and buffer RAMs; only then is the head offered in ``ol_hea
 Release output
 ~~~~~~~~~~~~~~
 
-The owner takes the head from registers in the grant cycle, so the descriptor leaves the
+The owner takes the head from its flags, head words and the grant reader's copies of the
+list fields in the grant cycle, so the descriptor leaves the
 owner three cycles after the grant cycle and the frame's words follow without a gap. A mark
 leaves two cycles after the grant. The interface note allows 8 cycles; the specification's
 bus budget for 530-byte full skew asks for at most 6 from grant to bus, registers included.
@@ -278,7 +372,10 @@ Timers, reclaim and expiry
 --------------------------
 
 A scan reads one context each cycle and checks it the next. A due context stops the scan
-and becomes a job, which runs between commits, checks the context again and closes it:
+and becomes a pending job, which holds off the next handover. The job starts when the
+commit is idle or waits in C0 for want of a context, and takes four more cycles: it reads
+the record, state and opening time, checks them again (the context may have been reopened
+since the scan) and closes the context:
 
 * holding, open for ``HOLD_TIMEOUT`` microseconds: the chain goes to the walker, which frees
   each frame's cells and returns them to its source (``HOLD_EXPIRED_FRAGMENTS``), and the
@@ -302,45 +399,73 @@ when its cells are freed.
 Hazard rules
 ------------
 
-These are the stalls and bypasses of the design. A Murphi model of the pipeline should
-have exactly these and no others.
+These are the stalls and bypasses of the design. The pipeline model (see the protocol model
+notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no others.
 
-===  =========================================================================================
-#    Rule
-===  =========================================================================================
-1    Fragment ``n+1`` enters the fingerprint stage no earlier than C1 of fragment ``n``, so it
-     sees a context that ``n`` opened or reclaimed.
-2    The key rows of a context opened at C0 are written from C1, one row per cycle in row
-     order; a key check reads its first row no earlier than C2 and one row per cycle, so every
-     row is read after it is written.
-3    Commits do not overlap: C0 of ``n+1`` follows C5 of ``n`` and the end of its key writes.
-4    The context record and intervals are written at C5 and read at C1 of the next commit or
-     by a job. No bypass is needed, since rule 3 orders them.
-5    A job never overlaps C0 to C5, except that a commit stalled in C0 for want of a context
-     lets a job run. At the handover the matched context is checked to be still in use; if a
-     job closed it after the match, the fragment opens a new context.
-6    The free context is chosen from a one-cycle-old view of the states; every state change
-     is at least one cycle ahead of a C0. Reclaim-order commands take effect one cycle late
-     and are at least two cycles ahead of the next victim choice.
-7    List operations run in commit order; a commit waits in C5 while the operation queue is
-     full. An expiry's chain is walked only after the operations queued before it.
-8    A grant is answered from the list registers in its own cycle and the list is updated in
-     the next cycle; the engine applies no action on the granted list in either cycle.
-9    An engine step is computed from registers in one cycle and applied in the next. It is
-     computed again when, in the cycle between, a grant or refill wrote its list or the grant
-     of its group's last frame closed the group.
-10   One list update per cycle: grant, then refill data (which waits one cycle behind a
-     grant), then the engine.
-11   The engine does not act on a list while a refill of that list is in flight, and no
-     refill of the list the current operation works on is issued. An append inside a list
-     blocks refills of that list from reading the last frame's entry to rewriting it.
-12   An append reads its group's flag at its first step; a grant of the group's last frame
-     before the append links the frame clears it, and the frame goes to the free list.
-13   A head is offered for a grant only with its entry loaded and its prefetch done. A grant
-     takes the buffer port from the prefetcher, which drops its work and starts again later.
-14   A freed cell joins the stack only after its link was read, and the stack is read only
-     when no freed cell waits.
-===  =========================================================================================
+===  ==================================================  =========================================
+#    Hazard                                              Resolution
+===  ==================================================  =========================================
+1    a context opened or reclaimed at C0 and the next    stall: F is not taken in C0, and the head
+     fragment's fingerprint compare                      is seen only a cycle after the pop, so F
+                                                         is no earlier than C1
+2    key rows of an opened context and the next          none needed: rows are written from C1,
+     fragment's key check                                one a cycle in row order, and read from
+                                                         C2, one a cycle
+3    two commits on one record, intervals or state       stall: H only with the commit idle and no
+                                                         key row left to write, so H follows C7
+                                                         and C0 is two cycles after it
+4    record and intervals written at C7 and read at      none needed, by rule 3
+     C0 to C3 or by a job
+5    a job and a commit                                  stall: while a job is pending, no H; a
+                                                         job starts only with the commit idle or
+                                                         waiting in C0 for a context, and C0 does
+                                                         not go while a job runs
+6    a job closes the matched context before the         H checks the open flag of the matched
+     handover                                            context, and the fragment opens a new one
+7    a job scanned for a context that is reopened        the job compares state and opening time
+     before it runs                                      again and drops itself
+8    free choice from the open flags of the cycle        none needed: H lies between a job's close
+     before, reclaim order commands applied a cycle      and any C0 that can go, so the view at C0
+     late                                                is taken after the close. The only C0 in
+                                                         the cycle after a close is one waiting
+                                                         for a context, which waits one cycle
+                                                         more. Order commands (C0, C1, C7, job
+                                                         close) are two cycles ahead of the next
+                                                         victim choice
+9    list operations and their commits                   operations run in commit order; C7 waits
+                                                         while the operation queue holds three.
+                                                         An expiry's chain is walked only after
+                                                         the operations queued before it
+10   a grant and the granted list                        answered from the list registers and
+                                                         RAM copies in its own cycle and applied
+                                                         in the next; the engine does not act on
+                                                         the granted list in either cycle
+11   an engine step and a grant or refill of its list    a step is computed in one cycle and
+                                                         applied in the next, and computed again
+                                                         when a grant or refill wrote its list
+                                                         or the grant of its group's last frame
+                                                         closed the group
+12   list updates in one cycle                           one per cycle: grant, then refill data
+                                                         (a cycle behind a grant), then the engine
+13   the engine and a refill of the same list            the engine does not act on a list while
+                                                         its refill is in flight (one cycle longer
+                                                         for the registered read address), and no
+                                                         refill of the operation's list is issued;
+                                                         an append inside a list blocks refills
+                                                         of that list until it rewrote the last
+                                                         frame's entry
+14   an append and the grant of its group's last frame   the group flag is read when the operation
+                                                         is taken; a grant clears it only if it
+                                                         grants the group's tail, and the frame
+                                                         then goes to the free list
+15   a grant and the prefetch of a head                  a head is offered only with its entry
+                                                         loaded and its prefetch done; a grant
+                                                         takes the buffer port, and the prefetcher
+                                                         starts again later
+16   a freed cell and the free stack                     it joins the stack only after its link
+                                                         was read, and the stack is read only when
+                                                         no freed cell waits
+===  ==================================================  =========================================
 
 Meeting points
 --------------
@@ -350,9 +475,9 @@ Meeting                                           Outcome
 ================================================  ==============================================
 Two fragments of one context                      committed in arrival order, the second sees
                                                   the first (rules 1 to 4)
-Timer job and a fragment of that context          job before the handover: the fragment finds
-                                                  the context closed and opens a new one; else
-                                                  the fragment first
+Timer job and a fragment of that context          job found before the handover: the fragment
+                                                  finds the context closed and opens a new one
+                                                  (the free one if any); else the fragment first
 Reclaim and later fragments of the victim         the victim is closed at C0; they open a new
                                                   context
 Grant of a group's last frame and an append       same cycle or earlier: the frame goes to the
@@ -372,8 +497,11 @@ Decisions
 * Both timeouts count from the context's opening, in ``tick_us`` microseconds.
 * The last-fragment time is the time of the context's most recent fragment. Reclaim order
   is kept as the order of those commits, which also breaks ties within a microsecond.
-* An open notice carries the tap of the first fragment being processed, which for a second
-  first fragment is its own tap. A close notice carries the datagram's first tap.
+* An open notice carries the tap of the first fragment being processed, which for a repeated
+  first fragment is its own tap. The context records every tap that was sent an open notice,
+  and its close sends one close notice to each of them, lowest tap first. Every parser table
+  entry made by an open notice is therefore cleared, and a parser that got none for the
+  context gets no close notice either.
 * A first fragment without ``tool_valid`` releases the context into the free list of its D0
   tool, and the context has no open group.
 * A released D0 carries the list's tool, ``OWNER_ID`` as owner and ``tiny`` equal to
@@ -388,12 +516,14 @@ Decisions
 Limits
 ------
 
-* Fingerprint collisions slow the key stage by ``R + 4`` cycles per extra hit. The fragment
+* Fingerprint collisions slow the key stage by ``R + 2`` cycles per extra hit. The fragment
   key of the specification is fixed and public and the Toeplitz hash is linear, so colliding
-  datagrams are easy to craft. Enough of them overflow the descriptor queue, which the design
-  does not survive.
-* The descriptor queue, the free stack and the mark counts are protected by simulation
-  assertions only.
+  datagrams are easy to craft. They slow the owner until its sources refuse fragments at
+  admission, but cannot overflow the descriptor queue (see Descriptor queue).
+* The free stack, the mark counts and the notice queue are protected by simulation
+  assertions only. The notice queue takes at most two entries per commit (a reclaim's close
+  and an open) and one per job, and sends one notice a cycle, so it stays nearly empty.
+* The out-of-context timing misses its target (see Area and timing).
 
 Verification
 ------------
@@ -415,21 +545,70 @@ later                  IPv6 behind a VLAN tag and an extension header; covered f
                        a mark; free list after the group is granted; late duplicate and overlap
 collision              six datagrams with one forced fingerprint, keys differing only in the IPv4
                        or IPv6 identification, the first source byte or the Next Header
+burst                  eight datagrams on one fingerprint, sixty later fragments of the last one
+                       (fifteen per source) and a first fragment on the reserve back to back;
+                       the queue peaks above 16 and every frame leaves in arrival order
+repeated first         repeated first fragments from three taps: one open notice each, and one
+                       close notice to each of the three taps at the reassembly timeout
 reclaim                64 contexts, the lingering one first, then the oldest released one, a
-                       touched one moved behind, a holding one skipped; notices in order
+                       touched one moved behind, a holding one skipped; notices in order,
+                       including a close notice to the tap of a repeated first fragment
 expiry                 hold expiry of three taps' fragments and a 48-cell frame, the mark of a
                        stale placeholder, credits held until the expiry and then all returned
 reserve                grant, refusal while busy, release after the frame, two requests at once,
                        no pool credit for reserve frames
 untracked              nine disjoint intervals, later fragments keep releasing, no late
-                       fragments, closes at the reassembly timeout
+                       fragments, closes at the reassembly timeout with a notice to both taps
 positions              appends at the head, inside and at the tail of a list, with a mark
                        between two groups
 rate                   320 minimum IPv4 and IPv6 fragments back to back, 96 reclaims, groups in
                        arrival order in every list
+handover               every context released; a job closes the context that a later fragment
+                       has matched and the handover follows in the next cycle (timed from the
+                       scan position and checked); the fragment takes the freed context, with
+                       no reclaim and no other close notice
 end of run             every cell handed out and freed once; credits, fragments in and out
                        conserved
 =====================  ============================================================================
 
+Run at commit 71e3146: ``owner: 7929 passed, 0 failed`` in about two seconds. Three of the
+new scenarios were seen to fail on a planted fault, each reverted:
+
+=================================================  ==========================================
+Planted fault                                      Result
+=================================================  ==========================================
+free view two cycles old (as if C0 followed a      handover: a reclaim, the fragment not in
+job's close directly)                              the freed context, an extra close notice
+descriptor queue of 16 entries                     burst: descriptor queue overflow assertion
+close notice to the first tap only                 repeated first, reclaim and untracked:
+                                                   close notices missing or out of place
+=================================================  ==========================================
+
 Not covered by the unit testbench: reset in mid-traffic, the hold expiry of a chain while
-one of its frames is mid-walk at a reset, and mark counts near the limit.
+one of its frames is mid-walk at a reset, a commit waiting in C0 because every context is
+holding (the credits rule it out), and mark counts near the limit.
+
+Area and timing
+---------------
+
+``flow/ooc.sh npb_owner rtl/owner/files.f 120`` at commit 71e3146, seed 1 (yosys 0.69,
+nextpnr-ecp5 0.11, LFE5U-85F speed 8, out of context). LUT sites count LUT4, two per CCU2C
+and two per DPR16X4.
+
+==========================================  ======  =====  =======  ======  ======  ======  =========
+Run                                         LUT4    CCU2C  DPR16X4  Sites   FF      DP16KD  Fmax
+==========================================  ======  =====  =======  ======  ======  ======  =========
+before the block RAM rework                 14,284  575    530      16,494  8,631   20      72.3 MHz
+block RAMs, lists in distributed RAM        6,857   412    280      8,241   5,520   28      92.5 MHz
+plus 64-entry queue and per-tap close       7,228   416    352      8,764   5,547   28      83.7 MHz
+notices (71e3146)
+==========================================  ======  =====  =======  ======  ======  ======  =========
+
+The first two rows were measured with the same flow on the two earlier states of the
+rework and are quoted, not rerun here. The 64-entry descriptor queue and the tap sets add 523 LUT sites,
+against the budget of 5,000 LUTs per owner, which the owner still misses by far. The target
+of 120 MHz is missed as well. The worst path at 71e3146 (11.95 ns, 9.1 ns of it routing)
+runs in the lists engine, from ``ready`` through the raw grant and the engine's list view
+into the update valid and a write enable of a list field RAM, the same path class as in the
+second row. The fix is a registered update port with a one-entry bypass, which changes rules
+10 to 13 and was not made here.
