@@ -95,48 +95,54 @@ and may grant the last frame of an open group.
 ======  ==================================================================================
 Stage   Work in the model
 ======  ==================================================================================
-F       fingerprints and states of the contexts compared, as they stand at the cycle start
+F       fingerprints and states of the contexts compared, as they stand at the cycle start;
+        not in a C0 cycle, and no earlier than two cycles after the descriptor is queued or
+        the fragment ahead is handed over
 K       per hit, lowest first: row 0 and row 1 read (as at the cycle start), decision two
         cycles after the last row
-C0      the matched context after the handover check, else the lowest free context in the
-        one-cycle-old view, else the head of the lingering list, else of the released list;
-        a new context takes its fingerprint and state here
-C1      record read; key row 0 written for a new context
-C2      key row 1 written
-C3, C4  pass through
-C5      record and state written, group flag set by a first fragment, append checked,
-        reclaim order command issued (applied one cycle later)
-job     read, check (state and opening time), close; between commits only
+H       in the decision cycle or later, with the commit idle and no job pending: the
+        matched context is kept only if it is still open
+C0      the matched context, else the lowest free context in the one-cycle-old view, else
+        the head of the lingering list, else of the released list; a new context takes its
+        fingerprint and state here. Waits while a job runs
+C1, C2  key rows 0 and 1 written for a new context
+C3..C6  pass through
+C7      record and state written, group flag set by a first fragment, append checked,
+        reclaim order command issued (registered a cycle later, applied a cycle after that)
+job     after the scan finds it due, with the commit idle or waiting in C0: read, load,
+        check (state and opening time), close
 ======  ==================================================================================
 
 The serial reference holds, per key, the record, the last-fragment order and the group
 flag. A fragment takes effect in the reference at its C0, a job at its close and a grant in
-its cycle. C5 compares the written record and the duplicate flag with the reference's, C0
+its cycle. C7 compares the written record and the duplicate flag with the reference's, C0
 compares the match or the reclaim victim, and a job compares the record it read. Whenever
 the pipeline is empty, every context must equal the reference entry of its key, and no two
-contexts may hold one key at any time.
+contexts may hold one key at any time. A close or a victim choice while a reclaim order
+command is still on its way is an error.
 
-These are the stalls and bypasses in the model. They are the owner's hazard rules 1 to 6,
-made precise where the model needed it (marked), and the group flag part of rule 11:
+These are the stalls and bypasses in the model. They are the owner's hazard rules 1 to 8
+and the group flag part of rule 14:
 
 ===  ============================================  ============================================
 #    Hazard                                        Resolution
 ===  ============================================  ============================================
-1    a fragment opened or reclaimed at C0 and the  stall: F no earlier than C1
-     next fragment's F
-2    key rows of a new context and the next        stall: rows written at C1 and C2, read from
+1    a fragment opened or reclaimed at C0 and the  stall: F not in C0, and not in the cycle
+     next fragment's F                             after H
+2    key rows of a new context and the next        none: rows written at C1 and C2, read from
      fragment's key check                          C2 on
-3    two commits on one record                     stall: C0 a cycle after C5
-4    record written at C5, read at C1 or by a job  none, by rule 3
-5    a job and a commit on one record              stall: a job runs only between commits or
-                                                   beside a C0 that waits for a context
-5a   a job closes the matched context before the   handover check: the fragment opens a new
-     handover                                      context
-5b   a job scheduled for a context that is         the job compares the opening time and drops
-     reopened before it runs (made precise)        itself
-6    the free pick from a one-cycle-old view       stall: no C0 in the cycle after a job's
-                                                   close (added, see below)
-11   a grant of a group's last frame and a later   the grant clears the flag only if the frame
+3    two commits on one record                     stall: H only with the commit idle
+4    record written at C7, read at C0 or by a job  none, by rule 3
+5    a job and a commit on one record              stall: no H while a job is pending, a job
+                                                   starts only with the commit idle or waiting
+                                                   in C0, and C0 waits while a job runs
+6    a job closes the matched context before the   H checks the open state: the fragment opens
+     handover                                      a new context
+7    a job scanned for a context that is           the job compares the opening time and drops
+     reopened before it runs                       itself
+8    the free pick from a one-cycle-old view,      none: H separates a job's close from every
+     reclaim order commands a cycle late           C0 that can go; checked by the assertions
+14   a grant of a group's last frame and a later   the grant clears the flag only if the frame
      use of the context                            is the group's tail
 ===  ============================================  ============================================
 
@@ -168,7 +174,8 @@ specification.
   (4 x 15), because a reserve fragment is a first fragment and never holds.
 * Owner pipeline: F and K use registers and key rows as they stand at the start of the
   cycle. A job checks the context's opening time against the one seen by the scan. A C0
-  never falls in the cycle after a job's close.
+  that can go never falls in the cycle after a job's close; the owner keeps this with its
+  handover cycle.
 
 Faults found in the plan and the notes
 --------------------------------------
@@ -177,8 +184,11 @@ Faults found in the plan and the notes
   and the handover follows in the next cycle. The fragment must open a new context, but
   the one-cycle-old view still shows the closed context in use. The fragment then reclaims
   another released context (or waits) although a context is free, and the reclaimed
-  datagram's later fragments expire. The fix in the model: no C0 in the cycle after a job's
-  close. Case ``model_cex_job_close_then_open``.
+  datagram's later fragments expire. The fix in the first model: no C0 in the cycle after a
+  job's close. The owner as built resolves it with its handover cycle (H lies between the
+  close and C0, so the view at C0 already shows the context free), and the current model
+  follows the owner. Case ``model_cex_job_close_then_open`` and the owner testbench's
+  handover scenario.
 * The parser sends a fragment without ``tool_valid`` when its release queue is full, and
   calls the loss of order limited to that datagram. The model shows that the datagram also
   overtakes the earlier frames of its flow on its tap, which the specification's flow-order
@@ -240,6 +250,16 @@ grant_without_tail_compare                 pipeline      grant closed another da
 open_right_after_job_close                 pipeline      reclaim while the reference has a free context
 =========================================  ============  ==================================================
 
+The model that follows the owner's handover cycle no longer has the guard that
+``open_right_after_job_close`` removes, so that plant's line is not found and
+``make model-faults`` reports it as a failure until the plant is replaced. The
+replacement, run by hand on the current model, lets C0 pick from the view of two cycles
+before: Rumur reports ``reclaim while the reference has a free context`` after 530,016
+states.
+A second plant, F allowed in C0, was not reported within 300 seconds (4.5 million states):
+at this size F can meet C0 only while C0 waits with both contexts holding, and the three
+fragments allowed per busy period leave no fourth one to start F then.
+
 A C0 that leaves the group flag of the context it opens was also tried. It is not a fault
 here, because every close and reclaim already clears the flag.
 
@@ -264,20 +284,25 @@ Pipeline model:
 * 64 contexts, eight intervals (one interval is kept, so a second disjoint range makes a
   context untracked), the real 3 and 8 key rows, a descriptor queue deeper than one, and
   more than three fragments between idle states;
-* the list operations and hazard rules 7 to 10, 12 and 13, except the group flags and their
+* the list operations and hazard rules 9 to 16, except the group flags and their
   comparison at each grant;
-* credits, notices, cell chains and the work of C2 to C4 (done at C5);
+* a commit that waits for its opened context's key rows (IPv6 rows end at C8, after C7,
+  which two key rows never reach);
+* credits, notices, cell chains and the work of C1 to C6 (done at C7);
 * the length of the timeouts (a scanned context is due when the environment says so).
 
 Results
 -------
 
-Rumur v2025.02.02-1, generated C compiled with ``cc -O2 -mcx16`` (GCC 12.4.0), three
-threads, ``--deadlock-detection stuck``. The run record is in ``runs/model/``.
+Rumur v2025.02.02-1, generated C compiled with ``cc -O2 -mcx16`` (GCC 12.4.0),
+``--deadlock-detection stuck``. The message model's figures are from its recorded run on
+three threads. The pipeline model's are from the run of the model that follows the owner's
+handover cycle, on two threads at commit d08a358 with this model. The run record is in
+``runs/model/``.
 
 ================  ==========  ============  ======  ========
 Model             States      Rules fired   Time    Result
 ================  ==========  ============  ======  ========
 credit            2,347,871   10,573,870    166 s   no error
-owner_pipeline    3,215,705    8,813,669     77 s   no error
+owner_pipeline    4,754,456   12,641,402    157 s   no error
 ================  ==========  ============  ======  ========

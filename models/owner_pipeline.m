@@ -22,7 +22,7 @@ type
 
   State: enum { FREE, HOLDING, RELEASED, LINGERING, UNTRACKED };
   Phase: enum { NONE, FINGERPRINT, KEY, READY };
-  Job: enum { NO_JOB, DUE, J1, J2, J3 };
+  Job: enum { NO_JOB, DUE, J1, J2, J3, J4 };
 
   -- context record and intervals, one interval at this size
   Word: record
@@ -49,8 +49,9 @@ type
   end;
 
   Commit: record
-    stage: 0..6;                -- C0 to C5, 6 when empty
+    stage: 0..8;                -- C0 to C7, 8 when empty
     frag: Fragment;
+    matched: boolean;           -- the match was handed over with its context still open
     ctx: Ctx;
     opened: boolean;
     data: Word;
@@ -77,8 +78,10 @@ var
   state_old: array [Ctx] of State;      -- one cycle old, used to pick a free context
   fingerprint: array [Ctx] of Bit;
   age: array [Ctx] of Age;
-  age_pending: boolean;                 -- reclaim order command one cycle late
-  age_ctx: Ctx;
+  age_issued: boolean;                  -- reclaim order command issued last cycle,
+  age_issued_ctx: Ctx;                  -- registered now and applied in the next cycle
+  age_registered: boolean;
+  age_registered_ctx: Ctx;
   owner_key: array [Ctx] of Key;        -- ghost, the key the context was opened for
   opening: array [Ctx] of Bit;          -- opening time, told apart by a toggle
 
@@ -100,7 +103,6 @@ var
   job_ctx: Ctx;
   job_data: Word;
   job_opening: Bit;
-  job_closed: boolean;                  -- a job closed a context in the cycle before
   scan: Ctx;
   scan_read: boolean;                   -- state read last cycle, checked now
   scan_ctx: Ctx;
@@ -131,7 +133,7 @@ begin
   return w;
 end;
 
--- Interval update of C2 to C4 and of the serial reference. A second disjoint
+-- Interval update of C2 to C6 and of the serial reference. A second disjoint
 -- interval does not fit, so the context becomes untracked.
 procedure Absorb(var w: Word; opened: boolean; u: Unit; var duplicate: boolean);
 begin
@@ -247,8 +249,8 @@ end;
 -- A close by a job or a reclaim frees the context's registers at once.
 procedure CloseContext(c: Ctx);
 begin
+  assert !age_issued & !age_registered "context closed while a reclaim order command is pending";
   AgeRemove(c);
-  if age_pending & age_ctx = c then age_pending := false; undefine age_ctx; end;
   state_reg[c] := FREE;
   undefine fingerprint[c];
   undefine owner_key[c];
@@ -260,8 +262,8 @@ end;
 
 function PipelineEmpty(): boolean;
 begin
-  return !head_valid & m.phase = NONE & cm.stage = 6 & job = NO_JOB & !scan_read & !age_pending
-       & !job_closed;
+  return !head_valid & m.phase = NONE & cm.stage = 8 & job = NO_JOB & !scan_read & !age_issued
+       & !age_registered;
 end;
 
 function Idle(): boolean;
@@ -287,18 +289,19 @@ begin
     group_open[c] := false;
     undefine group_tail[c];
   end;
-  age_pending := false;
-  undefine age_ctx;
+  age_issued := false;
+  undefine age_issued_ctx;
+  age_registered := false;
+  undefine age_registered_ctx;
   for t: Ticket do undefine tickets[t]; tickets[t].valid := false; end;
   head_valid := false;
   undefine head;
   undefine m; m.phase := NONE;
-  undefine cm; cm.stage := 6;
+  undefine cm; cm.stage := 8;
   job := NO_JOB;
   undefine job_ctx;
   undefine job_data;
   undefine job_opening;
-  job_closed := false;
   scan := 0;
   scan_read := false;
   undefine scan_ctx;
@@ -322,10 +325,14 @@ rule "cycle"
 ==>
 var
   old_state: array [Ctx] of State;
+  old_opening: array [Ctx] of Bit;
   old_fingerprint: array [Ctx] of Bit;
   old_rows: array [Ctx] of array [Row] of Bit;
   c0_stalled: boolean;
   commit_was_busy: boolean;
+  commit_in_c0: boolean;
+  job_was: Job;
+  handed_over: boolean;
   w: Word;
   duplicate: boolean;
   found: boolean;
@@ -333,20 +340,22 @@ var
   best: Ctx;
   ref_victim: Key;
   ref_found: boolean;
-  commit_busy: boolean;
-  start_f: boolean;
   formed: boolean;
 begin
   -- registers and key rows as they stand at the start of the cycle
   for d: Ctx do
     old_state[d] := state_reg[d];
+    old_opening[d] := opening[d];
     if state_reg[d] != FREE then old_fingerprint[d] := fingerprint[d]; else undefine old_fingerprint[d]; end;
     for r: Row do
       if !isundefined(key_rows[d][r]) then old_rows[d][r] := key_rows[d][r]; else undefine old_rows[d][r]; end;
     end;
   end;
   c0_stalled := false;
-  commit_was_busy := cm.stage != 6;
+  handed_over := false;
+  commit_was_busy := cm.stage != 8;
+  commit_in_c0 := cm.stage = 0;
+  job_was := job;
 
   -- GRANT OF A GROUP'S LAST FRAME
   -- The group flags are compared with the granted frame, so a grant of a
@@ -365,15 +374,22 @@ begin
     tickets[t].valid := false;
   end;
 
-  -- RECLAIM ORDER COMMAND OF THE CYCLE BEFORE
-  if age_pending then
-    AgeTouch(age_ctx);
-    age_pending := false;
-    undefine age_ctx;
+  -- RECLAIM ORDER: a command is registered in the cycle after it is issued and
+  -- applied in the cycle after that
+  if age_registered then
+    AgeTouch(age_registered_ctx);
+    age_registered := false;
+    undefine age_registered_ctx;
+  end;
+  if age_issued then
+    age_registered := true;
+    age_registered_ctx := age_issued_ctx;
+    age_issued := false;
+    undefine age_issued_ctx;
   end;
 
-  -- C5: write the record, state, group flag and list operation
-  if cm.stage = 5 then
+  -- C7: write the record, state, group flag and list operation
+  if cm.stage = 7 then
     w := cm.data;
     Absorb(w, cm.opened, cm.frag.unit, duplicate);
     assert SameRecord(w, cm.expect) "record differs from the serial reference";
@@ -400,32 +416,29 @@ begin
         assert tickets[group_tail[cm.ctx]].key = cm.frag.key "append joined another datagram's group";
       end;
     end;
-    age_pending := true;
-    age_ctx := cm.ctx;
+    age_issued := true;
+    age_issued_ctx := cm.ctx;
     undefine cm;
-    cm.stage := 6;
-  elsif cm.stage < 5 & cm.stage > 0 then
-    -- C1 reads the record; key rows are written at C1 and C2
-    if cm.stage = 1 then cm.data := record_ram[cm.ctx]; end;
+    cm.stage := 8;
+  elsif cm.stage < 7 & cm.stage > 0 then
+    -- key rows of an opened context are written from C1, one a cycle
     if cm.opened & cm.stage <= ROWS then
       key_rows[cm.ctx][cm.stage - 1] := KeyRow(cm.frag.key, cm.stage - 1);
     end;
     cm.stage := cm.stage + 1;
   end;
 
-  -- C0: pick the context where the key check handed over, a cycle after C5
-  commit_busy := commit_was_busy;
-  -- The free pick sees a job's close one cycle late, so C0 skips that cycle.
-  if !commit_busy & m.phase = READY & job != J1 & job != J2 & job != J3 & !job_closed then
+  -- C0: the matched context, else a free one from the one-cycle-old view, else
+  -- the reclaim victim; nothing while a job runs
+  if commit_in_c0 & job != J1 & job != J2 & job != J3 & job != J4 then
     found := false;
-    if m.matched then
-      -- handover check: a job may have closed the context after the match
-      if state_reg[m.ctx] != FREE then found := true; c := m.ctx; end;
-    end;
-    if found then
-      assert ref[m.frag.key].present "matched a key the reference does not hold";
+    if cm.matched then
+      found := true;
+      c := cm.ctx;
+      assert ref[cm.frag.key].present "matched a key the reference does not hold";
       cm.opened := false;
-      RefTouch(m.frag.key);
+      cm.data := record_ram[c];
+      RefTouch(cm.frag.key);
     else
       for d: Ctx do
         if !found & state_old[d] = FREE then found := true; c := d; end;
@@ -463,39 +476,36 @@ begin
         end;
       end;
       if found then
-        assert !ref[m.frag.key].present "context opened for a key the reference holds";
+        assert !ref[cm.frag.key].present "context opened for a key the reference holds";
         state_reg[c] := HOLDING;
-        fingerprint[c] := FingerprintOf(m.frag.key);
-        owner_key[c] := m.frag.key;
+        fingerprint[c] := FingerprintOf(cm.frag.key);
+        owner_key[c] := cm.frag.key;
         opening[c] := 1 - opening[c];
         group_open[c] := false;
         undefine group_tail[c];
         age[c] := Used() - 1;
         cm.opened := true;
-        ref[m.frag.key].present := true;
-        ref[m.frag.key].group := false;
-        undefine ref[m.frag.key].rec;
-        ref[m.frag.key].age := RefUsed() - 1;
+        undefine cm.data;
+        ref[cm.frag.key].present := true;
+        ref[cm.frag.key].group := false;
+        undefine ref[cm.frag.key].rec;
+        ref[cm.frag.key].age := RefUsed() - 1;
       end;
     end;
     if found then
       -- serial reference applies the fragment here
-      w := ref[m.frag.key].rec;
-      formed := m.frag.unit = 0 & (cm.opened | w.state = HOLDING);
-      Absorb(w, cm.opened, m.frag.unit, duplicate);
-      ref[m.frag.key].rec := w;
-      if formed then ref[m.frag.key].group := true; end;
+      w := ref[cm.frag.key].rec;
+      formed := cm.frag.unit = 0 & (cm.opened | w.state = HOLDING);
+      Absorb(w, cm.opened, cm.frag.unit, duplicate);
+      ref[cm.frag.key].rec := w;
+      if formed then ref[cm.frag.key].group := true; end;
       cm.stage := 1;
-      cm.frag := m.frag;
       cm.ctx := c;
       cm.expect := w;
       cm.expect_duplicate := duplicate;
-      undefine cm.data;
-      undefine m;
-      m.phase := NONE;
     else
-      -- Every context is holding, which the context credits rule out. The
-      -- commit waits in C0, and a job may run meanwhile.
+      -- Every context is holding (or was, in the view of the cycle before), which
+      -- the context credits rule out. The commit waits in C0, and a job may run.
       assert forall j: Key do ref[j].present -> ref[j].rec.state = HOLDING end
         "commit waits while the reference can reclaim";
       c0_stalled := true;
@@ -537,8 +547,24 @@ begin
     end;
   end;
 
-  -- F: the head enters no earlier than C1 of the fragment ahead
-  if m.phase = FINGERPRINT then
+  -- HANDOVER: in the decision cycle or later, with the commit idle and no job
+  -- pending; a job may have closed the matched context after the match
+  if !commit_was_busy & job_was = NO_JOB & m.phase = READY then
+    undefine cm;
+    cm.stage := 0;
+    cm.frag := m.frag;
+    cm.matched := false;
+    if m.matched then
+      if state_reg[m.ctx] != FREE then cm.matched := true; cm.ctx := m.ctx; end;
+    end;
+    undefine m;
+    m.phase := NONE;
+    handed_over := true;
+  end;
+
+  -- F: not in C0, and the head is seen only a cycle after it is queued or after
+  -- the fragment ahead was handed over
+  if m.phase = FINGERPRINT & !commit_in_c0 then
     found := false;
     for d: Ctx do
       m.hits[d] := old_state[d] != FREE;
@@ -551,8 +577,7 @@ begin
       m.phase := READY; m.matched := false;
     end;
   end;
-  start_f := head_valid & m.phase = NONE;
-  if start_f then
+  if head_valid & m.phase = NONE & !handed_over then
     undefine m;
     m.phase := FINGERPRINT;
     m.frag := head;
@@ -560,10 +585,9 @@ begin
     undefine head;
   end;
 
-  -- TIMER JOB, between commits only
-  job_closed := false;
-  if job = J3 then
-    job_closed := true;
+  -- TIMER JOB: starts with the commit idle or stalled in C0, reads, loads,
+  -- checks and closes
+  if job = J4 then
     -- close: the reference must hold the state the job read
     assert opening[job_ctx] = job_opening "job closed a context opened after its scan";
     assert ref[owner_key[job_ctx]].present "job closed a key the reference does not hold";
@@ -575,23 +599,26 @@ begin
     undefine job_ctx;
     undefine job_data;
     undefine job_opening;
-  elsif job = J2 then
+  elsif job = J3 then
     -- checks the context again
     if job_data.state = FREE | opening[job_ctx] != job_opening then
       job := NO_JOB; undefine job_ctx; undefine job_data; undefine job_opening;
     else
-      job := J3;
+      job := J4;
     end;
-  elsif job = J1 then
+  elsif job = J2 then
     job_data := record_ram[job_ctx];
+    job := J3;
+  elsif job = J1 then
     job := J2;
-  elsif job = DUE & cm.stage = 6 & (m.phase != READY | c0_stalled) then
+  elsif job = DUE & (!commit_was_busy | c0_stalled) then
     job := J1;
   end;
 
-  -- SCAN: read one context's state a cycle, check it the next
+  -- SCAN: read one context's state a cycle, check it the next, stopped while a
+  -- job is pending
   if scan_read then
-    if due & job = NO_JOB then
+    if due & job_was = NO_JOB then
       job := DUE;
       job_ctx := scan_ctx;
       job_opening := scan_opening;
@@ -600,11 +627,11 @@ begin
     undefine scan_ctx;
     undefine scan_opening;
   end;
-  if job = NO_JOB then
-    if state_reg[scan] != FREE then
+  if job = NO_JOB & job_was = NO_JOB then
+    if old_state[scan] != FREE then
       scan_read := true;
       scan_ctx := scan;
-      scan_opening := opening[scan];
+      scan_opening := old_opening[scan];
     end;
     if scan = CONTEXTS - 1 then scan := 0; else scan := scan + 1; end;
   end;

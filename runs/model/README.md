@@ -15,6 +15,40 @@ real	4m35.551s
 | credit (pools 1/1/1, 2/1/1, 2/2/2, three arrivals per busy period) | 2,347,871 | 10,573,870 | 166 s | no error |
 | owner_pipeline (2 contexts, 3 keys, three fragments per busy period) | 3,215,705 | 8,813,669 | 77 s | no error |
 
+## Owner pipeline after the block RAM rework
+
+The pipeline model now follows the owner as built: a handover cycle H between the key
+stage and C0, commits from C0 to C7, a four-step job that holds off H while it is pending,
+and reclaim order commands registered before they are applied. The old rule "no C0 in the
+cycle after a job's close" is gone from the model, because H lies between a close and
+every C0 that can go. `make model MODEL_THREADS=2` (a third core was busy with a planted
+run), model as committed after d08a358:
+
+```
+model credit: 2347871 states, 10573870 rules fired in 257s.
+model owner_pipeline: 4754456 states, 12641402 rules fired in 157s.
+real	7m30.833s
+```
+
+| Model | Before (C0 to C5, three threads) | After (H, C0 to C7, two threads) |
+|---|---|---|
+| owner_pipeline | 3,215,705 states, 77 s, no error | 4,754,456 states, 157 s, no error |
+| credit (unchanged) | 2,347,871 states, 166 s | 2,347,871 states, 257 s |
+
+Both stay inside the 300-second limit, the message model with 43 s to spare on two
+threads. Two plants were run by hand on one thread each:
+
+```
+view_two_cycles_old: Assertion failed: ...:473.11-86: reclaim while the reference has a free context
+	530016 states, 1208443 rules fired in 34s.
+fingerprint_in_c0: 4500000 states explored in 291s ... (timeout at 300 s, no report)
+```
+
+The first is the hazard found earlier, brought back by picking from an older view. The
+second is not reachable at this size, since F meets C0 only while C0 waits with both
+contexts holding. The plant `open_right_after_job_close` of `make model-faults` no longer
+finds its line, so that target fails until the plant is replaced; it was not run.
+
 ## Runs that decided something
 
 The first message model checked drain with a Rumur `liveness` property. Its fixpoint
