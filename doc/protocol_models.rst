@@ -297,7 +297,7 @@ Results
 Rumur v2025.02.02-1, generated C compiled with ``cc -O2 -mcx16`` (GCC 12.4.0),
 ``--deadlock-detection stuck``. The message model's figures are from its recorded run on
 three threads. The pipeline model's are from the run of the model that follows the owner's
-handover cycle, on two threads at commit d08a358 with this model. The run record is in
+handover cycle, on two threads, with the model as committed together with this table. The run record is in
 ``runs/model/``.
 
 ================  ==========  ============  ======  ========

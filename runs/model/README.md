@@ -22,7 +22,7 @@ stage and C0, commits from C0 to C7, a four-step job that holds off H while it i
 and reclaim order commands registered before they are applied. The old rule "no C0 in the
 cycle after a job's close" is gone from the model, because H lies between a close and
 every C0 that can go. `make model MODEL_THREADS=2` (a third core was busy with a planted
-run), model as committed after d08a358:
+run), on the model as committed with this record:
 
 ```
 model credit: 2347871 states, 10573870 rules fired in 257s.
