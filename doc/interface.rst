@@ -80,7 +80,9 @@ rising does nothing, because ``spi_cs_n`` high resets the shift logic asynchrono
 Each access crosses to ``core_clk`` by a level handshake. An access is refused while the
 core is not ready, and a read is also refused when its data has not returned by the first
 data bit. A refused write is dropped and a refused read returns zero. The refusal is
-reported in bit 1 of the next transaction's status byte, so the host retries.
+reported in bit 1 of the next transaction's status byte, so the host retries. Bit 1 is
+also set in the first transaction after power-on and after every core reset, so a host
+repeats its last access then as well.
 
 Register map
 ~~~~~~~~~~~~
@@ -413,14 +415,15 @@ Signal            Width  Meaning
 cn_valid          1      notice present
 cn_open           1      1: the context now has a tool, 0: the context is closed
 cn_context        6      context number
-cn_tap            2      tap of the datagram's first fragment
+cn_tap            2      tap whose parser the notice is for
 cn_tool           2      tool of the datagram
 cn_fingerprint    30     fingerprint of the datagram
 ================  =====  ================================================================
 
 The owner sends an open notice for every first fragment it processes, including a
-duplicate one, and a close notice when a context with a tool is closed, expired or
-reclaimed. Open notices for the first fragments of one source tap leave an owner in the order in
+duplicate one, to the tap on which that fragment arrived. When a context with a tool is
+closed, expired or reclaimed, it sends one close notice to each tap that was sent an open
+notice for the context, lowest tap first. Open notices for the first fragments of one source tap leave an owner in the order in
 which that tap's first fragments arrived at it, and a parser relies on this to retire its
 outstanding entries oldest first.
 
