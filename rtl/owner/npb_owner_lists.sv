@@ -550,6 +550,7 @@ module npb_owner_lists
   logic            group_still_open;
   logic            list_load;
   logic [4:0]      list_next;
+  logic            e_mark_done;     // the mark step ended last cycle
   assign group_still_open = group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0]);
 
   always @* begin
@@ -557,12 +558,14 @@ module npb_owner_lists
     list_next = act_list_q;
     if (take_op) begin
       list_next = queue_head[OP_MARK] ? queue_head[OP_MARK_LIST +: 5] : queue_head[OP_LIST +: 5];
-    end else if (e_active && e_step == 3'd0 && !e_stall) begin
-      list_next = e_list;
     end else if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
       list_next = group_still_open ? group_read[14:10] : free_list(e_tool);
     end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
       list_next = free_list(e_tool);
+    end else if (e_active && e_step == 3'd1 && e_mark_done) begin
+      // the operation's own list follows its mark at step 1, which writes no list, so the
+      // switch starts from registers instead of the mark's stall decision
+      list_next = e_list;
     end else begin
       list_load = 1'b0;
     end
@@ -576,6 +579,7 @@ module npb_owner_lists
       e_active <= 1'b0;
       e_block  <= 1'b0;
     end else begin
+      e_mark_done <= e_active && e_step == 3'd0 && e_next_step == 3'd1 && !e_done && !e_stall;
       if (take_op) begin
         e_active <= 1'b1;
         e_op     <= queue_head;
