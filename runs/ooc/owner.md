@@ -37,3 +37,45 @@ list engine's per-list flags and head bookkeeping.
 
 The later fixes for the job-close hazard, the 64-entry descriptor queue and the close notices
 to every tap were not timed out of context.
+
+## Later runs
+
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | LUT sites | FF | DP16KD | Fmax seed 1 |
+|---|---|---|---|---|---|---|---|---|
+| 27f2dc5 | merged engine, reclaim lists read and written in two registered steps | 7,235 | 414 | 352 | 8,767 | 5,578 | 28 | 95.12 MHz |
+
+```
+Info: Max frequency for clock 'clk': 95.12 MHz (FAIL at 120.00 MHz)
+Info:           DP16KD:      28/    208    13%
+Info:       TRELLIS_FF:    5578/  83640     6%
+Info:     TRELLIS_COMB:   10445/  83640    12%
+```
+
+The worst path (10.5 ns) runs from the engine's action list through the group-end compares,
+the stall and the end of the operation into the next operation's list (`act_onehot`). About
+1,500 endpoints fail, most by less than 1.2 ns. The next commit takes the operation's list
+from registers at step 1 instead of from the mark's stall decision; its run is not recorded
+here.
+
+## Timing history of the first engine
+
+Each run showed one worst path, fixed at its cause and rerun on seed 1. The first engine's
+later list-engine fixes (write port registered a cycle after the decision, a registered list
+view, 93.85 MHz at 48daff2 with 20 DP16KD and 18,534 TRELLIS_COMB) were not taken into the
+merge.
+
+| Run | Fmax | Worst path | Fix |
+|---|---|---|---|
+| 0c28131 | 36.70 MHz | grant select, post-grant list view, engine action, head copy update, 27 ns | grant registered, one list update port per cycle |
+| 060b05e | 40.24 MHz | group flag, action, refill choice, frame RAM read address; collision logic around the block RAMs | group read a step ahead, refill picked from registers, `no_rw_check` |
+| 9e8d267 | 51.56 MHz | action list, tail frame select, write data, frame words adder | action list and frame words registered a step ahead |
+| abb83d7 | 57.14 MHz | context state, match check, reclaim index, reclaim lookup, link RAM write enable | match checked at the handover, reclaim commands registered |
+| 58ae05f | 59.17 MHz | append compares and the end of an operation into the next operation's list | compares registered, operations a cycle apart |
+| 3c8c294 | 63.04 MHz | lowest of 64 hits synthesized as a chain of 64 muxes into the key RAM address | carry-chain isolation and OR trees |
+| 50f4949 | 72.28 MHz | credit counts, round robin, 63-cell limit, subtraction | message chosen from registered counts |
+| e497b8d | 79.55 MHz | head marks select into the grant, group compare, list enables | grant findings registered in the grant cycle |
+| e0225c4 | 74.18 MHz | head load flag of the action's list, decision, stall, head entry enables | steps computed in one cycle, applied in the next |
+| 4056864 | 81.55 MHz | refill pick as a 64-bit carry chain, head frame select | 20-bit one-hot pick, AND-OR select |
+| 92c8006 | 84.43 MHz | raw grant compare, stall, update port enables | list writes a cycle after the decision |
+| 4df77d7 | 90.97 MHz | head frame compares in the step computation | registered list view |
+| 48daff2 | 93.85 MHz | reclaim index, list lookup, link RAM write enable | reclaim lists in two registered steps (27f2dc5) |
