@@ -425,13 +425,14 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
 7    a job scanned for a context that is reopened        the job compares state and opening time
      before it runs                                      again and drops itself
 8    free choice from the open flags of the cycle        none needed: H lies between a job's close
-     before, reclaim order commands applied a cycle      and any C0 that can go, so the view at C0
-     late                                                is taken after the close. The only C0 in
-                                                         the cycle after a close is one waiting
+     before, reclaim order commands taking effect        and any C0 that can go, so the view at C0
+     three cycles late (registered, lists read, lists    is taken after the close. The only C0 in
+     written)                                            the cycle after a close is one waiting
                                                          for a context, which waits one cycle
                                                          more. Order commands (C0, C1, C7, job
-                                                         close) are two cycles ahead of the next
-                                                         victim choice
+                                                         close) are at least two cycles apart and
+                                                         three cycles ahead of the next victim
+                                                         choice
 9    list operations and their commits                   operations run in commit order; C7 waits
                                                          while the operation queue holds three.
                                                          An expiry's chain is walked only after
@@ -591,7 +592,7 @@ holding (the credits rule it out), and mark counts near the limit.
 Area and timing
 ---------------
 
-``flow/ooc.sh npb_owner rtl/owner/files.f 120`` at commit 71e3146, seed 1 (yosys 0.69,
+``flow/ooc.sh npb_owner rtl/owner/files.f 120`` at commits 71e3146 and 27f2dc5, seed 1 (yosys 0.69,
 nextpnr-ecp5 0.11, LFE5U-85F speed 8, out of context). LUT sites count LUT4, two per CCU2C
 and two per DPR16X4.
 
@@ -602,6 +603,8 @@ before the block RAM rework                 14,284  575    530      16,494  8,63
 block RAMs, lists in distributed RAM        6,857   412    280      8,241   5,520   28      92.5 MHz
 plus 64-entry queue and per-tap close       7,228   416    352      8,764   5,547   28      83.7 MHz
 notices (71e3146)
+plus reclaim lists in two registered        7,235   414    352      8,767   5,578   28      95.1 MHz
+steps (27f2dc5)
 ==========================================  ======  =====  =======  ======  ======  ======  =========
 
 The first two rows were measured with the same flow on the two earlier states of the
@@ -611,4 +614,6 @@ of 120 MHz is missed as well. The worst path at 71e3146 (11.95 ns, 9.1 ns of it 
 runs in the lists engine, from ``ready`` through the raw grant and the engine's list view
 into the update valid and a write enable of a list field RAM, the same path class as in the
 second row. The fix is a registered update port with a one-entry bypass, which changes rules
-10 to 13 and was not made here.
+10 to 13 and was not made here. At 27f2dc5 the reclaim lists no longer limit (95.1 MHz); the
+worst path (10.5 ns) runs from the engine's action list through the group-end compares, the
+stall and the end of the operation into the next operation's list.
