@@ -232,33 +232,35 @@ Checks seen to fail
 -------------------
 
 ``make model-faults`` plants each fault into a copy of its model and requires the named
-report:
+report. A plant that edits a line not found exactly once in its model fails the run. The
+figures are from one run with ``MODEL_THREADS=2`` on the models as committed together with
+this table (4 min 50 s in all, most of it compiling).
 
-=========================================  ============  ==================================================
-Fault                                      Model         Report
-=========================================  ============  ==================================================
-no_group_append                            message       frame leaves after a frame that had to follow it
-cell_credit_returned_twice                 message       cell credit conservation
-no_empty_group_for_closed_context          message       every placeholder is answered by exactly one group
-no_hold_timeout                            message       only the empty state waits for arrivals
-context_credit_kept_on_match               message       context credit conservation
-fingerprint_stage_sees_old_registers       pipeline      context opened for a key the reference holds
-key_rows_written_a_cycle_late              pipeline      context opened for a key the reference holds
-no_handover_check                          pipeline      matched a key the reference does not hold
-job_does_not_recheck                       pipeline      job closed a context opened after its scan
-grant_without_tail_compare                 pipeline      grant closed another datagram's group
-open_right_after_job_close                 pipeline      reclaim while the reference has a free context
-=========================================  ============  ==================================================
+====================================  ========  ==================================================  =======  ====
+Fault                                 Model     Report                                              States   Time
+====================================  ========  ==================================================  =======  ====
+no_group_append                       message   frame leaves after a frame that had to follow it    717,274  60 s
+cell_credit_returned_twice            message   cell credit conservation                              3,033   0 s
+no_empty_group_for_closed_context     message   every placeholder is answered by exactly one group   68,545   5 s
+no_hold_timeout                       message   only the empty state waits for arrivals                 163   1 s
+context_credit_kept_on_match          message   context credit conservation                          11,017   1 s
+fingerprint_stage_sees_old_registers  pipeline  context opened for a key the reference holds         15,925   0 s
+key_rows_written_a_cycle_late         pipeline  context opened for a key the reference holds         19,506   1 s
+no_handover_check                     pipeline  matched a key the reference does not hold            30,741   1 s
+job_does_not_recheck                  pipeline  job closed a context opened after its scan          456,725  12 s
+grant_without_tail_compare            pipeline  grant closed another datagram's group               259,607   7 s
+view_two_cycles_old                   pipeline  reclaim while the reference has a free context      176,743   5 s
+====================================  ========  ==================================================  =======  ====
 
-The model that follows the owner's handover cycle no longer has the guard that
-``open_right_after_job_close`` removes, so that plant's line is not found and
-``make model-faults`` reports it as a failure until the plant is replaced. The
-replacement, run by hand on the current model, lets C0 pick from the view of two cycles
-before: Rumur reports ``reclaim while the reference has a free context`` after 530,016
-states.
-A second plant, F allowed in C0, was not reported within 300 seconds (4.5 million states):
+The pipeline plants follow the handover cycle. ``no_handover_check`` hands a match to C0
+without checking at H that its context is still open. ``view_two_cycles_old`` replaces
+the plant of the first model that removed the guard against a C0 right after a job's
+close. That guard is gone with the handover cycle, so the plant now lets C0 pick a free
+context from a view two cycles old, which brings the hazard of owner rules 5 and 6 back.
+A further plant, F allowed in C0, was not reported within 300 seconds (4.5 million states):
 at this size F can meet C0 only while C0 waits with both contexts holding, and the three
-fragments allowed per busy period leave no fourth one to start F then.
+fragments allowed per busy period leave no fourth one to start F then. It is not in the
+list.
 
 A C0 that leaves the group flag of the context it opens was also tried. It is not a fault
 here, because every close and reclaim already clears the flag.

@@ -8,7 +8,8 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent
 
-# model, name, text to replace, replacement, message the checker must print
+# model, name, text to replace and its replacement (or a list of such pairs), message the
+# checker must print
 FAULTS = [
     ("credit", "no_group_append",
      "    if ctx[d].group_open then\n      ListInsertAfter(",
@@ -43,8 +44,8 @@ FAULTS = [
      "      key_rows[cm.ctx][cm.stage - 2] := KeyRow(cm.frag.key, cm.stage - 2);",
      "context opened for a key the reference holds"),
     ("owner_pipeline", "no_handover_check",
-     "      if state_reg[m.ctx] != FREE then found := true; c := m.ctx; end;",
-     "      found := true; c := m.ctx;",
+     "      if state_reg[m.ctx] != FREE then cm.matched := true; cm.ctx := m.ctx; end;",
+     "      cm.matched := true; cm.ctx := m.ctx;",
      "matched a key the reference does not hold"),
     ("owner_pipeline", "job_does_not_recheck",
      "    if job_data.state = FREE | opening[job_ctx] != job_opening then",
@@ -54,10 +55,17 @@ FAULTS = [
      "      if group_tail[c] = t then",
      "      if true then",
      "grant closed another datagram's group"),
-    ("owner_pipeline", "open_right_after_job_close",
-     "& !job_closed then",
-     " then",
-     "reclaim while the reference has a free context"),
+    # C0 picks a free context from a view two cycles old, which needs a second register
+    ("owner_pipeline", "view_two_cycles_old", [
+        ("  state_old: array [Ctx] of State;",
+         "  state_older: array [Ctx] of State;\n  state_old: array [Ctx] of State;"),
+        ("    state_old[c] := FREE;",
+         "    state_older[c] := FREE;\n    state_old[c] := FREE;"),
+        ("        if !found & state_old[d] = FREE then found := true; c := d; end;",
+         "        if !found & state_older[d] = FREE then found := true; c := d; end;"),
+        ("  for d: Ctx do state_old[d] := old_state[d]; end;",
+         "  for d: Ctx do state_older[d] := state_old[d]; state_old[d] := old_state[d]; end;"),
+     ], "reclaim while the reference has a free context"),
 ]
 
 
@@ -70,19 +78,34 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", default="3")
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--only", action="append", help="run this fault only (repeatable)")
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
+    faults = [f for f in FAULTS if not args.only or f[1] in args.only]
+    unknown = set(args.only or []) - {f[1] for f in FAULTS}
+    if unknown:
+        print(f"unknown faults: {', '.join(sorted(unknown))}")
+        return 1
+
     failed = 0
-    for model, name, old, new, message in FAULTS:
+    for fault in faults:
+        if len(fault) == 5:
+            model, name, old, new, message = fault
+            edits = [(old, new)]
+        else:
+            model, name, edits, message = fault
         text = (ROOT / f"{model}.m").read_text()
-        if text.count(old) != 1:
-            print(f"fault {name}: FAIL, its line is not found once in {model}.m")
+        missing = [old for old, _ in edits if text.count(old) != 1]
+        if missing:
+            print(f"fault {name}: FAIL, {missing[0].strip()[:60]!r} is not found once in {model}.m")
             failed += 1
             continue
+        for old, new in edits:
+            text = text.replace(old, new)
         source = out / f"{model}_{name}.m"
-        source.write_text(text.replace(old, new))
+        source.write_text(text)
         binary = out / f"{model}_{name}"
         log = out / f"{model}_{name}.log"
 
@@ -111,7 +134,7 @@ def main():
             print(f"fault {name}: FAIL, not reported as {message!r}")
             failed += 1
 
-    print(f"planted faults: {len(FAULTS) - failed} caught, {failed} missed")
+    print(f"planted faults: {len(faults) - failed} caught, {failed} missed")
     return 1 if failed else 0
 
 

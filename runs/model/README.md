@@ -103,6 +103,36 @@ fault open_right_after_job_close: caught, 'reclaim while the reference has a fre
 planted faults: 11 caught, 0 missed
 ```
 
+### After the handover rework
+
+Four pipeline plants still found their lines. `no_handover_check` now removes the state
+check at H, where the handover decides whether the matched context is still open. `open_right_after_job_close` was replaced by `view_two_cycles_old`,
+which adds a second view register and lets C0 pick a free context from it. A plant may
+now edit several lines, and every one of them must be found exactly once, else the plant
+fails (seen with one line of `view_two_cycles_old` altered, and before the change with the
+old plant). `make model-faults MODEL_THREADS=2` on models/credit.m of 8ba4644 and
+models/owner_pipeline.m of 161ccab:
+
+```
+fault no_group_append: caught, 'frame leaves after a frame that had to follow it' after 717274 states, 2293341 rules fired in 60s.
+fault view_two_cycles_old: caught, 'reclaim while the reference has a free context' after 176743 states, 395782 rules fired in 5s.
+planted faults: 11 caught, 0 missed
+real	4m49.963s
+```
+
+| Plant (pipeline) | States to report | Time |
+|---|---|---|
+| fingerprint_stage_sees_old_registers | 15,925 | 0 s |
+| key_rows_written_a_cycle_late | 19,506 | 1 s |
+| no_handover_check | 30,741 | 1 s |
+| job_does_not_recheck | 456,725 | 12 s |
+| grant_without_tail_compare | 259,607 | 7 s |
+| view_two_cycles_old | 176,743 | 5 s |
+
+The five message-model plants were caught as before, the slowest (`no_group_append`) in
+60 s. Each plant was run once, so a report message that depends on which thread finds
+an error first was not tried again.
+
 ## Not checked
 
 Five of the eight pool combinations, more than three arrivals (message model) or three
