@@ -43,6 +43,7 @@ to every tap were not timed out of context.
 | Commit | Change | LUT4 | CCU2C | DPR16X4 | LUT sites | FF | DP16KD | Fmax seed 1 |
 |---|---|---|---|---|---|---|---|---|
 | 27f2dc5 | merged engine, reclaim lists read and written in two registered steps | 7,235 | 414 | 352 | 8,767 | 5,578 | 28 | 95.12 MHz |
+| 232568c | plus the operation's list taken from registers after its mark | | | | | | 28 | 90.00 MHz |
 
 ```
 Info: Max frequency for clock 'clk': 95.12 MHz (FAIL at 120.00 MHz)
@@ -53,9 +54,13 @@ Info:     TRELLIS_COMB:   10445/  83640    12%
 
 The worst path (10.5 ns) runs from the engine's action list through the group-end compares,
 the stall and the end of the operation into the next operation's list (`act_onehot`). About
-1,500 endpoints fail, most by less than 1.2 ns. The next commit takes the operation's list
-from registers at step 1 instead of from the mark's stall decision; its run is not recorded
-here.
+1,500 endpoints fail, most by less than 1.2 ns. At 232568c, which takes the operation's list
+from registers at step 1 instead of from the mark's stall decision, seed 1 reaches 90.00 MHz
+(10,472 TRELLIS_COMB): the worst path (11.1 ns) now runs from the action list through the
+group-end compares and the stall into the frame RAM write data and a list field, the path
+class that the registered update port of the first engine removed. The two runs differ by
+more than the change explains, so placement spread is part of it; a second seed was not
+run.
 
 ## Timing history of the first engine
 
