@@ -341,10 +341,11 @@ hold         write the frame entry, link it behind the chain's tail             
 enqueue      write the frame entry, link it behind the list's tail                4
 splice       write the first fragment, link it behind the chain, link the chain   6
              behind the list's tail
-append       write the frame, read the group's open flag and list, find where     6, or
-             the group's last frame lies, then link the frame behind it (at the    about 11
-             tail, at the head from the head copy, or inside the list by reading   inside
-             and rewriting the last frame's entry) or enqueue it in the free list  a list
+append       write the frame, read the group's open flag and list, find where     6 to 11
+             the group's last frame lies, then link the frame behind it (at the
+             tail, at the head from the head copy, or inside the list by reading
+             and rewriting the last frame's entry, about 11 cycles) or enqueue
+             it in the free list
 free chain   hand an expired chain to the walker                                  2
 ===========  ===================================================================  ======
 
