@@ -9,16 +9,22 @@ RTL = $(shell $(PYTHON) flow/filelist.py)
 SIM_MODELS = $(wildcard sim/ecp5/*.v sim/ecp5/*.sv)
 UNITS = $(sort $(notdir $(patsubst %/run.sh,%,$(wildcard tests/unit/*/run.sh))))
 
-.PHONY: test lint pins model-tests unit top-sim synth pack mutants model full clean
+.PHONY: test lint docs pins model-tests unit top-sim synth pack mutants model full clean
 
-test: lint pins model-tests unit top-sim synth pack mutants
-	@echo "ci stages: 8 passed, 0 failed"
+test: lint docs pins model-tests unit top-sim synth pack mutants
+	@echo "ci stages: 9 passed, 0 failed"
 
 # LINT
 lint:
 	verilator --lint-only -Wall --top-module npb_top flow/lint.vlt $(RTL)
 	TMPDIR=/tmp yosys -q -p "read_slang -D SYNTHESIS --top npb_top $(RTL)"
 	iverilog -g2012 -s npb_top -o build/lint_icarus.vvp $(RTL)
+
+# DOCUMENTS
+docs:
+	@for f in doc/*.rst tests/top/README.rst; do \
+	  $(PYTHON) -m docutils --halt=warning $$f /dev/null > /dev/null || { echo "docs: $$f does not parse"; exit 1; }; \
+	done; echo "docs: every note parses"
 
 # PIN PLAN AND MODEL
 pins:
