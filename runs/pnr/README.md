@@ -42,6 +42,60 @@ clock crossing, no hold figure, no placement picture and no bitstream.
 | tap_rxc[0..3] | 125 MHz | not placed | not placed | not placed | not placed |
 | spi_sclk | 20 MHz | not placed | not placed | not placed | not placed |
 
+## Run 5: first placement of the whole design
+
+After the owner engine was restructured (runs/ooc/owner.md) the design fits. We synthesized
+commit 8678e83 with `flow/synth.sh` and placed it with `flow/pnr.sh` by hand, outside
+`flow/full.sh`, to start the seeds at once: seeds 1, 2 and 3 with `--placer static` and
+router1, and later seed 1 again with router2 and four threads, and seeds 2 and 3 with
+router2 and three threads. Neither `--timing-allow-fail` nor `--lpf-allow-unconstrained`
+was given. The owner fixes merged after 8678e83 (64-entry descriptor queue, close notices to
+every tap) add about 3,000 TRELLIS_COMB cells, so later commits pack to 92% and were not
+placed.
+
+```
+Info:           TRELLIS_COMB:   74444/  83640    89%
+Info:             TRELLIS_FF:   45902/  83640    54%
+Info:           TRELLIS_RAMW:    1856/  10455    17%
+Info:                 DP16KD:     179/    208    86%
+Info: SA placement time 988.90s
+Info: HPWL after legalise: 675973.000000 (delta: 162608.812500)
+Info:   at iteration #41: temp = 0.000000, timing cost = 2678, wirelen = 539098
+```
+
+Placement of seed 1 took 33 minutes (global placement to 10% overlap, legalisation, then
+41 refinement iterations), and router1 and router2 gave the same placement for the same seed.
+nextpnr's estimate after placement, before routing:
+
+| Clock | Target | Seed 1 after placement |
+|---|---|---|
+| core_clk | 90 MHz | 56.44 MHz |
+| tx_clk | 125 MHz | 58.12 MHz |
+| tap_rxc[0] | 125 MHz | 131.18 MHz |
+| tap_rxc[1] | 125 MHz | 88.29 MHz |
+| tap_rxc[2] | 125 MHz | 133.65 MHz |
+| tap_rxc[3] | 125 MHz | 117.61 MHz |
+| spi_sclk | 20 MHz | 126.42 MHz |
+
+```
+Info: Max frequency for clock                   '$glbnet$tx_clk': 58.12 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                 '$glbnet$core_clk': 56.44 MHz (FAIL at 90.00 MHz)
+Info:     iter=8 wires=1571743 overused=30205 overuse=30766 archfail=NA
+```
+
+Routing did not finish before this record was written. Router1 on seed 1 worked for 43
+minutes with its queue still at about 335,000 arcs, and router2 on seed 1 came down from
+113,549 overused wires in its first iteration to about 30,000 in its eighth, and then slowed.
+At 89% of the logic cells the placement leaves too little routing room, so the design must
+shrink further before it can be routed and timed. The estimates above are the only clock
+figures so far: every clock but three tap clocks and SPI misses, and the core and tx clocks
+by a wide margin. The cause of the tx_clk figure was not traced, since the transmit port met
+170 MHz on its own, and nextpnr writes its critical path reports only after routing.
+
+No routed netlist exists, so this run gives no hold figure, no routed clock crossing list, no
+placement picture and no bitstream. The bank 8 ports were placed on their sites as in runs 3
+and 4.
+
 ## Utilization against the estimate
 
 LUT4 equivalents count a CCU2C as two LUT4 and a 16x4 distributed RAM as four, as they are
