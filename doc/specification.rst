@@ -845,9 +845,12 @@ cycle by cycle at two contexts against a serial reference.
 ==============  ==========  ============  ======  ========
 Model           States      Rules fired   Time    Result
 ==============  ==========  ============  ======  ========
-credit          2,347,871   10,573,870    171 s   no error
-owner_pipeline  3,215,705   8,813,669     65 s    no error
+credit          2,347,871   10,573,870    257 s   no error
+owner_pipeline  4,754,456   12,641,402    157 s   no error
 ==============  ==========  ============  ======  ========
+
+These are the runs of the restructured owner's pipeline model (commit 161ccab), recorded
+with the earlier runs in the protocol model run record.
 
 They check credit conservation (cells, contexts, reserve, release credit), no lost or
 doubled frame, one group per placeholder, the flow order rules, drain to the empty state,
@@ -874,7 +877,8 @@ Writing the models fixed these rules, which this specification keeps:
   never holds.
 * In the owner pipeline the fingerprint and key stages use registers and key rows as they
   stand at the start of the cycle, a timer job checks the context's opening time against
-  the one its scan saw, and no context is picked in the cycle after a job closes one.
+  the one its scan saw, and no context is picked from a view older than the last job's
+  close (the restructured owner always has a handover cycle between the two).
 
 The last rule came from a counterexample. A job closed the context that a fragment had
 matched, the fragment then had to open a new context, and the one-cycle-old view still
