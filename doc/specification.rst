@@ -303,10 +303,12 @@ belongs to the hit whose key matches. When none matches, a new context is opened
 datagrams. Two fragments of one context are processed in arrival order, and the second
 sees the update of the first.
 
-Fragments wait for the match in a descriptor queue of 16 frames. Without a collision a
-fragment is committed every 7 cycles (IPv4) or 12 cycles (IPv6), while the shortest
-fragments take 10 and 12 beats on the input, so the queue stays short. Each further
-fingerprint hit costs another 7 or 12 cycles.
+Fragments wait for the match in a descriptor queue of 64 frames, which no traffic can
+overflow, because every fragment between admission and commit holds one of the 61 context
+credits. Without a collision a fragment is committed every 9 cycles (IPv4) or 12 cycles
+(IPv6), while the shortest fragments take 10 and 12 beats on the input, so the queue stays
+short. Each further fingerprint hit costs another 5 (IPv4) or 10 (IPv6) cycles of key
+check.
 
 States
 ~~~~~~
