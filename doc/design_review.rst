@@ -339,8 +339,10 @@ Found during the design
        4 x 15 + 1 = 61 can wait. A descriptor queue of 64 entries never overflows, and
        colliding traffic then only slows the owner until its sources are refused at
        admission (``CONTEXT_REFUSALS``).
-     - Open. The overflow is caught by a simulation assertion only. A top-level case with
-       crafted collisions at full skew: planned.
+     - Fixed: the descriptor queue and its key entries hold 64 frames.
+       ``tests/unit/owner`` (sixty colliding later fragments and a reserve first fragment
+       back to back, peak 53 queued; the 16-entry queue trips the overflow assertion). A
+       top-level case with crafted collisions at full skew: planned.
    * - C13
      - A repeated first fragment from a second tap sends an open notice with that tap, so
        the second tap's parser enters the datagram, but the close notice names only the
@@ -350,9 +352,12 @@ Found during the design
        fragment's order is free and the interface note's ``cn_tap`` (the datagram's first
        tap) does not hold for that open notice.
      - low
-     - Proposed: a parser clears its entry for a context at any close notice of that
-       owner and context, whatever its tap.
-     - Open. The reference model does not generate the case.
+     - The owner records every tap that was sent an open notice for a context and sends
+       each of them a close notice, lowest tap first. ``cn_tap`` names the tap a notice is
+       for.
+     - Fixed. ``tests/unit/owner`` (repeated first fragment closed by a job, by a reclaim
+       and as untracked; close notices to the first tap only fail ten checks). The
+       reference model does not generate the case.
    * - C14
      - Found by the pipeline model. A timer job closes the context that a fragment has
        matched, and the handover follows in the next cycle. The fragment must open a new
@@ -361,9 +366,10 @@ Found during the design
        that datagram's later fragments expire.
      - medium
      - No context is picked in the cycle after a job closes one.
-     - Fixed in the model. The owner's hazard rule 6 (every state change at least one
-       cycle ahead of a pick) excludes the case if the engine keeps it, which no owner
-       testbench case shows yet. ``tests/cases/model_cex_job_close_then_open.txt``.
+     - Fixed. In the restructured owner a handover cycle lies between a job's close and
+       every pick, so the view is never stale. ``tests/unit/owner`` (handover timed into
+       the cycle after the close; a view two cycles old fails three checks),
+       ``models/owner_pipeline.m``, ``tests/cases/model_cex_job_close_then_open.txt``.
    * - C15
      - Found by the message model. When a fragment is sent without a placeholder because
        its release queue is full, its datagram overtakes the earlier frames of its flow on
