@@ -62,26 +62,26 @@ the specification. Nothing below is eased.
 | Item | Result | Run, commit |
 |---|---|---|
 | Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner, 64-bit crossbar, 256-entry datagram tables, SPI, statistics, MDIO | `rtl/`, a84e52c |
-| Top-level scenarios against the model | 17 scenarios and 7 checker self-tests of the CI list pass; all 22 model scenarios and their long variants passed on 07e28b1 | `tests/top/run.sh short`, CI run on a clean clone of 27f2dc5; `run.sh all` and `long` on 07e28b1 (tests/top/README.rst) |
-| Unit testbenches | common, tap, tool, parser, xbar, owner, host pass | `make unit`, CI run on a clean clone of 27f2dc5 |
+| Top-level scenarios against the model | 17 scenarios and 7 checker self-tests of the CI list pass; all 22 model scenarios and their long variants passed on 07e28b1 | `tests/top/run.sh short`, CI run on a clean clone of f32318d; `run.sh all` and `long` on 07e28b1 (tests/top/README.rst) |
+| Unit testbenches | common, tap, tool, parser, xbar, owner, host pass | `make unit`, CI run on a clean clone of f32318d |
 | Model tests | 128 pass, with the published Toeplitz known answers | `tests/model`, 6bb933d |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
 | Line coverage | 95.8% of RTL lines by the short list (bar 90%) | runs/release, a03d125 |
 | Netlist smoke test | `line_rate_min` passes on the synthesized netlist | runs/release, a03d125 |
 | Four-state run | no unknown control output after reset, ID reads `0x4E504231` | runs/release, a03d125 |
 | Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 4,754,456 states, no error; 11 planted faults caught | runs/model, 161ccab and 43011d4 |
-| Planted bugs | 6 of 6 caught, one in the constraints | `make mutants`, CI run on a clean clone of 27f2dc5 |
+| Planted bugs | 6 of 6 caught, one in the constraints | `make mutants`, CI run on a clean clone of f32318d |
 | Unit timing at 120 MHz out of context | parser 127.9 MHz, crossbar 122.3 MHz (seed 1), tap 136.4/178.5 MHz, tool 135.0/170.7 MHz, host 146.2/129.7 MHz | runs/ooc |
 
 ### Open
 
 | Item | Best figure | Target | Run, commit |
 |---|---|---|---|
-| Full place and route on the LFE5U-85F-8BG381 | seed 1 placed at 89% of the logic cells (netlist of 8678e83); routing not finished at landing; after placement core_clk 56.4 MHz, tx_clk 58.1 MHz, tap_rxc 88.3 to 133.7 MHz, spi_sclk 126.4 MHz | every clock met, hold too, on seed 1 and one of seeds 2 to 4 | runs/pnr, run 5 |
+| Full place and route on the LFE5U-85F-8BG381 | seeds 1, 2 and 3 placed at 89% of the logic cells (netlist of 8678e83); no router converged (router2 left 30,000 to 37,000 overused wires after 8 to 14 iterations); after placement core_clk 56.4 MHz, tx_clk 58.1 MHz, tap_rxc 88.3 to 133.7 MHz, spi_sclk 126.4 MHz | every clock met, hold too, on seed 1 and one of seeds 2 to 4 | runs/pnr, run 5 |
 | Owner engine timing out of context | 92.5 MHz seed 1, 87.0 MHz seed 2 (8678e83); 95.1 MHz (27f2dc5) and 90.0 MHz (232568c), seed 1 | 120 MHz | runs/ooc/owner.md |
 | Crossbar timing, seed 2 | 112.4 MHz | 120 MHz | runs/ooc/xbar.md, fa0d466 |
 | LUTs against the estimate | owner about 8,770 LUT sites per instance against 5,000, parser 4,112 against 3,000, crossbar 7,081 against 6,000 | 52,100 in all | runs/ooc |
-| Block RAMs against the estimate | 179 DP16KD (owner 28 per instance, crossbar 40) | 140 | packing of 8678e83 and 27f2dc5 |
+| Block RAMs against the estimate | 179 DP16KD (owner 28 per instance, crossbar 40) | 140 | packing of 8678e83 and f32318d |
 | Hold, clock crossings in routed delays, four seeds | not yet reported on a routed design | every clock on the committed seed and one of three others | runs/pnr |
 | Bitstream | not packed | packs | runs/pnr |
 
@@ -92,7 +92,7 @@ Each item stays here until it is fixed. Rows of the review table (doc/design_rev
 are named where they carry the detail.
 
 1. **Area.** The netlist of 8678e83 packs into 74,444 of 83,640 TRELLIS_COMB cells (89%),
-   and that of 27f2dc5 into 77,536 (92%), against the estimate's 52,100 LUTs, with 179 of 208
+   and that of f32318d into 77,511 (92%), against the estimate's 52,100 LUTs, with 179 of 208
    DP16KD against 140. The owner engine is about 8,770 LUT sites per instance against 5,000,
    after its restructuring from 16,494. The parser is
    4,112 against 3,000, and the crossbar 7,081 against 6,000 with 40 block RAMs against 32
@@ -100,9 +100,9 @@ are named where they carry the detail.
 2. **Owner timing.** 83.7 to 95.1 MHz out of context against 120 MHz, depending on the commit and seed. The list engine decides
    its action, stall and list update in one cycle. A registered update port with a bypass is
    the fix, and it changes the list hazard rules and the pipeline model.
-3. **Place and route.** The design was placed once (seed 1, netlist of 8678e83, 89% of the logic
-   cells) but not routed before landing: router1 and router2 were both still working through
-   congestion. The estimates after placement miss core_clk (56.4 against 90 MHz), tx_clk (58.1
+3. **Place and route.** The design was placed on seeds 1 to 3 (netlist of 8678e83, 89% of the logic
+   cells) but not routed: router1 and router2 both stalled in congestion, router2 with
+   30,000 to 37,000 overused wires after 8 to 14 iterations. The estimates after placement miss core_clk (56.4 against 90 MHz), tx_clk (58.1
    against 125 MHz) and two tap clocks. Later commits pack to 92% and were not placed. The
    design must shrink (item 1) before it can be routed and timed (runs/pnr, run 5).
 4. **Tool enable.** The tool enable bits of `CONTROL` have no effect (row C5).

@@ -83,9 +83,17 @@ Info: Max frequency for clock                 '$glbnet$core_clk': 56.44 MHz (FAI
 Info:     iter=8 wires=1571743 overused=30205 overuse=30766 archfail=NA
 ```
 
-Routing did not finish before this record was written. Router1 on seed 1 worked for 43
-minutes with its queue still at about 335,000 arcs, and router2 on seed 1 came down from
-113,549 overused wires in its first iteration to about 30,000 in its eighth, and then slowed.
+Routing did not finish before this record was written. Router1 on seed 1 worked for 60
+minutes (109,000 arcs routed) with its queue still at about 334,000 arcs. Router2 on seed 1
+came down from 113,549 overused wires in its first iteration to 30,205 in its eighth and
+then rose again to 37,470 in its fourteenth. Seeds 2 and 3, placed with router2 and three
+threads each, reached 37,269 and 30,174 overused wires in their eighth iterations.
+
+```
+Info:     iter=14 wires=1620117 overused=37470 overuse=38230 archfail=NA
+Info:     109000 |    37473      71526 |  434   566 |    334032|     127.66    3603.84|
+```
+
 At 89% of the logic cells the placement leaves too little routing room, so the design must
 shrink further before it can be routed and timed. The estimates above are the only clock
 figures so far: every clock but three tap clocks and SPI misses, and the core and tx clocks
