@@ -22,7 +22,9 @@ module npb_event_cross #(
 
   // The crossing belongs to the destination (counter) domain and is reset only by it. A
   // source domain reset therefore neither loses nor invents events already counted here.
-  logic src_rst;
+  /* verilator lint_off SYNCASYNCNET */
+  logic src_rst;                        // also gates the simulation check below
+  /* verilator lint_on SYNCASYNCNET */
 
   npb_reset_sync source_reset (.clk(src_clk), .rst_in(dst_rst), .rst_out(src_rst));
 
@@ -69,10 +71,12 @@ module npb_event_cross #(
   end
 
 `ifndef SYNTHESIS
+  // Checked only out of reset, because the accumulators are unknown before the first reset.
   always @(posedge src_clk) begin
-    for (int i = 0; i < EVENTS; i++)
-      assert (!(src_event[i] && !launch && pending[i] == '1))
-        else $error("npb_event_cross: event %0d overflows its accumulator", i);
+    if (src_rst === 1'b0)
+      for (int i = 0; i < EVENTS; i++)
+        assert (!(src_event[i] && !launch && pending[i] == '1))
+          else $error("npb_event_cross: event %0d overflows its accumulator", i);
   end
 `endif
 

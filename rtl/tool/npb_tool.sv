@@ -173,8 +173,10 @@ module npb_tool #(
 
 `ifndef SYNTHESIS
   always @(posedge core_clk) begin
-    assert (!(flush_valid && data_beat)) else $error("npb_tool: data beat right after eop");
-    assert (!(wr_en && fifo_full)) else $error("npb_tool: transmit FIFO overflow");
+    if (core_rst === 1'b0) begin
+      assert (!(flush_valid && data_beat)) else $error("npb_tool: data beat right after eop");
+      assert (!(wr_en && fifo_full)) else $error("npb_tool: transmit FIFO overflow");
+    end
   end
 `endif
 

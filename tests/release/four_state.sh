@@ -30,15 +30,12 @@ echo "four_state: build step took $(( built - started )) s"
 # RUN
 timeout "$run_limit" vvp -n "$out/tb_four_state.vvp" > "$out/run.log" 2>&1
 status=$?
-# RTL assertions see unknown state before the reset reaches them, so only the ones that
-# fire after the core is ready count.
-early=$(sed '/^note: core ready/q' "$out/run.log" | grep -c "^ERROR: rtl/")
-late=$(sed '1,/^note: core ready/d' "$out/run.log" | grep "^ERROR: rtl/")
+# The RTL assertions are gated by their own domain's reset, so every message counts.
+messages=$(grep "^ERROR: rtl/" "$out/run.log")
 grep "^note\|^ERROR [0-9]\|^ERROR:\|^four_state" "$out/run.log" | grep -v "^ERROR: rtl/" | head -40
-echo "four_state: $early RTL assertion messages before the core was ready"
-if [ -n "$late" ]; then
-  echo "four_state: RTL assertions after the core was ready:"
-  echo "$late" | head -10
+if [ -n "$messages" ]; then
+  echo "four_state: $(echo "$messages" | wc -l) RTL assertion messages:"
+  echo "$messages" | head -10
   status=1
 fi
 if [ $status -eq 0 ] && grep -q "^four_state: PASS$" "$out/run.log"; then
