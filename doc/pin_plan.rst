@@ -123,6 +123,8 @@ Clock pins
   reference.
 * ``spi_sclk`` has no clock pin in bank 8. It reaches a global buffer through general
   routing, which is acceptable at 20 MHz.
+* The timing budget of every interface, including the RXC and SCLK clock paths, is in the
+  I/O timing note (io_timing.rst).
 
 Bank 8 and the configuration pins
 ---------------------------------

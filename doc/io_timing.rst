@@ -1,0 +1,310 @@
+I/O timing budgets
+==================
+
+Every external interface of the broker is budgeted here from the board inwards. A margin
+is what is left when every delay in the table is taken at its worst, and a negative margin
+means the interface fails. Figures are in nanoseconds unless a unit is given.
+
+We had no device data sheet. Device figures come from the Project Trellis timing database
+that the installed flow uses (speed grade 8, cells PIO, IOLOGIC and SLOGICB), and every
+figure that the ECP5 and ECP5-5G Family Data Sheet would give is marked ASSUMED in a column
+of its own, with the value used and what would confirm it. The same holds for the board,
+the host and the PHYs, none of which is named yet. The standards were read as reprinted by
+vendors, as the source column says, and not in their own text.
+
+Several delays can only come from the placed design (``make full``). They are written as
+"from the routed run", and the arithmetic carries the assumed value beside them until the
+run fills them in.
+
+RGMII receive
+-------------
+
+The tap PHYs run RGMII with internal delay, so RXC reaches the pins centred on RXD and
+RX_CTL. RXC enters on a PCLKT pin and reaches the IDDRX1F cells through the primary clock
+network. The data enter through the input buffer and a DELAYG of ``RX_DELAY`` steps into
+the same cells. The ECP5 and ECP5-5G High-Speed I/O Interface technical note (External
+Interface Description) puts it plainly: a centred interface must balance the clock and data
+delays to the first flip-flop to keep the setup and hold that the pins provide.
+
+We call the clock's lead over the data at the cells, at ``RX_DELAY`` = 0, the insertion
+skew D0. The cell then samples a bit D = D0 - ``RX_DELAY`` x step after the RXC edge, and
+the bit is caught when D lies between -(TsetupR - setup) and TholdR - hold.
+
+==============================  ============  ======================  ==========================
+Figure                          Value         Source                  Assumed, and confirmed by
+==============================  ============  ======================  ==========================
+TsetupR, data before RXC        1.0 min       RGMII Version 2.0,
+                                              timing table (1)
+TholdR, data after RXC          1.0 min       same
+Board skew, RXC against data    within the    TsetupT 1.2 less        ASSUMED met, board length
+                                0.2 that      TsetupR 1.0, same       report
+                                RGMII allows  table
+Input buffer, LVCMOS25          0.826-0.876   Trellis, PIO
+                                              LVCMOS25
+Buffer mismatch between pins    0.05          spread of the line
+                                              above
+IDDRX1F setup, rising edge      0.305         Trellis, IOLOGIC
+                                              IDDRX1F
+IDDRX1F hold, rising edge       0.197         same
+IDDRX1F at the falling edge     0.305, 0.197                          ASSUMED equal to the
+                                                                      rising edge, data sheet
+Clock path, PCLKT pin to cell   from the
+                                routed run
+Data path, pin to cell          from the
+                                routed run
+Insertion skew D0               2.5                                   ASSUMED, data sheet input
+                                                                      hold without input
+                                                                      delay, or the sweep below
+DELAYG step and range           0.025, 0-127  range from Trellis      step ASSUMED, data sheet
+                                              (7-bit DEL_VALUE)       input delay step
+Variation of D, all corners     ±0.40                                 ASSUMED, sweep at two
+                                                                      temperatures
+Duty distortion, falling edge   0.10                                  ASSUMED, data sheet
+                                                                      primary clock figures
+==============================  ============  ======================  ==========================
+
+(1) Read in the RGMII timing sections of the KSZ9031RNX and KSZ8795CLX data sheets, which
+reprint the table.
+
+The window for D is -0.695 to +0.803, 1.50 wide, with its centre at +0.054. The budget
+chooses ``RX_DELAY`` = (D0 - 0.054) / step = 98 (2.45 ns), which leaves D = 0.05. The
+uncertainty taken off each margin is the buffer mismatch and the variation (0.45), and the
+duty distortion as well at the falling edge.
+
+============================  ==============  ===============
+Margin                        RX_DELAY = 0    RX_DELAY = 98
+============================  ==============  ===============
+D, sample after the edge      2.50            0.05
+Setup, rising edge            2.75            0.30
+Hold, rising edge             -2.15           0.30
+Setup, falling edge           2.65            0.20
+Hold, falling edge            -2.25           0.20
+============================  ==============  ===============
+
+With ``RX_DELAY`` = 0 the cell samples 2.5 ns after the edge, in the region where the PHY
+may already be driving the next nibble. The hold margin is 0.803 - 2.5 - 0.45 = -2.15. ``RX_DELAY`` = 0 can only work when D0 is at most 0.35 at the rising edge
+and 0.25 at the falling edge, which would need the primary network to deliver RXC within a
+quarter nanosecond of the data. The budget gives no ground for that, so we do not expect
+the default to receive reliably. The symptom would be ``RX_FCS_ERRORS`` on every tap,
+varying with temperature. The vendor's older families show the same effect, which their
+knowledge base on input hold resources compensates with a fixed data delay of 1.3 ns.
+
+Because D0 is assumed, 98 is a starting point and not a result. Notes for the sweep:
+
+* ``RX_DELAY`` is a static parameter, so each value is a build. Passing frames counted
+  against ``RX_FCS_ERRORS`` at values 0, 16, 32 up to 127 bound the eye, and the centre of
+  the passing range is the value to keep. A DELAYF with its move port would allow the same
+  sweep at run time.
+* If D0 exceeds about 3.2, no DELAYG value centres the window. The next window, one bit
+  later (D about 3.7 to 4.4 with the 45% to 55% duty that RGMII allows), also catches
+  every bit, but with the rising and falling captures exchanged, so the byte assembly in
+  ``npb_rgmii_rx`` would have to change with it.
+* All four taps share one ``RX_DELAY``. Their RXC pins sit in rows 44 and 47 and their data
+  pins in rows 35 to 53, so the clock path differs a little per tap, and the sweep must
+  pass on all four.
+* The pairing of Q0 and Q1 (Q1 is the falling-edge bit that follows the Q0 bit) is taken
+  from the cell description and the simulation model. A wrong pairing gives every frame a
+  bad FCS at any delay, which the sweep would show as no passing value.
+
+What the routed run gives. In a probe run of nextpnr-ecp5 0.11 with one tap's pins, DELAYG
+and IDDRX1F cells, the report gave each data net from the pad to the IDDRX1F a fixed 0.60,
+unchanged between ``DEL_VALUE`` 0 and 98, and no delay for RXC from the PCLKT pin to the
+cells. Its ECP5 timing model does not time the pad input of an I/O cell and uses fixed
+setup and hold figures (0.1 and 0) for it. A ``DEL_MODE`` other than ``USER_DEFINED``
+(``SCLK_CENTERED`` was tried) was accepted without a message and written as value 0, so the
+factory-matched delay modes are not available in this flow. The two "from the routed run"
+rows therefore stay open after the run, and D0 stays assumed until the sweep.
+
+RGMII transmit
+--------------
+
+TXD, TX_CTL and the forwarded TXC leave through ODDRX1F cells on ``tx_clk``. TXC is an
+ODDRX1F with D0 = 1 and D1 = 0, so it leaves edge-aligned with the data, and the tool PHY
+adds its internal delay to TXC. The six outputs of a tool use one cell type, one I/O
+standard and one slew setting in one DQS group, so the skew between them is small. The
+pairing is also safe: whichever half the ODDRX1F sends first, TXC rises with the D0 half,
+which carries TXD[3:0] and TX_EN.
+
+==============================  ============  ======================  ==========================
+Figure                          Value         Source                  Assumed, and confirmed by
+==============================  ============  ======================  ==========================
+TskewT, data against TXC        -0.5 to +0.5  RGMII Version 2.0,
+                                              timing table (1)
+PHY window, internal delay on   as TskewT                             ASSUMED, tool PHY data
+                                                                      sheet
+Duty cycle of TXC               45% to 55%    RGMII Version 2.0,      PLL output duty ASSUMED
+                                              Duty_G (1)              inside it, data sheet
+ODDRX1F clock to output         0.739-0.743   Trellis, IOLOGIC
+                                              ODDRX1F
+Output buffer, LVCMOS25         1.736-1.766   Trellis, PIO            equal for every slew
+                                              LVCMOS25                setting ASSUMED
+``tx_clk`` skew between cells   0.10                                  ASSUMED, data sheet
+                                                                      primary clock skew
+Board skew, TXC against data    0.10                                  ASSUMED, board length
+                                                                      report
+==============================  ============  ======================  ==========================
+
+The skew at the PHY pins is at most 0.10 + 0.004 + 0.03 + 0.10 = 0.234 against 0.5 either
+way, so the margin is 0.27 on each side of both edges. The routed run adds nothing here,
+because the output cells sit at fixed sites next to their pads.
+
+SPI host port
+-------------
+
+SCLK (T1) has no clock pin in bank 8 and reaches a global buffer through general routing.
+In mode 0 the host changes MOSI on the falling edge and samples MISO on the rising edge.
+The broker samples MOSI on the rising edge, launches MISO from a falling-edge flop through
+an AND with ``spi_cs_n``, and resets the shift logic asynchronously with ``spi_cs_n``.
+
+==============================  ============  ======================  ==========================
+Figure                          Value         Source                  Assumed, and confirmed by
+==============================  ============  ======================  ==========================
+SCLK period                     50            interface note
+SCLK high or low time           22.5 min                              ASSUMED 45% duty, host
+                                                                      data sheet
+Host MOSI valid after falling   0 to 10                               ASSUMED, host data sheet
+Host MISO setup                 10                                    ASSUMED, host data sheet
+CS_N low to first rising edge   25 min                                ASSUMED, host data sheet
+Board delay, each way           1.0                                   ASSUMED, board
+Input buffer, LVCMOS33          0.921-0.970   Trellis, PIO LVCMOS33
+Output buffer, LVCMOS33         1.819-2.193   Trellis, PIO LVCMOS33
+Adder for ``SLEWRATE=SLOW``     2.0                                   ASSUMED, data sheet
+                                                                      output adders
+Flop clock to Q, setup, hold    0.395, 0,     Trellis, SLOGICB
+                                0.232
+Flop reset recovery             0.287         Trellis, SLOGICB LSR    ASSUMED equal to the LSR
+                                              setup                   setup, data sheet
+SCLK pin to flops               6.0           general routing part    global part ASSUMED,
+                                              from the routed run     data sheet
+Routes of MISO, MOSI, CS_N      4.0, 4.0,     from the routed run     ASSUMED until the run
+                                5.0
+==============================  ============  ======================  ==========================
+
+==========================================  =========  =========  ========
+Path                                        Available  Used       Margin
+==========================================  =========  =========  ========
+MISO, falling edge to host rising edge      22.5       27.56      -5.06
+MOSI setup at the rising edge               28.5       14.0       14.5
+MOSI hold after the rising edge             22.5       6.23       16.27
+CS_N low, recovery before the first edge    31.0       5.29       25.71
+CS_N low to the first MISO bit at the host  25.0       22.16      2.84
+==========================================  =========  =========  ========
+
+* MISO uses 1.0 + 0.970 + 6.0 + 0.395 + 4.0 + 2.193 + 2.0 + 1.0 = 17.56 of the low time,
+  plus the host's 10 of setup. The clock path and the MISO route together may take at most
+  4.94 for a host with 10 ns setup. With the assumed values the port meets 20 MHz only with
+  a host that needs at most 4.9 ns of setup, and otherwise runs up to 16.3 MHz (27.56 /
+  0.45 = 61.2 ns). Removing ``SLEWRATE=SLOW`` from ``spi_miso`` would gain the 2.0 adder.
+* The MOSI setup counts the SCLK path (6.0) as gain, because it delays the sampling edge.
+  The hold is safe for the same reason as long as the SCLK path stays under the high time.
+* The first MISO bit (status bit 7, which is 1) leaves through the ``spi_cs_n`` path
+  (1.0 + 0.970 + 5.0 + 2.193 + 2.0 + 1.0) and must meet the host's setup at the first
+  rising edge.
+* The shift logic has no requirement at ``spi_cs_n`` rising, because the last access is
+  handed over at its last rising edge and the reset only clears state.
+
+MDIO
+----
+
+The master is clocked by ``core_clk`` (11.11 ns). MDC is 18 cycles low and 18 high, and
+MDIO changes with the falling edge of MDC from the same clock edge. Read data is taken at
+the rising edge of MDC from a two-flop synchronizer, which shows the pin as it was two
+cycles earlier, 34 cycles (377.8) after the previous rising edge.
+
+==============================  ============  ======================  ==========================
+Figure                          Value         Source                  Assumed, and confirmed by
+==============================  ============  ======================  ==========================
+MDC period, high and low time   400, 160 min  IEEE 802.3, 22.2.2.13
+                                              (2)
+MDIO setup and hold at the PHY  10, 10 min    IEEE 802.3, 22.3.4 (2)
+PHY output after MDC rising     0 to 300      IEEE 802.3, 22.3.4 (2)
+MDC as built                    400.0, 200.0  host note
+Oscillator tolerance            ±50 ppm                               ASSUMED, oscillator data
+                                                                      sheet
+MDC and MDIO output path        7.6           buffer 2.193 and flop   slow adder 2.0 and route
+                                              0.395 from Trellis      3.0 ASSUMED, routed run
+MDIO input path                 3.97          buffer 0.970 from       route 3.0 ASSUMED, routed
+                                              Trellis                 run
+MDC against MDIO skew           4.0                                   ASSUMED, routed run and
+                                                                      board
+==============================  ============  ======================  ==========================
+
+(2) Read as quoted in the MDIO section of the Intel Agilex 7 Device Design Guidelines and in
+the MDIO timing tables of several SoC data sheets. The standard was not available here.
+
+==========================================  =========  =========  ========
+Path                                        Available  Used       Margin
+==========================================  =========  =========  ========
+Write, MDIO setup before MDC rising         196.0      10         186.0
+Write, MDIO hold after MDC rising           196.0      10         186.0
+Read, previous MDC rising edge to sample    377.8      313.57     64.2
+MDC period at +50 ppm                       399.98     400 min    -0.02
+==========================================  =========  =========  ========
+
+The read uses 7.6 + 1.0 + 300 + 1.0 + 3.97. The last row is a formal shortfall of 20 ps.
+MDC is exactly 36 cycles of a clock derived from the oscillator, so an oscillator on the
+fast side of its tolerance makes MDC shorter than the clause 22 minimum. PHYs accept much
+faster MDC (the KSZ8081 data sheet allows 10 MHz), but a strict reading needs 37 cycles per
+bit (411 ns).
+
+On a read the master releases MDIO at the falling edge that starts the turnaround, and the
+PHY drives only after the next rising edge, so the bus is never driven from both ends.
+
+Reference clock
+---------------
+
+The 25 MHz oscillator enters on C18, the dedicated input of the upper right PLL. The
+second PLL, which the placement picks, takes the reference through general routing. The
+delay of that route only shifts the phase of one PLL's output against the other, and no
+path between ``core_clk`` and ``tx_clk`` is timed as synchronous, so the delay needs no
+budget. The route can add jitter and duty distortion. The phase detector uses one edge,
+so only the jitter counts.
+
+==============================  ============  ======================  ==========================
+Figure                          Value         Source                  Assumed, and confirmed by
+==============================  ============  ======================  ==========================
+Core PLL PFD, VCO, out (MHz)    5, 630, 90    ``npb_clocks``
+                                              (dividers 5, 18, 7)
+TX PLL PFD, VCO, out (MHz)      25, 625, 125  ``npb_clocks``
+                                              (dividers 1, 5, 5)
+PLL PFD min, VCO range (MHz)    3.125,                                ASSUMED, data sheet
+                                400-800                               sysCLOCK PLL timing
+Oscillator period jitter        0.05 p-p                              ASSUMED, oscillator data
+                                                                      sheet
+Jitter of the general route     0.10 p-p                              ASSUMED, measure on the
+                                                                      board
+PLL input jitter tolerance      1.0 p-p                               ASSUMED, data sheet
+                                                                      sysCLOCK PLL timing,
+                                                                      at a 5 MHz PFD
+Route, C18 to the second PLL    from the
+                                routed run
+==============================  ============  ======================  ==========================
+
+Both PLLs run inside the assumed ranges, and the core PLL keeps 1.0 - 0.05 - 0.10 = 0.85
+of jitter tolerance. The output jitter of the PLLs is not deducted by nextpnr, so the clock
+constraints assume perfect clocks. The timing closure should keep a few tenths of a
+nanosecond of slack on ``core_clk`` and ``tx_clk`` for it.
+
+PHY resets
+----------
+
+The four ``phy_reset_n`` lines come straight from flops in ``core_clk`` (bits 3:0 of
+PHY_RESET, inverted), so they never glitch, and they are asynchronous to the PHYs. The
+design does not stretch a reset. The host sets a bit, waits, and clears it, and the pulse
+is the time between the two writes, at least one SPI transaction (56 SCLK periods, 2.8 us
+at 20 MHz).
+
+==============================  ============  ======================  ==========================
+Figure                          Value         Source                  Assumed, and confirmed by
+==============================  ============  ======================  ==========================
+Reset pulse the PHYs need       10 ms min                             ASSUMED, PHY data sheets
+Release to first MDIO access    0.1 ms min                            ASSUMED, PHY data sheets
+Low time at power-up            until                                 ASSUMED at least 10 ms,
+                                wake-up                               configuration timing
+==============================  ============  ======================  ==========================
+
+The host must therefore hold a PHY_RESET bit for at least 10 ms and wait 0.1 ms after
+clearing it before it talks to that PHY over MDIO. At power-up the board's pull-downs hold
+the lines low until the design drives them. PHY_RESET starts at zero, so the design
+releases them within the first ``core_clk`` cycles after wake-up. A core reset also clears PHY_RESET and so releases
+any reset that the host is holding.
