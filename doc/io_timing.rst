@@ -23,8 +23,8 @@ The tap PHYs run RGMII with internal delay, so RXC reaches the pins centred on R
 RX_CTL. RXC enters on a PCLKT pin and reaches the IDDRX1F cells through the primary clock
 network. The data enter through the input buffer and a DELAYG of ``RX_DELAY`` steps into
 the same cells. The ECP5 and ECP5-5G High-Speed I/O Interface technical note (External
-Interface Description) puts it plainly: a centred interface must balance the clock and data
-delays to the first flip-flop to keep the setup and hold that the pins provide.
+Interface Description) says that a centred interface must balance the clock and data delays
+to the first flip-flop to keep the setup and hold that the pins provide.
 
 We call the clock's lead over the data at the cells, at ``RX_DELAY`` = 0, the insertion
 skew D0. The cell then samples a bit D = D0 - ``RX_DELAY`` x step after the RXC edge, and
@@ -82,12 +82,14 @@ Hold, falling edge            -2.25           0.20
 ============================  ==============  ===============
 
 With ``RX_DELAY`` = 0 the cell samples 2.5 ns after the edge, in the region where the PHY
-may already be driving the next nibble. The hold margin is 0.803 - 2.5 - 0.45 = -2.15. ``RX_DELAY`` = 0 can only work when D0 is at most 0.35 at the rising edge
-and 0.25 at the falling edge, which would need the primary network to deliver RXC within a
-quarter nanosecond of the data. The budget gives no ground for that, so we do not expect
-the default to receive reliably. The symptom would be ``RX_FCS_ERRORS`` on every tap,
-varying with temperature. The vendor's older families show the same effect, which their
-knowledge base on input hold resources compensates with a fixed data delay of 1.3 ns.
+may already be driving the next nibble. The hold margin is 0.803 - 2.5 - 0.45 = -2.15.
+``RX_DELAY`` = 0 can only work when D0 is at most 0.35 at the rising edge and 0.25 at the
+falling edge, which would need the primary network to deliver RXC within a quarter
+nanosecond of the data. The budget gives no ground for that, so we do not expect the
+default to receive reliably. The symptom would be ``RX_FCS_ERRORS`` on every tap, varying
+with temperature. The vendor's knowledge base describes the same hold problem for its
+earlier families (article on hardware resources for input hold) and cures it with a fixed
+data delay of 1.3 ns.
 
 Because D0 is assumed, 98 is a starting point and not a result. Notes for the sweep:
 
@@ -106,7 +108,10 @@ Because D0 is assumed, 98 is a starting point and not a result. Notes for the sw
   from the cell description and the simulation model. A wrong pairing gives every frame a
   bad FCS at any delay, which the sweep would show as no passing value.
 
-What the routed run gives. In a probe run of nextpnr-ecp5 0.11 with one tap's pins, DELAYG
+What the routed run gives
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a probe run of nextpnr-ecp5 0.11 with one tap's pins, DELAYG
 and IDDRX1F cells, the report gave each data net from the pad to the IDDRX1F a fixed 0.60,
 unchanged between ``DEL_VALUE`` 0 and 98, and no delay for RXC from the PCLKT pin to the
 cells. Its ECP5 timing model does not time the pad input of an I/O cell and uses fixed
@@ -122,8 +127,8 @@ TXD, TX_CTL and the forwarded TXC leave through ODDRX1F cells on ``tx_clk``. TXC
 ODDRX1F with D0 = 1 and D1 = 0, so it leaves edge-aligned with the data, and the tool PHY
 adds its internal delay to TXC. The six outputs of a tool use one cell type, one I/O
 standard and one slew setting in one DQS group, so the skew between them is small. The
-pairing is also safe: whichever half the ODDRX1F sends first, TXC rises with the D0 half,
-which carries TXD[3:0] and TX_EN.
+pairing is safe too, because TXC rises with the D0 half (TXD[3:0] and TX_EN) whichever
+half the ODDRX1F sends first.
 
 ==============================  ============  ======================  ==========================
 Figure                          Value         Source                  Assumed, and confirmed by
@@ -289,7 +294,7 @@ PHY resets
 ----------
 
 The four ``phy_reset_n`` lines come straight from flops in ``core_clk`` (bits 3:0 of
-PHY_RESET, inverted), so they never glitch, and they are asynchronous to the PHYs. The
+PHY_RESET, inverted), so they cannot glitch, and they are asynchronous to the PHYs. The
 design does not stretch a reset. The host sets a bit, waits, and clears it, and the pulse
 is the time between the two writes, at least one SPI transaction (56 SCLK periods, 2.8 us
 at 20 MHz).
@@ -306,5 +311,5 @@ Low time at power-up            until                                 ASSUMED at
 The host must therefore hold a PHY_RESET bit for at least 10 ms and wait 0.1 ms after
 clearing it before it talks to that PHY over MDIO. At power-up the board's pull-downs hold
 the lines low until the design drives them. PHY_RESET starts at zero, so the design
-releases them within the first ``core_clk`` cycles after wake-up. A core reset also clears PHY_RESET and so releases
-any reset that the host is holding.
+releases them within the first ``core_clk`` cycles after wake-up. A core reset also clears
+PHY_RESET and so releases any reset that the host is holding.
