@@ -114,8 +114,9 @@ What the routed run gives
 In a probe run of nextpnr-ecp5 0.11 with one tap's pins, DELAYG
 and IDDRX1F cells, the report gave each data net from the pad to the IDDRX1F a fixed 0.60,
 unchanged between ``DEL_VALUE`` 0 and 98, and no delay for RXC from the PCLKT pin to the
-cells. Its ECP5 timing model does not time the pad input of an I/O cell and uses fixed
-setup and hold figures (0.1 and 0) for it. A ``DEL_MODE`` other than ``USER_DEFINED``
+cells. Its ECP5 timing model takes the pad as an unclocked start point, with no input delay
+and no clock insertion, and gives the I/O cell registers fixed setup and hold figures (0.1
+and 0). A ``DEL_MODE`` other than ``USER_DEFINED``
 (``SCLK_CENTERED`` was tried) was accepted without a message and written as value 0, so the
 factory-matched delay modes are not available in this flow. The two "from the routed run"
 rows therefore stay open after the run, and D0 stays assumed until the sweep.
