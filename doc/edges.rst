@@ -13,8 +13,8 @@ in ``sim/ecp5``.
 Receive path
 ------------
 
-* ``npb_rgmii_rx`` passes RXD[3:0] and RX_CTL through a DELAYG (``RX_DELAY`` taps, 0 by
-  default) into an IDDRX1F clocked by the tap's own RXC. One register stage then gives a
+* ``npb_rgmii_rx`` passes RXD[3:0] and RX_CTL through a DELAYG (``RX_DELAY`` taps, 98 at the
+  top level from the receive budget in the I/O timing note) into an IDDRX1F clocked by the tap's own RXC. One register stage then gives a
   byte per ``rx_clk`` cycle, with RX_DV from the rising edge and RX_ER as the xor of the
   two edges. The IDDRX1F is taken to deliver the rising-edge bit on Q0 together with the
   falling-edge bit that followed it on Q1. The model in ``sim/ecp5`` does the same, and

@@ -85,8 +85,9 @@ With ``RX_DELAY`` = 0 the cell samples 2.5 ns after the edge, in the region wher
 may already be driving the next nibble. The hold margin is 0.803 - 2.5 - 0.45 = -2.15.
 ``RX_DELAY`` = 0 can only work when D0 is at most 0.35 at the rising edge and 0.25 at the
 falling edge, which would need the primary network to deliver RXC within a quarter
-nanosecond of the data. The budget gives no ground for that, so we do not expect the
-default to receive reliably. The symptom would be ``RX_FCS_ERRORS`` on every tap, varying
+nanosecond of the data. The budget gives no ground for that, so the top level sets
+``RX_DELAY`` = 98 on every tap, and the unit's default of 0 is used only by its own
+testbench. The symptom would be ``RX_FCS_ERRORS`` on every tap, varying
 with temperature. The vendor's knowledge base describes the same hold problem for its
 earlier families (article on hardware resources for input hold) and cures it with a fixed
 data delay of 1.3 ns.

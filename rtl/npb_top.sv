@@ -117,7 +117,8 @@ module npb_top (
     logic [1:0]  cn_tap_raw, cn_tool_raw;
     logic [29:0] cn_fingerprint_raw;
 
-    npb_tap #(.RX_DELAY(0)) tap (
+    // RX_DELAY from the receive budget, to be confirmed by a sweep on the board
+    npb_tap #(.RX_DELAY(98)) tap (
       .rgmii_rxc     (tap_rxc[slice]),
       .rgmii_rx_ctl  (tap_rx_ctl[slice]),
       .rgmii_rxd     (tap_rxd[4*slice +: 4]),
