@@ -201,13 +201,14 @@ until it ends.
 MDIO
 ----
 
-MDC runs only during a frame, 36 cycles per bit (2.5 MHz), low for 18 cycles and high for 18.
-The master changes MDIO 18 cycles before each rising edge and holds it until the next
-falling edge, 200 ns of setup and of hold. A frame is 32 preamble bits and 32 frame bits,
-25.6 us. On a read the master releases MDIO for both turnaround bits and the data. It
+MDC runs only during a frame, 37 cycles per bit (411 ns, about 2.43 MHz), low for 18 cycles
+and high for 19. A 36-cycle bit would be exactly 400 ns, the clause 22 minimum, and an
+oscillator on the fast side of its tolerance would take it below. The master changes MDIO
+18 cycles before each rising edge and holds it until the next falling edge, 200 ns of setup
+and 211 ns of hold. A frame is 32 preamble bits and 32 frame bits, 26.3 us. On a read the master releases MDIO for both turnaround bits and the data. It
 samples MDIO at each rising MDC edge through a two-flop synchronizer, which shows the pin as
-it was about 2 cycles earlier, 378 ns after the previous rising edge. A PHY that answers
-within the clause 22 limit of 300 ns therefore leaves 78 ns for board and I/O delays.
+it was about 2 cycles earlier, 389 ns after the previous rising edge. A PHY that answers
+within the clause 22 limit of 300 ns therefore leaves 89 ns for board and I/O delays.
 MDIO_STATUS bit 31 is busy, and bits 15:0 keep the last read data until the next read ends.
 
 Verification

@@ -36,7 +36,7 @@ spi_sclk           in     host SPI clock, mode 0, up to 20 MHz
 spi_cs_n           in     host SPI chip select, active low
 spi_mosi           in     host SPI data in
 spi_miso           out    host SPI data out, driven low while spi_cs_n is high
-mdc                out    MDIO clock, 2.5 MHz
+mdc                out    MDIO clock, core_clk / 37, 2.43 MHz
 mdio               inout  MDIO data, clause 22
 phy_reset_n[3:0]   out    PHY resets: tap PHYs 0 and 1, tap PHYs 2 and 3, tool PHYs 0 and
                           1, tool PHYs 2 and 3

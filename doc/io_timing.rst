@@ -213,10 +213,10 @@ CS_N low to the first MISO bit at the host  25.0       22.16      2.84
 MDIO
 ----
 
-The master is clocked by ``core_clk`` (11.11 ns). MDC is 18 cycles low and 18 high, and
+The master is clocked by ``core_clk`` (11.11 ns). MDC is 18 cycles low and 19 high, and
 MDIO changes with the falling edge of MDC from the same clock edge. Read data is taken at
 the rising edge of MDC from a two-flop synchronizer, which shows the pin as it was two
-cycles earlier, 34 cycles (377.8) after the previous rising edge.
+cycles earlier, 35 cycles (388.9) after the previous rising edge.
 
 ==============================  ============  ======================  ==========================
 Figure                          Value         Source                  Assumed, and confirmed by
@@ -225,7 +225,7 @@ MDC period, high and low time   400, 160 min  IEEE 802.3, 22.2.2.13
                                               (2)
 MDIO setup and hold at the PHY  10, 10 min    IEEE 802.3, 22.3.4 (2)
 PHY output after MDC rising     0 to 300      IEEE 802.3, 22.3.4 (2)
-MDC as built                    400.0, 200.0  host note
+MDC as built                    411.1, 200.0  host note
 Oscillator tolerance            ±50 ppm                               ASSUMED, oscillator data
                                                                       sheet
 MDC and MDIO output path        7.6           buffer 2.193 and flop   slow adder 2.0 and route
@@ -243,16 +243,14 @@ the MDIO timing tables of several SoC data sheets. The standard was not availabl
 Path                                        Available  Used       Margin
 ==========================================  =========  =========  ========
 Write, MDIO setup before MDC rising         196.0      10         186.0
-Write, MDIO hold after MDC rising           196.0      10         186.0
-Read, previous MDC rising edge to sample    377.8      313.57     64.2
-MDC period at +50 ppm                       399.98     400 min    -0.02
+Write, MDIO hold after MDC rising           207.1      10         197.1
+Read, previous MDC rising edge to sample    388.9      313.57     75.3
+MDC period at +50 ppm                       411.09     400 min    11.09
 ==========================================  =========  =========  ========
 
-The read uses 7.6 + 1.0 + 300 + 1.0 + 3.97. The last row is a formal shortfall of 20 ps.
-MDC is exactly 36 cycles of a clock derived from the oscillator, so an oscillator on the
-fast side of its tolerance makes MDC shorter than the clause 22 minimum. PHYs accept much
-faster MDC (the KSZ8081 data sheet allows 10 MHz), but a strict reading needs 37 cycles per
-bit (411 ns).
+The read uses 7.6 + 1.0 + 300 + 1.0 + 3.97. MDC takes 37 cycles per bit rather than 36,
+because 36 cycles are exactly 400 ns, and an oscillator on the fast side of its tolerance
+would then make MDC shorter than the clause 22 minimum.
 
 On a read the master releases MDIO at the falling edge that starts the turnaround, and the
 PHY drives only after the next rising edge, so the bus is never driven from both ends.

@@ -479,12 +479,12 @@ zeroed by the sweep after a ``core_clk`` reset and are not otherwise cleared.
 MDIO
 ~~~~
 
-MDIO is a clause 22 master. MDC is ``core_clk`` divided by 36, 2.5 MHz, and runs only
-during a frame. Writing ``MDIO_COMMAND`` sends a frame of 32 preamble ones, start 01, the
+MDIO is a clause 22 master. MDC is ``core_clk`` divided by 37, about 2.43 MHz, and runs
+only during a frame. Writing ``MDIO_COMMAND`` sends a frame of 32 preamble ones, start 01, the
 operation (10 read, 01 write), the PHY and register addresses, the turnaround and 16 data
-bits, MSB first, 25.6 us in all. The master changes MDIO 200 ns before each rising edge of
+bits, MSB first, 26.3 us in all. The master changes MDIO 200 ns before each rising edge of
 MDC and samples read data at the rising edge, so a PHY must drive its data within 300 ns
-of the previous rising edge (the clause 22 limit), leaving 78 ns for the board.
+of the previous rising edge (the clause 22 limit), leaving 89 ns for the board.
 ``MDIO_STATUS`` bit 31 is set from the write until the frame ends, and a read leaves its
 data in bits 15:0. A single PHY is reset by setting bit 15 of its control register
 (register 0), because the board has only four reset lines (see Pins of bank 8).

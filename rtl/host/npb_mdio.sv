@@ -1,4 +1,4 @@
-// Clause 22 MDIO master with MDC at 2.5 MHz from core_clk.
+// Clause 22 MDIO master with MDC at core_clk / 37, about 2.43 MHz.
 module npb_mdio (
   input  logic        clk,
   input  logic        rst,
@@ -12,10 +12,12 @@ module npb_mdio (
   input  logic        mdio_in
 );
 
-  // MDC is low for phases 0 to 17 and high for 18 to 35. The master changes MDIO with the
-  // falling edge, so the PHY gets 200 ns of setup and hold. Read data is taken when MDC
-  // rises, from a synchronizer that shows the pin about two cycles earlier.
-  localparam logic [5:0] PHASE_LAST = 6'd35;
+  // MDC is low for phases 0 to 17 and high for 18 to 36. The 37th cycle keeps the period
+  // above the clause 22 minimum of 400 ns when the oscillator runs fast. The master changes
+  // MDIO with the falling edge, so the PHY gets 200 ns of setup and 211 ns of hold. Read
+  // data is taken when MDC rises, from a synchronizer that shows the pin about two cycles
+  // earlier.
+  localparam logic [5:0] PHASE_LAST = 6'd36;
   localparam logic [5:0] PHASE_RISE = 6'd18;
 
   logic [5:0]  phase;

@@ -429,7 +429,7 @@ module tb_host;
 
   always @(negedge mdc) begin
     mdc_fall = $realtime;
-    if ($realtime - mdc_rise < 199.0 || $realtime - mdc_rise > 201.0)
+    if ($realtime - mdc_rise < 210.0 || $realtime - mdc_rise > 212.0)
       mdc_bad++;
   end
 
