@@ -50,8 +50,9 @@ module npb_top (
   );
 
   // CONFIGURATION AND STATUS
-  logic [351:0] cfg_key;
-  logic [511:0] cfg_map;
+  logic         cfg_word_valid;
+  logic [4:0]   cfg_word_index;
+  logic [31:0]  cfg_word_data;
   logic [8:0]   cfg_hold_us;
   logic [15:0]  cfg_reasm_us;
   logic [10:0]  cfg_tiny_threshold;
@@ -169,8 +170,9 @@ module npb_top (
       .cn_tap             (cn_tap),
       .cn_tool            (cn_tool),
       .cn_fingerprint     (cn_fingerprint),
-      .cfg_key            (cfg_key),
-      .cfg_map            (cfg_map),
+      .cfg_word_valid     (cfg_word_valid),
+      .cfg_word_index     (cfg_word_index),
+      .cfg_word_data      (cfg_word_data),
       .cfg_tiny_threshold (cfg_tiny_threshold),
       .commit_request     (commit_request),
       .parser_parked      (parser_parked[slice]),
@@ -334,8 +336,9 @@ module npb_top (
     .mdio_oe            (mdio_oe),
     .mdio_in            (mdio),
     .phy_reset_n        (phy_reset_n),
-    .cfg_key            (cfg_key),
-    .cfg_map            (cfg_map),
+    .cfg_word_valid     (cfg_word_valid),
+    .cfg_word_index     (cfg_word_index),
+    .cfg_word_data      (cfg_word_data),
     .cfg_hold_us        (cfg_hold_us),
     .cfg_reasm_us       (cfg_reasm_us),
     .cfg_tiny_threshold (cfg_tiny_threshold),

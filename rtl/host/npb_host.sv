@@ -18,8 +18,9 @@ module npb_host (
   output logic [3:0]          phy_reset_n,
 
   // CONFIGURATION
-  output logic [351:0]        cfg_key,
-  output logic [511:0]        cfg_map,
+  output logic                cfg_word_valid,
+  output logic [4:0]          cfg_word_index,
+  output logic [31:0]         cfg_word_data,
   output logic [8:0]          cfg_hold_us,
   output logic [15:0]         cfg_reasm_us,
   output logic [10:0]         cfg_tiny_threshold,
@@ -99,8 +100,9 @@ module npb_host (
     .tx_ready           (tx_ready),
     .regs_ready         (regs_ready),
     .core_ready         (core_ready),
-    .cfg_key            (cfg_key),
-    .cfg_map            (cfg_map),
+    .cfg_word_valid     (cfg_word_valid),
+    .cfg_word_index     (cfg_word_index),
+    .cfg_word_data      (cfg_word_data),
     .cfg_hold_us        (cfg_hold_us),
     .cfg_reasm_us       (cfg_reasm_us),
     .cfg_tiny_threshold (cfg_tiny_threshold),

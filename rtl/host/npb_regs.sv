@@ -33,8 +33,9 @@ module npb_regs (
   output logic          core_ready,
 
   // CONFIGURATION
-  output logic [351:0]  cfg_key,
-  output logic [511:0]  cfg_map,
+  output logic          cfg_word_valid,
+  output logic [4:0]    cfg_word_index,
+  output logic [31:0]   cfg_word_data,
   output logic [8:0]    cfg_hold_us,
   output logic [15:0]   cfg_reasm_us,
   output logic [10:0]   cfg_tiny_threshold,
@@ -125,26 +126,32 @@ module npb_regs (
   // READBACK MIRROR
   // Every writable register is also written into a small block RAM, which serves the
   // readback, to avoid a 27-word read multiplexer in logic. A sweep loads the reset values.
+  // The mirror is also the only shadow copy of the key and map, which the commit stream
+  // reads in the cycles without a bus request.
   (* ram_style = "block" *)
   logic [31:0] mirror [64];
   logic [31:0] mirror_q;
   logic        mirror_write;
   logic [5:0]  mirror_address;
   logic [31:0] mirror_data;
+  logic [5:0]  mirror_read_address;
   logic [6:0]  sweep_count;
   logic        sweeping;
+  logic        streamed;                     // the reset values have reached the parsers
+  logic [5:0]  stream_address;
 
   assign sweeping = !sweep_count[6];
 
-  assign mirror_write   = sweeping || (bus_request && bus_write && is_mirrored &&
-                                        !(is_mdio_command && mdio_busy));
-  assign mirror_address = sweeping ? sweep_count[5:0] : bus_address[5:0];
-  assign mirror_data    = sweeping ? reset_value(sweep_count[5:0]) : write_value;
+  assign mirror_write        = sweeping || (bus_request && bus_write && is_mirrored &&
+                                             !(is_mdio_command && mdio_busy));
+  assign mirror_address      = sweeping ? sweep_count[5:0] : bus_address[5:0];
+  assign mirror_data         = sweeping ? reset_value(sweep_count[5:0]) : write_value;
+  assign mirror_read_address = bus_request ? bus_address[5:0] : stream_address;
 
   always_ff @(posedge clk) begin
     if (mirror_write)
       mirror[mirror_address] <= mirror_data;
-    mirror_q <= mirror[bus_address[5:0]];
+    mirror_q <= mirror[mirror_read_address];
   end
 
   always_ff @(posedge clk) begin
@@ -154,15 +161,13 @@ module npb_regs (
       sweep_count <= sweep_count + 7'd1;
   end
 
-  assign regs_ready = !sweeping;
+  assign regs_ready = !sweeping && streamed;
 
   // CONFIGURATION REGISTERS
   logic [3:0] phy_reset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_key            <= KEY_RESET;
-      cfg_map            <= {16{MAP_RESET}};
       cfg_hold_us        <= 9'd500;
       cfg_reasm_us       <= 16'd2000;
       cfg_tiny_threshold <= '0;
@@ -170,12 +175,6 @@ module npb_regs (
       cfg_tool_enable    <= 4'hF;
       phy_reset          <= '0;
     end else if (bus_request && bus_write) begin
-      for (int w = 0; w < 11; w++)
-        if (is_key && bus_address[3:0] == 4'(w))
-          cfg_key[32 * (10 - w) +: 32] <= bus_wdata;
-      for (int r = 0; r < 16; r++)
-        if (is_map && bus_address[3:0] == 4'(r))
-          cfg_map[32 * r +: 32] <= bus_wdata;
       if (is_control) begin
         cfg_tap_enable  <= bus_wdata[3:0];
         cfg_tool_enable <= bus_wdata[7:4];
@@ -206,17 +205,68 @@ module npb_regs (
     end
   end
 
-  // COMMIT BARRIER
+  // COMMIT BARRIER AND STREAM
+  // Once every parser is parked, KEY0 to KEY10 and MAP0 to MAP15 are read from the mirror
+  // and sent as words, index = address - 0x10. cfg_commit follows the last word and lets
+  // the parsers go. The end of the sweep commits the reset values the same way.
+  // A COMMIT written after the stream has begun is not lost: the request stays up for a
+  // second stream, so every shadow write ahead of a COMMIT is active once bit 13 clears.
+  logic       commit_write;
+  logic       streaming;
+  logic       commit_again;                  // a COMMIT came after the stream began
+  logic       stream_read;                   // mirror_q holds a stream word
+  logic       stream_read_last;
+  logic       stream_last;
+  logic       stream_busy;
+  logic [4:0] stream_index;
+
+  assign commit_write = bus_request && bus_write && is_commit && bus_wdata[0];
+  assign stream_busy  = streaming || stream_read || stream_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      commit_request <= 1'b0;
-      cfg_commit     <= 1'b0;
+      commit_request   <= 1'b0;
+      commit_again     <= 1'b0;
+      streaming        <= 1'b0;
+      streamed         <= 1'b0;
+      stream_address   <= '0;
+      stream_read      <= 1'b0;
+      stream_read_last <= 1'b0;
+      stream_last      <= 1'b0;
+      cfg_word_valid   <= 1'b0;
+      cfg_word_index   <= '0;
+      cfg_word_data    <= '0;
+      cfg_commit       <= 1'b0;
     end else begin
-      cfg_commit <= commit_request && (&parser_parked);
-      if (commit_request && (&parser_parked))
-        commit_request <= 1'b0;
-      else if (bus_request && bus_write && is_commit && bus_wdata[0])
+      stream_read      <= streaming && !bus_request;
+      stream_read_last <= streaming && !bus_request && stream_address == 6'h2F;
+      stream_index     <= {~stream_address[4], stream_address[3:0]};
+      cfg_word_valid   <= stream_read;
+      if (stream_read) begin
+        cfg_word_index <= stream_index;
+        cfg_word_data  <= mirror_q;
+      end
+      stream_last      <= stream_read_last;
+      cfg_commit       <= stream_last;
+
+      if (streaming && !bus_request) begin
+        stream_address <= stream_address == 6'h1A ? 6'h20 : stream_address + 6'd1;
+        if (stream_address == 6'h2F)
+          streaming <= 1'b0;
+      end else if (commit_request && (&parser_parked) && !stream_busy) begin
+        streaming      <= 1'b1;
+        stream_address <= 6'h10;
+      end
+
+      if (stream_last) begin
+        commit_request <= commit_again || commit_write;
+        commit_again   <= 1'b0;
+        streamed       <= 1'b1;
+      end else if (commit_write || sweep_count == 7'd63) begin
         commit_request <= 1'b1;
+        if (stream_busy)
+          commit_again <= 1'b1;
+      end
     end
   end
 

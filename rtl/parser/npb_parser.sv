@@ -43,8 +43,9 @@ module npb_parser #(
   input  logic [3:0][29:0]  cn_fingerprint,
 
   // CONFIGURATION
-  input  logic [351:0]      cfg_key,
-  input  logic [511:0]      cfg_map,
+  input  logic              cfg_word_valid,
+  input  logic [4:0]        cfg_word_index,
+  input  logic [31:0]       cfg_word_data,
   input  logic [10:0]       cfg_tiny_threshold,
   input  logic              commit_request,
   output logic              parser_parked,
@@ -59,7 +60,6 @@ module npb_parser #(
   localparam logic [351:0] RESET_KEY = {
     128'h6d5a56da_255b0ec2_4167253d_43a38fb0, 128'hd0ca2bcb_ae7b30b4_77cb2da3_8030f20c,
     96'h6a42b73b_beac01fa_6d5a56da};
-  localparam logic [511:0] RESET_MAP = {64{8'hE4}};
   localparam int SETTLE_CYCLES = 4;
 
   // INPUT REGISTERS
@@ -84,18 +84,26 @@ module npb_parser #(
   end
 
   // ACTIVE KEY AND MAP
-  logic [351:0] active_key;
-  logic [511:0] active_map;
+  // The register block streams the key and map words while every parser is parked, and
+  // ends the stream with cfg_commit. Index 0 to 10 is KEY0 to KEY10, 16 to 31 is MAP0 to
+  // MAP15. No frame is taken after a reset until the first stream has ended.
+  logic        config_valid;
+  logic [4:0]  config_index;
+  logic [31:0] config_data;
+  logic        configured;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      active_key <= RESET_KEY;
-      active_map <= RESET_MAP;
-    end else if (cfg_commit) begin
-      active_key <= cfg_key;
-      active_map <= cfg_map;
-    end
+    config_valid <= !rst && cfg_word_valid;
+    config_index <= cfg_word_index;
+    config_data  <= cfg_word_data;
+    if (rst)             configured <= 1'b0;
+    else if (cfg_commit) configured <= 1'b1;
   end
+
+  (* ram_style = "distributed" *) logic [31:0] map_memory [16];
+
+  always_ff @(posedge clk)
+    if (config_valid && config_index[4]) map_memory[config_index[3:0]] <= config_data;
 
   // FRAME STORE
   // A ring of 512 words. Ingest writes at store_write, the forwarder reads the frame it
@@ -209,7 +217,7 @@ module npb_parser #(
         E_IDLE: begin
           frame_words <= '0;
           frame_start <= store_write;
-          if (!commit_request && credits_ready && table_ready && rx_valid) begin
+          if (!commit_request && configured && credits_ready && table_ready && rx_valid) begin
             frame_half <= !frame_half;
             engine     <= E_INGEST;
           end
@@ -258,7 +266,9 @@ module npb_parser #(
     .port_destination (header_port_destination),
     .frag_next        (header_frag_next),
     .frag_ident       (header_frag_ident),
-    .key              (active_key),
+    .key_write        (config_valid && !config_index[4]),
+    .key_address      (config_index[3:0]),
+    .key_data         (config_data),
     .done             (hash_done),
     .flow_hash        (flow_hash),
     .frag_hash        (frag_hash)
@@ -274,12 +284,14 @@ module npb_parser #(
   logic [8:0]  job_words;
   logic [2:0]  job_last_bytes;
   logic [7:0]  map_index;
+  logic [31:0] map_word;
   logic [1:0]  mapped_tool;
 
   assign hash_stage_busy = hash_stage != H_IDLE;
+  assign map_word        = map_memory[map_index[7:4]];
 
   always_ff @(posedge clk) begin
-    if (hash_stage == H_MAP) mapped_tool <= active_map[{map_index, 1'b0} +: 2];
+    if (hash_stage == H_MAP) mapped_tool <= map_word[{map_index[3:0], 1'b0} +: 2];
   end
 
   logic [63:0] handoff_d0;
@@ -358,8 +370,8 @@ module npb_parser #(
     end
   end
 
-  // A frame in the hash stage is hashed with the key it started with, and a parse that is
-  // still running finishes first, so every frame sees one key and one map.
+  // The stream rewrites the key and map RAMs that the hash stage reads step by step, so
+  // a parked parser has no frame between its parse and its map lookup.
   assign parser_parked = commit_request && engine == E_IDLE &&
                          (hash_stage == H_IDLE || hash_stage == H_HANDOFF);
 

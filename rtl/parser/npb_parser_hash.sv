@@ -10,6 +10,11 @@ module npb_parser_hash #(
   input  logic [3:0]    word_address,     // frame half, word
   input  logic [63:0]   word_data,
 
+  // HOST KEY WORDS
+  input  logic          key_write,
+  input  logic [3:0]    key_address,
+  input  logic [31:0]   key_data,         // key bytes 4w to 4w+3, byte 4w in bits 31:24
+
   // JOB
   input  logic          start,
   input  logic          half,
@@ -21,7 +26,6 @@ module npb_parser_hash #(
   input  logic [15:0]   port_destination,
   input  logic [7:0]    frag_next,
   input  logic [31:0]   frag_ident,
-  input  logic [351:0]  key,              // K[j] is key[351 - j]
   output logic          done,
   output logic [31:0]   flow_hash,
   output logic [31:0]   frag_hash
@@ -182,10 +186,30 @@ module npb_parser_hash #(
     end
   end
 
+  // HOST KEY
+  // The key lives in a LUT RAM of words, and a 40-bit window holds key bytes s to s+4 at
+  // step s. The window starts from a copy of bytes 0 to 4, because the job starts too soon
+  // after the handoff to read five bytes, and takes byte s+5 from the RAM at each step.
+  (* ram_style = "distributed" *) logic [31:0] key_memory [16];
+  logic [39:0] key_head;
+  logic [39:0] flow_window;
+  logic [5:0]  key_byte;                     // next key byte for the window
+  logic [31:0] key_word;
+  logic [7:0]  key_next;
+
+  always_ff @(posedge clk) begin
+    if (key_write) key_memory[key_address] <= key_data;
+    if (key_write && key_address == 4'd0) key_head[39:8] <= key_data;
+    if (key_write && key_address == 4'd1) key_head[7:0]  <= key_data[31:24];
+  end
+
+  assign key_word = key_memory[key_byte[5:2]];
+  assign key_next = key_word[{~key_byte[1:0], 3'd0} +: 8];
+
   // ACCUMULATE
-  // Step s needs key bits K[8s] to K[8s+38], the top of a key copy that shifts with the
-  // steps. Each set input bit i adds the 32-bit window starting at key bit 8s + i.
-  logic [351:0] flow_key;
+  // Step s needs key bits K[8s] to K[8s+38]. Each set input bit i adds the 32-bit window
+  // starting at key bit 8s + i. The fixed fragment key shifts through a register that
+  // loads from a constant, which costs no logic.
   logic [351:0] frag_key;
 
   function automatic logic [31:0] contribution(input logic [7:0] bits, input logic [38:0] keys);
@@ -198,15 +222,17 @@ module npb_parser_hash #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      flow_key  <= key;
-      frag_key  <= FRAGMENT_KEY;
-      flow_hash <= '0;
-      frag_hash <= '0;
+      flow_window <= key_head;
+      key_byte    <= 6'd5;
+      frag_key    <= FRAGMENT_KEY;
+      flow_hash   <= '0;
+      frag_hash   <= '0;
     end else if (byte_valid) begin
-      flow_key  <= flow_key << 8;
-      frag_key  <= frag_key << 8;
-      flow_hash <= flow_hash ^ contribution(flow_byte, flow_key[351:313]);
-      frag_hash <= frag_hash ^ contribution(frag_byte, frag_key[351:313]);
+      flow_window <= {flow_window[31:0], key_next};
+      key_byte    <= key_byte + 6'd1;
+      frag_key    <= frag_key << 8;
+      flow_hash   <= flow_hash ^ contribution(flow_byte, flow_window[39:1]);
+      frag_hash   <= frag_hash ^ contribution(frag_byte, frag_key[351:313]);
     end
   end
 

@@ -12,15 +12,16 @@ module tb_host;
   logic         spi_miso;
   logic         mdc, mdio_out, mdio_oe, mdio_in;
   logic [3:0]   phy_reset_n;
-  logic [351:0] cfg_key;
-  logic [511:0] cfg_map;
+  logic         cfg_word_valid;
+  logic [4:0]   cfg_word_index;
+  logic [31:0]  cfg_word_data;
   logic [8:0]   cfg_hold_us;
   logic [15:0]  cfg_reasm_us;
   logic [10:0]  cfg_tiny_threshold;
   logic [3:0]   cfg_tap_enable, cfg_tool_enable;
   logic         tick_us;
   logic         commit_request, cfg_commit;
-  logic [3:0]   parser_parked = '0;
+  logic [3:0]   parser_parked = 4'hF;
   logic [255:0] stat_event = '0;
   logic [175:0] stat_bytes = '0;
   logic         units_ready = 1'b0;
@@ -163,6 +164,20 @@ module tb_host;
   always @(posedge core_clk) begin
     if (host_ready === 1'b1 && !(dut.u_stats.ready === 1'b1 && dut.u_regs.regs_ready === 1'b1))
       early_ready <= early_ready + 1;
+  end
+
+  // The parsers hold the reset key and map only once the first stream after a reset has
+  // ended, so host_ready must wait for it as well.
+  bit streamed_since_reset = 1'b0;
+  int early_stream = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst === 1'b1)
+      streamed_since_reset <= 1'b0;
+    else if (cfg_commit === 1'b1)
+      streamed_since_reset <= 1'b1;
+    if (host_ready === 1'b1 && !streamed_since_reset)
+      early_stream <= early_stream + 1;
   end
 
   // CORE RESET
@@ -468,16 +483,71 @@ module tb_host;
       tick_count++;
     end
 
-  // COMMIT CHECK
+  // PARSER MODEL AND COMMIT CHECK
+  // The stream words are collected into the key and map as the parsers keep them. Each
+  // commit must carry KEY0 to KEY10 and MAP0 to MAP15 once each, in address order, with
+  // every parser parked and the request still up.
+  logic [351:0] cfg_key;                     // active copies seen by the parsers
+  logic [511:0] cfg_map;
   int           commit_pulses = 0;
   logic [351:0] key_at_commit;
+  int           stream_words = 0;
+  int           stream_next = 0;
+  bit           stream_bad = 1'b0;
+  int           commit_cycles = 0;           // parked to cfg_commit, last commit
+  int           stream_reads = 0;            // host reads that took a stream cycle
+  int           stream_commits = 0;          // COMMIT writes while a stream ran
+  localparam int COMMIT_CYCLES = 30;
 
-  always @(posedge core_clk)
+  always @(posedge core_clk) begin
+    if (dut.u_regs.streaming && dut.bus_request && !dut.bus_write)
+      stream_reads++;
+    if (dut.u_regs.stream_busy && dut.u_regs.commit_write)
+      stream_commits++;
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      stream_words = 0;
+      stream_next  = 0;
+    end else if (cfg_word_valid) begin
+      if (int'(cfg_word_index) != stream_next) stream_bad = 1'b1;
+      if (!(parser_parked == 4'hF && commit_request)) stream_bad = 1'b1;
+      if (cfg_word_index < 5'd11)
+        cfg_key[351 - 32 * int'(cfg_word_index) -: 32] = cfg_word_data;
+      else if (cfg_word_index >= 5'd16)
+        cfg_map[32 * (int'(cfg_word_index) - 16) +: 32] = cfg_word_data;
+      stream_next = stream_next == 10 ? 16 : stream_next + 1;
+      stream_words++;
+    end
     if (cfg_commit) begin
       commit_pulses++;
       key_at_commit = cfg_key;
       check("commit only with every parser parked", parser_parked == 4'hF);
+      check_value("stream words before the commit", 64'(stream_words), 64'd27);
+      check("stream in address order, parked, request up", !stream_bad);
+      stream_words = 0;
+      stream_next  = 0;
+      stream_bad   = 1'b0;
     end
+  end
+
+  // Cycles from the first one in which the register block sees every parser parked to
+  // cfg_commit.
+  int commit_wait = -1;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      commit_wait <= -1;
+    end else if (cfg_commit) begin
+      commit_cycles <= commit_wait;
+      commit_wait   <= -1;
+    end else if (commit_wait >= 0) begin
+      commit_wait <= commit_wait + 1;
+    end else if (commit_request && parser_parked == 4'hF) begin
+      commit_wait <= 1;
+    end
+  end
 
   // TESTS
   `include "tb_host_tests.svh"

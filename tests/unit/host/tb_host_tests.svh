@@ -14,9 +14,11 @@
       expect_register(A_KEY + 16'(w), KEY_RESET[32 * (10 - w) +: 32]);
     for (int r = 0; r < 16; r++)
       expect_register(A_MAP + 16'(r), 32'hE4E4E4E4);
+    // the stream after the sweep gives the parsers the reset key and map
     check_value("cfg_key reset", cfg_key[351:288], KEY_RESET[351:288]);
     check("cfg_key reset, all bits", cfg_key == KEY_RESET);
     check("cfg_map reset", cfg_map == {16{32'hE4E4E4E4}});
+    check_value("one stream after the reset", 64'(commit_pulses), 64'd1);
     for (int n = 0; n < 256; n++)
       if (cfg_map[2 * n +: 2] != 2'(n % 4))
         check($sformatf("map entry %0d maps to tool n %% 4", n), 1'b0);
@@ -96,6 +98,11 @@
       map_words[r] = $urandom;
       write_ok(A_MAP + 16'(r), map_words[r]);
     end
+    // shadow writes reach the parsers only with a commit
+    check("active key unchanged before the commit", cfg_key == KEY_RESET);
+    check("active map unchanged before the commit", cfg_map == {16{32'hE4E4E4E4}});
+    write_ok(A_COMMIT, 32'h1);
+    repeat (40) @(posedge core_clk);
     for (int w = 0; w < 11; w++) begin
       expect_register(A_KEY + 16'(w), key_words[w]);
       check_value($sformatf("cfg_key word %0d", w), 64'(cfg_key[32 * (10 - w) +: 32]),
@@ -163,7 +170,7 @@
         spi_half = halves[k];
         write_ok(A_SCRATCH, 32'hA5A50000 + 32'(k));
         expect_register(A_SCRATCH, 32'hA5A50000 + 32'(k));
-        expect_register(A_KEY + 16'd3, dut.u_regs.cfg_key[32 * 7 +: 32]);
+        expect_register(A_KEY + 16'd3, cfg_key[32 * 7 +: 32]);
       end
     end
 
@@ -239,7 +246,8 @@
     spi_raw({8'h01, A_KEY, 32'hFFFFFFFF, 8'h00}, 55, bits_in);
     write_ok(A_KEY + 16'd1, 32'h01020304);
     expect_register(A_KEY + 16'd1, 32'h01020304);
-    check("key word 0 untouched by the cut write", cfg_key[351:320] != 32'hFFFFFFFF);
+    read_ok(A_KEY, data);
+    check("key word 0 untouched by the cut write", data != 32'hFFFFFFFF);
 
     read_cuts = '{3, 10, 23, 24, 30, 33, 50};
     foreach (read_cuts[k]) begin
@@ -277,6 +285,8 @@
     expect_register(A_SCRATCH, 32'hC0FFEE00);
     expect_register(A_KEY, KEY_RESET[351:320]);
     expect_register(A_HOLD, 32'd500);
+    check("reset key streamed after the reset", cfg_key == KEY_RESET);
+    check("reset map streamed after the reset", cfg_map == {16{32'hE4E4E4E4}});
 
     // a read during the sweep, after core_rst has gone
     fork
@@ -375,8 +385,16 @@
     end
     @(negedge core_clk);
     parser_parked = 4'hF;
-    repeat (3) @(posedge core_clk);
+    repeat (COMMIT_CYCLES - 1) @(posedge core_clk);
+    #1;
+    check("request still up during the stream", commit_request && !cfg_commit);
+    @(posedge core_clk);
+    #1;
+    check("commit pulse with the request dropped", cfg_commit && !commit_request);
+    @(posedge core_clk);
+    #1;
     check_value("one commit pulse", 64'(commit_pulses - pulses), 64'd1);
+    check_value("cycles from parked to the commit", 64'(commit_cycles), 64'(COMMIT_CYCLES));
     check("commit request dropped", !commit_request);
     check_value("key seen at the commit", 64'(key_at_commit[351:320]), 64'hCAFEF00D);
     repeat (50) @(posedge core_clk);
@@ -386,10 +404,56 @@
 
     // parsers already parked: the commit follows at once
     write_ok(A_COMMIT, 32'h1);
-    repeat (3) @(posedge core_clk);
+    repeat (COMMIT_CYCLES + 1) @(posedge core_clk);
     check_value("second commit", 64'(commit_pulses - pulses), 64'd2);
+
+    // a host read during the stream takes the mirror port for one cycle
     @(negedge core_clk);
     parser_parked = 4'h0;
+    write_ok(A_MAP + 16'd5, 32'h1B1B1B1B);
+    write_ok(A_COMMIT, 32'h1);
+    stream_reads = 0;
+    fork
+      read_ok(A_SCRATCH, data);
+      begin
+        wait (dut.u_spi.bit_count == 7'd21);
+        @(negedge core_clk);
+        parser_parked = 4'hF;
+      end
+    join
+    repeat (COMMIT_CYCLES + 2) @(posedge core_clk);
+    check_value("a read met the stream", 64'(stream_reads), 64'd1);
+    check_value("third commit", 64'(commit_pulses - pulses), 64'd3);
+    check_value("commit one cycle longer for the read", 64'(commit_cycles),
+                64'(COMMIT_CYCLES + 1));
+    check_value("map word 5 streamed", 64'(cfg_map[32 * 5 +: 32]), 64'h1B1B1B1B);
+
+    // a COMMIT written while a stream runs is followed by a second stream
+    @(negedge core_clk);
+    parser_parked = 4'h0;
+    write_ok(A_MAP + 16'd6, 32'h2D2D2D2D);
+    write_ok(A_COMMIT, 32'h1);
+    stream_commits = 0;
+    fork
+      begin
+        write_ok(A_MAP + 16'd6, 32'h3C3C3C3C);
+        write_ok(A_COMMIT, 32'h1);
+      end
+      begin
+        wait (dut.u_spi.bit_count == 7'd52 && dut.u_spi.address == A_COMMIT);
+        @(negedge core_clk);
+        parser_parked = 4'hF;
+      end
+    join
+    repeat (2 * COMMIT_CYCLES + 2) @(posedge core_clk);
+    check_value("the COMMIT write met the stream", 64'(stream_commits), 64'd1);
+    check_value("two more commits", 64'(commit_pulses - pulses), 64'd5);
+    check("request dropped after the second stream", !commit_request);
+    check_value("map word 6 from the second stream", 64'(cfg_map[32 * 6 +: 32]), 64'h3C3C3C3C);
+    write_ok(A_MAP + 16'd5, 32'hE4E4E4E4);
+    write_ok(A_MAP + 16'd6, 32'hE4E4E4E4);
+    write_ok(A_COMMIT, 32'h1);
+    repeat (COMMIT_CYCLES + 1) @(posedge core_clk);
   endtask
 
   // MDIO
@@ -565,18 +629,18 @@
     #300;
     @(posedge core_clk);
     check("no unknown output in reset", !$isunknown(
-          {spi_miso, mdc, mdio_out, mdio_oe, phy_reset_n, cfg_key, cfg_map, cfg_hold_us,
-           cfg_reasm_us, cfg_tiny_threshold, cfg_tap_enable, cfg_tool_enable, tick_us,
-           commit_request, cfg_commit, host_ready}));
+          {spi_miso, mdc, mdio_out, mdio_oe, phy_reset_n, cfg_word_valid, cfg_word_index,
+           cfg_word_data, cfg_hold_us, cfg_reasm_us, cfg_tiny_threshold, cfg_tap_enable,
+           cfg_tool_enable, tick_us, commit_request, cfg_commit, host_ready}));
     core_rst <= 1'b0;
     #1000;
     units_ready <= 1'b1;
     wait_ready();
     test_reset_values();
     check("no unknown output after reset", !$isunknown(
-          {spi_miso, mdc, mdio_out, mdio_oe, phy_reset_n, cfg_key, cfg_map, cfg_hold_us,
-           cfg_reasm_us, cfg_tiny_threshold, cfg_tap_enable, cfg_tool_enable, tick_us,
-           commit_request, cfg_commit, host_ready}));
+          {spi_miso, mdc, mdio_out, mdio_oe, phy_reset_n, cfg_word_valid, cfg_word_index,
+           cfg_word_data, cfg_hold_us, cfg_reasm_us, cfg_tiny_threshold, cfg_tap_enable,
+           cfg_tool_enable, tick_us, commit_request, cfg_commit, host_ready}));
     test_registers();
     test_rates();
     test_cut();
@@ -590,6 +654,7 @@
     check_value("microsecond tick period", 64'(tick_bad), 64'd0);
     check("microsecond tick seen", tick_count > 100);
     check_value("cycles with host_ready before both sweeps ended", 64'(early_ready), 64'd0);
+    check_value("cycles with host_ready before the first stream ended", 64'(early_stream), 64'd0);
 
     $display("host: %0d passed, %0d failed", passed, failed);
     if (failed != 0)

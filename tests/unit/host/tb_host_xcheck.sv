@@ -11,14 +11,15 @@ module tb_host_xcheck;
   logic         spi_miso;
   logic         mdc, mdio_out, mdio_oe, mdio_in;
   logic [3:0]   phy_reset_n;
-  logic [351:0] cfg_key;
-  logic [511:0] cfg_map;
+  logic         cfg_word_valid;
+  logic [4:0]   cfg_word_index;
+  logic [31:0]  cfg_word_data;
   logic [8:0]   cfg_hold_us;
   logic [15:0]  cfg_reasm_us;
   logic [10:0]  cfg_tiny_threshold;
   logic [3:0]   cfg_tap_enable, cfg_tool_enable;
   logic         tick_us, commit_request, cfg_commit, host_ready;
-  logic [3:0]   parser_parked = '0;
+  logic [3:0]   parser_parked = 4'hF;
   logic [255:0] stat_event = '0;
   logic [175:0] stat_bytes = '0;
   logic         units_ready = 1'b0;
@@ -46,7 +47,8 @@ module tb_host_xcheck;
 
   task expect_known(input [8*40-1:0] name);
     expect_value(name, {63'd0, $isunknown({spi_miso, mdc, mdio_out, mdio_oe, phy_reset_n,
-                 cfg_key, cfg_map, cfg_hold_us, cfg_reasm_us, cfg_tiny_threshold,
+                 cfg_word_valid, cfg_word_index, cfg_word_data, cfg_hold_us, cfg_reasm_us,
+                 cfg_tiny_threshold,
                  cfg_tap_enable, cfg_tool_enable, tick_us, commit_request, cfg_commit,
                  host_ready})}, 64'd0);
   endtask

@@ -46,8 +46,11 @@ module tb_parser;
   logic [3:0][1:0]  cn_tap;
   logic [3:0][1:0]  cn_tool;
   logic [3:0][29:0] cn_fingerprint;
-  logic [351:0]     cfg_key;
+  logic [351:0]     cfg_key;                // shadow copy, streamed at a commit
   logic [511:0]     cfg_map;
+  logic             cfg_word_valid;
+  logic [4:0]       cfg_word_index;
+  logic [31:0]      cfg_word_data;
   logic [10:0]      cfg_tiny_threshold;
   logic             commit_request;
   logic             parser_parked;
@@ -300,6 +303,9 @@ module tb_parser;
   logic [7:0]   kat_next;
   logic [31:0]  kat_ident;
   logic         kat_done;
+  logic         kat_key_write = 1'b0;
+  logic [3:0]   kat_key_address;
+  logic [31:0]  kat_key_data;
   logic [31:0]  kat_flow;
   logic [31:0]  kat_frag;
 
@@ -319,7 +325,9 @@ module tb_parser;
     .port_destination (16'd0),
     .frag_next        (kat_next),
     .frag_ident       (kat_ident),
-    .key              (RESET_KEY),
+    .key_write        (kat_key_write),
+    .key_address      (kat_key_address),
+    .key_data         (kat_key_data),
     .done             (kat_done),
     .flow_hash        (kat_flow),
     .frag_hash        (kat_frag)
@@ -388,6 +396,15 @@ module tb_parser;
   // Calculation"), source and destination as the hash input takes them.
   task automatic known_answers();
     section = "toeplitz";
+    // the known-answer unit takes the reset key through its word port, last word first
+    @(negedge clk);
+    for (int w = 10; w >= 0; w--) begin
+      kat_key_write   = 1'b1;
+      kat_key_address = 4'(w);
+      kat_key_data    = RESET_KEY[351 - 32 * w -: 32];
+      @(negedge clk);
+    end
+    kat_key_write = 1'b0;
     rss_ipv4({8'd66, 8'd9, 8'd149, 8'd187}, {8'd161, 8'd142, 8'd100, 8'd80}, 16'd2794, 16'd1766,
              32'h323e8fc2, 32'h51ccc178);
     rss_ipv4({8'd199, 8'd92, 8'd111, 8'd2}, {8'd65, 8'd69, 8'd140, 8'd83}, 16'd14230, 16'd4739,
@@ -465,14 +482,50 @@ module tb_parser;
     end
   endtask
 
-  task automatic commit();
+  // As the register block does: park every parser, stream KEY0 to KEY10 and MAP0 to MAP15
+  // with idle cycles between some words (host reads take the mirror port), then commit.
+  int stream_gaps = 0;
+
+  task automatic stream_words();
+    int words;
+    bit moved;
+    words = 0;
+    moved = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      if (i > 10 && i < 16) continue;
+      if ((words * 7 + stream_gaps) % 5 == 0) begin
+        @(negedge clk);
+        if (rx_ready || !parser_parked) moved = 1'b1;
+      end
+      cfg_word_valid = 1'b1;
+      cfg_word_index = 5'(i);
+      cfg_word_data  = i < 16 ? cfg_key[351 - 32 * i -: 32] : cfg_map[32 * (i - 16) +: 32];
+      @(negedge clk);
+      if (rx_ready || !parser_parked) moved = 1'b1;
+      cfg_word_valid = 1'b0;
+      cfg_word_index = 5'(i * 13);
+      cfg_word_data  = ~cfg_word_data;
+      words++;
+    end
+    stream_gaps++;
     @(negedge clk);
-    commit_request = 1'b1;
-    while (!parser_parked) @(negedge clk);
+    if (rx_ready || !parser_parked) moved = 1'b1;
+    if (!moved) passed++;
+    else begin
+      failed++;
+      $display("FAIL [%s] parser left its park during the configuration stream", section);
+    end
     cfg_commit     = 1'b1;
     commit_request = 1'b0;
     @(negedge clk);
     cfg_commit = 1'b0;
+  endtask
+
+  task automatic commit();
+    @(negedge clk);
+    commit_request = 1'b1;
+    while (!parser_parked) @(negedge clk);
+    stream_words();
   endtask
 
   // COMMANDS
@@ -500,6 +553,9 @@ module tb_parser;
     rsv_answer_granted = '0;
     cfg_key = RESET_KEY;
     cfg_map = {64{8'hE4}};
+    cfg_word_valid = 1'b0;
+    cfg_word_index = '0;
+    cfg_word_data = '0;
     cfg_tiny_threshold = '0;
     commit_request = 1'b0;
     cfg_commit = 1'b0;
@@ -516,7 +572,7 @@ module tb_parser;
     repeat (4) @(negedge clk);
     rst = 1'b0;
 
-    // no frame is taken before the owners' sweeps end
+    // no frame is taken before the first configuration stream ends
     for (int w = 0; w < 8; w++) begin
       stream_data[w]  = 64'h0;
       stream_sop[w]   = w == 0;
@@ -524,6 +580,17 @@ module tb_parser;
       stream_bytes[w] = 3'd0;
     end
     stream_tail = 8;
+    credits_ready = 1'b1;
+    repeat (20) @(negedge clk);
+    if (stream_head == 0) passed++;
+    else begin
+      failed++;
+      $display("FAIL [start] frame taken before the first configuration stream");
+    end
+
+    // no frame is taken before the owners' sweeps end
+    credits_ready = 1'b0;
+    commit();
     repeat (20) @(negedge clk);
     if (stream_head == 0) passed++;
     else begin
@@ -657,6 +724,10 @@ module tb_parser;
           repeat (3) @(negedge clk);
           flush_request = 1'b0;
           rst           = 1'b0;
+          // the register block comes out of reset with its reset values and streams them
+          cfg_key = RESET_KEY;
+          cfg_map = {64{8'hE4}};
+          commit();
         end
         "NOT_TAKEN": begin
           bit taken;
