@@ -32,16 +32,19 @@ mdio_out, mdio_oe     out    MDIO data and output enable, for the tristate at th
 mdio_in               in     MDIO pin as seen by the input buffer
 phy_reset_n[3:0]      out    PHY reset lines, registered
 cfg_*, tick_us        out    configuration of the interface note, in ``core_clk``
-commit_request        out    commit barrier, raised by a write of COMMIT
+cfg_word_valid        out    key and map stream to the parsers
+cfg_word_index        out    5 bits, register address less 0x10
+cfg_word_data         out    32 bits
+commit_request        out    commit barrier, raised by a write of COMMIT or a sweep's end
 parser_parked[3:0]    in     one per parser
-cfg_commit            out    one cycle, when all four parsers are parked
+cfg_commit            out    one cycle, after the stream's last word
 stat_event[255:0]     in     unit ``u``, counter ``n`` at bit ``16u + n``
 stat_bytes[175:0]     in     unit ``u`` at bits ``11u + 10 : 11u``, units 0 to 3 and 12 to 15
 units_ready           in     sweeps of every other unit done, without ``host_ready``
 tap_clock_present     in     4 bits, synchronized here
 tap_link_up           in     4 bits, synchronized here
 tx_ready              in     ``tx_clk`` domain out of reset, synchronized here
-host_ready            out    counter sweep and register defaults done
+host_ready            out    counter sweep, register defaults and their stream done
 ====================  =====  ==================================================================
 
 Core ready (status byte bit 0, STATUS bit 0) is ``units_ready`` and ``host_ready`` with
@@ -125,16 +128,26 @@ HOLD_TIMEOUT, REASM_TIMEOUT, TINY_THRESHOLD, MDIO_COMMAND, SCRATCH, KEY0 to KEY1
 to MAP15) is also written into a 64-word block RAM, which serves its readback. This takes
 one DP16KD instead of a 27-word read multiplexer of about 800 LUT4s. After a core reset a
 64-cycle sweep loads the reset values into the mirror, and the flops take them directly.
+The key and map have no flops at all. The mirror is their only shadow copy, and a commit
+reads them from it.
 
 * HOLD_TIMEOUT and REASM_TIMEOUT clamp the whole 32-bit written value: 0 becomes 1, and
   anything above 500 (65,535) becomes 500 (65,535). TINY_THRESHOLD and CONTROL keep their
   own field bits and read the others as zero.
 * A write of MDIO_COMMAND while the master is busy is ignored, and the readback keeps the
   command that runs.
-* COMMIT with bit 0 set raises ``commit_request``. In the first cycle in which all four
-  ``parser_parked`` are high, ``cfg_commit`` is asserted for one cycle and the request drops
-  with it. Key and map writes that reach the shadow registers before that cycle are part
-  of the commit. STATUS bit 13 shows the pending request.
+* COMMIT with bit 0 set raises ``commit_request``. In the cycle after all four
+  ``parser_parked`` are first seen high, the stream starts. It reads KEY0 to KEY10 and
+  MAP0 to MAP15 from the mirror, one word in each cycle without a bus request, and sends
+  each word one cycle after its read, so the mirror output is registered once more before
+  it crosses the die. ``cfg_commit`` follows the last word and the request drops with it,
+  30 cycles after the parsers were seen parked, or 31 with a host access in between.
+  STATUS bit 13 shows the pending request.
+* Key and map writes that reach the mirror before the stream reads their word are part of
+  the commit. A COMMIT write that arrives while a stream runs sets a flag that keeps the
+  request up at the stream's end, so a second stream follows at once.
+* The end of the reset sweep raises ``commit_request`` as well, so the reset key and map
+  are streamed before ``host_ready`` rises.
 * ``tick_us`` is a one-cycle strobe every 90 cycles.
 * Status inputs from other domains pass a two-flop synchronizer.
 
@@ -224,7 +237,10 @@ host model and an MDIO PHY model. It checks:
 * writes cut at nine points and reads cut at seven, each followed by good accesses,
 * accesses during a core reset, during the sweep, a reset inside a slow read's turnaround,
   a reset across a write's last bit, and the first read and write after a reset ends,
-* the commit barrier with every partial set of parked parsers,
+* the commit barrier with every partial set of parked parsers, the stream's words, order
+  and length against a parser model, its 30 cycles, a host read that delays it by one
+  cycle, a COMMIT written during a stream followed by a second stream, the reset key and
+  map streamed after every reset, and ``host_ready`` low until that stream has ended,
 * MDIO writes and reads against the PHY model with 250 ns and 290 ns PHY delays, an absent
   PHY, a command while busy, MDC half periods and bus contention,
 * counters against a model count: random events from every unit, every counter of every

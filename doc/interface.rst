@@ -89,7 +89,8 @@ Register map
 
 Registers are 32 bits at word addresses. Unmapped addresses read as zero and ignore writes.
 The key and tool map registers are shadow copies. ``COMMIT`` copies them into the active
-copies of all four parsers in the same ``core_clk`` cycle, between frames.
+copies of all four parsers while every parser is between frames, and all four resume in
+the same ``core_clk`` cycle (Configuration, below).
 
 =========  ===============  =======  ============  ================================================
 Address    Name             Access   Reset         Fields
@@ -430,23 +431,50 @@ outstanding entries oldest first.
 Configuration
 ~~~~~~~~~~~~~
 
-The register block drives, in ``core_clk``: ``cfg_key`` (352 bits, the shadow copy, bit
-``351 - j`` is ``K[j]``), ``cfg_map`` (512 bits, the shadow copy, entry ``n`` at bits
-``2n+1:2n``), ``cfg_hold_us`` (9 bits), ``cfg_reasm_us`` (16 bits), ``cfg_tiny_threshold``
-(11 bits), ``cfg_tap_enable`` (4), ``cfg_tool_enable`` (4) and a one-microsecond strobe
-``tick_us``. These values change rarely and are registered near each user.
+The register block drives, in ``core_clk``: ``cfg_hold_us`` (9 bits), ``cfg_reasm_us``
+(16 bits), ``cfg_tiny_threshold`` (11 bits), ``cfg_tap_enable`` (4), ``cfg_tool_enable``
+(4) and a one-microsecond strobe ``tick_us``. These values change rarely and are registered
+near each user.
+
+The key and the tool map reach the parsers as a stream of words on one bus, which every
+parser receives:
+
+================  =====  ==================================================================
+Signal            Width  Meaning
+================  =====  ==================================================================
+cfg_word_valid    1      word present
+cfg_word_index    5      0 to 10 for ``KEY0`` to ``KEY10``, 16 to 31 for ``MAP0`` to
+                         ``MAP15`` (register address less 0x10)
+cfg_word_data     32     the shadow register, in the bit order of the register map
+commit_request    1      commit barrier, from the register block
+parser_parked     1      one per parser, to the register block
+cfg_commit        1      the stream has ended, parsers resume
+================  =====  ==================================================================
 
 Each parser keeps its own active key and map. A commit is a barrier:
 
 #. The register block raises ``commit_request`` and holds it.
-#. Each parser finishes the frame it is parsing, starts no new one and asserts
-   ``parser_parked``.
-#. When all four parsers are parked, the register block sends ``cfg_commit`` for one cycle
-   and drops ``commit_request``. Every parser loads its active key and map from
-   ``cfg_key`` and ``cfg_map`` in that cycle and resumes.
+#. Each parser finishes the frame it is parsing, hashing and mapping, starts no new one
+   and asserts ``parser_parked``.
+#. In the cycle after the register block first sees all four parsers parked, it starts
+   the stream: the 27 words in index order, one a cycle, except that a cycle with a host
+   register access carries no word. Each parser writes every word into its active copy.
+#. Three cycles after the last word is read, the register block sends ``cfg_commit`` for
+   one cycle and drops ``commit_request`` in the same cycle. The parsers resume.
 
-So every frame is hashed and mapped with one copy, and the four parsers switch in the same
-cycle.
+So every frame is hashed and mapped with one copy, and the four parsers resume in the same
+cycle. ``cfg_commit`` comes 30 cycles after the first cycle in which the register block
+sees all four parsers parked, or 31 when a host access falls in the stream (one SPI access
+lasts far longer than a stream, so at most one can). A key or map write that arrives
+during the stream is in the shadow, but reaches the parsers only if its word has not yet
+been sent. A ``COMMIT`` written after the stream has started keeps ``commit_request`` up
+through ``cfg_commit``, and a second stream follows. So every key and map write made ahead
+of a ``COMMIT`` write is active once ``STATUS`` bit 13 has cleared.
+
+After a core reset the register block sweeps its reset values into the shadow and then
+commits them in the same way. A parser takes no frame after a reset until it has seen
+``cfg_commit``, and core ready (``STATUS`` bit 0) stays low until then, so the reset key
+and map are the active copies before any port opens.
 
 Meeting points
 --------------
@@ -470,8 +498,10 @@ Several sources to one owner                  whole frames, order free between s
                                               queue order per source
 SPI access during a core reset                refused and reported in the status byte
 Counter read during an increment              value before or after, from one snapshot
-Commit in mid-frame                           takes effect in the first cycle in which all
-                                              four parsers are between frames
+Commit in mid-frame                           the stream starts in the first cycle after
+                                              all four parsers are between frames
+Key or map write during a commit's stream     in the shadow, and sent if its word has not
+                                              yet been sent
 Grant and group append in an owner            serialized in the owner, so an append
                                               either extends the group or goes to the free
                                               list after the group's last grant

@@ -55,10 +55,12 @@ rsv_answer_granted         in      4
 cn_valid, cn_open          in      4, 4            context notices of the four owners
 cn_context, cn_tap         in      4 x 6, 4 x 2
 cn_tool, cn_fingerprint    in      4 x 2, 4 x 30
-cfg_key, cfg_map           in      352, 512        shadow key and tool map
+cfg_word_valid             in      1               key and map stream, registered here
+cfg_word_index             in      5
+cfg_word_data              in      32
 cfg_tiny_threshold         in      11
 commit_request             in      1               commit barrier
-cfg_commit                 in      1               load the active key and map
+cfg_commit                 in      1               end of the stream, resume
 parser_parked              out     1
 credits_ready              in      1               owners' sweeps done, frames may be taken
 stat_event                 out     16              counter strobes, parser counters 0 to 13
@@ -162,15 +164,20 @@ order to the ports, which go through the same rule in the tail. The fragment has
 source in the first pass and the destination in the second. A MAC tuple passes its
 EtherType low byte as both ports, so its tail is the EtherType.
 
-Step s needs key bits ``K[8s]`` to ``K[8s+38]``. The host key is copied from the active key
-into a 352-bit register at the start and shifts by eight with each step. The fragment key
-register is loaded from a constant by its synchronous reset, so it costs no logic. Each
-set input bit i of the step adds the 32-bit window starting at key bit ``8s + i`` with
-``K[j]`` as result bit 31, which is the team's hash definition word for word.
+Step s needs key bits ``K[8s]`` to ``K[8s+38]``. The active host key is a LUT RAM of its
+eleven words, written by the configuration stream. A 40-bit window holds key bytes s to
+s+4 at step s and takes byte s+5 from the RAM as it shifts. It starts each job from a
+copy of bytes 0 to 4, written with words 0 and 1, because the first step comes only three
+cycles after the start. The fragment key register shifts the same way and is loaded from
+a constant by its synchronous reset, so it costs no logic. Each set input bit i of the
+step adds the 32-bit window starting at key bit ``8s + i`` with ``K[j]`` as result bit 31,
+which is the team's hash definition word for word.
 
 The stage is a three-cycle pipeline (memory read, ordering, accumulation). The owner is bits
 1:0 of the fragment hash, the fingerprint bits 31:2, and the tool is entry
-``flow_hash[7:0]`` of the active map, read in its own cycle.
+``flow_hash[7:0]`` of the active map, read in its own cycle. The map is a LUT RAM of sixteen
+32-bit words as the register map lays them out. Bits 7:4 of the hash pick the word and
+bits 3:0 the entry.
 
 Datagram table
 --------------
@@ -238,9 +245,12 @@ While ``commit_request`` is high the ingest engine starts no new frame. A frame 
 being parsed is still classified and hashed with the old key. The parser raises
 ``parser_parked`` once the ingest engine is idle and the hash stage is idle or holds a
 finished frame for the handoff register. Its hashes and map lookup are then complete, so
-the forwarder may go on sending. On ``cfg_commit`` the active key and map are loaded from
-``cfg_key`` and ``cfg_map``. The fragment key is a constant, so a commit never moves a
-datagram to another owner.
+the forwarder may go on sending. The stream words are registered at the input and written
+into the key RAM, the key head and the map RAM, which nothing reads while the parser is
+parked. ``cfg_commit`` ends the stream, and ``commit_request`` is low from then on. After a
+reset the ingest engine waits for the first ``cfg_commit``, because the LUT RAMs keep no
+reset value. The fragment key is a constant, so a commit never moves a datagram to another
+owner.
 
 Cycle budget
 ------------
@@ -301,11 +311,14 @@ answers (and another parser's answers on the same bus) and context notices.
 * Queues: release queue one word short and exact, a placeholder queue without room, the
   redirect queue one word short stalling the fragment.
 * Commit: shadow writes without effect, a commit between frames, and a commit raised
-  after the last frame of a queued burst.
+  after the last frame of a queued burst. The testbench streams the words as the register
+  block does, with idle cycles between some of them, and checks that the parser stays
+  parked and takes no frame during the stream.
 * Reset: a core reset in the middle of a frame while the previous frame is being
   forwarded, frames held in the FIFO through the sweep (nothing taken, written or counted)
-  and taken in the first cycle after ``credits_ready``, and no frame taken before
-  ``credits_ready`` after the first reset.
+  and taken in the first cycle after ``credits_ready``, no frame taken before
+  ``credits_ready`` after the first reset, and none before the first stream has ended.
+  The known-answer hash unit takes the reset key through its word port.
 * Counters 0 to 13 after every section, and the rates above.
 
 Every check was seen to fail on a planted fault in a scratch copy of the RTL (a shifted
@@ -323,32 +336,27 @@ them ambiguous) and a four-state run (the testbench needs Verilator).
 Timing and area
 ---------------
 
-Out of context at 120 MHz the parser reaches 127.9 MHz on seed 1 and 127.1 MHz on seed 2.
+Out of context at 120 MHz the parser reaches 127.8 MHz on seed 1 and 122.8 MHz on seed 2.
 The worst path is the table search, from the bank read through the fingerprint compare and
 the owner's hit to the registered tool. The IPv6 walk was the hardest loop of the first
 version. Its bound is tested as one compare against the room left before byte 256, on both
 window halves at once, and the Fragment fields and header records are written without
 waiting for the bound, because a chain limit masks them later.
 
-One instance synthesizes to 3,266 LUT4, 239 CCU2C, 184 TRELLIS_DPR16X4, 3,365 flip-flops
-and two DP16KD, which is 4,112 LUTs when a CCU2C and a DPR16X4 each count as two. Placed, it
-takes 5,068 TRELLIS_COMB, because nextpnr places a DPR16X4 in four of them. The
-specification's budget is 3,000 LUTs per parser, and this is not met. About 2,000 of the
-figure goes to six parts that the unit cannot do without:
+One instance synthesizes to 2,573 LUT4, 242 CCU2C, 200 TRELLIS_DPR16X4, 2,282 flip-flops
+and two DP16KD, which is 3,457 LUTs when a CCU2C and a DPR16X4 each count as two. Placed, it
+takes 4,481 TRELLIS_COMB, because nextpnr places a DPR16X4 in four of them. The
+specification's budget is 3,000 LUTs per parser, and this is not met. The largest parts
+left are these, each synthesized alone:
 
 ================================================  =========
 Part                                              LUTs
 ================================================  =========
-active map and its 256-way tool multiplexer       about 460
-host key copy that shifts with the hash steps     about 350
-datagram table, 256 entries in LUT RAM            about 300
-sixteen table comparators                         about 340
-two 8-bit Toeplitz accumulators                   about 390
-header word memory and its byte lanes             about 180
+header parse and IPv6 walk                        about 960
+datagram table and its sixteen comparators        about 870
+hashes, header word memory and key window         about 790
 ================================================  =========
 
-The map and the key are loaded in one cycle from 864 parallel bits, and any way of reading
-them out costs about one LUT a bit. A configuration bus that broadcast the active key and
-map as 32-bit words after a commit would let both live in LUT RAM and save about 690 LUTs
-per parser. That needs a change to the register block and the interface note, and it has
-not been made.
+Before the configuration stream the active map (512 flip-flops and a 256-way multiplexer)
+and a 352-bit key copy that shifted with the steps were loaded in one cycle from 864
+parallel bits. They took about 690 LUTs, and their LUT RAMs now take about 60.

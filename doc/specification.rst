@@ -804,11 +804,15 @@ Configuration changes in traffic
 --------------------------------
 
 * Key and tool map are written into shadow registers, which take effect on a commit
-  (interface note, Configuration). The four parsers finish the frame in hand, park, and
-  load the active copies in one ``core_clk`` cycle. Every frame is hashed and mapped with
-  one copy, and a frame parsed after the commit uses the new one. ``STATUS`` bit 13 shows
-  the commit pending, and the host waits for it to clear before writing the shadow again,
-  because the copy is taken at the commit cycle.
+  (interface note, Configuration). The four parsers finish the frame in hand and park.
+  The register block then streams the 27 key and map words to all four at once, and they
+  resume together 30 ``core_clk`` cycles (333 ns) after the last of them parked, 31 when a
+  host access falls in the stream. Every frame is hashed and mapped with one copy, and a
+  frame parsed after the commit uses the new one. ``STATUS`` bit 13 shows the commit
+  pending until the parsers resume. The host waits for it to clear before writing the
+  shadow again, because a word already streamed is not sent again in that commit.
+* After a core reset the reset key and map are streamed the same way before core ready is
+  set, so they are the active copies when the ports open.
 * A flow moved to another tool by a commit may have frames on both tools at once, and
   their order across the two tools is free. A datagram keeps the tool its context took from
   its first fragment, and a first fragment parsed after the commit with another tool is

@@ -167,7 +167,8 @@ module tb_host;
   end
 
   // The parsers hold the reset key and map only once the first stream after a reset has
-  // ended, so host_ready must wait for it as well.
+  // ended, so host_ready must wait for it as well. The counter sweep alone already keeps
+  // host_ready low for longer, so the register block's own ready is watched too.
   bit streamed_since_reset = 1'b0;
   int early_stream = 0;
 
@@ -176,7 +177,8 @@ module tb_host;
       streamed_since_reset <= 1'b0;
     else if (cfg_commit === 1'b1)
       streamed_since_reset <= 1'b1;
-    if (host_ready === 1'b1 && !streamed_since_reset)
+    if ((host_ready === 1'b1 || dut.u_regs.regs_ready === 1'b1) && !streamed_since_reset &&
+        cfg_commit !== 1'b1)
       early_stream <= early_stream + 1;
   end
 

@@ -654,7 +654,8 @@
     check_value("microsecond tick period", 64'(tick_bad), 64'd0);
     check("microsecond tick seen", tick_count > 100);
     check_value("cycles with host_ready before both sweeps ended", 64'(early_ready), 64'd0);
-    check_value("cycles with host_ready before the first stream ended", 64'(early_stream), 64'd0);
+    check_value("cycles with host or register ready before the first stream ended",
+                64'(early_stream), 64'd0);
 
     $display("host: %0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -1,21 +1,38 @@
 # npb_parser out of context at 120 MHz
 
-`flow/ooc.sh npb_parser rtl/parser/files.f 120 build/ooc/parser_area [seed]` on commit
-2bc73ba (the later commits change tests and notes only). Yosys 0.69 `synth_ecp5 -nowidelut`,
-nextpnr-ecp5 0.11 `--out-of-context --placer static`.
+`flow/ooc.sh npb_parser rtl/parser/files.f 120 build/ooc/parser_s[seed] [seed]` on commit
+1c788ba. Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context --placer
+static`.
 
-| Seed | Fmax after routing | Worst path |
-|---|---|---|
-| 1 | 127.94 MHz | table search: bank read, fingerprint compare, owner hit, `group_tool`, 7.8 ns |
-| 2 | 127.08 MHz | the same path |
+| Seed | 2bc73ba | 1c788ba | Worst path on 1c788ba |
+|---|---|---|---|
+| 1 | 127.94 MHz | 127.84 MHz | table search: bank read, fingerprint compare, owner hit, `group_tool`, 7.8 ns |
+| 2 | 127.08 MHz | 122.79 MHz | the same path, 8.1 ns |
 
 ```
-Info: Max frequency for clock 'clk': 127.94 MHz (PASS at 120.00 MHz)
-Info:           DP16KD:       2/    208     0%
-Info:       TRELLIS_FF:    3365/  83640     4%
-Info:     TRELLIS_COMB:    5068/  83640     6%
-Info:     TRELLIS_RAMW:     184/  10455     1%
+Info: Max frequency for clock 'clk': 127.84 MHz (PASS at 120.00 MHz)
+Info: 	              DP16KD:       2/    208     0%
+Info: 	          TRELLIS_FF:    2282/  83640     2%
+Info: 	        TRELLIS_COMB:    4481/  83640     5%
+Info: 	        TRELLIS_RAMW:     200/  10455     1%
 ```
+
+## Key and map in LUT RAM
+
+The active tool map (512 flip-flops and a 256-way 2-bit multiplexer) and the host key copy
+that shifted with the hash steps were loaded in one cycle from 864 parallel configuration
+bits. The register block now streams the 27 key and map words from its readback mirror to
+the four parked parsers, 30 cycles for a commit instead of one. Each parser keeps the map
+as a 16-word LUT RAM with a 16:1 entry select, and the key as an 11-word LUT RAM that
+feeds a 40-bit window one byte a step. The window starts each job from a 40-bit copy of
+the first five key bytes. Synthesized, the parser went from 4,112 to 3,457
+LUT-equivalents and from 3,365 to 2,282 flip-flops. Placed, it went from 5,068 to 4,481
+TRELLIS_COMB, less than the synthesized saving because nextpnr places each of the 16 new
+DPR16X4 in four TRELLIS_COMB.
+
+The register block lost its 864 shadow flops, because the mirror is now the only shadow
+copy. `npb_regs` alone went from 405 LUT4, 33 CCU2C and 1,156 flip-flops to 415 LUT4, 36
+CCU2C and 347 flip-flops (`synth_ecp5 -nowidelut` and `stat` on 4255294 and 1c788ba).
 
 ## Area rework
 
@@ -32,6 +49,7 @@ was committed. LUTs count LUT4 plus two for each CCU2C and each TRELLIS_DPR16X4.
 | 420f785 | header: one EtherType register, IPv4 ports through the walk window, shared payload arithmetic, 4-byte compares | 3,318 | 264 | 176 | 3,483 | 4,198 |
 | abd28aa | table: outstanding fingerprints in LUT RAM, one comparator | 3,245 | 264 | 184 | 3,365 | 4,141 |
 | 2bc73ba | header: one payload subtractor, shorter header-end compares | 3,266 | 239 | 184 | 3,365 | 4,112 |
+| 1c788ba | key and map streamed by the register block into LUT RAM | 2,573 | 242 | 200 | 2,282 | 3,457 |
 
 The old table compared its 16 banks, the four outstanding entries against four notices,
 and the search, all as wide equalities, and ABC mapped each 31-bit equality into 36 LUT4
@@ -48,14 +66,9 @@ flip-flops.
 
 ## Still over budget
 
-4,112 LUTs is 1,112 over the specification's 3,000 per parser. The active tool map (512
-flip-flops and a 256-way 2-bit multiplexer, about 460 LUTs) and the host key copy that
-shifts with the steps (about 350) are loaded in one cycle from 864 parallel configuration
-bits. Any way of reading them out costs about a LUT a bit. A register-block change that
-broadcast the active key and map as words after a commit would put both in LUT RAM and save
-about 690 LUTs per parser. It is outside the parser and has not been made. The
-datagram table (about 640 with its comparators) and the two accumulators (about 390) are
-near their floor in LUT RAM.
+3,457 LUTs is 457 over the specification's 3,000 per parser. The datagram table (about 640
+with its comparators), the header parse (about 960) and the two accumulators (about 390)
+are the largest parts left.
 
 ## Rates and tests
 
