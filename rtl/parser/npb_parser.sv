@@ -407,9 +407,12 @@ module npb_parser #(
   );
 
   // CREDIT POOLS
+  // The forwarder debits only the owner of its frame, so one subtractor serves all four
+  // pools and its borrow is the cell test of the admission.
   logic [3:0][7:0] pool_cells;
   logic [3:0][3:0] pool_contexts;
   logic [3:0]      pool_debit;
+  logic [8:0]      cells_left;                 // owner's pool less the frame, borrow on top
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -419,9 +422,8 @@ module npb_parser #(
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        pool_cells[k] <= pool_cells[k]
-                         + (credit_valid[k] ? {2'd0, credit_cells[k]} : 8'd0)
-                         - (pool_debit[k] ? {1'b0, handoff_cells} : 8'd0);
+        pool_cells[k] <= (pool_debit[k] ? cells_left[7:0] : pool_cells[k])
+                         + (credit_valid[k] ? {2'd0, credit_cells[k]} : 8'd0);
         pool_contexts[k] <= pool_contexts[k]
                             + {3'd0, credit_valid[k] && credit_context[k]}
                             - {3'd0, pool_debit[k]};
@@ -454,13 +456,12 @@ module npb_parser #(
   logic [1:0]  owner;
   logic [3:0]  request;
   logic [15:0] events;
-  logic [9:0]  pool_cells_owner;
   logic [9:0]  release_free;
 
   assign owner            = handoff_owner;
-  assign pool_cells_owner = {2'd0, pool_cells[owner]};
+  assign cells_left       = {1'b0, pool_cells[owner]} - {2'd0, handoff_cells};
   assign release_free     = queue_free[send_tool];
-  assign fits             = pool_cells_owner >= {3'd0, handoff_cells} && pool_contexts[owner] != 4'd0;
+  assign fits             = !cells_left[8] && pool_contexts[owner] != 4'd0;
   assign redirect_room    = queue_free[npb_pkg::QUEUE_REDIRECT] >= handoff_redirect_words;
   assign release_room     = release_free >= handoff_release_words;
   assign placeholder_room = release_free != 10'd0;
