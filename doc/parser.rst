@@ -328,6 +328,10 @@ redirect room test one word short, the context credit ignored, frames taken befo
 ``credits_ready``, and the handoff slot left full by a reset). After the rework for area
 three more faults were planted in the new code and caught: the younger outstanding entry
 cleared first, the higher address byte fed first, and the port fit test one unit loose.
+The configuration stream and the shared debit were checked the same way: frames taken
+before the first stream, the key window one byte early, the map word picked by the wrong
+hash bits, a parser parked while the hash stage still runs, the borrow taken from the
+wrong bit and the debit dropped were each caught.
 
 Not covered by this testbench: the receive FIFO's own timing, a crossbar whose ``pq_free``
 lags by more than three cycles, fingerprint collisions inside the table (the model leaves
@@ -336,27 +340,29 @@ them ambiguous) and a four-state run (the testbench needs Verilator).
 Timing and area
 ---------------
 
-Out of context at 120 MHz the parser reaches 127.8 MHz on seed 1 and 122.8 MHz on seed 2.
-The worst path is the table search, from the bank read through the fingerprint compare and
-the owner's hit to the registered tool. The IPv6 walk was the hardest loop of the first
+Out of context at 120 MHz the parser reaches 122.3 MHz on seed 1 and 130.1 MHz on seed 2.
+The worst path is the table search, from the group counter through the bank read, the
+fingerprint compare and the owner's hit to the registered tool. The IPv6 walk was the hardest loop of the first
 version. Its bound is tested as one compare against the room left before byte 256, on both
 window halves at once, and the Fragment fields and header records are written without
 waiting for the bound, because a chain limit masks them later.
 
-One instance synthesizes to 2,573 LUT4, 242 CCU2C, 200 TRELLIS_DPR16X4, 2,282 flip-flops
-and two DP16KD, which is 3,457 LUTs when a CCU2C and a DPR16X4 each count as two. Placed, it
-takes 4,481 TRELLIS_COMB, because nextpnr places a DPR16X4 in four of them. The
+One instance synthesizes to 2,541 LUT4, 243 CCU2C, 200 TRELLIS_DPR16X4, 2,282 flip-flops
+and two DP16KD, which is 3,427 LUTs when a CCU2C and a DPR16X4 each count as two. Placed, it
+takes 4,451 TRELLIS_COMB, because nextpnr places a DPR16X4 in four of them. The
 specification's budget is 3,000 LUTs per parser, and this is not met. The largest parts
 left are these, each synthesized alone:
 
 ================================================  =========
 Part                                              LUTs
 ================================================  =========
-header parse and IPv6 walk                        about 960
-datagram table and its sixteen comparators        about 870
-hashes, header word memory and key window         about 790
+header parse and IPv6 walk                        about 990
+datagram table and its sixteen comparators        about 880
+hashes, header word memory and key window         about 840
 ================================================  =========
 
 Before the configuration stream the active map (512 flip-flops and a 256-way multiplexer)
 and a 352-bit key copy that shifted with the steps were loaded in one cycle from 864
-parallel bits. They took about 690 LUTs, and their LUT RAMs now take about 60.
+parallel bits. They took about 690 LUTs, and their LUT RAMs now take about 60. The four
+cell pools share one subtractor for the debit, whose borrow is also the admission's cell
+test.

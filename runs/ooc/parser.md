@@ -1,21 +1,24 @@
 # npb_parser out of context at 120 MHz
 
-`flow/ooc.sh npb_parser rtl/parser/files.f 120 build/ooc/parser_s[seed] [seed]` on commit
-1c788ba. Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context --placer
-static`.
+`flow/ooc.sh npb_parser rtl/parser/files.f 120 build/ooc/parser_pool_s[seed] [seed]` on
+commit add4c97. Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context
+--placer static`.
 
-| Seed | 2bc73ba | 1c788ba | Worst path on 1c788ba |
-|---|---|---|---|
-| 1 | 127.94 MHz | 127.84 MHz | table search: bank read, fingerprint compare, owner hit, `group_tool`, 7.8 ns |
-| 2 | 127.08 MHz | 122.79 MHz | the same path, 8.1 ns |
+| Seed | 2bc73ba | 1c788ba | add4c97 | Worst path on add4c97 |
+|---|---|---|---|---|
+| 1 | 127.94 MHz | 127.84 MHz | 122.26 MHz | table search: group counter, bank read, fingerprint compare, owner hit, `group_tool`, 8.2 ns |
+| 2 | 127.08 MHz | 122.79 MHz | 130.14 MHz | the same path, 7.7 ns |
 
 ```
-Info: Max frequency for clock 'clk': 127.84 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock 'clk': 122.26 MHz (PASS at 120.00 MHz)
 Info: 	              DP16KD:       2/    208     0%
 Info: 	          TRELLIS_FF:    2282/  83640     2%
-Info: 	        TRELLIS_COMB:    4481/  83640     5%
+Info: 	        TRELLIS_COMB:    4451/  83640     5%
 Info: 	        TRELLIS_RAMW:     200/  10455     1%
 ```
+
+The worst path is the table search on every run, and its figure moves by about 8 MHz with
+the placement alone. The two changes below do not touch it.
 
 ## Key and map in LUT RAM
 
@@ -33,6 +36,10 @@ DPR16X4 in four TRELLIS_COMB.
 The register block lost its 864 shadow flops, because the mirror is now the only shadow
 copy. `npb_regs` alone went from 405 LUT4, 33 CCU2C and 1,156 flip-flops to 415 LUT4, 36
 CCU2C and 347 flip-flops (`synth_ecp5 -nowidelut` and `stat` on 4255294 and 1c788ba).
+`flow/ooc.sh npb_host rtl/host/files.f 120 build/ooc/host` on add4c97, seed 1, placed the
+whole host block in 2,173 TRELLIS_COMB and 2,343 flip-flops (2,172 and 3,152 in its own
+run record) at 151.45 MHz on core_clk and 123.73 MHz on spi_sclk, whose logic did not
+change.
 
 ## Area rework
 
@@ -50,6 +57,7 @@ was committed. LUTs count LUT4 plus two for each CCU2C and each TRELLIS_DPR16X4.
 | abd28aa | table: outstanding fingerprints in LUT RAM, one comparator | 3,245 | 264 | 184 | 3,365 | 4,141 |
 | 2bc73ba | header: one payload subtractor, shorter header-end compares | 3,266 | 239 | 184 | 3,365 | 4,112 |
 | 1c788ba | key and map streamed by the register block into LUT RAM | 2,573 | 242 | 200 | 2,282 | 3,457 |
+| add4c97 | one shared subtractor debits the cell pools, its borrow is the cell test | 2,541 | 243 | 200 | 2,282 | 3,427 |
 
 The old table compared its 16 banks, the four outstanding entries against four notices,
 and the search, all as wide equalities, and ABC mapped each 31-bit equality into 36 LUT4
@@ -66,17 +74,29 @@ flip-flops.
 
 ## Still over budget
 
-3,457 LUTs is 457 over the specification's 3,000 per parser. The datagram table (about 640
-with its comparators), the header parse (about 960) and the two accumulators (about 390)
-are the largest parts left.
+3,427 LUTs is 427 over the specification's 3,000 per parser. The header parse (about 990),
+the datagram table with its comparators (about 880) and the hashes (about 840, of which 384
+are the two accumulators) are the largest parts left, counted from the netlist by the
+module that drives each cell.
+
+Two further changes were tried and dropped. D1 loaded without its fragment gating gave
+2,570 LUT4 on 1c788ba (3 fewer) but 2,565 on add4c97 (24 more), because the gating already
+maps onto the flip-flops' own reset and ABC moves the rest. The context pools on the
+shared-debit scheme, together with that D1 change, gave 2,566 LUT4 and 246 CCU2C on
+add4c97. Small edits move the count by about 25 LUT4, so a figure within that of the 3,400
+aim says little either way.
 
 ## Rates and tests
 
 Unit testbench, 120 frames queued at once (cycles between frame starts): IPv4 64 bytes
 20.0 (was 28.0), IPv4 later fragments 34.7 (36.9), IPv6 66 bytes 43.8 (41.0), IPv6 later
-fragments 43.8 (42.0), against 60.48, 60.48, 61.92 and 67.68 at line rate. `parser: 1105
-passed, 0 failed`. The top-level short scenarios ran from clean exports into their own
-build folders, to stay clear of `build/top`: on commit 07e28b1 18 scenarios and the model
+fragments 43.8 (42.0), against 60.48, 60.48, 61.92 and 67.68 at line rate. `parser: 1110
+passed, 0 failed` on add4c97 (1105 before the configuration stream, whose five new checks
+are the stream itself at each commit and no frame before the first one). On add4c97
+`bash tests/top/run.sh short` passed its 24 scenarios and the model check in the worktree,
+with every checker self-test failing as planted, and `bash tests/top/run.sh commit`, the
+only scenario that writes the key or map registers, passed. Before that, the top-level
+short scenarios ran from clean exports into their own build folders: on commit 07e28b1 18 scenarios and the model
 check passed, and on commit 52a9abb, whose short list adds the six second-review scenarios,
 24 scenarios and the model check passed, with every checker self-test failing as planted.
 
