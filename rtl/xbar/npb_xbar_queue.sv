@@ -7,27 +7,28 @@ module npb_xbar_queue (
   input  logic [68:0] wr_word,     // {bytes, eop, sop, data}
   output logic [9:0]  free,
 
-  output logic        head_valid,  // out_word holds the D0 of the head frame
+  output logic        head_valid,  // head_word holds the D0 of the head frame
   output logic        tag,         // flips whenever a head frame is taken
-  output logic [68:0] out_word,
-  input  logic        start,       // stream the head frame, D0 in this cycle
+  output logic [68:0] head_word,
+  input  logic        start,       // stream the head frame, D0 out in the next cycle
   input  logic        pop,         // drop the head frame
-  output logic        beat_valid   // out_word is a stream beat in this cycle
+  output logic        beat_valid,  // out_word is a stream beat in this cycle
+  output logic [68:0] out_word     // zero while beat_valid is low
 );
 
-  localparam logic [1:0] IDLE = 2'd0, FETCH = 2'd1, HEAD = 2'd2, STREAM = 2'd3;
+  localparam logic [1:0] IDLE = 2'd0, HEAD = 2'd1, STREAM = 2'd2;
 
-  // No collision logic: only a read one word past a frame end can meet a write, and its word
-  // is dropped.
+  // No collision logic: only a read past the committed words can meet a write, and such a
+  // word is never used.
   (* no_rw_check *) logic [68:0] mem [512];
   logic [9:0]  wr_ptr, commit_ptr, rd_ptr;
-  logic [9:0]  next_addr;       // word after the last one read
+  logic [9:0]  next_addr;       // word after the one in ram_word
   logic [9:0]  ram_addr;        // word in ram_word
   logic [68:0] ram_word;        // RAM output
   logic [9:0]  free_words;
   logic [1:0]  state;
   logic        ren;
-  logic        advance;
+  logic        load;
   logic [9:0]  raddr;
 
   // WRITE SIDE
@@ -54,20 +55,15 @@ module npb_xbar_queue (
   assign free = free_words;
 
   // READ SIDE
-  // The slow RAM output feeds only out_word, which is copied from ram_word one word behind.
-  // The head's D0 waits in out_word and its next word in ram_word, so a stream starts at once.
+  // The head's D0 waits in the RAM output, and every beat leaves from out_word, so the slow
+  // RAM output feeds only registers. The RAM is read in every cycle except while it holds the
+  // head, and its enable and address come from registers.
   assign head_valid = state == HEAD;
-  assign beat_valid = (state == HEAD && start) || state == STREAM;
-  assign advance    = state == FETCH || beat_valid;
-
-  always_comb begin
-    ren   = advance;
-    raddr = next_addr;
-    if (state == IDLE) begin
-      ren   = rd_ptr != commit_ptr;
-      raddr = rd_ptr;
-    end
-  end
+  assign head_word  = ram_word;
+  assign beat_valid = state == STREAM;
+  assign ren        = state != HEAD || start;
+  assign raddr      = state == IDLE ? rd_ptr : next_addr;
+  assign load       = (state == HEAD && start) || (state == STREAM && !out_word[65]);
 
   always_ff @(posedge clk) begin
     if (ren) ram_word <= mem[raddr[8:0]];
@@ -78,7 +74,11 @@ module npb_xbar_queue (
       next_addr <= raddr + 10'd1;
       ram_addr  <= raddr;
     end
-    if (advance) out_word <= ram_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !load) out_word <= '0;
+    else              out_word <= ram_word;
   end
 
   always_ff @(posedge clk) begin
@@ -88,12 +88,11 @@ module npb_xbar_queue (
       tag    <= 1'b0;
     end else begin
       case (state)
-        IDLE:  if (ren) state <= FETCH;
-        FETCH: state <= HEAD;
+        IDLE: if (rd_ptr != commit_ptr) state <= HEAD;
         HEAD: begin
           if (start || pop) tag <= ~tag;
-          if (pop || (start && out_word[65])) begin
-            rd_ptr <= ram_addr;
+          if (pop) begin
+            rd_ptr <= next_addr;
             state  <= IDLE;
           end else if (start) begin
             state <= STREAM;

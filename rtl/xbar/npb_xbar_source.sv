@@ -55,7 +55,8 @@ module npb_xbar_source (
 
   // QUEUES
   logic [4:0]   q_head_valid, q_tag, q_start, q_beat_valid;
-  logic [344:0] q_out;                  // queue q at [69q +: 69]
+  logic [344:0] q_head;                 // queue q at [69q +: 69]
+  logic [344:0] q_out;                  // queue q at [69q +: 69], zero unless streaming
 
   for (genvar q = 0; q < 5; q++) begin : g_queue
     logic [9:0] q_free;
@@ -68,10 +69,11 @@ module npb_xbar_source (
       .free       (q_free),
       .head_valid (q_head_valid[q]),
       .tag        (q_tag[q]),
-      .out_word   (q_out[69*q +: 69]),
+      .head_word  (q_head[69*q +: 69]),
       .start      (q_start[q]),
       .pop        (pop[q]),
-      .beat_valid (q_beat_valid[q])
+      .beat_valid (q_beat_valid[q]),
+      .out_word   (q_out[69*q +: 69])
     );
 
     assign pq_free[10*q +: 10] = ready ? q_free : 10'd0;
@@ -81,8 +83,8 @@ module npb_xbar_source (
     for (int q = 0; q < 5; q++) begin
       head_valid[q]         <= ready && q_head_valid[q];
       head_tag[q]           <= q_tag[q];
-      head_placeholder[q]   <= q_out[69*q + npb_pkg::D0_KIND_LO +: 2] == npb_pkg::KIND_PLACEHOLDER;
-      head_owner[2*q +: 2]  <= q_out[69*q + npb_pkg::D0_OWNER_LO +: 2];
+      head_placeholder[q]   <= q_head[69*q + npb_pkg::D0_KIND_LO +: 2] == npb_pkg::KIND_PLACEHOLDER;
+      head_owner[2*q +: 2]  <= q_head[69*q + npb_pkg::D0_OWNER_LO +: 2];
     end
   end
 
@@ -119,14 +121,14 @@ module npb_xbar_source (
   localparam logic [1:0] ACT_IDLE = 2'd0, ACT_QUEUE = 2'd1, ACT_OWNER = 2'd2;
 
   logic [1:0]  act;
-  logic [2:0]  act_queue;
+  logic [1:0]  act_tool;
   logic [4:0]  act_list;
   logic [7:0]  act_dest;
   logic        prev_group_end;   // the previous transfer ended a group
   logic [4:0]  prev_list;
   logic        owner_ok;
 
-  // Owner stream input register
+  // Owner stream input register, zero outside a beat
   logic        oo_valid_r, oo_sop_r, oo_eop_r;
   logic [68:0] oo_word_r;
 
@@ -140,26 +142,28 @@ module npb_xbar_source (
       oo_sop_r   <= oo_valid && oo_sop;
       oo_eop_r   <= oo_valid && oo_eop;
     end
-    oo_word_r <= {oo_bytes, oo_eop, oo_sop, oo_data};
+    if (rst || !oo_valid) oo_word_r <= '0;
+    else                  oo_word_r <= {oo_bytes, oo_eop, oo_sop, oo_data};
   end
 
-  assign take = act == ACT_IDLE && fifo_count != 2'd0;
+  // A queue frame ends when its last beat is in the queue's output register. Only the
+  // streaming queue has a non-zero output, so the end needs no select. The next queue frame
+  // is taken in that cycle, so its D0 follows after one idle cycle. An owner grant waits for
+  // the idle state, because its check needs the group end of the transfer before it.
+  logic queue_last;
+  assign queue_last = act == ACT_QUEUE && (q_out[65] || q_out[134] || q_out[203] || q_out[272]
+                                           || q_out[341]);
 
-  // The last beat is seen in the queue's output register, which holds the D0 at a start and
-  // the current beat in a stream, so the end of a transfer never waits for the start logic.
-  logic [4:0] head_eop;
-
-  always_comb begin
-    for (int q = 0; q < 5; q++) head_eop[q] = q_out[69*q + 65];
-  end
+  assign take = fifo_count != 2'd0 && (act == ACT_IDLE || (queue_last && !e_owner));
 
   // A grant decided behind an owner transfer of the same list is void when that transfer
   // ended the group, and so is one whose list has emptied meanwhile.
   assign owner_ok = ol_head_valid[e_list] && !(e_cond && prev_group_end && prev_list == e_list);
 
-  always_comb begin
-    q_start = '0;
-    if (take && !e_owner) q_start[e_queue] = 1'b1;
+  // The queue starts a cycle after the take, so its RAM enable comes from a register.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 5; q++)
+      q_start[q] <= !rst && take && !e_owner && e_queue == 3'(q);
   end
 
   logic owner_beat;
@@ -179,41 +183,38 @@ module npb_xbar_source (
       rep_cancel <= 1'b0;
       rep_d0     <= 1'b0;
 
-      if (take) begin
-        act_queue      <= e_queue;
-        act_list       <= e_list;
-        act_dest       <= e_dest;
-        prev_group_end <= 1'b0;
-        if (!e_owner) begin
-          if (head_eop[e_queue]) rep_done <= 1'b1;
-          else                   act <= ACT_QUEUE;
-        end else if (owner_ok) begin
-          ol_grant <= 1'b1;
-          act      <= ACT_OWNER;
-        end else begin
-          rep_cancel <= 1'b1;
-          rep_done   <= 1'b1;
-        end
-      end
-
-      if (act == ACT_QUEUE && head_eop[act_queue]) begin
+      // Transfer ends
+      if (queue_last || (owner_beat && oo_eop_r)) begin
         act      <= ACT_IDLE;
         rep_done <= 1'b1;
       end
-
       if (owner_beat && oo_sop_r) begin
         rep_d0         <= 1'b1;
         prev_group_end <= oo_word_r[npb_pkg::D0_GROUP_END];
         prev_list      <= act_list;
       end
-      if (owner_beat && oo_eop_r) begin
-        act      <= ACT_IDLE;
-        rep_done <= 1'b1;
+
+      // Next transfer
+      if (take) begin
+        act_tool       <= e_queue[1:0];
+        act_list       <= e_list;
+        act_dest       <= e_dest;
+        prev_group_end <= 1'b0;
+        if (!e_owner) begin
+          act <= ACT_QUEUE;
+        end else if (owner_ok) begin
+          ol_grant <= 1'b1;
+          act      <= ACT_OWNER;
+        end else begin
+          act        <= ACT_IDLE;
+          rep_cancel <= 1'b1;
+          rep_done   <= 1'b1;
+        end
       end
     end
 
     ol_grant_list    <= e_list;
-    rep_tool         <= take ? e_queue[1:0] : act_queue[1:0];
+    rep_tool         <= take ? e_queue[1:0] : act_tool;
     rep_d0_sub       <= act_list >= 5'd15 ? 3'(act_list - 5'd15) : act_list >= 5'd10 ? 3'(act_list - 5'd10)
                         : act_list >= 5'd5 ? 3'(act_list - 5'd5) : 3'(act_list);
     rep_d0_group_end <= oo_word_r[npb_pkg::D0_GROUP_END];
@@ -221,19 +222,20 @@ module npb_xbar_source (
   end
 
   // BUS OUTPUT
+  // Every input of the select is zero outside its beats, so an OR takes the place of a
+  // multiplexer.
   logic [68:0] word_mux;
 
   always_comb begin
-    word_mux = owner_beat ? oo_word_r : '0;
-    for (int q = 0; q < 5; q++)
-      if (q_beat_valid[q]) word_mux = word_mux | q_out[69*q +: 69];
+    word_mux = oo_word_r;
+    for (int q = 0; q < 5; q++) word_mux = word_mux | q_out[69*q +: 69];
   end
 
   always_ff @(posedge clk) begin
     if (rst) bus_valid <= 1'b0;
     else     bus_valid <= owner_beat || |q_beat_valid;
     bus_word <= word_mux;
-    bus_dest <= take ? e_dest : act_dest;
+    bus_dest <= act_dest;
   end
 
 `ifndef SYNTHESIS
@@ -241,12 +243,14 @@ module npb_xbar_source (
     if (!rst) begin
       assert (!(grant_valid && fifo_count == 2'd2 && !take))
         else $error("xbar source: grant queue overflow");
-      assert (!(take && !e_owner && !q_head_valid[e_queue]))
-        else $error("xbar source: queue %0d granted without a head", e_queue);
+      assert ((q_start & ~q_head_valid) == '0)
+        else $error("xbar source: queue started without a head");
       assert ((pop & ~q_head_valid) == '0)
         else $error("xbar source: pop without a head");
       assert (!(oo_valid_r && act != ACT_OWNER))
         else $error("xbar source: owner stream without a grant");
+      assert ($countones(q_beat_valid) + int'(owner_beat) <= 1)
+        else $error("xbar source: two beats for the bus");
     end
   end
 `endif
