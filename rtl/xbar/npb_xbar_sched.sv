@@ -84,9 +84,9 @@ module npb_xbar_sched #(
   logic [31:0]           wait_owner;
   logic [39:0]           outstanding;    // words reserved at tool T and not yet written
   logic [3:0]            credit_ok;
-  logic [19:0]           recent;         // tool T granted in one of the last five cycles
-  logic [7:0]            recent_input;   // owner input j granted in one of the last two cycles
-  logic [7:0]            group_ended;    // a group of tool T ended in one of the last two cycles
+  logic [15:0]           recent;         // 4T + n: tool T granted n + 1 cycles ago
+  logic [3:0]            recent_input;   // owner input j granted in the last cycle
+  logic [3:0]            group_ended;    // a group of tool T ended in the last cycle
   logic [4*FREE_LAG-1:0] beat_delay;
   logic [11:0]           tool_rr;
   logic [7:0]            owner_rr;
@@ -131,6 +131,20 @@ module npb_xbar_sched #(
   // Availability, pick and bus grant are three registered steps. A grant changes what the
   // earlier steps saw, so a tool is held back for five cycles after its grant (until credit_ok
   // includes it), an owner input for two, and a tool for two after one of its groups ends.
+  // All but the last cycle of each hold are applied at the pick, to keep the grant step short.
+  logic [3:0] group_end_now;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      group_end_now[t] = 1'b0;
+      for (int b = 0; b < 4; b++)
+        for (int i = 0; i < 4; i++)
+          if (rep_d0[b] && rep_d0_group_end[b] && rep_tool[2*b +: 2] == 2'(t)
+              && rep_d0_sub[3*b +: 3] == 3'(i))
+            group_end_now[t] = 1'b1;
+    end
+  end
+
   logic [31:0] t_avail;                  // 8T + k
   logic [31:0] t_bus;                    // 2(4T + i): bus of stream i
   logic [15:0] t_group;                  // stream i is a group list
@@ -167,7 +181,8 @@ module npb_xbar_sched #(
     for (int t = 0; t < 4; t++) begin
       logic [2:0] k;
       k = rr_pick(t_avail[8*t +: 8], tool_rr[3*t +: 3]);
-      tp_valid[t]      <= t_avail[8*t +: 8] != 8'd0;
+      tp_valid[t]      <= t_avail[8*t +: 8] != 8'd0 && recent[4*t +: 4] == 4'd0
+                          && !group_end_now[t] && !group_ended[t];
       tp_k[3*t +: 3]   <= k;
       tp_owner[t]      <= 1'b1;
       tp_bus[2*t +: 2] <= k[1:0];
@@ -178,7 +193,7 @@ module npb_xbar_sched #(
         end
     end
     for (int j = 0; j < 4; j++) begin
-      rp_valid[j]      <= r_avail[4*j +: 4] != 4'd0;
+      rp_valid[j]      <= r_avail[4*j +: 4] != 4'd0 && !recent_input[j];
       rp_bus[3*j +: 3] <= rr_pick({4'd0, r_avail[4*j +: 4]}, {1'b0, owner_rr[2*j +: 2]});
     end
   end
@@ -198,13 +213,12 @@ module npb_xbar_sched #(
     req_input = '0;
     for (int b = 0; b < 4; b++) begin
       for (int j = 3; j >= 0; j--)
-        if (rp_valid[j] && rp_bus[3*j +: 3] == 3'(b) && recent_input[2*j +: 2] == 2'b00) begin
+        if (rp_valid[j] && rp_bus[3*j +: 3] == 3'(b) && !recent_input[j]) begin
           req[5*b]            = 1'b1;
           req_input[2*b +: 2] = 2'(j);
         end
       for (int t = 0; t < 4; t++)
-        req[5*b + 1 + t] = tp_valid[t] && tp_bus[2*t +: 2] == 2'(b)
-                           && recent[5*t +: 5] == 5'd0 && group_ended[2*t +: 2] == 2'b00;
+        req[5*b + 1 + t] = tp_valid[t] && tp_bus[2*t +: 2] == 2'(b) && !recent[4*t];
       if (!bus_free[b]) req[5*b +: 5] = '0;
     end
 
@@ -282,18 +296,13 @@ module npb_xbar_sched #(
       grant_valid <= granted;
 
       // Group ends, then placeholder pops
-      for (int t = 0; t < 4; t++) begin
-        logic ended;
-        ended = 1'b0;
+      group_ended <= group_end_now;
+      for (int t = 0; t < 4; t++)
         for (int b = 0; b < 4; b++)
           for (int i = 0; i < 4; i++)
             if (rep_d0[b] && rep_d0_group_end[b] && rep_tool[2*b +: 2] == 2'(t)
-                && rep_d0_sub[3*b +: 3] == 3'(i)) begin
+                && rep_d0_sub[3*b +: 3] == 3'(i))
               wait_group[4*t + i] <= 1'b0;
-              ended = 1'b1;
-            end
-        group_ended[2*t +: 2] <= {group_ended[2*t], ended};
-      end
 
       for (int t = 0; t < 4; t++)
         for (int i = 0; i < 4; i++) begin
@@ -336,9 +345,8 @@ module npb_xbar_sched #(
         end
       end
       for (int t = 0; t < 4; t++)
-        recent[5*t +: 5] <= {recent[5*t +: 4], tool_granted[t]};
-      for (int j = 0; j < 4; j++)
-        recent_input[2*j +: 2] <= {recent_input[2*j], input_granted[j]};
+        recent[4*t +: 4] <= {recent[4*t +: 3], tool_granted[t]};
+      recent_input <= input_granted;
     end
   end
 
