@@ -200,7 +200,7 @@ module npb_xbar
   // SLICE INPUTS
   logic [7:0] con_done, con_done_p;
   logic [3:0] tool_beat, tool_beat_p, tool_refund, tool_refund_p;
-  logic [31:0] tool_refund_words, tool_refund_words_p;
+  logic [35:0] tool_refund_length, tool_refund_length_p;
 
   for (genvar j = 0; j < 4; j++) begin : g_sink
     logic [3:0]   tap_valid;
@@ -234,7 +234,7 @@ module npb_xbar
       .tool_done  (con_done[4+j]),
       .tool_beat  (tool_beat[j]),
       .tool_refund       (tool_refund[j]),
-      .tool_refund_words (tool_refund_words[8*j +: 8])
+      .tool_refund_length (tool_refund_length[9*j +: 9])
     );
 
     assign oi_data[64*j +: 64] = oi_word[63:0];
@@ -257,7 +257,7 @@ module npb_xbar
       tool_beat_p   <= tool_beat;
       tool_refund_p <= tool_refund;
     end
-    tool_refund_words_p <= tool_refund_words;
+    tool_refund_length_p <= tool_refund_length;
   end
 
   // ALLOCATOR
@@ -279,7 +279,7 @@ module npb_xbar
     .con_done          (con_done_p),
     .tool_beat         (tool_beat_p),
     .tool_refund       (tool_refund_p),
-    .tool_refund_words (tool_refund_words_p),
+    .tool_refund_length (tool_refund_length_p),
     .tx_free           (tx_free_p),
     .grant_valid       (sched_grant_valid),
     .grant_owner       (sched_grant_owner),

@@ -1,6 +1,6 @@
 // Crossbar allocator: owner input arbiters, tool schedulers and bus arbiters.
 module npb_xbar_sched #(
-  parameter int FREE_LAG = 4   // cycles a written tool word may take to show in tx_free
+  parameter int FREE_LAG = 3   // cycles a written tool word may take to show in tx_free, less one
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -27,7 +27,7 @@ module npb_xbar_sched #(
   input  logic [7:0]   con_done,
   input  logic [3:0]   tool_beat,
   input  logic [3:0]   tool_refund,
-  input  logic [31:0]  tool_refund_words,
+  input  logic [35:0]  tool_refund_length, // {any tail bytes, whole words} of the frame
   input  logic [39:0]  tx_free,
 
   // GRANTS PER BUS
@@ -68,6 +68,32 @@ module npb_xbar_sched #(
     return pick;
   endfunction
 
+  // Small arithmetic is written as tables, so that it maps to LUTs and not to carry chains.
+  // Next reservation count from {count, up, down, down}.
+  function automatic logic [63:0] count_table();
+    for (int n = 0; n < 32; n++)
+      count_table[2*n +: 2] = 2'((n >> 3) + ((n >> 2) & 1) - ((n >> 1) & 1) - (n & 1));
+  endfunction
+
+  // List granted from {tool, pick}: picks 0 to 3 are the group lists, 4 to 7 the free list.
+  function automatic logic [159:0] list_table();
+    for (int n = 0; n < 32; n++)
+      list_table[5*n +: 5] = 5'(5*(n >> 3) + ((n & 4) != 0 ? 4 : (n & 3)));
+  endfunction
+
+  // Credit change from {grant, cancel, refund, refund with tail bytes, written word}. A
+  // refund returns the largest frame less the frame's own words, whose whole words are added
+  // apart.
+  function automatic logic [351:0] step_table();
+    for (int n = 0; n < 32; n++)
+      step_table[11*n +: 11] = 11'(int'(MAX_WORDS) * (((n >> 4) & 1) - ((n >> 3) & 1) - ((n >> 2) & 1))
+                                   + ((n >> 1) & 1) - (n & 1));
+  endfunction
+
+  localparam logic [63:0]  COUNT_STEP = count_table();
+  localparam logic [159:0] LIST_OF    = list_table();
+  localparam logic [351:0] CREDIT_STEP = step_table();
+
   // A consumer takes a reservation when idle, or behind one on the same bus, because frames
   // on one bus reach it in order.
   function automatic logic con_free(input logic [1:0] count, input logic [1:0] on_bus,
@@ -82,7 +108,8 @@ module npb_xbar_sched #(
   logic [19:0]           exp_tag;
   logic [15:0]           wait_group;     // 4T + i: queue (i, T) waits for a group
   logic [31:0]           wait_owner;
-  logic [39:0]           outstanding;    // words reserved at tool T and not yet written
+  logic [39:0]           reserved;       // one largest frame plus the words reserved at
+                                         // tool T and not yet written
   logic [3:0]            credit_ok;
   logic [15:0]           recent;         // 4T + n: tool T granted n + 1 cycles ago
   logic [3:0]            recent_input;   // owner input j granted in the last cycle
@@ -170,31 +197,37 @@ module npb_xbar_sched #(
   end
 
   // CONSUMER PICKS
-  logic [3:0]  tp_valid;
+  // Each pick names its bus one-hot, so a bus request is a single gate.
+  logic [15:0] tp_sel;                   // 4T + b: tool T asks for bus b
   logic [11:0] tp_k;
-  logic [7:0]  tp_bus;
   logic [3:0]  tp_owner;                 // the pick is an owner list
-  logic [3:0]  rp_valid;
-  logic [11:0] rp_bus;
+  logic [19:0] tp_list;                  // 5T: list of the pick
+  logic [15:0] rp_sel;                   // 4j + b: owner input j asks for bus b
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       logic [2:0] k;
-      k = rr_pick(t_avail[8*t +: 8], tool_rr[3*t +: 3]);
-      tp_valid[t]      <= t_avail[8*t +: 8] != 8'd0 && recent[4*t +: 4] == 4'd0
-                          && !group_end_now[t] && !group_ended[t];
-      tp_k[3*t +: 3]   <= k;
-      tp_owner[t]      <= 1'b1;
-      tp_bus[2*t +: 2] <= k[1:0];
+      logic [1:0] bus;
+      logic       valid;
+      k     = rr_pick(t_avail[8*t +: 8], tool_rr[3*t +: 3]);
+      valid = t_avail[8*t +: 8] != 8'd0 && recent[4*t +: 4] == 4'd0
+              && !group_end_now[t] && !group_ended[t];
+      bus   = k[1:0];
+      tp_owner[t] <= 1'b1;
       for (int i = 0; i < 4; i++)
         if (k == 3'(i)) begin
-          tp_owner[t]      <= t_group[4*t + i];
-          tp_bus[2*t +: 2] <= t_bus[2*(4*t + i) +: 2];
+          tp_owner[t] <= t_group[4*t + i];
+          bus         = t_bus[2*(4*t + i) +: 2];
         end
+      for (int b = 0; b < 4; b++) tp_sel[4*t + b] <= valid && bus == 2'(b);
+      tp_k[3*t +: 3]  <= k;
+      tp_list[5*t +: 5] <= LIST_OF[5*{2'(t), k} +: 5];
     end
     for (int j = 0; j < 4; j++) begin
-      rp_valid[j]      <= r_avail[4*j +: 4] != 4'd0 && !recent_input[j];
-      rp_bus[3*j +: 3] <= rr_pick({4'd0, r_avail[4*j +: 4]}, {1'b0, owner_rr[2*j +: 2]});
+      logic [2:0] pick;
+      pick = rr_pick({4'd0, r_avail[4*j +: 4]}, {1'b0, owner_rr[2*j +: 2]});
+      for (int b = 0; b < 4; b++)
+        rp_sel[4*j + b] <= r_avail[4*j +: 4] != 4'd0 && !recent_input[j] && pick == 3'(b);
     end
   end
 
@@ -213,13 +246,14 @@ module npb_xbar_sched #(
     req_input = '0;
     for (int b = 0; b < 4; b++) begin
       for (int j = 3; j >= 0; j--)
-        if (rp_valid[j] && rp_bus[3*j +: 3] == 3'(b) && !recent_input[j]) begin
+        if (rp_sel[4*j + b] && !recent_input[j]) begin
           req[5*b]            = 1'b1;
           req_input[2*b +: 2] = 2'(j);
         end
       for (int t = 0; t < 4; t++)
-        req[5*b + 1 + t] = tp_valid[t] && tp_bus[2*t +: 2] == 2'(b) && !recent[4*t];
+        req[5*b + 1 + t] = tp_sel[4*t + b] && !recent[4*t];
       if (!bus_free[b]) req[5*b +: 5] = '0;
+      granted[b] = req[5*b +: 5] != 5'd0;
     end
 
     for (int b = 0; b < 4; b++) begin
@@ -239,7 +273,6 @@ module npb_xbar_sched #(
           found   = 1'b1;
         end
       grant[5*b +: 5] = pick;
-      granted[b]      = found;
     end
 
     for (int t = 0; t < 4; t++)
@@ -252,25 +285,25 @@ module npb_xbar_sched #(
   end
 
   // RESERVATION COUNTS
+  // The reservations of a tool are all on one bus, so at most one cancel per tool arrives in
+  // a cycle.
   logic [7:0]  bus_next;
   logic [15:0] con_next;
+  logic [3:0]  tool_cancel;
 
   always_comb begin
-    bus_next = bus_count;
-    con_next = con_count;
-    for (int c = 0; c < 8; c++)
-      if (con_done[c]) con_next[2*c +: 2] = con_next[2*c +: 2] - 2'd1;
-    for (int b = 0; b < 4; b++) begin
-      if (rep_done[b]) bus_next[2*b +: 2] = bus_next[2*b +: 2] - 2'd1;
-      if (granted[b])  bus_next[2*b +: 2] = bus_next[2*b +: 2] + 2'd1;
-      for (int t = 0; t < 4; t++)
-        if (rep_cancel[b] && rep_tool[2*b +: 2] == 2'(t))
-          con_next[2*(4 + t) +: 2] = con_next[2*(4 + t) +: 2] - 2'd1;
+    for (int t = 0; t < 4; t++) begin
+      tool_cancel[t] = 1'b0;
+      for (int b = 0; b < 4; b++)
+        if (rep_cancel[b] && rep_tool[2*b +: 2] == 2'(t)) tool_cancel[t] = 1'b1;
     end
+    for (int b = 0; b < 4; b++)
+      bus_next[2*b +: 2] = COUNT_STEP[2*{bus_count[2*b +: 2], granted[b], rep_done[b], 1'b0} +: 2];
     for (int j = 0; j < 4; j++)
-      if (input_granted[j]) con_next[2*j +: 2] = con_next[2*j +: 2] + 2'd1;
+      con_next[2*j +: 2] = COUNT_STEP[2*{con_count[2*j +: 2], input_granted[j], con_done[j], 1'b0} +: 2];
     for (int t = 0; t < 4; t++)
-      if (tool_granted[t]) con_next[2*(4 + t) +: 2] = con_next[2*(4 + t) +: 2] + 2'd1;
+      con_next[2*(4 + t) +: 2] = COUNT_STEP[2*{con_count[2*(4 + t) +: 2], tool_granted[t],
+                                                con_done[4 + t], tool_cancel[t]} +: 2];
   end
 
   // STATE UPDATE
@@ -316,33 +349,36 @@ module npb_xbar_sched #(
         end
 
       // Grants
+      // The grant fields are not cleared between grants, because a source reads them only
+      // with grant_valid.
       for (int b = 0; b < 4; b++) begin
         grant_cond[b]         <= bus_count[2*b +: 2] != 2'd0;
-        grant_owner[b]        <= 1'b0;
-        grant_queue[3*b +: 3] <= 3'd4;
-        grant_list[5*b +: 5]  <= '0;
-        grant_dest[8*b +: 8]  <= '0;
-        if (granted[b]) begin
+        grant_owner[b]        <= (grant[5*b + 1 +: 4] & tp_owner) != 4'd0;
+        grant_queue[3*b +: 3] <= {grant[5*b], grant[5*b + 3] || grant[5*b + 4],
+                                  grant[5*b + 2] || grant[5*b + 4]};
+        for (int n = 0; n < 5; n++)
+          grant_list[5*b + n] <= (grant[5*b + 1] && tp_list[n]) || (grant[5*b + 2] && tp_list[5 + n])
+                                 || (grant[5*b + 3] && tp_list[10 + n])
+                                 || (grant[5*b + 4] && tp_list[15 + n]);
+        for (int j = 0; j < 4; j++)
+          grant_dest[8*b + j] <= grant[5*b] && req_input[2*b +: 2] == 2'(j);
+        grant_dest[8*b + 4 +: 4] <= grant[5*b + 1 +: 4];
+
+        if (granted[b])
           for (int r = 0; r < 5; r++)
             if (grant[5*b + r]) bus_mask[5*b +: 5] <= 5'(5'b11110 << r);
-          if (grant[5*b]) exp_tag[5*b + 4] <= ~exp_tag[5*b + 4];
-          for (int j = 0; j < 4; j++)
-            if (grant[5*b] && req_input[2*b +: 2] == 2'(j)) begin
-              con_bus[2*j +: 2]   <= 2'(b);
-              owner_rr[2*j +: 2]  <= 2'(b);
-              grant_dest[8*b + j] <= 1'b1;
-            end
-          for (int t = 0; t < 4; t++)
-            if (grant[5*b + 1 + t]) begin
-              con_bus[2*(4 + t) +: 2] <= 2'(b);
-              tool_rr[3*t +: 3]       <= tp_k[3*t +: 3];
-              grant_dest[8*b + 4 + t] <= 1'b1;
-              grant_owner[b]          <= tp_owner[t];
-              grant_queue[3*b +: 3]   <= 3'(t);
-              grant_list[5*b +: 5]    <= 5'(5*t) + (tp_k[3*t + 2] ? 5'd4 : {3'd0, tp_k[3*t +: 2]});
-              if (!tp_owner[t]) exp_tag[5*b + t] <= ~exp_tag[5*b + t];
-            end
-        end
+        if (grant[5*b]) exp_tag[5*b + 4] <= ~exp_tag[5*b + 4];
+        for (int j = 0; j < 4; j++)
+          if (grant[5*b] && req_input[2*b +: 2] == 2'(j)) begin
+            con_bus[2*j +: 2]  <= 2'(b);
+            owner_rr[2*j +: 2] <= 2'(b);
+          end
+        for (int t = 0; t < 4; t++)
+          if (grant[5*b + 1 + t]) begin
+            con_bus[2*(4 + t) +: 2] <= 2'(b);
+            tool_rr[3*t +: 3]       <= tp_k[3*t +: 3];
+            if (!tp_owner[t]) exp_tag[5*b + t] <= ~exp_tag[5*b + t];
+          end
       end
       for (int t = 0; t < 4; t++)
         recent[4*t +: 4] <= {recent[4*t +: 3], tool_granted[t]};
@@ -352,33 +388,30 @@ module npb_xbar_sched #(
 
   // TRANSMIT FIFO CREDIT
   // The count is kept in three registered steps (change, count, comparison), so a grant shows
-  // in credit_ok three cycles later.
+  // in credit_ok three cycles later. The count starts at one largest frame, so the comparison
+  // needs no subtraction.
   logic [3:0]  granted_r;
   logic [43:0] delta;                    // signed change per tool, 11 bits each
-  logic [43:0] limit;                    // tx_free less one largest frame, signed
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      granted_r   <= '0;
-      delta       <= '0;
-      limit       <= '0;
-      outstanding <= '0;
-      credit_ok   <= '0;
-      beat_delay  <= '0;
+      granted_r  <= '0;
+      delta      <= '0;
+      credit_ok  <= '0;
+      beat_delay <= '0;
+      for (int t = 0; t < 4; t++) reserved[10*t +: 10] <= MAX_WORDS;
     end else begin
       granted_r <= tool_granted;
       for (int t = 0; t < 4; t++) begin
-        logic [10:0] cancelled;
-        cancelled = '0;
-        for (int b = 0; b < 4; b++)
-          if (rep_cancel[b] && rep_tool[2*b +: 2] == 2'(t)) cancelled = {1'b0, MAX_WORDS};
+        logic [4:0] events;
+        events = {granted_r[t], tool_cancel[t], tool_refund[t],
+                  tool_refund[t] && tool_refund_length[9*t + 8],
+                  beat_delay[FREE_LAG*t + FREE_LAG-1]};
         beat_delay[FREE_LAG*t +: FREE_LAG] <= {beat_delay[FREE_LAG*t +: FREE_LAG-1], tool_beat[t]};
-        delta[11*t +: 11] <= (granted_r[t] ? {1'b0, MAX_WORDS} : 11'd0)
-                             - (tool_refund[t] ? {3'd0, tool_refund_words[8*t +: 8]} : 11'd0)
-                             - cancelled - {10'd0, beat_delay[FREE_LAG*t + FREE_LAG-1]};
-        outstanding[10*t +: 10] <= outstanding[10*t +: 10] + delta[11*t +: 10];
-        limit[11*t +: 11] <= {1'b0, tx_free[10*t +: 10]} - {1'b0, MAX_WORDS};
-        credit_ok[t] <= $signed(limit[11*t +: 11]) >= $signed({1'b0, outstanding[10*t +: 10]});
+        delta[11*t +: 11] <= CREDIT_STEP[11*events +: 11]
+                             + (tool_refund[t] ? {3'd0, tool_refund_length[9*t +: 8]} : 11'd0);
+        reserved[10*t +: 10] <= reserved[10*t +: 10] + delta[11*t +: 10];
+        credit_ok[t] <= tx_free[10*t +: 10] >= reserved[10*t +: 10];
       end
     end
   end
@@ -411,8 +444,11 @@ module npb_xbar_sched #(
         for (int b = 0; b < 4; b++)
           if (rep_d0[b] && rep_tool[2*b +: 2] == 2'(t)) reports++;
         assert (reports <= 1) else $error("xbar sched: two D0 reports for tool %0d", t);
-        assert (outstanding[10*t +: 10] <= 10'd512)
+        assert (reserved[10*t +: 10] >= MAX_WORDS && reserved[10*t +: 10] <= MAX_WORDS + 10'd512)
           else $error("xbar sched: tool %0d reservations out of range", t);
+        assert ($countones(rep_cancel & {rep_tool[7:6] == 2'(t), rep_tool[5:4] == 2'(t),
+                                         rep_tool[3:2] == 2'(t), rep_tool[1:0] == 2'(t)}) <= 1)
+          else $error("xbar sched: two cancels for tool %0d", t);
       end
   end
 `endif

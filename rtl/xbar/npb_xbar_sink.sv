@@ -18,7 +18,7 @@ module npb_xbar_sink #(
   output logic            tool_done,
   output logic            tool_beat,    // a data word on ti
   output logic            tool_refund,  // a D0 at the tool input returns reserved words
-  output logic [7:0]      tool_refund_words
+  output logic [8:0]      tool_refund_length  // {any tail bytes, whole words} of that frame
 );
 
   logic [3:0]  take_owner, take_tool;
@@ -56,8 +56,11 @@ module npb_xbar_sink #(
       tool_beat  <= |take_tool && !tool_mux[64];
       tool_refund <= |take_tool && tool_mux[64];
     end
-    // The grant reserved 250 words, the frame needs its own count and a group mark none.
-    tool_refund_words <= 8'(9'd250 - npb_pkg::frame_words(tool_mux[npb_pkg::D0_LENGTH_LO +: 11]));
+    // The grant reserved the largest frame, the frame needs its own count and a group mark
+    // none. The allocator forms the count from these two parts.
+    if (rst || !(|take_tool && tool_mux[64])) tool_refund_length <= '0;
+    else tool_refund_length <= {|tool_mux[npb_pkg::D0_LENGTH_LO +: 3],
+                                tool_mux[npb_pkg::D0_LENGTH_LO + 3 +: 8]};
     oi_word <= owner_mux;
     ti_word <= tool_mux;
   end

@@ -118,6 +118,13 @@ module npb_xbar_source (
   assign {e_owner, e_queue, e_list, e_dest, e_cond} = entry;
 
   // TRANSFER CONTROL
+  // List L within its tool, L mod 5, as a table
+  function automatic logic [95:0] sub_table();
+    for (int n = 0; n < 32; n++) sub_table[3*n +: 3] = 3'(n % 5);
+  endfunction
+
+  localparam logic [95:0] SUB_OF = sub_table();
+
   localparam logic [1:0] ACT_IDLE = 2'd0, ACT_QUEUE = 2'd1, ACT_OWNER = 2'd2;
 
   logic [1:0]  act;
@@ -215,8 +222,7 @@ module npb_xbar_source (
 
     ol_grant_list    <= e_list;
     rep_tool         <= take ? e_queue[1:0] : act_tool;
-    rep_d0_sub       <= act_list >= 5'd15 ? 3'(act_list - 5'd15) : act_list >= 5'd10 ? 3'(act_list - 5'd10)
-                        : act_list >= 5'd5 ? 3'(act_list - 5'd5) : 3'(act_list);
+    rep_d0_sub       <= SUB_OF[3*act_list +: 3];
     rep_d0_group_end <= oo_word_r[npb_pkg::D0_GROUP_END];
     rep_d0_frame     <= oo_word_r[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO] != npb_pkg::KIND_GROUP_MARK;
   end
