@@ -81,12 +81,12 @@ module npb_xbar
   logic [3:0]   grant_valid, grant_owner, grant_cond;
   logic [11:0]  grant_queue;
   logic [19:0]  grant_list;
-  logic [31:0]  grant_dest;
+  logic [11:0]  grant_dest;
   logic [19:0]  pop;
 
   logic [3:0]   bus_valid;
   logic [275:0] bus_word;
-  logic [31:0]  bus_dest;
+  logic [11:0]  bus_dest;
 
   for (genvar b = 0; b < 4; b++) begin : g_source
     npb_xbar_source source (
@@ -108,7 +108,7 @@ module npb_xbar
       .grant_owner      (grant_owner[b]),
       .grant_queue      (grant_queue[3*b +: 3]),
       .grant_list       (grant_list[5*b +: 5]),
-      .grant_dest       (grant_dest[8*b +: 8]),
+      .grant_dest       (grant_dest[3*b +: 3]),
       .grant_cond       (grant_cond[b]),
       .pop              (pop[5*b +: 5]),
       .rep_done         (rep_done[b]),
@@ -128,7 +128,7 @@ module npb_xbar
       .oo_bytes         (oo_bytes[3*b +: 3]),
       .bus_valid        (bus_valid[b]),
       .bus_word         (bus_word[69*b +: 69]),
-      .bus_dest         (bus_dest[8*b +: 8])
+      .bus_dest         (bus_dest[3*b +: 3])
     );
   end
 
@@ -143,7 +143,7 @@ module npb_xbar
   logic [3:0]   sched_grant_valid, sched_grant_owner, sched_grant_cond;
   logic [11:0]  sched_grant_queue;
   logic [19:0]  sched_grant_list;
-  logic [31:0]  sched_grant_dest;
+  logic [11:0]  sched_grant_dest;
   logic [19:0]  sched_pop;
 
   always_ff @(posedge clk) begin
@@ -181,7 +181,7 @@ module npb_xbar
   // it straight from the source register.
   logic [3:0]   bus_valid_1, bus_valid_2;
   logic [275:0] bus_word_1, bus_word_2;
-  logic [31:0]  bus_dest_1, bus_dest_2;
+  logic [11:0]  bus_dest_1, bus_dest_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -205,18 +205,18 @@ module npb_xbar
   for (genvar j = 0; j < 4; j++) begin : g_sink
     logic [3:0]   tap_valid;
     logic [275:0] tap_word;
-    logic [31:0]  tap_dest;
+    logic [11:0]  tap_dest;
     logic [68:0]  oi_word, ti_word;
 
     for (genvar b = 0; b < 4; b++) begin : g_tap
       if (b == j) begin : g_diagonal
         assign tap_valid[b]          = bus_valid[b];
         assign tap_word[69*b +: 69]  = bus_word[69*b +: 69];
-        assign tap_dest[8*b +: 8]    = bus_dest[8*b +: 8];
+        assign tap_dest[3*b +: 3]    = bus_dest[3*b +: 3];
       end else begin : g_remote
         assign tap_valid[b]          = bus_valid_2[b];
         assign tap_word[69*b +: 69]  = bus_word_2[69*b +: 69];
-        assign tap_dest[8*b +: 8]    = bus_dest_2[8*b +: 8];
+        assign tap_dest[3*b +: 3]    = bus_dest_2[3*b +: 3];
       end
     end
 

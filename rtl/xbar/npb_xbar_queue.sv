@@ -22,8 +22,8 @@ module npb_xbar_queue (
   // word is never used.
   (* no_rw_check *) logic [68:0] mem [512];
   logic [9:0]  wr_ptr, commit_ptr, rd_ptr;
-  logic [9:0]  next_addr;       // word after the one in ram_word
   logic [9:0]  ram_addr;        // word in ram_word
+  logic [9:0]  next_addr;
   logic [68:0] ram_word;        // RAM output
   logic [9:0]  free_words;
   logic [1:0]  state;
@@ -62,6 +62,7 @@ module npb_xbar_queue (
   assign head_word  = ram_word;
   assign beat_valid = state == STREAM;
   assign ren        = state != HEAD || start;
+  assign next_addr  = ram_addr + 10'd1;
   assign raddr      = state == IDLE ? rd_ptr : next_addr;
   assign load       = (state == HEAD && start) || (state == STREAM && !out_word[65]);
 
@@ -70,10 +71,7 @@ module npb_xbar_queue (
   end
 
   always_ff @(posedge clk) begin
-    if (ren) begin
-      next_addr <= raddr + 10'd1;
-      ram_addr  <= raddr;
-    end
+    if (ren) ram_addr <= raddr;
   end
 
   always_ff @(posedge clk) begin

@@ -35,7 +35,7 @@ module npb_xbar_sched #(
   output logic [3:0]   grant_owner,
   output logic [11:0]  grant_queue,
   output logic [19:0]  grant_list,
-  output logic [31:0]  grant_dest,
+  output logic [11:0]  grant_dest,     // {tool input, slice}
   output logic [3:0]   grant_cond,
   output logic [19:0]  pop,
 
@@ -360,9 +360,9 @@ module npb_xbar_sched #(
           grant_list[5*b + n] <= (grant[5*b + 1] && tp_list[n]) || (grant[5*b + 2] && tp_list[5 + n])
                                  || (grant[5*b + 3] && tp_list[10 + n])
                                  || (grant[5*b + 4] && tp_list[15 + n]);
-        for (int j = 0; j < 4; j++)
-          grant_dest[8*b + j] <= grant[5*b] && req_input[2*b +: 2] == 2'(j);
-        grant_dest[8*b + 4 +: 4] <= grant[5*b + 1 +: 4];
+        grant_dest[3*b +: 3]  <= grant[5*b] ? {1'b0, req_input[2*b +: 2]}
+                                            : {1'b1, grant[5*b + 3] || grant[5*b + 4],
+                                               grant[5*b + 2] || grant[5*b + 4]};
 
         if (granted[b])
           for (int r = 0; r < 5; r++)

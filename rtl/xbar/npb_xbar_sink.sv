@@ -7,7 +7,7 @@ module npb_xbar_sink #(
 
   input  logic [3:0]      bus_valid,
   input  logic [275:0]    bus_word,     // bus b at [69b +: 69]
-  input  logic [31:0]     bus_dest,
+  input  logic [11:0]     bus_dest,     // bus b at [3b +: 3], {tool input, slice}
 
   output logic            oi_valid,
   output logic [68:0]     oi_word,
@@ -33,8 +33,8 @@ module npb_xbar_sink #(
     owner_mux = '0;
     tool_mux  = '0;
     for (int b = 0; b < 4; b++) begin
-      take_owner[b] = bus_valid[b] && bus_dest[8*b + SLICE];
-      take_tool[b]  = bus_valid[b] && bus_dest[8*b + 4 + SLICE];
+      take_owner[b] = bus_valid[b] && bus_dest[3*b +: 3] == {1'b0, 2'(SLICE)};
+      take_tool[b]  = bus_valid[b] && bus_dest[3*b +: 3] == {1'b1, 2'(SLICE)};
       if (take_owner[b]) owner_mux = owner_mux | bus_word[69*b +: 69];
       if (take_tool[b])  tool_mux  = tool_mux | bus_word[69*b +: 69];
     end

@@ -24,7 +24,7 @@ module npb_xbar_source (
   input  logic         grant_owner,     // owner release, otherwise a queue frame
   input  logic [2:0]   grant_queue,
   input  logic [4:0]   grant_list,
-  input  logic [7:0]   grant_dest,      // owner inputs 3:0, tool inputs 7:4
+  input  logic [2:0]   grant_dest,      // {tool input, slice}
   input  logic         grant_cond,      // decided while another transfer was outstanding
   input  logic [4:0]   pop,
 
@@ -50,7 +50,7 @@ module npb_xbar_source (
   // SOURCE BUS
   output logic         bus_valid,
   output logic [68:0]  bus_word,
-  output logic [7:0]   bus_dest
+  output logic [2:0]   bus_dest
 );
 
   // QUEUES
@@ -90,7 +90,7 @@ module npb_xbar_source (
 
   // GRANT QUEUE
   // At most two transfers are outstanding per bus, so two entries always suffice.
-  localparam int GW = 18;
+  localparam int GW = 13;
   logic [GW-1:0] fifo0, fifo1, entry, incoming;
   logic [1:0]    fifo_count;
   logic          take;
@@ -114,7 +114,7 @@ module npb_xbar_source (
   logic       e_owner, e_cond;
   logic [2:0] e_queue;
   logic [4:0] e_list;
-  logic [7:0] e_dest;
+  logic [2:0] e_dest;
   assign {e_owner, e_queue, e_list, e_dest, e_cond} = entry;
 
   // TRANSFER CONTROL
@@ -130,7 +130,7 @@ module npb_xbar_source (
   logic [1:0]  act;
   logic [1:0]  act_tool;
   logic [4:0]  act_list;
-  logic [7:0]  act_dest;
+  logic [2:0]  act_dest;
   logic        prev_group_end;   // the previous transfer ended a group
   logic [4:0]  prev_list;
   logic        owner_ok;
