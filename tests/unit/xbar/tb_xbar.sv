@@ -574,6 +574,36 @@ module tb_xbar;
       end
   endtask
 
+  // SOURCE BUS SWITCHES
+  // A source takes the next queue frame in the cycle of the last beat, so the next D0 follows
+  // the last beat two cycles later.
+  int queue_switches = 0;
+
+  for (genvar i = 0; i < 4; i++) begin : g_switch
+    logic [1:0] after;                 // cycles since a switch was taken, 0 when none
+
+    always @(posedge clk) begin
+      if (rst) begin
+        after <= '0;
+      end else begin
+        after <= '0;
+        if (dut.g_source[i].source.queue_last && dut.g_source[i].source.take
+            && !dut.g_source[i].source.e_owner) begin
+          queue_switches++;
+          after <= 2'd1;
+        end
+        if (after == 2'd1) begin
+          if (!dut.bus_valid[i] || !dut.bus_word[69*i + 65])
+            fail($sformatf("source %0d: last beat of a frame missing before a switch", i));
+          after <= 2'd2;
+        end
+        if (after == 2'd2) after <= 2'd3;
+        if (after == 2'd3 && (!dut.bus_valid[i] || !dut.bus_word[69*i + 64]))
+          fail($sformatf("source %0d: next D0 not two cycles after the last beat", i));
+      end
+    end
+  end
+
   // WATCHDOG
   longint max_cycles;
 
@@ -657,6 +687,12 @@ module tb_xbar;
     if (test == "skew" && last_delivery - stop > 800)
       fail($sformatf("skew: last release delivered %0d cycles after the offer ended",
                      last_delivery - stop));
+    if (test == "random" && queue_switches == 0)
+      fail("random: no source switched between queue frames at a last beat");
+    // The idle latency is the figure of the crossbar notes.
+    if (test == "line" && first_delivered - first_written != 15)
+      fail($sformatf("line: first D0 %0d cycles after its last word, not 15",
+                     first_delivered - first_written));
     if (test == "skew" && list_backlog_max > 4)
       fail($sformatf("skew: owner release list grew to %0d entries", list_backlog_max));
 
@@ -680,6 +716,8 @@ module tb_xbar;
       $display("skew: owner %0d input busy %.1f%% of %0d cycles, %0d fragments released",
                skew_owner, 100.0 * real'(oi_busy_cycles[skew_owner]) / real'(stop - start),
                stop - start, skew_released);
+    if (test == "random")
+      $display("random: %0d switches between queue frames at a last beat", queue_switches);
     $display("%s: %s, %0d errors", test, errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
   end
