@@ -15,7 +15,7 @@ Structure
 Block               Contents
 ==================  ==========================================================================
 npb_xbar_queue      one queue: 512 words of 69 bits (data, sop, eop, bytes) in block RAM,
-                    a fabric register behind the RAM output, and a free-word counter
+                    an output register that is zero between beats, and a free-word counter
 npb_xbar_source     five queues (release queues 0 to 3 by tool, redirect queue 4), a grant
                     queue of two entries, the owner grant port and the source bus register
 npb_xbar_sink       owner input and tool input of one slice, each a 4:1 select over the buses
@@ -23,18 +23,22 @@ npb_xbar_sched      owner input arbiters, tool schedulers, bus arbiters and tool
 npb_xbar            the above, plus the register stages on the long wires
 ==================  ==========================================================================
 
-A queue makes a frame visible when its last word is written. It then reads the frame's D0
-and the word after it, so that the D0 waits in the fabric register and the next word in the
-RAM output, and reports the head (kind, owner) to the allocator. The RAM's clock-to-out
-(about 4.3 ns) thus feeds only a register. When
-granted it streams the frame one beat per cycle from the RAM. ``pq_free`` counts a word free
-again once it has left as a beat, and it is updated in the cycle after each write, so it never
-runs ahead of the true figure. ``pq_free`` reads zero until ``ready``.
+A queue makes a frame visible when its last word is written. It then reads the frame's D0,
+which waits in the RAM output while the head (kind, owner) is reported to the allocator. The
+source starts a granted queue one cycle after it takes the grant, from a register, so the
+RAM's enable and address come from flip-flops. The queue then copies the D0 and every
+following word into its output register, one beat per cycle, and clears that register when
+it carries no beat. The RAM's clock-to-out (about 4.3 ns) thus feeds only registers, and the
+source bus select is an OR of the five queue outputs and the owner stream register.
+``pq_free`` counts a word free again once it has left as a beat, and it is updated in the
+cycle after each write, so it never runs ahead of the true figure. ``pq_free`` reads zero
+until ``ready``.
 
 Every transfer on a bus is one of three kinds: a redirect frame from queue 4 to an owner
 input, a release frame from queue T to tool input T, or an owner release, for which the source
 issues ``ol_grant`` and forwards the owner's ``oo_*`` stream to tool input T. Each beat on a
-bus carries a one-hot destination, so a consumer takes the beats addressed to it.
+bus carries a 3-bit destination (tool input flag and slice), so a consumer takes the beats
+addressed to it.
 
 Pipeline and latencies
 ----------------------
@@ -51,16 +55,20 @@ source bus to its own slice            1        source register only
 head report to the allocator           2        head register, wire register
 allocator decision                     3        availability, consumer pick, bus grant
 grant to the source                    2        grant register, wire register
+grant taken to D0 out of the queue     2        start register, output register
 consumer done to the allocator         2        output register, wire register
-last word written to D0 at a remote    14       3 to load the head, 5 to report and
-consumer, all idle                              decide, 3 to start, 3 on the bus
+last word written to D0 at a remote    15       2 to load the head, 5 to report and
+tool input, all idle                            decide, 4 to start, 4 on the bus and
+                                                the input register
 =====================================  =======  ===========================================
 
-A consumer that finishes a frame can receive the next one about 11 cycles later when the
-bus has to be granted afresh. A bus accepts a second grant while its first transfer runs, so
-a source switches between transfers without an idle cycle. After an owner's ``eop`` the next
-owner grant, if already decided, leaves two cycles later, so back-to-back owner releases are
-separated by the owner's own latency plus two cycles.
+A consumer that finishes a frame can receive the next one about 13 cycles later when the
+bus has to be granted afresh. A bus accepts a second grant while its first transfer runs. A
+source takes the next queue frame in the cycle of the last beat of a queue frame, so its D0
+follows two cycles after that beat, with one idle cycle between. An owner grant waits until
+the transfer before it has ended, because its check needs that transfer's ``group_end``.
+After an owner's ``eop`` the next owner grant, if already decided, leaves two cycles later,
+so back-to-back owner releases are separated by the owner's own latency plus two cycles.
 
 Arbitration
 -----------
@@ -81,7 +89,9 @@ Availability, picks and grants are three registered steps, so a grant is decided
 that is up to two cycles old. The bus count is checked again at the grant. Everything else
 that a grant or a group end changes is covered by holding the consumer back: a tool for five
 cycles after its grant (until its credit includes the grant), an owner input for two cycles
-after its grant, and a tool for two cycles after one of its groups ends. A queue head carries
+after its grant, and a tool for two cycles after one of its groups ends. The pick applies
+every hold but its last cycle, and the grant step only the grant of the cycle before, so
+each bus request is a single gate on registers. The pick names its bus one-hot. A queue head carries
 a tag that flips each time the head is taken, so a head that has been granted is not granted
 again before its successor is reported.
 
@@ -120,16 +130,18 @@ Transmit FIFO credit
 Each tool grant reserves 250 words, the largest frame, because the allocator sees no word
 counts. When the frame's D0 reaches the tool input, the difference to ``ceil(L/8)`` is
 returned (all 250 for a mark), and each data word written on ``ti_*`` is returned as it
-passes. A tool is offered a frame only while
+passes. The tool input reports ``L/8`` rounded down and whether ``L`` has tail bytes, and the
+allocator forms the change from a table of the events and one addition. The count starts at
+250 after reset, and a tool is offered a frame only while
 
-``tx_free - 250 >= words reserved and not yet written``
+``tx_free >= 250 + words reserved and not yet written``
 
-so no frame can overrun the 512-word FIFO. The count and the comparison take three registered
-steps, and with the two steps of the pick this is why a tool is held back for five cycles
-after a grant.
+so no frame can overrun the 512-word FIFO. The change, the count and the comparison are three
+registered steps, and with the two steps of the pick this is why a tool is held back for five
+cycles after a grant.
 
-The return of a written word is delayed by ``FREE_LAG`` (4) cycles, so ``tx_free`` may show a
-written word up to four cycles late without an overrun.
+The return of a written word is delayed by ``FREE_LAG`` (3) cycles after the tool input's
+report, so ``tx_free`` may show a written word up to four cycles late without an overrun.
 
 ``ol_head_words`` is not used.
 
@@ -146,18 +158,38 @@ Block RAM
 
 Each queue of 512 words of 69 bits takes two DP16KD in 512 x 36 mode, so the crossbar uses
 5 x 4 x 2 = 40 block RAMs. The requirements' table allows 32, and the architecture lists 8 per
-source. Five queues of 512 x 64 bits are 163,840 bits, above the 147,456 bits of eight
-DP16KD, so the 512-word queues of the interface cannot fit in 32 RAMs at any width. We keep
-the interface figure and record the miss (40 against 32). The device has 208 block RAMs.
+source. The count follows from the queue sizes of the interface:
+
+* A DP16KD holds 18,432 bits and is at most 36 bits wide, so a 69-bit word takes two of them
+  side by side, and a 512-word queue fills both.
+* Five queues of 512 x 69 bits are 176,640 bits per source, and eight DP16KD are 147,456. Even
+  with sop, eop and bytes rebuilt from the D0 length, five queues of 512 x 64 bits are 163,840
+  bits, so eight RAMs cannot hold them at any width or packing.
+* Nine RAMs would be the bound on bits alone, but only for the five queues in one store of
+  2,560 words, and no DP16KD aspect ratio gives that depth at 64 bits for less than ten.
+
+Eight RAMs per source give 2,048 words of 72 bits (in 2048 x 9 mode), an average of 409 words
+per queue. That means queues below the interface's 512 words, for example a 512-word redirect
+queue and four 384-word release queues, or a shared store with a limit per queue. Either way a
+release queue holds less than two largest frames (251 words each), so the parser drops release
+frames earlier under contention, and a shared store has a single read port for five heads.
+Both change the interface, so we keep its figure and record the miss (40 against 32). The
+device has 208 block RAMs.
 
 Logic
 -----
 
-Out of context the crossbar takes 5,775 LUT4 and 458 carry cells (7,081 slice LUT sites),
-5,985 flip-flops, 40 DP16KD and no multiplier, and reaches 122 MHz on the committed seed. The
-requirements' table allows 6,000 LUTs, which holds for the LUT4 count but not once carries are
-counted. The eight 4:1 consumer selects of 69 bits (about 1,700 LUTs) and the four 6:1 bus
-selects of the sources (about 1,100) are most of it.
+Out of context the crossbar takes 5,090 LUT4 and 360 carry cells, 5,810 LUT sites with two
+per carry cell (nextpnr reports 6,100 TRELLIS_COMB), 5,598 flip-flops, 40 DP16KD and no
+multiplier. It reaches 128.8 MHz on seed 1 and 125.9 MHz on seed 2. The requirements' table
+allows 6,000 LUTs. The eight 4:1 consumer selects of 69 bits (about 1,700 LUTs) are the
+largest part, and the queue pointers and free counters hold most of the carry cells (15 per
+queue).
+
+The source bus select is an OR because every input is zero outside its beats, which a
+synchronous reset of the output registers gives at no LUT cost. Small arithmetic in the
+allocator (reservation counts, list numbers, credit changes) is written as tables, so it maps
+to LUTs rather than carry chains.
 
 Rates
 -----
@@ -171,7 +203,7 @@ Run                                     Result
 ======================================  ===========================================================
 line rate, 64-byte frames, tap i to     2,000 frames per tap offered one per 60.5 cycles,
 tool i + 1                              every frame written to its queue on arrival, last frame
-                                        delivered 120,968 cycles after the start (60.48 per frame)
+                                        delivered 120,970 cycles after the start (60.48 per frame)
 full skew, 530-byte fragments, 4 taps   1,200 fragments, one per 396 cycles per tap, the owner
 into owner 2 at 1 Gb/s each             input busy 69.7% of the cycles, every fragment released
                                         to tools 0 to 3 through the free lists, release list
@@ -190,7 +222,11 @@ that every frame arrives exactly once, whole, with consecutive beats and in queu
 source and consumer, that each group arrives at its placeholder's position, that no transmit
 FIFO exceeds 512 words with ``tx_free`` lagging writes by 2 or 4 cycles, that no owner is
 granted twice or without a head, and that the statistics strobes match the groups and owner
-frames sent.
+frames sent. They also check that a source switches between queue frames at a last beat, with
+the next D0 two cycles after it, and that this happens in every random run. The line-rate run
+checks the idle latency of 15 cycles. Assertions in the RTL check that a queue starts only
+with a head, that a bus carries one beat at a time, that a tool gets at most one cancel per
+cycle, and that the credit count stays between 250 and 762.
 
 The following were not run: resets in mid-traffic, an owner that changes a head entry after
 showing it, and any floorplanned placement of the bus registers.

@@ -1,22 +1,38 @@
 # npb_xbar out of context at 120 MHz
 
 Run with `flow/ooc.sh npb_xbar rtl/xbar/files.f 120 build/ooc/xbar [seed]` (synth_ecp5
--nowidelut, nextpnr-ecp5 0.11 --out-of-context --placer static) on commit fa0d466.
+-nowidelut, nextpnr-ecp5 0.11 --out-of-context --placer static) on commit d1bbbf5. Commit
+0f4ded8 after it changes only the testbench.
 
 | Seed | Fmax | Result |
 |---|---|---|
-| 1 | 122.31 MHz | meets 120 MHz |
-| 2 | 112.42 MHz | misses 120 MHz |
+| 1 | 128.80 MHz | meets 120 MHz |
+| 2 | 125.85 MHz | meets 120 MHz |
 
-Resources (seed 1): 5,775 LUT4 and 458 CCU2C, which nextpnr reports as 7,081 TRELLIS_COMB
-sites, 5,985 TRELLIS_FF, 40 DP16KD, no MULT18X18D.
+Resources: 5,090 LUT4 and 360 CCU2C (5,810 LUT sites with two per carry cell), which nextpnr
+reports as 6,100 TRELLIS_COMB, 5,598 TRELLIS_FF, 40 DP16KD, no MULT18X18D or DPR16X4.
 
 ```
-Info: Max frequency for clock 'clk': 122.31 MHz (PASS at 120.00 MHz)
 Info: 	              DP16KD:      40/    208    19%
-Info: 	          TRELLIS_FF:    5985/  83640     7%
-Info: 	        TRELLIS_COMB:    7081/  83640     8%
+Info: 	          TRELLIS_FF:    5598/  83640     6%
+Info: 	        TRELLIS_COMB:    6100/  83640     7%
+Info: Max frequency for clock 'clk': 128.80 MHz (PASS at 120.00 MHz)
 ```
+
+Seed 2 ends with `Info: Max frequency for clock 'clk': 125.85 MHz (PASS at 120.00 MHz)`. Both
+seeds at fa0d466 were run again on 4255294, whose crossbar RTL is the same, and gave the
+figures of the first column below again.
+
+| Figure | fa0d466 | d1bbbf5 |
+|---|---|---|
+| LUT4 | 5,775 | 5,090 |
+| CCU2C | 458 | 360 |
+| LUT sites (LUT4 + 2 x CCU2C) | 6,691 | 5,810 |
+| TRELLIS_COMB (nextpnr) | 7,081 | 6,100 |
+| TRELLIS_FF | 5,985 | 5,598 |
+| DP16KD | 40 | 40 |
+| Fmax, seed 1 | 122.31 MHz | 128.80 MHz |
+| Fmax, seed 2 | 112.42 MHz | 125.85 MHz |
 
 ## History
 
@@ -28,6 +44,12 @@ Info: 	        TRELLIS_COMB:    7081/  83640     8%
 | 2bdec8d | 7,053 COMB | 93.4 MHz | DP16KD clock-to-out (4.26 ns) into the end-of-frame test |
 | ed72943 | 7,040 COMB | 114.8 MHz | grant queue take, queue start, end-of-frame test |
 | fa0d466 | 5,775 + 458 | 122.3 MHz | allocator hold-back bits to the grant outputs, 6.2 ns of 8.2 ns routing |
+| c00c125 | 5,236 + 458 | 126.4 / 125.7 MHz | allocator hold-back bits to the grant outputs (both seeds) |
+| cb97d76 | 5,219 + 458 | 137.9 / 121.3 MHz | seed 2: pick bus number through the bus arbiter to `granted` and the clear of the grant fields |
+| 4aab77d | 5,107 + 360 | 133.8 / 129.2 MHz | tool pick (`tool_rr` through the round robin of eight) to the pick registers |
+| d1bbbf5 | 5,090 + 360 | 128.8 / 125.9 MHz | seed 1: bus grant to `tool_granted` to the reservation count; seed 2: tool pick to `tp_sel` |
+
+From c00c125 the Fmax column gives seed 1 / seed 2.
 
 The first allocator indexed flat vectors with variable strides (`9*x`, `10*x`), which Yosys
 built as multipliers and wide shifters. Every index was rewritten as a loop over constants
@@ -38,14 +60,44 @@ one-hot bus arbiters. Each queue RAM carried a 69-bit read-during-write bypass (
 and 69 FFs per queue) until the memory was marked `no_rw_check`. A fabric register behind each
 RAM output now takes the 4.3 ns clock-to-out off all control paths.
 
+## Seed 2, area and flip-flops
+
+At fa0d466 seed 2 failed on the path that the record named: grant queue count, take, queue
+start, `advance`, `ren` and the RAM's `CEB`, with 7.2 ns of 8.9 ns in routing because the
+enable fans out to RAMs placed far from the source. At c00c125 each queue keeps the head's
+D0 in the RAM output and the source registers the start, so the RAM enable is one LUT after
+flip-flops. The D0 now reaches the bus two cycles after the take instead of in the same
+cycle. To keep the bus busy, a source takes the next queue frame in the cycle of the last
+beat, which leaves one idle cycle between queue frames. The idle latency from the last word
+written to the D0 at a remote tool input went from 14 to 15 cycles, and the line-rate and
+full-skew runs keep their rates (60.48 cycles per frame, owner input busy 69.7%).
+
+The same change makes every queue output register zero between beats, through its
+synchronous reset, so the source's 6:1 select became an OR. This removed 539 LUT4.
+
+With seed 2 fixed, both seeds showed the allocator's bus grant step as worst (hold-back
+bits, request, round robin, grant fields). At cb97d76 the pick applies all but the last cycle
+of each hold, and at 4aab77d the pick names its bus one-hot, `granted` comes from the
+requests, and the grant fields are no longer cleared between grants. The same commit wrote
+the reservation counts, list numbers and credit changes as tables and started the credit
+count at 250, which removed the subtraction of `tx_free - 250` and 98 carry cells in all.
+
+At d1bbbf5 the queue read address is the RAM output's address plus one (200 flip-flops
+fewer) and the destination on the grant wires, grant queues and buses is three bits instead
+of eight one-hot (144 fewer). No register stage on the buses, the head and grant wires or
+the credit returns was removed.
+
+```
+seed 1: sched.tp_sel -> 8 LUT levels -> sched.con_count   7.76 ns (2.19 logic, 5.57 routing)
+seed 2: sched.tool_rr -> 9 LUT levels -> sched.tp_sel     7.95 ns (2.19 logic, 5.75 routing)
+```
+
 ## Open
 
-Seed 2 misses by 0.6 ns. Its path runs from the grant queue count through the take decision
-and the queue start to the RAM clock enable (`CEB`), with 7.2 ns of 8.9 ns in routing. The next
-step is to register the start of a queue one cycle ahead, so the RAM enable comes from a
-flip-flop. Seeds 3 and 4 were not run.
+Seeds 3 and 4 were not run. Both seeds now end in the allocator with about 0.4 ns of slack,
+so it is the next place to look if the full design needs more.
 
-The LUT budget of the requirements' table (6,000 for the crossbar) is met only if carry cells
-are not counted: 5,775 LUT4, but 7,081 TRELLIS_COMB sites. The 4:1 selects of the eight
-consumers (about 1,700 LUTs) and the 6:1 bus selects of the four sources (about 1,100) are most
-of it. The 40 block RAMs exceed the table's 32, see the crossbar notes.
+The LUT budget of the requirements' table (6,000 for the crossbar) is met with carry cells
+counted as two LUTs (5,810), but nextpnr's TRELLIS_COMB figure is 6,100. The 40 block RAMs
+exceed the table's 32, because five 512-word queues per source need ten RAMs, see the
+crossbar notes.
