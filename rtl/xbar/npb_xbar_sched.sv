@@ -1,6 +1,6 @@
 // Crossbar allocator: owner input arbiters, tool schedulers and bus arbiters.
 module npb_xbar_sched #(
-  parameter int FREE_LAG = 3   // cycles a written tool word may take to show in tx_free, less one
+  parameter int FREE_LAG = 3   // return delay of a written word, for tx_free lagging up to FREE_LAG + 1
 ) (
   input  logic         clk,
   input  logic         rst,
