@@ -94,6 +94,26 @@ module npb_xbar_sched #(
   localparam logic [159:0] LIST_OF    = list_table();
   localparam logic [351:0] CREDIT_STEP = step_table();
 
+  // One-hot pick: the lowest request under the mask, else the lowest request.
+  function automatic logic [7:0] first_one(input logic [7:0] req, input logic [7:0] mask);
+    logic [7:0] high, pick;
+    logic       found;
+    high  = req & mask;
+    pick  = '0;
+    found = 1'b0;
+    for (int k = 0; k < 8; k++)
+      if (!found && high[k]) begin
+        pick[k] = 1'b1;
+        found   = 1'b1;
+      end
+    for (int k = 0; k < 8; k++)
+      if (!found && req[k]) begin
+        pick[k] = 1'b1;
+        found   = 1'b1;
+      end
+    return pick;
+  endfunction
+
   // A consumer takes a reservation when idle, or behind one on the same bus, because frames
   // on one bus reach it in order.
   function automatic logic con_free(input logic [1:0] count, input logic [1:0] on_bus,
@@ -115,7 +135,7 @@ module npb_xbar_sched #(
   logic [3:0]            recent_input;   // owner input j granted in the last cycle
   logic [3:0]            group_ended;    // a group of tool T ended in the last cycle
   logic [4*FREE_LAG-1:0] beat_delay;
-  logic [11:0]           tool_rr;
+  logic [31:0]           tool_mask;      // 8T + k: candidates above the one served last
   logic [7:0]            owner_rr;
   logic [19:0]           bus_mask;       // 5b + r: requesters above the one served last
 
@@ -199,29 +219,28 @@ module npb_xbar_sched #(
   // CONSUMER PICKS
   // Each pick names its bus one-hot, so a bus request is a single gate.
   logic [15:0] tp_sel;                   // 4T + b: tool T asks for bus b
-  logic [11:0] tp_k;
+  logic [31:0] tp_pick;                  // 8T + k: one-hot candidate
   logic [3:0]  tp_owner;                 // the pick is an owner list
   logic [19:0] tp_list;                  // 5T: list of the pick
   logic [15:0] rp_sel;                   // 4j + b: owner input j asks for bus b
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      logic [2:0] k;
-      logic [1:0] bus;
+      logic [7:0] p;
       logic       valid;
-      k     = rr_pick(t_avail[8*t +: 8], tool_rr[3*t +: 3]);
+      p     = first_one(t_avail[8*t +: 8], tool_mask[8*t +: 8]);
       valid = t_avail[8*t +: 8] != 8'd0 && recent[4*t +: 4] == 4'd0
               && !group_end_now[t] && !group_ended[t];
-      bus   = k[1:0];
-      tp_owner[t] <= 1'b1;
-      for (int i = 0; i < 4; i++)
-        if (k == 3'(i)) begin
-          tp_owner[t] <= t_group[4*t + i];
-          bus         = t_bus[2*(4*t + i) +: 2];
-        end
-      for (int b = 0; b < 4; b++) tp_sel[4*t + b] <= valid && bus == 2'(b);
-      tp_k[3*t +: 3]  <= k;
-      tp_list[5*t +: 5] <= LIST_OF[5*{2'(t), k} +: 5];
+      for (int b = 0; b < 4; b++) begin
+        logic on_bus;
+        on_bus = p[4 + b];
+        for (int i = 0; i < 4; i++)
+          if (p[i] && t_bus[2*(4*t + i) +: 2] == 2'(b)) on_bus = 1'b1;
+        tp_sel[4*t + b] <= valid && on_bus;
+      end
+      tp_pick[8*t +: 8] <= p;
+      tp_owner[t]       <= (p[3:0] & t_group[4*t +: 4]) != 4'd0 || p[7:4] != 4'd0;
+      tp_list[5*t +: 5] <= LIST_OF[5*{2'(t), p[7:4] != 4'd0, p[2] || p[3], p[1] || p[3]} +: 5];
     end
     for (int j = 0; j < 4; j++) begin
       logic [2:0] pick;
@@ -318,7 +337,7 @@ module npb_xbar_sched #(
       recent       <= '0;
       recent_input <= '0;
       group_ended  <= '0;
-      tool_rr      <= '0;
+      tool_mask    <= {4{8'b11111110}};
       owner_rr     <= '0;
       bus_mask     <= '0;
       grant_valid  <= '0;
@@ -376,7 +395,8 @@ module npb_xbar_sched #(
         for (int t = 0; t < 4; t++)
           if (grant[5*b + 1 + t]) begin
             con_bus[2*(4 + t) +: 2] <= 2'(b);
-            tool_rr[3*t +: 3]       <= tp_k[3*t +: 3];
+            for (int k = 0; k < 8; k++)
+              tool_mask[8*t + k] <= (tp_pick[8*t +: 8] & ((8'd1 << k) - 8'd1)) != 8'd0;
             if (!tp_owner[t]) exp_tag[5*b + t] <= ~exp_tag[5*b + t];
           end
       end
