@@ -44,8 +44,8 @@ Pipeline and latencies
 ----------------------
 
 The source buses and the request and grant wires span the die, so they are registered. The
-figures are cycles of ``core_clk`` counted from the RTL, and the last row is also measured by
-the line-rate run of the testbench.
+figures are cycles of ``core_clk`` counted from the RTL, and the line-rate run of the
+testbench also measures and checks the last row.
 
 =====================================  =======  ===========================================
 Path                                   Cycles   Stages
@@ -81,7 +81,8 @@ arrive in order).
 * Each owner input picks among the redirect queues whose head names it, round robin over the
   sources.
 * Each tool scheduler picks among eight candidates, round robin: the four streams (i, T) and
-  the four owners' free lists for T.
+  the four owners' free lists for T. The pick is one-hot, under a registered mask of the
+  candidates above the one served last.
 * Each bus then grants one of its requesters, round robin over its redirect queue and the four
   tools.
 
@@ -179,10 +180,10 @@ device has 208 block RAMs.
 Logic
 -----
 
-Out of context the crossbar takes 5,090 LUT4 and 360 carry cells, 5,810 LUT sites with two
-per carry cell (nextpnr reports 6,100 TRELLIS_COMB), 5,598 flip-flops, 40 DP16KD and no
-multiplier. It reaches 128.8 MHz on seed 1 and 125.9 MHz on seed 2. The requirements' table
-allows 6,000 LUTs. The eight 4:1 consumer selects of 69 bits (about 1,700 LUTs) are the
+Out of context the crossbar takes 5,115 LUT4 and 360 carry cells, 5,835 LUT sites with two
+per carry cell (nextpnr reports 6,125 TRELLIS_COMB), 5,631 flip-flops, 40 DP16KD and no
+multiplier. It reaches 146.4, 138.8, 140.1 and 138.3 MHz on seeds 1 to 4. The requirements'
+table allows 6,000 LUTs. The eight 4:1 consumer selects of 69 bits (about 1,700 LUTs) are the
 largest part, and the queue pointers and free counters hold most of the carry cells (15 per
 queue).
 

@@ -1,38 +1,41 @@
 # npb_xbar out of context at 120 MHz
 
 Run with `flow/ooc.sh npb_xbar rtl/xbar/files.f 120 build/ooc/xbar [seed]` (synth_ecp5
--nowidelut, nextpnr-ecp5 0.11 --out-of-context --placer static) on commit d1bbbf5. Commit
-0f4ded8 after it changes only the testbench.
+-nowidelut, nextpnr-ecp5 0.11 --out-of-context --placer static) on commit 9381e10.
 
 | Seed | Fmax | Result |
 |---|---|---|
-| 1 | 128.80 MHz | meets 120 MHz |
-| 2 | 125.85 MHz | meets 120 MHz |
+| 1 | 146.41 MHz | meets 120 MHz |
+| 2 | 138.79 MHz | meets 120 MHz |
+| 3 | 140.06 MHz | meets 120 MHz |
+| 4 | 138.33 MHz | meets 120 MHz |
 
-Resources: 5,090 LUT4 and 360 CCU2C (5,810 LUT sites with two per carry cell), which nextpnr
-reports as 6,100 TRELLIS_COMB, 5,598 TRELLIS_FF, 40 DP16KD, no MULT18X18D or DPR16X4.
+Resources: 5,115 LUT4 and 360 CCU2C (5,835 LUT sites with two per carry cell), which nextpnr
+reports as 6,125 TRELLIS_COMB, 5,631 TRELLIS_FF, 40 DP16KD, no MULT18X18D or DPR16X4.
 
 ```
+Info:     Total LUT4s:      5835/83640     6%
+Info:         logic LUTs:   5115/83640     6%
+Info:         carry LUTs:    720/83640     0%
 Info: 	              DP16KD:      40/    208    19%
-Info: 	          TRELLIS_FF:    5598/  83640     6%
-Info: 	        TRELLIS_COMB:    6100/  83640     7%
-Info: Max frequency for clock 'clk': 128.80 MHz (PASS at 120.00 MHz)
+Info: 	          TRELLIS_FF:    5631/  83640     6%
+Info: 	        TRELLIS_COMB:    6125/  83640     7%
+Info: Max frequency for clock 'clk': 146.41 MHz (PASS at 120.00 MHz)
 ```
 
-Seed 2 ends with `Info: Max frequency for clock 'clk': 125.85 MHz (PASS at 120.00 MHz)`. Both
-seeds at fa0d466 were run again on 4255294, whose crossbar RTL is the same, and gave the
+Both seeds at fa0d466 were run again on 4255294, whose crossbar RTL is the same, and gave the
 figures of the first column below again.
 
-| Figure | fa0d466 | d1bbbf5 |
+| Figure | fa0d466 | 9381e10 |
 |---|---|---|
-| LUT4 | 5,775 | 5,090 |
+| LUT4 | 5,775 | 5,115 |
 | CCU2C | 458 | 360 |
-| LUT sites (LUT4 + 2 x CCU2C) | 6,691 | 5,810 |
-| TRELLIS_COMB (nextpnr) | 7,081 | 6,100 |
-| TRELLIS_FF | 5,985 | 5,598 |
+| LUT sites (LUT4 + 2 x CCU2C) | 6,691 | 5,835 |
+| TRELLIS_COMB (nextpnr) | 7,081 | 6,125 |
+| TRELLIS_FF | 5,985 | 5,631 |
 | DP16KD | 40 | 40 |
-| Fmax, seed 1 | 122.31 MHz | 128.80 MHz |
-| Fmax, seed 2 | 112.42 MHz | 125.85 MHz |
+| Fmax, seed 1 | 122.31 MHz | 146.41 MHz |
+| Fmax, seed 2 | 112.42 MHz | 138.79 MHz |
 
 ## History
 
@@ -48,6 +51,8 @@ figures of the first column below again.
 | cb97d76 | 5,219 + 458 | 137.9 / 121.3 MHz | seed 2: pick bus number through the bus arbiter to `granted` and the clear of the grant fields |
 | 4aab77d | 5,107 + 360 | 133.8 / 129.2 MHz | tool pick (`tool_rr` through the round robin of eight) to the pick registers |
 | d1bbbf5 | 5,090 + 360 | 128.8 / 125.9 MHz | seed 1: bus grant to `tool_granted` to the reservation count; seed 2: tool pick to `tp_sel` |
+| 4bf792f | 5,090 + 360 | seeds 3 and 4: 125.4 / 129.3 MHz | tool pick (`tool_rr` to `tp_owner`, `tp_sel`) |
+| 9381e10 | 5,115 + 360 | 146.4 / 138.8 MHz, seeds 3 and 4: 140.1 / 138.3 MHz | seed 1: `t_avail` through the one-hot pick to `tp_sel`; seed 2: bus grant to the reservation count |
 
 From c00c125 the Fmax column gives seed 1 / seed 2.
 
@@ -88,16 +93,29 @@ of eight one-hot (144 fewer). No register stage on the buses, the head and grant
 the credit returns was removed.
 
 ```
-seed 1: sched.tp_sel -> 8 LUT levels -> sched.con_count   7.76 ns (2.19 logic, 5.57 routing)
-seed 2: sched.tool_rr -> 9 LUT levels -> sched.tp_sel     7.95 ns (2.19 logic, 5.75 routing)
+d1bbbf5 seed 1: sched.tp_sel -> 10 LUT levels -> sched.con_count  7.76 ns (2.19 logic, 5.57 routing)
+d1bbbf5 seed 2: sched.tool_rr -> 10 LUT levels -> sched.tp_sel    7.95 ns (2.19 logic, 5.75 routing)
+```
+
+Seeds 3 and 4 on 4bf792f (the same RTL with a comment changed) met 120 MHz as well, both
+limited by the tool pick: `tool_rr` through the round robin of eight, the binary pick number
+and the select of the stream's bus. At 9381e10 the pick is one-hot under a registered mask,
+so the bus and owner of the pick are ORs of its bits, with the same arbitration order (the
+random runs switch queues at a last beat exactly as often as before). This cost 25 LUT4 and
+33 flip-flops.
+
+```
+9381e10 seed 1: sched.t_avail -> 8 LUT levels -> sched.tp_sel        6.83 ns (1.84 logic, 4.99 routing)
+9381e10 seed 2: sched.recent_input -> 8 LUT levels -> sched.con_count 7.20 ns (1.84 logic, 5.37 routing)
 ```
 
 ## Open
 
-Seeds 3 and 4 were not run. Both seeds now end in the allocator with about 0.4 ns of slack,
-so it is the next place to look if the full design needs more.
+Every seed now ends in the allocator's pick or grant step, with at least 1.1 ns of slack, so
+it is the next place to look if the full design needs more. No run placed the crossbar inside
+the whole design.
 
 The LUT budget of the requirements' table (6,000 for the crossbar) is met with carry cells
-counted as two LUTs (5,810), but nextpnr's TRELLIS_COMB figure is 6,100. The 40 block RAMs
+counted as two LUTs (5,835), but nextpnr's TRELLIS_COMB figure is 6,125. The 40 block RAMs
 exceed the table's 32, because five 512-word queues per source need ten RAMs, see the
 crossbar notes.
