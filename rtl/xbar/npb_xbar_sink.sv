@@ -7,7 +7,7 @@ module npb_xbar_sink #(
 
   input  logic [3:0]      bus_valid,
   input  logic [275:0]    bus_word,     // bus b at [69b +: 69]
-  input  logic [31:0]     bus_dest,
+  input  logic [11:0]     bus_dest,     // bus b at [3b +: 3], {tool input, slice}
 
   output logic            oi_valid,
   output logic [68:0]     oi_word,
@@ -18,7 +18,7 @@ module npb_xbar_sink #(
   output logic            tool_done,
   output logic            tool_beat,    // a data word on ti
   output logic            tool_refund,  // a D0 at the tool input returns reserved words
-  output logic [7:0]      tool_refund_words
+  output logic [8:0]      tool_refund_length  // {any tail bytes, whole words} of that frame
 );
 
   logic [3:0]  take_owner, take_tool;
@@ -33,8 +33,8 @@ module npb_xbar_sink #(
     owner_mux = '0;
     tool_mux  = '0;
     for (int b = 0; b < 4; b++) begin
-      take_owner[b] = bus_valid[b] && bus_dest[8*b + SLICE];
-      take_tool[b]  = bus_valid[b] && bus_dest[8*b + 4 + SLICE];
+      take_owner[b] = bus_valid[b] && bus_dest[3*b +: 3] == {1'b0, 2'(SLICE)};
+      take_tool[b]  = bus_valid[b] && bus_dest[3*b +: 3] == {1'b1, 2'(SLICE)};
       if (take_owner[b]) owner_mux = owner_mux | bus_word[69*b +: 69];
       if (take_tool[b])  tool_mux  = tool_mux | bus_word[69*b +: 69];
     end
@@ -56,8 +56,11 @@ module npb_xbar_sink #(
       tool_beat  <= |take_tool && !tool_mux[64];
       tool_refund <= |take_tool && tool_mux[64];
     end
-    // The grant reserved 250 words, the frame needs its own count and a group mark none.
-    tool_refund_words <= 8'(9'd250 - npb_pkg::frame_words(tool_mux[npb_pkg::D0_LENGTH_LO +: 11]));
+    // The grant reserved the largest frame, the frame needs its own count and a group mark
+    // none. The allocator forms the count from these two parts.
+    if (rst || !(|take_tool && tool_mux[64])) tool_refund_length <= '0;
+    else tool_refund_length <= {|tool_mux[npb_pkg::D0_LENGTH_LO +: 3],
+                                tool_mux[npb_pkg::D0_LENGTH_LO + 3 +: 8]};
     oi_word <= owner_mux;
     ti_word <= tool_mux;
   end
