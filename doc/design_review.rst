@@ -115,7 +115,9 @@ Review of the plan
      - A key commit while a datagram's later fragment is held at owner 3 sends its first
        fragment to owner 0, and both halves are lost.
      - medium
-     - Fixed internal fragment key, commit as a barrier over the four parsers.
+     - Fixed internal fragment key, commit as a barrier over the four parsers. The parked
+       parsers load the new key and map over 27 cycles from one word stream and resume
+       together.
      - ``tests/cases/commit`` (key and map committed with datagrams in flight on both
        sides).
    * - A11

@@ -72,7 +72,8 @@ Bit    Meaning
 7:4    ``1010``, a fixed pattern by which the host recognizes the port
 3:2    zero
 1      the previous access was refused, or ``core_rst`` was asserted after it
-0      core ready: ``core_rst`` is released and the RAM sweep has finished
+0      core ready: ``core_rst`` is released, the RAM sweep has finished and the key and
+       map are loaded
 =====  =============================================================================
 
 A write takes effect after its 32nd data bit. A transaction cut short by ``spi_cs_n``

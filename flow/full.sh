@@ -77,6 +77,21 @@ else
   echo "full: no placement, the netlist did not synthesize or does not fit the device" >&2
 fi
 
+# VERIFICATION ON THE NETLIST
+# Coverage, the netlist smoke test and the four-state run need only the netlist, so they run
+# beside the seeds. Verilator's own process runs beside the compiler jobs, so the netlist
+# build takes two jobs.
+export NPB_NETLIST=$PWD/$out/synth/npb_top.json NETLIST_JOBS=2
+for check in coverage netlist_smoke four_state; do
+  script=$src/tests/release/$check.sh
+  if [ -f "$script" ]; then
+    run "$check" bash -c "cd $src && bash tests/release/$check.sh"
+  else
+    echo "full: tests/release/$check.sh does not exist in $commit, so $check did not run" >&2
+    echo missing > "$out/state/$check"
+  fi
+done
+
 # UNIT UTILIZATION
 # Synthesis alone for the units that are timed in their own notes.
 for unit in tap tool host; do
@@ -108,21 +123,6 @@ if [ -s "$seed_dir/routed.json" ] && [ -s "$seed_dir/npb_top.config" ]; then
 else
   echo "full: seed $committed_seed has no routed design, so there is no placement picture and no bitstream" >&2
 fi
-
-# VERIFICATION ON THE NETLIST
-# Coverage, the netlist smoke test and the four-state run belong to the verification flow.
-# Verilator's own process runs beside the compiler jobs, so the netlist build takes two jobs.
-export NPB_NETLIST=$PWD/$out/synth/npb_top.json NETLIST_JOBS=2
-for check in coverage netlist_smoke four_state; do
-  script=$src/tests/release/$check.sh
-  if [ -f "$script" ]; then
-    (cd "$src" && bash "tests/release/$check.sh") > "$out/logs/$check.log" 2>&1
-    echo $? > "$out/state/$check"
-  else
-    echo "full: tests/release/$check.sh does not exist in $commit, so $check did not run" >&2
-    echo missing > "$out/state/$check"
-  fi
-done
 
 # RESULT
 echo
