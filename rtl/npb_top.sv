@@ -246,6 +246,7 @@ module npb_top (
       .core_clk     (core_clk),
       .core_rst     (core_rst),
       .core_ready   (core_ready),
+      .tool_enable  (cfg_tool_enable[slice]),
       .ti_valid     (ti_valid[slice]),
       .ti_data      (ti_data[slice]),
       .ti_sop       (ti_sop[slice]),
@@ -360,8 +361,8 @@ module npb_top (
 
   assign mdio = mdio_oe ? mdio_out : 1'bz;
 
-  // Tool enable bits of CONTROL have no function yet, and parser_idle is for observation.
+  // parser_idle is for observation only.
   logic unused;
-  assign unused = ^{cfg_tool_enable, parser_idle};
+  assign unused = ^parser_idle;
 
 endmodule

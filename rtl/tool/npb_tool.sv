@@ -7,6 +7,7 @@ module npb_tool #(
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        core_ready,       // reset sweep finished
+  input  logic        tool_enable,      // CONTROL tool enable bit of this port
 
   // TOOL INPUT, D0 then the frame, no ready
   input  logic        ti_valid,
@@ -75,6 +76,17 @@ module npb_tool #(
     .rd_data   (rd_data)
   );
 
+  // PORT ENABLE
+  // A disabled port takes its frames as usual and writes none of their words, so the
+  // crossbar sees them written and sent at once. The choice is made at D0 and holds for
+  // the whole frame.
+  logic enabled;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) enabled <= 1'b1;
+    else enabled <= tool_enable;
+  end
+
   // INPUT AND FCS STRIP
   // Each data beat is held for one cycle, so that the old FCS can be cut from the last
   // one or two beats. When the FCS lies wholly in the last beat, that beat is written one
@@ -82,6 +94,7 @@ module npb_tool #(
   logic        data_beat;
   logic        in_frame;
   logic        writable;
+  logic        discarding;        // frame in hand dropped for a disabled port
   logic        first;             // next word written opens the frame
   logic [2:0]  flags;             // tiny, duplicate, overlap from D0
   logic        held_valid;
@@ -94,6 +107,7 @@ module npb_tool #(
   logic        frame_end;
   logic        frame_kept;
   logic        frame_lost;
+  logic        frame_disabled;
   logic        fifo_full;
 
   assign data_beat  = ti_valid && !ti_sop && in_frame;
@@ -126,13 +140,15 @@ module npb_tool #(
 
   // A frame that met a closed or full FIFO is not committed, and its words are forgotten.
   assign frame_kept = frame_end && writable && wr_open && !(wr_en && fifo_full);
-  assign frame_lost = frame_end && !frame_kept;
-  assign wr_rewind  = frame_lost;
+  assign frame_lost     = frame_end && !frame_kept && !discarding;
+  assign frame_disabled = frame_end && discarding;
+  assign wr_rewind      = frame_lost;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       in_frame    <= 1'b0;
       writable    <= 1'b0;
+      discarding  <= 1'b0;
       first       <= 1'b0;
       flags       <= '0;
       held_valid  <= 1'b0;
@@ -148,7 +164,8 @@ module npb_tool #(
 
       if (ti_valid && ti_sop) begin
         in_frame   <= !ti_eop;
-        writable   <= wr_open;
+        writable   <= wr_open && enabled;
+        discarding <= !enabled;
         first      <= 1'b1;
         flags      <= {ti_data[D0_TINY], ti_data[D0_DUPLICATE], ti_data[D0_OVERLAP]};
         held_valid <= 1'b0;
@@ -176,6 +193,7 @@ module npb_tool #(
     if (core_rst === 1'b0) begin
       assert (!(flush_valid && data_beat)) else $error("npb_tool: data beat right after eop");
       assert (!(wr_en && fifo_full)) else $error("npb_tool: transmit FIFO overflow");
+      assert (!(wr_en && discarding)) else $error("npb_tool: write of a discarded frame");
     end
   end
 `endif
@@ -183,7 +201,12 @@ module npb_tool #(
   // FREE WORDS
   logic [10:0] committed_words;
 
-  assign committed_words = 11'(wr_used) + 11'(held_valid) + 11'(flush_valid) + 11'(FREE_MARGIN);
+  logic held_words;
+  logic flush_words;
+
+  assign held_words      = held_valid && !discarding;
+  assign flush_words     = flush_valid && !discarding;
+  assign committed_words = 11'(wr_used) + 11'(held_words) + 11'(flush_words) + 11'(FREE_MARGIN);
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) tx_free <= '0;
@@ -283,6 +306,7 @@ module npb_tool #(
   // first to keep the FIFO pointer compare out of this arithmetic.
   logic       kept;
   logic       lost;
+  logic       disabled_discard;
   logic       done;
   logic       marker;
   logic       closing;
@@ -296,17 +320,19 @@ module npb_tool #(
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      kept      <= 1'b0;
-      lost      <= 1'b0;
-      done      <= 1'b0;
-      marker    <= 1'b0;
-      open_last <= 1'b0;
+      kept             <= 1'b0;
+      lost             <= 1'b0;
+      disabled_discard <= 1'b0;
+      done             <= 1'b0;
+      marker           <= 1'b0;
+      open_last        <= 1'b0;
     end else begin
-      kept      <= frame_kept;
-      lost      <= frame_lost;
-      done      <= crossed_event[0];
-      marker    <= crossed_event[5];
-      open_last <= wr_open;
+      kept             <= frame_kept;
+      lost             <= frame_lost;
+      disabled_discard <= frame_disabled;
+      done             <= crossed_event[0];
+      marker           <= crossed_event[5];
+      open_last        <= wr_open;
     end
   end
 
@@ -342,8 +368,8 @@ module npb_tool #(
   end
 
   // COUNTERS
-  assign stat_event = {7'd0, crossed_event[4], 2'b00, discards != '0, crossed_event[3:1],
-                       crossed_bytes_valid, crossed_event[0]};
+  assign stat_event = {6'd0, disabled_discard, crossed_event[4], 2'b00, discards != '0,
+                       crossed_event[3:1], crossed_bytes_valid, crossed_event[0]};
   assign stat_bytes = crossed_bytes_valid ? crossed_bytes : 11'd0;
 
 endmodule

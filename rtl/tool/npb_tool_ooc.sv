@@ -4,6 +4,7 @@ module npb_tool_ooc (
   input  logic        core_clk,
   input  logic        core_rst,
   input  logic        core_ready,       // reset sweep finished
+  input  logic        tool_enable,      // CONTROL tool enable bit of this port
 
   // TOOL INPUT, D0 then the frame, no ready
   input  logic        ti_valid,

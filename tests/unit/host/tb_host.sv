@@ -78,7 +78,7 @@ module tb_host;
     case (kind)
       0:       return n <= 9;
       1, 2:    return n <= 13;
-      default: return n <= 8;
+      default: return n <= 9;
     endcase
   endfunction
 

@@ -11,6 +11,7 @@ module tb_tool;
   logic core_rst = 1'b1;
   logic core_ready = 1'b0;
   logic tx_rst = 1'b1;
+  logic tool_enable = 1'b1;
 
   always #(500.0 / 90.0) core_clk = !core_clk;
   always #4.0 tx_clk = !tx_clk;
@@ -30,7 +31,7 @@ module tb_tool;
   logic [3:0]  txd;
 
   npb_tool dut (
-    .core_clk, .core_rst, .core_ready, .ti_valid, .ti_data, .ti_sop, .ti_eop, .ti_bytes,
+    .core_clk, .core_rst, .core_ready, .tool_enable, .ti_valid, .ti_data, .ti_sop, .ti_eop, .ti_bytes,
     .tx_free, .tx_up, .stat_event, .stat_bytes, .tx_clk, .tx_rst,
     .rgmii_txc(txc), .rgmii_tx_ctl(tx_ctl), .rgmii_txd(txd)
   );
@@ -69,7 +70,8 @@ module tb_tool;
   // The old FCS is random, so a frame that keeps it fails the receiver's check.
   bit crossbar_enable = 1;
 
-  task automatic offer(input int length, input logic [2:0] flags, input bit may_miss = 0);
+  task automatic offer(input int length, input logic [2:0] flags, input bit may_miss = 0,
+                       input bit discarded = 0);
     frame_t frame;
     int words;
     logic [63:0] d0;
@@ -89,7 +91,7 @@ module tb_tool;
 
     do @(posedge core_clk); while (!(crossbar_enable && !core_rst && int'(tx_free) >= words));
 
-    begin
+    if (!discarded) begin
       frame_t body;
       body = frame;
       repeat (4) void'(body.pop_back());
@@ -223,15 +225,15 @@ module tb_tool;
     if (!core_rst && int'(tx_free) > 504) check(0, $sformatf("tx_free %0d above 504", tx_free));
   end
 
-  string names [9] = '{"TX_FRAMES", "TX_BYTES", "TX_OVERLAP_FRAMES", "TX_DUPLICATE_FRAMES",
-                       "TX_TINY_FRAMES", "TX_RESET_DISCARDS", "TX_GROUPS", "TX_OWNER_FRAMES",
-                       "TX_ABORTS"};
+  string names [10] = '{"TX_FRAMES", "TX_BYTES", "TX_OVERLAP_FRAMES", "TX_DUPLICATE_FRAMES",
+                        "TX_TINY_FRAMES", "TX_RESET_DISCARDS", "TX_GROUPS", "TX_OWNER_FRAMES",
+                        "TX_ABORTS", "TX_DISABLED_DISCARDS"};
 
   task automatic check_counters(input string phase);
-    for (int i = 0; i < 9; i++)
+    for (int i = 0; i < 10; i++)
       check(counter[i] == model[i], $sformatf("%s: %s is %0d, expected %0d", phase, names[i],
                                               counter[i], model[i]));
-    for (int i = 9; i < 16; i++) check(counter[i] == 0, $sformatf("%s: counter %0d set", phase, i));
+    for (int i = 10; i < 16; i++) check(counter[i] == 0, $sformatf("%s: counter %0d set", phase, i));
   endtask
 
   task automatic drain(input string phase);
@@ -370,6 +372,112 @@ module tb_tool;
     end
     drain("after the core reset");
     check_counters("after the core reset");
+
+    // disabled port: frames taken at full rate, none at the pins, tx_free never charged
+    begin
+      int good_before;
+      int wire_before;
+      int lowest_free;
+      int discarded;
+      realtime started;
+      good_before = frames_good;
+      wire_before = length_on_wire.size();
+      tool_enable = 1'b0;
+      repeat (4) @(posedge core_clk);
+      lowest_free = 504;
+      discarded = 0;
+      started = $realtime;
+      fork
+        begin
+          for (int n = 0; n < 30; n++) begin
+            int length;
+            length = (n % 3 == 0) ? 2000 : (n % 3 == 1) ? 64 : $urandom_range(65, 1999);
+            offer(length, 3'b111, 0, 1);
+            model[9]++;
+            discarded++;
+          end
+        end
+        while (discarded < 30) begin
+          @(posedge core_clk);
+          if (int'(tx_free) < lowest_free) lowest_free = int'(tx_free);
+        end
+      join
+      // About 30 KB, which would take 245 us on the line behind a 4 KB FIFO.
+      check($realtime - started < 100us,
+            $sformatf("30 discarded frames took %0t", $realtime - started));
+      #20us;
+      check(lowest_free == 504, $sformatf("tx_free fell to %0d on a disabled port", lowest_free));
+      check(frames_good == good_before && length_on_wire.size() == wire_before,
+            "a frame reached the pins of a disabled port");
+      check(int'(tx_free) == 504, $sformatf("tx_free %0d after discarded frames", tx_free));
+      check_counters("disabled port");
+    end
+
+    // enable bit changed in mid-frame: each frame completes as it started
+    begin
+      int good_before;
+      good_before = frames_good;
+      tool_enable = 1'b1;
+      repeat (4) @(posedge core_clk);
+      fork
+        offer(2000, 3'b000);
+        begin
+          wait (ti_valid && ti_sop);
+          repeat (100) @(posedge core_clk);
+          tool_enable = 1'b0;
+        end
+      join
+      expect_sent(2000, 3'b000);
+      offer(1500, 3'b000, 0, 1);
+      model[9]++;
+      fork
+        offer(1800, 3'b000, 0, 1);
+        begin
+          @(posedge core_clk);
+          wait (ti_valid && ti_sop);
+          repeat (100) @(posedge core_clk);
+          tool_enable = 1'b1;
+        end
+      join
+      model[9]++;
+      offer(700, 3'b100);
+      expect_sent(700, 3'b100);
+      drain("enable in mid-frame");
+      check(frames_good - good_before == 2,
+            $sformatf("%0d frames at the pins around the enable changes, 2 expected",
+                      frames_good - good_before));
+      check(int'(tx_free) == 504, $sformatf("tx_free %0d after the enable changes", tx_free));
+      check_counters("enable in mid-frame");
+    end
+
+    // sent and discarded frames interleaved back to back
+    begin
+      int good_before;
+      good_before = frames_good;
+      for (int n = 0; n < 40; n++) begin
+        int length;
+        bit keep;
+        length = $urandom_range(64, 2000);
+        keep = n % 3 != 1;
+        fork
+          offer(length, 3'b001, 0, !keep);
+          begin
+            wait (ti_valid && ti_sop);
+            @(posedge core_clk);
+            tool_enable = keep ? 1'b0 : 1'b1;
+          end
+        join
+        if (keep) expect_sent(length, 3'b001);
+        else model[9]++;
+        tool_enable = (n + 1) % 3 != 1;
+        @(posedge core_clk);
+      end
+      drain("interleaved");
+      check(frames_good - good_before == 27,
+            $sformatf("%0d of 27 kept frames at the pins", frames_good - good_before));
+      check(int'(tx_free) == 504, $sformatf("tx_free %0d after interleaved frames", tx_free));
+      check_counters("interleaved");
+    end
 
     $display("good frames %0d, aborted %0d, cut %0d, optional missing %0d, smallest gap %0d",
              frames_good, frames_aborted, frames_cut, optional_missing, min_gap);
