@@ -139,10 +139,12 @@ module npb_tool #(
   end
 
   // A frame that met a closed or full FIFO is not committed, and its words are forgotten.
-  assign frame_kept = frame_end && writable && wr_open && !(wr_en && fifo_full);
+  // A discarded frame wrote nothing, so its rewind does nothing, and discarding is kept out
+  // of the rewind to leave the FIFO pointer path as short as before.
+  assign frame_kept     = frame_end && writable && wr_open && !(wr_en && fifo_full);
   assign frame_lost     = frame_end && !frame_kept && !discarding;
   assign frame_disabled = frame_end && discarding;
-  assign wr_rewind      = frame_lost;
+  assign wr_rewind      = frame_end && !frame_kept;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
