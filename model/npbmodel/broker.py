@@ -33,6 +33,10 @@ CREDIT_MARGIN = 2
 TOOL_BACKLOG_LIMIT = 4692           # burst tolerance with 2,000-byte frames
 TOOL_BYTE_NS = 8.0
 RELEASE_LATENCY_NS = 2000
+# A frame meets the tool enable bit when its D0 reaches the tool port, at most a full
+# backlog and the release latency after the model's emission time.
+TOOL_SWITCH_BEFORE_NS = TOOL_BACKLOG_LIMIT * TOOL_BYTE_NS + RELEASE_LATENCY_NS + 10000
+TOOL_SWITCH_AFTER_NS = 3000
 
 
 class Ambiguous(Exception):
@@ -61,6 +65,7 @@ class Output:
     owner: int = -1
     arrival: float = 0.0
     exact: bool = True
+    discarded: bool = False
 
 
 @dataclass
@@ -207,6 +212,10 @@ class Broker:
         self.max_pool_cells = 0
         self.max_holding = defaultdict(int)         # (tap, owner) and (None, owner)
         self.reclaimed = []                         # (time, state of the victim, key)
+        self.tool_enable = 0xF
+        self.tool_switches = []                     # (earliest, latest, tools that change)
+        self.tool_control = False                   # a CONTROL write touched the tool bits
+        self.discarded = []
 
     # TAP TIMING
 
@@ -284,8 +293,9 @@ class Broker:
         elif address == regs.TINY_THRESHOLD:
             self.config.tiny_threshold = value & 0x7FF
         elif address == regs.CONTROL:
-            if value & 0xFF != 0xFF:
-                raise ValueError("the model does not cover disabled taps or tools")
+            if value & regs.TAP_ENABLE_MASK != regs.TAP_ENABLE_MASK:
+                raise ValueError("the model does not cover disabled taps")
+            self.tool_enable = (value >> regs.TOOL_ENABLE_SHIFT) & 0xF
 
     def _reset_core_state(self):
         self.counters.clear()
@@ -299,6 +309,7 @@ class Broker:
         self.shadow_map = regs.map_words(self.config.tool_map)
         self.hold_ns = regs.HOLD_DEFAULT_US * NS_PER_US
         self.reasm_ns = regs.REASM_DEFAULT_US * NS_PER_US
+        self.tool_enable = regs.CONTROL_DEFAULT >> regs.TOOL_ENABLE_SHIFT
 
     def _allow_aborts(self, reset):
         # A frame still on the wire at a core reset ends with TX_ER, and the tool port
@@ -339,8 +350,20 @@ class Broker:
                         or self._in_window("core", time), serial=self.serial, flags=flags,
                         from_owner=from_owner)
         self.serial += 1
-        self.outputs.append(output)
+        for earliest, latest, tools in self.tool_switches:
+            if tools >> tool & 1 and (earliest - TOOL_SWITCH_BEFORE_NS <= time
+                                      <= latest + TOOL_SWITCH_AFTER_NS):
+                raise Ambiguous("frame for tool %d near a change of its enable bit" % tool)
         certain = not output.optional
+        if not self.tool_enable >> tool & 1:
+            # the crossbar still streams the frame, and the tool port drops it
+            output.discarded = True
+            self.discarded.append(output)
+            self.counters.add("tool", tool, "TX_DISABLED_DISCARDS", certain=certain)
+            if from_owner:
+                self.counters.add("tool", tool, "TX_OWNER_FRAMES", certain=certain)
+            return output
+        self.outputs.append(output)
         self.counters.add("tool", tool, "TX_FRAMES", certain=certain)
         self.counters.add("tool", tool, "TX_BYTES", len(data), certain=certain)
         if from_owner:
@@ -432,6 +455,17 @@ class Broker:
                     if start - COMMIT_GUARD_NS <= arrival.end <= latest + COMMIT_GUARD_NS:
                         raise Ambiguous("frame %s parsed during register write %04x"
                                         % (arrival.label, access.address))
+
+        enable = 0xF
+        for start, latest, access in writes:
+            if access.address == regs.CONTROL:
+                self.tool_control = True
+                new = (access.value >> regs.TOOL_ENABLE_SHIFT) & 0xF
+                if new != enable:
+                    self.tool_switches.append((start, latest, new ^ enable))
+                enable = new
+        if self.tool_switches and any(r.domain == "core" for r in self.scenario.resets):
+            raise ValueError("the model does not cover a core reset with tool enable changes")
 
         events = []
         for arrival in arrivals:
@@ -777,6 +811,8 @@ class Broker:
         for name, members in self.chain_members.items():
             unique = []
             for member in members:
+                if member.discarded:
+                    continue
                 if not unique or unique[-1] is not member:
                     unique.append(member)
             if len(unique) < 2:
@@ -798,6 +834,10 @@ class Broker:
                 self.counters.values[("parser", index, "RESERVE_GRANTS")] = [0, firsts]
                 self.counters.values[("owner", index, "RESERVE_USES")] = [0, firsts]
         counters = {key: tuple(value) for key, value in self.counters.values.items()}
+        if not self.tool_control:
+            # scenarios that never write CONTROL keep their expected files unchanged
+            for tool in range(4):
+                del counters[("tool", tool, "TX_DISABLED_DISCARDS")]
         return Result(ordered, counters, sums, chains, self.aborts_allowed, end, self.notes)
 
     def _order(self, chains):
@@ -827,10 +867,18 @@ class Broker:
     def _sums(self):
         address = regs.counter_address
         sums = []
+        if self.tool_control and not (self.scenario.lossy or self.windows):
+            # every frame that reaches a tool port is either sent or dropped as disabled
+            routed = defaultdict(int)
+            for output in self.outputs + self.discarded:
+                routed[output.tool] += 1
+            for tool in range(4):
+                sums.append((routed[tool], [(1, address("tool", tool, "TX_FRAMES")),
+                                            (1, address("tool", tool, "TX_DISABLED_DISCARDS"))]))
         if not (self.scenario.lossy or self.windows):
             return sums
         unfragmented = defaultdict(int)
-        for output in self.outputs:
+        for output in self.outputs + self.discarded:
             if not output.from_owner and not output.optional:
                 unfragmented[output.tool] += 1
         for tap in range(4):
@@ -853,8 +901,11 @@ class Broker:
         if not any(kind in ("tx", "core") for kind, *_ in self.windows):
             sums.append((0, terms))
             for tool in range(4):
-                sums.append((unfragmented[tool], [(1, address("tool", tool, "TX_FRAMES")),
-                                                  (-1, address("tool", tool, "TX_OWNER_FRAMES"))]))
+                terms = [(1, address("tool", tool, "TX_FRAMES")),
+                         (-1, address("tool", tool, "TX_OWNER_FRAMES"))]
+                if self.tool_control:
+                    terms.append((1, address("tool", tool, "TX_DISABLED_DISCARDS")))
+                sums.append((unfragmented[tool], terms))
         terms = [(1, address("parser", p, "PLACEHOLDERS")) for p in range(4)]
         terms += [(-1, address("tool", t, "TX_GROUPS")) for t in range(4)]
         sums.append((0, terms))

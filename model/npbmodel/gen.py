@@ -785,9 +785,71 @@ def mac_errors(long):
     return b.finish()
 
 
+def tool_disable(long):
+    """A tool port disabled in traffic and loaded past its line rate, then enabled again."""
+    b = Builder("tool_disable", "tool 2 disabled in traffic, loaded by four taps, enabled "
+                "again", 130, long)
+    b.setup(hold_us=100, reasm_us=200)
+    tool = 2
+    control_off = regs.CONTROL_DEFAULT & ~(1 << (regs.TOOL_ENABLE_SHIFT + tool))
+    rounds = 4 if long else 1
+    # frames for tool 2 stay 60 us clear of each write, which covers the model's switch guard
+    period = 500 * US
+    off_at, on_at = 200 * US, 450 * US
+    chain = b.flow(tool)
+    others = [[b.flow(t) for t in (0, 1, 3)] for _ in range(4)]
+    start = TRAFFIC_START
+
+    def tool_traffic(at, owner):
+        for tap in range(4):
+            b.send(tap, b.flow(tool).frame(96 + 32 * tap), at + tap * US)
+        b.send(3, chain.frame(128), at + 5 * US)
+        # a held fragment from tap 1 and the first fragment from tap 0 make a group
+        f = b.datagram(b.flow(tool), 3 * 96, owner).split(96)
+        b.send(1, f[2], at + 10 * US)
+        b.send(0, f[1], at + 17 * US)
+        b.send(0, f[0], at + 24 * US)
+
+    for round_index in range(rounds):
+        base = start + round_index * period
+        off, on = base + off_at, base + on_at
+
+        # enabled
+        tool_traffic(base + 20 * US, 3)
+        b.write(regs.CONTROL, control_off, off)
+        b.scenario.check(off + 15 * US, regs.CONTROL, control_off)
+
+        # disabled: four taps at line rate into tool 2, fragments beyond one pool, a group
+        burst = off + 30 * US
+        for tap in range(4):
+            flow = b.flow(tool)
+            for k in range(12):
+                b.send(tap, flow.frame(256), burst if k == 0 else None)
+        for k in range(3):
+            f = b.datagram(b.flow(tool), 2 * 1480, 1).split(1480)
+            b.send(0, f[0], burst + 30 * US + k * 25 * US)
+            b.send(0, f[1])
+        tool_traffic(off + 110 * US, 0)
+
+        # enabled again
+        b.write(regs.CONTROL, regs.CONTROL_DEFAULT, on)
+        b.scenario.check(on + 15 * US, regs.CONTROL, regs.CONTROL_DEFAULT)
+        tool_traffic(on + 30 * US, 2)
+
+        # light traffic to the enabled tools throughout, across both writes
+        turn, time = 0, base
+        while time < base + period - 20 * US:
+            for tap in range(4):
+                flow = others[tap][turn % 3]
+                b.send(tap, flow.frame(64 + 8 * ((turn + tap) % 9)), time + tap * 900)
+            turn += 1
+            time += 12 * US
+    return b.finish()
+
+
 SCENARIOS = [line_rate_min, skew_530, skew_small, reorder_taps, flow_order, flags,
              ipv6_chains, collisions, tap_loss, commit, drain, reset_core, reset_tx,
-             reset_rx, reset_spi, mac_errors]
+             reset_rx, reset_spi, mac_errors, tool_disable]
 
 
 def all_scenarios():

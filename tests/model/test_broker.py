@@ -320,3 +320,85 @@ def test_fingerprint_hit_on_another_datagrams_entry():
     for tool in (tool_b, tool_a, tool_a, tool_a):
         expected[tool] += 1
     assert groups == expected
+
+
+def plain_to(tool, size=100, seed=0):
+    for sport in range(1000, 2000):
+        frame = plain(size, sport, seed)
+        if parse(frame).flow_hash & 3 == tool:
+            return frame
+    raise AssertionError("no port reaches tool %d" % tool)
+
+
+def test_disabled_tool_discards_and_counts():
+    d = datagram(owner=1)
+    f = [eth(p) for p in d.fragments([64, 64, 64])]
+    tool = parse(f[0]).flow_hash & 3
+    other = (tool + 1) % 4
+    dropped = [plain_to(tool, seed=k) for k in range(3)]
+    kept = plain_to(other, seed=9)
+    frames = [(0, 100 * US, dropped[0]), (1, 100 * US, f[2]), (0, 110 * US, f[1]),
+              (0, 120 * US, f[0]), (2, 121 * US, kept), (3, 130 * US, dropped[1]),
+              (3, 140 * US, dropped[2])]
+    s = scenario(frames)
+    s.write(40 * US, regs.CONTROL, 0xFF & ~(0x10 << tool))
+    result = broker.run(s)
+    assert [o.data for o in result.outputs] == [kept]
+    assert count(result, "tool", tool, "TX_DISABLED_DISCARDS") == 6
+    assert count(result, "tool", tool, "TX_FRAMES") == 0
+    assert count(result, "tool", tool, "TX_BYTES") == 0
+    assert count(result, "tool", tool, "TX_OWNER_FRAMES") == 3
+    assert count(result, "tool", tool, "TX_GROUPS") == 1
+    assert count(result, "owner", 1, "FRAGMENTS_RELEASED") == 3
+    assert count(result, "tool", other, "TX_FRAMES") == 1
+    assert count(result, "tool", other, "TX_DISABLED_DISCARDS") == 0
+    assert (6, [(1, regs.counter_address("tool", tool, "TX_FRAMES")),
+                (1, regs.counter_address("tool", tool, "TX_DISABLED_DISCARDS"))]) in result.sums
+
+
+def test_reenabled_tool_sends_again():
+    tool = 2
+    before, during, after = (plain_to(tool, seed=k) for k in (1, 2, 3))
+    s = scenario([(0, 30 * US, before), (1, 120 * US, during), (2, 260 * US, after)])
+    s.write(100 * US, regs.CONTROL, 0xBF)
+    s.write(200 * US, regs.CONTROL, 0xFF)
+    result = broker.run(s)
+    assert [o.data for o in result.outputs] == [before, after]
+    assert count(result, "tool", tool, "TX_DISABLED_DISCARDS") == 1
+    assert count(result, "tool", tool, "TX_FRAMES") == 2
+
+
+def test_order_chains_skip_discarded_frames():
+    tool = 3
+    frames = [plain_to(tool, seed=k) for k in range(3)]
+    s = scenario([(0, 30 * US, frames[0]), (0, 130 * US, frames[1]), (0, 260 * US, frames[2])])
+    s.write(100 * US, regs.CONTROL, 0x7F)
+    s.write(200 * US, regs.CONTROL, 0xFF)
+    result = broker.run(s)
+    assert [o.data for o in result.outputs] == [frames[0], frames[2]]
+    chains = [members for members in result.chains.values() if len(members) > 1]
+    assert [[o.data for o in members] for members in chains] == [[frames[0], frames[2]]]
+
+
+def test_frame_near_an_enable_change_is_refused():
+    tool = 1
+    s = scenario([(0, 90 * US, plain_to(tool))])
+    s.write(100 * US, regs.CONTROL, 0xDF)
+    with pytest.raises(broker.Ambiguous):
+        broker.run(s)
+    # a frame for another tool at the same time is exact
+    s = scenario([(0, 90 * US, plain_to(0))])
+    s.write(100 * US, regs.CONTROL, 0xDF)
+    assert len(broker.run(s).outputs) == 1
+
+
+def test_disabled_tap_is_not_covered():
+    s = scenario([(0, 100 * US, plain())])
+    s.write(40 * US, regs.CONTROL, 0xFE)
+    with pytest.raises(ValueError):
+        broker.run(s)
+
+
+def test_counter_left_out_without_control_writes():
+    result = broker.run(scenario([(0, 100 * US, plain())]))
+    assert ("tool", 0, "TX_DISABLED_DISCARDS") not in result.counters
