@@ -277,10 +277,17 @@ Found during the design
        simply gets no grants, fragments for it hold owner cells that every tool shares,
        and fragments for enabled tools are dropped at admission.
      - medium
-     - Proposed: a disabled tool port takes its frames and discards them, counted in a
-       new tool counter.
-     - Open. The bits are stored and read back and drive nothing. The reference model
-       refuses scenarios with a disabled tap or tool.
+     - A disabled tool port takes its frames at the crossbar's rate and discards them
+       whole, decided at D0, without charging ``tx_free``. It counts them in
+       ``TX_DISABLED_DISCARDS`` (tool counter 9). Placeholders, groups and owner
+       releases run as usual, so the owners free their cells at once (specification,
+       Tool scheduler and transmit MAC).
+     - Fixed. ``tests/unit/tool`` (nothing at the pins, the counter, ``tx_free``
+       unchanged, the bit changed in mid-frame, sent and discarded frames interleaved),
+       ``tests/cases/tool_disable`` (tool 2 disabled in traffic and loaded by four taps
+       at line rate, six fragments of 48 cells from one tap to one owner, a group, then
+       enabled again), ``tests/model/test_broker.py``. The reference model still refuses
+       a disabled tap.
    * - C6
      - ``TX_ABORTS`` counts frames cut by a ``core_clk`` reset, but that reset's sweep
        clears every counter.

@@ -62,6 +62,11 @@ Transmit path
   a margin of 8 words (``FREE_MARGIN``). The margin covers up to 6 cycles between a beat
   on ``ti_*`` and its effect on the figure that the crossbar compares. It reads 504 when
   the FIFO is empty and 0 while the FIFO is closed.
+* ``tool_enable`` is registered once in the port. At each D0 the port notes whether the
+  frame is discarded, and a discarded frame writes no word and leaves its held words
+  out of ``tx_free``, so the figure stays where it was. Its rewind at the end does
+  nothing, because no word was written, and it is left on so that the enable stays off
+  the FIFO pointer path.
 * ``TX_FRAMES``, ``TX_BYTES`` and the three flag counters are counted when the last FCS
   byte leaves, in ``tx_clk``, and crossed to ``core_clk``. ``TX_GROUPS`` and
   ``TX_OWNER_FRAMES`` (bits 6 and 7 of ``stat_event``) are left at zero here, because the
@@ -156,6 +161,9 @@ The tool port also counts:
   arrive in order and every frame is counted once, as sent or as discarded.
 * ``TX_ABORTS``: the transmit MAC holds the abort in ``tx_clk`` until ``core_ready``
   returns, so it is counted after the reset sweep.
+* ``TX_DISABLED_DISCARDS``: one strobe in ``core_clk`` at the end of each discarded
+  frame, registered like the other accounting inputs. A discarded frame is never counted
+  in ``TX_RESET_DISCARDS``, even when the FIFO was closed as well.
 
 Budgets
 -------
@@ -201,10 +209,12 @@ Port                Dir    Width  Function
 ==================  =====  =====  ==============================================================
 core_clk, core_rst  in     1      core clock and its synchronized reset
 core_ready          in     1      reset sweep finished, an abort is counted only then
+tool_enable         in     1      ``CONTROL`` bit of this tool, frames are sent only while
+                                  high
 ti_valid ...        in            tool input, D0 then the frame, no ``ready``
 tx_free             out    10     free transmit FIFO words, lags and never exceeds
 tx_up               out    1      ``STATUS`` bit 12, the transmit FIFO is open
-stat_event          out    16     counters 0 to 5 and 8 of the tool port
+stat_event          out    16     counters 0 to 5, 8 and 9 of the tool port
 stat_bytes          out    11     ``TX_BYTES`` amount with ``stat_event[1]``
 tx_clk              in     1      shared transmit clock
 tx_rst              in     1      ``tx_clk`` domain reset request, asynchronous
@@ -240,13 +250,19 @@ Testbench                         What it checks
                                   model that checks preamble, SFD, FCS, gap and TX_ER. Frames of
                                   64 to 2,000 bytes with flags, a 12-byte gap at full rate, a
                                   ``tx_clk`` reset in traffic (sent plus discarded equals
-                                  offered, ``tx_free`` recovers), and a core reset during a
+                                  offered, ``tx_free`` recovers), a core reset during a
                                   2,000-byte frame (ended with TX_ER at full length, one
-                                  ``TX_ABORTS`` after ``core_ready``).
+                                  ``TX_ABORTS`` after ``core_ready``), and a disabled port
+                                  (30 frames taken in under 100 us with nothing at the pins,
+                                  ``tx_free`` held at 504, the bit changed in mid-frame both
+                                  ways, 40 sent and discarded frames interleaved, every
+                                  counter compared).
 ================================  ===============================================================
 
 Each testbench was seen to fail on a planted fault: an 11-byte gap, no TX_ER on an abort,
-no suspect frames at a ``tx_clk`` reset (tool), a 2,001-byte limit, a release after 10 us,
+no suspect frames at a ``tx_clk`` reset, the enable bit ignored, sampled on every beat
+instead of at D0, held words charged to ``tx_free`` while discarding, and no discard
+strobe (tool), a 2,001-byte limit, a release after 10 us,
 a reader that keeps words fetched past a drained frame (tap), a write pointer not cleared
 by the handshake, and an output queue without reset (common).
 

@@ -213,6 +213,8 @@ n    Tool port (units 12 to 15)      Meaning
 6    TX_GROUPS                       placeholder groups served
 7    TX_OWNER_FRAMES                 frames that came from an owner
 8    TX_ABORTS                       frames ended with TX_ER by a ``core_clk`` reset
+9    TX_DISABLED_DISCARDS            frames discarded because the tool port was disabled
+                                     in ``CONTROL`` when their D0 arrived
 ===  ==============================  ===================================================
 
 Counter sources
@@ -222,7 +224,7 @@ Each unit reports its events to the statistics block in ``core_clk`` as a 16-bit
 vector ``stat_event`` and, for counters 1 of the receive MAC and the tool port, an 11-bit
 ``stat_bytes`` amount valid with ``stat_event[1]``. Every other strobe adds one. Events born
 in another clock domain are carried across by the unit that sees them. A strobe may fire in
-any cycle, but at most 30 times in any 189 cycles (once per 6.3 cycles on average), and a
+any cycle, but at most 30 times in any 193 cycles (once per 6.4 cycles on average), and a
 byte amount is at most 2,000.
 
 Internal streams

@@ -434,6 +434,24 @@ port reaches 1 Gb/s at ``tx_clk``. TX_ER is never asserted in normal operation.
 ``TX_FRAMES``, ``TX_BYTES`` (FCS included) and the three flag counters count a frame when
 its last byte has left.
 
+A tool port whose enable bit in ``CONTROL`` is clear discards its frames:
+
+* It takes each frame from the crossbar as usual and writes none of it into the transmit
+  FIFO. ``tx_free`` does not move, so to the crossbar the frame looks written and sent at
+  once, and the port never holds back the crossbar, the owners or the other tools.
+* The bit is sampled when a frame's D0 reaches the port, a few cycles after the host's
+  write. A frame is sent whole or discarded whole, and a change in mid-frame applies from
+  the next frame. Frames already in the transmit FIFO are still sent.
+* Each discarded frame is counted once in ``TX_DISABLED_DISCARDS`` and in none of the
+  transmit counters. Placeholders, groups and owner releases are not changed, so
+  ``TX_GROUPS`` and ``TX_OWNER_FRAMES`` count as for an enabled port, and owner cells
+  free as the frames are streamed.
+
+Which frames near a write of the bit are sent depends on how many frames wait for that
+tool in the crossbar and the transmit FIFO. A test keeps that tool's frames clear of the
+write by more than the tool's largest backlog, or checks it by conservation
+(``TX_FRAMES`` plus ``TX_DISABLED_DISCARDS`` against the frames routed to the tool).
+
 TXC is forwarded by an ODDRX1F cell, edge-aligned with TXD and TX_CTL, and the PHY adds
 the delay.
 
@@ -469,10 +487,10 @@ Statistics
 Counters are 48 bits, kept in block RAM and updated by a read-modify-write pipeline in
 ``core_clk`` from each unit's event strobes (interface note, Counter sources). Every strobe
 steps an accumulator of its own in the cycle it is raised, so events of all units in one
-cycle are all kept, and a scan drains each accumulator into the RAM at least every 189
+cycle are all kept, and a scan drains each accumulator into the RAM at least every 193
 cycles. A count read by the host may miss the events of the last 200 cycles (2.2 us),
 and a test reads counters only after the traffic has settled. Every unit may raise each
-strobe up to 30 times in any 189 cycles, far above its needs. Reading a low word returns
+strobe up to 30 times in any 193 cycles, far above its needs. Reading a low word returns
 bits 31:0 and latches bits 47:32 for the following read of the high word. Counters are
 zeroed by the sweep after a ``core_clk`` reset and are not otherwise cleared.
 
@@ -727,6 +745,8 @@ tool port                  frames in the transmit FIFO at a tx_clk reset   TX_RE
                                                                            0x028A + 0x20k
 tool port                  frame cut by a ``core_clk`` reset, ended with   TX_ABORTS, 0x0290 + 0x20k
                            TX_ER
+tool port                  tool disabled in ``CONTROL`` when the frame's   TX_DISABLED_DISCARDS,
+                           D0 arrived                                      0x0292 + 0x20k
 =========================  ==============================================  =========================
 
 Without resets and clock losses, conservation holds:
@@ -822,8 +842,9 @@ Configuration changes in traffic
   ones. ``TINY_THRESHOLD`` applies to the frames parsed after the write.
 * A tap disabled in ``CONTROL`` drops whole frames from the next frame on
   (``RX_FIFO_DROPS``).
-* The tool enable bits of ``CONTROL`` are stored and read back, and have no effect: every
-  tool port transmits whatever it is granted (design review, row C5).
+* A tool disabled in ``CONTROL`` discards whole frames from the next D0 that reaches its
+  port (``TX_DISABLED_DISCARDS``), and sends them again from the next D0 after it is
+  enabled (Tool scheduler and transmit MAC).
 
 Pins of bank 8
 --------------

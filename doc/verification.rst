@@ -302,6 +302,10 @@ Scenario            What it checks
 ``mac_errors``      bad FCS, a 60-byte runt, a 2,001-byte giant, 2,000-byte non-IP and IP
                     frames, double-tagged 1,526-byte frames, and fragments in 2,000-byte and
                     double-tagged full-size frames
+``tool_disable``    tool 2 disabled in traffic and read back, then loaded by all four taps at
+                    line rate, six 1,518-byte fragments from one tap to one owner (288 cells,
+                    more than a pool) and a group, then enabled again, with light traffic
+                    to the other tools across both writes
 ==================  ============================================================================
 
 Second review scenarios
@@ -343,8 +347,15 @@ Limits of the model
   scenarios, and a released fragment holds its cells until it has left the tool plus 2 us.
 * Admission is modelled only in its sure cases. Where drops can occur, fragments are
   optional and counters bounded, and the bounds on owner counters are loose.
-* Disabled taps and tools (``CONTROL``), MDIO and ``RX_ERRORS`` (the PHY model asserts no
+* Disabled taps (``CONTROL`` bits 3:0), MDIO and ``RX_ERRORS`` (the PHY model asserts no
   RX_ER) are not generated. Runts and giants carry a good FCS.
+* A change of a tool enable bit is exact only for frames of that tool that the model
+  emits more than 49.5 us (a full backlog, the release latency and 10 us) before the
+  write starts, or more than 3 us after it has surely ended. Other frames of that tool,
+  and a core reset in a scenario that changes the bits, are refused. A discarded frame
+  leaves its order chains, and scenarios that write ``CONTROL`` add
+  ``TX_DISABLED_DISCARDS`` and one ``S`` line per tool (sent plus discarded equals
+  routed).
 * A frame cut on the wire by a tx_clk reset may count in ``TX_RESET_DISCARDS`` or not,
   so both counters are bounds in that scenario. A lookup that meets two table entries of
   one parser with equal fingerprints is refused by the model and not generated.
