@@ -46,8 +46,9 @@ module tb_xcheck;
   logic [3:0]  txd;
 
   npb_tool tool (
-    .core_clk, .core_rst, .core_ready(1'b1), .ti_valid(1'b0), .ti_data(64'd0), .ti_sop(1'b0),
-    .ti_eop(1'b0), .ti_bytes(3'd0), .tx_free, .tx_up, .stat_event(tool_event),
+    .core_clk, .core_rst, .core_ready(1'b1), .tool_enable(1'b1), .ti_valid(1'b0),
+    .ti_data(64'd0), .ti_sop(1'b0), .ti_eop(1'b0), .ti_bytes(3'd0), .tx_free, .tx_up,
+    .stat_event(tool_event),
     .stat_bytes(tool_bytes), .tx_clk, .tx_rst, .rgmii_txc(txc), .rgmii_tx_ctl(tx_ctl),
     .rgmii_txd(txd)
   );
