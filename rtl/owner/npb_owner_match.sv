@@ -41,6 +41,7 @@ module npb_owner_match
   localparam logic [2:0] K_READ = 3'd2;
   localparam logic [2:0] K_WAIT = 3'd3;
   localparam logic [2:0] K_DONE = 3'd4;
+  localparam logic [2:0] K_SCAN = 3'd5;
 
   // C0 reads the record and interval pair 0 of the matched context, C1 to C3 read pairs 1
   // to 3, C2 to C5 compare one pair each
@@ -112,7 +113,6 @@ module npb_owner_match
 
   // CONTEXT REGISTERS
   logic [63:0] open_flags;
-  logic [29:0] fingerprint [64];
   logic [63:0] in_use;
 
   always @* begin
@@ -267,7 +267,7 @@ module npb_owner_match
   logic [35:0] slice_q;
   logic        row_equal;
 
-  // The head's fingerprint is registered, so the 64 compares start from a register; a head
+  // The head's fingerprint is registered, so the compares start from a register; a head
   // is matched from its second cycle at the head of the queue.
   logic [29:0] head_fp_q;
   logic        head_seen;
@@ -277,23 +277,20 @@ module npb_owner_match
     head_seen <= !rst && fifo_filled && !fifo_pop;
   end
 
-  // The compare is kept as 2-bit equalities and an AND, one LUT level each. Left whole, the
-  // 64 compares are mapped to about 80% more LUTs.
-  (* keep *) logic [14:0] fp_pairs [64];
-
-  always @* begin
-    for (int i = 0; i < 64; i++) begin
-      for (int j = 0; j < 15; j++) fp_pairs[i][j] = fingerprint[i][2 * j +: 2] == head_fp_q[2 * j +: 2];
-      fp_hits[i] = in_use[i] && &fp_pairs[i];
-    end
-  end
+  // FINGERPRINT BANKS: context c is row c[5:4] of bank c[3:0], and the fingerprint stage
+  // compares one row of all sixteen banks a cycle. No context is opened while it runs, since
+  // the only opening commit is the one ahead, whose C0 lies before the stage.
+  logic        fp_write;
+  logic [1:0]  fp_row;
+  logic [29:0] fp_bank [16];
+  logic [15:0] row_hits;
 
   assign pick      = lowest_set(hits);
   assign any_hit   = |hits;
   assign row_equal = key_q == slice_q;
 
-  // A fragment starts its fingerprint match only once the commit ahead of it has updated the
-  // fingerprint and state registers, so a context opened by that commit is seen.
+  // A fragment starts its fingerprint match only once the commit ahead of it has written the
+  // fingerprint banks and open flags, so a context opened by that commit is seen.
   assign f_fire    = k_state == K_IDLE && head_seen && c_phase != C_0;
   assign c_accept  = c_phase == C_IDLE && job_phase == J_WAIT && !job_pending && !key_writing;
 
@@ -329,6 +326,7 @@ module npb_owner_match
   always_ff @(posedge clk) begin
     if (rst) begin
       k_state    <= K_IDLE;
+      fp_row     <= 2'd0;
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
     end else begin
@@ -341,6 +339,15 @@ module npb_owner_match
       case (k_state)
         K_IDLE: begin
           if (f_fire) begin
+            hits[15:0] <= row_hits;
+            fp_row     <= 2'd1;
+            k_state    <= K_SCAN;
+          end
+        end
+        K_SCAN: begin
+          hits[16 * fp_row +: 16] <= row_hits;
+          fp_row                  <= fp_row + 2'd1;
+          if (fp_row == 2'd3) begin
             hits    <= fp_hits;
             k_state <= K_PICK;
           end
@@ -445,6 +452,28 @@ module npb_owner_match
   assign match_ok   = c_match;
   assign c0_go      = c_phase == C_0 && job_phase == J_WAIT && (match_ok || any_free || victim_valid);
   assign chosen     = match_ok ? c_kctx : any_free ? first_free : victim;
+
+  for (genvar b = 0; b < 16; b++) begin : fp_banks
+    npb_owner_lutram #(.WIDTH(30), .DEPTH(4)) bank (
+      .clk, .write(fp_write && chosen[3:0] == 4'(b)), .write_address(chosen[5:4]),
+      .write_data(c_fp), .read_address(fp_row), .read_data(fp_bank[b])
+    );
+  end
+
+  // The compare is kept as 2-bit equalities and an AND, one LUT level each. Left whole, the
+  // compares are mapped to about 80% more LUTs.
+  (* keep *) logic [14:0] fp_pairs [16];
+
+  always @* begin
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 15; j++) fp_pairs[i][j] = fp_bank[i][2 * j +: 2] == head_fp_q[2 * j +: 2];
+      row_hits[i] = &fp_pairs[i];
+    end
+  end
+
+  // The open flags are applied in the last row's cycle, so the stage reads them as a single
+  // cycle compare would.
+  assign fp_hits = {row_hits, hits[47:0]} & in_use;
 
   // key rows of an opened context
   logic [3:0]  kw_row;
@@ -696,7 +725,6 @@ module npb_owner_match
             c_prev_state <= match_ok ? state_commit : ST_FREE;
             if (!match_ok) begin
               open_flags[chosen]  <= 1'b1;
-              fingerprint[chosen] <= c_fp;
               key_writing         <= 1'b1;
               kw_row              <= 4'd0;
               kw_rows             <= cdesc[DS_IPV6] ? 4'd8 : 4'd3;
@@ -761,6 +789,7 @@ module npb_owner_match
   assign iv_write_slot        = r_slot;
   assign iv_write_data        = r_iv_data;
   assign meta_write           = c0_go && !match_ok;
+  assign fp_write             = c0_go && !match_ok;
   assign meta_write_address   = chosen;
   assign meta_write_data      = {cdesc[DS_IPV6], cdesc[DS_NH +: 8]};
 
