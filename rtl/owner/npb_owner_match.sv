@@ -66,10 +66,23 @@ module npb_owner_match
   logic              fifo_filled;
   logic              fifo_pop;
 
-  npb_owner_lutram #(.WIDTH(DESC_W), .DEPTH(DESC_DEPTH)) desc_queue (
-    .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc),
-    .read_address(fifo_read[5:0]), .read_data(head)
+  // The fields that only the commit reads are kept in block RAM. Its read data is current
+  // from the second cycle at the head, and the handover comes later than that, after the
+  // fingerprint and key stages. The fields read by those stages stay in distributed RAM.
+  logic [DESC_BLOCK_W-1:0] head_block;
+  logic [DESC_FAST_W-1:0]  head_fast;
+
+  npb_owner_ram #(.WIDTH(DESC_BLOCK_W), .DEPTH(DESC_DEPTH)) desc_block (
+    .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_block_fields(desc)),
+    .read_address(fifo_read[5:0]), .read_data(head_block)
   );
+
+  npb_owner_lutram #(.WIDTH(DESC_FAST_W), .DEPTH(DESC_DEPTH)) desc_fast (
+    .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_fast_fields(desc)),
+    .read_address(fifo_read[5:0]), .read_data(head_fast)
+  );
+
+  assign head = desc_join(head_block, head_fast[DESC_FAST_W-17:0]);
 
   assign fifo_filled = fifo_write != fifo_read;
 
@@ -103,11 +116,11 @@ module npb_owner_match
     .read_address(copy_row_address), .read_data(copy_row)
   );
 
-  logic [29:0] head_fp;
+  logic [15:0] head_fp;
   logic [8:0]  head_meta;
   logic        head_ipv6;
 
-  assign head_fp   = head[DS_FP +: 30];
+  assign head_fp   = head_fast[DESC_FAST_W-1 -: 16];
   assign head_ipv6 = head[DS_IPV6];
   assign head_meta = {head_ipv6, head[DS_NH +: 8]};
 
@@ -172,7 +185,8 @@ module npb_owner_match
   logic [2:0]       job_phase;
 
   // STATE RAM: one write a cycle, from C0 (open), C7 (commit) or a job (close); a free
-  // context's entry is stale, so readers qualify it with its open flag
+  // context's entry is stale, so readers qualify it with its open flag. The commit and the
+  // scan have their own read copies.
   logic       state_write;
   logic [5:0] state_address;
   logic [2:0] state_data;
@@ -185,15 +199,13 @@ module npb_owner_match
     .read_address(c_kctx), .read_data(state_commit)
   );
 
-  npb_owner_lutram #(.WIDTH(3), .DEPTH(64)) state_job_ram (
-    .clk, .write(state_write), .write_address(state_address), .write_data(state_data),
-    .read_address(job_index), .read_data(state_job)
-  );
-
+  // the scan stops while a job is pending, so the two share one copy
   npb_owner_lutram #(.WIDTH(3), .DEPTH(64)) state_scan_ram (
     .clk, .write(state_write), .write_address(state_address), .write_data(state_data),
-    .read_address(scan_index), .read_data(state_scan)
+    .read_address(job_pending ? job_index : scan_index), .read_data(state_scan)
   );
+
+  assign state_job = state_scan;
 
   // A matched context is read from C0, so its record and first interval pair are on their way
   // before the choice. An opened context ignores what was read, since its mask is empty.
@@ -269,7 +281,7 @@ module npb_owner_match
 
   // The head's fingerprint is registered, so the compares start from a register; a head
   // is matched from its second cycle at the head of the queue.
-  logic [29:0] head_fp_q;
+  logic [15:0] head_fp_q;
   logic        head_seen;
 
   always_ff @(posedge clk) begin
@@ -279,10 +291,11 @@ module npb_owner_match
 
   // FINGERPRINT BANKS: context c is row c[5:4] of bank c[3:0], and the fingerprint stage
   // compares one row of all sixteen banks a cycle. No context is opened while it runs, since
-  // the only opening commit is the one ahead, whose C0 lies before the stage.
+  // the only opening commit is the one ahead, whose C0 lies before the stage. Only the low
+  // 16 fingerprint bits are kept, because the key check decides the match anyway.
   logic        fp_write;
   logic [1:0]  fp_row;
-  logic [29:0] fp_bank [16];
+  logic [15:0] fp_bank [16];
   logic [15:0] row_hits;
 
   assign pick      = lowest_set(hits);
@@ -454,19 +467,19 @@ module npb_owner_match
   assign chosen     = match_ok ? c_kctx : any_free ? first_free : victim;
 
   for (genvar b = 0; b < 16; b++) begin : fp_banks
-    npb_owner_lutram #(.WIDTH(30), .DEPTH(4)) bank (
+    npb_owner_lutram #(.WIDTH(16), .DEPTH(4)) bank (
       .clk, .write(fp_write && chosen[3:0] == 4'(b)), .write_address(chosen[5:4]),
-      .write_data(c_fp), .read_address(fp_row), .read_data(fp_bank[b])
+      .write_data(c_fp[15:0]), .read_address(fp_row), .read_data(fp_bank[b])
     );
   end
 
   // The compare is kept as 2-bit equalities and an AND, one LUT level each. Left whole, the
   // compares are mapped to about 80% more LUTs.
-  (* keep *) logic [14:0] fp_pairs [16];
+  (* keep *) logic [7:0] fp_pairs [16];
 
   always @* begin
     for (int i = 0; i < 16; i++) begin
-      for (int j = 0; j < 15; j++) fp_pairs[i][j] = fp_bank[i][2 * j +: 2] == head_fp_q[2 * j +: 2];
+      for (int j = 0; j < 8; j++) fp_pairs[i][j] = fp_bank[i][2 * j +: 2] == head_fp_q[2 * j +: 2];
       row_hits[i] = &fp_pairs[i];
     end
   end

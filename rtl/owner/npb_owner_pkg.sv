@@ -117,4 +117,32 @@ package npb_owner_pkg;
     return 5'({tool, 2'b00}) + 5'(tool) + 5'd4;
   endfunction
 
+  // DESCRIPTOR QUEUE SPLIT
+  // The block RAM part holds the fingerprint, the range, length and frame flags (72 bits).
+  // The distributed RAM part holds what the fingerprint and key stages read (the low 16
+  // fingerprint bits, Next Header, IP version) and the tool, tap and first cell.
+  localparam int DESC_BLOCK_W = 72;
+  localparam int DESC_FAST_W  = 39;
+
+  function automatic logic [DESC_BLOCK_W-1:0] desc_block_fields(input logic [DESC_W-1:0] d);
+    return {d[DS_FP +: 30], d[DS_END +: 14], d[DS_START +: 13], d[DS_MORE], d[DS_LENGTH +: 11],
+            d[DS_TINY], d[DS_RSV], d[DS_TV]};
+  endfunction
+
+  function automatic logic [DESC_FAST_W-1:0] desc_fast_fields(input logic [DESC_W-1:0] d);
+    return {d[DS_FP +: 16], d[DS_NH +: 8], d[DS_IPV6], d[DS_TOOL +: 2], d[DS_SRC +: 2],
+            d[DS_HEAD +: 10]};
+  endfunction
+
+  // the fingerprint bits of the fast part are left out, the block RAM has all of them
+  function automatic logic [DESC_W-1:0] desc_join(input logic [DESC_BLOCK_W-1:0] b,
+                                                 input logic [DESC_FAST_W-17:0] f);
+    logic [DESC_W-1:0] d;
+    d = '0;
+    {d[DS_FP +: 30], d[DS_END +: 14], d[DS_START +: 13], d[DS_MORE], d[DS_LENGTH +: 11],
+     d[DS_TINY], d[DS_RSV], d[DS_TV]} = b;
+    {d[DS_NH +: 8], d[DS_IPV6], d[DS_TOOL +: 2], d[DS_SRC +: 2], d[DS_HEAD +: 10]} = f;
+    return d;
+  endfunction
+
 endpackage
