@@ -262,7 +262,6 @@ module npb_owner_match
   logic        key_writing;
 
   logic        f_fire;
-  logic [63:0] fp_hits;
   logic [5:0]  pick;
   logic        any_hit;
   logic        c_accept;
@@ -352,18 +351,15 @@ module npb_owner_match
       case (k_state)
         K_IDLE: begin
           if (f_fire) begin
-            hits[15:0] <= row_hits;
+            hits[15:0] <= row_hits & in_use[15:0];
             fp_row     <= 2'd1;
             k_state    <= K_SCAN;
           end
         end
         K_SCAN: begin
-          hits[16 * fp_row +: 16] <= row_hits;
+          hits[16 * fp_row +: 16] <= row_hits & in_use[16 * fp_row +: 16];
           fp_row                  <= fp_row + 2'd1;
-          if (fp_row == 2'd3) begin
-            hits    <= fp_hits;
-            k_state <= K_PICK;
-          end
+          if (fp_row == 2'd3) k_state <= K_PICK;
         end
         K_PICK: begin
           if (any_hit) begin
@@ -483,10 +479,6 @@ module npb_owner_match
       row_hits[i] = &fp_pairs[i];
     end
   end
-
-  // The open flags are applied in the last row's cycle, so the stage reads them as a single
-  // cycle compare would.
-  assign fp_hits = {row_hits, hits[47:0]} & in_use;
 
   // key rows of an opened context
   logic [3:0]  kw_row;
