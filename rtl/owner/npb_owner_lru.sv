@@ -6,11 +6,15 @@ module npb_owner_lru (
   input  logic       remove_in,
   input  logic       append_in,
   input  logic [5:0] index_in,
-  input  logic       released_in,       // append to the released list, else the lingering one
+  input  logic       released_in,       // the released list, else the lingering one
 
   output logic       victim_valid,
-  output logic [5:0] victim
+  output logic [5:0] victim,
+  output logic       victim_released
 );
+
+  // The sender names the list of every command. It removes only a context that is in a
+  // list and appends only one that is not, which it knows from the context's state.
 
   // Commands take effect a cycle late. Every command is at least two cycles ahead of the next
   // victim choice, so the victim is never stale.
@@ -31,14 +35,13 @@ module npb_owner_lru (
     append_released <= released_in;
   end
 
-  logic [63:0] member;
-  logic [63:0] member_released;
   logic [5:0]  head [2];
   logic [5:0]  tail [2];
   logic [1:0]  filled;
 
   assign victim_valid = |filled;
   assign victim       = filled[0] ? head[0] : head[1];
+  assign victim_released = !filled[0];
 
   // LINKS: one write to each of the two link RAMs per operation
   logic       list;
@@ -68,9 +71,6 @@ module npb_owner_lru (
   // The lists are read in the cycle after a command arrives and written in the cycle after
   // that. Commands come at least two cycles apart, so a command always reads the lists as
   // the one before left them.
-  logic       list_now;
-  logic       unlink_now;
-  logic       link_now;
   logic       r_unlink;
   logic       r_link;
   logic [5:0] r_index;
@@ -83,25 +83,21 @@ module npb_owner_lru (
   logic       r_filled;
   logic [5:0] r_tail;
 
-  assign list_now   = member_released[index];
-  assign unlink_now = remove && member[index];
-  assign link_now   = !unlink_now && append && !member[index];
-
   always_ff @(posedge clk) begin
     if (rst) begin
       r_unlink <= 1'b0;
       r_link   <= 1'b0;
     end else begin
-      r_unlink <= unlink_now;
-      r_link   <= link_now;
+      r_unlink <= remove;
+      r_link   <= append;
     end
     r_index    <= index;
-    r_list     <= list_now;
+    r_list     <= append_released;
     r_released <= append_released;
     r_previous <= previous;
     r_next     <= next;
-    r_at_head  <= head[list_now] == index;
-    r_at_tail  <= tail[list_now] == index;
+    r_at_head  <= head[append_released] == index;
+    r_at_tail  <= tail[append_released] == index;
     r_filled   <= filled[append_released];
     r_tail     <= tail[append_released];
   end
@@ -134,21 +130,16 @@ module npb_owner_lru (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      member          <= '0;
-      member_released <= '0;
       filled          <= '0;
       for (int l = 0; l < 2; l++) begin
         head[l] <= '0;
         tail[l] <= '0;
       end
     end else if (unlink) begin
-      member[r_index] <= 1'b0;
       if (at_head && at_tail) filled[list] <= 1'b0;
       else if (at_head)       head[list]   <= r_next;
       else if (at_tail)       tail[list]   <= r_previous;
     end else if (link) begin
-      member[r_index]          <= 1'b1;
-      member_released[r_index] <= r_released;
       tail[r_released]         <= r_index;
       if (!r_filled) begin
         filled[r_released] <= 1'b1;
@@ -156,5 +147,27 @@ module npb_owner_lru (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // list of every context as the commands left it: 0 none, 1 lingering, 2 released
+  logic [1:0] member [64];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      for (int c = 0; c < 64; c++) member[c] <= 2'd0;
+    end else begin
+      if (remove) begin
+        assert (member[index] == {append_released, !append_released})
+          else $error("reclaim order: context %0d removed from a list it is not in", index);
+        member[index] <= 2'd0;
+      end
+      if (append) begin
+        assert (member[index] == 2'd0)
+          else $error("reclaim order: context %0d appended while in a list", index);
+        member[index] <= {append_released, !append_released};
+      end
+    end
+  end
+`endif
 
 endmodule

@@ -242,10 +242,11 @@ module npb_owner_match
   logic       lru_released;
   logic       victim_valid;
   logic [5:0] victim;
+  logic       victim_released;
 
   npb_owner_lru lru (
     .clk, .rst, .remove_in(lru_remove), .append_in(lru_append), .index_in(lru_index),
-    .released_in(lru_released), .victim_valid, .victim
+    .released_in(lru_released), .victim_valid, .victim, .victim_released
   );
 
   // ==========================================================================================
@@ -297,7 +298,7 @@ module npb_owner_match
   logic [15:0] fp_bank [16];
   logic [15:0] row_hits;
 
-  assign pick      = lowest_set(hits);
+  assign pick      = lowest_set_grouped(hits);
   assign any_hit   = |hits;
   assign row_equal = key_q == slice_q;
 
@@ -898,15 +899,19 @@ module npb_owner_match
     lru_index    = c_ctx;
     lru_released = r_state != ST_LINGERING;
     if (c0_go && !match_ok && !any_free) begin
-      lru_remove = 1'b1;
-      lru_index  = victim;
+      lru_remove   = 1'b1;
+      lru_index    = victim;
+      lru_released = victim_released;
     end else if (c_phase == C_1 && !c_open) begin
-      lru_remove = 1'b1;
+      // a holding context is in neither list
+      lru_remove   = c_prev_state != ST_HOLDING;
+      lru_released = c_prev_state != ST_LINGERING;
     end else if (c5_done) begin
       lru_append = r_state == ST_RELEASED || r_state == ST_LINGERING || r_state == ST_UNTRACKED;
     end else if (j2_done && j_valid && !job_kind) begin
-      lru_remove = 1'b1;
-      lru_index  = job_index;
+      lru_remove   = 1'b1;
+      lru_index    = job_index;
+      lru_released = job_state != ST_LINGERING;
     end
   end
 
