@@ -50,7 +50,7 @@ module npb_owner_input
   logic [29:0] fingerprint;
   logic [31:0] slot [9];
   logic [7:0]  slot_beat [9];
-  logic        slot_half [9];
+  logic        flip;
   logic [7:0]  next_header;
   logic [7:0]  nh_beat;
   logic        nh_half;
@@ -61,6 +61,7 @@ module npb_owner_input
   logic        new_cell;
   logic [9:0]  beat_cell;
   logic [63:0] shifted;
+  logic [63:0] aligned;
   logic [7:0]  head_spare;
 
   assign sop_beat  = enable && oi_valid && oi_sop;
@@ -73,6 +74,11 @@ module npb_owner_input
   // Lane j of the shifted word holds frame byte 8 x beat - 6 + j, so every IP header field
   // that starts on a 4-byte boundary of the header lands in one half of it.
   assign shifted   = {oi_data[15:0], previous_beat};
+
+  // Slot i lies in half (i mod 2) of the aligned word, slot 8 in the upper half. The halves
+  // of a frame's slots alternate with their 4-byte offsets, so one swap of the two halves per
+  // frame (VLAN count parity, IP version) replaces a select in front of every slot.
+  assign aligned   = flip ? {shifted[31:0], shifted[63:32]} : shifted;
 
   assign head_spare = {d0[D0_USES_RESERVE], d0[D0_TINY_HINT], d0[D0_FRAG_DIST_HI:D0_FRAG_DIST_LO]};
 
@@ -180,10 +186,8 @@ module npb_owner_input
       end_unit    <= 14'(oi_data[D1_OFFSET_HI:D1_OFFSET_LO])
                    + 14'((17'(oi_data[D1_PAYLOAD_HI:D1_PAYLOAD_LO]) + 17'd7) >> 3);
       fingerprint <= oi_data[D1_FP_HI:D1_FP_LO];
-      for (int i = 0; i < 9; i++) begin
-        slot_beat[i] <= slot_used[i] ? {1'b0, position[i][9:3]} : NEVER;
-        slot_half[i] <= position[i][2];
-      end
+      for (int i = 0; i < 9; i++) slot_beat[i] <= slot_used[i] ? {1'b0, position[i][9:3]} : NEVER;
+      flip <= oi_data[D1_VLAN_LO] ^ oi_data[D1_IPV6];
       nh_beat <= {1'b0, nh_position[9:3]};
       nh_half <= nh_position[2];
     end
@@ -192,9 +196,10 @@ module npb_owner_input
       previous_beat <= oi_data[63:16];
       if (beat == 8'd0) head_cell <= free_cell;
       if (new_cell) current_cell <= free_cell;
-      for (int i = 0; i < 9; i++) begin
-        if (beat == slot_beat[i]) slot[i] <= slot_half[i] ? shifted[63:32] : shifted[31:0];
+      for (int i = 0; i < 8; i++) begin
+        if (beat == slot_beat[i]) slot[i] <= aligned[32 * (i % 2) +: 32];
       end
+      if (beat == slot_beat[8]) slot[8] <= aligned[63:32];
       if (beat == nh_beat) begin
         if (ipv6) next_header <= nh_half ? shifted[39:32] : shifted[7:0];
         else      next_header <= nh_half ? shifted[47:40] : shifted[15:8];

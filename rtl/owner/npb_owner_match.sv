@@ -298,8 +298,19 @@ module npb_owner_match
   logic [15:0] fp_bank [16];
   logic [15:0] row_hits;
 
-  assign pick      = lowest_set_grouped(hits);
-  assign any_hit   = |hits;
+  // The pick ends at the key RAM address, so the lowest hit of rows 0 to 2 is registered
+  // ahead. Those rows are written at least a cycle before every pick, row 3 may be written
+  // in the cycle before.
+  logic [5:0] pick_low;
+  logic       pick_low_any;
+
+  always_ff @(posedge clk) begin
+    pick_low     <= lowest_set({16'd0, hits[47:0]});
+    pick_low_any <= |hits[47:0];
+  end
+
+  assign pick      = pick_low_any ? pick_low : {2'd3, lowest_set16(hits[63:48])};
+  assign any_hit   = pick_low_any || |hits[63:48];
   assign row_equal = key_q == slice_q;
 
   // A fragment starts its fingerprint match only once the commit ahead of it has written the

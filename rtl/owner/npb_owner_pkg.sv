@@ -145,27 +145,18 @@ package npb_owner_pkg;
     return d;
   endfunction
 
-  // Lowest set bit of 64, found in four groups of 16 with short carry chains, for the key
-  // check's pick, which ends at a block RAM address.
-  function automatic logic [5:0] lowest_set_grouped(input logic [63:0] vector);
-    logic [15:0] part   [4];
-    logic [15:0] single [4];
-    logic [3:0]  low    [4];
-    logic [2:0]  any;
-    logic [1:0]  group;
-    for (int g = 0; g < 4; g++) begin
-      part[g]   = vector[16 * g +: 16];
-      single[g] = part[g] & (~part[g] + 16'd1);
-      if (g < 3) any[g] = |part[g];
-      low[g]    = '0;
-      for (int b = 0; b < 4; b++) begin
-        for (int i = 0; i < 16; i++) begin
-          if (((i >> b) & 1) == 1) low[g][b] = low[g][b] | single[g][i];
-        end
+  // Lowest set bit of 16, for the key check's pick
+  function automatic logic [3:0] lowest_set16(input logic [15:0] vector);
+    logic [15:0] single;
+    logic [3:0]  index;
+    single = vector & (~vector + 16'd1);
+    index  = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (((i >> b) & 1) == 1) index[b] = index[b] | single[i];
       end
     end
-    group = any[0] ? 2'd0 : any[1] ? 2'd1 : any[2] ? 2'd2 : 2'd3;
-    return {group, low[group]};
+    return index;
   endfunction
 
 endpackage
