@@ -184,19 +184,33 @@ module npb_owner_match
   logic [3:0]       c_phase;
   logic [2:0]       job_phase;
 
-  // STATE RAM: one write a cycle, from C0 (open), C7 (commit) or a job (close); a free
-  // context's entry is stale, so readers qualify it with its open flag. The commit and the
-  // scan have their own read copies.
+  // STATE RAM: one write a cycle, from C0 (open), C7 (commit) or a job (close), which
+  // writes the free state. It is swept to free after reset, so a context is free exactly
+  // when its open flag is clear. The commit and the scan have their own read copies.
   logic       state_write;
   logic [5:0] state_address;
   logic [2:0] state_data;
+  logic [5:0] state_commit_address;
   logic [2:0] state_commit;
   logic [2:0] state_job;
   logic [2:0] state_scan;
+  logic       sweeping;
+  logic [5:0] sweep_index;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweeping    <= 1'b1;
+      sweep_index <= '0;
+    end else if (sweeping) begin
+      sweep_index <= sweep_index + 6'd1;
+      if (sweep_index == 6'd63) sweeping <= 1'b0;
+    end
+  end
+
+  // the handover checks its context here, C0 reads the matched context's state
   npb_owner_lutram #(.WIDTH(3), .DEPTH(64)) state_commit_ram (
     .clk, .write(state_write), .write_address(state_address), .write_data(state_data),
-    .read_address(c_kctx), .read_data(state_commit)
+    .read_address(state_commit_address), .read_data(state_commit)
   );
 
   // the scan stops while a job is pending, so the two share one copy
@@ -338,6 +352,7 @@ module npb_owner_match
 
   assign c_load       = c_accept && (final_now || k_state == K_DONE);
   assign handover_ctx = k_state == K_DONE ? result_ctx : candidate;
+  assign state_commit_address = c_phase == C_0 ? c_kctx : handover_ctx;
   assign fifo_pop = c_load;
 
   always @* begin
@@ -729,7 +744,7 @@ module npb_owner_match
             c_slot <= fifo_read[5:0];
           end
           if (c_load) begin
-            c_match <= (k_state == K_DONE ? result_match : final_match) && in_use[handover_ctx];
+            c_match <= (k_state == K_DONE ? result_match : final_match) && state_commit != ST_FREE;
             c_kctx  <= handover_ctx;
             c_phase <= C_0;
           end
@@ -786,7 +801,11 @@ module npb_owner_match
     state_write   = 1'b0;
     state_address = c_ctx;
     state_data    = r_state;
-    if (c0_go && !match_ok) begin
+    if (sweeping) begin
+      state_write   = 1'b1;
+      state_address = sweep_index;
+      state_data    = ST_FREE;
+    end else if (c0_go && !match_ok) begin
       state_write   = 1'b1;
       state_address = chosen;
       state_data    = c_first ? ST_RELEASED : ST_HOLDING;
@@ -847,11 +866,11 @@ module npb_owner_match
       scan_valid  <= 1'b0;
       job_pending <= 1'b0;
       job_phase   <= J_WAIT;
-    end else begin
+    end else if (!sweeping) begin
       if (!job_pending) begin
         scan_valid   <= 1'b1;
         scan_checked <= scan_index;
-        scan_state   <= in_use[scan_index] ? state_scan : ST_FREE;
+        scan_state   <= state_scan;
         scan_time    <= scan_open_time;
         scan_index   <= scan_index + 6'd1;
         if (hold_due || reasm_due) begin
@@ -867,7 +886,7 @@ module npb_owner_match
           J_WAIT: if (c_phase == C_IDLE || (c_phase == C_0 && !c0_go)) job_phase <= J_READ;
           J_READ: job_phase <= J_LOAD;
           J_LOAD: begin
-            job_state <= in_use[job_index] ? state_job : ST_FREE;
+            job_state <= state_job;
             job_time  <= scan_open_time;
             j_record  <= record_read_data;
             job_phase <= J_CHECK;
@@ -1007,6 +1026,7 @@ module npb_owner_match
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
+    if (!rst && sweeping) assert (!desc_push) else $error("owner descriptor during the state sweep");
     if (!rst && nq_push) begin
       assert (nq_data[35:32] != 4'd0) else $error("owner notice without a tap");
       assert (nq_write + 4'd1 != nq_read) else $error("owner notice queue overflow");
