@@ -82,7 +82,7 @@ module npb_owner_match
     .read_address(fifo_read[5:0]), .read_data(head_fast)
   );
 
-  assign head = desc_join(head_block, head_fast[DESC_FAST_W-17:0]);
+  assign head = desc_join(head_block, head_fast);
 
   assign fifo_filled = fifo_write != fifo_read;
 

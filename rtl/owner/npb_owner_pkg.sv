@@ -118,30 +118,28 @@ package npb_owner_pkg;
   endfunction
 
   // DESCRIPTOR QUEUE SPLIT
-  // The block RAM part holds the fingerprint, the range, length and frame flags (72 bits).
-  // The distributed RAM part holds what the fingerprint and key stages read (the low 16
-  // fingerprint bits, Next Header, IP version) and the tool, tap and first cell.
-  localparam int DESC_BLOCK_W = 72;
-  localparam int DESC_FAST_W  = 39;
+  // The distributed RAM part holds what the fingerprint and key stages read: the low 16
+  // fingerprint bits, Next Header and IP version. The block RAM part holds the rest.
+  localparam int DESC_BLOCK_W = 70;
+  localparam int DESC_FAST_W  = 25;
 
   function automatic logic [DESC_BLOCK_W-1:0] desc_block_fields(input logic [DESC_W-1:0] d);
-    return {d[DS_FP +: 30], d[DS_END +: 14], d[DS_START +: 13], d[DS_MORE], d[DS_LENGTH +: 11],
-            d[DS_TINY], d[DS_RSV], d[DS_TV]};
+    return {d[DS_FP + 16 +: 14], d[DS_END +: 14], d[DS_START +: 13], d[DS_MORE],
+            d[DS_LENGTH +: 11], d[DS_TINY], d[DS_RSV], d[DS_TV], d[DS_TOOL +: 2],
+            d[DS_SRC +: 2], d[DS_HEAD +: 10]};
   endfunction
 
   function automatic logic [DESC_FAST_W-1:0] desc_fast_fields(input logic [DESC_W-1:0] d);
-    return {d[DS_FP +: 16], d[DS_NH +: 8], d[DS_IPV6], d[DS_TOOL +: 2], d[DS_SRC +: 2],
-            d[DS_HEAD +: 10]};
+    return {d[DS_FP +: 16], d[DS_NH +: 8], d[DS_IPV6]};
   endfunction
 
-  // the fingerprint bits of the fast part are left out, the block RAM has all of them
   function automatic logic [DESC_W-1:0] desc_join(input logic [DESC_BLOCK_W-1:0] b,
-                                                 input logic [DESC_FAST_W-17:0] f);
+                                                 input logic [DESC_FAST_W-1:0] f);
     logic [DESC_W-1:0] d;
     d = '0;
-    {d[DS_FP +: 30], d[DS_END +: 14], d[DS_START +: 13], d[DS_MORE], d[DS_LENGTH +: 11],
-     d[DS_TINY], d[DS_RSV], d[DS_TV]} = b;
-    {d[DS_NH +: 8], d[DS_IPV6], d[DS_TOOL +: 2], d[DS_SRC +: 2], d[DS_HEAD +: 10]} = f;
+    {d[DS_FP + 16 +: 14], d[DS_END +: 14], d[DS_START +: 13], d[DS_MORE], d[DS_LENGTH +: 11],
+     d[DS_TINY], d[DS_RSV], d[DS_TV], d[DS_TOOL +: 2], d[DS_SRC +: 2], d[DS_HEAD +: 10]} = b;
+    {d[DS_FP +: 16], d[DS_NH +: 8], d[DS_IPV6]} = f;
     return d;
   endfunction
 
