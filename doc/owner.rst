@@ -52,7 +52,7 @@ Storage
 Block RAMs
 ~~~~~~~~~~
 
-Every block RAM has a registered read port. Together they take 28 DP16KD.
+Every block RAM has a registered read port. Together they take 30 DP16KD.
 
 ================  ===========  ======  =========================================================
 RAM               Size         DP16KD  Contents
@@ -67,6 +67,9 @@ context keys      512 x 36     1       context ``k`` at rows ``8k`` to ``8k+7``
 descriptor keys   2 x 512x36   2       key of descriptor queue entry ``e`` at rows ``8e`` to
                                        ``8e+7``, one copy for the key check and one for the
                                        key rows of an opened context
+descriptor queue  64 x 70      2       per queued frame: high 14 fingerprint bits, start and
+                                       end unit, more fragments, length, tiny, reserve,
+                                       ``tool_valid``, tool, tap and first cell
 context records   64 x 101     3       see below
 intervals         2 x 256x27   2       even and odd intervals, row ``4k + pair``, start (13
                                        bits) and end (14 bits) in 8-byte units
@@ -138,13 +141,17 @@ Distributed RAMs and registers
 ==================  ============  ==============================================================
 Store               Size          Contents
 ==================  ============  ==============================================================
-descriptor queue    64 x 95       one entry per frame: Next Header, fingerprint, start and end
-                                  unit, flags, length, tap, tool, first cell
-context states      3 x 64x3      one write port, read copies for the commit, the job and the
-                                  scan; a free context's entry is stale
+descriptor queue    64 x 25       the rest of each entry: low 16 fingerprint bits, Next Header,
+                                  IP version
+fingerprint banks   16 x 4x16     low 16 fingerprint bits, context ``c`` in row ``c[5:4]`` of
+                                  bank ``c[3:0]``
+context states      2 x 64x3      one write port, read copies for the handover and C0, and for
+                                  the scan and the job; swept to free after reset, and a close
+                                  writes free
 key meta            64 x 9        IP version, Next Header
 open time           64 x 17       microsecond count at opening
-reclaim links       2 x 64x6      next and previous context in the reclaim lists
+reclaim links       2 x 64x6      next and previous context in the reclaim lists, which keep
+                                  no membership flags because every command names its list
 open group          64 x 15       list and last frame of the context's newest group
 group tails         64 x 10       last frame of the context's newest group, for the grant check
 list fields         32 x 10..26   per list: marks ahead of the head, head frame, head entry,
@@ -155,9 +162,8 @@ head prefetch       32 x 50       per list: second cell, link spare bits and flo
                                   head
 operation queue     16 x 87       list operations, three at most
 notice queue        16 x 43       context notices, each with a set of taps
-open flags          64 registers  context in use, read by the fingerprint compare and the free
+open flags          64 registers  context in use, read by the fingerprint stage and the free
                                   choice
-fingerprints        64 x 30 regs  compared with the queue head in parallel
 group flags         64 registers  the context's newest group has a frame not yet granted
 list flags          5 x 20 regs   head valid, head loaded, marks ahead, prefetched, refill busy
 head words          20 x 9 regs   ``ol_head_words``
@@ -187,16 +193,17 @@ commit:
 ======  ===============================================================================
 Stage   Work
 ======  ===============================================================================
-F       compare the queue head's fingerprint (registered when the head arrives) with the 64
-        context fingerprints, qualified by the open flags
+F       compare the low 16 bits of the queue head's fingerprint (registered when the head
+        arrives) with one row of the 16 fingerprint banks a cycle, four cycles for the 64
+        contexts; each row is qualified by the open flags of its cycle
 K       for each hit, lowest first: read the key rows of the context and of the descriptor,
         compare them and the key meta
 H       handover: take the key stage's result and check that the matched context is still
-        open; read the descriptor into the commit
+        open (its state is not free); read the descriptor into the commit
 C0      pick the context: the matched one, else the lowest free one, else the reclaim
         victim. Read the matched record and interval pair 0. A new context gets its open
-        flag, fingerprint, state, meta and opening time, and its key rows are written from
-        C1 on, one row a cycle
+        flag, fingerprint bank row, state, meta and opening time, and its key rows are
+        written from C1 on, one row a cycle
 C1      record arrives; read interval pair 1; a reclaim reads the victim's record
 C2      read pair 2, compare pair 0; a reclaim sends the victim's close notice
 C3      read pair 3, compare pair 1
@@ -208,13 +215,23 @@ C7      write the record, the merged interval and the state, push the list opera
         return credits, queue the notice; waits while the operation queue is full
 ======  ===============================================================================
 
-A commit takes nine cycles from H to C7. The key stage reads one row a cycle and decides
-two cycles after the last row, so a candidate costs ``R + 2`` cycles, with ``R`` = 3 rows
-for IPv4 and 8 for IPv6, and H can fall in the decision cycle. A fragment's F is no
-earlier than C1 of the fragment ahead. Without collisions a commit therefore follows every
-9 cycles (IPv4) or 12 cycles (IPv6, bound by the key stage). The shortest fragments take 10
-beats (IPv4, 64-byte frame) and 12 beats (IPv6, 74-byte frame) on the input, so the pipeline
-keeps up with back-to-back minimum fragments.
+A commit takes nine cycles from H to C7. A fragment's F is no earlier than C1 of the
+fragment ahead and takes four cycles. The key stage reads one row a cycle and decides two
+cycles after the last row, so a candidate costs ``R + 2`` cycles, with ``R`` = 3 rows for
+IPv4 and 8 for IPv6, and H can fall in the decision cycle. The pick of the lowest hit ends
+at the key RAM address, so the lowest hit of rows 0 to 2 is registered a cycle ahead and
+only row 3 is searched in the pick cycle. Without collisions a fragment that matches a
+context therefore follows the one ahead after 10 cycles (IPv4) or 15 cycles (IPv6), and a
+fragment that opens a context after 9 (the commit).
+
+Only the low 16 fingerprint bits are kept in the banks, because the key check decides the
+match. A bank hit of another datagram costs ``R + 2`` cycles and nothing else. For random
+fingerprints and 61 open contexts that happens for about one fragment in a thousand.
+
+The shortest fragments take 10 beats (IPv4, 64-byte frame) and 12 beats (IPv6, 74-byte
+frame) on the input. IPv4 keeps up with back-to-back minimum fragments. Back-to-back
+minimum IPv6 fragments that all match a context fill the descriptor queue by one entry
+every five fragments, and the rate that counts is the full-skew average (see Cycle budget).
 
 Descriptor queue
 ~~~~~~~~~~~~~~~~
@@ -226,6 +243,11 @@ entry ``e mod 64`` of the descriptor key RAMs in the eight cycles after its fram
 entry's previous user came 64 frames earlier. While it was still queued or in its commit,
 the 63 frames between it and the new one would be waiting as well, which the 61 credits rule
 out.
+
+The fields that only the commit reads are kept in block RAM and read at the read pointer.
+Their read data is current from the second cycle of an entry at the head, which is when F
+can start at the earliest, and the handover comes after F and K. The fields read by F and K
+(low fingerprint bits, Next Header, IP version) stay in distributed RAM.
 
 Fingerprint collisions therefore only slow the owner. Each further hit costs ``R + 2``
 cycles, and once the queue holds the 61 fragments the credits allow, the parsers refuse
@@ -248,7 +270,7 @@ Traffic                          Fragments per second  Cycles per  Input beats p
 =====================================  ====================  ==========================
 Work per fragment                      Cycles                Note
 =====================================  ====================  ==========================
-fingerprint                            1                     from C1 of the fragment
+fingerprint                            4                     from C1 of the fragment
                                                              ahead
 key check                              ``R + 2`` per         overlapped with the commit
                                        candidate             ahead
@@ -259,11 +281,15 @@ commit                                 9
 timer job                              5                     only between commits
 =====================================  ====================  ==========================
 
-A commit every 9 cycles leaves about 6 of the 15.1 cycles at IPv4 full skew for collisions
-and timer jobs. IPv6 is bound by its key check, 12 cycles against 12 beats and 16.9 cycles.
-The unit testbench sends 320 minimum fragments back to back and finds them all committed 30
-cycles after the last beat. Sixty fragments that each
-take eight IPv6 key checks, followed by a first fragment on the reserve, peak at 53 queued.
+A matched IPv4 fragment every 10 cycles leaves about 5 of the 15.1 cycles at IPv4 full skew
+for collisions and timer jobs. IPv6 is bound by its fingerprint and key stages, 4 + 1 + 8 + 2
+= 15 cycles against 16.9, which leaves 1.9 cycles. A timer job runs while the commit is
+idle and delays the next handover only by what the idle cycles do not cover. The periods of
+10, 15 and 9 cycles were seen in a simulation of the match alone with a queue backlog of
+matching and opening fragments, which is not kept in the repository. The unit testbench sends
+320 minimum fragments back to back and finds them all committed 33 cycles after the last
+beat (30 with the single-cycle fingerprint compare). Sixty fragments that each take eight
+IPv6 key checks, followed by a first fragment on the reserve, peak at 53 queued.
 
 Context states
 ~~~~~~~~~~~~~~
@@ -406,12 +432,14 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
 ===  ==================================================  =========================================
 #    Hazard                                              Resolution
 ===  ==================================================  =========================================
-1    a context opened or reclaimed at C0 and the next    stall: F is not taken in C0, and the head
-     fragment's fingerprint compare                      is seen only a cycle after the pop, so F
-                                                         is no earlier than C1
+1    a context opened or reclaimed at C0 and the next    stall: F is not started in C0, and the
+     fragment's fingerprint compare                      head is seen only a cycle after the pop,
+                                                         so F is no earlier than C1. Each bank row
+                                                         is compared with the open flags of its
+                                                         own cycle, and no C0 falls inside F
 2    key rows of an opened context and the next          none needed: rows are written from C1,
      fragment's key check                                one a cycle in row order, and read from
-                                                         C2, one a cycle
+                                                         C5, one a cycle
 3    two commits on one record, intervals or state       stall: H only with the commit idle and no
                                                          key row left to write, so H follows C7
                                                          and C0 is two cycles after it
@@ -421,8 +449,9 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          job starts only with the commit idle or
                                                          waiting in C0 for a context, and C0 does
                                                          not go while a job runs
-6    a job closes the matched context before the         H checks the open flag of the matched
-     handover                                            context, and the fragment opens a new one
+6    a job closes the matched context before the         H checks the state of the matched context
+     handover                                            (a close writes free), and the fragment
+                                                         opens a new one
 7    a job scanned for a context that is reopened        the job compares state and opening time
      before it runs                                      again and drops itself
 8    free choice from the open flags of the cycle        none needed: H lies between a job's close

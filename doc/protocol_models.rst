@@ -88,16 +88,17 @@ Pipeline model
 The pipeline model is the owner engine as its design note describes it (Match pipeline,
 Timers, reclaim and expiry, Hazard rules), at two contexts, three keys, two key rows and
 three units of 8 bytes. Keys K0 and K1 share a fingerprint and differ in key row 1, K2 has
-its own fingerprint. Every rule firing is one ``core_clk`` cycle, in which the environment
-may queue a descriptor, decides whether the context that the timer scan checks is due,
-and may grant the last frame of an open group.
+its own fingerprint. The owner's fingerprint banks hold one context per row at this size,
+so F takes two cycles where the owner takes four. Every rule firing is one ``core_clk``
+cycle, in which the environment may queue a descriptor, decides whether the context that
+the timer scan checks is due, and may grant the last frame of an open group.
 
 ======  ==================================================================================
 Stage   Work in the model
 ======  ==================================================================================
-F       fingerprints and states of the contexts compared, as they stand at the cycle start;
-        not in a C0 cycle, and no earlier than two cycles after the descriptor is queued or
-        the fragment ahead is handed over
+F       one context a cycle (a row of the fingerprint banks), its fingerprint and state
+        as they stand at the start of that cycle; not started in a C0 cycle, and no earlier
+        than two cycles after the descriptor is queued or the fragment ahead is handed over
 K       per hit, lowest first: row 0 and row 1 read (as at the cycle start), decision two
         cycles after the last row
 H       in the decision cycle or later, with the commit idle and no job pending: the
@@ -127,10 +128,11 @@ and the group flag part of rule 14:
 ===  ============================================  ============================================
 #    Hazard                                        Resolution
 ===  ============================================  ============================================
-1    a fragment opened or reclaimed at C0 and the  stall: F not in C0, and not in the cycle
-     next fragment's F                             after H
+1    a fragment opened or reclaimed at C0 and the  stall: F not started in C0, and not in the
+     next fragment's F                             cycle after H; each row with the state of
+                                                   its own cycle
 2    key rows of a new context and the next        none: rows written at C1 and C2, read from
-     fragment's key check                          C2 on
+     fragment's key check                          C3 on, after the two F cycles
 3    two commits on one record                     stall: H only with the commit idle
 4    record written at C7, read at C0 or by a job  none, by rule 3
 5    a job and a commit on one record              stall: no H while a job is pending, a job
@@ -232,27 +234,32 @@ Checks seen to fail
 -------------------
 
 ``make model-faults`` plants each fault into a copy of its model and requires the named
-report. A plant that edits a line not found exactly once in its model fails the run. The
-figures are from one run with ``MODEL_THREADS=2`` on the models as committed together with
-this table (4 min 50 s in all, most of it compiling).
+report. A plant that edits a line not found exactly once in its model fails the run. A plant
+shown to be equivalent stays in the list without a report, and the model with it must then
+find no error. The figures are from one run with ``MODEL_THREADS=2`` on the models as
+committed together with this table.
 
-====================================  ========  ==================================================  =======  ====
-Fault                                 Model     Report                                              States   Time
-====================================  ========  ==================================================  =======  ====
-no_group_append                       message   frame leaves after a frame that had to follow it    717,274  60 s
-cell_credit_returned_twice            message   cell credit conservation                              3,033   0 s
-no_empty_group_for_closed_context     message   every placeholder is answered by exactly one group   68,545   5 s
-no_hold_timeout                       message   only the empty state waits for arrivals                 163   1 s
-context_credit_kept_on_match          message   context credit conservation                          11,017   1 s
-fingerprint_stage_sees_old_registers  pipeline  context opened for a key the reference holds         15,925   0 s
-key_rows_written_a_cycle_late         pipeline  context opened for a key the reference holds         19,506   1 s
-no_handover_check                     pipeline  matched a key the reference does not hold            30,741   1 s
-job_does_not_recheck                  pipeline  job closed a context opened after its scan          456,725  12 s
-grant_without_tail_compare            pipeline  grant closed another datagram's group               259,607   7 s
-view_two_cycles_old                   pipeline  reclaim while the reference has a free context      176,743   5 s
-====================================  ========  ==================================================  =======  ====
+====================================  ========  ==================================================  =========  =====
+Fault                                 Model     Report                                              States     Time
+====================================  ========  ==================================================  =========  =====
+no_group_append                       message   frame leaves after a frame that had to follow it    718,335    48 s
+cell_credit_returned_twice            message   cell credit conservation                            3,105      0 s
+no_empty_group_for_closed_context     message   every placeholder is answered by exactly one group  71,195     3 s
+no_hold_timeout                       message   only the empty state waits for arrivals             119        0 s
+context_credit_kept_on_match          message   context credit conservation                         12,937     1 s
+fingerprint_stage_sees_old_registers  pipeline  context opened for a key the reference holds        17,471     0 s
+key_rows_written_a_cycle_late         pipeline  equivalent: no error found                          5,678,147  183 s
+key_rows_written_two_cycles_late      pipeline  context opened for a key the reference holds        18,965     0 s
+no_handover_check                     pipeline  matched a key the reference does not hold           37,352     1 s
+job_does_not_recheck                  pipeline  job closed a context opened after its scan          466,357    12 s
+grant_without_tail_compare            pipeline  grant closed another datagram's group               234,877    6 s
+view_two_cycles_old                   pipeline  reclaim while the reference has a free context      35,996     0 s
+====================================  ========  ==================================================  =========  =====
 
-The pipeline plants follow the handover cycle. ``no_handover_check`` hands a match to C0
+The pipeline plants follow the handover cycle. ``key_rows_written_a_cycle_late`` became
+equivalent with the four-cycle fingerprint stage, because the key check now reads row 0
+after the two F cycles (four in the owner), so ``key_rows_written_two_cycles_late`` was
+added for rule 2. ``no_handover_check`` hands a match to C0
 without checking at H that its context is still open. ``view_two_cycles_old`` replaces
 the plant of the first model that removed the guard against a C0 right after a job's
 close. That guard is gone with the handover cycle, so the plant now lets C0 pick a free
@@ -298,13 +305,13 @@ Results
 
 Rumur v2025.02.02-1, generated C compiled with ``cc -O2 -mcx16`` (GCC 12.4.0),
 ``--deadlock-detection stuck``. The message model's figures are from its recorded run on
-three threads. The pipeline model's are from the run of the model that follows the owner's
-handover cycle, on two threads, with the model as committed together with this table. The run record is in
-``runs/model/``.
+three threads. The pipeline model's are from the run of the model with the four-cycle
+fingerprint stage of the owner (two cycles at the model's size), on two threads, with the
+model as committed together with this table. The run record is in ``runs/model/``.
 
 ================  ==========  ============  ======  ========
 Model             States      Rules fired   Time    Result
 ================  ==========  ============  ======  ========
 credit            2,347,871   10,573,870    166 s   no error
-owner_pipeline    4,754,456   12,641,402    157 s   no error
+owner_pipeline    5,439,650   14,287,070    201 s   no error
 ================  ==========  ============  ======  ========

@@ -42,7 +42,7 @@ type
     frag: Fragment;
     hits: array [Ctx] of boolean;
     cand: Ctx;                  -- candidate under key check
-    step: Cycle;                -- cycle within the candidate's key check
+    step: Cycle;                -- fingerprint row, or cycle within the candidate's key check
     rows_equal: boolean;
     matched: boolean;
     ctx: Ctx;
@@ -562,24 +562,30 @@ begin
     handed_over := true;
   end;
 
-  -- F: not in C0, and the head is seen only a cycle after it is queued or after
-  -- the fragment ahead was handed over
-  if m.phase = FINGERPRINT & !commit_in_c0 then
-    found := false;
-    for d: Ctx do
-      m.hits[d] := old_state[d] != FREE;
-      if m.hits[d] then m.hits[d] := old_fingerprint[d] = FingerprintOf(m.frag.key); end;
-      if !found & m.hits[d] then found := true; c := d; end;
-    end;
-    if found then
-      m.phase := KEY; m.cand := c; m.step := 0; m.rows_equal := true;
+  -- F: one context a cycle (one row of the fingerprint banks), with its state and
+  -- fingerprint as they stand at the cycle start. Not started in C0, and the head is
+  -- seen only a cycle after it is queued or after the fragment ahead was handed over.
+  if m.phase = FINGERPRINT & (m.step != 0 | !commit_in_c0) then
+    m.hits[m.step] := old_state[m.step] != FREE;
+    if m.hits[m.step] then m.hits[m.step] := old_fingerprint[m.step] = FingerprintOf(m.frag.key); end;
+    if m.step < CONTEXTS - 1 then
+      m.step := m.step + 1;
     else
-      m.phase := READY; m.matched := false;
+      found := false;
+      for d: Ctx do
+        if !found & m.hits[d] then found := true; c := d; end;
+      end;
+      if found then
+        m.phase := KEY; m.cand := c; m.step := 0; m.rows_equal := true;
+      else
+        m.phase := READY; m.matched := false; undefine m.step;
+      end;
     end;
   end;
   if head_valid & m.phase = NONE & !handed_over then
     undefine m;
     m.phase := FINGERPRINT;
+    m.step := 0;
     m.frag := head;
     head_valid := false;
     undefine head;

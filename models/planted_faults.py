@@ -9,7 +9,8 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent
 
 # model, name, text to replace and its replacement (or a list of such pairs), message the
-# checker must print
+# checker must print. A fault shown to be equivalent stays listed with the message None, and
+# the model with it must then report no error.
 FAULTS = [
     ("credit", "no_group_append",
      "    if ctx[d].group_open then\n      ListInsertAfter(",
@@ -34,14 +35,21 @@ FAULTS = [
      "  elsif ctx[d].state = HOLDING then",
      "context credit conservation"),
     ("owner_pipeline", "fingerprint_stage_sees_old_registers",
-     "      m.hits[d] := old_state[d] != FREE;",
-     "      m.hits[d] := old_state[d] != FREE & state_old[d] != FREE;",
+     "    m.hits[m.step] := old_state[m.step] != FREE;",
+     "    m.hits[m.step] := old_state[m.step] != FREE & state_old[m.step] != FREE;",
      "context opened for a key the reference holds"),
+    # equivalent since the fingerprint stage takes a cycle per context row
     ("owner_pipeline", "key_rows_written_a_cycle_late",
      "    if cm.opened & cm.stage <= ROWS then\n"
      "      key_rows[cm.ctx][cm.stage - 1] := KeyRow(cm.frag.key, cm.stage - 1);",
      "    if cm.opened & cm.stage >= 2 & cm.stage <= ROWS + 1 then\n"
      "      key_rows[cm.ctx][cm.stage - 2] := KeyRow(cm.frag.key, cm.stage - 2);",
+     None),
+    ("owner_pipeline", "key_rows_written_two_cycles_late",
+     "    if cm.opened & cm.stage <= ROWS then\n"
+     "      key_rows[cm.ctx][cm.stage - 1] := KeyRow(cm.frag.key, cm.stage - 1);",
+     "    if cm.opened & cm.stage >= 3 & cm.stage <= ROWS + 2 then\n"
+     "      key_rows[cm.ctx][cm.stage - 3] := KeyRow(cm.frag.key, cm.stage - 3);",
      "context opened for a key the reference holds"),
     ("owner_pipeline", "no_handover_check",
      "      if state_reg[m.ctx] != FREE then cm.matched := true; cm.ctx := m.ctx; end;",
@@ -90,6 +98,7 @@ def main():
         return 1
 
     failed = 0
+    equivalent = 0
     for fault in faults:
         if len(fault) == 5:
             model, name, old, new, message = fault
@@ -127,14 +136,22 @@ def main():
             failed += 1
             continue
         log.write_text(check.stdout + check.stderr)
-        if check.returncode != 0 and message in check.stdout:
+        if message is None:
+            if check.returncode == 0 and "No error found" in check.stdout:
+                print(f"fault {name}: equivalent, no error as expected")
+                equivalent += 1
+            else:
+                print(f"fault {name}: FAIL, listed as equivalent but an error was reported")
+                failed += 1
+        elif check.returncode != 0 and message in check.stdout:
             states = [l.strip() for l in check.stdout.splitlines() if "states," in l]
             print(f"fault {name}: caught, {message!r} after {states[-1] if states else '?'}")
         else:
             print(f"fault {name}: FAIL, not reported as {message!r}")
             failed += 1
 
-    print(f"planted faults: {len(faults) - failed} caught, {failed} missed")
+    print(f"planted faults: {len(faults) - failed - equivalent} caught, {equivalent} equivalent, "
+          f"{failed} missed")
     return 1 if failed else 0
 
 
