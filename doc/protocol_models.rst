@@ -293,6 +293,9 @@ Pipeline model:
 * 64 contexts, eight intervals (one interval is kept, so a second disjoint range makes a
   context untracked), the real 3 and 8 key rows, a descriptor queue deeper than one, and
   more than three fragments between idle states;
+* sixteen fingerprint banks compared in one cycle (the model compares one context a
+  cycle) and the 16-bit filter (a filter hit of another key is a fingerprint collision,
+  which keys K0 and K1 already have);
 * the list operations and hazard rules 9 to 16, except the group flags and their
   comparison at each grant;
 * a commit that waits for its opened context's key rows (IPv6 rows end at C8, after C7,
