@@ -41,6 +41,7 @@ module npb_owner_match
   localparam logic [2:0] K_READ = 3'd2;
   localparam logic [2:0] K_WAIT = 3'd3;
   localparam logic [2:0] K_DONE = 3'd4;
+  localparam logic [2:0] K_SCAN = 3'd5;
 
   // C0 reads the record and interval pair 0 of the matched context, C1 to C3 read pairs 1
   // to 3, C2 to C5 compare one pair each
@@ -65,10 +66,23 @@ module npb_owner_match
   logic              fifo_filled;
   logic              fifo_pop;
 
-  npb_owner_lutram #(.WIDTH(DESC_W), .DEPTH(DESC_DEPTH)) desc_queue (
-    .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc),
-    .read_address(fifo_read[5:0]), .read_data(head)
+  // The fields that only the commit reads are kept in block RAM. Its read data is current
+  // from the second cycle at the head, and the handover comes later than that, after the
+  // fingerprint and key stages. The fields read by those stages stay in distributed RAM.
+  logic [DESC_BLOCK_W-1:0] head_block;
+  logic [DESC_FAST_W-1:0]  head_fast;
+
+  npb_owner_ram #(.WIDTH(DESC_BLOCK_W), .DEPTH(DESC_DEPTH)) desc_block (
+    .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_block_fields(desc)),
+    .read_address(fifo_read[5:0]), .read_data(head_block)
   );
+
+  npb_owner_lutram #(.WIDTH(DESC_FAST_W), .DEPTH(DESC_DEPTH)) desc_fast (
+    .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_fast_fields(desc)),
+    .read_address(fifo_read[5:0]), .read_data(head_fast)
+  );
+
+  assign head = desc_join(head_block, head_fast);
 
   assign fifo_filled = fifo_write != fifo_read;
 
@@ -102,17 +116,16 @@ module npb_owner_match
     .read_address(copy_row_address), .read_data(copy_row)
   );
 
-  logic [29:0] head_fp;
+  logic [15:0] head_fp;
   logic [8:0]  head_meta;
   logic        head_ipv6;
 
-  assign head_fp   = head[DS_FP +: 30];
+  assign head_fp   = head_fast[DESC_FAST_W-1 -: 16];
   assign head_ipv6 = head[DS_IPV6];
   assign head_meta = {head_ipv6, head[DS_NH +: 8]};
 
   // CONTEXT REGISTERS
   logic [63:0] open_flags;
-  logic [29:0] fingerprint [64];
   logic [63:0] in_use;
 
   always @* begin
@@ -171,29 +184,42 @@ module npb_owner_match
   logic [3:0]       c_phase;
   logic [2:0]       job_phase;
 
-  // STATE RAM: one write a cycle, from C0 (open), C7 (commit) or a job (close); a free
-  // context's entry is stale, so readers qualify it with its open flag
+  // STATE RAM: one write a cycle, from C0 (open), C7 (commit) or a job (close), which
+  // writes the free state. It is swept to free after reset, so a context is free exactly
+  // when its open flag is clear. The commit and the scan have their own read copies.
   logic       state_write;
   logic [5:0] state_address;
   logic [2:0] state_data;
+  logic [5:0] state_commit_address;
   logic [2:0] state_commit;
   logic [2:0] state_job;
   logic [2:0] state_scan;
+  logic       sweeping;
+  logic [5:0] sweep_index;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweeping    <= 1'b1;
+      sweep_index <= '0;
+    end else if (sweeping) begin
+      sweep_index <= sweep_index + 6'd1;
+      if (sweep_index == 6'd63) sweeping <= 1'b0;
+    end
+  end
+
+  // the handover checks its context here, C0 reads the matched context's state
   npb_owner_lutram #(.WIDTH(3), .DEPTH(64)) state_commit_ram (
     .clk, .write(state_write), .write_address(state_address), .write_data(state_data),
-    .read_address(c_kctx), .read_data(state_commit)
+    .read_address(state_commit_address), .read_data(state_commit)
   );
 
-  npb_owner_lutram #(.WIDTH(3), .DEPTH(64)) state_job_ram (
-    .clk, .write(state_write), .write_address(state_address), .write_data(state_data),
-    .read_address(job_index), .read_data(state_job)
-  );
-
+  // the scan stops while a job is pending, so the two share one copy
   npb_owner_lutram #(.WIDTH(3), .DEPTH(64)) state_scan_ram (
     .clk, .write(state_write), .write_address(state_address), .write_data(state_data),
-    .read_address(scan_index), .read_data(state_scan)
+    .read_address(job_pending ? job_index : scan_index), .read_data(state_scan)
   );
+
+  assign state_job = state_scan;
 
   // A matched context is read from C0, so its record and first interval pair are on their way
   // before the choice. An opened context ignores what was read, since its mask is empty.
@@ -230,10 +256,11 @@ module npb_owner_match
   logic       lru_released;
   logic       victim_valid;
   logic [5:0] victim;
+  logic       victim_released;
 
   npb_owner_lru lru (
     .clk, .rst, .remove_in(lru_remove), .append_in(lru_append), .index_in(lru_index),
-    .released_in(lru_released), .victim_valid, .victim
+    .released_in(lru_released), .victim_valid, .victim, .victim_released
   );
 
   // ==========================================================================================
@@ -250,7 +277,6 @@ module npb_owner_match
   logic        key_writing;
 
   logic        f_fire;
-  logic [63:0] fp_hits;
   logic [5:0]  pick;
   logic        any_hit;
   logic        c_accept;
@@ -267,9 +293,9 @@ module npb_owner_match
   logic [35:0] slice_q;
   logic        row_equal;
 
-  // The head's fingerprint is registered, so the 64 compares start from a register; a head
+  // The head's fingerprint is registered, so the compares start from a register; a head
   // is matched from its second cycle at the head of the queue.
-  logic [29:0] head_fp_q;
+  logic [15:0] head_fp_q;
   logic        head_seen;
 
   always_ff @(posedge clk) begin
@@ -277,23 +303,32 @@ module npb_owner_match
     head_seen <= !rst && fifo_filled && !fifo_pop;
   end
 
-  // The compare is kept as 2-bit equalities and an AND, one LUT level each. Left whole, the
-  // 64 compares are mapped to about 80% more LUTs.
-  (* keep *) logic [14:0] fp_pairs [64];
+  // FINGERPRINT BANKS: context c is row c[5:4] of bank c[3:0], and the fingerprint stage
+  // compares one row of all sixteen banks a cycle. No context is opened while it runs, since
+  // the only opening commit is the one ahead, whose C0 lies before the stage. Only the low
+  // 16 fingerprint bits are kept, because the key check decides the match anyway.
+  logic        fp_write;
+  logic [1:0]  fp_row;
+  logic [15:0] fp_bank [16];
+  logic [15:0] row_hits;
 
-  always @* begin
-    for (int i = 0; i < 64; i++) begin
-      for (int j = 0; j < 15; j++) fp_pairs[i][j] = fingerprint[i][2 * j +: 2] == head_fp_q[2 * j +: 2];
-      fp_hits[i] = in_use[i] && &fp_pairs[i];
-    end
+  // The pick ends at the key RAM address, so the lowest hit of rows 0 to 2 is registered
+  // ahead. Those rows are written at least a cycle before every pick, row 3 may be written
+  // in the cycle before.
+  logic [5:0] pick_low;
+  logic       pick_low_any;
+
+  always_ff @(posedge clk) begin
+    pick_low     <= lowest_set({16'd0, hits[47:0]});
+    pick_low_any <= |hits[47:0];
   end
 
-  assign pick      = lowest_set(hits);
-  assign any_hit   = |hits;
+  assign pick      = pick_low_any ? pick_low : {2'd3, lowest_set16(hits[63:48])};
+  assign any_hit   = pick_low_any || |hits[63:48];
   assign row_equal = key_q == slice_q;
 
-  // A fragment starts its fingerprint match only once the commit ahead of it has updated the
-  // fingerprint and state registers, so a context opened by that commit is seen.
+  // A fragment starts its fingerprint match only once the commit ahead of it has written the
+  // fingerprint banks and open flags, so a context opened by that commit is seen.
   assign f_fire    = k_state == K_IDLE && head_seen && c_phase != C_0;
   assign c_accept  = c_phase == C_IDLE && job_phase == J_WAIT && !job_pending && !key_writing;
 
@@ -317,6 +352,7 @@ module npb_owner_match
 
   assign c_load       = c_accept && (final_now || k_state == K_DONE);
   assign handover_ctx = k_state == K_DONE ? result_ctx : candidate;
+  assign state_commit_address = c_phase == C_0 ? c_kctx : handover_ctx;
   assign fifo_pop = c_load;
 
   always @* begin
@@ -329,6 +365,7 @@ module npb_owner_match
   always_ff @(posedge clk) begin
     if (rst) begin
       k_state    <= K_IDLE;
+      fp_row     <= 2'd0;
       tag1_valid <= 1'b0;
       tag2_valid <= 1'b0;
     end else begin
@@ -341,9 +378,15 @@ module npb_owner_match
       case (k_state)
         K_IDLE: begin
           if (f_fire) begin
-            hits    <= fp_hits;
-            k_state <= K_PICK;
+            hits[15:0] <= row_hits & in_use[15:0];
+            fp_row     <= 2'd1;
+            k_state    <= K_SCAN;
           end
+        end
+        K_SCAN: begin
+          hits[16 * fp_row +: 16] <= row_hits & in_use[16 * fp_row +: 16];
+          fp_row                  <= fp_row + 2'd1;
+          if (fp_row == 2'd3) k_state <= K_PICK;
         end
         K_PICK: begin
           if (any_hit) begin
@@ -445,6 +488,24 @@ module npb_owner_match
   assign match_ok   = c_match;
   assign c0_go      = c_phase == C_0 && job_phase == J_WAIT && (match_ok || any_free || victim_valid);
   assign chosen     = match_ok ? c_kctx : any_free ? first_free : victim;
+
+  for (genvar b = 0; b < 16; b++) begin : fp_banks
+    npb_owner_lutram #(.WIDTH(16), .DEPTH(4)) bank (
+      .clk, .write(fp_write && chosen[3:0] == 4'(b)), .write_address(chosen[5:4]),
+      .write_data(c_fp[15:0]), .read_address(fp_row), .read_data(fp_bank[b])
+    );
+  end
+
+  // The compare is kept as 2-bit equalities and an AND, one LUT level each. Left whole, the
+  // compares are mapped to about 80% more LUTs.
+  (* keep *) logic [7:0] fp_pairs [16];
+
+  always @* begin
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 8; j++) fp_pairs[i][j] = fp_bank[i][2 * j +: 2] == head_fp_q[2 * j +: 2];
+      row_hits[i] = &fp_pairs[i];
+    end
+  end
 
   // key rows of an opened context
   logic [3:0]  kw_row;
@@ -683,7 +744,7 @@ module npb_owner_match
             c_slot <= fifo_read[5:0];
           end
           if (c_load) begin
-            c_match <= (k_state == K_DONE ? result_match : final_match) && in_use[handover_ctx];
+            c_match <= (k_state == K_DONE ? result_match : final_match) && state_commit != ST_FREE;
             c_kctx  <= handover_ctx;
             c_phase <= C_0;
           end
@@ -696,7 +757,6 @@ module npb_owner_match
             c_prev_state <= match_ok ? state_commit : ST_FREE;
             if (!match_ok) begin
               open_flags[chosen]  <= 1'b1;
-              fingerprint[chosen] <= c_fp;
               key_writing         <= 1'b1;
               kw_row              <= 4'd0;
               kw_rows             <= cdesc[DS_IPV6] ? 4'd8 : 4'd3;
@@ -741,7 +801,11 @@ module npb_owner_match
     state_write   = 1'b0;
     state_address = c_ctx;
     state_data    = r_state;
-    if (c0_go && !match_ok) begin
+    if (sweeping) begin
+      state_write   = 1'b1;
+      state_address = sweep_index;
+      state_data    = ST_FREE;
+    end else if (c0_go && !match_ok) begin
       state_write   = 1'b1;
       state_address = chosen;
       state_data    = c_first ? ST_RELEASED : ST_HOLDING;
@@ -761,6 +825,7 @@ module npb_owner_match
   assign iv_write_slot        = r_slot;
   assign iv_write_data        = r_iv_data;
   assign meta_write           = c0_go && !match_ok;
+  assign fp_write             = c0_go && !match_ok;
   assign meta_write_address   = chosen;
   assign meta_write_data      = {cdesc[DS_IPV6], cdesc[DS_NH +: 8]};
 
@@ -801,11 +866,11 @@ module npb_owner_match
       scan_valid  <= 1'b0;
       job_pending <= 1'b0;
       job_phase   <= J_WAIT;
-    end else begin
+    end else if (!sweeping) begin
       if (!job_pending) begin
         scan_valid   <= 1'b1;
         scan_checked <= scan_index;
-        scan_state   <= in_use[scan_index] ? state_scan : ST_FREE;
+        scan_state   <= state_scan;
         scan_time    <= scan_open_time;
         scan_index   <= scan_index + 6'd1;
         if (hold_due || reasm_due) begin
@@ -821,7 +886,7 @@ module npb_owner_match
           J_WAIT: if (c_phase == C_IDLE || (c_phase == C_0 && !c0_go)) job_phase <= J_READ;
           J_READ: job_phase <= J_LOAD;
           J_LOAD: begin
-            job_state <= in_use[job_index] ? state_job : ST_FREE;
+            job_state <= state_job;
             job_time  <= scan_open_time;
             j_record  <= record_read_data;
             job_phase <= J_CHECK;
@@ -864,15 +929,19 @@ module npb_owner_match
     lru_index    = c_ctx;
     lru_released = r_state != ST_LINGERING;
     if (c0_go && !match_ok && !any_free) begin
-      lru_remove = 1'b1;
-      lru_index  = victim;
+      lru_remove   = 1'b1;
+      lru_index    = victim;
+      lru_released = victim_released;
     end else if (c_phase == C_1 && !c_open) begin
-      lru_remove = 1'b1;
+      // a holding context is in neither list
+      lru_remove   = c_prev_state != ST_HOLDING;
+      lru_released = c_prev_state != ST_LINGERING;
     end else if (c5_done) begin
       lru_append = r_state == ST_RELEASED || r_state == ST_LINGERING || r_state == ST_UNTRACKED;
     end else if (j2_done && j_valid && !job_kind) begin
-      lru_remove = 1'b1;
-      lru_index  = job_index;
+      lru_remove   = 1'b1;
+      lru_index    = job_index;
+      lru_released = job_state != ST_LINGERING;
     end
   end
 
@@ -957,6 +1026,7 @@ module npb_owner_match
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
+    if (!rst && sweeping) assert (!desc_push) else $error("owner descriptor during the state sweep");
     if (!rst && nq_push) begin
       assert (nq_data[35:32] != 4'd0) else $error("owner notice without a tap");
       assert (nq_write + 4'd1 != nq_read) else $error("owner notice queue overflow");

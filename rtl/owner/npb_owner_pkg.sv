@@ -117,4 +117,44 @@ package npb_owner_pkg;
     return 5'({tool, 2'b00}) + 5'(tool) + 5'd4;
   endfunction
 
+  // DESCRIPTOR QUEUE SPLIT
+  // The distributed RAM part holds what the fingerprint and key stages read: the low 16
+  // fingerprint bits, Next Header and IP version. The block RAM part holds the rest.
+  localparam int DESC_BLOCK_W = 70;
+  localparam int DESC_FAST_W  = 25;
+
+  function automatic logic [DESC_BLOCK_W-1:0] desc_block_fields(input logic [DESC_W-1:0] d);
+    return {d[DS_FP + 16 +: 14], d[DS_END +: 14], d[DS_START +: 13], d[DS_MORE],
+            d[DS_LENGTH +: 11], d[DS_TINY], d[DS_RSV], d[DS_TV], d[DS_TOOL +: 2],
+            d[DS_SRC +: 2], d[DS_HEAD +: 10]};
+  endfunction
+
+  function automatic logic [DESC_FAST_W-1:0] desc_fast_fields(input logic [DESC_W-1:0] d);
+    return {d[DS_FP +: 16], d[DS_NH +: 8], d[DS_IPV6]};
+  endfunction
+
+  function automatic logic [DESC_W-1:0] desc_join(input logic [DESC_BLOCK_W-1:0] b,
+                                                 input logic [DESC_FAST_W-1:0] f);
+    logic [DESC_W-1:0] d;
+    d = '0;
+    {d[DS_FP + 16 +: 14], d[DS_END +: 14], d[DS_START +: 13], d[DS_MORE], d[DS_LENGTH +: 11],
+     d[DS_TINY], d[DS_RSV], d[DS_TV], d[DS_TOOL +: 2], d[DS_SRC +: 2], d[DS_HEAD +: 10]} = b;
+    {d[DS_FP +: 16], d[DS_NH +: 8], d[DS_IPV6]} = f;
+    return d;
+  endfunction
+
+  // Lowest set bit of 16, for the key check's pick
+  function automatic logic [3:0] lowest_set16(input logic [15:0] vector);
+    logic [15:0] single;
+    logic [3:0]  index;
+    single = vector & (~vector + 16'd1);
+    index  = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (((i >> b) & 1) == 1) index[b] = index[b] | single[i];
+      end
+    end
+    return index;
+  endfunction
+
 endpackage
