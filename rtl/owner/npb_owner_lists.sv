@@ -24,7 +24,7 @@ module npb_owner_lists
   output logic [49:0]     release_prefetch,   // second cell, head link spare, flow hash
 
   output logic            prefetch_request,
-  output logic [9:0]      prefetch_frame,
+  output logic [9:0]      prefetch_frame,     // head of prefetch_list
   input  logic            prefetch_accept,
   input  logic            prefetch_done,
   input  logic            prefetch_abort,
@@ -55,16 +55,26 @@ module npb_owner_lists
     return 20'(1) << list;
   endfunction
 
-  // FRAME RAM
+  // FRAME RAM, written a cycle after the decision like the list fields
   logic        w_valid;
   logic [9:0]  w_address;
   logic [35:0] w_data;
+  logic        frame_write;
+  logic [9:0]  frame_write_address;
+  logic [35:0] frame_write_data;
   logic [9:0]  r_address;
   logic [35:0] r_data;
 
+  always_ff @(posedge clk) begin
+    if (rst) frame_write <= 1'b0;
+    else     frame_write <= w_valid;
+    frame_write_address <= w_address;
+    frame_write_data    <= w_data;
+  end
+
   npb_owner_ram #(.WIDTH(ENTRY_W), .DEPTH(1024)) frame_ram (
-    .clk, .write(w_valid), .write_address(w_address), .write_data(w_data),
-    .read_address(r_address), .read_data(r_data)
+    .clk, .write(frame_write), .write_address(frame_write_address),
+    .write_data(frame_write_data), .read_address(r_address), .read_data(r_data)
   );
 
   // context of each frame, written when its operation is taken, read with its entry
@@ -78,15 +88,14 @@ module npb_owner_lists
     .read_address(r_address), .read_data(r_ctx)
   );
 
-  // LIST STATE, written through one update port per cycle. The fields live in distributed
-  // RAMs with one copy per reader, the flags that every list needs at once in registers.
+  // LIST STATE. The update port is registered: a field or flag is written in the cycle after
+  // its decision, and every reader takes the pending value of its own list in that cycle. The
+  // fields live in distributed RAMs with one copy per reader, the flags in registers.
   logic [LISTS-1:0] head_valid;       // the list holds at least one frame
   logic [LISTS-1:0] head_loaded;      // the head entry and words hold the head frame's
   logic [LISTS-1:0] marks_ahead;      // marks ahead of the head frame
   logic [8:0]       head_words [LISTS];
 
-  logic        u_write;
-  logic [4:0]  u_list;
   logic        sweeping;
   logic [4:0]  sweep_list;
 
@@ -94,11 +103,13 @@ module npb_owner_lists
   logic [4:0]  rl;
   logic [4:0]  act_list_q;
   logic [4:0]  pick_next;
+  logic [4:0]  pick_list;
   logic [4:0]  prefetch_next;
+  logic [4:0]  prefetch_list;
   logic [4:0]  prefetch_busy_list;
 
   logic [9:0]  hm_rl, hm_act;         // marks ahead of the head frame
-  logic [9:0]  hf_rl, hf_act, hf_pick, hf_prefetch, hf_busy;
+  logic [9:0]  hf_rl, hf_act, hf_pick, hf_prefetch;
   logic [19:0] hl_rl, hl_act;         // head entry bits 35:16
   logic [15:0] hr_rl;                 // head entry bits 15:0
   logic [5:0]  hc_rl;                 // context of the head frame
@@ -106,60 +117,172 @@ module npb_owner_lists
   logic [15:0] tr_act;
   logic [9:0]  tm_rl, tm_act;         // marks behind the tail frame
 
+  // decided this cycle
+  logic        u_valid;
+  logic [19:0] u_onehot;
+  logic [4:0]  u_list;
   logic        u_marks;
   logic [9:0]  u_marks_value;
+  logic        u_valid_flag;
+  logic        u_valid_value;
   logic        u_frame;
   logic [9:0]  u_frame_value;
+  logic        u_loaded;
+  logic        u_loaded_value;
   logic        u_link;
   logic        u_rec;
   logic [35:0] u_entry;
   logic [5:0]  u_ctx;
+  logic [8:0]  u_words;
   logic        u_tail;
   logic [9:0]  u_tail_frame;
   logic [15:0] u_tail_rec;
   logic        u_tail_marks;
   logic [9:0]  u_tail_marks_value;
 
+  // written this cycle
+  logic        p_valid;
+  logic [19:0] p_onehot;
+  logic [4:0]  p_list;
+  logic        p_marks;
+  logic [9:0]  p_marks_value;
+  logic        p_valid_flag;
+  logic        p_valid_value;
+  logic        p_frame;
+  logic [9:0]  p_frame_value;
+  logic        p_loaded;
+  logic        p_loaded_value;
+  logic        p_link;
+  logic        p_rec;
+  logic [35:0] p_entry;
+  logic [5:0]  p_ctx;
+  logic [8:0]  p_words;
+  logic        p_tail;
+  logic [9:0]  p_tail_frame;
+  logic [15:0] p_tail_rec;
+  logic        p_tail_marks;
+  logic [9:0]  p_tail_marks_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) p_valid <= 1'b0;
+    else     p_valid <= u_valid;
+    p_onehot           <= u_onehot;
+    p_list             <= u_list;
+    p_marks            <= u_marks;
+    p_marks_value      <= u_marks_value;
+    p_valid_flag       <= u_valid_flag;
+    p_valid_value      <= u_valid_value;
+    p_frame            <= u_frame;
+    p_frame_value      <= u_frame_value;
+    p_loaded           <= u_loaded;
+    p_loaded_value     <= u_loaded_value;
+    p_link             <= u_link;
+    p_rec              <= u_rec;
+    p_entry            <= u_entry;
+    p_ctx              <= u_ctx;
+    p_words            <= u_words;
+    p_tail             <= u_tail;
+    p_tail_frame       <= u_tail_frame;
+    p_tail_rec         <= u_tail_rec;
+    p_tail_marks       <= u_tail_marks;
+    p_tail_marks_value <= u_tail_marks_value;
+  end
+
+  // RAM reads before the pending write
+  logic [9:0]  hm_rl_ram_data, hm_act_ram_data, tm_rl_ram_data, tm_act_ram_data;
+  logic [9:0]  hf_rl_ram_data, hf_act_ram_data, hf_pick_ram_data, hf_prefetch_ram_data;
+  logic [9:0]  tf_rl_ram_data, tf_act_ram_data;
+  logic [19:0] hl_rl_ram_data, hl_act_ram_data;
+  logic [15:0] hr_rl_ram_data, tr_act_ram_data;
+  logic [5:0]  hc_rl_ram_data;
+
   // the marks RAMs are cleared by a sweep after reset, the other fields are written before use
   npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_rl_ram (.clk,
-    .write(sweeping || (u_write && u_marks)), .write_address(sweeping ? sweep_list : u_list),
-    .write_data(sweeping ? 10'd0 : u_marks_value), .read_address(rl), .read_data(hm_rl));
+    .write(sweeping || (p_valid && p_marks)), .write_address(sweeping ? sweep_list : p_list),
+    .write_data(sweeping ? 10'd0 : p_marks_value), .read_address(rl), .read_data(hm_rl_ram_data));
   npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_act_ram (.clk,
-    .write(sweeping || (u_write && u_marks)), .write_address(sweeping ? sweep_list : u_list),
-    .write_data(sweeping ? 10'd0 : u_marks_value), .read_address(act_list_q), .read_data(hm_act));
+    .write(sweeping || (p_valid && p_marks)), .write_address(sweeping ? sweep_list : p_list),
+    .write_data(sweeping ? 10'd0 : p_marks_value), .read_address(act_list_q),
+    .read_data(hm_act_ram_data));
   npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tm_rl_ram (.clk,
-    .write(sweeping || (u_write && u_tail_marks)), .write_address(sweeping ? sweep_list : u_list),
-    .write_data(sweeping ? 10'd0 : u_tail_marks_value), .read_address(rl), .read_data(tm_rl));
+    .write(sweeping || (p_valid && p_tail_marks)), .write_address(sweeping ? sweep_list : p_list),
+    .write_data(sweeping ? 10'd0 : p_tail_marks_value), .read_address(rl),
+    .read_data(tm_rl_ram_data));
   npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tm_act_ram (.clk,
-    .write(sweeping || (u_write && u_tail_marks)), .write_address(sweeping ? sweep_list : u_list),
-    .write_data(sweeping ? 10'd0 : u_tail_marks_value), .read_address(act_list_q), .read_data(tm_act));
+    .write(sweeping || (p_valid && p_tail_marks)), .write_address(sweeping ? sweep_list : p_list),
+    .write_data(sweeping ? 10'd0 : p_tail_marks_value), .read_address(act_list_q),
+    .read_data(tm_act_ram_data));
 
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_rl_ram (.clk, .write(u_write && u_frame),
-    .write_address(u_list), .write_data(u_frame_value), .read_address(rl), .read_data(hf_rl));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_act_ram (.clk, .write(u_write && u_frame),
-    .write_address(u_list), .write_data(u_frame_value), .read_address(act_list_q), .read_data(hf_act));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_pick_ram (.clk, .write(u_write && u_frame),
-    .write_address(u_list), .write_data(u_frame_value), .read_address(pick_next), .read_data(hf_pick));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_prefetch_ram (.clk, .write(u_write && u_frame),
-    .write_address(u_list), .write_data(u_frame_value), .read_address(prefetch_next),
-    .read_data(hf_prefetch));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_busy_ram (.clk, .write(u_write && u_frame),
-    .write_address(u_list), .write_data(u_frame_value), .read_address(prefetch_busy_list),
-    .read_data(hf_busy));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_rl_ram (.clk, .write(p_valid && p_frame),
+    .write_address(p_list), .write_data(p_frame_value), .read_address(rl),
+    .read_data(hf_rl_ram_data));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_act_ram (.clk, .write(p_valid && p_frame),
+    .write_address(p_list), .write_data(p_frame_value), .read_address(act_list_q),
+    .read_data(hf_act_ram_data));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_pick_ram (.clk, .write(p_valid && p_frame),
+    .write_address(p_list), .write_data(p_frame_value), .read_address(pick_list),
+    .read_data(hf_pick_ram_data));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_prefetch_ram (.clk, .write(p_valid && p_frame),
+    .write_address(p_list), .write_data(p_frame_value), .read_address(prefetch_list),
+    .read_data(hf_prefetch_ram_data));
 
-  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_rl_ram (.clk, .write(u_write && u_link),
-    .write_address(u_list), .write_data(u_entry[35:16]), .read_address(rl), .read_data(hl_rl));
-  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_act_ram (.clk, .write(u_write && u_link),
-    .write_address(u_list), .write_data(u_entry[35:16]), .read_address(act_list_q), .read_data(hl_act));
-  npb_owner_lutram #(.WIDTH(22), .DEPTH(32)) hr_rl_ram (.clk, .write(u_write && u_rec),
-    .write_address(u_list), .write_data({u_ctx, u_entry[15:0]}), .read_address(rl),
-    .read_data({hc_rl, hr_rl}));
+  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_rl_ram (.clk, .write(p_valid && p_link),
+    .write_address(p_list), .write_data(p_entry[35:16]), .read_address(rl),
+    .read_data(hl_rl_ram_data));
+  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_act_ram (.clk, .write(p_valid && p_link),
+    .write_address(p_list), .write_data(p_entry[35:16]), .read_address(act_list_q),
+    .read_data(hl_act_ram_data));
+  npb_owner_lutram #(.WIDTH(22), .DEPTH(32)) hr_rl_ram (.clk, .write(p_valid && p_rec),
+    .write_address(p_list), .write_data({p_ctx, p_entry[15:0]}), .read_address(rl),
+    .read_data({hc_rl_ram_data, hr_rl_ram_data}));
 
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tf_rl_ram (.clk, .write(u_write && u_tail),
-    .write_address(u_list), .write_data(u_tail_frame), .read_address(rl), .read_data(tf_rl));
-  npb_owner_lutram #(.WIDTH(26), .DEPTH(32)) tf_act_ram (.clk, .write(u_write && u_tail),
-    .write_address(u_list), .write_data({u_tail_rec, u_tail_frame}), .read_address(act_list_q),
-    .read_data({tr_act, tf_act}));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tf_rl_ram (.clk, .write(p_valid && p_tail),
+    .write_address(p_list), .write_data(p_tail_frame), .read_address(rl),
+    .read_data(tf_rl_ram_data));
+  npb_owner_lutram #(.WIDTH(26), .DEPTH(32)) tf_act_ram (.clk, .write(p_valid && p_tail),
+    .write_address(p_list), .write_data({p_tail_rec, p_tail_frame}), .read_address(act_list_q),
+    .read_data({tr_act_ram_data, tf_act_ram_data}));
+
+  // BYPASS of the pending write
+  logic rl_hit, act_hit, pick_hit, prefetch_hit;
+
+  assign rl_hit       = p_valid && p_list == rl;
+  assign act_hit      = p_valid && p_list == act_list_q;
+  assign pick_hit     = p_valid && p_frame && p_list == pick_list;
+  assign prefetch_hit = p_valid && p_frame && p_list == prefetch_list;
+
+  assign hm_rl       = rl_hit && p_marks ? p_marks_value : hm_rl_ram_data;
+  assign hf_rl       = rl_hit && p_frame ? p_frame_value : hf_rl_ram_data;
+  assign hl_rl       = rl_hit && p_link ? p_entry[35:16] : hl_rl_ram_data;
+  assign hr_rl       = rl_hit && p_rec ? p_entry[15:0] : hr_rl_ram_data;
+  assign hc_rl       = rl_hit && p_rec ? p_ctx : hc_rl_ram_data;
+  assign tf_rl       = rl_hit && p_tail ? p_tail_frame : tf_rl_ram_data;
+  assign tm_rl       = rl_hit && p_tail_marks ? p_tail_marks_value : tm_rl_ram_data;
+  assign hm_act      = act_hit && p_marks ? p_marks_value : hm_act_ram_data;
+  assign hf_act      = act_hit && p_frame ? p_frame_value : hf_act_ram_data;
+  assign hl_act      = act_hit && p_link ? p_entry[35:16] : hl_act_ram_data;
+  assign tf_act      = act_hit && p_tail ? p_tail_frame : tf_act_ram_data;
+  assign tr_act      = act_hit && p_tail ? p_tail_rec : tr_act_ram_data;
+  assign tm_act      = act_hit && p_tail_marks ? p_tail_marks_value : tm_act_ram_data;
+  assign hf_pick     = pick_hit ? p_frame_value : hf_pick_ram_data;
+  assign hf_prefetch = prefetch_hit ? p_frame_value : hf_prefetch_ram_data;
+
+  // flags as they stand after the pending write
+  logic [LISTS-1:0] valid_view;
+  logic [LISTS-1:0] loaded_view;
+  logic [LISTS-1:0] marks_view;
+  logic [LISTS-1:0] prefetched_view;
+  logic [LISTS-1:0] prefetched;
+
+  always @* begin
+    for (int l = 0; l < LISTS; l++) begin
+      valid_view[l]      = p_valid && p_onehot[l] && p_valid_flag ? p_valid_value : head_valid[l];
+      loaded_view[l]     = p_valid && p_onehot[l] && p_loaded ? p_loaded_value : head_loaded[l];
+      marks_view[l]      = p_valid && p_onehot[l] && p_marks ? p_marks_value != 10'd0
+                                                             : marks_ahead[l];
+      prefetched_view[l] = prefetched[l] && !(p_valid && p_onehot[l] && (p_frame || p_valid_flag));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -177,8 +300,6 @@ module npb_owner_lists
 
   // HEAD PREFETCH: what the descriptor of a head frame needs from the buffer and the links,
   // read ahead so that a grant can be answered from registers
-  logic [LISTS-1:0] prefetched;
-  logic [4:0]       prefetch_list;
   logic             prefetch_busy;
   logic [49:0]      grant_prefetch;
 
@@ -244,8 +365,8 @@ module npb_owner_lists
   assign raw_grant = ol_grant && ol_grant_list < 5'd20;
   assign rl        = ol_grant_list;
   assign raw_entry = {hl_rl, hr_rl};
-  assign raw_mark  = raw_grant && marks_ahead[rl];
-  assign raw_frame = raw_grant && !raw_mark && head_valid[rl] && head_loaded[rl];
+  assign raw_mark  = raw_grant && marks_view[rl];
+  assign raw_frame = raw_grant && !raw_mark && valid_view[rl] && loaded_view[rl];
   assign raw_group_end = rl != 5'd4 && rl != 5'd9 && rl != 5'd14 && rl != 5'd19
                        && (hf_rl == tf_rl || raw_entry[EN_MARKS +: 9] != 9'd0
                            || raw_entry[EN_NGS]);
@@ -261,8 +382,8 @@ module npb_owner_lists
     granted_marks      <= hm_rl;
     granted_tail_marks <= tm_rl;
     granted_ctx        <= hc_rl;
-    granted_mark_ahead <= marks_ahead[rl];
-    granted_ready      <= head_valid[rl] && head_loaded[rl];
+    granted_mark_ahead <= marks_view[rl];
+    granted_ready      <= valid_view[rl] && loaded_view[rl];
   end
 
   assign grant_mark    = grant_q && granted_mark_ahead;
@@ -350,8 +471,8 @@ module npb_owner_lists
   logic [9:0]  sel_head_frame;
 
   always @* begin
-    sel_valid        = |(head_valid & act_onehot);
-    sel_loaded       = |(head_loaded & act_onehot);
+    sel_valid        = |(valid_view & act_onehot);
+    sel_loaded       = |(loaded_view & act_onehot);
     sel_busy         = |(refill_busy & act_onehot);
     sel_tail_is_head = hf_act == tf_act;
     sel_tail_frame   = tf_act;
@@ -551,7 +672,20 @@ module npb_owner_lists
   logic            list_load;
   logic [4:0]      list_next;
   logic            e_mark_done;     // the mark step ended last cycle
-  assign group_still_open = group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0]);
+  logic            group_open_taken;
+
+  // The group flag of the next operation's context is taken with its group and then follows
+  // the grants, so the append's list choice does not wait for a 64-way flag select.
+  always_ff @(posedge clk) begin
+    if (take_op) begin
+      group_open_taken <= group_open[queue_head[OP_CONTEXT +: 6]]
+                          && !(grant_frame && granted_frame == group_next[9:0]);
+    end else if (grant_frame && granted_frame == group_read[9:0]) begin
+      group_open_taken <= 1'b0;
+    end
+  end
+
+  assign group_still_open = group_open_taken && !(grant_frame && granted_frame == group_read[9:0]);
 
   always @* begin
     list_load = 1'b1;
@@ -642,14 +776,13 @@ module npb_owner_lists
   logic [4:0]       refill_apply_list;
   logic [35:0]      refill_apply_data;
 
-  // The list to refill and its head frame are picked one cycle ahead, from registers only.
+  // The list to refill is picked a cycle ahead, and its head frame is read from the registered
+  // pick. The head of a list that waits for a refill cannot change in between.
   logic             pick_valid;
-  logic [4:0]       pick_list;
-  logic [9:0]       pick_frame;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
-      refill_need[l] = head_valid[l] && !head_loaded[l] && !refill_busy[l]
+      refill_need[l] = valid_view[l] && !loaded_view[l] && !refill_busy[l]
                      && !(e_block && e_block_list == 5'(l))
                      && !(e_active && act_list_q == 5'(l));
     end
@@ -663,7 +796,6 @@ module npb_owner_lists
     end else begin
       pick_valid <= |refill_need && !refill_issue;
       pick_list  <= pick_next;
-      pick_frame <= hf_pick;
     end
   end
 
@@ -676,7 +808,7 @@ module npb_owner_lists
   always @* begin
     read_address = walk_address;
     if (e_read)            read_address = g_tail;
-    else if (refill_issue) read_address = pick_frame;
+    else if (refill_issue) read_address = hf_pick;
   end
 
   always_ff @(posedge clk) begin
@@ -734,16 +866,6 @@ module npb_owner_lists
   // ==========================================================================================
   // UPDATE PORT
   // ==========================================================================================
-  logic        u_valid;
-  logic [19:0] u_onehot;
-  logic        u_valid_flag;
-  logic        u_valid_value;
-  logic        u_loaded;
-  logic        u_loaded_value;
-  logic [8:0]  u_words;
-
-  assign u_write = u_valid;
-
   always @* begin
     u_valid  = 1'b0;
     u_onehot = act_onehot;
@@ -776,7 +898,7 @@ module npb_owner_lists
         u_loaded      = 1'b1;
       end
     end else if (port_refill) begin
-      u_valid        = head_valid[refill_apply_list] && !head_loaded[refill_apply_list];
+      u_valid        = valid_view[refill_apply_list] && !loaded_view[refill_apply_list];
       u_onehot       = onehot(refill_apply_list);
       u_list         = refill_apply_list;
       u_ctx          = refill_apply_ctx;
@@ -838,16 +960,12 @@ module npb_owner_lists
       head_loaded <= '0;
       marks_ahead <= '0;
     end else begin
-      for (int l = 0; l < LISTS; l++) begin
-        if (u_valid && u_onehot[l]) begin
-          if (u_marks)      marks_ahead[l] <= u_marks_value != 10'd0;
-          if (u_valid_flag) head_valid[l]  <= u_valid_value;
-          if (u_loaded)     head_loaded[l] <= u_loaded_value;
-        end
-      end
+      head_valid  <= valid_view;
+      head_loaded <= loaded_view;
+      marks_ahead <= marks_view;
     end
     for (int l = 0; l < LISTS; l++) begin
-      if (u_valid && u_onehot[l] && u_rec) head_words[l] <= u_words;
+      if (p_valid && p_onehot[l] && p_rec) head_words[l] <= p_words;
     end
   end
 
@@ -881,10 +999,15 @@ module npb_owner_lists
   // HEAD PREFETCH
   // ==========================================================================================
   logic [LISTS-1:0] prefetch_need;
+  logic             prefetch_fresh;   // the busy list kept its head frame since the accept
+  logic             head_moved;
+
+  assign head_moved     = p_valid && (p_frame || p_valid_flag) && p_list == prefetch_busy_list;
+  assign prefetch_frame = hf_prefetch;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
-      prefetch_need[l] = head_valid[l] && head_loaded[l] && !prefetched[l]
+      prefetch_need[l] = valid_view[l] && loaded_view[l] && !prefetched_view[l]
                        && !(prefetch_busy && prefetch_busy_list == 5'(l));
     end
     prefetch_next = '0;
@@ -898,12 +1021,12 @@ module npb_owner_lists
       prefetch_request <= 1'b0;
     end else begin
       // a new head frame needs its own prefetch
-      for (int l = 0; l < LISTS; l++) begin
-        if (u_valid && u_onehot[l] && (u_frame || u_valid_flag)) prefetched[l] <= 1'b0;
-      end
+      prefetched <= prefetched_view;
+      if (prefetch_accept)  prefetch_fresh <= 1'b1;
+      else if (head_moved) prefetch_fresh <= 1'b0;
       if (prefetch_done) begin
-        prefetched[prefetch_busy_list] <= hf_busy == prefetch_frame
-                                          && head_valid[prefetch_busy_list];
+        prefetched[prefetch_busy_list] <= prefetch_fresh && !head_moved
+                                          && valid_view[prefetch_busy_list];
         prefetch_busy <= 1'b0;
       end
       if (prefetch_abort) prefetch_busy <= 1'b0;
@@ -918,7 +1041,6 @@ module npb_owner_lists
       end else begin
         prefetch_request <= |prefetch_need;
         prefetch_list    <= prefetch_next;
-        prefetch_frame   <= hf_prefetch;
       end
     end
   end
@@ -932,8 +1054,9 @@ module npb_owner_lists
       release_start <= 1'b0;
     end else begin
       for (int l = 0; l < LISTS; l++) begin
-        ol_head_valid[l]          <= marks_ahead[l] || (head_valid[l] && head_loaded[l] && prefetched[l]);
-        ol_head_words[9 * l +: 9] <= marks_ahead[l] ? 9'd0 : head_words[l];
+        ol_head_valid[l]          <= marks_view[l]
+                                     || (valid_view[l] && loaded_view[l] && prefetched_view[l]);
+        ol_head_words[9 * l +: 9] <= marks_view[l] ? 9'd0 : head_words[l];
       end
       release_start     <= raw_mark || raw_frame;
       release_mark      <= raw_mark;
@@ -947,5 +1070,70 @@ module npb_owner_lists
 
   assign walk_head = e_chain_head;
   assign walk_tail = e_chain_tail;
+
+`ifndef SYNTHESIS
+  // BYPASS CHECKS
+  // A field taken from the pending write must equal the RAM a cycle later, when the write has
+  // landed. The frame RAM has no bypass, so no read may meet its pending write.
+  logic        check_rl;
+  logic        check_act;
+  logic        check_pick;
+  logic        check_prefetch;
+  logic [4:0]  check_rl_list;
+  logic [4:0]  check_act_list;
+  logic [4:0]  check_pick_list;
+  logic [4:0]  check_prefetch_list;
+  logic [81:0] check_rl_value;
+  logic [75:0] check_act_value;
+  logic [9:0]  check_pick_value;
+  logic [9:0]  check_prefetch_value;
+
+  always @(posedge clk) begin
+    check_rl             <= !rst && rl_hit;
+    check_act            <= !rst && act_hit;
+    check_pick           <= !rst && pick_hit;
+    check_prefetch       <= !rst && prefetch_hit;
+    check_rl_list        <= rl;
+    check_act_list       <= act_list_q;
+    check_pick_list      <= pick_list;
+    check_prefetch_list  <= prefetch_list;
+    check_rl_value       <= {hm_rl, hf_rl, hl_rl, hc_rl, hr_rl, tf_rl, tm_rl};
+    check_act_value      <= {hm_act, hf_act, hl_act, tr_act, tf_act, tm_act};
+    check_pick_value     <= hf_pick;
+    check_prefetch_value <= hf_prefetch;
+
+    if (check_rl) begin
+      assert (check_rl_value == {hm_rl_ram.cells[check_rl_list], hf_rl_ram.cells[check_rl_list],
+                                 hl_rl_ram.cells[check_rl_list], hr_rl_ram.cells[check_rl_list],
+                                 tf_rl_ram.cells[check_rl_list], tm_rl_ram.cells[check_rl_list]})
+        else $error("lists: grant bypass of list %0d differs from its fields", check_rl_list);
+    end
+    if (check_act) begin
+      assert (check_act_value == {hm_act_ram.cells[check_act_list],
+                                  hf_act_ram.cells[check_act_list],
+                                  hl_act_ram.cells[check_act_list],
+                                  tf_act_ram.cells[check_act_list],
+                                  tm_act_ram.cells[check_act_list]})
+        else $error("lists: engine bypass of list %0d differs from its fields", check_act_list);
+    end
+    if (check_pick) begin
+      assert (check_pick_value == hf_pick_ram.cells[check_pick_list])
+        else $error("lists: refill bypass of list %0d differs from its head", check_pick_list);
+    end
+    if (check_prefetch) begin
+      assert (check_prefetch_value == hf_prefetch_ram.cells[check_prefetch_list])
+        else $error("lists: prefetch bypass of list %0d differs from its head",
+                    check_prefetch_list);
+    end
+
+    if (!rst) begin
+      assert (!(rd0_valid && frame_write && r_address == frame_write_address))
+        else $error("lists: frame %0d read while its entry write is pending", r_address);
+      // head words have no bypass, because a head is never offered right after its record
+      assert (!(p_valid && p_rec && prefetched_view[p_list]))
+        else $error("lists: head words of list %0d written while offered", p_list);
+    end
+  end
+`endif
 
 endmodule
