@@ -97,7 +97,10 @@ module npb_owner_lists
   logic [8:0]       head_words [LISTS];
 
   logic        sweeping;
+  logic [5:0]  sweep_index;           // contexts, and lists in its low bits
   logic [4:0]  sweep_list;
+
+  assign sweep_list = sweep_index[4:0];
 
   // readers: the raw grant (rl), the engine's list (act_list_q), refill, prefetch and its check
   logic [4:0]  rl;
@@ -286,17 +289,13 @@ module npb_owner_lists
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sweeping   <= 1'b1;
-      sweep_list <= '0;
+      sweeping    <= 1'b1;
+      sweep_index <= '0;
     end else if (sweeping) begin
-      sweep_list <= sweep_list + 5'd1;
-      if (sweep_list == 5'd31) sweeping <= 1'b0;
+      sweep_index <= sweep_index + 6'd1;
+      if (sweep_index == 6'd63) sweeping <= 1'b0;
     end
   end
-
-  // OPEN GROUP PER CONTEXT: flags in registers, the group's last frame in distributed RAM for
-  // the grant check, and a copy of that frame and the list for the engine
-  logic [63:0] group_open;
 
   // HEAD PREFETCH: what the descriptor of a head frame needs from the buffer and the links,
   // read ahead so that a grant can be answered from registers
@@ -425,9 +424,27 @@ module npb_owner_lists
   assign e_tool       = e_op[OP_TOOL +: 2];
   assign e_plain      = {10'd0, 9'd0, 1'b0, e_rec};
 
-  // open group of the operation's context
-  logic        track_write;
+  // OPEN GROUP PER CONTEXT: open flag, list and last frame in two distributed RAMs, one read
+  // by the next operation's context and one by the granted frame's context. The engine sets,
+  // moves or clears a group, and a grant of its last frame closes it. Neither writes in the
+  // cycle of the other, so one port written a cycle after the decision serves both, and its
+  // readers take the pending write of their own context.
+  logic        track_set;
+  logic        track_clear;
+  logic        track_move;
   logic [14:0] track_data;
+  logic        group_close;
+  logic        group_write;
+  logic [5:0]  group_write_ctx;
+  logic [15:0] group_write_data;      // open flag, list, last frame
+
+  always_ff @(posedge clk) begin
+    if (rst) group_write <= 1'b0;
+    else     group_write <= group_close || track_set || track_clear || track_move;
+    group_write_ctx  <= group_close ? granted_ctx : e_ctx;
+    group_write_data <= {!group_close && !track_clear, track_data};
+  end
+
   logic [14:0] group_read;
   logic        g_open;
   logic [4:0]  g_list;
@@ -435,15 +452,21 @@ module npb_owner_lists
 
   // The group of the next operation is read when the operation is taken, so the append's
   // list choice at step 1 starts from a register. No track write falls between the two.
-  logic [14:0] group_next;
+  logic [15:0] group_next;
+  logic [15:0] group_ram_data;
+  logic        queue_ctx_hit;
 
-  npb_owner_lutram #(.WIDTH(15), .DEPTH(64)) group_ram (
-    .clk, .write(track_write), .write_address(e_ctx), .write_data(track_data),
-    .read_address(queue_head[OP_CONTEXT +: 6]), .read_data(group_next)
+  npb_owner_lutram #(.WIDTH(16), .DEPTH(64)) group_ram (
+    .clk, .write(sweeping || group_write), .write_address(sweeping ? sweep_index : group_write_ctx),
+    .write_data(sweeping ? 16'd0 : group_write_data), .read_address(queue_head[OP_CONTEXT +: 6]),
+    .read_data(group_ram_data)
   );
 
+  assign queue_ctx_hit = group_write && group_write_ctx == queue_head[OP_CONTEXT +: 6];
+  assign group_next    = queue_ctx_hit ? group_write_data : group_ram_data;
+
   always_ff @(posedge clk) begin
-    if (take_op) group_read <= group_next;
+    if (take_op) group_read <= group_next[14:0];
   end
 
   // read at step 1 of an append, kept up to date with grants until step 2
@@ -494,9 +517,6 @@ module npb_owner_lists
   logic        e_read;
   logic        e_done;
   logic [2:0]  e_next_step;
-  logic        track_set;
-  logic        track_clear;
-  logic        track_move;
   logic        e_start_block;
   logic        e_end_block;
   logic        e_stall;
@@ -603,12 +623,17 @@ module npb_owner_lists
                 w_data  = {e_old[35:16], e_rec};
               end
               default: begin
-                w_valid     = 1'b1;
-                w_address   = e_target;
-                w_data      = {e_frame, 9'd0, 1'b0, e_old[15:0]};
-                track_move  = 1'b1;
-                e_end_block = 1'b1;
-                e_done      = 1'b1;
+                // waits for a grant, whose group close owns the group port in its cycle
+                if (port_grant) begin
+                  e_next_step = e_step;
+                end else begin
+                  w_valid     = 1'b1;
+                  w_address   = e_target;
+                  w_data      = {e_frame, 9'd0, 1'b0, e_old[15:0]};
+                  track_move  = 1'b1;
+                  e_end_block = 1'b1;
+                  e_done      = 1'b1;
+                end
               end
             endcase
           end
@@ -678,8 +703,7 @@ module npb_owner_lists
   // the grants, so the append's list choice does not wait for a 64-way flag select.
   always_ff @(posedge clk) begin
     if (take_op) begin
-      group_open_taken <= group_open[queue_head[OP_CONTEXT +: 6]]
-                          && !(grant_frame && granted_frame == group_next[9:0]);
+      group_open_taken <= group_next[15] && !(grant_frame && granted_frame == group_next[9:0]);
     end else if (grant_frame && granted_frame == group_read[9:0]) begin
       group_open_taken <= 1'b0;
     end
@@ -705,7 +729,6 @@ module npb_owner_lists
     end
   end
 
-  assign track_write = track_set || track_move;
   assign track_data  = {act_list, e_frame};
 
   always_ff @(posedge clk) begin
@@ -971,25 +994,25 @@ module npb_owner_lists
 
   // GROUP FLAGS
   // The granted frame's context is read with its entry, so a grant checks one group only.
-  logic [9:0] granted_group_tail;
+  logic [10:0] granted_group;        // open flag, last frame
+  logic [10:0] group_tail_ram_data;
+  logic        granted_ctx_hit;
 
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(64)) group_tail_ram (
-    .clk, .write(track_write), .write_address(e_ctx), .write_data(e_frame),
-    .read_address(granted_ctx), .read_data(granted_group_tail)
+  npb_owner_lutram #(.WIDTH(11), .DEPTH(64)) group_tail_ram (
+    .clk, .write(sweeping || group_write), .write_address(sweeping ? sweep_index : group_write_ctx),
+    .write_data(sweeping ? 11'd0 : {group_write_data[15], group_write_data[9:0]}),
+    .read_address(granted_ctx), .read_data(group_tail_ram_data)
   );
+
+  assign granted_ctx_hit = group_write && group_write_ctx == granted_ctx;
+  assign granted_group   = granted_ctx_hit ? {group_write_data[15], group_write_data[9:0]}
+                                           : group_tail_ram_data;
+  assign group_close     = grant_frame && granted_group[10] && granted_group[9:0] == granted_frame;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      group_open     <= '0;
       marks_overflow <= 1'b0;
     end else begin
-      // a grant of a group's last frame closes it
-      if (grant_frame && group_open[granted_ctx] && granted_group_tail == granted_frame) begin
-        group_open[granted_ctx] <= 1'b0;
-      end
-      if (track_set)   group_open[e_ctx] <= 1'b1;
-      if (track_clear) group_open[e_ctx] <= 1'b0;
-
       marks_overflow <= (act == A_LINK && sel_valid && sel_tail_marks > 10'd511)
                       || (act == A_MARK && (sel_tail_marks == 10'd1023 || sel_head_marks == 10'd1023));
     end
@@ -1087,6 +1110,12 @@ module npb_owner_lists
   logic [75:0] check_act_value;
   logic [9:0]  check_pick_value;
   logic [9:0]  check_prefetch_value;
+  logic        check_group;
+  logic        check_tail;
+  logic [5:0]  check_group_ctx;
+  logic [5:0]  check_tail_ctx;
+  logic [15:0] check_group_value;
+  logic [10:0] check_tail_value;
 
   always @(posedge clk) begin
     check_rl             <= !rst && rl_hit;
@@ -1101,6 +1130,12 @@ module npb_owner_lists
     check_act_value      <= {hm_act, hf_act, hl_act, tr_act, tf_act, tm_act};
     check_pick_value     <= hf_pick;
     check_prefetch_value <= hf_prefetch;
+    check_group          <= !rst && queue_ctx_hit;
+    check_tail           <= !rst && granted_ctx_hit;
+    check_group_ctx      <= queue_head[OP_CONTEXT +: 6];
+    check_tail_ctx       <= granted_ctx;
+    check_group_value    <= group_next;
+    check_tail_value     <= granted_group;
 
     if (check_rl) begin
       assert (check_rl_value == {hm_rl_ram.cells[check_rl_list], hf_rl_ram.cells[check_rl_list],
@@ -1126,9 +1161,21 @@ module npb_owner_lists
                     check_prefetch_list);
     end
 
+    if (check_group) begin
+      assert (check_group_value == group_ram.cells[check_group_ctx])
+        else $error("lists: group bypass of context %0d differs from its entry", check_group_ctx);
+    end
+    if (check_tail) begin
+      assert (check_tail_value == group_tail_ram.cells[check_tail_ctx])
+        else $error("lists: group tail bypass of context %0d differs from its entry",
+                    check_tail_ctx);
+    end
+
     if (!rst) begin
       assert (!(rd0_valid && frame_write && r_address == frame_write_address))
         else $error("lists: frame %0d read while its entry write is pending", r_address);
+      assert (!(group_close && (track_set || track_clear || track_move)))
+        else $error("lists: group close and group update in one cycle");
       // head words have no bypass, because a head is never offered right after its record
       assert (!(p_valid && p_rec && prefetched_view[p_list]))
         else $error("lists: head words of list %0d written while offered", p_list);
