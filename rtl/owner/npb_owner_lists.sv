@@ -493,9 +493,10 @@ module npb_owner_lists
   logic [19:0] sel_head_link;
   logic [9:0]  sel_head_frame;
 
+  // the pending write is checked by list number, beside the flag select
   always @* begin
-    sel_valid        = |(valid_view & act_onehot);
-    sel_loaded       = |(loaded_view & act_onehot);
+    sel_valid        = act_hit && p_valid_flag ? p_valid_value : |(head_valid & act_onehot);
+    sel_loaded       = act_hit && p_loaded ? p_loaded_value : |(head_loaded & act_onehot);
     sel_busy         = |(refill_busy & act_onehot);
     sel_tail_is_head = hf_act == tf_act;
     sel_tail_frame   = tf_act;
@@ -520,6 +521,7 @@ module npb_owner_lists
   logic        e_start_block;
   logic        e_end_block;
   logic        e_stall;
+  logic        e_hold;          // the action's list is not ready for it
 
   logic        rd2_valid;
   logic [1:0]  rd2_who;
@@ -601,14 +603,10 @@ module npb_owner_lists
                   track_move = 1'b1;
                   e_done     = 1'b1;
                 end else if (at_head_q) begin
-                  // the group's last frame is the head: wait until its entry is loaded
-                  if (sel_loaded) begin
-                    act        = A_APPEND_HEAD;
-                    track_move = 1'b1;
-                    e_done     = 1'b1;
-                  end else begin
-                    e_next_step = 3'd3;
-                  end
+                  // the group's last frame is the head, the action waits for its entry
+                  act        = A_APPEND_HEAD;
+                  track_move = 1'b1;
+                  e_done     = 1'b1;
                 end else begin
                   // inside the list: read the group's last entry, refills of this list wait
                   e_read        = 1'b1;
@@ -667,10 +665,10 @@ module npb_owner_lists
 
     // A list action waits while the update port is taken by a grant or a refill, or while a
     // refill of the same list is in flight, so the head copy is never overwritten by stale data.
-    e_stall = act != A_NONE && (port_grant || port_refill || sel_busy
-                                || (raw_grant && rl == act_list));
+    // Only the enables see the stall, the action's data do not.
+    e_hold  = sel_busy || (raw_grant && rl == act_list) || (act == A_APPEND_HEAD && !sel_loaded);
+    e_stall = act != A_NONE && (port_grant || port_refill || e_hold);
     if (e_stall) begin
-      act           = A_NONE;
       w_valid       = 1'b0;
       e_done        = 1'b0;
       e_next_step   = e_step;
@@ -931,8 +929,8 @@ module npb_owner_lists
       u_rec          = 1'b1;
       u_entry        = refill_apply_data;
       u_words        = frame_words(refill_apply_data[15:5]);
-    end else if (act != A_NONE) begin
-      u_valid = 1'b1;
+    end else begin
+      u_valid = act != A_NONE && !e_hold;
       case (act)
         A_MARK: begin
           if (sel_valid) begin
@@ -1013,8 +1011,9 @@ module npb_owner_lists
     if (rst) begin
       marks_overflow <= 1'b0;
     end else begin
-      marks_overflow <= (act == A_LINK && sel_valid && sel_tail_marks > 10'd511)
-                      || (act == A_MARK && (sel_tail_marks == 10'd1023 || sel_head_marks == 10'd1023));
+      marks_overflow <= !e_stall && ((act == A_LINK && sel_valid && sel_tail_marks > 10'd511)
+                        || (act == A_MARK && (sel_tail_marks == 10'd1023
+                                              || sel_head_marks == 10'd1023)));
     end
   end
 
