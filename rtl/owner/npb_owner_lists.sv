@@ -126,6 +126,7 @@ module npb_owner_lists
   logic [4:0]  u_list;
   logic        u_marks;
   logic [9:0]  u_marks_value;
+  logic        u_marks_nonzero;
   logic        u_valid_flag;
   logic        u_valid_value;
   logic        u_frame;
@@ -149,6 +150,7 @@ module npb_owner_lists
   logic [4:0]  p_list;
   logic        p_marks;
   logic [9:0]  p_marks_value;
+  logic        p_marks_nonzero;
   logic        p_valid_flag;
   logic        p_valid_value;
   logic        p_frame;
@@ -173,6 +175,7 @@ module npb_owner_lists
     p_list             <= u_list;
     p_marks            <= u_marks;
     p_marks_value      <= u_marks_value;
+    p_marks_nonzero    <= u_marks_nonzero;
     p_valid_flag       <= u_valid_flag;
     p_valid_value      <= u_valid_value;
     p_frame            <= u_frame;
@@ -281,8 +284,7 @@ module npb_owner_lists
     for (int l = 0; l < LISTS; l++) begin
       valid_view[l]      = p_valid && p_onehot[l] && p_valid_flag ? p_valid_value : head_valid[l];
       loaded_view[l]     = p_valid && p_onehot[l] && p_loaded ? p_loaded_value : head_loaded[l];
-      marks_view[l]      = p_valid && p_onehot[l] && p_marks ? p_marks_value != 10'd0
-                                                             : marks_ahead[l];
+      marks_view[l]      = p_valid && p_onehot[l] && p_marks ? p_marks_nonzero : marks_ahead[l];
       prefetched_view[l] = prefetched[l] && !(p_valid && p_onehot[l] && (p_frame || p_valid_flag));
     end
   end
@@ -821,7 +823,13 @@ module npb_owner_lists
   end
 
   assign refill_list  = pick_list;
-  assign refill_issue = pick_valid && refill_need[pick_list] && !e_read && !pending_valid;
+  // the pick is checked again by list number, so the issue does not wait for the 20 needs
+  logic pick_ready;
+
+  assign pick_ready   = valid_view[pick_list] && !loaded_view[pick_list] && !refill_busy[pick_list]
+                      && !(e_block && e_block_list == pick_list)
+                      && !(e_active && act_list_q == pick_list);
+  assign refill_issue = pick_valid && pick_ready && !e_read && !pending_valid;
   assign walk_granted = walk_read && !e_read && !refill_issue;
 
   // The read address is registered ahead of the RAM to keep the issue decision off its
@@ -893,7 +901,7 @@ module npb_owner_lists
     u_list   = act_list_q;
     u_ctx    = e_ctx;
     u_words = e_words;
-    u_marks = 1'b0;        u_marks_value  = '0;
+    u_marks = 1'b0;        u_marks_value  = '0;   u_marks_nonzero = 1'b1;
     u_valid_flag = 1'b0;   u_valid_value  = 1'b0;
     u_frame = 1'b0;        u_frame_value  = act_first;
     u_loaded = 1'b0;       u_loaded_value = 1'b0;
@@ -907,13 +915,16 @@ module npb_owner_lists
       u_list   = gl;
       u_marks = 1'b1;
       if (grant_mark) begin
-        u_marks_value = granted_marks - 10'd1;
+        u_marks_value   = granted_marks - 10'd1;
+        u_marks_nonzero = granted_marks != 10'd1;
       end else if (granted_tail) begin
-        u_marks_value = granted_tail_marks;
-        u_valid_flag  = 1'b1;
-        u_tail_marks  = 1'b1;
+        u_marks_value   = granted_tail_marks;
+        u_marks_nonzero = granted_tail_marks != 10'd0;
+        u_valid_flag    = 1'b1;
+        u_tail_marks    = 1'b1;
       end else begin
-        u_marks_value = {1'b0, granted_entry[EN_MARKS +: 9]};
+        u_marks_value   = {1'b0, granted_entry[EN_MARKS +: 9]};
+        u_marks_nonzero = granted_entry[EN_MARKS +: 9] != 9'd0;
         u_frame       = 1'b1;
         u_frame_value = granted_entry[EN_NEXT +: 10];
         u_loaded      = 1'b1;
@@ -937,6 +948,7 @@ module npb_owner_lists
             u_tail_marks       = 1'b1;
             u_tail_marks_value = sel_tail_marks + 10'd1;
           end else begin
+            // the count after a mark is not zero, an overflow is caught by marks_overflow
             u_marks       = 1'b1;
             u_marks_value = sel_head_marks + 10'd1;
           end
@@ -944,11 +956,9 @@ module npb_owner_lists
         A_LINK: begin
           if (sel_valid) begin
             u_tail_marks = 1'b1;
+            u_entry      = w_data;
             // the tail was also the head: its copy gets the new link
-            if (sel_tail_is_head && sel_loaded) begin
-              u_link  = 1'b1;
-              u_entry = w_data;
-            end
+            u_link       = sel_tail_is_head && sel_loaded;
           end else begin
             u_valid_flag   = 1'b1;
             u_valid_value  = 1'b1;
@@ -961,11 +971,9 @@ module npb_owner_lists
           u_tail = 1'b1;
         end
         A_APPEND_TAIL: begin
-          u_tail = 1'b1;
-          if (at_head_q && sel_loaded) begin
-            u_link  = 1'b1;
-            u_entry = w_data;
-          end
+          u_tail  = 1'b1;
+          u_entry = w_data;
+          u_link  = at_head_q && sel_loaded;
         end
         default: begin
           u_link  = 1'b1;
