@@ -350,10 +350,29 @@ free chain   hand an expired chain to the walker                                
 ===========  ===================================================================  ======
 
 The per-list fields and flags are written through one update port per cycle, taken in this
-order:
-the grant of the cycle before, refill data, an operation's action. A list's head entry is
-loaded from the frame RAM (refill) and its prefetch (second cell, spare bits and flow hash)
-is read from the link and buffer RAMs; only then is the head offered in ``ol_head_valid``.
+order: the grant of the cycle before, refill data, an operation's action. A list's head entry
+is loaded from the frame RAM (refill) and its prefetch (second cell, spare bits and flow hash)
+is read from the link and buffer RAMs. Only then is the head offered in ``ol_head_valid``.
+
+The update port is registered. A decision is held for one cycle in a pending write, and the
+list fields, flags and frame entry are written in the cycle after it, which keeps the
+decision logic off the write ports of the RAM copies. Every reader of a list (the raw grant,
+the engine, the refill pick and the prefetch pick) compares its list with the pending one and
+takes the pending value of each field the write carries, so a reader sees exactly what it
+would see if the write had landed with the decision. The flags are kept the same way, as the
+register value with the pending write laid over it. The frame RAM has no bypass, because an
+entry is read at least two cycles after it is written.
+
+The open groups use the same scheme. Each context's open flag, list and last frame are kept
+in two distributed RAMs, one read with the next operation's context and one with the granted
+frame's context, and written through one pending write. The engine sets, moves or clears a
+group, and the grant of a group's last frame closes it. An engine action already waits in a
+grant's cycle, and the last step of an append inside a list waits as well, so the two never
+write in the same cycle. Both group RAMs are cleared by the sweep after reset.
+
+The data of an engine action do not depend on its stall, which gates only the enables. The
+engine's view of its own list (head valid, head loaded) is taken from the flag registers
+selected by the list, with the pending write checked by list number beside them.
 
 Release output
 ~~~~~~~~~~~~~~
@@ -448,7 +467,9 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          or the grant of its group's last frame
                                                          closed the group
 12   list updates in one cycle                           one per cycle: grant, then refill data
-                                                         (a cycle behind a grant), then the engine
+                                                         (a cycle behind a grant), then the engine.
+                                                         The update is written a cycle after its
+                                                         decision (rule 17)
 13   the engine and a refill of the same list            the engine does not act on a list while
                                                          its refill is in flight (one cycle longer
                                                          for the registered read address), and no
@@ -467,6 +488,15 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
 16   a freed cell and the free stack                     it joins the stack only after its link
                                                          was read, and the stack is read only when
                                                          no freed cell waits
+17   a list field, flag or open group read in the        bypass: the reader takes the pending
+     cycle after the decision that writes it             write of its own list or context.
+                                                         Simulation assertions compare every
+                                                         bypassed value with the RAM a cycle later
+                                                         and check that no frame RAM read meets a
+                                                         pending entry write
+18   a grant's group close and an engine group update    stall: an engine action waits in a
+                                                         grant's cycle, and so does the last step
+                                                         of an append inside a list
 ===  ==================================================  =========================================
 
 Meeting points

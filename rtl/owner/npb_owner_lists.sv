@@ -273,6 +273,28 @@ module npb_owner_lists
   assign hf_pick     = pick_hit ? p_frame_value : hf_pick_ram_data;
   assign hf_prefetch = prefetch_hit ? p_frame_value : hf_prefetch_ram_data;
 
+  // Head and tail compares are made for each bypass case in parallel, so the list compare of
+  // the pending write selects a result instead of feeding the compare.
+  function automatic logic same_frame(input logic head_pending, input logic tail_pending,
+                                      input logic [9:0] head_ram, input logic [9:0] tail_ram,
+                                      input logic [9:0] head_new, input logic [9:0] tail_new);
+    logic [3:0] same;
+    same = {head_new == tail_new, head_ram == tail_new, head_new == tail_ram,
+            head_ram == tail_ram};
+    return same[{tail_pending, head_pending}];
+  endfunction
+
+  logic rl_single;                    // the granted list holds one frame
+  logic rl_next_marks;                // marks behind the granted head
+  logic act_single;
+
+  assign rl_single     = same_frame(rl_hit && p_frame, rl_hit && p_tail, hf_rl_ram_data,
+                                    tf_rl_ram_data, p_frame_value, p_tail_frame);
+  assign rl_next_marks = rl_hit && p_link ? p_entry[EN_MARKS +: 9] != 9'd0
+                                          : hl_rl_ram_data[EN_MARKS - 16 +: 9] != 9'd0;
+  assign act_single    = same_frame(act_hit && p_frame, act_hit && p_tail, hf_act_ram_data,
+                                    tf_act_ram_data, p_frame_value, p_tail_frame);
+
   // flags as they stand after the pending write
   logic [LISTS-1:0] valid_view;
   logic [LISTS-1:0] loaded_view;
@@ -369,8 +391,7 @@ module npb_owner_lists
   assign raw_mark  = raw_grant && marks_view[rl];
   assign raw_frame = raw_grant && !raw_mark && valid_view[rl] && loaded_view[rl];
   assign raw_group_end = rl != 5'd4 && rl != 5'd9 && rl != 5'd14 && rl != 5'd19
-                       && (hf_rl == tf_rl || raw_entry[EN_MARKS +: 9] != 9'd0
-                           || raw_entry[EN_NGS]);
+                       && (rl_single || rl_next_marks || raw_entry[EN_NGS]);
 
   always_ff @(posedge clk) begin
     if (rst) grant_q <= 1'b0;
@@ -379,7 +400,7 @@ module npb_owner_lists
     gl_onehot          <= onehot(ol_grant_list);
     granted_frame      <= hf_rl;
     granted_entry      <= raw_entry[35:17];
-    granted_tail       <= hf_rl == tf_rl;
+    granted_tail       <= rl_single;
     granted_marks      <= hm_rl;
     granted_tail_marks <= tm_rl;
     granted_ctx        <= hc_rl;
@@ -500,7 +521,7 @@ module npb_owner_lists
     sel_valid        = act_hit && p_valid_flag ? p_valid_value : |(head_valid & act_onehot);
     sel_loaded       = act_hit && p_loaded ? p_loaded_value : |(head_loaded & act_onehot);
     sel_busy         = |(refill_busy & act_onehot);
-    sel_tail_is_head = hf_act == tf_act;
+    sel_tail_is_head = act_single;
     sel_tail_frame   = tf_act;
     sel_tail_marks   = tm_act;
     sel_tail_rec     = tr_act;
