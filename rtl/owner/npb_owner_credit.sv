@@ -44,10 +44,17 @@ module npb_owner_credit (
   logic [5:0]  chosen_cells;
   logic        chosen_context;
 
+  // every source's message is formed beside the round robin, which then only selects one
   logic [3:0] waiting;
+  logic [5:0] capped_cells [4];
+  logic [3:0] has_context;
 
   always @* begin
-    for (int s = 0; s < 4; s++) waiting[s] = pending_cells[s] != 11'd0 || pending_contexts[s] != 7'd0;
+    for (int s = 0; s < 4; s++) begin
+      waiting[s]      = pending_cells[s] != 11'd0 || pending_contexts[s] != 7'd0;
+      capped_cells[s] = pending_cells[s] > 11'd63 ? 6'd63 : pending_cells[s][5:0];
+      has_context[s]  = pending_contexts[s] != 7'd0;
+    end
     send        = 1'b0;
     send_source = turn;
     for (int k = 3; k >= 0; k--) begin
@@ -56,8 +63,8 @@ module npb_owner_credit (
         send_source = 2'(turn + 2'(k));
       end
     end
-    send_cells   = pending_cells[send_source] > 11'd63 ? 6'd63 : pending_cells[send_source][5:0];
-    send_context = pending_contexts[send_source] != 7'd0;
+    send_cells   = capped_cells[send_source];
+    send_context = has_context[send_source];
   end
 
   always_ff @(posedge clk) begin
