@@ -122,7 +122,6 @@ module npb_owner_lists
 
   // decided this cycle
   logic        u_valid;
-  logic [19:0] u_onehot;
   logic [4:0]  u_list;
   logic        u_marks;
   logic [9:0]  u_marks_value;
@@ -171,7 +170,7 @@ module npb_owner_lists
   always_ff @(posedge clk) begin
     if (rst) p_valid <= 1'b0;
     else     p_valid <= u_valid;
-    p_onehot           <= u_onehot;
+    p_onehot           <= onehot(u_list);
     p_list             <= u_list;
     p_marks            <= u_marks;
     p_marks_value      <= u_marks_value;
@@ -377,7 +376,6 @@ module npb_owner_lists
   logic        granted_mark_ahead;
   logic        granted_ready;
 
-  logic [19:0] gl_onehot;
 
   // The release starts from the raw grant, while the list itself is updated a cycle later;
   // the engine leaves the granted list alone in the grant cycle, so both see the same head,
@@ -400,7 +398,6 @@ module npb_owner_lists
     if (rst) grant_q <= 1'b0;
     else     grant_q <= raw_grant;
     gl                 <= ol_grant_list;
-    gl_onehot          <= onehot(ol_grant_list);
     granted_frame      <= hf_rl;
     granted_entry      <= raw_entry[35:17];
     granted_tail       <= rl_single;
@@ -921,7 +918,6 @@ module npb_owner_lists
   // ==========================================================================================
   always @* begin
     u_valid  = 1'b0;
-    u_onehot = act_onehot;
     u_list   = act_list_q;
     u_ctx    = e_ctx;
     u_words = e_words;
@@ -935,7 +931,6 @@ module npb_owner_lists
 
     if (port_grant) begin
       u_valid  = grant_mark || grant_frame;
-      u_onehot = gl_onehot;
       u_list   = gl;
       u_marks = 1'b1;
       if (grant_mark) begin
@@ -955,7 +950,6 @@ module npb_owner_lists
       end
     end else if (port_refill) begin
       u_valid        = valid_view[refill_apply_list] && !loaded_view[refill_apply_list];
-      u_onehot       = onehot(refill_apply_list);
       u_list         = refill_apply_list;
       u_ctx          = refill_apply_ctx;
       u_loaded       = 1'b1;
