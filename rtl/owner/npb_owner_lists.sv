@@ -844,11 +844,11 @@ module npb_owner_lists
   end
 
   assign refill_list  = pick_list;
-  // the pick is checked again by list number, so the issue does not wait for the 20 needs
+  // A picked list can lose its need in the next cycle only by an append's block or by the
+  // engine taking it. Its flags cannot change without a refill, which the pick excludes.
   logic pick_ready;
 
-  assign pick_ready   = valid_view[pick_list] && !loaded_view[pick_list] && !refill_busy[pick_list]
-                      && !(e_block && e_block_list == pick_list)
+  assign pick_ready   = !(e_block && e_block_list == pick_list)
                       && !(e_active && act_list_q == pick_list);
   assign refill_issue = pick_valid && pick_ready && !e_read && !pending_valid;
   assign walk_granted = walk_read && !e_read && !refill_issue;
@@ -1197,6 +1197,8 @@ module npb_owner_lists
     end
 
     if (!rst) begin
+      assert (!refill_issue || refill_need[pick_list])
+        else $error("lists: refill of list %0d issued without need", pick_list);
       assert (!(rd0_valid && frame_write && r_address == frame_write_address))
         else $error("lists: frame %0d read while its entry write is pending", r_address);
       assert (!(group_close && (track_set || track_clear || track_move)))
