@@ -724,7 +724,10 @@ module npb_owner_lists
   // the grants, so the append's list choice does not wait for a 64-way flag select.
   always_ff @(posedge clk) begin
     if (take_op) begin
-      group_open_taken <= group_next[15] && !(grant_frame && granted_frame == group_next[9:0]);
+      group_open_taken <= queue_ctx_hit
+                          ? group_write_data[15]
+                            && !(grant_frame && granted_frame == group_write_data[9:0])
+                          : group_ram_data[15] && !(grant_frame && granted_frame == group_ram_data[9:0]);
     end else if (grant_frame && granted_frame == group_read[9:0]) begin
       group_open_taken <= 1'b0;
     end
