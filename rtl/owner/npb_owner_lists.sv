@@ -194,21 +194,25 @@ module npb_owner_lists
   end
 
   // RAM reads before the pending write
-  logic [9:0]  hm_rl_ram_data, hm_act_ram_data, tm_rl_ram_data, tm_act_ram_data;
+  logic [9:0]  hm_ram_data, tm_rl_ram_data, tm_act_ram_data;
   logic [9:0]  hf_rl_ram_data, hf_act_ram_data, hf_pick_ram_data, hf_prefetch_ram_data;
   logic [9:0]  tf_rl_ram_data, tf_act_ram_data;
-  logic [19:0] hl_rl_ram_data, hl_act_ram_data;
+  logic [19:0] hl_ram_data;
+
+  // The head marks and head link copies serve the grant, and the engine in every cycle
+  // without one. The engine uses them only for a mark and an append at the head, which wait
+  // for a cycle without a grant.
+  logic [4:0]  head_address;
+
+  assign head_address = ol_grant ? rl : act_list_q;
   logic [15:0] hr_rl_ram_data, tr_act_ram_data;
   logic [5:0]  hc_rl_ram_data;
 
   // the marks RAMs are cleared by a sweep after reset, the other fields are written before use
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_rl_ram (.clk,
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_ram (.clk,
     .write(sweeping || (p_valid && p_marks)), .write_address(sweeping ? sweep_list : p_list),
-    .write_data(sweeping ? 10'd0 : p_marks_value), .read_address(rl), .read_data(hm_rl_ram_data));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_act_ram (.clk,
-    .write(sweeping || (p_valid && p_marks)), .write_address(sweeping ? sweep_list : p_list),
-    .write_data(sweeping ? 10'd0 : p_marks_value), .read_address(act_list_q),
-    .read_data(hm_act_ram_data));
+    .write_data(sweeping ? 10'd0 : p_marks_value), .read_address(head_address),
+    .read_data(hm_ram_data));
   npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tm_rl_ram (.clk,
     .write(sweeping || (p_valid && p_tail_marks)), .write_address(sweeping ? sweep_list : p_list),
     .write_data(sweeping ? 10'd0 : p_tail_marks_value), .read_address(rl),
@@ -231,12 +235,9 @@ module npb_owner_lists
     .write_address(p_list), .write_data(p_frame_value), .read_address(prefetch_list),
     .read_data(hf_prefetch_ram_data));
 
-  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_rl_ram (.clk, .write(p_valid && p_link),
-    .write_address(p_list), .write_data(p_entry[35:16]), .read_address(rl),
-    .read_data(hl_rl_ram_data));
-  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_act_ram (.clk, .write(p_valid && p_link),
-    .write_address(p_list), .write_data(p_entry[35:16]), .read_address(act_list_q),
-    .read_data(hl_act_ram_data));
+  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_ram (.clk, .write(p_valid && p_link),
+    .write_address(p_list), .write_data(p_entry[35:16]), .read_address(head_address),
+    .read_data(hl_ram_data));
   npb_owner_lutram #(.WIDTH(22), .DEPTH(32)) hr_rl_ram (.clk, .write(p_valid && p_rec),
     .write_address(p_list), .write_data({p_ctx, p_entry[15:0]}), .read_address(rl),
     .read_data({hc_rl_ram_data, hr_rl_ram_data}));
@@ -256,16 +257,16 @@ module npb_owner_lists
   assign pick_hit     = p_valid && p_frame && p_list == pick_list;
   assign prefetch_hit = p_valid && p_frame && p_list == prefetch_list;
 
-  assign hm_rl       = rl_hit && p_marks ? p_marks_value : hm_rl_ram_data;
+  assign hm_rl       = rl_hit && p_marks ? p_marks_value : hm_ram_data;
   assign hf_rl       = rl_hit && p_frame ? p_frame_value : hf_rl_ram_data;
-  assign hl_rl       = rl_hit && p_link ? p_entry[35:16] : hl_rl_ram_data;
+  assign hl_rl       = rl_hit && p_link ? p_entry[35:16] : hl_ram_data;
   assign hr_rl       = rl_hit && p_rec ? p_entry[15:0] : hr_rl_ram_data;
   assign hc_rl       = rl_hit && p_rec ? p_ctx : hc_rl_ram_data;
   assign tf_rl       = rl_hit && p_tail ? p_tail_frame : tf_rl_ram_data;
   assign tm_rl       = rl_hit && p_tail_marks ? p_tail_marks_value : tm_rl_ram_data;
-  assign hm_act      = act_hit && p_marks ? p_marks_value : hm_act_ram_data;
+  assign hm_act      = act_hit && p_marks ? p_marks_value : hm_ram_data;
   assign hf_act      = act_hit && p_frame ? p_frame_value : hf_act_ram_data;
-  assign hl_act      = act_hit && p_link ? p_entry[35:16] : hl_act_ram_data;
+  assign hl_act      = act_hit && p_link ? p_entry[35:16] : hl_ram_data;
   assign tf_act      = act_hit && p_tail ? p_tail_frame : tf_act_ram_data;
   assign tr_act      = act_hit && p_tail ? p_tail_rec : tr_act_ram_data;
   assign tm_act      = act_hit && p_tail_marks ? p_tail_marks_value : tm_act_ram_data;
@@ -290,7 +291,7 @@ module npb_owner_lists
   assign rl_single     = same_frame(rl_hit && p_frame, rl_hit && p_tail, hf_rl_ram_data,
                                     tf_rl_ram_data, p_frame_value, p_tail_frame);
   assign rl_next_marks = rl_hit && p_link ? p_entry[EN_MARKS +: 9] != 9'd0
-                                          : hl_rl_ram_data[EN_MARKS - 16 +: 9] != 9'd0;
+                                          : hl_ram_data[EN_MARKS - 16 +: 9] != 9'd0;
   assign act_single    = same_frame(act_hit && p_frame, act_hit && p_tail, hf_act_ram_data,
                                     tf_act_ram_data, p_frame_value, p_tail_frame);
 
@@ -689,7 +690,8 @@ module npb_owner_lists
     // A list action waits while the update port is taken by a grant or a refill, or while a
     // refill of the same list is in flight, so the head copy is never overwritten by stale data.
     // Only the enables see the stall, the action's data do not.
-    e_hold  = sel_busy || (raw_grant && rl == act_list) || (act == A_APPEND_HEAD && !sel_loaded);
+    e_hold  = sel_busy || (raw_grant && rl == act_list) || (act == A_APPEND_HEAD && !sel_loaded)
+            || (ol_grant && (act == A_MARK || act == A_APPEND_HEAD));
     e_stall = act != A_NONE && (port_grant || port_refill || e_hold);
     if (e_stall) begin
       w_valid       = 1'b0;
@@ -1135,7 +1137,9 @@ module npb_owner_lists
   logic [4:0]  check_pick_list;
   logic [4:0]  check_prefetch_list;
   logic [81:0] check_rl_value;
-  logic [75:0] check_act_value;
+  logic [45:0] check_act_value;
+  logic        check_head;
+  logic [29:0] check_head_value;
   logic [9:0]  check_pick_value;
   logic [9:0]  check_prefetch_value;
   logic        check_group;
@@ -1146,8 +1150,9 @@ module npb_owner_lists
   logic [10:0] check_tail_value;
 
   always @(posedge clk) begin
-    check_rl             <= !rst && rl_hit;
+    check_rl             <= !rst && rl_hit && ol_grant;
     check_act            <= !rst && act_hit;
+    check_head           <= !rst && act_hit && !ol_grant;
     check_pick           <= !rst && pick_hit;
     check_prefetch       <= !rst && prefetch_hit;
     check_rl_list        <= rl;
@@ -1155,7 +1160,8 @@ module npb_owner_lists
     check_pick_list      <= pick_list;
     check_prefetch_list  <= prefetch_list;
     check_rl_value       <= {hm_rl, hf_rl, hl_rl, hc_rl, hr_rl, tf_rl, tm_rl};
-    check_act_value      <= {hm_act, hf_act, hl_act, tr_act, tf_act, tm_act};
+    check_act_value      <= {hf_act, tr_act, tf_act, tm_act};
+    check_head_value     <= {hm_act, hl_act};
     check_pick_value     <= hf_pick;
     check_prefetch_value <= hf_prefetch;
     check_group          <= !rst && queue_ctx_hit;
@@ -1166,18 +1172,20 @@ module npb_owner_lists
     check_tail_value     <= granted_group;
 
     if (check_rl) begin
-      assert (check_rl_value == {hm_rl_ram.cells[check_rl_list], hf_rl_ram.cells[check_rl_list],
-                                 hl_rl_ram.cells[check_rl_list], hr_rl_ram.cells[check_rl_list],
+      assert (check_rl_value == {hm_ram.cells[check_rl_list], hf_rl_ram.cells[check_rl_list],
+                                 hl_ram.cells[check_rl_list], hr_rl_ram.cells[check_rl_list],
                                  tf_rl_ram.cells[check_rl_list], tm_rl_ram.cells[check_rl_list]})
         else $error("lists: grant bypass of list %0d differs from its fields", check_rl_list);
     end
     if (check_act) begin
-      assert (check_act_value == {hm_act_ram.cells[check_act_list],
-                                  hf_act_ram.cells[check_act_list],
-                                  hl_act_ram.cells[check_act_list],
+      assert (check_act_value == {hf_act_ram.cells[check_act_list],
                                   tf_act_ram.cells[check_act_list],
                                   tm_act_ram.cells[check_act_list]})
         else $error("lists: engine bypass of list %0d differs from its fields", check_act_list);
+    end
+    if (check_head) begin
+      assert (check_head_value == {hm_ram.cells[check_act_list], hl_ram.cells[check_act_list]})
+        else $error("lists: engine bypass of list %0d differs from its head", check_act_list);
     end
     if (check_pick) begin
       assert (check_pick_value == hf_pick_ram.cells[check_pick_list])
