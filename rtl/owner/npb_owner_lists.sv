@@ -334,7 +334,8 @@ module npb_owner_lists
   // OPERATION QUEUE: three operations at most, in a 16-entry distributed RAM
   logic [3:0]      queue_write;
   logic [3:0]      queue_read;
-  logic [3:0]      queue_count;     // kept apart from the pointers to take op_space from a register
+  logic [3:0]      queue_count;
+  logic [3:0]      queue_count_next;
   logic            queue_filled;
   logic            take_op;
   logic [OP_W-1:0] queue_head;
@@ -344,18 +345,21 @@ module npb_owner_lists
     .read_address(queue_read), .read_data(queue_head)
   );
 
-  assign queue_filled = queue_count != 4'd0;
-  assign op_space     = queue_count < 4'd3;
+  // op_space is registered from the next count, because the match's commit decides on it
+  assign queue_filled     = queue_count != 4'd0;
+  assign queue_count_next = queue_count + 4'(op_push) - 4'(take_op);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
+      op_space    <= 1'b1;
     end else begin
       if (op_push) queue_write <= queue_write + 4'd1;
       if (take_op) queue_read <= queue_read + 4'd1;
-      queue_count <= queue_count + 4'(op_push) - 4'(take_op);
+      queue_count <= queue_count_next;
+      op_space    <= queue_count_next < 4'd3;
     end
   end
 
