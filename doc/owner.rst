@@ -555,7 +555,7 @@ Limits
 * The free stack, the mark counts and the notice queue are protected by simulation
   assertions only. The notice queue takes at most two entries per commit (a reclaim's close
   and an open) and one per job, and sends one notice a cycle, so it stays nearly empty.
-* The out-of-context timing misses its target (see Area and timing).
+* The out-of-context timing misses its target on the match side (see Area and timing).
 
 Verification
 ------------
@@ -644,7 +644,43 @@ against the budget of 5,000 LUTs per owner, which the owner still misses by far.
 of 120 MHz is missed as well. The worst path at 71e3146 (11.95 ns, 9.1 ns of it routing)
 runs in the lists engine, from ``ready`` through the raw grant and the engine's list view
 into the update valid and a write enable of a list field RAM, the same path class as in the
-second row. The fix is a registered update port with a one-entry bypass, which changes rules
-10 to 13 and was not made here. At 27f2dc5 the reclaim lists no longer limit (95.1 MHz); the
+second row. At 27f2dc5 the reclaim lists no longer limit (95.1 MHz); the
 worst path (10.5 ns) runs from the engine's action list through the group-end compares, the
 stall and the end of the operation into the next operation's list.
+
+Registered update port
+~~~~~~~~~~~~~~~~~~~~~~
+
+We then registered the list update port (rule 17) and took the list engine's paths apart
+one at a time, running seeds 1 and 2 after each step. The area figures are those of seed 1,
+and the synthesis is the same for both seeds.
+
+=========  ====================================================  ======  =====  =======  =====  =====  ==========  ==========
+Commit     Change                                                LUT4    CCU2C  DPR16X4  Sites  FF     Seed 1      Seed 2
+=========  ====================================================  ======  =====  =======  =====  =====  ==========  ==========
+4255294    starting point                                        7,254   416    352      8,790  5,579  90.00 MHz   91.16 MHz
+e09d70c    registered update port, frame entry write, bypasses   7,500   416    346      9,024  5,750  84.13 MHz   89.37 MHz
+1cd29c9    open groups in RAM, stall off the engine's data       7,217   414    346      8,737  5,700  96.43 MHz   95.25 MHz
+be5916d    refill recheck by list, registered marks flag         7,254   414    346      8,774  5,701  98.64 MHz   100.20 MHz
+cdf0101    head and tail compares per bypass case                7,306   416    346      8,830  5,701  95.87 MHz   100.59 MHz
+f079c93    queue count for ``op_space``, credit message split    7,355   434    346      8,915  5,705  104.46 MHz  102.29 MHz
+c6befab    refill recheck of block and engine list only,         7,246   431    346      8,800  5,685  107.57 MHz  104.23 MHz
+           group flag compares in parallel
+d3942ee    engine reads head marks and link through the grant's  7,248   431    330      8,770  5,685  106.34 MHz  104.76 MHz
+           copies
+=========  ====================================================  ======  =====  =======  =====  =====  ==========  ==========
+
+Every 120 MHz miss from c6befab on is on the match side. On both seeds the worst path
+runs from the fingerprint hits through the lowest-hit pick (a carry chain) into the key RAM
+read address (``match.hits`` to ``match.key_ram``, 9.3 to 9.6 ns). The lists module placed
+alone at c6befab's predecessor 0c8bf52 reaches 117.36 MHz (seed 1) and 117.88 MHz (seed 2).
+Its worst paths there are the engine's stall through the refill-busy select into the step
+registers, and the next operation's group read into the group flag taken with it, both
+about 8.5 ns. The second was cut at c6befab, and the lists module was not placed alone
+again after that.
+
+The lists module synthesized alone takes 2,539 LUT sites at 4255294 and 2,422 at d3942ee. The registered port and its bypasses
+cost about 330 sites, which the open-group flags in RAM (364 LUT4 fewer), the head-frame
+copy of the prefetch check, the one-hot grant register and the two engine copies of the
+head fields more than repay. The credit module grew from 410 to 453 sites for its split
+message, so the owner as a whole stays at about 8,800 LUT sites, far above its 5,000.

@@ -1131,7 +1131,16 @@ module npb_owner_lists
 `ifndef SYNTHESIS
   // BYPASS CHECKS
   // A field taken from the pending write must equal the RAM a cycle later, when the write has
-  // landed. The frame RAM has no bypass, so no read may meet its pending write.
+  // landed. The frame RAM has no bypass, so no read may meet its pending write. The checks
+  // start with the first reset, because the registers hold no state before it, and skip the
+  // sweep, whose writes take the RAM ports.
+  /* verilator lint_off PROCASSINIT */
+  logic        reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic        checking;
+
+  assign checking = reset_seen && !rst && !sweeping;
+
   logic        check_rl;
   logic        check_act;
   logic        check_pick;
@@ -1154,11 +1163,12 @@ module npb_owner_lists
   logic [10:0] check_tail_value;
 
   always @(posedge clk) begin
-    check_rl             <= !rst && rl_hit && ol_grant;
-    check_act            <= !rst && act_hit;
-    check_head           <= !rst && act_hit && !ol_grant;
-    check_pick           <= !rst && pick_hit;
-    check_prefetch       <= !rst && prefetch_hit;
+    if (rst) reset_seen <= 1'b1;
+    check_rl             <= checking && rl_hit && ol_grant;
+    check_act            <= checking && act_hit;
+    check_head           <= checking && act_hit && !ol_grant;
+    check_pick           <= checking && pick_hit;
+    check_prefetch       <= checking && prefetch_hit;
     check_rl_list        <= rl;
     check_act_list       <= act_list_q;
     check_pick_list      <= pick_list;
@@ -1168,50 +1178,50 @@ module npb_owner_lists
     check_head_value     <= {hm_act, hl_act};
     check_pick_value     <= hf_pick;
     check_prefetch_value <= hf_prefetch;
-    check_group          <= !rst && queue_ctx_hit;
-    check_tail           <= !rst && granted_ctx_hit;
+    check_group          <= checking && queue_ctx_hit;
+    check_tail           <= checking && granted_ctx_hit;
     check_group_ctx      <= queue_head[OP_CONTEXT +: 6];
     check_tail_ctx       <= granted_ctx;
     check_group_value    <= group_next;
     check_tail_value     <= granted_group;
 
-    if (check_rl) begin
+    if (reset_seen && check_rl) begin
       assert (check_rl_value == {hm_ram.cells[check_rl_list], hf_rl_ram.cells[check_rl_list],
                                  hl_ram.cells[check_rl_list], hr_rl_ram.cells[check_rl_list],
                                  tf_rl_ram.cells[check_rl_list], tm_rl_ram.cells[check_rl_list]})
         else $error("lists: grant bypass of list %0d differs from its fields", check_rl_list);
     end
-    if (check_act) begin
+    if (reset_seen && check_act) begin
       assert (check_act_value == {hf_act_ram.cells[check_act_list],
                                   tf_act_ram.cells[check_act_list],
                                   tm_act_ram.cells[check_act_list]})
         else $error("lists: engine bypass of list %0d differs from its fields", check_act_list);
     end
-    if (check_head) begin
+    if (reset_seen && check_head) begin
       assert (check_head_value == {hm_ram.cells[check_act_list], hl_ram.cells[check_act_list]})
         else $error("lists: engine bypass of list %0d differs from its head", check_act_list);
     end
-    if (check_pick) begin
+    if (reset_seen && check_pick) begin
       assert (check_pick_value == hf_pick_ram.cells[check_pick_list])
         else $error("lists: refill bypass of list %0d differs from its head", check_pick_list);
     end
-    if (check_prefetch) begin
+    if (reset_seen && check_prefetch) begin
       assert (check_prefetch_value == hf_prefetch_ram.cells[check_prefetch_list])
         else $error("lists: prefetch bypass of list %0d differs from its head",
                     check_prefetch_list);
     end
 
-    if (check_group) begin
+    if (reset_seen && check_group) begin
       assert (check_group_value == group_ram.cells[check_group_ctx])
         else $error("lists: group bypass of context %0d differs from its entry", check_group_ctx);
     end
-    if (check_tail) begin
+    if (reset_seen && check_tail) begin
       assert (check_tail_value == group_tail_ram.cells[check_tail_ctx])
         else $error("lists: group tail bypass of context %0d differs from its entry",
                     check_tail_ctx);
     end
 
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!refill_issue || refill_need[pick_list])
         else $error("lists: refill of list %0d issued without need", pick_list);
       assert (!(rd0_valid && frame_write && r_address == frame_write_address))
