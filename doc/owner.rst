@@ -616,6 +616,27 @@ close notice to the first tap only                 repeated first, reclaim and u
                                                    close notices missing or out of place
 =================================================  ==========================================
 
+The registered update port is checked by simulation assertions in the lists module (rules
+17 and 18), which run in the unit testbench and the top-level short list. With the registered
+port (e3bee7c) the unit testbench gives ``owner: 7929 passed, 0 failed`` and the top-level short
+list passes all 24 scenarios and the model check. These faults were planted one at a time and
+reverted:
+
+=================================================  ==========================================
+Planted fault                                      Result
+=================================================  ==========================================
+engine's tail fields without bypass                engine bypass assertion at 12.8 us
+grant reader's fields without bypass               grant bypass assertion at 13.0 us
+refill or prefetch head frame without bypass       refill or prefetch bypass assertion
+group or group tail read without bypass            group bypass assertions at 12.8 us
+refill issued without its list check               refill need assertion at 1,566 us
+prefetch flag not cleared by a new head            head words assertion at 13.0 us
+last step of an inside append not waiting for a    not caught: no scenario makes a closing
+grant                                              grant meet that step
+=================================================  ==========================================
+
+The frame RAM assertion (no read meets a pending entry write) was not seen to fail.
+
 Not covered by the unit testbench: reset in mid-traffic, the hold expiry of a chain while
 one of its frames is mid-walk at a reset, a commit waiting in C0 because every context is
 holding (the credits rule it out), and mark counts near the limit.
