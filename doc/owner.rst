@@ -376,10 +376,29 @@ free chain   hand an expired chain to the walker                                
 ===========  ===================================================================  ======
 
 The per-list fields and flags are written through one update port per cycle, taken in this
-order:
-the grant of the cycle before, refill data, an operation's action. A list's head entry is
-loaded from the frame RAM (refill) and its prefetch (second cell, spare bits and flow hash)
-is read from the link and buffer RAMs; only then is the head offered in ``ol_head_valid``.
+order: the grant of the cycle before, refill data, an operation's action. A list's head entry
+is loaded from the frame RAM (refill) and its prefetch (second cell, spare bits and flow hash)
+is read from the link and buffer RAMs. Only then is the head offered in ``ol_head_valid``.
+
+The update port is registered. A decision is held for one cycle in a pending write, and the
+list fields, flags and frame entry are written in the cycle after it, which keeps the
+decision logic off the write ports of the RAM copies. Every reader of a list (the raw grant,
+the engine, the refill pick and the prefetch pick) compares its list with the pending one and
+takes the pending value of each field the write carries, so a reader sees exactly what it
+would see if the write had landed with the decision. The flags are kept the same way, as the
+register value with the pending write laid over it. The frame RAM has no bypass, because an
+entry is read at least two cycles after it is written.
+
+The open groups use the same scheme. Each context's open flag, list and last frame are kept
+in two distributed RAMs, one read with the next operation's context and one with the granted
+frame's context, and written through one pending write. The engine sets, moves or clears a
+group, and the grant of a group's last frame closes it. An engine action already waits in a
+grant's cycle, and the last step of an append inside a list waits as well, so the two never
+write in the same cycle. Both group RAMs are cleared by the sweep after reset.
+
+The data of an engine action do not depend on its stall, which gates only the enables. The
+engine's view of its own list (head valid, head loaded) is taken from the flag registers
+selected by the list, with the pending write checked by list number beside them.
 
 Release output
 ~~~~~~~~~~~~~~
@@ -477,7 +496,9 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          or the grant of its group's last frame
                                                          closed the group
 12   list updates in one cycle                           one per cycle: grant, then refill data
-                                                         (a cycle behind a grant), then the engine
+                                                         (a cycle behind a grant), then the engine.
+                                                         The update is written a cycle after its
+                                                         decision (rule 17)
 13   the engine and a refill of the same list            the engine does not act on a list while
                                                          its refill is in flight (one cycle longer
                                                          for the registered read address), and no
@@ -496,6 +517,15 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
 16   a freed cell and the free stack                     it joins the stack only after its link
                                                          was read, and the stack is read only when
                                                          no freed cell waits
+17   a list field, flag or open group read in the        bypass: the reader takes the pending
+     cycle after the decision that writes it             write of its own list or context.
+                                                         Simulation assertions compare every
+                                                         bypassed value with the RAM a cycle later
+                                                         and check that no frame RAM read meets a
+                                                         pending entry write
+18   a grant's group close and an engine group update    stall: an engine action waits in a
+                                                         grant's cycle, and so does the last step
+                                                         of an append inside a list
 ===  ==================================================  =========================================
 
 Meeting points
@@ -554,7 +584,7 @@ Limits
 * The free stack, the mark counts and the notice queue are protected by simulation
   assertions only. The notice queue takes at most two entries per commit (a reclaim's close
   and an open) and one per job, and sends one notice a cycle, so it stays nearly empty.
-* The out-of-context timing misses its target (see Area and timing).
+* The out-of-context timing misses its target on the match side (see Area and timing).
 
 Verification
 ------------
@@ -615,6 +645,27 @@ close notice to the first tap only                 repeated first, reclaim and u
                                                    close notices missing or out of place
 =================================================  ==========================================
 
+The registered update port is checked by simulation assertions in the lists module (rules
+17 and 18), which run in the unit testbench and the top-level short list. With the registered
+port (e3bee7c) the unit testbench gives ``owner: 7929 passed, 0 failed`` and the top-level short
+list passes all 24 scenarios and the model check. These faults were planted one at a time and
+reverted:
+
+=================================================  ==========================================
+Planted fault                                      Result
+=================================================  ==========================================
+engine's tail fields without bypass                engine bypass assertion at 12.8 us
+grant reader's fields without bypass               grant bypass assertion at 13.0 us
+refill or prefetch head frame without bypass       refill or prefetch bypass assertion
+group or group tail read without bypass            group bypass assertions at 12.8 us
+refill issued without its list check               refill need assertion at 1,566 us
+prefetch flag not cleared by a new head            head words assertion at 13.0 us
+last step of an inside append not waiting for a    not caught: no scenario makes a closing
+grant                                              grant meet that step
+=================================================  ==========================================
+
+The frame RAM assertion (no read meets a pending entry write) was not seen to fail.
+
 Not covered by the unit testbench: reset in mid-traffic, the hold expiry of a chain while
 one of its frames is mid-walk at a reset, a commit waiting in C0 because every context is
 holding (the credits rule it out), and mark counts near the limit.
@@ -643,7 +694,43 @@ against the budget of 5,000 LUTs per owner, which the owner still misses by far.
 of 120 MHz is missed as well. The worst path at 71e3146 (11.95 ns, 9.1 ns of it routing)
 runs in the lists engine, from ``ready`` through the raw grant and the engine's list view
 into the update valid and a write enable of a list field RAM, the same path class as in the
-second row. The fix is a registered update port with a one-entry bypass, which changes rules
-10 to 13 and was not made here. At 27f2dc5 the reclaim lists no longer limit (95.1 MHz); the
+second row. At 27f2dc5 the reclaim lists no longer limit (95.1 MHz); the
 worst path (10.5 ns) runs from the engine's action list through the group-end compares, the
 stall and the end of the operation into the next operation's list.
+
+Registered update port
+~~~~~~~~~~~~~~~~~~~~~~
+
+We then registered the list update port (rule 17) and took the list engine's paths apart
+one at a time, running seeds 1 and 2 after each step. The area figures are those of seed 1,
+and the synthesis is the same for both seeds.
+
+=========  ====================================================  ======  =====  =======  =====  =====  ==========  ==========
+Commit     Change                                                LUT4    CCU2C  DPR16X4  Sites  FF     Seed 1      Seed 2
+=========  ====================================================  ======  =====  =======  =====  =====  ==========  ==========
+4255294    starting point                                        7,254   416    352      8,790  5,579  90.00 MHz   91.16 MHz
+e09d70c    registered update port, frame entry write, bypasses   7,500   416    346      9,024  5,750  84.13 MHz   89.37 MHz
+1cd29c9    open groups in RAM, stall off the engine's data       7,217   414    346      8,737  5,700  96.43 MHz   95.25 MHz
+be5916d    refill recheck by list, registered marks flag         7,254   414    346      8,774  5,701  98.64 MHz   100.20 MHz
+cdf0101    head and tail compares per bypass case                7,306   416    346      8,830  5,701  95.87 MHz   100.59 MHz
+f079c93    queue count for ``op_space``, credit message split    7,355   434    346      8,915  5,705  104.46 MHz  102.29 MHz
+c6befab    refill recheck of block and engine list only,         7,246   431    346      8,800  5,685  107.57 MHz  104.23 MHz
+           group flag compares in parallel
+d3942ee    engine reads head marks and link through the grant's  7,248   431    330      8,770  5,685  106.34 MHz  104.76 MHz
+           copies
+=========  ====================================================  ======  =====  =======  =====  =====  ==========  ==========
+
+Every 120 MHz miss from c6befab on is on the match side. On both seeds the worst path
+runs from the fingerprint hits through the lowest-hit pick (a carry chain) into the key RAM
+read address (``match.hits`` to ``match.key_ram``, 9.3 to 9.6 ns). The lists module placed
+alone at c6befab's predecessor 0c8bf52 reaches 117.36 MHz (seed 1) and 117.88 MHz (seed 2).
+Its worst paths there are the engine's stall through the refill-busy select into the step
+registers, and the next operation's group read into the group flag taken with it, both
+about 8.5 ns. The second was cut at c6befab, and the lists module was not placed alone
+again after that.
+
+The lists module synthesized alone takes 2,539 LUT sites at 4255294 and 2,422 at d3942ee. The registered port and its bypasses
+cost about 330 sites, which the open-group flags in RAM (364 LUT4 fewer), the head-frame
+copy of the prefetch check, the one-hot grant register and the two engine copies of the
+head fields more than repay. The credit module grew from 410 to 453 sites for its split
+message, so the owner as a whole stays at about 8,800 LUT sites, far above its 5,000.

@@ -24,7 +24,7 @@ module npb_owner_lists
   output logic [49:0]     release_prefetch,   // second cell, head link spare, flow hash
 
   output logic            prefetch_request,
-  output logic [9:0]      prefetch_frame,
+  output logic [9:0]      prefetch_frame,     // head of prefetch_list
   input  logic            prefetch_accept,
   input  logic            prefetch_done,
   input  logic            prefetch_abort,
@@ -55,16 +55,26 @@ module npb_owner_lists
     return 20'(1) << list;
   endfunction
 
-  // FRAME RAM
+  // FRAME RAM, written a cycle after the decision like the list fields
   logic        w_valid;
   logic [9:0]  w_address;
   logic [35:0] w_data;
+  logic        frame_write;
+  logic [9:0]  frame_write_address;
+  logic [35:0] frame_write_data;
   logic [9:0]  r_address;
   logic [35:0] r_data;
 
+  always_ff @(posedge clk) begin
+    if (rst) frame_write <= 1'b0;
+    else     frame_write <= w_valid;
+    frame_write_address <= w_address;
+    frame_write_data    <= w_data;
+  end
+
   npb_owner_ram #(.WIDTH(ENTRY_W), .DEPTH(1024)) frame_ram (
-    .clk, .write(w_valid), .write_address(w_address), .write_data(w_data),
-    .read_address(r_address), .read_data(r_data)
+    .clk, .write(frame_write), .write_address(frame_write_address),
+    .write_data(frame_write_data), .read_address(r_address), .read_data(r_data)
   );
 
   // context of each frame, written when its operation is taken, read with its entry
@@ -78,27 +88,31 @@ module npb_owner_lists
     .read_address(r_address), .read_data(r_ctx)
   );
 
-  // LIST STATE, written through one update port per cycle. The fields live in distributed
-  // RAMs with one copy per reader, the flags that every list needs at once in registers.
+  // LIST STATE. The update port is registered: a field or flag is written in the cycle after
+  // its decision, and every reader takes the pending value of its own list in that cycle. The
+  // fields live in distributed RAMs with one copy per reader, the flags in registers.
   logic [LISTS-1:0] head_valid;       // the list holds at least one frame
   logic [LISTS-1:0] head_loaded;      // the head entry and words hold the head frame's
   logic [LISTS-1:0] marks_ahead;      // marks ahead of the head frame
   logic [8:0]       head_words [LISTS];
 
-  logic        u_write;
-  logic [4:0]  u_list;
   logic        sweeping;
+  logic [5:0]  sweep_index;           // contexts, and lists in its low bits
   logic [4:0]  sweep_list;
+
+  assign sweep_list = sweep_index[4:0];
 
   // readers: the raw grant (rl), the engine's list (act_list_q), refill, prefetch and its check
   logic [4:0]  rl;
   logic [4:0]  act_list_q;
   logic [4:0]  pick_next;
+  logic [4:0]  pick_list;
   logic [4:0]  prefetch_next;
+  logic [4:0]  prefetch_list;
   logic [4:0]  prefetch_busy_list;
 
   logic [9:0]  hm_rl, hm_act;         // marks ahead of the head frame
-  logic [9:0]  hf_rl, hf_act, hf_pick, hf_prefetch, hf_busy;
+  logic [9:0]  hf_rl, hf_act, hf_pick, hf_prefetch;
   logic [19:0] hl_rl, hl_act;         // head entry bits 35:16
   logic [15:0] hr_rl;                 // head entry bits 15:0
   logic [5:0]  hc_rl;                 // context of the head frame
@@ -106,79 +120,209 @@ module npb_owner_lists
   logic [15:0] tr_act;
   logic [9:0]  tm_rl, tm_act;         // marks behind the tail frame
 
+  // decided this cycle
+  logic        u_valid;
+  logic [4:0]  u_list;
   logic        u_marks;
   logic [9:0]  u_marks_value;
+  logic        u_marks_nonzero;
+  logic        u_valid_flag;
+  logic        u_valid_value;
   logic        u_frame;
   logic [9:0]  u_frame_value;
+  logic        u_loaded;
+  logic        u_loaded_value;
   logic        u_link;
   logic        u_rec;
   logic [35:0] u_entry;
   logic [5:0]  u_ctx;
+  logic [8:0]  u_words;
   logic        u_tail;
   logic [9:0]  u_tail_frame;
   logic [15:0] u_tail_rec;
   logic        u_tail_marks;
   logic [9:0]  u_tail_marks_value;
 
-  // the marks RAMs are cleared by a sweep after reset, the other fields are written before use
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_rl_ram (.clk,
-    .write(sweeping || (u_write && u_marks)), .write_address(sweeping ? sweep_list : u_list),
-    .write_data(sweeping ? 10'd0 : u_marks_value), .read_address(rl), .read_data(hm_rl));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_act_ram (.clk,
-    .write(sweeping || (u_write && u_marks)), .write_address(sweeping ? sweep_list : u_list),
-    .write_data(sweeping ? 10'd0 : u_marks_value), .read_address(act_list_q), .read_data(hm_act));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tm_rl_ram (.clk,
-    .write(sweeping || (u_write && u_tail_marks)), .write_address(sweeping ? sweep_list : u_list),
-    .write_data(sweeping ? 10'd0 : u_tail_marks_value), .read_address(rl), .read_data(tm_rl));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tm_act_ram (.clk,
-    .write(sweeping || (u_write && u_tail_marks)), .write_address(sweeping ? sweep_list : u_list),
-    .write_data(sweeping ? 10'd0 : u_tail_marks_value), .read_address(act_list_q), .read_data(tm_act));
-
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_rl_ram (.clk, .write(u_write && u_frame),
-    .write_address(u_list), .write_data(u_frame_value), .read_address(rl), .read_data(hf_rl));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_act_ram (.clk, .write(u_write && u_frame),
-    .write_address(u_list), .write_data(u_frame_value), .read_address(act_list_q), .read_data(hf_act));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_pick_ram (.clk, .write(u_write && u_frame),
-    .write_address(u_list), .write_data(u_frame_value), .read_address(pick_next), .read_data(hf_pick));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_prefetch_ram (.clk, .write(u_write && u_frame),
-    .write_address(u_list), .write_data(u_frame_value), .read_address(prefetch_next),
-    .read_data(hf_prefetch));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_busy_ram (.clk, .write(u_write && u_frame),
-    .write_address(u_list), .write_data(u_frame_value), .read_address(prefetch_busy_list),
-    .read_data(hf_busy));
-
-  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_rl_ram (.clk, .write(u_write && u_link),
-    .write_address(u_list), .write_data(u_entry[35:16]), .read_address(rl), .read_data(hl_rl));
-  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_act_ram (.clk, .write(u_write && u_link),
-    .write_address(u_list), .write_data(u_entry[35:16]), .read_address(act_list_q), .read_data(hl_act));
-  npb_owner_lutram #(.WIDTH(22), .DEPTH(32)) hr_rl_ram (.clk, .write(u_write && u_rec),
-    .write_address(u_list), .write_data({u_ctx, u_entry[15:0]}), .read_address(rl),
-    .read_data({hc_rl, hr_rl}));
-
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tf_rl_ram (.clk, .write(u_write && u_tail),
-    .write_address(u_list), .write_data(u_tail_frame), .read_address(rl), .read_data(tf_rl));
-  npb_owner_lutram #(.WIDTH(26), .DEPTH(32)) tf_act_ram (.clk, .write(u_write && u_tail),
-    .write_address(u_list), .write_data({u_tail_rec, u_tail_frame}), .read_address(act_list_q),
-    .read_data({tr_act, tf_act}));
+  // written this cycle
+  logic        p_valid;
+  logic [19:0] p_onehot;
+  logic [4:0]  p_list;
+  logic        p_marks;
+  logic [9:0]  p_marks_value;
+  logic        p_marks_nonzero;
+  logic        p_valid_flag;
+  logic        p_valid_value;
+  logic        p_frame;
+  logic [9:0]  p_frame_value;
+  logic        p_loaded;
+  logic        p_loaded_value;
+  logic        p_link;
+  logic        p_rec;
+  logic [35:0] p_entry;
+  logic [5:0]  p_ctx;
+  logic [8:0]  p_words;
+  logic        p_tail;
+  logic [9:0]  p_tail_frame;
+  logic [15:0] p_tail_rec;
+  logic        p_tail_marks;
+  logic [9:0]  p_tail_marks_value;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      sweeping   <= 1'b1;
-      sweep_list <= '0;
-    end else if (sweeping) begin
-      sweep_list <= sweep_list + 5'd1;
-      if (sweep_list == 5'd31) sweeping <= 1'b0;
+    if (rst) p_valid <= 1'b0;
+    else     p_valid <= u_valid;
+    p_onehot           <= onehot(u_list);
+    p_list             <= u_list;
+    p_marks            <= u_marks;
+    p_marks_value      <= u_marks_value;
+    p_marks_nonzero    <= u_marks_nonzero;
+    p_valid_flag       <= u_valid_flag;
+    p_valid_value      <= u_valid_value;
+    p_frame            <= u_frame;
+    p_frame_value      <= u_frame_value;
+    p_loaded           <= u_loaded;
+    p_loaded_value     <= u_loaded_value;
+    p_link             <= u_link;
+    p_rec              <= u_rec;
+    p_entry            <= u_entry;
+    p_ctx              <= u_ctx;
+    p_words            <= u_words;
+    p_tail             <= u_tail;
+    p_tail_frame       <= u_tail_frame;
+    p_tail_rec         <= u_tail_rec;
+    p_tail_marks       <= u_tail_marks;
+    p_tail_marks_value <= u_tail_marks_value;
+  end
+
+  // RAM reads before the pending write
+  logic [9:0]  hm_ram_data, tm_rl_ram_data, tm_act_ram_data;
+  logic [9:0]  hf_rl_ram_data, hf_act_ram_data, hf_pick_ram_data, hf_prefetch_ram_data;
+  logic [9:0]  tf_rl_ram_data, tf_act_ram_data;
+  logic [19:0] hl_ram_data;
+
+  // The head marks and head link copies serve the grant, and the engine in every cycle
+  // without one. The engine uses them only for a mark and an append at the head, which wait
+  // for a cycle without a grant.
+  logic [4:0]  head_address;
+
+  assign head_address = ol_grant ? rl : act_list_q;
+  logic [15:0] hr_rl_ram_data, tr_act_ram_data;
+  logic [5:0]  hc_rl_ram_data;
+
+  // the marks RAMs are cleared by a sweep after reset, the other fields are written before use
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_ram (.clk,
+    .write(sweeping || (p_valid && p_marks)), .write_address(sweeping ? sweep_list : p_list),
+    .write_data(sweeping ? 10'd0 : p_marks_value), .read_address(head_address),
+    .read_data(hm_ram_data));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tm_rl_ram (.clk,
+    .write(sweeping || (p_valid && p_tail_marks)), .write_address(sweeping ? sweep_list : p_list),
+    .write_data(sweeping ? 10'd0 : p_tail_marks_value), .read_address(rl),
+    .read_data(tm_rl_ram_data));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tm_act_ram (.clk,
+    .write(sweeping || (p_valid && p_tail_marks)), .write_address(sweeping ? sweep_list : p_list),
+    .write_data(sweeping ? 10'd0 : p_tail_marks_value), .read_address(act_list_q),
+    .read_data(tm_act_ram_data));
+
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_rl_ram (.clk, .write(p_valid && p_frame),
+    .write_address(p_list), .write_data(p_frame_value), .read_address(rl),
+    .read_data(hf_rl_ram_data));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_act_ram (.clk, .write(p_valid && p_frame),
+    .write_address(p_list), .write_data(p_frame_value), .read_address(act_list_q),
+    .read_data(hf_act_ram_data));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_pick_ram (.clk, .write(p_valid && p_frame),
+    .write_address(p_list), .write_data(p_frame_value), .read_address(pick_list),
+    .read_data(hf_pick_ram_data));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hf_prefetch_ram (.clk, .write(p_valid && p_frame),
+    .write_address(p_list), .write_data(p_frame_value), .read_address(prefetch_list),
+    .read_data(hf_prefetch_ram_data));
+
+  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_ram (.clk, .write(p_valid && p_link),
+    .write_address(p_list), .write_data(p_entry[35:16]), .read_address(head_address),
+    .read_data(hl_ram_data));
+  npb_owner_lutram #(.WIDTH(22), .DEPTH(32)) hr_rl_ram (.clk, .write(p_valid && p_rec),
+    .write_address(p_list), .write_data({p_ctx, p_entry[15:0]}), .read_address(rl),
+    .read_data({hc_rl_ram_data, hr_rl_ram_data}));
+
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tf_rl_ram (.clk, .write(p_valid && p_tail),
+    .write_address(p_list), .write_data(p_tail_frame), .read_address(rl),
+    .read_data(tf_rl_ram_data));
+  npb_owner_lutram #(.WIDTH(26), .DEPTH(32)) tf_act_ram (.clk, .write(p_valid && p_tail),
+    .write_address(p_list), .write_data({p_tail_rec, p_tail_frame}), .read_address(act_list_q),
+    .read_data({tr_act_ram_data, tf_act_ram_data}));
+
+  // BYPASS of the pending write
+  logic rl_hit, act_hit, pick_hit, prefetch_hit;
+
+  assign rl_hit       = p_valid && p_list == rl;
+  assign act_hit      = p_valid && p_list == act_list_q;
+  assign pick_hit     = p_valid && p_frame && p_list == pick_list;
+  assign prefetch_hit = p_valid && p_frame && p_list == prefetch_list;
+
+  assign hm_rl       = rl_hit && p_marks ? p_marks_value : hm_ram_data;
+  assign hf_rl       = rl_hit && p_frame ? p_frame_value : hf_rl_ram_data;
+  assign hl_rl       = rl_hit && p_link ? p_entry[35:16] : hl_ram_data;
+  assign hr_rl       = rl_hit && p_rec ? p_entry[15:0] : hr_rl_ram_data;
+  assign hc_rl       = rl_hit && p_rec ? p_ctx : hc_rl_ram_data;
+  assign tf_rl       = rl_hit && p_tail ? p_tail_frame : tf_rl_ram_data;
+  assign tm_rl       = rl_hit && p_tail_marks ? p_tail_marks_value : tm_rl_ram_data;
+  assign hm_act      = act_hit && p_marks ? p_marks_value : hm_ram_data;
+  assign hf_act      = act_hit && p_frame ? p_frame_value : hf_act_ram_data;
+  assign hl_act      = act_hit && p_link ? p_entry[35:16] : hl_ram_data;
+  assign tf_act      = act_hit && p_tail ? p_tail_frame : tf_act_ram_data;
+  assign tr_act      = act_hit && p_tail ? p_tail_rec : tr_act_ram_data;
+  assign tm_act      = act_hit && p_tail_marks ? p_tail_marks_value : tm_act_ram_data;
+  assign hf_pick     = pick_hit ? p_frame_value : hf_pick_ram_data;
+  assign hf_prefetch = prefetch_hit ? p_frame_value : hf_prefetch_ram_data;
+
+  // Head and tail compares are made for each bypass case in parallel, so the list compare of
+  // the pending write selects a result instead of feeding the compare.
+  function automatic logic same_frame(input logic head_pending, input logic tail_pending,
+                                      input logic [9:0] head_ram, input logic [9:0] tail_ram,
+                                      input logic [9:0] head_new, input logic [9:0] tail_new);
+    logic [3:0] same;
+    same = {head_new == tail_new, head_ram == tail_new, head_new == tail_ram,
+            head_ram == tail_ram};
+    return same[{tail_pending, head_pending}];
+  endfunction
+
+  logic rl_single;                    // the granted list holds one frame
+  logic rl_next_marks;                // marks behind the granted head
+  logic act_single;
+
+  assign rl_single     = same_frame(rl_hit && p_frame, rl_hit && p_tail, hf_rl_ram_data,
+                                    tf_rl_ram_data, p_frame_value, p_tail_frame);
+  assign rl_next_marks = rl_hit && p_link ? p_entry[EN_MARKS +: 9] != 9'd0
+                                          : hl_ram_data[EN_MARKS - 16 +: 9] != 9'd0;
+  assign act_single    = same_frame(act_hit && p_frame, act_hit && p_tail, hf_act_ram_data,
+                                    tf_act_ram_data, p_frame_value, p_tail_frame);
+
+  // flags as they stand after the pending write
+  logic [LISTS-1:0] valid_view;
+  logic [LISTS-1:0] loaded_view;
+  logic [LISTS-1:0] marks_view;
+  logic [LISTS-1:0] prefetched_view;
+  logic [LISTS-1:0] prefetched;
+
+  always @* begin
+    for (int l = 0; l < LISTS; l++) begin
+      valid_view[l]      = p_valid && p_onehot[l] && p_valid_flag ? p_valid_value : head_valid[l];
+      loaded_view[l]     = p_valid && p_onehot[l] && p_loaded ? p_loaded_value : head_loaded[l];
+      marks_view[l]      = p_valid && p_onehot[l] && p_marks ? p_marks_nonzero : marks_ahead[l];
+      prefetched_view[l] = prefetched[l] && !(p_valid && p_onehot[l] && (p_frame || p_valid_flag));
     end
   end
 
-  // OPEN GROUP PER CONTEXT: flags in registers, the group's last frame in distributed RAM for
-  // the grant check, and a copy of that frame and the list for the engine
-  logic [63:0] group_open;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sweeping    <= 1'b1;
+      sweep_index <= '0;
+    end else if (sweeping) begin
+      sweep_index <= sweep_index + 6'd1;
+      if (sweep_index == 6'd63) sweeping <= 1'b0;
+    end
+  end
 
   // HEAD PREFETCH: what the descriptor of a head frame needs from the buffer and the links,
   // read ahead so that a grant can be answered from registers
-  logic [LISTS-1:0] prefetched;
-  logic [4:0]       prefetch_list;
   logic             prefetch_busy;
   logic [49:0]      grant_prefetch;
 
@@ -190,6 +334,8 @@ module npb_owner_lists
   // OPERATION QUEUE: three operations at most, in a 16-entry distributed RAM
   logic [3:0]      queue_write;
   logic [3:0]      queue_read;
+  logic [3:0]      queue_count;
+  logic [3:0]      queue_count_next;
   logic            queue_filled;
   logic            take_op;
   logic [OP_W-1:0] queue_head;
@@ -199,16 +345,21 @@ module npb_owner_lists
     .read_address(queue_read), .read_data(queue_head)
   );
 
-  assign queue_filled = queue_write != queue_read;
-  assign op_space     = (queue_write - queue_read) < 4'd3;
+  // op_space is registered from the next count, because the match's commit decides on it
+  assign queue_filled     = queue_count != 4'd0;
+  assign queue_count_next = queue_count + 4'(op_push) - 4'(take_op);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_write <= '0;
       queue_read  <= '0;
+      queue_count <= '0;
+      op_space    <= 1'b1;
     end else begin
       if (op_push) queue_write <= queue_write + 4'd1;
       if (take_op) queue_read <= queue_read + 4'd1;
+      queue_count <= queue_count_next;
+      op_space    <= queue_count_next < 4'd3;
     end
   end
 
@@ -230,7 +381,6 @@ module npb_owner_lists
   logic        granted_mark_ahead;
   logic        granted_ready;
 
-  logic [19:0] gl_onehot;
 
   // The release starts from the raw grant, while the list itself is updated a cycle later;
   // the engine leaves the granted list alone in the grant cycle, so both see the same head,
@@ -244,25 +394,23 @@ module npb_owner_lists
   assign raw_grant = ol_grant && ol_grant_list < 5'd20;
   assign rl        = ol_grant_list;
   assign raw_entry = {hl_rl, hr_rl};
-  assign raw_mark  = raw_grant && marks_ahead[rl];
-  assign raw_frame = raw_grant && !raw_mark && head_valid[rl] && head_loaded[rl];
+  assign raw_mark  = raw_grant && marks_view[rl];
+  assign raw_frame = raw_grant && !raw_mark && valid_view[rl] && loaded_view[rl];
   assign raw_group_end = rl != 5'd4 && rl != 5'd9 && rl != 5'd14 && rl != 5'd19
-                       && (hf_rl == tf_rl || raw_entry[EN_MARKS +: 9] != 9'd0
-                           || raw_entry[EN_NGS]);
+                       && (rl_single || rl_next_marks || raw_entry[EN_NGS]);
 
   always_ff @(posedge clk) begin
     if (rst) grant_q <= 1'b0;
     else     grant_q <= raw_grant;
     gl                 <= ol_grant_list;
-    gl_onehot          <= onehot(ol_grant_list);
     granted_frame      <= hf_rl;
     granted_entry      <= raw_entry[35:17];
-    granted_tail       <= hf_rl == tf_rl;
+    granted_tail       <= rl_single;
     granted_marks      <= hm_rl;
     granted_tail_marks <= tm_rl;
     granted_ctx        <= hc_rl;
-    granted_mark_ahead <= marks_ahead[rl];
-    granted_ready      <= head_valid[rl] && head_loaded[rl];
+    granted_mark_ahead <= marks_view[rl];
+    granted_ready      <= valid_view[rl] && loaded_view[rl];
   end
 
   assign grant_mark    = grant_q && granted_mark_ahead;
@@ -304,9 +452,27 @@ module npb_owner_lists
   assign e_tool       = e_op[OP_TOOL +: 2];
   assign e_plain      = {10'd0, 9'd0, 1'b0, e_rec};
 
-  // open group of the operation's context
-  logic        track_write;
+  // OPEN GROUP PER CONTEXT: open flag, list and last frame in two distributed RAMs, one read
+  // by the next operation's context and one by the granted frame's context. The engine sets,
+  // moves or clears a group, and a grant of its last frame closes it. Neither writes in the
+  // cycle of the other, so one port written a cycle after the decision serves both, and its
+  // readers take the pending write of their own context.
+  logic        track_set;
+  logic        track_clear;
+  logic        track_move;
   logic [14:0] track_data;
+  logic        group_close;
+  logic        group_write;
+  logic [5:0]  group_write_ctx;
+  logic [15:0] group_write_data;      // open flag, list, last frame
+
+  always_ff @(posedge clk) begin
+    if (rst) group_write <= 1'b0;
+    else     group_write <= group_close || track_set || track_clear || track_move;
+    group_write_ctx  <= group_close ? granted_ctx : e_ctx;
+    group_write_data <= {!group_close && !track_clear, track_data};
+  end
+
   logic [14:0] group_read;
   logic        g_open;
   logic [4:0]  g_list;
@@ -314,15 +480,21 @@ module npb_owner_lists
 
   // The group of the next operation is read when the operation is taken, so the append's
   // list choice at step 1 starts from a register. No track write falls between the two.
-  logic [14:0] group_next;
+  logic [15:0] group_next;
+  logic [15:0] group_ram_data;
+  logic        queue_ctx_hit;
 
-  npb_owner_lutram #(.WIDTH(15), .DEPTH(64)) group_ram (
-    .clk, .write(track_write), .write_address(e_ctx), .write_data(track_data),
-    .read_address(queue_head[OP_CONTEXT +: 6]), .read_data(group_next)
+  npb_owner_lutram #(.WIDTH(16), .DEPTH(64)) group_ram (
+    .clk, .write(sweeping || group_write), .write_address(sweeping ? sweep_index : group_write_ctx),
+    .write_data(sweeping ? 16'd0 : group_write_data), .read_address(queue_head[OP_CONTEXT +: 6]),
+    .read_data(group_ram_data)
   );
 
+  assign queue_ctx_hit = group_write && group_write_ctx == queue_head[OP_CONTEXT +: 6];
+  assign group_next    = queue_ctx_hit ? group_write_data : group_ram_data;
+
   always_ff @(posedge clk) begin
-    if (take_op) group_read <= group_next;
+    if (take_op) group_read <= group_next[14:0];
   end
 
   // read at step 1 of an append, kept up to date with grants until step 2
@@ -349,11 +521,12 @@ module npb_owner_lists
   logic [19:0] sel_head_link;
   logic [9:0]  sel_head_frame;
 
+  // the pending write is checked by list number, beside the flag select
   always @* begin
-    sel_valid        = |(head_valid & act_onehot);
-    sel_loaded       = |(head_loaded & act_onehot);
+    sel_valid        = act_hit && p_valid_flag ? p_valid_value : |(head_valid & act_onehot);
+    sel_loaded       = act_hit && p_loaded ? p_loaded_value : |(head_loaded & act_onehot);
     sel_busy         = |(refill_busy & act_onehot);
-    sel_tail_is_head = hf_act == tf_act;
+    sel_tail_is_head = act_single;
     sel_tail_frame   = tf_act;
     sel_tail_marks   = tm_act;
     sel_tail_rec     = tr_act;
@@ -373,12 +546,10 @@ module npb_owner_lists
   logic        e_read;
   logic        e_done;
   logic [2:0]  e_next_step;
-  logic        track_set;
-  logic        track_clear;
-  logic        track_move;
   logic        e_start_block;
   logic        e_end_block;
   logic        e_stall;
+  logic        e_hold;          // the action's list is not ready for it
 
   logic        rd2_valid;
   logic [1:0]  rd2_who;
@@ -460,14 +631,10 @@ module npb_owner_lists
                   track_move = 1'b1;
                   e_done     = 1'b1;
                 end else if (at_head_q) begin
-                  // the group's last frame is the head: wait until its entry is loaded
-                  if (sel_loaded) begin
-                    act        = A_APPEND_HEAD;
-                    track_move = 1'b1;
-                    e_done     = 1'b1;
-                  end else begin
-                    e_next_step = 3'd3;
-                  end
+                  // the group's last frame is the head, the action waits for its entry
+                  act        = A_APPEND_HEAD;
+                  track_move = 1'b1;
+                  e_done     = 1'b1;
                 end else begin
                   // inside the list: read the group's last entry, refills of this list wait
                   e_read        = 1'b1;
@@ -482,12 +649,17 @@ module npb_owner_lists
                 w_data  = {e_old[35:16], e_rec};
               end
               default: begin
-                w_valid     = 1'b1;
-                w_address   = e_target;
-                w_data      = {e_frame, 9'd0, 1'b0, e_old[15:0]};
-                track_move  = 1'b1;
-                e_end_block = 1'b1;
-                e_done      = 1'b1;
+                // waits for a grant, whose group close owns the group port in its cycle
+                if (port_grant) begin
+                  e_next_step = e_step;
+                end else begin
+                  w_valid     = 1'b1;
+                  w_address   = e_target;
+                  w_data      = {e_frame, 9'd0, 1'b0, e_old[15:0]};
+                  track_move  = 1'b1;
+                  e_end_block = 1'b1;
+                  e_done      = 1'b1;
+                end
               end
             endcase
           end
@@ -521,10 +693,11 @@ module npb_owner_lists
 
     // A list action waits while the update port is taken by a grant or a refill, or while a
     // refill of the same list is in flight, so the head copy is never overwritten by stale data.
-    e_stall = act != A_NONE && (port_grant || port_refill || sel_busy
-                                || (raw_grant && rl == act_list));
+    // Only the enables see the stall, the action's data do not.
+    e_hold  = sel_busy || (raw_grant && rl == act_list) || (act == A_APPEND_HEAD && !sel_loaded)
+            || (ol_grant && (act == A_MARK || act == A_APPEND_HEAD));
+    e_stall = act != A_NONE && (port_grant || port_refill || e_hold);
     if (e_stall) begin
-      act           = A_NONE;
       w_valid       = 1'b0;
       e_done        = 1'b0;
       e_next_step   = e_step;
@@ -551,7 +724,22 @@ module npb_owner_lists
   logic            list_load;
   logic [4:0]      list_next;
   logic            e_mark_done;     // the mark step ended last cycle
-  assign group_still_open = group_open[e_ctx] && !(grant_frame && granted_frame == group_read[9:0]);
+  logic            group_open_taken;
+
+  // The group flag of the next operation's context is taken with its group and then follows
+  // the grants, so the append's list choice does not wait for a 64-way flag select.
+  always_ff @(posedge clk) begin
+    if (take_op) begin
+      group_open_taken <= queue_ctx_hit
+                          ? group_write_data[15]
+                            && !(grant_frame && granted_frame == group_write_data[9:0])
+                          : group_ram_data[15] && !(grant_frame && granted_frame == group_ram_data[9:0]);
+    end else if (grant_frame && granted_frame == group_read[9:0]) begin
+      group_open_taken <= 1'b0;
+    end
+  end
+
+  assign group_still_open = group_open_taken && !(grant_frame && granted_frame == group_read[9:0]);
 
   always @* begin
     list_load = 1'b1;
@@ -571,7 +759,6 @@ module npb_owner_lists
     end
   end
 
-  assign track_write = track_set || track_move;
   assign track_data  = {act_list, e_frame};
 
   always_ff @(posedge clk) begin
@@ -642,14 +829,13 @@ module npb_owner_lists
   logic [4:0]       refill_apply_list;
   logic [35:0]      refill_apply_data;
 
-  // The list to refill and its head frame are picked one cycle ahead, from registers only.
+  // The list to refill is picked a cycle ahead, and its head frame is read from the registered
+  // pick. The head of a list that waits for a refill cannot change in between.
   logic             pick_valid;
-  logic [4:0]       pick_list;
-  logic [9:0]       pick_frame;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
-      refill_need[l] = head_valid[l] && !head_loaded[l] && !refill_busy[l]
+      refill_need[l] = valid_view[l] && !loaded_view[l] && !refill_busy[l]
                      && !(e_block && e_block_list == 5'(l))
                      && !(e_active && act_list_q == 5'(l));
     end
@@ -663,12 +849,17 @@ module npb_owner_lists
     end else begin
       pick_valid <= |refill_need && !refill_issue;
       pick_list  <= pick_next;
-      pick_frame <= hf_pick;
     end
   end
 
   assign refill_list  = pick_list;
-  assign refill_issue = pick_valid && refill_need[pick_list] && !e_read && !pending_valid;
+  // A picked list can lose its need in the next cycle only by an append's block or by the
+  // engine taking it. Its flags cannot change without a refill, which the pick excludes.
+  logic pick_ready;
+
+  assign pick_ready   = !(e_block && e_block_list == pick_list)
+                      && !(e_active && act_list_q == pick_list);
+  assign refill_issue = pick_valid && pick_ready && !e_read && !pending_valid;
   assign walk_granted = walk_read && !e_read && !refill_issue;
 
   // The read address is registered ahead of the RAM to keep the issue decision off its
@@ -676,7 +867,7 @@ module npb_owner_lists
   always @* begin
     read_address = walk_address;
     if (e_read)            read_address = g_tail;
-    else if (refill_issue) read_address = pick_frame;
+    else if (refill_issue) read_address = hf_pick;
   end
 
   always_ff @(posedge clk) begin
@@ -734,23 +925,12 @@ module npb_owner_lists
   // ==========================================================================================
   // UPDATE PORT
   // ==========================================================================================
-  logic        u_valid;
-  logic [19:0] u_onehot;
-  logic        u_valid_flag;
-  logic        u_valid_value;
-  logic        u_loaded;
-  logic        u_loaded_value;
-  logic [8:0]  u_words;
-
-  assign u_write = u_valid;
-
   always @* begin
     u_valid  = 1'b0;
-    u_onehot = act_onehot;
     u_list   = act_list_q;
     u_ctx    = e_ctx;
     u_words = e_words;
-    u_marks = 1'b0;        u_marks_value  = '0;
+    u_marks = 1'b0;        u_marks_value  = '0;   u_marks_nonzero = 1'b1;
     u_valid_flag = 1'b0;   u_valid_value  = 1'b0;
     u_frame = 1'b0;        u_frame_value  = act_first;
     u_loaded = 1'b0;       u_loaded_value = 1'b0;
@@ -760,24 +940,25 @@ module npb_owner_lists
 
     if (port_grant) begin
       u_valid  = grant_mark || grant_frame;
-      u_onehot = gl_onehot;
       u_list   = gl;
       u_marks = 1'b1;
       if (grant_mark) begin
-        u_marks_value = granted_marks - 10'd1;
+        u_marks_value   = granted_marks - 10'd1;
+        u_marks_nonzero = granted_marks != 10'd1;
       end else if (granted_tail) begin
-        u_marks_value = granted_tail_marks;
-        u_valid_flag  = 1'b1;
-        u_tail_marks  = 1'b1;
+        u_marks_value   = granted_tail_marks;
+        u_marks_nonzero = granted_tail_marks != 10'd0;
+        u_valid_flag    = 1'b1;
+        u_tail_marks    = 1'b1;
       end else begin
-        u_marks_value = {1'b0, granted_entry[EN_MARKS +: 9]};
+        u_marks_value   = {1'b0, granted_entry[EN_MARKS +: 9]};
+        u_marks_nonzero = granted_entry[EN_MARKS +: 9] != 9'd0;
         u_frame       = 1'b1;
         u_frame_value = granted_entry[EN_NEXT +: 10];
         u_loaded      = 1'b1;
       end
     end else if (port_refill) begin
-      u_valid        = head_valid[refill_apply_list] && !head_loaded[refill_apply_list];
-      u_onehot       = onehot(refill_apply_list);
+      u_valid        = valid_view[refill_apply_list] && !loaded_view[refill_apply_list];
       u_list         = refill_apply_list;
       u_ctx          = refill_apply_ctx;
       u_loaded       = 1'b1;
@@ -786,14 +967,15 @@ module npb_owner_lists
       u_rec          = 1'b1;
       u_entry        = refill_apply_data;
       u_words        = frame_words(refill_apply_data[15:5]);
-    end else if (act != A_NONE) begin
-      u_valid = 1'b1;
+    end else begin
+      u_valid = act != A_NONE && !e_hold;
       case (act)
         A_MARK: begin
           if (sel_valid) begin
             u_tail_marks       = 1'b1;
             u_tail_marks_value = sel_tail_marks + 10'd1;
           end else begin
+            // the count after a mark is not zero, an overflow is caught by marks_overflow
             u_marks       = 1'b1;
             u_marks_value = sel_head_marks + 10'd1;
           end
@@ -801,11 +983,9 @@ module npb_owner_lists
         A_LINK: begin
           if (sel_valid) begin
             u_tail_marks = 1'b1;
+            u_entry      = w_data;
             // the tail was also the head: its copy gets the new link
-            if (sel_tail_is_head && sel_loaded) begin
-              u_link  = 1'b1;
-              u_entry = w_data;
-            end
+            u_link       = sel_tail_is_head && sel_loaded;
           end else begin
             u_valid_flag   = 1'b1;
             u_valid_value  = 1'b1;
@@ -818,11 +998,9 @@ module npb_owner_lists
           u_tail = 1'b1;
         end
         A_APPEND_TAIL: begin
-          u_tail = 1'b1;
-          if (at_head_q && sel_loaded) begin
-            u_link  = 1'b1;
-            u_entry = w_data;
-          end
+          u_tail  = 1'b1;
+          u_entry = w_data;
+          u_link  = at_head_q && sel_loaded;
         end
         default: begin
           u_link  = 1'b1;
@@ -838,42 +1016,39 @@ module npb_owner_lists
       head_loaded <= '0;
       marks_ahead <= '0;
     end else begin
-      for (int l = 0; l < LISTS; l++) begin
-        if (u_valid && u_onehot[l]) begin
-          if (u_marks)      marks_ahead[l] <= u_marks_value != 10'd0;
-          if (u_valid_flag) head_valid[l]  <= u_valid_value;
-          if (u_loaded)     head_loaded[l] <= u_loaded_value;
-        end
-      end
+      head_valid  <= valid_view;
+      head_loaded <= loaded_view;
+      marks_ahead <= marks_view;
     end
     for (int l = 0; l < LISTS; l++) begin
-      if (u_valid && u_onehot[l] && u_rec) head_words[l] <= u_words;
+      if (p_valid && p_onehot[l] && p_rec) head_words[l] <= p_words;
     end
   end
 
   // GROUP FLAGS
   // The granted frame's context is read with its entry, so a grant checks one group only.
-  logic [9:0] granted_group_tail;
+  logic [10:0] granted_group;        // open flag, last frame
+  logic [10:0] group_tail_ram_data;
+  logic        granted_ctx_hit;
 
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(64)) group_tail_ram (
-    .clk, .write(track_write), .write_address(e_ctx), .write_data(e_frame),
-    .read_address(granted_ctx), .read_data(granted_group_tail)
+  npb_owner_lutram #(.WIDTH(11), .DEPTH(64)) group_tail_ram (
+    .clk, .write(sweeping || group_write), .write_address(sweeping ? sweep_index : group_write_ctx),
+    .write_data(sweeping ? 11'd0 : {group_write_data[15], group_write_data[9:0]}),
+    .read_address(granted_ctx), .read_data(group_tail_ram_data)
   );
+
+  assign granted_ctx_hit = group_write && group_write_ctx == granted_ctx;
+  assign granted_group   = granted_ctx_hit ? {group_write_data[15], group_write_data[9:0]}
+                                           : group_tail_ram_data;
+  assign group_close     = grant_frame && granted_group[10] && granted_group[9:0] == granted_frame;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      group_open     <= '0;
       marks_overflow <= 1'b0;
     end else begin
-      // a grant of a group's last frame closes it
-      if (grant_frame && group_open[granted_ctx] && granted_group_tail == granted_frame) begin
-        group_open[granted_ctx] <= 1'b0;
-      end
-      if (track_set)   group_open[e_ctx] <= 1'b1;
-      if (track_clear) group_open[e_ctx] <= 1'b0;
-
-      marks_overflow <= (act == A_LINK && sel_valid && sel_tail_marks > 10'd511)
-                      || (act == A_MARK && (sel_tail_marks == 10'd1023 || sel_head_marks == 10'd1023));
+      marks_overflow <= !e_stall && ((act == A_LINK && sel_valid && sel_tail_marks > 10'd511)
+                        || (act == A_MARK && (sel_tail_marks == 10'd1023
+                                              || sel_head_marks == 10'd1023)));
     end
   end
 
@@ -881,10 +1056,15 @@ module npb_owner_lists
   // HEAD PREFETCH
   // ==========================================================================================
   logic [LISTS-1:0] prefetch_need;
+  logic             prefetch_fresh;   // the busy list kept its head frame since the accept
+  logic             head_moved;
+
+  assign head_moved     = p_valid && (p_frame || p_valid_flag) && p_list == prefetch_busy_list;
+  assign prefetch_frame = hf_prefetch;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
-      prefetch_need[l] = head_valid[l] && head_loaded[l] && !prefetched[l]
+      prefetch_need[l] = valid_view[l] && loaded_view[l] && !prefetched_view[l]
                        && !(prefetch_busy && prefetch_busy_list == 5'(l));
     end
     prefetch_next = '0;
@@ -898,12 +1078,12 @@ module npb_owner_lists
       prefetch_request <= 1'b0;
     end else begin
       // a new head frame needs its own prefetch
-      for (int l = 0; l < LISTS; l++) begin
-        if (u_valid && u_onehot[l] && (u_frame || u_valid_flag)) prefetched[l] <= 1'b0;
-      end
+      prefetched <= prefetched_view;
+      if (prefetch_accept)  prefetch_fresh <= 1'b1;
+      else if (head_moved) prefetch_fresh <= 1'b0;
       if (prefetch_done) begin
-        prefetched[prefetch_busy_list] <= hf_busy == prefetch_frame
-                                          && head_valid[prefetch_busy_list];
+        prefetched[prefetch_busy_list] <= prefetch_fresh && !head_moved
+                                          && valid_view[prefetch_busy_list];
         prefetch_busy <= 1'b0;
       end
       if (prefetch_abort) prefetch_busy <= 1'b0;
@@ -918,7 +1098,6 @@ module npb_owner_lists
       end else begin
         prefetch_request <= |prefetch_need;
         prefetch_list    <= prefetch_next;
-        prefetch_frame   <= hf_prefetch;
       end
     end
   end
@@ -932,8 +1111,9 @@ module npb_owner_lists
       release_start <= 1'b0;
     end else begin
       for (int l = 0; l < LISTS; l++) begin
-        ol_head_valid[l]          <= marks_ahead[l] || (head_valid[l] && head_loaded[l] && prefetched[l]);
-        ol_head_words[9 * l +: 9] <= marks_ahead[l] ? 9'd0 : head_words[l];
+        ol_head_valid[l]          <= marks_view[l]
+                                     || (valid_view[l] && loaded_view[l] && prefetched_view[l]);
+        ol_head_words[9 * l +: 9] <= marks_view[l] ? 9'd0 : head_words[l];
       end
       release_start     <= raw_mark || raw_frame;
       release_mark      <= raw_mark;
@@ -947,5 +1127,112 @@ module npb_owner_lists
 
   assign walk_head = e_chain_head;
   assign walk_tail = e_chain_tail;
+
+`ifndef SYNTHESIS
+  // BYPASS CHECKS
+  // A field taken from the pending write must equal the RAM a cycle later, when the write has
+  // landed. The frame RAM has no bypass, so no read may meet its pending write. The checks
+  // start with the first reset, because the registers hold no state before it, and skip the
+  // sweep, whose writes take the RAM ports.
+  /* verilator lint_off PROCASSINIT */
+  logic        reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic        checking;
+
+  assign checking = reset_seen && !rst && !sweeping;
+
+  logic        check_rl;
+  logic        check_act;
+  logic        check_pick;
+  logic        check_prefetch;
+  logic [4:0]  check_rl_list;
+  logic [4:0]  check_act_list;
+  logic [4:0]  check_pick_list;
+  logic [4:0]  check_prefetch_list;
+  logic [81:0] check_rl_value;
+  logic [45:0] check_act_value;
+  logic        check_head;
+  logic [29:0] check_head_value;
+  logic [9:0]  check_pick_value;
+  logic [9:0]  check_prefetch_value;
+  logic        check_group;
+  logic        check_tail;
+  logic [5:0]  check_group_ctx;
+  logic [5:0]  check_tail_ctx;
+  logic [15:0] check_group_value;
+  logic [10:0] check_tail_value;
+
+  always @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+    check_rl             <= checking && rl_hit && ol_grant;
+    check_act            <= checking && act_hit;
+    check_head           <= checking && act_hit && !ol_grant;
+    check_pick           <= checking && pick_hit;
+    check_prefetch       <= checking && prefetch_hit;
+    check_rl_list        <= rl;
+    check_act_list       <= act_list_q;
+    check_pick_list      <= pick_list;
+    check_prefetch_list  <= prefetch_list;
+    check_rl_value       <= {hm_rl, hf_rl, hl_rl, hc_rl, hr_rl, tf_rl, tm_rl};
+    check_act_value      <= {hf_act, tr_act, tf_act, tm_act};
+    check_head_value     <= {hm_act, hl_act};
+    check_pick_value     <= hf_pick;
+    check_prefetch_value <= hf_prefetch;
+    check_group          <= checking && queue_ctx_hit;
+    check_tail           <= checking && granted_ctx_hit;
+    check_group_ctx      <= queue_head[OP_CONTEXT +: 6];
+    check_tail_ctx       <= granted_ctx;
+    check_group_value    <= group_next;
+    check_tail_value     <= granted_group;
+
+    if (reset_seen && check_rl) begin
+      assert (check_rl_value == {hm_ram.cells[check_rl_list], hf_rl_ram.cells[check_rl_list],
+                                 hl_ram.cells[check_rl_list], hr_rl_ram.cells[check_rl_list],
+                                 tf_rl_ram.cells[check_rl_list], tm_rl_ram.cells[check_rl_list]})
+        else $error("lists: grant bypass of list %0d differs from its fields", check_rl_list);
+    end
+    if (reset_seen && check_act) begin
+      assert (check_act_value == {hf_act_ram.cells[check_act_list],
+                                  tf_act_ram.cells[check_act_list],
+                                  tm_act_ram.cells[check_act_list]})
+        else $error("lists: engine bypass of list %0d differs from its fields", check_act_list);
+    end
+    if (reset_seen && check_head) begin
+      assert (check_head_value == {hm_ram.cells[check_act_list], hl_ram.cells[check_act_list]})
+        else $error("lists: engine bypass of list %0d differs from its head", check_act_list);
+    end
+    if (reset_seen && check_pick) begin
+      assert (check_pick_value == hf_pick_ram.cells[check_pick_list])
+        else $error("lists: refill bypass of list %0d differs from its head", check_pick_list);
+    end
+    if (reset_seen && check_prefetch) begin
+      assert (check_prefetch_value == hf_prefetch_ram.cells[check_prefetch_list])
+        else $error("lists: prefetch bypass of list %0d differs from its head",
+                    check_prefetch_list);
+    end
+
+    if (reset_seen && check_group) begin
+      assert (check_group_value == group_ram.cells[check_group_ctx])
+        else $error("lists: group bypass of context %0d differs from its entry", check_group_ctx);
+    end
+    if (reset_seen && check_tail) begin
+      assert (check_tail_value == group_tail_ram.cells[check_tail_ctx])
+        else $error("lists: group tail bypass of context %0d differs from its entry",
+                    check_tail_ctx);
+    end
+
+    if (reset_seen && !rst) begin
+      assert (!refill_issue || refill_need[pick_list])
+        else $error("lists: refill of list %0d issued without need", pick_list);
+      assert (!(rd0_valid && frame_write && r_address == frame_write_address))
+        else $error("lists: frame %0d read while its entry write is pending", r_address);
+      assert (!(group_close && (track_set || track_clear || track_move)))
+        else $error("lists: group close and group update in one cycle");
+      // head words have no bypass, because a head is never offered right after its record
+      assert (!(p_valid && p_rec && prefetched_view[p_list]))
+        else $error("lists: head words of list %0d written while offered", p_list);
+    end
+  end
+`endif
 
 endmodule
