@@ -37,28 +37,33 @@ module npb_owner_credit (
   logic [5:0]  send_cells;
   logic        send_context;
 
-  // The choice is registered and taken from the counters in the following cycle, and no
-  // choice is made in that cycle, so a choice never sees a count that is about to drop.
+  // The choice is made from registered copies of the counts and applied two cycles later,
+  // and no choice is made in the two cycles after one. A choice therefore always sees the
+  // counts after the previous choice was taken from them.
+  logic [1:0]  quiet;                   // cycles left without a choice
   logic        chosen;
   logic [1:0]  chosen_source;
   logic [5:0]  chosen_cells;
   logic        chosen_context;
 
-  // every source's message is formed beside the round robin, which then only selects one
+  // COPIES OF THE COUNTS
   logic [3:0] waiting;
   logic [5:0] capped_cells [4];
   logic [3:0] has_context;
 
-  always @* begin
+  always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      waiting[s]      = pending_cells[s] != 11'd0 || pending_contexts[s] != 7'd0;
-      capped_cells[s] = pending_cells[s] > 11'd63 ? 6'd63 : pending_cells[s][5:0];
-      has_context[s]  = pending_contexts[s] != 7'd0;
+      waiting[s]      <= pending_cells[s] != 11'd0 || pending_contexts[s] != 7'd0;
+      capped_cells[s] <= pending_cells[s] > 11'd63 ? 6'd63 : pending_cells[s][5:0];
+      has_context[s]  <= pending_contexts[s] != 7'd0;
     end
+  end
+
+  always @* begin
     send        = 1'b0;
     send_source = turn;
     for (int k = 3; k >= 0; k--) begin
-      if (!chosen && waiting[2'(turn + 2'(k))]) begin
+      if (quiet == 2'd0 && waiting[2'(turn + 2'(k))]) begin
         send        = 1'b1;
         send_source = 2'(turn + 2'(k));
       end
@@ -74,6 +79,7 @@ module npb_owner_credit (
         pending_contexts[s] <= '0;
       end
       turn     <= '0;
+      quiet    <= 2'd2;
       cr_valid <= 1'b0;
       chosen   <= 1'b0;
     end else begin
@@ -87,6 +93,7 @@ module npb_owner_credit (
           + (context1_valid && context1_source == 2'(s) ? 7'd1 : 7'd0)
           - (chosen && chosen_source == 2'(s) && chosen_context ? 7'd1 : 7'd0);
       end
+      quiet          <= send ? 2'd2 : (quiet == 2'd0 ? 2'd0 : quiet - 2'd1);
       chosen         <= send;
       chosen_source  <= send_source;
       chosen_cells   <= send_cells;
@@ -98,6 +105,18 @@ module npb_owner_credit (
       if (send) turn <= send_source + 2'd1;
     end
   end
+
+`ifndef SYNTHESIS
+  // The registered copies must never show more than is pending when a choice is applied.
+  always @(posedge clk) begin
+    if (rst === 1'b0 && chosen) begin
+      assert (11'(chosen_cells) <= pending_cells[chosen_source])
+        else $error("npb_owner_credit: cells returned twice for source %0d", chosen_source);
+      assert (!chosen_context || pending_contexts[chosen_source] != 7'd0)
+        else $error("npb_owner_credit: context returned twice for source %0d", chosen_source);
+    end
+  end
+`endif
 
   // RESERVE: 63 cells and one context for one first fragment at a time
   logic       reserve_busy;
