@@ -100,11 +100,6 @@ module npb_parser #(
     else if (cfg_commit) configured <= 1'b1;
   end
 
-  (* ram_style = "distributed" *) logic [31:0] map_memory [16];
-
-  always_ff @(posedge clk)
-    if (config_valid && config_index[4]) map_memory[config_index[3:0]] <= config_data;
-
   // FRAME STORE
   // A ring of 512 words. Ingest writes at store_write, the forwarder reads the frame it
   // sends and frees it at the end, and two frames of 2,000 bytes fit at once.
@@ -247,6 +242,7 @@ module npb_parser #(
 
   // HASHES
   logic        hash_done;
+  logic [31:0] map_word;
   logic [31:0] flow_hash;
   logic [31:0] frag_hash;
 
@@ -266,9 +262,10 @@ module npb_parser #(
     .port_destination (header_port_destination),
     .frag_next        (header_frag_next),
     .frag_ident       (header_frag_ident),
-    .key_write        (config_valid && !config_index[4]),
-    .key_address      (config_index[3:0]),
-    .key_data         (config_data),
+    .config_write     (config_valid),
+    .config_address   (config_index),
+    .config_data      (config_data),
+    .map_word         (map_word),
     .done             (hash_done),
     .flow_hash        (flow_hash),
     .frag_hash        (frag_hash)
@@ -283,15 +280,13 @@ module npb_parser #(
   logic [9:0]  job_start;
   logic [8:0]  job_words;
   logic [2:0]  job_last_bytes;
-  logic [7:0]  map_index;
-  logic [31:0] map_word;
+  logic [3:0]  map_index;
   logic [1:0]  mapped_tool;
 
   assign hash_stage_busy = hash_stage != H_IDLE;
-  assign map_word        = map_memory[map_index[7:4]];
 
   always_ff @(posedge clk) begin
-    if (hash_stage == H_MAP) mapped_tool <= map_word[{map_index[3:0], 1'b0} +: 2];
+    if (hash_stage == H_MAP) mapped_tool <= map_word[{map_index, 1'b0} +: 2];
   end
 
   logic [63:0] handoff_d0;
@@ -323,7 +318,7 @@ module npb_parser #(
         end
         H_HASH: begin
           if (hash_done) begin
-            map_index  <= flow_hash[7:0];
+            map_index  <= flow_hash[3:0];
             hash_stage <= H_MAP;
           end
         end

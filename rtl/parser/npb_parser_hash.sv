@@ -10,10 +10,11 @@ module npb_parser_hash #(
   input  logic [3:0]    word_address,     // frame half, word
   input  logic [63:0]   word_data,
 
-  // HOST KEY WORDS
-  input  logic          key_write,
-  input  logic [3:0]    key_address,
-  input  logic [31:0]   key_data,         // key bytes 4w to 4w+3, byte 4w in bits 31:24
+  // HOST KEY AND MAP WORDS
+  input  logic          config_write,
+  input  logic [4:0]    config_address,   // KEY0 to KEY10 at 0 to 10, MAP0 to MAP15 at 16 to 31
+  input  logic [31:0]   config_data,      // key bytes 4w to 4w+3, byte 4w in bits 31:24
+  output logic [31:0]   map_word,         // map word flow_hash[7:4], the cycle after done
 
   // JOB
   input  logic          start,
@@ -186,24 +187,32 @@ module npb_parser_hash #(
     end
   end
 
-  // HOST KEY
-  // The key lives in a LUT RAM of words, and a 40-bit window holds key bytes s to s+4 at
-  // step s. The window starts from a copy of bytes 0 to 4, because the job starts too soon
-  // after the handoff to read five bytes, and takes byte s+5 from the RAM at each step.
-  (* ram_style = "distributed" *) logic [31:0] key_memory [16];
+  // HOST KEY AND MAP
+  // Key and map share one block RAM, which nothing reads while the stream writes it. The
+  // read port is addressed one cycle ahead with the next key byte, and with the map word
+  // in the cycle of done. A 40-bit window holds key bytes s to s+4 at step s. It starts
+  // from a copy of bytes 0 to 4, because the job starts too soon after the handoff to read
+  // five bytes, and takes byte s+5 from the RAM at each step.
+  (* ram_style = "block", no_rw_check *) logic [31:0] config_memory [32];
   logic [39:0] key_head;
   logic [39:0] flow_window;
   logic [5:0]  key_byte;                     // next key byte for the window
+  logic [5:0]  key_byte_next;
+  logic [4:0]  read_word;
   logic [31:0] key_word;
   logic [7:0]  key_next;
 
+  assign key_byte_next = start ? 6'd5 : byte_valid ? key_byte + 6'd1 : key_byte;
+  assign read_word     = done ? {1'b1, flow_hash[7:4]} : {1'b0, key_byte_next[5:2]};
+
   always_ff @(posedge clk) begin
-    if (key_write) key_memory[key_address] <= key_data;
-    if (key_write && key_address == 4'd0) key_head[39:8] <= key_data;
-    if (key_write && key_address == 4'd1) key_head[7:0]  <= key_data[31:24];
+    if (config_write) config_memory[config_address] <= config_data;
+    key_word <= config_memory[read_word];
+    if (config_write && config_address == 5'd0) key_head[39:8] <= config_data;
+    if (config_write && config_address == 5'd1) key_head[7:0]  <= config_data[31:24];
   end
 
-  assign key_word = key_memory[key_byte[5:2]];
+  assign map_word = key_word;
   assign key_next = key_word[{~key_byte[1:0], 3'd0} +: 8];
 
   // ACCUMULATE
@@ -223,19 +232,20 @@ module npb_parser_hash #(
   always_ff @(posedge clk) begin
     if (start) begin
       flow_window <= key_head;
-      key_byte    <= 6'd5;
       frag_key    <= FRAGMENT_KEY;
       flow_hash   <= '0;
       frag_hash   <= '0;
     end else if (byte_valid) begin
       flow_window <= {flow_window[31:0], key_next};
-      key_byte    <= key_byte + 6'd1;
       frag_key    <= frag_key << 8;
       flow_hash   <= flow_hash ^ contribution(flow_byte, flow_window[39:1]);
       frag_hash   <= frag_hash ^ contribution(frag_byte, frag_key[351:313]);
     end
   end
 
-  always_ff @(posedge clk) done <= !rst && byte_last;
+  always_ff @(posedge clk) begin
+    key_byte <= key_byte_next;
+    done     <= !rst && byte_last;
+  end
 
 endmodule

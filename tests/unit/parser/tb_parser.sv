@@ -304,7 +304,7 @@ module tb_parser;
   logic [31:0]  kat_ident;
   logic         kat_done;
   logic         kat_key_write = 1'b0;
-  logic [3:0]   kat_key_address;
+  logic [4:0]   kat_key_address;
   logic [31:0]  kat_key_data;
   logic [31:0]  kat_flow;
   logic [31:0]  kat_frag;
@@ -325,9 +325,10 @@ module tb_parser;
     .port_destination (16'd0),
     .frag_next        (kat_next),
     .frag_ident       (kat_ident),
-    .key_write        (kat_key_write),
-    .key_address      (kat_key_address),
-    .key_data         (kat_key_data),
+    .config_write     (kat_key_write),
+    .config_address   (kat_key_address),
+    .config_data      (kat_key_data),
+    .map_word         (),
     .done             (kat_done),
     .flow_hash        (kat_flow),
     .frag_hash        (kat_frag)
@@ -400,7 +401,7 @@ module tb_parser;
     @(negedge clk);
     for (int w = 10; w >= 0; w--) begin
       kat_key_write   = 1'b1;
-      kat_key_address = 4'(w);
+      kat_key_address = 5'(w);
       kat_key_data    = RESET_KEY[351 - 32 * w -: 32];
       @(negedge clk);
     end
