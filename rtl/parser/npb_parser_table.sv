@@ -174,10 +174,10 @@ module npb_parser_table #(
   // SEARCH
   // The outstanding entries of the owner are noted in the start cycle and compared in
   // cycles 0 to 3, while cycles 0 to 15 read and compare the groups of four table
-  // entries. The cycle after each compare takes its result. One registered notice clears
-  // an outstanding entry and writes the table in the same cycle, and no entry is added
-  // during a search, so a datagram moving between the two during a search is found in one
-  // of them.
+  // entries. The second cycle after each compare takes its result. One registered notice
+  // clears an outstanding entry and writes the table in the same cycle, and no entry is
+  // added during a search, so a datagram moving between the two during a search is found
+  // in one of them.
   logic [4:0]  search_cycle;
   logic        searching;
   logic [1:0]  owner;
@@ -189,14 +189,25 @@ module npb_parser_table #(
   logic [1:0]  table_tool;
 
   logic scanning;                          // read_group holds a group of this search
+  logic            compared;                // entry_compared holds a group of this search
+  logic [15:0]     entry_compared;
+  logic [15:0][1:0] entry_compared_tool;
 
   assign read_group = search_cycle[3:0];
   assign scanning   = searching && !search_cycle[4];
 
+  // The sixteen compares are registered ahead of the owner select, which keeps the bank
+  // read and the compare in a cycle of their own.
+  always_ff @(posedge clk) begin
+    compared            <= scanning;
+    entry_compared      <= entry_hit;
+    entry_compared_tool <= entry_tool;
+  end
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      owner_hit[b]  = scanning && entry_hit[{owner, 2'(b)}];
-      owner_tool[b] = entry_tool[{owner, 2'(b)}];
+      owner_hit[b]  = compared && entry_compared[{owner, 2'(b)}];
+      owner_tool[b] = entry_compared_tool[{owner, 2'(b)}];
     end
   end
 
@@ -253,7 +264,7 @@ module npb_parser_table #(
         table_found <= 1'b1;
         table_tool  <= group_tool;
       end
-      if (search_cycle == 5'd16) begin
+      if (search_cycle == 5'd17) begin
         searching   <= 1'b0;
         search_done <= 1'b1;
         search_hit  <= pending_found || table_found || |group_hit;
