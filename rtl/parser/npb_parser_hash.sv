@@ -188,12 +188,12 @@ module npb_parser_hash #(
   end
 
   // HOST KEY AND MAP
-  // Key and map share one block RAM, which nothing reads while the stream writes it. The
-  // read port is addressed one cycle ahead with the next key byte, and with the map word
-  // in the cycle of done. A 40-bit window holds key bytes s to s+4 at step s. It starts
+  // Key and map share one LUT RAM, which nothing reads while the stream writes it. Its
+  // read is registered and addressed one cycle ahead with the next key byte, and with the
+  // map word in the cycle of done. A 40-bit window holds key bytes s to s+4 at step s. It starts
   // from a copy of bytes 0 to 4, because the job starts too soon after the handoff to read
   // five bytes, and takes byte s+5 from the RAM at each step.
-  (* ram_style = "block", no_rw_check *) logic [31:0] config_memory [32];
+  (* ram_style = "distributed" *) logic [31:0] config_memory [32];
   logic [39:0] key_head;
   logic [39:0] flow_window;
   logic [5:0]  key_byte;                     // next key byte for the window

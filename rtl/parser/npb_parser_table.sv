@@ -70,15 +70,16 @@ module npb_parser_table #(
     end
   end
 
-  // ENTRIES
-  // Each owner has four banks of sixteen entries (context % 4, context / 4), written only by
-  // that owner's notices, so four notices can land in one cycle. An entry is valid,
-  // fingerprint and tool. The search reads one group of every bank a cycle and compares
-  // all sixteen banks, because a comparator costs less than an owner multiplexer.
+  // TAGS
+  // Each owner has four banks of sixteen tags (context % 4, context / 4), written only by
+  // that owner's notices, so four notices can land in one cycle. A tag is the valid bit
+  // and the low fingerprint bits. The search reads one group of every bank a cycle and
+  // compares all sixteen banks.
+  localparam int TAG = 7;
+
   logic [3:0]            read_group;
   logic [29:0]           fingerprint;
   logic [15:0]           entry_hit;          // 4 x owner + bank
-  logic [15:0][1:0]      entry_tool;
 
   for (genvar k = 0; k < 4; k++) begin : g_owner
     logic [3:0] write_address;
@@ -88,30 +89,101 @@ module npb_parser_table #(
     assign write_valid   = notice_open[k] && !sweeping;
 
     for (genvar b = 0; b < 4; b++) begin : g_bank
-      (* ram_style = "distributed" *) logic [32:0] bank_memory [16];
-      logic [32:0] entry;
+      (* ram_style = "distributed" *) logic [TAG:0] tag_memory [16];
 
       always_ff @(posedge clk) begin
         if (sweeping || (notice_valid[k] && notice_context[k][1:0] == 2'(b)))
-          bank_memory[write_address] <= {write_valid, notice_fingerprint[k], notice_tool[k]};
+          tag_memory[write_address] <= {write_valid, notice_fingerprint[k][TAG-1:0]};
       end
 
-      assign entry = bank_memory[read_group];
-
-      npb_parser_equal #(.WIDTH(31)) compare (
-        .a     (entry[32:2]),
-        .b     ({1'b1, fingerprint}),
-        .equal (entry_hit[4 * k + b])
-      );
-
-      assign entry_tool[4 * k + b] = entry[1:0];
+      assign entry_hit[4 * k + b] = tag_memory[read_group] == {1'b1, fingerprint[TAG-1:0]};
     end
   end
+
+  // ENTRIES
+  // The rest of the fingerprint and the tool of every context sit in one block RAM at
+  // {owner, context}, which takes one write a cycle. An open notice that cannot land in its
+  // own cycle waits in its owner's hold register. An open notice answers an outstanding
+  // entry, which is cleared only when the notice lands, and there are four of those. So
+  // at most one owner can have both a waiting notice and a new one, and that owner lands
+  // first.
+  localparam int REST = 30 - TAG;
+
+  (* ram_style = "block", no_rw_check *) logic [REST+1:0] entry_memory [256];
+
+  logic [3:0]            hold_valid;
+  logic [3:0][5:0]       hold_context;
+  logic [3:0][REST-1:0]  hold_rest;
+  logic [3:0][1:0]       hold_tool;
+  logic [3:0]            arrive;
+  logic [3:0]            land;
+  logic [1:0]            land_owner;
+  logic [5:0]            land_context;
+  logic [REST+1:0]       land_data;
+  logic [3:0][REST-1:0]  notice_rest;
+
+  for (genvar k = 0; k < 4; k++) begin : g_rest
+    assign notice_rest[k] = notice_fingerprint[k][29:TAG];
+  end
+
+  always_comb begin
+    logic [3:0] urgent;
+    logic [3:0] waiting;
+    for (int k = 0; k < 4; k++) arrive[k] = notice_valid[k] && notice_open[k];
+    urgent  = hold_valid & arrive;
+    waiting = hold_valid | arrive;
+    land       = '0;
+    land_owner = '0;
+    for (int k = 3; k >= 0; k--)
+      if (waiting[k]) begin
+        land       = 4'(1) << k;
+        land_owner = 2'(k);
+      end
+    for (int k = 3; k >= 0; k--)
+      if (urgent[k]) begin
+        land       = 4'(1) << k;
+        land_owner = 2'(k);
+      end
+    land_context = '0;
+    land_data    = '0;
+    for (int k = 0; k < 4; k++)
+      if (land[k]) begin
+        land_context = hold_valid[k] ? hold_context[k] : notice_context[k];
+        land_data    = hold_valid[k] ? {hold_rest[k], hold_tool[k]}
+                                     : {notice_rest[k], notice_tool[k]};
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|land) entry_memory[{land_owner, land_context}] <= land_data;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (rst) begin
+        hold_valid[k] <= 1'b0;
+      end else if (arrive[k] && (hold_valid[k] || !land[k])) begin
+        hold_valid[k]   <= 1'b1;
+        hold_context[k] <= notice_context[k];
+        hold_rest[k]    <= notice_rest[k];
+        hold_tool[k]    <= notice_tool[k];
+      end else if (land[k]) begin
+        hold_valid[k] <= 1'b0;
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    for (int k = 0; k < 4; k++)
+      assert (rst || !arrive[k] || !hold_valid[k] || land[k])
+        else $error("parser table: owner %0d open notice lost, hold register full", k);
+`endif
 
   // OUTSTANDING FIRST FRAGMENTS
   // An owner sends one open notice for every first fragment it processes, and it processes
   // the fragments of one source in queue order. So an open notice of owner k clears the
-  // oldest outstanding entry of owner k. The age order is kept as a matrix. Fingerprint and
+  // oldest outstanding entry of owner k when it lands. The age order is kept as a matrix. Fingerprint and
   // tool stay in a small LUT RAM, which the search reads one entry a cycle.
   logic [OUTSTANDING-1:0]        pending_valid;
   logic [OUTSTANDING-1:0][1:0]   pending_owner;
@@ -126,8 +198,7 @@ module npb_parser_table #(
     for (int k = 0; k < 4; k++) begin
       logic [OUTSTANDING-1:0] candidate;
       for (int i = 0; i < OUTSTANDING; i++)
-        candidate[i] = notice_valid[k] && notice_open[k] && pending_valid[i] &&
-                       pending_owner[i] == 2'(k);
+        candidate[i] = land[k] && pending_valid[i] && pending_owner[i] == 2'(k);
       for (int i = 0; i < OUTSTANDING; i++) begin
         logic younger;
         younger = 1'b0;
@@ -173,48 +244,64 @@ module npb_parser_table #(
 
   // SEARCH
   // The outstanding entries of the owner are noted in the start cycle and compared in
-  // cycles 0 to 3, while cycles 0 to 15 read and compare the groups of four table
-  // entries. The second cycle after each compare takes its result. One registered notice
-  // clears an outstanding entry and writes the table in the same cycle, and no entry is
-  // added during a search, so a datagram moving between the two during a search is found
-  // in one of them.
-  logic [4:0]  search_cycle;
-  logic        searching;
-  logic [1:0]  owner;
-  logic [3:0]  group_hit;
-  logic [1:0]  group_tool;
-  logic [3:0]  owner_hit;
-  logic [3:0][1:0] owner_tool;
-  logic        table_found;
-  logic [1:0]  table_tool;
-
-  logic scanning;                          // read_group holds a group of this search
-  logic            compared;                // entry_compared holds a group of this search
+  // cycles 0 to 3. The groups of sixteen tags are read and compared one a cycle, the
+  // owner's tag hits of a group are registered, and each hit is checked against the rest
+  // of the fingerprint in the entry RAM, in context order, until the first one matches.
+  // An entry of the owner is not read while an open notice of that owner waits or lands,
+  // because its tag is written before its entry. No entry is added during a search, and an
+  // outstanding entry is cleared only after its table entry is complete, so a datagram
+  // moving between the two during a search is found in one of them.
+  logic            searching;
+  logic [1:0]      owner;
+  logic [2:0]      pending_cycle;
+  logic            scanning;               // read_group holds a group of this search
+  logic [3:0]      group;
+  logic            compared;               // entry_compared holds a group of this search
+  logic [3:0]      compared_group;
   logic [15:0]     entry_compared;
-  logic [15:0][1:0] entry_compared_tool;
+  logic [3:0]      owner_hit;
+  logic            mask_valid;             // tag hits of mask_group still to be read
+  logic [3:0]      mask;
+  logic [3:0]      mask_group;
+  logic [3:0]      mask_first;
+  logic [1:0]      mask_bank;
+  logic [3:0]      mask_rest;
+  logic            issue;
+  logic            advance;
+  logic            read_valid;
+  logic [REST+1:0] entry_read;
+  logic            verify_valid;
+  logic            verify_hit;
+  logic [1:0]      verify_tool;
+  logic            table_found;
+  logic [1:0]      table_tool;
+  logic            table_empty;
 
-  assign read_group = search_cycle[3:0];
-  assign scanning   = searching && !search_cycle[4];
-
-  // The sixteen compares are registered ahead of the owner select, which keeps the bank
-  // read and the compare in a cycle of their own.
-  always_ff @(posedge clk) begin
-    compared            <= scanning;
-    entry_compared      <= entry_hit;
-    entry_compared_tool <= entry_tool;
-  end
+  assign read_group = group;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      owner_hit[b]  = compared && entry_compared[{owner, 2'(b)}];
-      owner_tool[b] = entry_compared_tool[{owner, 2'(b)}];
-    end
+    for (int b = 0; b < 4; b++) owner_hit[b] = compared && entry_compared[{owner, 2'(b)}];
+    mask_first = '0;
+    mask_bank  = '0;
+    for (int b = 3; b >= 0; b--)
+      if (mask[b]) begin
+        mask_first = 4'(1) << b;
+        mask_bank  = 2'(b);
+      end
+    mask_rest = mask & ~mask_first;
   end
 
+  assign issue       = searching && mask_valid && !table_found && !hold_valid[owner] &&
+                       !land[owner];
+  assign advance     = !mask_valid || (issue && mask_rest == '0);
+  assign table_empty = !scanning && !compared && !mask_valid && !read_valid && !verify_valid;
+
   always_ff @(posedge clk) begin
-    group_hit  <= owner_hit;
-    group_tool <= owner_hit[0] ? owner_tool[0] : owner_hit[1] ? owner_tool[1] :
-                  owner_hit[2] ? owner_tool[2] : owner_tool[3];
+    read_valid   <= issue;
+    entry_read   <= entry_memory[{owner, mask_group, mask_bank}];
+    verify_valid <= read_valid;
+    verify_hit   <= entry_read[REST+1:2] == fingerprint[29:TAG];
+    verify_tool  <= entry_read[1:0];
   end
 
   logic [OUTSTANDING-1:0] candidates;
@@ -226,8 +313,8 @@ module npb_parser_table #(
   logic [1:0]             pending_tool;
   logic                   checking;          // search cycles 0 to 3
 
-  assign pending_entry = pending_memory[search_cycle[1:0]];
-  assign checking      = searching && search_cycle[4:2] == 3'd0;
+  assign pending_entry = pending_memory[pending_cycle[1:0]];
+  assign checking      = searching && !pending_cycle[2];
 
   npb_parser_equal #(.WIDTH(30)) pending_compare (
     .a     (pending_entry[31:2]),
@@ -236,18 +323,24 @@ module npb_parser_table #(
   );
 
   always_ff @(posedge clk) begin
-    candidate_hit  <= checking && candidates[search_cycle[1:0]] && pending_match;
+    candidate_hit  <= checking && candidates[pending_cycle[1:0]] && pending_match;
     candidate_tool <= pending_entry[1:0];
   end
 
   always_ff @(posedge clk) begin
     search_done <= 1'b0;
     if (rst) begin
-      searching    <= 1'b0;
-      search_cycle <= '0;
+      searching  <= 1'b0;
+      scanning   <= 1'b0;
+      compared   <= 1'b0;
+      mask_valid <= 1'b0;
     end else if (search_start) begin
       searching     <= 1'b1;
-      search_cycle  <= '0;
+      scanning      <= 1'b1;
+      group         <= '0;
+      compared      <= 1'b0;
+      mask_valid    <= 1'b0;
+      pending_cycle <= '0;
       owner         <= search_owner;
       fingerprint   <= search_fingerprint;
       pending_found <= 1'b0;
@@ -255,20 +348,41 @@ module npb_parser_table #(
       for (int i = 0; i < OUTSTANDING; i++)
         candidates[i] <= pending_valid[i] && pending_owner[i] == search_owner;
     end else if (searching) begin
-      search_cycle <= search_cycle + 5'd1;
+      if (pending_cycle != 3'd5) pending_cycle <= pending_cycle + 3'd1;
       if (!pending_found && candidate_hit) begin
         pending_found <= 1'b1;
         pending_tool  <= candidate_tool;
       end
-      if (!table_found && |group_hit) begin
-        table_found <= 1'b1;
-        table_tool  <= group_tool;
+
+      // tag scan, held while hits of the group before are read
+      if (advance) begin
+        compared       <= scanning;
+        compared_group <= group;
+        entry_compared <= entry_hit;
+        mask_valid     <= |owner_hit;
+        mask           <= owner_hit;
+        mask_group     <= compared_group;
+        if (scanning) begin
+          group <= group + 4'd1;
+          if (group == 4'd15) scanning <= 1'b0;
+        end
+      end else if (issue) begin
+        mask <= mask_rest;
       end
-      if (search_cycle == 5'd17) begin
+
+      if (!table_found && verify_valid && verify_hit) begin
+        table_found <= 1'b1;
+        table_tool  <= verify_tool;
+      end
+
+      if (pending_cycle == 3'd5 && (table_found || table_empty)) begin
         searching   <= 1'b0;
+        scanning    <= 1'b0;
+        compared    <= 1'b0;
+        mask_valid  <= 1'b0;
         search_done <= 1'b1;
-        search_hit  <= pending_found || table_found || |group_hit;
-        search_tool <= pending_found ? pending_tool : table_found ? table_tool : group_tool;
+        search_hit  <= pending_found || table_found;
+        search_tool <= pending_found ? pending_tool : table_tool;
       end
     end
   end

@@ -82,6 +82,19 @@ class Vectors:
         self.line("NOTICE %d %d %d %d %d %08x" % (owner, is_open, context, tap, tool,
                                                    fingerprint))
 
+    def notices(self, entries):
+        """Notices of different owners in one cycle."""
+        fields = []
+        for owner, is_open, context, tap, tool, fingerprint in entries:
+            if tap == TAP:
+                if is_open:
+                    self.table[(owner, context)] = (fingerprint, tool)
+                else:
+                    self.table.pop((owner, context), None)
+            fields.append("%d %d %d %d %d %08x" % (owner, is_open, context, tap, tool,
+                                                   fingerprint))
+        self.line("NOTICES %d %s" % (len(entries), " ".join(fields)))
+
     def arm_reserve(self, owner, granted, delay=5):
         self.reserve[owner] = granted
         self.line("RESERVE %d %d %d" % (owner, int(granted), delay))
@@ -448,6 +461,94 @@ def table_cases(v, rng):
     v.wait_idle()
     v.frame(frames[2][2])
     v.wait_idle()
+    v.check_counts()
+
+    # entries that share the tag bits (fingerprint bits 6:0) of a later fragment and differ
+    # above them, then two full matches, of which the lower context gives the tool
+    v.section("tags")
+    pools_before = [list(pool) for pool in v.pools]
+    tagged = pk.Ipv4Datagram(pk.ipv4("10.5.0.1"), pk.ipv4("10.8.0.1"), 17, 0x555, data)
+    tagged_frames = [pk.ethernet_ip(p, 4) for p in tagged.fragments([200, 200, len(data) - 400])]
+    tagged_info = parse(tagged_frames[0], v.config)
+    owner = tagged_info.owner
+    for context in range(62):
+        v.notice(owner, 1, context, TAP, context % 4,
+                 tagged_info.fingerprint ^ ((context + 1) << 7))
+    v.wait_idle()
+    v.frame(tagged_frames[1])
+    v.wait_idle()
+    v.notice(owner, 1, 62, TAP, 1, tagged_info.fingerprint)
+    v.notice(owner, 1, 63, TAP, 2, tagged_info.fingerprint)
+    v.wait_idle()
+    v.frame(tagged_frames[1])
+    v.wait_idle()
+    v.notice(owner, 0, 62, TAP, 1, tagged_info.fingerprint)
+    v.wait_idle()
+    v.frame(tagged_frames[2])
+    v.wait_idle()
+    for context in range(64):
+        v.notice(owner, 0, context, TAP, 0, 0)
+    v.wait_idle()
+    v.check_counts()
+
+    # open notices of all four owners in one cycle, and again with one closing
+    v.section("same_cycle")
+    by_owner = {}
+    for k in range(1, 400):
+        d = pk.Ipv4Datagram(pk.ipv4("10.4.%d.%d" % (k >> 8, k & 255)), pk.ipv4("10.8.0.1"), 17,
+                            0x600 + k, data)
+        f = [pk.ethernet_ip(p, 4) for p in d.fragments([200, 200, len(data) - 400])]
+        i = parse(f[0], v.config)
+        by_owner.setdefault(i.owner, (f, i))
+        if len(by_owner) == 4:
+            break
+    assert len(by_owner) == 4
+    v.notices([(k, 1, 40 + k, TAP, (k + 1) % 4, by_owner[k][1].fingerprint) for k in range(4)])
+    v.wait_idle()
+    for k in range(4):
+        v.frame(by_owner[k][0][1])
+    v.wait_idle()
+    v.notices([(k, int(k != 2), 40 + k, TAP, (k + 2) % 4, by_owner[k][1].fingerprint)
+               for k in range(4)])
+    v.wait_idle()
+    for k in range(4):
+        v.frame(by_owner[k][0][2])
+    v.wait_idle()
+    v.notices([(k, 0, 40 + k, TAP, 0, 0) for k in range(4)])
+    v.wait_idle()
+    v.check_counts()
+
+    # a context closed on the fingerprint of a later fragment reopens on another one with
+    # the same tag bits while that fragment is searched, its entry waiting behind owners 0
+    # to 2
+    v.section("stale_entry")
+    for k in range(1, 400):
+        d = pk.Ipv4Datagram(pk.ipv4("10.3.%d.%d" % (k >> 8, k & 255)), pk.ipv4("10.8.0.1"), 17,
+                            0x700 + k, data)
+        f = [pk.ethernet_ip(p, 4) for p in d.fragments([200, 200, len(data) - 400])]
+        i = parse(f[0], v.config)
+        if i.owner == 3:
+            break
+    assert i.owner == 3
+    for delay in range(40, 64):
+        v.notice(3, 1, 9, TAP, 1, i.fingerprint)
+        v.notice(3, 0, 9, TAP, 1, i.fingerprint)
+        v.wait_idle()
+        v.frame(f[1])
+        v.line("CYCLES %d" % delay)
+        v.notices([(k, 1, 50, TAP, 0, i.fingerprint ^ 0x3000) for k in range(3)] +
+                  [(3, 1, 9, TAP, 2, i.fingerprint ^ (1 << 8))])
+        v.wait_idle()
+        v.notices([(k, 0, 50, TAP, 0, 0) for k in range(3)] + [(3, 0, 9, TAP, 0, 0)])
+        v.wait_idle()
+        for k in range(4):
+            cells_taken = pools_before[k][0] - v.pools[k][0]
+            contexts_taken = pools_before[k][1] - v.pools[k][1]
+            # a credit message returns at most 63 cells and one context
+            while cells_taken > 0 or contexts_taken > 0:
+                v.credit(k, TAP, min(cells_taken, 63), min(contexts_taken, 1))
+                cells_taken -= min(cells_taken, 63)
+                contexts_taken -= min(contexts_taken, 1)
     v.check_counts()
 
     # four outstanding first fragments, the fifth waits for a notice

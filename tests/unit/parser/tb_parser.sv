@@ -664,6 +664,27 @@ module tb_parser;
           @(negedge clk);
           cn_valid = '0;
         end
+        "NOTICES": begin
+          int n;
+          @(negedge clk);
+          n = tokens[1].atoi();
+          for (int i = 0; i < n; i++) begin
+            int k;
+            k = tokens[2 + 6 * i].atoi();
+            cn_valid[k]       = 1'b1;
+            cn_open[k]        = tokens[3 + 6 * i].atoi() != 0;
+            cn_context[k]     = 6'(tokens[4 + 6 * i].atoi());
+            cn_tap[k]         = 2'(tokens[5 + 6 * i].atoi());
+            cn_tool[k]        = 2'(tokens[6 + 6 * i].atoi());
+            cn_fingerprint[k] = 30'(hex64(tokens[7 + 6 * i]));
+          end
+          @(negedge clk);
+          // fields of an idle bus change, so a late use of them shows
+          cn_valid       = '0;
+          cn_context     = ~cn_context;
+          cn_tool        = ~cn_tool;
+          cn_fingerprint = ~cn_fingerprint;
+        end
         "RESERVE": begin
           int k;
           k = tokens[1].atoi();
