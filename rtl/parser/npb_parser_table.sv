@@ -75,7 +75,7 @@ module npb_parser_table #(
   // that owner's notices, so four notices can land in one cycle. A tag is the valid bit
   // and the low fingerprint bits. The search reads one group of every bank a cycle and
   // compares all sixteen banks.
-  localparam int TAG = 7;
+  localparam int TAG = 3;
 
   logic [3:0]            read_group;
   logic [29:0]           fingerprint;

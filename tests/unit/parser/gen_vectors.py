@@ -463,7 +463,7 @@ def table_cases(v, rng):
     v.wait_idle()
     v.check_counts()
 
-    # entries that share the tag bits (fingerprint bits 6:0) of a later fragment and differ
+    # entries that share the tag bits (low fingerprint bits) of a later fragment and differ
     # above them, then two full matches, of which the lower context gives the tool
     v.section("tags")
     pools_before = [list(pool) for pool in v.pools]
@@ -471,9 +471,10 @@ def table_cases(v, rng):
     tagged_frames = [pk.ethernet_ip(p, 4) for p in tagged.fragments([200, 200, len(data) - 400])]
     tagged_info = parse(tagged_frames[0], v.config)
     owner = tagged_info.owner
+    # each of fingerprint bits 3 to 29 alone, then wider differences above bit 6
     for context in range(62):
-        v.notice(owner, 1, context, TAP, context % 4,
-                 tagged_info.fingerprint ^ ((context + 1) << 7))
+        change = 1 << (3 + context) if context < 27 else (context - 26) << 7
+        v.notice(owner, 1, context, TAP, context % 4, tagged_info.fingerprint ^ change)
     v.wait_idle()
     v.frame(tagged_frames[1])
     v.wait_idle()
@@ -797,6 +798,8 @@ def rate_cases(v, rng):
                             k, bytes(100))
         later.append(pk.ethernet_ip(d.fragment(16, 24, more=True), 4))
     groups.append(("ipv4_later_fragments_64", later))
+    # the same fragments against 64 entries of random fingerprints at every owner
+    groups.append(("ipv4_later_fragments_64_full_table", later))
     groups.append(("ipv6_66", [v6_frame("2001:db8::%x" % (k + 1), "2001:db8::1", 17,
                                         pk.udp(k, 9)) for k in range(120)]))
     later6 = []
@@ -811,6 +814,11 @@ def rate_cases(v, rng):
             assert len(frame) == size
         # line rate: frame, preamble and gap at 1 Gb/s, in 90 MHz cycles (times 100)
         limit = (size + 20) * 8 * 90 // 10
+        if name.endswith("full_table"):
+            for owner in range(4):
+                for context in range(64):
+                    v.notice(owner, 1, context, TAP, context % 4, rng.getrandbits(30))
+            v.wait_idle()
         v.line("RATE_BEGIN %s" % name)
         for frame in frames:
             v.frame(frame)
