@@ -164,9 +164,10 @@ order to the ports, which go through the same rule in the tail. The fragment has
 source in the first pass and the destination in the second. A MAC tuple passes its
 EtherType low byte as both ports, so its tail is the EtherType.
 
-Step s needs key bits ``K[8s]`` to ``K[8s+38]``. The active host key is a LUT RAM of its
-eleven words, written by the configuration stream. A 40-bit window holds key bytes s to
-s+4 at step s and takes byte s+5 from the RAM as it shifts. It starts each job from a
+Step s needs key bits ``K[8s]`` to ``K[8s+38]``. The active host key and the active map
+share one LUT RAM of 32 words, numbered as the configuration stream numbers them (key words
+0 to 10, map words 16 to 31). Its read is registered and addressed a cycle ahead. A 40-bit
+window holds key bytes s to s+4 at step s and takes byte s+5 from the RAM as it shifts. It starts each job from a
 copy of bytes 0 to 4, written with words 0 and 1, because the first step comes only three
 cycles after the start. The fragment key register shifts the same way and is loaded from
 a constant by its synchronous reset, so it costs no logic. Each set input bit i of the
@@ -175,38 +176,62 @@ which is the team's hash definition word for word.
 
 The stage is a three-cycle pipeline (memory read, ordering, accumulation). The owner is bits
 1:0 of the fragment hash, the fingerprint bits 31:2, and the tool is entry
-``flow_hash[7:0]`` of the active map, read in its own cycle. The map is a LUT RAM of sixteen
-32-bit words as the register map lays them out. Bits 7:4 of the hash pick the word and
-bits 3:0 the entry.
+``flow_hash[7:0]`` of the active map. The map words are laid out as in the register map.
+Bits 7:4 of the hash address the shared RAM in the cycle the hash ends, and bits 3:0 pick
+the entry in the next cycle.
 
 Datagram table
 --------------
 
-The table mirrors the owner contexts whose first fragment came from this tap. Each owner
-has 64 entries (valid, fingerprint and tool) in four LUT-RAM banks of 16, banked by context
-number modulo 4. Every owner's notices write only that owner's banks, so notices of all
-four owners can land in the same cycle. Because the valid bits are in the RAM, a reset is
-followed by a 16-cycle sweep that writes every entry invalid, and the parser takes no frame
-before it ends. Notices are registered once at the input and only those with ``cn_tap``
-equal to ``TAP_ID`` are kept. An open notice writes a valid entry, a close notice an
-invalid one.
+The table mirrors the owner contexts whose first fragment came from this tap. An entry is
+a valid bit, the 30-bit fingerprint and the tool, and it is kept in two parts:
 
-A later fragment searches the 64 entries of its owner. Cycles 0 to 15 read one group of
-four entries from every bank, and all sixteen banks are compared straight from the RAM,
-because a 31-bit comparator costs less than a 4:1 owner multiplexer in front of four. The
-owner's results are registered and the first hit gives the tool. The outstanding first
-fragments of the owner are noted in the start cycle and compared in cycles 0 to 3. The
-search takes 18 cycles. One registered notice clears an outstanding entry and writes the
-table entry in the same cycle, no outstanding entry is added during a search, and the
-forwarder sends no first fragment during one. So a datagram that moves from the
-outstanding set into the table during a search is found in one of them. A close notice that
-arrives during a search may or may not be seen, which only decides whether that fragment is
-covered.
+* The tag (valid bit and fingerprint bits 2:0) is kept in LUT RAM, for each owner in four
+  banks of 16, banked by context number modulo 4. Every owner's notices write only that
+  owner's banks, so notices of all four owners can land in the same cycle.
+* The rest (fingerprint bits 29:3 and the tool) is kept in one block RAM of 256 words at
+  ``{owner, context}``, which takes one write a cycle.
+
+Because the valid bits are in LUT RAM, a reset is followed by a 16-cycle sweep that writes
+every tag invalid, and the parser takes no frame before it ends. The block RAM needs no
+sweep, because only a valid tag leads to a read of it. Notices are registered once at the
+input and only those with ``cn_tap`` equal to ``TAP_ID`` are kept. An open notice writes a
+valid tag and a close notice an invalid one, in the cycle after they arrive.
+
+An open notice also writes the rest of its entry. When several arrive in one cycle, one
+lands and every other one waits in its owner's hold register. The lowest owner lands first,
+unless an owner has both a waiting notice and a new one. No notice is lost, because every
+open notice answers one of at most four outstanding first fragments, and an outstanding
+entry is cleared only when its notice lands. So at most one owner can have a waiting notice
+and a new one in the same cycle. Simulation flags a lost notice.
+
+A later fragment searches the 64 entries of its owner. Cycles 0 to 15 read one group of four
+tags from every bank, and all sixteen banks are compared with the tag of the fragment. The
+compares are registered ahead of the owner select, and the owner's tag hits of a group are
+registered again. Each tag hit is then read from the block RAM in context order and its rest
+compared, and the first full match gives the tool and ends the search. A tag hit is not read
+while an open notice of the same owner waits or lands, because its tag is written before its
+rest. The outstanding first fragments of the owner are noted in the start cycle, compared in
+cycles 0 to 3 and take priority over the table.
+
+A search without tag hits takes 19 cycles. Each further tag hit in one group adds a cycle,
+and a hit read after the last group adds two. With random fingerprints a full owner table
+gives eight tag hits per search on average (64 entries and 3 tag bits), and they cost
+about three cycles, because a single tag hit is read in the cycle its group arrives. The
+fingerprints come from the fixed fragment key, so traffic built to share tag bits can make every search
+read all 64 entries, which takes about 70 cycles. Later fragments of 64 bytes at that tap
+then fall below line rate.
+
+No outstanding entry is added during a search, and the forwarder sends no first fragment
+during one. So a datagram that moves from the outstanding set into the table during a
+search is found in one of them. A close notice that arrives during a search may or may not
+be seen, which only decides whether that fragment is covered.
 
 Up to four first fragments that were sent but not yet noticed are kept as outstanding
 entries (owner, fingerprint and tool, the last two in a small LUT RAM). An owner sends one
 open notice for every first fragment it processes and processes one source's fragments in
-queue order, so an open notice of owner k clears the oldest outstanding entry of owner k.
+queue order, so an open notice of owner k clears the oldest outstanding entry of owner k
+when it lands.
 The order is kept as an age matrix. A first fragment waits while all four are in use.
 
 Admission and queues
@@ -259,8 +284,8 @@ A minimum frame arrives every 60.5 cycles (84 bytes at 1 Gb/s in 90 MHz cycles).
 engine spends one cycle to start and one per frame word, and the parse six more after the
 last word (two flush cycles, sizes, compares and classification). The hash stage spends one
 cycle to start, one per tuple byte (13, 14 or 37), three cycles of pipeline, one for the
-map and one for the handoff. The forwarder spends one cycle to start, 18 for a table search
-(later fragments only), one for admission, one per beat, one to release the frame, and
+map and one for the handoff. The forwarder spends one cycle to start, 19 for a table search
+without tag hits (later fragments only), one for admission, one per beat, one to release the frame, and
 four cycles of settling. The three stages overlap, so the slowest one sets the pace. The
 unit testbench queues 120 frames at once and measures the interval between frame starts:
 
@@ -268,12 +293,14 @@ unit testbench queues 120 frames at once and measures the interval between frame
 Frames                                  Bytes        Cycles a frame        Line rate
 ======================================  ===========  ====================  ==========
 IPv4 UDP, unfragmented                  64           20.0                  60.48
-IPv4 later fragments (table search)     64           34.7                  60.48
+IPv4 later fragments (table search)     64           35.7                  60.48
+IPv4 later fragments, full tables       64           39.0                  60.48
 IPv6 UDP, unfragmented                  66           43.8                  61.92
 IPv6 later fragments (table search)     74           43.8                  67.68
 ======================================  ===========  ====================  ==========
 
-The tightest case is the 66-byte IPv6 frame, which uses 71% of its line-rate interval and
+The full tables hold 64 entries of random fingerprints at every owner. The tightest case is
+the 66-byte IPv6 frame, which uses 71% of its line-rate interval and
 is bound by the 37 hash steps.
 
 Verification
@@ -306,6 +333,12 @@ answers (and another parser's answers on the same bus) and context notices.
   the table, notices of another tap or owner, a close, all 64 contexts of one owner, the
   fifth outstanding first fragment waiting for a notice, and two outstanding first
   fragments of one owner with different tools, the older one noticed first.
+* Tags: 62 entries that share the tag bits of a later fragment and differ above them (each
+  of fingerprint bits 3 to 29 alone, then wider differences), two full matches of which the lower context gives the tool, open notices of all four owners
+  in one cycle (once with a close among them), and a context reopened with the tag bits of
+  a later fragment while that fragment is searched, its entry waiting behind three other
+  owners, at 24 delays. The notice buses change their idle fields, so a late use of them
+  shows.
 * Admission: context credits used up, credits of another parser ignored, cells used up,
   a reserve grant and a refusal.
 * Queues: release queue one word short and exact, a placeholder queue without room, the
@@ -331,27 +364,54 @@ cleared first, the higher address byte fed first, and the port fit test one unit
 The configuration stream and the shared debit were checked the same way: frames taken
 before the first stream, the key window one byte early, the map word picked by the wrong
 hash bits, a parser parked while the hash stage still runs, the borrow taken from the
-wrong bit and the debit dropped were each caught.
+wrong bit and the debit dropped were each caught. The split table was checked the same
+way: the rest compared without its lowest bit and without its highest bit, a waiting notice written from the input register
+instead of its hold register, the tag hits of a group read highest bank first, and both
+read guards removed (waiting and landing notice) were each caught. With either guard alone
+the stale entry test passed, because a waiting notice has landed by the time a read of its
+entry could start. The guards are kept together. In the shared key and map RAM, a read
+addressed with the current key byte instead of the next one and a map word picked by the
+wrong hash bits were each caught.
 
 Not covered by this testbench: the receive FIFO's own timing, a crossbar whose ``pq_free``
 lags by more than three cycles, fingerprint collisions inside the table (the model leaves
-them ambiguous) and a four-state run (the testbench needs Verilator).
+them ambiguous), traffic built so that every table entry shares the tag bits, notices
+that overlap a search other than in the stale entry test, and a four-state run (the
+testbench needs Verilator).
 
 Timing and area
 ---------------
 
-Out of context at 120 MHz the parser reaches 122.3 MHz on seed 1 and 130.1 MHz on seed 2.
-The worst path is the table search, from the group counter through the bank read, the
-fingerprint compare and the owner's hit to the registered tool. The IPv6 walk was the hardest loop of the first
+Out of context at 120 MHz the parser reaches 136.0 MHz on seed 1 and 133.6 MHz on seed 2.
+The worst paths are the read of a tag hit from the block RAM into the compare of the rest
+(4.1 ns of the 7.4 ns are the RAM's clock to output), and the IPv6 walk's room test into
+the enables of the Fragment fields (7.5 ns). The table search used to be the worst path. Its sixteen tag compares are
+now registered ahead of the owner select. The IPv6 walk was the hardest loop of the first
 version. Its bound is tested as one compare against the room left before byte 256, on both
 window halves at once, and the Fragment fields and header records are written without
 waiting for the bound, because a chain limit masks them later.
 
-One instance synthesizes to 2,541 LUT4, 243 CCU2C, 200 TRELLIS_DPR16X4, 2,282 flip-flops
-and two DP16KD, which is 3,427 LUTs when a CCU2C and a DPR16X4 each count as two. Placed, it
-takes 4,451 TRELLIS_COMB, because nextpnr places a DPR16X4 in four of them. The
-specification's budget is 3,000 LUTs per parser, and this is not met. The largest parts
-left are these, each synthesized alone:
+We count LUT positions as LUT4 + 2 x CCU2C + 6 x DPR16X4, because nextpnr packs each
+TRELLIS_DPR16X4 into four RAM LUTs and two RAMW LUTs. One instance synthesizes to 2,568
+LUT4, 240 CCU2C, 72 DPR16X4, 2,480 flip-flops and three DP16KD, which is 3,480 LUT
+positions. Placed, it takes 3,700 TRELLIS_COMB. The specification's budget is 3,000 LUTs
+per parser, and this is not met. The storage is as follows:
+
+==========================  =================  ======================
+Memory                      Size               Kept in
+==========================  =================  ======================
+frame store                 512 x 64           two DP16KD
+table entries (rest)        256 x 29           one DP16KD
+table tags                  16 banks, 16 x 4   16 DPR16X4
+header words                2 copies, 16 x 64  32 DPR16X4
+key and map                 32 x 32            16 DPR16X4
+outstanding entries         4 x 32             8 DPR16X4
+==========================  =================  ======================
+
+The header words need two reads and one 64-bit write a cycle, and a DP16KD port is at most
+36 bits wide. The key is read at every hash step while the table reads its entries, so it
+cannot share the table's block RAM. Both stay in LUT RAM. The largest parts before the table
+split were these, each synthesized alone:
 
 ================================================  =========
 Part                                              LUTs
@@ -360,6 +420,10 @@ header parse and IPv6 walk                        about 990
 datagram table and its sixteen comparators        about 880
 hashes, header word memory and key window         about 840
 ================================================  =========
+
+With 7 tag bits the table alone synthesized to 574 LUT4, 40 DPR16X4, 417 flip-flops and one
+DP16KD (814 LUT positions), against 547 LUT4, 3 CCU2C and 152 DPR16X4 (1,465) before the
+split. The 3-bit tags took 16 DPR16X4 more off.
 
 Before the configuration stream the active map (512 flip-flops and a 256-way multiplexer)
 and a 352-bit key copy that shifted with the steps were loaded in one cycle from 864

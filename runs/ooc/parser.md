@@ -1,24 +1,92 @@
 # npb_parser out of context at 120 MHz
 
-`flow/ooc.sh npb_parser rtl/parser/files.f 120 build/ooc/parser_pool_s[seed] [seed]` on
-commit add4c97. Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context
---placer static`.
+`flow/ooc.sh npb_parser rtl/parser/files.f 120 build/ooc/parser_[run]_s[seed] [seed]`.
+Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context --placer static`.
 
-| Seed | 2bc73ba | 1c788ba | add4c97 | Worst path on add4c97 |
-|---|---|---|---|---|
-| 1 | 127.94 MHz | 127.84 MHz | 122.26 MHz | table search: group counter, bank read, fingerprint compare, owner hit, `group_tool`, 8.2 ns |
-| 2 | 127.08 MHz | 122.79 MHz | 130.14 MHz | the same path, 7.7 ns |
+| Seed | 2bc73ba | 1c788ba | add4c97 | 8f2eaaf | e89590c | 8745614 | Worst path on 8745614 |
+|---|---|---|---|---|---|---|---|
+| 1 | 127.94 MHz | 127.84 MHz | 122.26 MHz | 141.42 MHz | 134.73 MHz | 136.04 MHz | tag hit read from the entry block RAM into the compare of the rest, 7.35 ns |
+| 2 | 127.08 MHz | 122.79 MHz | 130.14 MHz | 139.55 MHz | 138.12 MHz | 133.58 MHz | IPv6 walk room test into the Fragment field enables, 7.49 ns |
+
+## Table entries in block RAM
+
+The whole broker packs to 79% of the device's TRELLIS_COMB. nextpnr packs every
+TRELLIS_DPR16X4 into four RAM LUTs and two RAMW LUTs, so from here on we count LUT
+positions as LUT4 + 2 x CCU2C + 6 x DPR16X4. On add4c97 the parser had 200 DPR16X4, about
+1,200 of its 4,227 LUT positions:
+
+| Memory | Size | DPR16X4 |
+|---|---|---|
+| table banks, valid, fingerprint and tool | 16 x (16 x 33) | 144 |
+| header words, two copies | 2 x (16 x 64) | 32 |
+| host key | 11 x 32 | 8 |
+| tool map | 16 x 32 | 8 |
+| outstanding fingerprint and tool | 4 x 32 | 8 |
+
+A block RAM delivers at most 36 bits a cycle, and a search must see 64 entries of 31 bits
+in about 19 cycles, so the table cannot simply move. It is now split. A short tag (7 bits
+on e89590c, 3 on 8745614) and the valid bit stay in the LUT-RAM banks, so notices of all four owners still land at once and
+all 64 tags are compared in 16 cycles. The other fingerprint bits and the tool go into one
+DP16KD at `{owner, context}`, and only tag hits are read from it, in context order. The
+block RAM takes one write a cycle, so an open notice that loses waits in a hold register of
+its owner. Every open notice answers one of the four outstanding first fragments, which is
+now cleared only when its notice lands, so at most one owner can have a waiting notice and
+a new one at once. That owner lands first, and no notice is lost.
+
+The key and map were first put into the third DP16KD (62fdeeb). That saved only 16
+DPR16X4, and its first run missed on the table search, which the next commit registered
+ahead of the owner select. The table then needed the block RAM. The key is read at every
+hash step while the table reads entries, so the two cannot share it. Key and map went back
+into one LUT RAM of 32 words, still read a cycle ahead as in 62fdeeb.
+
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | LUT positions | TRELLIS_COMB | MHz, seeds 1 and 2 |
+|---|---|---|---|---|---|---|---|---|---|
+| add4c97 | before | 2,541 | 243 | 200 | 2,282 | 2 | 4,227 | 4,451 | 122.26, 130.14 |
+| 62fdeeb | key and map in one DP16KD | 2,560 | 243 | 184 | 2,270 | 3 | 4,150 | 4,374 | 117.54 (miss), not run |
+| 8f2eaaf | table compares registered ahead of the owner select | 2,536 | 243 | 184 | 2,319 | 3 | 4,126 | 4,350 | 141.42, 139.55 |
+| e89590c | table tags in LUT RAM, rest of the entries in a DP16KD, key and map back in LUT RAM | 2,611 | 240 | 88 | 2,464 | 3 | 3,619 | 3,839 | 134.73, 138.12 |
+| 8745614 | 3-bit tags, one DPR16X4 a bank | 2,568 | 240 | 72 | 2,480 | 3 | 3,480 | 3,700 | 136.04, 133.58 |
 
 ```
-Info: Max frequency for clock 'clk': 122.26 MHz (PASS at 120.00 MHz)
-Info: 	              DP16KD:       2/    208     0%
-Info: 	          TRELLIS_FF:    2282/  83640     2%
-Info: 	        TRELLIS_COMB:    4451/  83640     5%
-Info: 	        TRELLIS_RAMW:     200/  10455     1%
+Info: Logic utilisation before packing:
+Info:     Total LUT4s:      3480/83640     4%
+Info:           RAM LUTs:    288/10455     2%
+Info: 	              DP16KD:       3/    208     1%
+Info: 	          TRELLIS_FF:    2480/  83640     2%
+Info: 	        TRELLIS_COMB:    3700/  83640     4%
+Info: Max frequency for clock 'clk': 136.04 MHz (PASS at 120.00 MHz)
 ```
 
-The worst path is the table search on every run, and its figure moves by about 8 MHz with
-the placement alone. The two changes below do not touch it.
+Per instance that is 751 TRELLIS_COMB fewer than add4c97, about 3,000 for the four
+parsers. On e89590c the table alone went from 1,465 to 814 LUT positions (547 to 574
+LUT4, 152 to 40 DPR16X4, 304 to 417 flip-flops). Its LUT4 count rose a little, because
+the sixteen 31-bit comparators became 8-bit ones but the landing path selects one of
+eight notice registers. A search without tag hits still takes 19 cycles, and the unit
+testbench rates are 20.0, 35.7, 43.8 and 43.8 cycles a frame as before.
+
+With 3 tag bits a full owner table gives eight tag hits a search instead of half of one.
+A new rate case runs the 64-byte later fragments against 64 entries of random
+fingerprints at every owner: 39.0 cycles a frame with 3 tag bits and 35.8 with 7, against
+60.5 at line rate. Left in LUT RAM: the header words (32 DPR16X4), which need two reads
+and a 64-bit write each cycle, the tags (16), key and map (16) and the outstanding entries
+(8). Fingerprints come from the fixed fragment key, so traffic built to share tag bits makes every search read all 64
+entries, about 70 cycles, and 64-byte later fragments then fall below line rate at that
+tap. This case was not run.
+
+`parser: 1317 passed, 0 failed` on 8745614 (1110 on add4c97). The new checks are the tag
+cases, open notices of four owners in one cycle, a context reopened on the tag bits of a
+later fragment during its search at 24 delays, and the full-table rate. Planted faults in
+the split table (the rest compared without its lowest or its highest bit, a waiting notice
+written from the input register, tag hits read highest bank first, both read guards
+removed) and in the shared key and map read (address a cycle late, map word from the wrong
+hash bits) were each caught. Removing only one of the two read guards was not caught, so
+the stale entry test covers the pair and not each guard. `bash tests/top/run.sh short`
+passed its 24 scenarios and the model check on e89590c and on 8745614, with every checker
+self-test failing as planted, and `make lint` was clean on 8745614. Seeds 3 and 4 and the
+whole broker's placement were not run.
+
+The sections below are for add4c97 and before, where the LUT figure counts a DPR16X4 as
+two.
 
 ## Key and map in LUT RAM
 
