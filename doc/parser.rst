@@ -203,7 +203,9 @@ lands and every other one waits in its owner's hold register. The lowest owner l
 unless an owner has both a waiting notice and a new one. No notice is lost, because every
 open notice answers one of at most four outstanding first fragments, and an outstanding
 entry is cleared only when its notice lands. So at most one owner can have a waiting notice
-and a new one in the same cycle. Simulation flags a lost notice.
+and a new one in the same cycle. Simulation flags a lost notice. A waiting notice lands at
+most three cycles after it arrives, and until then a search still takes the tool of its
+outstanding entry, as if the owner had sent the notice that much later.
 
 A later fragment searches the 64 entries of its owner. Cycles 0 to 15 read one group of four
 tags from every bank, and all sixteen banks are compared with the tag of the fragment. The
@@ -218,9 +220,9 @@ A search without tag hits takes 19 cycles. Each further tag hit in one group add
 and a hit read after the last group adds two. With random fingerprints a full owner table
 gives eight tag hits per search on average (64 entries and 3 tag bits), and they cost
 about three cycles, because a single tag hit is read in the cycle its group arrives. The
-fingerprints come from the fixed fragment key, so traffic built to share tag bits can make every search
-read all 64 entries, which takes about 70 cycles. Later fragments of 64 bytes at that tap
-then fall below line rate.
+fingerprints come from the fixed fragment key, so traffic built to share tag bits can make
+every search read all 64 entries, which takes about 70 cycles. Later fragments of 64 bytes
+at that tap then fall below line rate.
 
 No outstanding entry is added during a search, and the forwarder sends no first fragment
 during one. So a datagram that moves from the outstanding set into the table during a
