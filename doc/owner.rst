@@ -437,7 +437,11 @@ Credits and reserve
 ~~~~~~~~~~~~~~~~~~~
 
 Cells and context credits are added per source into counters and sent round robin over the
-sources, at most 63 cells and one context per message. The reserve is granted to one
+sources, at most 63 cells and one context per message and one message in three cycles. A
+message is chosen from registered copies of the counters and subtracted two cycles later,
+and the two cycles without a choice let the copies catch up with the subtraction. At the
+highest fragment rate an owner takes a fragment every 15 cycles, which returns one message's
+worth of credit, so the counters never back up. The reserve is granted to one
 requester at a time, the lowest source first; a request in the cycle the reserve is freed is
 granted. A fragment with ``uses_reserve`` returns no context credit and frees the reserve
 when its cells are freed.
