@@ -69,7 +69,7 @@ fi
 if [ "$fits" = yes ]; then
   for seed in $seeds; do
     dir=$out/pnr/seed$seed
-    run "pnr-$seed" "$src/flow/stage.sh" "full-pnr-$seed" "$out/synth/npb_top.json $src/constraints/npb.lpf $src/flow/pnr.sh" \
+    run "pnr-$seed" "$src/flow/stage.sh" "full-pnr-$seed" "$out/synth/npb_top.json $src/constraints/npb.lpf $src/constraints/npb_floorplan.py $src/flow/pnr.sh" \
       "$dir/report.json" -- "$src/flow/pnr.sh" "$seed" "$out/synth/npb_top.json" "$dir"
   done
 else
