@@ -126,6 +126,28 @@ Clock pins
 * The timing budget of every interface, including the RXC and SCLK clock paths, is in the
   I/O timing note (io_timing.rst).
 
+Floorplan
+---------
+
+The placer is free except for the block RAMs of the port FIFOs, which
+``constraints/npb_floorplan.py`` puts on fixed sites before placement (``flow/pnr.sh``
+passes it to nextpnr with ``--pre-place``). In run 5 of the full place and route, tap 1's
+receive FIFO landed 66 columns from its pins, so its ``rx_clk`` write side crossed half the
+die.
+
+=========  ===========================  ================================================
+FIFO       Block RAM sites              Reason
+=========  ===========================  ================================================
+taps 0-3   row 46, columns 4 to 19      left pins in rows 35 to 53
+tool 0     row 22, columns 118 and 120  right pins in rows 14 to 17
+tool 1     row 46, columns 118 and 120  rows 35 to 38
+tool 2     row 46, columns 114 and 116  rows 50 to 53
+tool 3     row 82, columns 118 and 120  rows 86 to 89
+=========  ===========================  ================================================
+
+The script fails when a FIFO has more or fewer block RAMs than sites, so a renamed
+instance cannot lose its site silently.
+
 Bank 8 and the configuration pins
 ---------------------------------
 
