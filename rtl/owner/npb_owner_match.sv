@@ -66,9 +66,9 @@ module npb_owner_match
   logic              fifo_filled;
   logic              fifo_pop;
 
-  // The fields that only the commit reads are kept in block RAM. Its read data is current
-  // from the second cycle at the head, and the handover comes later than that, after the
-  // fingerprint and key stages. The fields read by those stages stay in distributed RAM.
+  // The queue is kept in block RAM. Its read data is current from the second cycle at the
+  // head, which is when the fingerprint stage starts at the earliest. The fields that the
+  // fingerprint and key stages read are kept in a block RAM of their own.
   logic [DESC_BLOCK_W-1:0] head_block;
   logic [DESC_FAST_W-1:0]  head_fast;
 
@@ -77,7 +77,7 @@ module npb_owner_match
     .read_address(fifo_read[5:0]), .read_data(head_block)
   );
 
-  npb_owner_lutram #(.WIDTH(DESC_FAST_W), .DEPTH(DESC_DEPTH)) desc_fast (
+  npb_owner_ram #(.WIDTH(DESC_FAST_W), .DEPTH(DESC_DEPTH)) desc_fast (
     .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_fast_fields(desc)),
     .read_address(fifo_read[5:0]), .read_data(head_fast)
   );
@@ -293,13 +293,11 @@ module npb_owner_match
   logic [35:0] slice_q;
   logic        row_equal;
 
-  // The head's fingerprint is registered, so the compares start from a register; a head
-  // is matched from its second cycle at the head of the queue.
-  logic [15:0] head_fp_q;
-  logic        head_seen;
+  // A head is matched from its second cycle at the head of the queue, when the read data of
+  // the descriptor RAMs is its own.
+  logic head_seen;
 
   always_ff @(posedge clk) begin
-    head_fp_q <= head_fp;
     head_seen <= !rst && fifo_filled && !fifo_pop;
   end
 
@@ -502,7 +500,7 @@ module npb_owner_match
 
   always @* begin
     for (int i = 0; i < 16; i++) begin
-      for (int j = 0; j < 8; j++) fp_pairs[i][j] = fp_bank[i][2 * j +: 2] == head_fp_q[2 * j +: 2];
+      for (int j = 0; j < 8; j++) fp_pairs[i][j] = fp_bank[i][2 * j +: 2] == head_fp[2 * j +: 2];
       row_hits[i] = &fp_pairs[i];
     end
   end
