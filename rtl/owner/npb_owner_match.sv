@@ -170,11 +170,6 @@ module npb_owner_match
   logic        job_pending;
   logic [16:0] scan_open_time;
 
-  npb_owner_lutram #(.WIDTH(17), .DEPTH(64)) time_ram (
-    .clk, .write(meta_write), .write_address(meta_write_address), .write_data(now),
-    .read_address(job_pending ? job_index : scan_index), .read_data(scan_open_time)
-  );
-
   logic             record_write;
   logic [5:0]       record_address;
   logic [CX_W-1:0]  record_write_data;
@@ -213,13 +208,26 @@ module npb_owner_match
     .read_address(state_commit_address), .read_data(state_commit)
   );
 
-  // the scan stops while a job is pending, so the two share one copy
-  npb_owner_lutram #(.WIDTH(3), .DEPTH(64)) state_scan_ram (
-    .clk, .write(state_write), .write_address(state_address), .write_data(state_data),
-    .read_address(job_pending ? job_index : scan_index), .read_data(state_scan)
-  );
+  // The scan and the job read the state and the open time from one block RAM. The scan stops
+  // while a job is pending, so the two share its read port. The state and the time are in
+  // separate byte lanes, because only an opening writes the time.
+  logic        time_write;
+  logic [26:0] scan_word;
 
-  assign state_job = state_scan;
+  (* ram_style = "block", no_rw_check *) logic [26:0] scan_cells [64];
+
+  always_ff @(posedge clk) begin
+    if (state_write) scan_cells[state_address][8:0] <= {6'd0, state_data};
+    if (time_write)  scan_cells[state_address][26:9] <= {1'b0, now};
+    scan_word <= scan_cells[job_pending ? job_index : scan_index];
+  end
+
+  assign state_scan     = scan_word[2:0];
+  assign scan_open_time = scan_word[25:9];
+  assign state_job      = state_scan;
+
+  logic scan_word_unused;
+  assign scan_word_unused = ^{scan_word[26], scan_word[8:3]};
 
   // A matched context is read from C0, so its record and first interval pair are on their way
   // before the choice. An opened context ignores what was read, since its mask is empty.
@@ -823,6 +831,7 @@ module npb_owner_match
   assign iv_write_slot        = r_slot;
   assign iv_write_data        = r_iv_data;
   assign meta_write           = c0_go && !match_ok;
+  assign time_write           = c0_go && !match_ok;
   assign fp_write             = c0_go && !match_ok;
   assign meta_write_address   = chosen;
   assign meta_write_data      = {cdesc[DS_IPV6], cdesc[DS_NH +: 8]};
@@ -837,6 +846,10 @@ module npb_owner_match
   logic [5:0]  scan_checked;
   logic [2:0]  scan_state;
   logic [16:0] scan_time;
+
+  // the read register of the scan RAM holds the context read in the cycle before
+  assign scan_state = state_scan;
+  assign scan_time  = scan_open_time;
   logic [16:0] scan_age;
   logic        hold_due;
   logic        reasm_due;
@@ -868,8 +881,6 @@ module npb_owner_match
       if (!job_pending) begin
         scan_valid   <= 1'b1;
         scan_checked <= scan_index;
-        scan_state   <= state_scan;
-        scan_time    <= scan_open_time;
         scan_index   <= scan_index + 6'd1;
         if (hold_due || reasm_due) begin
           job_pending <= 1'b1;
