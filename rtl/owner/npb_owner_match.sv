@@ -160,10 +160,6 @@ module npb_owner_match
   logic [5:0]  candidate;
   logic [8:0]  candidate_meta;
 
-  npb_owner_lutram #(.WIDTH(9), .DEPTH(64)) meta_ram (
-    .clk, .write(meta_write), .write_address(meta_write_address), .write_data(meta_write_data),
-    .read_address(candidate), .read_data(candidate_meta)
-  );
 
   logic [5:0]  scan_index;
   logic [5:0]  job_index;
@@ -247,10 +243,35 @@ module npb_owner_match
   logic [IV_W-1:0]  iv_even_data;
   logic [IV_W-1:0]  iv_odd_data;
 
-  npb_owner_ram #(.WIDTH(IV_W), .DEPTH(256)) interval_even (
-    .clk, .write(iv_write && !iv_write_slot[0]), .write_address({c_ctx, iv_write_slot[2:1]}),
-    .write_data(iv_write_data), .read_address({iv_ctx, iv_pair}), .read_data(iv_even_data)
+  // The upper half of the even RAM holds the key meta of every context (IP version and Next
+  // Header). It is written at C0 of an opening and read at the pick of the key stage, which
+  // comes after C5 of the commit ahead, so neither meets the interval reads of C0 to C3 or
+  // the interval write of C7.
+  logic [2:0]      k_state;
+  logic [5:0]      pick;
+  logic            even_write;
+  logic [8:0]      even_write_address;
+  logic [IV_W-1:0] even_write_data;
+  logic [8:0]      even_read_address;
+
+  always @* begin
+    even_write         = iv_write && !iv_write_slot[0];
+    even_write_address = {1'b0, c_ctx, iv_write_slot[2:1]};
+    even_write_data    = iv_write_data;
+    if (meta_write) begin
+      even_write         = 1'b1;
+      even_write_address = {3'b100, meta_write_address};
+      even_write_data    = IV_W'(meta_write_data);
+    end
+    even_read_address = k_state == K_PICK ? {3'b100, pick} : {1'b0, iv_ctx, iv_pair};
+  end
+
+  npb_owner_ram #(.WIDTH(IV_W), .DEPTH(512)) interval_even (
+    .clk, .write(even_write), .write_address(even_write_address), .write_data(even_write_data),
+    .read_address(even_read_address), .read_data(iv_even_data)
   );
+
+  assign candidate_meta = iv_even_data[8:0];
 
   npb_owner_ram #(.WIDTH(IV_W), .DEPTH(256)) interval_odd (
     .clk, .write(iv_write && iv_write_slot[0]), .write_address({c_ctx, iv_write_slot[2:1]}),
@@ -274,7 +295,6 @@ module npb_owner_match
   // ==========================================================================================
   // FINGERPRINT AND KEY STAGES
   // ==========================================================================================
-  logic [2:0]  k_state;
   logic [63:0] hits;
   logic [3:0]  row_next;
   logic [3:0]  rows_total;
@@ -285,7 +305,6 @@ module npb_owner_match
   logic        key_writing;
 
   logic        f_fire;
-  logic [5:0]  pick;
   logic        any_hit;
   logic        c_accept;
   logic        c_load;
@@ -1035,6 +1054,9 @@ module npb_owner_match
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
+    if (!rst && k_state == K_PICK)
+      assert (c_phase < C_0 || c_phase > C_0 + 4'd3) else $error("owner meta read during C0 to C3");
+    if (!rst && meta_write) assert (!iv_write) else $error("owner meta write meets an interval write");
     if (!rst && sweeping) assert (!desc_push) else $error("owner descriptor during the state sweep");
     if (!rst && nq_push) begin
       assert (nq_data[35:32] != 4'd0) else $error("owner notice without a tap");
