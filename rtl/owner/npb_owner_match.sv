@@ -66,20 +66,24 @@ module npb_owner_match
   logic              fifo_filled;
   logic              fifo_pop;
 
-  // The queue is kept in block RAM. Its read data is current from the second cycle at the
-  // head, which is when the fingerprint stage starts at the earliest. The fields that the
-  // fingerprint and key stages read are kept in a block RAM of their own.
+  // The queue is kept in block RAM, with the fields that the fingerprint and key stages read
+  // in a block RAM of their own. The next entry is read in the cycle of a pop, so its read
+  // data is current from its first cycle at the head unless it was written in the cycle of
+  // that read. Then it is current from the second cycle.
   logic [DESC_BLOCK_W-1:0] head_block;
   logic [DESC_FAST_W-1:0]  head_fast;
+  logic [5:0]              desc_read_address;
+
+  assign desc_read_address = fifo_pop ? fifo_read[5:0] + 6'd1 : fifo_read[5:0];
 
   npb_owner_ram #(.WIDTH(DESC_BLOCK_W), .DEPTH(DESC_DEPTH)) desc_block (
     .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_block_fields(desc)),
-    .read_address(fifo_read[5:0]), .read_data(head_block)
+    .read_address(desc_read_address), .read_data(head_block)
   );
 
   npb_owner_ram #(.WIDTH(DESC_FAST_W), .DEPTH(DESC_DEPTH)) desc_fast (
     .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_fast_fields(desc)),
-    .read_address(fifo_read[5:0]), .read_data(head_fast)
+    .read_address(desc_read_address), .read_data(head_fast)
   );
 
   assign head = desc_join(head_block, head_fast);
@@ -320,12 +324,20 @@ module npb_owner_match
   logic [35:0] slice_q;
   logic        row_equal;
 
-  // A head is matched from its second cycle at the head of the queue, when the read data of
-  // the descriptor RAMs is its own.
-  logic head_seen;
+  // The head's fingerprint is registered, so the compares start from a register; a head
+  // is matched from its second cycle at the head of the queue. An entry read in the cycle
+  // it is written is taken from the descriptor input instead, because the block RAM read
+  // data is not yet its own.
+  logic [15:0] head_fp_q;
+  logic        head_seen;
+  logic        fp_bypass;
+  logic [15:0] fp_bypass_data;
 
   always_ff @(posedge clk) begin
-    head_seen <= !rst && fifo_filled && !fifo_pop;
+    fp_bypass      <= desc_push && fifo_write[5:0] == desc_read_address;
+    fp_bypass_data <= desc[DS_FP +: 16];
+    head_fp_q      <= fp_bypass ? fp_bypass_data : head_fp;
+    head_seen      <= !rst && fifo_filled && !fifo_pop;
   end
 
   // FINGERPRINT BANKS: context c is row c[5:4] of bank c[3:0], and the fingerprint stage
@@ -527,7 +539,7 @@ module npb_owner_match
 
   always @* begin
     for (int i = 0; i < 16; i++) begin
-      for (int j = 0; j < 8; j++) fp_pairs[i][j] = fp_bank[i][2 * j +: 2] == head_fp[2 * j +: 2];
+      for (int j = 0; j < 8; j++) fp_pairs[i][j] = fp_bank[i][2 * j +: 2] == head_fp_q[2 * j +: 2];
       row_hits[i] = &fp_pairs[i];
     end
   end
@@ -859,16 +871,18 @@ module npb_owner_match
   // ==========================================================================================
   // TIMER SCAN AND JOBS
   // ==========================================================================================
-  // One context is read each cycle and checked the next, so every context is seen every
-  // 64 cycles. A due context stops the scan until its job is done.
+  // One context is read each cycle and checked two cycles later, so every context is seen
+  // every 64 cycles. A due context stops the scan until its job is done, and the scan then
+  // starts again with the context after it.
   logic        scan_valid;
   logic [5:0]  scan_checked;
   logic [2:0]  scan_state;
   logic [16:0] scan_time;
 
-  // the read register of the scan RAM holds the context read in the cycle before
-  assign scan_state = state_scan;
-  assign scan_time  = scan_open_time;
+  // The scan RAM's read data is registered once more before the check, because the block
+  // RAM's clock-to-output delay leaves too little time for the age subtraction and compare.
+  logic        scan_read_valid;
+  logic [5:0]  scan_read_index;
   logic [16:0] scan_age;
   logic        hold_due;
   logic        reasm_due;
@@ -894,19 +908,25 @@ module npb_owner_match
     if (rst) begin
       scan_index  <= '0;
       scan_valid  <= 1'b0;
+      scan_read_valid <= 1'b0;
       job_pending <= 1'b0;
       job_phase   <= J_WAIT;
     end else if (!sweeping) begin
       if (!job_pending) begin
-        scan_valid   <= 1'b1;
-        scan_checked <= scan_index;
-        scan_index   <= scan_index + 6'd1;
+        scan_read_valid <= 1'b1;
+        scan_read_index <= scan_index;
+        scan_valid      <= scan_read_valid;
+        scan_checked    <= scan_read_index;
+        scan_state      <= state_scan;
+        scan_time       <= scan_open_time;
+        scan_index      <= scan_index + 6'd1;
         if (hold_due || reasm_due) begin
-          job_pending <= 1'b1;
-          job_index   <= scan_checked;
-          job_kind    <= hold_due;
-          scan_valid  <= 1'b0;
-          scan_index  <= scan_checked + 6'd1;
+          job_pending     <= 1'b1;
+          job_index       <= scan_checked;
+          job_kind        <= hold_due;
+          scan_read_valid <= 1'b0;
+          scan_valid      <= 1'b0;
+          scan_index      <= scan_checked + 6'd1;
         end
       end else begin
         case (job_phase)
