@@ -52,7 +52,7 @@ Storage
 Block RAMs
 ~~~~~~~~~~
 
-Every block RAM has a registered read port. Together they take 30 DP16KD.
+Every block RAM has a registered read port. Together they take 32 DP16KD.
 
 ================  ===========  ======  =========================================================
 RAM               Size         DP16KD  Contents
@@ -70,9 +70,15 @@ descriptor keys   2 x 512x36   2       key of descriptor queue entry ``e`` at ro
 descriptor queue  64 x 70      2       per queued frame: high 14 fingerprint bits, start and
                                        end unit, more fragments, length, tiny, reserve,
                                        ``tool_valid``, tool, tap and first cell
+descriptor match  64 x 25      1       per queued frame: low 16 fingerprint bits, Next
+                                       Header, IP version
 context records   64 x 101     3       see below
 intervals         2 x 256x27   2       even and odd intervals, row ``4k + pair``, start (13
-                                       bits) and end (14 bits) in 8-byte units
+                                       bits) and end (14 bits) in 8-byte units; rows 256 to
+                                       319 of the even RAM hold the key meta
+context scan      64 x 27      1       state (bits 2:0) and opening time in microseconds
+                                       (bits 25:9), in separate byte lanes, read by the scan
+                                       and the job
 ================  ===========  ======  =========================================================
 
 The spare byte of a buffer word (bits 71:64) holds byte ``i`` of the flow hash in word
@@ -132,8 +138,8 @@ The key of a context is 288 bits in nine 32-bit slots, row ``r`` being bits
 ``36r+35 : 36r``. For IPv6 the slots are the source address (0 to 3), the destination
 (4 to 7) and the Fragment header's Identification (8). For IPv4 they are the source (0),
 the destination (1) and the Identification (2, upper 16 bits zero). The version bit and the
-Next Header of the Fragment header (IPv4: the protocol) are kept per context in the key
-meta RAM. An IPv4 key check reads rows 0 to 2, an IPv6 one rows 0 to 7.
+Next Header of the Fragment header (IPv4: the protocol) are kept per context as the key
+meta, at row ``256 + k`` of the even interval RAM. An IPv4 key check reads rows 0 to 2, an IPv6 one rows 0 to 7.
 
 Distributed RAMs and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,15 +147,10 @@ Distributed RAMs and registers
 ==================  ============  ==============================================================
 Store               Size          Contents
 ==================  ============  ==============================================================
-descriptor queue    64 x 25       the rest of each entry: low 16 fingerprint bits, Next Header,
-                                  IP version
 fingerprint banks   16 x 4x16     low 16 fingerprint bits, context ``c`` in row ``c[5:4]`` of
                                   bank ``c[3:0]``
-context states      2 x 64x3      one write port, read copies for the handover and C0, and for
-                                  the scan and the job; swept to free after reset, and a close
-                                  writes free
-key meta            64 x 9        IP version, Next Header
-open time           64 x 17       microsecond count at opening
+context states      64 x 3        read copy for the handover and C0, written with the context
+                                  scan RAM; swept to free after reset, and a close writes free
 reclaim links       2 x 64x6      next and previous context in the reclaim lists, which keep
                                   no membership flags because every command names its list
 open group          64 x 15       list and last frame of the context's newest group
@@ -197,7 +198,7 @@ F       compare the low 16 bits of the queue head's fingerprint (registered when
         arrives) with one row of the 16 fingerprint banks a cycle, four cycles for the 64
         contexts; each row is qualified by the open flags of its cycle
 K       for each hit, lowest first: read the key rows of the context and of the descriptor,
-        compare them and the key meta
+        compare them and the key meta (read in the pick cycle)
 H       handover: take the key stage's result and check that the matched context is still
         open (its state is not free); read the descriptor into the commit
 C0      pick the context: the matched one, else the lowest free one, else the reclaim
@@ -244,10 +245,18 @@ entry's previous user came 64 frames earlier. While it was still queued or in it
 the 63 frames between it and the new one would be waiting as well, which the 61 credits rule
 out.
 
-The fields that only the commit reads are kept in block RAM and read at the read pointer.
-Their read data is current from the second cycle of an entry at the head, which is when F
-can start at the earliest, and the handover comes after F and K. The fields read by F and K
-(low fingerprint bits, Next Header, IP version) stay in distributed RAM.
+The queue is kept in two block RAMs, the fields read by F and K (low fingerprint bits,
+Next Header, IP version) in one and the rest in the other. In the cycle of a pop they are
+read at the next entry, so the new head's read data is there in its first cycle at the head,
+and its fingerprint is registered for F in the second. An entry written in the cycle of its
+read is current a cycle later, and its fingerprint is then taken from the descriptor input
+through a registered bypass. K reads Next Header and IP version, and the commit the rest,
+long after that.
+
+The key meta of the candidate is read from the upper half of the even interval RAM in the
+pick cycle of K. That cycle comes after C5 of the commit ahead, so it never meets the
+interval reads of C0 to C3, and the meta written at C0 of an opening never meets the
+interval write of C7. Simulation assertions check both.
 
 Fingerprint collisions therefore only slow the owner. Each further hit costs ``R + 2``
 cycles, and once the queue holds the 61 fragments the credits allow, the parsers refuse
@@ -398,8 +407,10 @@ last cell.
 Timers, reclaim and expiry
 --------------------------
 
-A scan reads one context each cycle and checks it the next. A due context stops the scan
-and becomes a pending job, which holds off the next handover. The job starts when the
+A scan reads one context each cycle from the context scan RAM, registers the read data and
+checks it the cycle after, because the block RAM's clock-to-output delay leaves no time for
+the age compare. A due context drops the read behind it, stops the scan and becomes a
+pending job, which holds off the next handover. The job starts when the
 commit is idle or waits in C0 for want of a context, and takes four more cycles: it reads
 the record, state and opening time, checks them again (the context may have been reopened
 since the scan) and closes the context:

@@ -104,9 +104,12 @@ var
   job_data: Word;
   job_opening: Bit;
   scan: Ctx;
-  scan_read: boolean;                   -- state read last cycle, checked now
+  scan_read: boolean;                   -- state read last cycle, registered now
   scan_ctx: Ctx;
   scan_opening: Bit;
+  scan_held: boolean;                   -- state registered last cycle, checked now
+  scan_held_ctx: Ctx;
+  scan_held_opening: Bit;
 
   -- SERIAL REFERENCE
   ref: array [Key] of Reference;
@@ -262,7 +265,8 @@ end;
 
 function PipelineEmpty(): boolean;
 begin
-  return !head_valid & m.phase = NONE & cm.stage = 8 & job = NO_JOB & !scan_read & !age_issued
+  return !head_valid & m.phase = NONE & cm.stage = 8 & job = NO_JOB & !scan_read & !scan_held
+       & !age_issued
        & !age_registered;
 end;
 
@@ -306,6 +310,9 @@ begin
   scan_read := false;
   undefine scan_ctx;
   undefine scan_opening;
+  scan_held := false;
+  undefine scan_held_ctx;
+  undefine scan_held_opening;
   for k: Key do undefine ref[k]; ref[k].present := false; end;
   budget := BUDGET;
 end;
@@ -321,7 +328,7 @@ rule "cycle"
   & (!offer -> (k = 0 & u = 0))
   & (grant -> tickets[t].valid)
   & (!grant -> t = 0)
-  & (due -> scan_read)
+  & (due -> scan_held)
 ==>
 var
   old_state: array [Ctx] of State;
@@ -621,14 +628,27 @@ begin
     job := J1;
   end;
 
-  -- SCAN: read one context's state a cycle, check it the next, stopped while a
-  -- job is pending
-  if scan_read then
+  -- SCAN: read one context's state a cycle, register it the next and check it
+  -- the cycle after, stopped while a job is pending. A due context drops the
+  -- read behind it, and the scan starts again with the context after it.
+  if scan_held then
     if due & job_was = NO_JOB then
       job := DUE;
-      job_ctx := scan_ctx;
-      job_opening := scan_opening;
+      job_ctx := scan_held_ctx;
+      job_opening := scan_held_opening;
+      scan_read := false;
+      undefine scan_ctx;
+      undefine scan_opening;
+      if scan_held_ctx = CONTEXTS - 1 then scan := 0; else scan := scan_held_ctx + 1; end;
     end;
+    scan_held := false;
+    undefine scan_held_ctx;
+    undefine scan_held_opening;
+  end;
+  if scan_read then
+    scan_held := true;
+    scan_held_ctx := scan_ctx;
+    scan_held_opening := scan_opening;
     scan_read := false;
     undefine scan_ctx;
     undefine scan_opening;

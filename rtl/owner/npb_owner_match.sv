@@ -428,7 +428,9 @@ module npb_owner_match
         K_PICK: begin
           if (any_hit) begin
             candidate       <= pick;
-            hits[pick]      <= 1'b0;
+            // the picked hit is cleared without decoding the pick of row 3
+            if (pick_low_any) hits[pick_low] <= 1'b0;
+            else              hits[63:48] <= hits[63:48] & (hits[63:48] - 16'd1);
             rows_total      <= head_ipv6 ? 4'd8 : 4'd3;
             row_next        <= 4'd1;
             acc_eq          <= 1'b1;
