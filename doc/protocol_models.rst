@@ -110,6 +110,8 @@ C1, C2  key rows 0 and 1 written for a new context
 C3..C6  pass through
 C7      record and state written, group flag set by a first fragment, append checked,
         reclaim order command issued (registered a cycle later, applied a cycle after that)
+scan    one context a cycle: state read, registered a cycle later and checked the cycle
+        after; a due context drops the read behind it, and the scan starts again after it
 job     after the scan finds it due, with the commit idle or waiting in C0: read, load,
         check (state and opening time), close
 ======  ==================================================================================
@@ -242,18 +244,18 @@ committed together with this table.
 ====================================  ========  ==================================================  =========  =====
 Fault                                 Model     Report                                              States     Time
 ====================================  ========  ==================================================  =========  =====
-no_group_append                       message   frame leaves after a frame that had to follow it    718,335    48 s
-cell_credit_returned_twice            message   cell credit conservation                            3,105      0 s
-no_empty_group_for_closed_context     message   every placeholder is answered by exactly one group  71,195     3 s
-no_hold_timeout                       message   only the empty state waits for arrivals             119        0 s
-context_credit_kept_on_match          message   context credit conservation                         12,937     1 s
-fingerprint_stage_sees_old_registers  pipeline  context opened for a key the reference holds        17,471     0 s
-key_rows_written_a_cycle_late         pipeline  equivalent: no error found                          5,678,147  183 s
-key_rows_written_two_cycles_late      pipeline  context opened for a key the reference holds        18,965     0 s
-no_handover_check                     pipeline  matched a key the reference does not hold           37,352     1 s
-job_does_not_recheck                  pipeline  job closed a context opened after its scan          466,357    12 s
-grant_without_tail_compare            pipeline  grant closed another datagram's group               234,877    6 s
-view_two_cycles_old                   pipeline  reclaim while the reference has a free context      35,996     0 s
+no_group_append                       message   frame leaves after a frame that had to follow it    719,072    53 s
+cell_credit_returned_twice            message   cell credit conservation                            2,964      1 s
+no_empty_group_for_closed_context     message   every placeholder is answered by exactly one group  62,035     5 s
+no_hold_timeout                       message   only the empty state waits for arrivals             140        0 s
+context_credit_kept_on_match          message   context credit conservation                         12,487     1 s
+fingerprint_stage_sees_old_registers  pipeline  context opened for a key the reference holds        15,754     0 s
+key_rows_written_a_cycle_late         pipeline  equivalent: no error found                          5,560,874  182 s
+key_rows_written_two_cycles_late      pipeline  context opened for a key the reference holds        19,056     1 s
+no_handover_check                     pipeline  matched a key the reference does not hold           34,750     1 s
+job_does_not_recheck                  pipeline  job closed a context opened after its scan          633,351    16 s
+grant_without_tail_compare            pipeline  grant closed another datagram's group               290,219    9 s
+view_two_cycles_old                   pipeline  reclaim while the reference has a free context      178,346    5 s
 ====================================  ========  ==================================================  =========  =====
 
 The pipeline plants follow the handover cycle. ``key_rows_written_a_cycle_late`` became
@@ -308,13 +310,13 @@ Results
 
 Rumur v2025.02.02-1, generated C compiled with ``cc -O2 -mcx16`` (GCC 12.4.0),
 ``--deadlock-detection stuck``. The message model's figures are from its recorded run on
-three threads. The pipeline model's are from the run of the model with the four-cycle
-fingerprint stage of the owner (two cycles at the model's size), on two threads, with the
-model as committed together with this table. The run record is in ``runs/model/``.
+three threads. The pipeline model's are from the run of the model with the three-step
+scan of the owner, on two threads, with the model as committed together with this table.
+The earlier run records are in ``runs/model/``.
 
 ================  ==========  ============  ======  ========
 Model             States      Rules fired   Time    Result
 ================  ==========  ============  ======  ========
 credit            2,347,871   10,573,870    166 s   no error
-owner_pipeline    5,439,650   14,287,070    201 s   no error
+owner_pipeline    5,373,584   13,983,698    204 s   no error
 ================  ==========  ============  ======  ========

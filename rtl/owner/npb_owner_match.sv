@@ -248,11 +248,15 @@ module npb_owner_match
   logic [IV_W-1:0]  iv_odd_data;
 
   // The upper half of the even RAM holds the key meta of every context (IP version and Next
-  // Header). It is written at C0 of an opening and read at the pick of the key stage, which
-  // comes after C5 of the commit ahead, so neither meets the interval reads of C0 to C3 or
-  // the interval write of C7.
+  // Header). It is written at C0 of an opening and read in the cycle after the pick of the
+  // key stage, which comes after C5 of the commit ahead, so neither meets the interval reads
+  // of C0 to C3 or the interval write of C7.
   logic [2:0]      k_state;
   logic [5:0]      pick;
+  logic [3:0]      row_next;
+  logic            meta_read;
+
+  assign meta_read = k_state == K_READ && row_next == 4'd1;
   logic            even_write;
   logic [8:0]      even_write_address;
   logic [IV_W-1:0] even_write_data;
@@ -267,7 +271,7 @@ module npb_owner_match
       even_write_address = {3'b100, meta_write_address};
       even_write_data    = IV_W'(meta_write_data);
     end
-    even_read_address = k_state == K_PICK ? {3'b100, pick} : {1'b0, iv_ctx, iv_pair};
+    even_read_address = meta_read ? {3'b100, candidate} : {1'b0, iv_ctx, iv_pair};
   end
 
   npb_owner_ram #(.WIDTH(IV_W), .DEPTH(512)) interval_even (
@@ -300,7 +304,6 @@ module npb_owner_match
   // FINGERPRINT AND KEY STAGES
   // ==========================================================================================
   logic [63:0] hits;
-  logic [3:0]  row_next;
   logic [3:0]  rows_total;
   logic        meta_ok;
   logic        acc_eq;
@@ -448,7 +451,7 @@ module npb_owner_match
           tag1_valid <= 1'b1;
           tag1_last  <= row_next == rows_total - 4'd1;
           row_next   <= row_next + 4'd1;
-          if (row_next == 4'd1) meta_ok <= candidate_meta == head_meta;
+          if (row_next == 4'd2) meta_ok <= candidate_meta == head_meta;
           if (row_next == rows_total - 4'd1) k_state <= K_WAIT;
         end
         K_WAIT: begin
@@ -1076,7 +1079,7 @@ module npb_owner_match
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (!rst && k_state == K_PICK)
+    if (!rst && meta_read)
       assert (c_phase < C_0 || c_phase > C_0 + 4'd3) else $error("owner meta read during C0 to C3");
     if (!rst && meta_write) assert (!iv_write) else $error("owner meta write meets an interval write");
     if (!rst && sweeping) assert (!desc_push) else $error("owner descriptor during the state sweep");
