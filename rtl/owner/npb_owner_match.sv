@@ -164,7 +164,6 @@ module npb_owner_match
   logic [5:0]  candidate;
   logic [8:0]  candidate_meta;
 
-
   logic [5:0]  scan_index;
   logic [5:0]  job_index;
   logic        job_pending;
@@ -211,14 +210,15 @@ module npb_owner_match
   // The scan and the job read the state and the open time from one block RAM. The scan stops
   // while a job is pending, so the two share its read port. The state and the time are in
   // separate byte lanes, because only an opening writes the time.
-  logic        time_write;
+  // A scan read that meets a write of the same context may return a wrong word. A wrong due
+  // is dropped by the job's own check, and a missed one is found 64 cycles later.
   logic [26:0] scan_word;
 
   (* ram_style = "block", no_rw_check *) logic [26:0] scan_cells [64];
 
   always_ff @(posedge clk) begin
     if (state_write) scan_cells[state_address][8:0] <= {6'd0, state_data};
-    if (time_write)  scan_cells[state_address][26:9] <= {1'b0, now};
+    if (meta_write)  scan_cells[state_address][26:9] <= {1'b0, now};
     scan_word <= scan_cells[job_pending ? job_index : scan_index];
   end
 
@@ -255,12 +255,12 @@ module npb_owner_match
   logic [5:0]      pick;
   logic [3:0]      row_next;
   logic            meta_read;
-
-  assign meta_read = k_state == K_READ && row_next == 4'd1;
   logic            even_write;
   logic [8:0]      even_write_address;
   logic [IV_W-1:0] even_write_data;
   logic [8:0]      even_read_address;
+
+  assign meta_read = k_state == K_READ && row_next == 4'd1;
 
   always @* begin
     even_write         = iv_write && !iv_write_slot[0];
@@ -867,7 +867,6 @@ module npb_owner_match
   assign iv_write_slot        = r_slot;
   assign iv_write_data        = r_iv_data;
   assign meta_write           = c0_go && !match_ok;
-  assign time_write           = c0_go && !match_ok;
   assign fp_write             = c0_go && !match_ok;
   assign meta_write_address   = chosen;
   assign meta_write_data      = {cdesc[DS_IPV6], cdesc[DS_NH +: 8]};
@@ -879,15 +878,14 @@ module npb_owner_match
   // One context is read each cycle and checked two cycles later, so every context is seen
   // every 64 cycles. A due context stops the scan until its job is done, and the scan then
   // starts again with the context after it.
-  logic        scan_valid;
-  logic [5:0]  scan_checked;
-  logic [2:0]  scan_state;
-  logic [16:0] scan_time;
-
   // The scan RAM's read data is registered once more before the check, because the block
   // RAM's clock-to-output delay leaves too little time for the age subtraction and compare.
   logic        scan_read_valid;
   logic [5:0]  scan_read_index;
+  logic        scan_valid;
+  logic [5:0]  scan_checked;
+  logic [2:0]  scan_state;
+  logic [16:0] scan_time;
   logic [16:0] scan_age;
   logic        hold_due;
   logic        reasm_due;
@@ -911,11 +909,11 @@ module npb_owner_match
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scan_index  <= '0;
-      scan_valid  <= 1'b0;
+      scan_index      <= '0;
       scan_read_valid <= 1'b0;
-      job_pending <= 1'b0;
-      job_phase   <= J_WAIT;
+      scan_valid      <= 1'b0;
+      job_pending     <= 1'b0;
+      job_phase       <= J_WAIT;
     end else if (!sweeping) begin
       if (!job_pending) begin
         scan_read_valid <= 1'b1;
@@ -1082,6 +1080,9 @@ module npb_owner_match
     if (!rst && meta_read)
       assert (c_phase < C_0 || c_phase > C_0 + 4'd3) else $error("owner meta read during C0 to C3");
     if (!rst && meta_write) assert (!iv_write) else $error("owner meta write meets an interval write");
+    if (!rst && meta_write)
+      assert (state_write && state_address == meta_write_address)
+        else $error("owner open time written without the opening state");
     if (!rst && sweeping) assert (!desc_push) else $error("owner descriptor during the state sweep");
     if (!rst && nq_push) begin
       assert (nq_data[35:32] != 4'd0) else $error("owner notice without a tap");
