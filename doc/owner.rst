@@ -198,7 +198,7 @@ F       compare the low 16 bits of the queue head's fingerprint (registered when
         arrives) with one row of the 16 fingerprint banks a cycle, four cycles for the 64
         contexts; each row is qualified by the open flags of its cycle
 K       for each hit, lowest first: read the key rows of the context and of the descriptor,
-        compare them and the key meta (read in the pick cycle)
+        compare them and the key meta (read in the cycle after the pick)
 H       handover: take the key stage's result and check that the matched context is still
         open (its state is not free); read the descriptor into the commit
 C0      pick the context: the matched one, else the lowest free one, else the reclaim
@@ -254,7 +254,7 @@ through a registered bypass. K reads Next Header and IP version, and the commit 
 long after that.
 
 The key meta of the candidate is read from the upper half of the even interval RAM in the
-pick cycle of K. That cycle comes after C5 of the commit ahead, so it never meets the
+cycle after the pick, which comes after C5 of the commit ahead, so it never meets the
 interval reads of C0 to C3, and the meta written at C0 of an opening never meets the
 interval write of C7. Simulation assertions check both.
 

@@ -62,6 +62,76 @@ class that the registered update port of the first engine removed. The two runs 
 more than the change explains, so placement spread is part of it; a second seed was not
 run.
 
+## Match side in block RAM
+
+nextpnr-ecp5 packs every TRELLIS_DPR16X4 into six LUT positions (four RAM LUTs and two
+RAMW LUTs, see "Logic utilisation before packing" in pnr.log), not two. From here on LUT
+positions count LUT4 + 2 x CCU2C + 6 x DPR16X4, which is the "Total LUT4s" line of that
+report. At 2762489 the owner packed to 8,280 LUT positions, 2,064 of them for its 344
+distributed RAMs. The match side (match and lru) held 159 of them:
+
+| Store | Size | DPR16X4 | Readers | Now |
+|---|---|---|---|---|
+| descriptor queue, F and K fields | 64 x 25 | 28 | F, K, commit copy | block RAM, read ahead at a pop |
+| fingerprint banks | 16 x 4x16 | 64 | F, one row of all banks a cycle | distributed |
+| key meta | 64 x 9 | 12 | K, at the candidate | even interval RAM, rows 256 to 319 |
+| open time | 64 x 17 | 20 | scan and job | context scan RAM |
+| context states, scan copy | 64 x 3 | 4 | scan and job | context scan RAM |
+| context states, commit copy | 64 x 3 | 4 | handover and C0 | distributed |
+| notice queue | 16 x 43 | 11 | notice output | distributed |
+| reclaim links | 2 x 64x6 | 16 | reclaim order commands | distributed |
+
+The input path has no distributed RAM. The fingerprint banks stay, because one row of all
+sixteen banks is 256 bits a cycle, eight DP16KD. The notice queue, the reclaim links and the
+commit copy of the states each need a read and a write port in any cycle, and the two new
+DP16KD (descriptor match fields, context scan) bring the owner to its limit of 32.
+
+The first pack with the scan RAM failed at 88.69 MHz (match alone): the DP16KD output
+(4.10 ns clock to output) fed the age subtraction and compare directly. The scan data is now
+registered once more and checked two cycles after its read, with the pipeline model
+changed the same way. The fingerprint compare also starts from a register again: the
+descriptor RAMs are read at the next entry in the cycle of a pop, and an entry written in
+the cycle of its read has its fingerprint bypassed from the descriptor input. The next run
+(119.76 MHz) ended at the clear of the picked hit, which decoded the pick of row 3; it now
+clears the lowest bit of row 3 without decoding. At 6c07edf seed 2 gave 118.91 MHz against
+131.42 MHz before the rework, on the path from the hits through the row 3 pick into the key
+RAM address, which the meta read at the pick had loaded further. The meta is now read at the
+candidate a cycle later (dbb2129).
+
+`flow/ooc.sh npb_owner rtl/owner/files.f 120` and the same flow on the match and lru alone
+(`npb_owner_match`, files npb_pkg, npb_owner_pkg, the two RAM modules, lru and match):
+
+| Design | Commit | LUT4 | CCU2C | DPR16X4 | LUT positions | FF | DP16KD | TRELLIS_COMB | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| owner | 2762489 | 5,380 | 418 | 344 | 8,280 | 3,529 | 30 | 8,562 | 87.37 MHz | not run |
+| owner | 6c07edf | 5,278 | 421 | 280 | 7,800 | 3,541 | 32 | 8,082 | 86.96 MHz | not run |
+| owner | b17075f | 5,310 | 423 | 280 | 7,836 | 3,541 | 32 | 8,122 | 88.21 MHz | not run |
+| match alone | 2762489 | 2,136 | 224 | 159 | 3,538 | 1,143 | 10 | 3,660 | 128.34 MHz | 131.42 MHz |
+| match alone | 6c07edf | 1,977 | 229 | 95 | 3,005 | 1,155 | 12 | 3,131 | 125.17 MHz | 118.91 MHz |
+| match alone | dbb2129 | 1,995 | 231 | 95 | 3,027 | 1,155 | 12 | 3,157 | 126.18 MHz | 120.00 MHz |
+
+```
+Info: Logic utilisation before packing:
+Info:     Total LUT4s:      7836/83640     9%
+Info:         logic LUTs:   5310/83640     6%
+Info:         carry LUTs:    846/83640     1%
+Info:           RAM LUTs:   1120/10455    10%
+Info:          RAMW LUTs:    560/20910     2%
+Info: Max frequency for clock 'clk': 88.21 MHz (FAIL at 120.00 MHz)
+```
+
+The owner saves 444 LUT positions (5.4%) at b17075f, 1,776 for the four owners. Its worst
+path starts in the list engine on every commit (`lists.e_block_list`, `lists.grant_q` and
+`lists.e_active`, into list and walker registers, 11.3 to 11.5 ns). b17075f differs from
+dbb2129 only in simulation checks and in naming the write enable of the open time, so the
+match alone was not packed again. At dbb2129 the match alone meets 120 MHz on both seeds,
+with no slack left on seed 2. Its worst paths there are the fingerprint compare from the
+bank row register through the distributed RAM into the hits (7.93 ns, seed 1) and the key
+row compare into the key check result (8.33 ns, seed 2), both with about 6 ns of routing and
+both path classes of the engine before the rework.
+
+Not run: a second seed of the owner, and a pack of the whole broker with the new owner.
+
 ## Timing history of the first engine
 
 Each run showed one worst path, fixed at its cause and rerun on seed 1. The first engine's
