@@ -66,20 +66,24 @@ module npb_owner_match
   logic              fifo_filled;
   logic              fifo_pop;
 
-  // The fields that only the commit reads are kept in block RAM. Its read data is current
-  // from the second cycle at the head, and the handover comes later than that, after the
-  // fingerprint and key stages. The fields read by those stages stay in distributed RAM.
+  // The queue is kept in block RAM, with the fields that the fingerprint and key stages read
+  // in a block RAM of their own. The next entry is read in the cycle of a pop, so its read
+  // data is current from its first cycle at the head unless it was written in the cycle of
+  // that read. Then it is current from the second cycle.
   logic [DESC_BLOCK_W-1:0] head_block;
   logic [DESC_FAST_W-1:0]  head_fast;
+  logic [5:0]              desc_read_address;
+
+  assign desc_read_address = fifo_pop ? fifo_read[5:0] + 6'd1 : fifo_read[5:0];
 
   npb_owner_ram #(.WIDTH(DESC_BLOCK_W), .DEPTH(DESC_DEPTH)) desc_block (
     .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_block_fields(desc)),
-    .read_address(fifo_read[5:0]), .read_data(head_block)
+    .read_address(desc_read_address), .read_data(head_block)
   );
 
-  npb_owner_lutram #(.WIDTH(DESC_FAST_W), .DEPTH(DESC_DEPTH)) desc_fast (
+  npb_owner_ram #(.WIDTH(DESC_FAST_W), .DEPTH(DESC_DEPTH)) desc_fast (
     .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_fast_fields(desc)),
-    .read_address(fifo_read[5:0]), .read_data(head_fast)
+    .read_address(desc_read_address), .read_data(head_fast)
   );
 
   assign head = desc_join(head_block, head_fast);
@@ -160,20 +164,10 @@ module npb_owner_match
   logic [5:0]  candidate;
   logic [8:0]  candidate_meta;
 
-  npb_owner_lutram #(.WIDTH(9), .DEPTH(64)) meta_ram (
-    .clk, .write(meta_write), .write_address(meta_write_address), .write_data(meta_write_data),
-    .read_address(candidate), .read_data(candidate_meta)
-  );
-
   logic [5:0]  scan_index;
   logic [5:0]  job_index;
   logic        job_pending;
   logic [16:0] scan_open_time;
-
-  npb_owner_lutram #(.WIDTH(17), .DEPTH(64)) time_ram (
-    .clk, .write(meta_write), .write_address(meta_write_address), .write_data(now),
-    .read_address(job_pending ? job_index : scan_index), .read_data(scan_open_time)
-  );
 
   logic             record_write;
   logic [5:0]       record_address;
@@ -213,13 +207,27 @@ module npb_owner_match
     .read_address(state_commit_address), .read_data(state_commit)
   );
 
-  // the scan stops while a job is pending, so the two share one copy
-  npb_owner_lutram #(.WIDTH(3), .DEPTH(64)) state_scan_ram (
-    .clk, .write(state_write), .write_address(state_address), .write_data(state_data),
-    .read_address(job_pending ? job_index : scan_index), .read_data(state_scan)
-  );
+  // The scan and the job read the state and the open time from one block RAM. The scan stops
+  // while a job is pending, so the two share its read port. The state and the time are in
+  // separate byte lanes, because only an opening writes the time.
+  // A scan read that meets a write of the same context may return a wrong word. A wrong due
+  // is dropped by the job's own check, and a missed one is found 64 cycles later.
+  logic [26:0] scan_word;
 
-  assign state_job = state_scan;
+  (* ram_style = "block", no_rw_check *) logic [26:0] scan_cells [64];
+
+  always_ff @(posedge clk) begin
+    if (state_write) scan_cells[state_address][8:0] <= {6'd0, state_data};
+    if (meta_write)  scan_cells[state_address][26:9] <= {1'b0, now};
+    scan_word <= scan_cells[job_pending ? job_index : scan_index];
+  end
+
+  assign state_scan     = scan_word[2:0];
+  assign scan_open_time = scan_word[25:9];
+  assign state_job      = state_scan;
+
+  logic scan_word_unused;
+  assign scan_word_unused = ^{scan_word[26], scan_word[8:3]};
 
   // A matched context is read from C0, so its record and first interval pair are on their way
   // before the choice. An opened context ignores what was read, since its mask is empty.
@@ -239,10 +247,39 @@ module npb_owner_match
   logic [IV_W-1:0]  iv_even_data;
   logic [IV_W-1:0]  iv_odd_data;
 
-  npb_owner_ram #(.WIDTH(IV_W), .DEPTH(256)) interval_even (
-    .clk, .write(iv_write && !iv_write_slot[0]), .write_address({c_ctx, iv_write_slot[2:1]}),
-    .write_data(iv_write_data), .read_address({iv_ctx, iv_pair}), .read_data(iv_even_data)
+  // The upper half of the even RAM holds the key meta of every context (IP version and Next
+  // Header). It is written at C0 of an opening and read in the cycle after the pick of the
+  // key stage, which comes after C5 of the commit ahead, so neither meets the interval reads
+  // of C0 to C3 or the interval write of C7.
+  logic [2:0]      k_state;
+  logic [5:0]      pick;
+  logic [3:0]      row_next;
+  logic            meta_read;
+  logic            even_write;
+  logic [8:0]      even_write_address;
+  logic [IV_W-1:0] even_write_data;
+  logic [8:0]      even_read_address;
+
+  assign meta_read = k_state == K_READ && row_next == 4'd1;
+
+  always @* begin
+    even_write         = iv_write && !iv_write_slot[0];
+    even_write_address = {1'b0, c_ctx, iv_write_slot[2:1]};
+    even_write_data    = iv_write_data;
+    if (meta_write) begin
+      even_write         = 1'b1;
+      even_write_address = {3'b100, meta_write_address};
+      even_write_data    = IV_W'(meta_write_data);
+    end
+    even_read_address = meta_read ? {3'b100, candidate} : {1'b0, iv_ctx, iv_pair};
+  end
+
+  npb_owner_ram #(.WIDTH(IV_W), .DEPTH(512)) interval_even (
+    .clk, .write(even_write), .write_address(even_write_address), .write_data(even_write_data),
+    .read_address(even_read_address), .read_data(iv_even_data)
   );
+
+  assign candidate_meta = iv_even_data[8:0];
 
   npb_owner_ram #(.WIDTH(IV_W), .DEPTH(256)) interval_odd (
     .clk, .write(iv_write && iv_write_slot[0]), .write_address({c_ctx, iv_write_slot[2:1]}),
@@ -266,9 +303,7 @@ module npb_owner_match
   // ==========================================================================================
   // FINGERPRINT AND KEY STAGES
   // ==========================================================================================
-  logic [2:0]  k_state;
   logic [63:0] hits;
-  logic [3:0]  row_next;
   logic [3:0]  rows_total;
   logic        meta_ok;
   logic        acc_eq;
@@ -277,7 +312,6 @@ module npb_owner_match
   logic        key_writing;
 
   logic        f_fire;
-  logic [5:0]  pick;
   logic        any_hit;
   logic        c_accept;
   logic        c_load;
@@ -294,13 +328,19 @@ module npb_owner_match
   logic        row_equal;
 
   // The head's fingerprint is registered, so the compares start from a register; a head
-  // is matched from its second cycle at the head of the queue.
+  // is matched from its second cycle at the head of the queue. An entry read in the cycle
+  // it is written is taken from the descriptor input instead, because the block RAM read
+  // data is not yet its own.
   logic [15:0] head_fp_q;
   logic        head_seen;
+  logic        fp_bypass;
+  logic [15:0] fp_bypass_data;
 
   always_ff @(posedge clk) begin
-    head_fp_q <= head_fp;
-    head_seen <= !rst && fifo_filled && !fifo_pop;
+    fp_bypass      <= desc_push && fifo_write[5:0] == desc_read_address;
+    fp_bypass_data <= desc[DS_FP +: 16];
+    head_fp_q      <= fp_bypass ? fp_bypass_data : head_fp;
+    head_seen      <= !rst && fifo_filled && !fifo_pop;
   end
 
   // FINGERPRINT BANKS: context c is row c[5:4] of bank c[3:0], and the fingerprint stage
@@ -391,7 +431,9 @@ module npb_owner_match
         K_PICK: begin
           if (any_hit) begin
             candidate       <= pick;
-            hits[pick]      <= 1'b0;
+            // the picked hit is cleared without decoding the pick of row 3
+            if (pick_low_any) hits[pick_low] <= 1'b0;
+            else              hits[63:48] <= hits[63:48] & (hits[63:48] - 16'd1);
             rows_total      <= head_ipv6 ? 4'd8 : 4'd3;
             row_next        <= 4'd1;
             acc_eq          <= 1'b1;
@@ -409,7 +451,7 @@ module npb_owner_match
           tag1_valid <= 1'b1;
           tag1_last  <= row_next == rows_total - 4'd1;
           row_next   <= row_next + 4'd1;
-          if (row_next == 4'd1) meta_ok <= candidate_meta == head_meta;
+          if (row_next == 4'd2) meta_ok <= candidate_meta == head_meta;
           if (row_next == rows_total - 4'd1) k_state <= K_WAIT;
         end
         K_WAIT: begin
@@ -833,8 +875,13 @@ module npb_owner_match
   // ==========================================================================================
   // TIMER SCAN AND JOBS
   // ==========================================================================================
-  // One context is read each cycle and checked the next, so every context is seen every
-  // 64 cycles. A due context stops the scan until its job is done.
+  // One context is read each cycle and checked two cycles later, so every context is seen
+  // every 64 cycles. A due context stops the scan until its job is done, and the scan then
+  // starts again with the context after it.
+  // The scan RAM's read data is registered once more before the check, because the block
+  // RAM's clock-to-output delay leaves too little time for the age subtraction and compare.
+  logic        scan_read_valid;
+  logic [5:0]  scan_read_index;
   logic        scan_valid;
   logic [5:0]  scan_checked;
   logic [2:0]  scan_state;
@@ -862,23 +909,27 @@ module npb_owner_match
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      scan_index  <= '0;
-      scan_valid  <= 1'b0;
-      job_pending <= 1'b0;
-      job_phase   <= J_WAIT;
+      scan_index      <= '0;
+      scan_read_valid <= 1'b0;
+      scan_valid      <= 1'b0;
+      job_pending     <= 1'b0;
+      job_phase       <= J_WAIT;
     end else if (!sweeping) begin
       if (!job_pending) begin
-        scan_valid   <= 1'b1;
-        scan_checked <= scan_index;
-        scan_state   <= state_scan;
-        scan_time    <= scan_open_time;
-        scan_index   <= scan_index + 6'd1;
+        scan_read_valid <= 1'b1;
+        scan_read_index <= scan_index;
+        scan_valid      <= scan_read_valid;
+        scan_checked    <= scan_read_index;
+        scan_state      <= state_scan;
+        scan_time       <= scan_open_time;
+        scan_index      <= scan_index + 6'd1;
         if (hold_due || reasm_due) begin
-          job_pending <= 1'b1;
-          job_index   <= scan_checked;
-          job_kind    <= hold_due;
-          scan_valid  <= 1'b0;
-          scan_index  <= scan_checked + 6'd1;
+          job_pending     <= 1'b1;
+          job_index       <= scan_checked;
+          job_kind        <= hold_due;
+          scan_read_valid <= 1'b0;
+          scan_valid      <= 1'b0;
+          scan_index      <= scan_checked + 6'd1;
         end
       end else begin
         case (job_phase)
@@ -1026,6 +1077,12 @@ module npb_owner_match
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
+    if (!rst && meta_read)
+      assert (c_phase < C_0 || c_phase > C_0 + 4'd3) else $error("owner meta read during C0 to C3");
+    if (!rst && meta_write) assert (!iv_write) else $error("owner meta write meets an interval write");
+    if (!rst && meta_write)
+      assert (state_write && state_address == meta_write_address)
+        else $error("owner open time written without the opening state");
     if (!rst && sweeping) assert (!desc_push) else $error("owner descriptor during the state sweep");
     if (!rst && nq_push) begin
       assert (nq_data[35:32] != 4'd0) else $error("owner notice without a tap");
