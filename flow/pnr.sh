@@ -12,7 +12,7 @@ rm -f "$out/status" "$out/report.json" "$out/routed.json"
 start=$(date +%s)
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf constraints/npb.lpf --pre-place constraints/npb_floorplan.py \
-  --placer static --router "${NPB_ROUTER:-router1}" --seed "$seed" --threads "${NPB_THREADS:-1}" \
+  --placer static --router "${NPB_ROUTER:-router2}" --seed "$seed" --threads "${NPB_THREADS:-2}" \
   --write "$out/routed.json" --textcfg "$out/npb_top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --log "$out/pnr.log" -q && status=0 || status=$?

@@ -132,6 +132,26 @@ both path classes of the engine before the rework.
 
 Not run: a second seed of the owner, and a pack of the whole broker with the new owner.
 
+## Merged owner
+
+The list side (registered update port with bypasses, open-group flags in the group RAMs),
+the match side above and a credit message chosen from registered counts were merged and
+timed together at 34ee2ec. LUT positions as above.
+
+| Commit | TRELLIS_COMB | DP16KD | Seed 1 | Seed 2 | Worst path |
+|---|---|---|---|---|---|
+| 4255294 (start of this work) | 10,445 | 28 | 90.00 MHz | 91.16 MHz | list engine action, stall, frame RAM write data |
+| 34ee2ec | 7,980 | 32 | 113.51 MHz | 112.82 MHz | list engine, `e_active` or `act_list_q` into the refill pick and the `hf_pick_ram` write data, 8.8 ns, 6.3 ns of it routing |
+
+```
+Info: Max frequency for clock 'clk': 113.51 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock 'clk': 112.82 MHz (FAIL at 120.00 MHz)
+Info: 	        TRELLIS_COMB:    7980/  83640     9%
+```
+
+Both seeds miss 120 MHz by about 0.5 ns, on a path with four logic levels and most of its
+delay in routing across the owner.
+
 ## Timing history of the first engine
 
 Each run showed one worst path, fixed at its cause and rerun on seed 1. The first engine's
