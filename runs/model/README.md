@@ -138,3 +138,22 @@ an error first was not tried again.
 Five of the eight pool combinations, more than three arrivals (message model) or three
 fragments (pipeline model) between idle states, and everything the notes list under
 "What the models leave out".
+
+## Owner pipeline with the stepped fingerprint stage
+
+The fingerprint stage now compares one context a cycle, as the owner compares sixteen a
+cycle over four cycles, and the scan checks a context two cycles after its read, as the
+scan RAM is read a cycle ahead and registered once more. `make model MODEL_THREADS=2` on
+the model of 51c3001, and `make model-faults` on the same tree:
+
+| Model | States | Time | Result |
+|---|---|---|---|
+| owner_pipeline, stepped fingerprint stage (2762489) | 5,439,650 | 201 s | no error |
+| owner_pipeline, plus the registered scan (51c3001) | 5,373,584 | 204 s | no error |
+| credit (unchanged) | 2,347,871 | 231 s | no error |
+
+The planted faults gave 11 caught and one equivalent. The plant that writes the key rows a
+cycle late is now harmless at the model's size, since the stepped fingerprint stage
+reaches the key check at least a cycle later, so it is listed as equivalent and the model
+must find no error with it. A plant two cycles late is caught. No plant covers the new scan
+stage.
