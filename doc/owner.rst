@@ -749,3 +749,15 @@ cost about 330 sites, which the open-group flags in RAM (364 LUT4 fewer), the he
 copy of the prefetch check, the one-hot grant register and the two engine copies of the
 head fields more than repay. The credit module grew from 410 to 453 sites for its split
 message, so the owner as a whole stays at about 8,800 LUT sites, far above its 5,000.
+
+Merged engine
+~~~~~~~~~~~~~
+
+The LUT site count above undercounts distributed RAM. nextpnr packs a DPR16X4 into six LUT
+positions (four RAM LUTs and two RAMW LUTs), so the figures below count LUT4, two per CCU2C
+and six per DPR16X4, which is the "Total LUT4s" line of nextpnr's utilisation report. With
+the match side in block RAM (32 DP16KD), the list side above and the credit message taken
+from registered counts, the owner at 34ee2ec packs into 7,980 TRELLIS_COMB and reaches
+113.51 MHz on seed 1 and 112.82 MHz on seed 2. Both seeds end in the list engine, at the
+refill pick into the head-frame RAM's write data (8.8 ns, 6.3 ns of it routing). The owner
+stays above its 5,000 LUTs and below 120 MHz.
