@@ -579,6 +579,127 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // Match period with a backlog, against the specification's full-skew budget
+  // ------------------------------------------------------------------------------------------
+  // Held grants do not back up the descriptor queue, because the lists take every frame. Four
+  // fragments that each take eight IPv6 key checks go first instead, and the minimum fragments
+  // sent behind them wait in the queue. Each interval between two commits counts only if the
+  // later fragment was queued before the earlier one's handover.
+  task automatic period_slow_datagram(input int which, input int variant);
+    set_ipv6(V6_A ^ 128'(variant), V6_B, 32'h00c00000 + 32'(which), 8'd17);
+    f_fp_forced = 1;
+    f_fp = 30'h2468ace + 30'(variant);
+  endtask
+
+  task automatic period_fast_datagram(input int which, input bit ipv6, input int variant);
+    if (ipv6) set_ipv6(V6_B + 128'(which), V6_A ^ 128'(variant << 8), 32'h00d00000 + 32'(which), 8'd17);
+    else      set_ipv4(32'h13000000 + which, 32'h14000000 + variant, 16'(16'h3000 + which), 8'd17);
+  endtask
+
+  task automatic scenario_match_period(input bit ipv6, input bit opening, input real budget,
+                                       input string name);
+    int variant;
+    int slow_first [8];
+    int slow_later [4];
+    int fast_first [48];
+    int fast_tag   [48];
+    int fast_count;
+    int run, best_run, best_start, start;
+    real period;
+    variant = {ipv6, opening};
+    fast_count = opening ? 40 : 48;
+    mark_counters();
+    grant_enable = 0;
+
+    // eight datagrams on one fingerprint, tap 2 and 3 lists
+    for (int d = 0; d < 8; d++) begin
+      period_slow_datagram(d, variant); set_route(2 + d / 4, d % 4, 1); set_piece(0, 16, 1);
+      send(slow_first[d]);
+    end
+    // eight datagrams that the fast fragments match, tap 0 and 1 lists
+    if (!opening) begin
+      for (int d = 0; d < 8; d++) begin
+        period_fast_datagram(d, ipv6, variant); set_route(d / 4, d % 4, 1); set_piece(0, 16, 1);
+        send(fast_first[d]);
+      end
+    end
+    wait_idle();
+
+    commit_cycle = {};
+    commit_behind = {};
+    commit_log_on = 1;
+    back_to_back = 1;
+    for (int i = 0; i < 4; i++) begin
+      period_slow_datagram(7, variant); set_route(3, 3, 1); set_piece(2 + i, 8, 1); send(slow_later[i]);
+    end
+    for (int i = 0; i < fast_count; i++) begin
+      if (opening) begin
+        period_fast_datagram(i, ipv6, variant); set_route(i % 2, i % 4, 1); set_piece(0, 16, 1);
+      end else begin
+        period_fast_datagram(i % 8, ipv6, variant); set_route(i % 8 / 4, i % 4, 1);
+        set_piece(2 + i / 8, ipv6 ? 8 : 16, 1);
+        if (!ipv6) f_offset = 2 + 2 * (i / 8);
+      end
+      send(fast_tag[i]);
+    end
+    stop_input();
+    back_to_back = 0;
+    wait_idle();
+    commit_log_on = 0;
+
+    // longest run of backlogged intervals among the fast fragments
+    check(commit_cycle.size() == 4 + fast_count,
+          $sformatf("%s: %0d commits logged, expected %0d", name, commit_cycle.size(), 4 + fast_count));
+    best_run = 0; best_start = 4; run = 0; start = 4;
+    for (int i = 4; i + 1 < commit_cycle.size(); i++) begin
+      if (commit_behind[i] >= 1) begin
+        if (run == 0) start = i;
+        run++;
+        if (run > best_run) begin best_run = run; best_start = start; end
+      end else begin
+        run = 0;
+      end
+    end
+    period = best_run == 0 ? 1.0e9
+           : real'(commit_cycle[best_start + best_run] - commit_cycle[best_start]) / real'(best_run);
+    $display("%s: %0d backlogged commits, %.2f cycles per fragment (budget %.1f), queue peak %0d",
+             name, best_run, period, budget, commit_behind.max()[0] + 1);
+    check(best_run >= fast_count - 8,
+          $sformatf("%s: only %0d of %0d commits had a fragment waiting behind them", name, best_run,
+                    fast_count - 1));
+    check(period <= budget, $sformatf("%s: %.2f cycles per fragment with a backlog, budget %.1f",
+                                      name, period, budget));
+
+    drain();
+    for (int d = 0; d < 7; d++) begin
+      expect_frame(slow_first[d], 1);
+      expect_list(5 * (d % 4) + 2 + d / 4, $sformatf("%s: colliding datagram %0d", name, d));
+    end
+    expect_frame(slow_first[7], 1);
+    for (int i = 0; i < 4; i++) expect_frame(slow_later[i], 1);
+    expect_list(18, $sformatf("%s: slow fragments, each a covered group", name));
+    for (int t = 0; t < 4; t++) begin
+      for (int s = 0; s < 2; s++) begin
+        int l = 5 * t + s;
+        if (opening) begin
+          for (int i = 0; i < fast_count; i++) if (5 * (i % 4) + i % 2 == l) expect_frame(fast_tag[i], 1);
+        end else begin
+          for (int d = 0; d < 8; d++) begin
+            if (5 * (d % 4) + d / 4 != l) continue;
+            expect_frame(fast_first[d], 1);
+            for (int i = d; i < fast_count; i += 8) expect_frame(fast_tag[i], 1);
+          end
+        end
+        expect_list(l, $sformatf("%s: fast fragments in arrival order", name));
+      end
+    end
+    check(!dut.match.desc_overflow, $sformatf("%s: descriptor queue never overflowed", name));
+    expect_count(0, (opening ? 8 : 16) + 4 + fast_count, $sformatf("%s: fragments in", name));
+    expect_count(5, 0, $sformatf("%s: no reclaim", name));
+    notices = {};
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   task automatic run_scenarios();
     scenario_first_last();
     settle("first last");
@@ -604,6 +725,14 @@
     settle("rate");
     scenario_job_close_handover();
     settle("handover");
+    scenario_match_period(0, 0, 15.1, "period ipv4 match");
+    settle("period ipv4 match");
+    scenario_match_period(0, 1, 15.1, "period ipv4 open");
+    settle("period ipv4 open");
+    scenario_match_period(1, 0, 16.9, "period ipv6 match");
+    settle("period ipv6 match");
+    scenario_match_period(1, 1, 16.9, "period ipv6 open");
+    settle("period ipv6 open");
 
     // conservation over the whole run
     check(counter[0] == sent_fragments, $sformatf("fragments in %0d of %0d sent", counter[0], sent_fragments));

@@ -273,9 +273,24 @@ module tb_owner;
   int          grant_words;
   int          turn = 0;
 
+  // An aimed grant of one list is issued so that its grant cycle meets the last step of an
+  // append inside a list, which starts two cycles after the step that receives the entry.
+  bit aim_armed = 0;
+  int aim_list  = 0;
+
   always @(posedge clk) begin
     ol_grant <= 1'b0;
-    if (!rst && grant_enable && !sched_busy) begin
+    if (!rst && aim_armed && !sched_busy && ol_head_valid[aim_list] && dut.lists.e_active
+        && dut.lists.e_kind == 3'd4 && dut.lists.e_block && dut.lists.e_step == 3'd4
+        && dut.lists.e_next_step == 3'd5 && !dut.lists.e_stall) begin
+      ol_grant      <= 1'b1;
+      ol_grant_list <= 5'(aim_list);
+      sched_busy    = 1;
+      grant_cycle   <= cycle + 1;
+      grant_list    <= aim_list;
+      grant_words   <= int'(ol_head_words[9 * aim_list +: 9]);
+      aim_armed     = 0;
+    end else if (!rst && grant_enable && !sched_busy) begin
       for (int k = 0; k < 20; k++) begin
         automatic int l = (turn + k) % 20;
         if (!sched_busy && ol_head_valid[l] && grant_mask[l]) begin
@@ -415,6 +430,48 @@ module tb_owner;
   int open_time [64];
   bit job_closed_last     = 0;
   int job_closed_context  = 0;
+
+  // commits under a backlog: cycle of each C7 and the descriptors waiting at its handover
+  bit commit_log_on = 0;
+  int commit_cycle  [$];
+  int commit_behind [$];
+  int behind_at_load = 0;
+
+  always @(posedge clk) begin
+    if (!rst && commit_log_on) begin
+      if (dut.match.c_load) behind_at_load = int'(7'(dut.match.fifo_write - dut.match.fifo_read)) - 1;
+      if (dut.match.c5_done) begin
+        commit_cycle.push_back(cycle);
+        commit_behind.push_back(behind_at_load);
+      end
+    end
+  end
+
+  // a scan read of a context in the cycle its state is written, and the jobs that follow
+  int meet_count      = 0;
+  int meet_context    = 0;
+  int meet_cycle      = 0;
+  int last_commit_cycle = 0;
+  int jobs_dropped    = 0;
+  int job_close_cycle [64];
+  int cover_rule18    = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (dut.match.state_write && !dut.match.sweeping && !dut.match.job_pending
+          && dut.match.state_address == dut.match.scan_index) begin
+        meet_count++;
+        meet_context = int'(dut.match.state_address);
+        meet_cycle   = cycle;
+      end
+      if (dut.match.c5_done) last_commit_cycle = cycle;
+      if (dut.match.j2_done && !dut.match.j_valid) jobs_dropped++;
+      if (dut.match.j2_done && dut.match.j_valid) job_close_cycle[dut.match.job_index] = cycle;
+      if (dut.lists.port_grant && dut.lists.group_close && dut.lists.e_active && dut.lists.e_kind == 3'd4
+          && dut.lists.e_block && dut.lists.e_step >= 3'd6)
+        cover_rule18++;
+    end
+  end
 
   // every cell is handed out once and freed once
   bit cell_used [1024];
