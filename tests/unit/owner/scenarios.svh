@@ -700,6 +700,318 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // Hazard rule 18: a closing grant meets the last step of an append inside a list
+  // ------------------------------------------------------------------------------------------
+  // List 11 holds the groups of H, A and B, one frame each. A placeholder of A for another tool
+  // is appended behind A's frame, inside the list, and the grant of H's frame, which closes H's
+  // group, is aimed at the append's last step. A second placeholder of A must then land behind
+  // the first one, which it does only if the group of A was moved by the delayed step.
+  task automatic rule18_datagram(input int which);
+    set_ipv4(32'h15000000 + which, 32'h15000100, 16'(16'h5000 + which), 8'd17);
+  endtask
+
+  task automatic scenario_rule18();
+    int h1, a1, b1, a2, a3;
+    int seen_before;
+    int inside_before;
+    mark_counters();
+    grant_enable = 0;
+    rule18_datagram(0); set_route(1, 2, 1); set_piece(0, 16, 1); send(h1);
+    rule18_datagram(1); set_route(1, 2, 1); set_piece(0, 16, 1); send(a1);
+    rule18_datagram(2); set_route(1, 2, 1); set_piece(0, 16, 1); send(b1);
+    wait_idle();
+    wait_cycles(20);
+    check(ol_head_valid[11], "rule 18: head of list 11 offered");
+
+    seen_before   = cover_rule18;
+    inside_before = cover_append_inside;
+    aim_list  = 11;
+    aim_armed = 1;
+    rule18_datagram(1); set_route(3, 0, 1); set_piece(2, 16, 1); send(a2);
+    wait_idle();
+    wait_cycles(40);
+    check(!aim_armed, "rule 18: aimed grant issued");
+    aim_armed = 0;
+    check(cover_rule18 == seen_before + 1,
+          $sformatf("rule 18: %0d closing grants met the last step of an inside append",
+                    cover_rule18 - seen_before));
+
+    rule18_datagram(1); set_route(3, 0, 1); set_piece(4, 16, 1); send(a3);
+    wait_idle();
+    check(cover_append_inside == inside_before + 2,
+          $sformatf("rule 18: %0d appends inside a list, expected 2", cover_append_inside - inside_before));
+    drain();
+    expect_frame(h1, 1); expect_frame(a1); expect_frame(a2); expect_frame(a3, 1); expect_frame(b1, 1);
+    expect_list(11, "rule 18: both placeholders behind A's frame, in arrival order");
+    expect_mark(); expect_mark();
+    expect_list(3, "rule 18: marks of the two placeholders");
+    all_lists_empty("rule 18: nothing in other lists");
+    expect_count(1, 3, "rule 18: contexts opened");
+    expect_count(11, 5, "rule 18: released");
+    notices = {};
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // A scan read of a due context meets a write of its state
+  // ------------------------------------------------------------------------------------------
+  // The scan reads one context a cycle, so the read of context c falls on a known cycle. A
+  // fragment is timed from a calibration fragment of the same shape so that its commit writes
+  // the state of a context in the cycle the scan reads it, in the first scan round after the
+  // context became due.
+  task automatic scan_datagram(input int which);
+    set_ipv4(32'h16000000 + which, 32'h16000100, 16'(16'h6000 + which), 8'd17);
+  endtask
+
+  // first cycle, at or after earliest, in which the scan reads context ctx, with no job between
+  function automatic int scan_read_cycle(input int ctx, input int earliest);
+    int at;
+    at = cycle + ((ctx - int'(dut.match.scan_index)) % 64 + 64) % 64;
+    while (at < earliest) at += 64;
+    return at;
+  endfunction
+
+  // waits until the microsecond count steps to value and returns that cycle
+  task automatic wait_us_step(input int value, output int at);
+    while (int'(dut.match.now) != value - 1) @(posedge clk);
+    while (int'(dut.match.now) != value) @(posedge clk);
+    at = cycle;
+  endtask
+
+  task automatic scenario_scan_meets_write();
+    int tag, start, latency, step_cycle, target, x, y;
+    int meets_before, dropped_before;
+    int t_x_later, t_x_first, t_c_later, t_c_first;
+    int t_y_first, t_d_first, t_d_later, t_y_later, t_z_first;
+    int t_z [4];
+    logic [29:0] fp_x, fp_c, fp_y, fp_d, fp_z;
+
+    // Part 1: a holding context due for hold expiry is released by its first fragment in the
+    // cycle the scan reads it. It must not expire.
+    mark_counters();
+    grant_enable = 0;
+    scan_datagram(0); fp_x = current_fp();
+    set_route(0, 1, 0); set_piece(2, 16, 1); send(t_x_later);
+    wait_idle();
+    x = int'(dut.match.c_ctx);
+    scan_datagram(1); fp_c = current_fp();
+    set_route(0, 1, 0); set_piece(2, 16, 1); send(t_c_later);
+    wait_idle();
+    scan_datagram(1); set_route(0, 1, 1); set_piece(0, 16, 1);
+    @(posedge clk);
+    start = cycle;
+    send(t_c_first);
+    wait_idle();
+    latency = last_commit_cycle - start;
+
+    check(int'(dut.match.now) < open_time[x] + HOLD - 8, "scan part 1: set up ahead of the hold timeout");
+    wait_us_step(open_time[x] + HOLD - 4, step_cycle);
+    // due from the step four microseconds on, checked two cycles after its read
+    target = scan_read_cycle(x, step_cycle + 4 * TICK - 2);
+    check(target - latency > cycle, "scan part 1: the first fragment can be timed");
+    while (cycle < target - latency) @(posedge clk);
+    meets_before   = meet_count;
+    dropped_before = jobs_dropped;
+    scan_datagram(0); set_route(0, 1, 1); set_piece(0, 16, 1); send(t_x_first);
+    wait_idle();
+    wait_cycles(100);
+    $display("scan part 1: commit latency %0d, read of context %0d aimed at cycle %0d, met at %0d, %0d job dropped",
+             latency, x, target, meet_cycle, jobs_dropped - dropped_before);
+    check(meet_count == meets_before + 1 && meet_context == x && meet_cycle == target,
+          "scan part 1: the first fragment's state write met the scan read of its context");
+    wait_us(HOLD + 20);
+    expect_count(3, 0, "scan part 1: no hold expiry of the released context");
+    expect_count(4, 0, "scan part 1: no fragment freed");
+    drain();
+    expect_frame(t_c_later); expect_frame(t_c_first, 1);
+    expect_frame(t_x_later); expect_frame(t_x_first, 1);
+    expect_list(5, "scan part 1: both held fragments released with their first fragments");
+    expect_notice(1, 0, 1, fp_c, "scan part 1: open notice of the calibration datagram");
+    expect_notice(1, 0, 1, fp_x, "scan part 1: open notice");
+    expect_no_notice("scan part 1");
+    settle("scan part 1");
+
+    // Part 2: a released context due for its reassembly close takes its last fragment in the
+    // cycle the scan reads it, with more fragments waiting behind. It must close, and no later
+    // than the next scan round.
+    mark_counters();
+    grant_enable = 0;
+    scan_datagram(2); fp_y = current_fp();
+    set_route(0, 2, 1); set_piece(0, 16, 1); send(t_y_first);
+    wait_idle();
+    y = int'(dut.match.c_ctx);
+    wait_us(20);
+    scan_datagram(3); fp_d = current_fp();
+    set_route(0, 2, 1); set_piece(0, 16, 1); send(t_d_first);
+    set_ipv6(V6_B, V6_A, 32'h00e00000, 8'd17); fp_z = current_fp();
+    set_route(1, 3, 1); set_piece(0, 16, 1); send(t_z_first);
+    wait_idle();
+    scan_datagram(3); set_route(0, 2, 1); set_piece(2, 16, 0);
+    @(posedge clk);
+    start = cycle;
+    send(t_d_later);
+    wait_idle();
+    latency = last_commit_cycle - start;
+
+    check(int'(dut.match.now) < open_time[y] + REASM - 8, "scan part 2: set up ahead of the reassembly timeout");
+    wait_us_step(open_time[y] + REASM - 4, step_cycle);
+    target = scan_read_cycle(y, step_cycle + 4 * TICK - 2);
+    check(target - latency > cycle, "scan part 2: the last fragment can be timed");
+    while (cycle < target - latency) @(posedge clk);
+    meets_before = meet_count;
+    notices = {};
+    mark_counters();
+    back_to_back = 1;
+    scan_datagram(2); set_route(0, 2, 1); set_piece(2, 16, 0); send(t_y_later);
+    for (int i = 0; i < 4; i++) begin
+      set_ipv6(V6_B, V6_A, 32'h00e00000, 8'd17); set_route(1, 3, 1); set_piece(2 + i, 8, 1); send(t_z[i]);
+    end
+    stop_input();
+    back_to_back = 0;
+    wait_idle();
+    wait_cycles(100);
+    $display("scan part 2: commit latency %0d, read of context %0d aimed at cycle %0d, met at %0d, job found %0d and closed %0d cycles after",
+             latency, y, target, meet_cycle, job_found_cycle[y] - meet_cycle, job_close_cycle[y] - meet_cycle);
+    check(meet_count == meets_before + 1 && meet_context == y && meet_cycle == target,
+          "scan part 2: the last fragment's state write met the scan read of its context");
+    // found by the check of this read or, at the latest, of the read one round later
+    check(job_found_cycle[y] > meet_cycle && job_found_cycle[y] <= meet_cycle + 2 + 64,
+          $sformatf("scan part 2: due context found %0d cycles after the meeting, one scan round allowed",
+                    job_found_cycle[y] - meet_cycle));
+    check(job_close_cycle[y] > meet_cycle, "scan part 2: due context closed after the meeting");
+    expect_count(12, 1, "scan part 2: one reassembly close");
+    expect_notice(0, 0, 2, fp_y, "scan part 2: close notice");
+    expect_no_notice("scan part 2");
+    drain();
+    expect_frame(t_y_first, 1); expect_frame(t_d_first, 1); expect_frame(t_d_later, 1); expect_frame(t_y_later, 1);
+    expect_list(10, "scan part 2: the last fragment released into its group list");
+    expect_frame(t_z_first, 1);
+    for (int i = 0; i < 4; i++) expect_frame(t_z[i], 1);
+    expect_list(16, "scan part 2: fragments behind the meeting released");
+    expect_count(10, 0, "scan part 2: no late fragment");
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Reset in mid-traffic with every context in use: each behaves as free afterwards
+  // ------------------------------------------------------------------------------------------
+  // The simulator starts every RAM at zero, which is the free state, so the state sweep is checked
+  // here with the states that the traffic before the reset left behind.
+  task automatic reset_datagram(input int which);
+    set_ipv4(32'h17000000 + which, 32'h17000100, 16'(16'h7000 + which), 8'd17);
+  endtask
+
+  task automatic reset_bookkeeping();
+    for (int s = 0; s < 4; s++) begin
+      expect_cells[s] = 0; expect_ctx[s] = 0; credit_cells[s] = 0; credit_ctx[s] = 0;
+    end
+    for (int n = 0; n < 16; n++) begin
+      counter[n] = 0; counter_base[n] = 0;
+    end
+    for (int c = 0; c < 1024; c++) cell_used[c] = 0;
+    cells_in_use   = 0;
+    sent_fragments = 0;
+    forget_releases();
+    notices  = {};
+    answers  = {};
+    in_frame = 0;
+    sched_busy = 0;
+  endtask
+
+  task automatic scenario_reset_sweep();
+    int tag, t_a, t_b, reset_cycle, ready_cycle;
+    bit reset_in_frame, reset_in_input;
+    int opens, closes, foreign;
+    logic [29:0] fp_new [64];
+    logic [29:0] fp_old [64];
+    grant_enable = 1;
+    // holding ones last, so that none of them expires before the reset
+    for (int j = 0; j < 64; j++) begin
+      int i;
+      i = j < 42 ? j / 2 * 3 + 1 + j % 2 : (j - 42) * 3;
+      reset_datagram(i);
+      fp_old[i] = current_fp();
+      case (i % 3)
+        0:       begin set_route(i % 4, 1, 0); set_piece(2, 16, 1); end   // holding
+        1:       begin set_route(i % 4, 2, 1); set_piece(0, 16, 1); end   // released
+        default: begin set_route(i % 4, 3, 1); set_piece(0, 16, 0); end   // lingering
+      endcase
+      send(tag);
+    end
+    wait_idle();
+    check(dut.match.open_flags == '1, "reset: every context in use before the reset");
+
+    // large first fragments in and out when the reset comes
+    fork
+      begin
+        wait_cycles(110);
+        @(negedge clk);
+        rst = 1;
+        reset_in_frame = in_frame;
+        reset_in_input = oi_valid;
+      end
+    join_none
+    back_to_back = 1;
+    for (int i = 64; i < 80 && !rst; i++) begin
+      reset_datagram(i); set_route(i % 4, i % 4, 1); set_piece(0, 400, 1); send(tag);
+    end
+    stop_input();
+    back_to_back = 0;
+    wait (rst);
+    reset_cycle = cycle;
+    check(reset_in_frame && reset_in_input, "reset: a frame coming in and one leaving when the reset came");
+    grant_enable = 0;
+    wait_cycles(5);
+    check(!ready, "reset: ready low in reset");
+    reset_bookkeeping();
+    @(negedge clk);
+    rst = 0;
+    wait (ready);
+    ready_cycle = cycle;
+    check(ready_cycle - reset_cycle < 1200, $sformatf("reset: ready %0d cycles after the reset", ready_cycle - reset_cycle));
+
+    // first access in the first cycle of ready: a first fragment of a datagram that was holding
+    // before the reset leaves alone, a later fragment of one that was released is held
+    grant_enable = 1;
+    back_to_back = 1;
+    reset_datagram(0); set_route(0, 1, 1); set_piece(0, 16, 1); send(t_b);
+    for (int i = 0; i < 62; i++) begin
+      reset_datagram(100 + i); fp_new[i] = current_fp();
+      set_route(i % 4, i % 4, 1); set_piece(0, 16, 1); send(tag);
+    end
+    reset_datagram(1); set_route(1, 2, 0); set_piece(2, 16, 1); send(t_a);
+    stop_input();
+    back_to_back = 0;
+    wait_idle();
+    expect_count(1, 64, "reset: 64 contexts opened after the reset");
+    expect_count(5, 0, "reset: no reclaim, every context was free");
+    expect_count(3, 0, "reset: no stale hold expiry");
+    expect_count(12, 0, "reset: no stale reassembly close");
+    check(dut.match.open_flags == '1, "reset: every context in use again");
+    drain();
+    expect_frame(t_b, 1);
+    expect_list(5, "reset: the first fragment of a datagram held before the reset leaves alone");
+    forget_releases();
+    wait_us(HOLD + 20);
+    expect_count(3, 1, "reset: the held later fragment expires at its own hold timeout");
+    expect_count(4, 1, "reset: only its own fragment freed");
+    wait_us(REASM + 20);
+    drain();
+    expect_count(12, 63, "reset: reassembly closes of the released contexts only");
+    expect_count(11, 63, "reset: released");
+    opens = 0; closes = 0; foreign = 0;
+    foreach (notices[i]) begin
+      bit known = notices[i][29:0] == fp_old[0];
+      for (int k = 0; k < 62; k++) known |= notices[i][29:0] == fp_new[k];
+      if (notices[i][40]) opens++; else closes++;
+      if (!known) foreign++;
+    end
+    check(opens == 63 && closes == 63 && foreign == 0,
+          $sformatf("reset: %0d open and %0d close notices, %0d of contexts from before the reset",
+                    opens, closes, foreign));
+    notices = {};
+    forget_releases();
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   task automatic run_scenarios();
     scenario_first_last();
     settle("first last");
@@ -734,14 +1046,25 @@
     scenario_match_period(1, 1, 16.9, "period ipv6 open");
     settle("period ipv6 open");
 
-    // conservation over the whole run
-    check(counter[0] == sent_fragments, $sformatf("fragments in %0d of %0d sent", counter[0], sent_fragments));
+    scenario_rule18();
+    settle("rule 18");
+    scenario_scan_meets_write();
+    settle("scan meets write");
+    check_conservation("before the reset");
+    scenario_reset_sweep();
+    settle("reset");
+    check_conservation("after the reset");
+  endtask
+
+  // conservation since the start or the last reset
+  task automatic check_conservation(input string what);
+    check(counter[0] == sent_fragments, $sformatf("%s: fragments in %0d of %0d sent", what, counter[0], sent_fragments));
     check(counter[11] + counter[4] == sent_fragments,
-          $sformatf("released %0d plus expired %0d equals sent %0d", counter[11], counter[4], sent_fragments));
+          $sformatf("%s: released %0d plus expired %0d equals sent %0d", what, counter[11], counter[4], sent_fragments));
     for (int s = 0; s < 4; s++) begin
       check(credit_cells[s] == expect_cells[s],
-            $sformatf("source %0d cell credits %0d of %0d", s, credit_cells[s], expect_cells[s]));
+            $sformatf("%s: source %0d cell credits %0d of %0d", what, s, credit_cells[s], expect_cells[s]));
       check(credit_ctx[s] == expect_ctx[s],
-            $sformatf("source %0d context credits %0d of %0d", s, credit_ctx[s], expect_ctx[s]));
+            $sformatf("%s: source %0d context credits %0d of %0d", what, s, credit_ctx[s], expect_ctx[s]));
     end
   endtask

@@ -454,6 +454,7 @@ module tb_owner;
   int last_commit_cycle = 0;
   int jobs_dropped    = 0;
   int job_close_cycle [64];
+  int job_found_cycle [64];
   int cover_rule18    = 0;
 
   always @(posedge clk) begin
@@ -467,6 +468,8 @@ module tb_owner;
       if (dut.match.c5_done) last_commit_cycle = cycle;
       if (dut.match.j2_done && !dut.match.j_valid) jobs_dropped++;
       if (dut.match.j2_done && dut.match.j_valid) job_close_cycle[dut.match.job_index] = cycle;
+      if (!dut.match.sweeping && !dut.match.job_pending && (dut.match.hold_due || dut.match.reasm_due))
+        job_found_cycle[dut.match.scan_checked] = cycle;
       if (dut.lists.port_grant && dut.lists.group_close && dut.lists.e_active && dut.lists.e_kind == 3'd4
           && dut.lists.e_block && dut.lists.e_step >= 3'd6)
         cover_rule18++;
