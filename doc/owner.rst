@@ -643,8 +643,27 @@ handover               every context released; a job closes the context that a l
                        has matched and the handover follows in the next cycle (timed from the
                        scan position and checked); the fragment takes the freed context, with
                        no reclaim and no other close notice
+match period           four fragments that take eight IPv6 key checks each, with 48 minimum
+                       fragments that match (or 40 that open a context) queued behind them and the
+                       grants held; the mean commit period over the commits with a fragment
+                       waiting behind them is at most the specification's full-skew budget,
+                       15.1 cycles for 64-byte IPv4 and 16.9 for 74-byte IPv6 frames
+rule 18                a grant that closes a one-frame group, aimed at the last step of an append
+                       inside the same list (the meeting is checked); a second placeholder of the
+                       same datagram then lands behind the first; list order, group ends, marks
+scan meets write       a first fragment's commit writes the state of a holding context, due for
+                       its hold expiry, in the cycle the scan reads it: no expiry, and the held
+                       fragment leaves with it; a last fragment's commit meets the scan read of a
+                       context due for its reassembly close, with four fragments behind: the
+                       context is found due no later than one scan round (64 cycles) after and
+                       closed once
+reset                  every context holding, released or lingering, then a reset while a
+                       fragment comes in and a frame leaves; ``ready`` low in reset and high
+                       within 1,200 cycles; a fragment in the first cycle of ``ready``; 64 new
+                       contexts without a reclaim, no stale expiry or close, notices of new
+                       contexts only
 end of run             every cell handed out and freed once; credits, fragments in and out
-                       conserved
+                       conserved, before the reset and after it
 =====================  ============================================================================
 
 Run at commit 71e3146: ``owner: 7929 passed, 0 failed`` in about two seconds. Three of the
@@ -675,13 +694,58 @@ refill or prefetch head frame without bypass       refill or prefetch bypass ass
 group or group tail read without bypass            group bypass assertions at 12.8 us
 refill issued without its list check               refill need assertion at 1,566 us
 prefetch flag not cleared by a new head            head words assertion at 13.0 us
-last step of an inside append not waiting for a    not caught: no scenario makes a closing
-grant                                              grant meet that step
+last step of an inside append not waiting for a    not caught then, since no scenario made a
+grant                                              closing grant meet that step (see rule 18)
 =================================================  ==========================================
 
 The frame RAM assertion (no read meets a pending entry write) was not seen to fail.
 
-Not covered by the unit testbench: reset in mid-traffic, the hold expiry of a chain while
+The last four scenarios were added later, and with them the unit testbench gives
+``owner: 12822 passed, 0 failed``. Holding the grants does not back up the descriptor queue,
+because the lists take every frame, so the match period scenario builds its backlog with
+colliding fragments instead. It measures these periods over the 39 to 47 commits of minimum
+fragments that had another fragment waiting behind them:
+
+==========================  ===================  ====================
+Fragments behind a backlog  Cycles per fragment  Specification budget
+==========================  ===================  ====================
+IPv4, matching              10.0                 15.1
+IPv4, opening               9.0                  15.1
+IPv6, matching              15.0                 16.9
+IPv6, opening               10.0                 16.9
+==========================  ===================  ====================
+
+Both scan meetings land on the aimed cycle. The simulator's block RAM returns the old word
+when a read meets a write, so in the first meeting the scan sees the holding state, the job
+finds the context released and drops itself, and in the second the context is found due two
+cycles after the meeting and closed five cycles later. The other outcomes that a DP16KD may
+give in that cycle (the new word or a mix) are not simulated.
+
+Each new check was seen to fail on a fault planted in a copy of the design outside the
+repository:
+
+=================================================  ==========================================
+Planted fault                                      Result
+=================================================  ==========================================
+fingerprint stage started only with the commit     match period: 17.0 cycles for IPv4 and
+idle                                               22.0 for IPv6 matching fragments; burst:
+                                                   descriptor queue overflow assertion
+state sweep stopped after 32 contexts              reset: 22 stale hold expiries, 10 stale
+                                                   closes with their notices, 44 cells freed
+                                                   twice, credits over; reclaim order
+                                                   assertion
+last step of an inside append not waiting for a    rule 18: the second placeholder ahead of
+grant                                              the first, one inside append instead of
+                                                   two; group close assertion
+job closing without its own check                  scan meets write: the released context
+                                                   expires, a frame's bytes are corrupted
+due found by a read that met a write dropped,      scan meets write: found 66 cycles after the
+with the bound one cycle tighter                   meeting, one cycle over; with the real
+                                                   bound this fault passes, because one scan
+                                                   round is allowed
+=================================================  ==========================================
+
+Not covered by the unit testbench: the hold expiry of a chain while
 one of its frames is mid-walk at a reset, a commit waiting in C0 because every context is
 holding (the credits rule it out), and mark counts near the limit.
 
