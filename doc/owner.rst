@@ -223,7 +223,7 @@ IPv4 and 8 for IPv6, and H can fall in the decision cycle. The pick of the lowes
 at the key RAM address, so the lowest hit of rows 0 to 2 is registered a cycle ahead and
 only row 3 is searched in the pick cycle. Without collisions a fragment that matches a
 context therefore follows the one ahead after 10 cycles (IPv4) or 15 cycles (IPv6), and a
-fragment that opens a context after 9 (the commit).
+fragment that opens a context after 9 (IPv4, the commit) or 10 (IPv6).
 
 Only the low 16 fingerprint bits are kept in the banks, because the key check decides the
 match. A bank hit of another datagram costs ``R + 2`` cycles and nothing else. For random
@@ -293,9 +293,9 @@ timer job                              5                     only between commit
 A matched IPv4 fragment every 10 cycles leaves about 5 of the 15.1 cycles at IPv4 full skew
 for collisions and timer jobs. IPv6 is bound by its fingerprint and key stages, 4 + 1 + 8 + 2
 = 15 cycles against 16.9, which leaves 1.9 cycles. A timer job runs while the commit is
-idle and delays the next handover only by what the idle cycles do not cover. The periods of
-10, 15 and 9 cycles were seen in a simulation of the match alone with a queue backlog of
-matching and opening fragments, which is not kept in the repository. The unit testbench sends
+idle and delays the next handover only by what the idle cycles do not cover. The unit
+testbench measures these periods with a queue backlog of matching and opening fragments
+(10.0, 9.0, 15.0 and 10.0 cycles) and checks them against the 15.1 and 16.9 cycles. It also sends
 320 minimum fragments back to back and finds them all committed 33 cycles after the last
 beat (30 with the single-cycle fingerprint compare). Sixty fragments that each take eight
 IPv6 key checks, followed by a first fragment on the reserve, peak at 53 queued.
