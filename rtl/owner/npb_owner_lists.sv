@@ -829,32 +829,40 @@ module npb_owner_lists
   logic [4:0]       refill_apply_list;
   logic [35:0]      refill_apply_data;
 
-  // The list to refill is picked a cycle ahead, and its head frame is read from the registered
-  // pick. The head of a list that waits for a refill cannot change in between.
+  // The needs are registered, the list to refill is picked from them a cycle later, and its
+  // head frame is read from the registered pick. The head of a list that waits for a refill
+  // cannot change in between. An issue clears its own list from the needs taken in its cycle
+  // and drops the pick made from the needs before it, because neither saw its refill_busy.
   logic             pick_valid;
+  logic [LISTS-1:0] need_q;
+  logic [LISTS-1:0] issued_onehot;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
       refill_need[l] = valid_view[l] && !loaded_view[l] && !refill_busy[l]
                      && !(e_block && e_block_list == 5'(l))
-                     && !(e_active && act_list_q == 5'(l));
+                     && !(e_active && act_onehot[l]);
     end
+    issued_onehot = refill_issue ? onehot(pick_list) : '0;
     pick_next = '0;
-    pick_next = 5'(lowest_set({44'd0, refill_need}));
+    pick_next = 5'(lowest_set({44'd0, need_q}));
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      need_q     <= '0;
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= |refill_need && !refill_issue;
+      need_q     <= refill_need & ~issued_onehot;
+      pick_valid <= |need_q && !refill_issue;
       pick_list  <= pick_next;
     end
   end
 
   assign refill_list  = pick_list;
-  // A picked list can lose its need in the next cycle only by an append's block or by the
-  // engine taking it. Its flags cannot change without a refill, which the pick excludes.
+  // A picked list can lose its need in the two cycles since its need was taken only by an
+  // append's block or by the engine taking it. Its flags cannot change without a refill,
+  // which the pick excludes.
   logic pick_ready;
 
   assign pick_ready   = !(e_block && e_block_list == pick_list)
@@ -1222,6 +1230,8 @@ module npb_owner_lists
     end
 
     if (reset_seen && !rst) begin
+      assert (!(refill_issue && refill_busy[pick_list]))
+        else $error("lists: refill of list %0d issued while its refill is in flight", pick_list);
       assert (!refill_issue || refill_need[pick_list])
         else $error("lists: refill of list %0d issued without need", pick_list);
       assert (!(rd0_valid && frame_write && r_address == frame_write_address))
