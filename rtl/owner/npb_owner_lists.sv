@@ -133,6 +133,7 @@ module npb_owner_lists
   logic        u_loaded;
   logic        u_loaded_value;
   logic        u_link;
+  logic        u_link_single;         // written only if the list holds one frame
   logic        u_rec;
   logic [35:0] u_entry;
   logic [5:0]  u_ctx;
@@ -157,6 +158,10 @@ module npb_owner_lists
   logic        p_loaded;
   logic        p_loaded_value;
   logic        p_link;
+  logic        p_link_single;
+  logic        p_single;
+  logic        p_link_any;
+  logic        act_single;            // the engine's list holds one frame
   logic        p_rec;
   logic [35:0] p_entry;
   logic [5:0]  p_ctx;
@@ -182,6 +187,8 @@ module npb_owner_lists
     p_loaded           <= u_loaded;
     p_loaded_value     <= u_loaded_value;
     p_link             <= u_link;
+    p_link_single      <= u_link_single;
+    p_single           <= act_single;
     p_rec              <= u_rec;
     p_entry            <= u_entry;
     p_ctx              <= u_ctx;
@@ -192,6 +199,8 @@ module npb_owner_lists
     p_tail_marks       <= u_tail_marks;
     p_tail_marks_value <= u_tail_marks_value;
   end
+
+  assign p_link_any = p_link || (p_link_single && p_single);
 
   // RAM reads before the pending write
   logic [9:0]  hm_ram_data, tm_rl_ram_data, tm_act_ram_data;
@@ -235,7 +244,7 @@ module npb_owner_lists
     .write_address(p_list), .write_data(p_frame_value), .read_address(prefetch_list),
     .read_data(hf_prefetch_ram_data));
 
-  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_ram (.clk, .write(p_valid && p_link),
+  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_ram (.clk, .write(p_valid && p_link_any),
     .write_address(p_list), .write_data(p_entry[35:16]), .read_address(head_address),
     .read_data(hl_ram_data));
   npb_owner_lutram #(.WIDTH(22), .DEPTH(32)) hr_rl_ram (.clk, .write(p_valid && p_rec),
@@ -259,14 +268,14 @@ module npb_owner_lists
 
   assign hm_rl       = rl_hit && p_marks ? p_marks_value : hm_ram_data;
   assign hf_rl       = rl_hit && p_frame ? p_frame_value : hf_rl_ram_data;
-  assign hl_rl       = rl_hit && p_link ? p_entry[35:16] : hl_ram_data;
+  assign hl_rl       = rl_hit && p_link_any ? p_entry[35:16] : hl_ram_data;
   assign hr_rl       = rl_hit && p_rec ? p_entry[15:0] : hr_rl_ram_data;
   assign hc_rl       = rl_hit && p_rec ? p_ctx : hc_rl_ram_data;
   assign tf_rl       = rl_hit && p_tail ? p_tail_frame : tf_rl_ram_data;
   assign tm_rl       = rl_hit && p_tail_marks ? p_tail_marks_value : tm_rl_ram_data;
   assign hm_act      = act_hit && p_marks ? p_marks_value : hm_ram_data;
   assign hf_act      = act_hit && p_frame ? p_frame_value : hf_act_ram_data;
-  assign hl_act      = act_hit && p_link ? p_entry[35:16] : hl_ram_data;
+  assign hl_act      = act_hit && p_link_any ? p_entry[35:16] : hl_ram_data;
   assign tf_act      = act_hit && p_tail ? p_tail_frame : tf_act_ram_data;
   assign tr_act      = act_hit && p_tail ? p_tail_rec : tr_act_ram_data;
   assign tm_act      = act_hit && p_tail_marks ? p_tail_marks_value : tm_act_ram_data;
@@ -286,11 +295,10 @@ module npb_owner_lists
 
   logic rl_single;                    // the granted list holds one frame
   logic rl_next_marks;                // marks behind the granted head
-  logic act_single;
 
   assign rl_single     = same_frame(rl_hit && p_frame, rl_hit && p_tail, hf_rl_ram_data,
                                     tf_rl_ram_data, p_frame_value, p_tail_frame);
-  assign rl_next_marks = rl_hit && p_link ? p_entry[EN_MARKS +: 9] != 9'd0
+  assign rl_next_marks = rl_hit && p_link_any ? p_entry[EN_MARKS +: 9] != 9'd0
                                           : hl_ram_data[EN_MARKS - 16 +: 9] != 9'd0;
   assign act_single    = same_frame(act_hit && p_frame, act_hit && p_tail, hf_act_ram_data,
                                     tf_act_ram_data, p_frame_value, p_tail_frame);
@@ -513,7 +521,6 @@ module npb_owner_lists
   logic        sel_valid;
   logic        sel_loaded;
   logic        sel_busy;
-  logic        sel_tail_is_head;
   logic [9:0]  sel_tail_frame;
   logic [9:0]  sel_tail_marks;
   logic [15:0] sel_tail_rec;
@@ -526,7 +533,6 @@ module npb_owner_lists
     sel_valid        = act_hit && p_valid_flag ? p_valid_value : |(head_valid & act_onehot);
     sel_loaded       = act_hit && p_loaded ? p_loaded_value : |(head_loaded & act_onehot);
     sel_busy         = |(refill_busy & act_onehot);
-    sel_tail_is_head = act_single;
     sel_tail_frame   = tf_act;
     sel_tail_marks   = tm_act;
     sel_tail_rec     = tr_act;
@@ -727,36 +733,67 @@ module npb_owner_lists
   logic            group_open_taken;
 
   // The group flag of the next operation's context is taken with its group and then follows
-  // the grants, so the append's list choice does not wait for a 64-way flag select.
+  // the grants, so the append's list choice does not wait for a 64-way flag select. A grant
+  // in the cycle of the take is kept and compared with the group a cycle later, which keeps
+  // the compare off the two chained RAM reads.
+  logic        take_grant;
+  logic [9:0]  take_granted_frame;
+  logic        group_closed;
+
+  assign group_closed = (grant_frame && granted_frame == group_read[9:0])
+                      || (take_grant && take_granted_frame == group_read[9:0]);
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      take_grant <= 1'b0;
+    end else begin
+      take_grant <= take_op && grant_frame;
+    end
     if (take_op) begin
-      group_open_taken <= queue_ctx_hit
-                          ? group_write_data[15]
-                            && !(grant_frame && granted_frame == group_write_data[9:0])
-                          : group_ram_data[15] && !(grant_frame && granted_frame == group_ram_data[9:0]);
-    end else if (grant_frame && granted_frame == group_read[9:0]) begin
+      group_open_taken   <= group_next[15];
+      take_granted_frame <= granted_frame;
+    end else if (group_closed) begin
       group_open_taken <= 1'b0;
     end
   end
 
-  assign group_still_open = group_open_taken && !(grant_frame && granted_frame == group_read[9:0]);
+  assign group_still_open = group_open_taken && !group_closed;
+
+  // The free list is chosen beside the other lists and decoded from the tool alone, so the
+  // grant compares that choose it stay off the one-hot decode of the next list. The free
+  // list's one-hot is written out bit by bit to keep synthesis from sharing one decoder
+  // behind the choice.
+  logic            base_load;
+  logic [4:0]      base_next;
+  logic            free_next;
+  logic [19:0]     free_onehot;
+  logic [19:0]     onehot_next;
 
   always @* begin
-    list_load = 1'b1;
-    list_next = act_list_q;
+    free_onehot = '0;
+    for (int t = 0; t < 4; t++) free_onehot[5 * t + 4] = e_tool == 2'(t);
+  end
+
+  always @* begin
+    base_load = 1'b1;
+    base_next = act_list_q;
+    free_next = 1'b0;
     if (take_op) begin
-      list_next = queue_head[OP_MARK] ? queue_head[OP_MARK_LIST +: 5] : queue_head[OP_LIST +: 5];
+      base_next = queue_head[OP_MARK] ? queue_head[OP_MARK_LIST +: 5] : queue_head[OP_LIST +: 5];
     end else if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
-      list_next = group_still_open ? group_read[14:10] : free_list(e_tool);
-    end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
-      list_next = free_list(e_tool);
+      base_next = group_read[14:10];
+      free_next = !group_still_open;
     end else if (e_active && e_step == 3'd1 && e_mark_done) begin
       // the operation's own list follows its mark at step 1, which writes no list, so the
       // switch starts from registers instead of the mark's stall decision
-      list_next = e_list;
+      base_next = e_list;
     end else begin
-      list_load = 1'b0;
+      base_load = 1'b0;
+      free_next = g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND;
     end
+    list_load   = base_load || free_next;
+    list_next   = free_next ? free_list(e_tool) : base_next;
+    onehot_next = free_next ? free_onehot : onehot(base_next);
   end
 
   assign track_data  = {act_list, e_frame};
@@ -787,7 +824,7 @@ module npb_owner_lists
       end
       if (list_load) begin
         act_list_q <= list_next;
-        act_onehot <= onehot(list_next);
+        act_onehot <= onehot_next;
       end
       if (e_active && e_kind == OP_APPEND && e_step == 3'd2) begin
         at_tail_q <= sel_valid && sel_tail_frame == g_tail_q;
@@ -831,11 +868,11 @@ module npb_owner_lists
 
   // The needs are registered, the list to refill is picked from them a cycle later, and its
   // head frame is read from the registered pick. The head of a list that waits for a refill
-  // cannot change in between. An issue clears its own list from the needs taken in its cycle
-  // and drops the pick made from the needs before it, because neither saw its refill_busy.
+  // cannot change in between. An issue drops the two picks made from needs taken before its
+  // refill_busy was set.
   logic             pick_valid;
   logic [LISTS-1:0] need_q;
-  logic [LISTS-1:0] issued_onehot;
+  logic             issue_q;
 
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
@@ -843,7 +880,6 @@ module npb_owner_lists
                      && !(e_block && e_block_list == 5'(l))
                      && !(e_active && act_onehot[l]);
     end
-    issued_onehot = refill_issue ? onehot(pick_list) : '0;
     pick_next = '0;
     pick_next = 5'(lowest_set({44'd0, need_q}));
   end
@@ -851,10 +887,12 @@ module npb_owner_lists
   always_ff @(posedge clk) begin
     if (rst) begin
       need_q     <= '0;
+      issue_q    <= 1'b0;
       pick_valid <= 1'b0;
     end else begin
-      need_q     <= refill_need & ~issued_onehot;
-      pick_valid <= |need_q && !refill_issue;
+      need_q     <= refill_need;
+      issue_q    <= refill_issue;
+      pick_valid <= |need_q && !refill_issue && !issue_q;
       pick_list  <= pick_next;
     end
   end
@@ -943,6 +981,7 @@ module npb_owner_lists
     u_frame = 1'b0;        u_frame_value  = act_first;
     u_loaded = 1'b0;       u_loaded_value = 1'b0;
     u_link = 1'b0;         u_rec = 1'b0;  u_entry = e_plain;
+    u_link_single = 1'b0;
     u_tail = 1'b0;         u_tail_frame = e_frame; u_tail_rec = e_rec;
     u_tail_marks = 1'b0;   u_tail_marks_value = '0;
 
@@ -992,8 +1031,10 @@ module npb_owner_lists
           if (sel_valid) begin
             u_tail_marks = 1'b1;
             u_entry      = w_data;
-            // the tail was also the head: its copy gets the new link
-            u_link       = sel_tail_is_head && sel_loaded;
+            // the tail was also the head: its copy gets the new link. Whether the list
+            // holds one frame is registered and applied to the pending write, because the
+            // head and tail compare leaves no time for the update decision.
+            u_link_single = sel_loaded;
           end else begin
             u_valid_flag   = 1'b1;
             u_valid_value  = 1'b1;
@@ -1166,6 +1207,8 @@ module npb_owner_lists
   logic        check_group;
   logic        check_tail;
   logic [5:0]  check_group_ctx;
+  logic        check_take;
+  logic        check_take_open;
   logic [5:0]  check_tail_ctx;
   logic [15:0] check_group_value;
   logic [10:0] check_tail_value;
@@ -1192,6 +1235,8 @@ module npb_owner_lists
     check_tail_ctx       <= granted_ctx;
     check_group_value    <= group_next;
     check_tail_value     <= granted_group;
+    check_take           <= checking && take_op;
+    check_take_open      <= group_next[15] && !(grant_frame && granted_frame == group_next[9:0]);
 
     if (reset_seen && check_rl) begin
       assert (check_rl_value == {hm_ram.cells[check_rl_list], hf_rl_ram.cells[check_rl_list],
@@ -1222,6 +1267,13 @@ module npb_owner_lists
     if (reset_seen && check_group) begin
       assert (check_group_value == group_ram.cells[check_group_ctx])
         else $error("lists: group bypass of context %0d differs from its entry", check_group_ctx);
+    end
+    // a grant in the cycle of the take is compared with the group a cycle later
+    if (reset_seen && check_take) begin
+      assert ((group_open_taken && !(take_grant && take_granted_frame == group_read[9:0]))
+              == check_take_open)
+        else $error("lists: group flag taken with context %0d misses a grant of its take cycle",
+                    check_group_ctx);
     end
     if (reset_seen && check_tail) begin
       assert (check_tail_value == group_tail_ram.cells[check_tail_ctx])
