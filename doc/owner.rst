@@ -396,7 +396,14 @@ the engine, the refill pick and the prefetch pick) compares its list with the pe
 takes the pending value of each field the write carries, so a reader sees exactly what it
 would see if the write had landed with the decision. The flags are kept the same way, as the
 register value with the pending write laid over it. The frame RAM has no bypass, because an
-entry is read at least two cycles after it is written.
+entry is read at least two cycles after it is written. Whether an engine link reaches the
+head copy (the list holds one frame) is registered beside the pending write and applied to
+its enable in the write cycle, so the head and tail compare stays off the update decision.
+
+A refill is picked in two registered steps. The lists that need a refill are registered,
+and the lowest of them is picked a cycle later, so a refill issues two cycles after the need
+it answers. An issue drops the two picks made from needs taken before its list was marked
+busy, which allows one refill every three cycles.
 
 The open groups use the same scheme. Each context's open flag, list and last frame are kept
 in two distributed RAMs, one read with the next operation's context and one with the granted
@@ -520,11 +527,18 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          refill of the operation's list is issued;
                                                          an append inside a list blocks refills
                                                          of that list until it rewrote the last
-                                                         frame's entry
+                                                         frame's entry. Needs are registered and
+                                                         the issue rechecks the block and the
+                                                         engine's list; the two picks after an
+                                                         issue are dropped (simulation assertion:
+                                                         no issue while the list's refill is in
+                                                         flight)
 14   an append and the grant of its group's last frame   the group flag is read when the operation
                                                          is taken; a grant clears it only if it
                                                          grants the group's tail, and the frame
-                                                         then goes to the free list
+                                                         then goes to the free list. A grant in
+                                                         the take cycle is compared with the group
+                                                         a cycle later (simulation assertion)
 15   a grant and the prefetch of a head                  a head is offered only with its entry
                                                          loaded and its prefetch done; a grant
                                                          takes the buffer port, and the prefetcher
@@ -749,3 +763,35 @@ cost about 330 sites, which the open-group flags in RAM (364 LUT4 fewer), the he
 copy of the prefetch check, the one-hot grant register and the two engine copies of the
 head fields more than repay. The credit module grew from 410 to 453 sites for its split
 message, so the owner as a whole stays at about 8,800 LUT sites, far above its 5,000.
+
+Refill pick and list choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At be078c4 the owner missed 120 MHz on both seeds by about 0.5 ns. The worst path ran from
+the engine's list through the refill needs and the lowest-set carry chain into the head
+frame read of the pick. We changed these paths, rerunning seeds 1 and 2 after each step:
+
+* the refill needs are registered and the pick is made from them a cycle later,
+* the free list is chosen beside the next list's one-hot decode instead of in front of it,
+  and a grant in the cycle an operation is taken is compared with its group a cycle later,
+  which takes the compare off two chained distributed RAM reads,
+* the head link write of a one-frame list is resolved in the pending write.
+
+Area is that of seed 1, in LUT positions (LUT4, two per CCU2C, six per DPR16X4, the "Total
+LUT4s" line of the placer's report).
+
+=========  =============================================  =========  =====  ==========  ==========
+Commit     Change                                         Positions  FF     Seed 1      Seed 2
+=========  =============================================  =========  =====  ==========  ==========
+be078c4    starting point                                 7,694      3,682  113.51 MHz  112.82 MHz
+1aef873    refill needs registered                        7,753      3,702  117.70 MHz  115.01 MHz
+14ebf7d    list choice, group flag, head link write       7,707      3,716  117.65 MHz  120.32 MHz
+=========  =============================================  =========  =====  ==========  ==========
+
+Seed 2 meets 120 MHz at 14ebf7d and seed 1 misses it by 0.17 ns, on a path in the match
+(fingerprint hits through the retry decision and the queue pop into the match result).
+Taking the retry's hits from a register removed that path, but the next run reached only
+116.01 MHz (seed 1) and 116.85 MHz (seed 2) at 52 more LUT positions, with the worst paths
+moved to the engine's frame entry write data and to the input's cell links. That change was
+not kept. The owner at 120 MHz on both seeds is therefore not met.
+

@@ -174,3 +174,50 @@ merge.
 | 92c8006 | 84.43 MHz | raw grant compare, stall, update port enables | list writes a cycle after the decision |
 | 4df77d7 | 90.97 MHz | head frame compares in the step computation | registered list view |
 | 48daff2 | 93.85 MHz | reclaim index, list lookup, link RAM write enable | reclaim lists in two registered steps (27f2dc5) |
+
+## Refill pick and list choice
+
+At be078c4 both seeds missed 120 MHz by about 0.5 ns on the same path: `lists.e_active` or
+`lists.act_list_q` through the refill needs, the lowest-set carry chain of `pick_next` and
+the head frame read of `hf_pick_ram` (yosys folds `pick_list` into that RAM's read port, so
+the path ends at its output register). The needs are now registered and the pick is made
+from them a cycle later (1aef873). An issue drops the two picks taken from needs older than
+its `refill_busy` (assertion: no issue while the list's refill is in flight).
+
+The next worst paths ran from the grants into the next list's one-hot (`granted_ready`
+through the free-list choice, `list_next` and its decode into `act_onehot`), from the
+operation queue through the group RAM into the group flag's grant compare
+(`group_open_taken`), and from the engine's head and tail compare into the pending head
+link enable (`p_link`). At 14ebf7d the free list's one-hot is written out beside the decode
+(yosys had shared one decoder behind the choice), a grant in the take cycle is compared with
+the group a cycle later, and the tail-is-head result is registered with the pending write
+and applied to its enable.
+
+`flow/ooc.sh npb_owner rtl/owner/files.f 120 build/ooc/owner [seed]`, seeds 1 and 2 side by
+side. LUT positions as above, from seed 1.
+
+| Commit | LUT positions | FF | DP16KD | TRELLIS_COMB | Seed 1 | Seed 2 | Worst path (seed 1 / seed 2) |
+|---|---|---|---|---|---|---|---|
+| be078c4 | 7,694 | 3,682 | 32 | 7,980 | 113.51 MHz | 112.82 MHz | refill pick into `hf_pick_ram` / same |
+| 1aef873 | 7,753 | 3,702 | 32 | 8,035 | 117.70 MHz | 115.01 MHz | queue, group RAM, `group_open_taken` / grant into `act_onehot` |
+| 14ebf7d | 7,707 | 3,716 | 32 | 7,993 | 117.65 MHz | 120.32 MHz | match hits, retry, queue pop, `result_match` / engine step into the walker state enable, 8.31 ns |
+| 14ebf7d plus match retry from a register (not kept) | 7,759 | 3,717 | 32 | 8,045 | 116.01 MHz | 116.85 MHz | engine step into frame entry write data / input phase, free stack, release, cell link address |
+
+```
+Info: Max frequency for clock 'clk': 117.65 MHz (FAIL at 120.00 MHz)
+Info: Max frequency for clock 'clk': 120.32 MHz (PASS at 120.00 MHz)
+Info:     Total LUT4s:      7707/83640     9%
+```
+
+Seed 1 still misses by 0.17 ns at 14ebf7d (8.50 ns, 6.38 ns of it routing, eight logic
+levels from `match.hits` to the reset input of `match.result_match`). The retry taken from a
+registered copy of the hits removed that path, but placement moved the failure to two other
+path classes and lost 1.6 and 3.5 MHz, so the change was dropped. The remaining failing
+paths are spread over the engine, the match and the input-to-release path, each with six
+to six and a half nanoseconds of routing.
+
+Not run: a third seed, the list module alone, and a pack of the whole broker. The grant of
+a group's last frame in the cycle an append is taken, whose compare moved a cycle later,
+does not occur in the unit testbench (0 of 23 take cycles with a grant); its assertion was
+seen to fail only on a planted fault that closes the group on any grant in that cycle.
+
