@@ -96,7 +96,8 @@ def pack_utilization(path):
 
 def lut_equivalent(counts):
     # A CCU2C fills two LUT4 sites and a 16x4 dual-port LUT RAM four.
-    return counts["LUT4"] + 2 * counts["CCU2C"] + 4 * counts["TRELLIS_DPR16X4"]
+    # nextpnr packs a 16x4 distributed RAM into four RAM LUTs and two RAMW LUTs
+    return counts["LUT4"] + 2 * counts["CCU2C"] + 6 * counts["TRELLIS_DPR16X4"]
 
 
 def utilization(args, out):
@@ -129,8 +130,8 @@ def utilization(args, out):
     except (OSError, ValueError) as error:
         fail(f"packed utilization unreadable: {error}")
     lines.append("")
-    lines.append(f"LUT4 equivalents are LUT4 + 2 x CCU2C + 4 x TRELLIS_DPR16X4 "
-                 f"({total['LUT4']} + 2 x {total['CCU2C']} + 4 x {total['TRELLIS_DPR16X4']}).")
+    lines.append(f"LUT4 equivalents are LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4 "
+                 f"({total['LUT4']} + 2 x {total['CCU2C']} + 6 x {total['TRELLIS_DPR16X4']}).")
     if total["MULT18X18D"] > TOTAL_ESTIMATE[2]:
         fail(f"{total['MULT18X18D']} MULT18X18D in the netlist, the estimate has none")
     lines.append("")
