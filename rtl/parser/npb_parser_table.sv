@@ -176,8 +176,9 @@ module npb_parser_table #(
 `ifndef SYNTHESIS
   always @(posedge clk)
     for (int k = 0; k < 4; k++)
-      assert (rst || !arrive[k] || !hold_valid[k] || land[k])
-        else $error("parser table: owner %0d open notice lost, hold register full", k);
+      if (rst === 1'b0)
+        assert (!arrive[k] || !hold_valid[k] || land[k])
+          else $error("parser table: owner %0d open notice lost, hold register full", k);
 `endif
 
   // OUTSTANDING FIRST FRAGMENTS
