@@ -143,3 +143,23 @@ Seen to fail: with `phy_reset` bits 2 to 0 left out of the reset in a copy of
 - The netlist smoke test covers one scenario. Its build takes about half an hour with two
   compiler jobs on a quiet machine, so the three checks add about 50 minutes to the full
   flow, which passes `NETLIST_JOBS=2`.
+
+## Run of be078c4 and after
+
+`make full` on be078c4 ran the three checks beside the seeds. The netlist smoke test passed.
+The four-state run failed on an assertion of the parser's datagram table that fired while
+the reset was still unknown, and the coverage check failed on an exclusion whose line the
+owner rework had rewritten. Both were fixed (5a135cb, be553fb) and run again by hand from
+the checkout.
+
+| Check | Commit | Result | Figures |
+|---|---|---|---|
+| Netlist smoke test | be078c4 | pass | `line_rate_min`, 703 checks; build 923 s, run 217 s |
+| Four-state run | be078c4 | fail | `parser table: owner 0 open notice lost` before reset, 16 messages |
+| Four-state run | 5a135cb | pass | 79,206 checks, no RTL assertion message |
+| Coverage | be078c4 | fail | exclusion of the owner's commit phase default matches no line |
+| Coverage | be553fb | pass | 96.2% (3,359 of 3,490 lines), 12 lines excluded, 18 scenarios |
+
+Every RTL assertion is now gated by its domain's reset, so the four-state run fails on any
+assertion message, before or after the core is ready. The weakest files at be553fb are
+`npb_regs.sv` (90.2%) and `npb_owner_lists.sv` (90.7%).
