@@ -10,9 +10,11 @@ cd "$(dirname "$0")/.."
 mkdir -p "$out"
 rm -f "$out/status" "$out/report.json" "$out/routed.json"
 start=$(date +%s)
+# HeAP with its density capped at 70%: at 73% of the logic cells the static placer's
+# placements left router2 with thousands of overused wires (runs/pnr, run 6).
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
   --json "$netlist" --lpf constraints/npb.lpf --pre-place constraints/npb_floorplan.py \
-  --placer static --router "${NPB_ROUTER:-router2}" --seed "$seed" --threads "${NPB_THREADS:-2}" \
+  --placer heap --placer-heap-beta 0.7 --router "${NPB_ROUTER:-router2}" --seed "$seed" --threads "${NPB_THREADS:-2}" \
   --write "$out/routed.json" --textcfg "$out/npb_top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --log "$out/pnr.log" -q && status=0 || status=$?

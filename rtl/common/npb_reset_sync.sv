@@ -7,7 +7,9 @@ module npb_reset_sync (
 
   logic [1:0] stages;
 
-  always_ff @(posedge clk or posedge rst_in) begin
+  // Kept apart from identical copies: synthesis would otherwise merge the synchronizers of
+  // the four tool ports into one and route its output across the die.
+  (* keep *) always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) stages <= 2'b11;
     else        stages <= {stages[0], 1'b0};
   end
