@@ -4,11 +4,12 @@
 builds only from that copy, so edits in the working tree never reach a result. The stages are:
 synthesis of the whole broker, a pack-only run of nextpnr with the real LPF, out-of-context
 timing of the owner engine, crossbar and parser at 120 MHz, place and route on seeds 1 (the
-committed seed), 2, 3 and 4 with `--placer static` and neither `--timing-allow-fail` nor
-`--lpf-allow-unconstrained`, the reports of `flow/report.py`, the placement picture and
-`ecppack` of seed 1, and the release checks under `tests/release/`. Every expensive stage goes
-through `flow/stage.sh`, so a rerun with unchanged inputs reuses its outputs. At most three
-tools run at once, so seed 4 starts when a core frees up.
+committed seed), 2, 3 and 4 (HeAP placer with its density capped at 70% since run 7, router2 on
+two threads, the port FIFO block RAMs on fixed sites by `constraints/npb_floorplan.py`) with
+neither `--timing-allow-fail` nor `--lpf-allow-unconstrained`, the release checks under
+`tests/release/` beside the seeds, the reports of `flow/report.py`, and the placement picture
+and `ecppack` of seed 1. Every expensive stage goes through `flow/stage.sh`, so a rerun with
+unchanged inputs reuses its outputs. `JOBS` sets how many tools run at once (six by default).
 
 Before placement the flow reads nextpnr's utilisation table of the packed netlist. When any
 resource is above the device's count, no seed is started, because no legal placement exists
@@ -24,6 +25,8 @@ picture and the bitstream are then reported as failed, not skipped.
 | 2 | 226e82a | 123,869 (148%) | stopped before placement by the fit check |
 | 3 | b0657eb | 111,800 (133%) | stopped before placement by the fit check |
 | 4 | 435c523 | 111,596 (133%) | stopped before placement by the fit check, coverage run |
+| 5 | 8678e83 | 74,444 (89%) | placed by hand on seeds 1 to 3, no router converged |
+| 6 | be078c4 | 61,416 (73%) | static placer: no seed routed; HeAP at 70% density on seed 1 by hand: routed, timing missed |
 
 ```
 Info:           TRELLIS_COMB:  111596/  83640   133%
@@ -103,6 +106,75 @@ by a wide margin. The cause of the tx_clk figure was not traced, since the trans
 No routed netlist exists, so this run gives no hold figure, no routed clock crossing list, no
 placement picture and no bitstream. The bank 8 ports were placed on their sites as in runs 3
 and 4.
+
+## Run 6: first routed design
+
+Between runs 5 and 6 the owner engine, the parser and the crossbar were reworked for area
+(runs/ooc). nextpnr packs a 16x4 distributed RAM into six LUT positions, so moving the
+owner's and the parser's distributed RAMs into block RAM paid most, and the design packs
+into 73% of the logic cells:
+
+```
+Info:     Total LUT4s:     58611/83640    70%
+Info:           RAM LUTs:   5280/10455    50%
+Info: 	              DP16KD:     199/    208    95%
+Info: 	        TRELLIS_COMB:   61416/  83640    73%
+```
+
+`make full` on be078c4 placed seeds 1 to 4 with the static placer in 8 to 10 minutes each.
+router2 then converged on none of them, and we stopped them by hand after 17 to 104
+iterations:
+
+| Seed | Least overused wires | At iteration | Last | core_clk after placement | tx_clk after placement |
+|---|---|---|---|---|---|
+| 1 | 3,184 | 14 | 9,171 at 31 | 68.03 MHz | 66.96 MHz |
+| 2 | 10,421 | 10 | 15,123 at 17 | 68.03 MHz | 71.43 MHz |
+| 3 | 87 | 63 | 3,068 at 104 | 73.51 MHz | 66.71 MHz |
+| 4 | 4,053 | 18 | 7,537 at 27 | 75.02 MHz | 80.33 MHz |
+
+router2's congestion map of seed 3 showed no single hot spot: the overused wires belonged to
+the owners' match and lists, the parsers and the crossbar sources roughly in proportion to
+their logic. We therefore placed the same netlist by hand with HeAP and its density capped at
+70% (`--placer heap --placer-heap-beta 0.7`, seed 1, router2 on two threads). HeAP took
+393 s, router2 555 s, and every net was routed:
+
+```
+ERROR: Max frequency for clock '$glbnet$tap_rxc[2]$TRELLIS_IO_IN': 114.82 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock                   '$glbnet$tx_clk': 91.19 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$core_clk': 70.03 MHz (FAIL at 90.00 MHz)
+```
+
+| Clock | Target | After placement | Routed |
+|---|---|---|---|
+| core_clk | 90 MHz | 74.05 MHz | 70.03 MHz |
+| tx_clk | 125 MHz | 89.61 MHz | 91.19 MHz |
+| tap_rxc[0] | 125 MHz | 137.99 MHz | 140.45 MHz |
+| tap_rxc[1] | 125 MHz | 125.14 MHz | 128.30 MHz |
+| tap_rxc[2] | 125 MHz | 132.15 MHz | 114.82 MHz |
+| tap_rxc[3] | 125 MHz | 146.78 MHz | 133.44 MHz |
+| spi_sclk | 20 MHz | 122.58 MHz | 98.91 MHz |
+| clk_25m | 25 MHz | 585.82 MHz | 499.00 MHz |
+
+nextpnr printed no hold violation. This run was made by hand outside `flow/full.sh`, without
+`--textcfg`, so it has no configuration, bitstream or report of `flow/report.py`. Its worst
+paths decided the next changes:
+
+* tx_clk, 10.97 ns: `slices[0].tool.events.source_reset.rst_out` drove the reset of
+  `slices[2].tool.events.pending_amount` over a 10.28 ns route. The four tool ports' event
+  crossings each synchronize the core reset into tx_clk, and synthesis had merged the four
+  identical synchronizers into one. They are now kept apart (`(* keep *)` in
+  `npb_reset_sync`, 2d39bce).
+* core_clk, 14.28 ns (2.37 ns logic, 11.91 ns routing): from the crossbar sink's `oi_valid`
+  through owner 1's input, free cell stack, release path and list engine into the address
+  of its cell link block RAM, placed 40 columns away (3.66 ns for the last route). Out of
+  context the owner is compact and this chain of five modules did not show.
+* tap_rxc[2], 8.71 ns: the accept synchronizer through the FIFO write enable and the write
+  pointer's carry chain into the committed Gray pointer, 6.42 ns of it routing.
+
+The static placer remains the better placer of the two by wire length on this design (HPWL
+after legalisation 579,000 to 685,000 for the static placer against 750,000 for HeAP), but
+only HeAP's density cap left the router enough room. From run 7 on `flow/pnr.sh` uses HeAP
+at 70%.
 
 ## Utilization against the estimate
 
