@@ -171,9 +171,8 @@ paths decided the next changes:
 * tap_rxc[2], 8.71 ns: the accept synchronizer through the FIFO write enable and the write
   pointer's carry chain into the committed Gray pointer, 6.42 ns of it routing.
 
-The static placer remains the better placer of the two by wire length on this design (HPWL
-after legalisation 579,000 to 685,000 for the static placer against 750,000 for HeAP), but
-only HeAP's density cap left the router enough room. From run 7 on `flow/pnr.sh` uses HeAP
+After refinement both placers left about the same wire length (561,391 for HeAP against
+528,879 to 605,621 for the static seeds), but only HeAP's density cap left the router enough room. From run 7 on `flow/pnr.sh` uses HeAP
 at 70%.
 
 ## Utilization against the estimate
