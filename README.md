@@ -61,29 +61,33 @@ the specification. Nothing below is eased.
 
 | Item | Result | Run, commit |
 |---|---|---|
-| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner, 64-bit crossbar, 256-entry datagram tables, SPI, statistics, MDIO | `rtl/`, a84e52c |
-| Top-level scenarios against the model | 17 scenarios and 7 checker self-tests of the CI list pass; all 22 model scenarios and their long variants passed on 07e28b1 | `tests/top/run.sh short`, CI run on a clean clone of f32318d; `run.sh all` and `long` on 07e28b1 (tests/top/README.rst) |
-| Unit testbenches | common, tap, tool, parser, xbar, owner, host pass | `make unit`, CI run on a clean clone of f32318d |
-| Model tests | 128 pass, with the published Toeplitz known answers | `tests/model`, 6bb933d |
+| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner, 64-bit crossbar, 256-entry datagram tables, SPI, statistics, MDIO, tool enable bits | `rtl/`, 2d39bce |
+| Top-level scenarios against the model | 18 scenarios and 7 checker self-tests of the CI list pass | `tests/top/run.sh short`, CI run on a clean clone of 743da93 |
+| Unit testbenches | common, tap, tool, parser, xbar, owner (12,822 checks), host pass | `make unit`, CI run on a clean clone of 743da93 |
+| Model tests | 155 pass, with the published Toeplitz known answers | `tests/model`, CI run on a clean clone of 743da93 |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
-| Line coverage | 95.8% of RTL lines by the short list (bar 90%) | runs/release, a03d125 |
-| Netlist smoke test | `line_rate_min` passes on the synthesized netlist | runs/release, a03d125 |
-| Four-state run | no unknown control output after reset, ID reads `0x4E504231` | runs/release, a03d125 |
-| Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 4,754,456 states, no error; 11 planted faults caught | runs/model, 161ccab and 43011d4 |
-| Planted bugs | 6 of 6 caught, one in the constraints | `make mutants`, CI run on a clean clone of f32318d |
-| Unit timing at 120 MHz out of context | parser 127.9 MHz, crossbar 122.3 MHz (seed 1), tap 136.4/178.5 MHz, tool 135.0/170.7 MHz, host 146.2/129.7 MHz | runs/ooc |
+| Line coverage | 96.2% of 3,490 RTL lines by the short list (bar 90%) | runs/release, be553fb |
+| Netlist smoke test | `line_rate_min` passes on the synthesized netlist | runs/release, be078c4 |
+| Four-state run | no unknown control output after reset and no RTL assertion message, ID reads `0x4E504231` | runs/release, 5a135cb |
+| Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 5,373,584 states, no error; 11 planted faults caught, one equivalent | runs/model, 51c3001 |
+| Planted bugs | 6 of 6 caught, one in the constraints | `make mutants`, CI run on a clean clone of 743da93 |
+| Unit timing at 120 MHz out of context | parser 136.0/133.6 MHz (8745614), crossbar 146.4/138.8/140.1/138.3 MHz on seeds 1 to 4 (9381e10), tool 124.6/140.4/133.3 MHz core_clk and 157.9 to 173.1 MHz tx_clk at a 130 MHz constraint (bb9a248), tap 136.4/178.5 MHz, host 151.5 MHz core_clk (add4c97) | runs/ooc |
+| Timing budget of every external interface | RGMII receive and transmit, SPI, MDIO, reference clock and PHY resets, assumed figures marked | doc/io_timing.rst |
+| First full place and route | every net routed on seed 1 with HeAP at 70% density, no hold violation printed (timing missed, see Open) | runs/pnr, run 6, netlist of be078c4 |
 
 ### Open
 
 | Item | Best figure | Target | Run, commit |
 |---|---|---|---|
-| Full place and route on the LFE5U-85F-8BG381 | seeds 1, 2 and 3 placed at 89% of the logic cells (netlist of 8678e83); no router converged (router2 left 30,000 to 37,000 overused wires after 8 to 14 iterations); after placement core_clk 56.4 MHz, tx_clk 58.1 MHz, tap_rxc 88.3 to 133.7 MHz, spi_sclk 126.4 MHz | every clock met, hold too, on seed 1 and one of seeds 2 to 4 | runs/pnr, run 5 |
-| Owner engine timing out of context | 92.5 MHz seed 1, 87.0 MHz seed 2 (8678e83); 95.1 MHz (27f2dc5) and 90.0 MHz (232568c), seed 1 | 120 MHz | runs/ooc/owner.md |
-| Crossbar timing, seed 2 | 112.4 MHz | 120 MHz | runs/ooc/xbar.md, fa0d466 |
-| LUTs against the estimate | owner about 8,770 LUT sites per instance against 5,000, parser 4,112 against 3,000, crossbar 7,081 against 6,000 | 52,100 in all | runs/ooc |
-| Block RAMs against the estimate | 179 DP16KD (owner 28 per instance, crossbar 40) | 140 | packing of 8678e83 and f32318d |
-| Hold, clock crossings in routed delays, four seeds | not yet reported on a routed design | every clock on the committed seed and one of three others | runs/pnr |
-| Bitstream | not packed | packs | runs/pnr |
+| Clocks of the routed design | core_clk 70.03 MHz, tx_clk 91.19 MHz, tap_rxc[2] 114.82 MHz; tap_rxc[0,1,3], spi_sclk and clk_25m met | every clock met, hold too, on seed 1 and one of seeds 2 to 4 | runs/pnr, run 6 (be078c4) |
+| Routing with the static placer | no seed converged at 73% of the logic cells (least 87 overused wires, seed 3) | routes | runs/pnr, run 6 |
+| Owner engine timing out of context | 117.65 MHz seed 1, 120.32 MHz seed 2 | 120 MHz | runs/ooc/owner.md, 14ebf7d |
+| LUTs against the estimate | packed 61,416 TRELLIS_COMB (73%); owner 7,707 LUT positions per instance against 5,000, parser 3,480 against 3,000, crossbar 6,125 TRELLIS_COMB against 6,000 | 52,100 in all | runs/pnr run 6, runs/ooc |
+| Block RAMs against the estimate | 199 DP16KD (owner 32 per instance, crossbar 40, parser 3 per instance) | 140 | runs/pnr, run 6 |
+| SPI MISO at 20 MHz | -5.06 ns with the assumed host setup of 10 ns | positive margin | doc/io_timing.rst |
+| Routed clock crossings, hold report and bitstream of a committed full run | not yet from `make full` | reported on the committed seed and one of three others | runs/pnr |
+
+LUT positions count LUT4, two per CCU2C and six per TRELLIS_DPR16X4, as nextpnr packs them.
 
 
 ## Known issues
@@ -91,21 +95,23 @@ the specification. Nothing below is eased.
 Each item stays here until it is fixed. Rows of the review table (doc/design_review.rst)
 are named where they carry the detail.
 
-1. **Area.** The netlist of 8678e83 packs into 74,444 of 83,640 TRELLIS_COMB cells (89%),
-   and that of f32318d into 77,511 (92%), against the estimate's 52,100 LUTs, with 179 of 208
-   DP16KD against 140. The owner engine is about 8,770 LUT sites per instance against 5,000,
-   after its restructuring from 16,494. The parser is
-   4,112 against 3,000, and the crossbar 7,081 against 6,000 with 40 block RAMs against 32
-   (review row C11). The remaining steps are in runs/ooc/owner.md and runs/ooc/parser.md.
-2. **Owner timing.** 83.7 to 95.1 MHz out of context against 120 MHz, depending on the commit and seed. The list engine decides
-   its action, stall and list update in one cycle. A registered update port with a bypass is
-   the fix, and it changes the list hazard rules and the pipeline model.
-3. **Place and route.** The design was placed on seeds 1 to 3 (netlist of 8678e83, 89% of the logic
-   cells) but not routed: router1 and router2 both stalled in congestion, router2 with
-   30,000 to 37,000 overused wires after 8 to 14 iterations. The estimates after placement miss core_clk (56.4 against 90 MHz), tx_clk (58.1
-   against 125 MHz) and two tap clocks. Later commits pack to 92% and were not placed. The
-   design must shrink (item 1) before it can be routed and timed (runs/pnr, run 5).
-4. **Tool enable.** The tool enable bits of `CONTROL` have no effect (row C5).
+1. **Area.** The netlist of be078c4 packs into 61,416 of 83,640 TRELLIS_COMB cells (73%)
+   against the estimate's 52,100 LUTs, with 199 of 208 DP16KD against 140. The owner engine
+   is 7,707 LUT positions per instance against 5,000, the parser 3,480 against 3,000 and the
+   crossbar 6,125 cells against 6,000 with 40 block RAMs against 32 (review row C11, the
+   queue sizes of the interface note need ten per source). Only nine block RAMs are left,
+   so the distributed RAMs that remain (the owner's fingerprint banks, notice queue, reclaim
+   links, list fields; the parser's header words and tags) cannot move.
+2. **Timing of the whole design.** In the routed design of run 6, core_clk reaches 70.03 MHz
+   against 90 MHz, on a path from the crossbar sink through five owner modules into a cell
+   link block RAM placed 40 columns away, and tx_clk 91.19 MHz against 125 MHz, on a reset
+   synchronizer that synthesis had shared between the four tool ports (fixed in 2d39bce, not
+   yet routed). tap_rxc[2] misses by 0.7 ns in the receive FIFO's write pointer.
+3. **Owner timing out of context.** 117.65 MHz on seed 1 and 120.32 MHz on seed 2 against
+   120 MHz (14ebf7d). The near-failing paths are spread over the list engine, the match and
+   the input, each with about 6.3 ns of routing.
+4. **Placement.** The static placer's placements of the 73% design do not route with router2,
+   so the flow uses HeAP at 70% density, which gives up the static placer's wire length.
 5. **IPv6 chain bound on a first fragment.** A first fragment whose extension chain exceeds
    the bound goes out unfragmented while its later fragments wait in their owner and expire
    (row C3).
@@ -118,28 +124,32 @@ are named where they carry the detail.
 8. **Full release queue.** A fragment whose placeholder finds its release queue full is sent
    uncovered with no counter, and its flow order is lost (row C15, the specification's flow
    order exceptions).
-9. **Equal fingerprints in a datagram table.** A lookup takes the first hit's tool. The model
-   refuses such scenarios, so it is not tested at the top level.
-10. **Scenario reach.** `review_group_append` cannot force the group append at the top level
+9. **Equal fingerprints in a datagram table.** A lookup takes the first full match in context
+   order. The model refuses such scenarios, so it is not tested at the top level.
+10. **Crafted fragment identifications.** The parser's datagram table keeps 3-bit fingerprint
+    tags in distributed RAM and reads the rest of an entry from block RAM only on a tag hit.
+    Traffic whose datagrams all share the tag bits makes each search about 70 cycles, and
+    64-byte later fragments on that tap then fall below line rate. The fragment key is fixed,
+    so such traffic can be made. It is described in doc/parser.rst and was not run.
+11. **Scenario reach.** `review_group_append` cannot force the group append at the top level
     (the burst tolerance holds a group back about 5 us and the model needs 5 us between taps),
     so the append is shown only by the owner unit testbench and the message model.
     `skew_530` stays one fragment inside the envelope, and a top-level case that takes the
     first-fragment reserve is planned (row A7).
-11. **Testbench blind spots.** PHY reset pins, MDIO writes, MISO while CS_N is high and
+12. **Testbench blind spots.** PHY reset pins, MDIO writes, MISO while CS_N is high and
     `RX_LINK_DOWNS` are not checked, and tool pins are ignored for the first 2 us because
-    the ODDRX1F models start unknown. The CI list does not write the key, map or `PHY_RESET`
-    registers (they are written by `commit` and other scenarios outside it), so `npb_regs`
-    has the lowest line coverage, 84.5%.
-12. **Netlist smoke test.** One scenario only (`line_rate_min`), and it takes about 45 minutes
-    in the full-size run. Domain-reset scenarios cannot run on the netlist.
-13. **I/O timing.** The DELAYG values are untuned, the IDDRX1F and ODDRX1F alignment is taken
-    from simulation models, and the RGMII interfaces have no timing budget yet. The core PLL's
-    reference reaches it through general routing from C18, and its jitter is unchecked.
-    nextpnr writes no VCCIO for the input-only banks 6 and 7.
-14. **Simulation assertions.** The assertions in `npb_event_cross` and `npb_tool` are not
-    gated by reset and print errors on unknown values before reset in Icarus. The four-state
-    check ignores them before the core is ready.
+    the ODDRX1F models start unknown. Only scenarios that write `CONTROL` check
+    `TX_DISABLED_DISCARDS`, and the model does not cover disabled taps. The owner unit
+    testbench measures the match periods but its scan and hazard rule 18 cases depend on the
+    exact pipeline timing. A block RAM read that meets a write to the same address returns
+    the old word in simulation only.
+13. **Netlist smoke test.** One scenario only (`line_rate_min`): the netlist build takes about
+    15 minutes and the run 4 minutes. Domain-reset scenarios cannot run on the netlist.
+14. **I/O timing.** The receive budget needs the clock's insertion delay from the PCLKT pin to
+    the IDDRX1F cells, which nextpnr does not model, so `RX_DELAY` = 98 is the budget's
+    starting value and must be confirmed by a sweep on the board. Many device, board and
+    host figures are assumed, and with them MISO misses 20 MHz by 5.06 ns (removing the slow
+    slew rate gains about 2 ns). nextpnr writes no VCCIO for the input-only banks 6 and 7.
 15. **Protocol models.** Both run at the smallest sizes that finish within five minutes and
     leave out resets, table fingerprint collisions, duplicates and overlaps, and the shared
-    source bus (doc/protocol_models.rst).
-
+    source bus (doc/protocol_models.rst). No planted fault covers the owner's scan stage.
