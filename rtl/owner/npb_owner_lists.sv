@@ -347,14 +347,19 @@ module npb_owner_lists
   logic            queue_filled;
   logic            take_op;
   logic [OP_W-1:0] queue_head;
+  logic            op_writes_context;
+  logic            queue_writes_context;
 
-  npb_owner_lutram #(.WIDTH(OP_W), .DEPTH(16)) queue (
-    .clk, .write(op_push), .write_address(queue_write), .write_data(op),
-    .read_address(queue_read), .read_data(queue_head)
+  // the context RAM write is decoded on entry, so its enable is one LUT from the queue
+  assign op_writes_context = op[OP_KIND +: 3] == OP_HOLD || op[OP_KIND +: 3] == OP_ENQUEUE
+                          || op[OP_KIND +: 3] == OP_SPLICE || op[OP_KIND +: 3] == OP_APPEND;
+
+  npb_owner_lutram #(.WIDTH(OP_W + 1), .DEPTH(16)) queue (
+    .clk, .write(op_push), .write_address(queue_write), .write_data({op_writes_context, op}),
+    .read_address(queue_read), .read_data({queue_writes_context, queue_head})
   );
 
   // op_space is registered from the next count, because the match's commit decides on it
-  assign queue_filled     = queue_count != 4'd0;
   assign queue_count_next = queue_count + 4'(op_push) - 4'(take_op);
 
   always_ff @(posedge clk) begin
@@ -362,11 +367,13 @@ module npb_owner_lists
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
+      queue_filled <= 1'b0;
       op_space    <= 1'b1;
     end else begin
       if (op_push) queue_write <= queue_write + 4'd1;
       if (take_op) queue_read <= queue_read + 4'd1;
       queue_count <= queue_count_next;
+      queue_filled <= queue_count_next != 4'd0;
       op_space    <= queue_count_next < 4'd3;
     end
   end
@@ -717,11 +724,7 @@ module npb_owner_lists
   // operation never chains into the next one's start
   assign take_op = !e_active && queue_filled;
 
-  logic [2:0] queue_kind;
-
-  assign queue_kind        = queue_head[OP_KIND +: 3];
-  assign ctx_write         = take_op && (queue_kind == OP_HOLD || queue_kind == OP_ENQUEUE
-                                         || queue_kind == OP_SPLICE || queue_kind == OP_APPEND);
+  assign ctx_write         = take_op && queue_writes_context;
   assign ctx_write_address = queue_head[OP_FRAME +: 10];
   assign ctx_write_data    = queue_head[OP_CONTEXT +: 6];
 
@@ -1189,6 +1192,19 @@ module npb_owner_lists
   logic        checking;
 
   assign checking = reset_seen && !rst && !sweeping;
+
+  // registered queue flags against the count and the operation kind
+  always @(posedge clk) begin
+    if (checking) begin
+      assert (queue_filled == (queue_count != 4'd0)) else $error("lists: queue_filled");
+      if (queue_filled)
+        assert (queue_writes_context == (queue_head[OP_KIND +: 3] == OP_HOLD
+                                         || queue_head[OP_KIND +: 3] == OP_ENQUEUE
+                                         || queue_head[OP_KIND +: 3] == OP_SPLICE
+                                         || queue_head[OP_KIND +: 3] == OP_APPEND))
+          else $error("lists: queue_writes_context");
+    end
+  end
 
   logic        check_rl;
   logic        check_act;

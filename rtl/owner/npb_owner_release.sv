@@ -104,23 +104,23 @@ module npb_owner_release
   logic        push_pending;
   logic [9:0]  push_pending_cell;
   logic        frame_pushed;
-  logic        s_link_read;
+  logic        s_link_read;       // s_reading, rd_count[1:0] == 0 and rd_count != 0
   logic        last_word;
 
-  assign last_word   = rd_count == words - 9'd1;
-  assign s_link_read = s_reading && rd_count[1:0] == 2'd0 && rd_count != 9'd0;
+  assign last_word = rd_count == words - 9'd1;
 
   // prefetch of a list head: its link, then the spare bytes of its first four words
   logic       p_active;
   logic [2:0] p_count;
   logic [9:0] p_frame;
+  logic       p_link_want;        // p_active and p_count == 0
   logic       p_link_read;
   logic       p_read;
 
   assign prefetch_accept = prefetch_request && !p_active && !s_reading && !release_start;
   assign p_read          = p_active && p_count < 3'd4 && !s_reading && !release_start
-                         && !(p_count == 3'd0 && pop_read);
-  assign p_link_read     = p_read && p_count == 3'd0;
+                         && !(p_link_want && pop_read);
+  assign p_link_read     = p_read && p_link_want;
   assign prefetch_abort  = p_active && (s_reading || release_start);
 
   always @* begin
@@ -165,6 +165,7 @@ module npb_owner_release
   always_ff @(posedge clk) begin
     if (rst) begin
       s_reading      <= 1'b0;
+      s_link_read    <= 1'b0;
       push_pending   <= 1'b0;
       frame_pushed   <= 1'b0;
       released_event <= 1'b0;
@@ -174,6 +175,8 @@ module npb_owner_release
       push_pending   <= 1'b0;
       frame_pushed   <= 1'b0;
       descriptor_due <= release_start && !release_mark;
+      s_link_read    <= !(release_start && !release_mark) && s_reading && !last_word
+                     && rd_count[1:0] == 2'd3;
 
       if (release_start && !release_mark) begin
         s_reading  <= frame_words(release_rec[15:5]) != 9'd1;
@@ -229,17 +232,21 @@ module npb_owner_release
   always_ff @(posedge clk) begin
     if (rst) begin
       p_active      <= 1'b0;
+      p_link_want   <= 1'b0;
       prefetch_done <= 1'b0;
     end else begin
       prefetch_done <= 1'b0;
       if (prefetch_accept) begin
-        p_active <= 1'b1;
-        p_count  <= 3'd0;
-        p_frame  <= prefetch_frame;
+        p_active    <= 1'b1;
+        p_link_want <= 1'b1;
+        p_count     <= 3'd0;
+        p_frame     <= prefetch_frame;
       end else if (prefetch_abort) begin
-        p_active <= 1'b0;
+        p_active    <= 1'b0;
+        p_link_want <= 1'b0;
       end else if (p_read) begin
-        p_count <= p_count + 3'd1;
+        p_count     <= p_count + 3'd1;
+        p_link_want <= 1'b0;
       end
       if (l2_who == 3'd2) prefetch_data[49:32] <= {link_q[9:0], link_q[17:10]};
       if (p_active && t2_valid && t2_pre) begin
@@ -249,6 +256,7 @@ module npb_owner_release
           prefetch_data[31:0] <= {buffer_q[71:64], p_hash_low};
           prefetch_done       <= 1'b1;
           p_active            <= 1'b0;
+          p_link_want         <= 1'b0;
         end
       end
     end
@@ -304,10 +312,17 @@ module npb_owner_release
   assign pop_granted    = pop_read && !s_link_read;
   assign pop_data_valid = l2_who == 3'd4;
   assign pop_data       = link_q[9:0];
-  assign walk_link_read = w_state == W_LINK && !s_link_read && !pop_read && !p_link_read;
   assign walk_push      = w_state == W_PUSH && !push_pending;
-  assign link_address   = s_link_read ? current : pop_read ? pop_address
-                        : p_link_read ? p_frame : walk_cell;
+
+  // The link RAM address is chosen by flops only. The walker also waits while a prefetch
+  // holds its link read back, because the address then shows the prefetch frame.
+  assign walk_link_read = w_state == W_LINK && !s_link_read && !pop_read && !p_link_want;
+  (* keep *) logic [9:0] link_address_stream;
+  (* keep *) logic [9:0] link_address_other;
+
+  assign link_address_stream = s_link_read ? current : pop_address;
+  assign link_address_other  = p_link_want ? p_frame : walk_cell;
+  assign link_address        = s_link_read || pop_read ? link_address_stream : link_address_other;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -371,5 +386,17 @@ module npb_owner_release
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // every granted link read must find its own address on the flop-driven mux
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (s_link_read) assert (link_address == current) else $error("link read: streamer address");
+      if (pop_granted) assert (link_address == pop_address) else $error("link read: pop address");
+      if (p_link_read) assert (link_address == p_frame) else $error("link read: prefetch address");
+      if (walk_link_read) assert (link_address == walk_cell) else $error("link read: walker address");
+    end
+  end
+`endif
 
 endmodule
