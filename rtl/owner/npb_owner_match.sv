@@ -176,6 +176,8 @@ module npb_owner_match
   logic [5:0]       c_ctx;
   logic [5:0]       c_kctx;
   logic [3:0]       c_phase;
+  logic             c_at_0;         // c_phase == C_0
+  logic             c_at_7;         // c_phase == C_7
   logic [2:0]       job_phase;
 
   // STATE RAM: one write a cycle, from C0 (open), C7 (commit) or a job (close), which
@@ -231,7 +233,7 @@ module npb_owner_match
 
   // A matched context is read from C0, so its record and first interval pair are on their way
   // before the choice. An opened context ignores what was read, since its mask is empty.
-  assign record_address = job_phase != J_WAIT ? job_index : c_phase == C_0 ? c_kctx : c_ctx;
+  assign record_address = job_phase != J_WAIT ? job_index : c_at_0 ? c_kctx : c_ctx;
 
   npb_owner_ram #(.WIDTH(CX_W), .DEPTH(64)) record_ram (
     .clk, .write(record_write), .write_address(c_ctx), .write_data(record_write_data),
@@ -747,7 +749,8 @@ module npb_owner_match
   logic [15:0]      r_stat;
   logic             c5_done;
 
-  assign c5_done = c_phase == C_7 && (!r_op_valid || op_space);
+  // the phase flags keep the interval and record RAM ports off the phase decode
+  assign c5_done = c_at_7 && (!r_op_valid || op_space);
 
   // notice queue input
   logic        nq_push;
@@ -761,15 +764,20 @@ module npb_owner_match
 
   assign j2_done = job_phase == J_DONE && (!j_valid || !job_kind || op_space);
 
-  assign iv_ctx  = c_phase == C_0 ? c_kctx : c_ctx;
+  assign iv_ctx  = c_at_0 ? c_kctx : c_ctx;
   assign iv_pair = 2'(c_phase - C_0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       c_phase     <= C_IDLE;
+      c_at_0      <= 1'b0;
+      c_at_7      <= 1'b0;
       key_writing <= 1'b0;
       open_flags  <= '0;
     end else begin
+      c_at_0 <= c_phase == C_IDLE ? c_load : c_phase == C_0 && !c0_go;
+      c_at_7 <= c_phase == C_6 || (c_at_7 && !c5_done);
+
       // key rows of an opened context, one per cycle from C1
       if (key_writing) begin
         kw_row <= kw_row + 4'd1;
@@ -1080,6 +1088,8 @@ module npb_owner_match
     if (!rst && meta_read)
       assert (c_phase < C_0 || c_phase > C_0 + 4'd3) else $error("owner meta read during C0 to C3");
     if (!rst && meta_write) assert (!iv_write) else $error("owner meta write meets an interval write");
+    if (!rst) assert (c_at_0 == (c_phase == C_0) && c_at_7 == (c_phase == C_7))
+      else $error("owner commit phase flags");
     if (!rst && meta_write)
       assert (state_write && state_address == meta_write_address)
         else $error("owner open time written without the opening state");
