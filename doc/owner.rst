@@ -545,7 +545,8 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          starts again later
 16   a freed cell and the free stack                     it joins the stack only after its link
                                                          was read, and the stack is read only when
-                                                         no freed cell waits
+                                                         no freed cell waits. Room among the ready
+                                                         cells is judged before the cycle's take
 17   a list field, flag or open group read in the        bypass: the reader takes the pending
      cycle after the decision that writes it             write of its own list or context.
                                                          Simulation assertions compare every
@@ -576,7 +577,9 @@ Grant of a group's last frame and an append       same cycle or earlier: the fra
 Grant and a refill or prefetch of the same list   cannot meet: only loaded, prefetched heads
                                                   are offered
 Streamer, prefetch, stack and walker on the       streamer, stack pop, prefetch, walker; the
-link RAM read port                                streamer never waits
+link RAM read port                                streamer never waits, and the walker also
+                                                  waits while a prefetch holds its link read
+                                                  back
 Reserve request and reserve free                  the free counts first
 Context credits of one source in one cycle        both counted
 ================================================  ==============================================
@@ -870,4 +873,65 @@ Taking the retry's hits from a register removed that path, but the next run reac
 116.01 MHz (seed 1) and 116.85 MHz (seed 2) at 52 more LUT positions, with the worst paths
 moved to the engine's frame entry write data and to the input's cell links. That change was
 not kept. The owner at 120 MHz on both seeds is therefore not met.
+
+Block RAM ports in the full device
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first place and route of the whole broker (netlist of be078c4), ``core_clk`` reached
+70.03 MHz. The worst path (14.28 ns, 11.91 ns of it routing) ran from the crossbar's
+``oi_valid`` flop through the input's data beat, the free stack's room and pop decision, the
+prefetch and walker grants and the link RAM address mux into the link block RAM, which was
+placed 40 columns from the owner's logic. Out of context the owner is compact, so this
+chain did not show there. In the full device an owner's 32 block RAMs are spread along the
+block RAM rows, so every block RAM input should be at most two LUT levels from a flop.
+
+We counted the LUT levels from a flop or block RAM output (a carry chain counts once, a
+distributed RAM read once) to every DP16KD input of the synthesized owner. At the starting
+point 21 RAM port groups were deeper than two levels. We changed the following:
+
+* the free stack's pop request is a flop, set from the next values of its conditions, and
+  room among the ready cells is judged before the cycle's take, so a pop after a take in a
+  full pair starts a cycle later. The pair is then full again two cycles before the next
+  take, which comes four beats later at the earliest,
+* the free stack's write enable comes from a flop (``stack_push_ready``), its queue head is
+  a flop, and the sweep keeps the next cell number in a flop instead of an adder,
+* the streamer's link read and the prefetch's wish to read its link are flops, and the read
+  address mux is split into two kept halves, so it is two LUT levels from flops,
+* the lists engine registers the queue's filled flag and decodes the context write of an
+  operation when it enters the queue, so the frame context write enable is two levels from
+  the queue counters,
+* the match keeps commit phases C0 and C7 as flags beside ``c_phase``, which takes the phase
+  decode off the odd interval write enable and the record and interval read addresses.
+
+Simulation assertions compare each new flop with the expression it replaces, and check that
+every granted link read finds its own address on the mux and that no stack pop meets a link
+write of its address.
+
+==============  ===============  ==============
+Link RAM port   Levels before    Levels after
+==============  ===============  ==============
+read address    9                2
+write enable    5                2
+write data      3                2
+==============  ===============  ==============
+
+The 13 groups left are all in the match: the descriptor queue read address (7 levels, from
+the match result through the queue pop), the context key read address (6, the candidate
+pick's carry chain), the scan RAM address and data (7 and 6, from the timer job), the even
+interval RAM write port (5, from the opening decision at C0), its read address (3, the key
+meta read) and the descriptor key write data (3, the row mux of the input). Most of these
+would add a cycle inside the match's cycle budget, which leaves 1.9 cycles for IPv6 at full
+skew, so they were not changed here.
+
+=========  ==============================================  =========  =====  ==========  ==========
+Commit     Change                                          Positions  FF     Seed 1      Seed 2
+=========  ==============================================  =========  =====  ==========  ==========
+14ebf7d    starting point                                  7,707      3,716  117.65 MHz  120.32 MHz
+943138f    link RAM and frame context ports from flops     7,704      3,740  122.59 MHz  118.40 MHz
+6d818da    commit phase flags                              7,708      3,742  116.36 MHz  122.65 MHz
+=========  ==============================================  =========  =====  ==========  ==========
+
+Out of context the owner neither gains nor loses overall. Its worst paths at both commits
+run in the lists engine's grant and list choice, and one seed of each misses 120 MHz. The
+whole broker has not been placed and routed with these changes.
 

@@ -221,3 +221,40 @@ a group's last frame in the cycle an append is taken, whose compare moved a cycl
 does not occur in the unit testbench (0 of 23 take cycles with a grant); its assertion was
 seen to fail only on a planted fault that closes the group on any grant in that cycle.
 
+
+## Block RAM ports near their flops
+
+The first place and route of the whole broker (netlist of be078c4) reached 70.03 MHz on
+`core_clk`. Its worst path (14.28 ns, 11.91 ns routing) ran from the crossbar's `oi_valid`
+flop through the owner's input beat, the free stack's room and pop decision, the prefetch
+and walker grants and the link RAM address mux, then 3.66 ns of route to the link block RAM
+40 columns away. Out of context that chain stays short, so it never showed here.
+
+We counted LUT levels from a flop to each DP16KD input of the synthesized owner (a carry
+chain and a distributed RAM read count once each). At 14ebf7d, 21 port groups were deeper
+than two levels. At 943138f the link RAM read address, write enable and write data, and the
+frame context write enable in the lists, are two levels or less (9, 5, 3 and 3 before). The
+stack pop and stack push decisions are flops, the streamer's and the prefetch's link reads
+are flops, and the context write is decoded on queue entry. At 6d818da the match keeps
+phases C0 and C7 as flags, which brings the odd interval write enable and the record read
+address to two levels. The 13 groups left are in the match (descriptor queue pop, key pick,
+scan RAM, even interval write at C0, key meta read, descriptor key row mux).
+
+| Commit | LUT positions | FF | DP16KD | TRELLIS_COMB | Seed 1 | Seed 2 | Worst path (seed 1 / seed 2) |
+|---|---|---|---|---|---|---|---|
+| 14ebf7d | 7,707 | 3,716 | 32 | 7,993 | 117.65 MHz | 120.32 MHz | match hits into `result_match` / engine step into the walker state enable |
+| 943138f | 7,704 | 3,740 | 32 | 7,990 | 122.59 MHz | 118.40 MHz | `head_valid` into the frame entry write data, 8.16 ns / `ready` and grant through the head list RAM into `p_marks_value`, 8.45 ns |
+| 6d818da | 7,708 | 3,742 | 32 | 7,994 | 116.36 MHz | 122.65 MHz | `granted_mark_ahead` into the `act_onehot` reset, 8.59 ns / `p_valid` into `prefetch_list`, 8.15 ns |
+
+```
+943138f seed 1: Info: Max frequency for clock 'clk': 122.59 MHz (PASS at 120.00 MHz)
+943138f seed 2: ERROR: Max frequency for clock 'clk': 118.40 MHz (FAIL at 120.00 MHz)
+6d818da seed 1: ERROR: Max frequency for clock 'clk': 116.36 MHz (FAIL at 120.00 MHz)
+6d818da seed 2: Info: Max frequency for clock 'clk': 122.65 MHz (PASS at 120.00 MHz)
+```
+
+Area is unchanged within a few LUT positions, and 26 flip-flops were added. Every worst
+path after the change lies in the lists engine's grant and list choice, none in the free
+stack, release or link RAM. The out-of-context result still moves by about 6 MHz between
+seeds, and one of the two seeds misses 120 MHz at each commit, as at 14ebf7d. The full
+device was not placed and routed with these changes, so the gain there is not measured.
