@@ -9,7 +9,7 @@ import re
 import sys
 
 # CLOCK TARGETS (MHz)
-TARGETS = {"core_clk": 90.0, "tx_clk": 125.0, "spi_sclk": 20.0}
+TARGETS = {"core_clk": 90.0, "tx_clk": 125.0, "spi_sclk": 20.0, "clk_25m": 25.0}
 TARGETS.update({f"tap_rxc[{i}]": 125.0 for i in range(4)})
 
 # REQUIREMENTS ESTIMATE: instances, LUTs, block RAMs, multipliers of all instances

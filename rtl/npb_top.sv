@@ -49,6 +49,24 @@ module npb_top (
     .tx_rst             (tx_rst)
   );
 
+  // One copy of the core reset per slice, crossbar and host, each released two cycles
+  // after core_rst and so in the same cycle. A single core_rst net across the die was the
+  // worst core_clk path of run 7 on seed 4 (9.1 ns of routing).
+  logic [3:0] slice_rst;
+  logic       xbar_rst, host_rst;
+
+  for (genvar copy = 0; copy < 6; copy++) begin : reset_copies
+    logic rst_out;
+    npb_reset_sync copy_sync (.clk(core_clk), .rst_in(core_rst), .rst_out(rst_out));
+    if (copy < 4) begin : slice_copy
+      assign slice_rst[copy] = rst_out;
+    end else if (copy == 4) begin : xbar_copy
+      assign xbar_rst = rst_out;
+    end else begin : host_copy
+      assign host_rst = rst_out;
+    end
+  end
+
   // CONFIGURATION AND STATUS
   logic         cfg_word_valid;
   logic [4:0]   cfg_word_index;
@@ -125,7 +143,7 @@ module npb_top (
       .rgmii_rxd     (tap_rxd[4*slice +: 4]),
       .rx_rst        (sim_rx_reset[slice]),
       .core_clk      (core_clk),
-      .core_rst      (core_rst),
+      .core_rst      (slice_rst[slice]),
       .core_ready    (core_ready),
       .tap_enable    (cfg_tap_enable[slice]),
       .tick_us       (tick_us),
@@ -143,7 +161,7 @@ module npb_top (
 
     npb_parser #(.TAP_ID(slice)) parser (
       .clk                (core_clk),
-      .rst                (core_rst),
+      .rst                (slice_rst[slice]),
       .rx_valid           (rx_valid),
       .rx_ready           (rx_ready),
       .rx_data            (rx_data),
@@ -185,7 +203,7 @@ module npb_top (
 
     npb_owner #(.OWNER_ID(slice)) owner (
       .clk                (core_clk),
-      .rst                (core_rst),
+      .rst                (slice_rst[slice]),
       .ready              (owner_ready[slice]),
       .oi_valid           (oi_valid[slice]),
       .oi_data            (oi_data[slice]),
@@ -224,19 +242,19 @@ module npb_top (
     // Side-band buses cross the die, so each gets two register stages. Credits, reserve
     // answers and notices all tolerate the added latency.
     npb_pipe #(.WIDTH(10), .STAGES(2)) credit_pipe (
-      .clk (core_clk), .rst (core_rst),
+      .clk (core_clk), .rst (slice_rst[slice]),
       .in  ({cr_valid_raw, cr_source_raw, cr_cells_raw, cr_context_raw}),
       .out ({cr_valid[slice], cr_source[slice], cr_cells[slice], cr_context[slice]})
     );
 
     npb_pipe #(.WIDTH(4), .STAGES(2)) reserve_pipe (
-      .clk (core_clk), .rst (core_rst),
+      .clk (core_clk), .rst (slice_rst[slice]),
       .in  ({rsv_valid_raw, rsv_source_raw, rsv_granted_raw}),
       .out ({rsv_answer_valid[slice], rsv_answer_source[slice], rsv_answer_granted[slice]})
     );
 
     npb_pipe #(.WIDTH(42), .STAGES(2)) notice_pipe (
-      .clk (core_clk), .rst (core_rst),
+      .clk (core_clk), .rst (slice_rst[slice]),
       .in  ({cn_valid_raw, cn_open_raw, cn_context_raw, cn_tap_raw, cn_tool_raw, cn_fingerprint_raw}),
       .out ({cn_valid[slice], cn_open[slice], cn_context[slice], cn_tap[slice], cn_tool[slice],
              cn_fingerprint[slice]})
@@ -244,7 +262,7 @@ module npb_top (
 
     npb_tool tool (
       .core_clk     (core_clk),
-      .core_rst     (core_rst),
+      .core_rst     (slice_rst[slice]),
       .core_ready   (core_ready),
       .tool_enable  (cfg_tool_enable[slice]),
       .ti_valid     (ti_valid[slice]),
@@ -280,7 +298,7 @@ module npb_top (
   for (genvar parser = 0; parser < 4; parser++) begin : reserve_requests
     for (genvar owner = 0; owner < 4; owner++) begin : per_owner
       npb_pipe #(.WIDTH(1), .STAGES(2)) request_pipe (
-        .clk (core_clk), .rst (core_rst),
+        .clk (core_clk), .rst (xbar_rst),
         .in  (rsv_request_by_parser[parser][owner]),
         .out (rsv_request_by_owner[owner][parser])
       );
@@ -290,7 +308,7 @@ module npb_top (
   // CROSSBAR
   npb_xbar xbar (
     .clk                     (core_clk),
-    .rst                     (core_rst),
+    .rst                     (xbar_rst),
     .ready                   (xbar_ready),
     .pq_valid                (pq_valid),
     .pq_queue                (pq_queue),
@@ -328,7 +346,7 @@ module npb_top (
 
   npb_host host (
     .core_clk           (core_clk),
-    .core_rst           (core_rst),
+    .core_rst           (host_rst),
     .spi_sclk           (spi_sclk),
     .spi_cs_n           (spi_cs_n),
     .spi_mosi           (spi_mosi),
