@@ -86,7 +86,9 @@ module npb_top (
   logic         xbar_ready;
 
   assign units_ready = &owner_ready && xbar_ready;
-  assign core_ready  = units_ready && host_ready;
+
+  // The taps and tools carry core_ready into their own clocks, so it leaves a register.
+  always_ff @(posedge core_clk) core_ready <= units_ready && host_ready;
 
   // SIDE-BAND BUSES
   logic [3:0]        cr_valid, cr_context;
