@@ -27,6 +27,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 4 | 435c523 | 111,596 (133%) | stopped before placement by the fit check, coverage run |
 | 5 | 8678e83 | 74,444 (89%) | placed by hand on seeds 1 to 3, no router converged |
 | 6 | be078c4 | 61,416 (73%) | static placer: no seed routed; HeAP at 70% density on seed 1 by hand: routed, timing missed |
+| 7 | 2d39bce | 61,443 (73%) | `make full`: all four seeds routed, no hold violation, bitstream packed; core_clk, tx_clk and two tap clocks missed, 18 crossing groups over their bound |
 
 ```
 Info:           TRELLIS_COMB:  111596/  83640   133%
@@ -175,6 +176,73 @@ After refinement both placers left about the same wire length (561,391 for HeAP 
 528,879 to 605,621 for the static seeds), but only HeAP's density cap left the router enough room. From run 7 on `flow/pnr.sh` uses HeAP
 at 70%.
 
+## Run 7: `make full` with HeAP
+
+`make full` on 2d39bce (reset synchronizers kept apart, HeAP at 70% density) ran with seven
+jobs. Every seed routed, in 32 to 37 minutes each, and every stage passed except the report,
+which fails on the timing misses and on the crossing bounds below. The bitstream of seed 1
+packed (`ecppack`, 2.4 MB), and the netlist smoke test, the four-state run and the coverage
+check passed on this commit. The figures below are from `flow/report.py`, run again after
+the oscillator's 25 MHz target was added to its list (the run itself failed on that).
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 34 | 76.2 | 111.8 | 101.0 | 476.2 | 124.5 | 130.8 | 123.5 | 126.9 |
+| 2 | 35 | 66.7 | 99.2 | 113.4 | 426.6 | 113.2 | 129.3 | 125.6 | 117.7 |
+| 3 | 37 | 63.9 | 110.0 | 99.1 | 481.2 | 115.3 | 126.2 | 133.5 | 133.5 |
+| 4 | 32 | 68.9 | 109.3 | 102.7 | 456.0 | 127.0 | 124.8 | 130.5 | 125.4 |
+
+No seed meets every clock. nextpnr printed no hold violation on any seed, and the report's
+own hold check (least arrival against the database's hold time, no skew) found the worst
+same-clock hold slack at +0.407 ns on seed 1. Seed 1 placed 61,443 TRELLIS_COMB, 36,398
+TRELLIS_FF and 199 DP16KD. All ten bank 8 ports sat on their planned sites, and the routed
+configuration sets bank 8 to 3V3.
+
+Worst endpoints (seed 1, and the other seeds where they differ in kind):
+
+```
+- core_clk: 13.12 ns, slack -2.01 ns, 6 logic cells: slices[0].owner.match.candidate[4] -> slices[0].owner.match.c_match (DI)
+- core_clk: 12.96 ns, slack -1.85 ns, 7 logic cells: slices[1].owner.match.head_fp_q[14] -> slices[1].owner.match.hits[52] (DI)
+- tx_clk: 8.94 ns, slack -0.94 ns, 4 logic cells: tool/npb_tx_mac.sv:73 -> tool/npb_tx_mac.sv:73 (CE)
+- tap_rxc[2]: 8.10 ns, slack -0.10 ns, 15 logic cells: tap/npb_rx_mac.sv:116 -> slices[2].tap.fifo.working[1] (DI)
+- core_clk, seed 2: 13.96 ns: slices[0].parser.datagram_table.notice_open[2] -> slices[3].parser.datagram_table.hold_context[1] (CE)
+- core_clk, seed 4: 14.52 ns, 2 logic cells: core_rst -> slices[0].parser.handoff_d1[12] (LSR)
+```
+
+What they show:
+
+* The owner's match (candidate pick into the key check result, fingerprint compares into the
+  hits) is the worst core_clk path on seed 1, at 13.1 ns against 11.1 ns. Out of context the
+  same paths take about 8 ns, so the miss comes from the spread of an owner over the die at
+  70% density rather than from its logic depth.
+* The single `core_rst` net reaches every flop of the core (9.1 ns of routing on seed 4).
+  d821d3c gives each slice, the crossbar and the host its own copy, released in the same cycle.
+* Synthesis merges identical registers of the four slices: on seed 2 a register of parser 0's
+  datagram table drives parser 3's, because all four parsers register the same owner notices.
+  The merge must be stopped for registers fed by broadcast buses (a keep attribute, or keeping
+  the slice hierarchy in synthesis), which was not done here.
+* The transmit MAC's load and read enable (npb_tx_mac.sv line 73) miss tx_clk by 0.9 to
+  2.1 ns on every seed, a path that met 157 to 173 MHz out of context.
+
+The crossing listing of seed 1 has 156 rows and lists the 16 block RAMs with two clocks.
+18 groups fail. In 10 (shown twice each, synchronizer stage and output) the `core_rst` net
+reaches the reset synchronizers of the taps' and tools' own domains in 8.3 to 9.9 ns against
+the 8 ns bound of the destination clock; the per-slice reset copies of d821d3c shorten these
+routes. In the other 8 the `core_ready` AND of the owners', crossbar's and host's ready
+flags entered the taps' and tools' synchronizers through two or three LUTs; since 3748aed
+`core_ready` leaves a register. Neither fix has been placed yet.
+
+```
+| core_clk | tap_rxc[0] | core_rst | slices[0].tap.events.source_reset.stages | LSR | 1 | 0 | 9.36 | 8.00 | reset synchronizer, OVER BOUND |
+| core_clk | tap_rxc[0] | owner_ready | slices[0].tap.accept_sync.first | DI | 1 | 3 | 7.75 | 8.00 | LOGIC BEFORE SYNCHRONIZER |
+```
+
+`runs/pnr/placement.png` is seed 1's placement by `flow/placement_png.py` (taps orange,
+parsers yellow, crossbar red, owners blue, tools green, host purple, darker shades for
+higher slices). The parsers fill the left third, the owners the middle and right, and the
+crossbar sits in patches between and among the owners.
+
 ## Utilization against the estimate
 
 LUT4 equivalents count a CCU2C as two LUT4 and a 16x4 distributed RAM as four, as they are
@@ -290,9 +358,11 @@ exceeds. The hold of the I/O cells against the PHYs is analysed by neither.
 
 ## Not run or not checked
 
-- Place and route of every seed, the clock table per seed, the worst paths, the crossing
-  listing, hold, the placement picture and the bitstream of the full design: the design does
-  not fit.
+- Runs 1 to 4 placed nothing; runs 5 and 6 have no routed result from `flow/full.sh`. Run 7
+  is the first with every seed routed, the crossing listing, hold, the picture and the
+  bitstream.
+- The commits after 2d39bce (owner block RAM ports, reset copies, registered `core_ready`)
+  were not placed.
 - The release checks under `tests/release/` were not part of commits daebd55 to b0657eb, so
   those runs report them as missing. In run 4 the line coverage check passed (17 scenarios,
   95.8% of 3,124 RTL lines against the bar of 90%). The netlist smoke test was still
