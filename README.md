@@ -115,12 +115,12 @@ are named where they carry the detail.
    attributes on registers fed by broadcast buses, or synthesis with the slice hierarchy kept,
    would stop it. Not done.
 4. **Owner timing out of context.** Each of the last three commits that changed the owner met
-   120 MHz on one of seeds 1 and 2 and missed it on the other by up to 0.6 ns (runs/ooc/owner.md).
+   120 MHz on one of seeds 1 and 2 and missed it on the other by up to 0.3 ns (runs/ooc/owner.md).
    The near-failing paths are spread over the list engine's grant and list choice, the match
    and the input, each with about 6.3 ns of routing, and move by about 3 MHz between
    near-identical netlists.
 5. **Placement.** The static placer's placements of the 73% design do not route with router2,
-   so the flow uses HeAP at 70% density, which gives up the static placer's wire length.
+   so the flow uses HeAP at 70% density, whose placements routed on all four seeds of run 7.
 6. **IPv6 chain bound on a first fragment.** A first fragment whose extension chain exceeds
    the bound goes out unfragmented while its later fragments wait in their owner and expire
    (row C3).
