@@ -50,7 +50,8 @@ Outside CI:
 | `bash tests/top/run.sh long` | long scenarios at full rate |
 | `PYTHONPATH=model python3 -m npbmodel.gen` | regenerate the committed scenarios |
 
-`build/` holds every output and is not committed.
+`build/` holds every output and is not committed. CI passed on a clean clone of e1ae2bd with
+an empty HOME in 699 s, and that commit packs into 61,703 TRELLIS_COMB (73%) and 199 DP16KD.
 
 ## Status
 
@@ -62,15 +63,15 @@ the specification. Nothing below is eased.
 | Item | Result | Run, commit |
 |---|---|---|
 | Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner, 64-bit crossbar, 256-entry datagram tables, SPI, statistics, MDIO, tool enable bits | `rtl/`, 2d39bce |
-| Top-level scenarios against the model | 18 scenarios and 7 checker self-tests of the CI list pass | `tests/top/run.sh short`, CI run on a clean clone of 743da93 |
-| Unit testbenches | common, tap, tool, parser, xbar, owner (12,822 checks), host pass | `make unit`, CI run on a clean clone of 743da93 |
-| Model tests | 155 pass, with the published Toeplitz known answers | `tests/model`, CI run on a clean clone of 743da93 |
+| Top-level scenarios against the model | 18 scenarios and 7 checker self-tests of the CI list pass | `tests/top/run.sh short`, CI run on a clean clone of e1ae2bd |
+| Unit testbenches | common, tap, tool, parser, xbar, owner (12,822 checks), host pass | `make unit`, CI run on a clean clone of e1ae2bd |
+| Model tests | 155 pass, with the published Toeplitz known answers | `tests/model`, CI run on a clean clone of e1ae2bd |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
 | Line coverage | 96.2% of 3,490 RTL lines by the short list (bar 90%) | runs/release, be553fb |
 | Netlist smoke test | `line_rate_min` passes on the synthesized netlist | runs/release, be078c4 |
 | Four-state run | no unknown control output after reset and no RTL assertion message, ID reads `0x4E504231` | runs/release, 5a135cb |
 | Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 5,373,584 states, no error; 11 planted faults caught, one equivalent | runs/model, 51c3001 |
-| Planted bugs | 6 of 6 caught, one in the constraints | `make mutants`, CI run on a clean clone of 743da93 |
+| Planted bugs | 6 of 6 caught, one in the constraints | `make mutants`, CI run on a clean clone of e1ae2bd |
 | Unit timing at 120 MHz out of context | parser 136.0/133.6 MHz (8745614), crossbar 146.4/138.8/140.1/138.3 MHz on seeds 1 to 4 (9381e10), tool 124.6/140.4/133.3 MHz core_clk and 157.9 to 173.1 MHz tx_clk at a 130 MHz constraint (bb9a248), tap 136.4/178.5 MHz, host 151.5 MHz core_clk (add4c97) | runs/ooc |
 | Timing budget of every external interface | RGMII receive and transmit, SPI, MDIO, reference clock and PHY resets, assumed figures marked | doc/io_timing.rst |
 | Full place and route on the LFE5U-85F-8BG381 | `make full`: all four seeds routed (HeAP at 70% density, router2), no hold violation (worst same-clock hold slack +0.407 ns), bank 8 pins on their sites at 3V3, bitstream of seed 1 packed; timing missed, see Open | runs/pnr, run 7, 2d39bce |
