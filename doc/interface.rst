@@ -164,6 +164,9 @@ n    Receive MAC (units 0 to 3)      Meaning
 7    RX_CLOCK_LOSSES                 losses of RXC seen by the clock monitor
 8    RX_CUT_FRAMES                   partial frames discarded at a clock loss
 9    RX_LINK_DOWNS                   link-down transitions of the in-band status
+10   RX_RESET_DROPS                  frames counted in RX_FRAMES and discarded from the
+                                     receive FIFO by a reset of its crossing, before
+                                     the parser read them
 ===  ==============================  ===================================================
 
 ===  ==============================  ===================================================
@@ -180,6 +183,8 @@ n    Parser (units 4 to 7)           Meaning
 11   NON_IP                          frames hashed on their MAC addresses
 12   TABLE_HITS                      later fragments that hit the datagram table
 13   CONTEXT_REFUSALS                admission drops caused by missing context credit
+14   UNCOVERED_FRAGMENTS             fragments sent to an owner without a placeholder,
+                                     because their release queue was full
 ===  ==============================  ===================================================
 
 ===  ==============================  ===================================================
