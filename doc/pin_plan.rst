@@ -129,24 +129,108 @@ Clock pins
 Floorplan
 ---------
 
-The placer is free except for the block RAMs of the port FIFOs, which
-``constraints/npb_floorplan.py`` puts on fixed sites before placement (``flow/pnr.sh``
-passes it to nextpnr with ``--pre-place``). In run 5 of the full place and route, tap 1's
-receive FIFO landed 66 columns from its pins, so its ``rx_clk`` write side crossed half the
-die.
+Each slice has a horizontal band of the die. The tool pins fix the order of the bands,
+because tool 0 to tool 3 leave on the right side in rows 14-17, 35-38, 50-53 and 86-89.
+Within a band the parser and the crossbar source sit at the left, where the tap data
+arrives, and the owner and the crossbar sink take the rest of the band towards the tool
+pins. ``constraints/npb_floorplan.py`` puts the plan into nextpnr with ``--pre-place``: it
+places every block RAM of the slices and of the crossbar on a fixed site, and it holds the
+LUTs and distributed RAMs of each owner, parser, crossbar source and crossbar sink in a
+rectangular region of its band. Flip-flops are not held, because nextpnr packs a flip-flop
+with the LUT that feeds it, and a register that synthesis shared between two slices would
+then be bound to two regions at once. The crossbar scheduler, the host, the taps, the tools and the side-band pipes are
+left to the placer.
 
-=========  ===========================  ================================================
-FIFO       Block RAM sites              Reason
-=========  ===========================  ================================================
-taps 0-3   row 46, columns 4 to 19      left pins in rows 35 to 53
-tool 0     row 22, columns 118 and 120  right pins in rows 14 to 17
-tool 1     row 46, columns 118 and 120  rows 35 to 38
-tool 2     row 46, columns 114 and 116  rows 50 to 53
-tool 3     row 82, columns 118 and 120  rows 86 to 89
-=========  ===========================  ================================================
+The logic fabric has columns 2 to 124 and rows 2 to 93, with no logic in the block RAM
+rows (22, 46, 70 and 82) or the multiplier rows (10, 34 and 58). A block RAM row has 52
+sites.
 
-The script fails when a FIFO has more or fewer block RAMs than sites, so a renamed
-instance cannot lose its site silently.
+====  =========  ============  ==========
+Band  Rows       RAM row       Logic rows
+====  =========  ============  ==========
+0     2 to 22    22            19
+1     23 to 46   46 (and 22)   22
+2     47 to 70   70            22
+3     71 to 93   82            22
+====  =========  ============  ==========
+
+Sizes
+~~~~~
+
+The packed sizes of one instance, from the synthesized whole design, are below. A logic
+tile holds eight LUT positions and eight flip-flops.
+
+=================  ============  ===========  ==========
+Unit               LUT pos.      Flip-flops   Block RAM
+=================  ============  ===========  ==========
+owner              7,700         3,360        32
+parser             3,700         2,350        3
+crossbar source    660           860          10
+crossbar sink      410           150          0
+tap                540           480          2
+tool               720           650          2
+crossbar, other    1,300         530          0
+host               2,530         2,700        3
+=================  ============  ===========  ==========
+
+A slice with its share of the crossbar and host needs about 14,600 LUT positions and 45
+block RAMs. A band of 22 logic rows has 21,650 LUT positions, so a slice fills 67% of it,
+below the 70% density at which the placer spreads (``flow/pnr.sh``). Band 0 has only 19
+logic rows, because the multiplier row 10 lies in it, and is filled to 78%. Since the
+scheduler and the host are free, the placer can move them out of band 0.
+
+Block RAM sites
+~~~~~~~~~~~~~~~
+
+Each row is filled from the left in the order below. The device has 208 block RAMs and the
+design uses 199, so the rows are full or nearly so and the plan is exact.
+
+=======  ================================================================  ======
+Row      Left to right                                                     Free
+=======  ================================================================  ======
+22       parser 0 (3), parser 1 (3), source 0 (10), source 1 (2),          0
+         owner 0 (32), tool 0 FIFO (2)
+46       tap FIFOs 0 to 3 (8), source 1 (8), owner 1 (32),                 0
+         tool 2 FIFO (2), tool 1 FIFO (2)
+70       parser 2 (3), source 2 (10), free (7), owner 2 (32)               7
+82       parser 3 (3), source 3 (10), free (5), owner 3 (32), tool 3       5
+         FIFO (2)
+=======  ================================================================  ======
+
+* The tap FIFOs stay in row 46, columns 4 to 19, next to the tap pins in rows 35 to 53, so
+  that each FIFO's ``rx_clk`` side is short. In run 5 of the full place and route, tap 1's
+  receive FIFO landed 66 columns from its pins, so its ``rx_clk`` write side crossed half
+  the die.
+* Each tool FIFO sits at the right end of the row nearest its pins.
+* Row 46 has only 40 sites after the taps and tools, against slice 1's 45, so slice 1's
+  parser and two queues of its crossbar source take the last five sites of row 22, at the
+  top edge of its band.
+* Within an owner the 16 packet buffer RAMs come first, towards the crossbar source that
+  sends its releases, and the 12 match RAMs last, so the match logic gathers in one place.
+* The host's three block RAMs are left to the placer, among the 12 free sites.
+
+Regions
+~~~~~~~
+
+=================  ======================================  ==================
+Region             Columns                                 Rows
+=================  ======================================  ==================
+owner ``k``        two left of its first block RAM to 124  band ``k``
+parser ``k``       2 to 48                                 band ``k`` (from
+                                                           row 22 for slice 1)
+source ``k``       2 to 60                                 band ``k``
+sink ``k``         30 to 124                               band ``k``
+=================  ======================================  ==================
+
+An owner region is 83 to 87 columns wide and about 1,600 to 1,900 tiles, so an owner fills
+it to about 55 to 60%, with room for the sink and the tool. Regions may overlap, and cells
+that are not held may use them.
+
+The script fails when a unit's count of block RAMs differs from the plan or when a
+region holds no cell, so a renamed instance or a changed memory cannot fall back to the
+placer silently. ``flow/placement_png.py`` draws the owner and parser regions on the
+placement picture and fails when any held cell lies outside its region. On run 7's
+placement, made before the regions existed, it reported 22,563 such cells.
 
 Bank 8 and the configuration pins
 ---------------------------------

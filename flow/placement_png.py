@@ -1,10 +1,15 @@
 #!/usr/bin/env python3
-"""Draw the placement of a routed nextpnr-ecp5 netlist as a small PNG, coloured by unit."""
+"""Draw the placement of a routed nextpnr-ecp5 netlist as a small PNG, coloured by unit,
+with the floorplan's regions outlined, and fail when a cell lies outside its region."""
 import json
+import os
 import re
 import struct
 import sys
 import zlib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "constraints"))
+import npb_floorplan  # noqa: E402
 
 SCALE = 5
 COLOURS = {
@@ -46,20 +51,44 @@ def main(routed, png):
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if match:
-            points.append((int(match.group(1)), int(match.group(2)), unit_of(name)))
+            # Block RAMs sit on fixed sites outside the logic regions.
+            if cell.get("type") == "DP16KD":
+                continue
+            held = cell.get("type") in npb_floorplan.HELD_TYPES
+            points.append((int(match.group(1)), int(match.group(2)), name if held else "", unit_of(name)))
     if not points:
         sys.exit("placement_png: no placed cells in " + routed)
-    width = (max(x for x, _, _ in points) + 1) * SCALE
-    height = (max(y for _, y, _ in points) + 1) * SCALE
+    width = (max(x for x, _, _, _ in points) + 1) * SCALE
+    height = (max(y for _, y, _, _ in points) + 1) * SCALE
     pixels = [[(255, 255, 255)] * width for _ in range(height)]
-    for x, y, (unit, slice_index) in points:
+    for x, y, _, (unit, slice_index) in points:
         shade = SLICE_SHADE[slice_index]
         colour = tuple(int(c * shade) for c in COLOURS[unit])
         for dy in range(SCALE - 1):
             for dx in range(SCALE - 1):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colour
+
+    # REGIONS
+    # Owner and parser regions are outlined in black. Only the cell types that the floorplan
+    # holds are checked.
+    regions = npb_floorplan.regions()
+    outside = 0
+    for region, (prefix, x0, y0, x1, y1) in sorted(regions.items()):
+        held = [(x, y) for x, y, name, _ in points if name and name.startswith(prefix)]
+        strays = [(x, y) for x, y in held if not (x0 <= x <= x1 and y0 <= y <= y1)]
+        outside += len(strays)
+        print(f"placement_png: region {region} columns {x0}-{x1} rows {y0}-{y1}: "
+              f"{len(held)} cells, {len(strays)} outside")
+        if not region.startswith(("owner", "parser")):
+            continue
+        for x in range(x0 * SCALE, min((x1 + 1) * SCALE, width)):
+            pixels[y0 * SCALE][x] = pixels[min((y1 + 1) * SCALE, height) - 1][x] = (0, 0, 0)
+        for y in range(y0 * SCALE, min((y1 + 1) * SCALE, height)):
+            pixels[y][x0 * SCALE] = pixels[y][min((x1 + 1) * SCALE, width) - 1] = (0, 0, 0)
     write_png(png, width, height, pixels)
     print(f"placement_png: {len(points)} cells, {width}x{height} pixels, {png}")
+    if outside:
+        sys.exit(f"placement_png: {outside} cells lie outside their floorplan region")
 
 
 if __name__ == "__main__":

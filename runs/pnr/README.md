@@ -29,22 +29,9 @@ picture and the bitstream are then reported as failed, not skipped.
 | 6 | be078c4 | 61,416 (73%) | static placer: no seed routed; HeAP at 70% density on seed 1 by hand: routed, timing missed |
 | 7 | 2d39bce | 61,443 (73%) | `make full`: all four seeds routed, no hold violation, bitstream packed; core_clk, tx_clk and two tap clocks missed, 18 crossing groups over their bound |
 
-```
-Info:           TRELLIS_COMB:  111596/  83640   133%
-Info:             TRELLIS_FF:   58346/  83640    69%
-Info:                 DP16KD:     147/    208    70%
-full: TRELLIS_COMB: 111596 of 83640
-```
-
-No run has placed the design, so there is no figure yet for any clock on any seed, no routed
-clock crossing, no hold figure, no placement picture and no bitstream.
-
-| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-|---|---|---|---|---|---|
-| core_clk | 90 MHz | not placed | not placed | not placed | not placed |
-| tx_clk | 125 MHz | not placed | not placed | not placed | not placed |
-| tap_rxc[0..3] | 125 MHz | not placed | not placed | not placed | not placed |
-| spi_sclk | 20 MHz | not placed | not placed | not placed | not placed |
+Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
+the first placement and run 6 the first routed design (by hand); run 7 is the first
+`make full` with every seed routed. Each run's figures are in its section below.
 
 ## Run 5: first placement of the whole design
 
