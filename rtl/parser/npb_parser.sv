@@ -531,6 +531,7 @@ module npb_parser #(
               table_add         <= handoff_first;
               events[2]         <= 1'b1;
               events[3]         <= covered && placeholder_room;
+              events[14]        <= covered && !placeholder_room;
               forward           <= F_SEND;
             end
           end else if (handoff_first) begin
@@ -566,6 +567,7 @@ module npb_parser #(
             table_add        <= 1'b1;
             events[2]        <= 1'b1;
             events[3]        <= placeholder_room;
+            events[14]       <= !placeholder_room;
             forward          <= F_SEND;
           end
         end

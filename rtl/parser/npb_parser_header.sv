@@ -335,6 +335,7 @@ module npb_parser_header (
   logic [4:0]  transport_needed;
   logic        port_protocol;
   logic [6:0]  chain_after_fragment;         // 4-byte units from the Fragment header on
+  logic        frag_taken;                   // the walk went past the Fragment header
   logic        transport_short;              // first fragment short of its transport header
   logic        below_threshold;
 
@@ -362,6 +363,7 @@ module npb_parser_header (
       transport_needed <= transport_need(is_ipv4_type ? v4_proto : walk_next);
       port_protocol    <= is_ipv4_type ? has_ports(v4_proto) : has_ports(walk_next);
       chain_after_fragment <= walk_position - frag_position;
+      frag_taken       <= frag_found && walk_position != frag_position;
     end
     if (phase == P_SIZE) begin
       available       <= size_margin[12] ? 10'd0 : size_margin[11:2];
@@ -375,6 +377,7 @@ module npb_parser_header (
   logic        v4_header_ok;
   logic        v6_header_ok;
   logic        ports_fit;
+  logic        frag_fits;                    // the Fragment header ends inside the frame
 
   logic [6:0] available_short;               // header ends reach 127 units at most
 
@@ -388,6 +391,7 @@ module npb_parser_header (
                       available >= {6'd0, v4_ihl};
       v6_header_ok <= ipv6_type && ip_version == 4'd6 && available >= 10'd10;
       ports_fit    <= available > {3'd0, walk_position};
+      frag_fits    <= frag_taken && available >= {3'd0, frag_position} + 10'd2;
     end
   end
 
@@ -411,7 +415,10 @@ module npb_parser_header (
   assign v4_offset   = v4_flags[12:0];
   assign v4_fragment = v4_more || v4_offset != 13'd0;
   assign v6_limit    = |header_fails || walk_bound || (walk_active && walk_next_extension);
-  assign v6_fragment = frag_found && !v6_limit;
+
+  // A Fragment header inside the bound makes a fragment even when a later header hits the
+  // bound. The walk goes on only after offset 0, so such a frame is a first fragment.
+  assign v6_fragment = frag_fits;
 
   always_comb begin
     // the first header that ends past the frame names the protocol
@@ -428,6 +435,12 @@ module npb_parser_header (
                                     ipv6_ok && !v6_limit && walk_upper &&
                                     (!frag_found || frag_offset == 13'd0));
 
+  // A first fragment past the bound has an extension header as its protocol, so only the
+  // threshold can make it tiny.
+  logic chain_stop;
+
+  assign chain_stop = ipv6_ok && v6_limit;
+
   logic classify;
 
   assign classify = phase == P_CLASSIFY && !hold;
@@ -439,14 +452,14 @@ module npb_parser_header (
       is_ipv4        <= ipv4_ok;
       is_ipv6        <= ipv6_ok;
       non_ip         <= !ipv4_ok && !ipv6_ok;
-      chain_limit    <= ipv6_ok && v6_limit;
+      chain_limit    <= chain_stop;
       fragment       <= next_fragment;
       first          <= next_first;
       more           <= ipv4_ok ? v4_more : frag_more;
       offset         <= ipv4_ok ? v4_offset : frag_offset;
       payload_length <= !next_fragment ? 16'd0 : payload_clamped;
       frag_distance  <= ipv4_ok ? 6'd0 : frag_position[6:1];
-      tiny_hint      <= next_fragment && ((next_first && transport_short) ||
+      tiny_hint      <= next_fragment && ((next_first && transport_short && !chain_stop) ||
                                           ((ipv4_ok ? v4_more : frag_more) && below_threshold));
       tail_first     <= (ipv4_ok || ipv6_ok) ? proto : ethertype[15:8];
       if (!ipv4_ok && !ipv6_ok) begin

@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from npbmodel import packet as pk                      # noqa: E402
 from npbmodel.parser import Config, parse              # noqa: E402
-from npbmodel.toeplitz import DEFAULT_KEY              # noqa: E402
+from npbmodel.toeplitz import DEFAULT_KEY, FRAG_KEY, toeplitz   # noqa: E402
 
 TAP = 1
 REDIRECT = 4
@@ -31,6 +31,68 @@ def words(frame):
 
 def cells(length):
     return (length + 31) // 32
+
+
+# IPV6 FIRST FRAGMENT PAST THE CHAIN BOUND
+# A frame whose walk stops at the bound after a Fragment header with offset 0 and M set is
+# a first fragment. The generator finds that header with a walk of its own, so the rule is
+# checked against a second reading of the specification. Where the model's parse already
+# reports the fragment, both must agree.
+
+V6_EXTENSIONS = {pk.EXT_HOP, pk.EXT_ROUTING, pk.EXT_FRAGMENT, pk.EXT_DEST, pk.EXT_AH,
+                 pk.EXT_MOBILITY, pk.EXT_HIP, pk.EXT_SHIM6}
+
+
+def fragment_before_bound(body, l3):
+    """Offset of the first counting Fragment header if the walk went past it, else None."""
+    limit = min(256, len(body))
+    position, next_header = l3 + 40, body[l3 + 6]
+    for _ in range(6):
+        if next_header not in V6_EXTENSIONS or position + 2 > limit:
+            return None
+        if next_header == pk.EXT_FRAGMENT:
+            length = 8
+        elif next_header == pk.EXT_AH:
+            length = (body[position + 1] + 2) * 4
+        else:
+            length = (body[position + 1] + 1) * 8
+        if position + length > limit:
+            return None
+        if next_header == pk.EXT_FRAGMENT:
+            word = int.from_bytes(body[position + 2:position + 4], "big")
+            if word >> 3:
+                return None
+            if word & 1:
+                return position
+        next_header = body[position]
+        position += length
+    return None
+
+
+def expected_parse(data, config):
+    parsed = parse(data, config)
+    if not parsed.chain_limit:
+        return parsed
+    body = bytes(data[:-4])
+    at = fragment_before_bound(body, parsed.l3)
+    if at is None:
+        assert not parsed.fragment
+        return parsed
+    l3 = parsed.l3
+    ident = int.from_bytes(body[at + 4:at + 8], "big")
+    frag_tuple = body[l3 + 8:l3 + 40] + bytes([body[at]]) + ident.to_bytes(4, "big")
+    payload = max(int.from_bytes(body[l3 + 4:l3 + 6], "big") - (at + 8 - l3 - 40), 0)
+    fields = dict(fragment=True, first=True, more=True, offset=0, frag_distance=(at - l3) // 8,
+                  frag_next_header=body[at], ident=ident, payload_length=payload,
+                  frag_tuple=frag_tuple, frag_hash=toeplitz(FRAG_KEY, frag_tuple))
+    if parsed.fragment:
+        for name, value in fields.items():
+            assert getattr(parsed, name) == value, name
+        assert parsed.ports == (0, 0)
+    else:
+        for name, value in fields.items():
+            setattr(parsed, name, value)
+    return parsed
 
 
 class Vectors:
@@ -95,12 +157,23 @@ class Vectors:
                                                    fingerprint))
         self.line("NOTICES %d %s" % (len(entries), " ".join(fields)))
 
+    def return_credits(self):
+        """The owners return every cell and context credit taken so far."""
+        for owner in range(4):
+            cells_taken = 240 - self.pools[owner][0]
+            contexts_taken = 15 - self.pools[owner][1]
+            # a credit message returns at most 63 cells and one context
+            while cells_taken > 0 or contexts_taken > 0:
+                self.credit(owner, TAP, min(cells_taken, 63), min(contexts_taken, 1))
+                cells_taken -= min(cells_taken, 63)
+                contexts_taken -= min(contexts_taken, 1)
+
     def arm_reserve(self, owner, granted, delay=5):
         self.reserve[owner] = granted
         self.line("RESERVE %d %d %d" % (owner, int(granted), delay))
 
     def check_counts(self):
-        for n in range(14):
+        for n in range(15):
             self.line("COUNT %d %d" % (n, self.counts[n]))
 
     def check_outputs(self):
@@ -133,7 +206,7 @@ class Vectors:
         """Feed one frame and write its expected queue writes."""
         data = bytes(data)
         assert pk.MIN_FRAME <= len(data) <= pk.MAX_FRAME
-        parsed = parse(data, self.config)
+        parsed = expected_parse(data, self.config)
         self.line("FRAME %d %s" % (len(data), data.hex()))
         self.counts[0] += 1
         if parsed.kind == "nonip":
@@ -191,6 +264,8 @@ class Vectors:
         if placeholder:
             self.expect(tool, [(KIND_PLACEHOLDER << 62) | (TAP << 60) | (tool << 58) | (owner << 56)], 0)
             self.counts[3] += 1
+        elif covered:
+            self.counts[14] += 1
         d0 = ((KIND_FRAGMENT << 62) | (TAP << 60) | (tool << 58) | (owner << 56)
               | (int(placeholder) << 55) | (int(uses_reserve) << 54)
               | (int(parsed.tiny(self.config.tiny_threshold)) << 53)
@@ -406,6 +481,90 @@ def fragment_cases(v, rng):
     atomic = pk.ipv6_packet("2001:db8::1", "2001:db8::2", 44,
                             pk.ext_fragment(17, 0, False, 77) + pk.udp(1, 2))
     v.frame(pk.ethernet_ip(atomic, 6))
+    v.wait_idle()
+    v.check_counts()
+
+
+def chain_bound_cases(v, rng):
+    # first fragments whose walk hits the bound after the Fragment header, each followed by
+    # its later fragments, which must find the first fragment's tool in the table
+    v.section("chain_bound")
+    v.set_config(tiny=0)
+    v.return_credits()
+    src, dst = pk.ipv6("2001:db8::31"), pk.ipv6("2001:db8::7")
+    upper = pk.udp(4444, 53, bytes(360))
+    datagrams = [
+        # the seventh header follows the Fragment header
+        (pk.Ipv6Datagram(src, dst, 17, 0xC3000001, upper,
+                         unfragmentable=(pk.EXT_HOP, pk.EXT_DEST, pk.EXT_ROUTING, pk.EXT_DEST,
+                                         pk.EXT_HIP), fragmentable=(pk.EXT_DEST,)), 0, 104),
+        (pk.Ipv6Datagram(src, dst, 6, 0xC3000002, pk.tcp(80, 8080, bytes(360)),
+                         unfragmentable=(pk.EXT_HOP, pk.EXT_DEST, pk.EXT_DEST, pk.EXT_DEST,
+                                         pk.EXT_DEST), fragmentable=(pk.EXT_DEST,)), 2, 104),
+        # a header after the Fragment header ends past byte 256
+        (pk.Ipv6Datagram(src, dst, 17, 0xC3000003, upper, unfragmentable=(pk.EXT_HOP,),
+                         fragmentable=((pk.EXT_DEST, {"length": 200}),)), 1, 216),
+        (pk.Ipv6Datagram(dst, src, 17, 0xC3000004, upper, unfragmentable=(),
+                         fragmentable=(pk.EXT_DEST, (pk.EXT_DEST, {"length": 192}))), 2, 216),
+    ]
+    for datagram, vlans, first_length in datagrams:
+        tags = vlan_tags(vlans)
+        rest = len(datagram.payload) - first_length
+        later = [pk.ethernet_ip(datagram.fragment(first_length, 96), 6, tags),
+                 pk.ethernet_ip(datagram.fragment(first_length + 96, rest - 96), 6, tags)]
+        first = pk.ethernet_ip(datagram.fragment(0, first_length), 6, tags)
+        info = expected_parse(first, v.config)
+        assert info.chain_limit and info.fragment and info.first
+        for frame in later:
+            assert expected_parse(frame, v.config).fingerprint == info.fingerprint
+        # before its first fragment a later fragment has no tool, after it the table gives one
+        v.frame(later[0])
+        v.wait_idle()
+        v.frame(first)
+        v.wait_idle()
+        v.frame(later[1])
+        v.wait_idle()
+        v.frame(later[0])
+        v.wait_idle()
+        v.return_credits()
+
+    # a header after the Fragment header runs past the frame end: the bound is found only
+    # after the frame, and the UDP header read from beyond the end must not make it tiny
+    chain = pk.ext_fragment(60, 0, True, 0xC3000005) + bytes([17, 20]) + bytes(22)
+    first = raw_v6_frame(src, dst, 44, chain, vlans=1, payload_length=100)
+    later = raw_v6_frame(src, dst, 44, pk.ext_fragment(60, 168, True, 0xC3000005) + bytes(96),
+                         vlans=1)
+    info = expected_parse(first, v.config)
+    assert info.chain_limit and info.first and not info.tiny(0)
+    v.frame(first)
+    v.wait_idle()
+    v.frame(later)
+    v.wait_idle()
+    # the threshold still applies to such a first fragment
+    v.set_config(tiny=500)
+    chain = pk.ext_fragment(60, 0, True, 0xC3000006) + bytes([17, 20]) + bytes(22)
+    v.frame(raw_v6_frame(src, dst, 44, chain, payload_length=300))
+    v.wait_idle()
+    v.set_config(tiny=0)
+
+    # the bound before the Fragment header, or at it, leaves the frame unfragmented
+    for unfragmentable in ((pk.EXT_HOP, pk.EXT_DEST, pk.EXT_DEST, pk.EXT_DEST, pk.EXT_DEST,
+                            pk.EXT_DEST),
+                           ((pk.EXT_HOP, {"length": 200}),),
+                           ((pk.EXT_HOP, {"length": 208}),)):
+        datagram = pk.Ipv6Datagram(src, dst, 17, 0xC3000007, upper,
+                                   unfragmentable=unfragmentable)
+        frame = pk.ethernet_ip(datagram.fragment(0, 64), 6)
+        info = expected_parse(frame, v.config)
+        assert info.chain_limit and not info.fragment
+        v.frame(frame)
+        v.wait_idle()
+    # a Fragment header that itself runs past the frame end
+    chain = bytes([44, 0]) + bytes(6) + pk.ext_fragment(17, 0, True, 0xC3000008)[:4]
+    frame = raw_v6_frame(src, dst, 60, chain + bytes(2), payload_length=100)
+    info = expected_parse(frame, v.config)
+    assert info.chain_limit and not info.fragment
+    v.frame(frame)
     v.wait_idle()
     v.check_counts()
 
@@ -670,6 +829,13 @@ def admission_cases(v, rng):
     v.arm_reserve((target + 1) % 4, False, 3)
     v.frame(firsts[1][0])
     v.wait_idle()
+    # a grant whose release queue has no free word sends the fragment uncovered
+    tool = v.config.tool_map[firsts[2][1].flow_hash & 0xFF]
+    v.set_free(tool, 0)
+    v.arm_reserve((target + 1) % 4, True, 4)
+    v.frame(firsts[2][0])
+    v.wait_idle()
+    v.set_free(tool, 512)
     v.check_counts()
 
 
@@ -699,7 +865,23 @@ def queue_cases(v, rng):
     v.frame(first)
     v.wait_idle()
     v.notice(info.owner, 1, 3, TAP, ftool, info.fingerprint)
+    v.wait_idle()
+    # so is a table hit, and one free word is enough for the placeholder. Frames of the
+    # flow before and after are written as usual.
+    middle = pk.ethernet_ip(d.fragment(160, 80), 4)
+    flow = v4_frame("10.70.0.1", "10.70.0.2", 17, pk.udp(5, 6), size=120)
+    v.set_free(ftool, 20)
+    v.frame(flow)
+    v.wait_idle()
+    v.set_free(ftool, 0)
+    v.frame(middle)
+    v.wait_idle()
+    v.set_free(ftool, 1)
+    v.frame(middle)
+    v.wait_idle()
     v.set_free(ftool, 512)
+    v.frame(flow)
+    v.wait_idle()
     v.set_free(tool, 512)
     v.wait_idle()
     # the redirect queue without room stalls the fragment until room appears
@@ -840,6 +1022,7 @@ def main():
     v = Vectors()
     parse_cases(v, rng)
     fragment_cases(v, rng)
+    chain_bound_cases(v, rng)
     table_cases(v, rng)
     admission_cases(v, rng)
     queue_cases(v, rng)
