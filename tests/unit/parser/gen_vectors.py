@@ -1011,6 +1011,55 @@ def rate_cases(v, rng):
                 v.pools[info.owner][1] += 1
         v.wait_idle()
         v.line("RATE_END %s %d %d" % (name, len(frames), limit))
+
+    # Crafted identifications. Every later fragment has tag bits TAG (fingerprint bits 2:0),
+    # and the entries that share them differ above them, so each search reads all of them
+    # from the block RAM and matches none. The searches and the pace must stay within the
+    # bounds stated in the parser notes, and the fewest cycles show that every search read
+    # every shared entry.
+    tag = 5
+    crafted = []
+    k = 0
+    while len(crafted) < 120:
+        d = pk.Ipv4Datagram(pk.ipv4("10.2.%d.%d" % (k >> 8, k & 255)), pk.ipv4("10.99.0.1"), 17,
+                            k, bytes(100))
+        frame = pk.ethernet_ip(d.fragment(16, 24, more=True), 4)
+        k += 1
+        if parse(frame, v.config).fingerprint & 7 == tag:
+            crafted.append(frame)
+    prints = {parse(frame, v.config).fingerprint for frame in crafted}
+    # shared entries a group of four contexts, search cycles (fewest, most) and the pace,
+    # which keeps line rate up to 38 shared entries (two a group here) and is bounded above
+    line_rate = (64 + 20) * 8 * 90 // 10
+    for shared, least, most, bound in ((4, 70, 70, 8600), (2, 38, 38, line_rate),
+                                       (1, 22, 22, line_rate)):
+        for owner in range(4):
+            for context in range(64):
+                while True:
+                    high = rng.getrandbits(27) << 3
+                    if context % 4 < shared:
+                        print_ = high | tag
+                    else:
+                        print_ = high | ((tag + 1 + rng.randrange(7)) & 7)
+                    if print_ not in prints:
+                        break
+                v.notice(owner, 1, context, TAP, context % 4, print_)
+        v.wait_idle()
+        name = "ipv4_later_fragments_64_shared_tags_%d" % (16 * shared)
+        v.line("RATE_BEGIN %s" % name)
+        for frame in crafted:
+            v.frame(frame)
+            info = parse(frame, v.config)
+            v.pools[info.owner][0] += cells(len(frame))
+            v.pools[info.owner][1] += 1
+        v.wait_idle()
+        v.line("SEARCHES %d %d %d" % (len(crafted), least, most))
+        v.line("%s %s %d %d" % ("RATE_END" if bound == line_rate else "RATE_BOUND", name,
+                                len(crafted), bound))
+    for owner in range(4):
+        for context in range(64):
+            v.notice(owner, 0, context, TAP, 0, 0)
+    v.wait_idle()
     v.line("AUTOCREDIT 0")
     v.check_counts()
 

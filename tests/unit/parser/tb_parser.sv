@@ -208,6 +208,26 @@ module tb_parser;
     end
   end
 
+  // TABLE SEARCH TIMES
+  // From the cycle a search starts to the cycle its result is ready, per RATE_BEGIN window.
+  int search_begin = 0;
+  int search_count = 0;
+  int search_least = 0;
+  int search_most = 0;
+  int search_total = 0;
+
+  always @(posedge clk) begin
+    if (dut.search_start) search_begin = cycle;
+    if (dut.search_done) begin
+      int span;
+      span = cycle - search_begin;
+      if (search_count == 0 || span < search_least) search_least = span;
+      if (search_count == 0 || span > search_most) search_most = span;
+      search_total += span;
+      search_count++;
+    end
+  end
+
   // COUNTERS
   int counter [16];
   initial for (int n = 0; n < 16; n++) counter[n] = 0;
@@ -768,21 +788,40 @@ module tb_parser;
         "RATE_BEGIN": begin
           rate_base = sop_accepts;
           first_sop_cycle = -1;
+          search_count = 0;
+          search_total = 0;
         end
-        "RATE_END": begin
+        // RATE_END checks the pace against line rate, RATE_BOUND against a stated bound
+        "RATE_END", "RATE_BOUND": begin
           int frames;
           int limit;
           int span;
-          frames = tokens[2].atoi();
-          limit  = tokens[3].atoi();
-          span   = last_sop_cycle - first_sop_cycle;
-          $display("rate %s: %0d frames, %0d.%02d cycles a frame, line rate %0d.%02d", tokens[1],
-                   frames, span / (frames - 1), (span * 100 / (frames - 1)) % 100,
+          string against;
+          frames  = tokens[2].atoi();
+          limit   = tokens[3].atoi();
+          span    = last_sop_cycle - first_sop_cycle;
+          against = tokens[0] == "RATE_END" ? "line rate" : "bound";
+          $display("rate %s: %0d frames, %0d.%02d cycles a frame, %s %0d.%02d", tokens[1],
+                   frames, span / (frames - 1), (span * 100 / (frames - 1)) % 100, against,
                    limit / 100, limit % 100);
+          if (search_count != 0)
+            $display("rate %s: %0d searches of %0d to %0d cycles, %0d.%02d on average",
+                     tokens[1], search_count, search_least, search_most,
+                     search_total / search_count, (search_total * 100 / search_count) % 100);
           if (sop_accepts - rate_base == frames && span * 100 <= limit * (frames - 1)) passed++;
           else begin
             failed++;
-            $display("FAIL [%s] %s slower than line rate", section, tokens[1]);
+            $display("FAIL [%s] %s slower than %s", section, tokens[1], against);
+          end
+        end
+        "SEARCHES": begin
+          if (search_count == tokens[1].atoi() && search_least >= tokens[2].atoi() &&
+              search_most <= tokens[3].atoi()) passed++;
+          else begin
+            failed++;
+            $display("FAIL [%s] %0d searches of %0d to %0d cycles, expected %s of %s to %s",
+                     section, search_count, search_least, search_most, tokens[1], tokens[2],
+                     tokens[3]);
           end
         end
         "END": ended = 1'b1;
