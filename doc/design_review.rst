@@ -259,10 +259,16 @@ Found during the design
        unfragmented, while its later fragments, with a shorter chain, go to the owner,
        wait for a first fragment that never comes, and expire.
      - low
-     - None yet, the loss is counted (``IPV6_CHAIN_LIMIT``, ``HOLD_EXPIRED_FRAGMENTS``).
-       Proposed: a frame that hits the bound after a Fragment header with offset 0 and M
-       set is a first fragment, hashed with ports zero.
-     - Open. Top-level scenario: planned.
+     - A frame that hits the bound after a Fragment header with offset 0 and M set is a
+       first fragment, hashed with both ports zero and sent to its owner like any first
+       fragment, so its later fragments join it at one tool. ``IPV6_CHAIN_LIMIT`` still
+       counts it, and a frame that hits the bound before any such Fragment header stays
+       unfragmented (specification, Headers).
+     - Fixed in the parser. ``tests/unit/parser`` (first fragments stopped after the
+       Fragment header at the seventh header, past byte 256 and past the frame end, each
+       with later fragments before and after it, the later ones covered from the table;
+       the bound before and at the Fragment header left unfragmented). Top-level scenario:
+       planned.
    * - C4
      - The test of row A12 (first fragments 60 us late at full skew) exceeds a pool when
        several taps hold 14 fragments at one owner at once: 14 x 17 + 17 = 255 cells.
@@ -385,6 +391,11 @@ Found during the design
        its tap, not only its own fragments, which the flow order rules forbade without
        exception.
      - low
-     - The exception is stated in the specification (Flow order). It arises only beyond
+     - The exception is stated in the specification (Flow order) and is limited to that
+       datagram. The parser writes every other frame as it would with room, and counts each
+       such fragment in ``UNCOVERED_FRAGMENTS`` (parser counter 14). It arises only beyond
        the burst tolerance, which exact scenarios never reach.
-     - Fixed in the specification. ``tests/cases/model_cex_full_queue_uncovered.txt``.
+     - Fixed. ``tests/cases/model_cex_full_queue_uncovered.txt``, ``tests/unit/parser``
+       (a first fragment, a table hit and a reserve grant without a free word, each sent
+       uncovered and counted, one free word taking the placeholder, frames of the flow
+       written before and after). Top-level scenario: planned.

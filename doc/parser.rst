@@ -63,7 +63,7 @@ commit_request             in      1               commit barrier
 cfg_commit                 in      1               end of the stream, resume
 parser_parked              out     1
 credits_ready              in      1               owners' sweeps done, frames may be taken
-stat_event                 out     16              counter strobes, parser counters 0 to 13
+stat_event                 out     16              counter strobes, parser counters 0 to 14
 parser_idle                out     1               no frame inside the parser
 =========================  ======  ==============  ==================================================
 
@@ -94,18 +94,22 @@ window the walk takes the next header, the length and, for a Fragment header, th
 M flag and Identification. The only loop is position, length and bound, a few LUT levels,
 and it never waits for a RAM.
 
-The walk follows the model's rules exactly:
+The walk follows the specification's rules:
 
 * Extension headers are Hop-by-Hop (0), Routing (43), Fragment (44), Destination Options
   (60), Authentication (51, ``(n+2)*4`` bytes), Mobility (135), HIP (139) and Shim6 (140).
   Fragment headers are 8 bytes and the others ``(n+1)*8``.
 * A seventh extension header, or one that does not end within the first 256 bytes of the
   frame, or one that does not end within the frame (FCS excluded), stops the walk with the
-  chain limit. The frame is then counted (``IPV6_CHAIN_LIMIT``), hashed as unfragmented on
-  its addresses and the next header value where the walk stopped, with ports 0.
+  chain limit. The frame is then counted (``IPV6_CHAIN_LIMIT``) and hashed on its
+  addresses and the next header value where the walk stopped, with ports 0.
 * The first Fragment header with a non-zero offset or M set makes the frame a fragment. A
   non-zero offset ends the walk there. An atomic fragment is walked over like any other
   header.
+* A chain limit after such a Fragment header (so with offset 0) leaves the frame a first
+  fragment, which is sent to its owner. A chain limit before it or at it leaves the frame
+  unfragmented. The tiny hint of a first fragment past the limit comes only from the
+  threshold, because its protocol is an extension header.
 * Ports are taken for TCP, UDP and SCTP when the four bytes lie inside the frame, even past
   byte 256.
 
@@ -114,6 +118,13 @@ the walk keeps the end and the type of each header it accepts, and after the fra
 first header that ends past the frame size turns the result into a chain limit with that
 header's type as the protocol. Bytes read past the end are zero or FCS bytes, and the
 size check discards every decision taken from them.
+
+The Fragment fields are written without waiting for the bound, so they may belong to a
+Fragment header that the walk then refused. The walk went past the Fragment header
+exactly when its position moved on from the header's own position, which the size stage
+records. The compare stage then tests the header's end against the frame size, and only a
+Fragment header that passes both makes the frame a fragment, whatever stopped the walk
+afterwards.
 
 After the frame, three stages finish the parse: sizes, comparisons against the size, and
 classification. Header ends and the bytes available after the IP header are compared in
@@ -219,10 +230,39 @@ cycles 0 to 3 and take priority over the table.
 A search without tag hits takes 19 cycles. Each further tag hit in one group adds a cycle,
 and a hit read after the last group adds two. With random fingerprints a full owner table
 gives eight tag hits per search on average (64 entries and 3 tag bits), and they cost
-about three cycles, because a single tag hit is read in the cycle its group arrives. The
-fingerprints come from the fixed fragment key, so traffic built to share tag bits can make
-every search read all 64 entries, which takes about 70 cycles. Later fragments of 64 bytes
-at that tap then fall below line rate.
+about three cycles, because a single tag hit is read in the cycle its group arrives.
+
+Crafted identifications
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fingerprints come from the fixed fragment key, and the hash is linear, so anyone can
+build datagrams whose fingerprints share the tag bits. When every group of the owner's
+table holds at least one tag hit and none matches, a search takes 6 cycles plus one per
+tag hit. The unit testbench filled the tables of all four owners with entries that share
+the tag bits of its 64-byte later fragments and sent 120 of them back to back:
+
+=====================================  ==============  ================  ===============
+Shared entries per owner table         Search cycles   Cycles a frame    Frames per second
+=====================================  ==============  ================  ===============
+16 (one per group)                     22              38.6              2.33 M
+32 (two per group)                     38              54.4              1.66 M
+64 (all)                               70              85.8              1.05 M
+=====================================  ==============  ================  ===============
+
+A 64-byte frame takes about 16 cycles besides its search, so the tap keeps line rate
+(1.488 Mframe/s, 60.5 cycles) while a search takes at most about 44 cycles. From the three
+runs that is up to about 38 shared entries in the searched owner's table. With all 64
+shared, the parser takes 1.05 Mframe/s and falls behind a tap at line rate by 0.44
+Mframe/s. The receive FIFO (64 frames of 64 bytes) then fills in about 150 us, and from
+then on about 30% of that tap's frames are dropped and counted in ``RX_FIFO_DROPS``. The
+other taps are not affected.
+
+To fill a table the attacker needs 64 datagrams open at one owner whose first fragments
+came through this tap, all with crafted fingerprints, and they stay in the table until the
+reassembly timeout closes them. We keep this limit. Tags that an outsider cannot aim at
+would need a secret mixed into every tag bit, computed at the four notice inputs and at
+the search. We estimate that at about 60 LUTs for each of the five places, about 300 per
+parser, which is not flat against a parser already over its budget.
 
 No outstanding entry is added during a search, and the forwarder sends no first fragment
 during one. So a datagram that moves from the outstanding set into the table during a
@@ -255,15 +295,18 @@ The forwarder handles one frame at a time.
   ``ADMISSION_DROPS_OWNERk``, and also ``CONTEXT_REFUSALS`` when the context pool was empty.
 * A first fragment, and a later fragment that hit the table, get a placeholder in release
   queue ``tool`` just before D0, with ``tool_valid`` set. When that queue has no free word the
-  fragment is sent uncovered (``tool_valid`` clear, no placeholder, no drop), because the
-  owner then routes it through the free list and order is only lost for that datagram.
+  fragment is sent uncovered (``tool_valid`` clear, no placeholder, no drop) and counted in
+  ``UNCOVERED_FRAGMENTS``, because the owner then routes it through the free list and order
+  is only lost for that datagram. Nothing else changes, so the next frame is handled as if
+  the placeholder had been written.
 
 The forwarder tests ``pq_free`` again only four cycles after the last beat of a frame, so a
 free figure that reflects a write up to three cycles late is still safe.
 
 Counters follow the interface note. ``TABLE_HITS`` counts table hits of later fragments at
 the search, before admission, as the model does. ``UNFRAGMENTED``, ``FRAGMENTS`` and
-``PLACEHOLDERS`` count writes into the queues.
+``PLACEHOLDERS`` count writes into the queues. ``UNCOVERED_FRAGMENTS`` counts the
+fragments sent without the placeholder that their known tool called for.
 
 Commit
 ------
@@ -303,7 +346,8 @@ IPv6 later fragments (table search)     74           43.8                  67.68
 
 The full tables hold 64 entries of random fingerprints at every owner. The tightest case is
 the 66-byte IPv6 frame, which uses 71% of its line-rate interval and
-is bound by the 37 hash steps.
+is bound by the 37 hash steps. Tables built to share the tag bits of the fragments are
+slower (Crafted identifications).
 
 Verification
 ------------
@@ -331,6 +375,15 @@ answers (and another parser's answers on the same bus) and context notices.
   bits set and 60 random frames of 64 to 2,000 bytes.
 * Fragments: IPv4 and IPv6 first, middle and last fragments, tiny first fragments and the
   tiny threshold, an atomic fragment.
+* Chain bound: IPv6 first fragments whose walk stops after the Fragment header at the
+  seventh header and past byte 256 (each without and with VLAN tags), each with a later
+  fragment before it and two after it that take its tool from the table, and a first
+  fragment stopped past the frame end, with its later fragment. A first fragment whose UDP
+  header would lie beyond the frame end is not tiny, and the threshold still applies. The
+  bound before the Fragment header, at it (the seventh header, past byte 256) and a
+  Fragment header cut by the frame end leave the frame unfragmented. The generator finds
+  the Fragment header with a walk of its own and fills in the first fragment's fields.
+  When the model's parse reports such a frame as a fragment itself, the two must agree.
 * Table: a later fragment before its first fragment, covered from the outstanding set, from
   the table, notices of another tap or owner, a close, all 64 contexts of one owner, the
   fifth outstanding first fragment waiting for a notice, and two outstanding first
@@ -343,8 +396,10 @@ answers (and another parser's answers on the same bus) and context notices.
   shows.
 * Admission: context credits used up, credits of another parser ignored, cells used up,
   a reserve grant and a refusal.
-* Queues: release queue one word short and exact, a placeholder queue without room, the
-  redirect queue one word short stalling the fragment.
+* Queues: release queue one word short and exact, a placeholder queue without room for a
+  first fragment, for a table hit and for a first fragment on the reserve (each counted in
+  ``UNCOVERED_FRAGMENTS``), one free word taking the placeholder, frames of the same flow
+  written before and after, and the redirect queue one word short stalling the fragment.
 * Commit: shadow writes without effect, a commit between frames, and a commit raised
   after the last frame of a queued burst. The testbench streams the words as the register
   block does, with idle cycles between some of them, and checks that the parser stays
@@ -354,7 +409,10 @@ answers (and another parser's answers on the same bus) and context notices.
   and taken in the first cycle after ``credits_ready``, no frame taken before
   ``credits_ready`` after the first reset, and none before the first stream has ended.
   The known-answer hash unit takes the reset key through its word port.
-* Counters 0 to 13 after every section, and the rates above.
+* Counters 0 to 14 after every section, and the rates above.
+* Crafted identifications: the three tables of that section, with the search times of
+  every fragment (exactly 70, 38 and 22 cycles, so every shared entry was read) and the
+  pace (at most 86.0 cycles a frame with 64 shared entries, line rate with 32 and 16).
 
 Every check was seen to fail on a planted fault in a scratch copy of the RTL (a shifted
 key window, the 256-byte bound moved by four bytes, a wrong Authentication length, notices
@@ -375,28 +433,37 @@ entry could start. The guards are kept together. In the shared key and map RAM, 
 addressed with the current key byte instead of the next one and a map word picked by the
 wrong hash bits were each caught.
 
+The later checks were seen to fail the same way. The chain bound section failed with the
+previous parse, which sent such first fragments as unfragmented (31 failures), and with
+the tiny hint of a first fragment past the bound taken from the transport test (one
+failure). The ``UNCOVERED_FRAGMENTS`` checks failed with the strobe removed from the pool
+admission (two failures) and from the reserve admission (three). The search time check
+failed with only the first tag hit of each group read (38 cycles against 70), and the
+bound on the pace failed with one more settling cycle after each frame.
+
 Not covered by this testbench: the receive FIFO's own timing, a crossbar whose ``pq_free``
 lags by more than three cycles, fingerprint collisions inside the table (the model leaves
-them ambiguous), traffic built so that every table entry shares the tag bits, notices
-that overlap a search other than in the stale entry test, and a four-state run (the
-testbench needs Verilator).
+them ambiguous), crafted tables with fewer than one shared entry per group or with
+entries that match, notices that overlap a search other than in the stale entry test, and
+a four-state run (the testbench needs Verilator).
 
 Timing and area
 ---------------
 
-Out of context at 120 MHz the parser reaches 136.0 MHz on seed 1 and 133.6 MHz on seed 2.
-The worst paths are the read of a tag hit from the block RAM into the compare of the rest
-(4.1 ns of the 7.4 ns are the RAM's clock to output), and the IPv6 walk's room test into
-the enables of the Fragment fields (7.5 ns). The table search used to be the worst path. Its sixteen tag compares are
+Out of context at 120 MHz the parser reaches 135.6, 137.3, 136.0 and 126.7 MHz on seeds 1
+to 4 (commit 3e19c99). The worst path is mostly the read of a tag hit from the block RAM
+into the compare of the rest (4.3 ns of 7.3 to 7.9 ns are the RAM's clock to output).
+Before the chain bound rule the IPv6 walk's room test into the enables of the Fragment
+fields was the worst path on seed 2 (7.5 ns). The table search used to be the worst path. Its sixteen tag compares are
 now registered ahead of the owner select. The IPv6 walk was the hardest loop of the first
 version. Its bound is tested as one compare against the room left before byte 256, on both
 window halves at once, and the Fragment fields and header records are written without
 waiting for the bound, because a chain limit masks them later.
 
 We count LUT positions as LUT4 + 2 x CCU2C + 6 x DPR16X4, because nextpnr packs each
-TRELLIS_DPR16X4 into four RAM LUTs and two RAMW LUTs. One instance synthesizes to 2,568
-LUT4, 240 CCU2C, 72 DPR16X4, 2,480 flip-flops and three DP16KD, which is 3,480 LUT
-positions. Placed, it takes 3,700 TRELLIS_COMB. The specification's budget is 3,000 LUTs
+TRELLIS_DPR16X4 into four RAM LUTs and two RAMW LUTs. One instance synthesizes to 2,560
+LUT4, 249 CCU2C, 72 DPR16X4, 2,484 flip-flops and three DP16KD, which is 3,490 LUT
+positions. Placed, it takes 3,718 TRELLIS_COMB. The specification's budget is 3,000 LUTs
 per parser, and this is not met. The storage is as follows:
 
 ==========================  =================  ======================

@@ -85,12 +85,23 @@ Headers
   upper-layer protocol), or at a Fragment header with a non-zero offset.
 * The walk is bounded. A seventh extension header, or one that would end beyond byte 256
   of the frame (counted from the destination address) or beyond the end of the frame
-  (FCS excluded), stops it. Such a frame is counted in ``IPV6_CHAIN_LIMIT`` and handled
-  as unfragmented, hashed on its addresses and on the Next Header value where the walk
-  stopped, with both ports zero.
+  (FCS excluded), stops it. Such a frame is counted in ``IPV6_CHAIN_LIMIT``. It is hashed
+  on its addresses and on the Next Header value where the walk stopped, with both ports
+  zero, and it is handled as unfragmented unless the rule below makes it a first
+  fragment.
 * An IPv6 datagram is fragmented when the walk meets a Fragment header with a non-zero
   offset or M set. An atomic fragment (offset 0, M clear) is walked over and the frame is
   unfragmented. Only the first Fragment header of a chain counts.
+* A frame whose walk stops at the bound after it has passed a Fragment header with
+  offset 0 and M set is a first fragment. Passed means that the Fragment header was one of
+  the first six extension headers and ended within byte 256 and within the frame. The
+  fragment fields, the fragment hash, the owner and the fingerprint come from that Fragment
+  header as for any first fragment, and the frame is admitted and sent to its owner like
+  one, so its later fragments reach the same tool. Its protocol is the Next Header value
+  where the walk stopped, which is an extension header, so only the ``TINY_THRESHOLD``
+  test can set its tiny hint. A frame that reaches the bound before such a Fragment
+  header, or at it (the Fragment header itself is the seventh header or ends beyond byte
+  256 or beyond the frame), is unfragmented.
 * A frame with any other EtherType, or an IP frame too short for its header, is non-IP
   (``NON_IP``).
 
@@ -201,9 +212,11 @@ naming the owner into its release queue for ``T`` (``PLACEHOLDERS``) and sets
 ``tool_valid`` in the fragment's D0. The placeholder is written just ahead of the
 fragment, after any reserve answer, and never for a dropped fragment. When the release
 queue for ``T`` has no free word for the placeholder, the fragment is sent without one,
-with ``tool_valid`` clear, and the owner handles it as uncovered. A first fragment waits
-in the parser while four first fragments are outstanding, so that every forwarded first
-fragment is in the table.
+with ``tool_valid`` clear, and counted in ``UNCOVERED_FRAGMENTS``. The owner handles it as
+uncovered. A fragment whose tool the parser does not know is sent the same way but not
+counted. Either way, the parser writes every other frame exactly as it would have without
+that fragment. A first fragment waits in the parser while four first fragments are
+outstanding, so that every forwarded first fragment is in the table.
 
 Crossbar
 --------
@@ -263,9 +276,9 @@ The rules bind only frames that reach a tool, and they have two exceptions:
 * A fragment that arrives after its context closed (reassembly timeout, reclaim) opens a
   new holding context and expires, so it has no place in its flow.
 * When the release queue of a fragment's tool has no room for its placeholder, the
-  fragment is sent uncovered, and its datagram leaves the rules, towards the earlier
-  frames of its flow on its tap as well as within itself. Inside the tool share envelope
-  below this does not happen.
+  fragment is sent uncovered (``UNCOVERED_FRAGMENTS``), and its datagram leaves the rules,
+  towards the earlier frames of its flow on its tap as well as within itself. Every other
+  frame keeps them. Inside the tool share envelope below this does not happen.
 
 The testbench checks these rules as chains: every expected frame at a tool belongs to one
 or more chains, the frames of a chain must appear in chain order, and order across chains

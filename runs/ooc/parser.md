@@ -8,6 +8,44 @@ Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context --placer
 | 1 | 127.94 MHz | 127.84 MHz | 122.26 MHz | 141.42 MHz | 134.73 MHz | 136.04 MHz | tag hit read from the entry block RAM into the compare of the rest, 7.35 ns |
 | 2 | 127.08 MHz | 122.79 MHz | 130.14 MHz | 139.55 MHz | 138.12 MHz | 133.58 MHz | IPv6 walk room test into the Fragment field enables, 7.49 ns |
 
+## Chain bound and uncovered fragments
+
+3e19c99 makes an IPv6 frame whose walk hits the bound after a Fragment header with offset
+0 and M set a first fragment, and adds the `UNCOVERED_FRAGMENTS` strobe (counter 14). The
+parse records whether the walk went past the Fragment header (its position moved on) in
+the size stage and compares the header's end with the frame size in the compare stage, so
+the walk loop itself did not change. The base is 08af884, whose parser RTL synthesizes as
+8745614's, and seeds 1 and 2 repeat that commit's figures.
+
+| Seed | 08af884 | 3e19c99 | Worst path on 3e19c99 |
+|---|---|---|---|
+| 1 | 136.04 MHz | 135.59 MHz | tag hit read from the entry block RAM into the compare of the rest, 7.38 ns |
+| 2 | 133.58 MHz | 137.34 MHz | the same, 7.28 ns |
+| 3 | 138.50 MHz | 136.00 MHz | ingest state into the tag register reset of the header parse, 7.35 ns |
+| 4 | 137.70 MHz | 126.68 MHz | the same block RAM read into the compare, 7.89 ns (4.26 ns clock to output, five LUT levels) |
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | LUT positions | TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|
+| 08af884 | 2,568 | 240 | 72 | 2,480 | 3 | 3,480 | 3,700 |
+| 3e19c99 | 2,560 | 249 | 72 | 2,484 | 3 | 3,490 | 3,718 |
+
+```
+Info: 	        TRELLIS_COMB:    3718/  83640     4%
+Info: Max frequency for clock 'clk': 126.68 MHz (PASS at 120.00 MHz)
+```
+
+Every seed meets 120 MHz. The nine new CCU2C are the Fragment header's end compare. Seed 4
+is the lowest so far. Its worst path is the known one through the entry RAM, mapped
+there into five LUT levels of the 27-bit compare, and none of the new logic is on it.
+The base commit was run from a clean export on all four seeds for this table.
+
+The unit testbench (fd64004) now also measures crafted tables whose entries share the tag
+bits of the later fragments. With all 64 entries of each owner shared, every search takes
+70 cycles and the parser takes 85.8 cycles a 64-byte frame, 1.05 Mframe/s against the tap's
+1.488. With 32 and 16 shared entries a table, searches take 38 and 22 cycles and line rate
+holds (54.4 and 38.6 cycles a frame). doc/parser.rst keeps the limit. `parser: 1766
+passed, 0 failed` on fd64004.
+
 ## Table entries in block RAM
 
 The whole broker packs to 79% of the device's TRELLIS_COMB. nextpnr packs every
