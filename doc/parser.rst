@@ -381,9 +381,13 @@ answers (and another parser's answers on the same bus) and context notices.
   fragment stopped past the frame end, with its later fragment. A first fragment whose UDP
   header would lie beyond the frame end is not tiny, and the threshold still applies. The
   bound before the Fragment header, at it (the seventh header, past byte 256) and a
-  Fragment header cut by the frame end leave the frame unfragmented. The generator finds
-  the Fragment header with a walk of its own and fills in the first fragment's fields.
-  When the model's parse reports such a frame as a fragment itself, the two must agree.
+  Fragment header cut by the frame end leave the frame unfragmented. 120 random chains of
+  up to eight headers with a Fragment header at a random place, some cut short, give 14
+  more first fragments past the bound, 52 unfragmented chain limits, 41 other fragments
+  and 13 unfragmented frames. The
+  generator finds the Fragment header with a walk of its own and fills in the first
+  fragment's fields. When the model's parse reports such a frame as a fragment itself, the
+  two must agree.
 * Table: a later fragment before its first fragment, covered from the outstanding set, from
   the table, notices of another tap or owner, a close, all 64 contexts of one owner, the
   fifth outstanding first fragment waiting for a notice, and two outstanding first
@@ -434,7 +438,8 @@ addressed with the current key byte instead of the next one and a map word picke
 wrong hash bits were each caught.
 
 The later checks were seen to fail the same way. The chain bound section failed with the
-previous parse, which sent such first fragments as unfragmented (31 failures), and with
+previous parse, which sent such first fragments as unfragmented (31 failures, and the
+random chains alone failed as well), and with
 the tiny hint of a first fragment past the bound taken from the transport test (one
 failure). The ``UNCOVERED_FRAGMENTS`` checks failed with the strobe removed from the pool
 admission (two failures) and from the reserve admission (three). The search time check

@@ -547,6 +547,42 @@ def chain_bound_cases(v, rng):
     v.wait_idle()
     v.set_config(tiny=0)
 
+    # random chains with a Fragment header somewhere, some past the bound, some cut short
+    mix = random.Random(3)
+    for n in range(120):
+        kinds = [mix.choice((0, 43, 60, 135, 139, 140, 51)) for _ in range(mix.randrange(8))]
+        if mix.random() < 0.85:
+            kinds.insert(mix.randrange(len(kinds) + 1), 44)
+        last = mix.choice((6, 17, 59))
+        chain = b""
+        for index, kind in enumerate(kinds):
+            following = kinds[index + 1] if index + 1 < len(kinds) else last
+            if kind == 44:
+                offset = mix.choice((0, 0, 8 * mix.randrange(1, 64)))
+                chain += pk.ext_fragment(following, offset, mix.random() < 0.7,
+                                         mix.getrandbits(32))
+            elif kind == 51:
+                units = mix.randrange(1, 12)
+                chain += bytes([following, units]) + bytes((units + 2) * 4 - 2)
+            else:
+                units = mix.choice((0, 1, 2, 5, 12, 20, 30))
+                chain += bytes([following, units]) + bytes((units + 1) * 8 - 2)
+        chain += bytes(mix.randrange(24, 80))
+        claimed = len(chain)
+        if mix.random() < 0.3:
+            chain = chain[:mix.randrange(8, len(chain) + 1)]
+        vlans = mix.randrange(3)
+        frame = raw_v6_frame(mix.getrandbits(128).to_bytes(16, "big"),
+                             mix.getrandbits(128).to_bytes(16, "big"),
+                             kinds[0] if kinds else last, chain, vlans, claimed)
+        if len(frame) > pk.MAX_FRAME:
+            continue
+        v.frame(frame)
+        v.wait_idle()
+        if n % 8 == 7:
+            v.return_credits()
+    v.return_credits()
+
     # the bound before the Fragment header, or at it, leaves the frame unfragmented
     for unfragmentable in ((pk.EXT_HOP, pk.EXT_DEST, pk.EXT_DEST, pk.EXT_DEST, pk.EXT_DEST,
                             pk.EXT_DEST),
