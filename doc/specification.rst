@@ -214,8 +214,7 @@ fragment, after any reserve answer, and never for a dropped fragment. When the r
 queue for ``T`` has no free word for the placeholder, the fragment is sent without one,
 with ``tool_valid`` clear, and counted in ``UNCOVERED_FRAGMENTS``. The owner handles it as
 uncovered. A fragment whose tool the parser does not know is sent the same way but not
-counted. Either way, the parser writes every other frame exactly as it would have without
-that fragment. A first fragment waits in the parser while four first fragments are
+counted. A missing placeholder changes nothing for any other frame. A first fragment waits in the parser while four first fragments are
 outstanding, so that every forwarded first fragment is in the table.
 
 Crossbar
