@@ -35,9 +35,12 @@ Info: Max frequency for clock 'clk': 126.68 MHz (PASS at 120.00 MHz)
 ```
 
 Every seed meets 120 MHz. The nine new CCU2C are the Fragment header's end compare. Seed 4
-is the lowest so far. Its worst path is the known one through the entry RAM, mapped
-there into five LUT levels of the 27-bit compare, and none of the new logic is on it.
-The base commit was run from a clean export on all four seeds for this table.
+of 3e19c99 is the lowest of the eight runs. Its worst path is the known one through the
+entry RAM, mapped there into five LUT levels of the 27-bit compare, and none of the new
+logic is on it. Both commits were run from clean exports on all four seeds for this
+table. Taking the Fragment header's fit from the header-end compares instead (a 3-bit
+record index) saved the nine CCU2C but synthesized to 16 more LUT4, 3,488 LUT positions
+against 3,490, so it was not kept.
 
 The unit testbench (fd64004) now also measures crafted tables whose entries share the tag
 bits of the later fragments. With all 64 entries of each owner shared, every search takes
