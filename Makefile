@@ -31,7 +31,7 @@ pins:
 	$(PYTHON) scripts/check_pins.py
 
 model-tests:
-	$(PYTHON) -m pytest -q tests/model tests/pins
+	$(PYTHON) -m pytest -q tests/model tests/pins tests/flow
 
 # UNIT TESTBENCHES
 unit:
