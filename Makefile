@@ -46,6 +46,7 @@ top-sim:
 
 # SYNTHESIS AND PACKING
 synth: build/synth/npb_top.json
+	$(PYTHON) scripts/check_slices.py build/synth/npb_top.json
 
 build/synth/npb_top.json: FORCE
 	@mkdir -p build/synth

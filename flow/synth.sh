@@ -8,10 +8,22 @@ cd "$(dirname "$0")/.."
 mkdir -p "$out"
 sources=$(${PYTHON:-/usr/bin/python3} flow/filelist.py | tr '\n' ' ')
 
+# Each slice's tap, parser, owner and tool is synthesized as its own module and flattened
+# only after mapping. Flattened first, opt_merge would merge identical registers that the
+# four slices fill from one broadcast bus, and one slice's copy would feed the others across
+# the die. scripts/check_slices.py fails the netlist if that happens again. The $scopeinfo
+# markers that flattening leaves are deleted, because they have no simulation model.
 TMPDIR=/tmp yosys -l "$out/synth.log" -q -p "
-read_slang -D SYNTHESIS --top npb_top $sources
-synth_ecp5 -top npb_top -nowidelut -json $out/npb_top.json.tmp
+read_slang -D SYNTHESIS --top npb_top --keep-hierarchy $sources
+hierarchy -top npb_top
+setattr -mod -set keep_hierarchy 1 npb_tap\$* npb_parser\$* npb_owner\$* npb_tool\$*
+synth_ecp5 -top npb_top -nowidelut
+setattr -mod -unset keep_hierarchy *
+flatten
+delete t:\$scopeinfo
+clean
 tee -q -o $out/utilization.txt stat
+write_json $out/npb_top.json.tmp
 "
 mv "$out/npb_top.json.tmp" "$out/npb_top.json"
 grep -E "LUT4|TRELLIS_FF|DP16KD|EHXPLLL|Number of cells" "$out/utilization.txt" | tail -n 12

@@ -15,7 +15,7 @@ TOP = "slices_top"
 # Same steps as flow/synth.sh, on the four-slice test design
 KEPT = (f"read_slang --top {TOP} --keep-hierarchy {DESIGN}; hierarchy -top {TOP}; "
         "setattr -mod -set keep_hierarchy 1 slice_unit$*; synth_ecp5 -top slices_top; "
-        "setattr -mod -unset keep_hierarchy *; flatten -noscopeinfo; clean; write_json {out}")
+        "setattr -mod -unset keep_hierarchy *; flatten; delete t:$scopeinfo; clean; write_json {out}")
 FLAT = f"read_slang --top {TOP} {DESIGN}; synth_ecp5 -top {TOP}; write_json {{out}}"
 
 
