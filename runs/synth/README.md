@@ -1,0 +1,123 @@
+# Synthesis
+
+## Registers merged across slices
+
+On seed 2 of run 7 the worst core_clk path ran from a register of parser 0's datagram table
+into parser 3's (runs/pnr). The cause was in the synthesis script. `read_slang` flattened the
+whole design as it read it, so `synth_ecp5` saw the four slices as one module, and
+`opt_merge` merged every set of identical registers that the four slices load from one
+broadcast bus. Four registers with the same D input, the same clock and no reset became one,
+which sits in one slice and feeds the other three across the die.
+
+We ran `scripts/check_slices.py` on the flat netlists of 2d39bce (run 7) and 08af884. Each
+merged register carries the RTL names of all four slices, grouped here by bus:
+
+| Bus | Registers | 2d39bce | 08af884 |
+|---|---|---|---|
+| Owner notices | parser `datagram_table.notice_*` | 156 | 156 |
+| Credits | parser `credit_cells`, `credit_context` | 28 | 28 |
+| Reserve answers | parser `answer_granted` | 4 | 4 |
+| Configuration words | parser `config_data`, `config_index` | 37 | 37 |
+| Configuration commit | parser `config_valid`, `configured` | 2 | 0 |
+| Host key | parser `hashes.key_head` | 40 | 0 |
+| Tiny threshold | parser `tiny_threshold` | 11 | 11 |
+| Hold and reassembly times | owner `hold_us`, `reasm_us` | 25 | 25 |
+| Total | | 303 | 261 |
+
+The check also flags gates that are not merged registers. Four in 08af884 (five in 2d39bce)
+drive more than one slice: decoders of the merged `config_index` register, the AND of the
+four owners' ready flags, which the RTL itself places at the top level for all four parsers
+but whose RTL name ABC dropped, and the crossbar's inverted ready flag, which clears the
+queue-free registers of all four parsers. tick_us and the host's enables did not show up in
+either netlist, and core_ready only in 2d39bce, through the same AND.
+
+## Fix
+
+`flow/synth.sh` now reads the design with `--keep-hierarchy` and marks the tap, parser,
+owner and tool module of every slice `keep_hierarchy`. `synth_ecp5` flattens everything
+else into the top level, synthesizes each slice unit as a module of its own and maps it, and
+only then is the design flattened. No opt_merge or ABC run ever sees two slices' units in one
+module, so this covers every bus that enters a unit through its ports, including any added
+later. The crossbar, host, side-band pipes and reset copies are still flattened and optimized
+together, as before. The `$scopeinfo` markers that flattening leaves are deleted, because the
+netlist smoke test needs a simulation model for every cell type.
+
+We did not take per-destination copies with `keep` instead. They cover only the buses that
+are listed, and every new broadcast input of a unit would need its own.
+
+| Netlist | LUT4 | TRELLIS_FF | CCU2C | Packed TRELLIS_COMB | Yosys time, peak memory | check_slices |
+|---|---|---|---|---|---|---|
+| 2d39bce, flat (run 7) | 43,372 | 36,398 | 3,673 | 61,443 (73%) | 730 s, 1.60 GB | FAIL |
+| 08af884, flat | 43,582 | 36,641 | 3,690 | 61,703 (73%) | 649 s, 1.60 GB | FAIL |
+| f41bc4f, units kept | 43,930 | 37,452 | 3,697 | 62,067 (74%) | 417 s, 1.09 GB | pass |
+
+Block RAMs (199 DP16KD) and distributed RAMs (1,320 TRELLIS_DPR16X4) are unchanged. Of the
+811 added flip-flops, 783 are the three extra copies of the 261 merged registers. The other 28
+and the 364 added TRELLIS_COMB cells are logic that synthesis had shared or simplified across
+the unit boundaries. The times are yosys's own, on the shared machine beside other jobs, and
+`make synth pack` of f41bc4f took 7 min 31 s in all. We have not looked into why synthesis got
+faster. Smaller modules for opt and ABC are the likely reason.
+
+## Slice check
+
+`scripts/check_slices.py` reads the flattened yosys JSON. It elaborates the RTL top level
+with its instances kept, to learn which instances each top-level net reaches through
+top-level logic, and maps every netlist bit that carries the hdlname of such a net onto it.
+Each cell is traced to a top-level instance by its hdlname (cells of a kept unit), else by the
+RTL names on its outputs without the instances' input ports, else by the instances its loads
+belong to, else by its own name. The check fails on:
+
+- a cell whose outputs carry RTL names of two slices that the RTL does not connect,
+- a cell of slice i that drives a load in slice j, unless the net is an RTL net that reaches
+  that load's instance,
+- a top-level cell that drives loads in two slices through a net that is not such an RTL net,
+- a missing top module, an empty netlist, no hdlname attributes, a cell or port without a
+  direction, an unnamed cell that cannot be traced, a slice instance of the RTL with no port
+  in the netlist, or an RTL elaboration that fails.
+
+`make synth` runs it after synthesis, and it takes 10 to 14 s, about 6 s of which is the RTL
+elaboration. Its pytest (`tests/flow`, in `make model-tests`) synthesizes a four-slice test
+design in `tests/cases/slices` flat, which merges the units' registers of a broadcast bus and
+fails, and with the units kept, which passes. It also moves one load of the kept netlist to
+another slice (fails), moves a load onto the broadcast pipe (passes), and feeds it the bad
+netlists listed above (each fails).
+
+Run 7's netlist, checked against the RTL of 2d39bce:
+
+```
+$ scripts/check_slices.py /var/cache/npb-build/full_run7/synth/npb_top.json --root <export of 2d39bce>
+slices: 85029 cells in slices 0, 1, 2, 3, 2347 netlist bits on RTL nets between instances
+slices: cells traced by hierarchy 66, output net 37585, loads 39028, cell name 8047
+slices: FAIL, 303 cells carry the RTL names of more than one slice
+  slices[1].parser.hashes.key_head_TRELLIS_FF_Q: slices[0].parser, slices[1].parser, slices[2].parser, slices[3].parser
+  ...
+slices: FAIL, 305 cells drive 2240 loads in another slice outside the RTL's cross-slice wiring
+  slices[0].tap.core_ready_LUT4_Z_D_LUT4_Z -> slices[3].parser.configured_LUT4_C on bit 25637
+  slices[1].parser.hashes.key_head_TRELLIS_FF_Q -> slices[3].parser.hashes.key_head_LUT4_A_1_Z_LUT4_Z_38 on slices[0].parser.hashes.key_head[9]
+  ...
+```
+
+The script prints the first 20 of each list. The whole list includes the four
+`notice_open` registers, each one register for all four parsers, and so the register of
+seed 2's path.
+
+The netlist of f41bc4f:
+
+```
+$ make synth
+slices: 86665 cells in slices 0, 1, 2, 3, 3306 netlist bits on RTL nets between instances
+slices: cells traced by hierarchy 70744, output net 9306, loads 5989, cell name 626
+slices: no cell drives another slice except through the RTL's cross-slice wiring
+```
+
+## Not checked
+
+- The new netlist has not been placed and routed, so no core_clk figure shows the effect on
+  seed 2's path yet.
+- The netlist smoke test, the four-state run and coverage have not been run on it.
+- `flow/full.sh` does not run the slice check yet.
+- On flat netlists the check also reports top-level gates whose RTL names ABC dropped, such
+  as the AND of the owners' ready flags. On netlists with kept units every unit cell carries
+  its hdlname and every unit port keeps its net, so this does not arise there.
+- The last stage of each side-band pipe is still one register that fans out to the four
+  parsers. Whether it needs a copy per parser is a timing question for the routed design.
