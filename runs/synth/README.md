@@ -28,8 +28,9 @@ The check also flags gates that are not merged registers. Four in 08af884 (five 
 drive more than one slice: decoders of the merged `config_index` register, the AND of the
 four owners' ready flags, which the RTL itself places at the top level for all four parsers
 but whose RTL name ABC dropped, and the crossbar's inverted ready flag, which clears the
-queue-free registers of all four parsers. tick_us and the host's enables did not show up in
-either netlist, and core_ready only in 2d39bce, through the same AND.
+queue-free registers of all four parsers. No register of tick_us, core_ready or the host's
+enables was merged in either netlist. In 2d39bce, where core_ready was still combinational,
+the same AND also fed it.
 
 ## Fix
 
