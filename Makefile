@@ -31,7 +31,7 @@ pins:
 	$(PYTHON) scripts/check_pins.py
 
 model-tests:
-	$(PYTHON) -m pytest -q tests/model tests/pins
+	$(PYTHON) -m pytest -q tests/model tests/pins tests/flow
 
 # UNIT TESTBENCHES
 unit:
@@ -46,6 +46,7 @@ top-sim:
 
 # SYNTHESIS AND PACKING
 synth: build/synth/npb_top.json
+	$(PYTHON) scripts/check_slices.py build/synth/npb_top.json
 
 build/synth/npb_top.json: FORCE
 	@mkdir -p build/synth
