@@ -44,14 +44,16 @@ LOGIC_COLUMNS = {
 }
 
 
-# Flip-flops are packed with the LUT that feeds them and follow it.
-HELD_TYPES = ("TRELLIS_COMB", "TRELLIS_RAMW")
+# Cell types held in the regions, flip-flops included, since synthesis no longer shares a
+# register between slices (scripts/check_slices.py).
+HELD_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 
 def unit_prefix(unit, slice_index):
+    """Name prefixes of a unit's cells, its own reset copy included."""
     if unit in ("source", "sink"):
-        return "xbar.g_%s[%d]." % (unit, slice_index)
-    return "slices[%d].%s." % (slice_index, unit)
+        return ("xbar.g_%s[%d]." % (unit, slice_index),)
+    return ("slices[%d].%s." % (slice_index, unit), "slices[%d].%s_reset." % (slice_index, unit))
 
 
 def ram_order(name):
@@ -80,7 +82,7 @@ def regions():
     plan = {}
     for slice_index, (top, bottom) in enumerate(BANDS):
         owner = unit_prefix("owner", slice_index)
-        first = min(column for column, _ in sites[owner])
+        first = min(column for column, _ in sites[owner[0]])
         plan["owner%d" % slice_index] = (owner, first - 2, top, LAST_COLUMN, bottom)
         for unit, (left, right) in LOGIC_COLUMNS.items():
             # Slice 1's parser reads block RAMs in row 22, one row above its band.

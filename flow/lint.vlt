@@ -5,3 +5,5 @@ lint_off -rule ZERODLY -file "*sim/ecp5/*"
 // core_rst deasserts synchronously to core_clk, so it may clear the pair-reset crossings
 // asynchronously and the rest of the core synchronously.
 lint_off -rule SYNCASYNCNET -file "*rtl/tap/*"
+// A registered copy takes its power-up value before its first clock edge.
+lint_off -rule PROCASSINIT -file "*rtl/common/npb_reg_copy.sv"

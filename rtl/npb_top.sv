@@ -81,14 +81,25 @@ module npb_top (
   logic [3:0]   parser_idle;            // observed by the testbench only
   logic [255:0] stat_event;
   logic [175:0] stat_bytes;
-  logic         host_ready, units_ready, core_ready;
+  logic         host_ready, units_ready;
+  logic         core_ready;             // observed by the testbench only
   logic [3:0]   tap_clock_present, tap_link_up, tool_up, owner_ready;
   logic         xbar_ready;
 
   assign units_ready = &owner_ready && xbar_ready;
 
-  // The taps and tools carry core_ready into their own clocks, so it leaves a register.
-  always_ff @(posedge core_clk) core_ready <= units_ready && host_ready;
+  // The taps and tools carry core_ready into their own clocks, so it leaves a register,
+  // one kept copy for each, placed near it.
+  logic       all_ready;
+  logic [7:0] core_ready_copy;
+
+  assign all_ready = units_ready && host_ready;
+
+  for (genvar copy = 0; copy < 8; copy++) begin : ready_copies
+    npb_reg_copy ready_copy (.clk(core_clk), .in(all_ready), .out(core_ready_copy[copy]));
+  end
+
+  assign core_ready = core_ready_copy[0];
 
   // SIDE-BAND BUSES
   logic [3:0]        cr_valid, cr_context;
@@ -125,6 +136,16 @@ module npb_top (
 
   // SLICES
   for (genvar slice = 0; slice < 4; slice++) begin : slices
+    // Each unit of the slice takes its own registered copy of the slice's reset, one cycle
+    // behind it like the crossbar's and the host's copies, so all still leave reset in one
+    // cycle. One copy for the whole slice reached across its band (run 8).
+    logic tap_rst, parser_rst, owner_rst, tool_rst;
+
+    npb_reg_copy #(.INIT(1'b1)) tap_reset (.clk(core_clk), .in(slice_rst[slice]), .out(tap_rst));
+    npb_reg_copy #(.INIT(1'b1)) parser_reset (.clk(core_clk), .in(slice_rst[slice]), .out(parser_rst));
+    npb_reg_copy #(.INIT(1'b1)) owner_reset (.clk(core_clk), .in(slice_rst[slice]), .out(owner_rst));
+    npb_reg_copy #(.INIT(1'b1)) tool_reset (.clk(core_clk), .in(slice_rst[slice]), .out(tool_rst));
+
     logic        rx_valid, rx_ready, rx_sop, rx_eop;
     logic [63:0] rx_data;
     logic [2:0]  rx_bytes;
@@ -145,8 +166,8 @@ module npb_top (
       .rgmii_rxd     (tap_rxd[4*slice +: 4]),
       .rx_rst        (sim_rx_reset[slice]),
       .core_clk      (core_clk),
-      .core_rst      (slice_rst[slice]),
-      .core_ready    (core_ready),
+      .core_rst      (tap_rst),
+      .core_ready    (core_ready_copy[slice]),
       .tap_enable    (cfg_tap_enable[slice]),
       .tick_us       (tick_us),
       .rx_valid      (rx_valid),
@@ -163,7 +184,7 @@ module npb_top (
 
     npb_parser #(.TAP_ID(slice)) parser (
       .clk                (core_clk),
-      .rst                (slice_rst[slice]),
+      .rst                (parser_rst),
       .rx_valid           (rx_valid),
       .rx_ready           (rx_ready),
       .rx_data            (rx_data),
@@ -205,7 +226,7 @@ module npb_top (
 
     npb_owner #(.OWNER_ID(slice)) owner (
       .clk                (core_clk),
-      .rst                (slice_rst[slice]),
+      .rst                (owner_rst),
       .ready              (owner_ready[slice]),
       .oi_valid           (oi_valid[slice]),
       .oi_data            (oi_data[slice]),
@@ -244,19 +265,19 @@ module npb_top (
     // Side-band buses cross the die, so each gets two register stages. Credits, reserve
     // answers and notices all tolerate the added latency.
     npb_pipe #(.WIDTH(10), .STAGES(2)) credit_pipe (
-      .clk (core_clk), .rst (slice_rst[slice]),
+      .clk (core_clk), .rst (owner_rst),
       .in  ({cr_valid_raw, cr_source_raw, cr_cells_raw, cr_context_raw}),
       .out ({cr_valid[slice], cr_source[slice], cr_cells[slice], cr_context[slice]})
     );
 
     npb_pipe #(.WIDTH(4), .STAGES(2)) reserve_pipe (
-      .clk (core_clk), .rst (slice_rst[slice]),
+      .clk (core_clk), .rst (owner_rst),
       .in  ({rsv_valid_raw, rsv_source_raw, rsv_granted_raw}),
       .out ({rsv_answer_valid[slice], rsv_answer_source[slice], rsv_answer_granted[slice]})
     );
 
     npb_pipe #(.WIDTH(42), .STAGES(2)) notice_pipe (
-      .clk (core_clk), .rst (slice_rst[slice]),
+      .clk (core_clk), .rst (owner_rst),
       .in  ({cn_valid_raw, cn_open_raw, cn_context_raw, cn_tap_raw, cn_tool_raw, cn_fingerprint_raw}),
       .out ({cn_valid[slice], cn_open[slice], cn_context[slice], cn_tap[slice], cn_tool[slice],
              cn_fingerprint[slice]})
@@ -264,8 +285,8 @@ module npb_top (
 
     npb_tool tool (
       .core_clk     (core_clk),
-      .core_rst     (slice_rst[slice]),
-      .core_ready   (core_ready),
+      .core_rst     (tool_rst),
+      .core_ready   (core_ready_copy[4 + slice]),
       .tool_enable  (cfg_tool_enable[slice]),
       .ti_valid     (ti_valid[slice]),
       .ti_data      (ti_data[slice]),
@@ -346,9 +367,14 @@ module npb_top (
   // HOST PORT
   logic mdio_out, mdio_oe;
 
+  // Registered like every other unit's copy, so the host leaves reset with the slices.
+  logic host_unit_rst;
+
+  npb_reg_copy #(.INIT(1'b1)) host_reset (.clk(core_clk), .in(host_rst), .out(host_unit_rst));
+
   npb_host host (
     .core_clk           (core_clk),
-    .core_rst           (host_rst),
+    .core_rst           (host_unit_rst),
     .spi_sclk           (spi_sclk),
     .spi_cs_n           (spi_cs_n),
     .spi_mosi           (spi_mosi),
@@ -381,8 +407,8 @@ module npb_top (
 
   assign mdio = mdio_oe ? mdio_out : 1'bz;
 
-  // parser_idle is for observation only.
+  // parser_idle and core_ready are for observation only.
   logic unused;
-  assign unused = ^parser_idle;
+  assign unused = ^{parser_idle, core_ready};
 
 endmodule

@@ -1,4 +1,5 @@
 rtl/npb_pkg.sv
+rtl/common/npb_reg_copy.sv
 rtl/xbar/npb_xbar_queue.sv
 rtl/xbar/npb_xbar_source.sv
 rtl/xbar/npb_xbar_sink.sv

@@ -48,9 +48,18 @@ module npb_xbar
   output logic [3:0]   sched_stat_owner_frames
 );
 
+  // RESET COPIES
+  // The sources and sinks sit in their slices' bands, so each takes its own registered
+  // copy of rst in its generate block below. Every copy is one cycle behind rst, the
+  // central one included.
+  logic [3:0] source_rst, sink_rst;
+  logic       central_rst;
+
+  npb_reg_copy #(.INIT(1'b1)) central_copy (.clk(clk), .in(rst), .out(central_rst));
+
   always_ff @(posedge clk) begin
-    if (rst) ready <= 1'b0;
-    else     ready <= 1'b1;
+    if (central_rst) ready <= 1'b0;
+    else             ready <= 1'b1;
   end
 
   // OWNER LIST AND TRANSMIT FIFO INPUTS
@@ -58,7 +67,7 @@ module npb_xbar
   logic [39:0]  tx_free_r, tx_free_p;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (central_rst) begin
       list_valid_r <= '0;
       list_valid_p <= '0;
       tx_free_r    <= '0;
@@ -89,9 +98,11 @@ module npb_xbar
   logic [11:0]  bus_dest;
 
   for (genvar b = 0; b < 4; b++) begin : g_source
+    npb_reg_copy #(.INIT(1'b1)) reset_copy (.clk(clk), .in(rst), .out(source_rst[b]));
+
     npb_xbar_source source (
       .clk              (clk),
-      .rst              (rst),
+      .rst              (source_rst[b]),
       .ready            (ready),
       .pq_valid         (pq_valid[b]),
       .pq_queue         (pq_queue[3*b +: 3]),
@@ -147,7 +158,7 @@ module npb_xbar
   logic [19:0]  sched_pop;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (central_rst) begin
       head_valid_p <= '0;
       rep_done_p   <= '0;
       rep_cancel_p <= '0;
@@ -184,7 +195,7 @@ module npb_xbar
   logic [11:0]  bus_dest_1, bus_dest_2;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (central_rst) begin
       bus_valid_1 <= '0;
       bus_valid_2 <= '0;
     end else begin
@@ -220,9 +231,11 @@ module npb_xbar
       end
     end
 
+    npb_reg_copy #(.INIT(1'b1)) reset_copy (.clk(clk), .in(rst), .out(sink_rst[j]));
+
     npb_xbar_sink #(.SLICE(j)) sink (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (sink_rst[j]),
       .bus_valid  (tap_valid),
       .bus_word   (tap_word),
       .bus_dest   (tap_dest),
@@ -248,7 +261,7 @@ module npb_xbar
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (central_rst) begin
       con_done_p    <= '0;
       tool_beat_p   <= '0;
       tool_refund_p <= '0;
@@ -263,7 +276,7 @@ module npb_xbar
   // ALLOCATOR
   npb_xbar_sched sched (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (central_rst),
     .head_valid        (head_valid_p),
     .head_tag          (head_tag_p),
     .head_placeholder  (head_placeholder_p),
