@@ -544,7 +544,7 @@ class Broker:
             return
         if uncertain:
             for name in ("RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS", "RX_FIFO_DROPS",
-                         "RX_CUT_FRAMES", "RX_ERRORS"):
+                         "RX_CUT_FRAMES", "RX_ERRORS", "RX_RESET_DROPS"):
                 self.counters.add("rx", tap, name, certain=False)
         self.counters.add("rx", tap, "RX_FRAMES", certain=certain)
         self.counters.add("rx", tap, "RX_BYTES", size, certain=certain)
@@ -867,6 +867,15 @@ class Broker:
     def _sums(self):
         address = regs.counter_address
         sums = []
+        if not any(r.domain == "core" for r in self.scenario.resets):
+            # a crossing reset drops stored frames after RX_FRAMES counted them
+            crossed = {loss.tap for loss in self.scenario.losses}
+            crossed |= {int(r.domain[2:]) for r in self.scenario.resets
+                        if r.domain.startswith("rx")}
+            for tap in sorted(crossed):
+                sums.append((0, [(1, address("rx", tap, "RX_FRAMES")),
+                                 (-1, address("parser", tap, "FRAMES_IN")),
+                                 (-1, address("rx", tap, "RX_RESET_DROPS"))]))
         if self.tool_control and not (self.scenario.lossy or self.windows):
             # every frame that reaches a tool port is either sent or dropped as disabled
             routed = defaultdict(int)
