@@ -37,6 +37,7 @@ RELEASE_LATENCY_NS = 2000
 # backlog and the release latency after the model's emission time.
 TOOL_SWITCH_BEFORE_NS = TOOL_BACKLOG_LIMIT * TOOL_BYTE_NS + RELEASE_LATENCY_NS + 10000
 TOOL_SWITCH_AFTER_NS = 3000
+TAP_SWITCH_NS = 1000                # tap enable bit against the start of a frame
 
 
 class Ambiguous(Exception):
@@ -215,7 +216,9 @@ class Broker:
         self.tool_enable = 0xF
         self.tool_switches = []                     # (earliest, latest, tools that change)
         self.tool_control = False                   # a CONTROL write touched the tool bits
+        self.tap_enables = [(-1.0, -1.0, 0xF)]      # (earliest, latest, tap bits) per write
         self.discarded = []
+        self.timeout_written = 0.0                  # latest end of a timeout write
 
     # TAP TIMING
 
@@ -275,7 +278,7 @@ class Broker:
             start_min = end_min
         return events
 
-    def _apply_write(self, access):
+    def _apply_write(self, access, access_end=0.0):
         address, value = access.address, access.value
         if regs.KEY_BASE <= address < regs.KEY_BASE + 11:
             self.shadow_key[address - regs.KEY_BASE] = value
@@ -287,14 +290,14 @@ class Broker:
                 self.config.tool_map = [(self.shadow_map[n // 16] >> (2 * (n % 16))) & 3
                                         for n in range(256)]
         elif address == regs.HOLD_TIMEOUT:
-            self.hold_ns = min(max(value & 0x1FF, 1), 500) * NS_PER_US
+            self.timeout_written = access_end
+            self.hold_ns = regs.clamp(value, regs.HOLD_RANGE_US) * NS_PER_US
         elif address == regs.REASM_TIMEOUT:
-            self.reasm_ns = max(value & 0xFFFF, 1) * NS_PER_US
+            self.timeout_written = access_end
+            self.reasm_ns = regs.clamp(value, regs.REASM_RANGE_US) * NS_PER_US
         elif address == regs.TINY_THRESHOLD:
             self.config.tiny_threshold = value & 0x7FF
         elif address == regs.CONTROL:
-            if value & regs.TAP_ENABLE_MASK != regs.TAP_ENABLE_MASK:
-                raise ValueError("the model does not cover disabled taps")
             self.tool_enable = (value >> regs.TOOL_ENABLE_SHIFT) & 0xF
 
     def _reset_core_state(self):
@@ -342,6 +345,18 @@ class Broker:
             if low <= time <= high:
                 return True
         return False
+
+    def _tap_enabled(self, arrival):
+        """The tap bit as the receive MAC samples it at the frame's SFD."""
+        tap, start = arrival.tap, arrival.start
+        enabled = True
+        for earliest, latest, bits in self.tap_enables:
+            if latest < start - TAP_SWITCH_NS:
+                enabled = bool(bits >> tap & 1)
+            elif earliest <= start + TAP_SWITCH_NS and bool(bits >> tap & 1) != enabled:
+                raise Ambiguous("frame %s on tap %d near a change of its enable bit"
+                                % (arrival.label, tap))
+        return enabled
 
     # OUTPUTS AND CHAINS
 
@@ -392,7 +407,8 @@ class Broker:
             for context in list(self.contexts[owner].values()):
                 low, high = context.close_window(self.hold_ns, self.reasm_ns)
                 if high + TIMER_MARGIN_NS < now:
-                    self._close(context, low)
+                    # a shorter timeout written late closes older contexts at the write
+                    self._close(context, max(low, self.timeout_written))
                 elif (low - TIMER_MARGIN_NS <= now and context.key == key
                       and not context.uncertain):
                     raise Ambiguous("fragment near the timeout of its context")
@@ -459,13 +475,15 @@ class Broker:
         enable = 0xF
         for start, latest, access in writes:
             if access.address == regs.CONTROL:
+                self.tap_enables.append((start, latest, access.value & regs.TAP_ENABLE_MASK))
                 self.tool_control = True
                 new = (access.value >> regs.TOOL_ENABLE_SHIFT) & 0xF
                 if new != enable:
                     self.tool_switches.append((start, latest, new ^ enable))
                 enable = new
-        if self.tool_switches and any(r.domain == "core" for r in self.scenario.resets):
-            raise ValueError("the model does not cover a core reset with tool enable changes")
+        if ((self.tool_switches or len(self.tap_enables) > 1)
+                and any(r.domain == "core" for r in self.scenario.resets)):
+            raise ValueError("the model does not cover a core reset with enable changes")
 
         events = []
         for arrival in arrivals:
@@ -483,7 +501,9 @@ class Broker:
         for time, _, _, (kind, item) in events:
             last_event = max(last_event, time)
             if kind == "write":
-                self._apply_write(item)
+                if item.address in (regs.HOLD_TIMEOUT, regs.REASM_TIMEOUT):
+                    self._advance(time)
+                self._apply_write(item, time)
             elif kind == "core_reset":
                 self._advance(time)
                 self._reset_core_state()
@@ -530,6 +550,8 @@ class Broker:
         arrival.uncertain = uncertain
         certain = not uncertain
         if arrival.cut:
+            if not self._tap_enabled(arrival):
+                raise ValueError("the model does not cover a clock loss on a disabled tap")
             self.counters.add("rx", tap, "RX_CUT_FRAMES")
             return
         size = len(arrival.data)
@@ -541,6 +563,9 @@ class Broker:
             return
         if not pk.fcs_ok(arrival.data):
             self.counters.add("rx", tap, "RX_FCS_ERRORS", certain=certain)
+            return
+        if not self._tap_enabled(arrival):
+            self.counters.add("rx", tap, "RX_FIFO_DROPS", certain=certain)
             return
         if uncertain:
             for name in ("RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS", "RX_FIFO_DROPS",

@@ -854,8 +854,9 @@ SCENARIOS = [line_rate_min, skew_530, skew_small, reorder_taps, flow_order, flag
 
 def all_scenarios():
     # imported here because the review module imports this one
+    from .design import DESIGN_SCENARIOS
     from .review import REVIEW_SCENARIOS
-    return SCENARIOS + REVIEW_SCENARIOS
+    return SCENARIOS + REVIEW_SCENARIOS + DESIGN_SCENARIOS
 
 
 def generate(function, long, out):

@@ -18,6 +18,8 @@ TAP_ENABLE_MASK = 0x0F
 TOOL_ENABLE_SHIFT = 4
 HOLD_DEFAULT_US = 500
 REASM_DEFAULT_US = 2000
+HOLD_RANGE_US = (1, 500)
+REASM_RANGE_US = (1, 65535)
 
 RX_COUNTERS = ["RX_FRAMES", "RX_BYTES", "RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS",
                "RX_FIFO_DROPS", "RX_ERRORS", "RX_CLOCK_LOSSES", "RX_CUT_FRAMES",
@@ -38,6 +40,12 @@ TOOL_COUNTERS = ["TX_FRAMES", "TX_BYTES", "TX_OVERLAP_FRAMES", "TX_DUPLICATE_FRA
 UNIT_BASE = {"rx": 0, "parser": 4, "owner": 8, "tool": 12}
 UNIT_COUNTERS = {"rx": RX_COUNTERS, "parser": PARSER_COUNTERS, "owner": OWNER_COUNTERS,
                  "tool": TOOL_COUNTERS}
+
+
+def clamp(value, limits):
+    """A timeout register keeps the whole written word, clamped to its range."""
+    low, high = limits
+    return min(max(value & 0xFFFFFFFF, low), high)
 
 
 def key_register(word):

@@ -3,7 +3,7 @@ import pytest
 from npbmodel import broker, regs
 from npbmodel import packet as pk
 from npbmodel.parser import parse
-from npbmodel.scenario import Loss, Scenario
+from npbmodel.scenario import Access, Loss, Scenario
 from npbmodel.toeplitz import FRAG_KEY, toeplitz
 
 US = 1000
@@ -392,11 +392,44 @@ def test_frame_near_an_enable_change_is_refused():
     assert len(broker.run(s).outputs) == 1
 
 
-def test_disabled_tap_is_not_covered():
-    s = scenario([(0, 100 * US, plain())])
+def test_disabled_tap_drops_whole_frames():
+    kept, dropped, late = plain(seed=1), plain(seed=2), plain(seed=3)
+    bad = dropped[:-1] + bytes([dropped[-1] ^ 1])
+    s = scenario([(1, 30 * US, kept), (0, 100 * US, dropped), (0, 110 * US, bad),
+                  (0, 220 * US, late)])
     s.write(40 * US, regs.CONTROL, 0xFE)
-    with pytest.raises(ValueError):
+    s.write(200 * US, regs.CONTROL, 0xFF)
+    result = broker.run(s)
+    assert [o.data for o in result.outputs] == [kept, late]
+    assert count(result, "rx", 0, "RX_FIFO_DROPS") == 1
+    assert count(result, "rx", 0, "RX_FCS_ERRORS") == 1
+    assert count(result, "rx", 0, "RX_FRAMES") == 1
+    assert count(result, "parser", 0, "FRAMES_IN") == 1
+
+
+def test_frame_near_a_tap_enable_change_is_refused():
+    s = scenario([(0, 41 * US, plain())])
+    s.write(40 * US, regs.CONTROL, 0xFE)
+    with pytest.raises(broker.Ambiguous):
         broker.run(s)
+    # another tap is not affected
+    s = scenario([(1, 41 * US, plain())])
+    s.write(40 * US, regs.CONTROL, 0xFE)
+    assert len(broker.run(s).outputs) == 1
+
+
+@pytest.mark.parametrize("address, value, expected", [
+    (regs.HOLD_TIMEOUT, 0, 1), (regs.HOLD_TIMEOUT, 0x200, 500),
+    (regs.HOLD_TIMEOUT, 0xFFFFFFFF, 500), (regs.HOLD_TIMEOUT, 77, 77),
+    (regs.REASM_TIMEOUT, 0, 1), (regs.REASM_TIMEOUT, 0x10000, 65535),
+    (regs.REASM_TIMEOUT, 0xFFFFFFFF, 65535)])
+def test_timeout_writes_clamp_the_whole_word(address, value, expected):
+    limits = regs.HOLD_RANGE_US if address == regs.HOLD_TIMEOUT else regs.REASM_RANGE_US
+    assert regs.clamp(value, limits) == expected
+    model = broker.Broker(Scenario("unit", "unit"))
+    model._apply_write(Access("W", 10 * US, address, value))
+    field = model.hold_ns if address == regs.HOLD_TIMEOUT else model.reasm_ns
+    assert field == expected * US
 
 
 def test_counter_left_out_without_control_writes():

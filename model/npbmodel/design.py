@@ -1,0 +1,129 @@
+from . import packet as pk
+from . import regs
+from .gen import TRAFFIC_START, US, Builder
+
+GAP = 12 * US
+
+
+def _write_and_check(b, address, value, limits):
+    b.write(address, value)
+    b.scenario.check(b.access_time, address, regs.clamp(value, limits))
+    b.access_time += GAP
+
+
+def timeout_clamp(long):
+    b = Builder("timeout_clamp", "timeout writes outside their ranges, read back and "
+                "obeyed", 301, long)
+    b.scenario.notes = [
+        "The host writes 0, 0xFFFFFFFF and 0x200 to HOLD_TIMEOUT and 0 and 0x10000 to "
+        "REASM_TIMEOUT, and reads",
+        "each back. The whole word is clamped, so they read 1, 500, 500, 1 and 65535. "
+        "The last values, 500",
+        "and 65535, hold while a later fragment of datagram D1 waits 400 us for its "
+        "first fragment and",
+        "a duplicate of D2 arrives 300 us after D2 completed. Both reach their tools "
+        "(D1 released, the",
+        "duplicate late and flagged), where a value cut to its field bits would have "
+        "given 1 us. Then",
+        "REASM_TIMEOUT is set to 150 and HOLD_TIMEOUT to 0, which reads 1, and a later "
+        "fragment of D3",
+        "expires before its first fragment arrives 40 us later.",
+    ]
+    hold, reasm = regs.HOLD_TIMEOUT, regs.REASM_TIMEOUT
+    for address, value in ((hold, 0), (hold, 0xFFFFFFFF), (reasm, 0), (hold, 0x200),
+                           (reasm, 0x10000)):
+        _write_and_check(b, address, value,
+                         regs.HOLD_RANGE_US if address == hold else regs.REASM_RANGE_US)
+
+    # HOLD_TIMEOUT 500 us, REASM_TIMEOUT 65,535 us
+    start = max(TRAFFIC_START, b.access_time) + 20 * US
+    one = b.datagram(b.flow(1), 2 * 64, 0).split(64)
+    b.send(0, one[1], start, "D1.1")
+    b.send(1, one[0], start + 400 * US, "D1.0")
+    two = b.datagram(b.flow(3), 2 * 64, 2)
+    first, second = two.split(64)
+    b.send(2, first, start + 10 * US, "D2.0")
+    b.send(2, second, label="D2.1")
+    b.send(3, two.piece(64, 64, ttl=40), start + 310 * US, "D2.late")
+    for tap in range(4):
+        b.send(tap, b.flow(tap).frame(100 + 20 * tap), start + 200 * US + tap * US)
+
+    # REASM_TIMEOUT 150 us, HOLD_TIMEOUT 1 us
+    b.access_time = start + 460 * US
+    _write_and_check(b, reasm, 150, regs.REASM_RANGE_US)
+    _write_and_check(b, hold, 0, regs.HOLD_RANGE_US)
+    later = b.access_time + 20 * US
+    three = b.datagram(b.flow(2), 2 * 64, 1).split(64)
+    b.send(2, three[1], later, "D3.1")
+    b.send(2, three[0], later + 40 * US, "D3.0")
+    b.send(2, b.flow(2).frame(90), later + 60 * US, "after")
+    return b.finish()
+
+
+DESIGN_SCENARIOS = [timeout_clamp]
+
+
+def tap_disable(long):
+    b = Builder("tap_disable", "tap 1 disabled in mid-traffic and enabled again", 302, long)
+    b.setup(hold_us=100, reasm_us=200)
+    tap = 1
+    control_off = regs.CONTROL_DEFAULT & ~(1 << tap)
+    off_at, on_at = TRAFFIC_START + 150 * US, TRAFFIC_START + 400 * US
+    b.scenario.notes = [
+        "Tap 1 sends an unfragmented frame every 25 us and the other taps one every "
+        "100 us, to every tool.",
+        "CONTROL clears the enable bit of tap 1 at %d us and sets it again at %d us, and "
+        "both writes" % (off_at // US, on_at // US),
+        "are read back. Tap 1 stays 3 us clear of each write. While it is disabled, tap 1 "
+        "receives",
+        "unfragmented frames, a later fragment of datagram E (its first fragment arrived "
+        "on tap 0 before)",
+        "and the first fragment of datagram G (its later fragment arrived on tap 2). The "
+        "receive MAC drops",
+        "each of them whole (RX_FIFO_DROPS), so E is released without that fragment and "
+        "closes at the",
+        "reassembly timeout, and G's later fragment expires at the hold timeout. A bad-FCS "
+        "frame on the",
+        "disabled tap counts in RX_FCS_ERRORS, which is checked first. After the second "
+        "write, tap 1",
+        "carries frames and a datagram again.",
+    ]
+    flows = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
+    guards = [(off_at - 3 * US, off_at + 13 * US), (on_at - 3 * US, on_at + 13 * US)]
+    time, turn = TRAFFIC_START, 0
+    while time < on_at + 150 * US:
+        for source in range(4):
+            at = time + source * 700
+            if source != tap and turn % 4:
+                continue
+            if source == tap and any(low <= at <= high + 2 * US for low, high in guards):
+                continue
+            frame = flows[source][(turn + source) % 4].frame(64 + 4 * (turn % 8))
+            b.send(source, frame, at)
+        turn += 1
+        time += 25 * US
+
+    b.write(regs.CONTROL, control_off, off_at)
+    b.scenario.check(off_at + GAP, regs.CONTROL, control_off)
+    b.write(regs.CONTROL, regs.CONTROL_DEFAULT, on_at)
+    b.scenario.check(on_at + GAP, regs.CONTROL, regs.CONTROL_DEFAULT)
+
+    # datagram E: first fragment on tap 0 while tap 1 is enabled, later fragment dropped
+    e = b.datagram(b.flow(2), 3 * 64, 3).split(64)
+    b.send(0, e[0], off_at - 60 * US, "E.0")
+    b.send(0, e[1], off_at - 50 * US, "E.1")
+    b.send(tap, e[2], off_at + 40 * US, "E.2")
+    # datagram G: later fragment on tap 2, first fragment dropped
+    g = b.datagram(b.flow(0), 2 * 64, 1).split(64)
+    b.send(2, g[1], off_at + 50 * US, "G.1")
+    b.send(tap, g[0], off_at + 60 * US, "G.0")
+    bad = b.flow(3).frame(120)
+    b.send(tap, bad[:-1] + bytes([bad[-1] ^ 0x33]), off_at + 70 * US, "bad")
+    # datagram H after the tap is enabled again
+    h = b.datagram(b.flow(1), 2 * 64, 2).split(64)
+    b.send(tap, h[1], on_at + 40 * US, "H.1")
+    b.send(tap, h[0], on_at + 50 * US, "H.0")
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(tap_disable)

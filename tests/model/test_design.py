@@ -1,0 +1,70 @@
+import pytest
+
+from npbmodel import broker, design, regs
+from npbmodel.parser import parse
+
+US = 1000
+
+
+def run(function):
+    scenario = function(False)
+    model = broker.Broker(scenario)
+    return scenario, model, model.run()
+
+
+def labelled(scenario):
+    return {frame.label: frame.data for frame in scenario.frames if frame.label}
+
+
+def by_data(result):
+    return {output.data: output for output in result.outputs}
+
+
+def count(result, kind, index, name):
+    low, high = result.counters[(kind, index, name)]
+    assert low == high, (kind, index, name, low, high)
+    return low
+
+
+@pytest.mark.parametrize("function", design.DESIGN_SCENARIOS, ids=lambda f: f.__name__)
+def test_design_scenarios_stay_short(function):
+    scenario, _, result = run(function)
+    assert len(scenario.frames) <= 400
+    assert result.end <= 1500 * US
+
+
+def test_timeout_clamp_reads_back_and_obeys_the_clamped_values():
+    scenario, _, result = run(design.timeout_clamp)
+    checks = [(a.address, a.value) for a in scenario.accesses if a.kind == "Q"]
+    assert checks == [(regs.HOLD_TIMEOUT, 1), (regs.HOLD_TIMEOUT, 500),
+                      (regs.REASM_TIMEOUT, 1), (regs.HOLD_TIMEOUT, 500),
+                      (regs.REASM_TIMEOUT, 65535), (regs.REASM_TIMEOUT, 150),
+                      (regs.HOLD_TIMEOUT, 1)]
+    frames, out = labelled(scenario), by_data(result)
+    # D1 waits 400 us under a hold timeout of 500, D2's duplicate comes 300 us late
+    assert frames["D1.1"] in out and frames["D1.0"] in out
+    assert out[frames["D2.late"]].flags == (False, True, False)
+    assert count(result, "owner", 2, "LATE_FRAGMENTS") == 1
+    assert count(result, "owner", 0, "HOLD_EXPIRIES") == 0
+    # D3's later fragment expires under a hold timeout of 1 us
+    assert frames["D3.1"] not in out and frames["D3.0"] in out
+    assert count(result, "owner", 1, "HOLD_EXPIRED_FRAGMENTS") == 1
+
+
+def test_tap_disable_drops_the_frames_of_the_disabled_tap():
+    scenario, _, result = run(design.tap_disable)
+    frames, out = labelled(scenario), by_data(result)
+    writes = [a for a in scenario.accesses if a.address == regs.CONTROL and a.kind == "W"]
+    off, on = writes[0].time, writes[1].time
+    during = [f for f in scenario.frames if f.tap == 1 and off < f.time < on]
+    assert len(during) > 10
+    assert all(f.data not in out for f in during)
+    good = sum(f.label != "bad" for f in during)
+    assert count(result, "rx", 1, "RX_FIFO_DROPS") == good
+    assert count(result, "rx", 1, "RX_FCS_ERRORS") == 1
+    after = [f for f in scenario.frames if f.tap == 1 and f.time > on + 15 * US]
+    assert after and all(f.data in out for f in after)
+    assert frames["E.0"] in out and frames["E.1"] in out and frames["G.1"] not in out
+    assert count(result, "owner", 1, "HOLD_EXPIRED_FRAGMENTS") == 1
+    for tap in (0, 2, 3):
+        assert count(result, "rx", tap, "RX_FIFO_DROPS") == 0
