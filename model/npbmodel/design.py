@@ -127,3 +127,50 @@ def tap_disable(long):
 
 
 DESIGN_SCENARIOS.append(tap_disable)
+
+
+def ipv6_chain_first(long):
+    b = Builder("ipv6_chain_first", "IPv6 first fragments whose walk stops at the chain "
+                "bound, with their later fragments", 303, long)
+    b.setup(hold_us=100, reasm_us=200)
+    b.scenario.notes = [
+        "Three IPv6 UDP datagrams of three fragments. In S the Fragment header is the "
+        "fifth extension",
+        "header and two Destination Options headers follow it in the first fragment, so "
+        "the walk stops",
+        "at the seventh. In L one 208-byte Destination Options header follows the "
+        "Fragment header and",
+        "ends beyond byte 256. In each, the two later fragments arrive first on two other "
+        "taps and are",
+        "held, and the first fragment comes last. Checks: the first fragments count in "
+        "IPV6_CHAIN_LIMIT",
+        "and are first fragments (flow hash with both ports zero), so every fragment "
+        "leaves the first",
+        "fragment's tool and nothing expires. In B six headers come before the Fragment "
+        "header, so every",
+        "fragment of B stops at the bound before any Fragment header and is unfragmented, "
+        "as before.",
+    ]
+    cases = [
+        ("S", (pk.EXT_HOP, pk.EXT_DEST, (pk.EXT_ROUTING, {"segments": 1}), pk.EXT_DEST),
+         (pk.EXT_DEST, pk.EXT_DEST)),
+        ("L", (pk.EXT_HOP,), ((pk.EXT_DEST, {"length": 208}),)),
+        ("B", (pk.EXT_HOP, pk.EXT_DEST, pk.EXT_ROUTING, pk.EXT_DEST, pk.EXT_DEST,
+               pk.EXT_DEST), ()),
+    ]
+    time = TRAFFIC_START + 10 * US
+    for index, (name, unfragmentable, fragmentable) in enumerate(cases):
+        flow = b.flow(index + 1, version=6)
+        datagram = b.datagram(flow, 3 * 96, index + 1, unfragmentable=unfragmentable,
+                              fragmentable=fragmentable)
+        head = 304 if name == "L" else 96
+        pieces = datagram.pieces([head, 96, datagram.length - head - 96])
+        b.send(index % 4, pieces[2], time, "%s.2" % name)
+        b.send((index + 1) % 4, pieces[1], time + 8 * US, "%s.1" % name)
+        b.send((index + 2) % 4, pieces[0], time + 40 * US, "%s.0" % name)
+        b.send((index + 2) % 4, flow.frame(100), time + 50 * US, "%s.u" % name)
+        time += 80 * US
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(ipv6_chain_first)

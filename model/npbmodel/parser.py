@@ -207,9 +207,8 @@ def _ipv6(data, result):
         next_header = following
     result.extensions = count
     result.proto = next_header
-    if result.chain_limit:
-        result.ports = (0, 0)
-        return
+    # A walk that stops at the bound after the Fragment header of a first fragment (offset
+    # 0, M set) still gives a first fragment, so its later fragments find it at the owner.
     if fragment_at is not None:
         result.fragment = True
         result.first = result.offset == 0
@@ -218,5 +217,8 @@ def _ipv6(data, result):
         result.transport_bytes = result.payload_length - (position - fragment_at - 8)
         result.frag_tuple = (data[l3 + 8:l3 + 40] + bytes([result.frag_next_header])
                              + result.ident.to_bytes(4, "big"))
+    if result.chain_limit:
+        result.ports = (0, 0)
+        return
     if not result.fragment or result.first:
         _ports(data, result, position)

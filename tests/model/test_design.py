@@ -68,3 +68,20 @@ def test_tap_disable_drops_the_frames_of_the_disabled_tap():
     assert count(result, "owner", 1, "HOLD_EXPIRED_FRAGMENTS") == 1
     for tap in (0, 2, 3):
         assert count(result, "rx", tap, "RX_FIFO_DROPS") == 0
+
+
+def test_first_fragment_past_the_chain_bound_collects_its_datagram():
+    scenario, _, result = run(design.ipv6_chain_first)
+    frames, out = labelled(scenario), by_data(result)
+    for name in ("S", "L"):
+        first = parse(frames[name + ".0"])
+        assert first.chain_limit and first.fragment and first.first and first.ports == (0, 0)
+        tool = out[frames[name + ".0"]].tool
+        assert all(out[frames["%s.%d" % (name, k)]].tool == tool for k in (1, 2))
+        assert all(out[frames["%s.%d" % (name, k)]].from_owner for k in range(3))
+    for k in range(3):
+        parsed = parse(frames["B.%d" % k])
+        assert parsed.chain_limit and not parsed.fragment
+    assert sum(count(result, "parser", tap, "IPV6_CHAIN_LIMIT") for tap in range(4)) == 5
+    for owner in range(4):
+        assert count(result, "owner", owner, "HOLD_EXPIRIES") == 0

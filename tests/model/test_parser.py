@@ -158,11 +158,19 @@ def test_ipv6_chain_bound_count():
     assert result.extensions == 6 and result.fragment and not result.chain_limit
     datagram = _datagram6(unfragmentable=six, fragmentable=(pk.EXT_DEST,))
     first = parse(pk.ethernet_ip(datagram.fragment(0, 96), 6))
-    assert first.chain_limit and not first.fragment
+    # the bound after the Fragment header of a first fragment keeps it a first fragment
+    assert first.chain_limit and first.fragment and first.first
     assert first.proto == pk.EXT_DEST and first.ports == (0, 0)
     # a later fragment stops its walk at the Fragment header, inside the bound
     later = parse(pk.ethernet_ip(datagram.fragment(96, 96), 6))
     assert later.fragment and not later.chain_limit
+    assert (later.owner, later.fingerprint) == (first.owner, first.fingerprint)
+    # the bound reached before the Fragment header leaves the frame unfragmented
+    seven = six + (pk.EXT_DEST,)
+    datagram = _datagram6(unfragmentable=seven, fragmentable=())
+    for offset in (0, 96):
+        frame = parse(pk.ethernet_ip(datagram.fragment(offset, 96), 6))
+        assert frame.chain_limit and not frame.fragment and frame.proto == pk.EXT_FRAGMENT
 
 
 def test_ipv6_chain_bound_window():
@@ -173,7 +181,7 @@ def test_ipv6_chain_bound_window():
     big[1] = (pk.EXT_DEST, {"length": 104})
     datagram = _datagram6(unfragmentable=big, fragmentable=())
     outside = parse(pk.ethernet_ip(datagram.fragment(0, 96), 6))
-    assert outside.chain_limit and outside.proto == pk.EXT_FRAGMENT
+    assert outside.chain_limit and outside.proto == pk.EXT_FRAGMENT and not outside.fragment
     tagged = parse(pk.ethernet_ip(_datagram6(unfragmentable=big[:1] + [(pk.EXT_DEST,
                                   {"length": 96})], fragmentable=()).fragment(0, 96), 6,
                                   vlans=((0x8100, 1),)))
