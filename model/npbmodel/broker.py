@@ -889,6 +889,13 @@ class Broker:
             raise RuntimeError("order chains form a cycle")
         return ordered
 
+    def _starts_in_reset(self, tap, time):
+        for reset in self.scenario.resets:
+            if reset.domain == "rx%d" % tap and (
+                    reset.time <= time <= reset.time + reset.duration + RESET_AFTER_NS["rx"]):
+                return True
+        return False
+
     def _sums(self):
         address = regs.counter_address
         sums = []
@@ -901,6 +908,13 @@ class Broker:
                 sums.append((0, [(1, address("rx", tap, "RX_FRAMES")),
                                  (-1, address("parser", tap, "FRAMES_IN")),
                                  (-1, address("rx", tap, "RX_RESET_DROPS"))]))
+                # every frame that starts outside a reset is counted at exactly one point
+                if not any(self._starts_in_reset(frame.tap, frame.time)
+                           for frame in self.scenario.frames if frame.tap == tap):
+                    offered = sum(frame.tap == tap for frame in self.scenario.frames)
+                    sums.append((offered, [(1, address("rx", tap, name)) for name in (
+                        "RX_FRAMES", "RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS",
+                        "RX_FIFO_DROPS", "RX_ERRORS", "RX_CUT_FRAMES")]))
         if self.tool_control and not (self.scenario.lossy or self.windows):
             # every frame that reaches a tool port is either sent or dropped as disabled
             routed = defaultdict(int)
@@ -912,9 +926,12 @@ class Broker:
         if not (self.scenario.lossy or self.windows):
             return sums
         unfragmented = defaultdict(int)
+        unsure = set()
         for output in self.outputs + self.discarded:
             if not output.from_owner and not output.optional:
                 unfragmented[output.tool] += 1
+            elif not output.from_owner:
+                unsure.add(output.tool)
         for tap in range(4):
             low, high = self.counters.values[("parser", tap, "FRAGMENTS")]
             if low == high:
@@ -935,6 +952,9 @@ class Broker:
         if not any(kind in ("tx", "core") for kind, *_ in self.windows):
             sums.append((0, terms))
             for tool in range(4):
+                if tool in unsure:
+                    # an optional unfragmented frame may or may not be sent
+                    continue
                 terms = [(1, address("tool", tool, "TX_FRAMES")),
                          (-1, address("tool", tool, "TX_OWNER_FRAMES"))]
                 if self.tool_control:

@@ -1,6 +1,7 @@
 from . import packet as pk
 from . import regs
 from .gen import TRAFFIC_START, US, Builder
+from .scenario import Reset
 
 GAP = 12 * US
 
@@ -70,7 +71,7 @@ def tap_disable(long):
     control_off = regs.CONTROL_DEFAULT & ~(1 << tap)
     off_at, on_at = TRAFFIC_START + 150 * US, TRAFFIC_START + 400 * US
     b.scenario.notes = [
-        "Tap 1 sends an unfragmented frame every 25 us and the other taps one every "
+        "Tap 1 sends an unfragmented frame every 50 us and the other taps one every "
         "100 us, to every tool.",
         "CONTROL clears the enable bit of tap 1 at %d us and sets it again at %d us, and "
         "both writes" % (off_at // US, on_at // US),
@@ -96,9 +97,11 @@ def tap_disable(long):
             at = time + source * 700
             if source != tap and turn % 4:
                 continue
+            if source == tap and turn % 2:
+                continue
             if source == tap and any(low <= at <= high + 2 * US for low, high in guards):
                 continue
-            frame = flows[source][(turn + source) % 4].frame(64 + 4 * (turn % 8))
+            frame = flows[source][(turn + source) % 4].frame(64 + turn % 8)
             b.send(source, frame, at)
         turn += 1
         time += 25 * US
@@ -168,9 +171,49 @@ def ipv6_chain_first(long):
         b.send(index % 4, pieces[2], time, "%s.2" % name)
         b.send((index + 1) % 4, pieces[1], time + 8 * US, "%s.1" % name)
         b.send((index + 2) % 4, pieces[0], time + 40 * US, "%s.0" % name)
-        b.send((index + 2) % 4, flow.frame(100), time + 50 * US, "%s.u" % name)
         time += 80 * US
     return b.finish()
 
 
 DESIGN_SCENARIOS.append(ipv6_chain_first)
+
+
+def reset_rx_fifo(long):
+    b = Builder("reset_rx_fifo", "rx_clk reset of tap 3 right after a good frame ends", 304,
+                long)
+    b.setup(hold_us=100, reasm_us=200)
+    tap = 3
+    flows = [b.flow(tool) for tool in range(4)]
+    time = TRAFFIC_START
+    for turn in range(2):
+        for source in range(4):
+            b.send(source, flows[(turn + source) % 4].frame(64 + turn), time + source * US)
+        time += 10 * US
+    last = flows[1].frame(72)
+    start = b.send(tap, last, time, "last")
+    end = start + (8 + len(last)) * 8
+    reset_time = end + 24
+    b.scenario.resets.append(Reset("rx%d" % tap, reset_time, 2 * US))
+    b.scenario.notes = [
+        "Tap 3 receives a 72-byte frame whose last byte ends 24 ns before an rx_clk "
+        "reset of tap 3 of 2 us",
+        "(16 to 24 ns after RX_DV falls, as the PHY model starts frames on its byte "
+        "clock). The frame is",
+        "counted once, in RX_FRAMES or in RX_CUT_FRAMES, and a frame in RX_FRAMES reaches "
+        "the parser or is",
+        "discarded from the receive FIFO and counted in RX_RESET_DROPS. The S lines check "
+        "both: the frames",
+        "sent on tap 3 equal the sum of its receive MAC counters, and RX_FRAMES equals "
+        "FRAMES_IN plus",
+        "RX_RESET_DROPS. Tap 3 stays silent until 30 us after the reset, and the other "
+        "taps carry on.",
+    ]
+    after = reset_time + 32 * US
+    for source in range(4):
+        b.idle(source, after)
+    for source in range(4):
+        b.send(source, flows[(source + 2) % 4].frame(66), after + source * US)
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(reset_rx_fifo)

@@ -57,7 +57,7 @@ def test_tap_disable_drops_the_frames_of_the_disabled_tap():
     writes = [a for a in scenario.accesses if a.address == regs.CONTROL and a.kind == "W"]
     off, on = writes[0].time, writes[1].time
     during = [f for f in scenario.frames if f.tap == 1 and off < f.time < on]
-    assert len(during) > 10
+    assert len(during) >= 6
     assert all(f.data not in out for f in during)
     good = sum(f.label != "bad" for f in during)
     assert count(result, "rx", 1, "RX_FIFO_DROPS") == good
@@ -85,3 +85,21 @@ def test_first_fragment_past_the_chain_bound_collects_its_datagram():
     assert sum(count(result, "parser", tap, "IPV6_CHAIN_LIMIT") for tap in range(4)) == 5
     for owner in range(4):
         assert count(result, "owner", owner, "HOLD_EXPIRIES") == 0
+
+
+def test_reset_after_a_good_frame_balances_the_tap_counters():
+    scenario, _, result = run(design.reset_rx_fifo)
+    address = regs.counter_address
+    frames, out = labelled(scenario), by_data(result)
+    assert out[frames["last"]].optional
+    assert sum(o.optional for o in result.outputs) == 1
+    low, high = result.counters[("rx", 3, "RX_RESET_DROPS")]
+    assert (low, high) == (0, 1)
+    assert (0, [(1, address("rx", 3, "RX_FRAMES")), (-1, address("parser", 3, "FRAMES_IN")),
+                (-1, address("rx", 3, "RX_RESET_DROPS"))]) in result.sums
+    offered = sum(f.tap == 3 for f in scenario.frames)
+    balance = [terms for value, terms in result.sums
+               if value == offered and (1, address("rx", 3, "RX_CUT_FRAMES")) in terms]
+    assert len(balance) == 1 and (1, address("rx", 3, "RX_FRAMES")) in balance[0]
+    for tap in range(3):
+        assert count(result, "rx", tap, "RX_RESET_DROPS") == 0
