@@ -30,6 +30,7 @@ POOL_CELLS = 240
 CONTEXT_CREDITS = 15
 CELL_MARGIN = 36                    # cells a source may have in flight besides held ones
 CREDIT_MARGIN = 2
+RESERVE_SLACK_NS = 20000            # released cells may wait this long beyond the estimate
 TOOL_BACKLOG_LIMIT = 4692           # burst tolerance with 2,000-byte frames
 TOOL_BYTE_NS = 8.0
 RELEASE_LATENCY_NS = 2000
@@ -67,6 +68,8 @@ class Output:
     arrival: float = 0.0
     exact: bool = True
     discarded: bool = False
+    reserve: bool = False
+    departs: float = 0.0
 
 
 @dataclass
@@ -90,6 +93,7 @@ class Fragment:
     flags: tuple = (False, False, False)
     output: Output = None
     lossy: bool = False
+    reserve: bool = False           # admitted on the owner's reserve
 
 
 @dataclass
@@ -633,14 +637,24 @@ class Broker:
             self.counters.add("parser", tap, "PLACEHOLDERS", certain=certain)
             self.counters.add("tool", fragment.tool, "TX_GROUPS", certain=certain)
         self.counters.add("parser", tap, "FRAGMENTS", certain=certain)
-        if not lossy:
-            self.admissions.append((tap, owner, arrival.end, frame_cells(len(arrival.data)),
-                                    arrival.label))
+        cells = frame_cells(len(arrival.data))
+        if parsed.first and not lossy and (
+                self.held_cells[(tap, owner)] + cells > POOL_CELLS
+                or self.holding[(tap, owner)] >= CONTEXT_CREDITS):
+            # held cells stay until their group leaves, so the pool surely lacks room
+            fragment.reserve = True
+            self.counters.add("parser", tap, "RESERVE_GRANTS")
+            self.counters.add("owner", owner, "RESERVE_USES")
+        if not lossy and not fragment.reserve:
+            self.admissions.append((tap, owner, arrival.end, cells, arrival.label,
+                                    parsed.first))
         if lossy:
             self.counters.add("parser", tap, "ADMISSION_DROPS_OWNER%d" % owner, certain=False)
-            for name in ("RESERVE_GRANTS", "CONTEXT_REFUSALS"):
-                self.counters.add("parser", tap, name, certain=False)
-            self.counters.add("owner", owner, "RESERVE_USES", certain=False)
+            self.counters.add("parser", tap, "CONTEXT_REFUSALS", certain=False)
+            if parsed.first:
+                # only a first fragment asks for the reserve
+                self.counters.add("parser", tap, "RESERVE_GRANTS", certain=False)
+                self.counters.add("owner", owner, "RESERVE_USES", certain=False)
         self._owner(fragment)
 
     def _owner(self, fragment):
@@ -790,6 +804,7 @@ class Broker:
         fragment.output.owner = context.owner
         fragment.output.arrival = fragment.arrival.end
         fragment.output.exact = not lossy
+        fragment.output.reserve = fragment.reserve
         self._chain(("datagram", context.instance, fragment.arrival.tap), fragment.output)
 
     # LOAD CHECK
@@ -802,7 +817,8 @@ class Broker:
                                  key=lambda o: (o.time, o.serial)):
                 wire = (len(output.data) + 20) * TOOL_BYTE_NS
                 departs = max(departs, output.time) + wire
-                if output.from_owner:
+                output.departs = departs
+                if output.from_owner and not output.reserve:
                     self.pool_spans.append((output.source, output.owner, output.arrival,
                                             departs + RELEASE_LATENCY_NS,
                                             frame_cells(len(output.data))))
@@ -820,12 +836,27 @@ class Broker:
         for source, owner, start, end, cells in self.pool_spans:
             spans[(source, owner)].append((start, end, cells))
         worst = 0
-        for source, owner, time, cells, label in self.admissions:
+        requests = [(o.owner, o.arrival, o.departs + RELEASE_LATENCY_NS, o.serial)
+                    for o in self.outputs + self.discarded if o.reserve]
+        for source, owner, time, cells, label, first in self.admissions:
             used = sum(c for start, end, c in spans[(source, owner)] if start < time < end)
             worst = max(worst, used + cells)
             if used + cells > POOL_CELLS:
                 raise Ambiguous("fragment %s from tap %d finds %d cells in use at owner %d"
                                 % (label, source, used, owner))
+            late = sum(c for start, end, c in spans[(source, owner)]
+                       if start < time < end + RESERVE_SLACK_NS)
+            if first and late + cells > POOL_CELLS:
+                # released cells that leave late could send this one to the reserve
+                self.counters.add("parser", source, "RESERVE_GRANTS", certain=False)
+                self.counters.add("owner", owner, "RESERVE_USES", certain=False)
+                requests.append((owner, time, time + RESERVE_SLACK_NS, label))
+        # the reserve serves one fragment at a time and refuses the others
+        for owner, start, end, name in requests:
+            for other, time, _, other_name in requests:
+                if (other == owner and other_name != name
+                        and start - TIMER_MARGIN_NS <= time <= end + TIMER_MARGIN_NS):
+                    raise Ambiguous("two requests for the reserve of owner %d" % owner)
         self.max_pool_cells = worst
         self.notes.append("largest pool use %d cells" % worst)
 
@@ -850,14 +881,6 @@ class Broker:
         sums = self._sums()
         for tap in range(4):
             self.counters.unchecked("rx", tap, "RX_LINK_DOWNS")
-        if max(self.max_held_cells, self.max_pool_cells) > POOL_CELLS // 2:
-            # released fragments still waiting for their tool hold cells too, so a first
-            # fragment may need the reserve
-            firsts = sum(self.counters.values[("owner", o, "FIRST_FRAGMENTS")][1] or 0
-                         for o in range(4))
-            for index in range(4):
-                self.counters.values[("parser", index, "RESERVE_GRANTS")] = [0, firsts]
-                self.counters.values[("owner", index, "RESERVE_USES")] = [0, firsts]
         counters = {key: tuple(value) for key, value in self.counters.values.items()}
         if not self.tool_control:
             # scenarios that never write CONTROL keep their expected files unchanged

@@ -217,3 +217,48 @@ def reset_rx_fifo(long):
 
 
 DESIGN_SCENARIOS.append(reset_rx_fifo)
+
+
+def reserve_first(long):
+    b = Builder("reserve_first", "held fragments fill a pool, and a first fragment takes "
+                "the owner's reserve", 305, long)
+    b.setup(hold_us=200, reasm_us=200)
+    filler_count, filler_payload = 67, 32
+    b.scenario.notes = [
+        "Every fragment goes to owner 2. Tap 0 sends %d later fragments of datagram F in "
+        "70-byte frames" % filler_count,
+        "(3 cells each) whose first fragment never comes, then a 70-byte later fragment "
+        "of datagram D,",
+        "so 204 of its 240 cells at owner 2 are held. D's first fragment, a 1,182-byte "
+        "frame of 37 cells,",
+        "then finds no room in the pool, asks for the reserve and is granted it "
+        "(RESERVE_GRANTS of parser",
+        "0 and RESERVE_USES of owner 2 are 1). D leaves its tool whole and in order, "
+        "F expires at the hold",
+        "timeout, and after that datagram E from tap 0 is admitted from the pool "
+        "again. Tap 1 sends its",
+        "own datagram G to owner 2 while tap 0's pool is full, and G is not affected.",
+    ]
+    start = TRAFFIC_START + 10 * US
+    filler = b.datagram(b.flow(3), (filler_count + 1) * filler_payload, 2)
+    for index in range(filler_count):
+        frame = filler.piece((index + 1) * filler_payload, filler_payload, more=True)
+        b.send(0, frame, start if index == 0 else None, "F.%d" % (index + 1))
+    flow = b.flow(1)
+    d = b.datagram(flow, 1144 + 32, 2)
+    first, later = d.pieces([1144, 32])
+    assert len(first) == 1182 and len(later) == 70
+    b.send(0, later, label="D.1")
+    b.send(0, first, b.next_free[0] + 5 * US, "D.0")
+    b.send(0, flow.frame(70), label="D.u")
+    g = b.datagram(b.flow(0), 2 * 64, 2).split(64)
+    b.send(1, g[1], start + 30 * US, "G.1")
+    b.send(1, g[0], start + 40 * US, "G.0")
+    e = b.datagram(flow, 2 * 64, 2).split(64)
+    after = start + 330 * US
+    b.send(0, e[1], after, "E.1")
+    b.send(0, e[0], label="E.0")
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(reserve_first)

@@ -103,3 +103,19 @@ def test_reset_after_a_good_frame_balances_the_tap_counters():
     assert len(balance) == 1 and (1, address("rx", 3, "RX_FRAMES")) in balance[0]
     for tap in range(3):
         assert count(result, "rx", tap, "RX_RESET_DROPS") == 0
+
+
+def test_first_fragment_takes_the_reserve_when_held_cells_fill_the_pool():
+    scenario, model, result = run(design.reserve_first)
+    frames, out = labelled(scenario), by_data(result)
+    assert model.max_held_cells == 204
+    assert count(result, "parser", 0, "RESERVE_GRANTS") == 1
+    assert count(result, "owner", 2, "RESERVE_USES") == 1
+    for tap in (1, 2, 3):
+        assert count(result, "parser", tap, "RESERVE_GRANTS") == 0
+    first = out[frames["D.0"]]
+    assert first.reserve and not first.optional
+    assert not any(o.reserve for o in result.outputs if o is not first)
+    assert all(frames[x] in out for x in ("D.1", "D.u", "E.0", "E.1", "G.0", "G.1"))
+    assert count(result, "owner", 2, "HOLD_EXPIRED_FRAGMENTS") == 67
+    assert sum(count(result, "parser", 0, "ADMISSION_DROPS_OWNER%d" % o) for o in range(4)) == 0
