@@ -31,6 +31,9 @@ CONTEXT_CREDITS = 15
 CELL_MARGIN = 36                    # cells a source may have in flight besides held ones
 CREDIT_MARGIN = 2
 RESERVE_SLACK_NS = 20000            # released cells may wait this long beyond the estimate
+QUEUE_WORDS = 512
+STALL_GUARD_NS = 3000               # tx_clk reset against a release queue entry
+QUEUE_CLEAR_NS = 60000              # a queue is empty this long after its last entry
 TOOL_BACKLOG_LIMIT = 4692           # burst tolerance with 2,000-byte frames
 TOOL_BYTE_NS = 8.0
 RELEASE_LATENCY_NS = 2000
@@ -70,6 +73,8 @@ class Output:
     discarded: bool = False
     reserve: bool = False
     departs: float = 0.0
+    instance: int = 0
+    stalled: bool = False
 
 
 @dataclass
@@ -94,6 +99,7 @@ class Fragment:
     output: Output = None
     lossy: bool = False
     reserve: bool = False           # admitted on the owner's reserve
+    queue_full: bool = False        # tool known, but no word for the placeholder
 
 
 @dataclass
@@ -223,6 +229,11 @@ class Broker:
         self.tap_enables = [(-1.0, -1.0, 0xF)]      # (earliest, latest, tap bits) per write
         self.discarded = []
         self.timeout_written = 0.0                  # latest end of a timeout write
+        self.stalls = [(r.time, r.time + r.duration) for r in scenario.resets
+                       if r.domain == "tx"]
+        self.queue_words = defaultdict(int)         # (tap, tool) words held by a stall
+        self.queue_entries = {}                     # (tap, tool) -> (time, stalled)
+        self.exempt = set()                         # datagrams that left the order rules
 
     # TAP TIMING
 
@@ -362,12 +373,48 @@ class Broker:
                                 % (arrival.label, tap))
         return enabled
 
+    def _stalled(self, time):
+        """A tx_clk reset surely holds every grant back at this time."""
+        return any(start + STALL_GUARD_NS <= time <= end - STALL_GUARD_NS
+                   for start, end in self.stalls)
+
+    def _effective(self, time):
+        for start, end in self.stalls:
+            if start <= time <= end:
+                return end
+        return time
+
+    def _queue_entry(self, tap, tool, words, time):
+        """Write words into release queue (tap, tool); False when they do not fit.
+
+        The queue is modelled only while a tx_clk reset stops every grant, when it fills
+        word by word. Otherwise the burst tolerance keeps it from filling."""
+        key = (tap, tool)
+        previous = self.queue_entries.get(key)
+        stalled = self._stalled(time)
+        if stalled:
+            if previous is not None and not previous[1] and time - previous[0] < QUEUE_CLEAR_NS:
+                raise Ambiguous("release queue (%d, %d) may hold frames at the reset"
+                                % key)
+            if self.queue_words[key] + words > QUEUE_WORDS:
+                return False
+            self.queue_words[key] += words
+        elif previous is not None and previous[1]:
+            if time - previous[0] < QUEUE_CLEAR_NS:
+                raise Ambiguous("release queue (%d, %d) still drains after the reset" % key)
+            self.queue_words[key] = 0
+        self.queue_entries[key] = (time, stalled)
+        return True
+
     # OUTPUTS AND CHAINS
 
     def _emit(self, tool, data, time, optional, flags=(False, False, False), from_owner=False):
-        output = Output(tool, bytes(data), time, optional or self._in_window("tx", time)
+        # frames that wait out a tx_clk reset in a queue or an owner list are sent after it
+        windowed = self._in_window("tx", time) and not self._stalled(time)
+        output = Output(tool, bytes(data), time, optional or windowed
                         or self._in_window("core", time), serial=self.serial, flags=flags,
                         from_owner=from_owner)
+        output.stalled = self._stalled(time)
         self.serial += 1
         for earliest, latest, tools in self.tool_switches:
             if tools >> tool & 1 and (earliest - TOOL_SWITCH_BEFORE_NS <= time
@@ -587,6 +634,9 @@ class Broker:
 
         if not parsed.fragment:
             tool = self.config.tool_map[parsed.flow_hash & 0xFF]
+            if not self._queue_entry(tap, tool, (size + 7) // 8 + 1, arrival.end):
+                self.counters.add("parser", tap, "RELEASE_QUEUE_DROPS", certain=certain)
+                return
             self.counters.add("parser", tap, "UNFRAGMENTED", certain=certain)
             output = self._emit(tool, arrival.data, arrival.end, uncertain)
             self._flow_chain(parsed.flow_tuple, tap, tool, output)
@@ -633,7 +683,12 @@ class Broker:
                 self.counters.add("parser", tap, "TABLE_HITS", certain=certain)
             elif now_close(self.forgotten.get((tap, owner, parsed.fingerprint)), arrival.end):
                 raise Ambiguous("fragment %s parsed as its table entry leaves" % arrival.label)
-        if fragment.tool >= 0:
+        if fragment.tool >= 0 and not self._queue_entry(tap, fragment.tool, 1, arrival.end):
+            # sent without a placeholder, so its datagram leaves the flow order rules
+            fragment.queue_full = True
+            fragment.covered = False
+            self.counters.add("parser", tap, "UNCOVERED_FRAGMENTS", certain=certain)
+        elif fragment.tool >= 0:
             self.counters.add("parser", tap, "PLACEHOLDERS", certain=certain)
             self.counters.add("tool", fragment.tool, "TX_GROUPS", certain=certain)
         self.counters.add("parser", tap, "FRAGMENTS", certain=certain)
@@ -699,6 +754,8 @@ class Broker:
                 raise Ambiguous("fragments %s of one datagram from two taps too close"
                                 % arrival.label)
         context.tap_times[tap] = now
+        if fragment.queue_full:
+            self.exempt.add(context.instance)
         context.last_time = max(context.last_time, now)
         context.last_tap = tap
 
@@ -744,7 +801,7 @@ class Broker:
             else:
                 if fragment.tool != context.tool:
                     raise Ambiguous("first fragments of one datagram map to two tools")
-                fragment.covered = True
+                fragment.covered = not fragment.queue_full
                 self._release_one(context, fragment, now)
         elif context.state == "holding":
             context.held.append(fragment)
@@ -805,6 +862,7 @@ class Broker:
         fragment.output.arrival = fragment.arrival.end
         fragment.output.exact = not lossy
         fragment.output.reserve = fragment.reserve
+        fragment.output.instance = context.instance
         self._chain(("datagram", context.instance, fragment.arrival.tap), fragment.output)
 
     # LOAD CHECK
@@ -812,11 +870,12 @@ class Broker:
     def _check_tool_load(self):
         """Fluid estimate of each tool and of the owner cells its waiting frames hold."""
         for tool in range(4):
-            backlog, clock, worst, departs = 0.0, 0.0, 0.0, 0.0
+            backlog, clock, worst, departs, drained = 0.0, 0.0, 0.0, 0.0, -1e18
             for output in sorted((o for o in self.outputs if o.tool == tool),
-                                 key=lambda o: (o.time, o.serial)):
+                                 key=lambda o: (self._effective(o.time), o.serial)):
                 wire = (len(output.data) + 20) * TOOL_BYTE_NS
-                departs = max(departs, output.time) + wire
+                time = self._effective(output.time)
+                departs = max(departs, time) + wire
                 output.departs = departs
                 if output.from_owner and not output.reserve:
                     self.pool_spans.append((output.source, output.owner, output.arrival,
@@ -824,8 +883,15 @@ class Broker:
                                             frame_cells(len(output.data))))
                 if output.optional:
                     continue
-                backlog = max(0.0, backlog - (output.time - clock) / TOOL_BYTE_NS)
-                clock = output.time
+                if output.stalled:
+                    # its queue is modelled word by word, and it leaves after the reset
+                    drained = departs
+                    continue
+                if time < drained + TIMER_MARGIN_NS:
+                    raise Ambiguous("frame for tool %d while it sends what a reset held"
+                                    % tool)
+                backlog = max(0.0, backlog - (time - clock) / TOOL_BYTE_NS)
+                clock = time
                 backlog += len(output.data) + 20
                 worst = max(worst, backlog)
             if worst > TOOL_BACKLOG_LIMIT and not self.scenario.lossy:
@@ -867,7 +933,7 @@ class Broker:
         for name, members in self.chain_members.items():
             unique = []
             for member in members:
-                if member.discarded:
+                if member.discarded or (member.from_owner and member.instance in self.exempt):
                     continue
                 if not unique or unique[-1] is not member:
                     unique.append(member)

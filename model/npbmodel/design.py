@@ -46,8 +46,6 @@ def timeout_clamp(long):
     b.send(2, first, start + 10 * US, "D2.0")
     b.send(2, second, label="D2.1")
     b.send(3, two.piece(64, 64, ttl=40), start + 310 * US, "D2.late")
-    for tap in range(4):
-        b.send(tap, b.flow(tap).frame(100 + 20 * tap), start + 200 * US + tap * US)
 
     # REASM_TIMEOUT 150 us, HOLD_TIMEOUT 1 us
     b.access_time = start + 460 * US
@@ -57,7 +55,6 @@ def timeout_clamp(long):
     three = b.datagram(b.flow(2), 2 * 64, 1).split(64)
     b.send(2, three[1], later, "D3.1")
     b.send(2, three[0], later + 40 * US, "D3.0")
-    b.send(2, b.flow(2).frame(90), later + 60 * US, "after")
     return b.finish()
 
 
@@ -262,3 +259,52 @@ def reserve_first(long):
 
 
 DESIGN_SCENARIOS.append(reserve_first)
+
+
+def queue_full(long):
+    b = Builder("queue_full", "a release queue filled during a tx_clk reset, a datagram "
+                "sent without placeholders", 306, long)
+    b.setup(hold_us=100, reasm_us=200)
+    tap, tool = 0, 2
+    reset_time, duration = TRAFFIC_START + 80 * US, 60 * US
+    b.scenario.resets.append(Reset("tx", reset_time, duration))
+    small, large = 8, 44                        # 9 and 10 words, 512 in all
+    b.scenario.notes = [
+        "A tx_clk reset of %d us stops every grant. Tap 0 sends flow X (tool 2) %d "
+        "frames of 64 bytes" % (duration // US, small),
+        "and %d of 72 bytes, which fill its release queue for tool 2 to exactly %d "
+        "words (9 and 10" % (large, 9 * small + 10 * large),
+        "words each, the D0 included). The first fragment and a later fragment of "
+        "datagram U (flow X,",
+        "owner 1) then find no word for a placeholder and are sent without one "
+        "(UNCOVERED_FRAGMENTS of",
+        "parser 0 is 2), and the next frame of X is dropped (RELEASE_QUEUE_DROPS). Tap 1 "
+        "sends tool 2 a",
+        "frame of another flow during the reset. After the reset everything queued is "
+        "sent: the frames of",
+        "X in order, with U in no order chain, and a later frame and a datagram of X in "
+        "order behind them.",
+    ]
+    flow = b.flow(tool)
+    b.send(tap, flow.frame(64), TRAFFIC_START, "X.0")
+
+    fill = reset_time + 5 * US
+    for index in range(small + large):
+        size = 64 if index < small else 72
+        b.send(tap, flow.frame(size), fill if index == 0 else None, "X.f%d" % index)
+    u = b.datagram(flow, 2 * 64, 1).split(64)
+    b.send(tap, u[0], label="U.0")
+    b.send(tap, u[1], label="U.1")
+    b.send(tap, flow.frame(64), label="X.drop")
+    b.send(1, b.flow(tool).frame(66), fill + 10 * US, "Y")
+    assert b.next_free[tap] < reset_time + duration - 5 * US
+
+    after = reset_time + duration + 70 * US
+    b.send(tap, flow.frame(66), after, "X.1")
+    v = b.datagram(flow, 64, 3)
+    b.send(tap, v.piece(0, 32), label="V.0")
+    b.send(tap, v.piece(32, 32), label="V.1")
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(queue_full)

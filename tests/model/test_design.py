@@ -119,3 +119,23 @@ def test_first_fragment_takes_the_reserve_when_held_cells_fill_the_pool():
     assert all(frames[x] in out for x in ("D.1", "D.u", "E.0", "E.1", "G.0", "G.1"))
     assert count(result, "owner", 2, "HOLD_EXPIRED_FRAGMENTS") == 67
     assert sum(count(result, "parser", 0, "ADMISSION_DROPS_OWNER%d" % o) for o in range(4)) == 0
+
+
+def test_full_release_queue_sends_the_datagram_without_placeholders():
+    scenario, model, result = run(design.queue_full)
+    frames, out = labelled(scenario), by_data(result)
+    assert count(result, "parser", 0, "UNCOVERED_FRAGMENTS") == 2
+    assert count(result, "parser", 0, "RELEASE_QUEUE_DROPS") == 1
+    assert count(result, "parser", 0, "TABLE_HITS") == 2
+    assert count(result, "parser", 0, "PLACEHOLDERS") == 2
+    fill = [frames["X.f%d" % k] for k in range(52)]
+    assert sum((len(frame) + 7) // 8 + 1 for frame in fill) == 512
+    assert frames["X.drop"] not in out
+    assert not any(o.optional for o in result.outputs)
+    # the uncovered datagram is in no chain, every frame of X is in order
+    assert not out[frames["U.0"]].chains and not out[frames["U.1"]].chains
+    chain = [out[frames[label]] for label in ["X.0"] + ["X.f%d" % k for k in range(52)]
+             + ["X.1", "V.0"]]
+    assert any(members[:len(chain)] == chain for members in result.chains.values())
+    for tap in range(1, 4):
+        assert count(result, "parser", tap, "UNCOVERED_FRAGMENTS") == 0
