@@ -125,6 +125,8 @@ class Context:
     instance: int = 0
     tap_times: dict = field(default_factory=dict)
     last_tap: int = -1
+    slot: int = 0                   # context number at the owner
+    slot_sure: bool = True
 
     def close_window(self, hold_ns, reasm_ns):
         if self.state == "holding":
@@ -216,7 +218,7 @@ class Broker:
         self.latest_close = 0.0
         self.forgotten = {}
         self.refused = set()
-        self.doubled = set()
+        self.entry_times = {}                       # (tap, context) -> table entry time
         self.pool_spans = []
         self.admissions = []
         self.max_held_cells = 0
@@ -486,9 +488,38 @@ class Broker:
 
     def _forget(self, context, time):
         for tap, table in enumerate(self.tables):
-            for key in [k for k, v in table.items() if v is context]:
-                del table[key]
-                self.forgotten[(tap,) + key] = time
+            for key, entries in list(table.items()):
+                if context in entries:
+                    entries.remove(context)
+                    if not entries:
+                        del table[key]
+                    self.forgotten[(tap,) + key] = time
+
+    def _pick_slot(self, owner, now):
+        """The lowest free context number, and whether a close near now could change it."""
+        sure, maybe = set(), set()
+        for other in self.contexts[owner].values():
+            low, _ = other.close_window(self.hold_ns, self.reasm_ns)
+            if other.uncertain or not other.slot_sure or low - TIMER_MARGIN_NS <= now:
+                maybe.add(other.slot)
+            else:
+                sure.add(other.slot)
+        pessimistic = min(n for n in range(MAX_CONTEXTS + 1) if n not in sure | maybe)
+        optimistic = min(n for n in range(MAX_CONTEXTS + 1) if n not in sure)
+        return pessimistic, pessimistic == optimistic
+
+    def _lookup(self, tap, owner, fingerprint, now, label):
+        """The parser's table search: the first full match in context order."""
+        entries = self.tables[tap].get((owner, fingerprint), [])
+        if now_close(self.forgotten.get((tap, owner, fingerprint)), now):
+            raise Ambiguous("fragment %s parsed as its table entry leaves" % label)
+        if len(entries) > 1:
+            if not all(entry.slot_sure for entry in entries):
+                raise Ambiguous("context numbers of equal fingerprints not known")
+            if any(now - self.entry_times[(tap, id(entry))] < TIE_NS for entry in entries):
+                # an outstanding first fragment takes priority over the table
+                raise Ambiguous("fragment %s meets a new entry of its fingerprint" % label)
+        return min(entries, key=lambda entry: entry.slot) if entries else None
 
     def _reclaim(self, owner, now):
         contexts = self.contexts[owner]
@@ -504,7 +535,7 @@ class Broker:
                 self.reclaimed.append((now, victim.state, victim.key))
                 self.counters.add("owner", owner, "RECLAIMS", certain=not victim.uncertain)
                 self._forget(victim, now)
-                return
+                return victim
         raise Ambiguous("no context can be reclaimed")
 
     # MAIN LOOP
@@ -672,17 +703,12 @@ class Broker:
         if parsed.first:
             fragment.tool = self.config.tool_map[parsed.flow_hash & 0xFF]
         else:
-            entry = self.tables[tap].get((owner, parsed.fingerprint))
+            entry = self._lookup(tap, owner, parsed.fingerprint, arrival.end, arrival.label)
             if entry is not None:
-                if (tap, owner, parsed.fingerprint) in self.doubled:
-                    raise Ambiguous("two table entries share a fingerprint")
+                # the owner decides whether the placeholder covers it
                 fragment.tool = entry.tool
-                # a hit on another datagram's entry gets an empty group at that tool, and
-                # the fragment itself goes out uncovered
-                fragment.covered = entry.key == parsed.context_key
+                fragment.covered = True
                 self.counters.add("parser", tap, "TABLE_HITS", certain=certain)
-            elif now_close(self.forgotten.get((tap, owner, parsed.fingerprint)), arrival.end):
-                raise Ambiguous("fragment %s parsed as its table entry leaves" % arrival.label)
         if fragment.tool >= 0 and not self._queue_entry(tap, fragment.tool, 1, arrival.end):
             # sent without a placeholder, so its datagram leaves the flow order rules
             fragment.queue_full = True
@@ -735,11 +761,14 @@ class Broker:
                     low, high = other.close_window(self.hold_ns, self.reasm_ns)
                     if low - TIMER_MARGIN_NS <= now <= high + TIMER_MARGIN_NS:
                         raise Ambiguous("context table full near a timeout")
-                self._reclaim(owner, now)
+                victim = self._reclaim(owner, now)
+                slot, slot_sure = victim.slot, victim.slot_sure
+            else:
+                slot, slot_sure = self._pick_slot(owner, now)
             self.context_numbers += 1
             context = Context(self.context_numbers, parsed.context_key, owner,
                               parsed.fingerprint, tap, now, instance=self.context_numbers,
-                              uncertain=lossy)
+                              uncertain=lossy, slot=slot, slot_sure=slot_sure and not lossy)
             contexts[parsed.context_key] = context
             count("CONTEXTS_OPENED")
             fresh = True
@@ -785,12 +814,16 @@ class Broker:
             count("LATE_FRAGMENTS")
 
         # ROUTING
+        if not parsed.first and fragment.covered and (context.state == "holding"
+                                                      or context.tool != fragment.tool):
+            # the owner answers the placeholder with an empty group
+            fragment.covered = False
         if parsed.first:
             count("FIRST_FRAGMENTS")
-            present = self.tables[tap].get((owner, parsed.fingerprint))
-            if present is not None and present is not context:
-                self.doubled.add((tap, owner, parsed.fingerprint))
-            self.tables[tap][(owner, parsed.fingerprint)] = context
+            entries = self.tables[tap].setdefault((owner, parsed.fingerprint), [])
+            if context not in entries:
+                entries.append(context)
+                self.entry_times[(tap, id(context))] = now
             if context.tool < 0:
                 if not fresh:
                     self.holding[(context.opener, owner)] -= 1

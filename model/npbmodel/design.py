@@ -1,6 +1,7 @@
 from . import packet as pk
 from . import regs
-from .gen import TRAFFIC_START, US, Builder
+from .gen import TRAFFIC_START, US, Builder, Datagram, Flow, _colliding_tuple
+from .parser import parse
 from .scenario import Reset
 
 GAP = 12 * US
@@ -308,3 +309,55 @@ def queue_full(long):
 
 
 DESIGN_SCENARIOS.append(queue_full)
+
+
+def _colliding_pair(b, owner, tool_a):
+    """Flows A and B with one fragment hash and datagram identifications, other tools."""
+    flow_a = b.flow(tool_a)
+    ident_a = b.ident_for(flow_a, owner)
+    src_b, ident_b = _colliding_tuple(flow_a, ident_a)
+    for port in range(2000, 3000):
+        flow_b = Flow(b, 4, pk.PROTO_UDP, src_b, flow_a.dst,
+                      port, flow_a.dport)
+        if flow_b.tool() != tool_a:
+            break
+    a = Datagram(flow_a, 48, ident_a).split(24)
+    bb = Datagram(flow_b, 48, ident_b).split(24)
+    assert parse(a[1]).frag_hash == parse(bb[1]).frag_hash
+    return a, bb
+
+
+def table_collision(long):
+    b = Builder("table_collision", "two datagrams with equal fingerprints in one parser's "
+                "table", 307, long)
+    b.setup(hold_us=100, reasm_us=200)
+    b.scenario.notes = [
+        "Datagrams A and B have equal fragment hashes (a source change solved over "
+        "GF(2)) and flows on",
+        "different tools, and both first fragments arrive on tap 0, so parser 0's table "
+        "holds two entries",
+        "with one owner and fingerprint. A later fragment takes the tool of the first "
+        "full match in",
+        "context order. At owner 3, A opens the lower context, so B's later fragment "
+        "gets A's tool and",
+        "its placeholder an empty group there, and B's fragment leaves B's tool without "
+        "a place in",
+        "the flow. At owner 1, B's later fragment from tap 1 opens B's context before "
+        "A's, so there A's",
+        "later fragment gets B's tool instead. TX_GROUPS of each tool tells which entry "
+        "was taken.",
+    ]
+    time = TRAFFIC_START + 10 * US
+    step = 8 * US
+    a, bb = _colliding_pair(b, 3, 0)
+    for tap, frame, label in ((0, a[0], "A3.0"), (0, bb[0], "B3.0"), (0, bb[1], "B3.1"),
+                              (0, a[1], "A3.1")):
+        time = b.send(tap, frame, time, label) + step
+    a, bb = _colliding_pair(b, 1, 2)
+    for tap, frame, label in ((1, bb[1], "B1.1"), (0, a[0], "A1.0"), (0, bb[0], "B1.0"),
+                              (0, a[1], "A1.1")):
+        time = b.send(tap, frame, time, label) + step
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(table_collision)

@@ -139,3 +139,28 @@ def test_full_release_queue_sends_the_datagram_without_placeholders():
     assert any(members[:len(chain)] == chain for members in result.chains.values())
     for tap in range(1, 4):
         assert count(result, "parser", tap, "UNCOVERED_FRAGMENTS") == 0
+
+
+def test_equal_fingerprints_take_the_first_entry_in_context_order():
+    scenario, model, result = run(design.table_collision)
+    frames, out = labelled(scenario), by_data(result)
+    for owner in (3, 1):
+        a, b = (parse(frames["%s%d.0" % (name, owner)]) for name in "AB")
+        assert a.frag_hash == b.frag_hash and a.owner == owner
+        assert a.context_key != b.context_key
+    tool = {label: out[frame].tool for label, frame in frames.items()}
+    assert tool["A3.0"] != tool["B3.0"] and tool["A1.0"] != tool["B1.0"]
+    expected = [0] * 4
+    # owner 3: A opened context 0, so B's later fragment is announced at A's tool
+    for label in ("A3.0", "B3.0", "A3.0", "A3.0"):
+        expected[tool[label]] += 1
+    # owner 1: B opened context 0 from tap 1, so A's later fragment goes to B's tool
+    for label in ("B1.0", "A1.0", "B1.0"):
+        expected[tool[label]] += 1
+    assert [count(result, "tool", t, "TX_GROUPS") for t in range(4)] == expected
+    assert count(result, "parser", 0, "TABLE_HITS") == 3
+    assert tool["B3.1"] == tool["B3.0"] and tool["A1.1"] == tool["A1.0"]
+    flow_chains = [m for m in result.chains.values() if out[frames["A3.0"]] in m]
+    assert any(out[frames["A3.1"]] in members for members in flow_chains)
+    assert not any(out[frames["B3.1"]] in m and out[frames["B3.0"]] in m and len(m) > 2
+                   for m in result.chains.values())
