@@ -90,7 +90,8 @@ Review of the plan
        most 500 us.
      - ``models/credit.m`` (reserve conservation), ``tests/unit/owner`` (one reserve at a
        time, its cells never credited to a pool). ``tests/cases/skew_530`` stays inside
-       the pools and never needs the reserve. A top-level case that takes it: planned.
+       the pools and never needs the reserve. ``tests/cases/reserve_first`` (204 held
+       cells of one tap, then a 37-cell first fragment on the reserve).
    * - A8
      - Sixteen interleaved datagrams per tap open all 64 contexts at one owner. Credits
        tied to contexts never return and the owner locks until the reassembly timeout.
@@ -262,7 +263,10 @@ Found during the design
      - None yet, the loss is counted (``IPV6_CHAIN_LIMIT``, ``HOLD_EXPIRED_FRAGMENTS``).
        Proposed: a frame that hits the bound after a Fragment header with offset 0 and M
        set is a first fragment, hashed with ports zero.
-     - Open. Top-level scenario: planned.
+     - ``tests/cases/ipv6_chain_first`` (first fragments stopped at the seventh header
+       and at byte 256 after their Fragment header, their later fragments held first),
+       ``tests/cases/ipv6_chains``, ``tests/model/test_parser.py``. Both scenarios expect
+       the proposed rule.
    * - C4
      - The test of row A12 (first fragments 60 us late at full skew) exceeds a pool when
        several taps hold 14 fragments at one owner at once: 14 x 17 + 17 = 255 cells.
@@ -286,8 +290,8 @@ Found during the design
        unchanged, the bit changed in mid-frame, sent and discarded frames interleaved),
        ``tests/cases/tool_disable`` (tool 2 disabled in traffic and loaded by four taps
        at line rate, six fragments of 48 cells from one tap to one owner, a group, then
-       enabled again), ``tests/model/test_broker.py``. The reference model still refuses
-       a disabled tap.
+       enabled again), ``tests/model/test_broker.py``. ``tests/cases/tap_disable`` (a tap
+       disabled and enabled again in traffic).
    * - C6
      - ``TX_ABORTS`` counts frames cut by a ``core_clk`` reset, but that reset's sweep
        clears every counter.
@@ -316,8 +320,9 @@ Found during the design
      - low
      - The whole written value is clamped (specification, SPI and registers), and the
        model follows it.
-     - Open for the model. The committed scenarios write values inside the ranges, so no
-       expected result depends on it yet.
+     - ``tests/cases/timeout_clamp`` (0, 0xFFFFFFFF, 0x200, 0 and 0x10000 written and
+       read back, and expiries that depend on the clamped values),
+       ``tests/model/test_broker.py``.
    * - C10
      - When a tap's crossing resets (``rx_clk`` reset or clock loss), frames stored in the
        receive FIFO behind the one the parser reads are discarded without a counter of
@@ -327,6 +332,9 @@ Found during the design
        ``FRAMES_IN`` (specification, Drop points). A counter for them would make every
        drop point counted.
      - Open. ``tests/unit/tap`` (clock stopped with frames waiting, no stale frame).
+       ``tests/cases/reset_rx_fifo`` (an rx_clk reset just after a good frame),
+       ``reset_rx`` and ``tap_loss`` check ``RX_FRAMES`` against ``FRAMES_IN`` plus
+       ``RX_RESET_DROPS`` and that every frame is counted once.
    * - C11
      - The plan gives the crossbar 8 block RAMs per source for five queues of 512 words,
        and the requirements' table 32 in all. Five queues of 512 x 64 bits are 163,840
@@ -387,4 +395,6 @@ Found during the design
      - low
      - The exception is stated in the specification (Flow order). It arises only beyond
        the burst tolerance, which exact scenarios never reach.
-     - Fixed in the specification. ``tests/cases/model_cex_full_queue_uncovered.txt``.
+     - Fixed in the specification. ``tests/cases/model_cex_full_queue_uncovered.txt``,
+       ``tests/cases/queue_full`` (a release queue filled during a tx_clk reset, two
+       fragments counted in ``UNCOVERED_FRAGMENTS``, their datagram in no order chain).

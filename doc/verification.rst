@@ -46,7 +46,8 @@ Parser rules
 ~~~~~~~~~~~~
 
 * The receive MAC drops a frame of more than 2,000 bytes as a giant, then one of fewer
-  than 64 bytes as a runt, then one with a bad FCS.
+  than 64 bytes as a runt, then one with a bad FCS, then a good frame of a tap whose enable
+  bit in ``CONTROL`` is clear when the frame starts (``RX_FIFO_DROPS``).
 * Up to two VLAN tags (TPID 0x8100 or 0x88A8, in either position) are skipped. A third tag
   is not walked, so the frame is non-IP with EtherType 0x8100.
 * IPv4 needs version 4, IHL of at least 5 and the whole header in the frame. IPv6 needs
@@ -57,8 +58,10 @@ Parser rules
   It stops at the upper-layer header. It exceeds its bound when a seventh extension header
   follows six, or when a header does not end within the first 256 bytes of the frame
   (counted from the destination address). Such a frame counts in ``IPV6_CHAIN_LIMIT`` and
-  is sent as unfragmented, hashed on its addresses, the Next Header value where the walk
-  stopped and zero ports.
+  is hashed on its addresses, the Next Header value where the walk stopped and zero ports.
+  It is sent as unfragmented, unless the walk passed the Fragment header of a first
+  fragment (offset 0, M set) before it stopped. That frame is a first fragment with zero
+  ports, so its later fragments find it at their owner.
 * A Fragment header with a non-zero offset ends the walk, so a later fragment never exceeds
   the bound behind its Fragment header. A first fragment walks on to its upper layer. An
   atomic fragment (offset 0, M clear) is unfragmented.
@@ -96,17 +99,27 @@ Owner rules
   not, closes at the reassembly timeout and counts in ``REASSEMBLY_CLOSES``.
 * With 64 contexts in use, a new datagram reclaims the complete context with the oldest
   last fragment, else the released context with the oldest last fragment.
-* A later fragment is covered by the parser's datagram table (``TABLE_HITS``, a
-  placeholder) when its tap forwarded a first fragment of the same owner and fingerprint
-  and the context has not closed since. A hit on another datagram's entry (equal
-  fingerprints) serves an empty group at that entry's tool, and the fragment goes out
-  uncovered.
+* A new context takes the lowest free context number of its owner, or the number of the
+  context it reclaims.
+* A later fragment hits the parser's datagram table (``TABLE_HITS``, a placeholder) when
+  its tap forwarded a first fragment of the same owner and fingerprint and the context has
+  not closed since. Among several such entries the one with the lowest context number
+  gives the tool. The placeholder covers the fragment only when its own context is released
+  or complete with that tool. Otherwise the owner serves an empty group at that tool, and
+  the fragment goes out uncovered.
+* A first fragment takes the owner's reserve (``RESERVE_GRANTS``, ``RESERVE_USES``) when
+  the cells held for its tap at that owner, plus its own cells, exceed 240, or when its tap
+  holds 15 contexts there. Held cells stay until their group leaves, so the grant is sure.
+  A first fragment whose pool could exceed 240 with released cells that leave up to 20 us
+  later than the model's estimate gets a bound of one on both counters. The reserve cells
+  are taken from no pool.
 
 Exact and conserved outcomes
 ----------------------------
 
 Exact outcomes are the tool of every frame, the set of frames at each tool, the order
-chains, and every counter in a ``K`` line. The generator keeps the events of an exact
+chains, and every counter in a ``K`` line. The host's timeout writes are clamped as whole
+32-bit words (``HOLD_TIMEOUT`` 1 to 500, ``REASM_TIMEOUT`` 1 to 65,535). The generator keeps the events of an exact
 scenario clear of these margins, and the reference broker refuses a scenario that breaks
 one:
 
@@ -121,6 +134,10 @@ Holding contexts per parser and owner                  at most 13 of 15
 Held cells per parser and owner                        at most 204 of 240
 Held and waiting cells per parser and owner            at most 240 with the new fragment
 Clock loss against a frame edge                        2 us
+Frame start against a change of its tap's enable bit   1 us beyond the window
+Release queue entry inside a tx_clk reset              3 us from either end
+Release queue entries before and after such a reset    60 us apart
+Released cells leaving later than estimated            20 us
 =====================================================  ==========================
 
 The close window of a context runs from its opening plus the timeout to its last fragment
@@ -140,10 +157,28 @@ Three kinds of scenario are checked partly by conservation:
 * Clock loss. The frame in progress is cut and counted exactly, and the tap stays silent
   until 120 us after its clock returns.
 
+A crossing reset (rx_clk reset or clock loss) may discard frames that ``RX_FRAMES`` counted
+before the parser read them (``RX_RESET_DROPS``). The model bounds that counter by the
+frames in the reset window and adds, for every such tap, an ``S`` line for ``RX_FRAMES``
+equal to ``FRAMES_IN`` plus ``RX_RESET_DROPS``. When no frame of the tap starts inside a
+reset or the 20 us after it, a second ``S`` line requires the frames sent on the tap to
+equal the sum of its receive MAC counters, so no frame is counted at two points.
+
+A tx_clk reset longer than 6 us stops every grant from 3 us after it starts to 3 us before
+it ends. Frames that reach a release queue or an owner list in that time wait for the end
+of the reset and are exact, and the model fills each release queue word by word (the frame
+in 8-byte words and its D0, or a placeholder of one word, 512 words in all). An
+unfragmented frame that does not fit is dropped (``RELEASE_QUEUE_DROPS``). A fragment
+whose placeholder does not fit is sent without one (``UNCOVERED_FRAGMENTS``), and every
+frame of its datagram leaves the order chains. The model refuses a queue that had entries
+within 60 us before such a reset, or has one within 60 us after it. Outside such resets the
+burst tolerance keeps every release queue from filling.
+
 In these scenarios ``S`` lines tie the counters together: per parser, the fragments sent
 plus the admission drops equal the fragments offered, the owners receive what the parsers
 send, each owner releases or expires what it receives, the tools transmit what the owners
-release plus the unfragmented frames, and every placeholder is served by one group.
+release plus the unfragmented frames (for a tool without optional unfragmented frames),
+and every placeholder is served by one group.
 
 Scenario files
 --------------
@@ -338,6 +373,39 @@ used to refuse the scenario. A core reset leaves each tool that had a frame in t
 before it a ``TX_ABORTS`` bound of one, because the abort is counted after the sweep that
 clears the counters.
 
+Design row scenarios
+~~~~~~~~~~~~~~~~~~~~
+
+The scenarios of module ``design`` cover rows of the review table found during the design
+and the rules fixed with them. Like the review scenarios they are short, carry their
+description in the files' comment lines, have no long variant, and are checked on the
+model alone by ``tests/model/test_design.py``.
+
+* ``timeout_clamp``: 0, 0xFFFFFFFF and 0x200 written to ``HOLD_TIMEOUT`` and 0 and 0x10000
+  to ``REASM_TIMEOUT``, each read back clamped, then a fragment held for 400 us and a
+  duplicate 300 us after its datagram completed, which only the clamped values keep, and
+  a fragment that expires under a hold timeout written as 0.
+* ``tap_disable``: tap 1 disabled and enabled again in traffic, both writes read back.
+  Its frames in between, a later and a first fragment among them, are dropped whole, and a
+  bad FCS still counts as an FCS error.
+* ``ipv6_chain_first``: IPv6 first fragments whose walk reaches its seventh header or byte
+  256 after the Fragment header, with their later fragments held first, and a datagram
+  whose every fragment reaches the bound before its Fragment header.
+* ``reset_rx_fifo``: an rx_clk reset of tap 3 16 to 24 ns after a good frame ends, with the
+  two ``S`` lines of a crossing reset.
+* ``reserve_first``: 204 held cells of tap 0 at owner 2, then a 37-cell first fragment
+  that takes the reserve.
+* ``queue_full``: a 60 us tx_clk reset in which tap 0 fills its release queue for tool 2
+  to exactly 512 words. A first and a later fragment then go without placeholders and a
+  frame is dropped.
+* ``table_collision``: two pairs of datagrams with equal fragment hashes and different
+  tools, both first fragments of each pair on tap 0, so a later fragment takes the tool of
+  the entry with the lower context number, once the older entry's and once the newer's.
+
+The files of all scenarios must stay below 4 MiB together (``tests/model``), and the seven
+scenarios use frames of 64 to 72 bytes wherever their case allows it, because the committed
+scenarios had used 4.07 MB of it.
+
 Limits of the model
 -------------------
 
@@ -345,10 +413,13 @@ Limits of the model
   tool load is only checked by a fluid estimate: each tool sends its frames in release
   order at line rate, its backlog stays within the burst tolerance of 4,692 bytes in exact
   scenarios, and a released fragment holds its cells until it has left the tool plus 2 us.
+  Frames held by a tx_clk reset are left out of the backlog, because their queue is
+  modelled word by word, and no other frame may reach their tool before they have left.
 * Admission is modelled only in its sure cases. Where drops can occur, fragments are
   optional and counters bounded, and the bounds on owner counters are loose.
-* Disabled taps (``CONTROL`` bits 3:0), MDIO and ``RX_ERRORS`` (the PHY model asserts no
-  RX_ER) are not generated. Runts and giants carry a good FCS.
+* MDIO and ``RX_ERRORS`` (the PHY model asserts no RX_ER) are not generated. Runts and
+  giants carry a good FCS. A clock loss on a disabled tap, and a change of a tap enable bit
+  in a scenario with a core reset, are refused.
 * A change of a tool enable bit is exact only for frames of that tool that the model
   emits more than 49.5 us (a full backlog, the release latency and 10 us) before the
   write starts, or more than 3 us after it has surely ended. Other frames of that tool,
@@ -357,5 +428,9 @@ Limits of the model
   ``TX_DISABLED_DISCARDS`` and one ``S`` line per tool (sent plus discarded equals
   routed).
 * A frame cut on the wire by a tx_clk reset may count in ``TX_RESET_DISCARDS`` or not,
-  so both counters are bounds in that scenario. A lookup that meets two table entries of
-  one parser with equal fingerprints is refused by the model and not generated.
+  so both counters are bounds in that scenario.
+* A table lookup among entries with equal fingerprints is refused when a context number
+  could depend on a close near its opening, or when one of the entries was made less than
+  5 us before, because an outstanding first fragment takes priority over the table.
+* Release queues are modelled only while a tx_clk reset stops the grants. The frames left
+  on the wire or in a transmit FIFO at the reset stay optional, as before.
