@@ -332,7 +332,7 @@ Found during the design
        ``FRAMES_IN`` (specification, Drop points). A counter for them would make every
        drop point counted.
      - Open. ``tests/unit/tap`` (clock stopped with frames waiting, no stale frame).
-       ``tests/cases/reset_rx_fifo`` (an rx_clk reset just after a good frame),
+       ``tests/cases/reset_rx_fifo`` (rx_clk resets 24 to 120 ns after a good frame),
        ``reset_rx`` and ``tap_loss`` check ``RX_FRAMES`` against ``FRAMES_IN`` plus
        ``RX_RESET_DROPS`` and that every frame is counted once.
    * - C11

@@ -391,8 +391,8 @@ model alone by ``tests/model/test_design.py``.
 * ``ipv6_chain_first``: IPv6 first fragments whose walk reaches its seventh header or byte
   256 after the Fragment header, with their later fragments held first, and a datagram
   whose every fragment reaches the bound before its Fragment header.
-* ``reset_rx_fifo``: an rx_clk reset of tap 3 16 to 24 ns after a good frame ends, with the
-  two ``S`` lines of a crossing reset.
+* ``reset_rx_fifo``: an rx_clk reset of each tap 24, 48, 80 or 120 ns after a good frame
+  ends, with the two ``S`` lines of a crossing reset on every tap.
 * ``reserve_first``: 204 held cells of tap 0 at owner 2, then a 37-cell first fragment
   that takes the reserve.
 * ``queue_full``: a 60 us tx_clk reset in which tap 0 fills its release queue for tool 2

@@ -177,40 +177,40 @@ DESIGN_SCENARIOS.append(ipv6_chain_first)
 
 
 def reset_rx_fifo(long):
-    b = Builder("reset_rx_fifo", "rx_clk reset of tap 3 right after a good frame ends", 304,
-                long)
+    b = Builder("reset_rx_fifo", "rx_clk resets of each tap right after a good frame ends",
+                304, long)
     b.setup(hold_us=100, reasm_us=200)
-    tap = 3
+    delays = [48, 80, 120, 24]                  # ns from the frame's end to the reset
     flows = [b.flow(tool) for tool in range(4)]
-    time = TRAFFIC_START
-    for turn in range(2):
-        for source in range(4):
-            b.send(source, flows[(turn + source) % 4].frame(64 + turn), time + source * US)
-        time += 10 * US
-    last = flows[1].frame(72)
-    start = b.send(tap, last, time, "last")
-    end = start + (8 + len(last)) * 8
-    reset_time = end + 24
-    b.scenario.resets.append(Reset("rx%d" % tap, reset_time, 2 * US))
+    for tap in range(4):
+        b.send(tap, flows[tap].frame(64), TRAFFIC_START + tap * US)
+    time = TRAFFIC_START + 10 * US
+    resets = []
+    for tap in range(4):
+        last = flows[(tap + 1) % 4].frame(72)
+        start = b.send(tap, last, time + tap * 4 * US, "last%d" % tap)
+        end = start + (8 + len(last)) * 8
+        resets.append(Reset("rx%d" % tap, end + delays[tap], 2 * US))
+    b.scenario.resets.extend(resets)
     b.scenario.notes = [
-        "Tap 3 receives a 72-byte frame whose last byte ends 24 ns before an rx_clk "
-        "reset of tap 3 of 2 us",
-        "(16 to 24 ns after RX_DV falls, as the PHY model starts frames on its byte "
-        "clock). The frame is",
-        "counted once, in RX_FRAMES or in RX_CUT_FRAMES, and a frame in RX_FRAMES reaches "
-        "the parser or is",
-        "discarded from the receive FIFO and counted in RX_RESET_DROPS. The S lines check "
-        "both: the frames",
-        "sent on tap 3 equal the sum of its receive MAC counters, and RX_FRAMES equals "
-        "FRAMES_IN plus",
-        "RX_RESET_DROPS. Tap 3 stays silent until 30 us after the reset, and the other "
-        "taps carry on.",
+        "Each tap receives a 72-byte frame whose last byte ends %s ns before an rx_clk "
+        "reset" % ", ".join(str(d) for d in delays),
+        "of that tap of 2 us (taps 0 to 3, up to 8 ns less after RX_DV falls, as the PHY "
+        "model starts",
+        "frames on its byte clock). Each frame is counted once, in RX_FRAMES or in "
+        "RX_CUT_FRAMES, and a",
+        "frame in RX_FRAMES reaches the parser or is discarded from the receive FIFO and "
+        "counted in",
+        "RX_RESET_DROPS. The S lines check both for every tap: the frames sent on it "
+        "equal the sum of",
+        "its receive MAC counters, and RX_FRAMES equals FRAMES_IN plus RX_RESET_DROPS. "
+        "Every tap stays",
+        "silent until 30 us after its reset.",
     ]
-    after = reset_time + 32 * US
-    for source in range(4):
-        b.idle(source, after)
-    for source in range(4):
-        b.send(source, flows[(source + 2) % 4].frame(66), after + source * US)
+    after = max(r.time for r in resets) + 32 * US
+    for tap in range(4):
+        b.idle(tap, after)
+        b.send(tap, flows[(tap + 2) % 4].frame(66), after + tap * US)
     return b.finish()
 
 

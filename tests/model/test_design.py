@@ -91,18 +91,18 @@ def test_reset_after_a_good_frame_balances_the_tap_counters():
     scenario, _, result = run(design.reset_rx_fifo)
     address = regs.counter_address
     frames, out = labelled(scenario), by_data(result)
-    assert out[frames["last"]].optional
-    assert sum(o.optional for o in result.outputs) == 1
-    low, high = result.counters[("rx", 3, "RX_RESET_DROPS")]
-    assert (low, high) == (0, 1)
-    assert (0, [(1, address("rx", 3, "RX_FRAMES")), (-1, address("parser", 3, "FRAMES_IN")),
-                (-1, address("rx", 3, "RX_RESET_DROPS"))]) in result.sums
-    offered = sum(f.tap == 3 for f in scenario.frames)
-    balance = [terms for value, terms in result.sums
-               if value == offered and (1, address("rx", 3, "RX_CUT_FRAMES")) in terms]
-    assert len(balance) == 1 and (1, address("rx", 3, "RX_FRAMES")) in balance[0]
-    for tap in range(3):
-        assert count(result, "rx", tap, "RX_RESET_DROPS") == 0
+    assert sum(o.optional for o in result.outputs) == 4
+    for tap in range(4):
+        assert out[frames["last%d" % tap]].optional
+        low, high = result.counters[("rx", tap, "RX_RESET_DROPS")]
+        assert (low, high) == (0, 1)
+        assert (0, [(1, address("rx", tap, "RX_FRAMES")),
+                    (-1, address("parser", tap, "FRAMES_IN")),
+                    (-1, address("rx", tap, "RX_RESET_DROPS"))]) in result.sums
+        offered = sum(f.tap == tap for f in scenario.frames)
+        balance = [terms for value, terms in result.sums
+                   if value == offered and (1, address("rx", tap, "RX_CUT_FRAMES")) in terms]
+        assert len(balance) == 1 and (1, address("rx", tap, "RX_FRAMES")) in balance[0]
 
 
 def test_first_fragment_takes_the_reserve_when_held_cells_fill_the_pool():
