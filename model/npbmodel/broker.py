@@ -489,9 +489,11 @@ class Broker:
     def _forget(self, context, time):
         for tap, table in enumerate(self.tables):
             for key, entries in list(table.items()):
-                if context in entries:
-                    entries.remove(context)
-                    if not entries:
+                kept = [entry for entry in entries if entry is not context]
+                if len(kept) < len(entries):
+                    if kept:
+                        table[key] = kept
+                    else:
                         del table[key]
                     self.forgotten[(tap,) + key] = time
 
@@ -821,7 +823,7 @@ class Broker:
         if parsed.first:
             count("FIRST_FRAGMENTS")
             entries = self.tables[tap].setdefault((owner, parsed.fingerprint), [])
-            if context not in entries:
+            if not any(entry is context for entry in entries):
                 entries.append(context)
                 self.entry_times[(tap, id(context))] = now
             if context.tool < 0:

@@ -435,3 +435,31 @@ def test_timeout_writes_clamp_the_whole_word(address, value, expected):
 def test_counter_left_out_without_control_writes():
     result = broker.run(scenario([(0, 100 * US, plain())]))
     assert ("tool", 0, "TX_DISABLED_DISCARDS") not in result.counters
+
+
+def test_release_queue_with_frames_before_a_long_tx_reset_is_refused():
+    from npbmodel.scenario import Reset
+    tool = 1
+    s = scenario([(0, 100 * US, plain_to(tool, seed=1)), (0, 130 * US, plain_to(tool, seed=2))])
+    s.resets.append(Reset("tx", 120 * US, 40 * US))
+    with pytest.raises(broker.Ambiguous):
+        broker.run(s)
+    # the same queue long before the reset is empty, and a frame inside it is exact
+    s = scenario([(0, 30 * US, plain_to(tool, seed=1)), (0, 130 * US, plain_to(tool, seed=2))])
+    s.resets.append(Reset("tx", 120 * US, 40 * US))
+    result = broker.run(s)
+    assert [o.optional for o in result.outputs] == [False, False]
+
+
+def test_full_release_queue_drops_and_uncovers():
+    from npbmodel.scenario import Reset
+    tool = 2
+    frames = [plain_to(tool, size=1900, seed=k) for k in range(3)]
+    words = [(len(f) + 7) // 8 + 1 for f in frames]
+    assert sum(words[:2]) <= 512 < sum(words)
+    s = scenario([(0, 125 * US + k * 17 * US, f) for k, f in enumerate(frames)])
+    s.resets.append(Reset("tx", 120 * US, 60 * US))
+    result = broker.run(s)
+    assert [o.data for o in result.outputs] == frames[:2]
+    assert count(result, "parser", 0, "RELEASE_QUEUE_DROPS") == 1
+    assert count(result, "parser", 0, "UNFRAGMENTED") == 2
