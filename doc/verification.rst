@@ -119,9 +119,9 @@ Exact and conserved outcomes
 
 Exact outcomes are the tool of every frame, the set of frames at each tool, the order
 chains, and every counter in a ``K`` line. The host's timeout writes are clamped as whole
-32-bit words (``HOLD_TIMEOUT`` 1 to 500, ``REASM_TIMEOUT`` 1 to 65,535). The generator keeps the events of an exact
-scenario clear of these margins, and the reference broker refuses a scenario that breaks
-one:
+32-bit words (``HOLD_TIMEOUT`` 1 to 500, ``REASM_TIMEOUT`` 1 to 65,535). The generator
+keeps the events of an exact scenario clear of these margins, and the reference broker
+refuses a scenario that breaks one:
 
 =====================================================  ==========================
 Margin                                                 Value
@@ -433,4 +433,4 @@ Limits of the model
   could depend on a close near its opening, or when one of the entries was made less than
   5 us before, because an outstanding first fragment takes priority over the table.
 * Release queues are modelled only while a tx_clk reset stops the grants. The frames left
-  on the wire or in a transmit FIFO at the reset stay optional, as before.
+  on the wire or in a transmit FIFO at the reset stay optional.

@@ -149,8 +149,8 @@ def ipv6_chain_first(long):
         "leaves the first",
         "fragment's tool and nothing expires. In B six headers come before the Fragment "
         "header, so every",
-        "fragment of B stops at the bound before any Fragment header and is unfragmented, "
-        "as before.",
+        "fragment of B stops at the bound before any Fragment header and is "
+        "unfragmented.",
     ]
     cases = [
         ("S", (pk.EXT_HOP, pk.EXT_DEST, (pk.EXT_ROUTING, {"segments": 1}), pk.EXT_DEST),
