@@ -320,8 +320,8 @@ Found during the design
      - low
      - The whole written value is clamped (specification, SPI and registers), and the
        model follows it.
-     - ``tests/cases/timeout_clamp`` (0, 0xFFFFFFFF, 0x200, 0 and 0x10000 written and
-       read back, and expiries that depend on the clamped values),
+     - Fixed. ``tests/cases/timeout_clamp`` (0, 0xFFFFFFFF, 0x200, 0 and 0x10000
+       written and read back, and expiries that depend on the clamped values),
        ``tests/model/test_broker.py``.
    * - C10
      - When a tap's crossing resets (``rx_clk`` reset or clock loss), frames stored in the
