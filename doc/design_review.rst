@@ -90,7 +90,8 @@ Review of the plan
        most 500 us.
      - ``models/credit.m`` (reserve conservation), ``tests/unit/owner`` (one reserve at a
        time, its cells never credited to a pool). ``tests/cases/skew_530`` stays inside
-       the pools and never needs the reserve. A top-level case that takes it: planned.
+       the pools and never needs the reserve. ``tests/cases/reserve_first`` (204 held
+       cells of one tap, then a 37-cell first fragment on the reserve).
    * - A8
      - Sixteen interleaved datagrams per tap open all 64 contexts at one owner. Credits
        tied to contexts never return and the owner locks until the reassembly timeout.
@@ -267,8 +268,10 @@ Found during the design
      - Fixed in the parser. ``tests/unit/parser`` (first fragments stopped after the
        Fragment header at the seventh header, past byte 256 and past the frame end, each
        with later fragments before and after it, the later ones covered from the table;
-       the bound before and at the Fragment header left unfragmented). Top-level scenario:
-       planned.
+       the bound before and at the Fragment header left unfragmented),
+       ``tests/cases/ipv6_chain_first`` (first fragments stopped at the seventh header
+       and at byte 256 after their Fragment header, their later fragments held first),
+       ``tests/cases/ipv6_chains``, ``tests/model/test_parser.py``.
    * - C4
      - The test of row A12 (first fragments 60 us late at full skew) exceeds a pool when
        several taps hold 14 fragments at one owner at once: 14 x 17 + 17 = 255 cells.
@@ -292,8 +295,8 @@ Found during the design
        unchanged, the bit changed in mid-frame, sent and discarded frames interleaved),
        ``tests/cases/tool_disable`` (tool 2 disabled in traffic and loaded by four taps
        at line rate, six fragments of 48 cells from one tap to one owner, a group, then
-       enabled again), ``tests/model/test_broker.py``. The reference model still refuses
-       a disabled tap.
+       enabled again), ``tests/model/test_broker.py``. ``tests/cases/tap_disable`` (a tap
+       disabled and enabled again in traffic).
    * - C6
      - ``TX_ABORTS`` counts frames cut by a ``core_clk`` reset, but that reset's sweep
        clears every counter.
@@ -322,8 +325,9 @@ Found during the design
      - low
      - The whole written value is clamped (specification, SPI and registers), and the
        model follows it.
-     - Open for the model. The committed scenarios write values inside the ranges, so no
-       expected result depends on it yet.
+     - Fixed. ``tests/cases/timeout_clamp`` (0, 0xFFFFFFFF, 0x200, 0 and 0x10000
+       written and read back, and expiries that depend on the clamped values),
+       ``tests/model/test_broker.py``.
    * - C10
      - When a tap's crossing resets (``rx_clk`` reset or clock loss), frames stored in the
        receive FIFO behind the one the parser reads are discarded without a counter of
@@ -333,6 +337,9 @@ Found during the design
        ``FRAMES_IN`` (specification, Drop points). A counter for them would make every
        drop point counted.
      - Open. ``tests/unit/tap`` (clock stopped with frames waiting, no stale frame).
+       ``tests/cases/reset_rx_fifo`` (rx_clk resets 24 to 120 ns after a good frame),
+       ``reset_rx`` and ``tap_loss`` check ``RX_FRAMES`` against ``FRAMES_IN`` plus
+       ``RX_RESET_DROPS`` and that every frame is counted once.
    * - C11
      - The plan gives the crossbar 8 block RAMs per source for five queues of 512 words,
        and the requirements' table 32 in all. Five queues of 512 x 64 bits are 163,840
@@ -398,4 +405,6 @@ Found during the design
      - Fixed. ``tests/cases/model_cex_full_queue_uncovered.txt``, ``tests/unit/parser``
        (a first fragment, a table hit and a reserve grant without a free word, each sent
        uncovered and counted, one free word taking the placeholder, frames of the flow
-       written before and after). Top-level scenario: planned.
+       written before and after), ``tests/cases/queue_full`` (a release queue filled
+       during a tx_clk reset, two fragments counted in ``UNCOVERED_FRAGMENTS``, their
+       datagram in no order chain).

@@ -30,6 +30,10 @@ POOL_CELLS = 240
 CONTEXT_CREDITS = 15
 CELL_MARGIN = 36                    # cells a source may have in flight besides held ones
 CREDIT_MARGIN = 2
+RESERVE_SLACK_NS = 20000            # released cells may wait this long beyond the estimate
+QUEUE_WORDS = 512
+STALL_GUARD_NS = 3000               # tx_clk reset against a release queue entry
+QUEUE_CLEAR_NS = 60000              # a queue is empty this long after its last entry
 TOOL_BACKLOG_LIMIT = 4692           # burst tolerance with 2,000-byte frames
 TOOL_BYTE_NS = 8.0
 RELEASE_LATENCY_NS = 2000
@@ -37,6 +41,7 @@ RELEASE_LATENCY_NS = 2000
 # backlog and the release latency after the model's emission time.
 TOOL_SWITCH_BEFORE_NS = TOOL_BACKLOG_LIMIT * TOOL_BYTE_NS + RELEASE_LATENCY_NS + 10000
 TOOL_SWITCH_AFTER_NS = 3000
+TAP_SWITCH_NS = 1000                # tap enable bit against the start of a frame
 
 
 class Ambiguous(Exception):
@@ -66,6 +71,10 @@ class Output:
     arrival: float = 0.0
     exact: bool = True
     discarded: bool = False
+    reserve: bool = False
+    departs: float = 0.0
+    instance: int = 0
+    stalled: bool = False
 
 
 @dataclass
@@ -89,6 +98,8 @@ class Fragment:
     flags: tuple = (False, False, False)
     output: Output = None
     lossy: bool = False
+    reserve: bool = False           # admitted on the owner's reserve
+    queue_full: bool = False        # tool known, but no word for the placeholder
 
 
 @dataclass
@@ -114,6 +125,8 @@ class Context:
     instance: int = 0
     tap_times: dict = field(default_factory=dict)
     last_tap: int = -1
+    slot: int = 0                   # context number at the owner
+    slot_sure: bool = True
 
     def close_window(self, hold_ns, reasm_ns):
         if self.state == "holding":
@@ -205,7 +218,7 @@ class Broker:
         self.latest_close = 0.0
         self.forgotten = {}
         self.refused = set()
-        self.doubled = set()
+        self.entry_times = {}                       # (tap, context) -> table entry time
         self.pool_spans = []
         self.admissions = []
         self.max_held_cells = 0
@@ -215,7 +228,14 @@ class Broker:
         self.tool_enable = 0xF
         self.tool_switches = []                     # (earliest, latest, tools that change)
         self.tool_control = False                   # a CONTROL write touched the tool bits
+        self.tap_enables = [(-1.0, -1.0, 0xF)]      # (earliest, latest, tap bits) per write
         self.discarded = []
+        self.timeout_written = 0.0                  # latest end of a timeout write
+        self.stalls = [(r.time, r.time + r.duration) for r in scenario.resets
+                       if r.domain == "tx"]
+        self.queue_words = defaultdict(int)         # (tap, tool) words held by a stall
+        self.queue_entries = {}                     # (tap, tool) -> (time, stalled)
+        self.exempt = set()                         # datagrams that left the order rules
 
     # TAP TIMING
 
@@ -275,7 +295,7 @@ class Broker:
             start_min = end_min
         return events
 
-    def _apply_write(self, access):
+    def _apply_write(self, access, access_end=0.0):
         address, value = access.address, access.value
         if regs.KEY_BASE <= address < regs.KEY_BASE + 11:
             self.shadow_key[address - regs.KEY_BASE] = value
@@ -287,14 +307,14 @@ class Broker:
                 self.config.tool_map = [(self.shadow_map[n // 16] >> (2 * (n % 16))) & 3
                                         for n in range(256)]
         elif address == regs.HOLD_TIMEOUT:
-            self.hold_ns = min(max(value & 0x1FF, 1), 500) * NS_PER_US
+            self.timeout_written = access_end
+            self.hold_ns = regs.clamp(value, regs.HOLD_RANGE_US) * NS_PER_US
         elif address == regs.REASM_TIMEOUT:
-            self.reasm_ns = max(value & 0xFFFF, 1) * NS_PER_US
+            self.timeout_written = access_end
+            self.reasm_ns = regs.clamp(value, regs.REASM_RANGE_US) * NS_PER_US
         elif address == regs.TINY_THRESHOLD:
             self.config.tiny_threshold = value & 0x7FF
         elif address == regs.CONTROL:
-            if value & regs.TAP_ENABLE_MASK != regs.TAP_ENABLE_MASK:
-                raise ValueError("the model does not cover disabled taps")
             self.tool_enable = (value >> regs.TOOL_ENABLE_SHIFT) & 0xF
 
     def _reset_core_state(self):
@@ -343,12 +363,60 @@ class Broker:
                 return True
         return False
 
+    def _tap_enabled(self, arrival):
+        """The tap bit as the receive MAC samples it at the frame's SFD."""
+        tap, start = arrival.tap, arrival.start
+        enabled = True
+        for earliest, latest, bits in self.tap_enables:
+            if latest < start - TAP_SWITCH_NS:
+                enabled = bool(bits >> tap & 1)
+            elif earliest <= start + TAP_SWITCH_NS and bool(bits >> tap & 1) != enabled:
+                raise Ambiguous("frame %s on tap %d near a change of its enable bit"
+                                % (arrival.label, tap))
+        return enabled
+
+    def _stalled(self, time):
+        """A tx_clk reset surely holds every grant back at this time."""
+        return any(start + STALL_GUARD_NS <= time <= end - STALL_GUARD_NS
+                   for start, end in self.stalls)
+
+    def _effective(self, time):
+        for start, end in self.stalls:
+            if start <= time <= end:
+                return end
+        return time
+
+    def _queue_entry(self, tap, tool, words, time):
+        """Write words into release queue (tap, tool); False when they do not fit.
+
+        The queue is modelled only while a tx_clk reset stops every grant, when it fills
+        word by word. Otherwise the burst tolerance keeps it from filling."""
+        key = (tap, tool)
+        previous = self.queue_entries.get(key)
+        stalled = self._stalled(time)
+        if stalled:
+            if previous is not None and not previous[1] and time - previous[0] < QUEUE_CLEAR_NS:
+                raise Ambiguous("release queue (%d, %d) may hold frames at the reset"
+                                % key)
+            if self.queue_words[key] + words > QUEUE_WORDS:
+                return False
+            self.queue_words[key] += words
+        elif previous is not None and previous[1]:
+            if time - previous[0] < QUEUE_CLEAR_NS:
+                raise Ambiguous("release queue (%d, %d) still drains after the reset" % key)
+            self.queue_words[key] = 0
+        self.queue_entries[key] = (time, stalled)
+        return True
+
     # OUTPUTS AND CHAINS
 
     def _emit(self, tool, data, time, optional, flags=(False, False, False), from_owner=False):
-        output = Output(tool, bytes(data), time, optional or self._in_window("tx", time)
+        # frames that wait out a tx_clk reset in a queue or an owner list are sent after it
+        windowed = self._in_window("tx", time) and not self._stalled(time)
+        output = Output(tool, bytes(data), time, optional or windowed
                         or self._in_window("core", time), serial=self.serial, flags=flags,
                         from_owner=from_owner)
+        output.stalled = self._stalled(time)
         self.serial += 1
         for earliest, latest, tools in self.tool_switches:
             if tools >> tool & 1 and (earliest - TOOL_SWITCH_BEFORE_NS <= time
@@ -392,7 +460,8 @@ class Broker:
             for context in list(self.contexts[owner].values()):
                 low, high = context.close_window(self.hold_ns, self.reasm_ns)
                 if high + TIMER_MARGIN_NS < now:
-                    self._close(context, low)
+                    # a shorter timeout written late closes older contexts at the write
+                    self._close(context, max(low, self.timeout_written))
                 elif (low - TIMER_MARGIN_NS <= now and context.key == key
                       and not context.uncertain):
                     raise Ambiguous("fragment near the timeout of its context")
@@ -419,9 +488,40 @@ class Broker:
 
     def _forget(self, context, time):
         for tap, table in enumerate(self.tables):
-            for key in [k for k, v in table.items() if v is context]:
-                del table[key]
-                self.forgotten[(tap,) + key] = time
+            for key, entries in list(table.items()):
+                kept = [entry for entry in entries if entry is not context]
+                if len(kept) < len(entries):
+                    if kept:
+                        table[key] = kept
+                    else:
+                        del table[key]
+                    self.forgotten[(tap,) + key] = time
+
+    def _pick_slot(self, owner, now):
+        """The lowest free context number, and whether a close near now could change it."""
+        sure, maybe = set(), set()
+        for other in self.contexts[owner].values():
+            low, _ = other.close_window(self.hold_ns, self.reasm_ns)
+            if other.uncertain or not other.slot_sure or low - TIMER_MARGIN_NS <= now:
+                maybe.add(other.slot)
+            else:
+                sure.add(other.slot)
+        pessimistic = min(n for n in range(MAX_CONTEXTS + 1) if n not in sure | maybe)
+        optimistic = min(n for n in range(MAX_CONTEXTS + 1) if n not in sure)
+        return pessimistic, pessimistic == optimistic
+
+    def _lookup(self, tap, owner, fingerprint, now, label):
+        """The parser's table search: the first full match in context order."""
+        entries = self.tables[tap].get((owner, fingerprint), [])
+        if now_close(self.forgotten.get((tap, owner, fingerprint)), now):
+            raise Ambiguous("fragment %s parsed as its table entry leaves" % label)
+        if len(entries) > 1:
+            if not all(entry.slot_sure for entry in entries):
+                raise Ambiguous("context numbers of equal fingerprints not known")
+            if any(now - self.entry_times[(tap, id(entry))] < TIE_NS for entry in entries):
+                # an outstanding first fragment takes priority over the table
+                raise Ambiguous("fragment %s meets a new entry of its fingerprint" % label)
+        return min(entries, key=lambda entry: entry.slot) if entries else None
 
     def _reclaim(self, owner, now):
         contexts = self.contexts[owner]
@@ -437,7 +537,7 @@ class Broker:
                 self.reclaimed.append((now, victim.state, victim.key))
                 self.counters.add("owner", owner, "RECLAIMS", certain=not victim.uncertain)
                 self._forget(victim, now)
-                return
+                return victim
         raise Ambiguous("no context can be reclaimed")
 
     # MAIN LOOP
@@ -459,13 +559,15 @@ class Broker:
         enable = 0xF
         for start, latest, access in writes:
             if access.address == regs.CONTROL:
+                self.tap_enables.append((start, latest, access.value & regs.TAP_ENABLE_MASK))
                 self.tool_control = True
                 new = (access.value >> regs.TOOL_ENABLE_SHIFT) & 0xF
                 if new != enable:
                     self.tool_switches.append((start, latest, new ^ enable))
                 enable = new
-        if self.tool_switches and any(r.domain == "core" for r in self.scenario.resets):
-            raise ValueError("the model does not cover a core reset with tool enable changes")
+        if ((self.tool_switches or len(self.tap_enables) > 1)
+                and any(r.domain == "core" for r in self.scenario.resets)):
+            raise ValueError("the model does not cover a core reset with enable changes")
 
         events = []
         for arrival in arrivals:
@@ -483,7 +585,9 @@ class Broker:
         for time, _, _, (kind, item) in events:
             last_event = max(last_event, time)
             if kind == "write":
-                self._apply_write(item)
+                if item.address in (regs.HOLD_TIMEOUT, regs.REASM_TIMEOUT):
+                    self._advance(time)
+                self._apply_write(item, time)
             elif kind == "core_reset":
                 self._advance(time)
                 self._reset_core_state()
@@ -530,6 +634,8 @@ class Broker:
         arrival.uncertain = uncertain
         certain = not uncertain
         if arrival.cut:
+            if not self._tap_enabled(arrival):
+                raise ValueError("the model does not cover a clock loss on a disabled tap")
             self.counters.add("rx", tap, "RX_CUT_FRAMES")
             return
         size = len(arrival.data)
@@ -542,9 +648,12 @@ class Broker:
         if not pk.fcs_ok(arrival.data):
             self.counters.add("rx", tap, "RX_FCS_ERRORS", certain=certain)
             return
+        if not self._tap_enabled(arrival):
+            self.counters.add("rx", tap, "RX_FIFO_DROPS", certain=certain)
+            return
         if uncertain:
             for name in ("RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS", "RX_FIFO_DROPS",
-                         "RX_CUT_FRAMES", "RX_ERRORS"):
+                         "RX_CUT_FRAMES", "RX_ERRORS", "RX_RESET_DROPS"):
                 self.counters.add("rx", tap, name, certain=False)
         self.counters.add("rx", tap, "RX_FRAMES", certain=certain)
         self.counters.add("rx", tap, "RX_BYTES", size, certain=certain)
@@ -558,6 +667,9 @@ class Broker:
 
         if not parsed.fragment:
             tool = self.config.tool_map[parsed.flow_hash & 0xFF]
+            if not self._queue_entry(tap, tool, (size + 7) // 8 + 1, arrival.end):
+                self.counters.add("parser", tap, "RELEASE_QUEUE_DROPS", certain=certain)
+                return
             self.counters.add("parser", tap, "UNFRAGMENTED", certain=certain)
             output = self._emit(tool, arrival.data, arrival.end, uncertain)
             self._flow_chain(parsed.flow_tuple, tap, tool, output)
@@ -593,29 +705,39 @@ class Broker:
         if parsed.first:
             fragment.tool = self.config.tool_map[parsed.flow_hash & 0xFF]
         else:
-            entry = self.tables[tap].get((owner, parsed.fingerprint))
+            entry = self._lookup(tap, owner, parsed.fingerprint, arrival.end, arrival.label)
             if entry is not None:
-                if (tap, owner, parsed.fingerprint) in self.doubled:
-                    raise Ambiguous("two table entries share a fingerprint")
+                # the owner decides whether the placeholder covers it
                 fragment.tool = entry.tool
-                # a hit on another datagram's entry gets an empty group at that tool, and
-                # the fragment itself goes out uncovered
-                fragment.covered = entry.key == parsed.context_key
+                fragment.covered = True
                 self.counters.add("parser", tap, "TABLE_HITS", certain=certain)
-            elif now_close(self.forgotten.get((tap, owner, parsed.fingerprint)), arrival.end):
-                raise Ambiguous("fragment %s parsed as its table entry leaves" % arrival.label)
-        if fragment.tool >= 0:
+        if fragment.tool >= 0 and not self._queue_entry(tap, fragment.tool, 1, arrival.end):
+            # sent without a placeholder, so its datagram leaves the flow order rules
+            fragment.queue_full = True
+            fragment.covered = False
+            self.counters.add("parser", tap, "UNCOVERED_FRAGMENTS", certain=certain)
+        elif fragment.tool >= 0:
             self.counters.add("parser", tap, "PLACEHOLDERS", certain=certain)
             self.counters.add("tool", fragment.tool, "TX_GROUPS", certain=certain)
         self.counters.add("parser", tap, "FRAGMENTS", certain=certain)
-        if not lossy:
-            self.admissions.append((tap, owner, arrival.end, frame_cells(len(arrival.data)),
-                                    arrival.label))
+        cells = frame_cells(len(arrival.data))
+        if parsed.first and not lossy and (
+                self.held_cells[(tap, owner)] + cells > POOL_CELLS
+                or self.holding[(tap, owner)] >= CONTEXT_CREDITS):
+            # held cells stay until their group leaves, so the pool surely lacks room
+            fragment.reserve = True
+            self.counters.add("parser", tap, "RESERVE_GRANTS")
+            self.counters.add("owner", owner, "RESERVE_USES")
+        if not lossy and not fragment.reserve:
+            self.admissions.append((tap, owner, arrival.end, cells, arrival.label,
+                                    parsed.first))
         if lossy:
             self.counters.add("parser", tap, "ADMISSION_DROPS_OWNER%d" % owner, certain=False)
-            for name in ("RESERVE_GRANTS", "CONTEXT_REFUSALS"):
-                self.counters.add("parser", tap, name, certain=False)
-            self.counters.add("owner", owner, "RESERVE_USES", certain=False)
+            self.counters.add("parser", tap, "CONTEXT_REFUSALS", certain=False)
+            if parsed.first:
+                # only a first fragment asks for the reserve
+                self.counters.add("parser", tap, "RESERVE_GRANTS", certain=False)
+                self.counters.add("owner", owner, "RESERVE_USES", certain=False)
         self._owner(fragment)
 
     def _owner(self, fragment):
@@ -641,11 +763,14 @@ class Broker:
                     low, high = other.close_window(self.hold_ns, self.reasm_ns)
                     if low - TIMER_MARGIN_NS <= now <= high + TIMER_MARGIN_NS:
                         raise Ambiguous("context table full near a timeout")
-                self._reclaim(owner, now)
+                victim = self._reclaim(owner, now)
+                slot, slot_sure = victim.slot, victim.slot_sure
+            else:
+                slot, slot_sure = self._pick_slot(owner, now)
             self.context_numbers += 1
             context = Context(self.context_numbers, parsed.context_key, owner,
                               parsed.fingerprint, tap, now, instance=self.context_numbers,
-                              uncertain=lossy)
+                              uncertain=lossy, slot=slot, slot_sure=slot_sure and not lossy)
             contexts[parsed.context_key] = context
             count("CONTEXTS_OPENED")
             fresh = True
@@ -660,6 +785,8 @@ class Broker:
                 raise Ambiguous("fragments %s of one datagram from two taps too close"
                                 % arrival.label)
         context.tap_times[tap] = now
+        if fragment.queue_full:
+            self.exempt.add(context.instance)
         context.last_time = max(context.last_time, now)
         context.last_tap = tap
 
@@ -689,12 +816,16 @@ class Broker:
             count("LATE_FRAGMENTS")
 
         # ROUTING
+        if not parsed.first and fragment.covered and (context.state == "holding"
+                                                      or context.tool != fragment.tool):
+            # the owner answers the placeholder with an empty group
+            fragment.covered = False
         if parsed.first:
             count("FIRST_FRAGMENTS")
-            present = self.tables[tap].get((owner, parsed.fingerprint))
-            if present is not None and present is not context:
-                self.doubled.add((tap, owner, parsed.fingerprint))
-            self.tables[tap][(owner, parsed.fingerprint)] = context
+            entries = self.tables[tap].setdefault((owner, parsed.fingerprint), [])
+            if not any(entry is context for entry in entries):
+                entries.append(context)
+                self.entry_times[(tap, id(context))] = now
             if context.tool < 0:
                 if not fresh:
                     self.holding[(context.opener, owner)] -= 1
@@ -705,7 +836,7 @@ class Broker:
             else:
                 if fragment.tool != context.tool:
                     raise Ambiguous("first fragments of one datagram map to two tools")
-                fragment.covered = True
+                fragment.covered = not fragment.queue_full
                 self._release_one(context, fragment, now)
         elif context.state == "holding":
             context.held.append(fragment)
@@ -765,6 +896,8 @@ class Broker:
         fragment.output.owner = context.owner
         fragment.output.arrival = fragment.arrival.end
         fragment.output.exact = not lossy
+        fragment.output.reserve = fragment.reserve
+        fragment.output.instance = context.instance
         self._chain(("datagram", context.instance, fragment.arrival.tap), fragment.output)
 
     # LOAD CHECK
@@ -772,19 +905,28 @@ class Broker:
     def _check_tool_load(self):
         """Fluid estimate of each tool and of the owner cells its waiting frames hold."""
         for tool in range(4):
-            backlog, clock, worst, departs = 0.0, 0.0, 0.0, 0.0
+            backlog, clock, worst, departs, drained = 0.0, 0.0, 0.0, 0.0, -1e18
             for output in sorted((o for o in self.outputs if o.tool == tool),
-                                 key=lambda o: (o.time, o.serial)):
+                                 key=lambda o: (self._effective(o.time), o.serial)):
                 wire = (len(output.data) + 20) * TOOL_BYTE_NS
-                departs = max(departs, output.time) + wire
-                if output.from_owner:
+                time = self._effective(output.time)
+                departs = max(departs, time) + wire
+                output.departs = departs
+                if output.from_owner and not output.reserve:
                     self.pool_spans.append((output.source, output.owner, output.arrival,
                                             departs + RELEASE_LATENCY_NS,
                                             frame_cells(len(output.data))))
                 if output.optional:
                     continue
-                backlog = max(0.0, backlog - (output.time - clock) / TOOL_BYTE_NS)
-                clock = output.time
+                if output.stalled:
+                    # its queue is modelled word by word, and it leaves after the reset
+                    drained = departs
+                    continue
+                if time < drained + TIMER_MARGIN_NS:
+                    raise Ambiguous("frame for tool %d while it sends what a reset held"
+                                    % tool)
+                backlog = max(0.0, backlog - (time - clock) / TOOL_BYTE_NS)
+                clock = time
                 backlog += len(output.data) + 20
                 worst = max(worst, backlog)
             if worst > TOOL_BACKLOG_LIMIT and not self.scenario.lossy:
@@ -795,12 +937,27 @@ class Broker:
         for source, owner, start, end, cells in self.pool_spans:
             spans[(source, owner)].append((start, end, cells))
         worst = 0
-        for source, owner, time, cells, label in self.admissions:
+        requests = [(o.owner, o.arrival, o.departs + RELEASE_LATENCY_NS, o.serial)
+                    for o in self.outputs + self.discarded if o.reserve]
+        for source, owner, time, cells, label, first in self.admissions:
             used = sum(c for start, end, c in spans[(source, owner)] if start < time < end)
             worst = max(worst, used + cells)
             if used + cells > POOL_CELLS:
                 raise Ambiguous("fragment %s from tap %d finds %d cells in use at owner %d"
                                 % (label, source, used, owner))
+            late = sum(c for start, end, c in spans[(source, owner)]
+                       if start < time < end + RESERVE_SLACK_NS)
+            if first and late + cells > POOL_CELLS:
+                # released cells that leave late could send this one to the reserve
+                self.counters.add("parser", source, "RESERVE_GRANTS", certain=False)
+                self.counters.add("owner", owner, "RESERVE_USES", certain=False)
+                requests.append((owner, time, time + RESERVE_SLACK_NS, label))
+        # the reserve serves one fragment at a time and refuses the others
+        for owner, start, end, name in requests:
+            for other, time, _, other_name in requests:
+                if (other == owner and other_name != name
+                        and start - TIMER_MARGIN_NS <= time <= end + TIMER_MARGIN_NS):
+                    raise Ambiguous("two requests for the reserve of owner %d" % owner)
         self.max_pool_cells = worst
         self.notes.append("largest pool use %d cells" % worst)
 
@@ -811,7 +968,7 @@ class Broker:
         for name, members in self.chain_members.items():
             unique = []
             for member in members:
-                if member.discarded:
+                if member.discarded or (member.from_owner and member.instance in self.exempt):
                     continue
                 if not unique or unique[-1] is not member:
                     unique.append(member)
@@ -825,14 +982,6 @@ class Broker:
         sums = self._sums()
         for tap in range(4):
             self.counters.unchecked("rx", tap, "RX_LINK_DOWNS")
-        if max(self.max_held_cells, self.max_pool_cells) > POOL_CELLS // 2:
-            # released fragments still waiting for their tool hold cells too, so a first
-            # fragment may need the reserve
-            firsts = sum(self.counters.values[("owner", o, "FIRST_FRAGMENTS")][1] or 0
-                         for o in range(4))
-            for index in range(4):
-                self.counters.values[("parser", index, "RESERVE_GRANTS")] = [0, firsts]
-                self.counters.values[("owner", index, "RESERVE_USES")] = [0, firsts]
         counters = {key: tuple(value) for key, value in self.counters.values.items()}
         if not self.tool_control:
             # scenarios that never write CONTROL keep their expected files unchanged
@@ -864,9 +1013,32 @@ class Broker:
             raise RuntimeError("order chains form a cycle")
         return ordered
 
+    def _starts_in_reset(self, tap, time):
+        for reset in self.scenario.resets:
+            if reset.domain == "rx%d" % tap and (
+                    reset.time <= time <= reset.time + reset.duration + RESET_AFTER_NS["rx"]):
+                return True
+        return False
+
     def _sums(self):
         address = regs.counter_address
         sums = []
+        if not any(r.domain == "core" for r in self.scenario.resets):
+            # a crossing reset drops stored frames after RX_FRAMES counted them
+            crossed = {loss.tap for loss in self.scenario.losses}
+            crossed |= {int(r.domain[2:]) for r in self.scenario.resets
+                        if r.domain.startswith("rx")}
+            for tap in sorted(crossed):
+                sums.append((0, [(1, address("rx", tap, "RX_FRAMES")),
+                                 (-1, address("parser", tap, "FRAMES_IN")),
+                                 (-1, address("rx", tap, "RX_RESET_DROPS"))]))
+                # every frame that starts outside a reset is counted at exactly one point
+                if not any(self._starts_in_reset(frame.tap, frame.time)
+                           for frame in self.scenario.frames if frame.tap == tap):
+                    offered = sum(frame.tap == tap for frame in self.scenario.frames)
+                    sums.append((offered, [(1, address("rx", tap, name)) for name in (
+                        "RX_FRAMES", "RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS",
+                        "RX_FIFO_DROPS", "RX_ERRORS", "RX_CUT_FRAMES")]))
         if self.tool_control and not (self.scenario.lossy or self.windows):
             # every frame that reaches a tool port is either sent or dropped as disabled
             routed = defaultdict(int)
@@ -878,9 +1050,12 @@ class Broker:
         if not (self.scenario.lossy or self.windows):
             return sums
         unfragmented = defaultdict(int)
+        unsure = set()
         for output in self.outputs + self.discarded:
             if not output.from_owner and not output.optional:
                 unfragmented[output.tool] += 1
+            elif not output.from_owner:
+                unsure.add(output.tool)
         for tap in range(4):
             low, high = self.counters.values[("parser", tap, "FRAGMENTS")]
             if low == high:
@@ -901,6 +1076,9 @@ class Broker:
         if not any(kind in ("tx", "core") for kind, *_ in self.windows):
             sums.append((0, terms))
             for tool in range(4):
+                if tool in unsure:
+                    # an optional unfragmented frame may or may not be sent
+                    continue
                 terms = [(1, address("tool", tool, "TX_FRAMES")),
                          (-1, address("tool", tool, "TX_OWNER_FRAMES"))]
                 if self.tool_control:

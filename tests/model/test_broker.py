@@ -3,7 +3,7 @@ import pytest
 from npbmodel import broker, regs
 from npbmodel import packet as pk
 from npbmodel.parser import parse
-from npbmodel.scenario import Loss, Scenario
+from npbmodel.scenario import Access, Loss, Scenario
 from npbmodel.toeplitz import FRAG_KEY, toeplitz
 
 US = 1000
@@ -392,13 +392,74 @@ def test_frame_near_an_enable_change_is_refused():
     assert len(broker.run(s).outputs) == 1
 
 
-def test_disabled_tap_is_not_covered():
-    s = scenario([(0, 100 * US, plain())])
+def test_disabled_tap_drops_whole_frames():
+    kept, dropped, late = plain(seed=1), plain(seed=2), plain(seed=3)
+    bad = dropped[:-1] + bytes([dropped[-1] ^ 1])
+    s = scenario([(1, 30 * US, kept), (0, 100 * US, dropped), (0, 110 * US, bad),
+                  (0, 220 * US, late)])
     s.write(40 * US, regs.CONTROL, 0xFE)
-    with pytest.raises(ValueError):
+    s.write(200 * US, regs.CONTROL, 0xFF)
+    result = broker.run(s)
+    assert [o.data for o in result.outputs] == [kept, late]
+    assert count(result, "rx", 0, "RX_FIFO_DROPS") == 1
+    assert count(result, "rx", 0, "RX_FCS_ERRORS") == 1
+    assert count(result, "rx", 0, "RX_FRAMES") == 1
+    assert count(result, "parser", 0, "FRAMES_IN") == 1
+
+
+def test_frame_near_a_tap_enable_change_is_refused():
+    s = scenario([(0, 41 * US, plain())])
+    s.write(40 * US, regs.CONTROL, 0xFE)
+    with pytest.raises(broker.Ambiguous):
         broker.run(s)
+    # another tap is not affected
+    s = scenario([(1, 41 * US, plain())])
+    s.write(40 * US, regs.CONTROL, 0xFE)
+    assert len(broker.run(s).outputs) == 1
+
+
+@pytest.mark.parametrize("address, value, expected", [
+    (regs.HOLD_TIMEOUT, 0, 1), (regs.HOLD_TIMEOUT, 0x200, 500),
+    (regs.HOLD_TIMEOUT, 0xFFFFFFFF, 500), (regs.HOLD_TIMEOUT, 77, 77),
+    (regs.REASM_TIMEOUT, 0, 1), (regs.REASM_TIMEOUT, 0x10000, 65535),
+    (regs.REASM_TIMEOUT, 0xFFFFFFFF, 65535)])
+def test_timeout_writes_clamp_the_whole_word(address, value, expected):
+    limits = regs.HOLD_RANGE_US if address == regs.HOLD_TIMEOUT else regs.REASM_RANGE_US
+    assert regs.clamp(value, limits) == expected
+    model = broker.Broker(Scenario("unit", "unit"))
+    model._apply_write(Access("W", 10 * US, address, value))
+    field = model.hold_ns if address == regs.HOLD_TIMEOUT else model.reasm_ns
+    assert field == expected * US
 
 
 def test_counter_left_out_without_control_writes():
     result = broker.run(scenario([(0, 100 * US, plain())]))
     assert ("tool", 0, "TX_DISABLED_DISCARDS") not in result.counters
+
+
+def test_release_queue_with_frames_before_a_long_tx_reset_is_refused():
+    from npbmodel.scenario import Reset
+    tool = 1
+    s = scenario([(0, 100 * US, plain_to(tool, seed=1)), (0, 130 * US, plain_to(tool, seed=2))])
+    s.resets.append(Reset("tx", 120 * US, 40 * US))
+    with pytest.raises(broker.Ambiguous):
+        broker.run(s)
+    # the same queue long before the reset is empty, and a frame inside it is exact
+    s = scenario([(0, 30 * US, plain_to(tool, seed=1)), (0, 130 * US, plain_to(tool, seed=2))])
+    s.resets.append(Reset("tx", 120 * US, 40 * US))
+    result = broker.run(s)
+    assert [o.optional for o in result.outputs] == [False, False]
+
+
+def test_full_release_queue_drops_and_uncovers():
+    from npbmodel.scenario import Reset
+    tool = 2
+    frames = [plain_to(tool, size=1900, seed=k) for k in range(3)]
+    words = [(len(f) + 7) // 8 + 1 for f in frames]
+    assert sum(words[:2]) <= 512 < sum(words)
+    s = scenario([(0, 125 * US + k * 17 * US, f) for k, f in enumerate(frames)])
+    s.resets.append(Reset("tx", 120 * US, 60 * US))
+    result = broker.run(s)
+    assert [o.data for o in result.outputs] == frames[:2]
+    assert count(result, "parser", 0, "RELEASE_QUEUE_DROPS") == 1
+    assert count(result, "parser", 0, "UNFRAGMENTED") == 2

@@ -1,0 +1,363 @@
+from . import packet as pk
+from . import regs
+from .gen import TRAFFIC_START, US, Builder, Datagram, Flow, _colliding_tuple
+from .parser import parse
+from .scenario import Reset
+
+GAP = 12 * US
+
+
+def _write_and_check(b, address, value, limits):
+    b.write(address, value)
+    b.scenario.check(b.access_time, address, regs.clamp(value, limits))
+    b.access_time += GAP
+
+
+def timeout_clamp(long):
+    b = Builder("timeout_clamp", "timeout writes outside their ranges, read back and "
+                "obeyed", 301, long)
+    b.scenario.notes = [
+        "The host writes 0, 0xFFFFFFFF and 0x200 to HOLD_TIMEOUT and 0 and 0x10000 to "
+        "REASM_TIMEOUT, and reads",
+        "each back. The whole word is clamped, so they read 1, 500, 500, 1 and 65535. "
+        "The last values, 500",
+        "and 65535, hold while a later fragment of datagram D1 waits 400 us for its "
+        "first fragment and",
+        "a duplicate of D2 arrives 300 us after D2 completed. Both reach their tools "
+        "(D1 released, the",
+        "duplicate late and flagged), where a value cut to its field bits would have "
+        "given 1 us. Then",
+        "REASM_TIMEOUT is set to 150 and HOLD_TIMEOUT to 0, which reads 1, and a later "
+        "fragment of D3",
+        "expires before its first fragment arrives 40 us later.",
+    ]
+    hold, reasm = regs.HOLD_TIMEOUT, regs.REASM_TIMEOUT
+    for address, value in ((hold, 0), (hold, 0xFFFFFFFF), (reasm, 0), (hold, 0x200),
+                           (reasm, 0x10000)):
+        _write_and_check(b, address, value,
+                         regs.HOLD_RANGE_US if address == hold else regs.REASM_RANGE_US)
+
+    # HOLD_TIMEOUT 500 us, REASM_TIMEOUT 65,535 us
+    start = max(TRAFFIC_START, b.access_time) + 20 * US
+    one = b.datagram(b.flow(1), 2 * 64, 0).split(64)
+    b.send(0, one[1], start, "D1.1")
+    b.send(1, one[0], start + 400 * US, "D1.0")
+    two = b.datagram(b.flow(3), 2 * 64, 2)
+    first, second = two.split(64)
+    b.send(2, first, start + 10 * US, "D2.0")
+    b.send(2, second, label="D2.1")
+    b.send(3, two.piece(64, 64, ttl=40), start + 310 * US, "D2.late")
+
+    # REASM_TIMEOUT 150 us, HOLD_TIMEOUT 1 us
+    b.access_time = start + 460 * US
+    _write_and_check(b, reasm, 150, regs.REASM_RANGE_US)
+    _write_and_check(b, hold, 0, regs.HOLD_RANGE_US)
+    later = b.access_time + 20 * US
+    three = b.datagram(b.flow(2), 2 * 64, 1).split(64)
+    b.send(2, three[1], later, "D3.1")
+    b.send(2, three[0], later + 40 * US, "D3.0")
+    return b.finish()
+
+
+DESIGN_SCENARIOS = [timeout_clamp]
+
+
+def tap_disable(long):
+    b = Builder("tap_disable", "tap 1 disabled in mid-traffic and enabled again", 302, long)
+    b.setup(hold_us=100, reasm_us=200)
+    tap = 1
+    control_off = regs.CONTROL_DEFAULT & ~(1 << tap)
+    off_at, on_at = TRAFFIC_START + 150 * US, TRAFFIC_START + 400 * US
+    b.scenario.notes = [
+        "Tap 1 sends an unfragmented frame every 50 us and the other taps one every "
+        "100 us, to every tool.",
+        "CONTROL clears the enable bit of tap 1 at %d us and sets it again at %d us, and "
+        "both writes" % (off_at // US, on_at // US),
+        "are read back. Tap 1 stays 3 us clear of each write. While it is disabled, tap 1 "
+        "receives",
+        "unfragmented frames, a later fragment of datagram E (its first fragment arrived "
+        "on tap 0 before)",
+        "and the first fragment of datagram G (its later fragment arrived on tap 2). The "
+        "receive MAC drops",
+        "each of them whole (RX_FIFO_DROPS), so E is released without that fragment and "
+        "closes at the",
+        "reassembly timeout, and G's later fragment expires at the hold timeout. A bad-FCS "
+        "frame on the",
+        "disabled tap counts in RX_FCS_ERRORS, which is checked first. After the second "
+        "write, tap 1",
+        "carries frames and a datagram again.",
+    ]
+    flows = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
+    guards = [(off_at - 3 * US, off_at + 13 * US), (on_at - 3 * US, on_at + 13 * US)]
+    time, turn = TRAFFIC_START, 0
+    while time < on_at + 150 * US:
+        for source in range(4):
+            at = time + source * 700
+            if source != tap and turn % 4:
+                continue
+            if source == tap and turn % 2:
+                continue
+            if source == tap and any(low <= at <= high + 2 * US for low, high in guards):
+                continue
+            frame = flows[source][(turn + source) % 4].frame(64 + turn % 8)
+            b.send(source, frame, at)
+        turn += 1
+        time += 25 * US
+
+    b.write(regs.CONTROL, control_off, off_at)
+    b.scenario.check(off_at + GAP, regs.CONTROL, control_off)
+    b.write(regs.CONTROL, regs.CONTROL_DEFAULT, on_at)
+    b.scenario.check(on_at + GAP, regs.CONTROL, regs.CONTROL_DEFAULT)
+
+    # datagram E: first fragment on tap 0 while tap 1 is enabled, later fragment dropped
+    e = b.datagram(b.flow(2), 3 * 64, 3).split(64)
+    b.send(0, e[0], off_at - 60 * US, "E.0")
+    b.send(0, e[1], off_at - 50 * US, "E.1")
+    b.send(tap, e[2], off_at + 40 * US, "E.2")
+    # datagram G: later fragment on tap 2, first fragment dropped
+    g = b.datagram(b.flow(0), 2 * 64, 1).split(64)
+    b.send(2, g[1], off_at + 50 * US, "G.1")
+    b.send(tap, g[0], off_at + 60 * US, "G.0")
+    bad = b.flow(3).frame(120)
+    b.send(tap, bad[:-1] + bytes([bad[-1] ^ 0x33]), off_at + 70 * US, "bad")
+    # datagram H after the tap is enabled again
+    h = b.datagram(b.flow(1), 2 * 64, 2).split(64)
+    b.send(tap, h[1], on_at + 40 * US, "H.1")
+    b.send(tap, h[0], on_at + 50 * US, "H.0")
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(tap_disable)
+
+
+def ipv6_chain_first(long):
+    b = Builder("ipv6_chain_first", "IPv6 first fragments whose walk stops at the chain "
+                "bound, with their later fragments", 303, long)
+    b.setup(hold_us=100, reasm_us=200)
+    b.scenario.notes = [
+        "Three IPv6 UDP datagrams of three fragments. In S the Fragment header is the "
+        "fifth extension",
+        "header and two Destination Options headers follow it in the first fragment, so "
+        "the walk stops",
+        "at the seventh. In L one 208-byte Destination Options header follows the "
+        "Fragment header and",
+        "ends beyond byte 256. In each, the two later fragments arrive first on two other "
+        "taps and are",
+        "held, and the first fragment comes last. Checks: the first fragments count in "
+        "IPV6_CHAIN_LIMIT",
+        "and are first fragments (flow hash with both ports zero), so every fragment "
+        "leaves the first",
+        "fragment's tool and nothing expires. In B six headers come before the Fragment "
+        "header, so every",
+        "fragment of B stops at the bound before any Fragment header and is "
+        "unfragmented.",
+    ]
+    cases = [
+        ("S", (pk.EXT_HOP, pk.EXT_DEST, (pk.EXT_ROUTING, {"segments": 1}), pk.EXT_DEST),
+         (pk.EXT_DEST, pk.EXT_DEST)),
+        ("L", (pk.EXT_HOP,), ((pk.EXT_DEST, {"length": 208}),)),
+        ("B", (pk.EXT_HOP, pk.EXT_DEST, pk.EXT_ROUTING, pk.EXT_DEST, pk.EXT_DEST,
+               pk.EXT_DEST), ()),
+    ]
+    time = TRAFFIC_START + 10 * US
+    for index, (name, unfragmentable, fragmentable) in enumerate(cases):
+        flow = b.flow(index + 1, version=6)
+        datagram = b.datagram(flow, 3 * 96, index + 1, unfragmentable=unfragmentable,
+                              fragmentable=fragmentable)
+        head = 304 if name == "L" else 96
+        pieces = datagram.pieces([head, 96, datagram.length - head - 96])
+        b.send(index % 4, pieces[2], time, "%s.2" % name)
+        b.send((index + 1) % 4, pieces[1], time + 8 * US, "%s.1" % name)
+        b.send((index + 2) % 4, pieces[0], time + 40 * US, "%s.0" % name)
+        time += 80 * US
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(ipv6_chain_first)
+
+
+def reset_rx_fifo(long):
+    b = Builder("reset_rx_fifo", "rx_clk resets of each tap right after a good frame ends",
+                304, long)
+    b.setup(hold_us=100, reasm_us=200)
+    delays = [48, 80, 120, 24]                  # ns from the frame's end to the reset
+    flows = [b.flow(tool) for tool in range(4)]
+    for tap in range(4):
+        b.send(tap, flows[tap].frame(64), TRAFFIC_START + tap * US)
+    time = TRAFFIC_START + 10 * US
+    resets = []
+    for tap in range(4):
+        last = flows[(tap + 1) % 4].frame(72)
+        start = b.send(tap, last, time + tap * 4 * US, "last%d" % tap)
+        end = start + (8 + len(last)) * 8
+        resets.append(Reset("rx%d" % tap, end + delays[tap], 2 * US))
+    b.scenario.resets.extend(resets)
+    b.scenario.notes = [
+        "Each tap receives a 72-byte frame whose last byte ends %s ns before an rx_clk "
+        "reset" % ", ".join(str(d) for d in delays),
+        "of that tap of 2 us (taps 0 to 3, up to 8 ns less after RX_DV falls, as the PHY "
+        "model starts",
+        "frames on its byte clock). Each frame is counted once, in RX_FRAMES or in "
+        "RX_CUT_FRAMES, and a",
+        "frame in RX_FRAMES reaches the parser or is discarded from the receive FIFO and "
+        "counted in",
+        "RX_RESET_DROPS. The S lines check both for every tap: the frames sent on it "
+        "equal the sum of",
+        "its receive MAC counters, and RX_FRAMES equals FRAMES_IN plus RX_RESET_DROPS. "
+        "Every tap stays",
+        "silent until 30 us after its reset.",
+    ]
+    after = max(r.time for r in resets) + 32 * US
+    for tap in range(4):
+        b.idle(tap, after)
+        b.send(tap, flows[(tap + 2) % 4].frame(66), after + tap * US)
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(reset_rx_fifo)
+
+
+def reserve_first(long):
+    b = Builder("reserve_first", "held fragments fill a pool, and a first fragment takes "
+                "the owner's reserve", 305, long)
+    b.setup(hold_us=200, reasm_us=200)
+    filler_count, filler_payload = 67, 32
+    b.scenario.notes = [
+        "Every fragment goes to owner 2. Tap 0 sends %d later fragments of datagram F in "
+        "70-byte frames" % filler_count,
+        "(3 cells each) whose first fragment never comes, then a 70-byte later fragment "
+        "of datagram D,",
+        "so 204 of its 240 cells at owner 2 are held. D's first fragment, a 1,182-byte "
+        "frame of 37 cells,",
+        "then finds no room in the pool, asks for the reserve and is granted it "
+        "(RESERVE_GRANTS of parser",
+        "0 and RESERVE_USES of owner 2 are 1). D leaves its tool whole and in order, "
+        "F expires at the hold",
+        "timeout, and after that datagram E from tap 0 is admitted from the pool "
+        "again. Tap 1 sends its",
+        "own datagram G to owner 2 while tap 0's pool is full, and G is not affected.",
+    ]
+    start = TRAFFIC_START + 10 * US
+    filler = b.datagram(b.flow(3), (filler_count + 1) * filler_payload, 2)
+    for index in range(filler_count):
+        frame = filler.piece((index + 1) * filler_payload, filler_payload, more=True)
+        b.send(0, frame, start if index == 0 else None, "F.%d" % (index + 1))
+    flow = b.flow(1)
+    d = b.datagram(flow, 1144 + 32, 2)
+    first, later = d.pieces([1144, 32])
+    assert len(first) == 1182 and len(later) == 70
+    b.send(0, later, label="D.1")
+    b.send(0, first, b.next_free[0] + 5 * US, "D.0")
+    b.send(0, flow.frame(70), label="D.u")
+    g = b.datagram(b.flow(0), 2 * 64, 2).split(64)
+    b.send(1, g[1], start + 30 * US, "G.1")
+    b.send(1, g[0], start + 40 * US, "G.0")
+    e = b.datagram(flow, 2 * 64, 2).split(64)
+    after = start + 330 * US
+    b.send(0, e[1], after, "E.1")
+    b.send(0, e[0], label="E.0")
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(reserve_first)
+
+
+def queue_full(long):
+    b = Builder("queue_full", "a release queue filled during a tx_clk reset, a datagram "
+                "sent without placeholders", 306, long)
+    b.setup(hold_us=100, reasm_us=200)
+    tap, tool = 0, 2
+    reset_time, duration = TRAFFIC_START + 80 * US, 60 * US
+    b.scenario.resets.append(Reset("tx", reset_time, duration))
+    small, large = 8, 44                        # 9 and 10 words, 512 in all
+    b.scenario.notes = [
+        "A tx_clk reset of %d us stops every grant. Tap 0 sends flow X (tool 2) %d "
+        "frames of 64 bytes" % (duration // US, small),
+        "and %d of 72 bytes, which fill its release queue for tool 2 to exactly %d "
+        "words (9 and 10" % (large, 9 * small + 10 * large),
+        "words each, the D0 included). The first fragment and a later fragment of "
+        "datagram U (flow X,",
+        "owner 1) then find no word for a placeholder and are sent without one "
+        "(UNCOVERED_FRAGMENTS of",
+        "parser 0 is 2), and the next frame of X is dropped (RELEASE_QUEUE_DROPS). Tap 1 "
+        "sends tool 2 a",
+        "frame of another flow during the reset. After the reset everything queued is "
+        "sent: the frames of",
+        "X in order, with U in no order chain, and a later frame and a datagram of X in "
+        "order behind them.",
+    ]
+    flow = b.flow(tool)
+    b.send(tap, flow.frame(64), TRAFFIC_START, "X.0")
+
+    fill = reset_time + 5 * US
+    for index in range(small + large):
+        size = 64 if index < small else 72
+        b.send(tap, flow.frame(size), fill if index == 0 else None, "X.f%d" % index)
+    u = b.datagram(flow, 2 * 64, 1).split(64)
+    b.send(tap, u[0], label="U.0")
+    b.send(tap, u[1], label="U.1")
+    b.send(tap, flow.frame(64), label="X.drop")
+    b.send(1, b.flow(tool).frame(66), fill + 10 * US, "Y")
+    assert b.next_free[tap] < reset_time + duration - 5 * US
+
+    after = reset_time + duration + 70 * US
+    b.send(tap, flow.frame(66), after, "X.1")
+    v = b.datagram(flow, 64, 3)
+    b.send(tap, v.piece(0, 32), label="V.0")
+    b.send(tap, v.piece(32, 32), label="V.1")
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(queue_full)
+
+
+def _colliding_pair(b, owner, tool_a):
+    """Flows A and B with one fragment hash and datagram identifications, other tools."""
+    flow_a = b.flow(tool_a)
+    ident_a = b.ident_for(flow_a, owner)
+    src_b, ident_b = _colliding_tuple(flow_a, ident_a)
+    for port in range(2000, 3000):
+        flow_b = Flow(b, 4, pk.PROTO_UDP, src_b, flow_a.dst,
+                      port, flow_a.dport)
+        if flow_b.tool() != tool_a:
+            break
+    a = Datagram(flow_a, 48, ident_a).split(24)
+    bb = Datagram(flow_b, 48, ident_b).split(24)
+    assert parse(a[1]).frag_hash == parse(bb[1]).frag_hash
+    return a, bb
+
+
+def table_collision(long):
+    b = Builder("table_collision", "two datagrams with equal fingerprints in one parser's "
+                "table", 307, long)
+    b.setup(hold_us=100, reasm_us=200)
+    b.scenario.notes = [
+        "Datagrams A and B have equal fragment hashes (a source change solved over "
+        "GF(2)) and flows on",
+        "different tools, and both first fragments arrive on tap 0, so parser 0's table "
+        "holds two entries",
+        "with one owner and fingerprint. A later fragment takes the tool of the first "
+        "full match in",
+        "context order. At owner 3, A opens the lower context, so B's later fragment "
+        "gets A's tool and",
+        "its placeholder an empty group there, and B's fragment leaves B's tool without "
+        "a place in",
+        "the flow. At owner 1, B's later fragment from tap 1 opens B's context before "
+        "A's, so there A's",
+        "later fragment gets B's tool instead. TX_GROUPS of each tool tells which entry "
+        "was taken.",
+    ]
+    time = TRAFFIC_START + 10 * US
+    step = 8 * US
+    a, bb = _colliding_pair(b, 3, 0)
+    for tap, frame, label in ((0, a[0], "A3.0"), (0, bb[0], "B3.0"), (0, bb[1], "B3.1"),
+                              (0, a[1], "A3.1")):
+        time = b.send(tap, frame, time, label) + step
+    a, bb = _colliding_pair(b, 1, 2)
+    for tap, frame, label in ((1, bb[1], "B1.1"), (0, a[0], "A1.0"), (0, bb[0], "B1.0"),
+                              (0, a[1], "A1.1")):
+        time = b.send(tap, frame, time, label) + step
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(table_collision)
