@@ -156,7 +156,7 @@ Statistics
 
 The 256 counters of 48 bits are kept in one 256 x 64 RAM (two DP16KD used as 512 x 36).
 Bits 47:0 of a word hold the count, bits 63:48 the state that the counter's accumulator had
-when it was last drained. The interface note defines 192 counters: 10 per receive MAC, 14
+when it was last drained. The interface note defines 200 counters: 11 per receive MAC, 15
 per parser, 14 per owner and 10 per tool port. Only those have an accumulator, and the
 strobes of the others are not connected, so those counters read zero.
 
@@ -173,13 +173,13 @@ the same way by subtraction modulo 2^16.
 
 Sizing:
 
-* The scan drains one defined counter per cycle, 192 in turn, so each is drained every 192
+* The scan drains one defined counter per cycle, 200 in turn, so each is drained every 200
   cycles. A host counter read takes one slot. A read transaction lasts at least 64 SCLK
   periods, 3.2 us or 288 cycles at 20 MHz, so at most one slot is taken in a scan, and the
-  longest time between two drains of a counter is 193 cycles.
-* An event counter fires at most once per 10 cycles, so it gets at most 20 events between
+  longest time between two drains of a counter is 201 cycles.
+* An event counter fires at most once per 10 cycles, so it gets at most 21 events between
   drains. The LFSR tells apart 0 to 30 events, so a counter may fire as often as once per
-  6.4 cycles, sustained, without loss.
+  6.7 cycles, sustained, without loss.
 * A byte counter adds at most 2,000 per event, so at most 60,000 in 30 events, below 65,536.
   At the gigabit line rate it sees only about 270 bytes between drains.
 
@@ -196,13 +196,13 @@ Stage  Work
 4      count plus difference, written back
 =====  =================================================================================
 
-A counter is read in stage 1 and written in stage 4, and the scan comes back to it only 192
+A counter is read in stage 1 and written in stage 4, and the scan comes back to it only 200
 cycles later, so the pipeline needs no bypass. A host read never writes. Its slot is
 delayed by one cycle when it would read the word that stage 4 writes in the same cycle,
 because the RAM gives no defined data on that collision.
 
 The count that the host reads is the RAM word, which lacks the events still in the
-accumulators (at most 193 cycles' worth) and in the pipeline. So a read during an increment
+accumulators (at most 201 cycles' worth) and in the pipeline. So a read during an increment
 returns the value before it. Reading a low word latches bits 47:32 and the counter number
 into a snapshot. A read of that counter's high word returns the snapshot. A high word read
 of another counter reads the RAM.

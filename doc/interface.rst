@@ -144,7 +144,7 @@ the low word returns bits 31:0 and latches bits 47:32 into a snapshot, which the
 read of ``0x0101 + 32u + 2n`` returns in bits 15:0. A counter read during an increment
 returns the value before or after it, never a mix, because both words come from one
 snapshot. A high word read of any other counter returns its current bits 47:32. A read
-may miss the events of the last 200 ``core_clk`` cycles. Counters that the tables below
+may miss the events of the last 210 ``core_clk`` cycles. Counters that the tables below
 do not list read zero.
 
 Units 0 to 3 are the tap receive MACs, 4 to 7 the parsers, 8 to 11 the owners and 12 to 15
@@ -229,7 +229,7 @@ Each unit reports its events to the statistics block in ``core_clk`` as a 16-bit
 vector ``stat_event`` and, for counters 1 of the receive MAC and the tool port, an 11-bit
 ``stat_bytes`` amount valid with ``stat_event[1]``. Every other strobe adds one. Events born
 in another clock domain are carried across by the unit that sees them. A strobe may fire in
-any cycle, but at most 30 times in any 193 cycles (once per 6.4 cycles on average), and a
+any cycle, but at most 30 times in any 201 cycles (once per 6.7 cycles on average), and a
 byte amount is at most 2,000.
 
 Internal streams

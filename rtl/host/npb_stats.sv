@@ -13,8 +13,8 @@ module npb_stats (
 
   // COUNTER SET
   // Counters that the interface note defines, per unit kind: receive MAC, parser, owner, tool.
-  localparam logic [63:0] DEFINED = {16'h03FF, 16'h3FFF, 16'h3FFF, 16'h03FF};
-  localparam logic [15:0] LAST    = {4'd9, 4'd13, 4'd13, 4'd9};
+  localparam logic [63:0] DEFINED = {16'h03FF, 16'h3FFF, 16'h7FFF, 16'h07FF};
+  localparam logic [15:0] LAST    = {4'd9, 4'd13, 4'd14, 4'd10};
 
   // Counter 1 of the receive MACs and tool ports counts bytes.
   function automatic logic byte_counter(input logic [1:0] kind, input logic [3:0] counter);

@@ -76,8 +76,9 @@ module tb_host;
     int kind = index / 64;
     int n = index % 16;
     case (kind)
-      0:       return n <= 9;
-      1, 2:    return n <= 13;
+      0:       return n <= 10;
+      1:       return n <= 14;
+      2:       return n <= 13;
       default: return n <= 9;
     endcase
   endfunction
