@@ -28,6 +28,8 @@ picture and the bitstream are then reported as failed, not skipped.
 | 5 | 8678e83 | 74,444 (89%) | placed by hand on seeds 1 to 3, no router converged |
 | 6 | be078c4 | 61,416 (73%) | static placer: no seed routed; HeAP at 70% density on seed 1 by hand: routed, timing missed |
 | 7 | 2d39bce | 61,443 (73%) | `make full`: all four seeds routed, no hold violation, bitstream packed; core_clk, tx_clk and two tap clocks missed, 18 crossing groups over their bound |
+| 8 | 31f3dd7 | 61,703 (73%) | `make full`: router2 diverged on all four seeds, stopped by hand; release checks passed |
+| 9 | 31f3dd7 | 61,703 (73%) | run 8's netlist with the band floorplan, seeds 1 and 2 by hand: both routed in 8 to 9 minutes of router2; core_clk 74.7 and 78.5 MHz |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -229,6 +231,85 @@ flags entered the taps' and tools' synchronizers through two or three LUTs; sinc
 parsers yellow, crossbar red, owners blue, tools green, host purple, darker shades for
 higher slices). The parsers fill the left third, the owners the middle and right, and the
 crossbar sits in patches between and among the owners.
+
+## Run 8: `make full` on 31f3dd7
+
+Run 8 placed the commits after run 7 for the first time: a reset copy per slice, the
+crossbar and the host (d821d3c), a registered `core_ready` (3748aed) and the owner's block RAM
+port cuts (943138f, 6d818da). `make full` ran with seven jobs beside other work on the
+machine. HeAP placed every seed in 506 to 868 s, and router2 then diverged on all four: the
+overused wires fell to a least value and rose again for 15 to 26 more iterations, and we
+stopped the seeds after 37 to 64 iterations. The release checks of the run passed on this
+commit (coverage, netlist smoke test, four-state run).
+
+| Seed | Least overused wires | At iteration | Last | core_clk after placement | tx_clk after placement |
+|---|---|---|---|---|---|
+| 1 | 739 | 36 | 4,403 at 62 | 62.23 MHz | 133.49 MHz |
+| 2 | 1,922 | 22 | 5,254 at 37 | 73.59 MHz | 141.62 MHz |
+| 3 | 1,231 | 34 | 3,957 at 49 | 76.74 MHz | 125.14 MHz |
+| 4 | 656 | 38 | 8,502 at 64 | 64.21 MHz | 128.09 MHz |
+
+```
+Info:     iter=64 wires=1332569 overused=8502 overuse=8619 archfail=NA
+```
+
+Run 7 had routed the same flow on a netlist 260 cells smaller. With the placer free, the
+owners spread over two thirds of the die (run 7's picture), so their nets cross each other
+and the crossbar's. We did not wait for run 8 and placed its netlist with a floorplan
+instead (run 9).
+
+## Run 9: band floorplan
+
+`constraints/npb_floorplan.py` was rewritten to give each slice a horizontal band of the die
+(pin plan, Floorplan): every block RAM of the slices and the crossbar on a fixed site in its
+band's block RAM row, and the LUTs of each owner, parser, crossbar source and crossbar sink
+held in a region of the band. We placed run 8's netlist with it by hand (`flow/pnr.sh`,
+seeds 1 and 2, outside `flow/full.sh`).
+
+A first attempt that also held the flip-flops stopped in HeAP's first legalisation on both
+seeds:
+
+```
+ERROR: Unable to find legal placement for cell 'slices[1].parser.hash_stage_TRELLIS_FF_Q_DI_LUT4_D_Z_LUT4_D_Z_LUT4_Z_2' of type 'TRELLIS_COMB' after 175658249 attempts, check constraints and utilisation.
+```
+
+That LUT of parser 1 feeds a flip-flop that synthesis had merged with parser 0's, and nextpnr
+packs the two into one slice, which no pair of disjoint regions allows. This was the
+cross-slice register merge (runs/synth) seen from the placer. With only LUTs and distributed
+RAMs held, both seeds placed and routed:
+
+| | Run 8 seed 1 | Run 9 seed 1 | Run 9 seed 2 |
+|---|---|---|---|
+| Wire length after placement | 586,352 | 454,075 | 450,063 |
+| router2 | diverged after 36 iterations | 85 iterations, 480 s | 107 iterations, 537 s |
+| core_clk | not routed | 74.7 MHz | 78.5 MHz |
+| tx_clk | not routed | 119.7 MHz | 112.3 MHz |
+| tap_rxc[0..3] | not routed | 130.6, 112.6, 118.8, 117.8 MHz | 131.7, 137.7, 109.2, 124.7 MHz |
+| spi_sclk | not routed | 112.6 MHz | 117.2 MHz |
+
+nextpnr printed no hold violation, and the report's own hold check gave at least +0.327 ns.
+The worst paths moved out of the owners:
+
+```
+- core_clk: 13.38 ns, slack -2.27 ns, 16 logic cells: slices[3].parser.owner[0] -> slices[3].parser.beat_kind[2] (DI)
+- core_clk, seed 2: 12.74 ns, slack -1.62 ns, 2 logic cells: slice_rst[2] -> slices[2].parser.handoff_d1[55] (LSR)
+- tx_clk: 8.35 ns, slack -0.35 ns, 8 logic cells: tool/npb_tx_mac.sv:73 -> tool/npb_tx_mac.sv:73 (DI)
+- tap_rxc[2], seed 2: 9.16 ns, slack -1.16 ns, 20 logic cells: tap/npb_rx_mac.sv:116 -> slices[2].tap.fifo.working[6] (DI)
+```
+
+* One reset copy per slice reaches across its band of 123 columns. Since d7b3901 each tap,
+  parser, owner, tool, crossbar source and sink takes its own registered copy.
+* Parser 3 spreads over its region, and its 16-level path from the owner choice to the beat
+  kind takes 13.4 ns. Out of context the parser meets 126.7 to 137.3 MHz (runs/ooc/parser.md)
+  with little margin in its logic depth.
+* The transmit MAC's read enable and the receive MAC's FIFO write are the unit paths of
+  runs 6 and 7 again.
+* The crossing listing of both seeds flags the tap's accept synchronizer, which takes the AND
+  of `core_ready` and the tap enable: logic before a synchronizer.
+
+`flow/placement_png.py` counted 24 held LUTs outside their regions on seed 2, all in the
+crossbar's and owners' cells next to a merged register, which nextpnr placed with the
+register's slice. The merge is gone since 5e26c99, and the floorplan holds flip-flops again.
 
 ## Utilization against the estimate
 
