@@ -111,11 +111,19 @@ slices: cells traced by hierarchy 70744, output net 9306, loads 5989, cell name 
 slices: no cell drives another slice except through the RTL's cross-slice wiring
 ```
 
+The netlist smoke test (`NETLIST_JOBS=3 tests/release/netlist_smoke.sh`) passed on the
+netlist of f41bc4f, so the kept units behave as before under the testbench:
+
+```
+netlist: build step took 718 s
+PASS line_rate_min on the netlist: 703 passed, 0 failed in 165 s
+```
+
 ## Not checked
 
 - The new netlist has not been placed and routed, so no core_clk figure shows the effect on
   seed 2's path yet.
-- The netlist smoke test, the four-state run and coverage have not been run on it.
+- The four-state run and coverage simulate the RTL, which is unchanged, and were not rerun.
 - `flow/full.sh` does not run the slice check yet.
 - On flat netlists the check also reports top-level gates whose RTL names ABC dropped, such
   as the AND of the owners' ready flags. On netlists with kept units every unit cell carries
