@@ -112,7 +112,7 @@ slices: no cell drives another slice except through the RTL's cross-slice wiring
 ```
 
 The netlist smoke test (`NETLIST_JOBS=3 tests/release/netlist_smoke.sh`) passed on the
-netlist of f41bc4f, so the kept units behave as before under the testbench:
+netlist of f41bc4f:
 
 ```
 netlist: build step took 718 s
