@@ -45,24 +45,30 @@ module npb_tx_mac (
   logic        aborting;
   logic [2:0]  flags;
 
+  logic        ready;            // a whole frame waits, one cycle old
   logic        start;
-  logic        load;
+  logic        load;             // word takes next_word this cycle
+  logic        fetch;            // read enable, registered
+  logic        load_next;
   logic        last_byte;
   logic [2:0]  last_lane;
   logic [7:0]  data_byte;
   logic [31:0] fcs;
 
-  assign start     = state == IDLE && rd_open && rd_limit != rd_ptr;
+  assign start     = state == IDLE && rd_open && ready;
   assign last_lane = word[68:66] - 1'b1;
   assign last_byte = word[65] && lane == last_lane;
   assign data_byte = word[8*lane +: 8];
   assign fcs       = ~crc;
 
-  // The next word is fetched as soon as the current one is loaded, so it has waited in
-  // next_word for at least six cycles when it is needed.
-  assign load = (state == PREAMBLE && index == 4'd7) || (state == DATA && lane == 3'd7 && !last_byte);
+  // FETCH AND LOAD ENABLES
+  // Both enables are flops, decided one cycle ahead. A word is loaded in preamble cycle 7
+  // and in data lane 7 unless it is the last one, and the word after it is fetched in the
+  // same cycle, so the fetched word waits at least six cycles in next_word. A word with
+  // eop never reaches lane 7 without ending the frame, so lane 6 and the eop bit decide.
+  assign load_next = (state == PREAMBLE && index == 4'd6) || (state == DATA && lane == 3'd6 && !word[65]);
 
-  assign rd_en   = start || load;
+  assign rd_en   = fetch;
   assign rd_addr = address[8:0];
 
   // Words of a frame aborted by a pair reset are not released, because the read pointer
@@ -77,12 +83,18 @@ module npb_tx_mac (
       lane     <= '0;
       address  <= '0;
       landing  <= 1'b0;
+      ready    <= 1'b0;
+      load     <= 1'b0;
+      fetch    <= 1'b0;
       crc      <= CRC_INIT;
       count    <= '0;
       aborting <= 1'b0;
       flags    <= '0;
     end else begin
-      landing <= rd_en;
+      landing     <= rd_en;
+      ready       <= rd_limit != rd_ptr;
+      load        <= load_next;
+      fetch       <= start || load_next;
       if (rd_en)              address <= address + 1'b1;
       else if (state == IDLE || state == GAP) address <= rd_ptr;
 
