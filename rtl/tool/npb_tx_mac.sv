@@ -38,8 +38,12 @@ module npb_tx_mac (
   logic [2:0]  lane;
   logic [9:0]  address;          // next word to fetch
   logic        landing;
-  logic [71:0] next_word;
-  logic [71:0] word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] next_word;        // sop is not needed, the MAC starts frames by its own count
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0] word;             // data bytes of the word in hand, shifted down as sent
+  logic        word_last;        // the word in hand carries eop
+  logic [2:0]  word_bytes;
   logic [31:0] crc;
   logic [10:0] count;
   logic        aborting;
@@ -56,9 +60,9 @@ module npb_tx_mac (
   logic [31:0] fcs;
 
   assign start     = state == IDLE && rd_open && ready;
-  assign last_lane = word[68:66] - 1'b1;
-  assign last_byte = word[65] && lane == last_lane;
-  assign data_byte = word[8*lane +: 8];
+  assign last_lane = word_bytes - 1'b1;
+  assign last_byte = word_last && lane == last_lane;
+  assign data_byte = word[7:0];
   assign fcs       = ~crc;
 
   // FETCH AND LOAD ENABLES
@@ -66,7 +70,7 @@ module npb_tx_mac (
   // and in data lane 7 unless it is the last one, and the word after it is fetched in the
   // same cycle, so the fetched word waits at least six cycles in next_word. A word with
   // eop never reaches lane 7 without ending the frame, so lane 6 and the eop bit decide.
-  assign load_next = (state == PREAMBLE && index == 4'd6) || (state == DATA && lane == 3'd6 && !word[65]);
+  assign load_next = (state == PREAMBLE && index == 4'd6) || (state == DATA && lane == 3'd6 && !word_last);
 
   assign rd_en   = fetch;
   assign rd_addr = address[8:0];
@@ -143,7 +147,13 @@ module npb_tx_mac (
 
   always_ff @(posedge tx_clk) begin
     if (landing) next_word <= rd_data;
-    if (load)    word      <= next_word;
+    if (load) begin
+      word       <= next_word[63:0];
+      word_last  <= next_word[65];
+      word_bytes <= next_word[68:66];
+    end else if (state == DATA) begin
+      word <= {8'h00, word[63:8]};
+    end
   end
 
   // OUTPUT BYTES
