@@ -6,8 +6,8 @@ module npb_clock_monitor #(
   input  logic core_clk,
   input  logic core_rst,
   input  logic tick_us,
-  input  logic in_frame,       // rx_clk domain, the receive MAC is inside a frame
-  input  logic rx_rst,         // rx_clk domain reset request from the top level
+  input  logic frame_open,     // rx_clk domain, a frame started and not yet ended or cut
+  input  logic cut_crossed,    // the receive MAC closed a cut frame, carried to core_clk
   output logic loss_reset,     // resets the tap's rx_clk domain
   output logic clock_present,
   output logic clock_lost,     // one-cycle strobes for the counters
@@ -28,46 +28,34 @@ module npb_clock_monitor #(
   end
 
   // ACTIVITY
-  logic toggle;
-  logic toggle_last;
-  logic in_frame_seen;
-  logic rx_rst_seen;
-  logic rx_rst_last;
-  logic [3:0] in_frame_recent;
-  logic activity;
-  logic active_in_interval;
+  logic       toggle;
+  logic       toggle_last;
+  logic       open_seen;
+  logic       activity;
+  logic       active_in_interval;
   logic [6:0] clean_intervals;
+  logic       loss_now;
 
-  npb_sync #(.WIDTH(3)) sampler (
-    .clk(core_clk), .rst(core_rst), .d({rx_rst, in_frame, divider[2]}),
-    .q({rx_rst_seen, in_frame_seen, toggle})
+  npb_sync #(.WIDTH(2)) sampler (
+    .clk(core_clk), .rst(core_rst), .d({frame_open, divider[2]}), .q({open_seen, toggle})
   );
 
   assign activity = toggle != toggle_last;
 
   // A loss is declared after a whole tick interval without an edge, so between 1 us and
   // 2 us of silence. The divided toggle changes every 32 ns while the clock runs.
+  assign loss_now = tick_us && !active_in_interval && !activity && !loss_reset;
+
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       toggle_last        <= 1'b0;
-      rx_rst_last        <= 1'b0;
-      in_frame_recent    <= '0;
       active_in_interval <= 1'b0;
       clean_intervals    <= '0;
       loss_reset         <= 1'b0;
       clock_lost         <= 1'b0;
-      frame_cut          <= 1'b0;
     end else begin
-      toggle_last     <= toggle;
-      rx_rst_last     <= rx_rst_seen;
-      in_frame_recent <= {in_frame_recent[2:0], in_frame_seen};
-      clock_lost      <= 1'b0;
-      frame_cut       <= 1'b0;
-
-      // The MAC's in_frame clears as soon as the reset reaches it, and both signals cross
-      // separately, so the frame is looked for in the last few cycles before the reset.
-      if (rx_rst_seen && !rx_rst_last && !loss_reset && (in_frame_seen || in_frame_recent != '0))
-        frame_cut <= 1'b1;
+      toggle_last <= toggle;
+      clock_lost  <= loss_now;
 
       if (tick_us) active_in_interval <= activity;
       else if (activity) active_in_interval <= 1'b1;
@@ -75,11 +63,7 @@ module npb_clock_monitor #(
       if (tick_us) begin
         if (!active_in_interval && !activity) begin
           clean_intervals <= '0;
-          if (!loss_reset) begin
-            loss_reset <= 1'b1;
-            clock_lost <= 1'b1;
-            frame_cut  <= in_frame_seen;
-          end
+          loss_reset      <= 1'b1;
         end else if (loss_reset) begin
           if (clean_intervals == 7'(RELEASE_US - 1)) loss_reset <= 1'b0;
           else                                        clean_intervals <= clean_intervals + 1'b1;
@@ -87,6 +71,31 @@ module npb_clock_monitor #(
       end
     end
   end
+
+  // CUT FRAMES
+  // The receive MAC counts a frame cut by a reset when it next has a clock, through its
+  // event crossing. A stopped clock may never return, so at a loss with a frame open the
+  // cut is counted here at once, and the MAC's own count of it is absorbed later.
+  logic       prepaid;
+  logic [1:0] owed;
+  logic       prepay;
+  logic       absorb;
+
+  assign prepay = loss_now && open_seen;
+  assign absorb = cut_crossed && prepaid;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      prepaid <= 1'b0;
+      owed    <= '0;
+    end else begin
+      if (prepay)      prepaid <= 1'b1;
+      else if (absorb) prepaid <= 1'b0;
+      owed <= owed + 2'(cut_crossed && !prepaid) + 2'(prepay) - 2'(owed != '0);
+    end
+  end
+
+  assign frame_cut = owed != '0;
 
   assign clock_present = !loss_reset;
 

@@ -2,6 +2,7 @@
 module npb_rx_mac (
   input  logic        rx_clk,
   input  logic        rx_rst,
+  input  logic        hold_rst,      // core reset in rx_clk, for state that outlives rx_rst
 
   // RECEIVE BYTES
   input  logic [7:0]  rx_byte,
@@ -19,9 +20,9 @@ module npb_rx_mac (
 
   // STATUS AND EVENTS
   output logic        link_up,
-  output logic        in_frame,
-  output logic [6:0]  frame_event,   // counters 0, 2 to 6 and 9 of the receive MAC, in that order
-  output logic [10:0] frame_bytes    // with frame_event[0]
+  output logic        frame_open,    // a frame has started and has neither ended nor been cut
+  output logic [6:0]  frame_event,   // counters 2 to 6, 9 and 8 of the receive MAC, in that order
+  output logic [10:0] frame_bytes    // bytes of a committed frame, zero in other cycles
 );
 
   import npb_pkg::*;
@@ -60,8 +61,8 @@ module npb_rx_mac (
   assign frame_byte  = state == DATA && rx_dv;
   assign frame_end   = state == DATA && !rx_dv;
   assign lane        = count[2:0];
-  // The room check is registered with two words of slack, because two words can be written
-  // in consecutive cycles at the end of a frame.
+  // The room check is registered with two words of slack. It sees every write decided three
+  // or more cycles earlier, and no three consecutive cycles decide more than two writes.
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) full <= 1'b1;
     else        full <= wr_used >= 10'd510;
@@ -70,7 +71,6 @@ module npb_rx_mac (
   assign giant       = count > MAX_BYTES;
   assign runt        = count < MIN_BYTES;
   assign fcs_bad     = crc != CRC_RESIDUE;
-  assign good        = !errored && !giant && !runt && !fcs_bad;
 
   // A full word is written when the first byte of the next word arrives or when the frame
   // ends, so that the last word always carries eop.
@@ -109,8 +109,7 @@ module npb_rx_mac (
     end
   end
 
-  assign link_up  = link_status;
-  assign in_frame = state == DATA;
+  assign link_up = link_status;
 
   // FRAME CHECKS AND WORD ASSEMBLY
   always_ff @(posedge rx_clk or posedge rx_rst) begin
@@ -151,50 +150,107 @@ module npb_rx_mac (
     end
   end
 
-  // WRITES
-
-  always_comb begin
-    wr_en     = 1'b0;
-    wr_data   = '0;
-    wr_commit = 1'b0;
-    wr_rewind = 1'b0;
-    wr_data[63:0] = assembly;
-    wr_data[64]   = first_word;
-    if (write_flush) begin
-      wr_en = writable && !full;
-    end else if (write_last) begin
-      wr_en          = writable && !full;
-      wr_data[65]    = 1'b1;
-      wr_data[68:66] = lane;
+  // WRITE STAGE
+  // Every write is made one cycle after its decision, from registers, to keep the frame
+  // checks out of the FIFO pointer logic. The room check above has the slack for it.
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) begin
+      wr_en   <= 1'b0;
+      wr_data <= '0;
+    end else begin
+      wr_en         <= (write_flush || write_last) && writable && !full;
+      wr_data[63:0] <= assembly;
+      wr_data[64]   <= first_word;
+      wr_data[65]   <= write_last;
+      wr_data[68:66] <= write_last ? lane : 3'd0;
+      wr_data[71:69] <= '0;
     end
-    if (frame_end) begin
-      if (good && writable && wr_open && !full) wr_commit = 1'b1;
-      else                                      wr_rewind = 1'b1;
+  end
+
+  // FRAME CLOSE
+  // The verdict is registered at the cycle RX_DV falls and acted on in the next one, with
+  // the frame's last write. These flops and the events below are cleared by the core reset
+  // only, so a frame that has ended is counted once even if rx_rst falls on its close.
+  logic        closing;
+  logic        close_errored;
+  logic        close_giant;
+  logic        close_runt;
+  logic        close_fcs_bad;
+  logic        close_keep;
+  logic [10:0] close_bytes;
+
+  always_ff @(posedge rx_clk or posedge hold_rst) begin
+    if (hold_rst) begin
+      closing       <= 1'b0;
+      close_errored <= 1'b0;
+      close_giant   <= 1'b0;
+      close_runt    <= 1'b0;
+      close_fcs_bad <= 1'b0;
+      close_keep    <= 1'b0;
+      close_bytes   <= '0;
+    end else begin
+      closing       <= frame_end;
+      close_errored <= errored;
+      close_giant   <= giant;
+      close_runt    <= runt;
+      close_fcs_bad <= fcs_bad;
+      close_keep    <= writable && wr_open && !full;
+      close_bytes   <= count[10:0];
+    end
+  end
+
+  assign good      = !close_errored && !close_giant && !close_runt && !close_fcs_bad;
+  assign wr_commit = closing && good && close_keep && wr_open;
+  assign wr_rewind = closing && !wr_commit;
+
+  // OPEN FRAME
+  // A frame is open from its SFD to its end. One that rx_rst cut is closed here once the
+  // reset has been seen through a synchronizer, and counted as cut. The MAC state is then
+  // already held out of DATA, so a frame that starts before the synchronizer clears is
+  // not taken for a cut one.
+  logic reset_seen;
+  logic cut;
+
+  npb_sync reset_sync (.clk(rx_clk), .rst(hold_rst), .d(rx_rst), .q(reset_seen));
+
+  always_ff @(posedge rx_clk or posedge hold_rst) begin
+    if (hold_rst) begin
+      frame_open <= 1'b0;
+      cut        <= 1'b0;
+    end else begin
+      cut <= 1'b0;
+      if (frame_start) begin
+        frame_open <= 1'b1;
+      end else if (frame_end) begin
+        frame_open <= 1'b0;
+      end else if (frame_open && reset_seen && state != DATA) begin
+        frame_open <= 1'b0;
+        cut        <= 1'b1;
+      end
     end
   end
 
   // EVENTS
   // One counter per frame: RX_ER first, then length, then FCS, then a frame that could
-  // not be kept.
-  always_ff @(posedge rx_clk or posedge rx_rst) begin
-    if (rx_rst) begin
+  // not be kept. A kept frame is counted in core_clk from the commit, and only its bytes
+  // cross here.
+  always_ff @(posedge rx_clk or posedge hold_rst) begin
+    if (hold_rst) begin
       frame_event <= '0;
       frame_bytes <= '0;
     end else begin
       frame_event <= '0;
       frame_bytes <= '0;
-      if (frame_end) begin
-        if (errored)         frame_event[5] <= 1'b1;
-        else if (giant)      frame_event[3] <= 1'b1;
-        else if (runt)       frame_event[2] <= 1'b1;
-        else if (fcs_bad)    frame_event[1] <= 1'b1;
-        else if (!wr_commit) frame_event[4] <= 1'b1;
-        else begin
-          frame_event[0] <= 1'b1;
-          frame_bytes    <= count[10:0];
-        end
+      if (closing) begin
+        if (close_errored)      frame_event[4] <= 1'b1;
+        else if (close_giant)   frame_event[2] <= 1'b1;
+        else if (close_runt)    frame_event[1] <= 1'b1;
+        else if (close_fcs_bad) frame_event[0] <= 1'b1;
+        else if (!wr_commit)    frame_event[3] <= 1'b1;
+        else                    frame_bytes    <= close_bytes;
       end
-      if (link_status && !rx_dv && !rx_er && state != DATA && !rx_byte[0]) frame_event[6] <= 1'b1;
+      if (link_status && !rx_dv && !rx_er && state != DATA && !rx_byte[0]) frame_event[5] <= 1'b1;
+      frame_event[6] <= cut;
     end
   end
 

@@ -23,7 +23,8 @@ module npb_rx_reader (
   output logic [63:0] rx_data,
   output logic        rx_sop,
   output logic        rx_eop,
-  output logic [2:0]  rx_bytes
+  output logic [2:0]  rx_bytes,
+  output logic        frame_fetched   // first word of a frame kept, so the frame is delivered whole
 );
 
   localparam int QUEUE = 3;
@@ -55,7 +56,8 @@ module npb_rx_reader (
 
   // A word fetched past the end of the drained frame is dropped, and so is the first word
   // of a frame that the pair reset has discarded.
-  assign keep = in_flight && (rd_open || mid_frame);
+  assign keep          = in_flight && (rd_open || mid_frame);
+  assign frame_fetched = keep && rd_data[64];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

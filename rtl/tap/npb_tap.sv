@@ -36,11 +36,15 @@ module npb_tap #(
 
   assign rx_clk = rgmii_rxc;
 
-  // RX_CLK RESET
+  // RX_CLK RESETS
+  // The hold reset follows the core reset only, for the frame accounting that must outlive
+  // a reset of the tap's own domain.
   logic loss_reset;
   logic rx_domain_rst;
+  logic rx_hold_rst;
 
-  npb_reset_sync rx_reset (.clk(rx_clk), .rst_in(rx_rst || loss_reset), .rst_out(rx_domain_rst));
+  npb_reset_sync rx_reset   (.clk(rx_clk), .rst_in(rx_rst || loss_reset), .rst_out(rx_domain_rst));
+  npb_reset_sync hold_reset (.clk(rx_clk), .rst_in(core_rst), .rst_out(rx_hold_rst));
 
   // RGMII INPUT
   logic [7:0] rx_byte;
@@ -65,7 +69,7 @@ module npb_tap #(
   logic        wr_commit;
   logic        wr_rewind;
   logic        rx_link_up;
-  logic        in_frame;
+  logic        frame_open;
   logic [6:0]  mac_event;
   logic [10:0] mac_bytes;
 
@@ -76,6 +80,7 @@ module npb_tap #(
   npb_rx_mac mac (
     .rx_clk    (rx_clk),
     .rx_rst    (rx_domain_rst),
+    .hold_rst  (rx_hold_rst),
     .rx_byte   (rx_byte),
     .rx_dv     (rx_dv),
     .rx_er     (rx_er),
@@ -87,7 +92,7 @@ module npb_tap #(
     .wr_commit (wr_commit),
     .wr_rewind (wr_rewind),
     .link_up   (rx_link_up),
-    .in_frame  (in_frame),
+    .frame_open(frame_open),
     .frame_event(mac_event),
     .frame_bytes(mac_bytes)
   );
@@ -101,6 +106,7 @@ module npb_tap #(
   logic        rd_en;
   logic [8:0]  rd_addr;
   logic [71:0] rd_data;
+  logic        frame_fetched;
 
   npb_async_fifo #(.WIDTH(72), .ADDR_BITS(9), .READ_MASTER(1'b1)) fifo (
     .wr_clk    (rx_clk),
@@ -139,20 +145,22 @@ module npb_tap #(
     .rx_data   (rx_data),
     .rx_sop    (rx_sop),
     .rx_eop    (rx_eop),
-    .rx_bytes  (rx_bytes)
+    .rx_bytes  (rx_bytes),
+    .frame_fetched(frame_fetched)
   );
 
   // CLOCK MONITOR
   logic clock_lost;
   logic frame_cut;
+  logic cut_crossed;
 
   npb_clock_monitor #(.RELEASE_US(RELEASE_US)) monitor (
     .rx_clk       (rx_clk),
     .core_clk     (core_clk),
     .core_rst     (core_rst),
     .tick_us      (tick_us),
-    .in_frame     (in_frame),
-    .rx_rst       (rx_rst),
+    .frame_open   (frame_open),
+    .cut_crossed  (cut_crossed),
     .loss_reset   (loss_reset),
     .clock_present(clock_present),
     .clock_lost   (clock_lost),
@@ -161,6 +169,72 @@ module npb_tap #(
 
   // STATUS
   npb_sync link_sync (.clk(core_clk), .rst(core_rst), .d(rx_link_up), .q(link_up));
+
+  // RECEIVE FIFO FRAME COUNTS
+  // Committed frames are counted in rx_clk by a Gray counter that only the core reset
+  // clears, and RX_FRAMES follows its synchronized copy. Frames counted there and not
+  // fetched by the reader when the pair is closed are discarded and counted in
+  // RX_RESET_DROPS. A fetch may be seen a few cycles before its commit, so the
+  // difference is taken as signed and only a positive one is discarded.
+  logic [3:0] commit_count;
+  logic [3:0] commit_gray;
+
+  always_ff @(posedge rx_clk or posedge rx_hold_rst) begin
+    if (rx_hold_rst) begin
+      commit_count <= '0;
+      commit_gray  <= '0;
+    end else if (wr_commit) begin
+      commit_count <= commit_count + 1'b1;
+      commit_gray  <= (commit_count + 1'b1) ^ ((commit_count + 1'b1) >> 1);
+    end
+  end
+
+  logic [3:0] commit_sync;
+  logic [3:0] commits_seen;
+  logic [7:0] counted;
+  logic [7:0] fetched;
+  logic [7:0] stored;
+  logic [7:0] drops_owed;
+  logic [2:0] drop_spacing;
+  logic       frame_counted;
+  logic       discard;
+  logic       reset_drop;
+
+  npb_sync #(.WIDTH(4)) commit_sampler (.clk(core_clk), .rst(core_rst), .d(commit_gray), .q(commit_sync));
+
+  assign stored     = counted - fetched;
+  assign discard    = !rd_open && stored != '0 && !stored[7];
+  assign reset_drop = drops_owed != '0 && drop_spacing == '0;
+
+  // The drop strobe is spaced by seven cycles to stay within the statistics block's rate.
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      commits_seen  <= '0;
+      counted       <= '0;
+      fetched       <= '0;
+      drops_owed    <= '0;
+      drop_spacing  <= '0;
+      frame_counted <= 1'b0;
+    end else begin
+      commits_seen  <= commit_sync ^ (commit_sync >> 1) ^ (commit_sync >> 2) ^ (commit_sync >> 3);
+      frame_counted <= counted[3:0] != commits_seen;
+      if (counted[3:0] != commits_seen) counted <= counted + 1'b1;
+
+      if (discard)            fetched <= counted;
+      else if (frame_fetched) fetched <= fetched + 1'b1;
+
+      drops_owed <= drops_owed + (discard ? stored : 8'd0) - 8'(reset_drop);
+      if (reset_drop)              drop_spacing <= 3'd6;
+      else if (drop_spacing != '0) drop_spacing <= drop_spacing - 1'b1;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge core_clk) begin
+    if (core_rst === 1'b0)
+      assert (!(discard && frame_fetched)) else $error("npb_tap: frame fetched while the pair is closed");
+  end
+`endif
 
   // COUNTERS
   logic [6:0]  crossed_event;
@@ -178,8 +252,9 @@ module npb_tap #(
     .dst_amount      (crossed_bytes)
   );
 
-  assign stat_event = {6'd0, crossed_event[6], frame_cut, clock_lost, crossed_event[5:1],
-                       crossed_bytes_valid, crossed_event[0]};
-  assign stat_bytes = crossed_bytes_valid ? crossed_bytes : 11'd0;
+  assign cut_crossed = crossed_event[6];
+  assign stat_event  = {5'd0, reset_drop, crossed_event[5], frame_cut, clock_lost, crossed_event[4:0],
+                        crossed_bytes_valid, frame_counted};
+  assign stat_bytes  = crossed_bytes_valid ? crossed_bytes : 11'd0;
 
 endmodule

@@ -229,21 +229,29 @@ module tb_tap;
     end
   end
 
-  string names [10] = '{"RX_FRAMES", "RX_BYTES", "RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS",
+  string names [11] = '{"RX_FRAMES", "RX_BYTES", "RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS",
                         "RX_FIFO_DROPS", "RX_ERRORS", "RX_CLOCK_LOSSES", "RX_CUT_FRAMES",
-                        "RX_LINK_DOWNS"};
+                        "RX_LINK_DOWNS", "RX_RESET_DROPS"};
+
+  // Frames received since the last core reset, less those received before the counters
+  // were taken as a base.
+  int received_base = 0;
 
   task automatic count_good(input frame_t frame);
     model[0]++;
     model[1] += frame.size();
   endtask
 
+  // Every frame counted in RX_FRAMES is either delivered or counted in RX_RESET_DROPS.
   task automatic check_counters(input string phase);
     #5us;
-    for (int i = 0; i < 10; i++)
+    for (int i = 0; i < 11; i++)
       check(counter[i] == model[i], $sformatf("%s: %s is %0d, expected %0d", phase, names[i],
                                               counter[i], model[i]));
-    for (int i = 10; i < 16; i++) check(counter[i] == 0, $sformatf("%s: counter %0d set", phase, i));
+    for (int i = 11; i < 16; i++) check(counter[i] == 0, $sformatf("%s: counter %0d set", phase, i));
+    check(counter[0] - counter[10] == longint'(frames_received - received_base),
+          $sformatf("%s: RX_FRAMES %0d less RX_RESET_DROPS %0d, but %0d frames delivered", phase,
+                    counter[0], counter[10], frames_received - received_base));
   endtask
 
   task automatic check_delivered(input string phase);
@@ -367,6 +375,8 @@ module tb_tap;
     check(clock_present == 1'b0, "clock loss not seen");
     model[7]++;
     model[8]++;
+    // the reader holds the first words of the first frame, so only the second is discarded
+    model[10]++;
     ready_mode = 0;
     symbols.delete();
     #10us;
@@ -413,6 +423,36 @@ module tb_tap;
     check_delivered("rx_clk reset");
     check_counters("rx_clk reset");
 
+    // rx_clk reset from 0 to 88 ns after the last byte of a good frame: each frame is
+    // counted once, in RX_FRAMES, RX_FIFO_DROPS or RX_CUT_FRAMES, by where the reset fell
+    begin
+      longint at_start [16];
+      longint counted_once;
+      at_start = counter;
+      for (int n = 0; n < 12; n++) begin
+        frame = make_frame(100);
+        expect_frame(frame, 1);
+        send(frame, -1, 7, 0);
+        #(8.0 * n);
+        rx_rst = 1'b1;
+        #100;
+        rx_rst = 1'b0;
+        #2us;
+      end
+      #5us;
+      counted_once = (counter[0] - at_start[0]) + (counter[5] - at_start[5]) + (counter[8] - at_start[8]);
+      check(counted_once == 12, $sformatf("reset after the end: %0d counts for 12 frames (%0d kept, %0d dropped, %0d cut)",
+                                          counted_once, counter[0] - at_start[0], counter[5] - at_start[5],
+                                          counter[8] - at_start[8]));
+      check(counter[1] - at_start[1] == 100 * (counter[0] - at_start[0]), "reset after the end: RX_BYTES");
+      $display("reset after the end: %0d kept, %0d of them discarded, %0d dropped, %0d cut",
+               counter[0] - at_start[0], counter[10] - at_start[10], counter[5] - at_start[5],
+               counter[8] - at_start[8]);
+      foreach (model[i]) if (i != 7 && i != 9) model[i] = counter[i];
+    end
+    check_delivered("reset after the end");
+    check_counters("reset after the end");
+
     // core reset in mid-traffic, with a frame right after it
     fork
       begin
@@ -431,6 +471,7 @@ module tb_tap;
     // counts after the reset depend on where it fell, so they are taken as the new base
     #5us;
     foreach (model[i]) model[i] = counter[i];
+    received_base = frames_received - int'(counter[0] - counter[10]);
     expected.delete();
     optional.delete();
     frame = make_frame(900);
