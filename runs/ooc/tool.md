@@ -65,3 +65,54 @@ this record by 0.3 ns.
 Utilization after: 635 LUT4, 77 CCU2C, 697 TRELLIS_FF, 2 DP16KD (before 634, 77, 694, 2).
 
 Not checked: hold, and seeds beyond 3.
+
+## Transmit MAC enables
+
+In the routed whole design of run 7 the transmit MAC's load and read enable missed
+`tx_clk` on every seed (111.8 MHz on the best). Out of context the same unit then still
+met 157 to 173 MHz, so we now constrain it at 166 MHz, a third above its 125 MHz, to keep
+room for the spread of the placed design. The runs below use
+`flow/ooc.sh npb_tool_ooc rtl/tool/ooc.f 166 DIR SEED` on seeds 1 to 4, before at 08af884
+and after at 612c450. The script's `--freq` applies to both clocks, so `core_clk` is
+constrained at 166 MHz too and judged here against its own target of 120 MHz.
+
+Before the change the worst `tx_clk` path on seeds 3 and 4 ran from the FIFO read pointer
+through the frame-waiting compare, the start decision and `rd_en` into the clock enable of
+the read address (6.16 and 6.32 ns, seven LUT levels). On seeds 1 and 2 it ran from the
+word in hand through the lane multiplexer and the CRC update.
+
+We changed the MAC in two steps:
+
+- 77d4b3c: the fetch and load enables are flops, decided one cycle ahead (preamble cycle 6,
+  or data lane 6 of a word without eop), and the compare of the read pointer with the
+  published write pointer is registered. The first word is now fetched in the first
+  preamble cycle instead of the start cycle and still waits six cycles before it is loaded.
+  The RAM enable, the address and the word load come straight from flops. Seeds 3 and 4
+  then reached 165.54 and 165.86 MHz, limited by the lane multiplexer and CRC update.
+- a24b817: the word in hand shifts down one byte per data cycle, so the byte sent is
+  always bits 7:0 and the 8:1 lane multiplexer is gone from the CRC and output paths.
+
+```
+Info: Max frequency for clock 'core_clk': 143.82 MHz (FAIL at 166.00 MHz)
+Info: Max frequency for clock   'tx_clk': 184.77 MHz (PASS at 166.00 MHz)
+```
+
+| Seed | tx_clk before | tx_clk after | core_clk before | core_clk after |
+|---|---|---|---|---|
+| 1 | 169.64 MHz | 185.25 MHz | 137.68 MHz | 122.96 MHz |
+| 2 | 168.18 MHz | 194.55 MHz | 133.92 MHz | 138.08 MHz |
+| 3 | 162.36 MHz | 184.77 MHz | 150.63 MHz | 143.82 MHz |
+| 4 | 158.23 MHz | 191.57 MHz | 133.96 MHz | 130.28 MHz |
+
+Every seed now meets 166 MHz on `tx_clk` and 120 MHz on `core_clk`. The worst `tx_clk`
+path after the change is the FIFO's Gray decode of the synchronized write pointer into
+`rd_limit` (5.14 to 5.41 ns), which is shared with the tap. The worst `core_clk` path is
+unchanged in kind: the working write pointer through the used-word subtraction and the
+full compare into the write enable, the pointer increment and its Gray code (8.13 ns on
+seed 1). The logic depth of that path is the same before and after, so the seed 1 figure
+moved with placement only, and it keeps 0.2 ns over the 120 MHz target.
+
+Utilization after (yosys `stat`): 643 LUT4, 77 CCU2C, 702 TRELLIS_FF, 2 DP16KD (before 641,
+77, 699, 2).
+
+Not checked: hold, and the whole design. The tool unit testbench passed at both commits.
