@@ -116,7 +116,6 @@ module npb_rx_mac (
     if (rx_rst) begin
       count      <= '0;
       crc        <= CRC_INIT;
-      assembly   <= '0;
       pending    <= 1'b0;
       first_word <= 1'b0;
       writable   <= 1'b0;
@@ -136,7 +135,6 @@ module npb_rx_mac (
       end else if (frame_byte) begin
         if (count != 12'hFFF) count <= count + 1'b1;
         crc                     <= crc32_byte(crc, rx_byte);
-        assembly[8*lane +: 8]   <= rx_byte;
         if (rx_er) errored <= 1'b1;
         if (lane == 3'd7) pending <= 1'b1;
         else if (lane == 3'd0) pending <= 1'b0;
@@ -148,6 +146,14 @@ module npb_rx_mac (
         pending <= 1'b0;
       end
     end
+  end
+
+  // WORD ASSEMBLY
+  // Kept apart from the frame start, which never coincides with a frame byte, so that the
+  // SFD compare stays off the byte enables.
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst)          assembly              <= '0;
+    else if (frame_byte) assembly[8*lane +: 8] <= rx_byte;
   end
 
   // WRITE STAGE
