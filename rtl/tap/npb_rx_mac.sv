@@ -55,7 +55,6 @@ module npb_rx_mac (
   logic        giant;
   logic        runt;
   logic        fcs_bad;
-  logic        good;
 
   assign frame_start = rx_dv && ((state == IDLE && armed) || state == PREAMBLE) && rx_byte == SFD_BYTE;
   assign frame_byte  = state == DATA && rx_dv;
@@ -176,13 +175,13 @@ module npb_rx_mac (
   // FRAME CLOSE
   // The verdict is registered at the cycle RX_DV falls and acted on in the next one, with
   // the frame's last write. These flops and the events below are cleared by the core reset
-  // only, so a frame that has ended is counted once even if rx_rst falls on its close.
+  // only, so a frame that has ended is counted once even if rx_rst asserts before its close.
   logic        closing;
   logic        close_errored;
   logic        close_giant;
   logic        close_runt;
   logic        close_fcs_bad;
-  logic        close_keep;
+  logic        close_pass;       // every check passed and the frame could be kept
   logic [10:0] close_bytes;
 
   always_ff @(posedge rx_clk or posedge hold_rst) begin
@@ -192,7 +191,7 @@ module npb_rx_mac (
       close_giant   <= 1'b0;
       close_runt    <= 1'b0;
       close_fcs_bad <= 1'b0;
-      close_keep    <= 1'b0;
+      close_pass    <= 1'b0;
       close_bytes   <= '0;
     end else begin
       closing       <= frame_end;
@@ -200,13 +199,12 @@ module npb_rx_mac (
       close_giant   <= giant;
       close_runt    <= runt;
       close_fcs_bad <= fcs_bad;
-      close_keep    <= writable && wr_open && !full;
+      close_pass    <= !errored && !giant && !runt && !fcs_bad && writable && wr_open && !full;
       close_bytes   <= count[10:0];
     end
   end
 
-  assign good      = !close_errored && !close_giant && !close_runt && !close_fcs_bad;
-  assign wr_commit = closing && good && close_keep && wr_open;
+  assign wr_commit = closing && close_pass && wr_open;
   assign wr_rewind = closing && !wr_commit;
 
   // OPEN FRAME
