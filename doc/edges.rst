@@ -23,13 +23,20 @@ Receive path
   frame. It accepts an SFD after any number of preamble bytes, including none.
 * It computes the CRC over every frame byte and packs the bytes into 64-bit words, which
   it writes one behind, so that the last word always carries ``eop`` and ``bytes``. The
-  word layout is bits 63:0 data, 64 ``sop``, 65 ``eop`` and 68:66 ``bytes``.
-* When RX_DV falls, the frame is counted once, by the first rule that applies: RX_ER
-  anywhere in the frame or its preamble (``RX_ERRORS``), more than 2,000 bytes
-  (``RX_GIANTS``), fewer than 64 (``RX_RUNTS``), a bad FCS (``RX_FCS_ERRORS``), then a
-  frame that could not be kept (``RX_FIFO_DROPS``). A frame that passes is committed,
-  which publishes the write pointer, and counted in ``RX_FRAMES`` and ``RX_BYTES``.
-  Any other frame is rewound.
+  word layout is bits 63:0 data, 64 ``sop``, 65 ``eop`` and 68:66 ``bytes``. Each write
+  is made from registers one cycle after its decision, so the frame checks never reach
+  the FIFO pointers.
+* When RX_DV falls, the verdict is registered, and in the next cycle the frame is
+  counted once, by the first rule that applies: RX_ER anywhere in the frame or its
+  preamble (``RX_ERRORS``), more than 2,000 bytes (``RX_GIANTS``), fewer than 64
+  (``RX_RUNTS``), a bad FCS (``RX_FCS_ERRORS``), then a frame that could not be kept
+  (``RX_FIFO_DROPS``). A frame that passes is committed in that cycle with its last word,
+  which publishes the write pointer. Any other frame is rewound. The verdict registers
+  and the event registers are cleared by the core reset only (``hold_rst``), so a frame
+  whose end was seen is counted even when ``rx_clk`` resets before its close.
+* A commit advances a 4-bit Gray counter in ``rx_clk``, which also only the core reset
+  clears. ``RX_FRAMES`` is counted in ``core_clk`` from its synchronized copy, so it needs
+  no ``rx_clk`` after the commit. ``RX_BYTES`` crosses with the other events.
 * A frame can not be kept when the tap is disabled or the core is not ready at its SFD,
   when the FIFO closes during it, or when the FIFO has no room for its next word. The MAC
   stops writing after 2,000 bytes, so a giant never fills the FIFO.
@@ -39,6 +46,8 @@ Receive path
   ``rx_*``. It fetches a word only below the published write pointer and keeps up to
   three words in a small output queue, so it delivers one beat per cycle while
   ``rx_ready`` is high, and ``rx_ready`` has no combinational path to the RAM address.
+  It strobes ``frame_fetched`` when it keeps the first word of a frame, which it will then
+  deliver whole.
 
 Transmit path
 -------------
@@ -53,8 +62,11 @@ Transmit path
 * ``npb_tx_mac`` sends seven 0x55 bytes and the SFD, the frame without its old FCS, the
   new FCS and then eleven idle cycles, which with the idle cycle of its start check make
   a gap of exactly 12 bytes between frames that wait in the FIFO. A tool port therefore
-  runs at 1 Gb/s of ``tx_clk``. It fetches each word one word ahead, so a fetch has at
-  least six cycles of slack.
+  runs at 1 Gb/s of ``tx_clk``. Its fetch and load enables are flops decided one cycle
+  ahead, in preamble cycle 6 and in lane 6 of a data word without ``eop``. The first word
+  is fetched in the first preamble cycle, and each later word when the one before it is
+  loaded, so a fetched word waits at least six cycles. The word in hand shifts down a byte
+  per data cycle, so the byte sent is always its bits 7:0.
 * ``npb_rgmii_tx`` drives TXD and TX_CTL through ODDRX1F cells (TX_EN on the rising half,
   TX_EN xor TX_ER on the falling half) and forwards TXC through its own ODDRX1F with D0 = 1
   and D1 = 0, so TXC leaves edge-aligned with the data and the PHY adds the delay.
@@ -104,7 +116,12 @@ the write side stays closed until it has finished.
 
 * On the receive side the parser gets the frame it was reading, and the one whose first
   word was already in the output queue, whole and good. Frames committed behind it are
-  discarded with the pair. They were counted in ``RX_FRAMES`` when they were received.
+  discarded with the pair and counted in ``RX_RESET_DROPS``. The tap keeps the frames
+  counted in ``RX_FRAMES`` and those fetched by the reader as two 8-bit counts in
+  ``core_clk``. While the pair is closed, a positive difference is discarded at once and
+  strobed one frame per seven cycles, the rate that the statistics block allows. A fetch
+  can be seen a few cycles before its commit count arrives, so the difference is taken as
+  signed and a negative one waits.
 * On the transmit side a ``core_clk`` reset closes the pair while the MAC may be inside a
   frame. The MAC keeps reading that frame, sends the rest of it and its FCS with TX_ER
   asserted, keeps the gap, and only then lets the pair clear. The frames not yet started
@@ -124,8 +141,8 @@ Loss declared                           a whole ``tick_us`` interval without an 
                                         after 1 to 2 us of silence
 Reset held                              the tap's ``rx_clk`` domain, hence the MAC and the
                                         receive FIFO pair
-Counted at the loss                     ``RX_CLOCK_LOSSES``, and ``RX_CUT_FRAMES`` when the
-                                        MAC was inside a frame
+Counted at the loss                     ``RX_CLOCK_LOSSES``, and ``RX_CUT_FRAMES`` when a
+                                        frame was open
 Release                                 100 consecutive tick intervals each with an edge,
                                         100 to 101 us after the clock returns
 Tap receives again                      first frame whose RX_DV rises after the release and
@@ -133,10 +150,18 @@ Tap receives again                      first frame whose RX_DV rises after the 
                                         specification
 ======================================  =====================================================
 
-An ``rx_rst`` from the top level also counts ``RX_CUT_FRAMES`` when the MAC was inside a
-frame. Because the MAC's frame level clears as the reset reaches it and both signals cross
-separately, the monitor looks at the last four cycles before the reset edge. A reset within
-about 45 ns of the end of a good frame is therefore counted as a cut frame as well.
+The MAC keeps a ``frame_open`` flag from the SFD to the end of a frame in a flop that only
+the core reset clears. When the ``rx_clk`` reset, seen through a synchronizer, finds a frame
+open and the MAC out of its data state, the MAC closes the frame and counts it in
+``RX_CUT_FRAMES`` through its event crossing. A frame that has ended is never open, so a
+good frame is never counted as cut. A clock that stops may never return, so at a loss with
+``frame_open`` set the monitor counts the cut at once and absorbs the MAC's own count of
+that frame when the clock comes back.
+
+In hardware the ``rx_clk`` domain is reset only by the monitor, after a microsecond
+without a clock edge. The ``rx_rst`` port is a simulation hook, and a reset that it asserts
+within a fraction of a nanosecond of an ``rx_clk`` edge could leave the open flag and the
+verdict registers, which that reset does not clear, disagreeing about the last frame.
 
 Counter events
 --------------
@@ -198,7 +223,7 @@ rx_valid ...        out           receive FIFO stream, as in the interface note
 rx_ready            in     1
 clock_present       out    1      ``STATUS`` tap clock bit
 link_up             out    1      ``STATUS`` in-band link bit
-stat_event          out    16     counters 0 to 9 of the receive MAC
+stat_event          out    16     counters 0 to 10 of the receive MAC
 stat_bytes          out    11     ``RX_BYTES`` amount with ``stat_event[1]``
 ==================  =====  =====  ==============================================================
 
@@ -244,8 +269,12 @@ Testbench                         What it checks
                                   bad FCS, runts, a 2,001-byte giant against a 2,000-byte frame,
                                   RX_ER, a full FIFO, a disabled tap, core not ready, link down,
                                   RXC stopped mid-frame with frames waiting (reopens after 100
-                                  us and within 1 ms, no stale frame), an ``rx_clk`` reset and a
-                                  core reset in mid-frame. Every counter is compared.
+                                  us and within 1 ms, no stale frame, one frame counted in
+                                  ``RX_RESET_DROPS``), an ``rx_clk`` reset in mid-frame, twelve
+                                  ``rx_clk`` resets stepped from 0 to 88 ns after the end of a
+                                  good frame (each frame counted once), and a core reset in
+                                  mid-frame. Every counter is compared, and ``RX_FRAMES`` less
+                                  ``RX_RESET_DROPS`` against the frames delivered.
 ``tests/unit/tool``               Crossbar model that grants on ``tx_free``, RGMII receiver
                                   model that checks preamble, SFD, FCS, gap and TX_ER. Frames of
                                   64 to 2,000 bytes with flags, a 12-byte gap at full rate, a
@@ -263,14 +292,14 @@ Each testbench was seen to fail on a planted fault: an 11-byte gap, no TX_ER on 
 no suspect frames at a ``tx_clk`` reset, the enable bit ignored, sampled on every beat
 instead of at D0, held words charged to ``tx_free`` while discarding, and no discard
 strobe (tool), a 2,001-byte limit, a release after 10 us,
-a reader that keeps words fetched past a drained frame (tap), a write pointer not cleared
+a reader that keeps words fetched past a drained frame, and the receive MAC before its
+frame accounting, which counted four of the twelve frames ended just before an ``rx_clk``
+reset as both received and cut and had no ``RX_RESET_DROPS`` (tap), a write pointer not cleared
 by the handshake, and an output queue without reset (common).
 
 Limits
 ------
 
-* Frames committed but not yet read when a tap's pair resets are discarded without a
-  counter of their own.
 * The specification says that a frame the parser was reading at an ``rx_clk`` reset is
   discarded whole. Here the reader completes it instead, because the stream has no abort
   signal. The frame is whole and has a good FCS.

@@ -48,20 +48,25 @@ counted once, by the first check that applies in this order:
 #. ``L`` above 2,000 bytes (``RX_GIANTS``), of which the MAC stores only 2,000,
 #. ``L`` below 64 bytes (``RX_RUNTS``),
 #. a bad FCS (``RX_FCS_ERRORS``),
-#. tap disabled in ``CONTROL`` or core not ready at the SFD, receive FIFO closed during
-   the frame, or no room in it for the next word (``RX_FIFO_DROPS``).
+#. tap disabled in ``CONTROL`` or core not ready at the SFD, receive FIFO closed before
+   the frame's last word is written, or no room in it for the next word
+   (``RX_FIFO_DROPS``).
 
 A good frame is written into the receive FIFO (512 words of 72 bits), and the write
-pointer is published when its last word is written, so the parser sees only whole good
-frames (interface note, Receive FIFO output). ``RX_FRAMES`` and ``RX_BYTES`` count them,
-FCS included.
+pointer is published when its last word is written, one rx_clk cycle after the MAC sees
+RX_DV fall. So the parser sees only whole good frames (interface note, Receive FIFO
+output). ``RX_FRAMES`` and ``RX_BYTES`` count them, FCS included. A frame cut by a reset
+of the tap's rx_clk domain is counted in ``RX_CUT_FRAMES`` instead (Drop points, Tap
+accounting).
 
 Between frames (RX_DV and RX_ER low) the PHY sends in-band status on RXD. Bit 0 is link
 up. The MAC reports it in ``STATUS`` bits 11:8 and counts every up-to-down transition in
 ``RX_LINK_DOWNS``. Only 1000 Mb/s operation is supported.
 
 Events of the rx_clk domain reach the statistics block through a crossing in the MAC, so
-a counter is updated within a few microseconds of its event.
+a counter is updated within a few microseconds of its event, or when RXC returns if it
+stopped within a few cycles of the event. ``RX_FRAMES`` is counted in core_clk from the
+frame's commit, within eight core_clk cycles, and needs no RXC after the commit.
 
 Parser and hashes
 -----------------
@@ -713,10 +718,10 @@ Open datagrams
 Drop points
 -----------
 
-Every frame that enters a tap and does not leave a tool is counted at one of these
-points, with two exceptions: frames lost to a ``core_clk`` reset, which also clears the
-counters, and frames discarded from a receive FIFO when its crossing resets.
-Addresses are the low words, for slice (or tap, owner, tool) ``k`` from 0 to 3.
+Every frame that enters a tap and does not leave a tool is counted at exactly one of
+these points. The one exception is a ``core_clk`` reset, which loses the frames inside the
+core and also clears the counters. Addresses are the low words, for slice (or tap, owner,
+tool) ``k`` from 0 to 3.
 
 =========================  ==============================================  =========================
 Where                      Condition                                       Counter, address
@@ -728,11 +733,12 @@ receive MAC                bad FCS                                         RX_FC
                                                                            0x0104 + 0x20k
 receive MAC                receive FIFO full or closed, tap disabled,      RX_FIFO_DROPS,
                            core not ready                                  0x010A + 0x20k
-receive MAC                partial frame at a clock loss or rx_clk reset   RX_CUT_FRAMES,
-                                                                           0x0110 + 0x20k
-receive FIFO               frames stored but not yet read when the         none (the difference
-                           tap's crossing resets (rx_clk reset, clock      of RX_FRAMES and
-                           loss)                                           FRAMES_IN)
+receive MAC                frame cut by a reset of the tap's rx_clk        RX_CUT_FRAMES,
+                           domain (rx_clk reset or clock loss) before      0x0110 + 0x20k
+                           its end
+receive FIFO               frame counted in RX_FRAMES and discarded when   RX_RESET_DROPS,
+                           the tap's crossing resets, before the reader    0x0114 + 0x20k
+                           fetched its first word
 parser                     release queue full                              RELEASE_QUEUE_DROPS,
                                                                            0x0188 + 0x20k
 parser                     no pool cells or context credit at owner        ADMISSION_DROPS_OWNERj,
@@ -756,6 +762,61 @@ Without resets and clock losses, conservation holds:
 * per owner, ``FRAGMENTS_IN`` equals ``FRAGMENTS_RELEASED`` plus ``HOLD_EXPIRED_FRAGMENTS``
   once every context has closed.
 
+Tap accounting
+~~~~~~~~~~~~~~
+
+The rules below hold with or without resets of the tap's rx_clk domain. That domain is
+reset by an rx_clk reset or by the clock monitor at a clock loss, and the reset also resets
+the tap's crossing. Times are those at which the receive MAC sees RX_DV, which is three
+rx_clk cycles after the pins.
+
+A frame enters the tap when the receive MAC accepts its SFD. The MAC accepts one only
+while its domain is out of reset and after it has seen RX_DV low, so a frame already in
+progress when the reset ends never enters. Each frame that enters is counted exactly once,
+in one of these counters of its tap:
+
+#. ``RX_CUT_FRAMES``, when the domain is reset after the SFD and before the MAC sees
+   RX_DV fall. A frame whose end the MAC has seen is never counted as cut.
+#. Otherwise the first check that applies in the list of the receive MAC (``RX_ERRORS``,
+   ``RX_GIANTS``, ``RX_RUNTS``, ``RX_FCS_ERRORS``, ``RX_FIFO_DROPS``). A good frame
+   whose receive FIFO closes before its last word is written, one rx_clk cycle after the
+   end, is counted in ``RX_FIFO_DROPS``. This is the case when the reset comes in that
+   cycle, and for a frame that starts after the MAC's release but before the crossing has
+   reopened.
+#. Otherwise ``RX_FRAMES``, with the frame committed to the receive FIFO.
+
+A frame counted in ``RX_FRAMES`` is then counted exactly once more, in ``FRAMES_IN`` of its
+parser or in ``RX_RESET_DROPS`` of its tap:
+
+* When the crossing resets, the reader keeps a frame whose first word it has already
+  fetched. That is the frame the parser is reading and at most the one after it, in the
+  reader's output queue. It delivers the frame whole and good, and the parser counts it in
+  ``FRAMES_IN``.
+* Every other frame committed before the crossing closed is discarded and counted in
+  ``RX_RESET_DROPS``. This includes a frame committed in the last few core_clk cycles
+  before the reset reached the crossing, which the reader had not yet seen.
+
+Hence, per slice, ``RX_FRAMES`` = ``FRAMES_IN`` + ``RX_RESET_DROPS`` whenever the receive
+FIFO, the reader and the parser's input are empty, and per tap the frames that entered
+equal ``RX_FRAMES`` plus the counters of points 1 and 2.
+
+The counters follow their events at different times:
+
+* ``RX_FRAMES`` within eight core_clk cycles of the commit.
+* ``RX_RESET_DROPS`` from a few core_clk cycles after the reset reaches the crossing, at
+  one frame per seven core_clk cycles.
+* ``RX_CUT_FRAMES`` at an rx_clk reset through the MAC's event crossing, within a few
+  microseconds. At a clock loss with a frame open, the clock monitor counts it when it
+  declares the loss, 1 to 2 us after RXC stopped, and the MAC's own count of the same
+  frame is absorbed when RXC returns, so a clock that never returns still leaves the frame
+  counted once.
+
+Which of two counters a frame reaches can depend on timing near a reset: the end of a
+frame within one rx_clk cycle of the reset (``RX_FIFO_DROPS`` or ``RX_CUT_FRAMES`` against
+``RX_FRAMES``), and a commit within about ten core_clk cycles before the reset reaches the
+crossing (``RX_RESET_DROPS`` against ``FRAMES_IN``). The identities above hold in every
+case.
+
 Resets, clock loss and link loss
 --------------------------------
 
@@ -772,9 +833,8 @@ rx_clk of tap i    The receive MAC and the receive FIFO of tap ``i`` are reset t
                    The frame in progress is cut and counted in ``RX_CUT_FRAMES``. The
                    parser still gets, whole and good, the frame it was reading and the one
                    already in the reader's output queue. Frames stored behind them are
-                   discarded without a counter (they were counted in ``RX_FRAMES``). A reset
-                   within about 45 ns after the end of a good frame may count it as cut as
-                   well. The other taps and every other unit run on. Fragments held for
+                   discarded and counted in ``RX_RESET_DROPS`` (Drop points, Tap
+                   accounting). The other taps and every other unit run on. Fragments held for
                    datagrams of that tap wait for their first fragments or expire. The
                    first frame whose RX_DV rises after the release and the crossing's
                    reopening is received.
