@@ -35,3 +35,63 @@ Utilization of the instance (yosys `stat` after `synth_ecp5`): 764 LUT4, 63 CCU2
 the 1,200 per tap of the requirements' table (4,800 for four).
 
 Not checked: other seeds, hold, and the I/O cell timing against the RGMII budget.
+
+## Receive MAC write path at 166 MHz
+
+In the routed whole design of run 7 the taps' `rx_clk` missed 125 MHz on taps 0 and 2 by
+0.03 and 0.10 ns, in the receive MAC's FIFO write, about 15 logic cells deep. We now
+constrain the tap out of context at 166 MHz, a third above its 125 MHz, with
+`flow/ooc.sh npb_tap_ooc rtl/tap/ooc.f 166 DIR SEED` on seeds 1 to 4. `--freq` applies to
+both clocks, so `core_clk` is judged against its own 120 MHz target.
+
+Before the change (08af884) the worst `rgmii_rxc` path on every seed ran from the byte
+count through its length compares (a carry chain), the frame verdict, the write and
+rewind decision, the FIFO's working pointer increment (a second carry chain) and the
+rewind multiplexer into the pointer, or on into the committed Gray pointer:
+
+```
+ERROR: Max frequency for clock 'rgmii_rxc': 137.85 MHz (FAIL at 166.00 MHz)
+Info: Max frequency for clock  'core_clk': 175.84 MHz (PASS at 166.00 MHz)
+```
+
+The fix came in three commits:
+
+- 612c450: each FIFO write is made from registers one cycle after its decision, and the
+  frame verdict is registered when RX_DV falls, so the commit or rewind comes one cycle
+  later from flops. The registered room check keeps its two words of slack, because no
+  three consecutive cycles decide more than two writes. The same commit carries the new
+  frame accounting (`RX_RESET_DROPS`, commit counter, cut frames closed by the MAC). The
+  worst path on seeds 2 and 4 (165.34 and 167.62 MHz) then went from the SFD compare
+  through the frame start into the enables of the word assembly register.
+- ebdba99: the word assembly has an always block of its own, enabled by the frame byte
+  alone. A frame start and a frame byte never fall in one cycle. The worst path was then
+  the registered verdict flags through the commit decision into the pointers (5.83 to
+  5.98 ns).
+- 7d0f267: the whole keep verdict (checks, room, tap enabled, FIFO open) is one flop, and
+  the commit needs only that flop, the close flag and the FIFO's open state.
+
+```
+Info: Max frequency for clock 'rgmii_rxc': 196.66 MHz (PASS at 166.00 MHz)
+ERROR: Max frequency for clock  'core_clk': 163.56 MHz (FAIL at 166.00 MHz)
+```
+
+| Seed | rgmii_rxc 08af884 | 612c450 | ebdba99 | 7d0f267 | core_clk 08af884 | 7d0f267 |
+|---|---|---|---|---|---|---|
+| 1 | 137.85 MHz | 182.25 MHz | 167.25 MHz | 194.86 MHz | 175.84 MHz | 169.89 MHz |
+| 2 | 140.49 MHz | 165.34 MHz | 169.58 MHz | 204.37 MHz | 159.82 MHz | 169.64 MHz |
+| 3 | 149.66 MHz | 196.12 MHz | 184.06 MHz | 196.66 MHz | 175.99 MHz | 163.56 MHz |
+| 4 | 141.60 MHz | 167.62 MHz | 171.61 MHz | 203.05 MHz | 179.82 MHz | 173.61 MHz |
+
+At 7d0f267 every seed meets 166 MHz on `rgmii_rxc` and 120 MHz on `core_clk`. The worst
+`rgmii_rxc` paths are now short (4.89 to 5.13 ns): the byte count into its own enables,
+and the event crossing's accumulators. The worst `core_clk` path (5.76 to 6.11 ns) runs
+from the unregistered RAM output (4.44 ns of it) through the reader's first-word flag into
+the enable of the fetched-frame count.
+
+Utilization at 7d0f267 (yosys `stat`): 818 LUT4, 80 CCU2C, 827 TRELLIS_FF, 2 DP16KD, about
+980 LUTs with a CCU2C taken as two, within the 1,200 per tap of the requirements' table.
+At 08af884 it was 763 LUT4, 63 CCU2C, 692 TRELLIS_FF. The write stage (73 flops) and the
+frame counts in `core_clk` make most of the difference.
+
+Not checked: hold, the input cells (`IO_CELLS` = 0 here), and the whole design. The tap
+unit testbench passed at 612c450, ebdba99 and 7d0f267.
