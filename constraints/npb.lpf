@@ -139,7 +139,7 @@ LOCATE COMP "spi_miso" SITE "U1";
 IOBUF PORT "spi_sclk" IO_TYPE=LVCMOS33;
 IOBUF PORT "spi_cs_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 IOBUF PORT "spi_mosi" IO_TYPE=LVCMOS33;
-IOBUF PORT "spi_miso" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=SLOW;
+IOBUF PORT "spi_miso" IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST;
 
 # PHY MANAGEMENT, BANK 8
 LOCATE COMP "mdc" SITE "W1";

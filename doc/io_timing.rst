@@ -162,53 +162,92 @@ SCLK (T1) has no clock pin in bank 8 and reaches a global buffer through general
 In mode 0 the host changes MOSI on the falling edge and samples MISO on the rising edge.
 The broker samples MOSI on the rising edge, launches MISO from a falling-edge flop through
 an AND with ``spi_cs_n``, and resets the shift logic asynchronously with ``spi_cs_n``.
+``spi_miso`` has fast slew (``SLEWRATE=FAST``, ``DRIVE=8``).
+
+The host, the board and the FPGA timing that Trellis does not give are assumed. The last
+column names the class of part each assumed figure stands for:
+
+* host: the SPI master of a host microcontroller or processor running SCLK at 20 MHz,
+* board: a point-to-point trace of up to about 15 cm on FR-4,
+* FPGA: the LFE5U-85F at speed grade 8, as the ECP5 and ECP5-5G Family Data Sheet would
+  give it.
 
 ==============================  ============  ======================  ==========================
-Figure                          Value         Source                  Assumed, and confirmed by
+Figure                          Value         Source                  Assumed (class), and
+                                                                      confirmed by
 ==============================  ============  ======================  ==========================
 SCLK period                     50            interface note
-SCLK high or low time           22.5 min                              ASSUMED 45% duty, host
-                                                                      data sheet
-Host MOSI valid after falling   0 to 10                               ASSUMED, host data sheet
-Host MISO setup                 10                                    ASSUMED, host data sheet
-CS_N low to first rising edge   25 min                                ASSUMED, host data sheet
-Board delay, each way           1.0                                   ASSUMED, board
+SCLK high or low time           22.5 min                              ASSUMED (host), 45% duty,
+                                                                      host data sheet
+Host MOSI valid after falling   0 to 10                               ASSUMED (host), host data
+                                                                      sheet
+Host MISO setup                 10                                    ASSUMED (host), host data
+                                                                      sheet
+CS_N low to first rising edge   25 min                                ASSUMED (host), host data
+                                                                      sheet
+Board delay, each way           1.0                                   ASSUMED (board), board
+                                                                      length report
 Input buffer, LVCMOS33          0.921-0.970   Trellis, PIO LVCMOS33
-Output buffer, LVCMOS33         1.819-2.193   Trellis, PIO LVCMOS33
-Adder for ``SLEWRATE=SLOW``     2.0                                   ASSUMED, data sheet
-                                                                      output adders
+Output buffer, LVCMOS33         1.819-2.193   Trellis, PIO LVCMOS33   taken for fast slew
+                                                                      ASSUMED (FPGA), data
+                                                                      sheet
+Adder for ``SLEWRATE=SLOW``     2.0                                   ASSUMED (FPGA), data
+                                                                      sheet output adders
 Flop clock to Q, setup, hold    0.395, 0,     Trellis, SLOGICB
                                 0.232
-Flop reset recovery             0.287         Trellis, SLOGICB LSR    ASSUMED equal to the LSR
-                                              setup                   setup, data sheet
-SCLK pin to flops               6.0           general routing part    global part ASSUMED,
-                                              from the routed run     data sheet
-Routes of MISO, MOSI, CS_N      4.0, 4.0,     from the routed run     ASSUMED until the run
-                                5.0
+Flop reset recovery             0.287         Trellis, SLOGICB LSR    ASSUMED (FPGA) equal to
+                                              setup                   the LSR setup, data sheet
+SCLK pin to flops               6.0           general routing part    global part ASSUMED
+                                              from the routed run     (FPGA), data sheet
+Routes of MISO, MOSI, CS_N      4.0, 4.0,     from the routed run     ASSUMED (FPGA) until the
+                                5.0                                   run
+I/O register clock to pad       1.018         Trellis, IOLOGIC OREG
 ==============================  ============  ======================  ==========================
 
 ==========================================  =========  =========  ========
 Path                                        Available  Used       Margin
 ==========================================  =========  =========  ========
-MISO, falling edge to host rising edge      22.5       27.56      -5.06
+MISO, falling edge to host rising edge      22.5       25.56      -3.06
 MOSI setup at the rising edge               28.5       14.0       14.5
 MOSI hold after the rising edge             22.5       6.23       16.27
 CS_N low, recovery before the first edge    31.0       5.29       25.71
-CS_N low to the first MISO bit at the host  25.0       22.16      2.84
+CS_N low to the first MISO bit at the host  25.0       20.16      4.84
 ==========================================  =========  =========  ========
 
-* MISO uses 1.0 + 0.970 + 6.0 + 0.395 + 4.0 + 2.193 + 2.0 + 1.0 = 17.56 of the low time,
-  plus the host's 10 of setup. The clock path and the MISO route together may take at most
-  4.94 for a host with 10 ns setup. With the assumed values the port meets 20 MHz only with
-  a host that needs at most 4.9 ns of setup, and otherwise runs up to 16.3 MHz (27.56 /
-  0.45 = 61.2 ns). Removing ``SLEWRATE=SLOW`` from ``spi_miso`` would gain the 2.0 adder.
+* MISO uses 1.0 + 0.970 + 6.0 + 0.395 + 4.0 + 2.193 + 1.0 = 15.56 of the low time, plus
+  the host's 10 of setup. With slow slew it was 17.56 and the margin -5.06. The port
+  therefore still misses 20 MHz by 3.06 with the assumed figures. It meets 20 MHz with a
+  host that needs at most 6.9 ns of setup, or when the SCLK path and the MISO route
+  together take at most 6.94 instead of the assumed 10.0. Otherwise it runs up to 17.6 MHz
+  (25.56 / 0.45 = 56.8 ns).
 * The MOSI setup counts the SCLK path (6.0) as gain, because it delays the sampling edge.
   The hold is safe for the same reason as long as the SCLK path stays under the high time.
 * The first MISO bit (status bit 7, which is 1) leaves through the ``spi_cs_n`` path
-  (1.0 + 0.970 + 5.0 + 2.193 + 2.0 + 1.0) and must meet the host's setup at the first
-  rising edge.
+  (1.0 + 0.970 + 5.0 + 2.193 + 1.0) and must meet the host's setup at the first rising
+  edge.
 * The shift logic has no requirement at ``spi_cs_n`` rising, because the last access is
   handed over at its last rising edge and the reset only clears state.
+
+MISO in the I/O cell
+~~~~~~~~~~~~~~~~~~~~
+
+Launching MISO from a falling-edge flop in the I/O cell (``syn_useioff``, mode OREG) would
+replace the flop and the 4.0 route by the cell's 1.018 to the pad. The path would then use
+1.0 + 0.970 + 6.0 + 1.018 + 2.193 + 1.0 + 10 = 22.18 of the 22.5, a margin of +0.32.
+
+The interface note rules it out. MISO must be driven low while ``spi_cs_n`` is high and
+must show status bit 7, a 1, from ``spi_cs_n`` falling to the first rising edge, and no
+SCLK edge comes in between in mode 0. Both changes must therefore follow ``spi_cs_n``
+without a clock. An I/O cell register can be forced by its set or reset input in one
+direction only, the cell offers no gate after the register, and the flow has no output
+latch (nextpnr packs only flops into the I/O cell). The AND with ``spi_cs_n`` so stays in
+the fabric with the route behind it.
+
+Either of these interface changes would allow the I/O cell register and give the +0.32
+above: MISO driven high while ``spi_cs_n`` is high (register preset by ``spi_cs_n``), or a
+status byte whose bit 7 is 0 (register cleared by ``spi_cs_n``). Without one of them the
+port depends on routed figures better than the ones assumed here, and the routed run gives
+no SCLK insertion delay (see RGMII receive), so the miss stays open.
 
 MDIO
 ----

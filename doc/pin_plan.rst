@@ -206,7 +206,7 @@ tap inputs, clk_25m       LVCMOS25  defaults
 tool outputs              LVCMOS25  ``SLEWRATE=FAST``, default drive
 spi_sclk, spi_mosi        LVCMOS33  defaults
 spi_cs_n                  LVCMOS33  ``PULLMODE=UP``
-spi_miso                  LVCMOS33  ``DRIVE=8 SLEWRATE=SLOW``
+spi_miso                  LVCMOS33  ``DRIVE=8 SLEWRATE=FAST``
 mdc, phy_reset_n[3:0]     LVCMOS33  ``DRIVE=4 SLEWRATE=SLOW``
 mdio                      LVCMOS33  ``DRIVE=4 SLEWRATE=SLOW PULLMODE=UP``
 ========================  ========  ===================================================
@@ -216,6 +216,8 @@ mdio                      LVCMOS33  ``DRIVE=4 SLEWRATE=SLOW PULLMODE=UP``
   drive and the checker refuses DRIVE on a 2.5 V pin.
 * The pull-up on ``spi_cs_n`` keeps the SPI shift logic in reset when no host drives the
   line. The pull-up on ``mdio`` is weak, and clause 22 still needs the external pull-up.
+* ``spi_miso`` has fast slew because its read budget is short (I/O timing note, SPI host
+  port). The slower outputs keep slow slew.
 
 Clock constraints
 -----------------
