@@ -719,9 +719,10 @@ Drop points
 -----------
 
 Every frame that enters a tap and does not leave a tool is counted at exactly one of
-these points. The one exception is a ``core_clk`` reset, which loses the frames inside the
-core and also clears the counters. Addresses are the low words, for slice (or tap, owner,
-tool) ``k`` from 0 to 3.
+these points, ``CONTEXT_REFUSALS`` being a part of the admission drops and not a point of
+its own. The one exception is a ``core_clk`` reset, which loses the frames inside the core
+and also clears the counters. Addresses are the low words, for slice (or tap, owner, tool)
+``k`` from 0 to 3.
 
 =========================  ==============================================  =========================
 Where                      Condition                                       Counter, address
