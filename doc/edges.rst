@@ -300,10 +300,9 @@ by the handshake, and an output queue without reset (common).
 Limits
 ------
 
-* The specification says that a frame the parser was reading at an ``rx_clk`` reset is
-  discarded whole. Here the reader completes it instead, because the stream has no abort
-  signal. The frame is whole and has a good FCS.
 * A runt pulse on RXC as a PHY stops its clock could upset the ``rx_clk`` registers during
-  the 1 to 2 us before the monitor reacts. Only the reset that follows clears them.
+  the 1 to 2 us before the monitor reacts. Only the reset that follows clears them, and it
+  does not clear the open flag, the verdict and event registers or the commit counter, so
+  such a pulse could also add a count.
 * DELAYG values are not tuned, and the IDDRX1F and ODDRX1F alignment of the models is
   assumed from the cell descriptions. The EHXPLLL model gives frequencies and lock only.
