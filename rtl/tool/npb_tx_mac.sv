@@ -38,31 +38,41 @@ module npb_tx_mac (
   logic [2:0]  lane;
   logic [9:0]  address;          // next word to fetch
   logic        landing;
-  logic [71:0] next_word;
-  logic [71:0] word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [71:0] next_word;        // sop is not needed, the MAC starts frames by its own count
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0] word;             // data bytes of the word in hand, shifted down as sent
+  logic        word_last;        // the word in hand carries eop
+  logic [2:0]  word_bytes;
   logic [31:0] crc;
   logic [10:0] count;
   logic        aborting;
   logic [2:0]  flags;
 
+  logic        ready;            // a whole frame waits, one cycle old
   logic        start;
-  logic        load;
+  logic        load;             // word takes next_word this cycle
+  logic        fetch;            // read enable, registered
+  logic        load_next;
   logic        last_byte;
   logic [2:0]  last_lane;
   logic [7:0]  data_byte;
   logic [31:0] fcs;
 
-  assign start     = state == IDLE && rd_open && rd_limit != rd_ptr;
-  assign last_lane = word[68:66] - 1'b1;
-  assign last_byte = word[65] && lane == last_lane;
-  assign data_byte = word[8*lane +: 8];
+  assign start     = state == IDLE && rd_open && ready;
+  assign last_lane = word_bytes - 1'b1;
+  assign last_byte = word_last && lane == last_lane;
+  assign data_byte = word[7:0];
   assign fcs       = ~crc;
 
-  // The next word is fetched as soon as the current one is loaded, so it has waited in
-  // next_word for at least six cycles when it is needed.
-  assign load = (state == PREAMBLE && index == 4'd7) || (state == DATA && lane == 3'd7 && !last_byte);
+  // FETCH AND LOAD ENABLES
+  // Both enables are flops, decided one cycle ahead. A word is loaded in preamble cycle 7
+  // and in data lane 7 unless it is the last one, and the word after it is fetched in the
+  // same cycle, so the fetched word waits at least six cycles in next_word. A word with
+  // eop never reaches lane 7 without ending the frame, so lane 6 and the eop bit decide.
+  assign load_next = (state == PREAMBLE && index == 4'd6) || (state == DATA && lane == 3'd6 && !word_last);
 
-  assign rd_en   = start || load;
+  assign rd_en   = fetch;
   assign rd_addr = address[8:0];
 
   // Words of a frame aborted by a pair reset are not released, because the read pointer
@@ -77,12 +87,18 @@ module npb_tx_mac (
       lane     <= '0;
       address  <= '0;
       landing  <= 1'b0;
+      ready    <= 1'b0;
+      load     <= 1'b0;
+      fetch    <= 1'b0;
       crc      <= CRC_INIT;
       count    <= '0;
       aborting <= 1'b0;
       flags    <= '0;
     end else begin
-      landing <= rd_en;
+      landing     <= rd_en;
+      ready       <= rd_limit != rd_ptr;
+      load        <= load_next;
+      fetch       <= start || load_next;
       if (rd_en)              address <= address + 1'b1;
       else if (state == IDLE || state == GAP) address <= rd_ptr;
 
@@ -131,7 +147,13 @@ module npb_tx_mac (
 
   always_ff @(posedge tx_clk) begin
     if (landing) next_word <= rd_data;
-    if (load)    word      <= next_word;
+    if (load) begin
+      word       <= next_word[63:0];
+      word_last  <= next_word[65];
+      word_bytes <= next_word[68:66];
+    end else if (state == DATA) begin
+      word <= {8'h00, word[63:8]};
+    end
   end
 
   // OUTPUT BYTES
