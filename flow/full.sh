@@ -47,9 +47,17 @@ for unit in owner xbar parser; do
     -- bash -c "$src/flow/ooc.sh npb_$unit $list 120 $dir || test \"\$(cat $dir/status 2>/dev/null)\" = 1"
 done
 
+# SLICE CHECK
+# No register may be shared between slices (runs/synth).
+wait "${pid[synth]}"
+if passed synth; then
+  $PYTHON "$src/scripts/check_slices.py" "$out/synth/npb_top.json" --root "$src" > "$out/logs/slices.log" 2>&1
+  echo $? > "$out/state/slices"
+  tail -n 1 "$out/logs/slices.log"
+fi
+
 # FIT
 # A netlist over the device's capacity never places, and the placer would spin for hours.
-wait "${pid[synth]}"
 fits=no
 if passed synth; then
   mkdir -p "$out/pack"
@@ -128,7 +136,7 @@ fi
 echo
 echo "full: commit $commit"
 status=0
-for stage in synth pack fit ooc-owner ooc-xbar ooc-parser $(printf 'pnr-%s ' $seeds) unit-tap unit-tool unit-host \
+for stage in synth slices pack fit ooc-owner ooc-xbar ooc-parser $(printf 'pnr-%s ' $seeds) unit-tap unit-tool unit-host \
     report placement bitstream coverage netlist_smoke four_state; do
   state=$(cat "$out/state/$stage" 2>/dev/null || echo "not run")
   [ "$state" = 0 ] && result=pass || { result="FAIL ($state)"; status=1; }

@@ -121,10 +121,10 @@ PASS line_rate_min on the netlist: 703 passed, 0 failed in 165 s
 
 ## Not checked
 
-- The new netlist has not been placed and routed, so no core_clk figure shows the effect on
-  seed 2's path yet.
+- The netlist of 184b346 with the units kept, placed with the band floorplan (runs/pnr,
+  run 9), no longer breaks the placer's regions, which the merged registers had done.
 - The four-state run and coverage simulate the RTL, which is unchanged, and were not rerun.
-- `flow/full.sh` does not run the slice check yet.
+- `flow/full.sh` runs the slice check after synthesis since run 10 and fails on it.
 - On flat netlists the check also reports top-level gates whose RTL names ABC dropped, such
   as the AND of the owners' ready flags. On netlists with kept units every unit cell carries
   its hdlname and every unit port keeps its net, so this does not arise there.
