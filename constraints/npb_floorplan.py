@@ -44,9 +44,10 @@ LOGIC_COLUMNS = {
 }
 
 
-# Cell types held in the regions, flip-flops included, since synthesis no longer shares a
-# register between slices (scripts/check_slices.py).
-HELD_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+# Flip-flops are not held. With them held, HeAP's legalisation ran for 30 minutes without
+# an end on one seed of two (runs/pnr, run 9), and a flip-flop packed with the LUT that
+# feeds it follows that LUT anyway.
+HELD_TYPES = ("TRELLIS_COMB", "TRELLIS_RAMW")
 
 
 def unit_prefix(unit, slice_index):

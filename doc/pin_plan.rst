@@ -136,9 +136,9 @@ arrives, and the owner and the crossbar sink take the rest of the band towards t
 pins. ``constraints/npb_floorplan.py`` puts the plan into nextpnr with ``--pre-place``: it
 places every block RAM of the slices and of the crossbar on a fixed site, and it holds the
 LUTs and distributed RAMs of each owner, parser, crossbar source and crossbar sink in a
-rectangular region of its band. Flip-flops are not held, because nextpnr packs a flip-flop
-with the LUT that feeds it, and a register that synthesis shared between two slices would
-then be bound to two regions at once. The crossbar scheduler, the host, the taps, the tools and the side-band pipes are
+rectangular region of its band. Flip-flops are not held: nextpnr packs a flip-flop with the
+LUT that feeds it, so most of them follow their LUTs, and with flip-flops held HeAP's
+legalisation did not finish on one seed of two (runs/pnr, run 9). The crossbar scheduler, the host, the taps, the tools and the side-band pipes are
 left to the placer.
 
 The logic fabric has columns 2 to 124 and rows 2 to 93, with no logic in the block RAM
