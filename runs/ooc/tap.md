@@ -95,3 +95,8 @@ frame counts in `core_clk` make most of the difference.
 
 Not checked: hold, the input cells (`IO_CELLS` = 0 here), and the whole design. The tap
 unit testbench passed at 612c450, ebdba99 and 7d0f267.
+
+In the whole design (synthesis of d381cdd, `flow/pnr.sh 1` by hand) nextpnr estimated the
+four tap clocks at 151.88, 139.06, 148.26 and 166.11 MHz after placement, against
+125 MHz. Routing did not converge in 73 minutes and was stopped, so there is no routed
+figure for them yet.

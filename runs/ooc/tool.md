@@ -116,3 +116,10 @@ Utilization after (yosys `stat`): 643 LUT4, 77 CCU2C, 702 TRELLIS_FF, 2 DP16KD (
 77, 699, 2).
 
 Not checked: hold, and the whole design. The tool unit testbench passed at both commits.
+
+In the whole design (synthesis of d381cdd, `flow/pnr.sh 1` by hand, HeAP at 70% density,
+router2 on two threads) nextpnr estimated `tx_clk` at 140.27 MHz after placement, against
+125 MHz. Routing did not converge: router2 came down to 566 overused wires at iteration
+30, rose again to 4,046 at iteration 61, and we stopped it after 73 minutes on a loaded
+machine. So there is no routed `tx_clk` figure for this change yet. The netlist packed
+61,859 TRELLIS_COMB (73%), against 61,443 in run 7.
