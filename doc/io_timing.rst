@@ -162,7 +162,8 @@ SCLK (T1) has no clock pin in bank 8 and reaches a global buffer through general
 In mode 0 the host changes MOSI on the falling edge and samples MISO on the rising edge.
 The broker samples MOSI on the rising edge, launches MISO from a falling-edge flop through
 an AND with ``spi_cs_n``, and resets the shift logic asynchronously with ``spi_cs_n``.
-``spi_miso`` has fast slew (``SLEWRATE=FAST``, ``DRIVE=8``).
+``spi_miso`` has fast slew (``SLEWRATE=FAST``, ``DRIVE=8``), which nextpnr accepted in the
+pack-only run of d381cdd. No routed run has it yet.
 
 The host, the board and the FPGA timing that Trellis does not give are assumed. The last
 column names the class of part each assumed figure stands for:
