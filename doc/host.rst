@@ -56,7 +56,8 @@ SPI port
 Transactions follow the interface note. The slave counts SCLK rising edges from 0 at the
 first command bit. The command is complete at edge 7 and the address at edge 23. A read is
 handed to the core at edge 23. A write is handed over at edge 55, its last bit, so a
-transaction cut before that edge does nothing. MISO changes on falling edges. The status
+transaction cut before that edge does nothing. MISO changes on rising edges, each bit on
+the edge at which the host takes the bit before it. The status
 byte is taken from live flags while it is shifted out, so bit 0 shows the ready level
 after two SCLK edges of resynchronization.
 
@@ -68,27 +69,27 @@ it again at the first data bit.
 Read timing budget
 ~~~~~~~~~~~~~~~~~~
 
-We take the read data on the falling edge that ends turnaround bit 31 (edge 31), which
-gains half a period over a decision on a rising edge. The SPI side loads it only if the
+We take the read data on rising edge 31, at which the host takes the last turnaround bit,
+so that data bit 31 is on MISO for the whole next period. The SPI side loads it only if the
 acknowledge has passed its two-flop synchronizer, whose first flop samples on rising
-edge 30. So the acknowledge must leave ``core_clk`` within 7 SCLK periods of the request.
+edge 29. So the acknowledge must leave ``core_clk`` within 6 SCLK periods of the request.
 SCLK edges exist throughout, because the host is clocking the turnaround byte.
 
 =========================================================  ===========  ==========
 Figure                                                     Cycles       ns
 =========================================================  ===========  ==========
-Time from request to acknowledge allowed at 20 MHz         31.5         350
+Time from request to acknowledge allowed at 20 MHz         27           300
 Request synchronizer, including the phase                  up to 3      33
 Register read, request to acknowledge, synchronizer incl.  up to 6      67
 Counter read, request to acknowledge, synchronizer incl.   up to 11     122
-Margin of a counter read at 20 MHz                         20           228
+Margin of a counter read at 20 MHz                         16           178
 =========================================================  ===========  ==========
 
 A counter read can wait one cycle more when its slot would read the RAM word being written,
 which is included above. The testbench measures the longest request-to-acknowledge time
 of every read it makes and requires less than 12 cycles. The highest SCLK rate at which a
-counter read still makes its deadline is about 57 MHz (122 ns over 7 periods), and a read
-of any other register about 105 MHz. The SPI-side synchronizer flops have a whole SCLK
+counter read still makes its deadline is about 49 MHz (122 ns over 6 periods), and a read
+of any other register about 89 MHz. The SPI-side synchronizer flops have a whole SCLK
 period to resolve.
 
 A write has no deadline. Its acknowledge is needed only by the next access, whose issue

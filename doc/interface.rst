@@ -51,9 +51,12 @@ Host register port
 SPI transactions
 ~~~~~~~~~~~~~~~~
 
-The port uses SPI mode 0 (data sampled on the rising edge of ``spi_sclk``, changed on the
-falling edge), most significant bit first. A transaction starts with ``spi_cs_n`` falling
-and has this layout:
+The port uses SPI mode 0, most significant bit first. The host changes MOSI on the falling
+edge of ``spi_sclk`` and samples MISO on the rising edge. MISO shows its first bit from
+``spi_cs_n`` falling and changes to each next bit after the rising edge at which the host
+samples the bit before it, so a bit stays valid for the host's hold time after its sampling
+edge (I/O timing note, SPI host port). A transaction starts with ``spi_cs_n`` falling and
+has this layout:
 
 ===========  =======  ======================================================================
 Field        Bits     Contents

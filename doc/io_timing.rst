@@ -160,8 +160,11 @@ SPI host port
 
 SCLK (T1) has no clock pin in bank 8 and reaches a global buffer through general routing.
 In mode 0 the host changes MOSI on the falling edge and samples MISO on the rising edge.
-The broker samples MOSI on the rising edge, launches MISO from a falling-edge flop through
-an AND with ``spi_cs_n``, and resets the shift logic asynchronously with ``spi_cs_n``.
+The broker samples MOSI on the rising edge and launches each MISO bit from a rising-edge
+flop, through an AND with ``spi_cs_n``, on the edge at which the host takes the bit before
+it. A bit so has a whole SCLK period to reach the host, against half a period for a
+falling-edge launch, and its hold at the host is the delay of the same path. The shift
+logic is reset asynchronously with ``spi_cs_n``.
 ``spi_miso`` has fast slew (``SLEWRATE=FAST``, ``DRIVE=8``), which nextpnr accepted in the
 pack-only run of d381cdd. No routed run has it yet.
 
@@ -183,6 +186,8 @@ SCLK high or low time           22.5 min                              ASSUMED (h
 Host MOSI valid after falling   0 to 10                               ASSUMED (host), host data
                                                                       sheet
 Host MISO setup                 10                                    ASSUMED (host), host data
+                                                                      sheet
+Host MISO hold                  5                                     ASSUMED (host), host data
                                                                       sheet
 CS_N low to first rising edge   25 min                                ASSUMED (host), host data
                                                                       sheet
@@ -208,19 +213,22 @@ I/O register clock to pad       1.018         Trellis, IOLOGIC OREG
 ==========================================  =========  =========  ========
 Path                                        Available  Used       Margin
 ==========================================  =========  =========  ========
-MISO, falling edge to host rising edge      22.5       25.56      -3.06
+MISO setup, rising edge to the next one     50.0       25.56      24.44
+MISO hold after the host's rising edge      15.13      5.0        10.13
 MOSI setup at the rising edge               28.5       14.0       14.5
 MOSI hold after the rising edge             22.5       6.23       16.27
 CS_N low, recovery before the first edge    31.0       5.29       25.71
 CS_N low to the first MISO bit at the host  25.0       20.16      4.84
 ==========================================  =========  =========  ========
 
-* MISO uses 1.0 + 0.970 + 6.0 + 0.395 + 4.0 + 2.193 + 1.0 = 15.56 of the low time, plus
-  the host's 10 of setup. With slow slew it was 17.56 and the margin -5.06. The port
-  therefore still misses 20 MHz by 3.06 with the assumed figures. It meets 20 MHz with a
-  host that needs at most 6.9 ns of setup, or when the SCLK path and the MISO route
-  together take at most 6.94 instead of the assumed 10.0. Otherwise it runs up to 17.6 MHz
-  (25.56 / 0.45 = 56.8 ns).
+* A MISO bit takes 1.0 + 0.970 + 6.0 + 0.395 + 4.0 + 2.193 + 1.0 = 15.56 from the host's
+  rising edge to the host's pin, plus the host's 10 of setup, out of the 50 of the period.
+  Launched on the falling edge, as up to 7b38da3, the same path had the low time of 22.5
+  and missed by 3.06 (5.06 with slow slew).
+* The hold counts the same path with the fastest buffer figures, 1.0 + 0.921 + 6.0 +
+  0.395 + 4.0 + 1.819 + 1.0 = 15.13. The SCLK path and the MISO route are single figures
+  (nextpnr gives one delay per route), so the margin rests on them as for setup. With no
+  routing at all the path would still take 0.921 + 0.395 + 1.819 = 3.14.
 * The MOSI setup counts the SCLK path (6.0) as gain, because it delays the sampling edge.
   The hold is safe for the same reason as long as the SCLK path stays under the high time.
 * The first MISO bit (status bit 7, which is 1) leaves through the ``spi_cs_n`` path
@@ -232,7 +240,8 @@ CS_N low to the first MISO bit at the host  25.0       20.16      4.84
 MISO in the I/O cell
 ~~~~~~~~~~~~~~~~~~~~
 
-Launching MISO from a falling-edge flop in the I/O cell (``syn_useioff``, mode OREG) would
+Before the launch moved to the rising edge, an I/O cell register was the other way to meet
+20 MHz. Launching MISO from a falling-edge flop in the I/O cell (``syn_useioff``, mode OREG) would
 replace the flop and the 4.0 route by the cell's 1.018 to the pad. The path would then use
 1.0 + 0.970 + 6.0 + 1.018 + 2.193 + 1.0 + 10 = 22.18 of the 22.5, a margin of +0.32.
 
@@ -246,9 +255,8 @@ the fabric with the route behind it.
 
 Either of these interface changes would allow the I/O cell register and give the +0.32
 above: MISO driven high while ``spi_cs_n`` is high (register preset by ``spi_cs_n``), or a
-status byte whose bit 7 is 0 (register cleared by ``spi_cs_n``). Without one of them the
-port depends on routed figures better than the ones assumed here, and the routed run gives
-no SCLK insertion delay (see RGMII receive), so the miss stays open.
+status byte whose bit 7 is 0 (register cleared by ``spi_cs_n``). The rising-edge launch
+needs neither.
 
 MDIO
 ----

@@ -43,7 +43,7 @@ module npb_spi (
   logic        busy;
   logic [31:0] read_result;
 
-  // MISO, FALLING EDGE
+  // MISO
   logic        miso_bit;
   logic [30:0] read_shift;
   logic        read_ok;
@@ -107,22 +107,24 @@ module npb_spi (
   // verilator lint_on SYNCASYNCNET
 
   // MISO
-  // The read data is taken on the falling edge after the last turnaround bit, half a period
-  // later than a rising-edge decision would allow, because the read budget is short.
+  // Each bit leaves on the rising edge at which the host takes the bit before it, so it has
+  // a whole SCLK period to reach the host, where launching on the falling edge left half a
+  // period (doc/io_timing.rst). The first bit, status bit 7, is the flop's value while
+  // spi_cs_n is high.
   logic [7:0] status_byte;
   logic       read_back;
 
   assign status_byte = {4'b1010, 2'b00, refused, ready_sync[1]};
   assign read_back   = read_sent && (ack_sync[1] == request);
 
-  always_ff @(negedge spi_sclk or posedge spi_cs_n) begin
+  always_ff @(posedge spi_sclk or posedge spi_cs_n) begin
     if (spi_cs_n) begin
       miso_bit   <= 1'b1;
       read_shift <= '0;
       read_ok    <= 1'b0;
-    end else if (bit_count < 7'd8) begin
-      miso_bit <= status_byte[3'(7 - bit_count)];
-    end else if (bit_count == 7'd32) begin
+    end else if (bit_count < 7'd7) begin
+      miso_bit <= status_byte[3'(6 - bit_count)];
+    end else if (bit_count == 7'd31) begin
       miso_bit   <= read_back && read_result[31];
       read_shift <= read_back ? read_result[30:0] : '0;
       read_ok    <= read_back;
