@@ -210,7 +210,9 @@ forwarded. It holds 256 entries (4 owners x 64 contexts), filled and emptied by 
 owners' context notices (interface note, Context notices), and up to four outstanding
 first fragments that were sent but whose open notice has not yet come back. An entry
 leaves only when its owner closes the context. The table is looked up by owner and
-fingerprint.
+fingerprint. A matching outstanding first fragment of the owner takes priority over the
+table. Two live datagrams of one owner can have equal fingerprints, and among entries whose
+fingerprint matches in full the one with the lowest context number gives the tool.
 
 When the tool ``T`` of an admitted fragment is known, the parser writes a placeholder
 naming the owner into its release queue for ``T`` (``PLACEHOLDERS``) and sets
