@@ -14,6 +14,13 @@ module ODDRX1F #(parameter GSR = "ENABLED") (
   reg first;
   reg second;
 
+  // With GSR enabled the device clears both flops at configuration, so the pins are low
+  // before SCLK runs.
+  initial begin
+    first  = 1'b0;
+    second = 1'b0;
+  end
+
   always @(posedge SCLK or posedge RST) begin
     if (RST) begin
       first  <= 1'b0;

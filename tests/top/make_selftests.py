@@ -89,6 +89,17 @@ def early_end(stimulus):
     return out
 
 
+def unmet_rates(expected):
+    # The base scenario's taps and tools are far below line rate, and no tap loses its clock.
+    out = list(expected)
+    out.append("M tap 0 999800")
+    out.append("M tool 1 999800")
+    out.append("M resume 3 1000000")
+    first = len(out) - 1
+    return out, [f"expected line {first}: tap 0 at", f"expected line {first + 1}: tool 1 at",
+                 f"expected line {first + 2}: tap 3 never lost its clock"]
+
+
 def write(name, what, planted, stimulus, expected, plusargs=None):
     folder = CASES / f"checker_selftest_{name}"
     folder.mkdir(exist_ok=True)
@@ -119,6 +130,9 @@ def main():
           early_end(stimulus), expected, "+drain_limit_ns=50000")
     write("timeout", "a watchdog shorter than the counter readout", ["timeout at"], stimulus,
           expected, "+watchdog_ns=100000")
+    rates, rate_reports = unmet_rates(expected)
+    write("rate", "tap and tool rates and a resume time that the traffic cannot meet",
+          rate_reports, stimulus, rates, "+no_counters")
 
 
 if __name__ == "__main__":

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tests/top/run.sh [short|all|long|coverage|<scenario>...]
+# Usage: tests/top/run.sh [short|all|coverage|<scenario>...] or long [<scenario>...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -29,10 +29,17 @@ case "${1:-short}" in
       | while read -r name; do [ -f "$name/stimulus.txt" ] && echo "$name"; done)
     ;;
   long)
+    # Release-length variants of every scenario and the rate runs, or of those named.
     cases=build/cases_long
-    PYTHONPATH=model "$python" -m npbmodel.gen --long --out "$cases" \
+    run_limit=${TOP_RUN_LIMIT:-7200}
+    shift
+    PYTHONPATH=model "$python" -m npbmodel.long --out "$cases" ${1:+--only "$@"} \
       || { echo "top: long scenarios could not be generated"; exit 1; }
-    mapfile -t names < <(cd "$cases" && ls -d */ | tr -d /)
+    if [ $# -gt 0 ]; then
+      names=("$@")
+    else
+      mapfile -t names < <(cd "$cases" && ls -d */ | tr -d /)
+    fi
     ;;
   *)
     names=("$@")

@@ -52,8 +52,11 @@ module tb_loop;
   logic       txc = 1'b0;
   logic       tx_ctl = 1'b0;
   logic [3:0] txd = 4'h0;
+  logic       armed = 1'b0;
+  logic       quiet = 1'b1;
 
-  tb_rgmii_monitor #(.TOOL(0)) monitor (.txc(txc), .tx_ctl(tx_ctl), .txd(txd));
+  tb_rgmii_monitor #(.TOOL(0)) monitor (.quiet(quiet), .armed(armed), .txc(txc), .tx_ctl(tx_ctl),
+                                        .txd(txd));
 
   // One byte per cycle, edge-aligned with TXC as the device drives it.
   real tx_half_ns = 4.0;
@@ -107,9 +110,18 @@ module tb_loop;
       line.data = frames[i];
       board.add_expected(line);
     end
-    #3000.0;
+    #1000.0;
+    expect_report("frame during the tx_clk reset", 1, frames[4]);
+    quiet = 1'b0;
+    expect_report("frame before the tx_clk reset", 0, frames[4]);
+    armed = 1'b1;
+    #2000.0;
     for (int i = 0; i < 20; i++) tx_byte(8'h00, 1'b0, 1'b0);
     expect_report("good frame", 0, frames[0]);
+    check(board.tool_wire_bytes[0] == frames[0].size() + 20
+          && board.tool_bytes[0] == frames[0].size(),
+          $sformatf("tool wire bytes %0d and bytes %0d of one frame of %0d", board.tool_wire_bytes[0],
+                    board.tool_bytes[0], frames[0].size()));
     bad = new[frames[1].size()](frames[1]);
     bad[bad.size() - 1] ^= 8'h80;
     expect_report("bad FCS", 1, bad);
@@ -126,7 +138,7 @@ module tb_loop;
     tx_half_ns = 4.0;
     expect_report("TXC at 122 MHz, reported once", 0, frames[1], 12, 7, 10);
     board.final_frames();
-    check(board.failed == 7, $sformatf("%0d board failures in all, 7 expected", board.failed));
+    check(board.failed == 8, $sformatf("%0d board failures in all, 8 expected", board.failed));
     check(board.good[0] == 5 && board.aborted[0] == 6,
           $sformatf("%0d good and %0d aborted frames, 5 and 6 expected", board.good[0],
                     board.aborted[0]));
@@ -140,7 +152,9 @@ module tb_loop;
       tap_frames[0].push_back(tap_frame);
     end
     start = 1'b1;
-    #20000.0;
+    #12000.0;
+    link_down_until[0] = $realtime + 1000.0;
+    #8000.0;
     period = (rising_times[$] - rising_times[100]) / real'(rising_times.size() - 101);
     check(period > 7.99919 && period < 7.99921,
           $sformatf("PHY period %0.6f ns at +100 ppm, 7.999200 expected", period));
@@ -159,6 +173,27 @@ module tb_loop;
         check(!rx_valid[at + i] && rx_stream[at + i] == 8'hDD, "gap with in-band status");
       check(rx_valid[at + 12], "second frame after exactly 12 bytes of gap");
       check(rising_times[first] >= 4000.0, "first frame not before its time");
+    end
+
+    // wire accounting and link status of the PHY model
+    check(tap_frames_sent[0] == 2 && tap_bytes[0] == frames[0].size() + frames[3].size()
+          && tap_wire_bytes[0] == tap_bytes[0] + 40,
+          $sformatf("PHY counted %0d frames, %0d bytes, %0d wire bytes", tap_frames_sent[0],
+                    tap_bytes[0], tap_wire_bytes[0]));
+    check(tap_end_ns[0] - tap_first_ns[0] > 7.9992 * real'(tap_wire_bytes[0])
+          && tap_end_ns[0] - tap_first_ns[0] < 7.9993 * real'(tap_wire_bytes[0]),
+          $sformatf("PHY window %0.3f ns for %0d back-to-back wire bytes", tap_end_ns[0] - tap_first_ns[0],
+                    tap_wire_bytes[0]));
+    begin
+      int down = 0;
+      int downs = 0;
+      foreach (rx_stream[i]) begin
+        if (!rx_valid[i] && rx_stream[i] == 8'hCC && (i == 0 || rx_stream[i - 1] != 8'hCC)) downs++;
+        if (!rx_valid[i] && rx_stream[i] == 8'hCC) down++;
+      end
+      check(downs == 1 && tap_link_downs[0] == 1 && down >= 124 && down <= 126,
+            $sformatf("link down for %0d bytes in %0d runs, PHY counted %0d", down, downs,
+                      tap_link_downs[0]));
     end
 
     $display("loop: %0d passed, %0d failed", passed, failed);

@@ -7,7 +7,9 @@ package tb_pkg;
   // SCENARIO RECORDS
   class TapFrame;
     int     line;
+    int     tap;
     real    start_ns;
+    real    sent_ns = -1.0;             // preamble start on the wire
     bytes_t data;
   endclass
 
@@ -34,6 +36,31 @@ package tb_pkg;
   ClockStop tap_stops [4][$];
   int       tap_frames_sent [4];
   int       tap_frames_cut [4];
+
+  // WIRE TIME AT THE TAPS
+  // Every frame counts its bytes plus preamble, SFD and the 12-byte gap, and the window runs
+  // from the first preamble to the end of the last gap, at the tap's own byte time.
+  real      tap_first_ns [4] = '{-1.0, -1.0, -1.0, -1.0};
+  real      tap_end_ns [4];
+  longint   tap_bytes [4];
+  longint   tap_wire_bytes [4];
+  real      tap_returns [4][$];          // clock back after an L line
+  real      tap_starts [4][$];           // every frame, for rates over part of a run
+  real      tap_ends [4][$];
+
+  // IN-BAND LINK STATUS
+  real      link_down_until [4];         // the PHY reports link down until then
+  int       tap_link_downs [4];          // up-to-down transitions sent
+
+  // Frames of taps that lose their clock, by length and FCS, to find their tap at a tool.
+  TapFrame  traced [longint];
+
+  function automatic longint frame_key(input bytes_t data);
+    longint key = longint'(data.size()) << 32;
+    for (int i = 0; i < 4 && i < data.size(); i++)
+      key[8*i +: 8] = data[data.size() - 4 + i];
+    return key;
+  endfunction
 
   function automatic logic [31:0] crc32(input bytes_t data, input int length);
     logic [31:0] crc;
@@ -68,10 +95,41 @@ package tb_pkg;
     int           good [4];
     int           aborted [4];
     real          last_activity [4];
+    int           first_open [4];       // no unmatched line before this index
+
+    // wire time at the tool ports, as at the taps
+    real          tool_first_ns [4];
+    real          tool_end_ns [4];
+    longint       tool_bytes [4];
+    longint       tool_wire_bytes [4];
+
+    // first frame of a tap at any tool after each return of its clock
+    real          resume_ns [4][$];
 
     function new(string name);
       scenario = name;
       foreach (last_activity[t]) last_activity[t] = 0.0;
+      foreach (tool_first_ns[t]) tool_first_ns[t] = -1.0;
+    endfunction
+
+    // Called for every frame on a tool port, good or aborted. length counts preamble and SFD.
+    function void wire_frame(int tool, int length, real start);
+      if (tool_first_ns[tool] < 0.0) tool_first_ns[tool] = start;
+      tool_end_ns[tool] = start + 8.0 * (length + 12);
+      tool_bytes[tool] += length > 8 ? length - 8 : 0;
+      tool_wire_bytes[tool] += length + 12;
+    endfunction
+
+    function void trace_source(bytes_t data, real now);
+      longint key = frame_key(data);
+      TapFrame frame;
+      if (!traced.exists(key)) return;
+      frame = traced[key];
+      while (resume_ns[frame.tap].size() < tap_returns[frame.tap].size())
+        resume_ns[frame.tap].push_back(-1.0);
+      foreach (tap_returns[frame.tap][i])
+        if (resume_ns[frame.tap][i] < 0.0 && frame.sent_ns >= tap_returns[frame.tap][i])
+          resume_ns[frame.tap][i] = now - tap_returns[frame.tap][i];
     endfunction
 
     function void pass();
@@ -128,7 +186,10 @@ package tb_pkg;
     function void frame_received(int tool, int index, bytes_t data, real now);
       int found = -1;
       good[tool]++;
-      foreach (expected[tool][i]) begin
+      trace_source(data, now);
+      while (first_open[tool] < expected[tool].size() && expected[tool][first_open[tool]].matched)
+        first_open[tool]++;
+      for (int i = first_open[tool]; i < expected[tool].size(); i++) begin
         if (!expected[tool][i].matched && same(expected[tool][i].data, data)) begin
           found = i;
           break;

@@ -3,6 +3,8 @@
 module tb_rgmii_monitor #(
   parameter int TOOL = 0
 ) (
+  input logic       quiet,              // tx_clk domain in its power-on reset
+  input logic       armed,              // and out of it
   input logic       txc,
   input logic       tx_ctl,
   input logic [3:0] txd
@@ -12,9 +14,6 @@ module tb_rgmii_monitor #(
 
   localparam real SAMPLE_DELAY_NS = 2.0;           // PHY internal transmit delay
   localparam int  GAP = 12;
-  // The ODDRX1F models start from random values and hold them until tx_clk runs, where the
-  // device would have them cleared at configuration, so the pins are ignored until then.
-  localparam real ARM_NS = 2000.0;
 
   byte unsigned bytes [$];
   logic [3:0] low_nibble;
@@ -27,6 +26,7 @@ module tb_rgmii_monitor #(
   real        frame_start_ns;
   real        last_rise_ns = -1.0;
   bit         period_reported = 1'b0;
+  bit         early_reported = 1'b0;
 
   task automatic frame_end();
     string why = "";
@@ -40,6 +40,7 @@ module tb_rgmii_monitor #(
     else if (!preamble_good) why = "bad preamble or SFD";
     else if (!fcs_good(data)) why = "bad FCS";
     if (board == null) return;
+    board.wire_frame(TOOL, bytes.size(), frame_start_ns);
     board.received[TOOL]++;
     if (short_gap >= 0)
       board.fail($sformatf("tool %0d frame %0d at %0.1f ns: gap of %0d bytes before it", TOOL,
@@ -49,20 +50,25 @@ module tb_rgmii_monitor #(
   endtask
 
   always @(posedge txc) begin
-    if (board != null && last_rise_ns >= ARM_NS && !period_reported
+    if (board != null && last_rise_ns >= 0.0 && !period_reported
         && ($realtime - last_rise_ns < 7.99 || $realtime - last_rise_ns > 8.01)) begin
       period_reported = 1'b1;
       board.fail($sformatf("tool %0d: TXC period of %0.3f ns at %0.1f ns", TOOL,
                            $realtime - last_rise_ns, $realtime));
     end
-    last_rise_ns = $realtime;
+    last_rise_ns = armed ? $realtime : -1.0;
     #(SAMPLE_DELAY_NS);
     low_nibble = txd;
     tx_en      = tx_ctl;
     @(negedge txc);
     #(SAMPLE_DELAY_NS);
     tx_en_xor_er = tx_ctl;
-    if ($realtime < ARM_NS) begin
+    if (!armed) begin
+      if (quiet && (tx_en || tx_en_xor_er) && board != null && !early_reported) begin
+        early_reported = 1'b1;
+        board.fail($sformatf("tool %0d: TX_CTL high at %0.1f ns, during the tx_clk reset",
+                             TOOL, $realtime));
+      end
       in_frame  = 1'b0;
       gap_count = 1000;
     end else if (tx_en || tx_en_xor_er) begin

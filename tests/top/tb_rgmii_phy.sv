@@ -21,6 +21,8 @@ module tb_rgmii_phy #(
   int      gap_count;
   logic [7:0] symbol;
   logic    valid;
+  logic    link_up = 1'b1;
+  real     byte_ns;
 
   initial begin
     rxc    = 1'b0;
@@ -38,6 +40,7 @@ module tb_rgmii_phy #(
   initial begin
     wait (start);
     quarter_ns = 2.0 / (1.0 + tap_ppm[TAP] * 1.0e-6);
+    byte_ns    = 4.0 * quarter_ns;
     edge_ns    = $realtime;
     frame      = null;
     gap_count  = GAP;
@@ -54,6 +57,7 @@ module tb_rgmii_phy #(
         rxd       = STATUS[3:0];
         #(stop.duration_ns);
         edge_ns = $realtime;
+        tap_returns[TAP].push_back($realtime);
         continue;
       end
 
@@ -62,6 +66,8 @@ module tb_rgmii_phy #(
           && $realtime >= tap_frames[TAP][0].start_ns) begin
         frame    = tap_frames[TAP].pop_front();
         position = 0;
+        frame.sent_ns = $realtime;
+        if (tap_first_ns[TAP] < 0.0) tap_first_ns[TAP] = $realtime;
       end
       if (frame != null) begin
         valid = 1'b1;
@@ -70,6 +76,11 @@ module tb_rgmii_phy #(
         else                   symbol = frame.data[position - 8];
         position++;
         if (position == frame.data.size() + 8) begin
+          tap_bytes[TAP]      += frame.data.size();
+          tap_wire_bytes[TAP] += frame.data.size() + 20;
+          tap_end_ns[TAP]      = frame.sent_ns + byte_ns * (frame.data.size() + 20);
+          tap_starts[TAP].push_back(frame.sent_ns);
+          tap_ends[TAP].push_back(tap_end_ns[TAP]);
           frame     = null;
           gap_count = 0;
           tap_frames_sent[TAP]++;
@@ -77,6 +88,12 @@ module tb_rgmii_phy #(
       end else begin
         valid  = 1'b0;
         symbol = STATUS;
+        if (link_down_until[TAP] > $realtime) begin
+          symbol[0] = 1'b0;
+          symbol[4] = 1'b0;
+          if (link_up) tap_link_downs[TAP]++;
+        end
+        link_up = symbol[0];
         if (gap_count < GAP) gap_count++;
       end
 

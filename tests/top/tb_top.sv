@@ -6,6 +6,7 @@ module tb_top;
 
   localparam real DRAIN_IDLE_NS   = 20_000.0;      // no tool active for this long
   localparam int  ACCESS_ATTEMPTS = 400;
+  localparam real LINE_RATE_MBPS  = 1000.0;        // on the wire at nominal clocks
 
   // OSCILLATOR
   logic clk_25m = 1'b0;
@@ -44,8 +45,29 @@ module tb_top;
     );
   end
 
+  // Frames on the tool pins are checked from the end of the tx_clk power-on reset. Each port
+  // must stay idle while its own copy of the reset is asserted, from 20 ns after that copy
+  // rises, which covers the transmit MAC's output flops and the output cells.
+  logic       tx_out_of_reset = 1'b0;
+  logic [3:0] tx_in_reset = 4'h0;
+  initial begin
+    wait (dut.tx_rst === 1'b1);
+    wait (dut.tx_rst === 1'b0);
+    tx_out_of_reset = 1'b1;
+  end
+
   for (genvar i = 0; i < 4; i++) begin : tools
+    initial begin
+      wait (dut.slices[i].tool.tx_domain_rst === 1'b1);
+      #20.0;
+      tx_in_reset[i] = !tx_out_of_reset;
+      wait (tx_out_of_reset);
+      tx_in_reset[i] = 1'b0;
+    end
+
     tb_rgmii_monitor #(.TOOL(i)) monitor (
+      .quiet  (tx_in_reset[i]),
+      .armed  (tx_out_of_reset),
       .txc    (tool_txc[i]),
       .tx_ctl (tool_tx_ctl[i]),
       .txd    (tool_txd[4*i +: 4])
@@ -70,6 +92,15 @@ module tb_top;
     real   duration_ns;
   endclass
 
+  class RateCheck;
+    int     line;
+    string  kind;                       // tap, tool or resume
+    int     index;
+    longint limit;                      // least kb/s, or most ns for resume
+    real    from_ns = -1.0;             // tap rate over the frames starting in this window
+    real    to_ns = -1.0;
+  endclass
+
   class CounterCheck;
     int          line;
     byte         kind;                  // K, B or S
@@ -85,6 +116,7 @@ module tb_top;
   HostAccess   accesses [$];
   DomainReset  resets [$];
   CounterCheck counter_checks [$];
+  RateCheck    rate_checks [$];
   real         end_ns = -1.0;
   bit          any_abort_line = 0;
   int          parse_errors = 0;
@@ -210,6 +242,7 @@ module tb_top;
             parse_error(path, number, "bad F line");
           else begin
             frame.line = number;
+            frame.tap = int'(a);
             frame.start_ns = real'(b);
             tap_frames[a].push_back(frame);
           end
@@ -264,6 +297,9 @@ module tb_top;
     end
     $fclose(fd);
     if (end_ns < 0.0) parse_error(path, number, "no E line");
+    for (int t = 0; t < 4; t++)
+      if (tap_stops[t].size() > 0)
+        foreach (tap_frames[t][i]) traced[frame_key(tap_frames[t][i].data)] = tap_frames[t][i];
   endfunction
 
   function automatic void read_expected(input string path);
@@ -318,6 +354,26 @@ module tb_top;
             board.add_expected(frame);
           end
         end
+        "M": begin
+          RateCheck check = new();
+          bit good = (tokens.size() == 4 || tokens.size() == 6 && tokens[1] == "tap")
+                     && tokens[1] inside {"tap", "tool", "resume"} && parse_dec(tokens[2], a)
+                     && a >= 0 && a <= 3 && parse_dec(tokens[3], b) && b > 0;
+          if (good && tokens.size() == 6) begin
+            good = parse_dec(tokens[4], c) && c >= 0;
+            check.from_ns = real'(c);
+            good = good && parse_dec(tokens[5], c) && real'(c) > check.from_ns;
+            check.to_ns = real'(c);
+          end
+          if (!good) parse_error(path, number, "bad M line");
+          else begin
+            check.line  = number;
+            check.kind  = tokens[1];
+            check.index = int'(a);
+            check.limit = b;
+            rate_checks.push_back(check);
+          end
+        end
         "K", "B", "S": begin
           CounterCheck check = new();
           bit good;
@@ -363,6 +419,54 @@ module tb_top;
   // Scenario accesses run at a random SCLK from 10 to 20 MHz, the counter readout at 20 MHz.
   real spi_half_ns = 25.0;
   int  fixed_half_ns = 0;
+
+  // MISO WHILE CS_N IS HIGH
+  // The port must drive MISO low whenever CS_N is high, so any other level then is an error.
+  int miso_errors = 0;
+
+  function automatic void miso_idle_error();
+    miso_errors++;
+    if (miso_errors <= 3)
+      board.fail($sformatf("MISO is %b while CS_N is high at %0.1f ns", spi_miso, $realtime));
+  endfunction
+
+  always @(spi_miso) if (board != null && spi_cs_n === 1'b1 && spi_miso !== 1'b0) miso_idle_error();
+
+  always @(posedge spi_cs_n) begin
+    #1.0;
+    if (board != null && spi_cs_n === 1'b1 && spi_miso !== 1'b0) miso_idle_error();
+  end
+
+  // PHY RESET PINS
+  // phy_reset_n must show the inverse of the last accepted PHY_RESET write, all high after a
+  // core reset, and change only while such a write or a core reset is under way.
+  localparam real PHY_RESET_SETTLE_NS = 1000.0;
+  logic [3:0] phy_reset_expected = 4'h0;
+  int         phy_reset_changing = 0;
+  bit         phy_reset_armed = 0;
+  int         phy_reset_errors = 0;
+
+  function automatic void check_phy_reset_pins(input string when);
+    if (phy_reset_n !== ~phy_reset_expected) begin
+      phy_reset_errors++;
+      if (phy_reset_errors <= 3)
+        board.fail($sformatf("phy_reset_n is %b %s at %0.1f ns, expected %b", phy_reset_n, when,
+                             $realtime, ~phy_reset_expected));
+    end else begin
+      board.pass();
+    end
+  endfunction
+
+  initial begin
+    wait (dut.core_rst === 1'b1);
+    wait (dut.core_rst === 1'b0);
+    #(PHY_RESET_SETTLE_NS);
+    check_phy_reset_pins("after power-on");
+    phy_reset_armed = 1;
+  end
+
+  always @(phy_reset_n)
+    if (phy_reset_armed && phy_reset_changing == 0) check_phy_reset_pins("with no write under way");
 
   // One transaction of bits MSB first. The status byte comes back in the first eight.
   task automatic spi_transfer(input logic [63:0] out, input int bits, output logic [63:0] in,
@@ -410,20 +514,31 @@ module tb_top;
     bit cut;
     done   = 0;
     result = '0;
+    if (write && address == 16'h0005) phy_reset_changing++;
     for (int attempt = 0; attempt < ACCESS_ATTEMPTS; attempt++) begin
       if (write) spi_transfer({8'h01, address, data, 8'h00}, 56, in, cut);
       else       spi_transfer({8'h02, address, 8'h00, 32'h0}, 64, in, cut);
-      if (cut) return;
+      if (cut) break;
       check_status(in[63:56]);
       result = in[31:0];
       spi_transfer('0, 8, in, cut);
-      if (cut) return;
+      if (cut) break;
       check_status(in[63:56]);
       if (!in[57]) begin
         done = 1;
-        return;
+        break;
       end
     end
+    if (write && address == 16'h0005) begin
+      if (done) phy_reset_expected = data[3:0];
+      fork
+        begin
+          #(PHY_RESET_SETTLE_NS);
+          phy_reset_changing--;
+        end
+      join_none
+    end
+    if (done || cut) return;
     board.fail($sformatf("%s line %0d: %s of %04x refused %0d times", scenario_dir, line,
                          write ? "write" : "read", address, ACCESS_ATTEMPTS));
   endtask
@@ -455,6 +570,10 @@ module tb_top;
     #(reset.start_ns - $realtime);
     $display("note %s: %s reset from %0.1f ns for %0.1f ns", scenario, reset.domain, $realtime,
              reset.duration_ns);
+    if (reset.domain == "core") begin
+      phy_reset_changing++;
+      phy_reset_expected = 4'h0;
+    end
     case (reset.domain)
       "core": dut.sim_core_reset = 1'b1;
       "tx":   dut.sim_tx_reset = 1'b1;
@@ -465,6 +584,13 @@ module tb_top;
       default: dut.sim_rx_reset[3] = 1'b1;
     endcase
     #(reset.duration_ns);
+    if (reset.domain == "core")
+      fork
+        begin
+          #(PHY_RESET_SETTLE_NS);
+          phy_reset_changing--;
+        end
+      join_none
     case (reset.domain)
       "core": dut.sim_core_reset = 1'b0;
       "tx":   dut.sim_tx_reset = 1'b0;
@@ -487,12 +613,39 @@ module tb_top;
     counters[address] = {16'h0, high[15:0], low};
   endtask
 
+  // COUNTER NAMES
+  string rx_names [16] = '{"RX_FRAMES", "RX_BYTES", "RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS",
+    "RX_FIFO_DROPS", "RX_ERRORS", "RX_CLOCK_LOSSES", "RX_CUT_FRAMES", "RX_LINK_DOWNS",
+    "RX_RESET_DROPS", "", "", "", "", ""};
+  string parser_names [16] = '{"FRAMES_IN", "UNFRAGMENTED", "FRAGMENTS", "PLACEHOLDERS",
+    "RELEASE_QUEUE_DROPS", "ADMISSION_DROPS_OWNER0", "ADMISSION_DROPS_OWNER1",
+    "ADMISSION_DROPS_OWNER2", "ADMISSION_DROPS_OWNER3", "RESERVE_GRANTS", "IPV6_CHAIN_LIMIT",
+    "NON_IP", "TABLE_HITS", "CONTEXT_REFUSALS", "UNCOVERED_FRAGMENTS", ""};
+  string owner_names [16] = '{"FRAGMENTS_IN", "CONTEXTS_OPENED", "FIRST_FRAGMENTS",
+    "HOLD_EXPIRIES", "HOLD_EXPIRED_FRAGMENTS", "RECLAIMS", "UNTRACKED", "OVERLAPS",
+    "DUPLICATES", "TINY", "LATE_FRAGMENTS", "FRAGMENTS_RELEASED", "REASSEMBLY_CLOSES",
+    "RESERVE_USES", "", ""};
+  string tool_names [16] = '{"TX_FRAMES", "TX_BYTES", "TX_OVERLAP_FRAMES", "TX_DUPLICATE_FRAMES",
+    "TX_TINY_FRAMES", "TX_RESET_DISCARDS", "TX_GROUPS", "TX_OWNER_FRAMES", "TX_ABORTS",
+    "TX_DISABLED_DISCARDS", "", "", "", "", "", ""};
+
   function automatic string counter_name(input logic [15:0] address);
     int unit_number = (address - 16'h0100) / 32;
     int number = ((address - 16'h0100) % 32) / 2;
     string units [4] = '{"rx", "parser", "owner", "tool"};
-    return $sformatf("%04x (%s %0d counter %0d)", address, units[unit_number / 4],
-                     unit_number % 4, number);
+    string name;
+    case (unit_number / 4)
+      0: name = rx_names[number];
+      1: name = parser_names[number];
+      2: name = owner_names[number];
+      default: name = tool_names[number];
+    endcase
+    if (name == "") name = $sformatf("counter %0d", number);
+    return $sformatf("%04x (%s %0d %s)", address, units[unit_number / 4], unit_number % 4, name);
+  endfunction
+
+  function automatic logic [15:0] counter_address(input int unit_number, input int number);
+    return 16'h0100 + 16'(32 * unit_number + 2 * number);
   endfunction
 
   task automatic check_counters();
@@ -502,6 +655,29 @@ module tb_top;
           read_counter(counter_checks[i].addresses[j]);
     for (int t = 0; t < 4; t++)
       if (!counters.exists(16'h0100 + 16'(32 * (12 + t)))) read_counter(16'h0100 + 16'(32 * (12 + t)));
+
+    // Counters that the model leaves out are checked here: every tap's link-down count
+    // against the transitions its PHY model sent, and each tool's disabled discards against
+    // zero unless an expected line names them.
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] link_downs = counter_address(k, 9);
+      logic [15:0] discards = counter_address(12 + k, 9);
+      bit named = 0;
+      foreach (counter_checks[i]) foreach (counter_checks[i].addresses[j])
+        if (counter_checks[i].addresses[j] == discards) named = 1;
+      if (!counters.exists(link_downs)) read_counter(link_downs);
+      board.check(counters[link_downs] == longint'(tap_link_downs[k]),
+                  $sformatf("counter %s reads %0d, the PHY model sent %0d link-down transitions",
+                            counter_name(link_downs), counters[link_downs], tap_link_downs[k]));
+      if (!named) begin
+        if (!counters.exists(discards)) read_counter(discards);
+        board.check(counters[discards] == 0,
+                    $sformatf("counter %s reads %0d, expected 0", counter_name(discards),
+                              counters[discards]));
+      end
+    end
+    foreach (counters[address])
+      $display("counter %s = %0d", counter_name(address), counters[address]);
 
     foreach (counter_checks[i]) begin
       CounterCheck check = counter_checks[i];
@@ -539,19 +715,131 @@ module tb_top;
       end
   endtask
 
-  // MDIO READ
+  // MDIO
+  task automatic mdio_command(input logic [31:0] command, output logic [31:0] status,
+                              output bit done);
+    spi_access(1, 16'h0009, command, 0, status, done);
+    for (int i = 0; i < 100 && done; i++) begin
+      spi_access(0, 16'h000A, '0, 0, status, done);
+      if (!status[31]) break;
+    end
+    if (status[31]) done = 0;
+  endtask
+
+  // A read of the identifier, then a write that the PHY model must hold and a read of it.
   task automatic check_mdio();
+    localparam logic [15:0] WRITTEN = 16'hA5C3;
     logic [31:0] result;
     bit done;
-    spi_access(1, 16'h0009, {1'b1, 5'b0, 5'd1, 5'd2, 16'h0}, 0, result, done);
-    for (int i = 0; i < 100 && done; i++) begin
-      spi_access(0, 16'h000A, '0, 0, result, done);
-      if (!result[31]) break;
-    end
-    board.check(done && !result[31] && result[15:0] == mdio_phy.registers[2],
+    mdio_command({1'b1, 5'b0, 5'd1, 5'd2, 16'h0}, result, done);
+    board.check(done && result[15:0] == mdio_phy.registers[2],
                 $sformatf("MDIO read of PHY 1 register 2 returned %08x, expected %04x", result,
                           mdio_phy.registers[2]));
+    mdio_command({1'b0, 5'b0, 5'd1, 5'd9, WRITTEN}, result, done);
+    board.check(done && mdio_phy.registers[9] == WRITTEN,
+                $sformatf("MDIO write of %04x to PHY 1 register 9 left %04x in the PHY", WRITTEN,
+                          mdio_phy.registers[9]));
+    mdio_command({1'b1, 5'b0, 5'd1, 5'd9, 16'h0}, result, done);
+    board.check(done && result[15:0] == WRITTEN,
+                $sformatf("MDIO read of PHY 1 register 9 returned %08x, expected %04x", result,
+                          WRITTEN));
   endtask
+
+  // LINK DROPS
+  // Tap k reports link down k + 1 times, 1 us each, after the traffic has drained.
+  task automatic drop_links();
+    for (int round = 0; round < 4; round++) begin
+      for (int k = round; k < 4; k++) link_down_until[k] = $realtime + 1000.0;
+      #2000.0;
+    end
+    #3000.0;
+  endtask
+
+  // PHY RESET WRITES
+  task automatic check_phy_resets();
+    logic [3:0] patterns [3] = '{4'h5, 4'hA, 4'h0};
+    logic [31:0] result;
+    bit done;
+    foreach (patterns[i]) begin
+      spi_access(1, 16'h0005, {28'h0, patterns[i]}, 0, result, done);
+      #(PHY_RESET_SETTLE_NS);
+      board.check(done, $sformatf("write of %0h to PHY_RESET not accepted", patterns[i]));
+      check_phy_reset_pins($sformatf("after writing %0h to PHY_RESET", patterns[i]));
+    end
+  endtask
+
+  // RATES
+  // Wire bytes over the window from the first preamble to the end of the last gap, in kb/s.
+  function automatic longint rate_kbps(input longint wire_bytes, input real first_ns,
+                                       input real end_ns);
+    if (first_ns < 0.0 || end_ns <= first_ns) return 0;
+    return longint'(real'(wire_bytes) * 8.0e6 / (end_ns - first_ns));
+  endfunction
+
+  function automatic void report_rate(input string what, input int frames, input longint bytes,
+                                      input longint wire_bytes, input real first_ns,
+                                      input real end_ns);
+    longint kbps = rate_kbps(wire_bytes, first_ns, end_ns);
+    if (first_ns < 0.0) $display("rate %s: no frames", what);
+    else
+      $display("rate %s: %0d frames, %0d bytes, %0d wire bytes from %0.1f to %0.1f us, %0.3f Mb/s, %0.3f%% of line rate",
+               what, frames, bytes, wire_bytes, first_ns / 1000.0, end_ns / 1000.0,
+               real'(kbps) / 1000.0, real'(kbps) / (10.0 * LINE_RATE_MBPS));
+  endfunction
+
+  function automatic void check_rates();
+    for (int t = 0; t < 4; t++)
+      report_rate($sformatf("tap %0d", t), tap_frames_sent[t], tap_bytes[t], tap_wire_bytes[t],
+                  tap_first_ns[t], tap_end_ns[t]);
+    for (int t = 0; t < 4; t++)
+      report_rate($sformatf("tool %0d", t), board.received[t], board.tool_bytes[t],
+                  board.tool_wire_bytes[t], board.tool_first_ns[t], board.tool_end_ns[t]);
+    foreach (rate_checks[i]) begin
+      RateCheck check = rate_checks[i];
+      int k = check.index;
+      if (check.kind == "resume") begin
+        board.check(tap_returns[k].size() > 0,
+                    $sformatf("expected line %0d: tap %0d never lost its clock", check.line, k));
+        foreach (tap_returns[k][j]) begin
+          real resume = j < board.resume_ns[k].size() ? board.resume_ns[k][j] : -1.0;
+          if (resume >= 0.0)
+            $display("resume tap %0d: clock back at %0.1f us, its first frame left a tool %0.1f us later",
+                     k, tap_returns[k][j] / 1000.0, resume / 1000.0);
+          board.check(resume >= 0.0 && resume <= real'(check.limit),
+                      $sformatf("expected line %0d: tap %0d, clock back at %0.1f ns, %s", check.line,
+                                k, tap_returns[k][j], resume < 0.0 ? "no frame of it left a tool after that"
+                                : $sformatf("first frame left a tool %0.1f ns later, limit %0d ns",
+                                            resume, check.limit)));
+        end
+      end else if (check.from_ns >= 0.0) begin
+        longint span_bytes = 0;
+        int frames = 0;
+        real first = -1.0;
+        real last = -1.0;
+        longint kbps;
+        foreach (tap_starts[k][j])
+          if (tap_starts[k][j] >= check.from_ns && tap_starts[k][j] < check.to_ns) begin
+            if (first < 0.0) first = tap_starts[k][j];
+            last = tap_ends[k][j];
+            frames++;
+            span_bytes += longint'((tap_ends[k][j] - tap_starts[k][j]) * (1.0 + tap_ppm[k] * 1.0e-6) / 8.0);
+          end
+        kbps = rate_kbps(span_bytes, first, last);
+        report_rate($sformatf("tap %0d from %0.1f to %0.1f us", k, check.from_ns / 1000.0,
+                              check.to_ns / 1000.0), frames, span_bytes - 20 * frames, span_bytes, first, last);
+        board.check(kbps >= check.limit,
+                    $sformatf("expected line %0d: tap %0d at %0d kb/s from %0.0f to %0.0f ns, at least %0d kb/s required",
+                              check.line, k, kbps, check.from_ns, check.to_ns, check.limit));
+      end else begin
+        longint kbps = check.kind == "tap"
+          ? rate_kbps(tap_wire_bytes[k], tap_first_ns[k], tap_end_ns[k])
+          : rate_kbps(board.tool_wire_bytes[k], board.tool_first_ns[k], board.tool_end_ns[k]);
+        board.check(kbps >= check.limit,
+                    $sformatf("expected line %0d: %s %0d at %0d kb/s, at least %0d kb/s required",
+                              check.line, check.kind, k, kbps, check.limit));
+      end
+    end
+  endfunction
 
   // MAIN
   initial begin
@@ -624,7 +912,10 @@ module tb_top;
 
     // CHECKS
     board.final_frames();
+    check_rates();
     wait (host_done);
+    drop_links();
+    check_phy_resets();
     if (!$test$plusargs("no_counters")) check_counters();
     if ($test$plusargs("mdio")) check_mdio();
     board.check(status_pattern_errors == 0, "SPI status bytes");
