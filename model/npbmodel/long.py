@@ -29,16 +29,21 @@ def skew_full(long=True, lag=2, periods=200, name="skew_full"):
                 "arriving %d datagrams late" % lag, 120, True)
     b.scenario.ppm = [50, -50, 100, -100]
     b.setup(hold_us=300, reasm_us=100)
-    option = b"\x94\x04\x00\x00"                    # router alert makes IHL 6
     periods = periods if long else 8
     b.scenario.notes.append("taps at line rate from %d to %d ns" % (
         TRAFFIC_START + lag * SKEW_PERIOD_NS, TRAFFIC_START + periods * SKEW_PERIOD_NS))
+    _skew_periods(b, TRAFFIC_START, periods, lag)
+    return b.finish()
+
+
+def _skew_periods(b, start, periods, lag):
+    option = b"\x94\x04\x00\x00"                    # router alert makes IHL 6
     flows = [b.flow(tool) for tool in range(4)]
     firsts = defaultdict(list)                      # per tap, first fragments to send
     for period in range(periods + lag):
         for tap in range(4):
             if period < periods:
-                b.idle(tap, TRAFFIC_START + period * SKEW_PERIOD_NS)
+                b.idle(tap, start + period * SKEW_PERIOD_NS)
                 datagram = b.datagram(flows[(tap + period) % 4], 488 * 5, 0, options=option)
                 frames = datagram.split(488)
                 assert len(frames[1]) == 530
@@ -49,8 +54,29 @@ def skew_full(long=True, lag=2, periods=200, name="skew_full"):
             # in its own slot also after the last later fragments
             if period >= lag:
                 number, source, frame = firsts[tap].pop(0)
-                b.idle(tap, TRAFFIC_START + period * SKEW_PERIOD_NS + 4 * 550 * 8)
+                b.idle(tap, start + period * SKEW_PERIOD_NS + 4 * 550 * 8)
                 b.send(tap, frame, None, "d%d.%d.0" % (number, source))
+
+
+def drain_full(long=True):
+    """Every cell and context credit of owner 0 held by all four taps, then full skew."""
+    b = Builder("drain_full", "15 held 510-byte fragments per tap take all 240 cells and 15 "
+                "context credits at owner 0, three more are refused, then full skew at line "
+                "rate", 123, True)
+    b.setup(hold_us=150, reasm_us=100)
+    flows = [b.flow(tool) for tool in range(4)]
+    for tap in range(4):
+        # later fragments of 16 cells each, whose first fragments never come
+        for k in range(15 + 3):
+            datagram = b.datagram(flows[(tap + k) % 4], 2 * 472, 0)
+            frame = datagram.split(472)[1]
+            assert len(frame) == 510
+            b.send(tap, frame, None, "h%d.%d" % (tap, k))
+    fill_end = max(b.next_free) + US
+    b.scenario.lossy.append((0, 0, fill_end))
+    # the fill takes 76 us, inside the hold timeout, and after the timeout every credit must
+    # be back, or the full skew loses fragments
+    _skew_periods(b, fill_end + 200 * US, 40 if long else 4, 1)
     return b.finish()
 
 
@@ -207,6 +233,7 @@ RATE_RUNS = {
     "skew_small": (gen.skew_small, range(4), None),
     "skew_min": (skew_min, range(4), None),
     "drain": (gen.drain, (), None),
+    "drain_full": (drain_full, (), None),
     "tap_loss_rate": (tap_loss_rate, (0, 1, 3), None),
 }
 
