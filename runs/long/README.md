@@ -1,0 +1,180 @@
+# Long runs at the stated rates
+
+The rate runs are release-length Verilator runs of the top-level testbench. The PHY models
+and the tool monitors count every frame with its preamble, SFD and 12-byte gap (20 bytes on
+top of the frame), so a rate of 1,000 Mb/s is line rate on the wire. Each run's expected file
+carries `M` lines that make it fail when a tap or tool falls short of its rate, and every
+counter is checked against the model (tests/top/README.rst, Rate lines). Taps must reach
+999,800 kb/s, tools the share that the model sends them within the burst tolerance.
+
+Each run is one command from a checkout, with the scenarios written by `npbmodel.long` into
+`build/cases_long/`:
+
+| Run | Command | Traffic |
+|---|---|---|
+| line rate, minimum frames | `bash tests/top/run.sh long line_rate_min` | 64-byte frames back to back on four taps at +100, -100, +60 and -60 ppm, half of them two-fragment datagrams spread over the owners, each tool at 100% of its line rate, 5.4 ms |
+| full skew, 530 bytes | `bash tests/top/run.sh long skew_full` | every fragment to owner 0, four later fragments per tap and datagram, the first fragment on the opposite tap two datagrams (44 us) later, taps at line rate, each tool at 100%, 4.4 ms |
+| full skew, 198 bytes | `bash tests/top/run.sh long skew_small` | 198-byte fragments to owner 0 beside 96-byte unfragmented frames, first fragments eight datagrams late, 5.9 ms |
+| full skew, 64 bytes | `bash tests/top/run.sh long skew_min` | 64-byte fragments to owner 0 (three later and one first of four per datagram) beside 64-byte unfragmented frames, 3.4 ms |
+| credits held, then drained | `bash tests/top/run.sh long drain_full` | fifteen 510-byte later fragments per tap take all 240 cells and 15 context credits of every tap at owner 0, three more per tap are refused, then 40 periods of the full-skew pattern at line rate (first fragments one datagram late) |
+| cells held (older scenario) | `bash tests/top/run.sh long drain` | the model's `drain` scenario, which fills the cells but no context credit |
+| tap clock loss | `bash tests/top/run.sh long tap_loss_rate` | four taps at line rate in 64-byte frames, tap 2 loses RXC for 40 us inside a 1,518-byte first fragment whose later fragments wait at owner 1, probes on tap 2 every 1 us from 2 us after the clock returns |
+
+`bash tests/top/run.sh long` runs these and the long variants of every other scenario. A run
+takes 20 to 100 s of wall time at 60 to 100 us of simulated time per second.
+
+## Results at 60f55f1
+
+The RTL of 60f55f1 is that of 08af884. `bash tests/top/run.sh long line_rate_min skew_full
+skew_small skew_min drain drain_full tap_loss_rate` (three at a time, 201 s) gave:
+
+| Run | Verdict | Taps: frames, bytes each | Tap rate, Mb/s | Tools: frames, bytes | Tool rate, Mb/s |
+|---|---|---|---|---|---|
+| line_rate_min | pass, 64,216 checks | 8,000, 512,000 | 1,000.000, 999.900, 1,000.000, 999.940 | 8,000, 512,000 each | 999.83 to 999.85 |
+| skew_full | **fail**, 116 mismatches | 1,000, 530,000 | 1,000.000, 999.950, 999.999, 999.900 from 144 to 4,500 us | 991, 984, 932, 999 (of 1,000) | 988.8, 981.0, 931.5, 998.0 |
+| skew_small | pass, 24,231 checks | 4,200, 648,000 | 1,000.000 on all four | 4,200, 648,000 each | 996.7 to 998.9 |
+| skew_min | **fail**, 37 mismatches | 5,000, 320,000 | 1,000.000 on all four | 4,352, 4,364, 4,356, 4,291 | 858.3 to 872.1 |
+| drain | pass, 867 checks | 105, 57,334 | 463 to 472 (not a rate run) | 80, 44,000 each | 458.8 to 473.1 |
+| drain_full | pass, 1,827 checks | 218, 115,180 | 810.9 over the run, which pauses 200 us for the hold timeout | 200, 106,000 each | 984.0 to 992.3 |
+| tap_loss_rate | pass, 38,627 checks | 4,801, 4,800, 4,916 sent (4,818 received), 4,801 | 1,000.001, 999.900, 968.5, 999.940 | 4,799, 4,799, 4,799, 4,817 | 945.8 to 949.3 |
+
+Tap rates are wire bytes over the window from the first preamble to the end of the last gap,
+timed at the tap's own RXC, so the tap at -100 ppm reads 999.900. Tool windows start at the
+first frame out, so a tool's figure is a little below its share when its first frame leaves
+late.
+
+Drop counters, summed over taps, parsers, owners or tools, with the unit in parentheses
+where not zero. Every counter of the drop points table of the specification was read in
+every run (`RX_FCS_ERRORS`, `RX_RUNTS`, `RX_GIANTS`, `RX_FIFO_DROPS`, `RX_ERRORS`,
+`RX_CUT_FRAMES`, `RELEASE_QUEUE_DROPS`, `ADMISSION_DROPS_OWNER0` to `3`, `CONTEXT_REFUSALS`,
+`HOLD_EXPIRED_FRAGMENTS`, `TX_RESET_DISCARDS`, `TX_ABORTS`, `TX_DISABLED_DISCARDS`), and each
+one not listed read zero. `RX_RESET_DROPS` and `UNCOVERED_FRAGMENTS` were not read.
+
+| Run | Counters not zero |
+|---|---|
+| line_rate_min | none |
+| skew_full | `ADMISSION_DROPS_OWNER0` 94 (parser 1: 16, parser 2: 76, parser 3: 2) |
+| skew_small | none |
+| skew_min | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 1,931, `RESERVE_GRANTS` 182 (all parser 0), `HOLD_EXPIRIES` 345 and `HOLD_EXPIRED_FRAGMENTS` 561 (owner 0), `RX_FIFO_DROPS` 145 (tap 0) |
+| drain | `ADMISSION_DROPS_OWNER0` 59 (18, 10, 14, 17), `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 41 (owner 0) |
+| drain_full | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 3 per parser, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 60 (owner 0) |
+| tap_loss_rate | `RX_CLOCK_LOSSES` 1 and `RX_CUT_FRAMES` 1 (tap 2), `HOLD_EXPIRIES` 5 and `HOLD_EXPIRED_FRAGMENTS` 6 (owners 0 to 3) |
+
+In tap_loss_rate tap 2's clock returned at 1,247.6 us and its first frame left a tool 102.0 us
+later, against the requirements' 1 ms. Taps 0, 1 and 3 stayed at line rate through the loss.
+The two fragments held for the cut first fragment expired at owner 1, and four later
+fragments whose contexts had closed while tap 2 was silent opened contexts and expired, as
+the model predicts. Of 116 probe frames sent from 2 us after the clock's return, the first
+18, those that started after the receive reset ended, were forwarded.
+
+## Full skew at the envelope loses fragments
+
+`skew_full` sends every tap at line rate, all in 530-byte fragments to owner 0, with each
+first fragment on the opposite tap two datagrams after its later fragments. The model puts a
+source's held and waiting cells at 238 of 240, the specification's envelope (14 x 17 cells).
+The device drops 94 fragments at admission, all for cells (`CONTEXT_REFUSALS` 0):
+
+    counter 01aa (parser 1 ADMISSION_DROPS_OWNER0) = 16
+    counter 01ca (parser 2 ADMISSION_DROPS_OWNER0) = 76
+    counter 01ea (parser 3 ADMISSION_DROPS_OWNER0) = 2
+
+The same traffic with first fragments one datagram late (model: 170 cells) passes at line
+rate with every counter exact, so the crossbar carries the load. A probe of the testbench
+(not committed) read the crossbar and parser signals of that run from 150 us to 4.5 ms:
+
+    probe: source bus 0 busy 86.08%, owner input 0 69.66%, tool input 0 17.20%
+    probe: pools at owner 0, least free cells from 2000 us: 70 70 36 70
+
+The owner input and the owner's source bus run at the 70% and the 85.3 beats in 99 cycles
+that the specification derives. The pools of parsers 0, 1 and 3 match the model (70 cells free at the peak), but
+parser 2 keeps 34 cells more, two fragments, from the first periods to the end of the run.
+
+We matched every tool frame of that run to its fragment by its FCS. From the sixth datagram
+of each source on, the first frame of a released group leaves its tool 17.4 to 18.1 us after
+its first fragment ends on the tap, for every source alike. For the first datagram of each
+source it is 4.6 to 13.8 us, because the four groups released in one period share the
+owner's bus and start on their tools up to 9.2 us apart, and it rises over the next four. Every tool is loaded to exactly its line rate (four taps at
+1 Gb/s into four tools), so a tool never wins back a delay. The backlog of about 13 us that
+builds up in the first five periods stays for the whole run, and the released fragments wait
+in owner 0's lists holding their sources' cells. The model counts a released fragment's cells
+until its line-rate departure plus 2 us, with no standing backlog, so at 238 cells the pools
+of parsers 1 to 3 run out. Why parser 2 holds more than the others was not found.
+
+Three allocator changes were tried, none committed. They change who loses but not the loss:
+
+| Allocator | skew_full admission drops (parsers 0 to 3) | skew_full, first fragment one datagram late | skew_min receive FIFO drops |
+|---|---|---|---|
+| as built (08af884) | 94 (0, 16, 76, 2) | pass | 145 |
+| redirect queue first on its bus | 70 (0, 13, 56, 1) | pass, parser 2 still 36 cells free | 136 |
+| and a tool takes a bus's second transfer only when no redirect frame waits | 110 (8, 7, 50, 45) | pass | 0, run passes |
+| and the owner's own slice first at the owner input | 108 (49, 49, 0, 10) | pass | 40 |
+
+The requirement of lossless full skew at line rate with first fragments up to the envelope
+is not met. The cause is the standing tool backlog at a tool share of exactly 100%, which the
+envelope does not budget. Either the envelope must count the release latency (about 17.5 us,
+four 530-byte fragments per source), or the groups of one period must start on their tools
+closer together. When they start is set by the owner's releases and the crossbar's owner
+grants, and no change to either was attempted.
+
+## Full skew in minimum frames loses unfragmented frames
+
+`skew_min` sends 64-byte frames back to back on all four taps, four of every five of them
+fragments to owner 0, first fragments six datagrams late. The requirements allow drops at
+redirect admission below 512 bytes, but unfragmented traffic must keep its rate. Tap 0,
+the owner's own slice, drops 145 frames at its receive FIFO, 27 of them unfragmented:
+
+    counter 010a (rx 0 RX_FIFO_DROPS) = 145
+    counter 0182 (parser 0 UNFRAGMENTED) = 973
+    counter 019a (parser 0 CONTEXT_REFUSALS) = 1931
+
+Parsers 1 to 3 refuse nothing. The probe of that run, from 150 us to 3.4 ms:
+
+    probe: source bus 0 busy 49.19%, owner input 0 46.12%
+    probe: bus 0 beats to owner input 0: 6.44% of cycles
+    probe: bus 1 beats to owner input 0: 13.23% of cycles
+    probe2: parser 0 of 292477 cycles: ... first fragment waits for an open notice 13.0%, ... waits for a reserve answer 1.6%
+
+Neither the owner input nor the owner's bus is saturated, yet the owner's own slice gets half
+the owner input of each other slice. With the tool-slot change of the table above in place,
+a third probe counted the owner input's picks:
+
+    probe3: owner input 0, bus 0: head for it 86.4% of cycles, of those bus free 75.5% and input open 12.3%; available 8.2%, picked 1.4%
+    probe3: owner input 0, bus 1: head for it 53.4% of cycles, of those bus free 100.0% and input open 14.8%; available 7.9%, picked 2.6%
+
+The slice's redirect head is available about as often as the others, but its bus, which also
+carries the owner's releases to all four tools, is not free on a quarter of the cycles when
+its turn comes, so the round robin passes it by. Its fragments then hold all 15 context
+credits in flight, its later fragments are refused, its first fragments take the reserve or
+wait for open notices, and its parser falls behind its tap until the receive FIFO overflows.
+The cause is in the crossbar's owner input arbitration on the owner's own slice. Of the
+changes tried, the tool-slot rule made this run pass, but the slice's share of the owner
+input stayed at 6.6% of cycles, so the margin is small, and it made `skew_full` worse. A rule
+that keeps the slice's turn until its bus frees is the next step and was not tried.
+
+## Checks seen to fail
+
+Each new check of the testbench was run once against a planted fault. Six faults were put
+together into a copy of the RTL of 08af884 (never committed), built into its own folder, and
+`line_rate_min` (short) was run on it. Every check reported its fault, 27 mismatches in all:
+
+| Fault planted | Report |
+|---|---|
+| `spi_miso` driven from the shift register while CS_N is high | `MISO is 1 while CS_N is high at 1.0 ns` |
+| `phy_reset_n` bits rotated by one | `phy_reset_n is 0101 after writing 5 to PHY_RESET at 358401.0 ns, expected 1010` |
+| MDIO write data bit 0 forced low | `MDIO write of a5c3 to PHY 1 register 9 left a5c2 in the PHY` |
+| link-down event of the receive MAC tied off | `counter 0112 (rx 0 RX_LINK_DOWNS) reads 0, the PHY model sent 1 link-down transitions` |
+| every kept frame also counted as a disabled discard | `counter 0292 (tool 0 TX_DISABLED_DISCARDS) reads 64, expected 0` |
+| TX_EN set during the tx_clk reset | `tool 0: TX_CTL high at 118.0 ns, during the tx_clk reset` |
+
+The rate lines are shown failing by the committed scenario `checker_selftest_rate` of the CI
+list (a tap, a tool and a resume time that the traffic of `flags` cannot meet), and the tap
+and tool wire counts and the link drop of the PHY model by `tb_loop.sv`.
+
+## Not run
+
+* Out-of-context timing of the crossbar with any of the allocator changes, which were only
+  simulated.
+* `RX_RESET_DROPS` and `UNCOVERED_FRAGMENTS`, which no expected file names, were not read.
+* The other long variants of `bash tests/top/run.sh long` (reorder_taps, flags, collisions,
+  resets and the rest) were generated but not run for this record.
+* A second testbench seed, and run lengths beyond those stated.
