@@ -100,14 +100,17 @@ in owner 0's lists holding their sources' cells. The model counts a released fra
 until its line-rate departure plus 2 us, with no standing backlog, so at 238 cells the pools
 of parsers 1 to 3 run out. Why parser 2 holds more than the others was not found.
 
-Three allocator changes were tried, none committed. They change who loses but not the loss:
+Five allocator changes were tried in simulation, each on top of the one before it (the last
+instead of the two before it). None was committed. They change who loses but not the loss:
 
 | Allocator | skew_full admission drops (parsers 0 to 3) | skew_full, first fragment one datagram late | skew_min receive FIFO drops |
 |---|---|---|---|
-| as built (08af884) | 94 (0, 16, 76, 2) | pass | 145 |
-| redirect queue first on its bus | 70 (0, 13, 56, 1) | pass, parser 2 still 36 cells free | 136 |
+| as built (08af884) | 94 (0, 16, 76, 2) | pass | 145 (tap 0) |
+| redirect queue first on its bus | 70 (0, 13, 56, 1) | pass, parser 2 still 36 cells free | 136 (tap 0) |
 | and a tool takes a bus's second transfer only when no redirect frame waits | 110 (8, 7, 50, 45) | pass | 0, run passes |
-| and the owner's own slice first at the owner input | 108 (49, 49, 0, 10) | pass | 40 |
+| and the owner's own slice first at the owner input unless served last | 108 (49, 49, 0, 10) | pass | 40 (tap 0), parser 3 refuses 63 |
+| and the owner input waits while that slice's head waits for its bus | 112 (36, 40, 1, 35) | pass | 1,000 (tap 3) |
+| instead of the last two, the slice keeps its round-robin turn while its head waits for its bus | 97 (30, 4, 45, 18) | pass | 209 (tap 0) |
 
 The requirement of lossless full skew at line rate with first fragments up to the envelope
 is not met. The cause is the standing tool backlog at a tool share of exactly 100%, which the
@@ -148,8 +151,11 @@ credits in flight, its later fragments are refused, its first fragments take the
 wait for open notices, and its parser falls behind its tap until the receive FIFO overflows.
 The cause is in the crossbar's owner input arbitration on the owner's own slice. Of the
 changes tried, the tool-slot rule made this run pass, but the slice's share of the owner
-input stayed at 6.6% of cycles, so the margin is small, and it made `skew_full` worse. A rule
-that keeps the slice's turn until its bus frees is the next step and was not tried.
+input stayed at 6.6% of cycles, so the margin is small, and it made `skew_full` worse. Giving
+the slice priority raised its share to 12.7% but starved slice 3 (6.6%), because the round
+robin then restarted above the owner's slice after every priority grant. Keeping the slice's
+turn while its bus is busy left its share at 6.3%, so the turn is not where it loses, and why
+its head is so rarely available when the owner input opens was not found.
 
 ## Checks seen to fail
 
