@@ -100,8 +100,9 @@ in owner 0's lists holding their sources' cells. The model counts a released fra
 until its line-rate departure plus 2 us, with no standing backlog, so at 238 cells the pools
 of parsers 1 to 3 run out. Why parser 2 holds more than the others was not found.
 
-Five allocator changes were tried in simulation, each on top of the one before it (the last
-instead of the two before it). None was committed. They change who loses but not the loss:
+Six allocator changes were tried in simulation, each on top of the one before it (the fifth
+instead of the two before it, the sixth alone on the allocator as built). None was committed.
+They change who loses but not the loss:
 
 | Allocator | skew_full admission drops (parsers 0 to 3) | skew_full, first fragment one datagram late | skew_min receive FIFO drops |
 |---|---|---|---|
@@ -111,6 +112,7 @@ instead of the two before it). None was committed. They change who loses but not
 | and the owner's own slice first at the owner input unless served last | 108 (49, 49, 0, 10) | pass | 40 (tap 0), parser 3 refuses 63 |
 | and the owner input waits while that slice's head waits for its bus | 112 (36, 40, 1, 35) | pass | 1,000 (tap 3) |
 | instead of the last two, the slice keeps its round-robin turn while its head waits for its bus | 97 (30, 4, 45, 18) | pass | 209 (tap 0) |
+| alone: an owner input takes a second frame from its bus only while no other slice has a redirect frame for it | 90 (0, 7, 82, 1) | pass | 83 (tap 0) |
 
 The requirement of lossless full skew at line rate with first fragments up to the envelope
 is not met. The cause is the standing tool backlog at a tool share of exactly 100%, which the
@@ -154,8 +156,14 @@ changes tried, the tool-slot rule made this run pass, but the slice's share of t
 input stayed at 6.6% of cycles, so the margin is small, and it made `skew_full` worse. Giving
 the slice priority raised its share to 12.7% but starved slice 3 (6.6%), because the round
 robin then restarted above the owner's slice after every priority grant. Keeping the slice's
-turn while its bus is busy left its share at 6.3%, so the turn is not where it loses, and why
-its head is so rarely available when the owner input opens was not found.
+turn while its bus is busy left its share at 6.3%, so the turn is not where it loses. A remote
+slice, whose bus is free, can take a second reservation of the owner input behind its first
+frame, which the owner's slice, whose bus is busy with releases, rarely can. Allowing that
+second frame only while no other slice waits raised the slice's share to 8.0% of cycles
+against 12.2% for the others, and its receive FIFO still dropped 83 frames, because its parser
+then waited for open notices on 22.6% of cycles: its first fragments queue behind its own
+later fragments on the slow path. The two effects feed each other, and a fix needs the owner
+input to serve the owner's slice at the others' rate with its bus busy, which was not found.
 
 ## Checks seen to fail
 
