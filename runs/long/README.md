@@ -165,6 +165,13 @@ then waited for open notices on 22.6% of cycles: its first fragments queue behin
 later fragments on the slow path. The two effects feed each other, and a fix needs the owner
 input to serve the owner's slice at the others' rate with its bus busy, which was not found.
 
+## Every long variant at 9506c5f
+
+`bash tests/top/run.sh long` at 9506c5f (RTL of 08af884) ran the seven runs above and the
+long variants of the other 20 scenarios, three at a time, in 539 s. The 20 other scenarios
+and the five rate runs above that passed pass again, and `skew_full` and `skew_min` fail with
+the same mismatch counts (116 and 37).
+
 ## Checks seen to fail
 
 Each new check of the testbench was run once against a planted fault. Six faults were put
@@ -189,6 +196,4 @@ and tool wire counts and the link drop of the PHY model by `tb_loop.sv`.
 * Out-of-context timing of the crossbar with any of the allocator changes, which were only
   simulated.
 * `RX_RESET_DROPS` and `UNCOVERED_FRAGMENTS`, which no expected file names, were not read.
-* The other long variants of `bash tests/top/run.sh long` (reorder_taps, flags, collisions,
-  resets and the rest) were generated but not run for this record.
 * A second testbench seed, and run lengths beyond those stated.
