@@ -177,8 +177,8 @@ module npb_owner #(
   logic        marks_overflow;
 
   npb_owner_lists lists (
-    .clk, .rst, .op_push, .op, .op_space,
-    .ol_grant(ol_grant && ready), .ol_grant_list, .ol_head_valid, .ol_head_words,
+    .clk, .rst, .enable(ready), .op_push, .op, .op_space,
+    .ol_grant, .ol_grant_list, .ol_head_valid, .ol_head_words,
     .release_start, .release_mark, .release_list, .release_frame, .release_rec, .release_group_end,
     .release_prefetch, .prefetch_request, .prefetch_frame, .prefetch_accept,
     .prefetch_done, .prefetch_abort, .prefetch_data,

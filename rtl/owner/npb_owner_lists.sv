@@ -5,6 +5,7 @@ module npb_owner_lists
 (
   input  logic            clk,
   input  logic            rst,
+  input  logic            enable,
 
   input  logic            op_push,
   input  logic [OP_W-1:0] op,
@@ -360,7 +361,10 @@ module npb_owner_lists
   );
 
   // op_space is registered from the next count, because the match's commit decides on it
-  assign queue_count_next = queue_count + 4'(op_push) - 4'(take_op);
+  logic [3:0]      queue_count_taken;
+
+  assign queue_count_taken = queue_count - 4'(take_op);
+  assign queue_count_next  = queue_count_taken + 4'(op_push);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -373,8 +377,9 @@ module npb_owner_lists
       if (op_push) queue_write <= queue_write + 4'd1;
       if (take_op) queue_read <= queue_read + 4'd1;
       queue_count <= queue_count_next;
-      queue_filled <= queue_count_next != 4'd0;
-      op_space    <= queue_count_next < 4'd3;
+      // op_push comes late from the match's commit and only selects between the two outcomes
+      queue_filled <= op_push || queue_count_taken != 4'd0;
+      op_space    <= op_push ? queue_count_taken < 4'd2 : queue_count_taken < 4'd3;
     end
   end
 
@@ -406,7 +411,9 @@ module npb_owner_lists
   logic [35:0] raw_entry;
   logic        raw_group_end;
 
-  assign raw_grant = ol_grant && ol_grant_list < 5'd20;
+  // A grant is taken only once the owner is ready. The head copies' address follows the grant
+  // itself, because the engine is idle until then and the select stays one LUT from its flop.
+  assign raw_grant = ol_grant && enable && ol_grant_list < 5'd20;
   assign rl        = ol_grant_list;
   assign raw_entry = {hl_rl, hr_rl};
   assign raw_mark  = raw_grant && marks_view[rl];
@@ -484,8 +491,9 @@ module npb_owner_lists
   always_ff @(posedge clk) begin
     if (rst) group_write <= 1'b0;
     else     group_write <= group_close || track_set || track_clear || track_move;
-    group_write_ctx  <= group_close ? granted_ctx : e_ctx;
-    group_write_data <= {!group_close && !track_clear, track_data};
+    // the engine never updates a group in a grant's cycle, so the grant selects the port
+    group_write_ctx  <= grant_q ? granted_ctx : e_ctx;
+    group_write_data <= {!grant_q && !track_clear, track_data};
   end
 
   logic [14:0] group_read;
@@ -513,6 +521,7 @@ module npb_owner_lists
   end
 
   // read at step 1 of an append, kept up to date with grants until step 2
+  logic        list_to_free;      // the append's group was closed by a grant last cycle
   logic        g_open_q;
   logic [4:0]  g_list_q;
   logic [9:0]  g_tail_q;
@@ -533,7 +542,6 @@ module npb_owner_lists
   logic [15:0] sel_tail_rec;
   logic [9:0]  sel_head_marks;
   logic [19:0] sel_head_link;
-  logic [9:0]  sel_head_frame;
 
   // the pending write is checked by list number, beside the flag select
   always @* begin
@@ -545,7 +553,6 @@ module npb_owner_lists
     sel_tail_rec     = tr_act;
     sel_head_marks   = hm_act;
     sel_head_link    = hl_act;
-    sel_head_frame   = hf_act;
   end
   logic             port_grant;
   logic             port_refill;
@@ -563,6 +570,10 @@ module npb_owner_lists
   logic        e_end_block;
   logic        e_stall;
   logic        e_hold;          // the action's list is not ready for it
+  // An append at the head waits for the head entry with last cycle's view of it. Only a grant
+  // of the head unloads it, and that grant closes the group, so the view is never stale high
+  // while the append waits.
+  logic        act_loaded_q;
 
   logic        rd2_valid;
   logic [1:0]  rd2_who;
@@ -634,7 +645,10 @@ module npb_owner_lists
               3'd1: w_valid = 1'b1;
               3'd2: ;  // where the group's last frame lies is registered here
               3'd3: begin
-                if (!g_open) begin
+                if (!g_open && list_to_free) begin
+                  // the free list is loaded a cycle after the grant that closed the group
+                  e_next_step = e_step;
+                end else if (!g_open) begin
                   // the group is fully granted: the frame goes to its tool's free list
                   act             = A_LINK;
                   act_group_start = 1'b0;
@@ -707,7 +721,7 @@ module npb_owner_lists
     // A list action waits while the update port is taken by a grant or a refill, or while a
     // refill of the same list is in flight, so the head copy is never overwritten by stale data.
     // Only the enables see the stall, the action's data do not.
-    e_hold  = sel_busy || (raw_grant && rl == act_list) || (act == A_APPEND_HEAD && !sel_loaded)
+    e_hold  = sel_busy || (raw_grant && rl == act_list) || (act == A_APPEND_HEAD && !act_loaded_q)
             || (ol_grant && (act == A_MARK || act == A_APPEND_HEAD));
     e_stall = act != A_NONE && (port_grant || port_refill || e_hold);
     if (e_stall) begin
@@ -777,6 +791,9 @@ module npb_owner_lists
     for (int t = 0; t < 4; t++) free_onehot[5 * t + 4] = e_tool == 2'(t);
   end
 
+  // An append's list is the group's, or the free list when the group was closed at the take.
+  // A grant that closes the group from step 1 on is registered in list_to_free and moves the
+  // list a cycle later, so no grant compare reaches the list registers.
   always @* begin
     base_load = 1'b1;
     base_next = act_list_q;
@@ -785,14 +802,14 @@ module npb_owner_lists
       base_next = queue_head[OP_MARK] ? queue_head[OP_MARK_LIST +: 5] : queue_head[OP_LIST +: 5];
     end else if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
       base_next = group_read[14:10];
-      free_next = !group_still_open;
+      free_next = !group_open_taken;
     end else if (e_active && e_step == 3'd1 && e_mark_done) begin
       // the operation's own list follows its mark at step 1, which writes no list, so the
       // switch starts from registers instead of the mark's stall decision
       base_next = e_list;
     end else begin
       base_load = 1'b0;
-      free_next = g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND;
+      free_next = list_to_free;
     end
     list_load   = base_load || free_next;
     list_next   = free_next ? free_list(e_tool) : base_next;
@@ -825,13 +842,20 @@ module npb_owner_lists
       end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
         g_open_q <= 1'b0;
       end
+      list_to_free <= e_active && e_kind == OP_APPEND
+                    && (e_step == 3'd1 ? group_open_taken && group_closed
+                                       : e_step >= 3'd2 && e_step <= 3'd3 && g_open_q
+                                         && grant_frame && granted_frame == g_tail_q);
       if (list_load) begin
         act_list_q <= list_next;
         act_onehot <= onehot_next;
       end
+      act_loaded_q <= sel_loaded;
       if (e_active && e_kind == OP_APPEND && e_step == 3'd2) begin
-        at_tail_q <= sel_valid && sel_tail_frame == g_tail_q;
-        at_head_q <= sel_valid && sel_head_frame == g_tail_q;
+        at_tail_q <= sel_valid && (act_hit && p_tail ? p_tail_frame == g_tail_q
+                                                     : tf_act_ram_data == g_tail_q);
+        at_head_q <= sel_valid && (act_hit && p_frame ? p_frame_value == g_tail_q
+                                                      : hf_act_ram_data == g_tail_q);
       end
       if (take_op) e_words <= frame_words(queue_head[OP_REC + 5 +: 11]);
       if (e_start_block) begin
@@ -1089,10 +1113,16 @@ module npb_owner_lists
     .read_address(granted_ctx), .read_data(group_tail_ram_data)
   );
 
+  // both last-frame compares are made, and the context compare of the pending write picks one
+  logic close_ram;
+  logic close_pending;
+
   assign granted_ctx_hit = group_write && group_write_ctx == granted_ctx;
   assign granted_group   = granted_ctx_hit ? {group_write_data[15], group_write_data[9:0]}
                                            : group_tail_ram_data;
-  assign group_close     = grant_frame && granted_group[10] && granted_group[9:0] == granted_frame;
+  assign close_ram       = group_tail_ram_data[10] && group_tail_ram_data[9:0] == granted_frame;
+  assign close_pending   = group_write_data[15] && group_write_data[9:0] == granted_frame;
+  assign group_close     = grant_frame && (granted_ctx_hit ? close_pending : close_ram);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1304,8 +1334,14 @@ module npb_owner_lists
         else $error("lists: refill of list %0d issued without need", pick_list);
       assert (!(rd0_valid && frame_write && r_address == frame_write_address))
         else $error("lists: frame %0d read while its entry write is pending", r_address);
-      assert (!(group_close && (track_set || track_clear || track_move)))
-        else $error("lists: group close and group update in one cycle");
+      assert (!(act == A_APPEND_HEAD && !e_stall && !sel_loaded))
+        else $error("lists: append at the head of list %0d before its entry", act_list_q);
+      assert (!(port_grant && (track_set || track_clear || track_move)))
+        else $error("lists: group update in a grant's cycle");
+      // the list follows a closing grant only until the append's step 3 decision
+      assert (!(e_active && e_kind == OP_APPEND && e_step >= 3'd4 && g_open_q && grant_frame
+                && granted_frame == g_tail_q))
+        else $error("lists: group of an append inside a list closed after its step 3");
       // head words have no bypass, because a head is never offered right after its record
       assert (!(p_valid && p_rec && prefetched_view[p_list]))
         else $error("lists: head words of list %0d written while offered", p_list);

@@ -74,7 +74,10 @@ module npb_owner_match
   logic [DESC_FAST_W-1:0]  head_fast;
   logic [5:0]              desc_read_address;
 
-  assign desc_read_address = fifo_pop ? fifo_read[5:0] + 6'd1 : fifo_read[5:0];
+  // the successor is kept in a register, so the pop only selects the address
+  logic [5:0]              fifo_read_next;
+
+  assign desc_read_address = fifo_pop ? fifo_read_next : fifo_read[5:0];
 
   npb_owner_ram #(.WIDTH(DESC_BLOCK_W), .DEPTH(DESC_DEPTH)) desc_block (
     .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_block_fields(desc)),
@@ -92,12 +95,16 @@ module npb_owner_match
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_write    <= '0;
-      fifo_read     <= '0;
-      desc_overflow <= 1'b0;
+      fifo_write     <= '0;
+      fifo_read      <= '0;
+      fifo_read_next <= 6'd1;
+      desc_overflow  <= 1'b0;
     end else begin
       if (desc_push) fifo_write <= fifo_write + 7'd1;
-      if (fifo_pop)  fifo_read  <= fifo_read + 7'd1;
+      if (fifo_pop) begin
+        fifo_read      <= fifo_read + 7'd1;
+        fifo_read_next <= fifo_read_next + 6'd1;
+      end
       desc_overflow <= desc_push && (fifo_write - fifo_read) == 7'(DESC_DEPTH);
     end
   end
@@ -283,6 +290,18 @@ module npb_owner_match
 
   assign candidate_meta = iv_even_data[8:0];
 
+  // The meta and the head's meta are registered before their compare, which then lands in the
+  // cycle before an IPv4 decision.
+  logic [8:0] meta_q;
+  logic [8:0] head_meta_q;
+  logic       meta_tag;
+
+  always_ff @(posedge clk) begin
+    meta_q      <= candidate_meta;
+    head_meta_q <= head_meta;
+    meta_tag    <= k_state == K_READ && row_next == 4'd2;
+  end
+
   npb_owner_ram #(.WIDTH(IV_W), .DEPTH(256)) interval_odd (
     .clk, .write(iv_write && iv_write_slot[0]), .write_address({c_ctx, iv_write_slot[2:1]}),
     .write_data(iv_write_data), .read_address({iv_ctx, iv_pair}), .read_data(iv_odd_data)
@@ -325,8 +344,7 @@ module npb_owner_match
   // compare pipeline
   logic        tag1_valid, tag2_valid;
   logic        tag1_last,  tag2_last;
-  logic [35:0] key_q;
-  logic [35:0] slice_q;
+  logic [17:0] row_pairs;          // 2-bit equalities of the context and descriptor rows
   logic        row_equal;
 
   // The head's fingerprint is registered, so the compares start from a register; a head
@@ -339,7 +357,8 @@ module npb_owner_match
   logic [15:0] fp_bypass_data;
 
   always_ff @(posedge clk) begin
-    fp_bypass      <= desc_push && fifo_write[5:0] == desc_read_address;
+    fp_bypass      <= desc_push && (fifo_pop ? fifo_write[5:0] == fifo_read_next
+                                             : fifo_write[5:0] == fifo_read[5:0]);
     fp_bypass_data <= desc[DS_FP +: 16];
     head_fp_q      <= fp_bypass ? fp_bypass_data : head_fp;
     head_seen      <= !rst && fifo_filled && !fifo_pop;
@@ -365,9 +384,15 @@ module npb_owner_match
     pick_low_any <= |hits[47:0];
   end
 
+  // The hits are cleared at a pick, at least R + 1 cycles before its decision, so the decision
+  // takes the remaining hits from a register.
+  logic hits_left;
+
+  always_ff @(posedge clk) hits_left <= |hits;
+
   assign pick      = pick_low_any ? pick_low : {2'd3, lowest_set16(hits[63:48])};
   assign any_hit   = pick_low_any || |hits[63:48];
-  assign row_equal = key_q == slice_q;
+  assign row_equal = &row_pairs;
 
   // A fragment starts its fingerprint match only once the commit ahead of it has written the
   // fingerprint banks and open flags, so a context opened by that commit is seen.
@@ -384,7 +409,7 @@ module npb_owner_match
       if (acc_eq && row_equal && meta_ok) begin
         final_now   = 1'b1;
         final_match = 1'b1;
-      end else if (any_hit) begin
+      end else if (hits_left) begin
         retry_now = 1'b1;
       end else begin
         final_now = 1'b1;
@@ -414,8 +439,9 @@ module npb_owner_match
       tag1_valid <= 1'b0;
       tag2_valid <= tag1_valid;
       tag2_last  <= tag1_last;
-      key_q      <= ctx_key_read_data;
-      slice_q    <= check_row;
+      // one LUT level behind the block RAM outputs, so the decision sees a shorter AND tree
+      for (int j = 0; j < 18; j++)
+        row_pairs[j] <= ctx_key_read_data[2 * j +: 2] == check_row[2 * j +: 2];
 
       case (k_state)
         K_IDLE: begin
@@ -445,15 +471,13 @@ module npb_owner_match
           end else if (c_load) begin
             k_state <= K_IDLE;
           end else begin
-            result_match <= 1'b0;
-            k_state      <= K_DONE;
+            k_state <= K_DONE;
           end
         end
         K_READ: begin
           tag1_valid <= 1'b1;
           tag1_last  <= row_next == rows_total - 4'd1;
           row_next   <= row_next + 4'd1;
-          if (row_next == 4'd2) meta_ok <= candidate_meta == head_meta;
           if (row_next == rows_total - 4'd1) k_state <= K_WAIT;
         end
         K_WAIT: begin
@@ -464,9 +488,7 @@ module npb_owner_match
             if (c_load) begin
               k_state <= K_IDLE;
             end else begin
-              result_match <= final_match;
-              result_ctx   <= candidate;
-              k_state      <= K_DONE;
+              k_state <= K_DONE;
             end
           end
         end
@@ -477,6 +499,14 @@ module npb_owner_match
       endcase
 
       if (k_state == K_READ && tag2_valid) acc_eq <= acc_eq & row_equal;
+
+      if (meta_tag) meta_ok <= meta_q == head_meta_q;
+
+      // the result is kept as it enters K_DONE, and only read there
+      if (k_state != K_DONE) begin
+        result_match <= k_state == K_WAIT && final_match;
+        result_ctx   <= candidate;
+      end
     end
   end
 
@@ -847,25 +877,20 @@ module npb_owner_match
   end
 
   // STATE WRITES
+  // The sweep, an opening at C0, C7 and a job's close never meet (rules 3 and 5), so their
+  // addresses are ORed instead of chained through a priority select.
+  logic state_open;
+  logic state_close;
+
+  assign state_open  = c0_go && !match_ok;
+  assign state_close = j2_done && j_valid;
+
   always @* begin
-    state_write   = 1'b0;
-    state_address = c_ctx;
-    state_data    = r_state;
-    if (sweeping) begin
-      state_write   = 1'b1;
-      state_address = sweep_index;
-      state_data    = ST_FREE;
-    end else if (c0_go && !match_ok) begin
-      state_write   = 1'b1;
-      state_address = chosen;
-      state_data    = c_first ? ST_RELEASED : ST_HOLDING;
-    end else if (c5_done) begin
-      state_write   = 1'b1;
-    end else if (j2_done && j_valid) begin
-      state_write   = 1'b1;
-      state_address = job_index;
-      state_data    = ST_FREE;
-    end
+    state_write   = sweeping || state_open || c5_done || state_close;
+    state_address = ({6{sweeping}} & sweep_index) | ({6{state_open}} & chosen)
+                  | ({6{c5_done}} & c_ctx) | ({6{state_close}} & job_index);
+    state_data    = ({3{state_open}} & (c_first ? ST_RELEASED : ST_HOLDING))
+                  | ({3{c5_done}} & r_state);
   end
 
   // C7 writes
@@ -1094,6 +1119,12 @@ module npb_owner_match
       assert (state_write && state_address == meta_write_address)
         else $error("owner open time written without the opening state");
     if (!rst && sweeping) assert (!desc_push) else $error("owner descriptor during the state sweep");
+    if (!rst) assert ($onehot0({sweeping, state_open, c5_done, state_close}))
+      else $error("owner state writes meet");
+    if (!rst && tag2_valid && tag2_last) assert (hits_left == any_hit)
+      else $error("owner remaining hits register");
+    if (!rst) assert (fifo_read_next == fifo_read[5:0] + 6'd1)
+      else $error("owner descriptor queue successor");
     if (!rst && nq_push) begin
       assert (nq_data[35:32] != 4'd0) else $error("owner notice without a tap");
       assert (nq_write + 4'd1 != nq_read) else $error("owner notice queue overflow");

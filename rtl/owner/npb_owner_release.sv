@@ -93,7 +93,7 @@ module npb_owner_release
   // the start while the first word is read, and the words follow without a gap.
   logic        s_reading;
   logic [8:0]  rd_count;          // data word being read
-  logic [8:0]  words;
+  logic [8:0]  last_index;        // index of the frame's last word
   logic [9:0]  current;
   logic [9:0]  next_cell;
   logic [10:0] length;
@@ -107,7 +107,7 @@ module npb_owner_release
   logic        s_link_read;       // s_reading, rd_count[1:0] == 0 and rd_count != 0
   logic        last_word;
 
-  assign last_word = rd_count == words - 9'd1;
+  assign last_word = rd_count == last_index;
 
   // prefetch of a list head: its link, then the spare bytes of its first four words
   logic       p_active;
@@ -184,7 +184,7 @@ module npb_owner_release
         current    <= release_frame;
         next_cell  <= release_prefetch[49:40];
         length     <= release_rec[15:5];
-        words      <= frame_words(release_rec[15:5]);
+        last_index <= 9'((release_rec[15:5] - 11'd1) >> 3);
         source     <= release_rec[4:3];
         reserve    <= release_prefetch[39];
         descriptor <= {KIND_FRAGMENT, release_rec[4:3], list_tool(release_list), 2'(OWNER_ID),
