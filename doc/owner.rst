@@ -198,7 +198,8 @@ F       compare the low 16 bits of the queue head's fingerprint (registered when
         arrives) with one row of the 16 fingerprint banks a cycle, four cycles for the 64
         contexts; each row is qualified by the open flags of its cycle
 K       for each hit, lowest first: read the key rows of the context and of the descriptor,
-        compare them and the key meta (read in the cycle after the pick)
+        compare them and the key meta (read in the cycle after the pick, compared a cycle
+        after its read)
 H       handover: take the key stage's result and check that the matched context is still
         open (its state is not free); read the descriptor into the commit
 C0      pick the context: the matched one, else the lowest free one, else the reclaim
@@ -219,11 +220,20 @@ C7      write the record, the merged interval and the state, push the list opera
 A commit takes nine cycles from H to C7. A fragment's F is no earlier than C1 of the
 fragment ahead and takes four cycles. The key stage reads one row a cycle and decides two
 cycles after the last row, so a candidate costs ``R + 2`` cycles, with ``R`` = 3 rows for
-IPv4 and 8 for IPv6, and H can fall in the decision cycle. The pick of the lowest hit ends
+IPv4 and 8 for IPv6, and H can fall in the decision cycle. A pick that finds no hit left
+ends the stage with a registered result, so H comes a cycle after it at the earliest. The
+commit ahead is then still running, so this costs no cycle. The pick of the lowest hit ends
 at the key RAM address, so the lowest hit of rows 0 to 2 is registered a cycle ahead and
-only row 3 is searched in the pick cycle. Without collisions a fragment that matches a
-context therefore follows the one ahead after 10 cycles (IPv4) or 15 cycles (IPv6), and a
-fragment that opens a context after 9 (IPv4, the commit) or 10 (IPv6).
+only row 3 is searched in the pick cycle. Each row's compare is written into the slice of
+row 3 and moved to its own slice in the next cycle, so the compare has a single
+destination. Without collisions a fragment that matches a context therefore follows the
+one ahead after 10 cycles (IPv4) or 15 cycles (IPv6), and a fragment that opens a context
+after 9 (IPv4, the commit) or 10 (IPv6).
+
+The key rows are compared as eighteen 2-bit equalities registered behind the block RAM
+outputs, and the decision ANDs them with the earlier rows' result and the meta check. The
+meta and the head's meta are registered before their compare, which lands in the cycle
+before an IPv4 decision.
 
 Only the low 16 fingerprint bits are kept in the banks, because the key check decides the
 match. A bank hit of another datagram costs ``R + 2`` cycles and nothing else. For random
@@ -410,11 +420,25 @@ in two distributed RAMs, one read with the next operation's context and one with
 frame's context, and written through one pending write. The engine sets, moves or clears a
 group, and the grant of a group's last frame closes it. An engine action already waits in a
 grant's cycle, and the last step of an append inside a list waits as well, so the two never
-write in the same cycle. Both group RAMs are cleared by the sweep after reset.
+write in the same cycle, and the grant alone selects the context of the group write. A
+grant's close is decided from two compares of the granted frame, one with the RAM's last
+frame and one with the pending write's, and the context compare picks one. Both group RAMs
+are cleared by the sweep after reset.
+
+An append takes the group's list at step 1, or the free list when the group was closed at
+the take. A grant that closes the group from step 1 on is registered, and the free list is
+loaded a cycle after it. Step 3 waits for that cycle, so a grant compare never reaches the
+list registers.
 
 The data of an engine action do not depend on its stall, which gates only the enables. The
 engine's view of its own list (head valid, head loaded) is taken from the flag registers
-selected by the list, with the pending write checked by list number beside them.
+selected by the list, with the pending write checked by list number beside them. An append
+at the head waits for the head entry with last cycle's loaded flag. Only a grant of the head
+clears that flag, and such a grant closes the group, so the append never acts on a head
+that was unloaded a cycle earlier (simulation assertion).
+
+The operation queue's space is registered for the match's C7. It is computed for both
+outcomes of the cycle's push, and the push, which comes late from C7, only selects one.
 
 Release output
 ~~~~~~~~~~~~~~
@@ -538,7 +562,11 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          grants the group's tail, and the frame
                                                          then goes to the free list. A grant in
                                                          the take cycle is compared with the group
-                                                         a cycle later (simulation assertion)
+                                                         a cycle later (simulation assertion).
+                                                         The free list is loaded a cycle after
+                                                         the closing grant, and step 3 waits for
+                                                         it; no grant closes the group after step
+                                                         3 (simulation assertion)
 15   a grant and the prefetch of a head                  a head is offered only with its entry
                                                          loaded and its prefetch done; a grant
                                                          takes the buffer port, and the prefetcher
@@ -555,7 +583,9 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          pending entry write
 18   a grant's group close and an engine group update    stall: an engine action waits in a
                                                          grant's cycle, and so does the last step
-                                                         of an append inside a list
+                                                         of an append inside a list (simulation
+                                                         assertion: no group update in a grant's
+                                                         cycle)
 ===  ==================================================  =========================================
 
 Meeting points

@@ -577,6 +577,7 @@ module npb_owner_lists
 
   logic        rd2_valid;
   logic [1:0]  rd2_who;
+  logic        rd2_refill;      // rd2_valid and rd2_who == 1, kept as a flop for the update port
 
   always @* begin
     act             = A_NONE;
@@ -948,7 +949,8 @@ module npb_owner_lists
     if (rst) begin
       rd0_valid <= 1'b0;
       rd1_valid <= 1'b0;
-      rd2_valid <= 1'b0;
+      rd2_valid  <= 1'b0;
+      rd2_refill <= 1'b0;
     end else begin
       rd0_valid <= e_read || refill_issue || walk_granted;
       rd0_who   <= e_read ? 2'd0 : refill_issue ? 2'd1 : 2'd2;
@@ -956,8 +958,9 @@ module npb_owner_lists
       rd1_valid <= rd0_valid;
       rd1_who   <= rd0_who;
       rd1_list  <= rd0_list;
-      rd2_valid <= rd1_valid;
-      rd2_who   <= rd1_who;
+      rd2_valid  <= rd1_valid;
+      rd2_who    <= rd1_who;
+      rd2_refill <= rd1_valid && rd1_who == 2'd1;
       rd2_list  <= rd1_list;
       walk_data <= r_data;
       read_ctx  <= r_ctx;
@@ -967,7 +970,7 @@ module npb_owner_lists
   assign walk_data_valid = rd2_valid && rd2_who == 2'd2;
 
   // refill data waits one cycle when it meets a grant
-  assign refill_arrive     = rd2_valid && rd2_who == 2'd1;
+  assign refill_arrive     = rd2_refill;
   assign port_grant        = grant_q;
   assign refill_apply      = !port_grant && (pending_valid || refill_arrive);
   assign port_refill       = refill_apply;
@@ -1144,13 +1147,18 @@ module npb_owner_lists
   assign head_moved     = p_valid && (p_frame || p_valid_flag) && p_list == prefetch_busy_list;
   assign prefetch_frame = hf_prefetch;
 
+  // The needs are registered and the list is picked from them a cycle later. A need that
+  // lapsed in that cycle costs a prefetch at most, because the done marks a list prefetched
+  // only if it is still valid and loaded and its head has not moved since the accept.
+  logic [LISTS-1:0] prefetch_need_q;
+
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
       prefetch_need[l] = valid_view[l] && loaded_view[l] && !prefetched_view[l]
                        && !(prefetch_busy && prefetch_busy_list == 5'(l));
     end
     prefetch_next = '0;
-    prefetch_next = 5'(lowest_set({44'd0, prefetch_need}));
+    prefetch_next = 5'(lowest_set({44'd0, prefetch_need_q}));
   end
 
   always_ff @(posedge clk) begin
@@ -1158,14 +1166,17 @@ module npb_owner_lists
       prefetched       <= '0;
       prefetch_busy    <= 1'b0;
       prefetch_request <= 1'b0;
+      prefetch_need_q  <= '0;
     end else begin
+      prefetch_need_q  <= prefetch_need;
       // a new head frame needs its own prefetch
       prefetched <= prefetched_view;
       if (prefetch_accept)  prefetch_fresh <= 1'b1;
       else if (head_moved) prefetch_fresh <= 1'b0;
       if (prefetch_done) begin
         prefetched[prefetch_busy_list] <= prefetch_fresh && !head_moved
-                                          && valid_view[prefetch_busy_list];
+                                          && valid_view[prefetch_busy_list]
+                                          && loaded_view[prefetch_busy_list];
         prefetch_busy <= 1'b0;
       end
       if (prefetch_abort) prefetch_busy <= 1'b0;
@@ -1178,7 +1189,7 @@ module npb_owner_lists
       if (prefetch_accept || prefetch_busy || prefetch_done || prefetch_abort) begin
         prefetch_request <= 1'b0;
       end else begin
-        prefetch_request <= |prefetch_need;
+        prefetch_request <= |prefetch_need_q;
         prefetch_list    <= prefetch_next;
       end
     end

@@ -329,7 +329,6 @@ module npb_owner_match
   logic        meta_ok;
   logic        acc_eq;
   logic        result_match;
-  logic [5:0]  result_ctx;
   logic        key_writing;
 
   logic        f_fire;
@@ -373,15 +372,22 @@ module npb_owner_match
   logic [15:0] fp_bank [16];
   logic [15:0] row_hits;
 
-  // The pick ends at the key RAM address, so the lowest hit of rows 0 to 2 is registered
-  // ahead. Those rows are written at least a cycle before every pick, row 3 may be written
-  // in the cycle before.
-  logic [5:0] pick_low;
-  logic       pick_low_any;
+  // Each row's compare is written into the top slice of hits only, and moves to its own slice
+  // in the next scan cycle, so the compare has one destination near the row 3 pick. The pick
+  // ends at the key RAM address, so the lowest hit of rows 0 to 2 is registered ahead, taking
+  // row 2 from the top slice in the last scan cycle.
+  logic [5:0]  pick_low;
+  logic        pick_low_any;
+  logic [47:0] pick_rows;
+  logic [1:0]  fp_row_prev;
+
+  assign fp_row_prev = fp_row - 2'd1;
+  assign pick_rows   = k_state == K_SCAN && fp_row == 2'd3 ? {hits[63:48], hits[31:0]}
+                                                           : hits[47:0];
 
   always_ff @(posedge clk) begin
-    pick_low     <= lowest_set({16'd0, hits[47:0]});
-    pick_low_any <= |hits[47:0];
+    pick_low     <= lowest_set({16'd0, pick_rows});
+    pick_low_any <= |pick_rows;
   end
 
   // The hits are cleared at a pick, at least R + 1 cycles before its decision, so the decision
@@ -403,9 +409,7 @@ module npb_owner_match
     final_now   = 1'b0;
     final_match = 1'b0;
     retry_now   = 1'b0;
-    if (k_state == K_PICK && !any_hit) begin
-      final_now = 1'b1;
-    end else if (tag2_valid && tag2_last) begin
+    if (tag2_valid && tag2_last) begin
       if (acc_eq && row_equal && meta_ok) begin
         final_now   = 1'b1;
         final_match = 1'b1;
@@ -418,7 +422,8 @@ module npb_owner_match
   end
 
   assign c_load       = c_accept && (final_now || k_state == K_DONE);
-  assign handover_ctx = k_state == K_DONE ? result_ctx : candidate;
+  // the candidate is only replaced at a pick, so it is also the context of a held result
+  assign handover_ctx = candidate;
   assign state_commit_address = c_phase == C_0 ? c_kctx : handover_ctx;
   assign fifo_pop = c_load;
 
@@ -446,13 +451,14 @@ module npb_owner_match
       case (k_state)
         K_IDLE: begin
           if (f_fire) begin
-            hits[15:0] <= row_hits & in_use[15:0];
+            hits[63:48] <= row_hits & in_use[15:0];
             fp_row     <= 2'd1;
             k_state    <= K_SCAN;
           end
         end
         K_SCAN: begin
-          hits[16 * fp_row +: 16] <= row_hits & in_use[16 * fp_row +: 16];
+          hits[16 * fp_row_prev +: 16] <= hits[63:48];
+          hits[63:48]                  <= row_hits & in_use[16 * fp_row +: 16];
           fp_row                  <= fp_row + 2'd1;
           if (fp_row == 2'd3) k_state <= K_PICK;
         end
@@ -468,9 +474,9 @@ module npb_owner_match
             tag1_valid      <= 1'b1;
             tag1_last       <= 1'b0;
             k_state         <= K_READ;
-          end else if (c_load) begin
-            k_state <= K_IDLE;
           end else begin
+            // no hit left: the handover waits for the registered result, which costs nothing,
+            // because a fragment without a match waits for the commit ahead anyway
             k_state <= K_DONE;
           end
         end
@@ -503,10 +509,7 @@ module npb_owner_match
       if (meta_tag) meta_ok <= meta_q == head_meta_q;
 
       // the result is kept as it enters K_DONE, and only read there
-      if (k_state != K_DONE) begin
-        result_match <= k_state == K_WAIT && final_match;
-        result_ctx   <= candidate;
-      end
+      if (k_state != K_DONE) result_match <= k_state == K_WAIT && final_match;
     end
   end
 
