@@ -933,15 +933,17 @@ module npb_owner_lists
 
   assign pick_ready   = !(e_block && e_block_list == pick_list)
                       && !(e_active && act_list_q == pick_list);
+  // The walker waits while a pick is registered, issued or not, and the read address follows
+  // the pick, so the issue decision reaches neither of them.
   assign refill_issue = pick_valid && pick_ready && !e_read && !pending_valid;
-  assign walk_granted = walk_read && !e_read && !refill_issue;
+  assign walk_granted = walk_read && !e_read && !pick_valid;
 
   // The read address is registered ahead of the RAM to keep the issue decision off its
   // address pins. A refill in flight one cycle longer is still covered by refill_busy.
   always @* begin
     read_address = walk_address;
-    if (e_read)            read_address = g_tail;
-    else if (refill_issue) read_address = hf_pick;
+    if (e_read)          read_address = g_tail;
+    else if (pick_valid) read_address = hf_pick;
   end
 
   always_ff @(posedge clk) begin

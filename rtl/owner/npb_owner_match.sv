@@ -394,10 +394,10 @@ module npb_owner_match
   // takes the remaining hits from a register.
   logic hits_left;
 
-  always_ff @(posedge clk) hits_left <= |hits;
-
   assign pick      = pick_low_any ? pick_low : {2'd3, lowest_set16(hits[63:48])};
   assign any_hit   = pick_low_any || |hits[63:48];
+
+  always_ff @(posedge clk) hits_left <= any_hit;
   assign row_equal = &row_pairs;
 
   // A fragment starts its fingerprint match only once the commit ahead of it has written the
