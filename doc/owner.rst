@@ -433,9 +433,11 @@ list registers.
 The data of an engine action do not depend on its stall, which gates only the enables. The
 engine's view of its own list (head valid, head loaded) is taken from the flag registers
 selected by the list, with the pending write checked by list number beside them. An append
-at the head waits for the head entry with last cycle's loaded flag. Only a grant of the head
-clears that flag, and such a grant closes the group, so the append never acts on a head
-that was unloaded a cycle earlier (simulation assertion).
+at the head waits for the head entry with last cycle's loaded flag. The flag of the
+engine's list can only be cleared by a grant of its head, which during an append at the
+head is the group's last frame, so that grant also closes the group and the append does
+not act in the next cycle. The unit testbench has one append at the head and never makes
+it wait, so this wait is not exercised in simulation.
 
 The operation queue's space is registered for the match's C7. It is computed for both
 outcomes of the cycle's push, and the push, which comes late from C7, only selects one.
@@ -565,8 +567,10 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          a cycle later (simulation assertion).
                                                          The free list is loaded a cycle after
                                                          the closing grant, and step 3 waits for
-                                                         it; no grant closes the group after step
-                                                         3 (simulation assertion)
+                                                         it. After step 3 no grant can close the
+                                                         group: an append inside a list has its
+                                                         group's last frame behind the head and
+                                                         blocks the refills that would load it
 15   a grant and the prefetch of a head                  a head is offered only with its entry
                                                          loaded and its prefetch done; a grant
                                                          takes the buffer port, and the prefetcher

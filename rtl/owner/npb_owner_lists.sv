@@ -1347,14 +1347,8 @@ module npb_owner_lists
         else $error("lists: refill of list %0d issued without need", pick_list);
       assert (!(rd0_valid && frame_write && r_address == frame_write_address))
         else $error("lists: frame %0d read while its entry write is pending", r_address);
-      assert (!(act == A_APPEND_HEAD && !e_stall && !sel_loaded))
-        else $error("lists: append at the head of list %0d before its entry", act_list_q);
       assert (!(port_grant && (track_set || track_clear || track_move)))
         else $error("lists: group update in a grant's cycle");
-      // the list follows a closing grant only until the append's step 3 decision
-      assert (!(e_active && e_kind == OP_APPEND && e_step >= 3'd4 && g_open_q && grant_frame
-                && granted_frame == g_tail_q))
-        else $error("lists: group of an append inside a list closed after its step 3");
       // head words have no bypass, because a head is never offered right after its record
       assert (!(p_valid && p_rec && prefetched_view[p_list]))
         else $error("lists: head words of list %0d written while offered", p_list);

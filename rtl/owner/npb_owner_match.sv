@@ -74,10 +74,14 @@ module npb_owner_match
   logic [DESC_FAST_W-1:0]  head_fast;
   logic [5:0]              desc_read_address;
 
-  // the successor is kept in a register, so the pop only selects the address
+  // The next entry is read in every cycle that can end with a pop, decided from registers, so
+  // the key decision stays off the address pins. Only a key retry reads it without a pop, and
+  // the cycle after a retry is a pick, which takes the IP version from the registered meta.
+  // Every other reader copies the head again before it is used.
   logic [5:0]              fifo_read_next;
+  logic                    pop_possible;
 
-  assign desc_read_address = fifo_pop ? fifo_read_next : fifo_read[5:0];
+  assign desc_read_address = pop_possible ? fifo_read_next : fifo_read[5:0];
 
   npb_owner_ram #(.WIDTH(DESC_BLOCK_W), .DEPTH(DESC_DEPTH)) desc_block (
     .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_block_fields(desc)),
@@ -356,8 +360,8 @@ module npb_owner_match
   logic [15:0] fp_bypass_data;
 
   always_ff @(posedge clk) begin
-    fp_bypass      <= desc_push && (fifo_pop ? fifo_write[5:0] == fifo_read_next
-                                             : fifo_write[5:0] == fifo_read[5:0]);
+    fp_bypass      <= desc_push && (pop_possible ? fifo_write[5:0] == fifo_read_next
+                                                 : fifo_write[5:0] == fifo_read[5:0]);
     fp_bypass_data <= desc[DS_FP +: 16];
     head_fp_q      <= fp_bypass ? fp_bypass_data : head_fp;
     head_seen      <= !rst && fifo_filled && !fifo_pop;
@@ -404,6 +408,7 @@ module npb_owner_match
   // fingerprint banks and open flags, so a context opened by that commit is seen.
   assign f_fire    = k_state == K_IDLE && head_seen && c_phase != C_0;
   assign c_accept  = c_phase == C_IDLE && job_phase == J_WAIT && !job_pending && !key_writing;
+  assign pop_possible = c_accept && (k_state == K_DONE || (tag2_valid && tag2_last));
 
   always @* begin
     final_now   = 1'b0;
@@ -468,7 +473,7 @@ module npb_owner_match
             // the picked hit is cleared without decoding the pick of row 3
             if (pick_low_any) hits[pick_low] <= 1'b0;
             else              hits[63:48] <= hits[63:48] & (hits[63:48] - 16'd1);
-            rows_total      <= head_ipv6 ? 4'd8 : 4'd3;
+            rows_total      <= head_meta_q[8] ? 4'd8 : 4'd3;
             row_next        <= 4'd1;
             acc_eq          <= 1'b1;
             tag1_valid      <= 1'b1;
@@ -1126,6 +1131,7 @@ module npb_owner_match
       else $error("owner state writes meet");
     if (!rst && tag2_valid && tag2_last) assert (hits_left == any_hit)
       else $error("owner remaining hits register");
+    if (!rst) assert (!fifo_pop || pop_possible) else $error("owner pop without its read");
     if (!rst) assert (fifo_read_next == fifo_read[5:0] + 6'd1)
       else $error("owner descriptor queue successor");
     if (!rst && nq_push) begin
