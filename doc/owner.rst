@@ -650,7 +650,8 @@ Limits
 * The free stack, the mark counts and the notice queue are protected by simulation
   assertions only. The notice queue takes at most two entries per commit (a reclaim's close
   and an open) and one per job, and sends one notice a cycle, so it stays nearly empty.
-* The out-of-context timing misses its target on the match side (see Area and timing).
+* Out of context the owner meets 120 MHz on seeds 1 to 4 (see Area and timing). The whole
+  broker has not been placed and routed with that version.
 
 Verification
 ------------
@@ -968,4 +969,52 @@ Commit     Change                                          Positions  FF     See
 Out of context the owner neither gains nor loses overall. Its worst paths at both commits
 run in the lists engine's grant and list choice, and one seed of each misses 120 MHz. The
 whole broker has not been placed and routed with these changes.
+
+Logic depth on four seeds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 08af884 only seed 2 of seeds 1 to 4 met 120 MHz. The failing paths had nine LUT levels
+and about 6.2 ns of routing, in the list engine's next-list choice, its stall and the
+prefetch pick. An estimate of the arrival time at every endpoint of the synthesized
+netlist showed about a dozen such path classes across the list engine, the match and the
+release. We took them apart without changing a match period or the grant latency:
+
+* the list engine takes an append's list from registers and moves it to the free list a
+  cycle after a closing grant (rule 14), compares group closes and head and tail positions
+  per bypass case, computes ``op_space`` for both outcomes of the push, waits for a head
+  entry on last cycle's loaded flag, lets the walker and the refill read address follow the
+  registered pick, picks prefetches from registered needs, and keeps the refill arrival in
+  a flop,
+* the match registers the key row compare as 2-bit equalities, the remaining hits and both
+  metas, ends a pick without hits in ``K_DONE``, ORs the exclusive state writes, writes
+  each fingerprint row into the row 3 slice only, and reads the descriptor queue's next
+  entry in every cycle that can end with a pop,
+* the head copies' address follows the raw grant, and ``ready`` gates only what the grant
+  does,
+* the streamer compares its read count with the last word's index.
+
+``flow/ooc.sh npb_owner rtl/owner/files.f 120``, LUT positions of seed 1:
+
+=========  =========  =====  ==========  ==========  ==========  ==========
+Commit     Positions  FF     Seed 1      Seed 2      Seed 3      Seed 4
+=========  =========  =====  ==========  ==========  ==========  ==========
+08af884    7,708      3,742  116.36 MHz  122.65 MHz  119.40 MHz  118.32 MHz
+7c39564    7,742      3,707  126.60 MHz  123.18 MHz  128.73 MHz  122.07 MHz
+e2210d5    7,718      3,722  126.79 MHz  128.40 MHz  123.21 MHz  124.35 MHz
+7ee1025    7,692      3,722  128.22 MHz  124.16 MHz  125.88 MHz  131.10 MHz
+=========  =========  =====  ==========  ==========  ==========  ==========
+
+From 7c39564 on every seed meets 120 MHz, with 16 fewer LUT positions at 7ee1025. The worst
+paths left run from the key decision through ``c_load`` into the descriptor queue address
+and from the hits of rows 0 to 2 into ``pick_low``, with four to eight LUT levels and about
+6 ns of routing. The out-of-context run does not time paths from input ports, so the path
+from the crossbar's grant through the head copies' address is not in these figures.
+
+The new simulation assertions (exclusive state writes, the queue successor, the remaining
+hits register, no group update in a grant's cycle, every pop with its read) were each seen
+to fail on a fault planted in a copy of the design outside the repository. Reading the IP
+version from the queue output after a key retry, instead of from the registered meta, fails
+the burst scenario. Two further checks, on an append at the head and on a grant after an
+append's step 3, could not be made to fire by a planted fault and were replaced by the
+argument in the text.
 

@@ -258,3 +258,68 @@ path after the change lies in the lists engine's grant and list choice, none in 
 stack, release or link RAM. The out-of-context result still moves by about 6 MHz between
 seeds, and one of the two seeds misses 120 MHz at each commit, as at 14ebf7d. The full
 device was not placed and routed with these changes, so the gain there is not measured.
+
+## Four seeds and logic depth
+
+At 08af884 we placed the owner on seeds 1 to 4. Only seed 2 met 120 MHz. Seeds 1 and 4
+ended in the list engine's choice of the next list (`granted_mark_ahead` through the grant
+compare with the taken group, `group_still_open` and the one-hot decode into the reset of
+`act_onehot`, nine LUT levels), seed 3 in the engine's stall (`head_loaded` through the
+20-way `sel_loaded` select, `e_hold` and `e_stall` into `e_step`), seed 2 in the prefetch
+pick's carry chain. All four had about 6.2 ns of routing.
+
+```
+08af884 seed 1: ERROR: Max frequency for clock 'clk': 116.36 MHz (FAIL at 120.00 MHz)
+Info: 2.30 ns logic, 6.29 ns routing
+```
+
+nextpnr reports one path per clock, so we also estimated the arrival time at every
+endpoint of the synthesized netlist (0.4 ns clock to output, 0.18 ns a LUT, 0.6 ns a net,
+carry and distributed RAM delays as in the placer's reports). That estimate is an
+analysis aid outside the repository. At 08af884 it put 112 endpoints at 8 ns or more, in
+about a dozen classes of nine LUT levels, spread over the list engine, the match and the
+release. We cut each class at its cause:
+
+* list engine: an append's next list comes from registers and a closing grant moves it a
+  cycle later, the group close and the head and tail position compares are made per bypass
+  case, `op_space` is computed for both outcomes of the push, an append at the head waits on
+  last cycle's loaded flag, the walker grant and the refill read address follow the
+  registered pick, the prefetch pick is made from registered needs, and the refill arrival
+  is a flop,
+* match: the key rows are compared as registered 2-bit equalities, the remaining hits, the
+  meta and the head's meta are registers, a pick without hits ends in `K_DONE`, the
+  exclusive state writes are ORed, each fingerprint row is written only into the row 3
+  slice, and the descriptor queue reads its next entry whenever a pop is possible,
+* top: the head copies' address follows the raw grant, and `ready` gates only the grant's
+  effects,
+* release: the streamer compares its read count with the last word's index.
+
+None of this changes a match period (10.0, 9.0, 15.0 and 10.0 cycles in the unit testbench,
+as before) or the grant latency. Area is that of seed 1, in LUT positions as above.
+
+| Commit | LUT positions | FF | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| 08af884 | 7,708 | 3,742 | 7,994 | 116.36 MHz | 122.65 MHz | 119.40 MHz | 118.32 MHz |
+| 7c39564 | 7,742 | 3,707 | 8,028 | 126.60 MHz | 123.18 MHz | 128.73 MHz | 122.07 MHz |
+| e2210d5 | 7,718 | 3,722 | 8,004 | 126.79 MHz | 128.40 MHz | 123.21 MHz | 124.35 MHz |
+| 7ee1025 | 7,692 | 3,722 | 7,978 | 128.22 MHz | 124.16 MHz | 125.88 MHz | 131.10 MHz |
+
+| Commit | Worst paths (seeds 1 to 4) |
+|---|---|
+| 08af884 | list choice, 8.59 ns / prefetch pick, 8.15 ns / engine stall, 8.38 ns / list choice, 8.45 ns |
+| 7c39564 | fingerprint compare into `hits`, 7.90 and 8.12 ns / engine stall into `e_step`, 7.77 ns / key decision through `c_load` into the descriptor RAM address, 8.19 ns |
+| e2210d5 | engine data into `frame_write_data`, 7.89 ns / refill issue into the walker state, 7.79 ns / `c_load` into the descriptor RAM address, 8.12 ns / `c_match` through the opening decision into `open_flags`, 8.04 ns |
+| 7ee1025 | lowest of rows 0 to 2 into `pick_low`, 7.80 ns (4.99 ns routing) / `c_load` into the descriptor RAM address, 8.05 ns / same, 7.94 ns / `pick_low`, 7.63 ns |
+
+```
+7ee1025 seed 2: Info: Max frequency for clock 'clk': 124.16 MHz (PASS at 120.00 MHz)
+Info: 2.01 ns logic, 6.05 ns routing
+Info:     Total LUT4s:      7692/83640     9%
+```
+
+Every seed meets 120 MHz from 7c39564 on, and the slowest seed rose from 116.36 to
+124.16 MHz while the owner lost 16 LUT positions and 20 flip-flops. The worst paths are
+now four to eight LUT levels, still with about 6 ns of routing each. The path from the
+crossbar's grant flop through the head copies' address no longer shows, because the
+out-of-context run does not time paths from input ports; in the full device it is one LUT
+shorter than before. The whole broker was not placed and routed with these changes.
