@@ -554,35 +554,26 @@ module npb_owner_match
   assign c_fp     = cdesc[DS_FP +: 30];
 
   // C0 context choice
-  logic        match_ok;
-  logic        any_free;
-  logic [5:0]  first_free;
-  logic [63:0] free_single;         // first_free as a one-hot
-  logic [63:0] open_single;         // the context an opening takes, one-hot
-  logic        c0_go;
-  logic [5:0]  chosen;
-  logic        state_open;
-  logic        state_close;
+  logic       match_ok;
+  logic       any_free;
+  logic [5:0] first_free;
+  logic       c0_go;
+  logic [5:0] chosen;
 
   // The free context is chosen from last cycle's state. Every state change is at least one
-  // cycle ahead of a C0, and a C0 held up by a stale view only waits one more cycle. The
-  // opening's one-hot comes from the same view, so its open flag and bank row need no decode
-  // behind the choice.
+  // cycle ahead of a C0, and a C0 held up by a stale view only waits one more cycle.
   always_ff @(posedge clk) begin
-    any_free    <= ~&in_use;
-    first_free  <= lowest_set(~in_use);
-    free_single <= ~in_use & (in_use + 64'd1);
+    any_free   <= ~&in_use;
+    first_free <= lowest_set(~in_use);
   end
 
-  assign match_ok    = c_match;
-  assign c0_go       = c_at_0 && job_phase == J_WAIT && (match_ok || any_free || victim_valid);
-  assign chosen      = match_ok ? c_kctx : any_free ? first_free : victim;
-  assign open_single = any_free ? free_single : 64'd1 << victim;
+  assign match_ok   = c_match;
+  assign c0_go      = c_phase == C_0 && job_phase == J_WAIT && (match_ok || any_free || victim_valid);
+  assign chosen     = match_ok ? c_kctx : any_free ? first_free : victim;
 
   for (genvar b = 0; b < 16; b++) begin : fp_banks
     npb_owner_lutram #(.WIDTH(16), .DEPTH(4)) bank (
-      .clk, .write(fp_write && |{open_single[48 + b], open_single[32 + b], open_single[16 + b],
-                                 open_single[b]}), .write_address(chosen[5:4]),
+      .clk, .write(fp_write && chosen[3:0] == 4'(b)), .write_address(chosen[5:4]),
       .write_data(c_fp[15:0]), .read_address(fp_row), .read_data(fp_bank[b])
     );
   end
@@ -853,6 +844,7 @@ module npb_owner_match
             c_reclaim    <= !match_ok && !any_free;
             c_prev_state <= match_ok ? state_commit : ST_FREE;
             if (!match_ok) begin
+              open_flags[chosen]  <= 1'b1;
               key_writing         <= 1'b1;
               kw_row              <= 4'd0;
               kw_rows             <= cdesc[DS_IPV6] ? 4'd8 : 4'd3;
@@ -888,14 +880,16 @@ module npb_owner_match
         default: c_phase <= c_phase + 4'd1;
       endcase
 
-      if (state_open)  open_flags <= open_flags | open_single;
-      if (state_close) open_flags[job_index] <= 1'b0;
+      if (j2_done && j_valid) open_flags[job_index] <= 1'b0;
     end
   end
 
   // STATE WRITES
   // The sweep, an opening at C0, C7 and a job's close never meet (rules 3 and 5), so their
   // addresses are ORed instead of chained through a priority select.
+  logic state_open;
+  logic state_close;
+
   assign state_open  = c0_go && !match_ok;
   assign state_close = j2_done && j_valid;
 
@@ -1138,8 +1132,6 @@ module npb_owner_match
     if (!rst && tag2_valid && tag2_last) assert (hits_left == any_hit)
       else $error("owner remaining hits register");
     if (!rst) assert (!fifo_pop || pop_possible) else $error("owner pop without its read");
-    if (!rst && state_open) assert (open_single == 64'd1 << chosen)
-      else $error("owner opening one-hot differs from the chosen context");
     if (!rst) assert (fifo_read_next == fifo_read[5:0] + 6'd1)
       else $error("owner descriptor queue successor");
     if (!rst && nq_push) begin
