@@ -1002,12 +1002,16 @@ Commit     Positions  FF     Seed 1      Seed 2      Seed 3      Seed 4
 7c39564    7,742      3,707  126.60 MHz  123.18 MHz  128.73 MHz  122.07 MHz
 e2210d5    7,718      3,722  126.79 MHz  128.40 MHz  123.21 MHz  124.35 MHz
 7ee1025    7,692      3,722  128.22 MHz  124.16 MHz  125.88 MHz  131.10 MHz
+32952cb    7,698      3,722  128.37 MHz  125.96 MHz  124.33 MHz  132.68 MHz
 =========  =========  =====  ==========  ==========  ==========  ==========
 
-From 7c39564 on every seed meets 120 MHz, with 16 fewer LUT positions at 7ee1025. The worst
-paths left run from the key decision through ``c_load`` into the descriptor queue address
-and from the hits of rows 0 to 2 into ``pick_low``, with four to eight LUT levels and about
-6 ns of routing. The out-of-context run does not time paths from input ports, so the path
+From 7c39564 on every seed meets 120 MHz. At 32952cb the owner has 10 fewer LUT positions
+than at 08af884, and its slowest seed reaches 124.33 MHz. The worst paths left run from the
+engine's step into the frame entry write data, from the hits through the row 3 pick into
+the key RAM address and from the free view through the opening's decode into the open
+flags, with four to eight LUT levels and about 6 ns of routing. A one-hot of the free view
+took that decode away for 0.9 MHz on two seeds but 163 more LUT positions, and was
+reverted. The out-of-context run does not time paths from input ports, so the path
 from the crossbar's grant through the head copies' address is not in these figures.
 
 The new simulation assertions (exclusive state writes, the queue successor, the remaining

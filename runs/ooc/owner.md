@@ -303,6 +303,8 @@ as before) or the grant latency. Area is that of seed 1, in LUT positions as abo
 | 7c39564 | 7,742 | 3,707 | 8,028 | 126.60 MHz | 123.18 MHz | 128.73 MHz | 122.07 MHz |
 | e2210d5 | 7,718 | 3,722 | 8,004 | 126.79 MHz | 128.40 MHz | 123.21 MHz | 124.35 MHz |
 | 7ee1025 | 7,692 | 3,722 | 7,978 | 128.22 MHz | 124.16 MHz | 125.88 MHz | 131.10 MHz |
+| 32952cb | 7,698 | 3,722 | 7,980 | 128.37 MHz | 125.96 MHz | 124.33 MHz | 132.68 MHz |
+| 3c7015a (reverted) | 7,861 | 3,786 | 8,143 | 129.27 MHz | 126.82 MHz | not run | not run |
 
 | Commit | Worst paths (seeds 1 to 4) |
 |---|---|
@@ -310,6 +312,7 @@ as before) or the grant latency. Area is that of seed 1, in LUT positions as abo
 | 7c39564 | fingerprint compare into `hits`, 7.90 and 8.12 ns / engine stall into `e_step`, 7.77 ns / key decision through `c_load` into the descriptor RAM address, 8.19 ns |
 | e2210d5 | engine data into `frame_write_data`, 7.89 ns / refill issue into the walker state, 7.79 ns / `c_load` into the descriptor RAM address, 8.12 ns / `c_match` through the opening decision into `open_flags`, 8.04 ns |
 | 7ee1025 | lowest of rows 0 to 2 into `pick_low`, 7.80 ns (4.99 ns routing) / `c_load` into the descriptor RAM address, 8.05 ns / same, 7.94 ns / `pick_low`, 7.63 ns |
+| 32952cb | engine step into `frame_write_data`, 7.79 ns / `hits` through the row 3 pick into the key RAM address, 7.94 ns / `any_free` through the opening choice and its decode into `open_flags`, 8.04 ns (6.21 ns routing) / engine mark into `p_marks_value`, 7.54 ns |
 
 ```
 7ee1025 seed 2: Info: Max frequency for clock 'clk': 124.16 MHz (PASS at 120.00 MHz)
@@ -317,9 +320,26 @@ Info: 2.01 ns logic, 6.05 ns routing
 Info:     Total LUT4s:      7692/83640     9%
 ```
 
-Every seed meets 120 MHz from 7c39564 on, and the slowest seed rose from 116.36 to
-124.16 MHz while the owner lost 16 LUT positions and 20 flip-flops. The worst paths are
-now four to eight LUT levels, still with about 6 ns of routing each. The path from the
+32952cb reads the descriptor queue's next entry whenever a pop is possible, which took the
+key decision off the queue address (the worst path on two seeds at 7ee1025). 3c7015a then
+kept the lowest free context as a one-hot register to take the decode off the opening's
+open flag and bank enables. It gained 0.9 MHz on seeds 1 and 2 but cost 163 LUT positions,
+so it was reverted (5114cde, same RTL as 32952cb) and its seeds 3 and 4 were stopped.
+
+```
+32952cb seed 3: Info: Max frequency for clock 'clk': 124.33 MHz (PASS at 120.00 MHz)
+Info: 1.84 ns logic, 6.21 ns routing
+Info:     Total LUT4s:      7698/83640     9%
+```
+
+Every seed meets 120 MHz from 7c39564 on. At 32952cb the slowest seed is at 124.33 MHz
+against 116.36 MHz at 08af884, and the owner has 10 LUT positions and 20 flip-flops fewer. The worst paths are now four to eight LUT levels, still with about 6 ns of routing
+each, so about 125 MHz is not reached on every seed (seed 3 misses it by 0.04 ns). The path from the
 crossbar's grant flop through the head copies' address no longer shows, because the
 out-of-context run does not time paths from input ports; in the full device it is one LUT
 shorter than before. The whole broker was not placed and routed with these changes.
+
+Checks at 32952cb: `bash tests/unit/owner/run.sh` gives `owner: 12822 passed, 0 failed`
+with the match periods above, `bash tests/top/run.sh short` gives `25 scenarios and the
+model check, 0 failed`, and `make lint` passes. The model was not changed, because the
+stalls and bypasses it has (rules 1 to 8 and the group flag of rule 14) are unchanged.
