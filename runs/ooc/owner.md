@@ -333,13 +333,15 @@ Info:     Total LUT4s:      7698/83640     9%
 ```
 
 Every seed meets 120 MHz from 7c39564 on. At 32952cb the slowest seed is at 124.33 MHz
-against 116.36 MHz at 08af884, and the owner has 10 LUT positions and 20 flip-flops fewer. The worst paths are now four to eight LUT levels, still with about 6 ns of routing
-each, so about 125 MHz is not reached on every seed (seed 3 misses it by 0.04 ns). The path from the
+against 116.36 MHz at 08af884, and the owner has 10 LUT positions and 20 flip-flops fewer.
+The worst paths are now four to eight LUT levels, still with about 6 ns of routing each, so
+about 125 MHz is not reached on every seed (seed 3 misses it by 0.04 ns). The path from the
 crossbar's grant flop through the head copies' address no longer shows, because the
 out-of-context run does not time paths from input ports; in the full device it is one LUT
 shorter than before. The whole broker was not placed and routed with these changes.
 
-Checks at 32952cb: `bash tests/unit/owner/run.sh` gives `owner: 12822 passed, 0 failed`
-with the match periods above, `bash tests/top/run.sh short` gives `25 scenarios and the
-model check, 0 failed`, and `make lint` passes. The model was not changed, because the
-stalls and bypasses it has (rules 1 to 8 and the group flag of rule 14) are unchanged.
+Checks of the RTL of 32952cb: `bash tests/unit/owner/run.sh` gives `owner: 12822 passed, 0
+failed` with the match periods above, `bash tests/top/run.sh short` (run at 252299c, same
+RTL) gives `25 scenarios and the model check, 0 failed`, and `make lint` passes. The model
+was not changed, because the stalls and bypasses it has (rules 1 to 8 and the group flag of
+rule 14) are unchanged.
