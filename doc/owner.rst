@@ -256,12 +256,16 @@ the 63 frames between it and the new one would be waiting as well, which the 61 
 out.
 
 The queue is kept in two block RAMs, the fields read by F and K (low fingerprint bits,
-Next Header, IP version) in one and the rest in the other. In the cycle of a pop they are
-read at the next entry, so the new head's read data is there in its first cycle at the head,
-and its fingerprint is registered for F in the second. An entry written in the cycle of its
-read is current a cycle later, and its fingerprint is then taken from the descriptor input
-through a registered bypass. K reads Next Header and IP version, and the commit the rest,
-long after that.
+Next Header, IP version) in one and the rest in the other. They are read at the next entry
+in every cycle that can end with a pop (the commit accepts, and the key stage decides or
+holds its result), so the new head's read data is there in its first cycle at the head, and
+its fingerprint is registered for F in the second. The address is chosen from registers,
+not from the pop. A key retry is the only such cycle without a pop. The head's data are
+then wrong for one cycle, in which the key stage picks the next candidate and takes the IP
+version from the registered meta, and every other reader copies the head again before it
+uses it. An entry written in the cycle of its read is current a cycle later, and its
+fingerprint is then taken from the descriptor input through a registered bypass. K reads
+Next Header and IP version through registers, and the commit the rest, long after that.
 
 The key meta of the candidate is read from the upper half of the even interval RAM in the
 cycle after the pick, which comes after C5 of the commit ahead, so it never meets the
