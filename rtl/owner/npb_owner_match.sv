@@ -559,7 +559,6 @@ module npb_owner_match
   logic [5:0] first_free;
   logic       c0_go;
   logic [5:0] chosen;
-  logic [5:0] open_ctx;       // the context an opening takes
 
   // The free context is chosen from last cycle's state. Every state change is at least one
   // cycle ahead of a C0, and a C0 held up by a stale view only waits one more cycle.
@@ -569,14 +568,12 @@ module npb_owner_match
   end
 
   assign match_ok   = c_match;
-  assign c0_go      = c_at_0 && job_phase == J_WAIT && (match_ok || any_free || victim_valid);
-  assign open_ctx   = any_free ? first_free : victim;
-  assign chosen     = match_ok ? c_kctx : open_ctx;
+  assign c0_go      = c_phase == C_0 && job_phase == J_WAIT && (match_ok || any_free || victim_valid);
+  assign chosen     = match_ok ? c_kctx : any_free ? first_free : victim;
 
-  // the writes of an opening take its context without the match select
   for (genvar b = 0; b < 16; b++) begin : fp_banks
     npb_owner_lutram #(.WIDTH(16), .DEPTH(4)) bank (
-      .clk, .write(fp_write && open_ctx[3:0] == 4'(b)), .write_address(open_ctx[5:4]),
+      .clk, .write(fp_write && chosen[3:0] == 4'(b)), .write_address(chosen[5:4]),
       .write_data(c_fp[15:0]), .read_address(fp_row), .read_data(fp_bank[b])
     );
   end
@@ -847,11 +844,11 @@ module npb_owner_match
             c_reclaim    <= !match_ok && !any_free;
             c_prev_state <= match_ok ? state_commit : ST_FREE;
             if (!match_ok) begin
-              open_flags[open_ctx] <= 1'b1;
+              open_flags[chosen]  <= 1'b1;
               key_writing         <= 1'b1;
               kw_row              <= 4'd0;
               kw_rows             <= cdesc[DS_IPV6] ? 4'd8 : 4'd3;
-              kw_ctx              <= open_ctx;
+              kw_ctx              <= chosen;
             end
             c_phase <= C_1;
           end
@@ -898,7 +895,7 @@ module npb_owner_match
 
   always @* begin
     state_write   = sweeping || state_open || c5_done || state_close;
-    state_address = ({6{sweeping}} & sweep_index) | ({6{state_open}} & open_ctx)
+    state_address = ({6{sweeping}} & sweep_index) | ({6{state_open}} & chosen)
                   | ({6{c5_done}} & c_ctx) | ({6{state_close}} & job_index);
     state_data    = ({3{state_open}} & (c_first ? ST_RELEASED : ST_HOLDING))
                   | ({3{c5_done}} & r_state);
@@ -912,7 +909,7 @@ module npb_owner_match
   assign iv_write_data        = r_iv_data;
   assign meta_write           = c0_go && !match_ok;
   assign fp_write             = c0_go && !match_ok;
-  assign meta_write_address   = open_ctx;
+  assign meta_write_address   = chosen;
   assign meta_write_data      = {cdesc[DS_IPV6], cdesc[DS_NH +: 8]};
 
 
