@@ -305,6 +305,7 @@ as before) or the grant latency. Area is that of seed 1, in LUT positions as abo
 | 7ee1025 | 7,692 | 3,722 | 7,978 | 128.22 MHz | 124.16 MHz | 125.88 MHz | 131.10 MHz |
 | 32952cb | 7,698 | 3,722 | 7,980 | 128.37 MHz | 125.96 MHz | 124.33 MHz | 132.68 MHz |
 | 3c7015a (reverted) | 7,861 | 3,786 | 8,143 | 129.27 MHz | 126.82 MHz | not run | not run |
+| 99b504a (reverted) | 7,727 | 3,722 | 8,009 | 128.30 MHz | 130.29 MHz | 120.79 MHz | not run |
 
 | Commit | Worst paths (seeds 1 to 4) |
 |---|---|
@@ -325,6 +326,11 @@ key decision off the queue address (the worst path on two seeds at 7ee1025). 3c7
 kept the lowest free context as a one-hot register to take the decode off the opening's
 open flag and bank enables. It gained 0.9 MHz on seeds 1 and 2 but cost 163 LUT positions,
 so it was reverted (5114cde, same RTL as 32952cb) and its seeds 3 and 4 were stopped.
+99b504a addressed the opening's writes with the free choice instead of the chosen context.
+Synthesis gave 29 LUT positions more and seed 3 fell to 120.79 MHz (the engine's stall into
+`e_step`, 8.28 ns), so it was reverted too (2f54197, same RTL as 32952cb) and seed 4 was
+stopped. The two tries show how much of the remaining spread is placement and synthesis
+noise rather than logic depth.
 
 ```
 32952cb seed 3: Info: Max frequency for clock 'clk': 124.33 MHz (PASS at 120.00 MHz)
@@ -341,7 +347,8 @@ out-of-context run does not time paths from input ports; in the full device it i
 shorter than before. The whole broker was not placed and routed with these changes.
 
 Checks of the RTL of 32952cb: `bash tests/unit/owner/run.sh` gives `owner: 12822 passed, 0
-failed` with the match periods above, `bash tests/top/run.sh short` (run at 252299c, same
-RTL) gives `25 scenarios and the model check, 0 failed`, and `make lint` passes. The model
-was not changed, because the stalls and bypasses it has (rules 1 to 8 and the group flag of
-rule 14) are unchanged.
+failed` with the match periods above, `bash tests/top/run.sh short` gives `25 scenarios and
+the model check, 0 failed` (at 252299c and again at 2f54197, both with that RTL), and `make
+lint` passes. The model was not changed, because the stalls and bypasses it has (rules 1 to
+8 and the group flag of rule 14) are unchanged. `python3 scripts/mutants.py run M03`, the
+planted fault in the lists, still applies and is caught by `make lint`.
