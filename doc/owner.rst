@@ -198,7 +198,8 @@ F       compare the low 16 bits of the queue head's fingerprint (registered when
         arrives) with one row of the 16 fingerprint banks a cycle, four cycles for the 64
         contexts; each row is qualified by the open flags of its cycle
 K       for each hit, lowest first: read the key rows of the context and of the descriptor,
-        compare them and the key meta (read in the cycle after the pick)
+        compare them and the key meta (read in the cycle after the pick, compared a cycle
+        after its read)
 H       handover: take the key stage's result and check that the matched context is still
         open (its state is not free); read the descriptor into the commit
 C0      pick the context: the matched one, else the lowest free one, else the reclaim
@@ -219,11 +220,20 @@ C7      write the record, the merged interval and the state, push the list opera
 A commit takes nine cycles from H to C7. A fragment's F is no earlier than C1 of the
 fragment ahead and takes four cycles. The key stage reads one row a cycle and decides two
 cycles after the last row, so a candidate costs ``R + 2`` cycles, with ``R`` = 3 rows for
-IPv4 and 8 for IPv6, and H can fall in the decision cycle. The pick of the lowest hit ends
+IPv4 and 8 for IPv6, and H can fall in the decision cycle. A pick that finds no hit left
+ends the stage with a registered result, so H comes a cycle after it at the earliest. The
+commit ahead is then still running, so this costs no cycle. The pick of the lowest hit ends
 at the key RAM address, so the lowest hit of rows 0 to 2 is registered a cycle ahead and
-only row 3 is searched in the pick cycle. Without collisions a fragment that matches a
-context therefore follows the one ahead after 10 cycles (IPv4) or 15 cycles (IPv6), and a
-fragment that opens a context after 9 (IPv4, the commit) or 10 (IPv6).
+only row 3 is searched in the pick cycle. Each row's compare is written into the slice of
+row 3 and moved to its own slice in the next cycle, so the compare has a single
+destination. Without collisions a fragment that matches a context therefore follows the
+one ahead after 10 cycles (IPv4) or 15 cycles (IPv6), and a fragment that opens a context
+after 9 (IPv4, the commit) or 10 (IPv6).
+
+The key rows are compared as eighteen 2-bit equalities registered behind the block RAM
+outputs, and the decision ANDs them with the earlier rows' result and the meta check. The
+meta and the head's meta are registered before their compare, which lands in the cycle
+before an IPv4 decision.
 
 Only the low 16 fingerprint bits are kept in the banks, because the key check decides the
 match. A bank hit of another datagram costs ``R + 2`` cycles and nothing else. For random
@@ -246,12 +256,16 @@ the 63 frames between it and the new one would be waiting as well, which the 61 
 out.
 
 The queue is kept in two block RAMs, the fields read by F and K (low fingerprint bits,
-Next Header, IP version) in one and the rest in the other. In the cycle of a pop they are
-read at the next entry, so the new head's read data is there in its first cycle at the head,
-and its fingerprint is registered for F in the second. An entry written in the cycle of its
-read is current a cycle later, and its fingerprint is then taken from the descriptor input
-through a registered bypass. K reads Next Header and IP version, and the commit the rest,
-long after that.
+Next Header, IP version) in one and the rest in the other. They are read at the next entry
+in every cycle that can end with a pop (the commit accepts, and the key stage decides or
+holds its result), so the new head's read data is there in its first cycle at the head, and
+its fingerprint is registered for F in the second. The address is chosen from registers,
+not from the pop. A key retry is the only such cycle without a pop. The head's data are
+then wrong for one cycle, in which the key stage picks the next candidate and takes the IP
+version from the registered meta, and every other reader copies the head again before it
+uses it. An entry written in the cycle of its read is current a cycle later, and its
+fingerprint is then taken from the descriptor input through a registered bypass. K reads
+Next Header and IP version through registers, and the commit the rest, long after that.
 
 The key meta of the candidate is read from the upper half of the even interval RAM in the
 cycle after the pick, which comes after C5 of the commit ahead, so it never meets the
@@ -410,11 +424,27 @@ in two distributed RAMs, one read with the next operation's context and one with
 frame's context, and written through one pending write. The engine sets, moves or clears a
 group, and the grant of a group's last frame closes it. An engine action already waits in a
 grant's cycle, and the last step of an append inside a list waits as well, so the two never
-write in the same cycle. Both group RAMs are cleared by the sweep after reset.
+write in the same cycle, and the grant alone selects the context of the group write. A
+grant's close is decided from two compares of the granted frame, one with the RAM's last
+frame and one with the pending write's, and the context compare picks one. Both group RAMs
+are cleared by the sweep after reset.
+
+An append takes the group's list at step 1, or the free list when the group was closed at
+the take. A grant that closes the group from step 1 on is registered, and the free list is
+loaded a cycle after it. Step 3 waits for that cycle, so a grant compare never reaches the
+list registers.
 
 The data of an engine action do not depend on its stall, which gates only the enables. The
 engine's view of its own list (head valid, head loaded) is taken from the flag registers
-selected by the list, with the pending write checked by list number beside them.
+selected by the list, with the pending write checked by list number beside them. An append
+at the head waits for the head entry with last cycle's loaded flag. The flag of the
+engine's list can only be cleared by a grant of its head, which during an append at the
+head is the group's last frame, so that grant also closes the group and the append does
+not act in the next cycle. The unit testbench has one append at the head and never makes
+it wait, so this wait is not exercised in simulation.
+
+The operation queue's space is registered for the match's C7. It is computed for both
+outcomes of the cycle's push, and the push, which comes late from C7, only selects one.
 
 Release output
 ~~~~~~~~~~~~~~
@@ -538,7 +568,13 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          grants the group's tail, and the frame
                                                          then goes to the free list. A grant in
                                                          the take cycle is compared with the group
-                                                         a cycle later (simulation assertion)
+                                                         a cycle later (simulation assertion).
+                                                         The free list is loaded a cycle after
+                                                         the closing grant, and step 3 waits for
+                                                         it. After step 3 no grant can close the
+                                                         group: an append inside a list has its
+                                                         group's last frame behind the head and
+                                                         blocks the refills that would load it
 15   a grant and the prefetch of a head                  a head is offered only with its entry
                                                          loaded and its prefetch done; a grant
                                                          takes the buffer port, and the prefetcher
@@ -555,7 +591,9 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          pending entry write
 18   a grant's group close and an engine group update    stall: an engine action waits in a
                                                          grant's cycle, and so does the last step
-                                                         of an append inside a list
+                                                         of an append inside a list (simulation
+                                                         assertion: no group update in a grant's
+                                                         cycle)
 ===  ==================================================  =========================================
 
 Meeting points
@@ -616,7 +654,8 @@ Limits
 * The free stack, the mark counts and the notice queue are protected by simulation
   assertions only. The notice queue takes at most two entries per commit (a reclaim's close
   and an open) and one per job, and sends one notice a cycle, so it stays nearly empty.
-* The out-of-context timing misses its target on the match side (see Area and timing).
+* Out of context the owner meets 120 MHz on seeds 1 to 4 (see Area and timing). The whole
+  broker has not been placed and routed with that version.
 
 Verification
 ------------
@@ -934,4 +973,56 @@ Commit     Change                                          Positions  FF     See
 Out of context the owner neither gains nor loses overall. Its worst paths at both commits
 run in the lists engine's grant and list choice, and one seed of each misses 120 MHz. The
 whole broker has not been placed and routed with these changes.
+
+Logic depth on four seeds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 08af884 only seed 2 of seeds 1 to 4 met 120 MHz. The failing paths had nine LUT levels
+and about 6.2 ns of routing, in the list engine's next-list choice, its stall and the
+prefetch pick. An estimate of the arrival time at every endpoint of the synthesized
+netlist showed about a dozen such path classes across the list engine, the match and the
+release. We took them apart without changing a match period or the grant latency:
+
+* the list engine takes an append's list from registers and moves it to the free list a
+  cycle after a closing grant (rule 14), compares group closes and head and tail positions
+  per bypass case, computes ``op_space`` for both outcomes of the push, waits for a head
+  entry on last cycle's loaded flag, lets the walker and the refill read address follow the
+  registered pick, picks prefetches from registered needs, and keeps the refill arrival in
+  a flop,
+* the match registers the key row compare as 2-bit equalities, the remaining hits and both
+  metas, ends a pick without hits in ``K_DONE``, ORs the exclusive state writes, writes
+  each fingerprint row into the row 3 slice only, and reads the descriptor queue's next
+  entry in every cycle that can end with a pop,
+* the head copies' address follows the raw grant, and ``ready`` gates only what the grant
+  does,
+* the streamer compares its read count with the last word's index.
+
+``flow/ooc.sh npb_owner rtl/owner/files.f 120``, LUT positions of seed 1:
+
+=========  =========  =====  ==========  ==========  ==========  ==========
+Commit     Positions  FF     Seed 1      Seed 2      Seed 3      Seed 4
+=========  =========  =====  ==========  ==========  ==========  ==========
+08af884    7,708      3,742  116.36 MHz  122.65 MHz  119.40 MHz  118.32 MHz
+7c39564    7,742      3,707  126.60 MHz  123.18 MHz  128.73 MHz  122.07 MHz
+e2210d5    7,718      3,722  126.79 MHz  128.40 MHz  123.21 MHz  124.35 MHz
+7ee1025    7,692      3,722  128.22 MHz  124.16 MHz  125.88 MHz  131.10 MHz
+32952cb    7,698      3,722  128.37 MHz  125.96 MHz  124.33 MHz  132.68 MHz
+=========  =========  =====  ==========  ==========  ==========  ==========
+
+From 7c39564 on every seed meets 120 MHz. At 32952cb the owner has 10 fewer LUT positions
+than at 08af884, and its slowest seed reaches 124.33 MHz. The worst paths left run from the
+engine's step into the frame entry write data, from the hits through the row 3 pick into
+the key RAM address and from the free view through the opening's decode into the open
+flags, with four to eight LUT levels and about 6 ns of routing. A one-hot of the free view
+took that decode away for 0.9 MHz on two seeds but 163 more LUT positions, and was
+reverted. The out-of-context run does not time paths from input ports, so the path
+from the crossbar's grant through the head copies' address is not in these figures.
+
+The new simulation assertions (exclusive state writes, the queue successor, the remaining
+hits register, no group update in a grant's cycle, every pop with its read) were each seen
+to fail on a fault planted in a copy of the design outside the repository. Reading the IP
+version from the queue output after a key retry, instead of from the registered meta, fails
+the burst scenario. Two further checks, on an append at the head and on a grant after an
+append's step 3, could not be made to fire by a planted fault and were replaced by the
+argument in the text.
 

@@ -74,7 +74,14 @@ module npb_owner_match
   logic [DESC_FAST_W-1:0]  head_fast;
   logic [5:0]              desc_read_address;
 
-  assign desc_read_address = fifo_pop ? fifo_read[5:0] + 6'd1 : fifo_read[5:0];
+  // The next entry is read in every cycle that can end with a pop, decided from registers, so
+  // the key decision stays off the address pins. Only a key retry reads it without a pop, and
+  // the cycle after a retry is a pick, which takes the IP version from the registered meta.
+  // Every other reader copies the head again before it is used.
+  logic [5:0]              fifo_read_next;
+  logic                    pop_possible;
+
+  assign desc_read_address = pop_possible ? fifo_read_next : fifo_read[5:0];
 
   npb_owner_ram #(.WIDTH(DESC_BLOCK_W), .DEPTH(DESC_DEPTH)) desc_block (
     .clk, .write(desc_push), .write_address(fifo_write[5:0]), .write_data(desc_block_fields(desc)),
@@ -92,12 +99,16 @@ module npb_owner_match
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_write    <= '0;
-      fifo_read     <= '0;
-      desc_overflow <= 1'b0;
+      fifo_write     <= '0;
+      fifo_read      <= '0;
+      fifo_read_next <= 6'd1;
+      desc_overflow  <= 1'b0;
     end else begin
       if (desc_push) fifo_write <= fifo_write + 7'd1;
-      if (fifo_pop)  fifo_read  <= fifo_read + 7'd1;
+      if (fifo_pop) begin
+        fifo_read      <= fifo_read + 7'd1;
+        fifo_read_next <= fifo_read_next + 6'd1;
+      end
       desc_overflow <= desc_push && (fifo_write - fifo_read) == 7'(DESC_DEPTH);
     end
   end
@@ -283,6 +294,18 @@ module npb_owner_match
 
   assign candidate_meta = iv_even_data[8:0];
 
+  // The meta and the head's meta are registered before their compare, which then lands in the
+  // cycle before an IPv4 decision.
+  logic [8:0] meta_q;
+  logic [8:0] head_meta_q;
+  logic       meta_tag;
+
+  always_ff @(posedge clk) begin
+    meta_q      <= candidate_meta;
+    head_meta_q <= head_meta;
+    meta_tag    <= k_state == K_READ && row_next == 4'd2;
+  end
+
   npb_owner_ram #(.WIDTH(IV_W), .DEPTH(256)) interval_odd (
     .clk, .write(iv_write && iv_write_slot[0]), .write_address({c_ctx, iv_write_slot[2:1]}),
     .write_data(iv_write_data), .read_address({iv_ctx, iv_pair}), .read_data(iv_odd_data)
@@ -310,7 +333,6 @@ module npb_owner_match
   logic        meta_ok;
   logic        acc_eq;
   logic        result_match;
-  logic [5:0]  result_ctx;
   logic        key_writing;
 
   logic        f_fire;
@@ -325,8 +347,7 @@ module npb_owner_match
   // compare pipeline
   logic        tag1_valid, tag2_valid;
   logic        tag1_last,  tag2_last;
-  logic [35:0] key_q;
-  logic [35:0] slice_q;
+  logic [17:0] row_pairs;          // 2-bit equalities of the context and descriptor rows
   logic        row_equal;
 
   // The head's fingerprint is registered, so the compares start from a register; a head
@@ -339,7 +360,8 @@ module npb_owner_match
   logic [15:0] fp_bypass_data;
 
   always_ff @(posedge clk) begin
-    fp_bypass      <= desc_push && fifo_write[5:0] == desc_read_address;
+    fp_bypass      <= desc_push && (pop_possible ? fifo_write[5:0] == fifo_read_next
+                                                 : fifo_write[5:0] == fifo_read[5:0]);
     fp_bypass_data <= desc[DS_FP +: 16];
     head_fp_q      <= fp_bypass ? fp_bypass_data : head_fp;
     head_seen      <= !rst && fifo_filled && !fifo_pop;
@@ -354,37 +376,49 @@ module npb_owner_match
   logic [15:0] fp_bank [16];
   logic [15:0] row_hits;
 
-  // The pick ends at the key RAM address, so the lowest hit of rows 0 to 2 is registered
-  // ahead. Those rows are written at least a cycle before every pick, row 3 may be written
-  // in the cycle before.
-  logic [5:0] pick_low;
-  logic       pick_low_any;
+  // Each row's compare is written into the top slice of hits only, and moves to its own slice
+  // in the next scan cycle, so the compare has one destination near the row 3 pick. The pick
+  // ends at the key RAM address, so the lowest hit of rows 0 to 2 is registered ahead, taking
+  // row 2 from the top slice in the last scan cycle.
+  logic [5:0]  pick_low;
+  logic        pick_low_any;
+  logic [47:0] pick_rows;
+  logic [1:0]  fp_row_prev;
+
+  assign fp_row_prev = fp_row - 2'd1;
+  assign pick_rows   = k_state == K_SCAN && fp_row == 2'd3 ? {hits[63:48], hits[31:0]}
+                                                           : hits[47:0];
 
   always_ff @(posedge clk) begin
-    pick_low     <= lowest_set({16'd0, hits[47:0]});
-    pick_low_any <= |hits[47:0];
+    pick_low     <= lowest_set({16'd0, pick_rows});
+    pick_low_any <= |pick_rows;
   end
+
+  // The hits are cleared at a pick, at least R + 1 cycles before its decision, so the decision
+  // takes the remaining hits from a register.
+  logic hits_left;
 
   assign pick      = pick_low_any ? pick_low : {2'd3, lowest_set16(hits[63:48])};
   assign any_hit   = pick_low_any || |hits[63:48];
-  assign row_equal = key_q == slice_q;
+
+  always_ff @(posedge clk) hits_left <= any_hit;
+  assign row_equal = &row_pairs;
 
   // A fragment starts its fingerprint match only once the commit ahead of it has written the
   // fingerprint banks and open flags, so a context opened by that commit is seen.
   assign f_fire    = k_state == K_IDLE && head_seen && c_phase != C_0;
   assign c_accept  = c_phase == C_IDLE && job_phase == J_WAIT && !job_pending && !key_writing;
+  assign pop_possible = c_accept && (k_state == K_DONE || (tag2_valid && tag2_last));
 
   always @* begin
     final_now   = 1'b0;
     final_match = 1'b0;
     retry_now   = 1'b0;
-    if (k_state == K_PICK && !any_hit) begin
-      final_now = 1'b1;
-    end else if (tag2_valid && tag2_last) begin
+    if (tag2_valid && tag2_last) begin
       if (acc_eq && row_equal && meta_ok) begin
         final_now   = 1'b1;
         final_match = 1'b1;
-      end else if (any_hit) begin
+      end else if (hits_left) begin
         retry_now = 1'b1;
       end else begin
         final_now = 1'b1;
@@ -393,7 +427,8 @@ module npb_owner_match
   end
 
   assign c_load       = c_accept && (final_now || k_state == K_DONE);
-  assign handover_ctx = k_state == K_DONE ? result_ctx : candidate;
+  // the candidate is only replaced at a pick, so it is also the context of a held result
+  assign handover_ctx = candidate;
   assign state_commit_address = c_phase == C_0 ? c_kctx : handover_ctx;
   assign fifo_pop = c_load;
 
@@ -414,19 +449,21 @@ module npb_owner_match
       tag1_valid <= 1'b0;
       tag2_valid <= tag1_valid;
       tag2_last  <= tag1_last;
-      key_q      <= ctx_key_read_data;
-      slice_q    <= check_row;
+      // one LUT level behind the block RAM outputs, so the decision sees a shorter AND tree
+      for (int j = 0; j < 18; j++)
+        row_pairs[j] <= ctx_key_read_data[2 * j +: 2] == check_row[2 * j +: 2];
 
       case (k_state)
         K_IDLE: begin
           if (f_fire) begin
-            hits[15:0] <= row_hits & in_use[15:0];
+            hits[63:48] <= row_hits & in_use[15:0];
             fp_row     <= 2'd1;
             k_state    <= K_SCAN;
           end
         end
         K_SCAN: begin
-          hits[16 * fp_row +: 16] <= row_hits & in_use[16 * fp_row +: 16];
+          hits[16 * fp_row_prev +: 16] <= hits[63:48];
+          hits[63:48]                  <= row_hits & in_use[16 * fp_row +: 16];
           fp_row                  <= fp_row + 2'd1;
           if (fp_row == 2'd3) k_state <= K_PICK;
         end
@@ -436,24 +473,22 @@ module npb_owner_match
             // the picked hit is cleared without decoding the pick of row 3
             if (pick_low_any) hits[pick_low] <= 1'b0;
             else              hits[63:48] <= hits[63:48] & (hits[63:48] - 16'd1);
-            rows_total      <= head_ipv6 ? 4'd8 : 4'd3;
+            rows_total      <= head_meta_q[8] ? 4'd8 : 4'd3;
             row_next        <= 4'd1;
             acc_eq          <= 1'b1;
             tag1_valid      <= 1'b1;
             tag1_last       <= 1'b0;
             k_state         <= K_READ;
-          end else if (c_load) begin
-            k_state <= K_IDLE;
           end else begin
-            result_match <= 1'b0;
-            k_state      <= K_DONE;
+            // no hit left: the handover waits for the registered result, which costs nothing,
+            // because a fragment without a match waits for the commit ahead anyway
+            k_state <= K_DONE;
           end
         end
         K_READ: begin
           tag1_valid <= 1'b1;
           tag1_last  <= row_next == rows_total - 4'd1;
           row_next   <= row_next + 4'd1;
-          if (row_next == 4'd2) meta_ok <= candidate_meta == head_meta;
           if (row_next == rows_total - 4'd1) k_state <= K_WAIT;
         end
         K_WAIT: begin
@@ -464,9 +499,7 @@ module npb_owner_match
             if (c_load) begin
               k_state <= K_IDLE;
             end else begin
-              result_match <= final_match;
-              result_ctx   <= candidate;
-              k_state      <= K_DONE;
+              k_state <= K_DONE;
             end
           end
         end
@@ -477,6 +510,11 @@ module npb_owner_match
       endcase
 
       if (k_state == K_READ && tag2_valid) acc_eq <= acc_eq & row_equal;
+
+      if (meta_tag) meta_ok <= meta_q == head_meta_q;
+
+      // the result is kept as it enters K_DONE, and only read there
+      if (k_state != K_DONE) result_match <= k_state == K_WAIT && final_match;
     end
   end
 
@@ -847,25 +885,20 @@ module npb_owner_match
   end
 
   // STATE WRITES
+  // The sweep, an opening at C0, C7 and a job's close never meet (rules 3 and 5), so their
+  // addresses are ORed instead of chained through a priority select.
+  logic state_open;
+  logic state_close;
+
+  assign state_open  = c0_go && !match_ok;
+  assign state_close = j2_done && j_valid;
+
   always @* begin
-    state_write   = 1'b0;
-    state_address = c_ctx;
-    state_data    = r_state;
-    if (sweeping) begin
-      state_write   = 1'b1;
-      state_address = sweep_index;
-      state_data    = ST_FREE;
-    end else if (c0_go && !match_ok) begin
-      state_write   = 1'b1;
-      state_address = chosen;
-      state_data    = c_first ? ST_RELEASED : ST_HOLDING;
-    end else if (c5_done) begin
-      state_write   = 1'b1;
-    end else if (j2_done && j_valid) begin
-      state_write   = 1'b1;
-      state_address = job_index;
-      state_data    = ST_FREE;
-    end
+    state_write   = sweeping || state_open || c5_done || state_close;
+    state_address = ({6{sweeping}} & sweep_index) | ({6{state_open}} & chosen)
+                  | ({6{c5_done}} & c_ctx) | ({6{state_close}} & job_index);
+    state_data    = ({3{state_open}} & (c_first ? ST_RELEASED : ST_HOLDING))
+                  | ({3{c5_done}} & r_state);
   end
 
   // C7 writes
@@ -1094,6 +1127,13 @@ module npb_owner_match
       assert (state_write && state_address == meta_write_address)
         else $error("owner open time written without the opening state");
     if (!rst && sweeping) assert (!desc_push) else $error("owner descriptor during the state sweep");
+    if (!rst) assert ($onehot0({sweeping, state_open, c5_done, state_close}))
+      else $error("owner state writes meet");
+    if (!rst && tag2_valid && tag2_last) assert (hits_left == any_hit)
+      else $error("owner remaining hits register");
+    if (!rst) assert (!fifo_pop || pop_possible) else $error("owner pop without its read");
+    if (!rst) assert (fifo_read_next == fifo_read[5:0] + 6'd1)
+      else $error("owner descriptor queue successor");
     if (!rst && nq_push) begin
       assert (nq_data[35:32] != 4'd0) else $error("owner notice without a tap");
       assert (nq_write + 4'd1 != nq_read) else $error("owner notice queue overflow");
