@@ -119,6 +119,22 @@ netlist: build step took 718 s
 PASS line_rate_min on the netlist: 703 passed, 0 failed in 165 s
 ```
 
+## Placement attempt
+
+We placed and routed seed 2 of both 08af884 netlists and seed 1 of the kept one with
+`flow/pnr.sh` (HeAP at 70%, router2, the floorplan of 08af884, which run 7 also used) and
+`NPB_THREADS=1`, side by side. None routed. In every run router2's overused wires fell to a
+minimum around iteration 20 and then rose again, and we stopped all three after 61 minutes.
+Run 7's seed 2 (2d39bce) had 300 overused wires at iteration 20 and routed at iteration 157.
+The flat netlist diverged like the kept ones, as run 8's seed 1 did with the same floorplan
+(runs/pnr), so the kept units are not the cause. The band floorplan of run 9 replaced it.
+
+| Netlist | Seed | HeAP, SA placement | core_clk estimate after placement | Fewest overused wires | At stop |
+|---|---|---|---|---|---|
+| 08af884, flat | 2 | 660 s, 698 s | 73.6 MHz | 1,922 (iteration 22) | 4,580 (iteration 36) |
+| f41bc4f, units kept | 2 | 749 s, 915 s | 72.7 MHz | 1,677 (iteration 28) | 8,036 (iteration 46) |
+| f41bc4f, units kept | 1 | 459 s, 707 s | 65.3 MHz | 3,514 (iteration 16) | 6,239 (iteration 28) |
+
 ## Not checked
 
 - The netlist of 184b346 with the units kept, placed with the band floorplan (runs/pnr,
