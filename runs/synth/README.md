@@ -111,6 +111,9 @@ slices: cells traced by hierarchy 70744, output net 9306, loads 5989, cell name 
 slices: no cell drives another slice except through the RTL's cross-slice wiring
 ```
 
+`make synth` on 577a406, with the per-unit reset and ready copies, gave 87,832 cells, and the
+check passed the same way (3,339 netlist bits on RTL nets between instances).
+
 The netlist smoke test (`NETLIST_JOBS=3 tests/release/netlist_smoke.sh`) passed on the
 netlist of f41bc4f:
 
