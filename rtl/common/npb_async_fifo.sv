@@ -113,8 +113,10 @@ module npb_async_fifo #(
   end
 
 `ifndef SYNTHESIS
+  // Checked only while the write side is open, which it is not before its first pair reset.
   always @(posedge wr_clk) begin
-    assert (!(write && wr_used == FULL)) else $error("npb_async_fifo: write into a full FIFO");
+    if (!wr_rst && !wr_closed)
+      assert (!(write && wr_used == FULL)) else $error("npb_async_fifo: write into a full FIFO");
   end
 `endif
 

@@ -1117,6 +1117,10 @@ module npb_owner_match
   end
 
 `ifndef SYNTHESIS
+  // A named vector, because Icarus miscounts $onehot0 of a concatenation.
+  logic [3:0] state_writers;
+  assign state_writers = {sweeping, state_open, c5_done, state_close};
+
   always @(posedge clk) begin
     if (!rst && meta_read)
       assert (c_phase < C_0 || c_phase > C_0 + 4'd3) else $error("owner meta read during C0 to C3");
@@ -1127,7 +1131,7 @@ module npb_owner_match
       assert (state_write && state_address == meta_write_address)
         else $error("owner open time written without the opening state");
     if (!rst && sweeping) assert (!desc_push) else $error("owner descriptor during the state sweep");
-    if (!rst) assert ($onehot0({sweeping, state_open, c5_done, state_close}))
+    if (!rst) assert ($onehot0(state_writers))
       else $error("owner state writes meet");
     if (!rst && tag2_valid && tag2_last) assert (hits_left == any_hit)
       else $error("owner remaining hits register");

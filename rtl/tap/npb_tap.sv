@@ -73,8 +73,17 @@ module npb_tap #(
   logic [6:0]  mac_event;
   logic [10:0] mac_bytes;
 
+  // The enable and core_ready are combined in core_clk, so that a single flop feeds the
+  // synchronizer.
+  logic accept_request;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) accept_request <= 1'b0;
+    else          accept_request <= tap_enable && core_ready;
+  end
+
   npb_sync accept_sync (
-    .clk(rx_clk), .rst(rx_domain_rst), .d(tap_enable && core_ready), .q(accept)
+    .clk(rx_clk), .rst(rx_domain_rst), .d(accept_request), .q(accept)
   );
 
   npb_rx_mac mac (
