@@ -154,8 +154,17 @@ module npb_parser_table #(
       end
   end
 
+  // The landing notice is registered and written into the block RAM a cycle later, because
+  // the landing priority and the data select leave no time for the route to the RAM.
+  logic [3:0]      landed;                     // owner whose notice is written this cycle
+  logic [7:0]      landed_address;
+  logic [REST+1:0] landed_data;
+
   always_ff @(posedge clk) begin
-    if (|land) entry_memory[{land_owner, land_context}] <= land_data;
+    landed         <= rst ? 4'd0 : land;
+    landed_address <= {land_owner, land_context};
+    landed_data    <= land_data;
+    if (|landed) entry_memory[landed_address] <= landed_data;
   end
 
   always_ff @(posedge clk) begin
@@ -184,7 +193,9 @@ module npb_parser_table #(
   // OUTSTANDING FIRST FRAGMENTS
   // An owner sends one open notice for every first fragment it processes, and it processes
   // the fragments of one source in queue order. So an open notice of owner k clears the
-  // oldest outstanding entry of owner k when it lands. The age order is kept as a matrix. Fingerprint and
+  // oldest outstanding entry of owner k when its entry is written, a cycle after it lands.
+  // The landing priority is kept out of the clear this way, and an entry that stays a
+  // cycle longer only delays the next first fragment. The age order is kept as a matrix. Fingerprint and
   // tool stay in a small LUT RAM, which the search reads one entry a cycle.
   logic [OUTSTANDING-1:0]        pending_valid;
   logic [OUTSTANDING-1:0][1:0]   pending_owner;
@@ -199,7 +210,7 @@ module npb_parser_table #(
     for (int k = 0; k < 4; k++) begin
       logic [OUTSTANDING-1:0] candidate;
       for (int i = 0; i < OUTSTANDING; i++)
-        candidate[i] = land[k] && pending_valid[i] && pending_owner[i] == 2'(k);
+        candidate[i] = landed[k] && pending_valid[i] && pending_owner[i] == 2'(k);
       for (int i = 0; i < OUTSTANDING; i++) begin
         logic younger;
         younger = 1'b0;
@@ -248,10 +259,10 @@ module npb_parser_table #(
   // cycles 0 to 3. The groups of sixteen tags are read and compared one a cycle, the
   // owner's tag hits of a group are registered, and each hit is checked against the rest
   // of the fingerprint in the entry RAM, in context order, until the first one matches.
-  // An entry of the owner is not read while an open notice of that owner waits or lands,
-  // because its tag is written before its entry. No entry is added during a search, and an
-  // outstanding entry is cleared only after its table entry is complete, so a datagram
-  // moving between the two during a search is found in one of them.
+  // An entry of the owner is not read while an open notice of that owner arrives, waits or
+  // is written, because its tag is written before its entry. No entry is added during a
+  // search, and an outstanding entry is cleared only when its table entry is written, so a
+  // datagram moving between the two during a search is found in one of them.
   logic            searching;
   logic [1:0]      owner;
   logic [2:0]      pending_cycle;
@@ -292,18 +303,47 @@ module npb_parser_table #(
     mask_rest = mask & ~mask_first;
   end
 
+  // A new open notice of the owner blocks the read even when it is not the one that lands,
+  // so the guard does not wait for the landing priority. It is held the next cycle anyway.
+  // The cycle in which a landed notice is written into the block RAM is blocked as well.
   assign issue       = searching && mask_valid && !table_found && !hold_valid[owner] &&
-                       !land[owner];
+                       !arrive[owner] && !landed[owner];
   assign advance     = !mask_valid || (issue && mask_rest == '0);
   assign table_empty = !scanning && !compared && !mask_valid && !read_valid && !verify_valid;
+
+  // The block RAM output leaves time for two LUT levels, so the rest is compared in parts
+  // of eight bits that are registered, and the parts are combined where the result is used.
+  localparam int PARTS = (REST + 7) / 8;
+
+  logic [PARTS-1:0] part_equal;
+  logic [PARTS-1:0] verify_parts;
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    localparam int WIDTH = REST - 8 * p < 8 ? REST - 8 * p : 8;
+
+    npb_parser_equal #(.WIDTH(WIDTH)) part_compare (
+      .a     (entry_read[2 + 8 * p +: WIDTH]),
+      .b     (fingerprint[TAG + 8 * p +: WIDTH]),
+      .equal (part_equal[p])
+    );
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && issue && |landed)
+      assert (landed_address != {owner, mask_group, mask_bank})
+        else $error("parser table: entry read in the cycle it is written");
+`endif
 
   always_ff @(posedge clk) begin
     read_valid   <= issue;
     entry_read   <= entry_memory[{owner, mask_group, mask_bank}];
     verify_valid <= read_valid;
-    verify_hit   <= entry_read[REST+1:2] == fingerprint[29:TAG];
+    verify_parts <= part_equal;
     verify_tool  <= entry_read[1:0];
   end
+
+  assign verify_hit = &verify_parts;
 
   logic [OUTSTANDING-1:0] candidates;
   logic [31:0]            pending_entry;

@@ -11,7 +11,7 @@ cd "$root"
 python3 tests/unit/parser/gen_vectors.py "$vectors"
 
 sources=$(grep -v '^\s*#' rtl/parser/files.f | grep -v '^\s*$' | tr '\n' ' ')
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -O2 \
   --top-module tb_parser -Mdir "$build/obj" -o tb_parser \
   $sources tests/unit/parser/tb_parser.sv > "$build/build.log" 2>&1 || {
   cat "$build/build.log"
