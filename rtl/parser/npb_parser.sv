@@ -131,6 +131,7 @@ module npb_parser #(
   logic        handoff_take;                 // forwarder releases the handoff slot
   logic [9:0]  frame_start;
   logic [8:0]  frame_words;
+  logic        frame_empty;                  // frame_words is zero
   logic [2:0]  frame_last_bytes;
   logic        frame_half;                   // half of the header memory for this frame
 
@@ -168,7 +169,7 @@ module npb_parser #(
     .rst              (rst),
     .word_valid       (store_accept),
     .word_data        (rx_data),
-    .word_sop         (rx_sop && engine == E_INGEST && frame_words == 9'd0),
+    .word_sop         (rx_sop && engine == E_INGEST && frame_empty),
     .word_eop         (rx_eop),
     .word_bytes       (rx_bytes),
     .tiny_threshold   (tiny_threshold),
@@ -206,11 +207,13 @@ module npb_parser #(
       engine      <= E_IDLE;
       store_write <= '0;
       frame_words <= '0;
+      frame_empty <= 1'b1;
       frame_half  <= 1'b0;
     end else begin
       case (engine)
         E_IDLE: begin
           frame_words <= '0;
+          frame_empty <= 1'b1;
           frame_start <= store_write;
           if (!commit_request && configured && credits_ready && table_ready && rx_valid) begin
             frame_half <= !frame_half;
@@ -221,6 +224,7 @@ module npb_parser #(
           if (store_accept) begin
             store_write <= store_write + 10'd1;
             frame_words <= frame_words + 9'd1;
+            frame_empty <= 1'b0;
             if (rx_eop) begin
               frame_last_bytes <= rx_bytes;
               event_frames_in  <= 1'b1;
@@ -402,12 +406,13 @@ module npb_parser #(
   );
 
   // CREDIT POOLS
-  // The forwarder debits only the owner of its frame, so one subtractor serves all four
-  // pools and its borrow is the cell test of the admission.
+  // Every pool has its own subtractor for the debit, so the owner select is not in the
+  // pool update. The borrow of the owner's one is the cell test of the admission.
   logic [3:0][7:0] pool_cells;
   logic [3:0][3:0] pool_contexts;
   logic [3:0]      pool_debit;
-  logic [8:0]      cells_left;                 // owner's pool less the frame, borrow on top
+  logic [3:0][7:0] cells_left;                 // pool less the frame
+  logic [3:0]      cells_short;                // borrow of that subtraction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -417,7 +422,7 @@ module npb_parser #(
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        pool_cells[k] <= (pool_debit[k] ? cells_left[7:0] : pool_cells[k])
+        pool_cells[k] <= (pool_debit[k] ? cells_left[k] : pool_cells[k])
                          + (credit_valid[k] ? {2'd0, credit_cells[k]} : 8'd0);
         pool_contexts[k] <= pool_contexts[k]
                             + {3'd0, credit_valid[k] && credit_context[k]}
@@ -428,7 +433,7 @@ module npb_parser #(
 
   // FORWARDER
   typedef enum logic [2:0] {
-    F_IDLE, F_SEARCH, F_ADMIT, F_RESERVE, F_RESERVE_SPACE, F_SEND, F_RELEASE
+    F_IDLE, F_SEARCH, F_CHECK, F_ADMIT, F_RESERVE, F_RESERVE_SPACE, F_SEND, F_RELEASE
   } forward_t;
   forward_t forward;
 
@@ -452,16 +457,31 @@ module npb_parser #(
   logic [3:0]  request;
   logic [15:0] events;
   logic [9:0]  release_free;
+  logic        admit_wait;
+  logic        context_empty;
 
-  assign owner            = handoff_owner;
-  assign cells_left       = {1'b0, pool_cells[owner]} - {2'd0, handoff_cells};
-  assign release_free     = queue_free[send_tool];
-  assign fits             = !cells_left[8] && pool_contexts[owner] != 4'd0;
-  assign redirect_room    = queue_free[npb_pkg::QUEUE_REDIRECT] >= handoff_redirect_words;
-  assign release_room     = release_free >= handoff_release_words;
-  assign placeholder_room = release_free != 10'd0;
+  assign owner        = handoff_owner;
+  for (genvar k = 0; k < 4; k++) begin : g_pool
+    assign {cells_short[k], cells_left[k]} = {1'b0, pool_cells[k]} - {2'd0, handoff_cells};
+  end
+  assign release_free = queue_free[send_tool];
 
-  assign search_start = forward == F_IDLE && handoff_valid && settle == '0 &&
+  // ADMISSION TERMS
+  // The terms are registered every cycle and used in the next one, so a decision in
+  // F_ADMIT sees pools, queue figures and outstanding entries one cycle old. F_CHECK comes
+  // first, so the queue figures are sampled as late after a frame as they were before.
+  always_ff @(posedge clk) begin
+    fits             <= !cells_short[owner] && pool_contexts[owner] != 4'd0;
+    context_empty    <= pool_contexts[owner] == 4'd0;
+    redirect_room    <= queue_free[npb_pkg::QUEUE_REDIRECT] >= handoff_redirect_words;
+    release_room     <= release_free >= handoff_release_words;
+    placeholder_room <= release_free != 10'd0;
+    admit_wait       <= handoff_first && outstanding_full;
+  end
+
+  // A later fragment starts its search without waiting for the settling cycles, because
+  // the queue figures are sampled only after the search, which takes at least 19 cycles.
+  assign search_start = forward == F_IDLE && handoff_valid &&
                         handoff_fragment && !handoff_first;
   assign handoff_take = forward == F_RELEASE;
 
@@ -491,10 +511,8 @@ module npb_parser #(
           uses_reserve <= 1'b0;
           read_pointer <= handoff_start[8:0];
           words_left   <= handoff_words - 9'd1;
-          if (handoff_valid && settle == '0) begin
-            if (handoff_fragment && !handoff_first) forward <= F_SEARCH;
-            else                                    forward <= F_ADMIT;
-          end
+          if (handoff_valid && handoff_fragment && !handoff_first) forward <= F_SEARCH;
+          else if (handoff_valid && settle == '0)                  forward <= F_CHECK;
         end
 
         F_SEARCH: begin
@@ -502,12 +520,14 @@ module npb_parser #(
             covered    <= search_hit;
             send_tool  <= search_hit ? search_tool : 2'd0;
             events[12] <= search_hit;
-            forward    <= F_ADMIT;
+            forward    <= F_CHECK;
           end
         end
 
+        F_CHECK: forward <= F_ADMIT;
+
         F_ADMIT: begin
-          context_short <= pool_contexts[owner] == 4'd0;
+          context_short <= context_empty;
           if (!handoff_fragment) begin
             with_placeholder <= 1'b0;
             beat_kind        <= B_D0;
@@ -519,7 +539,7 @@ module npb_parser #(
               events[4] <= 1'b1;
               forward   <= F_RELEASE;
             end
-          end else if (handoff_first && outstanding_full) begin
+          end else if (admit_wait) begin
             forward <= F_ADMIT;
           end else if (fits) begin
             if (redirect_room) begin
@@ -539,7 +559,7 @@ module npb_parser #(
             forward        <= F_RESERVE;
           end else begin
             events[5 + 32'(owner)] <= 1'b1;
-            events[13]             <= pool_contexts[owner] == 4'd0;
+            events[13]             <= context_empty;
             forward                <= F_RELEASE;
           end
         end
@@ -622,6 +642,12 @@ module npb_parser #(
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && forward == F_CHECK)
+      assert (settle == '0) else $error("parser: queue figures sampled while settling");
+`endif
 
   assign rsv_request = request;
 
