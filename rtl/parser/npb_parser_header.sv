@@ -127,6 +127,7 @@ module npb_parser_header (
   logic [15:0] type_high;                    // lanes 4 and 5
   logic [15:0] type_low;                     // lanes 0 and 1
   logic        is_ipv4_type;
+  logic        is_ipv6_type;
 
   logic [1:0]  vlan_count_now;
 
@@ -134,7 +135,14 @@ module npb_parser_header (
   assign vlan_count_now = tag_outer ? (tag_inner ? 2'd2 : 2'd1) : 2'd0;
   assign type_high      = {event_data[39:32], event_data[47:40]};
   assign type_low       = {event_data[7:0], event_data[15:8]};
-  assign is_ipv4_type   = ethertype == ETH_IPV4;
+
+  // The type compares are registered a cycle after the EtherType. Its last write is at
+  // frame word 2, and only after a tag in word 1, so it is at least two cycles old when the
+  // walk starts and when the size stage reads it.
+  always_ff @(posedge clk) begin
+    is_ipv4_type <= ethertype == ETH_IPV4;
+    is_ipv6_type <= ethertype == ETH_IPV6;
+  end
 
   always_ff @(posedge clk) begin
     if (event_valid) begin
@@ -160,26 +168,32 @@ module npb_parser_header (
   logic        align_valid;
   logic [63:0] align_word;
   logic [7:0]  align_index;
-  logic [7:0]  align_previous;               // align_index - 1
+  logic [5:0]  align_previous;               // align_index - 1, low bits
+  logic        align_near;                   // align_valid with align_index - 1 below 64
   logic        emit;
   logic [7:0]  emit_index;
+  logic [7:0]  emit_previous;
 
   always_comb begin
-    emit       = 1'b0;
-    emit_index = '0;
+    emit          = 1'b0;
+    emit_index    = '0;
+    emit_previous = '0;
     if (!tag_outer && index_now >= 8'd2) begin
-      emit       = 1'b1;
-      emit_index = index_now - 8'd2;
+      emit          = 1'b1;
+      emit_index    = index_now - 8'd2;
+      emit_previous = index_now - 8'd3;
     end else if (tag_outer && index_now >= 8'd3) begin
-      emit       = 1'b1;
-      emit_index = index_now - 8'd3;
+      emit          = 1'b1;
+      emit_index    = index_now - 8'd3;
+      emit_previous = index_now - 8'd4;
     end
   end
 
   always_ff @(posedge clk) begin
     align_valid    <= event_valid && emit;
+    align_near     <= event_valid && emit && emit_previous[7:6] == 2'd0;
     align_index    <= emit_index;
-    align_previous <= emit_index - 8'd1;
+    align_previous <= emit_previous[5:0];
     if (tag_outer && !tag_inner) align_word <= {event_data[15:0], last_word[63:16]};
     else                         align_word <= {event_data[47:0], last_word[63:48]};
   end
@@ -217,6 +231,7 @@ module npb_parser_header (
   logic        walk_bound;                   // seventh header or past byte 256
   logic [6:0]  walk_position;
   logic signed [9:0] walk_room;              // units left before byte 256, less two
+  logic [5:0]  walk_limit;                   // largest length byte of the next header that fits
   logic [7:0]  walk_next;
   logic        walk_next_extension;
   logic        walk_next_fragment;
@@ -238,15 +253,52 @@ module npb_parser_header (
   logic [6:0]  header_end_now;
   logic        header_out_of_bound;
   logic        window_ready;
+  logic        window_equal;
   logic        fragment_header;
+  logic        walk_start;
+  (* keep *) logic walk_step;                // kept, so the walk enables are one LUT after it
+
+  // Header type and Fragment flags of both window halves, decoded as the word arrives
+  logic [1:0]  half_extension;
+  logic [1:0]  half_fragment;
+  logic [1:0]  half_authentication;
+  logic [1:0]  half_offset;                  // Fragment offset not zero
+  logic [1:0]  half_flagged;                 // offset not zero or M set
+  logic [1:0]  half_long;                    // length byte 64 or more
+
+  always_ff @(posedge clk) begin
+    if (align_valid) begin
+      for (int h = 0; h < 2; h++) begin
+        half_extension[h]      <= is_extension(align_word[32 * h +: 8]);
+        half_fragment[h]       <= align_word[32 * h +: 8] == 8'd44;
+        half_authentication[h] <= align_word[32 * h +: 8] == 8'd51;
+        half_offset[h]         <= {align_word[32 * h + 16 +: 8], align_word[32 * h + 27 +: 5]} != 13'd0;
+        half_flagged[h]        <= {align_word[32 * h + 16 +: 8], align_word[32 * h + 27 +: 5],
+                                   align_word[32 * h + 24]} != 14'd0;
+        half_long[h]           <= align_word[32 * h + 14 +: 2] != 2'd0;
+      end
+    end
+  end
 
   // The loop from one header to the next is window, length and bound. The bound test is a
-  // single compare against the room left, and the header records and Fragment fields are
-  // written without it, because a chain limit masks them later.
+  // single compare of the length byte against walk_limit, the room left scaled to the
+  // unit of the next header's length field (halved for eight-byte units), which is set
+  // with the room. The header records and Fragment fields are written without the bound,
+  // because a chain limit masks them later.
   // Both halves of the window are tested against the bound, and the position picks one.
+  // A negative room is caught by its sign bit, and otherwise the limit is at most 48, so
+  // the limit keeps six bits. They are compared in 2-bit groups whose nets are kept, because
+  // left to itself the mapper builds the compare five LUTs deep.
   logic [1:0][7:0] half_length;
   logic [1:0]      half_out_of_bound;
   logic [1:0][9:0] half_header_length;
+  logic [9:0]      header_extra;               // header length less two units
+  (* keep *) logic [1:0][2:0] group_greater;
+  (* keep *) logic [1:0][2:0] group_equal;
+  (* keep *) logic [1:0]      bound_upper;
+  (* keep *) logic [1:0]      bound_lower;
+  logic signed [9:0] room_start;
+  logic signed [9:0] room_next;
 
   assign half_length[0] = previous_word[15:8];
   assign half_length[1] = previous_word[47:40];
@@ -256,28 +308,53 @@ module npb_parser_header (
         walk_next_fragment       ? 10'd2 :
         walk_next_authentication ? {2'd0, half_length[h]} + 10'd2 :
                                    {1'b0, half_length[h], 1'b0} + 10'd2;
-    assign half_out_of_bound[h] =
-        walk_next_fragment       ? walk_room < 10'sd0 :
-        walk_next_authentication ? $signed({2'd0, half_length[h]}) > walk_room :
-                                   $signed({1'b0, half_length[h], 1'b0}) > walk_room;
+    for (genvar g = 0; g < 3; g++) begin : g_group
+      assign group_greater[h][g] = half_length[h][2 * g +: 2] > walk_limit[2 * g +: 2];
+      assign group_equal[h][g]   = half_length[h][2 * g +: 2] == walk_limit[2 * g +: 2];
+    end
+
+    assign bound_upper[h] = group_greater[h][2] || (group_equal[h][2] && group_greater[h][1]);
+    assign bound_lower[h] = half_long[h] ||
+                            (group_equal[h][2] && group_equal[h][1] && group_greater[h][0]);
+    assign half_out_of_bound[h] = bound_upper[h] || bound_lower[h];
   end
 
-  assign window_ready   = align_valid && walk_active && align_previous == {2'd0, walk_position[6:1]};
+  assign room_start = 10'sd48 - $signed({8'd0, vlan_count_now});
+  // The two units of every header come off the room before the length field does, so
+  // the room update is one carry chain after the length byte.
+  assign room_next  = (walk_room - 10'sd2) - $signed(header_extra);
+
+  npb_parser_equal #(.WIDTH(6)) window_compare (
+    .a     (align_previous),
+    .b     (walk_position[6:1]),
+    .equal (window_equal)
+  );
+
+  assign window_ready   = align_near && walk_active && window_equal;
   assign window         = walk_position[0] ? {align_word[31:0], previous_word[63:32]} : previous_word;
   assign header_length  = half_header_length[walk_position[0]];
+  assign header_extra   = walk_next_fragment       ? 10'd0 :
+                          walk_next_authentication ? {2'd0, half_length[walk_position[0]]} :
+                                                     {1'b0, half_length[walk_position[0]], 1'b0};
   assign header_end_now = walk_position + header_length[6:0];
-  assign header_out_of_bound = walk_full || half_out_of_bound[walk_position[0]];
+  assign header_out_of_bound = walk_full || walk_room[9] ||
+                               (!walk_next_fragment && half_out_of_bound[walk_position[0]]);
   assign fragment_header = window_ready && walk_next_fragment && !frag_found &&
-                           ({window[23:16], window[31:27]} != 13'd0 || window[24]);
+                           half_flagged[walk_position[0]];
+
+  // The start and a window never meet, because align_near is low for realigned word 0.
+  assign walk_start = align_valid && align_index == 8'd0;
+  assign walk_step  = window_ready && walk_next_extension && !header_out_of_bound;
 
   always_ff @(posedge clk) begin
     if (align_valid) previous_word <= align_word;
-    if (align_valid && align_index == 8'd0) begin
+    if (walk_start) begin
       walk_active              <= 1'b1;
       walk_upper               <= 1'b0;
       walk_bound               <= 1'b0;
       walk_position            <= is_ipv4_type ? {3'd0, align_word[3:0]} : 7'd10;
-      walk_room                <= 10'sd48 - $signed({8'd0, vlan_count_now});
+      walk_room                <= room_start;
+      walk_limit               <= align_word[55:48] == 8'd51 ? room_start[5:0] : room_start[6:1];
       walk_next                <= align_word[55:48];
       walk_next_extension      <= !is_ipv4_type && is_extension(align_word[55:48]);
       walk_next_fragment       <= !is_ipv4_type && align_word[55:48] == 8'd44;
@@ -287,25 +364,27 @@ module npb_parser_header (
       frag_found               <= 1'b0;
       ports                    <= '0;
       frag_identification      <= {align_word[39:32], align_word[47:40], 16'd0};
-    end else if (window_ready) begin
-      if (!walk_next_extension) begin
-        walk_active <= 1'b0;
-        walk_upper  <= 1'b1;
-        ports       <= network32(window[31:0]);
-      end else if (header_out_of_bound) begin
-        walk_active <= 1'b0;
-        walk_bound  <= 1'b1;
-      end else begin
-        walk_count               <= walk_count + 3'd1;
-        walk_full                <= walk_count == 3'd5;
-        walk_position            <= header_end_now;
-        walk_room                <= walk_room - $signed(header_length);
-        walk_next                <= window[7:0];
-        walk_next_extension      <= is_extension(window[7:0]);
-        walk_next_fragment       <= window[7:0] == 8'd44;
-        walk_next_authentication <= window[7:0] == 8'd51;
-        if (fragment_header && {window[23:16], window[31:27]} != 13'd0) walk_active <= 1'b0;
-      end
+    end
+    if (window_ready && !walk_next_extension) begin
+      walk_active <= 1'b0;
+      walk_upper  <= 1'b1;
+      ports       <= network32(window[31:0]);
+    end
+    if (window_ready && walk_next_extension && header_out_of_bound) begin
+      walk_active <= 1'b0;
+      walk_bound  <= 1'b1;
+    end
+    if (walk_step) begin
+      walk_count               <= walk_count + 3'd1;
+      walk_full                <= walk_count == 3'd5;
+      walk_position            <= header_end_now;
+      walk_room                <= room_next;
+      walk_limit               <= half_authentication[walk_position[0]] ? room_next[5:0] : room_next[6:1];
+      walk_next                <= window[7:0];
+      walk_next_extension      <= half_extension[walk_position[0]];
+      walk_next_fragment       <= half_fragment[walk_position[0]];
+      walk_next_authentication <= half_authentication[walk_position[0]];
+      if (fragment_header && half_offset[walk_position[0]]) walk_active <= 1'b0;
     end
     if (window_ready && walk_next_extension && !walk_full) begin
       header_end[walk_count]  <= header_end_now;
@@ -336,6 +415,7 @@ module npb_parser_header (
   logic        port_protocol;
   logic [6:0]  chain_after_fragment;         // 4-byte units from the Fragment header on
   logic        frag_taken;                   // the walk went past the Fragment header
+  logic [9:0]  short_bound;                  // smallest payload of a first fragment that is not tiny
   logic        transport_short;              // first fragment short of its transport header
   logic        below_threshold;
 
@@ -346,8 +426,8 @@ module npb_parser_header (
   logic [9:0]  short_limit;
 
   // IPv6 counts the Fragment header offset from the end of the fixed header.
-  assign payload_total  = is_ipv4_type ? v4_total : v6_payload;
-  assign payload_header = is_ipv4_type ? {3'd0, v4_ihl} : frag_position - 7'd8;
+  assign payload_total  = ipv4_type ? v4_total : v6_payload;
+  assign payload_header = ipv4_type ? {3'd0, v4_ihl} : frag_position - 7'd8;
   assign payload        = {1'b0, payload_total} - {8'd0, payload_header, 2'd0};
   assign size_margin    = {2'd0, frame_length} - {8'd0, 3'd4 + {1'b0, frame_vlans}, 2'd2};
   assign short_limit = {5'd0, transport_needed} +
@@ -358,8 +438,7 @@ module npb_parser_header (
       frame_length     <= eop_bytes == 3'd0 ? {eop_index + 8'd1, 3'd0} : {eop_index, eop_bytes};
       frame_vlans      <= vlan_count_now;
       ipv4_type        <= is_ipv4_type;
-      ipv6_type        <= ethertype == ETH_IPV6;
-      payload_clamped  <= payload[16] ? 16'd0 : payload[15:0];
+      ipv6_type        <= is_ipv6_type;
       transport_needed <= transport_need(is_ipv4_type ? v4_proto : walk_next);
       port_protocol    <= is_ipv4_type ? has_ports(v4_proto) : has_ports(walk_next);
       chain_after_fragment <= walk_position - frag_position;
@@ -367,8 +446,8 @@ module npb_parser_header (
     end
     if (phase == P_SIZE) begin
       available       <= size_margin[12] ? 10'd0 : size_margin[11:2];
-      transport_short <= transport_needed != 5'd0 && payload_clamped < {6'd0, short_limit};
-      below_threshold <= tiny_threshold != 11'd0 && payload_clamped < {5'd0, tiny_threshold};
+      payload_clamped <= payload[16] ? 16'd0 : payload[15:0];
+      short_bound     <= short_limit;
     end
   end
 
@@ -380,11 +459,16 @@ module npb_parser_header (
   logic        frag_fits;                    // the Fragment header ends inside the frame
 
   logic [6:0] available_short;               // header ends reach 127 units at most
+  logic       v4_first;                      // IPv4 offset zero
+  logic       frag_first;                    // Fragment header offset zero
+  logic       walk_stopped;                  // bound or chain end before the upper layer
 
   assign available_short = available[9:7] != 3'd0 ? 7'd127 : available[6:0];
 
   always_ff @(posedge clk) begin
     if (phase == P_COMPARE) begin
+      transport_short <= transport_needed != 5'd0 && payload_clamped < {6'd0, short_bound};
+      below_threshold <= tiny_threshold != 11'd0 && payload_clamped < {5'd0, tiny_threshold};
       for (int k = 0; k < 6; k++)
         header_fails[k] <= 3'(k) < walk_count && header_end[k] > available_short;
       v4_header_ok <= ipv4_type && ip_version == 4'd4 && v4_ihl >= 4'd5 &&
@@ -392,8 +476,18 @@ module npb_parser_header (
       v6_header_ok <= ipv6_type && ip_version == 4'd6 && available >= 10'd10;
       ports_fit    <= available > {3'd0, walk_position};
       frag_fits    <= frag_taken && available >= {3'd0, frag_position} + 10'd2;
+      v4_first     <= v4_flags[12:0] == 13'd0;
+      frag_first   <= frag_offset == 13'd0;
+      walk_stopped <= walk_bound || (walk_active && walk_next_extension);
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && (walk_start || phase == P_SETTLE))
+      assert (is_ipv4_type == (ethertype == ETH_IPV4) && is_ipv6_type == (ethertype == ETH_IPV6))
+        else $error("parser header: EtherType compare read before it settled");
+`endif
 
   // CLASSIFY
   logic        ipv4_ok;
@@ -413,8 +507,8 @@ module npb_parser_header (
   assign ipv6_ok     = v6_header_ok;
   assign v4_more     = v4_flags[13];
   assign v4_offset   = v4_flags[12:0];
-  assign v4_fragment = v4_more || v4_offset != 13'd0;
-  assign v6_limit    = |header_fails || walk_bound || (walk_active && walk_next_extension);
+  assign v4_fragment = v4_more || !v4_first;
+  assign v6_limit    = |header_fails || walk_stopped;
 
   // A Fragment header inside the bound makes a fragment even when a later header hits the
   // bound. The walk goes on only after offset 0, so such a frame is a first fragment.
@@ -429,11 +523,11 @@ module npb_parser_header (
 
   assign proto         = ipv4_ok ? v4_proto : v6_proto;
   assign next_fragment = ipv4_ok ? v4_fragment : ipv6_ok && v6_fragment;
-  assign next_first    = ipv4_ok ? v4_offset == 13'd0 : frag_offset == 13'd0;
+  assign next_first    = ipv4_ok ? v4_first : frag_first;
   assign ports_ok      = port_protocol && ports_fit &&
-                         (ipv4_ok ? v4_offset == 13'd0 :
+                         (ipv4_ok ? v4_first :
                                     ipv6_ok && !v6_limit && walk_upper &&
-                                    (!frag_found || frag_offset == 13'd0));
+                                    (!frag_found || frag_first));
 
   // A first fragment past the bound has an extension header as its protocol, so only the
   // threshold can make it tiny.
@@ -475,6 +569,6 @@ module npb_parser_header (
   end
 
   logic unused;
-  assign unused = ^{last_word[15:0], v4_flags[15:14], size_margin[1:0]};
+  assign unused = ^{last_word[15:0], v4_flags[15:14], size_margin[1:0], header_length[9:7]};
 
 endmodule
