@@ -346,8 +346,16 @@ module npb_parser_header (
   assign walk_start = align_valid && align_index == 8'd0;
   assign walk_step  = window_ready && walk_next_extension && !header_out_of_bound;
 
+  // The walk is stopped a cycle after the upper-layer header or the bound. The position did
+  // not move then, so the next realigned word cannot open a window. A Fragment header with
+  // an offset moves the position and stops the walk at once.
+  logic walk_stop;
+
+  always_ff @(posedge clk) walk_stop <= window_ready && (!walk_next_extension || header_out_of_bound);
+
   always_ff @(posedge clk) begin
     if (align_valid) previous_word <= align_word;
+    if (walk_stop || (fragment_header && half_offset[walk_position[0]])) walk_active <= 1'b0;
     if (walk_start) begin
       walk_active              <= 1'b1;
       walk_upper               <= 1'b0;
@@ -366,14 +374,10 @@ module npb_parser_header (
       frag_identification      <= {align_word[39:32], align_word[47:40], 16'd0};
     end
     if (window_ready && !walk_next_extension) begin
-      walk_active <= 1'b0;
       walk_upper  <= 1'b1;
       ports       <= network32(window[31:0]);
     end
-    if (window_ready && walk_next_extension && header_out_of_bound) begin
-      walk_active <= 1'b0;
-      walk_bound  <= 1'b1;
-    end
+    if (window_ready && walk_next_extension && header_out_of_bound) walk_bound <= 1'b1;
     if (walk_step) begin
       walk_count               <= walk_count + 3'd1;
       walk_full                <= walk_count == 3'd5;
@@ -384,7 +388,6 @@ module npb_parser_header (
       walk_next_extension      <= half_extension[walk_position[0]];
       walk_next_fragment       <= half_fragment[walk_position[0]];
       walk_next_authentication <= half_authentication[walk_position[0]];
-      if (fragment_header && half_offset[walk_position[0]]) walk_active <= 1'b0;
     end
     if (window_ready && walk_next_extension && !walk_full) begin
       header_end[walk_count]  <= header_end_now;
@@ -462,6 +465,7 @@ module npb_parser_header (
   logic       v4_first;                      // IPv4 offset zero
   logic       frag_first;                    // Fragment header offset zero
   logic       walk_stopped;                  // bound or chain end before the upper layer
+  logic       chain_cut;                     // a header taken by the walk ends past the frame
 
   assign available_short = available[9:7] != 3'd0 ? 7'd127 : available[6:0];
 
@@ -479,8 +483,18 @@ module npb_parser_header (
       v4_first     <= v4_flags[12:0] == 13'd0;
       frag_first   <= frag_offset == 13'd0;
       walk_stopped <= walk_bound || (walk_active && walk_next_extension);
+      chain_cut    <= walk_count != 3'd0 && available < {3'd0, walk_position};
     end
   end
+
+  // Header ends grow along the chain, and the walk position is the end of the last header
+  // taken, so one compare of the position tells whether any header ends past the frame.
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && phase == P_CLASSIFY)
+      assert (chain_cut == |header_fails)
+        else $error("parser header: header ends not in chain order");
+`endif
 
 `ifndef SYNTHESIS
   always @(posedge clk)
@@ -508,7 +522,7 @@ module npb_parser_header (
   assign v4_more     = v4_flags[13];
   assign v4_offset   = v4_flags[12:0];
   assign v4_fragment = v4_more || !v4_first;
-  assign v6_limit    = |header_fails || walk_stopped;
+  assign v6_limit    = chain_cut || walk_stopped;
 
   // A Fragment header inside the bound makes a fragment even when a later header hits the
   // bound. The walk goes on only after offset 0, so such a frame is a first fragment.

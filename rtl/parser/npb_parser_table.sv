@@ -167,18 +167,18 @@ module npb_parser_table #(
     if (|landed) entry_memory[landed_address] <= landed_data;
   end
 
+  // Every open notice is copied into its hold register, so the copy does not wait for the
+  // landing priority. The copy counts only while hold_valid is set.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      if (rst) begin
-        hold_valid[k] <= 1'b0;
-      end else if (arrive[k] && (hold_valid[k] || !land[k])) begin
-        hold_valid[k]   <= 1'b1;
+      if (arrive[k]) begin
         hold_context[k] <= notice_context[k];
         hold_rest[k]    <= notice_rest[k];
         hold_tool[k]    <= notice_tool[k];
-      end else if (land[k]) begin
-        hold_valid[k] <= 1'b0;
       end
+      if (rst)                                         hold_valid[k] <= 1'b0;
+      else if (arrive[k] && (hold_valid[k] || !land[k])) hold_valid[k] <= 1'b1;
+      else if (land[k])                                hold_valid[k] <= 1'b0;
     end
   end
 
