@@ -91,8 +91,10 @@ in 4-byte units from the IPv6 header, because an Authentication header of odd le
 on a 4-byte boundary. A header at position p is read when realigned word ``p/2 + 1``
 arrives, so the two-word window holds its first eight bytes wherever it starts. From that
 window the walk takes the next header, the length and, for a Fragment header, the offset,
-M flag and Identification. The only loop is position, length and bound, a few LUT levels,
-and it never waits for a RAM.
+M flag and Identification. The only loop is position, length and bound, and it never waits
+for a RAM. The header type and the Fragment flags of both window halves are decoded as the
+word arrives, and the bound compares the length byte with a limit register that is set
+with the room, so the step enables come five LUT levels after the registers.
 
 The walk follows the specification's rules:
 
@@ -116,7 +118,9 @@ The walk follows the specification's rules:
 The frame size is only known at the end of the frame, while the walk runs ahead of it. So
 the walk keeps the end and the type of each header it accepts, and after the frame the
 first header that ends past the frame size turns the result into a chain limit with that
-header's type as the protocol. Bytes read past the end are zero or FCS bytes, and the
+header's type as the protocol. Header ends grow along the chain, and the walk position is
+the end of the last header taken, so whether any header ends past the frame is one compare
+of the position. Simulation checks it against the compares of every header. Bytes read past the end are zero or FCS bytes, and the
 size check discards every decision taken from them.
 
 The Fragment fields are written without waiting for the bound, so they may belong to a
@@ -211,21 +215,26 @@ valid tag and a close notice an invalid one, in the cycle after they arrive.
 
 An open notice also writes the rest of its entry. When several arrive in one cycle, one
 lands and every other one waits in its owner's hold register. The lowest owner lands first,
-unless an owner has both a waiting notice and a new one. No notice is lost, because every
-open notice answers one of at most four outstanding first fragments, and an outstanding
-entry is cleared only when its notice lands. So at most one owner can have a waiting notice
-and a new one in the same cycle. Simulation flags a lost notice. A waiting notice lands at
-most three cycles after it arrives, and until then a search still takes the tool of its
-outstanding entry, as if the owner had sent the notice that much later.
+unless an owner has both a waiting notice and a new one. The landing notice is registered
+and written into the block RAM in the next cycle, and the oldest outstanding entry of its
+owner is cleared in that same cycle. No notice is lost, because every open notice answers
+one of at most four outstanding first fragments, and an outstanding entry is cleared only
+when its notice is written. So at most one owner can have a waiting notice and a new one
+in the same cycle. Simulation flags a lost notice. A waiting notice lands at most three
+cycles after it arrives, and until its entry is written a search still takes the tool of
+its outstanding entry, as if the owner had sent the notice that much later.
 
 A later fragment searches the 64 entries of its owner. Cycles 0 to 15 read one group of four
 tags from every bank, and all sixteen banks are compared with the tag of the fragment. The
 compares are registered ahead of the owner select, and the owner's tag hits of a group are
 registered again. Each tag hit is then read from the block RAM in context order and its rest
 compared, and the first full match gives the tool and ends the search. A tag hit is not read
-while an open notice of the same owner waits or lands, because its tag is written before its
-rest. The outstanding first fragments of the owner are noted in the start cycle, compared in
-cycles 0 to 3 and take priority over the table.
+while an open notice of the same owner arrives, waits or is written into the block RAM,
+because its tag is written before its rest. Simulation flags a read of the word being
+written. The rest is compared in four parts of at most eight bits, which are registered and
+combined where the result is used, so only two LUT levels follow the RAM's output. The
+outstanding first fragments of the owner are noted in the start cycle, compared in cycles
+0 to 3 and take priority over the table.
 
 A search without tag hits takes 19 cycles. Each further tag hit in one group adds a cycle,
 and a hit read after the last group adds two. With random fingerprints a full owner table
@@ -244,17 +253,17 @@ the tag bits of its 64-byte later fragments and sent 120 of them back to back:
 =====================================  ==============  ================  ===============
 Shared entries per owner table         Search cycles   Cycles a frame    Frames per second
 =====================================  ==============  ================  ===============
-16 (one per group)                     22              38.6              2.33 M
-32 (two per group)                     38              54.4              1.66 M
-64 (all)                               70              85.8              1.05 M
+16 (one per group)                     22              36.7              2.45 M
+32 (two per group)                     38              52.4              1.72 M
+64 (all)                               70              83.9              1.07 M
 =====================================  ==============  ================  ===============
 
-A 64-byte frame takes about 16 cycles besides its search, so the tap keeps line rate
-(1.488 Mframe/s, 60.5 cycles) while a search takes at most about 44 cycles. From the three
-runs that is up to about 38 shared entries in the searched owner's table. With all 64
-shared, the parser takes 1.05 Mframe/s and falls behind a tap at line rate by 0.44
+A 64-byte frame takes about 14 cycles besides its search, so the tap keeps line rate
+(1.488 Mframe/s, 60.5 cycles) while a search takes at most about 46 cycles. From the three
+runs that is up to about 40 shared entries in the searched owner's table. With all 64
+shared, the parser takes 1.07 Mframe/s and falls behind a tap at line rate by 0.42
 Mframe/s. The receive FIFO (64 frames of 64 bytes) then fills in about 150 us, and from
-then on about 30% of that tap's frames are dropped and counted in ``RX_FIFO_DROPS``. The
+then on about 28% of that tap's frames are dropped and counted in ``RX_FIFO_DROPS``. The
 other taps are not affected.
 
 To fill a table the attacker needs 64 datagrams open at one owner whose first fragments
@@ -288,7 +297,7 @@ The forwarder handles one frame at a time.
   cells and 15 contexts after reset, increased by every ``cr_*`` message addressed to this
   tap). When both are covered, the forwarder waits until the redirect queue has room for D0,
   D1 and the frame, takes the credits and sends. The parser stalls there, because the owner
-  drains the redirect queue.
+  drains the redirect queue. Each pool has its own debit subtractor.
 * A first fragment that its pools do not cover asks its owner for the reserve and waits for
   the answer. A grant sends it with ``uses_reserve`` and without taking pool credits, a
   refusal drops it. Any other fragment that is not covered is dropped. Every drop counts
@@ -300,8 +309,16 @@ The forwarder handles one frame at a time.
   is only lost for that datagram. Nothing else changes, so the next frame is handled as if
   the placeholder had been written.
 
+The admission decision is taken from terms registered in the cycle before it: the cell and
+context tests of the owner's pools, the room tests of the redirect queue and of release
+queue ``tool``, and whether all four outstanding entries are in use. A check cycle precedes
+the admission, so the queue figures are sampled at the same point after a frame as before.
 The forwarder tests ``pq_free`` again only four cycles after the last beat of a frame, so a
-free figure that reflects a write up to three cycles late is still safe.
+free figure that reflects a write up to three cycles late is still safe. Simulation flags a
+check cycle inside the settling cycles. A credit return counts for the admission one cycle
+after it reaches the pool, and while the forwarder waits in the admission the terms follow
+the pools and queues one cycle late. Both only delay a decision by a cycle, because the
+pools and free figures only grow while a frame waits.
 
 Counters follow the interface note. ``TABLE_HITS`` counts table hits of later fragments at
 the search, before admission, as the model does. ``UNFRAGMENTED``, ``FRAGMENTS`` and
@@ -330,16 +347,18 @@ engine spends one cycle to start and one per frame word, and the parse six more 
 last word (two flush cycles, sizes, compares and classification). The hash stage spends one
 cycle to start, one per tuple byte (13, 14 or 37), three cycles of pipeline, one for the
 map and one for the handoff. The forwarder spends one cycle to start, 19 for a table search
-without tag hits (later fragments only), one for admission, one per beat, one to release the frame, and
-four cycles of settling. The three stages overlap, so the slowest one sets the pace. The
-unit testbench queues 120 frames at once and measures the interval between frame starts:
+without tag hits (later fragments only), one to check, one for admission, one per beat,
+one to release the frame, and four cycles of settling. A later fragment starts its search
+during the settling cycles, because the queue figures are only sampled after the search.
+The three stages overlap, so the slowest one sets the pace. The unit testbench queues 120
+frames at once and measures the interval between frame starts:
 
 ======================================  ===========  ====================  ==========
 Frames                                  Bytes        Cycles a frame        Line rate
 ======================================  ===========  ====================  ==========
 IPv4 UDP, unfragmented                  64           20.0                  60.48
-IPv4 later fragments (table search)     64           35.7                  60.48
-IPv4 later fragments, full tables       64           39.0                  60.48
+IPv4 later fragments (table search)     64           33.7                  60.48
+IPv4 later fragments, full tables       64           37.0                  60.48
 IPv6 UDP, unfragmented                  66           43.8                  61.92
 IPv6 later fragments (table search)     74           43.8                  67.68
 ======================================  ===========  ====================  ==========
@@ -437,6 +456,16 @@ entry could start. The guards are kept together. In the shared key and map RAM, 
 addressed with the current key byte instead of the next one and a map word picked by the
 wrong hash bits were each caught.
 
+The testbench is built with assertions on, and a firing assertion stops the run, which then
+fails for want of its summary line. Besides the lost notice of the table, four assertions
+guard the registered decisions: the EtherType compares read before they settled, a queue
+check inside the settling cycles, an entry of the table read in the cycle its word is
+written, and the chain cut of the walk position against the compares of every header.
+Each was seen to fire on a planted fault: the compares registered twice, the check entered
+without waiting for the settling cycles, the guard of the word being written removed from
+the table read, and the chain cut compare one unit loose. The read guard on arriving notices replaces the one
+on the landing notice, and the stale entry test passes with it.
+
 The later checks were seen to fail the same way. The chain bound section failed with the
 previous parse, which sent such first fragments as unfragmented (31 failures, and the
 random chains alone failed as well), and with
@@ -444,7 +473,9 @@ the tiny hint of a first fragment past the bound taken from the transport test (
 failure). The ``UNCOVERED_FRAGMENTS`` checks failed with the strobe removed from the pool
 admission (two failures) and from the reserve admission (three). The search time check
 failed with only the first tag hit of each group read (38 cycles against 70), and the
-bound on the pace failed with one more settling cycle after each frame.
+bound on the pace failed with one more settling cycle after each frame. That was before
+later fragments started their search during the settling cycles, and the pace of 83.9
+cycles now leaves 2.1 cycles to the bound of 86.0.
 
 Not covered by this testbench: the receive FIFO's own timing, a crossbar whose ``pq_free``
 lags by more than three cycles, fingerprint collisions inside the table (the model leaves
@@ -455,21 +486,39 @@ a four-state run (the testbench needs Verilator).
 Timing and area
 ---------------
 
-Out of context at 120 MHz the parser reaches 135.6, 137.3, 136.0 and 126.7 MHz on seeds 1
-to 4 (commit 3e19c99). The worst path is mostly the read of a tag hit from the block RAM
-into the compare of the rest (4.3 ns of 7.3 to 7.9 ns are the RAM's clock to output).
-Before the chain bound rule the IPv6 walk's room test into the enables of the Fragment
-fields was the worst path on seed 2 (7.5 ns). The table search used to be the worst path. Its sixteen tag compares are
-now registered ahead of the owner select. The IPv6 walk was the hardest loop of the first
-version. Its bound is tested as one compare against the room left before byte 256, on both
-window halves at once, and the Fragment fields and header records are written without
-waiting for the bound, because a chain limit masks them later.
+Out of context at 150 MHz the parser reaches 162.1, 159.4, 163.2 and 162.5 MHz on seeds 1
+to 4 (commit a27a74c), against 135.6, 137.3, 136.0 and 126.7 MHz before (09442cb). The worst
+paths left are a block RAM's output into two LUT levels (frame store into ``pq_data``,
+table entry into the partial compares) and the transport header size of the size stage.
+The work went into these places:
+
+* The rest of a table entry is compared in four registered parts of at most eight bits.
+  The RAM's clock to output is 4.3 ns, so only two LUT levels may follow it.
+* The landing notice is written into the entry RAM a cycle later, and the outstanding
+  entry is cleared then, so the landing priority feeds only registers. Every open notice
+  is copied into its hold register, which counts only while it is marked valid.
+* The admission decision combines registered terms in five LUT levels. Before, the owner
+  select, the pool subtractor, the queue compares and the placeholder test fed
+  ``beat_kind`` in one cycle, five LUT levels and a five-cell carry chain in the netlist
+  and 16 cells in the routed whole design.
+* The IPv6 walk tests its bound against a registered limit in 2-bit groups, decodes the
+  header types and Fragment flags as the word arrives and needs one subtraction for the
+  room. Its step enables went from eight LUT levels to five.
+* The EtherType compares, the offset-zero flags and the walk stop are registered before
+  they are used, a header past the frame is found by one compare of the walk position, and
+  the payload and tiny tests moved one stage later in the size and compare stages. The
+  walk is marked inactive a cycle after it reaches the upper layer or the bound.
+
+The table search used to be the worst path. Its sixteen tag compares are registered ahead
+of the owner select. The Fragment fields and header records are written without waiting
+for the bound, because a chain limit masks them later.
 
 We count LUT positions as LUT4 + 2 x CCU2C + 6 x DPR16X4, because nextpnr packs each
-TRELLIS_DPR16X4 into four RAM LUTs and two RAMW LUTs. One instance synthesizes to 2,560
-LUT4, 249 CCU2C, 72 DPR16X4, 2,484 flip-flops and three DP16KD, which is 3,490 LUT
-positions. Placed, it takes 3,718 TRELLIS_COMB. The specification's budget is 3,000 LUTs
-per parser, and this is not met. The storage is as follows:
+TRELLIS_DPR16X4 into four RAM LUTs and two RAMW LUTs. One instance synthesizes to 2,542
+LUT4, 239 CCU2C, 72 DPR16X4, 2,568 flip-flops and three DP16KD, which is 3,452 LUT
+positions (3,490 before the timing work, with 2,484 flip-flops). Placed, it takes 3,674
+TRELLIS_COMB. The specification's budget is 3,000 LUTs per parser, and this is not met.
+The storage is as follows:
 
 ==========================  =================  ======================
 Memory                      Size               Kept in
@@ -502,5 +551,5 @@ split. The 3-bit tags took 16 DPR16X4 more off.
 Before the configuration stream the active map (512 flip-flops and a 256-way multiplexer)
 and a 352-bit key copy that shifted with the steps were loaded in one cycle from 864
 parallel bits. They took about 690 LUTs, and their LUT RAMs now take about 60. The four
-cell pools share one subtractor for the debit, whose borrow is also the admission's cell
-test.
+cell pools shared one subtractor for the debit, whose borrow was also the admission's cell
+test. Each pool now has its own, so the owner select is not in the pool update.

@@ -1,7 +1,84 @@
-# npb_parser out of context at 120 MHz
+# npb_parser out of context
 
-`flow/ooc.sh npb_parser rtl/parser/files.f 120 build/ooc/parser_[run]_s[seed] [seed]`.
+`flow/ooc.sh npb_parser rtl/parser/files.f [MHz] build/ooc/parser_[run]_s[seed] [seed]`, at
+120 MHz up to 3e19c99 and at 150 MHz from the section below on.
 Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context --placer static`.
+
+## Logic depth for 150 MHz
+
+In the routed whole design (core_clk at 90 MHz, seed 1) the worst core_clk path ran inside
+parser 3, from `owner[0]` to `beat_kind[2]` through 16 logic cells in 13.38 ns. Out of
+context the parser met 120 MHz, but its paths were too deep for a crowded die, so we set
+150 MHz as the out-of-context aim and cut the depth until seeds 1 to 4 met it. Seeds 1 to
+3 ran side by side and seed 4 after them. The base 09442cb synthesizes the parser as
+3e19c99, and at 150 MHz it repeats that commit's figures at 120.
+
+| Seed | 09442cb | 5cff22e | a27a74c | Worst path on 09442cb | Worst path on a27a74c |
+|---|---|---|---|---|---|
+| 1 | 135.59 MHz | 156.01 MHz | 162.10 MHz | entry RAM into the rest compare, 7.38 ns, RAM and 4 LUTs | entry RAM into a partial compare, 6.17 ns, RAM and 2 LUTs |
+| 2 | 137.34 MHz | 160.44 MHz | 159.39 MHz | the same, 7.28 ns, RAM and 4 LUTs | frame store RAM into `pq_data`, 6.27 ns, RAM and 2 LUTs |
+| 3 | 136.00 MHz | 158.33 MHz | 163.19 MHz | ingest state, frame start and tag registers of the header parse, 7.35 ns, 7 LUTs | IPv4 protocol into `transport_needed`, 6.13 ns, 6 LUTs |
+| 4 | 126.68 MHz | 161.97 MHz | 162.52 MHz | entry RAM into the rest compare, 7.89 ns, RAM and 5 LUTs | frame store RAM into `pq_data`, 6.15 ns, RAM and 2 LUTs |
+
+```
+Info: Max frequency for clock 'clk': 159.39 MHz (PASS at 150.00 MHz)
+Info: 	          TRELLIS_FF:    2568/  83640     3%
+Info: 	        TRELLIS_COMB:    3674/  83640     4%
+```
+
+Each fix below followed the worst path of the run before it, except after 5cff22e, where
+it followed the netlist count below. The states between commits were working copies, so
+they are named by the fix that came next. Some did worse than the state before on some
+seeds, because a change of a few cells moves the whole placement. We kept the fixes, since
+the depth they removed stays, and went on with the next worst path.
+
+| State | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path, then fix |
+|---|---|---|---|---|---|
+| rest compared in registered parts, admission terms registered | 146.54 | 140.77 | 138.85 | not run | IPv6 walk room test into the walk enables, 7.20 ns, carry and 7 LUTs: bound against a registered limit |
+| walk limit | 148.32 | 139.41 | 148.50 | not run | walk limit into `walk_active`, 7.17 ns, 9 LUTs, and EtherType into the payload clamp: limit compared in 2-bit groups, payload a stage later |
+| 2-bit groups | 151.86 | 150.67 | 153.26 | 146.18 | length byte through two chains into the room: one subtraction, and one debit subtractor per pool |
+| one subtraction | 153.02 | 142.53 | 148.88 | 150.78 | classification and outstanding clear: flags registered at compare, clear from the landing of the cycle before |
+| flags registered | 159.34 | 147.93 | 155.11 | not run | walk limit into the walk enables, 6.76 ns: `walk_step` kept, window test from a kept 6-bit equality |
+| walk step kept | 149.77 | 155.13 | 148.50 | not run | landing priority into the entry RAM write, 6.73 ns, 6 LUTs: write registered |
+| write registered | 162.76 | 155.91 | 157.80 | 162.87 | lint fixes and trimmed widths gave 5cff22e |
+| 5cff22e | 156.01 | 160.44 | 158.33 | 161.97 | `notice_open` into the hold register enable, seven LUT levels in the netlist count: notices copied on arrival |
+| hold copy | 157.75 | 150.90 | 156.03 | not run | walk limit into `walk_active`, 6.63 ns, 7 LUTs: walk marked inactive a cycle after a stop |
+| delayed stop | 148.90 | 149.28 | 150.99 | not run | header compares into the port registers, 6.72 ns, 7 LUTs: chain cut from the walk position, which gave a27a74c |
+
+Depth was also counted from each synthesized netlist, cell by cell from every flip-flop,
+with a rough delay per cell (a scratch script, not kept). On the slowest path so counted,
+`beat_kind` went from five LUT levels and a five-cell carry chain to five LUT levels, and
+the walk's step enables from eight LUT levels to five. Counting LUTs only, no
+register-to-register path of a27a74c is deeper than seven levels (eight on 09442cb).
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | DP16KD | LUT positions | TRELLIS_COMB |
+|---|---|---|---|---|---|---|---|
+| 09442cb | 2,560 | 249 | 72 | 2,484 | 3 | 3,490 | 3,718 |
+| 5cff22e | 2,549 | 239 | 72 | 2,566 | 3 | 3,459 | 3,683 |
+| a27a74c | 2,542 | 239 | 72 | 2,568 | 3 | 3,452 | 3,674 |
+
+The LUT positions went down by 38 and the placed TRELLIS_COMB by 44. The 84 new flip-flops
+are the registered admission terms, the landing write (37), the decoded window flags and
+the registered EtherType, offset and chain flags. They fit beside the LUTs, because the
+parser places more TRELLIS_COMB than flip-flops.
+
+Later fragments now start their search during the four settling cycles, and every frame
+spends one more cycle in the check ahead of the admission. The unit testbench pace of
+64-byte later fragments went from 35.7 to 33.7 cycles a frame, with crafted tables from
+85.8 to 83.9 (bound 86.0), and the other rates did not change. `parser: 1913 passed, 0
+failed` on ddd972a, 51330b6, 5cff22e and a27a74c, each built with assertions on. `make
+lint` passed on each of them.
+
+`bash tests/top/run.sh short` on a27a74c ran 32 scenarios and the model check, with all
+seven checker self-tests failing as planted, and one scenario failed: `reset_rx_fifo`,
+whose tap 0 counts one frame both in `RX_FRAMES` and in `RX_CUT_FRAMES` (sum 4 against 3).
+The same scenario fails with the same counts on 09442cb, built from a clean export, so it
+does not come from these commits. Both counters belong to the tap receive MAC.
+
+Not checked: hold (not reported out of context), the whole design's placement with these
+commits, and the input paths from the ports, which the out-of-context run does not time.
+The critical path of each run is the only path that nextpnr lists, so paths just below it
+are known only from the netlist count.
 
 | Seed | 2bc73ba | 1c788ba | add4c97 | 8f2eaaf | e89590c | 8745614 | Worst path on 8745614 |
 |---|---|---|---|---|---|---|---|
