@@ -120,8 +120,9 @@ the walk keeps the end and the type of each header it accepts, and after the fra
 first header that ends past the frame size turns the result into a chain limit with that
 header's type as the protocol. Header ends grow along the chain, and the walk position is
 the end of the last header taken, so whether any header ends past the frame is one compare
-of the position. Simulation checks it against the compares of every header. Bytes read past the end are zero or FCS bytes, and the
-size check discards every decision taken from them.
+of the position. Simulation checks it against the compares of every header. Bytes read
+past the end are zero or FCS bytes, and the size check discards every decision taken from
+them.
 
 The Fragment fields are written without waiting for the bound, so they may belong to a
 Fragment header that the walk then refused. The walk went past the Fragment header
@@ -463,8 +464,8 @@ check inside the settling cycles, an entry of the table read in the cycle its wo
 written, and the chain cut of the walk position against the compares of every header.
 Each was seen to fire on a planted fault: the compares registered twice, the check entered
 without waiting for the settling cycles, the guard of the word being written removed from
-the table read, and the chain cut compare one unit loose. The read guard on arriving notices replaces the one
-on the landing notice, and the stale entry test passes with it.
+the table read, and the chain cut compare one unit loose. The read guard on arriving
+notices replaces the one on the landing notice, and the stale entry test passes with it.
 
 The later checks were seen to fail the same way. The chain bound section failed with the
 previous parse, which sent such first fragments as unfragmented (31 failures, and the
