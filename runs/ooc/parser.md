@@ -75,6 +75,10 @@ whose tap 0 counts one frame both in `RX_FRAMES` and in `RX_CUT_FRAMES` (sum 4 a
 The same scenario fails with the same counts on 09442cb, built from a clean export, so it
 does not come from these commits. Both counters belong to the tap receive MAC.
 
+On a27a74c the other unit testbenches (common, host, owner, tap, tool, xbar) passed, run one
+after another, and `make synth` of the whole broker gave 43,770 LUT4, 37,885 TRELLIS_FF and
+199 DP16KD with the slice check passing.
+
 Not checked: hold (not reported out of context), the whole design's placement with these
 commits, and the input paths from the ports, which the out-of-context run does not time.
 The critical path of each run is the only path that nextpnr lists, so paths just below it
