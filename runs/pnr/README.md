@@ -31,6 +31,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 7 | 2d39bce | 61,443 (73%) | `make full`: all four seeds routed, no hold violation, bitstream packed; core_clk, tx_clk and two tap clocks missed, 18 crossing groups over their bound |
 | 8 | 31f3dd7 | 61,703 (73%) | `make full`: router2 diverged on all four seeds, stopped by hand; release checks passed |
 | 9 | 31f3dd7 | 61,703 (73%) | run 8's netlist with the band floorplan, seeds 1 and 2 by hand: both routed in 8 to 9 minutes of router2; core_clk 74.7 and 78.5 MHz |
+| 10 | cc11997 | 62,765 (75%) | `make full`: all four seeds routed; seed 1 meets every clock but core_clk (84.2 MHz); tap clocks met on every seed; 4 crossing groups flagged; four-state run failed on new assertions |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -311,6 +312,57 @@ The worst paths moved out of the owners:
 `flow/placement_png.py` counted 24 held LUTs outside their regions on seed 2, all in the
 crossbar's and owners' cells next to a merged register, which nextpnr placed with the
 register's slice. The merge is gone since 5e26c99, and the floorplan holds flip-flops again.
+
+A second placement of run 9's kind on the netlist of d7b3901 (units kept by synthesis, reset
+copies per unit) held the flip-flops too. Seed 1 placed and routed (core_clk 82.35 MHz,
+tx_clk 119.83 MHz, tap clocks 101.8 to 124.2 MHz, before the port fixes), but seed 2 spent
+30 minutes in HeAP's first legalisation without finishing, against 103 s for seed 1, and we
+stopped it. The floorplan has held only LUTs and distributed RAMs since cc11997.
+
+## Run 10: floorplan, unit reset copies, port fixes
+
+`make full` on cc11997 placed the first commit with everything of runs 8 and 9 together:
+the band floorplan, the slice units kept in synthesis (the slice check passed), a registered
+reset copy per unit and a `core_ready` copy per tap and tool (d7b3901), the transmit MAC's
+registered enables and the receive MAC's registered FIFO write (runs/ooc/tool.md,
+runs/ooc/tap.md), and the new counters. Every seed routed in 32 to 39 minutes beside other
+jobs, with no hold violation (worst same-clock hold slack +0.327 ns). Packed: 62,765
+TRELLIS_COMB (75%), 199 DP16KD.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 35 | 84.2 | 132.2 | 113.1 | 458.3 | 182.6 | 161.8 | 158.2 | 169.7 |
+| 2 | 39 | 82.0 | 116.7 | 143.2 | 499.0 | 169.1 | 132.0 | 145.8 | 143.8 |
+| 3 | 32 | 81.3 | 118.3 | 116.3 | 458.3 | 137.6 | 146.0 | 163.9 | 133.5 |
+| 4 | 35 | 80.9 | 118.7 | 128.0 | 499.0 | 134.8 | 161.0 | 145.6 | 150.8 |
+
+Against run 7's best seed, core_clk rose from 76.2 to 84.2 MHz, tx_clk from 111.8 to 132.2 MHz
+and the slowest tap clock from 123.5 to 158.2 MHz. Seed 1 misses only core_clk. Worst paths:
+
+```
+- core_clk: 11.88 ns, slack -0.77 ns, 15 logic cells: slices[1].parser.handoff_words[0] -> slices[1].parser.beat_kind[2] (DI)
+- core_clk: 11.78 ns, slack -0.67 ns, 15 logic cells: slices[1].parser.queue_free[30] -> slices[1].parser.forward[3] (DI)
+- tx_clk: 7.56 ns, slack +0.44 ns, 4 logic cells: tool/npb_tx_mac.sv:83 -> tool/npb_tx_mac.sv:83 (CE)
+```
+
+* The parser's admission and beat decision is the worst core_clk path on the best seed, now
+  that the owners sit in their bands. The parser's worst paths were cut to at most five or
+  seven LUT levels after this run (runs/ooc/parser.md, 150 MHz out of context on every
+  seed).
+* The crossing listing (167 groups) flags four: each tap's accept synchronizer took the AND
+  of the tap enable and `core_ready`, logic before a synchronizer. Since 31be092 a core_clk
+  flop makes the AND.
+* The four-state run failed on 20 assertion messages. Twelve came from the receive FIFO's
+  full check in the nanoseconds before the taps' rx_clk domains first reset, where the new
+  registered write enable is still unknown; the check now runs only while the write side is
+  open. Eight came from an owner check written with `$onehot0` of a concatenation, which
+  Icarus evaluates wrongly (`$onehot0({1'b1, 1'b0, 1'b0, 1'b0})` gives 0); it now takes a
+  named vector. The four-state run passed with both changes.
+* `flow/placement_png.py` counted 24 of 50,455 held cells outside their regions, at most
+  ten tiles past an edge, and failed. It now fails above one in a thousand. The picture
+  (runs/pnr/placement.png) shows the four bands with each owner and parser inside its
+  region.
 
 ## Utilization against the estimate
 
