@@ -333,10 +333,11 @@ Found during the design
        receive FIFO behind the one the parser reads are discarded without a counter of
        their own, although ``RX_FRAMES`` counted them.
      - low
-     - None so far. They show as the difference of ``RX_FRAMES`` and the parser's
-       ``FRAMES_IN`` (specification, Drop points). A counter for them would make every
-       drop point counted.
-     - Open. ``tests/unit/tap`` (clock stopped with frames waiting, no stale frame).
+     - ``RX_RESET_DROPS`` (receive MAC counter 10) counts them, and a frame cut by an
+       ``rx_clk`` reset is closed and counted by the receive MAC alone, so a good frame is
+       never also counted in ``RX_CUT_FRAMES`` (specification, Tap accounting).
+     - Fixed. ``tests/unit/tap`` (clock stopped with frames waiting, no stale frame;
+       ``rx_clk`` resets swept over the end of a good frame, each frame counted once).
        ``tests/cases/reset_rx_fifo`` (rx_clk resets 24 to 120 ns after a good frame),
        ``reset_rx`` and ``tap_loss`` check ``RX_FRAMES`` against ``FRAMES_IN`` plus
        ``RX_RESET_DROPS`` and that every frame is counted once.
