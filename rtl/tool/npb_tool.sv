@@ -108,11 +108,11 @@ module npb_tool #(
   logic        frame_kept;
   logic        frame_lost;
   logic        frame_disabled;
-  logic        fifo_full;
+  logic        fifo_full;         // registered, one cycle late to clear
+  logic        fifo_write;
 
   assign data_beat  = ti_valid && !ti_sop && in_frame;
   assign tail_short = ti_bytes != 3'd0 && ti_bytes <= 3'd4;
-  assign fifo_full  = wr_used == 10'd512;
 
   always_comb begin
     wr_en     = 1'b0;
@@ -145,6 +145,17 @@ module npb_tool #(
   assign frame_lost     = frame_end && !frame_kept && !discarding;
   assign frame_disabled = frame_end && discarding;
   assign wr_rewind      = frame_end && !frame_kept;
+
+  // FULL FLAG
+  // The flag is computed a cycle ahead from this cycle's pointers and this cycle's write,
+  // so the synchronized read pointer stays off the write pointer path. It then lags the
+  // read side by one more cycle than the exact compare, which can only hold it set longer.
+  assign fifo_write = wr_en && wr_open && !wr_rewind;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) fifo_full <= 1'b0;
+    else fifo_full <= wr_used >= (fifo_write ? 10'd511 : 10'd512);
+  end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
@@ -194,7 +205,7 @@ module npb_tool #(
   always @(posedge core_clk) begin
     if (core_rst === 1'b0) begin
       assert (!(flush_valid && data_beat)) else $error("npb_tool: data beat right after eop");
-      assert (!(wr_en && fifo_full)) else $error("npb_tool: transmit FIFO overflow");
+      assert (!(wr_en && fifo_full)) else $error("npb_tool: write met the full flag");
       assert (!(wr_en && discarding)) else $error("npb_tool: write of a discarded frame");
     end
   end
