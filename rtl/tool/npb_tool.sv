@@ -104,6 +104,7 @@ module npb_tool #(
   logic [63:0] flush_data;
   logic [2:0]  flush_bytes;
   logic        tail_short;        // the last beat holds four bytes or fewer
+  logic        word_due;          // a word leaves the strip stage
   logic        frame_end;
   logic        frame_kept;
   logic        frame_lost;
@@ -115,17 +116,17 @@ module npb_tool #(
   assign tail_short = ti_bytes != 3'd0 && ti_bytes <= 3'd4;
 
   always_comb begin
-    wr_en     = 1'b0;
+    word_due  = 1'b0;
     wr_data   = '0;
     wr_commit = 1'b0;
     frame_end = 1'b0;
     if (flush_valid) begin
-      wr_en          = writable;
+      word_due       = 1'b1;
       wr_data        = {flags, flush_bytes, 1'b1, flush_first, flush_data};
       wr_commit      = writable;
       frame_end      = 1'b1;
     end else if (data_beat && held_valid) begin
-      wr_en          = writable;
+      word_due       = 1'b1;
       wr_data[63:0]  = held;
       wr_data[64]    = first;
       wr_data[71:69] = flags;
@@ -138,10 +139,12 @@ module npb_tool #(
     end
   end
 
-  // A frame that met a closed or full FIFO is not committed, and its words are forgotten.
-  // A discarded frame wrote nothing, so its rewind does nothing, and discarding is kept out
-  // of the rewind to leave the FIFO pointer path as short as before.
-  assign frame_kept     = frame_end && writable && wr_open && !(wr_en && fifo_full);
+  // A word that meets the full flag is not written, because the FIFO takes no word beyond
+  // its depth. A frame that met a closed or full FIFO is not committed, and its words are
+  // forgotten. A discarded frame wrote nothing, so its rewind does nothing, and discarding
+  // is kept out of the rewind to leave the FIFO pointer path short.
+  assign wr_en          = word_due && writable && !fifo_full;
+  assign frame_kept     = frame_end && writable && wr_open && !fifo_full;
   assign frame_lost     = frame_end && !frame_kept && !discarding;
   assign frame_disabled = frame_end && discarding;
   assign wr_rewind      = frame_end && !frame_kept;
@@ -172,7 +175,7 @@ module npb_tool #(
       flush_bytes <= '0;
     end else begin
       flush_valid <= 1'b0;
-      if (wr_en && fifo_full) writable <= 1'b0;
+      if (word_due && fifo_full) writable <= 1'b0;
       if (!wr_open) writable <= 1'b0;
 
       if (ti_valid && ti_sop) begin
@@ -205,7 +208,7 @@ module npb_tool #(
   always @(posedge core_clk) begin
     if (core_rst === 1'b0) begin
       assert (!(flush_valid && data_beat)) else $error("npb_tool: data beat right after eop");
-      assert (!(wr_en && fifo_full)) else $error("npb_tool: write met the full flag");
+      assert (!(word_due && writable && fifo_full)) else $error("npb_tool: word met the full flag");
       assert (!(wr_en && discarding)) else $error("npb_tool: write of a discarded frame");
     end
   end
