@@ -74,6 +74,13 @@ Transmit path
   a margin of 8 words (``FREE_MARGIN``). The margin covers up to 6 cycles between a beat
   on ``ti_*`` and its effect on the figure that the crossbar compares. It reads 504 when
   the FIFO is empty and 0 while the FIFO is closed.
+* The port also checks for room itself, with a registered full flag. The flag is set from
+  the used-word count and the write of the cycle before, at 511 words with a write or 512
+  without, so it sees the read pointer one cycle later than an exact compare would and can
+  stay set for a cycle after a word has left, never the other way. A word that meets the
+  flag is not written, and its frame is rewound at its end and counted like a frame that
+  met a closed FIFO. Registering the flag keeps the synchronized read pointer off the path
+  into the write pointer.
 * ``tool_enable`` is registered once in the port. At each D0 the port notes whether the
   frame is discarded, and a discarded frame writes no word and leaves its held words
   out of ``tx_free``, so the figure stays where it was. Its rewind at the end does
@@ -290,10 +297,10 @@ Testbench                         What it checks
 
 Each testbench was seen to fail on a planted fault: an 11-byte gap, no TX_ER on an abort,
 no suspect frames at a ``tx_clk`` reset, the enable bit ignored, sampled on every beat
-instead of at D0, held words charged to ``tx_free`` while discarding, and no discard
-strobe (tool), a 2,001-byte limit, a release after 10 us,
-a reader that keeps words fetched past a drained frame, and the receive MAC before its
-frame accounting, which counted four of the twelve frames ended just before an ``rx_clk``
+instead of at D0, held words charged to ``tx_free`` while discarding, no discard
+strobe, and a crossbar model that grants 16 words beyond ``tx_free`` (tool), a 2,001-byte
+limit, a release after 10 us, a reader that keeps words fetched past a drained frame,
+and the receive MAC before its frame accounting, which counted four of the twelve frames ended just before an ``rx_clk``
 reset as both received and cut and had no ``RX_RESET_DROPS`` (tap), a write pointer not cleared
 by the handshake, and an output queue without reset (common).
 

@@ -445,6 +445,16 @@ into the transmit FIFO of the tool port (512 words of 72 bits), which crosses to
 ``tx_clk``. ``TX_GROUPS`` (placeholder groups served) and ``TX_OWNER_FRAMES`` (frames from
 an owner) are counted by the crossbar.
 
+The crossbar's credit keeps the transmit FIFO from filling (Crossbar note, Transmit FIFO
+credit). A word sent on ``ti_*`` shows in the ``tx_free`` that the allocator compares four
+cycles later and leaves its reservation six cycles later, so every granted word is counted
+in one of the two, and the FIFO holds at most 512 - 8 = 504 words. The tool port drops a
+frame whole when one of its words finds the FIFO full. Its full flag is registered and may
+clear a cycle late, so it is set only when at least 511 words were in use in the cycle
+before. That is 7 words above what the credit allows, so in normal operation the flag
+never drops a frame. An assertion in the tool port, live in every simulation, checks that
+no word of a frame being written meets the flag.
+
 The transmit MAC starts a frame only when all of its words are in the FIFO. It sends
 seven preamble bytes (0x55) and the SFD (0xD5), the frame bytes, and an FCS that it
 computes over the frame and sends in place of the frame's last four bytes, then keeps 12

@@ -123,3 +123,52 @@ router2 on two threads) nextpnr estimated `tx_clk` at 140.27 MHz after placement
 30, rose again to 4,046 at iteration 61, and we stopped it after 73 minutes on a loaded
 machine. So there is no routed `tx_clk` figure for this change yet. The netlist packed
 61,859 TRELLIS_COMB (73%), against 61,443 in run 7.
+
+## Registered full flag
+
+In the routed whole design (band floorplan, run 9, seed 1) the worst `core_clk` path was
+the transmit FIFO write side, from `slices[0].tool.fifo.rd_seen[0]` to
+`slices[0].tool.fifo.working[9]`, 12.14 ns against 11.11 ns. Out of context the same path
+held `core_clk` at 122.96 MHz on seed 1. It ran from the synchronized read pointer through
+the used-word subtraction, the full compare, the frame-kept decision, the rewind and the
+write enable into the pointer increment, the pointer multiplexer and the Gray code.
+
+The full flag is now a flop, set from the used-word count and the write of the cycle
+before (511 words with a write, 512 without). It sees the read pointer one cycle later
+than the exact compare, so it can only stay set a cycle longer. A word that meets it is
+no longer written. Before, the word that found the FIFO full was still written, over the
+oldest unsent word, and only the rest of the frame was dropped. The specification
+(Tool scheduler and transmit MAC) gives the argument that the crossbar's credit keeps the
+FIFO at 504 words or fewer, 7 below the flag, and the port asserts in simulation that no
+word of a frame being written meets the flag.
+
+Runs with `flow/ooc.sh npb_tool_ooc rtl/tool/ooc.f 166 DIR SEED`, both clocks constrained
+at 166 MHz and `core_clk` judged against 140 MHz. Before is 577a406, step 1 is 259af06
+(the registered flag alone) and after is e438764 (the word that meets the flag is not
+written).
+
+| Seed | core_clk before | core_clk step 1 | core_clk after | tx_clk before | tx_clk after |
+|---|---|---|---|---|---|
+| 1 | 122.96 MHz | 168.92 MHz | 173.58 MHz | 185.25 MHz | 183.92 MHz |
+| 2 | 138.08 MHz | 167.50 MHz | 166.83 MHz | 194.55 MHz | 196.23 MHz |
+| 3 | 143.82 MHz | 159.01 MHz | 167.79 MHz | 184.77 MHz | 178.60 MHz |
+| 4 | 130.28 MHz | 168.18 MHz | 168.35 MHz | 191.57 MHz | 195.69 MHz |
+
+```
+Info: Max frequency for clock 'core_clk': 173.58 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock   'tx_clk': 183.92 MHz (PASS at 166.00 MHz)
+```
+
+Every seed now meets 140 MHz on `core_clk` and 166 MHz on `tx_clk`, and all four pass the
+166 MHz constraint on both clocks. The worst `core_clk` path on every seed after the change
+runs from the working or the synchronized read pointer through the used-word count into
+`tx_free` (5.76 to 5.99 ns), which is registered and feeds only the crossbar. Before, on
+seed 1, it was the write pointer path described above (8.13 ns, 2.91 logic and 5.23
+routing). The tap shares the FIFO module, which did not change, so its unit was not rerun
+out of context.
+
+Utilization after (yosys `stat`): 642 LUT4, 82 CCU2C, 703 TRELLIS_FF, 2 DP16KD (before 643,
+77, 702, 2).
+
+Not checked: hold, and the routed whole design. The tool, tap and common unit testbenches
+and the short top-level scenarios passed at e438764.
