@@ -170,5 +170,13 @@ out of context.
 Utilization after (yosys `stat`): 642 LUT4, 82 CCU2C, 703 TRELLIS_FF, 2 DP16KD (before 643,
 77, 702, 2).
 
+A temporary counter of the words in use while the FIFO was open, in a copy of e438764 that
+was not committed, gave at most 502 words in the tool unit testbench, whose crossbar model
+grants on `tx_free` alone, and at most 396 in the short top-level scenarios
+(`review_group_append`). So the assertion is exercised close to the flag only by the unit
+testbench, 9 words below it. With a crossbar model that grants 16 words beyond `tx_free`
+the unit testbench stops on the assertion, and with the assertion made a warning the
+FIFO's own check of a write into a full FIFO stays silent.
+
 Not checked: hold, and the routed whole design. The tool, tap and common unit testbenches
 and the short top-level scenarios passed at e438764.
