@@ -119,3 +119,22 @@ The LUT budget of the requirements' table (6,000 for the crossbar) is met with c
 counted as two LUTs (5,835), but nextpnr's TRELLIS_COMB figure is 6,125. The 40 block RAMs
 exceed the table's 32, because five 512-word queues per source need ten RAMs, see the
 crossbar notes.
+
+## Reset copies per port (d7b3901)
+
+Since d7b3901 each source and sink takes its own registered copy of the crossbar's reset, and
+the central logic a third, all one cycle behind `rst`. We ran the four seeds again on the
+crossbar RTL of 6d3e0e5, which is that of d7b3901 (`flow/ooc.sh npb_xbar rtl/xbar/files.f
+120 DIR SEED`):
+
+| Seed | 9381e10 | 6d3e0e5 |
+|---|---|---|
+| 1 | 146.41 MHz | 139.55 MHz |
+| 2 | 138.79 MHz | 120.35 MHz |
+| 3 | 140.06 MHz | 141.58 MHz |
+| 4 | 138.33 MHz | 142.65 MHz |
+
+Every seed meets 120 MHz, seed 2 by 0.02 ns. Its worst path (8.31 ns) runs inside source 1
+from a queue's output word register into the start flag of the redirect queue. The unit packs
+into 6,136 TRELLIS_COMB and 40 DP16KD. Seed 2's margin is that of one placement, so the
+crossbar's path from the queue heads into the start decision is the next to cut.
