@@ -69,7 +69,7 @@ if [ ! -x "$out/obj/tb_top" ] || [ -n "$(find "$out/netlist.v" $models $bench te
   # Every flip-flop model carries its own initial value.
   echo "netlist: building into $out/obj"
   rm -rf "$out/obj"
-  verilator --binary --timing -O3 -j "${NETLIST_JOBS:-3}" --x-assign 0 --x-initial 0 \
+  verilator --binary --timing -O3 -j "${NETLIST_JOBS:-3}" --x-assign 0 --x-initial 0 +define+NPB_NETLIST \
     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
     -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --output-split 20000 --output-groups 12 \
     --top-module tb_top --Mdir "$out/obj" -o tb_top -I"$cells" \

@@ -27,6 +27,12 @@ module npb_top (
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .mdc, .mdio, .phy_reset_n
   );
 
+  // The power-on resets that the testbench waits for, under the netlist's own names.
+  logic core_rst, tx_rst;
+
+  assign core_rst = netlist.\clocks.core_reset_sync.rst_out ;
+  assign tx_rst   = netlist.\clocks.tx_reset_sync.rst_out ;
+
   always @(sim_core_reset or sim_tx_reset or sim_rx_reset)
     if (sim_core_reset || sim_tx_reset || |sim_rx_reset)
       $fatal(1, "netlist: domain resets are not wired in the synthesized netlist");

@@ -58,7 +58,12 @@ module tb_top;
 
   for (genvar i = 0; i < 4; i++) begin : tools
     initial begin
+`ifdef NPB_NETLIST
+      // The synthesized netlist keeps no per-port reset net, so the shared one stands in.
+      wait (dut.tx_rst === 1'b1);
+`else
       wait (dut.slices[i].tool.tx_domain_rst === 1'b1);
+`endif
       #20.0;
       tx_in_reset[i] = !tx_out_of_reset;
       wait (tx_out_of_reset);
