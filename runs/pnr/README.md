@@ -32,6 +32,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 8 | 31f3dd7 | 61,703 (73%) | `make full`: router2 diverged on all four seeds, stopped by hand; release checks passed |
 | 9 | 31f3dd7 | 61,703 (73%) | run 8's netlist with the band floorplan, seeds 1 and 2 by hand: both routed in 8 to 9 minutes of router2; core_clk 74.7 and 78.5 MHz |
 | 10 | cc11997 | 62,765 (75%) | `make full`: all four seeds routed; seed 1 meets every clock but core_clk (84.2 MHz); tap clocks met on every seed; 4 crossing groups flagged; four-state run failed on new assertions |
+| 11 | 89c7e9e | 62,459 (74%) | `make full`: all four seeds routed; seed 4 misses only core_clk, by 0.10 ns (89.2 MHz); no crossing flagged; netlist smoke test did not build |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -363,6 +364,44 @@ and the slowest tap clock from 123.5 to 158.2 MHz. Seed 1 misses only core_clk. 
   ten tiles past an edge, and failed. It now fails above one in a thousand. The picture
   (runs/pnr/placement.png) shows the four bands with each owner and parser inside its
   region.
+
+## Run 11: owner and parser logic depth
+
+`make full` on 89c7e9e added the owner's timing work (32952cb, 124.3 to 132.7 MHz out of
+context at 120 on seeds 1 to 4), the parser's (a27a74c, 159.4 to 163.2 MHz at 150), the
+tap's registered accept request, the SPI launch on the rising edge and the four-state fixes
+of run 10. Every seed routed in 23 to 26 minutes, no hold violation (worst same-clock hold
+slack +0.327 ns), 62,459 TRELLIS_COMB (74%), 199 DP16KD.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 25 | 82.8 | 126.2 | 185.5 | 502.0 | 168.0 | 147.6 | 155.0 | 167.1 |
+| 2 | 23 | 82.4 | 109.0 | 187.7 | 457.5 | 176.4 | 146.1 | 156.0 | 153.9 |
+| 3 | 23 | 83.2 | 120.5 | 191.8 | 390.8 | 159.8 | 160.5 | 157.2 | 140.3 |
+| 4 | 26 | 89.2 | 126.2 | 183.5 | 436.1 | 171.6 | 137.4 | 171.6 | 160.5 |
+
+Seed 4 meets every clock but core_clk, which it misses by 0.10 ns; seed 1 misses only
+core_clk. The crossing listing has 167 groups and flags none, so the accept request of
+31be092 removed the last logic before a synchronizer. The coverage check passed (97.0% of
+3,644 lines), and so did the four-state run.
+
+```
+- core_clk, seed 1: 12.07 ns, slack -0.96 ns, 14 logic cells: xbar.rep_tool_p[1] -> xbar.sched.delta[9] (DI)
+- core_clk, seed 4: 11.22 ns, slack -0.10 ns, 7 logic cells: slices[1].owner.lists.act_onehot[1] -> slices[1].owner.lists.frame_write_data[15] (DI)
+- tx_clk, seed 1: 7.92 ns, slack +0.08 ns, 4 logic cells: tool/npb_tx_mac.sv:83 -> tool/npb_tx_mac.sv:83 (CE)
+```
+
+* With the parser cut, the crossbar scheduler's credit update (the D0 report's tool into the
+  reservation delta, 14 logic cells) is the worst core_clk path on seed 1, and the owner's
+  list engine (action into the frame RAM write data) on seed 4.
+* The transmit MAC's enable now meets tx_clk with 0.08 ns on seeds 1 and 4 and misses it on
+  seeds 2 and 3 (109.0 and 120.5 MHz).
+* The netlist smoke test did not build: the testbench waits for `dut.core_rst`,
+  `dut.tx_rst` and each tool's `tx_domain_rst`, which the synthesized netlist does not
+  keep. Since 3820ef9 the netlist wrapper takes the two power-on resets from the netlist's
+  own reset synchronizer nets, and the tools use the shared one there.
+* The picture check counted 26 of 50,154 held cells outside their regions.
 
 ## Utilization against the estimate
 
