@@ -937,7 +937,7 @@ class Broker:
         for source, owner, start, end, cells in self.pool_spans:
             spans[(source, owner)].append((start, end, cells))
         worst = 0
-        requests = [(o.owner, o.arrival, o.departs + RELEASE_LATENCY_NS, o.serial)
+        requests = [(o.owner, o.arrival, o.departs + RELEASE_LATENCY_NS, o.serial, True)
                     for o in self.outputs + self.discarded if o.reserve]
         for source, owner, time, cells, label, first in self.admissions:
             used = sum(c for start, end, c in spans[(source, owner)] if start < time < end)
@@ -951,11 +951,14 @@ class Broker:
                 # released cells that leave late could send this one to the reserve
                 self.counters.add("parser", source, "RESERVE_GRANTS", certain=False)
                 self.counters.add("owner", owner, "RESERVE_USES", certain=False)
-                requests.append((owner, time, time + RESERVE_SLACK_NS, label))
+                requests.append((owner, time, time + RESERVE_SLACK_NS, label, False))
         # the reserve serves one fragment at a time and refuses the others
-        for owner, start, end, name in requests:
-            for other, time, _, other_name in requests:
-                if (other == owner and other_name != name
+        for owner, start, end, name, sure in requests:
+            for other, time, _, other_name, other_sure in requests:
+                # Two requests that exist only if released cells leave late are both first
+                # fragments that fit the pool by the estimate. The envelope sends them from
+                # the pool, so neither is dropped, and only the reserve counters are bounds.
+                if (other == owner and other_name != name and (sure or other_sure)
                         and start - TIMER_MARGIN_NS <= time <= end + TIMER_MARGIN_NS):
                     raise Ambiguous("two requests for the reserve of owner %d" % owner)
         self.max_pool_cells = worst

@@ -5,6 +5,7 @@ from collections import defaultdict
 
 from . import broker
 from . import gen
+from . import regs
 from .broker import Output
 from .gen import TRAFFIC_START, US, Builder
 from .scenario import Loss, write_expected, write_stimulus
@@ -177,11 +178,37 @@ def add_probes(scenario, result):
         if counts:
             low, high = result.counters[key]
             result.counters[key] = (low, high + counts * amount)
-    # a probe in progress when the receive MAC leaves its reset may count as cut
+    # a probe in progress when the receive MAC leaves its reset may count as cut, and one
+    # that starts before the crossing reopens is dropped at the receive FIFO
     if counts:
-        low, high = result.counters[("rx", tap, "RX_CUT_FRAMES")]
-        result.counters[("rx", tap, "RX_CUT_FRAMES")] = (low, high + 1)
-    assert not result.sums or not counts
+        for name in ("RX_CUT_FRAMES", "RX_FIFO_DROPS"):
+            low, high = result.counters[("rx", tap, name)]
+            result.counters[("rx", tap, name)] = (low, high + 1)
+        result.sums = [item for item in result.sums if probe_invariant(item, tap, size)]
+
+
+def probe_fates(tap, size):
+    """Counter steps of one probe for each way it can go, never entering included."""
+    address = regs.counter_address
+    entered = {address("rx", tap, "RX_FRAMES"): 1, address("rx", tap, "RX_BYTES"): size,
+               address("parser", tap, "FRAMES_IN"): 1,
+               address("parser", tap, "UNFRAGMENTED"): 1,
+               address("tool", PROBE_TOOL, "TX_FRAMES"): 1,
+               address("tool", PROBE_TOOL, "TX_BYTES"): size}
+    return [{}, {address("rx", tap, "RX_CUT_FRAMES"): 1},
+            {address("rx", tap, "RX_FIFO_DROPS"): 1}, entered]
+
+
+def probe_invariant(item, tap, size):
+    """True when a sum reads the same whatever becomes of each probe.
+
+    The receive FIFO balance stays exact, because a probe that enters is counted in both
+    RX_FRAMES and FRAMES_IN. The count of frames offered to the tap does not, because a
+    probe that starts while the receive MAC is still in reset never enters."""
+    _, terms = item
+    steps = {sum(sign * fate.get(address, 0) for sign, address in terms)
+             for fate in probe_fates(tap, size)}
+    return steps == {0}
 
 
 # RATE LINES
