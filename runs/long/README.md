@@ -20,59 +20,148 @@ Each run is one command from a checkout, with the scenarios written by `npbmodel
 | cells held (older scenario) | `bash tests/top/run.sh long drain` | the model's `drain` scenario, which fills the cells but no context credit |
 | tap clock loss | `bash tests/top/run.sh long tap_loss_rate` | four taps at line rate in 64-byte frames, tap 2 loses RXC for 40 us inside a 1,518-byte first fragment whose later fragments wait at owner 1, probes on tap 2 every 1 us from 2 us after the clock returns |
 
-`bash tests/top/run.sh long` runs these and the long variants of every other scenario. A run
-takes 20 to 100 s of wall time at 60 to 100 us of simulated time per second.
+`bash tests/top/run.sh long` runs these and the long variants of every other scenario. A rate
+run takes 31 to 81 s of wall time at 43 to 84 us of simulated time per second, and each other
+long variant 17 to 74 s.
 
-## Results at 60f55f1
+## Results on the RTL of 5e82239
 
-The RTL of 60f55f1 is that of 08af884. `bash tests/top/run.sh long line_rate_min skew_full
-skew_small skew_min drain drain_full tap_loss_rate` (three at a time, 201 s) gave:
+The RTL is that of 5e82239 (unchanged since 6656764), and the scenarios were written by the
+model of b8015bf. `bash tests/top/run.sh long` ran the seven rate runs and the long variants
+of the 27 other scenarios, three at a time, in 687 s (205 s of it the Verilator build). The
+model check `tb_loop` passed 107 checks. 33 runs pass and `skew_full` fails.
 
-| Run | Verdict | Taps: frames, bytes each | Tap rate, Mb/s | Tools: frames, bytes | Tool rate, Mb/s |
+| Run | Verdict | Taps: frames, bytes each | Tap rate, Mb/s | Tools: frames, bytes | Tool rate, Mb/s (required) |
 |---|---|---|---|---|---|
-| line_rate_min | pass, 64,216 checks | 8,000, 512,000 | 1,000.000, 999.900, 1,000.000, 999.940 | 8,000, 512,000 each | 999.83 to 999.85 |
-| skew_full | **fail**, 116 mismatches | 1,000, 530,000 | 1,000.000, 999.950, 999.999, 999.900 from 144 to 4,500 us | 991, 984, 932, 999 (of 1,000) | 988.8, 981.0, 931.5, 998.0 |
-| skew_small | pass, 24,231 checks | 4,200, 648,000 | 1,000.000 on all four | 4,200, 648,000 each | 996.7 to 998.9 |
-| skew_min | **fail**, 37 mismatches | 5,000, 320,000 | 1,000.000 on all four | 4,352, 4,364, 4,356, 4,291 | 858.3 to 872.1 |
-| drain | pass, 867 checks | 105, 57,334 | 463 to 472 (not a rate run) | 80, 44,000 each | 458.8 to 473.1 |
-| drain_full | pass, 1,827 checks | 218, 115,180 | 810.9 over the run, which pauses 200 us for the hold timeout | 200, 106,000 each | 984.0 to 992.3 |
-| tap_loss_rate | pass, 38,627 checks | 4,801, 4,800, 4,916 sent (4,818 received), 4,801 | 1,000.001, 999.900, 968.5, 999.940 | 4,799, 4,799, 4,799, 4,817 | 945.8 to 949.3 |
+| line_rate_min | pass, 64,224 checks | 8,000, 512,000 | 1,000.000, 999.900, 1,000.000, 999.940 | 8,000, 512,000 each | 999.82 to 999.85 (993.07) |
+| skew_full | **fail**, 102 mismatches of 8,135 | 1,000, 530,000 | 1,000.000, 999.950, 999.999, 999.900 from 144 to 4,500 us | 1,000, 996, 915, 1,000 (530,000, 527,880, 484,950, 530,000) | 997.03, 994.86, **915.78**, 996.84 (981.92) |
+| skew_small | pass, 24,239 checks | 4,200, 648,000 | 1,000.000 on all four | 4,200, 648,000 each | 996.75 to 998.93 (283.45) |
+| skew_min | pass, 21,468 checks | 5,000, 320,000 | 1,000.000 on all four | 4,326, 4,289, 4,327, 4,287 (276,864, 274,496, 276,928, 274,368) | 856.60 to 865.22 (197.82) |
+| drain | pass, 875 checks | 105, 57,334 | 463.3 to 471.6 (not a rate run) | 80, 44,000 each | 458.80 to 473.06 (343.10) |
+| drain_full | pass, 1,835 checks | 218, 115,180 | 810.9 over the run, which pauses 200 us for the hold timeout | 200, 106,000 each | 983.94 to 992.24 (723.49) |
+| tap_loss_rate | pass, 38,636 checks | 4,801, 4,800, 4,916 sent, 4,801 (308,718, 307,200, 314,624, 308,718) | 1,000.001, 999.900, 968.527, 999.940 | 4,799, 4,799, 4,799, 4,817 (307,136 each, 308,288) | 945.82 to 949.34 (935.33) |
 
 Tap rates are wire bytes over the window from the first preamble to the end of the last gap,
-timed at the tap's own RXC, so the tap at -100 ppm reads 999.900. Tool windows start at the
-first frame out, so a tool's figure is a little below its share when its first frame leaves
-late.
+timed at the tap's own RXC, so the tap at -100 ppm reads 999.900. Over the whole of
+`skew_full` the taps read 990.1 Mb/s, because the first two periods carry no first
+fragments. Tool windows start at the first frame out, so a tool's figure is a little below
+its share when its first frame leaves late. The required tool rate is the `M` line of the
+run, the wire bytes that the model sends the tool over the taps' window widened by the burst
+tolerance.
 
-Drop counters, summed over taps, parsers, owners or tools, with the unit in parentheses
-where not zero. Every counter of the drop points table of the specification was read in
-every run (`RX_FCS_ERRORS`, `RX_RUNTS`, `RX_GIANTS`, `RX_FIFO_DROPS`, `RX_ERRORS`,
-`RX_CUT_FRAMES`, `RELEASE_QUEUE_DROPS`, `ADMISSION_DROPS_OWNER0` to `3`, `CONTEXT_REFUSALS`,
-`HOLD_EXPIRED_FRAGMENTS`, `TX_RESET_DISCARDS`, `TX_ABORTS`, `TX_DISABLED_DISCARDS`), and each
-one not listed read zero. `RX_RESET_DROPS` and `UNCOVERED_FRAGMENTS` were not read.
+Every counter of the drop points table of the specification was read in every one of the 34
+runs, `RX_RESET_DROPS` and `UNCOVERED_FRAGMENTS` now included, and the expected files name
+each of them. The counters not zero in the rate runs, with the unit in parentheses, are
+below. Every other drop counter read zero.
 
 | Run | Counters not zero |
 |---|---|
 | line_rate_min | none |
-| skew_full | `ADMISSION_DROPS_OWNER0` 94 (parser 1: 16, parser 2: 76, parser 3: 2) |
+| skew_full | `ADMISSION_DROPS_OWNER0` 89 (parser 1: 10, parser 2: 79), all for cells (`CONTEXT_REFUSALS` 0) |
 | skew_small | none |
-| skew_min | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 1,931, `RESERVE_GRANTS` 182 (all parser 0), `HOLD_EXPIRIES` 345 and `HOLD_EXPIRED_FRAGMENTS` 561 (owner 0), `RX_FIFO_DROPS` 145 (tap 0) |
+| skew_min | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 2,127, `RESERVE_GRANTS` 210 (all parser 0), `RESERVE_USES` 210, `HOLD_EXPIRIES` 399 and `HOLD_EXPIRED_FRAGMENTS` 644 (owner 0) |
 | drain | `ADMISSION_DROPS_OWNER0` 59 (18, 10, 14, 17), `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 41 (owner 0) |
 | drain_full | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 3 per parser, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 60 (owner 0) |
 | tap_loss_rate | `RX_CLOCK_LOSSES` 1 and `RX_CUT_FRAMES` 1 (tap 2), `HOLD_EXPIRIES` 5 and `HOLD_EXPIRED_FRAGMENTS` 6 (owners 0 to 3) |
 
-In tap_loss_rate tap 2's clock returned at 1,247.6 us and its first frame left a tool 102.0 us
-later, against the requirements' 1 ms. Taps 0, 1 and 3 stayed at line rate through the loss.
-The two fragments held for the cut first fragment expired at owner 1, and four later
+The `skew_full` failure is the one described below. Its 89 admission drops are later
+fragments (no context expired), and the frames missing at the tools are 85 on tool 2 and
+4 on tool 1. Tool 2 then falls short of its required rate, and `FRAGMENTS`,
+`FRAGMENTS_IN`, `FRAGMENTS_RELEASED`, `TX_FRAMES`, `TX_BYTES` and `TX_OWNER_FRAMES` miss by
+the same frames. The mismatches in the log read:
+
+    MISMATCH skew_full: expected line 4063: counter 01aa (parser 1 ADMISSION_DROPS_OWNER0) reads 10, expected 0
+    MISMATCH skew_full: expected line 4078: counter 01ca (parser 2 ADMISSION_DROPS_OWNER0) reads 79, expected 0
+    MISMATCH skew_full: expected line 4201: tool 2 at 915783 kb/s, at least 981923 kb/s required
+
+`skew_min`, which failed on the RTL of 08af884 with 145 receive FIFO drops on tap 0, now
+passes. Tap 0 drops nothing at its receive FIFO, and parser 0 refuses 2,127 fragments where it
+refused 1,931 before. The RTL changed between the two runs in the parsers, the owners' match
+and lists, the receive MACs and the per-port reset copies of the crossbar, and which change
+moved the result was not looked for.
+
+In `tap_loss_rate` tap 2's clock returned at 1,247.6 us and its first frame left a tool 102.0
+us later, against the requirements' 1 ms. Taps 0, 1 and 3 stayed at line rate through the
+loss. The two fragments held for the cut first fragment expired at owner 1, and four later
 fragments whose contexts had closed while tap 2 was silent opened contexts and expired, as
-the model predicts. Of 116 probe frames sent from 2 us after the clock's return, the first
-18, those that started after the receive reset ended, were forwarded.
+the model predicts. Of 116 probe frames sent from 2 us after the clock's return, 18 were
+forwarded (tool 3 sent 4,817 frames against 4,799), and no probe was counted as cut or as a
+receive FIFO drop.
+
+The other 27 long variants pass:
+
+| Run | Checks | Counters not zero |
+|---|---|---|
+| collisions | 1,336 | `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 24 (owner 1) |
+| commit | 600 | none |
+| flags | 1,336 | `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 5 per owner |
+| flow_order | 3,816 | none |
+| ipv6_chain_first | 234 | none |
+| ipv6_chains | 816 | none |
+| mac_errors | 1,816 | `RX_FCS_ERRORS` 50, `RX_RUNTS` 25 and `RX_GIANTS` 25 per tap |
+| queue_full | 336 | `RELEASE_QUEUE_DROPS` 1 and `UNCOVERED_FRAGMENTS` 2 (parser 0) |
+| reorder_taps | 1,944 | none |
+| reserve_first | 230 | `RESERVE_GRANTS` and `RESERVE_USES` 1, `HOLD_EXPIRIES` 1 and `HOLD_EXPIRED_FRAGMENTS` 67 (owner 2) |
+| reset_core | 931 | `RX_FIFO_DROPS` 2 per tap |
+| reset_rx | 899 | `RX_FIFO_DROPS` 1 and `RX_CUT_FRAMES` 1 (tap 1) |
+| reset_rx_fifo | 249 | `RX_RESET_DROPS` 1 (tap 0), `RX_CUT_FRAMES` 1 (tap 3) |
+| reset_spi | 1,096 | none |
+| reset_tx | 919 | `TX_RESET_DISCARDS` 3 (tool 1: 1, tool 2: 2) |
+| review_context_credit | 691 | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 5 per parser, `RESERVE_GRANTS` 1 per parser |
+| review_core_reset_tx | 266 | `TX_ABORTS` 1 per tool |
+| review_group_append | 238 | none |
+| review_ipv6_next_header | 248 | none |
+| review_reclaim_long | 574 | none |
+| review_table_eviction | 304 | none |
+| skew_530 | 4,216 | none |
+| table_collision | 232 | none |
+| tap_disable | 276 | `RX_FCS_ERRORS` 1 and `RX_FIFO_DROPS` 6 (tap 1), `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 1 (owner 1) |
+| tap_loss | 1,162 | `RX_CLOCK_LOSSES` 1 and `RX_CUT_FRAMES` 1 (tap 2), `HOLD_EXPIRIES` 1 and `HOLD_EXPIRED_FRAGMENTS` 2 (owner 1) |
+| timeout_clamp | 235 | `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 1 (owner 1) |
+| tool_disable | 1,636 | `TX_DISABLED_DISCARDS` 248 (tool 2) |
+
+## Two rate runs that no longer generated
+
+After the tighter model was merged, `skew_full` stopped with `two requests for the reserve of
+owner 0` and `tap_loss_rate` with an assertion in the probe code. Both are fixed in the model
+of b8015bf, and no expectation that the specification fixes was eased.
+
+In `skew_full` every source has 13 fragments, 221 cells, at owner 0 when its first fragment
+comes (held, or released and still waiting for their tool), 238 with the first fragment,
+the specification's envelope. The model also asks whether released cells that left
+up to 20 us later than its line-rate estimate would push a first fragment onto the reserve.
+With such a delay all four sources would ask at once, every period, and the model gave up
+because the reserve serves one fragment at a time. Those requests exist only if the device is
+slower than the estimate by which the envelope is judged. Inside the envelope the
+specification sends each first fragment from the pool, so the model now gives up only when a
+first fragment surely needs the reserve and meets another request. Otherwise it keeps every
+frame and every drop counter exact, with `RESERVE_GRANTS` and `RESERVE_USES` as bounds (0 to
+198 per parser). The expected frames, rate lines and drop counters are exactly those that the
+model before the merge wrote for this run, which bounded the reserve counters by 800.
+
+In `tap_loss_rate` the probes on tap 2 make that tap's `RX_FRAMES`, `FRAMES_IN` and the probe
+tool's counts bounds, because a probe that starts while the receive MAC is still in reset
+never enters. The merged model adds two sums for a tap whose crossing resets, and the probe
+code assumed there were none. The receive FIFO balance (`RX_FRAMES` = `FRAMES_IN` +
+`RX_RESET_DROPS`) stays exact whatever becomes of a probe, so it is kept. The count of the
+frames offered to the tap does not, so it is left out for the probed tap only. The model now
+keeps exactly the sums that read the same for every outcome of a probe (never entering, cut,
+dropped at the receive FIFO, received), and it bounds `RX_FIFO_DROPS` of the tap by one,
+for a probe that starts after the MAC's release and before the crossing reopens, which the
+specification counts there (the model before the merge expected zero). Every other line of
+the expected file is the same as that model's, besides the new counters. The other
+scenarios' expected files did not change (`npbmodel.gen` rewrote `tests/cases/` without a
+difference), and the long files of `line_rate_min`, `skew_small`, `skew_min`, `drain` and
+`drain_full` are the same as those of the model before the fix.
 
 ## Full skew at the envelope loses fragments
 
 `skew_full` sends every tap at line rate, all in 530-byte fragments to owner 0, with each
 first fragment on the opposite tap two datagrams after its later fragments. The model puts a
 source's held and waiting cells at 238 of 240, the specification's envelope (14 x 17 cells).
-The device drops 94 fragments at admission, all for cells (`CONTEXT_REFUSALS` 0):
+The analysis below was made on the RTL of 08af884, which dropped 94 fragments at admission,
+all for cells (`CONTEXT_REFUSALS` 0). The RTL of 5e82239 drops 89 (parser 1: 10, parser 2:
+79), so parser 2 still loses the most. On 08af884 the counters read:
 
     counter 01aa (parser 1 ADMISSION_DROPS_OWNER0) = 16
     counter 01ca (parser 2 ADMISSION_DROPS_OWNER0) = 76
@@ -121,9 +210,10 @@ four 530-byte fragments per source), or the groups of one period must start on t
 closer together. When they start is set by the owner's releases and the crossbar's owner
 grants, and no change to either was attempted.
 
-## Full skew in minimum frames loses unfragmented frames
+## Full skew in minimum frames on the RTL of 08af884
 
-`skew_min` sends 64-byte frames back to back on all four taps, four of every five of them
+This run passes on the RTL of 5e82239 (see the results above). On the RTL of 08af884 it lost
+unfragmented frames, as follows. `skew_min` sends 64-byte frames back to back on all four taps, four of every five of them
 fragments to owner 0, first fragments six datagrams late. The requirements allow drops at
 redirect admission below 512 bytes, but unfragmented traffic must keep its rate. Tap 0,
 the owner's own slice, drops 145 frames at its receive FIFO, 27 of them unfragmented:
@@ -165,13 +255,6 @@ then waited for open notices on 22.6% of cycles: its first fragments queue behin
 later fragments on the slow path. The two effects feed each other, and a fix needs the owner
 input to serve the owner's slice at the others' rate with its bus busy, which was not found.
 
-## Every long variant at 9506c5f
-
-`bash tests/top/run.sh long` at 9506c5f (RTL of 08af884) ran the seven runs above and the
-long variants of the other 20 scenarios, three at a time, in 539 s. The 20 other scenarios
-and the five rate runs above that passed pass again, and `skew_full` and `skew_min` fail with
-the same mismatch counts (116 and 37).
-
 ## Checks seen to fail
 
 Each new check of the testbench was run once against a planted fault. Six faults were put
@@ -191,9 +274,16 @@ The rate lines are shown failing by the committed scenario `checker_selftest_rat
 list (a tap, a tool and a resume time that the traffic of `flags` cannot meet), and the tap
 and tool wire counts and the link drop of the PHY model by `tb_loop.sv`.
 
+The model tests of the two generation fixes (tests/model/test_long.py) were each seen to
+fail once. Keeping every sum in the probe code failed the two probe tests, letting two
+requests that exist only from the late estimate make a run ambiguous again failed the
+`skew_full` test, and letting no pair of requests do so failed the test that two sure
+reserve requests stay ambiguous.
+
 ## Not run
 
 * Out-of-context timing of the crossbar with any of the allocator changes, which were only
   simulated.
-* `RX_RESET_DROPS` and `UNCOVERED_FRAGMENTS`, which no expected file names, were not read.
+* The cause of the change in `skew_min` between the RTL of 08af884 and that of 5e82239.
+* The allocator changes above on the RTL of 5e82239.
 * A second testbench seed, and run lengths beyond those stated.
