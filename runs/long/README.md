@@ -137,7 +137,8 @@ specification sends each first fragment from the pool, so the model now gives up
 first fragment surely needs the reserve and meets another request. Otherwise it keeps every
 frame and every drop counter exact, with `RESERVE_GRANTS` and `RESERVE_USES` as bounds (0 to
 198 per parser). The expected frames, rate lines and drop counters are exactly those that the
-model before the merge wrote for this run, which bounded the reserve counters by 800.
+model of 867cae3, from before the merge, wrote for this run, which bounded the reserve
+counters by 800.
 
 In `tap_loss_rate` the probes on tap 2 make that tap's `RX_FRAMES`, `FRAMES_IN` and the probe
 tool's counts bounds, because a probe that starts while the receive MAC is still in reset
@@ -148,11 +149,11 @@ frames offered to the tap does not, so it is left out for the probed tap only. T
 keeps exactly the sums that read the same for every outcome of a probe (never entering, cut,
 dropped at the receive FIFO, received), and it bounds `RX_FIFO_DROPS` of the tap by one,
 for a probe that starts after the MAC's release and before the crossing reopens, which the
-specification counts there (the model before the merge expected zero). Every other line of
-the expected file is the same as that model's, besides the new counters. The other
+specification counts there (the model of 867cae3 expected zero). Every other line of the
+expected file is the same as that model's, besides the new counters. The other
 scenarios' expected files did not change (`npbmodel.gen` rewrote `tests/cases/` without a
 difference), and the long files of `line_rate_min`, `skew_small`, `skew_min`, `drain` and
-`drain_full` are the same as those of the model before the fix.
+`drain_full` are the same as those that the model of 5e82239 writes.
 
 ## Full skew at the envelope loses fragments
 
