@@ -112,8 +112,8 @@ Owner rules
   holds 15 contexts there. Held cells stay until their group leaves, so the grant is sure.
   A first fragment whose pool could exceed 240 with released cells that leave up to 20 us
   later than the model's estimate gets a bound of one on both counters, summed over a run.
-  Such possible requests may meet each other, since the reserve refuses only a request
-  that finds it taken, and the model refuses a scenario only when a sure request meets
+  Such possible requests may overlap, because they exist only if the device is slower than
+  the model's estimate, and the model refuses a scenario only when a sure request meets
   another one. The reserve cells are taken from no pool.
 
 Exact and conserved outcomes
