@@ -33,6 +33,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 9 | 31f3dd7 | 61,703 (73%) | run 8's netlist with the band floorplan, seeds 1 and 2 by hand: both routed in 8 to 9 minutes of router2; core_clk 74.7 and 78.5 MHz |
 | 10 | cc11997 | 62,765 (75%) | `make full`: all four seeds routed; seed 1 meets every clock but core_clk (84.2 MHz); tap clocks met on every seed; 4 crossing groups flagged; four-state run failed on new assertions |
 | 11 | 89c7e9e | 62,459 (74%) | `make full`: all four seeds routed; seed 4 misses only core_clk, by 0.10 ns (89.2 MHz); no crossing flagged; netlist smoke test did not build |
+| 12 | 3820ef9 | 62,493 (74%) | release run, `make full` from a clean checkout with an empty build folder: all four seeds routed, core_clk 76.9 to 86.7 MHz, seed 1 meets every other clock, no crossing flagged, no hold violation |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -403,7 +404,45 @@ core_clk. The crossing listing has 167 groups and flags none, so the accept requ
   own reset synchronizer nets, and the tools use the shared one there.
 * The picture check counted 26 of 50,154 held cells outside their regions.
 
-## Utilization against the estimate
+## Run 12: release run
+
+Run 12 is `make full` from a fresh clone of 3820ef9 with an empty build folder
+(`/var/cache/npb-release`, `build` linked to a new folder), seven jobs. 3820ef9 adds the tool
+port's registered full flag (e438764, 166.8 to 173.6 MHz core_clk out of context) and the
+netlist smoke test's reset hooks to run 11. Every seed routed in 20 to 25 minutes; 62,493
+TRELLIS_COMB (74%), 38,365 TRELLIS_FF, 199 DP16KD.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 20 | 76.9 | 127.0 | 191.0 | 499.0 | 179.1 | 164.1 | 159.8 | 158.6 |
+| 2 | 22 | 83.7 | 125.0 | 183.4 | 499.0 | 155.0 | 131.5 | 160.9 | 140.1 |
+| 3 | 23 | 86.7 | 122.6 | 211.6 | 426.6 | 156.7 | 140.3 | 159.0 | 163.8 |
+| 4 | 25 | 86.3 | 116.5 | 180.2 | 499.0 | 176.9 | 147.0 | 180.6 | 153.5 |
+
+nextpnr printed no hold violation, the report's own check gives +0.327 ns at worst, and the
+crossing listing of seed 1 has 167 groups with none flagged. Seed 1 meets every clock but
+core_clk. Seed 2's tx_clk misses 125 MHz by 0.001 ns (nextpnr prints 124.98 MHz).
+
+```
+- core_clk, seed 1: 13.01 ns, slack -1.89 ns, 8 logic cells: slices[2].owner.lists.refill_busy[0] -> slices[2].owner.lists.e_op[11] (CE)
+- core_clk, seed 2: 11.95 ns, slack -0.84 ns, 5 logic cells: xbar.bus_valid_2[0] -> xbar.tool_refund_length[34] (LSR)
+- core_clk, seed 3: 11.54 ns, slack -0.43 ns, 8 logic cells: slices[1].owner.lists.refill_busy[15] -> slices[1].owner.walk_head[7] (CE)
+- core_clk, seed 4: 11.59 ns, slack -0.48 ns, 6 logic cells: slices[3].owner.match.hits[49] -> slices[3].owner.match.hits[59] (CE)
+```
+
+core_clk stays open. Runs 9 to 12 were four attempts, each with its own cause and fix
+(floorplan; reset copies and port paths; owner and parser logic depth; tool FIFO), and the
+best figure is 89.2 MHz on run 11's seed 4. The worst paths are now spread over the
+owner's list engine (the refill state into the clock enables of the engine's operation and
+the expiry walker), the owner's hit register and the crossbar's refund path, each 5 to 8
+logic cells deep, and they move with the seed. They take 11.5 to 13.0 ns, most of it
+routing, so the spread of an owner over its region of about 80 by 20 tiles is the likely
+limit. A tighter owner region was not tried.
+The picture check counted 14 of 50,134 held cells outside their regions, and
+`runs/pnr/placement.png` is this run's seed 1.
+
+## Utilization against the estimate, runs 1 to 4
 
 LUT4 equivalents count a CCU2C as two LUT4 and a 16x4 distributed RAM as four, as they are
 packed. The unit figures come from synthesis of one instance out of context, times the
@@ -429,7 +468,7 @@ The owner engine alone is 3.5 times its share and 84% of the device. With the ow
 estimate and everything else as in run 4, the design would come to about 52,500 LUT4
 equivalents, 63% of the device before packing, which added 9% in run 4.
 
-## Out-of-context timing at 120 MHz
+## Out-of-context timing at 120 MHz, runs 1 to 4
 
 | Unit | Run 1 | Run 2 | Run 3 | Run 4 |
 |---|---|---|---|---|
@@ -443,7 +482,7 @@ Info: Max frequency for clock 'clk': 122.31 MHz (PASS at 120.00 MHz)
 Info: Max frequency for clock 'clk': 127.94 MHz (PASS at 120.00 MHz)
 ```
 
-## Causes and proposed fixes
+## Causes and proposed fixes after run 4
 
 Owner size. Most of the area is in the match stage (9,600 LUT4 equivalents per instance in
 run 2) and the release lists (6,600). The match keeps its interval state, records and
@@ -505,7 +544,7 @@ Info: pin 'mdio$tr_io' constrained to Bel 'X9/Y95/PIOB'.
 Info: pin 'phy_reset_n[0]$tr_io' constrained to Bel 'X13/Y95/PIOA'.
 ```
 
-The bank's VCCIO in a routed configuration was not checked, because nothing was routed.
+Since run 7 the report also reads the routed configuration of the committed seed, which sets bank 8 to 3V3 (run 12 too).
 
 ## Hold in nextpnr 0.11
 
@@ -518,15 +557,8 @@ exceeds. The hold of the I/O cells against the PHYs is analysed by neither.
 
 ## Not run or not checked
 
-- Runs 1 to 4 placed nothing; runs 5 and 6 have no routed result from `flow/full.sh`. Run 7
-  is the first with every seed routed, the crossing listing, hold, the picture and the
-  bitstream.
-- The commits after 2d39bce (owner block RAM ports, reset copies, registered `core_ready`)
-  were not placed.
-- The release checks under `tests/release/` were not part of commits daebd55 to b0657eb, so
-  those runs report them as missing. In run 4 the line coverage check passed (17 scenarios,
-  95.8% of 3,124 RTL lines against the bar of 90%). The netlist smoke test was still
-  compiling the synthesized netlist in Verilator after 65 minutes, and we stopped the run
-  there, so neither it nor the four-state run has a result.
-- Time per seed is unknown. Run 1's seeds had reached iteration 151 of global placement after
-  7 minutes.
+- Runs 1 to 4 placed nothing; runs 5, 6 and 9 were placed by hand outside `flow/full.sh`,
+  and run 8 was stopped before any seed routed.
+- nextpnr models no clock skew and no insertion delay from the PCLKT pins, so neither the
+  hold figures nor the receive I/O timing include them (doc/io_timing.rst).
+- No seed beyond 1 to 4 was placed, and no placer setting was swept.

@@ -163,3 +163,24 @@ the checkout.
 Every RTL assertion is now gated by its domain's reset, so the four-state run fails on any
 assertion message, before or after the core is ready. The weakest files at be553fb are
 `npb_regs.sv` (90.2%) and `npb_owner_lists.sv` (90.7%).
+
+## Runs 10 to 12
+
+Run 10 (cc11997) failed the four-state run on 20 assertion messages: the receive FIFO's
+full check before the taps' rx_clk domains first reset, and an owner check written with
+`$onehot0` of a concatenation, which Icarus evaluates wrongly. Both were fixed in 31be092
+(runs/pnr, run 10). Run 11 (89c7e9e) could not build the netlist smoke test, because the
+testbench now waits for reset nets that the netlist does not keep; 3820ef9 takes them from
+the netlist's own reset synchronizers.
+
+Run 12 is the release run, `make full` from a clean checkout of 3820ef9 with an empty build
+folder:
+
+| Check | Result | Figures |
+|---|---|---|
+| Coverage | pass | 97.0% (3,539 of 3,647 lines), 12 lines excluded, 25 scenarios |
+| Netlist smoke test | pass | `line_rate_min`, 728 checks; build 900 s, run 269 s |
+| Four-state run | pass | 79,206 checks of the control outputs from 21.7 us to 84.9 us, no RTL assertion message |
+
+The weakest files are `npb_owner_lists.sv` (90.7%, 479 of 528 lines) and `npb_regs.sv`
+(90.9%, 149 of 164 lines).
