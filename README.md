@@ -13,16 +13,17 @@ sets the hash key, tool map and timeouts over SPI. All RTL is SystemVerilog.
 |---|---|
 | `rtl/` | RTL: `npb_top.sv`, clocks, and one folder per unit (`tap`, `parser`, `xbar`, `owner`, `tool`, `host`, `common`) |
 | `constraints/npb.lpf` | pins, I/O standards and clocks of the 59 top-level ports |
+| `constraints/npb_floorplan.py` | floorplan for nextpnr's `--pre-place`: block RAM sites and logic regions per slice band |
 | `doc/` | specification, interface note, pin plan, unit notes, verification plan, design review table, protocol models |
-| `model/` | bit-exact reference model in Python (`npbmodel`): packet builder, Toeplitz hashes, parser, reference broker, scenario generator |
+| `model/` | bit-exact reference model in Python (`npbmodel`): packet builder, Toeplitz hashes, parser, reference broker, scenario generator, release-length rate runs |
 | `models/` | Murphi protocol models, checked with Rumur by `make model` |
 | `tests/cases/` | scenarios written by the model (stimulus and expected results), planted-bug table inputs |
 | `tests/top/` | self-checking top-level testbench (Verilator) |
 | `tests/unit/` | unit testbenches |
-| `tests/model/`, `tests/pins/` | tests of the model and of the pin checker |
+| `tests/model/`, `tests/pins/`, `tests/flow/` | tests of the model, the pin checker and the slice check |
 | `tests/release/` | line coverage, netlist smoke test and four-state run of the full-size flow |
 | `tests/mutants/table.csv` | planted-bug table |
-| `flow/` | synthesis, packing, out-of-context timing, place and route, reports |
+| `flow/`, `scripts/` | synthesis, packing, out-of-context timing, place and route, reports; pin, slice and planted-bug checks |
 | `runs/` | run records with report excerpts |
 
 ## Build and test
