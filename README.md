@@ -180,7 +180,9 @@ are named where they carry the detail.
    only. Tool TX_CTL is checked from 20 ns after each tool's reset copy rises, link drops
    happen only after the traffic has drained, and the rate lines of the tools allow the
    37 us burst tolerance. The planted faults that show the pin and counter checks failing
-   were run once, not in CI.
+   were run once, not in CI. `tap_loss_rate` does not check the count of frames offered to
+   the probed tap, and its bound of one extra `RX_CUT_FRAMES` is looser than the
+   specification's rule that a frame in progress when the reset ends never enters.
 8. **Netlist smoke test.** One scenario only (`line_rate_min`): the netlist build takes about
    15 minutes and the run 4 minutes. Domain-reset scenarios cannot run on the netlist.
 9. **I/O timing.** The receive budget needs the clock's insertion delay from the PCLKT pin to
@@ -199,3 +201,8 @@ are named where they carry the detail.
     and host are still flattened into the top level, so a merge inside the crossbar's
     per-port logic would not be caught, and `flow/synth.sh` names the four kept module
     types by hand.
+13. **Small margins.** Out of context the crossbar meets 120 MHz on seed 2 by 0.02 ns, from a
+    queue's output word into the redirect queue's start flag (runs/ooc/xbar.md). Crafted
+    fragment identifications leave the parser 2.1 cycles a frame of margin to its 86-cycle
+    bound (doc/parser.rst). An SPI counter read must return within 6 SCLK periods since MISO
+    leaves on the rising edge, 178 ns of margin at 20 MHz (doc/host.rst).
