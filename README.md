@@ -202,7 +202,6 @@ are named where they carry the detail.
     per-port logic would not be caught, and `flow/synth.sh` names the four kept module
     types by hand.
 13. **Small margins.** Out of context the crossbar meets 120 MHz on seed 2 by 0.02 ns, from a
-    queue's output word into the redirect queue's start flag (runs/ooc/xbar.md). Crafted
-    fragment identifications leave the parser 2.1 cycles a frame of margin to its 86-cycle
-    bound (doc/parser.rst). An SPI counter read must return within 6 SCLK periods since MISO
-    leaves on the rising edge, 178 ns of margin at 20 MHz (doc/host.rst).
+    queue's output word into the redirect queue's start flag (runs/ooc/xbar.md). An SPI
+    counter read must return within 6 SCLK periods since MISO leaves on the rising edge,
+    178 ns of margin at 20 MHz (doc/host.rst).
