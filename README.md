@@ -57,8 +57,9 @@ Outside CI:
 | `bash tests/top/run.sh long tap_loss_rate` | a tap loses RXC in mid-datagram, the others at line rate, resume time measured |
 | `PYTHONPATH=model python3 -m npbmodel.gen` | regenerate the committed scenarios |
 
-`build/` holds every output and is not committed. CI passed on a clean clone of 7aaff0a with
-an empty HOME in 503 s, and that commit packs into 62,493 TRELLIS_COMB (74%) and 199 DP16KD.
+`build/` holds every output and is not committed. CI passed on clean clones of 7aaff0a and
+b93cdd4 with an empty HOME in 503 s and 607 s, and both pack into 62,493 TRELLIS_COMB (74%)
+and 199 DP16KD.
 
 ## Status
 
