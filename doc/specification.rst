@@ -886,6 +886,36 @@ SPI (CS_N high)    The shift logic is reset. A transaction in progress does noth
                    handshake and registers are not touched.
 =================  =========================================================================
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+``core_rst`` and ``tx_rst`` are asserted for 256 cycles of the 25 MHz reference after
+configuration and whenever their PLL is out of lock, and are released by a two-flop
+synchronizer in their own clock. ``core_rst`` is copied as the die is laid out, so that
+no reset net crosses it:
+
+==========================================  ==========================================
+Copy                                        Drives
+==========================================  ==========================================
+one synchronizer per slice, crossbar, host  the copies below, released together two
+                                            cycles after ``core_rst``
+one register per tap, parser, owner and     that unit (a tap and a tool only on the
+tool of each slice                          ``core_clk`` side), and the slice's
+                                            side-band pipes from the owner's copy
+one register per crossbar source and sink,  that part of the crossbar
+and one for the rest of the crossbar
+one register for the host                   the host
+==========================================  ==========================================
+
+The parsers' reserve requests to the owners cross in pipes reset by the crossbar's
+synchronizer output directly, so they clear one cycle before the units behind them.
+
+Every unit so leaves reset in the same ``core_clk`` cycle, three cycles after
+``core_rst``. The registered copies start in reset at configuration. ``core_ready`` is
+registered once per tap and per tool, next to it, because each carries it into its own
+clock. The taps' ``rx_clk`` domains and the tools' ``tx_clk`` sides take their resets
+through synchronizers of their own (Tap receive MAC, Tool scheduler and transmit MAC).
+
 Tap clock loss
 ~~~~~~~~~~~~~~
 
