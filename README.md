@@ -73,6 +73,11 @@ fragments at admission. The VERSION register reads 0x00010000 (1.0). The commits
 3820ef9 change documents, run records, and the model's long-run generator and its tests
 only, and leave the committed scenarios unchanged.
 
+The hand-off documents describe the RTL and constraints of 3820ef9: the pin and bank plan
+and the floorplan (doc/pin_plan.rst), the clock and reset plan (doc/specification.rst,
+Clocks and Resets, clock loss and link loss), the I/O timing budgets (doc/io_timing.rst) and
+what is seen at the ports and registers (doc/interface.rst).
+
 Figures name the run and commit that made them. Targets are those of the requirements and
 the specification. Nothing below is eased.
 
