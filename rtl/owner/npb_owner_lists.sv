@@ -111,6 +111,7 @@ module npb_owner_lists
   logic [4:0]  prefetch_next;
   logic [4:0]  prefetch_list;
   logic [4:0]  prefetch_busy_list;
+  logic [19:0] prefetch_busy_onehot;
 
   logic [9:0]  hm_rl, hm_act;         // marks ahead of the head frame
   logic [9:0]  hf_rl, hf_act, hf_pick, hf_prefetch;
@@ -825,15 +826,8 @@ module npb_owner_lists
       e_block  <= 1'b0;
     end else begin
       e_mark_done <= e_active && e_step == 3'd0 && e_next_step == 3'd1 && !e_done && !e_stall;
-      if (take_op) begin
-        e_active <= 1'b1;
-        e_op     <= queue_head;
-        e_step   <= queue_head[OP_MARK] ? 3'd0 : 3'd1;
-      end else if (e_done) begin
-        e_active <= 1'b0;
-      end else if (e_active) begin
-        e_step <= e_next_step;
-      end
+      if (take_op)     e_active <= 1'b1;
+      else if (e_done) e_active <= 1'b0;
       // the group of an append is read at its first step; a grant of the group's last frame
       // before the append sends the frame to the free list instead
       if (e_active && e_kind == OP_APPEND && e_step == 3'd1) begin
@@ -858,7 +852,6 @@ module npb_owner_lists
         at_head_q <= sel_valid && (act_hit && p_frame ? p_frame_value == g_tail_q
                                                       : hf_act_ram_data == g_tail_q);
       end
-      if (take_op) e_words <= frame_words(queue_head[OP_REC + 5 +: 11]);
       if (e_start_block) begin
         e_block      <= 1'b1;
         e_block_list <= g_list;
@@ -867,6 +860,17 @@ module npb_owner_lists
       if (e_end_block) e_block <= 1'b0;
       if (e_active && e_step == 3'd4 && rd2_valid && rd2_who == 2'd0) e_old <= walk_data;
     end
+  end
+
+  // The operation and its step are kept apart from the engine's other registers, so that
+  // their enables come from the take alone. In one if/else chain with the done and stall
+  // terms, synthesis folded those terms into the clock enable of every operation bit.
+  always_ff @(posedge clk) begin
+    if (take_op) begin
+      e_op    <= queue_head;
+      e_words <= frame_words(queue_head[OP_REC + 5 +: 11]);
+    end
+    e_step <= take_op ? (queue_head[OP_MARK] ? 3'd0 : 3'd1) : e_next_step;
   end
 
   // ==========================================================================================
@@ -1171,20 +1175,23 @@ module npb_owner_lists
       prefetch_need_q  <= '0;
     end else begin
       prefetch_need_q  <= prefetch_need;
-      // a new head frame needs its own prefetch
-      prefetched <= prefetched_view;
+      // A new head frame needs its own prefetch. The done is applied bit by bit from a
+      // one-hot copy of the busy list, which keeps a 20-way select of the views off it.
+      for (int l = 0; l < LISTS; l++) begin
+        if (prefetch_done && prefetch_busy_onehot[l])
+          prefetched[l] <= prefetch_fresh && !(p_valid && p_onehot[l] && (p_frame || p_valid_flag))
+                           && valid_view[l] && loaded_view[l];
+        else
+          prefetched[l] <= prefetched_view[l];
+      end
       if (prefetch_accept)  prefetch_fresh <= 1'b1;
       else if (head_moved) prefetch_fresh <= 1'b0;
-      if (prefetch_done) begin
-        prefetched[prefetch_busy_list] <= prefetch_fresh && !head_moved
-                                          && valid_view[prefetch_busy_list]
-                                          && loaded_view[prefetch_busy_list];
-        prefetch_busy <= 1'b0;
-      end
+      if (prefetch_done) prefetch_busy <= 1'b0;
       if (prefetch_abort) prefetch_busy <= 1'b0;
       if (prefetch_accept) begin
-        prefetch_busy      <= 1'b1;
-        prefetch_busy_list <= prefetch_list;
+        prefetch_busy        <= 1'b1;
+        prefetch_busy_list   <= prefetch_list;
+        prefetch_busy_onehot <= onehot(prefetch_list);
       end
 
       // one request at a time, picked from registers
