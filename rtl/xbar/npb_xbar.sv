@@ -96,14 +96,32 @@ module npb_xbar
   logic [3:0]   bus_valid;
   logic [275:0] bus_word;
   logic [11:0]  bus_dest;
+  logic [3:0]   source_grant;
+  logic [19:0]  source_grant_list;
 
   for (genvar b = 0; b < 4; b++) begin : g_source
+    logic source_ready;      // ready, kept beside the source's queues
+
     npb_reg_copy #(.INIT(1'b1)) reset_copy (.clk(clk), .in(rst), .out(source_rst[b]));
+
+    always_ff @(posedge clk) begin
+      if (source_rst[b]) source_ready <= 1'b0;
+      else               source_ready <= 1'b1;
+    end
+
+    // The owner grant crosses from the source, at the parser's end of the band, to the
+    // owner's list engine in one register stage of its own. The owner's reply is a stream
+    // that the source waits for, so the extra cycle changes no decision.
+    always_ff @(posedge clk) begin
+      if (source_rst[b]) ol_grant[b] <= 1'b0;
+      else               ol_grant[b] <= source_grant[b];
+      ol_grant_list[5*b +: 5] <= source_grant_list[5*b +: 5];
+    end
 
     npb_xbar_source source (
       .clk              (clk),
       .rst              (source_rst[b]),
-      .ready            (ready),
+      .ready            (source_ready),
       .pq_valid         (pq_valid[b]),
       .pq_queue         (pq_queue[3*b +: 3]),
       .pq_data          (pq_data[64*b +: 64]),
@@ -130,8 +148,8 @@ module npb_xbar
       .rep_d0_group_end (rep_d0_group_end[b]),
       .rep_d0_frame     (rep_d0_frame[b]),
       .ol_head_valid    (list_valid_r[20*b +: 20]),
-      .ol_grant         (ol_grant[b]),
-      .ol_grant_list    (ol_grant_list[5*b +: 5]),
+      .ol_grant         (source_grant[b]),
+      .ol_grant_list    (source_grant_list[5*b +: 5]),
       .oo_valid         (oo_valid[b]),
       .oo_data          (oo_data[64*b +: 64]),
       .oo_sop           (oo_sop[b]),
@@ -150,6 +168,7 @@ module npb_xbar
   logic [3:0]   rep_done_p, rep_cancel_p, rep_d0_p, rep_d0_group_end_p, rep_d0_frame_p;
   logic [7:0]   rep_tool_p;
   logic [11:0]  rep_d0_sub_p;
+  logic [3:0]   tool_cancel_p;               // a cancelled grant per tool
 
   logic [3:0]   sched_grant_valid, sched_grant_owner, sched_grant_cond;
   logic [11:0]  sched_grant_queue;
@@ -162,6 +181,7 @@ module npb_xbar
       head_valid_p <= '0;
       rep_done_p   <= '0;
       rep_cancel_p <= '0;
+      tool_cancel_p <= '0;
       rep_d0_p     <= '0;
       grant_valid  <= '0;
       pop          <= '0;
@@ -169,6 +189,11 @@ module npb_xbar
       head_valid_p <= head_valid;
       rep_done_p   <= rep_done;
       rep_cancel_p <= rep_cancel;
+      // The cancels are decoded by tool here, a cycle ahead of the reservation counts.
+      tool_cancel_p <= '0;
+      for (int t = 0; t < 4; t++)
+        for (int b = 0; b < 4; b++)
+          if (rep_cancel[b] && rep_tool[2*b +: 2] == 2'(t)) tool_cancel_p[t] <= 1'b1;
       rep_d0_p     <= rep_d0;
       grant_valid  <= sched_grant_valid;
       pop          <= sched_pop;
@@ -284,6 +309,7 @@ module npb_xbar
     .rep_done          (rep_done_p),
     .rep_cancel        (rep_cancel_p),
     .rep_tool          (rep_tool_p),
+    .tool_cancel       (tool_cancel_p),
     .rep_d0            (rep_d0_p),
     .rep_d0_sub        (rep_d0_sub_p),
     .rep_d0_group_end  (rep_d0_group_end_p),

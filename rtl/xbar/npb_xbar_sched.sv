@@ -15,6 +15,7 @@ module npb_xbar_sched #(
   input  logic [3:0]   rep_done,
   input  logic [3:0]   rep_cancel,
   input  logic [7:0]   rep_tool,       // tool of a cancelled grant or of a streamed D0
+  input  logic [3:0]   tool_cancel,    // rep_cancel decoded by tool
   input  logic [3:0]   rep_d0,
   input  logic [11:0]  rep_d0_sub,     // list within the tool, 4 for the free list
   input  logic [3:0]   rep_d0_group_end,
@@ -304,18 +305,10 @@ module npb_xbar_sched #(
   end
 
   // RESERVATION COUNTS
-  // The reservations of a tool are all on one bus, so at most one cancel per tool arrives in
-  // a cycle.
   logic [7:0]  bus_next;
   logic [15:0] con_next;
-  logic [3:0]  tool_cancel;
 
   always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      tool_cancel[t] = 1'b0;
-      for (int b = 0; b < 4; b++)
-        if (rep_cancel[b] && rep_tool[2*b +: 2] == 2'(t)) tool_cancel[t] = 1'b1;
-    end
     for (int b = 0; b < 4; b++)
       bus_next[2*b +: 2] = COUNT_STEP[2*{bus_count[2*b +: 2], granted[b], rep_done[b], 1'b0} +: 2];
     for (int j = 0; j < 4; j++)
@@ -469,6 +462,9 @@ module npb_xbar_sched #(
         assert ($countones(rep_cancel & {rep_tool[7:6] == 2'(t), rep_tool[5:4] == 2'(t),
                                          rep_tool[3:2] == 2'(t), rep_tool[1:0] == 2'(t)}) <= 1)
           else $error("xbar sched: two cancels for tool %0d", t);
+        assert (tool_cancel[t] == ((rep_cancel & {rep_tool[7:6] == 2'(t), rep_tool[5:4] == 2'(t),
+                                                  rep_tool[3:2] == 2'(t), rep_tool[1:0] == 2'(t)}) != 4'd0))
+          else $error("xbar sched: cancel of tool %0d decoded wrongly", t);
       end
   end
 `endif
