@@ -1,4 +1,5 @@
 rtl/npb_pkg.sv
+rtl/common/npb_reg_copy.sv
 rtl/host/npb_spi.sv
 rtl/host/npb_regs.sv
 rtl/host/npb_stats.sv

@@ -117,7 +117,12 @@ module npb_stats (
   logic [1:0] op0, op1, op2, op3;
   logic [7:0] index0, index1, index2, index3;
 
+  logic       take_host;
+  logic [7:0] index_next;
+
   assign sweeping  = !sweep_count[8];
+  assign take_host = host_pending && !(op2 != OP_HOST && op2 != OP_IDLE && index2 == host_index);
+  assign index_next = sweeping ? sweep_count[7:0] : take_host ? host_index : scan_index;
   assign scan_next = scan_index[3:0] == LAST[4 * scan_index[7:6] +: 4] ? {scan_index[7:4] + 4'd1, 4'd0}
                                                               : scan_index + 8'd1;
 
@@ -134,17 +139,15 @@ module npb_stats (
         host_pending <= 1'b1;
         host_index   <= read_index;
       end
+      index0 <= index_next;
       if (sweeping) begin
         op0         <= OP_SWEEP;
-        index0      <= sweep_count[7:0];
         sweep_count <= sweep_count + 9'd1;
-      end else if (host_pending && !(op2 != OP_HOST && op2 != OP_IDLE && index2 == host_index)) begin
+      end else if (take_host) begin
         op0          <= OP_HOST;
-        index0       <= host_index;
         host_pending <= 1'b0;
       end else begin
         op0        <= OP_SCAN;
-        index0     <= scan_index;
         scan_index <= scan_next;
       end
     end
@@ -153,11 +156,20 @@ module npb_stats (
   // STAGE 1: RAM READ, ACCUMULATOR OF EACH UNIT
   logic [ACC_BITS-1:0]  unit_acc [16];
   logic [BYTE_BITS-1:0] byte_acc1;
+  logic [3:0]           acc_index [4];
+
+  // The accumulator select drives a 16-way multiplexer per bit of every unit, so each
+  // group of four units gets its own copy of the counter index.
+  for (genvar g = 0; g < 4; g++) begin : acc_index_copies
+    for (genvar i = 0; i < 4; i++) begin : bits
+      npb_reg_copy copy (.clk, .in(index_next[i]), .out(acc_index[g][i]));
+    end
+  end
 
   always_ff @(posedge clk) begin
     counters_q <= counters[index0];
     for (int u = 0; u < 16; u++)
-      unit_acc[u] <= accumulator[16 * u + int'(index0[3:0])];
+      unit_acc[u] <= accumulator[16 * u + int'(acc_index[u / 4])];
     byte_acc1 <= byte_accumulator[{index0[7], index0[5:4]}];
   end
 
