@@ -705,9 +705,10 @@ module npb_owner_lists
       end
     end
 
-    // the link of a new item behind the tail frame
-    if (act == A_LINK && sel_valid) begin
-      w_valid   = 1'b1;
+    // The link of a new item behind the tail frame. No step of a link writes otherwise, so
+    // the list's valid flag is needed by the write enable only, not by the data.
+    if (act == A_LINK) begin
+      w_valid   = sel_valid;
       w_address = sel_tail_frame;
       w_data    = {act_first, sel_tail_marks[8:0], act_group_start, sel_tail_rec};
     end else if (act == A_APPEND_TAIL) begin
