@@ -36,11 +36,14 @@ RAM_ROWS = {
 # LOGIC REGIONS
 # Column ranges per unit. The owner region starts two columns left of its first block RAM,
 # so it is found when the sites are assigned. Regions may overlap, and cells of other
-# units may use them.
+# units may use them. The tool port sits between its transmit FIFO (columns 114 to 120)
+# and its pins on the right edge. Left free, run 12 spread a transmit MAC from column 59
+# to 124 and missed tx_clk on three seeds of four.
 LOGIC_COLUMNS = {
     "parser": (2, 48),
     "source": (2, 60),
     "sink": (30, LAST_COLUMN),
+    "tool": (96, LAST_COLUMN),
 }
 
 

@@ -135,11 +135,11 @@ Within a band the parser and the crossbar source sit at the left, where the tap 
 arrives, and the owner and the crossbar sink take the rest of the band towards the tool
 pins. ``constraints/npb_floorplan.py`` puts the plan into nextpnr with ``--pre-place``: it
 places every block RAM of the slices and of the crossbar on a fixed site, and it holds the
-LUTs and distributed RAMs of each owner, parser, crossbar source and crossbar sink in a
-rectangular region of its band. Flip-flops are not held: nextpnr packs a flip-flop with the
+LUTs and distributed RAMs of each owner, parser, crossbar source, crossbar sink and tool
+port in a rectangular region of its band. Flip-flops are not held: nextpnr packs a flip-flop with the
 LUT that feeds it, so most of them follow their LUTs, and with flip-flops held HeAP's
-legalisation did not finish on one seed of two (runs/pnr, run 9). The crossbar scheduler, the host, the taps, the tools and the side-band pipes are
-left to the placer.
+legalisation did not finish on one seed of two (runs/pnr, run 9). The crossbar scheduler,
+the host, the taps and the side-band pipes are left to the placer.
 
 The logic fabric has columns 2 to 124 and rows 2 to 93, with no logic in the block RAM
 rows (22, 46, 70 and 82) or the multiplier rows (10, 34 and 58). A block RAM row has 52
@@ -222,11 +222,15 @@ parser ``k``       2 to 48                                 band ``k`` (from
                                                            row 22 for slice 1)
 source ``k``       2 to 60                                 band ``k``
 sink ``k``         30 to 124                               band ``k``
+tool ``k``         96 to 124                               band ``k``
 =================  ======================================  ==================
 
 An owner region is 83 to 87 columns wide and about 1,600 to 1,900 tiles, so an owner fills
-it to about 55 to 60%, with room for the sink and the tool. Regions may overlap, and cells
-that are not held may use them.
+it to about 55 to 60%, with room for the sink and the tool. The tool region lies between
+the transmit FIFOs (columns 114 to 120) and the tool pins on the right edge. In run 12,
+before it existed, a transmit MAC was spread from column 59 to 124, and routes of 2.5 ns
+inside a path of four LUTs missed ``tx_clk`` on three seeds of four. Regions may overlap,
+and cells that are not held may use them.
 
 The script fails when a unit's count of block RAMs differs from the plan or when a
 region holds no cell, so a renamed instance or a changed memory cannot fall back to the
