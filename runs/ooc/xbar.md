@@ -138,3 +138,19 @@ Every seed meets 120 MHz, seed 2 by 0.02 ns. Its worst path (8.31 ns) runs insid
 from a queue's output word register into the start flag of the redirect queue. The unit packs
 into 6,136 TRELLIS_COMB and 40 DP16KD. Seed 2's margin is that of one placement, so the
 crossbar's path from the queue heads into the start decision is the next to cut.
+
+## Wire-stage decodes and the owner grant register (2215edb)
+
+2215edb decodes the grant cancels by tool in the wire stage, stops clearing the refund length,
+adds a wire register to each owner grant and gives each source its own ready register. These
+are the crossbar's paths of the full design's run 12 (runs/pnr). Same command, seeds 1 to 4:
+
+| Seed | 6d3e0e5 | 2215edb | Worst path of 2215edb |
+|---|---|---|---|
+| 1 | 139.55 MHz | 143.10 MHz | 6.99 ns, source 2 queue output word to the source's action |
+| 2 | 120.35 MHz | 139.37 MHz | 7.18 ns, source 1 queue output word to the redirect queue's start |
+| 3 | 141.58 MHz | 142.49 MHz | 7.02 ns, scheduler `recent` to the reservation counts |
+| 4 | 142.65 MHz | 143.45 MHz | 6.97 ns, scheduler tool mask to the tool's list |
+
+Every seed has at least 1.2 ns of slack at 120 MHz. The unit packs into 6,136 TRELLIS_COMB
+and 40 DP16KD, as before.
