@@ -83,7 +83,10 @@ module npb_event_cross #(
   // DESTINATION SIDE
   logic [1:0]                  request_sync;
   logic                        seen;
+  logic                        taken;         // captured holds a new handshake
   logic                        busy;
+  logic [COUNT_BITS-1:0]       captured [EVENTS];
+  logic [ACCUMULATOR_BITS-1:0] captured_amount;
   logic [COUNT_BITS-1:0]       remaining [EVENTS];
   logic [ACCUMULATOR_BITS-1:0] remaining_amount;
   logic                        finished;
@@ -102,25 +105,39 @@ module npb_event_cross #(
     if (dst_rst) begin
       request_sync     <= '0;
       seen             <= 1'b0;
+      taken            <= 1'b0;
       busy             <= 1'b0;
       remaining_amount <= '0;
       for (int i = 0; i < EVENTS; i++) remaining[i] <= '0;
     end else begin
       request_sync <= {request_sync[0], request};
-      if (!busy) begin
+      taken        <= 1'b0;
+      if (!busy && !taken) begin
         if (request_sync[1] != seen) begin
-          // carry is stable here, the source holds it until it sees the new level of seen
-          seen             <= request_sync[1];
-          busy             <= 1'b1;
-          remaining_amount <= carry_amount;
-          for (int i = 0; i < EVENTS; i++) remaining[i] <= carry[i];
+          seen  <= request_sync[1];
+          taken <= 1'b1;
         end
+      end else if (taken) begin
+        busy             <= 1'b1;
+        remaining_amount <= captured_amount;
+        for (int i = 0; i < EVENTS; i++) remaining[i] <= captured[i];
       end else begin
         if (finished) busy <= 1'b0;
         for (int i = 0; i < EVENTS; i++)
           if (remaining[i] != '0) remaining[i] <= remaining[i] - 1'b1;
         remaining_amount <= remaining_amount - ACCUMULATOR_BITS'(dst_amount);
       end
+    end
+  end
+
+  // CAPTURE
+  // carry is stable here, because the source holds it until it sees the new level of seen.
+  // It is taken into a register of its own with no logic in front, so the crossing's data
+  // path is a bare route.
+  always_ff @(posedge dst_clk) begin
+    if (!busy && !taken && request_sync[1] != seen) begin
+      captured_amount <= carry_amount;
+      for (int i = 0; i < EVENTS; i++) captured[i] <= carry[i];
     end
   end
 
