@@ -358,17 +358,57 @@ class Timing:
         self.launch, self.capture, self.arcs = classify(netlist)
         self.arrival = collections.defaultdict(dict)     # pin -> {launch clock: (min, max)}
         self.capture_clock = {}
+        self.ambiguous = 0
+        memo = {}
         for net in report.get("detailed_net_timings", []):
-            launch = event_clock(net["event"])
+            # nextpnr writes one launch event per net, that of its first arrival, although each
+            # sink carries an arrival per launch clock. The launch clocks are therefore taken
+            # from the registers in the net's fan-in. Where there are several, the arrivals
+            # cannot be told apart, and each launch clock gets their full range, which can only
+            # make a path look longer and a hold margin smaller.
+            launches = self.launch_clocks((net["driver"], net["port"]), memo)
+            if not launches:
+                launches = {event_clock(net["event"])}
+            arrivals = collections.defaultdict(list)
             for end in net["endpoints"]:
                 pin = (end["cell"], end["port"])
-                low, high = end["delay"]
-                old = self.arrival[pin].get(launch)
-                if old:
-                    low, high = min(low, old[0]), max(high, old[1])
-                self.arrival[pin][launch] = (low, high)
+                arrivals[pin].append(end["delay"])
                 if event_clock(end["event"]):
                     self.capture_clock[pin] = event_clock(end["event"])
+            if len(launches) > 1:
+                self.ambiguous += 1
+            for pin, delays in arrivals.items():
+                low = min(d[0] for d in delays)
+                high = max(d[1] for d in delays)
+                for launch in launches:
+                    old = self.arrival[pin].get(launch)
+                    self.arrival[pin][launch] = (min(low, old[0]), max(high, old[1])) if old else (low, high)
+
+    def launch_clocks(self, driver, memo):
+        """Clocks of the registers and RAM outputs that reach a driver pin through logic."""
+        stack = [driver]
+        visiting = set()
+        while stack:
+            pin = stack[-1]
+            if pin in memo:
+                stack.pop()
+                continue
+            if pin in self.launch or pin[0] not in self.arcs:
+                memo[pin] = frozenset([self.launch[pin]]) if pin in self.launch else frozenset()
+                stack.pop()
+                continue
+            sources = [self.netlist.driver.get(self.netlist.bit(pin[0], port)) for port in self.arcs[pin[0]][0]]
+            sources = [source for source in sources if source is not None]
+            # a loop through logic is cut where it closes
+            pending = [source for source in sources if source not in memo and source not in visiting]
+            if pending and pin not in visiting:
+                visiting.add(pin)
+                stack.extend(pending)
+                continue
+            memo[pin] = frozenset().union(*(memo.get(source, frozenset()) for source in sources))
+            visiting.discard(pin)
+            stack.pop()
+        return set(memo[driver])
 
     def endpoints(self):
         """Yield (capture pin, capture clock, launch clock, min and max arrival) of sequential inputs."""
@@ -568,6 +608,7 @@ def seed_report(seed, directory, design, out):
 
     # worst paths per clock, and hold on the same clock
     worst = collections.defaultdict(dict)
+    longest_same_edge = {}
     hold_worst = {}
     crossings = []
     for pin, capture, launch, low, high in timing.endpoints():
@@ -585,6 +626,8 @@ def seed_report(seed, directory, design, out):
         best = worst[clock].get(pin[0])
         if best is None or slack < best[0]:
             worst[clock][pin[0]] = (slack, total, pin, launch)
+        if launch[1] == capture[1]:
+            longest_same_edge[clock] = max(longest_same_edge.get(clock, 0.0), total)
         if launch[1] == capture[1]:
             hold_slack = low - hold
             if clock not in hold_worst or hold_slack < hold_worst[clock][0]:
@@ -607,7 +650,9 @@ def seed_report(seed, directory, design, out):
             end = design.register(netlist, pin[0])
             lines.append(f"  - {total:.2f} ns, slack {slack:+.2f} ns, {levels} logic cells: "
                          f"{start} -> {end} ({pin[1]})")
-        mine = ranked[0][1]
+        # nextpnr's critical path of a clock is its worst path from an edge to the same edge,
+        # while the ranking above also holds half-cycle paths of the other edge.
+        mine = longest_same_edge.get(clock, ranked[0][1])
         theirs = reported.get(clock)
         if theirs is None:
             lines.append("  - nextpnr printed no critical path for this clock to compare with.")
@@ -632,10 +677,13 @@ def seed_report(seed, directory, design, out):
 
 # CLOCK CROSSINGS
 
-def crossing_report(seed_result, design):
+def crossing_report(seed_result, design, listing=True):
+    """Every crossing group of a seed, or only the flagged ones when listing is False."""
     netlist = seed_result["netlist"]
     timing = seed_result["timing"]
-    lines = [f"## Clock crossings (seed {seed_result['seed']})", ""]
+    title = f"## Clock crossings (seed {seed_result['seed']})" if listing else \
+        f"## Clock crossings (seed {seed_result['seed']}, flagged groups only)"
+    lines = [title, ""]
     groups = {}
     for pin, capture_key, launch_key, time in seed_result["crossings"]:
         cells, levels = timing.trace(pin, launch_key)
@@ -674,6 +722,8 @@ def crossing_report(seed_result, design):
         if verdict not in ("synchronizer", "reset synchronizer", "handshake data", "FIFO storage") or over:
             flagged += 1
         note = verdict + (", OVER BOUND" if over else "")
+        if not listing and note in ("synchronizer", "reset synchronizer", "handshake data", "FIFO storage"):
+            continue
         lines.append(f"| {launch} | {capture} | {start} | {end} | {port} | {entry['bits']} | {entry['levels']} | "
                      f"{entry['delay']:.2f} | {bound:.2f} | {note} |" if bound else
                      f"| {launch} | {capture} | {start} | {end} | {port} | {entry['bits']} | {entry['levels']} | "
@@ -683,7 +733,10 @@ def crossing_report(seed_result, design):
     if not groups:
         fail("no clock crossings found in the routed netlist, the listing cannot be right")
     if flagged:
-        fail(f"{flagged} clock crossing groups are unsynchronized or over their bound")
+        fail(f"seed {seed_result['seed']}: {flagged} clock crossing groups are unsynchronized or over their bound")
+    if not listing:
+        lines.append("")
+        return lines
 
     # block RAMs written and read on different clocks
     lines += ["", "Block RAMs with two clocks:", ""]
@@ -769,6 +822,9 @@ def main():
             else:
                 fail("no routed netlist of the committed seed, so no clock crossing was listed")
             lines += bank8_report(args.pack, args.pnr / f"seed{seed}" / "npb_top.config")
+        elif result.get("met") and "netlist" in result:
+            # the crossings must also hold on every other seed that meets its clocks
+            lines += crossing_report(result, design, listing=False)
         result.pop("netlist", None)
         result.pop("timing", None)
         result.pop("crossings", None)
