@@ -34,6 +34,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 10 | cc11997 | 62,765 (75%) | `make full`: all four seeds routed; seed 1 meets every clock but core_clk (84.2 MHz); tap clocks met on every seed; 4 crossing groups flagged; four-state run failed on new assertions |
 | 11 | 89c7e9e | 62,459 (74%) | `make full`: all four seeds routed; seed 4 misses only core_clk, by 0.10 ns (89.2 MHz); no crossing flagged; netlist smoke test did not build |
 | 12 | 3820ef9 | 62,493 (74%) | release run, `make full` from a clean checkout with an empty build folder: all four seeds routed, core_clk 76.9 to 86.7 MHz, seed 1 meets every other clock, no crossing flagged, no hold violation |
+| 13 | a4e3fe7 | 62,408 (74%) | `make full`: seeds 1 and 3 meet every clock (core_clk 91.6 and 96.3 MHz), seeds 2 and 4 miss core_clk in the parsers (89.5 and 87.7 MHz); one crossing group over its bound on seed 1, traced to the report |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -441,6 +442,73 @@ routing, so the spread of an owner over its region of about 80 by 20 tiles is th
 limit. A tighter owner region was not tried.
 The picture check counted 14 of 50,134 held cells outside their regions, and
 `runs/pnr/placement.png` is this run's seed 1.
+
+## Run 13: the enables and wires behind run 12's paths
+
+Run 12's core_clk misses were read endpoint by endpoint against the synthesized netlist
+(the cone of each failing pin, counted in LUT levels back to its registers). Most were not
+deep logic but enables that carried more than they should:
+
+- The owner list engine's operation register `e_op` had a clock enable of eight levels, the
+  engine's done and stall terms, because it shared an if/else chain with `e_active`. Its
+  only real enable is the take. Seed 1's path (13.01 ns) came from the crossbar grant through
+  the stall logic into that enable.
+- The refund length of a crossbar sink was cleared through its synchronous reset from the
+  bus decode (seed 2, -0.84 ns), and the reservation counts and credit deltas decoded the
+  cancels by tool in the same cycle (-0.86 and -0.62 ns).
+- A transmit MAC was spread from column 59 to 124 (tx_clk on seeds 2 to 4).
+- The owner grant crossed 50 columns from the crossbar source into the stall logic (3.3 ns
+  of routing on seed 1's path), and the statistics index drove a 16-way select per bit of
+  every unit (-0.11 ns).
+
+The fixes are in 6df03b7 to a4e3fe7: the operation register loads on the take alone, the
+prefetch done and the link write data no longer pass through a 20-way list select, the
+cancels are decoded in the crossbar's wire stage and the refund length is not cleared, the
+owner grant gets a wire register (owner transfers one cycle further apart, 91.3 of 99 bus
+cycles at 530-byte full skew), each crossbar source has its own ready register, the
+statistics have a copy of the index per four units, and each tool port has a floorplan
+region between its transmit FIFO and its pins. Out of context the owner reaches 131.5,
+123.5, 133.9 and 132.4 MHz at 120 and the crossbar 139.4 to 143.5 MHz (runs/ooc).
+
+`make full` of a4e3fe7, seven jobs, from the cached synthesis of the same tree:
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 21 | 91.6 | 159.8 | 163.8 | 467.1 | 158.2 | 160.4 | 154.8 | 143.5 |
+| 2 | 22 | 89.5 | 159.3 | 171.9 | 485.9 | 158.5 | 136.1 | 150.2 | 148.7 |
+| 3 | 24 | 96.3 | 137.4 | 168.0 | 426.6 | 177.9 | 149.3 | 136.6 | 155.7 |
+| 4 | 21 | 87.7 | 146.8 | 174.5 | 438.2 | 175.5 | 148.1 | 152.9 | 161.6 |
+
+| Clock, seeds 1 to 4 | Run 12 (3820ef9) | Run 13 (a4e3fe7) |
+|---|---|---|
+| core_clk | 76.9, 83.7, 86.7, 86.3 MHz | 91.6, 89.5, 96.3, 87.7 MHz |
+| tx_clk | 127.0, 125.0, 122.6, 116.5 MHz | 159.8, 159.3, 137.4, 146.8 MHz |
+
+Seeds 1 and 3 meet every clock, and no seed has a hold violation (+0.327 ns at worst). The
+owner no longer holds a failing path. Seeds 2 and 4 miss core_clk in the parsers:
+
+```
+- core_clk, seed 2: 11.18 ns, slack -0.07 ns, 6 logic cells: tap/npb_rx_reader.sv:62 -> slices[3].parser.header.ethertype[6] (DI)
+- core_clk, seed 4: 11.41 ns, slack -0.30 ns, 5 logic cells: slices[1].parser.header.half_length[8] -> slices[1].parser.header.walk_position[2] (CE)
+```
+
+The report failed on two counts, both traced to the report and not to the design:
+
+- It flagged one crossing group of seed 1 over its bound, the tap 0 event crossing into
+  core_clk at 8.10 ns against 8.00. nextpnr's own worst path for that clock pair is 2.26 ns.
+  nextpnr's JSON gives each net a single launch event, that of its first arrival, so a
+  core_clk arrival at the count-down multiplexer was labelled as the tap clock's.
+- Its worst spi_sclk path (5.60 ns) disagreed with nextpnr's (6.11 ns) for the same
+  reason, with the spi_sclk arrival labelled as core_clk.
+
+The report now takes launch clocks from the registers in each net's fan-in (641c945). On
+this run's seed 1 that agrees with nextpnr's label on all 48,794 nets with one launch clock.
+The 368 nets reached by several clocks give each clock their full range, which can only
+lengthen a path or shorten a hold margin, so the tap crossing stays flagged. The event
+crossing now captures its data in a bare register (eb0d489), so that net has one launch
+clock. The report also checks the crossings of every other seed that meets its clocks:
+seed 3 of this run has none flagged.
 
 ## Utilization against the estimate, runs 1 to 4
 
