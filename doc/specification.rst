@@ -906,13 +906,18 @@ tool of each slice                          ``core_clk`` side), and the slice's
 one register per crossbar source and sink,  that part of the crossbar
 and one for the rest of the crossbar
 one register for the host                   the host
+one register per part of an owner (free     that part, from the owner's copy
+cells, input, match, lists, release,
+credits)
 ==========================================  ==========================================
 
 The parsers' reserve requests to the owners cross in pipes reset by the crossbar's
 synchronizer output directly, so they clear one cycle before the units behind them.
 
-Every unit so leaves reset in the same ``core_clk`` cycle, three cycles after
-``core_rst``. The registered copies start in reset at configuration. ``core_ready`` is
+Every unit but the owners so leaves reset in the same ``core_clk`` cycle, three cycles
+after ``core_rst``, and every part of an owner a cycle later. No transfer reaches an owner
+in that cycle, because the parsers send it nothing before its credits arrive at the end of
+its RAM sweep. The registered copies start in reset at configuration. ``core_ready`` is
 registered once per tap and per tool, next to it, because each carries it into its own
 clock. The taps' ``rx_clk`` domains and the tools' ``tx_clk`` sides take their resets
 through synchronizers of their own (Tap receive MAC, Tool scheduler and transmit MAC).

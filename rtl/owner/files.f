@@ -1,4 +1,5 @@
 rtl/npb_pkg.sv
+rtl/common/npb_reg_copy.sv
 rtl/owner/npb_owner_pkg.sv
 rtl/owner/npb_owner_ram.sv
 rtl/owner/npb_owner_lutram.sv

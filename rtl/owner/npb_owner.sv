@@ -54,6 +54,18 @@ module npb_owner #(
 
   import npb_owner_pkg::*;
 
+  // RESET COPIES
+  // The owner spans about 80 columns of its band, so each part takes its own registered copy
+  // of rst. Every part is released in the same cycle, one after rst.
+  logic free_rst, input_rst, match_rst, lists_rst, release_rst, credit_rst;
+
+  npb_reg_copy #(.INIT(1'b1)) free_reset    (.clk, .in(rst), .out(free_rst));
+  npb_reg_copy #(.INIT(1'b1)) input_reset   (.clk, .in(rst), .out(input_rst));
+  npb_reg_copy #(.INIT(1'b1)) match_reset   (.clk, .in(rst), .out(match_rst));
+  npb_reg_copy #(.INIT(1'b1)) lists_reset   (.clk, .in(rst), .out(lists_rst));
+  npb_reg_copy #(.INIT(1'b1)) release_reset (.clk, .in(rst), .out(release_rst));
+  npb_reg_copy #(.INIT(1'b1)) credit_reset  (.clk, .in(rst), .out(credit_rst));
+
   // FREE CELLS
   logic       swept;
   logic       push;
@@ -73,7 +85,7 @@ module npb_owner #(
   logic       link_write;
 
   npb_owner_free free_cells (
-    .clk, .rst, .swept, .push, .push_cell, .take(free_take), .cell_valid(free_valid),
+    .clk, .rst(free_rst), .swept, .push, .push_cell, .take(free_take), .cell_valid(free_valid),
     .next_cell(free_cell), .empty_take(free_empty_take),
     .input_writes(link_write), .link_write(free_link_write), .link_address(free_link_address),
     .link_data(free_link_data),
@@ -81,8 +93,8 @@ module npb_owner #(
   );
 
   always_ff @(posedge clk) begin
-    if (rst) ready <= 1'b0;
-    else     ready <= swept;
+    if (free_rst) ready <= 1'b0;
+    else          ready <= swept;
   end
 
   // INPUT
@@ -99,7 +111,7 @@ module npb_owner #(
   logic              fragment_event;
 
   npb_owner_input input_path (
-    .clk, .rst, .enable(ready), .oi_valid, .oi_data, .oi_sop, .oi_eop,
+    .clk, .rst(input_rst), .enable(ready), .oi_valid, .oi_data, .oi_sop, .oi_eop,
     .free_cell, .free_take,
     .buffer_write, .buffer_address(buffer_write_address), .buffer_data(buffer_write_data),
     .link_write, .link_address(link_write_address), .link_data(link_write_data),
@@ -144,7 +156,7 @@ module npb_owner #(
   end
 
   npb_owner_match match (
-    .clk, .rst, .desc_push, .desc, .key_write, .key_address, .key_data, .desc_overflow,
+    .clk, .rst(match_rst), .desc_push, .desc, .key_write, .key_address, .key_data, .desc_overflow,
     .op_push, .op, .op_space,
     .context0_valid, .context0_source, .context1_valid, .context1_source,
     .cn_valid, .cn_open, .cn_context, .cn_tap, .cn_tool, .cn_fingerprint,
@@ -177,7 +189,7 @@ module npb_owner #(
   logic        marks_overflow;
 
   npb_owner_lists lists (
-    .clk, .rst, .enable(ready), .op_push, .op, .op_space,
+    .clk, .rst(lists_rst), .enable(ready), .op_push, .op, .op_space,
     .ol_grant, .ol_grant_list, .ol_head_valid, .ol_head_words,
     .release_start, .release_mark, .release_list, .release_frame, .release_rec, .release_group_end,
     .release_prefetch, .prefetch_request, .prefetch_frame, .prefetch_accept,
@@ -199,7 +211,7 @@ module npb_owner #(
   logic       expired_event;
 
   npb_owner_release #(.OWNER_ID(OWNER_ID)) release_path (
-    .clk, .rst, .release_start, .release_mark, .release_list, .release_frame, .release_rec,
+    .clk, .rst(release_rst), .release_start, .release_mark, .release_list, .release_frame, .release_rec,
     .release_group_end, .release_prefetch,
     .prefetch_request, .prefetch_frame, .prefetch_accept, .prefetch_done,
     .prefetch_abort, .prefetch_data,
@@ -216,7 +228,7 @@ module npb_owner #(
 
   // CREDITS AND RESERVE
   npb_owner_credit credit (
-    .clk, .rst, .enable(ready), .rsv_request, .rsv_answer_valid, .rsv_answer_source,
+    .clk, .rst(credit_rst), .enable(ready), .rsv_request, .rsv_answer_valid, .rsv_answer_source,
     .rsv_answer_granted,
     .context0_valid, .context0_source, .context1_valid, .context1_source,
     .cells0_valid(stream_return), .cells0_source(stream_source), .cells0_count(stream_cells),
