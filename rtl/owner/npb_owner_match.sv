@@ -43,8 +43,9 @@ module npb_owner_match
   localparam logic [2:0] K_DONE = 3'd4;
   localparam logic [2:0] K_SCAN = 3'd5;
 
-  // C0 reads the record and interval pair 0 of the matched context, C1 to C3 read pairs 1
-  // to 3, C2 to C5 compare one pair each
+  // C0 reads the record of the matched context. The handover cycle reads its interval pair
+  // 0 and C0 to C2 read pairs 1 to 3. C1 to C4 compare one pair each, and C2 to C5 take
+  // the registered compares into the merge.
   localparam logic [3:0] C_IDLE = 4'd0;
   localparam logic [3:0] C_0    = 4'd1;
   localparam logic [3:0] C_1    = 4'd2;   // record arrives
@@ -188,7 +189,9 @@ module npb_owner_match
   logic [5:0]       c_kctx;
   logic [3:0]       c_phase;
   logic             c_at_0;         // c_phase == C_0
+  logic             c_at_1;         // c_phase == C_1
   logic             c_at_7;         // c_phase == C_7
+  logic             c_early;        // c_phase is C_IDLE or C_0
   logic [2:0]       job_phase;
 
   // STATE RAM: one write a cycle, from C0 (open), C7 (commit) or a job (close), which
@@ -262,8 +265,8 @@ module npb_owner_match
 
   // The upper half of the even RAM holds the key meta of every context (IP version and Next
   // Header). It is written at C0 of an opening and read in the cycle after the pick of the
-  // key stage, which comes after C5 of the commit ahead, so neither meets the interval reads
-  // of C0 to C3 or the interval write of C7.
+  // key stage, which comes after C5 of the commit ahead and before its own handover, so
+  // neither meets the interval reads of the handover and C0 to C2 or the interval write of C7.
   logic [2:0]      k_state;
   logic [5:0]      pick;
   logic [3:0]      row_next;
@@ -329,6 +332,8 @@ module npb_owner_match
   // FINGERPRINT AND KEY STAGES
   // ==========================================================================================
   logic [63:0] hits;
+  logic [15:0] hits_top;
+  logic [47:0] hits_low;
   logic [3:0]  rows_total;
   logic        meta_ok;
   logic        acc_eq;
@@ -386,8 +391,35 @@ module npb_owner_match
   logic [1:0]  fp_row_prev;
 
   assign fp_row_prev = fp_row - 2'd1;
+  assign hits        = {hits_top, hits_low};
   assign pick_rows   = k_state == K_SCAN && fp_row == 2'd3 ? {hits[63:48], hits[31:0]}
                                                            : hits[47:0];
+
+  // The top slice is loaded in every idle cycle, not only at the fire, and the clears of a
+  // pick need no hit check, so neither enable waits for the fire or the hit decision. The
+  // hits are only read from K_SCAN on, and fp_row is 0 while idle.
+  always_ff @(posedge clk) begin
+    if (k_state == K_IDLE || k_state == K_SCAN)
+      hits_top <= row_hits & in_use[16 * fp_row +: 16];
+    else if (k_state == K_PICK && !pick_low_any)
+      hits_top <= hits_top & (hits_top - 16'd1);
+  end
+
+  logic [2:0] scan_shift;
+  logic       pick_clear;
+
+  assign pick_clear = k_state == K_PICK && pick_low_any;
+
+  always @* begin
+    for (int r = 0; r < 3; r++) scan_shift[r] = k_state == K_SCAN && fp_row_prev == 2'(r);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 48; i++) begin
+      if (scan_shift[i / 16])                   hits_low[i] <= hits_top[i % 16];
+      else if (pick_clear && pick_low == 6'(i)) hits_low[i] <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     pick_low     <= lowest_set({16'd0, pick_rows});
@@ -456,23 +488,17 @@ module npb_owner_match
       case (k_state)
         K_IDLE: begin
           if (f_fire) begin
-            hits[63:48] <= row_hits & in_use[15:0];
             fp_row     <= 2'd1;
             k_state    <= K_SCAN;
           end
         end
         K_SCAN: begin
-          hits[16 * fp_row_prev +: 16] <= hits[63:48];
-          hits[63:48]                  <= row_hits & in_use[16 * fp_row +: 16];
           fp_row                  <= fp_row + 2'd1;
           if (fp_row == 2'd3) k_state <= K_PICK;
         end
         K_PICK: begin
           if (any_hit) begin
             candidate       <= pick;
-            // the picked hit is cleared without decoding the pick of row 3
-            if (pick_low_any) hits[pick_low] <= 1'b0;
-            else              hits[63:48] <= hits[63:48] & (hits[63:48] - 16'd1);
             rows_total      <= head_meta_q[8] ? 4'd8 : 4'd3;
             row_next        <= 4'd1;
             acc_eq          <= 1'b1;
@@ -568,7 +594,7 @@ module npb_owner_match
   end
 
   assign match_ok   = c_match;
-  assign c0_go      = c_phase == C_0 && job_phase == J_WAIT && (match_ok || any_free || victim_valid);
+  assign c0_go      = c_at_0 && job_phase == J_WAIT && (match_ok || any_free || victim_valid);
   assign chosen     = match_ok ? c_kctx : any_free ? first_free : victim;
 
   for (genvar b = 0; b < 16; b++) begin : fp_banks
@@ -612,10 +638,20 @@ module npb_owner_match
     open_record[CX_FP +: 30]       = c_fp;
   end
 
-  // INTERVAL COMPARE, one pair a cycle from C2 to C5
+  // INTERVAL COMPARE, one pair a cycle from C1 to C4, taken from C2 to C5
+  // Each compare is registered before it steers the accumulators, so their enables see only
+  // flags and the mask, not the carry chains. The mask and touched shift by a pair a cycle.
   logic [IV_W-1:0] pair_q [2];
-  logic [1:0]      pair_index;
+  logic [12:0]     pair_start [2];
+  logic [13:0]     pair_end [2];
+  logic [1:0]      touch_flag;
+  logic [1:0]      start_flag;
+  logic [1:0]      end_flag;
+  logic [1:0]      cover_flag;
+  logic [1:0]      overlap_flag;
   logic            pair_valid;
+  logic [7:0]      pair_used;
+  logic [1:0]      use_pair;
   logic [7:0]      iv_mask;
   logic [7:0]      touched;
   logic [12:0]     acc_start;
@@ -624,35 +660,59 @@ module npb_owner_match
   logic            any_overlap;
   logic            fragment_empty;
 
-  assign iv_mask = m_q[CX_MASK +: 8];
+  assign iv_mask  = m_q[CX_MASK +: 8];
+  assign use_pair = pair_used[1:0];
 
   always_ff @(posedge clk) begin
-    pair_q[0]  <= iv_even_data;
-    pair_q[1]  <= iv_odd_data;
+    pair_q[0] <= iv_even_data;
+    pair_q[1] <= iv_odd_data;
+    for (int h = 0; h < 2; h++) begin
+      logic [12:0] s;
+      logic [13:0] e;
+      s = pair_q[h][12:0];
+      e = pair_q[h][IV_W-1:13];
+      pair_start[h]   <= s;
+      pair_end[h]     <= e;
+      touch_flag[h]   <= {1'b0, s} <= c_end && {1'b0, c_start} <= e;
+      start_flag[h]   <= s <= c_start && {1'b0, c_start} <= e;
+      end_flag[h]     <= {1'b0, s} <= c_end && c_end <= e;
+      cover_flag[h]   <= s <= c_start && c_end <= e;
+      overlap_flag[h] <= {1'b0, s} < c_end && {1'b0, c_start} < e;
+    end
     pair_valid <= c_phase >= C_1 && c_phase <= C_4;
-    pair_index <= 2'(c_phase - C_1);
+  end
 
-    if (c_phase == C_1) begin
-      touched        <= '0;
-      acc_start      <= c_start;
-      acc_end        <= c_end;
+  // The used mask is empty outside C2 to C5, so the accumulators only move there.
+  always_ff @(posedge clk) begin
+    if (c_at_1) pair_used <= c_open ? 8'd0 : record_read_data[CX_MASK +: 8];
+    else        pair_used <= pair_used >> 2;
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_at_1)                             acc_start <= c_start;
+    else if (use_pair[1] && start_flag[1]) acc_start <= pair_start[1];
+    else if (use_pair[0] && start_flag[0]) acc_start <= pair_start[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_at_1)                           acc_end <= c_end;
+    else if (use_pair[1] && end_flag[1]) acc_end <= pair_end[1];
+    else if (use_pair[0] && end_flag[0]) acc_end <= pair_end[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_at_1)          touched <= '0;
+    else if (pair_valid) touched <= {use_pair & touch_flag, touched[7:2]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_at_1) begin
       any_cover      <= 1'b0;
       any_overlap    <= 1'b0;
       fragment_empty <= c_end <= {1'b0, c_start};
-    end else if (pair_valid) begin
-      for (int h = 0; h < 2; h++) begin
-        logic [12:0] s;
-        logic [13:0] e;
-        logic        used;
-        s    = pair_q[h][12:0];
-        e    = pair_q[h][IV_W-1:13];
-        used = iv_mask[{pair_index, 1'(h)}];
-        if (used && {1'b0, s} <= c_end && {1'b0, c_start} <= e) touched[{pair_index, 1'(h)}] <= 1'b1;
-        if (used && s <= c_start && {1'b0, c_start} <= e) acc_start <= s;
-        if (used && {1'b0, s} <= c_end && c_end <= e) acc_end <= e;
-        if (used && s <= c_start && c_end <= e) any_cover <= 1'b1;
-        if (used && {1'b0, s} < c_end && {1'b0, c_start} < e) any_overlap <= 1'b1;
-      end
+    end else begin
+      if (|(use_pair & cover_flag))   any_cover   <= 1'b1;
+      if (|(use_pair & overlap_flag)) any_overlap <= 1'b1;
     end
   end
 
@@ -802,19 +862,27 @@ module npb_owner_match
 
   assign j2_done = job_phase == J_DONE && (!j_valid || !job_kind || op_space);
 
-  assign iv_ctx  = c_at_0 ? c_kctx : c_ctx;
-  assign iv_pair = 2'(c_phase - C_0);
+  // The interval reads run a cycle ahead of the record read, starting in the handover cycle,
+  // so every pair is compared a cycle before the merge takes it. c_kctx follows the candidate
+  // in every phase but C0, so it already names the matched context in the handover cycle. A
+  // C0 that waits is always an opening, whose pairs are ignored.
+  assign iv_ctx  = c_early ? c_kctx : c_ctx;
+  assign iv_pair = c_phase[1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       c_phase     <= C_IDLE;
       c_at_0      <= 1'b0;
+      c_at_1      <= 1'b0;
       c_at_7      <= 1'b0;
+      c_early     <= 1'b1;
       key_writing <= 1'b0;
-      open_flags  <= '0;
     end else begin
-      c_at_0 <= c_phase == C_IDLE ? c_load : c_phase == C_0 && !c0_go;
-      c_at_7 <= c_phase == C_6 || (c_at_7 && !c5_done);
+      c_at_0  <= c_phase == C_IDLE ? c_load : c_phase == C_0 && !c0_go;
+      c_at_1  <= c0_go;
+      c_at_7  <= c_phase == C_6 || (c_at_7 && !c5_done);
+      c_early <= c_phase == C_IDLE || (c_phase == C_0 && !c0_go) || c5_done;
+      if (!c_at_0) c_kctx <= candidate;
 
       // key rows of an opened context, one per cycle from C1
       if (key_writing) begin
@@ -833,7 +901,6 @@ module npb_owner_match
           end
           if (c_load) begin
             c_match <= (k_state == K_DONE ? result_match : final_match) && state_commit != ST_FREE;
-            c_kctx  <= handover_ctx;
             c_phase <= C_0;
           end
         end
@@ -844,7 +911,6 @@ module npb_owner_match
             c_reclaim    <= !match_ok && !any_free;
             c_prev_state <= match_ok ? state_commit : ST_FREE;
             if (!match_ok) begin
-              open_flags[chosen]  <= 1'b1;
               key_writing         <= 1'b1;
               kw_row              <= 4'd0;
               kw_rows             <= cdesc[DS_IPV6] ? 4'd8 : 4'd3;
@@ -879,8 +945,6 @@ module npb_owner_match
         end
         default: c_phase <= c_phase + 4'd1;
       endcase
-
-      if (j2_done && j_valid) open_flags[job_index] <= 1'b0;
     end
   end
 
@@ -892,6 +956,19 @@ module npb_owner_match
 
   assign state_open  = c0_go && !match_ok;
   assign state_close = j2_done && j_valid;
+
+  // An opening sets its flag from the free view and the victim directly rather than from
+  // the decode of chosen, which waits for the match select. It never meets a close.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_flags <= '0;
+    end else begin
+      for (int i = 0; i < 64; i++) begin
+        if (state_open && (any_free ? first_free == 6'(i) : victim == 6'(i))) open_flags[i] <= 1'b1;
+        else if (state_close && job_index == 6'(i))                          open_flags[i] <= 1'b0;
+      end
+    end
+  end
 
   always @* begin
     state_write   = sweeping || state_open || c5_done || state_close;
@@ -956,6 +1033,11 @@ module npb_owner_match
       job_pending     <= 1'b0;
       job_phase       <= J_WAIT;
     end else if (!sweeping) begin
+      // The job's context and kind are loaded in every scan cycle and only read while the
+      // job is pending, so their enables do not wait for the age compares. While a job is
+      // pending the scan reads the job's context, and scan_index is set to the context after
+      // it, where the scan starts again.
+      scan_index <= job_pending ? job_index + 6'd1 : scan_index + 6'd1;
       if (!job_pending) begin
         scan_read_valid <= 1'b1;
         scan_read_index <= scan_index;
@@ -963,14 +1045,12 @@ module npb_owner_match
         scan_checked    <= scan_read_index;
         scan_state      <= state_scan;
         scan_time       <= scan_open_time;
-        scan_index      <= scan_index + 6'd1;
+        job_index       <= scan_checked;
+        job_kind        <= hold_due;
         if (hold_due || reasm_due) begin
           job_pending     <= 1'b1;
-          job_index       <= scan_checked;
-          job_kind        <= hold_due;
           scan_read_valid <= 1'b0;
           scan_valid      <= 1'b0;
-          scan_index      <= scan_checked + 6'd1;
         end
       end else begin
         case (job_phase)
@@ -1125,8 +1205,15 @@ module npb_owner_match
     if (!rst && meta_read)
       assert (c_phase < C_0 || c_phase > C_0 + 4'd3) else $error("owner meta read during C0 to C3");
     if (!rst && meta_write) assert (!iv_write) else $error("owner meta write meets an interval write");
-    if (!rst) assert (c_at_0 == (c_phase == C_0) && c_at_7 == (c_phase == C_7))
+    if (!rst) assert (c_at_0 == (c_phase == C_0) && c_at_1 == (c_phase == C_1)
+                      && c_at_7 == (c_phase == C_7)
+                      && c_early == (c_phase == C_IDLE || c_phase == C_0))
       else $error("owner commit phase flags");
+    if (!rst && c_load) assert (c_kctx == handover_ctx && !meta_read)
+      else $error("owner interval pair 0 not read at the handover");
+    if (!rst && c_at_0 && !c0_go) assert (!match_ok) else $error("owner matched commit waits at C0");
+    if (!rst && (c_phase == C_6 || c_phase == C_7)) assert (pair_used == 8'd0)
+      else $error("owner interval mask left after C5");
     if (!rst && meta_write)
       assert (state_write && state_address == meta_write_address)
         else $error("owner open time written without the opening state");
