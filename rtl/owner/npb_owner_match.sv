@@ -497,11 +497,14 @@ module npb_owner_match
           if (fp_row == 2'd3) k_state <= K_PICK;
         end
         K_PICK: begin
+          // The candidate and its row count are taken at every pick, so their enables do not
+          // wait for the hit check. After a pick without a hit they are not read, because the
+          // result is no match.
+          candidate  <= pick;
+          rows_total <= head_meta_q[8] ? 4'd8 : 4'd3;
+          row_next   <= 4'd1;
+          acc_eq     <= 1'b1;
           if (any_hit) begin
-            candidate       <= pick;
-            rows_total      <= head_meta_q[8] ? 4'd8 : 4'd3;
-            row_next        <= 4'd1;
-            acc_eq          <= 1'b1;
             tag1_valid      <= 1'b1;
             tag1_last       <= 1'b0;
             k_state         <= K_READ;
@@ -864,8 +867,8 @@ module npb_owner_match
 
   // The interval reads run a cycle ahead of the record read, starting in the handover cycle,
   // so every pair is compared a cycle before the merge takes it. c_kctx follows the candidate
-  // in every phase but C0, so it already names the matched context in the handover cycle. A
-  // C0 that waits is always an opening, whose pairs are ignored.
+  // in every phase but C0, so it already names a matched context in the handover cycle. Only
+  // an opening can follow a pick in the next cycle or wait in C0, and its pairs are ignored.
   assign iv_ctx  = c_early ? c_kctx : c_ctx;
   assign iv_pair = c_phase[1:0];
 
@@ -1209,8 +1212,9 @@ module npb_owner_match
                       && c_at_7 == (c_phase == C_7)
                       && c_early == (c_phase == C_IDLE || c_phase == C_0))
       else $error("owner commit phase flags");
-    if (!rst && c_load) assert (c_kctx == handover_ctx && !meta_read)
-      else $error("owner interval pair 0 not read at the handover");
+    if (!rst && c_load) assert (!meta_read) else $error("owner meta read at the handover");
+    if (!rst && c_load && (k_state == K_DONE ? result_match : final_match))
+      assert (c_kctx == handover_ctx) else $error("owner interval pair 0 not read at the handover");
     if (!rst && c_at_0 && !c0_go) assert (!match_ok) else $error("owner matched commit waits at C0");
     if (!rst && (c_phase == C_6 || c_phase == C_7)) assert (pair_used == 8'd0)
       else $error("owner interval mask left after C5");
