@@ -201,16 +201,18 @@ K       for each hit, lowest first: read the key rows of the context and of the 
         compare them and the key meta (read in the cycle after the pick, compared a cycle
         after its read)
 H       handover: take the key stage's result and check that the matched context is still
-        open (its state is not free); read the descriptor into the commit
+        open (its state is not free); read the descriptor into the commit and interval
+        pair 0 of the candidate
 C0      pick the context: the matched one, else the lowest free one, else the reclaim
-        victim. Read the matched record and interval pair 0. A new context gets its open
+        victim. Read the matched record and interval pair 1. A new context gets its open
         flag, fingerprint bank row, state, meta and opening time, and its key rows are
         written from C1 on, one row a cycle
-C1      record arrives; read interval pair 1; a reclaim reads the victim's record
-C2      read pair 2, compare pair 0; a reclaim sends the victim's close notice
-C3      read pair 3, compare pair 1
-C4, C5  compare pairs 2 and 3, keeping the touched intervals, the merged start and end,
-        cover and overlap
+C1      record arrives; read interval pair 2, compare pair 0; a reclaim reads the victim's
+        record
+C2      read pair 3, compare pair 1, take pair 0 into the touched intervals, the merged
+        start and end, cover and overlap; a reclaim sends the victim's close notice
+C3      compare pair 2, take pair 1
+C4, C5  compare pair 3, take pairs 2 and 3
 C6      completion, merged interval and its slot, new state, list operation, credits,
         notice
 C7      write the record, the merged interval and the state, push the list operation,
@@ -268,9 +270,9 @@ fingerprint is then taken from the descriptor input through a registered bypass.
 Next Header and IP version through registers, and the commit the rest, long after that.
 
 The key meta of the candidate is read from the upper half of the even interval RAM in the
-cycle after the pick, which comes after C5 of the commit ahead, so it never meets the
-interval reads of C0 to C3, and the meta written at C0 of an opening never meets the
-interval write of C7. Simulation assertions check both.
+cycle after the pick, which comes after C5 of the commit ahead and before the handover of
+its own fragment, so it never meets the interval reads of H to C2, and the meta written at
+C0 of an opening never meets the interval write of C7. Simulation assertions check both.
 
 Fingerprint collisions therefore only slow the owner. Each further hit costs ``R + 2``
 cycles, and once the queue holds the 61 fragments the credits allow, the parsers refuse
@@ -515,7 +517,7 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          key row left to write, so H follows C7
                                                          and C0 is two cycles after it
 4    record and intervals written at C7 and read at      none needed, by rule 3
-     C0 to C3 or by a job
+     H to C2 or by a job
 5    a job and a commit                                  stall: while a job is pending, no H; a
                                                          job starts only with the commit idle or
                                                          waiting in C0 for a context, and C0 does

@@ -960,15 +960,21 @@ module npb_owner_match
   assign state_open  = c0_go && !match_ok;
   assign state_close = j2_done && j_valid;
 
-  // An opening sets its flag from the free view and the victim directly rather than from
-  // the decode of chosen, which waits for the match select. It never meets a close.
+  // Only an opening of a free context sets a flag, from the decode of the free view rather
+  // than of chosen, so the decode does not wait for the match and victim selects. A reclaim
+  // victim is open already. An opening never meets a close. The enable is kept apart from
+  // c0_go, which synthesis otherwise chains in front of it.
+  (* keep *) logic free_open;
+
+  assign free_open = c_at_0 && job_phase == J_WAIT && !match_ok && any_free;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       open_flags <= '0;
     end else begin
       for (int i = 0; i < 64; i++) begin
-        if (state_open && (any_free ? first_free == 6'(i) : victim == 6'(i))) open_flags[i] <= 1'b1;
-        else if (state_close && job_index == 6'(i))                          open_flags[i] <= 1'b0;
+        if (free_open && first_free == 6'(i))       open_flags[i] <= 1'b1;
+        else if (state_close && job_index == 6'(i)) open_flags[i] <= 1'b0;
       end
     end
   end
@@ -1216,6 +1222,8 @@ module npb_owner_match
     if (!rst && c_load && (k_state == K_DONE ? result_match : final_match))
       assert (c_kctx == handover_ctx) else $error("owner interval pair 0 not read at the handover");
     if (!rst && c_at_0 && !c0_go) assert (!match_ok) else $error("owner matched commit waits at C0");
+    if (!rst && state_open && !any_free) assert (open_flags[victim])
+      else $error("owner reclaim victim without its open flag");
     if (!rst && (c_phase == C_6 || c_phase == C_7)) assert (pair_used == 8'd0)
       else $error("owner interval mask left after C5");
     if (!rst && meta_write)
