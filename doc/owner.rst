@@ -300,7 +300,7 @@ fingerprint                            4                     from C1 of the frag
 key check                              ``R + 2`` per         overlapped with the commit
                                        candidate             ahead
 handover and C0                        2
-interval reads and compares, C1 to C5  5                     two intervals a cycle
+interval compares and merge, C1 to C5  5                     two intervals a cycle
 decision and writes, C6 and C7         2
 commit                                 9
 timer job                              5                     only between commits
@@ -1028,3 +1028,86 @@ the burst scenario. Two further checks, on an append at the head and on a grant 
 append's step 3, could not be made to fire by a planted fault and were replaced by the
 argument in the text.
 
+
+Match endpoints of the full device
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the place and route of the whole broker at 3820ef9 (run 12, ``core_clk`` at 90 MHz),
+these match endpoints missed or nearly missed ``core_clk`` on some seeds: the clock enable
+of ``acc_start`` (-1.69 ns), the clock enable of ``hits`` (-0.48 ns), the data input of
+``open_flags`` (-0.08 ns), and the enable of ``job_kind`` and the data input of
+``scan_index`` (+0.05 and +0.22 ns). An owner spreads over about 80 by 20 tiles there, and
+routing is 60 to 70% of each of these paths, so we cut logic levels at each endpoint, above
+all on the clock enables. The causes were:
+
+* the interval accumulators (``acc_start``, ``acc_end``, ``touched``, cover and overlap)
+  were updated from the pair compares in the same cycle, so each enable carried the 13- and
+  14-bit carry chains and the mask select by pair index,
+* the top hit slice was loaded only at the fire, whose condition reads ``head_seen`` and
+  ``c_phase``, and every slice was cleared only after the hit check,
+* an opening set its open flag through the decode of ``chosen``, which waits for the free
+  view, the match select and the victim select,
+* the job's context and kind were loaded only when the scan found a context due, so their
+  enables waited for the age subtraction and compare, and ``scan_index`` chose its next
+  value by the same decision.
+
+We changed the following, keeping every commit phase and match period:
+
+* the interval pairs are read a cycle earlier, pair 0 at H. ``c_kctx`` follows the
+  candidate in every phase but C0, so it names a matched context in the handover cycle.
+  Only an opening can follow a pick at once or wait in C0, and its pairs are ignored. Each
+  pair is compared at C1 to C4, and the registered results are taken from C2 to C5 with a
+  mask that shifts by a pair a cycle,
+* the top hit slice is loaded in every idle cycle (``fp_row`` is 0 there), a pick clears
+  its hit without the hit check, and the candidate and its row count are taken at every
+  pick,
+* only an opening of a free context sets an open flag, from the decode of ``first_free``
+  and an enable kept apart from ``c0_go``. A reclaim victim's flag is already set, because
+  a reclaim needs every flag set in the free view of the cycle before, and no close falls in
+  the cycle before a C0 that goes (rule 8),
+* ``job_index`` and ``job_kind`` are loaded in every scan cycle, and ``scan_index`` is
+  set from ``job_index`` while a job is pending.
+
+The pipeline model reads the record and its interval at C0. Reading the intervals from H
+instead returns the same data, since only C7 writes them and H follows C7 (rule 3), so the
+model was not changed.
+
+Levels are the longest chain of LUT4 and CCU2C cells from a launching flop in the owner
+netlist of ``flow/ooc.sh``:
+
+==================================  ==========  ==========
+Endpoint                            f6fad7c     b8cda3c
+==================================  ==========  ==========
+``acc_start``, enable / data        10 / 11     2 / 2
+``acc_end``, enable / data          10 / 11     2 / 2
+``touched``, cover, overlap enable  9 to 10     0 to 1
+``hits``, enable                    7           3
+``open_flags``, enable / data       none / 8    5 / 4
+``job_kind``, ``job_index`` enable  13          2
+``scan_index``, data                13          4
+``candidate``, enable               4           1
+==================================  ==========  ==========
+
+The new compare flags take 8 or 9 levels, most of them carry chain, and each drives one flop.
+The age compare still reaches ``job_pending``, ``scan_valid`` and ``scan_read_valid`` in 12
+or 13 levels, and ``job_kind``'s data input in 11. Out of context, on seeds 1 to 4:
+
+=========  =========  =====  ==========  ==========  ==========  ==========
+Commit     Positions  FF     Seed 1      Seed 2      Seed 3      Seed 4
+=========  =========  =====  ==========  ==========  ==========  ==========
+f6fad7c    7,698      3,722  128.37 MHz  125.96 MHz  124.33 MHz  132.68 MHz
+325ac53    7,835      3,794  128.55 MHz  128.97 MHz  127.89 MHz  127.45 MHz
+b8cda3c    7,679      3,794  128.73 MHz  122.03 MHz  133.56 MHz  131.39 MHz
+=========  =========  =====  ==========  ==========  ==========  ==========
+
+At 325ac53 the open flags were set from separate decodes of the free view and the victim,
+which cost 138 LUT4. The worst path of seed 2 at b8cda3c is the row 3 pick from
+``hits_top`` into the key RAM address (8.19 ns, 5.58 ns of it routing), which was also
+seed 2's worst path before. The whole broker has not been placed and routed with these
+changes.
+
+The new simulation assertions (the C1 and early phase flags, no meta read at H, the
+candidate's context in ``c_kctx`` at a matched H, no matched commit waiting in C0, an empty
+mask after C5) were each seen to fail on a fault planted in a copy of the design outside the
+repository. An assertion that a reclaim victim's flag is set could not be made to fire by a
+planted fault and was replaced by the argument above.

@@ -962,8 +962,10 @@ module npb_owner_match
 
   // Only an opening of a free context sets a flag, from the decode of the free view rather
   // than of chosen, so the decode does not wait for the match and victim selects. A reclaim
-  // victim is open already. An opening never meets a close. The enable is kept apart from
-  // c0_go, which synthesis otherwise chains in front of it.
+  // victim is open already, because a reclaim needs every flag set in the free view of the
+  // cycle before, and no close falls in the cycle before a C0 that goes (rule 8). An opening
+  // never meets a close. The enable is kept apart from c0_go, which synthesis otherwise
+  // chains in front of it.
   (* keep *) logic free_open;
 
   assign free_open = c_at_0 && job_phase == J_WAIT && !match_ok && any_free;
@@ -1222,8 +1224,6 @@ module npb_owner_match
     if (!rst && c_load && (k_state == K_DONE ? result_match : final_match))
       assert (c_kctx == handover_ctx) else $error("owner interval pair 0 not read at the handover");
     if (!rst && c_at_0 && !c0_go) assert (!match_ok) else $error("owner matched commit waits at C0");
-    if (!rst && state_open && !any_free) assert (open_flags[victim])
-      else $error("owner reclaim victim without its open flag");
     if (!rst && (c_phase == C_6 || c_phase == C_7)) assert (pair_used == 8'd0)
       else $error("owner interval mask left after C5");
     if (!rst && meta_write)

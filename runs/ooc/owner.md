@@ -352,3 +352,84 @@ the model check, 0 failed` (at 252299c and again at 2f54197, both with that RTL)
 lint` passes. The model was not changed, because the stalls and bypasses it has (rules 1 to
 8 and the group flag of rule 14) are unchanged. `python3 scripts/mutants.py run M03`, the
 planted fault in the lists, still applies and is caught by `make lint`.
+
+## Match endpoints of the full device
+
+Run 12 of the whole broker (3820ef9) failed or nearly failed `core_clk` at five match
+endpoints: the enable of `acc_start` (-1.69 ns, seed 1), the enable of `hits` (-0.48 ns,
+seed 4), the data input of `open_flags` from `any_free` (-0.08 ns, seed 2), and the enable
+of `job_kind` and the data input of `scan_index` from `now` (+0.05 and +0.22 ns, seed 3).
+Routing was 60 to 70% of each. We counted LUT4 and CCU2C levels from the launching flops in
+the owner netlist of `flow/ooc.sh` (a script over the JSON outside the repository) and cut
+each endpoint at its cause:
+
+* the interval pairs are read a cycle earlier (pair 0 at the handover), compared at C1 to C4
+  into registered flags and taken into the accumulators from C2 to C5 with a shifting mask,
+  so the accumulator enables no longer see the 13- and 14-bit carry chains,
+* the top hit slice loads in every idle cycle instead of at the fire, and a pick clears its
+  hit and takes the candidate without the hit check,
+* an opening of a free context sets its open flag from the decode of `first_free` with an
+  enable kept apart from `c0_go` (a reclaim victim is open already),
+* the job's context and kind load in every scan cycle, and `scan_index` takes `job_index`
+  plus one while a job is pending, so neither waits for the age compare.
+
+| Endpoint | Levels at f6fad7c | Levels at b8cda3c |
+|---|---|---|
+| `acc_start` enable / data | 10 / 11 | 2 / 2 |
+| `acc_end` enable / data | 10 / 11 | 2 / 2 |
+| `touched`, `any_cover`, `any_overlap` enable | 9, 10, 10 | 0, 1, 1 |
+| `hits` enable | 7 | 3 |
+| `open_flags` enable / data | none / 8 | 5 / 4 |
+| `job_kind`, `job_index` enable | 13 | 2 |
+| `scan_index` data | 13 | 4 |
+| `candidate` enable | 4 | 1 |
+
+Match register inputs (the enable, data or reset input of one register) of 9 levels or more
+went from 22 to 16. The new ones are the compare flags
+(8 and 9 levels, mostly carry chain, one flop each). The age compare still reaches
+`job_pending` and `scan_valid` in 13 levels, `scan_read_valid` in 12 and `job_kind`'s data
+input in 11.
+
+`flow/ooc.sh npb_owner rtl/owner/files.f 120 build/ooc/<run> <seed>`, three seeds side by
+side and then the fourth. f6fad7c has the owner RTL of 3820ef9 and 32952cb and gives the
+same figures as 32952cb. Its seed 4 was placed from seed 1's netlist with the same nextpnr
+command. LUT positions as above.
+
+| Commit | LUT positions | FF | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| f6fad7c | 7,698 | 3,722 | 7,980 | 128.37 MHz | 125.96 MHz | 124.33 MHz | 132.68 MHz |
+| 40e42c4 | 7,799 | 3,794 | 8,085 | 128.97 MHz | 123.72 MHz | not run | not run |
+| 325ac53 | 7,835 | 3,794 | 8,117 | 128.55 MHz | 128.97 MHz | 127.89 MHz | 127.45 MHz |
+| b8cda3c | 7,679 | 3,794 | 7,961 | 128.73 MHz | 122.03 MHz | 133.56 MHz | 131.39 MHz |
+
+| Commit | Worst paths (seeds 1 to 4) |
+|---|---|
+| f6fad7c | `lists.e_step` into `frame_write_data`, 7.79 ns / `match.hits` through the row 3 pick into the key RAM address, 7.94 ns / `any_free` into `open_flags`, 8.04 ns / `lists.act_list_q` into `p_marks_value`, 7.54 ns |
+| b8cda3c | `lists.granted_ctx` into `group_write`, 7.77 ns / `match.hits_top` through the row 3 pick into the key RAM address, 8.19 ns / `lists.e_op` into `frame_write_data`, 7.49 ns / `lists.p_marks` into `release_mark`, 7.61 ns |
+
+```
+b8cda3c seed 2: Info: Max frequency for clock 'clk': 122.03 MHz (PASS at 120.00 MHz)
+Info: 2.61 ns logic, 5.58 ns routing
+Info:     Total LUT4s:      7679/83640     9%
+b8cda3c seed 3: Info: Max frequency for clock 'clk': 133.56 MHz (PASS at 120.00 MHz)
+```
+
+40e42c4 and 325ac53 set the open flags from separate decodes of the free view and the
+victim, which cost 138 LUT4. b8cda3c decodes the free view alone and has 19 LUT positions
+fewer than f6fad7c. Seeds 1, 3 and 4 meet 128 MHz, but the slowest seed falls from
+124.33 MHz (seed 3) to 122.03 MHz (seed 2). Seed 2 ends on the row 3 pick, the path class
+that was its worst before as well. At f6fad7c seed 3 ended at the open flags, and at
+b8cda3c none of the five endpoints above is a worst path on any seed.
+The whole broker was not placed and routed with these changes, so the gain on `core_clk` is
+not measured.
+
+Checks of b8cda3c: `bash tests/unit/owner/run.sh` gives `owner: 12822 passed, 0 failed` with
+match periods of 10.0, 9.0, 15.0 and 10.0 cycles as before, `bash tests/top/run.sh short`
+gives `33 scenarios and the model check, 0 failed`, and `make lint` passes. No row of
+`tests/mutants/table.csv` targets the match, so `make mutants` was not run. Each new
+simulation assertion fired on a fault planted in a copy outside the repository: the early
+phase flag without the end of C7, a meta read at every handover, `c_kctx` loaded only at the
+handover, a matched C0 that waits for `head_seen`, and a mask that rotates instead of
+shifting. An assertion that a reclaim victim's flag is set did not fire on three planted
+faults (other checks caught them first) and was replaced by the argument in the owner notes.
+The unit testbench never has a commit waiting in C0 for a context.
