@@ -212,7 +212,8 @@ C1      record arrives; read interval pair 2, compare pair 0; a reclaim reads th
 C2      read pair 3, compare pair 1, take pair 0 into the touched intervals, the merged
         start and end, cover and overlap; a reclaim sends the victim's close notice
 C3      compare pair 2, take pair 1
-C4, C5  compare pair 3, take pairs 2 and 3
+C4      compare pair 3, take pair 2
+C5      take pair 3
 C6      completion, merged interval and its slot, new state, list operation, credits,
         notice
 C7      write the record, the merged interval and the state, push the list operation,
@@ -1027,7 +1028,6 @@ version from the queue output after a key retry, instead of from the registered 
 the burst scenario. Two further checks, on an append at the head and on a grant after an
 append's step 3, could not be made to fire by a planted fault and were replaced by the
 argument in the text.
-
 
 Match endpoints of the full device
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
