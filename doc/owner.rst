@@ -1072,25 +1072,30 @@ The pipeline model reads the record and its interval at C0. Reading the interval
 instead returns the same data, since only C7 writes them and H follows C7 (rule 3), so the
 model was not changed.
 
-Levels are the longest chain of LUT4 and CCU2C cells from a launching flop in the owner
-netlist of ``flow/ooc.sh``:
+Levels are the longest chain of LUT4 and CCU2C cells from a launching flop, in the
+broker netlist of ``flow/synth.sh`` (the worst of the four slices) and in the owner netlist
+of ``flow/ooc.sh``. The broker netlist after the change is that of 49103a8, whose logic is
+that of b8cda3c.
 
-==================================  ==========  ==========
-Endpoint                            f6fad7c     b8cda3c
-==================================  ==========  ==========
-``acc_start``, enable / data        10 / 11     2 / 2
-``acc_end``, enable / data          10 / 11     2 / 2
-``touched``, cover, overlap enable  9 to 10     0 to 1
-``hits``, enable                    7           3
-``open_flags``, enable / data       none / 8    5 / 4
-``job_kind``, ``job_index`` enable  13          2
-``scan_index``, data                13          4
-``candidate``, enable               4           1
-==================================  ==========  ==========
+==================================  ==========  ==========  ==========  ==========
+Endpoint                            Broker,     Broker,     Owner,      Owner,
+                                    f6fad7c     49103a8     f6fad7c     b8cda3c
+==================================  ==========  ==========  ==========  ==========
+``acc_start``, enable / data        11 / 11     2 / 2       10 / 11     2 / 2
+``acc_end``, enable / data          11 / 11     2 / 2       10 / 11     2 / 2
+``touched``, cover, overlap enable  10          0 to 1      9 to 10     0 to 1
+``hits``, enable                    6           3           7           3
+``open_flags``, enable / data       none / 8    5 / 4       none / 8    5 / 4
+``job_kind``, ``job_index`` enable  13          2           13          2
+``scan_index``, data                13          4           13          4
+``candidate``, enable               6           1           4           1
+==================================  ==========  ==========  ==========  ==========
 
 The new compare flags take 8 or 9 levels, most of them carry chain, and each drives one flop.
 The age compare still reaches ``job_pending``, ``scan_valid`` and ``scan_read_valid`` in 12
-or 13 levels, and ``job_kind``'s data input in 11. Out of context, on seeds 1 to 4:
+or 13 levels, and ``job_kind``'s data input in 11. The broker netlist has 408 LUT4 fewer
+(43,756), 6 CCU2C and 288 flip-flops more, and ``scripts/check_slices.py`` passes on it.
+Out of context, on seeds 1 to 4:
 
 =========  =========  =====  ==========  ==========  ==========  ==========
 Commit     Positions  FF     Seed 1      Seed 2      Seed 3      Seed 4

@@ -360,8 +360,8 @@ endpoints: the enable of `acc_start` (-1.69 ns, seed 1), the enable of `hits` (-
 seed 4), the data input of `open_flags` from `any_free` (-0.08 ns, seed 2), and the enable
 of `job_kind` and the data input of `scan_index` from `now` (+0.05 and +0.22 ns, seed 3).
 Routing was 60 to 70% of each. We counted LUT4 and CCU2C levels from the launching flops in
-the owner netlist of `flow/ooc.sh` (a script over the JSON outside the repository) and cut
-each endpoint at its cause:
+the synthesized netlists (a script over the JSON outside the repository) and cut each
+endpoint at its cause:
 
 * the interval pairs are read a cycle earlier (pair 0 at the handover), compared at C1 to C4
   into registered flags and taken into the accumulators from C2 to C5 with a shifting mask,
@@ -373,22 +373,26 @@ each endpoint at its cause:
 * the job's context and kind load in every scan cycle, and `scan_index` takes `job_index`
   plus one while a job is pending, so neither waits for the age compare.
 
-| Endpoint | Levels at f6fad7c | Levels at b8cda3c |
-|---|---|---|
-| `acc_start` enable / data | 10 / 11 | 2 / 2 |
-| `acc_end` enable / data | 10 / 11 | 2 / 2 |
-| `touched`, `any_cover`, `any_overlap` enable | 9, 10, 10 | 0, 1, 1 |
-| `hits` enable | 7 | 3 |
-| `open_flags` enable / data | none / 8 | 5 / 4 |
-| `job_kind`, `job_index` enable | 13 | 2 |
-| `scan_index` data | 13 | 4 |
-| `candidate` enable | 4 | 1 |
+Levels in the broker netlist of `flow/synth.sh` (worst of the four slices; after the change
+at 49103a8, whose logic is that of b8cda3c) and in the owner netlist of `flow/ooc.sh`:
+
+| Endpoint | Broker f6fad7c | Broker 49103a8 | Owner f6fad7c | Owner b8cda3c |
+|---|---|---|---|---|
+| `acc_start` enable / data | 11 / 11 | 2 / 2 | 10 / 11 | 2 / 2 |
+| `acc_end` enable / data | 11 / 11 | 2 / 2 | 10 / 11 | 2 / 2 |
+| `touched`, `any_cover`, `any_overlap` enable | 10, 10, 10 | 0, 1, 1 | 9, 10, 10 | 0, 1, 1 |
+| `hits` enable | 6 | 3 | 7 | 3 |
+| `open_flags` enable / data | none / 8 | 5 / 4 | none / 8 | 5 / 4 |
+| `job_kind`, `job_index` enable | 13 | 2 | 13 | 2 |
+| `scan_index` data | 13 | 4 | 13 | 4 |
+| `candidate` enable | 6 | 1 | 4 | 1 |
 
 Match register inputs (the enable, data or reset input of one register) of 9 levels or more
-went from 22 to 16. The new ones are the compare flags
+went from 22 to 16 in both netlists. The new ones are the compare flags
 (8 and 9 levels, mostly carry chain, one flop each). The age compare still reaches
 `job_pending` and `scan_valid` in 13 levels, `scan_read_valid` in 12 and `job_kind`'s data
-input in 11.
+input in 11. The broker netlist comes to 43,756 LUT4, 3,758 CCU2C and 38,653 TRELLIS_FF
+against 44,164, 3,752 and 38,365 at f6fad7c, and `scripts/check_slices.py` passes on it.
 
 `flow/ooc.sh npb_owner rtl/owner/files.f 120 build/ooc/<run> <seed>`, three seeds side by
 side and then the fourth. f6fad7c has the owner RTL of 3820ef9 and 32952cb and gives the
@@ -425,7 +429,9 @@ not measured.
 
 Checks of b8cda3c: `bash tests/unit/owner/run.sh` gives `owner: 12822 passed, 0 failed` with
 match periods of 10.0, 9.0, 15.0 and 10.0 cycles as before, `bash tests/top/run.sh short`
-gives `33 scenarios and the model check, 0 failed`, and `make lint` passes. No row of
+gives `33 scenarios and the model check, 0 failed`, and `make lint` passes. At 49103a8,
+`bash tests/release/four_state.sh` passes (79,206 checks of the control outputs, none
+unknown, no RTL assertion message), and the owner testbench passes again. No row of
 `tests/mutants/table.csv` targets the match, so `make mutants` was not run. Each new
 simulation assertion fired on a fault planted in a copy outside the repository: the early
 phase flag without the end of C7, a meta read at every handover, `c_kctx` loaded only at the
