@@ -137,11 +137,30 @@ module npb_parser #(
 
   // The room test is registered with two words of margin, one word being written a cycle.
   logic store_room;
+  logic ingest;                              // engine is in E_INGEST
 
   always_ff @(posedge clk) store_room <= store_used <= 10'd509;
 
-  assign rx_ready     = engine == E_INGEST && store_room;
+  assign rx_ready     = ingest && store_room;
   assign store_accept = rx_valid && rx_ready;
+
+  // HEADER INPUT STAGE
+  // The header parse takes each word a cycle after the store does, from its own
+  // registers, so the tap's valid flag and the store's accept strobe do not run through
+  // the parse logic.
+  logic        header_word_valid;
+  logic [63:0] header_word_data;
+  logic        header_word_sop;
+  logic        header_word_eop;
+  logic [2:0]  header_word_bytes;
+
+  always_ff @(posedge clk) begin
+    header_word_valid <= !rst && store_accept;
+    header_word_data  <= rx_data;
+    header_word_sop   <= rx_sop && frame_empty;
+    header_word_eop   <= rx_eop;
+    header_word_bytes <= rx_bytes;
+  end
 
   logic          header_valid;
   logic [10:0]   header_length;
@@ -167,11 +186,11 @@ module npb_parser #(
   npb_parser_header header (
     .clk              (clk),
     .rst              (rst),
-    .word_valid       (store_accept),
-    .word_data        (rx_data),
-    .word_sop         (rx_sop && engine == E_INGEST && frame_empty),
-    .word_eop         (rx_eop),
-    .word_bytes       (rx_bytes),
+    .word_valid       (header_word_valid),
+    .word_data        (header_word_data),
+    .word_sop         (header_word_sop),
+    .word_eop         (header_word_eop),
+    .word_bytes       (header_word_bytes),
     .tiny_threshold   (tiny_threshold),
     .hold             (hash_stage_busy),
     .result_valid     (header_valid),
@@ -205,6 +224,7 @@ module npb_parser #(
     event_non_ip      <= 1'b0;
     if (rst) begin
       engine      <= E_IDLE;
+      ingest      <= 1'b0;
       store_write <= '0;
       frame_words <= '0;
       frame_empty <= 1'b1;
@@ -218,6 +238,7 @@ module npb_parser #(
           if (!commit_request && configured && credits_ready && table_ready && rx_valid) begin
             frame_half <= !frame_half;
             engine     <= E_INGEST;
+            ingest     <= 1'b1;
           end
         end
         E_INGEST: begin
@@ -229,6 +250,7 @@ module npb_parser #(
               frame_last_bytes <= rx_bytes;
               event_frames_in  <= 1'b1;
               engine           <= E_PARSE;
+              ingest           <= 1'b0;
             end
           end
         end
@@ -239,7 +261,10 @@ module npb_parser #(
             engine            <= E_IDLE;
           end
         end
-        default: engine <= E_IDLE;
+        default: begin
+          engine <= E_IDLE;
+          ingest <= 1'b0;
+        end
       endcase
     end
   end
@@ -644,6 +669,10 @@ module npb_parser #(
   end
 
 `ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0)
+      assert (ingest == (engine == E_INGEST)) else $error("parser: ingest flag differs from the engine");
+
   always @(posedge clk)
     if (rst === 1'b0 && forward == F_CHECK)
       assert (settle == '0) else $error("parser: queue figures sampled while settling");

@@ -34,6 +34,7 @@ module npb_rx_reader (
   logic        mid_frame;               // fetched a first word but not yet its last
   logic [68:0] queue [QUEUE];           // eop, bytes, sop and data of fetched words
   logic [1:0]  count;
+  logic [1:0]  count_next;
   logic        issue;
   logic        keep;
   logic        pop;
@@ -59,12 +60,17 @@ module npb_rx_reader (
   assign keep          = in_flight && (rd_open || mid_frame);
   assign frame_fetched = keep && rd_data[64];
 
+  assign count_next = count + 2'(keep) - 2'(pop);
+
+  // rx_valid is a register kept beside the count, because it reaches the parser across the
+  // die and a compare of the count would add a LUT ahead of that route.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       address   <= '0;
       in_flight <= 1'b0;
       mid_frame <= 1'b0;
       count     <= '0;
+      rx_valid  <= 1'b0;
     end else begin
       in_flight <= issue;
       if (issue) address <= address + 1'b1;
@@ -72,7 +78,8 @@ module npb_rx_reader (
 
       if (keep) mid_frame <= !rd_data[65];
 
-      count <= count + 2'(keep) - 2'(pop);
+      count    <= count_next;
+      rx_valid <= count_next != 2'd0;
     end
   end
 
@@ -93,7 +100,12 @@ module npb_rx_reader (
     end
   end
 
-  assign rx_valid = count != 2'd0;
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0)
+      assert (rx_valid == (count != 2'd0)) else $error("rx reader: valid flag differs from the count");
+`endif
+
   assign rx_data  = queue[0][63:0];
   assign rx_sop   = queue[0][64];
   assign rx_bytes = queue[0][67:65];
