@@ -170,6 +170,7 @@ module npb_parser_header (
   logic [7:0]  align_index;
   logic [5:0]  align_previous;               // align_index - 1, low bits
   logic        align_near;                   // align_valid with align_index - 1 below 64
+  logic        align_first;                  // align_valid with align_index 0
   logic        emit;
   logic [7:0]  emit_index;
   logic [7:0]  emit_previous;
@@ -191,6 +192,7 @@ module npb_parser_header (
 
   always_ff @(posedge clk) begin
     align_valid    <= event_valid && emit;
+    align_first    <= event_valid && emit && emit_index == 8'd0;
     align_near     <= event_valid && emit && emit_previous[7:6] == 2'd0;
     align_index    <= emit_index;
     align_previous <= emit_previous[5:0];
@@ -238,6 +240,7 @@ module npb_parser_header (
   logic        walk_next_authentication;
   logic [2:0]  walk_count;
   logic        walk_full;                    // six headers taken
+  logic [5:0]  walk_slot;                    // one-hot walk_count, zero once full
   logic [5:0][6:0] header_end;
   logic [5:0][7:0] header_type;
   logic        frag_found;
@@ -256,7 +259,8 @@ module npb_parser_header (
   logic        window_equal;
   logic        fragment_header;
   logic        walk_start;
-  (* keep *) logic walk_step;                // kept, so the walk enables are one LUT after it
+  logic        walk_step;
+  (* keep *) logic walk_load;                // kept, so it is the walk registers' own enable
 
   // Header type and Fragment flags of both window halves, decoded as the word arrives
   logic [1:0]  half_extension;
@@ -343,8 +347,10 @@ module npb_parser_header (
                            half_flagged[walk_position[0]];
 
   // The start and a window never meet, because align_near is low for realigned word 0.
-  assign walk_start = align_valid && align_index == 8'd0;
+  // The start is a register, so start and step fold into one enable LUT.
+  assign walk_start = align_first;
   assign walk_step  = window_ready && walk_next_extension && !header_out_of_bound;
+  assign walk_load  = walk_start || walk_step;
 
   // The walk is stopped a cycle after the upper-layer header or the bound. The position did
   // not move then, so the next realigned word cannot open a window. A Fragment header with
@@ -360,15 +366,6 @@ module npb_parser_header (
       walk_active              <= 1'b1;
       walk_upper               <= 1'b0;
       walk_bound               <= 1'b0;
-      walk_position            <= is_ipv4_type ? {3'd0, align_word[3:0]} : 7'd10;
-      walk_room                <= room_start;
-      walk_limit               <= align_word[55:48] == 8'd51 ? room_start[5:0] : room_start[6:1];
-      walk_next                <= align_word[55:48];
-      walk_next_extension      <= !is_ipv4_type && is_extension(align_word[55:48]);
-      walk_next_fragment       <= !is_ipv4_type && align_word[55:48] == 8'd44;
-      walk_next_authentication <= align_word[55:48] == 8'd51;
-      walk_count               <= '0;
-      walk_full                <= 1'b0;
       frag_found               <= 1'b0;
       ports                    <= '0;
       frag_identification      <= {align_word[39:32], align_word[47:40], 16'd0};
@@ -378,20 +375,39 @@ module npb_parser_header (
       ports       <= network32(window[31:0]);
     end
     if (window_ready && walk_next_extension && header_out_of_bound) walk_bound <= 1'b1;
-    if (walk_step) begin
-      walk_count               <= walk_count + 3'd1;
-      walk_full                <= walk_count == 3'd5;
-      walk_position            <= header_end_now;
-      walk_room                <= room_next;
-      walk_limit               <= half_authentication[walk_position[0]] ? room_next[5:0] : room_next[6:1];
-      walk_next                <= window[7:0];
-      walk_next_extension      <= half_extension[walk_position[0]];
-      walk_next_fragment       <= half_fragment[walk_position[0]];
-      walk_next_authentication <= half_authentication[walk_position[0]];
+
+    // WALK STEP
+    if (walk_load) begin
+      if (walk_start) begin
+        walk_count               <= '0;
+        walk_full                <= 1'b0;
+        walk_slot                <= 6'd1;
+        walk_position            <= is_ipv4_type ? {3'd0, align_word[3:0]} : 7'd10;
+        walk_room                <= room_start;
+        walk_limit               <= align_word[55:48] == 8'd51 ? room_start[5:0] : room_start[6:1];
+        walk_next                <= align_word[55:48];
+        walk_next_extension      <= !is_ipv4_type && is_extension(align_word[55:48]);
+        walk_next_fragment       <= !is_ipv4_type && align_word[55:48] == 8'd44;
+        walk_next_authentication <= align_word[55:48] == 8'd51;
+      end else begin
+        walk_count               <= walk_count + 3'd1;
+        walk_full                <= walk_count == 3'd5;
+        walk_slot                <= walk_slot << 1;
+        walk_position            <= header_end_now;
+        walk_room                <= room_next;
+        walk_limit               <= half_authentication[walk_position[0]] ? room_next[5:0] : room_next[6:1];
+        walk_next                <= window[7:0];
+        walk_next_extension      <= half_extension[walk_position[0]];
+        walk_next_fragment       <= half_fragment[walk_position[0]];
+        walk_next_authentication <= half_authentication[walk_position[0]];
+      end
     end
-    if (window_ready && walk_next_extension && !walk_full) begin
-      header_end[walk_count]  <= header_end_now;
-      header_type[walk_count] <= walk_next;
+    // The record enables take the one-hot slot, so no count decode sits behind the window.
+    for (int k = 0; k < 6; k++) begin
+      if (window_ready && walk_next_extension && walk_slot[k]) begin
+        header_end[k]  <= header_end_now;
+        header_type[k] <= walk_next;
+      end
     end
     if (fragment_header) begin
       frag_found    <= 1'b1;
@@ -497,6 +513,11 @@ module npb_parser_header (
 `endif
 
 `ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && walk_active)
+      assert (walk_slot == (walk_full ? 6'd0 : 6'(1) << walk_count))
+        else $error("parser header: record slot differs from the walk count");
+
   always @(posedge clk)
     if (rst === 1'b0 && (walk_start || phase == P_SETTLE))
       assert (is_ipv4_type == (ethertype == ETH_IPV4) && is_ipv6_type == (ethertype == ETH_IPV6))
