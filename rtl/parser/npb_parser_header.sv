@@ -171,6 +171,7 @@ module npb_parser_header (
   logic [5:0]  align_previous;               // align_index - 1, low bits
   logic        align_near;                   // align_valid with align_index - 1 below 64
   logic        align_first;                  // align_valid with align_index 0
+  logic        align_moved;                  // an event in the cycle before
   logic        emit;
   logic [7:0]  emit_index;
   logic [7:0]  emit_previous;
@@ -193,6 +194,7 @@ module npb_parser_header (
   always_ff @(posedge clk) begin
     align_valid    <= event_valid && emit;
     align_first    <= event_valid && emit && emit_index == 8'd0;
+    align_moved    <= event_valid;
     align_near     <= event_valid && emit && emit_previous[7:6] == 2'd0;
     align_index    <= emit_index;
     align_previous <= emit_previous[5:0];
@@ -269,6 +271,8 @@ module npb_parser_header (
   logic [1:0]  half_offset;                  // Fragment offset not zero
   logic [1:0]  half_flagged;                 // offset not zero or M set
   logic [1:0]  half_long;                    // length byte 64 or more
+  logic [1:0]  half_zero;                    // length byte 0
+  logic        low_one;                      // length byte 1 in the lower half
 
   always_ff @(posedge clk) begin
     if (align_valid) begin
@@ -280,7 +284,9 @@ module npb_parser_header (
         half_flagged[h]        <= {align_word[32 * h + 16 +: 8], align_word[32 * h + 27 +: 5],
                                    align_word[32 * h + 24]} != 14'd0;
         half_long[h]           <= align_word[32 * h + 14 +: 2] != 2'd0;
+        half_zero[h]           <= align_word[32 * h + 8 +: 8] == 8'd0;
       end
+      low_one <= align_word[15:8] == 8'd1;
     end
   end
 
@@ -294,7 +300,8 @@ module npb_parser_header (
   // the limit keeps six bits. They are compared in 2-bit groups whose nets are kept, because
   // left to itself the mapper builds the compare five LUTs deep.
   logic [1:0][7:0] half_length;
-  logic [1:0]      half_out_of_bound;
+  (* keep *) logic [1:0] half_refused;       // bound hit in the half at the position
+  (* keep *) logic       window_free;        // window on an extension header, before the sixth and inside the room
   logic [1:0][9:0] half_header_length;
   logic [9:0]      header_extra;               // header length less two units
   (* keep *) logic [1:0][2:0] group_greater;
@@ -320,19 +327,14 @@ module npb_parser_header (
     assign bound_upper[h] = group_greater[h][2] || (group_equal[h][2] && group_greater[h][1]);
     assign bound_lower[h] = half_long[h] ||
                             (group_equal[h][2] && group_equal[h][1] && group_greater[h][0]);
-    assign half_out_of_bound[h] = bound_upper[h] || bound_lower[h];
+    assign half_refused[h]      = !walk_next_fragment && walk_position[0] == 1'(h) &&
+                                  (bound_upper[h] || bound_lower[h]);
   end
 
   assign room_start = 10'sd48 - $signed({8'd0, vlan_count_now});
   // The two units of every header come off the room before the length field does, so
   // the room update is one carry chain after the length byte.
   assign room_next  = (walk_room - 10'sd2) - $signed(header_extra);
-
-  npb_parser_equal #(.WIDTH(6)) window_compare (
-    .a     (align_previous),
-    .b     (walk_position[6:1]),
-    .equal (window_equal)
-  );
 
   assign window_ready   = align_near && walk_active && window_equal;
   assign window         = walk_position[0] ? {align_word[31:0], previous_word[63:32]} : previous_word;
@@ -341,16 +343,58 @@ module npb_parser_header (
                           walk_next_authentication ? {2'd0, half_length[walk_position[0]]} :
                                                      {1'b0, half_length[walk_position[0]], 1'b0};
   assign header_end_now = walk_position + header_length[6:0];
-  assign header_out_of_bound = walk_full || walk_room[9] ||
-                               (!walk_next_fragment && half_out_of_bound[walk_position[0]]);
+  assign header_out_of_bound = walk_full || walk_room[9] || half_refused != 2'd0;
   assign fragment_header = window_ready && walk_next_fragment && !frag_found &&
                            half_flagged[walk_position[0]];
 
   // The start and a window never meet, because align_near is low for realigned word 0.
-  // The start is a register, so start and step fold into one enable LUT.
-  assign walk_start = align_first;
-  assign walk_step  = window_ready && walk_next_extension && !header_out_of_bound;
-  assign walk_load  = walk_start || walk_step;
+  // The start is a register, and the step is split at kept nets into the window and both
+  // halves' bound, so start and step fold into one enable LUT four levels deep.
+  assign walk_start  = align_first;
+  assign window_free = window_ready && walk_next_extension && !walk_full && !walk_room[9];
+  assign walk_step   = window_free && half_refused == 2'd0;
+  assign walk_load   = walk_start || walk_step;
+
+  // WINDOW MATCH
+  // The match of align_previous and the position is registered from their next values,
+  // and it is exact whenever align_near and walk_active are high. After an event the next
+  // align_previous is the present align_index, otherwise it holds. A step always follows
+  // an event, so the next header opens on the next word only when it starts in the word
+  // just taken: two units, or three from an even position. The start is an event with
+  // align_index 0.
+  logic [6:0] start_position;
+  logic       equal_current;
+  logic       equal_following;
+  logic       step_short;
+
+  assign start_position = is_ipv4_type ? {3'd0, align_word[3:0]} : 7'd10;
+  assign step_short     = walk_next_fragment || half_zero[walk_position[0]] ||
+                          (!walk_position[0] && walk_next_authentication && low_one);
+
+  npb_parser_equal #(.WIDTH(6)) current_compare (
+    .a     (align_previous),
+    .b     (walk_position[6:1]),
+    .equal (equal_current)
+  );
+
+  npb_parser_equal #(.WIDTH(6)) following_compare (
+    .a     (align_index[5:0]),
+    .b     (walk_position[6:1]),
+    .equal (equal_following)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!walk_load)      window_equal <= align_moved ? equal_following : equal_current;
+    else if (walk_start) window_equal <= start_position[6:1] == 6'd0;
+    else                 window_equal <= step_short;
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && align_near && walk_active)
+      assert (window_equal == (align_previous == walk_position[6:1]))
+        else $error("parser header: registered window match differs from the position");
+`endif
 
   // The walk is stopped a cycle after the upper-layer header or the bound. The position did
   // not move then, so the next realigned word cannot open a window. A Fragment header with
@@ -382,7 +426,7 @@ module npb_parser_header (
         walk_count               <= '0;
         walk_full                <= 1'b0;
         walk_slot                <= 6'd1;
-        walk_position            <= is_ipv4_type ? {3'd0, align_word[3:0]} : 7'd10;
+        walk_position            <= start_position;
         walk_room                <= room_start;
         walk_limit               <= align_word[55:48] == 8'd51 ? room_start[5:0] : room_start[6:1];
         walk_next                <= align_word[55:48];
