@@ -46,6 +46,8 @@ Receive path
   ``rx_*``. It fetches a word only below the published write pointer and keeps up to
   three words in a small output queue, so it delivers one beat per cycle while
   ``rx_ready`` is high, and ``rx_ready`` has no combinational path to the RAM address.
+  ``rx_valid`` is a flip-flop kept beside the queue count, because it crosses the die to
+  the parser.
   It strobes ``frame_fetched`` when it keeps the first word of a frame, which it will then
   deliver whole.
 

@@ -8,6 +8,10 @@ the frame into one queue of the crossbar source port. Three stages run side by s
 
 * The ingest engine reads a frame into the store while the header parse runs on its words.
   The parse ends by classifying the frame, which waits until the hash stage is free.
+  The parse takes each word from its own input registers a cycle after the store does,
+  and ``rx_ready`` is an ingest flag and the registered store room, so the valid and
+  ready of the tap's stream pass through one LUT (the store accept) on their way between
+  the tap and the parser.
 * The hash stage runs both Toeplitz hashes, one tuple byte a cycle, and maps the flow hash
   to a tool. It then leaves the result in a one-frame handoff register.
 * The forwarder takes the handoff, searches the datagram table for a later fragment, checks
@@ -94,7 +98,11 @@ window the walk takes the next header, the length and, for a Fragment header, th
 M flag and Identification. The only loop is position, length and bound, and it never waits
 for a RAM. The header type and the Fragment flags of both window halves are decoded as the
 word arrives, and the bound compares the length byte with a limit register that is set
-with the room, so the step enables come five LUT levels after the registers.
+with the room. The match of the window's word with the position is registered from their
+next values, so the step enables come four LUT levels after the registers. After a step
+the next header can open on the very next word only when it is two units long (or three
+from an even position), and that case is decoded from the length byte as the word
+arrives.
 
 The walk follows the specification's rules:
 
@@ -344,8 +352,8 @@ Cycle budget
 ------------
 
 A minimum frame arrives every 60.5 cycles (84 bytes at 1 Gb/s in 90 MHz cycles). The ingest
-engine spends one cycle to start and one per frame word, and the parse six more after the
-last word (two flush cycles, sizes, compares and classification). The hash stage spends one
+engine spends one cycle to start and one per frame word, and the parse seven more after the
+last word (input register, two flush cycles, sizes, compares and classification). The hash stage spends one
 cycle to start, one per tuple byte (13, 14 or 37), three cycles of pipeline, one for the
 map and one for the handoff. The forwarder spends one cycle to start, 19 for a table search
 without tag hits (later fragments only), one to check, one for admission, one per beat,

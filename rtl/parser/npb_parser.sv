@@ -218,6 +218,15 @@ module npb_parser #(
   logic event_chain_limit;
   logic event_non_ip;
 
+  // rx_valid and rx_eop come from the tap's registers across the die, so the local terms
+  // of the ingest decisions are kept apart and the tap's signals enter in the last LUT.
+  (* keep *) logic start_ready;              // idle, and a frame may be taken
+  (* keep *) logic frame_end;                // last word of the frame accepted
+
+  assign start_ready = engine == E_IDLE && !commit_request && configured && credits_ready &&
+                       table_ready;
+  assign frame_end   = store_accept && rx_eop;
+
   always_ff @(posedge clk) begin
     event_frames_in   <= 1'b0;
     event_chain_limit <= 1'b0;
@@ -235,7 +244,7 @@ module npb_parser #(
           frame_words <= '0;
           frame_empty <= 1'b1;
           frame_start <= store_write;
-          if (!commit_request && configured && credits_ready && table_ready && rx_valid) begin
+          if (start_ready && rx_valid) begin
             frame_half <= !frame_half;
             engine     <= E_INGEST;
             ingest     <= 1'b1;
@@ -246,12 +255,12 @@ module npb_parser #(
             store_write <= store_write + 10'd1;
             frame_words <= frame_words + 9'd1;
             frame_empty <= 1'b0;
-            if (rx_eop) begin
-              frame_last_bytes <= rx_bytes;
-              event_frames_in  <= 1'b1;
-              engine           <= E_PARSE;
-              ingest           <= 1'b0;
-            end
+          end
+          if (frame_end) begin
+            frame_last_bytes <= rx_bytes;
+            event_frames_in  <= 1'b1;
+            engine           <= E_PARSE;
+            ingest           <= 1'b0;
           end
         end
         E_PARSE: begin
