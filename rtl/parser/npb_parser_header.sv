@@ -558,7 +558,7 @@ module npb_parser_header (
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (rst === 1'b0 && walk_active)
+    if (rst === 1'b0 && window_ready && walk_next_extension)
       assert (walk_slot == (walk_full ? 6'd0 : 6'(1) << walk_count))
         else $error("parser header: record slot differs from the walk count");
 
