@@ -495,10 +495,14 @@ a four-state run (the testbench needs Verilator).
 Timing and area
 ---------------
 
-Out of context at 150 MHz the parser reaches 162.1, 159.4, 163.2 and 162.5 MHz on seeds 1
-to 4 (commit a27a74c), against 135.6, 137.3, 136.0 and 126.7 MHz before (09442cb). The worst
-paths left are a block RAM's output into two LUT levels (frame store into ``pq_data``,
-table entry into the partial compares) and the transport header size of the size stage.
+Out of context at 150 MHz the parser reaches 156.7, 157.9, 162.8 and 158.5 MHz on seeds 1
+to 4 (commit 906ab3e), 162.1, 159.4, 163.2 and 162.5 MHz on a27a74c, and 135.6, 137.3,
+136.0 and 126.7 MHz on 09442cb. The worst paths left are a block RAM's output into two
+LUT levels (frame store into ``pq_data``, table entry into the partial compares), and the
+spread between a27a74c and 906ab3e on these unchanged paths comes from placement. In the
+header parse, the walk's step enables are four LUT levels deep, its Fragment field and
+record enables three, and what is left are the data paths through the carry chains of the
+header end and the room.
 The work went into these places:
 
 * The rest of a table entry is compared in four registered parts of at most eight bits.
@@ -512,7 +516,8 @@ The work went into these places:
   and 16 cells in the routed whole design.
 * The IPv6 walk tests its bound against a registered limit in 2-bit groups, decodes the
   header types and Fragment flags as the word arrives and needs one subtraction for the
-  room. Its step enables went from eight LUT levels to five.
+  room. Its step enables went from eight LUT levels to five, and to four once the window
+  match was registered from the next word index and position.
 * The EtherType compares, the offset-zero flags and the walk stop are registered before
   they are used, a header past the frame is found by one compare of the walk position, and
   the payload and tiny tests moved one stage later in the size and compare stages. The

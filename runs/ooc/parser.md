@@ -4,6 +4,110 @@
 120 MHz up to 3e19c99 and at 150 MHz from the section below on.
 Yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11 `--out-of-context --placer static`.
 
+## Tap interface and walk enables
+
+The routed whole broker of `make full` run 13 (a4e3fe7, core_clk at 90 MHz) met core_clk
+on seeds 1 and 3 and missed it on seeds 2 and 4, both times inside a parser. On seed 2
+(-0.07 ns, 15 endpoints) the path ran from the tap reader's queue count through the
+`rx_valid` compare, a 2.61 ns route to the parser's store accept, a 4.18 ns route over the
+accept's fanout and four LUTs of the header parse into `ethertype` and `tag_inner`. It had
+seven LUT levels and 8.9 ns of routing in 11.17 ns. On seed 4 (-0.30 ns, 7 endpoints) the
+walk's step enable of `walk_position` was five LUT levels after `previous_word`, with the
+other walk enables, the Fragment fields and the header records just behind it.
+
+The fixes, in commit order:
+
+* 3f66dad: the reader keeps `rx_valid` as a register beside its queue count, `rx_ready`
+  is an ingest flag and the registered store room, and the header parse takes each word
+  and its flags from its own registers a cycle after the store. No tap signal reaches the
+  header logic in the cycle it leaves the tap.
+* 7d833bc: the walk start is a register, start and step fold into one kept enable, and
+  the header records are written through a one-hot slot instead of a decode of
+  `walk_count`.
+* 54ae801: the window match of `align_previous` and `walk_position` is registered from
+  their next values. Without a load the next `align_previous` is either the present
+  `align_index` (after an event) or itself. A step always follows an event, so the next
+  header can open on the very next word only when it is two units long, or three from an
+  even position, which is decoded from the length byte as the word arrives. The step is
+  split at kept nets into the window term and each half's bound.
+* 906ab3e: the ingest engine's local start and frame-end terms are kept apart, so
+  `rx_valid` and `rx_eop` enter its next state late.
+
+Depth in the synthesized parser, counted cell by cell from every flip-flop (LUT levels,
+carry cells not counted) on 4bfdf2f, whose parser is that of a27a74c, and on 906ab3e:
+
+| Endpoint | 4bfdf2f | 906ab3e |
+|---|---|---|
+| `ethertype` DI | 6, from `rx_valid` and `store_room` | 6, from the parse's own word index |
+| `tag_inner` CE | 6, from `rx_valid` and the engine | 5, from the parse's own word index |
+| `walk_position`, `walk_limit`, `walk_room` CE | 5 | 4 |
+| `walk_full`, `walk_count` CE | 5 | 4 |
+| `frag_offset` CE | 5 | 3 |
+| `header_type`, `header_end` CE | 5 | 3 |
+| `walk_limit` DI (7 cells with the carry chain on both) | 6 | 5 |
+| `walk_active` CE | 7 | 5 |
+| deepest endpoint after `rx_valid` | 5 (engine, EtherType, tags, realigner) | 4 (engine) |
+
+On 906ab3e `rx_valid` reaches the header parse only through the D input of its input
+register. The deepest register-to-register path of the netlist went from seven LUT levels
+(one endpoint, `walk_active`) to six, and the endpoints at six from 143 to 73.
+
+Out of context at 150 MHz, seeds 1 to 3 ran side by side and seed 4 after them:
+
+| Seed | 4bfdf2f | 906ab3e | Worst path on 906ab3e |
+|---|---|---|---|
+| 1 | 162.10 MHz | 156.72 MHz | entry RAM into a partial compare, RAM and 2 LUTs, 6.38 ns |
+| 2 | 159.39 MHz | 157.90 MHz | the same, 6.33 ns |
+| 3 | 163.19 MHz | 162.81 MHz | frame store RAM into `pq_data`, RAM and 2 LUTs, 6.14 ns |
+| 4 | 162.52 MHz | 158.48 MHz | entry RAM into a partial compare, RAM and 2 LUTs, 6.31 ns |
+
+```
+Info: Max frequency for clock 'clk': 158.48 MHz (PASS at 150.00 MHz)
+Info: 	          TRELLIS_FF:    2587/  83640     3%
+Info: 	        TRELLIS_COMB:    3706/  83640     4%
+```
+
+The parser's worst path is a block RAM's 4.1 to 4.3 ns clock to output into two LUTs on
+both commits, and none of it changed. Its spread of up to 5.4 MHz comes from placement,
+so the parser run does not show the header's paths. We therefore also placed the header
+parse alone (`npb_parser_header`, the package, `npb_parser_equal.sv` and
+`npb_parser_header.sv` as a scratch file list, same script and settings):
+
+| Seed | 4bfdf2f | 906ab3e | Worst path on 4bfdf2f | Worst path on 906ab3e |
+|---|---|---|---|---|
+| 1 | 156.79 MHz | 169.95 MHz | `walk_position` into `walk_active` CE, 7 cells | `previous_word` into `walk_position` through the end adder |
+| 2 | 161.89 MHz | 164.53 MHz | the same | `walk_next_authentication` into `walk_limit` DI |
+| 3 | 156.52 MHz | 184.47 MHz | `walk_position` into `walk_limit` DI | `is_ipv4_type` into `transport_needed` |
+| 4 | 162.34 MHz | 169.84 MHz | `walk_position` into `walk_active` CE | `previous_word` into `header_end` through the end adder |
+
+The walk's enables no longer appear, and what is left are data paths through the carry
+chains of the header end and the room. Synthesized, the parser went from 2,542 to 2,574
+LUT4 and from 2,568 to 2,587 flip-flops, and placed from 3,674 to 3,706 TRELLIS_COMB.
+
+Each frame now spends one more cycle in the parse. The unit testbench pace did not change
+by more than 0.01 cycles a frame (IPv4 64 bytes 19.97, later fragments 33.73, full tables
+37.05, IPv6 43.78 and 43.78, crafted tables 83.88 against the bound of 86.0), because the
+hash stage and the forwarder set it. `parser: 1913 passed, 0 failed` on 7d833bc, 54ae801,
+906ab3e and 31d5cbc, built with assertions on, and `tap: 170 passed, 0 failed` on 906ab3e, also
+once with `--assert` added to its build. Four new simulation checks compare the reader's valid
+flag with its count, the ingest flag with the engine state, the record slot with the walk
+count and the registered window match with the compare it replaces, wherever the window can
+open. Each failed as planted in a scratch copy (valid flag set only for two words or more,
+ingest flag not cleared at the frame end, slot shifted by two, the three-unit case left
+out of the step decode). `make lint` passed on each commit.
+
+`bash tests/top/run.sh short` on 906ab3e failed every scenario at 10.3 us on the record
+slot check. The top-level build starts every register from a random value, and
+`walk_active`, which has no reset, was high before the first walk had set the slot. The
+check was wrong, not the design, because no window can open before the first walk start.
+31d5cbc checks the slot only where a record can be written, and it still failed on the
+planted slot fault. On 31d5cbc the short list passed, 33 scenarios and the model check
+with 0 failed, and all eight checker self-tests failed as planted.
+
+Not checked: the whole broker's placement with these commits, which is where the misses
+were, hold, and 3f66dad on its own, which was tested only together with the walk start
+of 7d833bc.
+
 ## Logic depth for 150 MHz
 
 In the routed whole design (core_clk at 90 MHz, seed 1) the worst core_clk path ran inside
