@@ -87,26 +87,35 @@ LUT4 and from 2,568 to 2,587 flip-flops, and placed from 3,674 to 3,706 TRELLIS_
 Each frame now spends one more cycle in the parse. The unit testbench pace did not change
 by more than 0.01 cycles a frame (IPv4 64 bytes 19.97, later fragments 33.73, full tables
 37.05, IPv6 43.78 and 43.78, crafted tables 83.88 against the bound of 86.0), because the
-hash stage and the forwarder set it. `parser: 1913 passed, 0 failed` on 7d833bc, 54ae801,
-906ab3e and 31d5cbc, built with assertions on, and `tap: 170 passed, 0 failed` on 906ab3e, also
-once with `--assert` added to its build. Four new simulation checks compare the reader's valid
-flag with its count, the ingest flag with the engine state, the record slot with the walk
-count and the registered window match with the compare it replaces, wherever the window can
-open. Each failed as planted in a scratch copy (valid flag set only for two words or more,
-ingest flag not cleared at the frame end, slot shifted by two, the three-unit case left
-out of the step decode). `make lint` passed on each commit.
+hash stage and the forwarder set it. `parser: 1913 passed, 0 failed` on every commit from
+3f66dad to 31d5cbc, built with assertions on. `tap: 170 passed, 0 failed` on 3f66dad, and
+again on 54ae801 with `--assert` added to its build (the reader did not change after
+3f66dad). Four new simulation checks compare the reader's valid flag with its count, the
+ingest flag with the engine state, the record slot with the walk count and the registered
+window match with the compare it replaces, wherever the window can open. Each failed as
+planted in a scratch copy (valid flag set only for two words or more, ingest flag not
+cleared at the frame end, slot shifted by two, the three-unit case left out of the step
+decode). `make lint` passed on each commit.
 
-`bash tests/top/run.sh short` on 906ab3e failed every scenario at 10.3 us on the record
-slot check. The top-level build starts every register from a random value, and
+`bash tests/top/run.sh short` on 906ab3e failed 32 of its 33 scenarios at 10.3 us on the
+record slot check. The top-level build starts every register from a random value, and
 `walk_active`, which has no reset, was high before the first walk had set the slot. The
 check was wrong, not the design, because no window can open before the first walk start.
 31d5cbc checks the slot only where a record can be written, and it still failed on the
 planted slot fault. On 31d5cbc the short list passed, 33 scenarios and the model check
 with 0 failed, and all eight checker self-tests failed as planted.
 
+`bash tests/top/run.sh long line_rate_min` on 02ca0fe, whose RTL is that of 31d5cbc,
+passed with 32,000 64-byte frames in and out and the model check:
+
+```
+rate tap 1: 8000 frames, 512000 bytes, 672000 wire bytes from 100.0 to 5476.5 us, 999.900 Mb/s, 99.990% of line rate
+rate tool 3: 8000 frames, 512000 bytes, 672000 wire bytes from 103.5 to 5480.6 us, 999.807 Mb/s, 99.981% of line rate
+line_rate_min: 64224 passed, 0 failed
+```
+
 Not checked: the whole broker's placement with these commits, which is where the misses
-were, hold, and 3f66dad on its own, which was tested only together with the walk start
-of 7d833bc.
+were, hold, and the top-level scenarios on the commits before 906ab3e.
 
 ## Logic depth for 150 MHz
 
