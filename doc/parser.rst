@@ -8,10 +8,10 @@ the frame into one queue of the crossbar source port. Three stages run side by s
 
 * The ingest engine reads a frame into the store while the header parse runs on its words.
   The parse ends by classifying the frame, which waits until the hash stage is free.
-  The parse takes each word from its own input registers a cycle after the store does,
-  and ``rx_ready`` is an ingest flag and the registered store room, so the valid and
-  ready of the tap's stream pass through one LUT (the store accept) on their way between
-  the tap and the parser.
+  The parse takes each word from its own input registers a cycle after the store does.
+  ``rx_valid`` leaves a register in the tap and ``rx_ready`` is one LUT of the ingest flag
+  and the registered store room, so neither runs through the parse logic in the cycle it
+  crosses between the tap and the parser.
 * The hash stage runs both Toeplitz hashes, one tuple byte a cycle, and maps the flow hash
   to a tool. It then leaves the result in a one-frame handoff register.
 * The forwarder takes the handoff, searches the datagram table for a later fragment, checks
