@@ -8,6 +8,10 @@ the frame into one queue of the crossbar source port. Three stages run side by s
 
 * The ingest engine reads a frame into the store while the header parse runs on its words.
   The parse ends by classifying the frame, which waits until the hash stage is free.
+  The parse takes each word from its own input registers a cycle after the store does.
+  ``rx_valid`` leaves a register in the tap and ``rx_ready`` is one LUT of the ingest flag
+  and the registered store room, so neither runs through the parse logic in the cycle it
+  crosses between the tap and the parser.
 * The hash stage runs both Toeplitz hashes, one tuple byte a cycle, and maps the flow hash
   to a tool. It then leaves the result in a one-frame handoff register.
 * The forwarder takes the handoff, searches the datagram table for a later fragment, checks
@@ -94,7 +98,11 @@ window the walk takes the next header, the length and, for a Fragment header, th
 M flag and Identification. The only loop is position, length and bound, and it never waits
 for a RAM. The header type and the Fragment flags of both window halves are decoded as the
 word arrives, and the bound compares the length byte with a limit register that is set
-with the room, so the step enables come five LUT levels after the registers.
+with the room. The match of the window's word with the position is registered from their
+next values, so the step enables come four LUT levels after the registers. After a step
+the next header can open on the very next word only when it is two units long (or three
+from an even position), and that case is decoded from the length byte as the word
+arrives.
 
 The walk follows the specification's rules:
 
@@ -344,8 +352,8 @@ Cycle budget
 ------------
 
 A minimum frame arrives every 60.5 cycles (84 bytes at 1 Gb/s in 90 MHz cycles). The ingest
-engine spends one cycle to start and one per frame word, and the parse six more after the
-last word (two flush cycles, sizes, compares and classification). The hash stage spends one
+engine spends one cycle to start and one per frame word, and the parse seven more after the
+last word (input register, two flush cycles, sizes, compares and classification). The hash stage spends one
 cycle to start, one per tuple byte (13, 14 or 37), three cycles of pipeline, one for the
 map and one for the handoff. The forwarder spends one cycle to start, 19 for a table search
 without tag hits (later fragments only), one to check, one for admission, one per beat,
@@ -487,10 +495,14 @@ a four-state run (the testbench needs Verilator).
 Timing and area
 ---------------
 
-Out of context at 150 MHz the parser reaches 162.1, 159.4, 163.2 and 162.5 MHz on seeds 1
-to 4 (commit a27a74c), against 135.6, 137.3, 136.0 and 126.7 MHz before (09442cb). The worst
-paths left are a block RAM's output into two LUT levels (frame store into ``pq_data``,
-table entry into the partial compares) and the transport header size of the size stage.
+Out of context at 150 MHz the parser reaches 156.7, 157.9, 162.8 and 158.5 MHz on seeds 1
+to 4 (commit 906ab3e), 162.1, 159.4, 163.2 and 162.5 MHz on a27a74c, and 135.6, 137.3,
+136.0 and 126.7 MHz on 09442cb. The worst paths left are a block RAM's output into two
+LUT levels (frame store into ``pq_data``, table entry into the partial compares), and the
+spread between a27a74c and 906ab3e on these unchanged paths comes from placement. In the
+header parse, the walk's step enables are four LUT levels deep, its Fragment field and
+record enables three, and what is left are the data paths through the carry chains of the
+header end and the room.
 The work went into these places:
 
 * The rest of a table entry is compared in four registered parts of at most eight bits.
@@ -504,7 +516,8 @@ The work went into these places:
   and 16 cells in the routed whole design.
 * The IPv6 walk tests its bound against a registered limit in 2-bit groups, decodes the
   header types and Fragment flags as the word arrives and needs one subtraction for the
-  room. Its step enables went from eight LUT levels to five.
+  room. Its step enables went from eight LUT levels to five, and to four once the window
+  match was registered from the next word index and position.
 * The EtherType compares, the offset-zero flags and the walk stop are registered before
   they are used, a header past the frame is found by one compare of the walk position, and
   the payload and tiny tests moved one stage later in the size and compare stages. The
