@@ -35,6 +35,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 11 | 89c7e9e | 62,459 (74%) | `make full`: all four seeds routed; seed 4 misses only core_clk, by 0.10 ns (89.2 MHz); no crossing flagged; netlist smoke test did not build |
 | 12 | 3820ef9 | 62,493 (74%) | release run, `make full` from a clean checkout with an empty build folder: all four seeds routed, core_clk 76.9 to 86.7 MHz, seed 1 meets every other clock, no crossing flagged, no hold violation |
 | 13 | a4e3fe7 | 62,408 (74%) | `make full`: seeds 1 and 3 meet every clock (core_clk 91.6 and 96.3 MHz), seeds 2 and 4 miss core_clk in the parsers (89.5 and 87.7 MHz); one crossing group over its bound on seed 1, traced to the report |
+| 14 | 4dd0fde | 62,307 (74%) | `make full`: seeds 1, 2 and 3 meet every clock (core_clk 91.6, 90.7 and 92.6 MHz), seed 4 misses core_clk (87.7 MHz); every check of the report passes, no crossing flagged on the three seeds that close |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -509,6 +510,37 @@ lengthen a path or shorten a hold margin, so the tap crossing stays flagged. The
 crossing now captures its data in a bare register (eb0d489), so that net has one launch
 clock. The report also checks the crossings of every other seed that meets its clocks:
 seed 3 of this run has none flagged.
+
+## Run 14: owner match, owner reset copies and the report's launch labels
+
+Run 14 is `make full` of 4dd0fde. Against run 13 it adds the event crossing's bare capture
+register, the report's launch clocks from each net's fan-in, a reset copy per part of each
+owner (seed 1's +0.19 ns path from the owner's reset copy to the match record), and the
+match's endpoints of run 12 cut at their causes (runs/ooc/owner.md: the interval compares
+registered a cycle ahead, the hit, open flag and job enables off the fire, hit and due
+decisions; the out-of-context owner at 128.7, 122.0, 133.6 and 131.4 MHz).
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 25 | 91.6 | 149.4 | 175.7 | 467.1 | 186.0 | 151.8 | 162.0 | 168.9 |
+| 2 | 26 | 90.7 | 167.1 | 181.9 | 467.1 | 184.8 | 140.2 | 173.0 | 170.1 |
+| 3 | 23 | 92.6 | 159.4 | 192.9 | 485.4 | 137.5 | 148.1 | 147.9 | 149.1 |
+| 4 | 29 | 87.7 | 141.1 | 197.0 | 418.1 | 152.1 | 143.5 | 169.1 | 150.3 |
+
+Seeds 1, 2 and 3 meet every clock. Every check of the report passes: no hold violation
+(+0.327 ns at worst), 222 crossing groups on each of seeds 1, 2 and 3 with none flagged,
+bank 8 at 3V3, and the spi_sclk ranking now agrees with nextpnr. Coverage is 97.2% of 3,692
+lines, and the netlist smoke test and the four-state run pass. Seed 4 misses core_clk on
+the stream from crossbar sink 0 into owner 0's input:
+
+```
+- core_clk, seed 4: 11.40 ns, slack -0.29 ns, 2 logic cells: oi_sop[0] -> slices[0].owner.input_path.key[57] (CE)
+```
+
+The worst core_clk endpoints of the three seeds that close have 0.09 to 0.31 ns of slack
+(seed 1: the match's record state, 10.92 ns; seed 2: a parser's datagram table, 11.02 ns;
+seed 3: the match's record state, 10.80 ns), so the margin is 1 to 3%.
 
 ## Utilization against the estimate, runs 1 to 4
 
