@@ -15,8 +15,8 @@ module npb_tx_mac (
 
   // BYTES TO THE RGMII CELLS
   output logic [7:0]  tx_byte,
-  output logic        tx_en,
-  output logic        tx_er,
+  output logic        tx_en = 1'b0,   // cleared at configuration, as by the reset
+  output logic        tx_er = 1'b0,
 
   // EVENTS
   output logic        frame_done,
