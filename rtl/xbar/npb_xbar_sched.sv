@@ -142,20 +142,13 @@ module npb_xbar_sched #(
   // CURRENT CONDITIONS
   logic [19:0] fresh;
   logic [3:0]  bus_free;
-  logic [3:0]  bus_free_tool;            // a tool may take the bus
   logic [31:0] con_open;                 // 4c + b: consumer c may take a frame from bus b
 
-  // A tool does not take the second slot of a bus while its redirect queue shows a frame.
-  // The owner input can only reserve a bus with a free slot, and on the owner's own slice the
-  // releases would otherwise fill both slots for as long as they last.
   always_comb begin
     for (int n = 0; n < 20; n++)
       fresh[n] = head_valid[n] && head_tag[n] == exp_tag[n];
-    for (int b = 0; b < 4; b++) begin
-      bus_free[b]      = bus_count[2*b +: 2] != 2'd2;
-      bus_free_tool[b] = bus_count[2*b +: 2] == 2'd0
-                         || (bus_count[2*b +: 2] == 2'd1 && !fresh[5*b + 4]);
-    end
+    for (int b = 0; b < 4; b++)
+      bus_free[b] = bus_count[2*b +: 2] != 2'd2;
     for (int c = 0; c < 8; c++)
       for (int b = 0; b < 4; b++)
         con_open[4*c + b] = con_free(con_count[2*c +: 2], con_bus[2*c +: 2], 2'(b));
@@ -210,9 +203,9 @@ module npb_xbar_sched #(
         t_avail[8*t + i] <= 1'b0;
         for (int b = 0; b < 4; b++)
           if (stream_bus[2*(4*t + i) +: 2] == 2'(b))
-            t_avail[8*t + i] <= stream_valid[4*t + i] && bus_free_tool[b] && con_open[4*(4 + t) + b]
+            t_avail[8*t + i] <= stream_valid[4*t + i] && bus_free[b] && con_open[4*(4 + t) + b]
                                 && credit_ok[t];
-        t_avail[8*t + 4 + i] <= free_valid[4*t + i] && bus_free_tool[i] && con_open[4*(4 + t) + i]
+        t_avail[8*t + 4 + i] <= free_valid[4*t + i] && bus_free[i] && con_open[4*(4 + t) + i]
                                 && credit_ok[t];
         t_bus[2*(4*t + i) +: 2] <= stream_bus[2*(4*t + i) +: 2];
         t_group[4*t + i]        <= wait_group[4*t + i];
