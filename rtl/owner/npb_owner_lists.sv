@@ -1154,13 +1154,20 @@ module npb_owner_lists
   // only if it is still valid and loaded and its head has not moved since the accept.
   logic [LISTS-1:0] prefetch_need_q;
 
+  // The pick is round robin. A prefetch runs only in the gap between two streamed frames, one
+  // list per gap, and with the lowest list first a list of tool 3 could wait for many frames
+  // while the lists of tools 0 to 2 were granted and prefetched again.
+  logic [LISTS-1:0] prefetch_mask;     // lists above the one prefetched last
+  logic [LISTS-1:0] prefetch_above_q;
+
   always @* begin
     for (int l = 0; l < LISTS; l++) begin
       prefetch_need[l] = valid_view[l] && loaded_view[l] && !prefetched_view[l]
                        && !(prefetch_busy && prefetch_busy_list == 5'(l));
     end
     prefetch_next = '0;
-    prefetch_next = 5'(lowest_set({44'd0, prefetch_need_q}));
+    if (prefetch_above_q != '0) prefetch_next = 5'(lowest_set({44'd0, prefetch_above_q}));
+    else                        prefetch_next = 5'(lowest_set({44'd0, prefetch_need_q}));
   end
 
   always_ff @(posedge clk) begin
@@ -1169,8 +1176,11 @@ module npb_owner_lists
       prefetch_busy    <= 1'b0;
       prefetch_request <= 1'b0;
       prefetch_need_q  <= '0;
+      prefetch_above_q <= '0;
+      prefetch_mask    <= '0;
     end else begin
       prefetch_need_q  <= prefetch_need;
+      prefetch_above_q <= prefetch_need & prefetch_mask;
       // a new head frame needs its own prefetch
       prefetched <= prefetched_view;
       if (prefetch_accept)  prefetch_fresh <= 1'b1;
@@ -1185,6 +1195,7 @@ module npb_owner_lists
       if (prefetch_accept) begin
         prefetch_busy      <= 1'b1;
         prefetch_busy_list <= prefetch_list;
+        prefetch_mask      <= ~((LISTS'(2) << prefetch_list) - LISTS'(1));
       end
 
       // one request at a time, picked from registers

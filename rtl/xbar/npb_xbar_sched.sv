@@ -142,16 +142,31 @@ module npb_xbar_sched #(
   // CURRENT CONDITIONS
   logic [19:0] fresh;
   logic [3:0]  bus_free;
+  logic [3:0]  bus_free_tool;            // a tool may take the bus
   logic [31:0] con_open;                 // 4c + b: consumer c may take a frame from bus b
 
+  // A tool does not take the second slot of a bus while its redirect queue shows a frame,
+  // and an owner input takes a second frame from its bus only while no other bus shows one
+  // for it. Otherwise the owner's own slice, whose bus streams the releases to every tool,
+  // finds that bus full whenever the input comes free, and a remote slice can keep the input
+  // by chaining frames, at full skew.
   always_comb begin
     for (int n = 0; n < 20; n++)
       fresh[n] = head_valid[n] && head_tag[n] == exp_tag[n];
-    for (int b = 0; b < 4; b++)
-      bus_free[b] = bus_count[2*b +: 2] != 2'd2;
+    for (int b = 0; b < 4; b++) begin
+      bus_free[b]      = bus_count[2*b +: 2] != 2'd2;
+      bus_free_tool[b] = bus_count[2*b +: 2] == 2'd0
+                         || (bus_count[2*b +: 2] == 2'd1 && !fresh[5*b + 4]);
+    end
     for (int c = 0; c < 8; c++)
       for (int b = 0; b < 4; b++)
         con_open[4*c + b] = con_free(con_count[2*c +: 2], con_bus[2*c +: 2], 2'(b));
+    for (int j = 0; j < 4; j++)
+      for (int b = 0; b < 4; b++)
+        if (con_count[2*j +: 2] != 2'd0)
+          for (int o = 0; o < 4; o++)
+            if (o != b && fresh[5*o + 4] && head_owner[2*(5*o + 4) +: 2] == 2'(j))
+              con_open[4*j + b] = 1'b0;
   end
 
   // TOOL CANDIDATES
@@ -196,6 +211,7 @@ module npb_xbar_sched #(
   logic [31:0] t_bus;                    // 2(4T + i): bus of stream i
   logic [15:0] t_group;                  // stream i is a group list
   logic [15:0] r_avail;                  // 4j + b
+  logic [15:0] r_want;                   // 4j + b: bus b shows a redirect frame for input j
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++)
@@ -203,17 +219,19 @@ module npb_xbar_sched #(
         t_avail[8*t + i] <= 1'b0;
         for (int b = 0; b < 4; b++)
           if (stream_bus[2*(4*t + i) +: 2] == 2'(b))
-            t_avail[8*t + i] <= stream_valid[4*t + i] && bus_free[b] && con_open[4*(4 + t) + b]
-                                && credit_ok[t];
-        t_avail[8*t + 4 + i] <= free_valid[4*t + i] && bus_free[i] && con_open[4*(4 + t) + i]
-                                && credit_ok[t];
+            t_avail[8*t + i] <= stream_valid[4*t + i] && bus_free_tool[b]
+                                && con_open[4*(4 + t) + b] && credit_ok[t];
+        t_avail[8*t + 4 + i] <= free_valid[4*t + i] && bus_free_tool[i]
+                                && con_open[4*(4 + t) + i] && credit_ok[t];
         t_bus[2*(4*t + i) +: 2] <= stream_bus[2*(4*t + i) +: 2];
         t_group[4*t + i]        <= wait_group[4*t + i];
       end
     for (int j = 0; j < 4; j++)
-      for (int b = 0; b < 4; b++)
+      for (int b = 0; b < 4; b++) begin
         r_avail[4*j + b] <= fresh[5*b + 4] && head_owner[2*(5*b + 4) +: 2] == 2'(j)
                             && bus_free[b] && con_open[4*j + b];
+        r_want[4*j + b]  <= fresh[5*b + 4] && head_owner[2*(5*b + 4) +: 2] == 2'(j);
+      end
   end
 
   // CONSUMER PICKS
@@ -223,6 +241,7 @@ module npb_xbar_sched #(
   logic [3:0]  tp_owner;                 // the pick is an owner list
   logic [19:0] tp_list;                  // 5T: list of the pick
   logic [15:0] rp_sel;                   // 4j + b: owner input j asks for bus b
+  logic [7:0]  rp_turn;                  // 2j: the bus whose turn it is at input j
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
@@ -245,6 +264,7 @@ module npb_xbar_sched #(
     for (int j = 0; j < 4; j++) begin
       logic [2:0] pick;
       pick = rr_pick({4'd0, r_avail[4*j +: 4]}, {1'b0, owner_rr[2*j +: 2]});
+      rp_turn[2*j +: 2] <= 2'(rr_pick({4'd0, r_want[4*j +: 4]}, {1'b0, owner_rr[2*j +: 2]}));
       for (int b = 0; b < 4; b++)
         rp_sel[4*j + b] <= r_avail[4*j +: 4] != 4'd0 && !recent_input[j] && pick == 3'(b);
     end
@@ -390,7 +410,8 @@ module npb_xbar_sched #(
         for (int j = 0; j < 4; j++)
           if (grant[5*b] && req_input[2*b +: 2] == 2'(j)) begin
             con_bus[2*j +: 2]  <= 2'(b);
-            owner_rr[2*j +: 2] <= 2'(b);
+            // a bus passed over because it was full keeps its turn
+            owner_rr[2*j +: 2] <= rp_turn[2*j +: 2] == 2'(b) ? 2'(b) : rp_turn[2*j +: 2] - 2'd1;
           end
         for (int t = 0; t < 4; t++)
           if (grant[5*b + 1 + t]) begin
