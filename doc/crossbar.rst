@@ -86,6 +86,28 @@ arrive in order).
 * Each bus then grants one of its requesters, round robin over its redirect queue and the four
   tools.
 
+Three rules keep the owner's own slice at the owner input while its bus streams releases:
+
+* A tool takes a bus only while the bus has no transfer outstanding, or has one and shows no
+  redirect frame at the head of its redirect queue, so the second slot is kept for the
+  redirect frame.
+* An owner input with a frame running takes a second frame from the same bus only while no
+  other bus shows a redirect frame for it.
+* The owner input's round robin remembers the first bus in turn that showed a frame for it.
+  When the input takes another bus because that one was full, the pointer is set just ahead
+  of the passed bus, so it is served first once it has a free slot.
+
+At full skew the owner's own bus carries the releases to all four tools, and two releases
+fill both of its slots almost all the time. Without the rules the owner input found that bus
+full whenever it came free, and the other slices kept the input by taking a second frame
+behind each one. In the ``skew_full`` rate run the owner's own first fragments then reached
+the owner up to 14.8 us after their end on the tap, against at most 5.1 us for the other
+taps. With the first rule alone the owner's own parser in ``skew_min`` stalled on its
+outstanding first fragments and its receive FIFO overflowed (``runs/long/README.md``). The
+rules are applied at the availability and pick steps, on registered counts and heads, so a
+tool that saw the slot free two cycles earlier may still take it, and the grant decision is
+unchanged.
+
 Availability, picks and grants are three registered steps, so a grant is decided on state
 that is up to two cycles old. The bus count is checked again at the grant. Everything else
 that a grant or a group end changes is covered by holding the consumer back: a tool for five

@@ -409,3 +409,22 @@ Found during the design
        written before and after), ``tests/cases/queue_full`` (a release queue filled
        during a tx_clk reset, two fragments counted in ``UNCOVERED_FRAGMENTS``, their
        datagram in no order chain).
+   * - C16
+     - Found by the ``skew_full`` rate run. Every tool gets one group of five 530-byte
+       frames per 22 us, exactly its line rate, and all groups are released by owner 0 on
+       one bus. The head prefetch, which runs only between two streamed frames, served the
+       lowest list first, so a group for tool 3 waited up to 5.5 us for its head. The
+       owner's own slice found its bus full of releases whenever the owner input came free,
+       so its first fragments reached the owner up to 14.8 us after their end on the tap,
+       against at most 5.1 us for the other taps. A tool that starts a group late never
+       catches up at full load, the released fragments wait in the lists holding their
+       sources' cells, and at the envelope parsers 1 and 2 dropped 89 later fragments at
+       admission.
+     - high
+     - The prefetch pick is round robin (owner note, Release lists). At the crossbar a tool
+       leaves a bus's second slot free while that bus shows a redirect frame, an owner input
+       takes a second frame from one bus only while no other bus shows one for it, and a
+       bus passed over because it was full keeps its turn (crossbar note, Arbitration).
+       Without the last two rules ``skew_min`` overflows the owner's own receive FIFO.
+     - Fixed. ``skew_full`` rate run (every counter exact, tools at 998.7 to 999.8 Mb/s),
+       ``skew_min`` and the other rate runs, ``tests/unit/xbar``, ``tests/unit/owner``.

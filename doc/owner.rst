@@ -419,6 +419,15 @@ and the lowest of them is picked a cycle later, so a refill issues two cycles af
 it answers. An issue drops the two picks made from needs taken before its list was marked
 busy, which allows one refill every three cycles.
 
+A prefetch reads the link RAM and four buffer words, so it runs only while the streamer is
+idle, in practice in the gap between two streamed frames, and a grant aborts it. At full
+skew the owner streams back to back, so about one list is prefetched per frame, and every
+granted list needs a new prefetch for its next head. The prefetch pick is therefore round
+robin from registered needs: the lowest needing list above the one accepted last, else the
+lowest. With the lowest list first, a group released to tool 3 waited up to 5.5 us for its
+prefetch while the lists of tools 0 to 2 were granted and prefetched again, and its tool
+started late.
+
 The open groups use the same scheme. Each context's open flag, list and last frame are kept
 in two distributed RAMs, one read with the next operation's context and one with the granted
 frame's context, and written through one pending write. The engine sets, moves or clears a

@@ -603,6 +603,15 @@ Marks are only sent for empty groups, which are rare. For frames of 1,000 bytes 
 the data take 87% of the bus, and a 10-cycle gap fits even with a mark per fragment
 (97%).
 
+While the slice's redirect queue shows a frame, no tool is granted the second transfer of
+the bus, an owner input takes a second frame from one bus only while no other bus shows one
+for it, and a bus passed over because it was full keeps its turn at the owner input
+(crossbar note, Arbitration). The owner's own slice then reaches the owner input at about the
+rate of the other slices. Until the owner input takes the frame, the bus runs one transfer
+at a time, and each release is granted afresh after the one before. In the ``skew_full``
+rate run on the RTL of d983b4f, owner 0's bus had a transfer outstanding in 79.2% of the
+cycles from 2 to 5 ms, against 77.3% without these rules.
+
 At 64-byte full skew neither the owner input nor the owner's bus keeps up. The owner input
 takes a frame of 10 beats and, when consecutive frames come from different buses, about
 11 cycles to switch, 21 cycles against 15.1 (it keeps up from about 170 bytes). The bus
@@ -612,7 +621,11 @@ flight, each holding a context credit, so the redirect queues stay short (15 fra
 admission, as the requirements allow below 512 bytes. Unfragmented frames of that slice
 keep their rate because the bus round robin serves the parser's release queues between
 owner transfers, and the parser needs at most 18% of the bus. The ``skew_small``
-scenario checks this with 198-byte fragments, and no run has measured it at 64 bytes.
+scenario checks this with 198-byte fragments and ``skew_min`` with 64-byte ones. In
+``skew_min`` the parser does wait while four of its first fragments are outstanding,
+because they queue in the redirect queue behind the slice's later fragments (15.9 us on
+average on the RTL of d983b4f). The receive FIFO absorbs these waits only while the owner
+input serves the owner's own slice at about the rate of the others.
 
 Owner buffer against the requirements' 65 us
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
