@@ -24,6 +24,40 @@ Each run is one command from a checkout, with the scenarios written by `npbmodel
 run takes 31 to 81 s of wall time at 43 to 84 us of simulated time per second, and each other
 long variant 17 to 74 s.
 
+## Rate runs on the RTL of d983b4f
+
+d983b4f changes the owner's head prefetch and the crossbar's allocator (see Full skew at the
+envelope below). `bash tests/top/run.sh long skew_full line_rate_min skew_small skew_min
+drain_full drain tap_loss_rate` ran the seven rate runs three at a time in 253 s (48 s of it
+the scenario generation), with the scenarios of the model of f6fad7c. The long variants of
+the 27 other scenarios, run the same way by name, pass in 386 s with the same check counts
+as on 5e82239, and `bash tests/top/run.sh short` passes 33 scenarios and the model check.
+All seven rate runs pass:
+
+| Run | Verdict | Tap rate, Mb/s | Tools: frames each | Tool rate, Mb/s (required) |
+|---|---|---|---|---|
+| line_rate_min | pass, 64,224 checks | 1,000.000, 999.900, 1,000.000, 999.940 | 8,000 | 999.83 to 999.85 (993.07) |
+| skew_full | pass, 8,224 checks | 1,000.000, 999.950, 999.999, 999.900 from 144 to 4,500 us | 1,000 | 998.67 to 999.81 (981.92) |
+| skew_small | pass, 24,239 checks | 1,000.000 on all four | 4,200 | 996.54 to 998.66 (283.45) |
+| skew_min | pass, 21,605 checks | 1,000.000 on all four | 4,325, 4,320, 4,349, 4,372 | 860.94 to 872.17 (197.82) |
+| drain | pass, 875 checks | 463.3 to 471.6 (not a rate run) | 80 | 458.80 to 473.06 (343.10) |
+| drain_full | pass, 1,835 checks | 810.9 | 200 | 993.82 to 999.68 (723.49) |
+| tap_loss_rate | pass, 38,636 checks | 1,000.001, 999.900, 968.527, 999.940 | 4,799, 4,799, 4,799, 4,817 | 945.82 to 949.34 (935.33) |
+
+The drop counters that are not zero:
+
+| Run | Counters not zero |
+|---|---|
+| skew_full, line_rate_min, skew_small | none |
+| skew_min | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 806, 46, 791, 805 (parsers 0 to 3), `RESERVE_GRANTS` 20, 4, 39, 34, `HOLD_EXPIRIES` 79 and `HOLD_EXPIRED_FRAGMENTS` 186 (owner 0) |
+| drain | `ADMISSION_DROPS_OWNER0` 18, 10, 14, 17, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 41 (owner 0) |
+| drain_full | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 3 per parser, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 60 (owner 0) |
+| tap_loss_rate | `RX_CLOCK_LOSSES` 1 and `RX_CUT_FRAMES` 1 (tap 2), `HOLD_EXPIRIES` 1, 2, 1, 1 and `HOLD_EXPIRED_FRAGMENTS` 1, 3, 1, 1 (owners 0 to 3) |
+
+In `skew_min` the admission drops moved from parser 0 alone (2,127 on 5e82239) to all four
+parsers, because the owner's own slice now gets about the others' share of the owner input.
+The model bounds these counters, and every frame and every other counter is exact.
+
 ## Results on the RTL of 5e82239
 
 The RTL is that of 5e82239 (unchanged since 6656764), and the scenarios were written by the
@@ -155,42 +189,140 @@ scenarios' expected files did not change (`npbmodel.gen` rewrote `tests/cases/` 
 difference), and the long files of `line_rate_min`, `skew_small`, `skew_min`, `drain` and
 `drain_full` are the same as those that the model of 5e82239 writes.
 
-## Full skew at the envelope loses fragments
+## Full skew at the envelope
 
 `skew_full` sends every tap at line rate, all in 530-byte fragments to owner 0, with each
-first fragment on the opposite tap two datagrams after its later fragments. The model puts a
-source's held and waiting cells at 238 of 240, the specification's envelope (14 x 17 cells).
-The analysis below was made on the RTL of 08af884, which dropped 94 fragments at admission,
-all for cells (`CONTEXT_REFUSALS` 0). The RTL of 5e82239 drops 89 (parser 1: 10, parser 2:
-79), so parser 2 still loses the most. On 08af884 the counters read:
+first fragment on the opposite tap two datagrams after its later fragments. Each tool gets
+one group of five frames per 22 us period, exactly its line rate, and owner 0 releases all
+four groups of a period on its own source bus. The model puts a source's held and waiting
+cells at 238 of 240, the specification's envelope (14 x 17 cells), and counts a released
+fragment's cells until its line-rate departure plus 2 us. Up to f6fad7c the run dropped 89
+later fragments at admission (results above). It passes on the RTL of d983b4f.
 
-    counter 01aa (parser 1 ADMISSION_DROPS_OWNER0) = 16
-    counter 01ca (parser 2 ADMISSION_DROPS_OWNER0) = 76
-    counter 01ea (parser 3 ADMISSION_DROPS_OWNER0) = 2
+### Where the groups were serialized
 
-The same traffic with first fragments one datagram late (model: 170 cells) passes at line
-rate with every counter exact, so the crossbar carries the load. A probe of the testbench
-(not committed) read the crossbar and parser signals of that run from 150 us to 4.5 ms:
+A probe bound into the testbench (built into its own folder, not committed) printed, for
+owner 0, the D1 of every first fragment at the owner input, every change of
+`ol_head_valid`, every owner grant, every D0 at a tool input, every rise of TX_EN and the
+operations pushed into the list engine. Each group was followed from the end of its first
+fragment on the tap (the stimulus time, corrected for the tap's ppm) to the start of its
+first frame on the tool. In steady state every tool is busy all the time, so a group that
+starts late in the first periods sets a lag that every later group of that tool keeps. Two
+causes made the groups of one period start far apart:
 
-    probe: source bus 0 busy 86.08%, owner input 0 69.66%, tool input 0 17.20%
-    probe: pools at owner 0, least free cells from 2000 us: 70 70 36 70
+* The owner's head prefetch reads the link RAM and four buffer words, so it runs only
+  between two streamed frames, one list per gap, and it picked the lowest list that needed
+  one. Every granted list needs a new prefetch for its next head, so the lists of tools 0
+  to 2 were prefetched again and again while a group for tool 3 waited. In one period the
+  splice of a tool 3 group was pushed at 195.17 us and its list was offered at 200.68 us,
+  after lists 1, 7 and 13 had each been prefetched twice.
+* The owner input reserves only a bus with a free slot. Owner 0's bus streams the releases
+  for all four tools, and two of them filled both slots almost all the time, so whenever
+  the owner input came free it served the other slices, which also kept it by taking a
+  second frame behind each one. Tap 0's first fragments reached owner 0 up to 14.8 us after
+  their end on the tap, against 5.1 us at most for taps 1 to 3, and tap 0's later fragments
+  went up to 9 us without a turn.
 
-The owner input and the owner's source bus run at the 70% and the 85.3 beats in 99 cycles
-that the specification derives. The pools of parsers 0, 1 and 3 match the model (70 cells free at the peak), but
-parser 2 keeps 34 cells more, two fragments, from the first periods to the end of the run.
+Groups whose first fragment came on tap 0 hold parser 2's later fragments, which is why
+parser 2 lost the most. Once a list was offered, the lag did not grow: over the whole run a
+tool stood idle beyond its inter-frame gap while owner 0 offered a frame for it for only
+2.6, 7.9, 145 and 2.6 us (tools 0 to 3, the 145 us on tool 2 around its lost frames), and a
+granted frame's D0 reached its tool input within 0.1 us. In the cycles in which a tool had
+an offered list and no reservation, owner 0's bus had both slots taken in 88 to 93% of
+them, and the tool's credit was short in 1 to 54%, where its FIFO already held the backlog.
+So the groups were serialized before they were offered, in the owner input and the
+prefetch, and not in the tool credit, `tx_free` or the tool pick.
 
-We matched every tool frame of that run to its fragment by its FCS. From the sixth datagram
-of each source on, the first frame of a released group leaves its tool 17.4 to 18.1 us after
-its first fragment ends on the tap, for every source alike. For the first datagram of each
-source it is 4.6 to 13.8 us, because the four groups released in one period share the
-owner's bus and start on their tools up to 9.2 us apart, and it rises over the next four. Every tool is loaded to exactly its line rate (four taps at
-1 Gb/s into four tools), so a tool never wins back a delay. The backlog of about 13 us that
-builds up in the first five periods stays for the whole run, and the released fragments wait
-in owner 0's lists holding their sources' cells. The model counts a released fragment's cells
-until its line-rate departure plus 2 us, with no standing backlog, so at 238 cells the pools
-of parsers 1 to 3 run out. Why parser 2 holds more than the others was not found.
+### Fix
 
-Six allocator changes were tried in simulation, each on top of the one before it (the fifth
+The RTL of d983b4f changes the owner's lists and the crossbar's allocator:
+
+* The prefetch pick is round robin, the lowest needing list above the one accepted last,
+  else the lowest. The needs above the last list are registered like the needs themselves.
+* A tool takes a bus only while the bus has no transfer outstanding, or one and no
+  redirect frame at the head of its redirect queue.
+* An owner input with a frame running takes a second frame from the same bus only while no
+  other bus shows a redirect frame for it.
+* When an owner input takes a bus other than the first one in its turn that showed a frame
+  for it, its round-robin pointer is set just ahead of the passed bus.
+
+The crossbar terms are formed at the availability and pick steps from registered counts and
+heads, so the grant decision is unchanged. Every change is needed (combinations below).
+Without the round-robin prefetch the crossbar rules leave `skew_full` failing. The prefetch
+with the second-slot rule makes `skew_full` pass, but then `skew_min` overflows tap 0's
+receive FIFO, which the last two rules cure.
+
+### Before and after
+
+`bash tests/top/run.sh long skew_full`, with the probe build in a separate folder (same
+RTL):
+
+| RTL | Admission drops at owner 0 (parsers 0 to 3) | Tools 0 to 3, Mb/s (981.92 required) | Verdict |
+|---|---|---|---|
+| f6fad7c | 0, 10, 79, 0 | 997.03, 994.86, **915.78**, 996.84 | fail, 102 mismatches |
+| d983b4f | 0, 0, 0, 0 | 998.88, 999.63, 999.81, 998.67 | pass, 8,224 checks |
+
+The latest start of a group on its tool in each period, and the spread of the four groups'
+first grants, in us after the first fragment ends on its tap:
+
+| Period | 2 | 3 | 4 | 5 | 6 | 7 | 8 | 9 | 20 to 200 |
+|---|---|---|---|---|---|---|---|---|---|
+| f6fad7c, latest start | 11.8 | 15.2 | 15.2 | 15.3 | 17.4 | 18.3 | 18.3 | 18.3 | 17.8 to 18.8 |
+| f6fad7c, grant spread | 7.5 | 10.7 | 5.8 | 6.6 | 12.3 | 13.1 | 13.1 | 13.3 | 4.0 to 13.3 |
+| d983b4f, latest start | 9.4 | 9.4 | 9.3 | 9.5 | 9.6 | 9.8 | 10.0 | 9.9 | 9.7 to 10.6 |
+| d983b4f, grant spread | 5.1 | 5.1 | 5.1 | 5.1 | 5.1 | 5.1 | 5.1 | 5.0 | 4.8 to 5.7 |
+
+From period 20 to the end, every group now starts on its tool 9.7 to 10.6 us after its
+first fragment ends on the tap (4.6 to 18.8 us before), and tap 0's first fragments reach
+the owner 2.2 to 5.6 us after their end (2.3 to 14.8 us before). The groups of period 2
+start 4.3 to 9.4 us after their first fragments, because the four groups share one bus and
+their first grants are 5 us apart. From period 4 on every tool keeps the lag of its latest
+start so far, 8.5 to 9.4 us. Tools stand idle beyond their gap with a frame offered for 1.8
+to 2.6 us in the whole run, and their credit never blocked an offered list. Owner 0's bus
+has a transfer outstanding in 79.2% of the cycles from 2 to 5 ms, against 77.3% before.
+
+`skew_min` (64-byte fragments, owner input over 100% loaded) is where the owner input rules
+matter. The parser of the owner's own slice waits while four of its first fragments are
+outstanding, and its first fragments wait in its redirect queue behind its later ones:
+
+| RTL | Owner input frames per slice, 0 to 3 | First fragment, admission to owner input, mean | Parser 0 waiting for an open notice | Tap 0 receive FIFO drops | Admission drops, parsers 0 to 3 |
+|---|---|---|---|---|---|
+| f6fad7c | 1,873, 4,000, 4,000, 4,000 | 19.0 us | 14,832 cycles | 0 | 2,127, 0, 0, 0 |
+| second rule and prefetch only | 1,980, 4,000, 4,000, 4,000 | 20.1 us | 73,436 cycles | 234 | 1,830, 0, 0, 0 |
+| d983b4f | 3,194, 3,954, 3,209, 3,195 | 15.9 us | 9,606 cycles | 0 | 806, 46, 791, 805 |
+
+The drops below 512 bytes are allowed at admission, and the model bounds them.
+
+### Combinations tried
+
+Each was built with the probe and run on both scenarios. Only the last was kept. The first
+two rows were committed on the branch (57509a0, 4b24cbc) and reverted when `skew_min`
+failed.
+
+| Prefetch | Crossbar rules | skew_full admission drops | skew_min tap 0 receive FIFO drops |
+|---|---|---|---|
+| round robin | none | 90 (parser 2) | 70 |
+| round robin | second slot | 0, pass | 234 |
+| round robin | second slot, redirect frame first at its bus | 0, pass | 142 |
+| round robin | second slot, no chaining | 0, pass | 14 |
+| round robin | second slot, no chaining, redirect frame first at its bus | 0, pass | 26 |
+| lowest first | second slot, no chaining | 109 (10, 8, 46, 45) | 13 |
+| lowest first | no chaining | 84 (0, 7, 75, 2) | 52 |
+| round robin | second slot, kept turn | 1 (parser 0) | 0, pass |
+| round robin | no chaining, kept turn | 81 (parser 2) | 0, pass |
+| round robin | second slot, no chaining, kept turn (d983b4f) | 0, pass | 0, pass |
+
+"Second slot" is the tool rule above, "no chaining" the owner input's second frame rule,
+"kept turn" the round-robin pointer rule. "Redirect frame first at its bus" gave the bus's
+redirect queue priority over the tools at the grant.
+
+### Earlier attempts
+
+On the RTL of 08af884 the run dropped 94 fragments (parsers 1 to 3: 16, 76, 2), and a probe
+then read owner 0's source bus busy in 86.08% of the cycles and parser 2 keeping 34 cells
+more than the model at the peak.
+
+Six allocator changes were tried in simulation then, each on top of the one before it (the fifth
 instead of the two before it, the sixth alone on the allocator as built). None was committed.
 They change who loses but not the loss:
 
@@ -204,12 +336,9 @@ They change who loses but not the loss:
 | instead of the last two, the slice keeps its round-robin turn while its head waits for its bus | 97 (30, 4, 45, 18) | pass | 209 (tap 0) |
 | alone: an owner input takes a second frame from its bus only while no other slice has a redirect frame for it | 90 (0, 7, 82, 1) | pass | 83 (tap 0) |
 
-The requirement of lossless full skew at line rate with first fragments up to the envelope
-is not met. The cause is the standing tool backlog at a tool share of exactly 100%, which the
-envelope does not budget. Either the envelope must count the release latency (about 17.5 us,
-four 530-byte fragments per source), or the groups of one period must start on their tools
-closer together. When they start is set by the owner's releases and the crossbar's owner
-grants, and no change to either was attempted.
+None of them changed the prefetch order, and without the round-robin prefetch the
+allocator rules leave `skew_full` failing (combinations above), which is why these changes
+moved the loss between parsers without removing it.
 
 ## Full skew in minimum frames on the RTL of 08af884
 
@@ -283,8 +412,9 @@ reserve requests stay ambiguous.
 
 ## Not run
 
-* Out-of-context timing of the crossbar with any of the allocator changes, which were only
-  simulated.
+* The full broker placed and routed with the changes of d983b4f. Only the owner and the
+  crossbar were timed out of context (runs/ooc).
+* A second testbench seed for `skew_full` and `skew_min`, whose margins after d983b4f are
+  not known, and run lengths beyond those stated.
 * The cause of the change in `skew_min` between the RTL of 08af884 and that of 5e82239.
-* The allocator changes above on the RTL of 5e82239.
-* A second testbench seed, and run lengths beyond those stated.
+* The earlier allocator changes above on the RTL of 5e82239.

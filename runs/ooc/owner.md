@@ -352,3 +352,24 @@ the model check, 0 failed` (at 252299c and again at 2f54197, both with that RTL)
 lint` passes. The model was not changed, because the stalls and bypasses it has (rules 1 to
 8 and the group flag of rule 14) are unchanged. `python3 scripts/mutants.py run M03`, the
 planted fault in the lists, still applies and is caught by `make lint`.
+
+## Round-robin head prefetch (d983b4f)
+
+d983b4f picks the list to prefetch round robin (owner note, Release lists) instead of the
+lowest one, from the registered needs and a registered copy of the needs above the list
+accepted last. `flow/ooc.sh npb_owner rtl/owner/files.f 120 DIR SEED`, owner RTL of d983b4f
+(the same as 57509a0, where it was run):
+
+| Commit | LUT4 | CCU2C | DPR16X4 | LUT positions | FF | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| f6fad7c | 5,316 | 417 | 258 | 7,698 | 3,722 | not placed | 128.37 MHz (32952cb) | 125.96 MHz | 124.33 MHz | 132.68 MHz |
+| d983b4f | 5,480 | 437 | 258 | 7,902 | 3,762 | 8,192 | 131.42 MHz | 138.16 MHz | 130.53 MHz | 133.64 MHz |
+
+The f6fad7c row is yosys `stat` of that RTL, synthesized here without placement, and its
+seeds are those of 32952cb above, which has the same flip-flop and LUT position counts. The
+pick costs 204 LUT positions (a second 20-bit lowest-set encoder, the mask decode and the
+select) and 40 flip-flops. No worst path of the four seeds runs through it: seeds 1 and 3
+end in the match's `pick_low` from `hits` (7.61 and 7.66 ns), seed 2 in the engine's
+`e_op` into `act_onehot` (7.24 ns), seed 4 from `p_onehot` into `prefetched` (7.48 ns), each
+with about 5 ns of routing. `bash tests/unit/owner/run.sh` gives `owner: 12822 passed, 0
+failed`.

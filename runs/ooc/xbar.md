@@ -138,3 +138,33 @@ Every seed meets 120 MHz, seed 2 by 0.02 ns. Its worst path (8.31 ns) runs insid
 from a queue's output word register into the start flag of the redirect queue. The unit packs
 into 6,136 TRELLIS_COMB and 40 DP16KD. Seed 2's margin is that of one placement, so the
 crossbar's path from the queue heads into the start decision is the next to cut.
+
+## Owner input rules for full skew (d983b4f)
+
+d983b4f adds three terms to the allocator: a tool may take the second slot of a bus only
+while that bus shows no redirect frame, an owner input chains a second frame from one bus
+only while no other bus shows one for it, and a bus passed over at an owner input keeps its
+turn (crossbar note, Arbitration). The first two are formed at the availability step, the
+turn at the pick, and the grant decision is unchanged. `flow/ooc.sh npb_xbar rtl/xbar/files.f
+120 DIR SEED` on the crossbar RTL of d983b4f:
+
+| Seed | 6d3e0e5 | d983b4f | Worst path at d983b4f |
+|---|---|---|---|
+| 1 | 139.55 MHz | 150.11 MHz | source 3, queue 2 output word into the source's `act`, 6.66 ns (5.01 ns routing) |
+| 2 | 120.35 MHz | 140.79 MHz | `bus_count` through the bus grant into `owner_rr`, 7.10 ns (5.27 ns routing) |
+| 3 | 141.58 MHz | 143.68 MHz | `t_avail` through the tool pick into `tp_sel`, 6.96 ns |
+| 4 | 142.65 MHz | 147.15 MHz | `rp_sel` through the input grant into `con_count`, 6.80 ns |
+
+```
+d983b4f seed 2: Info: Max frequency for clock 'clk': 140.79 MHz (PASS at 120.00 MHz)
+Info: 	        TRELLIS_COMB:    6208/  83640     7%
+Info: 	          TRELLIS_FF:    5672/  83640     6%
+```
+
+Every seed meets 120 MHz with at least 1.2 ns of slack. The unit packs into 6,208
+TRELLIS_COMB (72 more than at 6d3e0e5), 5,672 flip-flops and 40 DP16KD. Seed 2's worst path
+now ends in the owner input's round-robin pointer, whose update at the grant takes the new
+turn compare, so it is the one path class that the change lengthened. The gain on seeds 1,
+2 and 4 is placement noise rather than logic, because the worst paths at 6d3e0e5 were not
+touched. `bash tests/unit/xbar/run.sh` gives `xbar: 6 passed, 0 failed`, with the owner input
+busy 69.7% in the full-skew runs as before.
