@@ -414,7 +414,12 @@ reserve requests stay ambiguous.
 
 * The full broker placed and routed with the changes of d983b4f. Only the owner and the
   crossbar were timed out of context (runs/ooc).
-* A second testbench seed for `skew_full` and `skew_min`, whose margins after d983b4f are
-  not known, and run lengths beyond those stated.
+* Run lengths beyond those stated. Other testbench seeds were run only for `skew_full` and
+  `skew_min` on the RTL of d983b4f. With `TOP_SEED=1` both pass. With `TOP_SEED=3` they and
+  `skew_small` pass every check but one, `tool 2: TX_CTL high at 110.0 ns, during the
+  tx_clk reset`, which a build of the RTL of f6fad7c also reports for `skew_small` at that
+  seed. It comes from the power-on state that the seed draws, not from the traffic, and its
+  cause was not looked for. The margins of `skew_full` and `skew_min` in traffic other than
+  the committed scenarios are not known.
 * The cause of the change in `skew_min` between the RTL of 08af884 and that of 5e82239.
 * The earlier allocator changes above on the RTL of 5e82239.
