@@ -223,11 +223,18 @@ causes made the groups of one period start far apart:
   their end on the tap, against 5.1 us at most for taps 1 to 3, and tap 0's later fragments
   went up to 9 us without a turn.
 
-Groups whose first fragment came on tap 0 hold parser 2's later fragments, which is why
-parser 2 lost the most. Once a list was offered, the lag did not grow: over the whole run a
-tool stood idle beyond its inter-frame gap while owner 0 offered a frame for it for only
-2.6, 7.9, 145 and 2.6 us (tools 0 to 3, the 145 us on tool 2 around its lost frames), and a
-granted frame's D0 reached its tool input within 0.1 us. In the cycles in which a tool had
+The group whose first fragment came on tap 0 was granted last in every period, and the flows
+rotate over the tools, so tools 2, 3, 0 and 1 in turn met such a group in periods 2 to 5
+and kept the lag it set (tool starts 11.8, 15.2, 10.5 and 11.6 us after the first
+fragment). Tap 0's first fragments came later still in periods 6 to 9 (11.7 to 15.1 us at
+the owner input), so the lags rose again to 17.4 to 18.3 us and then stayed. Groups whose
+first fragment came on tap 0 hold parser 2's later fragments, which is why parser 2 lost the
+most.
+
+Once a list was offered, the lag did not grow. Over the whole run a tool stood idle beyond
+its inter-frame gap while owner 0 offered a frame for it for only 2.6, 7.9, 145 and 2.6 us
+(tools 0 to 3, the 145 us on tool 2 around its lost frames), and a granted frame's D0
+reached its tool input within 0.1 us. In the cycles in which a tool had
 an offered list and no reservation, owner 0's bus had both slots taken in 88 to 93% of
 them, and the tool's credit was short in 1 to 54%, where its FIFO already held the backlog.
 So the groups were serialized before they were offered, in the owner input and the
