@@ -254,10 +254,11 @@ The RTL of d983b4f changes the owner's lists and the crossbar's allocator:
   for it, its round-robin pointer is set just ahead of the passed bus.
 
 The crossbar terms are formed at the availability and pick steps from registered counts and
-heads, so the grant decision is unchanged. Every change is needed (combinations below).
-Without the round-robin prefetch the crossbar rules leave `skew_full` failing. The prefetch
-with the second-slot rule makes `skew_full` pass, but then `skew_min` overflows tap 0's
-receive FIFO, which the last two rules cure.
+heads, so the grant decision is unchanged. Each of the four changes is needed
+(combinations below). Without the round-robin prefetch the three crossbar rules leave
+`skew_full` failing. The prefetch with the second-slot rule makes `skew_full` pass, but then
+`skew_min` overflows tap 0's receive FIFO, and only the last two rules together cure that
+without losing `skew_full` again.
 
 ### Before and after
 
@@ -315,6 +316,7 @@ failed.
 | round robin | second slot, no chaining, redirect frame first at its bus | 0, pass | 26 |
 | lowest first | second slot, no chaining | 109 (10, 8, 46, 45) | 13 |
 | lowest first | no chaining | 84 (0, 7, 75, 2) | 52 |
+| lowest first | second slot, no chaining, kept turn | 122 (21, 28, 37, 36) | 0, pass |
 | round robin | second slot, kept turn | 1 (parser 0) | 0, pass |
 | round robin | no chaining, kept turn | 81 (parser 2) | 0, pass |
 | round robin | second slot, no chaining, kept turn (d983b4f) | 0, pass | 0, pass |
