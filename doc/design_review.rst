@@ -426,5 +426,7 @@ Found during the design
        takes a second frame from one bus only while no other bus shows one for it, and a
        bus passed over because it was full keeps its turn (crossbar note, Arbitration).
        Without the last two rules ``skew_min`` overflows the owner's own receive FIFO.
-     - Fixed. ``skew_full`` rate run (every counter exact, tools at 998.7 to 999.8 Mb/s),
-       ``skew_min`` and the other rate runs, ``tests/unit/xbar``, ``tests/unit/owner``.
+     - Fixed on the RTL of d983b4f: ``skew_full`` rate run (every counter exact, tools at
+       998.7 to 999.8 Mb/s), ``skew_min`` and the other rate runs, ``tests/unit/xbar``,
+       ``tests/unit/owner``. Open after the merge with the later main (f5efbd7), where
+       ``skew_full`` loses one fragment of parser 1 at admission (long-run record).

@@ -197,7 +197,8 @@ one group of five frames per 22 us period, exactly its line rate, and owner 0 re
 four groups of a period on its own source bus. The model puts a source's held and waiting
 cells at 238 of 240, the specification's envelope (14 x 17 cells), and counts a released
 fragment's cells until its line-rate departure plus 2 us. Up to f6fad7c the run dropped 89
-later fragments at admission (results above). It passes on the RTL of d983b4f.
+later fragments at admission (results above). It passes on the RTL of d983b4f, and on that
+RTL merged with the later main (f5efbd7) it loses one fragment.
 
 ### Where the groups were serialized
 
@@ -300,6 +301,28 @@ outstanding, and its first fragments wait in its redirect queue behind its later
 | d983b4f | 3,194, 3,954, 3,209, 3,195 | 15.9 us | 9,606 cycles | 0 | 806, 46, 791, 805 |
 
 The drops below 512 bytes are allowed at admission, and the model bounds them.
+
+### After merging main (f5efbd7)
+
+Main moved on to 4dd0fde while this work ran (per-part reset copies of the owner, match and
+list engine changes for timing, crossbar wire-stage decodes), and f5efbd7 merges it. On the
+merged RTL `bash tests/top/run.sh short` passes 33 scenarios and the model check, and six of
+the seven rate runs pass, but `skew_full` loses one fragment:
+
+    MISMATCH skew_full: expected line 4063: counter 01aa (parser 1 ADMISSION_DROPS_OWNER0) reads 1, expected 0
+    MISMATCH skew_full: tool 2: expected line 200 (530 bytes, chains 95,96) never received
+
+| RTL | Admission drops (parsers 0 to 3) | Tools 0 to 3, Mb/s | Tool start after the first fragment, periods 20 to 200 |
+|---|---|---|---|
+| 4dd0fde (main) | 0, 9, 92, 2 | 973.46, 973.83, **947.02**, 996.71 | 5.8 to 19.3 us |
+| f5efbd7 (merged) | 0, 1, 0, 0 | 998.89, 999.65, 998.84, 998.31 | 9.7 to 12.2 us |
+
+The same rules hold the groups 5 us apart on the merged RTL too, but every group starts up
+to 1.6 us later than on d983b4f, and at 238 of 240 cells one fragment of parser 1 no longer
+fits. `skew_min` passes there (21,210 checks). The margin of the fix is therefore a
+fraction of one fragment's cells, and `skew_full` stays a known issue on the merged RTL
+until the remaining start lag (about 9.5 us, the four groups of a period sharing one bus) is
+cut or the envelope counts it. Which of main's changes added the 1.6 us was not looked for.
 
 ### Combinations tried
 
@@ -423,6 +446,8 @@ reserve requests stay ambiguous.
 
 * The full broker placed and routed with the changes of d983b4f. Only the owner and the
   crossbar were timed out of context (runs/ooc).
+* Which change of main between f6fad7c and 4dd0fde delays the groups on the merged RTL.
+* The long variants of the 27 other scenarios on the merged RTL.
 * Run lengths beyond those stated. Other testbench seeds were run only for `skew_full` and
   `skew_min` on the RTL of d983b4f. With `TOP_SEED=1` both pass. With `TOP_SEED=3` they and
   `skew_small` pass every check but one, `tool 2: TX_CTL high at 110.0 ns, during the
