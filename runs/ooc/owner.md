@@ -460,3 +460,8 @@ end in the match's `pick_low` from `hits` (7.61 and 7.66 ns), seed 2 in the engi
 `e_op` into `act_onehot` (7.24 ns), seed 4 from `p_onehot` into `prefetched` (7.48 ns), each
 with about 5 ns of routing. `bash tests/unit/owner/run.sh` gives `owner: 12822 passed, 0
 failed`.
+
+On the merge with the later main (f5efbd7, owner RTL of b8cda3c and 8217c2c plus the
+round-robin pick), same command: 125.30, 123.56, 128.53 and 130.82 MHz on seeds 1 to 4, 8,129
+TRELLIS_COMB. b8cda3c alone reached 128.73, 122.03, 133.56 and 131.39 MHz above, and 8217c2c
+was not placed here without the pick. The worst paths of these four seeds were not read.

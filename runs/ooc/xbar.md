@@ -184,3 +184,15 @@ turn compare, so it is the one path class that the change lengthened. The gain o
 2 and 4 is placement noise rather than logic, because the worst paths at 6d3e0e5 were not
 touched. `bash tests/unit/xbar/run.sh` gives `xbar: 6 passed, 0 failed`, with the owner input
 busy 69.7% in the full-skew runs as before.
+
+On the merge of d983b4f with 2215edb and the later main (f5efbd7), same command:
+
+| Seed | 2215edb | f5efbd7 |
+|---|---|---|
+| 1 | 143.10 MHz | 136.02 MHz |
+| 2 | 139.37 MHz | 138.41 MHz |
+| 3 | 142.49 MHz | 147.60 MHz |
+| 4 | 143.45 MHz | 141.88 MHz |
+
+Every seed meets 120 MHz, and the unit packs into 6,224 TRELLIS_COMB. The worst paths of
+these four seeds were not read.
