@@ -24,6 +24,51 @@ Each run is one command from a checkout, with the scenarios written by `npbmodel
 run takes 31 to 81 s of wall time at 43 to 84 us of simulated time per second, and each other
 long variant 17 to 74 s.
 
+## Results on the RTL of fec7beb (release run)
+
+fec7beb is the commit of the release run (runs/pnr, run 15). Against d983b4f it carries
+main's timing changes (owner, crossbar, parser, event crossing) and the power-up values of
+the reset synchronizers and transmit enables. `bash tests/top/run.sh long` ran the seven rate
+runs and the long variants of the 27 other scenarios, four at a time, in 522 s. 33 runs pass
+and `skew_full` loses one fragment, as on the merged RTL of f5efbd7 below.
+
+| Run | Verdict | Tap rate, Mb/s | Tools: frames each | Tool rate, Mb/s |
+|---|---|---|---|---|
+| line_rate_min | pass, 64,224 checks | 1,000.000, 999.900, 1,000.000, 999.940 | 8,000 | 999.81 to 999.85 |
+| skew_full | **fail**, 8 mismatches of 8,223 | 1,000.000, 999.950, 999.999, 999.900 from 144 to 4,500 us | 1,000, 1,000, 999, 1,000 | 998.31 to 999.65 |
+| skew_small | pass, 24,239 checks | 1,000.000 on all four | 4,200 | 996.52 to 998.65 |
+| skew_min | pass, 21,292 checks | 1,000.000 on all four | 4,279, 4,250, 4,263, 4,261 | 847.44 to 852.61 |
+| drain | pass, 875 checks | 463.3 to 471.6 (not a rate run) | 80 | 458.80 to 473.07 |
+| drain_full | pass, 1,835 checks | 810.9 | 200 | 993.40 to 999.57 |
+| tap_loss_rate | pass, 38,636 checks | 1,000.001, 999.900, 968.527, 999.940 | 4,799, 4,799, 4,799, 4,817 | 945.82 to 949.33 |
+
+In `tap_loss_rate` tap 2's clock returned at 1,247.6 us and its first frame left a tool
+102.1 us later (limit 1 ms). The drop counters that are not zero:
+
+| Run | Counters not zero |
+|---|---|
+| line_rate_min, skew_small | none |
+| skew_full | `ADMISSION_DROPS_OWNER0` 1 (parser 1) |
+| skew_min | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 899, 29, 884, 900 (parsers 0 to 3), `RESERVE_GRANTS` 39, 2, 29, 32, `RESERVE_USES`, `HOLD_EXPIRIES` 102 and `HOLD_EXPIRED_FRAGMENTS` 235 (owner 0) |
+| drain | `ADMISSION_DROPS_OWNER0` 18, 10, 14, 17, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 41 (owner 0) |
+| drain_full | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 3 per parser, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 60 (owner 0) |
+| tap_loss_rate | `RX_CLOCK_LOSSES` 1 and `RX_CUT_FRAMES` 1 (tap 2), `HOLD_EXPIRIES` 1, 2, 1, 1 and `HOLD_EXPIRED_FRAGMENTS` 1, 3, 1, 1 (owners 0 to 3) |
+
+The `skew_full` mismatches are the one refused fragment and the counts that follow it:
+
+    MISMATCH skew_full: tool 2: expected line 200 (530 bytes, chains 95,96) never received
+    MISMATCH skew_full: expected line 4063: counter 01aa (parser 1 ADMISSION_DROPS_OWNER0) reads 1, expected 0
+
+The extra start lag of the merged RTL comes from the owner grant's wire register (2215edb),
+which puts one more cycle between back-to-back owner transfers on the owner's bus. With that
+register taken out of a copy of fec7beb (never committed), `skew_full` passes with all 8,224
+checks. The register stays, because on run 14 the owner list engine's paths from it have
+only 1.4 to 3.0 ns of slack at 90 MHz, and the route it replaces is about 3.3 ns. A second
+attempt to win the cycle back, taking the next owner grant in the cycle of the previous
+frame's `eop` instead of a cycle later, failed the crossbar unit testbench's full-skew cases
+(owner release lists grew to 7 and 90 entries) and was dropped. `bash tests/top/run.sh short`
+passes on fec7beb with the default seed (33 scenarios and the model check).
+
 ## Rate runs on the RTL of d983b4f
 
 d983b4f changes the owner's head prefetch and the crossbar's allocator (see Full skew at the
