@@ -5,9 +5,7 @@ module npb_reset_sync (
   output logic rst_out
 );
 
-  // Configuration sets both stages, as the flops' asynchronous set does, so a domain starts
-  // in reset before its first clock edge and before rst_in arrives.
-  logic [1:0] stages = 2'b11;
+  logic [1:0] stages;
 
   // Kept apart from identical copies: synthesis would otherwise merge the synchronizers of
   // the four tool ports into one and route its output across the die.
