@@ -36,6 +36,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 12 | 3820ef9 | 62,493 (74%) | release run, `make full` from a clean checkout with an empty build folder: all four seeds routed, core_clk 76.9 to 86.7 MHz, seed 1 meets every other clock, no crossing flagged, no hold violation |
 | 13 | a4e3fe7 | 62,408 (74%) | `make full`: seeds 1 and 3 meet every clock (core_clk 91.6 and 96.3 MHz), seeds 2 and 4 miss core_clk in the parsers (89.5 and 87.7 MHz); one crossing group over its bound on seed 1, traced to the report |
 | 14 | 4dd0fde | 62,307 (74%) | `make full`: seeds 1, 2 and 3 meet every clock (core_clk 91.6, 90.7 and 92.6 MHz), seed 4 misses core_clk (87.7 MHz); every check of the report passes, no crossing flagged on the three seeds that close |
+| 15 | fec7beb | 63,077 (75%) | release attempt, `make full` from a clean checkout with an empty build folder: seeds 1, 2 and 4 meet every clock (core_clk 96.4, 99.3 and 93.2 MHz), seed 3 misses core_clk (78.5 MHz); the coverage check and the four-state run failed, so no release |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -541,6 +542,42 @@ the stream from crossbar sink 0 into owner 0's input:
 The worst core_clk endpoints of the three seeds that close have 0.09 to 0.31 ns of slack
 (seed 1: the match's record state, 10.92 ns; seed 2: a parser's datagram table, 11.02 ns;
 seed 3: the match's record state, 10.80 ns), so the margin is 1 to 3%.
+
+## Run 15: release attempt on fec7beb
+
+fec7beb adds to run 14 the parser's shorter header paths (runs/ooc/parser.md), the full-skew
+changes of the owner's prefetch pick and the crossbar's allocator (runs/long, review row C16)
+and power-up values of the reset synchronizers and the transmit enables. `make full` ran
+from a fresh clone with an empty build folder, seven jobs:
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 26 | 96.4 | 140.0 | 178.8 | 484.5 | 148.7 | 163.9 | 159.1 | 162.9 |
+| 2 | 23 | 99.3 | 163.0 | 193.1 | 465.3 | 191.7 | 164.9 | 154.8 | 147.4 |
+| 3 | 23 | 78.5 | 158.4 | 164.7 | 464.7 | 175.3 | 146.3 | 135.8 | 172.4 |
+| 4 | 24 | 93.2 | 141.4 | 182.3 | 499.0 | 182.6 | 146.0 | 142.7 | 155.4 |
+
+Seeds 1, 2 and 4 meet every clock with no crossing flagged (222 groups each) and no hold
+violation, and the report passed. Seed 3 misses core_clk on owner 0's input, where the beat
+counter enables the slot registers across 12.74 ns of mostly routing:
+
+```
+- core_clk, seed 3: 12.74 ns, slack -1.63 ns, 4 logic cells: slices[0].owner.input_path.beat[2] -> slices[0].owner.input_path.slot[0][96] (CE)
+```
+
+Two release checks failed, so this run is not the release:
+
+- Coverage reached 97.2% of 3,746 lines, but the check failed because the exclusion of the
+  parser engine's default branch matched no line once that branch had become a block.
+- The four-state run read `spi_miso` as unknown and the first ID read as zero. Without the
+  synchronizers' power-up value (a copy of fec7beb, never committed) it passes. We did not
+  trace which flop stayed unknown. The likely cause is that `core_rst` then starts high
+  with no rising edge, which the SPI side's asynchronous resets need while SCLK is still.
+
+9cfbb8f drops the synchronizers' power-up value, keeps that of the transmit enables (which
+alone clears the early TX_CTL report at testbench seed 3), and names the parser default's
+three lines in the exclusion list.
 
 ## Utilization against the estimate, runs 1 to 4
 
