@@ -24,13 +24,15 @@ Each run is one command from a checkout, with the scenarios written by `npbmodel
 run takes 31 to 81 s of wall time at 43 to 84 us of simulated time per second, and each other
 long variant 17 to 74 s.
 
-## Results on the RTL of fec7beb (release run)
+## Results on the release RTL (9cfbb8f)
 
-fec7beb is the commit of the release run (runs/pnr, run 15). Against d983b4f it carries
-main's timing changes (owner, crossbar, parser, event crossing) and the power-up values of
-the reset synchronizers and transmit enables. `bash tests/top/run.sh long` ran the seven rate
-runs and the long variants of the 27 other scenarios, four at a time, in 522 s. 33 runs pass
-and `skew_full` loses one fragment, as on the merged RTL of f5efbd7 below.
+9cfbb8f is the commit of the release run (runs/pnr, run 16). Against d983b4f it carries
+main's timing changes (owner, crossbar, parser, event crossing) and the power-up value of the
+transmit enables. `bash tests/top/run.sh long` ran the seven rate runs and the long variants
+of the 27 other scenarios three at a time in 720 s, and gave the figures below. The same
+command on fec7beb, which differs only by the reset synchronizers' power-up value, gave the
+same verdicts, frame counts, rates and counters (four at a time, 522 s). 33 runs pass and
+`skew_full` loses one fragment, as on the merged RTL of f5efbd7 below.
 
 | Run | Verdict | Tap rate, Mb/s | Tools: frames each | Tool rate, Mb/s |
 |---|---|---|---|---|
@@ -67,7 +69,7 @@ only 1.4 to 3.0 ns of slack at 90 MHz, and the route it replaces is about 3.3 ns
 attempt to win the cycle back, taking the next owner grant in the cycle of the previous
 frame's `eop` instead of a cycle later, failed the crossbar unit testbench's full-skew cases
 (owner release lists grew to 7 and 90 entries) and was dropped. `bash tests/top/run.sh short`
-passes on fec7beb with the default seed (33 scenarios and the model check).
+passes on 9cfbb8f with the default seed (33 scenarios and the model check).
 
 ## Rate runs on the RTL of d983b4f
 
