@@ -37,6 +37,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 13 | a4e3fe7 | 62,408 (74%) | `make full`: seeds 1 and 3 meet every clock (core_clk 91.6 and 96.3 MHz), seeds 2 and 4 miss core_clk in the parsers (89.5 and 87.7 MHz); one crossing group over its bound on seed 1, traced to the report |
 | 14 | 4dd0fde | 62,307 (74%) | `make full`: seeds 1, 2 and 3 meet every clock (core_clk 91.6, 90.7 and 92.6 MHz), seed 4 misses core_clk (87.7 MHz); every check of the report passes, no crossing flagged on the three seeds that close |
 | 15 | fec7beb | 63,077 (75%) | release attempt, `make full` from a clean checkout with an empty build folder: seeds 1, 2 and 4 meet every clock (core_clk 96.4, 99.3 and 93.2 MHz), seed 3 misses core_clk (78.5 MHz); the coverage check and the four-state run failed, so no release |
+| 16 | 9cfbb8f | 63,077 (75%) | release run, `make full` from a clean checkout with an empty build folder: seeds 1, 2 and 4 meet every clock (core_clk 96.4, 99.3 and 93.2 MHz), seed 3 misses core_clk (78.5 MHz); every stage and every report check passes |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -578,6 +579,46 @@ Two release checks failed, so this run is not the release:
 9cfbb8f drops the synchronizers' power-up value, keeps that of the transmit enables (which
 alone clears the early TX_CTL report at testbench seed 3), and names the parser default's
 three lines in the exclusion list.
+
+## Run 16: release run
+
+Run 16 is `make full` from a fresh clone of 9cfbb8f with an empty build folder
+(`/var/cache/npb-release`, `build` linked to a new folder), seven jobs, 34 minutes for the
+whole flow. Its synthesized netlist is the same as run 15's, and so are its four placements
+and clock figures:
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 25 | 96.4 | 140.0 | 178.8 | 484.5 | 148.7 | 163.9 | 159.1 | 162.9 |
+| 2 | 23 | 99.3 | 163.0 | 193.1 | 465.3 | 191.7 | 164.9 | 154.8 | 147.4 |
+| 3 | 24 | 78.5 | 158.4 | 164.7 | 464.7 | 175.3 | 146.3 | 135.8 | 172.4 |
+| 4 | 24 | 93.2 | 141.4 | 182.3 | 499.0 | 182.6 | 146.0 | 142.7 | 155.4 |
+
+The committed seed (1) and seeds 2 and 4 meet every clock. Every stage of the flow passed:
+
+- no hold violation on any seed, +0.327 ns at worst on core_clk (a block RAM address)
+- 222 crossing groups on each of seeds 1, 2 and 4, none unsynchronized or over its bound,
+  and 16 block RAMs with two clocks, all in the asynchronous FIFO
+- 10 of 10 bank 8 ports on their planned sites, bank 8 at 3V3 in the configuration
+- 63,077 TRELLIS_COMB (75%), 39,385 TRELLIS_FF and 199 DP16KD; 24 of 53,780 held cells
+  just outside their regions
+- out of context at 120 MHz: owner 125.3, crossbar 136.0 and parser 156.7 MHz
+- coverage 97.3% of 3,742 lines, the netlist smoke test (728 checks) and the four-state run
+  (79,206 checks, ID `4e504231`), and the bitstream packed
+
+```
+- core_clk, seed 1: 10.37 ns, slack +0.74 ns, 7 logic cells: slices[3].owner.lists.p_valid -> slices[3].owner.release_group_end (DI)
+- core_clk, seed 2: 10.07 ns, slack +1.04 ns, 6 logic cells: slices[0].parser.datagram_table.notice_valid[2] -> slices[0].parser.datagram_table.landed_data[15] (DI)
+- core_clk, seed 3: 12.74 ns, slack -1.63 ns, 4 logic cells: slices[0].owner.input_path.beat[2] -> slices[0].owner.input_path.slot[0][96] (CE)
+- core_clk, seed 4: 10.73 ns, slack +0.38 ns, 8 logic cells: slices[0].owner.lists.p_list[3] -> slices[0].owner.lists.p_entry[34] (DI)
+```
+
+core_clk has 0.38 to 1.04 ns of slack on the three seeds that close (3 to 9%), tx_clk 0.86 to
+1.86 ns. Seed 3 misses on owner 0's input, where the beat counter enables the slot registers
+of a stream that arrives from crossbar sink 0. Run 14's seed 4 missed on the same stream
+(`oi_sop` into the key registers), so the owner input is where the next margin lies. The
+placement picture `runs/pnr/placement.png` is this run's seed 1.
 
 ## Utilization against the estimate, runs 1 to 4
 

@@ -184,3 +184,24 @@ folder:
 
 The weakest files are `npb_owner_lists.sv` (90.7%, 479 of 528 lines) and `npb_regs.sv`
 (90.9%, 149 of 164 lines).
+
+## Runs 15 and 16
+
+Run 15, the release attempt on fec7beb, failed two checks. Coverage reached 97.2% of 3,746
+lines, but the exclusion of the parser engine's default branch matched no line after that
+branch had become a block, and a rule that matches nothing fails the check. The four-state
+run read `spi_miso` as unknown and the first ID read as zero after the reset synchronizers
+were given a power-up value. A copy without that value passed, so 9cfbb8f drops it and names
+the default block's three lines in the exclusion list (runs/pnr, run 15).
+
+Run 16 is the release run, `make full` from a clean checkout of 9cfbb8f with an empty build
+folder:
+
+| Check | Result | Figures |
+|---|---|---|
+| Coverage | pass | 97.3% (3,640 of 3,742 lines), 14 lines excluded, 25 scenarios, 605 s |
+| Netlist smoke test | pass | `line_rate_min`, 728 checks; build 966 s, run 295 s |
+| Four-state run | pass | 79,206 checks of the control outputs from 21.7 us to 84.9 us, ID `4e504231`, no RTL assertion message |
+
+The weakest files are `npb_regs.sv` (90.9%, 149 of 164 lines) and `npb_owner_lists.sv`
+(91.9%, 490 of 533 lines).
