@@ -428,7 +428,7 @@ Found during the design
        Without the last two rules ``skew_min`` overflows the owner's own receive FIFO.
      - Fixed on the RTL of d983b4f: ``skew_full`` rate run (every counter exact, tools at
        998.7 to 999.8 Mb/s), ``skew_min`` and the other rate runs, ``tests/unit/xbar``,
-       ``tests/unit/owner``. Open on the release RTL (fec7beb), where ``skew_full`` loses
+       ``tests/unit/owner``. Open on the release RTL (9cfbb8f), where ``skew_full`` loses
        one fragment of parser 1 at admission, because the owner grant's wire register adds
        a cycle between owner transfers. Without that register the run passes, but the
        register is kept for core_clk (long-run record).

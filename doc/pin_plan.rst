@@ -158,24 +158,24 @@ Sizes
 ~~~~~
 
 The sizes of one instance are below, for the owner, parser, tap, tool and host from the
-synthesis of one instance in the release run (run 12), and for the parts of the crossbar
+synthesis of one instance in the release run (run 16), and for the parts of the crossbar
 from the cell names of run 7's netlist. A logic tile holds eight LUT positions and eight
 flip-flops.
 
 =================  ============  ===========  ==========
 Unit               LUT pos.      Flip-flops   Block RAM
 =================  ============  ===========  ==========
-owner              7,700         3,720        32
-parser             3,450         2,570        3
+owner              7,840         3,860        32
+parser             3,480         2,590        3
 crossbar source    660           860          10
 crossbar sink      410           150          0
-tap                980           810          2
-tool               790           690          2
+tap                980           850          2
+tool               790           730          2
 crossbar, other    1,300         530          0
-host               2,180         2,420        3
+host               2,150         2,430        3
 =================  ============  ===========  ==========
 
-A slice with its share of the crossbar and host needs about 14,900 LUT positions and 45
+A slice with its share of the crossbar and host needs about 15,000 LUT positions and 45
 block RAMs. A band of 22 logic rows has 21,650 LUT positions, so a slice fills 69% of it,
 just below the 70% density at which the placer spreads (``flow/pnr.sh``). Band 0 has only
 19 logic rows, because the multiplier row 10 lies in it, and is filled to 80%. Since the

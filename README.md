@@ -57,26 +57,25 @@ Outside CI:
 | `bash tests/top/run.sh long tap_loss_rate` | a tap loses RXC in mid-datagram, the others at line rate, resume time measured |
 | `PYTHONPATH=model python3 -m npbmodel.gen` | regenerate the committed scenarios |
 
-`build/` holds every output and is not committed. CI passed on clean clones of 7aaff0a and
-b93cdd4 with an empty HOME in 503 s and 607 s, and both pack into 62,493 TRELLIS_COMB (74%)
-and 199 DP16KD.
+`build/` holds every output and is not committed. CI passed on a clean clone of 2518a58 with
+an empty HOME in 693 s, and the design packs into 63,077 TRELLIS_COMB (75%) and 199 DP16KD.
 
 ## Status
 
-Release 1.0 is not declared. The release run, `make full` from a clean checkout of 3820ef9
-with an empty build folder (run 12), routed all four seeds, passed the slice check, the
-crossing check, the coverage check, the netlist smoke test and the four-state run, and
-packed the bitstream. Two items of the requirements' sign-off list are not met: core_clk
-reaches at best 89.2 MHz of 90 (run 11, seed 4; 86.7 MHz in run 12) after four recorded
-attempts, and the full-skew rate run at the specification's envelope (`skew_full`) refuses
-fragments at admission. The VERSION register reads 0x00010000 (1.0). The commits after
-3820ef9 change documents, run records, and the model's long-run generator and its tests
-only, and leave the committed scenarios unchanged.
+Release 1.0 is the RTL and constraints of 9cfbb8f. Its release run, `make full` from a clean
+checkout of 9cfbb8f with an empty build folder (runs/pnr, run 16), meets every clock, hold
+included, on the committed seed 1 and on seeds 2 and 4, with every crossing listed,
+synchronized and under its bound on those three seeds. Seed 3 misses core_clk (78.5 MHz),
+and all four seeds are reported. The same run passed the slice check, the coverage check
+(97.3%), the netlist smoke test and the four-state run, and packed the bitstream. The VERSION
+register reads 0x00010000 (1.0). One item of the requirements stays open: the full-skew rate
+run at the specification's envelope (`skew_full`) refuses one later fragment at admission
+(runs/long, and the known issues below). The commits after 9cfbb8f change documents and run records only.
 
-The hand-off documents describe the RTL and constraints of 3820ef9: the pin and bank plan
-and the floorplan (doc/pin_plan.rst), the clock and reset plan (doc/specification.rst,
-Clocks and Resets, clock loss and link loss), the I/O timing budgets (doc/io_timing.rst) and
-what is seen at the ports and registers (doc/interface.rst).
+The hand-off documents describe 9cfbb8f: the pin and bank plan and the floorplan
+(doc/pin_plan.rst), the clock and reset plan (doc/specification.rst, Clocks and Resets,
+clock loss and link loss), the I/O timing budgets (doc/io_timing.rst) and what is seen at
+the ports and registers (doc/interface.rst).
 
 Figures name the run and commit that made them. Targets are those of the requirements and
 the specification. Nothing below is eased.
@@ -85,33 +84,31 @@ the specification. Nothing below is eased.
 
 | Item | Result | Run, commit |
 |---|---|---|
-| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner, 64-bit crossbar, 256-entry datagram tables, SPI, statistics (200 counters), MDIO, tap and tool enable bits | `rtl/`, 3820ef9 |
-| Top-level scenarios against the model | 25 scenarios and 8 checker self-tests of the CI list pass, with the pin, reset, MDIO, MISO, link-down and discard checks in every scenario | `tests/top/run.sh short`, CI run on a clean clone of 7aaff0a |
-| Unit testbenches | common, tap, tool, parser, xbar, owner (12,822 checks), host (5,425) pass | `make unit`, CI run on a clean clone of 7aaff0a |
-| Model tests | 207 pass, with the published Toeplitz known answers and the slice check's own tests | `tests/model`, `tests/pins`, `tests/flow`, CI run on a clean clone of 7aaff0a |
-| Rate runs that meet | `line_rate_min` (taps 999.900 to 1,000.000 Mb/s, tools 999.82 to 999.85 Mb/s, nothing lost), `skew_small`, `skew_min` (drops only at admission), `drain_full` (every credit held, then drained), `tap_loss_rate` (resume 102.0 us after the clock returns, limit 1 ms), `drain`, and the long variants of 27 other scenarios | runs/long, RTL of 5e82239 |
+| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner, 64-bit crossbar, 256-entry datagram tables, SPI, statistics (200 counters), MDIO, tap and tool enable bits | `rtl/`, 9cfbb8f |
+| Every clock, hold included, on the committed seed and on at least one of three others | seeds 1, 2 and 4: core_clk 96.4, 99.3 and 93.2 MHz (90), tx_clk 140.0, 163.0 and 141.4 MHz (125), tap clocks 142.7 to 191.7 MHz (125), spi_sclk 178.8 to 193.1 MHz (20), clk_25m 465 to 499 MHz (25); no hold violation, +0.327 ns at worst; seed 3 misses core_clk (78.5 MHz) | runs/pnr, run 16, 9cfbb8f |
+| Clock crossings in routed delays | 222 crossing groups on each of seeds 1, 2 and 4, each synchronized and under its bound; 16 two-clock block RAMs, all in the asynchronous FIFO | runs/pnr, run 16, 9cfbb8f |
+| Ports and I/O standards in the routed design | every port on its site with its I/O standard; bank 8 at 3V3 in the configuration | runs/pnr, run 16, 9cfbb8f |
+| Bitstream | `ecppack` of the committed seed | runs/pnr, run 16, 9cfbb8f |
+| Line coverage | 97.3% of 3,742 RTL lines by the short list (bar 90%) | runs/release, run 16, 9cfbb8f |
+| Netlist smoke test | `line_rate_min` passes on the synthesized netlist (728 checks) | runs/release, run 16, 9cfbb8f |
+| Four-state run | no unknown control output after reset and no RTL assertion message (79,206 checks) | runs/release, run 16, 9cfbb8f |
+| Rate runs | `line_rate_min` (taps 999.900 to 1,000.000 Mb/s, tools 999.81 to 999.85 Mb/s, nothing lost), `skew_small`, `skew_min` (drops only at admission), `drain_full` (every credit held, then drained), `tap_loss_rate` (resume 102.1 us after the clock returns, limit 1 ms), `drain`, and the long variants of 27 other scenarios | runs/long, RTL of 9cfbb8f |
+| Top-level scenarios against the model | 25 scenarios and 8 checker self-tests of the CI list pass, with the pin, reset, MDIO, MISO, link-down and discard checks in every scenario; also with testbench seed 3 | `tests/top/run.sh short`, CI run on a clean clone of 2518a58; seed 3 on 9cfbb8f |
+| Unit testbenches | common, tap, tool, parser, xbar, owner, host pass | `make unit`, CI run on a clean clone of 2518a58 |
+| Model tests | 207 pass, with the published Toeplitz known answers and the slice check's own tests | `tests/model`, `tests/pins`, `tests/flow`, CI run on a clean clone of 2518a58 |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
-| No register shared between slices | the slice units are synthesized as modules; `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 (303 and 261 merged registers) | runs/synth, 3820ef9 |
-| Line coverage | 97.0% of 3,647 RTL lines by the short list (bar 90%) | runs/release, 3820ef9 |
-| Netlist smoke test | `line_rate_min` passes on the synthesized netlist | runs/release, 3820ef9 |
-| Four-state run | no unknown control output after reset and no RTL assertion message | runs/release, 3820ef9 |
+| No register shared between slices | the slice units are synthesized as modules; `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 (303 and 261 merged registers) | runs/synth, run 16, 9cfbb8f |
 | Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 5,373,584 states, no error; 11 planted faults caught, one equivalent | runs/model, 51c3001 |
-| Planted bugs | 6 of 6 caught, one in the constraints | `make mutants`, CI run on a clean clone of 7aaff0a |
-| Unit timing out of context, a third above the clock | owner 128.4/126.0/124.3/132.7 MHz at 120 (32952cb); parser 162.1/159.4/163.2/162.5 MHz at 150 (a27a74c); crossbar 139.6/120.4/141.6/142.7 MHz at 120 (6d3e0e5); tool 173.6/166.8/167.8/168.4 MHz core_clk and 178.6 to 196.2 MHz tx_clk at 166 (e438764); tap 194.9 to 204.4 MHz rx_clk and 163.6 to 173.6 MHz core_clk at 166 (7d0f267), seeds 1 to 4 | runs/ooc |
+| Planted bugs | 6 of 6 caught, one in the constraints | `make mutants`, CI run on a clean clone of 2518a58 |
+| Unit timing out of context, a third above the clock | owner 125.3 MHz and crossbar 136.0 MHz at 120, parser 156.7 MHz at 150 (run 16, seed 1); owner 128.7/122.0/133.6/131.4 MHz (b8cda3c), crossbar 139.4 to 143.5 MHz (2215edb), parser 156.7 to 162.8 MHz (906ab3e), seeds 1 to 4; tool 166.8 to 173.6 MHz core_clk and 178.6 to 196.2 MHz tx_clk at 166 (e438764); tap 194.9 to 204.4 MHz rx_clk at 166 (7d0f267) | runs/ooc, runs/pnr |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz since MISO leaves on the rising edge), MDIO, reference clock and PHY resets, assumed figures marked with their class of part | doc/io_timing.rst |
-| Hold | no hold violation on any seed; worst same-clock hold slack +0.327 ns | runs/pnr, run 12, 3820ef9 |
-| Ports and I/O standards in the routed design | every port on its site with its I/O standard; bank 8 at 3V3 in the configuration | runs/pnr, run 12, 3820ef9 |
-| Bitstream | `ecppack` of the committed seed | runs/pnr, run 12, 3820ef9 |
-| Clock crossings in routed delays | 167 crossing groups listed on seed 1, each synchronized and under its bound; the bar asks this of the seeds that close, and none closes core_clk yet | runs/pnr, run 12, 3820ef9 |
-| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser and crossbar port LUTs held in regions; 14 of 50,134 held cells just past a region edge (picture check: at most one in a thousand) | doc/pin_plan.rst, runs/pnr |
+| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions; 24 of 53,780 held cells just past a region edge (picture check: at most one in a thousand) | doc/pin_plan.rst, runs/pnr, run 16 |
 
 ### Open
 
 | Item | Best figure | Target | Run, commit |
 |---|---|---|---|
-| core_clk in the routed design | 89.2 MHz on run 11 seed 4 (89c7e9e), the other seeds 82.4 to 83.2 MHz; run 12: 76.9, 83.7, 86.7 and 86.3 MHz on seeds 1 to 4 | 90 MHz on seed 1 and on one of seeds 2 to 4 | runs/pnr, runs 9 to 12 |
-| Other clocks in the routed design | run 12 seed 1 meets tx_clk (127.0 MHz), all four tap clocks (158.6 to 179.1 MHz), spi_sclk and clk_25m; tx_clk on seeds 2 to 4: 125.0 (0.001 ns short), 122.6 and 116.5 MHz, tap clocks met on every seed | every clock met on seed 1 and one of seeds 2 to 4 | runs/pnr, run 12, 3820ef9 |
-| Full skew at line rate with first fragments at the envelope | `skew_full` refuses 89 later fragments at admission (parsers 1 and 2) with every tap at line rate and every tool's share at 100% of its line rate | lossless | runs/long, RTL of 5e82239 |
+| Full skew at line rate with first fragments at the envelope | `skew_full` refuses 1 later fragment of 4,000 at admission (parser 1), every other frame and counter exact, tools at 998.3 to 999.6 Mb/s; lossless on the RTL of d983b4f, before the owner grant's wire register | lossless | runs/long, RTL of 9cfbb8f |
 
 LUT positions count LUT4, two per CCU2C and six per TRELLIS_DPR16X4, as nextpnr packs them.
 
@@ -122,15 +119,15 @@ them. Area was taken out where it helped the placement to route (runs/pnr, runs 
 
 | Unit, all instances | LUT positions | Estimate | DP16KD | Estimate | Why it differs |
 |---|---|---|---|---|---|
-| owner (4) | 30,792 | 20,000 | 128 | 80 | 64-way fingerprint compare and the list engine's registers; distributed RAM moved to block RAM to fit |
-| parser (4) | 13,808 | 12,000 | 12 | 8 | header walk and the 256-entry datagram table with its tags |
-| crossbar (1) | 5,846 | 6,000 | 40 | 32 | five 512-word queues per source (review row C11) |
-| tap (4) | 3,908 | 4,800 | 8 | 8 | |
-| tool (4) | 3,156 | 6,800 | 8 | 8 | |
-| host (1) | 2,183 | 2,500 | 3 | 4 | |
-| whole design | 59,588 (62,493 TRELLIS_COMB packed, 74%) | 52,100 | 199 | 140 | |
+| owner (4) | 31,340 | 20,000 | 128 | 80 | 64-way fingerprint compare and the list engine's registers; distributed RAM moved to block RAM to fit |
+| parser (4) | 13,936 | 12,000 | 12 | 8 | header walk and the 256-entry datagram table with its tags |
+| crossbar (1) | 5,934 | 6,000 | 40 | 32 | five 512-word queues per source (review row C11) |
+| tap (4) | 3,912 | 4,800 | 8 | 8 | |
+| tool (4) | 3,152 | 6,800 | 8 | 8 | |
+| host (1) | 2,151 | 2,500 | 3 | 4 | |
+| whole design | 60,136 (63,077 TRELLIS_COMB packed, 75%) | 52,100 | 199 | 140 | |
 
-Each unit's figure is from the synthesis of one instance in run 12 (`build/full/ooc`),
+Each unit's figure is from the synthesis of one instance in run 16 (`build/full/ooc`),
 times the instance count; the whole design's is from its own synthesis.
 
 ## Known issues
@@ -138,30 +135,26 @@ times the instance count; the whole design's is from its own synthesis.
 Each item stays here until it is fixed. Rows of the review table (doc/design_review.rst)
 are named where they carry the detail.
 
-1. **core_clk.** Four recorded attempts missed 90 MHz: the band floorplan (run 9, 78.5 MHz),
-   per-unit reset copies with the port paths cut (run 10, 84.2 MHz), the owner's and
-   parser's logic depth (run 11, 89.2 MHz on seed 4, 0.10 ns short) and the tool FIFO's
-   full flag (run 12, 86.7 MHz). The remaining worst paths move with the seed: the owner's
-   list engine (refill state into the clock enables of the engine's operation and the
-   expiry walker, 8 logic cells), the owner's hit register and the crossbar's refund and
-   credit paths. They are 5 to 14 logic cells deep and take 11.2 to 13.0 ns, most of it
-   routing, while out of context the owner reaches 124.3 to 132.7 MHz, so the spread of an
-   owner over its region of about 80 by 20 tiles is the likely limit. A tighter owner region
-   was not tried (runs/pnr, runs 11 and 12).
+1. **core_clk margin.** The release run meets core_clk on seeds 1, 2 and 4 with 0.38 to
+   1.04 ns of slack (3 to 9%), but seed 3 reaches 78.5 MHz: the stream from crossbar sink 0
+   into owner 0's input enables the input's slot registers across 12.74 ns, most of it
+   routing. Run 14's seed 4 missed on the same stream (87.7 MHz). A register stage on the
+   owner input stream was not tried (runs/pnr, runs 13 to 16).
 2. **Full skew at the envelope (`skew_full`).** With every fragment sent to owner 0, first
    fragments two datagrams late and every tap at line rate, each tool is loaded to exactly
-   100% of its line rate, so no tool can work off a delay. Each released group reaches its
-   tool about 17.5 us after its first fragment, the wait builds up over the first five
-   datagrams, and released fragments hold their owner cells during it, which the envelope
-   does not count. On the RTL of 5e82239, 89 later fragments are refused at admission
-   (parsers 1 and 2), and tool 2 sends 915.8 Mb/s where its share needs 981.9. With first
-   fragments one datagram late the same traffic is lossless. Six changes of the crossbar
-   allocator were tried in simulation on 08af884 and none made it lossless (runs/long).
-3. **Full skew in 64-byte fragments (`skew_min`).** On the RTL of 08af884 tap 0 dropped 145
-   frames at its receive FIFO, 27 of them unfragmented, because the owner input took the
-   redirect frames of the owner's own slice at half the rate of the others. On the RTL of
-   5e82239 the run passes, with drops only at admission. Which change between them removed
-   the cause was not traced, so the margin is unknown (runs/long).
+   100% of its line rate, so a tool never wins back a late start, and released fragments
+   hold their owner cells while they wait. The owner's prefetch now picks its lists round
+   robin and the crossbar keeps a redirect slot free on a bus that streams releases (review
+   row C16), which made the run lossless on the RTL of d983b4f. On the release RTL it
+   refuses one later fragment of 4,000 (parser 1), because the owner grant's wire register
+   adds a cycle between owner transfers. Without that register the run passes, but the
+   register is needed for core_clk. Taking the next owner grant at the previous frame's
+   `eop` was tried and failed the crossbar unit testbench. The margin at 238 of 240 cells
+   is under one fragment (runs/long).
+3. **Full skew in 64-byte fragments (`skew_min`).** It passes, with drops only at
+   admission, now spread over all four parsers (899, 29, 884, 900). The round-robin prefetch
+   alone made tap 0's receive FIFO overflow (70 frames), so the run depends on the crossbar
+   rules of review row C16, and its margin is not measured (runs/long).
 4. **Crafted fragment identifications.** The parser's datagram table keeps 3-bit tags in
    distributed RAM and reads the rest of an entry from block RAM only on a tag hit. Measured
    in the parser unit testbench: with all 64 entries of an owner sharing the tag bits, a
@@ -188,7 +181,10 @@ are named where they carry the detail.
    37 us burst tolerance. The planted faults that show the pin and counter checks failing
    were run once, not in CI. `tap_loss_rate` does not check the count of frames offered to
    the probed tap, and its bound of one extra `RX_CUT_FRAMES` is looser than the
-   specification's rule that a frame in progress when the reset ends never enters.
+   specification's rule that a frame in progress when the reset ends never enters. The
+   short list runs with testbench seeds 7 (CI) and 3 only. At seed 3 it failed until the
+   transmit enables got their power-up value (6ba2d3c), because the simulator starts flops
+   at random values where the device clears them.
 8. **Netlist smoke test.** One scenario only (`line_rate_min`): the netlist build takes about
    15 minutes and the run 4 minutes. Domain-reset scenarios cannot run on the netlist.
 9. **I/O timing.** The receive budget needs the clock's insertion delay from the PCLKT pin to
@@ -207,7 +203,11 @@ are named where they carry the detail.
     and host are still flattened into the top level, so a merge inside the crossbar's
     per-port logic would not be caught, and `flow/synth.sh` names the four kept module
     types by hand.
-13. **Small margins.** Out of context the crossbar meets 120 MHz on seed 2 by 0.02 ns, from a
-    queue's output word into the redirect queue's start flag (runs/ooc/xbar.md). An SPI
-    counter read must return within 6 SCLK periods since MISO leaves on the rising edge,
-    178 ns of margin at 20 MHz (doc/host.rst).
+13. **Small margins.** Out of context the owner meets 120 MHz on seed 2 of b8cda3c at 122.0
+    MHz (runs/ooc/owner.md). An SPI counter read must return within 6 SCLK periods since
+    MISO leaves on the rising edge, 178 ns of margin at 20 MHz (doc/host.rst).
+14. **Report launch clocks.** nextpnr's JSON gives each net one launch event, so the report
+    takes the launch clocks of a net from the registers in its fan-in. For the nets that
+    several clocks reach (368 on run 13's seed 1), every clock gets the full range of the
+    net's arrivals, so a crossing or hold figure on such a net is a bound, not the exact
+    path (runs/pnr, run 13).
