@@ -57,8 +57,9 @@ Outside CI:
 | `bash tests/top/run.sh long tap_loss_rate` | a tap loses RXC in mid-datagram, the others at line rate, resume time measured |
 | `PYTHONPATH=model python3 -m npbmodel.gen` | regenerate the committed scenarios |
 
-`build/` holds every output and is not committed. CI passed on a clean clone of 2518a58 with
-an empty HOME in 693 s, and the design packs into 63,077 TRELLIS_COMB (75%) and 199 DP16KD.
+`build/` holds every output and is not committed. CI passed on clean clones of 2518a58 and
+006ef9d with an empty HOME in 693 s and 526 s, and the design packs into 63,077 TRELLIS_COMB
+(75%) and 199 DP16KD.
 
 ## Status
 
