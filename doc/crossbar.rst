@@ -55,8 +55,8 @@ source bus to its own slice            1        source register only
 head report to the allocator           2        head register, wire register
 allocator decision                     3        availability, consumer pick, bus grant
 grant to the source                    2        grant register, wire register
-owner grant from the source to the     1        wire register
-owner
+owner grant from the source's take to  1        wire register (the source decides the
+the owner                                       grant unregistered in the take cycle)
 grant taken to D0 out of the queue     2        start register, output register
 consumer done to the allocator         2        output register, wire register
 last word written to D0 at a remote    15       2 to load the head, 5 to report and
@@ -69,9 +69,9 @@ bus has to be granted afresh. A bus accepts a second grant while its first trans
 source takes the next queue frame in the cycle of the last beat of a queue frame, so its D0
 follows two cycles after that beat, with one idle cycle between. An owner grant waits until
 the transfer before it has ended, because its check needs that transfer's ``group_end``.
-After an owner's ``eop`` the next owner grant, if already decided, leaves the source two
-cycles later and reaches the owner a cycle after that, so back-to-back owner releases are
-separated by the owner's own latency plus three cycles.
+After an owner's ``eop`` the source takes the next owner grant, if already decided, a cycle
+later, and the grant reaches the owner through its wire register a cycle after that, so
+back-to-back owner releases are separated by the owner's own latency plus two cycles.
 
 Arbitration
 -----------

@@ -585,24 +585,24 @@ Total                                                                85.3 of 99
 ========================================  =========================  ==============
 
 A bus takes its next grant while a transfer runs, so a queue transfer follows without a
-gap, but an owner transfer starts only after the previous ``eop``. The grant takes two
-cycles in the source and one in its wire register to the owner, and then the owner's own
-latency from grant to first beat follows.
+gap, but an owner transfer starts only after the previous ``eop``. The source takes the
+grant a cycle after the ``eop`` and hands it to the owner through one wire register, and
+then the owner's own latency from grant to first beat follows.
 
 ==============================  ============================  ======================
 Owner latency, grant to beat    Gap per owner transfer        Bus at 530 B
 ==============================  ============================  ======================
-3 cycles (the owner as built)   6 cycles                      91.3 of 99, 92%
-8 cycles (the interface bound)  11 cycles                     96.3 of 99, 97%
+3 cycles (the owner as built)   5 cycles                      90.3 of 99, 91%
+8 cycles (the interface bound)  10 cycles                     95.3 of 99, 96%
 ==============================  ============================  ======================
 
-The full-skew 530-byte case therefore fits with 8% of the bus to spare. It relies on
+The full-skew 530-byte case therefore fits with 9% of the bus to spare. It relies on
 groups ending on their last frame. With a separate mark beat per group, as the plan first
 had it, two-fragment datagrams arriving in order would need two owner transfers per
-fragment, 98.3 cycles with the owner as built and 108.3 (109%) at the interface's bound.
+fragment, 96.3 cycles with the owner as built and 106.3 (107%) at the interface's bound.
 Marks are only sent for empty groups, which are rare. For frames of 1,000 bytes and more
-the data take 87% of the bus, and an 11-cycle gap fits even with a mark per fragment
-(98%).
+the data take 87% of the bus, and a 10-cycle gap fits even with a mark per fragment
+(97%).
 
 While the slice's redirect queue shows a frame, no tool is granted the second transfer of
 the bus, an owner input takes a second frame from one bus only while no other bus shows one
@@ -616,7 +616,7 @@ cycles from 2 to 5 ms, against 77.3% without these rules.
 At 64-byte full skew neither the owner input nor the owner's bus keeps up. The owner input
 takes a frame of 10 beats and, when consecutive frames come from different buses, about
 11 cycles to switch, 21 cycles against 15.1 (it keeps up from about 170 bytes). The bus
-needs 11.5 beats and a 6-cycle gap, 17.5 cycles against 15.1. Fragments then wait in
+needs 11.5 beats and a 5-cycle gap, 16.5 cycles against 15.1. Fragments then wait in
 flight, each holding a context credit, so the redirect queues stay short (15 fragments of
 10 words at most), the parser never stalls on them, and the excess is dropped at
 admission, as the requirements allow below 512 bytes. Unfragmented frames of that slice

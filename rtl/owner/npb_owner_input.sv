@@ -50,10 +50,15 @@ module npb_owner_input
   logic [29:0] fingerprint;
   logic [31:0] slot [9];
   logic [7:0]  slot_beat [9];
+  logic [8:0]  slot_now;                // beat == slot_beat[i], kept a cycle ahead
   logic        flip;
   logic [7:0]  next_header;
   logic [7:0]  nh_beat;
   logic        nh_half;
+  logic        nh_now;                  // beat == nh_beat, kept a cycle ahead
+  logic [7:0]  slot_beat_d1 [9];
+  logic [7:0]  nh_beat_d1;
+  logic [7:0]  beat_next;
 
   logic        sop_beat;
   logic        d1_beat;
@@ -173,6 +178,19 @@ module npb_owner_input
   end
 
   // FRAME FIELDS AND KEY CAPTURE
+  // A slot is captured in the data beat whose number is its slot_beat. The comparison with
+  // the beat counter is made a cycle ahead, against the counter's next value, so each slot
+  // register's enable comes from one flip-flop (slot_now) instead of an 8-bit compare. The
+  // counter is cleared by d1_beat and advanced only by data_beat, and slot_beat changes only
+  // with d1_beat, so slot_now follows the compare in every data beat; the assertion below
+  // checks this in every simulation.
+  assign beat_next = beat + 8'd1;
+
+  always @* begin
+    for (int i = 0; i < 9; i++) slot_beat_d1[i] = slot_used[i] ? {1'b0, position[i][9:3]} : NEVER;
+    nh_beat_d1 = {1'b0, nh_position[9:3]};
+  end
+
   always_ff @(posedge clk) begin
     if (sop_beat) begin
       d0 <= oi_data;
@@ -186,9 +204,13 @@ module npb_owner_input
       end_unit    <= 14'(oi_data[D1_OFFSET_HI:D1_OFFSET_LO])
                    + 14'((17'(oi_data[D1_PAYLOAD_HI:D1_PAYLOAD_LO]) + 17'd7) >> 3);
       fingerprint <= oi_data[D1_FP_HI:D1_FP_LO];
-      for (int i = 0; i < 9; i++) slot_beat[i] <= slot_used[i] ? {1'b0, position[i][9:3]} : NEVER;
+      for (int i = 0; i < 9; i++) begin
+        slot_beat[i] <= slot_beat_d1[i];
+        slot_now[i]  <= slot_beat_d1[i] == 8'd0;
+      end
       flip <= oi_data[D1_VLAN_LO] ^ oi_data[D1_IPV6];
-      nh_beat <= {1'b0, nh_position[9:3]};
+      nh_beat <= nh_beat_d1;
+      nh_now  <= nh_beat_d1 == 8'd0;
       nh_half <= nh_position[2];
     end
 
@@ -196,11 +218,13 @@ module npb_owner_input
       previous_beat <= oi_data[63:16];
       if (beat == 8'd0) head_cell <= free_cell;
       if (new_cell) current_cell <= free_cell;
+      for (int i = 0; i < 9; i++) slot_now[i] <= beat_next == slot_beat[i];
+      nh_now <= beat_next == nh_beat;
       for (int i = 0; i < 8; i++) begin
-        if (beat == slot_beat[i]) slot[i] <= aligned[32 * (i % 2) +: 32];
+        if (slot_now[i]) slot[i] <= aligned[32 * (i % 2) +: 32];
       end
-      if (beat == slot_beat[8]) slot[8] <= aligned[63:32];
-      if (beat == nh_beat) begin
+      if (slot_now[8]) slot[8] <= aligned[63:32];
+      if (nh_now) begin
         if (ipv6) next_header <= nh_half ? shifted[39:32] : shifted[7:0];
         else      next_header <= nh_half ? shifted[47:40] : shifted[15:8];
       end
@@ -265,5 +289,17 @@ module npb_owner_input
     desc[DS_SRC +: 2]      = d0[D0_SRC_HI:D0_SRC_LO];
     desc[DS_HEAD +: 10]    = head_cell;
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst === 1'b0 && data_beat === 1'b1) begin
+      for (int i = 0; i < 9; i++)
+        assert (slot_now[i] == (beat == slot_beat[i]))
+          else $error("owner input: slot %0d capture enable out of step with beat %0d", i, beat);
+      assert (nh_now == (beat == nh_beat))
+        else $error("owner input: next-header capture enable out of step with beat %0d", beat);
+    end
+  end
+`endif
 
 endmodule

@@ -109,9 +109,10 @@ module npb_xbar
       else               source_ready <= 1'b1;
     end
 
-    // The owner grant crosses from the source, at the parser's end of the band, to the
-    // owner's list engine in one register stage of its own. The owner's reply is a stream
-    // that the source waits for, so the extra cycle changes no decision.
+    // The source decides an owner grant in the cycle it takes it and hands it over
+    // unregistered. This is the grant's only register between the source, at the parser's
+    // end of the band, and the owner's list engine, so the placer can put it beside the
+    // list engine, and back-to-back owner transfers lose no cycle to it.
     always_ff @(posedge clk) begin
       if (source_rst[b]) ol_grant[b] <= 1'b0;
       else               ol_grant[b] <= source_grant[b];

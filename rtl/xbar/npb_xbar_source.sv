@@ -39,7 +39,7 @@ module npb_xbar_source (
 
   // OWNER OF THIS SLICE
   input  logic [19:0]  ol_head_valid,   // registered copy
-  output logic         ol_grant,
+  output logic         ol_grant,        // unregistered: the crossbar's wire register follows
   output logic [4:0]   ol_grant_list,
   input  logic         oo_valid,
   input  logic [63:0]  oo_data,
@@ -176,16 +176,19 @@ module npb_xbar_source (
   logic owner_beat;
   assign owner_beat = act == ACT_OWNER && oo_valid_r;
 
+  // The owner grant leaves in the cycle of its take. Its one register stage is the crossbar's
+  // wire register, which can sit beside the owner's list engine.
+  assign ol_grant      = take && e_owner && owner_ok;
+  assign ol_grant_list = e_list;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       act            <= ACT_IDLE;
       prev_group_end <= 1'b0;
-      ol_grant       <= 1'b0;
       rep_done       <= 1'b0;
       rep_cancel     <= 1'b0;
       rep_d0         <= 1'b0;
     end else begin
-      ol_grant   <= 1'b0;
       rep_done   <= 1'b0;
       rep_cancel <= 1'b0;
       rep_d0     <= 1'b0;
@@ -210,7 +213,6 @@ module npb_xbar_source (
         if (!e_owner) begin
           act <= ACT_QUEUE;
         end else if (owner_ok) begin
-          ol_grant <= 1'b1;
           act      <= ACT_OWNER;
         end else begin
           act        <= ACT_IDLE;
@@ -220,7 +222,6 @@ module npb_xbar_source (
       end
     end
 
-    ol_grant_list    <= e_list;
     rep_tool         <= take ? e_queue[1:0] : act_tool;
     rep_d0_sub       <= SUB_OF[3*act_list +: 3];
     rep_d0_group_end <= oo_word_r[npb_pkg::D0_GROUP_END];
