@@ -428,7 +428,10 @@ Found during the design
        Without the last two rules ``skew_min`` overflows the owner's own receive FIFO.
      - Fixed on the RTL of d983b4f: ``skew_full`` rate run (every counter exact, tools at
        998.7 to 999.8 Mb/s), ``skew_min`` and the other rate runs, ``tests/unit/xbar``,
-       ``tests/unit/owner``. Open on the release RTL (9cfbb8f), where ``skew_full`` loses
-       one fragment of parser 1 at admission, because the owner grant's wire register adds
-       a cycle between owner transfers. Without that register the run passes, but the
-       register is kept for core_clk (long-run record).
+       ``tests/unit/owner``. On the RTL of 9cfbb8f ``skew_full`` lost one fragment of
+       parser 1 at admission, because the owner grant's wire register was a second register
+       after the source's own and added a cycle between owner transfers. Since 453c17e the
+       source hands the grant to the wire register in its take cycle, and ``skew_full``
+       passes again with every counter exact and tools at 998.7 to 999.8 Mb/s (long-run
+       record, Results on the RTL of 453c17e). The model's largest pool use in that run is
+       238 of 240 cells.

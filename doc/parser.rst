@@ -67,6 +67,7 @@ commit_request             in      1               commit barrier
 cfg_commit                 in      1               end of the stream, resume
 parser_parked              out     1
 credits_ready              in      1               owners' sweeps done, frames may be taken
+                                                   (a registered copy at the top level)
 stat_event                 out     16              counter strobes, parser counters 0 to 14
 parser_idle                out     1               no frame inside the parser
 =========================  ======  ==============  ==================================================

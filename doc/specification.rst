@@ -932,7 +932,10 @@ after ``core_rst``, and every part of an owner a cycle later. No transfer reache
 in that cycle, because the parsers send it nothing before its credits arrive at the end of
 its RAM sweep. The registered copies start in reset at configuration. ``core_ready`` is
 registered once per tap and per tool, next to it, because each carries it into its own
-clock. The taps' ``rx_clk`` domains and the tools' ``tx_clk`` sides take their resets
+clock. Each owner's ready flag is one kept register for the top level and one each for the
+owner's input, lists and credits, and each parser reads the four flags through a registered
+copy of its own, so a parser takes its first frame one cycle after the last owner is
+ready. The taps' ``rx_clk`` domains and the tools' ``tx_clk`` sides take their resets
 through synchronizers of their own (Tap receive MAC, Tool scheduler and transmit MAC).
 
 Tap clock loss

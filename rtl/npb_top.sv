@@ -146,6 +146,15 @@ module npb_top (
     npb_reg_copy #(.INIT(1'b1)) owner_reset (.clk(core_clk), .in(slice_rst[slice]), .out(owner_rst));
     npb_reg_copy #(.INIT(1'b1)) tool_reset (.clk(core_clk), .in(slice_rst[slice]), .out(tool_rst));
 
+    // The parser takes no frame before every owner is ready. It reads that from a registered
+    // copy of its own, so the ready flags of the owners in other bands do not reach into the
+    // parser's start logic in the same cycle. The copy delays the first frame after a reset
+    // by one cycle; the owners' flags fall only with the core reset, which resets the parser
+    // too.
+    logic credits_ready;
+
+    npb_reg_copy credits_ready_copy (.clk(core_clk), .in(&owner_ready), .out(credits_ready));
+
     logic        rx_valid, rx_ready, rx_sop, rx_eop;
     logic [63:0] rx_data;
     logic [2:0]  rx_bytes;
@@ -219,7 +228,7 @@ module npb_top (
       .commit_request     (commit_request),
       .parser_parked      (parser_parked[slice]),
       .cfg_commit         (cfg_commit),
-      .credits_ready      (&owner_ready),
+      .credits_ready      (credits_ready),
       .stat_event         (parser_event),
       .parser_idle        (parser_idle[slice])
     );

@@ -65,7 +65,7 @@ module npb_regs (
   localparam logic [15:0] ADDRESS_SCRATCH        = 16'h000F;
 
   localparam logic [31:0] ID_VALUE      = 32'h4E504231;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00010001;
   localparam logic [31:0] MAP_RESET     = 32'hE4E4E4E4;
   localparam logic [351:0] KEY_RESET    = {32'h6d5a56da, 32'h255b0ec2, 32'h4167253d, 32'h43a38fb0,
                                            32'hd0ca2bcb, 32'hae7b30b4, 32'h77cb2da3, 32'h8030f20c,

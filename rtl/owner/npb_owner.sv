@@ -92,10 +92,17 @@ module npb_owner #(
     .pop_read, .pop_address, .pop_granted, .pop_data_valid, .pop_data
   );
 
-  always_ff @(posedge clk) begin
-    if (free_rst) ready <= 1'b0;
-    else          ready <= swept;
-  end
+  // The ready flag leaves for the parsers and the top level, and enables the input, the
+  // lists and the credits. Each of the four takes its own kept register of the same value,
+  // so none of them pulls the others' routes across the owner.
+  logic ready_next, input_enable, lists_enable, credit_enable;
+
+  assign ready_next = swept && !free_rst;
+
+  npb_reg_copy ready_copy        (.clk, .in(ready_next), .out(ready));
+  npb_reg_copy input_enable_copy (.clk, .in(ready_next), .out(input_enable));
+  npb_reg_copy lists_enable_copy (.clk, .in(ready_next), .out(lists_enable));
+  npb_reg_copy credit_enable_copy (.clk, .in(ready_next), .out(credit_enable));
 
   // INPUT
   logic              buffer_write;
@@ -111,7 +118,7 @@ module npb_owner #(
   logic              fragment_event;
 
   npb_owner_input input_path (
-    .clk, .rst(input_rst), .enable(ready), .oi_valid, .oi_data, .oi_sop, .oi_eop,
+    .clk, .rst(input_rst), .enable(input_enable), .oi_valid, .oi_data, .oi_sop, .oi_eop,
     .free_cell, .free_take,
     .buffer_write, .buffer_address(buffer_write_address), .buffer_data(buffer_write_data),
     .link_write, .link_address(link_write_address), .link_data(link_write_data),
@@ -189,7 +196,7 @@ module npb_owner #(
   logic        marks_overflow;
 
   npb_owner_lists lists (
-    .clk, .rst(lists_rst), .enable(ready), .op_push, .op, .op_space,
+    .clk, .rst(lists_rst), .enable(lists_enable), .op_push, .op, .op_space,
     .ol_grant, .ol_grant_list, .ol_head_valid, .ol_head_words,
     .release_start, .release_mark, .release_list, .release_frame, .release_rec, .release_group_end,
     .release_prefetch, .prefetch_request, .prefetch_frame, .prefetch_accept,
@@ -228,7 +235,7 @@ module npb_owner #(
 
   // CREDITS AND RESERVE
   npb_owner_credit credit (
-    .clk, .rst(credit_rst), .enable(ready), .rsv_request, .rsv_answer_valid, .rsv_answer_source,
+    .clk, .rst(credit_rst), .enable(credit_enable), .rsv_request, .rsv_answer_valid, .rsv_answer_source,
     .rsv_answer_granted,
     .context0_valid, .context0_source, .context1_valid, .context1_source,
     .cells0_valid(stream_return), .cells0_source(stream_source), .cells0_count(stream_cells),

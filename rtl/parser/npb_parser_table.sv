@@ -34,6 +34,7 @@ module npb_parser_table #(
 
   // NOTICE INPUT REGISTERS
   logic [3:0]       notice_valid;
+  logic [3:0]       notice_arrive;              // an open notice for this tap
   logic [3:0]       notice_open;
   logic [3:0][5:0]  notice_context;
   logic [3:0][1:0]  notice_tool;
@@ -41,7 +42,8 @@ module npb_parser_table #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      notice_valid[k] <= !rst && cn_valid[k] && cn_tap[k] == 2'(TAP_ID);
+      notice_valid[k]  <= !rst && cn_valid[k] && cn_tap[k] == 2'(TAP_ID);
+      notice_arrive[k] <= !rst && cn_valid[k] && cn_tap[k] == 2'(TAP_ID) && cn_open[k];
     end
     notice_open        <= cn_open;
     notice_context     <= cn_context;
@@ -129,7 +131,7 @@ module npb_parser_table #(
   always_comb begin
     logic [3:0] urgent;
     logic [3:0] waiting;
-    for (int k = 0; k < 4; k++) arrive[k] = notice_valid[k] && notice_open[k];
+    arrive  = notice_arrive;
     urgent  = hold_valid & arrive;
     waiting = hold_valid | arrive;
     land       = '0;

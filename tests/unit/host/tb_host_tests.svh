@@ -1,7 +1,7 @@
   // RESET VALUES
   task automatic test_reset_values();
     expect_register(A_ID, 32'h4E504231);
-    expect_register(A_VERSION, 32'h00010000);
+    expect_register(A_VERSION, 32'h00010001);
     expect_register(A_CONTROL, 32'h000000FF);
     expect_register(A_COMMIT, 32'h0);
     expect_register(A_PHY_RESET, 32'h0);
@@ -118,7 +118,7 @@
     write_ok(A_ID, 32'h0);
     expect_register(A_ID, 32'h4E504231);
     write_ok(A_VERSION, 32'h0);
-    expect_register(A_VERSION, 32'h00010000);
+    expect_register(A_VERSION, 32'h00010001);
     write_ok(A_MDIO_STATUS, 32'hFFFF_FFFF);
     expect_register(A_MDIO_STATUS, 32'h0);
     write_ok(A_STATUS, 32'hFFFF_FFFF);

@@ -24,7 +24,42 @@ Each run is one command from a checkout, with the scenarios written by `npbmodel
 run takes 31 to 81 s of wall time at 43 to 84 us of simulated time per second, and each other
 long variant 17 to 74 s.
 
-## Results on the release RTL (9cfbb8f)
+## Results on the RTL of 453c17e
+
+453c17e differs from 9cfbb8f in two places: the crossbar source hands the owner grant to its
+wire register in the take cycle instead of registering it first, so back-to-back owner
+transfers are a cycle closer (specification, Source bus of the owner's slice), and the owner
+input enables its key slots from a flip-flop set a beat ahead, which changes no cycle.
+`bash tests/top/run.sh long` ran all 34 long runs three at a time in 550 s, beside a
+full-size run on the same machine. All 34 pass, `skew_full` among them.
+
+| Run | Verdict | Tap rate, Mb/s | Tools: frames each | Tool rate, Mb/s |
+|---|---|---|---|---|
+| line_rate_min | pass, 64,224 checks | 1,000.000, 999.900, 1,000.000, 999.940 | 8,000 | 999.83 to 999.85 |
+| skew_full | pass, 8,224 checks | 1,000.000, 999.950, 999.999, 999.900 from 144 to 4,500 us | 1,000 | 998.67 to 999.81 |
+| skew_small | pass, 24,239 checks | 1,000.000 on all four | 4,200 | 996.54 to 998.66 |
+| skew_min | pass, 21,700 checks | 1,000.000 on all four | 4,376, 4,353, 4,364, 4,368 | 867.74 to 872.18 |
+| drain | pass, 875 checks | 463.3 to 471.6 (not a rate run) | 80 | 458.80 to 473.07 |
+| drain_full | pass, 1,835 checks | 810.9 | 200 | 993.83 to 999.69 |
+| tap_loss_rate | pass, 38,636 checks | 1,000.001, 999.900, 968.527, 999.940 | 4,799, 4,799, 4,799, 4,817 | 945.83 to 949.34 |
+
+In `tap_loss_rate` tap 2's clock returned at 1,247.6 us and its first frame left a tool
+102.0 us later (limit 1 ms). The drop counters that are not zero:
+
+| Run | Counters not zero |
+|---|---|
+| line_rate_min, skew_full, skew_small | none |
+| skew_min | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 808, 21, 785, 808 (parsers 0 to 3), `RESERVE_GRANTS` 21, 0, 30, 37, `RESERVE_USES` 88, `HOLD_EXPIRIES` 49 and `HOLD_EXPIRED_FRAGMENTS` 117 (owner 0) |
+| drain | `ADMISSION_DROPS_OWNER0` 18, 10, 14, 17, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 41 (owner 0) |
+| drain_full | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 3 per parser, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 60 (owner 0) |
+| tap_loss_rate | `RX_CLOCK_LOSSES` 1 and `RX_CUT_FRAMES` 1 (tap 2), `HOLD_EXPIRIES` 1, 2, 1, 1 and `HOLD_EXPIRED_FRAGMENTS` 1, 3, 1, 1 (owners 0 to 3) |
+
+The long variants of the other 27 scenarios pass with the same check counts as in the table
+of Results on the RTL of 5e82239 below. The model's figure for `skew_full` is a largest
+pool use of 238 of owner 0's 240 cells, so the run passes with under one fragment of cells
+to spare.
+
+## Results on the RTL of 9cfbb8f (Release 1.0)
 
 9cfbb8f is the commit of the release run (runs/pnr, run 16). Against d983b4f it carries
 main's timing changes (owner, crossbar, parser, event crossing) and the power-up value of the

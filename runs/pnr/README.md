@@ -38,6 +38,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 14 | 4dd0fde | 62,307 (74%) | `make full`: seeds 1, 2 and 3 meet every clock (core_clk 91.6, 90.7 and 92.6 MHz), seed 4 misses core_clk (87.7 MHz); every check of the report passes, no crossing flagged on the three seeds that close |
 | 15 | fec7beb | 63,077 (75%) | release attempt, `make full` from a clean checkout with an empty build folder: seeds 1, 2 and 4 meet every clock (core_clk 96.4, 99.3 and 93.2 MHz), seed 3 misses core_clk (78.5 MHz); the coverage check and the four-state run failed, so no release |
 | 16 | 9cfbb8f | 63,077 (75%) | release run, `make full` from a clean checkout with an empty build folder: seeds 1, 2 and 4 meet every clock (core_clk 96.4, 99.3 and 93.2 MHz), seed 3 misses core_clk (78.5 MHz); every stage and every report check passes |
+| 17 | 453c17e | 63,059 (75%) | `make full` from a clean checkout with an empty build folder: all four seeds meet every clock (core_clk 93.2, 93.9, 96.9 and 91.6 MHz); every stage and every report check passes |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -619,6 +620,45 @@ core_clk has 0.38 to 1.04 ns of slack on the three seeds that close (3 to 9%), t
 of a stream that arrives from crossbar sink 0. Run 14's seed 4 missed on the same stream
 (`oi_sop` into the key registers), so the owner input is where the next margin lies. The
 placement picture `runs/pnr/placement.png` is this run's seed 1.
+
+## Run 17: owner grant and owner input slot enables
+
+Run 17 is `make full` from a fresh clone of 453c17e with an empty build folder, seven jobs,
+29 minutes for the whole flow, while the long runs of runs/long ran on the same machine.
+453c17e hands the owner grant from the crossbar source to its wire register in the take
+cycle, and enables the owner input's key slots from a flip-flop set a beat ahead, the path
+on which run 16's seed 3 failed.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 20 | 93.2 | 145.3 | 195.8 | 471.3 | 163.0 | 163.2 | 148.0 | 135.3 |
+| 2 | 21 | 93.9 | 157.4 | 191.4 | 502.3 | 181.0 | 166.4 | 159.6 | 157.4 |
+| 3 | 21 | 96.9 | 148.5 | 162.4 | 433.7 | 166.5 | 138.0 | 166.3 | 146.0 |
+| 4 | 22 | 91.6 | 162.1 | 148.7 | 374.8 | 180.5 | 155.4 | 147.7 | 155.2 |
+
+Every seed meets every clock, and every stage of the flow passed:
+
+- no hold violation on any seed, +0.327 ns at worst on core_clk (block RAM addresses)
+- 222 crossing groups on each seed, none unsynchronized or over its bound
+- 63,059 TRELLIS_COMB (75%), 39,401 TRELLIS_FF and 199 DP16KD; 9 of 53,752 held cells just
+  outside their regions
+- out of context at 120 MHz: owner 122.1, crossbar 134.7 and parser 156.7 MHz
+- coverage 97.1% of 3,748 lines, the netlist smoke test (728 checks) and the four-state run
+  (79,206 checks), and the bitstream packed
+
+```
+- core_clk, seed 1: 10.73 ns, slack +0.38 ns, 6 logic cells: owner_ready[0] -> slices[0].parser.ingest (CE)
+- core_clk, seed 2: 10.65 ns, slack +0.47 ns, 6 logic cells: slices[1].parser.datagram_table.notice_valid[3] -> slices[1].parser.datagram_table.landed_data[25] (DI)
+- core_clk, seed 3: 10.32 ns, slack +0.79 ns, 8 logic cells: slices[2].owner.lists.p_list[2] -> slices[2].owner.lists.p_entry[20] (DI)
+- core_clk, seed 4: 10.92 ns, slack +0.19 ns, 6 logic cells: slices[3].parser.datagram_table.notice_valid[3] -> slices[3].parser.datagram_table.landed_data[28] (DI)
+```
+
+core_clk has 0.19 to 0.79 ns of slack (2 to 7%) and tx_clk 1.12 to 1.83 ns. The owner input
+no longer appears among the worst paths. Two of the four worst paths start at a parser's
+notice input registers, through the landing priority into the landing register, and one at
+owner 0's ready flag, which also enables that owner's input, lists and credits and reaches
+every parser's start logic and the ready copies through one AND. Run 18 takes these on.
 
 ## Utilization against the estimate, runs 1 to 4
 
