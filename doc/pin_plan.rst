@@ -158,14 +158,14 @@ Sizes
 ~~~~~
 
 The sizes of one instance are below, for the owner, parser, tap, tool and host from the
-synthesis of one instance in the release run (run 16), and for the parts of the crossbar
+synthesis of one instance in the release run (run 18), and for the parts of the crossbar
 from the cell names of run 7's netlist. A logic tile holds eight LUT positions and eight
 flip-flops.
 
 =================  ============  ===========  ==========
 Unit               LUT pos.      Flip-flops   Block RAM
 =================  ============  ===========  ==========
-owner              7,840         3,860        32
+owner              7,860         3,870        32
 parser             3,480         2,590        3
 crossbar source    660           860          10
 crossbar sink      410           150          0

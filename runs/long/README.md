@@ -31,7 +31,10 @@ wire register in the take cycle instead of registering it first, so back-to-back
 transfers are a cycle closer (specification, Source bus of the owner's slice), and the owner
 input enables its key slots from a flip-flop set a beat ahead, which changes no cycle.
 `bash tests/top/run.sh long` ran all 34 long runs three at a time in 550 s, beside a
-full-size run on the same machine. All 34 pass, `skew_full` among them.
+full-size run on the same machine. All 34 pass, `skew_full` among them. The same command on
+80fd259, which registers the owners' ready flags and the parser's notice arrivals apart and
+sets VERSION to 1.1, ran in 755 s and gave the same verdicts, check counts, frame counts,
+rates and counters, and the same resume time.
 
 | Run | Verdict | Tap rate, Mb/s | Tools: frames each | Tool rate, Mb/s |
 |---|---|---|---|---|

@@ -39,6 +39,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 15 | fec7beb | 63,077 (75%) | release attempt, `make full` from a clean checkout with an empty build folder: seeds 1, 2 and 4 meet every clock (core_clk 96.4, 99.3 and 93.2 MHz), seed 3 misses core_clk (78.5 MHz); the coverage check and the four-state run failed, so no release |
 | 16 | 9cfbb8f | 63,077 (75%) | release run, `make full` from a clean checkout with an empty build folder: seeds 1, 2 and 4 meet every clock (core_clk 96.4, 99.3 and 93.2 MHz), seed 3 misses core_clk (78.5 MHz); every stage and every report check passes |
 | 17 | 453c17e | 63,059 (75%) | `make full` from a clean checkout with an empty build folder: all four seeds meet every clock (core_clk 93.2, 93.9, 96.9 and 91.6 MHz); every stage and every report check passes |
+| 18 | 80fd259 | 63,072 (75%) | release run, `make full` from a clean checkout with an empty build folder: seeds 1, 2 and 4 meet every clock (core_clk 95.2, 92.6 and 91.6 MHz), seed 3 misses core_clk by 0.19 ns (88.5 MHz); every stage and every report check passes |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -444,8 +445,7 @@ the expiry walker), the owner's hit register and the crossbar's refund path, eac
 logic cells deep, and they move with the seed. They take 11.5 to 13.0 ns, most of it
 routing, so the spread of an owner over its region of about 80 by 20 tiles is the likely
 limit. A tighter owner region was not tried.
-The picture check counted 14 of 50,134 held cells outside their regions, and
-`runs/pnr/placement.png` is this run's seed 1.
+The picture check counted 14 of 50,134 held cells outside their regions.
 
 ## Run 13: the enables and wires behind run 12's paths
 
@@ -618,8 +618,7 @@ The committed seed (1) and seeds 2 and 4 meet every clock. Every stage of the fl
 core_clk has 0.38 to 1.04 ns of slack on the three seeds that close (3 to 9%), tx_clk 0.86 to
 1.86 ns. Seed 3 misses on owner 0's input, where the beat counter enables the slot registers
 of a stream that arrives from crossbar sink 0. Run 14's seed 4 missed on the same stream
-(`oi_sop` into the key registers), so the owner input is where the next margin lies. The
-placement picture `runs/pnr/placement.png` is this run's seed 1.
+(`oi_sop` into the key registers), so the owner input is where the next margin lies.
 
 ## Run 17: owner grant and owner input slot enables
 
@@ -658,7 +657,51 @@ core_clk has 0.19 to 0.79 ns of slack (2 to 7%) and tx_clk 1.12 to 1.83 ns. The 
 no longer appears among the worst paths. Two of the four worst paths start at a parser's
 notice input registers, through the landing priority into the landing register, and one at
 owner 0's ready flag, which also enables that owner's input, lists and credits and reaches
-every parser's start logic and the ready copies through one AND. Run 18 takes these on.
+every parser's start logic and the ready copies through one AND. 80fd259 takes these on
+(run 18).
+
+## Run 18: release run
+
+Run 18 is `make full` from a fresh clone of 80fd259 with an empty build folder, seven jobs,
+36 minutes for the whole flow. 80fd259 adds to 453c17e a kept register per use of each
+owner's ready flag, a registered copy of the owners' flags per parser, the parser's
+open-notice arrival registered at its input (run 17's worst paths on seeds 1, 2 and 4) and
+VERSION 1.1.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 27 | 95.2 | 156.0 | 196.2 | 499.0 | 179.1 | 138.7 | 146.2 | 163.9 |
+| 2 | 22 | 92.6 | 157.6 | 183.3 | 499.0 | 159.4 | 156.2 | 152.0 | 164.7 |
+| 3 | 23 | 88.5 | 150.6 | 185.5 | 425.9 | 167.0 | 142.6 | 132.4 | 146.2 |
+| 4 | 21 | 91.6 | 168.0 | 177.6 | 454.3 | 166.8 | 143.1 | 140.0 | 147.0 |
+
+The committed seed (1) and seeds 2 and 4 meet every clock, and every stage of the flow
+passed:
+
+- no hold violation on any seed, +0.327 ns at worst on core_clk (block RAM addresses)
+- 222 crossing groups on each of seeds 1, 2 and 4, none unsynchronized or over its bound
+- 63,072 TRELLIS_COMB (75%), 39,433 TRELLIS_FF and 199 DP16KD; 18 of 53,788 held cells just
+  outside their regions
+- out of context at 120 MHz: owner 133.0, crossbar 134.7 and parser 161.9 MHz
+- coverage 97.1% of 3,746 lines, the netlist smoke test (728 checks) and the four-state run
+  (79,206 checks), and the bitstream packed
+
+```
+- core_clk, seed 1: 10.51 ns, slack +0.61 ns, 6 logic cells: slices[2].parser.datagram_table.arrive[2] -> slices[2].parser.datagram_table.landed_data[14] (DI)
+- core_clk, seed 2: 10.80 ns, slack +0.31 ns, 0 logic cells: tick_us -> slices[0].owner.match.now[0] (CE)
+- core_clk, seed 3: 11.30 ns, slack -0.19 ns, 6 logic cells: slices[3].owner.match.any_free -> slices[3].owner.match.interval_even.cells.0.0 (DP16KD) (ADA7)
+- core_clk, seed 4: 10.92 ns, slack +0.20 ns, 6 logic cells: slices[0].owner.match.notice_queue.cells.0.8$DPRAM_COMB0 (TRELLIS_COMB) -> slices[0].owner.match.nq_read_TRELLIS_FF_Q_DI_LUT4_C_Z_TRELLIS_FF_DI_Q[2] (DI)
+```
+
+The owner ready flag and the notice valid registers no longer start a worst path. core_clk
+has 0.20 to 0.61 ns of slack on the three seeds that close (2 to 5%), tx_clk 1.59 to
+2.05 ns. Seed 3 misses by 0.19 ns in owner 3's match, from the free-context flag into the
+address of an interval block RAM. Runs 17 and 18 show that the remaining core_clk paths are
+spread over the owner's match and lists, the parser's notice landing and the microsecond
+tick's route, each a few tenths of a nanosecond from the period, so a seed that closes
+depends on placement more than on any one path. The placement picture
+`runs/pnr/placement.png` is this run's seed 1.
 
 ## Utilization against the estimate, runs 1 to 4
 

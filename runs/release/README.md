@@ -205,3 +205,17 @@ folder:
 
 The weakest files are `npb_regs.sv` (90.9%, 149 of 164 lines) and `npb_owner_lists.sv`
 (91.9%, 490 of 533 lines).
+
+## Runs 17 and 18
+
+Runs 17 (453c17e) and 18 (80fd259, the release run of 1.1) are `make full` from clean
+checkouts with empty build folders. Both passed all three checks:
+
+| Check | Run 17 | Run 18 |
+|---|---|---|
+| Coverage | 97.1% (3,640 of 3,748 lines), 14 lines excluded, 25 scenarios, 469 s | 97.1% (3,638 of 3,746 lines), 14 lines excluded, 25 scenarios |
+| Netlist smoke test | `line_rate_min`, 728 checks; build 843 s, run 267 s | `line_rate_min`, 728 checks; build 907 s, run 249 s |
+| Four-state run | 79,206 checks, ID `4e504231`, no RTL assertion message, 123 s | 79,206 checks, ID `4e504231`, no RTL assertion message, 167 s |
+
+The owner input's new assertion (slot enables against the beat counter) was active in the
+coverage and four-state runs and gave no message.
