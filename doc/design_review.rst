@@ -408,7 +408,10 @@ Found during the design
        uncovered and counted, one free word taking the placeholder, frames of the flow
        written before and after), ``tests/cases/queue_full`` (a release queue filled
        during a tx_clk reset, two fragments counted in ``UNCOVERED_FRAGMENTS``, their
-       datagram in no order chain).
+       datagram in no order chain), ``tests/cases/tool_overload`` (four taps feeding one
+       tool about four times its line rate: drops and uncovered fragments counted and tied
+       to the frames offered, the frames of the other tools exact, the sent frames of the
+       overloaded tool in flow order, and both exact again once the queues drain).
    * - C16
      - Found by the ``skew_full`` rate run. Every tool gets one group of five 530-byte
        frames per 22 us, exactly its line rate, and all groups are released by owner 0 on

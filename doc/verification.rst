@@ -174,7 +174,24 @@ unfragmented frame that does not fit is dropped (``RELEASE_QUEUE_DROPS``). A fra
 whose placeholder does not fit is sent without one (``UNCOVERED_FRAGMENTS``), and every
 frame of its datagram leaves the order chains. The model refuses a queue that had entries
 within 60 us before such a reset, or has one within 60 us after it. Outside such resets the
-burst tolerance keeps every release queue from filling.
+burst tolerance keeps every release queue from filling, except in a declared overload
+window.
+
+An overload window names a tool that the taps feed beyond its share. Every frame for that
+tool that ends in the window may be dropped at its release queue (a ``U`` line), and every
+fragment for it may be sent uncovered, so its datagram leaves the order chains; the frames
+of the tool that are sent keep the order of their flow. The window lasts until the tool has
+sent every byte routed to it from the window's start plus what its transmit FIFO and two
+grants hold, and the model refuses a frame for the tool that ends between the window's end
+and that time. The counters the window makes uncertain get bounds, with a floor taken from
+the scheduler's round robin: while the other taps that feed the tool each keep a frame
+waiting, a release queue is granted at most once per round, and a round carries at least
+the smallest frame of each of them. A tap whose frames arrive faster than that frees
+words must drop at least one frame, and a run of equal frames that leaves the queue fuller
+than the later placeholders can find room in must send at least one fragment uncovered.
+``S`` lines then tie ``UNFRAGMENTED`` plus ``RELEASE_QUEUE_DROPS`` to the frames offered,
+``PLACEHOLDERS`` plus ``UNCOVERED_FRAGMENTS`` to the fragments whose tool the parser knew,
+and the tools' own frames to ``UNFRAGMENTED``.
 
 In these scenarios ``S`` lines tie the counters together: per parser, the fragments sent
 plus the admission drops equal the fragments offered, the owners receive what the parsers
@@ -403,10 +420,20 @@ model alone by ``tests/model/test_design.py``.
 * ``table_collision``: two pairs of datagrams with equal fragment hashes and different
   tools, both first fragments of each pair on tap 0, so a later fragment takes the tool of
   the entry with the lower context number, once the older entry's and once the newer's.
+* ``tool_overload``: taps 1 to 3 send tool 2 back-to-back 2,000-byte frames for 260 us,
+  each followed by a 64-byte frame for another tool, about four times tool 2's line rate.
+  Tap 0 sends tool 2 sixty 120-byte frames of one flow and then 90 two-fragment datagrams
+  of it, a third of them with the later fragment first. The overload window gives every
+  parser at least one ``RELEASE_QUEUE_DROPS`` and parser 0 at least one
+  ``UNCOVERED_FRAGMENTS``. The frames of the other tools are exact, and after the queues
+  have drained the flow and new flows reach tool 2 exactly and in order. On 80fd259 the
+  parsers counted 27, 9, 8 and 9 drops and parser 0 counted 118 uncovered fragments.
 
-The files of all scenarios must stay below 4 MiB together (``tests/model``), and the seven
-scenarios use frames of 64 to 72 bytes wherever their case allows it, because the committed
-scenarios had used 4.07 MB of it.
+The files of all scenarios must stay below 5 MiB together (``tests/model``). The other seven
+scenarios of this module use frames of 64 to 72 bytes wherever their case allows it, because
+the committed scenarios had used 4.19 MB of the earlier 4 MiB limit. ``tool_overload`` needs
+about 100 KB of frames at full load to fill the release queues, 0.75 MB in its two files,
+and the limit was raised to 5 MiB for it; the scenarios now take 4.94 MB.
 
 Limits of the model
 -------------------

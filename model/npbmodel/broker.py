@@ -42,6 +42,10 @@ RELEASE_LATENCY_NS = 2000
 TOOL_SWITCH_BEFORE_NS = TOOL_BACKLOG_LIMIT * TOOL_BYTE_NS + RELEASE_LATENCY_NS + 10000
 TOOL_SWITCH_AFTER_NS = 3000
 TAP_SWITCH_NS = 1000                # tap enable bit against the start of a frame
+# A tool grants at most what it sends plus its transmit FIFO and two 2,000-byte frames
+# in flight (two grants of 250 words fit the 504 words it offers).
+GRANT_AHEAD_BYTES = 4096 + 2 * 2000
+QUEUE_ENTRY_MAX_WORDS = 251
 
 
 class Ambiguous(Exception):
@@ -236,6 +240,10 @@ class Broker:
         self.queue_words = defaultdict(int)         # (tap, tool) words held by a stall
         self.queue_entries = {}                     # (tap, tool) -> (time, stalled)
         self.exempt = set()                         # datagrams that left the order rules
+        self.overload_windows = []                  # (tool, start, end, drained)
+        self.queue_demands = defaultdict(list)      # (tap, tool) -> (time, words, kind)
+        self.known_tool = defaultdict(int)          # fragments whose tool the parser knew
+        self.unfragmented_offered = defaultdict(int)
 
     # TAP TIMING
 
@@ -385,6 +393,106 @@ class Broker:
             if start <= time <= end:
                 return end
         return time
+
+    def _overloaded(self, tool, time):
+        """Release queues for the tool may be full: the taps feed it beyond its share."""
+        return any(tool == window_tool and start <= time <= drained
+                   for window_tool, start, _, drained in self.overload_windows)
+
+    def _overload_setup(self, arrivals):
+        # Frames that wait in the tool's queues and lists are all sent by the time the tool
+        # has sent every byte routed to it from the start of the window. A frame for the
+        # tool between the window's end and that time is refused.
+        for tool, start, end in self.scenario.overloads:
+            routed = [a for a in arrivals if start <= a.end <= end and self._tool_of(a) == tool]
+            drained = start + sum(len(a.data) + 20 for a in routed) * TOOL_BYTE_NS \
+                + GRANT_AHEAD_BYTES * TOOL_BYTE_NS + TIMER_MARGIN_NS
+            for arrival in arrivals:
+                if end < arrival.end <= drained and self._tool_of(arrival) == tool:
+                    raise Ambiguous("frame %s for tool %d while its overload drains"
+                                    % (arrival.label, tool))
+            self.overload_windows.append((tool, start, end, drained))
+
+    def _tool_of(self, arrival):
+        if not pk.fcs_ok(arrival.data) or not pk.MIN_FRAME <= len(arrival.data) <= pk.MAX_FRAME:
+            return -1
+        parsed = parse(arrival.data, self.config)
+        if parsed.fragment and not parsed.first:
+            return -1
+        return self.config.tool_map[parsed.flow_hash & 0xFF]
+
+    def _grants(self, length_ns, round_bytes):
+        """Most grants one release queue gets in a span, the other queues backlogged."""
+        return int((length_ns / TOOL_BYTE_NS + GRANT_AHEAD_BYTES) // round_bytes) + 1
+
+    def _overload_floors(self):
+        """Drops and uncovered fragments that must occur in an overload window.
+
+        The scheduler serves the queues of a tool round robin, one frame each. While every
+        other tap that sends the tool frames in the window keeps a frame eligible, a queue
+        is granted at most once per round, and a round carries at least the smallest frame
+        of each of those taps. A grant frees at most the words of the largest entry."""
+        for tool, start, end, _ in self.overload_windows:
+            sizes = defaultdict(list)
+            for (tap, queue_tool), demands in self.queue_demands.items():
+                if queue_tool == tool:
+                    sizes[tap] = [bytes_ for time, words, kind, bytes_ in demands
+                                  if kind == "frame" and start <= time <= end]
+            for tap in range(4):
+                demands = [d for d in self.queue_demands[(tap, tool)] if start <= d[0] <= end]
+                if not demands:
+                    continue
+                others = [min(sizes[other]) + 20 for other in range(4)
+                          if other != tap and sizes[other]]
+                if not others:
+                    continue
+                round_bytes = sum(others)
+                largest = max(words for _, words, _, _ in demands)
+                if self._sure_drop(demands, round_bytes, largest):
+                    self.counters.values[("parser", tap, "RELEASE_QUEUE_DROPS")][0] = max(
+                        1, self.counters.values[("parser", tap, "RELEASE_QUEUE_DROPS")][0])
+                if self._sure_uncovered(demands, round_bytes, largest):
+                    self.counters.values[("parser", tap, "UNCOVERED_FRAGMENTS")][0] = max(
+                        1, self.counters.values[("parser", tap, "UNCOVERED_FRAGMENTS")][0])
+
+    def _sure_drop(self, demands, round_bytes, largest):
+        # a frame is dropped once more words arrive than the queue and its grants free
+        first = demands[0][0]
+        offered = 0
+        for time, words, kind, _ in demands:
+            offered += words
+            if kind == "frame" and offered > QUEUE_WORDS + largest * self._grants(
+                    time - first, round_bytes):
+                return True
+        return False
+
+    def _sure_uncovered(self, demands, round_bytes, largest):
+        # After a run of M frames of w words the queue holds at least min(M w, 513 - w)
+        # words less w per grant in that run, since a dropped frame found fewer than w free.
+        # The placeholders after it fit only into the words still free and those freed.
+        for index, (time, words, kind, _) in enumerate(demands):
+            if kind != "frame":
+                continue
+            best, run = 0, 0
+            for back in range(index, -1, -1):
+                if demands[back][2] != "frame" or demands[back][1] != words:
+                    break
+                run += 1
+                held = min(run * words, QUEUE_WORDS - words + 1) - largest * self._grants(
+                    time - demands[back][0], round_bytes)
+                best = max(best, held)
+            if best <= 0:
+                continue
+            placeholders = 0
+            for later_time, _, later_kind, _ in demands[index + 1:]:
+                if later_kind != "placeholder":
+                    continue
+                placeholders += 1
+                room = QUEUE_WORDS - best + largest * self._grants(later_time - time,
+                                                                   round_bytes)
+                if placeholders > room:
+                    return True
+        return False
 
     def _queue_entry(self, tap, tool, words, time):
         """Write words into release queue (tap, tool); False when they do not fit.
@@ -545,6 +653,7 @@ class Broker:
     def run(self):
         self._reset_windows()
         arrivals = self._arrivals()
+        self._overload_setup(arrivals)
         writes = self._access_events()
         for start, latest, access in writes:
             if access.address == regs.COMMIT or access.address in (
@@ -610,6 +719,7 @@ class Broker:
         if any(self.contexts[o] for o in range(4)):
             raise Ambiguous("contexts still open at the end of the scenario")
         self._check_tool_load()
+        self._overload_floors()
         return self._result(end)
 
     @staticmethod
@@ -667,6 +777,16 @@ class Broker:
 
         if not parsed.fragment:
             tool = self.config.tool_map[parsed.flow_hash & 0xFF]
+            self.unfragmented_offered[tap] += 1
+            if self._overloaded(tool, arrival.end):
+                # dropped or sent, as the queue's room at that moment decides
+                self.queue_demands[(tap, tool)].append((arrival.end, (size + 7) // 8 + 1,
+                                                        "frame", size))
+                self.counters.add("parser", tap, "RELEASE_QUEUE_DROPS", certain=False)
+                self.counters.add("parser", tap, "UNFRAGMENTED", certain=False)
+                output = self._emit(tool, arrival.data, arrival.end, True)
+                self._flow_chain(parsed.flow_tuple, tap, tool, output)
+                return
             if not self._queue_entry(tap, tool, (size + 7) // 8 + 1, arrival.end):
                 self.counters.add("parser", tap, "RELEASE_QUEUE_DROPS", certain=certain)
                 return
@@ -711,7 +831,18 @@ class Broker:
                 fragment.tool = entry.tool
                 fragment.covered = True
                 self.counters.add("parser", tap, "TABLE_HITS", certain=certain)
-        if fragment.tool >= 0 and not self._queue_entry(tap, fragment.tool, 1, arrival.end):
+        if fragment.tool >= 0:
+            self.known_tool[tap] += 1
+        if fragment.tool >= 0 and self._overloaded(fragment.tool, arrival.end):
+            # with or without a placeholder, so the datagram leaves the order rules
+            self.queue_demands[(tap, fragment.tool)].append((arrival.end, 1, "placeholder",
+                                                             0))
+            fragment.queue_full = True
+            fragment.covered = False
+            self.counters.add("parser", tap, "UNCOVERED_FRAGMENTS", certain=False)
+            self.counters.add("parser", tap, "PLACEHOLDERS", certain=False)
+            self.counters.add("tool", fragment.tool, "TX_GROUPS", certain=False)
+        elif fragment.tool >= 0 and not self._queue_entry(tap, fragment.tool, 1, arrival.end):
             # sent without a placeholder, so its datagram leaves the flow order rules
             fragment.queue_full = True
             fragment.covered = False
@@ -929,7 +1060,8 @@ class Broker:
                 clock = time
                 backlog += len(output.data) + 20
                 worst = max(worst, backlog)
-            if worst > TOOL_BACKLOG_LIMIT and not self.scenario.lossy:
+            overloaded = any(tool == window[0] for window in self.overload_windows)
+            if worst > TOOL_BACKLOG_LIMIT and not (self.scenario.lossy or overloaded):
                 raise Ambiguous("tool %d backlog reaches %d bytes" % (tool, worst))
             self.notes.append("tool %d worst backlog %d bytes" % (tool, worst))
         # every admitted fragment must find room in its source's pool at its owner
@@ -1050,7 +1182,23 @@ class Broker:
             for tool in range(4):
                 sums.append((routed[tool], [(1, address("tool", tool, "TX_FRAMES")),
                                             (1, address("tool", tool, "TX_DISABLED_DISCARDS"))]))
-        if not (self.scenario.lossy or self.windows):
+        if self.overload_windows and not (self.scenario.lossy or self.windows
+                                          or self.tool_control):
+            # every unfragmented frame is queued or dropped, every fragment whose tool the
+            # parser knew is covered or not, and every queued frame is sent
+            for tap in range(4):
+                sums.append((self.unfragmented_offered[tap],
+                             [(1, address("parser", tap, "UNFRAGMENTED")),
+                              (1, address("parser", tap, "RELEASE_QUEUE_DROPS"))]))
+                sums.append((self.known_tool[tap],
+                             [(1, address("parser", tap, "PLACEHOLDERS")),
+                              (1, address("parser", tap, "UNCOVERED_FRAGMENTS"))]))
+            terms = [(1, address("parser", p, "UNFRAGMENTED")) for p in range(4)]
+            for tool in range(4):
+                terms += [(-1, address("tool", tool, "TX_FRAMES")),
+                          (1, address("tool", tool, "TX_OWNER_FRAMES"))]
+            sums.append((0, terms))
+        if not (self.scenario.lossy or self.windows or self.overload_windows):
             return sums
         unfragmented = defaultdict(int)
         unsure = set()

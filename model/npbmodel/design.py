@@ -361,3 +361,92 @@ def table_collision(long):
 
 
 DESIGN_SCENARIOS.append(table_collision)
+
+
+def tool_overload(long):
+    b = Builder("tool_overload", "four taps load tool 2 past its share, frames dropped at "
+                "the release queue and fragments sent without placeholders", 308, long)
+    b.setup(hold_us=100, reasm_us=300)
+    tool, others = 2, (0, 1, 3)
+    load_us, fill_frames, bursts = 260, 60, 30
+    start = TRAFFIC_START + 60 * US
+    b.scenario.notes = [
+        "Taps 1 to 3 send tool 2 back-to-back 2,000-byte frames for %d us, each followed "
+        "by a 64-byte" % load_us,
+        "frame for another tool, so tool 2 is offered about four times its line rate. "
+        "Tap 0 sends it %d" % fill_frames,
+        "frames of 120 bytes (16 words each) of flow X, then %d blocks of three "
+        "two-fragment datagrams of" % bursts,
+        "X, two in order and one with its later fragment first. The model lets every "
+        "frame for tool 2 in",
+        "the overload be dropped (U lines) and takes every datagram of it out of the "
+        "order chains. From",
+        "the round robin of the tool scheduler it requires at least one "
+        "RELEASE_QUEUE_DROPS on every",
+        "parser and one UNCOVERED_FRAGMENTS on parser 0. S lines tie UNFRAGMENTED and "
+        "RELEASE_QUEUE_DROPS",
+        "to the frames offered, PLACEHOLDERS and UNCOVERED_FRAGMENTS to the fragments "
+        "whose tool the parser",
+        "knew, and the tools' own frames to UNFRAGMENTED. Frames of the other tools, "
+        "datagrams for them",
+        "among them, are exact. After the queues have drained, X and new flows reach "
+        "tool 2 exactly and",
+        "in order.",
+    ]
+    flows = [[b.flow(t) for t in range(4)] for _ in range(4)]
+
+    # LIGHT TRAFFIC BEFORE
+    for round_index in range(6):
+        for tap in range(4):
+            b.send(tap, flows[tap][(tap + round_index) % 4].frame(64 + 8 * round_index),
+                   TRAFFIC_START + round_index * 8 * US + tap * 700)
+
+    # LOAD TAPS
+    stop = start + load_us * US
+    for tap in (1, 2, 3):
+        b.idle(tap, start)
+        load = b.flow(tool)
+        turn = 0
+        while b.next_free[tap] < stop:
+            b.send(tap, load.frame(2000), label="L%d.%d" % (tap, turn))
+            other = others[(tap + turn) % 3]
+            if turn % 4 == 3:
+                d = b.datagram(flows[tap][other], 2 * 32, (tap + turn) % 4).split(32)
+                b.send(tap, d[1], label="G%d.%d.1" % (tap, turn))
+                b.send(tap, d[0], label="G%d.%d.0" % (tap, turn))
+            else:
+                b.send(tap, flows[tap][other].frame(64), label="O%d.%d" % (tap, turn))
+            turn += 1
+
+    # TAP 0: FILL, THEN DATAGRAMS
+    x = b.flow(tool)
+    b.idle(0, start + 40 * US)
+    for index in range(fill_frames):
+        b.send(0, x.frame(120), label="X.f%d" % index)
+    owner = 0
+    for block in range(bursts):
+        for kind in range(3):
+            d = b.datagram(x, 2 * 32, owner % 4).split(32)
+            owner += 1
+            order = (1, 0) if kind == 2 else (0, 1)
+            for k in order:
+                b.send(0, d[k], label="X.b%d.%d.%d" % (block, kind, k))
+        if block % 5 == 4:
+            b.send(0, flows[0][others[block % 3]].frame(64), label="O0.%d" % block)
+    assert b.next_free[0] < stop
+    b.scenario.overloads.append((tool, start, max(b.next_free)))
+
+    # AFTER THE DRAIN
+    after = stop + 760 * US
+    b.send(0, x.frame(66), after, "X.1")
+    v = b.datagram(x, 2 * 32, 1).split(32)
+    b.send(0, v[1], label="V.1")
+    b.send(0, v[0], label="V.0")
+    b.send(0, x.frame(68), label="X.2")
+    for tap in (1, 2, 3):
+        b.send(tap, b.flow(tool).frame(100), after + tap * 2 * US, "Z%d" % tap)
+        b.send(tap, flows[tap][others[tap - 1]].frame(80), label="W%d" % tap)
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(tool_overload)

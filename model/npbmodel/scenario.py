@@ -45,6 +45,7 @@ class Scenario:
     end: int = 0                    # 0 lets the broker pick the end time
     lossy: list = field(default_factory=list)     # (owner, start ns, end ns)
     notes: list = field(default_factory=list)     # comment lines under the title
+    overloads: list = field(default_factory=list) # (tool, start ns, end ns)
 
     def frame(self, tap, time, data, label=""):
         self.frames.append(TapFrame(tap, int(time), bytes(data), label))

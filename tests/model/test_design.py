@@ -164,3 +164,30 @@ def test_equal_fingerprints_take_the_first_entry_in_context_order():
     assert any(out[frames["A3.1"]] in members for members in flow_chains)
     assert not any(out[frames["B3.1"]] in m and out[frames["B3.0"]] in m and len(m) > 2
                    for m in result.chains.values())
+
+
+def test_tool_overload_bounds_the_drops_and_keeps_the_rest_exact():
+    scenario, model, result = run(design.tool_overload)
+    frames, out = labelled(scenario), by_data(result)
+    assert len(scenario.overloads) == 1 and scenario.overloads[0][0] == 2
+    # the round robin leaves each parser at least one drop, parser 0 an uncovered fragment
+    for tap in range(4):
+        low, high = result.counters[("parser", tap, "RELEASE_QUEUE_DROPS")]
+        assert 1 <= low <= high
+    low, high = result.counters[("parser", 0, "UNCOVERED_FRAGMENTS")]
+    assert 1 <= low <= high
+    for tap in range(1, 4):
+        assert count(result, "parser", tap, "UNCOVERED_FRAGMENTS") == 0
+    # only tool 2's frames are optional; the other tools' frames are exact
+    assert any(o.optional for o in result.outputs)
+    assert all(o.tool == 2 for o in result.outputs if o.optional)
+    for label in ("X.1", "V.0", "V.1", "X.2", "Z1", "Z2", "Z3"):
+        assert not out[frames[label]].optional and out[frames[label]].tool == 2
+    # after the drain flow X is in order again, its datagram covered
+    chain = [out[frames[label]] for label in ("X.1", "V.0", "X.2")]
+    assert any(all(member in members for member in chain)
+               and [members.index(member) for member in chain]
+               == sorted(members.index(member) for member in chain)
+               for members in result.chains.values())
+    # S lines tie the uncertain counters to what was offered
+    assert len(result.sums) >= 8

@@ -100,4 +100,4 @@ def test_case_format(name):
 
 def test_cases_stay_small():
     total = sum(f.stat().st_size for name in NAMES for f in (CASES / name).glob("*.txt"))
-    assert total < 4 * 1024 * 1024
+    assert total < 5 * 1024 * 1024
