@@ -57,23 +57,25 @@ Outside CI:
 | `bash tests/top/run.sh long tap_loss_rate` | a tap loses RXC in mid-datagram, the others at line rate, resume time measured |
 | `PYTHONPATH=model python3 -m npbmodel.gen` | regenerate the committed scenarios |
 
-`build/` holds every output and is not committed. CI passed on clean clones of 2518a58 and
-006ef9d with an empty HOME in 693 s and 526 s, and the design packs into 63,077 TRELLIS_COMB
-(75%) and 199 DP16KD.
+`build/` holds every output and is not committed. CI passed on clean clones of 80fd259 and
+6dffbf5 with an empty HOME in 600 s and 389 s, and the design packs into 63,072 TRELLIS_COMB
+(75%) and 199 DP16KD (run 18).
 
 ## Status
 
-Release 1.0 is the RTL and constraints of 9cfbb8f. Its release run, `make full` from a clean
-checkout of 9cfbb8f with an empty build folder (runs/pnr, run 16), meets every clock, hold
+Release 1.1 is the RTL and constraints of 80fd259. Its release run, `make full` from a clean
+checkout of 80fd259 with an empty build folder (runs/pnr, run 18), meets every clock, hold
 included, on the committed seed 1 and on seeds 2 and 4, with every crossing listed,
-synchronized and under its bound on those three seeds. Seed 3 misses core_clk (78.5 MHz),
-and all four seeds are reported. The same run passed the slice check, the coverage check
-(97.3%), the netlist smoke test and the four-state run, and packed the bitstream. The VERSION
-register reads 0x00010000 (1.0). One item of the requirements stays open: the full-skew rate
-run at the specification's envelope (`skew_full`) refuses one later fragment at admission
-(runs/long, and the known issues below). The commits after 9cfbb8f change documents and run records only.
+synchronized and under its bound on those three seeds. Seed 3 misses core_clk by 0.19 ns
+(88.5 MHz), and all four seeds are reported. The same run passed the slice check, the
+coverage check (97.1%), the netlist smoke test and the four-state run, and packed the
+bitstream. The VERSION register reads 0x00010001 (1.1). Every rate run of the requirements
+passes on 80fd259, `skew_full` at the specification's envelope among them (runs/long).
+Release 1.0 (9cfbb8f, run 16) refused one `skew_full` fragment at admission, which 1.1
+fixes. The commits after 80fd259 change documents, run records, the model and the
+scenarios only, not the RTL or the constraints.
 
-The hand-off documents describe 9cfbb8f: the pin and bank plan and the floorplan
+The hand-off documents describe 80fd259: the pin and bank plan and the floorplan
 (doc/pin_plan.rst), the clock and reset plan (doc/specification.rst, Clocks and Resets,
 clock loss and link loss), the I/O timing budgets (doc/io_timing.rst) and what is seen at
 the ports and registers (doc/interface.rst).
@@ -85,31 +87,30 @@ the specification. Nothing below is eased.
 
 | Item | Result | Run, commit |
 |---|---|---|
-| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner, 64-bit crossbar, 256-entry datagram tables, SPI, statistics (200 counters), MDIO, tap and tool enable bits | `rtl/`, 9cfbb8f |
-| Every clock, hold included, on the committed seed and on at least one of three others | seeds 1, 2 and 4: core_clk 96.4, 99.3 and 93.2 MHz (90), tx_clk 140.0, 163.0 and 141.4 MHz (125), tap clocks 142.7 to 191.7 MHz (125), spi_sclk 178.8 to 193.1 MHz (20), clk_25m 465 to 499 MHz (25); no hold violation, +0.327 ns at worst; seed 3 misses core_clk (78.5 MHz) | runs/pnr, run 16, 9cfbb8f |
-| Clock crossings in routed delays | 222 crossing groups on each of seeds 1, 2 and 4, each synchronized and under its bound; 16 two-clock block RAMs, all in the asynchronous FIFO | runs/pnr, run 16, 9cfbb8f |
-| Ports and I/O standards in the routed design | every port on its site with its I/O standard; bank 8 at 3V3 in the configuration | runs/pnr, run 16, 9cfbb8f |
-| Bitstream | `ecppack` of the committed seed | runs/pnr, run 16, 9cfbb8f |
-| Line coverage | 97.3% of 3,742 RTL lines by the short list (bar 90%) | runs/release, run 16, 9cfbb8f |
-| Netlist smoke test | `line_rate_min` passes on the synthesized netlist (728 checks) | runs/release, run 16, 9cfbb8f |
-| Four-state run | no unknown control output after reset and no RTL assertion message (79,206 checks) | runs/release, run 16, 9cfbb8f |
-| Rate runs | `line_rate_min` (taps 999.900 to 1,000.000 Mb/s, tools 999.81 to 999.85 Mb/s, nothing lost), `skew_small`, `skew_min` (drops only at admission), `drain_full` (every credit held, then drained), `tap_loss_rate` (resume 102.1 us after the clock returns, limit 1 ms), `drain`, and the long variants of 27 other scenarios | runs/long, RTL of 9cfbb8f |
-| Top-level scenarios against the model | 25 scenarios and 8 checker self-tests of the CI list pass, with the pin, reset, MDIO, MISO, link-down and discard checks in every scenario; also with testbench seed 3 | `tests/top/run.sh short`, CI run on a clean clone of 2518a58; seed 3 on 9cfbb8f |
-| Unit testbenches | common, tap, tool, parser, xbar, owner, host pass | `make unit`, CI run on a clean clone of 2518a58 |
-| Model tests | 207 pass, with the published Toeplitz known answers and the slice check's own tests | `tests/model`, `tests/pins`, `tests/flow`, CI run on a clean clone of 2518a58 |
+| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner, 64-bit crossbar, 256-entry datagram tables, SPI, statistics (200 counters), MDIO, tap and tool enable bits | `rtl/`, 80fd259 |
+| Every clock, hold included, on the committed seed and on at least one of three others | seeds 1, 2 and 4: core_clk 95.2, 92.6 and 91.6 MHz (90), tx_clk 156.0, 157.6 and 168.0 MHz (125), tap clocks 138.7 to 179.1 MHz (125), spi_sclk 177.6 to 196.2 MHz (20), clk_25m 454 to 499 MHz (25); no hold violation, +0.327 ns at worst; seed 3 misses core_clk by 0.19 ns (88.5 MHz) | runs/pnr, run 18, 80fd259 |
+| Clock crossings in routed delays | 222 crossing groups on each of seeds 1, 2 and 4, each synchronized and under its bound; 16 two-clock block RAMs, all in the asynchronous FIFO | runs/pnr, run 18, 80fd259 |
+| Ports and I/O standards in the routed design | every port on its site with its I/O standard; bank 8 at 3V3 in the configuration | runs/pnr, run 18, 80fd259 |
+| Bitstream | `ecppack` of the committed seed | runs/pnr, run 18, 80fd259 |
+| Line coverage | 97.1% of 3,746 RTL lines by the short list (bar 90%) | runs/release, run 18, 80fd259 |
+| Netlist smoke test | `line_rate_min` passes on the synthesized netlist (728 checks) | runs/release, run 18, 80fd259 |
+| Four-state run | no unknown control output after reset and no RTL assertion message (79,206 checks) | runs/release, run 18, 80fd259 |
+| Rate runs | `line_rate_min` (taps 999.900 to 1,000.000 Mb/s, tools 999.83 to 999.85 Mb/s, nothing lost), `skew_full` (every tap at line rate, first fragments at the envelope, lossless, tools 998.67 to 999.81 Mb/s), `skew_small`, `skew_min` (drops only at admission), `drain_full` (every credit held, then drained), `tap_loss_rate` (resume 102.0 us after the clock returns, limit 1 ms), `drain`, and the long variants of 27 other scenarios | runs/long, RTL of 453c17e and 80fd259 |
+| Top-level scenarios against the model | 26 scenarios and 8 checker self-tests of the CI list pass, with the pin, reset, MDIO, MISO, link-down and discard checks in every scenario; also with testbench seed 3 | `tests/top/run.sh short`, CI run on a clean clone of 6dffbf5 (25 scenarios); `tool_overload` on 80fd259; seed 3 on 9cfbb8f |
+| Unit testbenches | common, tap, tool, parser, xbar, owner, host pass | `make unit`, CI run on a clean clone of 6dffbf5 |
+| Model tests | 211 pass, with the published Toeplitz known answers and the slice check's own tests | `tests/model`, `tests/pins`, `tests/flow`, bfca58b |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
-| No register shared between slices | the slice units are synthesized as modules; `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 (303 and 261 merged registers) | runs/synth, run 16, 9cfbb8f |
+| No register shared between slices | the slice units are synthesized as modules; `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 (303 and 261 merged registers) | runs/synth, run 18, 80fd259 |
 | Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 5,373,584 states, no error; 11 planted faults caught, one equivalent | runs/model, 51c3001 |
-| Planted bugs | 6 of 6 caught, one in the constraints | `make mutants`, CI run on a clean clone of 2518a58 |
-| Unit timing out of context, a third above the clock | owner 125.3 MHz and crossbar 136.0 MHz at 120, parser 156.7 MHz at 150 (run 16, seed 1); owner 128.7/122.0/133.6/131.4 MHz (b8cda3c), crossbar 139.4 to 143.5 MHz (2215edb), parser 156.7 to 162.8 MHz (906ab3e), seeds 1 to 4; tool 166.8 to 173.6 MHz core_clk and 178.6 to 196.2 MHz tx_clk at 166 (e438764); tap 194.9 to 204.4 MHz rx_clk at 166 (7d0f267) | runs/ooc, runs/pnr |
+| Planted bugs | 6 of 6 caught, one in the constraints | `make mutants`, CI run on a clean clone of 6dffbf5 |
+| Unit timing out of context, a third above the clock | owner 133.0 MHz and crossbar 134.7 MHz at 120, parser 161.9 MHz at 150 (run 18); owner 128.7/122.0/133.6/131.4 MHz (b8cda3c), crossbar 139.4 to 143.5 MHz (2215edb), parser 156.7 to 162.8 MHz (906ab3e), seeds 1 to 4; tool 166.8 to 173.6 MHz core_clk and 178.6 to 196.2 MHz tx_clk at 166 (e438764); tap 194.9 to 204.4 MHz rx_clk at 166 (7d0f267) | runs/ooc, runs/pnr |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz since MISO leaves on the rising edge), MDIO, reference clock and PHY resets, assumed figures marked with their class of part | doc/io_timing.rst |
-| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions; 24 of 53,780 held cells just past a region edge (picture check: at most one in a thousand) | doc/pin_plan.rst, runs/pnr, run 16 |
+| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions; 18 of 53,788 held cells just past a region edge (picture check: at most one in a thousand) | doc/pin_plan.rst, runs/pnr, run 18 |
 
 ### Open
 
-| Item | Best figure | Target | Run, commit |
-|---|---|---|---|
-| Full skew at line rate with first fragments at the envelope | `skew_full` refuses 1 later fragment of 4,000 at admission (parser 1), every other frame and counter exact, tools at 998.3 to 999.6 Mb/s; lossless on the RTL of d983b4f, before the owner grant's wire register | lossless | runs/long, RTL of 9cfbb8f |
+No target of the requirements is open on 80fd259. The margins and limits that remain are in
+the known issues.
 
 LUT positions count LUT4, two per CCU2C and six per TRELLIS_DPR16X4, as nextpnr packs them.
 
@@ -136,45 +137,35 @@ times the instance count; the whole design's is from its own synthesis.
 Each item stays here until it is fixed. Rows of the review table (doc/design_review.rst)
 are named where they carry the detail.
 
-1. **core_clk margin.** The release run meets core_clk on seeds 1, 2 and 4 with 0.38 to
-   1.04 ns of slack (3 to 9%), but seed 3 reaches 78.5 MHz: the stream from crossbar sink 0
-   into owner 0's input enables the input's slot registers across 12.74 ns, most of it
-   routing. Run 14's seed 4 missed on the same stream (87.7 MHz). A register stage on the
-   owner input stream was not tried (runs/pnr, runs 13 to 16).
-2. **Full skew at the envelope (`skew_full`).** With every fragment sent to owner 0, first
-   fragments two datagrams late and every tap at line rate, each tool is loaded to exactly
-   100% of its line rate, so a tool never wins back a late start, and released fragments
-   hold their owner cells while they wait. The owner's prefetch now picks its lists round
-   robin and the crossbar keeps a redirect slot free on a bus that streams releases (review
-   row C16), which made the run lossless on the RTL of d983b4f. On the release RTL it
-   refuses one later fragment of 4,000 (parser 1), because the owner grant's wire register
-   adds a cycle between owner transfers. Without that register the run passes, but the
-   register is needed for core_clk. Taking the next owner grant at the previous frame's
-   `eop` was tried and failed the crossbar unit testbench. The margin at 238 of 240 cells
-   is under one fragment (runs/long).
-3. **Full skew in 64-byte fragments (`skew_min`).** It passes, with drops only at
-   admission, now spread over all four parsers (899, 29, 884, 900). The round-robin prefetch
-   alone made tap 0's receive FIFO overflow (70 frames), so the run depends on the crossbar
-   rules of review row C16, and its margin is not measured (runs/long).
-4. **Crafted fragment identifications.** The parser's datagram table keeps 3-bit tags in
+1. **core_clk margin.** The release run meets core_clk on seeds 1, 2 and 4 with 0.20 to
+   0.61 ns of slack (2 to 5%), and seed 3 misses by 0.19 ns (88.5 MHz), from owner 3's
+   free-context flag into the address of an interval block RAM. The worst paths of runs 17
+   and 18 are spread over the owner's match and lists, the parser's notice landing and the
+   microsecond tick's route, each a few tenths of a nanosecond from the period, so whether a
+   seed closes depends on placement more than on one path (runs/pnr, runs 13 to 18).
+2. **Full skew margins.** `skew_full` is lossless since 453c17e, but its owner pool peaks at
+   238 of 240 cells, under one fragment of margin. `skew_min` passes with drops only at
+   admission (808, 21, 785 and 808 on the four parsers) and depends on the crossbar rules of
+   review row C16; its margin is not measured (runs/long).
+3. **Crafted fragment identifications.** The parser's datagram table keeps 3-bit tags in
    distributed RAM and reads the rest of an entry from block RAM only on a tag hit. Measured
    in the parser unit testbench: with all 64 entries of an owner sharing the tag bits, a
    search takes 70 cycles and a 64-byte later fragment about 84 cycles, 1.07 Mframe/s
    against the line rate's 1.488, so the tap falls behind and its receive FIFO overflows
    after about 150 us. With 32 shared entries line rate holds. The fragment key is fixed,
    so such traffic can be made (doc/parser.rst).
-5. **Placement.** The static placer's placements of the design do not route with router2, so
+4. **Placement.** The static placer's placements of the design do not route with router2, so
    the flow uses HeAP at 70% density with the band floorplan. With flip-flops held in the
    regions as well, HeAP's legalisation did not finish on one seed of two (runs/pnr, run 9),
    so only LUTs and distributed RAMs are held, and a few held cells end up just past a
    region's edge.
-6. **Scenario reach.** `review_group_append` cannot force the group append at the top level,
+5. **Scenario reach.** `review_group_append` cannot force the group append at the top level,
    so the append is shown only by the owner unit testbench and the message model.
-   `queue_full` fills a release queue during a tx_clk reset rather than by overload, and
-   `reset_rx_fifo` bounds `RX_RESET_DROPS` (0 to 1) through the FIFO balance rather than an
+   `tool_overload` shows release queue drops and uncovered fragments under overload only
+   through floors of one and sums, not exact counts, and `reset_rx_fifo` bounds `RX_RESET_DROPS` (0 to 1) through the FIFO balance rather than an
    exact count. `reserve_first` takes the reserve through held cells only, not through the
    context credit. The tool's full flag is shown to fail only by the tool unit testbench.
-7. **Testbench limits.** The owner unit testbench's scan and hazard rule 18 cases depend on
+6. **Testbench limits.** The owner unit testbench's scan and hazard rule 18 cases depend on
    the exact pipeline timing, and an append at the head never waits for its entry there. A
    block RAM read that meets a write to the same address returns the old word in simulation
    only. Tool TX_CTL is checked from 20 ns after each tool's reset copy rises, link drops
@@ -186,28 +177,28 @@ are named where they carry the detail.
    short list runs with testbench seeds 7 (CI) and 3 only. At seed 3 it failed until the
    transmit enables got their power-up value (6ba2d3c), because the simulator starts flops
    at random values where the device clears them.
-8. **Netlist smoke test.** One scenario only (`line_rate_min`): the netlist build takes about
+7. **Netlist smoke test.** One scenario only (`line_rate_min`): the netlist build takes about
    15 minutes and the run 4 minutes. Domain-reset scenarios cannot run on the netlist.
-9. **I/O timing.** The receive budget needs the clock's insertion delay from the PCLKT pin to
+8. **I/O timing.** The receive budget needs the clock's insertion delay from the PCLKT pin to
    the IDDRX1F cells, which nextpnr does not model, so `RX_DELAY` = 98 is the budget's
    starting value and must be confirmed by a sweep on the board. Many device, board and
    host figures are assumed, the MISO hold among them. nextpnr writes no VCCIO for the
    input-only banks 6 and 7.
-10. **Tap reset corner.** The receive MAC's open-frame flag, verdict registers and commit
+9. **Tap reset corner.** The receive MAC's open-frame flag, verdict registers and commit
     counter are cleared by the core reset only. An `rx_rst` that lands within a fraction of
     a nanosecond of an rx_clk edge, or a runt RXC pulse as the clock stops, could leave one
     frame miscounted (doc/edges.rst).
-11. **Protocol models.** Both run at the smallest sizes that finish within five minutes and
+10. **Protocol models.** Both run at the smallest sizes that finish within five minutes and
     leave out resets, table fingerprint collisions, duplicates and overlaps, and the shared
     source bus (doc/protocol_models.rst). No planted fault covers the owner's scan stage.
-12. **Synthesis checks.** `scripts/check_slices.py` guards the slice units only. The crossbar
+11. **Synthesis checks.** `scripts/check_slices.py` guards the slice units only. The crossbar
     and host are still flattened into the top level, so a merge inside the crossbar's
     per-port logic would not be caught, and `flow/synth.sh` names the four kept module
     types by hand.
-13. **Small margins.** Out of context the owner meets 120 MHz on seed 2 of b8cda3c at 122.0
+12. **Small margins.** Out of context the owner meets 120 MHz on seed 2 of b8cda3c at 122.0
     MHz (runs/ooc/owner.md). An SPI counter read must return within 6 SCLK periods since
     MISO leaves on the rising edge, 178 ns of margin at 20 MHz (doc/host.rst).
-14. **Report launch clocks.** nextpnr's JSON gives each net one launch event, so the report
+13. **Report launch clocks.** nextpnr's JSON gives each net one launch event, so the report
     takes the launch clocks of a net from the registers in its fan-in. For the nets that
     several clocks reach (368 on run 13's seed 1), every clock gets the full range of the
     net's arrivals, so a crossing or hold figure on such a net is a bound, not the exact
