@@ -57,8 +57,8 @@ Outside CI:
 | `bash tests/top/run.sh long tap_loss_rate` | a tap loses RXC in mid-datagram, the others at line rate, resume time measured |
 | `PYTHONPATH=model python3 -m npbmodel.gen` | regenerate the committed scenarios |
 
-`build/` holds every output and is not committed. CI passed on clean clones of 80fd259 and
-6dffbf5 with an empty HOME in 600 s and 389 s, and the design packs into 63,072 TRELLIS_COMB
+`build/` holds every output and is not committed. CI passed on clean clones of 80fd259, 6dffbf5
+and b346807 with an empty HOME in 600 s, 389 s and 367 s, and the design packs into 63,072 TRELLIS_COMB
 (75%) and 199 DP16KD (run 18).
 
 ## Status
