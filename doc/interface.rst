@@ -45,6 +45,35 @@ phy_reset_n[3:0]   out    PHY resets: tap PHYs 0 and 1, tap PHYs 2 and 3, tool P
 The PHYs run RGMII with internal delay in both directions. Receive data is therefore
 centred on RXC, and TXC leaves the device edge-aligned with TXD.
 
+Tool-side frames
+~~~~~~~~~~~~~~~~
+
+A tool port whose tag enable (``TAG_CONTROL`` bit 4 + k) is set sends every frame with one
+added 802.1Q tag after the source MAC address, ahead of any tags the frame already has:
+
+==========  =====  ======================================================================
+Bytes       Width  Contents
+==========  =====  ======================================================================
+0 to 5      48     destination MAC address, as received
+6 to 11     48     source MAC address, as received
+12 to 13    16     ``TAG_TPID``
+14 to 15    16     PCP (15:13) from ``TAG_CONTROL``, DEI (12) zero, VID (11:0) from
+                   ``TAG_VIDs`` where ``s`` is the tap on which the frame arrived
+16 onwards         frame bytes 12 onwards as received, up to the FCS
+last 4      32     FCS computed over the tagged frame
+==========  =====  ======================================================================
+
+A fragment keeps its arrival tap through the owner, so it is tagged with the tap it arrived
+on, whichever slice's owner released it. The tagged frame is four bytes longer than the
+frame received, so the largest frame at the tool-side link is 2,004 bytes. A port whose
+enable is clear sends the frame as received, with a new FCS over the same bytes.
+
+A frame is tagged with the settings active when its preamble starts. A commit that changes
+them applies from the first frame whose preamble starts after the new settings have reached
+the port, so every frame carries one whole set of settings, and once a port has sent a
+frame with the new settings it sends none with the old ones. The new settings reach every
+port within 2 us of ``cfg_commit`` while its ``tx_clk`` runs.
+
 Host register port
 ------------------
 
@@ -92,15 +121,17 @@ Register map
 ~~~~~~~~~~~~
 
 Registers are 32 bits at word addresses. Unmapped addresses read as zero and ignore writes.
-The key and tool map registers are shadow copies. ``COMMIT`` copies them into the active
-copies of all four parsers while every parser is between frames, and all four resume in
-the same ``core_clk`` cycle (Configuration, below).
+The key, tool map and tag registers are shadow copies. ``COMMIT`` copies the key and map
+into the active copies of all four parsers while every parser is between frames, and all
+four resume in the same ``core_clk`` cycle (Configuration, below). The tag registers become
+active in the cycle of ``cfg_commit`` (Tag settings, below). A shadow register reads back
+the value written, with the bits outside its fields zero.
 
 =========  ===============  =======  ============  ================================================
 Address    Name             Access   Reset         Fields
 =========  ===============  =======  ============  ================================================
 0x0000     ID               RO       0x4E504231    ASCII ``NPB1``
-0x0001     VERSION          RO       0x00010001    major 31:16, minor 15:0
+0x0001     VERSION          RO       0x00020000    major 31:16, minor 15:0
 0x0002     STATUS           RO       --            0 core ready, 7:4 tap clock present,
                                                    11:8 tap link up (in-band status), 12 tx_clk
                                                    domain out of reset, 13 commit pending
@@ -117,6 +148,12 @@ Address    Name             Access   Reset         Fields
 0x000F     SCRATCH          RW       0             free for host tests
 0x0010+w   KEY0 .. KEY10    RW       see below     flow hash key, shadow copy
 0x0020+r   MAP0 .. MAP15    RW       0xE4E4E4E4    tool map, shadow copy
+0x0030     TAG_TPID         RW       0x00008100    15:0 TPID of the outer tag, shadow copy
+0x0031     TAG_CONTROL      RW       0x000000F0    2:0 PCP of the outer tag, 7:4 tag enable
+                                                   of tools 3 to 0 (bit 4 + k for tool k),
+                                                   shadow copy
+0x0032+k   TAG_VID0 ..      RW       k + 1         11:0 VID of the outer tag on frames that
+           TAG_VID3                                arrived on tap k, shadow copy
 0x0100+    counters         RO       0             see Counters below
 =========  ===============  =======  ============  ================================================
 
@@ -213,7 +250,7 @@ n    Owner (units 8 to 11)           Meaning
 n    Tool port (units 12 to 15)      Meaning
 ===  ==============================  ===================================================
 0    TX_FRAMES                       frames transmitted
-1    TX_BYTES                        bytes transmitted, FCS included
+1    TX_BYTES                        bytes transmitted, outer tag and FCS included
 2    TX_OVERLAP_FRAMES               frames transmitted with the overlap flag
 3    TX_DUPLICATE_FRAMES             frames transmitted with the duplicate flag
 4    TX_TINY_FRAMES                  frames transmitted with the tiny flag
@@ -233,7 +270,7 @@ vector ``stat_event`` and, for counters 1 of the receive MAC and the tool port, 
 ``stat_bytes`` amount valid with ``stat_event[1]``. Every other strobe adds one. Events born
 in another clock domain are carried across by the unit that sees them. A strobe may fire in
 any cycle, but at most 30 times in any 201 cycles (once per 6.7 cycles on average), and a
-byte amount is at most 2,000.
+byte amount is at most 2,000 from a receive MAC and 2,004 from a tool port.
 
 Internal streams
 ----------------
@@ -388,6 +425,57 @@ is closed by a reset. A beat on ``ti_*`` is reflected two cycles later, and the 
 cover up to six further cycles of pipeline between the tool port and the grant, so the
 crossbar may count a word as written once it has sent it on ``ti_*``.
 
+Transmit FIFO words
+~~~~~~~~~~~~~~~~~~~
+
+The transmit FIFO keeps the frame as received, without its FCS and without the outer tag,
+so its word counts and the crossbar's credits are as in the Frame counts in words above.
+A word is 72 bits:
+
+=======  ==============  =================================================================
+Bits     Field           Meaning
+=======  ==============  =================================================================
+71       tiny            flag from D0, the same in every word of the frame
+70       duplicate       flag from D0, the same in every word of the frame
+69       overlap         flag from D0, the same in every word of the frame
+68:66    bytes           with eop: valid bytes of the word, 0 meaning eight
+                         in the first word: 68 zero, 67:66 ``src_tap`` of D0
+                         in any other word: zero
+65       eop             last word of the frame
+64       sop             first word of the frame
+63:0     data            frame bytes, lane order as the frame stream
+=======  ==============  =================================================================
+
+Every frame at a tool port is at least 64 bytes with its FCS, so at least 60 bytes and
+eight words without it, and the first word never carries ``eop``.
+
+Tag settings
+~~~~~~~~~~~~
+
+The register block keeps the active tag settings in ``core_clk`` and drives them to every
+tool port:
+
+===============  =====  =================================================================
+Signal           Width  Meaning
+===============  =====  =================================================================
+tag_tpid         16     active ``TAG_TPID``
+tag_pcp          3      active PCP
+tag_vid          48     active VIDs, tap k on bits 12k+11:12k
+tag_enable       4      active tag enables, tool k on bit k
+tag_update       1      one cycle, the active settings changed or were reloaded
+===============  =====  =================================================================
+
+The active settings take the shadow values in the cycle of ``cfg_commit``, and
+``tag_update`` is raised with them. A ``core_clk`` reset sets both copies to their reset
+values. Each tool port registers the signals into a copy of its own inside its own
+floorplan region and crosses that copy to ``tx_clk`` as one 68-bit word (its own enable,
+PCP, TPID and the four VIDs) through a four-phase request and acknowledge handshake. The
+word is held from the request until the acknowledge returns, and the ``tx_clk`` side takes
+it whole. The ``core_clk`` side sends the word again after every ``tag_update``, after its
+own reset ends and after the end of every ``tx_clk`` reset of the port. After a ``tx_clk``
+reset the transmit MAC starts no frame until a word has landed, and frames wait in the
+transmit FIFO meanwhile.
+
 Credit returns and reserve
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -513,6 +601,8 @@ Commit in mid-frame                           the stream starts in the first cyc
                                               all four parsers are between frames
 Key or map write during a commit's stream     in the shadow, and sent if its word has not
                                               yet been sent
+Tag commit and a frame at a tool port         the frame carries the old or the new settings
+                                              whole, decided when its preamble starts
 Grant and group append in an owner            serialized in the owner, so an append
                                               either extends the group or goes to the free
                                               list after the group's last grant

@@ -484,6 +484,56 @@ write by more than the tool's largest backlog, or checks it by conservation
 TXC is forwarded by an ODDRX1F cell, edge-aligned with TXD and TX_CTL, and the PHY adds
 the delay.
 
+Outer tag
+~~~~~~~~~
+
+A tool port whose tag enable is set sends every frame with an outer 802.1Q tag that names
+the tap on which the frame arrived (interface note, Tool-side frames). The tag is inserted
+by the transmit MAC in ``tx_clk``, and nothing between the parser and the transmit FIFO
+changes:
+
+* The tool port writes ``src_tap`` of D0 into the side bits of the frame's first FIFO word
+  (interface note, Transmit FIFO words). A fragment keeps its ``src_tap`` through the owner,
+  so a fragment redirected to another slice's owner is tagged with its own arrival tap.
+* The MAC sends the frame's first 12 bytes, then the four tag bytes, then the rest of the
+  frame. While it sends the tag it holds the word in hand, and the FCS covers the tag.
+  ``TX_BYTES`` counts the frame as sent, tag and FCS included, 2,004 bytes at most.
+* The TPID, the PCP, the four VIDs and the four enables are shadow registers that become
+  active at ``cfg_commit``, with the key and the map. Each tool port keeps a ``core_clk``
+  copy of the active settings inside its own region and crosses it to ``tx_clk`` as one
+  word through a four-phase handshake of its own. A single crossing from the host block to
+  all four tools would span the die and not meet the crossing bound, so every tool has its
+  own. The MAC takes the settings when it starts a frame's preamble, so a commit applies
+  from the next whole frame and no frame is sent half tagged.
+
+The tag costs the tool four byte times per frame and leaves the taps, parsers, crossbar and
+owners as they were. The arithmetic for the tool side:
+
+=====================================  ===========================================  ================
+Figure                                 Arithmetic                                   Result
+=====================================  ===========================================  ================
+Tagged minimum frame on the wire       64 + 4 + 8 + 12                              88 byte times
+Tagged tool, minimum frames            125 MB/s / 88 B                              1.420 Mframes/s
+Against a tap's rate                   84 / 88 of 1.488 Mframes/s                   95.45%
+Four taps against four tagged tools    5.952 M - 5.682 M = 0.271 M of 5.952 M       4.55%, 1 in 22
+Tagged 530-byte fragment               530 + 4 + 20 = 554 of 550 byte times         0.73% more
+Largest frame at a tool                2,000 + 4                                    2,004 bytes
+=====================================  ===========================================  ================
+
+So with every tool tagged, four taps at line rate in minimum frames keep every tool's
+share within its line rate only when at least one frame in 22 goes to no tool. With three
+tagged tools at their full share, 3 x 1.420 = 4.261 of the 5.952 Mframes/s are sent and
+28.4% must go elsewhere, for example to a disabled tool. The requirements' figures are not
+changed by the tag.
+
+A reset of one domain leaves the tag settings as follows. After a ``core_clk`` reset the
+registers and the active settings are at their reset values (TPID 0x8100, PCP 0, VID k + 1
+for tap k, every tool tagged) and are crossed to every tool again as the reset ends. After a
+``tx_clk`` reset the ``tx_clk`` copy is gone, the ``core_clk`` copy sends the active
+settings again, and the MAC starts no frame before they have landed, so the first frame
+after the reset carries the committed settings. An SPI reset or a tap's ``rx_clk`` reset
+does not touch them.
+
 Host port
 ---------
 
@@ -696,7 +746,8 @@ Tool share
 
 For every tool ``T`` and every window of length ``t``, measured at ``tx_clk``, the frames
 for ``T`` that end on any tap within the window, each counted as its length plus 20 byte
-times, must fit in ``t / 8 ns + B`` byte times. ``B`` is the burst tolerance:
+times, plus 4 more when ``T`` is tagged, must fit in ``t / 8 ns + B`` byte times. ``B`` is
+the burst tolerance:
 
 * The transmit FIFO offers 504 of its 512 words (``tx_free`` keeps a margin of 8 for
   its lag). While frames wait, the next frame did not fit, so it holds at least
@@ -715,6 +766,13 @@ Largest frame             B                                       Time at 1 Gb/s
 2,000 bytes               2,032 + 4,096 - 1,500 = 4,628 bytes     37.0 us
 600 bytes                 3,424 + 4,096 - 600 = 6,920 bytes       55.4 us
 ========================  ======================================  =====================
+
+The figures hold for a tagged tool as well. The transmit FIFO keeps untagged frames, so
+its 2,032 bytes of waiting frames take at least 2,032 byte times on a tagged tool's wire.
+A tagged frame of ``L`` bytes counts ``L + 24`` byte times against ``ceil(L/8) + 1`` queue
+words, and ``(L + 24) / 8`` is larger than that, so a full release queue still holds at
+least 4,096 byte times. The placeholder's wait does not depend on the tag. So ``B`` is
+4,628 bytes with tags on or off.
 
 For example, with minimum frames the taps may send one tool 4,628 / 84 = 55 frames more
 than it can send in the same window. A tap 100 ppm fast that sends all of its traffic to
@@ -982,6 +1040,11 @@ Configuration changes in traffic
 * A tool disabled in ``CONTROL`` discards whole frames from the next D0 that reaches its
   port (``TX_DISABLED_DISCARDS``), and sends them again from the next D0 after it is
   enabled (Tool scheduler and transmit MAC).
+* The tag registers are shadow copies. A commit makes them active with the key and map,
+  and every tool applies them from the first frame whose preamble starts after they have
+  crossed to its ``tx_clk``, within 2 us of ``cfg_commit``. Each frame carries one whole
+  set of settings, old or new, and a tool never returns to the old set after sending a
+  frame with the new one (Outer tag).
 
 Pins of bank 8
 --------------
