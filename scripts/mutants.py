@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Planted-bug check: draw faults into a committed table, then show that the checks catch each.
 
-  mutants.py draw N [--seed S]   add N rows to tests/mutants/table.csv (rows are never removed)
+  mutants.py draw N [--seed S] [--file F] [--match RE]
+                                 add N rows to tests/mutants/table.csv (rows are never removed),
+                                 drawn from file F only and from lines matching RE only if given
   mutants.py run [ID ...]        apply each row to a copy of the tree and run its checks
 
 A row names the file, the original line text and the operator.  The runner finds the line by
@@ -111,7 +113,7 @@ def checks_for(path):
     return checks
 
 
-def candidate_lines(path, operators):
+def candidate_lines(path, operators, match=None):
     lines = (ROOT / path).read_text().splitlines()
     counts = {}
     for text in lines:
@@ -120,6 +122,8 @@ def candidate_lines(path, operators):
     for text in lines:
         stripped = text.strip()
         if counts[text] != 1 or not stripped or stripped.startswith(("//", "#")):
+            continue
+        if match and not re.search(match, text):
             continue
         if re.match(r"\s*(module|endmodule|import|localparam|parameter|input|output|logic|wire)\b", text):
             continue
@@ -137,7 +141,7 @@ def read_table():
         return list(csv.DictReader(handle))
 
 
-def draw(count, seed):
+def draw(count, seed, only_file=None, match=None):
     rows = read_table()
     rng = random.Random(seed + len(rows))
     rtl = [line for line in subprocess.run(
@@ -145,11 +149,23 @@ def draw(count, seed):
         capture_output=True, text=True, check=True).stdout.split() if not line.endswith("npb_pkg.sv")]
     pool = [("constraints/npb.lpf", LPF_OPERATORS)] + [(path, RTL_OPERATORS) for path in rtl]
     need_lpf = not any(row["file"].endswith(".lpf") for row in rows)
+    if only_file:
+        pool = [entry for entry in pool if entry[0] == only_file]
+        if not pool:
+            raise SystemExit(f"mutants: {only_file} is neither the constraints nor an RTL file")
+        pool = [pool[0]] * 2
+        need_lpf = False
+    if not any(candidate_lines(path, operators, match) for path, operators in pool):
+        raise SystemExit("mutants: no line to draw from")
     added = []
+    attempts = 0
     while len(added) < count:
+        attempts += 1
+        if attempts > 10000:
+            raise SystemExit("mutants: too few lines left to draw from")
         path, operators = pool[0] if need_lpf else rng.choice(pool[1:])
         need_lpf = False
-        candidates = candidate_lines(path, operators)
+        candidates = candidate_lines(path, operators, match)
         if not candidates:
             continue
         text, name, mutated = rng.choice(candidates)
@@ -223,11 +239,13 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("count", type=int)
     draw_parser.add_argument("--seed", type=int, default=20261221)
+    draw_parser.add_argument("--file", help="draw from this file only")
+    draw_parser.add_argument("--match", help="draw from lines matching this regular expression only")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed)
+        draw(args.count, args.seed, args.file, args.match)
         return 0
     return run(args.ids)
 
