@@ -124,7 +124,7 @@ Registers are 32 bits at word addresses. Unmapped addresses read as zero and ign
 The key, tool map and tag registers are shadow copies. ``COMMIT`` copies the key and map
 into the active copies of all four parsers while every parser is between frames, and all
 four resume in the same ``core_clk`` cycle (Configuration, below). The tag registers become
-active in the cycle of ``cfg_commit`` (Tag settings, below). A shadow register reads back
+active in the cycle after ``cfg_commit`` (Tag settings, below). A shadow register reads back
 the value written, with the bits outside its fields zero.
 
 =========  ===============  =======  ============  ================================================
@@ -465,8 +465,9 @@ tag_enable       4      active tag enables, tool k on bit k
 tag_update       1      one cycle, the active settings changed or were reloaded
 ===============  =====  =================================================================
 
-The active settings take the shadow values in the cycle of ``cfg_commit``, and
-``tag_update`` is raised with them. A ``core_clk`` reset sets both copies to their reset
+The active settings take the shadow values at the clock edge that ends the cycle of
+``cfg_commit``, so they show the new values from the next cycle, and ``tag_update`` is high
+for that one cycle, together with the new values. A ``core_clk`` reset sets both copies to their reset
 values. Each tool port registers the signals into a copy of its own inside its own
 floorplan region and crosses that copy to ``tx_clk`` as one 68-bit word (its own enable,
 PCP, TPID and the four VIDs) through a four-phase request and acknowledge handshake. The
