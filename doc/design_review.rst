@@ -438,3 +438,80 @@ Found during the design
        passes again with every counter exact and tools at 998.7 to 999.8 Mb/s (long-run
        record, Results on the RTL of 453c17e). The model's largest pool use in that run is
        238 of 240 cells.
+
+Review of the outer tag
+-----------------------
+
+The outer tag section of the plan was reviewed against the design as built (specification,
+interface note, tool port RTL, the report script and the rate-run generator) by working
+cases through it. Nothing was run for the review. The rows below carry its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The host sets TPID 0x88A8, VID 200 for tap 1 and tool 2 untagged, then ``tx_clk``
+       alone resets. A settings copy that resets sends 0x8100 and VID 2 until the next
+       write, one that does not reset keeps 0x88A8 after a ``core_clk`` reset that returned
+       the registers to 0x8100, a write made during a ``tx_clk`` reset never crosses, and
+       the first frame after a ``tx_clk`` reset may start before any word has crossed.
+     - high
+     - The settings word is sent again after every commit and whenever either side's reset
+       ends, and the tool port starts no frame after a ``tx_clk`` reset until the first word
+       has landed (interface note, Tag settings).
+     - ``tests/cases/reset_core``, ``reset_tx``, ``reset_spi`` and ``reset_rx`` commit tag
+       settings other than the reset values before their traffic, with a frame and a
+       register access in the first cycle after each reset. ``tests/unit/tool`` (each reset
+       alone with committed settings, the first frame after a ``tx_clk`` reset, resets in
+       the middle of a handshake).
+   * - D2
+     - The host block sits at the bottom of the die and the transmit MACs at the right of
+       all four bands. A single crossing from the host to every tool would be bounded at
+       8.0 ns, and an earlier full-size run routed one ``tx_clk`` net from tool 0 to tool 2
+       in 10.28 ns.
+     - high
+     - Each tool keeps a ``core_clk`` copy of the settings inside its own region and crosses
+       it by a handshake of its own (specification, Outer tag).
+     - The crossing listing of the release run, on every seed that closes (runs/pnr).
+   * - D3
+     - Tagged rate runs that send one frame in 22 errored keep every tool within its
+       tagged share, but each parser then sees only 1.420 Mframes/s of good frames, 63.4
+       core cycles each, so a parser slowed to 63 cycles a frame would pass them.
+     - high
+     - Every tap sends good frames at line rate, and the surplus goes to a tool that the
+       host has disabled (28.4% of the frames with three tagged tools at their full share).
+       The untagged rate runs stay.
+     - ``line_rate_min_tagged`` and ``skew_full_tagged`` beside the untagged rate runs
+       (runs/long).
+   * - D4
+     - A surplus of 4.5% leaves every tool 0.048% above its tagged rate, which uses up the
+       burst tolerance of 4,628 bytes in about 78 ms, longer than a rate run.
+     - low
+     - The surplus needed is 1 - 84/88 = 4.55%, one frame in 22 (specification, Outer
+       tag).
+     - The rate-run generator checks every tagged tool's share and backlog against its
+       tagged line rate and the burst tolerance (``tests/model/test_long.py``).
+   * - D5
+     - A tap frame of 1,997 to 2,000 bytes passes the giant check and leaves a tagged tool
+       at 2,001 to 2,004 bytes.
+     - low
+     - The largest frame at the tool-side link is 2,004 bytes (interface note, Tool-side
+       frames), and the tool's byte amounts and statistics are sized for it.
+     - ``tests/cases/tag_frames`` (a double-tagged 2,000-byte frame leaves a tagged tool
+       at 2,004 bytes, counted in ``TX_BYTES``), ``tests/unit/tool``.
+   * - D6
+     - Changing from TPID 0x8100 with VIDs 1 to 4 to 0x88A8 with VIDs 101 to 104 takes
+       several SPI writes of 2.8 us each, and about eight minimum frames per tool leave
+       with a mix of settings that the host never set.
+     - low
+     - The tag registers are shadow copies that become active on ``COMMIT`` and cross as
+       one word, and the MAC takes them at the start of a frame.
+     - ``tests/cases/tag_commit`` (a commit in mid-traffic, every frame's tag checked
+       against the old and the new settings, no return to the old),
+       ``tests/unit/tool`` (commits in traffic).
