@@ -77,6 +77,11 @@ module npb_top (
   logic [3:0]   cfg_tap_enable, cfg_tool_enable;
   logic         tick_us;
   logic         commit_request, cfg_commit;
+  logic [15:0]  tag_tpid;
+  logic [2:0]   tag_pcp;
+  logic [47:0]  tag_vid;
+  logic [3:0]   tag_enable;
+  logic         tag_update;
   logic [3:0]   parser_parked;
   logic [3:0]   parser_idle;            // observed by the testbench only
   logic [255:0] stat_event;
@@ -297,6 +302,11 @@ module npb_top (
       .core_rst     (tool_rst),
       .core_ready   (core_ready_copy[4 + slice]),
       .tool_enable  (cfg_tool_enable[slice]),
+      .tag_tpid     (tag_tpid),
+      .tag_pcp      (tag_pcp),
+      .tag_vid      (tag_vid),
+      .tag_enable   (tag_enable[slice]),
+      .tag_update   (tag_update),
       .ti_valid     (ti_valid[slice]),
       .ti_data      (ti_data[slice]),
       .ti_sop       (ti_sop[slice]),
@@ -405,6 +415,11 @@ module npb_top (
     .commit_request     (commit_request),
     .parser_parked      (parser_parked),
     .cfg_commit         (cfg_commit),
+    .tag_tpid           (tag_tpid),
+    .tag_pcp            (tag_pcp),
+    .tag_vid            (tag_vid),
+    .tag_enable         (tag_enable),
+    .tag_update         (tag_update),
     .stat_event         (stat_event),
     .stat_bytes         (stat_bytes),
     .units_ready        (units_ready),

@@ -33,6 +33,13 @@ module npb_host (
   input  logic [3:0]          parser_parked,
   output logic                cfg_commit,
 
+  // TAG SETTINGS
+  output logic [15:0]         tag_tpid,
+  output logic [2:0]          tag_pcp,
+  output logic [47:0]         tag_vid,           // tap k on 12k+11:12k
+  output logic [3:0]          tag_enable,        // tool k on bit k
+  output logic                tag_update,
+
   // STATISTICS
   input  logic [255:0]        stat_event,        // unit u, counter n at bit 16u + n
   input  logic [175:0]        stat_bytes,        // unit u at [11u +: 11], units 0-3 and 12-15
@@ -112,7 +119,12 @@ module npb_host (
     .phy_reset_n        (phy_reset_n),
     .commit_request     (commit_request),
     .parser_parked      (parser_parked),
-    .cfg_commit         (cfg_commit)
+    .cfg_commit         (cfg_commit),
+    .tag_tpid           (tag_tpid),
+    .tag_pcp            (tag_pcp),
+    .tag_vid            (tag_vid),
+    .tag_enable         (tag_enable),
+    .tag_update         (tag_update)
   );
 
   // STATISTICS

@@ -47,7 +47,14 @@ module npb_regs (
   // COMMIT BARRIER
   output logic          commit_request,
   input  logic [3:0]    parser_parked,
-  output logic          cfg_commit
+  output logic          cfg_commit,
+
+  // TAG SETTINGS, active copy
+  output logic [15:0]   tag_tpid,
+  output logic [2:0]    tag_pcp,
+  output logic [47:0]   tag_vid,         // tap k on 12k+11:12k
+  output logic [3:0]    tag_enable,      // tool k on bit k
+  output logic          tag_update
 );
 
   // ADDRESSES
@@ -63,10 +70,16 @@ module npb_regs (
   localparam logic [15:0] ADDRESS_MDIO_COMMAND   = 16'h0009;
   localparam logic [15:0] ADDRESS_MDIO_STATUS    = 16'h000A;
   localparam logic [15:0] ADDRESS_SCRATCH        = 16'h000F;
+  localparam logic [15:0] ADDRESS_TAG_TPID       = 16'h0030;
+  localparam logic [15:0] ADDRESS_TAG_CONTROL    = 16'h0031;
+  localparam logic [15:0] ADDRESS_TAG_VID0       = 16'h0032;
+  localparam logic [15:0] ADDRESS_TAG_VID3       = 16'h0035;
 
   localparam logic [31:0] ID_VALUE      = 32'h4E504231;
-  localparam logic [31:0] VERSION_VALUE = 32'h00010001;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020000;
   localparam logic [31:0] MAP_RESET     = 32'hE4E4E4E4;
+  localparam logic [15:0] TPID_RESET    = 16'h8100;
+  localparam logic [7:0]  TAG_CONTROL_RESET = 8'hF0;   // every tool tagged, PCP 0
   localparam logic [351:0] KEY_RESET    = {32'h6d5a56da, 32'h255b0ec2, 32'h4167253d, 32'h43a38fb0,
                                            32'hd0ca2bcb, 32'hae7b30b4, 32'h77cb2da3, 32'h8030f20c,
                                            32'h6a42b73b, 32'hbeac01fa, 32'h6d5a56da};
@@ -86,6 +99,12 @@ module npb_regs (
       return 32'd500;
     else if (word == ADDRESS_REASM_TIMEOUT[5:0])
       return 32'd2000;
+    else if (word == ADDRESS_TAG_TPID[5:0])
+      return 32'(TPID_RESET);
+    else if (word == ADDRESS_TAG_CONTROL[5:0])
+      return 32'(TAG_CONTROL_RESET);
+    else if (word >= ADDRESS_TAG_VID0[5:0] && word <= ADDRESS_TAG_VID3[5:0])
+      return 32'(6'(word - ADDRESS_TAG_VID0[5:0] + 6'd1));
     else
       return 32'd0;
   endfunction
@@ -93,6 +112,7 @@ module npb_regs (
   // DECODE
   logic low_page, is_key, is_map, is_control, is_commit, is_phy_reset, is_hold, is_reasm;
   logic is_tiny, is_mdio_command, is_scratch, is_mirrored, is_counter;
+  logic is_tag_tpid, is_tag_control, is_tag_vid;
 
   assign low_page        = bus_address[15:6] == '0;
   assign is_key          = low_page && bus_address[5:4] == 2'b01 && bus_address[3:0] <= 4'd10;
@@ -105,8 +125,12 @@ module npb_regs (
   assign is_tiny         = bus_address == ADDRESS_TINY_THRESHOLD;
   assign is_mdio_command = bus_address == ADDRESS_MDIO_COMMAND;
   assign is_scratch      = bus_address == ADDRESS_SCRATCH;
+  assign is_tag_tpid     = bus_address == ADDRESS_TAG_TPID;
+  assign is_tag_control  = bus_address == ADDRESS_TAG_CONTROL;
+  assign is_tag_vid      = bus_address >= ADDRESS_TAG_VID0 && bus_address <= ADDRESS_TAG_VID3;
   assign is_mirrored     = is_key || is_map || is_control || is_phy_reset || is_hold ||
-                           is_reasm || is_tiny || is_mdio_command || is_scratch;
+                           is_reasm || is_tiny || is_mdio_command || is_scratch ||
+                           is_tag_tpid || is_tag_control || is_tag_vid;
   assign is_counter      = bus_address[15:10] == '0 && (bus_address[9] ^ bus_address[8]);
 
   // WRITE VALUES AFTER CLAMPING AND MASKING
@@ -117,11 +141,14 @@ module npb_regs (
                        bus_wdata > 32'(HOLD_MAX) ? 32'(HOLD_MAX) : bus_wdata;
   assign reasm_value = bus_wdata == 32'd0 ? 32'd1 :
                        bus_wdata > 32'h0000FFFF ? 32'h0000FFFF : bus_wdata;
-  assign write_value = is_control   ? {24'd0, bus_wdata[7:0]} :
-                       is_phy_reset ? {28'd0, bus_wdata[3:0]} :
-                       is_hold      ? hold_value :
-                       is_reasm     ? reasm_value :
-                       is_tiny      ? {21'd0, bus_wdata[10:0]} : bus_wdata;
+  assign write_value = is_control     ? {24'd0, bus_wdata[7:0]} :
+                       is_phy_reset   ? {28'd0, bus_wdata[3:0]} :
+                       is_hold        ? hold_value :
+                       is_reasm       ? reasm_value :
+                       is_tiny        ? {21'd0, bus_wdata[10:0]} :
+                       is_tag_tpid    ? {16'd0, bus_wdata[15:0]} :
+                       is_tag_control ? {24'd0, bus_wdata[7:4], 1'b0, bus_wdata[2:0]} :
+                       is_tag_vid     ? {20'd0, bus_wdata[11:0]} : bus_wdata;
 
   // READBACK MIRROR
   // Every writable register is also written into a small block RAM, which serves the
@@ -192,6 +219,51 @@ module npb_regs (
 
   always_ff @(posedge clk)
     phy_reset_n <= ~phy_reset;
+
+  // TAG SETTINGS
+  // Shadow copies take the host's writes. The active copies take them at cfg_commit, which
+  // the end of the reset sweep also sends, and tag_update marks each load.
+  logic [15:0] shadow_tpid;
+  logic [2:0]  shadow_pcp;
+  logic [47:0] shadow_vid;
+  logic [3:0]  shadow_enable;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shadow_tpid   <= TPID_RESET;
+      shadow_pcp    <= TAG_CONTROL_RESET[2:0];
+      shadow_enable <= TAG_CONTROL_RESET[7:4];
+      shadow_vid    <= {12'd4, 12'd3, 12'd2, 12'd1};
+    end else if (bus_request && bus_write) begin
+      if (is_tag_tpid)
+        shadow_tpid <= bus_wdata[15:0];
+      if (is_tag_control) begin
+        shadow_pcp    <= bus_wdata[2:0];
+        shadow_enable <= bus_wdata[7:4];
+      end
+      for (int k = 0; k < 4; k++)
+        if (is_tag_vid && bus_address[2:0] == 3'(k + 2))
+          shadow_vid[12 * k +: 12] <= bus_wdata[11:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_tpid   <= TPID_RESET;
+      tag_pcp    <= TAG_CONTROL_RESET[2:0];
+      tag_enable <= TAG_CONTROL_RESET[7:4];
+      tag_vid    <= {12'd4, 12'd3, 12'd2, 12'd1};
+      tag_update <= 1'b0;
+    end else begin
+      tag_update <= cfg_commit;
+      if (cfg_commit) begin
+        tag_tpid   <= shadow_tpid;
+        tag_pcp    <= shadow_pcp;
+        tag_enable <= shadow_enable;
+        tag_vid    <= shadow_vid;
+      end
+    end
+  end
 
   // MDIO COMMAND
   always_ff @(posedge clk) begin

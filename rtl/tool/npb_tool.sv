@@ -9,6 +9,13 @@ module npb_tool #(
   input  logic        core_ready,       // reset sweep finished
   input  logic        tool_enable,      // CONTROL tool enable bit of this port
 
+  // TAG SETTINGS, active copy of the register block
+  input  logic [15:0] tag_tpid,
+  input  logic [2:0]  tag_pcp,
+  input  logic [47:0] tag_vid,          // tap k on 12k+11:12k
+  input  logic        tag_enable,       // TAG_CONTROL enable bit of this port
+  input  logic        tag_update,       // one cycle, the settings changed or were reloaded
+
   // TOOL INPUT, D0 then the frame, no ready
   input  logic        ti_valid,
   input  logic [63:0] ti_data,
@@ -97,6 +104,7 @@ module npb_tool #(
   logic        discarding;        // frame in hand dropped for a disabled port
   logic        first;             // next word written opens the frame
   logic [2:0]  flags;             // tiny, duplicate, overlap from D0
+  logic [1:0]  src_tap;           // arrival tap from D0, for the outer tag
   logic        held_valid;
   logic [63:0] held;
   logic        flush_valid;
@@ -135,6 +143,8 @@ module npb_tool #(
         wr_data[68:66] = ti_bytes + 3'd4;
         wr_commit      = writable;
         frame_end      = 1'b1;
+      end else if (first) begin
+        wr_data[67:66] = src_tap;
       end
     end
   end
@@ -167,6 +177,7 @@ module npb_tool #(
       discarding  <= 1'b0;
       first       <= 1'b0;
       flags       <= '0;
+      src_tap     <= '0;
       held_valid  <= 1'b0;
       held        <= '0;
       flush_valid <= 1'b0;
@@ -184,6 +195,7 @@ module npb_tool #(
         discarding <= !enabled;
         first      <= 1'b1;
         flags      <= {ti_data[D0_TINY], ti_data[D0_DUPLICATE], ti_data[D0_OVERLAP]};
+        src_tap    <= ti_data[D0_SRC_HI:D0_SRC_LO];
         held_valid <= 1'b0;
       end else if (data_beat) begin
         if (held_valid) first <= 1'b0;
@@ -232,6 +244,46 @@ module npb_tool #(
 
   assign tx_up = wr_open;
 
+  // TAG SETTINGS COPY
+  // The settings come from the host block at the bottom of the die, so they pass two
+  // register stages here, and the second is this port's own copy. tag_update follows the
+  // same stages, so it marks the cycle in which the copy holds the new settings.
+  localparam logic [67:0] TAG_RESET = {1'b1, 3'd0, 16'h8100, 12'd4, 12'd3, 12'd2, 12'd1};
+
+  logic [67:0] tag_stage;
+  logic [67:0] tag_copy;           // enable, PCP, TPID, VID of taps 3 to 0
+  logic        update_stage;
+  logic        update_copy;
+
+  (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      tag_stage    <= TAG_RESET;
+      tag_copy     <= TAG_RESET;
+      update_stage <= 1'b0;
+      update_copy  <= 1'b0;
+    end else begin
+      tag_stage    <= {tag_enable, tag_pcp, tag_tpid, tag_vid};
+      tag_copy     <= tag_stage;
+      update_stage <= tag_update;
+      update_copy  <= update_stage;
+    end
+  end
+
+  // SETTINGS CROSSING
+  logic        tag_valid;
+  logic [67:0] tag_word;
+
+  npb_word_cross #(.WIDTH(68)) tag_cross (
+    .src_clk  (core_clk),
+    .src_rst  (core_rst),
+    .src_send (update_copy),
+    .src_data (tag_copy),
+    .dst_clk  (tx_clk),
+    .dst_rst  (tx_domain_rst),
+    .dst_valid(tag_valid),
+    .dst_data (tag_word)
+  );
+
   // TRANSMIT MAC
   logic [7:0]  tx_byte;
   logic        tx_en;
@@ -244,6 +296,11 @@ module npb_tool #(
   npb_tx_mac mac (
     .tx_clk       (tx_clk),
     .tx_rst       (tx_domain_rst),
+    .tag_valid    (tag_valid),
+    .tag_enable   (tag_word[67]),
+    .tag_pcp      (tag_word[66:64]),
+    .tag_tpid     (tag_word[63:48]),
+    .tag_vid      (tag_word[47:0]),
     .rd_open      (rd_open),
     .rd_ptr       (rd_ptr),
     .rd_limit     (rd_limit),

@@ -6,6 +6,13 @@ module npb_tool_ooc (
   input  logic        core_ready,       // reset sweep finished
   input  logic        tool_enable,      // CONTROL tool enable bit of this port
 
+  // TAG SETTINGS, active copy of the register block
+  input  logic [15:0] tag_tpid,
+  input  logic [2:0]  tag_pcp,
+  input  logic [47:0] tag_vid,          // tap k on 12k+11:12k
+  input  logic        tag_enable,       // TAG_CONTROL enable bit of this port
+  input  logic        tag_update,       // one cycle, the settings changed or were reloaded
+
   // TOOL INPUT, D0 then the frame, no ready
   input  logic        ti_valid,
   input  logic [63:0] ti_data,

@@ -1,7 +1,14 @@
-// Transmit MAC: whole frames from the transmit FIFO with preamble, a new FCS and the gap.
+// Transmit MAC: whole frames from the transmit FIFO with preamble, outer tag, a new FCS and the gap.
 module npb_tx_mac (
   input  logic        tx_clk,
   input  logic        tx_rst,
+
+  // TAG SETTINGS
+  input  logic        tag_valid,     // settings have landed since the tx_clk reset
+  input  logic        tag_enable,
+  input  logic [2:0]  tag_pcp,
+  input  logic [15:0] tag_tpid,
+  input  logic [47:0] tag_vid,       // tap k on 12k+11:12k
 
   // TRANSMIT FIFO READ SIDE
   input  logic        rd_open,
@@ -10,7 +17,7 @@ module npb_tx_mac (
   output logic        rd_release,
   output logic        rd_en,
   output logic [8:0]  rd_addr,
-  input  logic [71:0] rd_data,       // 71 tiny, 70 duplicate, 69 overlap, 68:66 bytes, 65 eop, 64 sop
+  input  logic [71:0] rd_data,       // 71 tiny, 70 duplicate, 69 overlap, 68:66 bytes or tap, 65 eop, 64 sop
   output logic        rd_hold,
 
   // BYTES TO THE RGMII CELLS
@@ -49,6 +56,17 @@ module npb_tx_mac (
   logic        aborting;
   logic [2:0]  flags;
 
+  // Settings of the frame in hand, taken at its start
+  logic        frame_tagged;
+  logic [2:0]  frame_pcp;
+  logic [15:0] frame_tpid;
+  logic [47:0] frame_vid;
+  logic [31:0] tag_bytes;        // TPID high in bits 7:0, as sent
+  logic        tag_load;         // the tag goes into the word in hand this cycle
+  logic        inserting;        // a tag byte is sent, the lane waits
+  logic [1:0]  tag_index;
+  logic [11:0] vid;
+
   logic        ready;            // a whole frame waits, one cycle old
   logic        start;
   logic        load;             // word takes next_word this cycle
@@ -59,7 +77,7 @@ module npb_tx_mac (
   logic [7:0]  data_byte;
   logic [31:0] fcs;
 
-  assign start     = state == IDLE && rd_open && ready;
+  assign start     = state == IDLE && rd_open && ready && tag_valid;
   assign last_lane = word_bytes - 1'b1;
   assign last_byte = word_last && lane == last_lane;
   assign data_byte = word[7:0];
@@ -94,6 +112,9 @@ module npb_tx_mac (
       count    <= '0;
       aborting <= 1'b0;
       flags    <= '0;
+      tag_load  <= 1'b0;
+      inserting <= 1'b0;
+      tag_index <= '0;
     end else begin
       landing     <= rd_en;
       ready       <= rd_limit != rd_ptr;
@@ -103,6 +124,21 @@ module npb_tx_mac (
       else if (state == IDLE || state == GAP) address <= rd_ptr;
 
       if (state != IDLE && !rd_open) aborting <= 1'b1;
+
+      // OUTER TAG
+      // The tag follows byte 11, in lane 3 of the second word, which holds bytes 12 to 15
+      // after it. Those four and the four tag bytes make one word, so the word in hand is
+      // refilled and only the lane count waits four cycles. A frame at the tool has at least
+      // eight words, so the second word never carries eop and the fetch and load enables,
+      // decided in lane 6, see the same word sequence as without the tag.
+      tag_load <= state == DATA && frame_tagged && count == 11'd10;
+      if (tag_load) begin
+        inserting <= 1'b1;
+        tag_index <= '0;
+      end else if (inserting) begin
+        tag_index <= tag_index + 1'b1;
+        if (tag_index == 2'd3) inserting <= 1'b0;
+      end
 
       case (state)
         IDLE:
@@ -122,7 +158,7 @@ module npb_tx_mac (
           end
         end
         DATA: begin
-          lane  <= lane + 1'b1;
+          if (!inserting) lane <= lane + 1'b1;
           crc   <= crc32_byte(crc, data_byte);
           count <= count + 1'b1;
           if (last_byte) begin
@@ -145,16 +181,46 @@ module npb_tx_mac (
     end
   end
 
+  // SETTINGS OF THE FRAME
+  // Taken when the preamble starts, so a frame carries one whole set. The VID is chosen
+  // when the first word is loaded, from the arrival tap in its side bits.
+  assign vid = frame_vid[12 * next_word[67:66] +: 12];
+
+  always_ff @(posedge tx_clk) begin
+    if (start) begin
+      frame_tagged <= tag_enable;
+      frame_pcp    <= tag_pcp;
+      frame_tpid   <= tag_tpid;
+      frame_vid    <= tag_vid;
+    end
+    if (load && state == PREAMBLE)
+      tag_bytes <= {vid[7:0], frame_pcp, 1'b0, vid[11:8], frame_tpid[7:0], frame_tpid[15:8]};
+  end
+
+  // WORD IN HAND
   always_ff @(posedge tx_clk) begin
     if (landing) next_word <= rd_data;
     if (load) begin
       word       <= next_word[63:0];
       word_last  <= next_word[65];
       word_bytes <= next_word[68:66];
+    end else if (tag_load) begin
+      word <= {word[39:8], tag_bytes};
     end else if (state == DATA) begin
       word <= {8'h00, word[63:8]};
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge tx_clk) begin
+    if (tx_rst === 1'b0) begin
+      assert (!(tag_load && (word_last || load || lane != 3'd3)))
+        else $error("npb_tx_mac: tag not in lane 3 of a second word without eop");
+      assert (!(inserting && (load || last_byte)))
+        else $error("npb_tx_mac: word loaded or frame ended during the tag");
+    end
+  end
+`endif
 
   // OUTPUT BYTES
   always_ff @(posedge tx_clk or posedge tx_rst) begin

@@ -7,6 +7,7 @@ rtl/common/npb_reset_sync.sv
 rtl/common/npb_pair_reset.sv
 rtl/common/npb_async_fifo.sv
 rtl/common/npb_event_cross.sv
+rtl/common/npb_word_cross.sv
 rtl/tool/npb_rgmii_tx.sv
 rtl/tool/npb_tx_mac.sv
 rtl/tool/npb_tool.sv
