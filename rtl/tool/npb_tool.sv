@@ -227,19 +227,22 @@ module npb_tool #(
 `endif
 
   // FREE WORDS
-  logic [10:0] committed_words;
+  // The held words and the margin are taken from the room first, so the used-word count
+  // meets one subtraction on its way to the register. A negative result reads as zero.
+  logic        held_words;
+  logic        flush_words;
+  logic [10:0] room;
+  logic [10:0] free_words;
 
-  logic held_words;
-  logic flush_words;
-
-  assign held_words      = held_valid && !discarding;
-  assign flush_words     = flush_valid && !discarding;
-  assign committed_words = 11'(wr_used) + 11'(held_words) + 11'(flush_words) + 11'(FREE_MARGIN);
+  assign held_words  = held_valid && !discarding;
+  assign flush_words = flush_valid && !discarding;
+  assign room        = 11'(512 - FREE_MARGIN) - 11'(held_words) - 11'(flush_words);
+  assign free_words  = room - 11'(wr_used);
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) tx_free <= '0;
-    else if (!wr_open || committed_words >= 11'd512) tx_free <= '0;
-    else tx_free <= 10'(11'd512 - committed_words);
+    else if (!wr_open || free_words[10]) tx_free <= '0;
+    else tx_free <= free_words[9:0];
   end
 
   assign tx_up = wr_open;
