@@ -41,6 +41,8 @@ SYNC_FILES = {
     "rtl/common/npb_event_cross.sv": None,
     "rtl/common/npb_async_fifo.sv": re.compile(r"\b(rd|wr)_gray_sync\b"),
     "rtl/host/npb_spi.sv": None,
+    # The tag settings' capture register, which the tool port names tag_word.
+    "rtl/common/npb_word_cross.sv": re.compile(r"\.(tag_word|dst_data)\b"),
 }
 FIFO_FILE = "rtl/common/npb_async_fifo.sv"
 AUTO_NAME = re.compile(r"(_LUT4_|_CCU2C_|_TRELLIS_FF|\$)")

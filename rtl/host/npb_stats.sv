@@ -47,6 +47,9 @@ module npb_stats (
 
   localparam logic [159:0] LOG_TABLE = log_table();
 
+  // A byte amount is at most 2,004 (a tagged frame at a tool port) and a unit strobes at
+  // most 30 times between two drains of its counter, so the accumulator moves by at most
+  // 60,120 between drains and its 16-bit difference at the drain never wraps.
   localparam int BYTE_BITS = 16;
 
   logic [255:0]           event_q;

@@ -364,6 +364,9 @@ module npb_tool #(
   logic        crossed_bytes_valid;
   logic [10:0] crossed_bytes;
 
+  // frame_bytes reaches 2,004 with the tag, within the 11-bit amount. One frame takes at
+  // least 88 tx_clk cycles and a round trip about ten, so the 16-bit accumulator holds
+  // at most two frames.
   npb_event_cross #(.EVENTS(6), .COUNT_BITS(4), .AMOUNT_BITS(11), .ACCUMULATOR_BITS(16)) events (
     .src_clk         (tx_clk),
     .src_event       (tx_event),
