@@ -58,7 +58,9 @@ Transmit path
   overlap, duplicate and tiny flags of D0 and holds every data beat for one cycle, so
   that it can cut the old FCS from the last one or two beats. A frame whose last beat
   holds five bytes or more writes that beat one cycle after it arrives, in the cycle of
-  the next D0, which writes nothing. The flags ride in bits 71:69 of every word.
+  the next D0, which writes nothing. The flags ride in bits 71:69 of every word, and
+  ``src_tap`` of D0 rides in bits 67:66 of the frame's first word, which never carries
+  ``eop``, for the outer tag. The FIFO keeps the frame untagged.
 * The write pointer is published at the last word of a frame, so the transmit MAC sees
   only whole frames and starts one only when all of it is in the FIFO.
 * ``npb_tx_mac`` sends seven 0x55 bytes and the SFD, the frame without its old FCS, the
@@ -69,6 +71,30 @@ Transmit path
   is fetched in the first preamble cycle, and each later word when the one before it is
   loaded, so a fetched word waits at least six cycles. The word in hand shifts down a byte
   per data cycle, so the byte sent is always its bits 7:0.
+* The outer tag goes in after frame byte 11, which is lane 3 of the second word. In that
+  cycle the word in hand is refilled with the four tag bytes (TPID high, TPID low,
+  PCP with DEI 0 and VID high, VID low) below frame bytes 12 to 15, and the lane count
+  waits for four cycles while they are sent. The CRC and the byte count run on as usual,
+  so the FCS covers the tag and ``TX_BYTES`` counts it. A frame at the tool has at least
+  eight words, so the second word never ends the frame, and the fetch and load enables
+  see the same lane sequence as without the tag. The next word waits four cycles longer
+  in ``next_word``, and its release comes with its load as before.
+* The MAC takes the enable, PCP, TPID and the four VIDs when it leaves idle for the
+  preamble, and picks the VID by the arrival tap in the first word's side bits when it
+  loads that word. A commit therefore applies from the next whole frame. With the enable
+  clear the frame leaves exactly as before.
+* The tag settings reach the port from the host block in ``core_clk``. Two register
+  stages inside the port give it a copy of its own, which the floorplan keeps in the
+  port's region, and ``tag_update`` passes the same stages. ``npb_word_cross`` carries
+  the 68-bit word (this port's enable, PCP, TPID, VIDs of taps 3 to 0) to ``tx_clk`` by
+  a four-phase request and acknowledge with held data. The ``core_clk`` side loads the
+  word and raises the request only while request and synchronized acknowledge are low
+  and the request has been low for two more cycles. The ``tx_clk`` side takes the word
+  when it sees the request and its acknowledge is low, raises the acknowledge and drops
+  it when the request falls. The word is sent again after every ``tag_update``, after
+  the port's ``core_clk`` reset and whenever the ``tx_clk`` side has no word, which
+  covers the end of every ``tx_clk`` reset. The MAC starts no frame until a word has
+  landed after its reset.
 * ``npb_rgmii_tx`` drives TXD and TX_CTL through ODDRX1F cells (TX_EN on the rising half,
   TX_EN xor TX_ER on the falling half) and forwards TXC through its own ODDRX1F with D0 = 1
   and D1 = 0, so TXC leaves edge-aligned with the data and the PHY adds the delay.
@@ -208,8 +234,21 @@ Budgets
   third is dropped whole.
 * The reader drains at 8 bytes per ``core_clk`` cycle, 720 MB/s against 125 MB/s of one
   tap, so the FIFO only fills while the parser holds ``rx_ready`` low.
-* Transmit FIFO: 512 words. ``tx_free`` can reach 504, which holds two frames of 2,004
-  bytes (251 words each, 502), the size with the outer tag.
+* Transmit FIFO: 512 words. ``tx_free`` can reach 504. The FIFO keeps frames without
+  their FCS and without the outer tag, so a 2,000-byte frame takes 250 words and two fit.
+* A tagged frame at the tool pins is at most 2,004 bytes, which the 11-bit byte count of
+  the MAC and of the event crossing hold. The crossing's 16-bit byte accumulator holds
+  the few frames that can end in one round trip of about ten cycles.
+* Tag settings crossing. A word lands on the third ``tx_clk`` edge after the request
+  rises, and a handshake that is under way when a new word is due ends first. In the
+  unit's own randomized test the longest time from a send to the landing of that word
+  was 132 ns, and the copy stages add two ``core_clk`` cycles, well inside the 2 us that
+  the interface note allows after ``cfg_commit``. Before the ``core_clk`` side changes
+  the held word, the request has been low for three cycles. A request sampled just
+  before a ``tx_clk`` reset can still be taken two ``tx_clk`` cycles after that reset
+  ends, and these three cycles keep the word steady until then. The held word goes to
+  the ``tx_clk`` register with no logic between them, and the crossing report bounds
+  that route like the other handshake data.
 * LUT and RAM figures of both units are in the out-of-context run records.
 
 Ports
@@ -245,6 +284,11 @@ core_clk, core_rst  in     1      core clock and its synchronized reset
 core_ready          in     1      reset sweep finished, an abort is counted only then
 tool_enable         in     1      ``CONTROL`` bit of this tool, frames are sent only while
                                   high
+tag_tpid            in     16     active ``TAG_TPID``, in ``core_clk``
+tag_pcp             in     3      active PCP
+tag_vid             in     48     active VIDs, tap k on bits 12k+11:12k
+tag_enable          in     1      active tag enable of this tool
+tag_update          in     1      one cycle, the active settings changed or were reloaded
 ti_valid ...        in            tool input, D0 then the frame, no ``ready``
 tx_free             out    10     free transmit FIFO words, lags and never exceeds
 tx_up               out    1      ``STATUS`` bit 12, the transmit FIFO is open

@@ -394,6 +394,8 @@ module npb_tool #(
   logic [6:0] outstanding;
   logic [6:0] suspect;
   logic [7:0] discards;
+  logic [7:0] discards_less;      // less the one strobed now
+  logic [7:0] released;           // lost frames and suspects turned discards, a cycle late
   logic [6:0] outstanding_next;
   logic [6:0] suspect_next;
 
@@ -427,6 +429,7 @@ module npb_tool #(
       awaiting_marker <= 1'b0;
       outstanding     <= '0;
       suspect         <= '0;
+      released        <= '0;
       discards        <= '0;
     end else begin
       if (closing) begin
@@ -441,10 +444,13 @@ module npb_tool #(
           awaiting_marker <= 1'b0;
         end
       end
-      discards <= discards - 8'(discards != '0) + 8'(lost)
-                + ((marker && awaiting_marker && !closing) ? 8'(suspect_next) : 8'd0);
+      released <= 8'(lost) + ((marker && awaiting_marker && !closing) ? 8'(suspect_next) : 8'd0);
+      discards <= discards_less + released;
     end
   end
+
+  // The zero test runs beside the decrement, not in front of it.
+  assign discards_less = discards == '0 ? 8'd0 : discards - 8'd1;
 
   // COUNTERS
   assign stat_event = {6'd0, disabled_discard, crossed_event[4], 2'b00, discards != '0,
