@@ -212,8 +212,13 @@ module npb_tx_mac (
   end
 
 `ifndef SYNTHESIS
+  // Checked only after a first reset, because the flops start from random values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge tx_rst) reset_seen <= 1'b1;
+
   always @(posedge tx_clk) begin
-    if (tx_rst === 1'b0) begin
+    if (reset_seen && tx_rst === 1'b0) begin
       assert (!(tag_load && (word_last || load || lane != 3'd3)))
         else $error("npb_tx_mac: tag not in lane 3 of a second word without eop");
       assert (!(inserting && (load || last_byte)))

@@ -180,3 +180,58 @@ FIFO's own check of a write into a full FIFO stays silent.
 
 Not checked: hold, and the routed whole design. The tool, tap and common unit testbenches
 and the short top-level scenarios passed at e438764.
+
+## Outer tag
+
+The port now writes the arrival tap into the first FIFO word, keeps a two-stage `core_clk`
+copy of the tag settings, crosses it to `tx_clk` through `npb_word_cross` and inserts the
+tag in the transmit MAC. Runs with `flow/ooc.sh npb_tool_ooc rtl/tool/ooc.f 166 DIR SEED`
+on seeds 1 to 4, both clocks constrained at 166 MHz, before at e438764 (the previous
+section) and after at ed836a7.
+
+The first version (e6c0230, seeds 1 and 2 only, then e7d1ab1 for seeds 3 and 4) missed
+166 MHz on `core_clk` twice, both times on logic that the tag does not touch:
+
+```
+ERROR: Max frequency for clock 'core_clk': 164.53 MHz (FAIL at 166.00 MHz)   seed 2, e6c0230
+ERROR: Max frequency for clock 'core_clk': 161.16 MHz (FAIL at 166.00 MHz)   seed 4, e7d1ab1
+```
+
+Seed 2 ran from the FIFO's working pointer through the used-word count and two more carry
+chains into `tx_free` (6.08 ns). We now subtract the held words and the margin from the
+room first, so the used-word count meets one subtraction (e7d1ab1). Seed 4 ran from the
+discard count through its zero test, the decrement and the addition of lost and released
+frames back into the count (6.20 ns). The zero test now runs beside the decrement, and the
+lost and released frames are summed a cycle earlier, which delays a `TX_RESET_DISCARDS`
+strobe by one cycle (ed836a7). Both keep the figures the port reports.
+
+| Seed | core_clk before | core_clk after | tx_clk before | tx_clk after |
+|---|---|---|---|---|
+| 1 | 173.58 MHz | 175.62 MHz | 183.92 MHz | 194.93 MHz |
+| 2 | 166.83 MHz | 171.50 MHz | 196.23 MHz | 194.02 MHz |
+| 3 | 167.79 MHz | 176.68 MHz | 178.60 MHz | 195.12 MHz |
+| 4 | 168.35 MHz | 177.02 MHz | 195.69 MHz | 195.69 MHz |
+
+```
+Info: Max frequency for clock 'core_clk': 171.50 MHz (PASS at 166.00 MHz)
+Info: Max frequency for clock   'tx_clk': 194.02 MHz (PASS at 166.00 MHz)
+```
+
+Every seed passes 166 MHz on both clocks. The worst `tx_clk` path on every seed is the
+transmit FIFO's RAM output into `next_word` (5.12 to 5.15 ns, 4.1 to 4.3 ns of it the RAM's
+clock to output), so the tag insertion is not on it: the tag bytes enter the word in hand
+through its load multiplexer, and the byte sent and the CRC still take bits 7:0 of that
+word. The worst `core_clk` path is the discard accounting on seeds 2 to 4 (5.65 to 5.83 ns)
+and the counter event crossing into `stat_bytes` on seed 1 (5.69 ns).
+
+Utilization after (yosys `stat`): 770 LUT4, 85 CCU2C, 1,143 TRELLIS_FF, 2 DP16KD (before
+642, 82, 703, 2). The settings add 68 flip-flops in each of the two copy stages, the held
+word, the `tx_clk` capture and the MAC's per-frame copy, and 32 for the tag bytes.
+
+Out of context the settings enter the unit at its ports, so the route from the host block
+at the bottom of the die to the copy is not timed here, and neither is the held word's
+route to the `tx_clk` capture, which the crossing report of a whole-design run bounds.
+
+Not checked: hold, and the routed whole design. The tool unit testbench (280 checks, run
+with the tag inputs left open, so untagged) and the common, tap, parser, owner and xbar
+unit testbenches passed at ed836a7.
