@@ -84,12 +84,13 @@ Transmit path
   loads that word. A commit therefore applies from the next whole frame. With the enable
   clear the frame leaves exactly as before.
 * The tag settings reach the port from the host block in ``core_clk``. Two register
-  stages inside the port give it a copy of its own, which the floorplan keeps in the
-  port's region, and ``tag_update`` passes the same stages. ``npb_word_cross`` carries
+  stages inside the port give it a copy of its own, and ``tag_update`` passes the same
+  stages. The copy's logic is named under the port and falls in its floorplan region,
+  while its flip-flops, like every other, are left to the placer. ``npb_word_cross`` carries
   the 68-bit word (this port's enable, PCP, TPID, VIDs of taps 3 to 0) to ``tx_clk`` by
   a four-phase request and acknowledge with held data. The ``core_clk`` side loads the
-  word and raises the request only while request and synchronized acknowledge are low
-  and the request has been low for two more cycles. The ``tx_clk`` side takes the word
+  word and raises the request only while the synchronized acknowledge is low and the
+  request has been low for three cycles. The ``tx_clk`` side takes the word
   when it sees the request and its acknowledge is low, raises the acknowledge and drops
   it when the request falls. The word is sent again after every ``tag_update``, after
   the port's ``core_clk`` reset and whenever the ``tx_clk`` side has no word, which
@@ -240,14 +241,16 @@ Budgets
   the MAC and of the event crossing hold. The crossing's 16-bit byte accumulator holds
   the few frames that can end in one round trip of about ten cycles.
 * Tag settings crossing. A word lands on the third ``tx_clk`` edge after the request
-  rises, and a handshake that is under way when a new word is due ends first. In the
-  unit's own randomized test the longest time from a send to the landing of that word
-  was 132 ns, and the copy stages add two ``core_clk`` cycles, well inside the 2 us that
-  the interface note allows after ``cfg_commit``. Before the ``core_clk`` side changes
-  the held word, the request has been low for three cycles. A request sampled just
-  before a ``tx_clk`` reset can still be taken two ``tx_clk`` cycles after that reset
-  ends, and these three cycles keep the word steady until then. The held word goes to
-  the ``tx_clk`` register with no logic between them, and the crossing report bounds
+  rises, and a handshake that is under way when a new word is due ends first. Counted
+  by cycles, a word lands within about 230 ns of ``tag_update`` at the port, and a
+  randomized simulation of the crossing alone, outside the unit testbenches, saw at
+  most 132 ns from a send to its landing. Both are well inside the 2 us that the
+  interface note allows after ``cfg_commit``.
+* A ``tx_clk`` reset clears the acknowledge early. The ``core_clk`` side can then see it
+  low right after dropping a request that the ``tx_clk`` side, just out of its reset,
+  has sampled high, and that side takes the word two ``tx_clk`` cycles later. The three
+  quiet cycles of the request keep the held word steady until then. The held word goes
+  to the ``tx_clk`` register with no logic between them, and the crossing report bounds
   that route like the other handshake data.
 * LUT and RAM figures of both units are in the out-of-context run records.
 

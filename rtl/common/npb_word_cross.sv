@@ -32,10 +32,10 @@ module npb_word_cross #(
   npb_sync landed_sampler (.clk(src_clk), .rst(src_rst), .d(dst_valid), .q(landed_sync));
 
   // The held word changes only with the request low for three cycles and the acknowledge
-  // low. A destination reset clears the acknowledge early, while a request sampled just
-  // before that reset can still be captured two dst_clk cycles later, so the quiet cycles
-  // keep the word steady until then. After a source reset they also let the acknowledge
-  // synchronizer show the true level again.
+  // low. A destination reset clears the acknowledge early, so the source can see it low
+  // right after dropping a request that the destination, just out of its reset, sampled
+  // high and captures two dst_clk cycles later. The quiet cycles keep the word steady
+  // until then, and after a source reset they let the acknowledge synchronizer refill.
   assign load = pending && !request && request_history == 2'b00 && !acknowledge_sync;
 
   always_ff @(posedge src_clk or posedge src_rst) begin
