@@ -232,6 +232,7 @@ Out of context the settings enter the unit at its ports, so the route from the h
 at the bottom of the die to the copy is not timed here, and neither is the held word's
 route to the `tx_clk` capture, which the crossing report of a whole-design run bounds.
 
-Not checked: hold, and the routed whole design. The tool unit testbench (280 checks, run
-with the tag inputs left open, so untagged) and the common, tap, parser, owner and xbar
-unit testbenches passed at ed836a7.
+Not checked: hold, and the routed whole design. At 87cc67f, which differs from ed836a7 only
+in a simulation check, the tool unit testbench (280 checks, built with the tag inputs left
+open, so every frame untagged) and the common, tap, parser, owner and xbar unit
+testbenches passed.
