@@ -1,4 +1,4 @@
-// Transmit MAC: whole frames from the transmit FIFO with preamble, outer tag, a new FCS and the gap.
+// Transmit MAC: whole frames from the transmit FIFO with preamble, outer tag, new FCS and gap.
 module npb_tx_mac (
   input  logic        tx_clk,
   input  logic        tx_rst,
