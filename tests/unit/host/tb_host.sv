@@ -29,6 +29,11 @@ module tb_host;
   logic [3:0]   tap_link_up = '0;
   logic         tx_ready = 1'b0;
   logic         host_ready;
+  logic [15:0]  tag_tpid;
+  logic [2:0]   tag_pcp;
+  logic [47:0]  tag_vid;
+  logic [3:0]   tag_enable;
+  logic         tag_update;
 
   always #5.556 core_clk = ~core_clk;
 
@@ -70,6 +75,8 @@ module tb_host;
   localparam logic [15:0] A_HOLD = 16'h0006, A_REASM = 16'h0007, A_TINY = 16'h0008;
   localparam logic [15:0] A_MDIO_COMMAND = 16'h0009, A_MDIO_STATUS = 16'h000A;
   localparam logic [15:0] A_SCRATCH = 16'h000F, A_KEY = 16'h0010, A_MAP = 16'h0020;
+  localparam logic [15:0] A_TAG_TPID = 16'h0030, A_TAG_CONTROL = 16'h0031, A_TAG_VID = 16'h0032;
+  localparam logic [31:0] VERSION = 32'h00020000;
   localparam logic [351:0] KEY_RESET = 352'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa6d5a56da;
 
   function automatic bit defined_counter(input int index);
@@ -549,6 +556,77 @@ module tb_host;
       commit_wait <= commit_wait + 1;
     end else if (commit_request && parser_parked == 4'hF) begin
       commit_wait <= 1;
+    end
+  end
+
+  task automatic check_tag(input string name, input logic [70:0] got, input logic [70:0] want);
+    if (got === want) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %0t: %s: got TPID %h PCP %0d VIDs %h enables %h, expected %h %0d %h %h",
+               $realtime, name, got[70:55], got[54:52], got[51:4], got[3:0], want[70:55],
+               want[54:52], want[51:4], want[3:0]);
+    end
+  endtask
+
+  // TAG SETTINGS MONITOR
+  // The active tag settings change only in a cycle with tag_update, and tag_update comes
+  // for one cycle in the cycle of every cfg_commit. From the fourth cycle of a core reset,
+  // which allows for the reset's distribution to the host, they hold their reset values.
+  localparam logic [70:0] TAG_RESET = {16'h8100, 3'd0, 12'd4, 12'd3, 12'd2, 12'd1, 4'hF};
+
+  logic [70:0] tag_active;
+  logic [70:0] tag_before;
+  logic [70:0] tag_at_commit;
+  bit          tag_seen = 1'b0;
+  bit          update_before = 1'b0;
+  int          reset_cycles = 0;
+  int          tag_not_reset = 0;         // cycles late in a reset with other values
+  int          tag_without_update = 0;    // changes without tag_update
+  int          tag_update_apart = 0;      // cycles with tag_update unlike cfg_commit
+  int          tag_update_long = 0;       // tag_update high two cycles running
+  int          tag_changes = 0;           // changes seen with tag_update
+  int          tag_updates = 0;
+  int          commits_seen = 0;
+
+  assign tag_active = {tag_tpid, tag_pcp, tag_vid, tag_enable};
+
+  always @(posedge core_clk) begin
+    if (core_rst === 1'b1) begin
+      reset_cycles++;
+      if (reset_cycles > 3 && tag_active !== TAG_RESET) begin
+        tag_not_reset++;
+        $display("FAIL %0t: tag settings %h in reset", $realtime, tag_active);
+      end
+      tag_before    = tag_active;
+      update_before = 1'b0;
+      tag_seen      = 1'b1;
+    end else if (core_rst === 1'b0 && tag_seen) begin
+      reset_cycles = 0;
+      if (cfg_commit === 1'b1) commits_seen++;
+      if (tag_update !== cfg_commit) begin
+        tag_update_apart++;
+        if (tag_update_apart <= 4)
+          $display("FAIL %0t: tag_update %b in a cycle with cfg_commit %b", $realtime, tag_update,
+                   cfg_commit);
+      end
+      if (tag_update === 1'b1 && update_before) tag_update_long++;
+      if (tag_active !== tag_before) begin
+        if (tag_update === 1'b1) begin
+          tag_changes++;
+        end else begin
+          tag_without_update++;
+          $display("FAIL %0t: tag settings changed from %h to %h without tag_update", $realtime,
+                   tag_before, tag_active);
+        end
+      end
+      if (tag_update === 1'b1) begin
+        tag_updates++;
+        tag_at_commit = tag_active;
+      end
+      tag_before    = tag_active;
+      update_before = tag_update === 1'b1;
     end
   end
 

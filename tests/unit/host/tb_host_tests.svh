@@ -1,7 +1,7 @@
   // RESET VALUES
   task automatic test_reset_values();
     expect_register(A_ID, 32'h4E504231);
-    expect_register(A_VERSION, 32'h00010001);
+    expect_register(A_VERSION, VERSION);
     expect_register(A_CONTROL, 32'h000000FF);
     expect_register(A_COMMIT, 32'h0);
     expect_register(A_PHY_RESET, 32'h0);
@@ -14,6 +14,12 @@
       expect_register(A_KEY + 16'(w), KEY_RESET[32 * (10 - w) +: 32]);
     for (int r = 0; r < 16; r++)
       expect_register(A_MAP + 16'(r), 32'hE4E4E4E4);
+    expect_register(A_TAG_TPID, 32'h00008100);
+    expect_register(A_TAG_CONTROL, 32'h000000F0);
+    for (int k = 0; k < 4; k++)
+      expect_register(A_TAG_VID + 16'(k), 32'(k + 1));
+    check_tag("active tag settings reset", tag_active, TAG_RESET);
+    check_value("tag_update after the sweep's commit", 64'(tag_updates), 64'd1);
     // the stream after the sweep gives the parsers the reset key and map
     check_value("cfg_key reset", cfg_key[351:288], KEY_RESET[351:288]);
     check("cfg_key reset, all bits", cfg_key == KEY_RESET);
@@ -118,7 +124,7 @@
     write_ok(A_ID, 32'h0);
     expect_register(A_ID, 32'h4E504231);
     write_ok(A_VERSION, 32'h0);
-    expect_register(A_VERSION, 32'h00010001);
+    expect_register(A_VERSION, VERSION);
     write_ok(A_MDIO_STATUS, 32'hFFFF_FFFF);
     expect_register(A_MDIO_STATUS, 32'h0);
     write_ok(A_STATUS, 32'hFFFF_FFFF);
@@ -126,7 +132,7 @@
     // unmapped addresses read zero and do not alias into the map
     begin
       logic [15:0] unmapped [15];
-      unmapped = '{16'h000B, 16'h000C, 16'h000E, 16'h001B, 16'h001F, 16'h0030, 16'h003F,
+      unmapped = '{16'h000B, 16'h000C, 16'h000E, 16'h001B, 16'h001F, 16'h0036, 16'h003F,
                    16'h0040, 16'h0050, 16'h0060, 16'h00FF, 16'h0300, 16'h0500, 16'h8010,
                    16'hFFFF};
       foreach (unmapped[k]) begin
@@ -456,6 +462,104 @@
     repeat (COMMIT_CYCLES + 1) @(posedge core_clk);
   endtask
 
+  // TAG REGISTERS
+  task automatic test_tag();
+    logic [31:0] data;
+    logic [70:0] written;
+    int          pulses;
+    int          updates;
+
+    // readback masked to the fields
+    write_ok(A_TAG_TPID, 32'hFFFF_FFFF);
+    expect_register(A_TAG_TPID, 32'h0000_FFFF);
+    write_ok(A_TAG_CONTROL, 32'hFFFF_FFFF);
+    expect_register(A_TAG_CONTROL, 32'h0000_00F7);
+    for (int k = 0; k < 4; k++) begin
+      write_ok(A_TAG_VID + 16'(k), 32'hFFFF_FFFF);
+      expect_register(A_TAG_VID + 16'(k), 32'h0000_0FFF);
+    end
+    write_ok(A_TAG_TPID, 32'h1234_88A8);
+    write_ok(A_TAG_CONTROL, 32'hFFFF_FF5E);
+    write_ok(A_TAG_VID + 16'd0, 32'hABCD_E065);
+    write_ok(A_TAG_VID + 16'd1, 32'hFFFF_FFFE);
+    write_ok(A_TAG_VID + 16'd2, 32'h0000_F800);
+    write_ok(A_TAG_VID + 16'd3, 32'h1234_50C8);
+    expect_register(A_TAG_TPID, 32'h0000_88A8);
+    expect_register(A_TAG_CONTROL, 32'h0000_0056);
+    expect_register(A_TAG_VID + 16'd0, 32'h0000_0065);
+    expect_register(A_TAG_VID + 16'd1, 32'h0000_0FFE);
+    expect_register(A_TAG_VID + 16'd2, 32'h0000_0800);
+    expect_register(A_TAG_VID + 16'd3, 32'h0000_00C8);
+    written = {16'h88A8, 3'd6, 12'h0C8, 12'h800, 12'hFFE, 12'h065, 4'h5};
+
+    // shadow copies: nothing moves before the commit
+    repeat (100) @(posedge core_clk);
+    check_tag("active tag settings unchanged by the writes", tag_active, TAG_RESET);
+
+    // active in the cycle of cfg_commit, with one tag_update
+    pulses = commit_pulses;
+    updates = tag_updates;
+    write_ok(A_COMMIT, 32'h1);
+    repeat (COMMIT_CYCLES + 5) @(posedge core_clk);
+    check_value("tag commit: one commit", 64'(commit_pulses - pulses), 64'd1);
+    check_value("tag commit: one tag_update", 64'(tag_updates - updates), 64'd1);
+    check_tag("tag settings in the cycle of the commit", tag_at_commit, written);
+    check_value("TPID output", 64'(tag_tpid), 64'h88A8);
+    check_value("PCP output", 64'(tag_pcp), 64'd6);
+    check_value("VID outputs", 64'(tag_vid), 64'h0C8_800_FFE_065);
+    check_value("enable outputs", 64'(tag_enable), 64'h5);
+    check("tag_update low after its cycle", tag_update === 1'b0);
+
+    // a commit without tag writes reloads the same settings
+    updates = tag_updates;
+    write_ok(A_COMMIT, 32'h1);
+    repeat (COMMIT_CYCLES + 5) @(posedge core_clk);
+    check_value("reload: one tag_update", 64'(tag_updates - updates), 64'd1);
+    check_tag("reload: settings kept", tag_active, written);
+
+    // a tag write made after COMMIT and before cfg_commit is in the new settings
+    @(negedge core_clk);
+    parser_parked = 4'h0;
+    updates = tag_updates;
+    write_ok(A_TAG_CONTROL, 32'h0000_00A3);
+    write_ok(A_COMMIT, 32'h1);
+    write_ok(A_TAG_VID + 16'd2, 32'h0000_0321);
+    check_tag("no tag change while the parsers run", tag_active, written);
+    @(negedge core_clk);
+    parser_parked = 4'hF;
+    repeat (COMMIT_CYCLES + 5) @(posedge core_clk);
+    check_value("late writes: one tag_update", 64'(tag_updates - updates), 64'd1);
+    check_value("late writes: PCP and enables", 64'({tag_pcp, tag_enable}), 64'({3'd3, 4'hA}));
+    check_value("late writes: VIDs", 64'(tag_vid), 64'h0C8_321_FFE_065);
+    expect_register(A_TAG_CONTROL, 32'h0000_00A3);
+  endtask
+
+  // A core reset returns the tag registers and outputs to their reset values, and the
+  // sweep's commit raises tag_update once.
+  task automatic test_tag_core_reset();
+    int updates;
+    write_ok(A_TAG_TPID, 32'h0000_9100);
+    write_ok(A_TAG_VID + 16'd3, 32'h0000_0ABC);
+    write_ok(A_COMMIT, 32'h1);
+    repeat (COMMIT_CYCLES + 5) @(posedge core_clk);
+    check_value("TPID before the reset", 64'(tag_tpid), 64'h9100);
+    check("settings before the reset are not the reset values", tag_active !== TAG_RESET);
+    updates = tag_updates;
+    reset_start(2000.0);
+    repeat (3) @(posedge core_clk);
+    check_tag("tag settings in the reset", tag_active, TAG_RESET);
+    @(negedge core_rst);
+    check_tag("tag settings after the reset ends", tag_active, TAG_RESET);
+    wait_ready();
+    check_value("one tag_update with the sweep's commit", 64'(tag_updates - updates), 64'd1);
+    check_tag("tag settings in the cycle of the sweep's commit", tag_at_commit, TAG_RESET);
+    check_tag("tag settings after the sweep", tag_active, TAG_RESET);
+    expect_register(A_TAG_TPID, 32'h0000_8100);
+    expect_register(A_TAG_CONTROL, 32'h0000_00F0);
+    for (int k = 0; k < 4; k++)
+      expect_register(A_TAG_VID + 16'(k), 32'(k + 1));
+  endtask
+
   // MDIO
   task automatic wait_mdio(output logic [31:0] status_value);
     int polls;
@@ -631,7 +735,8 @@
     check("no unknown output in reset", !$isunknown(
           {spi_miso, mdc, mdio_out, mdio_oe, phy_reset_n, cfg_word_valid, cfg_word_index,
            cfg_word_data, cfg_hold_us, cfg_reasm_us, cfg_tiny_threshold, cfg_tap_enable,
-           cfg_tool_enable, tick_us, commit_request, cfg_commit, host_ready}));
+           cfg_tool_enable, tick_us, commit_request, cfg_commit, host_ready, tag_tpid, tag_pcp,
+           tag_vid, tag_enable, tag_update}));
     core_rst <= 1'b0;
     #1000;
     units_ready <= 1'b1;
@@ -640,11 +745,14 @@
     check("no unknown output after reset", !$isunknown(
           {spi_miso, mdc, mdio_out, mdio_oe, phy_reset_n, cfg_word_valid, cfg_word_index,
            cfg_word_data, cfg_hold_us, cfg_reasm_us, cfg_tiny_threshold, cfg_tap_enable,
-           cfg_tool_enable, tick_us, commit_request, cfg_commit, host_ready}));
+           cfg_tool_enable, tick_us, commit_request, cfg_commit, host_ready, tag_tpid, tag_pcp,
+           tag_vid, tag_enable, tag_update}));
     test_registers();
     test_rates();
     test_cut();
     test_commit();
+    test_tag();
+    test_tag_core_reset();
     test_mdio();
     test_core_reset();
     test_counter_snapshot();
@@ -656,6 +764,13 @@
     check_value("cycles with host_ready before both sweeps ended", 64'(early_ready), 64'd0);
     check_value("cycles with host or register ready before the first stream ended",
                 64'(early_stream), 64'd0);
+    check_value("cycles late in a reset with tag settings other than the reset values",
+                64'(tag_not_reset), 64'd0);
+    check_value("tag settings changed without tag_update", 64'(tag_without_update), 64'd0);
+    check_value("tag_update longer than one cycle", 64'(tag_update_long), 64'd0);
+    check_value("one tag_update for every commit", 64'(tag_updates), 64'(commits_seen));
+    check_value("cycles with tag_update unlike cfg_commit", 64'(tag_update_apart), 64'd0);
+    check("tag settings changed with tag_update", tag_changes >= 3);
 
     $display("host: %0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -26,6 +26,11 @@ module tb_host_xcheck;
   logic [3:0]   tap_clock_present = '0;
   logic [3:0]   tap_link_up = '0;
   logic         tx_ready = 1'b0;
+  logic [15:0]  tag_tpid;
+  logic [2:0]   tag_pcp;
+  logic [47:0]  tag_vid;
+  logic [3:0]   tag_enable;
+  logic         tag_update;
 
   assign mdio_in = mdio_oe ? mdio_out : 1'b1;
 
@@ -50,7 +55,8 @@ module tb_host_xcheck;
                  cfg_word_valid, cfg_word_index, cfg_word_data, cfg_hold_us, cfg_reasm_us,
                  cfg_tiny_threshold,
                  cfg_tap_enable, cfg_tool_enable, tick_us, commit_request, cfg_commit,
-                 host_ready})}, 64'd0);
+                 host_ready}) || $isunknown({tag_tpid, tag_pcp, tag_vid, tag_enable,
+                 tag_update})}, 64'd0);
   endtask
 
   // 20 MHz, mode 0
@@ -97,6 +103,9 @@ module tb_host_xcheck;
     expect_value("SCRATCH", bits_in, 64'hA100000012345678);
     spi({8'h02, 16'h0010, 40'h0}, 64);
     expect_value("KEY0", bits_in, 64'hA10000006D5A56DA);
+    spi({8'h02, 16'h0030, 40'h0}, 64);
+    expect_value("TAG_TPID", bits_in, 64'hA100000000008100);
+    expect_value("active TPID", {48'd0, tag_tpid}, 64'h8100);
     spi({8'h02, 16'h0100, 40'h0}, 64);
     expect_value("counter 0", bits_in, 64'hA100000000000000);
     expect_known("outputs known after accesses");

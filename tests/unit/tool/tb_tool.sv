@@ -30,9 +30,17 @@ module tb_tool;
   logic        tx_ctl;
   logic [3:0]  txd;
 
+  // TAG SETTINGS, reset values of the register block
+  logic [15:0] tag_tpid = 16'h8100;
+  logic [2:0]  tag_pcp = 3'd0;
+  logic [47:0] tag_vid = {12'd4, 12'd3, 12'd2, 12'd1};
+  logic        tag_enable = 1'b1;
+  logic        tag_update = 1'b0;
+
   npb_tool dut (
     .core_clk, .core_rst, .core_ready, .tool_enable, .ti_valid, .ti_data, .ti_sop, .ti_eop, .ti_bytes,
     .tx_free, .tx_up, .stat_event, .stat_bytes, .tx_clk, .tx_rst,
+    .tag_tpid, .tag_pcp, .tag_vid, .tag_enable, .tag_update,
     .rgmii_txc(txc), .rgmii_tx_ctl(tx_ctl), .rgmii_txd(txd)
   );
 
@@ -60,42 +68,180 @@ module tb_tool;
     return ~crc;
   endfunction
 
+  // SETTINGS HISTORY
+  // Every set the port may carry, with the time from which a frame may carry it and the
+  // time from which a frame must carry it or a later one.
+  typedef struct packed {
+    logic [15:0] tpid;
+    logic [2:0]  pcp;
+    logic [47:0] vid;
+    logic        enable;
+  } tag_set_t;
+
+  localparam tag_set_t RESET_SET = '{16'h8100, 3'd0, {12'd4, 12'd3, 12'd2, 12'd1}, 1'b1};
+  localparam realtime SETTINGS_BOUND = 2us;
+
+  tag_set_t history [$];
+  realtime  set_earliest [$];
+  realtime  set_due [$];
+  int       frames_by_set [$];
+  int       seen_set = 0;
+  longint   wire_bytes_matched = 0;
+
+  initial begin
+    history.push_back(RESET_SET);
+    set_earliest.push_back(0);
+    set_due.push_back(0);
+    frames_by_set.push_back(0);
+  end
+
+  // Changes the settings with a tag_update pulse, as a commit of the register block does.
+  task automatic commit_settings(input tag_set_t settings);
+    @(posedge core_clk);
+    #1;
+    tag_tpid   <= settings.tpid;
+    tag_pcp    <= settings.pcp;
+    tag_vid    <= settings.vid;
+    tag_enable <= settings.enable;
+    tag_update <= 1'b1;
+    history.push_back(settings);
+    set_earliest.push_back($realtime);
+    set_due.push_back($realtime + SETTINGS_BOUND);
+    frames_by_set.push_back(0);
+    @(posedge core_clk);
+    #1;
+    tag_update <= 1'b0;
+  endtask
+
+  // A core reset returns the register block's settings to their reset values at once and
+  // raises no tag_update, so only the port's own resend can carry them across.
+  task automatic settings_core_reset();
+    tag_tpid   = RESET_SET.tpid;
+    tag_pcp    = RESET_SET.pcp;
+    tag_vid    = RESET_SET.vid;
+    tag_enable = RESET_SET.enable;
+    tag_update = 1'b0;
+    history.push_back(RESET_SET);
+    set_earliest.push_back($realtime);
+    set_due.push_back($realtime + 1s);
+    frames_by_set.push_back(0);
+  endtask
+
+  task automatic settings_core_reset_released();
+    set_due[$] = $realtime + SETTINGS_BOUND;
+  endtask
+
+  // After a tx_clk reset the first frame already carries the committed settings.
+  task automatic settings_tx_reset_released();
+    if (set_due[$] > $realtime) set_due[$] = $realtime;
+  endtask
+
   // EXPECTED FRAMES AT THE PINS, without FCS
   frame_t expected [$];
+  int     expected_source [$];
   bit     optional [$];
   int     serial = 0;
 
+  task automatic clear_expected();
+    expected.delete();
+    expected_source.delete();
+    optional.delete();
+  endtask
+
+  // Frame on the wire after the SFD: DA, SA, tag, the rest, FCS over all of it.
+  function automatic frame_t wire_frame(input frame_t body, input int source,
+                                        input tag_set_t settings);
+    frame_t frame;
+    logic [11:0] vid;
+    logic [31:0] fcs;
+    vid = settings.vid[12 * source +: 12];
+    for (int i = 0; i < 12; i++) frame.push_back(body[i]);
+    if (settings.enable) begin
+      frame.push_back(settings.tpid[15:8]);
+      frame.push_back(settings.tpid[7:0]);
+      frame.push_back({settings.pcp, 1'b0, vid[11:8]});
+      frame.push_back(vid[7:0]);
+    end
+    for (int i = 12; i < body.size(); i++) frame.push_back(body[i]);
+    fcs = crc32(frame);
+    for (int b = 0; b < 4; b++) frame.push_back(fcs[8 * b +: 8]);
+    return frame;
+  endfunction
+
+  // Oldest set a frame started then may carry: none older than the last one sent, and
+  // none older than a set due by then.
+  function automatic int lowest_allowed(input realtime started);
+    int lowest;
+    lowest = seen_set;
+    foreach (history[k]) if (set_due[k] <= started && k > lowest) lowest = k;
+    return lowest;
+  endfunction
+
+  // Index of the settings set that the frame carries, -1 if none allowed fits.
+  function automatic int match_settings(input frame_t body, input int source,
+                                        input frame_t received, input realtime started);
+    int highest;
+    highest = -1;
+    foreach (history[k]) if (set_earliest[k] <= started) highest = k;
+    for (int k = lowest_allowed(started); k <= highest; k++)
+      if (received == wire_frame(body, source, history[k])) return k;
+    return -1;
+  endfunction
+
+  function automatic string first_difference(input frame_t want, input frame_t got);
+    for (int i = 0; i < want.size() && i < got.size(); i++)
+      if (want[i] != got[i])
+        return $sformatf("byte %0d is %02h, %02h expected", i, got[i], want[i]);
+    return $sformatf("%0d bytes, %0d expected", got.size(), want.size());
+  endfunction
+
   // CROSSBAR MODEL
   // Grants a frame only when tx_free covers it, then sends D0 and the frame back to back.
-  // The old FCS is random, so a frame that keeps it fails the receiver's check.
+  // The old FCS is random, so a frame that keeps it fails the receiver's check. Inputs
+  // change 1 ns after the clock edge, so that no scheduling order of the simulator lets
+  // the port sample a beat a cycle early or late.
   bit crossbar_enable = 1;
 
   task automatic offer(input int length, input logic [2:0] flags, input bit may_miss = 0,
-                       input bit discarded = 0);
+                       input bit discarded = 0, input int source = -1,
+                       input bit inner_tags = 0);
     frame_t frame;
     int words;
     logic [63:0] d0;
+    if (source < 0) source = $urandom_range(0, 3);
     for (int i = 0; i < length; i++) frame.push_back(8'($urandom));
     frame[0] = 8'h02;
     frame[6] = 8'(serial >> 8);
     frame[7] = 8'(serial);
+    if (inner_tags) begin
+      frame[12] = 8'h81;
+      frame[13] = 8'h00;
+      frame[16] = 8'h81;
+      frame[17] = 8'h00;
+    end
     serial++;
     words = (length + 7) / 8;
     d0 = '0;
     d0[D0_KIND_HI:D0_KIND_LO]     = KIND_FRAME;
+    d0[D0_SRC_HI:D0_SRC_LO]       = 2'(source);
+    d0[D0_TOOL_HI:D0_TOOL_LO]     = 2'(source + 1);
     d0[D0_LENGTH_HI:D0_LENGTH_LO] = 11'(length);
     d0[D0_OVERLAP]                = flags[0];
     d0[D0_DUPLICATE]              = flags[1];
     d0[D0_TINY]                   = flags[2];
     d0[D0_HASH_HI:D0_HASH_LO]     = $urandom;
 
-    do @(posedge core_clk); while (!(crossbar_enable && !core_rst && int'(tx_free) >= words));
+    do begin
+      @(posedge core_clk);
+      #1;
+    end while (!(crossbar_enable && !core_rst && int'(tx_free) >= words));
 
     if (!discarded) begin
       frame_t body;
       body = frame;
       repeat (4) void'(body.pop_back());
       expected.push_back(body);
+      expected_source.push_back(source);
       optional.push_back(may_miss);
     end
 
@@ -109,6 +255,7 @@ module tb_tool;
       beat = '0;
       for (int b = 0; b < 8; b++) if (8 * w + b < length) beat[8*b +: 8] = frame[8 * w + b];
       @(posedge core_clk);
+      #1;
       if (core_rst) break;
       ti_sop   <= 1'b0;
       ti_data  <= beat;
@@ -116,6 +263,7 @@ module tb_tool;
       ti_bytes <= 3'(length % 8);
     end
     @(posedge core_clk);
+    #1;
     ti_valid <= 1'b0;
     ti_sop   <= 1'b0;
     ti_eop   <= 1'b0;
@@ -136,6 +284,9 @@ module tb_tool;
   int   frames_cut = 0;
   int   optional_missing = 0;
   int   length_on_wire [$];
+  int   gap_log [$];
+  int   set_log [$];
+  realtime frame_started = 0;
 
   always @(posedge txc) begin
     #2;
@@ -150,8 +301,10 @@ module tb_tool;
     if (tx_en_sample) begin
       if (!receiving) begin
         receiving = 1;
+        frame_started = $realtime;
         line_bytes.delete();
         wire_error = 0;
+        gap_log.push_back(gap);
         if (gap < min_gap) min_gap = gap;
         if (gap < 12) check(0, $sformatf("gap of %0d bytes", gap));
       end
@@ -170,8 +323,10 @@ module tb_tool;
 
   task automatic frame_ended();
     frame_t frame;
+    frame_t received;
     logic [31:0] fcs;
     bit preamble_good;
+    int matched;
     preamble_good = line_bytes.size() >= 8;
     for (int i = 0; i < 7 && i < line_bytes.size(); i++) if (line_bytes[i] != 8'h55) preamble_good = 0;
     if (line_bytes.size() >= 8 && line_bytes[7] != 8'hD5) preamble_good = 0;
@@ -186,6 +341,7 @@ module tb_tool;
       frames_cut++;
       return;
     end
+    received = frame;
     fcs = {frame[$], frame[$-1], frame[$-2], frame[$-3]};
     repeat (4) void'(frame.pop_back());
     if (fcs != crc32(frame)) begin
@@ -193,17 +349,39 @@ module tb_tool;
       return;
     end
     frames_good++;
-    while (expected.size() > 0 && expected[0] != frame && optional[0]) begin
+
+    // every byte against the expected frame under each set the port may carry
+    matched = -1;
+    while (expected.size() > 0) begin
+      matched = match_settings(expected[0], expected_source[0], received, frame_started);
+      if (matched >= 0 || !optional[0]) break;
       void'(expected.pop_front());
+      void'(expected_source.pop_front());
       void'(optional.pop_front());
       optional_missing++;
     end
-    if (expected.size() > 0 && expected[0] == frame) begin
+    if (matched >= 0) begin
       void'(expected.pop_front());
+      void'(expected_source.pop_front());
+      void'(optional.pop_front());
+      seen_set = matched;
+      frames_by_set[matched]++;
+      set_log.push_back(matched);
+      wire_bytes_matched += received.size();
+    end else if (expected.size() > 0) begin
+      int lowest;
+      lowest = lowest_allowed(frame_started);
+      check(0, $sformatf("frame of %0d bytes, serial %0d, tap %0d, started %0t: against set %0d %s",
+                         received.size(), {received[6], received[7]}, expected_source[0],
+                         frame_started, lowest,
+                         first_difference(wire_frame(expected[0], expected_source[0],
+                                                     history[lowest]), received)));
+      void'(expected.pop_front());
+      void'(expected_source.pop_front());
       void'(optional.pop_front());
     end else begin
-      check(0, $sformatf("unexpected frame of %0d bytes, serial %0d", frame.size(),
-                         {frame[6], frame[7]}));
+      check(0, $sformatf("unexpected frame of %0d bytes, serial %0d", received.size(),
+                         {received[6], received[7]}));
     end
   endtask
 
@@ -240,20 +418,219 @@ module tb_tool;
     wait (expected.size() == 0 || !crossbar_enable);
     #30us;
     check(expected.size() == 0, $sformatf("%s: %0d frames not sent", phase, expected.size()));
-    expected.delete();
-    optional.delete();
+    clear_expected();
   endtask
 
+  // TX_BYTES counts the frame as sent, tag included, under settings that stay put.
   task automatic expect_sent(input int length, input logic [2:0] flags);
     model[0]++;
-    model[1] += length;
+    model[1] += length + (tag_enable ? 4 : 0);
     for (int f = 0; f < 3; f++) if (flags[f]) model[2 + f]++;
+  endtask
+
+  // TAG SETTINGS UNDER TEST
+  // Every field differs between neighbours, so a frame with a mix matches no set.
+  tag_set_t lane_sets [5] = '{
+    '{16'h8100, 3'd0, {12'd4, 12'd3, 12'd2, 12'd1}, 1'b1},
+    '{16'h88A8, 3'd5, {12'h0C8, 12'h800, 12'hFFE, 12'h065}, 1'b1},
+    '{16'h9100, 3'd7, {12'hFFF, 12'h555, 12'hAAA, 12'h001}, 1'b1},
+    '{16'h5A3C, 3'd2, {12'h123, 12'h456, 12'h789, 12'hABC}, 1'b1},
+    '{16'h88A8, 3'd6, {12'd104, 12'd103, 12'd102, 12'd101}, 1'b0}
+  };
+
+  tag_set_t handshake_sets [4] = '{
+    '{16'h88A8, 3'd3, {12'd104, 12'd103, 12'd102, 12'd101}, 1'b1},
+    '{16'h8100, 3'd4, {12'd204, 12'd203, 12'd202, 12'd201}, 1'b1},
+    '{16'h9100, 3'd1, {12'h0F4, 12'h0F3, 12'h0F2, 12'h0F1}, 1'b0},
+    '{16'hA5C3, 3'd6, {12'hE04, 12'hE03, 12'hE02, 12'hE01}, 1'b1}
+  };
+
+  function automatic int frames_since(input int mark, input int set_index);
+    int count;
+    count = 0;
+    for (int i = mark; i < set_log.size(); i++) if (set_log[i] == set_index) count++;
+    return count;
+  endfunction
+
+  // Tag after byte 11 with the last byte in every lane, each tap's VID, tags on and off.
+  task automatic test_tag_lanes();
+    foreach (lane_sets[s]) begin
+      int aborted_before;
+      int cut_before;
+      int set_index;
+      int long_gaps;
+      string label;
+      string kind;
+      kind = lane_sets[s].enable ? "tagged" : "untagged";
+      label = $sformatf("tag lanes, TPID %04h PCP %0d %s", lane_sets[s].tpid, lane_sets[s].pcp,
+                        kind);
+      commit_settings(lane_sets[s]);
+      set_index = history.size() - 1;
+      #3us;
+      aborted_before = frames_aborted;
+      cut_before = frames_cut;
+      gap_log.delete();
+      for (int n = 0; n < 16; n++) begin
+        offer(64 + n % 8, 3'(n), 0, 0, (n + n / 8 + s) % 4);
+        expect_sent(64 + n % 8, 3'(n));
+      end
+      for (int n = 0; n < 8; n++) begin
+        offer(1993 + n, 3'b000, 0, 0, (n + s) % 4, n % 2);
+        expect_sent(1993 + n, 3'b000);
+      end
+      drain(label);
+      check(frames_by_set[set_index] == 24,
+            $sformatf("%s: %0d of 24 frames carried the set", label, frames_by_set[set_index]));
+      long_gaps = 0;
+      for (int i = 1; i < gap_log.size(); i++) if (gap_log[i] != 12) long_gaps++;
+      check(gap_log.size() == 24 && long_gaps == 0,
+            $sformatf("%s: %0d of %0d gaps in the burst not 12 bytes", label, long_gaps,
+                      gap_log.size() - 1));
+      check(frames_aborted == aborted_before && frames_cut == cut_before,
+            $sformatf("%s: errored frames", label));
+      check_counters(label);
+    end
+  endtask
+
+  // TX_BYTES of a double-tagged 2,000-byte frame, tagged and not.
+  task automatic test_tag_bytes();
+    for (int s = 1; s < 5; s += 3) begin
+      longint bytes_before;
+      longint frames_before;
+      int wanted;
+      wanted = lane_sets[s].enable ? 2004 : 2000;
+      commit_settings(lane_sets[s]);
+      #3us;
+      bytes_before = counter[1];
+      frames_before = counter[0];
+      length_on_wire.delete();
+      offer(2000, 3'b000, 0, 0, 3, 1);
+      expect_sent(2000, 3'b000);
+      drain("2,000-byte frame");
+      check(counter[0] - frames_before == 1 && counter[1] - bytes_before == longint'(wanted),
+            $sformatf("2,000-byte frame: TX_BYTES rose by %0d, %0d expected",
+                      counter[1] - bytes_before, wanted));
+      check(length_on_wire.size() == 1 && length_on_wire[0] == wanted,
+            $sformatf("2,000-byte frame: %0d bytes on the wire, %0d expected",
+                      length_on_wire.size() > 0 ? length_on_wire[0] : -1, wanted));
+      check_counters("2,000-byte frame");
+    end
+  endtask
+
+  // Commits in traffic, one in five two cycles after the one before: each frame carries one
+  // whole set, never an older one than a frame before it, and the new set within the bound.
+  task automatic test_tag_handshake();
+    int first_set;
+    int good_before;
+    int sets_long;
+    int sets_long_seen;
+    longint wire_before;
+    foreach (model[i]) model[i] = counter[i];
+    good_before = frames_good;
+    wire_before = wire_bytes_matched;
+    first_set = history.size();
+    fork
+      begin
+        for (int n = 0; n < 500; n++) begin
+          offer($urandom_range(64, 128), 3'b000);
+          model[0]++;
+        end
+      end
+      begin
+        #5us;
+        for (int c = 0; c < 40; c++) begin
+          case (c % 5)
+            0, 3:    #($urandom_range(4500, 8000) * 1ns);
+            2:       #($urandom_range(200, 1500) * 1ns);
+            4:       #($urandom_range(1500, 4000) * 1ns);
+            default: ;
+          endcase
+          commit_settings(handshake_sets[c % 4]);
+        end
+      end
+    join
+    drain("tag commits in traffic");
+    model[1] += wire_bytes_matched - wire_before;
+    check(frames_good - good_before == 500,
+          $sformatf("tag commits in traffic: %0d of 500 frames good", frames_good - good_before));
+    check(seen_set == history.size() - 1, "tag commits in traffic: last set never sent");
+
+    // every set that stood longer than the bound and a frame was sent
+    sets_long = 0;
+    sets_long_seen = 0;
+    for (int k = first_set; k < history.size() - 1; k++)
+      if (set_earliest[k + 1] - set_earliest[k] > SETTINGS_BOUND + 2us) begin
+        sets_long++;
+        if (frames_by_set[k] > 0) sets_long_seen++;
+      end
+    check(sets_long >= 14 && sets_long_seen == sets_long,
+          $sformatf("tag commits in traffic: %0d of %0d lasting sets sent", sets_long_seen,
+                    sets_long));
+    check_counters("tag commits in traffic");
+  endtask
+
+  // tx_clk reset alone with committed settings: the first frame after it carries them.
+  // Round 0 resets with the settings long settled, round 1 two cycles after a commit and
+  // round 2 commits while tx_clk is in reset.
+  task automatic test_tag_tx_reset();
+    for (int round = 0; round < 3; round++) begin
+      int base_frames;
+      int base_discards;
+      int offered;
+      int mark;
+      int set_index;
+      string label;
+      label = $sformatf("tx_clk reset round %0d", round);
+      if (round == 0) begin
+        commit_settings(handshake_sets[1]);
+        #3us;
+      end
+      foreach (model[i]) model[i] = counter[i];
+      base_frames = int'(counter[0]);
+      base_discards = int'(counter[5]);
+      offered = 0;
+      for (int n = 0; n < 25; n++) begin
+        offer($urandom_range(64, 600), 3'b000, 1);
+        offered++;
+      end
+      wait (receiving);
+      #300;
+      if (round == 1) commit_settings(handshake_sets[3]);
+      tx_rst = 1'b1;
+      #200;
+      check(int'(tx_free) == 0 && !tx_up,
+            $sformatf("%s: tx_free %0d, tx_up %0d while tx_clk is in reset", label, tx_free, tx_up));
+      if (round == 2) commit_settings(handshake_sets[0]);
+      #200;
+      tx_rst = 1'b0;
+      settings_tx_reset_released();
+      set_index = history.size() - 1;
+      mark = set_log.size();
+
+      // a frame granted in the first cycle the port reopens
+      offer(64, 3'b000, 0, 0, round);
+      offered++;
+      for (int n = 0; n < 10; n++) begin
+        offer($urandom_range(64, 300), 3'b000);
+        offered++;
+      end
+      drain(label);
+      check(frames_since(mark, set_index) == 11 && set_log.size() - mark == 11,
+            $sformatf("%s: %0d frames after the reset, %0d with the committed set, 11 expected",
+                      label, set_log.size() - mark, frames_since(mark, set_index)));
+      check(int'(counter[0]) - base_frames + int'(counter[5]) - base_discards == offered,
+            $sformatf("%s: %0d sent and %0d discarded of %0d offered", label,
+                      int'(counter[0]) - base_frames, int'(counter[5]) - base_discards, offered));
+      check(int'(tx_free) == 504, $sformatf("%s: tx_free %0d after the reset drained", label,
+                                            tx_free));
+    end
   endtask
 
   // SCENARIO
   initial begin
     int good_before;
     int base_frames;
+    int base_discards;
     int offered;
 
     foreach (model[i]) model[i] = 0;
@@ -282,9 +659,16 @@ module tb_tool;
     check(int'(tx_free) == 504, $sformatf("tx_free %0d when empty", tx_free));
     check_counters("normal frames");
 
+    // outer tag
+    test_tag_lanes();
+    test_tag_bytes();
+    test_tag_handshake();
+    test_tag_tx_reset();
+
     // tx_clk reset in mid-traffic: sent plus discarded equals offered
     good_before = frames_good;
     base_frames = int'(counter[0]);
+    base_discards = int'(counter[5]);
     offered = 0;
     fork
       begin
@@ -298,16 +682,16 @@ module tb_tool;
         tx_rst = 1'b1;
         #400;
         tx_rst = 1'b0;
+        settings_tx_reset_released();
       end
     join
     #60us;
     check(expected.size() == 0, "frames left after the tx_clk reset");
-    expected.delete();
-    optional.delete();
-    check(counter[5] > 0, "no TX_RESET_DISCARDS after a tx_clk reset in traffic");
-    check(int'(counter[0]) - base_frames + int'(counter[5]) == offered,
+    clear_expected();
+    check(int'(counter[5]) > base_discards, "no TX_RESET_DISCARDS after a tx_clk reset in traffic");
+    check(int'(counter[0]) - base_frames + int'(counter[5]) - base_discards == offered,
           $sformatf("tx_clk reset: %0d sent and %0d discarded of %0d offered",
-                    int'(counter[0]) - base_frames, counter[5], offered));
+                    int'(counter[0]) - base_frames, int'(counter[5]) - base_discards, offered));
     check(frames_good - good_before == int'(counter[0]) - base_frames,
           $sformatf("tx_clk reset: %0d good frames at the pins, TX_FRAMES rose by %0d",
                     frames_good - good_before, int'(counter[0]) - base_frames));
@@ -319,6 +703,7 @@ module tb_tool;
     tx_rst = 1'b1;
     #300;
     tx_rst = 1'b0;
+    settings_tx_reset_released();
     for (int n = 0; n < 5; n++) begin
       offer(300, 3'b001);
       expect_sent(300, 3'b001);
@@ -330,6 +715,8 @@ module tb_tool;
     begin
       int aborted_before;
       int cut_before;
+      int aborted_length;
+      aborted_length = tag_enable ? 2004 : 2000;
       aborted_before = frames_aborted;
       cut_before = frames_cut;
       length_on_wire.delete();
@@ -343,35 +730,43 @@ module tb_tool;
       wait (receiving);
       #6us;
       core_rst = 1'b1;
+      settings_core_reset();
       core_ready = 1'b0;
       crossbar_enable = 0;
       #500;
       core_rst = 1'b0;
+      settings_core_reset_released();
       #30us;
       check(frames_aborted == aborted_before + 1,
             $sformatf("%0d frames ended with TX_ER, 1 expected", frames_aborted - aborted_before));
       check(frames_cut == cut_before, "a frame was cut short by the core reset");
-      check(length_on_wire.size() > 0 && length_on_wire[0] == 2000,
-            $sformatf("aborted frame of %0d bytes on the line_bytes, 2,000 expected",
-                      length_on_wire.size() > 0 ? length_on_wire[0] : -1));
+      check(length_on_wire.size() > 0 && length_on_wire[0] == aborted_length,
+            $sformatf("aborted frame of %0d bytes on the line_bytes, %0d expected",
+                      length_on_wire.size() > 0 ? length_on_wire[0] : -1, aborted_length));
       check(counter[8] == 0, "TX_ABORTS counted before the core is ready");
       core_ready = 1'b1;
       #5us;
       foreach (model[i]) model[i] = 0;
       model[8] = 1;
       check_counters("core reset");
-      expected.delete();
-      optional.delete();
+      clear_expected();
     end
 
-    // traffic after the core reset, starting at once
-    crossbar_enable = 1;
-    for (int n = 0; n < 8; n++) begin
-      offer(64 + 37 * n, 3'b010);
-      expect_sent(64 + 37 * n, 3'b010);
+    // traffic after the core reset, starting at once, with the reset settings
+    begin
+      int mark;
+      mark = set_log.size();
+      crossbar_enable = 1;
+      for (int n = 0; n < 8; n++) begin
+        offer(64 + 37 * n, 3'b010, 0, 0, n % 4);
+        expect_sent(64 + 37 * n, 3'b010);
+      end
+      drain("after the core reset");
+      check_counters("after the core reset");
+      check(set_log.size() - mark == 8 && frames_since(mark, history.size() - 1) == 8,
+            $sformatf("after the core reset: %0d of 8 frames with the reset settings",
+                      frames_since(mark, history.size() - 1)));
     end
-    drain("after the core reset");
-    check_counters("after the core reset");
 
     // disabled port: frames taken at full rate, none at the pins, tx_free never charged
     begin
@@ -487,7 +882,7 @@ module tb_tool;
   end
 
   initial begin
-    #5ms;
+    #10ms;
     $display("tool: %0d passed, %0d failed (time-out)", passed, failed + 1);
     $fatal(1, "time-out");
   end
