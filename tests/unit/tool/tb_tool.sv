@@ -414,8 +414,9 @@ module tb_tool;
     for (int i = 10; i < 16; i++) check(counter[i] == 0, $sformatf("%s: counter %0d set", phase, i));
   endtask
 
+  // A frame that never comes ends the wait after 1 ms, so the report names the phase.
   task automatic drain(input string phase);
-    wait (expected.size() == 0 || !crossbar_enable);
+    for (int t = 0; t < 1000 && expected.size() != 0 && crossbar_enable; t++) #1us;
     #30us;
     check(expected.size() == 0, $sformatf("%s: %0d frames not sent", phase, expected.size()));
     clear_expected();
@@ -531,14 +532,14 @@ module tb_tool;
     first_set = history.size();
     fork
       begin
-        for (int n = 0; n < 500; n++) begin
+        for (int n = 0; n < 1500; n++) begin
           offer($urandom_range(64, 128), 3'b000);
           model[0]++;
         end
       end
       begin
         #5us;
-        for (int c = 0; c < 40; c++) begin
+        for (int c = 0; c < 120; c++) begin
           case (c % 5)
             0, 3:    #($urandom_range(4500, 8000) * 1ns);
             2:       #($urandom_range(200, 1500) * 1ns);
@@ -551,8 +552,8 @@ module tb_tool;
     join
     drain("tag commits in traffic");
     model[1] += wire_bytes_matched - wire_before;
-    check(frames_good - good_before == 500,
-          $sformatf("tag commits in traffic: %0d of 500 frames good", frames_good - good_before));
+    check(frames_good - good_before == 1500,
+          $sformatf("tag commits in traffic: %0d of 1,500 frames good", frames_good - good_before));
     check(seen_set == history.size() - 1, "tag commits in traffic: last set never sent");
 
     // every set that stood longer than the bound and a frame was sent
@@ -563,17 +564,18 @@ module tb_tool;
         sets_long++;
         if (frames_by_set[k] > 0) sets_long_seen++;
       end
-    check(sets_long >= 14 && sets_long_seen == sets_long,
+    check(sets_long >= 40 && sets_long_seen == sets_long,
           $sformatf("tag commits in traffic: %0d of %0d lasting sets sent", sets_long_seen,
                     sets_long));
     check_counters("tag commits in traffic");
   endtask
 
   // tx_clk reset alone with committed settings: the first frame after it carries them.
-  // Round 0 resets with the settings long settled, round 1 two cycles after a commit and
-  // round 2 commits while tx_clk is in reset.
+  // Round 0 resets with the settings long settled, round 1 two cycles after a commit,
+  // round 2 commits while tx_clk is in reset, and rounds 3 to 8 reset while one word is
+  // in flight and a second commit waits behind it, 0 to 10 cycles after the first.
   task automatic test_tag_tx_reset();
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 9; round++) begin
       int base_frames;
       int base_discards;
       int offered;
@@ -596,6 +598,11 @@ module tb_tool;
       wait (receiving);
       #300;
       if (round == 1) commit_settings(handshake_sets[3]);
+      if (round >= 3) begin
+        commit_settings(handshake_sets[round % 2]);
+        repeat (2 * (round - 3)) @(posedge core_clk);
+        commit_settings(handshake_sets[2 + round % 2]);
+      end
       tx_rst = 1'b1;
       #200;
       check(int'(tx_free) == 0 && !tx_up,
@@ -608,7 +615,7 @@ module tb_tool;
       mark = set_log.size();
 
       // a frame granted in the first cycle the port reopens
-      offer(64, 3'b000, 0, 0, round);
+      offer(64, 3'b000, 0, 0, round % 4);
       offered++;
       for (int n = 0; n < 10; n++) begin
         offer($urandom_range(64, 300), 3'b000);
@@ -883,6 +890,7 @@ module tb_tool;
 
   initial begin
     #10ms;
+    $display("time-out with %0d frames expected", expected.size());
     $display("tool: %0d passed, %0d failed (time-out)", passed, failed + 1);
     $fatal(1, "time-out");
   end
