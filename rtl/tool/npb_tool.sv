@@ -227,19 +227,22 @@ module npb_tool #(
 `endif
 
   // FREE WORDS
-  logic [10:0] committed_words;
+  // The held words and the margin are taken from the room first, so the used-word count
+  // meets one subtraction on its way to the register. A negative result reads as zero.
+  logic        held_words;
+  logic        flush_words;
+  logic [10:0] room;
+  logic [10:0] free_words;
 
-  logic held_words;
-  logic flush_words;
-
-  assign held_words      = held_valid && !discarding;
-  assign flush_words     = flush_valid && !discarding;
-  assign committed_words = 11'(wr_used) + 11'(held_words) + 11'(flush_words) + 11'(FREE_MARGIN);
+  assign held_words  = held_valid && !discarding;
+  assign flush_words = flush_valid && !discarding;
+  assign room        = 11'(512 - FREE_MARGIN) - 11'(held_words) - 11'(flush_words);
+  assign free_words  = room - 11'(wr_used);
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) tx_free <= '0;
-    else if (!wr_open || committed_words >= 11'd512) tx_free <= '0;
-    else tx_free <= 10'(11'd512 - committed_words);
+    else if (!wr_open || free_words[10]) tx_free <= '0;
+    else tx_free <= free_words[9:0];
   end
 
   assign tx_up = wr_open;
@@ -361,6 +364,9 @@ module npb_tool #(
   logic        crossed_bytes_valid;
   logic [10:0] crossed_bytes;
 
+  // frame_bytes reaches 2,004 with the tag, within the 11-bit amount. One frame takes at
+  // least 88 tx_clk cycles and a round trip about ten, so the 16-bit accumulator holds
+  // at most two frames.
   npb_event_cross #(.EVENTS(6), .COUNT_BITS(4), .AMOUNT_BITS(11), .ACCUMULATOR_BITS(16)) events (
     .src_clk         (tx_clk),
     .src_event       (tx_event),
@@ -388,6 +394,8 @@ module npb_tool #(
   logic [6:0] outstanding;
   logic [6:0] suspect;
   logic [7:0] discards;
+  logic [7:0] discards_less;      // less the one strobed now
+  logic [7:0] released;           // lost frames and suspects turned discards, a cycle late
   logic [6:0] outstanding_next;
   logic [6:0] suspect_next;
 
@@ -421,6 +429,7 @@ module npb_tool #(
       awaiting_marker <= 1'b0;
       outstanding     <= '0;
       suspect         <= '0;
+      released        <= '0;
       discards        <= '0;
     end else begin
       if (closing) begin
@@ -435,10 +444,13 @@ module npb_tool #(
           awaiting_marker <= 1'b0;
         end
       end
-      discards <= discards - 8'(discards != '0) + 8'(lost)
-                + ((marker && awaiting_marker && !closing) ? 8'(suspect_next) : 8'd0);
+      released <= 8'(lost) + ((marker && awaiting_marker && !closing) ? 8'(suspect_next) : 8'd0);
+      discards <= discards_less + released;
     end
   end
+
+  // The zero test runs beside the decrement, not in front of it.
+  assign discards_less = discards == '0 ? 8'd0 : discards - 8'd1;
 
   // COUNTERS
   assign stat_event = {6'd0, disabled_discard, crossed_event[4], 2'b00, discards != '0,
