@@ -328,17 +328,43 @@ Testbench                         What it checks
                                   good frame (each frame counted once), and a core reset in
                                   mid-frame. Every counter is compared, and ``RX_FRAMES`` less
                                   ``RX_RESET_DROPS`` against the frames delivered.
-``tests/unit/tool``               Crossbar model that grants on ``tx_free``, RGMII receiver
-                                  model that checks preamble, SFD, FCS, gap and TX_ER. Frames of
+``tests/unit/tool``               Crossbar model that grants on ``tx_free``, RGMII receiver model
+                                  that checks preamble, SFD, FCS, gap and TX_ER and compares
+                                  every byte of a frame with one built apart under each set of
+                                  tag settings the port may carry at the frame's start. Frames of
                                   64 to 2,000 bytes with flags, a 12-byte gap at full rate, a
                                   ``tx_clk`` reset in traffic (sent plus discarded equals
                                   offered, ``tx_free`` recovers), a core reset during a
                                   2,000-byte frame (ended with TX_ER at full length, one
-                                  ``TX_ABORTS`` after ``core_ready``), and a disabled port
-                                  (30 frames taken in under 100 us with nothing at the pins,
+                                  ``TX_ABORTS`` after ``core_ready``), and a disabled port (30
+                                  frames taken in under 100 us with nothing at the pins,
                                   ``tx_free`` held at 504, the bit changed in mid-frame both
-                                  ways, 40 sent and discarded frames interleaved, every
-                                  counter compared).
+                                  ways, 40 sent and discarded frames interleaved, every counter
+                                  compared). For the outer tag, frames of 64 to 71 and 1,993 to
+                                  2,000 bytes from every tap under five settings (TPID 0x8100,
+                                  0x88A8, 0x9100 and 0x5A3C, PCP 0 to 7, tags off), each burst
+                                  with 12-byte gaps only, and a double-tagged 2,000-byte frame
+                                  counted as 2,004 bytes in ``TX_BYTES``. Then 120 commits among
+                                  1,500 frames, one in five two cycles after the one before,
+                                  where every frame carries one whole set, none older than the
+                                  frame before, and the newest set from 2 us after its
+                                  ``tag_update``. Nine ``tx_clk`` resets in traffic follow, with
+                                  the settings settled, a commit just before the reset, one
+                                  during it, and a commit waiting behind a word in flight. The
+                                  frame granted in the first cycle of the reopening and the ten
+                                  after it must carry the committed set. The frames after the
+                                  core reset must carry the reset values, which reach the port
+                                  without a ``tag_update``. The tag checks were seen to fail on
+                                  planted faults: DEI set, TPID bytes swapped, an FCS that skips
+                                  the tag, the VID chosen by D0's tool field, ``TX_BYTES``
+                                  without the tag, a 13-byte gap, the word sent before the port's
+                                  copy holds the new settings, the TPID taken after the preamble
+                                  starts, the TPID half of the word not held, no resend after a
+                                  core reset or after a ``tx_clk`` reset, and a ``tx_clk`` copy
+                                  reset to 0x8100 that is not sent again. Removing only the MAC's
+                                  wait for the first word after a ``tx_clk`` reset changed
+                                  nothing at the pins, because the word lands before the reopened
+                                  FIFO can hand over a frame.
 ================================  ===============================================================
 
 Each testbench was seen to fail on a planted fault: an 11-byte gap, no TX_ER on an abort,

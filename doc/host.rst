@@ -248,13 +248,30 @@ host model and an MDIO PHY model. It checks:
 * counters against a model count: random events from every unit, every counter of every
   unit in the same cycle every 10 cycles and every 7 cycles, reads under load, and a counter
   carried into its high word while both words are read, with events fired in the very
-  cycle of the host read slot.
+  cycle of the host read slot,
+* the tag registers: reset values, readback masked to the fields (``TAG_TPID`` 0xFFFF,
+  ``TAG_CONTROL`` 0xF7, each ``TAG_VIDk`` 0xFFF), ``tag_*`` unchanged by writes and loaded
+  with one cycle of ``tag_update`` in the cycle of ``cfg_commit``, a commit without tag
+  writes that reloads the same settings, tag writes made after ``COMMIT`` and before
+  ``cfg_commit`` taken by that commit, and the reset values on ``tag_*`` from the fourth
+  cycle of a core reset (the reset's distribution to the host) and after the sweep's commit,
+  with one ``tag_update``. A monitor checks in every cycle that ``tag_*`` change only with
+  ``tag_update`` and that ``tag_update`` comes with every ``cfg_commit`` and with no other
+  cycle. ``VERSION`` reads 0x00020000.
+
+The tag checks were seen to fail on planted faults: a TPID that follows the shadow, bit 3 of
+``TAG_CONTROL`` kept, VID reset values one low, an active TPID without reset, no
+``tag_update``, the old ``VERSION``, and an active PCP without reset (also unknown in the
+four-state run). On the RTL of this revision one check fails, because ``tag_*`` and
+``tag_update`` follow ``cfg_commit`` by one cycle instead of coming in its cycle.
 
 The longest request-to-acknowledge time of a read seen in the run is 122 ns, sampled on
-``core_clk``. A short four-state run on Icarus checks that every output is known in reset
-and after it, and makes a first read, write and counter read. The asynchronous resets act
-on an edge in simulation, so a testbench must let ``core_rst`` and ``spi_cs_n`` rise from
-unknown (in the device both act on their level). Out-of-context timing is recorded in the
-run record of the host block. Not done: a gate-level run. The simulation model of the RAM
-returns the old word when a read meets a write of the same word, so the unit testbench
-cannot show what the delayed host read slot prevents.
+``core_clk``. A short four-state run on Icarus checks that every output, ``tag_*`` included,
+is known in reset and after it, and makes a first read, write, ``TAG_TPID`` read and counter
+read. Icarus 13.0 found an unknown bit in one concatenation of all the outputs although each
+part tested alone was known, so the run tests the tag outputs in a second call. The
+asynchronous resets act on an edge in simulation, so a testbench must let ``core_rst`` and
+``spi_cs_n`` rise from unknown (in the device both act on their level). Out-of-context
+timing is recorded in the run record of the host block. Not done: a gate-level run. The
+simulation model of the RAM returns the old word when a read meets a write of the same word,
+so the unit testbench cannot show what the delayed host read slot prevents.
