@@ -113,8 +113,9 @@ module tb_tool;
     tag_update <= 1'b0;
   endtask
 
-  // A core reset returns the register block's settings to their reset values at once and
-  // raises no tag_update, so only the port's own resend can carry them across.
+  // A core reset returns the register block's settings to their reset values. Unlike the
+  // register block's sweep, the testbench raises no tag_update after it, so only the port's
+  // own resend can carry them across.
   task automatic settings_core_reset();
     tag_tpid   = RESET_SET.tpid;
     tag_pcp    = RESET_SET.pcp;
@@ -123,7 +124,7 @@ module tb_tool;
     tag_update = 1'b0;
     history.push_back(RESET_SET);
     set_earliest.push_back($realtime);
-    set_due.push_back($realtime + 1s);
+    set_due.push_back($realtime + 1s);   // until the reset ends
     frames_by_set.push_back(0);
   endtask
 
