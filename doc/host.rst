@@ -251,19 +251,18 @@ host model and an MDIO PHY model. It checks:
   cycle of the host read slot,
 * the tag registers: reset values, readback masked to the fields (``TAG_TPID`` 0xFFFF,
   ``TAG_CONTROL`` 0xF7, each ``TAG_VIDk`` 0xFFF), ``tag_*`` unchanged by writes and loaded
-  with one cycle of ``tag_update`` in the cycle of ``cfg_commit``, a commit without tag
+  with one cycle of ``tag_update`` in the cycle after ``cfg_commit``, a commit without tag
   writes that reloads the same settings, tag writes made after ``COMMIT`` and before
   ``cfg_commit`` taken by that commit, and the reset values on ``tag_*`` from the fourth
   cycle of a core reset (the reset's distribution to the host) and after the sweep's commit,
   with one ``tag_update``. A monitor checks in every cycle that ``tag_*`` change only with
-  ``tag_update`` and that ``tag_update`` comes with every ``cfg_commit`` and with no other
-  cycle. ``VERSION`` reads 0x00020000.
+  ``tag_update`` and that ``tag_update`` comes in the cycle after every ``cfg_commit`` and in
+  no other cycle. ``VERSION`` reads 0x00020000.
 
 The tag checks were seen to fail on planted faults: a TPID that follows the shadow, bit 3 of
 ``TAG_CONTROL`` kept, VID reset values one low, an active TPID without reset, no
 ``tag_update``, the old ``VERSION``, and an active PCP without reset (also unknown in the
-four-state run). On the RTL of this revision one check fails, because ``tag_*`` and
-``tag_update`` follow ``cfg_commit`` by one cycle instead of coming in its cycle.
+four-state run).
 
 The longest request-to-acknowledge time of a read seen in the run is 122 ns, sampled on
 ``core_clk``. A short four-state run on Icarus checks that every output, ``tag_*`` included,

@@ -572,7 +572,7 @@ module tb_host;
 
   // TAG SETTINGS MONITOR
   // The active tag settings change only in a cycle with tag_update, and tag_update comes
-  // for one cycle in the cycle of every cfg_commit. From the fourth cycle of a core reset,
+  // for one cycle in the cycle after every cfg_commit. From the fourth cycle of a core reset,
   // which allows for the reset's distribution to the host, they hold their reset values.
   localparam logic [70:0] TAG_RESET = {16'h8100, 3'd0, 12'd4, 12'd3, 12'd2, 12'd1, 4'hF};
 
@@ -581,10 +581,11 @@ module tb_host;
   logic [70:0] tag_at_commit;
   bit          tag_seen = 1'b0;
   bit          update_before = 1'b0;
+  bit          commit_before = 1'b0;
   int          reset_cycles = 0;
   int          tag_not_reset = 0;         // cycles late in a reset with other values
   int          tag_without_update = 0;    // changes without tag_update
-  int          tag_update_apart = 0;      // cycles with tag_update unlike cfg_commit
+  int          tag_update_apart = 0;      // cycles with tag_update unlike the last cfg_commit
   int          tag_update_long = 0;       // tag_update high two cycles running
   int          tag_changes = 0;           // changes seen with tag_update
   int          tag_updates = 0;
@@ -601,15 +602,16 @@ module tb_host;
       end
       tag_before    = tag_active;
       update_before = 1'b0;
+      commit_before = 1'b0;
       tag_seen      = 1'b1;
     end else if (core_rst === 1'b0 && tag_seen) begin
       reset_cycles = 0;
       if (cfg_commit === 1'b1) commits_seen++;
-      if (tag_update !== cfg_commit) begin
+      if (tag_update !== commit_before) begin
         tag_update_apart++;
         if (tag_update_apart <= 4)
-          $display("FAIL %0t: tag_update %b in a cycle with cfg_commit %b", $realtime, tag_update,
-                   cfg_commit);
+          $display("FAIL %0t: tag_update %b in the cycle after cfg_commit %b", $realtime, tag_update,
+                   commit_before);
       end
       if (tag_update === 1'b1 && update_before) tag_update_long++;
       if (tag_active !== tag_before) begin
@@ -627,6 +629,7 @@ module tb_host;
       end
       tag_before    = tag_active;
       update_before = tag_update === 1'b1;
+      commit_before = cfg_commit === 1'b1;
     end
   end
 

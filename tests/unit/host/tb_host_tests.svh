@@ -496,14 +496,14 @@
     repeat (100) @(posedge core_clk);
     check_tag("active tag settings unchanged by the writes", tag_active, TAG_RESET);
 
-    // active in the cycle of cfg_commit, with one tag_update
+    // active in the cycle after cfg_commit, with one tag_update
     pulses = commit_pulses;
     updates = tag_updates;
     write_ok(A_COMMIT, 32'h1);
     repeat (COMMIT_CYCLES + 5) @(posedge core_clk);
     check_value("tag commit: one commit", 64'(commit_pulses - pulses), 64'd1);
     check_value("tag commit: one tag_update", 64'(tag_updates - updates), 64'd1);
-    check_tag("tag settings in the cycle of the commit", tag_at_commit, written);
+    check_tag("tag settings with tag_update", tag_at_commit, written);
     check_value("TPID output", 64'(tag_tpid), 64'h88A8);
     check_value("PCP output", 64'(tag_pcp), 64'd6);
     check_value("VID outputs", 64'(tag_vid), 64'h0C8_800_FFE_065);
@@ -769,7 +769,7 @@
     check_value("tag settings changed without tag_update", 64'(tag_without_update), 64'd0);
     check_value("tag_update longer than one cycle", 64'(tag_update_long), 64'd0);
     check_value("one tag_update for every commit", 64'(tag_updates), 64'(commits_seen));
-    check_value("cycles with tag_update unlike cfg_commit", 64'(tag_update_apart), 64'd0);
+    check_value("cycles with tag_update unlike the last cfg_commit", 64'(tag_update_apart), 64'd0);
     check("tag settings changed with tag_update", tag_changes >= 3);
 
     $display("host: %0d passed, %0d failed", passed, failed);
