@@ -1,4 +1,6 @@
 import heapq
+import math
+import struct
 from collections import defaultdict
 from dataclasses import dataclass, field
 
@@ -34,7 +36,7 @@ RESERVE_SLACK_NS = 20000            # released cells may wait this long beyond t
 QUEUE_WORDS = 512
 STALL_GUARD_NS = 3000               # tx_clk reset against a release queue entry
 QUEUE_CLEAR_NS = 60000              # a queue is empty this long after its last entry
-TOOL_BACKLOG_LIMIT = 4692           # burst tolerance with 2,000-byte frames
+TOOL_BACKLOG_LIMIT = 4628           # burst tolerance with 2,000-byte frames
 TOOL_BYTE_NS = 8.0
 RELEASE_LATENCY_NS = 2000
 # A frame meets the tool enable bit when its D0 reaches the tool port, at most a full
@@ -46,6 +48,50 @@ TAP_SWITCH_NS = 1000                # tap enable bit against the start of a fram
 # in flight (two grants of 250 words fit the 504 words it offers).
 GRANT_AHEAD_BYTES = 4096 + 2 * 2000
 QUEUE_ENTRY_MAX_WORDS = 251
+
+# OUTER TAG
+TAG_BYTES = 4
+PARK_NS = 3000                      # every parser finishes a 2,000-byte frame in hand
+STREAM_NS = 400                     # 31 core_clk cycles of the commit stream
+SWEEP_NS = 2000                     # reset values swept and committed after a core reset
+CROSSING_NS = 2000                  # active settings reach every tool port
+# A frame starts on its tool's wire at most the release latency and a full backlog after
+# the model emits it, so the window of a settings change is that much longer than the
+# time the new settings need to land.
+TAG_BACKLOG_NS = TOOL_BACKLOG_LIMIT * TOOL_BYTE_NS + RELEASE_LATENCY_NS
+
+
+@dataclass
+class TagChange:
+    start: float                    # commit write or core reset starts
+    landed: float                   # new settings surely at every tool port
+    old: dict
+    new: dict
+    kind: str
+
+    @property
+    def end(self):
+        return self.landed + TAG_BACKLOG_NS
+
+
+def tag_enabled(settings, tool):
+    return bool(settings[regs.TAG_CONTROL] >> (regs.TAG_ENABLE_SHIFT + tool) & 1)
+
+
+def settings_at(changes, time):
+    """Tag settings the model gives a frame emitted at time."""
+    settings = regs.tag_defaults()
+    for change in changes:
+        if change.start <= time:
+            settings = change.new
+    return settings
+
+
+def tag_bytes(settings, tap):
+    """Bytes 12 to 15 of a frame tagged with these settings for its arrival tap."""
+    pcp = settings[regs.TAG_CONTROL] & regs.TAG_PCP_MASK
+    vid = settings[regs.tag_vid_register(tap)] & regs.TAG_VID_MASK
+    return struct.pack("!HH", settings[regs.TAG_TPID], pcp << 13 | vid)
 
 
 class Ambiguous(Exception):
@@ -63,7 +109,7 @@ def frame_cells(length):
 @dataclass
 class Output:
     tool: int
-    data: bytes
+    data: bytes                     # as received on the tap
     time: float
     optional: bool = False
     chains: list = field(default_factory=list)
@@ -79,6 +125,12 @@ class Output:
     departs: float = 0.0
     instance: int = 0
     stalled: bool = False
+    sent: bytes = b""               # as sent on the tool's wire, outer tag included
+    tap: int = -1
+
+    def __post_init__(self):
+        if not self.sent:
+            self.sent = self.data
 
 
 @dataclass
@@ -189,6 +241,15 @@ class Result:
     aborts_allowed: list
     end: int
     notes: list
+    tag_lines: list = field(default_factory=list)   # (tool, from ns, to ns, old, new)
+    tag_changes: list = field(default_factory=list)
+
+    def as_sent(self, tool, tap, data, time):
+        """A frame emitted at time for tool, as the model would expect it on the wire."""
+        settings = settings_at(self.tag_changes, time)
+        if not tag_enabled(settings, tool):
+            return bytes(data)
+        return pk.add_outer_tag(data, *struct.unpack("!HH", tag_bytes(settings, tap)))
 
     def ordered_frames(self):
         return self.outputs
@@ -244,6 +305,8 @@ class Broker:
         self.queue_demands = defaultdict(list)      # (tap, tool) -> (time, words, kind)
         self.known_tool = defaultdict(int)          # fragments whose tool the parser knew
         self.unfragmented_offered = defaultdict(int)
+        self.tag_changes = []
+        self.parse_commits = set()                  # COMMIT writes that change key or map
 
     # TAP TIMING
 
@@ -405,7 +468,8 @@ class Broker:
         # tool between the window's end and that time is refused.
         for tool, start, end in self.scenario.overloads:
             routed = [a for a in arrivals if start <= a.end <= end and self._tool_of(a) == tool]
-            drained = start + sum(len(a.data) + 20 for a in routed) * TOOL_BYTE_NS \
+            extra = 20 + TAG_BYTES * tag_enabled(self._tag_settings(start), tool)
+            drained = start + sum(len(a.data) + extra for a in routed) * TOOL_BYTE_NS \
                 + GRANT_AHEAD_BYTES * TOOL_BYTE_NS + TIMER_MARGIN_NS
             for arrival in arrivals:
                 if end < arrival.end <= drained and self._tool_of(arrival) == tool:
@@ -518,18 +582,20 @@ class Broker:
 
     # OUTPUTS AND CHAINS
 
-    def _emit(self, tool, data, time, optional, flags=(False, False, False), from_owner=False):
+    def _emit(self, tool, data, time, optional, tap, flags=(False, False, False),
+              from_owner=False):
         # frames that wait out a tx_clk reset in a queue or an owner list are sent after it
         windowed = self._in_window("tx", time) and not self._stalled(time)
         output = Output(tool, bytes(data), time, optional or windowed
                         or self._in_window("core", time), serial=self.serial, flags=flags,
-                        from_owner=from_owner)
+                        from_owner=from_owner, tap=tap)
         output.stalled = self._stalled(time)
         self.serial += 1
         for earliest, latest, tools in self.tool_switches:
             if tools >> tool & 1 and (earliest - TOOL_SWITCH_BEFORE_NS <= time
                                       <= latest + TOOL_SWITCH_AFTER_NS):
                 raise Ambiguous("frame for tool %d near a change of its enable bit" % tool)
+        output.sent = self._tagged(tool, tap, data, time)
         certain = not output.optional
         if not self.tool_enable >> tool & 1:
             # the crossbar still streams the frame, and the tool port drops it
@@ -541,7 +607,7 @@ class Broker:
             return output
         self.outputs.append(output)
         self.counters.add("tool", tool, "TX_FRAMES", certain=certain)
-        self.counters.add("tool", tool, "TX_BYTES", len(data), certain=certain)
+        self.counters.add("tool", tool, "TX_BYTES", len(output.sent), certain=certain)
         if from_owner:
             self.counters.add("tool", tool, "TX_OWNER_FRAMES", certain=certain)
         for name, flag in zip(("TX_OVERLAP_FRAMES", "TX_DUPLICATE_FRAMES", "TX_TINY_FRAMES"),
@@ -653,11 +719,15 @@ class Broker:
     def run(self):
         self._reset_windows()
         arrivals = self._arrivals()
-        self._overload_setup(arrivals)
         writes = self._access_events()
+        self._tag_timeline(writes)
+        self._overload_setup(arrivals)
         for start, latest, access in writes:
             if access.address == regs.COMMIT or access.address in (
                     regs.HOLD_TIMEOUT, regs.REASM_TIMEOUT, regs.TINY_THRESHOLD):
+                if access.address == regs.COMMIT and id(access) not in self.parse_commits:
+                    # a commit of tag settings alone parks the parsers but hashes alike
+                    continue
                 for arrival in arrivals:
                     if access.address != regs.COMMIT and not self._is_fragment(arrival):
                         continue
@@ -784,14 +854,14 @@ class Broker:
                                                         "frame", size))
                 self.counters.add("parser", tap, "RELEASE_QUEUE_DROPS", certain=False)
                 self.counters.add("parser", tap, "UNFRAGMENTED", certain=False)
-                output = self._emit(tool, arrival.data, arrival.end, True)
+                output = self._emit(tool, arrival.data, arrival.end, True, tap)
                 self._flow_chain(parsed.flow_tuple, tap, tool, output)
                 return
             if not self._queue_entry(tap, tool, (size + 7) // 8 + 1, arrival.end):
                 self.counters.add("parser", tap, "RELEASE_QUEUE_DROPS", certain=certain)
                 return
             self.counters.add("parser", tap, "UNFRAGMENTED", certain=certain)
-            output = self._emit(tool, arrival.data, arrival.end, uncertain)
+            output = self._emit(tool, arrival.data, arrival.end, uncertain, tap)
             self._flow_chain(parsed.flow_tuple, tap, tool, output)
             return
         if uncertain:
@@ -1022,7 +1092,7 @@ class Broker:
         lossy = fragment.lossy or context.uncertain
         self.counters.add("owner", context.owner, "FRAGMENTS_RELEASED", certain=not lossy)
         fragment.output = self._emit(context.tool, fragment.arrival.data, now, lossy,
-                                     fragment.flags, from_owner=True)
+                                     fragment.arrival.tap, fragment.flags, from_owner=True)
         fragment.output.source = fragment.arrival.tap
         fragment.output.owner = context.owner
         fragment.output.arrival = fragment.arrival.end
@@ -1030,6 +1100,98 @@ class Broker:
         fragment.output.reserve = fragment.reserve
         fragment.output.instance = context.instance
         self._chain(("datagram", context.instance, fragment.arrival.tap), fragment.output)
+
+    # OUTER TAG
+
+    def _tag_timeline(self, writes):
+        """Every change of the active tag settings, by COMMIT or by core reset.
+
+        Writes take effect in the main loop at their latest end, but a frame emitted after
+        a commit write has started may already carry the new settings, so the changes are
+        found ahead of that loop from the writes and core resets in the same order."""
+        events = [(latest, 0, index, ("write", access, start))
+                  for index, (start, latest, access) in enumerate(writes)]
+        events += [(reset.time, 0, -1 - index, ("core_reset", reset, reset.time))
+                   for index, reset in enumerate(self.scenario.resets) if reset.domain == "core"]
+        events.sort(key=lambda e: (e[0], e[1], e[2]))
+        defaults = regs.tag_defaults()
+        shadow, active = dict(defaults), dict(defaults)
+        parse_default = (tuple(key_registers(DEFAULT_KEY)), tuple(regs.map_words(Config().tool_map)))
+        parse_shadow = [list(parse_default[0]), list(parse_default[1])]
+        parse_active = parse_default
+        for time, _, _, (kind, item, start) in events:
+            if kind == "core_reset":
+                if active != defaults:
+                    self.tag_changes.append(TagChange(
+                        start, time + item.duration + SWEEP_NS + CROSSING_NS, active,
+                        dict(defaults), "core"))
+                shadow, active = dict(defaults), dict(defaults)
+                parse_shadow = [list(parse_default[0]), list(parse_default[1])]
+                parse_active = parse_default
+                continue
+            address, value = item.address, item.value
+            if address in regs.TAG_MASKS:
+                shadow[address] = regs.tag_field(address, value)
+            elif regs.KEY_BASE <= address < regs.KEY_BASE + 11:
+                parse_shadow[0][address - regs.KEY_BASE] = value
+            elif regs.MAP_BASE <= address < regs.MAP_BASE + 16:
+                parse_shadow[1][address - regs.MAP_BASE] = value
+            elif address == regs.COMMIT and value & 1:
+                committed = (tuple(parse_shadow[0]), tuple(parse_shadow[1]))
+                if committed != parse_active:
+                    self.parse_commits.add(id(item))
+                parse_active = committed
+                if shadow != active:
+                    self.tag_changes.append(TagChange(
+                        start, time + PARK_NS + STREAM_NS + CROSSING_NS, active, dict(shadow),
+                        "commit"))
+                active = dict(shadow)
+        for before, after in zip(self.tag_changes, self.tag_changes[1:]):
+            if after.start <= before.end:
+                raise Ambiguous("two tag settings changes within one window")
+        for change in self.tag_changes:
+            for kind, _, low, high, _ in self.windows:
+                if kind == "tx" and low <= change.end and change.start <= high:
+                    raise Ambiguous("tag settings change near a tx_clk reset")
+            for tool in range(4):
+                if not (tag_enabled(change.old, tool) and tag_enabled(change.new, tool)):
+                    continue
+                values = [(tag_bytes(change.old, tap), tag_bytes(change.new, tap))
+                          for tap in range(4)]
+                for tap, pair in enumerate(values):
+                    others = {v for other, p in enumerate(values) if other != tap for v in p}
+                    if pair[0] != pair[1] and set(pair) & others:
+                        raise Ambiguous("tags of two taps meet in one settings change")
+
+    def _tag_settings(self, time):
+        return settings_at(self.tag_changes, time)
+
+    def _tagged(self, tool, tap, data, time):
+        # A frame emitted before the change starts may leave after it, inside the window,
+        # and one emitted after the start leaves after it. So the choice below is exact
+        # outside every window.
+        for change in self.tag_changes:
+            if (tag_enabled(change.old, tool) != tag_enabled(change.new, tool)
+                    and change.start - TAG_BACKLOG_NS <= time <= change.end):
+                raise Ambiguous("frame for tool %d near a change of its tag enable" % tool)
+        settings = self._tag_settings(time)
+        if not tag_enabled(settings, tool):
+            return bytes(data)
+        return pk.add_outer_tag(data, *struct.unpack("!HH", tag_bytes(settings, tap)))
+
+    def _tag_lines(self):
+        lines = []
+        for change in self.tag_changes:
+            for tool in range(4):
+                if not (tag_enabled(change.old, tool) and tag_enabled(change.new, tool)):
+                    continue
+                for tap in range(4):
+                    old, new = tag_bytes(change.old, tap), tag_bytes(change.new, tap)
+                    line = (tool, int(math.floor(change.start)), int(math.ceil(change.end)),
+                            old.hex(), new.hex())
+                    if old != new and line not in lines:
+                        lines.append(line)
+        return lines
 
     # LOAD CHECK
 
@@ -1039,7 +1201,7 @@ class Broker:
             backlog, clock, worst, departs, drained = 0.0, 0.0, 0.0, 0.0, -1e18
             for output in sorted((o for o in self.outputs if o.tool == tool),
                                  key=lambda o: (self._effective(o.time), o.serial)):
-                wire = (len(output.data) + 20) * TOOL_BYTE_NS
+                wire = (len(output.sent) + 20) * TOOL_BYTE_NS
                 time = self._effective(output.time)
                 departs = max(departs, time) + wire
                 output.departs = departs
@@ -1058,7 +1220,7 @@ class Broker:
                                     % tool)
                 backlog = max(0.0, backlog - (time - clock) / TOOL_BYTE_NS)
                 clock = time
-                backlog += len(output.data) + 20
+                backlog += len(output.sent) + 20
                 worst = max(worst, backlog)
             overloaded = any(tool == window[0] for window in self.overload_windows)
             if worst > TOOL_BACKLOG_LIMIT and not (self.scenario.lossy or overloaded):
@@ -1122,7 +1284,8 @@ class Broker:
             # scenarios that never write CONTROL keep their expected files unchanged
             for tool in range(4):
                 del counters[("tool", tool, "TX_DISABLED_DISCARDS")]
-        return Result(ordered, counters, sums, chains, self.aborts_allowed, end, self.notes)
+        return Result(ordered, counters, sums, chains, self.aborts_allowed, end, self.notes,
+                      self._tag_lines(), self.tag_changes)
 
     def _order(self, chains):
         successors = defaultdict(set)

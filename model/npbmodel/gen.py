@@ -17,6 +17,7 @@ US = 1000
 SETUP_START = 10 * US
 TRAFFIC_START = 100 * US
 TAP_MACS = ["02:00:00:00:00:%02x" % (0x10 + k) for k in range(4)]
+TAG_WRITE_SPACING = 3 * US
 
 
 def wire_ns(frame):
@@ -135,6 +136,19 @@ class Builder:
         self.scenario.write(time, address, value)
         self.access_time = time + 12 * US
 
+    def tags(self, tpid=None, pcp=0, vids=None, enables=0xF, time=None):
+        """Tag registers written back to back and committed; the COMMIT write's time."""
+        time = self.access_time if time is None else time
+        writes = [] if tpid is None else [(regs.TAG_TPID, tpid)]
+        writes.append((regs.TAG_CONTROL, pcp | enables << regs.TAG_ENABLE_SHIFT))
+        writes += [(regs.tag_vid_register(tap), vid) for tap, vid in enumerate(vids or ())]
+        writes.append((regs.COMMIT, 1))
+        for index, (address, value) in enumerate(writes):
+            self.scenario.write(time + index * TAG_WRITE_SPACING, address, value)
+        commit = time + (len(writes) - 1) * TAG_WRITE_SPACING
+        self.access_time = commit + 12 * US
+        return commit
+
     # CONTENT
 
     def payload(self, length):
@@ -224,6 +238,8 @@ def line_rate_min(long):
                 "tool shares at their limit", 101, long)
     b.scenario.ppm = [100, -100, 60, -60]
     b.setup(hold_us=40, reasm_us=50)
+    # the untagged rate run: every tool at its full untagged share
+    b.tags(enables=0)
     blocks = 2000 if long else 16
     flows = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
     open_datagrams = {}
@@ -679,11 +695,16 @@ def _datagram_burst(b, start, owners=range(4)):
         b.send((index + 1) % 4, f[1], start + 31 * US + index * 6 * US)
 
 
+# Tag settings other than the reset values, committed before the traffic of a reset scenario
+RESET_TAGS = dict(tpid=pk.TPID_STAG, pcp=5, vids=(101, 102, 103, 104))
+
+
 def reset_core(long):
     b = Builder("reset_core", "core_clk reset alone in mid-traffic, host access right after",
                 112, long)
     b.setup(hold_us=60, reasm_us=100)
     b.write(regs.SCRATCH, 0x12345678)
+    b.tags(**RESET_TAGS)
     reset_time = TRAFFIC_START + (400 if long else 100) * US
     _light_traffic(b, TRAFFIC_START, reset_time + 150 * US)
     _datagram_burst(b, TRAFFIC_START + 10 * US)
@@ -694,6 +715,9 @@ def reset_core(long):
     b.write(regs.SCRATCH, 0x0BADF00D)
     b.scenario.check(b.access_time, regs.SCRATCH, 0x0BADF00D)
     b.scenario.check(b.access_time + 12 * US, regs.ID, regs.ID_VALUE)
+    # reset values until the host writes the tag settings again
+    b.scenario.check(b.access_time + 24 * US, regs.TAG_TPID, regs.TAG_TPID_DEFAULT)
+    b.tags(time=b.access_time + 36 * US, tpid=0x9100, pcp=3, vids=(301, 302, 303, 304))
     _datagram_burst(b, end_of_reset + 100 * US)
     return b.finish()
 
@@ -701,6 +725,7 @@ def reset_core(long):
 def reset_tx(long):
     b = Builder("reset_tx", "tx_clk reset alone in mid-traffic, frames right after", 113, long)
     b.setup(hold_us=60, reasm_us=100)
+    b.tags(**RESET_TAGS)
     reset_time = TRAFFIC_START + (400 if long else 100) * US
     _light_traffic(b, TRAFFIC_START, reset_time + 120 * US)
     _datagram_burst(b, TRAFFIC_START + 10 * US)
@@ -713,6 +738,7 @@ def reset_rx(long):
     b = Builder("reset_rx", "rx_clk reset of tap 1 alone in mid-traffic, a frame right after",
                 114, long)
     b.setup(hold_us=60, reasm_us=100)
+    b.tags(**RESET_TAGS)
     reset_time = TRAFFIC_START + (400 if long else 100) * US
     _light_traffic(b, TRAFFIC_START, reset_time - 5 * US)
     flow = b.flow(2)
@@ -732,6 +758,7 @@ def reset_spi(long):
                 115, long)
     b.setup(hold_us=60, reasm_us=100)
     b.write(regs.SCRATCH, 0x600DCAFE)
+    b.tags(**RESET_TAGS)
     cut_at = TRAFFIC_START + 50 * US
     _light_traffic(b, TRAFFIC_START, cut_at + (600 if long else 150) * US)
     b.write(regs.SCRATCH, 0xDEADBEEF, cut_at)
@@ -874,7 +901,7 @@ def generate(function, long, out):
 def _check_unique(result):
     seen = set()
     for output in result.outputs:
-        key = (output.tool, output.data)
+        key = (output.tool, output.sent)
         if key in seen:
             raise RuntimeError("two expected frames at tool %d are identical" % output.tool)
         seen.add(key)

@@ -360,6 +360,12 @@ def ethernet_ip(payload, version, vlans=(), dst="02:00:00:00:00:01",
     return ethernet(dst, src, ethertype, payload, vlans, pad=pad, good_fcs=good_fcs)
 
 
+def add_outer_tag(frame, tpid, tci):
+    """The frame with a tag after its source MAC address and a new FCS over it."""
+    body = bytes(frame[:12]) + struct.pack("!HH", tpid, tci) + bytes(frame[12:-4])
+    return body + fcs(body)
+
+
 def pad_ip_to_frame(size, header_bytes, vlans=0):
     """Transport payload length that makes a frame of size bytes."""
     return size - 14 - 4 * vlans - header_bytes - 4

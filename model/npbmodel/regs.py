@@ -10,9 +10,13 @@ TINY_THRESHOLD = 0x0008
 SCRATCH = 0x000F
 KEY_BASE = 0x0010
 MAP_BASE = 0x0020
+TAG_TPID = 0x0030
+TAG_CONTROL = 0x0031
+TAG_VID_BASE = 0x0032
 COUNTER_BASE = 0x0100
 
 ID_VALUE = 0x4E504231
+VERSION_VALUE = 0x00020000
 CONTROL_DEFAULT = 0xFF
 TAP_ENABLE_MASK = 0x0F
 TOOL_ENABLE_SHIFT = 4
@@ -20,6 +24,15 @@ HOLD_DEFAULT_US = 500
 REASM_DEFAULT_US = 2000
 HOLD_RANGE_US = (1, 500)
 REASM_RANGE_US = (1, 65535)
+
+# OUTER TAG
+TAG_TPID_DEFAULT = 0x8100
+TAG_CONTROL_DEFAULT = 0xF0
+TAG_PCP_MASK = 0x7
+TAG_ENABLE_SHIFT = 4
+TAG_VID_MASK = 0xFFF
+TAG_MASKS = {TAG_TPID: 0xFFFF, TAG_CONTROL: 0xF7, TAG_VID_BASE: 0xFFF, TAG_VID_BASE + 1: 0xFFF,
+             TAG_VID_BASE + 2: 0xFFF, TAG_VID_BASE + 3: 0xFFF}
 
 RX_COUNTERS = ["RX_FRAMES", "RX_BYTES", "RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS",
                "RX_FIFO_DROPS", "RX_ERRORS", "RX_CLOCK_LOSSES", "RX_CUT_FRAMES",
@@ -54,6 +67,23 @@ def key_register(word):
 
 def map_register(row):
     return MAP_BASE + row
+
+
+def tag_vid_register(tap):
+    return TAG_VID_BASE + tap
+
+
+def tag_defaults():
+    """Tag registers at reset, by address."""
+    values = {TAG_TPID: TAG_TPID_DEFAULT, TAG_CONTROL: TAG_CONTROL_DEFAULT}
+    for tap in range(4):
+        values[tag_vid_register(tap)] = tap + 1
+    return values
+
+
+def tag_field(address, value):
+    """A tag register keeps only its fields, and reads back that way."""
+    return value & TAG_MASKS[address]
 
 
 def map_words(tool_map):

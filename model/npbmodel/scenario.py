@@ -101,11 +101,13 @@ def write_expected(scenario, result, path, generator):
         for tool in range(4):
             if result.aborts_allowed[tool]:
                 out.write("A %d\n" % tool)
+        for tool, start, end, old, new in result.tag_lines:
+            out.write("Y %d %d %d %s %s\n" % (tool, start, end, old, new))
         for expected in result.ordered_frames():
             chains = ",".join(str(c) for c in expected.chains) or "-"
             out.write("%s %d %d %s %d %s\n" % ("U" if expected.optional else "T",
                                                expected.tool, len(expected.chains), chains,
-                                               len(expected.data), _hex(expected.data)))
+                                               len(expected.sent), _hex(expected.sent)))
         for (kind, index, name), (low, high) in sorted(result.counters.items(),
                                                        key=lambda item: regs.counter_address(
                                                            *item[0])):

@@ -60,7 +60,7 @@ def test_unfragmented_goes_to_mapped_tool():
     assert count(result, "rx", 2, "RX_FRAMES") == 1
     assert count(result, "rx", 2, "RX_BYTES") == len(frame)
     assert count(result, "parser", 2, "UNFRAGMENTED") == 1
-    assert count(result, "tool", tool, "TX_BYTES") == len(frame)
+    assert count(result, "tool", tool, "TX_BYTES") == len(frame) + 4
     assert count(result, "tool", tool, "TX_OWNER_FRAMES") == 0
 
 
@@ -233,6 +233,7 @@ def test_commit_changes_the_tool():
 
 def test_commit_during_a_frame_is_refused():
     s = scenario([(0, 250 * US + 500, plain())])
+    s.write(240 * US, regs.MAP_BASE, 0x55555555)
     s.write(250 * US, regs.COMMIT, 1)
     with pytest.raises(broker.Ambiguous):
         broker.run(s)

@@ -4,6 +4,7 @@ import pathlib
 import pytest
 
 from npbmodel import gen
+from npbmodel import packet as pk
 from npbmodel.scenario import read_lines
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
@@ -42,7 +43,7 @@ def parse_stimulus(path):
     return frames
 
 
-def parse_expected(path):
+def parse_expected(path, tag_lines=None):
     outputs, counters, sums = [], {}, []
     for fields in read_lines(path):
         kind = fields[0]
@@ -62,6 +63,13 @@ def parse_expected(path):
         elif kind == "S":
             assert int(fields[2]) == len(fields) - 3
             sums.append((int(fields[1]), fields[3:]))
+        elif kind == "Y":
+            assert len(fields) == 6 and 0 <= int(fields[1]) < 4
+            assert int(fields[2]) <= int(fields[3])
+            assert all(len(value) == 8 for value in fields[4:]) and fields[4] != fields[5]
+            if tag_lines is not None:
+                tag_lines.append((int(fields[1]), int(fields[2]), int(fields[3]),
+                                  bytes.fromhex(fields[4]), bytes.fromhex(fields[5])))
         else:
             assert kind == "A" and len(fields) == 2
     return outputs, counters, sums
@@ -87,7 +95,10 @@ def test_case_format(name):
     frames = parse_stimulus(folder / "stimulus.txt")
     outputs, counters, sums = parse_expected(folder / "expected.txt")
     sent = set(frames)
-    assert all(data in sent for _, _, _, data in outputs)
+    for _, _, _, data in outputs:
+        # a tool sends the frame as received, or with one outer tag and a new FCS
+        untagged = data[:12] + data[16:-4]
+        assert data in sent or (pk.fcs_ok(data) and untagged + pk.fcs(untagged) in sent)
     per_tool = [[o for o in outputs if o[1] == tool] for tool in range(4)]
     for tool_outputs in per_tool:
         assert len({o[3] for o in tool_outputs}) == len(tool_outputs)
