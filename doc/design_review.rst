@@ -316,8 +316,11 @@ Found during the design
      - low
      - The model's limit is the specification's figure for 2,000-byte frames, 4,628
        bytes once the transmit FIFO's margin of 8 words is counted.
-     - Open. The reference model now refuses exact scenarios whose backlog exceeds 4,692
-       bytes, the figure before that margin, 64 bytes too high.
+     - Fixed. The reference model refuses an exact scenario whose backlog, outer tag
+       included, exceeds 4,628 bytes. No committed scenario, short or long, needed a change
+       for it: the largest backlog is 4,413 bytes (``review_group_append``).
+       ``tests/model/test_tags.py`` (the limit, and a tagged share 16 bytes over it refused
+       while 4,628 bytes pass).
    * - C9
      - A value above a timeout's field is read two ways. The host block clamps the whole
        32-bit word (0x200 written to ``HOLD_TIMEOUT`` gives 500), while the reference model

@@ -35,7 +35,8 @@ The model has four parts.
 * ``broker``: the receive MACs, parsers, owners and tool ports at the level of frames and
   counters. It processes frames in order of the end of their last byte on the tap, which
   stands for their arrival anywhere inside the device.
-* ``gen``: the scenarios and the file writer.
+* ``gen``: the scenarios and the file writer, with the scenarios of ``review``, ``design``
+  and ``tags`` beside it.
 
 The reference broker does not model cycles. Every outcome that depends only on frame
 contents, arrival order and configuration is predicted exactly. Outcomes that depend on
@@ -116,6 +117,50 @@ Owner rules
   the model's estimate, and the model refuses a scenario only when a sure request meets
   another one. The reserve cells are taken from no pool.
 
+Outer tag
+~~~~~~~~~
+
+* A tool whose tag enable is set in the active settings sends each frame with four bytes
+  after byte 11: ``TAG_TPID``, then the PCP, DEI 0 and the VID of the tap on which the frame
+  arrived, and a new FCS over the tagged frame. A fragment released by another slice's
+  owner keeps its own arrival tap. ``TX_BYTES`` counts the frame as sent.
+* The tag registers keep only their fields (``TAG_TPID`` 15:0, ``TAG_CONTROL`` 7:4 and 2:0,
+  ``TAG_VIDk`` 11:0) and are shadow copies. A ``COMMIT`` write with bit 0 set makes them
+  active, and a core reset returns shadow and active copies to their reset values. A tx_clk
+  reset leaves the settings as committed.
+* The model gives a frame the settings in force when it emits the frame (the end of its
+  arrival, or its release by the owner). A change counts from the start of its ``COMMIT``
+  write or core reset.
+* Every tool's backlog is counted with the tag, 24 byte times besides the frame on a tagged
+  tool, so a scenario whose tagged share leaves the burst tolerance is refused as an
+  untagged one is.
+
+A frame emitted before a change starts may wait in its tool's backlog and start after it,
+and one emitted after the start may still leave with the old settings. The window of a
+change therefore runs from its start to the time the new settings have surely reached the
+tool ports, plus the release latency and the largest backlog. A frame that starts outside
+the window carries what the model gave it, and inside it either set is accepted through the
+``Y`` lines (expected.txt, below):
+
+=====================================================  ==========================
+Part of the window after the start of the change       Value
+=====================================================  ==========================
+``COMMIT`` write, to its latest end                    10 us, later if queued
+Parsers finishing a 2,000-byte frame in hand           3 us
+Commit stream, 31 ``core_clk`` cycles                  0.4 us
+Core reset instead of the write                        its length and 2 us
+Settings crossing to every tool port                   2 us
+Release latency                                        2 us
+Largest backlog (4,628 bytes at 1 Gb/s)                37.0 us
+=====================================================  ==========================
+
+The model refuses a frame for a tool whose tag enable changes, from 39 us before the start
+of the change to the end of its window, because its length would change. It also refuses two
+changes whose windows overlap, a change whose window meets a tx_clk reset window, and a
+change in which a tap's old or new tag equals another tap's, which would make the ``Y``
+lines ambiguous. A ``COMMIT`` that changes only tag settings does not change any frame's
+hash, so frames may be parsed during it.
+
 Exact and conserved outcomes
 ----------------------------
 
@@ -130,7 +175,7 @@ Margin                                                 Value
 =====================================================  ==========================
 Fragments of one datagram arriving on two taps         5 us apart
 Fragment against the close of its context              10 us beyond the window
-Frame parse against a ``COMMIT`` write                 3 us beyond the window
+Frame parse against a key or map ``COMMIT``            3 us beyond the window
 Fragment parse against another timer or threshold      3 us beyond the window
 Holding contexts per parser and owner                  at most 13 of 15
 Held cells per parser and owner                        at most 204 of 240
@@ -255,6 +300,12 @@ Line                                             Meaning
                                                  or bad FCS), which the testbench discards.
                                                  Without this line an aborted frame is an
                                                  error
+``Y <tool> <from> <to> <old> <new>``             window of a tag settings change at ``tool``
+                                                 for the frames of one arrival tap: ``old``
+                                                 and ``new`` are frame bytes 12 to 15 (TPID
+                                                 and TCI, 8 hex digits) under the settings
+                                                 before and after it, ``from`` and ``to`` in
+                                                 ns. See below
 ``T <tool> <k> <c1>,...,<ck> <n> <b0> ...``      frame of ``n`` bytes (hex, FCS included) that
                                                  must leave ``tool``, member of the ``k`` order
                                                  chains listed. ``k`` is 0 and the list is
@@ -282,6 +333,16 @@ The testbench checks the tool ports as follows.
 * At the end every ``T`` line is matched. In a scenario without ``A`` lines each tool
   has sent exactly ``TX_FRAMES`` frames.
 
+``Y`` lines come after the ``A`` lines and ahead of every frame line. A frame that ``tool``
+starts (first preamble byte on the wire) within ``from`` to ``to`` ns and whose bytes 12
+to 15 equal ``old`` or ``new`` of a ``Y`` line of that tool matches a ``T`` or ``U`` line
+when the two are equal after bytes 12 to 15 of both have been replaced by ``new`` wherever
+they equal ``old`` or ``new``. For each tool and pair of ``old`` and ``new``, once a frame
+inside the window has carried ``new``, a later frame carrying ``old`` is a mismatch.
+Outside every window the bytes must be exact. The model writes one ``Y`` line per tool and
+arrival tap whose tag changes, for every ``COMMIT`` write that changes the active tag
+settings and for every core reset that returns them to their reset values.
+
 Order chains
 ~~~~~~~~~~~~
 
@@ -303,14 +364,16 @@ Scenarios
 ---------
 
 Each scenario has a short variant, committed, of at most a few hundred frames, and a long
-variant for release runs. Tool shares include preamble and gap.
+variant for release runs. Tool shares include preamble, gap and the outer tag. Every tool
+is tagged with the reset settings unless the scenario says otherwise.
 
 ==================  ============================================================================
 Scenario            What it checks
 ==================  ============================================================================
 ``line_rate_min``   64-byte frames back to back on all four taps (offsets +100, -100, +60 and
                     -60 ppm), half of them two-fragment datagrams spread over the four owners,
-                    each tool fed a quarter of every tap, so 100% of its line rate
+                    each tool fed a quarter of every tap, so 100% of its line rate. Every tag
+                    enable is cleared first, because a tagged tool carries only 84/88 of it
 ``skew_530``        full skew: every fragment goes to owner 0 in 530-byte frames (IPv4 with a
                     4-byte option), four later fragments on one tap and the first fragment
                     66 us later on another, each tap at 74%. A source's held and waiting
@@ -347,8 +410,13 @@ Scenario            What it checks
                     context credits hold, none ever completes, and after the hold timeout
                     full-skew traffic must pass exactly
 ``reset_core``      core_clk reset in mid-traffic, register writes starting in the first cycle
-                    after it, a scratch read-back and the ID register
-``reset_tx``        tx_clk reset in mid-traffic, datagrams released right after it
+                    after it, a scratch read-back and the ID register. Tag settings TPID
+                    0x88A8, PCP 5 and VIDs 101 to 104 are committed before the traffic, read
+                    back at their reset values after the reset and committed anew (TPID
+                    0x9100, PCP 3, VIDs 301 to 304)
+``reset_tx``        tx_clk reset in mid-traffic, datagrams released right after it with the
+                    committed tag settings (TPID 0x88A8, PCP 5, VIDs 101 to 104), which the
+                    ``reset_rx`` and ``reset_spi`` scenarios commit as well
 ``reset_rx``        rx_clk reset of tap 1 while a frame arrives, a frame starting as the reset
                     ends
 ``reset_spi``       CS_N cuts a write to ``SCRATCH``, a write to ``TINY_THRESHOLD`` starts as
@@ -429,19 +497,41 @@ model alone by ``tests/model/test_design.py``.
   have drained the flow and new flows reach tool 2 exactly and in order. On 80fd259 the
   parsers counted 27, 9, 8 and 9 drops and parser 0 counted 118 uncovered fragments.
 
+Outer tag scenarios
+~~~~~~~~~~~~~~~~~~~
+
+The scenarios of module ``tags`` are short like the design row scenarios, carry their
+description in the files' comment lines and are checked on the model alone by
+``tests/model/test_tags.py``.
+
+* ``tag_frames``: the tag registers are written with bits outside their fields and read
+  back masked. Tools 0 to 2 are tagged with TPID 0x88A8, PCP 6 and VIDs other than the reset
+  values, and tool 3 is untagged. Every tap sends every tool frames with none, one and two
+  tags of their own, a double-tagged 2,000-byte frame leaves a tagged tool at 2,004 bytes
+  and counts so in ``TX_BYTES``, IPv4 and IPv6 fragments are released by another slice's
+  owner with the VID of their own arrival tap, and ``VERSION`` reads 0x00020000.
+* ``tag_commit``: new settings (TPID, PCP, VIDs and tool 3's tag enable) are written to the
+  shadow in traffic and read back, and committed 65 us later, with ``Y`` lines around the
+  commit. Frames between the shadow writes and the commit carry the old settings exactly.
+  Tool 3 gets no frame near the commit, and a datagram held across the commit leaves with
+  the new settings.
+
 The files of all scenarios must stay below 5 MiB together (``tests/model``). The other seven
 scenarios of this module use frames of 64 to 72 bytes wherever their case allows it, because
 the committed scenarios had used 4.19 MB of the earlier 4 MiB limit. ``tool_overload`` needs
 about 100 KB of frames at full load to fill the release queues, 0.75 MB in its two files,
-and the limit was raised to 5 MiB for it; the scenarios now take 4.94 MB.
+and the limit was raised to 5 MiB for it. The outer tag adds four bytes to every expected
+frame, and the two tag scenarios keep to small frames, so the scenarios now take 5.16 MB
+of the 5.24 MB.
 
 Limits of the model
 -------------------
 
 * Timing is not modelled. Release order inside a chain comes from the rules above, and the
   tool load is only checked by a fluid estimate: each tool sends its frames in release
-  order at line rate, its backlog stays within the burst tolerance of 4,692 bytes in exact
-  scenarios, and a released fragment holds its cells until it has left the tool plus 2 us.
+  order at line rate, tag included, its backlog stays within the burst tolerance of 4,628
+  bytes (specification, Tool share) in exact scenarios, and a released fragment holds its
+  cells until it has left the tool plus 2 us.
   Frames held by a tx_clk reset are left out of the backlog, because their queue is
   modelled word by word, and no other frame may reach their tool before they have left.
 * Admission is modelled only in its sure cases. Where drops can occur, fragments are
@@ -450,7 +540,7 @@ Limits of the model
   giants carry a good FCS. A clock loss on a disabled tap, and a change of a tap enable bit
   in a scenario with a core reset, are refused.
 * A change of a tool enable bit is exact only for frames of that tool that the model
-  emits more than 49.5 us (a full backlog, the release latency and 10 us) before the
+  emits more than 49.0 us (a full backlog, the release latency and 10 us) before the
   write starts, or more than 3 us after it has surely ended. Other frames of that tool,
   and a core reset in a scenario that changes the bits, are refused. A discarded frame
   leaves its order chains, and scenarios that write ``CONTROL`` add

@@ -883,7 +883,8 @@ def all_scenarios():
     # imported here because the review module imports this one
     from .design import DESIGN_SCENARIOS
     from .review import REVIEW_SCENARIOS
-    return SCENARIOS + REVIEW_SCENARIOS + DESIGN_SCENARIOS
+    from .tags import TAG_SCENARIOS
+    return SCENARIOS + REVIEW_SCENARIOS + DESIGN_SCENARIOS + TAG_SCENARIOS
 
 
 def generate(function, long, out):
