@@ -11,7 +11,7 @@ run_limit=${TOP_RUN_LIMIT:-1200}
 started=$(date +%s)
 
 # SCENARIO LIST
-cases=tests/cases
+cases=${TOP_CASES:-tests/cases}
 names=()
 coverage=""
 case "${1:-short}" in
@@ -58,14 +58,14 @@ rtl_state="RTL at commit $(git rev-parse --short HEAD 2>/dev/null)"
 git diff --quiet HEAD -- rtl sim 2>/dev/null || rtl_state="$rtl_state with uncommitted changes"
 echo "top: $rtl_state"
 # The binary is rebuilt only when a source or this script is newer than it. Smaller output
-# files let the three compile jobs share the work, and the run-once code is not optimized.
+# files let the compile jobs share the work, and the run-once code is not optimized.
 sources=$("$python" flow/filelist.py) || { echo "top: file list failed"; exit 1; }
 bench="tests/top/tb_pkg.sv tests/top/tb_rgmii_phy.sv tests/top/tb_rgmii_monitor.sv
   tests/top/tb_mdio_phy.sv tests/top/tb_top.sv"
 status=0
 if [ ! -x "$out/obj/tb_top" ] || [ -n "$(find $sources $bench tests/top/run.sh -newer "$out/obj/tb_top")" ]; then
   echo "top: building into $out"
-  verilator --binary --timing -O3 -j 3 --x-assign unique --x-initial unique \
+  verilator --binary --timing -O3 -j "$jobs" --x-assign unique --x-initial unique \
     --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O0 OPT_GLOBAL=-O2" --output-split 8000 \
     --top-module tb_top --Mdir "$out/obj" -o tb_top $coverage \
@@ -86,7 +86,7 @@ echo "top: build step took $(( $(date +%s) - started )) s"
 models="tests/top/tb_pkg.sv tests/top/tb_rgmii_phy.sv tests/top/tb_rgmii_monitor.sv tests/top/tb_loop.sv"
 loop_verdict="FAIL loop: build failed"
 if [ ! -x "$out/loop/tb_loop" ] || [ -n "$(find $models tests/top/run.sh -newer "$out/loop/tb_loop")" ]; then
-  verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module tb_loop --Mdir "$out/loop" -o tb_loop $models > "$out/loop_build.log" 2>&1
 fi
 if [ -x "$out/loop/tb_loop" ]; then

@@ -24,6 +24,43 @@ module tb_loop;
     return data;
   endfunction
 
+  function automatic bytes_t with_tag(input bytes_t data, input logic [31:0] tag);
+    bytes_t copy = new[data.size()](data);
+    logic [31:0] fcs;
+    for (int i = 0; i < 4; i++) copy[12 + i] = tag[31 - 8*i -: 8];
+    fcs = crc32(copy, copy.size() - 4);
+    for (int i = 0; i < 4; i++) copy[copy.size() - 4 + i] = fcs[8*i +: 8];
+    return copy;
+  endfunction
+
+  // The tap frame with a tag after the source address, as a tagged tool sends it.
+  function automatic bytes_t insert_tag(input bytes_t data, input logic [31:0] tag);
+    bytes_t copy = new[data.size() + 4];
+    foreach (data[i]) copy[i < 12 ? i : i + 4] = data[i];
+    return with_tag(copy, tag);
+  endfunction
+
+  function automatic void expect_line(input int number, input bytes_t data);
+    ExpectedFrame line = new();
+    line.line = number;
+    line.tool = 0;
+    line.data = data;
+    board.add_expected(line);
+  endfunction
+
+  function automatic TagWindow tag_window(input int number, input real from_ns, input real to_ns,
+                                          input logic [31:0] old_tag, input logic [31:0] new_tag);
+    TagWindow window = new();
+    window.line    = number;
+    window.tool    = 0;
+    window.from_ns = from_ns;
+    window.to_ns   = to_ns;
+    window.old_tag = old_tag;
+    window.new_tag = new_tag;
+    board.add_window(window);
+    return window;
+  endfunction
+
   // PHY MODEL AGAINST A CENTRE SAMPLER
   logic       start = 1'b0;
   logic       rxc, rx_ctl;
@@ -94,7 +131,12 @@ module tb_loop;
   initial begin
     bytes_t frames [6];
     bytes_t bad;
+    bytes_t largest;
+    bytes_t oversize;
+    bytes_t plain [6];
+    TagWindow window;
     TapFrame tap_frame;
+    TapFrame traced_frame;
     ExpectedFrame line;
     real period;
     int first;
@@ -142,6 +184,51 @@ module tb_loop;
     check(board.good[0] == 5 && board.aborted[0] == 6,
           $sformatf("%0d good and %0d aborted frames, 5 and 6 expected", board.good[0],
                     board.aborted[0]));
+
+    // TAGGED FRAMES
+    // The largest frame of the tool-side link passes and one byte more fails, A line or not.
+    largest = with_tag(make_frame(2004, 20), 32'h8100_0003);
+    expect_line(101, largest);
+    expect_report("tagged frame of 2,004 bytes", 0, largest);
+    check(board.expected[0][$].matched, "tagged frame of 2,004 bytes matched its line");
+    oversize = with_tag(make_frame(2005, 21), 32'h8100_0003);
+    expect_line(111, oversize);
+    expect_report("tagged frame of 2,005 bytes, with a line of its own", 1, oversize);
+    check(!board.expected[0][$].matched, "tagged frame of 2,005 bytes left its line unmatched");
+
+    // Inside a Y window either tag matches a line with either, until the new one has been
+    // sent. Outside it, and for any other tag, the bytes must be exact.
+    for (int i = 0; i < 6; i++) plain[i] = make_frame(96 + 8 * i, 30 + i);
+    window = tag_window(102, $realtime, $realtime + 1.0e6, 32'h8100_0001, 32'h8100_0065);
+    void'(tag_window(103, 0.0, 1.0, 32'h8100_0002, 32'h8100_0066));
+    expect_line(104, with_tag(plain[0], 32'h8100_0065));
+    expect_line(105, with_tag(plain[1], 32'h8100_0001));
+    expect_line(106, with_tag(plain[2], 32'h8100_0001));
+    expect_line(107, with_tag(plain[3], 32'h8100_0065));
+    expect_line(108, with_tag(plain[4], 32'h8100_0002));
+    expect_line(109, with_tag(plain[5], 32'h8100_0001));
+    expect_report("old tag against a new line in the window", 0, with_tag(plain[0], 32'h8100_0001));
+    expect_report("new tag against an old line in the window", 0, with_tag(plain[1], 32'h8100_0065));
+    check(window.new_index == board.received[0] - 1, "window holds the first frame with the new tag");
+    expect_report("old tag after the new one", 1, with_tag(plain[2], 32'h8100_0001));
+    check(board.expected[0][$ - 3].matched, "frame with the old tag after the new one still matched");
+    expect_report("new tag against a new line after the old", 0, with_tag(plain[3], 32'h8100_0065));
+    expect_report("new tag after its window", 1, with_tag(plain[4], 32'h8100_0066));
+    expect_report("third tag in the window", 1, with_tag(plain[5], 32'h8100_0041));
+
+    // A frame of a tap that lost its clock is traced through a tagged tool.
+    traced_frame = new();
+    traced_frame.tap = 1;
+    traced_frame.data = make_frame(180, 40);
+    traced_frame.sent_ns = $realtime;
+    traced[frame_key(traced_frame.data)] = traced_frame;
+    tap_returns[1].push_back($realtime - 100.0);
+    expect_line(110, insert_tag(traced_frame.data, 32'h8100_0002));
+    expect_report("tagged frame of a traced tap", 0, insert_tag(traced_frame.data, 32'h8100_0002));
+    check(board.resume_ns[1].size() == 1 && board.resume_ns[1][0] >= 100.0
+          && board.resume_ns[1][0] < 200.0,
+          $sformatf("tagged frame traced to tap 1, resume %s", board.resume_ns[1].size() == 1
+                    ? $sformatf("%0.1f ns", board.resume_ns[1][0]) : "missing"));
 
     // PHY MODEL
     tap_ppm[0] = 100.0;

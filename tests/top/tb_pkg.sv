@@ -4,6 +4,8 @@ package tb_pkg;
 
   typedef byte unsigned bytes_t [];
 
+  localparam int TOOL_FRAME_LIMIT = 2004;           // tagged 2,000-byte tap frame
+
   // SCENARIO RECORDS
   class TapFrame;
     int     line;
@@ -30,6 +32,19 @@ package tb_pkg;
     int     received_index;
   endclass
 
+  // Y line. Frames that the tool starts in the window may carry the old or the new bytes 12
+  // to 15 (TPID and TCI), and once one has carried the new ones no later one may carry the old.
+  class TagWindow;
+    int          line;
+    int          tool;
+    real         from_ns;
+    real         to_ns;
+    logic [31:0] old_tag;
+    logic [31:0] new_tag;
+    int          new_index = -1;        // first frame with the new tag
+    real         new_ns;
+  endclass
+
   // TAP STIMULUS, READ BY THE PHY MODELS
   real      tap_ppm [4];
   TapFrame  tap_frames [4][$];
@@ -53,6 +68,7 @@ package tb_pkg;
   int       tap_link_downs [4];          // up-to-down transitions sent
 
   // Frames of taps that lose their clock, by length and FCS, to find their tap at a tool.
+  // A tagged tool adds four bytes and a new FCS, so its frames are looked up without them.
   TapFrame  traced [longint];
 
   function automatic longint frame_key(input bytes_t data);
@@ -72,6 +88,21 @@ package tb_pkg;
     return ~crc;
   endfunction
 
+  function automatic logic [31:0] tag_of(input bytes_t data);
+    if (data.size() < 20) return '0;
+    return {data[12], data[13], data[14], data[15]};
+  endfunction
+
+  // The frame without bytes 12 to 15, with its FCS computed again.
+  function automatic bytes_t untagged(input bytes_t data);
+    bytes_t stripped = new[data.size() - 4];
+    logic [31:0] fcs;
+    foreach (stripped[i]) stripped[i] = data[i < 12 ? i : i + 4];
+    fcs = crc32(stripped, stripped.size() - 4);
+    for (int i = 0; i < 4; i++) stripped[stripped.size() - 4 + i] = fcs[8*i +: 8];
+    return stripped;
+  endfunction
+
   function automatic bit fcs_good(input bytes_t data);
     logic [31:0] fcs;
     if (data.size() < 5) return 0;
@@ -87,6 +118,7 @@ package tb_pkg;
     int           passed;
     int           failed;
     ExpectedFrame expected [4][$];
+    TagWindow     windows [4][$];
     int           chain_size [int];     // lines seen per chain while reading
     int           chain_last [int];     // highest rank matched per chain
     int           chain_last_line [int];
@@ -120,11 +152,15 @@ package tb_pkg;
       tool_wire_bytes[tool] += length + 12;
     endfunction
 
+    // A frame is traced by its own length and FCS, or else by those it had before a tool
+    // tagged it, and counts only when its bytes are the tap frame's.
     function void trace_source(bytes_t data, real now);
-      longint key = frame_key(data);
       TapFrame frame;
-      if (!traced.exists(key)) return;
-      frame = traced[key];
+      bytes_t plain = data;
+      if (!traced.exists(frame_key(plain)) && data.size() >= 68) plain = untagged(data);
+      if (!traced.exists(frame_key(plain))) return;
+      frame = traced[frame_key(plain)];
+      if (!same(frame.data, plain)) return;
       while (resume_ns[frame.tap].size() < tap_returns[frame.tap].size())
         resume_ns[frame.tap].push_back(-1.0);
       foreach (tap_returns[frame.tap][i])
@@ -156,6 +192,23 @@ package tb_pkg;
       expected[frame.tool].push_back(frame);
     endfunction
 
+    function void add_window(TagWindow window);
+      windows[window.tool].push_back(window);
+    endfunction
+
+    // The Y lines of the tool whose window holds the start and whose tags hold bytes 12 to 15.
+    function void windows_of(int tool, bytes_t data, real start, ref TagWindow found [$]);
+      logic [31:0] tag = tag_of(data);
+      found.delete();
+      if (data.size() < 20) return;
+      foreach (windows[tool][i]) begin
+        TagWindow window = windows[tool][i];
+        if (start >= window.from_ns && start <= window.to_ns
+            && (tag === window.old_tag || tag === window.new_tag))
+          found.push_back(window);
+      end
+    endfunction
+
     function int expected_count(int tool, bit with_optional);
       int count = 0;
       foreach (expected[tool][i])
@@ -181,22 +234,62 @@ package tb_pkg;
       return 1;
     endfunction
 
+    // Equal once bytes 12 to 15 of both are the window's new tag, with the FCS computed
+    // again. Both tags must be the window's old or new one.
+    static function bit same_in_window(bytes_t line, bytes_t data, TagWindow window);
+      logic [31:0] tag = tag_of(line);
+      if (line.size() != data.size() || line.size() < 20) return 0;
+      if (tag !== window.old_tag && tag !== window.new_tag) return 0;
+      tag = tag_of(data);
+      if (tag !== window.old_tag && tag !== window.new_tag) return 0;
+      for (int i = 0; i < line.size() - 4; i++)
+        if ((i < 12 || i > 15) && line[i] != data[i]) return 0;
+      return 1;
+    endfunction
+
+    static function bit same_under(bytes_t line, bytes_t data, TagWindow applied [$]);
+      if (same(line, data)) return 1;
+      foreach (applied[w]) if (same_in_window(line, data, applied[w])) return 1;
+      return 0;
+    endfunction
+
+    // Once a frame in the window has carried the new tag, the old one is an error.
+    function void check_tag_order(int tool, int index, bytes_t data, real now,
+                                  TagWindow applied [$]);
+      logic [31:0] tag = tag_of(data);
+      foreach (applied[w]) begin
+        TagWindow window = applied[w];
+        if (tag === window.new_tag && window.new_index < 0) begin
+          window.new_index = index;
+          window.new_ns = now;
+        end else if (tag === window.old_tag && window.new_index >= 0) begin
+          fail($sformatf("tool %0d frame %0d at %0.1f ns carries the old tag %08x of expected line %0d after frame %0d at %0.1f ns carried the new tag %08x",
+                         tool, index, now, tag, window.line, window.new_index, window.new_ns,
+                         window.new_tag));
+        end
+      end
+    endfunction
+
     // A frame that was not aborted, matched to the first unmatched line of its tool.
-    // Frames are numbered in wire order at their tool, aborted ones included.
+    // Frames are numbered in wire order at their tool, aborted ones included, and now is the
+    // TXC edge that starts the preamble.
     function void frame_received(int tool, int index, bytes_t data, real now);
       int found = -1;
+      TagWindow applied [$];
       good[tool]++;
       trace_source(data, now);
+      windows_of(tool, data, now, applied);
+      check_tag_order(tool, index, data, now, applied);
       while (first_open[tool] < expected[tool].size() && expected[tool][first_open[tool]].matched)
         first_open[tool]++;
       for (int i = first_open[tool]; i < expected[tool].size(); i++) begin
-        if (!expected[tool][i].matched && same(expected[tool][i].data, data)) begin
+        if (!expected[tool][i].matched && same_under(expected[tool][i].data, data, applied)) begin
           found = i;
           break;
         end
       end
       if (found < 0) begin
-        report_unexpected(tool, index, data, now);
+        report_unexpected(tool, index, data, now, applied);
         return;
       end
       begin
@@ -221,10 +314,15 @@ package tb_pkg;
       end
     endfunction
 
-    function void report_unexpected(int tool, int index, bytes_t data, real now);
+    function void report_unexpected(int tool, int index, bytes_t data, real now,
+                                    TagWindow applied [$]);
       int best = -1;
       int best_prefix = -1;
       string where = "";
+      string windows_named = "";
+      foreach (applied[w])
+        windows_named = {windows_named, w == 0 ? ", bytes 12 to 15 in the tag window of expected line"
+                                                : ",", $sformatf(" %0d", applied[w].line)};
       for (int t = 0; t < 4; t++) begin
         if (t == tool) continue;
         foreach (expected[t][i])
@@ -264,8 +362,14 @@ package tb_pkg;
                               line.data.size());
         end
       end
-      fail($sformatf("tool %0d frame %0d at %0.1f ns: unexpected frame of %0d bytes%s", tool,
-                     index, now, data.size(), where));
+      fail($sformatf("tool %0d frame %0d at %0.1f ns: unexpected frame of %0d bytes%s%s", tool,
+                     index, now, data.size(), where, windows_named));
+    endfunction
+
+    // Longer than the tool-side link carries, with or without an A line.
+    function void oversize_frame(int tool, int index, int length, real now);
+      fail($sformatf("tool %0d frame %0d at %0.1f ns: frame of %0d bytes, longer than the %0d of the tool-side link",
+                     tool, index, now, length, TOOL_FRAME_LIMIT));
     endfunction
 
     function void aborted_frame(int tool, int index, string why, int length, real now);

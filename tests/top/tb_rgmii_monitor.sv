@@ -24,6 +24,7 @@ module tb_rgmii_monitor #(
   int         gap_count = 1000;
   int         short_gap;
   real        frame_start_ns;
+  real        byte_start_ns;
   real        last_rise_ns = -1.0;
   bit         period_reported = 1'b0;
   bit         early_reported = 1'b0;
@@ -45,7 +46,10 @@ module tb_rgmii_monitor #(
     if (short_gap >= 0)
       board.fail($sformatf("tool %0d frame %0d at %0.1f ns: gap of %0d bytes before it", TOOL,
                            board.received[TOOL] - 1, frame_start_ns, short_gap));
-    if (why != "") board.aborted_frame(TOOL, board.received[TOOL] - 1, why, data.size(), frame_start_ns);
+    if (data.size() > TOOL_FRAME_LIMIT)
+      board.oversize_frame(TOOL, board.received[TOOL] - 1, data.size(), frame_start_ns);
+    else if (why != "")
+      board.aborted_frame(TOOL, board.received[TOOL] - 1, why, data.size(), frame_start_ns);
     else board.frame_received(TOOL, board.received[TOOL] - 1, data, frame_start_ns);
   endtask
 
@@ -57,6 +61,7 @@ module tb_rgmii_monitor #(
                            $realtime - last_rise_ns, $realtime));
     end
     last_rise_ns = armed ? $realtime : -1.0;
+    byte_start_ns = $realtime;
     #(SAMPLE_DELAY_NS);
     low_nibble = txd;
     tx_en      = tx_ctl;
@@ -76,7 +81,7 @@ module tb_rgmii_monitor #(
       if (!in_frame) begin
         in_frame       = 1'b1;
         error_seen     = 1'b0;
-        frame_start_ns = $realtime;
+        frame_start_ns = byte_start_ns;
         short_gap      = gap_count < GAP ? gap_count : -1;
         bytes.delete();
       end

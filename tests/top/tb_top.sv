@@ -350,13 +350,32 @@ module tb_top;
               end
             end
           end
-          if (good) good = parse_bytes(tokens, 5, c, frame.data);
+          if (good) good = c <= TOOL_FRAME_LIMIT && parse_bytes(tokens, 5, c, frame.data);
           if (!good) parse_error(path, number, $sformatf("bad %s line", tokens[0]));
           else begin
             frame.line     = number;
             frame.tool     = int'(a);
             frame.optional = tokens[0] == "U";
             board.add_expected(frame);
+          end
+        end
+        "Y": begin
+          TagWindow window = new();
+          longint old_tag, new_tag;
+          bit good = tokens.size() == 6 && parse_dec(tokens[1], a) && a >= 0 && a <= 3
+                     && parse_dec(tokens[2], b) && b >= 0 && parse_dec(tokens[3], c) && c >= b
+                     && tokens[4].len() == 8 && parse_hex(tokens[4], old_tag)
+                     && tokens[5].len() == 8 && parse_hex(tokens[5], new_tag)
+                     && old_tag != new_tag;
+          if (!good) parse_error(path, number, "bad Y line");
+          else begin
+            window.line    = number;
+            window.tool    = int'(a);
+            window.from_ns = real'(b);
+            window.to_ns   = real'(c);
+            window.old_tag = 32'(old_tag);
+            window.new_tag = 32'(new_tag);
+            board.add_window(window);
           end
         end
         "M": begin
