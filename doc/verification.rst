@@ -411,9 +411,9 @@ Scenario            What it checks
                     full-skew traffic must pass exactly
 ``reset_core``      core_clk reset in mid-traffic, register writes starting in the first cycle
                     after it, a scratch read-back and the ID register. Tag settings TPID
-                    0x88A8, PCP 5 and VIDs 101 to 104 are committed before the traffic, read
-                    back at their reset values after the reset and committed anew (TPID
-                    0x9100, PCP 3, VIDs 301 to 304)
+                    0x88A8, PCP 5 and VIDs 101 to 104 are committed before the traffic,
+                    ``TAG_TPID`` reads its reset value after the reset, and new settings
+                    (TPID 0x9100, PCP 3, VIDs 301 to 304) are committed
 ``reset_tx``        tx_clk reset in mid-traffic, datagrams released right after it with the
                     committed tag settings (TPID 0x88A8, PCP 5, VIDs 101 to 104), which the
                     ``reset_rx`` and ``reset_spi`` scenarios commit as well

@@ -1116,7 +1116,8 @@ class Broker:
         events.sort(key=lambda e: (e[0], e[1], e[2]))
         defaults = regs.tag_defaults()
         shadow, active = dict(defaults), dict(defaults)
-        parse_default = (tuple(key_registers(DEFAULT_KEY)), tuple(regs.map_words(Config().tool_map)))
+        parse_default = (tuple(key_registers(DEFAULT_KEY)),
+                         tuple(regs.map_words(Config().tool_map)))
         parse_shadow = [list(parse_default[0]), list(parse_default[1])]
         parse_active = parse_default
         for time, _, _, (kind, item, start) in events:
