@@ -317,8 +317,8 @@ Found during the design
      - The model's limit is the specification's figure for 2,000-byte frames, 4,628
        bytes once the transmit FIFO's margin of 8 words is counted.
      - Fixed. The reference model refuses an exact scenario whose backlog, outer tag
-       included, exceeds 4,628 bytes. No committed scenario, short or long, needed a change
-       for it: the largest backlog is 4,413 bytes (``review_group_append``).
+       included, exceeds 4,628 bytes. No scenario, short, long or rate run, needed a
+       change for it. The largest backlog is 4,413 bytes (``review_group_append``).
        ``tests/model/test_tags.py`` (the limit, and a tagged share 16 bytes over it refused
        while 4,628 bytes pass).
    * - C9
