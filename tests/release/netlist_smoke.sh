@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
-# Usage: tests/release/netlist_smoke.sh [scenario]
+# Usage: tests/release/netlist_smoke.sh [scenario...]
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 python=${PYTHON:-/usr/bin/python3}
 out=build/netlist
-scenario=${1:-line_rate_min}
+# The untagged rate run and a run with the tool tags on.
+scenarios=("$@")
+[ $# -eq 0 ] && scenarios=(line_rate_min tag_frames)
 run_limit=${NETLIST_RUN_LIMIT:-5400}
 seed=${TOP_SEED:-7}
 cells=${YOSYS_ECP5_CELLS:-/usr/local/share/yosys/ecp5}
@@ -18,6 +20,31 @@ for file in common_sim.vh ccu2c_sim.vh; do
   [ -f "$cells/$file" ] || { echo "netlist: $cells/$file not found"; exit 1; }
 done
 mkdir -p "$out"
+
+# SCENARIOS
+# The tool ports tag from reset, and a write of TAG_CONTROL (0x0031) can clear the enables in
+# bits 7:4, so the last such write tells whether a scenario sends tagged frames.
+tagged=0
+for scenario in "${scenarios[@]}"; do
+  stimulus=tests/cases/$scenario/stimulus.txt
+  if [ ! -f "$stimulus" ]; then
+    echo "netlist: no scenario tests/cases/$scenario"
+    exit 1
+  fi
+  if grep -q '^X ' "$stimulus"; then
+    echo "netlist: $scenario resets a domain, which the netlist cannot do"
+    exit 1
+  fi
+  control=$(awk '$1 == "W" && tolower($3) == "0031" { value = $4 } END { print value }' "$stimulus")
+  enables=15
+  [ -n "$control" ] && enables=$(( (16#$control >> 4) & 15 ))
+  printf 'netlist: %s with tool tag enables %x\n' "$scenario" "$enables"
+  [ "$enables" -ne 0 ] && tagged=$((tagged + 1))
+done
+if [ $tagged -eq 0 ]; then
+  echo "netlist: no scenario of ${scenarios[*]} has a tagged tool"
+  exit 1
+fi
 
 # NETLIST
 # The full-size flow passes its own synthesis result. Otherwise the one of make synth is
@@ -84,24 +111,22 @@ built=$(date +%s)
 echo "netlist: build step took $(( built - started )) s"
 
 # RUN
-if [ ! -f "tests/cases/$scenario/stimulus.txt" ]; then
-  echo "netlist: no scenario tests/cases/$scenario"
-  exit 1
-fi
-if grep -q '^X ' "tests/cases/$scenario/stimulus.txt"; then
-  echo "netlist: $scenario resets a domain, which the netlist cannot do"
-  exit 1
-fi
-log=$out/$scenario.log
-timeout "$run_limit" "$out/obj/tb_top" +scenario="tests/cases/$scenario" +mdio \
-  +verilator+seed+$seed > "$log" 2>&1
-status=$?
-score=$(grep -E "^$scenario: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
-grep -m 10 "MISMATCH\|%Error\|%Fatal" "$log" | sed 's/^/    /'
-if [ $status -eq 0 ] && [[ $score =~ \ 0\ failed$ ]]; then
-  echo "PASS $scenario on the netlist: ${score#*: } in $(( $(date +%s) - built )) s"
-  exit 0
-fi
-[ $status -eq 124 ] && echo "netlist: no result after $run_limit s"
-echo "FAIL $scenario on the netlist: exit $status, ${score#*: }"
-exit 1
+failed=0
+for scenario in "${scenarios[@]}"; do
+  log=$out/$scenario.log
+  begin=$(date +%s)
+  timeout "$run_limit" "$out/obj/tb_top" +scenario="tests/cases/$scenario" +mdio \
+    +verilator+seed+$seed > "$log" 2>&1
+  status=$?
+  score=$(grep -E "^$scenario: [0-9]+ passed, [0-9]+ failed$" "$log" | tail -1)
+  grep -m 10 "MISMATCH\|%Error\|%Fatal" "$log" | sed 's/^/    /'
+  if [ $status -eq 0 ] && [[ $score =~ \ 0\ failed$ ]]; then
+    echo "PASS $scenario on the netlist: ${score#*: } in $(( $(date +%s) - begin )) s"
+    continue
+  fi
+  [ $status -eq 124 ] && echo "netlist: no result after $run_limit s"
+  echo "FAIL $scenario on the netlist: exit $status, ${score#*: }"
+  failed=$((failed + 1))
+done
+echo "netlist: ${#scenarios[@]} scenarios, $failed failed, $(( $(date +%s) - built )) s after the build"
+[ $failed -eq 0 ]

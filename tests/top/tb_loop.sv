@@ -213,6 +213,8 @@ module tb_loop;
     expect_report("old tag after the new one", 1, with_tag(plain[2], 32'h8100_0001));
     check(board.expected[0][$ - 3].matched, "frame with the old tag after the new one still matched");
     expect_report("new tag against a new line after the old", 0, with_tag(plain[3], 32'h8100_0065));
+    check(board.window_matched[0] == 2,
+          $sformatf("%0d frames matched through a tag window, 2 expected", board.window_matched[0]));
     expect_report("new tag after its window", 1, with_tag(plain[4], 32'h8100_0066));
     expect_report("third tag in the window", 1, with_tag(plain[5], 32'h8100_0041));
 

@@ -126,6 +126,7 @@ package tb_pkg;
     int           received [4];
     int           good [4];
     int           aborted [4];
+    int           window_matched [4];   // matched only with bytes 12 to 15 replaced
     real          last_activity [4];
     int           first_open [4];       // no unmatched line before this index
 
@@ -295,6 +296,7 @@ package tb_pkg;
       begin
         ExpectedFrame line = expected[tool][found];
         bit in_order = 1;
+        if (!same(line.data, data)) window_matched[tool]++;
         line.matched = 1;
         line.received_index = index;
         foreach (line.chains[c]) begin
@@ -399,8 +401,8 @@ package tb_pkg;
                            t, line.line, line.data.size(), chain_list(line)));
           end
         end
-        $display("tool %0d: %0d good frames, %0d aborted, %0d required lines missing", t,
-                 good[t], aborted[t], missing);
+        $display("tool %0d: %0d good frames, %0d aborted, %0d required lines missing, %0d matched through a tag window",
+                 t, good[t], aborted[t], missing, window_matched[t]);
       end
     endfunction
   endclass
