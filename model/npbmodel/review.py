@@ -1,7 +1,8 @@
 from . import packet as pk
-from .gen import TRAFFIC_START, US, Builder, Datagram
+from .gen import TRAFFIC_START, US, Builder, Datagram, Flow, _colliding_tuple
+from .parser import parse
 from .scenario import Reset
-from .toeplitz import FRAG_KEY, toeplitz
+from .toeplitz import FRAG_KEY, solve_combination, toeplitz, window_matrix
 
 ROUTER_ALERT = b"\x94\x04\x00\x00"              # IHL 6, so 488 data bytes fill 530 bytes
 
@@ -295,5 +296,226 @@ def review_core_reset_tx(long):
     return b.finish()
 
 
+INORDER_SLOT_NS = 556 * 8                       # 530-byte frame, 20 bytes of wire and 6 spare
+
+
+def review_inorder_full(long):
+    b = Builder("review_inorder_full", "full skew with in-order two-fragment datagrams of "
+                "530-byte frames, every fragment its own group", 207, long)
+    per_tap = 500 if long else 2
+    b.scenario.ppm = [50, -50, 100, -100]
+    b.setup(hold_us=100, reasm_us=100)
+    b.scenario.notes = [
+        "Every fragment goes to owner 0. Each tap sends %d two-fragment datagrams of "
+        "530-byte frames," % per_tap,
+        "first fragment first, one frame every 556 byte times (98.9% of line rate), so "
+        "the first fragment",
+        "releases its context and the second hits the parser's table. Each fragment is "
+        "then a group of",
+        "its own, released by owner 0 on the source bus of slice 0 while that slice's tap "
+        "runs at the same",
+        "rate. Datagram n of tap t goes to tool (t + n) mod 4, so every tool takes one "
+        "datagram per slot,",
+        "99.6% of its line rate with a four-byte outer tag. Checks: every fragment "
+        "reaches its tool exact",
+        "and in order behind the flow's earlier frames on its tap, and no fragment is "
+        "dropped at admission",
+        "or lost in the owner. The 6 spare byte times leave room for the tag at the "
+        "tools.",
+    ]
+    flows = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
+    for index in range(per_tap):
+        for tap in range(4):
+            tool = (tap + index) % 4
+            datagram = b.datagram(flows[tap][tool], 2 * 488, 0, options=ROUTER_ALERT)
+            first, second = datagram.split(488)
+            assert len(first) == len(second) == 530
+            slot = TRAFFIC_START + 2 * index * INORDER_SLOT_NS
+            b.send(tap, first, slot, "d%d.%d.0" % (index, tap))
+            b.send(tap, second, slot + INORDER_SLOT_NS, "d%d.%d.1" % (index, tap))
+    return b.finish()
+
+
+def review_stale_placeholder(long):
+    b = Builder("review_stale_placeholder", "fragments whose table entry names another "
+                "datagram's tool, answered by empty groups", 208, long)
+    b.setup(hold_us=100, reasm_us=100)
+    b.scenario.notes = [
+        "Datagrams A and B have equal fragment hashes (owner 2) and flows on tools 0 and "
+        "%d. A's first",
+        "fragment arrives on tap 0 and B's on tap 3, so parser 0's table holds only A, "
+        "and every later",
+        "fragment of B on tap 0 gets tool 0 and a placeholder in release queue (0, 0). "
+        "Three such",
+        "fragments meet the three cases of the owner. B.1 finds B holding, B.3 finds B "
+        "released for",
+        "tool %d, and L, a copy of B.3, comes after B has closed and opens a holding "
+        "context of its",
+        "own, when the table entry is that of datagram A2 (A's key again, first fragment "
+        "on tap 0).",
+        "Each placeholder must be answered at once by an empty group. Frames of A's flow "
+        "follow each",
+        "one in queue (0, 0), five of 1,000 bytes right behind L's, which would overflow "
+        "the queue's",
+        "512 words if L's placeholder waited for its hold timeout. Checks: B.1 leaves in "
+        "B's group,",
+        "B.3 at tool %d outside the flow order, L expires at the hold timeout "
+        "(HOLD_EXPIRIES of owner 2",
+        "is 1), the frames of A's flow are exact and in order, and TX_GROUPS of tool 0 "
+        "counts the empty",
+        "groups. The model cannot time a table entry against the close notice that "
+        "removes it (it",
+        "refuses a fragment parsed within 15 us of that), so B's context is closed by the "
+        "reassembly",
+        "timeout well before L, not raced.",
+    ]
+    owner = 2
+    flow_a = b.flow(0)
+    ident_a = b.ident_for(flow_a, owner)
+    src_b, ident_b = _colliding_tuple(flow_a, ident_a)
+    for port in range(2000, 3000):
+        flow_b = Flow(b, 4, pk.PROTO_UDP, src_b, flow_a.dst, port, flow_a.dport)
+        if flow_b.tool() != 0:
+            break
+    tool_b = flow_b.tool()
+    b.scenario.notes = [note.replace("%d", str(tool_b)) for note in b.scenario.notes]
+    datagram_a = Datagram(flow_a, 2 * 24, ident_a)
+    datagram_b = Datagram(flow_b, 4 * 24, ident_b)
+    a = datagram_a.split(24)
+    bb = datagram_b.split(24)
+    assert parse(a[0]).frag_hash == parse(bb[1]).frag_hash
+
+    # B HOLDING, THEN RELEASED FOR ITS OWN TOOL
+    time = TRAFFIC_START + 10 * US
+    b.send(2, bb[2], time, "B.2")
+    b.send(0, a[0], time + 8 * US, "A.0")
+    b.send(0, bb[1], time + 16 * US, "B.1")
+    b.send(0, flow_a.frame(80), label="A.after1")
+    b.send(3, bb[0], time + 30 * US, "B.0")
+    b.send(0, bb[3], time + 40 * US, "B.3")
+    b.send(0, flow_a.frame(80), label="A.after3")
+    b.send(0, a[1], time + 50 * US, "A.1")
+
+    # B CLOSED, A2 IN THE TABLE
+    later = time + 180 * US
+    second_a = Datagram(flow_a, 2 * 24, ident_a).split(24)
+    b.send(0, second_a[0], later, "A2.0")
+    b.send(0, datagram_b.piece(72, 24, ttl=33), later + 10 * US, "L")
+    for index in range(5):
+        b.send(0, flow_a.frame(1000), label="A.load%d" % index)
+    b.send(0, second_a[1], label="A2.1")
+    return b.finish()
+
+
+def colliding_sources(flow, ident, count):
+    """Sources and identifications of IPv6 datagrams whose fragment hash equals that of
+    (flow, ident). The low word of the source is set freely, and the identification and
+    the source's third word cancel its change, which the hash's linearity allows."""
+    low_columns = window_matrix(FRAG_KEY, 32, offset_bits=96)
+    free_columns = window_matrix(FRAG_KEY, 32, offset_bits=8 * 33) + window_matrix(
+        FRAG_KEY, 32, offset_bits=64)
+    base = int.from_bytes(flow.src, "big")
+    pairs = []
+    for index in range(count):
+        change = 0x01000000 * (index + 1) + index
+        target = 0
+        for j in range(32):
+            if change >> (31 - j) & 1:
+                target ^= low_columns[j]
+        chosen = solve_combination(free_columns, target)
+        assert chosen is not None
+        ident_flip = source_flip = 0
+        for j in chosen:
+            if j < 32:
+                ident_flip |= 1 << (31 - j)
+            else:
+                source_flip |= 1 << (63 - j)
+        src = base ^ change ^ (source_flip << 32)
+        pairs.append((src.to_bytes(16, "big"), ident ^ ident_flip))
+    return pairs
+
+
+def review_collision_skew(long):
+    b = Builder("review_collision_skew", "IPv6 fragments of eight datagrams with one "
+                "fingerprint at full skew, then exact traffic", 209, long)
+    hold_us = 60
+    b.setup(hold_us=hold_us, reasm_us=100)
+    burst_ns = (60 if long else 30) * US
+    per_tap = 2
+    b.scenario.notes = [
+        "Eight IPv6 UDP datagrams have one fragment hash (owner 0), each source's low "
+        "word changed and",
+        "cancelled by the identification. For %d us every tap sends back-to-back "
+        "74-byte later fragments" % (burst_ns // US),
+        "of its own two of them in turn (8 data bytes each, in order), so owner 0 holds "
+        "eight contexts",
+        "on one fingerprint and every fragment meets eight bank hits, at the full-skew "
+        "rate of a minimum",
+        "IPv6 fragment every 17 cycles. The match falls behind, the descriptor queue fills "
+        "up to the 61",
+        "fragments that the context credits allow, and the parsers refuse further "
+        "fragments at admission",
+        "(CONTEXT_REFUSALS). No first fragment comes, so the contexts expire at the "
+        "hold timeout (%d us)." % hold_us,
+        "Every fragment of the burst is optional and the owner's counters are bounds. "
+        "Checks: the S lines",
+        "require that every fragment offered is sent or dropped at admission and that "
+        "every fragment that",
+        "reaches owner 0 is released or expires, so a descriptor lost in the queue fails. "
+        "After the",
+        "expiry each tap holds 13 datagrams of 64-byte frames at owner 0 (13 of its 15 "
+        "context credits)",
+        "and their first fragments follow on the next tap, all exact, so the cells and "
+        "credits of the",
+        "burst must all have returned.",
+    ]
+    base_flow = b.flow(None, version=6)
+    base_ident = 0x4000
+    pairs = colliding_sources(base_flow, base_ident, 4 * per_tap)
+    datagrams = []
+    for src, ident in pairs:
+        flow = Flow(b, 6, pk.PROTO_UDP, src, base_flow.dst, base_flow.sport,
+                    base_flow.dport)
+        datagram = Datagram(flow, 8 * 200, ident)
+        datagrams.append(datagram)
+    hashes = {parse(d.piece(8, 8)).frag_hash for d in datagrams}
+    assert len(hashes) == 1 and hashes.pop() & 3 == 0
+    assert len({parse(d.piece(8, 8)).context_key for d in datagrams}) == len(datagrams)
+
+    # COLLIDING BURST
+    start = TRAFFIC_START + 10 * US
+    stop = start + burst_ns
+    for tap in range(4):
+        b.idle(tap, start)
+        unit = 1
+        while b.next_free[tap] < stop:
+            for own in range(per_tap):
+                frame = datagrams[tap * per_tap + own].piece(8 * unit, 8)
+                assert len(frame) == 74
+                b.send(tap, frame, None, "c%d.%d.%d" % (tap, own, unit))
+            unit += 1
+    burst_end = max(b.next_free)
+    b.scenario.lossy.append((0, start, burst_end + US))
+
+    # EXACT TRAFFIC AFTER THE EXPIRY
+    after = burst_end + (hold_us + 40) * US
+    held = 13
+    firsts = []
+    for tap in range(4):
+        b.idle(tap, after + tap * 700)
+        for index in range(held):
+            datagram = b.datagram(b.flow((tap + index) % 4), 2 * 24, 0)
+            first, second = datagram.split(24)
+            b.send(tap, second, None, "e%d.%d.1" % (tap, index))
+            firsts.append(((tap + 1) % 4, first, "e%d.%d.0" % (tap, index)))
+    time = after + 30 * US
+    for tap, first, label in firsts:
+        b.idle(tap, time)
+        b.send(tap, first, None, label)
+    return b.finish()
+
+
 REVIEW_SCENARIOS = [review_reclaim_long, review_context_credit, review_group_append,
-                    review_table_eviction, review_ipv6_next_header, review_core_reset_tx]
+                    review_table_eviction, review_ipv6_next_header, review_core_reset_tx,
+                    review_inorder_full, review_stale_placeholder,
+                    review_collision_skew]

@@ -190,3 +190,113 @@ def test_core_reset_during_transmission_allows_only_aborts():
     for output in result.outputs:
         assert output.optional == (window[0] <= output.time <= window[1])
     assert sum(not o.optional for o in result.outputs) == 24
+
+
+def test_inorder_datagrams_make_a_group_of_every_fragment():
+    scenario, _, result = run(review.review_inorder_full)
+    frames = labelled(scenario)
+    out = by_data(result)
+    datagrams = len(frames) // 2
+    assert all(parse(data).owner == 0 for data in frames.values())
+    assert all(len(data) == 530 for data in frames.values())
+    assert not any(o.optional for o in result.outputs) and len(result.outputs) == len(frames)
+    for label in (x for x in frames if x.endswith(".0")):
+        first, second = out[frames[label]], out[frames[label[:-1] + "1"]]
+        assert first.tool == second.tool
+        assert [first, second] in chains_with(result, first, second)
+    groups = sum(count(result, "tool", tool, "TX_GROUPS") for tool in range(4))
+    assert groups == len(frames)
+    for tap in range(4):
+        assert count(result, "parser", tap, "TABLE_HITS") == datagrams // 4
+        assert count(result, "parser", tap, "ADMISSION_DROPS_OWNER0") == 0
+    assert count(result, "owner", 0, "FRAGMENTS_RELEASED") == len(frames)
+
+
+def test_inorder_datagrams_keep_every_tagged_tool_within_its_line_rate():
+    scenario = review.review_inorder_full(True)
+    per_tap = {}
+    for frame in scenario.frames:
+        per_tap.setdefault(frame.tap, []).append(frame.time)
+    for tap, times in per_tap.items():
+        gaps = {later - earlier for earlier, later in zip(times, times[1:])}
+        assert gaps == {review.INORDER_SLOT_NS}
+    # a tool takes one datagram of each slot, two tagged frames of 554 byte times
+    assert 2 * (530 + 4 + 20) * 8 <= 2 * review.INORDER_SLOT_NS < 2 * (530 + 20) * 8 * 1.02
+    assert scenario.frames[-1].time - scenario.frames[0].time > 4000 * US
+
+
+def test_stale_placeholders_are_answered_by_empty_groups():
+    scenario, _, result = run(review.review_stale_placeholder)
+    frames = labelled(scenario)
+    out = by_data(result)
+    parsed = {label: parse(data) for label, data in frames.items()}
+    assert parsed["A.0"].fingerprint == parsed["B.1"].fingerprint
+    assert parsed["A.0"].context_key != parsed["B.1"].context_key
+    tool_b = out[frames["B.0"]].tool
+    assert tool_b != 0 and out[frames["A.0"]].tool == 0
+
+    # B.1 finds B holding and leaves in B's group, behind B's first fragment's tap
+    assert out[frames["B.1"]].tool == tool_b
+    assert chains_with(result, out[frames["B.1"]], out[frames["B.0"]]) == [
+        [out[frames["B.1"]], out[frames["B.0"]]]]
+    # B.3 finds B released for its own tool and leaves outside any flow chain
+    assert out[frames["B.3"]].tool == tool_b
+    assert all(out[frames["A.0"]] not in result.chains[c] for c in out[frames["B.3"]].chains)
+    # L finds no context, is held and expires
+    assert frames["L"] not in out
+    assert count(result, "owner", 2, "HOLD_EXPIRIES") == 1
+    assert count(result, "owner", 2, "HOLD_EXPIRED_FRAGMENTS") == 1
+
+    # three placeholders in queue (0, 0) take empty groups
+    assert count(result, "parser", 0, "TABLE_HITS") == 5
+    assert count(result, "parser", 0, "PLACEHOLDERS") == 7
+    assert count(result, "tool", 0, "TX_GROUPS") == 7
+    from_owner = [o for o in result.outputs if o.tool == 0 and o.from_owner]
+    assert len(from_owner) == 4
+
+    # A's flow on tap 0 is one chain through all three, and the load behind L overflows a
+    # blocked queue of 512 words
+    flow = [out[frames[x]] for x in ("A.0", "A.after1", "A.after3", "A.1", "A2.0")
+            + tuple("A.load%d" % k for k in range(5)) + ("A2.1",)]
+    assert any(result.chains[c] == flow for c in flow[0].chains)
+    load = [frames["A.load%d" % k] for k in range(5)]
+    assert sum((len(data) + 7) // 8 + 1 for data in load) > 512
+
+
+def test_colliding_fragments_at_full_skew_stay_conserved():
+    scenario, model, result = run(review.review_collision_skew)
+    frames = labelled(scenario)
+    address = regs.counter_address
+    burst = [data for label, data in frames.items() if label.startswith("c")]
+    parsed = [parse(data) for data in burst]
+    assert len({p.frag_hash for p in parsed}) == 1 and parsed[0].owner == 0
+    assert len({p.context_key for p in parsed}) == 8
+    assert all(len(data) == 74 and not p.first and p.kind == "ipv6"
+               for data, p in zip(burst, parsed))
+
+    # back to back on every tap, four minimum IPv6 fragments per 17 cycles of the owner
+    for tap in range(4):
+        times = sorted(f.time for f in scenario.frames if f.label.startswith("c%d." % tap))
+        assert {b - a for a, b in zip(times, times[1:])} == {(74 + 20) * 8}
+    (owner, low, high), = scenario.lossy
+    assert owner == 0
+    assert all(low <= f.time <= high for f in scenario.frames if f.label.startswith("c"))
+
+    # the burst is optional and bounded, and the counters must add up
+    assert frames["c0.0.1"] not in by_data(result)
+    for tap in range(4):
+        low, high = result.counters[("parser", tap, "CONTEXT_REFUSALS")]
+        assert low == 0 and high >= 30
+    assert (0, [(1, address("owner", 0, "FRAGMENTS_IN")),
+                (-1, address("owner", 0, "FRAGMENTS_RELEASED")),
+                (-1, address("owner", 0, "HOLD_EXPIRED_FRAGMENTS"))]) in result.sums
+    offered = {tap: sum(f.tap == tap for f in scenario.frames) for tap in range(4)}
+    for tap in range(4):
+        terms = [(1, address("parser", tap, "FRAGMENTS"))] + [
+            (1, address("parser", tap, "ADMISSION_DROPS_OWNER%d" % k)) for k in range(4)]
+        assert (offered[tap], terms) in result.sums
+
+    # after the expiry 13 datagrams per tap wait at owner 0 and are exact
+    assert model.max_holding[(None, 0)] >= 52
+    exact = [o for o in result.outputs if not o.optional]
+    assert len(exact) == 4 * 13 * 2 and all(o.owner == 0 for o in exact)
