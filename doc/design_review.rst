@@ -239,8 +239,15 @@ Found during the design
        owner's slice).
      - Fixed in the owner. ``tests/unit/owner`` checks the 3-cycle latency and the group
        ends. ``tests/unit/xbar`` runs full skew at 1 Gb/s per tap with owner latencies of
-       2 and 8, through the free lists. ``tests/cases/skew_530`` runs the taps at 90%. A
-       full-rate case with in-order two-fragment datagrams: planned.
+       2 and 8, through the free lists. ``tests/cases/skew_530`` runs the taps at 90%.
+       ``tests/cases/review_inorder_full`` runs the case itself: in-order two-fragment
+       datagrams of 530-byte frames from all four taps to owner 0, a frame every 556 byte
+       times (98.9% of line rate, so that every tool stays within its line rate with the
+       outer tag), every fragment a group of its own. Its long variant (500 datagrams per
+       tap, 4.4 ms) is the load test, and with the owner's output delayed by 16 cycles, the
+       bus cost of a mark per group at the interface's bound, it fails with 209 fragments
+       dropped at admission. The short file (two datagrams per tap) is too short to load
+       the bus.
    * - C2
      - A fragment with ``tool_valid`` finds no released context of that tool: its
        context was reclaimed or closed after the table was updated, a fingerprint
@@ -253,8 +260,20 @@ Found during the design
        fragment as uncovered (specification, Owner engine).
      - Fixed. The owner's match stage queues the mark alone for such a fragment.
        ``tests/unit/owner`` (a mark for a stale placeholder), ``models/credit.m`` (the
-       planted fault without the empty group stops the scheduler). A top-level reclaim
-       race: planned.
+       planted fault without the empty group stops the scheduler).
+       ``tests/cases/review_stale_placeholder`` covers the collision at the top level: later
+       fragments of one datagram take a colliding datagram's tool from the table and find
+       their own context holding, released for another tool, and closed. Frames of the
+       flow follow each placeholder in its queue, enough to overflow it if the answer
+       waited for the hold timeout. ``tests/cases/table_collision`` covers the released
+       case. Without the mark on the holding path the first scenario fails (11 checks) and
+       the second passes, and without it on the released path both fail (11 and 2). The race of a reclaim or close against the table update, and the
+       commit case, are not generated at the top level. The reference model refuses a
+       fragment parsed within 15 us of its table entry's removal, because the order of the
+       close notice and the lookup depends on crossbar timing, and it refuses a first
+       fragment whose tool differs from its context's. Those causes stay covered by
+       ``tests/unit/owner`` and ``models/credit.m``, which leave out the parser's side of
+       the race (its lookup against the close notice) and the scheduler at the pins.
    * - C3
      - An IPv6 first fragment whose extension chain exceeds the bound is sent as
        unfragmented, while its later fragments, with a shorter chain, go to the owner,
