@@ -244,10 +244,11 @@ Found during the design
        datagrams of 530-byte frames from all four taps to owner 0, a frame every 556 byte
        times (98.9% of line rate, so that every tool stays within its line rate with the
        outer tag), every fragment a group of its own. Its long variant (500 datagrams per
-       tap, 4.4 ms) is the load test, and with the owner's output delayed by 16 cycles, the
-       bus cost of a mark per group at the interface's bound, it fails with 209 fragments
-       dropped at admission. The short file (two datagrams per tap) is too short to load
-       the bus.
+       tap, 4.4 ms) is the load test. It passes with every fragment exact and the tagged
+       tools at 99.56% to 99.63% of line rate, and with the owner's output delayed by 16
+       cycles, the bus cost of a mark per group at the interface's bound, it fails with 209
+       fragments dropped at admission. The short file (one datagram per tap) is too short
+       to load the bus.
    * - C2
      - A fragment with ``tool_valid`` finds no released context of that tool: its
        context was reclaimed or closed after the table was updated, a fingerprint
@@ -264,10 +265,12 @@ Found during the design
        ``tests/cases/review_stale_placeholder`` covers the collision at the top level: later
        fragments of one datagram take a colliding datagram's tool from the table and find
        their own context holding, released for another tool, and closed. Frames of the
-       flow follow each placeholder in its queue, enough to overflow it if the answer
-       waited for the hold timeout. ``tests/cases/table_collision`` covers the released
-       case. Without the mark on the holding path the first scenario fails (11 checks) and
-       the second passes, and without it on the released path both fail (11 and 2). The race of a reclaim or close against the table update, and the
+       flow follow each placeholder in its queue. In the long variant five 1,000-byte
+       frames follow the last one, enough to overflow the queue if the answer waited for
+       the hold timeout. ``tests/cases/table_collision`` covers the released case. Without the mark on the holding path the short file fails two checks (an order
+       chain and ``TX_GROUPS`` of tool 0) and ``table_collision`` passes. Without it on the
+       released path both failed (11 and 2 checks, on the RTL before the outer tag and a
+       first version of the file that carried the load). The race of a reclaim or close against the table update, and the
        commit case, are not generated at the top level. The reference model refuses a
        fragment parsed within 15 us of its table entry's removal, because the order of the
        close notice and the lookup depends on crossbar timing, and it refuses a first
@@ -386,8 +389,17 @@ Found during the design
        admission (``CONTEXT_REFUSALS``).
      - Fixed: the descriptor queue and its key entries hold 64 frames.
        ``tests/unit/owner`` (sixty colliding later fragments and a reserve first fragment
-       back to back, peak 53 queued; the 16-entry queue trips the overflow assertion). A
-       top-level case with crafted collisions at full skew: planned.
+       back to back, peak 53 queued; the 16-entry queue trips the overflow assertion).
+       ``tests/cases/review_collision_skew`` crafts the collisions at full skew: eight IPv6
+       datagrams with one fragment hash at owner 0, their 74-byte later fragments back to
+       back on all four taps, then exact traffic at owner 0 once their contexts have
+       expired. How far the queue fills depends on the match's timing, so the model keeps
+       the burst optional and checks that every fragment is sent or refused at admission
+       and is released or expires. In the long variant (60 us) the parsers refused 41, 40,
+       40 and 40 fragments in ``CONTEXT_REFUSALS`` and the other 159 expired. The model
+       sets no lower bound on the refusals, so those figures come from the run's log. With
+       a 16-entry queue planted the short file (15 us) trips the overflow assertion, and
+       with the assertion also removed it fails the sum of owner 0 (32 fragments lost).
    * - C13
      - A repeated first fragment from a second tap sends an open notice with that tap, so
        the second tap's parser enters the datagram, but the close notice names only the

@@ -436,8 +436,9 @@ Second review scenarios
 The ``review_*`` scenarios (module ``review``) hold the cases of the second design review.
 The comment lines at the top of each file say what it contains and checks, and
 ``tests/model/test_review.py`` checks the model's own answer on each. They are short
-(at most 320 frames, under 1 ms). Only ``review_inorder_full`` and
-``review_collision_skew`` have long variants that differ (``run.sh long <name>``).
+(at most 320 frames, under 1 ms). ``review_inorder_full``, ``review_stale_placeholder``
+and ``review_collision_skew`` have long variants that differ (``run.sh long <name>``),
+because their full load does not fit the 5 MiB limit of the committed files.
 
 * ``review_reclaim_long``: a 33-fragment in-order datagram on tap 0 stays open while 73
   two-fragment datagrams of 530 bytes from taps 1 to 3 fill owner 0's contexts, and the 10
@@ -456,17 +457,18 @@ The comment lines at the top of each file say what it contains and checks, and
   which may leave aborted or whole but never cut with a valid FCS.
 * ``review_inorder_full``: in-order two-fragment datagrams of 530-byte frames from all
   four taps to owner 0 at 98.9% of line rate, every fragment its own group, all exact.
-  The long variant runs 500 datagrams per tap (4.4 ms) and loads owner 0's source bus as
-  the specification's budget has it.
+  The short file has one datagram per tap. The long variant runs 500 per tap (4.4 ms)
+  and loads owner 0's source bus as the specification's budget has it.
 * ``review_stale_placeholder``: later fragments that take a colliding datagram's tool
   from the table and find their context holding, released for another tool, or closed.
-  Each placeholder is answered by an empty group at once, and frames of the flow behind
-  it stay exact and in order.
+  Each placeholder is answered by an empty group, and frames of the flow behind it stay
+  exact and in order. In the long variant five 1,000-byte frames follow the last one and
+  would overflow its queue if the answer waited for the hold timeout.
 * ``review_collision_skew``: eight IPv6 datagrams with one fragment hash at owner 0, their
-  74-byte later fragments back to back on all four taps for 30 us (60 us in the long
-  variant). The burst is optional, and the sums require that every fragment is sent or
-  refused at admission and is released or expires. Then 13 held datagrams per tap are
-  exact.
+  74-byte later fragments back to back on all four taps for 15 us (60 us in the long
+  variant, which reaches the refusals). The burst is optional, and the sums require that
+  every fragment is sent or refused at admission and is released or expires. Then two
+  held datagrams per tap (13 in the long variant) are exact.
 
 For them the model gained two rules. Inside a lossy window, the first fragment of a
 datagram whose later fragment was refused opens a context of its own, where the model

@@ -302,7 +302,7 @@ INORDER_SLOT_NS = 556 * 8                       # 530-byte frame, 20 bytes of wi
 def review_inorder_full(long):
     b = Builder("review_inorder_full", "full skew with in-order two-fragment datagrams of "
                 "530-byte frames, every fragment its own group", 207, long)
-    per_tap = 500 if long else 2
+    per_tap = 500 if long else 1
     b.scenario.ppm = [50, -50, 100, -100]
     b.setup(hold_us=100, reasm_us=100)
     b.scenario.notes = [
@@ -355,10 +355,10 @@ def review_stale_placeholder(long):
         "on tap 0).",
         "Each placeholder must be answered at once by an empty group. Frames of A's flow "
         "follow each",
-        "one in queue (0, 0), five of 1,000 bytes right behind L's, which would overflow "
-        "the queue's",
-        "512 words if L's placeholder waited for its hold timeout. Checks: B.1 leaves in "
-        "B's group,",
+        "one in queue (0, 0). In the long variant five of 1,000 bytes follow L's, which "
+        "would overflow",
+        "the queue's 512 words if L's placeholder waited for its hold timeout. Checks: B.1 "
+        "leaves in B's group,",
         "B.3 at tool %d outside the flow order, L expires at the hold timeout "
         "(HOLD_EXPIRIES of owner 2",
         "is 1), the frames of A's flow are exact and in order, and TX_GROUPS of tool 0 "
@@ -401,7 +401,7 @@ def review_stale_placeholder(long):
     second_a = Datagram(flow_a, 2 * 24, ident_a).split(24)
     b.send(0, second_a[0], later, "A2.0")
     b.send(0, datagram_b.piece(72, 24, ttl=33), later + 10 * US, "L")
-    for index in range(5):
+    for index in range(5 if long else 0):
         b.send(0, flow_a.frame(1000), label="A.load%d" % index)
     b.send(0, second_a[1], label="A2.1")
     return b.finish()
@@ -440,8 +440,9 @@ def review_collision_skew(long):
                 "fingerprint at full skew, then exact traffic", 209, long)
     hold_us = 60
     b.setup(hold_us=hold_us, reasm_us=100)
-    burst_ns = (60 if long else 30) * US
+    burst_ns = (60 if long else 15) * US
     per_tap = 2
+    held = 13 if long else 2
     b.scenario.notes = [
         "Eight IPv6 UDP datagrams have one fragment hash (owner 0), each source's low "
         "word changed and",
@@ -451,23 +452,23 @@ def review_collision_skew(long):
         "eight contexts",
         "on one fingerprint and every fragment meets eight bank hits, at the full-skew "
         "rate of a minimum",
-        "IPv6 fragment every 17 cycles. The match falls behind, the descriptor queue fills "
-        "up to the 61",
-        "fragments that the context credits allow, and the parsers refuse further "
-        "fragments at admission",
-        "(CONTEXT_REFUSALS). No first fragment comes, so the contexts expire at the "
-        "hold timeout (%d us)." % hold_us,
-        "Every fragment of the burst is optional and the owner's counters are bounds. "
-        "Checks: the S lines",
-        "require that every fragment offered is sent or dropped at admission and that "
-        "every fragment that",
-        "reaches owner 0 is released or expires, so a descriptor lost in the queue fails. "
-        "After the",
-        "expiry each tap holds 13 datagrams of 64-byte frames at owner 0 (13 of its 15 "
-        "context credits)",
-        "and their first fragments follow on the next tap, all exact, so the cells and "
-        "credits of the",
-        "burst must all have returned.",
+        "IPv6 fragment every 17 cycles. The match falls behind and the descriptor queue "
+        "fills. In the",
+        "long variant (60 us) it reaches the 61 fragments that the context credits allow, "
+        "and the parsers",
+        "refuse further fragments at admission (CONTEXT_REFUSALS). No first fragment "
+        "comes, so the",
+        "contexts expire at the hold timeout (%d us). Every fragment of the burst is "
+        "optional and the" % hold_us,
+        "owner's counters are bounds. Checks: the S lines require that every fragment "
+        "offered is sent",
+        "or dropped at admission and that every fragment that reaches owner 0 is released "
+        "or expires, so",
+        "a descriptor lost in the queue fails. After the expiry each tap holds %d "
+        "datagrams of 64-byte" % held,
+        "frames at owner 0 and their first fragments follow on the next tap, all exact, so "
+        "the cells and",
+        "credits of the burst must have returned.",
     ]
     base_flow = b.flow(None, version=6)
     base_ident = 0x4000
@@ -499,7 +500,6 @@ def review_collision_skew(long):
 
     # EXACT TRAFFIC AFTER THE EXPIRY
     after = burst_end + (hold_us + 40) * US
-    held = 13
     firsts = []
     for tap in range(4):
         b.idle(tap, after + tap * 700)

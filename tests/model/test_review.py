@@ -254,17 +254,32 @@ def test_stale_placeholders_are_answered_by_empty_groups():
     from_owner = [o for o in result.outputs if o.tool == 0 and o.from_owner]
     assert len(from_owner) == 4
 
-    # A's flow on tap 0 is one chain through all three, and the load behind L overflows a
-    # blocked queue of 512 words
+    # A's flow on tap 0 is one chain through all three
+    flow = [out[frames[x]] for x in ("A.0", "A.after1", "A.after3", "A.1", "A2.0", "A2.1")]
+    assert any(result.chains[c] == flow for c in flow[0].chains)
+
+
+def test_stale_placeholder_long_variant_overflows_a_blocked_queue():
+    scenario = review.review_stale_placeholder(True)
+    result = broker.Broker(scenario).run()
+    frames = labelled(scenario)
+    out = by_data(result)
     flow = [out[frames[x]] for x in ("A.0", "A.after1", "A.after3", "A.1", "A2.0")
             + tuple("A.load%d" % k for k in range(5)) + ("A2.1",)]
     assert any(result.chains[c] == flow for c in flow[0].chains)
     load = [frames["A.load%d" % k] for k in range(5)]
     assert sum((len(data) + 7) // 8 + 1 for data in load) > 512
+    # the load arrives well inside L's hold timeout
+    times = {f.label: f.time for f in scenario.frames}
+    assert times["A.load4"] + (1000 + 20) * 8 - times["L"] < 100 * US / 2
+    assert count(result, "owner", 2, "HOLD_EXPIRIES") == 1
 
 
-def test_colliding_fragments_at_full_skew_stay_conserved():
-    scenario, model, result = run(review.review_collision_skew)
+@pytest.mark.parametrize("long", [False, True])
+def test_colliding_fragments_at_full_skew_stay_conserved(long):
+    scenario = review.review_collision_skew(long)
+    model = broker.Broker(scenario)
+    result = model.run()
     frames = labelled(scenario)
     address = regs.counter_address
     burst = [data for label, data in frames.items() if label.startswith("c")]
@@ -284,9 +299,11 @@ def test_colliding_fragments_at_full_skew_stay_conserved():
 
     # the burst is optional and bounded, and the counters must add up
     assert frames["c0.0.1"] not in by_data(result)
+    per_tap = sum(f.label.startswith("c0.") for f in scenario.frames)
+    assert per_tap == (80 if long else 20)
     for tap in range(4):
         low, high = result.counters[("parser", tap, "CONTEXT_REFUSALS")]
-        assert low == 0 and high >= 30
+        assert low == 0 and high == per_tap
     assert (0, [(1, address("owner", 0, "FRAGMENTS_IN")),
                 (-1, address("owner", 0, "FRAGMENTS_RELEASED")),
                 (-1, address("owner", 0, "HOLD_EXPIRED_FRAGMENTS"))]) in result.sums
@@ -296,7 +313,8 @@ def test_colliding_fragments_at_full_skew_stay_conserved():
             (1, address("parser", tap, "ADMISSION_DROPS_OWNER%d" % k)) for k in range(4)]
         assert (offered[tap], terms) in result.sums
 
-    # after the expiry 13 datagrams per tap wait at owner 0 and are exact
-    assert model.max_holding[(None, 0)] >= 52
+    # after the expiry the held datagrams at owner 0 are exact, 13 per tap in the long variant
+    held = 13 if long else 2
+    assert model.max_holding[(None, 0)] == 4 * held
     exact = [o for o in result.outputs if not o.optional]
-    assert len(exact) == 4 * 13 * 2 and all(o.owner == 0 for o in exact)
+    assert len(exact) == 4 * held * 2 and all(o.owner == 0 for o in exact)
