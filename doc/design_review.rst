@@ -246,8 +246,8 @@ Found during the design
        outer tag), every fragment a group of its own. Its long variant (500 datagrams per
        tap, 4.4 ms) is the load test. It passes with every fragment exact and the tagged
        tools at 99.56% to 99.63% of line rate, and with the owner's output delayed by 16
-       cycles, the bus cost of a mark per group at the interface's bound, it fails with 209
-       fragments dropped at admission. The short file (one datagram per tap) is too short
+       cycles, the bus cost of a mark per group at the interface's bound, it fails 290
+       checks with 218 fragments dropped at admission. The short file (one datagram per tap) is too short
        to load the bus.
    * - C2
      - A fragment with ``tool_valid`` finds no released context of that tool: its
@@ -265,18 +265,20 @@ Found during the design
        ``tests/cases/review_stale_placeholder`` covers the collision at the top level: later
        fragments of one datagram take a colliding datagram's tool from the table and find
        their own context holding, released for another tool, and closed. Frames of the
-       flow follow each placeholder in its queue. In the long variant five 1,000-byte
+       flow follow each placeholder in its queue, and in the long variant five 1,000-byte
        frames follow the last one, enough to overflow the queue if the answer waited for
-       the hold timeout. ``tests/cases/table_collision`` covers the released case. Without the mark on the holding path the short file fails two checks (an order
+       the hold timeout. ``tests/cases/table_collision`` covers the released case as well.
+       Without the mark on the holding path the short file fails two checks (an order
        chain and ``TX_GROUPS`` of tool 0) and ``table_collision`` passes. Without it on the
        released path both failed (11 and 2 checks, on the RTL before the outer tag and a
-       first version of the file that carried the load). The race of a reclaim or close against the table update, and the
-       commit case, are not generated at the top level. The reference model refuses a
-       fragment parsed within 15 us of its table entry's removal, because the order of the
-       close notice and the lookup depends on crossbar timing, and it refuses a first
-       fragment whose tool differs from its context's. Those causes stay covered by
-       ``tests/unit/owner`` and ``models/credit.m``, which leave out the parser's side of
-       the race (its lookup against the close notice) and the scheduler at the pins.
+       first version of the file that carried the load). The race of a reclaim or close
+       against the table update, and the commit case, are not generated at the top level.
+       The reference model refuses a fragment parsed within 15 us of its table entry's
+       removal, because the order of the close notice and the lookup depends on crossbar
+       timing, and it refuses a first fragment whose tool differs from its context's.
+       Those causes stay covered by ``tests/unit/owner`` and ``models/credit.m``, which
+       leave out the parser's side of the race (its lookup against the close notice) and
+       the scheduler at the pins.
    * - C3
      - An IPv6 first fragment whose extension chain exceeds the bound is sent as
        unfragmented, while its later fragments, with a shorter chain, go to the owner,
