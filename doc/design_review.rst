@@ -247,7 +247,8 @@ Found during the design
        tap, 4.4 ms) is the load test. It passes with every fragment exact and the tagged
        tools at 99.56% to 99.63% of line rate, and with the owner's output delayed by 16
        cycles, the bus cost of a mark per group at the interface's bound, it fails 290
-       checks with 218 fragments dropped at admission. The short file (one datagram per tap) is too short
+       checks with 218 fragments dropped at admission. Delayed by 5 cycles, to the
+       interface's bound of 8 cycles from grant to first beat (96%), it passes. The short file (one datagram per tap) is too short
        to load the bus.
    * - C2
      - A fragment with ``tool_valid`` finds no released context of that tool: its
