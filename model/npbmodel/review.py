@@ -306,8 +306,8 @@ def review_inorder_full(long):
     b.scenario.ppm = [50, -50, 100, -100]
     b.setup(hold_us=100, reasm_us=100)
     b.scenario.notes = [
-        "Every fragment goes to owner 0. Each tap sends %d two-fragment datagrams of "
-        "530-byte frames," % per_tap,
+        "Every fragment goes to owner 0. Each tap sends two-fragment datagrams of "
+        "530-byte frames (%d)," % per_tap,
         "first fragment first, one frame every 556 byte times (98.9% of line rate), so "
         "the first fragment",
         "releases its context and the second hits the parser's table. Each fragment is "
