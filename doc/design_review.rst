@@ -239,8 +239,17 @@ Found during the design
        owner's slice).
      - Fixed in the owner. ``tests/unit/owner`` checks the 3-cycle latency and the group
        ends. ``tests/unit/xbar`` runs full skew at 1 Gb/s per tap with owner latencies of
-       2 and 8, through the free lists. ``tests/cases/skew_530`` runs the taps at 90%. A
-       full-rate case with in-order two-fragment datagrams: planned.
+       2 and 8, through the free lists. ``tests/cases/skew_530`` runs the taps at 90%.
+       ``tests/cases/review_inorder_full`` runs the case itself: in-order two-fragment
+       datagrams of 530-byte frames from all four taps to owner 0, a frame every 556 byte
+       times (98.9% of line rate, so that every tool stays within its line rate with the
+       outer tag), every fragment a group of its own. Its long variant (500 datagrams per
+       tap, 4.4 ms) is the load test. It passes with every fragment exact and the tagged
+       tools at 99.56% to 99.63% of line rate, and with the owner's output delayed by 16
+       cycles, the bus cost of a mark per group at the interface's bound, it fails 290
+       checks with 218 fragments dropped at admission. Delayed by 5 cycles, to the
+       interface's bound of 8 cycles from grant to first beat (96%), it passes. The short file (one datagram per tap) is too short
+       to load the bus.
    * - C2
      - A fragment with ``tool_valid`` finds no released context of that tool: its
        context was reclaimed or closed after the table was updated, a fingerprint
@@ -253,8 +262,24 @@ Found during the design
        fragment as uncovered (specification, Owner engine).
      - Fixed. The owner's match stage queues the mark alone for such a fragment.
        ``tests/unit/owner`` (a mark for a stale placeholder), ``models/credit.m`` (the
-       planted fault without the empty group stops the scheduler). A top-level reclaim
-       race: planned.
+       planted fault without the empty group stops the scheduler).
+       ``tests/cases/review_stale_placeholder`` covers the collision at the top level: later
+       fragments of one datagram take a colliding datagram's tool from the table and find
+       their own context holding, released for another tool, and closed. Frames of the
+       flow follow each placeholder in its queue, and in the long variant five 1,000-byte
+       frames follow the last one, enough to overflow the queue if the answer waited for
+       the hold timeout. ``tests/cases/table_collision`` covers the released case as well.
+       Without the mark on the holding path the short file fails two checks (an order
+       chain and ``TX_GROUPS`` of tool 0) and ``table_collision`` passes. Without it on the
+       released path both failed (11 and 2 checks, on the RTL before the outer tag and a
+       first version of the file that carried the load). The race of a reclaim or close
+       against the table update, and the commit case, are not generated at the top level.
+       The reference model refuses a fragment parsed within 15 us of its table entry's
+       removal, because the order of the close notice and the lookup depends on crossbar
+       timing, and it refuses a first fragment whose tool differs from its context's.
+       Those causes stay covered by ``tests/unit/owner`` and ``models/credit.m``, which
+       leave out the parser's side of the race (its lookup against the close notice) and
+       the scheduler at the pins.
    * - C3
      - An IPv6 first fragment whose extension chain exceeds the bound is sent as
        unfragmented, while its later fragments, with a shorter chain, go to the owner,
@@ -367,8 +392,17 @@ Found during the design
        admission (``CONTEXT_REFUSALS``).
      - Fixed: the descriptor queue and its key entries hold 64 frames.
        ``tests/unit/owner`` (sixty colliding later fragments and a reserve first fragment
-       back to back, peak 53 queued; the 16-entry queue trips the overflow assertion). A
-       top-level case with crafted collisions at full skew: planned.
+       back to back, peak 53 queued; the 16-entry queue trips the overflow assertion).
+       ``tests/cases/review_collision_skew`` crafts the collisions at full skew: eight IPv6
+       datagrams with one fragment hash at owner 0, their 74-byte later fragments back to
+       back on all four taps, then exact traffic at owner 0 once their contexts have
+       expired. How far the queue fills depends on the match's timing, so the model keeps
+       the burst optional and checks that every fragment is sent or refused at admission
+       and is released or expires. In the long variant (60 us) the parsers refused 41, 40,
+       40 and 40 fragments in ``CONTEXT_REFUSALS`` and the other 159 expired. The model
+       sets no lower bound on the refusals, so those figures come from the run's log. With
+       a 16-entry queue planted the short file (15 us) trips the overflow assertion, and
+       with the assertion also removed it fails the sum of owner 0 (32 fragments lost).
    * - C13
      - A repeated first fragment from a second tap sends an open notice with that tap, so
        the second tap's parser enters the datagram, but the close notice names only the
