@@ -31,6 +31,28 @@ no drift between them. Each tap drifts on its own. A tool port's share of the tr
 measured at ``tx_clk``, so a tap running 100 ppm fast that sends everything to one tool
 exceeds that tool's rate by 100 ppm.
 
+Every signal that crosses between these clocks goes through one of the structures below.
+The full-size flow lists every crossing of the routed design by its destination register
+and checks its delay against the shorter of the two periods (runs/pnr).
+
+==============================  ======================  =====================================
+Crossing                        Per instance            Structure
+==============================  ======================  =====================================
+Frames, tap to core             one per tap             ``npb_async_fifo``, Gray pointers
+                                                        through two-flop synchronizers
+Frames, core to tool            one per tool            the same FIFO, read side in ``tx_clk``
+Counter events and byte         one per tap and tool    ``npb_event_cross``, counts and an
+amounts                                                 accumulator handed over by a toggle
+Tag settings, core to tool      one per tool            ``npb_word_cross``, a 68-bit word
+                                                        held through a four-phase handshake
+SPI accesses                    one                     level handshake with held address
+                                                        and data in ``npb_spi``
+Status bits (link, clock,       per bit                 two-flop synchronizers (``npb_sync``)
+ready, tx up)
+Resets                          per domain and copy     ``npb_reset_sync`` and the pair
+                                                        reset of each FIFO (``npb_pair_reset``)
+==============================  ======================  =====================================
+
 Tap receive MAC
 ---------------
 
