@@ -420,8 +420,8 @@ The tool port reports ``tx_free``, the free words of its transmit FIFO as seen i
 ``tx_free`` less the words already granted and not yet written covers it.
 
 Addition from the tool port: ``tx_free`` is 10 bits and registered. It already leaves out
-8 words, so it reads at most 504 (two 2,000-byte frames take 250 words each without the FCS) and 0 while the transmit FIFO
-is closed by a reset. A beat on ``ti_*`` is reflected two cycles later, and the 8 words
+8 words, so it reads at most 504 (two 2,000-byte frames take 250 words each without the
+FCS) and 0 while the transmit FIFO is closed by a reset. A beat on ``ti_*`` is reflected two cycles later, and the 8 words
 cover up to six further cycles of pipeline between the tool port and the grant, so the
 crossbar may count a word as written once it has sent it on ``ti_*``.
 
