@@ -133,6 +133,7 @@ module tb_loop;
     bytes_t bad;
     bytes_t largest;
     bytes_t oversize;
+    longint wire_before;
     bytes_t plain [6];
     TagWindow window;
     TapFrame tap_frame;
@@ -189,8 +190,12 @@ module tb_loop;
     // The largest frame of the tool-side link passes and one byte more fails, A line or not.
     largest = with_tag(make_frame(2004, 20), 32'h8100_0003);
     expect_line(101, largest);
+    wire_before = board.tool_wire_bytes[0];
     expect_report("tagged frame of 2,004 bytes", 0, largest);
     check(board.expected[0][$].matched, "tagged frame of 2,004 bytes matched its line");
+    check(board.tool_wire_bytes[0] - wire_before == 2004 + 20,
+          $sformatf("tagged frame of 2,004 bytes counted as %0d wire bytes",
+                    board.tool_wire_bytes[0] - wire_before));
     oversize = with_tag(make_frame(2005, 21), 32'h8100_0003);
     expect_line(111, oversize);
     expect_report("tagged frame of 2,005 bytes, with a line of its own", 1, oversize);
