@@ -5,7 +5,8 @@ and the tool monitors count every frame with its preamble, SFD and 12-byte gap (
 top of the frame), so a rate of 1,000 Mb/s is line rate on the wire. Each run's expected file
 carries `M` lines that make it fail when a tap or tool falls short of its rate, and every
 counter is checked against the model (tests/top/README.rst, Rate lines). Taps must reach
-999,800 kb/s, tools the share that the model sends them within the burst tolerance.
+999,800 kb/s, tools the share that the model sends them within the burst tolerance, counted
+as sent with the outer tag where the tool is tagged.
 
 Each run is one command from a checkout, with the scenarios written by `npbmodel.long` into
 `build/cases_long/`:
@@ -19,10 +20,85 @@ Each run is one command from a checkout, with the scenarios written by `npbmodel
 | credits held, then drained | `bash tests/top/run.sh long drain_full` | fifteen 510-byte later fragments per tap take all 240 cells and 15 context credits of every tap at owner 0, three more per tap are refused, then 40 periods of the full-skew pattern at line rate (first fragments one datagram late) |
 | cells held (older scenario) | `bash tests/top/run.sh long drain` | the model's `drain` scenario, which fills the cells but no context credit |
 | tap clock loss | `bash tests/top/run.sh long tap_loss_rate` | four taps at line rate in 64-byte frames, tap 2 loses RXC for 40 us inside a 1,518-byte first fragment whose later fragments wait at owner 1, probes on tap 2 every 1 us from 2 us after the clock returns |
+| line rate, tagged | `bash tests/top/run.sh long line_rate_min_tagged` | 64-byte frames back to back on four taps at +100, -100, +60 and -60 ppm, half of them two-fragment datagrams spread over the owners, three tagged tools at 1.420 Mframes/s each and 28.4% of the frames to disabled tool 3, 5.4 ms |
+| full skew, tagged | `bash tests/top/run.sh long skew_full_tagged` | the traffic of `skew_full`, but in every fourth period one of tools 0 to 2 in turn gives its datagram to disabled tool 3, 4.4 ms |
+| full skew, 198 bytes, tagged | `bash tests/top/run.sh long skew_small_tagged` | `skew_small` with every twelfth unfragmented frame of tools 0 to 2 sent to disabled tool 3 |
+| full skew, 64 bytes, tagged | `bash tests/top/run.sh long skew_min_tagged` | `skew_min` with every fourth unfragmented frame of tools 0 to 2 sent to disabled tool 3 |
+| credits held, tagged | `bash tests/top/run.sh long drain_full_tagged` | `drain_full` unchanged, all four tools tagged |
+| tap clock loss, tagged | `bash tests/top/run.sh long tap_loss_rate_tagged` | the loss and probes of `tap_loss_rate`, the frames on the pattern of `line_rate_min_tagged`, probes to tool 0 |
 
 `bash tests/top/run.sh long` runs these and the long variants of every other scenario. A rate
 run takes 31 to 81 s of wall time at 43 to 84 us of simulated time per second, and each other
 long variant 17 to 74 s.
+
+## Tagged rate runs
+
+Every tool port is tagged at reset (`TAG_CONTROL` 0xF0). The untagged runs therefore write
+`TAG_CONTROL` 0 (every enable clear, PCP 0) and `COMMIT` before their first frame at 100 us,
+at 34 and 46 us (37 us in `line_rate_min`, whose model scenario writes them itself). Their
+frames, expected outputs and counters are the same as before. The tagged runs keep the tag
+settings at their reset values (TPID 0x8100, PCP 0, VID k + 1 for tap k).
+
+A tagged tool sends every frame four bytes longer, so a minimum frame takes 88 byte times
+on its wire against 84 on the tap (specification, Outer tag), and four taps at line rate
+offer more than four tagged tools can send. The tagged runs keep every tap at line rate in
+good frames, so that the parsers and owners carry the full rate, and send the surplus to
+tool 3, which the host disables in `CONTROL` (0x7F) before traffic. The disabled port takes
+its frames from the crossbar and writes none of them, and counts each in
+`TX_DISABLED_DISCARDS`, which the expected files hold exactly. Errored frames would not do
+as a surplus, because the receive MAC drops them before the parser.
+
+The shares are checked by the generator before it writes a run (`share_check` in
+`npbmodel.long`). Every frame counts when it ends on its tap, at the tap's own clock, with
+its length, 20 byte times and the 4-byte tag where its tool is tagged, and the tool drains
+one byte per 8 ns. The largest backlog that this leaves is the largest excess of any window
+over its length, and it must stay within the burst tolerance of 4,628 bytes (specification,
+Tool share). The load is taken over the whole run, or over the taps' window of the full-skew
+runs. Figures of the release-length scenarios, tools 0 to 2 (all four in `drain_full_tagged`):
+
+| Run | Tagged tool share, by construction | Load | Largest backlog, bytes | Frames to tool 3 |
+|---|---|---|---|---|
+| line_rate_min_tagged | 21 of every 88 frames of each tap, 1.420 Mframes/s | 0.9999 | 235 | 9,200 of 32,384 (28.4%) |
+| skew_full_tagged | 11/12 x 554/550 = 92.3% | 0.921 to 0.925 | 734 to 762 | 1,250 of 4,000 |
+| skew_small_tagged | 4,872 of 4,880 byte times (99.8%) | 0.9984 | 990 | 4,650 of 16,800 |
+| skew_min_tagged | 19 x 88 of 1,680 byte times (99.5%) | 0.9952 | 296 | 5,750 of 20,000 |
+| drain_full_tagged | 5 x 554 of 2,750 byte times in the 40 full-skew periods (100.73%) | 0.8168 | 1,330 | none, tool 3 enabled |
+| tap_loss_rate_tagged | as line_rate_min_tagged outside the loss | 0.946 to 0.956 | 222 to 249, 3,662 on tool 2 (the 1,518-byte datagram) | 5,457 of 19,206 |
+
+The taps of `line_rate_min_tagged` run at +100, -100, +60 and -60 ppm, and a fast tap gains
+on a tool (specification, Tool share). Each tagged tool takes the same 21 of every 88 frames
+of every tap, so it is offered 21/88 of the sum of the four tap rates, and the offsets add to
+zero. No tool gains on its clock over the run, and what is left is the phase of the taps
+against one another, which moves by at most 200 ppm of the run (1.1 us in 5.4 ms), and the
+spread of the pattern. Both are in the 235 bytes above.
+
+Where the tagged share would leave the envelope, the runs were changed as follows, and
+only there:
+
+* `skew_full_tagged`. Tagged, every tool of `skew_full` would take 5 x 554 byte times a
+  period of 2,750, 100.73%, which gains 4,000 byte times in 200 periods. The generator shows
+  this traffic with every tool tagged at a load of 1.006 to 1.007 over the taps' window. One
+  skip in twelve periods per tool is the least that the model accepts. With one in 15, 18,
+  21 or 24 the released fragments wait at the tool longer, and a source's pool at owner 0 is
+  full when its next fragment arrives (the model's largest pool use is 238 of 240 cells at
+  one in twelve, as in `skew_full`). The first fragments keep their lag of two datagrams, so the run stays at the
+  specification's envelope.
+* `skew_small_tagged` and `skew_min_tagged`. Tagged, their tools would run at 102.3% and
+  104.8%. The smallest whole number of unfragmented frames moved to tool 3 brings them under
+  100%. Their fragments and timing are those of the untagged runs.
+* `line_rate_min_tagged` and `tap_loss_rate_tagged` need 28.4% of the frames at tool 3, so
+  their frames follow an 88-slot pattern per tap (21, 21, 21 and 25 frames), each tap a
+  quarter of the pattern ahead of the one before. Each tool's frames on a tap run in fours,
+  unfragmented, first fragment, unfragmented, second fragment, as in `line_rate_min`, and
+  the datagrams take the owners in turn. `tap_loss_rate_tagged` keeps the loss, the cut
+  datagram and the probes of `tap_loss_rate`, and sends the probes to tool 0, which is
+  tagged, so that the resume time is measured at an enabled tool.
+* `drain_full_tagged` is unchanged. Its 40 full-skew periods gain 800 byte times, and its
+  largest backlog stays at 1,330 bytes.
+
+The `M tool` lines count the frames as the model sends them, tag included, so
+`line_rate_min_tagged` requires 993,146 kb/s of tools 0 to 2 (`line_rate_min` 993,065) and
+`skew_full_tagged` 904,994 to 909,939 kb/s. No `M tool` line is written for the disabled tool.
 
 ## Results on the RTL of 453c17e
 
