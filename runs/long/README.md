@@ -100,6 +100,95 @@ The `M tool` lines count the frames as the model sends them, tag included, so
 `line_rate_min_tagged` requires 993,146 kb/s of tools 0 to 2 (`line_rate_min` 993,065) and
 `skew_full_tagged` 904,994 to 909,939 kb/s. No `M tool` line is written for the disabled tool.
 
+## Results on the RTL of 87cc67f (outer tag)
+
+87cc67f is the RTL with the outer tag (tool port, tag registers, settings crossing), run
+from the merge 953f5a5 with the model and testbench that support the tag. Its successor
+73e9853 changes two comments only. `TOP_JOBS=4 bash tests/top/run.sh long` ran the 13 rate
+runs and the long variants of 30 other scenarios four at a time in 559 s (99 s of it the
+Verilator build). The model check `tb_loop` passed 122 checks. 42 runs pass and
+`skew_full_tagged` fails.
+
+The untagged runs keep every figure of the runs on 453c17e and 80fd259 below: the same
+verdicts, check counts, frames, bytes, rates, counters and resume time, and every tool
+frame without a tag.
+
+| Run | Verdict | Taps: frames, bytes each | Tap rate, Mb/s | Tools 0 to 2: frames, bytes each | Tool rate, Mb/s (required) |
+|---|---|---|---|---|---|
+| line_rate_min | pass, 64,224 checks | 8,000, 512,000 | 1,000.000, 999.900, 1,000.000, 999.940 | 8,000, 512,000 (tool 3 too) | 999.83 to 999.85 (993.07) |
+| skew_full | pass, 8,224 checks | 1,000, 530,000 | 1,000.000, 999.950, 999.999, 999.900 from 144 to 4,500 us | 1,000, 530,000 (tool 3 too) | 998.67 to 999.81 (981.92) |
+| line_rate_min_tagged | pass, 46,595 checks | 8,096, 518,144 | 1,000.000, 999.900, 1,000.000, 999.940 | 7,728, 525,504 (68-byte frames) | 999.72 to 999.77 (993.15) |
+| skew_full_tagged | **fail**, 73 mismatches of 5,678 | 1,000, 530,000 | 1,000.000, 999.950, 999.999, 999.900 from 144 to 4,500 us | 911, 871, 919 (486,474, 465,114, 490,746) of 915, 915, 920 | 920.95, **877.98**, 924.54 (904.99, 904.99, 909.94) |
+| skew_small_tagged | pass, 17,338 checks | 4,200, 648,000 | 1,000.000 on all four | 4,050, 649,800 | 995.12 to 997.10 (268.79) |
+| skew_min_tagged | pass, 14,748 checks | 5,000, 320,000 | 1,000.000 on all four | 4,065, 4,105, 4,090 (276,420, 279,140, 278,120) | 848.44 to 857.15 (155.43) |
+| drain_full_tagged | pass, 1,835 checks | 218, 115,180 | 810.9 | 200, 106,800 (tool 3 too) | 994.51 to 1,000.00 (728.76) |
+| tap_loss_rate_tagged | pass, 27,738 checks | 4,802, 4,801, 4,917 sent, 4,801 (308,782, 307,264, 314,688, 308,718) | 1,000.001, 999.900, 968.534, 999.940 | 4,600, 4,582, 4,582 (312,800, 311,576, 311,576) | 945.48 to 949.97 (935.38) |
+
+The tool figures count the frames as sent, so a tagged minimum frame is 68 bytes and 88
+byte times, and the tool rate is wire bytes, tag included, over the tool's own window. The
+tagged tools of `line_rate_min_tagged` carry 1.4201 Mframes/s each (7,728 frames of 88 byte
+times in 5,441.8 to 5,442.0 us), 99.97% of their line rate. Tool 3 sent no frame in any
+tagged run but `drain_full_tagged`, where it is enabled and tagged. The other rate runs
+(`skew_small`, `skew_min`, `drain`, `drain_full`, `tap_loss_rate`) give the figures of the
+table of 453c17e below. In `tap_loss_rate_tagged` tap 2's clock returned at 1,247.6 us and
+its first frame left a tool 102.3 us later (limit 1 ms). 18 of the 116 probes were forwarded
+to tool 0, which sent 4,600 frames against the 4,582 of tools 1 and 2.
+
+The drop counters that are not zero in the tagged runs, with the unit in parentheses
+(`TX_DISABLED_DISCARDS` is the surplus, exact in every expected file):
+
+| Run | Counters not zero |
+|---|---|
+| line_rate_min_tagged | `TX_DISABLED_DISCARDS` 9,200 (tool 3) |
+| skew_full_tagged | `ADMISSION_DROPS_OWNER0` 4, 8, 0, 41 (parsers 0 to 3), `TX_DISABLED_DISCARDS` 1,246 of 1,250 (tool 3) |
+| skew_small_tagged | `TX_DISABLED_DISCARDS` 4,650 (tool 3) |
+| skew_min_tagged | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 809, 12, 796, 810 (parsers 0 to 3), `RESERVE_GRANTS` 16, 1, 46, 32, `RESERVE_USES` 95, `HOLD_EXPIRIES` 88 and `HOLD_EXPIRED_FRAGMENTS` 217 (owner 0), `TX_DISABLED_DISCARDS` 5,096 (tool 3) |
+| drain_full_tagged | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 3 per parser, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 60 (owner 0) |
+| tap_loss_rate_tagged | `RX_CLOCK_LOSSES` 1 and `RX_CUT_FRAMES` 1 (tap 2), `HOLD_EXPIRIES` 1, 1 and `HOLD_EXPIRED_FRAGMENTS` 1, 2 (owners 0 and 1), `TX_DISABLED_DISCARDS` 5,456 (tool 3) |
+
+The long variants of the other scenarios pass with the check counts of the table of
+5e82239 below, except `reset_core` with 932 (the model now reads `TAG_TPID` back after the
+reset), and `tool_overload` (850), `tag_frames` (341) and `tag_commit` (658), which that
+table does not have.
+
+### skew_full_tagged
+
+The run loses 53 fragments at admission to owner 0, 41 of them from parser 3, so tools 0 to
+2 miss 4, 44 and 1 frames and disabled tool 3 discards 4 fewer. Tool 1 then falls short of
+its required rate:
+
+    MISMATCH skew_full_tagged: expected line 2843: counter 01ea (parser 3 ADMISSION_DROPS_OWNER0) reads 41, expected 0
+    MISMATCH skew_full_tagged: expected line 2958: tool 1 at 877975 kb/s, at least 904994 kb/s required
+
+The model finds 238 of 240 cells in use at the worst admission, as in `skew_full`, and no
+tool backlog above 3,022 bytes. The loss does not come from the tag. The variants below
+were built into a scratch copy (never committed), each from the release-length scenarios,
+on the same RTL:
+
+| Traffic | Tags | Disabled tool | Admission drops (parsers 0 to 3) |
+|---|---|---|---|
+| `skew_full` | off | none | 0, pass |
+| `skew_full` | off | 3 | 2, 0, 0, 44 |
+| `skew_full` | off | 0 | 3, 0, 0, 43 |
+| `skew_full`, first fragments one datagram late (model: 170 cells) | off | 3 | 0, pass |
+| `skew_full_tagged` | off | 3 | 4, 8, 0, 41 |
+| `skew_full_tagged` | on | 3 | 4, 8, 0, 41 (the run above) |
+| `skew_full_tagged`, a skip every second period (tagged tools at 84%) | on | 3 | 4, 8, 1, 42 |
+| `skew_full_tagged`, a skip every period (tagged tools at 67%) | on | 3 | 12, 10, 49, 26 |
+| `skew_full`, a 64-byte unfragmented frame per tap and period to tool 3 (tagged tools at 97.7%) | on | 3 | 2, 16, 1, 32 |
+| the same with a 128-byte frame (95.6%) | on | 3 | 0, 13, 1, 0 |
+
+So the untagged `skew_full` traffic already loses fragments on this RTL when any one tool
+is disabled, and more traffic to the disabled tool loses more. A disabled port takes its
+frames from the crossbar at once, which should leave fewer cells waiting at owner 0, not
+more. The full-skew envelope of the specification counts cells held and waiting for their
+tool and has no term for a disabled tool, so the RTL falls short of it by less than one
+datagram of lag. The cause inside the owner and crossbar was not looked for. Every way we
+found to keep four taps of 530-byte fragments at line rate with tagged tools needs a
+disabled tool, because tagged tools can take only 3 x 550/554 + 1 = 3.98 taps even with one
+of them untagged, so `skew_full_tagged` stays failing until the owner keeps its margin with
+a disabled tool.
+
 ## Results on the RTL of 453c17e
 
 453c17e differs from 9cfbb8f in two places: the crossbar source hands the owner grant to its
