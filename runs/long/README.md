@@ -183,11 +183,20 @@ is disabled, and more traffic to the disabled tool loses more. A disabled port t
 frames from the crossbar at once, which should leave fewer cells waiting at owner 0, not
 more. The full-skew envelope of the specification counts cells held and waiting for their
 tool and has no term for a disabled tool, so the RTL falls short of it by less than one
-datagram of lag. The cause inside the owner and crossbar was not looked for. Every way we
+datagram of lag. A probe of owner 0's credit returns in a scratch build (`skew_full` with
+and without tool 3 disabled) shows the disabled tool's fragments returned in bursts at
+fixed points of each period and the same least free pool, 2 cells, in both runs, but it
+did not show where the extra cells are held. The cause inside the owner and crossbar was
+not found. Every way we
 found to keep four taps of 530-byte fragments at line rate with tagged tools needs a
 disabled tool, because tagged tools can take only 3 x 550/554 + 1 = 3.98 taps even with one
 of them untagged, so `skew_full_tagged` stays failing until the owner keeps its margin with
 a disabled tool.
+
+Not run on this RTL: other testbench seeds than the default (7), the netlist, and run
+lengths beyond those stated. The model's pool estimate leaves out the held cells of
+fragments that are released to a disabled tool. Counting them in a scratch copy of the
+model changed no figure of the tagged runs but `tap_loss_rate_tagged` (50 to 52 cells).
 
 ## Results on the RTL of 453c17e
 
