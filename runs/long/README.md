@@ -81,8 +81,8 @@ only there:
   skip in twelve periods per tool is the least that the model accepts. With one in 15, 18,
   21 or 24 the released fragments wait at the tool longer, and a source's pool at owner 0 is
   full when its next fragment arrives (the model's largest pool use is 238 of 240 cells at
-  one in twelve, as in `skew_full`). The first fragments keep their lag of two datagrams, so the run stays at the
-  specification's envelope.
+  one in twelve, as in `skew_full`). The first fragments keep their lag of two datagrams,
+  so the run stays at the specification's envelope.
 * `skew_small_tagged` and `skew_min_tagged`. Tagged, their tools would run at 102.3% and
   104.8%. The smallest whole number of unfragmented frames moved to tool 3 brings them under
   100%. Their fragments and timing are those of the untagged runs.
