@@ -5,7 +5,8 @@ and the tool monitors count every frame with its preamble, SFD and 12-byte gap (
 top of the frame), so a rate of 1,000 Mb/s is line rate on the wire. Each run's expected file
 carries `M` lines that make it fail when a tap or tool falls short of its rate, and every
 counter is checked against the model (tests/top/README.rst, Rate lines). Taps must reach
-999,800 kb/s, tools the share that the model sends them within the burst tolerance.
+999,800 kb/s, tools the share that the model sends them within the burst tolerance, counted
+as sent with the outer tag where the tool is tagged.
 
 Each run is one command from a checkout, with the scenarios written by `npbmodel.long` into
 `build/cases_long/`:
@@ -19,10 +20,183 @@ Each run is one command from a checkout, with the scenarios written by `npbmodel
 | credits held, then drained | `bash tests/top/run.sh long drain_full` | fifteen 510-byte later fragments per tap take all 240 cells and 15 context credits of every tap at owner 0, three more per tap are refused, then 40 periods of the full-skew pattern at line rate (first fragments one datagram late) |
 | cells held (older scenario) | `bash tests/top/run.sh long drain` | the model's `drain` scenario, which fills the cells but no context credit |
 | tap clock loss | `bash tests/top/run.sh long tap_loss_rate` | four taps at line rate in 64-byte frames, tap 2 loses RXC for 40 us inside a 1,518-byte first fragment whose later fragments wait at owner 1, probes on tap 2 every 1 us from 2 us after the clock returns |
+| line rate, tagged | `bash tests/top/run.sh long line_rate_min_tagged` | 64-byte frames back to back on four taps at +100, -100, +60 and -60 ppm, half of them two-fragment datagrams spread over the owners, three tagged tools at 1.420 Mframes/s each and 28.4% of the frames to disabled tool 3, 5.4 ms |
+| full skew, tagged | `bash tests/top/run.sh long skew_full_tagged` | the traffic of `skew_full`, but in every fourth period one of tools 0 to 2 in turn gives its datagram to disabled tool 3, 4.4 ms |
+| full skew, 198 bytes, tagged | `bash tests/top/run.sh long skew_small_tagged` | `skew_small` with every twelfth unfragmented frame of tools 0 to 2 sent to disabled tool 3 |
+| full skew, 64 bytes, tagged | `bash tests/top/run.sh long skew_min_tagged` | `skew_min` with every fourth unfragmented frame of tools 0 to 2 sent to disabled tool 3 |
+| credits held, tagged | `bash tests/top/run.sh long drain_full_tagged` | `drain_full` unchanged, all four tools tagged |
+| tap clock loss, tagged | `bash tests/top/run.sh long tap_loss_rate_tagged` | the loss and probes of `tap_loss_rate`, the frames on the pattern of `line_rate_min_tagged`, probes to tool 0 |
 
 `bash tests/top/run.sh long` runs these and the long variants of every other scenario. A rate
 run takes 31 to 81 s of wall time at 43 to 84 us of simulated time per second, and each other
 long variant 17 to 74 s.
+
+## Tagged rate runs
+
+Every tool port is tagged at reset (`TAG_CONTROL` 0xF0). The untagged runs therefore write
+`TAG_CONTROL` 0 (every enable clear, PCP 0) and `COMMIT` before their first frame at 100 us,
+at 34 and 46 us (37 us in `line_rate_min`, whose model scenario writes them itself). Their
+frames, expected outputs and counters are the same as before. The tagged runs keep the tag
+settings at their reset values (TPID 0x8100, PCP 0, VID k + 1 for tap k).
+
+A tagged tool sends every frame four bytes longer, so a minimum frame takes 88 byte times
+on its wire against 84 on the tap (specification, Outer tag), and four taps at line rate
+offer more than four tagged tools can send. The tagged runs keep every tap at line rate in
+good frames, so that the parsers and owners carry the full rate, and send the surplus to
+tool 3, which the host disables in `CONTROL` (0x7F) before traffic. The disabled port takes
+its frames from the crossbar and writes none of them, and counts each in
+`TX_DISABLED_DISCARDS`, which the expected files hold exactly. Errored frames would not do
+as a surplus, because the receive MAC drops them before the parser.
+
+The shares are checked by the generator before it writes a run (`share_check` in
+`npbmodel.long`). Every frame counts when it ends on its tap, at the tap's own clock, with
+its length, 20 byte times and the 4-byte tag where its tool is tagged, and the tool drains
+one byte per 8 ns. The largest backlog that this leaves is the largest excess of any window
+over its length, and it must stay within the burst tolerance of 4,628 bytes (specification,
+Tool share). The load is taken over the whole run, or over the taps' window of the full-skew
+runs. Figures of the release-length scenarios, tools 0 to 2 (all four in `drain_full_tagged`):
+
+| Run | Tagged tool share, by construction | Load | Largest backlog, bytes | Frames to tool 3 |
+|---|---|---|---|---|
+| line_rate_min_tagged | 21 of every 88 frames of each tap, 1.420 Mframes/s | 0.9999 | 235 | 9,200 of 32,384 (28.4%) |
+| skew_full_tagged | 11/12 x 554/550 = 92.3% | 0.921 to 0.925 | 734 to 762 | 1,250 of 4,000 |
+| skew_small_tagged | 4,872 of 4,880 byte times (99.8%) | 0.9984 | 990 | 4,650 of 16,800 |
+| skew_min_tagged | 19 x 88 of 1,680 byte times (99.5%) | 0.9952 | 296 | 5,750 of 20,000 |
+| drain_full_tagged | 5 x 554 of 2,750 byte times in the 40 full-skew periods (100.73%) | 0.8168 | 1,330 | none, tool 3 enabled |
+| tap_loss_rate_tagged | as line_rate_min_tagged outside the loss | 0.946 to 0.956 | 222 to 249, 3,662 on tool 2 (the 1,518-byte datagram) | 5,457 of 19,206 |
+
+The taps of `line_rate_min_tagged` run at +100, -100, +60 and -60 ppm, and a fast tap gains
+on a tool (specification, Tool share). Each tagged tool takes the same 21 of every 88 frames
+of every tap, so it is offered 21/88 of the sum of the four tap rates, and the offsets add to
+zero. No tool gains on its clock over the run, and what is left is the phase of the taps
+against one another, which moves by at most 200 ppm of the run (1.1 us in 5.4 ms), and the
+spread of the pattern. Both are in the 235 bytes above.
+
+Where the tagged share would leave the envelope, the runs were changed as follows, and
+only there:
+
+* `skew_full_tagged`. Tagged, every tool of `skew_full` would take 5 x 554 byte times a
+  period of 2,750, 100.73%, which gains 4,000 byte times in 200 periods. The generator shows
+  this traffic with every tool tagged at a load of 1.006 to 1.007 over the taps' window. One
+  skip in twelve periods per tool is the least that the model accepts. With one in 15, 18,
+  21 or 24 the released fragments wait at the tool longer, and a source's pool at owner 0 is
+  full when its next fragment arrives (the model's largest pool use is 238 of 240 cells at
+  one in twelve, as in `skew_full`). The first fragments keep their lag of two datagrams,
+  so the run stays at the specification's envelope.
+* `skew_small_tagged` and `skew_min_tagged`. Tagged, their tools would run at 102.3% and
+  104.8%. The smallest whole number of unfragmented frames moved to tool 3 brings them under
+  100%. Their fragments and timing are those of the untagged runs.
+* `line_rate_min_tagged` and `tap_loss_rate_tagged` need 28.4% of the frames at tool 3, so
+  their frames follow an 88-slot pattern per tap (21, 21, 21 and 25 frames), each tap a
+  quarter of the pattern ahead of the one before. Each tool's frames on a tap run in fours,
+  unfragmented, first fragment, unfragmented, second fragment, as in `line_rate_min`, and
+  the datagrams take the owners in turn. `tap_loss_rate_tagged` keeps the loss, the cut
+  datagram and the probes of `tap_loss_rate`, and sends the probes to tool 0, which is
+  tagged, so that the resume time is measured at an enabled tool.
+* `drain_full_tagged` is unchanged. Its 40 full-skew periods gain 800 byte times, and its
+  largest backlog stays at 1,330 bytes.
+
+The `M tool` lines count the frames as the model sends them, tag included, so
+`line_rate_min_tagged` requires 993,146 kb/s of tools 0 to 2 (`line_rate_min` 993,065) and
+`skew_full_tagged` 904,994 to 909,939 kb/s. No `M tool` line is written for the disabled tool.
+
+## Results on the RTL of 87cc67f (outer tag)
+
+87cc67f is the RTL with the outer tag (tool port, tag registers, settings crossing), run
+from the merge 953f5a5 with the model and testbench that support the tag. Its successor
+73e9853 changes two comments only. `TOP_JOBS=4 bash tests/top/run.sh long` ran the 13 rate
+runs and the long variants of 30 other scenarios four at a time in 559 s (99 s of it the
+Verilator build). The model check `tb_loop` passed 122 checks. 42 runs pass and
+`skew_full_tagged` fails.
+
+The untagged runs keep every figure of the runs on 453c17e and 80fd259 below: the same
+verdicts, check counts, frames, bytes, rates, counters and resume time, and every tool
+frame without a tag.
+
+| Run | Verdict | Taps: frames, bytes each | Tap rate, Mb/s | Tools 0 to 2: frames, bytes each | Tool rate, Mb/s (required) |
+|---|---|---|---|---|---|
+| line_rate_min | pass, 64,224 checks | 8,000, 512,000 | 1,000.000, 999.900, 1,000.000, 999.940 | 8,000, 512,000 (tool 3 too) | 999.83 to 999.85 (993.07) |
+| skew_full | pass, 8,224 checks | 1,000, 530,000 | 1,000.000, 999.950, 999.999, 999.900 from 144 to 4,500 us | 1,000, 530,000 (tool 3 too) | 998.67 to 999.81 (981.92) |
+| line_rate_min_tagged | pass, 46,595 checks | 8,096, 518,144 | 1,000.000, 999.900, 1,000.000, 999.940 | 7,728, 525,504 (68-byte frames) | 999.72 to 999.77 (993.15) |
+| skew_full_tagged | **fail**, 73 mismatches of 5,678 | 1,000, 530,000 | 1,000.000, 999.950, 999.999, 999.900 from 144 to 4,500 us | 911, 871, 919 (486,474, 465,114, 490,746) of 915, 915, 920 | 920.95, **877.98**, 924.54 (904.99, 904.99, 909.94) |
+| skew_small_tagged | pass, 17,338 checks | 4,200, 648,000 | 1,000.000 on all four | 4,050, 649,800 | 995.12 to 997.10 (268.79) |
+| skew_min_tagged | pass, 14,748 checks | 5,000, 320,000 | 1,000.000 on all four | 4,065, 4,105, 4,090 (276,420, 279,140, 278,120) | 848.44 to 857.15 (155.43) |
+| drain_full_tagged | pass, 1,835 checks | 218, 115,180 | 810.9 | 200, 106,800 (tool 3 too) | 994.51 to 1,000.00 (728.76) |
+| tap_loss_rate_tagged | pass, 27,738 checks | 4,802, 4,801, 4,917 sent, 4,801 (308,782, 307,264, 314,688, 308,718) | 1,000.001, 999.900, 968.534, 999.940 | 4,600, 4,582, 4,582 (312,800, 311,576, 311,576) | 945.48 to 949.97 (935.38) |
+
+The tool figures count the frames as sent, so a tagged minimum frame is 68 bytes and 88
+byte times, and the tool rate is wire bytes, tag included, over the tool's own window. The
+tagged tools of `line_rate_min_tagged` carry 1.4201 Mframes/s each (7,728 frames of 88 byte
+times in 5,441.8 to 5,442.0 us), 99.97% of their line rate. Tool 3 sent no frame in any
+tagged run but `drain_full_tagged`, where it is enabled and tagged. The other rate runs
+(`skew_small`, `skew_min`, `drain`, `drain_full`, `tap_loss_rate`) give the figures of the
+table of 453c17e below. In `tap_loss_rate_tagged` tap 2's clock returned at 1,247.6 us and
+its first frame left a tool 102.3 us later (limit 1 ms). 18 of the 116 probes were forwarded
+to tool 0, which sent 4,600 frames against the 4,582 of tools 1 and 2.
+
+The drop counters that are not zero in the tagged runs, with the unit in parentheses
+(`TX_DISABLED_DISCARDS` is the surplus, exact in every expected file):
+
+| Run | Counters not zero |
+|---|---|
+| line_rate_min_tagged | `TX_DISABLED_DISCARDS` 9,200 (tool 3) |
+| skew_full_tagged | `ADMISSION_DROPS_OWNER0` 4, 8, 0, 41 (parsers 0 to 3), `TX_DISABLED_DISCARDS` 1,246 of 1,250 (tool 3) |
+| skew_small_tagged | `TX_DISABLED_DISCARDS` 4,650 (tool 3) |
+| skew_min_tagged | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 809, 12, 796, 810 (parsers 0 to 3), `RESERVE_GRANTS` 16, 1, 46, 32, `RESERVE_USES` 95, `HOLD_EXPIRIES` 88 and `HOLD_EXPIRED_FRAGMENTS` 217 (owner 0), `TX_DISABLED_DISCARDS` 5,096 (tool 3) |
+| drain_full_tagged | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 3 per parser, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 60 (owner 0) |
+| tap_loss_rate_tagged | `RX_CLOCK_LOSSES` 1 and `RX_CUT_FRAMES` 1 (tap 2), `HOLD_EXPIRIES` 1, 1 and `HOLD_EXPIRED_FRAGMENTS` 1, 2 (owners 0 and 1), `TX_DISABLED_DISCARDS` 5,456 (tool 3) |
+
+The long variants of the other scenarios pass with the check counts of the table of
+5e82239 below, except `reset_core` with 932 (the model now reads `TAG_TPID` back after the
+reset), and `tool_overload` (850), `tag_frames` (341) and `tag_commit` (658), which that
+table does not have.
+
+### skew_full_tagged
+
+The run loses 53 fragments at admission to owner 0, 41 of them from parser 3, so tools 0 to
+2 miss 4, 44 and 1 frames and disabled tool 3 discards 4 fewer. Tool 1 then falls short of
+its required rate:
+
+    MISMATCH skew_full_tagged: expected line 2843: counter 01ea (parser 3 ADMISSION_DROPS_OWNER0) reads 41, expected 0
+    MISMATCH skew_full_tagged: expected line 2958: tool 1 at 877975 kb/s, at least 904994 kb/s required
+
+The model finds 238 of 240 cells in use at the worst admission, as in `skew_full`, and no
+tool backlog above 3,022 bytes. The loss does not come from the tag. The variants below
+were built into a scratch copy (never committed), each from the release-length scenarios,
+on the same RTL:
+
+| Traffic | Tags | Disabled tool | Admission drops (parsers 0 to 3) |
+|---|---|---|---|
+| `skew_full` | off | none | 0, pass |
+| `skew_full` | off | 3 | 2, 0, 0, 44 |
+| `skew_full` | off | 0 | 3, 0, 0, 43 |
+| `skew_full`, first fragments one datagram late (model: 170 cells) | off | 3 | 0, pass |
+| `skew_full_tagged` | off | 3 | 4, 8, 0, 41 |
+| `skew_full_tagged` | on | 3 | 4, 8, 0, 41 (the run above) |
+| `skew_full_tagged`, a skip every second period (tagged tools at 84%) | on | 3 | 4, 8, 1, 42 |
+| `skew_full_tagged`, a skip every period (tagged tools at 67%) | on | 3 | 12, 10, 49, 26 |
+| `skew_full`, a 64-byte unfragmented frame per tap and period to tool 3 (tagged tools at 97.7%) | on | 3 | 2, 16, 1, 32 |
+| the same with a 128-byte frame (95.6%) | on | 3 | 0, 13, 1, 0 |
+
+So the untagged `skew_full` traffic already loses fragments on this RTL when any one tool
+is disabled, and more traffic to the disabled tool loses more. A disabled port takes its
+frames from the crossbar at once, which should leave fewer cells waiting at owner 0, not
+more. The full-skew envelope of the specification counts cells held and waiting for their
+tool and has no term for a disabled tool, so the RTL falls short of it by less than one
+datagram of lag. A probe of owner 0's credit returns in a scratch build (`skew_full` with
+and without tool 3 disabled) shows the disabled tool's fragments returned in bursts at
+fixed points of each period and the same least free pool, 2 cells, in both runs, but it
+did not show where the extra cells are held. The cause inside the owner and crossbar was
+not found. Every way we
+found to keep four taps of 530-byte fragments at line rate with tagged tools needs a
+disabled tool, because tagged tools can take only 3 x 550/554 + 1 = 3.98 taps even with one
+of them untagged, so `skew_full_tagged` stays failing until the owner keeps its margin with
+a disabled tool.
+
+Not run on this RTL: other testbench seeds than the default (7), the netlist, and run
+lengths beyond those stated. The model's pool estimate leaves out the held cells of
+fragments that are released to a disabled tool. Counting them in a scratch copy of the
+model changed no figure of the tagged runs but `tap_loss_rate_tagged` (50 to 52 cells).
 
 ## Results on the RTL of 453c17e
 
