@@ -27,8 +27,8 @@ module npb_pair_reset (
   logic       request;
   logic [1:0] slave_down_sync;
   logic [1:0] slave_ack_sync;
-  logic       slave_down;
-  logic       slave_ack;
+  logic       slave_down = 1'b1;
+  logic       slave_ack = 1'b0;
   logic [2:0] ack_cycles;     // consecutive cycles the acknowledge has been seen
 
   always_ff @(posedge m_clk or posedge m_rst) begin
@@ -72,10 +72,13 @@ module npb_pair_reset (
   assign m_clear  = master == M_CLEAR;
 
   // SLAVE
+  // The slave's flops start from their reset values, as the device sets them at configuration,
+  // because a slave whose clock runs from configuration may see no reset of its own before
+  // the master's first request.
   typedef enum logic [1:0] {S_OPEN, S_CLOSING, S_CLEAR, S_ACK} slave_t;
 
-  slave_t     slave;
-  logic [1:0] request_sync;
+  slave_t     slave = S_CLOSING;
+  logic [1:0] request_sync = 2'b00;
 
   always_ff @(posedge s_clk or posedge s_rst) begin
     if (s_rst) slave_down <= 1'b1;
