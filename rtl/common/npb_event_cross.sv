@@ -71,9 +71,15 @@ module npb_event_cross #(
   end
 
 `ifndef SYNTHESIS
-  // Checked only out of reset, because the accumulators are unknown before the first reset.
+  // Checked only after the first reset, because the accumulators and the events start from
+  // random values in simulation.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+  always @(posedge src_rst) reset_seen <= 1'b1;
+
   always @(posedge src_clk) begin
-    if (src_rst === 1'b0)
+    if (reset_seen && src_rst === 1'b0)
       for (int i = 0; i < EVENTS; i++)
         assert (!(src_event[i] && !launch && pending[i] == '1))
           else $error("npb_event_cross: event %0d overflows its accumulator", i);
