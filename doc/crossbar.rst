@@ -121,6 +121,18 @@ each bus request is a single gate on registers. The pick names its bus one-hot. 
 a tag that flips each time the head is taken, so a head that has been granted is not granted
 again before its successor is reported.
 
+A tool is also held after an owner grant until the source reports the grant's D0 or its
+cancel. The list's head flag reaches the scheduler several cycles late, so a tool granted
+again within that time may take a list whose group has just ended, and the source cancels
+that grant only after it has held the second slot of the owner's bus for a whole transfer.
+An enabled tool seldom has the credit for a second grant so soon, and in ``skew_full`` with
+every tool enabled no grant was cancelled. A disabled port's credit never runs out. With
+tool 3 disabled, 148 of tool 3's 1,148 grants on owner 0's bus were cancelled this way, at
+three in four of its group ends, and parsers 0 and 3 lost 2 and 44 fragments at admission.
+With the hold that run is lossless and tool 3 takes its 1,000 frames in 1,000 grants. The
+hold ends with the D0, so a tool still queues a second frame behind a running owner
+transfer.
+
 Tool scheduler state
 --------------------
 

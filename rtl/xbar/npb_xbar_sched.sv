@@ -195,7 +195,21 @@ module npb_xbar_sched #(
   // earlier steps saw, so a tool is held back for five cycles after its grant (until credit_ok
   // includes it), an owner input for two, and a tool for two after one of its groups ends.
   // All but the last cycle of each hold are applied at the pick, to keep the grant step short.
+  // A tool is also held from an owner grant until the source reports its D0 or its cancel.
+  // Otherwise a tool whose credit never runs out, as a disabled port's, takes its list
+  // again behind a group's last frame, and the void grant holds the second slot of the
+  // owner's bus for a whole transfer before the source cancels it.
   logic [3:0] group_end_now;
+  logic [3:0] owner_wait;                // an owner grant of tool T not yet reported
+  logic [3:0] owner_report;              // a D0 or cancel of tool T
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      owner_report[t] = tool_cancel[t];
+      for (int b = 0; b < 4; b++)
+        if (rep_d0[b] && rep_tool[2*b +: 2] == 2'(t)) owner_report[t] = 1'b1;
+    end
+  end
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
@@ -250,7 +264,7 @@ module npb_xbar_sched #(
       logic       valid;
       p     = first_one(t_avail[8*t +: 8], tool_mask[8*t +: 8]);
       valid = t_avail[8*t +: 8] != 8'd0 && recent[4*t +: 4] == 4'd0
-              && !group_end_now[t] && !group_ended[t];
+              && !group_end_now[t] && !group_ended[t] && !owner_wait[t];
       for (int b = 0; b < 4; b++) begin
         logic on_bus;
         on_bus = p[4 + b];
@@ -349,6 +363,7 @@ module npb_xbar_sched #(
       wait_owner   <= '0;
       recent       <= '0;
       recent_input <= '0;
+      owner_wait   <= '0;
       group_ended  <= '0;
       tool_mask    <= {4{8'b11111110}};
       owner_rr     <= '0;
@@ -417,6 +432,9 @@ module npb_xbar_sched #(
       for (int t = 0; t < 4; t++)
         recent[4*t +: 4] <= {recent[4*t +: 3], tool_granted[t]};
       recent_input <= input_granted;
+      for (int t = 0; t < 4; t++)
+        if (tool_granted[t] && tp_owner[t]) owner_wait[t] <= 1'b1;
+        else if (owner_report[t])           owner_wait[t] <= 1'b0;
     end
   end
 
