@@ -100,6 +100,81 @@ The `M tool` lines count the frames as the model sends them, tag included, so
 `line_rate_min_tagged` requires 993,146 kb/s of tools 0 to 2 (`line_rate_min` 993,065) and
 `skew_full_tagged` 904,994 to 909,939 kb/s. No `M tool` line is written for the disabled tool.
 
+## A disabled tool at full skew (fa67276)
+
+fa67276 holds a tool from an owner grant until the source reports the grant's D0 or its
+cancel (crossbar note, Arbitration). `TOP_JOBS=4 bash tests/top/run.sh long
+skew_full_tagged line_rate_min_tagged skew_full skew_min` ran the four runs in 143 s, and
+the untagged variants below were built into a scratch copy of the scenario generator (never
+committed) and run on the same RTL with probes added.
+
+| Run | Before (87cc67f) | With the hold |
+|---|---|---|
+| `skew_full` | pass, 8,224 checks | pass, 8,224 checks, tools at 998.67 to 999.81 Mb/s |
+| `skew_full`, tool 3 disabled | drops 2, 0, 0, 44 | pass, 6,227 checks |
+| `skew_full`, tool 0 disabled | drops 3, 0, 0, 43 | pass, 6,227 checks |
+| `skew_full_tagged` traffic, tags off, tool 3 disabled | drops 4, 8, 0, 41 | drops 0, 4, 0, 26 |
+| `skew_full_tagged` | **fail**, drops 4, 8, 0, 41, tool 1 at 877.98 Mb/s | **fail**, 45 mismatches of 5,697, drops 0, 4, 0, 26, tool 2 at 900.35 Mb/s (909.94 required) |
+| `line_rate_min_tagged` | pass, 46,595 checks | pass, 46,595 checks, tools at 999.715 to 999.765 Mb/s |
+| `skew_min` | pass, 21,700 checks | pass, 21,654 checks |
+
+The drops are `ADMISSION_DROPS_OWNER0` of parsers 0 to 3. In `skew_min` the overload drops
+are 807, 14, 788, 806 (808, 21, 785, 808 before), `HOLD_EXPIRIES` 71 (49),
+`HOLD_EXPIRED_FRAGMENTS` 170 (117), `RESERVE_GRANTS` 22, 0, 39, 24 and `RESERVE_USES` 85,
+and the tools send 866.42 to 871.86 Mb/s (867.74 to 872.18) against 155.43 required. The
+short scenarios pass (40 and the model check, 260 s), as do the crossbar unit tests and the
+lint.
+
+### What the disabled tool did
+
+Every later fragment of `skew_full` waits at owner 0 for two periods, and a parser's pool
+there is down to 2 cells before the third later fragment of each period. With every tool
+enabled, the cells of the released group that parser 3 needs come back 0.95 us before that
+admission. With tool 3 disabled the same admission finds them still in the list,
+44 times in 200 periods, each in a period whose tap 3 datagram goes to tool 1. A probe of the
+allocator and the parser pools showed three effects, all from a tool whose credit never runs
+out:
+
+* After each grant it asked for its list again within five cycles, before the owner's head
+  flag and the source's D0 report had caught up. Behind a group's last frame that grant was
+  void. It held the second slot of owner 0's bus for a whole transfer and was cancelled
+  only then, 148 times in 1,148 grants, where the enabled tools had none.
+* It took its turn in every round of the bus arbiter. In period 10 the group for tool 2
+  that carries parser 3's cells then waited three transfers for its grant, where it had
+  waited none.
+* Its list needed a new head after every grant, and the owner fetches heads only between
+  two streamed frames, round robin. The head of that group appeared at 0.386 or 0.387 of
+  the period instead of 0.337 to 0.349, in each of the four periods we compared.
+
+The hold removes the void grants, and with them the losses of the untagged runs. Tool 3's
+grants still take their turns in the bus round robin and the head fetch, as an enabled tool
+with an empty FIFO would.
+
+### What still fails
+
+`skew_full_tagged` sends tool 3 1,250 of owner 0's 4,000 releases, 31%, against 915 to 920
+for each tagged tool, more than the quarter that the bus round robin gives it while all four
+tools ask, and after each skip two of its groups are open at once.
+At a remaining drop (parser 3, period 15) the cells it needs are in tool 3's list. Tool 3 is
+held off the bus for 70 cycles because the bus has one transfer running and shows a redirect
+frame that owner input 0 has not yet taken, so the second slot is kept for it, and when the
+bus comes free tools 1 and 2 win the round robin. We found no arbitration that keeps both
+kinds of cells moving:
+
+| Variant, scratch copy only | `skew_full`, tool 3 disabled | `skew_full_tagged` |
+|---|---|---|
+| the hold (fa67276) | pass | drops 0, 4, 0, 26 |
+| without the hold, disabled tool last at every bus and only onto an idle bus | drops 310 in all | drops 289 in all |
+| without the hold, disabled tool only onto an idle bus | drops 12, 10, 4, 46 | drops 19, 25, 10, 43 |
+| without the hold, disabled port paced as a FIFO drained at 1.44 times line rate | drops 6, 0, 0, 0 | drops 3, 3, 0, 24 |
+| the hold, and the disabled tool first at every bus | drops 32, 40, 76, 43 | drops 28, 32, 31, 46 |
+
+Slowing the disabled tool leaves its own sources' cells in the lists, and favouring it delays
+the tagged tools' groups. The pool runs at its envelope in all these runs, so any reordering
+of owner 0's releases moves the losses rather than removing them. Not run: other seeds, the
+other long scenarios and rate runs on fa67276, and a pool estimate in the model that counts
+the bus time of a disabled tool's releases.
+
 ## Results on the RTL of 87cc67f (outer tag)
 
 87cc67f is the RTL with the outer tag (tool port, tag registers, settings crossing), run
