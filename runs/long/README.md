@@ -121,9 +121,12 @@ committed) and run on the same RTL with probes added.
 The drops are `ADMISSION_DROPS_OWNER0` of parsers 0 to 3. In `skew_min` the overload drops
 are 807, 14, 788, 806 (808, 21, 785, 808 before), `HOLD_EXPIRIES` 71 (49),
 `HOLD_EXPIRED_FRAGMENTS` 170 (117), `RESERVE_GRANTS` 22, 0, 39, 24 and `RESERVE_USES` 85,
-and the tools send 866.42 to 871.86 Mb/s (867.74 to 872.18) against 155.43 required. The
-short scenarios pass (40 and the model check, 260 s), as do the crossbar unit tests and the
-lint.
+and the tools send 866.42 to 871.86 Mb/s (867.74 to 872.18) against 155.43 required.
+`skew_small`, `skew_small_tagged`, `skew_min_tagged`, `drain`, `drain_full`,
+`drain_full_tagged`, `tap_loss_rate` and `tap_loss_rate_tagged` pass with the check counts of
+87cc67f (144 s, four at a time), except `skew_min_tagged` with 14,797 (14,748), drops 808, 19,
+793, 807 and tagged tools at 854.92 to 858.39 Mb/s. The short scenarios pass (40 and the
+model check, 260 s), as do the crossbar unit tests and the lint.
 
 ### What the disabled tool did
 
