@@ -162,7 +162,8 @@ list fields         32 x 10..26   per list: marks ahead of the head, head frame,
 head prefetch       32 x 50       per list: second cell, link spare bits and flow hash of the
                                   head
 operation queue     16 x 87       list operations, three at most
-notice queue        16 x 43       context notices, each with a set of taps
+notice queue        16 x 44       context notices, each with a set of taps and a flag for
+                                  a single tap
 open flags          64 registers  context in use, read by the fingerprint stage and the free
                                   choice
 group flags         64 registers  the context's newest group has a frame not yet granted
@@ -205,10 +206,10 @@ H       handover: take the key stage's result and check that the matched context
         pair 0 of the candidate
 C0      pick the context: the matched one, else the lowest free one, else the reclaim
         victim. Read the matched record and interval pair 1. A new context gets its open
-        flag, fingerprint bank row, state, meta and opening time, and its key rows are
-        written from C1 on, one row a cycle
+        flag and fingerprint bank row, and its key rows are written from C1 on, one row a
+        cycle
 C1      record arrives; read interval pair 2, compare pair 0; a reclaim reads the victim's
-        record
+        record; a new context gets its state, meta and opening time
 C2      read pair 3, compare pair 1, take pair 0 into the touched intervals, the merged
         start and end, cover and overlap; a reclaim sends the victim's close notice
 C3      compare pair 2, take pair 1
@@ -273,7 +274,13 @@ Next Header and IP version through registers, and the commit the rest, long afte
 The key meta of the candidate is read from the upper half of the even interval RAM in the
 cycle after the pick, which comes after C5 of the commit ahead and before the handover of
 its own fragment, so it never meets the interval reads of H to C2, and the meta written at
-C0 of an opening never meets the interval write of C7. Simulation assertions check both.
+C1 of an opening never meets the interval write of C7. Simulation assertions check both.
+
+An opening writes its state, meta and opening time at C1, from the registered context
+number, and not at C0 with its open flag and fingerprint row. At C0 the choice among the
+matched, free and victim contexts reached the address pins of three RAMs through six LUT
+levels. The fingerprint row and the open flag stay at C0, because the next fragment's
+fingerprint stage compares row 0 in C1.
 
 Fingerprint collisions therefore only slow the owner. Each further hit costs ``R + 2``
 cycles, and once the queue holds the 61 fragments the credits allow, the parsers refuse
@@ -536,7 +543,10 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
      handover                                            (a close writes free), and the fragment
                                                          opens a new one
 7    a job scanned for a context that is reopened        the job compares state and opening time
-     before it runs                                      again and drops itself
+     before it runs                                      again and drops itself. A scan read at
+                                                         C0 or C1 of an opening still sees the
+                                                         context's old state and time, which
+                                                         C1 writes
 8    free choice from the open flags of the cycle        none needed: H lies between a job's close
      before, reclaim order commands taking effect        and any C0 that can go, so the view at C0
      three cycles late (registered, lists read, lists    is taken after the close. The only C0 in
@@ -637,7 +647,9 @@ Context credits of one source in one cycle        both counted
 Decisions
 ---------
 
-* Both timeouts count from the context's opening, in ``tick_us`` microseconds.
+* Both timeouts count from the context's opening, in ``tick_us`` microseconds. The owner
+  registers ``tick_us`` once near its timers, so its microseconds begin a cycle after those
+  of the register block.
 * The last-fragment time is the time of the context's most recent fragment. Reclaim order
   is kept as the order of those commits, which also breaks ties within a microsecond.
 * An open notice carries the tap of the first fragment being processed, which for a repeated
@@ -1125,3 +1137,26 @@ candidate's context in ``c_kctx`` at a matched H, no matched commit waiting in C
 mask after C5) were each seen to fail on a fault planted in a copy of the design outside the
 repository. An assertion that a reclaim victim's flag is set could not be made to fire by a
 planted fault and was replaced by the argument above.
+
+Opening writes and notice queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 18 of the full-size place and route missed ``core_clk`` on seed 3 by 0.19 ns, from the
+registered free view ``any_free`` through ``c0_go`` and ``chosen`` into the write address of
+the even interval RAM (the key meta). The same cone reached the state RAM and the scan RAM
+with 0.12 and 0.14 ns to spare. An opening now writes its state, meta and opening time at
+C1 from ``c_ctx``, so all three addresses come from registers. The commit registers of C0
+(``c_ctx``, ``c_open``, ``c_reclaim``, ``c_prev_state`` and the key row counters) load in
+every C0 cycle and no longer wait for ``c0_go``. The pipeline model still writes the state
+with the open flag at C0 and was not changed. Between C0 and C1 only the scan reads the
+state and opening time, and rule 7 covers what it sees there.
+
+Seed 4's worst path ran from the notice queue's distributed RAM through the taps left in the
+head entry into the read pointer (0.20 ns to spare). An entry now carries a flag for a single
+tap, set at its push, and after the first notice of an entry the remaining taps are kept in
+registers, so the read pointer is one LUT behind the RAM. The notices leave in the same
+cycles as before, and an assertion compares the last-tap decision with the taps left. The
+queue's write data no longer waits for ``op_space``, which only the C7 push needs.
+
+Seed 2's worst path was the route of ``tick_us`` into owner 0's microsecond counter
+(10.80 ns with no logic). Each owner now registers the strobe once.

@@ -156,10 +156,14 @@ module npb_owner #(
   logic [15:0]     match_event;
   logic [8:0]      hold_us;
   logic [15:0]     reasm_us;
+  logic            tick;
 
+  // The microsecond strobe comes from the register block at the far side of the die, so the
+  // owner takes its own copy. Its timers then count a cycle after those of other units.
   always_ff @(posedge clk) begin
     hold_us  <= cfg_hold_us;
     reasm_us <= cfg_reasm_us;
+    tick     <= !rst && tick_us;
   end
 
   npb_owner_match match (
@@ -167,7 +171,7 @@ module npb_owner #(
     .op_push, .op, .op_space,
     .context0_valid, .context0_source, .context1_valid, .context1_source,
     .cn_valid, .cn_open, .cn_context, .cn_tap, .cn_tool, .cn_fingerprint,
-    .cfg_hold_us(hold_us), .cfg_reasm_us(reasm_us), .tick_us, .stat_event(match_event)
+    .cfg_hold_us(hold_us), .cfg_reasm_us(reasm_us), .tick_us(tick), .stat_event(match_event)
   );
 
   // RELEASE LISTS

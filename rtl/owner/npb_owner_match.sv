@@ -194,7 +194,7 @@ module npb_owner_match
   logic             c_early;        // c_phase is C_IDLE or C_0
   logic [2:0]       job_phase;
 
-  // STATE RAM: one write a cycle, from C0 (open), C7 (commit) or a job (close), which
+  // STATE RAM: one write a cycle, from C1 (open), C7 (commit) or a job (close), which
   // writes the free state. It is swept to free after reset, so a context is free exactly
   // when its open flag is clear. The commit and the scan have their own read copies.
   logic       state_write;
@@ -264,7 +264,7 @@ module npb_owner_match
   logic [IV_W-1:0]  iv_odd_data;
 
   // The upper half of the even RAM holds the key meta of every context (IP version and Next
-  // Header). It is written at C0 of an opening and read in the cycle after the pick of the
+  // Header). It is written at C1 of an opening and read in the cycle after the pick of the
   // key stage, which comes after C5 of the commit ahead and before its own handover, so
   // neither meets the interval reads of the handover and C0 to C2 or the interval write of C7.
   logic [2:0]      k_state;
@@ -908,17 +908,17 @@ module npb_owner_match
           end
         end
         C_0: begin
+          // The choice is taken in every C0 cycle and read from C1 on, so these enables do
+          // not wait for c0_go. A C0 that waits has no match, and its last cycle counts.
+          c_ctx        <= chosen;
+          c_open       <= !match_ok;
+          c_reclaim    <= !match_ok && !any_free;
+          c_prev_state <= match_ok ? state_commit : ST_FREE;
+          kw_row       <= 4'd0;
+          kw_rows      <= cdesc[DS_IPV6] ? 4'd8 : 4'd3;
+          kw_ctx       <= chosen;
           if (c0_go) begin
-            c_ctx        <= chosen;
-            c_open       <= !match_ok;
-            c_reclaim    <= !match_ok && !any_free;
-            c_prev_state <= match_ok ? state_commit : ST_FREE;
-            if (!match_ok) begin
-              key_writing         <= 1'b1;
-              kw_row              <= 4'd0;
-              kw_rows             <= cdesc[DS_IPV6] ? 4'd8 : 4'd3;
-              kw_ctx              <= chosen;
-            end
+            if (!match_ok) key_writing <= 1'b1;
             c_phase <= C_1;
           end
         end
@@ -952,12 +952,15 @@ module npb_owner_match
   end
 
   // STATE WRITES
-  // The sweep, an opening at C0, C7 and a job's close never meet (rules 3 and 5), so their
+  // The sweep, an opening at C1, C7 and a job's close never meet (rules 3 and 5), so their
   // addresses are ORed instead of chained through a priority select.
+  // An opening writes its state, meta and opening time at C1 from c_ctx, a cycle after its
+  // open flag. At C0 the choice among the matched, free and victim contexts left no time
+  // for the RAM address pins. Nothing reads them in between (owner note, Match pipeline).
   logic state_open;
   logic state_close;
 
-  assign state_open  = c0_go && !match_ok;
+  assign state_open  = c_at_1 && c_open;
   assign state_close = j2_done && j_valid;
 
   // Only an opening of a free context sets a flag, from the decode of the free view rather
@@ -983,8 +986,8 @@ module npb_owner_match
 
   always @* begin
     state_write   = sweeping || state_open || c5_done || state_close;
-    state_address = ({6{sweeping}} & sweep_index) | ({6{state_open}} & chosen)
-                  | ({6{c5_done}} & c_ctx) | ({6{state_close}} & job_index);
+    state_address = ({6{sweeping}} & sweep_index) | ({6{state_open || c5_done}} & c_ctx)
+                  | ({6{state_close}} & job_index);
     state_data    = ({3{state_open}} & (c_first ? ST_RELEASED : ST_HOLDING))
                   | ({3{c5_done}} & r_state);
   end
@@ -995,9 +998,9 @@ module npb_owner_match
   assign iv_write             = c5_done && r_iv_write;
   assign iv_write_slot        = r_slot;
   assign iv_write_data        = r_iv_data;
-  assign meta_write           = c0_go && !match_ok;
+  assign meta_write           = state_open;
+  assign meta_write_address   = c_ctx;
   assign fp_write             = c0_go && !match_ok;
-  assign meta_write_address   = chosen;
   assign meta_write_data      = {cdesc[DS_IPV6], cdesc[DS_NH +: 8]};
 
 
@@ -1130,20 +1133,18 @@ module npb_owner_match
 
   // A close notice goes to every tap that was sent an open notice for the context, so that
   // a repeated first fragment from another tap leaves no stale entry in that parser's table.
+  // The data select leaves out op_space, which only the open notice of C7 waits for. A job
+  // runs only while the commit is idle or waits in C0, so the three sources never meet.
   always @* begin
-    nq_push = 1'b0;
+    nq_push = (c_phase == C_2 && c_reclaim) || (c5_done && r_notice)
+              || (j2_done && j_valid && !job_kind);
     nq_data = {1'b1, c_ctx, 4'd1 << c_src, r_record[CX_TOOL +: 2], c_fp};
-    if (c_phase == C_2 && c_reclaim) begin
-      nq_push = 1'b1;
+    if (c_phase == C_2 && c_reclaim)
       nq_data = {1'b0, c_ctx, record_read_data[CX_TAPS +: 4], record_read_data[CX_TOOL +: 2],
                  record_read_data[CX_FP +: 30]};
-    end else if (c5_done && r_notice) begin
-      nq_push = 1'b1;
-    end else if (j2_done && j_valid && !job_kind) begin
-      nq_push = 1'b1;
+    else if (job_phase == J_DONE && !job_kind)
       nq_data = {1'b0, job_index, j_record[CX_TAPS +: 4], j_record[CX_TOOL +: 2],
                  j_record[CX_FP +: 30]};
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -1168,27 +1169,36 @@ module npb_owner_match
   end
 
   // NOTICE QUEUE: 16 entries, so that it is mapped to distributed RAM rather than registers.
-  // An entry names a set of taps and leaves as one notice per tap, lowest first.
+  // An entry names a set of taps and leaves as one notice per tap, lowest first. Whether the
+  // set has one tap is stored with the entry, and the taps still to send after the first
+  // notice are kept in registers, so the read pointer follows one LUT behind the RAM output.
   logic [3:0]  nq_write;
   logic [3:0]  nq_read;
-  logic [42:0] nq_head;
-  logic [3:0]  nq_sent;
+  logic [43:0] nq_head;
+  logic        nq_single;
+  logic        nq_more;                 // the head entry has notices left in nq_rest
+  logic [3:0]  nq_rest;
+  logic        nq_rest_single;
   logic [3:0]  nq_left;
   logic [1:0]  nq_tap;
+  logic        nq_last;
 
-  npb_owner_lutram #(.WIDTH(43), .DEPTH(16)) notice_queue (
-    .clk, .write(nq_push), .write_address(nq_write), .write_data(nq_data),
+  npb_owner_lutram #(.WIDTH(44), .DEPTH(16)) notice_queue (
+    .clk, .write(nq_push), .write_address(nq_write),
+    .write_data({(nq_data[35:32] & (nq_data[35:32] - 4'd1)) == 4'd0, nq_data}),
     .read_address(nq_read), .read_data(nq_head)
   );
 
-  assign nq_left = nq_head[35:32] & ~nq_sent;
-  assign nq_tap  = nq_left[0] ? 2'd0 : nq_left[1] ? 2'd1 : nq_left[2] ? 2'd2 : 2'd3;
+  assign nq_single = nq_head[43];
+  assign nq_left   = nq_more ? nq_rest : nq_head[35:32];
+  assign nq_tap    = nq_left[0] ? 2'd0 : nq_left[1] ? 2'd1 : nq_left[2] ? 2'd2 : 2'd3;
+  assign nq_last   = nq_more ? nq_rest_single : nq_single;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       nq_write <= '0;
       nq_read  <= '0;
-      nq_sent  <= '0;
+      nq_more  <= 1'b0;
       cn_valid <= 1'b0;
     end else begin
       if (nq_push) nq_write <= nq_write + 4'd1;
@@ -1197,14 +1207,20 @@ module npb_owner_match
         {cn_open, cn_context} <= nq_head[42:36];
         cn_tap                <= nq_tap;
         {cn_tool, cn_fingerprint} <= nq_head[31:0];
-        if ((nq_left & (nq_left - 4'd1)) == 4'd0) begin
-          nq_read <= nq_read + 4'd1;
-          nq_sent <= '0;
-        end else begin
-          nq_sent <= nq_sent | 4'd1 << nq_tap;
-        end
+        nq_more <= !nq_last;
+        if (nq_last) nq_read <= nq_read + 4'd1;
       end
     end
+  end
+
+  // taps left after this cycle's notice, and whether that is one
+  logic [3:0] nq_after;
+
+  assign nq_after = nq_left & (nq_left - 4'd1);
+
+  always_ff @(posedge clk) begin
+    nq_rest        <= nq_after;
+    nq_rest_single <= (nq_after & (nq_after - 4'd1)) == 4'd0;
   end
 
 `ifndef SYNTHESIS
@@ -1237,6 +1253,8 @@ module npb_owner_match
     if (!rst) assert (!fifo_pop || pop_possible) else $error("owner pop without its read");
     if (!rst) assert (fifo_read_next == fifo_read[5:0] + 6'd1)
       else $error("owner descriptor queue successor");
+    if (!rst && nq_write != nq_read)
+      assert (nq_last == ((nq_left & (nq_left - 4'd1)) == 4'd0)) else $error("owner notice queue last tap");
     if (!rst && nq_push) begin
       assert (nq_data[35:32] != 4'd0) else $error("owner notice without a tap");
       assert (nq_write + 4'd1 != nq_read) else $error("owner notice queue overflow");

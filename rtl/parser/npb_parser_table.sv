@@ -146,14 +146,14 @@ module npb_parser_table #(
         land       = 4'(1) << k;
         land_owner = 2'(k);
       end
+    // land is one-hot or zero, so the select is an AND-OR rather than a priority chain
     land_context = '0;
     land_data    = '0;
-    for (int k = 0; k < 4; k++)
-      if (land[k]) begin
-        land_context = hold_valid[k] ? hold_context[k] : notice_context[k];
-        land_data    = hold_valid[k] ? {hold_rest[k], hold_tool[k]}
-                                     : {notice_rest[k], notice_tool[k]};
-      end
+    for (int k = 0; k < 4; k++) begin
+      land_context |= {6{land[k]}} & (hold_valid[k] ? hold_context[k] : notice_context[k]);
+      land_data    |= {(REST + 2){land[k]}} & (hold_valid[k] ? {hold_rest[k], hold_tool[k]}
+                                                             : {notice_rest[k], notice_tool[k]});
+    end
   end
 
   // The landing notice is registered and written into the block RAM a cycle later, because
@@ -370,6 +370,19 @@ module npb_parser_table #(
     candidate_tool <= pending_entry[1:0];
   end
 
+  // The scan's data registers follow the search alone. A start or a reset clears their
+  // valid flags, so these enables need not wait for the start decision.
+  always_ff @(posedge clk) begin
+    if (searching && advance) begin
+      compared_group <= group;
+      entry_compared <= entry_hit;
+      mask           <= owner_hit;
+      mask_group     <= compared_group;
+    end else if (searching && issue) begin
+      mask <= mask_rest;
+    end
+  end
+
   always_ff @(posedge clk) begin
     search_done <= 1'b0;
     if (rst) begin
@@ -399,18 +412,12 @@ module npb_parser_table #(
 
       // tag scan, held while hits of the group before are read
       if (advance) begin
-        compared       <= scanning;
-        compared_group <= group;
-        entry_compared <= entry_hit;
-        mask_valid     <= |owner_hit;
-        mask           <= owner_hit;
-        mask_group     <= compared_group;
+        compared   <= scanning;
+        mask_valid <= |owner_hit;
         if (scanning) begin
           group <= group + 4'd1;
           if (group == 4'd15) scanning <= 1'b0;
         end
-      end else if (issue) begin
-        mask <= mask_rest;
       end
 
       if (!table_found && verify_valid && verify_hit) begin

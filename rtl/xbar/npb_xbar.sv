@@ -51,11 +51,15 @@ module npb_xbar
   // RESET COPIES
   // The sources and sinks sit in their slices' bands, so each takes its own registered
   // copy of rst in its generate block below. Every copy is one cycle behind rst, the
-  // central one included.
+  // central ones included. The input registers of the lists and transmit FIFOs and the
+  // allocator's credit counts each have their own copy, because one net across all of
+  // them took most of a cycle to route.
   logic [3:0] source_rst, sink_rst;
-  logic       central_rst;
+  logic       central_rst, input_rst, credit_rst;
 
   npb_reg_copy #(.INIT(1'b1)) central_copy (.clk(clk), .in(rst), .out(central_rst));
+  npb_reg_copy #(.INIT(1'b1)) input_copy   (.clk(clk), .in(rst), .out(input_rst));
+  npb_reg_copy #(.INIT(1'b1)) credit_copy  (.clk(clk), .in(rst), .out(credit_rst));
 
   always_ff @(posedge clk) begin
     if (central_rst) ready <= 1'b0;
@@ -67,7 +71,7 @@ module npb_xbar
   logic [39:0]  tx_free_r, tx_free_p;
 
   always_ff @(posedge clk) begin
-    if (central_rst) begin
+    if (input_rst) begin
       list_valid_r <= '0;
       list_valid_p <= '0;
       tx_free_r    <= '0;
@@ -303,6 +307,7 @@ module npb_xbar
   npb_xbar_sched sched (
     .clk               (clk),
     .rst               (central_rst),
+    .credit_rst        (credit_rst),
     .head_valid        (head_valid_p),
     .head_tag          (head_tag_p),
     .head_placeholder  (head_placeholder_p),

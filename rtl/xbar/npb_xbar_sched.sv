@@ -4,6 +4,7 @@ module npb_xbar_sched #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         credit_rst,     // a copy of rst for the transmit FIFO credit counts
 
   // SOURCE HEADS, queue q of source b at index 5b + q
   input  logic [19:0]  head_valid,
@@ -428,7 +429,7 @@ module npb_xbar_sched #(
   logic [43:0] delta;                    // signed change per tool, 11 bits each
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (credit_rst) begin
       granted_r  <= '0;
       delta      <= '0;
       credit_ok  <= '0;
