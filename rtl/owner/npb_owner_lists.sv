@@ -410,7 +410,9 @@ module npb_owner_lists
   logic        raw_mark;
   logic        raw_frame;
   logic [35:0] raw_entry;
-  logic        raw_group_end;
+  logic        group_list_q;        // the granted list is a group list
+  logic        group_marks_q;       // marks behind the granted head
+  logic        group_ngs_q;         // the granted head's next frame starts a group
 
   // A grant is taken only once the owner is ready. The head copies' address follows the grant
   // itself, because the engine is idle until then and the select stays one LUT from its flop.
@@ -419,8 +421,6 @@ module npb_owner_lists
   assign raw_entry = {hl_rl, hr_rl};
   assign raw_mark  = raw_grant && marks_view[rl];
   assign raw_frame = raw_grant && !raw_mark && valid_view[rl] && loaded_view[rl];
-  assign raw_group_end = rl != 5'd4 && rl != 5'd9 && rl != 5'd14 && rl != 5'd19
-                       && (rl_single || rl_next_marks || raw_entry[EN_NGS]);
 
   always_ff @(posedge clk) begin
     if (rst) grant_q <= 1'b0;
@@ -434,7 +434,15 @@ module npb_owner_lists
     granted_ctx        <= hc_rl;
     granted_mark_ahead <= marks_view[rl];
     granted_ready      <= valid_view[rl] && loaded_view[rl];
+    group_list_q       <= rl != 5'd4 && rl != 5'd9 && rl != 5'd14 && rl != 5'd19;
+    group_marks_q      <= rl_next_marks;
+    group_ngs_q        <= raw_entry[EN_NGS];
   end
+
+  // The group end is combined from registered parts behind the grant, because the grant's
+  // route from the crossbar and the head compares left no time for the last AND. The release
+  // takes it with the descriptor in the cycle of release_start, as before.
+  assign release_group_end = group_list_q && (granted_tail || group_marks_q || group_ngs_q);
 
   assign grant_mark    = grant_q && granted_mark_ahead;
   assign grant_frame   = grant_q && !grant_mark && granted_ready;
@@ -1094,6 +1102,11 @@ module npb_owner_lists
         end
       endcase
     end
+
+    // The record half of the entry is read only with u_rec, which only a refill and the link
+    // of a first frame set. It is taken from those two alone, so the tail record bypass and
+    // the action select stay off it.
+    u_entry[15:0] = port_refill ? refill_apply_data[15:0] : e_rec;
   end
 
   always_ff @(posedge clk) begin
@@ -1234,7 +1247,6 @@ module npb_owner_lists
       release_list      <= rl;
       release_frame     <= hf_rl;
       release_rec       <= raw_entry[15:0];
-      release_group_end <= raw_group_end;
       release_prefetch  <= grant_prefetch;
     end
   end
@@ -1368,6 +1380,8 @@ module npb_owner_lists
         else $error("lists: frame %0d read while its entry write is pending", r_address);
       assert (!(port_grant && (track_set || track_clear || track_move)))
         else $error("lists: group update in a grant's cycle");
+      assert (!u_rec || port_refill || (!port_grant && act == A_LINK && !sel_valid))
+        else $error("lists: head record written by an action other than a refill or a first link");
       // head words have no bypass, because a head is never offered right after its record
       assert (!(p_valid && p_rec && prefetched_view[p_list]))
         else $error("lists: head words of list %0d written while offered", p_list);

@@ -348,58 +348,62 @@ module npb_parser #(
     end else begin
       if (handoff_take) handoff_valid <= 1'b0;
       case (hash_stage)
-        H_IDLE: begin
-          job_start      <= frame_start;
-          job_words      <= frame_words;
-          job_last_bytes <= frame_last_bytes;
-          if (header_valid) hash_stage <= H_HASH;
-        end
-        H_HASH: begin
-          if (hash_done) begin
-            map_index  <= flow_hash[3:0];
-            hash_stage <= H_MAP;
-          end
-        end
-        H_MAP: hash_stage <= H_HANDOFF;
+        H_IDLE: if (header_valid) hash_stage <= H_HASH;
+        H_HASH: if (hash_done) hash_stage <= H_MAP;
+        H_MAP:  hash_stage <= H_HANDOFF;
         H_HANDOFF: begin
           if (!handoff_valid) begin
-            handoff_valid       <= 1'b1;
-            handoff_fragment    <= header_fragment;
-            handoff_first       <= header_fragment && header_first;
-            handoff_owner       <= frag_hash[1:0];
-            handoff_fingerprint <= frag_hash[31:2];
-            handoff_tool        <= (header_fragment && !header_first) ? 2'd0 : mapped_tool;
-            handoff_cells       <= npb_pkg::frame_cells(header_length);
-            handoff_start       <= job_start;
-            handoff_words       <= job_words;
-            handoff_redirect_words <= {1'b0, job_words} + 10'd2;
-            handoff_release_words  <= {1'b0, job_words} + 10'd1;
-            handoff_bytes       <= job_last_bytes;
-            handoff_d0          <= '0;
-            handoff_d1          <= '0;
-            handoff_d0[npb_pkg::D0_SRC_HI:npb_pkg::D0_SRC_LO]       <= 2'(TAP_ID);
-            handoff_d0[npb_pkg::D0_LENGTH_HI:npb_pkg::D0_LENGTH_LO] <= header_length;
-            if (header_fragment) begin
-              handoff_d0[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO]   <= npb_pkg::KIND_FRAGMENT;
-              handoff_d0[npb_pkg::D0_OWNER_HI:npb_pkg::D0_OWNER_LO] <= frag_hash[1:0];
-              handoff_d0[npb_pkg::D0_TINY_HINT]                     <= header_tiny;
-              handoff_d0[npb_pkg::D0_FRAG_DIST_HI:npb_pkg::D0_FRAG_DIST_LO] <= header_distance;
-              handoff_d0[npb_pkg::D0_HASH_HI:npb_pkg::D0_HASH_LO]   <= header_first ? flow_hash : 32'd0;
-              handoff_d1[npb_pkg::D1_VLAN_HI:npb_pkg::D1_VLAN_LO]   <= header_vlans;
-              handoff_d1[npb_pkg::D1_IPV6]                          <= header_ipv6;
-              handoff_d1[npb_pkg::D1_MORE]                          <= header_more;
-              handoff_d1[npb_pkg::D1_OFFSET_HI:npb_pkg::D1_OFFSET_LO]   <= header_offset;
-              handoff_d1[npb_pkg::D1_PAYLOAD_HI:npb_pkg::D1_PAYLOAD_LO] <= header_payload;
-              handoff_d1[npb_pkg::D1_FP_HI:npb_pkg::D1_FP_LO]       <= frag_hash[31:2];
-            end else begin
-              handoff_d0[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO]   <= npb_pkg::KIND_FRAME;
-              handoff_d0[npb_pkg::D0_HASH_HI:npb_pkg::D0_HASH_LO]   <= flow_hash;
-            end
-            hash_stage <= H_IDLE;
+            handoff_valid <= 1'b1;
+            hash_stage    <= H_IDLE;
           end
         end
         default: hash_stage <= H_IDLE;
       endcase
+    end
+  end
+
+  // The job and handoff fields follow the stage alone and are read only while their stage
+  // or handoff_valid says so, so the parser's reset stays off their enables. The reset net
+  // spans the parser and had reached the handoff registers' set and reset inputs late.
+  always_ff @(posedge clk) begin
+    if (hash_stage == H_IDLE) begin
+      job_start      <= frame_start;
+      job_words      <= frame_words;
+      job_last_bytes <= frame_last_bytes;
+    end
+    if (hash_stage == H_HASH && hash_done) map_index <= flow_hash[3:0];
+    if (hash_stage == H_HANDOFF && !handoff_valid) begin
+      handoff_fragment    <= header_fragment;
+      handoff_first       <= header_fragment && header_first;
+      handoff_owner       <= frag_hash[1:0];
+      handoff_fingerprint <= frag_hash[31:2];
+      handoff_tool        <= (header_fragment && !header_first) ? 2'd0 : mapped_tool;
+      handoff_cells       <= npb_pkg::frame_cells(header_length);
+      handoff_start       <= job_start;
+      handoff_words       <= job_words;
+      handoff_redirect_words <= {1'b0, job_words} + 10'd2;
+      handoff_release_words  <= {1'b0, job_words} + 10'd1;
+      handoff_bytes       <= job_last_bytes;
+      handoff_d0          <= '0;
+      handoff_d1          <= '0;
+      handoff_d0[npb_pkg::D0_SRC_HI:npb_pkg::D0_SRC_LO]       <= 2'(TAP_ID);
+      handoff_d0[npb_pkg::D0_LENGTH_HI:npb_pkg::D0_LENGTH_LO] <= header_length;
+      if (header_fragment) begin
+        handoff_d0[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO]   <= npb_pkg::KIND_FRAGMENT;
+        handoff_d0[npb_pkg::D0_OWNER_HI:npb_pkg::D0_OWNER_LO] <= frag_hash[1:0];
+        handoff_d0[npb_pkg::D0_TINY_HINT]                     <= header_tiny;
+        handoff_d0[npb_pkg::D0_FRAG_DIST_HI:npb_pkg::D0_FRAG_DIST_LO] <= header_distance;
+        handoff_d0[npb_pkg::D0_HASH_HI:npb_pkg::D0_HASH_LO]   <= header_first ? flow_hash : 32'd0;
+        handoff_d1[npb_pkg::D1_VLAN_HI:npb_pkg::D1_VLAN_LO]   <= header_vlans;
+        handoff_d1[npb_pkg::D1_IPV6]                          <= header_ipv6;
+        handoff_d1[npb_pkg::D1_MORE]                          <= header_more;
+        handoff_d1[npb_pkg::D1_OFFSET_HI:npb_pkg::D1_OFFSET_LO]   <= header_offset;
+        handoff_d1[npb_pkg::D1_PAYLOAD_HI:npb_pkg::D1_PAYLOAD_LO] <= header_payload;
+        handoff_d1[npb_pkg::D1_FP_HI:npb_pkg::D1_FP_LO]       <= frag_hash[31:2];
+      end else begin
+        handoff_d0[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO]   <= npb_pkg::KIND_FRAME;
+        handoff_d0[npb_pkg::D0_HASH_HI:npb_pkg::D0_HASH_LO]   <= flow_hash;
+      end
     end
   end
 
