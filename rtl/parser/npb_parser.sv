@@ -362,6 +362,26 @@ module npb_parser #(
     end
   end
 
+  // The handoff fields load in the cycle in which the stage hands off, decided a cycle
+  // ahead into kept copies, one per group of about 80 registers. One enable decoded from
+  // the stage had reached all of them through two LUTs late.
+  logic handoff_load_next;
+  logic load_d0, load_d1, load_fields;
+
+  assign handoff_load_next = !rst && ((hash_stage == H_MAP && !(handoff_valid && !handoff_take))
+                                      || (hash_stage == H_HANDOFF && handoff_valid && handoff_take));
+
+  npb_reg_copy load_d0_copy     (.clk, .in(handoff_load_next), .out(load_d0));
+  npb_reg_copy load_d1_copy     (.clk, .in(handoff_load_next), .out(load_d1));
+  npb_reg_copy load_fields_copy (.clk, .in(handoff_load_next), .out(load_fields));
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0)
+      assert ({load_d0, load_d1, load_fields} == {3{hash_stage == H_HANDOFF && !handoff_valid}})
+        else $error("parser: handoff load copies differ from the stage");
+`endif
+
   // The job and handoff fields follow the stage alone and are read only while their stage
   // or handoff_valid says so, so the parser's reset stays off their enables. The reset net
   // spans the parser and had reached the handoff registers' set and reset inputs late.
@@ -372,7 +392,7 @@ module npb_parser #(
       job_last_bytes <= frame_last_bytes;
     end
     if (hash_stage == H_HASH && hash_done) map_index <= flow_hash[3:0];
-    if (hash_stage == H_HANDOFF && !handoff_valid) begin
+    if (load_fields) begin
       handoff_fragment    <= header_fragment;
       handoff_first       <= header_fragment && header_first;
       handoff_owner       <= frag_hash[1:0];
@@ -384,8 +404,9 @@ module npb_parser #(
       handoff_redirect_words <= {1'b0, job_words} + 10'd2;
       handoff_release_words  <= {1'b0, job_words} + 10'd1;
       handoff_bytes       <= job_last_bytes;
-      handoff_d0          <= '0;
-      handoff_d1          <= '0;
+    end
+    if (load_d0) begin
+      handoff_d0 <= '0;
       handoff_d0[npb_pkg::D0_SRC_HI:npb_pkg::D0_SRC_LO]       <= 2'(TAP_ID);
       handoff_d0[npb_pkg::D0_LENGTH_HI:npb_pkg::D0_LENGTH_LO] <= header_length;
       if (header_fragment) begin
@@ -394,15 +415,20 @@ module npb_parser #(
         handoff_d0[npb_pkg::D0_TINY_HINT]                     <= header_tiny;
         handoff_d0[npb_pkg::D0_FRAG_DIST_HI:npb_pkg::D0_FRAG_DIST_LO] <= header_distance;
         handoff_d0[npb_pkg::D0_HASH_HI:npb_pkg::D0_HASH_LO]   <= header_first ? flow_hash : 32'd0;
+      end else begin
+        handoff_d0[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO]   <= npb_pkg::KIND_FRAME;
+        handoff_d0[npb_pkg::D0_HASH_HI:npb_pkg::D0_HASH_LO]   <= flow_hash;
+      end
+    end
+    if (load_d1) begin
+      handoff_d1 <= '0;
+      if (header_fragment) begin
         handoff_d1[npb_pkg::D1_VLAN_HI:npb_pkg::D1_VLAN_LO]   <= header_vlans;
         handoff_d1[npb_pkg::D1_IPV6]                          <= header_ipv6;
         handoff_d1[npb_pkg::D1_MORE]                          <= header_more;
         handoff_d1[npb_pkg::D1_OFFSET_HI:npb_pkg::D1_OFFSET_LO]   <= header_offset;
         handoff_d1[npb_pkg::D1_PAYLOAD_HI:npb_pkg::D1_PAYLOAD_LO] <= header_payload;
         handoff_d1[npb_pkg::D1_FP_HI:npb_pkg::D1_FP_LO]       <= frag_hash[31:2];
-      end else begin
-        handoff_d0[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO]   <= npb_pkg::KIND_FRAME;
-        handoff_d0[npb_pkg::D0_HASH_HI:npb_pkg::D0_HASH_LO]   <= flow_hash;
       end
     end
   end
