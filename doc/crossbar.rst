@@ -212,6 +212,10 @@ table allows 6,000 LUTs. The eight 4:1 consumer selects of 69 bits (about 1,700 
 largest part, and the queue pointers and free counters hold most of the carry cells (15 per
 queue).
 
+The input registers of the owner lists and transmit FIFOs and the allocator's credit counts
+each take their own registered copy of the reset, one cycle behind it like the central copy.
+In the full device one copy across all of them took 10.4 ns to route.
+
 The source bus select is an OR because every input is zero outside its beats, which a
 synchronous reset of the output registers gives at no LUT cost. Small arithmetic in the
 allocator (reservation counts, list numbers, credit changes) is written as tables, so it maps

@@ -278,9 +278,9 @@ C1 of an opening never meets the interval write of C7. Simulation assertions che
 
 An opening writes its state, meta and opening time at C1, from the registered context
 number, and not at C0 with its open flag and fingerprint row. At C0 the choice among the
-matched, free and victim contexts reached the address pins of three RAMs through six LUT
-levels. The fingerprint row and the open flag stay at C0, because the next fragment's
-fingerprint stage compares row 0 in C1.
+matched, free and victim contexts reached the address pins of three RAMs through six or
+seven LUT levels. The fingerprint row and the open flag stay at C0, because the next
+fragment's fingerprint stage compares row 0 in C1.
 
 Fingerprint collisions therefore only slow the owner. Each further hit costs ``R + 2``
 cycles, and once the queue holds the 61 fragments the credits allow, the parsers refuse
@@ -1160,3 +1160,13 @@ queue's write data no longer waits for ``op_space``, which only the C7 push need
 
 Seed 2's worst path was the route of ``tick_us`` into owner 0's microsecond counter
 (10.80 ns with no logic). Each owner now registers the strobe once.
+
+Run 19 left two owner paths within 0.9 ns of the period: the group end of a grant
+(``release_group_end``, 0.51 to 0.87 ns to spare on every seed) and the lists' pending entry
+(``p_entry``, 0.46 ns on seed 3). The group end is now combined from three registered parts
+behind the grant (the list holds one frame, marks follow the head, the next frame starts a
+group), so the last AND sits between those registers and the release's descriptor, which
+takes it in the same cycle as before. The record half of the pending entry is read only
+with its record flag, which only a refill and the link of a list's first frame set, so it
+is taken from those two alone and no longer passes the tail record bypass and the action
+select. An assertion checks that no other update sets the flag.

@@ -523,6 +523,13 @@ The work went into these places:
   they are used, a header past the frame is found by one compare of the walk position, and
   the payload and tiny tests moved one stage later in the size and compare stages. The
   walk is marked inactive a cycle after it reaches the upper layer or the bound.
+* The job and handoff fields load on their stage alone and not under the parser's reset,
+  which in the full device reached the handoff D1 register's reset input through two LUTs
+  after 11.2 ns. The handoff fields take their enable from three kept copies of the
+  handoff decision, made a cycle ahead, because one enable decoded from the stage reached
+  their 128 set and reset inputs late as well. The landing data is an AND-OR of the one-hot landing rather than a
+  priority chain, and the search's scan data registers follow the search without the
+  start and the reset, since their valid flags are cleared by both.
 
 The table search used to be the worst path. Its sixteen tag compares are registered ahead
 of the owner select. The Fragment fields and header records are written without waiting

@@ -40,6 +40,8 @@ picture and the bitstream are then reported as failed, not skipped.
 | 16 | 9cfbb8f | 63,077 (75%) | release run, `make full` from a clean checkout with an empty build folder: seeds 1, 2 and 4 meet every clock (core_clk 96.4, 99.3 and 93.2 MHz), seed 3 misses core_clk (78.5 MHz); every stage and every report check passes |
 | 17 | 453c17e | 63,059 (75%) | `make full` from a clean checkout with an empty build folder: all four seeds meet every clock (core_clk 93.2, 93.9, 96.9 and 91.6 MHz); every stage and every report check passes |
 | 18 | 80fd259 | 63,072 (75%) | release run, `make full` from a clean checkout with an empty build folder: seeds 1, 2 and 4 meet every clock (core_clk 95.2, 92.6 and 91.6 MHz), seed 3 misses core_clk by 0.19 ns (88.5 MHz); every stage and every report check passes |
+| 19 | 91a5f79 | 63,079 (75%) | `make full`, five jobs: seeds 2, 3 and 4 meet every clock (core_clk 97.6, 93.9 and 94.1 MHz), seed 1 misses core_clk by 0.09 ns (89.3 MHz) on a parser's reset; every other stage passes |
+| 20 | 2924a4e | 62,726 (74%) | `make full`, five jobs: all four seeds meet every clock (core_clk 99.0, 92.6, 95.2 and 93.8 MHz); every stage and every report check passes |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -702,6 +704,134 @@ spread over the owner's match and lists, the parser's notice landing and the mic
 tick's route, each a few tenths of a nanosecond from the period, so a seed that closes
 depends on placement more than on any one path. The placement picture
 `runs/pnr/placement.png` is this run's seed 1.
+
+## Run 19: opening writes, notice queue, tick copy and reset copies
+
+We read run 18's core_clk endpoints again, the 40 worst of each seed, as cones back to
+their registers. A `make full` of main's 89f0835 (the RTL of run 18) gave the same four
+placements and figures as run 18. Four cones held the paths within 0.6 ns of the period:
+
+- Seed 3 (-0.19 ns) and its next eight endpoints run from owner 3's registered free view
+  `any_free` through `c0_go` and `chosen` into the write addresses of three RAMs: the even
+  interval RAM (the key meta), the state RAM (+0.12 ns) and the scan RAM (+0.14 ns). An
+  opening wrote its state, meta and opening time at C0, behind the choice among the
+  matched, free and victim contexts, six LUT levels and about 7 ns of routing.
+- Seed 4 (+0.20 ns) runs from owner 0's notice queue RAM through the taps left in the head
+  entry (`nq_left`, the single-tap test) into the read pointer `nq_read`, and the queue's
+  write data waited for `op_space` (+0.90 ns).
+- Seed 2 (+0.31 ns) is the route of `tick_us` from the register block into the 17 enables of
+  owner 0's microsecond counter, 10.80 ns with no logic.
+- The crossbar's central reset copy reached 250 registers of the allocator and the input
+  pipes (seed 4, +0.70 ns with no logic), and a parser's search mask and landing data took
+  their enables through the search start and a priority chain (seeds 1 and 3, +0.27 to
+  +0.61 ns).
+
+```
+- core_clk, seed 3: 11.30 ns, slack -0.19 ns, 6 logic cells: slices[3].owner.match.any_free -> slices[3].owner.match.interval_even.cells.0.0 (DP16KD) (ADA7)
+- core_clk, seed 3: 10.99 ns, slack +0.12 ns, 7 logic cells: slices[3].owner.match.any_free -> slices[3].owner.match.state_commit_ram.cells.0.0$DPRAM_COMB0 (TRELLIS_COMB) (WAD2)
+- core_clk, seed 4: 10.92 ns, slack +0.20 ns, 6 logic cells: slices[0].owner.match.notice_queue.cells.0.8$DPRAM_COMB0 (TRELLIS_COMB) -> slices[0].owner.match.nq_read_TRELLIS_FF_Q_DI_LUT4_C_Z_TRELLIS_FF_DI_Q[2] (DI)
+- core_clk, seed 2: 10.80 ns, slack +0.31 ns, 0 logic cells: tick_us -> slices[0].owner.match.now[0] (CE)
+- core_clk, seed 4: 10.41 ns, slack +0.70 ns, 0 logic cells: xbar.sched.rst -> xbar.tx_free_r[15] (LSR)
+```
+
+91a5f79 cuts each cone at its cause. An opening writes its state, meta and opening time at
+C1 from the registered `c_ctx`, and the C0 registers load in every C0 cycle (owner note,
+Opening writes and notice queue). The notice queue stores a single-tap flag with each entry
+and keeps the taps left after an entry's first notice in registers, so the read pointer is
+one LUT behind the RAM, and the notices leave in the same cycles. Each owner registers
+`tick_us` once, so its microseconds start a cycle after the register block's. The crossbar
+gives its input pipes and its credit counts their own reset copies. The parser's landing
+select is an AND-OR of the one-hot landing, and its scan data registers follow the search
+alone. Out of context at 120 MHz on seed 1: owner 127.6, crossbar 138.3 and parser
+161.5 MHz (run 18: 133.0, 134.7 and 161.9).
+
+`make full` of 91a5f79, five jobs:
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 16 | 89.3 | 147.6 | 161.1 | 499.0 | 161.5 | 155.1 | 161.1 | 172.5 |
+| 2 | 14 | 97.6 | 159.1 | 161.8 | 472.8 | 162.1 | 166.4 | 128.7 | 176.0 |
+| 3 | 15 | 93.9 | 162.9 | 175.3 | 501.5 | 171.7 | 149.3 | 161.1 | 169.7 |
+| 4 | 14 | 94.1 | 159.8 | 171.8 | 502.0 | 177.4 | 154.2 | 155.7 | 144.7 |
+
+Seeds 2, 3 and 4 meet every clock, with 222 crossing groups each and none flagged. No seed
+has a hold violation (+0.327 ns at worst, on block RAM addresses). Coverage is 97.3% of
+3,746 lines, and the netlist smoke test (728 checks), the four-state run (79,206 checks) and
+the bitstream pass. The report failed on one count only, seed 1's core_clk. Of the four cones
+only the parser's landing is left among the 25 worst endpoints of any seed (seed 1,
++0.94 ns). Seed 1 misses on parser 3's
+reset, which reaches the handoff D1 register's set and reset inputs through two LUTs:
+
+```
+- core_clk, seed 1: 11.20 ns, slack -0.09 ns, 2 logic cells: slices[3].parser.rst -> slices[3].parser.handoff_d1[55] (LSR)
+- core_clk, seed 1: 10.76 ns, slack +0.35 ns, 6 logic cells: slices[3].parser.header.half_length[10] -> slices[3].parser.header.walk_room[5] (LSR)
+- core_clk, seed 2: 10.24 ns, slack +0.87 ns, 7 logic cells: ol_grant[3] -> slices[3].owner.release_group_end (DI)
+- core_clk, seed 3: 10.65 ns, slack +0.46 ns, 7 logic cells: slices[3].owner.lists.act_list[0] -> slices[3].owner.lists.p_entry[1] (DI)
+- core_clk, seed 4: 10.63 ns, slack +0.48 ns, 4 logic cells: slices[3].parser.ingest -> slices[3].rx_bytes[1] (DI)
+```
+
+| Worst core_clk slack, seeds 1 to 4 | Run 18 (80fd259) | Run 19 (91a5f79) |
+|---|---|---|
+| core_clk | +0.61, +0.31, -0.19, +0.20 ns | -0.09, +0.87, +0.46, +0.48 ns |
+| core_clk | 95.2, 92.6, 88.5, 91.6 MHz | 89.3, 97.6, 93.9, 94.1 MHz |
+| tx_clk | 156.0, 157.6, 150.6, 168.0 MHz | 147.6, 159.1, 162.9, 159.8 MHz |
+
+The owner's group end from the crossbar grant (`release_group_end`, +0.51 to +0.87 ns on
+every seed) and the lists' pending entry (`p_entry`, +0.46 ns on seed 3) are the owner's
+worst paths now. Seed 4's worst path enters the tap's receive reader from the parser's
+`ingest` flag, in the tap's own logic. tap_rxc[2] of seed 2 has 0.23 ns of slack (128.7 MHz).
+
+## Run 20: parser handoff off the reset, owner group end and pending entry
+
+2924a4e takes on run 19's failing path and the owner paths that it left near the period.
+The parser's job and handoff fields load on their stage alone and not under the parser's
+reset, whose net spans the parser and reached the handoff D1 register's reset inputs after
+11.2 ns. The owner's group end of a grant is combined from three registered parts between
+the grant registers and the release's descriptor, in the same cycle as before, and the
+record half of the lists' pending entry is taken from a refill or a first frame's link
+alone, the only updates that write it (owner note, Opening writes and notice queue). Out of
+context at 120 MHz on seed 1: owner 133.5 and parser 158.9 MHz, crossbar unchanged.
+
+`make full` of 2924a4e, five jobs:
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 13 | 99.0 | 154.8 | 172.8 | 489.5 | 171.5 | 142.3 | 140.5 | 152.6 |
+| 2 | 12 | 92.6 | 157.2 | 177.1 | 499.0 | 176.3 | 164.9 | 148.0 | 145.5 |
+| 3 | 15 | 95.2 | 145.3 | 175.6 | 456.0 | 157.8 | 142.3 | 150.3 | 171.6 |
+| 4 | 14 | 93.8 | 148.7 | 166.3 | 499.0 | 171.2 | 171.3 | 159.4 | 145.4 |
+
+Every seed meets every clock, and every stage of the flow passed:
+
+- no hold violation on any seed, +0.327 ns at worst on core_clk (block RAM addresses)
+- 222 crossing groups on each seed, none unsynchronized or over its bound
+- 62,726 TRELLIS_COMB (74%) and 199 DP16KD; 11 of 53,440 held cells just outside their
+  regions
+- coverage 97.3% of 3,749 lines, the netlist smoke test (728 checks) and the four-state run
+  (79,206 checks), and the bitstream packed
+
+```
+- core_clk, seed 1: 10.10 ns, slack +1.01 ns, 5 logic cells: slices[0].owner.match.cdesc[58] -> slices[0].owner.match.r_op[84] (LSR)
+- core_clk, seed 2: 10.80 ns, slack +0.32 ns, 2 logic cells: slices[1].parser.handoff_valid -> slices[1].parser.handoff_d1[59] (LSR)
+- core_clk, seed 3: 10.51 ns, slack +0.61 ns, 8 logic cells: slices[3].owner.lists.act_list[2] -> slices[3].owner.lists.p_entry[35] (DI)
+- core_clk, seed 4: 10.66 ns, slack +0.45 ns, 6 logic cells: slices[1].parser.datagram_table.arrive[2] -> slices[1].parser.datagram_table.landed_data[11] (DI)
+```
+
+| Worst core_clk slack, seeds 1 to 4 | Run 18 (80fd259) | Run 19 (91a5f79) | Run 20 (2924a4e) |
+|---|---|---|---|
+| core_clk slack | +0.61, +0.31, -0.19, +0.20 ns | -0.09, +0.87, +0.46, +0.48 ns | +1.01, +0.32, +0.61, +0.45 ns |
+| core_clk | 95.2, 92.6, 88.5, 91.6 MHz | 89.3, 97.6, 93.9, 94.1 MHz | 99.0, 92.6, 95.2, 93.8 MHz |
+| tx_clk | 156.0, 157.6, 150.6, 168.0 MHz | 147.6, 159.1, 162.9, 159.8 MHz | 154.8, 157.2, 145.3, 148.7 MHz |
+
+Neither the owner's group end nor the tap's receive reader ends any of the 15 worst
+core_clk paths of a seed, which reach +0.45 ns on seed 2 and +0.81 to +1.47 ns on the
+others. Seed 2's worst path is the parser's handoff enable, decoded from `handoff_valid` and
+the stage through two LUTs into the set and reset inputs of 128 handoff registers spread
+over the parser. The lists' pending entry (seed 3) and the parser's landing data (seed 4)
+are the other paths within 0.7 ns of the period. This run's routed netlists were not kept,
+so nothing past those 15 endpoints per seed was read.
 
 ## Utilization against the estimate, runs 1 to 4
 
