@@ -205,25 +205,26 @@ module npb_owner_lists
   assign p_link_any = p_link || (p_link_single && p_single);
 
   // RAM reads before the pending write
-  logic [9:0]  hm_ram_data, tm_rl_ram_data, tm_act_ram_data;
+  logic [9:0]  hm_rl_ram_data, hm_act_ram_data, tm_rl_ram_data, tm_act_ram_data;
   logic [9:0]  hf_rl_ram_data, hf_act_ram_data, hf_pick_ram_data, hf_prefetch_ram_data;
   logic [9:0]  tf_rl_ram_data, tf_act_ram_data;
-  logic [19:0] hl_ram_data;
+  logic [19:0] hl_rl_ram_data, hl_act_ram_data;
 
-  // The head marks and head link copies serve the grant, and the engine in every cycle
-  // without one. The engine uses them only for a mark and an append at the head, which wait
-  // for a cycle without a grant.
-  logic [4:0]  head_address;
-
-  assign head_address = ol_grant ? rl : act_list_q;
+  // The head marks and head link have a copy for the grant and one for the engine, like the
+  // other fields. With one copy whose address followed the raw grant, the grant's route from
+  // the crossbar reached the engine's pending entry through the link bypass and the action.
   logic [15:0] hr_rl_ram_data, tr_act_ram_data;
   logic [5:0]  hc_rl_ram_data;
 
   // the marks RAMs are cleared by a sweep after reset, the other fields are written before use
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_ram (.clk,
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_rl_ram (.clk,
     .write(sweeping || (p_valid && p_marks)), .write_address(sweeping ? sweep_list : p_list),
-    .write_data(sweeping ? 10'd0 : p_marks_value), .read_address(head_address),
-    .read_data(hm_ram_data));
+    .write_data(sweeping ? 10'd0 : p_marks_value), .read_address(rl),
+    .read_data(hm_rl_ram_data));
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) hm_act_ram (.clk,
+    .write(sweeping || (p_valid && p_marks)), .write_address(sweeping ? sweep_list : p_list),
+    .write_data(sweeping ? 10'd0 : p_marks_value), .read_address(act_list_q),
+    .read_data(hm_act_ram_data));
   npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tm_rl_ram (.clk,
     .write(sweeping || (p_valid && p_tail_marks)), .write_address(sweeping ? sweep_list : p_list),
     .write_data(sweeping ? 10'd0 : p_tail_marks_value), .read_address(rl),
@@ -246,9 +247,12 @@ module npb_owner_lists
     .write_address(p_list), .write_data(p_frame_value), .read_address(prefetch_list),
     .read_data(hf_prefetch_ram_data));
 
-  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_ram (.clk, .write(p_valid && p_link_any),
-    .write_address(p_list), .write_data(p_entry[35:16]), .read_address(head_address),
-    .read_data(hl_ram_data));
+  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_rl_ram (.clk, .write(p_valid && p_link_any),
+    .write_address(p_list), .write_data(p_entry[35:16]), .read_address(rl),
+    .read_data(hl_rl_ram_data));
+  npb_owner_lutram #(.WIDTH(20), .DEPTH(32)) hl_act_ram (.clk, .write(p_valid && p_link_any),
+    .write_address(p_list), .write_data(p_entry[35:16]), .read_address(act_list_q),
+    .read_data(hl_act_ram_data));
   npb_owner_lutram #(.WIDTH(22), .DEPTH(32)) hr_rl_ram (.clk, .write(p_valid && p_rec),
     .write_address(p_list), .write_data({p_ctx, p_entry[15:0]}), .read_address(rl),
     .read_data({hc_rl_ram_data, hr_rl_ram_data}));
@@ -268,16 +272,16 @@ module npb_owner_lists
   assign pick_hit     = p_valid && p_frame && p_list == pick_list;
   assign prefetch_hit = p_valid && p_frame && p_list == prefetch_list;
 
-  assign hm_rl       = rl_hit && p_marks ? p_marks_value : hm_ram_data;
+  assign hm_rl       = rl_hit && p_marks ? p_marks_value : hm_rl_ram_data;
   assign hf_rl       = rl_hit && p_frame ? p_frame_value : hf_rl_ram_data;
-  assign hl_rl       = rl_hit && p_link_any ? p_entry[35:16] : hl_ram_data;
+  assign hl_rl       = rl_hit && p_link_any ? p_entry[35:16] : hl_rl_ram_data;
   assign hr_rl       = rl_hit && p_rec ? p_entry[15:0] : hr_rl_ram_data;
   assign hc_rl       = rl_hit && p_rec ? p_ctx : hc_rl_ram_data;
   assign tf_rl       = rl_hit && p_tail ? p_tail_frame : tf_rl_ram_data;
   assign tm_rl       = rl_hit && p_tail_marks ? p_tail_marks_value : tm_rl_ram_data;
-  assign hm_act      = act_hit && p_marks ? p_marks_value : hm_ram_data;
+  assign hm_act      = act_hit && p_marks ? p_marks_value : hm_act_ram_data;
   assign hf_act      = act_hit && p_frame ? p_frame_value : hf_act_ram_data;
-  assign hl_act      = act_hit && p_link_any ? p_entry[35:16] : hl_ram_data;
+  assign hl_act      = act_hit && p_link_any ? p_entry[35:16] : hl_act_ram_data;
   assign tf_act      = act_hit && p_tail ? p_tail_frame : tf_act_ram_data;
   assign tr_act      = act_hit && p_tail ? p_tail_rec : tr_act_ram_data;
   assign tm_act      = act_hit && p_tail_marks ? p_tail_marks_value : tm_act_ram_data;
@@ -301,7 +305,7 @@ module npb_owner_lists
   assign rl_single     = same_frame(rl_hit && p_frame, rl_hit && p_tail, hf_rl_ram_data,
                                     tf_rl_ram_data, p_frame_value, p_tail_frame);
   assign rl_next_marks = rl_hit && p_link_any ? p_entry[EN_MARKS +: 9] != 9'd0
-                                          : hl_ram_data[EN_MARKS - 16 +: 9] != 9'd0;
+                                          : hl_rl_ram_data[EN_MARKS - 16 +: 9] != 9'd0;
   assign act_single    = same_frame(act_hit && p_frame, act_hit && p_tail, hf_act_ram_data,
                                     tf_act_ram_data, p_frame_value, p_tail_frame);
 
@@ -1307,7 +1311,7 @@ module npb_owner_lists
     if (rst) reset_seen <= 1'b1;
     check_rl             <= checking && rl_hit && ol_grant;
     check_act            <= checking && act_hit;
-    check_head           <= checking && act_hit && !ol_grant;
+    check_head           <= checking && act_hit;
     check_pick           <= checking && pick_hit;
     check_prefetch       <= checking && prefetch_hit;
     check_rl_list        <= rl;
@@ -1329,8 +1333,8 @@ module npb_owner_lists
     check_take_open      <= group_next[15] && !(grant_frame && granted_frame == group_next[9:0]);
 
     if (reset_seen && check_rl) begin
-      assert (check_rl_value == {hm_ram.cells[check_rl_list], hf_rl_ram.cells[check_rl_list],
-                                 hl_ram.cells[check_rl_list], hr_rl_ram.cells[check_rl_list],
+      assert (check_rl_value == {hm_rl_ram.cells[check_rl_list], hf_rl_ram.cells[check_rl_list],
+                                 hl_rl_ram.cells[check_rl_list], hr_rl_ram.cells[check_rl_list],
                                  tf_rl_ram.cells[check_rl_list], tm_rl_ram.cells[check_rl_list]})
         else $error("lists: grant bypass of list %0d differs from its fields", check_rl_list);
     end
@@ -1341,7 +1345,7 @@ module npb_owner_lists
         else $error("lists: engine bypass of list %0d differs from its fields", check_act_list);
     end
     if (reset_seen && check_head) begin
-      assert (check_head_value == {hm_ram.cells[check_act_list], hl_ram.cells[check_act_list]})
+      assert (check_head_value == {hm_act_ram.cells[check_act_list], hl_act_ram.cells[check_act_list]})
         else $error("lists: engine bypass of list %0d differs from its head", check_act_list);
     end
     if (reset_seen && check_pick) begin
