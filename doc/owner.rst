@@ -1170,3 +1170,13 @@ takes it in the same cycle as before. The record half of the pending entry is re
 with its record flag, which only a refill and the link of a list's first frame set, so it
 is taken from those two alone and no longer passes the tail record bypass and the action
 select. An assertion checks that no other update sets the flag.
+
+The head marks and head link had one copy each for the grant and the engine since d3942ee,
+whose read address followed the raw grant. The out-of-context runs do not time that path,
+and in run 21 of the full-size place and route it failed core_clk by 0.76 ns on seed 4, from
+the crossbar's grant register 29 columns away through the shared copy's address, the link
+bypass and the action select into the pending entry. Each field now has a copy read at the
+engine's list, like the head frame and the tail fields, which costs 16 DPR16X4 per owner.
+The engine still waits for a cycle without a grant before a mark or an append at the head,
+so the list behaviour is unchanged, and the check of the engine's head copies now runs in
+grant cycles too.

@@ -465,3 +465,27 @@ On the merge with the later main (f5efbd7, owner RTL of b8cda3c and 8217c2c plus
 round-robin pick), same command: 125.30, 123.56, 128.53 and 130.82 MHz on seeds 1 to 4, 8,129
 TRELLIS_COMB. b8cda3c alone reached 128.73, 122.03, 133.56 and 131.39 MHz above, and 8217c2c
 was not placed here without the pick. The worst paths of these four seeds were not read.
+
+## Opening writes, notice queue and engine head copies (91a5f79 to 8cbeba8)
+
+These commits cut the owner's near-critical paths of the full device (runs/pnr, runs 19 to
+22): the opening's state, meta and opening time written at C1, the notice queue's single-tap
+flag, the owner's copy of `tick_us`, the group end combined from registered grant parts, the
+pending entry's record half from a refill or a first link only, and the head marks and head
+link read by the engine from their own copies. `flow/ooc.sh npb_owner rtl/owner/files.f 120
+DIR SEED` on the exported tree of each commit, seed 1 from `make full`:
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| 89f0835 (run 18) | 5,434 | 437 | 258 | 3,873 | 132.96 MHz | not run | not run | not run |
+| 91a5f79 | 5,397 | 437 | 258 | 3,869 | 127.62 MHz | not run | not run | not run |
+| 2924a4e | 5,331 | 437 | 258 | 3,871 | 133.48 MHz | not run | not run | not run |
+| 8cbeba8 | 5,389 | 437 | 274 | 3,871 | 136.43 MHz | 130.67 MHz | 127.52 MHz | 130.02 MHz |
+
+Every seed of 8cbeba8 meets 120 MHz with at least 0.3 ns to spare. The slowest, seed 3,
+ends on the row 3 pick from `hits_top` into the key RAM address (7.84 ns, 5.32 ns of it
+routing), the path class of earlier runs, which these commits did not touch. The engine's
+head copies add 16 DPR16X4. The out-of-context run does not time the crossbar's grant
+input, which is where run 21's failing path began. `bash tests/unit/owner/run.sh` gives
+`owner: 12822 passed, 0 failed` with match periods of 10.0, 9.0, 15.0 and 10.0 cycles at
+each commit.

@@ -418,3 +418,22 @@ check passed, and on commit 52a9abb, whose short list adds the six second-review
 
 Only seeds 1 and 2 were run. Hold is not reported by the out-of-context run. The figures
 are for the parser alone, without the crossbar's placement pressure.
+
+## Handoff enables and landing (91a5f79 to f614b33)
+
+These commits take the parser's reset off its job and handoff fields, load the handoff
+fields from three kept copies of the handoff decision made a cycle ahead, select the
+landing data as an AND-OR of the one-hot landing and let the search's scan data registers
+follow the search alone (runs/pnr, runs 19 to 21). The function is cycle for cycle the
+same. `flow/ooc.sh npb_parser rtl/parser/files.f 120 DIR SEED`, seed 1 from `make full`:
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| 89f0835 (run 18) | 2,565 | 239 | 72 | 2,591 | 161.92 MHz | not run | not run | not run |
+| 91a5f79 | 2,563 | 239 | 72 | 2,591 | 161.45 MHz | not run | not run | not run |
+| 2924a4e | 2,557 | 239 | 72 | 2,591 | 158.91 MHz | not run | not run | not run |
+| f614b33 (as 8cbeba8) | 2,568 | 239 | 72 | 2,595 | 157.23 MHz | 155.04 MHz | 160.88 MHz | 160.23 MHz |
+
+Every seed meets 120 MHz with more than 1.2 ns to spare. Seed 2 ends on the hash's key
+byte into the key word (6.45 ns). `bash tests/unit/parser/run.sh` gives `parser: 1913
+passed, 0 failed` at each commit. The parser was not run at 150 MHz here.

@@ -196,3 +196,20 @@ On the merge of d983b4f with 2215edb and the later main (f5efbd7), same command:
 
 Every seed meets 120 MHz, and the unit packs into 6,224 TRELLIS_COMB. The worst paths of
 these four seeds were not read.
+
+## Input and credit reset copies (91a5f79)
+
+91a5f79 gives the crossbar's input pipes of the owner lists and transmit FIFOs and the
+allocator's credit counts their own registered copies of the reset, one cycle behind it
+like the central copy. In run 19 of the full device the central copy reached these
+registers after 10.4 ns of routing (runs/pnr). `flow/ooc.sh npb_xbar rtl/xbar/files.f 120
+DIR SEED`, seed 1 from `make full`; the crossbar RTL of 8cbeba8 is that of 91a5f79:
+
+| Commit | LUT4 | CCU2C | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| 89f0835 (run 18) | 5,233 | 360 | 5,644 | 134.68 MHz | not run | not run | not run |
+| 91a5f79 | 5,228 | 360 | 5,650 | 138.29 MHz | 150.51 MHz | 142.71 MHz | 138.87 MHz |
+
+Every seed meets 120 MHz. Seed 4 ends on a source queue's output word into the start flag
+of another queue (7.20 ns, 5.37 ns of it routing). `bash tests/unit/xbar/run.sh` gives
+`xbar: 6 passed, 0 failed`.

@@ -42,6 +42,8 @@ picture and the bitstream are then reported as failed, not skipped.
 | 18 | 80fd259 | 63,072 (75%) | release run, `make full` from a clean checkout with an empty build folder: seeds 1, 2 and 4 meet every clock (core_clk 95.2, 92.6 and 91.6 MHz), seed 3 misses core_clk by 0.19 ns (88.5 MHz); every stage and every report check passes |
 | 19 | 91a5f79 | 63,079 (75%) | `make full`, five jobs: seeds 2, 3 and 4 meet every clock (core_clk 97.6, 93.9 and 94.1 MHz), seed 1 misses core_clk by 0.09 ns (89.3 MHz) on a parser's reset; every other stage passes |
 | 20 | 2924a4e | 62,726 (74%) | `make full`, five jobs: all four seeds meet every clock (core_clk 99.0, 92.6, 95.2 and 93.8 MHz); every stage and every report check passes |
+| 21 | f614b33 | 62,795 (75%) | `make full`, five jobs: seeds 1, 2 and 3 meet every clock (core_clk 99.6, 95.4 and 98.6 MHz), seed 4 misses core_clk by 0.76 ns (84.2 MHz) in owner 2's lists; every stage and every report check passes |
+| 22 | 8cbeba8 | 63,136 (75%) | `make full`, five jobs: all four seeds meet every clock (core_clk 94.4, 95.1, 98.8 and 94.8 MHz, 0.52 ns of slack or more); the seeds' wrapper scripts were ended by an outside signal while nextpnr ran on, and the report was run by hand on nextpnr's finished outputs |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -832,6 +834,106 @@ the stage through two LUTs into the set and reset inputs of 128 handoff register
 over the parser. The lists' pending entry (seed 3) and the parser's landing data (seed 4)
 are the other paths within 0.7 ns of the period. This run's routed netlists were not kept,
 so nothing past those 15 endpoints per seed was read.
+
+## Run 21: parser handoff enable copies
+
+f614b33 adds to 2924a4e three kept copies of the parser's handoff load, decided a cycle
+ahead from the stage, `handoff_valid` and the forwarder's take, one for D0, one for D1 and
+one for the other handoff fields (parser note, Timing and area). A simulation assertion
+compares the copies with the stage decode. Out of context at 120 MHz on seed 1 the parser
+reaches 157.2 MHz.
+
+`make full` of f614b33, five jobs:
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 17 | 99.6 | 152.3 | 156.2 | 499.0 | 180.8 | 143.1 | 166.3 | 151.4 |
+| 2 | 15 | 95.4 | 162.4 | 183.8 | 458.3 | 172.1 | 154.7 | 152.4 | 170.0 |
+| 3 | 19 | 98.6 | 168.6 | 167.5 | 460.4 | 177.7 | 147.8 | 158.0 | 160.4 |
+| 4 | 14 | 84.2 | 156.0 | 187.8 | 454.3 | 153.4 | 153.6 | 173.3 | 152.3 |
+
+Seeds 1, 2 and 3 meet every clock with 0.63 ns or more of core_clk slack, and the report's
+checks all pass (no hold violation, +0.327 ns at worst, 222 crossing groups on each of the
+three seeds with none flagged, coverage 97.3% of 3,754 lines, netlist smoke test, four-state
+run and bitstream). The parser's handoff registers no longer end a path within 1 ns of the
+period. Seed 4 misses by 0.76 ns. Its 12 worst endpoints have less than 0.3 ns of slack and five
+of them fail, all in owner 2's lists. nextpnr's critical path starts at the crossbar's grant wire
+register for owner 2, placed 29 columns and 19 rows away, and runs through the read
+address of the shared head link copy, which followed the raw grant, the link bypass and
+the action select into the pending entry:
+
+```
+Info:   clk-to-q  0.40  0.40 Source xbar.ol_grant_list_TRELLIS_FF_Q.Q
+Info:    routing  4.70  5.09 Net ol_grant_list[11] (60,71) -> (89,52)
+Info:                          Sink slices[2].owner.lists.hl_ram.read_address_LUT4_Z_2.B
+...
+Info:      setup  0.00 11.87 Source slices[2].owner.lists.p_entry_TRELLIS_FF_Q_27.DI
+Info: 1.65 ns logic, 10.22 ns routing
+- core_clk, seed 4: 11.20 ns, slack -0.09 ns, 8 logic cells: slices[2].owner.lists.act_list[4] -> slices[2].owner.lists.p_entry[22] (DI)
+- core_clk, seed 4: 11.12 ns, slack -0.01 ns, 16 logic cells: slices[2].owner.lists.act_list[4] -> slices[2].owner.lists.p_marks_value[9] (DI)
+```
+
+The report's own trace names `act_list` as the start of the same endpoint, because it follows
+the latest estimated arrival back through the address multiplexer, whose other input is the
+engine's list. The change of run 21 was in the parser alone, so the owner path appears
+through a different placement, not through new logic. The head marks and head link were
+the only list fields whose copy served both the grant and the engine (owner note, Release
+lists). 8cbeba8 gives each its own copy for the engine (run 22).
+
+## Run 22: separate head copies for the engine
+
+8cbeba8 gives the lists' head marks and head link a copy read at the engine's list beside
+the copy read at the raw grant, so no path runs from the crossbar's grant into the engine's
+pending entry (owner note, Opening writes and notice queue). It costs 16 DPR16X4 per owner.
+Out of context at 120 MHz on seed 1 the owner reaches 136.4 MHz.
+
+`make full` of 8cbeba8 ran with five jobs. About five minutes into placement the four
+`flow/pnr.sh` wrappers were ended by a SIGTERM from outside the flow (state 143), while
+their nextpnr processes, with the flow's command line, ran on and ended with "Program
+finished normally". The flow therefore marked the seeds failed and its report stage failed
+on the missing status files. We copied the four seeds' outputs, wrote each status from its
+nextpnr log (0, no ERROR line) and ran `flow/report.py` of the same commit by hand on them
+with the flow's arguments. Its result is "every check passed". The flow's own placement
+picture and bitstream of seed 1 passed. The seeds' run times were not recorded.
+
+| Seed | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|
+| target | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 94.4 | 160.6 | 163.2 | 410.0 | 160.4 | 149.7 | 156.0 | 165.8 |
+| 2 | 95.1 | 165.4 | 181.5 | 499.0 | 189.1 | 164.7 | 138.3 | 181.2 |
+| 3 | 98.8 | 152.1 | 165.3 | 460.8 | 149.8 | 171.7 | 161.2 | 155.6 |
+| 4 | 94.8 | 163.0 | 164.0 | 464.5 | 202.3 | 159.3 | 166.8 | 148.5 |
+
+Every seed meets every clock:
+
+- no hold violation on any seed, +0.327 ns at worst on core_clk (block RAM addresses)
+- 222 crossing groups on each seed, none unsynchronized or over its bound
+- 63,136 TRELLIS_COMB (75%) and 199 DP16KD; 25 of 53,880 held cells just outside their
+  regions
+- coverage 97.3% of 3,753 lines, the netlist smoke test (728 checks) and the four-state run
+  (79,206 checks), and the bitstream packed, all from the flow itself
+
+```
+- core_clk, seed 1: 10.59 ns, slack +0.52 ns, 20 logic cells: slices[0].owner.match.c_end[0] -> slices[0].owner.match.r_state[0] (DI)
+- core_clk, seed 2: 10.52 ns, slack +0.60 ns, 6 logic cells: slices[1].parser.header.half_length[3] -> slices[1].parser.header.window_equal (DI)
+- core_clk, seed 3: 10.12 ns, slack +0.99 ns, 6 logic cells: slices[0].parser.datagram_table.arrive[2] -> slices[0].parser.datagram_table.landed_data[18] (DI)
+- core_clk, seed 4: 10.55 ns, slack +0.56 ns, 8 logic cells: slices[3].owner.match.c_phase[3] -> slices[3].owner.match.notice_queue.cells.0.10$DPRAM_COMB3 (TRELLIS_COMB) (WD)
+```
+
+| Worst core_clk slack, seeds 1 to 4 | Run 18 (80fd259) | Run 20 (2924a4e) | Run 21 (f614b33) | Run 22 (8cbeba8) |
+|---|---|---|---|---|
+| slack | +0.61, +0.31, -0.19, +0.20 ns | +1.01, +0.32, +0.61, +0.45 ns | +1.07, +0.63, +0.97, -0.76 ns | +0.52, +0.60, +0.99, +0.56 ns |
+| core_clk | 95.2, 92.6, 88.5, 91.6 MHz | 99.0, 92.6, 95.2, 93.8 MHz | 99.6, 95.4, 98.6, 84.2 MHz | 94.4, 95.1, 98.8, 94.8 MHz |
+| tx_clk | 156.0, 157.6, 150.6, 168.0 MHz | 154.8, 157.2, 145.3, 148.7 MHz | 152.3, 162.4, 168.6, 156.0 MHz | 160.6, 165.4, 152.1, 163.0 MHz |
+
+The least core_clk slack of the four seeds went from -0.19 ns (run 18) to +0.52 ns (4.7% of
+the period). The worst paths left are the commit's C6 decision (the completion compare into
+the new state, 20 cells, mostly carry chain), the parser's IPv6 walk enables, the landing
+data and the notice queue's write data from the commit phase, and none of them is a route
+across the die. Run 21 showed that a change in one unit moves the placement of all of
+them, so a seed's margin still varies by about half a nanosecond from one netlist to the
+next. This run's `make full` was not repeated in one piece.
 
 ## Utilization against the estimate, runs 1 to 4
 
