@@ -956,7 +956,7 @@ module npb_owner_match
   // addresses are ORed instead of chained through a priority select.
   // An opening writes its state, meta and opening time at C1 from c_ctx, a cycle after its
   // open flag. At C0 the choice among the matched, free and victim contexts left no time
-  // for the RAM address pins. Nothing reads them in between (owner note, Match pipeline).
+  // for the RAM address pins. Only the scan reads them in between (owner note, Hazard rules).
   logic state_open;
   logic state_close;
 
