@@ -8,7 +8,9 @@ export TMPDIR=/tmp PYTHON=${PYTHON:-/usr/bin/python3}
 jobs_max=${JOBS:-6}
 out=build/full
 src=$out/src
-committed_seed=1
+# Seed 2 since the outer tag, whose first full run (runs/pnr, run 23) closed on seeds 2 to 4
+# and missed core_clk on seed 1.
+committed_seed=2
 seeds="1 2 3 4"
 
 # COMMITTED TREE

@@ -5,7 +5,7 @@ builds only from that copy, so edits in the working tree never reach a result. T
 synthesis of the whole broker, the check that no register is shared between slices
 (`scripts/check_slices.py`, runs/synth), a pack-only run of nextpnr with the real LPF, out-of-context
 timing of the owner engine, crossbar and parser at 120 MHz, place and route on seeds 1 (the
-committed seed), 2, 3 and 4 (HeAP placer with its density capped at 70% since run 7, router2 on
+committed seed up to run 23, seed 2 since), 2, 3 and 4 (HeAP placer with its density capped at 70% since run 7, router2 on
 two threads, the floorplan of `constraints/npb_floorplan.py`) with
 neither `--timing-allow-fail` nor `--lpf-allow-unconstrained`, the release checks under
 `tests/release/` beside the seeds, the reports of `flow/report.py`, and the placement picture
