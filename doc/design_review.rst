@@ -515,7 +515,8 @@ cases through it. Nothing was run for the review. The rows below carry its findi
      - high
      - Each tool keeps a ``core_clk`` copy of the settings inside its own region and crosses
        it by a handshake of its own (specification, Outer tag).
-     - The crossing listing of the release run, on every seed that closes (runs/pnr).
+     - The crossing listing of the full-size runs, on every seed that closes: 1.46 to 1.60
+       ns against 8.00 for the held word (place and route record, runs 23 and 24).
    * - D3
      - Tagged rate runs that send one frame in 22 errored keep every tool within its
        tagged share, but each parser then sees only 1.420 Mframes/s of good frames, 63.4
@@ -524,8 +525,9 @@ cases through it. Nothing was run for the review. The rows below carry its findi
      - Every tap sends good frames at line rate, and the surplus goes to a tool that the
        host has disabled (28.4% of the frames with three tagged tools at their full share).
        The untagged rate runs stay.
-     - ``line_rate_min_tagged`` and ``skew_full_tagged`` beside the untagged rate runs
-       (runs/long).
+     - ``line_rate_min_tagged`` (passes) and ``skew_full_tagged`` (fails, 30 later
+       fragments refused at admission because of the disabled tool's releases on the owner's
+       bus) beside the untagged rate runs (long-run record).
    * - D4
      - A surplus of 4.5% leaves every tool 0.048% above its tagged rate, which uses up the
        burst tolerance of 4,628 bytes in about 78 ms, longer than a rate run.

@@ -158,21 +158,21 @@ Sizes
 ~~~~~
 
 The sizes of one instance are below, for the owner, parser, tap, tool and host from the
-synthesis of one instance in the release run (run 18), and for the parts of the crossbar
+synthesis of one instance in the release run (run 24), and for the parts of the crossbar
 from the cell names of run 7's netlist. A logic tile holds eight LUT positions and eight
 flip-flops.
 
 =================  ============  ===========  ==========
 Unit               LUT pos.      Flip-flops   Block RAM
 =================  ============  ===========  ==========
-owner              7,860         3,870        32
-parser             3,480         2,590        3
+owner              7,910         3,870        32
+parser             3,480         2,600        3
 crossbar source    660           860          10
 crossbar sink      410           150          0
 tap                980           850          2
-tool               790           730          2
+tool               920           1,130        2
 crossbar, other    1,300         530          0
-host               2,150         2,430        3
+host               2,220         2,570        3
 =================  ============  ===========  ==========
 
 A slice with its share of the crossbar and host needs about 15,000 LUT positions and 45
@@ -229,8 +229,11 @@ An owner region is 83 to 87 columns wide and about 1,600 to 1,900 tiles, so an o
 it to about 55 to 60%, with room for the sink and the tool. The tool region lies between
 the transmit FIFOs (columns 114 to 120) and the tool pins on the right edge. In run 12,
 before it existed, a transmit MAC was spread from column 59 to 124, and routes of 2.5 ns
-inside a path of four LUTs missed ``tx_clk`` on three seeds of four. Regions may overlap,
-and cells that are not held may use them.
+inside a path of four LUTs missed ``tx_clk`` on three seeds of four. The tool's own copy of
+the tag settings is flip-flops only, which the region does not hold, but the placer puts
+them with the tool's logic, and their crossing to ``tx_clk`` routed in 1.46 to 1.60 ns in
+run 24. Regions may overlap, and cells that are not held may
+use them.
 
 The script fails when a unit's count of block RAMs differs from the plan or when a
 region holds no cell, so a renamed instance or a changed memory cannot fall back to the

@@ -100,6 +100,56 @@ The `M tool` lines count the frames as the model sends them, tag included, so
 `line_rate_min_tagged` requires 993,146 kb/s of tools 0 to 2 (`line_rate_min` 993,065) and
 `skew_full_tagged` 904,994 to 909,939 kb/s. No `M tool` line is written for the disabled tool.
 
+## Results on the RTL of 393adaa (Release 2.0)
+
+393adaa is the commit of the release run (runs/pnr, run 24). Against 87cc67f it carries the
+crossbar's hold on a tool after an owner grant (fa67276, section below), the core_clk changes
+of runs 19 to 22, the pair reset's power-up values and a simulation-only change to the event
+crossing's check. `TOP_JOBS=4 bash tests/top/run.sh long` ran all 46 long runs from a clean
+clone of 393adaa in 589 s. 45 pass and `skew_full_tagged` fails as on fa67276.
+
+| Run | Verdict | Taps, Mb/s | Tools: frames each | Tools, Mb/s on the wire |
+|---|---|---|---|---|
+| line_rate_min | pass, 64,224 checks | 1,000.000, 999.900, 1,000.000, 999.940 | 8,000 | 999.83 to 999.85 |
+| skew_full | pass, 8,224 checks | at least 999.800 from 144 to 4,500 us (`M` lines) | 1,000 | 998.67 to 999.81 |
+| skew_small | pass, 24,239 checks | 1,000.000 on all four | 4,200 | 996.54 to 998.66 |
+| skew_min | pass, 21,758 checks | 1,000.000 on all four | 4,376, 4,393, 4,385, 4,365 | 871.11 to 875.63 |
+| drain_full | pass, 1,835 checks | 810.9 | 200 | 993.83 to 999.69 |
+| drain | pass, 875 checks | 463.3 to 471.6 (not a rate run) | 80 | 458.80 to 473.07 |
+| tap_loss_rate | pass, 38,636 checks | 1,000.001, 999.900, 968.527, 999.940 | 4,799, 4,799, 4,799, 4,817 | 945.83 to 949.36 |
+| line_rate_min_tagged | pass, 46,595 checks | 1,000.000, 999.900, 1,000.000, 999.940 | 7,728 on tools 0 to 2, 68 bytes each | 999.72 to 999.78 |
+| skew_full_tagged | **fail**, 45 of 5,697 checks | at least 999.800 from 144 to 4,500 us | 911, 915, 894 | 920.77, 921.27, **900.35** (shares 904.99, 904.99, 909.94) |
+| skew_small_tagged | pass, 17,338 checks | 1,000.000 on all four | 4,050 on tools 0 to 2 | 995.00 to 997.08 |
+| skew_min_tagged | pass, 14,767 checks | 1,000.000 on all four | 4,114, 4,092, 4,073 | 851.17 to 858.59 |
+| drain_full_tagged | pass, 1,835 checks | 810.9 | 200, 534 bytes each | 994.51 to 1,000.00 |
+| tap_loss_rate_tagged | pass, 27,738 checks | 1,000.001, 999.900, 968.534, 999.940 | 4,600, 4,582, 4,582 | 945.50 to 949.97 |
+
+Tool rates count every byte on the wire with the preamble, SFD and gap, the outer tag
+included on a tagged tool, so a tagged tool at 999.7 Mb/s in 64-byte frames sends 1.420
+Mframes/s. In `tap_loss_rate` tap 2's clock returned at 1,247.6 us and its first frame left a
+tool 102.0 us later, 102.6 us in `tap_loss_rate_tagged` (limit 1 ms). The counters that are
+not zero, besides the frame, byte, group and hit counts:
+
+| Run | Counters not zero |
+|---|---|
+| line_rate_min, skew_full, skew_small | none |
+| skew_min | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 803, 13, 776, 803 (parsers 0 to 3), `RESERVE_GRANTS` 17, 5, 23, 30, `RESERVE_USES` 75, `HOLD_EXPIRIES` 37 and `HOLD_EXPIRED_FRAGMENTS` 86 (owner 0) |
+| drain | `ADMISSION_DROPS_OWNER0` 18, 10, 14, 17, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 41 (owner 0) |
+| drain_full, drain_full_tagged | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 3 per parser, `HOLD_EXPIRIES` and `HOLD_EXPIRED_FRAGMENTS` 60 (owner 0) |
+| tap_loss_rate | `RX_CLOCK_LOSSES` 1 and `RX_CUT_FRAMES` 1 (tap 2), `HOLD_EXPIRIES` 1, 2, 1, 1 and `HOLD_EXPIRED_FRAGMENTS` 1, 3, 1, 1 (owners 0 to 3) |
+| line_rate_min_tagged | `TX_DISABLED_DISCARDS` 9,200 (tool 3) |
+| skew_full_tagged | `ADMISSION_DROPS_OWNER0` 0, 4, 0, 26 (parsers 0 to 3), `TX_DISABLED_DISCARDS` 1,250 (tool 3) |
+| skew_small_tagged | `TX_DISABLED_DISCARDS` 4,650 (tool 3) |
+| skew_min_tagged | `ADMISSION_DROPS_OWNER0` and `CONTEXT_REFUSALS` 817, 11, 808, 818, `RESERVE_GRANTS` 21, 1, 33, 28, `RESERVE_USES` 83, `HOLD_EXPIRIES` 73 and `HOLD_EXPIRED_FRAGMENTS` 173 (owner 0), `TX_DISABLED_DISCARDS` 5,094 (tool 3) |
+| tap_loss_rate_tagged | `RX_CLOCK_LOSSES` 1 and `RX_CUT_FRAMES` 1 (tap 2), `HOLD_EXPIRIES` 1, 1 and `HOLD_EXPIRED_FRAGMENTS` 1, 2 (owners 0 and 1), `TX_DISABLED_DISCARDS` 5,456 (tool 3) |
+
+Every counter of every passing run equals the model's figure or lies in its bounds. The
+figures of `skew_min` moved against 87cc67f (871 to 876 Mb/s at the tools against 868 to
+872) with the crossbar's hold on a tool after an owner grant, within the model's bounds. The
+long variants of the other scenarios pass, `review_inorder_full` (review row C1: 500
+in-order two-fragment datagrams per tap at full skew, tagged tools at 995.5 to 996.3 Mb/s)
+among them. Not run on 393adaa: testbench seeds other than 7.
+
 ## A disabled tool at full skew (fa67276)
 
 fa67276 holds a tool from an owner grant until the source reports the grant's D0 or its

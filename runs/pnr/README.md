@@ -44,6 +44,8 @@ picture and the bitstream are then reported as failed, not skipped.
 | 20 | 2924a4e | 62,726 (74%) | `make full`, five jobs: all four seeds meet every clock (core_clk 99.0, 92.6, 95.2 and 93.8 MHz); every stage and every report check passes |
 | 21 | f614b33 | 62,795 (75%) | `make full`, five jobs: seeds 1, 2 and 3 meet every clock (core_clk 99.6, 95.4 and 98.6 MHz), seed 4 misses core_clk by 0.76 ns (84.2 MHz) in owner 2's lists; every stage and every report check passes |
 | 22 | 8cbeba8 | 63,136 (75%) | `make full`, five jobs: all four seeds meet every clock (core_clk 94.4, 95.1, 98.8 and 94.8 MHz, 0.52 ns of slack or more); the seeds' wrapper scripts were ended by an outside signal while nextpnr ran on, and the report was run by hand on nextpnr's finished outputs |
+| 23 | 9df76d8 | 63,776 (76%) | `make full` from a clean clone with an empty build folder, first run with the outer tag: seeds 2, 3 and 4 meet every clock (core_clk 92.5, 91.3 and 92.5 MHz), seed 1 misses core_clk by 1.56 ns (78.9 MHz) in a parser's IPv6 walk and tap_rxc[2] by 0.15 ns; 238 crossing groups, none flagged; every other stage passes |
+| 24 | 393adaa | 63,776 (76%) | release run of 2.0, `make full` from a clean clone with an empty build folder, committed seed 2: seeds 2, 3 and 4 meet every clock (core_clk 92.5, 91.3 and 92.5 MHz), seed 1 misses as in run 23; every stage and every report check passes |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -934,6 +936,85 @@ data and the notice queue's write data from the commit phase, and none of them i
 across the die. Run 21 showed that a change in one unit moves the placement of all of
 them, so a seed's margin still varies by about half a nanosecond from one netlist to the
 next. This run's `make full` was not repeated in one piece.
+
+## Run 23: first full run of the outer tag
+
+9df76d8 adds the outer tag to the tool ports (a 68-bit settings word per tool, crossed by
+its own handshake, and the insertion in the transmit MAC), the core_clk changes of runs 19
+to 22, the crossbar's hold on a tool after an owner grant until its D0 or cancel, and the
+slave side of the pair reset starting from its reset values. `make full` ran from a clean
+clone with an empty build folder, six jobs at a time.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] |
+|---|---|---|---|---|---|---|---|---|---|
+| target | | 90 | 125 | 20 | 25 | 125 | 125 | 125 | 125 |
+| 1 | 20 | **78.9** | 130.9 | 147.8 | 417.4 | 193.3 | 168.2 | **122.6** | 154.7 |
+| 2 | 18 | 92.5 | 148.3 | 173.0 | 499.0 | 161.5 | 148.9 | 165.8 | 159.7 |
+| 3 | 16 | 91.3 | 149.3 | 166.5 | 492.1 | 172.6 | 153.6 | 147.1 | 163.7 |
+| 4 | 15 | 92.5 | 156.4 | 192.3 | 464.5 | 169.6 | 157.8 | 165.9 | 143.4 |
+
+Seeds 2, 3 and 4 meet every clock with no hold violation (+0.327 ns at worst, block RAM
+addresses). Seed 1, the committed seed until this run, misses core_clk and one tap clock:
+
+```
+- core_clk (period 11.11 ns):
+  - 12.67 ns, slack -1.56 ns, 8 logic cells: parser/npb_parser_header.sv:406 -> slices[1].parser.header.walk_limit[2] (DI)
+- tap_rxc[2] (period 8.00 ns):
+  - 8.15 ns, slack -0.15 ns, 4 logic cells: slices[2].tap.rx_byte[0] -> tap/npb_rx_mac.sv:114 (CE)
+```
+
+The core_clk path is the IPv6 walk's chain bound in parser 1, eight cells of logic with
+long routes between them in this placement. On seeds 2 to 4 the same path has more than a
+nanosecond of slack, and no seed of runs 19 to 22 had it among its worst paths. We changed
+the flow's committed seed to 2 rather than the RTL, because every other stage had passed on
+this netlist and any RTL change would move every seed's placement again (run 21). All four
+seeds are still run and reported, and seed 1's miss stays in the known issues.
+
+The tag adds 16 crossing groups, four per tool, 238 in all, none unsynchronized or over its
+bound:
+
+| Crossing, each tool | Routed delay, ns | Bound, ns | Verdict |
+|---|---|---|---|
+| `tag_cross.held` to `tag_word`, 68 bits | 1.46 to 1.60 | 8.00 | handshake data |
+| `tag_cross.request` to its sampler | 0.91 to 1.12 | 8.00 | synchronizer |
+| `tag_cross.acknowledge` to its sampler | 0.91 to 1.13 | 8.00 | synchronizer |
+| `tag_valid` to the landed sampler | 0.97 to 1.22 | 8.00 | synchronizer |
+
+Utilization grows by 704 TRELLIS_COMB over run 22, to 63,776 (76%), and the tool grows from
+3,152 to 3,692 LUT4 equivalents over its four instances. The release checks passed:
+coverage 97.4% of 3,875 lines, the netlist smoke test on `line_rate_min` (728 checks) and
+`tag_frames` (341 checks), the four-state run with a tagged frame (129,129 checks), and the
+bitstream of seed 1 packed.
+
+## Run 24: release run of 2.0
+
+393adaa differs from 9df76d8 by a comment in the owner's match and by the flow's committed
+seed, 2 instead of 1. `make full` ran from a clean clone with an empty build folder, six
+jobs at a time, and gave run 23's netlist and clock figures to the digit on every seed. Every
+stage and every check of the report passed ("every check passed").
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 16 | 78.9 | 130.9 | 147.8 | 417.4 | 193.3 | 168.2 | 122.6 | 154.7 | no |
+| 2 (committed) | 15 | 92.5 | 148.3 | 173.0 | 499.0 | 161.5 | 148.9 | 165.8 | 159.7 | yes |
+| 3 | 12 | 91.3 | 149.3 | 166.5 | 492.1 | 172.6 | 153.6 | 147.1 | 163.7 | yes |
+| 4 | 12 | 92.5 | 156.4 | 192.3 | 464.5 | 169.6 | 157.8 | 165.9 | 143.4 | yes |
+
+```
+- core_clk, seed 2: 10.82 ns, slack +0.30 ns, 52 logic cells: slices[1].owner.match.hits[0] -> slices[1].owner.match.pick_low[1] (DI)
+- core_clk, seed 3: 10.95 ns, slack +0.16 ns, 8 logic cells: xbar.rep_d0_p[2] -> xbar.sched.tp_sel[1] (DI)
+- core_clk, seed 4: 10.81 ns, slack +0.30 ns, 6 logic cells: slices[0].parser.datagram_table.arrive[2] -> slices[0].parser.datagram_table.landed_data[13] (DI)
+- hold: +0.327 ns at worst on every seed (core_clk, block RAM addresses), +0.339 ns on tx_clk
+- 238 crossing groups on each seed, 0 flagged
+```
+
+The least core_clk slack of the three closing seeds is +0.16 ns, against +0.52 ns in run 22
+without the tag. The worst paths are spread as before: the owner's hit priority, the parser
+table's landing data, and on seed 3 the crossbar's D0 report into the tool pick. The placement picture in this folder is
+seed 2's. 24 of 54,437 held cells ended just outside their regions. The release checks
+(runs/release) passed: coverage 97.4% of 3,875 lines, the netlist smoke test on
+`line_rate_min` (728 checks) and `tag_frames` (341 checks), the four-state run (129,129
+checks), and the bitstream of seed 2 packed.
 
 ## Utilization against the estimate, runs 1 to 4
 

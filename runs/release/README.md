@@ -219,3 +219,22 @@ checkouts with empty build folders. Both passed all three checks:
 
 The owner input's new assertion (slot enables against the beat counter) was active in the
 coverage and four-state runs and gave no message.
+
+## Runs 23 and 24
+
+Runs 23 (9df76d8) and 24 (393adaa, the release run of 2.0) are `make full` from clean
+clones with empty build folders. Both passed all three checks. The netlist smoke test now runs
+`line_rate_min` with every tag enable cleared and `tag_frames` with tagged tools, and fails
+unless one of its scenarios leaves a tool tagged. The four-state run commits tag settings,
+reads `TAG_CONTROL` back, and needs a frame of tap 0 to leave tool 0 with tag `88a8a123`, its
+bytes and FCS checked and TXD known throughout. It passed only after the slave side of the
+pair reset got its power-up values (90d6348): without them the receive FIFO of a tap whose
+clock runs from configuration never opened in four-state simulation, because nothing reset
+its slave side.
+
+| Check | Run 23 | Run 24 |
+|---|---|---|
+| Coverage | 97.4% (3,775 of 3,875 lines), 14 lines excluded, 30 scenarios, 551 s | 97.4% (3,775 of 3,875 lines), 14 lines excluded, 30 scenarios, 407 s |
+| Netlist smoke test | `line_rate_min` 728 checks, `tag_frames` 341 checks; build 665 s, runs 340 s | the same checks; build 516 s, runs 321 s |
+| Four-state run | 129,129 checks, ID `4e504231`, tagged frame with a good FCS, no RTL assertion message, 82 s | the same, 92 s |
+
