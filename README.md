@@ -64,9 +64,9 @@ Outside CI:
 | `bash tests/top/run.sh long tap_loss_rate_tagged` | `tap_loss_rate` with tagged tools |
 | `PYTHONPATH=model python3 -m npbmodel.gen` | regenerate the committed scenarios |
 
-`build/` holds every output and is not committed. CI passed on clean clones of 80fd259, 6dffbf5
-and b346807 with an empty HOME in 600 s, 389 s and 367 s, and the design packs into 63,072 TRELLIS_COMB
-(75%) and 199 DP16KD (run 18).
+`build/` holds every output and is not committed. CI passed on a clean clone of b8a3fa2 with
+an empty HOME in 492 s, and the design packs into 63,776 TRELLIS_COMB (76%) and 199 DP16KD
+(run 24).
 
 ## Status
 
@@ -107,13 +107,13 @@ the specification. Nothing below is eased.
 | Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,129 checks) | runs/release, run 24, 393adaa |
 | Rate runs, untagged | `line_rate_min`, `skew_full` (lossless at the envelope), `skew_small`, `skew_min` (drops only at admission), `drain_full`, `tap_loss_rate` and `drain`, with every tag enable cleared, and the long variants of the other scenarios | runs/long, RTL of 393adaa |
 | Rate runs, tagged | `line_rate_min_tagged` (taps 999.900 to 1,000.000 Mb/s in good frames, three tagged tools at 999.72 to 999.78 Mb/s counting the tag, 9,200 frames to the disabled tool, nothing else lost), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged`; `skew_full_tagged` fails (known issues) | runs/long, RTL of 393adaa |
-| Top-level scenarios against the model | 30 scenarios and 10 checker self-tests of the CI list pass, among them `tag_frames`, `tag_commit` and the reset scenarios with committed tag settings | `tests/top/run.sh short`, CI run on a clean clone of CI_COMMIT |
-| Unit testbenches | common, tap, tool (2,323 checks, the tag at every lane, the handshake and each reset), parser, xbar, owner, host (5,586 checks, the tag registers) pass | `make unit`, CI run on a clean clone of CI_COMMIT |
-| Model tests | pass, with the published Toeplitz known answers, the tag insertion, the tagged share and the slice check's own tests | `tests/model`, `tests/pins`, `tests/flow`, CI run on a clean clone of CI_COMMIT |
+| Top-level scenarios against the model | 30 scenarios and 10 checker self-tests of the CI list pass, among them `tag_frames`, `tag_commit` and the reset scenarios with committed tag settings | `tests/top/run.sh short`, CI run on a clean clone of b8a3fa2 |
+| Unit testbenches | common, tap, tool (2,323 checks, the tag at every lane, the handshake and each reset), parser, xbar, owner, host (5,586 checks, the tag registers) pass | `make unit`, CI run on a clean clone of b8a3fa2 |
+| Model tests | 285 pass, with the published Toeplitz known answers, the tag insertion, the tagged share and the slice check's own tests | `tests/model`, `tests/pins`, `tests/flow`, CI run on a clean clone of b8a3fa2 |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
 | No register shared between slices | the slice units are synthesized as modules; `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 (303 and 261 merged registers) | runs/synth, run 24, 393adaa |
 | Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 5,373,584 states, no error; 11 planted faults caught, one equivalent | runs/model, 51c3001 |
-| Planted bugs | 8 of 8 caught, one in the constraints and two drawn in the tag logic | `make mutants`, CI run on a clean clone of CI_COMMIT |
+| Planted bugs | 8 of 8 caught, one in the constraints and two drawn in the tag logic | `make mutants`, CI run on a clean clone of b8a3fa2 |
 | Unit timing out of context, a third above the clock | owner 136.4 MHz, crossbar 142.2 MHz and parser 157.2 MHz at 120 (run 24); owner 136.4/130.7/127.5/130.0, parser 157.2/155.0/160.9/160.2 and crossbar 138.3/150.5/142.7/138.9 MHz on seeds 1 to 4 (8cbeba8); tool with the tag 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk at 166, seeds 1 to 4 (ed836a7); tap 194.9 to 204.4 MHz rx_clk at 166 (7d0f267) | runs/ooc, runs/pnr |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz since MISO leaves on the rising edge), MDIO, reference clock and PHY resets, assumed figures marked with their class of part; the tag leaves the transmit pins' registers and cells as they were | doc/io_timing.rst |
 | Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 24 |

@@ -8,8 +8,8 @@ Each can also be run by hand from a checkout.
 | Check | Script | Bar |
 |---|---|---|
 | Line coverage of `rtl/` by the top-level testbench | `coverage.sh` | 90% of the lines, short list |
-| Synthesized netlist under the top-level testbench | `netlist_smoke.sh` | `line_rate_min` passes |
-| Icarus four-state run from power-on | `four_state.sh` | no unknown control output after reset, ID reads `0x4E504231` |
+| Synthesized netlist under the top-level testbench | `netlist_smoke.sh` | `line_rate_min` and `tag_frames` pass, one of them with tagged tools (since run 23) |
+| Icarus four-state run from power-on | `four_state.sh` | no unknown control output after reset, ID reads `0x4E504231`, a tagged frame leaves a tool (since run 23) |
 
 We ran all three on commit a03d125 (RTL, testbench and scenarios) from a `git archive`
 export, with `coverage.sh` as of 63cbee7, which only adds the job-count option. The reasons
