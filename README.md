@@ -230,6 +230,12 @@ are named where they carry the detail.
 10. **Protocol models.** Both run at the smallest sizes that finish within five minutes and
     leave out resets, table fingerprint collisions, duplicates and overlaps, and the shared
     source bus (doc/protocol_models.rst). No planted fault covers the owner's scan stage.
+    The owner pipeline model still writes a new context's state with its open flag at C0,
+    while the RTL since 91a5f79 writes the state, meta and opening time at C1 (owner note,
+    Hazard rules), so the scan's view of the old state in between is not model-checked.
+    The reference model's owner pool check leaves out the cells of fragments released to a
+    disabled tool, which moves the largest pool use of `tap_loss_rate_tagged` from 52 to 50
+    cells.
 11. **Synthesis checks.** `scripts/check_slices.py` guards the slice units only. The crossbar
     and host are still flattened into the top level, so a merge inside the crossbar's
     per-port logic would not be caught, and `flow/synth.sh` names the four kept module
