@@ -206,8 +206,9 @@ are named where they carry the detail.
    were run once, not in CI. `tap_loss_rate` does not check the count of frames offered to
    the probed tap, and its bound of one extra `RX_CUT_FRAMES` is looser than the
    specification's rule that a frame in progress when the reset ends never enters. The
-   short list runs with testbench seeds 7 (CI), 1 and 3 only. Seeds 1 and 3 pass on clean
-   clones of 538a8f7 and seed 7 in CI on b8a3fa2, both with the release's RTL. At seed 3 it
+   short list runs with testbench seeds 7 (CI), 1, 3 and 4 only. Seeds 1 and 3 pass on clean
+   clones of 538a8f7, seed 4 on 613fac0 and seed 7 in CI on b8a3fa2, all with the release's
+   RTL. At seed 3 it
    failed until the transmit enables got their power-up value (6ba2d3c), and at seed 4 until the event
    crossing's overflow check waited for its first reset (bee2f4a), because the simulator
    starts flops at random values where the device clears them. Removing only the transmit
