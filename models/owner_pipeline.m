@@ -74,8 +74,8 @@ type
 
 var
   -- REGISTERS READ BY THE MATCH
-  state_reg: array [Ctx] of State;
-  state_old: array [Ctx] of State;      -- one cycle old, used to pick a free context
+  open_flag: array [Ctx] of boolean;    -- set at C0 of an opening, cleared by a close
+  open_view: array [Ctx] of boolean;    -- open flags one cycle old, for the free pick
   fingerprint: array [Ctx] of Bit;
   age: array [Ctx] of Age;
   age_issued: boolean;                  -- reclaim order command issued last cycle,
@@ -83,6 +83,9 @@ var
   age_registered: boolean;
   age_registered_ctx: Ctx;
   owner_key: array [Ctx] of Key;        -- ghost, the key the context was opened for
+
+  -- STATE RAM, written at C1 of an opening, at C7 and by a close
+  state_reg: array [Ctx] of State;
   opening: array [Ctx] of Bit;          -- opening time, told apart by a toggle
 
   -- RAMS
@@ -227,14 +230,14 @@ function Used(): 0..CONTEXTS;
 var n: 0..CONTEXTS;
 begin
   n := 0;
-  for c: Ctx do if state_reg[c] != FREE then n := n + 1; end; end;
+  for c: Ctx do if open_flag[c] then n := n + 1; end; end;
   return n;
 end;
 
 procedure AgeRemove(c: Ctx);
 begin
   for d: Ctx do
-    if d != c & state_reg[d] != FREE & age[d] > age[c] then age[d] := age[d] - 1; end;
+    if d != c & open_flag[d] & age[d] > age[c] then age[d] := age[d] - 1; end;
   end;
   undefine age[c];
 end;
@@ -242,23 +245,31 @@ end;
 procedure AgeTouch(c: Ctx);
 begin
   for d: Ctx do
-    if d != c & state_reg[d] != FREE & age[d] > age[c] then age[d] := age[d] - 1; end;
+    if d != c & open_flag[d] & age[d] > age[c] then age[d] := age[d] - 1; end;
   end;
   age[c] := Used() - 1;
 end;
 
 -- CLOSE
 
--- A close by a job or a reclaim frees the context's registers at once.
-procedure CloseContext(c: Ctx);
+-- A reclaim at C0 takes the victim's reclaim order and group flag. Its open flag
+-- stays set, and its state and opening time stay until C1 of the new datagram.
+procedure DropContext(c: Ctx);
 begin
   assert !age_issued & !age_registered "context closed while a reclaim order command is pending";
   AgeRemove(c);
-  state_reg[c] := FREE;
   undefine fingerprint[c];
   undefine owner_key[c];
   group_open[c] := false;
   undefine group_tail[c];
+end;
+
+-- A job's close also clears the open flag and writes the free state.
+procedure CloseContext(c: Ctx);
+begin
+  DropContext(c);
+  open_flag[c] := false;
+  state_reg[c] := FREE;
 end;
 
 -- IDLE STATE
@@ -283,7 +294,8 @@ startstate
 begin
   for c: Ctx do
     state_reg[c] := FREE;
-    state_old[c] := FREE;
+    open_flag[c] := false;
+    open_view[c] := false;
     undefine fingerprint[c];
     undefine age[c];
     undefine owner_key[c];
@@ -332,6 +344,7 @@ rule "cycle"
 ==>
 var
   old_state: array [Ctx] of State;
+  old_open: array [Ctx] of boolean;
   old_opening: array [Ctx] of Bit;
   old_fingerprint: array [Ctx] of Bit;
   old_rows: array [Ctx] of array [Row] of Bit;
@@ -352,8 +365,9 @@ begin
   -- registers and key rows as they stand at the start of the cycle
   for d: Ctx do
     old_state[d] := state_reg[d];
+    old_open[d] := open_flag[d];
     old_opening[d] := opening[d];
-    if state_reg[d] != FREE then old_fingerprint[d] := fingerprint[d]; else undefine old_fingerprint[d]; end;
+    if open_flag[d] then old_fingerprint[d] := fingerprint[d]; else undefine old_fingerprint[d]; end;
     for r: Row do
       if !isundefined(key_rows[d][r]) then old_rows[d][r] := key_rows[d][r]; else undefine old_rows[d][r]; end;
     end;
@@ -428,6 +442,11 @@ begin
     undefine cm;
     cm.stage := 8;
   elsif cm.stage < 7 & cm.stage > 0 then
+    -- C1: an opened context's state and opening time
+    if cm.opened & cm.stage = 1 then
+      state_reg[cm.ctx] := (cm.frag.unit = 0 ? RELEASED : HOLDING);
+      opening[cm.ctx] := 1 - opening[cm.ctx];
+    end;
     -- key rows of an opened context are written from C1, one a cycle
     if cm.opened & cm.stage <= ROWS then
       key_rows[cm.ctx][cm.stage - 1] := KeyRow(cm.frag.key, cm.stage - 1);
@@ -435,8 +454,8 @@ begin
     cm.stage := cm.stage + 1;
   end;
 
-  -- C0: the matched context, else a free one from the one-cycle-old view, else
-  -- the reclaim victim; nothing while a job runs
+  -- C0: the matched context, else a free one from the one-cycle-old view of the
+  -- open flags, else the reclaim victim; nothing while a job runs
   if commit_in_c0 & job != J1 & job != J2 & job != J3 & job != J4 then
     found := false;
     if cm.matched then
@@ -448,10 +467,10 @@ begin
       RefTouch(cm.frag.key);
     else
       for d: Ctx do
-        if !found & state_old[d] = FREE then found := true; c := d; end;
+        if !found & !open_view[d] then found := true; c := d; end;
       end;
       if found then
-        assert state_reg[c] = FREE "context opened while in use";
+        assert !open_flag[c] & state_reg[c] = FREE "context opened while in use";
         assert RefUsed() < CONTEXTS "free context while the reference has none";
       else
         for d: Ctx do
@@ -479,15 +498,15 @@ begin
           assert ref_found "reclaim where the serial reference has no candidate";
           assert ref_victim = owner_key[c] "reclaim differs from the serial reference";
           RefRemove(owner_key[c]);
-          CloseContext(c);
+          DropContext(c);
         end;
       end;
       if found then
+        -- open flag and fingerprint row here, state and opening time at C1
         assert !ref[cm.frag.key].present "context opened for a key the reference holds";
-        state_reg[c] := HOLDING;
+        open_flag[c] := true;
         fingerprint[c] := FingerprintOf(cm.frag.key);
         owner_key[c] := cm.frag.key;
-        opening[c] := 1 - opening[c];
         group_open[c] := false;
         undefine group_tail[c];
         age[c] := Used() - 1;
@@ -569,11 +588,11 @@ begin
     handed_over := true;
   end;
 
-  -- F: one context a cycle (one row of the fingerprint banks), with its state and
+  -- F: one context a cycle (one row of the fingerprint banks), with its open flag and
   -- fingerprint as they stand at the cycle start. Not started in C0, and the head is
   -- seen only a cycle after it is queued or after the fragment ahead was handed over.
   if m.phase = FINGERPRINT & (m.step != 0 | !commit_in_c0) then
-    m.hits[m.step] := old_state[m.step] != FREE;
+    m.hits[m.step] := old_open[m.step];
     if m.hits[m.step] then m.hits[m.step] := old_fingerprint[m.step] = FingerprintOf(m.frag.key); end;
     if m.step < CONTEXTS - 1 then
       m.step := m.step + 1;
@@ -670,7 +689,7 @@ begin
     budget := budget - 1;
   end;
 
-  for d: Ctx do state_old[d] := old_state[d]; end;
+  for d: Ctx do open_view[d] := old_open[d]; end;
   if Idle() then budget := BUDGET; end;
 end;
 end;
@@ -681,7 +700,7 @@ function KeysDistinct(): boolean;
 begin
   for c: Ctx do
     for d: Ctx do
-      if c != d & state_reg[c] != FREE & state_reg[d] != FREE then
+      if c != d & open_flag[c] & open_flag[d] then
         if owner_key[c] = owner_key[d] then return false; end;
       end;
     end;
@@ -714,3 +733,9 @@ invariant "no two contexts hold the same key"
 
 invariant "idle state equals the serial reference"
   PipelineEmpty() -> MatchesReference();
+
+-- The state RAM lags the open flag only from C0 to C1 of an opening.
+invariant "a context is open exactly when its state is not free"
+  forall c: Ctx do
+    open_flag[c] = (state_reg[c] != FREE) | (cm.stage = 1 & cm.opened & cm.ctx = c)
+  end;

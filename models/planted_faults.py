@@ -35,9 +35,18 @@ FAULTS = [
      "  elsif ctx[d].state = HOLDING then",
      "context credit conservation"),
     ("owner_pipeline", "fingerprint_stage_sees_old_registers",
-     "    m.hits[m.step] := old_state[m.step] != FREE;",
-     "    m.hits[m.step] := old_state[m.step] != FREE & state_old[m.step] != FREE;",
+     "    m.hits[m.step] := old_open[m.step];",
+     "    m.hits[m.step] := old_open[m.step] & open_view[m.step];",
      "context opened for a key the reference holds"),
+    # F qualified by the state, which an opening writes at C1, the cycle of F's first row
+    ("owner_pipeline", "fingerprint_stage_reads_state",
+     "    m.hits[m.step] := old_open[m.step];",
+     "    m.hits[m.step] := old_open[m.step] & old_state[m.step] != FREE;",
+     "context opened for a key the reference holds"),
+    ("owner_pipeline", "opening_state_written_at_c2",
+     "    if cm.opened & cm.stage = 1 then\n      state_reg[cm.ctx]",
+     "    if cm.opened & cm.stage = 2 then\n      state_reg[cm.ctx]",
+     "a context is open exactly when its state is not free"),
     # equivalent since the fingerprint stage takes a cycle per context row
     ("owner_pipeline", "key_rows_written_a_cycle_late",
      "    if cm.opened & cm.stage <= ROWS then\n"
@@ -65,14 +74,14 @@ FAULTS = [
      "grant closed another datagram's group"),
     # C0 picks a free context from a view two cycles old, which needs a second register
     ("owner_pipeline", "view_two_cycles_old", [
-        ("  state_old: array [Ctx] of State;",
-         "  state_older: array [Ctx] of State;\n  state_old: array [Ctx] of State;"),
-        ("    state_old[c] := FREE;",
-         "    state_older[c] := FREE;\n    state_old[c] := FREE;"),
-        ("        if !found & state_old[d] = FREE then found := true; c := d; end;",
-         "        if !found & state_older[d] = FREE then found := true; c := d; end;"),
-        ("  for d: Ctx do state_old[d] := old_state[d]; end;",
-         "  for d: Ctx do state_older[d] := state_old[d]; state_old[d] := old_state[d]; end;"),
+        ("  open_view: array [Ctx] of boolean;",
+         "  open_older: array [Ctx] of boolean;\n  open_view: array [Ctx] of boolean;"),
+        ("    open_view[c] := false;",
+         "    open_older[c] := false;\n    open_view[c] := false;"),
+        ("        if !found & !open_view[d] then found := true; c := d; end;",
+         "        if !found & !open_older[d] then found := true; c := d; end;"),
+        ("  for d: Ctx do open_view[d] := old_open[d]; end;",
+         "  for d: Ctx do open_older[d] := open_view[d]; open_view[d] := old_open[d]; end;"),
      ], "reclaim while the reference has a free context"),
 ]
 
