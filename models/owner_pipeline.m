@@ -87,6 +87,7 @@ var
   -- STATE RAM, written at C1 of an opening, at C7 and by a close
   state_reg: array [Ctx] of State;
   opening: array [Ctx] of Bit;          -- opening time, told apart by a toggle
+  time_key: array [Ctx] of Key;         -- ghost, the key whose opening time is held
 
   -- RAMS
   key_rows: array [Ctx] of array [Row] of Bit;
@@ -106,13 +107,16 @@ var
   job_ctx: Ctx;
   job_data: Word;
   job_opening: Bit;
+  job_key: Key;                         -- ghost
   scan: Ctx;
   scan_read: boolean;                   -- state read last cycle, registered now
   scan_ctx: Ctx;
   scan_opening: Bit;
+  scan_key: Key;                        -- ghost
   scan_held: boolean;                   -- state registered last cycle, checked now
   scan_held_ctx: Ctx;
   scan_held_opening: Bit;
+  scan_held_key: Key;                   -- ghost
 
   -- SERIAL REFERENCE
   ref: array [Key] of Reference;
@@ -270,6 +274,7 @@ begin
   DropContext(c);
   open_flag[c] := false;
   state_reg[c] := FREE;
+  undefine time_key[c];
 end;
 
 -- IDLE STATE
@@ -300,6 +305,7 @@ begin
     undefine age[c];
     undefine owner_key[c];
     opening[c] := 0;
+    undefine time_key[c];
     undefine key_rows[c];
     record_ram[c] := EmptyRecord();
     group_open[c] := false;
@@ -318,13 +324,16 @@ begin
   undefine job_ctx;
   undefine job_data;
   undefine job_opening;
+  undefine job_key;
   scan := 0;
   scan_read := false;
   undefine scan_ctx;
   undefine scan_opening;
+  undefine scan_key;
   scan_held := false;
   undefine scan_held_ctx;
   undefine scan_held_opening;
+  undefine scan_held_key;
   for k: Key do undefine ref[k]; ref[k].present := false; end;
   budget := BUDGET;
 end;
@@ -346,6 +355,7 @@ var
   old_state: array [Ctx] of State;
   old_open: array [Ctx] of boolean;
   old_opening: array [Ctx] of Bit;
+  old_time_key: array [Ctx] of Key;
   old_fingerprint: array [Ctx] of Bit;
   old_rows: array [Ctx] of array [Row] of Bit;
   c0_stalled: boolean;
@@ -367,6 +377,7 @@ begin
     old_state[d] := state_reg[d];
     old_open[d] := open_flag[d];
     old_opening[d] := opening[d];
+    if !isundefined(time_key[d]) then old_time_key[d] := time_key[d]; else undefine old_time_key[d]; end;
     if open_flag[d] then old_fingerprint[d] := fingerprint[d]; else undefine old_fingerprint[d]; end;
     for r: Row do
       if !isundefined(key_rows[d][r]) then old_rows[d][r] := key_rows[d][r]; else undefine old_rows[d][r]; end;
@@ -446,6 +457,7 @@ begin
     if cm.opened & cm.stage = 1 then
       state_reg[cm.ctx] := (cm.frag.unit = 0 ? RELEASED : HOLDING);
       opening[cm.ctx] := 1 - opening[cm.ctx];
+      time_key[cm.ctx] := cm.frag.key;
     end;
     -- key rows of an opened context are written from C1, one a cycle
     if cm.opened & cm.stage <= ROWS then
@@ -622,6 +634,7 @@ begin
   if job = J4 then
     -- close: the reference must hold the state the job read
     assert opening[job_ctx] = job_opening "job closed a context opened after its scan";
+    assert owner_key[job_ctx] = job_key "job closed a datagram that its scan did not find due";
     assert ref[owner_key[job_ctx]].present "job closed a key the reference does not hold";
     assert SameRecord(job_data, ref[owner_key[job_ctx]].rec) "job closed a state the reference does not hold";
     RefRemove(owner_key[job_ctx]);
@@ -631,10 +644,11 @@ begin
     undefine job_ctx;
     undefine job_data;
     undefine job_opening;
+    undefine job_key;
   elsif job = J3 then
     -- checks the context again
     if job_data.state = FREE | opening[job_ctx] != job_opening then
-      job := NO_JOB; undefine job_ctx; undefine job_data; undefine job_opening;
+      job := NO_JOB; undefine job_ctx; undefine job_data; undefine job_opening; undefine job_key;
     else
       job := J4;
     end;
@@ -655,28 +669,34 @@ begin
       job := DUE;
       job_ctx := scan_held_ctx;
       job_opening := scan_held_opening;
+      job_key := scan_held_key;
       scan_read := false;
       undefine scan_ctx;
       undefine scan_opening;
+      undefine scan_key;
       if scan_held_ctx = CONTEXTS - 1 then scan := 0; else scan := scan_held_ctx + 1; end;
     end;
     scan_held := false;
     undefine scan_held_ctx;
     undefine scan_held_opening;
+    undefine scan_held_key;
   end;
   if scan_read then
     scan_held := true;
     scan_held_ctx := scan_ctx;
     scan_held_opening := scan_opening;
+    scan_held_key := scan_key;
     scan_read := false;
     undefine scan_ctx;
     undefine scan_opening;
+    undefine scan_key;
   end;
   if job = NO_JOB & job_was = NO_JOB then
     if old_state[scan] != FREE then
       scan_read := true;
       scan_ctx := scan;
       scan_opening := old_opening[scan];
+      scan_key := old_time_key[scan];
     end;
     if scan = CONTEXTS - 1 then scan := 0; else scan := scan + 1; end;
   end;
