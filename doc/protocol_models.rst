@@ -96,17 +96,21 @@ the timer scan checks is due, and may grant the last frame of an open group.
 ======  ==================================================================================
 Stage   Work in the model
 ======  ==================================================================================
-F       one context a cycle (a row of the fingerprint banks), its fingerprint and state
-        as they stand at the start of that cycle; not started in a C0 cycle, and no earlier
-        than two cycles after the descriptor is queued or the fragment ahead is handed over
+F       one context a cycle (a row of the fingerprint banks), its fingerprint and open
+        flag as they stand at the start of that cycle; not started in a C0 cycle, and no
+        earlier than two cycles after the descriptor is queued or the fragment ahead is
+        handed over
 K       per hit, lowest first: row 0 and row 1 read (as at the cycle start), decision two
         cycles after the last row
 H       in the decision cycle or later, with the commit idle and no job pending: the
         matched context is kept only if it is still open
-C0      the matched context, else the lowest free context in the one-cycle-old view, else
-        the head of the lingering list, else of the released list; a new context takes its
-        fingerprint and state here. Waits while a job runs
-C1, C2  key rows 0 and 1 written for a new context
+C0      the matched context, else the lowest free context in the one-cycle-old view of the
+        open flags, else the head of the lingering list, else of the released list; a new
+        context takes its open flag and fingerprint here, and a reclaimed victim keeps its
+        state and opening time. Waits while a job runs
+C1      a new context's state (released for a first fragment, else holding) and opening
+        time written; key row 0 written
+C2      key row 1 written
 C3..C6  pass through
 C7      record and state written, group flag set by a first fragment, append checked,
         reclaim order command issued (registered a cycle later, applied a cycle after that)
@@ -122,7 +126,27 @@ its cycle. C7 compares the written record and the duplicate flag with the refere
 compares the match or the reclaim victim, and a job compares the record it read. Whenever
 the pipeline is empty, every context must equal the reference entry of its key, and no two
 contexts may hold one key at any time. A close or a victim choice while a reclaim order
-command is still on its way is an error.
+command is still on its way is an error. A context's open flag must be set exactly when
+its state is not free, except between C0 and C1 of its opening. A ghost key is written at
+C1 beside the opening time, the scan carries it with the time it read, and a job may close
+only the datagram of that key. The job's own check compares the opening time with the one
+it read, so without the ghost an opening time that is never rewritten would pass.
+
+An opening is split over two cycles, as in the owner (owner engine note, Match pipeline).
+At C0 the context gets its open flag, set only for a free context because a reclaim victim
+is open already, and its fingerprint bank row. At C1 it gets its state, key meta and
+opening time, written from the registered context number. The readers are:
+
+* F, which qualifies each row by the open flags of its cycle and can compare row 0 in C1;
+* the free pick of C0, from the open flags of the cycle before;
+* H and C0, which read the matched context's state;
+* the scan and the job, which read the state and the opening time from one RAM.
+
+Only the scan can read a context between C0 and C1. It sees the old state and opening
+time there, free for a fresh context and the victim's for a reclaim, and a job started
+from that read drops itself on the new opening time. The key meta has no variable of its
+own in the model. It is written at C1 with key row 0 and read by K after the pick, later
+than row 0.
 
 These are the stalls and bypasses in the model. They are the owner's hazard rules 1 to 8
 and the group flag part of rule 14:
@@ -131,8 +155,9 @@ and the group flag part of rule 14:
 #    Hazard                                        Resolution
 ===  ============================================  ============================================
 1    a fragment opened or reclaimed at C0 and the  stall: F not started in C0, and not in the
-     next fragment's F                             cycle after H; each row with the state of
-                                                   its own cycle
+     next fragment's F                             cycle after H; each row with the open flags
+                                                   of its own cycle, which C0 sets, so a row
+                                                   compared in C1 sees the new context
 2    key rows of a new context and the next        none: rows written at C1 and C2, read from
      fragment's key check                          C3 on, after the two F cycles
 3    two commits on one record                     stall: H only with the commit idle
@@ -143,9 +168,12 @@ and the group flag part of rule 14:
 6    a job closes the matched context before the   H checks the open state: the fragment opens
      handover                                      a new context
 7    a job scanned for a context that is           the job compares the opening time and drops
-     reopened before it runs                       itself
-8    the free pick from a one-cycle-old view,      none: H separates a job's close from every
-     reclaim order commands a cycle late           C0 that can go; checked by the assertions
+     reopened before it runs                       itself. A scan read at C0 or C1 of an
+                                                   opening sees the old state and opening
+                                                   time, which C1 writes
+8    the free pick from a one-cycle-old view of    none: H separates a job's close from every
+     the open flags, reclaim order commands a      C0 that can go; checked by the assertions
+     cycle late
 14   a grant of a group's last frame and a later   the grant clears the flag only if the frame
      use of the context                            is the group's tail
 ===  ============================================  ============================================
@@ -180,6 +208,9 @@ specification.
   cycle. A job checks the context's opening time against the one seen by the scan. A C0
   that can go never falls in the cycle after a job's close; the owner keeps this with its
   handover cycle.
+* Owner pipeline: F and the free pick read the open flags, which an opening sets at C0,
+  and never the state, which it writes at C1. F can compare row 0 in C1 and would miss the
+  new context there.
 
 Faults found in the plan and the notes
 --------------------------------------
@@ -244,19 +275,32 @@ committed together with this table.
 ====================================  ========  ==================================================  =========  =====
 Fault                                 Model     Report                                              States     Time
 ====================================  ========  ==================================================  =========  =====
-no_group_append                       message   frame leaves after a frame that had to follow it    719,072    53 s
-cell_credit_returned_twice            message   cell credit conservation                            2,964      1 s
-no_empty_group_for_closed_context     message   every placeholder is answered by exactly one group  62,035     5 s
+no_group_append                       message   frame leaves after a frame that had to follow it    713,596    38 s
+cell_credit_returned_twice            message   cell credit conservation                            2,907      1 s
+no_empty_group_for_closed_context     message   every placeholder is answered by exactly one group  70,858     3 s
 no_hold_timeout                       message   only the empty state waits for arrivals             140        0 s
-context_credit_kept_on_match          message   context credit conservation                         12,487     1 s
-fingerprint_stage_sees_old_registers  pipeline  context opened for a key the reference holds        15,754     0 s
-key_rows_written_a_cycle_late         pipeline  equivalent: no error found                          5,560,874  182 s
-key_rows_written_two_cycles_late      pipeline  context opened for a key the reference holds        19,056     1 s
-no_handover_check                     pipeline  matched a key the reference does not hold           34,750     1 s
-job_does_not_recheck                  pipeline  job closed a context opened after its scan          633,351    16 s
-grant_without_tail_compare            pipeline  grant closed another datagram's group               290,219    9 s
-view_two_cycles_old                   pipeline  reclaim while the reference has a free context      178,346    5 s
+context_credit_kept_on_match          message   context credit conservation                         11,630     0 s
+fingerprint_stage_sees_old_registers  pipeline  context opened for a key the reference holds        14,006     0 s
+fingerprint_stage_reads_state         pipeline  context opened for a key the reference holds        14,364     1 s
+opening_time_not_written              pipeline  job closed a datagram that its scan did not find    164,229    3 s
+                                                due
+opening_state_written_at_c2           pipeline  a context is open exactly when its state is not     317        0 s
+                                                free
+key_rows_written_a_cycle_late         pipeline  equivalent: no error found                          5,417,354  133 s
+key_rows_written_two_cycles_late      pipeline  context opened for a key the reference holds        15,231     0 s
+no_handover_check                     pipeline  matched a key the reference does not hold           31,292     1 s
+job_does_not_recheck                  pipeline  job closed a context opened after its scan          434,323    10 s
+grant_without_tail_compare            pipeline  grant closed another datagram's group               231,781    4 s
+view_two_cycles_old                   pipeline  reclaim while the reference has a free context      166,998    3 s
 ====================================  ========  ==================================================  =========  =====
+
+Three plants cover the opening writes of C0 and C1. ``fingerprint_stage_reads_state``
+qualifies F's rows by the state instead of the open flags, and F's row 0 in C1 then misses
+the context that C0 opened. ``opening_state_written_at_c2`` writes the state and opening
+time a cycle late. ``opening_time_not_written`` leaves the opening time of every opening
+as it was, so a job scanned before a reclaim closes the new datagram. The plants
+``fingerprint_stage_sees_old_registers`` and ``view_two_cycles_old`` now act on the open
+flags and their one-cycle-old view, which replaced the state in F and in the free pick.
 
 The pipeline plants follow the handover cycle. ``key_rows_written_a_cycle_late`` became
 equivalent with the four-cycle fingerprint stage, because the key check now reads row 0
@@ -303,20 +347,25 @@ Pipeline model:
 * a commit that waits for its opened context's key rows (IPv6 rows end at C8, after C7,
   which two key rows never reach);
 * credits, notices, cell chains and the work of C1 to C6 (done at C7);
-* the length of the timeouts (a scanned context is due when the environment says so).
+* the length of the timeouts (a scanned context is due when the environment says so);
+* a scan read that meets a state or opening time write of the same context. The model
+  returns the old word, where the block RAM may return a mixed one. A wrong due is dropped
+  by the job's check and a missed one is found 64 cycles later, which the model does not
+  show;
+* a job whose context was reopened after its scan and whose new datagram is due by its
+  own opening time. The owner closes it, and the model drops every such job.
 
 Results
 -------
 
 Rumur v2025.02.02-1, generated C compiled with ``cc -O2 -mcx16`` (GCC 12.4.0),
-``--deadlock-detection stuck``. The message model's figures are from its recorded run on
-three threads. The pipeline model's are from the run of the model with the three-step
-scan of the owner, on two threads, with the model as committed together with this table.
-The earlier run records are in ``runs/model/``.
+``--deadlock-detection stuck``. The figures are from ``make model MODEL_THREADS=2`` at
+03b350d, the pipeline model with the opening's state and time written at C1 and the ghost
+key of the opening time. The run records are in ``runs/model/``.
 
 ================  ==========  ============  ======  ========
 Model             States      Rules fired   Time    Result
 ================  ==========  ============  ======  ========
-credit            2,347,871   10,573,870    166 s   no error
-owner_pipeline    5,373,584   13,983,698    204 s   no error
+credit            2,347,871   10,573,870    183 s   no error
+owner_pipeline    5,230,064   13,555,184    118 s   no error
 ================  ==========  ============  ======  ========

@@ -157,3 +157,81 @@ cycle late is now harmless at the model's size, since the stepped fingerprint st
 reaches the key check at least a cycle later, so it is listed as equivalent and the model
 must find no error with it. A plant two cycles late is caught. No plant covers the new scan
 stage.
+
+## Owner pipeline with the opening writes at C1
+
+Since 91a5f79 the owner sets an opening's open flag and fingerprint bank row at C0 and
+writes its state, key meta and opening time at C1 from the registered context number. The
+model still wrote the state and opening time at C0, so the cycle in between was not
+checked. Now it follows the owner. F and the free pick read the open flags (F as they
+stand in its cycle, the pick a cycle old), H and C0 read the state, and the scan and the
+job read the state and opening time. A reclaim keeps the victim's state and opening time
+until C1, as the owner never writes the free state there. A first fragment's opening
+writes the released state at C1, the others the holding state.
+
+Two checks were added. An invariant requires the open flag to be set exactly when the
+state is not free, except between C0 and C1 of an opening. A ghost key is written beside
+the opening time at C1 and travels with the scan, and a job may only close the datagram
+of that key. The job's own check compares the opening time with the one its scan read, so
+an opening time that was never rewritten passed it.
+
+`make model MODEL_THREADS=2` on the model of 83763f0 (no change since 6c07edf), of
+6ce32a2 (the C1 writes) and of 03b350d (plus the ghost key), Rumur v2025.02.02-1 and
+GCC 12.4.0 on the shared 15-core machine:
+
+```
+model credit: 2347871 states, 10573870 rules fired in 183s.
+model owner_pipeline: 5230064 states, 13555184 rules fired in 118s.
+real	5m16.715s
+```
+
+| Model | States | Rules fired | Time | Result |
+|---|---|---|---|---|
+| owner_pipeline, opening at C0 (83763f0, run alone) | 5,373,584 | 13,983,698 | 122 s | no error |
+| owner_pipeline, opening writes at C1 (6ce32a2) | 5,230,064 | 13,555,184 | 119 s | no error |
+| owner_pipeline, plus the ghost key (03b350d) | 5,230,064 | 13,555,184 | 118 s | no error |
+| credit (unchanged) | 2,347,871 | 10,573,870 | 183 s | no error |
+
+The state count fell by 143,520 because the free pick's view is two flags instead of two
+states. The ghost key adds no state, since it follows the key and the opening time. No
+counterexample was found, so no new case was written and no owner hazard is reported.
+
+Two probes, run by hand on one thread and not committed, show that the new cycle is
+reached. An invariant that forbids a scan read of a reclaimed victim between C0 and C1
+failed after 321,420 states, and one that forbids a pending job for a context reclaimed
+after its scan failed as well. The owner's rule 7 answers both, and the model drops the
+job on the opening time.
+
+`make model-faults MODEL_THREADS=2` on 03b350d gave 14 caught and one equivalent
+(`key_rows_written_a_cycle_late`, 5,417,354 states and no error in 133 s), in 4 min 57 s:
+
+```
+fault fingerprint_stage_reads_state: caught, 'context opened for a key the reference holds' after 14364 states, 23377 rules fired in 1s.
+fault opening_time_not_written: caught, 'job closed a datagram that its scan did not find due' after 164229 states, 332007 rules fired in 3s.
+fault opening_state_written_at_c2: caught, 'a context is open exactly when its state is not free' after 317 states, 383 rules fired in 0s.
+planted faults: 14 caught, 1 equivalent, 0 missed
+```
+
+| Plant (pipeline) | Before (51c3001) | After (03b350d) |
+|---|---|---|
+| fingerprint_stage_sees_old_registers | 15,754 | 14,006 |
+| fingerprint_stage_reads_state | not planted | 14,364 |
+| opening_time_not_written | not planted | 164,229 |
+| opening_state_written_at_c2 | not planted | 317 |
+| key_rows_written_two_cycles_late | 19,056 | 15,231 |
+| no_handover_check | 34,750 | 31,292 |
+| job_does_not_recheck | 633,351 | 434,323 |
+| grant_without_tail_compare | 290,219 | 231,781 |
+| view_two_cycles_old | 178,346 | 166,998 |
+
+`fingerprint_stage_reads_state` is the stale read that the owner avoids by keeping the
+open flag at C0: F compares row 0 in C1, before the state is written. The opening time
+plant is not caught without the ghost key, since the model does not count time. Planted by
+hand into the model of 6ce32a2, it ran to the end with no error (1,440,212 states, 32 s):
+the job closes the new datagram, and the reference follows it. `fingerprint_stage_sees_old_registers` and `view_two_cycles_old` were
+moved to the open flags with the lines they edit.
+
+Not checked: a scan read that meets a write of the same context, which the block RAM may
+answer with a mixed word (the model returns the old one), the key meta as a variable of
+its own (it is written at C1 with key row 0 and read after the pick), and everything the
+notes list under "What the models leave out".
