@@ -1147,8 +1147,8 @@ the even interval RAM (the key meta). The same cone reached the state RAM and th
 with 0.12 and 0.14 ns to spare. An opening now writes its state, meta and opening time at
 C1 from ``c_ctx``, so all three addresses come from registers. The commit registers of C0
 (``c_ctx``, ``c_open``, ``c_reclaim``, ``c_prev_state`` and the key row counters) load in
-every C0 cycle and no longer wait for ``c0_go``. The pipeline model still writes the state
-with the open flag at C0 and was not changed. Between C0 and C1 only the scan reads the
+every C0 cycle and no longer wait for ``c0_go``. The pipeline model writes them at C1 as well
+(protocol model notes, Pipeline model). Between C0 and C1 only the scan reads the
 state and opening time, and rule 7 covers what it sees there.
 
 Seed 4's worst path ran from the notice queue's distributed RAM through the taps left in the

@@ -112,7 +112,7 @@ the specification. Nothing below is eased.
 | Model tests | 285 pass, with the published Toeplitz known answers, the tag insertion, the tagged share and the slice check's own tests | `tests/model`, `tests/pins`, `tests/flow`, CI run on a clean clone of b8a3fa2 |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
 | No register shared between slices | the slice units are synthesized as modules; `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 (303 and 261 merged registers) | runs/synth, run 24, 393adaa |
-| Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 5,373,584 states, no error; 11 planted faults caught, one equivalent | runs/model, 51c3001 |
+| Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 5,230,064 states with the opening writes at C0 and C1 as in the RTL, no error; 14 planted faults caught, one equivalent | runs/model, 03b350d |
 | Planted bugs | 8 of 8 caught, one in the constraints and two drawn in the tag logic | `make mutants`, CI run on a clean clone of b8a3fa2 |
 | Unit timing out of context, a third above the clock | owner 136.4 MHz, crossbar 142.2 MHz and parser 157.2 MHz at 120 (run 24); owner 136.4/130.7/127.5/130.0, parser 157.2/155.0/160.9/160.2 and crossbar 138.3/150.5/142.7/138.9 MHz on seeds 1 to 4 (8cbeba8); tool with the tag 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk at 166, seeds 1 to 4 (ed836a7); tap 194.9 to 204.4 MHz rx_clk at 166 (7d0f267) | runs/ooc, runs/pnr |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz since MISO leaves on the rising edge), MDIO, reference clock and PHY resets, assumed figures marked with their class of part; the tag leaves the transmit pins' registers and cells as they were | doc/io_timing.rst |
@@ -232,9 +232,10 @@ are named where they carry the detail.
 10. **Protocol models.** Both run at the smallest sizes that finish within five minutes and
     leave out resets, table fingerprint collisions, duplicates and overlaps, and the shared
     source bus (doc/protocol_models.rst). No planted fault covers the owner's scan stage.
-    The owner pipeline model still writes a new context's state with its open flag at C0,
-    while the RTL since 91a5f79 writes the state, meta and opening time at C1 (owner note,
-    Hazard rules), so the scan's view of the old state in between is not model-checked.
+    The owner pipeline model writes an opening's open flag and fingerprint row at C0 and
+    its state and opening time at C1, as the RTL does since 91a5f79, and checks the scan's
+    reads in between, but not a scan read that meets a write of the same context, where the
+    RAM may return a mixed word (doc/protocol_models.rst).
     The reference model's owner pool check leaves out the cells of fragments released to a
     disabled tool, which moves the largest pool use of `tap_loss_rate_tagged` from 52 to 50
     cells.
