@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 from . import packet as pk
 from . import regs
 from .parser import Config, parse
-from .toeplitz import DEFAULT_KEY, key_from_registers, key_registers
+from .toeplitz import DEFAULT_KEY, FRAG_KEY, key_from_registers, key_registers
 
 NS_PER_US = 1000
 
@@ -275,6 +275,7 @@ class Broker:
         self.config = Config()
         self.shadow_key = key_registers(DEFAULT_KEY)
         self.shadow_map = regs.map_words(self.config.tool_map)
+        self.shadow_frag_key = key_registers(FRAG_KEY)
         self.hold_ns = regs.HOLD_DEFAULT_US * NS_PER_US
         self.reasm_ns = regs.REASM_DEFAULT_US * NS_PER_US
         self.windows = []
@@ -372,9 +373,12 @@ class Broker:
             self.shadow_key[address - regs.KEY_BASE] = value
         elif regs.MAP_BASE <= address < regs.MAP_BASE + 16:
             self.shadow_map[address - regs.MAP_BASE] = value
+        elif regs.FRAG_KEY_BASE <= address < regs.FRAG_KEY_BASE + 11:
+            self.shadow_frag_key[address - regs.FRAG_KEY_BASE] = value
         elif address == regs.COMMIT:
             if value & 1:
                 self.config.key = key_from_registers(self.shadow_key)
+                self.config.frag_key = key_from_registers(self.shadow_frag_key)
                 self.config.tool_map = [(self.shadow_map[n // 16] >> (2 * (n % 16))) & 3
                                         for n in range(256)]
         elif address == regs.HOLD_TIMEOUT:
@@ -388,6 +392,20 @@ class Broker:
         elif address == regs.CONTROL:
             self.tool_enable = (value >> regs.TOOL_ENABLE_SHIFT) & 0xF
 
+    def read_register(self, address):
+        """Value a read of a configuration register returns after the writes applied so far."""
+        if address == regs.ID:
+            return regs.ID_VALUE
+        if address == regs.VERSION:
+            return regs.VERSION_VALUE
+        if regs.KEY_BASE <= address < regs.KEY_BASE + 11:
+            return self.shadow_key[address - regs.KEY_BASE]
+        if regs.MAP_BASE <= address < regs.MAP_BASE + 16:
+            return self.shadow_map[address - regs.MAP_BASE]
+        if regs.FRAG_KEY_BASE <= address < regs.FRAG_KEY_BASE + 11:
+            return 0                                # the fragment key is never read back
+        raise KeyError("register %04x is not modelled for reads" % address)
+
     def _reset_core_state(self):
         self.counters.clear()
         for owner in range(4):
@@ -395,7 +413,8 @@ class Broker:
         self.tables = [dict() for _ in range(4)]
         self.holding.clear()
         self.held_cells.clear()
-        self.config = Config()
+        # The fragment key registers are not reset, and the reset stream loads their value.
+        self.config = Config(frag_key=key_from_registers(self.shadow_frag_key))
         self.shadow_key = key_registers(DEFAULT_KEY)
         self.shadow_map = regs.map_words(self.config.tool_map)
         self.hold_ns = regs.HOLD_DEFAULT_US * NS_PER_US
@@ -1118,8 +1137,9 @@ class Broker:
         shadow, active = dict(defaults), dict(defaults)
         parse_default = (tuple(key_registers(DEFAULT_KEY)),
                          tuple(regs.map_words(Config().tool_map)))
-        parse_shadow = [list(parse_default[0]), list(parse_default[1])]
-        parse_active = parse_default
+        parse_shadow = [list(parse_default[0]), list(parse_default[1]),
+                        list(key_registers(FRAG_KEY))]
+        parse_active = parse_default + (tuple(parse_shadow[2]),)
         for time, _, _, (kind, item, start) in events:
             if kind == "core_reset":
                 if active != defaults:
@@ -1127,8 +1147,8 @@ class Broker:
                         start, time + item.duration + SWEEP_NS + CROSSING_NS, active,
                         dict(defaults), "core"))
                 shadow, active = dict(defaults), dict(defaults)
-                parse_shadow = [list(parse_default[0]), list(parse_default[1])]
-                parse_active = parse_default
+                parse_shadow = [list(parse_default[0]), list(parse_default[1]), parse_shadow[2]]
+                parse_active = parse_default + (tuple(parse_shadow[2]),)
                 continue
             address, value = item.address, item.value
             if address in regs.TAG_MASKS:
@@ -1137,8 +1157,10 @@ class Broker:
                 parse_shadow[0][address - regs.KEY_BASE] = value
             elif regs.MAP_BASE <= address < regs.MAP_BASE + 16:
                 parse_shadow[1][address - regs.MAP_BASE] = value
+            elif regs.FRAG_KEY_BASE <= address < regs.FRAG_KEY_BASE + 11:
+                parse_shadow[2][address - regs.FRAG_KEY_BASE] = value
             elif address == regs.COMMIT and value & 1:
-                committed = (tuple(parse_shadow[0]), tuple(parse_shadow[1]))
+                committed = tuple(tuple(part) for part in parse_shadow)
                 if committed != parse_active:
                     self.parse_commits.add(id(item))
                 parse_active = committed

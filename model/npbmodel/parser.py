@@ -21,9 +21,11 @@ class Config:
     key: bytes = DEFAULT_KEY
     tool_map: list = field(default_factory=default_map)
     tiny_threshold: int = 0
+    frag_key: bytes = FRAG_KEY
 
     def copy(self):
-        return Config(bytes(self.key), list(self.tool_map), self.tiny_threshold)
+        return Config(bytes(self.key), list(self.tool_map), self.tiny_threshold,
+                      bytes(self.frag_key))
 
 
 @dataclass
@@ -60,7 +62,9 @@ class Parsed:
 
     @property
     def context_key(self):
-        return (self.kind, self.frag_tuple)
+        # The hash is part of it, so after a fragment key change a datagram's later
+        # fragments open a context of their own, as they do at the owner.
+        return (self.kind, self.frag_tuple, self.frag_hash)
 
     @property
     def units(self):
@@ -123,7 +127,7 @@ def parse(frame, config=None):
     if result.flow_tuple:
         result.flow_hash = toeplitz(config.key, result.flow_tuple)
     if result.fragment:
-        result.frag_hash = toeplitz(FRAG_KEY, result.frag_tuple)
+        result.frag_hash = toeplitz(config.frag_key, result.frag_tuple)
     return result
 
 

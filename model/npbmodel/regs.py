@@ -13,10 +13,11 @@ MAP_BASE = 0x0020
 TAG_TPID = 0x0030
 TAG_CONTROL = 0x0031
 TAG_VID_BASE = 0x0032
+FRAG_KEY_BASE = 0x0040
 COUNTER_BASE = 0x0100
 
 ID_VALUE = 0x4E504231
-VERSION_VALUE = 0x00020000
+VERSION_VALUE = 0x00020001
 CONTROL_DEFAULT = 0xFF
 TAP_ENABLE_MASK = 0x0F
 TOOL_ENABLE_SHIFT = 4
@@ -63,6 +64,10 @@ def clamp(value, limits):
 
 def key_register(word):
     return KEY_BASE + word
+
+
+def frag_key_register(word):
+    return FRAG_KEY_BASE + word
 
 
 def map_register(row):
