@@ -69,7 +69,7 @@ module npb_top (
 
   // CONFIGURATION AND STATUS
   logic         cfg_word_valid;
-  logic [4:0]   cfg_word_index;
+  logic [5:0]   cfg_word_index;
   logic [31:0]  cfg_word_data;
   logic [8:0]   cfg_hold_us;
   logic [15:0]  cfg_reasm_us;

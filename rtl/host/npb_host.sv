@@ -19,7 +19,7 @@ module npb_host (
 
   // CONFIGURATION
   output logic                cfg_word_valid,
-  output logic [4:0]          cfg_word_index,
+  output logic [5:0]          cfg_word_index,
   output logic [31:0]         cfg_word_data,
   output logic [8:0]          cfg_hold_us,
   output logic [15:0]         cfg_reasm_us,

@@ -34,7 +34,7 @@ module npb_regs (
 
   // CONFIGURATION
   output logic          cfg_word_valid,
-  output logic [4:0]    cfg_word_index,
+  output logic [5:0]    cfg_word_index,
   output logic [31:0]   cfg_word_data,
   output logic [8:0]    cfg_hold_us,
   output logic [15:0]   cfg_reasm_us,
@@ -74,9 +74,10 @@ module npb_regs (
   localparam logic [15:0] ADDRESS_TAG_CONTROL    = 16'h0031;
   localparam logic [15:0] ADDRESS_TAG_VID0       = 16'h0032;
   localparam logic [15:0] ADDRESS_TAG_VID3       = 16'h0035;
+  localparam logic [15:0] ADDRESS_FRAG_KEY0      = 16'h0040;
 
   localparam logic [31:0] ID_VALUE      = 32'h4E504231;
-  localparam logic [31:0] VERSION_VALUE = 32'h00020000;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020001;
   localparam logic [31:0] MAP_RESET     = 32'hE4E4E4E4;
   localparam logic [15:0] TPID_RESET    = 16'h8100;
   localparam logic [7:0]  TAG_CONTROL_RESET = 8'hF0;   // every tool tagged, PCP 0
@@ -112,7 +113,7 @@ module npb_regs (
   // DECODE
   logic low_page, is_key, is_map, is_control, is_commit, is_phy_reset, is_hold, is_reasm;
   logic is_tiny, is_mdio_command, is_scratch, is_mirrored, is_counter;
-  logic is_tag_tpid, is_tag_control, is_tag_vid;
+  logic is_tag_tpid, is_tag_control, is_tag_vid, is_frag_key;
 
   assign low_page        = bus_address[15:6] == '0;
   assign is_key          = low_page && bus_address[5:4] == 2'b01 && bus_address[3:0] <= 4'd10;
@@ -128,6 +129,7 @@ module npb_regs (
   assign is_tag_tpid     = bus_address == ADDRESS_TAG_TPID;
   assign is_tag_control  = bus_address == ADDRESS_TAG_CONTROL;
   assign is_tag_vid      = bus_address >= ADDRESS_TAG_VID0 && bus_address <= ADDRESS_TAG_VID3;
+  assign is_frag_key     = bus_address[15:4] == ADDRESS_FRAG_KEY0[15:4] && bus_address[3:0] <= 4'd10;
   assign is_mirrored     = is_key || is_map || is_control || is_phy_reset || is_hold ||
                            is_reasm || is_tiny || is_mdio_command || is_scratch ||
                            is_tag_tpid || is_tag_control || is_tag_vid;
@@ -155,25 +157,33 @@ module npb_regs (
   // readback, to avoid a 27-word read multiplexer in logic. A sweep loads the reset values.
   // The mirror is also the only shadow copy of the key and map, which the commit stream
   // reads in the cycles without a bus request.
+  // FRAG_KEY0 to FRAG_KEY10 live in words 64 to 74. The sweep leaves them alone and a read
+  // returns zero, so the fragment key outlasts a core reset and never leaves the device.
+  // Their power-up value is the RAM's initial contents.
   (* ram_style = "block" *)
-  logic [31:0] mirror [64];
+  logic [31:0] mirror [128];
   logic [31:0] mirror_q;
   logic        mirror_write;
-  logic [5:0]  mirror_address;
+  logic [6:0]  mirror_address;
   logic [31:0] mirror_data;
-  logic [5:0]  mirror_read_address;
+  logic [6:0]  mirror_read_address;
   logic [6:0]  sweep_count;
   logic        sweeping;
   logic        streamed;                     // the reset values have reached the parsers
-  logic [5:0]  stream_address;
+  logic [6:0]  stream_address;
+
+  initial
+    for (int w = 0; w < 11; w++)
+      mirror[64 + w] = KEY_RESET[32 * (10 - w) +: 32];
 
   assign sweeping = !sweep_count[6];
 
-  assign mirror_write        = sweeping || (bus_request && bus_write && is_mirrored &&
-                                             !(is_mdio_command && mdio_busy));
-  assign mirror_address      = sweeping ? sweep_count[5:0] : bus_address[5:0];
+  assign mirror_write        = sweeping || (bus_request && bus_write &&
+                                            (is_mirrored || is_frag_key) &&
+                                            !(is_mdio_command && mdio_busy));
+  assign mirror_address      = sweeping ? {1'b0, sweep_count[5:0]} : {is_frag_key, bus_address[5:0]};
   assign mirror_data         = sweeping ? reset_value(sweep_count[5:0]) : write_value;
-  assign mirror_read_address = bus_request ? bus_address[5:0] : stream_address;
+  assign mirror_read_address = bus_request ? {1'b0, bus_address[5:0]} : stream_address;
 
   always_ff @(posedge clk) begin
     if (mirror_write)
@@ -278,9 +288,10 @@ module npb_regs (
   end
 
   // COMMIT BARRIER AND STREAM
-  // Once every parser is parked, KEY0 to KEY10 and MAP0 to MAP15 are read from the mirror
-  // and sent as words, index = address - 0x10. cfg_commit follows the last word and lets
-  // the parsers go. The end of the sweep commits the reset values the same way.
+  // Once every parser is parked, KEY0 to KEY10, MAP0 to MAP15 and FRAG_KEY0 to FRAG_KEY10
+  // are read from the mirror and sent as words with index 0 to 10, 16 to 31 and 32 to 42.
+  // cfg_commit follows the last word and lets the parsers go. The end of the sweep commits
+  // the reset values and the held fragment key the same way.
   // A COMMIT written after the stream has begun is not lost: the request stays up for a
   // second stream, so every shadow write ahead of a COMMIT is active once bit 13 clears.
   logic       commit_write;
@@ -290,7 +301,7 @@ module npb_regs (
   logic       stream_read_last;
   logic       stream_last;
   logic       stream_busy;
-  logic [4:0] stream_index;
+  logic [5:0] stream_index;
 
   assign commit_write = bus_request && bus_write && is_commit && bus_wdata[0];
   assign stream_busy  = streaming || stream_read || stream_last;
@@ -311,8 +322,8 @@ module npb_regs (
       cfg_commit       <= 1'b0;
     end else begin
       stream_read      <= streaming && !bus_request;
-      stream_read_last <= streaming && !bus_request && stream_address == 6'h2F;
-      stream_index     <= {~stream_address[4], stream_address[3:0]};
+      stream_read_last <= streaming && !bus_request && stream_address == 7'h4A;
+      stream_index     <= {stream_address[6:5], stream_address[3:0]};
       cfg_word_valid   <= stream_read;
       if (stream_read) begin
         cfg_word_index <= stream_index;
@@ -322,12 +333,13 @@ module npb_regs (
       cfg_commit       <= stream_last;
 
       if (streaming && !bus_request) begin
-        stream_address <= stream_address == 6'h1A ? 6'h20 : stream_address + 6'd1;
-        if (stream_address == 6'h2F)
+        stream_address <= stream_address == 7'h1A ? 7'h20 :
+                          stream_address == 7'h2F ? 7'h40 : stream_address + 7'd1;
+        if (stream_address == 7'h4A)
           streaming <= 1'b0;
       end else if (commit_request && (&parser_parked) && !stream_busy) begin
         streaming      <= 1'b1;
-        stream_address <= 6'h10;
+        stream_address <= 7'h10;
       end
 
       if (stream_last) begin

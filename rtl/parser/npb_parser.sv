@@ -44,7 +44,7 @@ module npb_parser #(
 
   // CONFIGURATION
   input  logic              cfg_word_valid,
-  input  logic [4:0]        cfg_word_index,
+  input  logic [5:0]        cfg_word_index,
   input  logic [31:0]       cfg_word_data,
   input  logic [10:0]       cfg_tiny_threshold,
   input  logic              commit_request,
@@ -57,9 +57,6 @@ module npb_parser #(
   output logic              parser_idle
 );
 
-  localparam logic [351:0] RESET_KEY = {
-    128'h6d5a56da_255b0ec2_4167253d_43a38fb0, 128'hd0ca2bcb_ae7b30b4_77cb2da3_8030f20c,
-    96'h6a42b73b_beac01fa_6d5a56da};
   localparam int SETTLE_CYCLES = 4;
 
   // INPUT REGISTERS
@@ -83,12 +80,13 @@ module npb_parser #(
     tiny_threshold <= cfg_tiny_threshold;
   end
 
-  // ACTIVE KEY AND MAP
-  // The register block streams the key and map words while every parser is parked, and
-  // ends the stream with cfg_commit. Index 0 to 10 is KEY0 to KEY10, 16 to 31 is MAP0 to
-  // MAP15. No frame is taken after a reset until the first stream has ended.
+  // ACTIVE KEYS AND MAP
+  // The register block streams the key, map and fragment key words while every parser is
+  // parked, and ends the stream with cfg_commit. Index 0 to 10 is KEY0 to KEY10, 16 to 31
+  // is MAP0 to MAP15, 32 to 42 is FRAG_KEY0 to FRAG_KEY10. No frame is taken after a reset
+  // until the first stream has ended.
   logic        config_valid;
-  logic [4:0]  config_index;
+  logic [5:0]  config_index;
   logic [31:0] config_data;
   logic        configured;
 
@@ -284,7 +282,7 @@ module npb_parser #(
   logic [31:0] flow_hash;
   logic [31:0] frag_hash;
 
-  npb_parser_hash #(.FRAGMENT_KEY(RESET_KEY)) hashes (
+  npb_parser_hash hashes (
     .clk              (clk),
     .rst              (rst),
     .word_write       (store_accept && frame_words < 9'd8),

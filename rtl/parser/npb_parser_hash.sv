@@ -1,7 +1,5 @@
 // Flow and fragment Toeplitz hashes of one frame, a tuple byte per cycle, with the address order found on the way.
-module npb_parser_hash #(
-  parameter logic [351:0] FRAGMENT_KEY = '0
-) (
+module npb_parser_hash (
   input  logic          clk,
   input  logic          rst,
 
@@ -10,9 +8,9 @@ module npb_parser_hash #(
   input  logic [3:0]    word_address,     // frame half, word
   input  logic [63:0]   word_data,
 
-  // HOST KEY AND MAP WORDS
+  // HOST KEY, MAP AND FRAGMENT KEY WORDS
   input  logic          config_write,
-  input  logic [4:0]    config_address,   // KEY0 to KEY10 at 0 to 10, MAP0 to MAP15 at 16 to 31
+  input  logic [5:0]    config_address,   // KEY at 0 to 10, MAP at 16 to 31, FRAG_KEY at 32 to 42
   input  logic [31:0]   config_data,      // key bytes 4w to 4w+3, byte 4w in bits 31:24
   output logic [31:0]   map_word,         // map word flow_hash[7:4], the cycle after done
 
@@ -206,20 +204,36 @@ module npb_parser_hash #(
   assign read_word     = done ? {1'b1, flow_hash[7:4]} : {1'b0, key_byte_next[5:2]};
 
   always_ff @(posedge clk) begin
-    if (config_write) config_memory[config_address] <= config_data;
+    if (config_write && !config_address[5]) config_memory[config_address[4:0]] <= config_data;
     key_word <= config_memory[read_word];
-    if (config_write && config_address == 5'd0) key_head[39:8] <= config_data;
-    if (config_write && config_address == 5'd1) key_head[7:0]  <= config_data[31:24];
+    if (config_write && config_address == 6'd0) key_head[39:8] <= config_data;
+    if (config_write && config_address == 6'd1) key_head[7:0]  <= config_data[31:24];
   end
 
   assign map_word = key_word;
   assign key_next = key_word[{~key_byte[1:0], 3'd0} +: 8];
 
+  // FRAGMENT KEY
+  // A LUT RAM of its own, read at the host key's address and shifted into a window the
+  // same way, so both hashes take one key byte per step.
+  (* ram_style = "distributed" *) logic [31:0] frag_key_memory [16];
+  logic [39:0] frag_key_head;
+  logic [39:0] frag_window;
+  logic [31:0] frag_key_word;
+  logic [7:0]  frag_key_next;
+
+  always_ff @(posedge clk) begin
+    if (config_write && config_address[5]) frag_key_memory[config_address[3:0]] <= config_data;
+    frag_key_word <= frag_key_memory[key_byte_next[5:2]];
+    if (config_write && config_address == 6'd32) frag_key_head[39:8] <= config_data;
+    if (config_write && config_address == 6'd33) frag_key_head[7:0]  <= config_data[31:24];
+  end
+
+  assign frag_key_next = frag_key_word[{~key_byte[1:0], 3'd0} +: 8];
+
   // ACCUMULATE
   // Step s needs key bits K[8s] to K[8s+38]. Each set input bit i adds the 32-bit window
-  // starting at key bit 8s + i. The fixed fragment key shifts through a register that
-  // loads from a constant, which costs no logic.
-  logic [351:0] frag_key;
+  // starting at key bit 8s + i.
 
   function automatic logic [31:0] contribution(input logic [7:0] bits, input logic [38:0] keys);
     logic [31:0] sum;
@@ -232,14 +246,14 @@ module npb_parser_hash #(
   always_ff @(posedge clk) begin
     if (start) begin
       flow_window <= key_head;
-      frag_key    <= FRAGMENT_KEY;
+      frag_window <= frag_key_head;
       flow_hash   <= '0;
       frag_hash   <= '0;
     end else if (byte_valid) begin
       flow_window <= {flow_window[31:0], key_next};
-      frag_key    <= frag_key << 8;
+      frag_window <= {frag_window[31:0], frag_key_next};
       flow_hash   <= flow_hash ^ contribution(flow_byte, flow_window[39:1]);
-      frag_hash   <= frag_hash ^ contribution(frag_byte, frag_key[351:313]);
+      frag_hash   <= frag_hash ^ contribution(frag_byte, frag_window[39:1]);
     end
   end
 
