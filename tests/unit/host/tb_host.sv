@@ -13,7 +13,7 @@ module tb_host;
   logic         mdc, mdio_out, mdio_oe, mdio_in;
   logic [3:0]   phy_reset_n;
   logic         cfg_word_valid;
-  logic [4:0]   cfg_word_index;
+  logic [5:0]   cfg_word_index;
   logic [31:0]  cfg_word_data;
   logic [8:0]   cfg_hold_us;
   logic [15:0]  cfg_reasm_us;
@@ -76,7 +76,8 @@ module tb_host;
   localparam logic [15:0] A_MDIO_COMMAND = 16'h0009, A_MDIO_STATUS = 16'h000A;
   localparam logic [15:0] A_SCRATCH = 16'h000F, A_KEY = 16'h0010, A_MAP = 16'h0020;
   localparam logic [15:0] A_TAG_TPID = 16'h0030, A_TAG_CONTROL = 16'h0031, A_TAG_VID = 16'h0032;
-  localparam logic [31:0] VERSION = 32'h00020000;
+  localparam logic [15:0] A_FRAG_KEY = 16'h0040;
+  localparam logic [31:0] VERSION = 32'h00020001;
   localparam logic [351:0] KEY_RESET = 352'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa6d5a56da;
 
   function automatic bit defined_counter(input int index);
@@ -494,20 +495,23 @@ module tb_host;
     end
 
   // PARSER MODEL AND COMMIT CHECK
-  // The stream words are collected into the key and map as the parsers keep them. Each
-  // commit must carry KEY0 to KEY10 and MAP0 to MAP15 once each, in address order, with
-  // every parser parked and the request still up.
+  // The stream words are collected into the keys and map as the parsers keep them. Each
+  // commit must carry KEY0 to KEY10, MAP0 to MAP15 and FRAG_KEY0 to FRAG_KEY10 once each, in
+  // address order, with every parser parked and the request still up.
   logic [351:0] cfg_key;                     // active copies seen by the parsers
   logic [511:0] cfg_map;
+  logic [351:0] cfg_frag_key;
   int           commit_pulses = 0;
   logic [351:0] key_at_commit;
+  logic [511:0] map_at_commit;
+  logic [351:0] frag_key_at_commit;
   int           stream_words = 0;
   int           stream_next = 0;
   bit           stream_bad = 1'b0;
   int           commit_cycles = 0;           // parked to cfg_commit, last commit
   int           stream_reads = 0;            // host reads that took a stream cycle
   int           stream_commits = 0;          // COMMIT writes while a stream ran
-  localparam int COMMIT_CYCLES = 30;
+  localparam int COMMIT_CYCLES = 41;
 
   always @(posedge core_clk) begin
     if (dut.u_regs.streaming && dut.bus_request && !dut.bus_write)
@@ -523,18 +527,22 @@ module tb_host;
     end else if (cfg_word_valid) begin
       if (int'(cfg_word_index) != stream_next) stream_bad = 1'b1;
       if (!(parser_parked == 4'hF && commit_request)) stream_bad = 1'b1;
-      if (cfg_word_index < 5'd11)
+      if (cfg_word_index < 6'd11)
         cfg_key[351 - 32 * int'(cfg_word_index) -: 32] = cfg_word_data;
-      else if (cfg_word_index >= 5'd16)
+      else if (cfg_word_index >= 6'd16 && cfg_word_index < 6'd32)
         cfg_map[32 * (int'(cfg_word_index) - 16) +: 32] = cfg_word_data;
+      else if (cfg_word_index >= 6'd32 && cfg_word_index < 6'd43)
+        cfg_frag_key[351 - 32 * (int'(cfg_word_index) - 32) -: 32] = cfg_word_data;
       stream_next = stream_next == 10 ? 16 : stream_next + 1;
       stream_words++;
     end
     if (cfg_commit) begin
       commit_pulses++;
       key_at_commit = cfg_key;
+      map_at_commit = cfg_map;
+      frag_key_at_commit = cfg_frag_key;
       check("commit only with every parser parked", parser_parked == 4'hF);
-      check_value("stream words before the commit", 64'(stream_words), 64'd27);
+      check_value("stream words before the commit", 64'(stream_words), 64'd38);
       check("stream in address order, parked, request up", !stream_bad);
       stream_words = 0;
       stream_next  = 0;

@@ -24,6 +24,9 @@
     check_value("cfg_key reset", cfg_key[351:288], KEY_RESET[351:288]);
     check("cfg_key reset, all bits", cfg_key == KEY_RESET);
     check("cfg_map reset", cfg_map == {16{32'hE4E4E4E4}});
+    check("cfg_frag_key at power-up is the reset key", cfg_frag_key == KEY_RESET);
+    for (int w = 0; w < 11; w++)
+      expect_register(A_FRAG_KEY + 16'(w), 32'h0);
     check_value("one stream after the reset", 64'(commit_pulses), 64'd1);
     for (int n = 0; n < 256; n++)
       if (cfg_map[2 * n +: 2] != 2'(n % 4))
@@ -133,7 +136,7 @@
     begin
       logic [15:0] unmapped [15];
       unmapped = '{16'h000B, 16'h000C, 16'h000E, 16'h001B, 16'h001F, 16'h0036, 16'h003F,
-                   16'h0040, 16'h0050, 16'h0060, 16'h00FF, 16'h0300, 16'h0500, 16'h8010,
+                   16'h004B, 16'h0050, 16'h0060, 16'h00FF, 16'h0300, 16'h0500, 16'h8010,
                    16'hFFFF};
       foreach (unmapped[k]) begin
         write_ok(unmapped[k], 32'hFFFF_FFFF);
@@ -362,6 +365,70 @@
     spi_write(A_SCRATCH, 32'h31415926, status);
     check_value("first write after the reset: status", 64'(status), 64'hA3);
     expect_register(A_SCRATCH, 32'h31415926);
+  endtask
+
+  // FRAGMENT KEY
+  task automatic test_frag_key();
+    logic [351:0] written;
+    logic [351:0] second;
+    logic [31:0]  key_word;
+    logic [31:0]  map_word;
+    int           pulses;
+
+    for (int w = 0; w < 11; w++) begin
+      written[351 - 32 * w -: 32] = $urandom;
+      second[351 - 32 * w -: 32]  = $urandom;
+    end
+    key_word = $urandom;
+    map_word = $urandom;
+
+    // shadow writes, read as zero, and no alias on the low registers
+    write_ok(A_CONTROL, 32'h000000FF);
+    write_ok(A_KEY + 16'd3, KEY_RESET[32 * 7 +: 32]);
+    for (int w = 0; w < 11; w++)
+      write_ok(A_FRAG_KEY + 16'(w), written[351 - 32 * w -: 32]);
+    for (int w = 0; w < 11; w++)
+      expect_register(A_FRAG_KEY + 16'(w), 32'h0);
+    expect_register(A_FRAG_KEY + 16'd11, 32'h0);
+    expect_register(A_CONTROL, 32'h000000FF);
+    expect_register(A_KEY + 16'd3, KEY_RESET[32 * 7 +: 32]);
+    check("fragment key unchanged before the commit", cfg_frag_key == KEY_RESET);
+
+    // one commit makes key, map and fragment key active together
+    write_ok(A_KEY, key_word);
+    write_ok(A_MAP, map_word);
+    pulses = commit_pulses;
+    write_ok(A_COMMIT, 32'h1);
+    repeat (COMMIT_CYCLES + 2) @(posedge core_clk);
+    check_value("one commit for the three", 64'(commit_pulses - pulses), 64'd1);
+    check("fragment key seen at the commit", frag_key_at_commit == written);
+    check_value("host key seen at the same commit", 64'(key_at_commit[351:320]), 64'(key_word));
+    check_value("map seen at the same commit", 64'(map_at_commit[31:0]), 64'(map_word));
+    for (int w = 0; w < 11; w++)
+      expect_register(A_FRAG_KEY + 16'(w), 32'h0);
+
+    // a core reset keeps the fragment key and streams it, the host key returns to reset
+    core_reset(2000.0);
+    wait_ready();
+    check("host key reset by the core reset", cfg_key == KEY_RESET);
+    check("fragment key kept through the core reset", cfg_frag_key == written);
+    check("reset stream carries the kept fragment key", frag_key_at_commit == written);
+    expect_register(A_FRAG_KEY, 32'h0);
+
+    // written and not committed: the reset stream loads the written value
+    for (int w = 0; w < 11; w++)
+      write_ok(A_FRAG_KEY + 16'(w), second[351 - 32 * w -: 32]);
+    check("second fragment key not active before a commit", cfg_frag_key == written);
+    core_reset(2000.0);
+    wait_ready();
+    check("reset stream loads the written fragment key", cfg_frag_key == second);
+
+    // back to the reset value for the other tests
+    for (int w = 0; w < 11; w++)
+      write_ok(A_FRAG_KEY + 16'(w), KEY_RESET[351 - 32 * w -: 32]);
+    write_ok(A_COMMIT, 32'h1);
+    repeat (COMMIT_CYCLES + 2) @(posedge core_clk);
+    check("fragment key back to the reset value", cfg_frag_key == KEY_RESET);
   endtask
 
   // COMMIT BARRIER
@@ -751,6 +818,7 @@
     test_rates();
     test_cut();
     test_commit();
+    test_frag_key();
     test_tag();
     test_tag_core_reset();
     test_mdio();

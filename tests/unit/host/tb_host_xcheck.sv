@@ -12,7 +12,7 @@ module tb_host_xcheck;
   logic         mdc, mdio_out, mdio_oe, mdio_in;
   logic [3:0]   phy_reset_n;
   logic         cfg_word_valid;
-  logic [4:0]   cfg_word_index;
+  logic [5:0]   cfg_word_index;
   logic [31:0]  cfg_word_data;
   logic [8:0]   cfg_hold_us;
   logic [15:0]  cfg_reasm_us;

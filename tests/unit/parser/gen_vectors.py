@@ -23,6 +23,13 @@ REDIRECT = 4
 
 KIND_FRAME, KIND_FRAGMENT, KIND_PLACEHOLDER = 0, 1, 2
 
+# A fragment key other than the reset value, with two fragment tuples and their hashes
+# (the model's known answers, worked out bit by bit in its tests).
+TEST_FRAG_KEY = bytes.fromhex("3c8a17e5d2916f40b7a35e0c981d24fb6e02c7a9514be8f3"
+                              "190d7c62a4f05b8e2d73c619e0a84f57c1365d9a")
+KNOWN_V4 = ("192.0.2.17", "198.51.100.200", 0x4D2E, 0x9813D172)
+KNOWN_V6 = ("2001:db8::17", "2001:db8:ffff::c8", 0x89ABCDEF, 0x378AF8D9)
+
 
 def words(frame):
     padded = bytes(frame) + bytes(-len(frame) % 8)
@@ -84,7 +91,7 @@ def expected_parse(data, config):
     payload = max(int.from_bytes(body[l3 + 4:l3 + 6], "big") - (at + 8 - l3 - 40), 0)
     fields = dict(fragment=True, first=True, more=True, offset=0, frag_distance=(at - l3) // 8,
                   frag_next_header=body[at], ident=ident, payload_length=payload,
-                  frag_tuple=frag_tuple, frag_hash=toeplitz(FRAG_KEY, frag_tuple))
+                  frag_tuple=frag_tuple, frag_hash=toeplitz(config.frag_key, frag_tuple))
     if parsed.fragment:
         for name, value in fields.items():
             assert getattr(parsed, name) == value, name
@@ -197,6 +204,10 @@ class Vectors:
         if tiny is not None:
             self.config.tiny_threshold = tiny
             self.line("TINY %d" % tiny)
+
+    def set_frag_key(self, key):
+        """FRAG_KEY0 to FRAG_KEY10, active at the next commit."""
+        self.line("FRAG_KEY " + bytes(key).hex())
 
     def commit(self):
         self.line("COMMIT")
@@ -976,6 +987,64 @@ def commit_cases(v, rng):
     v.check_counts()
 
 
+def known_fragments():
+    """Later fragments of the two known-answer tuples, and the first fragment of the IPv4 one."""
+    src, dst, ident, _ = KNOWN_V4
+    data = pk.udp(1000, 2000, pk.pattern(184), pk.ipv4(src), pk.ipv4(dst))
+    d4 = pk.Ipv4Datagram(pk.ipv4(src), pk.ipv4(dst), pk.PROTO_UDP, ident, data)
+    src, dst, ident, _ = KNOWN_V6
+    data = pk.tcp(1000, 2000, pk.pattern(172))
+    d6 = pk.Ipv6Datagram(pk.ipv6(src), pk.ipv6(dst), pk.PROTO_TCP, ident, data)
+    return [pk.ethernet_ip(d4.fragment(96, 96), 4), pk.ethernet_ip(d6.fragment(96, 96), 6),
+            pk.ethernet_ip(d4.fragment(0, 96), 4)]
+
+
+def frag_key_cases(v, rng):
+    v.section("frag_key")
+    v.return_credits()
+    later4, later6, first4 = known_fragments()
+    # a datagram whose first fragment is sent under the old key and its later one after
+    data = pk.udp(7, 8, bytes(300))
+    across = pk.Ipv4Datagram(pk.ipv4("10.70.0.1"), pk.ipv4("10.70.0.2"), 17, 0x5151, data)
+    v.frame(pk.ethernet_ip(across.fragment(0, 160), 4))
+    # shadow writes alone change nothing
+    v.set_frag_key(TEST_FRAG_KEY)
+    for frame in (later4, later6):
+        v.frame(frame)
+    v.wait_idle()
+    v.config.frag_key = TEST_FRAG_KEY
+    v.commit()
+    # known answers of the RTL hash, in the descriptors' owner and fingerprint
+    for frame, known in ((later4, KNOWN_V4), (later6, KNOWN_V6), (first4, KNOWN_V4)):
+        parsed = parse(frame, v.config)
+        assert parsed.frag_hash == known[3]
+        assert parse(frame).frag_hash != known[3]
+        v.frame(frame)
+    # the host key stays in use for the flow hash
+    assert parse(first4, v.config).flow_hash == parse(first4).flow_hash
+    # the entry made under the old key is missed, so the later fragment is not covered
+    later = pk.ethernet_ip(across.fragment(160, len(data) - 160), 4)
+    assert parse(later, v.config).fingerprint != parse(later).fingerprint
+    before = v.counts[12]
+    v.frame(later)
+    assert v.counts[12] == before
+    # random keys, one frame of each kind under each
+    for _ in range(3):
+        key = bytes(rng.randrange(256) for _ in range(44))
+        v.set_frag_key(key)
+        v.wait_idle()
+        v.config.frag_key = key
+        v.commit()
+        for frame in (later4, later6, first4):
+            v.frame(frame)
+    v.set_frag_key(TEST_FRAG_KEY)
+    v.wait_idle()
+    v.config.frag_key = TEST_FRAG_KEY
+    v.commit()
+    v.wait_idle()
+    v.check_counts()
+
+
 def reset_cases(v, rng):
     # a core reset in the middle of a frame, with frames waiting through the sweep
     v.section("reset")
@@ -988,10 +1057,14 @@ def reset_cases(v, rng):
     v.outstanding = []
     v.table = {}
     v.counts = [0] * 16
-    v.config = Config()
+    # the fragment key registers keep their value, and the reset stream loads it
+    v.config = Config(frag_key=v.config.frag_key)
     v.next_context = [0] * 4
     data = pk.udp(5, 6, bytes(300))
     d = pk.Ipv4Datagram(pk.ipv4("10.35.0.1"), pk.ipv4("10.35.0.2"), 17, 0x7171, data)
+    if v.config.frag_key != FRAG_KEY:
+        held = parse(pk.ethernet_ip(d.fragment(160, len(data) - 160), 4), v.config)
+        assert held.frag_hash != parse(pk.ethernet_ip(d.fragment(160, 140), 4)).frag_hash
     v.frame(pk.ethernet_ip(d.fragment(160, len(data) - 160), 4))
     v.frame(burst[0])
     v.line("NOT_TAKEN 20")
@@ -1006,6 +1079,9 @@ def rate_cases(v, rng):
     # 64-byte unfragmented IPv4, then later fragments that search the table, then
     # the shortest IPv6 frames; all queued at once, the parser's own pace is measured
     v.section("rate")
+    v.set_frag_key(FRAG_KEY)
+    v.config.frag_key = FRAG_KEY
+    v.commit()
     v.line("AUTOCREDIT 1")
     groups = []
     groups.append(("ipv4_64", [v4_frame("10.%d.%d.1" % (k >> 8, k & 255), "10.99.0.1", 17,
@@ -1096,6 +1172,51 @@ def rate_cases(v, rng):
         for context in range(64):
             v.notice(owner, 0, context, TAP, 0, 0)
     v.wait_idle()
+
+    # The same attack under a key other than the reset value. The attacker's tables are
+    # the fingerprints that datagrams crafted against the reset key (tag bits TAG) get under
+    # the new key at their new owners, and the 120 crafted later fragments are sent again.
+    v.set_frag_key(TEST_FRAG_KEY)
+    v.wait_idle()
+    v.config.frag_key = TEST_FRAG_KEY
+    v.commit()
+    entries = [[] for _ in range(4)]
+    k = 0
+    while min(len(e) for e in entries) < 64:
+        d = pk.Ipv4Datagram(pk.ipv4("10.3.%d.%d" % (k >> 8, k & 255)), pk.ipv4("10.99.0.1"), 17,
+                            k, bytes(100))
+        first = pk.ethernet_ip(d.fragment(0, 24, more=True), 4)
+        k += 1
+        if parse(first).fingerprint & 7 != tag:
+            continue
+        info = parse(first, v.config)
+        if len(entries[info.owner]) < 64:
+            entries[info.owner].append(info.fingerprint)
+    for owner in range(4):
+        for context in range(64):
+            v.notice(owner, 1, context, TAP, context % 4, entries[owner][context])
+    v.wait_idle()
+    hits = [sum(1 for f in entries[parse(frame, v.config).owner]
+                if f & 7 == parse(frame, v.config).fingerprint & 7) for frame in crafted]
+    assert all(parse(frame, v.config).fingerprint not in entries[parse(frame, v.config).owner]
+               for frame in crafted)
+    name = "ipv4_later_fragments_64_crafted_new_key"
+    v.line("# tag hits per search under the new key: %d to %d, %.2f on average"
+           % (min(hits), max(hits), sum(hits) / len(hits)))
+    v.line("RATE_BEGIN %s" % name)
+    for frame in crafted:
+        v.frame(frame)
+        info = parse(frame, v.config)
+        v.pools[info.owner][0] += cells(len(frame))
+        v.pools[info.owner][1] += 1
+    v.wait_idle()
+    # a search takes at least 19 cycles, and the tap keeps line rate up to about 46
+    v.line("SEARCHES %d 19 46" % len(crafted))
+    v.line("RATE_END %s %d %d" % (name, len(crafted), line_rate))
+    for owner in range(4):
+        for context in range(64):
+            v.notice(owner, 0, context, TAP, 0, 0)
+    v.wait_idle()
     v.line("AUTOCREDIT 0")
     v.check_counts()
 
@@ -1112,6 +1233,7 @@ def main():
     admission_cases(v, rng)
     queue_cases(v, rng)
     commit_cases(v, rng)
+    frag_key_cases(v, rng)
     reset_cases(v, rng)
     rate_cases(v, rng)
     v.write(out)

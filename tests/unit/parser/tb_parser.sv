@@ -48,8 +48,9 @@ module tb_parser;
   logic [3:0][29:0] cn_fingerprint;
   logic [351:0]     cfg_key;                // shadow copy, streamed at a commit
   logic [511:0]     cfg_map;
+  logic [351:0]     cfg_frag_key;           // shadow copy, kept through a reset
   logic             cfg_word_valid;
-  logic [4:0]       cfg_word_index;
+  logic [5:0]       cfg_word_index;
   logic [31:0]      cfg_word_data;
   logic [10:0]      cfg_tiny_threshold;
   logic             commit_request;
@@ -308,12 +309,15 @@ module tb_parser;
 
   // TOEPLITZ KNOWN ANSWERS
   // A second hash unit is loaded with the example tuples directly. Its fragment hash runs
-  // the fixed key on address, address and five tail bytes, so every example fits it. The
-  // flow hash sorts the addresses, so it is compared on address-only examples whose
-  // source is the lower address.
+  // on address, address and five tail bytes, so every example fits it. The flow hash sorts
+  // the addresses, so it is compared on address-only examples whose source is the lower
+  // address.
   localparam logic [351:0] RESET_KEY = {
     128'h6d5a56da_255b0ec2_4167253d_43a38fb0, 128'hd0ca2bcb_ae7b30b4_77cb2da3_8030f20c,
     96'h6a42b73b_beac01fa_6d5a56da};
+  localparam logic [351:0] TEST_FRAG_KEY = {
+    128'h3c8a17e5_d2916f40_b7a35e0c_981d24fb, 128'h6e02c7a9_514be8f3_190d7c62_a4f05b8e,
+    96'h2d73c619_e0a84f57_c1365d9a};
 
   logic         kat_write = 1'b0;
   logic [3:0]   kat_address;
@@ -324,12 +328,12 @@ module tb_parser;
   logic [31:0]  kat_ident;
   logic         kat_done;
   logic         kat_key_write = 1'b0;
-  logic [4:0]   kat_key_address;
+  logic [5:0]   kat_key_address;
   logic [31:0]  kat_key_data;
   logic [31:0]  kat_flow;
   logic [31:0]  kat_frag;
 
-  npb_parser_hash #(.FRAGMENT_KEY(RESET_KEY)) kat_hasher (
+  npb_parser_hash kat_hasher (
     .clk              (clk),
     .rst              (rst),
     .word_write       (kat_write),
@@ -356,7 +360,8 @@ module tb_parser;
 
   // tuple bit j is tuple[295 - j]; addresses of 4 or 16 bytes, then five tail bytes
   task automatic known_answer(input string name, input logic [295:0] tuple, input bit ipv6,
-                              input logic [31:0] expected);
+                              input logic [31:0] expected, input bit flow_too = 1'b1,
+                              input logic [31:0] expected_flow = expected);
     logic [7:0]   frame [64];
     logic [127:0] source;
     logic [127:0] destination;
@@ -372,7 +377,8 @@ module tb_parser;
       frame[first + k]          = source[127 - 8 * k -: 8];
       frame[first + length + k] = destination[127 - 8 * k -: 8];
     end
-    sorted = source < destination && (ipv6 ? tuple[39:0] == '0 : tuple[231:192] == '0);
+    sorted = flow_too && source < destination &&
+             (ipv6 ? tuple[39:0] == '0 : tuple[231:192] == '0);
     @(negedge clk);
     for (int w = 0; w < 8; w++) begin
       kat_write   = 1'b1;
@@ -388,12 +394,12 @@ module tb_parser;
     @(negedge clk);
     kat_start = 1'b0;
     while (!kat_done) @(negedge clk);
-    if (kat_frag === expected && (!sorted || kat_flow === expected)) begin
+    if (kat_frag === expected && (!sorted || kat_flow === expected_flow)) begin
       passed++;
     end else begin
       failed++;
-      $display("FAIL [toeplitz] %s: fixed key %08h, flow %08h (checked %0d), expected %08h",
-               name, kat_frag, kat_flow, sorted, expected);
+      $display("FAIL [toeplitz] %s: fragment %08h, flow %08h (checked %0d), expected %08h and %08h",
+               name, kat_frag, kat_flow, sorted, expected, expected_flow);
     end
   endtask
 
@@ -417,15 +423,10 @@ module tb_parser;
   // Calculation"), source and destination as the hash input takes them.
   task automatic known_answers();
     section = "toeplitz";
-    // the known-answer unit takes the reset key through its word port, last word first
-    @(negedge clk);
-    for (int w = 10; w >= 0; w--) begin
-      kat_key_write   = 1'b1;
-      kat_key_address = 5'(w);
-      kat_key_data    = RESET_KEY[351 - 32 * w -: 32];
-      @(negedge clk);
-    end
-    kat_key_write = 1'b0;
+    // the known-answer unit takes the reset key as both keys through its word port, last
+    // word first
+    load_kat_key(0, RESET_KEY);
+    load_kat_key(32, RESET_KEY);
     rss_ipv4({8'd66, 8'd9, 8'd149, 8'd187}, {8'd161, 8'd142, 8'd100, 8'd80}, 16'd2794, 16'd1766,
              32'h323e8fc2, 32'h51ccc178);
     rss_ipv4({8'd199, 8'd92, 8'd111, 8'd2}, {8'd65, 8'd69, 8'd140, 8'd83}, 16'd14230, 16'd4739,
@@ -449,6 +450,34 @@ module tb_parser;
     known_answer("input bit 295", 296'd1, 1'b1, 32'h5600fd36);
     known_answer("input bits 289 to 295", 296'h7f, 1'b1, 32'hb0c8a888);
     known_answer("input bit 288", 296'h80, 1'b1, 32'hbeac01fa);
+
+    // Fragment key other than the reset value, the model's known answers. The flow hash of
+    // the first address-only example must keep the host key.
+    load_kat_key(32, TEST_FRAG_KEY);
+    known_answer("IPv4 fragment tuple, test key",
+                 {8'd192, 8'd0, 8'd2, 8'd17, 8'd198, 8'd51, 8'd100, 8'd200, 8'd17, 16'h4d2e,
+                  208'd0}, 1'b0, 32'h9813d172, 1'b0);
+    known_answer("IPv6 fragment tuple, test key",
+                 {128'h2001_0db8_0000_0000_0000_0000_0000_0017,
+                  128'h2001_0db8_ffff_0000_0000_0000_0000_00c8, 8'd6, 32'h89abcdef}, 1'b1,
+                 32'h378af8d9, 1'b0);
+    known_answer("IPv4 addresses, test fragment key", {8'd66, 8'd9, 8'd149, 8'd187, 8'd161,
+                 8'd142, 8'd100, 8'd80, 232'd0}, 1'b0, 32'he5cb8056, 1'b1, 32'h323e8fc2);
+    load_kat_key(32, RESET_KEY);
+    known_answer("IPv4 fragment tuple, reset key again",
+                 {8'd192, 8'd0, 8'd2, 8'd17, 8'd198, 8'd51, 8'd100, 8'd200, 8'd17, 16'h4d2e,
+                  208'd0}, 1'b0, 32'h6171ea3d, 1'b0);
+  endtask
+
+  task automatic load_kat_key(input int base, input logic [351:0] key);
+    @(negedge clk);
+    for (int w = 10; w >= 0; w--) begin
+      kat_key_write   = 1'b1;
+      kat_key_address = 6'(base + w);
+      kat_key_data    = key[351 - 32 * w -: 32];
+      @(negedge clk);
+    end
+    kat_key_write = 1'b0;
   endtask
 
   // COMMAND HELPERS
@@ -503,8 +532,9 @@ module tb_parser;
     end
   endtask
 
-  // As the register block does: park every parser, stream KEY0 to KEY10 and MAP0 to MAP15
-  // with idle cycles between some words (host reads take the mirror port), then commit.
+  // As the register block does: park every parser, stream KEY0 to KEY10, MAP0 to MAP15 and
+  // FRAG_KEY0 to FRAG_KEY10 with idle cycles between some words (host reads take the mirror
+  // port), then commit.
   int stream_gaps = 0;
 
   task automatic stream_words();
@@ -512,19 +542,20 @@ module tb_parser;
     bit moved;
     words = 0;
     moved = 1'b0;
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 43; i++) begin
       if (i > 10 && i < 16) continue;
       if ((words * 7 + stream_gaps) % 5 == 0) begin
         @(negedge clk);
         if (rx_ready || !parser_parked) moved = 1'b1;
       end
       cfg_word_valid = 1'b1;
-      cfg_word_index = 5'(i);
-      cfg_word_data  = i < 16 ? cfg_key[351 - 32 * i -: 32] : cfg_map[32 * (i - 16) +: 32];
+      cfg_word_index = 6'(i);
+      cfg_word_data  = i < 16 ? cfg_key[351 - 32 * i -: 32] :
+                       i < 32 ? cfg_map[32 * (i - 16) +: 32] : cfg_frag_key[351 - 32 * (i - 32) -: 32];
       @(negedge clk);
       if (rx_ready || !parser_parked) moved = 1'b1;
       cfg_word_valid = 1'b0;
-      cfg_word_index = 5'(i * 13);
+      cfg_word_index = 6'(i * 13);
       cfg_word_data  = ~cfg_word_data;
       words++;
     end
@@ -574,6 +605,7 @@ module tb_parser;
     rsv_answer_granted = '0;
     cfg_key = RESET_KEY;
     cfg_map = {64{8'hE4}};
+    cfg_frag_key = RESET_KEY;
     cfg_word_valid = 1'b0;
     cfg_word_index = '0;
     cfg_word_data = '0;
@@ -717,6 +749,10 @@ module tb_parser;
           for (int w = 0; w < 11; w++)
             cfg_key[351 - 32 * w -: 32] = 32'(hex64(tokens[1].substr(8 * w, 8 * w + 7)));
         end
+        "FRAG_KEY": begin
+          for (int w = 0; w < 11; w++)
+            cfg_frag_key[351 - 32 * w -: 32] = 32'(hex64(tokens[1].substr(8 * w, 8 * w + 7)));
+        end
         "MAP": begin
           for (int w = 0; w < 16; w++)
             cfg_map[511 - 32 * w -: 32] = 32'(hex64(tokens[1].substr(8 * w, 8 * w + 7)));
@@ -766,7 +802,8 @@ module tb_parser;
           repeat (3) @(negedge clk);
           flush_request = 1'b0;
           rst           = 1'b0;
-          // the register block comes out of reset with its reset values and streams them
+          // the register block comes out of reset with its reset values and the held
+          // fragment key, and streams them
           cfg_key = RESET_KEY;
           cfg_map = {64{8'hE4}};
           commit();
