@@ -52,7 +52,7 @@ QUEUE_ENTRY_MAX_WORDS = 251
 # OUTER TAG
 TAG_BYTES = 4
 PARK_NS = 3000                      # every parser finishes a 2,000-byte frame in hand
-STREAM_NS = 400                     # 31 core_clk cycles of the commit stream
+STREAM_NS = 500                     # 42 core_clk cycles of the commit stream
 SWEEP_NS = 2000                     # reset values swept and committed after a core reset
 CROSSING_NS = 2000                  # active settings reach every tool port
 # A frame starts on its tool's wire at most the release latency and a full backlog after

@@ -207,7 +207,7 @@ def test_y_lines_name_the_window_and_both_tags_of_each_tap():
     result = broker.run(s)
     landed = 210 * US + broker.PARK_NS + broker.STREAM_NS + broker.CROSSING_NS
     end = int(landed + broker.TOOL_BACKLOG_LIMIT * 8 + broker.RELEASE_LATENCY_NS)
-    assert end == 200 * US + 10 * US + 5400 + 37024 + 2000
+    assert end == 200 * US + 10 * US + 5500 + 37024 + 2000
     expected = {(tool, 200 * US, end, "810000%02x" % (tap + 1), "88a880%02x" % (21 + tap))
                 for tool in range(4) for tap in range(4)}
     assert set(result.tag_lines) == expected
