@@ -132,23 +132,30 @@ one DP16KD instead of a 27-word read multiplexer of about 800 LUT4s. After a cor
 The key and map have no flops at all. The mirror is their only shadow copy, and a commit
 reads them from it.
 
+FRAG_KEY0 to FRAG_KEY10 are kept in mirror words 64 to 74 (the mirror has 128 words in the
+same DP16KD). The sweep covers words 0 to 63 only, and their power-up value is the RAM's
+initial contents, so the fragment key outlasts a core reset. They are not in the readback
+decode, and a read returns zero. Their write address carries the page bit, so FRAG_KEY3 does
+not alias onto CONTROL.
+
 * HOLD_TIMEOUT and REASM_TIMEOUT clamp the whole 32-bit written value: 0 becomes 1, and
   anything above 500 (65,535) becomes 500 (65,535). TINY_THRESHOLD and CONTROL keep their
   own field bits and read the others as zero.
 * A write of MDIO_COMMAND while the master is busy is ignored, and the readback keeps the
   command that runs.
 * COMMIT with bit 0 set raises ``commit_request``. In the cycle after all four
-  ``parser_parked`` are first seen high, the stream starts. It reads KEY0 to KEY10 and
-  MAP0 to MAP15 from the mirror, one word in each cycle without a bus request, and sends
-  each word one cycle after its read, so the mirror output is registered once more before
-  it crosses the die. ``cfg_commit`` follows the last word and the request drops with it,
-  30 cycles after the parsers were seen parked, or 31 with a host access in between.
+  ``parser_parked`` are first seen high, the stream starts. It reads KEY0 to KEY10, MAP0
+  to MAP15 and FRAG_KEY0 to FRAG_KEY10 from the mirror, one word in each cycle without a
+  bus request, and sends each word one cycle after its read, so the mirror output is
+  registered once more before it crosses the die. ``cfg_commit`` follows the last word and
+  the request drops with it, 41 cycles after the parsers were seen parked, or 42 with a
+  host access in between.
   STATUS bit 13 shows the pending request.
 * Key and map writes that reach the mirror before the stream reads their word are part of
   the commit. A COMMIT write that arrives while a stream runs sets a flag that keeps the
   request up at the stream's end, so a second stream follows at once.
-* The end of the reset sweep raises ``commit_request`` as well, so the reset key and map
-  are streamed before ``host_ready`` rises.
+* The end of the reset sweep raises ``commit_request`` as well, so the reset key and map,
+  with the held fragment key, are streamed before ``host_ready`` rises.
 * ``tick_us`` is a one-cycle strobe every 90 cycles.
 * Status inputs from other domains pass a two-flop synchronizer.
 
@@ -240,7 +247,7 @@ host model and an MDIO PHY model. It checks:
 * accesses during a core reset, during the sweep, a reset inside a slow read's turnaround,
   a reset across a write's last bit, and the first read and write after a reset ends,
 * the commit barrier with every partial set of parked parsers, the stream's words, order
-  and length against a parser model, its 30 cycles, a host read that delays it by one
+  and length against a parser model, its 41 cycles, a host read that delays it by one
   cycle, a COMMIT written during a stream followed by a second stream, the reset key and
   map streamed after every reset, and ``host_ready`` low until that stream has ended,
 * MDIO writes and reads against the PHY model with 250 ns and 290 ns PHY delays, an absent
@@ -257,12 +264,23 @@ host model and an MDIO PHY model. It checks:
   cycle of a core reset (the reset's distribution to the host) and after the sweep's commit,
   with one ``tag_update``. A monitor checks in every cycle that ``tag_*`` change only with
   ``tag_update`` and that ``tag_update`` comes in the cycle after every ``cfg_commit`` and in
-  no other cycle. ``VERSION`` reads 0x00020000.
+  no other cycle. ``VERSION`` reads 0x00020001.
+* the fragment key: its power-up value streamed after the first reset, FRAG_KEY0 to
+  FRAG_KEY10 and 0x004B reading zero before and after writes, CONTROL and KEY3 unchanged
+  by FRAG_KEY writes, the active copy unchanged until COMMIT, one COMMIT carrying key, map
+  and fragment key to the parsers together in 38 words, the key kept through a core reset
+  and streamed after it while the flow key returns to its reset value, and a key written
+  without COMMIT made active by the reset stream.
 
 The tag checks were seen to fail on planted faults: a TPID that follows the shadow, bit 3 of
 ``TAG_CONTROL`` kept, VID reset values one low, an active TPID without reset, no
 ``tag_update``, the old ``VERSION``, and an active PCP without reset (also unknown in the
 four-state run).
+
+The fragment key checks were seen to fail on planted faults (commit 3fc02b9 with the RTL of
+676b2ad): the write address without its page bit (6 failures, CONTROL read back with key
+bits), the registers read back from the mirror (11), the stream ending after MAP15 (39,
+27 words against 38), and the reset stream sending a cleared fragment key (5).
 
 The longest request-to-acknowledge time of a read seen in the run is 122 ns, sampled on
 ``core_clk``. A short four-state run on Icarus checks that every output, ``tag_*`` included,

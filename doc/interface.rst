@@ -121,9 +121,9 @@ Register map
 ~~~~~~~~~~~~
 
 Registers are 32 bits at word addresses. Unmapped addresses read as zero and ignore writes.
-The key, tool map and tag registers are shadow copies. ``COMMIT`` copies the key and map
-into the active copies of all four parsers while every parser is between frames, and all
-four resume in the same ``core_clk`` cycle (Configuration, below). The tag registers become
+The key, fragment key, tool map and tag registers are shadow copies. ``COMMIT`` copies the
+key, fragment key and map into the active copies of all four parsers while every parser is
+between frames, and all four resume in the same ``core_clk`` cycle (Configuration, below). The tag registers become
 active in the cycle after ``cfg_commit`` (Tag settings, below). A shadow register reads back
 the value written, with the bits outside its fields zero.
 
@@ -131,12 +131,12 @@ the value written, with the bits outside its fields zero.
 Address    Name             Access   Reset         Fields
 =========  ===============  =======  ============  ================================================
 0x0000     ID               RO       0x4E504231    ASCII ``NPB1``
-0x0001     VERSION          RO       0x00020000    major 31:16, minor 15:0
+0x0001     VERSION          RO       0x00020001    major 31:16, minor 15:0
 0x0002     STATUS           RO       --            0 core ready, 7:4 tap clock present,
                                                    11:8 tap link up (in-band status), 12 tx_clk
                                                    domain out of reset, 13 commit pending
 0x0003     CONTROL          RW       0x000000FF    3:0 tap enable, 7:4 tool enable
-0x0004     COMMIT           WO       --            write bit 0 = 1 to commit key and tool map
+0x0004     COMMIT           WO       --            write bit 0 = 1 to commit keys and tool map
 0x0005     PHY_RESET        RW       0x00000000    3:0 drive ``phy_reset_n[k]`` low when set
 0x0006     HOLD_TIMEOUT     RW       500           8:0 hold timeout in microseconds, 1 to 500
 0x0007     REASM_TIMEOUT    RW       2000          15:0 reassembly timeout in microseconds,
@@ -154,19 +154,29 @@ Address    Name             Access   Reset         Fields
                                                    shadow copy
 0x0032+k   TAG_VID0 ..      RW       k + 1         11:0 VID of the outer tag on frames that
            TAG_VID3                                arrived on tap k, shadow copy
+0x0040+w   FRAG_KEY0 ..     WO       see below     fragment hash key, shadow copy, reads as
+           FRAG_KEY10                              zero, kept through a core reset
 0x0100+    counters         RO       0             see Counters below
 =========  ===============  =======  ============  ================================================
 
 Values written to ``HOLD_TIMEOUT`` and ``REASM_TIMEOUT`` outside their ranges are clamped
 to the nearest limit, and the register reads back the clamped value.
 
-**Key.** The flow hash key is 352 bits, ``K[0]`` to ``K[351]``, taken as 44 bytes with
-``K[0]`` the most significant bit of byte 0. ``KEYw`` holds bytes ``4w`` to ``4w+3``, with
-byte ``4w`` in bits 31:24. The reset value and the fixed fragment key are the 40-byte key
-of the RSS verification examples followed by its own first four bytes::
+**Key.** The flow hash key and the fragment hash key are 352 bits each, ``K[0]`` to
+``K[351]``, taken as 44 bytes with ``K[0]`` the most significant bit of byte 0. ``KEYw``
+and ``FRAG_KEYw`` hold bytes ``4w`` to ``4w+3``, with byte ``4w`` in bits 31:24. The reset
+value of ``KEY0`` to ``KEY10`` and the power-up value of ``FRAG_KEY0`` to ``FRAG_KEY10``
+are the 40-byte key of the RSS verification examples followed by its own first four bytes::
 
     6d5a56da 255b0ec2 4167253d 43a38fb0 d0ca2bcb ae7b30b4
     77cb2da3 8030f20c 6a42b73b beac01fa 6d5a56da
+
+``FRAG_KEY0`` to ``FRAG_KEY10`` read as zero, so the fragment key cannot be read back over
+SPI. Their power-up value is set at configuration. A core reset does not change them, and
+the commit that follows the reset sweep makes their present value active, so a key written
+once after power-up stays in use through any later core reset. The host is expected to
+write a random fragment key and commit once after power-up. A change in traffic costs
+refusals (specification, Fragment key).
 
 **Tool map.** Entry ``n`` (0 to 255) is in ``MAP(n/16)``, bits ``2*(n%16)+1 : 2*(n%16)``.
 The reset value maps entry ``n`` to tool ``n % 4``.
@@ -536,45 +546,49 @@ The register block drives, in ``core_clk``: ``cfg_hold_us`` (9 bits), ``cfg_reas
 (4) and a one-microsecond strobe ``tick_us``. These values change rarely and are registered
 near each user.
 
-The key and the tool map reach the parsers as a stream of words on one bus, which every
+The keys and the tool map reach the parsers as a stream of words on one bus, which every
 parser receives:
 
 ================  =====  ==================================================================
 Signal            Width  Meaning
 ================  =====  ==================================================================
 cfg_word_valid    1      word present
-cfg_word_index    5      0 to 10 for ``KEY0`` to ``KEY10``, 16 to 31 for ``MAP0`` to
-                         ``MAP15`` (register address less 0x10)
+cfg_word_index    6      0 to 10 for ``KEY0`` to ``KEY10``, 16 to 31 for ``MAP0`` to
+                         ``MAP15`` (register address less 0x10), 32 to 42 for
+                         ``FRAG_KEY0`` to ``FRAG_KEY10`` (address less 0x20)
 cfg_word_data     32     the shadow register, in the bit order of the register map
 commit_request    1      commit barrier, from the register block
 parser_parked     1      one per parser, to the register block
 cfg_commit        1      the stream has ended, parsers resume
 ================  =====  ==================================================================
 
-Each parser keeps its own active key and map. A commit is a barrier:
+Each parser keeps its own active keys and map. A commit is a barrier:
 
 #. The register block raises ``commit_request`` and holds it.
 #. Each parser finishes the frame it is parsing, hashing and mapping, starts no new one
    and asserts ``parser_parked``.
 #. In the cycle after the register block first sees all four parsers parked, it starts
-   the stream: the 27 words in index order, one a cycle, except that a cycle with a host
+   the stream: the 38 words in index order, one a cycle, except that a cycle with a host
    register access carries no word. Each parser writes every word into its active copy.
 #. Three cycles after the last word is read, the register block sends ``cfg_commit`` for
    one cycle and drops ``commit_request`` in the same cycle. The parsers resume.
 
 So every frame is hashed and mapped with one copy, and the four parsers resume in the same
-cycle. ``cfg_commit`` comes 30 cycles after the first cycle in which the register block
-sees all four parsers parked, or 31 when a host access falls in the stream (one SPI access
+cycle. ``cfg_commit`` comes 41 cycles after the first cycle in which the register block
+sees all four parsers parked, or 42 when a host access falls in the stream (one SPI access
 lasts far longer than a stream, so at most one can). A key or map write that arrives
 during the stream is in the shadow, but reaches the parsers only if its word has not yet
 been sent. A ``COMMIT`` written after the stream has started keeps ``commit_request`` up
 through ``cfg_commit``, and a second stream follows. So every key and map write made ahead
-of a ``COMMIT`` write is active once ``STATUS`` bit 13 has cleared.
+of a ``COMMIT`` write is active once ``STATUS`` bit 13 has cleared. Fragment key writes
+behave the same way.
 
 After a core reset the register block sweeps its reset values into the shadow and then
-commits them in the same way. A parser takes no frame after a reset until it has seen
-``cfg_commit``, and core ready (``STATUS`` bit 0) stays low until then, so the reset key
-and map are the active copies before any port opens.
+commits them in the same way, together with the fragment key it holds. A parser takes no
+frame after a reset until it has seen ``cfg_commit``, and core ready (``STATUS`` bit 0)
+stays low until then, so the reset key and map and the held fragment key are the active
+copies before any port opens. A fragment key written but not committed before a core reset
+is active after it.
 
 Meeting points
 --------------
@@ -600,8 +614,8 @@ SPI access during a core reset                refused and reported in the status
 Counter read during an increment              value before or after, from one snapshot
 Commit in mid-frame                           the stream starts in the first cycle after
                                               all four parsers are between frames
-Key or map write during a commit's stream     in the shadow, and sent if its word has not
-                                              yet been sent
+Key, fragment key or map write during a       in the shadow, and sent if its word has not
+commit's stream                               yet been sent
 Tag commit and a frame at a tool port         the frame carries the old or the new settings
                                               whole, decided when its preamble starts
 Grant and group append in an owner            serialized in the owner, so an append

@@ -152,7 +152,7 @@ Hashes
 ------
 
 The hash stage reads the tuple bytes, puts them in order and feeds one byte a cycle into
-two Toeplitz accumulators, one with the active host key and one with the fixed fragment key.
+two Toeplitz accumulators, one with the active host key and one with the active fragment key.
 Tuples are two addresses and a tail:
 
 =================  ============================================  =====  =====
@@ -194,8 +194,9 @@ share one LUT RAM of 32 words, numbered as the configuration stream numbers them
 0 to 10, map words 16 to 31). Its read is registered and addressed a cycle ahead. A 40-bit
 window holds key bytes s to s+4 at step s and takes byte s+5 from the RAM as it shifts. It starts each job from a
 copy of bytes 0 to 4, written with words 0 and 1, because the first step comes only three
-cycles after the start. The fragment key register shifts the same way and is loaded from
-a constant by its synchronous reset, so it costs no logic. Each set input bit i of the
+cycles after the start. The fragment key has an 11-word LUT RAM of its own (stream words 32
+to 42), read at the same address as the host key, and a 40-bit window and head copy that
+work the same way, so the two accumulators take one key byte each per step. Each set input bit i of the
 step adds the 32-bit window starting at key bit ``8s + i`` with ``K[j]`` as result bit 31,
 which is the team's hash definition word for word.
 
@@ -254,8 +255,8 @@ about three cycles, because a single tag hit is read in the cycle its group arri
 Crafted identifications
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The fingerprints come from the fixed fragment key, and the hash is linear, so anyone can
-build datagrams whose fingerprints share the tag bits. When every group of the owner's
+With the power-up fragment key, which is public, the hash is a known linear map, so anyone
+can build datagrams whose fingerprints share the tag bits. When every group of the owner's
 table holds at least one tag hit and none matches, a search takes 6 cycles plus one per
 tag hit. The unit testbench filled the tables of all four owners with entries that share
 the tag bits of its 64-byte later fragments and sent 120 of them back to back:
@@ -278,10 +279,24 @@ other taps are not affected.
 
 To fill a table the attacker needs 64 datagrams open at one owner whose first fragments
 came through this tap, all with crafted fingerprints, and they stay in the table until the
-reassembly timeout closes them. We keep this limit. Tags that an outsider cannot aim at
-would need a secret mixed into every tag bit, computed at the four notice inputs and at
-the search. We estimate that at about 60 LUTs for each of the five places, about 300 per
-parser, which is not flat against a parser already over its budget.
+reassembly timeout closes them. The fix is the host-set fragment key (``FRAG_KEY0`` to
+``FRAG_KEY10``, specification, Fragment key). Under a random key the attacker's datagrams
+land on owners and tags that the sender cannot choose. The unit testbench repeated the attack under
+a test key other than the reset value. Each owner's table held 64 entries from datagrams
+crafted for tag 5 under the reset key, with the fingerprints they take under the test key,
+and the same 120 crafted later fragments were sent:
+
+=====================================  ==============  ================  ===============
+Key                                    Search cycles   Cycles a frame    Frames per second
+=====================================  ==============  ================  ===============
+reset key, all 64 entries shared       70              83.88             1.07 M
+test key, the same crafted datagrams   22              36.68             2.45 M
+=====================================  ==============  ================  ===============
+
+Under the test key every search met eight tag hits, one eighth of the table, as for random
+fingerprints, and the tap keeps line rate (60.48 cycles). The crafted identifications
+differ only in a counter, so their new tags spread exactly evenly here. (Run on 3fc02b9,
+``bash tests/unit/parser/run.sh``.)
 
 No outstanding entry is added during a search, and the forwarder sends no first fragment
 during one. So a datagram that moves from the outstanding set into the table during a
@@ -433,6 +448,16 @@ answers (and another parser's answers on the same bus) and context notices.
   first fragment, for a table hit and for a first fragment on the reserve (each counted in
   ``UNCOVERED_FRAGMENTS``), one free word taking the placeholder, frames of the same flow
   written before and after, and the redirect queue one word short stalling the fragment.
+* Fragment key: the known-answer hash unit loaded with a test key as fragment key and the
+  reset key as host key, checked on the IPv4 and IPv6 fragment tuples of the model's known
+  answers (0x9813D172 and 0x378AF8D9) and on the first RSS example, whose flow hash keeps
+  the host key, then the reset key again. In the full parser, FRAG_KEY shadow writes
+  without effect, the known-answer frames after the commit (their owners and fingerprints
+  in D0 and D1), a later fragment whose first fragment's entry was made under the old key
+  and is missed, and three random keys. The core reset section runs under the test key,
+  which the reset stream carries, and the crafted tables are repeated under it
+  (Crafted identifications), with every search between 19 and 46 cycles and the pace at
+  line rate.
 * Commit: shadow writes without effect, a commit between frames, and a commit raised
   after the last frame of a queued burst. The testbench streams the words as the register
   block does, with idle cycles between some of them, and checks that the parser stays
@@ -486,6 +511,14 @@ failed with only the first tag hit of each group read (38 cycles against 70), an
 bound on the pace failed with one more settling cycle after each frame. That was before
 later fragments started their search during the settling cycles, and the pace of 83.9
 cycles now leaves 2.1 cycles to the bound of 86.0.
+
+The fragment key checks were seen to fail on planted faults on 3fc02b9: the fragment
+window started from the host key's head (6 failures, the three test-key known answers
+among them, and a descriptor of the commit section), the fragment key RAM read at the
+current key byte instead of the next (36), every valid entry taken as a tag hit (10, the
+test-key table at 83.88 cycles a frame and 70-cycle searches against 19 to 46), and the
+testbench's reset stream carrying the reset key instead of the held one (3 descriptors of
+the reset section).
 
 Not covered by this testbench: the receive FIFO's own timing, a crossbar whose ``pq_free``
 lags by more than three cycles, fingerprint collisions inside the table (the model leaves
@@ -550,6 +583,7 @@ table entries (rest)        256 x 29           one DP16KD
 table tags                  16 banks, 16 x 4   16 DPR16X4
 header words                2 copies, 16 x 64  32 DPR16X4
 key and map                 32 x 32            16 DPR16X4
+fragment key                16 x 32            8 DPR16X4
 outstanding entries         4 x 32             8 DPR16X4
 ==========================  =================  ======================
 
@@ -575,3 +609,15 @@ and a 352-bit key copy that shifted with the steps were loaded in one cycle from
 parallel bits. They took about 690 LUTs, and their LUT RAMs now take about 60. The four
 cell pools shared one subtractor for the debit, whose borrow was also the admission's cell
 test. Each pool now has its own, so the owner select is not in the pool update.
+
+The fragment key's LUT RAM (676b2ad) replaced the 352-bit shift register. Out of context
+at 150 MHz (``flow/ooc.sh npb_parser rtl/parser/files.f 150``) the parser reaches 160.5,
+159.1, 161.9 and 155.9 MHz on seeds 1 to 4, against 157.2, 155.0, 160.9 and 160.2 MHz on
+f614b33, whose parser is the one before the change (runs record, out of context, at
+120 MHz). Seed 1 ends in the walk limit of the header parse, seeds 2 and 3 in the table's
+partial compares and seed 4 in the frame store's output into ``pq_data``, none of them in
+the hash. Synthesized, one instance went from 2,568
+to 2,633 LUT4, from 72 to 80 DPR16X4 and from 2,595 to 2,392 flip-flops, with 239 CCU2C
+and three DP16KD on both. That is 3,591 LUT positions, 113 more. Placed, it takes 3,813
+TRELLIS_COMB (seeds 1 and 2). The new LUTs are the window's load and shift and the byte
+select of the new RAM's output.

@@ -166,8 +166,9 @@ The tool is ``TOOL_MAP[flow_hash[7:0]]``.
 Fragment hash, owner and fingerprint
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fragment hash uses the same Toeplitz rule with the fixed internal key (the reset value
-of the host key, which never changes) over an unsorted tuple:
+The fragment hash uses the same Toeplitz rule with the host's 352-bit fragment key
+(``FRAG_KEY0`` to ``FRAG_KEY10``, whose power-up value is the reset value of the flow key)
+over an unsorted tuple:
 
 ======  ====================================================================  =====
 Frame   Tuple                                                                 Bits
@@ -179,8 +180,41 @@ IPv6    source, destination, Next Header of the Fragment header,              29
 
 The Next Header of the Fragment header is the same in every fragment of a datagram, so
 all of them reach one owner. The owner is ``frag_hash[1:0]`` and the fingerprint
-``frag_hash[31:2]``. A commit of the host key or map never moves a datagram between
-owners.
+``frag_hash[31:2]``. A commit of the flow key or map never moves a datagram between
+owners. A commit that changes the fragment key does (Fragment key, below).
+
+Fragment key
+~~~~~~~~~~~~
+
+With the public power-up key anyone on the monitored link can solve the linear hash for
+identifications whose fingerprints share the table's tag bits (fingerprint bits 2:0) or
+collide in full at one owner. A parser whose searched tables all share the tags falls to
+1.07 Mframe/s (parser note, Crafted identifications). So the host writes a random key,
+which the registers never return. For a key drawn uniformly the Toeplitz hash is a
+universal family. For any two distinct tuples the difference of their hashes is the key
+matrix applied to a non-zero vector, which is uniform over 32 bits. The three tag bits
+therefore agree with probability 1/8 and the 30 fingerprint bits with 2^-30, whatever
+tuples the sender chooses, and the owner of a datagram is equally unknown to the sender.
+
+A commit that changes the fragment key in traffic moves every open datagram to another
+owner and fingerprint:
+
+* Later fragments of a datagram begun before the commit miss its context and open a
+  holding context at the new owner. These can take a tap's whole pool there, so for up to
+  ``HOLD_TIMEOUT`` after the commit fragments of that tap, including those of datagrams
+  begun after it, can be refused at admission. Every refusal is counted
+  (``ADMISSION_DROPS_OWNERk``, ``CONTEXT_REFUSALS``), and the holding contexts expire as
+  usual (``HOLD_EXPIRIES``, ``HOLD_EXPIRED_FRAGMENTS``).
+* Contexts opened under the old key are not cleared. They are never matched by a
+  fragment hashed under the new key, except when owner and all 30 fingerprint bits agree,
+  and each one closes at its own timeout.
+* Datagram table entries made under the old key stay until their contexts close. A later
+  fragment hits one only when all 30 fingerprint bits agree, and the hit is answered as any
+  stale entry, with a placeholder that its owner releases as an empty group.
+
+Without loss, the key is changed this way: clear the tap enables in ``CONTROL``, wait
+``REASM_TIMEOUT`` so that every context closes, write ``FRAG_KEY0`` to ``FRAG_KEY10``,
+write ``COMMIT``, and set the tap enables again.
 
 Fragment fields
 ~~~~~~~~~~~~~~~
@@ -967,7 +1001,9 @@ core_clk           Parsers, crossbar, owners, schedulers, the register file and 
                    (1,024 cycles for the cell links, the longest). Status bit 0 is low, and
                    every port stays closed until the sweep ends. The first status byte
                    after the reset shows bit 1 set. Registers return to their reset
-                   values, so the host writes its key, map and timeouts again.
+                   values, so the host writes its key, map and timeouts again. The
+                   fragment key registers keep their value, and the commit after the
+                   sweep makes it active.
 tx_clk             The transmit MACs and the read sides of the transmit FIFOs are reset. A
                    frame on the wire stops at once without a valid FCS. It is counted in
                    ``TX_RESET_DISCARDS`` with the frames in the FIFOs and any frame that

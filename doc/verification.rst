@@ -525,7 +525,7 @@ description in the files' comment lines and are checked on the model alone by
   values, and tool 3 is untagged. Every tap sends every tool frames with none, one and two
   tags of their own, a double-tagged 2,000-byte frame leaves a tagged tool at 2,004 bytes
   and counts so in ``TX_BYTES``, IPv4 and IPv6 fragments are released by another slice's
-  owner with the VID of their own arrival tap, and ``VERSION`` reads 0x00020000.
+  owner with the VID of their own arrival tap, and ``VERSION`` reads 0x00020001.
 * ``tag_commit``: new settings (TPID, PCP, VIDs and tool 3's tag enable) are written to the
   shadow in traffic and read back, and committed 65 us later, with ``Y`` lines around the
   commit. Frames between the shadow writes and the commit carry the old settings exactly.
