@@ -137,7 +137,7 @@ module npb_top (
   logic [3:0][63:0]   ti_data;
   logic [3:0][2:0]    ti_bytes;
   logic [3:0][9:0]    tx_free;
-  logic [3:0]         sched_stat_groups, sched_stat_owner_frames;
+  logic [3:0]         sched_stat_groups, sched_stat_owner_frames, sched_stat_discards;
 
   // SLICES
   for (genvar slice = 0; slice < 4; slice++) begin : slices
@@ -324,12 +324,15 @@ module npb_top (
     );
 
     // COUNTER SOURCES
+    // Strobe 11 of a tool port carries its discards at the grant, which the statistics
+    // block adds into TX_DISABLED_DISCARDS.
     assign stat_event[16*(slice + 0)  +: 16] = tap_event;
     assign stat_event[16*(slice + 4)  +: 16] = parser_event;
     assign stat_event[16*(slice + 8)  +: 16] = owner_event;
     assign stat_event[16*(slice + 12) +: 16] = tool_event
                                                | (16'(sched_stat_groups[slice]) << 6)
-                                               | (16'(sched_stat_owner_frames[slice]) << 7);
+                                               | (16'(sched_stat_owner_frames[slice]) << 7)
+                                               | (16'(sched_stat_discards[slice]) << 11);
     assign stat_bytes[11*(slice + 0)  +: 11] = tap_bytes;
     assign stat_bytes[11*(slice + 4)  +: 11] = '0;
     assign stat_bytes[11*(slice + 8)  +: 11] = '0;
@@ -379,8 +382,10 @@ module npb_top (
     .ti_eop                  (ti_eop),
     .ti_bytes                (ti_bytes),
     .tx_free                 (tx_free),
+    .tool_enable             (cfg_tool_enable),
     .sched_stat_groups       (sched_stat_groups),
-    .sched_stat_owner_frames (sched_stat_owner_frames)
+    .sched_stat_owner_frames (sched_stat_owner_frames),
+    .sched_stat_discards     (sched_stat_discards)
   );
 
   // HOST PORT

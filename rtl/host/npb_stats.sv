@@ -85,6 +85,25 @@ module npb_stats (
         byte_accumulator[b] <= byte_accumulator[b] + BYTE_BITS'(bytes_q[b]);
   end
 
+  // GRANT DISCARDS
+  // Strobe 11 of a tool port marks a frame discarded at its grant, up to one a cycle, which
+  // the LFSR cannot follow. It steps a binary accumulator of its own, added into
+  // TX_DISABLED_DISCARDS at that counter's drain. The counter word keeps this accumulator at
+  // the last drain in bits 63:56, and 201 cycles between drains stay below its 256 states.
+  localparam int          GRANT_BITS     = 8;
+  localparam logic [3:0]  GRANT_COUNTER  = 4'd9;
+  localparam int          GRANT_STROBE   = 11;
+
+  logic [GRANT_BITS-1:0] grant_accumulator [4];
+
+  for (genvar t = 0; t < 4; t++) begin : g_grant
+    always_ff @(posedge clk)
+      if (rst)
+        grant_accumulator[t] <= '0;
+      else if (event_q[16 * (12 + t) + GRANT_STROBE])
+        grant_accumulator[t] <= grant_accumulator[t] + GRANT_BITS'(1);
+  end
+
   // Units 4 to 11 have no byte counter.
   // verilator lint_off UNUSEDSIGNAL
   logic unused_bytes;
@@ -159,6 +178,7 @@ module npb_stats (
   // STAGE 1: RAM READ, ACCUMULATOR OF EACH UNIT
   logic [ACC_BITS-1:0]  unit_acc [16];
   logic [BYTE_BITS-1:0] byte_acc1;
+  logic [GRANT_BITS-1:0] grant_acc1;
   logic [3:0]           acc_index [4];
 
   // The accumulator select drives a 16-way multiplexer per bit of every unit, so each
@@ -174,6 +194,7 @@ module npb_stats (
     for (int u = 0; u < 16; u++)
       unit_acc[u] <= accumulator[16 * u + int'(acc_index[u / 4])];
     byte_acc1 <= byte_accumulator[{index0[7], index0[5:4]}];
+    grant_acc1 <= grant_accumulator[index0[5:4]];
   end
 
   always_ff @(posedge clk) begin
@@ -189,11 +210,13 @@ module npb_stats (
   // STAGE 2: SELECT THE UNIT
   logic [ACC_BITS-1:0]  acc2;
   logic [BYTE_BITS-1:0] byte_acc2;
+  logic [GRANT_BITS-1:0] grant_acc2;
   logic [63:0]          word2;
 
   always_ff @(posedge clk) begin
     acc2      <= unit_acc[index1[7:4]];
     byte_acc2 <= byte_acc1;
+    grant_acc2 <= grant_acc1;
     word2     <= counters_q;
   end
 
@@ -216,6 +239,7 @@ module npb_stats (
   logic [4:0]           log2_value;
   logic [5:0]           log_difference;
   logic [4:0]           log_delta;
+  logic [GRANT_BITS-1:0] grant_delta;
   logic [BYTE_BITS-1:0] delta3;
   logic [15:0]          previous3;
   logic [47:0]          count3;
@@ -224,6 +248,7 @@ module npb_stats (
   assign log2_value     = LOG_TABLE[5 * int'(acc2) +: 5];
   assign log_difference = {1'b0, log2_value} - {1'b0, word2[52:48]};
   assign log_delta      = log_difference[5] ? log_difference[4:0] + 5'(PERIOD) : log_difference[4:0];
+  assign grant_delta    = grant_acc2 - word2[63:56];
 
   always_ff @(posedge clk) begin
     count3 <= word2[47:0];
@@ -231,6 +256,9 @@ module npb_stats (
     if (byte_counter(index2[7:6], index2[3:0])) begin
       delta3    <= byte_acc2 - word2[63:48];
       previous3 <= byte_acc2;
+    end else if (index2[7:6] == 2'b11 && index2[3:0] == GRANT_COUNTER) begin
+      delta3    <= BYTE_BITS'(log_delta) + BYTE_BITS'(grant_delta);
+      previous3 <= {grant_acc2, 3'd0, log2_value};
     end else begin
       delta3    <= BYTE_BITS'(log_delta);
       previous3 <= 16'(log2_value);

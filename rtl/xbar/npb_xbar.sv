@@ -42,10 +42,12 @@ module npb_xbar
   output logic [3:0]   ti_eop,
   output logic [11:0]  ti_bytes,
   input  logic [39:0]  tx_free,        // tool t at [10t +: 10]
+  input  logic [3:0]   tool_enable,    // CONTROL tool enables
 
   // STATISTICS
   output logic [3:0]   sched_stat_groups,
-  output logic [3:0]   sched_stat_owner_frames
+  output logic [3:0]   sched_stat_owner_frames,
+  output logic [3:0]   sched_stat_discards
 );
 
   // RESET COPIES
@@ -66,9 +68,10 @@ module npb_xbar
     else             ready <= 1'b1;
   end
 
-  // OWNER LIST AND TRANSMIT FIFO INPUTS
+  // OWNER LIST, TRANSMIT FIFO AND TOOL ENABLE INPUTS
   logic [79:0]  list_valid_r, list_valid_p;
   logic [39:0]  tx_free_r, tx_free_p;
+  logic [3:0]   enable_r, enable_p;
 
   always_ff @(posedge clk) begin
     if (input_rst) begin
@@ -76,11 +79,15 @@ module npb_xbar
       list_valid_p <= '0;
       tx_free_r    <= '0;
       tx_free_p    <= '0;
+      enable_r     <= '1;
+      enable_p     <= '1;
     end else begin
       list_valid_r <= ol_head_valid;
       list_valid_p <= list_valid_r;
       tx_free_r    <= tx_free;
       tx_free_p    <= tx_free_r;
+      enable_r     <= tool_enable;
+      enable_p     <= enable_r;
     end
   end
 
@@ -88,10 +95,12 @@ module npb_xbar
   logic [19:0]  head_valid, head_tag, head_placeholder;
   logic [39:0]  head_owner;
   logic [3:0]   rep_done, rep_cancel, rep_d0, rep_d0_group_end, rep_d0_frame;
+  logic [3:0]   rep_free, rep_discard;
+  logic [15:0]  rep_group_end_tool;
   logic [7:0]   rep_tool;
   logic [11:0]  rep_d0_sub;
 
-  logic [3:0]   grant_valid, grant_owner, grant_cond;
+  logic [3:0]   grant_valid, grant_owner, grant_cond, grant_discard;
   logic [11:0]  grant_queue;
   logic [19:0]  grant_list;
   logic [11:0]  grant_dest;
@@ -144,6 +153,7 @@ module npb_xbar
       .grant_list       (grant_list[5*b +: 5]),
       .grant_dest       (grant_dest[3*b +: 3]),
       .grant_cond       (grant_cond[b]),
+      .grant_discard    (grant_discard[b]),
       .pop              (pop[5*b +: 5]),
       .rep_done         (rep_done[b]),
       .rep_cancel       (rep_cancel[b]),
@@ -152,6 +162,9 @@ module npb_xbar
       .rep_d0_sub       (rep_d0_sub[3*b +: 3]),
       .rep_d0_group_end (rep_d0_group_end[b]),
       .rep_d0_frame     (rep_d0_frame[b]),
+      .rep_group_end_tool (rep_group_end_tool[4*b +: 4]),
+      .rep_free         (rep_free[b]),
+      .rep_discard      (rep_discard[b]),
       .ol_head_valid    (list_valid_r[20*b +: 20]),
       .ol_grant         (source_grant[b]),
       .ol_grant_list    (source_grant_list[5*b +: 5]),
@@ -171,11 +184,13 @@ module npb_xbar
   logic [19:0]  head_valid_p, head_tag_p, head_placeholder_p;
   logic [39:0]  head_owner_p;
   logic [3:0]   rep_done_p, rep_cancel_p, rep_d0_p, rep_d0_group_end_p, rep_d0_frame_p;
+  logic [3:0]   rep_free_p, rep_discard_p;
+  logic [15:0]  rep_group_end_tool_p;
   logic [7:0]   rep_tool_p;
   logic [11:0]  rep_d0_sub_p;
   logic [3:0]   tool_cancel_p;               // a cancelled grant per tool
 
-  logic [3:0]   sched_grant_valid, sched_grant_owner, sched_grant_cond;
+  logic [3:0]   sched_grant_valid, sched_grant_owner, sched_grant_cond, sched_grant_discard;
   logic [11:0]  sched_grant_queue;
   logic [19:0]  sched_grant_list;
   logic [11:0]  sched_grant_dest;
@@ -188,6 +203,9 @@ module npb_xbar
       rep_cancel_p <= '0;
       tool_cancel_p <= '0;
       rep_d0_p     <= '0;
+      rep_free_p   <= '0;
+      rep_discard_p <= '0;
+      rep_group_end_tool_p <= '0;
       grant_valid  <= '0;
       pop          <= '0;
     end else begin
@@ -200,6 +218,9 @@ module npb_xbar
         for (int b = 0; b < 4; b++)
           if (rep_cancel[b] && rep_tool[2*b +: 2] == 2'(t)) tool_cancel_p[t] <= 1'b1;
       rep_d0_p     <= rep_d0;
+      rep_free_p   <= rep_free;
+      rep_discard_p <= rep_discard;
+      rep_group_end_tool_p <= rep_group_end_tool;
       grant_valid  <= sched_grant_valid;
       pop          <= sched_pop;
     end
@@ -215,6 +236,7 @@ module npb_xbar
     grant_list         <= sched_grant_list;
     grant_dest         <= sched_grant_dest;
     grant_cond         <= sched_grant_cond;
+    grant_discard      <= sched_grant_discard;
   end
 
   // SOURCE BUSES
@@ -320,21 +342,27 @@ module npb_xbar
     .rep_d0_sub        (rep_d0_sub_p),
     .rep_d0_group_end  (rep_d0_group_end_p),
     .rep_d0_frame      (rep_d0_frame_p),
+    .rep_group_end_tool (rep_group_end_tool_p),
+    .rep_free          (rep_free_p),
+    .rep_discard       (rep_discard_p),
     .ol_head_valid     (list_valid_p),
     .con_done          (con_done_p),
     .tool_beat         (tool_beat_p),
     .tool_refund       (tool_refund_p),
     .tool_refund_length (tool_refund_length_p),
     .tx_free           (tx_free_p),
+    .tool_enable       (enable_p),
     .grant_valid       (sched_grant_valid),
     .grant_owner       (sched_grant_owner),
     .grant_queue       (sched_grant_queue),
     .grant_list        (sched_grant_list),
     .grant_dest        (sched_grant_dest),
     .grant_cond        (sched_grant_cond),
+    .grant_discard     (sched_grant_discard),
     .pop               (sched_pop),
     .stat_groups       (sched_stat_groups),
-    .stat_owner_frames (sched_stat_owner_frames)
+    .stat_owner_frames (sched_stat_owner_frames),
+    .stat_discards     (sched_stat_discards)
   );
 
 endmodule

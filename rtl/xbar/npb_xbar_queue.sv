@@ -11,7 +11,8 @@ module npb_xbar_queue (
   output logic        tag,         // flips whenever a head frame is taken
   output logic [68:0] head_word,
   input  logic        start,       // stream the head frame, D0 out in the next cycle
-  input  logic        pop,         // drop the head frame
+  input  logic        pop,         // drop the head placeholder
+  input  logic        skip,        // drop the head frame whole
   output logic        beat_valid,  // out_word is a stream beat in this cycle
   output logic [68:0] out_word     // zero while beat_valid is low
 );
@@ -30,6 +31,7 @@ module npb_xbar_queue (
   logic        ren;
   logic        load;
   logic [9:0]  raddr;
+  logic [9:0]  head_words;      // D0 and data words of the head frame
 
   // WRITE SIDE
   always_ff @(posedge clk) begin
@@ -46,10 +48,11 @@ module npb_xbar_queue (
     end
   end
 
-  // A word is free again once it has left as a beat or been dropped with its placeholder.
+  // A word is free again once it has left as a beat or been dropped with its frame.
   always_ff @(posedge clk) begin
     if (rst) free_words <= 10'd512;
-    else     free_words <= free_words - {9'd0, wr_valid} + {9'd0, beat_valid || (head_valid && pop)};
+    else     free_words <= free_words - {9'd0, wr_valid} + {9'd0, beat_valid || (head_valid && pop)}
+                           + (head_valid && skip ? head_words : 10'd0);
   end
 
   assign free = free_words;
@@ -74,6 +77,13 @@ module npb_xbar_queue (
     if (ren) ram_addr <= raddr;
   end
 
+  // The head's size is taken from its D0 while it waits, a cycle before any grant can reach
+  // it, so a skip adds a register to the read pointer.
+  always_ff @(posedge clk) begin
+    head_words <= 10'd1 + 10'(ram_word[npb_pkg::D0_LENGTH_LO + 3 +: 8])
+                  + 10'(|ram_word[npb_pkg::D0_LENGTH_LO +: 3]);
+  end
+
   always_ff @(posedge clk) begin
     if (rst || !load) out_word <= '0;
     else              out_word <= ram_word;
@@ -88,9 +98,12 @@ module npb_xbar_queue (
       case (state)
         IDLE: if (rd_ptr != commit_ptr) state <= HEAD;
         HEAD: begin
-          if (start || pop) tag <= ~tag;
+          if (start || pop || skip) tag <= ~tag;
           if (pop) begin
             rd_ptr <= next_addr;
+            state  <= IDLE;
+          end else if (skip) begin
+            rd_ptr <= ram_addr + head_words;
             state  <= IDLE;
           end else if (start) begin
             state <= STREAM;

@@ -21,6 +21,9 @@ module npb_xbar_sched #(
   input  logic [11:0]  rep_d0_sub,     // list within the tool, 4 for the free list
   input  logic [3:0]   rep_d0_group_end,
   input  logic [3:0]   rep_d0_frame,
+  input  logic [15:0]  rep_group_end_tool, // 4b + T: a D0 from bus b ended a group of tool T
+  input  logic [3:0]   rep_free,       // a discard grant answered
+  input  logic [3:0]   rep_discard,    // a frame discarded at its grant
 
   // OWNER LISTS, list L of owner o at index 20o + L
   input  logic [79:0]  ol_head_valid,
@@ -31,6 +34,7 @@ module npb_xbar_sched #(
   input  logic [3:0]   tool_refund,
   input  logic [35:0]  tool_refund_length, // {any tail bytes, whole words} of the frame
   input  logic [39:0]  tx_free,
+  input  logic [3:0]   tool_enable,    // registered copy of the CONTROL tool enables
 
   // GRANTS PER BUS
   output logic [3:0]   grant_valid,
@@ -39,14 +43,16 @@ module npb_xbar_sched #(
   output logic [19:0]  grant_list,
   output logic [11:0]  grant_dest,     // {tool input, slice}
   output logic [3:0]   grant_cond,
+  output logic [3:0]   grant_discard,
   output logic [19:0]  pop,
 
   output logic [3:0]   stat_groups,
-  output logic [3:0]   stat_owner_frames
+  output logic [3:0]   stat_owner_frames,
+  output logic [3:0]   stat_discards
 );
 
-  // Every tool grant first reserves the largest frame, 250 words, and the tool input returns
-  // the difference when the frame's D0 arrives. A tool is offered a frame only while its
+  // Every grant of an enabled tool first reserves the largest frame, 250 words, and the tool
+  // input returns the difference when the frame's D0 arrives. A discard reserves nothing. A tool is offered a frame only while its
   // credit covers one more such reservation, so no word count is compared on the request path.
   localparam logic [9:0]  MAX_WORDS = 10'd250;
 
@@ -196,10 +202,11 @@ module npb_xbar_sched #(
   // earlier steps saw, so a tool is held back for five cycles after its grant (until credit_ok
   // includes it), an owner input for two, and a tool for two after one of its groups ends.
   // All but the last cycle of each hold are applied at the pick, to keep the grant step short.
-  // A tool is also held from an owner grant until the source reports its D0 or its cancel.
-  // Otherwise a tool whose credit never runs out, as a disabled port's, takes its list
-  // again behind a group's last frame, and the void grant holds the second slot of the
-  // owner's bus for a whole transfer before the source cancels it.
+  // A tool is also held from an owner grant or a discard grant until the source reports its
+  // D0, its cancel or its discard. Otherwise a tool that needs no credit, as a disabled one,
+  // takes its list again behind a group's last frame, and the void grant holds the second
+  // slot of the owner's bus for a whole transfer before the source cancels it. The hold also
+  // keeps a tool's discard reports one at a time.
   logic [3:0] group_end_now;
   logic [3:0] owner_wait;                // an owner grant of tool T not yet reported
   logic [3:0] owner_report;              // a D0 or cancel of tool T
@@ -208,19 +215,16 @@ module npb_xbar_sched #(
     for (int t = 0; t < 4; t++) begin
       owner_report[t] = tool_cancel[t];
       for (int b = 0; b < 4; b++)
-        if (rep_d0[b] && rep_tool[2*b +: 2] == 2'(t)) owner_report[t] = 1'b1;
+        if ((rep_d0[b] || rep_free[b]) && rep_tool[2*b +: 2] == 2'(t)) owner_report[t] = 1'b1;
     end
   end
 
+  // The sources decode the group end by tool, so the pick sees a four-input OR here and
+  // not the report fields' decode (run 24 seed 3 missed by that decode).
   always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      group_end_now[t] = 1'b0;
-      for (int b = 0; b < 4; b++)
-        for (int i = 0; i < 4; i++)
-          if (rep_d0[b] && rep_d0_group_end[b] && rep_tool[2*b +: 2] == 2'(t)
-              && rep_d0_sub[3*b +: 3] == 3'(i))
-            group_end_now[t] = 1'b1;
-    end
+    for (int t = 0; t < 4; t++)
+      group_end_now[t] = rep_group_end_tool[t] || rep_group_end_tool[4 + t]
+                         || rep_group_end_tool[8 + t] || rep_group_end_tool[12 + t];
   end
 
   logic [31:0] t_avail;                  // 8T + k
@@ -228,17 +232,22 @@ module npb_xbar_sched #(
   logic [15:0] t_group;                  // stream i is a group list
   logic [15:0] r_avail;                  // 4j + b
   logic [15:0] r_want;                   // 4j + b: bus b shows a redirect frame for input j
+  logic [3:0]  t_discard;                // tool T was disabled at this sample
 
+  // The enable is sampled once here. The same sample marks the grant a discard and lets it
+  // pass without credit, so a discard never reserves words and an enabled grant never skips
+  // the credit test.
   always_ff @(posedge clk) begin
+    t_discard <= ~tool_enable;
     for (int t = 0; t < 4; t++)
       for (int i = 0; i < 4; i++) begin
         t_avail[8*t + i] <= 1'b0;
         for (int b = 0; b < 4; b++)
           if (stream_bus[2*(4*t + i) +: 2] == 2'(b))
             t_avail[8*t + i] <= stream_valid[4*t + i] && bus_free_tool[b]
-                                && con_open[4*(4 + t) + b] && credit_ok[t];
+                                && con_open[4*(4 + t) + b] && (credit_ok[t] || !tool_enable[t]);
         t_avail[8*t + 4 + i] <= free_valid[4*t + i] && bus_free_tool[i]
-                                && con_open[4*(4 + t) + i] && credit_ok[t];
+                                && con_open[4*(4 + t) + i] && (credit_ok[t] || !tool_enable[t]);
         t_bus[2*(4*t + i) +: 2] <= stream_bus[2*(4*t + i) +: 2];
         t_group[4*t + i]        <= wait_group[4*t + i];
       end
@@ -255,6 +264,7 @@ module npb_xbar_sched #(
   logic [15:0] tp_sel;                   // 4T + b: tool T asks for bus b
   logic [31:0] tp_pick;                  // 8T + k: one-hot candidate
   logic [3:0]  tp_owner;                 // the pick is an owner list
+  logic [3:0]  tp_discard;               // the pick is a discard
   logic [19:0] tp_list;                  // 5T: list of the pick
   logic [15:0] rp_sel;                   // 4j + b: owner input j asks for bus b
   logic [7:0]  rp_turn;                  // 2j: the bus whose turn it is at input j
@@ -275,6 +285,7 @@ module npb_xbar_sched #(
       end
       tp_pick[8*t +: 8] <= p;
       tp_owner[t]       <= (p[3:0] & t_group[4*t +: 4]) != 4'd0 || p[7:4] != 4'd0;
+      tp_discard[t]     <= t_discard[t];
       tp_list[5*t +: 5] <= LIST_OF[5*{2'(t), p[7:4] != 4'd0, p[2] || p[3], p[1] || p[3]} +: 5];
     end
     for (int j = 0; j < 4; j++) begin
@@ -294,6 +305,7 @@ module npb_xbar_sched #(
   logic [7:0]  req_input;                // owner input asking for bus b
   logic [3:0]  granted;
   logic [3:0]  tool_granted;
+  logic [3:0]  tool_reserved;            // an enabled tool's grant, which holds its input
   logic [3:0]  input_granted;
 
   always_comb begin
@@ -330,8 +342,10 @@ module npb_xbar_sched #(
       grant[5*b +: 5] = pick;
     end
 
-    for (int t = 0; t < 4; t++)
-      tool_granted[t] = grant[1 + t] || grant[6 + t] || grant[11 + t] || grant[16 + t];
+    for (int t = 0; t < 4; t++) begin
+      tool_granted[t]  = grant[1 + t] || grant[6 + t] || grant[11 + t] || grant[16 + t];
+      tool_reserved[t] = tool_granted[t] && !tp_discard[t];
+    end
     for (int j = 0; j < 4; j++) begin
       input_granted[j] = 1'b0;
       for (int b = 0; b < 4; b++)
@@ -349,7 +363,7 @@ module npb_xbar_sched #(
     for (int j = 0; j < 4; j++)
       con_next[2*j +: 2] = COUNT_STEP[2*{con_count[2*j +: 2], input_granted[j], con_done[j], 1'b0} +: 2];
     for (int t = 0; t < 4; t++)
-      con_next[2*(4 + t) +: 2] = COUNT_STEP[2*{con_count[2*(4 + t) +: 2], tool_granted[t],
+      con_next[2*(4 + t) +: 2] = COUNT_STEP[2*{con_count[2*(4 + t) +: 2], tool_reserved[t],
                                                 con_done[4 + t], tool_cancel[t]} +: 2];
   end
 
@@ -402,6 +416,7 @@ module npb_xbar_sched #(
       for (int b = 0; b < 4; b++) begin
         grant_cond[b]         <= bus_count[2*b +: 2] != 2'd0;
         grant_owner[b]        <= (grant[5*b + 1 +: 4] & tp_owner) != 4'd0;
+        grant_discard[b]      <= (grant[5*b + 1 +: 4] & tp_discard) != 4'd0;
         grant_queue[3*b +: 3] <= {grant[5*b], grant[5*b + 3] || grant[5*b + 4],
                                   grant[5*b + 2] || grant[5*b + 4]};
         for (int n = 0; n < 5; n++)
@@ -424,7 +439,7 @@ module npb_xbar_sched #(
           end
         for (int t = 0; t < 4; t++)
           if (grant[5*b + 1 + t]) begin
-            con_bus[2*(4 + t) +: 2] <= 2'(b);
+            if (!tp_discard[t]) con_bus[2*(4 + t) +: 2] <= 2'(b);
             for (int k = 0; k < 8; k++)
               tool_mask[8*t + k] <= (tp_pick[8*t +: 8] & ((8'd1 << k) - 8'd1)) != 8'd0;
             if (!tp_owner[t]) exp_tag[5*b + t] <= ~exp_tag[5*b + t];
@@ -434,7 +449,7 @@ module npb_xbar_sched #(
         recent[4*t +: 4] <= {recent[4*t +: 3], tool_granted[t]};
       recent_input <= input_granted;
       for (int t = 0; t < 4; t++)
-        if (tool_granted[t] && tp_owner[t]) owner_wait[t] <= 1'b1;
+        if (tool_granted[t] && (tp_owner[t] || tp_discard[t])) owner_wait[t] <= 1'b1;
         else if (owner_report[t])           owner_wait[t] <= 1'b0;
     end
   end
@@ -454,7 +469,7 @@ module npb_xbar_sched #(
       beat_delay <= '0;
       for (int t = 0; t < 4; t++) reserved[10*t +: 10] <= MAX_WORDS;
     end else begin
-      granted_r <= tool_granted;
+      granted_r <= tool_reserved;
       for (int t = 0; t < 4; t++) begin
         logic [4:0] events;
         events = {granted_r[t], tool_cancel[t], tool_refund[t],
@@ -476,27 +491,56 @@ module npb_xbar_sched #(
     if (rst) begin
       stat_groups       <= '0;
       stat_owner_frames <= '0;
+      stat_discards     <= '0;
     end else begin
       stat_groups       <= '0;
       stat_owner_frames <= '0;
+      stat_discards     <= '0;
       for (int b = 0; b < 4; b++)
         for (int t = 0; t < 4; t++)
           if (rep_d0[b] && rep_tool[2*b +: 2] == 2'(t)) begin
             if (rep_d0_group_end[b] && rep_d0_sub[3*b +: 3] != 3'd4) stat_groups[t] <= 1'b1;
             if (rep_d0_frame[b]) stat_owner_frames[t] <= 1'b1;
           end
+      for (int b = 0; b < 4; b++)
+        for (int t = 0; t < 4; t++)
+          if (rep_discard[b] && rep_tool[2*b +: 2] == 2'(t)) stat_discards[t] <= 1'b1;
     end
   end
 
 `ifndef SYNTHESIS
+  // cycles since tool T last held a reservation or took a grant
+  int quiet [4];
+
+  always @(posedge clk) begin
+    for (int t = 0; t < 4; t++)
+      if (rst || credit_rst || con_count[2*(4 + t) +: 2] != 2'd0 || tool_granted[t]) quiet[t] <= 0;
+      else if (quiet[t] < 1000)                                                   quiet[t] <= quiet[t] + 1;
+  end
+
   always @(posedge clk) begin
     if (!rst)
       for (int t = 0; t < 4; t++) begin
-        int reports;
-        reports = 0;
+        int reports, frees, discards;
+        logic group_end;
+        reports   = 0;
+        frees     = 0;
+        discards  = 0;
+        group_end = 1'b0;
         for (int b = 0; b < 4; b++)
-          if (rep_d0[b] && rep_tool[2*b +: 2] == 2'(t)) reports++;
+          if (rep_tool[2*b +: 2] == 2'(t)) begin
+            if (rep_d0[b]) reports++;
+            if (rep_free[b]) frees++;
+            if (rep_discard[b]) discards++;
+            if (rep_d0[b] && rep_d0_group_end[b] && rep_d0_sub[3*b +: 3] != 3'd4) group_end = 1'b1;
+          end
         assert (reports <= 1) else $error("xbar sched: two D0 reports for tool %0d", t);
+        assert (frees <= 1 && discards <= 1) else $error("xbar sched: two discards for tool %0d", t);
+        assert (group_end_now[t] == group_end)
+          else $error("xbar sched: group end of tool %0d decoded wrongly", t);
+        // Every word reserved at the tool comes back, whatever its enable did meanwhile.
+        assert (quiet[t] < FREE_LAG + 4 || reserved[10*t +: 10] == MAX_WORDS)
+          else $error("xbar sched: tool %0d reservations not back at idle", t);
         assert (reserved[10*t +: 10] >= MAX_WORDS && reserved[10*t +: 10] <= MAX_WORDS + 10'd512)
           else $error("xbar sched: tool %0d reservations out of range", t);
         assert ($countones(rep_cancel & {rep_tool[7:6] == 2'(t), rep_tool[5:4] == 2'(t),

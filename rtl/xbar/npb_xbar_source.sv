@@ -26,6 +26,7 @@ module npb_xbar_source (
   input  logic [4:0]   grant_list,
   input  logic [2:0]   grant_dest,      // {tool input, slice}
   input  logic         grant_cond,      // decided while another transfer was outstanding
+  input  logic         grant_discard,   // the tool was disabled at the grant
   input  logic [4:0]   pop,
 
   // TRANSFER REPORTS
@@ -36,6 +37,9 @@ module npb_xbar_source (
   output logic [2:0]   rep_d0_sub,
   output logic         rep_d0_group_end,
   output logic         rep_d0_frame,
+  output logic [3:0]   rep_group_end_tool, // one-hot tool of a D0 that ended a group
+  output logic         rep_free,        // a discard grant answered
+  output logic         rep_discard,     // a frame discarded at its grant
 
   // OWNER OF THIS SLICE
   input  logic [19:0]  ol_head_valid,   // registered copy
@@ -54,7 +58,7 @@ module npb_xbar_source (
 );
 
   // QUEUES
-  logic [4:0]   q_head_valid, q_tag, q_start, q_beat_valid;
+  logic [4:0]   q_head_valid, q_tag, q_start, q_skip, q_beat_valid;
   logic [344:0] q_head;                 // queue q at [69q +: 69]
   logic [344:0] q_out;                  // queue q at [69q +: 69], zero unless streaming
 
@@ -71,6 +75,7 @@ module npb_xbar_source (
       .tag        (q_tag[q]),
       .head_word  (q_head[69*q +: 69]),
       .start      (q_start[q]),
+      .skip       (q_skip[q]),
       .pop        (pop[q]),
       .beat_valid (q_beat_valid[q]),
       .out_word   (q_out[69*q +: 69])
@@ -90,13 +95,13 @@ module npb_xbar_source (
 
   // GRANT QUEUE
   // At most two transfers are outstanding per bus, so two entries always suffice.
-  localparam int GW = 13;
+  localparam int GW = 14;
   logic [GW-1:0] fifo0, fifo1, entry, incoming;
   logic [1:0]    fifo_count;
   logic          take;
 
   assign entry    = fifo0;
-  assign incoming = {grant_owner, grant_queue, grant_list, grant_dest, grant_cond};
+  assign incoming = {grant_discard, grant_owner, grant_queue, grant_list, grant_dest, grant_cond};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,11 +116,11 @@ module npb_xbar_source (
     end
   end
 
-  logic       e_owner, e_cond;
+  logic       e_discard, e_owner, e_cond;
   logic [2:0] e_queue;
   logic [4:0] e_list;
   logic [2:0] e_dest;
-  assign {e_owner, e_queue, e_list, e_dest, e_cond} = entry;
+  assign {e_discard, e_owner, e_queue, e_list, e_dest, e_cond} = entry;
 
   // TRANSFER CONTROL
   // List L within its tool, L mod 5, as a table
@@ -128,6 +133,7 @@ module npb_xbar_source (
   localparam logic [1:0] ACT_IDLE = 2'd0, ACT_QUEUE = 2'd1, ACT_OWNER = 2'd2;
 
   logic [1:0]  act;
+  logic        act_discard;      // an owner frame read out and dropped here
   logic [1:0]  act_tool;
   logic [4:0]  act_list;
   logic [2:0]  act_dest;
@@ -156,21 +162,25 @@ module npb_xbar_source (
   // A queue frame ends when its last beat is in the queue's output register. Only the
   // streaming queue has a non-zero output, so the end needs no select. The next queue frame
   // is taken in that cycle, so its D0 follows after one idle cycle. An owner grant waits for
-  // the idle state, because its check needs the group end of the transfer before it.
+  // the idle state, because its check needs the group end of the transfer before it. A
+  // discard waits for it too, so that its report never meets the end of a transfer.
   logic queue_last;
   assign queue_last = act == ACT_QUEUE && (q_out[65] || q_out[134] || q_out[203] || q_out[272]
                                            || q_out[341]);
 
-  assign take = fifo_count != 2'd0 && (act == ACT_IDLE || (queue_last && !e_owner));
+  assign take = fifo_count != 2'd0 && (act == ACT_IDLE || (queue_last && !e_owner && !e_discard));
 
   // A grant decided behind an owner transfer of the same list is void when that transfer
   // ended the group, and so is one whose list has emptied meanwhile.
   assign owner_ok = ol_head_valid[e_list] && !(e_cond && prev_group_end && prev_list == e_list);
 
-  // The queue starts a cycle after the take, so its RAM enable comes from a register.
+  // The queue starts a cycle after the take, so its RAM enable comes from a register. A
+  // discarded queue frame is skipped whole in one cycle.
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 5; q++)
-      q_start[q] <= !rst && take && !e_owner && e_queue == 3'(q);
+    for (int q = 0; q < 5; q++) begin
+      q_start[q] <= !rst && take && !e_owner && !e_discard && e_queue == 3'(q);
+      q_skip[q]  <= !rst && take && !e_owner && e_discard && e_queue == 3'(q);
+    end
   end
 
   logic owner_beat;
@@ -188,10 +198,17 @@ module npb_xbar_source (
       rep_done       <= 1'b0;
       rep_cancel     <= 1'b0;
       rep_d0         <= 1'b0;
+      rep_free       <= 1'b0;
+      rep_discard    <= 1'b0;
+      rep_group_end_tool <= '0;
+      act_discard    <= 1'b0;
     end else begin
-      rep_done   <= 1'b0;
-      rep_cancel <= 1'b0;
-      rep_d0     <= 1'b0;
+      rep_done    <= 1'b0;
+      rep_cancel  <= 1'b0;
+      rep_d0      <= 1'b0;
+      rep_free    <= 1'b0;
+      rep_discard <= 1'b0;
+      rep_group_end_tool <= '0;
 
       // Transfer ends
       if (queue_last || (owner_beat && oo_eop_r)) begin
@@ -200,8 +217,13 @@ module npb_xbar_source (
       end
       if (owner_beat && oo_sop_r) begin
         rep_d0         <= 1'b1;
+        rep_free       <= act_discard;
+        rep_discard    <= act_discard && oo_word_r[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO]
+                                         != npb_pkg::KIND_GROUP_MARK;
         prev_group_end <= oo_word_r[npb_pkg::D0_GROUP_END];
         prev_list      <= act_list;
+        if (oo_word_r[npb_pkg::D0_GROUP_END] && SUB_OF[3*act_list +: 3] != 3'd4)
+          rep_group_end_tool <= 4'd1 << act_tool;
       end
 
       // Next transfer
@@ -210,13 +232,21 @@ module npb_xbar_source (
         act_list       <= e_list;
         act_dest       <= e_dest;
         prev_group_end <= 1'b0;
-        if (!e_owner) begin
+        act_discard    <= e_discard;
+        // A discard grant reserved no credit, so its void grant is no cancel.
+        if (!e_owner && e_discard) begin
+          act         <= ACT_IDLE;
+          rep_done    <= 1'b1;
+          rep_free    <= 1'b1;
+          rep_discard <= 1'b1;
+        end else if (!e_owner) begin
           act <= ACT_QUEUE;
         end else if (owner_ok) begin
           act      <= ACT_OWNER;
         end else begin
           act        <= ACT_IDLE;
-          rep_cancel <= 1'b1;
+          rep_cancel <= !e_discard;
+          rep_free   <= e_discard;
           rep_done   <= 1'b1;
         end
       end
@@ -240,7 +270,7 @@ module npb_xbar_source (
 
   always_ff @(posedge clk) begin
     if (rst) bus_valid <= 1'b0;
-    else     bus_valid <= owner_beat || |q_beat_valid;
+    else     bus_valid <= (owner_beat && !act_discard) || |q_beat_valid;
     bus_word <= word_mux;
     bus_dest <= act_dest;
   end
@@ -254,6 +284,8 @@ module npb_xbar_source (
         else $error("xbar source: queue started without a head");
       assert ((pop & ~q_head_valid) == '0)
         else $error("xbar source: pop without a head");
+      assert ((q_skip & ~q_head_valid) == '0)
+        else $error("xbar source: skip without a head");
       assert (!(oo_valid_r && act != ACT_OWNER))
         else $error("xbar source: owner stream without a grant");
       assert ($countones(q_beat_valid) + int'(owner_beat) <= 1)

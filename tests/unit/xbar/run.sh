@@ -38,6 +38,9 @@ run random_3 random +seed=3 +frames=600 +write_lag=4
 run line line +frames=2000
 run skew_2 skew +frames=300 +owner_latency=2
 run skew_8 skew +frames=300 +owner_latency=8
+run disable_1 disable +seed=1 +frames=800
+run disable_2 disable +seed=2 +frames=800 +owner_latency=8
+run flood flood +seed=3
 
 echo "xbar: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -39,7 +39,8 @@ module tb_xbar;
   logic [255:0] ti_data;
   logic [11:0]  ti_bytes;
   logic [39:0]  tx_free;
-  logic [3:0]   stat_groups, stat_owner_frames;
+  logic [3:0]   stat_groups, stat_owner_frames, stat_discards;
+  logic [3:0]   tool_enable = 4'hF;
 
   npb_xbar dut (
     .clk (clk), .rst (rst), .ready (ready),
@@ -52,8 +53,9 @@ module tb_xbar;
     .oo_valid (oo_valid), .oo_data (oo_data), .oo_sop (oo_sop), .oo_eop (oo_eop),
     .oo_bytes (oo_bytes),
     .ti_valid (ti_valid), .ti_data (ti_data), .ti_sop (ti_sop), .ti_eop (ti_eop),
-    .ti_bytes (ti_bytes), .tx_free (tx_free),
-    .sched_stat_groups (stat_groups), .sched_stat_owner_frames (stat_owner_frames)
+    .ti_bytes (ti_bytes), .tx_free (tx_free), .tool_enable (tool_enable),
+    .sched_stat_groups (stat_groups), .sched_stat_owner_frames (stat_owner_frames),
+    .sched_stat_discards (stat_discards)
   );
 
   // FRAME IDENTITY
@@ -347,13 +349,15 @@ module tb_xbar;
   int     mac_freed[4];
   longint words_written[4], words_read[4];
   longint written_at[4][$], read_at[4][$];
-  int     groups_counted[4], owner_frames_counted[4];
+  int     groups_counted[4], owner_frames_counted[4], discards_counted[4];
+  bit     tx_stall[4];                 // tx_free held at zero
 
   always @(negedge clk) begin
     for (int t = 0; t < 4; t++) begin
       if (!rst) begin
         groups_counted[t]       += int'(stat_groups[t]);
         owner_frames_counted[t] += int'(stat_owner_frames[t]);
+        discards_counted[t]     += int'(stat_discards[t]);
       end
 
       if (!rst && ti_beat[t] > 0 && !ti_valid[t]) begin
@@ -451,7 +455,7 @@ module tb_xbar;
       read_at[t].push_back(words_read[t]);
       while (written_at[t].size() > write_lag + 1) void'(written_at[t].pop_front());
       while (read_at[t].size() > read_lag + 1) void'(read_at[t].pop_front());
-      tx_free[10*t +: 10] <= rst ? 10'd0
+      tx_free[10*t +: 10] <= rst || tx_stall[t] ? 10'd0
                              : 10'(TX_WORDS - int'(written_at[t][0] - read_at[t][0]));
     end
   end
@@ -574,6 +578,75 @@ module tb_xbar;
       end
   endtask
 
+  // Random traffic while one tool at a time is disabled for a while and enabled again.
+  bit toggling = 1'b0;
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (toggling && $urandom_range(0, 999) == 0) begin
+        int t;
+        t = $urandom_range(0, 3);
+        tool_enable[t] = 1'b0;
+        repeat ($urandom_range(200, 3000)) @(negedge clk);
+        tool_enable[t] = 1'b1;
+      end
+    end
+  end
+
+  // Tool 2 stalled while every source fills its queue for tool 2 with minimum frames and
+  // owner 1 gathers free entries and a group for it, then tool 2 disabled: all of it goes at
+  // the grant. Then tool 2 enabled again for a second round that must be delivered.
+  int flood_frames = 0;
+  longint disabled_at = 0;
+
+  task automatic flood_traffic();
+    for (int i = 0; i < 4; i++)
+      while (pq_free[50*i + 20 +: 10] >= 10'd9 + 10'(9 * parser_fifo[i].size())) begin
+        int id;
+        id = make_id(T_QUEUE, i, 0, 2);
+        exp_tool_queue[2][i].push_back(id);
+        queue_frame(i, 2, 0, id, 64, 2, 0);
+        flood_frames++;
+      end
+    for (int n = 0; n < 20; n++) begin
+      int id;
+      id = make_id(T_FREE, 0, 1, 2);
+      exp_tool_free[2][1].push_back(id);
+      add_entry(1, 5*2 + 4, id, 64, 1'b0, 0, 0);
+      flood_frames++;
+    end
+    placeholder(3, 2, 1);
+    while (parser_fifo[0].size() + parser_fifo[1].size() + parser_fifo[2].size()
+           + parser_fifo[3].size() > 0) @(negedge clk);
+    repeat (100) @(negedge clk);
+    if (delivered_tool[2] != 0 || discarded[2] != 0)
+      fail($sformatf("flood: tool 2 took %0d frames while stalled, %0d discarded",
+                     delivered_tool[2], discarded[2]));
+    tool_enable[2] = 1'b0;
+    disabled_at = cycle;
+    begin
+      longint limit;
+      limit = cycle + 20000;
+      while (outstanding_expected() > 0 && cycle < limit) @(negedge clk);
+    end
+    repeat (50) @(negedge clk);
+    $display("flood: %0d frames for tool 2, %0d discarded, %0d strobes, %0d marks, in %0d cycles",
+             flood_frames, discarded[2], discards_counted[2], discarded_marks,
+             last_discard - disabled_at);
+    if (discarded[2] < flood_frames)
+      fail($sformatf("flood: %0d of %0d frames discarded", discarded[2], flood_frames));
+    for (int i = 0; i < 4; i++)
+      if (pq_free[50*i + 20 +: 10] != 10'd512)
+        fail($sformatf("flood: source %0d queue 2 keeps %0d words", i,
+                       512 - int'(pq_free[50*i + 20 +: 10])));
+    check_idle("flood, disabled");
+    tx_stall[2]    = 1'b0;
+    tool_enable[2] = 1'b1;
+    frames_per_source = 100;
+    random_traffic();
+  endtask
+
   // SOURCE BUS SWITCHES
   // A source takes the next queue frame in the cycle of the last beat, so the next D0 follows
   // the last beat two cycles later.
@@ -603,6 +676,75 @@ module tb_xbar;
       end
     end
   end
+
+  // DISCARDS
+  // A frame discarded at its grant is taken off the expected order where the source drops
+  // it: a queue frame at its skip, an owner frame at its D0. It must be the next one of its
+  // stream and belong to a tool that has been disabled at some time, and the frames are
+  // counted against the scheduler's strobes at the end.
+  int discarded[4];
+  int discarded_marks = 0;
+  longint last_discard = 0;
+  bit disabled_seen[4];                // tool T has been disabled
+
+  always @(posedge clk) begin
+    for (int t = 0; t < 4; t++)
+      if (!tool_enable[t]) disabled_seen[t] = 1'b1;
+  end
+
+  task automatic take_discard(int id, string where);
+    int kind, source, owner, tool;
+    kind   = id >>> 30 & 3;
+    source = id >> 28 & 3;
+    owner  = id >> 26 & 3;
+    tool   = id >> 24 & 3;
+    if (!disabled_seen[tool])
+      fail($sformatf("%s: frame %h of enabled tool %0d discarded", where, id, tool));
+    if (kind == T_FREE) begin
+      if (exp_tool_free[tool][owner].size() == 0 || exp_tool_free[tool][owner][0] != id)
+        fail($sformatf("%s: discarded free entry %h out of order", where, id));
+      else
+        void'(exp_tool_free[tool][owner].pop_front());
+    end else begin
+      if (exp_tool_queue[tool][source].size() == 0 || exp_tool_queue[tool][source][0] != id)
+        fail($sformatf("%s: discarded frame %h out of order", where, id));
+      else
+        void'(exp_tool_queue[tool][source].pop_front());
+    end
+    discarded[tool]++;
+    last_discard = cycle;
+  endtask
+
+  for (genvar i = 0; i < 4; i++) begin : g_discard
+    always @(posedge clk) begin
+      if (!rst) begin
+        for (int q = 0; q < 4; q++)
+          if (dut.g_source[i].source.q_skip[q])
+            take_discard(int'(dut.g_source[i].source.q_head[69*q +: 32]),
+                         $sformatf("source %0d queue %0d", i, q));
+        if (dut.g_source[i].source.owner_beat && dut.g_source[i].source.oo_sop_r
+            && dut.g_source[i].source.act_discard) begin
+          if (dut.g_source[i].source.oo_word_r[63:62] == 2'd3) discarded_marks++;
+          else take_discard(int'(dut.g_source[i].source.oo_word_r[31:0]),
+                            $sformatf("source %0d owner stream", i));
+        end
+      end
+    end
+  end
+
+  // Every tool's reservation back at one largest frame, and its transmit FIFO empty once the
+  // MAC model has sent what it holds.
+  task automatic check_idle(string what);
+    while (fifo_used[0] + fifo_used[1] + fifo_used[2] + fifo_used[3] > 0) @(negedge clk);
+    repeat (read_lag + write_lag + 4) @(negedge clk);
+    for (int t = 0; t < 4; t++) begin
+      if (dut.sched.reserved[10*t +: 10] != 10'd250)
+        fail($sformatf("%s: tool %0d reservation %0d words, not 250 at idle", what, t,
+                       dut.sched.reserved[10*t +: 10]));
+      if (!tx_stall[t] && tx_free[10*t +: 10] != 10'(TX_WORDS))
+        fail($sformatf("%s: tool %0d tx_free %0d at idle", what, t, tx_free[10*t +: 10]));
+    end
+  endtask
 
   // WATCHDOG
   longint max_cycles;
@@ -645,6 +787,7 @@ module tb_xbar;
     oo_valid = '0; oo_sop = '0; oo_eop = '0; oo_bytes = '0; oo_data = '0;
     ol_head_valid = '0; ol_head_words = '0; tx_free = '0;
 
+    tx_stall[2] = test == "flood";
     repeat (10) @(negedge clk);
     rst = 1'b0;
     wait (ready);
@@ -655,6 +798,13 @@ module tb_xbar;
       "random": random_traffic();
       "line":   line_rate_traffic();
       "skew":   skew_traffic();
+      "disable": begin
+        toggling = 1'b1;
+        random_traffic();
+        toggling = 1'b0;
+        tool_enable = 4'hF;
+      end
+      "flood":  flood_traffic();
       default:  fail({"unknown test ", test});
     endcase
     stop = cycle;
@@ -678,6 +828,11 @@ module tb_xbar;
                        owner_frames_counted[t], owner_frames_sent[t]));
     end
     if (parser_drops > 0) fail($sformatf("%0d frames found their queue full", parser_drops));
+    for (int t = 0; t < 4; t++)
+      if (discards_counted[t] != discarded[t])
+        fail($sformatf("tool %0d: %0d discard strobes for %0d frames discarded", t,
+                       discards_counted[t], discarded[t]));
+    check_idle("end");
 
     // Rate checks: the fabric keeps pace with the offered load, so the last frame leaves
     // shortly after the last one is offered and no backlog builds anywhere.
@@ -718,6 +873,11 @@ module tb_xbar;
                stop - start, skew_released);
     if (test == "random")
       $display("random: %0d switches between queue frames at a last beat", queue_switches);
+    if (test == "disable" || test == "flood")
+      $display("%s: discarded at the grant %0d %0d %0d %0d frames and %0d marks", test,
+               discarded[0], discarded[1], discarded[2], discarded[3], discarded_marks);
+    if (test == "disable" && discarded[0] + discarded[1] + discarded[2] + discarded[3] == 0)
+      fail("disable: no frame was discarded at a grant");
     $display("%s: %s, %0d errors", test, errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
   end
