@@ -131,7 +131,9 @@ tool 3 disabled, 148 of tool 3's 1,148 grants on owner 0's bus were cancelled th
 three in four of its group ends, and parsers 0 and 3 lost 2 and 44 fragments at admission.
 With the hold that run is lossless and tool 3 takes its 1,000 frames in 1,000 grants. The
 hold ends with the D0, so a tool still queues a second frame behind a running owner
-transfer.
+transfer. A discard grant (see Discard grants) holds its tool the same way until the source
+reports it, whether queue frame, owner frame, mark or void grant, so one tool's discard
+reports come one at a time.
 
 Tool scheduler state
 --------------------
@@ -162,11 +164,42 @@ still streaming, the source checks it once more before issuing it, and cancels i
 A cancel returns the reservations. A group mark is granted like a frame, holds the tool input
 for its single beat and is dropped there, so it never reaches ``ti_*``.
 
+Discard grants
+--------------
+
+The allocator samples each tool's ``CONTROL`` enable bit, through two registers from the
+host block, once a cycle at the availability step. A tool whose sample reads clear is
+available without the credit test, and its pick and grant carry ``grant_discard``. That one
+sample decides both, so a discard never reserves words and an enabled grant never skips the
+test. A discard grant reserves no transmit FIFO credit and no tool input, and takes a bus
+slot only until the source reports it.
+
+The source takes a discard grant only when its bus is idle, so that its report never meets
+the end of another transfer.
+
+* A queue frame is skipped in one cycle. The queue reads the frame's size from the head's D0
+  while the head waits, moves its read pointer past the frame and frees its words. The
+  source reports ``rep_done``, ``rep_free`` and ``rep_discard`` in the cycle after the take.
+* An owner grant is issued to the owner as usual, so the owner's lists, groups and marks
+  move exactly as for a transfer, and the owner streams the frame from its cells. The
+  source keeps the beats off the bus, reports the D0 as usual with ``rep_free`` and, for a
+  frame, ``rep_discard``, and reports ``rep_done`` at the ``eop``. The cells come back as
+  the owner reads them, so such a frame still takes the owner's read time, but no bus or
+  tool input time.
+* A void discard grant (list empty or its group ended) reports ``rep_done`` and
+  ``rep_free`` but not ``rep_cancel``, because it reserved nothing.
+
+``sched_stat_discards[T]`` pulses once for each frame of tool T discarded at the grant. A
+tool with its enable clear takes a grant at most every five cycles, more often than the
+statistics block's bound for one strobe, so the pulse goes on a strobe of its own (interface
+note, Counter sources). A frame granted while the bit was set is still discarded at the
+tool port if the bit is clear when its D0 arrives, and counted there.
+
 Transmit FIFO credit
 --------------------
 
-Each tool grant reserves 250 words, the largest frame, because the allocator sees no word
-counts. When the frame's D0 reaches the tool input, the difference to ``ceil(L/8)`` is
+Each grant of an enabled tool reserves 250 words, the largest frame, because the allocator
+sees no word counts. When the frame's D0 reaches the tool input, the difference to ``ceil(L/8)`` is
 returned (all 250 for a mark), and each data word written on ``ti_*`` is returned as it
 passes. The tool input reports ``L/8`` rounded down and whether ``L`` has tail bytes, and the
 allocator forms the change from a table of the events and one addition. The count starts at
@@ -180,6 +213,8 @@ cycles after a grant.
 
 The return of a written word is delayed by ``FREE_LAG`` (3) cycles after the tool input's
 report, so ``tx_free`` may show a written word up to four cycles late without an overrun.
+A simulation assertion checks that the count is back at 250 once a tool has had no
+reservation and no grant for ``FREE_LAG`` + 4 cycles.
 
 ``ol_head_words`` is not used.
 
@@ -188,8 +223,10 @@ Statistics
 
 ``sched_stat_groups[T]`` pulses once for each placeholder group of tool T whose end has been
 streamed (counter 6, TX_GROUPS), and ``sched_stat_owner_frames[T]`` once for each frame, not
-mark, that an owner streams to tool T (counter 7, TX_OWNER_FRAMES). Streams to one tool hold
-its input one at a time, so at most one pulse per tool and cycle is needed.
+mark, that an owner streams to tool T (counter 7, TX_OWNER_FRAMES), discards included.
+Streams to one tool hold its input one at a time, and discards hold the tool until they are
+reported, so at most one pulse per tool and cycle is needed. ``sched_stat_discards`` is
+described under Discard grants.
 
 Block RAM
 ---------

@@ -258,9 +258,22 @@ n    Tool port (units 12 to 15)      Meaning
 6    TX_GROUPS                       placeholder groups served
 7    TX_OWNER_FRAMES                 frames that came from an owner
 8    TX_ABORTS                       frames ended with TX_ER by a ``core_clk`` reset
-9    TX_DISABLED_DISCARDS            frames discarded because the tool port was disabled
-                                     in ``CONTROL`` when their D0 arrived
+9    TX_DISABLED_DISCARDS            frames discarded because the tool was disabled in
+                                     ``CONTROL`` at their grant or when their D0 arrived
 ===  ==============================  ===================================================
+
+``TX_DISABLED_DISCARDS`` counts each frame once, wherever it was discarded, and never a
+group mark. The crossbar samples the enable bit at each grant, two registers behind the
+register block. A frame granted while the bit reads clear is discarded at the grant, and
+one granted while it reads set is sent whole, unless the bit is clear when its D0 reaches
+the tool port, which then discards it whole. So after a write that clears the bit, the
+frames already granted to the tool, at most one per bus and source plus those waiting at
+the tool port, may still be sent. After a write that sets it, the frames granted as
+discards in the few cycles before the write are still discarded, and the first frame
+granted after the sample is sent. One tool's discards at the grant come at most once every
+five cycles (245 in 1,873 cycles in the crossbar unit testbench's ``flood`` test), and are
+counted however fast they come. ``TX_FRAMES`` plus ``TX_DISABLED_DISCARDS`` equals the
+frames routed to the tool, once its traffic has settled.
 
 Counter sources
 ~~~~~~~~~~~~~~~
@@ -270,7 +283,9 @@ vector ``stat_event`` and, for counters 1 of the receive MAC and the tool port, 
 ``stat_bytes`` amount valid with ``stat_event[1]``. Every other strobe adds one. Events born
 in another clock domain are carried across by the unit that sees them. A strobe may fire in
 any cycle, but at most 30 times in any 201 cycles (once per 6.7 cycles on average), and a
-byte amount is at most 2,000 from a receive MAC and 2,004 from a tool port.
+byte amount is at most 2,000 from a receive MAC and 2,004 from a tool port. Strobe 11 of a
+tool port is the exception. It carries the crossbar's discards at the grant for that tool,
+may fire in every cycle, and is added into counter 9 (``TX_DISABLED_DISCARDS``).
 
 Internal streams
 ----------------

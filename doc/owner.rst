@@ -479,6 +479,15 @@ two cycles later, before the cell's last word, and the cell is freed after its l
 read. The frame's cells are returned to its source's pool (or free the reserve) after its
 last cell.
 
+A grant of a disabled tool is a discard grant, but the owner does not see the difference.
+The grant, the list update, the group close and the mark are the same, and the streamer
+reads the frame and frees its cells as above. The crossbar source keeps the beats off its
+bus (crossbar note, Discard grants). So a discarded frame costs the owner its read time, one
+cycle per word, and its cells come back at the same time as for a sent frame, but it takes
+no time on the bus or at the tool input. Freeing a frame's cells without reading its words
+would need the frame's last cell in its entry, to splice the chain onto the free stack, and
+is not done.
+
 Timers, reclaim and expiry
 --------------------------
 

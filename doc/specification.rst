@@ -485,23 +485,37 @@ port reaches 1 Gb/s at ``tx_clk``. TX_ER is never asserted in normal operation.
 ``TX_FRAMES``, ``TX_BYTES`` (FCS included) and the three flag counters count a frame when
 its last byte has left.
 
-A tool port whose enable bit in ``CONTROL`` is clear discards its frames:
+A tool whose enable bit in ``CONTROL`` is clear has its frames discarded, and the crossbar
+does most of it:
 
-* It takes each frame from the crossbar as usual and writes none of it into the transmit
-  FIFO. ``tx_free`` does not move, so to the crossbar the frame looks written and sent at
-  once, and the port never holds back the crossbar, the owners or the other tools.
-* The bit is sampled when a frame's D0 reaches the port, a few cycles after the host's
-  write. A frame is sent whole or discarded whole, and a change in mid-frame applies from
-  the next frame. Frames already in the transmit FIFO are still sent.
-* Each discarded frame is counted once in ``TX_DISABLED_DISCARDS`` and in none of the
-  transmit counters. Placeholders, groups and owner releases are not changed, so
-  ``TX_GROUPS`` and ``TX_OWNER_FRAMES`` count as for an enabled port, and owner cells
-  free as the frames are streamed.
+* The tool's scheduler still picks and grants frames in the usual order, but a grant made
+  while the bit reads clear is a discard grant. It reserves no transmit FIFO words, skips
+  the ``tx_free`` test and does not hold the tool input. The source that holds the frame
+  drops it and reports it done, so placeholders, groups and marks move as for a sent frame,
+  and ``TX_GROUPS`` and ``TX_OWNER_FRAMES`` count as for an enabled tool.
+* A release queue frame is dropped whole in one cycle and its queue words are free at
+  once. An owner frame is read from its cells at one word a cycle as for a transfer, its
+  cells freed as they are read, but its beats stop at the source and never reach the bus.
+* The bit is sampled once per grant, and that sample decides both the discard and the
+  credit. A frame granted while the bit was set is sent whole, or, when the bit is clear
+  by the time its D0 reaches the port, discarded whole at the port, which writes none of it
+  into the transmit FIFO and leaves ``tx_free`` alone. Frames already in the transmit FIFO
+  are still sent.
+* Each discarded frame, at the grant or at the port, is counted once in
+  ``TX_DISABLED_DISCARDS`` and in none of the transmit counters. A mark is not counted.
 
-Which frames near a write of the bit are sent depends on how many frames wait for that
-tool in the crossbar and the transmit FIFO. A test keeps that tool's frames clear of the
-write by more than the tool's largest backlog, or checks it by conservation
-(``TX_FRAMES`` plus ``TX_DISABLED_DISCARDS`` against the frames routed to the tool).
+One tool's discard grants come at most one every five cycles, because the scheduler holds
+the tool until the source has answered the previous one. The statistics block counts them
+on a strobe of their own with an 8-bit accumulator, which follows one event a cycle, and
+adds them into ``TX_DISABLED_DISCARDS`` with the port discards (Statistics).
+
+Which frames near a write of the bit are sent depends on how many frames of that tool
+were granted before the write and still wait at the owners, on the buses and in the
+transmit FIFO. A test keeps that tool's frames clear of the write by more than the tool's
+largest backlog, or checks it by conservation (``TX_FRAMES`` plus
+``TX_DISABLED_DISCARDS`` against the frames routed to the tool). After a disable and an
+enable in traffic every reservation has come back, so ``tx_free`` and the scheduler's
+reserved count return to their idle values, which a simulation assertion checks.
 
 TXC is forwarded by an ODDRX1F cell, edge-aligned with TXD and TX_CTL, and the PHY adds
 the delay.
@@ -591,7 +605,10 @@ steps an accumulator of its own in the cycle it is raised, so events of all unit
 cycle are all kept, and a scan drains each accumulator into the RAM at least every 193
 cycles. A count read by the host may miss the events of the last 200 cycles (2.2 us),
 and a test reads counters only after the traffic has settled. Every unit may raise each
-strobe up to 30 times in any 193 cycles, far above its needs. Reading a low word returns
+strobe up to 30 times in any 193 cycles, far above its needs, except a tool's discards
+at the grant, which can come every five cycles. They have a strobe of their own that
+steps an 8-bit binary accumulator, which keeps up to 255 events between drains, and each
+drain adds them into ``TX_DISABLED_DISCARDS``. Reading a low word returns
 bits 31:0 and latches bits 47:32 for the following read of the high word. Counters are
 zeroed by the sweep after a ``core_clk`` reset and are not otherwise cleared.
 
@@ -870,8 +887,8 @@ tool port                  frames in the transmit FIFO at a tx_clk reset   TX_RE
                                                                            0x028A + 0x20k
 tool port                  frame cut by a ``core_clk`` reset, ended with   TX_ABORTS, 0x0290 + 0x20k
                            TX_ER
-tool port                  tool disabled in ``CONTROL`` when the frame's   TX_DISABLED_DISCARDS,
-                           D0 arrived                                      0x0292 + 0x20k
+tool port, crossbar        tool disabled in ``CONTROL`` at the frame's     TX_DISABLED_DISCARDS,
+                           grant or when its D0 arrived                    0x0292 + 0x20k
 =========================  ==============================================  =========================
 
 Without resets and clock losses, conservation holds:
@@ -1059,9 +1076,11 @@ Configuration changes in traffic
   ones. ``TINY_THRESHOLD`` applies to the frames parsed after the write.
 * A tap disabled in ``CONTROL`` drops whole frames from the next frame on
   (``RX_FIFO_DROPS``).
-* A tool disabled in ``CONTROL`` discards whole frames from the next D0 that reaches its
-  port (``TX_DISABLED_DISCARDS``), and sends them again from the next D0 after it is
-  enabled (Tool scheduler and transmit MAC).
+* A tool disabled in ``CONTROL`` has its frames discarded whole from the next grant on,
+  and the frames granted before the write from the next D0 that reaches its port
+  (``TX_DISABLED_DISCARDS``). After it is enabled, frames are sent again from the next grant
+  on. Frames granted as discards before the write are still discarded (Tool scheduler
+  and transmit MAC).
 * The tag registers are shadow copies. A commit makes them active with the key and map,
   and every tool applies them from the first frame whose preamble starts after they have
   crossed to its ``tx_clk``, within 2 us of ``cfg_commit``. Each frame carries one whole

@@ -598,7 +598,7 @@ class Broker:
         output.sent = self._tagged(tool, tap, data, time)
         certain = not output.optional
         if not self.tool_enable >> tool & 1:
-            # the crossbar still streams the frame, and the tool port drops it
+            # the crossbar discards the frame at its grant, or the tool port drops it
             output.discarded = True
             self.discarded.append(output)
             self.counters.add("tool", tool, "TX_DISABLED_DISCARDS", certain=certain)

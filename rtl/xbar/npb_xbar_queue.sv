@@ -77,11 +77,14 @@ module npb_xbar_queue (
     if (ren) ram_addr <= raddr;
   end
 
-  // The head's size is taken from its D0 while it waits, a cycle before any grant can reach
-  // it, so a skip adds a register to the read pointer.
+  // The head's size is taken from its D0 in two registered steps while it waits, several
+  // cycles before any grant can reach it, so a skip adds a register to the read pointer and
+  // the slow RAM output still feeds only registers.
+  logic [10:0] head_length;
+
   always_ff @(posedge clk) begin
-    head_words <= 10'd1 + 10'(ram_word[npb_pkg::D0_LENGTH_LO + 3 +: 8])
-                  + 10'(|ram_word[npb_pkg::D0_LENGTH_LO +: 3]);
+    head_length <= ram_word[npb_pkg::D0_LENGTH_LO +: 11];
+    head_words  <= 10'd1 + 10'(head_length[10:3]) + 10'(|head_length[2:0]);
   end
 
   always_ff @(posedge clk) begin
