@@ -94,14 +94,23 @@ module npb_xbar_source (
   end
 
   // GRANT QUEUE
-  // At most two transfers are outstanding per bus, so two entries always suffice.
-  localparam int GW = 14;
+  // At most two transfers are outstanding per bus, so two entries always suffice. An entry
+  // carries its list within the tool, so that no table follows the take.
+  // list L within its tool, L mod 5
+  function automatic logic [95:0] sub_table();
+    for (int n = 0; n < 32; n++) sub_table[3*n +: 3] = 3'(n % 5);
+  endfunction
+
+  localparam logic [95:0] SUB_OF = sub_table();
+
+  localparam int GW = 18;
   logic [GW-1:0] fifo0, fifo1, entry, incoming;
   logic [1:0]    fifo_count;
   logic          take;
 
   assign entry    = fifo0;
-  assign incoming = {grant_discard, grant_owner, grant_queue, grant_list, grant_dest, grant_cond};
+  assign incoming = {SUB_OF[3*grant_list +: 3], !grant_owner && !grant_discard, grant_discard,
+                     grant_owner, grant_queue, grant_list, grant_dest, grant_cond};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -116,26 +125,21 @@ module npb_xbar_source (
     end
   end
 
-  logic       e_discard, e_owner, e_cond;
+  logic       e_stream, e_discard, e_owner, e_cond;   // e_stream: a queue frame to send
   logic [2:0] e_queue;
+  logic [2:0] e_sub;
   logic [4:0] e_list;
   logic [2:0] e_dest;
-  assign {e_discard, e_owner, e_queue, e_list, e_dest, e_cond} = entry;
+  assign {e_sub, e_stream, e_discard, e_owner, e_queue, e_list, e_dest, e_cond} = entry;
 
   // TRANSFER CONTROL
-  // List L within its tool, L mod 5, as a table
-  function automatic logic [95:0] sub_table();
-    for (int n = 0; n < 32; n++) sub_table[3*n +: 3] = 3'(n % 5);
-  endfunction
-
-  localparam logic [95:0] SUB_OF = sub_table();
-
   localparam logic [1:0] ACT_IDLE = 2'd0, ACT_QUEUE = 2'd1, ACT_OWNER = 2'd2;
 
   logic [1:0]  act;
   logic        act_discard;      // an owner frame read out and dropped here
   logic [1:0]  act_tool;
   logic [4:0]  act_list;
+  logic [2:0]  act_sub;
   logic [2:0]  act_dest;
   logic        prev_group_end;   // the previous transfer ended a group
   logic [4:0]  prev_list;
@@ -168,7 +172,7 @@ module npb_xbar_source (
   assign queue_last = act == ACT_QUEUE && (q_out[65] || q_out[134] || q_out[203] || q_out[272]
                                            || q_out[341]);
 
-  assign take = fifo_count != 2'd0 && (act == ACT_IDLE || (queue_last && !e_owner && !e_discard));
+  assign take = fifo_count != 2'd0 && (act == ACT_IDLE || (queue_last && e_stream));
 
   // A grant decided behind an owner transfer of the same list is void when that transfer
   // ended the group, and so is one whose list has emptied meanwhile.
@@ -178,7 +182,7 @@ module npb_xbar_source (
   // discarded queue frame is skipped whole in one cycle.
   always_ff @(posedge clk) begin
     for (int q = 0; q < 5; q++) begin
-      q_start[q] <= !rst && take && !e_owner && !e_discard && e_queue == 3'(q);
+      q_start[q] <= !rst && take && e_stream && e_queue == 3'(q);
       q_skip[q]  <= !rst && take && !e_owner && e_discard && e_queue == 3'(q);
     end
   end
@@ -222,7 +226,7 @@ module npb_xbar_source (
                                          != npb_pkg::KIND_GROUP_MARK;
         prev_group_end <= oo_word_r[npb_pkg::D0_GROUP_END];
         prev_list      <= act_list;
-        if (oo_word_r[npb_pkg::D0_GROUP_END] && SUB_OF[3*act_list +: 3] != 3'd4)
+        if (oo_word_r[npb_pkg::D0_GROUP_END] && act_sub != 3'd4)
           rep_group_end_tool <= 4'd1 << act_tool;
       end
 
@@ -230,6 +234,7 @@ module npb_xbar_source (
       if (take) begin
         act_tool       <= e_queue[1:0];
         act_list       <= e_list;
+        act_sub        <= e_sub;
         act_dest       <= e_dest;
         prev_group_end <= 1'b0;
         act_discard    <= e_discard;
@@ -253,7 +258,7 @@ module npb_xbar_source (
     end
 
     rep_tool         <= take ? e_queue[1:0] : act_tool;
-    rep_d0_sub       <= SUB_OF[3*act_list +: 3];
+    rep_d0_sub       <= act_sub;
     rep_d0_group_end <= oo_word_r[npb_pkg::D0_GROUP_END];
     rep_d0_frame     <= oo_word_r[npb_pkg::D0_KIND_HI:npb_pkg::D0_KIND_LO] != npb_pkg::KIND_GROUP_MARK;
   end
