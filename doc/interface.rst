@@ -267,12 +267,12 @@ group mark. The crossbar samples the enable bit at each grant, two registers beh
 register block. A frame granted while the bit reads clear is discarded at the grant, and
 one granted while it reads set is sent whole, unless the bit is clear when its D0 reaches
 the tool port, which then discards it whole. So after a write that clears the bit, the
-frames already granted to the tool, at most one per bus and source plus those waiting at
-the tool port, may still be sent. After a write that sets it, the frames granted as
-discards in the few cycles before the write are still discarded, and the first frame
-granted after the sample is sent. One tool's discards at the grant come at most once every
-five cycles (245 in 1,873 cycles in the crossbar unit testbench's ``flood`` test), and are
-counted however fast they come. ``TX_FRAMES`` plus ``TX_DISABLED_DISCARDS`` equals the
+frames in the transmit FIFO are sent, and the frames granted before the sample (at most
+two, because a tool input holds at most two reservations) are sent or discarded at the
+port. After a write that sets it, a discard granted before the sample is still carried
+out, and every frame granted after the sample is sent. One tool's discards at the grant
+come at most once every five cycles (245 in 1,873 cycles in the ``flood`` test of the
+crossbar unit testbench, commit 91f2262), and are counted however fast they come. ``TX_FRAMES`` plus ``TX_DISABLED_DISCARDS`` equals the
 frames routed to the tool, once its traffic has settled.
 
 Counter sources

@@ -233,7 +233,8 @@ module tb_host;
   // EVENT SOURCES AND COUNT MODEL
   longint unsigned model [256];
   int              next_fire [256];
-  int              event_mode    = 0;   // 0 off, 1 random spacing, 2 all counters in phase
+  int              event_mode    = 0;   // 0 off, 1 random spacing, 2 all counters in phase,
+                                        // 3 grant discards every cycle, port discards spaced
   int              spacing_min   = 10;
   int              spacing_max   = 40;
   int              follow_index  = -1;  // also fires when the host read slot takes this counter
@@ -249,7 +250,14 @@ module tb_host;
     for (int i = 0; i < 256; i++) begin
       bit fire;
       fire = 1'b0;
-      if (event_mode != 0 && cycle >= next_fire[i]) begin
+      if (event_mode == 3) begin
+        // Strobe 11 of each tool in every cycle, strobe 9 every spacing_min cycles
+        if (i >= 192 && i % 16 == 11) fire = 1'b1;
+        if (i >= 192 && i % 16 == 9 && cycle >= next_fire[i]) begin
+          fire = 1'b1;
+          next_fire[i] = int'(cycle) + spacing_min;
+        end
+      end else if (event_mode != 0 && cycle >= next_fire[i]) begin
         fire = 1'b1;
         next_fire[i] = int'(cycle) + (event_mode == 2 ? spacing_min
                                                        : $urandom_range(spacing_max, spacing_min));
@@ -267,6 +275,9 @@ module tb_host;
           model[i] += amount;
         end else if (defined_counter(i)) begin
           model[i] += 1;
+        end else if (i >= 192 && i % 16 == 11) begin
+          // a tool's discards at the grant count in TX_DISABLED_DISCARDS
+          model[i - 2] += 1;
         end
       end
     end

@@ -641,8 +641,10 @@
             64'(value) <= model[index]);
       check($sformatf("counter %0d under load: not below its last read", index),
             value >= last[index]);
-      check($sformatf("counter %0d under load: lag of at most 31 events", index),
-            byte_counter(index) || 64'(value) + 31 >= value_before);
+      // TX_DISABLED_DISCARDS has two strobes
+      check($sformatf("counter %0d under load: lag of at most 31 events per strobe", index),
+            byte_counter(index) || 64'(value) + (index >= 192 && index % 16 == 9 ? 62 : 31)
+                                   >= value_before);
       last[index] = value;
     end
     events_stop();
@@ -665,6 +667,25 @@
     repeat (20000) @(posedge core_clk);
     events_stop();
     compare_all_counters("all counters every 7 cycles");
+  endtask
+
+  // Discards at the grant in every cycle for 3,000 cycles on all four tools, port discards
+  // every 7 cycles beside them, some in the same cycle: TX_DISABLED_DISCARDS exact.
+  task automatic test_grant_discards();
+    logic [47:0] value;
+    model_clear();
+    reset_start(1000.0);
+    wait_ready();
+    events_start(3, 7, 7);
+    repeat (3000) @(posedge core_clk);
+    events_stop();
+    for (int t = 0; t < 4; t++) begin
+      read_counter(16 * (12 + t) + 9, value);
+      check_value($sformatf("tool %0d: TX_DISABLED_DISCARDS after grant discards every cycle", t),
+                  64'(value), model[16 * (12 + t) + 9]);
+    end
+    check("grant discards: more than 3,000 events per tool", model[16 * 12 + 9] > 3000);
+    compare_all_counters("grant discards every cycle");
   endtask
 
   // A counter incremented while its two words are read, across a carry into bit 32.
@@ -757,6 +778,7 @@
     test_core_reset();
     test_counter_snapshot();
     test_counters_random();
+    test_grant_discards();
     $display("longest read handshake: %0.1f ns", longest_read);
     check("read handshake within 12 core cycles", longest_read > 0.0 && longest_read < 12 * 11.112);
     check_value("microsecond tick period", 64'(tick_bad), 64'd0);
