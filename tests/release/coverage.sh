@@ -31,7 +31,7 @@ mkdir -p "$out/data" "$out/logs"
 # BUILD
 sources=$("$python" flow/filelist.py) || { echo "coverage: file list failed"; exit 1; }
 bench="tests/top/tb_pkg.sv tests/top/tb_rgmii_phy.sv tests/top/tb_rgmii_monitor.sv
-  tests/top/tb_mdio_phy.sv tests/top/tb_top.sv"
+  tests/top/tb_mdio_phy.sv tests/top/tb_owner_probe.sv tests/top/tb_top.sv"
 echo "coverage: commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)"
 if [ ! -x "$out/obj/tb_top" ] || [ -n "$(find $sources $bench tests/release/coverage.sh -newer "$out/obj/tb_top")" ]; then
   echo "coverage: building into $out/obj"

@@ -90,7 +90,7 @@ awk '/ cells$/ { listing = 1 } listing && NF >= 2' "$out/cells.txt" | sed 's/^ *
 
 # BUILD
 bench="tests/top/tb_pkg.sv tests/top/tb_rgmii_phy.sv tests/top/tb_rgmii_monitor.sv
-  tests/top/tb_mdio_phy.sv tests/top/tb_top.sv"
+  tests/top/tb_mdio_phy.sv tests/top/tb_owner_probe.sv tests/top/tb_top.sv"
 if [ ! -x "$out/obj/tb_top" ] || [ -n "$(find "$out/netlist.v" $models $bench tests/release/netlist_smoke.sh -newer "$out/obj/tb_top")" ]; then
   # Unknown state starts at zero, as the configured device's LUT RAMs and block RAMs do.
   # Every flip-flop model carries its own initial value.

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tests/top/run.sh [short|all|coverage|<scenario>...] or long [<scenario>...]
+# TOP_PLUSARGS adds plusargs to every run, +pool_probe for the owner 0 pool probe.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -61,7 +62,7 @@ echo "top: $rtl_state"
 # files let the compile jobs share the work, and the run-once code is not optimized.
 sources=$("$python" flow/filelist.py) || { echo "top: file list failed"; exit 1; }
 bench="tests/top/tb_pkg.sv tests/top/tb_rgmii_phy.sv tests/top/tb_rgmii_monitor.sv
-  tests/top/tb_mdio_phy.sv tests/top/tb_top.sv"
+  tests/top/tb_mdio_phy.sv tests/top/tb_owner_probe.sv tests/top/tb_top.sv"
 status=0
 if [ ! -x "$out/obj/tb_top" ] || [ -n "$(find $sources $bench tests/top/run.sh -newer "$out/obj/tb_top")" ]; then
   echo "top: building into $out"
@@ -106,8 +107,8 @@ run_one() {
     echo "FAIL $name: no scenario files in $cases/$name" > "$logs/$name.verdict"
     return
   fi
-  local plusargs=""
-  [ -f "$cases/$name/plusargs.txt" ] && plusargs=$(cat "$cases/$name/plusargs.txt")
+  local plusargs="${TOP_PLUSARGS:-}"
+  [ -f "$cases/$name/plusargs.txt" ] && plusargs="$plusargs $(cat "$cases/$name/plusargs.txt")"
   [ -n "$coverage" ] && plusargs="$plusargs +verilator+coverage+file+$logs/$name.dat"
   timeout "$run_limit" "$out/obj/tb_top" +scenario="$cases/$name" +mdio \
     +verilator+rand+reset+2 +verilator+seed+$seed $plusargs > "$log" 2>&1
@@ -148,6 +149,16 @@ for name in "${names[@]}"; do
   echo "$line"
   [[ $line == PASS* ]] || failed=$((failed + 1))
   [[ $line == PASS\ $name* ]] || grep -m 5 "MISMATCH\|%Error\|%Fatal" "$logs/$name.log" 2>/dev/null | sed 's/^/    /'
+  # A rate run prints owner 0's bus load, and one without it fails.
+  if grep -q "^M " "$cases/$name/expected.txt" 2>/dev/null; then
+    bus=$(grep -m 1 "^owner 0 bus: busy" "$logs/$name.log" 2>/dev/null)
+    if [ -n "$bus" ]; then
+      echo "    $bus"
+    else
+      echo "FAIL $name: no owner 0 bus figure in its log"
+      failed=$((failed + 1))
+    fi
+  fi
 done
 # LINE COVERAGE OF THE RTL
 if [ -n "$coverage" ]; then

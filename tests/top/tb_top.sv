@@ -81,6 +81,8 @@ module tb_top;
 
   tb_mdio_phy #(.ADDRESS(1)) mdio_phy (.mdc(mdc), .mdio(mdio));
 
+  tb_owner_probe owner_probe ();
+
   // SCENARIO RECORDS
   class HostAccess;
     int          line;
@@ -865,6 +867,52 @@ module tb_top;
     end
   endfunction
 
+  // TRANSMIT CREDIT AT IDLE
+  // Once the outputs are idle every tool's reservation count must be back at one largest
+  // frame and its tx_free at the whole FIFO less the tool's margin. Words reserved for a
+  // frame that never reached the tool would stop its scheduler for good.
+  localparam int IDLE_RESERVED = 250;
+  localparam int IDLE_TX_FREE  = 512 - 8;
+
+  function automatic void check_tx_credit();
+`ifndef NPB_NETLIST
+    for (int t = 0; t < 4; t++) begin
+      int reserved = int'(dut.xbar.sched.reserved[10*t +: 10]);
+      int free_words = int'(dut.tx_free[t]);
+      board.check(reserved == IDLE_RESERVED && free_words == IDLE_TX_FREE,
+                  $sformatf("tool %0d at idle: %0d words reserved, tx_free %0d, expected %0d and %0d",
+                            t, reserved, free_words, IDLE_RESERVED, IDLE_TX_FREE));
+    end
+`endif
+  endfunction
+
+  // OWNER BUS LOAD
+  // Every rate run prints owner 0's bus load. A probe that is missing or saw no transfer
+  // fails the run rather than printing a zero.
+  function automatic void check_owner_bus();
+    board.check(owner_probe.probe_present, "owner 0 bus probe not present in this build");
+    if (!owner_probe.probe_present) return;
+    $display("%s", owner_probe.bus_summary());
+    board.check(owner_probe.busy_cycles > 0 && owner_probe.beats > 0
+                && owner_probe.busy_cycles >= owner_probe.beats
+                && owner_probe.unknown_samples == 0,
+                $sformatf("owner 0 bus probe: %0d busy cycles, %0d beats, %0d unknown samples",
+                          owner_probe.busy_cycles, owner_probe.beats,
+                          owner_probe.unknown_samples));
+  endfunction
+
+  function automatic void check_pool_probe();
+    string left = owner_probe.pool_leftover();
+    $display("probe: %0d refusals at owner 0 seen, %0d frames placed, %0d streamed, %0d probe errors",
+             owner_probe.refusals, owner_probe.placed, owner_probe.streamed,
+             owner_probe.probe_errors);
+    for (int k = 0; k < 4; k++)
+      if (owner_probe.lowest_pool[k] < 256)
+        $display("probe lowest pool %s", owner_probe.lowest_where[k]);
+    board.check(owner_probe.probe_errors == 0 && left == "",
+                $sformatf("pool probe: %0d errors,%s", owner_probe.probe_errors, left));
+  endfunction
+
   // MAIN
   initial begin
     bit   idle;
@@ -933,10 +981,13 @@ module tb_top;
       #1000.0;
     end
     $display("note %s: drained at %0.1f ns", scenario, $realtime);
+    check_tx_credit();
 
     // CHECKS
     board.final_frames();
     check_rates();
+    if (rate_checks.size() > 0) check_owner_bus();
+    if (owner_probe.pool_enabled) check_pool_probe();
     wait (host_done);
     drop_links();
     check_phy_resets();
