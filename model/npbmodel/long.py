@@ -52,6 +52,16 @@ def surplus_disabled(scenario):
     return scenario
 
 
+def tool_disabled(scenario, tool):
+    """Tags off, and one tool disabled in CONTROL before traffic for the whole run."""
+    untagged(scenario)
+    enables = 0xF & ~(1 << tool)
+    _append_writes(scenario, [(regs.CONTROL,
+                               regs.TAP_ENABLE_MASK | enables << regs.TOOL_ENABLE_SHIFT)])
+    scenario.disabled = {tool}
+    return scenario
+
+
 def tags_on(scenario):
     scenario.tagged = set(range(4))
     return scenario
@@ -117,6 +127,24 @@ def skew_full_tagged(long=True):
     b.scenario.notes.append("taps at line rate from %d to %d ns" % b.scenario.window)
     _skew_periods(b, TRAFFIC_START, periods, 2, skew_tool_tagged)
     return surplus_disabled(b.finish())
+
+
+# The traffic of skew_full with one tool disabled for the whole run, so that its quarter of
+# the datagrams is released to a disabled port at the envelope. Each of the four tools gets
+# its own run.
+def skew_full_disabled(tool, long=True):
+    """skew_full with tool disabled from before the first frame to the end."""
+    b = Builder("skew_full_disabled%d" % tool, "full skew at line rate with 530-byte "
+                "fragments, first fragments arriving 2 datagrams late, tool %d disabled"
+                % tool, 120, True)
+    b.scenario.ppm = [50, -50, 100, -100]
+    b.setup(hold_us=300, reasm_us=100)
+    periods = 200 if long else 8
+    b.scenario.window = (TRAFFIC_START + 2 * SKEW_PERIOD_NS,
+                         TRAFFIC_START + periods * SKEW_PERIOD_NS)
+    b.scenario.notes.append("taps at line rate from %d to %d ns" % b.scenario.window)
+    _skew_periods(b, TRAFFIC_START, periods, 2)
+    return tool_disabled(b.finish(), tool)
 
 
 def _skew_periods(b, start, periods, lag, tool_of=skew_tool_untagged):
@@ -613,6 +641,32 @@ def share_check(scenario):
     return shares
 
 
+def disabled_pool_check(model, scenario):
+    """The model's pool check again, with the cells of frames released to a disabled tool.
+
+    The reference model leaves those cells out of a source's pool. Here each such frame
+    holds its cells from its end on the tap until the model releases it and the release
+    latency after that, as a frame of an enabled tool does. A fragment that would not fit
+    puts the scenario outside the envelope."""
+    spans = defaultdict(list)
+    for source, owner, start, end, cells in model.pool_spans:
+        spans[(source, owner)].append((start, end, cells))
+    for output in model.discarded:
+        if output.from_owner and not output.reserve:
+            spans[(output.source, output.owner)].append(
+                (output.arrival, output.time + broker.RELEASE_LATENCY_NS,
+                 broker.frame_cells(len(output.data))))
+    worst = 0
+    for source, owner, time, cells, label, first in model.admissions:
+        used = sum(c for start, end, c in spans[(source, owner)] if start < time < end)
+        worst = max(worst, used + cells)
+        if used + cells > broker.POOL_CELLS:
+            raise broker.Ambiguous("fragment %s from tap %d finds %d cells in use at owner %d "
+                                   "with the disabled tool's frames" % (label, source, used,
+                                                                       owner))
+    return worst
+
+
 def drain(long=True):
     """The model's drain scenario at release length, tags off."""
     return untagged(gen.drain(long))
@@ -636,12 +690,16 @@ RATE_RUNS = {
     "drain_full_tagged": (drain_full_tagged, (), None),
     "tap_loss_rate_tagged": (tap_loss_rate_tagged, (0, 1, 3), None),
 }
+for _tool in range(4):
+    RATE_RUNS["skew_full_disabled%d" % _tool] = (
+        lambda long=True, tool=_tool: skew_full_disabled(tool, long), range(4), SKEW_WINDOW)
 
 
 def generate(name, out, long=True):
     function, taps, window = RATE_RUNS[name]
     scenario = function(long)
-    result = broker.run(scenario)
+    model = broker.Broker(scenario)
+    result = model.run()
     scenario.end = result.end
     add_probes(scenario, result)
     gen._check_unique(result)
@@ -650,6 +708,14 @@ def generate(name, out, long=True):
             if tool in scenario.tagged and share["worst"] > BURST_BYTES:
                 raise broker.Ambiguous("tagged tool %d backlog reaches %d bytes"
                                        % (tool, share["worst"]))
+    disabled = getattr(scenario, "disabled", set())
+    if disabled:
+        for tool, share in share_check(scenario).items():
+            if tool not in disabled and share["worst"] > BURST_BYTES:
+                raise broker.Ambiguous("tool %d backlog reaches %d bytes"
+                                       % (tool, share["worst"]))
+        result.notes.append("largest pool use with the disabled tool's frames %d cells"
+                            % disabled_pool_check(model, scenario))
     folder = os.path.join(out, scenario.name)
     os.makedirs(folder, exist_ok=True)
     write_stimulus(scenario, os.path.join(folder, "stimulus.txt"), GENERATOR)
