@@ -874,9 +874,160 @@ def tool_disable(long):
     return b.finish()
 
 
+# TOOL ENABLE IN TRAFFIC
+# The model does not decide frames that meet a change of their tool's enable bit. These
+# scenarios are run through it with the tool enabled throughout, and the writes are added to
+# the stimulus afterwards. Every frame of the tool that the model emits near a write becomes
+# optional, and its counts are tied to the frames routed to the tool by an S line,
+# TX_FRAMES plus TX_DISABLED_DISCARDS. Frames emitted while the bit is surely clear must be
+# discarded and those after the enable are exact.
+
+def _switch_window(write_time):
+    return (write_time - broker.TOOL_SWITCH_BEFORE_NS,
+            write_time + broker.SPI_MAX_NS + broker.TOOL_SWITCH_AFTER_NS)
+
+
+def _apply_stall_discards(scenario, result):
+    """Frames of the tool held through the tx_clk reset meet the enable bit after it, when it
+    is clear, so each of them is discarded and none is sent."""
+    tool = scenario.stall_discards
+    held = [o for o in result.outputs if o.tool == tool and o.stalled]
+    result.outputs[:] = [o for o in result.outputs if not (o.tool == tool and o.stalled)]
+    low, high = result.counters[("tool", tool, "TX_FRAMES")]
+    result.counters[("tool", tool, "TX_FRAMES")] = (low - len(held), high - len(held))
+    size = sum(len(o.sent) for o in held)
+    low, high = result.counters[("tool", tool, "TX_BYTES")]
+    result.counters[("tool", tool, "TX_BYTES")] = (low - size, high - size)
+    result.counters[("tool", tool, "TX_DISABLED_DISCARDS")] = (len(held), len(held))
+    scenario.notes.append("tool %d: %d frames held through the reset, all discarded"
+                          % (tool, len(held)))
+
+
+def _apply_switches(scenario, result):
+    tool, off, on = scenario.switch
+    control_off = regs.CONTROL_DEFAULT & ~(1 << (regs.TOOL_ENABLE_SHIFT + tool))
+    scenario.write(off, regs.CONTROL, control_off)
+    scenario.check(off + 15 * US, regs.CONTROL, control_off)
+    scenario.write(on, regs.CONTROL, regs.CONTROL_DEFAULT)
+    scenario.check(on + 15 * US, regs.CONTROL, regs.CONTROL_DEFAULT)
+    scenario.accesses.sort(key=lambda access: access.time)
+    off_window, on_window = _switch_window(off), _switch_window(on)
+    routed = [o for o in result.outputs if o.tool == tool]
+    sent = near = discarded = 0
+    sent_bytes = near_bytes = 0
+    for output in routed:
+        if off_window[0] <= output.time <= off_window[1] or on_window[0] <= output.time <= on_window[1]:
+            output.optional = True
+            near += 1
+            near_bytes += len(output.sent)
+        elif off_window[1] < output.time < on_window[0]:
+            output.optional = True
+            discarded += 1
+        else:
+            sent += 1
+            sent_bytes += len(output.sent)
+    for name in ("TX_FRAMES", "TX_BYTES", "TX_DISABLED_DISCARDS"):
+        result.counters.pop(("tool", tool, name), None)
+    result.counters[("tool", tool, "TX_FRAMES")] = (sent, sent + near)
+    result.counters[("tool", tool, "TX_BYTES")] = (sent_bytes, sent_bytes + near_bytes)
+    result.counters[("tool", tool, "TX_DISABLED_DISCARDS")] = (discarded, discarded + near)
+    result.sums.append((len(routed), [(1, regs.counter_address("tool", tool, "TX_FRAMES")),
+                                      (1, regs.counter_address("tool", tool,
+                                                               "TX_DISABLED_DISCARDS"))]))
+    scenario.notes.append("tool %d: %d frames routed, %d sent surely, %d surely discarded, "
+                          "%d near a write" % (tool, len(routed), sent, discarded, near))
+
+
+def _tool_burst(b, tool, at, frames_per_tap, size, owner):
+    """Unfragmented frames from every tap for one tool, and a group of held fragments that
+    its first fragment releases at the end of the burst."""
+    for tap in range(4):
+        flow = b.flow(tool)
+        for k in range(frames_per_tap):
+            b.send(tap, flow.frame(size + 8 * tap), at + tap * 300 if k == 0 else None)
+    datagram = b.datagram(b.flow(tool), 4 * 200, owner).split(200)
+    b.send(owner ^ 1, datagram[3], at - 30 * US, "g%d.3" % at)
+    b.send(owner ^ 1, datagram[2], at - 28 * US, "g%d.2" % at)
+    b.send(owner ^ 1, datagram[1], at - 26 * US, "g%d.1" % at)
+    b.send(owner, datagram[0], at + 12 * US, "g%d.0" % at)
+
+
+def tool_switch_traffic(long):
+    """One tool disabled and enabled again in traffic, with frames in its queues and lists."""
+    b = Builder("tool_switch_traffic", "tool 1 disabled with frames in its release queues and "
+                "an owner's lists, loaded while disabled, enabled with frames queued, then "
+                "traffic after the enable", 140, long)
+    b.setup(hold_us=100, reasm_us=200)
+    tool = 1
+    others = [[b.flow(t) for t in (0, 2, 3)] for _ in range(4)]
+    off = TRAFFIC_START + 80 * US
+    on = off + 200 * US
+
+    # before, and up to the disable
+    _tool_burst(b, tool, TRAFFIC_START + 10 * US, 2, 96, 2)
+    _tool_burst(b, tool, off - 6 * US, 6, 128, 3)
+
+    # disabled, and up to the enable
+    _tool_burst(b, tool, off + 60 * US, 6, 128, 0)
+    _tool_burst(b, tool, on - 6 * US, 6, 128, 1)
+
+    # after the enable
+    for k in range(3):
+        _tool_burst(b, tool, on + 70 * US + k * 40 * US, 2, 96, k)
+
+    # light traffic to the other tools throughout
+    turn, time = 0, TRAFFIC_START
+    while time < on + 180 * US:
+        for tap in range(4):
+            b.send(tap, others[tap][turn % 3].frame(64 + 8 * ((turn + tap) % 9)),
+                   time + tap * 900)
+        turn += 1
+        time += 10 * US
+    scenario = b.finish()
+    scenario.switch = (tool, off, on)
+    return scenario
+
+
+def tool_switch_stalled(long):
+    """A tool's release queues filled with minimum frames during a tx_clk reset, then its
+    enable cleared, so that every queued frame is discarded."""
+    b = Builder("tool_switch_stalled", "tool 2's four release queues filled with 64-byte "
+                "frames while the tools are held in a tx_clk reset, tool 2 disabled before "
+                "the reset ends and enabled after its queues are empty", 141, long)
+    b.setup(hold_us=100, reasm_us=200)
+    tool = 2
+    control_off = regs.CONTROL_DEFAULT & ~(1 << (regs.TOOL_ENABLE_SHIFT + tool))
+    reset_at = TRAFFIC_START + 20 * US
+    reset_length = 200 * US
+    off = reset_at + 110 * US
+    on = reset_at + reset_length + 200 * US
+    b.scenario.resets.append(Reset("tx", reset_at, reset_length))
+
+    # the fill: more minimum frames than a release queue holds, on every tap
+    for tap in range(4):
+        flow = b.flow(tool)
+        for k in range(60):
+            b.send(tap, flow.frame(64), reset_at + 5 * US if k == 0 else None)
+    b.write(regs.CONTROL, control_off, off)
+    b.scenario.check(off + 15 * US, regs.CONTROL, control_off)
+    b.write(regs.CONTROL, regs.CONTROL_DEFAULT, on)
+    b.scenario.check(on + 15 * US, regs.CONTROL, regs.CONTROL_DEFAULT)
+
+    # the tool at work again
+    for tap in range(4):
+        flow = b.flow(tool)
+        for k in range(4):
+            b.send(tap, flow.frame(96), on + 40 * US + tap * 2 * US if k == 0 else None)
+    scenario = b.finish()
+    scenario.stall_discards = tool
+    return scenario
+
+
+SWITCH_SCENARIOS = [tool_switch_traffic, tool_switch_stalled]
+
 SCENARIOS = [line_rate_min, skew_530, skew_small, reorder_taps, flow_order, flags,
              ipv6_chains, collisions, tap_loss, commit, drain, reset_core, reset_tx,
-             reset_rx, reset_spi, mac_errors, tool_disable]
+             reset_rx, reset_spi, mac_errors, tool_disable] + SWITCH_SCENARIOS
 
 
 def all_scenarios():
@@ -892,6 +1043,10 @@ def generate(function, long, out):
     result = broker.run(scenario)
     scenario.end = result.end
     _check_unique(result)
+    if getattr(scenario, "switch", None):
+        _apply_switches(scenario, result)
+    if getattr(scenario, "stall_discards", None) is not None:
+        _apply_stall_discards(scenario, result)
     folder = os.path.join(out, scenario.name)
     os.makedirs(folder, exist_ok=True)
     write_stimulus(scenario, os.path.join(folder, "stimulus.txt"), GENERATOR)
