@@ -21,6 +21,7 @@ Each run is one command from a checkout, with the scenarios written by `npbmodel
 | cells held (older scenario) | `bash tests/top/run.sh long drain` | the model's `drain` scenario, which fills the cells but no context credit |
 | tap clock loss | `bash tests/top/run.sh long tap_loss_rate` | four taps at line rate in 64-byte frames, tap 2 loses RXC for 40 us inside a 1,518-byte first fragment whose later fragments wait at owner 1, probes on tap 2 every 1 us from 2 us after the clock returns |
 | line rate, tagged | `bash tests/top/run.sh long line_rate_min_tagged` | 64-byte frames back to back on four taps at +100, -100, +60 and -60 ppm, half of them two-fragment datagrams spread over the owners, three tagged tools at 1.420 Mframes/s each and 28.4% of the frames to disabled tool 3, 5.4 ms |
+| full skew, one tool disabled | `bash tests/top/run.sh long skew_full_disabled0` (to `3`) | the traffic of `skew_full`, untagged, with tool 0 (1, 2, 3) disabled in `CONTROL` before the first frame and for the whole run, so a quarter of the datagrams goes to a disabled port |
 | full skew, tagged | `bash tests/top/run.sh long skew_full_tagged` | the traffic of `skew_full`, but in every fourth period one of tools 0 to 2 in turn gives its datagram to disabled tool 3, 4.4 ms |
 | full skew, 198 bytes, tagged | `bash tests/top/run.sh long skew_small_tagged` | `skew_small` with every twelfth unfragmented frame of tools 0 to 2 sent to disabled tool 3 |
 | full skew, 64 bytes, tagged | `bash tests/top/run.sh long skew_min_tagged` | `skew_min` with every fourth unfragmented frame of tools 0 to 2 sent to disabled tool 3 |
@@ -149,6 +150,105 @@ figures of `skew_min` moved against 87cc67f (871 to 876 Mb/s at the tools agains
 long variants of the other scenarios pass, `review_inorder_full` (review row C1: 500
 in-order two-fragment datagrams per tap at full skew, tagged tools at 995.5 to 996.3 Mb/s)
 among them. Not run on 393adaa: testbench seeds other than 7.
+
+## Owner 0's pool at full skew with a disabled tool (probe, RTL of 393adaa)
+
+We probed where a source's 240 cells at owner 0 are at the moment of each refusal. The
+probe sits in the testbench (tests/top/tb_owner_probe.sv), reads the RTL through
+hierarchical references and is switched on by a plusarg:
+
+    TOP_PLUSARGS=+pool_probe TOP_JOBS=3 bash tests/top/run.sh long skew_full_disabled0 \
+      skew_full_disabled1 skew_full_disabled2 skew_full_disabled3 skew_full_tagged skew_full
+
+It follows every frame at owner 0 by its head cell, from the owner input through the
+holding context or a tool's list and the release stream to its credit return, and at each
+refusal prints the refused source's cells by place. The parser's pool must equal the sum,
+and after the drain every cell must be back. The RTL was that of 393adaa, the testbench
+and generator those of d5ca567. Each run took 73 to 81 s, three at a time.
+
+`skew_full_tagged` refused 30 later fragments (parser 1: 4, parser 3: 26), each a
+530-byte fragment of 17 cells, as in the release run. At 29 of them the pool had 2 cells
+free (19 at the first, where a credit arrived between the admission's decision and its
+count). Nothing was on its way to the owner or freed and not yet counted back:
+
+| Where the refused source's cells were | Cells at the 30 refusals | Most often |
+|---|---|---|
+| held in holding contexts, waiting for their first fragments | 170 to 187 | 170 (22 times) |
+| waiting in disabled tool 3's lists | 34 to 68 | 51 (21 times) |
+| waiting in an enabled tool's list | 0 to 17 | 0 and 17 (15 times each) |
+| streaming on owner 0's bus | 0 to 17 | 0 (21 times) |
+| admitted, on the way to owner 0 | 0 | |
+| freed, not yet back at the parser | 0 | |
+
+```
+probe refusal 2 at 444.541 us: parser 3 pool 2 free, handoff 17 cells, contexts 12; to owner 0, arrived 0, held 170, expiring 0, lists tool 0 0 tool 1 17 tool 2 0 tool 3 disabled 51, streaming 0, freed not back 0
+probe refusal 10 at 1329.023 us: parser 3 pool 2 free, handoff 17 cells, contexts 12; to owner 0, arrived 0, held 187, expiring 0, lists tool 0 0 tool 1 0 tool 2 0 tool 3 disabled 34, streaming 17, freed not back 0
+```
+
+The held cells are the envelope itself: ten or eleven later fragments wait two datagrams
+for their first fragments, as in `skew_full`, whose lowest pool is also 2 cells (238 of
+240, at 171.7 to 272.9 us). What differs is that two to four released fragments of the
+refused source, typically three, sit in the disabled tool's lists when the next later
+fragment arrives. The disabled port would take them at bus rate, but they reach it only
+through owner 0's bus, which serves the releases of all four tools and tap 0's frames and
+is busy in 89% of its cycles. Tool 3 takes 1,250 of the 4,000 datagrams in
+`skew_full_tagged` against 1,000 in `skew_full`, and its list gets a bus turn like any
+other tool's, so its frames wait there for turns. A discard grant frees those 34 to 68
+cells where they wait, without a bus turn, and every refused fragment needed 15 more
+cells. With tool 3 disabled but taking only its own quarter (`skew_full_disabled3`) the
+lowest pools are the same 2 cells as in `skew_full`, and nothing is refused.
+
+Owner 0's bus, counted from the take of a grant to the last beat of its transfer (so the
+owner's turnaround is in the figure), over the span from its first to its last transfer:
+
+| Run | Busy cycles | Of core cycles | Releases | Tap 0 frames | Busy cycles per us, mean and peak |
+|---|---|---|---|---|---|
+| skew_full | 358,000 | 89.29% | 71.83% | 17.46% | 80.4 and 89 |
+| skew_full_disabled0 to 3 | 358,000 | 89.29% | 71.83% | 17.46% | 80.4 and 89 |
+| skew_full_tagged | 355,840 | 88.75% | 71.29% | 17.46% | 79.9 and 89 |
+
+That is 70 cycles for each of tap 0's 1,000 redirect frames and 72 for each of the 4,000
+releases (3,970 in `skew_full_tagged`), close to the 70 and 73 of the Release 2.1 plan.
+A disabled port takes its frames at bus rate, so disabling a tool changes nothing on the
+bus. Every rate run now prints this line, and `tests/top/run.sh` fails a rate run whose
+log lacks it:
+
+    owner 0 bus: busy 355840 of 400954 core cycles, 88.75% (releases 71.29%, tap 0 frames 17.46%) from 109.3 to 4564.3 us, 79.9 busy cycles per us mean, 89 peak at 171 us, 338960 beats
+
+### One tool disabled at full skew, before the discard grant
+
+`skew_full_disabled0` to `3` (generator of 279b0fe, RTL of 393adaa) are the "before"
+figures for the discard grant. The generator refuses such a run when an enabled tool's
+backlog leaves the burst tolerance, or when a fragment would not fit its pool with the
+cells of the disabled tool's frames counted from their end on the tap to their release
+and the release latency, which the reference model leaves out. All four reach 238 cells
+by that count, as `skew_full`.
+
+| Run | Verdict | Admission drops | Tools enabled, Mb/s | TX_DISABLED_DISCARDS |
+|---|---|---|---|---|
+| skew_full_disabled0 | pass, 6,234 checks | 0 | 998.67 to 999.81, each as in `skew_full` | 1,000 (tool 0) |
+| skew_full_disabled1 | pass, 6,234 checks | 0 | 998.67 to 999.81, each as in `skew_full` | 1,000 (tool 1) |
+| skew_full_disabled2 | pass, 6,234 checks | 0 | 998.67 to 999.81, each as in `skew_full` | 1,000 (tool 2) |
+| skew_full_disabled3 | pass, 6,234 checks | 0 | 998.67 to 999.81, each as in `skew_full` | 1,000 (tool 3) |
+| skew_full_tagged | **fail**, 45 of 5,704 checks | 0, 4, 0, 26 | 920.77, 921.27, **900.35** | 1,250 (tool 3) |
+| skew_full | pass, 8,231 checks | 0 | 998.67 to 999.81 | none |
+
+The probe of the runs above saw no probe error, and every cell was back after the drain.
+
+The new checks were each seen to fail once. Three faults were put together into a copy of
+the RTL of 393adaa (never committed), and the copy's testbench had owner 0's bus signal
+tied to idle. `TOP_PLUSARGS=+pool_probe bash tests/top/run.sh skew_530 tool_switch_stalled
+checker_selftest_rate` then reported each of them:
+
+| Fault planted | Report |
+|---|---|
+| the scheduler's reservation count starts 4 words high | `tool 0 at idle: 254 words reserved, tx_free 503, expected 250 and 504` (every tool, every run) |
+| the tool keeps 9 words of margin out of tx_free instead of 8 | the same line, `tx_free 503` |
+| owner credit returns one cell short for source 3 | `frame at cell 86 of source 3 has 17 cells, 16 returned` and `pool probe: 24 errors, parser 3 pool 220, arrived 340, returned 320, credited 320` |
+| the bus probe's signal tied to idle | `owner 0 bus probe: 0 busy cycles, 0 beats, 0 unknown samples` in the testbench and `FAIL checker_selftest_rate: no owner 0 bus figure in its log` in the summary |
+
+Not probed: other testbench seeds than 7, and the tagged runs other than
+`skew_full_tagged`.
 
 ## A disabled tool at full skew (fa67276)
 
