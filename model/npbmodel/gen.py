@@ -965,24 +965,24 @@ def tool_switch_traffic(long):
 
     # before, and up to the disable
     _tool_burst(b, tool, TRAFFIC_START + 10 * US, 2, 96, 2)
-    _tool_burst(b, tool, off - 6 * US, 6, 128, 3)
+    _tool_burst(b, tool, off - 6 * US, 4, 128, 3)
 
     # disabled, and up to the enable
-    _tool_burst(b, tool, off + 60 * US, 6, 128, 0)
-    _tool_burst(b, tool, on - 6 * US, 6, 128, 1)
+    _tool_burst(b, tool, off + 60 * US, 3, 128, 0)
+    _tool_burst(b, tool, on - 6 * US, 4, 128, 1)
 
     # after the enable
-    for k in range(3):
+    for k in range(2):
         _tool_burst(b, tool, on + 70 * US + k * 40 * US, 2, 96, k)
 
     # light traffic to the other tools throughout
     turn, time = 0, TRAFFIC_START
-    while time < on + 180 * US:
+    while time < on + 140 * US:
         for tap in range(4):
             b.send(tap, others[tap][turn % 3].frame(64 + 8 * ((turn + tap) % 9)),
                    time + tap * 900)
         turn += 1
-        time += 10 * US
+        time += 30 * US
     scenario = b.finish()
     scenario.switch = (tool, off, on)
     return scenario

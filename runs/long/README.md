@@ -245,7 +245,8 @@ checker_selftest_rate` then reported each of them:
 | the scheduler's reservation count starts 4 words high | `tool 0 at idle: 254 words reserved, tx_free 503, expected 250 and 504` (every tool, every run) |
 | the tool keeps 9 words of margin out of tx_free instead of 8 | the same line, `tx_free 503` |
 | owner credit returns one cell short for source 3 | `frame at cell 86 of source 3 has 17 cells, 16 returned` and `pool probe: 24 errors, parser 3 pool 220, arrived 340, returned 320, credited 320` |
-| the bus probe's signal tied to idle | `owner 0 bus probe: 0 busy cycles, 0 beats, 0 unknown samples` in the testbench and `FAIL checker_selftest_rate: no owner 0 bus figure in its log` in the summary |
+| the tool's disabled-discard strobe tied low (a second copy, run on `tool_switch_traffic` and `tool_switch_stalled`) | `counter 02b2 (tool 1 TX_DISABLED_DISCARDS) reads 0, expected 16 to 56`, `sum is 56, expected 92: +02a0=56 +02b2=0` and `counter 02d2 (tool 2 TX_DISABLED_DISCARDS) reads 0, expected 224` |
+| the bus probe's signal tied to idle | `owner 0 bus probe: 0 busy cycles, 260 beats, 0 unknown samples` in the testbench and `FAIL checker_selftest_rate: no owner 0 bus figure in its log` in the summary |
 
 Not probed: other testbench seeds than 7, and the tagged runs other than
 `skew_full_tagged`.
