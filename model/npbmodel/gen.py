@@ -874,6 +874,380 @@ def tool_disable(long):
     return b.finish()
 
 
+# FRAGMENT KEY
+
+FRAGMENT_KEY_SEED = 2101
+CORE_CYCLE_NS = 1000 / 90
+
+
+def host_fragment_key(seed=FRAGMENT_KEY_SEED):
+    """A fragment key other than the reset value, as a host writes it after power-up."""
+    generator = random.Random(seed)
+    key = bytes(generator.randrange(256) for _ in range(44))
+    assert key != FRAG_KEY
+    return key
+
+
+def write_fragment_key(b, key, time=None):
+    """FRAG_KEY0 to FRAG_KEY10 written 12 us apart, then COMMIT; the COMMIT write's time."""
+    for word, value in enumerate(key_registers(key)):
+        b.write(regs.FRAG_KEY_BASE + word, value, time if word == 0 else None)
+    commit_time = b.access_time
+    b.write(regs.COMMIT, 1)
+    return commit_time
+
+
+def fragment_hash(key, flow, ident):
+    """Fragment hash of an IPv4 datagram of flow under key."""
+    return toeplitz(key, flow.src + flow.dst + bytes([flow.proto]) + ident.to_bytes(2, "big"))
+
+
+def keyed_datagram(b, flow, data_length, owners):
+    """An IPv4 datagram whose fragment hash picks owners[key] under each key, with a
+    fragment hash not yet used under any of them."""
+    datagram = Datagram(flow, data_length, 0)
+    ident = b.random.randrange(1, 1 << 16)
+    for _ in range(1 << 16):
+        values = [fragment_hash(key, flow, ident) for key in owners]
+        if all(value & 3 == owner and value not in b.used_fingerprints
+               for value, owner in zip(values, owners.values())):
+            b.used_fingerprints.update(values)
+            datagram.ip.ident = ident
+            return datagram
+        ident = ident % 0xFFFF + 1
+    raise RuntimeError("no identification picks owners %s" % list(owners.values()))
+
+
+def moved(key, old, shift):
+    """Owners of tap's datagram: 0 under the old key, 1 to 3 under the new one. Each
+    datagram then changes owner, and so do the owners' counts, which a symmetric choice
+    (owner tap under one key, tap + 1 under the other) would leave alike."""
+    return lambda tap: {old: 0, key: 1 + (tap + shift) % 3}
+
+
+def _sparse_traffic(b, flows, start, stop, period, quiet=()):
+    """A 64-byte frame on every tap each period, staggered, none inside a quiet span."""
+    time, turn = start, 0
+    while time < stop:
+        for tap in range(4):
+            at = time + tap * period // 4
+            if not any(low <= at <= high for low, high in quiet):
+                b.send(tap, flows[tap][turn % 4].frame(64), at)
+        turn += 1
+        time += period
+
+
+def _held_groups(b, start, owners, label):
+    """Per tap a two-fragment datagram: its later fragment held on the tap, its first
+    fragment 20 us later on the next tap, so the owner releases both as one group."""
+    for tap in range(4):
+        d = keyed_datagram(b, b.flow((tap + 1) % 4), 2 * 32, owners(tap))
+        f = d.split(32)
+        b.send(tap, f[1], start + tap * 6 * US, "%s%d.1" % (label, tap))
+        b.send((tap + 1) % 4, f[0], start + 20 * US + tap * 6 * US, "%s%d.0" % (label, tap))
+
+
+def _in_order(b, start, owners, label):
+    """Per tap a three-fragment datagram, first fragment first, back to back."""
+    for tap in range(4):
+        d = keyed_datagram(b, b.flow((tap + 2) % 4), 3 * 24, owners(tap))
+        for k, frame in enumerate(d.split(24)):
+            b.send(tap, frame, start + tap * 6 * US if k == 0 else None,
+                   "%s%d.%d" % (label, tap, k))
+
+
+def key_commit(long):
+    b = Builder("key_commit", "a fragment key committed in mid-traffic with datagrams open "
+                "across the commit", 301, long)
+    hold_us, reasm_us = 40, 80
+    b.setup(hold_us=hold_us, reasm_us=reasm_us)
+    key = host_fragment_key()
+    rounds = 4 if long else 1
+    plain = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
+    b.scenario.notes = [
+        "The host writes FRAG_KEY0 to FRAG_KEY10 during traffic and commits. Before the "
+        "commit, datagrams",
+        "go to their owners under the reset key. Four datagrams are open across the "
+        "commit: two hold a",
+        "later fragment and two have released their first fragment, and the rest of each "
+        "arrives after",
+        "the commit, when it hashes to another owner and fingerprint. New datagrams begin "
+        "inside the",
+        "window too. From 3 us before the commit to %d us after it (HOLD_TIMEOUT %d us and "
+        "the commit" % (hold_us + 30, hold_us),
+        "write), every fragment is optional and the counters are bounds, checked by the S "
+        "lines",
+        "(every fragment offered is sent or dropped at admission, and released or "
+        "expired). Datagrams",
+        "begun after that window use owners that differ from those of the reset key, and "
+        "are exact",
+        "with every counter, so a key that was not applied fails. FRAG_KEY0 and FRAG_KEY10 "
+        "read as zero.",
+    ]
+    start = TRAFFIC_START
+    old = FRAG_KEY
+    for round_index in range(rounds):
+        # shadow writes in traffic, then the commit in a quiet span
+        commit_time = write_fragment_key(b, key, start)
+        b.scenario.check(b.access_time, regs.FRAG_KEY_BASE, 0)
+        b.scenario.check(b.access_time + 12 * US, regs.FRAG_KEY_BASE + 10, 0)
+        b.access_time += 24 * US
+        quiet = (commit_time - 4 * US, commit_time + 14 * US)
+        window = (commit_time - 3 * US, commit_time + (hold_us + 30) * US)
+        after = window[1] + 10 * US
+        _sparse_traffic(b, plain, start, after + 100 * US, 40 * US, [quiet])
+
+        # exact datagrams under the reset key
+        _held_groups(b, start + 10 * US, lambda tap: {old: tap}, "a")
+        _in_order(b, start + 60 * US, lambda tap: {old: (tap + 1) % 4}, "b")
+
+        # datagrams open across the commit, each at another owner afterwards
+        before = commit_time - 30 * US
+        for index in range(4):
+            owners = {old: index, key: (index + 1 + index % 2) % 4}
+            d = keyed_datagram(b, b.flow(index), 3 * 32, owners)
+            f = d.split(32)
+            if index % 2 == 0:
+                b.send(index, f[2], before + index * 5 * US, "open%d.2" % index)
+                b.send((index + 1) % 4, f[0], commit_time + 30 * US + index * 6 * US,
+                       "open%d.0" % index)
+                b.send((index + 1) % 4, f[1], label="open%d.1" % index)
+            else:
+                b.send(index, f[0], before + index * 5 * US, "open%d.0" % index)
+                b.send(index, f[1], commit_time + 30 * US + index * 6 * US,
+                       "open%d.1" % index)
+                b.send(index, f[2], label="open%d.2" % index)
+
+        # begun inside the window
+        _held_groups(b, commit_time + 50 * US, lambda tap: {key: (tap + 3) % 4}, "w")
+        for owner in range(4):
+            b.scenario.lossy.append((owner, window[0], window[1]))
+
+        # exact again, owner 0 under the old key and 1 to 3 under the new one
+        _held_groups(b, after, moved(key, old, 0), "c")
+        _in_order(b, after + 60 * US, moved(key, old, 1), "d")
+        start = after + 200 * US
+        key, old = old, key
+    return b.finish()
+
+
+def key_procedure(long):
+    b = Builder("key_procedure", "the lossless fragment key change: taps off, reassembly "
+                "timeout, key, commit, taps on", 302, long)
+    hold_us, reasm_us = 40, 80
+    b.setup(hold_us=hold_us, reasm_us=reasm_us)
+    key = host_fragment_key()
+    plain = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
+    b.scenario.notes = [
+        "The host clears the four tap enables in CONTROL, waits REASM_TIMEOUT (%d us) and "
+        "a margin," % reasm_us,
+        "writes FRAG_KEY0 to FRAG_KEY10, commits and sets the tap enables again. Before, "
+        "datagrams use",
+        "their owners under the reset key, one of them expires holding, and every tap "
+        "receives a frame",
+        "while it is disabled (RX_FIFO_DROPS). After, datagrams use owners that differ "
+        "from those of the",
+        "reset key. Nothing is optional: every frame and every counter is exact "
+        "throughout.",
+    ]
+    old = FRAG_KEY
+    rounds = 3 if long else 1
+    start = TRAFFIC_START
+    for round_index in range(rounds):
+        off = start + 130 * US
+        _sparse_traffic(b, plain, start, off - 10 * US, 40 * US)
+        _held_groups(b, start + 10 * US, lambda tap: {old: tap}, "a")
+        _in_order(b, start + 60 * US, lambda tap: {old: (tap + 3) % 4}, "b")
+        lone = keyed_datagram(b, b.flow(1), 2 * 32, {old: 2})
+        b.send(0, lone.split(32)[1], start + 90 * US, "lone.1")
+
+        b.write(regs.CONTROL, regs.CONTROL_DEFAULT & ~regs.TAP_ENABLE_MASK, off)
+        for tap in range(4):
+            b.send(tap, plain[tap][tap].frame(64), off + 30 * US + tap * US, "off%d" % tap)
+        # every context has closed by REASM_TIMEOUT after the last fragment
+        change = off + (reasm_us + 20) * US
+        commit_time = write_fragment_key(b, key, change)
+        on = commit_time + 12 * US
+        b.write(regs.CONTROL, regs.CONTROL_DEFAULT, on)
+
+        after = on + 20 * US
+        _held_groups(b, after, moved(key, old, 0), "c")
+        _in_order(b, after + 60 * US, moved(key, old, 1), "d")
+        _sparse_traffic(b, plain, after, after + 120 * US, 40 * US)
+        start = after + 200 * US
+        key, old = old, key
+    return b.finish()
+
+
+def key_reset(long):
+    b = Builder("key_reset", "core_clk reset in mid-traffic after a fragment key change, "
+                "host access right after", 303, long)
+    hold_us, reasm_us = 60, 100
+    b.setup(hold_us=hold_us, reasm_us=reasm_us)
+    key = host_fragment_key()
+    commit_time = write_fragment_key(b, key)
+    plain = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
+    start = commit_time + 40 * US
+    reset_time = start + (400 if long else 130) * US
+    b.scenario.notes = [
+        "The host writes FRAG_KEY0 to FRAG_KEY10 and commits before the traffic. Datagrams "
+        "then use owners",
+        "that differ from those of the reset key. A core_clk reset of 2 us comes in "
+        "mid-traffic, and the",
+        "host rewrites the timeouts from the first cycle after it. FRAG_KEY keeps its "
+        "value through the",
+        "reset, so the datagrams after it must still follow the new key's owners and "
+        "fingerprints. Every",
+        "counter after the reset is exact, so a key back at its reset value fails them. "
+        "FRAG_KEY0 reads",
+        "as zero and VERSION as release 2.1 after the reset.",
+    ]
+    blocks = (reset_time - start - 40 * US) // (100 * US)
+    for block in range(max(blocks, 1)):
+        at = start + block * 100 * US
+        _held_groups(b, at, moved(key, FRAG_KEY, 0), "a%d." % block)
+        _in_order(b, at + 50 * US, moved(key, FRAG_KEY, 1), "b%d." % block)
+    _sparse_traffic(b, plain, start, reset_time + 120 * US, 24 * US)
+
+    b.scenario.resets.append(Reset("core", reset_time, 2 * US))
+    end_of_reset = reset_time + 2 * US
+    b.write(regs.HOLD_TIMEOUT, hold_us, end_of_reset)
+    b.write(regs.REASM_TIMEOUT, reasm_us)
+    b.scenario.check(b.access_time, regs.FRAG_KEY_BASE, 0)
+    b.scenario.check(b.access_time + 12 * US, regs.VERSION, regs.VERSION_VALUE)
+
+    after = end_of_reset + 100 * US
+    _held_groups(b, after, moved(key, FRAG_KEY, 2), "c")
+    _in_order(b, after + 50 * US, moved(key, FRAG_KEY, 0), "d")
+    return b.finish()
+
+
+# CRAFTED COLLISIONS UNDER ANOTHER KEY
+
+COLLIDING_BASE_IDENT = 0x4000                   # identification of the crafted set's base
+REFUSAL_EXTRA = 2                               # datagrams per tap beyond the credits
+
+
+def _colliding_set(count):
+    """The crafted IPv6 datagrams of review_collision_skew and more of the same fragment
+    hash under the reset key, in the order that scenario uses them."""
+    from .review import colliding_sources
+    b = Builder("crafted", "", 0, False)
+    base_flow = b.flow(None, version=6)
+    datagrams = []
+    for src, ident in colliding_sources(base_flow, COLLIDING_BASE_IDENT, count):
+        flow = Flow(b, 6, pk.PROTO_UDP, src, base_flow.dst, base_flow.sport, base_flow.dport)
+        datagrams.append(Datagram(flow, 8 * 200, ident))
+    return datagrams
+
+
+def review_collision_refusals(long):
+    from .broker import CONTEXT_CREDITS
+    b = Builder("review_collision_refusals", "later fragments of more crafted datagrams "
+                "than the context credits allow, on one fingerprint", 211, long)
+    hold_us, reasm_us = 60, 100
+    b.setup(hold_us=hold_us, reasm_us=reasm_us)
+    b.flows, b.serial = 1000, 100000
+    per_tap = CONTEXT_CREDITS + REFUSAL_EXTRA
+    crafted = _colliding_set(8 + 4 * per_tap)[8:]
+    assert len({parse(d.piece(8, 8)).frag_hash for d in crafted}) == 1
+    # Every opening compares the keys of all earlier contexts on the fingerprint, R + 2 =
+    # 10 cycles each, behind the fingerprint stage, handover and commit.
+    opened = 4 * CONTEXT_CREDITS
+    match_ns = sum(10 * k + 20 for k in range(opened)) * CORE_CYCLE_NS
+    b.scenario.notes = [
+        "%d further IPv6 datagrams of the fragment hash of review_collision_skew (owner 0 "
+        "under the" % len(crafted),
+        "reset key). Each tap sends one 74-byte later fragment of each of its own %d, back "
+        "to back." % per_tap,
+        "No first fragment comes, so every admitted fragment opens a holding context and "
+        "keeps its",
+        "context credit until the hold timeout (%d us), far beyond the %.1f us burst, and "
+        "no fragment" % (hold_us, per_tap * wire_ns(crafted[0].piece(8, 8)) / US),
+        "of the burst can return one by a match. With %d credits per parser and owner, "
+        "at most %d of" % (CONTEXT_CREDITS, CONTEXT_CREDITS),
+        "each tap's fragments are admitted, however fast or slow the owner's match is, so "
+        "CONTEXT_REFUSALS",
+        "and ADMISSION_DROPS_OWNER0 of every parser are at least %d. The %d contexts on "
+        "one fingerprint" % (REFUSAL_EXTRA, opened),
+        "take the key stage up to %d us, and the exact traffic after the expiry shows "
+        "the credits back." % round(match_ns / US),
+    ]
+    start = TRAFFIC_START + 10 * US
+    for tap in range(4):
+        b.idle(tap, start)
+        for index in range(per_tap):
+            frame = crafted[tap * per_tap + index].piece(8, 8)
+            b.send(tap, frame, None, "r%d.%d" % (tap, index))
+    burst_end = max(b.next_free)
+    assert burst_end - start < (hold_us - 10) * US
+    after = burst_end + match_ns + (hold_us + 40) * US
+    b.scenario.lossy.append((0, start, after - 10 * US))
+    b.scenario.floors = {}
+    for tap in range(4):
+        for name in ("CONTEXT_REFUSALS", "ADMISSION_DROPS_OWNER0"):
+            b.scenario.floors[("parser", tap, name)] = per_tap - CONTEXT_CREDITS
+    _collision_followers(b, after)
+    return b.finish()
+
+
+def _collision_followers(b, after, held=2):
+    """Per tap two-fragment datagrams at owner 0, the first fragments on the next tap."""
+    firsts = []
+    for tap in range(4):
+        b.idle(tap, after + tap * 700)
+        for index in range(held):
+            datagram = b.datagram(b.flow((tap + index) % 4), 2 * 24, 0)
+            first, second = datagram.split(24)
+            b.send(tap, second, None, "e%d.%d.1" % (tap, index))
+            firsts.append(((tap + 1) % 4, first, "e%d.%d.0" % (tap, index)))
+    time = after + 30 * US
+    for tap, first, label in firsts:
+        b.idle(tap, time)
+        b.send(tap, first, None, label)
+
+
+def review_collision_key(long):
+    from .review import review_collision_skew
+    b = Builder("review_collision_key", "the crafted collisions of review_collision_skew "
+                "and review_collision_refusals under a committed fragment key", 212, long)
+    b.setup(hold_us=60, reasm_us=100)
+    key = host_fragment_key()
+    commit_time = write_fragment_key(b, key)
+    # The long burst holds 80 later fragments of one datagram, 240 cells, which fill a pool
+    # under any key, so the long variant replays the short traffic too.
+    parts = [review_collision_skew(False), review_collision_refusals(False)]
+    crafted = _colliding_set(8 + 4 * (15 + REFUSAL_EXTRA))
+    hashes = [parse(d.piece(8, 8), Config(frag_key=key)).frag_hash for d in crafted]
+    spread = [sum(h & 3 == owner for h in hashes) for owner in range(4)]
+    assert len(set(hashes)) == len(hashes) and min(spread) > 0
+    b.scenario.notes = [
+        "The host writes FRAG_KEY0 to FRAG_KEY10 with a key other than the reset value and "
+        "commits. Then",
+        "the frames of review_collision_skew and of review_collision_refusals follow "
+        "unchanged, crafted",
+        "for one fragment hash under the reset key. Under the new key their %d datagrams "
+        "have %d" % (len(crafted), len(set(hashes))),
+        "fingerprints and spread over the owners as %s, so no owner meets a run of bank "
+        "hits," % ", ".join(str(n) for n in spread),
+        "every tap keeps its line rate and no fragment is refused. Nothing is optional: "
+        "every counter is",
+        "exact, CONTEXT_REFUSALS and the admission drops zero among them.",
+    ]
+    offset = commit_time + 40 * US - TRAFFIC_START
+    for part in parts:
+        first = min(frame.time for frame in part.frames)
+        shift = offset + TRAFFIC_START - first
+        for frame in part.frames:
+            b.send(frame.tap, frame.data, frame.time + shift, frame.label)
+        offset = max(b.next_free) + 120 * US - TRAFFIC_START
+    return b.finish()
+
+
+KEY_SCENARIOS = [key_commit, key_procedure, key_reset, review_collision_refusals,
+                 review_collision_key]
+
+
 SCENARIOS = [line_rate_min, skew_530, skew_small, reorder_taps, flow_order, flags,
              ipv6_chains, collisions, tap_loss, commit, drain, reset_core, reset_tx,
              reset_rx, reset_spi, mac_errors, tool_disable]
@@ -884,19 +1258,29 @@ def all_scenarios():
     from .design import DESIGN_SCENARIOS
     from .review import REVIEW_SCENARIOS
     from .tags import TAG_SCENARIOS
-    return SCENARIOS + REVIEW_SCENARIOS + DESIGN_SCENARIOS + TAG_SCENARIOS
+    return SCENARIOS + REVIEW_SCENARIOS + DESIGN_SCENARIOS + TAG_SCENARIOS + KEY_SCENARIOS
 
 
 def generate(function, long, out):
     scenario = function(long)
     result = broker.run(scenario)
     scenario.end = result.end
+    _apply_floors(scenario, result)
     _check_unique(result)
     folder = os.path.join(out, scenario.name)
     os.makedirs(folder, exist_ok=True)
     write_stimulus(scenario, os.path.join(folder, "stimulus.txt"), GENERATOR)
     write_expected(scenario, result, os.path.join(folder, "expected.txt"), GENERATOR)
     return scenario, result
+
+
+def _apply_floors(scenario, result):
+    """Raise the lower bounds of counters that the traffic itself forces."""
+    for counter, floor in getattr(scenario, "floors", {}).items():
+        low, high = result.counters[counter]
+        if high is not None and floor > high:
+            raise RuntimeError("floor %d of %s above its bound %d" % (floor, counter, high))
+        result.counters[counter] = (max(low, floor), high)
 
 
 def _check_unique(result):

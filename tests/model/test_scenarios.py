@@ -3,9 +3,11 @@ import pathlib
 
 import pytest
 
-from npbmodel import gen
+from npbmodel import broker, gen, regs
 from npbmodel import packet as pk
+from npbmodel.parser import Config
 from npbmodel.scenario import read_lines
+from npbmodel.toeplitz import FRAG_KEY
 
 CASES = pathlib.Path(__file__).resolve().parents[1] / "cases"
 FUNCTIONS = {function.__name__: function for function in gen.all_scenarios()}
@@ -111,4 +113,66 @@ def test_case_format(name):
 
 def test_cases_stay_small():
     total = sum(f.stat().st_size for name in NAMES for f in (CASES / name).glob("*.txt"))
-    assert total < 5 * 1024 * 1024
+    assert total < 5.25 * 1024 * 1024
+
+
+# FRAGMENT KEY SCENARIOS
+
+def _owner_lines(tmp_path, name):
+    gen.generate(FUNCTIONS[name], False, str(tmp_path))
+    _, counters, _ = parse_expected(tmp_path / name / "expected.txt")
+    owners = {regs.counter_address("owner", o, n) for o in range(4) for n in regs.OWNER_COUNTERS}
+    return {address: bounds for address, bounds in counters.items() if address in owners}
+
+
+@pytest.mark.parametrize("name", ["key_commit", "key_procedure", "key_reset"])
+def test_key_scenarios_fail_a_key_that_is_never_applied(name, tmp_path, monkeypatch):
+    good = _owner_lines(tmp_path / "good", name)
+    apply_write = broker.Broker._apply_write
+
+    def without_fragment_key(self, access, access_end=0.0):
+        apply_write(self, access, access_end)
+        self.config.frag_key = FRAG_KEY
+    monkeypatch.setattr(broker.Broker, "_apply_write", without_fragment_key)
+    bad = _owner_lines(tmp_path / "bad", name)
+    assert any(bad[a][0] > good[a][1] or bad[a][1] < good[a][0] for a in good if a in bad)
+
+
+def test_key_reset_fails_a_key_that_a_core_reset_clears(tmp_path, monkeypatch):
+    good = _owner_lines(tmp_path / "good", "key_reset")
+    reset_core_state = broker.Broker._reset_core_state
+
+    def clearing(self):
+        reset_core_state(self)
+        self.config = Config()
+    monkeypatch.setattr(broker.Broker, "_reset_core_state", clearing)
+    bad = _owner_lines(tmp_path / "bad", "key_reset")
+    assert any(bad[a][0] > good[a][1] or bad[a][1] < good[a][0] for a in good)
+
+
+def test_collision_refusals_floor_is_forced_by_the_credits():
+    _, counters, _ = parse_expected(CASES / "review_collision_refusals" / "expected.txt")
+    floor = gen.REFUSAL_EXTRA
+    assert floor > 0
+    for tap in range(4):
+        for name in ("CONTEXT_REFUSALS", "ADMISSION_DROPS_OWNER0"):
+            low, high = counters[regs.counter_address("parser", tap, name)]
+            assert low == floor and high > floor
+
+
+def test_collision_key_refuses_nothing():
+    _, counters, _ = parse_expected(CASES / "review_collision_key" / "expected.txt")
+    for tap in range(4):
+        assert counters[regs.counter_address("parser", tap, "CONTEXT_REFUSALS")] == (0, 0)
+        assert counters[regs.counter_address("rx", tap, "RX_FIFO_DROPS")] == (0, 0)
+    opened = [counters[regs.counter_address("owner", o, "CONTEXTS_OPENED")] for o in range(4)]
+    assert all(low == high and low > 0 for low, high in opened)
+
+
+def test_floor_above_the_model_bound_is_refused():
+    scenario = gen.review_collision_refusals(False)
+    result = broker.run(scenario)
+    counter = ("parser", 0, "CONTEXT_REFUSALS")
+    scenario.floors = {counter: result.counters[counter][1] + 1}
+    with pytest.raises(RuntimeError):
+        gen._apply_floors(scenario, result)
