@@ -554,3 +554,71 @@ cases through it. Nothing was run for the review. The rows below carry its findi
      - ``tests/cases/tag_commit`` (a commit in mid-traffic, every frame's tag checked
        against the old and the new settings, no return to the old),
        ``tests/unit/tool`` (commits in traffic).
+
+Review of release 2.1
+---------------------
+
+The release 2.1 plan (discard grants for a disabled tool and a host-set fragment key) was
+reviewed against the design before it was built, by working cases through it. The rows below
+carry its findings, with the fix and the tests or runs that cover each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Tap 0 carries 8,900-byte datagrams as six 1,518-byte fragments. A commit that
+       changes the fragment key lands just after datagram D's first fragment, so D's later
+       fragments hash to another owner under a new fingerprint, miss every context and open
+       a holding context that takes tap 0's whole pool there for up to ``HOLD_TIMEOUT``. A
+       core reset that put the fragment key back to its reset value would bring the public
+       key back into use until the host commits again.
+     - high
+     - The specification states the admission refusals for up to ``HOLD_TIMEOUT`` after an
+       in-traffic change, all counted, and the change procedure without loss (clear the tap
+       enables, wait ``REASM_TIMEOUT``, write the key, ``COMMIT``, enable the taps).
+       ``FRAG_KEY0`` to ``FRAG_KEY10`` keep their value through a core reset, with their
+       power-up value set at configuration, and the reset stream loads the held key. They
+       read as zero (interface note, Register map and Fragment key).
+     - ``tests/cases/key_commit`` (a commit with four datagrams open across it, conservation
+       and counter bounds up to 70 us after the commit with a 40 us hold timeout, exact
+       after), ``key_procedure`` (exact throughout), ``key_reset`` (the new key after a core
+       reset, an access in the first cycle after it, ``FRAG_KEY0`` reads zero),
+       ``review_collision_key``; ``tests/unit/host`` and ``tests/unit/parser`` (known
+       answers under a key other than the reset value, the key kept through a core reset);
+       ``tests/model/test_frag_key.py``.
+   * - E2
+     - Each tool grant reserves 250 words of the transmit FIFO, returned only by events at
+       the tool input. A discard grant that reserved like an enabled one would send nothing
+       there, so after two discard grants 500 words would stay reserved, and the scheduler
+       would never grant that tool again, even after it is enabled.
+     - high
+     - A discard grant, mark included, reserves no transmit FIFO credit and no tool input
+       and skips the ``tx_free`` test. One sample of the enable bit at the scheduler's
+       availability step decides both (crossbar note, Discard grants).
+     - A simulation assertion that a quiet tool's reservation is back at 250 words;
+       ``tests/unit/xbar`` (``disable_1``, ``disable_2``: one tool disabled for 200 to 3,000
+       cycles in random traffic, order and conservation checked, reservation and
+       ``tx_free`` at idle at the end; ``flood``); the top-level testbench's idle credit
+       check after every scenario; ``tests/cases/tool_switch_traffic`` (a tool disabled and
+       enabled in traffic, ``TX_FRAMES`` plus ``TX_DISABLED_DISCARDS`` equal to the frames
+       routed to it).
+   * - E3
+     - A statistics strobe may fire at most 30 times in any 201 cycles. A discard at the
+       grant needs no bus transfer, so a disabled tool can discard every five cycles, and a
+       port discard and a grant discard can fall in one cycle, so ``TX_DISABLED_DISCARDS``
+       would come up short.
+     - medium
+     - Discards at the grant have a strobe of their own (tool strobe 11) with an
+       accumulator sized for one event a cycle, added into ``TX_DISABLED_DISCARDS`` at its
+       drain (interface note, Counter sources).
+     - ``tests/unit/xbar`` (``flood``: tool 2's four queues of minimum frames and 20 owner
+       frames, 245 discards in 1,873 cycles, strobes exact); ``tests/unit/host`` (the
+       grant-discard strobe in every cycle for 3,000 cycles beside port discards, counter
+       exact); ``tests/cases/tool_switch_stalled`` (224 minimum frames held in tool 2's
+       release queues, then discarded, ``TX_DISABLED_DISCARDS`` exactly 224).
