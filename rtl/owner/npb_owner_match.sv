@@ -387,13 +387,29 @@ module npb_owner_match
   // row 2 from the top slice in the last scan cycle.
   logic [5:0]  pick_low;
   logic        pick_low_any;
-  logic [47:0] pick_rows;
   logic [1:0]  fp_row_prev;
 
   assign fp_row_prev = fp_row - 2'd1;
   assign hits        = {hits_top, hits_low};
-  assign pick_rows   = k_state == K_SCAN && fp_row == 2'd3 ? {hits[63:48], hits[31:0]}
-                                                           : hits[47:0];
+
+  // Each slice finds its own lowest hit straight from its register, and the rows are taken
+  // in order after that. A 48-bit carry chain behind the row 2 select had run 24's seed 2
+  // path from hits to pick_low (+0.30 ns).
+  logic            pick_last;                  // row 2 still in the top slice
+  logic [3:0][3:0] slice_lowest;
+  logic [3:0]      slice_any;
+  logic [3:0]      row2_lowest;
+  logic            row2_any;
+
+  assign pick_last = k_state == K_SCAN && fp_row == 2'd3;
+
+  for (genvar s = 0; s < 4; s++) begin : g_slice_pick
+    assign slice_lowest[s] = lowest_set16(hits[16 * s +: 16]);
+    assign slice_any[s]    = |hits[16 * s +: 16];
+  end
+
+  assign row2_lowest = pick_last ? slice_lowest[3] : slice_lowest[2];
+  assign row2_any    = pick_last ? slice_any[3] : slice_any[2];
 
   // The top slice is loaded in every idle cycle, not only at the fire, and the clears of a
   // pick need no hit check, so neither enable waits for the fire or the hit decision. The
@@ -422,16 +438,18 @@ module npb_owner_match
   end
 
   always_ff @(posedge clk) begin
-    pick_low     <= lowest_set({16'd0, pick_rows});
-    pick_low_any <= |pick_rows;
+    pick_low     <= slice_any[0] ? {2'd0, slice_lowest[0]} :
+                    slice_any[1] ? {2'd1, slice_lowest[1]} :
+                    row2_any     ? {2'd2, row2_lowest}     : 6'd0;
+    pick_low_any <= slice_any[0] || slice_any[1] || row2_any;
   end
 
   // The hits are cleared at a pick, at least R + 1 cycles before its decision, so the decision
   // takes the remaining hits from a register.
   logic hits_left;
 
-  assign pick      = pick_low_any ? pick_low : {2'd3, lowest_set16(hits[63:48])};
-  assign any_hit   = pick_low_any || |hits[63:48];
+  assign pick      = pick_low_any ? pick_low : {2'd3, slice_lowest[3]};
+  assign any_hit   = pick_low_any || slice_any[3];
 
   always_ff @(posedge clk) hits_left <= any_hit;
   assign row_equal = &row_pairs;
@@ -1224,6 +1242,14 @@ module npb_owner_match
   end
 
 `ifndef SYNTHESIS
+  // row pick as one 48-bit lowest hit
+  logic [47:0] pick_rows;
+  logic [6:0]  pick_reference;
+
+  assign pick_rows = pick_last ? {hits[63:48], hits[31:0]} : hits[47:0];
+
+  always_ff @(posedge clk) pick_reference <= {|pick_rows, lowest_set({16'd0, pick_rows})};
+
   // A named vector, because Icarus miscounts $onehot0 of a concatenation.
   logic [3:0] state_writers;
   assign state_writers = {sweeping, state_open, c5_done, state_close};
@@ -1250,6 +1276,8 @@ module npb_owner_match
       else $error("owner state writes meet");
     if (!rst && tag2_valid && tag2_last) assert (hits_left == any_hit)
       else $error("owner remaining hits register");
+    if (!rst) assert ({pick_low_any, pick_low} == pick_reference)
+      else $error("owner row pick differs from the lowest hit of rows 0 to 2");
     if (!rst) assert (!fifo_pop || pop_possible) else $error("owner pop without its read");
     if (!rst) assert (fifo_read_next == fifo_read[5:0] + 6'd1)
       else $error("owner descriptor queue successor");
