@@ -128,12 +128,31 @@ module npb_parser_table #(
     assign notice_rest[k] = notice_fingerprint[k][29:TAG];
   end
 
+  // The landing priority takes its own copies of the arrivals, held beside the entry RAM.
+  // With one register for the priority, the hold enables and the search guard, run 24's seed
+  // 4 path went 4.63 ns from it to the priority and on to landed_data (+0.30 ns).
+  logic [3:0] land_arrive;
+
+  for (genvar k = 0; k < 4; k++) begin : g_land_arrive
+    npb_reg_copy arrive_copy (
+      .clk,
+      .in  (!rst && cn_valid[k] && cn_tap[k] == 2'(TAP_ID) && cn_open[k]),
+      .out (land_arrive[k])
+    );
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0)
+      assert (land_arrive == notice_arrive) else $error("parser table: arrival copies differ");
+`endif
+
   always_comb begin
     logic [3:0] urgent;
     logic [3:0] waiting;
     arrive  = notice_arrive;
-    urgent  = hold_valid & arrive;
-    waiting = hold_valid | arrive;
+    urgent  = hold_valid & land_arrive;
+    waiting = hold_valid | land_arrive;
     land       = '0;
     land_owner = '0;
     for (int k = 3; k >= 0; k--)
