@@ -331,6 +331,24 @@ module npb_parser_header (
                                   (bound_upper[h] || bound_lower[h]);
   end
 
+  // The length byte and type at the position are kept in registers that follow the word and
+  // the position, so the room update starts from a register and not from the half select.
+  // Run 24's seed 1 path ran from the window word through that select and the room's carry
+  // chain into walk_limit (-1.56 ns). A step moves the position bit only after an
+  // Authentication header of odd length.
+  logic [7:0]      step_length;              // half_length at the position
+  logic            step_authentication;      // half_authentication at the position
+  logic [1:0][7:0] length_following;
+  logic [1:0]      auth_following;
+  logic            position_step;
+  logic            position_held;
+
+  assign length_following = align_valid ? {align_word[47:40], align_word[15:8]} : half_length;
+  assign auth_following   = align_valid ? {align_word[39:32] == 8'd51, align_word[7:0] == 8'd51}
+                                        : half_authentication;
+  assign position_step    = walk_position[0] ^ (!walk_next_fragment && walk_next_authentication &&
+                                                step_length[0]);
+
   assign room_start = 10'sd48 - $signed({8'd0, vlan_count_now});
   // The two units of every header come off the room before the length field does, so
   // the room update is one carry chain after the length byte.
@@ -340,8 +358,8 @@ module npb_parser_header (
   assign window         = walk_position[0] ? {align_word[31:0], previous_word[63:32]} : previous_word;
   assign header_length  = half_header_length[walk_position[0]];
   assign header_extra   = walk_next_fragment       ? 10'd0 :
-                          walk_next_authentication ? {2'd0, half_length[walk_position[0]]} :
-                                                     {1'b0, half_length[walk_position[0]], 1'b0};
+                          walk_next_authentication ? {2'd0, step_length} :
+                                                     {1'b0, step_length, 1'b0};
   assign header_end_now = walk_position + header_length[6:0];
   assign header_out_of_bound = walk_full || walk_room[9] || half_refused != 2'd0;
   assign fragment_header = window_ready && walk_next_fragment && !frag_found &&
@@ -370,6 +388,27 @@ module npb_parser_header (
   assign start_position = is_ipv4_type ? {3'd0, align_word[3:0]} : 7'd10;
   assign step_short     = walk_next_fragment || half_zero[walk_position[0]] ||
                           (!walk_position[0] && walk_next_authentication && low_one);
+
+  // POSITION HALF
+  assign position_held = walk_start ? start_position[0] : walk_position[0];
+
+  always_ff @(posedge clk) begin
+    if (walk_step) begin
+      step_length         <= length_following[position_step];
+      step_authentication <= auth_following[position_step];
+    end else begin
+      step_length         <= length_following[position_held];
+      step_authentication <= auth_following[position_held];
+    end
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && walk_active)
+      assert (step_length == half_length[walk_position[0]] &&
+              step_authentication == half_authentication[walk_position[0]])
+        else $error("parser header: length byte at the position differs from the window");
+`endif
 
   npb_parser_equal #(.WIDTH(6)) current_compare (
     .a     (align_previous),
@@ -439,7 +478,7 @@ module npb_parser_header (
         walk_slot                <= walk_slot << 1;
         walk_position            <= header_end_now;
         walk_room                <= room_next;
-        walk_limit               <= half_authentication[walk_position[0]] ? room_next[5:0] : room_next[6:1];
+        walk_limit               <= step_authentication ? room_next[5:0] : room_next[6:1];
         walk_next                <= window[7:0];
         walk_next_extension      <= half_extension[walk_position[0]];
         walk_next_fragment       <= half_fragment[walk_position[0]];
