@@ -392,24 +392,16 @@ module npb_owner_match
   assign fp_row_prev = fp_row - 2'd1;
   assign hits        = {hits_top, hits_low};
 
-  // Each slice finds its own lowest hit straight from its register, and the rows are taken
-  // in order after that. A 48-bit carry chain behind the row 2 select had run 24's seed 2
-  // path from hits to pick_low (+0.30 ns).
-  logic            pick_last;                  // row 2 still in the top slice
-  logic [3:0][3:0] slice_lowest;
-  logic [3:0]      slice_any;
-  logic [3:0]      row2_lowest;
-  logic            row2_any;
+  // Both row orders are encoded straight from the registers, and the last scan cycle picks
+  // one of the two results. With the row 2 select ahead of the 48-bit carry chain, run 24's
+  // seed 2 path from hits to pick_low kept +0.30 ns.
+  logic       pick_last;                     // row 2 still in the top slice
+  logic [6:0] pick_scan;
+  logic [6:0] pick_top;
 
   assign pick_last = k_state == K_SCAN && fp_row == 2'd3;
-
-  for (genvar s = 0; s < 4; s++) begin : g_slice_pick
-    assign slice_lowest[s] = lowest_set16(hits[16 * s +: 16]);
-    assign slice_any[s]    = |hits[16 * s +: 16];
-  end
-
-  assign row2_lowest = pick_last ? slice_lowest[3] : slice_lowest[2];
-  assign row2_any    = pick_last ? slice_any[3] : slice_any[2];
+  assign pick_scan = {|hits[47:0], lowest_set({16'd0, hits[47:0]})};
+  assign pick_top  = {|{hits[63:48], hits[31:0]}, lowest_set({16'd0, hits[63:48], hits[31:0]})};
 
   // The top slice is loaded in every idle cycle, not only at the fire, and the clears of a
   // pick need no hit check, so neither enable waits for the fire or the hit decision. The
@@ -438,18 +430,15 @@ module npb_owner_match
   end
 
   always_ff @(posedge clk) begin
-    pick_low     <= slice_any[0] ? {2'd0, slice_lowest[0]} :
-                    slice_any[1] ? {2'd1, slice_lowest[1]} :
-                    row2_any     ? {2'd2, row2_lowest}     : 6'd0;
-    pick_low_any <= slice_any[0] || slice_any[1] || row2_any;
+    {pick_low_any, pick_low} <= pick_last ? pick_top : pick_scan;
   end
 
   // The hits are cleared at a pick, at least R + 1 cycles before its decision, so the decision
   // takes the remaining hits from a register.
   logic hits_left;
 
-  assign pick      = pick_low_any ? pick_low : {2'd3, slice_lowest[3]};
-  assign any_hit   = pick_low_any || slice_any[3];
+  assign pick      = pick_low_any ? pick_low : {2'd3, lowest_set16(hits[63:48])};
+  assign any_hit   = pick_low_any || |hits[63:48];
 
   always_ff @(posedge clk) hits_left <= any_hit;
   assign row_equal = &row_pairs;

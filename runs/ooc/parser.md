@@ -437,3 +437,51 @@ same. `flow/ooc.sh npb_parser rtl/parser/files.f 120 DIR SEED`, seed 1 from `mak
 Every seed meets 120 MHz with more than 1.2 ns to spare. Seed 2 ends on the hash's key
 byte into the key word (6.45 ns). `bash tests/unit/parser/run.sh` gives `parser: 1913
 passed, 0 failed` at each commit. The parser was not run at 150 MHz here.
+
+## Walk position registers and landing copies (d9ce023)
+
+Run 24's seed 1 missed core_clk by 1.56 ns in parser 1's IPv6 walk, from the window word
+into `walk_limit`:
+
+```
+Info:   clk-to-q  0.40  0.40 Source slices[1].parser.header.previous_word_TRELLIS_FF_Q_41.Q
+Info:    routing  2.74  3.14 Net slices[1].parser.header.half_length[9] (32,27) -> (31,29)
+Info:    routing  3.52  6.84 Net ...half_refused_LUT4_Z_B_LUT4_D_Z[2] (31,29) -> (31,30)
+Info:    routing  3.23  12.37 Net ...room_next_CCU2C_S1_1_CIN_CCU2C_COUT_S1[1] (32,30) -> (31,24)
+Info: 1.64 ns logic, 11.03 ns routing
+```
+
+The path is two LUTs (the half select and the unit scale of the length byte), the room's
+carry chain and the limit's scale select, inside a few tiles. Most of it is routing in a
+crowded part of parser 1's band, where taps 2 and 3 had also been placed, and router2 took
+132 passes to clear the last overused wires. Two changes address it. In d9ce023 the length
+byte and the Authentication flag at the walk position are kept in registers that follow
+the realigned word and the position bit, so the room update starts one LUT later from a
+register. A step moves the position bit only after an Authentication header of odd length,
+so the register's next value is a two-way select behind the step. The floorplan holds the
+receive MACs beside their pins (runs/ooc/tap.md), which keeps taps 2 and 3 out of this area.
+
+The same commit range gives the datagram table's landing priority its own kept copies of
+the open-notice arrivals (43f4856). Run 24's seed 4 path went 4.63 ns from the single
+`notice_arrive` register, which also drives the hold enables and the search guard, to the
+priority beside the entry RAM, and on to `landed_data` (+0.30 ns).
+
+`flow/ooc.sh npb_parser rtl/parser/files.f 120 DIR SEED` on exports of each commit:
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| 83763f0 (run 24's RTL) | 2,568 | 239 | 72 | 2,595 | 157.23 MHz | 155.04 MHz | 160.88 MHz | 160.23 MHz |
+| d9ce023 | 2,620 | 239 | 72 | 2,608 | 159.03 MHz | 153.61 MHz | 160.00 MHz | 159.13 MHz |
+
+Every seed still meets 120 MHz with more than 1.6 ns to spare, and no worst path runs
+through the walk or the landing. Seeds 1 and 4 end on the entry RAM's output into the
+search's registered compare parts (6.29 and 6.28 ns), seed 2 on `hold_valid` into the
+search mask's reset (6.51 ns) and seed 3 on the store RAM into `pq_data` (6.25 ns). The
+out-of-context run cannot show the two full-device paths, which come from the band's
+congestion and from the crossbar's notice inputs.
+
+Both changes keep the function cycle for cycle. A simulation check compares the position
+registers with the window halves while the walk runs, and another compares the landing
+copies with `notice_arrive`. Each was seen to fail with a planted fault in a scratch copy
+(the position bit not moved after an odd Authentication header; the copy's input without
+`cn_open`). `bash tests/unit/parser/run.sh` gives `parser: 1913 passed, 0 failed`.
