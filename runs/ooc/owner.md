@@ -489,3 +489,38 @@ head copies add 16 DPR16X4. The out-of-context run does not time the crossbar's 
 input, which is where run 21's failing path began. `bash tests/unit/owner/run.sh` gives
 `owner: 12822 passed, 0 failed` with match periods of 10.0, 9.0, 15.0 and 10.0 cycles at
 each commit.
+
+## Row pick from the hits registers (2daf15c, 209ad66)
+
+Run 24's seed 2 closed core_clk with +0.30 ns on owner 1's row pick, from `hits` through
+the row 2 select, the 48-bit carry chain of the lowest-set encoder and its OR tree into
+`pick_low` (10.82 ns, 2.37 ns of logic and 8.45 ns of routing). The select (a LUT ahead of
+the chain) exists only because row 2 is still in the top slice in the last scan cycle.
+
+We tried two forms, each checked by a simulation assertion against the former 48-bit pick
+and by a yosys SAT proof of the combinational function (`sat -prove`, which also failed as
+it should with a planted fault):
+
+- 2daf15c finds the lowest hit of each 16-bit slice and takes the rows in order after
+  that. Synthesis put five LUT levels behind the 16-bit chain, and the path became seed 4's
+  worst (7.97 ns, `hits_low` into `pick_low`).
+- 209ad66 encodes both row orders straight from the registers and selects one of the two
+  7-bit results in the last scan cycle. The path loses its first LUT and keeps the chain
+  and the OR tree. It costs 22 CCU2C and 36 LUT4 against 83763f0.
+
+`flow/ooc.sh npb_owner rtl/owner/files.f 120 DIR SEED` on exports of each commit:
+
+| Commit | LUT4 | CCU2C | DPR16X4 | FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| 83763f0 (run 24's RTL) | 5,389 | 437 | 274 | 3,871 | 136.43 MHz | 130.67 MHz | 127.52 MHz | 130.02 MHz |
+| 2daf15c | 5,371 | 437 | 274 | 3,871 | 129.68 MHz | 129.02 MHz | 130.79 MHz | 125.47 MHz |
+| 209ad66 | 5,425 | 459 | 274 | 3,871 | 123.09 MHz | 121.57 MHz | 127.32 MHz | 129.90 MHz |
+
+Every seed of 209ad66 meets 120 MHz, but with less margin than 83763f0 on seeds 1 and 2, and
+the row pick is not the reason. Its worst paths are in the lists, which neither commit
+touched: the active list into the pending marks (seed 1, 8.12 ns), the granted context into
+the group write (seeds 2 and 4, 8.23 and 7.70 ns), and the row 3 pick from `hits_top` into
+the key RAM address (seed 3, 7.85 ns), with 5.2 to 6.2 ns of routing each. The
+out-of-context run does not give the delay of one named path, so the gain on `pick_low`
+itself is not measured here, and the full device decides. `bash tests/unit/owner/run.sh`
+gives `owner: 12822 passed, 0 failed` at both commits.

@@ -458,11 +458,11 @@ crowded part of parser 1's band, where taps 2 and 3 had also been placed, and ro
 byte and the Authentication flag at the walk position are kept in registers that follow
 the realigned word and the position bit, so the room update starts one LUT later from a
 register. A step moves the position bit only after an Authentication header of odd length,
-so the register's next value is a two-way select behind the step. The floorplan holds the
-receive MACs beside their pins (runs/ooc/tap.md), which keeps taps 2 and 3 out of this area.
+so the register's next value is a two-way select behind the step. The whole-device effect
+is not measured: the seed 1 runs of this work did not finish routing (runs/ooc/tap.md).
 
-The same commit range gives the datagram table's landing priority its own kept copies of
-the open-notice arrivals (43f4856). Run 24's seed 4 path went 4.63 ns from the single
+43f4856 gives the datagram table's landing priority its own kept copies of
+the open-notice arrivals. Run 24's seed 4 path went 4.63 ns from the single
 `notice_arrive` register, which also drives the hold enables and the search guard, to the
 priority beside the entry RAM, and on to `landed_data` (+0.30 ns).
 

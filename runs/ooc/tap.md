@@ -100,3 +100,53 @@ In the whole design (synthesis of d381cdd, `flow/pnr.sh 1` by hand) nextpnr esti
 four tap clocks at 151.88, 139.06, 148.26 and 166.11 MHz after placement, against
 125 MHz. Routing did not converge in 73 minutes and was stopped, so there is no routed
 figure for them yet.
+
+## Receive MAC placement (307ca24, 06d43e6)
+
+Run 24's seed 1 missed tap_rxc[2] by 0.15 ns on four LUTs from the input register into a
+clock enable of the receive MAC:
+
+```
+Info:   clk-to-q  0.40  0.40 Source slices[2].tap.rgmii.rx_byte_TRELLIS_FF_Q_1.Q
+Info:    routing  3.45  3.84 Net slices[2].tap.rx_byte[0] (2,49) -> (31,49)
+Info: 1.12 ns logic, 7.04 ns routing
+```
+
+The taps had no region, and seed 1 spread tap 2 over columns 2 to 62 and rows 37 to 80,
+with its MAC around column 33 and its FIFO logic around column 36. Taps 2 and 3 also sat
+in rows 36 to 48, inside parser 1's band. The logic of the path is short, so the fix is in
+the floorplan and the tap RTL is unchanged.
+
+307ca24 held each whole tap in the rows of its pins (30 to 45 or 47 to 60, columns 2 to 36)
+and its MAC in columns 2 to 16. Seed 1 of that commit placed at an estimated 99.19 MHz
+core_clk and 173.64 MHz tap_rxc[2], but router2's overuse grew from 1,515 wires at pass 20 to
+6,864 at pass 44, and we stopped the run. 06d43e6 holds only the MACs and input registers
+(`slices[k].tap.mac.` and `slices[k].tap.rgmii.`, about 290 LUT cells each) in columns 2 to
+20, rows 35 to 45 for taps 0 and 1 and 47 to 57 for taps 2 and 3, and leaves the rest of
+each tap to the placer.
+
+The out-of-context run has no floorplan, so it gives the same figures before and after.
+`flow/ooc.sh npb_tap_ooc rtl/tap/ooc.f 166 DIR SEED` on 83763f0 (817 LUT4, 80 CCU2C,
+874 TRELLIS_FF, 2 DP16KD):
+
+| Seed | rgmii_rxc | core_clk |
+|---|---|---|
+| 1 | 190.08 MHz | 173.58 MHz |
+| 2 | 192.42 MHz | 169.55 MHz |
+| 3 | 207.13 MHz | 166.61 MHz |
+| 4 | 204.12 MHz | 165.86 MHz |
+
+Every seed meets 166 MHz on `rgmii_rxc` and 120 MHz on `core_clk`. nextpnr ends seed 4 with
+status 1, because `--freq` puts `core_clk` at 166 MHz too. The worst `rgmii_rxc` paths are
+in the event crossing's pending amounts (seeds 1, 2 and 4, 4.90 to 5.26 ns) and the byte
+count into the accept synchronizer's enable (seed 3, 4.83 ns), none on the MAC's frame
+start.
+
+Seed 1 of 06d43e6 in the whole device (`flow/synth.sh` and `flow/pnr.sh 1` on an export of
+the commit, which carries the parser changes of d9ce023 and the owner pick of 2daf15c)
+placed at an estimated 98.90 MHz core_clk and 157.75 MHz tap_rxc[2]. Router2's overuse fell
+to 152 wires at pass 46 and then grew to 14,702 at pass 121, and we stopped it after 66
+minutes, so there is no routed figure. Run 24's seed 1 without MAC regions routed in 132
+passes. Whether the MAC regions cause the divergence is not known: no seed 1 run of the
+RTL changes without them was made. Until that is settled, the MAC regions should not be
+taken into a release run.
