@@ -46,16 +46,6 @@ LOGIC_COLUMNS = {
     "tool": (96, LAST_COLUMN),
 }
 
-# RECEIVE MAC REGIONS
-# Rows of each tap's receive MAC, beside its pins on the left side (rows 35-44 for taps 0
-# and 1, 47-53 for taps 2 and 3) and above or below its FIFO in row 46. RX_DATA runs from the
-# input register into the MAC's frame start and clock enables in one rx_clk cycle. Left
-# free, run 24 put tap 2's MAC around column 33, and the route from column 2 cost tap_rxc[2]
-# its slack on seed 1. The rest of each tap stays with the placer: held in the rows of its
-# pins as well, all four taps left seed 1's router with a growing overuse after 44 passes.
-MAC_ROWS = [(35, 45), (35, 45), (47, 57), (47, 57)]
-MAC_COLUMNS = (2, 20)
-
 
 # Flip-flops are not held. With them held, HeAP's legalisation ran for 30 minutes without
 # an end on one seed of two (runs/pnr, run 9), and a flip-flop packed with the LUT that
@@ -67,8 +57,6 @@ def unit_prefix(unit, slice_index):
     """Name prefixes of a unit's cells, its own reset copy included."""
     if unit in ("source", "sink"):
         return ("xbar.g_%s[%d]." % (unit, slice_index),)
-    if unit == "mac":
-        return ("slices[%d].tap.mac." % slice_index, "slices[%d].tap.rgmii." % slice_index)
     return ("slices[%d].%s." % (slice_index, unit), "slices[%d].%s_reset." % (slice_index, unit))
 
 
@@ -97,8 +85,6 @@ def regions():
     sites = ram_sites()
     plan = {}
     for slice_index, (top, bottom) in enumerate(BANDS):
-        plan["mac%d" % slice_index] = (unit_prefix("mac", slice_index), MAC_COLUMNS[0], MAC_ROWS[slice_index][0],
-                                       MAC_COLUMNS[1], MAC_ROWS[slice_index][1])
         owner = unit_prefix("owner", slice_index)
         first = min(column for column, _ in sites[owner[0]])
         plan["owner%d" % slice_index] = (owner, first - 2, top, LAST_COLUMN, bottom)
