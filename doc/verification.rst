@@ -250,7 +250,9 @@ Scenario files
 Each scenario is a folder ``tests/cases/<name>/`` with ``stimulus.txt`` and
 ``expected.txt``. Lines are whitespace-separated fields. Lines starting with ``#`` are
 comments, and the first line of each file says that it is generated. Numbers are decimal
-unless the table says hex. Hex fields have no prefix.
+unless the table says hex. Hex fields have no prefix. The bytes of a frame (``<bytes>``
+below) are one field of two hex digits a byte, first byte first, without spaces, and the
+field holds exactly the ``n`` bytes of its line.
 
 stimulus.txt
 ~~~~~~~~~~~~
@@ -261,7 +263,7 @@ The lines after the ``P`` lines are sorted by time.
 Line                                   Meaning
 =====================================  =======================================================
 ``P <tap> <ppm>``                      RXC offset of the tap, -100 to 100 ppm. Four lines
-``F <tap> <t> <n> <b0> ... <bn-1>``    frame of ``n`` bytes (hex, FCS included), sent on the
+``F <tap> <t> <n> <bytes>``            frame of ``n`` bytes (FCS included), sent on the
                                        tap no earlier than ``t`` ns and 12 byte times after the
                                        end of the previous frame of that tap, with the usual
                                        seven preamble bytes and SFD. A bad FCS is a wrong
@@ -306,11 +308,11 @@ Line                                             Meaning
                                                  and TCI, 8 hex digits) under the settings
                                                  before and after it, ``from`` and ``to`` in
                                                  ns. See below
-``T <tool> <k> <c1>,...,<ck> <n> <b0> ...``      frame of ``n`` bytes (hex, FCS included) that
+``T <tool> <k> <c1>,...,<ck> <n> <bytes>``       frame of ``n`` bytes (FCS included) that
                                                  must leave ``tool``, member of the ``k`` order
                                                  chains listed. ``k`` is 0 and the list is
                                                  ``-`` for a frame in no chain
-``U <tool> <k> <c1>,...,<ck> <n> <b0> ...``      as ``T``, but the frame may be missing
+``U <tool> <k> <c1>,...,<ck> <n> <bytes>``       as ``T``, but the frame may be missing
 ``K <addr> <value>``                             48-bit counter at ``addr`` (hex, its low word)
                                                  must read ``value``
 ``B <addr> <min> <max>``                         counter must lie in ``min`` to ``max``

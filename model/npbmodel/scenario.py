@@ -58,7 +58,7 @@ class Scenario:
 
 
 def _hex(data):
-    return " ".join("%02x" % b for b in data)
+    return bytes(data).hex()
 
 
 def _header(out, scenario, generator):

@@ -28,9 +28,10 @@ def parse_stimulus(path):
         assert time >= last_time, fields[:3]
         last_time = time
         if kind == "F":
+            assert len(fields) == 5
             size = int(fields[3])
-            data = bytes(int(x, 16) for x in fields[4:])
-            assert len(data) == size and all(len(x) == 2 for x in fields[4:])
+            data = bytes.fromhex(fields[4])
+            assert len(data) == size
             frames.append(data)
         elif kind in ("W", "Q"):
             assert len(fields) == 4 and len(fields[2]) == 4 and len(fields[3]) == 8
@@ -53,8 +54,9 @@ def parse_expected(path, tag_lines=None):
             tool, count = int(fields[1]), int(fields[2])
             chains = [] if fields[3] == "-" else [int(c) for c in fields[3].split(",")]
             assert len(chains) == count
+            assert len(fields) == 6
             size = int(fields[4])
-            data = bytes(int(x, 16) for x in fields[5:])
+            data = bytes.fromhex(fields[5])
             assert len(data) == size
             outputs.append((kind, tool, chains, data))
         elif kind == "K":
@@ -113,7 +115,7 @@ def test_case_format(name):
 
 def test_cases_stay_small():
     total = sum(f.stat().st_size for name in NAMES for f in (CASES / name).glob("*.txt"))
-    assert total < 5.25 * 1024 * 1024
+    assert total < 5 * 1024 * 1024
 
 
 # FRAGMENT KEY SCENARIOS

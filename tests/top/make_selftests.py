@@ -25,9 +25,9 @@ def changed_byte(expected):
     # One data byte of the first T line, ahead of the FCS.
     out = list(expected)
     index = next(i for i, line in enumerate(out) if line.startswith("T "))
-    fields = out[index].split()
-    fields[5 + 20] = f"{int(fields[5 + 20], 16) ^ 0x01:02x}"
-    out[index] = " ".join(fields)
+    head, data = frame_fields(out[index])
+    data[20] = f"{int(data[20], 16) ^ 0x01:02x}"
+    out[index] = frame_line(head, data)
     return out
 
 
@@ -82,18 +82,36 @@ def bad_windows(expected):
 
 
 def bad_lines(stimulus):
-    # The first frame claims one byte more than it has, and the second W line goes back in time.
+    # The first frame claims one byte more than it has, the second has an odd number of
+    # digits, the third a digit that is not hex and the fourth its bytes apart. The second W
+    # line goes back in time.
     out = list(stimulus)
-    index = next(i for i, line in enumerate(out) if line.startswith("F "))
-    fields = out[index].split()
+    frames = [i for i, line in enumerate(out) if line.startswith("F ")]
+    fields = out[frames[0]].split()
     fields[3] = str(int(fields[3]) + 1)
-    out[index] = " ".join(fields)
+    out[frames[0]] = " ".join(fields)
+    out[frames[1]] += "0"
+    fields = out[frames[2]].split()
+    fields[4] = fields[4][:-1] + "g"
+    out[frames[2]] = " ".join(fields)
+    fields = out[frames[3]].split()
+    out[frames[3]] = " ".join(fields[:4] + [fields[4][i:i + 2] for i in range(0, len(fields[4]), 2)])
     writes = [i for i, line in enumerate(out) if line.startswith("W ")]
     fields = out[writes[1]].split()
     fields[1] = "1000"
     out[writes[1]] = " ".join(fields)
-    return out, [f"stimulus.txt line {index + 2}: bad F line",
-                 f"stimulus.txt line {writes[1] + 2}: line out of time order"]
+    return out, [f"stimulus.txt line {index + 2}: bad F line" for index in frames[:4]] + [
+        f"stimulus.txt line {writes[1] + 2}: line out of time order"]
+
+
+def bad_frames(expected):
+    # A T line with a digit that is not hex, and one a digit short.
+    out = list(expected)
+    rows = [i for i, line in enumerate(out) if line.startswith("T ")]
+    head, data = out[rows[0]].rsplit(" ", 1)
+    out[rows[0]] = f"{head} x{data[1:]}"
+    out[rows[1]] = out[rows[1]][:-1]
+    return out, [f"expected.txt line {index + 2}: bad T line" for index in rows[:2]]
 
 
 def early_end(stimulus):
@@ -116,8 +134,13 @@ def unmet_rates(expected):
 
 
 def frame_fields(line):
+    # The five fields ahead of the bytes, and the bytes as a list of two-digit strings.
     fields = line.split()
-    return fields[:5], fields[5:]
+    return fields[:5], [fields[5][i:i + 2] for i in range(0, len(fields[5]), 2)]
+
+
+def frame_line(head, data):
+    return " ".join(head + ["".join(data)])
 
 
 def with_fcs(data):
@@ -153,7 +176,7 @@ def wrong_vid(stimulus, expected):
         data[15] = f"{int(data[15], 16) ^ 0x01:02x}"
         if "".join(data[12:16]) in window_tags:
             continue
-        out[index] = " ".join(head + with_fcs(data))
+        out[index] = frame_line(head, with_fcs(data))
         return out, index + 2, len(data)
     sys.exit(f"make_selftests: no tagged T line with unique bytes in {TAG_FRAMES}")
 
@@ -205,8 +228,10 @@ def main():
     write("silent", "no frames sent", ["nothing received"], silent, expected, "+no_counters")
     parse, parse_reports = bad_lines(stimulus)
     windows, window_reports = bad_windows(expected)
-    write("parse", "a frame one byte short of its length, a line out of time order and two bad Y lines",
-          parse_reports + window_reports, parse, windows)
+    frames, frame_reports = bad_frames(windows)
+    write("parse", "four bad F lines (a frame one byte short of its length, an odd digit count, "
+          "a digit that is not hex, bytes apart), a line out of time order, two bad Y lines and two "
+          "bad T lines", parse_reports + window_reports + frame_reports, parse, frames)
     write("drain", "end before the traffic with a short drain limit", ["outputs not idle"],
           early_end(stimulus), expected, "+drain_limit_ns=50000")
     write("timeout", "a watchdog shorter than the counter readout", ["timeout at"], stimulus,

@@ -137,19 +137,20 @@ module tb_top;
   bit          spi_trace = $test$plusargs("spi_trace");
 
   // FILE READING
+  // A frame is one token of up to about 4,000 characters, so each token is cut out whole
+  // rather than grown a character at a time.
   function automatic void split(input string line, ref string tokens [$]);
-    string token = "";
+    int start = -1;
     tokens.delete();
-    for (int i = 0; i < line.len(); i++) begin
-      byte c = line.getc(i);
+    for (int i = 0; i <= line.len(); i++) begin
+      byte c = i < line.len() ? line.getc(i) : " ";
       if (c == " " || c == "\t" || c == "\n" || c == "\r") begin
-        if (token.len() > 0) tokens.push_back(token);
-        token = "";
-      end else begin
-        token = {token, string'(c)};
+        if (start >= 0) tokens.push_back(line.substr(start, i - 1));
+        start = -1;
+      end else if (start < 0) begin
+        start = i;
       end
     end
-    if (token.len() > 0) tokens.push_back(token);
   endfunction
 
   function automatic bit parse_hex(input string text, output longint value);
@@ -189,14 +190,14 @@ module tb_top;
     board.fail($sformatf("%s line %0d: %s", file, line, why));
   endfunction
 
-  // Frame bytes from tokens[first] onwards, exactly count of them.
+  // Frame bytes as one hex string in the last token, exactly count of them.
   function automatic bit parse_bytes(ref string tokens [$], input int first, input longint count,
                                      output bytes_t data);
     longint value;
-    if (count < 1 || tokens.size() != first + count) return 0;
+    if (count < 1 || tokens.size() != first + 1 || tokens[first].len() != 2 * count) return 0;
     data = new[count];
     for (int i = 0; i < count; i++) begin
-      if (tokens[first + i].len() != 2 || !parse_hex(tokens[first + i], value)) return 0;
+      if (!parse_hex(tokens[first].substr(2 * i, 2 * i + 1), value)) return 0;
       data[i] = 8'(value);
     end
     return 1;
