@@ -537,10 +537,13 @@ description in the files' comment lines and are checked on the model alone by
 The files of all scenarios must stay below 5 MiB together (``tests/model``). The other seven
 scenarios of this module use frames of 64 to 72 bytes wherever their case allows it, because
 the committed scenarios had used 4.19 MB of the earlier 4 MiB limit. ``tool_overload`` needs
-about 100 KB of frames at full load to fill the release queues, 0.75 MB in its two files,
+about 100 KB of frames at full load to fill the release queues (0.51 MB in its two files),
 and the limit was raised to 5 MiB for it. The outer tag adds four bytes to every expected
-frame, and the two tag scenarios keep to small frames, so the scenarios now take 5.16 MB
-of the 5.24 MB.
+frame, and the two tag scenarios keep to small frames. The fragment key scenarios then
+brought the files to 5.61 MB. Frame bytes were written as two hex digits and a space each,
+so they are now written as one unbroken hex string, which takes two characters a byte
+instead of three and removes no scenario. The files of the 43 scenarios are 3,837,419 bytes
+(3.84 MB) of the 5,242,880 allowed, measured at commit 920e8b2 after regenerating them.
 
 Limits of the model
 -------------------
