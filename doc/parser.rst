@@ -224,16 +224,16 @@ sweep, because only a valid tag leads to a read of it. Notices are registered on
 input and only those with ``cn_tap`` equal to ``TAP_ID`` are kept. An open notice writes a
 valid tag and a close notice an invalid one, in the cycle after they arrive.
 
-An open notice also writes the rest of its entry. When several arrive in one cycle, one
-lands and every other one waits in its owner's hold register. The lowest owner lands first,
-unless an owner has both a waiting notice and a new one. The landing notice is registered
-and written into the block RAM in the next cycle, and the oldest outstanding entry of its
-owner is cleared in that same cycle. No notice is lost, because every open notice answers
-one of at most four outstanding first fragments, and an outstanding entry is cleared only
-when its notice is written. So at most one owner can have a waiting notice and a new one
-in the same cycle. Simulation flags a lost notice. A waiting notice lands at most three
-cycles after it arrives, and until its entry is written a search still takes the tool of
-its outstanding entry, as if the owner had sent the notice that much later.
+An open notice also writes the rest of its entry. Every open notice is first copied into
+its owner's hold register, and one waiting notice lands each cycle from the hold registers.
+The lowest owner lands first, unless an owner has both a waiting notice and a new one. The
+landing notice is registered and written into the block RAM in the next cycle, and the
+oldest outstanding entry of its owner is cleared in that same cycle. No notice is lost,
+because an owner sends at most one open notice in 15 cycles and a waiting notice lands at
+most four cycles after it arrives, so at most one owner can have a waiting notice and a new
+one in the same cycle. Simulation flags a lost notice. Until its entry is written a search
+still takes the tool of its outstanding entry, as if the owner had sent the notice that
+much later.
 
 A later fragment searches the 64 entries of its owner. Cycles 0 to 15 read one group of four
 tags from every bank, and all sixteen banks are compared with the tag of the fragment. The
@@ -543,7 +543,9 @@ The work went into these places:
   The RAM's clock to output is 4.3 ns, so only two LUT levels may follow it.
 * The landing notice is written into the entry RAM a cycle later, and the outstanding
   entry is cleared then, so the landing priority feeds only registers. Every open notice
-  is copied into its hold register, which counts only while it is marked valid.
+  is copied into its hold register and lands from there, so the landing data is selected
+  from the hold registers alone. With the arriving notice as a second choice, run 25's
+  seed 1 missed core_clk by 0.12 ns from the landing priority into ``landed_data``.
 * The admission decision combines registered terms in five LUT levels. Before, the owner
   select, the pool subtractor, the queue compares and the placeholder test fed
   ``beat_kind`` in one cycle, five LUT levels and a five-cell carry chain in the netlist

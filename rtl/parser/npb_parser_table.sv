@@ -104,11 +104,10 @@ module npb_parser_table #(
 
   // ENTRIES
   // The rest of the fingerprint and the tool of every context sit in one block RAM at
-  // {owner, context}, which takes one write a cycle. An open notice that cannot land in its
-  // own cycle waits in its owner's hold register. An open notice answers an outstanding
-  // entry, which is cleared only when the notice lands, and there are four of those. So
-  // at most one owner can have both a waiting notice and a new one, and that owner lands
-  // first.
+  // {owner, context}, which takes one write a cycle. Every open notice waits in its owner's
+  // hold register and lands from there, one a cycle. An owner sends at most one open notice
+  // in 15 cycles and a waiting one lands within four, so at most one owner can have both a
+  // waiting notice and a new one, and that owner lands first.
   localparam int REST = 30 - TAG;
 
   (* ram_style = "block", no_rw_check *) logic [REST+1:0] entry_memory [256];
@@ -152,7 +151,7 @@ module npb_parser_table #(
     logic [3:0] waiting;
     arrive  = notice_arrive;
     urgent  = hold_valid & land_arrive;
-    waiting = hold_valid | land_arrive;
+    waiting = hold_valid;
     land       = '0;
     land_owner = '0;
     for (int k = 3; k >= 0; k--)
@@ -169,9 +168,8 @@ module npb_parser_table #(
     land_context = '0;
     land_data    = '0;
     for (int k = 0; k < 4; k++) begin
-      land_context |= {6{land[k]}} & (hold_valid[k] ? hold_context[k] : notice_context[k]);
-      land_data    |= {(REST + 2){land[k]}} & (hold_valid[k] ? {hold_rest[k], hold_tool[k]}
-                                                             : {notice_rest[k], notice_tool[k]});
+      land_context |= {6{land[k]}} & hold_context[k];
+      land_data    |= {(REST + 2){land[k]}} & {hold_rest[k], hold_tool[k]};
     end
   end
 
@@ -197,9 +195,9 @@ module npb_parser_table #(
         hold_rest[k]    <= notice_rest[k];
         hold_tool[k]    <= notice_tool[k];
       end
-      if (rst)                                         hold_valid[k] <= 1'b0;
-      else if (arrive[k] && (hold_valid[k] || !land[k])) hold_valid[k] <= 1'b1;
-      else if (land[k])                                hold_valid[k] <= 1'b0;
+      if (rst)            hold_valid[k] <= 1'b0;
+      else if (arrive[k]) hold_valid[k] <= 1'b1;
+      else if (land[k])   hold_valid[k] <= 1'b0;
     end
   end
 
