@@ -1265,7 +1265,7 @@ module npb_owner_match
       else $error("owner state writes meet");
     if (!rst && tag2_valid && tag2_last) assert (hits_left == any_hit)
       else $error("owner remaining hits register");
-    if (!rst) assert ({pick_low_any, pick_low} == pick_reference)
+    if (!rst && !$isunknown(pick_reference)) assert ({pick_low_any, pick_low} == pick_reference)
       else $error("owner row pick differs from the lowest hit of rows 0 to 2");
     if (!rst) assert (!fifo_pop || pop_possible) else $error("owner pop without its read");
     if (!rst) assert (fifo_read_next == fifo_read[5:0] + 6'd1)

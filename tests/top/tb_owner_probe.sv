@@ -2,7 +2,9 @@
 
 module tb_owner_probe;
 
+`ifndef NPB_NETLIST
   import npb_owner_pkg::*;
+`endif
 
   localparam real WINDOW_NS = 1000.0;
 
