@@ -140,10 +140,23 @@ module npb_parser_table #(
     );
   end
 
+  // The search guard has copies of its own too: with the shared register, run 25's seed 1
+  // path from arrive into the scan's clock enables kept -0.06 ns.
+  logic [3:0] guard_arrive;
+
+  for (genvar k = 0; k < 4; k++) begin : g_guard_arrive
+    npb_reg_copy arrive_copy (
+      .clk,
+      .in  (!rst && cn_valid[k] && cn_tap[k] == 2'(TAP_ID) && cn_open[k]),
+      .out (guard_arrive[k])
+    );
+  end
+
 `ifndef SYNTHESIS
   always @(posedge clk)
     if (rst === 1'b0)
-      assert (land_arrive == notice_arrive) else $error("parser table: arrival copies differ");
+      assert (land_arrive == notice_arrive && guard_arrive == notice_arrive)
+        else $error("parser table: arrival copies differ");
 `endif
 
   always_comb begin
@@ -326,7 +339,7 @@ module npb_parser_table #(
   // so the guard does not wait for the landing priority. It is held the next cycle anyway.
   // The cycle in which a landed notice is written into the block RAM is blocked as well.
   assign issue       = searching && mask_valid && !table_found && !hold_valid[owner] &&
-                       !arrive[owner] && !landed[owner];
+                       !guard_arrive[owner] && !landed[owner];
   assign advance     = !mask_valid || (issue && mask_rest == '0);
   assign table_empty = !scanning && !compared && !mask_valid && !read_valid && !verify_valid;
 
