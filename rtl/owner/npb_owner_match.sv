@@ -578,6 +578,19 @@ module npb_owner_match
 
   assign c_start  = cdesc[DS_START +: 13];
   assign c_end    = cdesc[DS_END +: 14];
+
+  // The last fragment's end has a copy of its own for the completion compare. The shared
+  // register also feeds the interval flags of every pair, and run 26's seed 4 routed it
+  // 5.84 ns to that compare (-0.10 ns).
+  logic [13:0] c_end_copy;
+
+  for (genvar b = 0; b < 14; b++) begin : g_end_copy
+    npb_reg_copy end_copy (
+      .clk,
+      .in  (c_phase == C_IDLE && !key_writing ? head[DS_END + b] : c_end_copy[b]),
+      .out (c_end_copy[b])
+    );
+  end
   assign c_first  = c_start == 13'd0;
   assign c_src    = cdesc[DS_SRC +: 2];
   assign c_tool   = cdesc[DS_TOOL +: 2];
@@ -765,7 +778,7 @@ module npb_owner_match
     mask_new     = iv_change ? (iv_mask & ~touched) | (8'd1 << slot) : iv_mask;
 
     have_last_new = m_q[CX_HAVE_LAST] | ~c_more;
-    last_end_new  = c_more ? m_q[CX_LAST_END +: 14] : c_end;
+    last_end_new  = c_more ? m_q[CX_LAST_END +: 14] : c_end_copy;
     untracked_new = m_q[CX_UNTRACKED] | overflow;
     complete      = have_last_new && !untracked_new && merged_start == 13'd0
                     && merged_end >= last_end_new;
@@ -1268,6 +1281,7 @@ module npb_owner_match
     if (!rst && !$isunknown(pick_reference)) assert ({pick_low_any, pick_low} == pick_reference)
       else $error("owner row pick differs from the lowest hit of rows 0 to 2");
     if (!rst) assert (!fifo_pop || pop_possible) else $error("owner pop without its read");
+    if (!rst && c_phase != C_IDLE) assert (c_end_copy == c_end) else $error("owner end copy differs");
     if (!rst) assert (fifo_read_next == fifo_read[5:0] + 6'd1)
       else $error("owner descriptor queue successor");
     if (!rst && nq_write != nq_read)

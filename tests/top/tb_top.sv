@@ -902,6 +902,7 @@ module tb_top;
                           owner_probe.unknown_samples));
   endfunction
 
+`ifndef NPB_NETLIST
   function automatic void check_pool_probe();
     string left = owner_probe.pool_leftover();
     $display("probe: %0d refusals at owner 0 seen, %0d frames placed, %0d streamed, %0d probe errors",
@@ -913,6 +914,7 @@ module tb_top;
     board.check(owner_probe.probe_errors == 0 && left == "",
                 $sformatf("pool probe: %0d errors,%s", owner_probe.probe_errors, left));
   endfunction
+`endif
 
   // MAIN
   initial begin
@@ -987,8 +989,13 @@ module tb_top;
     // CHECKS
     board.final_frames();
     check_rates();
+`ifndef NPB_NETLIST
     if (rate_checks.size() > 0) check_owner_bus();
     if (owner_probe.pool_enabled) check_pool_probe();
+`else
+    // The netlist keeps no hierarchy for the probes, so the bus figure is not measured there.
+    if (rate_checks.size() > 0) $display("owner 0 bus: not measured on the netlist");
+`endif
     wait (host_done);
     drop_links();
     check_phy_resets();
