@@ -9,7 +9,8 @@ jobs_max=${JOBS:-6}
 out=build/full
 src=$out/src
 # Seed 2 since the outer tag, whose first full run (runs/pnr, run 23) closed on seeds 2 to 4
-# and missed core_clk on seed 1.
+# and missed core_clk on seed 1. Kept for release 2.1 before its release run, because runs 25
+# and 26 closed it with the most core_clk slack of the seeds that routed.
 committed_seed=2
 seeds="1 2 3 4"
 

@@ -6,9 +6,10 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 python=${PYTHON:-/usr/bin/python3}
 out=build/netlist
-# The untagged rate run and a run with the tool tags on.
+# The untagged rate run, a run with the tool tags on and a tool disabled and enabled in
+# traffic.
 scenarios=("$@")
-[ $# -eq 0 ] && scenarios=(line_rate_min tag_frames)
+[ $# -eq 0 ] && scenarios=(line_rate_min tag_frames tool_switch_traffic)
 run_limit=${NETLIST_RUN_LIMIT:-5400}
 seed=${TOP_SEED:-7}
 cells=${YOSYS_ECP5_CELLS:-/usr/local/share/yosys/ecp5}
