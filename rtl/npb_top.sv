@@ -130,6 +130,7 @@ module npb_top (
   logic [3:0][179:0]  ol_head_words;
   logic [3:0]         ol_grant;
   logic [3:0][4:0]    ol_grant_list;
+  logic [3:0]         ol_grant_discard;
   logic [3:0]         oo_valid, oo_sop, oo_eop;
   logic [3:0][63:0]   oo_data;
   logic [3:0][2:0]    oo_bytes;
@@ -251,6 +252,7 @@ module npb_top (
       .ol_head_words      (ol_head_words[slice]),
       .ol_grant           (ol_grant[slice]),
       .ol_grant_list      (ol_grant_list[slice]),
+      .ol_grant_discard   (ol_grant_discard[slice]),
       .oo_valid           (oo_valid[slice]),
       .oo_data            (oo_data[slice]),
       .oo_sop             (oo_sop[slice]),
@@ -371,6 +373,7 @@ module npb_top (
     .ol_head_words           (ol_head_words),
     .ol_grant                (ol_grant),
     .ol_grant_list           (ol_grant_list),
+    .ol_grant_discard        (ol_grant_discard),
     .oo_valid                (oo_valid),
     .oo_data                 (oo_data),
     .oo_sop                  (oo_sop),

@@ -18,6 +18,7 @@ module npb_owner #(
   output logic [179:0] ol_head_words,   // list L at [9L +: 9]
   input  logic         ol_grant,
   input  logic [4:0]   ol_grant_list,
+  input  logic         ol_grant_discard,
   output logic         oo_valid,
   output logic [63:0]  oo_data,
   output logic         oo_sop,
@@ -177,6 +178,7 @@ module npb_owner #(
   // RELEASE LISTS
   logic        release_start;
   logic        release_mark;
+  logic        release_discard;
   logic [4:0]  release_list;
   logic [9:0]  release_frame;
   logic [15:0] release_rec;
@@ -192,6 +194,7 @@ module npb_owner #(
   logic [9:0]  walk_head;
   logic [9:0]  walk_tail;
   logic        walk_busy;
+  logic        walk_waiting;
   logic        walk_read;
   logic [9:0]  walk_address;
   logic        walk_granted;
@@ -201,12 +204,12 @@ module npb_owner #(
 
   npb_owner_lists lists (
     .clk, .rst(lists_rst), .enable(lists_enable), .op_push, .op, .op_space,
-    .ol_grant, .ol_grant_list, .ol_head_valid, .ol_head_words,
-    .release_start, .release_mark, .release_list, .release_frame, .release_rec, .release_group_end,
-    .release_prefetch, .prefetch_request, .prefetch_frame, .prefetch_accept,
+    .ol_grant, .ol_grant_list, .ol_grant_discard, .ol_head_valid, .ol_head_words,
+    .release_start, .release_mark, .release_discard, .release_list, .release_frame, .release_rec,
+    .release_group_end, .release_prefetch, .prefetch_request, .prefetch_frame, .prefetch_accept,
     .prefetch_done, .prefetch_abort, .prefetch_data,
-    .walk_start, .walk_head, .walk_tail, .walk_busy, .walk_read, .walk_address, .walk_granted,
-    .walk_data_valid, .walk_data, .marks_overflow
+    .walk_start, .walk_head, .walk_tail, .walk_busy, .walk_waiting, .walk_read, .walk_address,
+    .walk_granted, .walk_data_valid, .walk_data, .marks_overflow
   );
 
   // RELEASE OUTPUT AND EXPIRY WALK
@@ -222,15 +225,15 @@ module npb_owner #(
   logic       expired_event;
 
   npb_owner_release #(.OWNER_ID(OWNER_ID)) release_path (
-    .clk, .rst(release_rst), .release_start, .release_mark, .release_list, .release_frame, .release_rec,
-    .release_group_end, .release_prefetch,
+    .clk, .rst(release_rst), .release_start, .release_mark, .release_discard, .release_list,
+    .release_frame, .release_rec, .release_group_end, .release_prefetch,
     .prefetch_request, .prefetch_frame, .prefetch_accept, .prefetch_done,
     .prefetch_abort, .prefetch_data,
     .buffer_address(buffer_read_address), .buffer_data(buffer_read_data),
     .link_address(link_read_address), .link_data(link_read_data),
     .push, .push_cell, .pop_read, .pop_address, .pop_granted, .pop_data_valid, .pop_data,
-    .walk_start, .walk_head, .walk_tail, .walk_busy, .walk_read, .walk_address, .walk_granted,
-    .walk_data_valid, .walk_data,
+    .walk_start, .walk_head, .walk_tail, .walk_busy, .walk_waiting, .walk_read, .walk_address,
+    .walk_granted, .walk_data_valid, .walk_data,
     .stream_return, .stream_source, .stream_cells, .stream_reserve,
     .walk_return, .walk_source, .walk_cells, .walk_reserve,
     .oo_valid, .oo_data, .oo_sop, .oo_eop, .oo_bytes,

@@ -13,11 +13,13 @@ module npb_owner_lists
 
   input  logic            ol_grant,
   input  logic [4:0]      ol_grant_list,
+  input  logic            ol_grant_discard,
   output logic [19:0]     ol_head_valid,
   output logic [179:0]    ol_head_words,
 
   output logic            release_start,
   output logic            release_mark,
+  output logic            release_discard,    // the tool is disabled, the frame may go unread
   output logic [4:0]      release_list,
   output logic [9:0]      release_frame,
   output logic [15:0]     release_rec,
@@ -35,6 +37,7 @@ module npb_owner_lists
   output logic [9:0]      walk_head,
   output logic [9:0]      walk_tail,
   input  logic            walk_busy,
+  output logic            walk_waiting,       // an expiry walk was held back by walk_busy
   input  logic            walk_read,
   input  logic [9:0]      walk_address,
   output logic            walk_granted,
@@ -1248,6 +1251,7 @@ module npb_owner_lists
       end
       release_start     <= raw_mark || raw_frame;
       release_mark      <= raw_mark;
+      release_discard   <= ol_grant_discard;
       release_list      <= rl;
       release_frame     <= hf_rl;
       release_rec       <= raw_entry[15:0];
@@ -1257,6 +1261,13 @@ module npb_owner_lists
 
   assign walk_head = e_chain_head;
   assign walk_tail = e_chain_tail;
+
+  // A discarded frame takes the walker only while no expiry walk waits, so discards never
+  // hold an expired chain back for more than one frame.
+  always_ff @(posedge clk) begin
+    if (rst) walk_waiting <= 1'b0;
+    else     walk_waiting <= e_active && e_step != 3'd0 && e_kind == OP_FREE_CHAIN && walk_busy;
+  end
 
 `ifndef SYNTHESIS
   // BYPASS CHECKS

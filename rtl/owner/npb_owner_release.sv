@@ -1,4 +1,4 @@
-// Owner release: streams granted frames from their cells, and frees the cells of expired chains.
+// Owner release: streams granted frames, frees the cells of expired chains and discarded frames.
 module npb_owner_release
   import npb_pkg::*;
   import npb_owner_pkg::*;
@@ -10,6 +10,7 @@ module npb_owner_release
 
   input  logic         release_start,
   input  logic         release_mark,
+  input  logic         release_discard,
   input  logic [4:0]   release_list,
   input  logic [9:0]   release_frame,
   input  logic [15:0]  release_rec,
@@ -41,6 +42,7 @@ module npb_owner_release
   input  logic [9:0]   walk_head,
   input  logic [9:0]   walk_tail,
   output logic         walk_busy,
+  input  logic         walk_waiting,
   output logic         walk_read,
   output logic [9:0]   walk_address,
   input  logic         walk_granted,
@@ -75,6 +77,13 @@ module npb_owner_release
   endfunction
 
   // WALKER STATE
+  localparam logic [2:0] W_IDLE       = 3'd0;
+  localparam logic [2:0] W_FRAME      = 3'd1;
+  localparam logic [2:0] W_FRAME_WAIT = 3'd2;
+  localparam logic [2:0] W_LINK       = 3'd3;
+  localparam logic [2:0] W_LINK_WAIT  = 3'd4;
+  localparam logic [2:0] W_PUSH       = 3'd5;
+
   logic [2:0]  w_state;
   logic [9:0]  w_frame;
   logic [9:0]  w_last_frame;
@@ -85,6 +94,18 @@ module npb_owner_release
   logic        w_first;
   logic        walk_link_read;
   logic        walk_push;
+  logic        w_discard;         // the walk frees a discarded frame, not an expired chain
+
+  // DISCARD HANDOVER
+  // A frame granted to a disabled tool goes to an idle walker, which frees its cells in the
+  // background, and only its descriptor leaves, as the last beat. A discard that meets a busy
+  // or claimed walker is streamed like any release and dropped by the crossbar source.
+  logic        discard_walk;
+  logic        release_frame_start;   // a frame is streamed
+
+  assign discard_walk        = release_start && !release_mark && release_discard
+                             && w_state == W_IDLE && !walk_waiting;
+  assign release_frame_start = release_start && !release_mark && !discard_walk;
 
   // ==========================================================================================
   // STREAMER
@@ -100,6 +121,7 @@ module npb_owner_release
   logic [1:0]  source;
   logic        reserve;
   logic        descriptor_due;
+  logic        descriptor_last;   // a discard handed to the walker sends its descriptor alone
   logic [63:0] descriptor;
   logic        push_pending;
   logic [9:0]  push_pending_cell;
@@ -145,7 +167,7 @@ module npb_owner_release
       l1_who   <= 3'd0;
       l2_who   <= 3'd0;
     end else begin
-      t1_valid <= (release_start && !release_mark) || s_reading || p_read;
+      t1_valid <= release_frame_start || s_reading || p_read;
       t1_pre   <= !release_start && !s_reading;
       t1_last  <= release_start ? frame_words(release_rec[15:5]) == 9'd1 : s_reading && last_word;
       t1_index <= release_start ? 2'd0 : s_reading ? rd_count[1:0] : p_count[1:0];
@@ -171,15 +193,16 @@ module npb_owner_release
       released_event <= 1'b0;
       descriptor_due <= 1'b0;
     end else begin
-      released_event <= release_start && !release_mark;
-      push_pending   <= 1'b0;
-      frame_pushed   <= 1'b0;
-      descriptor_due <= release_start && !release_mark;
-      s_link_read    <= !(release_start && !release_mark) && s_reading && !last_word
-                     && rd_count[1:0] == 2'd3;
+      released_event  <= release_start && !release_mark;
+      push_pending    <= 1'b0;
+      frame_pushed    <= 1'b0;
+      descriptor_due  <= release_start && !release_mark;
+      descriptor_last <= discard_walk;
+      s_link_read     <= !(release_start && !release_mark) && s_reading && !last_word
+                      && rd_count[1:0] == 2'd3;
 
       if (release_start && !release_mark) begin
-        s_reading  <= frame_words(release_rec[15:5]) != 9'd1;
+        s_reading  <= !discard_walk && frame_words(release_rec[15:5]) != 9'd1;
         rd_count   <= 9'd1;
         current    <= release_frame;
         next_cell  <= release_prefetch[49:40];
@@ -191,7 +214,7 @@ module npb_owner_release
                        release_rec[2], release_prefetch[39], release_prefetch[38], release_rec[1],
                        release_rec[0], release_prefetch[38], release_group_end,
                        release_prefetch[37:32], release_rec[15:5], release_prefetch[31:0]};
-        if (frame_words(release_rec[15:5]) == 9'd1) begin
+        if (!discard_walk && frame_words(release_rec[15:5]) == 9'd1) begin
           push_pending      <= 1'b1;
           push_pending_cell <= release_frame;
           frame_pushed      <= 1'b1;
@@ -282,6 +305,7 @@ module npb_owner_release
       end else if (descriptor_due) begin
         oo_valid <= 1'b1;
         oo_sop   <= 1'b1;
+        oo_eop   <= descriptor_last;
         oo_data  <= descriptor;
       end else if (t2_valid && !t2_pre) begin
         oo_valid <= 1'b1;
@@ -295,18 +319,10 @@ module npb_owner_release
   // ==========================================================================================
   // WALKER
   // ==========================================================================================
-  localparam logic [2:0] W_IDLE       = 3'd0;
-  localparam logic [2:0] W_FRAME      = 3'd1;
-  localparam logic [2:0] W_FRAME_WAIT = 3'd2;
-  localparam logic [2:0] W_LINK       = 3'd3;
-  localparam logic [2:0] W_LINK_WAIT  = 3'd4;
-  localparam logic [2:0] W_PUSH       = 3'd5;
-
-
   logic unused_entry;
   assign unused_entry = ^{walk_data[25:16], walk_data[2:0]};
 
-  assign walk_busy      = w_state != W_IDLE;
+  assign walk_busy      = w_state != W_IDLE || discard_walk;
   assign walk_read      = w_state == W_FRAME;
   assign walk_address   = w_frame;
   assign pop_granted    = pop_read && !s_link_read;
@@ -334,9 +350,23 @@ module npb_owner_release
       expired_event <= 1'b0;
       case (w_state)
         W_IDLE: begin
-          if (walk_start) begin
+          // the frame's entry came with the grant, so the walk starts at its first push
+          if (discard_walk) begin
+            w_frame      <= release_frame;
+            w_last_frame <= release_frame;
+            walk_cell    <= release_frame;
+            w_next_cell  <= release_prefetch[49:40];
+            walk_reserve <= release_prefetch[39];
+            walk_source  <= release_rec[4:3];
+            walk_cells   <= frame_cells(release_rec[15:5]);
+            w_left       <= frame_cells(release_rec[15:5]);
+            w_first      <= 1'b0;
+            w_discard    <= 1'b1;
+            w_state      <= W_PUSH;
+          end else if (walk_start) begin
             w_frame      <= walk_head;
             w_last_frame <= walk_tail;
+            w_discard    <= 1'b0;
             w_state      <= W_FRAME;
           end
         end
@@ -370,7 +400,7 @@ module npb_owner_release
             w_left <= w_left - 7'd1;
             if (w_left == 7'd1) begin
               walk_return   <= 1'b1;
-              expired_event <= 1'b1;
+              expired_event <= !w_discard;
               if (w_frame == w_last_frame) begin
                 w_state <= W_IDLE;
               end else begin
@@ -395,6 +425,8 @@ module npb_owner_release
       if (pop_granted) assert (link_address == pop_address) else $error("link read: pop address");
       if (p_link_read) assert (link_address == p_frame) else $error("link read: prefetch address");
       if (walk_link_read) assert (link_address == walk_cell) else $error("link read: walker address");
+      assert (!(walk_start && (w_state != W_IDLE || discard_walk)))
+        else $error("walk start while the walker is taken");
     end
   end
 `endif

@@ -29,6 +29,7 @@ module npb_xbar
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]   ol_grant,
   output logic [19:0]  ol_grant_list,  // owner o at [5o +: 5]
+  output logic [3:0]   ol_grant_discard,
   input  logic [3:0]   oo_valid,
   input  logic [255:0] oo_data,
   input  logic [3:0]   oo_sop,
@@ -111,6 +112,7 @@ module npb_xbar
   logic [11:0]  bus_dest;
   logic [3:0]   source_grant;
   logic [19:0]  source_grant_list;
+  logic [3:0]   source_grant_discard;
 
   for (genvar b = 0; b < 4; b++) begin : g_source
     logic source_ready;      // ready, kept beside the source's queues
@@ -130,6 +132,7 @@ module npb_xbar
       if (source_rst[b]) ol_grant[b] <= 1'b0;
       else               ol_grant[b] <= source_grant[b];
       ol_grant_list[5*b +: 5] <= source_grant_list[5*b +: 5];
+      ol_grant_discard[b]     <= source_grant_discard[b];
     end
 
     npb_xbar_source source (
@@ -168,6 +171,7 @@ module npb_xbar
       .ol_head_valid    (list_valid_r[20*b +: 20]),
       .ol_grant         (source_grant[b]),
       .ol_grant_list    (source_grant_list[5*b +: 5]),
+      .ol_grant_discard (source_grant_discard[b]),
       .oo_valid         (oo_valid[b]),
       .oo_data          (oo_data[64*b +: 64]),
       .oo_sop           (oo_sop[b]),

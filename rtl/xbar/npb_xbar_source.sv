@@ -45,6 +45,7 @@ module npb_xbar_source (
   input  logic [19:0]  ol_head_valid,   // registered copy
   output logic         ol_grant,        // unregistered: the crossbar's wire register follows
   output logic [4:0]   ol_grant_list,
+  output logic         ol_grant_discard, // the owner may free the frame unread
   input  logic         oo_valid,
   input  logic [63:0]  oo_data,
   input  logic         oo_sop,
@@ -192,8 +193,9 @@ module npb_xbar_source (
 
   // The owner grant leaves in the cycle of its take. Its one register stage is the crossbar's
   // wire register, which can sit beside the owner's list engine.
-  assign ol_grant      = take && e_owner && owner_ok;
-  assign ol_grant_list = e_list;
+  assign ol_grant         = take && e_owner && owner_ok;
+  assign ol_grant_list    = e_list;
+  assign ol_grant_discard = e_discard;
 
   always_ff @(posedge clk) begin
     if (rst) begin

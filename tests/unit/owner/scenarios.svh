@@ -1012,6 +1012,103 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // Discard grants: a disabled tool's frames and marks, by descriptor alone or streamed
+  // ------------------------------------------------------------------------------------------
+  function automatic int cells_of_tag(input int tag);
+    return (tag_length[tag] + 31) / 32;
+  endfunction
+
+  task automatic expect_credits(input string what);
+    for (int s = 0; s < 4; s++) begin
+      check(credit_cells[s] == expect_cells[s] && credit_ctx[s] == expect_ctx[s],
+            $sformatf("%s: credits of source %0d (cells %0d/%0d, contexts %0d/%0d)", what, s,
+                      credit_cells[s], expect_cells[s], credit_ctx[s], expect_ctx[s]));
+    end
+  endtask
+
+  task automatic scenario_discard();
+    int a1, a2, a3, b1, c1, c2, h1, d0, d1, d2, d3;
+    int used_before, waited;
+    used_before = cells_in_use;
+
+    // idle walker: a tool 3 group with a large frame, a mark, an enabled group between them
+    mark_counters();
+    discard_from_tag  = next_tag;
+    discards_short    = 0;
+    discards_streamed = 0;
+    tool_disabled     = 4'b1000;
+    grant_enable      = 0;
+    set_ipv4(32'h0e000001, 32'h0e000002, 16'h6001, 8'd17);
+    set_route(0, 3, 0); set_piece(3, 1200, 1); send(a2);
+    set_route(0, 3, 0); set_piece(153, 40, 0); send(a3);
+    set_route(0, 3, 1); f_hash = 32'h5eed0001; set_piece(0, 24, 1); send(a1);
+    set_ipv4(32'h0e000003, 32'h0e000004, 16'h6002, 8'd17);
+    set_route(1, 3, 1); set_piece(100, 56, 1); send(b1);
+    set_ipv4(32'h0e000005, 32'h0e000006, 16'h6003, 8'd17);
+    set_route(2, 1, 0); set_piece(2, 72, 0); send(c2);
+    set_route(2, 1, 1); f_hash = 32'h5eed0003; set_piece(0, 16, 1); send(c1);
+    drain();
+    expect_frame(a2); expect_frame(a3); expect_frame(a1, 1);
+    expect_list(15, "discard: tool 3 group in order");
+    expect_mark();
+    expect_list(16, "discard: mark of a held placeholder");
+    expect_frame(c2); expect_frame(c1, 1);
+    expect_list(7, "discard: enabled group between discards");
+    check(discards_short > 0 && discards_short + discards_streamed == 3,
+          $sformatf("discard: %0d frames by descriptor alone, %0d streamed, of 3", discards_short,
+                    discards_streamed));
+    expect_count(11, 5, "discard: released");
+    expect_count(4, 0, "discard: nothing expired");
+    check(cells_in_use == used_before + cells_of_tag(b1),
+          $sformatf("discard: %0d cells in use, expected the held fragment's %0d",
+                    cells_in_use - used_before, cells_of_tag(b1)));
+    check(credit_cells[1] == expect_cells[1] - cells_of_tag(b1), "discard: held fragment's cells");
+    for (int s = 0; s < 4; s += 2)
+      check(credit_cells[s] == expect_cells[s] && credit_ctx[s] == expect_ctx[s],
+            $sformatf("discard: credits of source %0d (cells %0d/%0d, contexts %0d/%0d)", s,
+                      credit_cells[s], expect_cells[s], credit_ctx[s], expect_ctx[s]));
+    wait_us(HOLD + 20);
+    expect_count(4, 1, "discard: held fragment expired");
+    expect_credits("discard: after the expiry");
+    check(cells_in_use == used_before, "discard: every cell back after the expiry");
+    $display("discard: %0d frames by descriptor alone, %0d streamed", discards_short, discards_streamed);
+
+    // walker busy with an expired chain: the discards are streamed instead
+    mark_counters();
+    discards_short    = 0;
+    discards_streamed = 0;
+    grant_enable      = 0;
+    set_ipv4(32'h0e000007, 32'h0e000008, 16'h6004, 8'd17);
+    set_route(3, 0, 0); set_piece(3, 1480, 1); send(h1);
+    set_ipv4(32'h0e000009, 32'h0e00000a, 16'h6005, 8'd17);
+    set_route(0, 3, 0); set_piece(5, 64, 1); send(d1);
+    set_route(0, 3, 0); set_piece(13, 80, 1); send(d2);
+    set_route(0, 3, 0); set_piece(23, 96, 0); send(d3);
+    set_route(0, 3, 1); f_hash = 32'h5eed0005; set_piece(0, 40, 1); send(d0);
+    wait_idle();
+    waited = 0;
+    while (!(dut.release_path.w_state != 3'd0 && !dut.release_path.w_discard) && waited < 4 * HOLD * TICK) begin
+      wait_cycles(1);
+      waited++;
+    end
+    check(dut.release_path.w_state != 3'd0, "discard: expiry walk seen");
+    grant_enable = 1;
+    drain();
+    expect_frame(d1); expect_frame(d2); expect_frame(d3); expect_frame(d0, 1);
+    expect_list(15, "discard: group granted during an expiry walk");
+    check(discards_streamed > 0 && discards_short + discards_streamed == 4,
+          $sformatf("discard: %0d of 4 frames streamed while the walker was busy, %0d by descriptor",
+                    discards_streamed, discards_short));
+    expect_count(4, 1, "discard: expired during the discards");
+    expect_count(11, 4, "discard: released during the expiry walk");
+    expect_credits("discard: during an expiry walk");
+    check(cells_in_use == used_before, "discard: every cell back after the walk");
+    $display("discard: during an expiry walk %0d frames by descriptor alone, %0d streamed",
+             discards_short, discards_streamed);
+    tool_disabled = '0;
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   task automatic run_scenarios();
     scenario_first_last();
     settle("first last");
@@ -1027,6 +1124,8 @@
     settle("reclaim");
     scenario_hold_expiry();
     settle("expiry");
+    scenario_discard();
+    settle("discard");
     scenario_reserve();
     settle("reserve");
     scenario_untracked();

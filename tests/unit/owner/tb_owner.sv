@@ -21,6 +21,7 @@ module tb_owner;
   logic [179:0] ol_head_words;
   logic         ol_grant = 1'b0;
   logic [4:0]   ol_grant_list = '0;
+  logic         ol_grant_discard = 1'b0;
   logic         oo_valid;
   logic [63:0]  oo_data;
   logic         oo_sop;
@@ -45,7 +46,7 @@ module tb_owner;
 
   npb_owner #(.OWNER_ID(OWNER)) dut (
     .clk, .rst, .ready, .oi_valid, .oi_data, .oi_sop, .oi_eop, .oi_bytes,
-    .ol_head_valid, .ol_head_words, .ol_grant, .ol_grant_list,
+    .ol_head_valid, .ol_head_words, .ol_grant, .ol_grant_list, .ol_grant_discard,
     .oo_valid, .oo_data, .oo_sop, .oo_eop, .oo_bytes,
     .cr_valid, .cr_source, .cr_cells, .cr_context,
     .rsv_request, .rsv_answer_valid, .rsv_answer_source, .rsv_answer_granted,
@@ -271,6 +272,8 @@ module tb_owner;
   int          grant_cycle;
   int          grant_list;
   int          grant_words;
+  bit          grant_discard;
+  logic [3:0]  tool_disabled = '0;   // grants of these tools carry ol_grant_discard
   int          turn = 0;
 
   // An aimed grant of one list is issued so that its grant cycle meets the last step of an
@@ -285,6 +288,8 @@ module tb_owner;
         && dut.lists.e_next_step == 3'd5 && !dut.lists.e_stall) begin
       ol_grant      <= 1'b1;
       ol_grant_list <= 5'(aim_list);
+      ol_grant_discard <= tool_disabled[aim_list / 5];
+      grant_discard <= tool_disabled[aim_list / 5];
       sched_busy    = 1;
       grant_cycle   <= cycle + 1;
       grant_list    <= aim_list;
@@ -296,6 +301,8 @@ module tb_owner;
         if (!sched_busy && ol_head_valid[l] && grant_mask[l]) begin
           ol_grant      <= 1'b1;
           ol_grant_list <= 5'(l);
+          ol_grant_discard <= tool_disabled[l / 5];
+          grant_discard <= tool_disabled[l / 5];
           sched_busy    = 1;
           grant_cycle   <= cycle + 1;
           grant_list    <= l;
@@ -319,6 +326,41 @@ module tb_owner;
   logic [63:0]  out_d0;
   bit           in_frame = 0;
   int           first_beat_cycle;
+
+  // discards of a disabled tool's frames: by the descriptor alone, or streamed in full
+  int           discards_short    = 0;
+  int           discards_streamed = 0;
+  int           discard_from_tag  = 1;   // first tag a discard may name
+  bit           tag_discarded [4096];
+
+  // A frame answered by its descriptor alone is found by its length and flow hash among the
+  // tags sent since discard_from_tag, so a scenario gives its frames distinct lengths.
+  task automatic finish_discard(input int list);
+    int tag, found, bits;
+    found = 0;
+    tag = 0;
+    for (int t = discard_from_tag; t < next_tag; t++) begin
+      if (!tag_discarded[t] && tag_d0[t][48:32] == out_d0[48:32] && tag_d0[t][31:0] == out_d0[31:0]) begin
+        found++;
+        tag = t;
+      end
+    end
+    check(found == 1, $sformatf("discard by descriptor: %0d sent frames match d0 %h", found, out_d0));
+    check(grant_discard, "descriptor alone only for a discard grant");
+    if (found != 1) return;
+    tag_discarded[tag] = 1;
+    check(out_d0[D0_KIND_HI:D0_KIND_LO] == KIND_FRAGMENT && out_d0[D0_OWNER_HI:D0_OWNER_LO] == 2'(OWNER)
+          && out_d0[D0_TOOL_HI:D0_TOOL_LO] == 2'(list / 5)
+          && out_d0[D0_SRC_HI:D0_SRC_LO] == tag_d0[tag][D0_SRC_HI:D0_SRC_LO],
+          $sformatf("tag %0d discard descriptor kind, owner, tool and source", tag));
+    check(grant_words == (tag_length[tag] + 7) / 8, $sformatf("tag %0d head words", tag));
+    bits = {out_d0[D0_TINY], out_d0[D0_DUPLICATE], out_d0[D0_OVERLAP], out_d0[D0_GROUP_END], 1'b0};
+    rec_list.push_back(list);
+    rec_tag.push_back(tag);
+    rec_bits.push_back(bits);
+    released_total++;
+    discards_short++;
+  endtask
 
   task automatic finish_frame(input int list);
     int tag, start, bits;
@@ -373,8 +415,11 @@ module tb_owner;
             rec_tag.push_back(0);
             rec_bits.push_back(3);
             marks_total++;
+          end else if (oo_eop) begin
+            finish_discard(grant_list);
           end else begin
             in_frame = 1;
+            if (grant_discard) discards_streamed++;
           end
         end else begin
           for (int j = 0; j < 8; j++) out_bytes.push_back(oo_data[8 * j +: 8]);
@@ -630,7 +675,7 @@ module tb_owner;
     wait_idle();
     grant_enable = 1;
     wait_cycles(40);
-    while ((!lists_empty() || sched_busy) && waited < 20000) begin
+    while ((!lists_empty() || sched_busy || dut.release_path.walk_busy) && waited < 20000) begin
       wait_cycles(10);
       waited += 10;
     end

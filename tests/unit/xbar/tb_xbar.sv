@@ -32,6 +32,7 @@ module tb_xbar;
   logic [719:0] ol_head_words;
   logic [3:0]   ol_grant;
   logic [19:0]  ol_grant_list;
+  logic [3:0]   ol_grant_discard;
   logic [3:0]   oo_valid, oo_sop, oo_eop;
   logic [255:0] oo_data;
   logic [11:0]  oo_bytes;
@@ -49,7 +50,7 @@ module tb_xbar;
     .oi_valid (oi_valid), .oi_data (oi_data), .oi_sop (oi_sop), .oi_eop (oi_eop),
     .oi_bytes (oi_bytes),
     .ol_head_valid (ol_head_valid), .ol_head_words (ol_head_words), .ol_grant (ol_grant),
-    .ol_grant_list (ol_grant_list),
+    .ol_grant_list (ol_grant_list), .ol_grant_discard (ol_grant_discard),
     .oo_valid (oo_valid), .oo_data (oo_data), .oo_sop (oo_sop), .oo_eop (oo_eop),
     .oo_bytes (oo_bytes),
     .ti_valid (ti_valid), .ti_data (ti_data), .ti_sop (ti_sop), .ti_eop (ti_eop),
@@ -185,6 +186,9 @@ module tb_xbar;
   int     list_backlog_max = 0;
 
   bit     owner_busy[4];               // granted and not yet at eop
+  bit     owner_discard[4];            // granted with ol_grant_discard
+  bit     owner_short[4];              // a discarded frame answered by its D0 alone
+  int     short_discards = 0;
   entry_t owner_entry[4];
   int     owner_list[4];
   longint owner_stream_at[4];
@@ -230,6 +234,12 @@ module tb_xbar;
           owner_entry[o]     = lists[32*o + list][0];
           void'(lists[32*o + list].pop_front());
           owner_list[o]      = list;
+          owner_discard[o]   = ol_grant_discard[o];
+          // half the discarded frames are answered by the D0 alone, as by an owner whose walker
+          // is idle
+          owner_short[o]     = ol_grant_discard[o] && owner_entry[o].length != 0
+                               && $urandom_range(0, 1) == 1;
+          if (owner_short[o]) short_discards++;
           owner_stream_at[o] = cycle + (owner_latency > 0 ? owner_latency
                                                           : 1 + $urandom_range(0, 7));
           owner_beat[o]      = 0;
@@ -241,7 +251,7 @@ module tb_xbar;
         entry_t e;
         int beats, k, tool;
         e     = owner_entry[o];
-        beats = 1 + entry_words(e);
+        beats = owner_short[o] ? 1 : 1 + entry_words(e);
         k     = owner_beat[o];
         tool  = owner_list[o] / 5;
         oo_valid[o] <= 1'b1;
@@ -723,6 +733,10 @@ module tb_xbar;
             take_discard(int'(dut.g_source[i].source.q_head[69*q +: 32]),
                          $sformatf("source %0d queue %0d", i, q));
         if (dut.g_source[i].source.owner_beat && dut.g_source[i].source.oo_sop_r
+            && dut.g_source[i].source.act_discard != owner_discard[i])
+          fail($sformatf("source %0d: owner grant discard %0d, source drops %0d", i,
+                         owner_discard[i], dut.g_source[i].source.act_discard));
+        if (dut.g_source[i].source.owner_beat && dut.g_source[i].source.oo_sop_r
             && dut.g_source[i].source.act_discard) begin
           if (dut.g_source[i].source.oo_word_r[63:62] == 2'd3) discarded_marks++;
           else take_discard(int'(dut.g_source[i].source.oo_word_r[31:0]),
@@ -874,10 +888,13 @@ module tb_xbar;
     if (test == "random")
       $display("random: %0d switches between queue frames at a last beat", queue_switches);
     if (test == "disable" || test == "flood")
-      $display("%s: discarded at the grant %0d %0d %0d %0d frames and %0d marks", test,
-               discarded[0], discarded[1], discarded[2], discarded[3], discarded_marks);
+      $display("%s: discarded at the grant %0d %0d %0d %0d frames and %0d marks, %0d by D0 alone",
+               test, discarded[0], discarded[1], discarded[2], discarded[3], discarded_marks,
+               short_discards);
     if (test == "disable" && discarded[0] + discarded[1] + discarded[2] + discarded[3] == 0)
       fail("disable: no frame was discarded at a grant");
+    if (test == "disable" && short_discards == 0)
+      fail("disable: no owner discard was answered by its D0 alone");
     $display("%s: %s, %0d errors", test, errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
   end
