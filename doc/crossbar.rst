@@ -180,12 +180,14 @@ the end of another transfer.
 * A queue frame is skipped in one cycle. The queue reads the frame's size from the head's D0
   while the head waits, moves its read pointer past the frame and frees its words. The
   source reports ``rep_done``, ``rep_free`` and ``rep_discard`` in the cycle after the take.
-* An owner grant is issued to the owner as usual, so the owner's lists, groups and marks
-  move exactly as for a transfer, and the owner streams the frame from its cells. The
-  source keeps the beats off the bus, reports the D0 as usual with ``rep_free`` and, for a
-  frame, ``rep_discard``, and reports ``rep_done`` at the ``eop``. The cells come back as
-  the owner reads them, so such a frame still takes the owner's read time, but no bus or
-  tool input time.
+* An owner grant is issued to the owner as usual, with ``ol_grant_discard`` set, so the
+  owner's lists, groups and marks move exactly as for a transfer. The owner answers a
+  frame with its D0 alone, marked ``eop``, when its walker can free the cells in the
+  background, and streams the frame otherwise (owner note, Release output). The source
+  keeps every beat off the bus, reports the D0 as usual with ``rep_free`` and, for a
+  frame, ``rep_discard``, and reports ``rep_done`` at the ``eop``. A D0 alone is reported
+  like a mark, D0 and ``eop`` in one cycle, so the bus is free again right after it. A
+  streamed discard still takes the owner's read time, but no bus or tool input time.
 * A void discard grant (list empty or its group ended) reports ``rep_done`` and
   ``rep_free`` but not ``rep_cancel``, because it reserved nothing.
 

@@ -426,6 +426,7 @@ ol_head_valid       out    20      list L has a head entry that may be granted
 ol_head_words       out    20x9    transmit FIFO words of each head entry, 0 for a mark
 ol_grant            in     1       grant of the head of one list, one cycle
 ol_grant_list       in     5       the list granted
+ol_grant_discard    in     1       with ``ol_grant``: the list's tool is disabled
 oo_valid ...        out            release output, a frame stream without ``ready``
 ==================  =====  ======  ==========================================================
 
@@ -434,6 +435,9 @@ D0 first and then the frame, every beat in consecutive cycles. The crossbar issu
 further grant to that owner until it has seen the ``eop``. A group mark is sent as its
 single beat. The ``group_end`` bit of the streamed D0 is authoritative, because the owner
 may move the end of a group that is not yet fully granted.
+
+Addition from the discard grants: with ``ol_grant_discard`` the owner may send a frame's D0
+alone, marked ``eop``, instead of the whole frame, because the crossbar drops it anyway.
 
 Tool input
 ~~~~~~~~~~

@@ -19,7 +19,7 @@ match      npb_owner_match.sv     descriptor queue, fingerprint and key match, c
 lru        npb_owner_lru.sv       reclaim order of lingering and released contexts
 lists      npb_owner_lists.sv     frame entries, release lists, marks, open groups, grants,
                                   head refill and head prefetch bookkeeping
-release    npb_owner_release.sv   streamer, head prefetch reads, expiry walker
+release    npb_owner_release.sv   streamer, head prefetch reads, walker
 free       npb_owner_free.sv      free cell stack, sweep
 credit     npb_owner_credit.sv    credit return bus, first-fragment reserve
 =========  =====================  ==========================================================
@@ -33,14 +33,16 @@ Ports
 The ports are those of the interface note (Owner input, Owner release lists, Credit returns
 and reserve, Context notices, Configuration). In addition:
 
-==============  =====  =====  ===============================================================
-Port            Dir    Width  Use
-==============  =====  =====  ===============================================================
-OWNER_ID        param  int    owner number, sent in the owner field of released descriptors
-ready           out    1      the sweep after reset has finished
-ol_head_words   out    180    list ``L`` at bits ``9L+8 : 9L``
-stat_event      out    16     owner counters 0 to 13 of the interface note, bits 14 and 15 zero
-==============  =====  =====  ===============================================================
+================  =====  =====  =============================================================
+Port              Dir    Width  Use
+================  =====  =====  =============================================================
+OWNER_ID          param  int    owner number, sent in the owner field of released descriptors
+ready             out    1      the sweep after reset has finished
+ol_grant_discard  in     1      with ``ol_grant``: the tool is disabled (Release output)
+ol_head_words     out    180    list ``L`` at bits ``9L+8 : 9L``
+stat_event        out    16     owner counters 0 to 13 of the interface note, bits 14 and 15
+                                zero
+================  =====  =====  =============================================================
 
 The owner accepts nothing while ``ready`` is low: input beats, grants and reserve requests
 are ignored. ``cfg_tiny_threshold`` is not used, because the parser's ``tiny_hint`` is the
@@ -479,14 +481,27 @@ two cycles later, before the cell's last word, and the cell is freed after its l
 read. The frame's cells are returned to its source's pool (or free the reserve) after its
 last cell.
 
-A grant of a disabled tool is a discard grant, but the owner does not see the difference.
-The grant, the list update, the group close and the mark are the same, and the streamer
-reads the frame and frees its cells as above. The crossbar source keeps the beats off its
-bus (crossbar note, Discard grants). So a discarded frame costs the owner its read time, one
-cycle per word, and its cells come back at the same time as for a sent frame, but it takes
-no time on the bus or at the tool input. Freeing a frame's cells without reading its words
-would need the frame's last cell in its entry, to splice the chain onto the free stack, and
-is not done.
+A grant of a disabled tool is a discard grant (crossbar note, Discard grants), and
+``ol_grant_discard`` comes with it. The grant, the list update, the group close and the mark
+are the same as for any grant, and the frame counts as released (``FRAGMENTS_RELEASED``).
+What differs is how the frame leaves:
+
+* With the walker idle and no expiry walk waiting for it, the frame goes to the walker. The
+  grant already carries the first cell, the second cell, the length, the source and the
+  reserve bit, so the walk starts with the push of the first cell and skips the entry read.
+  Only the descriptor is sent, with ``sop`` and ``eop`` together, so the streamer and the
+  bus are free for the next grant at once. The walker then frees the remaining cells, one
+  every four cycles, and returns them to the source's pool after the last one. It raises no
+  ``HOLD_EXPIRED_FRAGMENTS``.
+* With the walker busy, the frame is streamed as above and the crossbar source keeps its
+  beats off the bus. It costs the owner its read time, one cycle per word, but no bus or
+  tool input time.
+
+The handover is decided from registers in the cycle of ``release_start``: the grant's
+discard bit, the walker state and a flag set while an expiry walk has been held back. That
+flag makes discards give way to an expiry walk, so a run of discards never holds an
+expired chain for more than one frame. In the handover cycle ``walk_busy`` is raised to the
+lists, so the two starts never meet.
 
 Timers, reclaim and expiry
 --------------------------
@@ -649,6 +664,9 @@ Streamer, prefetch, stack and walker on the       streamer, stack pop, prefetch,
 link RAM read port                                streamer never waits, and the walker also
                                                   waits while a prefetch holds its link read
                                                   back
+Discard handover and an expiry walk               the discard takes an idle walker unless an
+                                                  expiry walk waited the cycle before; it is
+                                                  streamed otherwise
 Reserve request and reserve free                  the free counts first
 Context credits of one source in one cycle        both counted
 ================================================  ==============================================
@@ -720,6 +738,11 @@ reclaim                64 contexts, the lingering one first, then the oldest rel
                        including a close notice to the tap of a repeated first fragment
 expiry                 hold expiry of three taps' fragments and a 48-cell frame, the mark of a
                        stale placeholder, credits held until the expiry and then all returned
+discard                grants with ``ol_grant_discard``: a tool 3 group with a 39-cell frame, a
+                       mark and an enabled group between them leave in order with their group
+                       ends; frames by D0 alone (found by length and hash) or streamed; released
+                       counted, nothing expired, cells and credits back after the walk; a tool 3
+                       group granted while the walker frees an expired 48-cell chain is streamed
 reserve                grant, refusal while busy, release after the frame, two requests at once,
                        no pool credit for reserve frames
 untracked              nine disjoint intervals, later fragments keep releasing, no late

@@ -143,7 +143,7 @@ module npb_owner_release
   assign p_read          = p_active && p_count < 3'd4 && !s_reading && !release_start
                          && !(p_link_want && pop_read);
   assign p_link_read     = p_read && p_link_want;
-  assign prefetch_abort  = p_active && (s_reading || release_start);
+  assign prefetch_abort  = p_active && (s_reading || release_frame_start);
 
   always @* begin
     buffer_address = {current, rd_count[1:0]};
@@ -330,14 +330,19 @@ module npb_owner_release
   assign pop_data       = link_q[9:0];
   assign walk_push      = w_state == W_PUSH && !push_pending;
 
-  // The link RAM address is chosen by flops only. The walker also waits while a prefetch
-  // holds its link read back, because the address then shows the prefetch frame.
-  assign walk_link_read = w_state == W_LINK && !s_link_read && !pop_read && !p_link_want;
+  // The link RAM address is chosen by flops only. A prefetch claims the port for its link
+  // read only while the streamer is idle, because it cannot read before, and the walker
+  // waits while it does. A walker that also waited for a prefetch held back by the stream
+  // would stop for the whole of every released frame.
+  logic p_link_claim;
+
+  assign p_link_claim   = p_link_want && !s_reading;
+  assign walk_link_read = w_state == W_LINK && !s_link_read && !pop_read && !p_link_claim;
   (* keep *) logic [9:0] link_address_stream;
   (* keep *) logic [9:0] link_address_other;
 
   assign link_address_stream = s_link_read ? current : pop_address;
-  assign link_address_other  = p_link_want ? p_frame : walk_cell;
+  assign link_address_other  = p_link_claim ? p_frame : walk_cell;
   assign link_address        = s_link_read || pop_read ? link_address_stream : link_address_other;
 
   always_ff @(posedge clk) begin

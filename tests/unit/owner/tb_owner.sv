@@ -470,6 +470,9 @@ module tb_owner;
   int cover_pops          = 0;
   int cover_stack_pushes  = 0;
   int cover_bypasses      = 0;
+  int cover_discard_walks = 0;   // discarded frames handed to the walker
+  int cover_discard_yield = 0;   // discards streamed because an expiry walk waited
+  int cover_walk_behind   = 0;   // expiry walks held back by a discard walk
   int cover_close_handover = 0;   // handovers in the cycle after a job closed the matched context
   int last_load_cycle     = 0;
   int open_time [64];
@@ -553,6 +556,11 @@ module tb_owner;
       if (dut.match.retry_now) cover_key_retry++;
       if (dut.match.c_phase == 3'd1 && !dut.match.c0_go) cover_commit_wait++;
       if (dut.lists.e_stall) cover_engine_stall++;
+      if (dut.release_path.discard_walk) cover_discard_walks++;
+      if (dut.release_start && dut.release_discard && !dut.release_mark && dut.walk_waiting)
+        cover_discard_yield++;
+      if (dut.walk_waiting && !$past(dut.walk_waiting) && dut.release_path.w_discard)
+        cover_walk_behind++;
       if (dut.match.meta_write) open_time[dut.match.meta_write_address] = int'(dut.match.now);
       if (dut.match.c_load) last_load_cycle = cycle;
       if (dut.match.c_load && job_closed_last && int'(dut.match.handover_ctx) == job_closed_context
@@ -716,6 +724,8 @@ module tb_owner;
              cover_key_retry, cover_commit_wait, cover_engine_stall, cover_queue_peak);
     $display("seen: cells popped %0d, pushed on the stack %0d, handed on directly %0d",
              cover_pops, cover_stack_pushes, cover_bypasses);
+    $display("seen: discards by the walker %0d, streamed behind a waiting expiry walk %0d, expiry walks behind a discard walk %0d",
+             cover_discard_walks, cover_discard_yield, cover_walk_behind);
     $display("owner: %0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "owner unit test failed");
     $finish;
