@@ -130,6 +130,25 @@ module tb_owner_probe;
     frames.delete(found);
   endfunction
 
+  function automatic void take_walked(input int head_cell, input int source, input int cells);
+    if (!frames.exists(head_cell) || frames[head_cell].state != S_STREAM
+        || frames[head_cell].source != source) begin
+      probe_error($sformatf("discard walk of cell %0d, source %0d: no such frame released", head_cell,
+                            source));
+      return;
+    end
+    if (frames[head_cell].cells != cells)
+      probe_error($sformatf("frame at cell %0d of source %0d has %0d cells, %0d returned", head_cell,
+                            source, frames[head_cell].cells, cells));
+    foreach (stream_order[i])
+      if (stream_order[i] == head_cell) begin
+        stream_order.delete(i);
+        break;
+      end
+    returned_cells[source] += cells;
+    frames.delete(head_cell);
+  endfunction
+
 `ifndef NPB_NETLIST
   always @(posedge core_clk) begin
     if (pool_enabled && !tb_top.dut.core_rst) begin
@@ -205,7 +224,13 @@ module tb_owner_probe;
       if (tb_top.dut.slices[0].owner.stream_return && !tb_top.dut.slices[0].owner.stream_reserve)
         take_return(int'(tb_top.dut.slices[0].owner.stream_source),
                     int'(tb_top.dut.slices[0].owner.stream_cells), 0);
-      if (tb_top.dut.slices[0].owner.walk_return && !tb_top.dut.slices[0].owner.walk_reserve)
+      // a discarded frame freed by the walker counts as streaming until its return
+      if (tb_top.dut.slices[0].owner.walk_return && !tb_top.dut.slices[0].owner.walk_reserve
+          && tb_top.dut.slices[0].owner.release_path.w_discard)
+        take_walked(int'(tb_top.dut.slices[0].owner.release_path.w_frame),
+                    int'(tb_top.dut.slices[0].owner.walk_source),
+                    int'(tb_top.dut.slices[0].owner.walk_cells));
+      else if (tb_top.dut.slices[0].owner.walk_return && !tb_top.dut.slices[0].owner.walk_reserve)
         take_return(int'(tb_top.dut.slices[0].owner.walk_source),
                     int'(tb_top.dut.slices[0].owner.walk_cells), 1);
     end
