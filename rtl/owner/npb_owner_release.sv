@@ -95,6 +95,7 @@ module npb_owner_release
   logic        walk_link_read;
   logic        walk_push;
   logic        w_discard;         // the walk frees a discarded frame, not an expired chain
+  logic        w_idle;            // w_state == W_IDLE, kept as a flop for the handover
 
   // DISCARD HANDOVER
   // A frame granted to a disabled tool goes to an idle walker, which frees its cells in the
@@ -104,7 +105,7 @@ module npb_owner_release
   logic        release_frame_start;   // a frame is streamed
 
   assign discard_walk        = release_start && !release_mark && release_discard
-                             && w_state == W_IDLE && !walk_waiting;
+                             && w_idle && !walk_waiting;
   assign release_frame_start = release_start && !release_mark && !discard_walk;
 
   // ==========================================================================================
@@ -322,7 +323,7 @@ module npb_owner_release
   logic unused_entry;
   assign unused_entry = ^{walk_data[25:16], walk_data[2:0]};
 
-  assign walk_busy      = w_state != W_IDLE || discard_walk;
+  assign walk_busy      = !w_idle || discard_walk;
   assign walk_read      = w_state == W_FRAME;
   assign walk_address   = w_frame;
   assign pop_granted    = pop_read && !s_link_read;
@@ -348,6 +349,7 @@ module npb_owner_release
   always_ff @(posedge clk) begin
     if (rst) begin
       w_state       <= W_IDLE;
+      w_idle        <= 1'b1;
       walk_return   <= 1'b0;
       expired_event <= 1'b0;
     end else begin
@@ -367,11 +369,13 @@ module npb_owner_release
             w_left       <= frame_cells(release_rec[15:5]);
             w_first      <= 1'b0;
             w_discard    <= 1'b1;
+            w_idle       <= 1'b0;
             w_state      <= W_PUSH;
           end else if (walk_start) begin
             w_frame      <= walk_head;
             w_last_frame <= walk_tail;
             w_discard    <= 1'b0;
+            w_idle       <= 1'b0;
             w_state      <= W_FRAME;
           end
         end
@@ -408,6 +412,7 @@ module npb_owner_release
               expired_event <= !w_discard;
               if (w_frame == w_last_frame) begin
                 w_state <= W_IDLE;
+                w_idle  <= 1'b1;
               end else begin
                 w_frame <= w_next_frame;
                 w_state <= W_FRAME;
@@ -430,6 +435,7 @@ module npb_owner_release
       if (pop_granted) assert (link_address == pop_address) else $error("link read: pop address");
       if (p_link_read) assert (link_address == p_frame) else $error("link read: prefetch address");
       if (walk_link_read) assert (link_address == walk_cell) else $error("link read: walker address");
+      assert (w_idle == (w_state == W_IDLE)) else $error("walker idle flag");
       assert (!(walk_start && (w_state != W_IDLE || discard_walk)))
         else $error("walk start while the walker is taken");
     end
