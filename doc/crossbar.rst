@@ -309,5 +309,10 @@ checks the idle latency of 15 cycles. Assertions in the RTL check that a queue s
 with a head, that a bus carries one beat at a time, that a tool gets at most one cancel per
 cycle, and that the credit count stays between 250 and 762.
 
+In the disable and flood runs the owner model answers about half of the discarded owner
+frames with their D0 alone, marked ``eop``, and streams the others. The testbench checks
+that ``ol_grant_discard`` matches the source's decision to drop the transfer, and the
+disable runs fail if no frame was answered by its D0 alone.
+
 The following were not run: resets in mid-traffic, an owner that changes a head entry after
 showing it, and any floorplanned placement of the bus registers.

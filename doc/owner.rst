@@ -432,7 +432,9 @@ it answers. An issue drops the two picks made from needs taken before its list w
 busy, which allows one refill every three cycles.
 
 A prefetch reads the link RAM and four buffer words, so it runs only while the streamer is
-idle, in practice in the gap between two streamed frames, and a grant aborts it. At full
+idle, in practice in the gap between two streamed frames, and the grant of a streamed frame
+aborts it. A mark or a discard handed to the walker only holds it for the grant's cycle,
+because it reads no buffer word. At full
 skew the owner streams back to back, so about one list is prefetched per frame, and every
 granted list needs a new prefetch for its next head. The prefetch pick is therefore round
 robin from registered needs: the lowest needing list above the one accepted last, else the
@@ -622,9 +624,9 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          group's last frame behind the head and
                                                          blocks the refills that would load it
 15   a grant and the prefetch of a head                  a head is offered only with its entry
-                                                         loaded and its prefetch done; a grant
-                                                         takes the buffer port, and the prefetcher
-                                                         starts again later
+                                                         loaded and its prefetch done; a streamed
+                                                         frame takes the buffer port, and the
+                                                         prefetcher starts again later
 16   a freed cell and the free stack                     it joins the stack only after its link
                                                          was read, and the stack is read only when
                                                          no freed cell waits. Room among the ready
@@ -662,8 +664,8 @@ Grant and a refill or prefetch of the same list   cannot meet: only loaded, pref
                                                   are offered
 Streamer, prefetch, stack and walker on the       streamer, stack pop, prefetch, walker; the
 link RAM read port                                streamer never waits, and the walker also
-                                                  waits while a prefetch holds its link read
-                                                  back
+                                                  waits while an idle streamer lets the
+                                                  prefetch read its link
 Discard handover and an expiry walk               the discard takes an idle walker unless an
                                                   expiry walk waited the cycle before; it is
                                                   streamed otherwise
@@ -705,7 +707,8 @@ Limits
 * The free stack, the mark counts and the notice queue are protected by simulation
   assertions only. The notice queue takes at most two entries per commit (a reclaim's close
   and an open) and one per job, and sends one notice a cycle, so it stays nearly empty.
-* Out of context the owner meets 120 MHz on seeds 1 to 4 (see Area and timing). The whole
+* Out of context the owner meets 120 MHz on seeds 1, 2 and 4 at 41fd348, and seed 3 misses
+  it by 0.18 ns on a match path (see Discard handover under Area and timing). The whole
   broker has not been placed and routed with that version.
 
 Verification
@@ -857,6 +860,52 @@ with the bound one cycle tighter                   meeting, one cycle over; with
                                                    round is allowed
 =================================================  ==========================================
 
+The discard scenario came with the discard handover. At 41fd348 the unit testbench gives
+``owner: 12968 passed, 0 failed``. Each of its new checks was seen to fail on a fault planted
+in a copy of the RTL of 616920a outside the repository:
+
+=================================================  ==========================================
+Planted fault                                      Result
+=================================================  ==========================================
+a discard walk raises ``HOLD_EXPIRED_FRAGMENTS``   discard: counter 4 moved; conservation of
+                                                   released plus expired fragments
+a discard walk returns one cell short              discard: credits of source 0, before and
+                                                   after the expiry walk; conservation
+descriptor of a handover without ``eop``           discard: release stream gaps, lists not
+                                                   drained, lists out of order
+handover also to a busy walker                     discard: cells still in use, credits short,
+                                                   no discard streamed during the expiry walk
+discard bit dropped in the lists                   discard: no frame answered by its D0 alone
+second cell of a handover off by one               frames of later scenarios corrupted, frame
+                                                   RAM assertion
+=================================================  ==========================================
+
+At full skew the handover takes the disabled tool's frames off owner 0's bus. We ran
+``TOP_JOBS=4 bash tests/top/run.sh long`` on the six runs below at bf25fe9, before the
+handover, and at 41fd348:
+
+=====================  ===================================  ===============================
+Run                    bf25fe9                              41fd348
+=====================  ===================================  ===============================
+skew_full              pass, bus 89.29%                     pass, bus 89.29%
+skew_full_disabled0    pass, bus 89.29%                     fail, 2 drops, bus 73.61%
+skew_full_disabled1    pass, bus 89.29%                     pass, bus 73.48%
+skew_full_disabled2    pass, bus 89.29%                     pass, bus 73.33%
+skew_full_disabled3    pass, bus 89.29%                     pass, bus 73.50%
+skew_full_tagged       fail, 30 drops, bus 88.75%           fail, 8 drops, bus 71.24%
+=====================  ===================================  ===============================
+
+The bus figure is owner 0's busy share of core cycles. With every release start aborting the
+head prefetch (1dc2f69), each of ``skew_full_disabled0`` to ``3`` dropped 22 to 27 fragments
+at parser 3, because the heads were offered later. At 616920a the pool probe finds the
+refused source's cells at all eight refusals of ``skew_full_tagged`` in holding contexts
+(153) and in tool 3's list (85, five frames). The list now waits for bus turns, not for
+the owner's read time. ``skew_full_disabled0``, which passed before the handover, refuses
+two fragments of parser 3 with its pool at 238 cells, the envelope's lowest. Its cells were
+then in holding contexts (153), in tool 2's list (51), in disabled tool 0's list (17) and on
+the bus (17), so the handover moves the release order at the edge of the envelope without
+a cause we could name. These runs fail and stay in.
+
 Not covered by the unit testbench: the hold expiry of a chain while
 one of its frames is mid-walk at a reset, a commit waiting in C0 because every context is
 holding (the credits rule it out), and mark counts near the limit.
@@ -990,8 +1039,9 @@ point 21 RAM port groups were deeper than two levels. We changed the following:
   take, which comes four beats later at the earliest,
 * the free stack's write enable comes from a flop (``stack_push_ready``), its queue head is
   a flop, and the sweep keeps the next cell number in a flop instead of an adder,
-* the streamer's link read and the prefetch's wish to read its link are flops, and the read
-  address mux is split into two kept halves, so it is two LUT levels from flops,
+* the streamer's link read and the prefetch's wish to read its link are flops (the wish is
+  taken with ``s_reading``), and the read address mux is split into two kept halves, so it
+  is two LUT levels from flops,
 * the lists engine registers the queue's filled flag and decodes the context write of an
   operation when it enters the queue, so the frame context write enable is two levels from
   the queue counters,
@@ -1212,3 +1262,24 @@ engine's list, like the head frame and the tail fields, which costs 16 DPR16X4 p
 The engine still waits for a cycle without a grant before a mark or an append at the head,
 so the list behaviour is unchanged, and the check of the engine's head copies now runs in
 grant cycles too.
+
+Discard handover
+~~~~~~~~~~~~~~~~
+
+``flow/ooc.sh npb_owner rtl/owner/files.f 120`` on seeds 1 to 4:
+
+=======  ===============================================  ==========  ==========  ==========  ==========
+Commit   Change                                           Seed 1      Seed 2      Seed 3      Seed 4
+=======  ===============================================  ==========  ==========  ==========  ==========
+1dc2f69  discard handover to the walker                   136.13 MHz  132.78 MHz  125.47 MHz  124.83 MHz
+616920a  prefetch abort by streamed frames only           120.96 MHz  130.31 MHz  119.08 MHz  129.52 MHz
+41fd348  walker idle flag                                 132.40 MHz  134.44 MHz  117.54 MHz  128.40 MHz
+=======  ===============================================  ==========  ==========  ==========  ==========
+
+At 616920a the handover decision read the walker state's three bits, and seed 1's worst path
+ran from the head loaded flags through the raw grant into ``release_start`` (8.27 ns, 6.43 ns
+of it routing). With the idle flag the decision is one LUT from five flops. Seed 3's worst
+path at 616920a and 41fd348 is the match's row pick from ``hits_top`` into the key RAM
+address, which the handover does not touch but whose placement it moves. The crossbar,
+whose only change is the discard bit beside the grant register, gives 132.08, 131.46, 136.65
+and 132.68 MHz on seeds 1 to 4 at 1dc2f69 (``flow/ooc.sh npb_xbar rtl/xbar/files.f 120``).
