@@ -250,7 +250,9 @@ Scenario files
 Each scenario is a folder ``tests/cases/<name>/`` with ``stimulus.txt`` and
 ``expected.txt``. Lines are whitespace-separated fields. Lines starting with ``#`` are
 comments, and the first line of each file says that it is generated. Numbers are decimal
-unless the table says hex. Hex fields have no prefix.
+unless the table says hex. Hex fields have no prefix. The bytes of a frame (``<bytes>``
+below) are one field of two hex digits a byte, first byte first, without spaces, and the
+field holds exactly the ``n`` bytes of its line.
 
 stimulus.txt
 ~~~~~~~~~~~~
@@ -261,7 +263,7 @@ The lines after the ``P`` lines are sorted by time.
 Line                                   Meaning
 =====================================  =======================================================
 ``P <tap> <ppm>``                      RXC offset of the tap, -100 to 100 ppm. Four lines
-``F <tap> <t> <n> <b0> ... <bn-1>``    frame of ``n`` bytes (hex, FCS included), sent on the
+``F <tap> <t> <n> <bytes>``            frame of ``n`` bytes (FCS included), sent on the
                                        tap no earlier than ``t`` ns and 12 byte times after the
                                        end of the previous frame of that tap, with the usual
                                        seven preamble bytes and SFD. A bad FCS is a wrong
@@ -306,11 +308,11 @@ Line                                             Meaning
                                                  and TCI, 8 hex digits) under the settings
                                                  before and after it, ``from`` and ``to`` in
                                                  ns. See below
-``T <tool> <k> <c1>,...,<ck> <n> <b0> ...``      frame of ``n`` bytes (hex, FCS included) that
+``T <tool> <k> <c1>,...,<ck> <n> <bytes>``       frame of ``n`` bytes (FCS included) that
                                                  must leave ``tool``, member of the ``k`` order
                                                  chains listed. ``k`` is 0 and the list is
                                                  ``-`` for a frame in no chain
-``U <tool> <k> <c1>,...,<ck> <n> <b0> ...``      as ``T``, but the frame may be missing
+``U <tool> <k> <c1>,...,<ck> <n> <bytes>``       as ``T``, but the frame may be missing
 ``K <addr> <value>``                             48-bit counter at ``addr`` (hex, its low word)
                                                  must read ``value``
 ``B <addr> <min> <max>``                         counter must lie in ``min`` to ``max``
@@ -535,10 +537,13 @@ description in the files' comment lines and are checked on the model alone by
 The files of all scenarios must stay below 5 MiB together (``tests/model``). The other seven
 scenarios of this module use frames of 64 to 72 bytes wherever their case allows it, because
 the committed scenarios had used 4.19 MB of the earlier 4 MiB limit. ``tool_overload`` needs
-about 100 KB of frames at full load to fill the release queues, 0.75 MB in its two files,
+about 100 KB of frames at full load to fill the release queues (0.51 MB in its two files),
 and the limit was raised to 5 MiB for it. The outer tag adds four bytes to every expected
-frame, and the two tag scenarios keep to small frames, so the scenarios now take 5.16 MB
-of the 5.24 MB.
+frame, and the two tag scenarios keep to small frames. The fragment key scenarios then
+brought the files to 5.61 MB. Frame bytes were written as two hex digits and a space each,
+so they are now written as one unbroken hex string, which takes two characters a byte
+instead of three and removes no scenario. The files of the 43 scenarios are 3,837,419 bytes
+(3.84 MB) of the 5,242,880 allowed, measured at commit 920e8b2 after regenerating them.
 
 Limits of the model
 -------------------

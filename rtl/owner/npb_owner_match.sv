@@ -387,13 +387,21 @@ module npb_owner_match
   // row 2 from the top slice in the last scan cycle.
   logic [5:0]  pick_low;
   logic        pick_low_any;
-  logic [47:0] pick_rows;
   logic [1:0]  fp_row_prev;
 
   assign fp_row_prev = fp_row - 2'd1;
   assign hits        = {hits_top, hits_low};
-  assign pick_rows   = k_state == K_SCAN && fp_row == 2'd3 ? {hits[63:48], hits[31:0]}
-                                                           : hits[47:0];
+
+  // Both row orders are encoded straight from the registers, and the last scan cycle picks
+  // one of the two results. With the row 2 select ahead of the 48-bit carry chain, run 24's
+  // seed 2 path from hits to pick_low kept +0.30 ns.
+  logic       pick_last;                     // row 2 still in the top slice
+  logic [6:0] pick_scan;
+  logic [6:0] pick_top;
+
+  assign pick_last = k_state == K_SCAN && fp_row == 2'd3;
+  assign pick_scan = {|hits[47:0], lowest_set({16'd0, hits[47:0]})};
+  assign pick_top  = {|{hits[63:48], hits[31:0]}, lowest_set({16'd0, hits[63:48], hits[31:0]})};
 
   // The top slice is loaded in every idle cycle, not only at the fire, and the clears of a
   // pick need no hit check, so neither enable waits for the fire or the hit decision. The
@@ -422,8 +430,7 @@ module npb_owner_match
   end
 
   always_ff @(posedge clk) begin
-    pick_low     <= lowest_set({16'd0, pick_rows});
-    pick_low_any <= |pick_rows;
+    {pick_low_any, pick_low} <= pick_last ? pick_top : pick_scan;
   end
 
   // The hits are cleared at a pick, at least R + 1 cycles before its decision, so the decision
@@ -1224,6 +1231,14 @@ module npb_owner_match
   end
 
 `ifndef SYNTHESIS
+  // row pick as one 48-bit lowest hit
+  logic [47:0] pick_rows;
+  logic [6:0]  pick_reference;
+
+  assign pick_rows = pick_last ? {hits[63:48], hits[31:0]} : hits[47:0];
+
+  always_ff @(posedge clk) pick_reference <= {|pick_rows, lowest_set({16'd0, pick_rows})};
+
   // A named vector, because Icarus miscounts $onehot0 of a concatenation.
   logic [3:0] state_writers;
   assign state_writers = {sweeping, state_open, c5_done, state_close};
@@ -1250,6 +1265,8 @@ module npb_owner_match
       else $error("owner state writes meet");
     if (!rst && tag2_valid && tag2_last) assert (hits_left == any_hit)
       else $error("owner remaining hits register");
+    if (!rst && !$isunknown(pick_reference)) assert ({pick_low_any, pick_low} == pick_reference)
+      else $error("owner row pick differs from the lowest hit of rows 0 to 2");
     if (!rst) assert (!fifo_pop || pop_possible) else $error("owner pop without its read");
     if (!rst) assert (fifo_read_next == fifo_read[5:0] + 6'd1)
       else $error("owner descriptor queue successor");

@@ -104,11 +104,10 @@ module npb_parser_table #(
 
   // ENTRIES
   // The rest of the fingerprint and the tool of every context sit in one block RAM at
-  // {owner, context}, which takes one write a cycle. An open notice that cannot land in its
-  // own cycle waits in its owner's hold register. An open notice answers an outstanding
-  // entry, which is cleared only when the notice lands, and there are four of those. So
-  // at most one owner can have both a waiting notice and a new one, and that owner lands
-  // first.
+  // {owner, context}, which takes one write a cycle. Every open notice waits in its owner's
+  // hold register and lands from there, one a cycle. An owner sends at most one open notice
+  // in 15 cycles and a waiting one lands within four, so at most one owner can have both a
+  // waiting notice and a new one, and that owner lands first.
   localparam int REST = 30 - TAG;
 
   (* ram_style = "block", no_rw_check *) logic [REST+1:0] entry_memory [256];
@@ -128,12 +127,44 @@ module npb_parser_table #(
     assign notice_rest[k] = notice_fingerprint[k][29:TAG];
   end
 
+  // The landing priority takes its own copies of the arrivals, held beside the entry RAM.
+  // With one register for the priority, the hold enables and the search guard, run 24's seed
+  // 4 path went 4.63 ns from it to the priority and on to landed_data (+0.30 ns).
+  logic [3:0] land_arrive;
+
+  for (genvar k = 0; k < 4; k++) begin : g_land_arrive
+    npb_reg_copy arrive_copy (
+      .clk,
+      .in  (!rst && cn_valid[k] && cn_tap[k] == 2'(TAP_ID) && cn_open[k]),
+      .out (land_arrive[k])
+    );
+  end
+
+  // The search guard has copies of its own too: with the shared register, run 25's seed 1
+  // path from arrive into the scan's clock enables kept -0.06 ns.
+  logic [3:0] guard_arrive;
+
+  for (genvar k = 0; k < 4; k++) begin : g_guard_arrive
+    npb_reg_copy arrive_copy (
+      .clk,
+      .in  (!rst && cn_valid[k] && cn_tap[k] == 2'(TAP_ID) && cn_open[k]),
+      .out (guard_arrive[k])
+    );
+  end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0)
+      assert (land_arrive == notice_arrive && guard_arrive == notice_arrive)
+        else $error("parser table: arrival copies differ");
+`endif
+
   always_comb begin
     logic [3:0] urgent;
     logic [3:0] waiting;
     arrive  = notice_arrive;
-    urgent  = hold_valid & arrive;
-    waiting = hold_valid | arrive;
+    urgent  = hold_valid & land_arrive;
+    waiting = hold_valid;
     land       = '0;
     land_owner = '0;
     for (int k = 3; k >= 0; k--)
@@ -150,9 +181,8 @@ module npb_parser_table #(
     land_context = '0;
     land_data    = '0;
     for (int k = 0; k < 4; k++) begin
-      land_context |= {6{land[k]}} & (hold_valid[k] ? hold_context[k] : notice_context[k]);
-      land_data    |= {(REST + 2){land[k]}} & (hold_valid[k] ? {hold_rest[k], hold_tool[k]}
-                                                             : {notice_rest[k], notice_tool[k]});
+      land_context |= {6{land[k]}} & hold_context[k];
+      land_data    |= {(REST + 2){land[k]}} & {hold_rest[k], hold_tool[k]};
     end
   end
 
@@ -178,9 +208,9 @@ module npb_parser_table #(
         hold_rest[k]    <= notice_rest[k];
         hold_tool[k]    <= notice_tool[k];
       end
-      if (rst)                                         hold_valid[k] <= 1'b0;
-      else if (arrive[k] && (hold_valid[k] || !land[k])) hold_valid[k] <= 1'b1;
-      else if (land[k])                                hold_valid[k] <= 1'b0;
+      if (rst)            hold_valid[k] <= 1'b0;
+      else if (arrive[k]) hold_valid[k] <= 1'b1;
+      else if (land[k])   hold_valid[k] <= 1'b0;
     end
   end
 
@@ -309,7 +339,7 @@ module npb_parser_table #(
   // so the guard does not wait for the landing priority. It is held the next cycle anyway.
   // The cycle in which a landed notice is written into the block RAM is blocked as well.
   assign issue       = searching && mask_valid && !table_found && !hold_valid[owner] &&
-                       !arrive[owner] && !landed[owner];
+                       !guard_arrive[owner] && !landed[owner];
   assign advance     = !mask_valid || (issue && mask_rest == '0);
   assign table_empty = !scanning && !compared && !mask_valid && !read_valid && !verify_valid;
 
