@@ -906,6 +906,68 @@ then in holding contexts (153), in tool 2's list (51), in disabled tool 0's list
 the bus (17), so the handover moves the release order at the edge of the envelope without
 a cause we could name. These runs fail and stay in.
 
+After main was merged into the handover (0883759), the same command gives a
+``skew_full_tagged`` that refuses 12 fragments (1 at parser 1, 11 at parser 3, bus 71.23%)
+and a ``skew_full_disabled0`` that refuses one at parser 3 (bus 73.46%).
+``skew_full_disabled1`` to ``3`` and ``skew_full`` pass (73.35%, 73.47%, 73.59% and 89.29%).
+
+To find where tool 3's frames wait, we counted every cycle of ``skew_full_tagged`` at
+0883759 in which one of owner 0's lists 15 to 19 held a frame, with a probe in the
+top-level testbench that was not kept. Each cycle is counted once, against the first
+cause in this order:
+
+=====================================================  ========  =====
+Cause                                                  Cycles    Share
+=====================================================  ========  =====
+tool 3 grant in source 0's grant queue behind an         48,446  22.7%
+owner frame (35,260) or a queue frame (13,186)
+tool 3 grant at the bus idle, or its D0 alone on its     11,500   5.4%
+way back, or streamed, or on another bus
+no tool 3 candidate, both slots of owner 0's bus taken   71,851  33.7%
+head loaded, prefetch waiting for the streamer           59,175  27.8%
+head loaded, not prefetched, streamer idle               13,252   6.2%
+head not loaded, or prefetched but not yet offered        5,003   2.3%
+tool 3 asking for bus 0, another requester granted        2,277   1.1%
+tool 3's pick on another stream, or a group end hold      1,620   0.8%
+=====================================================  ========  =====
+
+The total is 213,124 cycles for 1,250 discarded frames, 1,071 of them handed to the walker
+and 179 streamed. The walker, the round robin over tool 3's streams and the scheduler's
+hold until the report cost little. The frames wait for a prefetch, which runs only between
+two streamed frames, and for a bus turn, which a discard takes like a transfer.
+
+We then tried these changes on 0883759. None was kept:
+
+==  ==============================================================  ======================
+    Change                                                          Admission drops
+==  ==============================================================  ======================
+A   prefetch of a tool's lists first while its last grant was a     tagged 70, disabled0
+    discard                                                         134
+B   a queue of 16 discards in front of the walker, which reads the  tagged 23, disabled0
+    first link itself, so a discard needs a loaded head only (a     0, disabled1 21,
+    second head flag from the owner, used by the crossbar for a     disabled3 14
+    disabled tool)
+C   B, with a discard slot of its own on each bus, taken first      tagged 25, disabled0
+    when the bus is idle                                            31, disabled1 34,
+                                                                    disabled3 27
+D   C, taken only when no grant waits                               tagged 75, disabled0
+                                                                    34, disabled1 41,
+                                                                    disabled3 44
+E   C, taken ahead of a queue frame but behind an owner grant       tagged 14, disabled0
+                                                                    9, disabled1 8,
+                                                                    disabled3 7
+==  ==============================================================  ======================
+
+With A the enabled tools' lists waited for their prefetch. B took the prefetch wait down
+from 72,427 to 3,057 cycles and the listed cycles to 135,007, and tool 3's frames then
+waited for the bus slots and behind owner frames. With C they waited 70,594 cycles, but
+the refusals moved to enabled lists (68 cells in tool 2's list at a refusal of
+``skew_full_disabled1``). Each discard holds the owner's output for several cycles from the
+take to its D0 alone, and tools running at 92 to 97% of their line rate do not make up a
+late start. The bus of ``skew_full_tagged`` was 68.2 to 68.4% busy with B, C and E, and
+66.9% with D. A lossless version probably needs discards that take neither a bus slot nor the
+owner's release output, which was not tried.
+
 Not covered by the unit testbench: the hold expiry of a chain while
 one of its frames is mid-walk at a reset, a commit waiting in C0 because every context is
 holding (the credits rule it out), and mark counts near the limit.
