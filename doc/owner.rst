@@ -956,6 +956,9 @@ D   C, taken only when no grant waits                               tagged 75, d
 E   C, taken ahead of a queue frame but behind an owner grant       tagged 14, disabled0
                                                                     9, disabled1 8,
                                                                     disabled3 7
+F   C, taken in grant order                                         tagged 26, disabled0
+                                                                    31, disabled1 34,
+                                                                    disabled3 26
 ==  ==============================================================  ======================
 
 With A the enabled tools' lists waited for their prefetch. B took the prefetch wait down
@@ -964,9 +967,12 @@ waited for the bus slots and behind owner frames. With C they waited 70,594 cycl
 the refusals moved to enabled lists (68 cells in tool 2's list at a refusal of
 ``skew_full_disabled1``). Each discard holds the owner's output for several cycles from the
 take to its D0 alone, and tools running at 92 to 97% of their line rate do not make up a
-late start. The bus of ``skew_full_tagged`` was 68.2 to 68.4% busy with B, C and E, and
-66.9% with D. A lossless version probably needs discards that take neither a bus slot nor the
-owner's release output, which was not tried.
+late start. The bus of ``skew_full_tagged`` was 68.2 to 68.4% busy with B, C, E and F,
+and 66.9% with D. C and F refuse nearly the same fragments in every run, one at parser 1
+and 24 to 33 at parser 3, whichever tool is disabled, and we did not find why.
+``skew_full_disabled2`` and ``skew_full`` were not run with A to F, nor were the unit
+testbenches. A lossless version probably needs discards that take neither a bus slot nor
+the owner's release output, which was not tried.
 
 Not covered by the unit testbench: the hold expiry of a chain while
 one of its frames is mid-walk at a reset, a commit waiting in C0 because every context is
