@@ -1016,6 +1016,72 @@ seed 2's. 24 of 54,437 held cells ended just outside their regions. The release 
 `line_rate_min` (728 checks) and `tag_frames` (341 checks), the four-state run (129,129
 checks), and the bitstream of seed 2 packed.
 
+## Run 25: first full run of release 2.1
+
+`make full` on a clone of aa85245: the fragment key RAM in every parser, the crossbar's
+discard grants and the timing branch's cuts of run 24's paths (parser walk bound, parser
+landing copies, owner row pick from the hits registers). The receive MAC regions of that
+branch were left out (out-of-context record, Receive MAC placement). Packed: 66,262
+TRELLIS_COMB (79%), 2,486 more than run 24.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 14 | 89.0 | 145.3 | 158.1 | 458.9 | 192.6 | 149.9 | 160.1 | 171.8 | no |
+| 2 | 13 | 100.8 | 161.6 | 147.8 | 499.0 | 197.0 | 140.6 | 147.5 | 159.7 | yes |
+| 3 | 13 | 95.6 | 150.5 | 163.1 | 468.6 | 179.5 | 131.2 | 150.2 | 163.0 | yes |
+| 4 | stopped after 28 | | | | | | | | | no |
+
+```
+- core_clk, seed 1: 11.23 ns, slack -0.12 ns, 6 logic cells: slices[2].parser.datagram_table.land_arrive[0] -> slices[2].parser.datagram_table.landed_data[26] (DI)
+  routing 6.21 ns: slices[2].parser.datagram_table.land[3] (2,60) -> (2,69)
+- core_clk, seed 1: 11.17 ns, slack -0.06 ns: slices[2].parser.datagram_table.arrive[0] -> slices[2].parser.datagram_table.compared_group[1] (CE)
+- seed 4: router2 iter=352 wires=1363298 overused=4732, growing since iter 348; stopped after 28 minutes
+```
+
+Seed 1's two misses are in parser 2's datagram table. The landing priority still chose
+between the hold register and the arriving notice, and the one-hot landing was routed 6.21
+ns to the data select; the search guard shared the arrival register with the hold enables.
+Every open notice now lands from its hold register, so the data select has one source, and
+the guard has copies of its own (parser notes, Datagram table). Seed 4's router diverged,
+as the seed 1 runs of the receive MAC regions had, and was stopped. The netlist smoke test
+did not build (the owner 0 probe imported an RTL package), and the four-state run failed on
+the new row pick check, which compared unknown values before the hits were loaded. Both are
+fixed. Tap 2's receive path, run 24's seed 1 miss at 125 MHz, met on every routed seed of
+this run without change (160.1 MHz on seed 1), and a second receive stage went in for the
+next run all the same (tap note).
+
+## Run 26: landing from the hold registers and a second receive stage
+
+`make full` on a clone of 5306cbb. Every seed routed, and the report's checks passed on
+seeds 1 to 3. Packed: 65,949 TRELLIS_COMB (78%).
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 14 | 95.8 | 143.5 | 190.6 | 372.9 | 181.5 | 142.6 | 163.0 | 147.8 | yes |
+| 2 | 15 | 99.3 | 149.7 | 206.1 | 458.9 | 180.8 | 166.9 | 170.4 | 156.7 | yes |
+| 3 | 12 | 97.2 | 158.7 | 148.1 | 499.0 | 158.5 | 166.7 | 148.2 | 129.1 | yes |
+| 4 | 14 | 89.2 | 152.4 | 181.4 | 501.5 | 170.7 | 152.6 | 158.8 | 145.9 | no |
+
+```
+- core_clk, seed 1: 10.43 ns, slack +0.68 ns, 8 logic cells: xbar.sched.tp_sel[4] -> xbar.sched.con_count[4] (DI)
+- core_clk, seed 2: 10.07 ns, slack +1.04 ns, 19 logic cells: slices[1].owner.match.c_end[0] -> slices[1].owner.match.r_state[0] (DI)
+- core_clk, seed 3: 10.29 ns, slack +0.82 ns, 7 logic cells: slices[0].owner.lists.act_onehot[18] -> slices[0].owner.lists.p_entry[22] (DI)
+- core_clk, seed 4: 11.21 ns, slack -0.10 ns, 19 logic cells: slices[2].owner.match.c_end[0] -> slices[2].owner.match.r_state[0] (DI)
+  routing 5.84 ns: slices[2].owner.match.c_end[0] (103,68) -> (115,68)
+- hold: +0.327 ns at worst on every seed
+- 238 crossing groups on each seed, 0 flagged
+```
+
+Seed 1, which missed in runs 23 to 25, now has 0.68 ns of slack. Seed 4 missed by 0.10 ns in
+owner 2's completion compare: the descriptor's end register also feeds the interval flags of
+every pair, and it was routed 5.84 ns to the compare's carry chain. The compare now has a
+copy of its own (owner note). 17 of 56,220 held cells ended outside their regions. The
+netlist smoke test failed to build again, on the pool probe's fields, and is fixed; the
+four-state run passed.
+
+The committed seed stays 2. It was chosen before the release run from runs 25 and 26, in
+which seed 2 met every clock with the most core_clk slack of the routed seeds.
+
 ## Utilization against the estimate, runs 1 to 4
 
 LUT4 equivalents count a CCU2C as two LUT4 and a 16x4 distributed RAM as four, as they are
