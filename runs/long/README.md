@@ -151,6 +151,53 @@ long variants of the other scenarios pass, `review_inorder_full` (review row C1:
 in-order two-fragment datagrams per tap at full skew, tagged tools at 995.5 to 996.3 Mb/s)
 among them. Not run on 393adaa: testbench seeds other than 7.
 
+## Discard grants at full skew (release 2.1)
+
+The probe below found the refused source's cells waiting in the disabled tool's lists for
+turns on owner 0's bus. Three fixes were built and run, each on the six runs
+`skew_full_tagged`, `skew_full` and `skew_full_disabled0` to `3`
+(`TOP_JOBS=4 bash tests/top/run.sh long ...`). Admission drops and owner 0's busy share of
+core cycles:
+
+| Attempt | Commit | skew_full_tagged | skew_full | disabled0 | disabled1 | disabled2 | disabled3 |
+|---|---|---|---|---|---|---|---|
+| none (release 2.0) | 393adaa | 30, 88.75% | 0, 89.29% | 0, 89.29% | 0, 89.29% | 0, 89.29% | 0, 89.29% |
+| 1: discard grants in the crossbar | d213e9e | 30, 88.75% | 0, 89.29% | 0, 89.29% | 0, 89.29% | 0, 89.29% | 0, 89.29% |
+| 2: owner hands a discard to its walker | 41fd348 | 8, 71.24% | 0, 89.29% | **2**, 73.61% | 0, 73.48% | 0, 73.33% | 0, 73.50% |
+| 3: best of six changes on 0883759 (E) | not kept | 14 | not run | 9 | 8 | not run | 7 |
+
+1. Discard grants (2bcb3a6 to 0d60b25, in the release, run on the merge d213e9e). A
+   disabled tool's grant reserves no credit, a queue frame is dropped in one cycle, and an
+   owner frame is granted as usual while the source keeps its beats off the bus (273,000
+   beats on owner 0's bus instead of 341,000 with tool 3 disabled). The owner still reads a
+   discarded frame at one word a cycle, so owner 0 is as busy as before and nothing changes
+   at full skew. The
+   untagged runs with one tool disabled pass, every counter exact.
+2. Walker handover (1dc2f69 to 41fd348, not taken). The owner hands a discarded frame to
+   its walker and puts only the descriptor on the bus. Owner 0's bus falls to 71 to 74%
+   busy and `skew_full_tagged` refuses 8 fragments, but `skew_full_disabled0` refuses 2 at
+   parser 3 with the pool at 238 of 240 cells, the envelope's lowest, and at the eight
+   tagged refusals five frames (85 cells) still wait in tool 3's list. The change moves the
+   release order at the edge of the envelope, and a run that passed with attempt 1 fails,
+   so it is not in the release.
+3. Where the discarded frames wait (4b0b707, d400daf, not taken). A cycle count on 0883759
+   (attempt 2 with main merged) put the waits of tool 3's frames at owner 0 at 34.0% head
+   prefetch, 33.7% both bus slots taken, 22.7% grant queued at the source behind a
+   transfer and 5.4% report latency. Six changes were run: prefetch first for a disabled
+   tool's lists (A), a 16-entry discard queue before the walker with discards needing only a
+   loaded head (B), a discard slot per bus taken first (C), taken only with no grant waiting
+   (D), ahead of queue frames but behind owner grants (E), and in grant order (F). B cut the
+   prefetch wait from 72,427 to 3,057 cycles, but the drops moved to the enabled tools,
+   which run at 92 to 97% of their line rate and never make up a late start. None is
+   lossless on any run it was tried on; E was the best.
+
+The release keeps attempt 1, with which every run but `skew_full_tagged` passes. The
+lowest figure reached is 8 refused fragments (attempt 2). What limits it is that a
+discarded frame still needs owner 0's release output and a bus slot, and the untagged
+envelope already leaves the pool at 238 of 240 cells, so a fix must also keep the release
+order of the enabled tools. A discard that uses neither the bus nor the owner's release
+output was not built.
+
 ## Owner 0's pool at full skew with a disabled tool (probe, RTL of 393adaa)
 
 We probed where a source's 240 cells at owner 0 are at the moment of each refusal. The
