@@ -622,3 +622,18 @@ carry its findings, with the fix and the tests or runs that cover each.
        grant-discard strobe in every cycle for 3,000 cycles beside port discards, counter
        exact); ``tests/cases/tool_switch_stalled`` (224 minimum frames held in tool 2's
        release queues, then discarded, ``TX_DISABLED_DISCARDS`` exactly 224).
+   * - E4
+     - Owner 0's bus carries tap 0's redirect frames to owner 0 as well as every release. In
+       ``skew_full`` that is 227 k x 70 cycles beside 909 k releases x 73 cycles, about 91%
+       busy rather than the 70% of the first estimate, and a discard grant relieves only the
+       runs with a disabled tool.
+     - medium
+     - Every rate run prints owner 0's busy share of core cycles, measured by the top-level
+       testbench from the take of a grant to the last beat, and a rate run without that
+       line fails. Discard grants in the crossbar (row E2) keep the disabled tool's frames
+       off the bus but not off the owner's read time. Two later changes that hand a
+       discarded frame to the owner's walker took the bus to 71 to 74% busy, but they moved
+       the release order at the edge of the envelope and were not kept.
+     - The long-run record (Discard grants at full skew): 89.29% busy in ``skew_full`` and
+       88.75% in ``skew_full_tagged`` before and after the discard grants, 71.24% with the
+       walker handover. ``skew_full_tagged`` still fails (README, known issues).
