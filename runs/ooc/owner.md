@@ -524,3 +524,19 @@ the key RAM address (seed 3, 7.85 ns), with 5.2 to 6.2 ns of routing each. The
 out-of-context run does not give the delay of one named path, so the gain on `pick_low`
 itself is not measured here, and the full device decides. `bash tests/unit/owner/run.sh`
 gives `owner: 12822 passed, 0 failed` at both commits.
+
+## Release 2.1 (271199a)
+
+271199a adds the completion compare's copy of the last end to the owner (run 26's seed 4
+miss in the full device) beside the row pick of 209ad66. `flow/ooc.sh npb_owner
+rtl/owner/files.f 120 DIR SEED` on a clone of 271199a, 5,445 LUT4, 461 CCU2C, 274 DPR16X4
+and 3,885 FF:
+
+| Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|
+| 132.45 MHz | 122.32 MHz | 126.29 MHz | 120.29 MHz |
+
+Every seed meets 120 MHz, seed 4 by 0.02 ns. The owner RTL of e0e90f7 is that of 271199a.
+The walker handover of the discard attempts (1dc2f69 to 41fd348, not in the release) gave
+132.40, 134.44, 117.54 and 128.40 MHz on 41fd348 (long-run record, Discard grants at full
+skew).

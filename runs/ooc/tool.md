@@ -236,3 +236,15 @@ Not checked: hold, and the routed whole design. At 87cc67f, which differs from e
 in a simulation check, the tool unit testbench (280 checks, built with the tag inputs left
 open, so every frame untagged) and the common, tap, parser, owner and xbar unit
 testbenches passed.
+
+## Release 2.1 (271199a)
+
+The tool port is unchanged since release 2.0. `flow/ooc.sh npb_tool_ooc rtl/tool/ooc.f 166
+DIR SEED` on a clone of 271199a, 770 LUT4, 85 CCU2C and 1,143 FF:
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 175.62 MHz | 171.50 MHz | 176.68 MHz | 177.02 MHz |
+| tx_clk | 194.93 MHz | 194.02 MHz | 195.12 MHz | 195.69 MHz |
+
+Every seed meets 166 MHz on both clocks.

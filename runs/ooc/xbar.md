@@ -213,3 +213,18 @@ DIR SEED`, seed 1 from `make full`; the crossbar RTL of 8cbeba8 is that of 91a5f
 Every seed meets 120 MHz. Seed 4 ends on a source queue's output word into the start flag
 of another queue (7.20 ns, 5.37 ns of it routing). `bash tests/unit/xbar/run.sh` gives
 `xbar: 6 passed, 0 failed`.
+
+## Release 2.1 (271199a)
+
+The crossbar of 271199a has the discard grants, the group ends decoded by tool in the
+sources (run 24's seed 3 path from `rep_d0_p` into `tp_sel`), the queue head's frame size
+registered in two steps and the grant queue entries that carry their list within the tool.
+`flow/ooc.sh npb_xbar rtl/xbar/files.f 120 DIR SEED` on a clone of 271199a, 5,810 LUT4, 560
+CCU2C and 6,218 FF:
+
+| Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|
+| 137.21 MHz | 133.40 MHz | 139.37 MHz | 137.19 MHz |
+
+Every seed meets 120 MHz. The crossbar RTL of e0e90f7 is that of 271199a.
+`bash tests/unit/xbar/run.sh` gives `xbar: 9 passed, 0 failed`.

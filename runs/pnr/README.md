@@ -1082,6 +1082,38 @@ four-state run passed.
 The committed seed stays 2. It was chosen before the release run from runs 25 and 26, in
 which seed 2 met every clock with the most core_clk slack of the routed seeds.
 
+## Run 27: release attempt on 271199a
+
+`make full` from a clean clone of 271199a with an empty build folder, six jobs at a time.
+Every stage passed, and the report passed the bar: the committed seed 2 and seed 3 meet
+every clock, hold included. Packed: 66,006 TRELLIS_COMB (78%) and 199 DP16KD.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 15 | 99.4 | 155.4 | 178.5 | 426.6 | 174.4 | 113.1 | 154.5 | 146.0 | no |
+| 2 (committed) | 16 | 97.4 | 164.3 | 189.1 | 458.3 | 165.5 | 161.0 | 141.7 | 180.1 | yes |
+| 3 | 16 | 91.3 | 162.9 | 173.0 | 426.6 | 169.0 | 162.3 | 158.9 | 176.8 | yes |
+| 4 | 17 | 89.5 | 144.7 | 168.3 | 466.0 | 183.3 | 151.9 | 161.3 | 163.6 | no |
+
+```
+- tap_rxc[1], seed 1: 8.85 ns, slack -0.85 ns, 4 logic cells: slices[1].tap.mac.rx_byte[0] -> slices[1].tap.mac.count[4] (CE)
+  routing 3.37 ns: frame start (18,38) -> (35,40)
+- core_clk, seed 3: 10.98 ns, slack +0.13 ns, 22 logic cells: slices[3].owner.match.hits[48] -> slices[3].owner.match.key_ram.cells.0.0 (DP16KD) (ADB8)
+- core_clk, seed 4: 11.18 ns, slack -0.06 ns, 6 logic cells: slices[1].parser.datagram_table.pending_owner[0] -> slices[1].parser.datagram_table.pending_valid[1] (CE)
+- hold: +0.327 ns at worst on every seed
+- 238 crossing groups on seeds 2 and 3, 0 flagged
+```
+
+Seed 1 missed tap_rxc[1] by 0.85 ns: the second receive stage kept the pins' route off the
+path, but tap 1's MAC was spread over columns 9 to 35, and its frame start, an SFD compare
+of the staged byte, was routed 3.37 ns to the byte count's enables. Seed 4 missed core_clk
+by 0.06 ns in parser 1's outstanding entries, from their owner fields through the age order
+into the valid flags' enables. The release checks passed: coverage 97.5% of 3,967 lines,
+the netlist smoke test on `line_rate_min` (728 checks), `tag_frames` (341) and
+`tool_switch_traffic` (423), the four-state run, and the bitstream of seed 2. 25 of 56,284
+held cells ended outside their regions. The RTL was changed once more for both misses
+(run 28), so run 27 is not the release run.
+
 ## Utilization against the estimate, runs 1 to 4
 
 LUT4 equivalents count a CCU2C as two LUT4 and a 16x4 distributed RAM as four, as they are
