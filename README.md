@@ -57,11 +57,13 @@ Outside CI:
 | `bash tests/top/run.sh long drain_full` | every cell and context credit held, then full skew, must drain |
 | `bash tests/top/run.sh long tap_loss_rate` | a tap loses RXC in mid-datagram, the others at line rate, resume time measured |
 | `bash tests/top/run.sh long line_rate_min_tagged` | four taps at line rate in 64-byte frames, three tagged tools at their full tagged share, the surplus (28.4%) to a disabled tool |
+| `bash tests/top/run.sh long skew_full_disabled0` (to `3`) | `skew_full` untagged with one of tools 0 to 3 disabled for the whole run |
 | `bash tests/top/run.sh long skew_full_tagged` | full skew at line rate with tagged tools, the surplus to a disabled tool |
 | `bash tests/top/run.sh long skew_small_tagged` | `skew_small` with tagged tools |
 | `bash tests/top/run.sh long skew_min_tagged` | `skew_min` with tagged tools |
 | `bash tests/top/run.sh long drain_full_tagged` | `drain_full` with every tool tagged |
 | `bash tests/top/run.sh long tap_loss_rate_tagged` | `tap_loss_rate` with tagged tools |
+| `TOP_PLUSARGS=+pool_probe bash tests/top/run.sh long skew_full_tagged` | the same with the probe that reports where owner 0's cells are at each refusal |
 | `PYTHONPATH=model python3 -m npbmodel.gen` | regenerate the committed scenarios |
 
 `build/` holds every output and is not committed. CI passed on a clean clone of b8a3fa2 with
@@ -161,23 +163,28 @@ are named where they carry the detail.
 2. **Tagged full skew.** `skew_full_tagged` fails: owner 0 refuses 4 and 26 later fragments
    of parsers 1 and 3 at admission, and tool 2 sends 900.3 Mb/s against the 909.9 Mb/s of its
    share. Four tagged tools cannot carry four taps of 530-byte fragments, so the run sends a
-   quarter and more of the datagrams to a disabled tool, and a disabled tool's releases take
-   owner 0's bus in turns that the enabled tools' groups need, so released cells come back
-   after the next admission. Three attempts are recorded (runs/long, A disabled tool at full
-   skew): holding a tool after an owner grant until its D0 (in the release, it fixed the
-   untagged traffic with a disabled tool and halved the tagged losses), serving the disabled
-   tool last or only on an idle bus, and pacing the disabled port like a FIFO draining at
-   1.44 times the line rate. The untagged `skew_full` stays lossless at the envelope, but its
-   owner pool peaks at 238 of 240 cells, under one fragment of margin. `skew_min` passes
-   with drops only at admission and depends on the crossbar rules of review row C16; its
-   margin is not measured.
+   quarter and more of the datagrams to a disabled tool. The probe of the release 2.0 RTL
+   found the refused source's cells in holding contexts (170 to 187) and in the disabled
+   tool's lists (34 to 68), waiting for turns on owner 0's bus, which is busy 89% of the
+   time. Three fixes were run (runs/long, Discard grants at full skew): discard grants in
+   the crossbar (in the release; no change at full skew, because the owner still reads a
+   discarded frame), the owner handing a discarded frame to its walker (8 refused
+   fragments, bus 71%, but `skew_full_disabled0` then refused 2, so it is not in the
+   release), and six changes to where discarded frames wait (best 14). The untagged
+   `skew_full`, with every tool enabled or with any one disabled, stays lossless at the
+   envelope, but its owner pool bottoms out at 238 of 240 cells, under one fragment of
+   margin. `skew_min` passes with drops only at admission and depends on the crossbar rules
+   of review row C16; its margin is not measured.
 3. **Crafted fragment identifications.** The parser's datagram table keeps 3-bit tags in
-   distributed RAM and reads the rest of an entry from block RAM only on a tag hit. Measured
-   in the parser unit testbench: with all 64 entries of an owner sharing the tag bits, a
-   search takes 70 cycles and a 64-byte later fragment about 84 cycles, 1.07 Mframe/s
-   against the line rate's 1.488, so the tap falls behind and its receive FIFO overflows
-   after about 150 us. With 32 shared entries line rate holds. The fragment key is fixed,
-   so such traffic can be made (doc/parser.rst).
+   distributed RAM and reads the rest of an entry from block RAM only on a tag hit. With
+   all 64 entries of an owner sharing the tag bits, a 64-byte later fragment takes about
+   84 cycles (1.07 Mframe/s against the line rate's 1.488), and the tap falls behind. Under
+   the published reset key anyone on the link can make such traffic. The host now sets the
+   fragment key (`FRAG_KEY0` to `FRAG_KEY10`), and under a key other than the reset value
+   the same crafted datagrams spread over the tags and owners: 36.7 cycles a frame in the
+   parser unit testbench, and no refusal in `review_collision_key`. What is left is a host
+   that never writes a key, an outsider who learns it, and the refusals for up to
+   `HOLD_TIMEOUT` that an in-traffic key change causes (specification, Fragment key).
 4. **Placement.** The static placer's placements of the design do not route with router2, so
    the flow uses HeAP at 70% density with the band floorplan. With flip-flops held in the
    regions as well, HeAP's legalisation did not finish on one seed of two (runs/pnr, run 9),
