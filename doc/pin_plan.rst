@@ -235,6 +235,12 @@ them with the tool's logic, and their crossing to ``tx_clk`` routed in 1.46 to 1
 run 24. Regions may overlap, and cells that are not held may
 use them.
 
+The taps have no region. Each tap's FIFO sits on a fixed site next to its pins, and the
+receive MAC registers its input once more, so the route from the input registers at the die's
+edge runs from flop to flop (specification, Tap receive MAC). Holding each whole tap in the rows of its pins, or
+only its MAC beside them, left router2's overuse growing on seed 1 in two trial runs that
+were stopped (out-of-context record, Receive MAC placement), so neither is in the floorplan.
+
 The script fails when a unit's count of block RAMs differs from the plan or when a
 region holds no cell, so a renamed instance or a changed memory cannot fall back to the
 placer silently. ``flow/placement_png.py`` draws the owner and parser regions on the

@@ -1048,7 +1048,7 @@ did not build (the owner 0 probe imported an RTL package), and the four-state ru
 the new row pick check, which compared unknown values before the hits were loaded. Both are
 fixed. Tap 2's receive path, run 24's seed 1 miss at 125 MHz, met on every routed seed of
 this run without change (160.1 MHz on seed 1), and a second receive stage went in for the
-next run all the same (tap note).
+next run all the same (specification, Tap receive MAC).
 
 ## Run 26: landing from the hold registers and a second receive stage
 
