@@ -228,7 +228,7 @@ An open notice also writes the rest of its entry. Every open notice is first cop
 its owner's hold register, and one waiting notice lands each cycle from the hold registers.
 The lowest owner lands first, unless an owner has both a waiting notice and a new one. The
 landing notice is registered and written into the block RAM in the next cycle, and the
-oldest outstanding entry of its owner is cleared a cycle after that. No notice is lost,
+oldest outstanding entry of its owner is cleared in that same cycle. No notice is lost,
 because an owner sends at most one open notice in 15 cycles and a waiting notice lands at
 most four cycles after it arrives, so at most one owner can have a waiting notice and a new
 one in the same cycle. Simulation flags a lost notice. Until its entry is written a search
@@ -541,10 +541,8 @@ The work went into these places:
 
 * The rest of a table entry is compared in four registered parts of at most eight bits.
   The RAM's clock to output is 4.3 ns, so only two LUT levels may follow it.
-* The landing notice is written into the entry RAM a cycle later, so the landing priority
-  feeds only registers. The outstanding entry's clear is chosen in the cycle of that write
-  and taken a cycle after it, because run 27's seed 4 missed core_clk by 0.06 ns from the
-  entries' owners through the age order into the valid flags' enables. Every open notice
+* The landing notice is written into the entry RAM a cycle later, and the outstanding
+  entry is cleared then, so the landing priority feeds only registers. Every open notice
   is copied into its hold register and lands from there, so the landing data is selected
   from the hold registers alone. With the arriving notice as a second choice, run 25's
   seed 1 missed core_clk by 0.12 ns from the landing priority into ``landed_data``.

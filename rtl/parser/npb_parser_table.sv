@@ -235,7 +235,6 @@ module npb_parser_table #(
   (* ram_style = "distributed" *) logic [31:0] pending_memory [OUTSTANDING];
   logic [OUTSTANDING*OUTSTANDING-1:0] older;   // bit 4i + j: entry i was added before j
   logic [OUTSTANDING-1:0]        pending_clear;
-  logic [OUTSTANDING-1:0]        pending_clear_q;           // taken a cycle after the write
   logic [OUTSTANDING-1:0]        pending_add;
 
   always_comb begin
@@ -243,8 +242,7 @@ module npb_parser_table #(
     for (int k = 0; k < 4; k++) begin
       logic [OUTSTANDING-1:0] candidate;
       for (int i = 0; i < OUTSTANDING; i++)
-        candidate[i] = landed[k] && pending_valid[i] && !pending_clear_q[i]
-                       && pending_owner[i] == 2'(k);
+        candidate[i] = landed[k] && pending_valid[i] && pending_owner[i] == 2'(k);
       for (int i = 0; i < OUTSTANDING; i++) begin
         logic younger;
         younger = 1'b0;
@@ -267,12 +265,6 @@ module npb_parser_table #(
     if (add_valid) pending_memory[pending_slot] <= {add_fingerprint, add_tool};
   end
 
-  // The clear is registered and taken a cycle after the entry is written. Run 27's seed 4
-  // missed core_clk from pending_owner through the age order into the valid flags' enables.
-  // The entry is still valid in between, so no add takes its slot, and a clear on its way
-  // keeps its entry out of the next choice.
-  always_ff @(posedge clk) pending_clear_q <= rst ? '0 : pending_clear;
-
   assign outstanding_full = &pending_valid;
 
   always_ff @(posedge clk) begin
@@ -287,7 +279,7 @@ module npb_parser_table #(
             older[OUTSTANDING * i + j] <= 1'b0;
             older[OUTSTANDING * j + i] <= 1'b1;
           end
-        end else if (pending_clear_q[i]) begin
+        end else if (pending_clear[i]) begin
           pending_valid[i] <= 1'b0;
         end
       end

@@ -5,9 +5,9 @@ module npb_rx_mac (
   input  logic        hold_rst,      // core reset in rx_clk, for state that outlives rx_rst
 
   // RECEIVE BYTES
-  input  logic [7:0]  in_byte,
-  input  logic        in_dv,
-  input  logic        in_er,
+  input  logic [7:0]  rx_byte,
+  input  logic        rx_dv,
+  input  logic        rx_er,
   input  logic        accept,        // tap enabled and core ready
 
   // RECEIVE FIFO
@@ -33,22 +33,6 @@ module npb_rx_mac (
   localparam logic [11:0] MIN_BYTES     = 12'(MIN_FRAME);
   localparam logic [11:0] MAX_BYTES     = 12'(MAX_FRAME);
 
-  // INPUT STAGE
-  // The input registers sit beside the pins at the die's edge. This stage lets that route
-  // run from flop to flop, and it decodes the SFD so that a frame start is one LUT from
-  // registers (run 27's seed 1 missed tap_rxc[1] through the byte compare into the count).
-  logic [7:0] rx_byte;
-  logic       rx_dv;
-  logic       rx_er;
-  logic       rx_sfd;
-
-  always_ff @(posedge rx_clk) begin
-    rx_byte <= in_byte;
-    rx_dv   <= in_dv;
-    rx_er   <= in_er;
-    rx_sfd  <= in_byte == SFD_BYTE;
-  end
-
   typedef enum logic [1:0] {IDLE, PREAMBLE, DATA, SKIP} state_t;
 
   state_t      state;
@@ -72,7 +56,7 @@ module npb_rx_mac (
   logic        runt;
   logic        fcs_bad;
 
-  assign frame_start = rx_dv && ((state == IDLE && armed) || state == PREAMBLE) && rx_sfd;
+  assign frame_start = rx_dv && ((state == IDLE && armed) || state == PREAMBLE) && rx_byte == SFD_BYTE;
   assign frame_byte  = state == DATA && rx_dv;
   assign frame_end   = state == DATA && !rx_dv;
   assign lane        = count[2:0];
@@ -108,13 +92,13 @@ module npb_rx_mac (
       case (state)
         IDLE:
           if (rx_dv && armed) begin
-            if (rx_sfd)                        state <= DATA;
+            if (rx_byte == SFD_BYTE)           state <= DATA;
             else if (rx_byte == PREAMBLE_BYTE) state <= PREAMBLE;
             else                               state <= SKIP;
           end
         PREAMBLE:
           if (!rx_dv)                    state <= IDLE;
-          else if (rx_sfd)               state <= DATA;
+          else if (rx_byte == SFD_BYTE)  state <= DATA;
           else if (rx_byte != PREAMBLE_BYTE) state <= SKIP;
         DATA:
           if (!rx_dv) state <= IDLE;

@@ -60,6 +60,18 @@ module npb_tap #(
     .rx_er       (rx_er)
   );
 
+  // The input registers sit beside the pins at the die's edge and the MAC inside the tap's
+  // band. A second stage lets that route run from flop to flop, without the MAC's logic.
+  logic [7:0] staged_byte;
+  logic       staged_dv;
+  logic       staged_er;
+
+  always_ff @(posedge rx_clk) begin
+    staged_byte <= rx_byte;
+    staged_dv   <= rx_dv;
+    staged_er   <= rx_er;
+  end
+
   // RECEIVE MAC
   logic        accept;
   logic        wr_open;
@@ -90,9 +102,9 @@ module npb_tap #(
     .rx_clk    (rx_clk),
     .rx_rst    (rx_domain_rst),
     .hold_rst  (rx_hold_rst),
-    .in_byte   (rx_byte),
-    .in_dv     (rx_dv),
-    .in_er     (rx_er),
+    .rx_byte   (staged_byte),
+    .rx_dv     (staged_dv),
+    .rx_er     (staged_er),
     .accept    (accept),
     .wr_open   (wr_open),
     .wr_used   (wr_used),
