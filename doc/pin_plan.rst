@@ -236,8 +236,8 @@ run 24. Regions may overlap, and cells that are not held may
 use them.
 
 The taps have no region. Each tap's FIFO sits on a fixed site next to its pins, and the
-receive MAC registers its input once more, so the route from the input registers at the die's
-edge runs from flop to flop (specification, Tap receive MAC). Holding each whole tap in the rows of its pins, or
+tap registers the received bytes once more before its MAC, so the route from the input
+registers at the die's edge runs from flop to flop (specification, Tap receive MAC). Holding each whole tap in the rows of its pins, or
 only its MAC beside them, left router2's overuse growing on seed 1 in two trial runs that
 were stopped (out-of-context record, Receive MAC placement), so neither is in the floorplan.
 

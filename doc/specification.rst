@@ -62,8 +62,7 @@ edge. While RX_DV is high the MAC strips the preamble and the SFD (0xD5) and col
 frame from the destination address to the FCS. The frame length ``L`` counts those bytes.
 An SFD is accepted after any number of preamble bytes, none included. After its reset the
 MAC waits for RX_DV low, so it never starts inside a frame. The bytes pass the input
-registers at the pins and one more register stage in the MAC, where the SFD is decoded,
-before the MAC acts on them.
+registers at the pins and one more register stage before the MAC acts on them.
 
 Each frame is checked when RX_DV falls, and a frame that fails is dropped whole and
 counted once, by the first check that applies in this order:
