@@ -1082,7 +1082,7 @@ four-state run passed.
 The committed seed stays 2. It was chosen before the release run from runs 25 and 26, in
 which seed 2 met every clock with the most core_clk slack of the routed seeds.
 
-## Run 27: release attempt on 271199a
+## Run 27: release run of 2.1
 
 `make full` from a clean clone of 271199a with an empty build folder, six jobs at a time.
 Every stage passed, and the report passed the bar: the committed seed 2 and seed 3 meet
@@ -1112,7 +1112,56 @@ into the valid flags' enables. The release checks passed: coverage 97.5% of 3,96
 the netlist smoke test on `line_rate_min` (728 checks), `tag_frames` (341) and
 `tool_switch_traffic` (423), the four-state run, and the bitstream of seed 2. 25 of 56,284
 held cells ended outside their regions. The RTL was changed once more for both misses
-(run 28), so run 27 is not the release run.
+(run 28), and that run met the bar on no seed but 2, so the change was reverted and run 27
+is the release run of 2.1. The placement picture in this folder is seed 2's.
+
+## Run 28: a receive stage in the MAC and a registered outstanding clear
+
+`make full` from a clean clone of e0e90f7, which changed two things against 271199a for run
+27's misses: the receive MAC took the input stage inside and decoded the SFD in it, so a
+frame start is one LUT from registers, and the parser table took an outstanding entry's
+clear a cycle after its write.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 13 | 73.3 | 156.2 | 171.9 | 487.8 | 168.9 | 179.8 | 163.5 | 156.1 | no |
+| 2 (committed) | 14 | 99.6 | 139.7 | 169.5 | 426.6 | 191.5 | 157.6 | 141.1 | 160.7 | yes |
+| 3 | 13 | 77.6 | 148.1 | 159.4 | 454.8 | 157.9 | 171.3 | 144.3 | 169.9 | no |
+| 4 | stopped | | | | | | | | | no |
+
+```
+- core_clk, seed 1: 13.65 ns, 12.53 ns of it routing: slices[1].parser.header.result_valid -> slices[1].parser.hashes.key_word (DI)
+  routing 5.55 ns: slices[1].parser.hashes.key_byte_next[3] (25,30) -> (27,27)
+- core_clk, seed 3: 12.89 ns, 12.14 ns of it routing: oi_valid[0] -> slices[0].owner.input_path.slot[0] (CE)
+  routing 8.32 ns: slices[0].owner.input_path.slot_now (84,18) -> (87,21)
+- seed 4: router2 iter=283 overused=7486, growing; stopped after 28 minutes
+```
+
+Both misses on seeds 1 and 3 are single routes of 5.5 and 8.3 ns between cells two to
+three tiles apart, which the router took the long way in congested areas, on paths that
+neither change touched. Tap 1's receive path met on every routed seed (157.6 to 179.8 MHz).
+Only the committed seed met every clock, so the run misses the bar, and the two changes were
+reverted (af634d1). The release stays on 271199a and run 27.
+
+## Timing closure of release 2.1 against release 2.0
+
+Runs 24 (393adaa, release 2.0) and 27 (271199a, release 2.1), `make full` from clean clones:
+
+| Seed | core_clk, run 24 | core_clk, run 27 | Worst other clock, run 24 | Worst other clock, run 27 | All met, 24 / 27 |
+|---|---|---|---|---|---|
+| 1 | 78.9 (-1.56 ns) | 99.4 | tap_rxc[2] 122.6 | tap_rxc[1] 113.1 (-0.85 ns) | no / no |
+| 2 (committed) | 92.5 | 97.4 | tap_rxc[1] 148.9 | tap_rxc[2] 141.7 | yes / yes |
+| 3 | 91.3 | 91.3 | tap_rxc[2] 147.1 | tx_clk 162.9 | yes / yes |
+| 4 | 92.5 | 89.5 (-0.06 ns) | tap_rxc[3] 143.4 | tx_clk 144.7 | yes / no |
+
+Run 27 closes the committed seed with 1.02 ns of core_clk slack against 0.30 ns in run 24,
+and seed 3 with 0.13 ns. Four attempts at all four seeds are recorded (runs 25 to 28). Each
+cut its run's misses at their causes, and each time the misses moved to other seeds and
+paths: parser 2's landing (run 25), owner 2's completion compare (run 26), tap 1's frame
+start and parser 1's outstanding clear (run 27), and congested routes on paths that no
+change touched (run 28). Run 25's seed 4 and run 28's seed 4 did not finish routing. The
+design grew from 63,776 TRELLIS_COMB (76%) in run 24 to 66,006 (78%) in run 27, with the
+fragment key RAM in every parser, the discard grants and the timing copies.
 
 ## Utilization against the estimate, runs 1 to 4
 
