@@ -1150,11 +1150,11 @@ Runs 24 (393adaa, release 2.0) and 27 (271199a, release 2.1), `make full` from c
 | Seed | core_clk, run 24 | core_clk, run 27 | Worst other clock, run 24 | Worst other clock, run 27 | All met, 24 / 27 |
 |---|---|---|---|---|---|
 | 1 | 78.9 (-1.56 ns) | 99.4 | tap_rxc[2] 122.6 | tap_rxc[1] 113.1 (-0.85 ns) | no / no |
-| 2 (committed) | 92.5 | 97.4 | tap_rxc[1] 148.9 | tap_rxc[2] 141.7 | yes / yes |
-| 3 | 91.3 | 91.3 | tap_rxc[2] 147.1 | tx_clk 162.9 | yes / yes |
+| 2 (committed) | 92.5 | 97.4 | tx_clk 148.3 | tap_rxc[2] 141.7 | yes / yes |
+| 3 | 91.3 | 91.3 | tap_rxc[2] 147.1 | tap_rxc[2] 158.9 | yes / yes |
 | 4 | 92.5 | 89.5 (-0.06 ns) | tap_rxc[3] 143.4 | tx_clk 144.7 | yes / no |
 
-Run 27 closes the committed seed with 1.02 ns of core_clk slack against 0.30 ns in run 24,
+Run 27 closes the committed seed with 0.85 ns of core_clk slack against 0.30 ns in run 24,
 and seed 3 with 0.13 ns. Four attempts at all four seeds are recorded (runs 25 to 28). Each
 cut its run's misses at their causes, and each time the misses moved to other seeds and
 paths: parser 2's landing (run 25), owner 2's completion compare (run 26), tap 1's frame
