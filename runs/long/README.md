@@ -151,6 +151,40 @@ long variants of the other scenarios pass, `review_inorder_full` (review row C1:
 in-order two-fragment datagrams per tap at full skew, tagged tools at 995.5 to 996.3 Mb/s)
 among them. Not run on 393adaa: testbench seeds other than 7.
 
+## Results on the RTL of 271199a (Release 2.1)
+
+271199a is the commit of the release run of 2.1 (runs/pnr, run 27). Against 393adaa it has
+the host-set fragment key, the crossbar's discard grants and the timing changes of runs 25
+to 27. `TOP_JOBS=3 bash tests/top/run.sh long` ran all 57 long runs from a clean clone of
+271199a in 1,155 s. 56 pass and `skew_full_tagged` fails.
+
+| Run | Verdict | Taps, Mb/s | Tools, Mb/s on the wire | Owner 0's bus |
+|---|---|---|---|---|
+| line_rate_min | pass, 64,230 checks | 999.900 to 1,000.000 | 999.83 to 999.85 | 28.11% |
+| skew_full | pass, 8,230 checks | 990.10 over the run, at least 999.800 from 144 to 4,500 us | 998.66 to 999.79 | 89.29% |
+| skew_full_disabled0 to 3 | pass, 6,233 checks each | as `skew_full` | the three enabled tools as in `skew_full`, 1,000 frames discarded at the disabled one | 89.29% |
+| skew_small | pass, 24,245 checks | 1,000.000 | 996.54 to 998.66 | |
+| skew_min | pass, 21,690 checks | 1,000.000 | 867.04 to 873.83 | |
+| drain_full | pass, 1,841 checks | 810.9 | 993.83 to 999.69 | |
+| tap_loss_rate | pass, 38,642 checks | 968.527 on tap 2, 999.900 to 1,000.001 on the others | 945.83 to 949.36 | |
+| line_rate_min_tagged | pass, 46,601 checks | 999.900 to 1,000.000 | 999.72 to 999.77 on tools 0 to 2 | 25.76% |
+| skew_full_tagged | **fail**, 44 of 5,709 checks | as `skew_full` | 924.01, 921.61, **902.49** (shares 904.99, 904.99, 909.94) | 88.75% |
+| skew_small_tagged | pass, 17,344 checks | 1,000.000 | 995.12 to 997.17 | |
+| skew_min_tagged | pass, 14,839 checks | 1,000.000 | 859.21 to 859.77 | |
+| drain_full_tagged | pass, 1,841 checks | 810.9 | 994.51 to 1,000.00 | |
+| tap_loss_rate_tagged | pass, 27,744 checks | 968.534 on tap 2 | 945.50 to 949.97 | |
+
+`skew_full_tagged` refused 3, 1, 0 and 23 later fragments at owner 0 (parsers 0 to 3),
+against 0, 4, 0 and 26 on 393adaa, and tool 3 discarded 1,247 frames. In `tap_loss_rate`
+tap 2's clock returned at 1,247.6 us and its first frame left a tool 102.0 us later (limit
+1 ms). `skew_min` refused 821, 3, 784 and 822 fragments at admission (drops at admission
+only, as its envelope allows), and `skew_min_tagged` 787, 45, 784 and 787. Every counter of
+every passing run equals the model's figure or lies in its bounds. The long variants of the
+fragment key scenarios (`key_commit`, `key_procedure`, `key_reset`), of `tool_switch_traffic`
+and `tool_switch_stalled`, and `review_inorder_full` (8,220 checks) pass. The same 57 runs
+on e0e90f7, whose two RTL changes were reverted after run 28, gave the same verdicts. Not
+run on 271199a: testbench seeds other than 7.
+
 ## Discard grants at full skew (release 2.1)
 
 The probe below found the refused source's cells waiting in the disabled tool's lists for
