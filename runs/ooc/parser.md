@@ -485,3 +485,18 @@ registers with the window halves while the walk runs, and another compares the l
 copies with `notice_arrive`. Each was seen to fail with a planted fault in a scratch copy
 (the position bit not moved after an odd Authentication header; the copy's input without
 `cn_open`). `bash tests/unit/parser/run.sh` gives `parser: 1913 passed, 0 failed`.
+
+## Release 2.1 (271199a)
+
+The parser of 271199a has the fragment key RAM, the walk bound and landing copies of the
+timing branch, every open notice landing from its hold register and the search guard's own
+arrival copies (runs 25 and 26 of the full device). `flow/ooc.sh npb_parser
+rtl/parser/files.f 120 DIR SEED` on a clone of 271199a, 2,617 LUT4, 239 CCU2C, 80 DPR16X4 and
+2,409 FF:
+
+| Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|
+| 158.78 MHz | 156.76 MHz | 154.77 MHz | 156.76 MHz |
+
+Every seed meets 120 MHz with 1.9 ns or more to spare. `bash tests/unit/parser/run.sh`
+gives `parser: 2082 passed, 0 failed`.

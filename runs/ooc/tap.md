@@ -150,3 +150,20 @@ minutes, so there is no routed figure. Run 24's seed 1 without MAC regions route
 passes. Whether the MAC regions cause the divergence is not known: no seed 1 run of the
 RTL changes without them was made. Until that is settled, the MAC regions should not be
 taken into a release run.
+
+## Release 2.1 (18ce78a, the tap RTL of 271199a)
+
+The tap registers the received bytes a second time ahead of the MAC (51f82da), so the route
+from the input registers at the pins runs from flop to flop. `flow/ooc.sh npb_tap_ooc
+rtl/tap/ooc.f 166 DIR SEED` on a clone of 18ce78a, whose tap RTL is that of 271199a, 817
+LUT4, 80 CCU2C and 884 FF:
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| rgmii_rxc | 199.40 MHz | 190.29 MHz | 196.46 MHz | 204.58 MHz |
+| core_clk | 169.15 MHz | 161.03 MHz | 170.33 MHz | 163.43 MHz |
+
+Every seed meets 166 MHz on `rgmii_rxc` and 120 MHz on `core_clk`; nextpnr puts `core_clk` at
+166 MHz as well, so seeds 2 and 4 end with status 1. In the full device run 27's seed 1
+still missed tap_rxc[1] by 0.85 ns inside tap 1's MAC, spread over 26 columns (runs/pnr).
+`bash tests/unit/tap/run.sh` gives `tap: 170 passed, 0 failed`.
