@@ -8,7 +8,7 @@ Each can also be run by hand from a checkout.
 | Check | Script | Bar |
 |---|---|---|
 | Line coverage of `rtl/` by the top-level testbench | `coverage.sh` | 90% of the lines, short list |
-| Synthesized netlist under the top-level testbench | `netlist_smoke.sh` | `line_rate_min` and `tag_frames` pass, one of them with tagged tools (since run 23) |
+| Synthesized netlist under the top-level testbench | `netlist_smoke.sh` | `line_rate_min`, `tag_frames` and `tool_switch_traffic` pass, one of them with tagged tools (since run 23, the third since run 27) |
 | Icarus four-state run from power-on | `four_state.sh` | no unknown control output after reset, ID reads `0x4E504231`, a tagged frame leaves a tool (since run 23) |
 
 We ran all three on commit a03d125 (RTL, testbench and scenarios) from a `git archive`
@@ -237,4 +237,25 @@ its slave side.
 | Coverage | 97.4% (3,775 of 3,875 lines), 14 lines excluded, 30 scenarios, 551 s | 97.4% (3,775 of 3,875 lines), 14 lines excluded, 30 scenarios, 407 s |
 | Netlist smoke test | `line_rate_min` 728 checks, `tag_frames` 341 checks; build 665 s, runs 340 s | the same checks; build 516 s, runs 321 s |
 | Four-state run | 129,129 checks, ID `4e504231`, tagged frame with a good FCS, no RTL assertion message, 82 s | the same, 92 s |
+
+## Runs 25 to 28 (release 2.1)
+
+Runs 25 (aa85245) and 26 (5306cbb) are `make full` on clones, runs 27 (271199a, the release
+run of 2.1) and 28 (e0e90f7) from clean clones with empty build folders. In runs 25 and 26
+the netlist smoke test did not build, because the new owner 0 probe of the testbench reads
+the RTL's hierarchy, which a netlist does not have; the probes are now left out of netlist
+builds. In run 25 the four-state run failed on a new simulation check of the owner's row
+pick, which compared unknown values before the hits were loaded; the check now skips
+unknown operands. Since run 27 the netlist smoke test also runs `tool_switch_traffic`, a
+tool disabled and enabled in traffic.
+
+| Check | Run 26 | Run 27 |
+|---|---|---|
+| Coverage | pass | 97.5% (3,868 of 3,967 lines), 14 lines excluded, 37 scenarios, 640 s |
+| Netlist smoke test | failed to build (probe fields) | `line_rate_min` 728 checks, `tag_frames` 341, `tool_switch_traffic` 423; build 615 s, runs 543 s |
+| Four-state run | pass | 129,149 checks, ID `4e504231`, tagged frame with a good FCS, no RTL assertion message, 105 s |
+
+The netlist smoke test of run 26's netlist passed by hand on `line_rate_min` (728 checks)
+and `tag_frames` (341 checks) once the probes were left out (tests/release/netlist_smoke.sh
+with `NPB_NETLIST` set to that netlist).
 
