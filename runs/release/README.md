@@ -251,7 +251,7 @@ tool disabled and enabled in traffic.
 
 | Check | Run 26 | Run 27 |
 |---|---|---|
-| Coverage | pass | 97.5% (3,868 of 3,967 lines), 14 lines excluded, 37 scenarios, 640 s |
+| Coverage | 97.5% (3,867 of 3,966 lines), 37 scenarios, 543 s | 97.5% (3,868 of 3,967 lines), 14 lines excluded, 37 scenarios, 640 s |
 | Netlist smoke test | failed to build (probe fields) | `line_rate_min` 728 checks, `tag_frames` 341, `tool_switch_traffic` 423; build 615 s, runs 543 s |
 | Four-state run | pass | 129,149 checks, ID `4e504231`, tagged frame with a good FCS, no RTL assertion message, 105 s |
 
