@@ -72,25 +72,26 @@ an empty HOME in 492 s, and the design packs into 63,776 TRELLIS_COMB (76%) and 
 
 ## Status
 
-Release 2.0 is the RTL and constraints of 393adaa. It adds the outer tag at the tool ports
-(interface note, Tool-side frames and Tag settings) to release 1.1, with the core_clk work
-of runs 19 to 22 and the crossbar's hold on a tool after an owner grant. Its release run,
-`make full` from a clean checkout of 393adaa with an empty build folder (runs/pnr, run 24),
-meets every clock, hold included, on the committed seed 2 and on seeds 3 and 4, with every
-crossing listed, synchronized and under its bound on those three seeds. Seed 1 misses
-core_clk by 1.56 ns (78.9 MHz) and tap_rxc[2] by 0.15 ns, and all four seeds are reported.
-The committed seed was 1 until run 23 and is 2 since (known issues). The same run passed the
-slice check, the coverage check (97.4%), the netlist smoke test on an untagged and a tagged
-scenario, the four-state run with a tagged frame, and packed the bitstream. The VERSION
-register reads 0x00020000 (2.0). Every rate run passes on the release RTL, tagged and
-untagged, except `skew_full_tagged`, which loses 30 fragments at admission (runs/long and the
-known issues).
+Release 2.1 is the RTL and constraints of 271199a. It adds to release 2.0 a fragment key that
+the host sets (`FRAG_KEY0` to `FRAG_KEY10`, interface note, Register map), discard grants for
+a tool whose enable is clear (crossbar note, Discard grants), owner 0's bus load in every
+rate run, and the timing work of runs 25 to 27. The VERSION register reads 0x00020001 (2.1).
+Its release run, `make full` from a clean checkout of 271199a with an empty build folder
+(runs/pnr, run 27), meets every clock, hold included, on the committed seed 2 and on seed 3,
+with every crossing listed, synchronized and under its bound on those two seeds. Seed 1
+misses tap_rxc[1] by 0.85 ns (113.1 MHz) and seed 4 misses core_clk by 0.06 ns (89.5 MHz),
+and all four seeds are reported. The committed seed was chosen before the release run
+(flow/full.sh, runs/pnr, run 26). The same run passed the slice check, the coverage check
+(97.5%), the netlist smoke test on three scenarios, the four-state run, and packed the
+bitstream. Every rate run passes on the release RTL, tagged and untagged, `skew_full` with
+each one of the four tools disabled among them, except `skew_full_tagged`, which loses 27
+fragments at admission (runs/long and the known issues).
 
-The hand-off documents describe 393adaa: the pin and bank plan and the floorplan
+The hand-off documents describe 271199a: the pin and bank plan and the floorplan
 (doc/pin_plan.rst), the clock and reset plan with the clock crossings (doc/specification.rst,
 Clocks and Resets, clock loss and link loss), the I/O timing budgets (doc/io_timing.rst) and
-what is seen at the ports and registers, the tag registers and the tool-side frame included
-(doc/interface.rst).
+what is seen at the ports and registers, the fragment key registers and the discard rate of
+`TX_DISABLED_DISCARDS` included (doc/interface.rst).
 
 Figures name the run and commit that made them. Targets are those of the requirements and
 the specification. Nothing below is eased.
@@ -99,34 +100,36 @@ the specification. Nothing below is eased.
 
 | Item | Result | Run, commit |
 |---|---|---|
-| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner, 64-bit crossbar, 256-entry datagram tables, SPI, statistics (200 counters), MDIO, tap and tool enable bits, the outer tag with its shadow registers and one settings crossing per tool | `rtl/`, 393adaa |
-| Every clock, hold included, on the committed seed and on at least one of three others | seeds 2, 3 and 4: core_clk 92.5, 91.3 and 92.5 MHz (90), tx_clk 148.3, 149.3 and 156.4 MHz (125), tap clocks 143.4 to 172.6 MHz (125), spi_sclk 166.5 to 192.3 MHz (20), clk_25m 464 to 499 MHz (25); no hold violation, +0.327 ns at worst; seed 1 misses core_clk (78.9 MHz) and tap_rxc[2] (122.6 MHz) | runs/pnr, run 24, 393adaa |
-| Clock crossings in routed delays | 238 crossing groups on each of seeds 2, 3 and 4, each synchronized and under its bound, the 16 of the tag settings among them (held word 1.46 to 1.60 ns against 8.00); 16 two-clock block RAMs, all in the asynchronous FIFO | runs/pnr, run 24, 393adaa |
-| Ports and I/O standards in the routed design | every port on its site with its I/O standard, unchanged from release 1.1; bank 8 at 3V3 in the configuration | runs/pnr, run 24, 393adaa |
-| Bitstream | `ecppack` of the committed seed | runs/pnr, run 24, 393adaa |
-| Line coverage | 97.4% of 3,875 RTL lines by the short list (bar 90%) | runs/release, run 24, 393adaa |
-| Netlist smoke test | `line_rate_min` (728 checks) and the tagged `tag_frames` (341 checks) pass on the synthesized netlist | runs/release, run 24, 393adaa |
-| Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,129 checks) | runs/release, run 24, 393adaa |
-| Rate runs, untagged | `line_rate_min`, `skew_full` (lossless at the envelope), `skew_small`, `skew_min` (drops only at admission), `drain_full`, `tap_loss_rate` and `drain`, with every tag enable cleared, and the long variants of the other scenarios | runs/long, RTL of 393adaa |
-| Rate runs, tagged | `line_rate_min_tagged` (taps 999.900 to 1,000.000 Mb/s in good frames, three tagged tools at 999.72 to 999.78 Mb/s counting the tag, 9,200 frames to the disabled tool, nothing else lost), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged`; `skew_full_tagged` fails (known issues) | runs/long, RTL of 393adaa |
-| Top-level scenarios against the model | 30 scenarios and 10 checker self-tests of the CI list pass, among them `tag_frames`, `tag_commit` and the reset scenarios with committed tag settings | `tests/top/run.sh short`, CI run on a clean clone of b8a3fa2 |
-| Unit testbenches | common, tap, tool (2,323 checks, the tag at every lane, the handshake and each reset), parser, xbar, owner, host (5,586 checks, the tag registers) pass | `make unit`, CI run on a clean clone of b8a3fa2 |
-| Model tests | 285 pass, with the published Toeplitz known answers, the tag insertion, the tagged share and the slice check's own tests | `tests/model`, `tests/pins`, `tests/flow`, CI run on a clean clone of b8a3fa2 |
+| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner, 64-bit crossbar with discard grants, 256-entry datagram tables, SPI, statistics (200 counters), MDIO, tap and tool enable bits, the outer tag, the host-set fragment key | `rtl/`, 271199a |
+| Every clock, hold included, on the committed seed and on at least one of three others | seeds 2 and 3: core_clk 97.4 and 91.3 MHz (90), tx_clk 164.3 and 162.9 MHz (125), tap clocks 141.7 to 180.1 MHz (125), spi_sclk 189.1 and 173.0 MHz (20), clk_25m 458.3 and 426.6 MHz (25); no hold violation, +0.327 ns at worst; seed 1 misses tap_rxc[1] (113.1 MHz) and seed 4 core_clk (89.5 MHz) | runs/pnr, run 27, 271199a |
+| Clock crossings in routed delays | 238 crossing groups on each of seeds 2 and 3, each synchronized and under its bound, none flagged | runs/pnr, run 27, 271199a |
+| Ports and I/O standards in the routed design | every port on its site with its I/O standard, unchanged since release 1.1; bank 8 at 3V3 in the configuration | runs/pnr, run 27, 271199a |
+| Bitstream | `ecppack` of the committed seed | runs/pnr, run 27, 271199a |
+| Line coverage | 97.5% of 3,967 RTL lines by the short list (bar 90%) | runs/release, run 27, 271199a |
+| Netlist smoke test | `line_rate_min` (728 checks), the tagged `tag_frames` (341) and `tool_switch_traffic` (423), a tool disabled and enabled in traffic, pass on the synthesized netlist | runs/release, run 27, 271199a |
+| Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,149 checks) | runs/release, run 27, 271199a |
+| Rate runs, untagged | `line_rate_min`, `skew_full` (lossless at the envelope), `skew_full_disabled0` to `3` (lossless with each tool disabled in turn, 1,000 frames discarded), `skew_small`, `skew_min` (drops only at admission), `drain_full`, `tap_loss_rate` and `drain`, and the long variants of the other scenarios | runs/long, RTL of 271199a |
+| Rate runs, tagged | `line_rate_min_tagged` (taps 999.900 to 1,000.000 Mb/s in good frames, three tagged tools at 999.72 to 999.77 Mb/s, 9,200 frames to the disabled tool), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged`; `skew_full_tagged` fails (known issues) | runs/long, RTL of 271199a |
+| Owner 0's bus load | measured in every rate run: 89.29% busy in `skew_full` and `skew_full_disabled0` to `3`, 88.75% in `skew_full_tagged`, 28.11% in `line_rate_min` | runs/long, RTL of 271199a |
+| Fragment key | `FRAG_KEY0` to `FRAG_KEY10` at 0x0040 to 0x004A, read as zero, active on `COMMIT` with the host key and map, kept through a core reset; `key_commit`, `key_procedure`, `key_reset` and `review_collision_key` in CI; crafted tables at line rate under a key other than the reset value | tests/cases, tests/unit/parser, tests/unit/host, 271199a |
+| Top-level scenarios against the model | 37 scenarios and 10 checker self-tests of the CI list pass, among them the fragment key scenarios, `tool_switch_traffic`, `tool_switch_stalled` and `review_collision_refusals` | `tests/top/run.sh short`, CI run on a clean clone (below) |
+| Unit testbenches | common, tap, tool, parser (2,082 checks), xbar (9 tests with the discard path), owner (12,822 checks), host (6,896 checks with the fragment key and the grant-discard accumulator) pass | `make unit`, CI run on a clean clone (below) |
+| Model tests | 319 pass, with known answers of the fragment hash under a key other than the reset value, and the 5 MiB budget of the scenario files (3.84 MB) | `tests/model`, `tests/pins`, `tests/flow`, CI run on a clean clone (below) |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
-| No register shared between slices | the slice units are synthesized as modules; `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 (303 and 261 merged registers) | runs/synth, run 24, 393adaa |
+| No register shared between slices | `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 (303 and 261 merged registers) | runs/synth, run 27, 271199a |
 | Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 5,230,064 states with the opening writes at C0 and C1 as in the RTL, no error; 14 planted faults caught, one equivalent | runs/model, 03b350d |
-| Planted bugs | 8 of 8 caught, one in the constraints and two drawn in the tag logic | `make mutants`, CI run on a clean clone of b8a3fa2 |
-| Unit timing out of context, a third above the clock | owner 136.4 MHz, crossbar 142.2 MHz and parser 157.2 MHz at 120 (run 24); owner 136.4/130.7/127.5/130.0, parser 157.2/155.0/160.9/160.2 and crossbar 138.3/150.5/142.7/138.9 MHz on seeds 1 to 4 (8cbeba8); tool with the tag 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk at 166, seeds 1 to 4 (ed836a7); tap 194.9 to 204.4 MHz rx_clk at 166 (7d0f267) | runs/ooc, runs/pnr |
-| Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz since MISO leaves on the rising edge), MDIO, reference clock and PHY resets, assumed figures marked with their class of part; the tag leaves the transmit pins' registers and cells as they were | doc/io_timing.rst |
-| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 24 |
-| Review of the outer tag | rows D1 to D6, each with its test or run; rows C1, C2, C8 and C12 closed or stated | doc/design_review.rst |
+| Planted bugs | 9 of 9 caught, one in the constraints, two drawn in the tag logic and one in the fragment key logic | `make mutants`, CI run on a clean clone (below) |
+| Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 132.45/122.32/126.29/120.29 MHz, crossbar 137.21/133.40/139.37/137.19 MHz, parser 158.78/156.76/154.77/156.76 MHz (271199a); at 166 MHz: tool 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk (271199a), tap 190.3 to 204.6 MHz rx_clk (18ce78a, the tap RTL of 271199a) | runs/ooc |
+| Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz), MDIO, reference clock and PHY resets, assumed figures marked with their class of part | doc/io_timing.rst |
+| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 27 |
+| Review of release 2.1 | rows E1 to E4, each with its fix and its tests or runs | doc/design_review.rst |
 
 ### Open
 
-One rate run of the requirements' later change is open: `skew_full_tagged` loses 30
-fragments at owner 0's admission and one tagged tool falls 1% short of its share (known
-issues, item 2). Every other target of the requirements is met on 393adaa. The margins and
-limits that remain are in the known issues.
+One rate run is open: `skew_full_tagged` loses 27 fragments at owner 0's admission and one
+tagged tool falls 0.8% short of its share, after three recorded attempts (known issues, item
+2). Two seeds of four miss one clock each (item 1). Every other target of the requirements
+is met on 271199a. The margins and limits that remain are in the known issues.
 
 LUT positions count LUT4, two per CCU2C and six per TRELLIS_DPR16X4, as nextpnr packs them.
 
@@ -137,15 +140,15 @@ them. Area was taken out where it helped the placement to route (runs/pnr, runs 
 
 | Unit, all instances | LUT positions | Estimate | DP16KD | Estimate | Why it differs |
 |---|---|---|---|---|---|
-| owner (4) | 31,628 | 20,000 | 128 | 80 | 64-way fingerprint compare and the list engine's registers; distributed RAM moved to block RAM to fit |
-| parser (4) | 13,912 | 12,000 | 12 | 8 | header walk and the 256-entry datagram table with its tags |
-| crossbar (1) | 5,939 | 6,000 | 40 | 32 | five 512-word queues per source (review row C11) |
-| tap (4) | 3,912 | 4,800 | 8 | 8 | |
+| owner (4) | 32,044 | 20,000 | 128 | 80 | 64-way fingerprint compare and the list engine's registers; distributed RAM moved to block RAM to fit |
+| parser (4) | 14,300 | 12,000 | 12 | 8 | header walk, the 256-entry datagram table with its tags, and the fragment key RAM |
+| crossbar (1) | 6,930 | 6,000 | 40 | 32 | five 512-word queues per source (review row C11) and the discard grants |
+| tap (4) | 3,908 | 4,800 | 8 | 8 | |
 | tool (4) | 3,692 | 6,800 | 8 | 8 | the outer tag adds 135 LUT positions and 440 flip-flops per tool |
-| host (1) | 2,219 | 2,500 | 3 | 4 | |
-| whole design | 60,825 (63,776 TRELLIS_COMB packed, 76%) | 52,100 | 199 | 140 | |
+| host (1) | 2,309 | 2,500 | 3 | 4 | |
+| whole design | 62,783 (66,006 TRELLIS_COMB packed, 78%) | 52,100 | 199 | 140 | |
 
-Each unit's figure is from the synthesis of one instance in run 24 (`build/full/ooc`),
+Each unit's figure is from the synthesis of one instance in run 27 (`build/full/ooc`),
 times the instance count; the whole design's is from its own synthesis.
 
 ## Known issues
@@ -153,16 +156,21 @@ times the instance count; the whole design's is from its own synthesis.
 Each item stays here until it is fixed. Rows of the review table (doc/design_review.rst)
 are named where they carry the detail.
 
-1. **core_clk margin and the committed seed.** The release run meets core_clk on seeds 2, 3
-   and 4 with 0.16 to 0.30 ns of slack (91.3 to 92.5 MHz). Seed 1 misses by 1.56 ns in
-   parser 1's IPv6 walk bound, a path with more than a nanosecond of slack on the other
-   seeds, and tap_rxc[2] by 0.15 ns. We moved the committed seed from 1 to 2 after run 23
-   instead of changing the RTL, because every RTL change moves every seed's placement (run 21
-   lost 0.76 ns on one seed from a change in another unit). Without the tag, run 22 met every
-   clock on all four seeds with 0.52 ns or more (runs/pnr, runs 19 to 24).
-2. **Tagged full skew.** `skew_full_tagged` fails: owner 0 refuses 4 and 26 later fragments
-   of parsers 1 and 3 at admission, and tool 2 sends 900.3 Mb/s against the 909.9 Mb/s of its
-   share. Four tagged tools cannot carry four taps of 530-byte fragments, so the run sends a
+1. **Two seeds of four.** The release run (run 27) meets every clock on seeds 2 and 3, with
+   0.85 and 0.13 ns of core_clk slack. Seed 1 misses tap_rxc[1] by 0.85 ns inside tap 1's
+   receive MAC, whose logic the placer spread over 26 columns, and seed 4 misses core_clk by
+   0.06 ns in parser 1's outstanding entries. Four attempts at all four seeds are recorded
+   (runs/pnr, runs 25 to 28). Each cut its run's misses at their causes, and each time the
+   misses moved to other seeds and paths. The fourth (run 28: the SFD decoded in a MAC input
+   stage and a registered outstanding clear) met every clock on the committed seed alone,
+   with single routes of 5.5 and 8.3 ns in congested areas on seeds 1 and 3 and seed 4 stopped
+   in router2, so it was reverted. The design grew from 76% to 78% of the logic cells with
+   the fragment key RAM, the discard grants and the timing copies, and router2 did not
+   finish one seed of four in runs 25 and 28. A region for the receive MACs beside their pins
+   left router2's overuse growing on seed 1 (runs/ooc, tap) and is not in the floorplan.
+2. **Tagged full skew.** `skew_full_tagged` fails: owner 0 refuses 3, 1 and 23 later
+   fragments of parsers 0, 1 and 3 at admission, and tool 2 sends 902.5 Mb/s against the
+   909.9 Mb/s of its share (runs/long, Results on the RTL of 271199a). Four tagged tools cannot carry four taps of 530-byte fragments, so the run sends a
    quarter and more of the datagrams to a disabled tool. The probe of the release 2.0 RTL
    found the refused source's cells in holding contexts (170 to 187) and in the disabled
    tool's lists (34 to 68), waiting for turns on owner 0's bus, which is busy 89% of the
@@ -198,12 +206,18 @@ are named where they carry the detail.
    `reserve_first` takes the reserve through held cells only, not through the context credit.
    The tool's full flag is shown to fail only by the tool unit testbench. The reclaim race of
    review row C2 is not generated at the top level, because the model cannot time a table
-   entry's removal, and `review_collision_skew` bounds `CONTEXT_REFUSALS` from zero, so it
-   would also pass an owner that never refused. A tag settings change is checked through a
+   entry's removal. `review_collision_skew` bounds `CONTEXT_REFUSALS` from zero, and
+   `review_collision_refusals` gives it a floor of 2 per parser, which an owner that never
+   refuses fails, well below the 17 refusals that the traffic can reach. A tag settings change is checked through a
    window of 54 to 90 us per commit in which either set may appear, and a change of a tool's
    tag enable is kept clear of that tool's traffic, so the first frame with the new settings
    is not pinned to a cycle at the top level (the tool unit testbench bounds it at 2 us).
-   The committed scenario files are 5.23 MB of the 5 MiB that the model's tests allow.
+   Frames of a tool near a change of its enable bit are optional and tied to the frames
+   routed to it by `TX_FRAMES` plus `TX_DISABLED_DISCARDS`, because the model does not
+   decide which side of the change they fall on, and `key_commit` checks the 70 us after a
+   fragment key commit by conservation and counter bounds only. The committed scenario
+   files are 3.84 MB of the 5 MiB that the model's tests allow, with frame bytes written as
+   one hex string.
 6. **Testbench limits.** The owner unit testbench's scan and hazard rule 18 cases depend on
    the exact pipeline timing, and an append at the head never waits for its entry there. A
    block RAM read that meets a write to the same address returns the old word in simulation
@@ -224,9 +238,10 @@ are named where they carry the detail.
    in flight, the word that was in flight lands first and the committed one about 100 ns
    later, so the first frame carries the committed settings only because reopening the FIFO
    takes longer (doc/edges.rst).
-7. **Netlist smoke test.** Two scenarios only (`line_rate_min` untagged and `tag_frames`):
-   the netlist build takes about 11 minutes and each run 3 minutes. Domain-reset scenarios
-   cannot run on the netlist.
+7. **Netlist smoke test.** Three scenarios only (`line_rate_min` untagged, `tag_frames` and
+   `tool_switch_traffic`): the netlist build takes about 10 minutes and each run 3 minutes.
+   Domain-reset scenarios cannot run on the netlist, and neither can the owner 0 probes,
+   which read the RTL's hierarchy, so a rate run on the netlist prints no bus figure.
 8. **I/O timing.** The receive budget needs the clock's insertion delay from the PCLKT pin to
    the IDDRX1F cells, which nextpnr does not model, so `RX_DELAY` = 98 is the budget's
    starting value and must be confirmed by a sweep on the board. Many device, board and
@@ -245,13 +260,17 @@ are named where they carry the detail.
     RAM may return a mixed word (doc/protocol_models.rst).
     The reference model's owner pool check leaves out the cells of fragments released to a
     disabled tool, which moves the largest pool use of `tap_loss_rate_tagged` from 52 to 50
-    cells.
+    cells. The rate-run generator counts them for `skew_full_disabled0` to `3`, from each
+    frame's end on its tap to its release, but not the time they wait for a grant, which is
+    what `skew_full_tagged` runs out of.
 11. **Synthesis checks.** `scripts/check_slices.py` guards the slice units only. The crossbar
     and host are still flattened into the top level, so a merge inside the crossbar's
     per-port logic would not be caught, and `flow/synth.sh` names the four kept module
     types by hand.
-12. **Small margins.** Out of context the owner meets 120 MHz on seed 3 of 8cbeba8 at 127.5
-    MHz (runs/ooc/owner.md). An SPI counter read must return within 6 SCLK periods since
+12. **Small margins.** Out of context the owner meets 120 MHz on seed 4 of 271199a at 120.29
+    MHz, 0.02 ns to spare, and the walker handover of the discard attempts missed it on seed 3
+    (117.5 MHz, runs/ooc/owner.md). In the full device the release run's seed 3 closes
+    core_clk with 0.13 ns. An SPI counter read must return within 6 SCLK periods since
     MISO leaves on the rising edge, 178 ns of margin at 20 MHz (doc/host.rst).
 13. **Report launch clocks.** nextpnr's JSON gives each net one launch event, so the report
     takes the launch clocks of a net from the registers in its fan-in. For the nets that
