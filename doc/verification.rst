@@ -147,7 +147,7 @@ Part of the window after the start of the change       Value
 =====================================================  ==========================
 ``COMMIT`` write, to its latest end                    10 us, later if queued
 Parsers finishing a 2,000-byte frame in hand           3 us
-Commit stream, 31 ``core_clk`` cycles                  0.4 us
+Commit stream, 42 ``core_clk`` cycles                  0.5 us
 Core reset instead of the write                        its length and 2 us
 Settings crossing to every tool port                   2 us
 Release latency                                        2 us
@@ -533,6 +533,35 @@ description in the files' comment lines and are checked on the model alone by
   commit. Frames between the shadow writes and the commit carry the old settings exactly.
   Tool 3 gets no frame near the commit, and a datagram held across the commit leaves with
   the new settings.
+
+Fragment key and tool enable scenarios
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``key_commit``: a new fragment key is committed with four datagrams open across the
+  commit, two holding a later fragment and two with the first fragment released, and a
+  hold timeout of 40 us. From 3 us before the commit to 70 us after it fragments are
+  optional and checked by conservation sums and counter bounds, and datagrams begun after
+  that are exact with every counter. ``FRAG_KEY0`` and ``FRAG_KEY10`` read zero.
+* ``key_procedure``: the change without loss (tap enables cleared, ``REASM_TIMEOUT``
+  waited, key written, ``COMMIT``, taps enabled), exact throughout. The datagrams after the
+  change move from owner 0 to owners 1 to 3, so a key that was never applied fails.
+* ``key_reset``: a key change, then a 2 us core reset in traffic with a write in the first
+  cycle after it. The traffic after the reset must follow the new key, and ``VERSION``
+  reads 0x00020001.
+* ``review_collision_key``: a key other than the reset value is committed, then the frames
+  of ``review_collision_skew`` and ``review_collision_refusals``, crafted against the reset
+  key, are sent again. The 76 datagrams get 76 fingerprints, spread over all owners, with no
+  refusal and every counter exact.
+* ``review_collision_refusals``: each tap sends one later fragment of each of 17 crafted
+  datagrams on one fingerprint and no first fragment. A tap has 15 context credits per owner
+  and none comes back within the burst, so every parser must count at least 2 refusals.
+* ``tool_switch_traffic``: tool 1 is disabled and enabled again in traffic, with frames in
+  its release queues and a released group at owner 3. Frames near either write are optional,
+  ``TX_FRAMES`` plus ``TX_DISABLED_DISCARDS`` must equal the 92 frames routed to the tool,
+  and the frames after the enable are exact.
+* ``tool_switch_stalled``: tool 2's four release queues fill with 224 minimum frames during
+  a tx_clk reset, and its enable is cleared before the reset ends, so all 224 are discarded
+  at the grant and ``TX_DISABLED_DISCARDS`` must be exactly 224.
 
 The files of all scenarios must stay below 5 MiB together (``tests/model``). The other seven
 scenarios of this module use frames of 64 to 72 bytes wherever their case allows it, because
