@@ -158,21 +158,21 @@ Sizes
 ~~~~~
 
 The sizes of one instance are below, for the owner, parser, tap, tool and host from the
-synthesis of one instance in the release run (run 24), and for the parts of the crossbar
+synthesis of one instance in the release run (run 27), and for the parts of the crossbar
 from the cell names of run 7's netlist. A logic tile holds eight LUT positions and eight
 flip-flops.
 
 =================  ============  ===========  ==========
 Unit               LUT pos.      Flip-flops   Block RAM
 =================  ============  ===========  ==========
-owner              7,910         3,870        32
-parser             3,480         2,600        3
+owner              8,010         3,890        32
+parser             3,580         2,410        3
 crossbar source    660           860          10
 crossbar sink      410           150          0
-tap                980           850          2
-tool               920           1,130        2
+tap                980           880          2
+tool               920           1,140        2
 crossbar, other    1,300         530          0
-host               2,220         2,570        3
+host               2,310         2,570        3
 =================  ============  ===========  ==========
 
 A slice with its share of the crossbar and host needs about 15,000 LUT positions and 45
