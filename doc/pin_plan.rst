@@ -169,10 +169,10 @@ owner              8,010         3,890        32
 parser             3,580         2,410        3
 crossbar source    660           860          10
 crossbar sink      410           150          0
-tap                980           880          2
-tool               920           1,140        2
+tap                980           860          2
+tool               920           1,130        2
 crossbar, other    1,300         530          0
-host               2,310         2,570        3
+host               2,310         2,630        3
 =================  ============  ===========  ==========
 
 A slice with its share of the crossbar and host needs about 15,000 LUT positions and 45
