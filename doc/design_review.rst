@@ -403,6 +403,12 @@ Found during the design
        sets no lower bound on the refusals, so those figures come from the run's log. With
        a 16-entry queue planted the short file (15 us) trips the overflow assertion, and
        with the assertion also removed it fails the sum of owner 0 (32 fragments lost).
+       ``review_collision_refusals`` sends 17 crafted later fragments per tap and owner
+       against 15 context credits and requires at least 2 refusals per parser, which an
+       owner that never refuses fails. Since release 2.1 the host sets the fragment key
+       (row E1), and under a key other than the reset value the same crafted frames spread
+       over 76 fingerprints and all owners with no refusal (``review_collision_key``).
+       Left open: a host that never writes a key, and an outsider who learns it.
    * - C13
      - A repeated first fragment from a second tap sends an open notice with that tap, so
        the second tap's parser enters the datagram, but the close notice names only the
