@@ -170,19 +170,20 @@ are named where they carry the detail.
    left router2's overuse growing on seed 1 (runs/ooc, tap) and is not in the floorplan.
 2. **Tagged full skew.** `skew_full_tagged` fails: owner 0 refuses 3, 1 and 23 later
    fragments of parsers 0, 1 and 3 at admission, and tool 2 sends 902.5 Mb/s against the
-   909.9 Mb/s of its share (runs/long, Results on the RTL of 271199a). Four tagged tools cannot carry four taps of 530-byte fragments, so the run sends a
-   quarter and more of the datagrams to a disabled tool. The probe of the release 2.0 RTL
-   found the refused source's cells in holding contexts (170 to 187) and in the disabled
-   tool's lists (34 to 68), waiting for turns on owner 0's bus, which is busy 89% of the
-   time. Three fixes were run (runs/long, Discard grants at full skew): discard grants in
-   the crossbar (in the release; no change at full skew, because the owner still reads a
-   discarded frame), the owner handing a discarded frame to its walker (8 refused
-   fragments, bus 71%, but `skew_full_disabled0` then refused 2, so it is not in the
-   release), and six changes to where discarded frames wait (best 14). The untagged
-   `skew_full`, with every tool enabled or with any one disabled, stays lossless at the
-   envelope, but its owner pool bottoms out at 238 of 240 cells, under one fragment of
-   margin. `skew_min` passes with drops only at admission and depends on the crossbar rules
-   of review row C16; its margin is not measured.
+   909.9 Mb/s of its share (runs/long, Results on the RTL of 271199a). Four tagged tools
+   cannot carry four taps of 530-byte fragments, so the run sends a quarter and more of the
+   datagrams to a disabled tool. The probe of the release 2.0 RTL found the refused source's
+   cells in holding contexts (170 to 187) and in the disabled tool's lists (34 to 68),
+   waiting for turns on owner 0's bus, which is busy 89% of the time. Three fixes were run
+   (runs/long, Discard grants at full skew): discard grants in the crossbar (in the release;
+   no change at full skew, because the owner still reads a discarded frame), the owner
+   handing a discarded frame to its walker (8 refused fragments, bus 71%, but
+   `skew_full_disabled0` then refused 2, so it is not in the release), and six changes to
+   where discarded frames wait (best 14). The untagged `skew_full`, with every tool enabled
+   or with any one disabled, stays lossless at the envelope, but its owner pool bottoms out
+   at 238 of 240 cells, under one fragment of margin. `skew_min` passes with drops only at
+   admission and depends on the crossbar rules of review row C16; its margin is not
+   measured.
 3. **Crafted fragment identifications.** The parser's datagram table keeps 3-bit tags in
    distributed RAM and reads the rest of an entry from block RAM only on a tag hit. With
    all 64 entries of an owner sharing the tag bits, a 64-byte later fragment takes about
@@ -203,22 +204,25 @@ are named where they carry the detail.
    `tool_overload` shows release queue drops and uncovered fragments under overload only
    through floors of one and sums, not exact counts, and `reset_rx_fifo` bounds
    `RX_RESET_DROPS` (0 to 1) through the FIFO balance rather than an exact count.
-   `reserve_first` takes the reserve through held cells only, not through the context credit.
-   The tool's full flag is shown to fail only by the tool unit testbench. The reclaim race of
-   review row C2 is not generated at the top level, because the model cannot time a table
-   entry's removal. `review_collision_skew` bounds `CONTEXT_REFUSALS` from zero, and
-   `review_collision_refusals` gives it a floor of 2 per parser, which an owner that never
-   refuses fails, well below the 17 refusals that the traffic can reach. A tag settings change is checked through a
-   window of 54 to 90 us per commit in which either set may appear, and a change of a tool's
-   tag enable is kept clear of that tool's traffic, so the first frame with the new settings
-   is not pinned to a cycle at the top level (the tool unit testbench bounds it at 2 us).
-   Frames of a tool near a change of its enable bit are optional and tied to the frames
-   routed to it by `TX_FRAMES` plus `TX_DISABLED_DISCARDS`, because the model does not
-   decide which side of the change they fall on, and `key_commit` checks the 70 us after a
-   fragment key commit by conservation and counter bounds only. The committed scenario
-   files are 3.84 MB of the 5 MiB that the model's tests allow, with frame bytes written as
-   one hex string.
-6. **Testbench limits.** The owner unit testbench's scan and hazard rule 18 cases depend on
+   `reserve_first` takes the reserve through held cells only, not through the context
+   credit. The tool's full flag is shown to fail only by the tool unit testbench. The
+   reclaim race of review row C2 is not generated at the top level, because the model cannot
+   time a table entry's removal. `review_collision_skew` bounds `CONTEXT_REFUSALS` from
+   zero, and `review_collision_refusals` gives it a floor of 2 per parser, which an owner
+   that never refuses fails, well below the 17 refusals that the traffic can reach. A tag
+   settings change is checked through a window of 54 to 90 us per commit in which either set
+   may appear, and a change of a tool's tag enable is kept clear of that tool's traffic, so
+   the first frame with the new settings is not pinned to a cycle at the top level (the tool
+   unit testbench bounds it at 2 us). Frames of a tool near a change of its enable bit are
+   optional and tied to the frames routed to it by `TX_FRAMES` plus `TX_DISABLED_DISCARDS`,
+   because the model does not decide which side of the change they fall on, and `key_commit`
+   checks the 70 us after a fragment key commit by conservation and counter bounds only. The
+   committed scenario files are 3.84 MB of the 5 MiB that the model's tests allow, with
+   frame bytes written as one hex string.
+6. **Testbench limits.** The owner unit testbench has no discard case, because the released
+   owner serves a discard grant as any grant and the crossbar keeps its beats off the bus
+   (covered by the crossbar unit testbench's owner model). The owner unit testbench's scan
+   and hazard rule 18 cases depend on
    the exact pipeline timing, and an append at the head never waits for its entry there. A
    block RAM read that meets a write to the same address returns the old word in simulation
    only. Tool TX_CTL is checked from 20 ns after each tool's reset copy rises, link drops
