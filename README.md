@@ -222,26 +222,26 @@ are named where they carry the detail.
 6. **Testbench limits.** The owner unit testbench has no discard case, because the released
    owner serves a discard grant as any grant and the crossbar keeps its beats off the bus
    (the crossbar unit testbench grants owner frames of a disabled tool to its owner model
-   and takes each discard off the expected order at its D0, so beats that reached the tool
-   input would fail it). The owner unit testbench's scan and hazard rule 18 cases depend on
-   the exact pipeline timing, and an append at the head never waits for its entry there. A
-   block RAM read that meets a write to the same address returns the old word in simulation
-   only. Tool TX_CTL is checked from 20 ns after each tool's reset copy rises, link drops
-   happen only after the traffic has drained, and the rate lines of the tools allow the 37
-   us burst tolerance. The planted faults that show the pin and counter checks failing were
-   run once, not in CI. `tap_loss_rate` does not check the count of frames offered to the
-   probed tap, and its bound of one extra `RX_CUT_FRAMES` is looser than the specification's
-   rule that a frame in progress when the reset ends never enters. The short list runs with
-   testbench seeds 7 (CI), 1, 3 and 4 only. Seeds 1, 3 and 4 pass on a clone of 3cfc833 and
-   seed 7 in CI on 5521f90, both with the release's RTL. At seed 3 it failed until the
-   transmit enables got their power-up value (6ba2d3c), and at seed 4 until the event
-   crossing's overflow check waited for its first reset (bee2f4a), because the simulator
-   starts flops at random values where the device clears them. Removing only the transmit
-   MAC's wait for the first settings word after a `tx_clk` reset is not seen at the pins,
-   because the FIFO reopens later than the word lands. After a `tx_clk` reset with a commit
-   in flight, the word that was in flight lands first and the committed one about 100 ns
-   later, so the first frame carries the committed settings only because reopening the FIFO
-   takes longer (doc/edges.rst).
+   and takes each discard off the expected order at its D0; a beat of a discarded owner
+   frame reaching the tool input was not planted). The owner unit testbench's scan and
+   hazard rule 18 cases depend on the exact pipeline timing, and an append at the head never
+   waits for its entry there. A block RAM read that meets a write to the same address
+   returns the old word in simulation only. Tool TX_CTL is checked from 20 ns after each
+   tool's reset copy rises, link drops happen only after the traffic has drained, and the
+   rate lines of the tools allow the 37 us burst tolerance. The planted faults that show the
+   pin and counter checks failing were run once, not in CI. `tap_loss_rate` does not check
+   the count of frames offered to the probed tap, and its bound of one extra `RX_CUT_FRAMES`
+   is looser than the specification's rule that a frame in progress when the reset ends
+   never enters. The short list runs with testbench seeds 7 (CI), 1, 3 and 4 only. Seeds 1,
+   3 and 4 pass on a clone of 3cfc833 and seed 7 in CI on 5521f90, both with the release's
+   RTL. At seed 3 it failed until the transmit enables got their power-up value (6ba2d3c),
+   and at seed 4 until the event crossing's overflow check waited for its first reset
+   (bee2f4a), because the simulator starts flops at random values where the device clears
+   them. Removing only the transmit MAC's wait for the first settings word after a `tx_clk`
+   reset is not seen at the pins, because the FIFO reopens later than the word lands. After
+   a `tx_clk` reset with a commit in flight, the word that was in flight lands first and the
+   committed one about 100 ns later, so the first frame carries the committed settings only
+   because reopening the FIFO takes longer (doc/edges.rst).
 7. **Netlist smoke test.** Three scenarios only (`line_rate_min` untagged, `tag_frames` and
    `tool_switch_traffic`): the netlist build takes about 10 minutes and each run 3 minutes.
    Domain-reset scenarios cannot run on the netlist, and neither can the owner 0 probes,
