@@ -215,6 +215,20 @@ log lacks it:
 
     owner 0 bus: busy 355840 of 400954 core cycles, 88.75% (releases 71.29%, tap 0 frames 17.46%) from 109.3 to 4564.3 us, 79.9 busy cycles per us mean, 89 peak at 171 us, 338960 beats
 
+`TOP_JOBS=3 bash tests/top/run.sh long` on 77c61ab (RTL of 393adaa) ran all 52 long runs
+in 764 s. 51 pass and `skew_full_tagged` fails as in the release run, and every run
+passes the idle transmit credit check. Owner 0's bus in the other rate runs:
+
+| Run | Busy, of core cycles | Releases | Tap 0 frames |
+|---|---|---|---|
+| line_rate_min, line_rate_min_tagged | 28.11% | 10.75% | 17.36% |
+| skew_small, skew_small_tagged | 72.04% | 54.54% | 17.50% |
+| skew_min | 72.78% | 57.90% | 14.88% |
+| skew_min_tagged | 72.10% | 57.28% | 14.83% |
+| drain_full, drain_full_tagged | 67.74% | 53.74% | 14.00% |
+| drain | 33.96% | 26.12% | 7.84% |
+| tap_loss_rate, tap_loss_rate_tagged | 26.66% | 10.17% | 16.49 and 16.50% |
+
 ### One tool disabled at full skew, before the discard grant
 
 `skew_full_disabled0` to `3` (generator of 279b0fe, RTL of 393adaa) are the "before"
