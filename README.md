@@ -66,9 +66,9 @@ Outside CI:
 | `TOP_PLUSARGS=+pool_probe bash tests/top/run.sh long skew_full_tagged` | the same with the probe that reports where owner 0's cells are at each refusal |
 | `PYTHONPATH=model python3 -m npbmodel.gen` | regenerate the committed scenarios |
 
-`build/` holds every output and is not committed. CI passed on a clean clone of 5521f90 with
-an empty HOME in 559 s, and the design packs into 66,006 TRELLIS_COMB (78%) and 199 DP16KD
-(run 27).
+`build/` holds every output and is not committed. CI passed on a clean clone of ca37a5d with
+an empty HOME in 818 s on a newly installed machine (5521f90: 559 s), and the design packs
+into 66,006 TRELLIS_COMB (78%) and 199 DP16KD (run 27).
 
 ## Status
 
@@ -112,13 +112,13 @@ the specification. Nothing below is eased.
 | Rate runs, tagged | `line_rate_min_tagged` (taps 999.900 to 1,000.000 Mb/s in good frames, three tagged tools at 999.72 to 999.77 Mb/s, 9,200 frames to the disabled tool), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged`; `skew_full_tagged` fails (known issues) | runs/long, RTL of 271199a |
 | Owner 0's bus load | measured in every rate run: 89.29% busy in `skew_full` and `skew_full_disabled0` to `3`, 88.75% in `skew_full_tagged`, 28.11% in `line_rate_min` | runs/long, RTL of 271199a |
 | Fragment key | `FRAG_KEY0` to `FRAG_KEY10` at 0x0040 to 0x004A, read as zero, active on `COMMIT` with the host key and map, kept through a core reset; `key_commit`, `key_procedure`, `key_reset` and `review_collision_key` in CI; crafted tables at line rate under a key other than the reset value | tests/cases, tests/unit/parser, tests/unit/host, 271199a |
-| Top-level scenarios against the model | 37 scenarios and 10 checker self-tests of the CI list pass, among them the fragment key scenarios, `tool_switch_traffic`, `tool_switch_stalled` and `review_collision_refusals` | `tests/top/run.sh short`, CI run on a clean clone of 5521f90 |
-| Unit testbenches | common, tap, tool, parser (2,082 checks), xbar (9 tests with the discard path), owner (12,822 checks), host (7,109 checks with the fragment key and the grant-discard accumulator) pass | `make unit`, CI run on a clean clone of 5521f90 |
-| Model tests | 319 pass, with known answers of the fragment hash under a key other than the reset value, and the 5 MiB budget of the scenario files (3.84 MB) | `tests/model`, `tests/pins`, `tests/flow`, CI run on a clean clone of 5521f90 |
+| Top-level scenarios against the model | 37 scenarios and 10 checker self-tests of the CI list pass, among them the fragment key scenarios, `tool_switch_traffic`, `tool_switch_stalled` and `review_collision_refusals` | `tests/top/run.sh short`, CI run on a clean clone of ca37a5d |
+| Unit testbenches | common, tap, tool, parser (2,082 checks), xbar (9 tests with the discard path), owner (12,822 checks), host (7,109 checks with the fragment key and the grant-discard accumulator) pass | `make unit`, CI run on a clean clone of ca37a5d |
+| Model tests | 319 pass, with known answers of the fragment hash under a key other than the reset value, and the 5 MiB budget of the scenario files (3.84 MB) | `tests/model`, `tests/pins`, `tests/flow`, CI run on a clean clone of ca37a5d |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
 | No register shared between slices | `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 (303 and 261 merged registers) | runs/synth, run 27, 271199a |
 | Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 5,230,064 states with the opening writes at C0 and C1 as in the RTL, no error; 14 planted faults caught, one equivalent | runs/model, 03b350d |
-| Planted bugs | 9 of 9 caught, one in the constraints, two drawn in the tag logic and one in the fragment key logic | `make mutants`, CI run on a clean clone of 5521f90 |
+| Planted bugs | 9 of 9 caught, one in the constraints, two drawn in the tag logic and one in the fragment key logic | `make mutants`, CI run on a clean clone of ca37a5d |
 | Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 132.45/122.32/126.29/120.29 MHz, crossbar 137.21/133.40/139.37/137.19 MHz, parser 158.78/156.76/154.77/156.76 MHz (271199a); at 166 MHz: tool 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk (271199a), tap 190.3 to 204.6 MHz rx_clk (18ce78a, the tap RTL of 271199a) | runs/ooc |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz), MDIO, reference clock and PHY resets, assumed figures marked with their class of part | doc/io_timing.rst |
 | Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 27 |
@@ -233,8 +233,8 @@ are named where they carry the detail.
    the count of frames offered to the probed tap, and its bound of one extra `RX_CUT_FRAMES`
    is looser than the specification's rule that a frame in progress when the reset ends
    never enters. The short list runs with testbench seeds 7 (CI), 1, 3 and 4 only. Seeds 1,
-   3 and 4 pass on a clone of 3cfc833 and seed 7 in CI on 5521f90, both with the release's
-   RTL. At seed 3 it failed until the transmit enables got their power-up value (6ba2d3c),
+   3 and 4 pass on a clone of 3cfc833 and seed 7 in CI on 5521f90 and ca37a5d, all with
+   the release's RTL. At seed 3 it failed until the transmit enables got their power-up value (6ba2d3c),
    and at seed 4 until the event crossing's overflow check waited for its first reset
    (bee2f4a), because the simulator starts flops at random values where the device clears
    them. Removing only the transmit MAC's wait for the first settings word after a `tx_clk`
