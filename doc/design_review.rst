@@ -405,7 +405,9 @@ Found during the design
        with the assertion also removed it fails the sum of owner 0 (32 fragments lost).
        ``review_collision_refusals`` sends 17 crafted later fragments per tap and owner
        against 15 context credits and requires at least 2 refusals per parser, which an
-       owner that never refuses fails. Since release 2.1 the host sets the fragment key
+       owner that never refuses fails: with the parser's context test planted out (run
+       once, not in CI) all four parsers read 0 refusals against the floor, and
+       ``review_collision_skew`` passes on that build. Since release 2.1 the host sets the fragment key
        (row E1), and under a key other than the reset value the same crafted frames spread
        over 76 fingerprints and all owners with no refusal (``review_collision_key``).
        Left open: a host that never writes a key, and an outsider who learns it.

@@ -555,6 +555,10 @@ Fragment key and tool enable scenarios
 * ``review_collision_refusals``: each tap sends one later fragment of each of 17 crafted
   datagrams on one fingerprint and no first fragment. A tap has 15 context credits per owner
   and none comes back within the burst, so every parser must count at least 2 refusals.
+  With a planted fault that drops the context test from the parser's admission (cells
+  only), run once on 2f5f32f and not in CI, it fails on all four parsers
+  (``CONTEXT_REFUSALS`` and ``ADMISSION_DROPS_OWNER0`` read 0, 8 mismatches), while
+  ``review_collision_skew`` passes on the same build.
 * ``tool_switch_traffic``: tool 1 is disabled and enabled again in traffic, with frames in
   its release queues and a released group at owner 3. Frames near either write are optional,
   ``TX_FRAMES`` plus ``TX_DISABLED_DISCARDS`` must equal the 92 frames routed to the tool,
