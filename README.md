@@ -222,8 +222,13 @@ are named where they carry the detail.
 6. **Testbench limits.** The owner unit testbench has no discard case, because the released
    owner serves a discard grant as any grant and the crossbar keeps its beats off the bus
    (the crossbar unit testbench grants owner frames of a disabled tool to its owner model
-   and takes each discard off the expected order at its D0; a beat of a discarded owner
-   frame reaching the tool input was not planted). The owner unit testbench's scan and
+   and takes each discard off the expected order at its D0). Two faults were planted once on
+   2f5f32f, not in CI: a source that puts a discarded owner frame's beats on its bus fails
+   the crossbar tests `disable_1`, `disable_2` and `flood` (a free entry out of order at the
+   disabled tool's input, and the scheduler's reservation assertion), but a scheduler that
+   also connects the disabled tool's input to that bus passes all nine, because the source
+   alone keeps the beats off the bus, so that second guard is not shown to be needed by any
+   test. The owner unit testbench's scan and
    hazard rule 18 cases depend on the exact pipeline timing, and an append at the head never
    waits for its entry there. A block RAM read that meets a write to the same address
    returns the old word in simulation only. Tool TX_CTL is checked from 20 ns after each
