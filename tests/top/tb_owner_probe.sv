@@ -244,6 +244,19 @@ module tb_owner_probe;
       end
   end
 
+  // lowest pool of every source at every owner, without the breakdown
+  int lowest_at_owner [4][4];
+
+  initial foreach (lowest_at_owner[s, o]) lowest_at_owner[s][o] = 256;
+
+  for (genvar s = 0; s < 4; s++) begin : lowest_owners
+    always @(posedge core_clk)
+      if (pool_enabled && !tb_top.dut.core_rst)
+        for (int o = 0; o < 4; o++)
+          if (int'(tb_top.dut.slices[s].parser.pool_cells[o]) < lowest_at_owner[s][o])
+            lowest_at_owner[s][o] = int'(tb_top.dut.slices[s].parser.pool_cells[o]);
+  end
+
   function automatic void report_refusal(input int source);
     refusals++;
     $display("probe refusal %0d at %0.3f us: %s", refusals, $realtime / 1000.0, breakdown(source));

@@ -911,6 +911,10 @@ module tb_top;
     for (int k = 0; k < 4; k++)
       if (owner_probe.lowest_pool[k] < 256)
         $display("probe lowest pool %s", owner_probe.lowest_where[k]);
+    for (int k = 0; k < 4; k++)
+      $display("probe lowest pools of parser %0d at owners 0 to 3: %0d %0d %0d %0d", k,
+               owner_probe.lowest_at_owner[k][0], owner_probe.lowest_at_owner[k][1],
+               owner_probe.lowest_at_owner[k][2], owner_probe.lowest_at_owner[k][3]);
     board.check(owner_probe.probe_errors == 0 && left == "",
                 $sformatf("pool probe: %0d errors,%s", owner_probe.probe_errors, left));
   endfunction
