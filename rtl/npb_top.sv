@@ -164,6 +164,9 @@ module npb_top (
     logic [63:0] rx_data;
     logic [2:0]  rx_bytes;
     logic [15:0] tap_event, parser_event, owner_event, tool_event;
+    logic [3:0]  owner_tool_enable;
+    logic        owner_discard_valid;
+    logic [1:0]  owner_discard_tool;
     logic [10:0] tap_bytes, tool_bytes;
     logic        cr_valid_raw, cr_context_raw, rsv_valid_raw, rsv_granted_raw;
     logic [1:0]  cr_source_raw, rsv_source_raw;
@@ -272,8 +275,19 @@ module npb_top (
       .cn_fingerprint     (cn_fingerprint_raw),
       .cfg_hold_us        (cfg_hold_us),
       .cfg_reasm_us       (cfg_reasm_us),
+      .cfg_tool_enable    (owner_tool_enable),
       .tick_us            (tick_us),
+      .discard_valid      (owner_discard_valid),
+      .discard_tool       (owner_discard_tool),
       .stat_event         (owner_event)
+    );
+
+    // The owner samples the tool enables for its discards, two registers behind the register
+    // block like the crossbar's copy.
+    npb_pipe #(.WIDTH(4), .STAGES(2)) tool_enable_pipe (
+      .clk (core_clk), .rst (owner_rst),
+      .in  (cfg_tool_enable),
+      .out (owner_tool_enable)
     );
 
     // Side-band buses cross the die, so each gets two register stages. Credits, reserve
@@ -324,8 +338,9 @@ module npb_top (
     );
 
     // COUNTER SOURCES
-    // Strobe 11 of a tool port carries its discards at the grant, which the statistics
-    // block adds into TX_DISABLED_DISCARDS.
+    // Strobe 11 of a tool port carries its discards at the grant, and strobe 14 of an owner
+    // its discards for a disabled tool. The statistics block adds both into
+    // TX_DISABLED_DISCARDS of the tool.
     assign stat_event[16*(slice + 0)  +: 16] = tap_event;
     assign stat_event[16*(slice + 4)  +: 16] = parser_event;
     assign stat_event[16*(slice + 8)  +: 16] = owner_event;
@@ -335,7 +350,8 @@ module npb_top (
                                                | (16'(sched_stat_discards[slice]) << 11);
     assign stat_bytes[11*(slice + 0)  +: 11] = tap_bytes;
     assign stat_bytes[11*(slice + 4)  +: 11] = '0;
-    assign stat_bytes[11*(slice + 8)  +: 11] = '0;
+    // The tool of an owner's discard rides on its byte amount, valid with strobe 14.
+    assign stat_bytes[11*(slice + 8)  +: 11] = {9'd0, owner_discard_valid ? owner_discard_tool : 2'd0};
     assign stat_bytes[11*(slice + 12) +: 11] = tool_bytes;
   end
 

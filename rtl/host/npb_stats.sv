@@ -13,8 +13,8 @@ module npb_stats (
 
   // COUNTER SET
   // Counters that the interface note defines, per unit kind: receive MAC, parser, owner, tool.
-  localparam logic [63:0] DEFINED = {16'h03FF, 16'h3FFF, 16'h7FFF, 16'h07FF};
-  localparam logic [15:0] LAST    = {4'd9, 4'd13, 4'd14, 4'd10};
+  localparam logic [63:0] DEFINED = {16'h03FF, 16'h7FFF, 16'h7FFF, 16'h07FF};
+  localparam logic [15:0] LAST    = {4'd9, 4'd14, 4'd14, 4'd10};
 
   // Counter 1 of the receive MACs and tool ports counts bytes.
   function automatic logic byte_counter(input logic [1:0] kind, input logic [3:0] counter);
@@ -85,29 +85,47 @@ module npb_stats (
         byte_accumulator[b] <= byte_accumulator[b] + BYTE_BITS'(bytes_q[b]);
   end
 
-  // GRANT DISCARDS
-  // Strobe 11 of a tool port marks a frame discarded at its grant, up to one a cycle, which
-  // the LFSR cannot follow. It steps a binary accumulator of its own, added into
-  // TX_DISABLED_DISCARDS at that counter's drain. The counter word keeps this accumulator at
-  // the last drain in bits 63:56, and 201 cycles between drains stay below its 256 states.
-  localparam int          GRANT_BITS     = 8;
+  // DISCARDS AT THE GRANT AND AT THE OWNERS
+  // Strobe 11 of a tool port marks a frame discarded at its grant, up to one a cycle, and
+  // strobe 14 of each owner a frame freed for a disabled tool, whose number comes in the
+  // owner's byte amount. The LFSR cannot follow up to five events a cycle, so they step a
+  // binary accumulator per tool, added into TX_DISABLED_DISCARDS at that counter's drain. The
+  // counter word keeps it at the last drain in bits 63:53, and 5 x 201 events between drains
+  // stay below its 2,048 states.
+  localparam int          GRANT_BITS     = 11;
   localparam logic [3:0]  GRANT_COUNTER  = 4'd9;
   localparam int          GRANT_STROBE   = 11;
+  localparam int          OWNER_STROBE   = 14;
 
   logic [GRANT_BITS-1:0] grant_accumulator [4];
+  logic [1:0]            owner_tool_q [4];
+
+  for (genvar o = 0; o < 4; o++) begin : g_owner_tool
+    always_ff @(posedge clk)
+      owner_tool_q[o] <= stat_bytes[11 * (8 + o) +: 2];
+  end
 
   for (genvar t = 0; t < 4; t++) begin : g_grant
+    logic [2:0] events;
+
+    always @* begin
+      events = 3'(event_q[16 * (12 + t) + GRANT_STROBE]);
+      for (int o = 0; o < 4; o++)
+        events = events + 3'(event_q[16 * (8 + o) + OWNER_STROBE] && owner_tool_q[o] == 2'(t));
+    end
+
     always_ff @(posedge clk)
       if (rst)
         grant_accumulator[t] <= '0;
-      else if (event_q[16 * (12 + t) + GRANT_STROBE])
-        grant_accumulator[t] <= grant_accumulator[t] + GRANT_BITS'(1);
+      else
+        grant_accumulator[t] <= grant_accumulator[t] + GRANT_BITS'(events);
   end
 
-  // Units 4 to 11 have no byte counter.
+  // Units 4 to 11 have no byte counter, and the owners use two bits for a discard's tool.
   // verilator lint_off UNUSEDSIGNAL
   logic unused_bytes;
-  assign unused_bytes = ^stat_bytes[131:44];
+  assign unused_bytes = ^{stat_bytes[131:123], stat_bytes[120:112], stat_bytes[109:101],
+                          stat_bytes[98:90], stat_bytes[87:44]};
   // verilator lint_on UNUSEDSIGNAL
 
   // COUNTER RAM
@@ -248,7 +266,7 @@ module npb_stats (
   assign log2_value     = LOG_TABLE[5 * int'(acc2) +: 5];
   assign log_difference = {1'b0, log2_value} - {1'b0, word2[52:48]};
   assign log_delta      = log_difference[5] ? log_difference[4:0] + 5'(PERIOD) : log_difference[4:0];
-  assign grant_delta    = grant_acc2 - word2[63:56];
+  assign grant_delta    = grant_acc2 - word2[63:53];
 
   always_ff @(posedge clk) begin
     count3 <= word2[47:0];
@@ -258,7 +276,7 @@ module npb_stats (
       previous3 <= byte_acc2;
     end else if (index2[7:6] == 2'b11 && index2[3:0] == GRANT_COUNTER) begin
       delta3    <= BYTE_BITS'(log_delta) + BYTE_BITS'(grant_delta);
-      previous3 <= {grant_acc2, 3'd0, log2_value};
+      previous3 <= {grant_acc2, log2_value};
     end else begin
       delta3    <= BYTE_BITS'(log_delta);
       previous3 <= 16'(log2_value);

@@ -47,7 +47,12 @@ module npb_owner #(
   // CONFIGURATION
   input  logic [8:0]   cfg_hold_us,
   input  logic [15:0]  cfg_reasm_us,
+  input  logic [3:0]   cfg_tool_enable,
   input  logic         tick_us,
+
+  // DISABLED TOOL DISCARDS, one pulse per frame freed
+  output logic         discard_valid,
+  output logic [1:0]   discard_tool,
 
   output logic [15:0]  stat_event
 );
@@ -188,10 +193,9 @@ module npb_owner #(
   logic        prefetch_done;
   logic        prefetch_abort;
   logic [49:0] prefetch_data;
-  logic        walk_start;
-  logic [9:0]  walk_head;
-  logic [9:0]  walk_tail;
-  logic        walk_busy;
+  logic            chain_push;
+  logic [CH_W-1:0] chain_record;
+  logic            chain_space;
   logic        walk_read;
   logic [9:0]  walk_address;
   logic        walk_granted;
@@ -199,17 +203,23 @@ module npb_owner #(
   logic [35:0] walk_data;
   logic        marks_overflow;
 
+  // The tool enables are sampled by the list engine, one register behind the pins.
+  logic [3:0]  tool_enable;
+
+  always_ff @(posedge clk)
+    tool_enable <= cfg_tool_enable;
+
   npb_owner_lists lists (
     .clk, .rst(lists_rst), .enable(lists_enable), .op_push, .op, .op_space,
     .ol_grant, .ol_grant_list, .ol_head_valid, .ol_head_words,
     .release_start, .release_mark, .release_list, .release_frame, .release_rec, .release_group_end,
     .release_prefetch, .prefetch_request, .prefetch_frame, .prefetch_accept,
     .prefetch_done, .prefetch_abort, .prefetch_data,
-    .walk_start, .walk_head, .walk_tail, .walk_busy, .walk_read, .walk_address, .walk_granted,
-    .walk_data_valid, .walk_data, .marks_overflow
+    .tool_enable, .chain_push, .chain_record, .chain_space,
+    .walk_read, .walk_address, .walk_granted, .walk_data_valid, .walk_data, .marks_overflow
   );
 
-  // RELEASE OUTPUT AND EXPIRY WALK
+  // RELEASE OUTPUT AND CHAIN WALK
   logic       stream_return;
   logic [1:0] stream_source;
   logic [6:0] stream_cells;
@@ -220,6 +230,7 @@ module npb_owner #(
   logic       walk_reserve;
   logic       released_event;
   logic       expired_event;
+  logic       discard_event;
 
   npb_owner_release #(.OWNER_ID(OWNER_ID)) release_path (
     .clk, .rst(release_rst), .release_start, .release_mark, .release_list, .release_frame, .release_rec,
@@ -229,12 +240,12 @@ module npb_owner #(
     .buffer_address(buffer_read_address), .buffer_data(buffer_read_data),
     .link_address(link_read_address), .link_data(link_read_data),
     .push, .push_cell, .pop_read, .pop_address, .pop_granted, .pop_data_valid, .pop_data,
-    .walk_start, .walk_head, .walk_tail, .walk_busy, .walk_read, .walk_address, .walk_granted,
-    .walk_data_valid, .walk_data,
+    .chain_push, .chain_record, .chain_space,
+    .walk_read, .walk_address, .walk_granted, .walk_data_valid, .walk_data,
     .stream_return, .stream_source, .stream_cells, .stream_reserve,
     .walk_return, .walk_source, .walk_cells, .walk_reserve,
     .oo_valid, .oo_data, .oo_sop, .oo_eop, .oo_bytes,
-    .released_event, .expired_event
+    .released_event, .expired_event, .discard_event, .discard_tool
   );
 
   // CREDITS AND RESERVE
@@ -259,7 +270,10 @@ module npb_owner #(
     stat_event[0]  = fragment_event;
     stat_event[4]  = expired_event;
     stat_event[11] = released_event;
+    stat_event[14] = discard_event;
   end
+
+  assign discard_valid = discard_event;
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin

@@ -31,10 +31,10 @@ module npb_owner_lists
   input  logic            prefetch_abort,
   input  logic [49:0]     prefetch_data,
 
-  output logic            walk_start,
-  output logic [9:0]      walk_head,
-  output logic [9:0]      walk_tail,
-  input  logic            walk_busy,
+  input  logic [3:0]      tool_enable,        // registered copy of the CONTROL tool enables
+  output logic            chain_push,
+  output logic [CH_W-1:0] chain_record,
+  input  logic            chain_space,
   input  logic            walk_read,
   input  logic [9:0]      walk_address,
   output logic            walk_granted,
@@ -54,6 +54,10 @@ module npb_owner_lists
 
   function automatic logic [19:0] onehot(input logic [4:0] list);
     return 20'(1) << list;
+  endfunction
+
+  function automatic logic [1:0] list_tool(input logic [4:0] list);
+    return list >= 5'd15 ? 2'd3 : list >= 5'd10 ? 2'd2 : list >= 5'd5 ? 2'd1 : 2'd0;
   endfunction
 
   // FRAME RAM, written a cycle after the decision like the list fields
@@ -475,6 +479,9 @@ module npb_owner_lists
   logic [15:0] e_tail_rec;
   logic [1:0]  e_tool;
   logic [35:0] e_plain;
+  logic        e_discard;       // the operation's tool was disabled when it was taken
+  logic [1:0]  e_discard_tool;
+  logic        e_chain_wait;    // a discard waits for room in the walker's FIFO
 
   assign e_kind       = e_op[OP_KIND +: 3];
   assign e_list       = e_op[OP_LIST +: 5];
@@ -607,7 +614,7 @@ module npb_owner_lists
     track_set       = 1'b0;
     track_clear     = 1'b0;
     track_move      = 1'b0;
-    walk_start      = 1'b0;
+    chain_push      = 1'b0;
     e_start_block   = 1'b0;
     e_end_block     = 1'b0;
 
@@ -630,7 +637,14 @@ module npb_owner_lists
           end
           OP_ENQUEUE: begin
             if (e_step == 3'd1) begin
-              w_valid = 1'b1;
+              w_valid     = !e_chain_wait;
+              e_next_step = e_chain_wait ? e_step : 3'd2;
+            end else if (e_discard) begin
+              // a mark answers the group's placeholder, and only the release clears the group
+              act         = e_op[OP_GROUP] ? A_MARK : A_NONE;
+              track_clear = e_op[OP_RELEASE];
+              chain_push  = 1'b1;
+              e_done      = 1'b1;
             end else begin
               act         = A_LINK;
               track_set   = e_op[OP_TRACK];
@@ -640,11 +654,17 @@ module npb_owner_lists
           end
           OP_SPLICE: begin
             if (e_step == 3'd1) begin
-              w_valid = 1'b1;
+              w_valid     = !e_chain_wait;
+              e_next_step = e_chain_wait ? e_step : 3'd2;
             end else if (e_step == 3'd2) begin
               w_valid   = 1'b1;
               w_address = e_chain_tail;
               w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
+            end else if (e_discard) begin
+              act         = e_op[OP_GROUP] ? A_MARK : A_NONE;
+              track_clear = 1'b1;
+              chain_push  = 1'b1;
+              e_done      = 1'b1;
             end else begin
               act             = A_LINK;
               act_first       = e_chain_head;
@@ -656,8 +676,15 @@ module npb_owner_lists
           end
           OP_APPEND: begin
             case (e_step)
-              3'd1: w_valid = 1'b1;
-              3'd2: ;  // where the group's last frame lies is registered here
+              3'd1: begin
+                w_valid     = !e_chain_wait;
+                e_next_step = e_chain_wait ? e_step : 3'd2;
+              end
+              3'd2: begin
+                // where the group's last frame lies is registered here, or a discard ends
+                chain_push = e_discard;
+                e_done     = e_discard;
+              end
               3'd3: begin
                 if (!g_open && list_to_free) begin
                   // the free list is loaded a cycle after the grant that closed the group
@@ -705,8 +732,8 @@ module npb_owner_lists
             endcase
           end
           OP_FREE_CHAIN: begin
-            if (!walk_busy) begin
-              walk_start = 1'b1;
+            if (chain_space) begin
+              chain_push = 1'b1;
               e_done     = 1'b1;
             end else begin
               e_next_step = 3'd1;
@@ -738,7 +765,9 @@ module npb_owner_lists
     // Only the enables see the stall, the action's data do not.
     e_hold  = sel_busy || (raw_grant && rl == act_list) || (act == A_APPEND_HEAD && !act_loaded_q)
             || (ol_grant && (act == A_MARK || act == A_APPEND_HEAD));
-    e_stall = act != A_NONE && (port_grant || port_refill || e_hold);
+    // A discard's group clear waits for a grant's cycle like any group update.
+    e_stall = (act != A_NONE && (port_grant || port_refill || e_hold))
+            || (chain_push && e_discard && port_grant);
     if (e_stall) begin
       w_valid       = 1'b0;
       e_done        = 1'b0;
@@ -746,6 +775,7 @@ module npb_owner_lists
       track_set     = 1'b0;
       track_clear   = 1'b0;
       track_move    = 1'b0;
+      chain_push    = 1'b0;
     end
   end
 
@@ -850,7 +880,7 @@ module npb_owner_lists
       end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
         g_open_q <= 1'b0;
       end
-      list_to_free <= e_active && e_kind == OP_APPEND
+      list_to_free <= e_active && e_kind == OP_APPEND && !e_discard
                     && (e_step == 3'd1 ? group_open_taken && group_closed
                                        : e_step >= 3'd2 && e_step <= 3'd3 && g_open_q
                                          && grant_frame && granted_frame == g_tail_q);
@@ -878,10 +908,23 @@ module npb_owner_lists
   // The operation and its step are kept apart from the engine's other registers, so that
   // their enables come from the take alone. In one if/else chain with the done and stall
   // terms, synthesis folded those terms into the clock enable of every operation bit.
+  // The enable of the operation's tool is sampled at the take. The walker's FIFO is only
+  // pushed by this engine, so room seen at step 1 is still there at the discard's last step.
+  logic [1:0] take_tool;
+  logic       take_discard;
+
+  assign take_tool    = queue_head[OP_KIND +: 3] == OP_APPEND ? queue_head[OP_TOOL +: 2]
+                                                            : list_tool(queue_head[OP_LIST +: 5]);
+  assign take_discard = queue_writes_context && queue_head[OP_KIND +: 3] != OP_HOLD
+                      && !tool_enable[take_tool];
+  assign e_chain_wait = e_discard && !chain_space;
+
   always_ff @(posedge clk) begin
     if (take_op) begin
-      e_op    <= queue_head;
-      e_words <= frame_words(queue_head[OP_REC + 5 +: 11]);
+      e_op           <= queue_head;
+      e_words        <= frame_words(queue_head[OP_REC + 5 +: 11]);
+      e_discard      <= take_discard;
+      e_discard_tool <= take_tool;
     end
     e_step <= take_op ? (queue_head[OP_MARK] ? 3'd0 : 3'd1) : e_next_step;
   end
@@ -1255,8 +1298,15 @@ module npb_owner_lists
     end
   end
 
-  assign walk_head = e_chain_head;
-  assign walk_tail = e_chain_tail;
+  // a discard's chain is its held chain and first fragment, or the frame alone
+  always @* begin
+    chain_record               = '0;
+    chain_record[CH_HEAD +: 10] = e_kind == OP_SPLICE || e_kind == OP_FREE_CHAIN ? e_chain_head
+                                                                                : e_frame;
+    chain_record[CH_TAIL +: 10] = e_kind == OP_FREE_CHAIN ? e_chain_tail : e_frame;
+    chain_record[CH_DISCARD]    = e_kind != OP_FREE_CHAIN;
+    chain_record[CH_TOOL +: 2]  = e_discard_tool;
+  end
 
 `ifndef SYNTHESIS
   // BYPASS CHECKS

@@ -817,6 +817,7 @@ module npb_owner_match
       d_op[OP_LIST +: 5]  = c_tv ? group_list(c_tool, c_src) : free_list(c_tool);
       d_op[OP_GROUP]      = c_tv;
       d_op[OP_TRACK]      = c_tv;
+      d_op[OP_RELEASE]    = 1'b1;
       d_credit1 = c_prev_state == ST_HOLDING && !m_q[CX_OPENER_RSV];
       d_notice  = 1'b1;
     end else if (holding_like) begin

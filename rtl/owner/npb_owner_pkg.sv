@@ -65,7 +65,16 @@ package npb_owner_pkg;
   localparam int OP_TAIL_REC   = 68;  // 16
   localparam int OP_HAS_CHAIN  = 84;
   localparam int OP_TOOL       = 85;  // 2
-  localparam int OP_W          = 87;
+  localparam int OP_RELEASE    = 87;  // the first fragment that releases its context
+  localparam int OP_W          = 88;
+
+  // WALKER CHAIN RECORD: head and tail frame, kind, tool of a discard
+  localparam int CH_HEAD       = 0;   // 10
+  localparam int CH_TAIL       = 10;  // 10
+  localparam int CH_DISCARD    = 20;
+  localparam int CH_TOOL       = 21;  // 2
+  localparam int CH_W          = 23;
+  localparam int CHAIN_DEPTH   = 64;
 
   // CONTEXT RECORD
   localparam int CX_TOOL       = 0;   // 2

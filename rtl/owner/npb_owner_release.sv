@@ -1,4 +1,4 @@
-// Owner release: streams granted frames from their cells, and frees the cells of expired chains.
+// Owner release: streams granted frames from their cells, and frees the cells of walked chains.
 module npb_owner_release
   import npb_pkg::*;
   import npb_owner_pkg::*;
@@ -37,10 +37,9 @@ module npb_owner_release
   output logic         pop_data_valid,
   output logic [9:0]   pop_data,
 
-  input  logic         walk_start,
-  input  logic [9:0]   walk_head,
-  input  logic [9:0]   walk_tail,
-  output logic         walk_busy,
+  input  logic            chain_push,
+  input  logic [CH_W-1:0] chain_record,
+  output logic            chain_space,
   output logic         walk_read,
   output logic [9:0]   walk_address,
   input  logic         walk_granted,
@@ -63,7 +62,9 @@ module npb_owner_release
   output logic [2:0]   oo_bytes,
 
   output logic         released_event,
-  output logic         expired_event
+  output logic         expired_event,
+  output logic         discard_event,
+  output logic [1:0]   discard_tool
 );
 
   function automatic logic [1:0] list_tool(input logic [4:0] list);
@@ -83,6 +84,8 @@ module npb_owner_release
   logic [9:0]  w_next_cell;
   logic [6:0]  w_left;
   logic        w_first;
+  logic        w_discard;
+  logic [1:0]  w_tool;
   logic        walk_link_read;
   logic        walk_push;
 
@@ -306,7 +309,39 @@ module npb_owner_release
   logic unused_entry;
   assign unused_entry = ^{walk_data[25:16], walk_data[2:0]};
 
-  assign walk_busy      = w_state != W_IDLE;
+  // CHAIN FIFO
+  // Expired chains and discards wait here in the order the list engine took them. Chains are
+  // never linked to one another, because the walker frees a frame's first cell, which is
+  // also its frame number, before a later write to the chain's tail entry could be seen.
+  logic [5:0]      chain_write;
+  logic [5:0]      chain_read;
+  logic [6:0]      chain_count;
+  logic [6:0]      chain_count_next;
+  logic [CH_W-1:0] chain_next;
+  logic            chain_pop;
+
+  npb_owner_lutram #(.WIDTH(CH_W), .DEPTH(CHAIN_DEPTH)) chain_fifo (
+    .clk, .write(chain_push), .write_address(chain_write), .write_data(chain_record),
+    .read_address(chain_read), .read_data(chain_next)
+  );
+
+  assign chain_pop        = w_state == W_IDLE && chain_count != 7'd0;
+  assign chain_count_next = chain_count + 7'(chain_push) - 7'(chain_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chain_write <= '0;
+      chain_read  <= '0;
+      chain_count <= '0;
+      chain_space <= 1'b1;
+    end else begin
+      if (chain_push) chain_write <= chain_write + 6'd1;
+      if (chain_pop)  chain_read  <= chain_read + 6'd1;
+      chain_count <= chain_count_next;
+      chain_space <= chain_count_next != 7'(CHAIN_DEPTH);
+    end
+  end
+
   assign walk_read      = w_state == W_FRAME;
   assign walk_address   = w_frame;
   assign pop_granted    = pop_read && !s_link_read;
@@ -329,14 +364,18 @@ module npb_owner_release
       w_state       <= W_IDLE;
       walk_return   <= 1'b0;
       expired_event <= 1'b0;
+      discard_event <= 1'b0;
     end else begin
       walk_return   <= 1'b0;
       expired_event <= 1'b0;
+      discard_event <= 1'b0;
       case (w_state)
         W_IDLE: begin
-          if (walk_start) begin
-            w_frame      <= walk_head;
-            w_last_frame <= walk_tail;
+          if (chain_pop) begin
+            w_frame      <= chain_next[CH_HEAD +: 10];
+            w_last_frame <= chain_next[CH_TAIL +: 10];
+            w_discard    <= chain_next[CH_DISCARD];
+            w_tool       <= chain_next[CH_TOOL +: 2];
             w_state      <= W_FRAME;
           end
         end
@@ -370,7 +409,9 @@ module npb_owner_release
             w_left <= w_left - 7'd1;
             if (w_left == 7'd1) begin
               walk_return   <= 1'b1;
-              expired_event <= 1'b1;
+              expired_event <= !w_discard;
+              discard_event <= w_discard;
+              discard_tool  <= w_tool;
               if (w_frame == w_last_frame) begin
                 w_state <= W_IDLE;
               end else begin
@@ -395,6 +436,7 @@ module npb_owner_release
       if (pop_granted) assert (link_address == pop_address) else $error("link read: pop address");
       if (p_link_read) assert (link_address == p_frame) else $error("link read: prefetch address");
       if (walk_link_read) assert (link_address == walk_cell) else $error("link read: walker address");
+      assert (!(chain_push && chain_count == 7'(CHAIN_DEPTH))) else $error("walker: chain FIFO overflow");
     end
   end
 `endif

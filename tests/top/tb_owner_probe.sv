@@ -81,7 +81,8 @@ module tb_owner_probe;
   // source's cells are. Frames are followed by their head cell from the owner input to
   // their credit return. The parser's pool must equal the sum of the parts at every
   // refusal, or the probe reports an error.
-  localparam int S_ARRIVED = 0, S_HELD = 1, S_LISTED = 2, S_STREAM = 3, S_EXPIRING = 4;
+  localparam int S_ARRIVED = 0, S_HELD = 1, S_LISTED = 2, S_STREAM = 3, S_EXPIRING = 4,
+                 S_DISCARDING = 5;
 
   typedef struct {
     int state;
@@ -94,6 +95,8 @@ module tb_owner_probe;
   bit       pool_enabled = $test$plusargs("pool_probe");
   frame_t   frames [int];
   int       chain_head [int];          // context to its first held frame
+  int       spliced [int][$];          // first fragment to the held frames spliced with it
+  int       discarded = 0;
   longint   arrived_cells [4];
   longint   returned_cells [4];
   longint   credited_cells [4];
@@ -112,7 +115,9 @@ module tb_owner_probe;
     int found = -1;
     if (expiring) begin
       foreach (frames[head_cell])
-        if (found < 0 && frames[head_cell].state == S_EXPIRING && frames[head_cell].source == source
+        if (found < 0 && (frames[head_cell].state == S_EXPIRING
+                          || frames[head_cell].state == S_DISCARDING)
+            && frames[head_cell].source == source
             && frames[head_cell].cells == cells) found = head_cell;
     end else begin
       foreach (stream_order[i])
@@ -169,10 +174,12 @@ module tb_owner_probe;
             automatic int tool = op[OP_KIND +: 3] == OP_APPEND ? int'(op[OP_TOOL +: 2])
                                                      : int'(op[OP_LIST +: 5]) / 5;
             if (op[OP_KIND +: 3] == OP_SPLICE) begin
+              spliced[head_cell] = {};
               foreach (frames[other])
                 if (frames[other].state == S_HELD && frames[other].context_number == context_number) begin
                   frames[other].state = S_LISTED;
                   frames[other].tool  = tool;
+                  spliced[head_cell].push_back(other);
                 end
               chain_head.delete(context_number);
             end
@@ -194,6 +201,24 @@ module tb_owner_probe;
           default: ;
         endcase
       end
+
+      // a discard for a disabled tool: the frame, and the held frames spliced with it
+      if (tb_top.dut.slices[0].owner.lists.chain_push
+          && tb_top.dut.slices[0].owner.lists.chain_record[CH_DISCARD]) begin
+        automatic int head_cell = int'(tb_top.dut.slices[0].owner.lists.e_frame);
+        if (frames.exists(head_cell)) begin
+          discarded++;
+          frames[head_cell].state = S_DISCARDING;
+        end
+        if (spliced.exists(head_cell)) begin
+          foreach (spliced[head_cell][i])
+            if (frames.exists(spliced[head_cell][i])) frames[spliced[head_cell][i]].state = S_DISCARDING;
+        end
+      end
+      if (tb_top.dut.slices[0].owner.lists.chain_push) spliced.delete(tb_top.dut.slices[0].owner.lists.e_frame);
+      if (tb_top.dut.slices[0].owner.lists.take_op
+          && tb_top.dut.slices[0].owner.lists.queue_head[OP_KIND +: 3] != OP_SPLICE)
+        spliced.delete(int'(tb_top.dut.slices[0].owner.lists.queue_head[OP_FRAME +: 10]));
 
       // release and returns
       if (tb_top.dut.slices[0].owner.release_start && !tb_top.dut.slices[0].owner.release_mark) begin
@@ -263,14 +288,14 @@ module tb_owner_probe;
   endfunction
 
   function automatic string breakdown(input int source);
-    int parts [5];
+    int parts [6];
     int tools [4];
     int pool = int'(parser_pool[source]);
     int used = npb_pkg::POOL_CELLS - pool;
     longint freed = returned_cells[source] - credited_cells[source];
     longint to_owner;
     string lists = "";
-    parts = '{0, 0, 0, 0, 0};
+    parts = '{0, 0, 0, 0, 0, 0};
     tools = '{0, 0, 0, 0};
     foreach (frames[head_cell]) begin
       frame_t frame = frames[head_cell];
@@ -280,7 +305,7 @@ module tb_owner_probe;
       end
     end
     to_owner = longint'(used) + credited_cells[source] - arrived_cells[source];
-    if (to_owner < 0 || longint'(parts[0] + parts[1] + parts[2] + parts[3] + parts[4])
+    if (to_owner < 0 || longint'(parts[0] + parts[1] + parts[2] + parts[3] + parts[4] + parts[5])
                         != arrived_cells[source] - returned_cells[source])
       probe_error($sformatf("parser %0d pool %0d does not match the parts", source, pool));
     for (int t = 0; t < 4; t++) begin
@@ -288,11 +313,11 @@ module tb_owner_probe;
       if (!tb_top.dut.cfg_tool_enable[t]) mark = " disabled";
       lists = {lists, $sformatf(" tool %0d%s %0d", t, mark, tools[t])};
     end
-    return $sformatf("parser %0d pool %0d free, handoff %0d cells, contexts %0d; to owner %0d, arrived %0d, held %0d, expiring %0d, lists%s, streaming %0d, freed not back %0d",
+    return $sformatf("parser %0d pool %0d free, handoff %0d cells, contexts %0d; to owner %0d, arrived %0d, held %0d, expiring %0d, discarding %0d, lists%s, streaming %0d, freed not back %0d",
              source, pool,
              parser_handoff[source],
              parser_contexts[source], to_owner, parts[S_ARRIVED],
-             parts[S_HELD], parts[S_EXPIRING], lists, parts[S_STREAM], freed);
+             parts[S_HELD], parts[S_EXPIRING], parts[S_DISCARDING], lists, parts[S_STREAM], freed);
   endfunction
 `endif
 

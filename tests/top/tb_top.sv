@@ -905,9 +905,9 @@ module tb_top;
 `ifndef NPB_NETLIST
   function automatic void check_pool_probe();
     string left = owner_probe.pool_leftover();
-    $display("probe: %0d refusals at owner 0 seen, %0d frames placed, %0d streamed, %0d probe errors",
+    $display("probe: %0d refusals at owner 0 seen, %0d frames placed, %0d streamed, %0d discarded, %0d probe errors",
              owner_probe.refusals, owner_probe.placed, owner_probe.streamed,
-             owner_probe.probe_errors);
+             owner_probe.discarded, owner_probe.probe_errors);
     for (int k = 0; k < 4; k++)
       if (owner_probe.lowest_pool[k] < 256)
         $display("probe lowest pool %s", owner_probe.lowest_where[k]);

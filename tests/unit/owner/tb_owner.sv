@@ -42,6 +42,9 @@ module tb_owner;
   logic [29:0]  cn_fingerprint;
   logic         tick_us = 1'b0;
   logic [15:0]  stat_event;
+  logic [3:0]   tool_enable = 4'hF;
+  logic         discard_valid;
+  logic [1:0]   discard_tool;
 
   npb_owner #(.OWNER_ID(OWNER)) dut (
     .clk, .rst, .ready, .oi_valid, .oi_data, .oi_sop, .oi_eop, .oi_bytes,
@@ -50,7 +53,8 @@ module tb_owner;
     .cr_valid, .cr_source, .cr_cells, .cr_context,
     .rsv_request, .rsv_answer_valid, .rsv_answer_source, .rsv_answer_granted,
     .cn_valid, .cn_open, .cn_context, .cn_tap, .cn_tool, .cn_fingerprint,
-    .cfg_hold_us(9'(HOLD)), .cfg_reasm_us(16'(REASM)), .tick_us, .stat_event
+    .cfg_hold_us(9'(HOLD)), .cfg_reasm_us(16'(REASM)), .cfg_tool_enable(tool_enable), .tick_us,
+    .discard_valid, .discard_tool, .stat_event
   );
 
   always #5 clk = ~clk;
