@@ -80,14 +80,28 @@ module npb_owner_release
   logic [9:0]  w_frame;
   logic [9:0]  w_last_frame;
   logic [9:0]  w_next_frame;
-  logic [9:0]  walk_cell;
-  logic [9:0]  w_next_cell;
+  logic [9:0]  walk_cell;         // cell whose link is read
+  logic [9:0]  w_next_cell;       // its link, kept while the push buffer is taken
   logic [6:0]  w_left;
   logic        w_first;
   logic        w_discard;
   logic [1:0]  w_tool;
+  logic [1:0]  w_source;
+  logic [6:0]  w_cells;
+  logic        w_reserve;
   logic        walk_link_read;
   logic        walk_push;
+
+  // push buffer: a cell whose link has been read waits here for the free stack's push port
+  // while the next link is read, so a cell takes three cycles instead of four
+  logic        b_valid;
+  logic [9:0]  b_cell;
+  logic        b_last;            // the frame's last cell, its return follows the push
+  logic [1:0]  b_source;
+  logic [6:0]  b_cells;
+  logic        b_reserve;
+  logic        b_discard;
+  logic [1:0]  b_tool;
 
   // ==========================================================================================
   // STREAMER
@@ -216,7 +230,7 @@ module npb_owner_release
 
   // the first word's cell is freed with the later ones, its read was issued at the start
   assign push      = push_pending || walk_push;
-  assign push_cell = push_pending ? push_pending_cell : walk_cell;
+  assign push_cell = push_pending ? push_pending_cell : b_cell;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -320,13 +334,24 @@ module npb_owner_release
   logic [CH_W-1:0] chain_next;
   logic            chain_pop;
 
+  // The push is registered, because the list engine decides it from its stall. The engine
+  // looks at chain_space at least two cycles after its last push, when the count has it.
+  logic            chain_push_q;
+  logic [CH_W-1:0] chain_record_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) chain_push_q <= 1'b0;
+    else     chain_push_q <= chain_push;
+    chain_record_q <= chain_record;
+  end
+
   npb_owner_lutram #(.WIDTH(CH_W), .DEPTH(CHAIN_DEPTH)) chain_fifo (
-    .clk, .write(chain_push), .write_address(chain_write), .write_data(chain_record),
+    .clk, .write(chain_push_q), .write_address(chain_write), .write_data(chain_record_q),
     .read_address(chain_read), .read_data(chain_next)
   );
 
   assign chain_pop        = w_state == W_IDLE && chain_count != 7'd0;
-  assign chain_count_next = chain_count + 7'(chain_push) - 7'(chain_pop);
+  assign chain_count_next = chain_count + 7'(chain_push_q) - 7'(chain_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -335,7 +360,7 @@ module npb_owner_release
       chain_count <= '0;
       chain_space <= 1'b1;
     end else begin
-      if (chain_push) chain_write <= chain_write + 6'd1;
+      if (chain_push_q) chain_write <= chain_write + 6'd1;
       if (chain_pop)  chain_read  <= chain_read + 6'd1;
       chain_count <= chain_count_next;
       chain_space <= chain_count_next != 7'(CHAIN_DEPTH);
@@ -347,7 +372,7 @@ module npb_owner_release
   assign pop_granted    = pop_read && !s_link_read;
   assign pop_data_valid = l2_who == 3'd4;
   assign pop_data       = link_q[9:0];
-  assign walk_push      = w_state == W_PUSH && !push_pending;
+  assign walk_push      = b_valid && !push_pending;
 
   // The link RAM address is chosen by flops only. The walker also waits while a prefetch
   // holds its link read back, because the address then shows the prefetch frame.
@@ -359,9 +384,22 @@ module npb_owner_release
   assign link_address_other  = p_link_want ? p_frame : walk_cell;
   assign link_address        = s_link_read || pop_read ? link_address_stream : link_address_other;
 
+  // A cell moves to the push buffer once its link is back, and the next link is read while it
+  // waits there. The buffer takes a cell only when it is empty or pushed in the same cycle.
+  logic       w_take;
+  logic       w_advance;
+  logic [9:0] w_advance_cell;
+  logic       w_advance_reserve;
+
+  assign w_take            = w_state == W_LINK_WAIT && l2_who == 3'd3;
+  assign w_advance         = (w_take || w_state == W_PUSH) && (!b_valid || walk_push);
+  assign w_advance_cell    = w_take ? link_q[9:0] : w_next_cell;
+  assign w_advance_reserve = w_take && w_first ? link_q[17] : w_reserve;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       w_state       <= W_IDLE;
+      b_valid       <= 1'b0;
       walk_return   <= 1'b0;
       expired_event <= 1'b0;
       discard_event <= 1'b0;
@@ -369,6 +407,21 @@ module npb_owner_release
       walk_return   <= 1'b0;
       expired_event <= 1'b0;
       discard_event <= 1'b0;
+
+      // free stack push and the frame's return
+      if (walk_push) begin
+        b_valid <= 1'b0;
+        if (b_last) begin
+          walk_return   <= 1'b1;
+          walk_source   <= b_source;
+          walk_cells    <= b_cells;
+          walk_reserve  <= b_reserve;
+          expired_event <= !b_discard;
+          discard_event <= b_discard;
+          discard_tool  <= b_tool;
+        end
+      end
+
       case (w_state)
         W_IDLE: begin
           if (chain_pop) begin
@@ -385,8 +438,8 @@ module npb_owner_release
         W_FRAME_WAIT: begin
           if (walk_data_valid) begin
             w_next_frame <= walk_data[EN_NEXT +: 10];
-            walk_source  <= walk_data[4:3];
-            walk_cells   <= frame_cells(walk_data[15:5]);
+            w_source     <= walk_data[4:3];
+            w_cells      <= frame_cells(walk_data[15:5]);
             w_left       <= frame_cells(walk_data[15:5]);
             walk_cell    <= w_frame;
             w_first      <= 1'b1;
@@ -396,31 +449,32 @@ module npb_owner_release
         W_LINK: begin
           if (walk_link_read) w_state <= W_LINK_WAIT;
         end
-        W_LINK_WAIT: begin
-          if (l2_who == 3'd3) begin
-            w_next_cell <= link_q[9:0];
-            if (w_first) walk_reserve <= link_q[17];
-            w_first <= 1'b0;
-            w_state <= W_PUSH;
-          end
-        end
         default: begin
-          if (walk_push) begin
-            w_left <= w_left - 7'd1;
-            if (w_left == 7'd1) begin
-              walk_return   <= 1'b1;
-              expired_event <= !w_discard;
-              discard_event <= w_discard;
-              discard_tool  <= w_tool;
-              if (w_frame == w_last_frame) begin
-                w_state <= W_IDLE;
-              end else begin
-                w_frame <= w_next_frame;
-                w_state <= W_FRAME;
-              end
-            end else begin
-              walk_cell <= w_next_cell;
+          // W_LINK_WAIT and W_PUSH
+          if (w_take) begin
+            w_next_cell <= link_q[9:0];
+            if (w_first) w_reserve <= link_q[17];
+            w_first <= 1'b0;
+            if (!w_advance) w_state <= W_PUSH;
+          end
+          if (w_advance) begin
+            b_valid   <= 1'b1;
+            b_cell    <= walk_cell;
+            b_last    <= w_left == 7'd1;
+            b_source  <= w_source;
+            b_cells   <= w_cells;
+            b_reserve <= w_advance_reserve;
+            b_discard <= w_discard;
+            b_tool    <= w_tool;
+            w_left    <= w_left - 7'd1;
+            if (w_left != 7'd1) begin
+              walk_cell <= w_advance_cell;
               w_state   <= W_LINK;
+            end else if (w_frame == w_last_frame) begin
+              w_state <= W_IDLE;
+            end else begin
+              w_frame <= w_next_frame;
+              w_state <= W_FRAME;
             end
           end
         end
@@ -436,7 +490,7 @@ module npb_owner_release
       if (pop_granted) assert (link_address == pop_address) else $error("link read: pop address");
       if (p_link_read) assert (link_address == p_frame) else $error("link read: prefetch address");
       if (walk_link_read) assert (link_address == walk_cell) else $error("link read: walker address");
-      assert (!(chain_push && chain_count == 7'(CHAIN_DEPTH))) else $error("walker: chain FIFO overflow");
+      assert (!(chain_push_q && chain_count == 7'(CHAIN_DEPTH))) else $error("walker: chain FIFO overflow");
     end
   end
 `endif
