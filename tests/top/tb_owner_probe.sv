@@ -111,14 +111,22 @@ module tb_owner_probe;
     if (probe_errors <= 5) $display("probe error at %0.1f ns: %s", $realtime, what);
   endfunction
 
+  int       walk_order [$];            // frames in the order the walker read their entries
+
   function automatic void take_return(input int source, input int cells, input bit expiring);
     int found = -1;
     if (expiring) begin
-      foreach (frames[head_cell])
-        if (found < 0 && (frames[head_cell].state == S_EXPIRING
-                          || frames[head_cell].state == S_DISCARDING)
-            && frames[head_cell].source == source
-            && frames[head_cell].cells == cells) found = head_cell;
+      if (walk_order.size() != 0) begin
+        found = walk_order.pop_front();
+        if (!frames.exists(found) || !(frames[found].state == S_EXPIRING
+                                       || frames[found].state == S_DISCARDING)) begin
+          probe_error($sformatf("walker returns frame %0d, which is not expiring or discarding", found));
+          found = -1;
+        end else if (frames[found].source != source) begin
+          probe_error($sformatf("walker returns frame %0d of source %0d as source %0d", found,
+                                frames[found].source, source));
+        end
+      end
     end else begin
       foreach (stream_order[i])
         if (found < 0 && frames[stream_order[i]].source == source) begin
@@ -232,6 +240,11 @@ module tb_owner_probe;
       if (tb_top.dut.slices[0].owner.stream_return && !tb_top.dut.slices[0].owner.stream_reserve)
         take_return(int'(tb_top.dut.slices[0].owner.stream_source),
                     int'(tb_top.dut.slices[0].owner.stream_cells), 0);
+      if (tb_top.dut.slices[0].owner.release_path.w_state == 3'd2
+          && tb_top.dut.slices[0].owner.walk_data_valid)
+        walk_order.push_back(int'(tb_top.dut.slices[0].owner.release_path.w_frame));
+      if (tb_top.dut.slices[0].owner.walk_return && tb_top.dut.slices[0].owner.walk_reserve)
+        void'(walk_order.pop_front());
       if (tb_top.dut.slices[0].owner.walk_return && !tb_top.dut.slices[0].owner.walk_reserve)
         take_return(int'(tb_top.dut.slices[0].owner.walk_source),
                     int'(tb_top.dut.slices[0].owner.walk_cells), 1);
@@ -257,6 +270,15 @@ module tb_owner_probe;
     end
   end
 
+  // with +grant_trace, every grant of owner 0 and every D0 at a tool input
+  bit trace_enabled = $test$plusargs("grant_trace");
+
+  always @(posedge core_clk)
+    if (trace_enabled && !tb_top.dut.core_rst && tb_top.dut.slices[0].owner.release_start)
+      $display("trace grant %0d list %0d frame %0d at %0.3f", tb_top.dut.slices[0].owner.release_mark,
+               tb_top.dut.slices[0].owner.release_list, tb_top.dut.slices[0].owner.release_frame,
+               $realtime / 1000.0);
+
   // lowest pool per source, with where its cells were at that moment
   int    lowest_pool [4] = '{256, 256, 256, 256};
   string lowest_where [4];
@@ -280,6 +302,19 @@ module tb_owner_probe;
         for (int o = 0; o < 4; o++)
           if (int'(tb_top.dut.slices[s].parser.pool_cells[o]) < lowest_at_owner[s][o])
             lowest_at_owner[s][o] = int'(tb_top.dut.slices[s].parser.pool_cells[o]);
+  end
+
+  // with +pool_low, every 2 us a source's pool is below 40 cells its breakdown is printed
+  bit  low_enabled = $test$plusargs("pool_low");
+  real low_last [4] = '{-1.0e9, -1.0e9, -1.0e9, -1.0e9};
+
+  for (genvar s = 0; s < 4; s++) begin : low_pools
+    always @(posedge core_clk)
+      if (pool_enabled && low_enabled && !tb_top.dut.core_rst && int'(parser_pool[s]) < 40
+          && $realtime - low_last[s] >= 2000.0) begin
+        low_last[s] = $realtime;
+        $display("probe low at %0.3f us: %s", $realtime / 1000.0, breakdown(s));
+      end
   end
 
   function automatic void report_refusal(input int source);
