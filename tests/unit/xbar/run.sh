@@ -41,6 +41,7 @@ run skew_8 skew +frames=300 +owner_latency=8
 run disable_1 disable +seed=1 +frames=800
 run disable_2 disable +seed=2 +frames=800 +owner_latency=8
 run flood flood +seed=3
+run enable_timing enable_timing +seed=1
 
 echo "xbar: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

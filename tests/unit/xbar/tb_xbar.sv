@@ -746,6 +746,202 @@ module tb_xbar;
     end
   endtask
 
+  // DISCARD GRANTS AND THEIR NEIGHBOURS
+  int     discard_grants[4];
+  int     discard_reserved[4];         // the tool held a reservation at the discard grant
+  int     enabled_after_discard[4];    // enabled grant within 20 cycles of a discard grant
+  int     enabled_other_bus[4];        // the same, on another bus than that discard
+  int     second_after_discard[4];     // enabled grant behind a reservation, after a discard
+  longint discard_at[4];
+  int     discard_bus[4];
+  bit     discard_since_grant[4];
+
+  always @(negedge clk) begin
+    if (!rst)
+      for (int t = 0; t < 4; t++)
+        for (int b = 0; b < 4; b++)
+          if (dut.sched.grant[5*b + 1 + t]) begin
+            if (dut.sched.tp_discard[t]) begin
+              discard_grants[t]++;
+              discard_since_grant[t] = 1'b1;
+              discard_at[t]  = cycle;
+              discard_bus[t] = b;
+              if (dut.sched.con_count[2*(4 + t) +: 2] != 2'd0) discard_reserved[t]++;
+            end else begin
+              if (discard_since_grant[t] && cycle - discard_at[t] <= 20) begin
+                enabled_after_discard[t]++;
+                if (b != discard_bus[t]) enabled_other_bus[t]++;
+              end
+              if (discard_since_grant[t] && dut.sched.con_count[2*(4 + t) +: 2] != 2'd0)
+                second_after_discard[t]++;
+              discard_since_grant[t] = 1'b0;
+            end
+          end
+  end
+
+  // ENABLE CHANGES AT TRANSFER EDGES
+  // Tool 1 takes frames from sources 0 and 3 and from the free lists of owners 0 and 3.
+  localparam int ET = 1, EA = 0, EB = 3;
+
+  int phase_discards, phase_reserved, phase_after, phase_other;
+  bit sending = 1'b0;
+
+  task automatic send_queue(int source, int tool, int length, output int id);
+    id = make_id(T_QUEUE, source, 0, tool);
+    exp_tool_queue[tool][source].push_back(id);
+    queue_frame(source, tool, 0, id, length, tool, 0);
+  endtask
+
+  task automatic send_free(int owner, int tool, int length);
+    int id;
+    id = make_id(T_FREE, 0, owner, tool);
+    exp_tool_free[tool][owner].push_back(id);
+    add_entry(owner, 5*tool + 4, id, length, 1'b0, 0, 0);
+  endtask
+
+  task automatic wait_tool_sop(int tool, int id);
+    longint limit;
+    limit = cycle + 2000;
+    do @(negedge clk);
+    while (!(ti_valid[tool] && ti_sop[tool] && int'(ti_data[64*tool +: 32]) == id)
+           && cycle < limit);
+    if (cycle >= limit) fail($sformatf("enable_timing: frame %h never reached tool %0d", id, tool));
+  endtask
+
+  task automatic wait_discard_grant(int tool, output bit seen);
+    longint limit;
+    limit = cycle + 400;
+    do @(negedge clk);
+    while (!(dut.sched.tool_granted[tool] && dut.sched.tp_discard[tool]) && cycle < limit);
+    seen = cycle < limit;
+  endtask
+
+  task automatic drain(string what);
+    longint limit;
+    limit = cycle + 100000;
+    while (outstanding_expected() > 0 && cycle < limit) @(negedge clk);
+    if (outstanding_expected() > 0)
+      fail($sformatf("%s: %0d frames never delivered", what, outstanding_expected()));
+    tool_enable = 4'hF;
+    check_idle(what);
+  endtask
+
+  task automatic phase_start();
+    phase_discards = discard_grants[ET];
+    phase_reserved = discard_reserved[ET];
+    phase_after    = enabled_after_discard[ET];
+    phase_other    = enabled_other_bus[ET];
+  endtask
+
+  task automatic phase_end(string what);
+    $display("enable_timing: %s: %0d discard grants, %0d beside a reservation, %0d enabled grants after one, %0d of them on another bus",
+             what, discard_grants[ET] - phase_discards, discard_reserved[ET] - phase_reserved,
+             enabled_after_discard[ET] - phase_after, enabled_other_bus[ET] - phase_other);
+    if (discard_grants[ET] == phase_discards)
+      fail($sformatf("enable_timing: %s: no discard grant", what));
+  endtask
+
+  task automatic enable_timing_traffic();
+    int  id, long_id;
+    bit  seen;
+    int  delays[] = '{0, 10, 60, 200, 240, 250, 260};
+    int  widths[] = '{1, 6, 20, 30, 40, 80};
+    int  missed;
+
+    // Disabled during a 2,000-byte frame from source 0, with the next frames queued after the
+    // disable so that none was granted before it. Only owner 0's free list can be granted on
+    // bus 0 while that frame streams, because queue (0, 1) shows no head until it is read.
+    phase_start();
+    foreach (delays[d])
+      foreach (widths[w]) begin
+        send_queue(EA, ET, 2000, long_id);
+        wait_tool_sop(ET, long_id);
+        repeat (delays[d]) @(negedge clk);
+        tool_enable[ET] = 1'b0;
+        for (int n = 0; n < 3; n++) send_queue(EB, ET, 64, id);
+        send_free(EB, ET, 64);
+        send_free(EB, ET, 600);
+        send_free(EA, ET, 64);
+        send_free(EA, ET, 64);
+        send_queue(EA, ET, 64, id);
+        repeat (widths[w]) @(negedge clk);
+        tool_enable[ET] = 1'b1;
+        drain("enable_timing, disabled during a transfer");
+      end
+    phase_end("disabled during a transfer");
+
+    // Disabled near the end of a 200-byte frame, enabled 0 to 8 cycles after the first
+    // discard grant
+    phase_start();
+    missed = 0;
+    for (int d = -24; d <= 12; d += 3)
+      for (int e = 0; e <= 8; e += 2) begin
+        send_queue(EA, ET, 200, long_id);
+        wait_tool_sop(ET, long_id);
+        for (int n = 0; n < 3; n++) send_queue(EB, ET, 64, id);
+        send_free(EB, ET, 128);
+        send_queue(EA, ET, 600, id);
+        send_queue(EA, ET, 64, id);
+        repeat (25 + d) @(negedge clk);
+        tool_enable[ET] = 1'b0;
+        wait_discard_grant(ET, seen);
+        if (!seen) missed++;
+        repeat (e) @(negedge clk);
+        tool_enable[ET] = 1'b1;
+        drain("enable_timing, enabled after a discard grant");
+      end
+    phase_end($sformatf("enabled after a discard grant (%0d of 65 without one)", missed));
+
+    // Enabled 0 to 8 cycles after the discard grant of a 2,000-byte owner frame
+    phase_start();
+    for (int e = 0; e <= 8; e++) begin
+      tool_enable[ET] = 1'b0;
+      repeat (8) @(negedge clk);
+      send_free(EB, ET, 2000);
+      wait_discard_grant(ET, seen);
+      if (!seen) fail("enable_timing: owner frame of a disabled tool not granted");
+      repeat (e) @(negedge clk);
+      tool_enable[ET] = 1'b1;
+      for (int n = 0; n < 2; n++) send_queue(EA, ET, 1000, id);
+      send_free(EB, ET, 64);
+      send_queue(EB, ET, 64, id);
+      drain("enable_timing, enabled behind an owner discard");
+    end
+    phase_end("enabled behind an owner discard");
+
+    // Every source and owner feeding the tool, enable flipped every 1 to 40 cycles
+    phase_start();
+    sending = 1'b1;
+    fork
+      begin
+        for (int n = 0; n < 1500; n++) begin
+          int source;
+          source = $urandom_range(0, 3);
+          while (parser_fifo[source].size() >= 4) @(negedge clk);
+          case ($urandom_range(0, 9))
+            0:       placeholder(source, ET, $urandom_range(0, 3));
+            1, 2:    send_free($urandom_range(0, 3), ET, random_length());
+            default: send_queue(source, ET, random_length(), id);
+          endcase
+          repeat ($urandom_range(0, 30)) @(negedge clk);
+        end
+        sending = 1'b0;
+      end
+      while (sending) begin
+        tool_enable[ET] = ~tool_enable[ET];
+        repeat ($urandom_range(1, 40)) @(negedge clk);
+      end
+    join
+    drain("enable_timing, enable flipping");
+    phase_end("enable flipping");
+
+    $display("enable_timing: %0d enabled grants behind a reservation after a discard grant",
+             second_after_discard[ET]);
+    if (discard_reserved[ET] == 0) fail("enable_timing: no discard grant beside a reservation");
+    if (enabled_other_bus[ET] == 0)
+      fail("enable_timing: no enabled grant on another bus right after a discard grant");
+  endtask
+
   // WATCHDOG
   longint max_cycles;
 
@@ -805,6 +1001,7 @@ module tb_xbar;
         tool_enable = 4'hF;
       end
       "flood":  flood_traffic();
+      "enable_timing": enable_timing_traffic();
       default:  fail({"unknown test ", test});
     endcase
     stop = cycle;
