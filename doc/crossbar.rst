@@ -174,6 +174,14 @@ sample decides both, so a discard never reserves words and an enabled grant neve
 test. A discard grant reserves no transmit FIFO credit and no tool input, and takes a bus
 slot only until the source reports it.
 
+A discard grant still writes ``con_bus``, the bus that its tool's reservations are on, as
+any tool grant does. Its candidate passed the same consumer test as an enabled one, and the
+five-cycle hold after each grant keeps that test current, so at a discard grant the tool
+holds no reservation or holds one on the granting bus, and the write changes nothing that is
+read. The tool input selects beats by their destination alone. An assertion in the
+scheduler checks the rule at every discard grant, and the unit test ``enable_timing`` fails
+with two frames at one tool input if discard candidates also skip the consumer test.
+
 The source takes a discard grant only when its bus is idle, so that its report never meets
 the end of another transfer.
 

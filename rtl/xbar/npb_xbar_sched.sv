@@ -439,7 +439,9 @@ module npb_xbar_sched #(
           end
         for (int t = 0; t < 4; t++)
           if (grant[5*b + 1 + t]) begin
-            if (!tp_discard[t]) con_bus[2*(4 + t) +: 2] <= 2'(b);
+            // A discard grant reserves nothing but writes con_bus too. Its candidate passed
+            // con_open, so the tool holds no reservation or holds one on bus b.
+            con_bus[2*(4 + t) +: 2] <= 2'(b);
             for (int k = 0; k < 8; k++)
               tool_mask[8*t + k] <= (tp_pick[8*t +: 8] & ((8'd1 << k) - 8'd1)) != 8'd0;
             if (!tp_owner[t]) exp_tag[5*b + t] <= ~exp_tag[5*b + t];
@@ -543,6 +545,12 @@ module npb_xbar_sched #(
           else $error("xbar sched: tool %0d reservations not back at idle", t);
         assert (reserved[10*t +: 10] >= MAX_WORDS && reserved[10*t +: 10] <= MAX_WORDS + 10'd512)
           else $error("xbar sched: tool %0d reservations out of range", t);
+        // discard grant beside a reservation on another bus
+        for (int b = 0; b < 4; b++)
+          assert (!(grant[5*b + 1 + t] && tp_discard[t]) || con_count[2*(4 + t) +: 2] == 2'd0
+                  || con_bus[2*(4 + t) +: 2] == 2'(b))
+            else $error("xbar sched: discard grant of tool %0d on bus %0d while it holds bus %0d",
+                        t, b, con_bus[2*(4 + t) +: 2]);
         assert ($countones(rep_cancel & {rep_tool[7:6] == 2'(t), rep_tool[5:4] == 2'(t),
                                          rep_tool[3:2] == 2'(t), rep_tool[1:0] == 2'(t)}) <= 1)
           else $error("xbar sched: two cancels for tool %0d", t);
