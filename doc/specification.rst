@@ -486,21 +486,90 @@ when that context stops holding (its first fragment arrives, it expires). Cells 
 the source's pool when the fragment is released or freed.
 
 A fragment admitted on the reserve is counted in ``RESERVE_USES`` and uses the reserve's
-63 cells and its context. The owner frees the reserve when that fragment is released or
-expires, and never returns reserve cells to a pool. It grants the reserve to one fragment
-at a time and refuses other requests meanwhile.
+63 cells and its context. The owner frees the reserve when that fragment is released,
+expires or is freed for a disabled tool, and never returns reserve cells to a pool. It
+grants the reserve to one fragment at a time and refuses other requests meanwhile.
 
 At most 4 x 15 contexts hold on pool credits, and a fragment on the reserve is a first
 fragment and never holds. Even counting the reserve's context, 4 x 15 + 1 = 61 of 64, so
 a full table always contains a context that reclaim may take.
+
+Discard at the list decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list engine takes its operations from a queue in commit order, at most three waiting.
+It samples the enable bit of tool ``T`` (Tool scheduler and transmit MAC, Disabled tool)
+when it takes an operation that would link frames into a list of ``T``:
+
+* an enqueue, of a first fragment on a newly opened context into the group list
+  ``(T, s)`` with ``tool_valid`` or into the free list of ``T`` without it, or of a covered
+  later fragment into ``(T, s)``,
+* a splice, of a first fragment of a holding context with the held chain, into the same
+  lists,
+* an append, of an uncovered later fragment or a repeated first fragment of a released
+  context, behind the context's open group or into the free list of ``T``.
+
+When the bit reads clear, the frames are not linked. They go to the owner's walker as one
+chain, and the walker frees each frame's cells and returns them to the frame's source pool,
+or frees the reserve, as at a hold expiry. The context's state, ranges, flags and notices
+change exactly as for a release, and the opener's context credit is returned as before. So
+the datagram's later fragments find the context released and are freed on arrival while
+the bit stays clear. A later fragment that comes before the first fragment is held as
+usual.
+
+Every placeholder is still answered by exactly one group or mark in ``(T, s)``. An enqueue
+or a splice that would have started a group there counts a group mark instead, which the
+crossbar serves with a discard grant while ``T`` is disabled and as an ordinary mark once it
+is enabled. The mark of an append, made for a fragment that carried ``tool_valid`` but is
+not covered, goes into the list of its D0 tool as before. A free-list enqueue needs no
+mark.
+
+The context's open group (its newest group in a list, which later appends join) must
+never point at a freed frame or at another datagram's group. A discarded first fragment
+clears it, as a first fragment without ``tool_valid`` does. A discarded later fragment,
+covered or appended, leaves it as it was. So a group listed before the disable keeps its
+place, and a fragment listed after the enable lands behind that group's last frame. Each
+other choice breaks a rule:
+
+* A discarded covered fragment taken as the open group is freed by the walker and its
+  cell is reused, so an append after the enable would be linked into another datagram's
+  chain.
+* A group cleared by a discarded later fragment loses its open flag while it still waits
+  in its list, so an uncovered fragment of its tap listed after the enable goes to the
+  free list and can leave ahead of the group.
+* A group kept by a discarded first fragment belongs to the context's previous datagram
+  and may still wait in another tool's list, where an append of the new datagram would
+  then be sent.
+
+The walker takes its chains from a FIFO of 64 records, fed by discards and hold expiries
+alike, in the order the list engine pushed them. A discard or an expiry waits only while
+the FIFO is full. The list engine then stops, its operation queue fills and the commits
+wait behind it. Fragments wait in the descriptor queue with their context credits, and
+once a parser has no credit left for that owner it refuses fragments at admission, so
+nothing is lost inside the owner. The FIFO fills only when chains come faster than the
+walker for a long time.
+The walker spends 4 cycles on a frame, 4 more on each of its cells and one on each chain
+(owner note, Walker), so:
+
+* Sixty holding contexts at the pools' limit, each source with 14 fragments of 530 bytes
+  (17 cells) and one of 64 bytes, take 56 x 72 + 4 x 12 + 60 = 4,140 cycles to walk. When
+  they expire together, discards and expiries that follow during the walk can fill the
+  FIFO.
+* A fragment of ``L`` bytes alone in its chain takes ``5 + 4 ceil(L/32)`` walker cycles
+  against ``ceil(L/8) + 2`` at the owner input. Minimum fragments of a disabled tool that
+  arrive back to back therefore add about one record to the FIFO every four fragments.
+
+While every chain holds at least 17 cells (fragments of 530 bytes or more), the FIFO
+never fills, because 64 waiting chains would hold at least 1,088 cells, more than the
+1,024 of the buffer.
 
 Tool scheduler and transmit MAC
 -------------------------------
 
 The tool scheduler is part of the crossbar (see Crossbar). Granted frames are written
 into the transmit FIFO of the tool port (512 words of 72 bits), which crosses to
-``tx_clk``. ``TX_GROUPS`` (placeholder groups served) and ``TX_OWNER_FRAMES`` (frames from
-an owner) are counted by the crossbar.
+``tx_clk``. ``TX_GROUPS`` (placeholder groups served) and ``TX_OWNER_FRAMES`` (frames
+granted from an owner) are counted by the crossbar.
 
 The crossbar's credit keeps the transmit FIFO from filling (Crossbar note, Transmit FIFO
 credit). A word sent on ``ti_*`` shows in the ``tx_free`` that the allocator compares four
@@ -520,40 +589,77 @@ port reaches 1 Gb/s at ``tx_clk``. TX_ER is never asserted in normal operation.
 ``TX_FRAMES``, ``TX_BYTES`` (FCS included) and the three flag counters count a frame when
 its last byte has left.
 
-A tool whose enable bit in ``CONTROL`` is clear has its frames discarded, and the crossbar
-does most of it:
+TXC is forwarded by an ODDRX1F cell, edge-aligned with TXD and TX_CTL, and the PHY adds
+the delay.
 
-* The tool's scheduler still picks and grants frames in the usual order, but a grant made
-  while the bit reads clear is a discard grant. It reserves no transmit FIFO words, skips
-  the ``tx_free`` test and does not hold the tool input. The source that holds the frame
-  drops it and reports it done, so placeholders, groups and marks move as for a sent frame,
-  and ``TX_GROUPS`` and ``TX_OWNER_FRAMES`` count as for an enabled tool.
+Disabled tool
+~~~~~~~~~~~~~
+
+A tool whose enable bit in ``CONTROL`` is clear has its frames dropped whole at one of
+three points, each with a sample of the bit of its own:
+
+==========  ===================================  ==========================================
+Point       Sample                               Frames dropped there
+==========  ===================================  ==========================================
+owner       when the list engine takes the       fragments that the operation would link
+            fragment's list operation, three     into a list of the tool, freed by the
+            registers behind the register block  owner's walker (Owner engine, Discard
+                                                 at the list decision)
+grant       at each grant, two registers behind  every frame or mark granted while the
+            the register block                   sample reads clear (a discard grant)
+tool port   when the frame's D0 reaches the      frames granted while the bit was set
+            port, one register behind it
+==========  ===================================  ==========================================
+
+A frame meets the samples in this order, and the first that reads clear drops it. An
+unfragmented frame meets only the last two, and so does a fragment listed before the bit
+was cleared.
+
+A discard grant works as follows:
+
+* The tool's scheduler still picks and grants frames in the usual order. A discard grant
+  reserves no transmit FIFO words, skips the ``tx_free`` test and does not hold the tool
+  input, because the one sample decides both the discard and the credit. The source that
+  holds the frame drops it and reports it done, so placeholders, groups and marks move as
+  for a sent frame, and ``TX_GROUPS`` and ``TX_OWNER_FRAMES`` count as for an enabled tool.
 * A release queue frame is dropped whole in one cycle and its queue words are free at
   once. An owner frame is read from its cells at one word a cycle as for a transfer, its
   cells freed as they are read, but its beats stop at the source and never reach the bus.
-* The bit is sampled once per grant, and that sample decides both the discard and the
-  credit. A frame granted while the bit was set is sent whole, or, when the bit is clear
-  by the time its D0 reaches the port, discarded whole at the port, which writes none of it
-  into the transmit FIFO and leaves ``tx_free`` alone. Frames already in the transmit FIFO
-  are still sent.
-* Each discarded frame, at the grant or at the port, is counted once in
-  ``TX_DISABLED_DISCARDS`` and in none of the transmit counters. A mark is not counted.
+* The scheduler holds the tool until the source has answered the previous discard grant,
+  so one tool's discard grants come one at a time (interface note, Counter sources).
 
-One tool's discard grants come at most one every five cycles, because the scheduler holds
-the tool until the source has answered the previous one. The statistics block counts them
-on a strobe of their own with an 8-bit accumulator, which follows one event a cycle, and
-adds them into ``TX_DISABLED_DISCARDS`` with the port discards (Statistics).
+A frame discarded at the port is not written into the transmit FIFO and leaves
+``tx_free`` alone. Frames already in the transmit FIFO are still sent.
 
-Which frames near a write of the bit are sent depends on how many frames of that tool
-were granted before the write and still wait at the owners, on the buses and in the
-transmit FIFO. A test keeps that tool's frames clear of the write by more than the tool's
-largest backlog, or checks it by conservation (``TX_FRAMES`` plus
-``TX_DISABLED_DISCARDS`` against the frames routed to the tool). After a disable and an
-enable in traffic every reservation has come back, so ``tx_free`` and the scheduler's
-reserved count return to their idle values, which a simulation assertion checks.
+Each frame dropped at any of the three points is counted once in ``TX_DISABLED_DISCARDS``
+of the tool and in none of the transmit counters, and a frame freed at an owner is also
+counted in that owner's ``DISABLED_DISCARDS``. A mark is never counted.
 
-TXC is forwarded by an ODDRX1F cell, edge-aligned with TXD and TX_CTL, and the PHY adds
-the delay.
+After a write that clears the bit:
+
+* a fragment whose list operation is taken after the owner's copy reads clear is freed at
+  the owner,
+* a frame waiting in an owner's list or in a release queue is discarded at its grant once
+  the crossbar's copy reads clear,
+* a frame granted before that is sent, or discarded at the port when its D0 arrives after
+  the port's copy reads clear. There are at most two, because a tool input holds at most
+  two reservations,
+* the frames in the transmit FIFO are sent.
+
+After a write that sets the bit:
+
+* a fragment whose operation was taken while the owner's copy read clear is still freed,
+  even when the walker reaches it after the write,
+* a discard granted before the crossbar's sample is still carried out,
+* every frame granted after that sample is sent, and a mark that stands for a freed group
+  is then served as an ordinary mark.
+
+Which frames near a write are sent therefore depends on how many of the tool's frames wait
+at each point. A test keeps that tool's frames clear of the write by more than the tool's
+largest backlog, or checks them by the tool's conservation (interface note, Counters).
+After a disable and an enable in traffic every reservation has come back, so ``tx_free``
+and the scheduler's reserved count return to their idle values, which a simulation
+assertion checks.
 
 Outer tag
 ~~~~~~~~~
@@ -637,13 +743,14 @@ Statistics
 Counters are 48 bits, kept in block RAM and updated by a read-modify-write pipeline in
 ``core_clk`` from each unit's event strobes (interface note, Counter sources). Every strobe
 steps an accumulator of its own in the cycle it is raised, so events of all units in one
-cycle are all kept, and a scan drains each accumulator into the RAM at least every 193
-cycles. A count read by the host may miss the events of the last 200 cycles (2.2 us),
-and a test reads counters only after the traffic has settled. Every unit may raise each
-strobe up to 30 times in any 193 cycles, far above its needs, except a tool's discards
-at the grant, which can come every five cycles. They have a strobe of their own that
-steps an 8-bit binary accumulator, which keeps up to 255 events between drains, and each
-drain adds them into ``TX_DISABLED_DISCARDS``. Reading a low word returns
+cycle are all kept. A scan drains one of the 204 defined counters a cycle, and a host read
+takes at most one more slot in a round, so each accumulator is drained at least every 205
+cycles. That sets the strobe bound and the events that a read may miss, both given in the
+interface note, and a test reads counters only after the traffic has settled. A tool's
+discards at the grant and the four owners' discards for that tool can come together, up
+to five in a cycle. They step an 11-bit binary accumulator of the tool instead, which
+keeps 2,047 events against at most 5 x 205 = 1,025 between drains, and each drain adds them
+into ``TX_DISABLED_DISCARDS``. Reading a low word returns
 bits 31:0 and latches bits 47:32 for the following read of the high word. Counters are
 zeroed by the sweep after a ``core_clk`` reset and are not otherwise cleared.
 
@@ -862,8 +969,9 @@ Held fragments, and released fragments waiting for their tool, occupy their sour
 pool at the owner. For every owner and source:
 
 * the cells of that source's fragments in flight to the owner, held there or waiting
-  there for their tool, plus the cells of its next first fragment, must not exceed 240. One first fragment per owner at a time
-  may exceed this on the reserve (63 cells).
+  there for their tool or its walker, plus the cells of its next first fragment, must not
+  exceed 240. One first fragment per owner at a time may exceed this on the reserve (63
+  cells).
 * the first fragment must reach the owner before the hold timeout of its context, counted
   from the first held fragment (500 us at reset).
 
@@ -889,10 +997,11 @@ Drop points
 -----------
 
 Every frame that enters a tap and does not leave a tool is counted at exactly one of
-these points, ``CONTEXT_REFUSALS`` being a part of the admission drops and not a point of
-its own. The one exception is a ``core_clk`` reset, which loses the frames inside the core
-and also clears the counters. Addresses are the low words, for slice (or tap, owner, tool)
-``k`` from 0 to 3.
+these points. ``CONTEXT_REFUSALS`` is a part of the admission drops and
+``DISABLED_DISCARDS`` a part of ``TX_DISABLED_DISCARDS``, not points of their own. The one
+exception is a ``core_clk`` reset, which loses the frames inside the core and also clears
+the counters. Addresses are the low words, for slice (or tap, owner, tool) ``k`` from 0
+to 3.
 
 =========================  ==============================================  =========================
 Where                      Condition                                       Counter, address
@@ -918,12 +1027,16 @@ parser                     the same, for lack of a context credit (a       CONTE
                            part of the line above)                         0x019A + 0x20k
 owner                      holding context expired                         HOLD_EXPIRED_FRAGMENTS,
                                                                            0x0208 + 0x20k
+owner                      tool disabled in ``CONTROL`` when the owner     DISABLED_DISCARDS,
+                           took the frame's list operation (a part of      0x021C + 0x20k
+                           the last line)
 tool port                  frames in the transmit FIFO at a tx_clk reset   TX_RESET_DISCARDS,
                                                                            0x028A + 0x20k
 tool port                  frame cut by a ``core_clk`` reset, ended with   TX_ABORTS, 0x0290 + 0x20k
                            TX_ER
-tool port, crossbar        tool disabled in ``CONTROL`` at the frame's     TX_DISABLED_DISCARDS,
-                           grant or when its D0 arrived                    0x0292 + 0x20k
+tool port, crossbar,       tool disabled in ``CONTROL`` at the frame's     TX_DISABLED_DISCARDS,
+owner                      list operation, its grant or when its D0        0x0292 + 0x20k
+                           arrived
 =========================  ==============================================  =========================
 
 Without resets and clock losses, conservation holds:
@@ -931,7 +1044,8 @@ Without resets and clock losses, conservation holds:
 * per parser, the fragments offered equal ``FRAGMENTS`` plus the four admission counters,
 * the owners' ``FRAGMENTS_IN`` add up to the parsers' ``FRAGMENTS``,
 * per owner, ``FRAGMENTS_IN`` equals ``FRAGMENTS_RELEASED`` plus ``HOLD_EXPIRED_FRAGMENTS``
-  once every context has closed.
+  plus ``DISABLED_DISCARDS`` once traffic has drained and every holding context has
+  closed.
 
 Tap accounting
 ~~~~~~~~~~~~~~
@@ -1113,11 +1227,11 @@ Configuration changes in traffic
   ones. ``TINY_THRESHOLD`` applies to the frames parsed after the write.
 * A tap disabled in ``CONTROL`` drops whole frames from the next frame on
   (``RX_FIFO_DROPS``).
-* A tool disabled in ``CONTROL`` has its frames discarded whole from the next grant on,
-  and the frames granted before the write from the next D0 that reaches its port
-  (``TX_DISABLED_DISCARDS``). After it is enabled, frames are sent again from the next grant
-  on. Frames granted as discards before the write are still discarded (Tool scheduler
-  and transmit MAC).
+* A tool disabled in ``CONTROL`` has its frames dropped whole at the owners, at the grant
+  or at its port, each frame at the first of its samples that reads clear
+  (``TX_DISABLED_DISCARDS``). After it is enabled, fragments listed and frames granted from
+  then on are sent. Which frames near the write are sent is stated under Tool scheduler
+  and transmit MAC, Disabled tool.
 * The tag registers are shadow copies. A commit makes them active with the key and map,
   and every tool applies them from the first frame whose preamble starts after they have
   crossed to its ``tx_clk``, within 2 us of ``cfg_commit``. Each frame carries one whole
