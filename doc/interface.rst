@@ -131,7 +131,7 @@ the value written, with the bits outside its fields zero.
 Address    Name             Access   Reset         Fields
 =========  ===============  =======  ============  ================================================
 0x0000     ID               RO       0x4E504231    ASCII ``NPB1``
-0x0001     VERSION          RO       0x00020001    major 31:16, minor 15:0
+0x0001     VERSION          RO       0x00020002    major 31:16, minor 15:0
 0x0002     STATUS           RO       --            0 core ready, 7:4 tap clock present,
                                                    11:8 tap link up (in-band status), 12 tx_clk
                                                    domain out of reset, 13 commit pending
@@ -251,9 +251,12 @@ n    Owner (units 8 to 11)           Meaning
 8    DUPLICATES                      fragments flagged as duplicate
 9    TINY                            fragments flagged as tiny
 10   LATE_FRAGMENTS                  fragments that hit a lingering context
-11   FRAGMENTS_RELEASED              fragments sent towards a tool
+11   FRAGMENTS_RELEASED              fragments granted to a tool, discard grants
+                                     included
 12   REASSEMBLY_CLOSES               contexts closed at the reassembly timeout
 13   RESERVE_USES                    first fragments held on the reserve
+14   DISABLED_DISCARDS               fragments freed because their tool was disabled in
+                                     ``CONTROL`` when their list operation was taken
 ===  ==============================  ===================================================
 
 ===  ==============================  ===================================================
@@ -266,36 +269,49 @@ n    Tool port (units 12 to 15)      Meaning
 4    TX_TINY_FRAMES                  frames transmitted with the tiny flag
 5    TX_RESET_DISCARDS               frames discarded by a ``tx_clk`` reset
 6    TX_GROUPS                       placeholder groups served
-7    TX_OWNER_FRAMES                 frames that came from an owner
+7    TX_OWNER_FRAMES                 frames granted from an owner
 8    TX_ABORTS                       frames ended with TX_ER by a ``core_clk`` reset
-9    TX_DISABLED_DISCARDS            frames discarded because the tool was disabled in
-                                     ``CONTROL`` at their grant or when their D0 arrived
+9    TX_DISABLED_DISCARDS            frames dropped because the tool was disabled in
+                                     ``CONTROL`` at their owner's list decision, their
+                                     grant or when their D0 arrived
 ===  ==============================  ===================================================
 
-``TX_DISABLED_DISCARDS`` counts each frame once, wherever it was discarded, and never a
-group mark. The crossbar samples the enable bit at each grant, two registers behind the
-register block. A frame granted while the bit reads clear is discarded at the grant, and
-one granted while it reads set is sent whole, unless the bit is clear when its D0 reaches
-the tool port, which then discards it whole. So after a write that clears the bit, the
-frames in the transmit FIFO are sent, and the frames granted before the sample (at most
-two, because a tool input holds at most two reservations) are sent or discarded at the
-port. After a write that sets it, a discard granted before the sample is still carried
-out, and every frame granted after the sample is sent. One tool's discards at the grant
-come at most once every five cycles (245 in 1,873 cycles in the ``flood`` test of the
-crossbar unit testbench, commit 91f2262), and are counted however fast they come. ``TX_FRAMES`` plus ``TX_DISABLED_DISCARDS`` equals the
-frames routed to the tool, once its traffic has settled.
+``TX_DISABLED_DISCARDS`` counts every frame routed to the tool and dropped because the
+tool's enable bit in ``CONTROL`` was clear, once, at whichever point dropped it: the owner
+that took its list operation, which also counts it in its own ``DISABLED_DISCARDS``, the
+crossbar grant, or the tool port when its D0 arrived. A group mark is never counted. Each
+point takes its own sample of the bit, and which point drops a frame near a write of the
+bit is stated in the specification (Tool scheduler and transmit MAC, Disabled tool).
+``TX_OWNER_FRAMES`` counts the frames granted from an owner to the tool, sent or discarded
+at the grant. Group marks are not counted, nor are frames freed at an owner, which are
+never granted. Per tool, ``TX_FRAMES`` plus ``TX_DISABLED_DISCARDS`` equals the frames
+routed to the tool once its traffic has drained.
 
 Counter sources
 ~~~~~~~~~~~~~~~
 
 Each unit reports its events to the statistics block in ``core_clk`` as a 16-bit strobe
-vector ``stat_event`` and, for counters 1 of the receive MAC and the tool port, an 11-bit
-``stat_bytes`` amount valid with ``stat_event[1]``. Every other strobe adds one. Events born
-in another clock domain are carried across by the unit that sees them. A strobe may fire in
-any cycle, but at most 30 times in any 201 cycles (once per 6.7 cycles on average), and a
-byte amount is at most 2,000 from a receive MAC and 2,004 from a tool port. Strobe 11 of a
-tool port is the exception. It carries the crossbar's discards at the grant for that tool,
-may fire in every cycle, and is added into counter 9 (``TX_DISABLED_DISCARDS``).
+vector ``stat_event`` and an 11-bit ``stat_bytes``. For counter 1 of the receive MAC and the
+tool port, ``stat_bytes`` is the byte amount, valid with ``stat_event[1]``, at most 2,000
+from a receive MAC and 2,004 from a tool port. Every other strobe adds one. Events born in
+another clock domain are carried across by the unit that sees them. A strobe may fire in
+any cycle, but at most 30 times in any 205 cycles (once per 6.8 cycles on average).
+
+Two strobes are added into counter 9 of a tool (``TX_DISABLED_DISCARDS``) besides its own
+strobe 9, which carries the port's discards:
+
+* Strobe 11 of a tool port carries the crossbar's discards at the grant for that tool and
+  may fire in every cycle. One tool's discard grants come at most once every five cycles
+  (245 in 1,873 cycles in the ``flood`` test of the crossbar unit testbench, commit
+  91f2262).
+* Strobe 14 of an owner (``DISABLED_DISCARDS``) marks a frame freed for a disabled tool,
+  and bits 1:0 of the owner's ``stat_bytes`` carry that tool in the same cycle. It counts
+  in the owner's counter 14 and in ``TX_DISABLED_DISCARDS`` of the tool it names. The
+  walker spends at least 12 cycles on a frame, 4 on the frame and 4 on each of at least two
+  cells (owner note, Walker), so the strobe fires at most 18 times in any 205 cycles.
+
+The statistics block adds the grant strobe of a tool and the owner strobes that name it,
+up to five in one cycle, so none is lost however they coincide.
 
 Internal streams
 ----------------
@@ -435,6 +451,26 @@ further grant to that owner until it has seen the ``eop``. A group mark is sent 
 single beat. The ``group_end`` bit of the streamed D0 is authoritative, because the owner
 may move the end of a group that is not yet fully granted.
 
+Owner discards
+~~~~~~~~~~~~~~
+
+Each owner frees the fragments of a disabled tool itself (specification, Owner engine,
+Discard at the list decision) and reports every frame it frees.
+
+================  =====  =====  ===========================================================
+Signal            Dir    Width  Meaning
+================  =====  =====  ===========================================================
+cfg_tool_enable   in     4      ``CONTROL`` tool enables, tool k on bit k, through two
+                                registers from the register block
+discard_valid     out    1      one cycle per frame freed for a disabled tool, in the cycle
+                                the walker hands its cells back for return
+discard_tool      out    2      tool of that frame, valid with ``discard_valid``
+================  =====  =====  ===========================================================
+
+``discard_valid`` is the owner's ``stat_event[14]``, and the top level passes
+``discard_tool`` to the statistics block in bits 1:0 of the owner's ``stat_bytes`` (Counter
+sources).
+
 Tool input
 ~~~~~~~~~~
 
@@ -526,8 +562,8 @@ one context) with a one-cycle ``rsv_request`` to that owner. The owner answers o
 bus with ``rsv_answer_valid``, ``rsv_answer_source`` (2 bits) and ``rsv_answer_granted``.
 A parser has at most one request outstanding. After a grant the parser sends the fragment
 with ``uses_reserve`` set. Otherwise it drops the fragment and counts it. The owner frees
-the reserve when that fragment is released or expires, and it never returns reserve cells
-to a pool.
+the reserve when that fragment is released, expires or is freed for a disabled tool, and
+it never returns reserve cells to a pool.
 
 Context notices
 ~~~~~~~~~~~~~~~
@@ -636,4 +672,9 @@ Tag commit and a frame at a tool port         the frame carries the old or the n
 Grant and group append in an owner            serialized in the owner, so an append
                                               either extends the group or goes to the free
                                               list after the group's last grant
+Tool enable write and a frame of that tool    the frame is dropped at the first of its
+                                              samples (owner, grant, port) that reads
+                                              clear, and sent if none does (specification,
+                                              Tool scheduler and transmit MAC, Disabled
+                                              tool)
 ============================================  ==================================================
