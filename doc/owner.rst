@@ -18,8 +18,8 @@ match      npb_owner_match.sv     descriptor queue, fingerprint and key match, c
                                   context records, intervals, timer scan, notices
 lru        npb_owner_lru.sv       reclaim order of lingering and released contexts
 lists      npb_owner_lists.sv     frame entries, release lists, marks, open groups, grants,
-                                  head refill and head prefetch bookkeeping
-release    npb_owner_release.sv   streamer, head prefetch reads, expiry walker
+                                  head refill and head prefetch bookkeeping, discards
+release    npb_owner_release.sv   streamer, head prefetch reads, chain FIFO and walker
 free       npb_owner_free.sv      free cell stack, sweep
 credit     npb_owner_credit.sv    credit return bus, first-fragment reserve
 =========  =====================  ==========================================================
@@ -30,8 +30,8 @@ credit     npb_owner_credit.sv    credit return bus, first-fragment reserve
 Ports
 -----
 
-The ports are those of the interface note (Owner input, Owner release lists, Credit returns
-and reserve, Context notices, Configuration). In addition:
+The ports are those of the interface note (Owner input, Owner release lists, Owner
+discards, Credit returns and reserve, Context notices, Configuration). In addition:
 
 ==============  =====  =====  ===============================================================
 Port            Dir    Width  Use
@@ -39,7 +39,7 @@ Port            Dir    Width  Use
 OWNER_ID        param  int    owner number, sent in the owner field of released descriptors
 ready           out    1      the sweep after reset has finished
 ol_head_words   out    180    list ``L`` at bits ``9L+8 : 9L``
-stat_event      out    16     owner counters 0 to 13 of the interface note, bits 14 and 15 zero
+stat_event      out    16     owner counters 0 to 14 of the interface note, bit 15 zero
 ==============  =====  =====  ===============================================================
 
 The owner accepts nothing while ``ready`` is low: input beats, grants and reserve requests
@@ -161,7 +161,11 @@ list fields         32 x 10..26   per list: marks ahead of the head, head frame,
                                   check)
 head prefetch       32 x 50       per list: second cell, link spare bits and flow hash of the
                                   head
-operation queue     16 x 87       list operations, three at most
+operation queue     16 x 89       list operations, three at most, each with its context write
+                                  flag
+chain FIFO          64 x 23       chain records for the walker (see Walker)
+tool enables        4 registers   copy of ``cfg_tool_enable``, sampled when an operation is
+                                  taken
 notice queue        16 x 44       context notices, each with a set of taps and a flag for
                                   a single tap
 open flags          64 registers  context in use, read by the fingerprint stage and the free
@@ -388,25 +392,30 @@ The ``group_end`` of a granted frame is set when the frame is the tail, has mark
 or its next frame starts a group. Free-list frames never set it. The streamed bit is
 therefore exactly the list's state at the grant.
 
-List operations, one at a time from a queue that holds three. Each step is computed from registers
-in one cycle and applied in the next, and an operation starts in the cycle after the last
-one ended:
+List operations run one at a time from a queue that holds three. Each step is computed
+from registers in one cycle and applied in the next, and an operation is taken in the cycle
+after the last one ended. The cycles below run from the take to the earliest take of the
+next operation, without waits:
 
 ===========  ===================================================================  ======
 Operation    Steps                                                                Cycles
 ===========  ===================================================================  ======
-mark         count one mark behind the tail, or ahead of an empty list's head     2
-hold         write the frame entry, link it behind the chain's tail               2 or 4
-enqueue      write the frame entry, link it behind the list's tail                4
-splice       write the first fragment, link it behind the chain, link the chain   6
+mark         count one mark behind the tail, or ahead of an empty list's head,    1 more
+             ahead of the operation's own steps
+hold         write the frame entry, link it behind the chain's tail               2 or 3
+enqueue      write the frame entry, link it behind the list's tail                3
+splice       write the first fragment, link it behind the chain, link the chain   4
              behind the list's tail
-append       write the frame, read the group's open flag and list, find where     6 to 11
+append       write the frame, read the group's open flag and list, find where     4 or 9
              the group's last frame lies, then link the frame behind it (at the
              tail, at the head from the head copy, or inside the list by reading
-             and rewriting the last frame's entry, about 11 cycles) or enqueue
-             it in the free list
-free chain   hand an expired chain to the walker                                  2
+             and rewriting the last frame's entry, 9 cycles) or enqueue it in
+             the free list
+free chain   push an expired chain into the walker's FIFO                         2
 ===========  ===================================================================  ======
+
+An enqueue, splice or append whose tool is disabled is a discard instead (see Discard at
+the list decision).
 
 The per-list fields and flags are written through one update port per cycle, taken in this
 order: the grant of the cycle before, refill data, an operation's action. A list's head entry
@@ -442,11 +451,11 @@ The open groups use the same scheme. Each context's open flag, list and last fra
 in two distributed RAMs, one read with the next operation's context and one with the granted
 frame's context, and written through one pending write. The engine sets, moves or clears a
 group, and the grant of a group's last frame closes it. An engine action already waits in a
-grant's cycle, and the last step of an append inside a list waits as well, so the two never
-write in the same cycle, and the grant alone selects the context of the group write. A
-grant's close is decided from two compares of the granted frame, one with the RAM's last
-frame and one with the pending write's, and the context compare picks one. Both group RAMs
-are cleared by the sweep after reset.
+grant's cycle, and the last step of an append inside a list and the last step of a discard
+wait as well, so the two never write in the same cycle, and the grant alone selects the
+context of the group write. A grant's close is decided from two compares of the granted
+frame, one with the RAM's last frame and one with the pending write's, and the context
+compare picks one. Both group RAMs are cleared by the sweep after reset.
 
 An append takes the group's list at step 1, or the free list when the group was closed at
 the take. A grant that closes the group from step 1 on is registered, and the free list is
@@ -479,14 +488,68 @@ two cycles later, before the cell's last word, and the cell is freed after its l
 read. The frame's cells are returned to its source's pool (or free the reserve) after its
 last cell.
 
-A grant of a disabled tool is a discard grant, but the owner does not see the difference.
-The grant, the list update, the group close and the mark are the same, and the streamer
-reads the frame and frees its cells as above. The crossbar source keeps the beats off its
-bus (crossbar note, Discard grants). So a discarded frame costs the owner its read time, one
-cycle per word, and its cells come back at the same time as for a sent frame, but it takes
-no time on the bus or at the tool input. Freeing a frame's cells without reading its words
-would need the frame's last cell in its entry, to splice the chain onto the free stack, and
-is not done.
+A frame that was already in a list when its tool was disabled gets a discard grant, and
+the owner does not see the difference. The grant, the list update, the group close and the
+mark are the same, and the streamer reads the frame and frees its cells as above. The
+crossbar source keeps the beats off its bus (crossbar note, Discard grants). So such a
+frame costs the owner its read time, one cycle per word, and its cells come back at the
+same time as for a sent frame, but it takes no time on the bus or at the tool input.
+Freeing a frame's cells without reading its words would need the frame's last cell in its
+entry, to splice the chain onto the free stack, and is not done. The frames of an
+operation taken while the tool is disabled never enter a list (see Discard at the list
+decision).
+
+Discard at the list decision
+----------------------------
+
+The list engine samples the enable of the operation's tool in the cycle it takes the
+operation from its queue, from the ``tool enables`` register (one register behind
+``cfg_tool_enable``). An append takes the context's tool, carried in the operation, and an
+enqueue or a splice the tool of its list. Holds, marks and free chains are not sampled.
+With the bit clear the operation is a discard, and its frames are never linked. The match
+has already written the context's state, ranges and flags, queued the notice and returned
+the credits at C7, so a discard changes only what the lists engine does:
+
+===========  ===================================================================  ======
+Operation    Steps of a discard                                                   Cycles
+===========  ===================================================================  ======
+enqueue      write the frame entry, then push the frame as a chain of one,        3
+             count a mark for a group and clear the open group of a first
+             fragment
+splice       write the first fragment's entry, link it behind the held chain,     4
+             then push the chain from its head to the first fragment, count a
+             mark for a group and clear the open group
+append       write the frame entry, then push the frame as a chain of one         3
+===========  ===================================================================  ======
+
+The cycles count as for the list operations, and an append's own mark adds one ahead. The
+frame entry is written although the frame is never linked, because the walker reads the
+frame's length and source tap from it, and the splice links the first fragment so that the
+walker follows the held chain into it. The sample is final: the frames are freed even when
+the tool is enabled again before the walker reaches them.
+
+The first step of a discard waits, writing nothing, while the walker's FIFO is full. Only
+the list engine pushes into the FIFO, one operation at a time, and the walker only takes
+from it, so room seen at the first step is still there at the discard's last step. A free
+chain waits in the same way at its single step. The last step of a discard waits in a
+grant's cycle because it may clear the open group (rule 18), and a discard with a mark also
+waits as a mark does while its list's update port is taken.
+
+An enqueue or a splice with ``tool_valid`` would have started a group in the list
+``(T, s)``. Its discard counts one group mark there instead, so the parser's placeholder
+is still answered by exactly one group or mark. The crossbar serves that mark with a
+discard grant while the tool is disabled, or as an ordinary mark once it is enabled. An
+append's own mark (a fragment with ``tool_valid`` that is not covered, into the list of its
+D0 tool) is made as before, and a free-list enqueue needs no mark.
+
+A discarded first fragment, the enqueue or splice that releases the context, clears the
+context's open group, as a first fragment without ``tool_valid`` does. The match marks that
+operation (``OP_RELEASE``), which tells it apart from the enqueue of a covered later
+fragment or of a repeated first fragment. A discarded covered later fragment or append
+leaves the open group as it was. The group therefore never names a freed frame, and a
+group listed before the disable keeps its place, so that a fragment listed after the
+enable lands behind its last frame (specification, Owner engine, Discard at the list
+decision, for what the other choices break).
 
 Timers, reclaim and expiry
 --------------------------
@@ -499,9 +562,10 @@ commit is idle or waits in C0 for want of a context, and takes four more cycles:
 the record, state and opening time, checks them again (the context may have been reopened
 since the scan) and closes the context:
 
-* holding, open for ``HOLD_TIMEOUT`` microseconds: the chain goes to the walker, which frees
-  each frame's cells and returns them to its source (``HOLD_EXPIRED_FRAGMENTS``), and the
-  opener's context credit is returned (``HOLD_EXPIRIES``);
+* holding, open for ``HOLD_TIMEOUT`` microseconds: a free chain operation pushes the chain
+  into the walker's FIFO, the walker frees each frame's cells and returns them to its
+  source (``HOLD_EXPIRED_FRAGMENTS``), and the opener's context credit is returned
+  (``HOLD_EXPIRIES``);
 * released, lingering or untracked, open for ``REASM_TIMEOUT``: close notice,
   ``REASSEMBLY_CLOSES``.
 
@@ -521,6 +585,74 @@ worth of credit, so the counters never back up. The reserve is granted to one
 requester at a time, the lowest source first; a request in the cycle the reserve is freed is
 granted. A fragment with ``uses_reserve`` returns no context credit and frees the reserve
 when its cells are freed.
+
+Walker
+------
+
+The walker frees the cells of whole chains, the held chain of an expired context or the
+frames of a discard, and returns them to their sources. Its work comes from the chain FIFO,
+a distributed RAM of 64 records, which it reads in the order the list engine wrote them,
+one chain at a time. A discard pushes its frame alone, head and tail the same, or for a
+splice the held chain from its head to the first fragment. A free chain pushes the
+context's held chain.
+
+Chain record (23 bits):
+
+=======  ==============================================================================
+Bits     Contents
+=======  ==============================================================================
+9:0      head frame
+19:10    tail frame
+20       discard, else hold expiry
+22:21    tool of a discard
+=======  ==============================================================================
+
+=====  ======  ============================================================================
+Step   Cycles  Work
+=====  ======  ============================================================================
+pop    1       take the next record, once per chain
+frame  4       read the frame entry (next frame, length, source tap) on the frame RAM
+               port, the request and three cycles to the data
+cell   4       read the cell's link on the link RAM port, wait two cycles for it, push
+               the cell onto the free stack
+=====  ======  ============================================================================
+
+Without waits a frame of ``c`` cells takes ``4 + 4c`` cycles, 12 for a 64-byte frame and 72
+for a 530-byte fragment (17 cells). With a frame's last cell the walker hands the frame's
+cells to the credit module, which returns them to the source's pool, or frees the reserve
+when the link of the first cell has ``uses_reserve`` set. The walker waits for the frame
+RAM port while the engine reads a group's last entry or a refill pick is registered, for
+the link RAM port while the streamer, a stack pop or a prefetch uses it, and for the free
+stack while a cell freed by the streamer is pending.
+
+A discard or a free chain waits only while the FIFO holds 64 records. An assertion checks
+that no record is pushed into a full FIFO. The specification (Owner engine, Discard at
+the list decision) gives what a full FIFO costs and when it can fill.
+
+Chains are never linked to one another through the frame RAM. The walker reads a frame's
+entry once, as it starts on the frame, and pushes the frame's first cell, which is also its
+frame number, onto the free stack soon after (seven cycles without waits). A link written
+into the tail entry of the chain being walked would be missed once that entry had been
+read, and once the cell was freed the write would land in the entry of a new frame.
+Linking chains in walker registers would merge an expiry chain with a discard chain, and
+the walker could not tell which counter and tool to report.
+
+Each frame leaves the owner on exactly one of three strobes:
+
+==============  ========================  ===================================================
+Strobe          Counter                   Raised
+==============  ========================  ===================================================
+stat_event[11]  FRAGMENTS_RELEASED        by the streamer at the grant of a frame, discard
+                                          grants included
+stat_event[4]   HOLD_EXPIRED_FRAGMENTS    by the walker with the cells of each frame of an
+                                          expiry chain
+stat_event[14]  DISABLED_DISCARDS         by the walker with the cells of each frame of a
+                                          discard chain, as ``discard_valid``, with the
+                                          record's tool on ``discard_tool``
+==============  ========================  ===================================================
+
+The streamer and the walker can raise their strobes in the same cycle, so they are kept
+apart. The owner's identity on these counters is in the specification (Drop points).
 
 Hazard rules
 ------------
@@ -567,8 +699,14 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          choice
 9    list operations and their commits                   operations run in commit order; C7 waits
                                                          while the operation queue holds three.
-                                                         An expiry's chain is walked only after
-                                                         the operations queued before it
+                                                         Chains are walked in the order their
+                                                         operations were taken. A free chain or
+                                                         a discard waits at its first step while
+                                                         the walker's FIFO holds 64 records, and
+                                                         room seen there holds until its push,
+                                                         because only the engine pushes
+                                                         (simulation assertion: no push into a
+                                                         full FIFO)
 10   a grant and the granted list                        answered from the list registers and
                                                          RAM copies in its own cycle and applied
                                                          in the next; the engine does not act on
@@ -621,10 +759,11 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          and check that no frame RAM read meets a
                                                          pending entry write
 18   a grant's group close and an engine group update    stall: an engine action waits in a
-                                                         grant's cycle, and so does the last step
-                                                         of an append inside a list (simulation
-                                                         assertion: no group update in a grant's
-                                                         cycle)
+                                                         grant's cycle, and so do the last step
+                                                         of an append inside a list and the last
+                                                         step of a discard, which may clear the
+                                                         group (simulation assertion: no group
+                                                         update in a grant's cycle)
 ===  ==================================================  =========================================
 
 Meeting points
@@ -646,9 +785,19 @@ Grant of a group's last frame and an append       same cycle or earlier: the fra
 Grant and a refill or prefetch of the same list   cannot meet: only loaded, prefetched heads
                                                   are offered
 Streamer, prefetch, stack and walker on the       streamer, stack pop, prefetch, walker; the
-link RAM read port                                streamer never waits, and the walker also
-                                                  waits while a prefetch holds its link read
-                                                  back
+link RAM read port                                streamer never waits, and the walker, for
+                                                  discards and expiries alike, also waits
+                                                  while a prefetch holds its link read back
+Engine, refill and walker on the frame RAM read   the engine's read of a group's last entry,
+port                                              then a refill, then the walker, which also
+                                                  waits while a refill pick is registered
+Grant and a discard's group clear                 the clear waits for a cycle without a grant
+                                                  (rule 18)
+Discard and expiry chains in the walker           walked in the order the engine pushed them,
+                                                  each frame counted on its own strobe
+Tool enable write and an operation of that tool   decided by the copy at the take; a discard
+                                                  is freed even when the tool is enabled
+                                                  before the walker reaches it
 Reserve request and reserve free                  the free counts first
 Context credits of one source in one cycle        both counted
 ================================================  ==============================================
