@@ -181,10 +181,10 @@ the same way by subtraction modulo 2^16.
 
 Sizing:
 
-* The scan drains one defined counter per cycle, 200 in turn, so each is drained every 200
+* The scan drains one defined counter per cycle, 204 in turn, so each is drained every 204
   cycles. A host counter read takes one slot. A read transaction lasts at least 64 SCLK
   periods, 3.2 us or 288 cycles at 20 MHz, so at most one slot is taken in a scan, and the
-  longest time between two drains of a counter is 201 cycles.
+  longest time between two drains of a counter is 205 cycles.
 * An event counter fires at most once per 10 cycles, so it gets at most 21 events between
   drains. The LFSR tells apart 0 to 30 events, so a counter may fire as often as once per
   6.7 cycles, sustained, without loss.
@@ -210,7 +210,7 @@ delayed by one cycle when it would read the word that stage 4 writes in the same
 because the RAM gives no defined data on that collision.
 
 The count that the host reads is the RAM word, which lacks the events still in the
-accumulators (at most 201 cycles' worth) and in the pipeline. So a read during an increment
+accumulators (at most 205 cycles' worth) and in the pipeline. So a read during an increment
 returns the value before it. Reading a low word latches bits 47:32 and the counter number
 into a snapshot. A read of that counter's high word returns the snapshot. A high word read
 of another counter reads the RAM.

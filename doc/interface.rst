@@ -307,8 +307,8 @@ strobe 9, which carries the port's discards:
 * Strobe 14 of an owner (``DISABLED_DISCARDS``) marks a frame freed for a disabled tool,
   and bits 1:0 of the owner's ``stat_bytes`` carry that tool in the same cycle. It counts
   in the owner's counter 14 and in ``TX_DISABLED_DISCARDS`` of the tool it names. The
-  walker spends at least 12 cycles on a frame, 4 on the frame and 4 on each of at least two
-  cells (owner note, Walker), so the strobe fires at most 18 times in any 205 cycles.
+  walker spends at least 10 cycles on a frame, 4 on the frame and 3 on each of at least two
+  cells (owner note, Walker), so the strobe fires at most 21 times in any 205 cycles.
 
 The statistics block adds the grant strobe of a tool and the owner strobes that name it,
 up to five in one cycle, so none is lost however they coincide.

@@ -613,17 +613,27 @@ Step   Cycles  Work
 pop    1       take the next record, once per chain
 frame  4       read the frame entry (next frame, length, source tap) on the frame RAM
                port, the request and three cycles to the data
-cell   4       read the cell's link on the link RAM port, wait two cycles for it, push
-               the cell onto the free stack
+cell   3       read the cell's link on the link RAM port and wait two cycles for it; the
+               cell then waits in a push buffer for the free stack while the next
+               link is read
 =====  ======  ============================================================================
 
-Without waits a frame of ``c`` cells takes ``4 + 4c`` cycles, 12 for a 64-byte frame and 72
-for a 530-byte fragment (17 cells). With a frame's last cell the walker hands the frame's
+Without waits a frame of ``c`` cells takes ``4 + 3c`` cycles, 10 for a 64-byte frame and 55
+for a 530-byte fragment (17 cells). A cell whose link is back moves to the push buffer only
+when the buffer is empty or pushed in that cycle, and otherwise waits for it. The first
+version pushed each cell before reading the next link, four cycles a cell, and at full
+skew with a disabled tool the chains waiting for it held up to 68 cells of a source at
+owner 0. With a frame's last cell the walker hands the frame's
 cells to the credit module, which returns them to the source's pool, or frees the reserve
 when the link of the first cell has ``uses_reserve`` set. The walker waits for the frame
 RAM port while the engine reads a group's last entry or a refill pick is registered, for
 the link RAM port while the streamer, a stack pop or a prefetch uses it, and for the free
 stack while a cell freed by the streamer is pending.
+
+The list engine's push into the FIFO is registered, because the engine decides it from its
+stall. The count and ``chain_space`` include it two cycles after the engine's last step,
+and the engine's next look at ``chain_space`` is at least that late (the take, then step 1
+of the next operation).
 
 A discard or a free chain waits only while the FIFO holds 64 records. An assertion checks
 that no record is pushed into a full FIFO. The specification (Owner engine, Discard at
@@ -631,7 +641,7 @@ the list decision) gives what a full FIFO costs and when it can fill.
 
 Chains are never linked to one another through the frame RAM. The walker reads a frame's
 entry once, as it starts on the frame, and pushes the frame's first cell, which is also its
-frame number, onto the free stack soon after (seven cycles without waits). A link written
+frame number, onto the free stack soon after (four cycles without waits). A link written
 into the tail entry of the chain being walked would be missed once that entry had been
 read, and once the cell was freed the write would land in the entry of a new frame.
 Linking chains in walker registers would merge an expiry chain with a discard chain, and

@@ -548,16 +548,17 @@ wait behind it. Fragments wait in the descriptor queue with their context credit
 once a parser has no credit left for that owner it refuses fragments at admission, so
 nothing is lost inside the owner. The FIFO fills only when chains come faster than the
 walker for a long time.
-The walker spends 4 cycles on a frame, 4 more on each of its cells and one on each chain
+The walker spends 4 cycles on a frame, 3 more on each of its cells and one on each chain
 (owner note, Walker), so:
 
 * Sixty holding contexts at the pools' limit, each source with 14 fragments of 530 bytes
-  (17 cells) and one of 64 bytes, take 56 x 72 + 4 x 12 + 60 = 4,140 cycles to walk. When
+  (17 cells) and one of 64 bytes, take 56 x 55 + 4 x 10 + 60 = 3,180 cycles to walk. When
   they expire together, discards and expiries that follow during the walk can fill the
   FIFO.
-* A fragment of ``L`` bytes alone in its chain takes ``5 + 4 ceil(L/32)`` walker cycles
-  against ``ceil(L/8) + 2`` at the owner input. Minimum fragments of a disabled tool that
-  arrive back to back therefore add about one record to the FIFO every four fragments.
+* A fragment of ``L`` bytes alone in its chain takes ``5 + 3 ceil(L/32)`` walker cycles
+  against ``ceil(L/8) + 2`` at the owner input, 11 against 10 for a 64-byte fragment.
+  Minimum fragments of a disabled tool that arrive back to back therefore add about one
+  record to the FIFO every ten fragments.
 
 While every chain holds at least 17 cells (fragments of 530 bytes or more), the FIFO
 never fills, because 64 waiting chains would hold at least 1,088 cells, more than the

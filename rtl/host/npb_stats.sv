@@ -90,7 +90,7 @@ module npb_stats (
   // strobe 14 of each owner a frame freed for a disabled tool, whose number comes in the
   // owner's byte amount. The LFSR cannot follow up to five events a cycle, so they step a
   // binary accumulator per tool, added into TX_DISABLED_DISCARDS at that counter's drain. The
-  // counter word keeps it at the last drain in bits 63:53, and 5 x 201 events between drains
+  // counter word keeps it at the last drain in bits 63:53, and 5 x 205 events between drains
   // stay below its 2,048 states.
   localparam int          GRANT_BITS     = 11;
   localparam logic [3:0]  GRANT_COUNTER  = 4'd9;
