@@ -299,7 +299,19 @@ module npb_xbar_sched #(
 
   // BUS GRANTS
   // Requester 0 of a bus is its redirect queue, requester 1 + T is tool T. The arbiter is
-  // one-hot: the lowest requester above the last one served, else the lowest.
+  // one-hot: the lowest requester above the last one served, else the lowest. A tool whose
+  // transmit FIFO holds 128 words or fewer and that has no frame on its way is served with
+  // the redirect queue ahead of the tools that still have frames to send. A tool at its line
+  // rate that loses its turn on the owner's bus to tools with full FIFOs never makes it up,
+  // and its released frames hold their cells at the owner meanwhile.
+  localparam logic [9:0] LOW_FREE = 10'd376;
+
+  logic [3:0]  tool_low;
+
+  always_ff @(posedge clk)
+    for (int t = 0; t < 4; t++)
+      tool_low[t] <= tx_free[10*t +: 10] >= LOW_FREE && con_count[2*(4 + t) +: 2] == 2'd0;
+
   logic [19:0] req;                      // 5b + r
   logic [19:0] grant;                    // one-hot per bus
   logic [7:0]  req_input;                // owner input asking for bus b
@@ -324,9 +336,11 @@ module npb_xbar_sched #(
     end
 
     for (int b = 0; b < 4; b++) begin
-      logic [4:0] high, pick;
+      logic [4:0] first, high, pick;
       logic       found;
-      high  = req[5*b +: 5] & bus_mask[5*b +: 5];
+      first = req[5*b +: 5] & {tool_low, 1'b1};
+      if (first == 5'd0) first = req[5*b +: 5];
+      high  = first & bus_mask[5*b +: 5];
       pick  = '0;
       found = 1'b0;
       for (int r = 0; r < 5; r++)
@@ -335,7 +349,7 @@ module npb_xbar_sched #(
           found   = 1'b1;
         end
       for (int r = 0; r < 5; r++)
-        if (!found && req[5*b + r]) begin
+        if (!found && first[r]) begin
           pick[r] = 1'b1;
           found   = 1'b1;
         end
