@@ -43,11 +43,29 @@ RELEASE_LATENCY_NS = 2000
 # backlog and the release latency after the model's emission time.
 TOOL_SWITCH_BEFORE_NS = TOOL_BACKLOG_LIMIT * TOOL_BYTE_NS + RELEASE_LATENCY_NS + 10000
 TOOL_SWITCH_AFTER_NS = 3000
+# An owner frame meets the enable bit earlier, when the owner takes its list operation. The
+# parser forwards a 2,000-byte frame in 2.8 us, and the owner's sink port may carry a frame of
+# each other slice ahead of it (8.4 us), so the take is at most 15 us after the frame's end.
+OWNER_TAKE_NS = 15000
 TAP_SWITCH_NS = 1000                # tap enable bit against the start of a frame
 # A tool grants at most what it sends plus its transmit FIFO and two 2,000-byte frames
 # in flight (two grants of 250 words fit the 504 words it offers).
 GRANT_AHEAD_BYTES = 4096 + 2 * 2000
 QUEUE_ENTRY_MAX_WORDS = 251
+
+# WALKER
+# The walker frees a frame in 4 core_clk cycles per cell and 4 more per frame, and returns
+# the frame's cells after its last one. A discarded group of five 530-byte fragments (85
+# cells) takes 360 cycles, 4.0 us, and a 2,000-byte frame (63 cells) 268 cycles, 3.0 us.
+# Chain records are walked in the order they are pushed, discards and expiries alike, so a
+# frame's cells are back when every record ahead of its own and the frames ahead of it in
+# its chain are walked. A record is pushed at most the release latency after the frame that
+# decides it ends on its tap, and a credit message follows the free within 0.5 us.
+CORE_CYCLE_NS = 1000 / 90
+WALK_CELL_CYCLES = 4
+WALK_FRAME_CYCLES = 4
+WALK_RETURN_NS = 500
+WALKER_RECORDS = 64
 
 # OUTER TAG
 TAG_BYTES = 4
@@ -127,6 +145,8 @@ class Output:
     stalled: bool = False
     sent: bytes = b""               # as sent on the tool's wire, outer tag included
     tap: int = -1
+    freed: bool = False             # freed at its owner for a disabled tool
+    listed: object = True           # taken into a list, False when freed, None when either
 
     def __post_init__(self):
         if not self.sent:
@@ -156,6 +176,16 @@ class Fragment:
     lossy: bool = False
     reserve: bool = False           # admitted on the owner's reserve
     queue_full: bool = False        # tool known, but no word for the placeholder
+    placeholder: str = ""           # "sure" or "maybe" when the parser wrote one
+
+
+@dataclass
+class Walk:
+    owner: int
+    entry: float                    # latest push into the walker's FIFO
+    kind: str                       # discard or expiry
+    tool: int
+    frames: list                    # (key, source, arrival, cells, reserve) in chain order
 
 
 @dataclass
@@ -183,6 +213,8 @@ class Context:
     last_tap: int = -1
     slot: int = 0                   # context number at the owner
     slot_sure: bool = True
+    group_tail: Output = None       # frame that the next append surely follows
+    freed: int = 0                  # frames freed at the owner for a disabled tool
 
     def close_window(self, hold_ns, reasm_ns):
         if self.state == "holding":
@@ -243,6 +275,7 @@ class Result:
     notes: list
     tag_lines: list = field(default_factory=list)   # (tool, from ns, to ns, old, new)
     tag_changes: list = field(default_factory=list)
+    discarded: list = field(default_factory=list)    # routed to a tool and never sent
 
     def as_sent(self, tool, tap, data, time):
         """A frame emitted at time for tool, as the model would expect it on the wire."""
@@ -291,7 +324,7 @@ class Broker:
         self.max_pool_cells = 0
         self.max_holding = defaultdict(int)         # (tap, owner) and (None, owner)
         self.reclaimed = []                         # (time, state of the victim, key)
-        self.tool_enable = 0xF
+        self.tool_enables = []                      # (earliest, latest, tool bits) per write
         self.tool_switches = []                     # (earliest, latest, tools that change)
         self.tool_control = False                   # a CONTROL write touched the tool bits
         self.tap_enables = [(-1.0, -1.0, 0xF)]      # (earliest, latest, tap bits) per write
@@ -308,6 +341,9 @@ class Broker:
         self.unfragmented_offered = defaultdict(int)
         self.tag_changes = []
         self.parse_commits = set()                  # COMMIT writes that change key or map
+        self.walks = []                             # chain records for the owners' walkers
+        self.answers = []                           # (owner, tool, tap, answer) per placeholder
+        self.walk_done = {}                         # frame key -> its cells back at the pool
 
     # TAP TIMING
 
@@ -389,8 +425,6 @@ class Broker:
             self.reasm_ns = regs.clamp(value, regs.REASM_RANGE_US) * NS_PER_US
         elif address == regs.TINY_THRESHOLD:
             self.config.tiny_threshold = value & 0x7FF
-        elif address == regs.CONTROL:
-            self.tool_enable = (value >> regs.TOOL_ENABLE_SHIFT) & 0xF
 
     def read_register(self, address):
         """Value a read of a configuration register returns after the writes applied so far."""
@@ -419,7 +453,6 @@ class Broker:
         self.shadow_map = regs.map_words(self.config.tool_map)
         self.hold_ns = regs.HOLD_DEFAULT_US * NS_PER_US
         self.reasm_ns = regs.REASM_DEFAULT_US * NS_PER_US
-        self.tool_enable = regs.CONTROL_DEFAULT >> regs.TOOL_ENABLE_SHIFT
 
     def _allow_aborts(self, reset):
         # A frame still on the wire at a core reset ends with TX_ER, and the tool port
@@ -601,8 +634,25 @@ class Broker:
 
     # OUTPUTS AND CHAINS
 
+    def _tool_enabled(self, tool, time, late_ns):
+        """The tool's enable bit at a sample taken from time to time + late_ns, or None when
+        a write that changes the bit may take effect in that span."""
+        enabled = True
+        for earliest, latest, bits in self.tool_enables:
+            bit = bool(bits >> tool & 1)
+            if latest + TOOL_SWITCH_AFTER_NS < time:
+                enabled = bit
+            elif earliest - late_ns <= time and bit != enabled:
+                return None
+        return enabled
+
+    def _near_switch(self, tool):
+        if not self.scenario.switch_bounds:
+            raise Ambiguous("frame for tool %d near a change of its enable bit" % tool)
+
     def _emit(self, tool, data, time, optional, tap, flags=(False, False, False),
-              from_owner=False):
+              owner=None, lossy=False):
+        from_owner = owner is not None
         # frames that wait out a tx_clk reset in a queue or an owner list are sent after it
         windowed = self._in_window("tx", time) and not self._stalled(time)
         output = Output(tool, bytes(data), time, optional or windowed
@@ -610,30 +660,59 @@ class Broker:
                         from_owner=from_owner, tap=tap)
         output.stalled = self._stalled(time)
         self.serial += 1
-        for earliest, latest, tools in self.tool_switches:
-            if tools >> tool & 1 and (earliest - TOOL_SWITCH_BEFORE_NS <= time
-                                      <= latest + TOOL_SWITCH_AFTER_NS):
-                raise Ambiguous("frame for tool %d near a change of its enable bit" % tool)
-        output.sent = self._tagged(tool, tap, data, time)
+        reset_optional = output.optional
         certain = not output.optional
-        if not self.tool_enable >> tool & 1:
-            # the crossbar discards the frame at its grant, or the tool port drops it
+
+        # OWNER SAMPLE
+        # The owner takes the list operation with the bit set (listed), clear (freed at the
+        # owner), or near a write that changes it (either).
+        listed = True
+        if from_owner:
+            listed = self._tool_enabled(tool, time, OWNER_TAKE_NS)
+            if listed is None:
+                self._near_switch(tool)
+            if listed is False:
+                output.discarded = output.freed = True
+                output.listed = False
+                self.discarded.append(output)
+                self.counters.add("owner", owner, "DISABLED_DISCARDS", certain=not lossy)
+                self.counters.add("tool", tool, "TX_DISABLED_DISCARDS", certain=certain)
+                return output
+            sure = listed is True
+            self.counters.add("owner", owner, "FRAGMENTS_RELEASED", certain=not lossy and sure)
+            self.counters.add("tool", tool, "TX_OWNER_FRAMES", certain=certain and sure)
+            if not sure:
+                self.counters.add("owner", owner, "DISABLED_DISCARDS", certain=False)
+
+        # GRANT SAMPLE
+        # A frame held by a tx_clk reset is granted after it. A frame granted with the bit
+        # clear is discarded at the grant, or at the tool port when it was granted just
+        # before the write.
+        grant = self._effective(time) if output.stalled else time
+        sent = self._tool_enabled(tool, grant, TOOL_SWITCH_BEFORE_NS)
+        if sent is None:
+            self._near_switch(tool)
+        if sent is False:
+            # freed at the owner or discarded at the grant, never sent
             output.discarded = True
             self.discarded.append(output)
             self.counters.add("tool", tool, "TX_DISABLED_DISCARDS", certain=certain)
-            if from_owner:
-                self.counters.add("tool", tool, "TX_OWNER_FRAMES", certain=certain)
             return output
+        sure = sent is True and listed is True
+        if not sure:
+            output.optional = True
+            self.counters.add("tool", tool, "TX_DISABLED_DISCARDS", certain=False)
+        output.listed = listed
+        certain = certain and sure
+        output.sent = self._tagged(tool, tap, data, time)
         self.outputs.append(output)
         self.counters.add("tool", tool, "TX_FRAMES", certain=certain)
         self.counters.add("tool", tool, "TX_BYTES", len(output.sent), certain=certain)
-        if from_owner:
-            self.counters.add("tool", tool, "TX_OWNER_FRAMES", certain=certain)
         for name, flag in zip(("TX_OVERLAP_FRAMES", "TX_DUPLICATE_FRAMES", "TX_TINY_FRAMES"),
                               flags):
             if flag:
                 self.counters.add("tool", tool, name, certain=certain)
-        if output.optional and (self._in_window("tx", time) or self._in_window("core", time)):
+        if reset_optional and (self._in_window("tx", time) or self._in_window("core", time)):
             self.counters.add("tool", tool, "TX_RESET_DISCARDS", certain=False)
             self.counters.add("tool", tool, "TX_ABORTS", certain=False)
         return output
@@ -668,12 +747,14 @@ class Broker:
             self.counters.add("owner", owner, "HOLD_EXPIRED_FRAGMENTS", len(context.held),
                               certain=certain)
             self.holding[(context.opener, owner)] -= 1
+            expires = context.close_window(self.hold_ns, self.reasm_ns)[1]
             for fragment in context.held:
                 self.held_cells[(fragment.arrival.tap, owner)] -= frame_cells(
                     len(fragment.arrival.data))
-                self.pool_spans.append((fragment.arrival.tap, owner, fragment.arrival.end,
-                                        context.close_window(self.hold_ns, self.reasm_ns)[1],
-                                        frame_cells(len(fragment.arrival.data))))
+            if context.held:
+                self.walks.append(Walk(owner, expires, "expiry", -1, [
+                    (id(f), f.arrival.tap, f.arrival.end, frame_cells(len(f.arrival.data)),
+                     f.reserve) for f in context.held]))
         else:
             self.counters.add("owner", owner, "REASSEMBLY_CLOSES", certain=certain)
         self._forget(context, time)
@@ -760,6 +841,7 @@ class Broker:
                 self.tap_enables.append((start, latest, access.value & regs.TAP_ENABLE_MASK))
                 self.tool_control = True
                 new = (access.value >> regs.TOOL_ENABLE_SHIFT) & 0xF
+                self.tool_enables.append((start, latest, new))
                 if new != enable:
                     self.tool_switches.append((start, latest, new ^ enable))
                 enable = new
@@ -930,7 +1012,7 @@ class Broker:
             fragment.covered = False
             self.counters.add("parser", tap, "UNCOVERED_FRAGMENTS", certain=False)
             self.counters.add("parser", tap, "PLACEHOLDERS", certain=False)
-            self.counters.add("tool", fragment.tool, "TX_GROUPS", certain=False)
+            fragment.placeholder = "maybe"
         elif fragment.tool >= 0 and not self._queue_entry(tap, fragment.tool, 1, arrival.end):
             # sent without a placeholder, so its datagram leaves the flow order rules
             fragment.queue_full = True
@@ -938,7 +1020,7 @@ class Broker:
             self.counters.add("parser", tap, "UNCOVERED_FRAGMENTS", certain=certain)
         elif fragment.tool >= 0:
             self.counters.add("parser", tap, "PLACEHOLDERS", certain=certain)
-            self.counters.add("tool", fragment.tool, "TX_GROUPS", certain=certain)
+            fragment.placeholder = "sure"
         self.counters.add("parser", tap, "FRAGMENTS", certain=certain)
         cells = frame_cells(len(arrival.data))
         if parsed.first and not lossy and (
@@ -1059,6 +1141,8 @@ class Broker:
                 fragment.covered = not fragment.queue_full
                 self._release_one(context, fragment, now)
         elif context.state == "holding":
+            # the owner answers the placeholder with a mark and holds the fragment
+            self._answer(fragment, "mark")
             context.held.append(fragment)
             self.held_cells[(tap, owner)] += frame_cells(len(arrival.data))
             self.max_held_cells = max(self.max_held_cells, self.held_cells[(tap, owner)])
@@ -1090,6 +1174,11 @@ class Broker:
                 self._flow_chain(context.flow, first.arrival.tap, context.tool, fragment.output)
         self._send(context, first, now)
         self._flow_chain(context.flow, first.arrival.tap, context.tool, first.output)
+        self._answer(first, self._group_answer(first.output))
+        # A discarded release clears the open group, so the datagram's next append goes to
+        # the free list. Listed, the group or the free list ends with the first fragment.
+        context.group_tail = None if first.output.freed else first.output
+        self._walk_freed(context, [f.output for f in context.held] + [first.output], now)
         for tap in taps:
             if tap == first.arrival.tap:
                 continue
@@ -1104,14 +1193,64 @@ class Broker:
 
     def _release_one(self, context, fragment, now):
         self._send(context, fragment, now)
+        output = fragment.output
         if fragment.covered:
-            self._flow_chain(context.flow, fragment.arrival.tap, context.tool, fragment.output)
+            # a group of one frame, or a mark in its place when the frame is freed, and a
+            # freed frame leaves the open group as it was
+            self._flow_chain(context.flow, fragment.arrival.tap, context.tool, output)
+            self._answer(fragment, self._group_answer(output))
+            if not output.freed:
+                context.group_tail = output
+        else:
+            # An append lands behind the open group's last frame, or in the free list after
+            # it once that frame is granted. The datagram chain of the tap already orders
+            # frames of one tap, and the link to a frame of another tap is made where a
+            # discard could have moved the open group.
+            self._answer(fragment, "mark")
+            tail = context.group_tail
+            if (tail is not None and not output.freed and not context.uncertain
+                    and context.freed and tail.tap != output.tap):
+                name = ("open", context.instance, output.serial)
+                self._chain(name, tail)
+                self._chain(name, output)
+            if not output.freed:
+                context.group_tail = output
+        self._walk_freed(context, [output], now)
+
+    @staticmethod
+    def _group_answer(output):
+        if output.listed is None:
+            return "either"
+        return "mark" if output.freed else "group"
+
+    def _answer(self, fragment, answer):
+        """The owner answers a placeholder with exactly one group or group mark in the list
+        of the fragment's tool and tap, which the tool port counts as a group served."""
+        if not fragment.placeholder:
+            return
+        certain = fragment.placeholder == "sure" and not fragment.lossy
+        if fragment.placeholder == "maybe":
+            answer = "either"
+        self.counters.add("tool", fragment.tool, "TX_GROUPS", certain=certain)
+        self.answers.append((fragment.parsed.owner, fragment.tool, fragment.arrival.tap,
+                             answer))
+
+    def _walk_freed(self, context, outputs, now):
+        """One chain record for the frames that a list operation freed."""
+        freed = [o for o in outputs if o.freed]
+        if not freed:
+            return
+        context.freed += len(freed)
+        self.walks.append(Walk(context.owner, now + RELEASE_LATENCY_NS, "discard",
+                               context.tool, [(id(o), o.source, o.arrival,
+                                               frame_cells(len(o.data)), o.reserve)
+                                              for o in freed]))
 
     def _send(self, context, fragment, now):
         lossy = fragment.lossy or context.uncertain
-        self.counters.add("owner", context.owner, "FRAGMENTS_RELEASED", certain=not lossy)
         fragment.output = self._emit(context.tool, fragment.arrival.data, now, lossy,
-                                     fragment.arrival.tap, fragment.flags, from_owner=True)
+                                     fragment.arrival.tap, fragment.flags,
+                                     owner=context.owner, lossy=lossy)
         fragment.output.source = fragment.arrival.tap
         fragment.output.owner = context.owner
         fragment.output.arrival = fragment.arrival.end
@@ -1249,6 +1388,16 @@ class Broker:
             if worst > TOOL_BACKLOG_LIMIT and not (self.scenario.lossy or overloaded):
                 raise Ambiguous("tool %d backlog reaches %d bytes" % (tool, worst))
             self.notes.append("tool %d worst backlog %d bytes" % (tool, worst))
+        for output in self.outputs:
+            # a frame held by a tx_clk reset meets the tool's enable bit while it drains
+            if (output.stalled and not output.optional and self._tool_enabled(
+                    output.tool, self._effective(output.time),
+                    output.departs - self._effective(output.time) + TOOL_SWITCH_BEFORE_NS)
+                    is None):
+                raise Ambiguous("frame for tool %d held by a reset near a change of its "
+                                "enable bit" % output.tool)
+        self._walk()
+        self._discard_spans()
         # every admitted fragment must find room in its source's pool at its owner
         spans = defaultdict(list)
         for source, owner, start, end, cells in self.pool_spans:
@@ -1281,6 +1430,41 @@ class Broker:
         self.max_pool_cells = worst
         self.notes.append("largest pool use %d cells" % worst)
 
+    def _walk(self):
+        """When each owner's walker has freed every frame of its chain records."""
+        for owner in range(4):
+            records = sorted((w for w in self.walks if w.owner == owner),
+                             key=lambda w: w.entry)
+            clock, finished = -1e18, []
+            for record in records:
+                waiting = sum(1 for done in finished if done > record.entry)
+                if waiting >= WALKER_RECORDS:
+                    raise Ambiguous("walker FIFO of owner %d full" % owner)
+                clock = max(clock, record.entry)
+                for key, source, arrival, cells, reserve in record.frames:
+                    clock += (WALK_CELL_CYCLES * cells + WALK_FRAME_CYCLES) * CORE_CYCLE_NS
+                    self.walk_done[key] = clock
+                    if not reserve:
+                        self.pool_spans.append((source, owner, arrival,
+                                                clock + WALK_RETURN_NS, cells))
+                finished.append(clock)
+        for output in self.discarded:
+            if output.freed:
+                output.departs = self.walk_done[id(output)]
+
+    def _discard_spans(self):
+        """Cells of owner frames discarded at their grant, read out at a word a cycle."""
+        clocks = defaultdict(lambda: -1e18)
+        for output in sorted((o for o in self.discarded if o.from_owner and not o.freed),
+                             key=lambda o: (self._effective(o.time), o.serial)):
+            start = max(clocks[output.owner], self._effective(output.time))
+            clocks[output.owner] = start + (len(output.data) + 7) // 8 * CORE_CYCLE_NS
+            output.departs = clocks[output.owner]
+            if not output.reserve:
+                self.pool_spans.append((output.source, output.owner, output.arrival,
+                                        output.departs + RELEASE_LATENCY_NS,
+                                        frame_cells(len(output.data))))
+
     # RESULT
 
     def _result(self, end):
@@ -1303,12 +1487,19 @@ class Broker:
         for tap in range(4):
             self.counters.unchecked("rx", tap, "RX_LINK_DOWNS")
         counters = {key: tuple(value) for key, value in self.counters.values.items()}
+        placed = [sum(counters[("parser", tap, "PLACEHOLDERS")][k] for tap in range(4))
+                  for k in (0, 1)]
+        served = [sum(counters[("tool", tool, "TX_GROUPS")][k] for tool in range(4))
+                  for k in (0, 1)]
+        if placed != served:
+            raise RuntimeError("placeholders %s answered by %s groups and marks"
+                               % (placed, served))
         if not self.tool_control:
             # scenarios that never write CONTROL keep their expected files unchanged
             for tool in range(4):
                 del counters[("tool", tool, "TX_DISABLED_DISCARDS")]
         return Result(ordered, counters, sums, chains, self.aborts_allowed, end, self.notes,
-                      self._tag_lines(), self.tag_changes)
+                      self._tag_lines(), self.tag_changes, self.discarded)
 
     def _order(self, chains):
         successors = defaultdict(set)
@@ -1341,6 +1532,14 @@ class Broker:
                 return True
         return False
 
+    @staticmethod
+    def _owner_identity(owner):
+        address = regs.counter_address
+        return (0, [(1, address("owner", owner, "FRAGMENTS_IN")),
+                    (-1, address("owner", owner, "FRAGMENTS_RELEASED")),
+                    (-1, address("owner", owner, "HOLD_EXPIRED_FRAGMENTS")),
+                    (-1, address("owner", owner, "DISABLED_DISCARDS"))])
+
     def _sums(self):
         address = regs.counter_address
         sums = []
@@ -1361,13 +1560,16 @@ class Broker:
                         "RX_FRAMES", "RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS",
                         "RX_FIFO_DROPS", "RX_ERRORS", "RX_CUT_FRAMES")]))
         if self.tool_control and not (self.scenario.lossy or self.windows):
-            # every frame that reaches a tool port is either sent or dropped as disabled
+            # every frame that reaches a tool port is either sent or discarded as disabled,
+            # and every fragment at an owner is released, expired or freed as disabled
             routed = defaultdict(int)
             for output in self.outputs + self.discarded:
                 routed[output.tool] += 1
             for tool in range(4):
                 sums.append((routed[tool], [(1, address("tool", tool, "TX_FRAMES")),
                                             (1, address("tool", tool, "TX_DISABLED_DISCARDS"))]))
+            for owner in range(4):
+                sums.append(self._owner_identity(owner))
         if self.overload_windows and not (self.scenario.lossy or self.windows
                                           or self.tool_control):
             # every unfragmented frame is queued or dropped, every fragment whose tool the
@@ -1405,22 +1607,31 @@ class Broker:
         terms += [(-1, address("parser", p, "FRAGMENTS")) for p in range(4)]
         sums.append((0, terms))
         for owner in range(4):
-            sums.append((0, [(1, address("owner", owner, "FRAGMENTS_IN")),
-                             (-1, address("owner", owner, "FRAGMENTS_RELEASED")),
-                             (-1, address("owner", owner, "HOLD_EXPIRED_FRAGMENTS"))]))
+            sums.append(self._owner_identity(owner))
         terms = [(1, address("tool", t, "TX_OWNER_FRAMES")) for t in range(4)]
         terms += [(-1, address("owner", o, "FRAGMENTS_RELEASED")) for o in range(4)]
         if not any(kind in ("tx", "core") for kind, *_ in self.windows):
             sums.append((0, terms))
-            for tool in range(4):
-                if tool in unsure:
+            # Owner discards are counted per owner, not per tool, so the tools that are ever
+            # disabled share one sum with them.
+            switched = {tool for tool in range(4) for _, _, bits in self.tool_enables
+                        if not bits >> tool & 1}
+            groups = [[tool] for tool in range(4) if tool not in switched]
+            if switched:
+                groups.append(sorted(switched))
+            for tools in groups:
+                if unsure & set(tools):
                     # an optional unfragmented frame may or may not be sent
                     continue
-                terms = [(1, address("tool", tool, "TX_FRAMES")),
-                         (-1, address("tool", tool, "TX_OWNER_FRAMES"))]
-                if self.tool_control:
-                    terms.append((1, address("tool", tool, "TX_DISABLED_DISCARDS")))
-                sums.append((unfragmented[tool], terms))
+                terms = []
+                for tool in tools:
+                    terms += [(1, address("tool", tool, "TX_FRAMES")),
+                              (-1, address("tool", tool, "TX_OWNER_FRAMES"))]
+                    if self.tool_control:
+                        terms.append((1, address("tool", tool, "TX_DISABLED_DISCARDS")))
+                if set(tools) == switched:
+                    terms += [(-1, address("owner", o, "DISABLED_DISCARDS")) for o in range(4)]
+                sums.append((sum(unfragmented[tool] for tool in tools), terms))
         terms = [(1, address("parser", p, "PLACEHOLDERS")) for p in range(4)]
         terms += [(-1, address("tool", t, "TX_GROUPS")) for t in range(4)]
         sums.append((0, terms))

@@ -875,67 +875,35 @@ def tool_disable(long):
 
 
 # TOOL ENABLE IN TRAFFIC
-# The model does not decide frames that meet a change of their tool's enable bit. These
-# scenarios are run through it with the tool enabled throughout, and the writes are added to
-# the stimulus afterwards. Every frame of the tool that the model emits near a write becomes
-# optional, and its counts are tied to the frames routed to the tool by an S line,
-# TX_FRAMES plus TX_DISABLED_DISCARDS. Frames emitted while the bit is surely clear must be
-# discarded and those after the enable are exact.
+# A frame meets its tool's enable bit when the owner takes its list operation (owner frames)
+# and at its grant. Where either sample may fall on both sides of a write, the model makes
+# the frame optional and its counters bounds, and ties them to the frames routed to the tool
+# by per-tool conservation and to the owner's fragments by the owner identity.
 
-def _switch_window(write_time):
-    return (write_time - broker.TOOL_SWITCH_BEFORE_NS,
-            write_time + broker.SPI_MAX_NS + broker.TOOL_SWITCH_AFTER_NS)
+def _switch_writes(b, tool, off, on):
+    control_off = regs.CONTROL_DEFAULT & ~(1 << (regs.TOOL_ENABLE_SHIFT + tool))
+    b.write(regs.CONTROL, control_off, off)
+    b.scenario.check(off + 15 * US, regs.CONTROL, control_off)
+    b.write(regs.CONTROL, regs.CONTROL_DEFAULT, on)
+    b.scenario.check(on + 15 * US, regs.CONTROL, regs.CONTROL_DEFAULT)
+    b.scenario.switch_bounds = True
 
 
-def _apply_stall_discards(scenario, result):
-    """Frames of the tool held through the tx_clk reset meet the enable bit after it, when it
-    is clear, so each of them is discarded and none is sent."""
+def _note_switch(scenario, result):
+    tool, _, _ = scenario.switch
+    routed = [o for o in result.outputs + result.discarded if o.tool == tool]
+    near = sum(o.optional for o in result.outputs if o.tool == tool)
+    sent = sum(not o.optional for o in result.outputs if o.tool == tool)
+    scenario.notes.append("tool %d: %d frames routed, %d sent surely, %d surely discarded, "
+                          "%d near a write" % (tool, len(routed), sent,
+                                               len(routed) - sent - near, near))
+
+
+def _note_stall_discards(scenario, result):
     tool = scenario.stall_discards
-    held = [o for o in result.outputs if o.tool == tool and o.stalled]
-    result.outputs[:] = [o for o in result.outputs if not (o.tool == tool and o.stalled)]
-    low, high = result.counters[("tool", tool, "TX_FRAMES")]
-    result.counters[("tool", tool, "TX_FRAMES")] = (low - len(held), high - len(held))
-    size = sum(len(o.sent) for o in held)
-    low, high = result.counters[("tool", tool, "TX_BYTES")]
-    result.counters[("tool", tool, "TX_BYTES")] = (low - size, high - size)
-    result.counters[("tool", tool, "TX_DISABLED_DISCARDS")] = (len(held), len(held))
+    held = [o for o in result.discarded if o.tool == tool and o.stalled]
     scenario.notes.append("tool %d: %d frames held through the reset, all discarded"
                           % (tool, len(held)))
-
-
-def _apply_switches(scenario, result):
-    tool, off, on = scenario.switch
-    control_off = regs.CONTROL_DEFAULT & ~(1 << (regs.TOOL_ENABLE_SHIFT + tool))
-    scenario.write(off, regs.CONTROL, control_off)
-    scenario.check(off + 15 * US, regs.CONTROL, control_off)
-    scenario.write(on, regs.CONTROL, regs.CONTROL_DEFAULT)
-    scenario.check(on + 15 * US, regs.CONTROL, regs.CONTROL_DEFAULT)
-    scenario.accesses.sort(key=lambda access: access.time)
-    off_window, on_window = _switch_window(off), _switch_window(on)
-    routed = [o for o in result.outputs if o.tool == tool]
-    sent = near = discarded = 0
-    sent_bytes = near_bytes = 0
-    for output in routed:
-        if off_window[0] <= output.time <= off_window[1] or on_window[0] <= output.time <= on_window[1]:
-            output.optional = True
-            near += 1
-            near_bytes += len(output.sent)
-        elif off_window[1] < output.time < on_window[0]:
-            output.optional = True
-            discarded += 1
-        else:
-            sent += 1
-            sent_bytes += len(output.sent)
-    for name in ("TX_FRAMES", "TX_BYTES", "TX_DISABLED_DISCARDS"):
-        result.counters.pop(("tool", tool, name), None)
-    result.counters[("tool", tool, "TX_FRAMES")] = (sent, sent + near)
-    result.counters[("tool", tool, "TX_BYTES")] = (sent_bytes, sent_bytes + near_bytes)
-    result.counters[("tool", tool, "TX_DISABLED_DISCARDS")] = (discarded, discarded + near)
-    result.sums.append((len(routed), [(1, regs.counter_address("tool", tool, "TX_FRAMES")),
-                                      (1, regs.counter_address("tool", tool,
-                                                               "TX_DISABLED_DISCARDS"))]))
-    scenario.notes.append("tool %d: %d frames routed, %d sent surely, %d surely discarded, "
-                          "%d near a write" % (tool, len(routed), sent, discarded, near))
 
 
 def _tool_burst(b, tool, at, frames_per_tap, size, owner):
@@ -983,6 +951,7 @@ def tool_switch_traffic(long):
                    time + tap * 900)
         turn += 1
         time += 30 * US
+    _switch_writes(b, tool, off, on)
     scenario = b.finish()
     scenario.switch = (tool, off, on)
     return scenario
@@ -1250,7 +1219,7 @@ def key_reset(long):
         "fingerprints. Every",
         "counter after the reset is exact, so a key back at its reset value fails them. "
         "FRAG_KEY0 reads",
-        "as zero and VERSION as release 2.1 after the reset.",
+        "as zero and VERSION as the release after the reset.",
     ]
     blocks = (reset_time - start - 40 * US) // (100 * US)
     for block in range(max(blocks, 1)):
@@ -1418,9 +1387,9 @@ def generate(function, long, out):
     _apply_floors(scenario, result)
     _check_unique(result)
     if getattr(scenario, "switch", None):
-        _apply_switches(scenario, result)
+        _note_switch(scenario, result)
     if getattr(scenario, "stall_discards", None) is not None:
-        _apply_stall_discards(scenario, result)
+        _note_stall_discards(scenario, result)
     folder = os.path.join(out, scenario.name)
     os.makedirs(folder, exist_ok=True)
     write_stimulus(scenario, os.path.join(folder, "stimulus.txt"), GENERATOR)

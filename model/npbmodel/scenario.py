@@ -46,6 +46,7 @@ class Scenario:
     lossy: list = field(default_factory=list)     # (owner, start ns, end ns)
     notes: list = field(default_factory=list)     # comment lines under the title
     overloads: list = field(default_factory=list) # (tool, start ns, end ns)
+    switch_bounds: bool = False     # frames near a tool enable change give counter bounds
 
     def frame(self, tap, time, data, label=""):
         self.frames.append(TapFrame(tap, int(time), bytes(data), label))

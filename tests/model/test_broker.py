@@ -348,9 +348,11 @@ def test_disabled_tool_discards_and_counts():
     assert count(result, "tool", tool, "TX_DISABLED_DISCARDS") == 6
     assert count(result, "tool", tool, "TX_FRAMES") == 0
     assert count(result, "tool", tool, "TX_BYTES") == 0
-    assert count(result, "tool", tool, "TX_OWNER_FRAMES") == 3
+    # the owner frees the datagram's fragments, and none of them is granted
+    assert count(result, "tool", tool, "TX_OWNER_FRAMES") == 0
     assert count(result, "tool", tool, "TX_GROUPS") == 1
-    assert count(result, "owner", 1, "FRAGMENTS_RELEASED") == 3
+    assert count(result, "owner", 1, "FRAGMENTS_RELEASED") == 0
+    assert count(result, "owner", 1, "DISABLED_DISCARDS") == 3
     assert count(result, "tool", other, "TX_FRAMES") == 1
     assert count(result, "tool", other, "TX_DISABLED_DISCARDS") == 0
     assert (6, [(1, regs.counter_address("tool", tool, "TX_FRAMES")),

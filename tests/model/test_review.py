@@ -105,7 +105,8 @@ def test_context_credits_bound_the_holding_contexts():
         assert (offered[tap], terms) in result.sums
     assert (0, [(1, address("owner", 0, "FRAGMENTS_IN")),
                 (-1, address("owner", 0, "FRAGMENTS_RELEASED")),
-                (-1, address("owner", 0, "HOLD_EXPIRED_FRAGMENTS"))]) in result.sums
+                (-1, address("owner", 0, "HOLD_EXPIRED_FRAGMENTS")),
+                (-1, address("owner", 0, "DISABLED_DISCARDS"))]) in result.sums
     assert (0, [(1, address("tool", t, "TX_OWNER_FRAMES")) for t in range(4)]
             + [(-1, address("owner", o, "FRAGMENTS_RELEASED")) for o in range(4)]) in result.sums
 
@@ -306,7 +307,8 @@ def test_colliding_fragments_at_full_skew_stay_conserved(long):
         assert low == 0 and high == per_tap
     assert (0, [(1, address("owner", 0, "FRAGMENTS_IN")),
                 (-1, address("owner", 0, "FRAGMENTS_RELEASED")),
-                (-1, address("owner", 0, "HOLD_EXPIRED_FRAGMENTS"))]) in result.sums
+                (-1, address("owner", 0, "HOLD_EXPIRED_FRAGMENTS")),
+                (-1, address("owner", 0, "DISABLED_DISCARDS"))]) in result.sums
     offered = {tap: sum(f.tap == tap for f in scenario.frames) for tap in range(4)}
     for tap in range(4):
         terms = [(1, address("parser", tap, "FRAGMENTS"))] + [
