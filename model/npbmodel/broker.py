@@ -147,6 +147,7 @@ class Output:
     tap: int = -1
     freed: bool = False             # freed at its owner for a disabled tool
     listed: object = True           # taken into a list, False when freed, None when either
+    windowed: bool = False          # emitted where a reset may drop it
 
     def __post_init__(self):
         if not self.sent:
@@ -213,7 +214,6 @@ class Context:
     last_tap: int = -1
     slot: int = 0                   # context number at the owner
     slot_sure: bool = True
-    group_tail: Output = None       # frame that the next append surely follows
     freed: int = 0                  # frames freed at the owner for a disabled tool
 
     def close_window(self, hold_ns, reasm_ns):
@@ -344,6 +344,9 @@ class Broker:
         self.walks = []                             # chain records for the owners' walkers
         self.answers = []                           # (owner, tool, tap, answer) per placeholder
         self.walk_done = {}                         # frame key -> its cells back at the pool
+        # The open group is kept per context number, as the owner keeps it, so a datagram
+        # inherits what its release leaves there: the frame its next append surely follows.
+        self.open_groups = {}                       # (owner, context number) -> Output
 
     # TAP TIMING
 
@@ -442,6 +445,7 @@ class Broker:
 
     def _reset_core_state(self):
         self.counters.clear()
+        self.open_groups.clear()
         for owner in range(4):
             self.contexts[owner] = {}
         self.tables = [dict() for _ in range(4)]
@@ -661,6 +665,7 @@ class Broker:
         output.stalled = self._stalled(time)
         self.serial += 1
         reset_optional = output.optional
+        output.windowed = windowed or self._in_window("core", time)
         certain = not output.optional
 
         # OWNER SAMPLE
@@ -1177,7 +1182,8 @@ class Broker:
         self._answer(first, self._group_answer(first.output))
         # A discarded release clears the open group, so the datagram's next append goes to
         # the free list. Listed, the group or the free list ends with the first fragment.
-        context.group_tail = None if first.output.freed else first.output
+        self.open_groups[(context.owner, context.slot)] = (
+            None if first.output.freed else first.output)
         self._walk_freed(context, [f.output for f in context.held] + [first.output], now)
         for tap in taps:
             if tap == first.arrival.tap:
@@ -1200,21 +1206,21 @@ class Broker:
             self._flow_chain(context.flow, fragment.arrival.tap, context.tool, output)
             self._answer(fragment, self._group_answer(output))
             if not output.freed:
-                context.group_tail = output
+                self.open_groups[(context.owner, context.slot)] = output
         else:
             # An append lands behind the open group's last frame, or in the free list after
             # it once that frame is granted. The datagram chain of the tap already orders
             # frames of one tap, and the link to a frame of another tap is made where a
             # discard could have moved the open group.
             self._answer(fragment, "mark")
-            tail = context.group_tail
+            tail = self.open_groups.get((context.owner, context.slot))
             if (tail is not None and not output.freed and not context.uncertain
                     and context.freed and tail.tap != output.tap):
                 name = ("open", context.instance, output.serial)
                 self._chain(name, tail)
                 self._chain(name, output)
             if not output.freed:
-                context.group_tail = output
+                self.open_groups[(context.owner, context.slot)] = output
         self._walk_freed(context, [output], now)
 
     @staticmethod
@@ -1559,17 +1565,23 @@ class Broker:
                     sums.append((offered, [(1, address("rx", tap, name)) for name in (
                         "RX_FRAMES", "RX_FCS_ERRORS", "RX_RUNTS", "RX_GIANTS",
                         "RX_FIFO_DROPS", "RX_ERRORS", "RX_CUT_FRAMES")]))
-        if self.tool_control and not (self.scenario.lossy or self.windows):
-            # every frame that reaches a tool port is either sent or discarded as disabled,
-            # and every fragment at an owner is released, expired or freed as disabled
-            routed = defaultdict(int)
+        if self.tool_control and not self.scenario.lossy:
+            # Every frame that reaches a tool port is either sent or discarded as disabled,
+            # unless a reset may drop it, and every fragment at an owner is released,
+            # expired or freed as disabled.
+            routed, windowed = defaultdict(int), set()
             for output in self.outputs + self.discarded:
                 routed[output.tool] += 1
+                if output.windowed:
+                    windowed.add(output.tool)
             for tool in range(4):
-                sums.append((routed[tool], [(1, address("tool", tool, "TX_FRAMES")),
-                                            (1, address("tool", tool, "TX_DISABLED_DISCARDS"))]))
-            for owner in range(4):
-                sums.append(self._owner_identity(owner))
+                if tool not in windowed:
+                    sums.append((routed[tool], [
+                        (1, address("tool", tool, "TX_FRAMES")),
+                        (1, address("tool", tool, "TX_DISABLED_DISCARDS"))]))
+            if not (self.windows or self.overload_windows):
+                for owner in range(4):
+                    sums.append(self._owner_identity(owner))
         if self.overload_windows and not (self.scenario.lossy or self.windows
                                           or self.tool_control):
             # every unfragmented frame is queued or dropped, every fragment whose tool the
