@@ -992,7 +992,129 @@ def tool_switch_stalled(long):
     return scenario
 
 
-SWITCH_SCENARIOS = [tool_switch_traffic, tool_switch_stalled]
+def tool_disable_held(long):
+    """A tool disabled with groups of it held in contexts, listed and streaming at owners,
+    and enabled again while its datagrams are open, once in traffic and once inside a
+    tx_clk reset."""
+    b = Builder("tool_disable_held", "tool 3 disabled with fragments held, listed and "
+                "streaming at the owners, enabled with datagrams open, in traffic and "
+                "inside a tx_clk reset", 142, long)
+    b.setup(hold_us=400, reasm_us=400)
+    tool = 3
+    b.scenario.notes = [
+        "In traffic (off and on are the two writes): later fragments of H1 and H2 are held "
+        "before off and",
+        "freed with their first fragments after it, H3's are held across both writes and "
+        "sent. Group L is",
+        "listed and streaming at off behind a backlog of tool 3. Datagram A is listed before "
+        "off, its later",
+        "fragments are freed while the tool is disabled and sent after on. B's first "
+        "fragment is freed,",
+        "which clears its open group, and its later fragments after on start a group and "
+        "append to it.",
+        "Inside a tx_clk reset: group S waits in its list behind two frames of its flow "
+        "across both",
+        "writes, a covered and an uncovered later fragment of S are freed, and the last "
+        "fragment, appended",
+        "after on, must leave behind S's first fragment. Frames near a write give bounds, "
+        "checked by",
+        "per-tool conservation and the owner identity.",
+    ]
+    control_off = regs.CONTROL_DEFAULT & ~(1 << (regs.TOOL_ENABLE_SHIFT + tool))
+    others = [[b.flow(t) for t in range(4) if t != tool] for _ in range(4)]
+    rounds = 3 if long else 1
+    period = 900 * US
+    for round_index in range(rounds):
+        base = TRAFFIC_START + round_index * period
+        off, on = base + 100 * US, base + 260 * US
+        reset = base + 400 * US
+        off_stalled, on_stalled = reset + 50 * US, reset + 110 * US
+
+        def pieces(owner, count, size=200):
+            return b.datagram(b.flow(tool), count * size, owner).split(size)
+
+        # held before off, first fragments after it
+        h1, h2, h3 = pieces(0, 3), pieces(1, 2), pieces(2, 3)
+        b.send(1, h1[1], base + 10 * US, "h1.1")
+        b.send(2, h1[2], base + 16 * US, "h1.2")
+        b.send(3, h2[1], base + 12 * US, "h2.1")
+        b.send(0, h3[1], base + 14 * US, "h3.1")
+        b.send(0, h3[2], base + 18 * US, "h3.2")
+        b.send(0, h1[0], off + 40 * US, "h1.0")
+        b.send(2, h2[0], off + 60 * US, "h2.0")
+        b.send(1, h3[0], on + 40 * US, "h3.0")
+
+        # A listed before off, B released while disabled, both open across on
+        a = pieces(3, 5)
+        b.send(0, a[0], base + 22 * US, "a.0")
+        b.send(0, a[1], off + 50 * US, "a.1")
+        b.send(2, a[2], off + 56 * US, "a.2")
+        b.send(2, a[3], on + 50 * US, "a.3")
+        b.send(0, a[4], on + 56 * US, "a.4")
+        d = pieces(0, 5)
+        b.send(1, d[0], off + 30 * US, "b.0")
+        b.send(1, d[1], off + 70 * US, "b.1")
+        b.send(3, d[2], off + 80 * US, "b.2")
+        b.send(1, d[3], on + 60 * US, "b.3")
+        b.send(3, d[4], on + 66 * US, "b.4")
+
+        # tool 3 before, near and after each write
+        for tap in range(4):
+            b.send(tap, b.flow(tool).frame(128 + 16 * tap), base + 30 * US + tap * 300)
+        # a backlog of tool 3 just before off, and group L listed behind it
+        for tap in (0, 2, 3):
+            flow = b.flow(tool)
+            b.send(tap, flow.frame(700), off - 32 * US + tap * 300)
+            b.send(tap, flow.frame(700), off - 26 * US + tap * 300)
+        listed = pieces(0, 3, 1000)
+        b.send(1, listed[1], off - 52 * US, "l.1")
+        b.send(1, listed[2], off - 45 * US, "l.2")
+        b.send(1, listed[0], off - 36 * US, "l.0")
+        for tap in range(4):
+            b.send(tap, b.flow(tool).frame(96 + 16 * tap), off + 90 * US + tap * 300)
+        b.send(2, b.flow(tool).frame(200), on - 30 * US)
+        near = pieces(1, 2)
+        b.send(3, near[1], on - 20 * US, "n.1")
+        b.send(3, near[0], on - 5 * US, "n.0")
+        for tap in range(4):
+            b.send(tap, b.flow(tool).frame(112 + 16 * tap), on + 80 * US + tap * 300)
+
+        # light traffic to the other tools, clear of the reset
+        turn, time = 0, base + 5 * US
+        while time < reset - 60 * US:
+            for tap in range(4):
+                flow = others[tap][turn % 3]
+                b.send(tap, flow.frame(64 + 8 * ((turn + tap) % 9)), time + tap * 900)
+            turn += 1
+            time += 12 * US
+
+        # inside the reset: S listed behind two frames of its flow, held across both writes
+        b.scenario.resets.append(Reset("tx", reset, 200 * US))
+        flow = b.flow(tool)
+        held = b.datagram(flow, 5 * 200, 1).split(200)
+        b.send(2, held[1], reset + 8 * US, "s.1")
+        b.send(2, flow.frame(300), reset + 12 * US, "s.before")
+        b.send(2, flow.frame(300), reset + 15 * US, "s.before")
+        b.send(2, held[0], reset + 20 * US, "s.0")
+        b.send(2, held[2], reset + 75 * US, "s.2")
+        b.send(0, held[3], reset + 82 * US, "s.3")
+        b.send(0, held[4], reset + 140 * US, "s.4")
+
+        for time, value in ((off, control_off), (on, regs.CONTROL_DEFAULT),
+                            (off_stalled, control_off), (on_stalled, regs.CONTROL_DEFAULT)):
+            b.write(regs.CONTROL, value, time)
+            b.scenario.check(time + 15 * US, regs.CONTROL, value)
+
+        # tool 3 at work again after the reset
+        for tap in range(4):
+            b.send(tap, b.flow(tool).frame(80 + 16 * tap), reset + 280 * US + tap * 300)
+    b.scenario.switch_bounds = True
+    scenario = b.finish()
+    scenario.switch = (tool, None, None)
+    return scenario
+
+
+SWITCH_SCENARIOS = [tool_switch_traffic, tool_switch_stalled, tool_disable_held]
 # FRAGMENT KEY
 
 FRAGMENT_KEY_SEED = 2101
