@@ -1,4 +1,4 @@
-// Owner release: streams granted frames from their cells, and frees the cells of expired chains.
+// Owner release: streams granted frames from their cells, and frees the cells of walked chains.
 module npb_owner_release
   import npb_pkg::*;
   import npb_owner_pkg::*;
@@ -37,10 +37,9 @@ module npb_owner_release
   output logic         pop_data_valid,
   output logic [9:0]   pop_data,
 
-  input  logic         walk_start,
-  input  logic [9:0]   walk_head,
-  input  logic [9:0]   walk_tail,
-  output logic         walk_busy,
+  input  logic            chain_push,
+  input  logic [CH_W-1:0] chain_record,
+  output logic            chain_space,
   output logic         walk_read,
   output logic [9:0]   walk_address,
   input  logic         walk_granted,
@@ -63,7 +62,9 @@ module npb_owner_release
   output logic [2:0]   oo_bytes,
 
   output logic         released_event,
-  output logic         expired_event
+  output logic         expired_event,
+  output logic         discard_event,
+  output logic [1:0]   discard_tool
 );
 
   function automatic logic [1:0] list_tool(input logic [4:0] list);
@@ -79,12 +80,28 @@ module npb_owner_release
   logic [9:0]  w_frame;
   logic [9:0]  w_last_frame;
   logic [9:0]  w_next_frame;
-  logic [9:0]  walk_cell;
-  logic [9:0]  w_next_cell;
+  logic [9:0]  walk_cell;         // cell whose link is read
+  logic [9:0]  w_next_cell;       // its link, kept while the push buffer is taken
   logic [6:0]  w_left;
   logic        w_first;
+  logic        w_discard;
+  logic [1:0]  w_tool;
+  logic [1:0]  w_source;
+  logic [6:0]  w_cells;
+  logic        w_reserve;
   logic        walk_link_read;
   logic        walk_push;
+
+  // push buffer: a cell whose link has been read waits here for the free stack's push port
+  // while the next link is read, so a cell takes three cycles instead of four
+  logic        b_valid;
+  logic [9:0]  b_cell;
+  logic        b_last;            // the frame's last cell, its return follows the push
+  logic [1:0]  b_source;
+  logic [6:0]  b_cells;
+  logic        b_reserve;
+  logic        b_discard;
+  logic [1:0]  b_tool;
 
   // ==========================================================================================
   // STREAMER
@@ -213,7 +230,7 @@ module npb_owner_release
 
   // the first word's cell is freed with the later ones, its read was issued at the start
   assign push      = push_pending || walk_push;
-  assign push_cell = push_pending ? push_pending_cell : walk_cell;
+  assign push_cell = push_pending ? push_pending_cell : b_cell;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -306,13 +323,56 @@ module npb_owner_release
   logic unused_entry;
   assign unused_entry = ^{walk_data[25:16], walk_data[2:0]};
 
-  assign walk_busy      = w_state != W_IDLE;
+  // CHAIN FIFO
+  // Expired chains and discards wait here in the order the list engine took them. Chains are
+  // never linked to one another, because the walker frees a frame's first cell, which is
+  // also its frame number, before a later write to the chain's tail entry could be seen.
+  logic [5:0]      chain_write;
+  logic [5:0]      chain_read;
+  logic [6:0]      chain_count;
+  logic [6:0]      chain_count_next;
+  logic [CH_W-1:0] chain_next;
+  logic            chain_pop;
+
+  // The push is registered, because the list engine decides it from its stall. The engine
+  // looks at chain_space at least two cycles after its last push, when the count has it.
+  logic            chain_push_q;
+  logic [CH_W-1:0] chain_record_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) chain_push_q <= 1'b0;
+    else     chain_push_q <= chain_push;
+    chain_record_q <= chain_record;
+  end
+
+  npb_owner_lutram #(.WIDTH(CH_W), .DEPTH(CHAIN_DEPTH)) chain_fifo (
+    .clk, .write(chain_push_q), .write_address(chain_write), .write_data(chain_record_q),
+    .read_address(chain_read), .read_data(chain_next)
+  );
+
+  assign chain_pop        = w_state == W_IDLE && chain_count != 7'd0;
+  assign chain_count_next = chain_count + 7'(chain_push_q) - 7'(chain_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chain_write <= '0;
+      chain_read  <= '0;
+      chain_count <= '0;
+      chain_space <= 1'b1;
+    end else begin
+      if (chain_push_q) chain_write <= chain_write + 6'd1;
+      if (chain_pop)  chain_read  <= chain_read + 6'd1;
+      chain_count <= chain_count_next;
+      chain_space <= chain_count_next != 7'(CHAIN_DEPTH);
+    end
+  end
+
   assign walk_read      = w_state == W_FRAME;
   assign walk_address   = w_frame;
   assign pop_granted    = pop_read && !s_link_read;
   assign pop_data_valid = l2_who == 3'd4;
   assign pop_data       = link_q[9:0];
-  assign walk_push      = w_state == W_PUSH && !push_pending;
+  assign walk_push      = b_valid && !push_pending;
 
   // The link RAM address is chosen by flops only. The walker also waits while a prefetch
   // holds its link read back, because the address then shows the prefetch frame.
@@ -324,19 +384,51 @@ module npb_owner_release
   assign link_address_other  = p_link_want ? p_frame : walk_cell;
   assign link_address        = s_link_read || pop_read ? link_address_stream : link_address_other;
 
+  // A cell moves to the push buffer once its link is back, and the next link is read while it
+  // waits there. The buffer takes a cell only when it is empty or pushed in the same cycle.
+  logic       w_take;
+  logic       w_advance;
+  logic [9:0] w_advance_cell;
+  logic       w_advance_reserve;
+
+  assign w_take            = w_state == W_LINK_WAIT && l2_who == 3'd3;
+  assign w_advance         = (w_take || w_state == W_PUSH) && (!b_valid || walk_push);
+  assign w_advance_cell    = w_take ? link_q[9:0] : w_next_cell;
+  assign w_advance_reserve = w_take && w_first ? link_q[17] : w_reserve;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       w_state       <= W_IDLE;
+      b_valid       <= 1'b0;
       walk_return   <= 1'b0;
       expired_event <= 1'b0;
+      discard_event <= 1'b0;
     end else begin
       walk_return   <= 1'b0;
       expired_event <= 1'b0;
+      discard_event <= 1'b0;
+
+      // free stack push and the frame's return
+      if (walk_push) begin
+        b_valid <= 1'b0;
+        if (b_last) begin
+          walk_return   <= 1'b1;
+          walk_source   <= b_source;
+          walk_cells    <= b_cells;
+          walk_reserve  <= b_reserve;
+          expired_event <= !b_discard;
+          discard_event <= b_discard;
+          discard_tool  <= b_tool;
+        end
+      end
+
       case (w_state)
         W_IDLE: begin
-          if (walk_start) begin
-            w_frame      <= walk_head;
-            w_last_frame <= walk_tail;
+          if (chain_pop) begin
+            w_frame      <= chain_next[CH_HEAD +: 10];
+            w_last_frame <= chain_next[CH_TAIL +: 10];
+            w_discard    <= chain_next[CH_DISCARD];
+            w_tool       <= chain_next[CH_TOOL +: 2];
             w_state      <= W_FRAME;
           end
         end
@@ -346,8 +438,8 @@ module npb_owner_release
         W_FRAME_WAIT: begin
           if (walk_data_valid) begin
             w_next_frame <= walk_data[EN_NEXT +: 10];
-            walk_source  <= walk_data[4:3];
-            walk_cells   <= frame_cells(walk_data[15:5]);
+            w_source     <= walk_data[4:3];
+            w_cells      <= frame_cells(walk_data[15:5]);
             w_left       <= frame_cells(walk_data[15:5]);
             walk_cell    <= w_frame;
             w_first      <= 1'b1;
@@ -357,29 +449,32 @@ module npb_owner_release
         W_LINK: begin
           if (walk_link_read) w_state <= W_LINK_WAIT;
         end
-        W_LINK_WAIT: begin
-          if (l2_who == 3'd3) begin
-            w_next_cell <= link_q[9:0];
-            if (w_first) walk_reserve <= link_q[17];
-            w_first <= 1'b0;
-            w_state <= W_PUSH;
-          end
-        end
         default: begin
-          if (walk_push) begin
-            w_left <= w_left - 7'd1;
-            if (w_left == 7'd1) begin
-              walk_return   <= 1'b1;
-              expired_event <= 1'b1;
-              if (w_frame == w_last_frame) begin
-                w_state <= W_IDLE;
-              end else begin
-                w_frame <= w_next_frame;
-                w_state <= W_FRAME;
-              end
-            end else begin
-              walk_cell <= w_next_cell;
+          // W_LINK_WAIT and W_PUSH
+          if (w_take) begin
+            w_next_cell <= link_q[9:0];
+            if (w_first) w_reserve <= link_q[17];
+            w_first <= 1'b0;
+            if (!w_advance) w_state <= W_PUSH;
+          end
+          if (w_advance) begin
+            b_valid   <= 1'b1;
+            b_cell    <= walk_cell;
+            b_last    <= w_left == 7'd1;
+            b_source  <= w_source;
+            b_cells   <= w_cells;
+            b_reserve <= w_advance_reserve;
+            b_discard <= w_discard;
+            b_tool    <= w_tool;
+            w_left    <= w_left - 7'd1;
+            if (w_left != 7'd1) begin
+              walk_cell <= w_advance_cell;
               w_state   <= W_LINK;
+            end else if (w_frame == w_last_frame) begin
+              w_state <= W_IDLE;
+            end else begin
+              w_frame <= w_next_frame;
+              w_state <= W_FRAME;
             end
           end
         end
@@ -395,6 +490,7 @@ module npb_owner_release
       if (pop_granted) assert (link_address == pop_address) else $error("link read: pop address");
       if (p_link_read) assert (link_address == p_frame) else $error("link read: prefetch address");
       if (walk_link_read) assert (link_address == walk_cell) else $error("link read: walker address");
+      assert (!(chain_push_q && chain_count == 7'(CHAIN_DEPTH))) else $error("walker: chain FIFO overflow");
     end
   end
 `endif

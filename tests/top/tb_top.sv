@@ -905,12 +905,16 @@ module tb_top;
 `ifndef NPB_NETLIST
   function automatic void check_pool_probe();
     string left = owner_probe.pool_leftover();
-    $display("probe: %0d refusals at owner 0 seen, %0d frames placed, %0d streamed, %0d probe errors",
+    $display("probe: %0d refusals at owner 0 seen, %0d frames placed, %0d streamed, %0d discarded, %0d probe errors",
              owner_probe.refusals, owner_probe.placed, owner_probe.streamed,
-             owner_probe.probe_errors);
+             owner_probe.discarded, owner_probe.probe_errors);
     for (int k = 0; k < 4; k++)
       if (owner_probe.lowest_pool[k] < 256)
         $display("probe lowest pool %s", owner_probe.lowest_where[k]);
+    for (int k = 0; k < 4; k++)
+      $display("probe lowest pools of parser %0d at owners 0 to 3: %0d %0d %0d %0d", k,
+               owner_probe.lowest_at_owner[k][0], owner_probe.lowest_at_owner[k][1],
+               owner_probe.lowest_at_owner[k][2], owner_probe.lowest_at_owner[k][3]);
     board.check(owner_probe.probe_errors == 0 && left == "",
                 $sformatf("pool probe: %0d errors,%s", owner_probe.probe_errors, left));
   endfunction
