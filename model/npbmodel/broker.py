@@ -43,6 +43,10 @@ RELEASE_LATENCY_NS = 2000
 # backlog and the release latency after the model's emission time.
 TOOL_SWITCH_BEFORE_NS = TOOL_BACKLOG_LIMIT * TOOL_BYTE_NS + RELEASE_LATENCY_NS + 10000
 TOOL_SWITCH_AFTER_NS = 3000
+# Queues and lists of a tool disabled during a tx_clk reset are discarded at one grant in
+# five cycles, and an owner frame is read at a word a cycle, so 20 us covers what a reset
+# can hold back.
+STALL_DISCARD_NS = 20000
 # An owner frame meets the enable bit earlier, when the owner takes its list operation. The
 # parser forwards a 2,000-byte frame in 2.8 us, and the owner's sink port may carry a frame of
 # each other slice ahead of it (8.4 us), so the take is at most 15 us after the frame's end.
@@ -148,6 +152,7 @@ class Output:
     freed: bool = False             # freed at its owner for a disabled tool
     listed: object = True           # taken into a list, False when freed, None when either
     windowed: bool = False          # emitted where a reset may drop it
+    grant: float = 0.0              # when it meets the enable bit at its grant
 
     def __post_init__(self):
         if not self.sent:
@@ -627,6 +632,13 @@ class Broker:
                 raise Ambiguous("release queue (%d, %d) may hold frames at the reset"
                                 % key)
             if self.queue_words[key] + words > QUEUE_WORDS:
+                start = max(begin for begin, end in self.stalls if begin <= time <= end)
+                if self._tool_enabled(tool, start, 0) is not True or any(
+                        start <= latest and earliest <= time and not bits >> tool & 1
+                        for earliest, latest, bits in self.tool_enables):
+                    # discards through the reset may have made room
+                    raise Ambiguous("release queue (%d, %d) full while its tool is disabled"
+                                    % key)
                 return False
             self.queue_words[key] += words
         elif previous is not None and previous[1]:
@@ -649,6 +661,23 @@ class Broker:
             elif earliest - late_ns <= time and bit != enabled:
                 return None
         return enabled
+
+    def _grant_time(self, tool, time):
+        """When a frame emitted at time meets the bit at its grant, and how much later the
+        grant may come. A tx_clk reset holds an enabled tool's grants until it ends, but a
+        disabled tool's scheduler grants discards through the reset, because a discard
+        needs no transmit FIFO credit."""
+        if not self._stalled(time):
+            return time, TOOL_SWITCH_BEFORE_NS
+        if not self._tool_enabled(tool, time, 0):
+            return time, STALL_DISCARD_NS
+        end = self._effective(time)
+        for earliest, latest, bits in self.tool_enables:
+            if time < earliest and not bits >> tool & 1:
+                if earliest < end:
+                    return latest + TOOL_SWITCH_AFTER_NS + 1, STALL_DISCARD_NS
+                break
+        return end, TOOL_SWITCH_BEFORE_NS
 
     def _near_switch(self, tool):
         if not self.scenario.switch_bounds:
@@ -690,11 +719,11 @@ class Broker:
                 self.counters.add("owner", owner, "DISABLED_DISCARDS", certain=False)
 
         # GRANT SAMPLE
-        # A frame held by a tx_clk reset is granted after it. A frame granted with the bit
-        # clear is discarded at the grant, or at the tool port when it was granted just
-        # before the write.
-        grant = self._effective(time) if output.stalled else time
-        sent = self._tool_enabled(tool, grant, TOOL_SWITCH_BEFORE_NS)
+        # A frame granted with the bit clear is discarded at the grant, or at the tool port
+        # when it was granted just before the write.
+        grant, late = self._grant_time(tool, time)
+        output.grant = grant
+        sent = self._tool_enabled(tool, grant, late)
         if sent is None:
             self._near_switch(tool)
         if sent is False:
@@ -1462,8 +1491,8 @@ class Broker:
         """Cells of owner frames discarded at their grant, read out at a word a cycle."""
         clocks = defaultdict(lambda: -1e18)
         for output in sorted((o for o in self.discarded if o.from_owner and not o.freed),
-                             key=lambda o: (self._effective(o.time), o.serial)):
-            start = max(clocks[output.owner], self._effective(output.time))
+                             key=lambda o: (o.grant, o.serial)):
+            start = max(clocks[output.owner], output.grant)
             clocks[output.owner] = start + (len(output.data) + 7) // 8 * CORE_CYCLE_NS
             output.departs = clocks[output.owner]
             if not output.reserve:

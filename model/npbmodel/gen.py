@@ -1012,13 +1012,15 @@ def tool_disable_held(long):
         "fragment is freed,",
         "which clears its open group, and its later fragments after on start a group and "
         "append to it.",
-        "Inside a tx_clk reset: group S waits in its list behind two frames of its flow "
-        "across both",
-        "writes, a covered and an uncovered later fragment of S are freed, and the last "
-        "fragment, appended",
-        "after on, must leave behind S's first fragment. Frames near a write give bounds, "
-        "checked by",
-        "per-tool conservation and the owner identity.",
+        "Inside a tx_clk reset: group S and two frames of its flow ahead of it wait for "
+        "their grants, and",
+        "are discarded at them once the tool is disabled, because a discard needs no "
+        "transmit credit. A",
+        "covered and an uncovered later fragment of S are freed, and the last fragment, "
+        "appended after on,",
+        "is sent after the reset. Frames near a write give bounds, checked by per-tool "
+        "conservation and",
+        "the owner identity.",
     ]
     control_off = regs.CONTROL_DEFAULT & ~(1 << (regs.TOOL_ENABLE_SHIFT + tool))
     others = [[b.flow(t) for t in range(4) if t != tool] for _ in range(4)]
@@ -1088,7 +1090,7 @@ def tool_disable_held(long):
             turn += 1
             time += 12 * US
 
-        # inside the reset: S listed behind two frames of its flow, held across both writes
+        # inside the reset: S listed behind two frames of its flow, discarded at the grant
         b.scenario.resets.append(Reset("tx", reset, 200 * US))
         flow = b.flow(tool)
         held = b.datagram(flow, 5 * 200, 1).split(200)

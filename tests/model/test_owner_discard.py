@@ -181,21 +181,31 @@ def test_owner_and_grant_sample_near_a_write():
     identity_holds(result, owner)
 
 
-def test_listed_before_a_disable_inside_a_reset_is_sent_after_the_enable():
+def test_listed_before_a_disable_inside_a_reset_is_discarded_at_the_grant():
     tool, owner = 1, 2
     f = datagram_to(tool, owner, pieces=4)
-    # f0 is listed before the disable, f1 and f2 are freed, f3 appends after the enable,
-    # and the reset holds every grant until both writes have landed
-    frames = [(0, 120 * US, f[0]), (0, 180 * US, f[1]), (3, 190 * US, f[2]),
-              (3, 250 * US, f[3])]
+    other = plain_to(0)
+    # The reset holds every grant of an enabled tool, but once tool 1 is disabled its
+    # scheduler discards f0 without a transmit credit. f1 and f2 are freed, and f3, listed
+    # after the enable, waits for the end of the reset.
+    frames = [(0, 120 * US, f[0]), (2, 125 * US, other), (0, 180 * US, f[1]),
+              (3, 190 * US, f[2]), (3, 250 * US, f[3])]
     reset = Reset("tx", 100 * US, 200 * US)
     model, result = run(frames, [(150 * US, control(tool, False)),
                                  (210 * US, control(tool, True))], [reset])
-    assert [o.data for o in result.outputs] == [f[0], f[3]]
+    assert [o.data for o in result.outputs] == [other, f[3]]
     assert all(o.stalled and not o.optional for o in result.outputs)
-    assert [[o.data for o in members] for members in open_chains(model)] == [[f[0], f[3]]]
+    assert result.outputs[1].grant == 300 * US
+    listed = [o for o in result.discarded if not o.freed]
+    assert [o.data for o in listed] == [f[0]] and listed[0].grant < 200 * US
     assert count(result, "owner", owner, "DISABLED_DISCARDS") == 2
-    assert count(result, "tool", tool, "TX_DISABLED_DISCARDS") == 2
+    assert count(result, "owner", owner, "FRAGMENTS_RELEASED") == 2
+    assert count(result, "tool", tool, "TX_OWNER_FRAMES") == 2
+    assert count(result, "tool", tool, "TX_DISABLED_DISCARDS") == 3
+    # the freed fragments left the group, which the discard of f0 has closed since
+    assert [[o.data for o in members] for members in open_chains(model)] == [[f[0], f[3]]]
+    assert not [members for members in result.chains.values()
+                if f[3] in [o.data for o in members] and len(members) > 1]
 
 
 def test_frames_held_by_a_reset_meet_the_enable_at_their_grant():
@@ -257,14 +267,16 @@ def test_new_scenario_keeps_both_identities():
     assert freed == sorted(["h1.0", "h1.1", "h1.2", "h2.0", "h2.1", "a.1", "a.2", "b.0",
                             "b.1", "b.2", "s.2", "s.3"])
     sent = {labels.get(o.data) for o in result.outputs if not o.optional}
-    assert {"h3.0", "h3.1", "h3.2", "a.0", "a.3", "a.4", "b.3", "b.4", "s.0", "s.1",
-            "s.4"} <= sent
+    assert {"h3.0", "h3.1", "h3.2", "a.0", "a.3", "a.4", "b.3", "b.4", "s.4"} <= sent
     near = {labels.get(o.data) for o in result.outputs if o.optional}
     assert {"l.0", "l.1", "l.2", "n.0", "n.1"} <= near
-    # the last fragment of S leaves behind its first fragment, held in its list by the reset
+    # S and the frames ahead of it, held by the reset, are discarded at their grants
+    granted = sorted(labels[o.data] for o in result.discarded
+                     if not o.freed and o.stalled)
+    assert granted == ["s.0", "s.1", "s.before", "s.before"]
     by_label = {labels.get(o.data): o for o in result.outputs}
-    assert [by_label["s.0"], by_label["s.4"]] in open_chains(model)
-    assert by_label["s.4"].stalled
+    assert by_label["s.4"].stalled and by_label["s.4"].grant == scenario.resets[0].time + \
+        scenario.resets[0].duration
 
 
 def test_long_runs_hold_a_disabled_tools_frames_until_the_walk(monkeypatch):
