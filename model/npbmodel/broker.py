@@ -58,9 +58,11 @@ GRANT_AHEAD_BYTES = 4096 + 2 * 2000
 QUEUE_ENTRY_MAX_WORDS = 251
 
 # WALKER
-# The walker frees a frame in 4 core_clk cycles per cell and 4 more per frame, and returns
-# the frame's cells after its last one. A discarded group of five 530-byte fragments (85
-# cells) takes 360 cycles, 4.0 us, and a 2,000-byte frame (63 cells) 268 cycles, 3.0 us.
+# The pool check gives the walker 4 core_clk cycles per cell and 4 more per frame, which
+# leaves it a cycle a cell for the streamer's and the prefetch's link reads, since they take
+# the link RAM port first. It returns a frame's cells after its last one. A discarded group
+# of five 530-byte fragments (85 cells) then takes 360 cycles, 4.0 us, and a 2,000-byte
+# frame (63 cells) 256 cycles, 2.8 us.
 # Chain records are walked in the order they are pushed, discards and expiries alike, so a
 # frame's cells are back when every record ahead of its own and the frames ahead of it in
 # its chain are walked. A record is pushed at most the release latency after the frame that
