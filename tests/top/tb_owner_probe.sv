@@ -279,6 +279,25 @@ module tb_owner_probe;
                tb_top.dut.slices[0].owner.release_list, tb_top.dut.slices[0].owner.release_frame,
                $realtime / 1000.0);
 
+  logic [19:0] head_valid_q;
+
+  always @(posedge core_clk) begin
+    head_valid_q <= tb_top.dut.slices[0].owner.ol_head_valid;
+    if (trace_enabled && !tb_top.dut.core_rst) begin
+      if (tb_top.dut.slices[0].owner.lists.take_op)
+        $display("trace take kind %0d list %0d mark %0d marklist %0d frame %0d at %0.3f",
+                 tb_top.dut.slices[0].owner.lists.queue_head[OP_KIND +: 3],
+                 tb_top.dut.slices[0].owner.lists.queue_head[OP_LIST +: 5],
+                 tb_top.dut.slices[0].owner.lists.queue_head[OP_MARK],
+                 tb_top.dut.slices[0].owner.lists.queue_head[OP_MARK_LIST +: 5],
+                 tb_top.dut.slices[0].owner.lists.queue_head[OP_FRAME +: 10], $realtime / 1000.0);
+      for (int l = 15; l < 20; l++)
+        if (tb_top.dut.slices[0].owner.ol_head_valid[l] != head_valid_q[l])
+          $display("trace offer list %0d %0d at %0.3f", l, tb_top.dut.slices[0].owner.ol_head_valid[l],
+                   $realtime / 1000.0);
+    end
+  end
+
   // lowest pool per source, with where its cells were at that moment
   int    lowest_pool [4] = '{256, 256, 256, 256};
   string lowest_where [4];
