@@ -1142,9 +1142,11 @@ tx_clk             The transmit MACs and the read sides of the transmit FIFOs ar
                    ``TX_RESET_DISCARDS`` with the frames in the FIFOs and any frame that
                    reaches the tool port while its FIFO is closed, and none of them in
                    ``TX_FRAMES``. Their release credits return, and ``tx_free`` reads 0
-                   while the FIFO is closed, so the schedulers grant nothing to that tool.
-                   Release queues and owner lists back up, and beyond the burst tolerance
-                   the parsers drop. Status bit 12 shows the domain out of reset.
+                   while the FIFO is closed, so the schedulers grant nothing to that tool
+                   while it is enabled. Release queues and owner lists back up, and beyond
+                   the burst tolerance the parsers drop. A disabled tool's discard grants
+                   skip the ``tx_free`` test and go on through the reset. Status bit 12
+                   shows the domain out of reset.
 SPI (CS_N high)    The shift logic is reset. A transaction in progress does nothing. The
                    handshake and registers are not touched.
 =================  =========================================================================
