@@ -77,7 +77,7 @@ module tb_host;
   localparam logic [15:0] A_SCRATCH = 16'h000F, A_KEY = 16'h0010, A_MAP = 16'h0020;
   localparam logic [15:0] A_TAG_TPID = 16'h0030, A_TAG_CONTROL = 16'h0031, A_TAG_VID = 16'h0032;
   localparam logic [15:0] A_FRAG_KEY = 16'h0040;
-  localparam logic [31:0] VERSION = 32'h00020001;
+  localparam logic [31:0] VERSION = 32'h00020002;
   localparam logic [351:0] KEY_RESET = 352'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa6d5a56da;
 
   function automatic bit defined_counter(input int index);
@@ -86,7 +86,7 @@ module tb_host;
     case (kind)
       0:       return n <= 10;
       1:       return n <= 14;
-      2:       return n <= 13;
+      2:       return n <= 14;
       default: return n <= 9;
     endcase
   endfunction
@@ -232,6 +232,24 @@ module tb_host;
   endtask
 
   // EVENT SOURCES AND COUNT MODEL
+  localparam int TOOL_DISCARDS  = 9;    // TX_DISABLED_DISCARDS
+  localparam int GRANT_STROBE   = 11;   // tool strobe of the discards at the grant
+  localparam int OWNER_DISCARDS = 14;   // DISABLED_DISCARDS
+
+  function automatic int owner_counter(input int owner, input int n);
+    return 16 * (8 + owner) + n;
+  endfunction
+
+  function automatic int tool_counter(input int tool, input int n);
+    return 16 * (12 + tool) + n;
+  endfunction
+
+  // Strobes that count into a counter: TX_DISABLED_DISCARDS takes its own, the grant
+  // strobe and the discard strobe of each owner.
+  function automatic int strobes_into(input int index);
+    return index >= 192 && index % 16 == TOOL_DISCARDS ? 6 : 1;
+  endfunction
+
   longint unsigned model [256];
   int              next_fire [256];
   int              event_mode    = 0;   // 0 off, 1 random spacing, 2 all counters in phase,
@@ -245,43 +263,65 @@ module tb_host;
   always @(posedge core_clk) begin
     logic [255:0] events;
     logic [175:0] amounts;
+    int           owner_tool [4];
     cycle++;
     events  = '0;
     amounts = '0;
+    for (int o = 0; o < 4; o++)
+      owner_tool[o] = $urandom_range(3, 0);
+
     for (int i = 0; i < 256; i++) begin
       bit fire;
-      fire = 1'b0;
-      if (event_mode == 3) begin
-        // Strobe 11 of each tool in every cycle, strobe 9 every spacing_min cycles
-        if (i >= 192 && i % 16 == 11) fire = 1'b1;
-        if (i >= 192 && i % 16 == 9 && cycle >= next_fire[i]) begin
-          fire = 1'b1;
-          next_fire[i] = int'(cycle) + spacing_min;
+      bit spaced;
+      fire   = 1'b0;
+      spaced = cycle >= next_fire[i];
+      case (event_mode)
+        1, 2: begin
+          fire = spaced;
+          if (spaced)
+            next_fire[i] = int'(cycle) + (event_mode == 2 ? spacing_min
+                                                           : $urandom_range(spacing_max, spacing_min));
         end
-      end else if (event_mode != 0 && cycle >= next_fire[i]) begin
-        fire = 1'b1;
-        next_fire[i] = int'(cycle) + (event_mode == 2 ? spacing_min
-                                                       : $urandom_range(spacing_max, spacing_min));
-      end
+        3: begin
+          // Strobe 11 of each tool in every cycle, strobe 9 every spacing_min cycles
+          if (i >= 192 && i % 16 == GRANT_STROBE) fire = 1'b1;
+          if (i >= 192 && i % 16 == TOOL_DISCARDS && spaced) fire = 1'b1;
+        end
+        default: ;
+      endcase
+      if (fire && event_mode == 3 && i >= 192 && i % 16 == TOOL_DISCARDS)
+        next_fire[i] = int'(cycle) + spacing_min;
       if (follow_index == i && dut.u_stats.op0 == 2'd3 && dut.u_stats.index0 == 8'(i)) begin
         fire = 1'b1;
         follow_hits++;
       end
-      if (fire) begin
-        events[i] = 1'b1;
-        if (byte_counter(i)) begin
-          logic [10:0] amount;
-          amount = event_mode == 2 ? 11'd2000 : 11'($urandom_range(2000, 1));
-          amounts[11 * (i / 16) +: 11] = amount;
-          model[i] += amount;
-        end else if (defined_counter(i)) begin
-          model[i] += 1;
-        end else if (i >= 192 && i % 16 == 11) begin
-          // a tool's discards at the grant count in TX_DISABLED_DISCARDS
-          model[i - 2] += 1;
-        end
-      end
+      events[i] = fire;
     end
+
+    for (int i = 0; i < 256; i++) begin
+      if (!events[i]) continue;
+      if (byte_counter(i)) begin
+        logic [10:0] amount;
+        amount = event_mode == 2 ? 11'd2000 : 11'($urandom_range(2000, 1));
+        amounts[11 * (i / 16) +: 11] = amount;
+        model[i] += amount;
+      end else if (defined_counter(i)) begin
+        model[i] += 1;
+      end
+      if (i >= 192 && i % 16 == GRANT_STROBE)
+        model[i - GRANT_STROBE + TOOL_DISCARDS] += 1;
+    end
+
+    // An owner's discard names its tool in bits 1:0 of its byte amount, which the top
+    // level gates with the strobe, so the field is zero in every other cycle.
+    for (int o = 0; o < 4; o++)
+      if (events[owner_counter(o, OWNER_DISCARDS)]) begin
+        int index;
+        index = tool_counter(owner_tool[o], TOOL_DISCARDS);
+        amounts[11 * (8 + o) +: 2] = 2'(owner_tool[o]);
+        model[index] += 1;
+      end
+
     stat_event <= events;
     stat_bytes <= amounts;
   end

@@ -708,10 +708,8 @@
             64'(value) <= model[index]);
       check($sformatf("counter %0d under load: not below its last read", index),
             value >= last[index]);
-      // TX_DISABLED_DISCARDS has two strobes
       check($sformatf("counter %0d under load: lag of at most 31 events per strobe", index),
-            byte_counter(index) || 64'(value) + (index >= 192 && index % 16 == 9 ? 62 : 31)
-                                   >= value_before);
+            byte_counter(index) || 64'(value) + 64'(31 * strobes_into(index)) >= value_before);
       last[index] = value;
     end
     events_stop();
