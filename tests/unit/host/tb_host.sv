@@ -235,6 +235,7 @@ module tb_host;
   localparam int TOOL_DISCARDS  = 9;    // TX_DISABLED_DISCARDS
   localparam int GRANT_STROBE   = 11;   // tool strobe of the discards at the grant
   localparam int OWNER_DISCARDS = 14;   // DISABLED_DISCARDS
+  localparam int SCRIPT_CYCLES  = 24;   // length of one step of the mode 6 script
 
   function automatic int owner_counter(input int owner, input int n);
     return 16 * (8 + owner) + n;
@@ -251,22 +252,48 @@ module tb_host;
   endfunction
 
   longint unsigned model [256];
+  bit              unchecked [256];     // driven past the strobe bound, not compared
   int              next_fire [256];
   int              event_mode    = 0;   // 0 off, 1 random spacing, 2 all counters in phase,
-                                        // 3 grant discards every cycle, port discards spaced
+                                        // 3 grant discards every cycle, port discards spaced,
+                                        // 4 grant and four owner discards for one tool every
+                                        // cycle, 5 owner discards for several tools at once,
+                                        // 6 owner discards on the script below
   int              spacing_min   = 10;
   int              spacing_max   = 40;
   int              follow_index  = -1;  // also fires when the host read slot takes this counter
   longint          cycle         = 0;
+  longint          mode_start    = 0;
   int              follow_hits   = 0;   // events in the cycle of a host read of their counter
+  int              target_tool   = 0;   // mode 4
+  int              owner_rounds  = 0;   // mode 5, cycles with owner discards
+  int              gated_steps   = 0;   // mode 6, discards with the owner field zero around them
+  int              changed_steps = 0;   // mode 6, discards with another tool in the next cycle
+  bit              script_first  = 1'b0;
+  int              history_index = -1;  // counter whose model is kept per cycle
+  longint unsigned history [2048];
+
+  // Mode 6 runs steps of SCRIPT_CYCLES cycles. In its first cycle owner s % 4 frees a frame
+  // for tool 1 + s % 3, never tool 0, because the field is zero around the strobe. In odd
+  // steps the same owner frees another in the next cycle, for each of the other three tools
+  // in turn, and in even steps the next cycle has no discard.
+  function automatic int script_tool(input int step, input bit second);
+    int first;
+    first = 1 + step % 3;
+    return second ? (first + 1 + (step / 6) % 3) % 4 : first;
+  endfunction
 
   always @(posedge core_clk) begin
     logic [255:0] events;
     logic [175:0] amounts;
     int           owner_tool [4];
+    int           offset;
+    int           step;
     cycle++;
     events  = '0;
     amounts = '0;
+    offset  = int'(cycle - mode_start);
+    step    = offset / SCRIPT_CYCLES;
     for (int o = 0; o < 4; o++)
       owner_tool[o] = $urandom_range(3, 0);
 
@@ -287,9 +314,24 @@ module tb_host;
           if (i >= 192 && i % 16 == GRANT_STROBE) fire = 1'b1;
           if (i >= 192 && i % 16 == TOOL_DISCARDS && spaced) fire = 1'b1;
         end
+        4: begin
+          if (i == tool_counter(target_tool, GRANT_STROBE)) fire = 1'b1;
+          if (i >= 128 && i < 192 && i % 16 == OWNER_DISCARDS) fire = 1'b1;
+          if (i >= 192 && i % 16 == TOOL_DISCARDS && spaced) fire = 1'b1;
+        end
+        5: begin
+          if (i >= 192 && i % 16 == GRANT_STROBE) fire = 1'b1;
+          if (i >= 192 && i % 16 == TOOL_DISCARDS && spaced) fire = 1'b1;
+          if (i >= 128 && i < 192 && i % 16 == OWNER_DISCARDS && offset % spacing_min == 0)
+            fire = 1'b1;
+        end
+        6: begin
+          if (i == owner_counter(step % 4, OWNER_DISCARDS))
+            fire = offset % SCRIPT_CYCLES == 0 || (offset % SCRIPT_CYCLES == 1 && step % 2 == 1);
+        end
         default: ;
       endcase
-      if (fire && event_mode == 3 && i >= 192 && i % 16 == TOOL_DISCARDS)
+      if (fire && event_mode >= 3 && event_mode <= 5 && i >= 192 && i % 16 == TOOL_DISCARDS)
         next_fire[i] = int'(cycle) + spacing_min;
       if (follow_index == i && dut.u_stats.op0 == 2'd3 && dut.u_stats.index0 == 8'(i)) begin
         fire = 1'b1;
@@ -297,6 +339,24 @@ module tb_host;
       end
       events[i] = fire;
     end
+
+    // tools named by the owner discards
+    case (event_mode)
+      4: for (int o = 0; o < 4; o++) owner_tool[o] = target_tool;
+      5: for (int o = 0; o < 4; o++)
+           owner_tool[o] = owner_rounds % 2 == 0 ? (o + owner_rounds / 2) % 4
+                                                 : (2 * (o / 2) + owner_rounds / 2) % 4;
+      6: owner_tool[step % 4] = script_tool(step, offset % SCRIPT_CYCLES == 1);
+      default: ;
+    endcase
+    if (event_mode == 5 && events[owner_counter(0, OWNER_DISCARDS)])
+      owner_rounds++;
+    if (event_mode == 6 && offset % SCRIPT_CYCLES == 1 && script_first) begin
+      if (events[owner_counter(step % 4, OWNER_DISCARDS)]) changed_steps++;
+      else                                                 gated_steps++;
+    end
+    script_first = event_mode == 6 && offset % SCRIPT_CYCLES == 0 &&
+                   events[owner_counter(step % 4, OWNER_DISCARDS)];
 
     for (int i = 0; i < 256; i++) begin
       if (!events[i]) continue;
@@ -322,6 +382,8 @@ module tb_host;
         model[index] += 1;
       end
 
+    if (history_index >= 0)
+      history[cycle % 2048] = model[history_index];
     stat_event <= events;
     stat_bytes <= amounts;
   end
@@ -331,6 +393,7 @@ module tb_host;
     spacing_max = maximum;
     for (int i = 0; i < 256; i++)
       next_fire[i] = int'(cycle) + 1 + (mode == 2 ? 0 : $urandom_range(maximum, 0));
+    mode_start = cycle + 1;
     event_mode = mode;
   endtask
 
@@ -342,8 +405,10 @@ module tb_host;
   endtask
 
   task automatic model_clear();
-    for (int i = 0; i < 256; i++)
+    for (int i = 0; i < 256; i++) begin
       model[i] = 0;
+      unchecked[i] = 1'b0;
+    end
   endtask
 
   task automatic read_counter(input int index, output logic [47:0] value);
@@ -359,6 +424,7 @@ module tb_host;
     mismatches = 0;
     for (int i = 0; i < 256; i++) begin
       logic [47:0] value;
+      if (unchecked[i]) continue;
       read_counter(i, value);
       if (value !== 48'(model[i])) begin
         mismatches++;

@@ -753,6 +753,121 @@
     compare_all_counters("grant discards every cycle");
   endtask
 
+  // A read under load returns the count of the counter's last drain, which may miss the
+  // events of the last 210 cycles, so the value must be the model's count in one cycle of
+  // that window. The model is kept per cycle for history_index.
+  task automatic read_in_window(input string name, input int index);
+    logic [47:0] value;
+    longint      first;
+    bit          found;
+    first = cycle;
+    read_counter(index, value);
+    found = 1'b0;
+    for (longint c = first - 210; c <= cycle; c++)
+      if (history[c % 2048] == 64'(value))
+        found = 1'b1;
+    check(name, found);
+    if (!found)
+      $display("  read %0d, model %0d to %0d in the window", value, history[(first - 210) % 2048],
+               history[cycle % 2048]);
+  endtask
+
+  // One tool's discards at five points in every cycle: its grant strobe and strobe 14 of
+  // all four owners naming it, beside port discards every 7 cycles. Two runs of 3,000
+  // cycles, each read under load and exactly once drained.
+  task automatic test_five_discards();
+    logic [47:0] value;
+    int          index;
+
+    model_clear();
+    reset_start(1000.0);
+    wait_ready();
+    target_tool = 2;
+    index = tool_counter(target_tool, TOOL_DISCARDS);
+    history_index = index;
+
+    // Counter 14 of every owner fires in every cycle here, far beyond the 30 strobes in 205
+    // cycles that its LFSR can follow, so it is left out of the comparison.
+    for (int o = 0; o < 4; o++)
+      unchecked[owner_counter(o, OWNER_DISCARDS)] = 1'b1;
+
+    for (int run = 0; run < 2; run++) begin
+      longint start;
+      start = cycle;
+      events_start(4, 7, 7);
+      repeat (600) @(posedge core_clk);
+      read_in_window($sformatf("tool %0d: TX_DISABLED_DISCARDS under five discards a cycle, run %0d",
+                               target_tool, run), index);
+      while (cycle < start + 3000)
+        @(posedge core_clk);
+      events_stop();
+      read_counter(index, value);
+      check_value($sformatf("tool %0d: TX_DISABLED_DISCARDS after run %0d of five discards a cycle",
+                            target_tool, run), 64'(value), model[index]);
+    end
+
+    history_index = -1;
+    check("five discards a cycle: 30,000 events on the tool", model[index] >= 30000);
+    compare_all_counters("five discards a cycle for one tool");
+  endtask
+
+  // Every 10 cycles all four owners free a frame in one cycle, for four different tools or
+  // for two tools with two owners each, while every tool has a grant discard in every cycle
+  // and a port discard every 10 cycles.
+  task automatic test_owner_tools();
+    logic [47:0] value;
+
+    model_clear();
+    reset_start(1000.0);
+    wait_ready();
+    owner_rounds = 0;
+    events_start(5, 10, 10);
+    repeat (4000) @(posedge core_clk);
+    events_stop();
+
+    for (int t = 0; t < 4; t++) begin
+      read_counter(tool_counter(t, TOOL_DISCARDS), value);
+      check_value($sformatf("tool %0d: TX_DISABLED_DISCARDS with owners naming several tools", t),
+                  64'(value), model[tool_counter(t, TOOL_DISCARDS)]);
+    end
+    for (int o = 0; o < 4; o++) begin
+      read_counter(owner_counter(o, OWNER_DISCARDS), value);
+      check_value($sformatf("owner %0d: DISABLED_DISCARDS with owners naming several tools", o),
+                  64'(value), model[owner_counter(o, OWNER_DISCARDS)]);
+    end
+    check("owners naming several tools: 390 cycles of owner discards", owner_rounds >= 390);
+    compare_all_counters("owner discards for several tools in one cycle");
+  endtask
+
+  // The owner field names a tool in the strobe cycle only, and the script follows a lone
+  // discard by a zero field or by a discard of the same owner for another tool.
+  task automatic test_owner_field();
+    logic [47:0] value;
+
+    model_clear();
+    reset_start(1000.0);
+    wait_ready();
+    gated_steps   = 0;
+    changed_steps = 0;
+    events_start(6, 10, 10);
+    repeat (96 * SCRIPT_CYCLES) @(posedge core_clk);
+    events_stop();
+
+    for (int t = 0; t < 4; t++) begin
+      read_counter(tool_counter(t, TOOL_DISCARDS), value);
+      check_value($sformatf("tool %0d: TX_DISABLED_DISCARDS with the tool field in the strobe cycle only",
+                            t), 64'(value), model[tool_counter(t, TOOL_DISCARDS)]);
+    end
+    for (int o = 0; o < 4; o++) begin
+      read_counter(owner_counter(o, OWNER_DISCARDS), value);
+      check_value($sformatf("owner %0d: DISABLED_DISCARDS with the tool field in the strobe cycle only",
+                            o), 64'(value), model[owner_counter(o, OWNER_DISCARDS)]);
+    end
+    check("owner field script: 40 lone discards and 40 pairs", gated_steps >= 40 &&
+          changed_steps >= 40);
+    compare_all_counters("owner discards with the tool field in the strobe cycle only");
+  endtask
+
   // A counter incremented while its two words are read, across a carry into bit 32.
   task automatic test_counter_snapshot();
     logic [31:0] low, high;
@@ -845,6 +960,9 @@
     test_counter_snapshot();
     test_counters_random();
     test_grant_discards();
+    test_five_discards();
+    test_owner_tools();
+    test_owner_field();
     $display("longest read handshake: %0.1f ns", longest_read);
     check("read handshake within 12 core cycles", longest_read > 0.0 && longest_read < 12 * 11.112);
     check_value("microsecond tick period", 64'(tick_bad), 64'd0);
