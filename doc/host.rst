@@ -39,7 +39,8 @@ commit_request        out    commit barrier, raised by a write of COMMIT or a sw
 parser_parked[3:0]    in     one per parser
 cfg_commit            out    one cycle, after the stream's last word
 stat_event[255:0]     in     unit ``u``, counter ``n`` at bit ``16u + n``
-stat_bytes[175:0]     in     unit ``u`` at bits ``11u + 10 : 11u``, units 0 to 3 and 12 to 15
+stat_bytes[175:0]     in     unit ``u`` at bits ``11u + 10 : 11u``, units 0 to 3 and 12 to 15,
+                             and bits 1:0 of units 8 to 11 (an owner discard's tool)
 units_ready           in     sweeps of every other unit done, without ``host_ready``
 tap_clock_present     in     4 bits, synchronized here
 tap_link_up           in     4 bits, synchronized here
@@ -164,8 +165,8 @@ Statistics
 
 The 256 counters of 48 bits are kept in one 256 x 64 RAM (two DP16KD used as 512 x 36).
 Bits 47:0 of a word hold the count, bits 63:48 the state that the counter's accumulator had
-when it was last drained. The interface note defines 200 counters: 11 per receive MAC, 15
-per parser, 14 per owner and 10 per tool port. Only those have an accumulator, and the
+when it was last drained. The interface note defines 204 counters: 11 per receive MAC, 15
+per parser, 15 per owner and 10 per tool port. Only those have an accumulator, and the
 strobes of the others are not connected, so those counters read zero.
 
 Accumulators
@@ -178,6 +179,13 @@ six. Nothing ever clears it: the drain looks up the discrete logarithm of the LF
 a 31-entry table, subtracts the logarithm stored with the count modulo 31, adds the
 difference and stores the new logarithm. A byte accumulator is a 16-bit binary sum, drained
 the same way by subtraction modulo 2^16.
+
+``TX_DISABLED_DISCARDS`` of a tool takes up to five events in one cycle besides its own
+strobe: the crossbar's grant discard for that tool (tool strobe 11) and a discard of each
+owner that names the tool (owner strobe 14, its tool in bits 1:0 of the owner's
+``stat_bytes``). They are summed into an 11-bit binary accumulator per tool, kept with the
+count in bits 63:53 beside the LFSR's logarithm in bits 52:48. At most 5 x 205 events fall
+between two drains, below its 2,048 states.
 
 Sizing:
 
@@ -204,7 +212,7 @@ Stage  Work
 4      count plus difference, written back
 =====  =================================================================================
 
-A counter is read in stage 1 and written in stage 4, and the scan comes back to it only 200
+A counter is read in stage 1 and written in stage 4, and the scan comes back to it only 204
 cycles later, so the pipeline needs no bypass. A host read never writes. Its slot is
 delayed by one cycle when it would read the word that stage 4 writes in the same cycle,
 because the RAM gives no defined data on that collision.
@@ -264,7 +272,7 @@ host model and an MDIO PHY model. It checks:
   cycle of a core reset (the reset's distribution to the host) and after the sweep's commit,
   with one ``tag_update``. A monitor checks in every cycle that ``tag_*`` change only with
   ``tag_update`` and that ``tag_update`` comes in the cycle after every ``cfg_commit`` and in
-  no other cycle. ``VERSION`` reads 0x00020001.
+  no other cycle. ``VERSION`` reads 0x00020002.
 * the fragment key: its power-up value streamed after the first reset, FRAG_KEY0 to
   FRAG_KEY10 and 0x004B reading zero before and after writes, CONTROL and KEY3 unchanged
   by FRAG_KEY writes, the active copy unchanged until COMMIT, one COMMIT carrying key, map

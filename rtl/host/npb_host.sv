@@ -42,7 +42,7 @@ module npb_host (
 
   // STATISTICS
   input  logic [255:0]        stat_event,        // unit u, counter n at bit 16u + n
-  input  logic [175:0]        stat_bytes,        // unit u at [11u +: 11], units 0-3 and 12-15
+  input  logic [175:0]        stat_bytes,        // unit u at [11u +: 11], owners' discard tool at [11u +: 2]
 
   // STATUS
   input  logic                units_ready,       // sweeps of the other units done
