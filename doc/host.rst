@@ -264,6 +264,10 @@ host model and an MDIO PHY model. It checks:
   unit in the same cycle every 10 cycles and every 7 cycles, reads under load, and a counter
   carried into its high word while both words are read, with events fired in the very
   cycle of the host read slot,
+* ``TX_DISABLED_DISCARDS`` with a tool's grant strobe and all four owners' strobe 14 naming
+  it in every cycle for two runs of 3,000 cycles beside port discards, read under load and
+  exactly after each run, owners naming different tools in one cycle, and an owner's tool
+  field present only in its strobe cycle, every tool and owner counter exact,
 * the tag registers: reset values, readback masked to the fields (``TAG_TPID`` 0xFFFF,
   ``TAG_CONTROL`` 0xF7, each ``TAG_VIDk`` 0xFFF), ``tag_*`` unchanged by writes and loaded
   with one cycle of ``tag_update`` in the cycle after ``cfg_commit``, a commit without tag
