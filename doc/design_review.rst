@@ -645,3 +645,84 @@ carry its findings, with the fix and the tests or runs that cover each.
      - The long-run record (Discard grants at full skew): 89.29% busy in ``skew_full`` and
        88.75% in ``skew_full_tagged`` before and after the discard grants, 71.24% with the
        walker handover. ``skew_full_tagged`` still fails (README, known issues).
+
+Review of release 2.2
+---------------------
+
+The release 2.2 plan (a disabled tool's fragments freed at the owner's list decision) was
+reviewed against the design before it was built, by working cases through it. The rows
+below carry its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - If a discarded covered later fragment at cell 300 became the context's open group,
+       the walker frees cell 300, the input reuses it, and after the enable an uncovered
+       later fragment is appended behind it into another datagram's chain. If a discard
+       cleared the group, a group of tool 1 still waiting in its list loses its open flag
+       and a later fragment of its tap leaves before it. If a discarded first fragment left
+       the group, a reopened context keeps its previous datagram's group and a fragment of
+       the new datagram is sent to that group's tool.
+     - high
+     - A discarded first fragment (the operation that releases the context, marked
+       ``OP_RELEASE``) clears the open group, as a first fragment without ``tool_valid``
+       does. A discarded covered later fragment or append leaves it as it was
+       (specification, Owner engine, Discard at the list decision).
+     - ``tests/unit/owner`` (``discard_group_set``, ``discard_first_clears``,
+       ``discard_append_leaves``, ``discard_append_across``); ``models/credit.m`` (the tool
+       enable flipping in any state, with the open-group rule);
+       ``tests/model/test_owner_discard.py``; ``tests/cases/tool_disable_held``.
+   * - F2
+     - In ``skew_full_disabled3`` owner 0 would count 1,000 frames freed by its walker in
+       ``HOLD_EXPIRED_FRAGMENTS``, so ``TX_DISABLED_DISCARDS`` counts them twice; without
+       that the owner's identity is 1,000 short; sharing the streamer's strobe loses events
+       that fall in one cycle. ``TX_OWNER_FRAMES`` of the disabled tool falls to near zero
+       against its definition.
+     - medium
+     - Owner counter 14 ``DISABLED_DISCARDS`` on a strobe of its own, with the tool in the
+       owner's byte field, added with the grant discards into ``TX_DISABLED_DISCARDS`` by an
+       11-bit accumulator per tool. ``HOLD_EXPIRED_FRAGMENTS`` for expiry chains only. The
+       owner identity gains the new counter, and ``TX_OWNER_FRAMES`` counts frames granted
+       from an owner (interface note, Counter sources).
+     - ``tests/unit/owner`` (the identity after every scenario, ``discard_beside_expiry``);
+       ``tests/unit/host`` (five discards a cycle for one tool, owners naming different
+       tools); every counter exact in ``skew_full_disabled0`` to ``3`` and
+       ``skew_full_tagged`` (runs/long).
+   * - F3
+     - A new chain linked behind the chain being walked through the frame RAM is lost,
+       because the walker frees a frame's first cell (its frame number) soon after reading
+       its entry, and the later link write lands in a new frame's entry. Linking in walker
+       registers merges an expiry chain with a discard chain. A small queue stalls the list
+       engine after a mass expiry.
+     - medium
+     - A FIFO of 64 chain records (head, tail, kind, tool) fed by discards and expiries
+       alike, a push waiting only while it is full, and no linking through the frame RAM
+       (owner note, Walker).
+     - ``tests/unit/owner`` (``discard_beside_expiry``, ``walker_full``: 64 records and
+       operations waiting, every cell back); an assertion that no record is pushed into a
+       full FIFO; ``HOLD_EXPIRED_FRAGMENTS`` and ``DISABLED_DISCARDS`` exact at the top
+       level.
+   * - F4
+     - Release 2.1's walker handover took a disabled tool's frames off owner 0's read path,
+       and ``skew_full_disabled0`` then refused 2 fragments with the pool at 238 of 240
+       cells. Freeing the frames at the owner moves the enabled tools' grants again, so the
+       claim that pool use only falls has no bound behind it.
+     - medium
+     - The claim is dropped. The six full-skew runs are run with the pool probe before and
+       after, and a refusal in a run that passed in 2.1 is traced to the enabled release
+       that moved. The first build refused one fragment in ``skew_full_disabled2``: owner
+       0's bus served tools 0 and 1, whose transmit FIFOs were full, three times while tool
+       3's group waited 4 us with an empty FIFO. The bus arbiter now serves a tool with 128
+       words or fewer in its FIFO and no frame on its way, with the redirect queue, ahead of
+       the others (crossbar note).
+     - The long-run record (Release 2.2): lowest pool of every source at every owner and
+       owner 0's busy share before and after, in ``skew_full``, ``skew_full_disabled0`` to
+       ``3`` and ``skew_full_tagged``; the generator's pool check, which counts a disabled
+       tool's frames as held until the splice and the walk.
