@@ -143,14 +143,21 @@ module npb_regs (
                        bus_wdata > 32'(HOLD_MAX) ? 32'(HOLD_MAX) : bus_wdata;
   assign reasm_value = bus_wdata == 32'd0 ? 32'd1 :
                        bus_wdata > 32'h0000FFFF ? 32'h0000FFFF : bus_wdata;
-  assign write_value = is_control     ? {24'd0, bus_wdata[7:0]} :
-                       is_phy_reset   ? {28'd0, bus_wdata[3:0]} :
-                       is_hold        ? hold_value :
-                       is_reasm       ? reasm_value :
-                       is_tiny        ? {21'd0, bus_wdata[10:0]} :
-                       is_tag_tpid    ? {16'd0, bus_wdata[15:0]} :
-                       is_tag_control ? {24'd0, bus_wdata[7:4], 1'b0, bus_wdata[2:0]} :
-                       is_tag_vid     ? {20'd0, bus_wdata[11:0]} : bus_wdata;
+  // The decodes are exclusive, so the value is an OR of masked terms rather than a chain of
+  // multiplexers behind the address compares.
+  logic is_plain;
+
+  assign is_plain    = !(is_control || is_phy_reset || is_hold || is_reasm || is_tiny
+                         || is_tag_tpid || is_tag_control || is_tag_vid);
+  assign write_value = ({32{is_control}}     & {24'd0, bus_wdata[7:0]})
+                     | ({32{is_phy_reset}}   & {28'd0, bus_wdata[3:0]})
+                     | ({32{is_hold}}        & hold_value)
+                     | ({32{is_reasm}}       & reasm_value)
+                     | ({32{is_tiny}}        & {21'd0, bus_wdata[10:0]})
+                     | ({32{is_tag_tpid}}    & {16'd0, bus_wdata[15:0]})
+                     | ({32{is_tag_control}} & {24'd0, bus_wdata[7:4], 1'b0, bus_wdata[2:0]})
+                     | ({32{is_tag_vid}}     & {20'd0, bus_wdata[11:0]})
+                     | ({32{is_plain}}       & bus_wdata);
 
   // READBACK MIRROR
   // Every writable register is also written into a small block RAM, which serves the
@@ -219,9 +226,9 @@ module npb_regs (
       if (is_phy_reset)
         phy_reset <= bus_wdata[3:0];
       if (is_hold)
-        cfg_hold_us <= write_value[8:0];
+        cfg_hold_us <= hold_value[8:0];
       if (is_reasm)
-        cfg_reasm_us <= write_value[15:0];
+        cfg_reasm_us <= reasm_value[15:0];
       if (is_tiny)
         cfg_tiny_threshold <= bus_wdata[10:0];
     end

@@ -479,9 +479,8 @@ module npb_owner_lists
   logic [15:0] e_tail_rec;
   logic [1:0]  e_tool;
   logic [35:0] e_plain;
-  logic        e_discard;       // the operation's tool was disabled when it was taken
+  logic        e_discard_splice; // the discard was a splice, with a held chain ahead
   logic [1:0]  e_discard_tool;
-  logic        e_chain_wait;    // a discard waits for room in the walker's FIFO
 
   assign e_kind       = e_op[OP_KIND +: 3];
   assign e_list       = e_op[OP_LIST +: 5];
@@ -637,14 +636,7 @@ module npb_owner_lists
           end
           OP_ENQUEUE: begin
             if (e_step == 3'd1) begin
-              w_valid     = !e_chain_wait;
-              e_next_step = e_chain_wait ? e_step : 3'd2;
-            end else if (e_discard) begin
-              // a mark answers the group's placeholder, and only the release clears the group
-              act         = e_op[OP_GROUP] ? A_MARK : A_NONE;
-              track_clear = e_op[OP_RELEASE];
-              chain_push  = 1'b1;
-              e_done      = 1'b1;
+              w_valid = 1'b1;
             end else begin
               act         = A_LINK;
               track_set   = e_op[OP_TRACK];
@@ -654,17 +646,11 @@ module npb_owner_lists
           end
           OP_SPLICE: begin
             if (e_step == 3'd1) begin
-              w_valid     = !e_chain_wait;
-              e_next_step = e_chain_wait ? e_step : 3'd2;
+              w_valid = 1'b1;
             end else if (e_step == 3'd2) begin
               w_valid   = 1'b1;
               w_address = e_chain_tail;
               w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
-            end else if (e_discard) begin
-              act         = e_op[OP_GROUP] ? A_MARK : A_NONE;
-              track_clear = 1'b1;
-              chain_push  = 1'b1;
-              e_done      = 1'b1;
             end else begin
               act             = A_LINK;
               act_first       = e_chain_head;
@@ -676,15 +662,8 @@ module npb_owner_lists
           end
           OP_APPEND: begin
             case (e_step)
-              3'd1: begin
-                w_valid     = !e_chain_wait;
-                e_next_step = e_chain_wait ? e_step : 3'd2;
-              end
-              3'd2: begin
-                // where the group's last frame lies is registered here, or a discard ends
-                chain_push = e_discard;
-                e_done     = e_discard;
-              end
+              3'd1: w_valid = 1'b1;
+              3'd2: ;  // where the group's last frame lies is registered here
               3'd3: begin
                 if (!g_open && list_to_free) begin
                   // the free list is loaded a cycle after the grant that closed the group
@@ -739,6 +718,27 @@ module npb_owner_lists
               e_next_step = 3'd1;
             end
           end
+          OP_DISCARD: begin
+            // Step 1 writes the frame entry once the walker's FIFO has room, a splice links
+            // the first fragment behind the held chain at step 2, and the last step pushes
+            // the chain. A mark answers the group's placeholder, only the release clears the
+            // open group, and the last step waits in a grant's cycle like any group update.
+            if (e_step == 3'd1) begin
+              w_valid     = chain_space;
+              e_next_step = chain_space ? 3'd2 : 3'd1;
+            end else if (e_step == 3'd2 && e_discard_splice) begin
+              w_valid   = 1'b1;
+              w_address = e_chain_tail;
+              w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
+            end else if (port_grant) begin
+              e_next_step = e_step;
+            end else begin
+              act         = e_op[OP_GROUP] ? A_MARK : A_NONE;
+              track_clear = e_op[OP_RELEASE];
+              chain_push  = 1'b1;
+              e_done      = 1'b1;
+            end
+          end
           default: e_done = 1'b1;
         endcase
       end
@@ -765,9 +765,7 @@ module npb_owner_lists
     // Only the enables see the stall, the action's data do not.
     e_hold  = sel_busy || (raw_grant && rl == act_list) || (act == A_APPEND_HEAD && !act_loaded_q)
             || (ol_grant && (act == A_MARK || act == A_APPEND_HEAD));
-    // A discard's group clear waits for a grant's cycle like any group update.
-    e_stall = (act != A_NONE && (port_grant || port_refill || e_hold))
-            || (chain_push && e_discard && port_grant);
+    e_stall = act != A_NONE && (port_grant || port_refill || e_hold);
     if (e_stall) begin
       w_valid       = 1'b0;
       e_done        = 1'b0;
@@ -880,7 +878,7 @@ module npb_owner_lists
       end else if (g_open_q && grant_frame && granted_frame == g_tail_q && e_kind == OP_APPEND) begin
         g_open_q <= 1'b0;
       end
-      list_to_free <= e_active && e_kind == OP_APPEND && !e_discard
+      list_to_free <= e_active && e_kind == OP_APPEND
                     && (e_step == 3'd1 ? group_open_taken && group_closed
                                        : e_step >= 3'd2 && e_step <= 3'd3 && g_open_q
                                          && grant_frame && granted_frame == g_tail_q);
@@ -908,23 +906,30 @@ module npb_owner_lists
   // The operation and its step are kept apart from the engine's other registers, so that
   // their enables come from the take alone. In one if/else chain with the done and stall
   // terms, synthesis folded those terms into the clock enable of every operation bit.
-  // The enable of the operation's tool is sampled at the take. The walker's FIFO is only
-  // pushed by this engine, so room seen at step 1 is still there at the discard's last step.
-  logic [1:0] take_tool;
-  logic       take_discard;
+  // The enable of the operation's tool is sampled at the take, and a discard becomes an
+  // operation of its own kind, so the steps of a listed frame do not see it. The walker's
+  // FIFO is only pushed by this engine, so room seen at step 1 is still there at the
+  // discard's last step.
+  logic [1:0]      take_tool;
+  logic            take_discard;
+  logic [OP_W-1:0] take_op_word;
 
   assign take_tool    = queue_head[OP_KIND +: 3] == OP_APPEND ? queue_head[OP_TOOL +: 2]
                                                             : list_tool(queue_head[OP_LIST +: 5]);
   assign take_discard = queue_writes_context && queue_head[OP_KIND +: 3] != OP_HOLD
                       && !tool_enable[take_tool];
-  assign e_chain_wait = e_discard && !chain_space;
+
+  always @* begin
+    take_op_word = queue_head;
+    if (take_discard) take_op_word[OP_KIND +: 3] = OP_DISCARD;
+  end
 
   always_ff @(posedge clk) begin
     if (take_op) begin
-      e_op           <= queue_head;
-      e_words        <= frame_words(queue_head[OP_REC + 5 +: 11]);
-      e_discard      <= take_discard;
-      e_discard_tool <= take_tool;
+      e_op             <= take_op_word;
+      e_words          <= frame_words(queue_head[OP_REC + 5 +: 11]);
+      e_discard_splice <= queue_head[OP_KIND +: 3] == OP_SPLICE;
+      e_discard_tool   <= take_tool;
     end
     e_step <= take_op ? (queue_head[OP_MARK] ? 3'd0 : 3'd1) : e_next_step;
   end
@@ -1301,10 +1306,10 @@ module npb_owner_lists
   // a discard's chain is its held chain and first fragment, or the frame alone
   always @* begin
     chain_record               = '0;
-    chain_record[CH_HEAD +: 10] = e_kind == OP_SPLICE || e_kind == OP_FREE_CHAIN ? e_chain_head
+    chain_record[CH_HEAD +: 10] = e_kind == OP_FREE_CHAIN || e_discard_splice ? e_chain_head
                                                                                 : e_frame;
     chain_record[CH_TAIL +: 10] = e_kind == OP_FREE_CHAIN ? e_chain_tail : e_frame;
-    chain_record[CH_DISCARD]    = e_kind != OP_FREE_CHAIN;
+    chain_record[CH_DISCARD]    = e_kind == OP_DISCARD;
     chain_record[CH_TOOL +: 2]  = e_discard_tool;
   end
 

@@ -1046,7 +1046,16 @@ module npb_owner_match
   logic        job_hold_due;
   logic        job_reasm_due;
 
-  assign scan_age  = now - scan_time;
+  // The scan's age takes a copy of the microsecond count a cycle behind, placed at the
+  // compare, because the count's route to two carry chains missed core_clk in run 29. The
+  // scan only starts a job, whose own check uses the count itself, so a due seen a cycle
+  // late is found on the next lap at worst.
+  logic [16:0] now_scan;
+
+  always_ff @(posedge clk)
+    now_scan <= now;
+
+  assign scan_age  = now_scan - scan_time;
   assign hold_due  = scan_valid && scan_state == ST_HOLDING && scan_age >= {8'd0, cfg_hold_us};
   assign reasm_due = scan_valid && (scan_state == ST_RELEASED || scan_state == ST_LINGERING
                                     || scan_state == ST_UNTRACKED) && scan_age >= {1'b0, cfg_reasm_us};

@@ -50,6 +50,7 @@ package npb_owner_pkg;
   localparam logic [2:0] OP_SPLICE     = 3'd3;
   localparam logic [2:0] OP_APPEND     = 3'd4;
   localparam logic [2:0] OP_FREE_CHAIN = 3'd5;
+  localparam logic [2:0] OP_DISCARD    = 3'd6;  // set by the list engine at the take
 
   localparam int OP_KIND       = 0;   // 3
   localparam int OP_MARK       = 3;
