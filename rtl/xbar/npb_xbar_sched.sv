@@ -233,6 +233,23 @@ module npb_xbar_sched #(
   logic [15:0] r_avail;                  // 4j + b
   logic [15:0] r_want;                   // 4j + b: bus b shows a redirect frame for input j
   logic [3:0]  t_discard;                // tool T was disabled at this sample
+  logic [15:0] t_bus_avail;              // 4T + b: tool T has a candidate on bus b
+
+  // LOW TOOLS
+  // An enabled tool whose transmit FIFO holds 128 words or fewer and that has no frame on its
+  // way is low. A tool that is not low does not ask for a bus on which a low tool that may
+  // ask has a candidate, so the low tool takes its turn ahead of tools whose FIFOs still hold
+  // frames. A tool at
+  // its line rate that loses turns on the owner's bus to such tools never makes them up, and
+  // its released frames hold their cells at the owner meanwhile.
+  localparam logic [9:0] LOW_FREE = 10'd376;
+
+  logic [3:0]  tool_low;
+
+  always_ff @(posedge clk)
+    for (int t = 0; t < 4; t++)
+      tool_low[t] <= tool_enable[t] && tx_free[10*t +: 10] >= LOW_FREE
+                     && con_count[2*(4 + t) +: 2] == 2'd0;
 
   // The enable is sampled once here. The same sample marks the grant a discard and lets it
   // pass without credit, so a discard never reserves words and an enabled grant never skips
@@ -250,6 +267,15 @@ module npb_xbar_sched #(
                                 && con_open[4*(4 + t) + i] && (credit_ok[t] || !tool_enable[t]);
         t_bus[2*(4*t + i) +: 2] <= stream_bus[2*(4*t + i) +: 2];
         t_group[4*t + i]        <= wait_group[4*t + i];
+      end
+    for (int t = 0; t < 4; t++)
+      for (int b = 0; b < 4; b++) begin
+        logic any;
+        any = free_valid[4*t + b];
+        for (int i = 0; i < 4; i++)
+          if (stream_bus[2*(4*t + i) +: 2] == 2'(b) && stream_valid[4*t + i]) any = 1'b1;
+        t_bus_avail[4*t + b] <= any && bus_free_tool[b] && con_open[4*(4 + t) + b]
+                                && (credit_ok[t] || !tool_enable[t]);
       end
     for (int j = 0; j < 4; j++)
       for (int b = 0; b < 4; b++) begin
@@ -278,10 +304,16 @@ module npb_xbar_sched #(
               && !group_end_now[t] && !group_ended[t] && !owner_wait[t];
       for (int b = 0; b < 4; b++) begin
         logic on_bus;
-        on_bus = p[4 + b];
+        logic low_waits;
+        on_bus    = p[4 + b];
+        low_waits = 1'b0;
         for (int i = 0; i < 4; i++)
           if (p[i] && t_bus[2*(4*t + i) +: 2] == 2'(b)) on_bus = 1'b1;
-        tp_sel[4*t + b] <= valid && on_bus;
+        for (int u = 0; u < 4; u++)
+          if (u != t && tool_low[u] && t_bus_avail[4*u + b] && recent[4*u +: 4] == 4'd0
+              && !owner_wait[u])
+            low_waits = 1'b1;
+        tp_sel[4*t + b] <= valid && on_bus && (tool_low[t] || !low_waits);
       end
       tp_pick[8*t +: 8] <= p;
       tp_owner[t]       <= (p[3:0] & t_group[4*t +: 4]) != 4'd0 || p[7:4] != 4'd0;
@@ -299,19 +331,7 @@ module npb_xbar_sched #(
 
   // BUS GRANTS
   // Requester 0 of a bus is its redirect queue, requester 1 + T is tool T. The arbiter is
-  // one-hot: the lowest requester above the last one served, else the lowest. A tool whose
-  // transmit FIFO holds 128 words or fewer and that has no frame on its way is served with
-  // the redirect queue ahead of the tools that still have frames to send. A tool at its line
-  // rate that loses its turn on the owner's bus to tools with full FIFOs never makes it up,
-  // and its released frames hold their cells at the owner meanwhile.
-  localparam logic [9:0] LOW_FREE = 10'd376;
-
-  logic [3:0]  tool_low;
-
-  always_ff @(posedge clk)
-    for (int t = 0; t < 4; t++)
-      tool_low[t] <= tx_free[10*t +: 10] >= LOW_FREE && con_count[2*(4 + t) +: 2] == 2'd0;
-
+  // one-hot: the lowest requester above the last one served, else the lowest.
   logic [19:0] req;                      // 5b + r
   logic [19:0] grant;                    // one-hot per bus
   logic [7:0]  req_input;                // owner input asking for bus b
@@ -336,11 +356,9 @@ module npb_xbar_sched #(
     end
 
     for (int b = 0; b < 4; b++) begin
-      logic [4:0] first, high, pick;
+      logic [4:0] high, pick;
       logic       found;
-      first = req[5*b +: 5] & {tool_low, 1'b1};
-      if (first == 5'd0) first = req[5*b +: 5];
-      high  = first & bus_mask[5*b +: 5];
+      high  = req[5*b +: 5] & bus_mask[5*b +: 5];
       pick  = '0;
       found = 1'b0;
       for (int r = 0; r < 5; r++)
@@ -349,7 +367,7 @@ module npb_xbar_sched #(
           found   = 1'b1;
         end
       for (int r = 0; r < 5; r++)
-        if (!found && first[r]) begin
+        if (!found && req[5*b + r]) begin
           pick[r] = 1'b1;
           found   = 1'b1;
         end
