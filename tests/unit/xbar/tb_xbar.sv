@@ -942,6 +942,49 @@ module tb_xbar;
       fail("enable_timing: no enabled grant on another bus right after a discard grant");
   endtask
 
+  // BUS ARBITER MODEL
+  // Every grant is compared with the rule: among the redirect queue and the low tools when
+  // any of them asks, else among all requesters, the lowest one above the last one served,
+  // else the lowest. A tool is low with tx_free at 376 or more and no reservation, registered
+  // as in the arbiter, so that the checks below read it at the falling edge without a race.
+  localparam logic [9:0] LOW_FREE = 10'd376;
+
+  logic [3:0]  low_seen;
+  logic [19:0] model_mask;             // 5b + r: requesters above the one served last
+
+  function automatic logic [4:0] lowest_one(input logic [4:0] bits);
+    for (int r = 0; r < 5; r++)
+      if (bits[r]) return 5'd1 << r;
+    return 5'd0;
+  endfunction
+
+  function automatic bit tool_is_low(int t);
+    return dut.sched.tx_free[10*t +: 10] >= LOW_FREE && dut.sched.con_count[2*(4 + t) +: 2] == 2'd0;
+  endfunction
+
+  always @(posedge clk)
+    for (int t = 0; t < 4; t++) low_seen[t] <= tool_is_low(t);
+
+  always @(negedge clk) begin
+    if (rst) begin
+      model_mask = '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        logic [4:0] asking, first, expect_grant;
+        asking = dut.sched.req[5*b +: 5];
+        first  = asking & {low_seen, 1'b1};
+        if (first == 5'd0) first = asking;
+        expect_grant = lowest_one(first & model_mask[5*b +: 5]);
+        if (expect_grant == 5'd0) expect_grant = lowest_one(first);
+        if (dut.sched.grant[5*b +: 5] != expect_grant)
+          fail($sformatf("bus %0d granted %b, the rule gives %b (asking %b, tools low %b)", b,
+                         dut.sched.grant[5*b +: 5], expect_grant, asking, low_seen));
+        for (int r = 0; r < 5; r++)
+          if (expect_grant[r]) model_mask[5*b +: 5] = 5'(5'b11110 << r);
+      end
+    end
+  end
+
   // WATCHDOG
   longint max_cycles;
 
