@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Build the crossbar testbench with Verilator and run the random, line-rate and full-skew tests.
+# Build the crossbar testbench with Verilator and run its tests.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/unit/xbar
@@ -42,6 +42,8 @@ run disable_1 disable +seed=1 +frames=800
 run disable_2 disable +seed=2 +frames=800 +owner_latency=8
 run flood flood +seed=3
 run enable_timing enable_timing +seed=1
+run low_tool_1 low_tool +seed=1 +frames=300 +owner_latency=8
+run low_tool_2 low_tool +seed=2 +frames=300
 
 echo "xbar: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

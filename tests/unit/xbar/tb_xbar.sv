@@ -351,6 +351,8 @@ module tb_xbar;
   longint written_at[4][$], read_at[4][$];
   int     groups_counted[4], owner_frames_counted[4], discards_counted[4];
   bit     tx_stall[4];                 // tx_free held at zero
+  int     mac_rate[4] = '{default: 25}; // MAC progress per cycle, 25 at line rate
+  bit     mac_hold[4];                 // MAC stopped, the FIFO keeps its words
 
   always @(negedge clk) begin
     for (int t = 0; t < 4; t++) begin
@@ -428,9 +430,9 @@ module tb_xbar;
         end
       end
 
-      // Transmit MAC at line rate: 125 MB/s against 90 MHz is 25/18 bytes per cycle, and a
-      // frame costs its length plus 20 bytes of preamble and gap.
-      if (!rst) begin
+      // Transmit MAC: line rate, 125 MB/s against 90 MHz, is 25/18 bytes per cycle (mac_rate
+      // 25), and a frame costs its length plus 20 bytes of preamble and gap.
+      if (!rst && !mac_hold[t]) begin
         if (mac_length[t] == 0 && fifo_frames[t].size() > 0) begin
           mac_length[t] = fifo_frames[t].pop_front();
           mac_units[t]  = 0;
@@ -438,7 +440,7 @@ module tb_xbar;
         end
         if (mac_length[t] != 0) begin
           int target;
-          mac_units[t] += 25;
+          mac_units[t] += mac_rate[t];
           target = mac_units[t] / 144;
           if (target > (mac_length[t] + 7) / 8) target = (mac_length[t] + 7) / 8;
           while (mac_freed[t] < target) begin
@@ -951,6 +953,8 @@ module tb_xbar;
 
   logic [3:0]  low_seen;
   logic [19:0] model_mask;             // 5b + r: requesters above the one served last
+  int          low_contests = 0;       // a low tool and one that is not low asked at a grant
+  int          rule_misses = 0;
 
   function automatic logic [4:0] lowest_one(input logic [4:0] bits);
     for (int r = 0; r < 5; r++)
@@ -976,14 +980,193 @@ module tb_xbar;
         if (first == 5'd0) first = asking;
         expect_grant = lowest_one(first & model_mask[5*b +: 5]);
         if (expect_grant == 5'd0) expect_grant = lowest_one(first);
-        if (dut.sched.grant[5*b +: 5] != expect_grant)
+        if ((asking[4:1] & low_seen) != 4'd0 && (asking[4:1] & ~low_seen) != 4'd0) low_contests++;
+        if (dut.sched.grant[5*b +: 5] != expect_grant) begin
+          rule_misses++;
           fail($sformatf("bus %0d granted %b, the rule gives %b (asking %b, tools low %b)", b,
                          dut.sched.grant[5*b +: 5], expect_grant, asking, low_seen));
+        end
         for (int r = 0; r < 5; r++)
           if (expect_grant[r]) model_mask[5*b +: 5] = 5'(5'b11110 << r);
       end
     end
   end
+
+  // LOW TOOL TEST
+  // Tool 3 takes owner 0's lists on bus 0 beside tools 0 to 2, whose FIFOs stay full. From the
+  // cycle it is low, has a candidate and credit and is not held, it must be granted at the
+  // first slot that frees, so at most one transfer ends before its grant. A slot taken by
+  // another low tool adds one. Once its pick asks for the bus, no tool that is not low may be
+  // granted before it. A wait is not followed further if tx_free, which lags the writes,
+  // shows the tool above the mark.
+  localparam int LT = 3;
+
+  bit     low_waiting = 1'b0, low_asked;
+  longint low_ready_at;
+  int     low_ends, low_passed, low_tier;
+  int     low_waits = 0, low_wait_max = 0, low_ends_max = 0;
+  int     low_dropped = 0;             // no longer low before its grant
+  int     low_late = 0;                // granted later than the first free slot
+  longint low_granted_at = 0;          // tool 3's last grant
+
+  always @(negedge clk) begin
+    if (!rst && test == "low_tool") begin
+      if (!low_waiting && low_seen[LT] && dut.sched.credit_ok[LT]
+          && (dut.sched.stream_valid[4*LT +: 4] != 4'd0 || dut.sched.free_valid[4*LT +: 4] != 4'd0)
+          && dut.sched.recent[4*LT +: 4] == 4'd0 && !dut.sched.owner_wait[LT]
+          && !dut.sched.group_end_now[LT] && !dut.sched.group_ended[LT]) begin
+        low_waiting  = 1'b1;
+        low_asked    = 1'b0;
+        low_ready_at = cycle;
+        low_ends     = 0;
+        low_passed   = 0;
+        low_tier     = 0;
+      end
+      if (low_waiting && !low_seen[LT]) begin
+        low_waiting = 1'b0;
+        low_dropped++;
+      end
+      if (low_waiting && dut.sched.tp_sel[4*LT] && !dut.sched.recent[4*LT]) low_asked = 1'b1;
+      if (low_waiting && dut.sched.grant[1 + LT]) begin
+        low_waiting = 1'b0;
+        low_waits++;
+        if (cycle - low_ready_at > low_wait_max) low_wait_max = int'(cycle - low_ready_at);
+        if (low_ends > low_ends_max) low_ends_max = low_ends;
+        if (low_passed > 0 || low_ends > 1 + low_tier) begin
+          low_late++;
+          fail($sformatf("low_tool: tool %0d ready at cycle %0d and granted after %0d transfers ended, %0d grants to tools not low after it asked",
+                         LT, low_ready_at, low_ends, low_passed));
+        end
+      end else if (low_waiting) begin
+        low_ends += int'(dut.sched.rep_done[0]);
+        if (dut.sched.granted[0]) begin
+          if ((dut.sched.grant[4:1] & low_seen) != 4'd0) low_tier++;
+          else if (low_asked)                           low_passed++;
+        end
+      end
+      if (dut.sched.tool_granted[LT]) low_granted_at = cycle;
+    end
+  end
+
+  // From 5,000 cycles after the start, while the traffic lasts, tools 0 to 2 must stay above
+  // the low mark and every tool with a candidate and credit must be granted within 1,550
+  // cycles. The bound is derived in the crossbar notes.
+  localparam int STARVE_LIMIT = 1550;
+  localparam int FILL_CYCLES  = 5000;
+
+  bit     low_loading = 1'b0;          // traffic still offered
+  bit     loaded = 1'b0;               // and tools 0 to 2 filled
+  longint load_start;
+  int     wait_now[4], wait_max[4];
+  int     low_while_loaded[3];
+  int     stalled_grants = 0;          // grants of tool 0 with its MAC stopped
+  int     starved = 0;
+
+  always @(negedge clk) begin
+    if (!rst && test == "low_tool") begin
+      loaded = low_loading && cycle >= load_start + FILL_CYCLES;
+      for (int t = 0; t < 4; t++) begin
+        bit ready;
+        ready = (dut.sched.stream_valid[4*t +: 4] != 4'd0 || dut.sched.free_valid[4*t +: 4] != 4'd0)
+                && dut.sched.credit_ok[t];
+        if (dut.sched.tool_granted[t] || !ready || !loaded) wait_now[t] = 0;
+        else                                                wait_now[t]++;
+        if (wait_now[t] > wait_max[t]) wait_max[t] = wait_now[t];
+        if (wait_now[t] == STARVE_LIMIT + 1) begin
+          starved++;
+          fail($sformatf("low_tool: tool %0d waited %0d cycles with a candidate and credit",
+                         t, STARVE_LIMIT + 1));
+        end
+      end
+      for (int t = 0; t < 3; t++)
+        if (loaded && low_seen[t]) low_while_loaded[t]++;
+      if (mac_hold[0] && dut.sched.tool_granted[0]) stalled_grants++;
+    end
+  end
+
+  // Tools 0 to 2 are kept loaded from owner 0's free lists: tool 0 with its MAC stopped for
+  // stretches, tool 1 at half rate and tool 2 at line rate. Tool 3 gets bursts of one to four
+  // entries from the same free lists or as a group of owner 0, each once its FIFO has drained.
+  // Three bursts in four arrive while bus 0 carries two transfers and another tool waits.
+  int late_bursts = 0;                 // found no busy bus within 2,000 cycles
+
+  task automatic low_tool_traffic();
+    mac_rate[1] = 12;
+    load_start  = cycle;
+    low_loading = 1'b1;
+    fork
+      while (low_loading) begin
+        for (int t = 0; t < 3; t++)
+          if (lists[5*t + 4].size() < 4) begin
+            int id;
+            id = make_id(T_FREE, 0, 0, t);
+            exp_tool_free[t][0].push_back(id);
+            add_entry(0, 5*t + 4, id, $urandom_range(64, 600), 1'b0, 0, 0);
+          end
+        @(negedge clk);
+      end
+      begin
+        wait (loaded || !low_loading);
+        while (low_loading) begin
+          repeat ($urandom_range(1000, 4000)) @(negedge clk);
+          mac_hold[0] = 1'b1;
+          repeat ($urandom_range(1000, 4000)) @(negedge clk);
+          mac_hold[0] = 1'b0;
+        end
+      end
+      begin
+        for (int n = 0; n < frames_per_source; n++) begin
+          int entries, source;
+          while (outstanding_tool(LT) > 0 || fifo_used[LT] > 0
+                 || cycle - low_granted_at <= STARVE_LIMIT) @(negedge clk);
+          repeat ($urandom_range(0, 200)) @(negedge clk);
+          if (n % 4 != 0) begin
+            longint limit;
+            limit = cycle + 2000;
+            while (!(dut.sched.bus_count[1:0] == 2'd2 && other_waiting()) && cycle < limit)
+              @(negedge clk);
+            if (cycle >= limit) late_bursts++;
+          end
+          entries = $urandom_range(1, 4);
+          source  = $urandom_range(0, 3);
+          if ($urandom_range(0, 1) == 0) begin
+            for (int k = 0; k < entries; k++) send_free(0, LT, $urandom_range(64, 600));
+          end else begin
+            bit end_on_fragment;
+            end_on_fragment = $urandom_range(0, 1) == 1;
+            queue_frame(source, LT, 2, make_id(T_QUEUE, source, 0, LT), 0, LT, 0);
+            for (int k = 0; k < entries - (end_on_fragment ? 0 : 1); k++) begin
+              int id;
+              id = make_id(T_GROUP, source, 0, LT);
+              exp_tool_queue[LT][source].push_back(id);
+              add_entry(0, 5*LT + source, id, $urandom_range(64, 600),
+                        end_on_fragment && k == entries - 1, source, 0);
+            end
+            if (!end_on_fragment)
+              add_entry(0, 5*LT + source, make_id(T_GROUP, source, 0, LT), 0, 1'b1, source, 0);
+          end
+        end
+        low_loading = 1'b0;
+      end
+    join
+    mac_hold[0] = 1'b0;
+  endtask
+
+  function automatic bit other_waiting();
+    for (int t = 0; t < 3; t++)
+      if (dut.sched.free_valid[4*t] && dut.sched.credit_ok[t] && !tool_is_low(t)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int outstanding_tool(int tool);
+    int n;
+    n = ti_beat[tool] != 0 ? 1 : 0;
+    for (int i = 0; i < 4; i++)
+      n += exp_tool_queue[tool][i].size() + exp_tool_free[tool][i].size();
+    for (int l = 0; l < 5; l++)
+      n += lists[5*tool + l].size();
+    return n;
+  endfunction
 
   // WATCHDOG
   longint max_cycles;
@@ -1045,6 +1228,7 @@ module tb_xbar;
       end
       "flood":  flood_traffic();
       "enable_timing": enable_timing_traffic();
+      "low_tool": low_tool_traffic();
       default:  fail({"unknown test ", test});
     endcase
     stop = cycle;
@@ -1118,6 +1302,23 @@ module tb_xbar;
                discarded[0], discarded[1], discarded[2], discarded[3], discarded_marks);
     if (test == "disable" && discarded[0] + discarded[1] + discarded[2] + discarded[3] == 0)
       fail("disable: no frame was discarded at a grant");
+    if (test == "low_tool") begin
+      for (int t = 0; t < 3; t++)
+        if (low_while_loaded[t] > 0)
+          fail($sformatf("low_tool: tool %0d low for %0d cycles while loaded", t,
+                         low_while_loaded[t]));
+      if (low_contests < 20)
+        fail($sformatf("low_tool: only %0d grants contested by a low tool", low_contests));
+      if (stalled_grants == 0) fail("low_tool: tool 0 never granted with its MAC stopped");
+      $display("low_tool: tool %0d ready while low %0d times, granted after at most %0d transfer ends and within %0d cycles, %0d late, %0d no longer low before the grant",
+               LT, low_waits, low_ends_max, low_wait_max, low_late, low_dropped);
+      $display("low_tool: %0d grants contested by a low tool and one not low, %0d grants of tool 0 with its MAC stopped, %0d bursts without a busy bus",
+               low_contests, stalled_grants, late_bursts);
+      $display("low_tool: longest wait with a candidate and credit %0d %0d %0d %0d cycles, %0d over %0d, tools 0 to 2 low while loaded for %0d %0d %0d cycles",
+               wait_max[0], wait_max[1], wait_max[2], wait_max[3], starved, STARVE_LIMIT,
+               low_while_loaded[0], low_while_loaded[1], low_while_loaded[2]);
+      $display("low_tool: %0d grants against the arbiter rule", rule_misses);
+    end
     $display("%s: %s, %0d errors", test, errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
   end
