@@ -89,6 +89,14 @@ arrive in order).
 * Each bus then grants one of its requesters, round robin over its redirect queue and the four
   tools.
 
+A tool whose transmit FIFO holds 128 words or fewer (``tx_free`` of 376 or more) and that holds
+no reservation is low (``tool_low``, registered), and while the redirect queue or a low tool
+asks for a bus, that bus's round robin runs over those requesters alone. Without the rule,
+owner 0's bus at full skew with one tool disabled served tools 0 and 1, whose FIFOs were full,
+three times in a row while tool 3's group waited 4 us with an empty FIFO, and those frames held
+their cells at owner 0 until a parser refused a fragment (``skew_full_disabled2``). With it
+every full-skew run is lossless.
+
 Three rules keep the owner's own slice at the owner input while its bus streams releases:
 
 * A tool takes a bus only while the bus has no transfer outstanding, or has one and shows no
@@ -303,20 +311,104 @@ into owner 2 at 1 Gb/s each             input busy 69.7% of the cycles, every fr
 Verification
 ------------
 
-``tests/unit/xbar/run.sh`` builds the testbench with Verilator and runs three random seeds,
-the line-rate run and the full-skew run with owner latencies of 2 and 8. The random runs mix
-redirect frames, release frames, placeholders answered by groups of 0 to 3 entries (ended by
-a mark, or by ``group_end`` on the last fragment), free list entries, lengths from 1 to 2,000
-bytes, owner latencies of 1 to 8 cycles and heads that appear up to 400 cycles late. They check
-that every frame arrives exactly once, whole, with consecutive beats and in queue order per
-source and consumer, that each group arrives at its placeholder's position, that no transmit
-FIFO exceeds 512 words with ``tx_free`` lagging writes by 2 or 4 cycles, that no owner is
-granted twice or without a head, and that the statistics strobes match the groups and owner
-frames sent. They also check that a source switches between queue frames at a last beat, with
-the next D0 two cycles after it, and that this happens in every random run. The line-rate run
-checks the idle latency of 15 cycles. Assertions in the RTL check that a queue starts only
-with a head, that a bus carries one beat at a time, that a tool gets at most one cancel per
-cycle, and that the credit count stays between 250 and 762.
+``tests/unit/xbar/run.sh`` builds the testbench with Verilator and runs these tests:
+
+=================  ==========================================================================
+Run                Traffic
+=================  ==========================================================================
+random_1 to 3      random traffic, seeds 1 to 3, owner latency drawn from 1 to 8 (fixed at 8
+                   in random_2), ``tx_free`` lagging writes by 2 cycles (4 in random_3)
+line               line rate, 2,000 minimum frames per tap
+skew_2, skew_8     full skew, owner latency 2 and 8
+disable_1, 2       random traffic while one tool at a time is disabled for 200 to 3,000 cycles
+flood              tool 2 stalled while its queues and owner 1's entries fill, then disabled,
+                   then enabled for a round of random traffic
+enable_timing      tool 1's enable changed at the edges of its transfers, then every 1 to 40
+                   cycles with every source and owner feeding it
+low_tool_1, 2      tools 0 to 2 kept full from owner 0's lists and tool 3 in bursts from an
+                   empty FIFO, owner latency 8 (drawn from 1 to 8 in low_tool_2)
+=================  ==========================================================================
+
+The random runs mix redirect frames, release frames, placeholders answered by groups of 0 to
+3 entries (ended by a mark, or by ``group_end`` on the last fragment), free list entries,
+lengths from 1 to 2,000 bytes and heads that appear up to 400 cycles late.
+
+Every test checks that every frame arrives exactly once, whole, with consecutive beats and in
+queue order per source and consumer, that each group arrives at its placeholder's position,
+that no transmit FIFO exceeds 512 words, that no owner is granted twice or without a head,
+and that the statistics strobes match the groups, owner frames and discards. After the
+traffic every tool's reservation must be back at 250 words and its ``tx_free`` at 512. A
+model of the bus arbiter compares every grant of every bus with the rule under Arbitration,
+rebuilding ``tool_low`` from the scheduler's inputs. The random runs also check that a
+source switches between queue frames at a last beat, with the next D0 two cycles after it,
+and the line-rate run checks the idle latency of 15 cycles.
+
+A frame discarded at its grant must be the next one of its stream and belong to a tool that
+has been disabled. In ``flood`` every frame for tool 2 must be discarded and its queues left
+empty, and the frames of the second round must be delivered. ``enable_timing`` must see
+discard grants beside a reservation and an enabled grant on another bus right after a
+discard grant (see Discard grants).
+
+``low_tool`` loads bus 0 from owner 0's free lists. Tool 0's MAC is stopped for 1,000 to
+4,000 cycles at a time, tool 1 runs at half its line rate and tool 2 at line rate. Tool 3
+gets 300 bursts of one to four entries of 64 to 600 bytes, from its free list or as a group
+behind a placeholder, each once its FIFO has drained, and three in four of them while bus 0
+carries two transfers and another tool waits. The testbench's tool model keeps no margin out
+of ``tx_free``, so there a tool is low at 136 words or fewer. The test checks:
+
+* that whenever tool 3 is low, has a candidate and credit and is not held, at most one
+  transfer of bus 0 ends before its grant (one more for each other low tool served first),
+  and no tool that is not low is granted once its pick has asked,
+* that from 5,000 cycles on, while the traffic lasts, tools 0 to 2 never become low and every
+  tool with a candidate and credit is granted within 1,550 cycles,
+* that at least 20 grants had a low tool and a tool that is not low asking, and that tool 0
+  was granted while its MAC was stopped.
+
+The bound of 1,550 cycles follows from the rule. Once the FIFOs have filled only tool 3 can
+be low, as the second check confirms, and it takes at most four priority grants in one wait, because a burst has at most
+four entries and a new burst waits 1,550 cycles after tool 3's last grant. A priority grant
+leaves the round robin just past tool 3, so before the next one each of tools 0 and 1 can be
+served once ahead of tool 2. Tool 2 thus waits for at most three transfers ahead of it at the
+start, 4 x 3 after the priority grants, one it is held behind and the one running, 17 in all.
+A transfer of 600 bytes takes at most 90 cycles (76 beats, the owner latency of 8 and the
+grant and report registers, 89 measured), so the wait is at most 1,530 cycles, and 1,550
+with the two pick registers.
+
+The two runs give, with the rule and with the arbiter as it was before it:
+
+==============================================  ===================  ===================
+Figure, low_tool_1 and low_tool_2               With the rule        Before the rule
+==============================================  ===================  ===================
+grants against the arbiter model                0 and 0              14 and 20
+grants of tool 3 later than the first slot      0 and 0              13 and 20
+most transfer ends before a grant of tool 3     1 and 1              3 and 2
+longest wait of tool 3 from ready while low     86 and 83 cycles     157 and 152 cycles
+longest wait of any tool                        224 and 191 cycles   211 and 222 cycles
+==============================================  ===================  ===================
+
+Each check was seen to fail on a fault planted in a copy of the scheduler or the testbench:
+
+==============================================  ==========================================
+Fault                                           Report
+==============================================  ==========================================
+no low tier (the arbiter before the rule)       arbiter model and tool 3's first-slot check
+                                                in low_tool, arbiter model alone in the
+                                                random and disable runs
+reservation term dropped from ``tool_low``      arbiter model only (23 and 24 grants)
+tools that are not low passed over while any    arbiter model, and with the model switched
+tool is low, asking or not                      off the wait bound (tool 0 waits up to 4,248
+                                                cycles with its MAC stopped, tool 1 up to
+                                                1,654) and tools 0 to 2 below the mark
+tool 0's MAC never stopped                      no grant of tool 0 with its MAC stopped
+20 bursts instead of 300                        16 contested grants, fewer than 20
+==============================================  ==========================================
+
+Assertions in the RTL check that a queue starts, pops or skips only with a head, that a bus
+and a consumer input take one beat at a time, that a source's grant queue never overflows,
+that a tool gets at most one D0 report, discard and cancel per cycle, that a discard grant
+finds its tool idle or reserved on the granting bus, and that the credit count stays between
+250 and 762 and returns to 250 at idle.
 
 The following were not run: resets in mid-traffic, an owner that changes a head entry after
-showing it, and any floorplanned placement of the bus registers.
+showing it, redirect frames on the bus that ``low_tool`` loads, and any floorplanned placement
+of the bus registers.
