@@ -506,7 +506,10 @@ The list engine samples the enable of the operation's tool in the cycle it takes
 operation from its queue, from the ``tool enables`` register (one register behind
 ``cfg_tool_enable``). An append takes the context's tool, carried in the operation, and an
 enqueue or a splice the tool of its list. Holds, marks and free chains are not sampled.
-With the bit clear the operation is a discard, and its frames are never linked. The match
+With the bit clear the operation is a discard, and its frames are never linked. The take
+loads it into the engine as an operation of its own kind (``OP_DISCARD``), with a flag for
+a splice, so the steps and stalls of a listed frame carry no term of the sample; in run 29
+of the full device that term had reached the pending entry of the update port. The match
 has already written the context's state, ranges and flags, queued the notice and returned
 the credits at C7, so a discard changes only what the lists engine does:
 

@@ -151,6 +151,70 @@ long variants of the other scenarios pass, `review_inorder_full` (review row C1:
 in-order two-fragment datagrams per tap at full skew, tagged tools at 995.5 to 996.3 Mb/s)
 among them. Not run on 393adaa: testbench seeds other than 7.
 
+## Release 2.2: a disabled tool's fragments freed at the owner
+
+Release 2.2 frees a disabled tool's fragments at the owner's list decision instead of
+streaming them to a discard grant (specification, Owner engine, Discard at the list
+decision). The six full-skew runs were run with the pool probe before the change and after
+each step:
+
+    TOP_PLUSARGS=+pool_probe TOP_JOBS=6 bash tests/top/run.sh long skew_full_tagged skew_full \
+      skew_full_disabled0 skew_full_disabled1 skew_full_disabled2 skew_full_disabled3
+
+The probe now also prints the lowest pool of every source at every owner over the run
+(`probe lowest pools of parser k at owners 0 to 3`). "Before" is the RTL of 271199a with the
+testbench of 0b3b3bb, in a clean clone. Admission drops and owner 0's busy share of core
+cycles:
+
+| Step | RTL | skew_full_tagged | skew_full | disabled0 | disabled1 | disabled2 | disabled3 |
+|---|---|---|---|---|---|---|---|
+| before | 271199a | 27, 88.75% | 0, 89.29% | 0, 89.29% | 0, 89.29% | 0, 89.29% | 0, 89.29% |
+| A: owner discards, walker at four cycles a cell | b9e6c38 | 2, 67.10% | 0, 89.29% | 0, 71.59% | 0, 71.59% | **1**, 71.59% | 0, 71.58% |
+| B: walker at three cycles a cell | ec128ea | 0, 67.14% | 0, 89.29% | 0, 71.59% | 0, 71.59% | **1**, 71.59% | 0, 71.58% |
+| C: low tools first at the bus arbiter | d9c73f0 | 0, 67.14% | 0, 89.29% | 0, 71.59% | 0, 71.59% | 0, 71.59% | 0, 71.58% |
+| D: the same rule at the tool pick (released) | 746597a | 0, 67.14% | 0, 89.29% | 0, 71.59% | 0, 71.59% | 0, 71.59% | 0, 71.58% |
+
+The lowest pool did not move. In every run of every row, every source's pool at owner 0
+reached 2 free cells (238 of 240 in use), parsers 0 and 1 at 171.7 us and parsers 2 and 3
+at 259.7 us, with 136 to 204 cells held for their first fragments, and the pools at owners
+1 to 3 stayed at 240. The change takes the disabled tool's frames off owner 0's read path
+and bus (341,000 beats there in `skew_full`, 273,000 with one tool disabled and 256,000 in
+`skew_full_tagged`), but the envelope's low point is set by the held fragments, which it
+does not touch.
+
+* A. At the two refusals of `skew_full_tagged` parser 3's pool had 2 and 19 cells free with
+  51 cells in the walker's FIFO, three 530-byte fragments of a discarded chain that the
+  walker had not reached. The walker read a cell's link and pushed the cell before reading
+  the next link, four cycles a cell.
+* B. The walker pushes a cell from a one-cell buffer while it reads the next link (owner
+  note, Walker), three cycles a cell. `skew_full_tagged` is lossless. `skew_full_disabled2`,
+  lossless in 2.1, still refused one fragment at parser 3 (792.180 us):
+
+      probe refusal 1 at 792.180 us: parser 3 pool 2 free, handoff 17 cells, contexts 12; to owner 0, arrived 0, held 153, expiring 0, discarding 0, lists tool 0 0 tool 1 17 tool 2 disabled 0 tool 3 68, streaming 0, freed not back 0
+
+  None of the refused source's cells was with the disabled tool. A trace of owner 0's grants
+  (`+grant_trace`) beside 2.1's showed that tool 3's group from tap 1 was spliced at
+  788.057 us in both, and offered at 788.6 us, but granted at 789.458 us in 2.1 and 792.802
+  us here. Without tool 2's streams, tools 0 and 1 ran 3 to 5 us ahead of 2.1 with full
+  transmit FIFOs, and bus 0's round robin served the redirect queue, tool 0 and tool 1
+  (at 790.335, 790.347 and 791.202 us) before tool 3, whose FIFO was empty, while the
+  second slot stayed closed to tools behind tap 0's waiting redirect frames. The four
+  frames of source 3 in tool 3's list held 68 cells meanwhile.
+* C. A tool with 128 words or fewer in its transmit FIFO and no frame on its way was served
+  at the bus arbiter with the redirect queue ahead of the other tools. All six runs are
+  lossless, but the arbiter's extra class cost the crossbar 18 to 25 MHz out of context
+  (112.42 to 115.04 MHz on seeds 1 to 4, runs/ooc).
+* D. The same priority at the tool pick (crossbar note): a tool that is not low does not
+  ask for a bus on which an enabled low tool that may ask has a candidate, and the bus
+  arbiter is the plain round robin again. All six runs are lossless with every counter
+  exact, and the crossbar meets 131.48 to 142.21 MHz out of context.
+
+Owner 0's busy share with one tool disabled falls from 89.29% to 71.59%, and in
+`skew_full_tagged` from 88.75% to 67.14%, as the plan estimated (about 67%). The generator's
+pool check counts a discarded frame as held until the walker has freed it, four cycles a
+cell and four a frame behind every record ahead, and accepts every rate run with the same
+238 cells at most.
+
 ## Results on the RTL of 271199a (Release 2.1)
 
 271199a is the commit of the release run of 2.1 (runs/pnr, run 27). Against 393adaa it has
