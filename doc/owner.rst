@@ -215,7 +215,8 @@ C0      pick the context: the matched one, else the lowest free one, else the re
 C1      record arrives; read interval pair 2, compare pair 0; a reclaim reads the victim's
         record; a new context gets its state, meta and opening time
 C2      read pair 3, compare pair 1, take pair 0 into the touched intervals, the merged
-        start and end, cover and overlap; a reclaim sends the victim's close notice
+        start and end, cover and overlap; a reclaim registers the victim's close notice, which
+        is queued at C3
 C3      compare pair 2, take pair 1
 C4      compare pair 3, take pair 2
 C5      take pair 3
@@ -818,8 +819,9 @@ Context credits of one source in one cycle        both counted
 Decisions
 ---------
 
-* Both timeouts count from the context's opening, in ``tick_us`` microseconds. The owner
-  registers ``tick_us`` once near its timers, so its microseconds begin a cycle after those
+* Both timeouts count from the context's opening, in ``tick_us`` microseconds. The top level
+  passes ``tick_us`` to each owner through two registers, and the owner registers it once
+  more near its timers, so its microseconds begin three cycles after those
   of the register block.
 * The last-fragment time is the time of the context's most recent fragment. Reclaim order
   is kept as the order of those commits, which also breaks ties within a microsecond.

@@ -8,10 +8,10 @@ export TMPDIR=/tmp PYTHON=${PYTHON:-/usr/bin/python3}
 jobs_max=${JOBS:-6}
 out=build/full
 src=$out/src
-# Seed 2 since the outer tag, whose first full run (runs/pnr, run 23) closed on seeds 2 to 4
-# and missed core_clk on seed 1. Kept for release 2.1 before its release run, because runs 25
-# and 26 closed it with the most core_clk slack of the seeds that routed.
-committed_seed=2
+# Seed 3 since release 2.2: in its first full run (runs/pnr, run 29) seed 3 alone met every
+# clock, with 0.96 ns of core_clk slack, and seed 2, committed for releases 2.0 and 2.1,
+# missed core_clk in runs 29 and 30.
+committed_seed=3
 seeds="1 2 3 4"
 
 # COMMITTED TREE

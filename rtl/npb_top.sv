@@ -165,6 +165,7 @@ module npb_top (
     logic [2:0]  rx_bytes;
     logic [15:0] tap_event, parser_event, owner_event, tool_event;
     logic [3:0]  owner_tool_enable;
+    logic        owner_tick_us;
     logic        owner_discard_valid;
     logic [1:0]  owner_discard_tool;
     logic [10:0] tap_bytes, tool_bytes;
@@ -276,7 +277,7 @@ module npb_top (
       .cfg_hold_us        (cfg_hold_us),
       .cfg_reasm_us       (cfg_reasm_us),
       .cfg_tool_enable    (owner_tool_enable),
-      .tick_us            (tick_us),
+      .tick_us            (owner_tick_us),
       .discard_valid      (owner_discard_valid),
       .discard_tool       (owner_discard_tool),
       .stat_event         (owner_event)
@@ -288,6 +289,14 @@ module npb_top (
       .clk (core_clk), .rst (owner_rst),
       .in  (cfg_tool_enable),
       .out (owner_tool_enable)
+    );
+
+    // The microsecond strobe crosses the die from the register block too. Run 30 missed
+    // core_clk on its route to owner 3 alone.
+    npb_pipe #(.WIDTH(1), .STAGES(2)) tick_pipe (
+      .clk (core_clk), .rst (owner_rst),
+      .in  (tick_us),
+      .out (owner_tick_us)
     );
 
     // Side-band buses cross the die, so each gets two register stages. Credits, reserve

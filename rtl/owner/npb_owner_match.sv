@@ -50,6 +50,7 @@ module npb_owner_match
   localparam logic [3:0] C_0    = 4'd1;
   localparam logic [3:0] C_1    = 4'd2;   // record arrives
   localparam logic [3:0] C_2    = 4'd3;   // reclaim victim's record arrives
+  localparam logic [3:0] C_3    = 4'd4;   // reclaim victim's close notice queued
   localparam logic [3:0] C_4    = 4'd5;
   localparam logic [3:0] C_6    = 4'd7;   // merge and decision
   localparam logic [3:0] C_7    = 4'd8;   // writes
@@ -1165,13 +1166,21 @@ module npb_owner_match
   // a repeated first fragment from another tap leaves no stale entry in that parser's table.
   // The data select leaves out op_space, which only the open notice of C7 waits for. A job
   // runs only while the commit is idle or waits in C0, so the three sources never meet.
+  // The victim's record is registered at C2 and its notice queued at C3, because the block
+  // RAM's output reached the notice queue's write port too late in run 30.
+  logic [35:0] victim_notice;             // taps, tool and fingerprint of the victim
+
+  always_ff @(posedge clk)
+    if (c_phase == C_2)
+      victim_notice <= {record_read_data[CX_TAPS +: 4], record_read_data[CX_TOOL +: 2],
+                        record_read_data[CX_FP +: 30]};
+
   always @* begin
-    nq_push = (c_phase == C_2 && c_reclaim) || (c5_done && r_notice)
+    nq_push = (c_phase == C_3 && c_reclaim) || (c5_done && r_notice)
               || (j2_done && j_valid && !job_kind);
     nq_data = {1'b1, c_ctx, 4'd1 << c_src, r_record[CX_TOOL +: 2], c_fp};
-    if (c_phase == C_2 && c_reclaim)
-      nq_data = {1'b0, c_ctx, record_read_data[CX_TAPS +: 4], record_read_data[CX_TOOL +: 2],
-                 record_read_data[CX_FP +: 30]};
+    if (c_phase == C_3 && c_reclaim)
+      nq_data = {1'b0, c_ctx, victim_notice};
     else if (job_phase == J_DONE && !job_kind)
       nq_data = {1'b0, job_index, j_record[CX_TAPS +: 4], j_record[CX_TOOL +: 2],
                  j_record[CX_FP +: 30]};
