@@ -944,16 +944,96 @@ module tb_xbar;
       fail("enable_timing: no enabled grant on another bus right after a discard grant");
   endtask
 
-  // BUS ARBITER MODEL
-  // Every grant is compared with the rule: among the redirect queue and the low tools when
-  // any of them asks, else among all requesters, the lowest one above the last one served,
-  // else the lowest. A tool is low with tx_free at 376 or more and no reservation, registered
-  // as in the arbiter, so that the checks below read it at the falling edge without a race.
+  // LOW TOOLS AND PICKS
+  // The model registers its view at the rising edge, as the scheduler does, and the checks
+  // compare at the falling edge. A tool is low when it is enabled, shows tx_free of 376 or
+  // more and holds no reservation. A pick asks for bus b when its round robin over t_avail
+  // under tool_mask lands on a candidate on bus b and the tool is not held. A tool that is
+  // not low then still holds back if another tool is low, has a candidate on bus b in t_avail
+  // and has neither a recent grant nor an owner grant awaiting its report.
   localparam logic [9:0] LOW_FREE = 10'd376;
 
-  logic [3:0]  low_seen;
+  logic [3:0]  low_seen;               // tool_low as rebuilt here
+  logic [3:0]  pick_low;               // low_seen as the pick saw it
+  logic [15:0] model_sel;              // 4T + b: the pick of tool T should ask for bus b
+  logic [15:0] model_held;             // 4T + b: that pick held back for a low tool
+  int          low_misses = 0;
+  int          pick_misses = 0;
+  int          held_picks = 0;
+  int          low_contests = 0;       // grants to a low tool while a pick held back for it
+
+  function automatic bit tool_is_low(int t);
+    return dut.sched.tool_enable[t] && dut.sched.tx_free[10*t +: 10] >= LOW_FREE
+           && dut.sched.con_count[2*(4 + t) +: 2] == 2'd0;
+  endfunction
+
+  function automatic bit candidate_on_bus(int t, int b);
+    if (dut.sched.t_avail[8*t + 4 + b]) return 1'b1;
+    for (int i = 0; i < 4; i++)
+      if (dut.sched.t_avail[8*t + i] && dut.sched.t_bus[2*(4*t + i) +: 2] == 2'(b)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit pick_asks(int t, int b);
+    logic [7:0] avail, above;
+    int         k;
+    avail = dut.sched.t_avail[8*t +: 8];
+    if (avail == 8'd0 || dut.sched.recent[4*t +: 4] != 4'd0 || dut.sched.group_end_now[t]
+        || dut.sched.group_ended[t] || dut.sched.owner_wait[t])
+      return 1'b0;
+    above = avail & dut.sched.tool_mask[8*t +: 8];
+    if (above == 8'd0) above = avail;
+    k = 0;
+    while (!above[k]) k++;
+    if (k >= 4) return k - 4 == b;
+    return dut.sched.t_bus[2*(4*t + k) +: 2] == 2'(b);
+  endfunction
+
+  function automatic bit held_for_low(int t, int b);
+    for (int u = 0; u < 4; u++)
+      if (u != t && low_seen[u] && candidate_on_bus(u, b) && dut.sched.recent[4*u +: 4] == 4'd0
+          && !dut.sched.owner_wait[u])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  always @(posedge clk)
+    for (int t = 0; t < 4; t++) begin
+      low_seen[t] <= tool_is_low(t);
+      pick_low[t] <= low_seen[t];
+      for (int b = 0; b < 4; b++) begin
+        bit asks, holds;
+        asks  = pick_asks(t, b);
+        holds = !low_seen[t] && held_for_low(t, b);
+        model_sel[4*t + b]  <= asks && !holds;
+        model_held[4*t + b] <= asks && holds;
+      end
+    end
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      if (dut.sched.tool_low != low_seen) begin
+        low_misses++;
+        fail($sformatf("tool_low %b, the rule gives %b", dut.sched.tool_low, low_seen));
+      end
+      if (dut.sched.tp_sel != model_sel) begin
+        pick_misses++;
+        fail($sformatf("picks ask for %h, the rule gives %h (tools low %b, held back %h)",
+                       dut.sched.tp_sel, model_sel, pick_low, model_held));
+      end
+      held_picks += $countones(model_held);
+      for (int b = 0; b < 4; b++)
+        for (int u = 0; u < 4; u++)
+          if (dut.sched.grant[5*b + 1 + u] && pick_low[u]
+              && {model_held[12 + b], model_held[8 + b], model_held[4 + b], model_held[b]} != 4'd0)
+            low_contests++;
+    end
+  end
+
+  // BUS ARBITER MODEL
+  // Every grant is compared with a plain round robin over the redirect queue and the four
+  // tools: the lowest requester above the last one served, else the lowest.
   logic [19:0] model_mask;             // 5b + r: requesters above the one served last
-  int          low_contests = 0;       // a low tool and one that is not low asked at a grant
   int          rule_misses = 0;
 
   function automatic logic [4:0] lowest_one(input logic [4:0] bits);
@@ -962,29 +1042,19 @@ module tb_xbar;
     return 5'd0;
   endfunction
 
-  function automatic bit tool_is_low(int t);
-    return dut.sched.tx_free[10*t +: 10] >= LOW_FREE && dut.sched.con_count[2*(4 + t) +: 2] == 2'd0;
-  endfunction
-
-  always @(posedge clk)
-    for (int t = 0; t < 4; t++) low_seen[t] <= tool_is_low(t);
-
   always @(negedge clk) begin
     if (rst) begin
       model_mask = '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        logic [4:0] asking, first, expect_grant;
-        asking = dut.sched.req[5*b +: 5];
-        first  = asking & {low_seen, 1'b1};
-        if (first == 5'd0) first = asking;
-        expect_grant = lowest_one(first & model_mask[5*b +: 5]);
-        if (expect_grant == 5'd0) expect_grant = lowest_one(first);
-        if ((asking[4:1] & low_seen) != 4'd0 && (asking[4:1] & ~low_seen) != 4'd0) low_contests++;
+        logic [4:0] asking, expect_grant;
+        asking       = dut.sched.req[5*b +: 5];
+        expect_grant = lowest_one(asking & model_mask[5*b +: 5]);
+        if (expect_grant == 5'd0) expect_grant = lowest_one(asking);
         if (dut.sched.grant[5*b +: 5] != expect_grant) begin
           rule_misses++;
-          fail($sformatf("bus %0d granted %b, the rule gives %b (asking %b, tools low %b)", b,
-                         dut.sched.grant[5*b +: 5], expect_grant, asking, low_seen));
+          fail($sformatf("bus %0d granted %b, the round robin gives %b (asking %b)", b,
+                         dut.sched.grant[5*b +: 5], expect_grant, asking));
         end
         for (int r = 0; r < 5; r++)
           if (expect_grant[r]) model_mask[5*b +: 5] = 5'(5'b11110 << r);
@@ -1003,7 +1073,7 @@ module tb_xbar;
 
   bit     low_waiting = 1'b0, low_asked;
   longint low_ready_at;
-  int     low_ends, low_passed, low_tier;
+  int     low_ends, low_passed, low_others;
   int     low_waits = 0, low_wait_max = 0, low_ends_max = 0;
   int     low_dropped = 0;             // no longer low before its grant
   int     low_late = 0;                // granted later than the first free slot
@@ -1020,7 +1090,7 @@ module tb_xbar;
         low_ready_at = cycle;
         low_ends     = 0;
         low_passed   = 0;
-        low_tier     = 0;
+        low_others   = 0;
       end
       if (low_waiting && !low_seen[LT]) begin
         low_waiting = 1'b0;
@@ -1032,7 +1102,7 @@ module tb_xbar;
         low_waits++;
         if (cycle - low_ready_at > low_wait_max) low_wait_max = int'(cycle - low_ready_at);
         if (low_ends > low_ends_max) low_ends_max = low_ends;
-        if (low_passed > 0 || low_ends > 1 + low_tier) begin
+        if (low_passed > 0 || low_ends > 1 + low_others) begin
           low_late++;
           fail($sformatf("low_tool: tool %0d ready at cycle %0d and granted after %0d transfers ended, %0d grants to tools not low after it asked",
                          LT, low_ready_at, low_ends, low_passed));
@@ -1040,7 +1110,7 @@ module tb_xbar;
       end else if (low_waiting) begin
         low_ends += int'(dut.sched.rep_done[0]);
         if (dut.sched.granted[0]) begin
-          if ((dut.sched.grant[4:1] & low_seen) != 4'd0) low_tier++;
+          if ((dut.sched.grant[4:1] & low_seen) != 4'd0) low_others++;
           else if (low_asked)                           low_passed++;
         end
       end
@@ -1060,6 +1130,7 @@ module tb_xbar;
   int     wait_now[4], wait_max[4];
   int     low_while_loaded[3];
   int     stalled_grants = 0;          // grants of tool 0 with its MAC stopped
+  int     held_grants = 0;             // grants of tool 3 while another pick held back for it
   int     starved = 0;
 
   always @(negedge clk) begin
@@ -1081,13 +1152,17 @@ module tb_xbar;
       for (int t = 0; t < 3; t++)
         if (loaded && low_seen[t]) low_while_loaded[t]++;
       if (mac_hold[0] && dut.sched.tool_granted[0]) stalled_grants++;
+      if (loaded && dut.sched.grant[1 + LT] && pick_low[LT]
+          && (model_held[0] || model_held[4] || model_held[8]))
+        held_grants++;
     end
   end
 
   // Tools 0 to 2 are kept loaded from owner 0's free lists: tool 0 with its MAC stopped for
   // stretches, tool 1 at half rate and tool 2 at line rate. Tool 3 gets bursts of one to four
   // entries from the same free lists or as a group of owner 0, each once its FIFO has drained.
-  // Three bursts in four arrive while bus 0 carries two transfers and another tool waits.
+  // Three bursts in four arrive while bus 0 carries two transfers and another tool, with
+  // credit and nothing on its way, waits for the next slot.
   int late_bursts = 0;                 // found no busy bus within 2,000 cycles
 
   task automatic low_tool_traffic();
@@ -1154,7 +1229,9 @@ module tb_xbar;
 
   function automatic bit other_waiting();
     for (int t = 0; t < 3; t++)
-      if (dut.sched.free_valid[4*t] && dut.sched.credit_ok[t] && !tool_is_low(t)) return 1'b1;
+      if (dut.sched.free_valid[4*t] && dut.sched.credit_ok[t] && !tool_is_low(t)
+          && dut.sched.con_count[2*(4 + t) +: 2] == 2'd0 && !dut.sched.owner_wait[t])
+        return 1'b1;
     return 1'b0;
   endfunction
 
@@ -1307,18 +1384,23 @@ module tb_xbar;
         if (low_while_loaded[t] > 0)
           fail($sformatf("low_tool: tool %0d low for %0d cycles while loaded", t,
                          low_while_loaded[t]));
-      if (low_contests < 20)
-        fail($sformatf("low_tool: only %0d grants contested by a low tool", low_contests));
+      if (held_grants < 20)
+        fail($sformatf("low_tool: only %0d grants of tool %0d with another pick held back for it",
+                       held_grants, LT));
       if (stalled_grants == 0) fail("low_tool: tool 0 never granted with its MAC stopped");
       $display("low_tool: tool %0d ready while low %0d times, granted after at most %0d transfer ends and within %0d cycles, %0d late, %0d no longer low before the grant",
                LT, low_waits, low_ends_max, low_wait_max, low_late, low_dropped);
-      $display("low_tool: %0d grants contested by a low tool and one not low, %0d grants of tool 0 with its MAC stopped, %0d bursts without a busy bus",
-               low_contests, stalled_grants, late_bursts);
+      $display("low_tool: %0d grants of tool %0d with another pick held back for it, %0d grants of tool 0 with its MAC stopped, %0d bursts without a busy bus",
+               held_grants, LT, stalled_grants, late_bursts);
       $display("low_tool: longest wait with a candidate and credit %0d %0d %0d %0d cycles, %0d over %0d, tools 0 to 2 low while loaded for %0d %0d %0d cycles",
                wait_max[0], wait_max[1], wait_max[2], wait_max[3], starved, STARVE_LIMIT,
                low_while_loaded[0], low_while_loaded[1], low_while_loaded[2]);
-      $display("low_tool: %0d grants against the arbiter rule", rule_misses);
     end
+    if (test == "random" || test == "disable" || test == "low_tool")
+      $display("%s: %0d picks held back for a low tool, %0d grants to a low tool beside one",
+               test, held_picks, low_contests);
+    $display("%s: %0d grants against the arbiter model, %0d cycles of picks and %0d of tool_low against the pick model",
+             test, rule_misses, pick_misses, low_misses);
     $display("%s: %s, %0d errors", test, errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
   end
