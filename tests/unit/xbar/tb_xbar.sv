@@ -1119,9 +1119,9 @@ module tb_xbar;
   end
 
   // From 5,000 cycles after the start, while the traffic lasts, tools 0 to 2 must stay above
-  // the low mark and every tool with a candidate and credit must be granted within 1,550
+  // the low mark and every tool with a candidate and credit must be granted within 1,360
   // cycles. The bound is derived in the crossbar notes.
-  localparam int STARVE_LIMIT = 1550;
+  localparam int STARVE_LIMIT = 1360;
   localparam int FILL_CYCLES  = 5000;
 
   bit     low_loading = 1'b0;          // traffic still offered
@@ -1132,6 +1132,15 @@ module tb_xbar;
   int     stalled_grants = 0;          // grants of tool 0 with its MAC stopped
   int     held_grants = 0;             // grants of tool 3 while another pick held back for it
   int     starved = 0;
+
+  // The bound takes every transfer end on bus 0 within TRANSFER_CYCLES of the one before while
+  // a tool waits, and that figure is checked too.
+  localparam int TRANSFER_CYCLES = 90;
+
+  longint last_end = 0;
+  bit     waited_since_end = 1'b0;     // some tool waited in every cycle since the last end
+  int     end_gap_max = 0;
+  int     long_gaps = 0;
 
   always @(negedge clk) begin
     if (!rst && test == "low_tool") begin
@@ -1148,6 +1157,17 @@ module tb_xbar;
           fail($sformatf("low_tool: tool %0d waited %0d cycles with a candidate and credit",
                          t, STARVE_LIMIT + 1));
         end
+      end
+      if (wait_now[0] + wait_now[1] + wait_now[2] + wait_now[3] == 0) waited_since_end = 1'b0;
+      if (dut.sched.rep_done[0]) begin
+        if (waited_since_end && cycle - last_end > end_gap_max) end_gap_max = int'(cycle - last_end);
+        if (waited_since_end && cycle - last_end > TRANSFER_CYCLES) begin
+          long_gaps++;
+          fail($sformatf("low_tool: bus 0 transfer ended %0d cycles after the one before",
+                         cycle - last_end));
+        end
+        last_end         = cycle;
+        waited_since_end = wait_now[0] + wait_now[1] + wait_now[2] + wait_now[3] != 0;
       end
       for (int t = 0; t < 3; t++)
         if (loaded && low_seen[t]) low_while_loaded[t]++;
@@ -1395,6 +1415,8 @@ module tb_xbar;
       $display("low_tool: longest wait with a candidate and credit %0d %0d %0d %0d cycles, %0d over %0d, tools 0 to 2 low while loaded for %0d %0d %0d cycles",
                wait_max[0], wait_max[1], wait_max[2], wait_max[3], starved, STARVE_LIMIT,
                low_while_loaded[0], low_while_loaded[1], low_while_loaded[2]);
+      $display("low_tool: longest time between transfer ends on bus 0 while a tool waits %0d cycles, %0d over %0d",
+               end_gap_max, long_gaps, TRANSFER_CYCLES);
     end
     if (test == "random" || test == "disable" || test == "low_tool")
       $display("%s: %0d picks held back for a low tool, %0d grants to a low tool beside one",
