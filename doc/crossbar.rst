@@ -89,13 +89,20 @@ arrive in order).
 * Each bus then grants one of its requesters, round robin over its redirect queue and the four
   tools.
 
-A tool whose transmit FIFO holds 128 words or fewer (``tx_free`` of 376 or more) and that holds
-no reservation is low (``tool_low``, registered), and while the redirect queue or a low tool
-asks for a bus, that bus's round robin runs over those requesters alone. Without the rule,
-owner 0's bus at full skew with one tool disabled served tools 0 and 1, whose FIFOs were full,
-three times in a row while tool 3's group waited 4 us with an empty FIFO, and those frames held
-their cells at owner 0 until a parser refused a fragment (``skew_full_disabled2``). With it
-every full-skew run is lossless.
+An enabled tool whose transmit FIFO holds 128 words or fewer (``tx_free`` of 376 or more) and
+that holds no reservation is low (``tool_low``, registered). At the pick, a tool that is not
+low does not ask for bus b while another tool is low, has an available candidate on bus b
+(``t_bus_avail``, registered beside ``t_avail``), has not been granted in the last four cycles
+(``recent`` clear) and has no owner grant awaiting its report (``owner_wait`` clear). A low
+tool never holds back, because two low tools holding back for each other would leave the bus
+idle. Without the rule, owner 0's bus at full skew with one tool disabled served tools 0 and 1,
+whose FIFOs were full, three times in a row while tool 3's group waited 4 us with an empty
+FIFO, and those frames held their cells at owner 0 until a parser refused a fragment
+(``skew_full_disabled2``). The rule was first a priority class in each bus arbiter, which cost
+the crossbar 18 to 25 MHz out of context. At the pick it adds logic only to the registered step
+ahead of the grant, and the bus arbiter is a plain round robin again. With the rule at the pick
+(RTL of 4e3e697) the six full-skew long runs (``skew_full``, ``skew_full_disabled0`` to ``3``
+and ``skew_full_tagged``) pass with every drop counter at zero.
 
 Three rules keep the owner's own slice at the owner input while its bus streams releases:
 
@@ -337,11 +344,25 @@ Every test checks that every frame arrives exactly once, whole, with consecutive
 queue order per source and consumer, that each group arrives at its placeholder's position,
 that no transmit FIFO exceeds 512 words, that no owner is granted twice or without a head,
 and that the statistics strobes match the groups, owner frames and discards. After the
-traffic every tool's reservation must be back at 250 words and its ``tx_free`` at 512. A
-model of the bus arbiter compares every grant of every bus with the rule under Arbitration,
-rebuilding ``tool_low`` from the scheduler's inputs. The random runs also check that a
-source switches between queue frames at a last beat, with the next D0 two cycles after it,
-and the line-rate run checks the idle latency of 15 cycles.
+traffic every tool's reservation must be back at 250 words and its ``tx_free`` at 512. The
+random runs also check that a source switches between queue frames at a last beat, with the
+next D0 two cycles after it, and the line-rate run checks the idle latency of 15 cycles.
+
+Every test also runs a model of the low-tool rule and the bus arbiters. It registers its view
+at the rising edge, as the scheduler does, and compares at the falling edge:
+
+* ``tool_low``, rebuilt from ``tool_enable``, ``tx_free`` and the tool input's reservation
+  count, is compared every cycle.
+* Each of the 16 bits of ``tp_sel`` is compared every cycle. Bit 4T + b is expected when tool
+  T's round robin over ``t_avail`` under ``tool_mask`` lands on a candidate on bus b, T is not
+  held (``recent``, the group end holds, ``owner_wait``), and either T is low or no other tool
+  u is low with a candidate on bus b in ``t_avail``, ``recent`` of u zero and ``owner_wait`` of
+  u clear.
+* Every grant of every bus is compared with the plain round robin over its requests (``req``).
+
+Every input of the pick is a register or a registered report, and the candidates of u on bus b
+in ``t_avail`` are exactly the term that the scheduler registers as ``t_bus_avail``, so the
+model follows the scheduler cycle by cycle and needs no looser property check.
 
 A frame discarded at its grant must be the next one of its stream and belong to a tool that
 has been disabled. In ``flood`` every frame for tool 2 must be discarded and its queues left
@@ -352,55 +373,76 @@ discard grant (see Discard grants).
 ``low_tool`` loads bus 0 from owner 0's free lists. Tool 0's MAC is stopped for 1,000 to
 4,000 cycles at a time, tool 1 runs at half its line rate and tool 2 at line rate. Tool 3
 gets 300 bursts of one to four entries of 64 to 600 bytes, from its free list or as a group
-behind a placeholder, each once its FIFO has drained, and three in four of them while bus 0
-carries two transfers and another tool waits. The testbench's tool model keeps no margin out
-of ``tx_free``, so there a tool is low at 136 words or fewer. The test checks:
+behind a placeholder, each once its FIFO has drained and its last grant is 1,360 cycles old.
+Three bursts in four wait up to 2,000 cycles for bus 0 to carry two transfers while another
+tool, with credit and nothing on its way, waits for a slot, so that the next slot is
+contested. The testbench's tool model keeps no margin out of ``tx_free``, so there a tool is
+low at 136 words or fewer. The test checks:
 
 * that whenever tool 3 is low, has a candidate and credit and is not held, at most one
   transfer of bus 0 ends before its grant (one more for each other low tool served first),
-  and no tool that is not low is granted once its pick has asked,
+  and no tool that is not low is granted once tool 3's pick has asked,
 * that from 5,000 cycles on, while the traffic lasts, tools 0 to 2 never become low and every
-  tool with a candidate and credit is granted within 1,550 cycles,
-* that at least 20 grants had a low tool and a tool that is not low asking, and that tool 0
-  was granted while its MAC was stopped.
+  tool with a candidate and credit is granted within 1,360 cycles,
+* that while a tool waits, each transfer on bus 0 ends within 90 cycles of the one before,
+* that at least 20 grants of tool 3 were made while the pick of another tool was held back
+  for it, and that tool 0 was granted while its MAC was stopped.
 
-The bound of 1,550 cycles follows from the rule. Once the FIFOs have filled only tool 3 can
-be low, as the second check confirms, and it takes at most four priority grants in one wait, because a burst has at most
-four entries and a new burst waits 1,550 cycles after tool 3's last grant. A priority grant
-leaves the round robin just past tool 3, so before the next one each of tools 0 and 1 can be
-served once ahead of tool 2. Tool 2 thus waits for at most three transfers ahead of it at the
-start, 4 x 3 after the priority grants, one it is held behind and the one running, 17 in all.
-A transfer of 600 bytes takes at most 90 cycles (76 beats, the owner latency of 8 and the
-grant and report registers, 89 measured), so the wait is at most 1,530 cycles, and 1,550
-with the two pick registers.
+The bound of 1,360 cycles follows from the rule. Once the FIFOs have filled only tool 3 can be
+low, as the second check confirms. It takes at most four grants in one wait, because a burst
+has at most four entries and the next burst comes no sooner than 1,360 cycles after tool 3's
+last grant. The bus round robin has no class, so a tool that is not low is passed out of turn
+only by a grant to tool 3 that the hold-back lets through, and that grant leaves the round
+robin just past tool 3. Before tool 2, the last of the loaded tools, is granted, the bus can
+thus serve tools 0 and 1 once each at the start, and tool 3 followed by tools 0 and 1 once each
+for each of tool 3's four grants, 14 grants in all. A grant takes the slot that a transfer end
+frees, so tool 2 gets the slot of the fifteenth end at the latest. Transfer ends come at most
+90 cycles apart (a 600-byte frame's 76 beats, the owner latency of 8 and the grant and report
+registers, 85 measured and checked by the third item), so the wait is at most 1,350 cycles, and
+1,360 with the allocator's three steps after the last end. While tool 3 is not low no tool is,
+so tool 3 then waits for its turn in the plain round robin, well within the bound.
 
-The two runs give, with the rule and with the arbiter as it was before it:
+The two runs give, with the rule and with ``tp_sel`` built without the hold-back:
 
-==============================================  ===================  ===================
-Figure, low_tool_1 and low_tool_2               With the rule        Before the rule
-==============================================  ===================  ===================
-grants against the arbiter model                0 and 0              14 and 20
-grants of tool 3 later than the first slot      0 and 0              13 and 20
+==============================================  ===================  ======================
+Figure, low_tool_1 and low_tool_2               With the rule        Without the hold-back
+==============================================  ===================  ======================
+cycles of picks against the pick model          0 and 0              207 and 163
+grants of tool 3 later than the first slot      0 and 0              41 and 42
 most transfer ends before a grant of tool 3     1 and 1              3 and 2
-longest wait of tool 3 from ready while low     86 and 83 cycles     157 and 152 cycles
-longest wait of any tool                        224 and 191 cycles   211 and 222 cycles
-==============================================  ===================  ===================
+longest wait of tool 3 from ready while low     83 and 78 cycles     153 and 136 cycles
+longest wait of any tool                        197 and 199 cycles   205 and 171 cycles
+==============================================  ===================  ======================
 
 Each check was seen to fail on a fault planted in a copy of the scheduler or the testbench:
 
 ==============================================  ==========================================
 Fault                                           Report
 ==============================================  ==========================================
-no low tier (the arbiter before the rule)       arbiter model and tool 3's first-slot check
-                                                in low_tool, arbiter model alone in the
-                                                random and disable runs
-reservation term dropped from ``tool_low``      arbiter model only (23 and 24 grants)
-tools that are not low passed over while any    arbiter model, and with the model switched
-tool is low, asking or not                      off the wait bound (tool 0 waits up to 4,248
-                                                cycles with its MAC stopped, tool 1 up to
-                                                1,654) and tools 0 to 2 below the mark
+no hold-back (``tp_sel`` without the low term)  pick model in random_1, random_2, both
+                                                disable runs and both low_tool runs, tool
+                                                3's first-slot check in low_tool
+low tools hold back too                         pick model, and two low tools holding back
+                                                for each other stop bus 0, so random_2,
+                                                disable_2 and both low_tool runs end at
+                                                the watchdog
+``owner_wait`` left out of the hold-back        pick model in both disable runs (305 and
+                                                372 cycles)
+``recent`` left out of the hold-back            pick model in random_1, random_2 and both
+                                                disable runs (1 to 11 cycles)
+hold-back whether or not the low tool has a     pick model in nine runs, and in low_tool
+candidate (``t_bus_avail`` term dropped)        the wait bound (tool 0 waits up to 3,419
+                                                cycles), tools 0 to 2 below the mark and
+                                                transfer ends up to 724 cycles apart
+credit term dropped from ``t_bus_avail``        pick model in disable_2 only (1 cycle),
+                                                because a low tool nearly always has credit
+reservation term dropped from ``tool_low``      ``tool_low`` comparison in all twelve runs
+low tier of the earlier bus arbiter put back    bus model in random_1, random_3 and
+                                                disable_2
+owner latency 30 instead of 8 in low_tool_1     transfer ends up to 108 cycles apart
 tool 0's MAC never stopped                      no grant of tool 0 with its MAC stopped
-20 bursts instead of 300                        16 contested grants, fewer than 20
+10 bursts instead of 300                        2 grants of tool 3 with a pick held back
+                                                for it, fewer than 20
 ==============================================  ==========================================
 
 Assertions in the RTL check that a queue starts, pops or skips only with a head, that a bus
