@@ -4,12 +4,12 @@
 builds only from that copy, so edits in the working tree never reach a result. The stages are:
 synthesis of the whole broker, the check that no register is shared between slices
 (`scripts/check_slices.py`, runs/synth), a pack-only run of nextpnr with the real LPF, out-of-context
-timing of the owner engine, crossbar and parser at 120 MHz, place and route on seeds 1 (the
-committed seed up to run 23, seed 2 since), 2, 3 and 4 (HeAP placer with its density capped at 70% since run 7, router2 on
+timing of the owner engine, crossbar and parser at 120 MHz, place and route on seeds 1 to 4 (HeAP placer with its density capped at 70% since run 7, router2 on
 two threads, the floorplan of `constraints/npb_floorplan.py`) with
 neither `--timing-allow-fail` nor `--lpf-allow-unconstrained`, the release checks under
 `tests/release/` beside the seeds, the reports of `flow/report.py`, and the placement picture
-and `ecppack` of seed 1. Every expensive stage goes through `flow/stage.sh`, so a rerun with
+and `ecppack` of the committed seed, which was seed 1 up to run 23, seed 2 for runs 24 to 30
+and is seed 3 from run 31. Every expensive stage goes through `flow/stage.sh`, so a rerun with
 unchanged inputs reuses its outputs. `JOBS` sets how many tools run at once (six by default).
 
 Before placement the flow reads nextpnr's utilisation table of the packed netlist. When any
@@ -46,6 +46,12 @@ picture and the bitstream are then reported as failed, not skipped.
 | 22 | 8cbeba8 | 63,136 (75%) | `make full`, five jobs: all four seeds meet every clock (core_clk 94.4, 95.1, 98.8 and 94.8 MHz, 0.52 ns of slack or more); the seeds' wrapper scripts were ended by an outside signal while nextpnr ran on, and the report was run by hand on nextpnr's finished outputs |
 | 23 | 9df76d8 | 63,776 (76%) | `make full` from a clean clone with an empty build folder, first run with the outer tag: seeds 2, 3 and 4 meet every clock (core_clk 92.5, 91.3 and 92.5 MHz), seed 1 misses core_clk by 1.56 ns (78.9 MHz) in a parser's IPv6 walk and tap_rxc[2] by 0.15 ns; 238 crossing groups, none flagged; every other stage passes |
 | 24 | 393adaa | 63,776 (76%) | release run of 2.0, `make full` from a clean clone with an empty build folder, committed seed 2: seeds 2, 3 and 4 meet every clock (core_clk 92.5, 91.3 and 92.5 MHz), seed 1 misses as in run 23; every stage and every report check passes |
+| 25 | aa85245 | 66,262 (79%) | `make full`, first run of release 2.1: seeds 2 and 3 meet every clock (core_clk 100.8 and 95.6 MHz), seed 1 misses core_clk by 0.12 ns in parser 2's datagram table, seed 4's router diverged and was stopped |
+| 26 | 5306cbb | 65,949 (78%) | `make full`: seeds 1, 2 and 3 meet every clock (core_clk 95.8, 99.3 and 97.2 MHz), seed 4 misses core_clk by 0.10 ns in owner 2's completion compare; committed seed 2 chosen from runs 25 and 26 |
+| 27 | 271199a | 66,006 (78%) | release run of 2.1, `make full` from a clean clone with an empty build folder, committed seed 2: seeds 2 and 3 meet every clock (core_clk 97.4 and 91.3 MHz), seed 1 misses tap_rxc[1] by 0.85 ns, seed 4 core_clk by 0.06 ns; every stage passes |
+| 28 | e0e90f7 | 66,006 (78%) | `make full` from a clean clone with two changes for run 27's misses: only the committed seed 2 meets every clock, seeds 1 and 3 miss core_clk on single long routes, seed 4 stopped; reverted |
+| 29 | 9164eaa | 67,488 (80%) | `make full`, first run of release 2.2 (owner discards, walker FIFO): seed 3 meets every clock (core_clk 98.6 MHz), seeds 1, 2 and 4 miss core_clk by 0.10 to 0.15 ns in owner 1's lists, the register block's write value and owner 0's hold scan |
+| 30 | 746597a | 67,808 (81%) | `make full`: no seed meets every clock; core_clk 84.0, 80.9, 89.2 and 93.6 MHz on single long routes (owner 3's notice queue, parser 1's header walk, the microsecond strobe to owner 3), seed 4 misses tx_clk by 0.27 ns in tool 1's event crossing |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -1142,6 +1148,70 @@ three tiles apart, which the router took the long way in congested areas, on pat
 neither change touched. Tap 1's receive path met on every routed seed (157.6 to 179.8 MHz).
 Only the committed seed met every clock, so the run misses the bar, and the two changes were
 reverted (af634d1). The release stays on 271199a and run 27.
+
+## Run 29: first full run of release 2.2
+
+`make full` on 9164eaa: the owner's discard for a disabled tool, its walker chain FIFO and
+push buffer, owner counter 14 and the statistics block's 11-bit discard accumulators, with
+the crossbar as in 2.1. Packed: 67,488 TRELLIS_COMB (80%), 1,482 more than run 27, and 199
+DP16KD.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 28 | 88.8 | 147.1 | 166.6 | 502.0 | 180.4 | 153.7 | 152.6 | 155.7 | no |
+| 2 (committed) | 27 | 89.6 | 134.1 | 163.8 | 485.9 | 170.5 | 151.2 | 160.3 | 148.5 | no |
+| 3 | 28 | 98.6 | 148.3 | 170.4 | 499.0 | 178.4 | 175.4 | 159.9 | 139.4 | yes |
+| 4 | 27 | 89.3 | 157.6 | 195.7 | 450.0 | 185.6 | 173.6 | 153.5 | 158.7 | no |
+
+```
+- core_clk, seed 1: 11.27 ns, 9.61 ns of it routing, 9 logic cells: slices[1].owner.lists.act_onehot -> slices[1].owner.lists.p_entry[17] (DI)
+- core_clk, seed 2: 11.16 ns, 9.15 ns of it routing, 11 logic cells: host.u_spi.bus_address[13] -> host.u_regs.cfg_hold_us[4] (M)
+- core_clk, seed 4: 11.20 ns, 8.36 ns of it routing: slices[0].owner.match.now[0] -> slices[0].owner.match.job_pending (DI)
+  routing 4.12 ns: slices[0].owner.match.now[0] (116,15) -> (115,20)
+```
+
+The three misses were 0.10 to 0.15 ns. Owner 1's path ran from the engine's list through
+the action decode, which now also held the discard's terms, into the update port's pending
+entry. The discard became an operation kind of its own at the take (owner note, Discard at
+the list decision), so the listed frame's steps carry no term of it. The register block's
+write value was a chain of multiplexers behind the address compares; it is now an OR of
+exclusive terms, and the two timeouts load from their clamped values directly. The hold
+scan's age subtraction took the microsecond count from across the owner; it now compares
+against a local copy a cycle behind (owner note, Timers). The coverage run and the netlist
+smoke test failed on `tool_switch_traffic` and three other scenarios whose expected files
+were written by the model of 2.1; the model of 2.2 was merged after this commit.
+
+## Run 30: the cuts of run 29 and the low-tool rule
+
+`make full` on 746597a: run 29's three cuts, the model of 2.2, and the crossbar's low-tool
+rule at the tool pick (crossbar note, Arbitration; long-run record, Release 2.2). Packed:
+67,808 TRELLIS_COMB (81%). The machine ran the long runs and four helpers' builds beside it,
+so the seeds took 31 to 38 minutes.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 34 | 84.0 | 147.6 | 159.9 | 457.2 | 178.0 | 168.0 | 152.6 | 171.1 | no |
+| 2 (committed) | 38 | 80.9 | 154.0 | 166.1 | 499.0 | 161.3 | 173.3 | 163.1 | 145.8 | no |
+| 3 | 31 | 89.2 | 158.2 | 177.1 | 499.0 | 129.8 | 152.3 | 163.4 | 174.0 | no |
+| 4 | 33 | 93.6 | 121.0 | 164.6 | 452.3 | 177.1 | 166.5 | 147.8 | 148.9 | no |
+
+```
+- core_clk, seed 1: 11.90 ns, 7.10 ns of it routing: slices[3].owner.match.record_ram (DP16KD) DOB9 -> slices[3].owner.match.notice_queue (WD)
+- core_clk, seed 2: 12.35 ns, 11.06 ns of it routing, 5 logic cells: slices[1].parser.header.align_word -> slices[1].parser.header.walk_next_extension (DI)
+- core_clk, seed 3: 11.22 ns, 10.64 ns of it routing, 1 logic cell: host.u_regs.tick_us -> slices[3].owner.tick (DI)
+- tx_clk, seed 4: 8.27 ns, 6.97 ns of it routing: slices[1].tool.events.pending -> slices[1].tool.events.pending (DI), through launch
+- hold: +0.327 ns at worst on every seed
+```
+
+Run 29's three paths are gone, and the misses moved to single long routes elsewhere. Two
+were cut from the reports: the microsecond strobe now reaches each owner through two
+registers, as the other side-band buses do, and a reclaim's close notice is registered at
+C2 from the record RAM's output and queued at C3 (owner note, Match pipeline). Parser 1's
+header walk (five LUTs, 11.06 ns of routing) and tool 1's event crossing are routes that no
+RTL change touched since 2.1, and were left. The coverage run (97.5% of 4,056 lines), the netlist smoke
+test, the four-state run and the bitstream passed. The committed seed was changed from 2 to
+3 before run 31, because seed 2 missed core_clk in runs 29 and 30 and seed 3 was the only
+seed of run 29 to meet every clock.
 
 ## Timing closure of release 2.1 against release 2.0
 
