@@ -746,14 +746,50 @@ scan meets write       a first fragment's commit writes the state of a holding c
                        context due for its reassembly close, with four fragments behind: the
                        context is found due no later than one scan round (64 cycles) after and
                        closed once
+discard held           two held chains freed at their first fragment for a disabled tool, one
+                       first fragment with ``tool_valid`` and one without: nothing released, a
+                       mark for the placeholder only, every cell and credit back, notices as for
+                       a release, ``DISABLED_DISCARDS`` and ``discard_tool`` per frame, no expiry
+discard later          while the bit stays clear: a covered later fragment, appends with no
+                       placeholder and with one of another tool, a covered repeated first
+                       fragment; a mark for each covered one, the append's own mark in its D0
+                       tool's list, every discard reported under the context's tool
+append across          a group listed while enabled, two appends discarded, and after the enable
+                       an append inside the list behind the group's last frame
+group set              a covered later fragment discarded behind a listed group, its cells taken
+                       by the next frame; after the enable an append joins the listed group
+first clears           a context closed with its group still listed is reopened by a discarded
+                       first fragment; after the enable its append goes to the free list
+append leaves          appends discarded behind the group of a held chain; after the enable an
+                       append joins that group and nothing enters the free list
+discard reserve        a reserve first fragment alone and one behind a held chain freed: no pool
+                       credit for the reserve frame, held cells back to their sources, the
+                       reserve granted again
+beside expiry          a discard decided just before a hold expiry and one just after it: the
+                       walker frees them in that order (discard, expiry, discard), each frame in
+                       its own counter
+walker full            48 holding contexts due at once (the hold timeout is lowered) and 40
+                       discards behind them: the walker queue fills, operations wait, every
+                       frame is counted and every cell comes back
+enable change          frames listed before a disable are released by the owner; discards decided
+                       before an enable are freed after it while a frame decided after it is
+                       listed; the bit counts at the decision, not at the frame's arrival
 reset                  every context holding, released or lingering, then a reset while a
                        fragment comes in and a frame leaves; ``ready`` low in reset and high
                        within 1,200 cycles; a fragment in the first cycle of ``ready``; 64 new
                        contexts without a reclaim, no stale expiry or close, notices of new
                        contexts only
-end of run             every cell handed out and freed once; credits, fragments in and out
-                       conserved, before the reset and after it
+end of run             every cell handed out and freed once; credits and fragments conserved,
+                       before the reset and after it
 =====================  ============================================================================
+
+The testbench drives ``cfg_tool_enable`` directly, since no register stage stands in front of
+the owner here. It notes which frame took each cell, so a discarded frame is checked by its
+own cells coming back without a release. The walker's strobes are logged in order, one entry
+per expired or discarded frame. After every scenario, once traffic has drained, it checks
+the owner identity ``FRAGMENTS_IN`` = ``FRAGMENTS_RELEASED`` + ``HOLD_EXPIRED_FRAGMENTS`` +
+``DISABLED_DISCARDS`` exactly and that ``discard_valid`` has equalled ``stat_event[14]`` in
+every cycle.
 
 Run at commit 71e3146: ``owner: 7929 passed, 0 failed`` in about two seconds. Three of the
 new scenarios were seen to fail on a planted fault, each reverted:

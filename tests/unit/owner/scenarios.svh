@@ -9,6 +9,7 @@
     wait_us(REASM + 20);
     drain();
     all_lists_empty(what);
+    check_identity(what);
     notices = {};
   endtask
 
@@ -906,6 +907,9 @@
     for (int n = 0; n < 16; n++) begin
       counter[n] = 0; counter_base[n] = 0;
     end
+    for (int t = 0; t < 4; t++) begin
+      discard_count[t] = 0; discard_base[t] = 0;
+    end
     for (int c = 0; c < 1024; c++) cell_used[c] = 0;
     cells_in_use   = 0;
     sent_fragments = 0;
@@ -1012,6 +1016,472 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // Discards at the list decision: a disabled tool's frames never enter a list
+  // ------------------------------------------------------------------------------------------
+  task automatic discard_datagram(input int which);
+    set_ipv4(32'h18000000 + which, 32'h18000100, 16'(16'ha000 + which), 8'd17);
+  endtask
+
+  task automatic set_tool_enable(input int tool, input bit value);
+    @(negedge clk);
+    tool_enable[tool] = value;
+  endtask
+
+  // Finds a notice anywhere in the queue, for notices whose order the scan decides.
+  task automatic take_notice(input bit open, input int tap, input int tool, input logic [29:0] fp,
+                             input string what);
+    logic [40:0] want;
+    int at = -1;
+    want = {open, 6'd0, 2'(tap), 2'(tool), fp};
+    foreach (notices[i]) if (at < 0 && {notices[i][40], 6'd0, notices[i][33:0]} == want) at = i;
+    check(at >= 0, $sformatf("%s: notice open %0d tap %0d tool %0d fp %h", what, open, tap, tool, fp));
+    if (at >= 0) notices.delete(at);
+  endtask
+
+  task automatic wait_walker_events(input int expired, input int discarded, input int limit);
+    int waited = 0;
+    while ((counter[4] - counter_base[4] < expired || counter[14] - counter_base[14] < discarded)
+           && waited < limit) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+  endtask
+
+  // A held chain is freed at its first fragment
+  task automatic scenario_discard_held();
+    int h1, h2, f1, k1, f2;
+    logic [29:0] fp1, fp2;
+    mark_counters();
+    grant_enable = 1;
+    discard_datagram(0); fp1 = current_fp();
+    set_route(0, 2, 1); set_piece(4, 24, 1); send(h1);
+    set_route(1, 0, 0); set_piece(7, 24, 1); send(h2);
+    discard_datagram(1); fp2 = current_fp();
+    set_route(2, 1, 0); set_piece(3, 400, 1); send(k1);
+    wait_idle();
+    set_tool_enable(2, 0);
+    walk_log = "";
+    discard_datagram(0); set_route(3, 2, 1); set_piece(0, 32, 1); send(f1);
+    discard_datagram(1); set_route(1, 2, 0); set_piece(0, 24, 1); send(f2);
+    drain();
+    expect_credits_back("discard held");
+
+    expect_mark();
+    expect_list(10, "discard held: the held fragment's own mark");
+    expect_mark();
+    expect_list(13, "discard held: the first fragment's placeholder answered by a mark");
+    all_lists_empty("discard held: nothing else released");
+    expect_freed(h1, "discard held"); expect_freed(h2, "discard held"); expect_freed(f1, "discard held");
+    expect_freed(k1, "discard held"); expect_freed(f2, "discard held");
+    check(walk_log == "DDDDD", $sformatf("discard held: walker events %s, expected DDDDD", walk_log));
+    expect_count(0, 5, "discard held: fragments in");
+    expect_count(1, 2, "discard held: contexts opened");
+    expect_count(2, 2, "discard held: first fragments");
+    expect_count(11, 0, "discard held: nothing released");
+    expect_count(14, 5, "discard held: every frame discarded");
+    expect_count(3, 0, "discard held: no hold expiry");
+    expect_count(4, 0, "discard held: no expired fragment");
+    expect_discards(2, 5, "discard held");
+    for (int t = 0; t < 4; t++) if (t != 2) expect_discards(t, 0, "discard held: other tools");
+    take_notice(1, 3, 2, fp1, "discard held: open notice, released as for a listed chain");
+    take_notice(1, 1, 2, fp2, "discard held: open notice without tool_valid");
+    expect_no_notice("discard held");
+    set_tool_enable(2, 1);
+
+    mark_counters();
+    wait_us(REASM + 20);
+    expect_count(3, 0, "discard held: no hold expiry of the freed chains");
+    expect_count(4, 0, "discard held: no fragment expired later");
+    expect_count(12, 2, "discard held: both contexts close at the reassembly timeout");
+    take_notice(0, 3, 2, fp1, "discard held: close notice");
+    take_notice(0, 1, 2, fp2, "discard held: close notice");
+    expect_no_notice("discard held: closed");
+  endtask
+
+  // Later fragments are freed on arrival while the bit stays clear
+  task automatic scenario_discard_later();
+    int f, l1, l2, l3, l4, l5;
+    logic [29:0] fp;
+    mark_counters();
+    grant_enable = 1;
+    set_tool_enable(2, 0);
+    walk_log = "";
+    discard_datagram(2); fp = current_fp();
+    set_route(0, 2, 1); set_piece(0, 16, 1); send(f);
+    set_route(1, 2, 1); set_piece(2, 16, 1); send(l1);    // covered
+    set_route(0, 1, 0); set_piece(4, 16, 1); send(l2);    // uncovered, no placeholder
+    set_route(2, 0, 1); set_piece(6, 16, 1); send(l3);    // placeholder of tool 0
+    set_route(3, 2, 1); set_piece(0, 16, 1); send(l4);    // repeated first, covered
+    set_route(1, 3, 0); set_piece(8, 16, 0); send(l5);    // last, uncovered
+    drain();
+    expect_credits_back("discard later");
+
+    expect_mark();
+    expect_list(10, "discard later: first fragment's mark");
+    expect_mark();
+    expect_list(11, "discard later: covered later fragment answered by a mark");
+    expect_mark();
+    expect_list(2, "discard later: the append's own mark in the list of its D0 tool");
+    expect_mark();
+    expect_list(13, "discard later: covered repeated first fragment answered by a mark");
+    all_lists_empty("discard later: no frame released, no other mark");
+    expect_freed(f, "discard later"); expect_freed(l1, "discard later"); expect_freed(l2, "discard later");
+    expect_freed(l3, "discard later"); expect_freed(l4, "discard later"); expect_freed(l5, "discard later");
+    check(walk_log == "DDDDDD", $sformatf("discard later: walker events %s, expected DDDDDD", walk_log));
+    expect_count(0, 6, "discard later: fragments in");
+    expect_count(1, 1, "discard later: one context");
+    expect_count(11, 0, "discard later: nothing released");
+    expect_count(14, 6, "discard later: every fragment discarded");
+    expect_count(8, 1, "discard later: the repeated first fragment judged a duplicate");
+    expect_count(10, 0, "discard later: no late fragment");
+    expect_discards(2, 6, "discard later: all under the context's tool");
+    expect_discards(0, 0, "discard later: none under the placeholder's tool");
+    take_notice(1, 0, 2, fp, "discard later: open notice of the first fragment");
+    take_notice(1, 3, 2, fp, "discard later: open notice of the repeated first fragment");
+    expect_no_notice("discard later");
+    set_tool_enable(2, 1);
+  endtask
+
+  // A group listed while enabled keeps its place across a disable and an enable
+  task automatic scenario_discard_append_across();
+    int x1, a1, b1, a2, a3, a4;
+    mark_counters();
+    grant_enable = 0;
+    discard_datagram(5); set_route(1, 2, 1); set_piece(0, 16, 0); send(x1);
+    discard_datagram(3); set_route(1, 2, 1); set_piece(0, 16, 1); send(a1);
+    discard_datagram(4); set_route(1, 2, 1); set_piece(0, 16, 1); send(b1);
+    wait_idle();
+    set_tool_enable(2, 0);
+    discard_datagram(3); set_route(3, 0, 0); set_piece(2, 16, 1); send(a2);
+    discard_datagram(3); set_route(2, 1, 1); set_piece(4, 16, 1); send(a3);
+    wait_idle();
+    set_tool_enable(2, 1);
+    discard_datagram(3); set_route(0, 0, 0); set_piece(6, 16, 1); send(a4);
+    drain();
+    expect_credits_back("append across");
+
+    expect_frame(x1, 1); expect_frame(a1); expect_frame(a4, 1); expect_frame(b1, 1);
+    expect_list(11, "append across: the append after the enable lands behind the group's last frame");
+    expect_mark();
+    expect_list(7, "append across: the discarded append's own mark");
+    all_lists_empty("append across: nothing in other lists");
+    expect_freed(a2, "append across"); expect_freed(a3, "append across");
+    expect_count(11, 4, "append across: released");
+    expect_count(14, 2, "append across: discarded");
+    expect_discards(2, 2, "append across");
+    notices = {};
+  endtask
+
+  // A group set, then a covered later fragment discarded: the group is left as it was
+  task automatic scenario_discard_group_set();
+    int g1, g2, g3, y1;
+    mark_counters();
+    grant_enable = 0;
+    discard_datagram(6); set_route(1, 2, 1); set_piece(0, 16, 1); send(g1);
+    wait_idle();
+    set_tool_enable(2, 0);
+    discard_datagram(6); set_route(1, 2, 1); set_piece(2, 16, 1); send(g2);
+    wait_walker_events(0, 1, 2000);
+    expect_count(14, 1, "group set: covered later fragment freed");
+    // a frame of another datagram takes the freed cells before the next append
+    reuse_watch = g2;
+    reuse_hits  = 0;
+    discard_datagram(7); set_route(0, 0, 1); set_piece(0, 16, 0); send(y1);
+    wait_idle();
+    reuse_watch = 0;
+    check(reuse_hits > 0, "group set: the discarded frame's cells taken by the next frame");
+    set_tool_enable(2, 1);
+    discard_datagram(6); set_route(0, 3, 0); set_piece(4, 16, 1); send(g3);
+    drain();
+    expect_credits_back("group set");
+
+    expect_frame(g1); expect_frame(g3, 1); expect_mark();
+    expect_list(11, "group set: the append joins the group listed before the disable");
+    expect_frame(y1, 1);
+    expect_list(0, "group set: the frame in the freed cells");
+    all_lists_empty("group set: nothing in other lists");
+    expect_freed(g2, "group set");
+    expect_count(11, 3, "group set: released");
+    expect_count(14, 1, "group set: discarded");
+    expect_discards(2, 1, "group set");
+    notices = {};
+  endtask
+
+  // A discarded first fragment clears the group, so a reopened context leaves the stale one
+  task automatic scenario_discard_first_clears();
+    int p1, q1, q2, q3;
+    int reopened;
+    logic [29:0] fp_p;
+    mark_counters();
+    grant_enable = 0;
+    discard_datagram(8); fp_p = current_fp();
+    set_route(0, 1, 1); set_piece(0, 16, 0); send(p1);
+    wait_idle();
+    reopened = int'(dut.match.c_ctx);
+    wait_us(REASM + 20);
+    expect_count(12, 1, "first clears: the first datagram closed with its group still listed");
+    check(ol_head_valid[5], "first clears: its frame waits in list 5");
+    set_tool_enable(3, 0);
+    discard_datagram(9); set_route(0, 3, 1); set_piece(0, 16, 1); send(q1);
+    wait_idle();
+    check(int'(dut.match.c_ctx) == reopened, "first clears: the new datagram reopened the same context");
+    discard_datagram(9); set_route(2, 0, 0); set_piece(2, 16, 1); send(q2);
+    wait_idle();
+    set_tool_enable(3, 1);
+    discard_datagram(9); set_route(2, 0, 0); set_piece(4, 16, 1); send(q3);
+    drain();
+    expect_credits_back("first clears");
+
+    expect_frame(p1, 1);
+    expect_list(5, "first clears: the stale group gets no fragment of the new datagram");
+    expect_mark();
+    expect_list(15, "first clears: the discarded first fragment's mark");
+    expect_frame(q3);
+    expect_list(19, "first clears: the append after the enable goes to the free list");
+    all_lists_empty("first clears: nothing in other lists");
+    expect_freed(q1, "first clears"); expect_freed(q2, "first clears");
+    expect_count(11, 2, "first clears: released");
+    expect_count(14, 2, "first clears: discarded");
+    expect_discards(3, 2, "first clears");
+    expect_discards(1, 0, "first clears: nothing under the stale group's tool");
+    take_notice(0, 0, 1, fp_p, "first clears: close notice of the first datagram");
+    notices = {};
+  endtask
+
+  // A discarded append leaves the group, so a later append still joins it
+  task automatic scenario_discard_append_leaves();
+    int a, f, b, b2, c;
+    mark_counters();
+    grant_enable = 0;
+    discard_datagram(10); set_route(1, 0, 0); set_piece(2, 16, 1); send(a);
+    discard_datagram(10); set_route(1, 1, 1); set_piece(0, 16, 1); send(f);
+    wait_idle();
+    set_tool_enable(1, 0);
+    discard_datagram(10); set_route(2, 0, 0); set_piece(4, 16, 1); send(b);
+    discard_datagram(10); set_route(3, 0, 1); set_piece(6, 16, 1); send(b2);
+    wait_idle();
+    set_tool_enable(1, 1);
+    discard_datagram(10); set_route(1, 0, 0); set_piece(8, 16, 1); send(c);
+    drain();
+    expect_credits_back("append leaves");
+
+    expect_frame(a); expect_frame(f); expect_frame(c, 1);
+    expect_list(6, "append leaves: the group of the held chain keeps its open flag");
+    expect_mark();
+    expect_list(3, "append leaves: the discarded append's own mark");
+    all_lists_empty("append leaves: nothing in the free list");
+    expect_freed(b, "append leaves"); expect_freed(b2, "append leaves");
+    expect_count(11, 3, "append leaves: released");
+    expect_count(14, 2, "append leaves: discarded");
+    expect_discards(1, 2, "append leaves");
+    notices = {};
+  endtask
+
+  // First fragments on the reserve freed for a disabled tool
+  task automatic scenario_discard_reserve();
+    int s1, t1, t2, t3, u1;
+    int cells_before [4];
+    int ctx_before [4];
+    mark_counters();
+    grant_enable = 1;
+    set_tool_enable(1, 0);
+    for (int s = 0; s < 4; s++) begin
+      cells_before[s] = credit_cells[s];
+      ctx_before[s] = credit_ctx[s];
+    end
+    request_reserve(4'b0100);
+    expect_answer(2, 1, "discard reserve: granted");
+    discard_datagram(11); set_route(2, 1, 1); f_rsv = 1; set_piece(0, 1960, 0); send(s1);
+    drain();
+    wait_walker_events(0, 1, 2000);
+    wait_cycles(100);
+    for (int s = 0; s < 4; s++) begin
+      check(credit_cells[s] == cells_before[s] && credit_ctx[s] == ctx_before[s],
+            $sformatf("discard reserve: no pool credit for the reserve frame, source %0d", s));
+    end
+    expect_freed(s1, "discard reserve: the reserve frame");
+    request_reserve(4'b0001);
+    expect_answer(0, 1, "discard reserve: free again after the discard");
+
+    // held chain behind a reserve first fragment without tool_valid
+    discard_datagram(12); set_route(0, 1, 0); set_piece(30, 200, 1); send(t1);
+    discard_datagram(12); set_route(3, 1, 0); set_piece(60, 200, 1); send(t2);
+    discard_datagram(12); set_route(0, 1, 0); f_rsv = 1; set_piece(0, 240, 1); send(t3);
+    drain();
+    expect_credits_back("discard reserve: held chain");
+    expect_freed(t1, "discard reserve"); expect_freed(t2, "discard reserve"); expect_freed(t3, "discard reserve");
+    request_reserve(4'b1000);
+    expect_answer(3, 1, "discard reserve: free again after the chain");
+    set_tool_enable(1, 1);
+    discard_datagram(13); set_route(3, 1, 1); f_rsv = 1; set_piece(0, 16, 1); send(u1);
+    drain();
+    expect_credits_back("discard reserve: enabled again");
+
+    expect_mark();
+    expect_list(7, "discard reserve: the reserve fragment's placeholder answered by a mark");
+    expect_frame(u1, 1);
+    expect_list(8, "discard reserve: a reserve fragment after the enable is released");
+    all_lists_empty("discard reserve: nothing else");
+    check(answers.size() == 0, "discard reserve: no extra answers");
+    expect_count(13, 3, "discard reserve: reserve uses");
+    expect_count(14, 4, "discard reserve: discarded");
+    expect_count(11, 1, "discard reserve: released");
+    expect_count(4, 0, "discard reserve: nothing expired");
+    expect_discards(1, 4, "discard reserve");
+    notices = {};
+  endtask
+
+  // A discard chain beside an expiry chain in the walker's queue
+  task automatic scenario_discard_beside_expiry();
+    int h1, h2, u, v, step, hold_ctx, expired_cycle, v_end;
+    mark_counters();
+    grant_enable = 1;
+    discard_datagram(14); set_route(0, 0, 0); set_piece(100, 600, 1); send(h1);
+    discard_datagram(14); set_route(1, 0, 0); set_piece(200, 600, 1); send(h2);
+    wait_idle();
+    hold_ctx = int'(dut.match.c_ctx);
+    set_tool_enable(3, 0);
+    // the long discard is decided about 30 us before the hold expiry, which is then queued
+    // while the walker frees it, and a short discard is queued behind the expiry
+    check(int'(dut.match.now) < open_time[hold_ctx] + HOLD - 34, "beside expiry: set up ahead of the hold timeout");
+    wait_us_step(open_time[hold_ctx] + HOLD - 32, step);
+    walk_log = "";
+    walk_event_cycle = {};
+    discard_datagram(15); set_route(2, 3, 0); set_piece(0, 1900, 0); send(u);
+    while (counter[3] == counter_base[3] && cycle < step + 20 * (HOLD + 10)) @(posedge clk);
+    expired_cycle = cycle;
+    discard_datagram(16); set_route(3, 3, 1); set_piece(0, 16, 0); send(v);
+    v_end = cycle;
+    drain();
+    expect_credits_back("beside expiry");
+
+    check(walk_log == "DEED", $sformatf("beside expiry: walker events %s, expected DEED", walk_log));
+    if (walk_event_cycle.size() == 4) begin
+      check(expired_cycle < walk_event_cycle[0], "beside expiry: the expiry was queued while the discard was freed");
+      check(v_end < walk_event_cycle[0], "beside expiry: the second discard came in behind the expiry");
+    end
+    expect_mark();
+    expect_list(18, "beside expiry: the short discard's mark");
+    all_lists_empty("beside expiry: nothing released");
+    expect_freed(h1, "beside expiry"); expect_freed(h2, "beside expiry");
+    expect_freed(u, "beside expiry"); expect_freed(v, "beside expiry");
+    expect_count(3, 1, "beside expiry: hold expiries");
+    expect_count(4, 2, "beside expiry: expired fragments");
+    expect_count(14, 2, "beside expiry: discarded fragments");
+    expect_count(11, 0, "beside expiry: nothing released");
+    expect_discards(3, 2, "beside expiry");
+    set_tool_enable(3, 1);
+    notices = {};
+  endtask
+
+  // A full walker queue: a mass expiry and discards while the walker is busy
+  task automatic scenario_walker_full();
+    int first;
+    int held [48];
+    int discarded [40];
+    mark_counters();
+    grant_enable = 1;
+    hold_setting = 9'd511;
+    discard_datagram(100); set_route(0, 2, 1); set_piece(0, 16, 1); send(first);
+    for (int i = 0; i < 48; i++) begin
+      discard_datagram(101 + i); set_route(i % 4, 0, 0); set_piece(2, 470, 1); send(held[i]);
+    end
+    wait_idle();
+    wait_us(25);
+    expect_count(1, 49, "walker full: contexts opened");
+    expect_count(3, 0, "walker full: no expiry under the long hold timeout");
+    set_tool_enable(2, 0);
+    walk_log = "";
+    // every holding context is due at once, and the discards come in while they are walked
+    @(negedge clk);
+    hold_setting = 9'd20;
+    back_to_back = 1;
+    for (int i = 0; i < 40; i++) begin
+      discard_datagram(100); set_route(i % 4, 3, 0); set_piece(2 + 2 * i, 16, 1); send(discarded[i]);
+    end
+    stop_input();
+    back_to_back = 0;
+    wait_walker_events(48, 40, 40000);
+    @(negedge clk);
+    hold_setting = 9'(HOLD);
+    set_tool_enable(2, 1);
+    drain();
+    expect_credits_back("walker full");
+
+    expect_frame(first, 1);
+    expect_list(10, "walker full: the first fragment, listed before the disable");
+    all_lists_empty("walker full: nothing else");
+    for (int i = 0; i < 48; i++) expect_freed(held[i], "walker full: expired");
+    for (int i = 0; i < 40; i++) expect_freed(discarded[i], "walker full: discarded");
+    expect_count(0, 89, "walker full: fragments in");
+    expect_count(3, 48, "walker full: hold expiries");
+    expect_count(4, 48, "walker full: expired fragments");
+    expect_count(14, 40, "walker full: discarded fragments");
+    expect_count(11, 1, "walker full: released");
+    expect_discards(2, 40, "walker full");
+    check(!dut.match.desc_overflow, "walker full: descriptor queue never overflowed");
+    notices = {};
+  endtask
+
+  // Enable changes between the decision and the grant or the walk
+  task automatic scenario_discard_enable_change();
+    int k1, k2, p, q, r, s1, s2;
+    mark_counters();
+
+    // listed while enabled, granted after the disable: the owner releases it as usual
+    grant_enable = 0;
+    discard_datagram(17); set_route(0, 1, 1); set_piece(0, 16, 0); send(k1);
+    discard_datagram(18); set_route(1, 1, 0); set_piece(0, 16, 0); send(k2);
+    wait_idle();
+    set_tool_enable(1, 0);
+    drain();
+    expect_frame(k1, 1);
+    expect_list(5, "enable change: a group listed before the disable is granted");
+    expect_frame(k2);
+    expect_list(9, "enable change: a free-list frame listed before the disable is granted");
+    expect_count(11, 2, "enable change: listed frames released by the owner");
+    expect_count(14, 0, "enable change: nothing freed for frames already listed");
+
+    // decided while disabled, enabled before the walker reaches it: freed all the same
+    discard_datagram(19); set_route(0, 1, 1); set_piece(0, 1900, 0); send(p);
+    discard_datagram(20); set_route(1, 1, 1); set_piece(0, 16, 0); send(q);
+    wait_idle();
+    check(counter[14] == counter_base[14], "enable change: the walker has reached neither discard at the enable");
+    set_tool_enable(1, 1);
+    discard_datagram(21); set_route(2, 1, 1); set_piece(0, 16, 0); send(r);
+    wait_idle();
+    check(counter[14] == counter_base[14], "enable change: the next frame was decided before the walker reached the discards");
+    drain();
+    expect_credits_back("enable change");
+    expect_mark();
+    expect_list(5, "enable change: mark of the long discard");
+    expect_mark();
+    expect_list(6, "enable change: mark of the short discard");
+    expect_frame(r, 1);
+    expect_list(7, "enable change: a frame decided after the enable is listed");
+    expect_freed(p, "enable change"); expect_freed(q, "enable change");
+
+    // the bit is sampled at the decision, not at the frame's arrival
+    set_tool_enable(1, 0);
+    discard_datagram(22); set_route(3, 1, 1); set_piece(0, 16, 0); send(s1);
+    set_tool_enable(1, 1);
+    wait_idle();
+    discard_datagram(23); set_route(3, 1, 1); set_piece(0, 16, 0); send(s2);
+    set_tool_enable(1, 0);
+    drain();
+    expect_credits_back("enable change: sampled at the decision");
+    expect_frame(s1, 1); expect_mark();
+    expect_list(8, "enable change: set again before the decision, listed; cleared before it, a mark");
+    expect_freed(s2, "enable change: cleared after the arrival");
+    all_lists_empty("enable change: nothing else");
+    expect_count(11, 4, "enable change: released");
+    expect_count(14, 3, "enable change: discarded");
+    expect_discards(1, 3, "enable change");
+    set_tool_enable(1, 1);
+    notices = {};
+  endtask
+
+  // ------------------------------------------------------------------------------------------
   task automatic run_scenarios();
     scenario_first_last();
     settle("first last");
@@ -1050,6 +1520,27 @@
     settle("rule 18");
     scenario_scan_meets_write();
     settle("scan meets write");
+
+    scenario_discard_held();
+    settle("discard held");
+    scenario_discard_later();
+    settle("discard later");
+    scenario_discard_append_across();
+    settle("append across");
+    scenario_discard_group_set();
+    settle("group set");
+    scenario_discard_first_clears();
+    settle("first clears");
+    scenario_discard_append_leaves();
+    settle("append leaves");
+    scenario_discard_reserve();
+    settle("discard reserve");
+    scenario_discard_beside_expiry();
+    settle("beside expiry");
+    scenario_walker_full();
+    settle("walker full");
+    scenario_discard_enable_change();
+    settle("enable change");
     check_conservation("before the reset");
     scenario_reset_sweep();
     settle("reset");
@@ -1059,8 +1550,9 @@
   // conservation since the start or the last reset
   task automatic check_conservation(input string what);
     check(counter[0] == sent_fragments, $sformatf("%s: fragments in %0d of %0d sent", what, counter[0], sent_fragments));
-    check(counter[11] + counter[4] == sent_fragments,
-          $sformatf("%s: released %0d plus expired %0d equals sent %0d", what, counter[11], counter[4], sent_fragments));
+    check(counter[11] + counter[4] + counter[14] == sent_fragments,
+          $sformatf("%s: released %0d, expired %0d and discarded %0d make sent %0d", what, counter[11], counter[4],
+                    counter[14], sent_fragments));
     for (int s = 0; s < 4; s++) begin
       check(credit_cells[s] == expect_cells[s],
             $sformatf("%s: source %0d cell credits %0d of %0d", what, s, credit_cells[s], expect_cells[s]));

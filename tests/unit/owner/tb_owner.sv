@@ -41,6 +41,10 @@ module tb_owner;
   logic [1:0]   cn_tool;
   logic [29:0]  cn_fingerprint;
   logic         tick_us = 1'b0;
+  logic [8:0]   hold_setting = 9'(HOLD);
+  logic [3:0]   tool_enable  = 4'hf;
+  logic         discard_valid;
+  logic [1:0]   discard_tool;
   logic [15:0]  stat_event;
 
   npb_owner #(.OWNER_ID(OWNER)) dut (
@@ -50,7 +54,8 @@ module tb_owner;
     .cr_valid, .cr_source, .cr_cells, .cr_context,
     .rsv_request, .rsv_answer_valid, .rsv_answer_source, .rsv_answer_granted,
     .cn_valid, .cn_open, .cn_context, .cn_tap, .cn_tool, .cn_fingerprint,
-    .cfg_hold_us(9'(HOLD)), .cfg_reasm_us(16'(REASM)), .tick_us, .stat_event
+    .cfg_hold_us(hold_setting), .cfg_reasm_us(16'(REASM)), .cfg_tool_enable(tool_enable), .tick_us,
+    .discard_valid, .discard_tool, .stat_event
   );
 
   always #5 clk = ~clk;
@@ -225,6 +230,7 @@ module tb_owner;
   int expect_ctx   [4];
   int sent_fragments = 0;
   bit back_to_back = 0;     // the next frame follows without an idle cycle
+  int input_tag = 0;        // frame on the input, owner of the cells taken now
 
   // Sends the current fragment back to back with the previous frame and returns its tag.
   task automatic send(output int tag, input int gap = 0);
@@ -241,6 +247,7 @@ module tb_owner;
     end
     @(negedge clk);
     oi_valid = 1; oi_sop = 1; oi_eop = 0; oi_data = d0;
+    input_tag = tag;
     @(negedge clk);
     oi_sop = 0; oi_data = d1;
     for (int b = 0; b < beats; b++) begin
@@ -308,6 +315,7 @@ module tb_owner;
   end
 
   // one record per released entry, per list
+  bit released_tag [4096];
   int rec_list [$];
   int rec_tag  [$];
   int rec_bits [$];       // 0 mark, 1 group_end, 2 overlap, 3 duplicate, 4 tiny
@@ -351,6 +359,7 @@ module tb_owner;
     rec_list.push_back(list);
     rec_tag.push_back(tag);
     rec_bits.push_back(bits);
+    released_tag[tag] = 1;
     released_total++;
   endtask
 
@@ -408,6 +417,28 @@ module tb_owner;
       if (cn_valid) notices.push_back({cn_open, cn_context, cn_tap, cn_tool, cn_fingerprint});
       if (rsv_answer_valid) answers.push_back({rsv_answer_granted, rsv_answer_source});
       for (int n = 0; n < 16; n++) if (stat_event[n]) counter[n]++;
+    end
+  end
+
+  // DISCARDS AND WALKER EVENTS
+  int    discard_count [4];
+  int    discard_base  [4];
+  int    strobe_mismatches = 0;     // cycles with discard_valid and DISABLED_DISCARDS apart
+  string walk_log = "";             // E per expired frame, D per discarded frame
+  int    walk_event_cycle [$];
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (discard_valid !== stat_event[14]) strobe_mismatches++;
+      if (discard_valid) discard_count[discard_tool]++;
+      if (stat_event[4]) begin
+        walk_log = {walk_log, "E"};
+        walk_event_cycle.push_back(cycle);
+      end
+      if (stat_event[14]) begin
+        walk_log = {walk_log, "D"};
+        walk_event_cycle.push_back(cycle);
+      end
     end
   end
 
@@ -476,21 +507,28 @@ module tb_owner;
     end
   end
 
-  // every cell is handed out once and freed once
+  // every cell is handed out once and freed once, and counted to the frame that took it
   bit cell_used [1024];
   int cells_in_use = 0;
   int cell_errors = 0;
+  int tag_of_cell [1024];
+  int freed_cells [4096];
+  int reuse_watch = 0;      // cells of this frame taken again
+  int reuse_hits  = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
       if (dut.free_take) begin
         if (cell_used[dut.free_cell]) cell_errors++;
         cell_used[dut.free_cell] = 1;
+        if (reuse_watch != 0 && tag_of_cell[dut.free_cell] == reuse_watch) reuse_hits++;
+        tag_of_cell[dut.free_cell] = input_tag;
         cells_in_use++;
       end
       if (dut.push) begin
         if (!cell_used[dut.push_cell]) cell_errors++;
         cell_used[dut.push_cell] = 0;
+        freed_cells[tag_of_cell[dut.push_cell]]++;
         cells_in_use--;
       end
       if (dut.pop_granted) cover_pops++;
@@ -581,6 +619,52 @@ module tb_owner;
 
   task automatic mark_counters();
     for (int n = 0; n < 16; n++) counter_base[n] = counter[n];
+    for (int t = 0; t < 4; t++) discard_base[t] = discard_count[t];
+  endtask
+
+  task automatic expect_discards(input int tool, input int delta, input string what);
+    check(discard_count[tool] - discard_base[tool] == delta,
+          $sformatf("%s: %0d discards reported for tool %0d, expected %0d", what,
+                    discard_count[tool] - discard_base[tool], tool, delta));
+  endtask
+
+  // A frame freed at the owner: every cell back on the free stack and nothing released.
+  task automatic expect_freed(input int tag, input string what);
+    int cells;
+    cells = (tag_length[tag] + 31) / 32;
+    check(!released_tag[tag] && freed_cells[tag] == cells,
+          $sformatf("%s: tag %0d released %0d, %0d of %0d cells freed", what, tag, released_tag[tag],
+                    freed_cells[tag], cells));
+  endtask
+
+  // Waits for the walker to hand back every cell and context credit that the sends expect.
+  task automatic expect_credits_back(input string what);
+    int waited = 0;
+    bit back = 0;
+    while (!back && waited < 20000) begin
+      back = 1;
+      for (int s = 0; s < 4; s++) back &= credit_cells[s] == expect_cells[s] && credit_ctx[s] == expect_ctx[s];
+      if (!back) begin
+        wait_cycles(10);
+        waited += 10;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      check(credit_cells[s] == expect_cells[s] && credit_ctx[s] == expect_ctx[s],
+            $sformatf("%s: credits of source %0d (cells %0d/%0d, contexts %0d/%0d)", what, s,
+                      credit_cells[s], expect_cells[s], credit_ctx[s], expect_ctx[s]));
+    end
+  endtask
+
+  // Owner identity once traffic has drained, and the discard strobe against its counter.
+  task automatic check_identity(input string what);
+    check(counter[0] == sent_fragments, $sformatf("%s: fragments in %0d of %0d sent", what, counter[0],
+                                                  sent_fragments));
+    check(counter[0] == counter[11] + counter[4] + counter[14],
+          $sformatf("%s: fragments in %0d, released %0d + expired %0d + discarded %0d", what, counter[0],
+                    counter[11], counter[4], counter[14]));
+    check(strobe_mismatches == 0,
+          $sformatf("%s: discard_valid and DISABLED_DISCARDS apart in %0d cycles", what, strobe_mismatches));
   endtask
 
   task automatic expect_count(input int n, input int delta, input string what);
