@@ -1186,7 +1186,7 @@
     // a frame of another datagram takes the freed cells before the next append
     reuse_watch = g2;
     reuse_hits  = 0;
-    discard_datagram(7); set_route(0, 0, 1); set_piece(0, 16, 0); send(y1);
+    discard_datagram(7); set_route(0, 0, 1); set_piece(0, 120, 0); send(y1);
     wait_idle();
     reuse_watch = 0;
     check(reuse_hits > 0, "group set: the discarded frame's cells taken by the next frame");
@@ -1308,6 +1308,7 @@
     discard_datagram(12); set_route(3, 1, 0); set_piece(60, 200, 1); send(t2);
     discard_datagram(12); set_route(0, 1, 0); f_rsv = 1; set_piece(0, 240, 1); send(t3);
     drain();
+    wait_walker_events(0, 4, 2000);
     expect_credits_back("discard reserve: held chain");
     expect_freed(t1, "discard reserve"); expect_freed(t2, "discard reserve"); expect_freed(t3, "discard reserve");
     request_reserve(4'b1000);
@@ -1347,6 +1348,7 @@
     wait_us_step(open_time[hold_ctx] + HOLD - 32, step);
     walk_log = "";
     walk_event_cycle = {};
+    chain_peak = 0;
     discard_datagram(15); set_route(2, 3, 0); set_piece(0, 1900, 0); send(u);
     while (counter[3] == counter_base[3] && cycle < step + 20 * (HOLD + 10)) @(posedge clk);
     expired_cycle = cycle;
@@ -1356,6 +1358,8 @@
     expect_credits_back("beside expiry");
 
     check(walk_log == "DEED", $sformatf("beside expiry: walker events %s, expected DEED", walk_log));
+    check(chain_peak == 2, $sformatf("beside expiry: %0d chains waited for the walker at once, expected 2",
+                                     chain_peak));
     if (walk_event_cycle.size() == 4) begin
       check(expired_cycle < walk_event_cycle[0], "beside expiry: the expiry was queued while the discard was freed");
       check(v_end < walk_event_cycle[0], "beside expiry: the second discard came in behind the expiry");
@@ -1392,6 +1396,9 @@
     expect_count(3, 0, "walker full: no expiry under the long hold timeout");
     set_tool_enable(2, 0);
     walk_log = "";
+    chain_peak = 0;
+    discard_waits = 0;
+    expiry_waits = 0;
     // every holding context is due at once, and the discards come in while they are walked
     @(negedge clk);
     hold_setting = 9'd20;
@@ -1420,6 +1427,12 @@
     expect_count(11, 1, "walker full: released");
     expect_discards(2, 40, "walker full");
     check(!dut.match.desc_overflow, "walker full: descriptor queue never overflowed");
+    $display("walker full: queue peak %0d, discards waited %0d cycles, expired chains %0d cycles",
+             chain_peak, discard_waits, expiry_waits);
+    check(chain_peak == 64, $sformatf("walker full: queue peak %0d of 64 records", chain_peak));
+    check(discard_waits > 0 && expiry_waits > 0,
+          $sformatf("walker full: discards waited %0d cycles and expired chains %0d for room", discard_waits,
+                    expiry_waits));
     notices = {};
   endtask
 

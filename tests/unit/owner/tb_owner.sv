@@ -442,6 +442,21 @@ module tb_owner;
     end
   end
 
+  // walker queue and the operations that wait for it
+  int chain_peak     = 0;
+  int discard_waits  = 0;     // cycles a discard waited for room
+  int expiry_waits   = 0;     // cycles an expired chain waited for room
+  int discards_apart = 0;     // discard pulses without the walker's cell return
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (int'(dut.release_path.chain_count) > chain_peak) chain_peak = int'(dut.release_path.chain_count);
+      if (dut.lists.e_active && dut.lists.e_step == 3'd1 && dut.lists.e_chain_wait) discard_waits++;
+      if (dut.lists.e_active && dut.lists.e_kind == 3'd5 && !dut.lists.chain_space) expiry_waits++;
+      if (discard_valid && !dut.walk_return) discards_apart++;
+    end
+  end
+
   // ==========================================================================================
   // INTERNAL EVENTS SEEN, reported at the end
   // ==========================================================================================
@@ -665,6 +680,8 @@ module tb_owner;
                     counter[11], counter[4], counter[14]));
     check(strobe_mismatches == 0,
           $sformatf("%s: discard_valid and DISABLED_DISCARDS apart in %0d cycles", what, strobe_mismatches));
+    check(discards_apart == 0,
+          $sformatf("%s: %0d discard pulses outside the walker's cell return", what, discards_apart));
   endtask
 
   task automatic expect_count(input int n, input int delta, input string what);
