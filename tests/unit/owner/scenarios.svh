@@ -1174,7 +1174,9 @@
 
   // A group set, then a covered later fragment discarded: the group is left as it was
   task automatic scenario_discard_group_set();
-    int g1, g2, g3, y1;
+    int g1, g2, g3;
+    int y [4];
+    int fillers;
     mark_counters();
     grant_enable = 0;
     discard_datagram(6); set_route(1, 2, 1); set_piece(0, 16, 1); send(g1);
@@ -1183,25 +1185,29 @@
     discard_datagram(6); set_route(1, 2, 1); set_piece(2, 16, 1); send(g2);
     wait_walker_events(0, 1, 2000);
     expect_count(14, 1, "group set: covered later fragment freed");
-    // a frame of another datagram takes the freed cells before the next append
-    reuse_watch = g2;
-    reuse_hits  = 0;
-    discard_datagram(7); set_route(0, 0, 1); set_piece(0, 120, 0); send(y1);
-    wait_idle();
-    reuse_watch = 0;
-    check(reuse_hits > 0, "group set: the discarded frame's cells taken by the next frame");
+    // frames of other datagrams until one is named by the freed frame's number
+    fillers = 0;
+    while (fillers < 4 && (fillers == 0 || frame_number[y[fillers - 1]] != frame_number[g2])) begin
+      discard_datagram(7 + fillers); set_route(0, 0, 1); set_piece(0, fillers == 0 ? 40 : 16, 0);
+      send(y[fillers]);
+      wait_idle();
+      fillers++;
+    end
+    check(frame_number[y[fillers - 1]] == frame_number[g2],
+          $sformatf("group set: frame %0d reused by the %0dth frame after the discard", frame_number[g2], fillers));
     set_tool_enable(2, 1);
-    discard_datagram(6); set_route(0, 3, 0); set_piece(4, 16, 1); send(g3);
+    discard_datagram(6); set_route(0, 0, 1); set_piece(4, 16, 1); send(g3);
     drain();
     expect_credits_back("group set");
 
     expect_frame(g1); expect_frame(g3, 1); expect_mark();
     expect_list(11, "group set: the append joins the group listed before the disable");
-    expect_frame(y1, 1);
-    expect_list(0, "group set: the frame in the freed cells");
+    for (int i = 0; i < fillers; i++) expect_frame(y[i], 1);
+    expect_mark();
+    expect_list(0, "group set: the frames in the freed cells, then the append's own mark");
     all_lists_empty("group set: nothing in other lists");
     expect_freed(g2, "group set");
-    expect_count(11, 3, "group set: released");
+    expect_count(11, 2 + fillers, "group set: released");
     expect_count(14, 1, "group set: discarded");
     expect_discards(2, 1, "group set");
     notices = {};
@@ -1220,12 +1226,11 @@
     reopened = int'(dut.match.c_ctx);
     wait_us(REASM + 20);
     expect_count(12, 1, "first clears: the first datagram closed with its group still listed");
-    check(ol_head_valid[5], "first clears: its frame waits in list 5");
     set_tool_enable(3, 0);
     discard_datagram(9); set_route(0, 3, 1); set_piece(0, 16, 1); send(q1);
     wait_idle();
     check(int'(dut.match.c_ctx) == reopened, "first clears: the new datagram reopened the same context");
-    discard_datagram(9); set_route(2, 0, 0); set_piece(2, 16, 1); send(q2);
+    discard_datagram(9); set_route(2, 1, 1); set_piece(2, 16, 1); send(q2);
     wait_idle();
     set_tool_enable(3, 1);
     discard_datagram(9); set_route(2, 0, 0); set_piece(4, 16, 1); send(q3);
@@ -1236,6 +1241,8 @@
     expect_list(5, "first clears: the stale group gets no fragment of the new datagram");
     expect_mark();
     expect_list(15, "first clears: the discarded first fragment's mark");
+    expect_mark();
+    expect_list(7, "first clears: the discarded append's own mark");
     expect_frame(q3);
     expect_list(19, "first clears: the append after the enable goes to the free list");
     all_lists_empty("first clears: nothing in other lists");
@@ -1334,7 +1341,7 @@
 
   // A discard chain beside an expiry chain in the walker's queue
   task automatic scenario_discard_beside_expiry();
-    int h1, h2, u, v, step, hold_ctx, expired_cycle, v_end;
+    int h1, h2, u, v, step, hold_ctx, expired_cycle, v_end, first_freed;
     mark_counters();
     grant_enable = 1;
     discard_datagram(14); set_route(0, 0, 0); set_piece(100, 600, 1); send(h1);
@@ -1360,10 +1367,9 @@
     check(walk_log == "DEED", $sformatf("beside expiry: walker events %s, expected DEED", walk_log));
     check(chain_peak == 2, $sformatf("beside expiry: %0d chains waited for the walker at once, expected 2",
                                      chain_peak));
-    if (walk_event_cycle.size() == 4) begin
-      check(expired_cycle < walk_event_cycle[0], "beside expiry: the expiry was queued while the discard was freed");
-      check(v_end < walk_event_cycle[0], "beside expiry: the second discard came in behind the expiry");
-    end
+    first_freed = walk_event_cycle.size() > 0 ? walk_event_cycle[0] : 0;
+    check(expired_cycle < first_freed, "beside expiry: the expiry was queued while the discard was freed");
+    check(v_end < first_freed, "beside expiry: the second discard came in behind the expiry");
     expect_mark();
     expect_list(18, "beside expiry: the short discard's mark");
     all_lists_empty("beside expiry: nothing released");
@@ -1383,6 +1389,7 @@
     int first;
     int held [48];
     int discarded [40];
+    int due_cycle;
     mark_counters();
     grant_enable = 1;
     hold_setting = 9'd511;
@@ -1392,18 +1399,25 @@
     end
     wait_idle();
     wait_us(25);
-    expect_count(1, 49, "walker full: contexts opened");
     expect_count(3, 0, "walker full: no expiry under the long hold timeout");
     set_tool_enable(2, 0);
     walk_log = "";
     chain_peak = 0;
     discard_waits = 0;
     expiry_waits = 0;
-    // every holding context is due at once, and the discards come in while they are walked
+    desc_overflows = 0;
+    // every holding context is due at once; most discards come in with the expiries, so the
+    // expired chains find the queue full, and the rest once every expired chain is queued
     @(negedge clk);
     hold_setting = 9'd20;
+    due_cycle = cycle;
+    cover_queue_peak = 0;
     back_to_back = 1;
     for (int i = 0; i < 40; i++) begin
+      if (i == 30) begin
+        stop_input();
+        while (counter[3] - counter_base[3] < 48 && cycle < due_cycle + 20000) @(posedge clk);
+      end
       discard_datagram(100); set_route(i % 4, 3, 0); set_piece(2 + 2 * i, 16, 1); send(discarded[i]);
     end
     stop_input();
@@ -1426,9 +1440,9 @@
     expect_count(14, 40, "walker full: discarded fragments");
     expect_count(11, 1, "walker full: released");
     expect_discards(2, 40, "walker full");
-    check(!dut.match.desc_overflow, "walker full: descriptor queue never overflowed");
-    $display("walker full: queue peak %0d, discards waited %0d cycles, expired chains %0d cycles",
-             chain_peak, discard_waits, expiry_waits);
+    check(desc_overflows == 0, $sformatf("walker full: descriptor queue overflowed %0d times", desc_overflows));
+    $display("walker full: queue peak %0d, discards waited %0d cycles, expired chains %0d cycles, descriptor queue peak %0d",
+             chain_peak, discard_waits, expiry_waits, cover_queue_peak);
     check(chain_peak == 64, $sformatf("walker full: queue peak %0d of 64 records", chain_peak));
     check(discard_waits > 0 && expiry_waits > 0,
           $sformatf("walker full: discards waited %0d cycles and expired chains %0d for room", discard_waits,

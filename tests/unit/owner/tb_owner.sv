@@ -231,6 +231,7 @@ module tb_owner;
   int sent_fragments = 0;
   bit back_to_back = 0;     // the next frame follows without an idle cycle
   int input_tag = 0;        // frame on the input, owner of the cells taken now
+  bit input_first = 0;      // its first cell, which is its frame number, not yet taken
 
   // Sends the current fragment back to back with the previous frame and returns its tag.
   task automatic send(output int tag, input int gap = 0);
@@ -248,6 +249,7 @@ module tb_owner;
     @(negedge clk);
     oi_valid = 1; oi_sop = 1; oi_eop = 0; oi_data = d0;
     input_tag = tag;
+    input_first = 1;
     @(negedge clk);
     oi_sop = 0; oi_data = d1;
     for (int b = 0; b < beats; b++) begin
@@ -447,6 +449,7 @@ module tb_owner;
   int discard_waits  = 0;     // cycles a discard waited for room
   int expiry_waits   = 0;     // cycles an expired chain waited for room
   int discards_apart = 0;     // discard pulses without the walker's cell return
+  int desc_overflows = 0;
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -454,6 +457,7 @@ module tb_owner;
       if (dut.lists.e_active && dut.lists.e_step == 3'd1 && dut.lists.e_chain_wait) discard_waits++;
       if (dut.lists.e_active && dut.lists.e_kind == 3'd5 && !dut.lists.chain_space) expiry_waits++;
       if (discard_valid && !dut.walk_return) discards_apart++;
+      if (dut.match.desc_overflow) desc_overflows++;
     end
   end
 
@@ -528,16 +532,16 @@ module tb_owner;
   int cell_errors = 0;
   int tag_of_cell [1024];
   int freed_cells [4096];
-  int reuse_watch = 0;      // cells of this frame taken again
-  int reuse_hits  = 0;
+  int frame_number [4096];
 
   always @(posedge clk) begin
     if (!rst) begin
       if (dut.free_take) begin
         if (cell_used[dut.free_cell]) cell_errors++;
         cell_used[dut.free_cell] = 1;
-        if (reuse_watch != 0 && tag_of_cell[dut.free_cell] == reuse_watch) reuse_hits++;
         tag_of_cell[dut.free_cell] = input_tag;
+        if (input_first) frame_number[input_tag] = int'(dut.free_cell);
+        input_first = 0;
         cells_in_use++;
       end
       if (dut.push) begin
