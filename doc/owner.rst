@@ -789,7 +789,7 @@ own cells coming back without a release. The walker's strobes are logged in orde
 per expired or discarded frame. After every scenario, once traffic has drained, it checks
 the owner identity ``FRAGMENTS_IN`` = ``FRAGMENTS_RELEASED`` + ``HOLD_EXPIRED_FRAGMENTS`` +
 ``DISABLED_DISCARDS`` exactly and that ``discard_valid`` has equalled ``stat_event[14]`` in
-every cycle.
+every cycle and come with the walker's cell return.
 
 Run at commit 71e3146: ``owner: 7929 passed, 0 failed`` in about two seconds. Three of the
 new scenarios were seen to fail on a planted fault, each reverted:
@@ -873,6 +873,60 @@ with the bound one cycle tighter                   meeting, one cycle over; with
 Not covered by the unit testbench: the hold expiry of a chain while
 one of its frames is mid-walk at a reset, a commit waiting in C0 because every context is
 holding (the credits rule it out), and mark counts near the limit.
+
+The ten discard scenarios were added for release 2.2. The walker full scenario lowers
+``cfg_hold_us`` from 511 to 20 microseconds once the 48 contexts are held, so all of them
+fall due within one scan round. Thirty discards follow at once and ten more after the last
+expiry job. At ef65156 the queue peaked at 64 records, discards waited 382 cycles and
+expired chains 67 cycles for room, and the descriptor queue peaked at 10 entries. The run
+gave ``owner: 13610 passed, 0 failed``.
+
+Every new check was seen to fail on a fault planted in a copy of the design outside the
+repository, 45 faults in all. These are the ones in the discard path:
+
+==============================================  ===============================================
+Planted fault                                   Result
+==============================================  ===============================================
+enable never sampled (nothing discarded)        every discard scenario: frames released where
+                                                marks were expected, identity still exact
+discarded first fragment leaves the open group  first clears: the new datagram's append lands
+                                                behind the stale group in list 5
+discarded covered fragment becomes the group    group set: the append is linked behind the
+                                                reused frame and lost, cells short
+discarded append clears the group               append across, append leaves: the append after
+                                                the enable goes to the free list
+discard also counted as an expiry               walker events ``EDEDEDEDED``, identity off
+discard reported under the fragment's D0 tool   discard later: three of six discards under
+                                                other tools
+no mark for a discarded group                   the placeholders' marks missing in seven
+                                                scenarios
+reserve frame's cells returned to a pool        discard reserve: pool credit for the reserve
+                                                frame, the reserve not granted again
+queue full at 32 records, or a single record    walker full: peak 32 or 1 of 64; beside
+                                                expiry: one chain waiting, not two
+queue full never reported                       walker full: records overwritten, 44 of 48
+                                                frames expired, queue overflow assertion
+discard pulse a cycle late                      every scenario: strobe and cell return apart
+enable delayed by 40 cycles                     nine discard scenarios: frames listed or freed
+                                                against the sample at the decision
+every walked chain counted as a discard         beside expiry: ``DDDD``; expiry: nothing expired
+discarded frames' cells not credited            credits short in every discard scenario
+walker frees newest chain first                 beside expiry: ``DDD``, the expired chain never
+                                                walked
+discarded first fragment keeps the context      discard held: the freed chains expire later
+holding
+grant of a disabled tool counted as a discard   enable change: two discards for listed frames
+discard record pushed twice                     walker events ``DDDDDDDDD``, cells freed twice
+==============================================  ===============================================
+
+The other faults were planted in older logic that the new scenarios also check (the mark
+list of a hold or an append, notices of a discarded first fragment, ``FIRST_FRAGMENTS``,
+``RESERVE_USES``, duplicates and late fragments of a discarded context, close notices,
+the free choice, the reserve answers and the descriptor queue depth). One check, that the
+hold expiry of the beside expiry scenario is still 34 microseconds ahead, fails only on a
+microsecond counter that counts two a tick, and under that fault the collision burst hangs
+first, so it was seen with that scenario run alone. The check of list contents left over
+after each scenario is the older one of the settle step and was not aimed at.
 
 Area and timing
 ---------------
