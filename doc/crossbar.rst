@@ -174,6 +174,14 @@ sample decides both, so a discard never reserves words and an enabled grant neve
 test. A discard grant reserves no transmit FIFO credit and no tool input, and takes a bus
 slot only until the source reports it.
 
+A discard grant still writes ``con_bus``, the bus that its tool's reservations are on, as
+any tool grant does. Its candidate passed the same consumer test as an enabled one, and the
+five-cycle hold after each grant keeps that test current, so at a discard grant the tool
+holds no reservation or holds one on the granting bus, and the write changes nothing that is
+read. The tool input selects beats by their destination alone. An assertion in the
+scheduler checks the rule at every discard grant, and the unit test ``enable_timing`` fails
+with two frames at one tool input if discard candidates also skip the consumer test.
+
 The source takes a discard grant only when its bus is idle, so that its report never meets
 the end of another transfer.
 
@@ -222,11 +230,14 @@ Statistics
 ----------
 
 ``sched_stat_groups[T]`` pulses once for each placeholder group of tool T whose end has been
-streamed (counter 6, TX_GROUPS), and ``sched_stat_owner_frames[T]`` once for each frame, not
-mark, that an owner streams to tool T (counter 7, TX_OWNER_FRAMES), discards included.
-Streams to one tool hold its input one at a time, and discards hold the tool until they are
-reported, so at most one pulse per tool and cycle is needed. ``sched_stat_discards`` is
-described under Discard grants.
+streamed (counter 6, TX_GROUPS), and ``sched_stat_owner_frames[T]`` once for each frame
+granted from an owner to tool T (counter 7, TX_OWNER_FRAMES), sent or discarded at the
+grant, when the source reports its D0. Marks are not counted, and neither are the frames
+that an owner frees for a disabled tool, because they are never granted. Streams to one
+tool hold its input one at a time, and discards hold the tool until they are reported, so
+at most one pulse per tool and cycle is needed. ``sched_stat_discards`` is described under
+Discard grants. The statistics block adds it, together with the owners' reports of frames
+freed for the same tool, into TX_DISABLED_DISCARDS (interface note, Counter sources).
 
 Block RAM
 ---------
