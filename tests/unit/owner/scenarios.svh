@@ -1406,17 +1406,17 @@
     discard_waits = 0;
     expiry_waits = 0;
     desc_overflows = 0;
-    // every holding context is due at once; most discards come in with the expiries, so the
-    // expired chains find the queue full, and the rest once every expired chain is queued
+    // Every holding context is due at once. The first discards come in with the expiry jobs,
+    // the rest once two thirds of them are done, and the last jobs then find the queue full.
     @(negedge clk);
     hold_setting = 9'd20;
     due_cycle = cycle;
     cover_queue_peak = 0;
     back_to_back = 1;
     for (int i = 0; i < 40; i++) begin
-      if (i == 30) begin
+      if (i == 24) begin
         stop_input();
-        while (counter[3] - counter_base[3] < 48 && cycle < due_cycle + 20000) @(posedge clk);
+        while (counter[3] - counter_base[3] < 32 && cycle < due_cycle + 20000) @(posedge clk);
       end
       discard_datagram(100); set_route(i % 4, 3, 0); set_piece(2 + 2 * i, 16, 1); send(discarded[i]);
     end

@@ -454,7 +454,8 @@ module tb_owner;
   always @(posedge clk) begin
     if (!rst) begin
       if (int'(dut.release_path.chain_count) > chain_peak) chain_peak = int'(dut.release_path.chain_count);
-      if (dut.lists.e_active && dut.lists.e_step == 3'd1 && dut.lists.e_chain_wait) discard_waits++;
+      if (dut.lists.e_active && dut.lists.e_kind == 3'd6 && dut.lists.e_step == 3'd1 && !dut.lists.chain_space)
+        discard_waits++;
       if (dut.lists.e_active && dut.lists.e_kind == 3'd5 && !dut.lists.chain_space) expiry_waits++;
       if (discard_valid && !dut.walk_return) discards_apart++;
       if (dut.match.desc_overflow) desc_overflows++;
