@@ -1452,7 +1452,8 @@
 
   // Enable changes between the decision and the grant or the walk
   task automatic scenario_discard_enable_change();
-    int k1, k2, p, q, r, s1, s2;
+    int k1, k2, p, q, r, s1, s2, c1, latency;
+    int aimed [4];
     mark_counters();
 
     // listed while enabled, granted after the disable: the owner releases it as usual
@@ -1501,9 +1502,44 @@
     expect_list(8, "enable change: set again before the decision, listed; cleared before it, a mark");
     expect_freed(s2, "enable change: cleared after the arrival");
     all_lists_empty("enable change: nothing else");
-    expect_count(11, 4, "enable change: released");
-    expect_count(14, 3, "enable change: discarded");
-    expect_discards(1, 3, "enable change");
+    expect_count(11, 4, "enable change: released before the aimed changes");
+    expect_count(14, 3, "enable change: discarded before the aimed changes");
+
+    // The engine takes the bit one register behind the pin, so a change in the cycle before
+    // the take counts and one in the take's cycle does not. Each change is aimed from the
+    // latency of a calibration frame of the same shape.
+    set_tool_enable(1, 1);
+    discard_datagram(24); set_route(0, 1, 1); set_piece(0, 16, 0); send(c1);
+    wait_idle();
+    latency = take_cycle - sop_cycle;
+    $display("enable change: operation taken %0d cycles after the D0", latency);
+    for (int i = 0; i < 4; i++) begin
+      // cleared in time, cleared a cycle late, set in time, set a cycle late
+      set_tool_enable(1, i < 2);
+      wait_idle();
+      discard_datagram(25 + i); set_route(i, 1, 1); set_piece(0, 16, 0); send(aimed[i]);
+      while (cycle < sop_cycle + latency - 1 + i % 2) @(negedge clk);
+      tool_enable[1] = i >= 2;
+      wait_idle();
+      check(take_cycle == sop_cycle + latency,
+            $sformatf("enable change: aimed take %0d at cycle %0d, taken at %0d", i, sop_cycle + latency, take_cycle));
+    end
+    drain();
+    expect_credits_back("enable change: aimed at the take");
+    expect_frame(c1, 1);
+    expect_mark();
+    expect_list(5, "enable change: calibration listed, cleared before the take's cycle discarded");
+    expect_frame(aimed[1], 1);
+    expect_list(6, "enable change: cleared in the take's cycle, listed");
+    expect_frame(aimed[2], 1);
+    expect_list(7, "enable change: set before the take's cycle, listed");
+    expect_mark();
+    expect_list(8, "enable change: set in the take's cycle, discarded");
+    expect_freed(aimed[0], "enable change: aimed"); expect_freed(aimed[3], "enable change: aimed");
+    all_lists_empty("enable change: nothing else after the aimed changes");
+    expect_count(11, 7, "enable change: released");
+    expect_count(14, 5, "enable change: discarded");
+    expect_discards(1, 5, "enable change");
     set_tool_enable(1, 1);
     notices = {};
   endtask

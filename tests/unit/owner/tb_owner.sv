@@ -231,6 +231,7 @@ module tb_owner;
   int sent_fragments = 0;
   bit back_to_back = 0;     // the next frame follows without an idle cycle
   int input_tag = 0;        // frame on the input, owner of the cells taken now
+  int sop_cycle = 0;        // cycle of the last D0 sent
   bit input_first = 0;      // its first cell, which is its frame number, not yet taken
 
   // Sends the current fragment back to back with the previous frame and returns its tag.
@@ -250,6 +251,7 @@ module tb_owner;
     oi_valid = 1; oi_sop = 1; oi_eop = 0; oi_data = d0;
     input_tag = tag;
     input_first = 1;
+    sop_cycle = cycle;
     @(negedge clk);
     oi_sop = 0; oi_data = d1;
     for (int b = 0; b < beats; b++) begin
@@ -450,6 +452,7 @@ module tb_owner;
   int expiry_waits   = 0;     // cycles an expired chain waited for room
   int discards_apart = 0;     // discard pulses without the walker's cell return
   int desc_overflows = 0;
+  int take_cycle     = 0;     // last operation taken by the list engine
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -459,6 +462,7 @@ module tb_owner;
       if (dut.lists.e_active && dut.lists.e_kind == 3'd5 && !dut.lists.chain_space) expiry_waits++;
       if (discard_valid && !dut.walk_return) discards_apart++;
       if (dut.match.desc_overflow) desc_overflows++;
+      if (dut.lists.take_op) take_cycle = cycle;
     end
   end
 
