@@ -932,7 +932,9 @@ walker full            48 holding contexts due at once (the hold timeout is lowe
                        frame is counted and every cell comes back
 enable change          frames listed before a disable are released by the owner; discards decided
                        before an enable are freed after it while a frame decided after it is
-                       listed; the bit counts at the decision, not at the frame's arrival
+                       listed; the bit counts at the decision, not at the frame's arrival; a
+                       clear or a set in the cycle before the take counts, one in the take's
+                       own cycle does not (aimed from a calibration frame, the take checked)
 reset                  every context holding, released or lingering, then a reset while a
                        fragment comes in and a frame leaves; ``ready`` low in reset and high
                        within 1,200 cycles; a fragment in the first cycle of ``ready``; 64 new
@@ -1035,13 +1037,17 @@ holding (the credits rule it out), and mark counts near the limit.
 
 The ten discard scenarios were added for release 2.2. The walker full scenario lowers
 ``cfg_hold_us`` from 511 to 20 microseconds once the 48 contexts are held, so all of them
-fall due within one scan round. Thirty discards follow at once and ten more after the last
-expiry job. At ef65156 the queue peaked at 64 records, discards waited 382 cycles and
-expired chains 67 cycles for room, and the descriptor queue peaked at 10 entries. The run
-gave ``owner: 13610 passed, 0 failed``.
+fall due within one scan round. Twenty-four discards follow at once and sixteen more once
+two thirds of the expiry jobs are done, so the last jobs find the queue full. With the
+walker at three cycles a cell (ef2728b, merged at 9e1bd26) the queue peaked at 64 records,
+discards waited 219 cycles and expired chains 24 cycles for room, and the descriptor queue
+peaked at 8 entries. The aimed takes of the enable change scenario come 26 cycles after
+their D0. The run gave ``owner: 13676 passed, 0 failed`` in about five seconds of
+simulation.
 
 Every new check was seen to fail on a fault planted in a copy of the design outside the
-repository, 45 faults in all. These are the ones in the discard path:
+repository, 49 faults in all, planted in the design of ef2728b. These are the ones in the
+discard path:
 
 ==============================================  ===============================================
 Planted fault                                   Result
@@ -1063,11 +1069,14 @@ reserve frame's cells returned to a pool        discard reserve: pool credit for
                                                 frame, the reserve not granted again
 queue full at 32 records, or a single record    walker full: peak 32 or 1 of 64; beside
                                                 expiry: one chain waiting, not two
-queue full never reported                       walker full: records overwritten, 44 of 48
+queue full never reported                       walker full: records overwritten, 47 of 48
                                                 frames expired, queue overflow assertion
 discard pulse a cycle late                      every scenario: strobe and cell return apart
 enable delayed by 40 cycles                     nine discard scenarios: frames listed or freed
                                                 against the sample at the decision
+enable taken without the register, or through   enable change: the changes in the take's cycle
+two                                             count, or those in the cycle before do not
+take held a cycle after an enable change        enable change: aimed takes a cycle late
 every walked chain counted as a discard         beside expiry: ``DDDD``; expiry: nothing expired
 discarded frames' cells not credited            credits short in every discard scenario
 walker frees newest chain first                 beside expiry: ``DDD``, the expired chain never
@@ -1075,13 +1084,14 @@ walker frees newest chain first                 beside expiry: ``DDD``, the expi
 discarded first fragment keeps the context      discard held: the freed chains expire later
 holding
 grant of a disabled tool counted as a discard   enable change: two discards for listed frames
-discard record pushed twice                     walker events ``DDDDDDDDD``, cells freed twice
+discard record pushed twice                     walker events ``DDDDDDDD``, cells freed twice
 ==============================================  ===============================================
 
 The other faults were planted in older logic that the new scenarios also check (the mark
 list of a hold or an append, notices of a discarded first fragment, ``FIRST_FRAGMENTS``,
 ``RESERVE_USES``, duplicates and late fragments of a discarded context, close notices,
-the free choice, the reserve answers and the descriptor queue depth). One check, that the
+the free choice, the reserve answers and the descriptor queue depth, where the walker full
+scenario's overflow count needs a queue of 4 entries to fire). One check, that the
 hold expiry of the beside expiry scenario is still 34 microseconds ahead, fails only on a
 microsecond counter that counts two a tick, and under that fault the collision burst hangs
 first, so it was seen with that scenario run alone. The check of list contents left over

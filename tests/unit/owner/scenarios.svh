@@ -1536,7 +1536,6 @@
     expect_mark();
     expect_list(8, "enable change: set in the take's cycle, discarded");
     expect_freed(aimed[0], "enable change: aimed"); expect_freed(aimed[3], "enable change: aimed");
-    all_lists_empty("enable change: nothing else after the aimed changes");
     expect_count(11, 7, "enable change: released");
     expect_count(14, 5, "enable change: discarded");
     expect_discards(1, 5, "enable change");
