@@ -910,14 +910,52 @@ scan meets write       a first fragment's commit writes the state of a holding c
                        context due for its reassembly close, with four fragments behind: the
                        context is found due no later than one scan round (64 cycles) after and
                        closed once
+discard held           two held chains freed at their first fragment for a disabled tool, one
+                       first fragment with ``tool_valid`` and one without: nothing released, a
+                       mark for the placeholder only, every cell and credit back, notices as for
+                       a release, ``DISABLED_DISCARDS`` and ``discard_tool`` per frame, no expiry
+discard later          while the bit stays clear: a covered later fragment, appends with no
+                       placeholder and with one of another tool, a covered repeated first
+                       fragment; a mark for each covered one, the append's own mark in its D0
+                       tool's list, every discard reported under the context's tool
+append across          a group listed while enabled, two appends discarded, and after the enable
+                       an append inside the list behind the group's last frame
+group set              a covered later fragment discarded behind a listed group, its cells taken
+                       by the next frame; after the enable an append joins the listed group
+first clears           a context closed with its group still listed is reopened by a discarded
+                       first fragment; after the enable its append goes to the free list
+append leaves          appends discarded behind the group of a held chain; after the enable an
+                       append joins that group and nothing enters the free list
+discard reserve        a reserve first fragment alone and one behind a held chain freed: no pool
+                       credit for the reserve frame, held cells back to their sources, the
+                       reserve granted again
+beside expiry          a discard decided just before a hold expiry and one just after it: the
+                       walker frees them in that order (discard, expiry, discard), each frame in
+                       its own counter
+walker full            48 holding contexts due at once (the hold timeout is lowered) and 40
+                       discards behind them: the walker queue fills, operations wait, every
+                       frame is counted and every cell comes back
+enable change          frames listed before a disable are released by the owner; discards decided
+                       before an enable are freed after it while a frame decided after it is
+                       listed; the bit counts at the decision, not at the frame's arrival; a
+                       clear or a set in the cycle before the take counts, one in the take's
+                       own cycle does not (aimed from a calibration frame, the take checked)
 reset                  every context holding, released or lingering, then a reset while a
                        fragment comes in and a frame leaves; ``ready`` low in reset and high
                        within 1,200 cycles; a fragment in the first cycle of ``ready``; 64 new
                        contexts without a reclaim, no stale expiry or close, notices of new
                        contexts only
-end of run             every cell handed out and freed once; credits, fragments in and out
-                       conserved, before the reset and after it
+end of run             every cell handed out and freed once; credits and fragments conserved,
+                       before the reset and after it
 =====================  ============================================================================
+
+The testbench drives ``cfg_tool_enable`` directly, since no register stage stands in front of
+the owner here. It notes which frame took each cell, so a discarded frame is checked by its
+own cells coming back without a release. The walker's strobes are logged in order, one entry
+per expired or discarded frame. After every scenario, once traffic has drained, it checks
+the owner identity ``FRAGMENTS_IN`` = ``FRAGMENTS_RELEASED`` + ``HOLD_EXPIRED_FRAGMENTS`` +
+``DISABLED_DISCARDS`` exactly and that ``discard_valid`` has equalled ``stat_event[14]`` in
+every cycle and come with the walker's cell return.
 
 Run at commit 71e3146: ``owner: 7929 passed, 0 failed`` in about two seconds. Three of the
 new scenarios were seen to fail on a planted fault, each reverted:
@@ -1001,6 +1039,68 @@ with the bound one cycle tighter                   meeting, one cycle over; with
 Not covered by the unit testbench: the hold expiry of a chain while
 one of its frames is mid-walk at a reset, a commit waiting in C0 because every context is
 holding (the credits rule it out), and mark counts near the limit.
+
+The ten discard scenarios were added for release 2.2. The walker full scenario lowers
+``cfg_hold_us`` from 511 to 20 microseconds once the 48 contexts are held, so all of them
+fall due within one scan round. Twenty-four discards follow at once and sixteen more once
+two thirds of the expiry jobs are done, so the last jobs find the queue full. With the
+walker at three cycles a cell (ef2728b, merged at 9e1bd26) the queue peaked at 64 records,
+discards waited 219 cycles and expired chains 24 cycles for room, and the descriptor queue
+peaked at 8 entries. The aimed takes of the enable change scenario come 26 cycles after
+their D0. The run gave ``owner: 13676 passed, 0 failed`` in about five seconds of
+simulation.
+
+Every new check was seen to fail on a fault planted in a copy of the design outside the
+repository, 49 faults in all, planted in the design of ef2728b. These are the ones in the
+discard path:
+
+==============================================  ===============================================
+Planted fault                                   Result
+==============================================  ===============================================
+enable never sampled (nothing discarded)        every discard scenario: frames released where
+                                                marks were expected, identity still exact
+discarded first fragment leaves the open group  first clears: the new datagram's append lands
+                                                behind the stale group in list 5
+discarded covered fragment becomes the group    group set: the append is linked behind the
+                                                reused frame and lost, cells short
+discarded append clears the group               append across, append leaves: the append after
+                                                the enable goes to the free list
+discard also counted as an expiry               walker events ``EDEDEDEDED``, identity off
+discard reported under the fragment's D0 tool   discard later: three of six discards under
+                                                other tools
+no mark for a discarded group                   the placeholders' marks missing in seven
+                                                scenarios
+reserve frame's cells returned to a pool        discard reserve: pool credit for the reserve
+                                                frame, the reserve not granted again
+queue full at 32 records, or a single record    walker full: peak 32 or 1 of 64; beside
+                                                expiry: one chain waiting, not two
+queue full never reported                       walker full: records overwritten, 47 of 48
+                                                frames expired, queue overflow assertion
+discard pulse a cycle late                      every scenario: strobe and cell return apart
+enable delayed by 40 cycles                     nine discard scenarios: frames listed or freed
+                                                against the sample at the decision
+enable taken without the register, or through   enable change: the changes in the take's cycle
+two                                             count, or those in the cycle before do not
+take held a cycle after an enable change        enable change: aimed takes a cycle late
+every walked chain counted as a discard         beside expiry: ``DDDD``; expiry: nothing expired
+discarded frames' cells not credited            credits short in every discard scenario
+walker frees newest chain first                 beside expiry: ``DDD``, the expired chain never
+                                                walked
+discarded first fragment keeps the context      discard held: the freed chains expire later
+holding
+grant of a disabled tool counted as a discard   enable change: two discards for listed frames
+discard record pushed twice                     walker events ``DDDDDDDD``, cells freed twice
+==============================================  ===============================================
+
+The other faults were planted in older logic that the new scenarios also check (the mark
+list of a hold or an append, notices of a discarded first fragment, ``FIRST_FRAGMENTS``,
+``RESERVE_USES``, duplicates and late fragments of a discarded context, close notices,
+the free choice, the reserve answers and the descriptor queue depth, where the walker full
+scenario's overflow count needs a queue of 4 entries to fire). One check, that the
+hold expiry of the beside expiry scenario is still 34 microseconds ahead, fails only on a
+microsecond counter that counts two a tick, and under that fault the collision burst hangs
+first, so it was seen with that scenario run alone. The check of list contents left over
+after each scenario is the older one of the settle step and was not aimed at.
 
 Area and timing
 ---------------
