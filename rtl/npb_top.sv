@@ -283,8 +283,8 @@ module npb_top (
       .stat_event         (owner_event)
     );
 
-    // The owner samples the tool enables for its discards, two registers behind the register
-    // block like the crossbar's copy.
+    // The owner samples the tool enables for its discards from its own register behind these
+    // two, three registers behind the register block.
     npb_pipe #(.WIDTH(4), .STAGES(2)) tool_enable_pipe (
       .clk (core_clk), .rst (owner_rst),
       .in  (cfg_tool_enable),
