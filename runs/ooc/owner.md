@@ -540,3 +540,32 @@ Every seed meets 120 MHz, seed 4 by 0.02 ns. The owner RTL of e0e90f7 is that of
 The walker handover of the discard attempts (1dc2f69 to 41fd348, not in the release) gave
 132.40, 134.44, 117.54 and 128.40 MHz on 41fd348 (long-run record, Discard grants at full
 skew).
+
+## Release 2.2 (6b2f073)
+
+Release 2.2 adds the discard at the list decision, the walker's chain FIFO and push buffer,
+and owner counter 14. `flow/ooc.sh npb_owner rtl/owner/files.f 120 DIR SEED` on an export of
+6b2f073, 5,541 LUT4, 475 CCU2C, 299 DPR16X4 and 4,040 FF (96 LUT4, 25 DPR16X4 and 155 FF more
+than 271199a):
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| b9e6c38, first build | 110.20 MHz | 105.30 MHz | 115.86 MHz | 114.84 MHz |
+| ec128ea, FIFO push registered | 122.32 MHz | 131.91 MHz | 126.20 MHz | 132.66 MHz |
+| ef2728b, discard as its own operation kind | 129.08 MHz | 132.52 MHz | 110.40 MHz | 133.85 MHz |
+| 6b2f073, release | 128.22 MHz | 121.85 MHz | 123.55 MHz | 121.94 MHz |
+
+```
+b9e6c38 seed 1: lists.e_op -> ... -> ol_grant decode -> release_path.chain_push -> chain_count_next (CCU2C) -> chain_space (DI), 2.66 ns logic, 6.41 ns routing
+6b2f073 seed 2: match.row_pairs -> match.c_phase (CE), 1.84 ns logic, 6.37 ns routing
+6b2f073 seed 4: match.hits_top -> match.key_ram (DP16KD) ADB8, 2.58 ns logic, 5.62 ns routing
+```
+
+The first build pushed the walker's FIFO from the list engine's stall decision, so the
+grant and refill terms of the stall reached the FIFO count and its room flag. The push is
+registered since ec128ea, and the engine looks at the room flag only two cycles after its
+last push. Seed 3 of ef2728b took the row pick from the hit registers to the key RAM's
+address (110.40 MHz), the path that set seed 2 of 2.1 and, in the full device, seed 3 of
+run 27; the logic is unchanged and the same seed reaches 123.55 MHz on 6b2f073. Every seed of
+the release meets 120 MHz, seeds 2 and 4 by 0.13 ns, so the owner keeps the margin of 2.1
+and no more.

@@ -500,3 +500,8 @@ rtl/parser/files.f 120 DIR SEED` on a clone of 271199a, 2,617 LUT4, 239 CCU2C, 8
 
 Every seed meets 120 MHz with 1.9 ns or more to spare. `bash tests/unit/parser/run.sh`
 gives `parser: 2082 passed, 0 failed`.
+
+## Release 2.2 (6b2f073)
+
+The parser RTL of 6b2f073 is that of 271199a. The same runs on an export of 6b2f073, seeds 1 to 4,
+gave 158.78, 156.76, 154.77 and 156.76 MHz at 120 MHz, the figures of release 2.1 to the rounding.

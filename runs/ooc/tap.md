@@ -167,3 +167,8 @@ Every seed meets 166 MHz on `rgmii_rxc` and 120 MHz on `core_clk`; nextpnr puts 
 166 MHz as well, so seeds 2 and 4 end with status 1. In the full device run 27's seed 1
 still missed tap_rxc[1] by 0.85 ns inside tap 1's MAC, spread over 26 columns (runs/pnr).
 `bash tests/unit/tap/run.sh` gives `tap: 170 passed, 0 failed`.
+
+## Release 2.2 (6b2f073)
+
+The tap RTL of 6b2f073 is that of 271199a. The same runs on an export of 6b2f073, seeds 1 to 4,
+gave rgmii_rxc 199.40, 190.29, 196.46 and 204.58 MHz and core_clk 169.15, 161.03, 170.33 and 163.43 MHz at 166 MHz (core_clk judged at 120 MHz), the figures of release 2.1 to the rounding.

@@ -248,3 +248,8 @@ DIR SEED` on a clone of 271199a, 770 LUT4, 85 CCU2C and 1,143 FF:
 | tx_clk | 194.93 MHz | 194.02 MHz | 195.12 MHz | 195.69 MHz |
 
 Every seed meets 166 MHz on both clocks.
+
+## Release 2.2 (6b2f073)
+
+The tool RTL of 6b2f073 is that of 271199a. The same runs on an export of 6b2f073, seeds 1 to 4,
+gave core_clk 175.62, 171.50, 176.68 and 177.02 MHz and tx_clk 194.93, 194.02, 195.12 and 195.69 MHz at 166 MHz, the figures of release 2.1 to the rounding.

@@ -228,3 +228,24 @@ CCU2C and 6,218 FF:
 
 Every seed meets 120 MHz. The crossbar RTL of e0e90f7 is that of 271199a.
 `bash tests/unit/xbar/run.sh` gives `xbar: 9 passed, 0 failed`.
+
+## Release 2.2 (6b2f073)
+
+Release 2.2 drops the scheduler's redundant discard guard on the tool input's bus and adds
+the low-tool rule. `flow/ooc.sh npb_xbar rtl/xbar/files.f 120 DIR SEED`, 5,943 LUT4, 572
+CCU2C and 6,238 FF:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| ef2728b, rule in the bus arbiter (d9c73f0) | 112.42 MHz | 110.85 MHz | 113.35 MHz | 115.04 MHz |
+| 6b2f073, rule at the tool pick (746597a) | 142.21 MHz | 132.29 MHz | 131.48 MHz | 139.28 MHz |
+
+```
+ef2728b seed 2: sched.recent -> bus grant (priority class, round robin) -> tool_granted -> tool_reserved -> sched.con_count (DI)
+```
+
+In the bus arbiter the rule put a priority class in front of the round robin, on the path
+from the grant to the reservation counts, and every seed missed 120 MHz. At the tool pick
+it is one more term on a registered request, from registered flags, and the arbiter is the
+plain round robin of 2.1 again. `bash tests/unit/xbar/run.sh` gives `xbar: 12 passed, 0
+failed`.
