@@ -8,10 +8,11 @@ export TMPDIR=/tmp PYTHON=${PYTHON:-/usr/bin/python3}
 jobs_max=${JOBS:-6}
 out=build/full
 src=$out/src
-# Seed 3 since release 2.2: in its first full run (runs/pnr, run 29) seed 3 alone met every
-# clock, with 0.96 ns of core_clk slack, and seed 2, committed for releases 2.0 and 2.1,
-# missed core_clk in runs 29 and 30.
-committed_seed=3
+# Seed 1 for the release run of 2.2, chosen from runs 29 to 31 before it: on the RTL of
+# run 31 seeds 1, 2 and 4 met every clock and seed 1 had the most core_clk slack (1.93 ns),
+# while seed 3, committed for run 31 after run 29, diverged in router2 there and missed
+# core_clk in run 30.
+committed_seed=1
 seeds="1 2 3 4"
 
 # COMMITTED TREE
