@@ -168,22 +168,16 @@ are named where they carry the detail.
    the fragment key RAM, the discard grants and the timing copies, and router2 did not
    finish one seed of four in runs 25 and 28. A region for the receive MACs beside their pins
    left router2's overuse growing on seed 1 (runs/ooc, tap) and is not in the floorplan.
-2. **Tagged full skew.** `skew_full_tagged` fails: owner 0 refuses 3, 1 and 23 later
-   fragments of parsers 0, 1 and 3 at admission, and tool 2 sends 902.5 Mb/s against the
-   909.9 Mb/s of its share (runs/long, Results on the RTL of 271199a). Four tagged tools
-   cannot carry four taps of 530-byte fragments, so the run sends a quarter and more of the
-   datagrams to a disabled tool. The probe of the release 2.0 RTL found the refused source's
-   cells in holding contexts (170 to 187) and in the disabled tool's lists (34 to 68),
-   waiting for turns on owner 0's bus, which is busy 89% of the time. Three fixes were run
-   (runs/long, Discard grants at full skew): discard grants in the crossbar (in the release;
-   no change at full skew, because the owner still reads a discarded frame), the owner
-   handing a discarded frame to its walker (8 refused fragments, bus 71%, but
-   `skew_full_disabled0` then refused 2, so it is not in the release), and six changes to
-   where discarded frames wait (best 14). The untagged `skew_full`, with every tool enabled
-   or with any one disabled, stays lossless at the envelope, but its owner pool bottoms out
-   at 238 of 240 cells, under one fragment of margin. `skew_min` passes with drops only at
-   admission and depends on the crossbar rules of review row C16; its margin is not
-   measured.
+2. **Full-skew envelope.** Every full-skew rate run is lossless on the release RTL,
+   `skew_full_tagged` among them, but every source's pool at owner 0 still bottoms out at 2
+   free cells (238 of 240) in `skew_full`, `skew_full_disabled0` to `3` and
+   `skew_full_tagged`, under one fragment of margin, set by the fragments held for their
+   first fragments (runs/long, Release 2.2). Freeing a disabled tool's fragments at the owner
+   did not move that low point. The first build refused one fragment in
+   `skew_full_disabled2`, which the crossbar's low-tool rule fixed by serving a tool with an
+   empty transmit FIFO ahead of tools with full ones; a tool at exactly its line rate still
+   never makes up a turn it loses. `skew_min` passes with drops only at admission and
+   depends on the crossbar rules of review row C16; its margin is not measured.
 3. **Crafted fragment identifications.** The parser's datagram table keeps 3-bit tags in
    distributed RAM and reads the rest of an entry from block RAM only on a tag hit. With
    all 64 entries of an owner sharing the tag bits, a 64-byte later fragment takes about
@@ -219,16 +213,14 @@ are named where they carry the detail.
    checks the 70 us after a fragment key commit by conservation and counter bounds only. The
    committed scenario files are 3.84 MB of the 5 MiB that the model's tests allow, with
    frame bytes written as one hex string.
-6. **Testbench limits.** The owner unit testbench has no discard case, because the released
-   owner serves a discard grant as any grant and the crossbar keeps its beats off the bus
-   (the crossbar unit testbench grants owner frames of a disabled tool to its owner model
-   and takes each discard off the expected order at its D0). Two faults were planted once on
-   2f5f32f, not in CI: a source that puts a discarded owner frame's beats on its bus fails
-   the crossbar tests `disable_1`, `disable_2` and `flood` (a free entry out of order at the
-   disabled tool's input, and the scheduler's reservation assertion), but a scheduler that
-   also connects the disabled tool's input to that bus passes all nine, because the source
-   alone keeps the beats off the bus, so that second guard is not shown to be needed by any
-   test. The owner unit testbench's scan and
+6. **Testbench limits.** The owner unit testbench's discard cases disable one tool at a
+   time and drive the enables directly, so the register stages in front of the owner are
+   covered only at the top level. A planted fault that turns a marked hold into a discard
+   for tool 0 (row M11 of the planted-bug table) is caught by lint's width check in CI, and
+   on its own was not caught by the owner unit testbench, whose cases disabled tools other
+   than 0 (see the verification note for the case added after). The crossbar's
+   `low_tool` test bounds a waiting tool's delay at 1,360 cycles for its own traffic only,
+   and redirect frames on the bus it loads are not tested. The owner unit testbench's scan and
    hazard rule 18 cases depend on the exact pipeline timing, and an append at the head never
    waits for its entry there. A block RAM read that meets a write to the same address
    returns the old word in simulation only. Tool TX_CTL is checked from 20 ns after each
@@ -238,8 +230,8 @@ are named where they carry the detail.
    the count of frames offered to the probed tap, and its bound of one extra `RX_CUT_FRAMES`
    is looser than the specification's rule that a frame in progress when the reset ends
    never enters. The short list runs with testbench seeds 7 (CI), 1, 3 and 4 only. Seeds 1,
-   3 and 4 pass on a clone of 3cfc833 and seed 7 in CI on 5521f90 and ca37a5d, all with
-   the release's RTL. At seed 3 it failed until the transmit enables got their power-up value (6ba2d3c),
+   3 and 4 passed on a clone of 3cfc833 with the RTL of release 2.1, and on release 2.2
+   only seed 7 was run. At seed 3 it failed until the transmit enables got their power-up value (6ba2d3c),
    and at seed 4 until the event crossing's overflow check waited for its first reset
    (bee2f4a), because the simulator starts flops at random values where the device clears
    them. Removing only the transmit MAC's wait for the first settings word after a `tx_clk`
@@ -267,19 +259,17 @@ are named where they carry the detail.
     its state and opening time at C1, as the RTL does since 91a5f79, and checks the scan's
     reads in between, but not a scan read that meets a write of the same context, where the
     RAM may return a mixed word (doc/protocol_models.rst).
-    The reference model's owner pool check leaves out the cells of fragments released to a
-    disabled tool, which moves the largest pool use of `tap_loss_rate_tagged` from 52 to 50
-    cells. The rate-run generator counts them for `skew_full_disabled0` to `3`, from each
-    frame's end on its tap to its release, but not the time they wait for a grant, which is
-    what `skew_full_tagged` runs out of.
+    The reference model's pool check counts a fragment freed for a disabled tool as held
+    until the walker has freed it, at four cycles a cell where the walker takes three, so it
+    is conservative, and it does not model the walker waiting for the link RAM port.
 11. **Synthesis checks.** `scripts/check_slices.py` guards the slice units only. The crossbar
     and host are still flattened into the top level, so a merge inside the crossbar's
     per-port logic would not be caught, and `flow/synth.sh` names the four kept module
     types by hand.
-12. **Small margins.** Out of context the owner meets 120 MHz on seed 4 of 271199a at 120.29
-    MHz, 0.02 ns to spare, and the walker handover of the discard attempts missed it on seed 3
-    (117.5 MHz, runs/ooc/owner.md). In the full device the release run's seed 3 closes
-    core_clk with 0.13 ns. An SPI counter read must return within 6 SCLK periods since
+12. **Small margins.** Out of context the owner meets 120 MHz on seeds 2 and 4 of the
+    release at 121.85 and 121.94 MHz, 0.13 ns to spare, and one commit before the release
+    seed 3 reached only 110.40 MHz on the unchanged row pick into the key RAM
+    (runs/ooc/owner.md). An SPI counter read must return within 6 SCLK periods since
     MISO leaves on the rising edge, 178 ns of margin at 20 MHz (doc/host.rst).
 13. **Report launch clocks.** nextpnr's JSON gives each net one launch event, so the report
     takes the launch clocks of a net from the registers in its fan-in. For the nets that
