@@ -940,6 +940,12 @@ enable change          frames listed before a disable are released by the owner;
                        listed; the bit counts at the decision, not at the frame's arrival; a
                        clear or a set in the cycle before the take counts, one in the take's
                        own cycle does not (aimed from a calibration frame, the take checked)
+holds wait             every tool disabled in turn, tool 0 included: later fragments with and
+                       without ``tool_valid`` held in three contexts, none discarded, their
+                       cells and the openers' context credits kept, the marks in their D0
+                       tools' lists; a first fragment of an enabled tool releases its chain in
+                       order, one of the disabled tool frees its chain then (``DDD``), and the
+                       third chain expires as an expiry (``EE``); identity after each round
 reset                  every context holding, released or lingering, then a reset while a
                        fragment comes in and a frame leaves; ``ready`` low in reset and high
                        within 1,200 cycles; a fragment in the first cycle of ``ready``; 64 new
@@ -1101,6 +1107,34 @@ hold expiry of the beside expiry scenario is still 34 microseconds ahead, fails 
 microsecond counter that counts two a tick, and under that fault the collision burst hangs
 first, so it was seen with that scenario run alone. The check of list contents left over
 after each scenario is the older one of the settle step and was not aimed at.
+
+The holds wait scenario was added because no earlier scenario disabled tool 0. A hold names
+no list, so the engine derives tool 0 for it, and a fault that tests the hold's kind
+together with its mark bit (``queue_head[OP_KIND +: 4]``) turns every marked hold into a
+discard while tool 0 is disabled. That fault passed the other scenarios. The scenario
+lowers ``cfg_hold_us`` to 200 microseconds so that the third chain expires within each
+round. With it the unit testbench gives ``owner: 14167 passed, 0 failed``. Under the fault
+the first failures are in the tool 0 round (three holds discarded, walker events ``DDD``
+while holding, the released chain missing its marked frame), and the lists' pending entry
+assertion then stops the run. With the error limit raised, the run ends with
+``owner: 13581 passed, 167 failed``. The later rounds then fail as well, because of the
+cells corrupted in the tool 0 round.
+
+Two more hold-related faults were planted while looking for other gaps. Both were already
+caught without the new scenario:
+
+=================================================  ==========================================
+Planted fault                                      Result
+=================================================  ==========================================
+enable term of the take joined by ``||``, so       every scenario: each listed frame replaced
+every listed operation is discarded                by a mark
+a discard's chain tail linked at step 2 for every  a splice discard never finishes, time-out
+discard (``e_step == 3'd2 || e_discard_splice``)
+=================================================  ==========================================
+
+We found no other fault in the hold path that the earlier scenarios miss, but the search
+was short. Faults that show only while tool 0 is disabled are now reached by the holds wait
+scenario.
 
 Area and timing
 ---------------

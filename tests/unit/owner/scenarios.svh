@@ -1543,6 +1543,117 @@
     notices = {};
   endtask
 
+  // Holds wait in their context whatever the enables say, then follow their first fragment.
+  // Every tool is disabled in turn, tool 0 included, because a hold names no list and the
+  // engine derives tool 0 for it.
+  task automatic scenario_discard_holds_wait();
+    int a1, a2, af, b1, b2, bf, c1, c2;
+    int held [6];
+    int enabled, base, first_cycle;
+    bit a_tool_valid, b_tool_valid;
+    logic [29:0] fp_a, fp_b;
+    int cells_before [4];
+    string round;
+    grant_enable = 1;
+    hold_setting = 9'd200;
+    for (int tool = 0; tool < 4; tool++) begin
+      enabled      = (tool + 1) % 4;
+      base         = 60 + 3 * tool;
+      a_tool_valid = tool != 3;
+      b_tool_valid = tool % 2 == 0;
+      round        = $sformatf("holds wait, tool %0d off", tool);
+      mark_counters();
+      for (int s = 0; s < 4; s++) cells_before[s] = credit_cells[s];
+      set_tool_enable(tool, 0);
+      walk_log = "";
+
+      // later fragments ahead of their first, marked and unmarked
+      discard_datagram(base); fp_a = current_fp();
+      set_route(0, tool, 1);    set_piece(2, 16, 1); send(a1);
+      set_route(1, enabled, 0); set_piece(4, 16, 0); send(a2);
+      discard_datagram(base + 1); fp_b = current_fp();
+      set_route(3, tool, 0);    set_piece(2, 16, 1); send(b1);
+      set_route(1, enabled, 1); set_piece(4, 16, 0); send(b2);
+      discard_datagram(base + 2);
+      set_route(2, tool, 1);    set_piece(2, 16, 1); send(c1);
+      set_route(0, enabled, 0); set_piece(4, 16, 0); send(c2);
+      drain();
+
+      expect_count(1, 3, {round, ": contexts opened"});
+      expect_count(14, 0, {round, ": no hold discarded"});
+      expect_count(4, 0, {round, ": no hold expired yet"});
+      for (int t = 0; t < 4; t++) expect_discards(t, 0, {round, ": while holding"});
+      check(walk_log == "", $sformatf("%s: walker events %s while holding", round, walk_log));
+      held = '{a1, a2, b1, b2, c1, c2};
+      foreach (held[i])
+        check(!released_tag[held[i]] && freed_cells[held[i]] == 0,
+              $sformatf("%s: tag %0d held, released %0d, %0d cells freed", round, held[i],
+                        released_tag[held[i]], freed_cells[held[i]]));
+      for (int s = 0; s < 4; s++) begin
+        check(credit_cells[s] == cells_before[s],
+              $sformatf("%s: held cells of source %0d kept (%0d credited, %0d before)", round, s,
+                        credit_cells[s], cells_before[s]));
+        check(credit_ctx[s] == expect_ctx[s] - int'(s != 1),
+              $sformatf("%s: context credits of source %0d %0d of %0d, openers' held", round, s,
+                        credit_ctx[s], expect_ctx[s]));
+      end
+      expect_mark();
+      expect_list(5 * tool, {round, ": marked hold's mark in its D0 tool's list"});
+      expect_mark();
+      expect_list(5 * enabled + 1, {round, ": second marked hold's mark"});
+      expect_mark();
+      expect_list(5 * tool + 2, {round, ": third marked hold's mark"});
+      all_lists_empty({round, ": nothing released while holding"});
+
+      // first fragments, one of an enabled tool and one of the disabled tool
+      walk_log = "";
+      walk_event_cycle = {};
+      discard_datagram(base);     set_route(2, enabled, a_tool_valid); set_piece(0, 16, 1); send(af);
+      discard_datagram(base + 1); set_route(3, tool, b_tool_valid);    set_piece(0, 16, 1); send(bf);
+      first_cycle = sop_cycle;
+      drain();
+      wait_walker_events(0, 3, 2000);
+
+      expect_frame(a1); expect_frame(a2); expect_frame(af, a_tool_valid);
+      expect_list(a_tool_valid ? 5 * enabled + 2 : 5 * enabled + 4,
+                  {round, ": held chain released in order behind the enabled first fragment"});
+      if (b_tool_valid) begin
+        expect_mark();
+        expect_list(5 * tool + 3, {round, ": disabled first fragment's placeholder answered by a mark"});
+      end
+      all_lists_empty({round, ": nothing else released"});
+      expect_freed(b1, round); expect_freed(b2, round); expect_freed(bf, round);
+      check(walk_log == "DDD", $sformatf("%s: walker events %s at the first fragment, expected DDD", round,
+                                         walk_log));
+      check(walk_event_cycle.size() == 3 && walk_event_cycle[0] > first_cycle,
+            $sformatf("%s: chain freed after its first fragment came in", round));
+      expect_discards(tool, 3, round);
+      for (int t = 0; t < 4; t++) if (t != tool) expect_discards(t, 0, {round, ": other tools"});
+      expect_count(11, 3, {round, ": released"});
+      expect_count(14, 3, {round, ": discarded"});
+      expect_count(3, 0, {round, ": no hold expiry of the two chains"});
+      take_notice(1, 2, enabled, fp_a, {round, ": open notice of the released chain"});
+      take_notice(1, 3, tool, fp_b, {round, ": open notice of the freed chain"});
+      expect_no_notice(round);
+
+      // the third chain expires with the tool still disabled
+      walk_log = "";
+      wait_walker_events(2, 0, 200 * TICK + 2000);
+      expect_count(3, 1, {round, ": hold expiry"});
+      expect_count(4, 2, {round, ": expired fragments"});
+      expect_count(14, 3, {round, ": the expiry counts no discard"});
+      check(walk_log == "EE", $sformatf("%s: walker events %s at the expiry, expected EE", round, walk_log));
+      expect_freed(c1, round); expect_freed(c2, round);
+      for (int t = 0; t < 4; t++) if (t != tool) expect_discards(t, 0, {round, ": expiry"});
+      expect_discards(tool, 3, {round, ": expiry"});
+      set_tool_enable(tool, 1);
+      expect_credits_back(round);
+      check_identity(round);
+      expect_no_notice({round, ": expiry"});
+    end
+    hold_setting = 9'(HOLD);
+  endtask
+
   // ------------------------------------------------------------------------------------------
   task automatic run_scenarios();
     scenario_first_last();
@@ -1603,6 +1714,8 @@
     settle("walker full");
     scenario_discard_enable_change();
     settle("enable change");
+    scenario_discard_holds_wait();
+    settle("holds wait");
     check_conservation("before the reset");
     scenario_reset_sweep();
     settle("reset");
