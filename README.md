@@ -215,10 +215,12 @@ are named where they carry the detail.
    frame bytes written as one hex string.
 6. **Testbench limits.** The owner unit testbench's discard cases disable one tool at a
    time and drive the enables directly, so the register stages in front of the owner are
-   covered only at the top level. A planted fault that turns a marked hold into a discard
-   for tool 0 (row M11 of the planted-bug table) is caught by lint's width check in CI, and
-   on its own was not caught by the owner unit testbench, whose cases disabled tools other
-   than 0 (see the verification note for the case added after). The crossbar's
+   covered only at the top level. Until the case `holds wait` was added, no case disabled
+   tool 0, from which the engine's tool of a hold is derived, and a planted fault that turned
+   a marked hold into a discard for tool 0 (row M11 of the planted-bug table) passed the
+   whole owner unit testbench; it is now caught there as well as by lint's width check.
+   Row M10 is functionally equivalent (the tail field is assigned after the head) and is
+   caught by the width check only. The crossbar's
    `low_tool` test bounds a waiting tool's delay at 1,360 cycles for its own traffic only,
    and redirect frames on the bus it loads are not tested. The owner unit testbench's scan and
    hazard rule 18 cases depend on the exact pipeline timing, and an append at the head never
