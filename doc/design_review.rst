@@ -719,10 +719,12 @@ below carry its findings.
        after, and a refusal in a run that passed in 2.1 is traced to the enabled release
        that moved. The first build refused one fragment in ``skew_full_disabled2``: owner
        0's bus served tools 0 and 1, whose transmit FIFOs were full, three times while tool
-       3's group waited 4 us with an empty FIFO. The bus arbiter now serves a tool with 128
-       words or fewer in its FIFO and no frame on its way, with the redirect queue, ahead of
-       the others (crossbar note).
+       3's group waited 4 us with an empty FIFO. A tool with 128 words or fewer in its FIFO
+       and no frame on its way is now low, and at the tool pick a tool that is not low does
+       not ask for a bus on which a low tool has a candidate (crossbar note, Arbitration).
      - The long-run record (Release 2.2): lowest pool of every source at every owner and
        owner 0's busy share before and after, in ``skew_full``, ``skew_full_disabled0`` to
        ``3`` and ``skew_full_tagged``; the generator's pool check, which counts a disabled
-       tool's frames as held until the splice and the walk.
+       tool's frames as held until the splice and the walk; ``tests/unit/xbar``
+       (``low_tool``: a low tool granted within one transfer end, no tool starved beyond
+       1,360 cycles).
