@@ -52,6 +52,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 28 | e0e90f7 | 66,006 (78%) | `make full` from a clean clone with two changes for run 27's misses: only the committed seed 2 meets every clock, seeds 1 and 3 miss core_clk on single long routes, seed 4 stopped; reverted |
 | 29 | 9164eaa | 67,488 (80%) | `make full`, first run of release 2.2 (owner discards, walker FIFO): seed 3 meets every clock (core_clk 98.6 MHz), seeds 1, 2 and 4 miss core_clk by 0.10 to 0.15 ns in owner 1's lists, the register block's write value and owner 0's hold scan |
 | 30 | 746597a | 67,808 (81%) | `make full`: no seed meets every clock; core_clk 84.0, 80.9, 89.2 and 93.6 MHz on single long routes (owner 3's notice queue, parser 1's header walk, the microsecond strobe to owner 3), seed 4 misses tx_clk by 0.27 ns in tool 1's event crossing |
+| 31 | 6b2f073 | 67,753 (81%) | `make full` from a clean clone with an empty build folder, committed seed 3: seeds 1, 2 and 4 meet every clock (core_clk 98.2, 95.0 and 91.4 MHz), seed 3 diverged in router2 and was stopped; 238 crossing groups on each routed seed, none flagged |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -1212,6 +1213,35 @@ RTL change touched since 2.1, and were left. The coverage run (97.5% of 4,056 li
 test, the four-state run and the bitstream passed. The committed seed was changed from 2 to
 3 before run 31, because seed 2 missed core_clk in runs 29 and 30 and seed 3 was the only
 seed of run 29 to meet every clock.
+
+## Run 31: the cuts of run 30
+
+`make full` from a clean clone of 6b2f073 with an empty build folder, committed seed 3:
+run 30's two cuts (the microsecond strobe through two registers, a reclaim's close notice
+from a register at C3). Packed: 67,753 TRELLIS_COMB (81%).
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 17 | 98.2 | 146.7 | 185.9 | 499.0 | 154.1 | 162.8 | 141.2 | 159.9 | yes |
+| 2 | 16 | 95.0 | 150.7 | 164.3 | 458.3 | 177.8 | 159.2 | 150.3 | 139.6 | yes |
+| 3 (committed) | stopped after 29 | | | | | | | | | no |
+| 4 | 17 | 91.4 | 130.5 | 168.7 | 499.0 | 144.7 | 174.7 | 155.1 | 141.4 | yes |
+
+```
+- core_clk, seed 1: 10.18 ns, 8.35 ns of it routing: slices[0].owner.lists.e_op -> slices[0].owner.lists.act_onehot (M)
+- core_clk, seed 2: 10.52 ns, 9.41 ns of it routing: xbar.bus_dest -> xbar.g_sink[0].sink.ti_word (DI)
+- core_clk, seed 4: 10.94 ns, 9.64 ns of it routing: slices[2].owner.match.cdesc -> slices[2].owner.match.r_record (DI)
+- seed 3: router2 overuse between 17 and 31 wires up to iteration 300, then growing (1,816 at iteration 330, 3,386 at 334); stopped after 29 minutes
+- hold: +0.327 ns at worst on seeds 1, 2 and 4
+- 238 crossing groups on seeds 1, 2 and 4, 0 flagged
+```
+
+Three seeds of four meet every clock, with 1.93, 1.58 and 0.17 ns of core_clk slack. The
+committed seed 3 did not route, so the run misses the bar and is not a release run. The
+coverage check (97.5% of 4,059 lines), the netlist smoke test (`tool_switch_traffic`, in
+which owner 0 frees four fragments for a disabled tool, among its three scenarios) and the
+four-state run passed. From runs 29 to 31 the committed seed for the release run became
+seed 1, the seed with the most core_clk slack on this RTL (flow/full.sh).
 
 ## Timing closure of release 2.1 against release 2.0
 
