@@ -53,6 +53,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 29 | 9164eaa | 67,488 (80%) | `make full`, first run of release 2.2 (owner discards, walker FIFO): seed 3 meets every clock (core_clk 98.6 MHz), seeds 1, 2 and 4 miss core_clk by 0.10 to 0.15 ns in owner 1's lists, the register block's write value and owner 0's hold scan |
 | 30 | 746597a | 67,808 (81%) | `make full`: no seed meets every clock; core_clk 84.0, 80.9, 89.2 and 93.6 MHz on single long routes (owner 3's notice queue, parser 1's header walk, the microsecond strobe to owner 3), seed 4 misses tx_clk by 0.27 ns in tool 1's event crossing |
 | 31 | 6b2f073 | 67,753 (81%) | `make full` from a clean clone with an empty build folder, committed seed 3: seeds 1, 2 and 4 meet every clock (core_clk 98.2, 95.0 and 91.4 MHz), seed 3 diverged in router2 and was stopped; 238 crossing groups on each routed seed, none flagged |
+| 32 | 2af7de6 | 67,753 (81%) | release run of 2.2, `make full` from a clean clone with an empty build folder, committed seed 1: seeds 1, 2 and 4 meet every clock (core_clk 98.2, 95.0 and 91.4 MHz), seed 3 diverged in router2 as in run 31 and was stopped; 238 crossing groups on each routed seed, none flagged; every other stage passes |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -250,7 +251,7 @@ flags entered the taps' and tools' synchronizers through two or three LUTs; sinc
 | core_clk | tap_rxc[0] | owner_ready | slices[0].tap.accept_sync.first | DI | 1 | 3 | 7.75 | 8.00 | LOGIC BEFORE SYNCHRONIZER |
 ```
 
-`runs/pnr/placement.png` is seed 1's placement by `flow/placement_png.py` (taps orange,
+`runs/pnr/placement.png` is the placement of run 32's committed seed 1 by `flow/placement_png.py` (taps orange,
 parsers yellow, crossbar red, owners blue, tools green, host purple, darker shades for
 higher slices). The parsers fill the left third, the owners the middle and right, and the
 crossbar sits in patches between and among the owners.
@@ -1242,6 +1243,38 @@ coverage check (97.5% of 4,059 lines), the netlist smoke test (`tool_switch_traf
 which owner 0 frees four fragments for a disabled tool, among its three scenarios) and the
 four-state run passed. From runs 29 to 31 the committed seed for the release run became
 seed 1, the seed with the most core_clk slack on this RTL (flow/full.sh).
+
+## Run 32: release run of 2.2
+
+`make full` from a clean clone of 2af7de6 with an empty build folder, six jobs at a time, the
+committed seed 1 chosen from runs 29 to 31 before the run. The RTL and constraints are those
+of run 31 (2af7de6 changes a comment in `rtl/npb_top.sv`, the committed seed and documents),
+and every routed seed reproduced run 31 to the digit. The report passes the bar: the
+committed seed 1 and seeds 2 and 4 meet every clock, hold included. Seed 3's router2
+diverged as in run 31 (9,036 overused wires at iteration 346 and growing) and was stopped,
+so the report's check of all four seeds fails on seed 3 alone. Packed: 67,753 TRELLIS_COMB
+(81%) and 199 DP16KD.
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 15 | 98.2 | 146.7 | 185.9 | 499.0 | 154.1 | 162.8 | 141.2 | 159.9 | yes |
+| 2 | 14 | 95.0 | 150.7 | 164.3 | 458.3 | 177.8 | 159.2 | 150.3 | 139.6 | yes |
+| 3 | stopped after 36 | | | | | | | | | no |
+| 4 | 15 | 91.4 | 130.5 | 168.7 | 499.0 | 144.7 | 174.7 | 155.1 | 141.4 | yes |
+
+```
+- core_clk, seed 1: 10.18 ns, slack +1.93 ns: slices[0].owner.lists.e_op -> slices[0].owner.lists.act_onehot (M)
+- core_clk, seed 4: 10.94 ns, slack +0.17 ns: slices[2].owner.match.cdesc -> slices[2].owner.match.r_record (DI), 9.64 ns of it routing
+- hold: +0.327 ns at worst on seeds 1, 2 and 4
+- 238 crossing groups on seeds 1, 2 and 4, 0 flagged; bank 8 VCCIO 3V3
+- 40 of 57,761 held cells outside their floorplan regions
+```
+
+The coverage check (97.5% of 4,059 lines), the netlist smoke test on three scenarios, the
+four-state run (129,149 checks) and the bitstream of seed 1 passed. The placement picture
+in this folder is seed 1's. Four attempts at all four seeds were recorded for 2.1 (runs 25
+to 28), and for 2.2 runs 29 to 32 met all four on no run; seed 3 fails to route on the
+release RTL.
 
 ## Timing closure of release 2.1 against release 2.0
 

@@ -259,3 +259,19 @@ The netlist smoke test of run 26's netlist passed by hand on `line_rate_min` (72
 and `tag_frames` (341 checks) once the probes were left out (tests/release/netlist_smoke.sh
 with `NPB_NETLIST` set to that netlist).
 
+
+## Runs 29 to 32 (release 2.2)
+
+Run 32 (2af7de6) is the release run of 2.2, `make full` from a clean clone with an empty
+build folder; run 31 (6b2f073) was the same from a clean clone, and runs 29 (9164eaa) and 30
+(746597a) ran in the working checkout. In run 29 the coverage run and the netlist smoke test
+failed on `tool_switch_traffic` and three other scenarios, whose expected files were still
+those of the 2.1 model. From run 30 on, `tool_switch_traffic` frees four fragments at owner
+0 for its disabled tool (`DISABLED_DISCARDS` 4), so the netlist smoke test runs a scenario
+with owner discards.
+
+| Check | Run 31 | Run 32 (release) |
+|---|---|---|
+| Coverage | 97.5% (3,957 of 4,059 lines), 38 scenarios | 97.5% (3,957 of 4,059 lines), 14 lines excluded, 38 scenarios |
+| Netlist smoke test | `line_rate_min`, `tag_frames`, `tool_switch_traffic` pass | `line_rate_min` 732 checks, `tag_frames` 345, `tool_switch_traffic` 434 |
+| Four-state run | pass | 129,149 checks, no unknown control output, 90 s |
