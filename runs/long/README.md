@@ -215,6 +215,34 @@ pool check counts a discarded frame as held until the walker has freed it, four 
 cell and four a frame behind every record ahead, and accepts every rate run with the same
 238 cells at most.
 
+## Results on the RTL of 2af7de6 (Release 2.2)
+
+2af7de6 is the commit of the release run (runs/pnr, run 32). `TOP_JOBS=4 bash
+tests/top/run.sh long` ran all 58 long runs on it in 724 s, and every one passes with every
+counter exact or within the model's bounds, `skew_full_tagged` among them.
+
+| Run | Checks | Tools, Mb/s on the wire | Owner 0's bus |
+|---|---|---|---|
+| line_rate_min | 64,234 | 999.83 to 999.85 | 28.11% |
+| skew_full | 8,234 | 998.66 to 999.79 | 89.29% |
+| skew_full_disabled0 to 3 | 6,241 each | the three enabled tools 998.65 to 1,000.00, 1,000 frames freed at owner 0 | 71.58 to 71.59% |
+| skew_small | 24,249 | 996.54 to 998.66 | 72.04% |
+| skew_min | 21,660 | 865.93 to 870.40 (drops at admission only) | 72.29% |
+| drain_full | 1,845 | 993.65 to 998.93 | 67.74% |
+| tap_loss_rate | 38,646 | 945.83 to 949.36 | 26.66% |
+| line_rate_min_tagged | 46,609 | 999.75 to 999.78 on tools 0 to 2 | 23.65% |
+| skew_full_tagged | 5,741 | 921.12 to 925.50 (shares 904.99 to 909.94) | 67.14% |
+| skew_small_tagged | 17,348 | 995.18 to 997.26 | 57.70% |
+| skew_min_tagged | 14,987 | 862.70 to 882.41 | 59.43% |
+| drain_full_tagged | 1,845 | 994.51 to 1,000.00 | 67.74% |
+| tap_loss_rate_tagged | 27,752 | 945.50 to 949.97 | 22.44% |
+
+The long variants of the other scenarios pass, `tool_disable_held` (1,064 checks: a tool
+disabled with groups held, listed and streaming at an owner, enabled again with datagrams
+open), `tool_switch_traffic` and `tool_switch_stalled` among them. Not run on 2af7de6:
+testbench seeds other than 7, and the pool probe (its figures above are from 746597a,
+whose RTL differs in the microsecond strobe's registers and the reclaim notice's cycle).
+
 ## Results on the RTL of 271199a (Release 2.1)
 
 271199a is the commit of the release run of 2.1 (runs/pnr, run 27). Against 393adaa it has
