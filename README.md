@@ -66,32 +66,33 @@ Outside CI:
 | `TOP_PLUSARGS=+pool_probe bash tests/top/run.sh long skew_full_tagged` | the same with the probe that reports where owner 0's cells are at each refusal |
 | `PYTHONPATH=model python3 -m npbmodel.gen` | regenerate the committed scenarios |
 
-`build/` holds every output and is not committed. CI passed on a clean clone of ca37a5d with
-an empty HOME in 818 s on a newly installed machine (5521f90: 559 s), and the design packs
-into 66,006 TRELLIS_COMB (78%) and 199 DP16KD (run 27).
+`build/` holds every output and is not committed. The design packs into 67,753
+TRELLIS_COMB (81%) and 199 DP16KD (run 32).
 
 ## Status
 
-Release 2.1 is the RTL and constraints of 271199a. It adds to release 2.0 a fragment key that
-the host sets (`FRAG_KEY0` to `FRAG_KEY10`, interface note, Register map), discard grants for
-a tool whose enable is clear (crossbar note, Discard grants), owner 0's bus load in every
-rate run, and the timing work of runs 25 to 27. The VERSION register reads 0x00020001 (2.1).
-Its release run, `make full` from a clean checkout of 271199a with an empty build folder
-(runs/pnr, run 27), meets every clock, hold included, on the committed seed 2 and on seed 3,
-with every crossing listed, synchronized and under its bound on those two seeds. Seed 1
-misses tap_rxc[1] by 0.85 ns (113.1 MHz) and seed 4 misses core_clk by 0.06 ns (89.5 MHz),
-and all four seeds are reported. The committed seed was chosen before the release run
-(flow/full.sh, runs/pnr, run 26). The same run passed the slice check, the coverage check
-(97.5%), the netlist smoke test on three scenarios, the four-state run, and packed the
-bitstream. Every rate run passes on the release RTL, tagged and untagged, `skew_full` with
-each one of the four tools disabled among them, except `skew_full_tagged`, which loses 27
-fragments at admission (runs/long and the known issues).
+Release 2.2 is the RTL and constraints of 2af7de6. It adds to release 2.1 a discard at the
+owner: a fragment whose tool is disabled when the owner's list engine takes its operation
+is never linked into a release list, and the walker frees its cells from a 64-record chain
+FIFO (specification, Owner engine, Discard at the list decision). Owner counter 14
+(`DISABLED_DISCARDS`) counts those frames and adds into `TX_DISABLED_DISCARDS`, and the
+crossbar serves a tool whose transmit FIFO runs low ahead of tools with full FIFOs
+(crossbar note, Arbitration). The VERSION register reads 0x00020002 (2.2). Its release run,
+`make full` from a clean clone of 2af7de6 with an empty build folder (runs/pnr, run 32),
+meets every clock, hold included, on the committed seed 1 and on seeds 2 and 4, with every
+crossing listed, synchronized and under its bound on those three seeds. Seed 3 did not
+route (router2 diverged) and is reported as failed. The committed seed was chosen before
+the release run from runs 29 to 31 (flow/full.sh, runs/pnr, run 31). The same run passed
+the slice check, the coverage check (97.5%), the netlist smoke test on three scenarios, one
+of them with fragments freed at an owner, the four-state run, and packed the bitstream.
+Every long run passes on the release RTL, tagged and untagged, `skew_full_tagged` among
+them (runs/long).
 
-The hand-off documents describe 271199a: the pin and bank plan and the floorplan
+The hand-off documents describe 2af7de6: the pin and bank plan and the floorplan
 (doc/pin_plan.rst), the clock and reset plan with the clock crossings (doc/specification.rst,
 Clocks and Resets, clock loss and link loss), the I/O timing budgets (doc/io_timing.rst) and
-what is seen at the ports and registers, the fragment key registers and the discard rate of
-`TX_DISABLED_DISCARDS` included (doc/interface.rst).
+what is seen at the ports and registers, the owner discards, the enables' three sample
+points and counter 14 included (doc/interface.rst).
 
 Figures name the run and commit that made them. Targets are those of the requirements and
 the specification. Nothing below is eased.
@@ -100,36 +101,38 @@ the specification. Nothing below is eased.
 
 | Item | Result | Run, commit |
 |---|---|---|
-| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner, 64-bit crossbar with discard grants, 256-entry datagram tables, SPI, statistics (200 counters), MDIO, tap and tool enable bits, the outer tag, the host-set fragment key | `rtl/`, 271199a |
-| Every clock, hold included, on the committed seed and on at least one of three others | seeds 2 and 3: core_clk 97.4 and 91.3 MHz (90), tx_clk 164.3 and 162.9 MHz (125), tap clocks 141.7 to 180.1 MHz (125), spi_sclk 189.1 and 173.0 MHz (20), clk_25m 458.3 and 426.6 MHz (25); no hold violation, +0.327 ns at worst; seed 1 misses tap_rxc[1] (113.1 MHz) and seed 4 core_clk (89.5 MHz) | runs/pnr, run 27, 271199a |
-| Clock crossings in routed delays | 238 crossing groups on each of seeds 2 and 3, each synchronized and under its bound, none flagged | runs/pnr, run 27, 271199a |
-| Ports and I/O standards in the routed design | every port on its site with its I/O standard, unchanged since release 1.1; bank 8 at 3V3 in the configuration | runs/pnr, run 27, 271199a |
-| Bitstream | `ecppack` of the committed seed | runs/pnr, run 27, 271199a |
-| Line coverage | 97.5% of 3,967 RTL lines by the short list (bar 90%) | runs/release, run 27, 271199a |
-| Netlist smoke test | `line_rate_min` (728 checks), the tagged `tag_frames` (341) and `tool_switch_traffic` (423), a tool disabled and enabled in traffic, pass on the synthesized netlist | runs/release, run 27, 271199a |
-| Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,149 checks) | runs/release, run 27, 271199a |
-| Rate runs, untagged | `line_rate_min`, `skew_full` (lossless at the envelope), `skew_full_disabled0` to `3` (lossless with each tool disabled in turn, 1,000 frames discarded), `skew_small`, `skew_min` (drops only at admission), `drain_full`, `tap_loss_rate` and `drain`, and the long variants of the other scenarios | runs/long, RTL of 271199a |
-| Rate runs, tagged | `line_rate_min_tagged` (taps 999.900 to 1,000.000 Mb/s in good frames, three tagged tools at 999.72 to 999.77 Mb/s, 9,200 frames to the disabled tool), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged`; `skew_full_tagged` fails (known issues) | runs/long, RTL of 271199a |
-| Owner 0's bus load | measured in every rate run: 89.29% busy in `skew_full` and `skew_full_disabled0` to `3`, 88.75% in `skew_full_tagged`, 28.11% in `line_rate_min` | runs/long, RTL of 271199a |
-| Fragment key | `FRAG_KEY0` to `FRAG_KEY10` at 0x0040 to 0x004A, read as zero, active on `COMMIT` with the host key and map, kept through a core reset; `key_commit`, `key_procedure`, `key_reset` and `review_collision_key` in CI; crafted tables at line rate under a key other than the reset value | tests/cases, tests/unit/parser, tests/unit/host, 271199a |
-| Top-level scenarios against the model | 37 scenarios and 10 checker self-tests of the CI list pass, among them the fragment key scenarios, `tool_switch_traffic`, `tool_switch_stalled` and `review_collision_refusals` | `tests/top/run.sh short`, CI run on a clean clone of ca37a5d |
-| Unit testbenches | common, tap, tool, parser (2,082 checks), xbar (9 tests with the discard path), owner (12,822 checks), host (7,109 checks with the fragment key and the grant-discard accumulator) pass | `make unit`, CI run on a clean clone of ca37a5d |
-| Model tests | 319 pass, with known answers of the fragment hash under a key other than the reset value, and the 5 MiB budget of the scenario files (3.84 MB) | `tests/model`, `tests/pins`, `tests/flow`, CI run on a clean clone of ca37a5d |
+| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner with discards for a disabled tool, 64-bit crossbar with discard grants and the low-tool rule, 256-entry datagram tables, SPI, statistics (204 counters), MDIO, tap and tool enable bits, the outer tag, the host-set fragment key | `rtl/`, 2af7de6 |
+| Every clock, hold included, on the committed seed and on at least one of three others | seeds 1, 2 and 4: core_clk 98.2, 95.0 and 91.4 MHz (90), tx_clk 146.7, 150.7 and 130.5 MHz (125), tap clocks 139.6 to 177.8 MHz (125), spi_sclk 164.3 to 185.9 MHz (20), clk_25m 458.3 to 499.0 MHz (25); no hold violation, +0.327 ns at worst; seed 3 did not route | runs/pnr, run 32, 2af7de6 |
+| Clock crossings in routed delays | 238 crossing groups on each of seeds 1, 2 and 4, each synchronized and under its bound, none flagged | runs/pnr, run 32, 2af7de6 |
+| Ports and I/O standards in the routed design | every port on its site with its I/O standard, unchanged since release 1.1; bank 8 at 3V3 in the configuration | runs/pnr, run 32, 2af7de6 |
+| Bitstream | `ecppack` of the committed seed 1 | runs/pnr, run 32, 2af7de6 |
+| Line coverage | 97.5% of 4,059 RTL lines by the short list (bar 90%) | runs/release, run 32, 2af7de6 |
+| Netlist smoke test | `line_rate_min` (732 checks), the tagged `tag_frames` (345) and `tool_switch_traffic` (434), in which owner 0 frees four fragments for a disabled tool, pass on the synthesized netlist | runs/release, run 32, 2af7de6 |
+| Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,149 checks) | runs/release, run 32, 2af7de6 |
+| Rate runs, untagged | `line_rate_min`, `skew_full` (lossless at the envelope), `skew_full_disabled0` to `3` (lossless with each tool disabled in turn, 1,000 frames freed at owner 0), `skew_small`, `skew_min` (drops only at admission), `drain_full`, `tap_loss_rate` and `drain`, and the long variants of the other scenarios | runs/long, RTL of 2af7de6 |
+| Rate runs, tagged | `line_rate_min_tagged` (three tagged tools at 999.75 to 999.78 Mb/s, 9,200 frames to the disabled tool), `skew_full_tagged` (lossless, tools 921.1 to 925.5 Mb/s against shares of 905.0 to 909.9), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged` | runs/long, RTL of 2af7de6 |
+| Owner 0's bus load and pools | 89.29% busy in `skew_full`, 71.59% with one tool disabled (89.29% in 2.1), 67.14% in `skew_full_tagged` (88.75%); lowest pool of every source at every owner recorded before and after | runs/long, Release 2.2 |
+| Owner discards | a held chain freed at its first fragment, later fragments freed on arrival, the open-group rule, the mark in place of a group, the walker FIFO full, the enable's sample at the take to the cycle, holds never discarded, the owner identity after every scenario (14,167 checks) | `tests/unit/owner`, 2af7de6 |
+| Fragment key | `FRAG_KEY0` to `FRAG_KEY10` at 0x0040 to 0x004A, read as zero, active on `COMMIT` with the host key and map, kept through a core reset | tests/cases, tests/unit/parser, tests/unit/host |
+| Top-level scenarios against the model | 38 scenarios and 10 checker self-tests of the CI list pass, `tool_disable_held`, `tool_switch_traffic`, `tool_switch_stalled` and the fragment key scenarios among them | `tests/top/run.sh short` on 6b2f073 and in CI |
+| Unit testbenches | common, tap, tool, parser, xbar (12 runs, `enable_timing` and `low_tool` among them), owner (14,167 checks), host (11,067 checks with five discard strobes a cycle for one tool) pass | `make unit`, 2af7de6 |
+| Model tests | 334 pass, the owner discards of `tests/model/test_owner_discard.py` among them | `tests/model`, `tests/pins`, `tests/flow` |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
-| No register shared between slices | `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 (303 and 261 merged registers) | runs/synth, run 27, 271199a |
-| Protocol models | credit and placeholder model 2,347,871 states, owner pipeline model 5,230,064 states with the opening writes at C0 and C1 as in the RTL, no error; 14 planted faults caught, one equivalent | runs/model, 03b350d |
-| Planted bugs | 9 of 9 caught, one in the constraints, two drawn in the tag logic and one in the fragment key logic | `make mutants`, CI run on a clean clone of ca37a5d |
-| Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 132.45/122.32/126.29/120.29 MHz, crossbar 137.21/133.40/139.37/137.19 MHz, parser 158.78/156.76/154.77/156.76 MHz (271199a); at 166 MHz: tool 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk (271199a), tap 190.3 to 204.6 MHz rx_clk (18ce78a, the tap RTL of 271199a) | runs/ooc |
+| No register shared between slices | `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 | runs/synth, run 32, 2af7de6 |
+| Planted bugs | 11 rows caught, one in the constraints, two in the tag logic, one in the fragment key logic and two in the owner's discard logic (row M10 functionally equivalent) | `make mutants` |
+| Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 128.22/121.85/123.55/121.94 MHz, crossbar 142.21/132.29/131.48/139.28 MHz, parser 158.78/156.76/154.77/156.76 MHz; at 166 MHz: tool 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk, tap 190.3 to 204.6 MHz rx_clk | runs/ooc, 6b2f073 |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz), MDIO, reference clock and PHY resets, assumed figures marked with their class of part | doc/io_timing.rst |
-| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 27 |
-| Review of release 2.1 | rows E1 to E4, each with its fix and its tests or runs | doc/design_review.rst |
+| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 32 |
+| Review of release 2.2 | rows F1 to F4, each with its fix and its tests or runs | doc/design_review.rst |
 
 ### Open
 
-One rate run is open: `skew_full_tagged` loses 27 fragments at owner 0's admission and one
-tagged tool falls 0.8% short of its share, after three recorded attempts (known issues, item
-2). Two seeds of four miss one clock each (item 1). Every other target of the requirements
-is met on 271199a. The margins and limits that remain are in the known issues.
+All four seeds are not met: seed 3 does not route on the release RTL (router2 diverged in
+runs 31 and 32), and runs 29 and 30 missed on other seeds by single long routes (known
+issues, item 1). The credit and placeholder protocol model has not been run with a tool
+enable that flips in any state (item 10). Every other target of the requirements is met on
+2af7de6, `skew_full_tagged` included. The margins and limits that remain are in the known
+issues.
 
 LUT positions count LUT4, two per CCU2C and six per TRELLIS_DPR16X4, as nextpnr packs them.
 
@@ -140,15 +143,15 @@ them. Area was taken out where it helped the placement to route (runs/pnr, runs 
 
 | Unit, all instances | LUT positions | Estimate | DP16KD | Estimate | Why it differs |
 |---|---|---|---|---|---|
-| owner (4) | 32,044 | 20,000 | 128 | 80 | 64-way fingerprint compare and the list engine's registers; distributed RAM moved to block RAM to fit |
+| owner (4) | 33,140 | 20,000 | 128 | 80 | 64-way fingerprint compare and the list engine's registers, the walker's chain FIFO; distributed RAM moved to block RAM to fit |
 | parser (4) | 14,300 | 12,000 | 12 | 8 | header walk, the 256-entry datagram table with its tags, and the fragment key RAM |
-| crossbar (1) | 6,930 | 6,000 | 40 | 32 | five 512-word queues per source (review row C11) and the discard grants |
+| crossbar (1) | 7,087 | 6,000 | 40 | 32 | five 512-word queues per source (review row C11), the discard grants and the low-tool rule |
 | tap (4) | 3,908 | 4,800 | 8 | 8 | |
 | tool (4) | 3,692 | 6,800 | 8 | 8 | the outer tag adds 135 LUT positions and 440 flip-flops per tool |
-| host (1) | 2,309 | 2,500 | 3 | 4 | |
-| whole design | 62,783 (66,006 TRELLIS_COMB packed, 78%) | 52,100 | 199 | 140 | |
+| host (1) | 2,449 | 2,500 | 3 | 4 | |
+| whole design | 64,422 (67,753 TRELLIS_COMB packed, 81%) | 52,100 | 199 | 140 | |
 
-Each unit's figure is from the synthesis of one instance in run 27 (`build/full/ooc`),
+Each unit's figure is from the synthesis of one instance in run 32 (`build/full/ooc`),
 times the instance count; the whole design's is from its own synthesis.
 
 ## Known issues
@@ -156,18 +159,16 @@ times the instance count; the whole design's is from its own synthesis.
 Each item stays here until it is fixed. Rows of the review table (doc/design_review.rst)
 are named where they carry the detail.
 
-1. **Two seeds of four.** The release run (run 27) meets every clock on seeds 2 and 3, with
-   0.85 and 0.13 ns of core_clk slack. Seed 1 misses tap_rxc[1] by 0.85 ns inside tap 1's
-   receive MAC, whose logic the placer spread over 26 columns, and seed 4 misses core_clk by
-   0.06 ns in parser 1's outstanding entries. Four attempts at all four seeds are recorded
-   (runs/pnr, runs 25 to 28). Each cut its run's misses at their causes, and each time the
-   misses moved to other seeds and paths. The fourth (run 28: the SFD decoded in a MAC input
-   stage and a registered outstanding clear) met every clock on the committed seed alone,
-   with single routes of 5.5 and 8.3 ns in congested areas on seeds 1 and 3 and seed 4 stopped
-   in router2, so it was reverted. The design grew from 76% to 78% of the logic cells with
-   the fragment key RAM, the discard grants and the timing copies, and router2 did not
-   finish one seed of four in runs 25 and 28. A region for the receive MACs beside their pins
-   left router2's overuse growing on seed 1 (runs/ooc, tap) and is not in the floorplan.
+1. **Three seeds of four.** The release run (run 32) meets every clock on the committed seed
+   1 and on seeds 2 and 4, with 1.93, 1.58 and 0.17 ns of core_clk slack. Seed 3's router2
+   diverged in runs 31 and 32 on the release RTL and was stopped, so it has no result. The
+   design grew from 78% to 81% of the logic cells with the owner discards, and in runs 29
+   and 30 each seed's misses were single routes of 7 to 11 ns in a different unit each time
+   (owner lists, register block, owner hold scan, notice queue, parser header walk, the
+   microsecond strobe, a tool's event crossing); the cuts from those reports are in the
+   release, and the parser's header walk and the tool's event crossing were not changed
+   (runs/pnr, runs 29 to 32). Four attempts at all four seeds were recorded for 2.1 (runs 25
+   to 28) and four more for 2.2, none of which met all four.
 2. **Full-skew envelope.** Every full-skew rate run is lossless on the release RTL,
    `skew_full_tagged` among them, but every source's pool at owner 0 still bottoms out at 2
    free cells (238 of 240) in `skew_full`, `skew_full_disabled0` to `3` and
@@ -254,13 +255,16 @@ are named where they carry the detail.
     counter are cleared by the core reset only. An `rx_rst` that lands within a fraction of
     a nanosecond of an rx_clk edge, or a runt RXC pulse as the clock stops, could leave one
     frame miscounted (doc/edges.rst).
-10. **Protocol models.** Both run at the smallest sizes that finish within five minutes and
-    leave out resets, table fingerprint collisions, duplicates and overlaps, and the shared
-    source bus (doc/protocol_models.rst). No planted fault covers the owner's scan stage.
-    The owner pipeline model writes an opening's open flag and fingerprint row at C0 and
-    its state and opening time at C1, as the RTL does since 91a5f79, and checks the scan's
-    reads in between, but not a scan read that meets a write of the same context, where the
-    RAM may return a mixed word (doc/protocol_models.rst).
+10. **Protocol models.** The credit and placeholder model of the repository does not yet
+    have the tool enable of release 2.2 that may flip in any state, nor the open-group rule
+    of review row F1; that model change was being written and did not land, so `make model`
+    was not run for 2.2, and the open-group rule is covered by the owner unit testbench and
+    the reference model's tests only. Both models run at the smallest sizes that finish
+    within five minutes and leave out resets, table fingerprint collisions, duplicates and
+    overlaps, and the shared source bus (doc/protocol_models.rst). No planted fault covers
+    the owner's scan stage. The owner pipeline model writes an opening's open flag and
+    fingerprint row at C0 and its state and opening time at C1, as the RTL does, and has no
+    notices, so the reclaim's close notice, now queued at C3, is not in it.
     The reference model's pool check counts a fragment freed for a disabled tool as held
     until the walker has freed it, at four cycles a cell where the walker takes three, so it
     is conservative, and it does not model the walker waiting for the link RAM port.
