@@ -1187,7 +1187,7 @@ were written by the model of 2.1; the model of 2.2 was merged after this commit.
 
 `make full` on 746597a: run 29's three cuts, the model of 2.2, and the crossbar's low-tool
 rule at the tool pick (crossbar note, Arbitration; long-run record, Release 2.2). Packed:
-67,808 TRELLIS_COMB (81%). The machine ran the long runs and four helpers' builds beside it,
+67,808 TRELLIS_COMB (81%). The machine ran the long runs and other builds beside it,
 so the seeds took 31 to 38 minutes.
 
 | Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
