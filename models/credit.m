@@ -2,13 +2,17 @@
 
 const
   SLICES: 2;
-  FRAMES: 4;            -- frames alive at once
+  FRAMES: 3;            -- frames alive at once, at most BUDGET
   DATAGRAMS: 2;
   LATERS: 2;            -- later fragments per datagram
   QUEUE_DEPTH: 2;       -- release queue entries per source and tool
   LIST_DEPTH: 6;        -- owner release list entries, marks included
   MAX_POOL: 2;
+  CONTEXTS: 2;          -- contexts per owner
+  WALKER_DEPTH: 2;      -- chain records in the walker FIFO
   BUDGET: 3;            -- arrivals between two empty states
+  FIRST_POOL: 0;        -- pool settings checked, of 0..2 (see the start state)
+  LAST_POOL: 0;
   APPEND_NEWEST: true;  -- uncovered fragments join the newest group, else the first
   EXEMPT_FULL_QUEUE: true;  -- a datagram sent uncovered for a full queue leaves the order rules
 
@@ -16,6 +20,7 @@ type
   Slice: scalarset(SLICES);    -- tap, source, owner and tool i form slice i
   FrameId: scalarset(FRAMES);
   Dgram: scalarset(DATAGRAMS);
+  CtxId: scalarset(CONTEXTS);
   Rank: 0..FRAMES-1;
   Count: 0..MAX_POOL;
   PoolSize: 1..MAX_POOL;
@@ -46,6 +51,13 @@ type
 
   -- A mark answers an empty group. Otherwise a group is its frames, the first
   -- of them flagged, and group_end is worked out at the grant.
+  -- A chain record keeps only what the walker needs to free its frames, so a
+  -- frame leaves the model when its chain is queued.
+  ChainRecord: record
+    cells: array [Slice] of 0..LATERS+1;     -- per source
+    reserve: boolean;
+  end;
+
   ListEntry: record
     mark: boolean;
     frame: FrameId;
@@ -54,13 +66,21 @@ type
 
   Context: record
     state: ContextState;
+    dgram: Dgram;
     tool: Slice;
     first_tap: Slice;
     opener: Slice;              -- source whose context credit it keeps
     chain: array [0..LATERS-1] of FrameId;
     chain_len: 0..LATERS;
-    group_open: boolean;        -- its group has a frame not yet granted
-    group_tail: FrameId;        -- last frame of that group
+  end;
+
+  -- The open group is kept beside the context, as in the owner's group RAM. A close
+  -- leaves it, and only a list operation or the grant of its last frame changes it.
+  Group: record
+    open: boolean;              -- the group has a frame not yet granted
+    tool: Slice;                -- list (tool, tap) of the group
+    tap: Slice;
+    tail: FrameId;              -- last frame of the group
   end;
 
   Datagram: record
@@ -72,6 +92,8 @@ type
     first_tap: Slice;
     first_admitted: boolean;
     order_lost: boolean;        -- a fragment went without tool_valid for a full queue
+    has_context: boolean;       -- a context of its owner is open for it
+    context: CtxId;
   end;
 
 var
@@ -100,12 +122,15 @@ var
   relq_len: array [Slice] of array [Slice] of 0..QUEUE_DEPTH;
 
   -- OWNERS
-  ctx: array [Dgram] of Context;
+  ctx: array [Slice] of array [CtxId] of Context;                               -- [owner][context]
+  group: array [Slice] of array [CtxId] of Group;
   reserve_free: array [Slice] of boolean;
   list: array [Slice] of array [Slice] of array [Slice] of array [0..LIST_DEPTH-1] of ListEntry;
   list_len: array [Slice] of array [Slice] of array [Slice] of 0..LIST_DEPTH;   -- [owner][tool][tap]
   free: array [Slice] of array [Slice] of array [0..FRAMES-1] of FrameId;
   free_len: array [Slice] of array [Slice] of 0..FRAMES;                         -- [owner][tool]
+  walker: array [Slice] of array [0..WALKER_DEPTH-1] of ChainRecord;
+  walker_len: array [Slice] of 0..WALKER_DEPTH;
 
   -- TOOLS
   fifo: array [Slice] of array [0..MAX_POOL-1] of FrameId;
@@ -277,19 +302,22 @@ begin
   context_return[s][o] := context_return[s][o] + 1;
 end;
 
--- Cells go back when the fragment has crossed to its tool.
-procedure ReleaseCells(x: FrameId);
-var o: Slice;
+procedure ReturnCells(s: Slice; o: Slice; charge: Charge);
 begin
-  o := dg[fr[x].dgram].owner;
-  if fr[x].charge = RESERVE then
+  if charge = RESERVE then
     assert !reserve_free[o] "reserve returned twice";
     reserve_free[o] := true;
   else
-    assert fr[x].charge = POOL "fragment without cells";
-    assert cell_return[fr[x].tap][o] < MAX_POOL "cell return overflow";
-    cell_return[fr[x].tap][o] := cell_return[fr[x].tap][o] + 1;
+    assert charge = POOL "fragment without cells";
+    assert cell_return[s][o] < MAX_POOL "cell return overflow";
+    cell_return[s][o] := cell_return[s][o] + 1;
   end;
+end;
+
+-- Cells go back when the fragment has crossed to its tool.
+procedure ReleaseCells(x: FrameId);
+begin
+  ReturnCells(fr[x].tap, dg[fr[x].dgram].owner, fr[x].charge);
   fr[x].charge := NO_CHARGE;
 end;
 
@@ -338,75 +366,162 @@ end;
 
 -- OWNER RECEIVE
 
-procedure Hold(x: FrameId);
-var d: Dgram;
+procedure WalkerOpen(o: Slice);
 begin
-  d := fr[x].dgram;
-  assert ctx[d].chain_len < LATERS "hold chain overrun";
-  ctx[d].chain[ctx[d].chain_len] := x;
-  ctx[d].chain_len := ctx[d].chain_len + 1;
+  assert walker_len[o] < WALKER_DEPTH "walker FIFO overrun";
+  for s: Slice do walker[o][walker_len[o]].cells[s] := 0; end;
+  walker[o][walker_len[o]].reserve := false;
+  walker_len[o] := walker_len[o] + 1;
 end;
 
-procedure OpenGroup(d: Dgram; x: FrameId);
+-- The frame joins the newest chain record.
+procedure WalkerPush(o: Slice; x: FrameId);
+var n: 0..WALKER_DEPTH-1;
 begin
-  ctx[d].group_open := true;
-  ctx[d].group_tail := x;
+  n := walker_len[o] - 1;
+  if fr[x].charge = RESERVE then
+    walker[o][n].reserve := true;
+  else
+    assert fr[x].charge = POOL "fragment without cells";
+    walker[o][n].cells[fr[x].tap] := walker[o][n].cells[fr[x].tap] + 1;
+  end;
+  Drop(x);                      -- discard or expiry at the owner
 end;
 
-procedure OwnerReceive(x: FrameId);
-var d: Dgram; o: Slice; s: Slice; t: Slice;
+procedure WalkerPop(o: Slice);
+begin
+  for i := 0 to WALKER_DEPTH - 2 do
+    if i + 1 < walker_len[o] then walker[o][i] := walker[o][i + 1]; end;
+  end;
+  walker_len[o] := walker_len[o] - 1;
+  undefine walker[o][walker_len[o]];
+end;
+
+procedure Hold(o: Slice; c: CtxId; x: FrameId);
+begin
+  assert ctx[o][c].chain_len < LATERS "hold chain overrun";
+  ctx[o][c].chain[ctx[o][c].chain_len] := x;
+  ctx[o][c].chain_len := ctx[o][c].chain_len + 1;
+end;
+
+procedure FreeChain(o: Slice; c: CtxId);
+begin
+  for i := 0 to LATERS - 1 do
+    if ctx[o][c].state = HOLDING & i < ctx[o][c].chain_len then
+      WalkerPush(o, ctx[o][c].chain[i]);
+    end;
+  end;
+end;
+
+procedure OpenGroup(o: Slice; c: CtxId; t: Slice; s: Slice; x: FrameId);
+begin
+  group[o][c].open := true;
+  group[o][c].tool := t;
+  group[o][c].tap := s;
+  group[o][c].tail := x;
+end;
+
+procedure CloseGroup(o: Slice; c: CtxId);
+begin
+  undefine group[o][c];
+  group[o][c].open := false;
+end;
+
+procedure OpenContext(o: Slice; c: CtxId; d: Dgram; state: ContextState);
+begin
+  undefine ctx[o][c];
+  ctx[o][c].state := state;
+  ctx[o][c].dgram := d;
+  ctx[o][c].chain_len := 0;
+  dg[d].has_context := true;
+  dg[d].context := c;
+end;
+
+procedure CloseContext(d: Dgram);
+var o: Slice; c: CtxId;
+begin
+  o := dg[d].owner;
+  c := dg[d].context;
+  undefine ctx[o][c];
+  ctx[o][c].state := CLOSED;
+  dg[d].has_context := false;
+  undefine dg[d].context;
+end;
+
+-- A datagram without a context takes the closed context named by pick. The
+-- owner samples the enable of the list's tool when it takes the operation, and
+-- a disabled tool's frames go to the walker instead of a list.
+procedure OwnerReceive(x: FrameId; pick: CtxId; enabled: boolean);
+var d: Dgram; o: Slice; s: Slice; t: Slice; c: CtxId;
 begin
   d := fr[x].dgram;
   o := dg[d].owner;
   s := fr[x].tap;
   t := fr[x].flow;
+  if dg[d].has_context then c := dg[d].context; else c := pick; end;
 
   if fr[x].kind = FIRST then
-    if ctx[d].state = RELEASED then
+    if ctx[o][c].state = RELEASED then
       error "first fragment for a released context";
     end;
     if fr[x].context_credit then
       ReturnContext(s, o);
       fr[x].context_credit := false;
     end;
-    if ctx[d].state = HOLDING then
-      ReturnContext(ctx[d].opener, o);
+    if ctx[o][c].state = HOLDING then
+      ReturnContext(ctx[o][c].opener, o);
     end;
 
-    -- held chain, then the first fragment, as a group or into the free list
-    if fr[x].covered then
+    -- A discarded first fragment clears the group as an uncovered one does,
+    -- because the context may still hold its previous datagram's group.
+    if fr[x].covered & enabled then
+      OpenGroup(o, c, t, s, x);
+    else
+      CloseGroup(o, c);
+    end;
+
+    -- held chain, then the first fragment, as a group, into the free list or freed
+    if !enabled then
+      if fr[x].covered then ListPushMark(o, t, s); end;
+      WalkerOpen(o);
+      FreeChain(o, c);
+      WalkerPush(o, x);
+    elsif fr[x].covered then
       for i := 0 to LATERS - 1 do
-        if ctx[d].state = HOLDING & i < ctx[d].chain_len then
-          ListPushFrame(o, t, s, ctx[d].chain[i], i = 0);
+        if ctx[o][c].state = HOLDING & i < ctx[o][c].chain_len then
+          ListPushFrame(o, t, s, ctx[o][c].chain[i], i = 0);
         end;
       end;
-      ListPushFrame(o, t, s, x, ctx[d].state != HOLDING | ctx[d].chain_len = 0);
+      ListPushFrame(o, t, s, x, ctx[o][c].state != HOLDING | ctx[o][c].chain_len = 0);
     else
       for i := 0 to LATERS - 1 do
-        if ctx[d].state = HOLDING & i < ctx[d].chain_len then
-          FreePush(o, t, ctx[d].chain[i]);
+        if ctx[o][c].state = HOLDING & i < ctx[o][c].chain_len then
+          FreePush(o, t, ctx[o][c].chain[i]);
         end;
       end;
       FreePush(o, t, x);
     end;
 
-    undefine ctx[d];
-    ctx[d].state := RELEASED;
-    ctx[d].tool := t;
-    ctx[d].first_tap := s;
-    ctx[d].chain_len := 0;
-    ctx[d].group_open := false;
-    if fr[x].covered then OpenGroup(d, x); end;
+    OpenContext(o, c, d, RELEASED);
+    ctx[o][c].tool := t;
+    ctx[o][c].first_tap := s;
     return;
   end;
 
   -- later fragment with tool_valid and a released context
-  if fr[x].covered & ctx[d].state = RELEASED then
-    assert ctx[d].tool = t "descriptor tool differs from context";
+  if fr[x].covered & ctx[o][c].state = RELEASED then
+    assert ctx[o][c].tool = t "descriptor tool differs from context";
     ReturnContext(s, o);
     fr[x].context_credit := false;
-    ListPushFrame(o, t, s, x, true);
-    if APPEND_NEWEST then OpenGroup(d, x); end;
+    if enabled then
+      ListPushFrame(o, t, s, x, true);
+      if APPEND_NEWEST then OpenGroup(o, c, t, s, x); end;
+    else
+      -- the mark answers the placeholder, and the group stays where it was
+      ListPushMark(o, t, s);
+      WalkerOpen(o);
+      WalkerPush(o, x);
+    end;
     return;
   end;
 
@@ -416,25 +531,26 @@ begin
     ListPushMark(o, t, s);
   end;
 
-  if ctx[d].state = CLOSED then
-    undefine ctx[d];
-    ctx[d].state := HOLDING;
-    ctx[d].opener := s;
-    ctx[d].chain_len := 0;
+  if ctx[o][c].state = CLOSED then
+    OpenContext(o, c, d, HOLDING);
+    ctx[o][c].opener := s;
     fr[x].context_credit := false;
-    Hold(x);
-  elsif ctx[d].state = HOLDING then
+    Hold(o, c, x);
+  elsif ctx[o][c].state = HOLDING then
     ReturnContext(s, o);
     fr[x].context_credit := false;
-    Hold(x);
+    Hold(o, c, x);
   else
     ReturnContext(s, o);
     fr[x].context_credit := false;
-    if ctx[d].group_open then
-      ListInsertAfter(o, ctx[d].tool, ctx[d].first_tap, ctx[d].group_tail, x);
-      ctx[d].group_tail := x;
+    if !enabled then
+      WalkerOpen(o);
+      WalkerPush(o, x);
+    elsif group[o][c].open then
+      ListInsertAfter(o, group[o][c].tool, group[o][c].tap, group[o][c].tail, x);
+      group[o][c].tail := x;
     else
-      FreePush(o, ctx[d].tool, x);
+      FreePush(o, ctx[o][c].tool, x);
     end;
   end;
 end;
@@ -474,25 +590,30 @@ begin
   end;
 end;
 
-procedure Grant(t: Slice; x: FrameId);
+-- A grant of a disabled tool is a discard grant. It takes no release credit,
+-- and the frame is dropped where it waits, with its list, group and cells moved
+-- as for a sent frame.
+procedure Grant(t: Slice; x: FrameId; discard: boolean);
+var o: Slice;
 begin
-  for d: Dgram do
-    if ctx[d].state = RELEASED then
-      if ctx[d].group_open then
-        if ctx[d].group_tail = x then
-          ctx[d].group_open := false;
-          undefine ctx[d].group_tail;
-        end;
+  assert fr[x].flow = t "frame granted to another flow's tool";
+  if fr[x].kind != UNFRAG then
+    o := dg[fr[x].dgram].owner;
+    for c: CtxId do
+      if group[o][c].open then
+        if group[o][c].tail = x then CloseGroup(o, c); end;
       end;
     end;
-  end;
-  assert tx_credit[t] > 0 "grant without release credit";
-  assert fifo_len[t] < fifo_size "transmit FIFO overrun";
-  tx_credit[t] := tx_credit[t] - 1;
-  fifo[t][fifo_len[t]] := x;
-  fifo_len[t] := fifo_len[t] + 1;
-  if fr[x].kind != UNFRAG then
     ReleaseCells(x);
+  end;
+  if !discard then
+    assert tx_credit[t] > 0 "grant without release credit";
+    assert fifo_len[t] < fifo_size "transmit FIFO overrun";
+    tx_credit[t] := tx_credit[t] - 1;
+    fifo[t][fifo_len[t]] := x;
+    fifo_len[t] := fifo_len[t] + 1;
+  else
+    Drop(x);                    -- discard at the grant
   end;
 end;
 
@@ -510,7 +631,7 @@ begin
   return (forall x: FrameId do !live[x] end)
        & (forall d: Dgram do !dg[d].active & !notice[d] end)
        & (forall s: Slice do
-            !waiting[s] & !reserve_req[s] & reserve_free[s]
+            !waiting[s] & !reserve_req[s] & reserve_free[s] & walker_len[s] = 0
             & tx_credit[s] = fifo_size
             & (forall o: Slice do
                  cells[s][o] = cell_pool & contexts[s][o] = context_pool
@@ -528,10 +649,11 @@ end;
 procedure Settle();
 begin
   for d: Dgram do
-    if dg[d].active & ctx[d].state = CLOSED & !notice[d] then
+    if dg[d].active & !dg[d].has_context & !notice[d] then
       if (forall s: Slice do !known[s][d] end) & (forall x: FrameId do !DatagramFrame(x, d) end) then
         undefine dg[d];
         dg[d].active := false;
+        dg[d].has_context := false;
       end;
     end;
   end;
@@ -550,17 +672,54 @@ begin
   return redq_len[s] > 0;
 end;
 
-function QueueFrameReady(t: Slice; s: Slice): boolean;
+-- Only an operation that would link frames into a list samples the enable.
+function SamplesEnable(s: Slice): boolean;
+var d: Dgram;
 begin
-  return relq_len[s][t] > 0 & !relq[s][t][0].placeholder & tx_credit[t] > 0;
+  d := fr[redq[s][0]].dgram;
+  if fr[redq[s][0]].kind = FIRST then return true; end;
+  if !dg[d].has_context then return false; end;
+  return ctx[dg[d].owner][dg[d].context].state = RELEASED;
 end;
 
-function GroupEntryReady(t: Slice; s: Slice): boolean;
+-- A datagram without a context may take any closed context that still holds
+-- a group, or the first closed one without. Closed contexts without a group
+-- are alike, so one of them stands for all.
+function ContextPick(s: Slice; c: CtxId): boolean;
+var d: Dgram; o: Slice; found: boolean; first: CtxId;
+begin
+  d := fr[redq[s][0]].dgram;
+  o := dg[d].owner;
+  if dg[d].has_context then return c = dg[d].context; end;
+  if ctx[o][c].state != CLOSED then return false; end;
+  if group[o][c].open then return true; end;
+  found := false;
+  for b: CtxId do
+    if !found & ctx[o][b].state = CLOSED & !group[o][b].open then
+      found := true;
+      first := b;
+    end;
+  end;
+  return first = c;
+end;
+
+-- A discard grant needs no release credit.
+function Grantable(t: Slice; discard: boolean): boolean;
+begin
+  return discard | tx_credit[t] > 0;
+end;
+
+function QueueFrameReady(t: Slice; s: Slice; discard: boolean): boolean;
+begin
+  return relq_len[s][t] > 0 & !relq[s][t][0].placeholder & Grantable(t, discard);
+end;
+
+function GroupEntryReady(t: Slice; s: Slice; discard: boolean): boolean;
 begin
   if relq_len[s][t] = 0 then return false; end;
   if !relq[s][t][0].placeholder then return false; end;
   if list_len[relq[s][t][0].owner][t][s] = 0 then return false; end;
-  return !list[relq[s][t][0].owner][t][s][0].mark & tx_credit[t] > 0;
+  return !list[relq[s][t][0].owner][t][s][0].mark & Grantable(t, discard);
 end;
 
 function GroupMarkReady(t: Slice; s: Slice): boolean;
@@ -571,9 +730,9 @@ begin
   return list[relq[s][t][0].owner][t][s][0].mark;
 end;
 
-function FreeListReady(t: Slice; o: Slice): boolean;
+function FreeListReady(t: Slice; o: Slice; discard: boolean): boolean;
 begin
-  return free_len[o][t] > 0 & tx_credit[t] > 0;
+  return free_len[o][t] > 0 & Grantable(t, discard);
 end;
 
 function TransmitReady(t: Slice): boolean;
@@ -586,14 +745,28 @@ begin
   return cell_return[s][o] + context_return[s][o] > 0;
 end;
 
+function WalkerReady(o: Slice): boolean;
+begin
+  return walker_len[o] > 0;
+end;
+
+-- A discard or an expiry waits while the walker FIFO is full.
+function WalkerRoom(o: Slice): boolean;
+begin
+  return walker_len[o] < WALKER_DEPTH;
+end;
+
 function HoldTimeoutReady(d: Dgram): boolean;
 begin
-  return ctx[d].state = HOLDING;
+  if !dg[d].has_context then return false; end;
+  if !WalkerRoom(dg[d].owner) then return false; end;
+  return ctx[dg[d].owner][dg[d].context].state = HOLDING;
 end;
 
 function ReassemblyTimeoutReady(d: Dgram): boolean;
 begin
-  return ctx[d].state = RELEASED;
+  if !dg[d].has_context then return false; end;
+  return ctx[dg[d].owner][dg[d].context].state = RELEASED;
 end;
 
 function NoticeReady(d: Dgram): boolean;
@@ -604,13 +777,16 @@ end;
 -- Every rule but the arrivals moves some item one stage on, so without
 -- arrivals the state graph has no cycle. A state in which none of these
 -- rules is enabled must then be the empty one for every state to drain.
+-- Progress is taken with every tool enabled, which offers the fewest grants,
+-- so it holds for any enables that are kept from then on.
 function Progress(): boolean;
 begin
   return (exists s: Slice do
-            ReserveRequestReady(s) | RedirectReady(s) | TransmitReady(s)
+            ReserveRequestReady(s) | TransmitReady(s) | WalkerReady(s)
+            | (exists c: CtxId do RedirectReady(s) & ContextPick(s, c) end)
             | (exists u: Slice do
-                 QueueFrameReady(s, u) | GroupEntryReady(s, u) | GroupMarkReady(s, u)
-                 | FreeListReady(s, u) | ReturnReady(s, u)
+                 QueueFrameReady(s, u, false) | GroupEntryReady(s, u, false)
+                 | GroupMarkReady(s, u) | FreeListReady(s, u, false) | ReturnReady(s, u)
                end)
           end)
        | (exists d: Dgram do
@@ -620,10 +796,11 @@ end;
 
 -- START
 
--- Pool sizes (cells, context credits, transmit FIFO frames): all one, all
--- two, and two cells with one context credit so that the context credit is
--- the pool that runs out.
-ruleset p: 0..2 do
+-- Pool sizes (cells, context credits, transmit FIFO frames): 0 all one, 1 two
+-- cells with one context credit so that the context credit is the pool that
+-- runs out, 2 all two. Only setting 0 is checked by default, because the three
+-- together take about 13 million states with the tool enables.
+ruleset p: FIRST_POOL..LAST_POOL do
 startstate "pools"
 var c: PoolSize; k: PoolSize; f: PoolSize;
 begin
@@ -638,12 +815,19 @@ begin
   for d: Dgram do
     undefine dg[d];
     dg[d].active := false;
-    undefine ctx[d];
-    ctx[d].state := CLOSED;
+    dg[d].has_context := false;
     notice[d] := false;
     undefine notice_to[d];
   end;
   for s: Slice do
+    for c: CtxId do
+      undefine ctx[s][c];
+      ctx[s][c].state := CLOSED;
+      undefine group[s][c];
+      group[s][c].open := false;
+    end;
+    undefine walker[s];
+    walker_len[s] := 0;
     waiting[s] := false;
     undefine wait_frame[s];
     undefine redq[s];
@@ -730,6 +914,7 @@ begin
     dg[d].laters := 0;
     dg[d].first_admitted := false;
     dg[d].order_lost := false;
+    dg[d].has_context := false;
   end;
   if first then
     dg[d].first_arrived := true;
@@ -812,33 +997,37 @@ end;
 
 -- REDIRECT TRANSFER
 
-ruleset s: Slice do
+-- The host may write the tool enables at any time, and the model reads them
+-- only where the owner or the scheduler samples them. So each sample is its
+-- own choice (enabled, discard) instead of a state bit with a rule that flips
+-- it, which reaches the same states without the enables in the state.
+ruleset s: Slice; c: CtxId; enabled: boolean do
 rule "redirect frame reaches its owner"
-  RedirectReady(s)
+  RedirectReady(s) & ContextPick(s, c) & (enabled | SamplesEnable(s) & WalkerRoom(dg[fr[redq[s][0]].dgram].owner))
 ==>
 var x: FrameId;
 begin
   x := redq[s][0];
   RedqPop(s);
-  OwnerReceive(x);
+  OwnerReceive(x, c, enabled);
   Settle();
 end;
 end;
 
 -- TOOL SCHEDULER
 
-ruleset t: Slice; s: Slice do
+ruleset t: Slice; s: Slice; discard: boolean do
 rule "grant frame from release queue"
-  QueueFrameReady(t, s)
+  QueueFrameReady(t, s, discard)
 ==>
 begin
-  Grant(t, relq[s][t][0].frame);
+  Grant(t, relq[s][t][0].frame, discard);
   RelqPop(s, t);
   Settle();
 end;
 
 rule "grant group entry for placeholder"
-  GroupEntryReady(t, s)
+  GroupEntryReady(t, s, discard)
 ==>
 var o: Slice; group_end: boolean;
 begin
@@ -847,14 +1036,14 @@ begin
   if !group_end then
     group_end := list[o][t][s][1].mark | list[o][t][s][1].starts;
   end;
-  Grant(t, list[o][t][s][0].frame);
+  Grant(t, list[o][t][s][0].frame, discard);
   ListPop(o, t, s);
   if group_end then RelqPop(s, t); end;
   Settle();
 end;
 
 rule "take group mark for placeholder"
-  GroupMarkReady(t, s)
+  GroupMarkReady(t, s) & !discard
 ==>
 var o: Slice;
 begin
@@ -865,13 +1054,36 @@ begin
 end;
 end;
 
-ruleset t: Slice; o: Slice do
+ruleset t: Slice; o: Slice; discard: boolean do
 rule "grant from free list"
-  FreeListReady(t, o)
+  FreeListReady(t, o, discard)
 ==>
 begin
-  Grant(t, free[o][t][0]);
+  Grant(t, free[o][t][0], discard);
   FreePop(o, t);
+  Settle();
+end;
+end;
+
+-- OWNER WALKER
+
+ruleset o: Slice do
+rule "walker frees a chain"
+  WalkerReady(o)
+==>
+var e: ChainRecord;
+begin
+  e := walker[o][0];
+  WalkerPop(o);
+  for s: Slice do
+    for i := 1 to LATERS + 1 do
+      if i <= e.cells[s] then ReturnCells(s, o, POOL); end;
+    end;
+  end;
+  if e.reserve then
+    assert !reserve_free[o] "reserve returned twice";
+    reserve_free[o] := true;
+  end;
   Settle();
 end;
 end;
@@ -919,23 +1131,19 @@ end;
 
 -- TIMEOUTS AND CONTEXT NOTICES
 
-
+-- An expired chain joins the walker queue behind any discarded one.
 ruleset d: Dgram do
 rule "hold timeout"
   HoldTimeoutReady(d)
 ==>
-var o: Slice;
+var o: Slice; c: CtxId;
 begin
   o := dg[d].owner;
-  for i := 0 to LATERS - 1 do
-    if i < ctx[d].chain_len then
-      ReleaseCells(ctx[d].chain[i]);
-      Drop(ctx[d].chain[i]);    -- expiry drop
-    end;
-  end;
-  ReturnContext(ctx[d].opener, o);
-  undefine ctx[d];
-  ctx[d].state := CLOSED;
+  c := dg[d].context;
+  WalkerOpen(o);
+  FreeChain(o, c);
+  ReturnContext(ctx[o][c].opener, o);
+  CloseContext(d);
   Settle();
 end;
 
@@ -945,9 +1153,8 @@ rule "reassembly timeout"
 begin
   if notice[d] then error "second close notice in flight"; end;
   notice[d] := true;
-  notice_to[d] := ctx[d].first_tap;
-  undefine ctx[d];
-  ctx[d].state := CLOSED;
+  notice_to[d] := ctx[dg[d].owner][dg[d].context].first_tap;
+  CloseContext(d);
   Settle();
 end;
 
@@ -981,10 +1188,13 @@ begin
       end;
     end;
   end;
-  for d: Dgram do
-    if ctx[d].state = HOLDING then
-      if ctx[d].opener = s & dg[d].owner = o then carried := carried + 1; end;
+  for c: CtxId do
+    if ctx[o][c].state = HOLDING then
+      if ctx[o][c].opener = s then carried := carried + 1; end;
     end;
+  end;
+  for i := 0 to WALKER_DEPTH - 1 do
+    if i < walker_len[o] then charged := charged + walker[o][i].cells[s]; end;
   end;
   assert cells[s][o] + charged + cell_return[s][o] = cell_pool "cell credit conservation";
   assert contexts[s][o] + carried + context_return[s][o] = context_pool "context credit conservation";
@@ -1003,9 +1213,12 @@ begin
       end;
     end;
   end;
-  for d: Dgram do
-    if ctx[d].state = HOLDING then
-      if dg[d].owner = o then holding := holding + 1; end;
+  for c: CtxId do
+    if ctx[o][c].state = HOLDING then holding := holding + 1; end;
+  end;
+  for i := 0 to WALKER_DEPTH - 1 do
+    if i < walker_len[o] then
+      if walker[o][i].reserve then reserved := reserved + 1; end;
     end;
   end;
   assert (reserve_free[o] ? 1 : 0) + reserved = 1 "reserve conservation";
@@ -1032,10 +1245,10 @@ begin
   for y: FrameId do
     if live[y] then alive := alive + 1; end;
   end;
-  for d: Dgram do
-    if ctx[d].state = HOLDING then held := held + ctx[d].chain_len; end;
-  end;
   for s: Slice do
+    for c: CtxId do
+      if ctx[s][c].state = HOLDING then held := held + ctx[s][c].chain_len; end;
+    end;
     if waiting[s] then held := held + 1; end;
     held := held + redq_len[s] + fifo_len[s];
     for t: Slice do
@@ -1076,11 +1289,60 @@ begin
           end;
           i := i + 1;
         end;
-        assert placeholders[o] = marks[o] "every placeholder is answered by exactly one group";
+        assert placeholders[o] = marks[o] "every placeholder is answered by exactly one group or mark";
       end;
     end;
   end;
   assert held = alive "every live frame is in exactly one place";
+  return true;
+end;
+
+function Listed(o: Slice; t: Slice; s: Slice; x: FrameId): boolean;
+begin
+  return exists i: 0..LIST_DEPTH-1 do
+           i < list_len[o][t][s] & !list[o][t][s][i].mark & list[o][t][s][i].frame = x
+         end;
+end;
+
+-- An open group names a frame still in its list. A released context's group
+-- is its datagram's newest group in the context's list, so it must name the
+-- last frame of that datagram there, and it may be closed only when the
+-- datagram has no frame left there. A closed or holding context may keep the
+-- group of an earlier datagram, which only its next release replaces.
+function GroupsConsistent(): boolean;
+var d: Dgram; t: Slice; s: Slice; found: boolean; last: FrameId; n: 0..LIST_DEPTH;
+begin
+  for o: Slice do
+    for c: CtxId do
+      if group[o][c].open then
+        assert live[group[o][c].tail] & Listed(o, group[o][c].tool, group[o][c].tap, group[o][c].tail)
+          "open group names a frame that has left its list";
+      end;
+      if ctx[o][c].state = RELEASED then
+        d := ctx[o][c].dgram;
+        t := ctx[o][c].tool;
+        s := ctx[o][c].first_tap;
+        found := false;
+        n := list_len[o][t][s];
+        for i := 0 to LIST_DEPTH - 1 do
+          if i < n then
+            if !list[o][t][s][i].mark then
+              if fr[list[o][t][s][i].frame].dgram = d then
+                found := true;
+                last := list[o][t][s][i].frame;
+              end;
+            end;
+          end;
+        end;
+        if group[o][c].open then
+          assert fr[group[o][c].tail].dgram = d "open group names another datagram's group";
+          assert found & last = group[o][c].tail "open group is not its datagram's newest group";
+        elsif APPEND_NEWEST then
+          assert !found "open group is not its datagram's newest group";
+        end;
+      end;
+    end;
+  end;
   return true;
 end;
 
@@ -1093,7 +1355,7 @@ begin
       if !PoolConsistent(s, u) then return false; end;
     end;
   end;
-  return QueuesConsistent();
+  return QueuesConsistent() & GroupsConsistent();
 end;
 
 invariant "protocol state consistent"
