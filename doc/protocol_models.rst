@@ -3,7 +3,8 @@ Protocol models
 
 Two Rumur models check the protocols whose ordering and credit rules are the main job of
 their blocks. The message model (``models/credit.m``) covers the two credit classes, the
-placeholders, the owner's release lists and the parsers' datagram tables. The pipeline
+placeholders, the owner's release lists, the parsers' datagram tables, and the discards of
+a disabled tool at the owner and at the grant. The pipeline
 model (``models/owner_pipeline.m``) follows the owner's match and commit pipeline cycle by
 cycle and compares every step with a serial reference. ``make model`` generates, compiles
 (``cc -O2 -mcx16``) and runs both into ``build/model/`` and fails on any error or on a run
@@ -16,7 +17,7 @@ Message model
 The model has two slices. Slice i holds tap i, its parser and crossbar source, owner i and
 tool i, and the tool map sends flow f to tool f. With that map the two slices are
 interchangeable, so the slice index is a Murphi scalarset and Rumur checks each state
-once up to a swap of the slices. Frames and datagrams are scalarsets too.
+once up to a swap of the slices. Frames, datagrams and contexts are scalarsets too.
 
 * Traffic: unfragmented frames of either flow on either tap, and two datagram slots of a
   first fragment and up to two later fragments each. A datagram picks its owner and flow
@@ -27,17 +28,22 @@ once up to a swap of the slices. Frames and datagrams are scalarsets too.
   The table gets its entry when the first fragment is forwarded and loses it at the close
   notice.
 * Source port: one redirect queue and a release queue of two entries per tool.
-* Owner: contexts (closed, holding, released) with the opener's context credit, held
-  chains, group lists per (tool, tap) and free lists per tool, the group flag and group
-  tail, the reserve, and the close notice.
-* Tool: the scheduler with its placeholder rule, and a transmit FIFO whose space is the
-  release credit.
+* Owner: two contexts (closed, holding, released) with the opener's context credit and
+  held chains, group lists per (tool, tap) and free lists per tool, the reserve, and the
+  close notice. A datagram takes a closed context when it has none. Each context has an
+  open group (flag, list, last frame) beside it, as in the owner's group RAM, which a close
+  leaves alone.
+* Walker: a FIFO of two chain records per owner, fed by discards and hold expiries. A
+  record keeps the cells per source and the reserve of its chain, and the walker frees one
+  record a step into the return path. A discard or an expiry waits while the FIFO is full.
+* Tool: the scheduler with its placeholder rule, the discard grant, and a transmit FIFO
+  whose space is the release credit.
 * Returns: cell and context credits travel back on one path per pool and arrive together.
 * Hold timeout and reassembly timeout fire at any time as nondeterministic events.
 
 Unexpected messages are errors: a first fragment at a released context, a credit that
 would raise a pool above its size, a second close notice of one datagram, a close notice
-for a datagram that the parser does not hold, and overruns of every queue and list.
+for a datagram that the parser does not hold, and overruns of every queue, list and FIFO.
 
 The order rules of the specification (Flow order) are checked with ghost ranks. Every
 frame keeps its arrival rank on its tap. A first fragment places itself and the earlier
@@ -47,40 +53,73 @@ is still inside is marked, and a marked frame that later reaches a tool is an er
 Fragments of one datagram on one tap are ordered the same way. A marked frame that is
 dropped and counted instead constrains nothing.
 
+Tool enables
+~~~~~~~~~~~~
+
+The host can write a tool's enable bit at any time, and the design reads it at two points
+only: the owner when it takes a list operation that would link frames into a list of the
+tool (enqueue, splice, append), and the scheduler at each grant. Every such step in the
+model therefore takes the bit as a free choice. A state bit with a rule that flips it in
+every state reaches the same states with the bits added to each of them, which made the
+model about four times larger. With the bit clear:
+
+* a first fragment's held chain and the fragment itself go to the walker as one chain
+  record, a covered first fragment counts a group mark into list (T, s), and the context
+  is released with its ranges, notice and credits as for a listed fragment;
+* a covered later fragment of a released context counts a mark and goes to the walker;
+* an append (an uncovered later fragment of a released context) goes to the walker;
+* a grant is a discard grant. It takes no release credit, and the frame is dropped where
+  it waits, with its list, group close and cells moved as for a sent frame. A mark is
+  taken as before.
+
+A discarded first fragment clears its context's open group. A discarded covered later
+fragment or append leaves the group as it was. Holds do not sample the bit.
+
 Properties, all checked in every state:
 
 ==========================================  ======================================================
 Property                                    Form
 ==========================================  ======================================================
 cell credit conservation                    pool counter + cells of admitted, not yet granted
-                                            fragments + cells on the return path = pool size,
-                                            per source and owner
+                                            fragments + cells in the walker FIFO + cells on the
+                                            return path = pool size, per source and owner
 context credit conservation                 pool counter + credits carried by fragments on their
                                             way + credits kept by holding contexts + credits on
                                             the return path = pool size
-reserve conservation                        free reserve + first fragments holding it = 1 per owner
+reserve conservation                        free reserve + first fragments holding it + walker
+                                            records holding it = 1 per owner
 release credit conservation                 tool credit + frames in the transmit FIFO = FIFO size
 no buffer overrun                           every push checks its queue, list or FIFO; holding
                                             contexts per owner at most 2 x context pool
-placeholders                                placeholders naming owner o in queue (s, T) = groups in
-                                            list (T, s) of o + covered fragments still on their way
+placeholders                                placeholders naming owner o in queue (s, T) = groups
+                                            and marks in list (T, s) of o + covered fragments
+                                            still on their way
+open group                                  an open group names a frame in its own list; the
+                                            group of a released context names the last frame of
+                                            that context's datagram in the context's list, and
+                                            is closed only when the datagram has none there
 no lost or doubled frame                    frames held by the structures = live frames
+data                                        a frame is granted only to its flow's tool
 flow order                                  as above
 drain                                       a state in which no rule other than an arrival is
-                                            enabled is the empty state
+                                            enabled, with every tool enabled, is the empty state
 ==========================================  ======================================================
 
 Every rule other than an arrival moves one item a stage on (a frame through queue, owner,
-list, FIFO and wire, a credit along its return path, a context towards closed, a notice to
-its parser), so without arrivals the state graph has no cycle and every path ends in a
-state where none of these rules is enabled. The drain invariant therefore gives that
-every reachable state can drain to the empty one. We first wrote this as a Rumur
+list, walker, FIFO and wire, a credit along its return path, a context towards closed, a
+notice to its parser), so without arrivals the state graph has no cycle and every path
+ends in a state where none of these rules is enabled. The drain invariant therefore gives
+that every reachable state can drain to the empty one. It takes the rules as they stand
+with every tool enabled, which offers the fewest grants (a disabled tool may also grant
+without credit), so every state drains whatever the enables were on the way to it and
+whatever they are kept at from then on. We first wrote drain as a Rumur
 ``liveness`` property, but its backward fixpoint proved about a thousand states a second
 with two million to go, so it cannot finish in the time allowed.
 
-The size is two slices, four live frames, at most three arrivals between two empty
-states, and three pool settings in one run: all pools one, all pools two, and two cells
-with one context credit and one transmit frame.
+The size is two slices, three live frames, at most three arrivals between two empty
+states, and one pool setting, all pools one (cells, context credits, transmit frames).
+The settings with two cells are checked by hand (Results). Plants that need two cells
+from one tap at one owner run at all pools two.
 
 Pipeline model
 --------------
@@ -204,6 +243,22 @@ specification.
   free again when that fragment is granted.
 * Holding contexts per owner are at most the sum of the sources' context credits
   (4 x 15), because a reserve fragment is a first fragment and never holds.
+* The owner samples a tool's enable once per list operation, when it takes the operation,
+  and a hold does not sample it. A frame decided while the bit was clear is freed even if
+  the bit is set before the walker reaches it.
+* A discarded operation that would have started a group in list (T, s) counts one mark
+  there instead: a first fragment with ``tool_valid`` and a covered later fragment. An
+  append's discard and a free-list enqueue's discard need no mark.
+* The open group is kept per context and survives the context's close, as in the owner.
+  So a first fragment must write it in every outcome: set for a listed covered fragment,
+  cleared for an uncovered or a discarded one. A discarded later fragment must not touch
+  it, because the group listed before the disable still waits for its last frame, and an
+  append made after the enable must land behind that frame.
+* A discard grant closes the group of its frame and pops the placeholder at the group's
+  end exactly as a sent frame does, and reserves no release credit.
+* The walker FIFO takes a whole chain per record, and a record holds the cells and the
+  reserve until it is walked. An expiry and a discard share the FIFO and wait only while
+  it is full.
 * Owner pipeline: F and K use registers and key rows as they stand at the start of the
   cycle. A job checks the context's opening time against the one seen by the scan. A C0
   that can go never falls in the cycle after a job's close; the owner keeps this with its
@@ -269,30 +324,48 @@ Checks seen to fail
 ``make model-faults`` plants each fault into a copy of its model and requires the named
 report. A plant that edits a line not found exactly once in its model fails the run. A plant
 shown to be equivalent stays in the list without a report, and the model with it must then
-find no error. The figures are from one run with ``MODEL_THREADS=2`` on the models as
+find no error. The figures are from one run with ``MODEL_THREADS=3`` on the models as
 committed together with this table.
 
-====================================  ========  ==================================================  =========  =====
-Fault                                 Model     Report                                              States     Time
-====================================  ========  ==================================================  =========  =====
-no_group_append                       message   frame leaves after a frame that had to follow it    713,596    38 s
-cell_credit_returned_twice            message   cell credit conservation                            2,907      1 s
-no_empty_group_for_closed_context     message   every placeholder is answered by exactly one group  70,858     3 s
-no_hold_timeout                       message   only the empty state waits for arrivals             140        0 s
-context_credit_kept_on_match          message   context credit conservation                         11,630     0 s
-fingerprint_stage_sees_old_registers  pipeline  context opened for a key the reference holds        14,006     0 s
-fingerprint_stage_reads_state         pipeline  context opened for a key the reference holds        14,364     1 s
-opening_time_not_written              pipeline  job closed a datagram that its scan did not find    164,229    3 s
-                                                due
-opening_state_written_at_c2           pipeline  a context is open exactly when its state is not     317        0 s
-                                                free
-key_rows_written_a_cycle_late         pipeline  equivalent: no error found                          5,417,354  133 s
-key_rows_written_two_cycles_late      pipeline  context opened for a key the reference holds        15,231     0 s
-no_handover_check                     pipeline  matched a key the reference does not hold           31,292     1 s
-job_does_not_recheck                  pipeline  job closed a context opened after its scan          434,323    10 s
-grant_without_tail_compare            pipeline  grant closed another datagram's group               231,781    4 s
-view_two_cycles_old                   pipeline  reclaim while the reference has a free context      166,998    3 s
-====================================  ========  ==================================================  =========  =====
+======================================  ========  ==================================================  =========  =====
+Fault                                   Model     Report                                              States     Time
+======================================  ========  ==================================================  =========  =====
+no_group_append                         message   frame leaves after a frame that had to follow it    604,054    31 s
+cell_credit_returned_twice              message   cell credit conservation                            2,607      0 s
+no_empty_group_for_closed_context       message   every placeholder is answered by exactly one group  71,461     3 s
+                                                  or mark
+no_hold_timeout                         message   only the empty state waits for arrivals             100        0 s
+context_credit_kept_on_match            message   context credit conservation                         6,315      1 s
+discarded_later_fragment_clears_group   message   open group is not its datagram's newest group       122,743    4 s
+discarded_append_clears_group           message   open group is not its datagram's newest group       3,069      0 s
+discarded_later_fragment_opens_group    message   open group names a frame that has left its list     53,743     2 s
+discarded_first_fragment_keeps_group    message   open group names another datagram's group           24,612     1 s
+discarded_group_without_mark            message   every placeholder is answered by exactly one group  181        0 s
+                                                  or mark
+discard_grant_takes_credit              message   release credit conservation                         53         0 s
+fingerprint_stage_sees_old_registers    pipeline  context opened for a key the reference holds        21,155     0 s
+fingerprint_stage_reads_state           pipeline  context opened for a key the reference holds        19,380     0 s
+opening_time_not_written                pipeline  job closed a datagram that its scan did not find    167,802    2 s
+                                                  due
+opening_state_written_at_c2             pipeline  a context is open exactly when its state is not     97         0 s
+                                                  free
+key_rows_written_a_cycle_late           pipeline  equivalent: no error found                          5,417,354  83 s
+key_rows_written_two_cycles_late        pipeline  context opened for a key the reference holds        19,410     0 s
+no_handover_check                       pipeline  matched a key the reference does not hold           45,164     0 s
+job_does_not_recheck                    pipeline  job closed a context opened after its scan          428,845    7 s
+grant_without_tail_compare              pipeline  grant closed another datagram's group               28,289     0 s
+view_two_cycles_old                     pipeline  reclaim while the reference has a free context      150,264    1 s
+======================================  ========  ==================================================  =========  =====
+
+The six discard plants are the three open-group sequences of the design review (a
+discarded later fragment that sets the group, one that clears it, and a discarded first
+fragment that leaves it), the append's own case, a discarded group without its mark, and
+the discard grant that reserves release credit. ``discarded_first_fragment_keeps_group``
+needs a context that is reused by another datagram: datagram A's covered first fragment
+waits in list (B, A) at owner B, A's context closes at the reassembly timeout with its
+group still open, and datagram B's first fragment takes that context while tool B is
+disabled, so B's released context names A's frame. ``no_group_append`` now also sets the
+pool setting to all pools two, because the default setting cannot reach it.
 
 Three plants cover the opening writes of C0 and C1. ``fingerprint_stage_reads_state``
 qualifies F's rows by the state instead of the open flags, and F's row 0 in C1 then misses
@@ -324,8 +397,21 @@ What the models leave out
 Message model:
 
 * four slices (two are modelled), more than one cell per fragment, more than three
-  arrivals between empty states, and five of the eight combinations of pool sizes;
+  arrivals between empty states, and five of the eight combinations of pool sizes; the
+  default run checks one combination (all pools one), and the settings with two cells
+  were run by hand on the model of the Results;
+* at all pools one a tap has at most one fragment at one owner outside the reserve, so the
+  default run cannot reach an append behind a group that holds an earlier fragment of the
+  append's own tap (plant ``no_group_append`` runs at all pools two);
 * the shared source bus and the beat timing of the fabric (a transfer is one step);
+* the owner's operation queue (an operation is taken when its frame arrives), its order
+  across sources, and the cycle between the take and the walker FIFO test, so a discard
+  waiting for FIFO space is modelled as an operation not yet taken;
+* a walker FIFO of two records where the owner has 64, frames freed one by one within a
+  record, and the counters that the walker raises (``DISABLED_DISCARDS``,
+  ``HOLD_EXPIRED_FRAGMENTS``) and the counter identities;
+* the discard at the tool port of a frame granted while the bit was set (a granted frame
+  is sent);
 * the parser's limit of four outstanding first fragments and its table lookup by
   fingerprint (a datagram is known by its identity, so table collisions are out);
 * second first fragments, duplicates, overlaps, a disagreeing tool, untracked contexts and
@@ -359,13 +445,23 @@ Results
 -------
 
 Rumur v2025.02.02-1, generated C compiled with ``cc -O2 -mcx16`` (GCC 12.4.0),
-``--deadlock-detection stuck``. The figures are from ``make model MODEL_THREADS=2`` at
-03b350d, the pipeline model with the opening's state and time written at C1 and the ghost
-key of the opening time. The run records are in ``runs/model/``.
+``--deadlock-detection stuck``. The first two rows are from ``make model
+MODEL_THREADS=3`` on the models as committed with this table, the message model at its
+default pool setting. The other two are the remaining pool settings of the same message
+model, run by hand on two threads each by setting ``FIRST_POOL`` and ``LAST_POOL``. The
+run records are in ``runs/model/``.
 
-================  ==========  ============  ======  ========
-Model             States      Rules fired   Time    Result
-================  ==========  ============  ======  ========
-credit            2,347,871   10,573,870    183 s   no error
-owner_pipeline    5,230,064   13,555,184    118 s   no error
-================  ==========  ============  ======  ========
+====================================  ==========  ============  ======  ========
+Model                                 States      Rules fired   Time    Result
+====================================  ==========  ============  ======  ========
+credit, all pools one                 3,383,137   20,203,148    223 s   no error
+owner_pipeline                        5,230,064   13,555,184    73 s    no error
+credit, two cells, one context, one   4,547,821   26,824,550    481 s   no error
+transmit frame (by hand)
+credit, all pools two (by hand)       5,010,244   29,636,621    522 s   no error
+====================================  ==========  ============  ======  ========
+
+No run of the message model found an error on the intended owner discards, so the enable
+gave no new counterexample and no new case in ``tests/cases/``. The three settings
+together take about 13 million states and 20 minutes, which is why the default run keeps
+one of them.

@@ -235,3 +235,87 @@ Not checked: a scan read that meets a write of the same context, which the block
 answer with a mixed word (the model returns the old one), the key meta as a variable of
 its own (it is written at C1 with key row 0 and read after the pick), and everything the
 notes list under "What the models leave out".
+
+## Message model with the tool enables
+
+The message model now follows the owner discards of release 2.2. A tool's enable is read
+where the owner takes a list operation and where the scheduler grants, a discarded chain
+goes to a walker FIFO of chain records per owner, a discarded group is answered by a mark,
+and a grant of a disabled tool is a discard grant. Contexts are now two per owner, taken
+by datagrams as they open, with the open group kept beside each context through its close,
+so that a context reused by another datagram can carry a stale group. A new invariant
+checks the open group, and the placeholder invariant counts groups and marks.
+
+The first version kept each enable as a state bit with a rule that flips it in any state.
+It was stopped at ten minutes, with about 4.6 million states still queued over the three threads:
+
+```
+thread 1: 11180000 states explored in 588s, with 16157297 rules fired and 1603523 states in the queue.
+```
+
+The enables are read at the samples only, so each sample became a free choice, which
+reaches the same states without the bits. That still ran past 20 minutes with every pool
+setting (14.8 M states explored at the 1,200-second cut, no error). We measured the parts
+on smaller runs:
+
+| Variant (three arrivals unless noted, one thread) | States | Time |
+|---|---|---|
+| new contexts and walker, enables never cleared, three pool settings | 3,933,961 | 747 s |
+| two arrivals, everything | 142,823 | 35 s |
+| two arrivals, no walker stage | 76,238 | 17 s |
+| two arrivals, no discards at all | 59,116 | 11 s |
+| two arrivals, no discard of release queue frames | 142,823 | 35 s |
+| all pools one, at most one unfragmented frame alive | 3,385,331 | 804 s |
+| all pools one, walker FIFO of one record | 3,074,181 | 729 s |
+| all pools one, walker FIFO of three records | 3,397,041 | 807 s |
+
+Most of the growth is the walker stage in front of the credit return path. The owner holds
+a discarded chain's cells until its walk, so it stays. A profile showed most of the time
+in Rumur's symmetry sort of the frame scalarset, and three frame numbers (the arrival
+budget) in place of four cut the time by a quarter with the same states. A walker FIFO of
+two records keeps the order of two chains and the wait on a full FIFO. The cut that
+remains is the pool setting: `make model` checks all pools one, and the two settings with
+two cells were run by hand on the committed model.
+
+`make model MODEL_THREADS=3` on the committed models, machine otherwise idle:
+
+```
+model credit: 3383137 states, 20203148 rules fired in 223s.
+model owner_pipeline: 5230064 states, 13555184 rules fired in 73s.
+real	5m16.516s
+```
+
+| Model | Before (three pool settings) | After |
+|---|---|---|
+| credit, all pools one (make model) | part of 2,347,871 states, 166 s | 3,383,137 states, 20,203,148 rules, 223 s |
+| credit, two cells, one context, one frame (by hand, two threads) | part of the above | 4,547,821 states, 26,824,550 rules, 481 s |
+| credit, all pools two (by hand, two threads) | part of the above | 5,010,244 states, 29,636,621 rules, 522 s |
+| owner_pipeline (unchanged) | 5,230,064 states, 118 s on two threads | 5,230,064 states, 73 s |
+
+No run found an error on the intended design, so there is no new counterexample case.
+The credit run leaves 77 s to the limit on an idle machine. Under the load that other jobs
+put on the shared machine while this was written (load average above 20) the same model
+ran at about half that speed, so `make model` can fail on time there.
+
+`make model-faults MODEL_THREADS=3` gave 20 caught and one equivalent in 6 min 21 s. The
+six new plants are each reported with their message:
+
+```
+fault discarded_later_fragment_clears_group: caught, "open group is not its datagram's newest group" after 122743 states, 353697 rules fired in 4s.
+fault discarded_append_clears_group: caught, "open group is not its datagram's newest group" after 3069 states, 4921 rules fired in 0s.
+fault discarded_later_fragment_opens_group: caught, 'open group names a frame that has left its list' after 53743 states, 137890 rules fired in 2s.
+fault discarded_first_fragment_keeps_group: caught, "open group names another datagram's group" after 24612 states, 58307 rules fired in 1s.
+fault discarded_group_without_mark: caught, 'every placeholder is answered by exactly one group or mark' after 181 states, 307 rules fired in 0s.
+fault discard_grant_takes_credit: caught, 'release credit conservation' after 53 states, 112 rules fired in 0s.
+planted faults: 20 caught, 1 equivalent, 0 missed
+```
+
+`no_group_append` is not reachable at all pools one. Run there, the model ended with no
+error after 3,371,001 states in 251 s, so the plant now also sets all pools two and is
+caught after 604,054 states. The other old plants are caught at the new default.
+
+Not checked: the flip of an enable as a state bit (replaced by the free sample, which
+reaches the same states), the discard at the tool port, the owner's operation queue and a
+walker FIFO deeper than two records, the counters that the walker raises, and everything
+the notes list under "What the models leave out". The Rumur package was not on this
+machine and was installed from the distribution for these runs.
