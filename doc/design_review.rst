@@ -677,8 +677,9 @@ below carry its findings.
        (specification, Owner engine, Discard at the list decision).
      - ``tests/unit/owner`` (``discard_group_set``, ``discard_first_clears``,
        ``discard_append_leaves``, ``discard_append_across``);
-       ``tests/model/test_owner_discard.py``; ``tests/cases/tool_disable_held``; planned:
-       the tool enable flipping in any state in ``models/credit.m``.
+       ``tests/model/test_owner_discard.py``; ``tests/cases/tool_disable_held``;
+       ``models/credit.m`` (the enable read freely at every owner operation and grant, the
+       three sequences among its planted faults).
    * - F2
      - In ``skew_full_disabled3`` owner 0 would count 1,000 frames freed by its walker in
        ``HOLD_EXPIRED_FRAGMENTS``, so ``TX_DISABLED_DISCARDS`` counts them twice; without

@@ -48,7 +48,7 @@ Outside CI:
 | Command | Does |
 |---|---|
 | `make full` | full-size run from committed files: synthesis, unit timing out of context, place and route on four seeds, timing, crossing and utilization reports, coverage, netlist smoke test, four-state run, bitstream |
-| `make model` | Rumur runs of both protocol models |
+| `make model` | Rumur runs of both protocol models (Debian package `rumur`) |
 | `bash tests/top/run.sh long` | every long scenario, the rate runs included |
 | `bash tests/top/run.sh long line_rate_min` | four taps at line rate in 64-byte frames, owners spread, drifting clocks |
 | `bash tests/top/run.sh long skew_full` | full skew at line rate, 530-byte fragments, first fragments at the envelope |
@@ -123,14 +123,16 @@ the specification. Nothing below is eased.
 | Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 128.22/121.85/123.55/121.94 MHz, crossbar 142.21/132.29/131.48/139.28 MHz, parser 158.78/156.76/154.77/156.76 MHz; at 166 MHz: tool 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk, tap 190.3 to 204.6 MHz rx_clk | runs/ooc, 6b2f073 |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz), MDIO, reference clock and PHY resets, assumed figures marked with their class of part | doc/io_timing.rst |
 | Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 32 |
+| Protocol models | credit and placeholder model with the tool enables read at every owner operation and grant and the owner's discards, 3,383,137 states in 126 s; owner pipeline model 5,230,064 states; no error; 20 planted faults caught, one equivalent | runs/model, `make model` on 31dd45d |
 | Review of release 2.2 | rows F1 to F4, each with its fix and its tests or runs | doc/design_review.rst |
 
 ### Open
 
 All four seeds are not met: seed 3 does not route on the release RTL (router2 diverged in
 runs 31 and 32), and runs 29 and 30 missed on other seeds by single long routes (known
-issues, item 1). The credit and placeholder protocol model has not been run with a tool
-enable that flips in any state (item 10). Every other target of the requirements is met on
+issues, item 1). The credit and placeholder protocol model has a reduced form of the tool
+enable: it reads the enable as a free choice at each sample, with one pool setting of
+three in `make model` (item 10). Every other target of the requirements is met on
 2af7de6, `skew_full_tagged` included. The margins and limits that remain are in the known
 issues.
 
@@ -255,11 +257,12 @@ are named where they carry the detail.
     counter are cleared by the core reset only. An `rx_rst` that lands within a fraction of
     a nanosecond of an rx_clk edge, or a runt RXC pulse as the clock stops, could leave one
     frame miscounted (doc/edges.rst).
-10. **Protocol models.** The credit and placeholder model of the repository does not yet
-    have the tool enable of release 2.2 that may flip in any state, nor the open-group rule
-    of review row F1; that model change was being written and did not land, so `make model`
-    was not run for 2.2, and the open-group rule is covered by the owner unit testbench and
-    the reference model's tests only. Both models run at the smallest sizes that finish
+10. **Protocol models.** The credit and placeholder model reads a tool's enable as a free
+    choice at every owner operation and grant instead of a state bit with a toggle rule,
+    which did not finish; the deadlock check is taken with every tool enabled. `make model`
+    checks one pool setting of three (all pools one), with a walker FIFO of two records, to
+    stay within five minutes, and reaches the group append only in the planted-fault run at
+    all pools two (doc/protocol_models.rst). Both models run at the smallest sizes that finish
     within five minutes and leave out resets, table fingerprint collisions, duplicates and
     overlaps, and the shared source bus (doc/protocol_models.rst). No planted fault covers
     the owner's scan stage. The owner pipeline model writes an opening's open flag and
