@@ -22,7 +22,7 @@ rm -rf "$src" "$out/state"
 mkdir -p "$src" "$out/state" "$out/logs"
 git archive "$commit" | tar -x -C "$src" || { echo "full: cannot export $commit" >&2; exit 1; }
 echo "$commit" > "$out/commit"
-echo "full: commit $commit, $jobs_max jobs at a time"
+echo "full: commit $commit, $jobs_max jobs at a time, seeds stopped after ${NPB_SEED_LIMIT:-2700} s"
 
 declare -A pid
 run() {
@@ -137,14 +137,22 @@ else
 fi
 
 # RESULT
+# A seed that misses counts against the aim of all four seeds, which the report judges with the
+# requirements' bar, so the seeds' own stages do not set the status.
 echo
 echo "full: commit $commit"
 status=0
 for stage in synth slices pack fit ooc-owner ooc-xbar ooc-parser $(printf 'pnr-%s ' $seeds) unit-tap unit-tool unit-host \
     report placement bitstream coverage netlist_smoke four_state; do
   state=$(cat "$out/state/$stage" 2>/dev/null || echo "not run")
-  [ "$state" = 0 ] && result=pass || { result="FAIL ($state)"; status=1; }
+  if [ "$state" = 0 ]; then
+    result=pass
+  else
+    result="FAIL ($state)"
+    case $stage in pnr-*) ;; *) status=1 ;; esac
+  fi
   printf '  %-14s %s\n' "$stage" "$result"
 done
 echo "full: report in $out/report.md"
+grep -E '^- (bar|aim) ' "$out/report.md" 2>/dev/null || { echo "full: the report has no verdict" >&2; status=1; }
 exit $status

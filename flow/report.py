@@ -545,8 +545,27 @@ def seed_report(seed, directory, design, out):
     out["seeds"].append(result)
     status_file = directory / "status"
     if not status_file.exists() or not (directory / "report.json").exists():
-        fail(f"seed {seed}: no place-and-route result in {directory}")
-        lines += ["No result: the run did not finish.", ""]
+        log_path = directory / "pnr.log"
+        log = log_path.read_text(errors="replace") if log_path.exists() else ""
+        overuse = [line.strip().removeprefix("Info:").strip() for line in log.splitlines()
+                   if re.search(r"\biter=\d+ .*overuse=", line)][-3:]
+        seconds_path = directory / "seconds"
+        seconds = seconds_path.read_text().strip() if seconds_path.exists() else "unknown"
+        if (directory / "stopped").exists():
+            limit = int((directory / "stopped").read_text().strip())
+            cause = f"stopped at the wall-clock limit of {limit / 60:.0f} min after {seconds} s"
+        elif status_file.exists():
+            cause = f"nextpnr ended with status {status_file.read_text().strip()} after {seconds} s and left no report"
+        else:
+            cause = "the run did not finish"
+        result["cause"] = cause
+        fail(f"seed {seed}: no place-and-route result, {cause}")
+        lines += [f"No result: {cause}."]
+        if overuse:
+            lines += ["", "Router2's last overuse lines:", ""] + [f"    {line}" for line in overuse]
+        elif log:
+            lines += ["", "The log has no router2 overuse line, so the seed did not reach routing."]
+        lines.append("")
         return lines
     status = int(status_file.read_text().strip() or 99)
     seconds = int((directory / "seconds").read_text().strip()) if (directory / "seconds").exists() else None
@@ -840,23 +859,59 @@ def main():
         lines.append(f"| {result['seed']} | {minutes} | " + " | ".join(cells) +
                      f" | {'yes' if result['met'] else 'no'} |")
     lines.append("")
-    committed = [r for r in out["seeds"] if r["seed"] == args.committed]
-    others = [r for r in out["seeds"] if r["seed"] != args.committed]
-    if not committed or not committed[0]["met"]:
-        fail(f"timing not met on the committed seed {args.committed}")
-    if not any(r["met"] for r in others):
-        fail("timing not met on any of the other seeds")
+    # A seed counts when it meets every clock and no check of its own failed.
+    seed_failures = collections.defaultdict(list)
+    other_failures = []
+    for message in failures:
+        match = re.match(r"seed (\d+): ", message)
+        if match:
+            seed_failures[int(match.group(1))].append(message)
+        else:
+            other_failures.append(message)
+    for result in out["seeds"]:
+        result["clean"] = result["met"] and not seed_failures[result["seed"]]
+    clean = [r["seed"] for r in out["seeds"] if r["clean"]]
+    missed = [r for r in out["seeds"] if not r["clean"]]
+    committed_met = args.committed in clean
+    others_met = [s for s in clean if s != args.committed]
+    out["bar"] = committed_met and bool(others_met)
+    out["aim"] = not missed and len(out["seeds"]) == 4
+
+    def why(result):
+        if result.get("cause"):
+            return result["cause"]
+        misses = [c for c in TARGETS if result["clocks"].get(c, 0) < TARGETS[c]]
+        reasons = [f"{c} at {result['clocks'].get(c, 0):.2f} MHz" for c in misses]
+        if result.get("hold"):
+            reasons.append(f"{result['hold']} hold violations")
+        reasons += [m.split(": ", 1)[1] for m in seed_failures[result["seed"]] if "hold violations" not in m]
+        return ", ".join(dict.fromkeys(reasons)) or "not met"
 
     lines += ["## Result", ""]
     lines += [f"- FAIL: {message}" for message in failures] or ["- every check passed"]
     lines += [f"- margin: {note}" for note in notes]
+    listed = ", ".join(str(s) for s in clean) or "none"
+    if out["bar"]:
+        bar = f"met, every clock on the committed seed {args.committed} and on seeds {', '.join(map(str, others_met))}"
+    elif not committed_met:
+        bar = f"NOT met, the committed seed {args.committed} missed (seeds meeting every clock: {listed})"
+    else:
+        bar = f"NOT met, no seed other than the committed seed {args.committed} meets every clock"
+    if out["aim"]:
+        aim = "met, every clock on all four seeds"
+    else:
+        aim = "NOT met, " + "; ".join(f"seed {r['seed']} {why(r)}" for r in missed)
+    lines += [f"- bar (committed seed and at least one other): {bar}",
+              f"- aim (all four seeds): {aim}"]
+    if other_failures:
+        lines.append(f"- {len(other_failures)} check(s) outside the seeds failed, listed above")
     text = "\n".join(lines) + "\n"
     args.output.write_text(text)
     summary = {k: v for k, v in out.items()}
     summary["failures"] = failures
     args.output.with_suffix(".json").write_text(json.dumps(summary, indent=1))
-    print("\n".join(lines[-(len(failures) + len(notes) + 2):]))
-    sys.exit(1 if failures else 0)
+    print("\n".join(lines[lines.index("## Result"):]))
+    sys.exit(0 if out["bar"] and not other_failures else 1)
 
 
 if __name__ == "__main__":
