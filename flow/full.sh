@@ -9,7 +9,7 @@ jobs_max=${JOBS:-6}
 out=build/full
 src=$out/src
 # Seed 1 for the release run of 2.2, chosen from runs 29 to 31 before it: on the RTL of
-# run 31 seeds 1, 2 and 4 met every clock and seed 1 had the most core_clk slack (1.93 ns),
+# run 31 seeds 1, 2 and 4 met every clock and seed 1 had the most core_clk slack (0.93 ns),
 # while seed 3, committed for run 31 after run 29, diverged in router2 there and missed
 # core_clk in run 30.
 committed_seed=1

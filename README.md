@@ -162,7 +162,7 @@ Each item stays here until it is fixed. Rows of the review table (doc/design_rev
 are named where they carry the detail.
 
 1. **Three seeds of four.** The release run (run 32) meets every clock on the committed seed
-   1 and on seeds 2 and 4, with 1.93, 1.58 and 0.17 ns of core_clk slack. Seed 3's router2
+   1 and on seeds 2 and 4, with 0.93, 0.59 and 0.17 ns of core_clk slack. Seed 3's router2
    diverged in runs 31 and 32 on the release RTL and was stopped, so it has no result. The
    design grew from 78% to 81% of the logic cells with the owner discards, and in runs 29
    and 30 each seed's misses were single routes of 7 to 11 ns in a different unit each time

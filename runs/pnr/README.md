@@ -1237,7 +1237,7 @@ from a register at C3). Packed: 67,753 TRELLIS_COMB (81%).
 - 238 crossing groups on seeds 1, 2 and 4, 0 flagged
 ```
 
-Three seeds of four meet every clock, with 1.93, 1.58 and 0.17 ns of core_clk slack. The
+Three seeds of four meet every clock, with 0.93, 0.59 and 0.17 ns of core_clk slack. The
 committed seed 3 did not route, so the run misses the bar and is not a release run. The
 coverage check (97.5% of 4,059 lines), the netlist smoke test (`tool_switch_traffic`, in
 which owner 0 frees four fragments for a disabled tool, among its three scenarios) and the
@@ -1263,7 +1263,7 @@ so the report's check of all four seeds fails on seed 3 alone. Packed: 67,753 TR
 | 4 | 15 | 91.4 | 130.5 | 168.7 | 499.0 | 144.7 | 174.7 | 155.1 | 141.4 | yes |
 
 ```
-- core_clk, seed 1: 10.18 ns, slack +1.93 ns: slices[0].owner.lists.e_op -> slices[0].owner.lists.act_onehot (M)
+- core_clk, seed 1: 10.18 ns, slack +0.93 ns: slices[0].owner.lists.e_op -> slices[0].owner.lists.act_onehot (M)
 - core_clk, seed 4: 10.94 ns, slack +0.17 ns: slices[2].owner.match.cdesc -> slices[2].owner.match.r_record (DI), 9.64 ns of it routing
 - hold: +0.327 ns at worst on seeds 1, 2 and 4
 - 238 crossing groups on seeds 1, 2 and 4, 0 flagged; bank 8 VCCIO 3V3
