@@ -1276,6 +1276,60 @@ in this folder is seed 1's. Four attempts at all four seeds were recorded for 2.
 to 28), and for 2.2 runs 29 to 32 met all four on no run; seed 3 fails to route on the
 release RTL.
 
+## Run 33: the seed limit
+
+`flow/pnr.sh` now starts nextpnr in the background and stops it by its own process id once
+the seed has run for `NPB_SEED_LIMIT` seconds (2,700 by default, three times the 14 to 18
+minutes a routed seed takes). It writes the limit to `stopped`, keeps `pnr.log` and removes
+any partial output. `flow/report.py` names such a seed as failed with the cause and the last
+three overuse lines of router2, and its Result ends with two verdicts, the requirements' bar
+(every clock on the committed seed and on at least one other) and the aim of all four
+seeds. A seed outside the bar no longer fails `make full` by itself.
+
+Run 33 is `make full` from a clean clone of c08f046 (the RTL of release 2.2) with an empty
+build folder and `NPB_SEED_LIMIT=600`, to see the limit act on a real run. Every seed was
+stopped at 602 s, still in placement on a loaded machine, and `make full` ended by itself:
+
+```
+- FAIL: seed 1: no place-and-route result, stopped at the wall-clock limit of 10 min after 602 s
+- bar (committed seed and at least one other): NOT met, the committed seed 1 missed (seeds meeting every clock: none)
+- aim (all four seeds): NOT met, seed 1 stopped at the wall-clock limit of 10 min after 602 s; seed 2 stopped ...
+full: seed 1 has no routed design, so there is no placement picture and no bitstream
+```
+
+Synthesis, the slice check, the fit, out-of-context timing, coverage, the netlist smoke
+test and the four-state run passed; the placement picture and the bitstream failed as they
+must without a routed committed seed. No seed reached router2 in this run, so the overuse
+lines were checked on the log of the rerun of run 32's seed 3 below, for which the report prints
+`iter=341 wires=1402960 overused=6832 overuse=6970` after `stopped at the wall-clock limit of 45 min`.
+
+## Congestion of run 32's placements
+
+We reran seeds 3 and 1 of run 32's netlist (2af7de6) with `--router2-heatmap`. Seed 3
+placed as in run 32 and diverged again: overuse stayed between 17 and 70 wires from
+iteration 40 to 300, then grew to 6,832 at iteration 341, when the run was stopped at 40
+minutes. Seed 1 routed in 79 iterations. `flow/congestion.py` sums the heat maps by band,
+column group and unit (the unit from the net name):
+
+| Seed 3, iterations 100 to 300 | Columns 0-15 | Columns 16-31 | Columns 32-47 | Columns 96-127 |
+|---|---|---|---|---|
+| slice 0 (rows 2-22) | 0 | 0 | 0 | 20 |
+| slice 1 (rows 23-46) | 0 | 0 | 0 | 246 |
+| slice 2 (rows 47-70) | 1,020 | 1,586 | 16 | 0 |
+| slice 3 (rows 71-93) | 1,728 | 5,385 | 10 | 0 |
+
+By unit, parsers 3 and 2 hold 33% and 14% of seed 3's overused wires over those
+iterations, crossbar sources 3 and 2 hold 17% and 14%, and unnamed top-level nets 18%. In
+the divergence (iterations 330 to 345) the same zone holds 98% and parsers 2 and 3 hold
+68%. The hottest tiles are at columns 22 to 25, rows 77 to 81. Seed 1 routes with its
+overuse spread over every band, but its largest group is again slice 2's columns 0 to 15
+(21% of the overuse in parser 2). The owners, which carry most of the logic, are not where
+router2 fails. The left third of the two lower bands holds each slice's parser, its
+crossbar source with ten queues and their block RAMs in rows 70 and 82 (columns 4 to 31),
+and the crossbar queues doubled their carry logic in release 2.1 with the whole-frame skip.
+The area work therefore starts with the crossbar queues and the parser, and the floorplan
+moves sources 2 and 3 to the right of the spare block RAM sites in their rows.
+
 ## Timing closure of release 2.1 against release 2.0
 
 Runs 24 (393adaa, release 2.0) and 27 (271199a, release 2.1), `make full` from clean clones:

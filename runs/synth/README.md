@@ -149,3 +149,109 @@ The flat netlist diverged like the kept ones, as run 8's seed 1 did with the sam
   its hdlname and every unit port keeps its net, so this does not arise there.
 - The last stage of each side-band pipe is still one register that fans out to the four
   parsers. Whether it needs a copy per parser is a timing question for the routed design.
+
+## Per-module utilization of release 2.2
+
+`flow/breakdown.py UNIT` synthesizes one unit with `synth_ecp5 -nowidelut -noflatten`, its
+hierarchy kept, and sums Yosys's `stat` by module, the instances of a generate loop under one
+name. LUT4 positions count a CCU2C as two and a TRELLIS_DPR16X4 as six, as in the README's
+table. The packer counts the same way, with one more CCU2C for most carry chains. Kept
+hierarchy costs the owner 50 positions against the flat synthesis of the out-of-context
+runs (8,335 against 8,285). The tables are from `python3 flow/breakdown.py owner` (and
+`parser`, `xbar`, `tool`) on the RTL of 2af7de6. Rows without logic (register copies) are
+left out of the listing and kept in the total.
+
+| Module (own logic) | Instances | LUT4 | CCU2C | DPR16X4 | LUT4 positions | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|---|
+| npb_owner.match | 1 | 1786 | 249 | 0 | 2284 | 1164 | 1 |
+| npb_owner.lists | 1 | 1833 | 82 | 0 | 1997 | 1284 | 0 |
+| npb_owner.input_path | 1 | 501 | 43 | 0 | 587 | 680 | 0 |
+| npb_owner.release_path | 1 | 351 | 42 | 0 | 435 | 545 | 0 |
+| npb_owner.credit | 1 | 318 | 40 | 0 | 398 | 137 | 0 |
+| npb_owner.match.fp_banks[*].bank | 16 | 0 | 0 | 64 | 384 | 0 | 0 |
+| npb_owner.release_path.chain_fifo | 1 | 73 | 0 | 24 | 217 | 0 | 0 |
+| npb_owner.lists.prefetch_ram | 1 | 52 | 0 | 26 | 208 | 0 | 0 |
+| npb_owner.free_cells | 1 | 144 | 23 | 3 | 208 | 87 | 0 |
+| npb_owner.lists.group_ram | 1 | 52 | 0 | 16 | 148 | 0 | 0 |
+| npb_owner.lists.queue | 1 | 0 | 0 | 23 | 138 | 0 | 0 |
+| npb_owner.lists.tf_act_ram | 1 | 28 | 0 | 14 | 112 | 0 | 0 |
+| npb_owner.lists.group_tail_ram | 1 | 37 | 0 | 12 | 109 | 0 | 0 |
+| npb_owner.lists.hr_rl_ram | 1 | 24 | 0 | 12 | 96 | 0 | 0 |
+| npb_owner.lists.hl_act_ram | 1 | 22 | 0 | 10 | 82 | 0 | 0 |
+| npb_owner.lists.hl_rl_ram | 1 | 22 | 0 | 10 | 82 | 0 | 0 |
+| npb_owner.buffer | 1 | 74 | 0 | 0 | 74 | 1 | 16 |
+| npb_owner.match.lru.previous_ram | 1 | 22 | 0 | 8 | 70 | 0 | 0 |
+| npb_owner.match.lru.next_ram | 1 | 22 | 0 | 8 | 70 | 0 | 0 |
+| npb_owner.match.lru | 1 | 70 | 0 | 0 | 70 | 65 | 0 |
+| npb_owner.match.notice_queue | 1 | 0 | 0 | 11 | 66 | 0 | 0 |
+| npb_owner.lists.tf_rl_ram | 1 | 12 | 0 | 6 | 48 | 0 | 0 |
+| npb_owner.lists.hf_prefetch_ram | 1 | 12 | 0 | 6 | 48 | 0 | 0 |
+| npb_owner.lists.hf_pick_ram | 1 | 12 | 0 | 6 | 48 | 0 | 0 |
+| npb_owner.lists.hf_act_ram | 1 | 12 | 0 | 6 | 48 | 0 | 0 |
+| npb_owner.lists.hf_rl_ram | 1 | 12 | 0 | 6 | 48 | 0 | 0 |
+| npb_owner.lists.tm_act_ram | 1 | 12 | 0 | 6 | 48 | 0 | 0 |
+| npb_owner.lists.tm_rl_ram | 1 | 12 | 0 | 6 | 48 | 0 | 0 |
+| npb_owner.lists.hm_act_ram | 1 | 12 | 0 | 6 | 48 | 0 | 0 |
+| npb_owner.lists.hm_rl_ram | 1 | 12 | 0 | 6 | 48 | 0 | 0 |
+| npb_owner, total (register copies included) | | 5583 | 479 | 299 | 8335 | 4017 | 32 |
+
+Rows under 40 positions (the state commit RAM at 37 and the top level at 31) are left out here.
+
+Packed out of context, one owner is 8,599 TRELLIS_COMB: 5,543 LUTs, 1,262 cells of carry
+chains (631 slots for 475 CCU2C, so about one more CCU2C for each chain), 1,196 distributed
+RAM cells and 598 of their write ports. A TRELLIS_DPR16X4 costs six cells, so the owner's
+distributed RAMs (1,794 cells) cost a fifth of it.
+
+Parser:
+
+| Module (own logic) | Instances | LUT4 | CCU2C | DPR16X4 | LUT4 positions | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|---|
+| npb_parser.hashes | 1 | 811 | 13 | 56 | 1173 | 371 | 0 |
+| npb_parser.header | 1 | 792 | 121 | 0 | 1034 | 774 | 0 |
+| npb_parser | 1 | 562 | 105 | 0 | 772 | 772 | 2 |
+| npb_parser.datagram_table | 1 | 389 | 0 | 24 | 533 | 481 | 1 |
+| npb_parser, total | | 2604 | 239 | 80 | 3562 | 2409 | 3 |
+
+Crossbar (one instance):
+
+| Module (own logic) | Instances | LUT4 | CCU2C | DPR16X4 | LUT4 positions | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|---|
+| npb_xbar.g_source[*].source.g_queue[*].queue | 20 | 1540 | 600 | 0 | 2740 | 2880 | 40 |
+| npb_xbar.g_sink[*].sink | 4 | 1708 | 0 | 0 | 1708 | 580 | 0 |
+| npb_xbar.sched | 1 | 1416 | 72 | 0 | 1560 | 602 | 0 |
+| npb_xbar.g_source[*].source | 4 | 1340 | 0 | 0 | 1340 | 1028 | 0 |
+| npb_xbar, total | | 6029 | 672 | 0 | 7373 | 6262 | 40 |
+
+Tool port:
+
+| Module (own logic) | Instances | LUT4 | CCU2C | DPR16X4 | LUT4 positions | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|---|---|
+| npb_tool.mac | 1 | 345 | 16 | 0 | 377 | 339 | 0 |
+| npb_tool | 1 | 188 | 35 | 0 | 258 | 333 | 0 |
+| npb_tool.events | 1 | 160 | 19 | 0 | 198 | 168 | 0 |
+| npb_tool.fifo | 1 | 52 | 15 | 0 | 82 | 108 | 2 |
+| npb_tool, total | | 773 | 85 | 0 | 943 | 1126 | 2 |
+
+Against release 2.0 (393adaa, the same Yosys commands), the crossbar grew the most, by 1,299
+positions: each of the 20 source queues went from 86 to 137 positions (15 to 30 CCU2C) with
+the whole-frame skip, and the scheduler from 1,377 to 1,560. The owner grew by 390 (the
+walker's chain FIFO 217, the match 77, the lists 64, the release path 39) and the parser by
+74 (the fragment key RAM).
+
+## Synthesis settings tried for area
+
+Before any RTL change we tried three synthesis settings on the owner alone (packed out of
+context, 8,599 TRELLIS_COMB at the start):
+
+| Setting | Owner TRELLIS_COMB | Owner OOC at 120 MHz, seeds 1 and 2 |
+|---|---|---|
+| none (release 2.2) | 8,599 | 128.22, 121.85 |
+| `-cmp2softlogic` (constant compares in LUTs) | 8,597 | not run |
+| `-dff` (ABC9 sequential mapping) | 8,503 | not run |
+| adders of up to 6 bits mapped to LUTs before `map_gates` | 8,520 | 119.79, 110.61 |
+| adders of up to 8 bits mapped to LUTs | 8,505 | 126.42, 115.09 |
+
+The best setting saves about 1%, and mapping small adders to LUTs costs the owner 7 to 11
+MHz, because the short chains it removes are fast and the LUT ripple that replaces them is
+not. `-dff` lets ABC move logic across flip-flops, which the slice check and the timing
+copies depend on. None was kept, and the recovery is done in the RTL.
