@@ -1327,8 +1327,29 @@ overuse spread over every band, but its largest group is again slice 2's columns
 router2 fails. The left third of the two lower bands holds each slice's parser, its
 crossbar source with ten queues and their block RAMs in rows 70 and 82 (columns 4 to 31),
 and the crossbar queues doubled their carry logic in release 2.1 with the whole-frame skip.
-The area work therefore starts with the crossbar queues and the parser, and the floorplan
-moves sources 2 and 3 to the right of the spare block RAM sites in their rows.
+The area work therefore starts with the crossbar queues and the parser.
+
+## Run 34: crossbar sources 2 and 3 moved right
+
+To test the map, we reran run 33's netlist (the RTL of release 2.2) by hand on seeds 1 to 4
+with one floorplan change: in rows 70 and 82 the spare block RAM sites go between the parser
+and the crossbar source instead of after the source, so the ten queues of sources 2 and 3
+start at columns 26 and 22 instead of 10 and 10. Every seed routed, seed 3 in 93 iterations
+of router2 (runs 31 and 32 diverged on it), each in 20 to 22 minutes on a loaded machine.
+core_clk missed on all four seeds, with no other clock missed:
+
+| Seed | core_clk MHz | Worst path |
+|---|---|---|
+| 1 | 84.91 | parser 1's datagram table, landing copy to the table |
+| 2 | 81.89 | scheduler, `bus_count` through the grant to `con_count`, 4.61 ns on one route |
+| 3 | 83.82 | scheduler, grant queue, 3.17 ns on one route |
+| 4 | 86.10 | scheduler, `tp_sel` through the grant to `grant_discard`, 3.89 and 3.24 ns on two routes |
+
+The scheduler is not held in a region, and with the queues moved right it shares columns 52
+to 60 of rows 57 to 80 with them, where its eight-level grant logic picked up long detours.
+The change relieves the left edge but moves the crowding onto the scheduler, so it was not
+committed. The runs that follow keep the floorplan of release 2.2 and take the area out of
+the crossbar queues and the parser instead.
 
 ## Timing closure of release 2.1 against release 2.0
 
