@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import functools
 import json
 import os
 import re
@@ -11,8 +12,12 @@ from collections import defaultdict
 from pathlib import Path
 
 REPO = Path(__file__).resolve().parent.parent
-SLICE = re.compile(r"^slices\[(\d+)\]$")
+# Every slice, and every source port (with its queues) and sink port of the crossbar, must
+# keep its own logic. The crossbar's scheduler serves all ports and belongs to none.
+PORTS = (("slices",), ("xbar", "g_source"), ("xbar", "g_sink"))
+SCOPES = [(scope[:-1], re.compile(re.escape(scope[-1]) + r"\[\d+\]")) for scope in PORTS]
 STATE = re.compile(r"^\$(.*dff.*|.*dlatch.*|sr|ff|mem.*|print|check|assert|assume|cover)$")
+ALIAS = {"$buf", "$pos"}
 SHOWN = 20
 
 
@@ -29,11 +34,11 @@ def sources_of(root):
 
 
 def elaborate(root, sources, top):
-    """Top module of the RTL with its instances kept, as yosys JSON."""
+    """Every module of the RTL with its instances kept, as yosys JSON."""
     with tempfile.TemporaryDirectory() as scratch:
-        out = Path(scratch) / "top.json"
+        out = Path(scratch) / "rtl.json"
         script = (f"read_slang -D SYNTHESIS --top {top} --keep-hierarchy {' '.join(sources)}; "
-                  f"hierarchy -top {top}; select {top}; write_json -selected {out}")
+                  f"hierarchy -top {top}; write_json {out}")
         result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True,
                                 cwd=root, env=dict(os.environ, TMPDIR="/tmp"))
         if result.returncode != 0 or not out.exists():
@@ -41,7 +46,7 @@ def elaborate(root, sources, top):
         modules = json.loads(out.read_text())["modules"]
     if top not in modules:
         raise CheckError(f"RTL elaboration has no module {top}")
-    return modules[top]
+    return modules
 
 
 def path_of(name, attributes):
@@ -49,63 +54,155 @@ def path_of(name, attributes):
     return tuple(hdlname.split(" ")) if hdlname else tuple(name.split("."))
 
 
-def slice_of(path):
-    match = SLICE.match(path[0]) if path else None
-    return int(match.group(1)) if match else None
+def dotted(path):
+    return ".".join(path)
+
+
+@functools.lru_cache(maxsize=None)
+def port_of(path):
+    """Slice or crossbar port scope that a path lies in, None outside every port."""
+    for parent, name in SCOPES:
+        depth = len(parent) + 1
+        if path and len(path) >= depth and path[:depth - 1] == parent and name.fullmatch(path[depth - 1]):
+            return path[:depth]
+    return None
+
+
+def inline(modules, top):
+    """Cells and named nets of the top module, with every instance that holds a port scope
+    replaced by its contents. Other instances stay whole."""
+    parents = {scope[:end] for scope in PORTS for end in range(1, len(scope))}
+    cells, nets = [], []
+    fresh = [1 + max(bit_ids(modules[top]), default=0)]
+
+    def walk(module, prefix, bit_of):
+        for name, cell in module["cells"].items():
+            path = prefix + path_of(name, cell.get("attributes", {}))
+            directions = cell.get("port_directions")
+            if directions is None:
+                raise CheckError(f"RTL cell {dotted(path)} has no port directions")
+            connections = {port: [bit_of(bit) for bit in bits] for port, bits in cell["connections"].items()}
+            if path in parents and cell["type"] in modules:
+                walk(modules[cell["type"]], path, boundary(modules[cell["type"]], connections))
+            else:
+                cells.append((path, cell["type"], directions, connections))
+        for name, net in module["netnames"].items():
+            if not name.startswith("$"):
+                nets.append((prefix + path_of(name, net.get("attributes", {})), [bit_of(bit) for bit in net["bits"]]))
+
+    def boundary(module, connections):
+        outer = {}
+        for port, info in module["ports"].items():
+            for bit, parent in zip(info["bits"], connections.get(port, [])):
+                if isinstance(bit, int):
+                    outer[bit] = parent
+        base = fresh[0]
+        fresh[0] += 1 + max(bit_ids(module), default=0)
+        return lambda bit: outer.get(bit, base + bit) if isinstance(bit, int) else bit
+
+    walk(modules[top], (), lambda bit: bit)
+    return cells, nets
+
+
+def bit_ids(module):
+    for item in list(module["cells"].values()) + list(module["netnames"].values()):
+        for bits in (item["connections"].values() if "connections" in item else [item["bits"]]):
+            yield from (bit for bit in bits if isinstance(bit, int))
 
 
 class Wiring:
-    """Which instances of the RTL top level each of its nets reaches through top-level logic."""
+    """The RTL top level with the crossbar's own logic inlined: which instances and port
+    scopes each of its nets reaches through logic outside the kept instances."""
 
-    def __init__(self, module):
+    def __init__(self, modules, top):
+        cells, nets = inline(modules, top)
+
+        # Buffers and plain assignments join two names into one net.
+        parent = {}
+
+        def find(bit):
+            while parent.get(bit, bit) != bit:
+                bit = parent[bit]
+            return bit
+
+        for path, kind, directions, connections in cells:
+            if kind in ALIAS:
+                for a, y in zip(connections["A"], connections["Y"]):
+                    root = find(y) if isinstance(y, int) else y
+                    if isinstance(root, int):
+                        parent[root] = find(a) if isinstance(a, int) else a
+        canonical = lambda bits: [find(bit) if isinstance(bit, int) else bit for bit in bits]
+
         self.instances = {}
         self.name_bits = {}
         self.input_ports = set()
         self.output_ports = set()
+        self.rtl_ports = defaultdict(set)
+        self.scopes = defaultdict(set)
         consumers = defaultdict(list)
-        for name, cell in module["cells"].items():
-            directions = cell.get("port_directions")
-            if directions is None:
-                raise CheckError(f"RTL cell {name} has no port directions")
-            if not cell["type"].startswith("$"):
-                path = path_of(name, cell.get("attributes", {}))
+        for path, kind, directions, connections in cells:
+            if kind in ALIAS:
+                continue
+            connections = {port: canonical(bits) for port, bits in connections.items()}
+            cell = (path, kind, directions, connections)
+            if not kind.startswith("$"):
                 self.instances[path] = cell
-                for port, bits in cell["connections"].items():
+                for port, bits in connections.items():
                     self.name_bits[path + (port,)] = bits
                     ports = self.input_ports if directions.get(port) == "input" else self.output_ports
                     ports.add(path + (port,))
-            for port, bits in cell["connections"].items():
+            for port, bits in connections.items():
                 if directions.get(port) == "input":
                     for bit in bits:
                         if isinstance(bit, int):
-                            consumers[bit].append((name, cell))
-        for name, net in module["netnames"].items():
-            if not name.startswith("$"):
-                self.name_bits[path_of(name, net.get("attributes", {}))] = net["bits"]
+                            consumers[bit].append(cell)
+        for path, bits in nets:
+            self.name_bits[path] = canonical(bits)
+            if port_of(path):
+                for bit in self.name_bits[path]:
+                    if isinstance(bit, int):
+                        self.scopes[bit].add(port_of(path))
+        # Input ports name only the load side of a net, so they give it no port.
+        for path, bits in self.name_bits.items():
+            scope = port_of(path)
+            if scope and path not in self.input_ports:
+                for bit in bits:
+                    if isinstance(bit, int):
+                        self.rtl_ports[bit].add(scope)
         self.consumers = consumers
         self.memo = {}
-        if not any(slice_of(path) is not None for path in self.instances):
-            raise CheckError("the RTL top level has no instance under slices[i]")
+        self.ports = sorted({port_of(path) for path in self.instances} - {None})
+        if not self.ports:
+            raise CheckError("the RTL has no instance under " + " or ".join(f"{dotted(scope)}[i]" for scope in PORTS))
 
     def reach(self, bit):
         if bit in self.memo:
             return self.memo[bit]
         found, seen, todo = set(), {bit}, [bit]
         while todo:
-            for name, cell in self.consumers.get(todo.pop(), []):
-                if not cell["type"].startswith("$"):
-                    found.add(path_of(name, cell.get("attributes", {})))
+            current = todo.pop()
+            found |= self.scopes.get(current, set())
+            for path, kind, directions, connections in self.consumers.get(current, []):
+                if not kind.startswith("$"):
+                    found.add(path)
                     continue
-                if STATE.match(cell["type"]):
-                    continue
-                for port, bits in cell["connections"].items():
-                    if cell["port_directions"].get(port) == "output":
-                        for out in bits:
-                            if isinstance(out, int) and out not in seen:
-                                seen.add(out)
-                                todo.append(out)
+                for port, bits in connections.items():
+                    if directions.get(port) != "output":
+                        continue
+                    for out in bits:
+                        if not isinstance(out, int) or out in seen:
+                            continue
+                        if STATE.match(kind):
+                            found |= self.scopes.get(out, set())
+                        else:
+                            seen.add(out)
+                            todo.append(out)
         self.memo[bit] = frozenset(found)
         return self.memo[bit]
+
+    def kept_modules(self):
+        """Module of every instance inside a port scope, to be synthesized on its own."""
+        return sorted({kind for path, (_, kind, _, _) in self.instances.items() if port_of(path)})
 
 
 def load_netlist(path, top):
@@ -139,6 +236,7 @@ def check(netlist, wiring):
 
     # RTL NETS EACH NETLIST BIT STANDS FOR
     allowed = defaultdict(frozenset)
+    rtl_nets = defaultdict(dict)
     mapped = set()
     for bit, names in aliases.items():
         for path, name, index, width in names:
@@ -150,8 +248,8 @@ def check(netlist, wiring):
             mapped.add(path[:-1])
             if isinstance(rtl_bits[index], int):
                 allowed[bit] |= wiring.reach(rtl_bits[index])
-    missing = [".".join(path) for path in wiring.instances
-               if slice_of(path) is not None and path not in mapped]
+                rtl_nets[bit].setdefault(rtl_bits[index], name if width == 1 else f"{name}[{index}]")
+    missing = [dotted(path) for path in wiring.instances if port_of(path) and path not in mapped]
     if missing:
         raise CheckError(f"no port of {', '.join(sorted(missing))} found in the netlist")
 
@@ -176,7 +274,8 @@ def check(netlist, wiring):
     # UNIT OF EACH CELL
     # A cell flattened from a kept unit names it in hdlname. Otherwise the RTL names on its
     # outputs do, leaving out the instances' input ports, which only name the load side.
-    instances = sorted(wiring.instances, key=len, reverse=True)
+    # Logic of a port scope outside its instances counts as a unit of its own.
+    instances = sorted(list(wiring.instances) + wiring.ports, key=len, reverse=True)
 
     def unit_of(path):
         return next((instance for instance in instances if path[:len(instance)] == instance), None)
@@ -184,7 +283,17 @@ def check(netlist, wiring):
     unit = {}
     merged = {}
     traced = defaultdict(int)
+    for name in netlist["cells"]:
+        # Two RTL nets of different ports on one netlist bit are one register or gate for both.
+        for bit in outputs[name]:
+            nets = [(wiring.rtl_ports[rtl_bit], net) for rtl_bit, net in rtl_nets[bit].items()
+                    if wiring.rtl_ports[rtl_bit]]
+            if any(not (first & second) for first, _ in nets for second, _ in nets):
+                merged[name] = sorted({f"{', '.join(map(dotted, sorted(ports)))} ({net})" for ports, net in nets})
+                break
     for name, cell in netlist["cells"].items():
+        if name in merged:
+            continue
         hdlname = cell.get("attributes", {}).get("hdlname")
         if hdlname:
             unit[name] = unit_of(tuple(hdlname.split(" ")))
@@ -193,10 +302,10 @@ def check(netlist, wiring):
         names = [path for bit in outputs[name] for path, *_ in aliases.get(bit, [])]
         reached = set().union(*(allowed.get(bit, ()) for bit in outputs[name]))
         driven = {unit_of(path) for path in names if path in wiring.output_ports}
-        named = {unit_of(path) for path in names if path not in wiring.input_ports} - {None}
-        owners = driven or (named - reached)
-        if len({slice_of(path) for path in owners}) > 1:
-            merged[name] = sorted(".".join(path) for path in owners)
+        named = {unit_of(path) for path in names if path not in wiring.input_ports}
+        owners = driven or (named - reached - {None})
+        if len({port_of(path) for path in owners}) > 1:
+            merged[name] = sorted(dotted(path) for path in owners)
         elif owners or named:
             unit[name] = sorted(owners)[0] if owners else None
             traced["output net"] += 1
@@ -231,37 +340,38 @@ def check(netlist, wiring):
     unparsed += [name for name, path in unit.items() if path is False]
     if unparsed:
         raise CheckError(f"{len(unparsed)} cells not traced to an RTL net: {', '.join(unparsed[:SHOWN])}")
-    slices = {slice_of(path) for path in unit.values() if path}
-    slices.discard(None)
-    if not slices:
-        raise CheckError("no cell of the netlist belongs to a slice")
+    ports = {port_of(path) for path in unit.values() if path} - {None}
+    empty = [dotted(port) for port in wiring.ports if port not in ports]
+    if empty:
+        raise CheckError(f"no cell of the netlist belongs to {', '.join(empty)}")
 
-    # CROSS-SLICE LOADS
+    # LOADS IN ANOTHER PORT
     faults = []
     for source, bits in outputs.items():
         if source in merged:
             named = fallback(source, instances)
-            home = slice_of(named) if named else None
+            home = port_of(named) if named else None
         elif source in shared or not unit[source]:
             home = None
         else:
-            home = slice_of(unit[source])
+            home = port_of(unit[source])
         for bit in bits:
             sinks = [(load, unit.get(load)) for load in loads.get(bit, []) if unit.get(load)]
-            sinks = [(load, path) for load, path in sinks if slice_of(path) is not None]
-            if home is None and len({slice_of(path) for _, path in sinks}) < 2:
+            sinks = [(load, path) for load, path in sinks if port_of(path) is not None]
+            if home is None and len({port_of(path) for _, path in sinks}) < 2:
                 continue
             for load, path in sorted(sinks):
-                if slice_of(path) != home and path not in allowed.get(bit, ()):
+                if port_of(path) != home and path not in allowed.get(bit, ()):
                     faults.append((source, load, net_name(aliases.get(bit), bit)))
-    return traced, sorted(slices), sum(1 for bit in allowed if allowed[bit]), merged, faults
+    return traced, sorted(ports), sum(1 for bit in allowed if allowed[bit]), merged, faults
 
 
 def fallback(name, instances):
-    """Instance that a cell's own name starts with, None for the top level, False for no name."""
+    """Instance or port that a cell's own name starts with, None for the top level, False
+    for no name."""
     if name.startswith("$"):
         return False
-    return next((path for path in instances if name.startswith(".".join(path) + ".")), None)
+    return next((path for path in instances if name.startswith(dotted(path) + ".")), None)
 
 
 def net_name(names, bit):
@@ -271,44 +381,58 @@ def net_name(names, bit):
     return name if width == 1 else f"{name}[{index}]"
 
 
+def port_list(ports):
+    indices = defaultdict(list)
+    for port in ports:
+        indices[dotted(port[:-1] + (port[-1].split("[")[0],))].append(port[-1].split("[")[1].rstrip("]"))
+    return ", ".join(f"{scope}[{','.join(numbers)}]" for scope, numbers in indices.items())
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Cross-slice connections of a flattened netlist")
-    parser.add_argument("netlist", help="flattened yosys JSON netlist")
+    parser = argparse.ArgumentParser(description="Logic shared between slices or crossbar ports in a flattened netlist")
+    parser.add_argument("netlist", nargs="?", help="flattened yosys JSON netlist")
     parser.add_argument("--top", default="npb_top")
     parser.add_argument("--root", type=Path, default=REPO, help="checkout the netlist was synthesized from")
     parser.add_argument("--sources", nargs="+", help="RTL files, instead of the checkout's file list")
+    parser.add_argument("--kept-modules", action="store_true",
+                        help="print the modules that synthesis must keep apart, one a line, and stop")
     args = parser.parse_args()
+    if not args.netlist and not args.kept_modules:
+        parser.error("a netlist or --kept-modules is needed")
 
     try:
         root = args.root.resolve()
         sources = args.sources or sources_of(root)
-        wiring = Wiring(elaborate(root, sources, args.top))
+        wiring = Wiring(elaborate(root, sources, args.top), args.top)
+        if args.kept_modules:
+            print("\n".join(wiring.kept_modules()))
+            return 0
         netlist = load_netlist(args.netlist, args.top)
-        traced, slices, wired, merged, faults = check(netlist, wiring)
+        traced, ports, wired, merged, faults = check(netlist, wiring)
     except CheckError as error:
-        print(f"slices: FAIL, {error}")
+        print(f"slices: FAIL, {error}", file=sys.stderr if args.kept_modules else sys.stdout)
         return 1
 
-    print(f"slices: {len(netlist['cells'])} cells in slices {', '.join(map(str, slices))}, "
+    print(f"slices: {len(netlist['cells'])} cells in {port_list(ports)}, "
           f"{wired} netlist bits on RTL nets between instances")
     print("slices: cells traced by " + ", ".join(f"{how} {count}" for how, count in traced.items()))
     if merged:
-        print(f"slices: FAIL, {len(merged)} cells carry the RTL names of more than one slice")
+        print(f"slices: FAIL, {len(merged)} cells carry the RTL names of more than one slice or crossbar port")
         for name, units in sorted(merged.items())[:SHOWN]:
             print(f"  {name}: {', '.join(units)}")
         if len(merged) > SHOWN:
             print(f"  ... {len(merged) - SHOWN} more")
     if faults:
         sources = {source for source, _, _ in faults}
-        print(f"slices: FAIL, {len(sources)} cells drive {len(faults)} loads in another slice "
-              "outside the RTL's cross-slice wiring")
+        print(f"slices: FAIL, {len(sources)} cells drive {len(faults)} loads in another slice or crossbar "
+              "port outside the RTL's wiring between them")
         for source, sink, net in faults[:SHOWN]:
             print(f"  {source} -> {sink} on {net}")
         if len(faults) > SHOWN:
             print(f"  ... {len(faults) - SHOWN} more")
     if merged or faults:
         return 1
-    print("slices: no cell drives another slice except through the RTL's cross-slice wiring")
+    print("slices: no cell drives another slice or crossbar port except through the RTL's wiring")
     return 0
 
 

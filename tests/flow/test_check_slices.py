@@ -9,14 +9,25 @@ import pytest
 
 REPO = Path(__file__).resolve().parents[2]
 CHECKER = REPO / "scripts" / "check_slices.py"
-DESIGN = "tests/cases/slices/slices_top.sv"
+DESIGN = "tests/cases/slices/slices_xbar.sv tests/cases/slices/slices_top.sv"
 TOP = "slices_top"
 
-# Same steps as flow/synth.sh, on the four-slice test design
-KEPT = (f"read_slang --top {TOP} --keep-hierarchy {DESIGN}; hierarchy -top {TOP}; "
-        "setattr -mod -set keep_hierarchy 1 slice_unit$*; synth_ecp5 -top slices_top; "
-        "setattr -mod -unset keep_hierarchy *; flatten; delete t:$scopeinfo; clean; write_json {out}")
+# Same steps as flow/synth.sh, on the four-slice test design with its crossbar
+READ = f"read_slang --top {TOP} --keep-hierarchy {DESIGN}; hierarchy -top {TOP}; "
+MAPPED = ("synth_ecp5 -top slices_top; setattr -mod -unset keep_hierarchy *; flatten; "
+          "delete t:$scopeinfo; clean; write_json {out}")
 FLAT = f"read_slang --top {TOP} {DESIGN}; synth_ecp5 -top {TOP}; write_json {{out}}"
+
+
+def kept_modules():
+    result = subprocess.run([sys.executable, str(CHECKER), "--kept-modules", "--top", TOP, "--sources",
+                             *DESIGN.split()], cwd=REPO, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return result.stdout.split()
+
+
+def keeping(modules):
+    return READ + f"setattr -mod -set keep_hierarchy 1 {' '.join(modules)}; " + MAPPED
 
 
 def synthesize(path, script):
@@ -29,14 +40,20 @@ def synthesize(path, script):
 def run(tmp_path, design):
     path = tmp_path / "netlist.json"
     path.write_text(json.dumps(design))
-    result = subprocess.run([sys.executable, str(CHECKER), str(path), "--top", TOP, "--sources", DESIGN],
-                            capture_output=True, text=True, timeout=60)
+    result = subprocess.run([sys.executable, str(CHECKER), str(path), "--top", TOP, "--sources", *DESIGN.split()],
+                            cwd=REPO, capture_output=True, text=True, timeout=60)
     return result.returncode, result.stdout + result.stderr
 
 
 @pytest.fixture(scope="module")
 def kept_netlist(tmp_path_factory):
-    return synthesize(tmp_path_factory.mktemp("kept") / "kept.json", KEPT)
+    return synthesize(tmp_path_factory.mktemp("kept") / "kept.json", keeping(kept_modules()))
+
+
+@pytest.fixture(scope="module")
+def slices_kept_netlist(tmp_path_factory):
+    # The flow before the crossbar's ports were kept
+    return synthesize(tmp_path_factory.mktemp("slices") / "slices.json", keeping(["slice_unit$*"]))
 
 
 @pytest.fixture(scope="module")
@@ -58,10 +75,67 @@ def module(design):
     return design["modules"][TOP]
 
 
+def register(design, prefix):
+    return next(name for name, cell in module(design)["cells"].items()
+                if name.startswith(prefix) and cell["type"] == "TRELLIS_FF")
+
+
+def merge(design, kept, dropped):
+    """What opt_merge does: the dropped register's output becomes the kept one's."""
+    cells = module(design)["cells"]
+    old, new = cells[dropped]["connections"]["Q"][0], cells[kept]["connections"]["Q"][0]
+    del cells[dropped]
+    for item in list(cells.values()):
+        for port, bits in item["connections"].items():
+            item["connections"][port] = [new if bit == old else bit for bit in bits]
+    for net in module(design)["netnames"].values():
+        net["bits"] = [new if bit == old else bit for bit in net["bits"]]
+
+
+def test_kept_modules_come_from_the_ports():
+    modules = kept_modules()
+    for port in range(4):
+        assert f"slice_unit$slices_top.slices[{port}].unit" in modules
+        assert f"xbar_source$slices_top.xbar.g_source[{port}].source" in modules
+        assert f"xbar_sink$slices_top.xbar.g_sink[{port}].sink" in modules
+    assert not any(name.startswith("xbar_sched") for name in modules), modules
+
+
 def test_kept_hierarchy_passes(tmp_path, kept):
     code, out = run(tmp_path, kept)
     assert code == 0, out
-    assert "no cell drives another slice" in out
+    assert "no cell drives another slice or crossbar port" in out
+
+    # The scheduler's grant register feeds every source by RTL wiring, so the pass above
+    # covers a net between ports.
+    cells = module(kept)["cells"]
+    grant = cells[register(kept, "xbar.sched.")]["connections"]["Q"][0]
+    loads = {name.split(".source.")[0] for name, cell in cells.items()
+             if grant in sum(cell["connections"].values(), []) and ".source." in name}
+    assert len(loads) > 1, loads
+
+
+def test_crossbar_flattened_merges_and_fails(tmp_path, slices_kept_netlist):
+    code, out = run(tmp_path, copy.deepcopy(slices_kept_netlist))
+    assert code == 1, out
+    assert "more than one slice or crossbar port" in out
+    assert "source.grant_q" in out and "xbar.g_source[0].source, xbar.g_source[1].source" in out
+    assert "sink.enable_q" in out and "xbar.g_sink[0].sink, xbar.g_sink[1].sink" in out
+    assert "slices[" not in out.split("FAIL", 1)[1], out
+
+
+def test_register_merged_between_sources_fails(tmp_path, kept):
+    merge(kept, register(kept, "xbar.g_source[0].source.grant_q"), register(kept, "xbar.g_source[2].source.grant_q"))
+    code, out = run(tmp_path, kept)
+    assert code == 1, out
+    assert "xbar.g_source[0].source.grant_q" in out and "-> xbar.g_source[2].source." in out
+
+
+def test_port_register_merged_between_sinks_fails(tmp_path, kept):
+    merge(kept, register(kept, "xbar.g_sink[3].grant_seen"), register(kept, "xbar.g_sink[1].grant_seen"))
+    code, out = run(tmp_path, kept)
+    assert code == 1, out
+    assert "xbar.g_sink[1] (xbar.g_sink[1].grant_seen), xbar.g_sink[3] (xbar.g_sink[3].grant_seen)" in out
 
 
 def test_flat_synthesis_merges_and_fails(tmp_path, flat):

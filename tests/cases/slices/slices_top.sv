@@ -1,4 +1,4 @@
-// Four slices that register a bus broadcast by slice 0.
+// Four slices that register a bus broadcast by slice 0, beside a four-port crossbar.
 module slice_unit #(
   parameter int ID = 0
 ) (
@@ -31,7 +31,14 @@ module slices_top (
   input  logic        clk,
   input  logic [7:0]  source,
   input  logic [31:0] local_in,
-  output logic [31:0] result
+  output logic [31:0] result,
+  input  logic        rst,
+  input  logic [3:0]  request,
+  input  logic [3:0]  enable,
+  input  logic [31:0] xbar_in,
+  input  logic [7:0]  xbar_dest,
+  output logic [3:0]  xbar_seen,
+  output logic [31:0] xbar_out
 );
 
   logic [7:0] broadcast;
@@ -48,5 +55,16 @@ module slices_top (
       .result   (result[8*slice +: 8])
     );
   end
+
+  slices_xbar xbar (
+    .clk      (clk),
+    .rst      (rst),
+    .request  (request),
+    .enable   (enable),
+    .data_in  (xbar_in),
+    .dest     (xbar_dest),
+    .seen     (xbar_seen),
+    .data_out (xbar_out)
+  );
 
 endmodule
