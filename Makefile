@@ -50,7 +50,7 @@ synth: build/synth/npb_top.json
 
 build/synth/npb_top.json: FORCE
 	@mkdir -p build/synth
-	flow/stage.sh synth "$(RTL) flow/synth.sh" $@ -- flow/synth.sh
+	flow/stage.sh synth "$(RTL) flow/synth.sh scripts/check_slices.py" $@ -- flow/synth.sh
 
 pack: build/synth/npb_top.json
 	flow/pack.sh

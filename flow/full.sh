@@ -37,7 +37,7 @@ passed() { [ "$(cat "$out/state/$1" 2>/dev/null)" = 0 ]; }
 
 # SYNTHESIS
 rtl=$(cd "$src" && $PYTHON flow/filelist.py | sed "s#^#$src/#" | tr '\n' ' ')
-run synth "$src/flow/stage.sh" full-synth "$rtl $src/flow/synth.sh $src/flow/filelist.py" "$out/synth/npb_top.json" \
+run synth "$src/flow/stage.sh" full-synth "$rtl $src/flow/synth.sh $src/flow/filelist.py $src/scripts/check_slices.py" "$out/synth/npb_top.json" \
   -- "$src/flow/synth.sh" "$out/synth"
 
 # OUT-OF-CONTEXT TIMING AT 120 MHZ
@@ -52,7 +52,7 @@ for unit in owner xbar parser; do
 done
 
 # SLICE CHECK
-# No register may be shared between slices (runs/synth).
+# No register may be shared between slices or crossbar ports (runs/synth).
 wait "${pid[synth]}"
 if passed synth; then
   $PYTHON "$src/scripts/check_slices.py" "$out/synth/npb_top.json" --root "$src" > "$out/logs/slices.log" 2>&1

@@ -8,15 +8,17 @@ cd "$(dirname "$0")/.."
 mkdir -p "$out"
 sources=$(${PYTHON:-/usr/bin/python3} flow/filelist.py | tr '\n' ' ')
 
-# Each slice's tap, parser, owner and tool is synthesized as its own module and flattened
-# only after mapping. Flattened first, opt_merge would merge identical registers that the
-# four slices fill from one broadcast bus, and one slice's copy would feed the others across
-# the die. scripts/check_slices.py fails the netlist if that happens again. The $scopeinfo
-# markers that flattening leaves are deleted, because they have no simulation model.
+# Every unit of a slice or of a crossbar source or sink port is synthesized as its own module
+# and flattened only after mapping. Flattened first, opt_merge would merge identical
+# registers that the four copies fill from one broadcast bus, and one copy would feed the
+# others across the die. scripts/check_slices.py lists those modules from the RTL and fails
+# the netlist if a merge happens again. The $scopeinfo markers that flattening leaves are
+# deleted, because they have no simulation model.
+kept=$(${PYTHON:-/usr/bin/python3} scripts/check_slices.py --kept-modules | tr '\n' ' ')
 TMPDIR=/tmp yosys -l "$out/synth.log" -q -p "
 read_slang -D SYNTHESIS --top npb_top --keep-hierarchy $sources
 hierarchy -top npb_top
-setattr -mod -set keep_hierarchy 1 npb_tap\$* npb_parser\$* npb_owner\$* npb_tool\$*
+setattr -mod -set keep_hierarchy 1 $kept
 synth_ecp5 -top npb_top -nowidelut
 setattr -mod -unset keep_hierarchy *
 flatten
