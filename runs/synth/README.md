@@ -61,27 +61,56 @@ faster. Smaller modules for opt and ABC are the likely reason.
 
 ## Slice check
 
-`scripts/check_slices.py` reads the flattened yosys JSON. It elaborates the RTL top level
-with its instances kept, to learn which instances each top-level net reaches through
-top-level logic, and maps every netlist bit that carries the hdlname of such a net onto it.
-Each cell is traced to a top-level instance by its hdlname (cells of a kept unit), else by the
-RTL names on its outputs without the instances' input ports, else by the instances its loads
-belong to, else by its own name. The check fails on:
+`scripts/check_slices.py` reads the flattened yosys JSON. It guards twelve ports: the four
+slices (`slices[i]`), the crossbar's four source ports (`xbar.g_source[i]`, the source with
+its five queues) and its four sink ports (`xbar.g_sink[i]`). The scheduler (`xbar.sched`),
+the crossbar's wire registers and the bus pipes serve every port and belong to none.
 
-- a cell whose outputs carry RTL names of two slices that the RTL does not connect,
-- a cell of slice i that drives a load in slice j, unless the net is an RTL net that reaches
-  that load's instance,
-- a top-level cell that drives loads in two slices through a net that is not such an RTL net,
+The check elaborates the RTL with every instance kept and inlines the crossbar into the top
+level, to learn which instances and ports each net of that level reaches through logic
+outside the instances. Buffers and plain assignments count as one net. Every netlist bit that
+carries the hdlname of such a net is mapped onto it. Each cell is traced to an instance by
+its hdlname (cells of a kept unit), else by the RTL names on its outputs without the
+instances' input ports, else by the instances its loads belong to, else by its own name.
+Logic written in a port's generate block outside its instances (`source_ready` of a source
+port) counts as a unit of that port. A cell named only by nets outside every port (the
+crossbar's `grant_valid` register) is top-level logic. The check fails on:
+
+- a cell whose outputs carry RTL names of two ports that the RTL does not connect,
+- a netlist bit that stands for two RTL nets driven in different ports, which is then one
+  register or gate for both,
+- a cell of port i that drives a load in port j, unless the net is an RTL net that reaches
+  that load's instance or port,
+- a top-level cell that drives loads in two ports through a net that is not such an RTL net,
 - a missing top module, an empty netlist, no hdlname attributes, a cell or port without a
-  direction, an unnamed cell that cannot be traced, a slice instance of the RTL with no port
-  in the netlist, or an RTL elaboration that fails.
+  direction, an unnamed cell that cannot be traced, an instance of a port with no port in
+  the netlist, a port with no cell, or an RTL elaboration that fails.
 
-`make synth` runs it after synthesis, and it takes 10 to 14 s, about 6 s of which is the RTL
-elaboration. Its pytest (`tests/flow`, in `make model-tests`) synthesizes a four-slice test
-design in `tests/cases/slices` flat, which merges the units' registers of a broadcast bus and
-fails, and with the units kept, which passes. It also moves one load of the kept netlist to
-another slice (fails), moves a load onto the broadcast pipe (passes), and feeds it the bad
-netlists listed above (each fails).
+The same elaboration gives the modules that synthesis keeps apart.
+`scripts/check_slices.py --kept-modules` prints the module of every instance directly in a
+port, 72 for the current RTL, and `flow/synth.sh` marks exactly those `keep_hierarchy`. A new
+unit in a slice or a crossbar port is therefore kept without a change to the script.
+
+`make synth` runs the check after synthesis, and it takes about 14 s, 8 s of which is the RTL
+elaboration. Its pytest (`tests/flow`, in `make model-tests`, about 8 s) synthesizes a test
+design in `tests/cases/slices`: four slice units that register a bus broadcast by slice 0,
+beside a four-port crossbar whose sources register the scheduler's grant bus and whose sinks
+register a shared enable bus.
+
+| Netlist of the test design | Check |
+|---|---|
+| Flat | FAIL, the slice units' `shared_q` and the ports' `grant_q` and `enable_q` merged |
+| Slice units kept, crossbar flattened, as synth.sh did before | FAIL, the four sources' `grant_q` and the four sinks' `enable_q` merged |
+| Every module of `--kept-modules` kept | pass |
+| Kept, source 2's `grant_q` merged into source 0's | FAIL |
+| Kept, register `grant_seen` of sink 1 merged into sink 3's | FAIL |
+| Kept, one load moved to another slice | FAIL |
+| Kept, a load moved onto the broadcast pipe | pass |
+
+In the passing netlist the scheduler's grant register and the crossbar's reset register each
+feed all four sources, as the RTL connects them. The test also checks the module list and
+feeds the check the bad netlists listed above (each fails). The merges are planted as
+opt_merge makes them: one register is deleted, and its loads and net names move to the other.
 
 Run 7's netlist, checked against the RTL of 2d39bce:
 
@@ -138,6 +167,90 @@ The flat netlist diverged like the kept ones, as run 8's seed 1 did with the sam
 | f41bc4f, units kept | 2 | 749 s, 915 s | 72.7 MHz | 1,677 (iteration 28) | 8,036 (iteration 46) |
 | f41bc4f, units kept | 1 | 459 s, 707 s | 65.3 MHz | 3,514 (iteration 16) | 6,239 (iteration 28) |
 
+## Crossbar ports
+
+The crossbar was still flattened into the top level, so opt_merge and ABC saw its four
+source ports, its four sink ports and the scheduler as one module. Two ports that register
+one bus (the scheduler's grants, the remote source buses, the tool enables) could have had
+their registers merged as the slices' were, and the check would not have seen it. Each
+port sits in its slice's band, so a merged register would feed one port from another port's
+copy across the die.
+
+We extended the check to the crossbar first and ran it on the netlist of c08f046, which
+`flow/synth.sh` built with the crossbar flattened. No register or gate was shared between
+crossbar ports. A fully flat synthesis of the same RTL (every unit flattened before
+`synth_ecp5`) merged none either. Nothing in the flow had kept it so, and `flow/synth.sh`
+now keeps every module instance of a port apart until after mapping: the taps, parsers,
+owners and tools as before, the slices' side-band pipes and reset copies, and each crossbar
+port's `npb_xbar_source` or `npb_xbar_sink` with its reset copy. The list comes from
+`scripts/check_slices.py --kept-modules`. The pipes and reset copies hold only registers, and
+their flip-flop counts did not change.
+
+| Netlist | LUT4 | TRELLIS_FF | CCU2C | Packed TRELLIS_COMB | Yosys time, peak memory | check_slices |
+|---|---|---|---|---|---|---|
+| c08f046, crossbar flattened | 46,604 | 41,912 | 4,361 | 67,753 (81%) | 270 s, 1.18 GB | pass |
+| crossbar ports kept | 46,707 | 41,900 | 4,361 | 67,856 (81%) | 286 s, 1.15 GB | pass |
+
+Block RAMs (199 DP16KD) and distributed RAMs (1,516 TRELLIS_DPR16X4) are unchanged. The 103
+added LUT4 are logic that synthesis had simplified across the port boundaries, and they
+count against the area that release 2.3 recovers. The 12 fewer flip-flops are the grant
+queue's list-within-tool lookup (`SUB_OF`) of the four sources. Flattened, synthesis had
+moved it in front of the crossbar's `grant_list` wire register and registered its 3 bits
+in each source. Kept, it is a LUT table behind that register inside the source.
+
+`flow/ooc.sh` reads the crossbar flat with `read_slang` and is not changed, so its figures
+stay those of release 2.2 (runs/ooc/xbar.md), and a rerun of seeds 1 to 4 gave them again to
+the hundredth. A scratch copy of ooc.sh that keeps the ports as `flow/synth.sh` does gave
+5,971 LUT4, 672 CCU2C and 6,246 FF, the LUT4 and CCU2C counts of the crossbar's cells in
+the full netlist above. Note that
+ooc.sh's own flat read gives 100 CCU2C fewer than the full flow, so it was never exactly the
+full design's crossbar.
+
+| Crossbar at 120 MHz, out of context | Packed TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `flow/ooc.sh`, flat | 7,553 | 142.21 MHz | 132.29 MHz | 131.48 MHz | 139.28 MHz |
+| Ports kept (scratch) | 7,861 | 133.80 MHz | 134.41 MHz | 145.92 MHz | 135.50 MHz |
+
+The check on both full netlists:
+
+```
+$ scripts/check_slices.py <netlist of c08f046>
+slices: 94659 cells in slices[0,1,2,3], xbar.g_sink[0,1,2,3], xbar.g_source[0,1,2,3], 4102 netlist bits on RTL nets between instances
+slices: cells traced by hierarchy 76316, output net 10278, loads 7185, cell name 880
+slices: no cell drives another slice or crossbar port except through the RTL's wiring
+$ make synth
+slices: 94750 cells in slices[0,1,2,3], xbar.g_sink[0,1,2,3], xbar.g_source[0,1,2,3], 4102 netlist bits on RTL nets between instances
+slices: cells traced by hierarchy 86482, output net 4245, loads 3581, cell name 442
+slices: no cell drives another slice or crossbar port except through the RTL's wiring
+```
+
+We then planted merges in copies of both netlists as opt_merge would make them: register
+`act` of source 2 deleted and its loads and names moved to source 0's, and `oi_valid` of
+sink 3 moved to sink 1's. Each copy fails. With the ports kept:
+
+```
+slices: FAIL, 1 cells drive 2 loads in another slice or crossbar port outside the RTL's wiring between them
+  xbar.g_source[0].source.act_TRELLIS_FF_Q -> xbar.g_source[2].source.e_discard_LUT4_C_Z_LUT4_B_Z_LUT4_Z on xbar.g_source[0].source.act[2]
+  xbar.g_source[0].source.act_TRELLIS_FF_Q -> xbar.g_source[2].source.e_stream_LUT4_A on xbar.g_source[0].source.act[2]
+slices: FAIL, 1 cells carry the RTL names of more than one slice or crossbar port
+  xbar.g_sink[1].sink.oi_valid_TRELLIS_FF_Q: xbar.g_sink[1] (oi_valid[1]), xbar.g_sink[3] (oi_valid[3])
+```
+
+A first version of the extended check failed the netlist of c08f046 on the crossbar's
+central reset copy driving the `grant_valid` registers of all four sources. Flattened, those
+wire registers are named only by crossbar nets and by the sources' input ports, so the check
+traced them by their loads into the sources. Cells named by a net outside every port are
+now top-level logic. We planted three faults in a copy of the check, and the new tests
+caught each: the crossbar scopes dropped from the port list (4 tests fail), the rule for two
+RTL nets on one netlist bit removed (the sink test fails), and the old tracing of cells
+named only outside the ports (2 tests fail, the passing netlist on the crossbar's reset
+register).
+
+On the fully flat netlist the check reports the slices' 262 merged registers and 480 cells
+that drive another port. Of these, 204 involve the crossbar, and none is a merge. In 200
+the free count of source k's queue feeds parser k's copy through a net whose RTL names
+flattening dropped, and in 4 the same holds for `source_ready`.
+
 ## Not checked
 
 - The netlist of 184b346 with the units kept, placed with the band floorplan (runs/pnr,
@@ -149,3 +262,8 @@ The flat netlist diverged like the kept ones, as run 8's seed 1 did with the sam
   its hdlname and every unit port keeps its net, so this does not arise there.
 - The last stage of each side-band pipe is still one register that fans out to the four
   parsers. Whether it needs a copy per parser is a timing question for the routed design.
+- The netlist with the crossbar's ports kept was not placed or routed, and the netlist smoke
+  test was not run on it.
+- The check treats logic that the RTL writes outside every instance and every named port net
+  as top-level. The `&owner_ready` of each slice's `credits_ready_copy` is such an expression,
+  and synthesis builds one LUT for the four copies, which the check passes.
