@@ -251,23 +251,6 @@ that drive another port. Of these, 204 involve the crossbar, and none is a merge
 the free count of source k's queue feeds parser k's copy through a net whose RTL names
 flattening dropped, and in 4 the same holds for `source_ready`.
 
-## Not checked
-
-- The netlist of 184b346 with the units kept, placed with the band floorplan (runs/pnr,
-  run 9), no longer breaks the placer's regions, which the merged registers had done.
-- The four-state run and coverage simulate the RTL, which is unchanged, and were not rerun.
-- `flow/full.sh` runs the slice check after synthesis since run 10 and fails on it.
-- On flat netlists the check also reports top-level gates whose RTL names ABC dropped, such
-  as the AND of the owners' ready flags. On netlists with kept units every unit cell carries
-  its hdlname and every unit port keeps its net, so this does not arise there.
-- The last stage of each side-band pipe is still one register that fans out to the four
-  parsers. Whether it needs a copy per parser is a timing question for the routed design.
-- The netlist with the crossbar's ports kept was not placed or routed, and the netlist smoke
-  test was not run on it.
-- The check treats logic that the RTL writes outside every instance and every named port net
-  as top-level. The `&owner_ready` of each slice's `credits_ready_copy` is such an expression,
-  and synthesis builds one LUT for the four copies, which the check passes.
-
 ## Per-module utilization of release 2.2
 
 `flow/breakdown.py UNIT` synthesizes one unit with `synth_ecp5 -nowidelut -noflatten`, its
@@ -373,3 +356,20 @@ The best setting saves about 1%, and mapping small adders to LUTs costs the owne
 MHz, because the short chains it removes are fast and the LUT ripple that replaces them is
 not. `-dff` lets ABC move logic across flip-flops, which the slice check and the timing
 copies depend on. None was kept, and the recovery is done in the RTL.
+
+## Not checked
+
+- The netlist of 184b346 with the units kept, placed with the band floorplan (runs/pnr,
+  run 9), no longer breaks the placer's regions, which the merged registers had done.
+- The four-state run and coverage simulate the RTL, which is unchanged, and were not rerun.
+- `flow/full.sh` runs the slice check after synthesis since run 10 and fails on it.
+- On flat netlists the check also reports top-level gates whose RTL names ABC dropped, such
+  as the AND of the owners' ready flags. On netlists with kept units every unit cell carries
+  its hdlname and every unit port keeps its net, so this does not arise there.
+- The last stage of each side-band pipe is still one register that fans out to the four
+  parsers. Whether it needs a copy per parser is a timing question for the routed design.
+- The netlist with the crossbar's ports kept was not placed or routed, and the netlist smoke
+  test was not run on it.
+- The check treats logic that the RTL writes outside every instance and every named port net
+  as top-level. The `&owner_ready` of each slice's `credits_ready_copy` is such an expression,
+  and synthesis builds one LUT for the four copies, which the check passes.
