@@ -6,7 +6,8 @@ module npb_xbar_sink #(
   input  logic            rst,
 
   input  logic [3:0]      bus_valid,
-  input  logic [275:0]    bus_word,     // bus b at [69b +: 69]
+  input  logic [275:0]    owner_word,   // bus b at [69b +: 69], zero unless for the owner input
+  input  logic [275:0]    tool_word,    // bus b at [69b +: 69], zero unless for the tool input
   input  logic [11:0]     bus_dest,     // bus b at [3b +: 3], {tool input, slice}
 
   output logic            oi_valid,
@@ -29,14 +30,15 @@ module npb_xbar_sink #(
   assign tool_mark = tool_mux[64]
                      && tool_mux[npb_pkg::D0_KIND_LO +: 2] == npb_pkg::KIND_GROUP_MARK;
 
+  // Each bus word arrives already cleared unless it is for this input, so an OR selects it.
   always_comb begin
     owner_mux = '0;
     tool_mux  = '0;
     for (int b = 0; b < 4; b++) begin
       take_owner[b] = bus_valid[b] && bus_dest[3*b +: 3] == {1'b0, 2'(SLICE)};
       take_tool[b]  = bus_valid[b] && bus_dest[3*b +: 3] == {1'b1, 2'(SLICE)};
-      if (take_owner[b]) owner_mux = owner_mux | bus_word[69*b +: 69];
-      if (take_tool[b])  tool_mux  = tool_mux | bus_word[69*b +: 69];
+      owner_mux     = owner_mux | owner_word[69*b +: 69];
+      tool_mux      = tool_mux | tool_word[69*b +: 69];
     end
   end
 

@@ -1,5 +1,7 @@
 // Crossbar source port: five queues, the grant queue and the source bus of one slice.
-module npb_xbar_source (
+module npb_xbar_source #(
+  parameter int SLICE = 0
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         ready,
@@ -54,7 +56,9 @@ module npb_xbar_source (
   // SOURCE BUS
   output logic         bus_valid,
   output logic [68:0]  bus_word,
-  output logic [2:0]   bus_dest
+  output logic [2:0]   bus_dest,
+  output logic [68:0]  own_owner_word,  // the bus word for this slice's owner input, else zero
+  output logic [68:0]  own_tool_word    // the bus word for this slice's tool input, else zero
 );
 
   // QUEUES
@@ -265,19 +269,30 @@ module npb_xbar_source (
 
   // BUS OUTPUT
   // Every input of the select is zero outside its beats, so an OR takes the place of a
-  // multiplexer.
+  // multiplexer. This slice's own inputs take the bus from copies that are zero unless the
+  // beat is theirs, which the synchronous reset of the copies gives at no LUT cost.
   logic [68:0] word_mux;
+  logic        bus_next;
 
   always_comb begin
     word_mux = oo_word_r;
     for (int q = 0; q < 5; q++) word_mux = word_mux | q_out[69*q +: 69];
   end
 
+  assign bus_next = (owner_beat && !act_discard) || |q_beat_valid;
+
   always_ff @(posedge clk) begin
     if (rst) bus_valid <= 1'b0;
-    else     bus_valid <= (owner_beat && !act_discard) || |q_beat_valid;
+    else     bus_valid <= bus_next;
     bus_word <= word_mux;
     bus_dest <= act_dest;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !(bus_next && act_dest == {1'b0, 2'(SLICE)})) own_owner_word <= '0;
+    else                                                    own_owner_word <= word_mux;
+    if (rst || !(bus_next && act_dest == {1'b1, 2'(SLICE)})) own_tool_word <= '0;
+    else                                                    own_tool_word <= word_mux;
   end
 
 `ifndef SYNTHESIS
