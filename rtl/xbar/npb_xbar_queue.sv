@@ -2,10 +2,11 @@
 module npb_xbar_queue (
   input  logic        clk,
   input  logic        rst,
+  input  logic        ready,       // low only in reset and the cycle after it
 
   input  logic        wr_valid,
   input  logic [68:0] wr_word,     // {bytes, eop, sop, data}
-  output logic [9:0]  free,
+  output logic [9:0]  free,        // zero until ready
 
   output logic        head_valid,  // head_word holds the D0 of the head frame
   output logic        tag,         // flips whenever a head frame is taken
@@ -59,9 +60,11 @@ module npb_xbar_queue (
   assign drop_word  = beat_valid || (head_valid && pop);
   assign free_step  = drop_frame ? head_extra : {10{!drop_word}};
 
+  // The count is zero until ready, and takes its 512 words in the cycle before ready. The
+  // low bits clear in the flip-flops' reset, so the source needs no gate on free.
   always_ff @(posedge clk) begin
-    if (rst) free_words <= 10'd512;
-    else     free_words <= free_words + free_step + 10'(!wr_valid);
+    if (rst || !ready) free_words <= {!rst, 9'd0};
+    else               free_words <= free_words + free_step + 10'(!wr_valid);
   end
 
   assign free = free_words;

@@ -67,14 +67,13 @@ module npb_xbar_source #(
   logic [344:0] q_out;                  // queue q at [69q +: 69], zero unless streaming
 
   for (genvar q = 0; q < 5; q++) begin : g_queue
-    logic [9:0] q_free;
-
     npb_xbar_queue queue (
       .clk        (clk),
       .rst        (rst),
+      .ready      (ready),
       .wr_valid   (ready && pq_valid && pq_queue == 3'(q)),
       .wr_word    ({pq_bytes, pq_eop, pq_sop, pq_data}),
-      .free       (q_free),
+      .free       (pq_free[10*q +: 10]),
       .head_valid (q_head_valid[q]),
       .tag        (q_tag[q]),
       .head_word  (q_head[69*q +: 69]),
@@ -84,8 +83,6 @@ module npb_xbar_source #(
       .beat_valid (q_beat_valid[q]),
       .out_word   (q_out[69*q +: 69])
     );
-
-    assign pq_free[10*q +: 10] = ready ? q_free : 10'd0;
   end
 
   always_ff @(posedge clk) begin
