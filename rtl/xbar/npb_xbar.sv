@@ -339,12 +339,13 @@ module npb_xbar
       con_done_p    <= '0;
       tool_beat_p   <= '0;
       tool_refund_p <= '0;
+      tool_refund_length_p <= '0;
     end else begin
       con_done_p    <= con_done;
       tool_beat_p   <= tool_beat;
       tool_refund_p <= tool_refund;
+      tool_refund_length_p <= tool_refund_length;
     end
-    tool_refund_length_p <= tool_refund_length;
   end
 
   // ALLOCATOR

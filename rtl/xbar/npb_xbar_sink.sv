@@ -59,10 +59,13 @@ module npb_xbar_sink #(
       tool_refund <= |take_tool && tool_mux[64];
     end
     // The grant reserved the largest frame, the frame needs its own count and a group mark
-    // none. The allocator forms the count from these two parts and reads it only with
-    // tool_refund, so it is not cleared between refunds.
-    tool_refund_length <= {|tool_mux[npb_pkg::D0_LENGTH_LO +: 3],
-                           tool_mux[npb_pkg::D0_LENGTH_LO + 3 +: 8]};
+    // none. The allocator adds the two parts as they stand, so they are zero outside a
+    // refund.
+    if (rst || !(|take_tool && tool_mux[64]))
+      tool_refund_length <= '0;
+    else
+      tool_refund_length <= {|tool_mux[npb_pkg::D0_LENGTH_LO +: 3],
+                             tool_mux[npb_pkg::D0_LENGTH_LO + 3 +: 8]};
     oi_word <= owner_mux;
     ti_word <= tool_mux;
   end
