@@ -142,6 +142,8 @@ module npb_xbar_source #(
   logic [4:0]  act_list;
   logic [2:0]  act_sub;
   logic [2:0]  act_dest;
+  logic        act_own_owner;    // the transfer is for this slice's owner input
+  logic        act_own_tool;     // the transfer is for this slice's tool input
   logic        prev_group_end;   // the previous transfer ended a group
   logic [4:0]  prev_list;
   logic        owner_ok;
@@ -207,6 +209,8 @@ module npb_xbar_source #(
       rep_discard    <= 1'b0;
       rep_group_end_tool <= '0;
       act_discard    <= 1'b0;
+      act_own_owner  <= 1'b0;
+      act_own_tool   <= 1'b0;
     end else begin
       rep_done    <= 1'b0;
       rep_cancel  <= 1'b0;
@@ -239,6 +243,8 @@ module npb_xbar_source #(
         act_dest       <= e_dest;
         prev_group_end <= 1'b0;
         act_discard    <= e_discard;
+        act_own_owner  <= !e_discard && e_dest == {1'b0, 2'(SLICE)};
+        act_own_tool   <= !e_discard && e_dest == {1'b1, 2'(SLICE)};
         // A discard grant reserved no credit, so its void grant is no cancel.
         if (!e_owner && e_discard) begin
           act         <= ACT_IDLE;
@@ -267,29 +273,28 @@ module npb_xbar_source #(
   // BUS OUTPUT
   // Every input of the select is zero outside its beats, so an OR takes the place of a
   // multiplexer. This slice's own inputs take the bus from copies that are zero unless the
-  // beat is theirs, which the synchronous reset of the copies gives at no LUT cost.
+  // beat is theirs, which the synchronous reset of the copies gives at no LUT cost. The
+  // copies are cleared by transfer, not by beat, to keep the beat decode off their resets:
+  // the select is zero between beats, and a discarded owner frame is no transfer for them.
   logic [68:0] word_mux;
-  logic        bus_next;
 
   always_comb begin
     word_mux = oo_word_r;
     for (int q = 0; q < 5; q++) word_mux = word_mux | q_out[69*q +: 69];
   end
 
-  assign bus_next = (owner_beat && !act_discard) || |q_beat_valid;
-
   always_ff @(posedge clk) begin
     if (rst) bus_valid <= 1'b0;
-    else     bus_valid <= bus_next;
+    else     bus_valid <= (owner_beat && !act_discard) || |q_beat_valid;
     bus_word <= word_mux;
     bus_dest <= act_dest;
   end
 
   always_ff @(posedge clk) begin
-    if (rst || !(bus_next && act_dest == {1'b0, 2'(SLICE)})) own_owner_word <= '0;
-    else                                                    own_owner_word <= word_mux;
-    if (rst || !(bus_next && act_dest == {1'b1, 2'(SLICE)})) own_tool_word <= '0;
-    else                                                    own_tool_word <= word_mux;
+    if (rst || !act_own_owner) own_owner_word <= '0;
+    else                       own_owner_word <= word_mux;
+    if (rst || !act_own_tool)  own_tool_word <= '0;
+    else                       own_tool_word <= word_mux;
   end
 
 `ifndef SYNTHESIS
