@@ -185,50 +185,41 @@ module npb_parser_hash (
     end
   end
 
-  // HOST KEY AND MAP
-  // Key and map share one LUT RAM, which nothing reads while the stream writes it. Its
-  // read is registered and addressed one cycle ahead with the next key byte, and with the
-  // map word in the cycle of done. A 40-bit window holds key bytes s to s+4 at step s. It starts
+  // KEYS AND MAP
+  // Both keys share one LUT RAM, the host key in the upper half of each word, because both
+  // are read at the same address. Its read is registered and addressed one cycle ahead with
+  // the next key byte. A 40-bit window per key holds key bytes s to s+4 at step s. It starts
   // from a copy of bytes 0 to 4, because the job starts too soon after the handoff to read
-  // five bytes, and takes byte s+5 from the RAM at each step.
-  (* ram_style = "distributed" *) logic [31:0] config_memory [32];
+  // five bytes, and takes byte s+5 from the RAM at each step. The map has a LUT RAM of its
+  // own, read at flow_hash[7:4] in every cycle, so its word is ready the cycle after done.
+  (* ram_style = "distributed" *) logic [63:0] key_memory [16];
+  (* ram_style = "distributed" *) logic [31:0] map_memory [16];
   logic [39:0] key_head;
   logic [39:0] flow_window;
-  logic [5:0]  key_byte;                     // next key byte for the window
-  logic [5:0]  key_byte_next;
-  logic [4:0]  read_word;
-  logic [31:0] key_word;
-  logic [7:0]  key_next;
-
-  assign key_byte_next = start ? 6'd5 : byte_valid ? key_byte + 6'd1 : key_byte;
-  assign read_word     = done ? {1'b1, flow_hash[7:4]} : {1'b0, key_byte_next[5:2]};
-
-  always_ff @(posedge clk) begin
-    if (config_write && !config_address[5]) config_memory[config_address[4:0]] <= config_data;
-    key_word <= config_memory[read_word];
-    if (config_write && config_address == 6'd0) key_head[39:8] <= config_data;
-    if (config_write && config_address == 6'd1) key_head[7:0]  <= config_data[31:24];
-  end
-
-  assign map_word = key_word;
-  assign key_next = key_word[{~key_byte[1:0], 3'd0} +: 8];
-
-  // FRAGMENT KEY
-  // A LUT RAM of its own, read at the host key's address and shifted into a window the
-  // same way, so both hashes take one key byte per step.
-  (* ram_style = "distributed" *) logic [31:0] frag_key_memory [16];
   logic [39:0] frag_key_head;
   logic [39:0] frag_window;
+  logic [5:0]  key_byte;                     // next key byte for the windows
+  logic [5:0]  key_byte_next;
+  logic [31:0] key_word;
   logic [31:0] frag_key_word;
+  logic [7:0]  key_next;
   logic [7:0]  frag_key_next;
 
+  assign key_byte_next = start ? 6'd5 : byte_valid ? key_byte + 6'd1 : key_byte;
+
   always_ff @(posedge clk) begin
-    if (config_write && config_address[5]) frag_key_memory[config_address[3:0]] <= config_data;
-    frag_key_word <= frag_key_memory[key_byte_next[5:2]];
+    if (config_write && config_address[5:4] == 2'd0) key_memory[config_address[3:0]][63:32] <= config_data;
+    if (config_write && config_address[5])           key_memory[config_address[3:0]][31:0]  <= config_data;
+    if (config_write && config_address[5:4] == 2'd1) map_memory[config_address[3:0]]        <= config_data;
+    {key_word, frag_key_word} <= key_memory[key_byte_next[5:2]];
+    map_word <= map_memory[flow_hash[7:4]];
+    if (config_write && config_address == 6'd0)  key_head[39:8]      <= config_data;
+    if (config_write && config_address == 6'd1)  key_head[7:0]       <= config_data[31:24];
     if (config_write && config_address == 6'd32) frag_key_head[39:8] <= config_data;
     if (config_write && config_address == 6'd33) frag_key_head[7:0]  <= config_data[31:24];
   end
 
+  assign key_next      = key_word[{~key_byte[1:0], 3'd0} +: 8];
   assign frag_key_next = frag_key_word[{~key_byte[1:0], 3'd0} +: 8];
 
   // ACCUMULATE
