@@ -31,15 +31,19 @@ module npb_parser_hash (
 );
 
   // HEADER WORDS
-  // Two copies, because each step reads one byte of either address.
-  (* ram_style = "distributed" *) logic [63:0] source_memory [16];
-  (* ram_style = "distributed" *) logic [63:0] destination_memory [16];
+  // One LUT RAM per byte lane, each with its own read address, so a step reads a byte of
+  // either address from a single copy. The second address is read a step ahead, which puts
+  // the two bytes of a step in different lanes for every tuple (lane offset 1, 5 or 7).
+  logic [7:0] lane_read [8];
+  logic [3:0] lane_address [8];
 
-  always_ff @(posedge clk) begin
-    if (word_write) begin
-      source_memory[word_address]      <= word_data;
-      destination_memory[word_address] <= word_data;
-    end
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    (* ram_style = "distributed" *) logic [7:0] lane_memory [16];
+
+    always_ff @(posedge clk)
+      if (word_write) lane_memory[word_address] <= word_data[8 * lane +: 8];
+
+    assign lane_read[lane] = lane_memory[lane_address[lane]];
   end
 
   // STEPS
@@ -56,7 +60,7 @@ module npb_parser_hash (
   logic [5:0] base_source;                   // frame byte of the first address
   logic [5:0] base_destination;
   logic [5:0] index_source;
-  logic [5:0] index_destination;
+  logic [5:0] index_destination;             // one byte ahead of index_source, from an even start
   logic [5:0] start_source;
   logic [5:0] start_destination;
   logic       address_end;
@@ -90,7 +94,7 @@ module npb_parser_hash (
       base_source       <= start_source;
       base_destination  <= start_destination;
       index_source      <= start_source;
-      index_destination <= start_destination;
+      index_destination <= {start_destination[5:1], 1'b1};
     end else begin
       case (step)
         S_FIRST, S_SECOND: begin
@@ -102,7 +106,7 @@ module npb_parser_hash (
             else                 step <= S_TAIL;
             count             <= '0;
             index_source      <= base_source;
-            index_destination <= base_destination;
+            index_destination <= {base_destination[5:1], 1'b1};
           end
         end
         S_TAIL: begin
@@ -115,8 +119,13 @@ module npb_parser_hash (
   end
 
   // READ
-  logic [63:0] source_word;
-  logic [63:0] destination_word;
+  // The source byte of a step is read in its own cycle, the destination byte one cycle
+  // earlier: at the start, in the step before, or at the end of the first pass for the
+  // first byte of the second.
+  logic [5:0]  ahead_index;                  // destination byte read this cycle
+  logic        ahead_half;
+  logic        source_reading;
+  logic [7:0]  destination_ahead;
   logic [7:0]  pair_source;
   logic [7:0]  pair_destination;
   logic        read_valid;
@@ -126,22 +135,38 @@ module npb_parser_hash (
   logic [2:0]  read_tail;
   logic        read_last;
 
-  assign source_word      = source_memory[{job_half, index_source[5:3]}];
-  assign destination_word = destination_memory[{job_half, index_destination[5:3]}];
+  assign source_reading = step == S_FIRST || step == S_SECOND;
+  assign ahead_half     = start ? half : job_half;
+  assign ahead_index    = start ? start_destination :
+                          address_end ? base_destination : index_destination;
+
+  // A source read never meets the start, so the frame half is the same for every lane.
+  always_comb
+    for (int lane = 0; lane < 8; lane++)
+      lane_address[lane] = {ahead_half, source_reading && index_source[2:0] == 3'(lane)
+                                        ? index_source[5:3] : ahead_index[5:3]};
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (rst === 1'b0 && source_reading)
+      assert (index_source[2:0] != ahead_index[2:0])
+        else $error("parser hash: both addresses read from one byte lane");
+`endif
 
   always_ff @(posedge clk) begin
-    read_valid   <= !rst && step != S_IDLE;
-    read_online  <= step == S_FIRST || (step == S_TAIL && (count == 4'd1 || count == 4'd2));
-    read_direct  <= step == S_TAIL && count == 4'd0;
-    read_address <= step == S_FIRST || step == S_SECOND;
-    read_tail    <= count[2:0];
-    read_last    <= step == S_TAIL && tail_end;
+    read_valid        <= !rst && step != S_IDLE;
+    read_online       <= step == S_FIRST || (step == S_TAIL && (count == 4'd1 || count == 4'd2));
+    read_direct       <= step == S_TAIL && count == 4'd0;
+    read_address      <= source_reading;
+    read_tail         <= count[2:0];
+    read_last         <= step == S_TAIL && tail_end;
+    destination_ahead <= lane_read[ahead_index[2:0]];
     if (step == S_TAIL) begin
       pair_source      <= count[0] ? port_source[15:8] : port_source[7:0];
       pair_destination <= count[0] ? port_destination[15:8] : port_destination[7:0];
     end else begin
-      pair_source      <= source_word[8 * index_source[2:0] +: 8];
-      pair_destination <= destination_word[8 * index_destination[2:0] +: 8];
+      pair_source      <= lane_read[index_source[2:0]];
+      pair_destination <= destination_ahead;
     end
   end
 
