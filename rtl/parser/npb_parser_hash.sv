@@ -57,12 +57,16 @@ module npb_parser_hash (
   logic       job_mac;
   logic [3:0] count;
   logic [3:0] last;                          // address bytes less one
+  logic [3:0] last_before;                   // last less one
   logic [5:0] base_source;                   // frame byte of the first address
   logic [5:0] base_destination;
   logic [5:0] index_source;
-  logic [5:0] index_destination;             // one byte ahead of index_source, from an even start
+  logic [5:0] index_destination;             // byte read with index_source, one step ahead
+  logic [5:0] source_next;
+  logic [5:0] destination_next;
   logic [5:0] start_source;
   logic [5:0] start_destination;
+  logic       source_reading;
   logic       address_end;
   logic       tail_end;
 
@@ -79,10 +83,27 @@ module npb_parser_hash (
     end
   end
 
-  assign address_end = count == last;
-  assign tail_end    = count == (job_mac ? 4'd1 : 4'd4);
+  assign source_reading = step == S_FIRST || step == S_SECOND;
+  assign address_end    = count == last;
+  assign tail_end       = count == (job_mac ? 4'd1 : 4'd4);
+
+  // The destination takes the first byte of the second pass in the last step of the first.
+  // Every start is even, so the byte after it only sets bit 0.
+  always_comb begin
+    source_next      = index_source;
+    destination_next = index_destination;
+    if (start) begin
+      source_next      = start_source;
+      destination_next = {start_destination[5:1], 1'b1};
+    end else if (source_reading) begin
+      source_next      = address_end ? base_source : index_source + 6'd1;
+      destination_next = count == last_before ? base_destination : index_destination + 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
+    index_source      <= source_next;
+    index_destination <= destination_next;
     if (rst) begin
       step <= S_IDLE;
     end else if (start) begin
@@ -91,22 +112,17 @@ module npb_parser_hash (
       job_half          <= half;
       job_mac           <= !ipv4 && !ipv6;
       last              <= ipv6 ? 4'd15 : ipv4 ? 4'd3 : 4'd5;
+      last_before       <= ipv6 ? 4'd14 : ipv4 ? 4'd2 : 4'd4;
       base_source       <= start_source;
       base_destination  <= start_destination;
-      index_source      <= start_source;
-      index_destination <= {start_destination[5:1], 1'b1};
     end else begin
       case (step)
         S_FIRST, S_SECOND: begin
-          count             <= count + 4'd1;
-          index_source      <= index_source + 6'd1;
-          index_destination <= index_destination + 6'd1;
+          count <= count + 4'd1;
           if (address_end) begin
             if (step == S_FIRST) step <= S_SECOND;
             else                 step <= S_TAIL;
-            count             <= '0;
-            index_source      <= base_source;
-            index_destination <= {base_destination[5:1], 1'b1};
+            count <= '0;
           end
         end
         S_TAIL: begin
@@ -119,12 +135,10 @@ module npb_parser_hash (
   end
 
   // READ
-  // The source byte of a step is read in its own cycle, the destination byte one cycle
-  // earlier: at the start, in the step before, or at the end of the first pass for the
-  // first byte of the second.
-  logic [5:0]  ahead_index;                  // destination byte read this cycle
-  logic        ahead_half;
-  logic        source_reading;
+  // The lane addresses are registered from the next indices. In the start cycle the first
+  // destination byte is read from lane 2 or 6 at the start address, and no source byte.
+  logic [2:0]  lane_word [8];
+  logic [2:0]  destination_lane;
   logic [7:0]  destination_ahead;
   logic [7:0]  pair_source;
   logic [7:0]  pair_destination;
@@ -135,22 +149,28 @@ module npb_parser_hash (
   logic [2:0]  read_tail;
   logic        read_last;
 
-  assign source_reading = step == S_FIRST || step == S_SECOND;
-  assign ahead_half     = start ? half : job_half;
-  assign ahead_index    = start ? start_destination :
-                          address_end ? base_destination : index_destination;
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 8; lane++)
+      lane_word[lane] <= source_next[2:0] == 3'(lane) ? source_next[5:3] : destination_next[5:3];
 
-  // A source read never meets the start, so the frame half is the same for every lane.
   always_comb
     for (int lane = 0; lane < 8; lane++)
-      lane_address[lane] = {ahead_half, source_reading && index_source[2:0] == 3'(lane)
-                                        ? index_source[5:3] : ahead_index[5:3]};
+      if (start && (lane == 2 || lane == 6)) lane_address[lane] = {half, start_destination[5:3]};
+      else                                   lane_address[lane] = {job_half, lane_word[lane]};
+
+  assign destination_lane = start ? start_destination[2:0] : index_destination[2:0];
 
 `ifndef SYNTHESIS
   always @(posedge clk)
     if (rst === 1'b0 && source_reading)
-      assert (index_source[2:0] != ahead_index[2:0])
-        else $error("parser hash: both addresses read from one byte lane");
+      assert (index_source[2:0] != index_destination[2:0] &&
+              lane_word[index_source[2:0]] == index_source[5:3] &&
+              lane_word[index_destination[2:0]] == index_destination[5:3])
+        else $error("parser hash: lane read addresses differ from the indices");
+
+  always @(posedge clk)
+    if (rst === 1'b0 && start)
+      assert (start_destination[1:0] == 2'd2) else $error("parser hash: destination start not in lane 2 or 6");
 `endif
 
   always_ff @(posedge clk) begin
@@ -160,7 +180,7 @@ module npb_parser_hash (
     read_address      <= source_reading;
     read_tail         <= count[2:0];
     read_last         <= step == S_TAIL && tail_end;
-    destination_ahead <= lane_read[ahead_index[2:0]];
+    destination_ahead <= lane_read[destination_lane];
     if (step == S_TAIL) begin
       pair_source      <= count[0] ? port_source[15:8] : port_source[7:0];
       pair_destination <= count[0] ? port_destination[15:8] : port_destination[7:0];
