@@ -737,6 +737,27 @@ module tb_parser;
           cn_tool        = ~cn_tool;
           cn_fingerprint = ~cn_fingerprint;
         end
+        "NOTICE_TRAIN": begin
+          int n;
+          @(negedge clk);
+          n = tokens[1].atoi();
+          for (int i = 0; i < n; i++) begin
+            int k;
+            k = tokens[2 + 6 * i].atoi();
+            cn_valid          = '0;
+            cn_valid[k]       = 1'b1;
+            cn_open[k]        = tokens[3 + 6 * i].atoi() != 0;
+            cn_context[k]     = 6'(tokens[4 + 6 * i].atoi());
+            cn_tap[k]         = 2'(tokens[5 + 6 * i].atoi());
+            cn_tool[k]        = 2'(tokens[6 + 6 * i].atoi());
+            cn_fingerprint[k] = 30'(hex64(tokens[7 + 6 * i]));
+            @(negedge clk);
+          end
+          cn_valid       = '0;
+          cn_context     = ~cn_context;
+          cn_tool        = ~cn_tool;
+          cn_fingerprint = ~cn_fingerprint;
+        end
         "RESERVE": begin
           int k;
           k = tokens[1].atoi();
@@ -763,6 +784,21 @@ module tb_parser;
           target = eop_accepts + tokens[1].atoi();
           while (eop_accepts < target) @(negedge clk);
           commit();
+        end
+        // commit_request raised the given number of cycles after a hash job starts, while
+        // the job has not yet reached its map lookup
+        "COMMIT_IN_JOB": begin
+          while (!dut.header_valid) @(negedge clk);
+          repeat (tokens[1].atoi()) @(negedge clk);
+          if (dut.header_valid || dut.hash_stage == 2'd1) passed++;
+          else begin
+            failed++;
+            $display("FAIL [%s] commit %0d cycles after the start came after the hash job",
+                     section, tokens[1].atoi());
+          end
+          commit_request = 1'b1;
+          while (!parser_parked) @(negedge clk);
+          stream_words();
         end
         "COUNT": begin
           int n;
