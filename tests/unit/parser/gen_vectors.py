@@ -164,6 +164,23 @@ class Vectors:
                                                    fingerprint))
         self.line("NOTICES %d %s" % (len(entries), " ".join(fields)))
 
+    def notice_train(self, entries):
+        """Notices of different owners in consecutive cycles."""
+        fields = []
+        for owner, is_open, context, tap, tool, fingerprint in entries:
+            if tap == TAP:
+                if is_open:
+                    self.table[(owner, context)] = (fingerprint, tool)
+                    for index, entry in enumerate(self.outstanding):
+                        if entry[0] == owner:
+                            del self.outstanding[index]
+                            break
+                else:
+                    self.table.pop((owner, context), None)
+            fields.append("%d %d %d %d %d %08x" % (owner, is_open, context, tap, tool,
+                                                   fingerprint))
+        self.line("NOTICE_TRAIN %d %s" % (len(entries), " ".join(fields)))
+
     def return_credits(self):
         """The owners return every cell and context credit taken so far."""
         for owner in range(4):
@@ -1221,6 +1238,287 @@ def rate_cases(v, rng):
     v.check_counts()
 
 
+
+# HASH TUPLES, KEYS, MAP, RELEASE ROOM AND LANDED NOTICES
+# The tuples are cut from the frame bytes at the offsets of the parser notes and hashed
+# with a sliding 32-bit key register, so the expected hashes do not come from the model.
+
+def sliding_toeplitz(key, data):
+    window = int.from_bytes(key[:4], "big")
+    rest = int.from_bytes(key[4:], "big")
+    rest_bits = 8 * (len(key) - 4)
+    result = 0
+    for n in range(8 * len(data)):
+        if (data[n // 8] >> (7 - n % 8)) & 1:
+            result ^= window
+        bit = (rest >> (rest_bits - 1 - n)) & 1 if n < rest_bits else 0
+        window = ((window << 1) | bit) & 0xFFFFFFFF
+    return result
+
+
+def ordered(first, second, port_first, port_second):
+    """Lower address first, its port with it; equal addresses go by the ports."""
+    if (first, port_first) <= (second, port_second):
+        return first + second, port_first, port_second
+    return second + first, port_second, port_first
+
+
+def independent_hashes(frame, vlans, key, frag_key):
+    """Flow and fragment hash of an untagged-chain frame, or None where there is none."""
+    data = bytes(frame)
+    l3 = 14 + 4 * vlans
+    ethertype = int.from_bytes(data[l3 - 2:l3], "big")
+    if ethertype == pk.ETH_IPV4:
+        ihl = 4 * (data[l3] & 15)
+        proto = data[l3 + 9]
+        source, destination = data[l3 + 12:l3 + 16], data[l3 + 16:l3 + 20]
+        word = int.from_bytes(data[l3 + 6:l3 + 8], "big")
+        offset, more = word & 0x1FFF, (word >> 13) & 1
+        ports = data[l3 + ihl:l3 + ihl + 4]
+        frag = source + destination + bytes([proto]) + data[l3 + 4:l3 + 6]
+        fragment = bool(offset or more)
+    elif ethertype == pk.ETH_IPV6:
+        proto = data[l3 + 6]
+        source, destination = data[l3 + 8:l3 + 24], data[l3 + 24:l3 + 40]
+        fragment = proto == pk.EXT_FRAGMENT
+        frag = None
+        ports = data[l3 + 40:l3 + 44]
+        offset = 0
+        if fragment:
+            header = data[l3 + 40:l3 + 48]
+            offset = int.from_bytes(header[2:4], "big") >> 3
+            proto = header[0]
+            frag = source + destination + header[0:1] + header[4:8]
+            ports = data[l3 + 48:l3 + 52]
+    else:
+        addresses = sorted((data[0:6], data[6:12]))
+        flow = addresses[0] + addresses[1] + data[l3 - 2:l3]
+        return sliding_toeplitz(key, flow), None
+    flow_hash = None
+    if offset == 0:
+        pair, port_a, port_b = ordered(source, destination, ports[0:2], ports[2:4])
+        flow_hash = sliding_toeplitz(key, pair + bytes([proto]) + port_a + port_b)
+    frag_hash = sliding_toeplitz(frag_key, frag) if fragment else None
+    return flow_hash, frag_hash
+
+
+def random_address(rng, size):
+    return bytes(rng.randrange(256) for _ in range(size))
+
+
+def address_pairs(rng, size):
+    """Lower source, higher source, a difference in the last byte alone, equal."""
+    low, high = sorted((random_address(rng, size), random_address(rng, size)))
+    tail = random_address(rng, size)
+    other = tail[:-1] + bytes([tail[-1] ^ 0x5A])
+    return [(low, high), (high, low), (other, tail), (low, low)]
+
+
+def tuple_frames(rng, vlans):
+    """Frames of every tuple kind with the given number of VLAN tags."""
+    tags = vlan_tags(vlans)
+    frames = []
+    for source, destination in address_pairs(rng, 6):
+        frames.append(pk.ethernet(destination, source, 0x88B5, pk.pattern(60, vlans), tags))
+    for source, destination in address_pairs(rng, 4):
+        sport, dport = rng.randrange(1, 65536), rng.randrange(1, 65536)
+        packet = pk.ipv4_header(source, destination, 17, 8 + 30) + pk.udp(sport, dport, bytes(30))
+        frames.append(pk.ethernet_ip(packet, 4, tags))
+        # the same addresses with the ports swapped
+        packet = pk.ipv4_header(source, destination, 17, 8 + 30) + pk.udp(dport, sport, bytes(30))
+        frames.append(pk.ethernet_ip(packet, 4, tags))
+        data = pk.udp(sport, dport, pk.pattern(120, sport))
+        d = pk.Ipv4Datagram(source, destination, 17, rng.randrange(65536), data)
+        frames.append(pk.ethernet_ip(d.fragment(0, 64), 4, tags))
+        frames.append(pk.ethernet_ip(d.fragment(64, len(data) - 64), 4, tags))
+    for source, destination in address_pairs(rng, 16):
+        sport, dport = rng.randrange(1, 65536), rng.randrange(1, 65536)
+        frames.append(pk.ethernet_ip(pk.ipv6_packet(source, destination, 17,
+                                                    pk.udp(sport, dport, bytes(20))), 6, tags))
+        data = pk.udp(sport, dport, pk.pattern(120, dport))
+        d = pk.Ipv6Datagram(source, destination, 17, rng.getrandbits(32), data)
+        frames.append(pk.ethernet_ip(d.fragment(0, 64), 6, tags))
+        frames.append(pk.ethernet_ip(d.fragment(64, len(data) - 64), 6, tags))
+    return frames
+
+
+def send_checked(v, frame, vlans):
+    """Send a frame whose hashes the model and the independent computation agree on."""
+    if min(pool[1] for pool in v.pools) < 3 or min(pool[0] for pool in v.pools) < 40:
+        v.wait_idle()
+        v.return_credits()
+    flow_hash, frag_hash = independent_hashes(frame, vlans, v.config.key, v.config.frag_key)
+    parsed = expected_parse(frame, v.config)
+    if flow_hash is not None:
+        assert parsed.flow_hash == flow_hash, "flow hash"
+    if frag_hash is not None:
+        assert parsed.fragment and parsed.frag_hash == frag_hash, "fragment hash"
+    else:
+        assert not parsed.fragment
+    v.frame(frame)
+    return parsed
+
+
+def hash_tuple_cases(v, rng):
+    # every tuple kind at every VLAN count, so every start lane and address order
+    v.section("hash_tuples")
+    v.wait_idle()
+    v.return_credits()
+    for vlans in range(3):
+        for frame in tuple_frames(rng, vlans):
+            send_checked(v, frame, vlans)
+        v.wait_idle()
+    v.check_counts()
+
+
+def key_change_cases(v, rng):
+    # the host key and the fragment key share a RAM word, so each is changed alone and
+    # both together, and the other half must keep its value
+    v.section("key_change")
+    probe = [(frame, vlans) for vlans in range(3) for frame in tuple_frames(rng, vlans)[::3]]
+    host_keys = [bytes(rng.randrange(256) for _ in range(44)) for _ in range(2)]
+    frag_keys = [bytes(rng.randrange(256) for _ in range(44)) for _ in range(2)]
+    for host, frag in ((host_keys[0], frag_keys[0]), (host_keys[0], frag_keys[1]),
+                       (host_keys[1], frag_keys[1]), (DEFAULT_KEY, TEST_FRAG_KEY)):
+        v.set_config(key=host)
+        v.set_frag_key(frag)
+        v.wait_idle()
+        v.config.frag_key = frag
+        v.commit()
+        for frame, vlans in probe:
+            send_checked(v, frame, vlans)
+        v.wait_idle()
+    v.check_counts()
+
+
+def map_word_cases(v, rng):
+    # every map word in use, then every entry moved to another tool
+    v.section("map_words")
+    frames = []
+    words_seen = set()
+    k = 0
+    while len(words_seen) < 16 or len(frames) < 48:
+        frame = v4_frame("10.%d.%d.7" % (k >> 8, k & 255), "172.16.0.1", 17, pk.udp(k, 99))
+        k += 1
+        word = (parse(frame, v.config).flow_hash >> 4) & 15
+        if word not in words_seen or len(frames) < 48:
+            words_seen.add(word)
+            frames.append(frame)
+    tool_map = [rng.randrange(4) for _ in range(256)]
+    for shifted in (tool_map, [(tool + 1) % 4 for tool in tool_map]):
+        v.set_config(tool_map=shifted)
+        v.wait_idle()
+        v.commit()
+        for frame in frames:
+            send_checked(v, frame, 0)
+        v.wait_idle()
+    v.set_config(tool_map=[n % 4 for n in range(256)])
+    v.wait_idle()
+    v.commit()
+    v.check_counts()
+
+
+def commit_in_job_cases(v, rng):
+    # commit_request raised in the cycle a hash job starts and while it runs: the frame
+    # keeps the old keys and map, the next one takes the new ones
+    v.section("commit_in_job")
+    keys = [bytes(rng.randrange(256) for _ in range(44)) for _ in range(12)]
+    maps = [[rng.randrange(4) for _ in range(256)] for _ in range(6)]
+    six = pk.ethernet_ip(pk.ipv6_packet(random_address(rng, 16), random_address(rng, 16), 17,
+                                        pk.udp(4000, 5000, bytes(20))), 6, vlan_tags(2))
+    d = pk.Ipv6Datagram(random_address(rng, 16), random_address(rng, 16), 17, 0x13572468,
+                        pk.udp(7, 8, bytes(120)))
+    later = pk.ethernet_ip(d.fragment(64, 64), 6, vlan_tags(1))
+    for n, delay in enumerate((0, 1, 2, 20, 38, 39)):
+        frame, vlans = (six, 2) if n % 2 == 0 else (later, 1)
+        host, frag, tool_map = keys[2 * n], keys[2 * n + 1], maps[n]
+        v.line("KEY " + host.hex())
+        v.line("FRAG_KEY " + frag.hex())
+        value = 0
+        for entry, tool in enumerate(tool_map):
+            value |= tool << (2 * entry)
+        v.line("MAP %0128x" % value)
+        send_checked(v, frame, vlans)
+        v.line("COMMIT_IN_JOB %d" % delay)
+        v.config.key, v.config.frag_key, v.config.tool_map = host, frag, tool_map
+        send_checked(v, frame, vlans)
+        v.wait_idle()
+    v.set_config(key=DEFAULT_KEY, tool_map=[n % 4 for n in range(256)])
+    v.set_frag_key(TEST_FRAG_KEY)
+    v.wait_idle()
+    v.config.frag_key = TEST_FRAG_KEY
+    v.commit()
+    v.check_counts()
+
+
+def release_room_cases(v, rng):
+    # D0 and the frame exactly fill the release queue, and one word less drops the frame
+    v.section("release_room")
+    for size in (64, 65, 72, 73, 200, 1518, 2000):
+        frame = v4_frame("10.77.%d.1" % (size >> 8), "10.78.0.%d" % (size & 255), 17,
+                         pk.udp(size, 80), size=size)
+        assert len(frame) == size
+        tool = v.config.tool_map[parse(frame, v.config).flow_hash & 0xFF]
+        words_needed = len(words(frame)) + 1
+        for free in (words_needed - 1, words_needed, words_needed + 1):
+            v.set_free(tool, free)
+            send_checked(v, frame, 0)
+            v.wait_idle()
+        v.set_free(tool, 512)
+    v.wait_idle()
+    v.check_counts()
+
+
+def landed_cases(v, rng):
+    # notices of an owner without outstanding entries, and notices in consecutive cycles
+    v.section("landed")
+    v.wait_idle()
+    v.return_credits()
+    assert not v.outstanding
+    v.auto_notice = False
+    data = pk.udp(11, 12, bytes(200))
+    by_owner = {}
+    k = 0
+    while min(len(by_owner.get(owner, [])) for owner in range(4)) < 2:
+        d = pk.Ipv4Datagram(pk.ipv4("10.44.%d.%d" % (k >> 8, k & 255)), pk.ipv4("10.45.0.1"),
+                            17, 0x4400 + k, data)
+        k += 1
+        pieces = [pk.ethernet_ip(p, 4) for p in d.fragments([96, len(data) - 96])]
+        info = parse(pieces[0], v.config)
+        by_owner.setdefault(info.owner, []).append(
+            (pieces, info, v.config.tool_map[info.flow_hash & 0xFF]))
+    a, b, c, e = 0, 1, 2, 3
+    older, younger = by_owner[a]
+    other = by_owner[b][0]
+    for pieces, _, _ in (older, younger, other):
+        send_checked(v, pieces[0], 0)
+    v.wait_idle()
+
+    # open and close notices of owners c and e, which have no outstanding entry
+    v.notice(c, 1, 50, TAP, 3, rng.getrandbits(30))
+    v.notice_train([(e, 1, 51, TAP, 2, rng.getrandbits(30)), (c, 0, 50, TAP, 0, 0)])
+    v.line("CYCLES 8")
+    for pieces, _, _ in (older, younger, other):
+        send_checked(v, pieces[1], 0)
+    v.wait_idle()
+
+    # owners a and b in consecutive cycles, then e in the next: the older entry of a and
+    # the entry of b are cleared, so their later fragments take the notices' tools
+    moved = [(owner, entry[1], (entry[2] + 1) % 4) for owner, entry in ((a, older), (b, other))]
+    v.notice_train([(a, 1, 52, TAP, moved[0][2], moved[0][1].fingerprint),
+                    (b, 1, 53, TAP, moved[1][2], moved[1][1].fingerprint),
+                    (e, 0, 51, TAP, 0, 0)])
+    v.line("CYCLES 8")
+    for pieces, _, _ in (older, younger, other):
+        send_checked(v, pieces[1], 0)
+    v.wait_idle()
+    v.notice(a, 1, 54, TAP, younger[2], younger[1].fingerprint)
+    v.wait_idle()
+    assert not v.outstanding
+    v.auto_notice = True
+    v.check_counts()
+
+
 def main():
     out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(
         ROOT, "tests", "cases", "parser_unit", "vectors.txt")
@@ -1236,6 +1534,13 @@ def main():
     frag_key_cases(v, rng)
     reset_cases(v, rng)
     rate_cases(v, rng)
+    rework = random.Random(20261223)
+    hash_tuple_cases(v, rework)
+    key_change_cases(v, rework)
+    map_word_cases(v, rework)
+    commit_in_job_cases(v, rework)
+    release_room_cases(v, rework)
+    landed_cases(v, rework)
     v.write(out)
 
 
