@@ -61,6 +61,16 @@ module npb_owner_match
   localparam logic [2:0] J_CHECK = 3'd3;
   localparam logic [2:0] J_DONE  = 3'd4;
 
+  // index of the set bit of a one-hot vector
+  function automatic logic [5:0] onehot_index(input logic [63:0] single);
+    logic [5:0] index;
+    index = '0;
+    for (int b = 0; b < 6; b++)
+      for (int i = 0; i < 64; i++)
+        if (((i >> b) & 1) == 1) index[b] = index[b] | single[i];
+    return index;
+  endfunction
+
   // DESCRIPTOR QUEUE
   logic [6:0]        fifo_write;
   logic [6:0]        fifo_read;
@@ -393,16 +403,26 @@ module npb_owner_match
   assign fp_row_prev = fp_row - 2'd1;
   assign hits        = {hits_top, hits_low};
 
-  // Both row orders are encoded straight from the registers, and the last scan cycle picks
-  // one of the two results. With the row 2 select ahead of the 48-bit carry chain, run 24's
-  // seed 2 path from hits to pick_low kept +0.30 ns.
-  logic       pick_last;                     // row 2 still in the top slice
-  logic [6:0] pick_scan;
-  logic [6:0] pick_top;
+  // Each row has its own lowest-hit encoder, and the pick of rows 0 to 2 takes the first row
+  // with a hit. The last scan cycle takes row 2 from the top slice's encoder, which the row 3
+  // pick uses as well. A pick clears its hit with the encoder's lowest-bit vector, so the
+  // clears need no decode of the pick.
+  logic        pick_last;                    // row 2 still in the top slice
+  logic [15:0] row_vector [4];
+  logic [15:0] row_lowest [4];               // lowest hit of the row, one-hot
+  logic [3:0]  row_index [4];
+  logic [3:0]  row_any;
 
   assign pick_last = k_state == K_SCAN && fp_row == 2'd3;
-  assign pick_scan = {|hits[47:0], lowest_set({16'd0, hits[47:0]})};
-  assign pick_top  = {|{hits[63:48], hits[31:0]}, lowest_set({16'd0, hits[63:48], hits[31:0]})};
+
+  always @* begin
+    for (int r = 0; r < 4; r++) begin
+      row_vector[r] = hits[16 * r +: 16];
+      row_lowest[r] = row_vector[r] & (~row_vector[r] + 16'd1);
+      row_any[r]    = |row_vector[r];
+      row_index[r]  = 4'(onehot_index({48'd0, row_lowest[r]}));
+    end
+  end
 
   // The top slice is loaded in every idle cycle, not only at the fire, and the clears of a
   // pick need no hit check, so neither enable waits for the fire or the hit decision. The
@@ -411,35 +431,44 @@ module npb_owner_match
     if (k_state == K_IDLE || k_state == K_SCAN)
       hits_top <= row_hits & in_use[16 * fp_row +: 16];
     else if (k_state == K_PICK && !pick_low_any)
-      hits_top <= hits_top & (hits_top - 16'd1);
+      hits_top <= hits_top & ~row_lowest[3];
   end
 
   logic [2:0] scan_shift;
+  logic [2:0] row_clear;
   logic       pick_clear;
 
   assign pick_clear = k_state == K_PICK && pick_low_any;
 
+  // pick_low is registered from the hits as they stand at the pick, so its row names the row
+  // whose lowest hit is cleared
   always @* begin
-    for (int r = 0; r < 3; r++) scan_shift[r] = k_state == K_SCAN && fp_row_prev == 2'(r);
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 48; i++) begin
-      if (scan_shift[i / 16])                   hits_low[i] <= hits_top[i % 16];
-      else if (pick_clear && pick_low == 6'(i)) hits_low[i] <= 1'b0;
+    for (int r = 0; r < 3; r++) begin
+      scan_shift[r] = k_state == K_SCAN && fp_row_prev == 2'(r);
+      row_clear[r]  = pick_clear && pick_low[5:4] == 2'(r);
     end
   end
 
   always_ff @(posedge clk) begin
-    {pick_low_any, pick_low} <= pick_last ? pick_top : pick_scan;
+    for (int r = 0; r < 3; r++) begin
+      if (scan_shift[r])     hits_low[16 * r +: 16] <= hits_top;
+      else if (row_clear[r]) hits_low[16 * r +: 16] <= hits_low[16 * r +: 16] & ~row_lowest[r];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_any[0])      {pick_low_any, pick_low} <= {3'b100, row_index[0]};
+    else if (row_any[1]) {pick_low_any, pick_low} <= {3'b101, row_index[1]};
+    else if (pick_last)  {pick_low_any, pick_low} <= {row_any[3], row_any[3], 1'b0, row_index[3]};
+    else                 {pick_low_any, pick_low} <= {row_any[2], row_any[2], 1'b0, row_index[2]};
   end
 
   // The hits are cleared at a pick, at least R + 1 cycles before its decision, so the decision
   // takes the remaining hits from a register.
   logic hits_left;
 
-  assign pick      = pick_low_any ? pick_low : {2'd3, lowest_set16(hits[63:48])};
-  assign any_hit   = pick_low_any || |hits[63:48];
+  assign pick      = pick_low_any ? pick_low : {2'd3, row_index[3]};
+  assign any_hit   = pick_low_any || row_any[3];
 
   always_ff @(posedge clk) hits_left <= any_hit;
   assign row_equal = &row_pairs;
@@ -1299,6 +1328,10 @@ module npb_owner_match
       else $error("owner remaining hits register");
     if (!rst && !$isunknown(pick_reference)) assert ({pick_low_any, pick_low} == pick_reference)
       else $error("owner row pick differs from the lowest hit of rows 0 to 2");
+    if (!rst && pick_clear)
+      assert (({16'd0, hits_low} & ((64'd1 << pick_low) | ((64'd1 << pick_low) - 64'd1)))
+              == 64'd1 << pick_low)
+        else $error("owner pick clear is not the lowest hit of rows 0 to 2");
     if (!rst) assert (!fifo_pop || pop_possible) else $error("owner pop without its read");
     if (!rst && c_phase != C_IDLE) assert (c_end_copy == c_end) else $error("owner end copy differs");
     if (!rst) assert (fifo_read_next == fifo_read[5:0] + 6'd1)
