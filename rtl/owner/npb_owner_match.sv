@@ -162,10 +162,13 @@ module npb_owner_match
 
   // MICROSECOND TIME
   logic [16:0] now;
+  logic [16:0] now_next;
+
+  assign now_next = tick_us ? now + 17'd1 : now;
 
   always_ff @(posedge clk) begin
-    if (rst)          now <= '0;
-    else if (tick_us) now <= now + 17'd1;
+    if (rst) now <= '0;
+    else     now <= now_next;
   end
 
   // KEY RAM: eight rows of 36 bits per context
@@ -1069,35 +1072,39 @@ module npb_owner_match
   logic [5:0]  scan_checked;
   logic [2:0]  scan_state;
   logic [16:0] scan_time;
-  logic [16:0] scan_age;
+  logic [16:0] age;
+  logic        age_hold;
+  logic        age_reasm;
+  logic        state_hold;
+  logic        state_reasm;
   logic        hold_due;
   logic        reasm_due;
-  logic [16:0] job_age;
   logic        job_hold_due;
   logic        job_reasm_due;
 
-  // The scan's age takes a copy of the microsecond count a cycle behind, placed at the
-  // compare, because the count's route to two carry chains missed core_clk in run 29. The
-  // scan only starts a job, whose own check uses the count itself, so a due seen a cycle
-  // late is found on the next lap at worst.
-  logic [16:0] now_scan;
+  // The scan and the job share one age and its two compares. The job loads its state and
+  // opening time into the scan's registers, which the scan leaves alone while a job is
+  // pending. The age takes a copy of the microsecond count, placed at the compare, because
+  // the count's route to two carry chains missed core_clk in run 29. For the scan the copy is
+  // a cycle behind the count. A due seen a cycle late is found on the next lap at worst, and
+  // the job checks again. For the job's check the copy is loaded with the count's next value,
+  // so the job sees the count itself.
+  logic [16:0] now_age;
 
   always_ff @(posedge clk)
-    now_scan <= now;
+    now_age <= job_phase == J_LOAD ? now_next : now;
 
-  assign scan_age  = now_scan - scan_time;
-  assign hold_due  = scan_valid && scan_state == ST_HOLDING && scan_age >= {8'd0, cfg_hold_us};
-  assign reasm_due = scan_valid && (scan_state == ST_RELEASED || scan_state == ST_LINGERING
-                                    || scan_state == ST_UNTRACKED) && scan_age >= {1'b0, cfg_reasm_us};
+  assign age         = now_age - scan_time;
+  assign age_hold    = |age[16:9] || age[8:0] >= cfg_hold_us;
+  assign age_reasm   = age[16] || age[15:0] >= cfg_reasm_us;
+  assign state_hold  = scan_state == ST_HOLDING;
+  assign state_reasm = scan_state == ST_RELEASED || scan_state == ST_LINGERING
+                       || scan_state == ST_UNTRACKED;
 
-  // the job checks its context again, since a commit may have changed it meanwhile
-  logic [2:0]  job_state;
-  logic [16:0] job_time;
-
-  assign job_age       = now - job_time;
-  assign job_hold_due  = job_state == ST_HOLDING && job_age >= {8'd0, cfg_hold_us};
-  assign job_reasm_due = (job_state == ST_RELEASED || job_state == ST_LINGERING
-                          || job_state == ST_UNTRACKED) && job_age >= {1'b0, cfg_reasm_us};
+  assign hold_due      = scan_valid && state_hold && age_hold;
+  assign reasm_due     = scan_valid && state_reasm && age_reasm;
+  assign job_hold_due  = state_hold && age_hold;
+  assign job_reasm_due = state_reasm && age_reasm;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1132,8 +1139,8 @@ module npb_owner_match
           J_WAIT: if (c_phase == C_IDLE || (c_phase == C_0 && !c0_go)) job_phase <= J_READ;
           J_READ: job_phase <= J_LOAD;
           J_LOAD: begin
-            job_state <= state_job;
-            job_time  <= scan_open_time;
+            scan_state <= state_job;
+            scan_time  <= scan_open_time;
             j_record  <= record_read_data;
             job_phase <= J_CHECK;
           end
@@ -1187,7 +1194,7 @@ module npb_owner_match
     end else if (j2_done && j_valid && !job_kind) begin
       lru_remove   = 1'b1;
       lru_index    = job_index;
-      lru_released = job_state != ST_LINGERING;
+      lru_released = scan_state != ST_LINGERING;
     end
   end
 
@@ -1300,6 +1307,11 @@ module npb_owner_match
 
   always_ff @(posedge clk) pick_reference <= {|pick_rows, lowest_set({16'd0, pick_rows})};
 
+  // count a cycle behind, which the scan's age used before it was shared with the job
+  logic [16:0] now_previous;
+
+  always_ff @(posedge clk) now_previous <= now;
+
   // A named vector, because Icarus miscounts $onehot0 of a concatenation.
   logic [3:0] state_writers;
   assign state_writers = {sweeping, state_open, c5_done, state_close};
@@ -1328,6 +1340,10 @@ module npb_owner_match
       else $error("owner remaining hits register");
     if (!rst && !$isunknown(pick_reference)) assert ({pick_low_any, pick_low} == pick_reference)
       else $error("owner row pick differs from the lowest hit of rows 0 to 2");
+    if (!rst && !sweeping && !job_pending && scan_valid) assert (now_age == now_previous)
+      else $error("owner scan age not taken from the count a cycle behind");
+    if (!rst && job_phase == J_CHECK) assert (now_age == now)
+      else $error("owner job age not taken from the count");
     if (!rst && pick_clear)
       assert (({16'd0, hits_low} & ((64'd1 << pick_low) | ((64'd1 << pick_low) - 64'd1)))
               == 64'd1 << pick_low)
