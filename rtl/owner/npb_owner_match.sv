@@ -986,7 +986,6 @@ module npb_owner_match
           r_iv_data   <= {merged_end, merged_start};
           r_slot      <= slot;
           r_state     <= d_state;
-          r_op        <= d_op;
           r_op_valid  <= d_op_valid;
           r_credit0   <= d_credit0;
           r_credit1   <= d_credit1;
@@ -1162,19 +1161,22 @@ module npb_owner_match
   // ==========================================================================================
   // OUTPUTS OF COMMIT AND JOBS
   // ==========================================================================================
-  always @* begin
-    op_push = 1'b0;
-    op      = r_op;
-    if (c5_done && r_op_valid) begin
-      op_push = 1'b1;
-    end else if (j2_done && j_valid && job_kind) begin
-      op_push = 1'b1;
-      op      = '0;
-      op[OP_KIND +: 3]        = OP_FREE_CHAIN;
-      op[OP_CHAIN_HEAD +: 10] = j_record[CX_CHAIN_HEAD +: 10];
-      op[OP_CHAIN_TAIL +: 10] = j_record[CX_CHAIN_TAIL +: 10];
+  // A hold expiry puts its free chain operation into r_op at J_CHECK. The job runs only while
+  // the commit is idle or waits in C0, between the C7 that used r_op and the next C6, so the
+  // operation leaves through one register and the output needs no select.
+  always_ff @(posedge clk) begin
+    if (!rst && c_phase == C_6) begin
+      r_op <= d_op;
+    end else if (job_phase == J_CHECK) begin
+      r_op                      <= '0;
+      r_op[OP_KIND +: 3]        <= OP_FREE_CHAIN;
+      r_op[OP_CHAIN_HEAD +: 10] <= j_record[CX_CHAIN_HEAD +: 10];
+      r_op[OP_CHAIN_TAIL +: 10] <= j_record[CX_CHAIN_TAIL +: 10];
     end
   end
+
+  assign op_push = (c5_done && r_op_valid) || (j2_done && j_valid && job_kind);
+  assign op      = r_op;
 
   always @* begin
     lru_remove   = 1'b0;
@@ -1203,23 +1205,23 @@ module npb_owner_match
   // The data select leaves out op_space, which only the open notice of C7 waits for. A job
   // runs only while the commit is idle or waits in C0, so the three sources never meet.
   // The victim's record is registered at C2 and its notice queued at C3, because the block
-  // RAM's output reached the notice queue's write port too late in run 30.
-  logic [35:0] victim_notice;             // taps, tool and fingerprint of the victim
+  // RAM's output reached the notice queue's write port too late in run 30. A job registers
+  // its record into the same fields at J_LOAD, since the two never run together.
+  logic [35:0] close_notice;              // taps, tool and fingerprint of a closed context
 
   always_ff @(posedge clk)
-    if (c_phase == C_2)
-      victim_notice <= {record_read_data[CX_TAPS +: 4], record_read_data[CX_TOOL +: 2],
-                        record_read_data[CX_FP +: 30]};
+    if (c_phase == C_2 || job_phase == J_LOAD)
+      close_notice <= {record_read_data[CX_TAPS +: 4], record_read_data[CX_TOOL +: 2],
+                       record_read_data[CX_FP +: 30]};
 
   always @* begin
     nq_push = (c_phase == C_3 && c_reclaim) || (c5_done && r_notice)
               || (j2_done && j_valid && !job_kind);
     nq_data = {1'b1, c_ctx, 4'd1 << c_src, r_record[CX_TOOL +: 2], c_fp};
     if (c_phase == C_3 && c_reclaim)
-      nq_data = {1'b0, c_ctx, victim_notice};
+      nq_data = {1'b0, c_ctx, close_notice};
     else if (job_phase == J_DONE && !job_kind)
-      nq_data = {1'b0, job_index, j_record[CX_TAPS +: 4], j_record[CX_TOOL +: 2],
-                 j_record[CX_FP +: 30]};
+      nq_data = {1'b0, job_index, close_notice};
   end
 
   always_ff @(posedge clk) begin
@@ -1312,6 +1314,16 @@ module npb_owner_match
 
   always_ff @(posedge clk) now_previous <= now;
 
+  // the hold expiry's operation as the output select built it
+  logic [OP_W-1:0] free_chain_op;
+
+  always @* begin
+    free_chain_op = '0;
+    free_chain_op[OP_KIND +: 3]        = OP_FREE_CHAIN;
+    free_chain_op[OP_CHAIN_HEAD +: 10] = j_record[CX_CHAIN_HEAD +: 10];
+    free_chain_op[OP_CHAIN_TAIL +: 10] = j_record[CX_CHAIN_TAIL +: 10];
+  end
+
   // A named vector, because Icarus miscounts $onehot0 of a concatenation.
   logic [3:0] state_writers;
   assign state_writers = {sweeping, state_open, c5_done, state_close};
@@ -1344,6 +1356,13 @@ module npb_owner_match
       else $error("owner scan age not taken from the count a cycle behind");
     if (!rst && job_phase == J_CHECK) assert (now_age == now)
       else $error("owner job age not taken from the count");
+    if (!rst && j2_done && j_valid && job_kind) assert (op == free_chain_op)
+      else $error("owner free chain operation not in r_op");
+    if (!rst && job_phase == J_DONE && !job_kind && j_valid)
+      assert (close_notice == {j_record[CX_TAPS +: 4], j_record[CX_TOOL +: 2], j_record[CX_FP +: 30]})
+        else $error("owner close notice fields of the job");
+    if (!rst && (c_phase == C_2 || c_phase == C_3)) assert (job_phase == J_WAIT)
+      else $error("owner job meets a reclaim's notice fields");
     if (!rst && pick_clear)
       assert (({16'd0, hits_low} & ((64'd1 << pick_low) | ((64'd1 << pick_low) - 64'd1)))
               == 64'd1 << pick_low)
