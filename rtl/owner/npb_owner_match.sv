@@ -408,8 +408,9 @@ module npb_owner_match
 
   // Each row has its own lowest-hit encoder, and the pick of rows 0 to 2 takes the first row
   // with a hit. The last scan cycle takes row 2 from the top slice's encoder, which the row 3
-  // pick uses as well. A pick clears its hit with the encoder's lowest-bit vector, so the
-  // clears need no decode of the pick.
+  // pick uses as well. A pick of rows 0 to 2 clears its hit with the encoder's lowest-bit
+  // vector, so the clears need no decode of the pick. The top slice clears its hit through a
+  // subtraction of its own, which keeps the row 3 pick's carry chain off its data inputs.
   logic        pick_last;                    // row 2 still in the top slice
   logic [15:0] row_vector [4];
   logic [15:0] row_lowest [4];               // lowest hit of the row, one-hot
@@ -434,7 +435,7 @@ module npb_owner_match
     if (k_state == K_IDLE || k_state == K_SCAN)
       hits_top <= row_hits & in_use[16 * fp_row +: 16];
     else if (k_state == K_PICK && !pick_low_any)
-      hits_top <= hits_top & ~row_lowest[3];
+      hits_top <= hits_top & (hits_top - 16'd1);
   end
 
   logic [2:0] scan_shift;
