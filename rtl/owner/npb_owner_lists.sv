@@ -56,6 +56,22 @@ module npb_owner_lists
     return 20'(1) << list;
   endfunction
 
+  // Lowest set bit of a list vector, 0 if none. Groups of four are encoded and the first group
+  // is chosen, which takes less logic than the carry chain of lowest_set.
+  function automatic logic [4:0] first_list(input logic [LISTS-1:0] vector);
+    logic [4:0] any;
+    logic [1:0] low [5];
+    logic [4:0] index;
+    for (int g = 0; g < 5; g++) begin
+      any[g] = |vector[4 * g +: 4];
+      low[g] = vector[4 * g] ? 2'd0 : vector[4 * g + 1] ? 2'd1 : vector[4 * g + 2] ? 2'd2
+             : vector[4 * g + 3] ? 2'd3 : 2'd0;
+    end
+    index = '0;
+    for (int g = 4; g >= 0; g--) if (any[g]) index = {3'(g), low[g]};
+    return index;
+  endfunction
+
   function automatic logic [1:0] list_tool(input logic [4:0] list);
     return list >= 5'd15 ? 2'd3 : list >= 5'd10 ? 2'd2 : list >= 5'd5 ? 2'd1 : 2'd0;
   endfunction
@@ -973,8 +989,7 @@ module npb_owner_lists
                      && !(e_block && e_block_list == 5'(l))
                      && !(e_active && act_onehot[l]);
     end
-    pick_next = '0;
-    pick_next = 5'(lowest_set({44'd0, need_q}));
+    pick_next = first_list(need_q);
   end
 
   always_ff @(posedge clk) begin
@@ -1235,9 +1250,8 @@ module npb_owner_lists
       prefetch_need[l] = valid_view[l] && loaded_view[l] && !prefetched_view[l]
                        && !(prefetch_busy && prefetch_busy_list == 5'(l));
     end
-    prefetch_next = '0;
-    if (prefetch_above_q != '0) prefetch_next = 5'(lowest_set({44'd0, prefetch_above_q}));
-    else                        prefetch_next = 5'(lowest_set({44'd0, prefetch_need_q}));
+    if (prefetch_above_q != '0) prefetch_next = first_list(prefetch_above_q);
+    else                        prefetch_next = first_list(prefetch_need_q);
   end
 
   always_ff @(posedge clk) begin
