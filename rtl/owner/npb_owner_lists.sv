@@ -1248,6 +1248,12 @@ module npb_owner_lists
   // list per gap, and with the lowest list first a list of tool 3 could wait for many frames
   // while the lists of tools 0 to 2 were granted and prefetched again.
   logic [LISTS-1:0] prefetch_mask;     // lists above the one prefetched last
+
+  always @* begin
+    prefetch_mask[0] = 1'b0;
+    for (int l = 1; l < LISTS; l++)
+      prefetch_mask[l] = prefetch_mask[l - 1] || prefetch_busy_onehot[l - 1];
+  end
   logic [LISTS-1:0] prefetch_above_q;
 
   always @* begin
@@ -1266,7 +1272,7 @@ module npb_owner_lists
       prefetch_request <= 1'b0;
       prefetch_need_q  <= '0;
       prefetch_above_q <= '0;
-      prefetch_mask    <= '0;
+      prefetch_busy_onehot <= '0;
     end else begin
       prefetch_need_q  <= prefetch_need;
       prefetch_above_q <= prefetch_need & prefetch_mask;
@@ -1287,7 +1293,6 @@ module npb_owner_lists
         prefetch_busy        <= 1'b1;
         prefetch_busy_list   <= prefetch_list;
         prefetch_busy_onehot <= onehot(prefetch_list);
-        prefetch_mask        <= ~((LISTS'(2) << prefetch_list) - LISTS'(1));
       end
 
       // one request at a time, picked from registers
