@@ -1265,6 +1265,114 @@ module tb_xbar;
     return n;
   endfunction
 
+  // QUEUE FREE COUNTS
+  // Each queue's pq_free is compared in every cycle with a count kept from the parser's
+  // writes and the words that leave: a beat, a popped placeholder, or a skipped frame at the
+  // size it was written with. The count reads zero until ready and 512 in the first cycle of
+  // ready.
+  int free_compares = 0;
+  int free_full = 0, free_skips = 0, free_pops = 0, free_write_skips = 0;
+
+  for (genvar i = 0; i < 4; i++) begin : g_free
+    for (genvar q = 0; q < 5; q++) begin : g_queue
+      int model_free = 512;
+      int partial    = 0;              // words written of the frame in progress
+      int sizes[$];                    // words of each complete frame, in queue order
+
+      always @(posedge clk) begin
+        int observed, left, written;
+        observed = int'(pq_free[50*i + 10*q +: 10]);
+        if (!ready) begin
+          if (observed != 0)
+            fail($sformatf("source %0d queue %0d: free count %0d before ready", i, q, observed));
+          model_free = 512;
+          partial    = 0;
+          sizes.delete();
+        end else begin
+          free_compares++;
+          if (observed != model_free)
+            fail($sformatf("source %0d queue %0d: free count %0d, expected %0d", i, q,
+                           observed, model_free));
+          if (model_free == 0) free_full++;
+
+          left    = int'(dut.g_source[i].source.g_queue[q].queue.beat_valid);
+          written = int'(pq_valid[i] && pq_queue[3*i +: 3] == 3'(q));
+          if (dut.g_source[i].source.g_queue[q].queue.head_valid
+              && (dut.g_source[i].source.g_queue[q].queue.start
+                  || dut.g_source[i].source.g_queue[q].queue.pop
+                  || dut.g_source[i].source.g_queue[q].queue.skip)) begin
+            if (sizes.size() == 0) begin
+              fail($sformatf("source %0d queue %0d: head taken with no frame written", i, q));
+            end else begin
+              int words;
+              words = sizes.pop_front();
+              if (dut.g_source[i].source.g_queue[q].queue.pop) begin
+                if (words != 1)
+                  fail($sformatf("source %0d queue %0d: pop of a frame of %0d words", i, q,
+                                 words));
+                left += 1;
+                free_pops++;
+              end
+              if (dut.g_source[i].source.g_queue[q].queue.skip) begin
+                left += words;
+                free_skips++;
+                if (written) free_write_skips++;
+              end
+            end
+          end
+          if (written) begin
+            partial++;
+            if (pq_eop[i]) begin
+              sizes.push_back(partial);
+              partial = 0;
+            end
+          end
+          model_free = model_free - written + left;
+        end
+      end
+    end
+  end
+
+  // CREDIT COUNTS
+  // Each tool's reserved words are rebuilt from the scheduler's grant, cancel and refund
+  // events, with the refunded frame's words taken from its D0 on ti_* one cycle earlier and
+  // every data word on ti_* returned four cycles after it, and compared in every cycle.
+  localparam int FRAME_WORDS = 250;
+  int credit_compares = 0, credit_refunds = 0, credit_refund_grants = 0;
+
+  for (genvar t = 0; t < 4; t++) begin : g_credit
+    int model_reserved = FRAME_WORDS;
+    int model_delta    = 0;
+    int refund_words   = 0;            // words of the D0 on ti_* in the cycle before
+    bit beat_history[4];               // data words on ti_*, newest first
+
+    always @(posedge clk) begin
+      if (dut.credit_rst) begin
+        model_reserved = FRAME_WORDS;
+        model_delta    = 0;
+        refund_words   = 0;
+        beat_history   = '{default: 1'b0};
+      end else begin
+        credit_compares++;
+        if (int'(dut.sched.reserved[10*t +: 10]) != model_reserved)
+          fail($sformatf("tool %0d: %0d words reserved, expected %0d", t,
+                         dut.sched.reserved[10*t +: 10], model_reserved));
+        model_reserved = model_reserved + model_delta;
+        model_delta = FRAME_WORDS * (int'(dut.sched.granted_r[t]) - int'(dut.sched.tool_cancel[t])
+                                     - int'(dut.sched.tool_refund[t]))
+                      - int'(beat_history[3]);
+        if (dut.sched.tool_refund[t]) begin
+          model_delta += refund_words;
+          credit_refunds++;
+          if (dut.sched.granted_r[t]) credit_refund_grants++;
+        end
+        refund_words = ti_valid[t] && ti_sop[t] ? (int'(ti_data[64*t + 32 +: 11]) + 7) / 8 : 0;
+        for (int n = 3; n > 0; n--) beat_history[n] = beat_history[n-1];
+        beat_history[0] = ti_valid[t] && !ti_sop[t];
+      end
+    end
+  end
+
   // WATCHDOG
   longint max_cycles;
 
@@ -1423,6 +1531,10 @@ module tb_xbar;
                test, held_picks, low_contests);
     $display("%s: %0d grants against the arbiter model, %0d cycles of picks and %0d of tool_low against the pick model",
              test, rule_misses, pick_misses, low_misses);
+    $display("%s: free counts compared in %0d queue cycles, %0d of them full, %0d skips (%0d beside a write), %0d pops",
+             test, free_compares, free_full, free_skips, free_write_skips, free_pops);
+    $display("%s: credit counts compared in %0d tool cycles, %0d refunds, %0d of them beside a grant",
+             test, credit_compares, credit_refunds, credit_refund_grants);
     $display("%s: %s, %0d errors", test, errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
   end
