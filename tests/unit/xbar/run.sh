@@ -44,6 +44,7 @@ run flood flood +seed=3
 run enable_timing enable_timing +seed=1
 run low_tool_1 low_tool +seed=1 +frames=300 +owner_latency=8
 run low_tool_2 low_tool +seed=2 +frames=300
+run queue_edges queue_edges +seed=1
 
 echo "xbar: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

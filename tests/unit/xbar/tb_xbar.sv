@@ -133,9 +133,19 @@ module tb_xbar;
     return data_word(f.id, f.queue == 4 ? k - 1 : k, f.length);
   endfunction
 
+  bit reset_offer = 1'b0;               // offer single-word frames while not ready
+
   always @(negedge clk) begin
     for (int i = 0; i < 4; i++) begin
       pq_valid[i] <= 1'b0;
+      if (reset_offer && (rst || !ready)) begin
+        pq_valid[i]         <= 1'b1;
+        pq_queue[3*i +: 3]  <= 3'(i);
+        pq_data[64*i +: 64] <= d0_word(0, i, i, 0, 1'b0, 0, make_id(T_QUEUE, i, 0, i));
+        pq_sop[i]           <= 1'b1;
+        pq_eop[i]           <= 1'b1;
+        pq_bytes[3*i +: 3]  <= 3'd0;
+      end
       if (!rst && ready) begin
         if (parser_beat[i] == 0 && parser_fifo[i].size() > 0) begin
           frame_t f;
@@ -1373,6 +1383,103 @@ module tb_xbar;
     end
   end
 
+  // QUEUE EDGES
+  // Source 0's queue for tool 1, with tool 1 stalled, is filled to exactly 512 words and
+  // drained, first from an offset of 9 words so that frames cross the RAM's end (word 511 to
+  // 512) and the pointers' end (1023 to 0). Its frames are then skipped with tool 1 disabled
+  // while the parser writes behind them, and finally the crossbar is reset in the middle of
+  // a frame's write, with the next frame waiting to be written in the first ready cycle and
+  // every source offering single-word frames to the crossbar until it is ready.
+  localparam int EQ_SOURCE = 0, EQ_TOOL = 1;
+
+  function automatic int edge_free();
+    return int'(pq_free[50*EQ_SOURCE + 10*EQ_TOOL +: 10]);
+  endfunction
+
+  task automatic edge_frame(int length);
+    int id;
+    send_queue(EQ_SOURCE, EQ_TOOL, length, id);
+  endtask
+
+  // 251 + 251 + 9 + 1 words, one queue exactly
+  task automatic edge_fill();
+    edge_frame(2000);
+    edge_frame(2000);
+    edge_frame(64);
+    edge_frame(0);
+  endtask
+
+  task automatic edge_wait_free(int words, string what);
+    longint limit;
+    limit = cycle + 5000;
+    while (edge_free() != words && cycle < limit) @(negedge clk);
+    if (edge_free() != words)
+      fail($sformatf("queue_edges: %s, free count %0d, not %0d", what, edge_free(), words));
+  endtask
+
+  task automatic edge_drain(string what);
+    tx_stall[EQ_TOOL] = 1'b0;
+    edge_wait_free(512, what);
+    while (exp_tool_queue[EQ_TOOL][EQ_SOURCE].size() > 0) @(negedge clk);
+  endtask
+
+  task automatic queue_edges_traffic();
+    // Offset, then two exact fills that cross 511/512 and 1023/0
+    edge_frame(64);
+    edge_drain("offset frame");
+    for (int round = 0; round < 2; round++) begin
+      tx_stall[EQ_TOOL] = 1'b1;
+      edge_fill();
+      edge_wait_free(0, $sformatf("fill %0d", round));
+      repeat (200) @(negedge clk);
+      if (edge_free() != 0) fail("queue_edges: full queue changed while its tool stalled");
+      edge_drain($sformatf("drain %0d", round));
+    end
+
+    // Skips of the largest and the single-word frame, with writes behind them
+    tx_stall[EQ_TOOL] = 1'b1;
+    edge_fill();
+    edge_wait_free(0, "fill before the skips");
+    for (int n = 0; n < 6; n++) edge_frame(n % 3 == 0 ? 0 : n % 3 == 1 ? 2000 : 8);
+    tool_enable[EQ_TOOL] = 1'b0;
+    while (parser_fifo[EQ_SOURCE].size() > 0) @(negedge clk);
+    edge_wait_free(512, "skips");
+    tx_stall[EQ_TOOL] = 1'b0;
+
+    // A skip right after a stream: tool 1 disabled as its first frame starts
+    tool_enable[EQ_TOOL] = 1'b1;
+    repeat (20) @(negedge clk);
+    edge_frame(2000);
+    edge_frame(0);
+    edge_frame(64);
+    while (!(ti_valid[EQ_TOOL] && ti_sop[EQ_TOOL])) @(negedge clk);
+    tool_enable[EQ_TOOL] = 1'b0;
+    edge_wait_free(512, "skip after a stream");
+    tool_enable[EQ_TOOL] = 1'b1;
+    repeat (20) @(negedge clk);
+    check_idle("queue_edges, before reset");
+
+    // Reset in the middle of a frame's write
+    tx_stall[EQ_TOOL] = 1'b1;
+    edge_frame(2000);
+    edge_frame(2000);
+    while (!(parser_fifo[EQ_SOURCE].size() == 1 && parser_beat[EQ_SOURCE] > 100)) @(negedge clk);
+    rst = 1'b1;
+    reset_offer = 1'b1;
+    repeat (6) @(negedge clk);
+    parser_beat[EQ_SOURCE] = 0;
+    parser_fifo[EQ_SOURCE].delete();
+    exp_tool_queue[EQ_TOOL][EQ_SOURCE].delete();
+    edge_frame(64);
+    rst = 1'b0;
+    wait (ready);
+    reset_offer = 1'b0;
+    @(negedge clk);
+    edge_drain("after reset");
+    frames_per_source = 100;
+    random_traffic();
+  endtask
+
   // WATCHDOG
   longint max_cycles;
 
@@ -1434,6 +1541,7 @@ module tb_xbar;
       "flood":  flood_traffic();
       "enable_timing": enable_timing_traffic();
       "low_tool": low_tool_traffic();
+      "queue_edges": queue_edges_traffic();
       default:  fail({"unknown test ", test});
     endcase
     stop = cycle;
