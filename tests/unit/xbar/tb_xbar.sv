@@ -133,9 +133,19 @@ module tb_xbar;
     return data_word(f.id, f.queue == 4 ? k - 1 : k, f.length);
   endfunction
 
+  bit reset_offer = 1'b0;               // offer single-word frames while not ready
+
   always @(negedge clk) begin
     for (int i = 0; i < 4; i++) begin
       pq_valid[i] <= 1'b0;
+      if (reset_offer && (rst || !ready)) begin
+        pq_valid[i]         <= 1'b1;
+        pq_queue[3*i +: 3]  <= 3'(i);
+        pq_data[64*i +: 64] <= d0_word(0, i, i, 0, 1'b0, 0, make_id(T_QUEUE, i, 0, i));
+        pq_sop[i]           <= 1'b1;
+        pq_eop[i]           <= 1'b1;
+        pq_bytes[3*i +: 3]  <= 3'd0;
+      end
       if (!rst && ready) begin
         if (parser_beat[i] == 0 && parser_fifo[i].size() > 0) begin
           frame_t f;
@@ -1265,6 +1275,211 @@ module tb_xbar;
     return n;
   endfunction
 
+  // QUEUE FREE COUNTS
+  // Each queue's pq_free is compared in every cycle with a count kept from the parser's
+  // writes and the words that leave: a beat, a popped placeholder, or a skipped frame at the
+  // size it was written with. The count reads zero until ready and 512 in the first cycle of
+  // ready.
+  int free_compares = 0;
+  int free_full = 0, free_skips = 0, free_pops = 0, free_write_skips = 0;
+
+  for (genvar i = 0; i < 4; i++) begin : g_free
+    for (genvar q = 0; q < 5; q++) begin : g_queue
+      int model_free = 512;
+      int partial    = 0;              // words written of the frame in progress
+      int sizes[$];                    // words of each complete frame, in queue order
+
+      always @(posedge clk) begin
+        int observed, left, written;
+        observed = int'(pq_free[50*i + 10*q +: 10]);
+        if (!ready) begin
+          if (observed != 0)
+            fail($sformatf("source %0d queue %0d: free count %0d before ready", i, q, observed));
+          model_free = 512;
+          partial    = 0;
+          sizes.delete();
+        end else begin
+          free_compares++;
+          if (observed != model_free)
+            fail($sformatf("source %0d queue %0d: free count %0d, expected %0d", i, q,
+                           observed, model_free));
+          if (model_free == 0) free_full++;
+
+          left    = int'(dut.g_source[i].source.g_queue[q].queue.beat_valid);
+          written = int'(pq_valid[i] && pq_queue[3*i +: 3] == 3'(q));
+          if (dut.g_source[i].source.g_queue[q].queue.head_valid
+              && (dut.g_source[i].source.g_queue[q].queue.start
+                  || dut.g_source[i].source.g_queue[q].queue.pop
+                  || dut.g_source[i].source.g_queue[q].queue.skip)) begin
+            if (sizes.size() == 0) begin
+              fail($sformatf("source %0d queue %0d: head taken with no frame written", i, q));
+            end else begin
+              int words;
+              words = sizes.pop_front();
+              if (dut.g_source[i].source.g_queue[q].queue.pop) begin
+                if (words != 1)
+                  fail($sformatf("source %0d queue %0d: pop of a frame of %0d words", i, q,
+                                 words));
+                left += 1;
+                free_pops++;
+              end
+              if (dut.g_source[i].source.g_queue[q].queue.skip) begin
+                left += words;
+                free_skips++;
+                if (written) free_write_skips++;
+              end
+            end
+          end
+          if (written) begin
+            partial++;
+            if (pq_eop[i]) begin
+              sizes.push_back(partial);
+              partial = 0;
+            end
+          end
+          model_free = model_free - written + left;
+        end
+      end
+    end
+  end
+
+  // CREDIT COUNTS
+  // Each tool's reserved words are rebuilt from the scheduler's grant, cancel and refund
+  // events, with the refunded frame's words taken from its D0 on ti_* one cycle earlier and
+  // every data word on ti_* returned four cycles after it, and compared in every cycle.
+  localparam int FRAME_WORDS = 250;
+  int credit_compares = 0, credit_refunds = 0, credit_refund_grants = 0;
+
+  for (genvar t = 0; t < 4; t++) begin : g_credit
+    int model_reserved = FRAME_WORDS;
+    int model_delta    = 0;
+    int refund_words   = 0;            // words of the D0 on ti_* in the cycle before
+    bit beat_history[4];               // data words on ti_*, newest first
+
+    always @(posedge clk) begin
+      if (dut.credit_rst) begin
+        model_reserved = FRAME_WORDS;
+        model_delta    = 0;
+        refund_words   = 0;
+        beat_history   = '{default: 1'b0};
+      end else begin
+        credit_compares++;
+        if (int'(dut.sched.reserved[10*t +: 10]) != model_reserved)
+          fail($sformatf("tool %0d: %0d words reserved, expected %0d", t,
+                         dut.sched.reserved[10*t +: 10], model_reserved));
+        model_reserved = model_reserved + model_delta;
+        model_delta = FRAME_WORDS * (int'(dut.sched.granted_r[t]) - int'(dut.sched.tool_cancel[t])
+                                     - int'(dut.sched.tool_refund[t]))
+                      - int'(beat_history[3]);
+        if (dut.sched.tool_refund[t]) begin
+          model_delta += refund_words;
+          credit_refunds++;
+          if (dut.sched.granted_r[t]) credit_refund_grants++;
+        end
+        refund_words = ti_valid[t] && ti_sop[t] ? (int'(ti_data[64*t + 32 +: 11]) + 7) / 8 : 0;
+        for (int n = 3; n > 0; n--) beat_history[n] = beat_history[n-1];
+        beat_history[0] = ti_valid[t] && !ti_sop[t];
+      end
+    end
+  end
+
+  // QUEUE EDGES
+  // Source 0's queue for tool 1, with tool 1 stalled, is filled to exactly 512 words and
+  // drained, first from an offset of 9 words so that frames cross the RAM's end (word 511 to
+  // 512) and the pointers' end (1023 to 0). Its frames are then skipped with tool 1 disabled
+  // while the parser writes behind them, and finally the crossbar is reset in the middle of
+  // a frame's write, with the next frame waiting to be written in the first ready cycle and
+  // every source offering single-word frames to the crossbar until it is ready.
+  localparam int EQ_SOURCE = 0, EQ_TOOL = 1;
+
+  function automatic int edge_free();
+    return int'(pq_free[50*EQ_SOURCE + 10*EQ_TOOL +: 10]);
+  endfunction
+
+  task automatic edge_frame(int length);
+    int id;
+    send_queue(EQ_SOURCE, EQ_TOOL, length, id);
+  endtask
+
+  // 251 + 251 + 9 + 1 words, one queue exactly
+  task automatic edge_fill();
+    edge_frame(2000);
+    edge_frame(2000);
+    edge_frame(64);
+    edge_frame(0);
+  endtask
+
+  task automatic edge_wait_free(int words, string what);
+    longint limit;
+    limit = cycle + 5000;
+    while (edge_free() != words && cycle < limit) @(negedge clk);
+    if (edge_free() != words)
+      fail($sformatf("queue_edges: %s, free count %0d, not %0d", what, edge_free(), words));
+  endtask
+
+  task automatic edge_drain(string what);
+    tx_stall[EQ_TOOL] = 1'b0;
+    edge_wait_free(512, what);
+    while (exp_tool_queue[EQ_TOOL][EQ_SOURCE].size() > 0) @(negedge clk);
+  endtask
+
+  task automatic queue_edges_traffic();
+    // Offset, then two exact fills that cross 511/512 and 1023/0
+    edge_frame(64);
+    edge_drain("offset frame");
+    for (int round = 0; round < 2; round++) begin
+      tx_stall[EQ_TOOL] = 1'b1;
+      edge_fill();
+      edge_wait_free(0, $sformatf("fill %0d", round));
+      repeat (200) @(negedge clk);
+      if (edge_free() != 0) fail("queue_edges: full queue changed while its tool stalled");
+      edge_drain($sformatf("drain %0d", round));
+    end
+
+    // Skips of the largest and the single-word frame, with writes behind them
+    tx_stall[EQ_TOOL] = 1'b1;
+    edge_fill();
+    edge_wait_free(0, "fill before the skips");
+    for (int n = 0; n < 6; n++) edge_frame(n % 3 == 0 ? 0 : n % 3 == 1 ? 2000 : 8);
+    tool_enable[EQ_TOOL] = 1'b0;
+    while (parser_fifo[EQ_SOURCE].size() > 0) @(negedge clk);
+    edge_wait_free(512, "skips");
+    tx_stall[EQ_TOOL] = 1'b0;
+
+    // A skip right after a stream: tool 1 disabled as its first frame starts
+    tool_enable[EQ_TOOL] = 1'b1;
+    repeat (20) @(negedge clk);
+    edge_frame(2000);
+    edge_frame(0);
+    edge_frame(64);
+    while (!(ti_valid[EQ_TOOL] && ti_sop[EQ_TOOL])) @(negedge clk);
+    tool_enable[EQ_TOOL] = 1'b0;
+    edge_wait_free(512, "skip after a stream");
+    tool_enable[EQ_TOOL] = 1'b1;
+    repeat (20) @(negedge clk);
+    check_idle("queue_edges, before reset");
+
+    // Reset in the middle of a frame's write
+    tx_stall[EQ_TOOL] = 1'b1;
+    edge_frame(2000);
+    edge_frame(2000);
+    while (!(parser_fifo[EQ_SOURCE].size() == 1 && parser_beat[EQ_SOURCE] > 100)) @(negedge clk);
+    rst = 1'b1;
+    reset_offer = 1'b1;
+    repeat (6) @(negedge clk);
+    parser_beat[EQ_SOURCE] = 0;
+    parser_fifo[EQ_SOURCE].delete();
+    exp_tool_queue[EQ_TOOL][EQ_SOURCE].delete();
+    edge_frame(64);
+    rst = 1'b0;
+    wait (ready);
+    reset_offer = 1'b0;
+    @(negedge clk);
+    edge_drain("after reset");
+    frames_per_source = 100;
+    random_traffic();
+  endtask
+
   // WATCHDOG
   longint max_cycles;
 
@@ -1326,6 +1541,7 @@ module tb_xbar;
       "flood":  flood_traffic();
       "enable_timing": enable_timing_traffic();
       "low_tool": low_tool_traffic();
+      "queue_edges": queue_edges_traffic();
       default:  fail({"unknown test ", test});
     endcase
     stop = cycle;
@@ -1423,6 +1639,10 @@ module tb_xbar;
                test, held_picks, low_contests);
     $display("%s: %0d grants against the arbiter model, %0d cycles of picks and %0d of tool_low against the pick model",
              test, rule_misses, pick_misses, low_misses);
+    $display("%s: free counts compared in %0d queue cycles, %0d of them full, %0d skips (%0d beside a write), %0d pops",
+             test, free_compares, free_full, free_skips, free_write_skips, free_pops);
+    $display("%s: credit counts compared in %0d tool cycles, %0d refunds, %0d of them beside a grant",
+             test, credit_compares, credit_refunds, credit_refund_grants);
     $display("%s: %s, %0d errors", test, errors == 0 ? "PASS" : "FAIL", errors);
     $finish;
   end
