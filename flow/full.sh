@@ -8,11 +8,11 @@ export TMPDIR=/tmp PYTHON=${PYTHON:-/usr/bin/python3}
 jobs_max=${JOBS:-6}
 out=build/full
 src=$out/src
-# Seed 1 for the release run of 2.2, chosen from runs 29 to 31 before it: on the RTL of
-# run 31 seeds 1, 2 and 4 met every clock and seed 1 had the most core_clk slack (0.93 ns),
-# while seed 3, committed for run 31 after run 29, diverged in router2 there and missed
-# core_clk in run 30.
-committed_seed=1
+# Seed 2 for release 2.3, chosen from run 35, the first full run with the recovered area,
+# before the release run: seed 2 routed first there (34 minutes) and had the most core_clk
+# (83.9 MHz), seed 3 routed at 71.8 MHz, and seeds 1 and 4 were stopped at the limit. In
+# release 2.2 seed 1 had the most core_clk slack (0.93 ns in runs 31 and 32).
+committed_seed=2
 seeds="1 2 3 4"
 
 # COMMITTED TREE
