@@ -569,3 +569,29 @@ address (110.40 MHz), the path that set seed 2 of 2.1 and, in the full device, s
 run 27; the logic is unchanged and the same seed reaches 123.55 MHz on 6b2f073. Every seed of
 the release meets 120 MHz, seeds 2 and 4 by 0.13 ns, so the owner keeps the margin of 2.1
 and no more.
+
+## Release 2.3, area recovery
+
+The list steps (group-of-four picks, one summed credit change per source, the frame record
+written once, the prefetch hash bytes shifted in) and the match steps (one lowest-hit encoder
+per row, one age compare shared by the timer scan and the job, the free-chain operation and
+the closing notice through existing registers, the input's beat tables) take the owner from
+8,599 to 7,870 packed TRELLIS_COMB out of context (5,112 LUT4, 377 CCU2C, 287 DPR16X4). `flow/ooc.sh npb_owner rtl/owner/files.f 120
+DIR SEED` on 697dd2a:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 6b2f073, release 2.2 | 128.22 MHz | 121.85 MHz | 123.55 MHz | 121.94 MHz |
+| a9da9bd, match steps alone | 133.01 MHz | 117.55 MHz | 128.30 MHz | 126.68 MHz |
+| 697dd2a, release 2.3 | 130.02 MHz | 132.00 MHz | 129.74 MHz | 131.42 MHz |
+
+```
+697dd2a seed 1: lists.granted_ctx -> lists.group_write (DI)
+697dd2a seed 2: lists.e_op -> lists.act_onehot (LSR)
+697dd2a seed 4: lists.p_valid -> lists.release_start (DI)
+```
+
+Seed 2 of a9da9bd missed 120 MHz from the hit registers of row 3 through its encoder into
+the key RAM's address (2.39 ns logic, 6.12 ns routing). The top row clears its pick through
+its own subtraction again since 84cdd56, which takes that load off the encoder. The worst
+seed gains 7.8 MHz over release 2.2, and every worst path is back in the list engine.

@@ -249,3 +249,26 @@ from the grant to the reservation counts, and every seed missed 120 MHz. At the 
 it is one more term on a registered request, from registered flags, and the arbiter is the
 plain round robin of 2.1 again. `bash tests/unit/xbar/run.sh` gives `xbar: 12 passed, 0
 failed`.
+
+## Release 2.3, area recovery
+
+The queue keeps one read address moved by one adder and counts free words in one adder with
+the write as its carry, each sink ORs per-input copies cleared unless the beat is for that
+input instead of selecting among four buses, and the free count reads zero until ready
+through its flip-flops' reset. Packed out of context the crossbar goes from 7,553 to 5,495
+TRELLIS_COMB, with 1,960 more flip-flops. `flow/ooc.sh npb_xbar rtl/xbar/files.f 120 DIR SEED`
+on 697dd2a:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 6b2f073, release 2.2 | 142.21 MHz | 132.29 MHz | 131.48 MHz | 139.28 MHz |
+| 697dd2a, release 2.3 | 132.00 MHz | 132.10 MHz | 136.91 MHz | 131.53 MHz |
+
+```
+697dd2a seed 1: sched.t_avail -> sched.tp_list (LSR)
+697dd2a seed 3: g_source[0].source.g_queue[0].queue.read_addr -> read_addr (DI)
+```
+
+A first version cleared the source's own-input copies from the beat decode and reached
+119.88 MHz on seed 3. They are cleared by flags registered when the transfer is taken since
+f7af9d9. Seeds 1 and 4 lose 8 to 10 MHz against release 2.2 and every seed stays above 120.
