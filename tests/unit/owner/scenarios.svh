@@ -1655,6 +1655,178 @@
   endtask
 
   // ------------------------------------------------------------------------------------------
+  // ------------------------------------------------------------------------------------------
+  // Frame records through splices, appends and discards
+  // ------------------------------------------------------------------------------------------
+  // Every frame gets its own length, tap and flags, and each one's entry is rewritten by a
+  // later link (behind it in the chain or the list, or around it by an append). The records
+  // must leave in D0 as they came in, and the walker must return each discarded frame's cells
+  // to its own tap.
+  task automatic record_datagram(input int which);
+    set_ipv4(32'h1b000000 + which, 32'h1b000100, 16'(16'hb000 + which), 8'd17);
+  endtask
+
+  task automatic scenario_records();
+    int h1, h2, h3, f1, a1, g2, a2, f3, f4, a3, a4, h5, h6, f5, a5;
+    int heads, insides;
+    mark_counters();
+    heads   = cover_append_head;
+    insides = cover_append_inside;
+    grant_enable = 0;
+
+    // held chain with a duplicate and an overlap, spliced behind its first fragment
+    record_datagram(1); set_route(0, 1, 0); set_piece(10, 200, 1); send(h1);
+    record_datagram(1); set_route(3, 1, 0); f_tiny = 1; set_piece(10, 200, 1); send(h2);
+    record_datagram(1); set_route(1, 1, 1); set_piece(30, 456, 1); send(h3);
+    record_datagram(1); set_route(2, 1, 1); f_hash = 32'h7ec0_0001; set_piece(0, 64, 1); send(f1);
+
+    // uncovered later fragments: at the tail, then inside the list behind a new group
+    record_datagram(1); set_route(0, 1, 0); set_piece(100, 1000, 1); send(a1);
+    record_datagram(2); set_route(2, 1, 1); f_hash = 32'h7ec0_0002; set_piece(0, 40, 1); send(g2);
+    record_datagram(1); set_route(3, 1, 0); set_piece(250, 24, 0); send(a2);
+
+    // at the head of list 12, then a duplicate inside it
+    record_datagram(3); set_route(2, 2, 1); f_hash = 32'h7ec0_0003; set_piece(0, 56, 1); send(f3);
+    record_datagram(4); set_route(2, 2, 1); f_hash = 32'h7ec0_0004; set_piece(0, 120, 1); send(f4);
+    record_datagram(3); set_route(1, 2, 0); set_piece(9, 300, 1); send(a3);
+    record_datagram(3); set_route(0, 2, 0); set_piece(9, 8, 1); send(a4);
+
+    // a held chain of tool 3 and a later fragment, discarded
+    record_datagram(5); set_route(1, 3, 0); set_piece(20, 700, 1); send(h5);
+    record_datagram(5); set_route(3, 3, 0); set_piece(20, 120, 1); send(h6);
+    wait_idle();
+    check(cover_append_head > heads && cover_append_inside >= insides + 2,
+          $sformatf("records: appends at the head %0d, inside %0d", cover_append_head - heads,
+                    cover_append_inside - insides));
+    set_tool_enable(3, 0);
+    walk_log = "";
+    record_datagram(5); set_route(0, 3, 1); set_piece(0, 152, 1); send(f5);
+    record_datagram(5); set_route(2, 3, 0); set_piece(200, 1200, 0); send(a5);
+    drain();
+    set_tool_enable(3, 1);
+    expect_credits_back("records");
+
+    expect_mark();
+    expect_list(6, "records: the held fragment's own mark");
+    expect_frame(h1); expect_frame(h2, 0, 0, 1, 1); expect_frame(h3, 0, 1); expect_frame(f1);
+    expect_frame(a1); expect_frame(a2, 1); expect_frame(g2, 1);
+    expect_list(7, "records: splice, append at the tail and inside");
+    expect_frame(f3); expect_frame(a3); expect_frame(a4, 1, 0, 1); expect_frame(f4, 1);
+    expect_list(12, "records: append at the head and inside");
+    expect_mark();
+    expect_list(15, "records: the discarded first fragment's mark");
+    all_lists_empty("records: nothing else released");
+    expect_freed(h5, "records"); expect_freed(h6, "records"); expect_freed(f5, "records");
+    expect_freed(a5, "records");
+    check(walk_log == "DDDD", $sformatf("records: walker events %s, expected DDDD", walk_log));
+    expect_count(7, 1, "records: overlaps");
+    expect_count(8, 3, "records: duplicates");
+    notices = {};
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Credit returns of the streamer and the walker in the cycle of a message to the same tap
+  // ------------------------------------------------------------------------------------------
+  // Tool 0 streams the frames of tap 1 while tool 2 is disabled and the walker frees other
+  // frames of tap 1, each a held fragment and its first fragment, so both context credits of
+  // a splice come back in one commit. The counts are checked once everything is back.
+  task automatic credit_datagram(input int which);
+    set_ipv4(32'h1c000000 + which, 32'h1c000100, 16'(16'hc000 + which), 8'd17);
+  endtask
+
+  task automatic scenario_credit_meets();
+    int tag;
+    int cell_meets, context_meets;
+    mark_counters();
+    cell_meets    = credit_cell_meets;
+    context_meets = credit_context_meets;
+    grant_enable  = 0;
+    for (int i = 0; i < 90; i++) begin
+      credit_datagram(i); set_route(1, 0, 0); set_piece(0, 16 + 8 * (i % 7), 1); send(tag);
+    end
+    wait_idle();
+    set_tool_enable(2, 0);
+    grant_enable = 1;
+    for (int i = 0; i < 45; i++) begin
+      credit_datagram(100 + i); set_route(1, 2, 0); set_piece(8, 16 + 8 * (i % 5), 1); send(tag, i % 3);
+      credit_datagram(100 + i); set_route(1, 2, 1); set_piece(0, 64, 1); send(tag, i % 4);
+    end
+    drain();
+    set_tool_enable(2, 1);
+    expect_credits_back("credit meets");
+    check(credit_context_meets > context_meets,
+          $sformatf("credit meets: %0d cycles with both context returns and the message of one tap",
+                    credit_context_meets - context_meets));
+    check(credit_cell_meets > cell_meets,
+          $sformatf("credit meets: %0d cycles with a cell return and the message of one tap",
+                    credit_cell_meets - cell_meets));
+    expect_count(14, 90, "credit meets: discards");
+    expect_count(11, 90, "credit meets: released");
+    forget_releases();
+    notices = {};
+  endtask
+
+  // ------------------------------------------------------------------------------------------
+  // Prefetch order over all 20 lists
+  // ------------------------------------------------------------------------------------------
+  // List 12 streams a long frame while a frame reaches every other list, so all 20 heads wait
+  // for their prefetch when the stream ends. The round robin must then offer them from the
+  // list above 12 upwards, wrap after list 19, and end with list 12's next frame.
+  task automatic pick_datagram(input int which);
+    set_ipv4(32'h1d000000 + which, 32'h1d000100, 16'(16'hd000 + which), 8'd17);
+  endtask
+
+  task automatic scenario_pick_order();
+    int tags [20];
+    int tag;
+    string seen, want;
+    mark_counters();
+    grant_enable = 0;
+    pick_datagram(0); set_route(2, 2, 1); set_piece(0, 1960, 1); send(tags[12]);
+    pick_datagram(1); set_route(2, 2, 1); set_piece(0, 16, 1); send(tag);
+    wait_idle();
+    wait_cycles(20);
+    check(ol_head_valid == 20'h01000, $sformatf("pick order: only list 12 offered (%h)", ol_head_valid));
+
+    offer_order  = {};
+    offer_log_on = 1;
+    grant_mask   = 20'h01000;
+    grant_enable = 1;
+    back_to_back = 1;
+    for (int l = 19; l >= 0; l--) begin
+      if (l == 12) continue;
+      pick_datagram(2 + l);
+      if (l % 5 == 4) set_route(l / 5, l / 5, 0);
+      else            set_route(l % 5, l / 5, 1);
+      f_hash = 32'hd0d0_0000 + l;
+      set_piece(0, 16, 1);
+      send(tags[l]);
+    end
+    back_to_back = 0;
+    stop_input();
+    wait_idle();
+    wait_cycles(400);
+    offer_log_on = 0;
+
+    seen = "";
+    want = "";
+    foreach (offer_order[i]) seen = {seen, $sformatf(" %0d", offer_order[i])};
+    for (int k = 1; k <= 20; k++) want = {want, $sformatf(" %0d", (12 + k) % 20)};
+    check(seen == want, $sformatf("pick order: heads offered [%s ], expected [%s ]", seen, want));
+
+    grant_mask = '1;
+    drain();
+    for (int l = 0; l < 20; l++) begin
+      if (l == 12) begin
+        expect_frame(tags[12], 1); expect_frame(tag, 1);
+      end else begin
+        expect_frame(tags[l], l % 5 != 4);
+      end
+      expect_list(l, "pick order");
+    end
+    notices = {};
+  endtask
+
   task automatic run_scenarios();
     scenario_first_last();
     settle("first last");
@@ -1716,6 +1888,13 @@
     settle("enable change");
     scenario_discard_holds_wait();
     settle("holds wait");
+
+    scenario_records();
+    settle("records");
+    scenario_credit_meets();
+    settle("credit meets");
+    scenario_pick_order();
+    settle("pick order");
     check_conservation("before the reset");
     scenario_reset_sweep();
     settle("reset");

@@ -466,6 +466,37 @@ module tb_owner;
     end
   end
 
+  // Credit returns that meet the message taken from the same source in one cycle. The
+  // streamer's and the walker's cell returns each follow a push on the one free stack, so
+  // they never meet each other. The two context returns of a commit do.
+  int credit_context_meets = 0;     // both context returns and the message, one source
+  int credit_cell_meets    = 0;     // a cell return and the message, one source
+
+  always @(posedge clk) begin
+    if (!rst && dut.credit.chosen) begin
+      if (dut.credit.context0_valid && dut.credit.context1_valid
+          && dut.credit.context0_source == dut.credit.chosen_source
+          && dut.credit.context1_source == dut.credit.chosen_source)
+        credit_context_meets++;
+      if ((dut.credit.cells0_valid && !dut.credit.cells0_reserve
+           && dut.credit.cells0_source == dut.credit.chosen_source)
+          || (dut.credit.cells1_valid && !dut.credit.cells1_reserve
+              && dut.credit.cells1_source == dut.credit.chosen_source))
+        credit_cell_meets++;
+    end
+  end
+
+  // order in which list heads are offered
+  bit          offer_log_on = 0;
+  logic [19:0] offered_last = '0;
+  int          offer_order [$];
+
+  always @(posedge clk) begin
+    if (!rst && offer_log_on)
+      for (int l = 0; l < 20; l++) if (ol_head_valid[l] && !offered_last[l]) offer_order.push_back(l);
+    offered_last <= ol_head_valid;
+  end
+
   // ==========================================================================================
   // INTERNAL EVENTS SEEN, reported at the end
   // ==========================================================================================
