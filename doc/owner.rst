@@ -60,9 +60,10 @@ RAM               Size         DP16KD  Contents
 buffer            4096 x 72    16      cell ``c`` at words ``4c`` to ``4c+3``, bits 63:0 frame
                                        bytes
 cell links        1024 x 18    1       per cell, see below
-frame entries     1024 x 36    2       per frame, indexed by its first cell, see below
-frame contexts    1024 x 6     1       context of each frame, written when its list operation
-                                       is taken and read with the entry at a head refill
+frame entries     1024 x 29    2       per frame, indexed by its first cell, see below
+frame contexts    1024 x 13    1       context of each frame and record bits 15:9, written
+                                       when its list operation is taken and read with the
+                                       entry
 context keys      512 x 36     1       context ``k`` at rows ``8k`` to ``8k+7``
 descriptor keys   2 x 512x36   2       key of descriptor queue entry ``e`` at rows ``8e`` to
                                        ``8e+7``, one copy for the key check and one for the
@@ -95,21 +96,47 @@ Bits     Contents
 17       uses_reserve (first cell of a frame only)
 =======  ==============================================================================
 
-Frame entry (36 bits). A frame is named by its first cell, so frame and cell numbers share
-one space of 1,024.
+Frame entry (29 bits, in byte lanes of 9 bits). A frame is named by its first cell, so frame
+and cell numbers share one space of 1,024.
 
 =======  ==============================================================================
 Bits     Contents
 =======  ==============================================================================
-35:26    next frame in its list or held chain
-25:17    group marks between this frame and the next one
-16       the next frame starts a group
+28:19    next frame in its list or held chain
+18:10    group marks between this frame and the next one
+9        the next frame starts a group
+8:0      record bits 8:0
+=======  ==============================================================================
+
+Frame context (13 bits):
+
+=======  ==============================================================================
+Bits     Contents
+=======  ==============================================================================
+12:6     record bits 15:9
+5:0      context
+=======  ==============================================================================
+
+Frame record (16 bits):
+
+=======  ==============================================================================
+Bits     Contents
+=======  ==============================================================================
 15:5     length in bytes
 4:3      source tap
 2        tool_valid as received
 1        overlap
 0        duplicate
 =======  ==============================================================================
+
+A frame's record is written once. Bits 8:0 go into their own lane of the frame entry with
+the entry's first write, at step 1 of its list operation, and bits 15:9 go into the frame
+context RAM with the context when the operation is taken. Every later write of the entry
+(a link behind the frame, a changed marks count) writes the link lanes alone, so no list
+keeps a copy of its tail frame's record to write it back. The two RAMs are read at one
+address, and a read returns the 36-bit view of the entry, the link in bits 35:16 and the
+record in bits 15:0, to the engine, a refill and the walker. A simulation check compares
+every record read with the one its frame wrote.
 
 Context record (101 bits):
 
@@ -122,7 +149,8 @@ Bits     Contents
 6        the opener used the reserve
 16:7     held chain head
 26:17    held chain tail
-42:27    frame record of the chain tail
+42:27    record of the chain's last frame, written by a hold and no longer used (see
+         below)
 43       last fragment seen
 57:44    end of the last fragment in 8-byte units
 58       untracked
@@ -133,6 +161,13 @@ Bits     Contents
 
 An opened context starts with no interval in use, so the rows of its earlier use are
 ignored and the interval RAMs need no sweep.
+
+Bits 42:27 are left over from the list engine that linked a frame behind a chain by
+rewriting the tail's whole entry. A hold still writes them and the commit still copies
+them into the operation's tail record field (bits 83:68), but since the record is written
+once per frame the list engine reads neither. Synthesis drops the field from the operation
+register and the operation queue. The record RAM keeps the 16 bits and their write
+register, and the record would still need three DP16KD without them.
 
 The key of a context is 288 bits in nine 32-bit slots, row ``r`` being bits
 ``36r+35 : 36r``. For IPv6 the slots are the source address (0 to 3), the destination
@@ -155,14 +190,15 @@ reclaim links       2 x 64x6      next and previous context in the reclaim lists
                                   no membership flags because every command names its list
 open group          64 x 15       list and last frame of the context's newest group
 group tails         64 x 10       last frame of the context's newest group, for the grant check
-list fields         32 x 10..26   per list: marks ahead of the head, head frame, head entry,
-                                  tail frame and record, marks behind the tail, one copy per
-                                  reader (raw grant, engine, refill pick, prefetch pick and
+list fields         32 x 10..22   per list: marks ahead of the head, head frame, head entry
+                                  and its context, tail frame, marks behind the tail, one copy
+                                  per reader (raw grant, engine, refill pick, prefetch pick and
                                   check)
 head prefetch       32 x 50       per list: second cell, link spare bits and flow hash of the
                                   head
 operation queue     16 x 89       list operations, three at most, each with its context write
-                                  flag
+                                  flag; synthesis keeps 73 bits (19 DPR16X4), without the
+                                  unread tail record field
 chain FIFO          64 x 23       chain records for the walker (see Walker)
 tool enables        4 registers   copy of ``cfg_tool_enable``, sampled when an operation is
                                   taken
