@@ -222,9 +222,12 @@ first cell is written with the frame's spare bits, frame data never waits for th
 The key is taken from a 2-byte shifted copy of the stream (lane ``j`` of shifted word ``k``
 is frame byte ``8k - 6 + j``). The IP header starts at ``14 + 4 x vlan_count``, so every
 4-byte field of the IP header and of the IPv6 Fragment header (at ``8 x frag_distance``)
-falls into one half of a shifted word. The beat and half of each slot are computed from D1,
-and each slot is captured when its beat passes. At the end of the frame one descriptor is
-written into the descriptor queue.
+falls into one half of a shifted word. At D1 the beat of each slot and of the Next Header,
+and the Next Header's half, are looked up in tables of the VLAN count. A field of the
+Fragment header adds ``frag_distance`` to the beat of its offset within that header, so no
+position adder sits behind D1. Each slot is captured when its beat passes. The fragment's
+end unit is the offset plus the payload's whole 8-byte units, with a remainder added as the
+carry. At the end of the frame one descriptor is written into the descriptor queue.
 
 Match pipeline
 --------------
@@ -269,9 +272,12 @@ IPv4 and 8 for IPv6, and H can fall in the decision cycle. A pick that finds no 
 ends the stage with a registered result, so H comes a cycle after it at the earliest. The
 commit ahead is then still running, so this costs no cycle. The pick of the lowest hit ends
 at the key RAM address, so the lowest hit of rows 0 to 2 is registered a cycle ahead and
-only row 3 is searched in the pick cycle. Each row's compare is written into the slice of
-row 3 and moved to its own slice in the next cycle, so the compare has a single
-destination. Without collisions a fragment that matches a context therefore follows the
+only row 3 is searched in the pick cycle. Each row has its own 16-bit lowest-hit encoder,
+and the registered pick takes the first of rows 0 to 2 with a hit. A pick of rows 0 to 2
+clears its hit with that encoder's lowest-bit vector, and a pick of row 3 clears it through
+a subtraction of its own, which keeps the row 3 encoder, whose result drives the key RAM
+address, off the top slice's data inputs. Each row's compare is written into the slice of row 3 and moved to its own
+slice in the next cycle, so the compare has a single destination. Without collisions a fragment that matches a context therefore follows the
 one ahead after 10 cycles (IPv4) or 15 cycles (IPv6), and a fragment that opens a context
 after 9 (IPv4, the commit) or 10 (IPv6).
 
@@ -472,7 +478,8 @@ its enable in the write cycle, so the head and tail compare stays off the update
 
 A refill is picked in two registered steps. The lists that need a refill are registered,
 and the lowest of them is picked a cycle later, so a refill issues two cycles after the need
-it answers. An issue drops the two picks made from needs taken before its list was marked
+it answers. The pick encodes the lists in groups of four and takes the first group with a
+need, as the prefetch pick does. An issue drops the two picks made from needs taken before its list was marked
 busy, which allows one refill every three cycles.
 
 A prefetch reads the link RAM and four buffer words, so it runs only while the streamer is
@@ -480,7 +487,9 @@ idle, in practice in the gap between two streamed frames, and a grant aborts it.
 skew the owner streams back to back, so about one list is prefetched per frame, and every
 granted list needs a new prefetch for its next head. The prefetch pick is therefore round
 robin from registered needs: the lowest needing list above the one accepted last, else the
-lowest. With the lowest list first, a group released to tool 3 waited up to 5.5 us for its
+lowest. The lists above it are the prefix OR of its one-hot, registered at the accept. The
+prefetch takes bytes 0 to 2 of the flow hash from the spare bytes of the first three buffer
+words, which arrive in order and are shifted in, and byte 3 with the fourth word. With the lowest list first, a group released to tool 3 waited up to 5.5 us for its
 prefetch while the lists of tools 0 to 2 were granted and prefetched again, and its tool
 started late.
 
@@ -609,6 +618,23 @@ since the scan) and closes the context:
 * released, lingering or untracked, open for ``REASM_TIMEOUT``: close notice,
   ``REASSEMBLY_CLOSES``.
 
+The scan and the job share one age subtraction and its two compares. The job loads the
+state and opening time it reads into the scan's registers, which the scan leaves alone while
+a job is pending. The age is taken from a copy of the microsecond count placed at the
+compares. For the scan the copy is a cycle behind the count, so a due context can be seen a
+cycle late, which costs at most one more lap, and for the job's check it is loaded with the
+count's next value, so the job sees the count itself. Each compare ORs the age bits above
+the setting's width (9 bits for ``HOLD_TIMEOUT``, 16 for ``REASM_TIMEOUT``) with a compare
+of the bits below.
+
+A job uses two registers of the commit. A hold expiry's free chain operation is loaded into
+the commit's operation register (``r_op``) at the job's check, and a closing job's notice
+fields (taps, tool and fingerprint) into the register that holds a reclaim victim's, as the
+job reads the record. A job runs only while the commit is idle or waits in C0 (rule 5), after
+the C7 that pushed ``r_op`` and before the next C2, so the operation and notice outputs
+need no select between commit and job. Simulation assertions check the job's operation and
+notice fields and that no job phase other than its wait meets C2 or C3.
+
 Reclaim keeps two lists of contexts, lingering and released or untracked, each ordered by
 the commit of their last fragment. The victim is the head of the lingering list, else the
 head of the released list; a holding context is in neither list.
@@ -617,13 +643,14 @@ Credits and reserve
 ~~~~~~~~~~~~~~~~~~~
 
 Cells and context credits are added per source into counters and sent round robin over the
-sources, at most 63 cells and one context per message and one message in three cycles. A
-message is chosen from registered copies of the counters and subtracted two cycles later,
-and the two cycles without a choice let the copies catch up with the subtraction. At the
-highest fragment rate an owner takes a fragment every 15 cycles, which returns one message's
-worth of credit, so the counters never back up. The reserve is granted to one
-requester at a time, the lowest source first; a request in the cycle the reserve is freed is
-granted. A fragment with ``uses_reserve`` returns no context credit and frees the reserve
+sources. The returns of a cycle and the subtraction of a message are summed first, so each
+counter changes through one adder of its own width. At most 63 cells and one context go in a
+message, and one message in three cycles. A message is chosen from registered copies of the
+counters and subtracted two cycles later, and the two cycles without a choice let the copies
+catch up with the subtraction. At the highest fragment rate an owner takes a fragment every
+15 cycles, which returns one message's worth of credit, so the counters never back up. The
+reserve is granted to one requester at a time, the lowest source first; a request in the
+cycle the reserve is freed is granted. A fragment with ``uses_reserve`` returns no context credit and frees the reserve
 when its cells are freed.
 
 Walker
