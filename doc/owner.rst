@@ -907,10 +907,11 @@ Decisions
 Limits
 ------
 
-* Fingerprint collisions slow the key stage by ``R + 2`` cycles per extra hit. The fragment
-  key of the specification is fixed and public and the Toeplitz hash is linear, so colliding
-  datagrams are easy to craft. They slow the owner until its sources refuse fragments at
-  admission, but cannot overflow the descriptor queue (see Descriptor queue).
+* Fingerprint collisions slow the key stage by ``R + 2`` cycles per extra hit. The power-up
+  fragment key is public and the Toeplitz hash is linear, so until the host writes a key of
+  its own colliding datagrams are easy to craft (specification, Fragment key). They slow the
+  owner until its sources refuse fragments at admission, but cannot overflow the descriptor
+  queue (see Descriptor queue).
 * The free stack, the mark counts and the notice queue are protected by simulation
   assertions only. The notice queue takes at most two entries per commit (a reclaim's close
   and an open) and one per job, and sends one notice a cycle, so it stays nearly empty.
@@ -1550,3 +1551,66 @@ engine's list, like the head frame and the tail fields, which costs 16 DPR16X4 p
 The engine still waits for a cycle without a grant before a mark or an append at the head,
 so the list behaviour is unchanged, and the check of the engine's head copies now runs in
 grant cycles too.
+
+Release 2.3 area
+~~~~~~~~~~~~~~~~
+
+For release 2.3 we took logic out of the owner without changing its ports. The lists and
+the match were reworked on two branches from c08f046, and each step was measured as the
+owner's packed TRELLIS_COMB out of context. None of the steps adds a pipeline stage, a
+stall or a bypass, so the hazard rules and the match periods above still hold.
+
+The list steps were:
+
+* The refill and prefetch picks encode the lists in groups of four instead of the carry
+  chain of ``lowest_set``. Each credit counter takes the cycle's returns and the chosen
+  message as one summed change, so it has a single adder.
+* A frame's record is written once, bits 8:0 in their own lane of the frame entry at its
+  first write and bits 15:9 beside the context in the frame context RAM at the take (see
+  Storage). Link writes use the link lanes alone, so the lists' copy of the tail record, its
+  pending register and the record half of the entry write select are gone. A simulation
+  check compares every record read with the one written.
+* The prefetch shifts the flow hash bytes in as the buffer words arrive instead of placing
+  them by index, and the round robin mask is the prefix OR of the busy list's one-hot
+  instead of a 20-bit subtraction. A simulation check compares the shifted bytes with the
+  bytes placed by index.
+
+The match steps were:
+
+* The lowest hit of rows 0 to 2 comes from one 16-bit encoder per row instead of two 48-bit
+  ones, and a pick clears its hit with the encoder's lowest-bit vector instead of a 48-way
+  decode.
+* The timer scan and the job share one age and its two compares (see Timers, reclaim and
+  expiry), and the compares test the bits above the setting's width with an OR.
+* A hold expiry's free chain operation goes through ``r_op`` and a closing job's notice
+  fields through the reclaim's register, so the operation and notice outputs lose their
+  selects.
+* The input takes the slot and Next Header beats from tables of the VLAN count plus
+  ``frag_distance`` instead of ten 10-bit position adders, and the fragment end from one
+  adder with the remainder as a carry. The new input was shown formally equal to the
+  previous one.
+* The top hit slice clears its pick through its own subtraction, off the row 3 encoder that
+  drives the key RAM address. Seed 2 out of context went from 117.55 to 137.23 MHz with
+  this step.
+
+==========  ============================================  ====================
+Commit      Step                                          TRELLIS_COMB, packed
+==========  ============================================  ====================
+c08f046     release 2.2 logic, start of both branches     8,599
+**Lists**
+97845aa     list picks by groups of four, summed credit   8,453
+            changes
+ccbbe48     record written once                           8,244
+f1660db     shifted flow hash bytes, prefix OR mask       8,175
+**Match**
+2839da9     one hit encoder per row                       8,473
+527082a     shared age and compares                       8,453
+7f11994     expiry operation and close notice through     8,352
+            the commit's registers
+a9da9bd     input slot and Next Header tables             8,298
+84cdd56     top slice cleared by its own subtraction      8,242
+==========  ============================================  ====================
+
+Each branch was measured without the other. The owner with both branches merged was not
+measured for this note.
+

@@ -213,7 +213,7 @@ which is the team's hash definition word for word.
 The stage is a three-cycle pipeline (memory read, ordering, accumulation). The owner is bits
 1:0 of the fragment hash, the fingerprint bits 31:2, and the tool is entry
 ``flow_hash[7:0]`` of the active map. The map words are laid out as in the register map.
-Bits 7:4 of the hash address the shared RAM in the cycle the hash ends, and bits 3:0 pick
+Bits 7:4 of the hash address the map's RAM in the cycle the hash ends, and bits 3:0 pick
 the entry in the next cycle.
 
 Datagram table
@@ -368,11 +368,17 @@ being parsed is still classified and hashed with the old key. The parser raises
 ``parser_parked`` once the ingest engine is idle and the hash stage is idle or holds a
 finished frame for the handoff register. Its hashes and map lookup are then complete, so
 the forwarder may go on sending. The stream words are registered at the input and written
-into the key RAM, the key head and the map RAM, which nothing reads while the parser is
-parked. ``cfg_commit`` ends the stream, and ``commit_request`` is low from then on. After a
-reset the ingest engine waits for the first ``cfg_commit``, because the LUT RAMs keep no
-reset value. The fragment key is a constant, so a commit never moves a datagram to another
-owner.
+into the key RAM, the two key heads and the map RAM, which nothing reads while the parser
+is parked. ``cfg_commit`` ends the stream, and ``commit_request`` is low from then on. After
+a reset the ingest engine waits for the first ``cfg_commit``, because the LUT RAMs keep no
+reset value.
+
+A commit of the host key or the map never moves a datagram to another owner. A commit that
+changes the fragment key moves every open datagram to another owner and fingerprint. The
+parser keeps nothing of the old key. Table entries made under it stay until their contexts
+close, and a later fragment hits one only if all 30 fingerprint bits agree. The
+specification (Fragment key) gives the refusals this costs at the new owners and the way
+to change the key without loss.
 
 Cycle budget
 ------------
@@ -497,9 +503,9 @@ way: the rest compared without its lowest bit and without its highest bit, a wai
 instead of its hold register, the tag hits of a group read highest bank first, and both
 read guards removed (waiting and landing notice) were each caught. With either guard alone
 the stale entry test passed, because a waiting notice has landed by the time a read of its
-entry could start. The guards are kept together. In the shared key and map RAM, a read
-addressed with the current key byte instead of the next one and a map word picked by the
-wrong hash bits were each caught.
+entry could start. The guards are kept together. In the 32-word RAM that held the host key
+and the map before release 2.3, a read addressed with the current key byte instead of the
+next one and a map word picked by the wrong hash bits were each caught.
 
 The testbench is built with assertions on, and a firing assertion stops the run, which then
 fails for want of its summary line. Besides the lost notice of the table, four assertions
