@@ -1558,7 +1558,7 @@ Release 2.3 area
 For release 2.3 we took logic out of the owner without changing its ports. The lists and
 the match were reworked on two branches from c08f046, and each step was measured as the
 owner's packed TRELLIS_COMB out of context. None of the steps adds a pipeline stage, a
-stall or a bypass, so the hazard rules and the match periods above still hold.
+stall or a bypass, so the hazard rules above are unchanged.
 
 The list steps were:
 
@@ -1613,4 +1613,9 @@ a9da9bd     input slot and Next Header tables             8,298
 
 Each branch was measured without the other. The owner with both branches merged was not
 measured for this note.
+
+On the merged RTL (697dd2a) the unit testbench gives ``owner: 14167 passed, 0 failed``, as
+before the steps. The match periods are unchanged (10.0, 9.0, 15.0 and 10.0 cycles), and the
+320 minimum fragments are still all committed 33 cycles after the last beat. The top-level
+short list was not run for this note.
 
