@@ -166,8 +166,9 @@ Bits 42:27 are left over from the list engine that linked a frame behind a chain
 rewriting the tail's whole entry. A hold still writes them and the commit still copies
 them into the operation's tail record field (bits 83:68), but since the record is written
 once per frame the list engine reads neither. Synthesis drops the field from the operation
-register and the operation queue. The record RAM keeps the 16 bits and their write
-register, and the record would still need three DP16KD without them.
+register and the operation queue (19 DPR16X4 where 89 bits would take 23). The record RAM
+keeps the 16 bits and their write register, and the record would still need three DP16KD
+without them.
 
 The key of a context is 288 bits in nine 32-bit slots, row ``r`` being bits
 ``36r+35 : 36r``. For IPv6 the slots are the source address (0 to 3), the destination
@@ -197,8 +198,8 @@ list fields         32 x 10..22   per list: marks ahead of the head, head frame,
 head prefetch       32 x 50       per list: second cell, link spare bits and flow hash of the
                                   head
 operation queue     16 x 89       list operations, three at most, each with its context write
-                                  flag; synthesis keeps 73 bits (19 DPR16X4), without the
-                                  unread tail record field
+                                  flag; synthesis keeps 73 bits, without the tail record
+                                  field, which nothing reads
 chain FIFO          64 x 23       chain records for the walker (see Walker)
 tool enables        4 registers   copy of ``cfg_tool_enable``, sampled when an operation is
                                   taken
@@ -276,8 +277,9 @@ only row 3 is searched in the pick cycle. Each row has its own 16-bit lowest-hit
 and the registered pick takes the first of rows 0 to 2 with a hit. A pick of rows 0 to 2
 clears its hit with that encoder's lowest-bit vector, and a pick of row 3 clears it through
 a subtraction of its own, which keeps the row 3 encoder, whose result drives the key RAM
-address, off the top slice's data inputs. Each row's compare is written into the slice of row 3 and moved to its own
-slice in the next cycle, so the compare has a single destination. Without collisions a fragment that matches a context therefore follows the
+address, off the top slice's data inputs. Each row's compare is written into the slice of
+row 3 and moved to its own slice in the next cycle, so the compare has a single
+destination. Without collisions a fragment that matches a context therefore follows the
 one ahead after 10 cycles (IPv4) or 15 cycles (IPv6), and a fragment that opens a context
 after 9 (IPv4, the commit) or 10 (IPv6).
 
@@ -479,19 +481,21 @@ its enable in the write cycle, so the head and tail compare stays off the update
 A refill is picked in two registered steps. The lists that need a refill are registered,
 and the lowest of them is picked a cycle later, so a refill issues two cycles after the need
 it answers. The pick encodes the lists in groups of four and takes the first group with a
-need, as the prefetch pick does. An issue drops the two picks made from needs taken before its list was marked
-busy, which allows one refill every three cycles.
+need, as the prefetch pick does. An issue drops the two picks made from needs taken before
+its list was marked busy, which allows one refill every three cycles.
 
 A prefetch reads the link RAM and four buffer words, so it runs only while the streamer is
 idle, in practice in the gap between two streamed frames, and a grant aborts it. At full
 skew the owner streams back to back, so about one list is prefetched per frame, and every
 granted list needs a new prefetch for its next head. The prefetch pick is therefore round
 robin from registered needs: the lowest needing list above the one accepted last, else the
-lowest. The lists above it are the prefix OR of its one-hot, registered at the accept. The
-prefetch takes bytes 0 to 2 of the flow hash from the spare bytes of the first three buffer
-words, which arrive in order and are shifted in, and byte 3 with the fourth word. With the lowest list first, a group released to tool 3 waited up to 5.5 us for its
-prefetch while the lists of tools 0 to 2 were granted and prefetched again, and its tool
-started late.
+lowest. The mask of the lists above it is the prefix OR of its one-hot, which is registered
+at the accept. With the lowest list first, a group released to tool 3 waited up to 5.5 us
+for its prefetch while the lists of tools 0 to 2 were granted and prefetched again, and its
+tool started late.
+
+The prefetch takes bytes 0 to 2 of the flow hash from the spare bytes of the first three
+buffer words, which arrive in order and are shifted in, and byte 3 with the fourth word.
 
 The open groups use the same scheme. Each context's open flag, list and last frame are kept
 in two distributed RAMs, one read with the next operation's context and one with the granted
@@ -650,8 +654,8 @@ counters and subtracted two cycles later, and the two cycles without a choice le
 catch up with the subtraction. At the highest fragment rate an owner takes a fragment every
 15 cycles, which returns one message's worth of credit, so the counters never back up. The
 reserve is granted to one requester at a time, the lowest source first; a request in the
-cycle the reserve is freed is granted. A fragment with ``uses_reserve`` returns no context credit and frees the reserve
-when its cells are freed.
+cycle the reserve is freed is granted. A fragment with ``uses_reserve`` returns no context
+credit and frees the reserve when its cells are freed.
 
 Walker
 ------
@@ -1560,7 +1564,7 @@ the match were reworked on two branches from c08f046, and each step was measured
 owner's packed TRELLIS_COMB out of context. None of the steps adds a pipeline stage, a
 stall or a bypass, so the hazard rules above are unchanged.
 
-The list steps were:
+The steps of the list branch were:
 
 * The refill and prefetch picks encode the lists in groups of four instead of the carry
   chain of ``lowest_set``. Each credit counter takes the cycle's returns and the chosen
@@ -1575,7 +1579,7 @@ The list steps were:
   instead of a 20-bit subtraction. A simulation check compares the shifted bytes with the
   bytes placed by index.
 
-The match steps were:
+The steps of the match branch, which also took the input, were:
 
 * The lowest hit of rows 0 to 2 comes from one 16-bit encoder per row instead of two 48-bit
   ones, and a pick clears its hit with the encoder's lowest-bit vector instead of a 48-way
