@@ -919,8 +919,8 @@ Limits
 * The free stack, the mark counts and the notice queue are protected by simulation
   assertions only. The notice queue takes at most two entries per commit (a reclaim's close
   and an open) and one per job, and sends one notice a cycle, so it stays nearly empty.
-* Out of context the owner meets 120 MHz on seeds 1 to 4 (see Area and timing). The whole
-  broker has not been placed and routed with that version.
+* Out of context the owner meets 120 MHz on seeds 1 to 4, at 129.74 MHz or more since
+  release 2.3 (runs/ooc).
 
 Verification
 ------------
@@ -1613,13 +1613,16 @@ f1660db     shifted flow hash bytes, prefix OR mask       8,175
             the commit's registers
 a9da9bd     input slot and Next Header tables             8,298
 84cdd56     top slice cleared by its own subtraction      8,242
+**Both**
+697dd2a     both branches merged                          7,870
 ==========  ============================================  ====================
 
-Each branch was measured without the other. The owner with both branches merged was not
-measured for this note.
+Each branch was measured without the other, and the merged owner is 729 cells smaller than
+release 2.2 (5,112 LUT4, 377 CCU2C and 287 DPR16X4). Out of context it reaches 130.02,
+132.00, 129.74 and 131.42 MHz on seeds 1 to 4 at 120 MHz (runs/ooc).
 
 On the merged RTL (697dd2a) the unit testbench gives ``owner: 14167 passed, 0 failed``, as
 before the steps. The match periods are unchanged (10.0, 9.0, 15.0 and 10.0 cycles), and the
 320 minimum fragments are still all committed 33 cycles after the last beat. The top-level
-short list was not run for this note.
+short list passes on the same commit (48 scenarios and the model check).
 

@@ -1225,7 +1225,8 @@ Configuration changes in traffic
   their order across the two tools is free. A datagram keeps the tool its context took from
   its first fragment, and a first fragment parsed after the commit with another tool is
   sent to the context's tool, its placeholder answered by an empty group.
-* The fragment key never changes, so no datagram moves between owners.
+* A commit that changes the fragment key moves every open datagram to another owner
+  (Fragment key).
 * ``HOLD_TIMEOUT`` and ``REASM_TIMEOUT`` apply at once to every context, including open
   ones. ``TINY_THRESHOLD`` applies to the frames parsed after the write.
 * A tap disabled in ``CONTROL`` drops whole frames from the next frame on
