@@ -271,15 +271,17 @@ are named where they carry the detail.
     The reference model's pool check counts a fragment freed for a disabled tool as held
     until the walker has freed it, at four cycles a cell where the walker takes three, so it
     is conservative, and it does not model the walker waiting for the link RAM port.
-11. **Synthesis checks.** `scripts/check_slices.py` guards the slice units only. The crossbar
-    and host are still flattened into the top level, so a merge inside the crossbar's
-    per-port logic would not be caught, and `flow/synth.sh` names the four kept module
-    types by hand.
-12. **Small margins.** Out of context the owner meets 120 MHz on seeds 2 and 4 of the
-    release at 121.85 and 121.94 MHz, 0.13 ns to spare, and one commit before the release
-    seed 3 reached only 110.40 MHz on the unchanged row pick into the key RAM
-    (runs/ooc/owner.md). An SPI counter read must return within 6 SCLK periods since
-    MISO leaves on the rising edge, 178 ns of margin at 20 MHz (doc/host.rst).
+11. **Synthesis checks.** `scripts/check_slices.py` guards the four slices and the crossbar's
+    four source and four sink ports, and `flow/synth.sh` takes the modules it keeps from the
+    check. The crossbar's scheduler, the host and the top-level logic are still flattened
+    together, and logic that the RTL writes outside every instance and named port net (the
+    AND of the owners' ready flags for each slice's `credits_ready_copy`) is counted as
+    top-level, so synthesis may share it between slices (runs/synth, Crossbar ports).
+    Keeping the crossbar's ports apart costs 103 TRELLIS_COMB on the release 2.2 RTL.
+12. **Small margins.** Out of context the crossbar meets 120 MHz at 131.53 to 136.91 MHz on
+    seeds 1 to 4 of release 2.3, 8 to 10 MHz below release 2.2 on seeds 1 and 4, and the
+    owner at 129.74 MHz or more (runs/ooc). An SPI counter read must return within 6 SCLK
+    periods since MISO leaves on the rising edge, 178 ns of margin at 20 MHz (doc/host.rst).
 13. **Report launch clocks.** nextpnr's JSON gives each net one launch event, so the report
     takes the launch clocks of a net from the registers in its fan-in. For the nets that
     several clocks reach (368 on run 13's seed 1), every clock gets the full range of the
