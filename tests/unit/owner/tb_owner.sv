@@ -42,6 +42,9 @@ module tb_owner;
   logic [29:0]  cn_fingerprint;
   logic         tick_us = 1'b0;
   logic [8:0]   hold_setting = 9'(HOLD);
+  logic [15:0]  reasm_setting = 16'(REASM);
+  bit           tick_manual = 0;   // ticks from tick_pulse instead of every TICK cycles
+  bit           tick_pulse  = 0;
   logic [3:0]   tool_enable  = 4'hf;
   logic         discard_valid;
   logic [1:0]   discard_tool;
@@ -54,7 +57,7 @@ module tb_owner;
     .cr_valid, .cr_source, .cr_cells, .cr_context,
     .rsv_request, .rsv_answer_valid, .rsv_answer_source, .rsv_answer_granted,
     .cn_valid, .cn_open, .cn_context, .cn_tap, .cn_tool, .cn_fingerprint,
-    .cfg_hold_us(hold_setting), .cfg_reasm_us(16'(REASM)), .cfg_tool_enable(tool_enable), .tick_us,
+    .cfg_hold_us(hold_setting), .cfg_reasm_us(reasm_setting), .cfg_tool_enable(tool_enable), .tick_us,
     .discard_valid, .discard_tool, .stat_event
   );
 
@@ -63,7 +66,7 @@ module tb_owner;
   int cycle = 0;
   always @(posedge clk) begin
     cycle   <= cycle + 1;
-    tick_us <= (cycle % TICK) == 0;
+    tick_us <= tick_manual ? tick_pulse : (cycle % TICK) == 0;
   end
 
   // ==========================================================================================
@@ -766,6 +769,7 @@ module tb_owner;
   // SCENARIOS
   // ==========================================================================================
   `include "scenarios.svh"
+  `include "scenarios_match.svh"
 
   initial begin
     repeat (5) @(posedge clk);
