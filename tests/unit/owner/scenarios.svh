@@ -1693,6 +1693,7 @@
     settle("rule 18");
     scenario_scan_meets_write();
     settle("scan meets write");
+    run_match_scenarios();
 
     scenario_discard_held();
     settle("discard held");
