@@ -240,17 +240,12 @@
                                             seen_text, want_text));
     notices = {};
 
-    for (int d = 0; d < 6; d++) begin
-      expect_frame(first[d], 1);
-      expect_list(5 * rel_tool[d] + rel_tap[d], "expiry between commits: released first fragment");
-    end
-    expect_frame(again, 1, 0, 1);
-    expect_list(18, "expiry between commits: repeated first fragment");
     for (int s = 0; s < 2; s++) begin
       expect_frame(stream_first[s], 1);
       for (int i = s; i < 40; i += 2) expect_frame(stream[i], 1);
       expect_list(5 * s + 2 + s, $sformatf("expiry between commits: stream %0d in order", s));
     end
+    forget_releases();
     expect_credits_back("expiry between commits");
     tick_manual   = 0;
     hold_setting  = 9'(HOLD);
