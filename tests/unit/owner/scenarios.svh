@@ -1865,6 +1865,7 @@
     settle("rule 18");
     scenario_scan_meets_write();
     settle("scan meets write");
+    run_match_scenarios();
 
     scenario_discard_held();
     settle("discard held");
