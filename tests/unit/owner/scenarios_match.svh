@@ -268,13 +268,13 @@
     endcase
   endfunction
 
-  task automatic pick_datagram(input int i);
+  task automatic context_pick_datagram(input int i);
     set_ipv4(32'h23000000 + i, 32'h23000100, 16'(16'ha000 + i), 8'd17);
     f_fp_forced = 1;
     f_fp = 30'(32'h01230000 + pick_group(i));
   endtask
 
-  task automatic scenario_pick_order();
+  task automatic scenario_context_pick_order();
     int first [64];
     int later [9];
     int targets [9] = '{50, 62, 47, 63, 48, 32, 0, 34, 35};
@@ -283,7 +283,7 @@
     notices = {};
     grant_enable = 1;
     for (int i = 0; i < 64; i++) begin
-      pick_datagram(i); set_route(i % 4, (i / 4) % 4, 0); set_piece(0, 16, 1); send(first[i]);
+      context_pick_datagram(i); set_route(i % 4, (i / 4) % 4, 0); set_piece(0, 16, 1); send(first[i]);
     end
     wait_idle();
     for (int k = 0; k < 9; k++) begin
@@ -291,7 +291,7 @@
       want = "";
       for (int i = 0; i <= t; i++) if (pick_group(i) == pick_group(t)) want = {want, $sformatf(" %0d", i)};
       pick_log = "";
-      pick_datagram(t); set_route(t % 4, (t / 4) % 4, 0); set_piece(2, 16, 0); send(later[k]);
+      context_pick_datagram(t); set_route(t % 4, (t / 4) % 4, 0); set_piece(2, 16, 0); send(later[k]);
       wait_idle();
       check(pick_log == want, $sformatf("pick order: fragment of context %0d checked [%s ] expected [%s ]", t,
                                         pick_log, want));
@@ -360,7 +360,7 @@
     scenario_timer_limits();
     scenario_expiry_between_commits();
     settle("expiry between commits");
-    scenario_pick_order();
+    scenario_context_pick_order();
     settle("pick order");
     scenario_ipv6_positions();
     settle("ipv6 positions");
