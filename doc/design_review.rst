@@ -729,3 +729,80 @@ below carry its findings.
        tool's frames as held until the splice and the walk; ``tests/unit/xbar``
        (``low_tool``: a low tool granted within one transfer end, no tool starved beyond
        1,360 cycles).
+
+Review of release 2.3
+---------------------
+
+The area recovery of release 2.3 rewrote logic in the owner's lists, credit and match, the
+owner's input, the parser's hashes and datagram table, and the crossbar's queues, sinks and
+scheduler, with no change intended at any unit's ports. Each rewritten block was reviewed
+by reading, by working concrete cases through the new logic, and given new unit tests
+written from the specification. No case showed a difference at a unit's ports. The rows
+below carry what the reviews found and the cases that decided whether the owner pipeline
+model had to change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A frame's record is now written once, at the frame's first entry write. Before, the
+       tail of a held chain, the tail of a list and the frame an append reads had their
+       record rewritten. Had any rewrite changed the value, the record read at a refill or
+       by the walker would be stale.
+     - none shown
+     - Each old rewrite wrote the frame's own record again (the match sets a chain's tail
+       record to that frame's record, and a list's tail record was always its tail frame's),
+       so the value never changed. A simulation check compares every record read with the
+       one written at step 1.
+     - ``tests/unit/owner`` (``scenario_records``: splices, appends at the head, tail and
+       inside, discards, exact flags and credits); old and new owner outputs identical over
+       471,269 cycles of the unit testbench.
+   * - G2
+     - The timer scan and a job now share one age subtraction and registers, and a hold
+       expiry's free chain operation and a closing job's notice pass through the commit's
+       ``r_op`` and the reclaim's notice register. A job meeting a commit's C1 to C7 or a
+       reclaim's C2 and C3 would overwrite one of them.
+     - none shown
+     - A job starts only with the commit idle or waiting at C0, and no commit leaves C0
+       while a job runs (hazard rule 5 of the owner note), so the two never meet. The scan
+       holds while a job is pending. No stage, table, stall or bypass of the owner pipeline
+       model changed, so the model is unchanged.
+     - Assertions in ``npb_owner_match`` (no job during C2 and C3, the free chain operation
+       in ``r_op``, the job's notice fields); ``tests/unit/owner`` (hold and reassembly
+       expiry at the boundary for settings 1 to 511 and 1 to 65,535, expiries amid
+       commits, pick order with all 64 contexts open); the old and new match side by side
+       over the unit testbench, 0 differences in 1,431 list operations.
+   * - G3
+     - The crossbar queue's free count now takes the write as the carry of one adder, and
+       the read address is one register moved by one adder. A skip in the cycle of a write,
+       or a pointer wrap at 511 and 1023, would be counted wrong if a term were lost.
+     - none shown
+     - Every combination of skip, pop, beat and write was worked through the one adder.
+       Skip, pop and start never come together, which an assertion in the queue checks.
+     - ``tests/unit/xbar`` (``queue_edges``: a queue filled to exactly 512 words across
+       both wraps, skips of 1-word and 2,000-byte frames beside writes, a reset in the
+       middle of a write; a free-count check against a testbench count in every run).
+   * - G4
+     - For two cycles at the start of a crossbar reset, ``ready`` is still high, so a
+       queue takes in a word that the reset then loses. Release 2.2 does the same.
+     - open
+     - Not fixed. Whether a parser can write in those two cycles was not checked.
+     - None yet (known issues).
+   * - G5
+     - The parser's header words are kept once, in eight byte-lane RAMs with their own read
+       addresses, and the destination byte is read a step ahead. If the two bytes of one
+       step fell in one lane, one of them would be wrong.
+     - none shown
+     - The lane gap between the two reads is 1 (IPv6), 5 (IPv4), 7 (MAC) and 1 in the last
+       step, for every VLAN count, so they never share a lane. An assertion checks each lane
+       read address against the indices.
+     - ``tests/unit/parser`` (``hash_tuples``: hashes against an independent Toeplitz for
+       every VLAN count, both IP versions and MAC frames; ``key_change``, ``map_words``,
+       ``commit_in_job``, ``release_room``, ``landed``); old and new hash units side by side,
+       0 differences over about 18,600 jobs.
