@@ -287,3 +287,9 @@ are named where they carry the detail.
     several clocks reach (368 on run 13's seed 1), every clock gets the full range of the
     net's arrivals, so a crossing or hold figure on such a net is a bound, not the exact
     path (runs/pnr, run 13).
+14. **Crossbar reset entry.** For two cycles at the start of a crossbar reset a source
+    queue's `ready` is still high, so a word written then is taken in and lost with the
+    reset, as in release 2.2. Whether a parser can write in those cycles was not checked
+    (review row G4). The comment on the owner credit's `cells_delta` gives its range as -63
+    to +128; the sum reaches +254, and +127 is what the traffic can reach, in 9 bits either
+    way.
