@@ -8,11 +8,10 @@ export TMPDIR=/tmp PYTHON=${PYTHON:-/usr/bin/python3}
 jobs_max=${JOBS:-6}
 out=build/full
 src=$out/src
-# Seed 2 for release 2.3, chosen from run 35, the first full run with the recovered area,
-# before the release run: seed 2 routed first there (34 minutes) and had the most core_clk
-# (83.9 MHz), seed 3 routed at 71.8 MHz, and seeds 1 and 4 were stopped at the limit. In
-# release 2.2 seed 1 had the most core_clk slack (0.93 ns in runs 31 and 32).
-committed_seed=2
+# Seed 1 for release 2.3, chosen before the release run: with the crossbar flattened as
+# here, seed 1 had the most core_clk slack of release 2.2 (0.93 ns in runs 31 and 32). Runs 35
+# to 37 kept the crossbar's ports apart and give no seed of this netlist.
+committed_seed=1
 seeds="1 2 3 4"
 
 # COMMITTED TREE

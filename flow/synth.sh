@@ -8,13 +8,15 @@ cd "$(dirname "$0")/.."
 mkdir -p "$out"
 sources=$(${PYTHON:-/usr/bin/python3} flow/filelist.py | tr '\n' ' ')
 
-# Every unit of a slice or of a crossbar source or sink port is synthesized as its own module
-# and flattened only after mapping. Flattened first, opt_merge would merge identical
-# registers that the four copies fill from one broadcast bus, and one copy would feed the
-# others across the die. scripts/check_slices.py lists those modules from the RTL and fails
-# the netlist if a merge happens again. The $scopeinfo markers that flattening leaves are
-# deleted, because they have no simulation model.
-kept=$(${PYTHON:-/usr/bin/python3} scripts/check_slices.py --kept-modules | tr '\n' ' ')
+# Every unit of a slice is synthesized as its own module and flattened only after mapping.
+# Flattened first, opt_merge would merge identical registers that the four slices fill from
+# one broadcast bus, and one slice's copy would feed the others across the die.
+# scripts/check_slices.py lists those modules from the RTL and fails the netlist if a merge
+# between slices or between crossbar ports happens again. The crossbar's ports are checked
+# but not kept apart: kept, the same RTL missed core_clk on every seed that routed (runs/pnr,
+# run 37). The $scopeinfo markers that flattening leaves are deleted, because they have no
+# simulation model.
+kept=$(${PYTHON:-/usr/bin/python3} scripts/check_slices.py --kept-modules slices | tr '\n' ' ')
 TMPDIR=/tmp yosys -l "$out/synth.log" -q -p "
 read_slang -D SYNTHESIS --top npb_top --keep-hierarchy $sources
 hierarchy -top npb_top

@@ -200,9 +200,10 @@ class Wiring:
         self.memo[bit] = frozenset(found)
         return self.memo[bit]
 
-    def kept_modules(self):
+    def kept_modules(self, scope="all"):
         """Module of every instance inside a port scope, to be synthesized on its own."""
-        return sorted({kind for path, (_, kind, _, _) in self.instances.items() if port_of(path)})
+        return sorted({kind for path, (_, kind, _, _) in self.instances.items()
+                       if port_of(path) and (scope == "all" or port_of(path)[0].startswith("slices["))})
 
 
 def load_netlist(path, top):
@@ -394,8 +395,8 @@ def main():
     parser.add_argument("--top", default="npb_top")
     parser.add_argument("--root", type=Path, default=REPO, help="checkout the netlist was synthesized from")
     parser.add_argument("--sources", nargs="+", help="RTL files, instead of the checkout's file list")
-    parser.add_argument("--kept-modules", action="store_true",
-                        help="print the modules that synthesis must keep apart, one a line, and stop")
+    parser.add_argument("--kept-modules", nargs="?", const="all", choices=("all", "slices"),
+                        help="print the modules of every port (all) or of the slices only, one a line, and stop")
     args = parser.parse_args()
     if not args.netlist and not args.kept_modules:
         parser.error("a netlist or --kept-modules is needed")
@@ -405,7 +406,7 @@ def main():
         sources = args.sources or sources_of(root)
         wiring = Wiring(elaborate(root, sources, args.top), args.top)
         if args.kept_modules:
-            print("\n".join(wiring.kept_modules()))
+            print("\n".join(wiring.kept_modules(args.kept_modules)))
             return 0
         netlist = load_netlist(args.netlist, args.top)
         traced, ports, wired, merged, faults = check(netlist, wiring)
