@@ -1351,6 +1351,56 @@ The change relieves the left edge but moves the crowding onto the scheduler, so 
 committed. The runs that follow keep the floorplan of release 2.2 and take the area out of
 the crossbar queues and the parser instead.
 
+## Run 35: first full run with the recovered area
+
+`make full` from a clean clone of an integration of the four area branches (29e3122), the
+crossbar's ports kept apart in synthesis. Packed: 62,476 TRELLIS_COMB (74%) and 199
+DP16KD, with 43,200 flip-flops. The machine ran four other engineers' simulations beside
+it, with a load of up to 35 on 15 cores.
+
+| Seed | Minutes | core_clk | Worst path |
+|---|---|---|---|
+| 1 | stopped at 45 | | router2 at 2,627 overused wires at iteration 193, growing |
+| 2 | 34 | 83.90 | parser 1's header walk, `word_valid` to `ethertype`, 6.64 ns on one route |
+| 3 | 44 | 71.75 | `ol_grant_list` to owner 2's `granted_tail`, 4.08 ns on one route |
+| 4 | stopped at 45 | | router2 at 79 overused wires at iteration 173 |
+
+Every other clock was met on seeds 2 and 3. Taking 5,300 cells out did not make the
+design easier to route: two seeds did not finish and the two that did missed core_clk on
+single long routes. The limit stopped seeds 1 and 4 by itself, and `make full` ended with
+the report's verdicts. Seed 2 became the committed seed for the next run.
+
+## Run 36: the recovered area, final branches
+
+`make full` from a clean clone of 704462f (the area branches as merged on main, crossbar
+ports kept). Packed: 61,973 TRELLIS_COMB (74%). After 36 minutes we stopped it by hand
+to free the machine for runs 38 and 39: seed 2 had reached zero overused wires at iteration
+121 (its timing was not reported), seed 3 was at 81 overused wires at iteration 55, and
+seeds 1 and 4 were growing (4,646 at iteration 47 and 3,793 at iteration 129). The report
+did not run.
+
+## Run 37: release 2.2 logic with the crossbar's ports kept
+
+To tell the area change from the synthesis change, we synthesized the RTL of release 2.2
+(5694db2, with the VERSION of 2.3) with the `flow/synth.sh` of run 36, which keeps the
+crossbar's source and sink ports apart, and placed it by hand on seeds 1 to 4. Packed:
+67,864 TRELLIS_COMB (81%), 111 more than run 32 on the same RTL.
+
+| Seed | Minutes | core_clk | Worst path |
+|---|---|---|---|
+| 1 | 29 | 88.58 | source 2's queue output `q_out` to tool 0, 9.66 ns on one route from (22,73) to (30,69) |
+| 2 | stopped at 35 | | router2 at 4,674 overused wires at iteration 331, growing |
+| 3 | 25 | 88.36 | `cn_fingerprint` from owner 0 to parser 3, 10.92 ns on one route |
+| 4 | stopped at 35 | | router2 at 1,563 overused wires at iteration 488 |
+
+Run 32 met every clock on seeds 1, 2 and 4 of the same RTL with the crossbar flattened.
+With the ports kept, no seed met core_clk, and the long routes end again in the left third
+of slices 2 and 3 that the congestion map of run 32 shows. The only difference is the
+synthesis of the crossbar's ports, so from run 38 `flow/synth.sh` keeps only the slice
+units apart. The slice check still covers the crossbar's ports and fails the netlist if
+synthesis merges a register between them, which it did not in any netlist of this release
+(runs/synth). We stopped seeds 2 and 4 by hand with runs 35 and 36.
+
 ## Timing closure of release 2.1 against release 2.0
 
 Runs 24 (393adaa, release 2.0) and 27 (271199a, release 2.1), `make full` from clean clones:
