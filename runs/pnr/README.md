@@ -1355,8 +1355,8 @@ the crossbar queues and the parser instead.
 
 `make full` from a clean clone of an integration of the four area branches (29e3122), the
 crossbar's ports kept apart in synthesis. Packed: 62,476 TRELLIS_COMB (74%) and 199
-DP16KD, with 43,200 flip-flops. The machine ran four other engineers' simulations beside
-it, with a load of up to 35 on 15 cores.
+DP16KD, with 43,200 flip-flops. Unit and top-level simulations ran beside it on the machine,
+with a load of up to 35 on 15 cores.
 
 | Seed | Minutes | core_clk | Worst path |
 |---|---|---|---|
@@ -1398,7 +1398,7 @@ With the ports kept, no seed met core_clk, and the long routes end again in the 
 of slices 2 and 3 that the congestion map of run 32 shows. The only difference is the
 synthesis of the crossbar's ports, so from run 38 `flow/synth.sh` keeps only the slice
 units apart. The slice check still covers the crossbar's ports and fails the netlist if
-synthesis merges a register between them, which it did not in any netlist of this release
+synthesis merges a register between them, which it did not in release 2.2's flat netlist
 (runs/synth). We stopped seeds 2 and 4 by hand with runs 35 and 36.
 
 ## Timing closure of release 2.1 against release 2.0
