@@ -72,24 +72,6 @@ module npb_owner_credit (
     send_context = has_context[send_source];
   end
 
-  // CHANGE OF THE COUNTS
-  // The returns and the choice of a cycle are summed first, so each count takes one adder
-  // of its own width.
-  logic [8:0] cells_delta    [4];      // -63 to +128
-  logic [2:0] contexts_delta [4];      // -1 to +2
-
-  always @* begin
-    for (int s = 0; s < 4; s++) begin
-      cells_delta[s] =
-          (cells0_valid && !cells0_reserve && cells0_source == 2'(s) ? 9'(cells0_count) : 9'd0)
-        + (cells1_valid && !cells1_reserve && cells1_source == 2'(s) ? 9'(cells1_count) : 9'd0)
-        - (chosen && chosen_source == 2'(s) ? 9'(chosen_cells) : 9'd0);
-      contexts_delta[s] = 3'(context0_valid && context0_source == 2'(s))
-                        + 3'(context1_valid && context1_source == 2'(s))
-                        - 3'(chosen && chosen_source == 2'(s) && chosen_context);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < 4; s++) begin
@@ -102,9 +84,14 @@ module npb_owner_credit (
       chosen   <= 1'b0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        pending_cells[s]    <= pending_cells[s] + {{2{cells_delta[s][8]}}, cells_delta[s]};
+        pending_cells[s] <= pending_cells[s]
+          + (cells0_valid && !cells0_reserve && cells0_source == 2'(s) ? 11'(cells0_count) : 11'd0)
+          + (cells1_valid && !cells1_reserve && cells1_source == 2'(s) ? 11'(cells1_count) : 11'd0)
+          - (chosen && chosen_source == 2'(s) ? 11'(chosen_cells) : 11'd0);
         pending_contexts[s] <= pending_contexts[s]
-                               + {{4{contexts_delta[s][2]}}, contexts_delta[s]};
+          + (context0_valid && context0_source == 2'(s) ? 7'd1 : 7'd0)
+          + (context1_valid && context1_source == 2'(s) ? 7'd1 : 7'd0)
+          - (chosen && chosen_source == 2'(s) && chosen_context ? 7'd1 : 7'd0);
       end
       quiet          <= send ? 2'd2 : (quiet == 2'd0 ? 2'd0 : quiet - 2'd1);
       chosen         <= send;

@@ -88,45 +88,45 @@ module npb_owner_input
   assign head_spare = {d0[D0_USES_RESERVE], d0[D0_TINY_HINT], d0[D0_FRAG_DIST_HI:D0_FRAG_DIST_LO]};
 
   // KEY SLOT POSITIONS
-  // A field at byte f of the IP header is byte 20 + 4 x vlan_count + f of the shifted stream.
-  // The beat and half of a field at a fixed offset come from a table of the VLAN count, and
-  // a field of the Fragment header adds frag_distance to the beat of its offset in the header.
-  function automatic logic [7:0] field_beat(input logic [1:0] vlan, input int offset);
-    logic [7:0] beat_of;
-    beat_of = '0;
-    for (int v = 0; v < 4; v++)
-      if (vlan == 2'(v)) beat_of = 8'((20 + 4 * v + offset) / 8);
-    return beat_of;
+  function automatic logic [9:0] shifted_position(input logic [1:0] vlan, input logic [9:0] offset);
+    return 10'd20 + {6'd0, vlan, 2'b00} + offset;
   endfunction
 
-  function automatic logic field_half(input logic [1:0] vlan, input int offset);
-    logic half;
-    half = 1'b0;
-    for (int v = 0; v < 4; v++)
-      if (vlan == 2'(v)) half = 1'(((20 + 4 * v + offset) / 4) % 2);
-    return half;
-  endfunction
-
-  logic [1:0] vlan_d1;
-  logic [7:0] frag_beats;
-  logic       nh_half_d1;
-
-  assign vlan_d1    = oi_data[D1_VLAN_HI:D1_VLAN_LO];
-  assign frag_beats = {2'b00, d0[D0_FRAG_DIST_HI:D0_FRAG_DIST_LO]};
+  logic [9:0] slot_offset [9];
+  logic       slot_used [9];
+  logic [9:0] nh_offset;
+  logic [9:2] position [9];
+  logic [9:2] nh_position;
+  logic [9:0] full_position [10];
 
   always @* begin
-    for (int i = 0; i < 9; i++) slot_beat_d1[i] = NEVER;
+    for (int i = 0; i < 9; i++) full_position[i] = shifted_position(oi_data[D1_VLAN_HI:D1_VLAN_LO], slot_offset[i]);
+    full_position[9] = shifted_position(oi_data[D1_VLAN_HI:D1_VLAN_LO], nh_offset);
+    for (int i = 0; i < 9; i++) position[i] = full_position[i][9:2];
+    nh_position = full_position[9][9:2];
+  end
+
+  always @* begin
+    for (int i = 0; i < 9; i++) begin
+      slot_offset[i] = 10'd0;
+      slot_used[i]   = 1'b0;
+    end
     if (oi_data[D1_IPV6]) begin
-      for (int i = 0; i < 8; i++) slot_beat_d1[i] = field_beat(vlan_d1, 8 + 4 * i);
-      slot_beat_d1[8] = frag_beats + field_beat(vlan_d1, 4);
-      nh_beat_d1      = frag_beats + field_beat(vlan_d1, 0);
-      nh_half_d1      = field_half(vlan_d1, 0);
+      for (int i = 0; i < 8; i++) begin
+        slot_offset[i] = 10'(8 + 4 * i);
+        slot_used[i]   = 1'b1;
+      end
+      slot_offset[8] = {1'b0, d0[D0_FRAG_DIST_HI:D0_FRAG_DIST_LO], 3'b100};
+      slot_used[8]   = 1'b1;
+      nh_offset      = {1'b0, d0[D0_FRAG_DIST_HI:D0_FRAG_DIST_LO], 3'b000};
     end else begin
-      slot_beat_d1[0] = field_beat(vlan_d1, 12);
-      slot_beat_d1[1] = field_beat(vlan_d1, 16);
-      slot_beat_d1[2] = field_beat(vlan_d1, 4);
-      nh_beat_d1      = field_beat(vlan_d1, 8);
-      nh_half_d1      = field_half(vlan_d1, 8);
+      slot_offset[0] = 10'd12;
+      slot_offset[1] = 10'd16;
+      slot_offset[2] = 10'd4;
+      slot_used[0]   = 1'b1;
+      slot_used[1]   = 1'b1;
+      slot_used[2]   = 1'b1;
+      nh_offset      = 10'd8;
     end
   end
 
@@ -186,6 +186,11 @@ module npb_owner_input
   // checks this in every simulation.
   assign beat_next = beat + 8'd1;
 
+  always @* begin
+    for (int i = 0; i < 9; i++) slot_beat_d1[i] = slot_used[i] ? {1'b0, position[i][9:3]} : NEVER;
+    nh_beat_d1 = {1'b0, nh_position[9:3]};
+  end
+
   always_ff @(posedge clk) begin
     if (sop_beat) begin
       d0 <= oi_data;
@@ -196,10 +201,8 @@ module npb_owner_input
       ipv6        <= oi_data[D1_IPV6];
       more        <= oi_data[D1_MORE];
       start_unit  <= oi_data[D1_OFFSET_HI:D1_OFFSET_LO];
-      // whole units of the payload, and one more for a remainder
       end_unit    <= 14'(oi_data[D1_OFFSET_HI:D1_OFFSET_LO])
-                   + 14'(oi_data[D1_PAYLOAD_HI:D1_PAYLOAD_LO + 3])
-                   + 14'(|oi_data[D1_PAYLOAD_LO + 2:D1_PAYLOAD_LO]);
+                   + 14'((17'(oi_data[D1_PAYLOAD_HI:D1_PAYLOAD_LO]) + 17'd7) >> 3);
       fingerprint <= oi_data[D1_FP_HI:D1_FP_LO];
       for (int i = 0; i < 9; i++) begin
         slot_beat[i] <= slot_beat_d1[i];
@@ -208,7 +211,7 @@ module npb_owner_input
       flip <= oi_data[D1_VLAN_LO] ^ oi_data[D1_IPV6];
       nh_beat <= nh_beat_d1;
       nh_now  <= nh_beat_d1 == 8'd0;
-      nh_half <= nh_half_d1;
+      nh_half <= nh_position[2];
     end
 
     if (data_beat) begin

@@ -56,49 +56,39 @@ module npb_owner_lists
     return 20'(1) << list;
   endfunction
 
-  // Lowest set bit of a list vector, 0 if none. Groups of four are encoded and the first group
-  // is chosen, which takes less logic than the carry chain of lowest_set.
-  function automatic logic [4:0] first_list(input logic [LISTS-1:0] vector);
-    logic [4:0] any;
-    logic [1:0] low [5];
-    logic [4:0] index;
-    for (int g = 0; g < 5; g++) begin
-      any[g] = |vector[4 * g +: 4];
-      low[g] = vector[4 * g] ? 2'd0 : vector[4 * g + 1] ? 2'd1 : vector[4 * g + 2] ? 2'd2
-             : vector[4 * g + 3] ? 2'd3 : 2'd0;
-    end
-    index = '0;
-    for (int g = 4; g >= 0; g--) if (any[g]) index = {3'(g), low[g]};
-    return index;
-  endfunction
-
   function automatic logic [1:0] list_tool(input logic [4:0] list);
     return list >= 5'd15 ? 2'd3 : list >= 5'd10 ? 2'd2 : list >= 5'd5 ? 2'd1 : 2'd0;
   endfunction
 
-  // FRAME RAM, written a cycle after the decision like the list fields. A frame's record is
-  // written once, by the first write of its entry at step 1 and by the context write at the
-  // take, and later writes change only the link. So the record stays out of the write data
-  // of a link, and no list keeps a copy of its tail's record.
+  // FRAME RAM, written a cycle after the decision like the list fields
   logic        w_valid;
   logic [9:0]  w_address;
-  logic [19:0] w_link;              // next frame, marks, next frame starts a group
+  logic [35:0] w_data;
   logic        frame_write;
-  logic        frame_write_record;  // step 1, the record's low bits are written too
   logic [9:0]  frame_write_address;
-  logic [19:0] frame_write_link;
-  logic [8:0]  frame_write_record_low;
+  logic [35:0] frame_write_data;
   logic [9:0]  r_address;
-  logic [28:0] r_data;
+  logic [35:0] r_data;
 
-  // context and record bits 15:9 of each frame, written when its operation is taken, read
-  // with its entry
-  logic        ctx_write;
-  logic [9:0]  ctx_write_address;
-  logic [12:0] ctx_write_data;
-  logic [12:0] r_ctx;
+  always_ff @(posedge clk) begin
+    if (rst) frame_write <= 1'b0;
+    else     frame_write <= w_valid;
+    frame_write_address <= w_address;
+    frame_write_data    <= w_data;
+  end
 
-  npb_owner_ram #(.WIDTH(13), .DEPTH(1024)) frame_ctx_ram (
+  npb_owner_ram #(.WIDTH(ENTRY_W), .DEPTH(1024)) frame_ram (
+    .clk, .write(frame_write), .write_address(frame_write_address),
+    .write_data(frame_write_data), .read_address(r_address), .read_data(r_data)
+  );
+
+  // context of each frame, written when its operation is taken, read with its entry
+  logic       ctx_write;
+  logic [9:0] ctx_write_address;
+  logic [5:0] ctx_write_data;
+  logic [5:0] r_ctx;
+
+  npb_owner_ram #(.WIDTH(6), .DEPTH(1024)) frame_ctx_ram (
     .clk, .write(ctx_write), .write_address(ctx_write_address), .write_data(ctx_write_data),
     .read_address(r_address), .read_data(r_ctx)
   );
@@ -133,6 +123,7 @@ module npb_owner_lists
   logic [15:0] hr_rl;                 // head entry bits 15:0
   logic [5:0]  hc_rl;                 // context of the head frame
   logic [9:0]  tf_rl, tf_act;
+  logic [15:0] tr_act;
   logic [9:0]  tm_rl, tm_act;         // marks behind the tail frame
 
   // decided this cycle
@@ -155,6 +146,7 @@ module npb_owner_lists
   logic [8:0]  u_words;
   logic        u_tail;
   logic [9:0]  u_tail_frame;
+  logic [15:0] u_tail_rec;
   logic        u_tail_marks;
   logic [9:0]  u_tail_marks_value;
 
@@ -182,6 +174,7 @@ module npb_owner_lists
   logic [8:0]  p_words;
   logic        p_tail;
   logic [9:0]  p_tail_frame;
+  logic [15:0] p_tail_rec;
   logic        p_tail_marks;
   logic [9:0]  p_tail_marks_value;
 
@@ -208,6 +201,7 @@ module npb_owner_lists
     p_words            <= u_words;
     p_tail             <= u_tail;
     p_tail_frame       <= u_tail_frame;
+    p_tail_rec         <= u_tail_rec;
     p_tail_marks       <= u_tail_marks;
     p_tail_marks_value <= u_tail_marks_value;
   end
@@ -223,7 +217,7 @@ module npb_owner_lists
   // The head marks and head link have a copy for the grant and one for the engine, like the
   // other fields. With one copy whose address followed the raw grant, the grant's route from
   // the crossbar reached the engine's pending entry through the link bypass and the action.
-  logic [15:0] hr_rl_ram_data;
+  logic [15:0] hr_rl_ram_data, tr_act_ram_data;
   logic [5:0]  hc_rl_ram_data;
 
   // the marks RAMs are cleared by a sweep after reset, the other fields are written before use
@@ -270,9 +264,9 @@ module npb_owner_lists
   npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tf_rl_ram (.clk, .write(p_valid && p_tail),
     .write_address(p_list), .write_data(p_tail_frame), .read_address(rl),
     .read_data(tf_rl_ram_data));
-  npb_owner_lutram #(.WIDTH(10), .DEPTH(32)) tf_act_ram (.clk, .write(p_valid && p_tail),
-    .write_address(p_list), .write_data(p_tail_frame), .read_address(act_list_q),
-    .read_data(tf_act_ram_data));
+  npb_owner_lutram #(.WIDTH(26), .DEPTH(32)) tf_act_ram (.clk, .write(p_valid && p_tail),
+    .write_address(p_list), .write_data({p_tail_rec, p_tail_frame}), .read_address(act_list_q),
+    .read_data({tr_act_ram_data, tf_act_ram_data}));
 
   // BYPASS of the pending write
   logic rl_hit, act_hit, pick_hit, prefetch_hit;
@@ -293,6 +287,7 @@ module npb_owner_lists
   assign hf_act      = act_hit && p_frame ? p_frame_value : hf_act_ram_data;
   assign hl_act      = act_hit && p_link_any ? p_entry[35:16] : hl_act_ram_data;
   assign tf_act      = act_hit && p_tail ? p_tail_frame : tf_act_ram_data;
+  assign tr_act      = act_hit && p_tail ? p_tail_rec : tr_act_ram_data;
   assign tm_act      = act_hit && p_tail_marks ? p_tail_marks_value : tm_act_ram_data;
   assign hf_pick     = pick_hit ? p_frame_value : hf_pick_ram_data;
   assign hf_prefetch = prefetch_hit ? p_frame_value : hf_prefetch_ram_data;
@@ -466,7 +461,7 @@ module npb_owner_lists
   logic [OP_W-1:0] e_op;
   logic [2:0]      e_step;
   logic [9:0]      e_target;        // entry read for an append inside a list
-  logic [19:0]     e_old;          // link of the group's last frame
+  logic [35:0]     e_old;
   logic            e_block;
   logic [4:0]      e_block_list;
   logic [19:0]     act_onehot;
@@ -481,6 +476,7 @@ module npb_owner_lists
   logic [15:0] e_rec;
   logic [9:0]  e_chain_head;
   logic [9:0]  e_chain_tail;
+  logic [15:0] e_tail_rec;
   logic [1:0]  e_tool;
   logic [35:0] e_plain;
   logic        e_discard_splice; // the discard was a splice, with a held chain ahead
@@ -493,6 +489,7 @@ module npb_owner_lists
   assign e_rec        = e_op[OP_REC +: 16];
   assign e_chain_head = e_op[OP_CHAIN_HEAD +: 10];
   assign e_chain_tail = e_op[OP_CHAIN_TAIL +: 10];
+  assign e_tail_rec   = e_op[OP_TAIL_REC +: 16];
   assign e_tool       = e_op[OP_TOOL +: 2];
   assign e_plain      = {10'd0, 9'd0, 1'b0, e_rec};
 
@@ -561,6 +558,7 @@ module npb_owner_lists
   logic        sel_busy;
   logic [9:0]  sel_tail_frame;
   logic [9:0]  sel_tail_marks;
+  logic [15:0] sel_tail_rec;
   logic [9:0]  sel_head_marks;
   logic [19:0] sel_head_link;
 
@@ -571,6 +569,7 @@ module npb_owner_lists
     sel_busy         = |(refill_busy & act_onehot);
     sel_tail_frame   = tf_act;
     sel_tail_marks   = tm_act;
+    sel_tail_rec     = tr_act;
     sel_head_marks   = hm_act;
     sel_head_link    = hl_act;
   end
@@ -607,7 +606,7 @@ module npb_owner_lists
     act_group_start = e_op[OP_GROUP];
     w_valid         = 1'b0;
     w_address       = e_frame;
-    w_link          = '0;
+    w_data          = e_plain;
     e_read          = 1'b0;
     e_done          = 1'b0;
     e_next_step     = e_step + 3'd1;
@@ -631,7 +630,7 @@ module npb_owner_lists
             end else begin
               w_valid   = 1'b1;
               w_address = e_chain_tail;
-              w_link    = {e_frame, 10'd0};
+              w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
               e_done    = 1'b1;
             end
           end
@@ -651,7 +650,7 @@ module npb_owner_lists
             end else if (e_step == 3'd2) begin
               w_valid   = 1'b1;
               w_address = e_chain_tail;
-              w_link    = {e_frame, 10'd0};
+              w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
             end else begin
               act             = A_LINK;
               act_first       = e_chain_head;
@@ -694,7 +693,7 @@ module npb_owner_lists
               end
               3'd5: begin
                 w_valid = 1'b1;
-                w_link  = e_old;
+                w_data  = {e_old[35:16], e_rec};
               end
               default: begin
                 // waits for a grant, whose group close owns the group port in its cycle
@@ -703,7 +702,7 @@ module npb_owner_lists
                 end else begin
                   w_valid     = 1'b1;
                   w_address   = e_target;
-                  w_link      = {e_frame, 10'd0};
+                  w_data      = {e_frame, 9'd0, 1'b0, e_old[15:0]};
                   track_move  = 1'b1;
                   e_end_block = 1'b1;
                   e_done      = 1'b1;
@@ -730,7 +729,7 @@ module npb_owner_lists
             end else if (e_step == 3'd2 && e_discard_splice) begin
               w_valid   = 1'b1;
               w_address = e_chain_tail;
-              w_link    = {e_frame, 10'd0};
+              w_data    = {e_frame, 9'd0, 1'b0, e_tail_rec};
             end else if (port_grant) begin
               e_next_step = e_step;
             end else begin
@@ -750,15 +749,15 @@ module npb_owner_lists
     if (act == A_LINK) begin
       w_valid   = sel_valid;
       w_address = sel_tail_frame;
-      w_link    = {act_first, sel_tail_marks[8:0], act_group_start};
+      w_data    = {act_first, sel_tail_marks[8:0], act_group_start, sel_tail_rec};
     end else if (act == A_APPEND_TAIL) begin
       w_valid   = 1'b1;
       w_address = g_tail;
-      w_link    = {e_frame, 10'd0};
+      w_data    = {e_frame, 9'd0, 1'b0, sel_tail_rec};
     end else if (act == A_APPEND_HEAD) begin
       w_valid   = 1'b1;
       w_address = e_frame;
-      w_link    = sel_head_link;
+      w_data    = {sel_head_link, e_rec};
     end
 
     // A list action waits while the update port is taken by a grant or a refill, or while a
@@ -784,27 +783,7 @@ module npb_owner_lists
 
   assign ctx_write         = take_op && queue_writes_context;
   assign ctx_write_address = queue_head[OP_FRAME +: 10];
-  assign ctx_write_data    = {queue_head[OP_REC + 9 +: 7], queue_head[OP_CONTEXT +: 6]};
-
-  // FRAME RAM WRITE
-  always_ff @(posedge clk) begin
-    if (rst) frame_write <= 1'b0;
-    else     frame_write <= w_valid;
-    frame_write_record     <= e_step == 3'd1;
-    frame_write_address    <= w_address;
-    frame_write_link       <= w_link;
-    frame_write_record_low <= e_rec[8:0];
-  end
-
-  // link at bits 28:9 and record bits 8:0, in byte lanes of 9 bits of the block RAMs
-  (* no_rw_check *) logic [28:0] frame_entries [1024];
-
-  always_ff @(posedge clk) begin
-    if (frame_write) frame_entries[frame_write_address][28:9] <= frame_write_link;
-    if (frame_write && frame_write_record)
-      frame_entries[frame_write_address][8:0] <= frame_write_record_low;
-    r_data <= frame_entries[r_address];
-  end
+  assign ctx_write_data    = queue_head[OP_CONTEXT +: 6];
 
   // list of the next action
   logic            group_still_open;
@@ -920,7 +899,7 @@ module npb_owner_lists
         e_target     <= g_tail;
       end
       if (e_end_block) e_block <= 1'b0;
-      if (e_active && e_step == 3'd4 && rd2_valid && rd2_who == 2'd0) e_old <= walk_data[35:16];
+      if (e_active && e_step == 3'd4 && rd2_valid && rd2_who == 2'd0) e_old <= walk_data;
     end
   end
 
@@ -994,7 +973,8 @@ module npb_owner_lists
                      && !(e_block && e_block_list == 5'(l))
                      && !(e_active && act_onehot[l]);
     end
-    pick_next = first_list(need_q);
+    pick_next = '0;
+    pick_next = 5'(lowest_set({44'd0, need_q}));
   end
 
   always_ff @(posedge clk) begin
@@ -1049,8 +1029,8 @@ module npb_owner_lists
       rd2_who    <= rd1_who;
       rd2_refill <= rd1_valid && rd1_who == 2'd1;
       rd2_list  <= rd1_list;
-      walk_data <= {r_data[28:9], r_ctx[12:6], r_data[8:0]};
-      read_ctx  <= r_ctx[5:0];
+      walk_data <= r_data;
+      read_ctx  <= r_ctx;
     end
   end
 
@@ -1099,7 +1079,7 @@ module npb_owner_lists
     u_loaded = 1'b0;       u_loaded_value = 1'b0;
     u_link = 1'b0;         u_rec = 1'b0;  u_entry = e_plain;
     u_link_single = 1'b0;
-    u_tail = 1'b0;         u_tail_frame = e_frame;
+    u_tail = 1'b0;         u_tail_frame = e_frame; u_tail_rec = e_rec;
     u_tail_marks = 1'b0;   u_tail_marks_value = '0;
 
     if (port_grant) begin
@@ -1147,7 +1127,7 @@ module npb_owner_lists
         A_LINK: begin
           if (sel_valid) begin
             u_tail_marks = 1'b1;
-            u_entry      = {w_link, e_rec};
+            u_entry      = w_data;
             // the tail was also the head: its copy gets the new link. Whether the list
             // holds one frame is registered and applied to the pending write, because the
             // head and tail compare leaves no time for the update decision.
@@ -1165,7 +1145,7 @@ module npb_owner_lists
         end
         A_APPEND_TAIL: begin
           u_tail  = 1'b1;
-          u_entry = {w_link, e_rec};
+          u_entry = w_data;
           u_link  = at_head_q && sel_loaded;
         end
         default: begin
@@ -1248,12 +1228,6 @@ module npb_owner_lists
   // list per gap, and with the lowest list first a list of tool 3 could wait for many frames
   // while the lists of tools 0 to 2 were granted and prefetched again.
   logic [LISTS-1:0] prefetch_mask;     // lists above the one prefetched last
-
-  always @* begin
-    prefetch_mask[0] = 1'b0;
-    for (int l = 1; l < LISTS; l++)
-      prefetch_mask[l] = prefetch_mask[l - 1] || prefetch_busy_onehot[l - 1];
-  end
   logic [LISTS-1:0] prefetch_above_q;
 
   always @* begin
@@ -1261,8 +1235,9 @@ module npb_owner_lists
       prefetch_need[l] = valid_view[l] && loaded_view[l] && !prefetched_view[l]
                        && !(prefetch_busy && prefetch_busy_list == 5'(l));
     end
-    if (prefetch_above_q != '0) prefetch_next = first_list(prefetch_above_q);
-    else                        prefetch_next = first_list(prefetch_need_q);
+    prefetch_next = '0;
+    if (prefetch_above_q != '0) prefetch_next = 5'(lowest_set({44'd0, prefetch_above_q}));
+    else                        prefetch_next = 5'(lowest_set({44'd0, prefetch_need_q}));
   end
 
   always_ff @(posedge clk) begin
@@ -1272,7 +1247,7 @@ module npb_owner_lists
       prefetch_request <= 1'b0;
       prefetch_need_q  <= '0;
       prefetch_above_q <= '0;
-      prefetch_busy_onehot <= '0;
+      prefetch_mask    <= '0;
     end else begin
       prefetch_need_q  <= prefetch_need;
       prefetch_above_q <= prefetch_need & prefetch_mask;
@@ -1293,6 +1268,7 @@ module npb_owner_lists
         prefetch_busy        <= 1'b1;
         prefetch_busy_list   <= prefetch_list;
         prefetch_busy_onehot <= onehot(prefetch_list);
+        prefetch_mask        <= ~((LISTS'(2) << prefetch_list) - LISTS'(1));
       end
 
       // one request at a time, picked from registers
@@ -1372,7 +1348,7 @@ module npb_owner_lists
   logic [4:0]  check_pick_list;
   logic [4:0]  check_prefetch_list;
   logic [81:0] check_rl_value;
-  logic [29:0] check_act_value;
+  logic [45:0] check_act_value;
   logic        check_head;
   logic [29:0] check_head_value;
   logic [9:0]  check_pick_value;
@@ -1385,9 +1361,6 @@ module npb_owner_lists
   logic [5:0]  check_tail_ctx;
   logic [15:0] check_group_value;
   logic [10:0] check_tail_value;
-  logic [15:0] check_records [1024];
-  logic [15:0] check_write_record;
-  logic [9:0]  check_read_address [2];
 
   always @(posedge clk) begin
     if (rst) reset_seen <= 1'b1;
@@ -1401,7 +1374,7 @@ module npb_owner_lists
     check_pick_list      <= pick_list;
     check_prefetch_list  <= prefetch_list;
     check_rl_value       <= {hm_rl, hf_rl, hl_rl, hc_rl, hr_rl, tf_rl, tm_rl};
-    check_act_value      <= {hf_act, tf_act, tm_act};
+    check_act_value      <= {hf_act, tr_act, tf_act, tm_act};
     check_head_value     <= {hm_act, hl_act};
     check_pick_value     <= hf_pick;
     check_prefetch_value <= hf_prefetch;
@@ -1455,17 +1428,6 @@ module npb_owner_lists
       assert (check_tail_value == group_tail_ram.cells[check_tail_ctx])
         else $error("lists: group tail bypass of context %0d differs from its entry",
                     check_tail_ctx);
-    end
-
-    // the record read with an entry is the one its frame wrote at step 1
-    check_write_record    <= e_rec;
-    if (frame_write && frame_write_record) check_records[frame_write_address] <= check_write_record;
-    check_read_address[0] <= r_address;
-    check_read_address[1] <= check_read_address[0];
-    if (reset_seen && !rst && rd2_valid) begin
-      assert (walk_data[15:0] == check_records[check_read_address[1]])
-        else $error("lists: record of frame %0d read as %h, written as %h", check_read_address[1],
-                    walk_data[15:0], check_records[check_read_address[1]]);
     end
 
     if (reset_seen && !rst) begin

@@ -61,16 +61,6 @@ module npb_owner_match
   localparam logic [2:0] J_CHECK = 3'd3;
   localparam logic [2:0] J_DONE  = 3'd4;
 
-  // index of the set bit of a one-hot vector
-  function automatic logic [5:0] onehot_index(input logic [63:0] single);
-    logic [5:0] index;
-    index = '0;
-    for (int b = 0; b < 6; b++)
-      for (int i = 0; i < 64; i++)
-        if (((i >> b) & 1) == 1) index[b] = index[b] | single[i];
-    return index;
-  endfunction
-
   // DESCRIPTOR QUEUE
   logic [6:0]        fifo_write;
   logic [6:0]        fifo_read;
@@ -162,13 +152,10 @@ module npb_owner_match
 
   // MICROSECOND TIME
   logic [16:0] now;
-  logic [16:0] now_next;
-
-  assign now_next = tick_us ? now + 17'd1 : now;
 
   always_ff @(posedge clk) begin
-    if (rst) now <= '0;
-    else     now <= now_next;
+    if (rst)          now <= '0;
+    else if (tick_us) now <= now + 17'd1;
   end
 
   // KEY RAM: eight rows of 36 bits per context
@@ -406,27 +393,16 @@ module npb_owner_match
   assign fp_row_prev = fp_row - 2'd1;
   assign hits        = {hits_top, hits_low};
 
-  // Each row has its own lowest-hit encoder, and the pick of rows 0 to 2 takes the first row
-  // with a hit. The last scan cycle takes row 2 from the top slice's encoder, which the row 3
-  // pick uses as well. A pick of rows 0 to 2 clears its hit with the encoder's lowest-bit
-  // vector, so the clears need no decode of the pick. The top slice clears its hit through a
-  // subtraction of its own, which keeps the row 3 pick's carry chain off its data inputs.
-  logic        pick_last;                    // row 2 still in the top slice
-  logic [15:0] row_vector [4];
-  logic [15:0] row_lowest [4];               // lowest hit of the row, one-hot
-  logic [3:0]  row_index [4];
-  logic [3:0]  row_any;
+  // Both row orders are encoded straight from the registers, and the last scan cycle picks
+  // one of the two results. With the row 2 select ahead of the 48-bit carry chain, run 24's
+  // seed 2 path from hits to pick_low kept +0.30 ns.
+  logic       pick_last;                     // row 2 still in the top slice
+  logic [6:0] pick_scan;
+  logic [6:0] pick_top;
 
   assign pick_last = k_state == K_SCAN && fp_row == 2'd3;
-
-  always @* begin
-    for (int r = 0; r < 4; r++) begin
-      row_vector[r] = hits[16 * r +: 16];
-      row_lowest[r] = row_vector[r] & (~row_vector[r] + 16'd1);
-      row_any[r]    = |row_vector[r];
-      row_index[r]  = 4'(onehot_index({48'd0, row_lowest[r]}));
-    end
-  end
+  assign pick_scan = {|hits[47:0], lowest_set({16'd0, hits[47:0]})};
+  assign pick_top  = {|{hits[63:48], hits[31:0]}, lowest_set({16'd0, hits[63:48], hits[31:0]})};
 
   // The top slice is loaded in every idle cycle, not only at the fire, and the clears of a
   // pick need no hit check, so neither enable waits for the fire or the hit decision. The
@@ -439,40 +415,31 @@ module npb_owner_match
   end
 
   logic [2:0] scan_shift;
-  logic [2:0] row_clear;
   logic       pick_clear;
 
   assign pick_clear = k_state == K_PICK && pick_low_any;
 
-  // pick_low is registered from the hits as they stand at the pick, so its row names the row
-  // whose lowest hit is cleared
   always @* begin
-    for (int r = 0; r < 3; r++) begin
-      scan_shift[r] = k_state == K_SCAN && fp_row_prev == 2'(r);
-      row_clear[r]  = pick_clear && pick_low[5:4] == 2'(r);
+    for (int r = 0; r < 3; r++) scan_shift[r] = k_state == K_SCAN && fp_row_prev == 2'(r);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 48; i++) begin
+      if (scan_shift[i / 16])                   hits_low[i] <= hits_top[i % 16];
+      else if (pick_clear && pick_low == 6'(i)) hits_low[i] <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < 3; r++) begin
-      if (scan_shift[r])     hits_low[16 * r +: 16] <= hits_top;
-      else if (row_clear[r]) hits_low[16 * r +: 16] <= hits_low[16 * r +: 16] & ~row_lowest[r];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (row_any[0])      {pick_low_any, pick_low} <= {3'b100, row_index[0]};
-    else if (row_any[1]) {pick_low_any, pick_low} <= {3'b101, row_index[1]};
-    else if (pick_last)  {pick_low_any, pick_low} <= {row_any[3], row_any[3], 1'b0, row_index[3]};
-    else                 {pick_low_any, pick_low} <= {row_any[2], row_any[2], 1'b0, row_index[2]};
+    {pick_low_any, pick_low} <= pick_last ? pick_top : pick_scan;
   end
 
   // The hits are cleared at a pick, at least R + 1 cycles before its decision, so the decision
   // takes the remaining hits from a register.
   logic hits_left;
 
-  assign pick      = pick_low_any ? pick_low : {2'd3, row_index[3]};
-  assign any_hit   = pick_low_any || row_any[3];
+  assign pick      = pick_low_any ? pick_low : {2'd3, lowest_set16(hits[63:48])};
+  assign any_hit   = pick_low_any || |hits[63:48];
 
   always_ff @(posedge clk) hits_left <= any_hit;
   assign row_equal = &row_pairs;
@@ -987,6 +954,7 @@ module npb_owner_match
           r_iv_data   <= {merged_end, merged_start};
           r_slot      <= slot;
           r_state     <= d_state;
+          r_op        <= d_op;
           r_op_valid  <= d_op_valid;
           r_credit0   <= d_credit0;
           r_credit1   <= d_credit1;
@@ -1072,39 +1040,35 @@ module npb_owner_match
   logic [5:0]  scan_checked;
   logic [2:0]  scan_state;
   logic [16:0] scan_time;
-  logic [16:0] age;
-  logic        age_hold;
-  logic        age_reasm;
-  logic        state_hold;
-  logic        state_reasm;
+  logic [16:0] scan_age;
   logic        hold_due;
   logic        reasm_due;
+  logic [16:0] job_age;
   logic        job_hold_due;
   logic        job_reasm_due;
 
-  // The scan and the job share one age and its two compares. The job loads its state and
-  // opening time into the scan's registers, which the scan leaves alone while a job is
-  // pending. The age takes a copy of the microsecond count, placed at the compare, because
-  // the count's route to two carry chains missed core_clk in run 29. For the scan the copy is
-  // a cycle behind the count. A due seen a cycle late is found on the next lap at worst, and
-  // the job checks again. For the job's check the copy is loaded with the count's next value,
-  // so the job sees the count itself.
-  logic [16:0] now_age;
+  // The scan's age takes a copy of the microsecond count a cycle behind, placed at the
+  // compare, because the count's route to two carry chains missed core_clk in run 29. The
+  // scan only starts a job, whose own check uses the count itself, so a due seen a cycle
+  // late is found on the next lap at worst.
+  logic [16:0] now_scan;
 
   always_ff @(posedge clk)
-    now_age <= job_phase == J_LOAD ? now_next : now;
+    now_scan <= now;
 
-  assign age         = now_age - scan_time;
-  assign age_hold    = |age[16:9] || age[8:0] >= cfg_hold_us;
-  assign age_reasm   = age[16] || age[15:0] >= cfg_reasm_us;
-  assign state_hold  = scan_state == ST_HOLDING;
-  assign state_reasm = scan_state == ST_RELEASED || scan_state == ST_LINGERING
-                       || scan_state == ST_UNTRACKED;
+  assign scan_age  = now_scan - scan_time;
+  assign hold_due  = scan_valid && scan_state == ST_HOLDING && scan_age >= {8'd0, cfg_hold_us};
+  assign reasm_due = scan_valid && (scan_state == ST_RELEASED || scan_state == ST_LINGERING
+                                    || scan_state == ST_UNTRACKED) && scan_age >= {1'b0, cfg_reasm_us};
 
-  assign hold_due      = scan_valid && state_hold && age_hold;
-  assign reasm_due     = scan_valid && state_reasm && age_reasm;
-  assign job_hold_due  = state_hold && age_hold;
-  assign job_reasm_due = state_reasm && age_reasm;
+  // the job checks its context again, since a commit may have changed it meanwhile
+  logic [2:0]  job_state;
+  logic [16:0] job_time;
+
+  assign job_age       = now - job_time;
+  assign job_hold_due  = job_state == ST_HOLDING && job_age >= {8'd0, cfg_hold_us};
+  assign job_reasm_due = (job_state == ST_RELEASED || job_state == ST_LINGERING
+                          || job_state == ST_UNTRACKED) && job_age >= {1'b0, cfg_reasm_us};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1139,8 +1103,8 @@ module npb_owner_match
           J_WAIT: if (c_phase == C_IDLE || (c_phase == C_0 && !c0_go)) job_phase <= J_READ;
           J_READ: job_phase <= J_LOAD;
           J_LOAD: begin
-            scan_state <= state_job;
-            scan_time  <= scan_open_time;
+            job_state <= state_job;
+            job_time  <= scan_open_time;
             j_record  <= record_read_data;
             job_phase <= J_CHECK;
           end
@@ -1162,22 +1126,19 @@ module npb_owner_match
   // ==========================================================================================
   // OUTPUTS OF COMMIT AND JOBS
   // ==========================================================================================
-  // A hold expiry puts its free chain operation into r_op at J_CHECK. The job runs only while
-  // the commit is idle or waits in C0, between the C7 that used r_op and the next C6, so the
-  // operation leaves through one register and the output needs no select.
-  always_ff @(posedge clk) begin
-    if (!rst && c_phase == C_6) begin
-      r_op <= d_op;
-    end else if (job_phase == J_CHECK) begin
-      r_op                      <= '0;
-      r_op[OP_KIND +: 3]        <= OP_FREE_CHAIN;
-      r_op[OP_CHAIN_HEAD +: 10] <= j_record[CX_CHAIN_HEAD +: 10];
-      r_op[OP_CHAIN_TAIL +: 10] <= j_record[CX_CHAIN_TAIL +: 10];
+  always @* begin
+    op_push = 1'b0;
+    op      = r_op;
+    if (c5_done && r_op_valid) begin
+      op_push = 1'b1;
+    end else if (j2_done && j_valid && job_kind) begin
+      op_push = 1'b1;
+      op      = '0;
+      op[OP_KIND +: 3]        = OP_FREE_CHAIN;
+      op[OP_CHAIN_HEAD +: 10] = j_record[CX_CHAIN_HEAD +: 10];
+      op[OP_CHAIN_TAIL +: 10] = j_record[CX_CHAIN_TAIL +: 10];
     end
   end
-
-  assign op_push = (c5_done && r_op_valid) || (j2_done && j_valid && job_kind);
-  assign op      = r_op;
 
   always @* begin
     lru_remove   = 1'b0;
@@ -1197,7 +1158,7 @@ module npb_owner_match
     end else if (j2_done && j_valid && !job_kind) begin
       lru_remove   = 1'b1;
       lru_index    = job_index;
-      lru_released = scan_state != ST_LINGERING;
+      lru_released = job_state != ST_LINGERING;
     end
   end
 
@@ -1206,23 +1167,23 @@ module npb_owner_match
   // The data select leaves out op_space, which only the open notice of C7 waits for. A job
   // runs only while the commit is idle or waits in C0, so the three sources never meet.
   // The victim's record is registered at C2 and its notice queued at C3, because the block
-  // RAM's output reached the notice queue's write port too late in run 30. A job registers
-  // its record into the same fields at J_LOAD, since the two never run together.
-  logic [35:0] close_notice;              // taps, tool and fingerprint of a closed context
+  // RAM's output reached the notice queue's write port too late in run 30.
+  logic [35:0] victim_notice;             // taps, tool and fingerprint of the victim
 
   always_ff @(posedge clk)
-    if (c_phase == C_2 || job_phase == J_LOAD)
-      close_notice <= {record_read_data[CX_TAPS +: 4], record_read_data[CX_TOOL +: 2],
-                       record_read_data[CX_FP +: 30]};
+    if (c_phase == C_2)
+      victim_notice <= {record_read_data[CX_TAPS +: 4], record_read_data[CX_TOOL +: 2],
+                        record_read_data[CX_FP +: 30]};
 
   always @* begin
     nq_push = (c_phase == C_3 && c_reclaim) || (c5_done && r_notice)
               || (j2_done && j_valid && !job_kind);
     nq_data = {1'b1, c_ctx, 4'd1 << c_src, r_record[CX_TOOL +: 2], c_fp};
     if (c_phase == C_3 && c_reclaim)
-      nq_data = {1'b0, c_ctx, close_notice};
+      nq_data = {1'b0, c_ctx, victim_notice};
     else if (job_phase == J_DONE && !job_kind)
-      nq_data = {1'b0, job_index, close_notice};
+      nq_data = {1'b0, job_index, j_record[CX_TAPS +: 4], j_record[CX_TOOL +: 2],
+                 j_record[CX_FP +: 30]};
   end
 
   always_ff @(posedge clk) begin
@@ -1310,21 +1271,6 @@ module npb_owner_match
 
   always_ff @(posedge clk) pick_reference <= {|pick_rows, lowest_set({16'd0, pick_rows})};
 
-  // count a cycle behind, which the scan's age used before it was shared with the job
-  logic [16:0] now_previous;
-
-  always_ff @(posedge clk) now_previous <= now;
-
-  // the hold expiry's operation as the output select built it
-  logic [OP_W-1:0] free_chain_op;
-
-  always @* begin
-    free_chain_op = '0;
-    free_chain_op[OP_KIND +: 3]        = OP_FREE_CHAIN;
-    free_chain_op[OP_CHAIN_HEAD +: 10] = j_record[CX_CHAIN_HEAD +: 10];
-    free_chain_op[OP_CHAIN_TAIL +: 10] = j_record[CX_CHAIN_TAIL +: 10];
-  end
-
   // A named vector, because Icarus miscounts $onehot0 of a concatenation.
   logic [3:0] state_writers;
   assign state_writers = {sweeping, state_open, c5_done, state_close};
@@ -1353,21 +1299,6 @@ module npb_owner_match
       else $error("owner remaining hits register");
     if (!rst && !$isunknown(pick_reference)) assert ({pick_low_any, pick_low} == pick_reference)
       else $error("owner row pick differs from the lowest hit of rows 0 to 2");
-    if (!rst && !sweeping && !job_pending && scan_valid) assert (now_age == now_previous)
-      else $error("owner scan age not taken from the count a cycle behind");
-    if (!rst && job_phase == J_CHECK) assert (now_age == now)
-      else $error("owner job age not taken from the count");
-    if (!rst && j2_done && j_valid && job_kind) assert (op == free_chain_op)
-      else $error("owner free chain operation not in r_op");
-    if (!rst && job_phase == J_DONE && !job_kind && j_valid)
-      assert (close_notice == {j_record[CX_TAPS +: 4], j_record[CX_TOOL +: 2], j_record[CX_FP +: 30]})
-        else $error("owner close notice fields of the job");
-    if (!rst && (c_phase == C_2 || c_phase == C_3)) assert (job_phase == J_WAIT)
-      else $error("owner job meets a reclaim's notice fields");
-    if (!rst && pick_clear)
-      assert (({16'd0, hits_low} & ((64'd1 << pick_low) | ((64'd1 << pick_low) - 64'd1)))
-              == 64'd1 << pick_low)
-        else $error("owner pick clear is not the lowest hit of rows 0 to 2");
     if (!rst) assert (!fifo_pop || pop_possible) else $error("owner pop without its read");
     if (!rst && c_phase != C_IDLE) assert (c_end_copy == c_end) else $error("owner end copy differs");
     if (!rst) assert (fifo_read_next == fifo_read[5:0] + 6'd1)

@@ -268,8 +268,7 @@ module npb_owner_release
       if (l2_who == 3'd2) prefetch_data[49:32] <= {link_q[9:0], link_q[17:10]};
       if (p_active && t2_valid && t2_pre) begin
         if (t2_index != 2'd3) begin
-          // bytes 0 to 2 arrive in order, so they are shifted in from the top
-          p_hash_low <= {buffer_q[71:64], p_hash_low[23:8]};
+          p_hash_low[8 * t2_index +: 8] <= buffer_q[71:64];
         end else begin
           prefetch_data[31:0] <= {buffer_q[71:64], p_hash_low};
           prefetch_done       <= 1'b1;
@@ -484,16 +483,6 @@ module npb_owner_release
   end
 
 `ifndef SYNTHESIS
-  // the shifted flow hash bytes against the bytes placed by their index
-  logic [23:0] check_hash_low;
-
-  always @(posedge clk) begin
-    if (p_active && t2_valid && t2_pre) begin
-      if (t2_index != 2'd3) check_hash_low[8 * t2_index +: 8] <= buffer_q[71:64];
-      else if (!rst) assert (p_hash_low == check_hash_low) else $error("prefetch: flow hash order");
-    end
-  end
-
   // every granted link read must find its own address on the flop-driven mux
   always @(posedge clk) begin
     if (!rst) begin

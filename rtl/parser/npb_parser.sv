@@ -60,7 +60,7 @@ module npb_parser #(
   localparam int SETTLE_CYCLES = 4;
 
   // INPUT REGISTERS
-  logic [3:0]       credit_valid;           // read by the top-level testbench's pool probe
+  logic [3:0]       credit_valid;
   logic [3:0][5:0]  credit_cells;
   logic [3:0]       credit_context;
   logic [3:0]       answer_valid;
@@ -68,20 +68,13 @@ module npb_parser #(
   logic [4:0][9:0]  queue_free;
   logic [10:0]      tiny_threshold;
 
-  // Credit cells and the context flag are cleared unless the return is this tap's, so the
-  // pools add them without a gate.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       credit_valid[k] <= !rst && cr_valid[k] && cr_source[k] == 2'(TAP_ID);
       answer_valid[k] <= !rst && rsv_answer_valid[k] && rsv_answer_source[k] == 2'(TAP_ID);
-      if (!rst && cr_valid[k] && cr_source[k] == 2'(TAP_ID)) begin
-        credit_cells[k]   <= cr_cells[k];
-        credit_context[k] <= cr_context[k];
-      end else begin
-        credit_cells[k]   <= '0;
-        credit_context[k] <= 1'b0;
-      end
     end
+    credit_cells   <= cr_cells;
+    credit_context <= cr_context;
     answer_granted <= rsv_answer_granted;
     queue_free     <= pq_free;
     tiny_threshold <= cfg_tiny_threshold;
@@ -344,6 +337,7 @@ module npb_parser #(
   logic [8:0]  handoff_words;
   logic [2:0]  handoff_bytes;
   logic [9:0]  handoff_redirect_words;       // D0, D1 and the frame
+  logic [9:0]  handoff_release_words;        // D0 and the frame
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -406,6 +400,7 @@ module npb_parser #(
       handoff_start       <= job_start;
       handoff_words       <= job_words;
       handoff_redirect_words <= {1'b0, job_words} + 10'd2;
+      handoff_release_words  <= {1'b0, job_words} + 10'd1;
       handoff_bytes       <= job_last_bytes;
     end
     if (load_d0) begin
@@ -423,15 +418,16 @@ module npb_parser #(
         handoff_d0[npb_pkg::D0_HASH_HI:npb_pkg::D0_HASH_LO]   <= flow_hash;
       end
     end
-    // D1 is sent for fragments alone, so its fields load ungated, and its fingerprint bits
-    // come from handoff_fingerprint when it is sent.
     if (load_d1) begin
       handoff_d1 <= '0;
-      handoff_d1[npb_pkg::D1_VLAN_HI:npb_pkg::D1_VLAN_LO]     <= header_vlans;
-      handoff_d1[npb_pkg::D1_IPV6]                            <= header_ipv6;
-      handoff_d1[npb_pkg::D1_MORE]                            <= header_more;
-      handoff_d1[npb_pkg::D1_OFFSET_HI:npb_pkg::D1_OFFSET_LO]   <= header_offset;
-      handoff_d1[npb_pkg::D1_PAYLOAD_HI:npb_pkg::D1_PAYLOAD_LO] <= header_payload;
+      if (header_fragment) begin
+        handoff_d1[npb_pkg::D1_VLAN_HI:npb_pkg::D1_VLAN_LO]   <= header_vlans;
+        handoff_d1[npb_pkg::D1_IPV6]                          <= header_ipv6;
+        handoff_d1[npb_pkg::D1_MORE]                          <= header_more;
+        handoff_d1[npb_pkg::D1_OFFSET_HI:npb_pkg::D1_OFFSET_LO]   <= header_offset;
+        handoff_d1[npb_pkg::D1_PAYLOAD_HI:npb_pkg::D1_PAYLOAD_LO] <= header_payload;
+        handoff_d1[npb_pkg::D1_FP_HI:npb_pkg::D1_FP_LO]       <= frag_hash[31:2];
+      end
     end
   end
 
@@ -488,8 +484,11 @@ module npb_parser #(
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        pool_cells[k] <= (pool_debit[k] ? cells_left[k] : pool_cells[k]) + {2'd0, credit_cells[k]};
-        pool_contexts[k] <= pool_contexts[k] + {3'd0, credit_context[k]} - {3'd0, pool_debit[k]};
+        pool_cells[k] <= (pool_debit[k] ? cells_left[k] : pool_cells[k])
+                         + (credit_valid[k] ? {2'd0, credit_cells[k]} : 8'd0);
+        pool_contexts[k] <= pool_contexts[k]
+                            + {3'd0, credit_valid[k] && credit_context[k]}
+                            - {3'd0, pool_debit[k]};
       end
     end
   end
@@ -537,7 +536,7 @@ module npb_parser #(
     fits             <= !cells_short[owner] && pool_contexts[owner] != 4'd0;
     context_empty    <= pool_contexts[owner] == 4'd0;
     redirect_room    <= queue_free[npb_pkg::QUEUE_REDIRECT] >= handoff_redirect_words;
-    release_room     <= release_free > {1'b0, handoff_words};
+    release_room     <= release_free >= handoff_release_words;
     placeholder_room <= release_free != 10'd0;
     admit_wait       <= handoff_first && outstanding_full;
   end
@@ -679,7 +678,6 @@ module npb_parser #(
             end
             B_D1: begin
               pq_data      <= handoff_d1;
-              pq_data[npb_pkg::D1_FP_HI:npb_pkg::D1_FP_LO] <= handoff_fingerprint;
               beat_kind    <= B_DATA;
               read_pointer <= read_pointer + 9'd1;
             end
@@ -730,6 +728,6 @@ module npb_parser #(
                        forward == F_IDLE;
 
   logic unused;
-  assign unused = ^{store_used[9], credit_valid};
+  assign unused = ^{store_used[9]};
 
 endmodule

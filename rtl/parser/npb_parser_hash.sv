@@ -31,19 +31,15 @@ module npb_parser_hash (
 );
 
   // HEADER WORDS
-  // One LUT RAM per byte lane, each with its own read address, so a step reads a byte of
-  // either address from a single copy. The second address is read a step ahead, which puts
-  // the two bytes of a step in different lanes for every tuple (lane offset 1, 5 or 7).
-  logic [7:0] lane_read [8];
-  logic [3:0] lane_address [8];
+  // Two copies, because each step reads one byte of either address.
+  (* ram_style = "distributed" *) logic [63:0] source_memory [16];
+  (* ram_style = "distributed" *) logic [63:0] destination_memory [16];
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    (* ram_style = "distributed" *) logic [7:0] lane_memory [16];
-
-    always_ff @(posedge clk)
-      if (word_write) lane_memory[word_address] <= word_data[8 * lane +: 8];
-
-    assign lane_read[lane] = lane_memory[lane_address[lane]];
+  always_ff @(posedge clk) begin
+    if (word_write) begin
+      source_memory[word_address]      <= word_data;
+      destination_memory[word_address] <= word_data;
+    end
   end
 
   // STEPS
@@ -57,16 +53,12 @@ module npb_parser_hash (
   logic       job_mac;
   logic [3:0] count;
   logic [3:0] last;                          // address bytes less one
-  logic [3:0] last_before;                   // last less one
   logic [5:0] base_source;                   // frame byte of the first address
   logic [5:0] base_destination;
   logic [5:0] index_source;
-  logic [5:0] index_destination;             // byte read with index_source, one step ahead
-  logic [5:0] source_next;
-  logic [5:0] destination_next;
+  logic [5:0] index_destination;
   logic [5:0] start_source;
   logic [5:0] start_destination;
-  logic       source_reading;
   logic       address_end;
   logic       tail_end;
 
@@ -83,27 +75,10 @@ module npb_parser_hash (
     end
   end
 
-  assign source_reading = step == S_FIRST || step == S_SECOND;
-  assign address_end    = count == last;
-  assign tail_end       = count == (job_mac ? 4'd1 : 4'd4);
-
-  // The destination takes the first byte of the second pass in the last step of the first.
-  // Every start is even, so the byte after it only sets bit 0.
-  always_comb begin
-    source_next      = index_source;
-    destination_next = index_destination;
-    if (start) begin
-      source_next      = start_source;
-      destination_next = {start_destination[5:1], 1'b1};
-    end else if (source_reading) begin
-      source_next      = address_end ? base_source : index_source + 6'd1;
-      destination_next = count == last_before ? base_destination : index_destination + 6'd1;
-    end
-  end
+  assign address_end = count == last;
+  assign tail_end    = count == (job_mac ? 4'd1 : 4'd4);
 
   always_ff @(posedge clk) begin
-    index_source      <= source_next;
-    index_destination <= destination_next;
     if (rst) begin
       step <= S_IDLE;
     end else if (start) begin
@@ -112,17 +87,22 @@ module npb_parser_hash (
       job_half          <= half;
       job_mac           <= !ipv4 && !ipv6;
       last              <= ipv6 ? 4'd15 : ipv4 ? 4'd3 : 4'd5;
-      last_before       <= ipv6 ? 4'd14 : ipv4 ? 4'd2 : 4'd4;
       base_source       <= start_source;
       base_destination  <= start_destination;
+      index_source      <= start_source;
+      index_destination <= start_destination;
     end else begin
       case (step)
         S_FIRST, S_SECOND: begin
-          count <= count + 4'd1;
+          count             <= count + 4'd1;
+          index_source      <= index_source + 6'd1;
+          index_destination <= index_destination + 6'd1;
           if (address_end) begin
             if (step == S_FIRST) step <= S_SECOND;
             else                 step <= S_TAIL;
-            count <= '0;
+            count             <= '0;
+            index_source      <= base_source;
+            index_destination <= base_destination;
           end
         end
         S_TAIL: begin
@@ -135,11 +115,8 @@ module npb_parser_hash (
   end
 
   // READ
-  // The lane addresses are registered from the next indices. In the start cycle the first
-  // destination byte is read from lane 2 or 6 at the start address, and no source byte.
-  logic [2:0]  lane_word [8];
-  logic [2:0]  destination_lane;
-  logic [7:0]  destination_ahead;
+  logic [63:0] source_word;
+  logic [63:0] destination_word;
   logic [7:0]  pair_source;
   logic [7:0]  pair_destination;
   logic        read_valid;
@@ -149,44 +126,22 @@ module npb_parser_hash (
   logic [2:0]  read_tail;
   logic        read_last;
 
-  always_ff @(posedge clk)
-    for (int lane = 0; lane < 8; lane++)
-      lane_word[lane] <= source_next[2:0] == 3'(lane) ? source_next[5:3] : destination_next[5:3];
-
-  always_comb
-    for (int lane = 0; lane < 8; lane++)
-      if (start && (lane == 2 || lane == 6)) lane_address[lane] = {half, start_destination[5:3]};
-      else                                   lane_address[lane] = {job_half, lane_word[lane]};
-
-  assign destination_lane = start ? start_destination[2:0] : index_destination[2:0];
-
-`ifndef SYNTHESIS
-  always @(posedge clk)
-    if (rst === 1'b0 && source_reading)
-      assert (index_source[2:0] != index_destination[2:0] &&
-              lane_word[index_source[2:0]] == index_source[5:3] &&
-              lane_word[index_destination[2:0]] == index_destination[5:3])
-        else $error("parser hash: lane read addresses differ from the indices");
-
-  always @(posedge clk)
-    if (rst === 1'b0 && start)
-      assert (start_destination[1:0] == 2'd2) else $error("parser hash: destination start not in lane 2 or 6");
-`endif
+  assign source_word      = source_memory[{job_half, index_source[5:3]}];
+  assign destination_word = destination_memory[{job_half, index_destination[5:3]}];
 
   always_ff @(posedge clk) begin
-    read_valid        <= !rst && step != S_IDLE;
-    read_online       <= step == S_FIRST || (step == S_TAIL && (count == 4'd1 || count == 4'd2));
-    read_direct       <= step == S_TAIL && count == 4'd0;
-    read_address      <= source_reading;
-    read_tail         <= count[2:0];
-    read_last         <= step == S_TAIL && tail_end;
-    destination_ahead <= lane_read[destination_lane];
+    read_valid   <= !rst && step != S_IDLE;
+    read_online  <= step == S_FIRST || (step == S_TAIL && (count == 4'd1 || count == 4'd2));
+    read_direct  <= step == S_TAIL && count == 4'd0;
+    read_address <= step == S_FIRST || step == S_SECOND;
+    read_tail    <= count[2:0];
+    read_last    <= step == S_TAIL && tail_end;
     if (step == S_TAIL) begin
       pair_source      <= count[0] ? port_source[15:8] : port_source[7:0];
       pair_destination <= count[0] ? port_destination[15:8] : port_destination[7:0];
     end else begin
-      pair_source      <= lane_read[index_source[2:0]];
-      pair_destination <= destination_ahead;
+      pair_source      <= source_word[8 * index_source[2:0] +: 8];
+      pair_destination <= destination_word[8 * index_destination[2:0] +: 8];
     end
   end
 
@@ -230,41 +185,50 @@ module npb_parser_hash (
     end
   end
 
-  // KEYS AND MAP
-  // Both keys share one LUT RAM, the host key in the upper half of each word, because both
-  // are read at the same address. Its read is registered and addressed one cycle ahead with
-  // the next key byte. A 40-bit window per key holds key bytes s to s+4 at step s. It starts
+  // HOST KEY AND MAP
+  // Key and map share one LUT RAM, which nothing reads while the stream writes it. Its
+  // read is registered and addressed one cycle ahead with the next key byte, and with the
+  // map word in the cycle of done. A 40-bit window holds key bytes s to s+4 at step s. It starts
   // from a copy of bytes 0 to 4, because the job starts too soon after the handoff to read
-  // five bytes, and takes byte s+5 from the RAM at each step. The map has a LUT RAM of its
-  // own, read at flow_hash[7:4] in every cycle, so its word is ready the cycle after done.
-  (* ram_style = "distributed" *) logic [63:0] key_memory [16];
-  (* ram_style = "distributed" *) logic [31:0] map_memory [16];
+  // five bytes, and takes byte s+5 from the RAM at each step.
+  (* ram_style = "distributed" *) logic [31:0] config_memory [32];
   logic [39:0] key_head;
   logic [39:0] flow_window;
-  logic [39:0] frag_key_head;
-  logic [39:0] frag_window;
-  logic [5:0]  key_byte;                     // next key byte for the windows
+  logic [5:0]  key_byte;                     // next key byte for the window
   logic [5:0]  key_byte_next;
+  logic [4:0]  read_word;
   logic [31:0] key_word;
-  logic [31:0] frag_key_word;
   logic [7:0]  key_next;
-  logic [7:0]  frag_key_next;
 
   assign key_byte_next = start ? 6'd5 : byte_valid ? key_byte + 6'd1 : key_byte;
+  assign read_word     = done ? {1'b1, flow_hash[7:4]} : {1'b0, key_byte_next[5:2]};
 
   always_ff @(posedge clk) begin
-    if (config_write && config_address[5:4] == 2'd0) key_memory[config_address[3:0]][63:32] <= config_data;
-    if (config_write && config_address[5])           key_memory[config_address[3:0]][31:0]  <= config_data;
-    if (config_write && config_address[5:4] == 2'd1) map_memory[config_address[3:0]]        <= config_data;
-    {key_word, frag_key_word} <= key_memory[key_byte_next[5:2]];
-    map_word <= map_memory[flow_hash[7:4]];
-    if (config_write && config_address == 6'd0)  key_head[39:8]      <= config_data;
-    if (config_write && config_address == 6'd1)  key_head[7:0]       <= config_data[31:24];
+    if (config_write && !config_address[5]) config_memory[config_address[4:0]] <= config_data;
+    key_word <= config_memory[read_word];
+    if (config_write && config_address == 6'd0) key_head[39:8] <= config_data;
+    if (config_write && config_address == 6'd1) key_head[7:0]  <= config_data[31:24];
+  end
+
+  assign map_word = key_word;
+  assign key_next = key_word[{~key_byte[1:0], 3'd0} +: 8];
+
+  // FRAGMENT KEY
+  // A LUT RAM of its own, read at the host key's address and shifted into a window the
+  // same way, so both hashes take one key byte per step.
+  (* ram_style = "distributed" *) logic [31:0] frag_key_memory [16];
+  logic [39:0] frag_key_head;
+  logic [39:0] frag_window;
+  logic [31:0] frag_key_word;
+  logic [7:0]  frag_key_next;
+
+  always_ff @(posedge clk) begin
+    if (config_write && config_address[5]) frag_key_memory[config_address[3:0]] <= config_data;
+    frag_key_word <= frag_key_memory[key_byte_next[5:2]];
     if (config_write && config_address == 6'd32) frag_key_head[39:8] <= config_data;
     if (config_write && config_address == 6'd33) frag_key_head[7:0]  <= config_data[31:24];
   end
 
-  assign key_next      = key_word[{~key_byte[1:0], 3'd0} +: 8];
   assign frag_key_next = frag_key_word[{~key_byte[1:0], 3'd0} +: 8];
 
   // ACCUMULATE

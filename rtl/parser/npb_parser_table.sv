@@ -216,10 +216,6 @@ module npb_parser_table #(
 
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (rst === 1'b0)
-      assert ($onehot0(landed)) else $error("parser table: more than one notice landed");
-
-  always @(posedge clk)
     for (int k = 0; k < 4; k++)
       if (rst === 1'b0)
         assert (!arrive[k] || !hold_valid[k] || land[k])
@@ -241,18 +237,19 @@ module npb_parser_table #(
   logic [OUTSTANDING-1:0]        pending_clear;
   logic [OUTSTANDING-1:0]        pending_add;
 
-  // landed is one-hot or zero, so the candidates are the entries of the landed owner.
   always_comb begin
-    logic [OUTSTANDING-1:0] candidate;
-    for (int i = 0; i < OUTSTANDING; i++)
-      candidate[i] = pending_valid[i] && landed[pending_owner[i]];
     pending_clear = '0;
-    for (int i = 0; i < OUTSTANDING; i++) begin
-      logic younger;
-      younger = 1'b0;
-      for (int j = 0; j < OUTSTANDING; j++)
-        if (j != i && candidate[j] && older[OUTSTANDING * j + i]) younger = 1'b1;
-      if (candidate[i] && !younger) pending_clear[i] = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      logic [OUTSTANDING-1:0] candidate;
+      for (int i = 0; i < OUTSTANDING; i++)
+        candidate[i] = landed[k] && pending_valid[i] && pending_owner[i] == 2'(k);
+      for (int i = 0; i < OUTSTANDING; i++) begin
+        logic younger;
+        younger = 1'b0;
+        for (int j = 0; j < OUTSTANDING; j++)
+          if (j != i && candidate[j] && older[OUTSTANDING * j + i]) younger = 1'b1;
+        if (candidate[i] && !younger) pending_clear[i] = 1'b1;
+      end
     end
     pending_add  = '0;
     pending_slot = '0;

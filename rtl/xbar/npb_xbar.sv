@@ -111,7 +111,6 @@ module npb_xbar
   logic [11:0]  bus_dest;
   logic [3:0]   source_grant;
   logic [19:0]  source_grant_list;
-  logic [275:0] own_owner_word, own_tool_word;
 
   for (genvar b = 0; b < 4; b++) begin : g_source
     logic source_ready;      // ready, kept beside the source's queues
@@ -133,7 +132,7 @@ module npb_xbar
       ol_grant_list[5*b +: 5] <= source_grant_list[5*b +: 5];
     end
 
-    npb_xbar_source #(.SLICE(b)) source (
+    npb_xbar_source source (
       .clk              (clk),
       .rst              (source_rst[b]),
       .ready            (source_ready),
@@ -176,9 +175,7 @@ module npb_xbar
       .oo_bytes         (oo_bytes[3*b +: 3]),
       .bus_valid        (bus_valid[b]),
       .bus_word         (bus_word[69*b +: 69]),
-      .bus_dest         (bus_dest[3*b +: 3]),
-      .own_owner_word   (own_owner_word[69*b +: 69]),
-      .own_tool_word    (own_tool_word[69*b +: 69])
+      .bus_dest         (bus_dest[3*b +: 3])
     );
   end
 
@@ -244,10 +241,9 @@ module npb_xbar
 
   // SOURCE BUSES
   // Remote slices take each bus two registers after the source register, the diagonal takes
-  // it straight from the source's own copies. The second register of a word is kept per
-  // slice and input, in the slice's block below.
+  // it straight from the source register.
   logic [3:0]   bus_valid_1, bus_valid_2;
-  logic [275:0] bus_word_1;
+  logic [275:0] bus_word_1, bus_word_2;
   logic [11:0]  bus_dest_1, bus_dest_2;
 
   always_ff @(posedge clk) begin
@@ -259,6 +255,7 @@ module npb_xbar
       bus_valid_2 <= bus_valid_1;
     end
     bus_word_1 <= bus_word;
+    bus_word_2 <= bus_word_1;
     bus_dest_1 <= bus_dest;
     bus_dest_2 <= bus_dest_1;
   end
@@ -270,48 +267,29 @@ module npb_xbar
 
   for (genvar j = 0; j < 4; j++) begin : g_sink
     logic [3:0]   tap_valid;
-    logic [275:0] tap_owner_word, tap_tool_word;  // zero unless for this slice's input
+    logic [275:0] tap_word;
     logic [11:0]  tap_dest;
     logic [68:0]  oi_word, ti_word;
 
-    npb_reg_copy #(.INIT(1'b1)) reset_copy (.clk(clk), .in(rst), .out(sink_rst[j]));
-
-    // A remote bus word is cleared in its second register unless it is for this slice's
-    // owner or tool input. The reset matches that of bus_valid_2, because sink_rst and
-    // central_rst are equal copies.
     for (genvar b = 0; b < 4; b++) begin : g_tap
       if (b == j) begin : g_diagonal
-        assign tap_valid[b]               = bus_valid[b];
-        assign tap_owner_word[69*b +: 69] = own_owner_word[69*b +: 69];
-        assign tap_tool_word[69*b +: 69]  = own_tool_word[69*b +: 69];
-        assign tap_dest[3*b +: 3]         = bus_dest[3*b +: 3];
+        assign tap_valid[b]          = bus_valid[b];
+        assign tap_word[69*b +: 69]  = bus_word[69*b +: 69];
+        assign tap_dest[3*b +: 3]    = bus_dest[3*b +: 3];
       end else begin : g_remote
-        logic [68:0] owner_word_2, tool_word_2;
-
-        always_ff @(posedge clk) begin
-          if (sink_rst[j] || !(bus_valid_1[b] && bus_dest_1[3*b +: 3] == {1'b0, 2'(j)}))
-            owner_word_2 <= '0;
-          else
-            owner_word_2 <= bus_word_1[69*b +: 69];
-          if (sink_rst[j] || !(bus_valid_1[b] && bus_dest_1[3*b +: 3] == {1'b1, 2'(j)}))
-            tool_word_2 <= '0;
-          else
-            tool_word_2 <= bus_word_1[69*b +: 69];
-        end
-
-        assign tap_valid[b]               = bus_valid_2[b];
-        assign tap_owner_word[69*b +: 69] = owner_word_2;
-        assign tap_tool_word[69*b +: 69]  = tool_word_2;
-        assign tap_dest[3*b +: 3]         = bus_dest_2[3*b +: 3];
+        assign tap_valid[b]          = bus_valid_2[b];
+        assign tap_word[69*b +: 69]  = bus_word_2[69*b +: 69];
+        assign tap_dest[3*b +: 3]    = bus_dest_2[3*b +: 3];
       end
     end
+
+    npb_reg_copy #(.INIT(1'b1)) reset_copy (.clk(clk), .in(rst), .out(sink_rst[j]));
 
     npb_xbar_sink #(.SLICE(j)) sink (
       .clk        (clk),
       .rst        (sink_rst[j]),
       .bus_valid  (tap_valid),
-      .owner_word (tap_owner_word),
-      .tool_word  (tap_tool_word),
+      .bus_word   (tap_word),
       .bus_dest   (tap_dest),
       .oi_valid   (oi_valid[j]),
       .oi_word    (oi_word),
@@ -339,13 +317,12 @@ module npb_xbar
       con_done_p    <= '0;
       tool_beat_p   <= '0;
       tool_refund_p <= '0;
-      tool_refund_length_p <= '0;
     end else begin
       con_done_p    <= con_done;
       tool_beat_p   <= tool_beat;
       tool_refund_p <= tool_refund;
-      tool_refund_length_p <= tool_refund_length;
     end
+    tool_refund_length_p <= tool_refund_length;
   end
 
   // ALLOCATOR

@@ -32,7 +32,7 @@ module npb_xbar_sched #(
   input  logic [7:0]   con_done,
   input  logic [3:0]   tool_beat,
   input  logic [3:0]   tool_refund,
-  input  logic [35:0]  tool_refund_length, // {any tail bytes, whole words}, zero outside a refund
+  input  logic [35:0]  tool_refund_length, // {any tail bytes, whole words} of the frame
   input  logic [39:0]  tx_free,
   input  logic [3:0]   tool_enable,    // registered copy of the CONTROL tool enables
 
@@ -89,17 +89,18 @@ module npb_xbar_sched #(
       list_table[5*n +: 5] = 5'(5*(n >> 3) + ((n & 4) != 0 ? 4 : (n & 3)));
   endfunction
 
-  // Credit change from {grant, cancel, refund, written word}. A refund returns the largest
-  // frame less the frame's own words, which are added apart.
-  function automatic logic [175:0] step_table();
-    for (int n = 0; n < 16; n++)
-      step_table[11*n +: 11] = 11'(int'(MAX_WORDS) * (((n >> 3) & 1) - ((n >> 2) & 1) - ((n >> 1) & 1))
-                                   - (n & 1));
+  // Credit change from {grant, cancel, refund, refund with tail bytes, written word}. A
+  // refund returns the largest frame less the frame's own words, whose whole words are added
+  // apart.
+  function automatic logic [351:0] step_table();
+    for (int n = 0; n < 32; n++)
+      step_table[11*n +: 11] = 11'(int'(MAX_WORDS) * (((n >> 4) & 1) - ((n >> 3) & 1) - ((n >> 2) & 1))
+                                   + ((n >> 1) & 1) - (n & 1));
   endfunction
 
   localparam logic [63:0]  COUNT_STEP = count_table();
   localparam logic [159:0] LIST_OF    = list_table();
-  localparam logic [175:0] CREDIT_STEP = step_table();
+  localparam logic [351:0] CREDIT_STEP = step_table();
 
   // One-hot pick: the lowest request under the mask, else the lowest request.
   function automatic logic [7:0] first_one(input logic [7:0] req, input logic [7:0] mask);
@@ -426,7 +427,8 @@ module npb_xbar_sched #(
       for (int t = 0; t < 4; t++)
         for (int b = 0; b < 4; b++)
           for (int i = 0; i < 4; i++)
-            if (rep_group_end_tool[4*b + t] && rep_d0_sub[3*b +: 3] == 3'(i))
+            if (rep_d0[b] && rep_d0_group_end[b] && rep_tool[2*b +: 2] == 2'(t)
+                && rep_d0_sub[3*b +: 3] == 3'(i))
               wait_group[4*t + i] <= 1'b0;
 
       for (int t = 0; t < 4; t++)
@@ -503,11 +505,13 @@ module npb_xbar_sched #(
     end else begin
       granted_r <= tool_reserved;
       for (int t = 0; t < 4; t++) begin
-        logic [3:0] events;
-        events = {granted_r[t], tool_cancel[t], tool_refund[t], beat_delay[FREE_LAG*t + FREE_LAG-1]};
+        logic [4:0] events;
+        events = {granted_r[t], tool_cancel[t], tool_refund[t],
+                  tool_refund[t] && tool_refund_length[9*t + 8],
+                  beat_delay[FREE_LAG*t + FREE_LAG-1]};
         beat_delay[FREE_LAG*t +: FREE_LAG] <= {beat_delay[FREE_LAG*t +: FREE_LAG-1], tool_beat[t]};
-        delta[11*t +: 11] <= CREDIT_STEP[11*events +: 11] + {3'd0, tool_refund_length[9*t +: 8]}
-                             + 11'(tool_refund_length[9*t + 8]);
+        delta[11*t +: 11] <= CREDIT_STEP[11*events +: 11]
+                             + (tool_refund[t] ? {3'd0, tool_refund_length[9*t +: 8]} : 11'd0);
         reserved[10*t +: 10] <= reserved[10*t +: 10] + delta[11*t +: 10];
         credit_ok[t] <= tx_free[10*t +: 10] >= reserved[10*t +: 10];
       end
@@ -523,13 +527,15 @@ module npb_xbar_sched #(
       stat_owner_frames <= '0;
       stat_discards     <= '0;
     end else begin
-      stat_groups       <= group_end_now;
+      stat_groups       <= '0;
       stat_owner_frames <= '0;
       stat_discards     <= '0;
       for (int b = 0; b < 4; b++)
         for (int t = 0; t < 4; t++)
-          if (rep_d0[b] && rep_d0_frame[b] && rep_tool[2*b +: 2] == 2'(t))
-            stat_owner_frames[t] <= 1'b1;
+          if (rep_d0[b] && rep_tool[2*b +: 2] == 2'(t)) begin
+            if (rep_d0_group_end[b] && rep_d0_sub[3*b +: 3] != 3'd4) stat_groups[t] <= 1'b1;
+            if (rep_d0_frame[b]) stat_owner_frames[t] <= 1'b1;
+          end
       for (int b = 0; b < 4; b++)
         for (int t = 0; t < 4; t++)
           if (rep_discard[b] && rep_tool[2*b +: 2] == 2'(t)) stat_discards[t] <= 1'b1;
@@ -566,13 +572,6 @@ module npb_xbar_sched #(
         assert (frees <= 1 && discards <= 1) else $error("xbar sched: two discards for tool %0d", t);
         assert (group_end_now[t] == group_end)
           else $error("xbar sched: group end of tool %0d decoded wrongly", t);
-        for (int b = 0; b < 4; b++)
-          assert (rep_group_end_tool[4*b + t] == (rep_d0[b] && rep_d0_group_end[b]
-                                                  && rep_tool[2*b +: 2] == 2'(t)
-                                                  && rep_d0_sub[3*b +: 3] != 3'd4))
-            else $error("xbar sched: group end of tool %0d on bus %0d decoded wrongly", t, b);
-        assert (tool_refund[t] || tool_refund_length[9*t +: 9] == '0)
-          else $error("xbar sched: refund length of tool %0d outside a refund", t);
         // Every word reserved at the tool comes back, whatever its enable did meanwhile.
         assert (quiet[t] < FREE_LAG + 4 || reserved[10*t +: 10] == MAX_WORDS)
           else $error("xbar sched: tool %0d reservations not back at idle", t);

@@ -6,8 +6,7 @@ module npb_xbar_sink #(
   input  logic            rst,
 
   input  logic [3:0]      bus_valid,
-  input  logic [275:0]    owner_word,   // bus b at [69b +: 69], zero unless for the owner input
-  input  logic [275:0]    tool_word,    // bus b at [69b +: 69], zero unless for the tool input
+  input  logic [275:0]    bus_word,     // bus b at [69b +: 69]
   input  logic [11:0]     bus_dest,     // bus b at [3b +: 3], {tool input, slice}
 
   output logic            oi_valid,
@@ -30,15 +29,14 @@ module npb_xbar_sink #(
   assign tool_mark = tool_mux[64]
                      && tool_mux[npb_pkg::D0_KIND_LO +: 2] == npb_pkg::KIND_GROUP_MARK;
 
-  // Each bus word arrives already cleared unless it is for this input, so an OR selects it.
   always_comb begin
     owner_mux = '0;
     tool_mux  = '0;
     for (int b = 0; b < 4; b++) begin
       take_owner[b] = bus_valid[b] && bus_dest[3*b +: 3] == {1'b0, 2'(SLICE)};
       take_tool[b]  = bus_valid[b] && bus_dest[3*b +: 3] == {1'b1, 2'(SLICE)};
-      owner_mux     = owner_mux | owner_word[69*b +: 69];
-      tool_mux      = tool_mux | tool_word[69*b +: 69];
+      if (take_owner[b]) owner_mux = owner_mux | bus_word[69*b +: 69];
+      if (take_tool[b])  tool_mux  = tool_mux | bus_word[69*b +: 69];
     end
   end
 
@@ -59,13 +57,10 @@ module npb_xbar_sink #(
       tool_refund <= |take_tool && tool_mux[64];
     end
     // The grant reserved the largest frame, the frame needs its own count and a group mark
-    // none. The allocator adds the two parts as they stand, so they are zero outside a
-    // refund.
-    if (rst || !(|take_tool && tool_mux[64]))
-      tool_refund_length <= '0;
-    else
-      tool_refund_length <= {|tool_mux[npb_pkg::D0_LENGTH_LO +: 3],
-                             tool_mux[npb_pkg::D0_LENGTH_LO + 3 +: 8]};
+    // none. The allocator forms the count from these two parts and reads it only with
+    // tool_refund, so it is not cleared between refunds.
+    tool_refund_length <= {|tool_mux[npb_pkg::D0_LENGTH_LO +: 3],
+                           tool_mux[npb_pkg::D0_LENGTH_LO + 3 +: 8]};
     oi_word <= owner_mux;
     ti_word <= tool_mux;
   end

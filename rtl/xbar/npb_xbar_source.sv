@@ -1,7 +1,5 @@
 // Crossbar source port: five queues, the grant queue and the source bus of one slice.
-module npb_xbar_source #(
-  parameter int SLICE = 0
-) (
+module npb_xbar_source (
   input  logic         clk,
   input  logic         rst,
   input  logic         ready,
@@ -56,9 +54,7 @@ module npb_xbar_source #(
   // SOURCE BUS
   output logic         bus_valid,
   output logic [68:0]  bus_word,
-  output logic [2:0]   bus_dest,
-  output logic [68:0]  own_owner_word,  // the bus word for this slice's owner input, else zero
-  output logic [68:0]  own_tool_word    // the bus word for this slice's tool input, else zero
+  output logic [2:0]   bus_dest
 );
 
   // QUEUES
@@ -67,13 +63,14 @@ module npb_xbar_source #(
   logic [344:0] q_out;                  // queue q at [69q +: 69], zero unless streaming
 
   for (genvar q = 0; q < 5; q++) begin : g_queue
+    logic [9:0] q_free;
+
     npb_xbar_queue queue (
       .clk        (clk),
       .rst        (rst),
-      .ready      (ready),
       .wr_valid   (ready && pq_valid && pq_queue == 3'(q)),
       .wr_word    ({pq_bytes, pq_eop, pq_sop, pq_data}),
-      .free       (pq_free[10*q +: 10]),
+      .free       (q_free),
       .head_valid (q_head_valid[q]),
       .tag        (q_tag[q]),
       .head_word  (q_head[69*q +: 69]),
@@ -83,6 +80,8 @@ module npb_xbar_source #(
       .beat_valid (q_beat_valid[q]),
       .out_word   (q_out[69*q +: 69])
     );
+
+    assign pq_free[10*q +: 10] = ready ? q_free : 10'd0;
   end
 
   always_ff @(posedge clk) begin
@@ -142,8 +141,6 @@ module npb_xbar_source #(
   logic [4:0]  act_list;
   logic [2:0]  act_sub;
   logic [2:0]  act_dest;
-  logic        act_own_owner;    // the transfer is for this slice's owner input
-  logic        act_own_tool;     // the transfer is for this slice's tool input
   logic        prev_group_end;   // the previous transfer ended a group
   logic [4:0]  prev_list;
   logic        owner_ok;
@@ -209,8 +206,6 @@ module npb_xbar_source #(
       rep_discard    <= 1'b0;
       rep_group_end_tool <= '0;
       act_discard    <= 1'b0;
-      act_own_owner  <= 1'b0;
-      act_own_tool   <= 1'b0;
     end else begin
       rep_done    <= 1'b0;
       rep_cancel  <= 1'b0;
@@ -243,8 +238,6 @@ module npb_xbar_source #(
         act_dest       <= e_dest;
         prev_group_end <= 1'b0;
         act_discard    <= e_discard;
-        act_own_owner  <= !e_discard && e_dest == {1'b0, 2'(SLICE)};
-        act_own_tool   <= !e_discard && e_dest == {1'b1, 2'(SLICE)};
         // A discard grant reserved no credit, so its void grant is no cancel.
         if (!e_owner && e_discard) begin
           act         <= ACT_IDLE;
@@ -272,10 +265,7 @@ module npb_xbar_source #(
 
   // BUS OUTPUT
   // Every input of the select is zero outside its beats, so an OR takes the place of a
-  // multiplexer. This slice's own inputs take the bus from copies that are zero unless the
-  // beat is theirs, which the synchronous reset of the copies gives at no LUT cost. The
-  // copies are cleared by transfer, not by beat, to keep the beat decode off their resets:
-  // the select is zero between beats, and a discarded owner frame is no transfer for them.
+  // multiplexer.
   logic [68:0] word_mux;
 
   always_comb begin
@@ -288,13 +278,6 @@ module npb_xbar_source #(
     else     bus_valid <= (owner_beat && !act_discard) || |q_beat_valid;
     bus_word <= word_mux;
     bus_dest <= act_dest;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst || !act_own_owner) own_owner_word <= '0;
-    else                       own_owner_word <= word_mux;
-    if (rst || !act_own_tool)  own_tool_word <= '0;
-    else                       own_tool_word <= word_mux;
   end
 
 `ifndef SYNTHESIS
