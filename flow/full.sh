@@ -8,9 +8,9 @@ export TMPDIR=/tmp PYTHON=${PYTHON:-/usr/bin/python3}
 jobs_max=${JOBS:-6}
 out=build/full
 src=$out/src
-# Seed 1 for release 2.3, chosen before the release run: with the crossbar flattened as
-# here, seed 1 had the most core_clk slack of release 2.2 (0.93 ns in runs 31 and 32). Runs 35
-# to 37 kept the crossbar's ports apart and give no seed of this netlist.
+# Seed 1 for release 2.3, chosen before the release run: on this logic, synthesized with the
+# crossbar flattened as here, seed 1 had the most core_clk slack of release 2.2 (0.93 ns in
+# runs 31 and 32).
 committed_seed=1
 seeds="1 2 3 4"
 
