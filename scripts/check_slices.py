@@ -156,12 +156,17 @@ class Wiring:
                     for bit in bits:
                         if isinstance(bit, int):
                             consumers[bit].append(cell)
+        named_in = defaultdict(set)
         for path, bits in nets:
             self.name_bits[path] = canonical(bits)
-            if port_of(path):
-                for bit in self.name_bits[path]:
-                    if isinstance(bit, int):
+            for bit in self.name_bits[path]:
+                if isinstance(bit, int):
+                    named_in[bit].add(port_of(path))
+                    if port_of(path):
                         self.scopes[bit].add(port_of(path))
+        # A net named only inside one port scope is that port's own logic.
+        self.home = {bit: next(iter(scopes)) for bit, scopes in named_in.items()
+                     if len(scopes) == 1 and None not in scopes}
         # Input ports name only the load side of a net, so they give it no port.
         for path, bits in self.name_bits.items():
             scope = port_of(path)
@@ -303,8 +308,10 @@ def check(netlist, wiring):
         names = [path for bit in outputs[name] for path, *_ in aliases.get(bit, [])]
         reached = set().union(*(allowed.get(bit, ()) for bit in outputs[name]))
         driven = {unit_of(path) for path in names if path in wiring.output_ports}
+        homes = {wiring.home[rtl_bit] for bit in outputs[name] for rtl_bit in rtl_nets[bit]
+                 if rtl_bit in wiring.home}
         named = {unit_of(path) for path in names if path not in wiring.input_ports}
-        owners = driven or (named - reached - {None})
+        owners = driven or homes or (named - reached - {None})
         if len({port_of(path) for path in owners}) > 1:
             merged[name] = sorted(dotted(path) for path in owners)
         elif owners or named:
@@ -346,6 +353,29 @@ def check(netlist, wiring):
     if empty:
         raise CheckError(f"no cell of the netlist belongs to {', '.join(empty)}")
 
+    # UNNAMED NETS OF SHARED LOGIC
+    # Logic outside every port that flattening left without an RTL name may reach only the
+    # ports that every one of its inputs reaches.
+    inputs = defaultdict(list)
+    for name, cell in netlist["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "input":
+                inputs[name] += [bit for bit in bits if isinstance(bit, int)]
+    driver = {bit: name for name, bits in outputs.items() for bit in bits}
+
+    def inherited(bit, seen):
+        if allowed.get(bit) or bit not in driver or bit in seen:
+            return allowed.get(bit, frozenset())
+        source = driver[bit]
+        if source in merged or (source not in shared and unit.get(source)) or not inputs[source]:
+            return frozenset()
+        seen.add(bit)
+        return frozenset.intersection(*(inherited(other, seen) for other in inputs[source]))
+
+    for source in shared:
+        for bit in outputs[source]:
+            allowed[bit] = inherited(bit, set())
+
     # LOADS IN ANOTHER PORT
     faults = []
     for source, bits in outputs.items():
@@ -362,7 +392,10 @@ def check(netlist, wiring):
             if home is None and len({port_of(path) for _, path in sinks}) < 2:
                 continue
             for load, path in sorted(sinks):
-                if port_of(path) != home and path not in allowed.get(bit, ()):
+                # A net read by a port's generate logic reaches every cell of that port,
+                # because flattening names the port's cells after any of its nets.
+                reached = allowed.get(bit, ())
+                if port_of(path) != home and path not in reached and port_of(path) not in reached:
                     faults.append((source, load, net_name(aliases.get(bit), bit)))
     return traced, sorted(ports), sum(1 for bit in allowed if allowed[bit]), merged, faults
 

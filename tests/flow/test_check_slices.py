@@ -211,3 +211,55 @@ def test_missing_top_fails(tmp_path, kept):
     kept["modules"] = {"other": module(kept)}
     code, out = run(tmp_path, kept)
     assert code == 1 and "no module" in out, out
+
+
+# Crossbar flattened, its registers read by the generate logic of both sinks
+SHARED = "tests/cases/slices/slices_shared.sv"
+
+
+@pytest.fixture(scope="module")
+def shared_netlist(tmp_path_factory):
+    script = (f"read_slang --top shared_top --keep-hierarchy {SHARED}; hierarchy -top shared_top; "
+              + MAPPED.replace("slices_top", "shared_top"))
+    return synthesize(tmp_path_factory.mktemp("shared") / "shared.json", script)
+
+
+def run_shared(tmp_path, design):
+    path = tmp_path / "shared.json"
+    path.write_text(json.dumps(design))
+    result = subprocess.run([sys.executable, str(CHECKER), str(path), "--top", "shared_top", "--sources", SHARED],
+                            cwd=REPO, capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_register_read_by_two_ports_generate_logic_passes(tmp_path, shared_netlist):
+    code, out = run_shared(tmp_path, copy.deepcopy(shared_netlist))
+    assert code == 0, out
+    assert "xbar.g_sink[0,1]" in out
+
+    # dest_1 reaches both sinks' clear logic, so the pass above covers it
+    cells = shared_netlist["modules"]["shared_top"]["cells"]
+    dest = next(cell["connections"]["Q"][0] for name, cell in cells.items()
+                if name.startswith("xbar.dest_1") and cell["type"] == "TRELLIS_FF")
+    readers = [name for name, cell in cells.items() if cell["type"] == "LUT4"
+               and dest in sum(cell["connections"].values(), [])]
+    assert len(readers) > 1, readers
+
+
+def test_port_register_feeding_another_ports_logic_fails(tmp_path, shared_netlist):
+    design = copy.deepcopy(shared_netlist)
+    cells = design["modules"]["shared_top"]["cells"]
+
+    def reset_copy(port):
+        return next(cell["connections"]["Q"][0] for name, cell in cells.items()
+                    if name.startswith(f"xbar.g_sink[{port}].reset_copy") and cell["type"] == "TRELLIS_FF")
+
+    # Sink 1's clear logic moved onto sink 0's reset copy, its own names left in place
+    own, other = reset_copy(1), reset_copy(0)
+    for cell in cells.values():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"][port] == "input":
+                cell["connections"][port] = [other if bit == own else bit for bit in bits]
+    code, out = run_shared(tmp_path, design)
+    assert code == 1, out
+    assert "xbar.g_sink[0].reset_copy" in out and "on xbar.sink_rst[0]" in out
