@@ -18,8 +18,7 @@ npb_xbar_queue      one queue: 512 words of 69 bits (data, sop, eop, bytes) in b
                     an output register that is zero between beats, and a free-word counter
 npb_xbar_source     five queues (release queues 0 to 3 by tool, redirect queue 4), a grant
                     queue of two entries, the owner grant port and the source bus register
-npb_xbar_sink       owner input and tool input of one slice, each an OR of the four bus words,
-                    which arrive cleared unless they are for that input
+npb_xbar_sink       owner input and tool input of one slice, each a 4:1 select over the buses
 npb_xbar_sched      owner input arbiters, tool schedulers, bus arbiters and tool credit
 npb_xbar            the above, plus the register stages on the long wires
 ==================  ==========================================================================
@@ -27,17 +26,13 @@ npb_xbar            the above, plus the register stages on the long wires
 A queue makes a frame visible when its last word is written. It then reads the frame's D0,
 which waits in the RAM output while the head (kind, owner) is reported to the allocator. The
 source starts a granted queue one cycle after it takes the grant, from a register, so the
-RAM's enable and address come from flip-flops. The read address is itself a register, moved
-by one adder that steps to the next word, jumps past a skipped frame or steps back at a
-frame's end, where the RAM has already read the word after the ``eop``. The queue then copies
-the D0 and every following word into its output register, one beat per cycle, and clears that
-register when it carries no beat. The RAM's clock-to-out (about 4.3 ns) thus feeds only
-registers, and the source bus select is an OR of the five queue outputs and the owner stream
-register. ``pq_free`` counts a word free again once it has left as a beat, and it is updated
-in the cycle after each write, so it never runs ahead of the true figure. The write enters
-the free count's adder as its carry, so each queue has four 10-bit adders (write pointer,
-read address, free count and frame size). ``pq_free`` reads zero until ``ready``, which the
-count's own reset gives.
+RAM's enable and address come from flip-flops. The queue then copies the D0 and every
+following word into its output register, one beat per cycle, and clears that register when
+it carries no beat. The RAM's clock-to-out (about 4.3 ns) thus feeds only registers, and the
+source bus select is an OR of the five queue outputs and the owner stream register.
+``pq_free`` counts a word free again once it has left as a beat, and it is updated in the
+cycle after each write, so it never runs ahead of the true figure. ``pq_free`` reads zero
+until ``ready``.
 
 Every transfer on a bus is one of three kinds: a redirect frame from queue 4 to an owner
 input, a release frame from queue T to tool input T, or an owner release, for which the source
@@ -285,27 +280,21 @@ device has 208 block RAMs.
 Logic
 -----
 
-Out of context the crossbar takes 4,165 LUT4 and 472 carry cells, 5,109 LUT sites with two
-per carry cell (nextpnr reports 5,495 TRELLIS_COMB), 7,998 flip-flops, 40 DP16KD and no
-multiplier. It reaches 132.0, 132.1, 136.9 and 131.5 MHz on seeds 1 to 4. The requirements'
-table allows 6,000 LUTs. The queues hold most of the carry cells (20 each), and the allocator
-is the largest block of LUTs.
-
-The eight consumer selects of 69 bits are ORs of one LUT per bit. Each bus word reaches an
-input through a register that is cleared unless the beat is for that input: for a remote
-slice, its own copy of the second bus register per input, and for the diagonal, a copy beside
-the source register, cleared for any transfer that is not for that input. These copies cost
-1,932 flip-flops and save about 1,000 LUTs against a gated 4:1 select.
+Out of context the crossbar takes 5,115 LUT4 and 360 carry cells, 5,835 LUT sites with two
+per carry cell (nextpnr reports 6,125 TRELLIS_COMB), 5,631 flip-flops, 40 DP16KD and no
+multiplier. It reaches 146.4, 138.8, 140.1 and 138.3 MHz on seeds 1 to 4. The requirements'
+table allows 6,000 LUTs. The eight 4:1 consumer selects of 69 bits (about 1,700 LUTs) are the
+largest part, and the queue pointers and free counters hold most of the carry cells (15 per
+queue).
 
 The input registers of the owner lists and transmit FIFOs and the allocator's credit counts
 each take their own registered copy of the reset, one cycle behind it like the central copy.
 In the full device one copy across all of them took 10.4 ns to route.
 
-The source bus and consumer selects are ORs because every input is zero outside its beats,
-which a synchronous reset of the registers gives at no LUT cost. For the same reason the tool
-input clears the refund length outside a refund, and the allocator adds it without a gate.
-Small arithmetic in the allocator (reservation counts, list numbers, credit changes) is
-written as tables, so it maps to LUTs rather than carry chains.
+The source bus select is an OR because every input is zero outside its beats, which a
+synchronous reset of the output registers gives at no LUT cost. Small arithmetic in the
+allocator (reservation counts, list numbers, credit changes) is written as tables, so it maps
+to LUTs rather than carry chains.
 
 Rates
 -----
@@ -456,12 +445,11 @@ tool 0's MAC never stopped                      no grant of tool 0 with its MAC 
                                                 for it, fewer than 20
 ==============================================  ==========================================
 
-Assertions in the RTL check that a queue starts, pops or skips only with a head and never
-two of them at once, that a bus and a consumer input take one beat at a time, that a source's
-grant queue never overflows, that a tool gets at most one D0 report, discard and cancel per
-cycle, that each bus's group end report by tool matches its D0 report, that a refund length
-is zero outside a refund, that a discard grant finds its tool idle or reserved on the granting
-bus, and that the credit count stays between 250 and 762 and returns to 250 at idle.
+Assertions in the RTL check that a queue starts, pops or skips only with a head, that a bus
+and a consumer input take one beat at a time, that a source's grant queue never overflows,
+that a tool gets at most one D0 report, discard and cancel per cycle, that a discard grant
+finds its tool idle or reserved on the granting bus, and that the credit count stays between
+250 and 762 and returns to 250 at idle.
 
 The following were not run: resets in mid-traffic, an owner that changes a head entry after
 showing it, redirect frames on the bus that ``low_tool`` loads, and any floorplanned placement

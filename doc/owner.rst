@@ -60,10 +60,9 @@ RAM               Size         DP16KD  Contents
 buffer            4096 x 72    16      cell ``c`` at words ``4c`` to ``4c+3``, bits 63:0 frame
                                        bytes
 cell links        1024 x 18    1       per cell, see below
-frame entries     1024 x 29    2       per frame, indexed by its first cell, see below
-frame contexts    1024 x 13    1       context of each frame and record bits 15:9, written
-                                       when its list operation is taken and read with the
-                                       entry
+frame entries     1024 x 36    2       per frame, indexed by its first cell, see below
+frame contexts    1024 x 6     1       context of each frame, written when its list operation
+                                       is taken and read with the entry at a head refill
 context keys      512 x 36     1       context ``k`` at rows ``8k`` to ``8k+7``
 descriptor keys   2 x 512x36   2       key of descriptor queue entry ``e`` at rows ``8e`` to
                                        ``8e+7``, one copy for the key check and one for the
@@ -96,47 +95,21 @@ Bits     Contents
 17       uses_reserve (first cell of a frame only)
 =======  ==============================================================================
 
-Frame entry (29 bits, in byte lanes of 9 bits). A frame is named by its first cell, so frame
-and cell numbers share one space of 1,024.
+Frame entry (36 bits). A frame is named by its first cell, so frame and cell numbers share
+one space of 1,024.
 
 =======  ==============================================================================
 Bits     Contents
 =======  ==============================================================================
-28:19    next frame in its list or held chain
-18:10    group marks between this frame and the next one
-9        the next frame starts a group
-8:0      record bits 8:0
-=======  ==============================================================================
-
-Frame context (13 bits):
-
-=======  ==============================================================================
-Bits     Contents
-=======  ==============================================================================
-12:6     record bits 15:9
-5:0      context
-=======  ==============================================================================
-
-Frame record (16 bits):
-
-=======  ==============================================================================
-Bits     Contents
-=======  ==============================================================================
+35:26    next frame in its list or held chain
+25:17    group marks between this frame and the next one
+16       the next frame starts a group
 15:5     length in bytes
 4:3      source tap
 2        tool_valid as received
 1        overlap
 0        duplicate
 =======  ==============================================================================
-
-A frame's record is written once. Bits 8:0 go into their own lane of the frame entry with
-the entry's first write, at step 1 of its list operation, and bits 15:9 go into the frame
-context RAM with the context when the operation is taken. Every later write of the entry
-(a link behind the frame, a changed marks count) writes the link lanes alone, so no list
-keeps a copy of its tail frame's record to write it back. The two RAMs are read at one
-address, and a read returns the 36-bit view of the entry, the link in bits 35:16 and the
-record in bits 15:0, to the engine, a refill and the walker. A simulation check compares
-every record read with the one its frame wrote.
 
 Context record (101 bits):
 
@@ -149,8 +122,7 @@ Bits     Contents
 6        the opener used the reserve
 16:7     held chain head
 26:17    held chain tail
-42:27    record of the chain's last frame, written by a hold and no longer used (see
-         below)
+42:27    frame record of the chain tail
 43       last fragment seen
 57:44    end of the last fragment in 8-byte units
 58       untracked
@@ -161,14 +133,6 @@ Bits     Contents
 
 An opened context starts with no interval in use, so the rows of its earlier use are
 ignored and the interval RAMs need no sweep.
-
-Bits 42:27 are left over from the list engine that linked a frame behind a chain by
-rewriting the tail's whole entry. A hold still writes them and the commit still copies
-them into the operation's tail record field (bits 83:68), but since the record is written
-once per frame the list engine reads neither. Synthesis drops the field from the operation
-register and the operation queue (19 DPR16X4 where 89 bits would take 23). The record RAM
-keeps the 16 bits and their write register, and the record would still need three DP16KD
-without them.
 
 The key of a context is 288 bits in nine 32-bit slots, row ``r`` being bits
 ``36r+35 : 36r``. For IPv6 the slots are the source address (0 to 3), the destination
@@ -191,15 +155,14 @@ reclaim links       2 x 64x6      next and previous context in the reclaim lists
                                   no membership flags because every command names its list
 open group          64 x 15       list and last frame of the context's newest group
 group tails         64 x 10       last frame of the context's newest group, for the grant check
-list fields         32 x 10..22   per list: marks ahead of the head, head frame, head entry
-                                  and its context, tail frame, marks behind the tail, one copy
-                                  per reader (raw grant, engine, refill pick, prefetch pick and
+list fields         32 x 10..26   per list: marks ahead of the head, head frame, head entry,
+                                  tail frame and record, marks behind the tail, one copy per
+                                  reader (raw grant, engine, refill pick, prefetch pick and
                                   check)
 head prefetch       32 x 50       per list: second cell, link spare bits and flow hash of the
                                   head
 operation queue     16 x 89       list operations, three at most, each with its context write
-                                  flag; synthesis keeps 73 bits, without the tail record
-                                  field, which nothing reads
+                                  flag
 chain FIFO          64 x 23       chain records for the walker (see Walker)
 tool enables        4 registers   copy of ``cfg_tool_enable``, sampled when an operation is
                                   taken
@@ -223,12 +186,9 @@ first cell is written with the frame's spare bits, frame data never waits for th
 The key is taken from a 2-byte shifted copy of the stream (lane ``j`` of shifted word ``k``
 is frame byte ``8k - 6 + j``). The IP header starts at ``14 + 4 x vlan_count``, so every
 4-byte field of the IP header and of the IPv6 Fragment header (at ``8 x frag_distance``)
-falls into one half of a shifted word. At D1 the beat of each slot and of the Next Header,
-and the Next Header's half, are looked up in tables of the VLAN count. A field of the
-Fragment header adds ``frag_distance`` to the beat of its offset within that header, so no
-position adder sits behind D1. Each slot is captured when its beat passes. The fragment's
-end unit is the offset plus the payload's whole 8-byte units, with a remainder added as the
-carry. At the end of the frame one descriptor is written into the descriptor queue.
+falls into one half of a shifted word. The beat and half of each slot are computed from D1,
+and each slot is captured when its beat passes. At the end of the frame one descriptor is
+written into the descriptor queue.
 
 Match pipeline
 --------------
@@ -273,11 +233,7 @@ IPv4 and 8 for IPv6, and H can fall in the decision cycle. A pick that finds no 
 ends the stage with a registered result, so H comes a cycle after it at the earliest. The
 commit ahead is then still running, so this costs no cycle. The pick of the lowest hit ends
 at the key RAM address, so the lowest hit of rows 0 to 2 is registered a cycle ahead and
-only row 3 is searched in the pick cycle. Each row has its own 16-bit lowest-hit encoder,
-and the registered pick takes the first of rows 0 to 2 with a hit. A pick of rows 0 to 2
-clears its hit with that encoder's lowest-bit vector, and a pick of row 3 clears it through
-a subtraction of its own, which keeps the row 3 encoder, whose result drives the key RAM
-address, off the top slice's data inputs. Each row's compare is written into the slice of
+only row 3 is searched in the pick cycle. Each row's compare is written into the slice of
 row 3 and moved to its own slice in the next cycle, so the compare has a single
 destination. Without collisions a fragment that matches a context therefore follows the
 one ahead after 10 cycles (IPv4) or 15 cycles (IPv6), and a fragment that opens a context
@@ -480,22 +436,17 @@ its enable in the write cycle, so the head and tail compare stays off the update
 
 A refill is picked in two registered steps. The lists that need a refill are registered,
 and the lowest of them is picked a cycle later, so a refill issues two cycles after the need
-it answers. The pick encodes the lists in groups of four and takes the first group with a
-need, as the prefetch pick does. An issue drops the two picks made from needs taken before
-its list was marked busy, which allows one refill every three cycles.
+it answers. An issue drops the two picks made from needs taken before its list was marked
+busy, which allows one refill every three cycles.
 
 A prefetch reads the link RAM and four buffer words, so it runs only while the streamer is
 idle, in practice in the gap between two streamed frames, and a grant aborts it. At full
 skew the owner streams back to back, so about one list is prefetched per frame, and every
 granted list needs a new prefetch for its next head. The prefetch pick is therefore round
 robin from registered needs: the lowest needing list above the one accepted last, else the
-lowest. The mask of the lists above it is the prefix OR of its one-hot, which is registered
-at the accept. With the lowest list first, a group released to tool 3 waited up to 5.5 us
-for its prefetch while the lists of tools 0 to 2 were granted and prefetched again, and its
-tool started late.
-
-The prefetch takes bytes 0 to 2 of the flow hash from the spare bytes of the first three
-buffer words, which arrive in order and are shifted in, and byte 3 with the fourth word.
+lowest. With the lowest list first, a group released to tool 3 waited up to 5.5 us for its
+prefetch while the lists of tools 0 to 2 were granted and prefetched again, and its tool
+started late.
 
 The open groups use the same scheme. Each context's open flag, list and last frame are kept
 in two distributed RAMs, one read with the next operation's context and one with the granted
@@ -622,23 +573,6 @@ since the scan) and closes the context:
 * released, lingering or untracked, open for ``REASM_TIMEOUT``: close notice,
   ``REASSEMBLY_CLOSES``.
 
-The scan and the job share one age subtraction and its two compares. The job loads the
-state and opening time it reads into the scan's registers, which the scan leaves alone while
-a job is pending. The age is taken from a copy of the microsecond count placed at the
-compares. For the scan the copy is a cycle behind the count, so a due context can be seen a
-cycle late, which costs at most one more lap, and for the job's check it is loaded with the
-count's next value, so the job sees the count itself. Each compare ORs the age bits above
-the setting's width (9 bits for ``HOLD_TIMEOUT``, 16 for ``REASM_TIMEOUT``) with a compare
-of the bits below.
-
-A job uses two registers of the commit. A hold expiry's free chain operation is loaded into
-the commit's operation register (``r_op``) at the job's check, and a closing job's notice
-fields (taps, tool and fingerprint) into the register that holds a reclaim victim's, as the
-job reads the record. A job runs only while the commit is idle or waits in C0 (rule 5), after
-the C7 that pushed ``r_op`` and before the next C2, so the operation and notice outputs
-need no select between commit and job. Simulation assertions check the job's operation and
-notice fields and that no job phase other than its wait meets C2 or C3.
-
 Reclaim keeps two lists of contexts, lingering and released or untracked, each ordered by
 the commit of their last fragment. The victim is the head of the lingering list, else the
 head of the released list; a holding context is in neither list.
@@ -647,15 +581,14 @@ Credits and reserve
 ~~~~~~~~~~~~~~~~~~~
 
 Cells and context credits are added per source into counters and sent round robin over the
-sources. The returns of a cycle and the subtraction of a message are summed first, so each
-counter changes through one adder of its own width. At most 63 cells and one context go in a
-message, and one message in three cycles. A message is chosen from registered copies of the
-counters and subtracted two cycles later, and the two cycles without a choice let the copies
-catch up with the subtraction. At the highest fragment rate an owner takes a fragment every
-15 cycles, which returns one message's worth of credit, so the counters never back up. The
-reserve is granted to one requester at a time, the lowest source first; a request in the
-cycle the reserve is freed is granted. A fragment with ``uses_reserve`` returns no context
-credit and frees the reserve when its cells are freed.
+sources, at most 63 cells and one context per message and one message in three cycles. A
+message is chosen from registered copies of the counters and subtracted two cycles later,
+and the two cycles without a choice let the copies catch up with the subtraction. At the
+highest fragment rate an owner takes a fragment every 15 cycles, which returns one message's
+worth of credit, so the counters never back up. The reserve is granted to one
+requester at a time, the lowest source first; a request in the cycle the reserve is freed is
+granted. A fragment with ``uses_reserve`` returns no context credit and frees the reserve
+when its cells are freed.
 
 Walker
 ------
@@ -911,16 +844,15 @@ Decisions
 Limits
 ------
 
-* Fingerprint collisions slow the key stage by ``R + 2`` cycles per extra hit. The power-up
-  fragment key is public and the Toeplitz hash is linear, so until the host writes a key of
-  its own colliding datagrams are easy to craft (specification, Fragment key). They slow the
-  owner until its sources refuse fragments at admission, but cannot overflow the descriptor
-  queue (see Descriptor queue).
+* Fingerprint collisions slow the key stage by ``R + 2`` cycles per extra hit. The fragment
+  key of the specification is fixed and public and the Toeplitz hash is linear, so colliding
+  datagrams are easy to craft. They slow the owner until its sources refuse fragments at
+  admission, but cannot overflow the descriptor queue (see Descriptor queue).
 * The free stack, the mark counts and the notice queue are protected by simulation
   assertions only. The notice queue takes at most two entries per commit (a reclaim's close
   and an open) and one per job, and sends one notice a cycle, so it stays nearly empty.
-* Out of context the owner meets 120 MHz on seeds 1 to 4, at 129.74 MHz or more since
-  release 2.3 (runs/ooc).
+* Out of context the owner meets 120 MHz on seeds 1 to 4 (see Area and timing). The whole
+  broker has not been placed and routed with that version.
 
 Verification
 ------------
@@ -1555,74 +1487,3 @@ engine's list, like the head frame and the tail fields, which costs 16 DPR16X4 p
 The engine still waits for a cycle without a grant before a mark or an append at the head,
 so the list behaviour is unchanged, and the check of the engine's head copies now runs in
 grant cycles too.
-
-Release 2.3 area
-~~~~~~~~~~~~~~~~
-
-For release 2.3 we took logic out of the owner without changing its ports. The lists and
-the match were reworked on two branches from c08f046, and each step was measured as the
-owner's packed TRELLIS_COMB out of context. None of the steps adds a pipeline stage, a
-stall or a bypass, so the hazard rules above are unchanged.
-
-The steps of the list branch were:
-
-* The refill and prefetch picks encode the lists in groups of four instead of the carry
-  chain of ``lowest_set``. Each credit counter takes the cycle's returns and the chosen
-  message as one summed change, so it has a single adder.
-* A frame's record is written once, bits 8:0 in their own lane of the frame entry at its
-  first write and bits 15:9 beside the context in the frame context RAM at the take (see
-  Storage). Link writes use the link lanes alone, so the lists' copy of the tail record, its
-  pending register and the record half of the entry write select are gone. A simulation
-  check compares every record read with the one written.
-* The prefetch shifts the flow hash bytes in as the buffer words arrive instead of placing
-  them by index, and the round robin mask is the prefix OR of the busy list's one-hot
-  instead of a 20-bit subtraction. A simulation check compares the shifted bytes with the
-  bytes placed by index.
-
-The steps of the match branch, which also took the input, were:
-
-* The lowest hit of rows 0 to 2 comes from one 16-bit encoder per row instead of two 48-bit
-  ones, and a pick clears its hit with the encoder's lowest-bit vector instead of a 48-way
-  decode.
-* The timer scan and the job share one age and its two compares (see Timers, reclaim and
-  expiry), and the compares test the bits above the setting's width with an OR.
-* A hold expiry's free chain operation goes through ``r_op`` and a closing job's notice
-  fields through the reclaim's register, so the operation and notice outputs lose their
-  selects.
-* The input takes the slot and Next Header beats from tables of the VLAN count plus
-  ``frag_distance`` instead of ten 10-bit position adders, and the fragment end from one
-  adder with the remainder as a carry. The new input was shown formally equal to the
-  previous one.
-* The top hit slice clears its pick through its own subtraction, off the row 3 encoder that
-  drives the key RAM address. Seed 2 out of context went from 117.55 to 137.23 MHz with
-  this step.
-
-==========  ============================================  ====================
-Commit      Step                                          TRELLIS_COMB, packed
-==========  ============================================  ====================
-c08f046     release 2.2 logic, start of both branches     8,599
-**Lists**
-97845aa     list picks by groups of four, summed credit   8,453
-            changes
-ccbbe48     record written once                           8,244
-f1660db     shifted flow hash bytes, prefix OR mask       8,175
-**Match**
-2839da9     one hit encoder per row                       8,473
-527082a     shared age and compares                       8,453
-7f11994     expiry operation and close notice through     8,352
-            the commit's registers
-a9da9bd     input slot and Next Header tables             8,298
-84cdd56     top slice cleared by its own subtraction      8,242
-**Both**
-697dd2a     both branches merged                          7,870
-==========  ============================================  ====================
-
-Each branch was measured without the other, and the merged owner is 729 cells smaller than
-release 2.2 (5,112 LUT4, 377 CCU2C and 287 DPR16X4). Out of context it reaches 130.02,
-132.00, 129.74 and 131.42 MHz on seeds 1 to 4 at 120 MHz (runs/ooc).
-
-On the merged RTL (697dd2a) the unit testbench gives ``owner: 14167 passed, 0 failed``, as
-before the steps. The match periods are unchanged (10.0, 9.0, 15.0 and 10.0 cycles), and the
-320 minimum fragments are still all committed 33 cycles after the last beat. The top-level
-short list passes on the same commit (48 scenarios and the model check).
-

@@ -168,9 +168,9 @@ IPv6 fragment      source, destination, fragment NH, ident (32)  37     37
 Both hashes take the same steps, and the IPv4 fragment tuple ends in two zero bytes, which
 add nothing.
 
-Addresses come from the header word memory, sixteen 64-bit words (frame words 0 to 7 of
-two frames, so the next frame is written while this one is hashed). Each step reads byte i
-of both addresses, at these frame offsets:
+Addresses come from the header word memory, a LUT RAM of sixteen 64-bit words (frame words
+0 to 7 of two frames, so the next frame is written while this one is hashed). It is kept
+twice, because each step reads byte i of both addresses, at these frame offsets:
 
 ================  ======================  ======================
 Tuple             First address           Second address
@@ -179,15 +179,6 @@ IPv6              22 + 4 x VLAN tags      38 + 4 x VLAN tags
 IPv4              26 + 4 x VLAN tags      30 + 4 x VLAN tags
 MAC               0 (destination)         6 (source)
 ================  ======================  ======================
-
-The memory is kept once, as eight byte-lane LUT RAMs of 16 x 8 with a read address each.
-The destination byte is read one step ahead of the source byte, so the two bytes read in a
-cycle are one, five or seven lanes apart (IPv6, IPv4 and MAC) and never share a lane. The
-lane addresses are registered from the next source and destination indices. In the start
-cycle only the first destination byte is read, at the start address, and every start is
-in lane 2 or 6 (offset 6 + 4 x VLAN tags modulo 8), so only those two lanes take the start
-address. In the last step of the first pass the destination lane reads the first byte of
-the second pass.
 
 The first pass reads both addresses byte by byte and the second pass reads them again.
 Address A is the lower address, and the two are compared from the most significant byte.
@@ -198,22 +189,21 @@ order to the ports, which go through the same rule in the tail. The fragment has
 source in the first pass and the destination in the second. A MAC tuple passes its
 EtherType low byte as both ports, so its tail is the EtherType.
 
-Step s needs key bits ``K[8s]`` to ``K[8s+38]``. The active host key and fragment key share
-one LUT RAM of 16 x 64, the host key word in bits 63:32 and the fragment key word in bits
-31:0, written from stream words 0 to 10 and 32 to 42. Its read is registered and addressed
-a cycle ahead. A 40-bit window per key holds key bytes s to s+4 at step s and takes byte
-s+5 from the RAM as it shifts, so the two accumulators take one key byte each per step. A
-window starts each job from a copy of bytes 0 to 4, written with words 0 and 1 (32 and 33),
-because the first step comes only three cycles after the start. The active map has a LUT
-RAM of 16 x 32 of its own (stream words 16 to 31), read at ``flow_hash[7:4]`` in every
-cycle, so its word is ready in the cycle after done. Each set input bit i of the
+Step s needs key bits ``K[8s]`` to ``K[8s+38]``. The active host key and the active map
+share one LUT RAM of 32 words, numbered as the configuration stream numbers them (key words
+0 to 10, map words 16 to 31). Its read is registered and addressed a cycle ahead. A 40-bit
+window holds key bytes s to s+4 at step s and takes byte s+5 from the RAM as it shifts. It starts each job from a
+copy of bytes 0 to 4, written with words 0 and 1, because the first step comes only three
+cycles after the start. The fragment key has an 11-word LUT RAM of its own (stream words 32
+to 42), read at the same address as the host key, and a 40-bit window and head copy that
+work the same way, so the two accumulators take one key byte each per step. Each set input bit i of the
 step adds the 32-bit window starting at key bit ``8s + i`` with ``K[j]`` as result bit 31,
 which is the team's hash definition word for word.
 
 The stage is a three-cycle pipeline (memory read, ordering, accumulation). The owner is bits
 1:0 of the fragment hash, the fingerprint bits 31:2, and the tool is entry
 ``flow_hash[7:0]`` of the active map. The map words are laid out as in the register map.
-Bits 7:4 of the hash address the map's RAM in the cycle the hash ends, and bits 3:0 pick
+Bits 7:4 of the hash address the shared RAM in the cycle the hash ends, and bits 3:0 pick
 the entry in the next cycle.
 
 Datagram table
@@ -368,17 +358,11 @@ being parsed is still classified and hashed with the old key. The parser raises
 ``parser_parked`` once the ingest engine is idle and the hash stage is idle or holds a
 finished frame for the handoff register. Its hashes and map lookup are then complete, so
 the forwarder may go on sending. The stream words are registered at the input and written
-into the key RAM, the two key heads and the map RAM, which nothing reads while the parser
-is parked. ``cfg_commit`` ends the stream, and ``commit_request`` is low from then on. After
-a reset the ingest engine waits for the first ``cfg_commit``, because the LUT RAMs keep no
-reset value.
-
-A commit of the host key or the map never moves a datagram to another owner. A commit that
-changes the fragment key moves every open datagram to another owner and fingerprint. The
-parser keeps nothing of the old key. Table entries made under it stay until their contexts
-close, and a later fragment hits one only if all 30 fingerprint bits agree. The
-specification (Fragment key) gives the refusals this costs at the new owners and the way
-to change the key without loss.
+into the key RAM, the key head and the map RAM, which nothing reads while the parser is
+parked. ``cfg_commit`` ends the stream, and ``commit_request`` is low from then on. After a
+reset the ingest engine waits for the first ``cfg_commit``, because the LUT RAMs keep no
+reset value. A commit of the host key or map moves no datagram, and a commit that changes
+the fragment key moves every open datagram to another owner (specification, Fragment key).
 
 Cycle budget
 ------------
@@ -503,9 +487,9 @@ way: the rest compared without its lowest bit and without its highest bit, a wai
 instead of its hold register, the tag hits of a group read highest bank first, and both
 read guards removed (waiting and landing notice) were each caught. With either guard alone
 the stale entry test passed, because a waiting notice has landed by the time a read of its
-entry could start. The guards are kept together. In the 32-word RAM that held the host key
-and the map before release 2.3, a read addressed with the current key byte instead of the
-next one and a map word picked by the wrong hash bits were each caught.
+entry could start. The guards are kept together. In the shared key and map RAM, a read
+addressed with the current key byte instead of the next one and a map word picked by the
+wrong hash bits were each caught.
 
 The testbench is built with assertions on, and a firing assertion stops the run, which then
 fails for want of its summary line. Besides the lost notice of the table, four assertions
@@ -599,14 +583,14 @@ Memory                      Size               Kept in
 frame store                 512 x 64           two DP16KD
 table entries (rest)        256 x 29           one DP16KD
 table tags                  16 banks, 16 x 4   16 DPR16X4
-header words                8 lanes, 16 x 8    16 DPR16X4
-host and fragment key       16 x 64            16 DPR16X4
-map                         16 x 32            8 DPR16X4
+header words                2 copies, 16 x 64  32 DPR16X4
+key and map                 32 x 32            16 DPR16X4
+fragment key                16 x 32            8 DPR16X4
 outstanding entries         4 x 32             8 DPR16X4
 ==========================  =================  ======================
 
-The header words need a 64-bit write a cycle and a read in two lanes at two addresses, and
-a DP16KD port is at most 36 bits wide. The key is read at every hash step while the table reads its entries, so it
+The header words need two reads and one 64-bit write a cycle, and a DP16KD port is at most
+36 bits wide. The key is read at every hash step while the table reads its entries, so it
 cannot share the table's block RAM. Both stay in LUT RAM. The largest parts before the table
 split were these, each synthesized alone:
 
@@ -639,42 +623,3 @@ to 2,633 LUT4, from 72 to 80 DPR16X4 and from 2,595 to 2,392 flip-flops, with 23
 and three DP16KD on both. That is 3,591 LUT positions, 113 more. Placed, it takes 3,813
 TRELLIS_COMB (seeds 1 and 2). The new LUTs are the window's load and shift and the byte
 select of the new RAM's output.
-
-For release 2.3 we took logic out of the parser without changing what is seen at its ports,
-cycle by cycle. Every step was checked with a copy of the unit testbench that records every
-output port of the parser in every cycle, by comparing its record with the one of the release 2.2
-RTL, on top of the unit testbench and the top-level short list. The steps were:
-
-* The credit cells and context flag are cleared in their input registers unless the return
-  is this tap's, so the pools add them without a gate. D1 is sent only for fragments, so
-  its fields load without the fragment gate, and its fingerprint bits are sent from
-  ``handoff_fingerprint`` instead of a second copy. The release room is compared against
-  the frame words with ``>`` instead of against a register holding one more.
-* The host and fragment keys share one 16 x 64 LUT RAM and the map has its own, which
-  removes the select between the two halves of the 32-word RAM.
-* The header words are kept once, in byte lanes, as described above. The first version
-  addressed the lanes from the pass-end comparison, which put the count, the index select,
-  the LUT RAM and the byte select on one path (126.8 MHz on seed 1). The lane addresses
-  are now registered.
-* The table looks for the outstanding entry to clear only among the landed owner's entries,
-  because ``landed`` is one-hot or zero, rather than once for every owner.
-
-==========================  ==============  ==============
-One instance                Release 2.2     Release 2.3
-==========================  ==============  ==============
-LUT4                        2,617           2,541
-CCU2C                       239             234
-DPR16X4                     80              64
-flip-flops                  2,409           2,429
-TRELLIS_COMB, packed        3,797           3,611
-==========================  ==============  ==============
-
-Out of context at 120 MHz the parser reaches 159.9, 159.0, 158.5 and 161.7 MHz on seeds
-1 to 4, against 158.8, 156.8, 154.8 and 156.8 MHz for release 2.2. Seeds 1 and 2 end in the
-frame store's output into ``pq_data``, seed 3 in the first destination read of the hash
-(from the header's VLAN count through the start address and lane 2 or 6) and seed 4 in the
-table's partial compares.
-
-Two header changes were tried and dropped, because the packed count rose by 2 and 5 cells:
-the payload compared against the tiny thresholds in its low bits only, and the IPv4
-identification kept in a register of its own.

@@ -157,30 +157,29 @@ Band  Rows       RAM row       Logic rows
 Sizes
 ~~~~~
 
-The sizes of one instance are below, for the owner, parser and crossbar from
-``flow/breakdown.py`` on the RTL of release 2.3 (runs/synth), and for the tap, tool and
-host from the synthesis of one instance in run 27, whose RTL release 2.3 keeps. A logic
-tile holds eight LUT positions and eight flip-flops.
+The sizes of one instance are below, for the owner, parser, tap, tool and host from the
+synthesis of one instance in the release run (run 27), and for the parts of the crossbar
+from the cell names of run 7's netlist. A logic tile holds eight LUT positions and eight
+flip-flops.
 
 =================  ============  ===========  ==========
 Unit               LUT pos.      Flip-flops   Block RAM
 =================  ============  ===========  ==========
-owner              7,710         3,870        32
-parser             3,420         2,430        3
-crossbar source    750           1,060        10
-crossbar sink      160           150          0
+owner              8,010         3,890        32
+parser             3,580         2,410        3
+crossbar source    660           860          10
+crossbar sink      410           150          0
 tap                980           860          2
 tool               920           1,130        2
-crossbar, other    1,550         3,140        0
+crossbar, other    1,300         530          0
 host               2,310         2,630        3
 =================  ============  ===========  ==========
 
-A slice with its share of the crossbar and host needs about 14,900 LUT positions and 45
+A slice with its share of the crossbar and host needs about 15,000 LUT positions and 45
 block RAMs. A band of 22 logic rows has 21,650 LUT positions, so a slice fills 69% of it,
 just below the 70% density at which the placer spreads (``flow/pnr.sh``). Band 0 has only
 19 logic rows, because the multiplier row 10 lies in it, and is filled to 80%. Since the
-scheduler and the host are free, the placer can move them out of band 0. The crossbar's
-other flip-flops are mostly the per-input copies of the four buses that its sinks read.
+scheduler and the host are free, the placer can move them out of band 0.
 
 Block RAM sites
 ~~~~~~~~~~~~~~~
