@@ -570,7 +570,9 @@ run 27; the logic is unchanged and the same seed reaches 123.55 MHz on 6b2f073. 
 the release meets 120 MHz, seeds 2 and 4 by 0.13 ns, so the owner keeps the margin of 2.1
 and no more.
 
-## Release 2.3, area recovery
+## Area recovery of release 2.3, not released
+
+The recovered RTL was placed in full runs 35 to 39 and routed worse than release 2.2's (runs/pnr), so release 2.3 keeps the logic of 2.2 and its figures above. The recovered RTL stays in the history (704462f).
 
 The list steps (group-of-four picks, one summed credit change per source, the frame record
 written once, the prefetch hash bytes shifted in) and the match steps (one lowest-hit encoder
@@ -583,7 +585,7 @@ DIR SEED` on 697dd2a:
 |---|---|---|---|---|
 | 6b2f073, release 2.2 | 128.22 MHz | 121.85 MHz | 123.55 MHz | 121.94 MHz |
 | a9da9bd, match steps alone | 133.01 MHz | 117.55 MHz | 128.30 MHz | 126.68 MHz |
-| 697dd2a, release 2.3 | 130.02 MHz | 132.00 MHz | 129.74 MHz | 131.42 MHz |
+| 697dd2a, recovered | 130.02 MHz | 132.00 MHz | 129.74 MHz | 131.42 MHz |
 
 ```
 697dd2a seed 1: lists.granted_ctx -> lists.group_write (DI)

@@ -506,19 +506,21 @@ gives `parser: 2082 passed, 0 failed`.
 The parser RTL of 6b2f073 is that of 271199a. The same runs on an export of 6b2f073, seeds 1 to 4,
 gave 158.78, 156.76, 154.77 and 156.76 MHz at 120 MHz, the figures of release 2.1 to the rounding.
 
-## Release 2.3, area recovery (1b70959)
+## Area recovery of release 2.3, not released (1b70959)
+
+The recovered RTL was placed in full runs 35 to 39 and routed worse than release 2.2's (runs/pnr), so release 2.3 keeps the logic of 2.2 and its figures above. The recovered RTL stays in the history (704462f).
 
 The hashes keep the header words once, in eight byte-lane LUT RAMs with their own registered
 read addresses, share one 16x64 LUT RAM for the host and fragment keys and give the map its
 own, the datagram table looks for the outstanding entry of a landed notice once, and the
 credit cells are cleared in their input registers. Packed out of context the parser goes
 from 3,797 to 3,611 TRELLIS_COMB. `flow/ooc.sh npb_parser rtl/parser/files.f 120 DIR SEED` on
-1b70959, whose parser RTL is that of the release:
+1b70959, whose parser RTL is that of the recovered design:
 
 | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
 | 6b2f073, release 2.2 | 158.78 MHz | 156.76 MHz | 154.77 MHz | 156.76 MHz |
-| 1b70959, release 2.3 | 159.87 MHz | 158.96 MHz | 158.53 MHz | 161.66 MHz |
+| 1b70959, recovered | 159.87 MHz | 158.96 MHz | 158.53 MHz | 161.66 MHz |
 
 A version with the lane read addresses left combinational was 30 cells smaller and reached
 147 MHz on seed 1, with the end-of-pass compare on the LUT RAM address. Seeds 1 and 2 end

@@ -250,7 +250,9 @@ it is one more term on a registered request, from registered flags, and the arbi
 plain round robin of 2.1 again. `bash tests/unit/xbar/run.sh` gives `xbar: 12 passed, 0
 failed`.
 
-## Release 2.3, area recovery
+## Area recovery of release 2.3, not released
+
+The recovered RTL was placed in full runs 35 to 39 and routed worse than release 2.2's (runs/pnr), so release 2.3 keeps the logic of 2.2 and its figures above. The recovered RTL stays in the history (704462f).
 
 The queue keeps one read address moved by one adder and counts free words in one adder with
 the write as its carry, each sink ORs per-input copies cleared unless the beat is for that
@@ -262,7 +264,7 @@ on 697dd2a:
 | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
 | 6b2f073, release 2.2 | 142.21 MHz | 132.29 MHz | 131.48 MHz | 139.28 MHz |
-| 697dd2a, release 2.3 | 132.00 MHz | 132.10 MHz | 136.91 MHz | 131.53 MHz |
+| 697dd2a, recovered | 132.00 MHz | 132.10 MHz | 136.91 MHz | 131.53 MHz |
 
 ```
 697dd2a seed 1: sched.t_avail -> sched.tp_list (LSR)
