@@ -8,8 +8,11 @@ timing of the owner engine, crossbar and parser at 120 MHz, place and route on s
 two threads, the floorplan of `constraints/npb_floorplan.py`) with
 neither `--timing-allow-fail` nor `--lpf-allow-unconstrained`, the release checks under
 `tests/release/` beside the seeds, the reports of `flow/report.py`, and the placement picture
-and `ecppack` of the committed seed, which was seed 1 up to run 23, seed 2 for runs 24 to 30
-and is seed 3 from run 31. Every expensive stage goes through `flow/stage.sh`, so a rerun with
+and `ecppack` of the committed seed, which was seed 1 up to run 23, seed 2 for runs 24 to 30,
+seed 3 for run 31, seed 1 for runs 32 to 34, seed 2 for runs 35 and 36, and seed 1 again
+from run 38 (seed 4 for run 39). Each seed's nextpnr is stopped at a wall-clock limit of 45
+minutes since run 33, and the report then names the seed as failed with router2's last
+overuse lines. Every expensive stage goes through `flow/stage.sh`, so a rerun with
 unchanged inputs reuses its outputs. `JOBS` sets how many tools run at once (six by default).
 
 Before placement the flow reads nextpnr's utilisation table of the packed netlist. When any
@@ -54,6 +57,13 @@ picture and the bitstream are then reported as failed, not skipped.
 | 30 | 746597a | 67,808 (81%) | `make full`: no seed meets every clock; core_clk 84.0, 80.9, 89.2 and 93.6 MHz on single long routes (owner 3's notice queue, parser 1's header walk, the microsecond strobe to owner 3), seed 4 misses tx_clk by 0.27 ns in tool 1's event crossing |
 | 31 | 6b2f073 | 67,753 (81%) | `make full` from a clean clone with an empty build folder, committed seed 3: seeds 1, 2 and 4 meet every clock (core_clk 98.2, 95.0 and 91.4 MHz), seed 3 diverged in router2 and was stopped; 238 crossing groups on each routed seed, none flagged |
 | 32 | 2af7de6 | 67,753 (81%) | release run of 2.2, `make full` from a clean clone with an empty build folder, committed seed 1: seeds 1, 2 and 4 meet every clock (core_clk 98.2, 95.0 and 91.4 MHz), seed 3 diverged in router2 as in run 31 and was stopped; 238 crossing groups on each routed seed, none flagged; every other stage passes |
+| 33 | c08f046 | 67,753 (81%) | `make full` with the seed limit set to 10 minutes: every seed stopped in placement, `make full` ended by itself with the bar and aim verdicts |
+| 34 | c08f046 | 67,753 (81%) | run 33's netlist by hand with sources 2 and 3 moved right: all four seeds routed, seed 3 included, core_clk 81.9 to 86.1 MHz on the scheduler's grant |
+| 35 | 29e3122 | 62,476 (74%) | `make full`, first run with the recovered area and the crossbar's ports kept: seeds 2 and 3 routed at 83.9 and 71.8 MHz core_clk, seeds 1 and 4 stopped at the limit |
+| 36 | 704462f | 61,973 (74%) | `make full`, the recovered area as merged: stopped by hand after 36 minutes, seed 2 routed, seeds 1 and 4 diverging |
+| 37 | 5694db2 | 67,864 (81%) | release 2.2 logic with the crossbar's ports kept, by hand: seeds 1 and 3 routed at 88.6 and 88.4 MHz core_clk, seeds 2 and 4 diverging |
+| 38 | e09a7a4 | 61,952 (74%) | `make full`, the recovered area with the crossbar flattened: every seed diverging after 25 minutes of router2, stopped by hand; the slice check flagged the crossbar's shared bus registers |
+| 39 | 3d96758 | 61,952 (74%) | run 38 with sources 2 and 3 moved right: every seed diverging, stopped by hand |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -1400,6 +1410,38 @@ synthesis of the crossbar's ports, so from run 38 `flow/synth.sh` keeps only the
 units apart. The slice check still covers the crossbar's ports and fails the netlist if
 synthesis merges a register between them, which it did not in release 2.2's flat netlist
 (runs/synth). We stopped seeds 2 and 4 by hand with runs 35 and 36.
+
+## Runs 38 and 39: the recovered area with the crossbar flattened
+
+`make full` from clean clones of e09a7a4 (the recovered area, `flow/synth.sh` keeping only
+the slice units apart) and of 3d96758 (the same with sources 2 and 3 moved right in the
+floorplan, as in run 34), side by side. Both netlists pack to 61,952 TRELLIS_COMB (74%).
+After 45 minutes, with router2 at its 50th to 87th iteration, no seed was converging:
+
+| Seed | Run 38 | Run 39 |
+|---|---|---|
+| 1 | 5,755 overused wires at iteration 51 | 7,619 at iteration 64 |
+| 2 | still in placement | 5,580 at iteration 87 |
+| 3 | 5,358 at iteration 57 | 5,120 at iteration 77 |
+| 4 | 4,000 at iteration 54 | 4,582 at iteration 56 |
+
+Release 2.2's netlist has below 350 overused wires by iteration 21 on every seed (runs 32
+and 34). We stopped both runs by hand. The slice check failed on run 38's netlist: 21
+crossbar registers, `bus_dest_1` and `bus_valid_1` among them, feed the sinks' generate
+logic, as the RTL wires them, and the check did not count a net read by a port's generate
+logic as reaching that port. The check was corrected (d2ad528) and passes on that netlist,
+and a planted move of one sink's reset copy onto another's still fails.
+
+## Release 2.3 keeps the logic of release 2.2
+
+Four full runs of the recovered design (35, 36, 38 and 39) took it from 81% to 74% of the
+logic cells and routed worse than release 2.2 at 81%, with the crossbar's ports kept and
+flattened and with either floorplan. The recovery changed the crossbar's buses (each sink
+keeps a cleared copy of every input, 1,960 flip-flops more), the parser's header words (one
+copy in eight byte-lane RAMs with their own read addresses), and the owner's picks and
+records. We have no run that separates their effects on routing, and the time for one was
+not there before the release run. Release 2.3 therefore keeps the RTL of release 2.2 with
+the VERSION of 2.3, and the recovered RTL stays in the history (704462f) with its tests.
 
 ## Timing closure of release 2.1 against release 2.0
 
