@@ -271,17 +271,19 @@ are named where they carry the detail.
     The reference model's pool check counts a fragment freed for a disabled tool as held
     until the walker has freed it, at four cycles a cell where the walker takes three, so it
     is conservative, and it does not model the walker waiting for the link RAM port.
-11. **Synthesis checks.** `scripts/check_slices.py` guards the four slices and the crossbar's
-    four source and four sink ports, and `flow/synth.sh` takes the modules it keeps from the
-    check. The crossbar's scheduler, the host and the top-level logic are still flattened
-    together, and logic that the RTL writes outside every instance and named port net (the
-    AND of the owners' ready flags for each slice's `credits_ready_copy`) is counted as
-    top-level, so synthesis may share it between slices (runs/synth, Crossbar ports).
-    Keeping the crossbar's ports apart costs 103 TRELLIS_COMB on the release 2.2 RTL.
-12. **Small margins.** Out of context the crossbar meets 120 MHz at 131.53 to 136.91 MHz on
-    seeds 1 to 4 of release 2.3, 8 to 10 MHz below release 2.2 on seeds 1 and 4, and the
-    owner at 129.74 MHz or more (runs/ooc). An SPI counter read must return within 6 SCLK
-    periods since MISO leaves on the rising edge, 178 ns of margin at 20 MHz (doc/host.rst).
+11. **Synthesis checks.** `scripts/check_slices.py` checks the four slices and the crossbar's
+    four source and four sink ports, and `flow/synth.sh` takes the modules it keeps apart from
+    the check. Only the slice units are kept apart: with the crossbar's ports kept as well,
+    the release 2.2 logic missed core_clk on every seed that routed (runs/pnr, run 37), so a
+    merge between crossbar ports is caught by the check but not prevented. The scheduler,
+    the host and the top-level logic are flattened together, and logic that the RTL writes
+    outside every instance and named port net (the AND of the owners' ready flags for each
+    slice's `credits_ready_copy`) counts as top-level (runs/synth, Crossbar ports).
+12. **Small margins.** Out of context the owner meets 120 MHz on seeds 2 and 4 of the
+    release at 121.85 and 121.94 MHz, 0.13 ns to spare, and one commit before release 2.2
+    seed 3 reached only 110.40 MHz on the unchanged row pick into the key RAM
+    (runs/ooc/owner.md). An SPI counter read must return within 6 SCLK periods since
+    MISO leaves on the rising edge, 178 ns of margin at 20 MHz (doc/host.rst).
 13. **Report launch clocks.** nextpnr's JSON gives each net one launch event, so the report
     takes the launch clocks of a net from the registers in its fan-in. For the nets that
     several clocks reach (368 on run 13's seed 1), every clock gets the full range of the
@@ -290,6 +292,14 @@ are named where they carry the detail.
 14. **Crossbar reset entry.** For two cycles at the start of a crossbar reset a source
     queue's `ready` is still high, so a word written then is taken in and lost with the
     reset, as in release 2.2. Whether a parser can write in those cycles was not checked
-    (review row G4). The comment on the owner credit's `cells_delta` gives its range as -63
-    to +128; the sum reaches +254, and +127 is what the traffic can reach, in 9 bits either
-    way.
+    (review row G4).
+15. **Logic area.** Release 2.3 keeps the logic of release 2.2 at 67,753 TRELLIS_COMB (81%)
+    against the aim of 63,776 (76%). The recovery reached 61,952 (74%) with the function,
+    counters, sizes and queue depths unchanged and every unit testbench, the short list and
+    the review by reading passing (704462f: owner 8,599 to 7,870 cells out of context,
+    parser 3,797 to 3,611, crossbar 7,553 to 5,495), but four full runs of it (35, 36, 38 and
+    39) routed worse than release 2.2, with router2 diverging on most seeds, and it was not
+    released (runs/pnr, Release 2.3 keeps the logic of release 2.2). Which of its changes
+    costs the routing is not known: the crossbar sinks' per-input bus copies (1,960
+    flip-flops more), the parser's byte-lane header RAMs and the owner's picks were not run
+    apart. Synthesis settings gained 1% at most (runs/synth).
