@@ -739,7 +739,9 @@ scheduler, with no change intended at any unit's ports. Each rewritten block was
 by reading, by working concrete cases through the new logic, and given new unit tests
 written from the specification. No case showed a difference at a unit's ports. The rows
 below carry what the reviews found and the cases that decided whether the owner pipeline
-model had to change.
+model had to change. The recovered logic routed worse than release 2.2 and was not released
+(runs/pnr), so rows G1 to G3 and G5 describe the recovered RTL in the history (704462f).
+Row G4 holds for the released logic as well.
 
 .. list-table::
    :header-rows: 1
