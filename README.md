@@ -65,6 +65,9 @@ Outside CI:
 | `bash tests/top/run.sh long tap_loss_rate_tagged` | `tap_loss_rate` with tagged tools |
 | `TOP_PLUSARGS=+pool_probe bash tests/top/run.sh long skew_full_tagged` | the same with the probe that reports where owner 0's cells are at each refusal |
 | `PYTHONPATH=model python3 -m npbmodel.gen` | regenerate the committed scenarios |
+| `NPB_SEED_LIMIT=600 make full` | the same with each seed's nextpnr stopped after 600 s instead of 2,700 |
+| `python3 flow/breakdown.py owner` | per-module utilization of one unit (owner, parser, xbar, tool, tap, host) |
+| `python3 flow/congestion.py PREFIX FIRST LAST` | router2 heat maps of `--router2-heatmap PREFIX` summed by band, column group and unit |
 
 `build/` holds every output and is not committed. The design packs into 67,753
 TRELLIS_COMB (81%) and 199 DP16KD (run 32).
