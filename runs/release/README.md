@@ -275,3 +275,17 @@ with owner discards.
 | Coverage | 97.5% (3,957 of 4,059 lines), 38 scenarios | 97.5% (3,957 of 4,059 lines), 14 lines excluded, 38 scenarios |
 | Netlist smoke test | `line_rate_min`, `tag_frames`, `tool_switch_traffic` pass | `line_rate_min` 732 checks, `tag_frames` 345, `tool_switch_traffic` 434 |
 | Four-state run | pass | 129,149 checks, no unknown control output, 90 s |
+
+## Run 40 (release 2.3)
+
+Run 40 (f9d4fc7) is the release run of 2.3, `make full` from a clean clone with an empty
+build folder, which ended by itself with status 0. Its RTL is that of release 2.2 with the
+VERSION of 2.3, so the coverage, netlist and four-state figures repeat run 32's.
+
+| Check | Run 40 (release) |
+|---|---|
+| Slice check | the four slices and the crossbar's four source and four sink ports, no cell drives another slice or port except through the RTL's wiring |
+| Coverage | 97.5% (3,957 of 4,059 lines), 14 lines excluded, 38 scenarios, 708 s |
+| Netlist smoke test | `line_rate_min` 732 checks, `tag_frames` 345, `tool_switch_traffic` 434, 661 s after the build |
+| Four-state run | 129,149 checks, no unknown control output, 119 s |
+| Bitstream | `ecppack` of seed 1 |
