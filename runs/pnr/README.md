@@ -64,6 +64,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 37 | 5694db2 | 67,864 (81%) | release 2.2 logic with the crossbar's ports kept, by hand: seeds 1 and 3 routed at 88.6 and 88.4 MHz core_clk, seeds 2 and 4 diverging |
 | 38 | e09a7a4 | 61,952 (74%) | `make full`, the recovered area with the crossbar flattened: every seed diverging after 25 minutes of router2, stopped by hand; the slice check flagged the crossbar's shared bus registers |
 | 39 | 3d96758 | 61,952 (74%) | run 38 with sources 2 and 3 moved right: every seed diverging, stopped by hand |
+| 40 | f9d4fc7 | 67,753 (81%) | release run of 2.3, `make full` from a clean clone with an empty build folder, committed seed 1: seeds 1 and 4 meet every clock (core_clk 94.4 and 93.4 MHz), seeds 2 and 3 route and miss core_clk (85.3 and 87.3 MHz); 238 crossing groups, none flagged; every stage passes and `make full` ends with status 0 |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -1442,6 +1443,44 @@ copy in eight byte-lane RAMs with their own read addresses), and the owner's pic
 records. We have no run that separates their effects on routing, and the time for one was
 not there before the release run. Release 2.3 therefore keeps the RTL of release 2.2 with
 the VERSION of 2.3, and the recovered RTL stays in the history (704462f) with its tests.
+
+## Run 40: release run of 2.3
+
+`make full` from a clean clone of f9d4fc7 with an empty build folder, six jobs at a time,
+the committed seed 1 chosen before the run (flow/full.sh). The RTL is release 2.2's with
+the VERSION of 2.3, synthesized with the slice units kept apart and the crossbar flattened,
+as in run 32. Packed: 67,753 TRELLIS_COMB (81%) and 199 DP16KD. Every seed routed, seed 3
+too, in 20 to 21 minutes, and `make full` ended by itself with status 0:
+
+```
+- every check passed
+- bar (committed seed and at least one other): met, every clock on the committed seed 1 and on seeds 4
+- aim (all four seeds): NOT met, seed 2 core_clk at 85.31 MHz; seed 3 core_clk at 87.30 MHz
+```
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 21 | 94.4 | 159.8 | 144.2 | 499.0 | 157.3 | 146.0 | 142.2 | 161.2 | yes |
+| 2 | 20 | 85.3 | 152.3 | 160.9 | 481.2 | 138.4 | 158.2 | 147.7 | 154.8 | no |
+| 3 | 20 | 87.3 | 155.0 | 154.6 | 499.0 | 154.1 | 168.9 | 135.0 | 159.1 | no |
+| 4 | 21 | 93.4 | 157.9 | 146.4 | 499.0 | 179.4 | 171.2 | 149.9 | 140.2 | yes |
+
+```
+- core_clk, seed 1: 10.59 ns, slack +0.52 ns: slices[2].owner.lists.e_step -> slices[2].owner.lists.p_entry (DI)
+- core_clk, seed 2: 11.72 ns, slack -0.61 ns: xbar.input_rst -> xbar.tx_free_r (LSR), 11.04 ns on one route from (58,21) to (120,32)
+- core_clk, seed 3: 11.45 ns, slack -0.34 ns: xbar.sched.tp_sel -> xbar.sched.con_count (DI)
+- core_clk, seed 4: 10.71 ns, slack +0.40 ns: slices[3].owner.match.hits -> slices[3].owner.match.hits (DI)
+- hold: +0.327 ns at worst on seeds 1 and 4, no hold violation on any seed
+- 238 crossing groups on seeds 1 and 4, 0 flagged; bank 8 VCCIO 3V3
+```
+
+The report passes the bar. Seed 2 misses on the crossbar's input reset copy, whose one
+route crosses 62 columns to the tool-side registers it clears, and seed 3 on the
+scheduler's eight-level grant, the path run 34 also showed. Neither path changed in this
+release. The placement picture in this folder is seed 1's. For release 2.3 the attempts at
+all four seeds were runs 35 and 36 (recovered area, crossbar ports kept), runs 38 and 39
+(recovered area, crossbar flattened, with either floorplan) and run 40; none met all four,
+and runs 34 and 40 are the first since run 24 in which every seed of the netlist routed.
 
 ## Timing closure of release 2.1 against release 2.0
 
