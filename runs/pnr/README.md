@@ -1479,8 +1479,8 @@ route crosses 62 columns to the tool-side registers it clears, and seed 3 on the
 scheduler's eight-level grant, the path run 34 also showed. Neither path changed in this
 release. The placement picture in this folder is seed 1's. For release 2.3 the attempts at
 all four seeds were runs 35 and 36 (recovered area, crossbar ports kept), runs 38 and 39
-(recovered area, crossbar flattened, with either floorplan) and run 40; none met all four,
-and runs 34 and 40 are the first since run 24 in which every seed of the netlist routed.
+(recovered area, crossbar flattened, with either floorplan) and run 40; none met all four.
+Runs 34 and 40 are the only runs of this release in which every seed routed.
 
 ## Timing closure of release 2.1 against release 2.0
 
