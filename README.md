@@ -74,28 +74,29 @@ TRELLIS_COMB (81%) and 199 DP16KD (run 32).
 
 ## Status
 
-Release 2.2 is the RTL and constraints of 2af7de6. It adds to release 2.1 a discard at the
-owner: a fragment whose tool is disabled when the owner's list engine takes its operation
-is never linked into a release list, and the walker frees its cells from a 64-record chain
-FIFO (specification, Owner engine, Discard at the list decision). Owner counter 14
-(`DISABLED_DISCARDS`) counts those frames and adds into `TX_DISABLED_DISCARDS`, and the
-crossbar serves a tool whose transmit FIFO runs low ahead of tools with full FIFOs
-(crossbar note, Arbitration). The VERSION register reads 0x00020002 (2.2). Its release run,
-`make full` from a clean clone of 2af7de6 with an empty build folder (runs/pnr, run 32),
-meets every clock, hold included, on the committed seed 1 and on seeds 2 and 4, with every
-crossing listed, synchronized and under its bound on those three seeds. Seed 3 did not
-route (router2 diverged) and is reported as failed. The committed seed was chosen before
-the release run from runs 29 to 31 (flow/full.sh, runs/pnr, run 31). The same run passed
-the slice check, the coverage check (97.5%), the netlist smoke test on three scenarios, one
-of them with fragments freed at an owner, the four-state run, and packed the bitstream.
-Every long run passes on the release RTL, tagged and untagged, `skew_full_tagged` among
-them (runs/long).
+Release 2.3 is the RTL and constraints of f9d4fc7. It keeps the logic of release 2.2, with
+the VERSION register at 0x00020003 (2.3), and changes the flow and its checks. Each seed's
+nextpnr is stopped at a wall-clock limit of 45 minutes, so `make full` ends by itself, and
+the report names a stopped seed with router2's last overuse lines and ends with two
+verdicts, the requirements' bar and the aim of all four seeds. The slice check covers the
+crossbar's source and sink ports as well as the slices. `flow/breakdown.py` gives a unit's
+utilization per module and `flow/congestion.py` sums router2's heat maps by floorplan band
+and unit. Its release run, `make full` from a clean clone of f9d4fc7 with an empty build
+folder (runs/pnr, run 40), meets every clock, hold included, on the committed seed 1 and on
+seed 4, with every crossing listed, synchronized and under its bound on both. Seeds 2 and 3
+routed and missed core_clk at 85.3 and 87.3 MHz. The committed seed was chosen before the
+run (flow/full.sh). The same run passed the slice check, the coverage check (97.5%), the
+netlist smoke test on three scenarios, the four-state run, and packed the bitstream.
 
-The hand-off documents describe 2af7de6: the pin and bank plan and the floorplan
+The logic area was taken from 81% to 74% of the logic cells with the function unchanged
+and every test passing, but four full runs of that design routed worse than release 2.2,
+so it was not released (known issues, item 15, and runs/pnr). The recovered RTL stays in
+the history at 704462f with its tests.
+
+The hand-off documents describe f9d4fc7: the pin and bank plan and the floorplan
 (doc/pin_plan.rst), the clock and reset plan with the clock crossings (doc/specification.rst,
 Clocks and Resets, clock loss and link loss), the I/O timing budgets (doc/io_timing.rst) and
-what is seen at the ports and registers, the owner discards, the enables' three sample
-points and counter 14 included (doc/interface.rst).
+what is seen at the ports and registers (doc/interface.rst).
 
 Figures name the run and commit that made them. Targets are those of the requirements and
 the specification. Nothing below is eased.
@@ -104,40 +105,39 @@ the specification. Nothing below is eased.
 
 | Item | Result | Run, commit |
 |---|---|---|
-| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner with discards for a disabled tool, 64-bit crossbar with discard grants and the low-tool rule, 256-entry datagram tables, SPI, statistics (204 counters), MDIO, tap and tool enable bits, the outer tag, the host-set fragment key | `rtl/`, 2af7de6 |
-| Every clock, hold included, on the committed seed and on at least one of three others | seeds 1, 2 and 4: core_clk 98.2, 95.0 and 91.4 MHz (90), tx_clk 146.7, 150.7 and 130.5 MHz (125), tap clocks 139.6 to 177.8 MHz (125), spi_sclk 164.3 to 185.9 MHz (20), clk_25m 458.3 to 499.0 MHz (25); no hold violation, +0.327 ns at worst; seed 3 did not route | runs/pnr, run 32, 2af7de6 |
-| Clock crossings in routed delays | 238 crossing groups on each of seeds 1, 2 and 4, each synchronized and under its bound, none flagged | runs/pnr, run 32, 2af7de6 |
-| Ports and I/O standards in the routed design | every port on its site with its I/O standard, unchanged since release 1.1; bank 8 at 3V3 in the configuration | runs/pnr, run 32, 2af7de6 |
-| Bitstream | `ecppack` of the committed seed 1 | runs/pnr, run 32, 2af7de6 |
-| Line coverage | 97.5% of 4,059 RTL lines by the short list (bar 90%) | runs/release, run 32, 2af7de6 |
-| Netlist smoke test | `line_rate_min` (732 checks), the tagged `tag_frames` (345) and `tool_switch_traffic` (434), in which owner 0 frees four fragments for a disabled tool, pass on the synthesized netlist | runs/release, run 32, 2af7de6 |
-| Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,149 checks) | runs/release, run 32, 2af7de6 |
+| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner with discards for a disabled tool, 64-bit crossbar with discard grants and the low-tool rule, 256-entry datagram tables, SPI, statistics (204 counters), MDIO, tap and tool enable bits, the outer tag, the host-set fragment key | `rtl/`, f9d4fc7 |
+| Every clock, hold included, on the committed seed and on at least one of three others | seeds 1 and 4: core_clk 94.4 and 93.4 MHz (90), tx_clk 159.8 and 157.9 MHz (125), tap clocks 140.2 to 179.4 MHz (125), spi_sclk 144.2 and 146.4 MHz (20), clk_25m 499.0 MHz (25); no hold violation, +0.327 ns at worst; seeds 2 and 3 routed and missed core_clk | runs/pnr, run 40, f9d4fc7 |
+| Clock crossings in routed delays | 238 crossing groups on each of seeds 1 and 4, each synchronized and under its bound, none flagged | runs/pnr, run 40, f9d4fc7 |
+| Ports and I/O standards in the routed design | every port on its site with its I/O standard, unchanged since release 1.1; bank 8 at 3V3 in the configuration | runs/pnr, run 40, f9d4fc7 |
+| Bitstream | `ecppack` of the committed seed 1 | runs/pnr, run 40, f9d4fc7 |
+| Line coverage | 97.5% of 4,059 RTL lines by the short list (bar 90%) | runs/release, run 40, f9d4fc7 |
+| Netlist smoke test | `line_rate_min` (732 checks), the tagged `tag_frames` (345) and `tool_switch_traffic` (434), in which owner 0 frees four fragments for a disabled tool, pass on the synthesized netlist | runs/release, run 40, f9d4fc7 |
+| Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,149 checks) | runs/release, run 40, f9d4fc7 |
 | Rate runs, untagged | `line_rate_min`, `skew_full` (lossless at the envelope), `skew_full_disabled0` to `3` (lossless with each tool disabled in turn, 1,000 frames freed at owner 0), `skew_small`, `skew_min` (drops only at admission), `drain_full`, `tap_loss_rate` and `drain`, and the long variants of the other scenarios | runs/long, RTL of 2af7de6 |
 | Rate runs, tagged | `line_rate_min_tagged` (three tagged tools at 999.75 to 999.78 Mb/s, 9,200 frames to the disabled tool), `skew_full_tagged` (lossless, tools 921.1 to 925.5 Mb/s against shares of 905.0 to 909.9), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged` | runs/long, RTL of 2af7de6 |
 | Owner 0's bus load and pools | 89.29% busy in `skew_full`, 71.59% with one tool disabled (89.29% in 2.1), 67.14% in `skew_full_tagged` (88.75%); lowest pool of every source at every owner recorded before and after | runs/long, Release 2.2 |
-| Owner discards | a held chain freed at its first fragment, later fragments freed on arrival, the open-group rule, the mark in place of a group, the walker FIFO full, the enable's sample at the take to the cycle, holds never discarded, the owner identity after every scenario (14,167 checks) | `tests/unit/owner`, 2af7de6 |
+| Owner discards | a held chain freed at its first fragment, later fragments freed on arrival, the open-group rule, the mark in place of a group, the walker FIFO full, the enable's sample at the take to the cycle, holds never discarded, records after appends, splices and discards, expiry at its boundary for every setting width, the owner identity after every scenario (18,432 checks) | `tests/unit/owner`, f9d4fc7 |
 | Fragment key | `FRAG_KEY0` to `FRAG_KEY10` at 0x0040 to 0x004A, read as zero, active on `COMMIT` with the host key and map, kept through a core reset | tests/cases, tests/unit/parser, tests/unit/host |
-| Top-level scenarios against the model | 38 scenarios and 10 checker self-tests of the CI list pass, `tool_disable_held`, `tool_switch_traffic`, `tool_switch_stalled` and the fragment key scenarios among them | `tests/top/run.sh short` on 6b2f073 and in CI |
-| Unit testbenches | common, tap, tool, parser, xbar (12 runs, `enable_timing` and `low_tool` among them), owner (14,167 checks), host (11,067 checks with five discard strobes a cycle for one tool) pass | `make unit`, 2af7de6 |
-| Model tests | 334 pass, the owner discards of `tests/model/test_owner_discard.py` among them | `tests/model`, `tests/pins`, `tests/flow` |
+| Top-level scenarios against the model | 38 scenarios and 10 checker self-tests of the CI list pass at testbench seeds 1, 3, 4 and 7, `tool_disable_held`, `tool_switch_traffic`, `tool_switch_stalled` and the fragment key scenarios among them | `tests/top/run.sh short` on f9d4fc7 and in CI |
+| Unit testbenches | common, tap, tool, parser (2,680 checks, hashes against an independent Toeplitz for every VLAN count), xbar (13 runs, `queue_edges`, `enable_timing` and `low_tool` among them, free count and credit checked every cycle), owner (18,432 checks), host (11,067 checks) pass | `make unit`, f9d4fc7 |
+| Model tests | 340 pass, the slice check's crossbar cases among them | `tests/model`, `tests/pins`, `tests/flow`, f9d4fc7 |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
-| No register shared between slices | `scripts/check_slices.py` passes on the netlist and fails on those of 2d39bce and 08af884 | runs/synth, run 32, 2af7de6 |
-| Planted bugs | 11 rows caught, one in the constraints, two in the tag logic, one in the fragment key logic and two in the owner's discard logic (row M10 functionally equivalent) | `make mutants` |
-| Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 128.22/121.85/123.55/121.94 MHz, crossbar 142.21/132.29/131.48/139.28 MHz, parser 158.78/156.76/154.77/156.76 MHz; at 166 MHz: tool 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk, tap 190.3 to 204.6 MHz rx_clk | runs/ooc, 6b2f073 |
+| No register shared between slices or crossbar ports | `scripts/check_slices.py` passes on the netlist, fails on those of 2d39bce and 08af884 and on planted merges between crossbar ports | runs/synth, run 40, f9d4fc7 |
+| Planted bugs | 11 rows caught, one in the constraints, two in the tag logic, one in the fragment key logic and two in the owner's discard logic (row M10 functionally equivalent); rows M12 to M17, drawn in the area recovery, left the table with its logic | `make mutants`, CI on f9d4fc7 |
+| Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 128.22/121.85/123.55/121.94 MHz, crossbar 142.21/132.29/131.48/139.28 MHz, parser 158.78/156.76/154.77/156.76 MHz (seed 1 reproduced in run 40); at 166 MHz: tool 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk, tap 190.3 to 204.6 MHz rx_clk | runs/ooc, 6b2f073 (the same logic) |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz), MDIO, reference clock and PHY resets, assumed figures marked with their class of part | doc/io_timing.rst |
-| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 32 |
-| Protocol models | credit and placeholder model with the tool enables read at every owner operation and grant and the owner's discards, 3,383,137 states in 126 s; owner pipeline model 5,230,064 states; no error; 20 planted faults caught, one equivalent | runs/model, `make model` on 31dd45d |
-| Review of release 2.2 | rows F1 to F4, each with its fix and its tests or runs | doc/design_review.rst |
+| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 40 |
+| Protocol models | credit and placeholder model with the tool enables read at every owner operation and grant and the owner's discards, 3,383,137 states in 126 s; owner pipeline model 5,230,064 states; no error; 20 planted faults caught, one equivalent; not rerun for 2.3, whose logic and models are unchanged | runs/model, `make model` on 31dd45d |
+| Reviews | rows F1 to F4 of release 2.2; rows G1 to G5 of the area recovery, with no difference at a unit's port found, and row G4 open | doc/design_review.rst |
 
 ### Open
 
-All four seeds are not met: seed 3 does not route on the release RTL (router2 diverged in
-runs 31 and 32), and runs 29 and 30 missed on other seeds by single long routes (known
-issues, item 1). The credit and placeholder protocol model has a reduced form of the tool
-enable: it reads the enable as a free choice at each sample, with one pool setting of
-three in `make model` (item 10). Every other target of the requirements is met on
-2af7de6, `skew_full_tagged` included. The margins and limits that remain are in the known
-issues.
+All four seeds are not met: in the release run seeds 2 and 3 routed and missed core_clk
+(85.3 and 87.3 MHz) on the crossbar's input reset copy and the scheduler's grant (known
+issues, item 1). The logic area stays at 81% of the cells against the aim of 76%, because
+the recovered design did not route (item 15). The credit and placeholder protocol model has
+a reduced form of the tool enable (item 10). Every target of the requirements is met on
+f9d4fc7. The margins and limits that remain are in the known issues.
 
 LUT positions count LUT4, two per CCU2C and six per TRELLIS_DPR16X4, as nextpnr packs them.
 
@@ -164,16 +164,18 @@ times the instance count; the whole design's is from its own synthesis.
 Each item stays here until it is fixed. Rows of the review table (doc/design_review.rst)
 are named where they carry the detail.
 
-1. **Three seeds of four.** The release run (run 32) meets every clock on the committed seed
-   1 and on seeds 2 and 4, with 0.93, 0.59 and 0.17 ns of core_clk slack. Seed 3's router2
-   diverged in runs 31 and 32 on the release RTL and was stopped, so it has no result. The
-   design grew from 78% to 81% of the logic cells with the owner discards, and in runs 29
-   and 30 each seed's misses were single routes of 7 to 11 ns in a different unit each time
-   (owner lists, register block, owner hold scan, notice queue, parser header walk, the
-   microsecond strobe, a tool's event crossing); the cuts from those reports are in the
-   release, and the parser's header walk and the tool's event crossing were not changed
-   (runs/pnr, runs 29 to 32). Four attempts at all four seeds were recorded for 2.1 (runs 25
-   to 28) and four more for 2.2, none of which met all four.
+1. **Two seeds of four.** The release run of 2.3 (run 40) meets every clock on the committed
+   seed 1 and on seed 4, with 0.52 and 0.40 ns of core_clk slack. Seeds 2 and 3 routed and
+   missed core_clk by 0.61 ns on the crossbar's input reset copy (one route of 11.04 ns
+   across 62 columns) and by 0.34 ns on the scheduler's eight-level grant. Release 2.2's run
+   32 met seeds 1, 2 and 4 of the same logic, with seed 3 diverging in router2. Routing is
+   the limit: runs 29 to 40 missed on single long routes in a different unit each time, and
+   the congestion map of run 32 puts router2's overuse in the left third of slices 2 and 3,
+   where the parsers and the crossbar sources sit (runs/pnr, Congestion of run 32). Moving
+   sources 2 and 3 right routed every seed but moved the misses onto the scheduler (run 34),
+   and taking 5,800 cells out of the design did not route (item 15). Four attempts at all
+   four seeds were recorded for 2.1, four for 2.2 and five for 2.3 (runs 35, 36, 38, 39 and
+   40), none of which met all four.
 2. **Full-skew envelope.** Every full-skew rate run is lossless on the release RTL,
    `skew_full_tagged` among them, but every source's pool at owner 0 still bottoms out at 2
    free cells (238 of 240) in `skew_full`, `skew_full_disabled0` to `3` and
@@ -238,8 +240,8 @@ are named where they carry the detail.
    the count of frames offered to the probed tap, and its bound of one extra `RX_CUT_FRAMES`
    is looser than the specification's rule that a frame in progress when the reset ends
    never enters. The short list runs with testbench seeds 7 (CI), 1, 3 and 4 only. Seeds 1,
-   3 and 4 passed on a clone of 3cfc833 with the RTL of release 2.1, and on release 2.2
-   only seed 7 was run. At seed 3 it failed until the transmit enables got their power-up value (6ba2d3c),
+   3 and 4 passed on a clone of f9d4fc7, the release 2.3 commit, and seed 7 in its CI run;
+   on release 2.2 only seed 7 was run. At seed 3 it failed until the transmit enables got their power-up value (6ba2d3c),
    and at seed 4 until the event crossing's overflow check waited for its first reset
    (bee2f4a), because the simulator starts flops at random values where the device clears
    them. Removing only the transmit MAC's wait for the first settings word after a `tx_clk`
