@@ -1132,3 +1132,27 @@ reserve requests stay ambiguous.
   the committed scenarios are not known.
 * The cause of the change in `skew_min` between the RTL of 08af884 and that of 5e82239.
 * The earlier allocator changes above on the RTL of 5e82239.
+
+## Release 2.3 (f9d4fc7)
+
+The release RTL is that of release 2.2 with the VERSION of 2.3. `bash tests/top/run.sh long`
+on a clean clone of f9d4fc7 (three jobs): 58 scenarios and the model check, 0 failed, 1,152
+s. Owner 0's bus is 89.29% busy in `skew_full`, 71.58 to 71.59% with one tool disabled and
+67.14% in `skew_full_tagged`, as on 2af7de6. The six full-skew runs with the pool probe
+(`TOP_PLUSARGS=+pool_probe`, 129 s) refuse no fragment, and every source's lowest pool is
+the same as in release 2.2:
+
+| Run | Lowest pool at owner 0, parsers 0 to 3 | Owners 1 to 3 | Refusals |
+|---|---|---|---|
+| `skew_full` | 2, 2, 2, 2 | 240 | 0 |
+| `skew_full_disabled0` to `3` | 2, 2, 2, 2 | 240 | 0 |
+| `skew_full_tagged` | 2, 2, 2, 2 | 240 | 0 |
+
+```
+probe lowest pool at 171.708 us: parser 0 pool 2 free, handoff 17 cells, contexts 12; to owner 17, arrived 0, held 136, expiring 0, discarding 68, ...
+probe lowest pools of parser 0 at owners 0 to 3: 2 240 240 240
+```
+
+The short list also passed at testbench seeds 1, 3 and 4 on a clone of f9d4fc7 (and at seed 7
+in CI). The recovered RTL of 704462f passed the short list at seeds 1, 3 and 4 as well, but
+was not released and had no long run.
