@@ -41,7 +41,8 @@ It lints the RTL (Verilator `-Wall`, Yosys `read_slang`, Icarus), checks the pin
 against the Trellis database, runs the model's tests, the unit testbenches and the short
 top-level scenarios, synthesizes the whole design with `synth_ecp5` and checks that no
 register is shared between slices (`scripts/check_slices.py`), packs it for the LFE5U-85F in
-CABGA381, checks that every engineering note parses, and runs the planted-bug check.
+CABGA381, checks that every engineering note parses, and runs the planted-bug check. On a
+clean clone of f9d4fc7 with an empty HOME, `bash .ci/run` took 885 s.
 
 Outside CI:
 
@@ -70,7 +71,7 @@ Outside CI:
 | `python3 flow/congestion.py PREFIX FIRST LAST` | router2 heat maps of `--router2-heatmap PREFIX` summed by band, column group and unit |
 
 `build/` holds every output and is not committed. The design packs into 67,753
-TRELLIS_COMB (81%) and 199 DP16KD (run 32).
+TRELLIS_COMB (81%) and 199 DP16KD (run 40).
 
 ## Status
 
@@ -113,9 +114,9 @@ the specification. Nothing below is eased.
 | Line coverage | 97.5% of 4,059 RTL lines by the short list (bar 90%) | runs/release, run 40, f9d4fc7 |
 | Netlist smoke test | `line_rate_min` (732 checks), the tagged `tag_frames` (345) and `tool_switch_traffic` (434), in which owner 0 frees four fragments for a disabled tool, pass on the synthesized netlist | runs/release, run 40, f9d4fc7 |
 | Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,149 checks) | runs/release, run 40, f9d4fc7 |
-| Rate runs, untagged | `line_rate_min`, `skew_full` (lossless at the envelope), `skew_full_disabled0` to `3` (lossless with each tool disabled in turn, 1,000 frames freed at owner 0), `skew_small`, `skew_min` (drops only at admission), `drain_full`, `tap_loss_rate` and `drain`, and the long variants of the other scenarios | runs/long, RTL of 2af7de6 |
-| Rate runs, tagged | `line_rate_min_tagged` (three tagged tools at 999.75 to 999.78 Mb/s, 9,200 frames to the disabled tool), `skew_full_tagged` (lossless, tools 921.1 to 925.5 Mb/s against shares of 905.0 to 909.9), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged` | runs/long, RTL of 2af7de6 |
-| Owner 0's bus load and pools | 89.29% busy in `skew_full`, 71.59% with one tool disabled (89.29% in 2.1), 67.14% in `skew_full_tagged` (88.75%); lowest pool of every source at every owner recorded before and after | runs/long, Release 2.2 |
+| Rate runs, untagged | `line_rate_min`, `skew_full` (lossless at the envelope), `skew_full_disabled0` to `3` (lossless with each tool disabled in turn, 1,000 frames freed at owner 0), `skew_small`, `skew_min` (drops only at admission), `drain_full`, `tap_loss_rate` and `drain`, and the long variants of the other scenarios | runs/long, RTL of f9d4fc7 |
+| Rate runs, tagged | `line_rate_min_tagged` (three tagged tools at 999.75 to 999.78 Mb/s, 9,200 frames to the disabled tool), `skew_full_tagged` (lossless, tools 921.1 to 925.5 Mb/s against shares of 905.0 to 909.9), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged` | runs/long, RTL of f9d4fc7 |
+| Owner 0's bus load and pools | 89.29% busy in `skew_full`, 71.59% with one tool disabled (89.29% in 2.1), 67.14% in `skew_full_tagged` (88.75%); lowest pool of every source at every owner 2 cells at owner 0 in 2.2 and 2.3, no refusal | runs/long, Releases 2.2 and 2.3 |
 | Owner discards | a held chain freed at its first fragment, later fragments freed on arrival, the open-group rule, the mark in place of a group, the walker FIFO full, the enable's sample at the take to the cycle, holds never discarded, records after appends, splices and discards, expiry at its boundary for every setting width, the owner identity after every scenario (18,432 checks) | `tests/unit/owner`, f9d4fc7 |
 | Fragment key | `FRAG_KEY0` to `FRAG_KEY10` at 0x0040 to 0x004A, read as zero, active on `COMMIT` with the host key and map, kept through a core reset | tests/cases, tests/unit/parser, tests/unit/host |
 | Top-level scenarios against the model | 38 scenarios and 10 checker self-tests of the CI list pass at testbench seeds 1, 3, 4 and 7, `tool_disable_held`, `tool_switch_traffic`, `tool_switch_stalled` and the fragment key scenarios among them | `tests/top/run.sh short` on f9d4fc7 and in CI |
@@ -153,10 +154,14 @@ them. Area was taken out where it helped the placement to route (runs/pnr, runs 
 | crossbar (1) | 7,087 | 6,000 | 40 | 32 | five 512-word queues per source (review row C11), the discard grants and the low-tool rule |
 | tap (4) | 3,908 | 4,800 | 8 | 8 | |
 | tool (4) | 3,692 | 6,800 | 8 | 8 | the outer tag adds 135 LUT positions and 440 flip-flops per tool |
-| host (1) | 2,449 | 2,500 | 3 | 4 | |
+| host (1) | 2,437 | 2,500 | 3 | 4 | |
 | whole design | 64,422 (67,753 TRELLIS_COMB packed, 81%) | 52,100 | 199 | 140 | |
 
-Each unit's figure is from the synthesis of one instance in run 32 (`build/full/ooc`),
+The recovered design of 704462f, not released (known issues, item 15), packs into 61,952
+TRELLIS_COMB (74%) with owner 7,714, parser 3,418 and crossbar 5,153 LUT positions an
+instance (`flow/breakdown.py`, runs/synth).
+
+Each unit's figure is from the synthesis of one instance in run 40 (`build/full/ooc`),
 times the instance count; the whole design's is from its own synthesis.
 
 ## Known issues

@@ -357,6 +357,47 @@ MHz, because the short chains it removes are fast and the LUT ripple that replac
 not. `-dff` lets ABC move logic across flip-flops, which the slice check and the timing
 copies depend on. None was kept, and the recovery is done in the RTL.
 
+## Area recovery of release 2.3, not released
+
+The recovery rewrote logic in the owner's lists, credit, match and input, the parser's
+hashes and datagram table and the crossbar's queues, sinks and scheduler, with no change at
+any unit's ports and every unit testbench and the short list passing after each step. Each
+unit was measured out of context by its packed TRELLIS_COMB (`synth_ecp5 -nowidelut`, then
+`nextpnr-ecp5 --pack-only --out-of-context`):
+
+| Unit | Step | Commit | TRELLIS_COMB |
+|---|---|---|---|
+| owner | release 2.2 | c08f046 | 8,599 |
+| owner | list picks in groups of four, one summed credit change | 97845aa | 8,453 |
+| owner | frame record written once | ccbbe48 | 8,244 |
+| owner | prefetch hash bytes shifted in, prefix OR mask | f1660db | 8,175 |
+| owner | match: one hit encoder per row (match steps alone) | 2839da9 | 8,473 |
+| owner | match: shared age and compares | 527082a | 8,453 |
+| owner | match: expiry operation and close notice through existing registers | 7f11994 | 8,352 |
+| owner | input: beat tables | a9da9bd | 8,298 |
+| owner | match: top slice cleared by its own subtraction | 84cdd56 | 8,242 |
+| owner | both branches merged | 697dd2a | 7,870 |
+| parser | release 2.2 | c08f046 | 3,797 |
+| parser | credit cells cleared at their input, D1 without the fragment gate | f09ae49 | 3,727 |
+| parser | one RAM for both keys, one for the map | a2ab1ae | 3,695 |
+| parser | header words once, in eight byte lanes | 71149c4 | 3,650 |
+| parser | landed entry found once | 812b442 | 3,598 |
+| parser | lane addresses registered | 1b70959 | 3,611 |
+| crossbar | release 2.2 | c08f046 | 7,553 |
+| crossbar | queue read address and free count in one adder each | 81ba078 | 6,749 |
+| crossbar | sinks OR per-input copies cleared unless the beat is theirs | c921830 | 5,714 |
+| crossbar | free count zero until ready in its flip-flops' reset | d52aa45 | 5,523 |
+| crossbar | scheduler refund length cleared at the input | f0d53d9 | 5,478 |
+| crossbar | source copies cleared by registered flags | f7af9d9 | 5,495 |
+
+The whole design packed to 62,476 (29e3122, crossbar ports kept), 61,973 (704462f, ports
+kept) and 61,952 TRELLIS_COMB (e09a7a4, crossbar flattened), against 67,753 for release
+2.2, with 199 DP16KD. Out of context every unit stayed above 120 MHz on seeds 1 to 4, and
+the owner's worst seed rose from 121.85 to 129.74 MHz (runs/ooc). In the full device it
+routed worse than release 2.2 (runs/pnr, runs 35 to 39), so release 2.3 keeps the logic of
+2.2. The crossbar step c921830 adds 1,960 flip-flops, and the netlists of this release did
+not separate which step costs the routing.
+
 ## Not checked
 
 - The netlist of 184b346 with the units kept, placed with the band floorplan (runs/pnr,
