@@ -128,7 +128,7 @@ the specification. Nothing below is eased.
 | Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 128.22/121.85/123.55/121.94 MHz, crossbar 142.21/132.29/131.48/139.28 MHz, parser 158.78/156.76/154.77/156.76 MHz (seed 1 reproduced in run 40); at 166 MHz: tool 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk, tap 190.3 to 204.6 MHz rx_clk | runs/ooc, 6b2f073 (the same logic) |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz), MDIO, reference clock and PHY resets, assumed figures marked with their class of part | doc/io_timing.rst |
 | Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 40 |
-| Protocol models | credit and placeholder model with the tool enables read at every owner operation and grant and the owner's discards, 3,383,137 states in 126 s; owner pipeline model 5,230,064 states; no error; 20 planted faults caught, one equivalent; not rerun for 2.3, whose logic and models are unchanged | runs/model, `make model` on 31dd45d |
+| Protocol models | credit and placeholder model with the tool enables read at every owner operation and grant and the owner's discards, 3,383,137 states in 126 s; owner pipeline model 5,230,064 states; no error; 20 planted faults caught, one equivalent (on 31dd45d); `make model` again on 5405546 for 2.3, the same state counts, the credit model in 269 s beside other jobs | runs/model, `make model` on 31dd45d and 5405546 |
 | Reviews | rows F1 to F4 of release 2.2; rows G1 to G5 of the area recovery, with no difference at a unit's port found, and row G4 open | doc/design_review.rst |
 
 ### Open
