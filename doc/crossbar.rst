@@ -245,12 +245,13 @@ Statistics
 ----------
 
 ``sched_stat_groups[T]`` pulses once for each placeholder group of tool T whose end has been
-streamed (counter 6, TX_GROUPS), and ``sched_stat_owner_frames[T]`` once for each frame
-granted from an owner to tool T (counter 7, TX_OWNER_FRAMES), sent or discarded at the
-grant, when the source reports its D0. Marks are not counted, and neither are the frames
-that an owner frees for a disabled tool, because they are never granted. Streams to one
-tool hold its input one at a time, and discards hold the tool until they are reported, so
-at most one pulse per tool and cycle is needed. ``sched_stat_discards`` is described under
+streamed, an empty group (a mark alone) included (counter 6, TX_GROUPS), and
+``sched_stat_owner_frames[T]`` once for each frame granted from an owner to tool T (counter
+7, TX_OWNER_FRAMES), sent or discarded at the grant, when the source reports its D0.
+TX_OWNER_FRAMES counts no mark, and neither does it count the frames that an owner frees
+for a disabled tool, because they are never granted. Streams to one tool hold its input
+one at a time, and discards hold the tool until they are reported, so at most one pulse
+per tool and cycle is needed. ``sched_stat_discards`` is described under
 Discard grants. The statistics block adds it, together with the owners' reports of frames
 freed for the same tool, into TX_DISABLED_DISCARDS (interface note, Counter sources).
 

@@ -180,7 +180,8 @@ Reset held                              the tap's ``rx_clk`` domain, hence the M
 Counted at the loss                     ``RX_CLOCK_LOSSES``, and ``RX_CUT_FRAMES`` when a
                                         frame was open
 Release                                 100 consecutive tick intervals each with an edge,
-                                        100 to 101 us after the clock returns
+                                        the first being the one in which the clock
+                                        returns, so 99 to 100 us after it returns
 Tap receives again                      first frame whose RX_DV rises after the release and
                                         the pair handshake, well within the 1 ms of the
                                         specification
@@ -231,8 +232,8 @@ Budgets
 
 * Receive FIFO: 512 words of 8 bytes. A 2,000-byte frame takes 250 words, so two fit.
   The room check is registered with two words of slack, so a frame is kept while at most
-  510 words are in use. Three frames of 1,500 bytes (188 words each) do not fit, and the
-  third is dropped whole.
+  510 words are in use, counting the words in the reader's output queue. Three frames of
+  1,500 bytes (188 words each) do not fit, and the third is dropped whole.
 * The reader drains at 8 bytes per ``core_clk`` cycle, 720 MB/s against 125 MB/s of one
   tap, so the FIFO only fills while the parser holds ``rx_ready`` low.
 * Transmit FIFO: 512 words. ``tx_free`` can reach 504. The FIFO keeps frames without
@@ -324,7 +325,7 @@ Testbench                         What it checks
                                   frames of 64 to 2,000 bytes back to back, a short preamble,
                                   bad FCS, runts, a 2,001-byte giant against a 2,000-byte frame,
                                   RX_ER, a full FIFO, a disabled tap, core not ready, link down,
-                                  RXC stopped mid-frame with frames waiting (reopens after 100
+                                  RXC stopped mid-frame with frames waiting (reopens after 99
                                   us and within 1 ms, no stale frame, one frame counted in
                                   ``RX_RESET_DROPS``), an ``rx_clk`` reset in mid-frame, twelve
                                   ``rx_clk`` resets stepped from 0 to 88 ns after the end of a

@@ -162,6 +162,10 @@ Address    Name             Access   Reset         Fields
 Values written to ``HOLD_TIMEOUT`` and ``REASM_TIMEOUT`` outside their ranges are clamped
 to the nearest limit, and the register reads back the clamped value.
 
+**Status.** A tap clock bit of ``STATUS`` (bits 7:4) clears when the clock monitor
+declares the loss of that tap's RXC and sets when it releases the tap's reset, 99 to 100 us
+after RXC returns, not when RXC returns (specification, Tap clock loss).
+
 **Key.** The flow hash key and the fragment hash key are 352 bits each, ``K[0]`` to
 ``K[351]``, taken as 44 bytes with ``K[0]`` the most significant bit of byte 0. ``KEYw``
 and ``FRAG_KEYw`` hold bytes ``4w`` to ``4w+3``, with byte ``4w`` in bits 31:24. The reset
@@ -231,7 +235,8 @@ n    Parser (units 4 to 7)           Meaning
 9    RESERVE_GRANTS                  first fragments admitted on an owner's reserve
 10   IPV6_CHAIN_LIMIT                IPv6 frames whose extension chain exceeded the bound
 11   NON_IP                          frames hashed on their MAC addresses
-12   TABLE_HITS                      later fragments that hit the datagram table
+12   TABLE_HITS                      later fragments that hit the datagram table or an
+                                     outstanding first fragment
 13   CONTEXT_REFUSALS                admission drops caused by missing context credit
 14   UNCOVERED_FRAGMENTS             fragments sent to an owner without a placeholder,
                                      because their release queue was full
@@ -268,7 +273,8 @@ n    Tool port (units 12 to 15)      Meaning
 3    TX_DUPLICATE_FRAMES             frames transmitted with the duplicate flag
 4    TX_TINY_FRAMES                  frames transmitted with the tiny flag
 5    TX_RESET_DISCARDS               frames discarded by a ``tx_clk`` reset
-6    TX_GROUPS                       placeholder groups served
+6    TX_GROUPS                       placeholder groups served, empty groups (a mark
+                                     alone) included
 7    TX_OWNER_FRAMES                 frames granted from an owner
 8    TX_ABORTS                       frames ended with TX_ER by a ``core_clk`` reset
 9    TX_DISABLED_DISCARDS            frames dropped because the tool was disabled in
@@ -475,7 +481,8 @@ Tool input
 ~~~~~~~~~~
 
 The crossbar delivers release frames to tool ``T`` as a frame stream without ``ready``
-(``ti_*``), D0 and then the frame. Placeholders and group marks never reach the tool port.
+(``ti_*``), D0 and then the frame. ``ti_valid`` may be low between beats of a frame.
+Placeholders and group marks never reach the tool port.
 The tool port reports ``tx_free``, the free words of its transmit FIFO as seen in
 ``core_clk`` (it may lag, never exceed), and the crossbar grants a frame only when
 ``tx_free`` less the words already granted and not yet written covers it.

@@ -165,8 +165,8 @@ flop, through an AND with ``spi_cs_n``, on the edge at which the host takes the 
 it. A bit so has a whole SCLK period to reach the host, against half a period for a
 falling-edge launch, and its hold at the host is the delay of the same path. The shift
 logic is reset asynchronously with ``spi_cs_n``.
-``spi_miso`` has fast slew (``SLEWRATE=FAST``, ``DRIVE=8``), which nextpnr accepted in the
-pack-only run of d381cdd. No routed run has it yet.
+``spi_miso`` has fast slew (``SLEWRATE=FAST``, ``DRIVE=8``), which the release run of 2.3
+(run 40) placed and routed on all four seeds with the rest of the constraints.
 
 The host, the board and the FPGA timing that Trellis does not give are assumed. The last
 column names the class of part each assumed figure stands for:

@@ -345,10 +345,11 @@ after it reaches the pool, and while the forwarder waits in the admission the te
 the pools and queues one cycle late. Both only delay a decision by a cycle, because the
 pools and free figures only grow while a frame waits.
 
-Counters follow the interface note. ``TABLE_HITS`` counts table hits of later fragments at
-the search, before admission, as the model does. ``UNFRAGMENTED``, ``FRAGMENTS`` and
-``PLACEHOLDERS`` count writes into the queues. ``UNCOVERED_FRAGMENTS`` counts the
-fragments sent without the placeholder that their known tool called for.
+Counters follow the interface note. ``TABLE_HITS`` counts the later fragments that hit the
+table or an outstanding first fragment at the search, before admission, as the model does.
+``UNFRAGMENTED``, ``FRAGMENTS`` and ``PLACEHOLDERS`` count writes into the queues.
+``UNCOVERED_FRAGMENTS`` counts the fragments sent without the placeholder that their known
+tool called for.
 
 Commit
 ------

@@ -100,6 +100,10 @@ The parser reads whole frames from its receive FIFO into its frame store, counts
 Headers
 ~~~~~~~
 
+The FCS is never part of the frame where a header, or the four transport bytes of the
+ports (Flow hash and tool), must lie inside the frame or end within it, although ``L``
+counts it.
+
 * Up to two VLAN tags are skipped, each with TPID 0x8100 or 0x88A8, in either position.
   After two tags the next EtherType is taken as it is, so a third tag makes the frame
   non-IP.
@@ -112,11 +116,10 @@ Headers
   HIP (139) and Shim6 (140), one per cycle. The walk stops at the first other value (the
   upper-layer protocol), or at a Fragment header with a non-zero offset.
 * The walk is bounded. A seventh extension header, or one that would end beyond byte 256
-  of the frame (counted from the destination address) or beyond the end of the frame
-  (FCS excluded), stops it. Such a frame is counted in ``IPV6_CHAIN_LIMIT``. It is hashed
-  on its addresses and on the Next Header value where the walk stopped, with both ports
-  zero, and it is handled as unfragmented unless the rule below makes it a first
-  fragment.
+  of the frame (counted from the destination address) or beyond the end of the frame,
+  stops it. Such a frame is counted in ``IPV6_CHAIN_LIMIT``. It is hashed on its
+  addresses and on the Next Header value where the walk stopped, with both ports zero,
+  and it is handled as unfragmented unless the rule below makes it a first fragment.
 * An IPv6 datagram is fragmented when the walk meets a Fragment header with a non-zero
   offset or M set. An atomic fragment (offset 0, M clear) is walked over and the frame is
   unfragmented. Only the first Fragment header of a chain counts.
@@ -128,8 +131,9 @@ Headers
   one, so its later fragments reach the same tool. Its protocol is the Next Header value
   where the walk stopped, which is an extension header, so only the ``TINY_THRESHOLD``
   test can set its tiny hint. A frame that reaches the bound before such a Fragment
-  header, or at it (the Fragment header itself is the seventh header or ends beyond byte
-  256 or beyond the frame), is unfragmented.
+  header is unfragmented. A Fragment header that is itself the seventh header or ends
+  beyond byte 256 or the frame is not taken, whatever its offset and M flag, so the frame
+  is unfragmented and counted in ``IPV6_CHAIN_LIMIT``.
 * A frame with any other EtherType, or an IP frame too short for its header, is non-IP
   (``NON_IP``).
 
@@ -326,7 +330,8 @@ that tap, because only then is its flow known. The broker keeps these rules:
 * Frames of one flow that arrive on one tap leave their tool in arrival order,
   unfragmented frames and datagrams alike.
 * Fragments of a datagram that arrive on the tap of its first fragment, after it, keep
-  their order relative to that tap's later frames of the flow.
+  their arrival order relative to the frames of the flow that arrive on that tap after the
+  first fragment.
 * Fragments that arrived before the first fragment leave with their datagram, just ahead
   of the first fragment, in their arrival order per tap.
 * Fragments of one datagram that arrive on one tap keep their order among themselves.
@@ -441,7 +446,9 @@ Received ranges are kept as up to eight merged intervals of 8-byte units.
   further duplicates or overlaps, never becomes complete and closes at the reassembly
   timeout.
 
-The flags ride in the released frame's D0 and are counted again by the tool port
+The owner counts ``OVERLAPS``, ``DUPLICATES`` and ``TINY`` when it takes the fragment into
+its context, not at the release, so a fragment that is held and later expires is counted
+as well. The flags ride in the released frame's D0 and are counted again by the tool port
 (``TX_OVERLAP_FRAMES``, ``TX_DUPLICATE_FRAMES``, ``TX_TINY_FRAMES``). The frame bytes are
 never changed, so a flag is visible to the tool only through these counters.
 
@@ -569,8 +576,8 @@ Tool scheduler and transmit MAC
 
 The tool scheduler is part of the crossbar (see Crossbar). Granted frames are written
 into the transmit FIFO of the tool port (512 words of 72 bits), which crosses to
-``tx_clk``. ``TX_GROUPS`` (placeholder groups served) and ``TX_OWNER_FRAMES`` (frames
-granted from an owner) are counted by the crossbar.
+``tx_clk``. ``TX_GROUPS`` (placeholder groups served, empty groups included) and
+``TX_OWNER_FRAMES`` (frames granted from an owner) are counted by the crossbar.
 
 The crossbar's credit keeps the transmit FIFO from filling (Crossbar note, Transmit FIFO
 credit). A word sent on ``ti_*`` shows in the ``tx_free`` that the allocator compares four
@@ -1128,13 +1135,16 @@ core_clk           Parsers, crossbar, owners, schedulers, the register file and 
                    statistics return to their reset state, and every frame inside the core
                    is lost uncounted. The receive MACs drop whole frames uncounted. The
                    transmit MACs send the rest of a frame in progress with TX_ER asserted,
-                   its FCS included, keep the gap and discard the frames not yet started
-                   (``TX_ABORTS``, counted after the sweep). After the reset a sweep
-                   initializes the cell links, context state, parser tables and counters
-                   (1,024 cycles for the cell links, the longest). Status bit 0 is low, and
-                   every port stays closed until the sweep ends. The first status byte
-                   after the reset shows bit 1 set. Registers return to their reset
-                   values, so the host writes its key, map and timeouts again. The
+                   its FCS included (``TX_ABORTS``, counted after the sweep), keep the gap
+                   and discard, uncounted, the frames not yet started. The reset reaches a
+                   transmit MAC through the two-flop synchronizer of its FIFO pair, so a
+                   frame whose preamble starts in the first three ``tx_clk`` cycles after
+                   ``core_rst`` asserts is in progress and is ended with TX_ER. After the
+                   reset a sweep initializes the cell links, context state, parser tables
+                   and counters (1,024 cycles for the cell links, the longest). Status bit
+                   0 is low, and every port stays closed until the sweep ends. The first
+                   status byte after the reset shows bit 1 set. Registers return to their
+                   reset values, so the host writes its key, map and timeouts again. The
                    fragment key registers keep their value, and the commit after the
                    sweep makes it active.
 tx_clk             The transmit MACs and the read sides of the transmit FIFOs are reset. A
@@ -1198,9 +1208,10 @@ loss reset it drives never touches.
 * After a whole ``tick_us`` interval without a toggle, 1 to 2 us after RXC stops, it
   resets that tap's crossing and MAC, discards the partial frame (``RX_CUT_FRAMES``),
   counts ``RX_CLOCK_LOSSES`` and clears the tap's clock bit in ``STATUS``.
-* After 100 consecutive intervals with toggles, 100 to 101 us after RXC returns, it
-  releases the reset. The tap then receives the first frame that starts after the
-  release and the crossing's reopening, well within the 1 ms of the requirements.
+* After 100 consecutive intervals with toggles, the first being the one in which RXC
+  returns, 99 to 100 us after it returns, it releases the reset and sets the clock bit
+  again. The tap then receives the first frame that starts after the release and the
+  crossing's reopening, well within the 1 ms of the requirements.
 * The other slices do not stall. The parser, the crossbar and the owner of the lost slice
   keep running. Fragments held for datagrams whose first fragment was lost expire at the
   hold timeout and are counted, and their cells and credits return.
@@ -1213,12 +1224,13 @@ Configuration changes in traffic
 
 * Key and tool map are written into shadow registers, which take effect on a commit
   (interface note, Configuration). The four parsers finish the frame in hand and park.
-  The register block then streams the 27 key and map words to all four at once, and they
-  resume together 30 ``core_clk`` cycles (333 ns) after the last of them parked, 31 when a
-  host access falls in the stream. Every frame is hashed and mapped with one copy, and a
-  frame parsed after the commit uses the new one. ``STATUS`` bit 13 shows the commit
-  pending until the parsers resume. The host waits for it to clear before writing the
-  shadow again, because a word already streamed is not sent again in that commit.
+  The register block then streams the 38 key, map and fragment key words to all four at
+  once, and they resume together 41 ``core_clk`` cycles (456 ns) after the register block
+  sees the last of them parked, 42 when a host access falls in the stream. Every frame is
+  hashed and mapped with one copy, and a frame parsed after the commit uses the new one.
+  ``STATUS`` bit 13 shows the commit pending until the parsers resume. The host waits for
+  it to clear before writing the shadow again, because a word already streamed is not sent
+  again in that commit.
 * After a core reset the reset key and map are streamed the same way before core ready is
   set, so they are the active copies when the ports open.
 * A flow moved to another tool by a commit may have frames on both tools at once, and
