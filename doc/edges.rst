@@ -270,7 +270,8 @@ rx_rst              in     1      ``rx_clk`` domain reset request, any domain, a
 core_clk, core_rst  in     1      core clock and its synchronized reset
 core_ready          in     1      reset sweep finished, frames are kept only while high
 tap_enable          in     1      ``CONTROL`` bit of this tap
-tick_us             in     1      one-microsecond strobe in ``core_clk``
+tick_us             in     1      one-microsecond strobe in ``core_clk``, of any phase, and it may
+                                  run through a core reset
 rx_valid ...        out           receive FIFO stream, as in the interface note
 rx_ready            in     1
 clock_present       out    1      ``STATUS`` tap clock bit
@@ -329,9 +330,13 @@ Testbench                         What it checks
                                   us and within 1 ms, no stale frame, one frame counted in
                                   ``RX_RESET_DROPS``), an ``rx_clk`` reset in mid-frame, twelve
                                   ``rx_clk`` resets stepped from 0 to 88 ns after the end of a
-                                  good frame (each frame counted once), and a core reset in
-                                  mid-frame. Every counter is compared, and ``RX_FRAMES`` less
-                                  ``RX_RESET_DROPS`` against the frames delivered.
+                                  good frame (each frame counted once), a core reset in
+                                  mid-frame, and core resets with RXC running and the next
+                                  ``tick_us`` 1 to 90 cycles after the release, running
+                                  through the reset or restarted after it (no clock loss, the
+                                  frame after ``core_ready`` received). Every counter is
+                                  compared, and ``RX_FRAMES`` less ``RX_RESET_DROPS`` against
+                                  the frames delivered.
 ``tests/unit/tool``               Crossbar model that grants on ``tx_free``, RGMII receiver model
                                   that checks preamble, SFD, FCS, gap and TX_ER and compares
                                   every byte of a frame with one built apart under each set of
@@ -340,7 +345,10 @@ Testbench                         What it checks
                                   ``tx_clk`` reset in traffic (sent plus discarded equals
                                   offered, ``tx_free`` recovers), a core reset during a
                                   2,000-byte frame (ended with TX_ER at full length, one
-                                  ``TX_ABORTS`` after ``core_ready``), and a disabled port (30
+                                  ``TX_ABORTS`` after ``core_ready``), a core reset at each of
+                                  1 to 140 ``tx_clk`` cycles before the end of a 400-byte frame
+                                  (one ``TX_ABORTS`` after ``core_ready`` for each frame ended
+                                  with TX_ER, none for one sent whole), and a disabled port (30
                                   frames taken in under 100 us with nothing at the pins,
                                   ``tx_free`` held at 504, the bit changed in mid-frame both
                                   ways, 40 sent and discarded frames interleaved, every counter

@@ -46,10 +46,12 @@ module npb_clock_monitor #(
   // 2 us of silence. The divided toggle changes every 32 ns while the clock runs.
   assign loss_now = tick_us && !active_in_interval && !activity && !loss_reset;
 
+  // The interval in which the reset ends counts as active, because the sampler and the
+  // divider show no toggle for a few cycles after it and tick_us may come at any phase.
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       toggle_last        <= 1'b0;
-      active_in_interval <= 1'b0;
+      active_in_interval <= 1'b1;
       clean_intervals    <= '0;
       loss_reset         <= 1'b0;
       clock_lost         <= 1'b0;

@@ -333,7 +333,9 @@ module npb_tool #(
 
   // TX_CLK EVENTS
   // An abort happens during a core reset, so it is held until the counters are live again.
-  // A tx_clk reset sends a marker behind the completions of the frames sent before it.
+  // The flag is kept out of the core reset, which is still asserted in tx_clk when a frame
+  // cut by it ends. A tx_clk reset sends a marker behind the completions of the frames
+  // sent before it.
   logic       counters_live;
   logic       tx_reset_seen;
   logic       tx_reset_last;
@@ -345,16 +347,19 @@ module npb_tool #(
     .clk(tx_clk), .rst(tx_core_rst), .d({core_ready, tx_domain_rst}), .q({counters_live, tx_reset_seen})
   );
 
+  always_ff @(posedge tx_clk or posedge tx_domain_rst) begin
+    if (tx_domain_rst)                       abort_pending <= 1'b0;
+    else if (frame_aborted)                  abort_pending <= 1'b1;
+    else if (abort_pending && counters_live) abort_pending <= 1'b0;
+  end
+
   always_ff @(posedge tx_clk or posedge tx_core_rst) begin
     if (tx_core_rst) begin
       tx_reset_last <= 1'b0;
-      abort_pending <= 1'b0;
       abort_event   <= 1'b0;
     end else begin
       tx_reset_last <= tx_reset_seen;
       abort_event   <= abort_pending && counters_live;
-      if (frame_aborted)                     abort_pending <= 1'b1;
-      else if (abort_pending && counters_live) abort_pending <= 1'b0;
     end
   end
 

@@ -10,13 +10,24 @@ module tb_tap;
   logic tap_enable = 1'b1;
   logic tick_us = 1'b0;
   int   tick_count = 0;
+  bit   tick_hold = 0;                  // strobe stopped, as by a divider held in reset
 
   always #(500.0 / 90.0) core_clk = !core_clk;
 
   always @(posedge core_clk) begin
-    tick_count <= (tick_count == 89) ? 0 : tick_count + 1;
-    tick_us    <= tick_count == 89;
+    if (tick_hold) begin
+      tick_us <= 1'b0;
+    end else begin
+      tick_count <= (tick_count == 89) ? 0 : tick_count + 1;
+      tick_us    <= tick_count == 89;
+    end
   end
+
+  // Count that puts the next strobe at the given rising edge, 1 to 90 edges ahead, when it
+  // is set just after an edge.
+  function automatic int tick_count_for(input int edges);
+    return (91 - edges) % 90;
+  endfunction
 
   // PHY MODEL
   // One RXC cycle per byte. Data changes a quarter period before each RXC edge, as from a
@@ -262,6 +273,14 @@ module tb_tap;
     optional.delete();
   endtask
 
+  bit watch_present = 0;
+  bit present_fell = 0;
+
+  always @(posedge core_clk) if (watch_present && !clock_present) present_fell = 1;
+
+  // Edges from the release of a core reset to the next tick_us strobe.
+  int tick_phases [] = '{1, 2, 3, 4, 5, 6, 7, 9, 13, 45, 89, 90};
+
   // SCENARIO
   initial begin
     frame_t frame;
@@ -479,6 +498,62 @@ module tb_tap;
     count_good(frame);
     check_delivered("core reset");
     check_counters("core reset");
+
+    // core reset with the next tick_us strobe at each phase after the release, the strobe
+    // running through the reset or restarted after it
+    foreach (tick_phases[p]) begin
+      for (int restart = 0; restart < 2; restart++) begin
+        string label;
+        if (restart) label = $sformatf("strobe %0d cycles after a core reset, restarted",
+                                       tick_phases[p]);
+        else label = $sformatf("strobe %0d cycles after a core reset, running through it",
+                               tick_phases[p]);
+        if (!restart) begin
+          do begin
+            @(posedge core_clk);
+            #1;
+          end while (tick_count != (tick_count_for(tick_phases[p]) + 70) % 90);
+        end else begin
+          @(posedge core_clk);
+          #1;
+        end
+        core_rst = 1'b1;
+        core_ready = 1'b0;
+        tick_hold = restart;
+        repeat (20) @(posedge core_clk);
+        #1;
+        if (restart) begin
+          tick_count = tick_count_for(tick_phases[p]);
+          tick_us = tick_phases[p] == 1;
+          tick_hold = 0;
+        end
+        check(tick_count == tick_count_for(tick_phases[p]) && tick_us == (tick_phases[p] == 1),
+              $sformatf("%s: tick count %0d at the release, %0d wanted", label, tick_count,
+                        tick_count_for(tick_phases[p])));
+        core_rst = 1'b0;
+        received_base = frames_received;
+        foreach (model[i]) model[i] = 0;
+        expected.delete();
+        optional.delete();
+        present_fell = 0;
+        watch_present = 1;
+        repeat (200) @(posedge core_clk);
+        #1;
+        core_ready = 1'b1;
+        frame = make_frame($urandom_range(64, 400));
+        send_expect(frame);
+        count_good(frame);
+        #3us;
+        watch_present = 0;
+        check(!present_fell, $sformatf("%s: clock_present fell", label));
+        check(expected.size() == 0, $sformatf("%s: frame after core_ready not received", label));
+        expected.delete();
+        optional.delete();
+        for (int i = 0; i < 11; i++)
+          check(counter[i] == model[i], $sformatf("%s: %s is %0d, expected %0d", label,
+                                                  names[i], counter[i], model[i]));
+      end
+    end
 
     $display("received %0d frames, %0d optional frames missing", frames_received, optional_missing);
     $display("tap: %0d passed, %0d failed", passed, failed);

@@ -288,6 +288,7 @@ module tb_tool;
   int   gap_log [$];
   int   set_log [$];
   realtime frame_started = 0;
+  realtime frame_finished = 0;
 
   always @(posedge txc) begin
     #2;
@@ -315,6 +316,7 @@ module tb_tool;
       if (receiving) begin
         receiving = 0;
         gap = 0;
+        frame_finished = $realtime;
         frame_ended();
       end
       gap++;
@@ -634,6 +636,84 @@ module tb_tool;
     end
   endtask
 
+  // Core reset of 30 cycles at each distance from 1 to 140 tx_clk cycles before the end of
+  // a 400-byte frame on the wire. The wire shows whether the frame ended with TX_ER, and
+  // each such frame must be counted once in TX_ABORTS after core_ready, any other never.
+  task automatic test_abort_distance();
+    realtime wire_time;
+    int aborted_total;
+    int lowest_aborted;
+    int highest_sent;
+    aborted_total = 0;
+    lowest_aborted = 1000;
+    highest_sent = 0;
+    tool_enable = 1'b1;
+    crossbar_enable = 1;
+    repeat (4) @(posedge core_clk);
+
+    // time on the wire from the first preamble byte to the end of the FCS
+    offer(400, 3'b000);
+    foreach (model[i]) model[i] = counter[i];
+    expect_sent(400, 3'b000);
+    drain("abort distance, frame alone");
+    check_counters("abort distance, frame alone");
+    wire_time = frame_finished - frame_started;
+    check(wire_time > 400 * 8ns && wire_time < 420 * 8ns,
+          $sformatf("abort distance: 400-byte frame took %0t on the wire", wire_time));
+
+    for (int distance = 1; distance <= 140; distance++) begin
+      int aborted_before;
+      int good_before;
+      int cut_before;
+      realtime frame_end;
+      realtime reset_at;
+      string label;
+      aborted_before = frames_aborted;
+      good_before = frames_good;
+      cut_before = frames_cut;
+      offer(400, 3'b000, 1);
+      wait (receiving);
+      frame_end = frame_started + wire_time;
+      #(frame_end - distance * 8ns - $realtime - 11ns);
+      @(posedge core_clk);
+      #1;
+      reset_at = $realtime;
+      label = $sformatf("core reset %0d tx_clk cycles (%0.1f ns) before the frame's end",
+                        distance, (frame_end - reset_at) / 1ns);
+      core_rst = 1'b1;
+      settings_core_reset();
+      core_ready = 1'b0;
+      repeat (30) @(posedge core_clk);
+      #1;
+      core_rst = 1'b0;
+      settings_core_reset_released();
+      repeat (300) @(posedge core_clk);
+      #1;
+      check(!receiving && frames_aborted + frames_good + frames_cut
+                          == aborted_before + good_before + cut_before + 1,
+            $sformatf("%s: frame not ended before core_ready", label));
+      check(counter[8] == 0, $sformatf("%s: TX_ABORTS counted before core_ready", label));
+      core_ready = 1'b1;
+      #10us;
+      check(frames_cut == cut_before, $sformatf("%s: frame cut without TX_ER", label));
+      if (frames_aborted > aborted_before) begin
+        aborted_total++;
+        if (distance < lowest_aborted) lowest_aborted = distance;
+        check(counter[8] == 1, $sformatf("%s: frame ended with TX_ER, TX_ABORTS is %0d", label,
+                                         counter[8]));
+      end else begin
+        if (distance > highest_sent) highest_sent = distance;
+        check(counter[8] == 0, $sformatf("%s: frame sent whole, TX_ABORTS is %0d", label,
+                                         counter[8]));
+      end
+      clear_expected();
+    end
+    $display("abort distance: %0d of 140 frames ended with TX_ER, from %0d cycles, %s %0d",
+             aborted_total, lowest_aborted, "the last one sent whole at", highest_sent);
+    check(aborted_total > 100, $sformatf("abort distance: only %0d of 140 frames ended with TX_ER",
+                                         aborted_total));
+  endtask
+
   // SCENARIO
   initial begin
     int good_before;
@@ -881,6 +961,8 @@ module tb_tool;
       check(int'(tx_free) == 504, $sformatf("tx_free %0d after interleaved frames", tx_free));
       check_counters("interleaved");
     end
+
+    test_abort_distance();
 
     $display("good frames %0d, aborted %0d, cut %0d, optional missing %0d, smallest gap %0d",
              frames_good, frames_aborted, frames_cut, optional_missing, min_gap);
