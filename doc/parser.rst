@@ -308,7 +308,8 @@ entries (owner, fingerprint and tool, the last two in a small LUT RAM). An owner
 open notice for every first fragment it processes and processes one source's fragments in
 queue order, so an open notice of owner k clears the oldest outstanding entry of owner k
 when it lands.
-The order is kept as an age matrix. A first fragment waits while all four are in use.
+The order is kept as an age matrix. A first fragment that finds all four in use is
+dropped at admission, so the forwarder never waits for an open notice.
 
 Admission and queues
 --------------------
@@ -327,6 +328,9 @@ The forwarder handles one frame at a time.
   the answer. A grant sends it with ``uses_reserve`` and without taking pool credits, a
   refusal drops it. Any other fragment that is not covered is dropped. Every drop counts
   ``ADMISSION_DROPS_OWNERk``, and also ``CONTEXT_REFUSALS`` when the context pool was empty.
+* A first fragment that finds all four outstanding entries in use is dropped before the
+  pool test and counted in ``ADMISSION_DROPS_OWNERk`` alone. It takes no credit, sends no
+  reserve request and writes no placeholder.
 * A first fragment, and a later fragment that hit the table, get a placeholder in release
   queue ``tool`` just before D0, with ``tool_valid`` set. When that queue has no free word the
   fragment is sent uncovered (``tool_valid`` clear, no placeholder, no drop) and counted in
@@ -343,7 +347,9 @@ free figure that reflects a write up to three cycles late is still safe. Simulat
 check cycle inside the settling cycles. A credit return counts for the admission one cycle
 after it reaches the pool, and while the forwarder waits in the admission the terms follow
 the pools and queues one cycle late. Both only delay a decision by a cycle, because the
-pools and free figures only grow while a frame waits.
+pools and free figures only grow while a frame waits. The outstanding term is one cycle old
+as well, so an entry cleared in the cycle before the decision still drops the fragment, as
+if its notice had come a cycle later.
 
 Counters follow the interface note. ``TABLE_HITS`` counts the later fragments that hit the
 table or an outstanding first fragment at the search, before admission, as the model does.
@@ -434,8 +440,9 @@ answers (and another parser's answers on the same bus) and context notices.
   fragment's fields. When the model's parse reports such a frame as a fragment itself, the
   two must agree.
 * Table: a later fragment before its first fragment, covered from the outstanding set, from
-  the table, notices of another tap or owner, a close, all 64 contexts of one owner, the
-  fifth outstanding first fragment waiting for a notice, and two outstanding first
+  the table, notices of another tap or owner, a close, all 64 contexts of one owner, a
+  fifth first fragment dropped while four are outstanding and sent again after a notice,
+  and two outstanding first
   fragments of one owner with different tools, the older one noticed first.
 * Tags: 62 entries that share the tag bits of a later fragment and differ above them (each
   of fingerprint bits 3 to 29 alone, then wider differences), two full matches of which the lower context gives the tool, open notices of all four owners

@@ -251,8 +251,13 @@ takes them. Otherwise:
   is dropped,
 * a later fragment is dropped.
 
+A first fragment is dropped before these tests, whatever the pools hold, while four first
+fragments of its parser are outstanding (Datagram table and placeholders). It takes no
+credit, asks for no reserve and gets no placeholder.
+
 A dropped fragment is counted in ``ADMISSION_DROPS_OWNERk`` of its owner, and also in
-``CONTEXT_REFUSALS`` when the context credit was missing. ``CONTEXT_REFUSALS`` is therefore
+``CONTEXT_REFUSALS`` when the context credit was missing, except for a drop on four
+outstanding first fragments, which counts only in the former. ``CONTEXT_REFUSALS`` is therefore
 a part of the admission drops, not an addition to them. This is the only place where a
 fragment is dropped for lack of space. ``FRAGMENTS`` counts the fragments sent to owners,
 so the fragments offered by a parser are ``FRAGMENTS`` plus its four admission counters.
@@ -282,8 +287,10 @@ fragment, after any reserve answer, and never for a dropped fragment. When the r
 queue for ``T`` has no free word for the placeholder, the fragment is sent without one,
 with ``tool_valid`` clear, and counted in ``UNCOVERED_FRAGMENTS``. The owner handles it as
 uncovered. A fragment whose tool the parser does not know is sent the same way but not
-counted. A missing placeholder changes nothing for any other frame. A first fragment waits in the parser while four first fragments are
-outstanding, so that every forwarded first fragment is in the table.
+counted. A missing placeholder changes nothing for any other frame. A first fragment that
+finds four first fragments of its parser outstanding is dropped at admission (Routing and
+admission), so that every forwarded first fragment is in the table and the parser never
+waits for an open notice.
 
 Crossbar
 --------
@@ -861,11 +868,10 @@ flight, each holding a context credit, so the redirect queues stay short (15 fra
 admission, as the requirements allow below 512 bytes. Unfragmented frames of that slice
 keep their rate because the bus round robin serves the parser's release queues between
 owner transfers, and the parser needs at most 18% of the bus. The ``skew_small``
-scenario checks this with 198-byte fragments and ``skew_min`` with 64-byte ones. In
-``skew_min`` the parser does wait while four of its first fragments are outstanding,
-because they queue in the redirect queue behind the slice's later fragments (15.9 us on
-average on the RTL of d983b4f). The receive FIFO absorbs these waits only while the owner
-input serves the owner's own slice at about the rate of the others.
+scenario checks this with 198-byte fragments and ``skew_min`` with 64-byte ones. At these
+sizes four first fragments of a parser can be outstanding at once, because they queue in
+the redirect queue behind the slice's later fragments. A further first fragment is then
+dropped at admission and counted in ``ADMISSION_DROPS_OWNERk`` with the other excess.
 
 Owner buffer against the requirements' 65 us
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1030,7 +1036,8 @@ receive FIFO               frame counted in RX_FRAMES and discarded when   RX_RE
 parser                     release queue full                              RELEASE_QUEUE_DROPS,
                                                                            0x0188 + 0x20k
 parser                     no pool cells or context credit at owner        ADMISSION_DROPS_OWNERj,
-                           ``j``, and no reserve for a first fragment      0x018A + 2j + 0x20k
+                           ``j``, and no reserve for a first fragment, or  0x018A + 2j + 0x20k
+                           a first fragment while four are outstanding
 parser                     the same, for lack of a context credit (a       CONTEXT_REFUSALS,
                            part of the line above)                         0x019A + 0x20k
 owner                      holding context expired                         HOLD_EXPIRED_FRAGMENTS,

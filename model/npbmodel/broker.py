@@ -33,6 +33,7 @@ CONTEXT_CREDITS = 15
 CELL_MARGIN = 36                    # cells a source may have in flight besides held ones
 CREDIT_MARGIN = 2
 RESERVE_SLACK_NS = 20000            # released cells may wait this long beyond the estimate
+OUTSTANDING_FIRSTS = 4              # first fragments a parser keeps awaiting open notices
 QUEUE_WORDS = 512
 STALL_GUARD_NS = 3000               # tx_clk reset against a release queue entry
 QUEUE_CLEAR_NS = 60000              # a queue is empty this long after its last entry
@@ -327,6 +328,7 @@ class Broker:
         self.entry_times = {}                       # (tap, context) -> table entry time
         self.pool_spans = []
         self.admissions = []
+        self.firsts_sent = defaultdict(list)        # tap -> latest notice time per first
         self.max_held_cells = 0
         self.max_pool_cells = 0
         self.max_holding = defaultdict(int)         # (tap, owner) and (None, owner)
@@ -1029,8 +1031,16 @@ class Broker:
             raise Ambiguous("first fragment of a datagram that lost a refused fragment")
 
         # PARSER: TOOL, TABLE AND ADMISSION
+        outstanding_risk = False
         if parsed.first:
             fragment.tool = self.config.tool_map[parsed.flow_hash & 0xFF]
+            outstanding_risk = not lossy and self._outstanding_full(tap, arrival.end)
+            self._note_first(tap, owner, arrival.end)
+            if outstanding_risk:
+                # it may be dropped, so its datagram becomes as uncertain as a lossy one
+                lossy = True
+                certain = False
+                fragment.lossy = True
         else:
             entry = self._lookup(tap, owner, parsed.fingerprint, arrival.end, arrival.label)
             if entry is not None:
@@ -1059,17 +1069,20 @@ class Broker:
             fragment.placeholder = "sure"
         self.counters.add("parser", tap, "FRAGMENTS", certain=certain)
         cells = frame_cells(len(arrival.data))
-        if parsed.first and not lossy and (
+        if parsed.first and (not lossy or outstanding_risk) and (
                 self.held_cells[(tap, owner)] + cells > POOL_CELLS
                 or self.holding[(tap, owner)] >= CONTEXT_CREDITS):
             # held cells stay until their group leaves, so the pool surely lacks room
             fragment.reserve = True
-            self.counters.add("parser", tap, "RESERVE_GRANTS")
-            self.counters.add("owner", owner, "RESERVE_USES")
-        if not lossy and not fragment.reserve:
+            self.counters.add("parser", tap, "RESERVE_GRANTS", certain=certain)
+            self.counters.add("owner", owner, "RESERVE_USES", certain=certain)
+        if (not lossy or outstanding_risk) and not fragment.reserve:
             self.admissions.append((tap, owner, arrival.end, cells, arrival.label,
                                     parsed.first))
-        if lossy:
+        if outstanding_risk:
+            # dropped without a reserve request and without a context refusal
+            self.counters.add("parser", tap, "ADMISSION_DROPS_OWNER%d" % owner, certain=False)
+        elif lossy:
             self.counters.add("parser", tap, "ADMISSION_DROPS_OWNER%d" % owner, certain=False)
             self.counters.add("parser", tap, "CONTEXT_REFUSALS", certain=False)
             if parsed.first:
@@ -1077,6 +1090,26 @@ class Broker:
                 self.counters.add("parser", tap, "RESERVE_GRANTS", certain=False)
                 self.counters.add("owner", owner, "RESERVE_USES", certain=False)
         self._owner(fragment)
+
+    def _note_first(self, tap, owner, now):
+        """Latest time at which the open notice of a first fragment can come back.
+
+        A first fragment for an owner inside a lossy window may wait in flight for as long as
+        the owner stays overloaded, so its notice can come until the queues have cleared
+        after the window. One for an owner that keeps up comes within the release latency.
+        """
+        ends = [high for o, low, high in self.scenario.lossy if o == owner and low <= now <= high]
+        if ends:
+            self.firsts_sent[tap].append(max(ends) + QUEUE_CLEAR_NS)
+        else:
+            self.firsts_sent[tap].append(now + RELEASE_LATENCY_NS)
+
+    def _outstanding_full(self, tap, now):
+        """True when four first fragments of this parser may still await their open notices,
+        so that the parser may drop this one (ADMISSION_DROPS_OWNERk)."""
+        waiting = [until for until in self.firsts_sent[tap] if until >= now]
+        self.firsts_sent[tap] = waiting
+        return len(waiting) >= OUTSTANDING_FIRSTS
 
     def _owner(self, fragment):
         arrival, parsed = fragment.arrival, fragment.parsed

@@ -301,6 +301,48 @@ def skew_small_tagged(long=True):
                                         SKEW_SMALL_SHED_EVERY))
 
 
+# Small fragments of mixed sizes at full skew. Nine slots in ten carry a two-fragment UDP
+# datagram for owner 0, its first fragment first, and the tenth an unfragmented frame. The
+# parsers then hold four first fragments outstanding for much of the run, and a first
+# fragment that finds them so may be dropped at admission. Datagrams and unfragmented
+# frames each go round the four tools, so a tool carries about one tap.
+MIXED_SLOTS = 260
+MIXED_FIRST_BYTES = 24
+MIXED_LAST_BYTES = 16
+
+
+def skew_small_mixed(long=True):
+    """Full skew in small fragments of mixed sizes beside unfragmented frames."""
+    b = Builder("skew_small_mixed", "full skew in two-fragment datagrams, first fragments "
+                "of 24 to 176 bytes first, unfragmented frames in one slot of ten", 124, True)
+    b.scenario.ppm = [0, -30, -70, -100]
+    b.setup(hold_us=60, reasm_us=10)
+    b.scenario.lossy.append((0, 0, 10 ** 12))
+    slots = MIXED_SLOTS if long else 20
+    fragment_flows = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
+    plain_flows = [[b.flow(tool) for tool in range(4)] for _ in range(4)]
+    for tap in range(4):
+        datagrams = plains = 0
+        for slot in range(slots):
+            if (slot + tap) % 10 == 9:
+                tool = (plains + tap) % 4
+                plains += 1
+                size = b.random.randrange(64, 104)
+                _send(b, tap, plain_flows[tap][tool].frame(size), tool, None,
+                      "u%d.%d" % (tap, slot))
+                continue
+            tool = (datagrams + tap) % 4
+            first = MIXED_FIRST_BYTES
+            if datagrams % 4 == 3:
+                first = 8 * b.random.randrange(MIXED_FIRST_BYTES // 8, 176 // 8 + 1)
+            datagrams += 1
+            datagram = b.datagram(fragment_flows[tap][tool], first + MIXED_LAST_BYTES, 0)
+            frames = datagram.pieces([first, MIXED_LAST_BYTES])
+            for k, frame in enumerate(frames):
+                _send(b, tap, frame, tool, None, "d%d.%d.%d" % (tap, slot, k))
+    return untagged(b.finish())
+
+
 # LINE RATE WITH TAGS
 
 # A tagged minimum frame takes 88 byte times at the tool against 84 at the tap. Of every 88
@@ -654,6 +696,7 @@ RATE_RUNS = {
     "skew_full": (skew_full, range(4), SKEW_WINDOW),
     "skew_small": (skew_small, range(4), None),
     "skew_min": (skew_min, range(4), None),
+    "skew_small_mixed": (skew_small_mixed, range(4), None),
     "drain": (drain, (), None),
     "drain_full": (drain_full, (), None),
     "tap_loss_rate": (tap_loss_rate, (0, 1, 3), None),

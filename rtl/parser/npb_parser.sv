@@ -519,7 +519,7 @@ module npb_parser #(
   logic [3:0]  request;
   logic [15:0] events;
   logic [9:0]  release_free;
-  logic        admit_wait;
+  logic        outstanding_drop;             // first fragment with no outstanding entry free
   logic        context_empty;
 
   assign owner        = handoff_owner;
@@ -538,7 +538,7 @@ module npb_parser #(
     redirect_room    <= queue_free[npb_pkg::QUEUE_REDIRECT] >= handoff_redirect_words;
     release_room     <= release_free >= handoff_release_words;
     placeholder_room <= release_free != 10'd0;
-    admit_wait       <= handoff_first && outstanding_full;
+    outstanding_drop <= handoff_first && outstanding_full;
   end
 
   // A later fragment starts its search without waiting for the settling cycles, because
@@ -601,8 +601,11 @@ module npb_parser #(
               events[4] <= 1'b1;
               forward   <= F_RELEASE;
             end
-          end else if (admit_wait) begin
-            forward <= F_ADMIT;
+          end else if (outstanding_drop) begin
+            // Dropped rather than held for an open notice, because a slow owner would
+            // stall the whole slice behind it. It takes no credit and no reserve.
+            events[5 + 32'(owner)] <= 1'b1;
+            forward                <= F_RELEASE;
           end else if (fits) begin
             if (redirect_room) begin
               pool_debit[owner] <= 1'b1;

@@ -227,7 +227,7 @@ module npb_parser_table #(
   // the fragments of one source in queue order. So an open notice of owner k clears the
   // oldest outstanding entry of owner k when its entry is written, a cycle after it lands.
   // The landing priority is kept out of the clear this way, and an entry that stays a
-  // cycle longer only delays the next first fragment. The age order is kept as a matrix. Fingerprint and
+  // cycle longer acts as a notice that came a cycle later. The age order is kept as a matrix. Fingerprint and
   // tool stay in a small LUT RAM, which the search reads one entry a cycle.
   logic [OUTSTANDING-1:0]        pending_valid;
   logic [OUTSTANDING-1:0][1:0]   pending_owner;

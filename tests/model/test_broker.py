@@ -281,6 +281,44 @@ def test_lossy_owner_gives_bounds_and_sums():
     ) in result.sums
 
 
+def outstanding_traffic(later_at):
+    """Four first fragments for owner 1 on tap 0, then one each for owners 2 and 3."""
+    frames = []
+    for k in range(4):
+        d = datagram(owner=1, length=32, start=100 + 10 * k, sport=1100 + k)
+        frames.append((0, 100 * US + 2 * k * US, eth(d.fragments([16, 16])[0])))
+    first_two = eth(datagram(owner=2, length=32, start=300, sport=1200).fragments([16, 16])[0])
+    first_three = eth(datagram(owner=3, length=32, start=400, sport=1300).fragments([16, 16])[0])
+    frames.append((0, 110 * US, first_two))
+    frames.append((0, later_at, first_three))
+    return frames, first_two, first_three
+
+
+def test_first_fragment_behind_four_outstanding_may_be_dropped():
+    frames, first_two, first_three = outstanding_traffic(400 * US)
+    s = scenario(frames)
+    s.lossy.append((1, 0, 200 * US))
+    result = broker.run(s)
+    outputs = by_data(result)
+    assert outputs[first_two].optional
+    assert result.counters[("parser", 0, "ADMISSION_DROPS_OWNER2")] == (0, 1)
+    assert result.counters[("owner", 2, "FRAGMENTS_IN")] == (0, 1)
+    assert result.counters[("parser", 0, "CONTEXT_REFUSALS")] == (0, 4)
+    assert result.counters[("parser", 0, "RESERVE_GRANTS")] == (0, 4)
+    # 60 us after the window's end the owner's notices are back
+    assert not outputs[first_three].optional
+    assert count(result, "parser", 0, "ADMISSION_DROPS_OWNER3") == 0
+    assert count(result, "owner", 3, "FRAGMENTS_IN") == 1
+
+
+def test_first_fragments_for_owners_that_keep_up_stay_exact():
+    frames, first_two, first_three = outstanding_traffic(120 * US)
+    result = broker.run(scenario(frames))
+    assert not any(o.optional for o in result.outputs)
+    for owner in range(4):
+        assert count(result, "parser", 0, "ADMISSION_DROPS_OWNER%d" % owner) == 0
+
+
 def test_untracked_context_judges_no_duplicates():
     d = datagram(owner=1, length=18 * 16)
     pieces = [eth(d.fragment(16 * k, 16)) for k in range(18)]

@@ -55,6 +55,33 @@ def test_skew_full_at_the_envelope_is_lossless_with_reserve_bounds(tmp_path):
     assert all(low == 0 for low, _ in grants) and any(high > 0 for _, high in grants)
 
 
+def test_skew_small_mixed_drops_only_fragments_at_admission():
+    scenario = long.skew_small_mixed()
+    assert all(-100 <= ppm <= 0 for ppm in scenario.ppm)
+    per_tap = defaultdict(list)
+    for frame in sorted(scenario.frames, key=lambda f: f.time):
+        per_tap[frame.tap].append(frame)
+    for tap, frames in per_tap.items():
+        for before, after in zip(frames, frames[1:]):
+            assert after.time == before.time + (len(before.data) + long.WIRE_EXTRA) * 8
+        parsed = [parse(frame.data) for frame in frames]
+        plain = [p for p in parsed if not p.fragment]
+        firsts = [p for p in parsed if p.fragment and p.first]
+        assert len(plain) == 26 and len(firsts) == 234 and len(frames) == 26 + 2 * 234
+        assert {p.owner for p in parsed if p.fragment} == {0}
+        assert all(64 <= len(frame.data) <= 214 for frame in frames)
+        assert all(64 <= len(f.data) <= 103 for f, p in zip(frames, parsed) if not p.fragment)
+        for k, p in enumerate(parsed):
+            if p.fragment and p.first:
+                assert parsed[k + 1].fragment and not parsed[k + 1].first
+    result = broker.Broker(scenario).run()
+    for tap in range(4):
+        assert counter(result, "rx", tap, "RX_FIFO_DROPS") == (0, 0)
+        assert counter(result, "parser", tap, "UNFRAGMENTED") == (26, 26)
+        assert counter(result, "parser", tap, "ADMISSION_DROPS_OWNER0") == (0, 2 * 234)
+    assert result.outputs and all(o.optional == o.from_owner for o in result.outputs)
+
+
 def test_two_sure_reserve_requests_stay_ambiguous():
     model = broker.Broker(long.skew_full(False))
     model._check_tool_load = lambda: None
@@ -73,8 +100,8 @@ def test_two_sure_reserve_requests_stay_ambiguous():
 
 # OUTER TAG
 
-UNTAGGED_RUNS = ["line_rate_min", "skew_full", "skew_small", "skew_min", "drain", "drain_full",
-                 "tap_loss_rate"]
+UNTAGGED_RUNS = ["line_rate_min", "skew_full", "skew_small", "skew_min", "skew_small_mixed",
+                 "drain", "drain_full", "tap_loss_rate"]
 TAGGED_RUNS = [name for name in long.RATE_RUNS if name.endswith("_tagged")]
 DROPS = [("rx", "RX_FIFO_DROPS"), ("rx", "RX_FCS_ERRORS"), ("rx", "RX_ERRORS"),
          ("parser", "RELEASE_QUEUE_DROPS"), ("parser", "CONTEXT_REFUSALS"),

@@ -268,6 +268,10 @@ class Vectors:
             if hit:
                 covered, tool = True, hit[0][2]
                 self.counts[12] += 1
+        if parsed.first and len(self.outstanding) == 4:
+            # no outstanding entry is free: dropped without credits or a reserve request
+            self.counts[5 + owner] += 1
+            return record
         need = cells(len(data))
         pool = self.pools[owner]
         fits = pool[0] >= need and pool[1] >= 1
@@ -307,7 +311,7 @@ class Vectors:
         record["sent"] = True
         if parsed.first:
             self.outstanding.append((owner, fingerprint, tool))
-            assert len(self.outstanding) <= 4 or stall
+            assert len(self.outstanding) <= 4
             if self.auto_notice:
                 self.wait_idle()
                 context = self.next_context[owner]
@@ -775,20 +779,24 @@ def table_cases(v, rng):
                 contexts_taken -= min(contexts_taken, 1)
     v.check_counts()
 
-    # four outstanding first fragments, the fifth waits for a notice
+    # four outstanding first fragments: the fifth is dropped at admission, and once a
+    # notice frees an entry it is sent again
     v.section("outstanding")
     for k in range(2, 6):
         v.frame(frames[k][0])
     v.wait_idle()
     before = v.outputs
-    v.lines.append("# the fifth first fragment must wait")
     fifth = pk.Ipv4Datagram(pk.ipv4("10.7.0.1"), pk.ipv4("10.8.0.1"), 17, 0x777, data)
     fifth_frames = [pk.ethernet_ip(p, 4) for p in fifth.fragments([200, len(data) - 200])]
-    v.frame(fifth_frames[0], stall=True)
-    v.line("CYCLES 400")
-    v.line("OUTPUTS %d" % before)
+    v.frame(fifth_frames[0])
+    v.wait_idle()
+    assert v.outputs == before
+    v.check_outputs()
+    v.check_counts()
     tool2 = v.config.tool_map[info[2].flow_hash & 0xFF]
     v.notice(info[2].owner, 1, 10, TAP, tool2, info[2].fingerprint)
+    v.wait_idle()
+    v.frame(fifth_frames[0])
     v.wait_idle()
     v.check_outputs()
     for k in range(3, 6):

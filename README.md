@@ -55,6 +55,7 @@ Outside CI:
 | `bash tests/top/run.sh long skew_full` | full skew at line rate, 530-byte fragments, first fragments at the envelope |
 | `bash tests/top/run.sh long skew_small` | full skew, 198-byte fragments beside unfragmented frames |
 | `bash tests/top/run.sh long skew_min` | full skew in 64-byte fragments beside unfragmented frames |
+| `bash tests/top/run.sh long skew_small_mixed` | full skew in two-fragment datagrams of 64- to 214-byte frames, first fragments first, one slot in ten unfragmented, no receive FIFO drop |
 | `bash tests/top/run.sh long drain_full` | every cell and context credit held, then full skew, must drain |
 | `bash tests/top/run.sh long tap_loss_rate` | a tap loses RXC in mid-datagram, the others at line rate, resume time measured |
 | `bash tests/top/run.sh long line_rate_min_tagged` | four taps at line rate in 64-byte frames, three tagged tools at their full tagged share, the surplus (28.4%) to a disabled tool |
