@@ -155,6 +155,9 @@ reclaim links       2 x 64x6      next and previous context in the reclaim lists
                                   no membership flags because every command names its list
 open group          64 x 15       list and last frame of the context's newest group
 group tails         64 x 10       last frame of the context's newest group, for the grant check
+free flags          64 x 1        the context has a free-list frame not yet granted
+free tails          64 x 10       last frame that the context linked into a free list, for the
+                                  grant check
 list fields         32 x 10..26   per list: marks ahead of the head, head frame, head entry,
                                   tail frame and record, marks behind the tail, one copy per
                                   reader (raw grant, engine, refill pick, prefetch pick and
@@ -173,6 +176,7 @@ open flags          64 registers  context in use, read by the fingerprint stage 
 group flags         64 registers  the context's newest group has a frame not yet granted
 list flags          5 x 20 regs   head valid, head loaded, marks ahead, prefetched, refill busy
 head words          20 x 9 regs   ``ol_head_words``
+group heads         16 x 7 regs   context of each group list's head frame and its blocked flag
 ==================  ============  ==============================================================
 
 Input
@@ -354,16 +358,22 @@ none (opened)            released at once: a group of one frame in    holding, c
 holding                  released: held chain and the first frame     appended to the chain; a
                          form one group (or go to the free list);     mark with ``tool_valid``
                          open notice
-released, lingering,     covered (``tool_valid`` and the context's    same
-untracked                tool): a group of one frame in ``(tool,
-                         tap)``; otherwise a mark in ``(D0 tool,
-                         tap)`` with ``tool_valid`` and an append;
-                         open notice
+released, lingering,     covered (``tool_valid``, the context's       same
+untracked                tool and its first tap): a group of one
+                         frame in ``(tool, first tap)``; otherwise a
+                         mark in ``(D0 tool, tap)`` with
+                         ``tool_valid`` and an append; open notice
 =======================  ===========================================  ===========================
 
 An append puts the frame at the end of the context's newest group while that group has an
-entry not yet granted, and otherwise into the free list of the context's tool. A fragment
-that hits a lingering context counts as late. A released context becomes lingering when
+entry not yet granted, and otherwise into the free list of the context's tool. The first tap
+is the tap of the first fragment that released the context, so a covered fragment of another
+tap, or a repeated first fragment of another tap, answers its placeholder with a mark and is
+appended. Every group of a context therefore lies in the one list ``(tool, first tap)`` and is
+granted in the order it was made, and when the newest group is fully granted, so is every
+older one. A group frame that would overtake the context's free-list frames is held back at
+the head of its list (see Release output). A fragment that hits a lingering context counts as
+late. A released context becomes lingering when
 its merged intervals cover unit 0 to the end of the last fragment.
 
 Ranges and flags
@@ -475,6 +485,41 @@ it wait, so this wait is not exercised in simulation.
 The operation queue's space is registered for the match's C7. It is computed for both
 outcomes of the cycle's push, and the push, which comes late from C7, only selects one.
 
+Free-list order
+~~~~~~~~~~~~~~~
+
+A group frame must not leave ahead of the free-list frames that the engine linked before it
+for the same context. We keep a free flag per context (a 64 x 1 distributed RAM) and the
+last frame that each context linked into a free list (a 64 x 10 distributed RAM), and for
+each group list the context of its head frame and a blocked flag.
+
+* Every link that ends in a free list sets the flag of the operation's context and writes
+  the frame as the context's last frame. These are the enqueue or splice of a first fragment
+  without ``tool_valid`` (the first fragment is the last frame of a splice) and an append
+  whose group was closed. The set is taken from the pending write of the update port.
+* A grant from a free list reads the last frame of the granted frame's context, as the
+  group tails are read, and compares it with the granted frame. On a match the flag is
+  cleared one cycle later, by a registered clear. A free link of the same context pending in
+  the grant cycle is compared instead of the RAM.
+* When the head record of a group list is written (the first link into an empty list, or a
+  refill), the list takes the head's context and copies its flag into the blocked flag. The
+  registered clear of a context drops the block of every group list whose head names it.
+
+Free lists wait for nothing but tool credit, and a group list waits only for free-list
+frames, so no wait cycle can form, and a block ends when the context's last free-list frame
+is granted. A discard grant is an ordinary grant here and clears the flag in the same way.
+A discard at the list decision links nothing and leaves the flag as it was. A set and the
+registered clear never meet, so the flags need one write port. The sweep after reset clears
+the flags. The last-frame RAM is not swept, because a frame in a free list has always
+written its context's entry.
+
+The flag is sampled when the head is loaded and not watched afterwards. A head that was
+loaded before a free link of its context was linked before that frame and may leave first.
+A context that is closed and reused keeps its flag, so the groups of a new datagram can wait
+for the old datagram's free-list frames. That only delays them. With groups made only from
+the first tap's placeholders (Context states), the frames of one datagram leave in the order
+the engine linked them.
+
 Release output
 ~~~~~~~~~~~~~~
 
@@ -483,6 +528,11 @@ list fields in the grant cycle, so the descriptor leaves the
 owner three cycles after the grant cycle and the frame's words follow without a gap. A mark
 leaves two cycles after the grant. The interface note allows 8 cycles; the specification's
 bus budget for 530-byte full skew asks for at most 6 from grant to bus, registers included.
+
+A head frame is offered in ``ol_head_valid`` once its entry is loaded and its prefetch is
+done, and in a group list only while its blocked flag is clear (see Free-list order). Marks
+ahead of a blocked head are still offered. The blocked flag is a register, so it adds one
+input to the last gate of the offer.
 
 The streamer reads one word a cycle. A cell's link is read with its first word and arrives
 two cycles later, before the cell's last word, and the cell is freed after its last word is
@@ -778,6 +828,22 @@ notes) has exactly rules 1 to 8 and the group flag part of rule 14, and no other
                                                          step of a discard, which may clear the
                                                          group (simulation assertion: no group
                                                          update in a grant's cycle)
+19   a free-list grant and a free link of the same       bypass: the grant compares the granted
+     context                                             frame with the pending link's frame
+                                                         instead of the RAM, so the grant of an
+                                                         older frame leaves the flag set. The
+                                                         clear is registered, and a link is
+                                                         decided outside a grant's cycle, so the
+                                                         set and the clear never meet
+20   a group head load and the clear of its context      a load is decided outside a grant's
+                                                         cycle, so it never meets the registered
+                                                         clear (simulation assertion). A clear
+                                                         decided in the load's cycle finds the
+                                                         new head context a cycle later. Reset
+                                                         clears the flags and blocks with the
+                                                         lists (simulation assertions: no grant
+                                                         of a blocked head, no block by a context
+                                                         whose flag is clear)
 ===  ==================================================  =========================================
 
 Meeting points
@@ -814,6 +880,13 @@ Tool enable write and an operation of that tool   decided by the copy at the tak
                                                   before the walker reaches it
 Reserve request and reserve free                  the free counts first
 Context credits of one source in one cycle        both counted
+Covered fragment of a tap other than the first    a mark in its own list, and the frame appended
+tap, after the release                            behind the newest group or into the free list
+Group head and free-list frames of its context    the head is offered from the cycle after the
+                                                  clear of the last free frame (rule 20)
+Grant of a free frame and a free link of the      the flag stays set with the new last frame
+same context                                      (rule 19)
+Context reused while its old free frames wait     the new datagram's groups wait for them
 ================================================  ==============================================
 
 Decisions
@@ -851,8 +924,7 @@ Limits
 * The free stack, the mark counts and the notice queue are protected by simulation
   assertions only. The notice queue takes at most two entries per commit (a reclaim's close
   and an open) and one per job, and sends one notice a cycle, so it stays nearly empty.
-* Out of context the owner meets 120 MHz on seeds 1 to 4 (see Area and timing). The whole
-  broker has not been placed and routed with that version.
+* Out of context the owner meets 120 MHz on seeds 1 to 4 (see Area and timing).
 
 Verification
 ------------
@@ -1135,6 +1207,52 @@ discard (``e_step == 3'd2 || e_discard_splice``)
 We found no other fault in the hold path that the earlier scenarios miss, but the search
 was short. Faults that show only while tool 0 is disabled are now reached by the holds wait
 scenario.
+
+Five scenarios check the first-tap rule and the free-list order. They grant one list at a
+time where the order matters, and two of them aim a grant at a step of the list engine:
+
+=====================  ============================================================================
+Scenario               Checks
+=====================  ============================================================================
+other tap              a repeated first fragment and a covered fragment of tap 2 join the group of
+                       tap 0 in list 5, with two marks in list 7; after the group is granted, a
+                       covered fragment of tap 2 goes to free list 9 with its mark, and one of
+                       tap 0 is a group again
+behind free            four uncovered fragments of tap 2 in free list 9, then a
+                       covered fragment of tap 0 and two appended fragments of tap 2; the group
+                       is held back while any of the four waits, offered within 100 cycles of the
+                       fourth grant, and tap 2's fragments leave in arrival order
+clear meets load       a group held back by one free frame, then the grant of a second free frame
+                       aimed so that its registered cycle is the head load of the next group
+                       (the meeting is counted): the group is offered
+reused context         a closed context reused while its old free frame waits: the new group is
+                       held back until that frame is granted; then the old last free frame granted
+                       in the cycle of the new datagram's first free link (counted), and the new
+                       group held back by the new free frame
+discard last free      an append discarded at the list decision links nothing, and the group
+                       waits for the grant of the last free frame with its tool disabled
+=====================  ============================================================================
+
+After every scenario the settle step also checks that no context has a free frame waiting
+and no list is blocked. In the reclaim scenario the repeated first fragment of tap 3 is
+answered by a mark in list 8 and appended to free list 9, which releases three frames.
+
+With these the unit testbench gives ``owner: 18963 passed, 0 failed``. Run on the design
+without the two rules, it fails 19 checks, in every one of these scenarios and in the
+reclaim scenario. Two faults were planted in a copy of the design and
+reverted:
+
+==================================================  ==========================================
+Planted fault                                       Result
+==================================================  ==========================================
+the grant compares the RAM's last frame only,       reused context: the group is offered while
+without the pending free link                       the new free frame waits
+the clear applied in the grant cycle, not           assertion of rule 20 in an earlier
+registered                                          scenario; without it, the block assertion
+                                                    in clear meets load; without both, clear
+                                                    meets load: list 5 never offered again,
+                                                    lists not drained
+==================================================  ==========================================
 
 Area and timing
 ---------------

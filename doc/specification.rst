@@ -325,6 +325,9 @@ at a time.
   serves the other queues and the owners' free lists meanwhile.
 * Entries of a group list are granted only in this way. Entries of an owner's free list
   for ``T`` are granted whenever they are at the head.
+* An owner offers the head frame of a group list only when no free-list frame of the same
+  context is waiting to be granted. A group list can thus wait for a free list, and a free
+  list waits for nothing but tool credit, so no wait can close on itself.
 * Group marks and placeholders are consumed by the crossbar and never reach the tool.
 
 Flow order
@@ -362,10 +365,15 @@ is free.
 The rules follow from the placeholders. A placeholder stands in the release queue of its
 tap at the place of its fragment, and the group that answers it holds the datagram's
 earlier fragments, in owner arrival order, followed by the first fragment, or the one
-later fragment. Fragments that no placeholder covers go to the owner's free list, except
-that while the datagram's newest group is not fully granted, its later uncovered
-fragments are appended to that group. The free list is used for that datagram only after
-the group's last entry is granted.
+later fragment. After the release only the placeholders of the first fragment's tap start
+groups, so every group of a datagram lies in one list and is granted in the order it was
+made. A later fragment from another tap answers its placeholder with a group mark and is
+handled as uncovered. Fragments that no placeholder covers go to the owner's free list,
+except that while the datagram's newest group is not fully granted, they are appended to
+that group. A group's frames are not offered while a free-list frame of the datagram
+waits ahead of them (Crossbar). Every frame of a datagram therefore leaves the owner in
+the order the owner took it, and because a tap's fragments reach the owner in tap order,
+the fragments of one datagram from one tap keep their order.
 
 Owner engine
 ------------
@@ -418,8 +426,8 @@ complete   every unit from 0 to the end of the last fragment is received
   placeholder, and the same fragments go to the free list of ``T`` in the same order. The
   owner sends an open notice either way.
 * A later fragment of a released or complete context goes to the tool at once, as a
-  single-fragment group when it carries ``tool_valid``, or otherwise into the free list of
-  the tool, subject to the append rule above.
+  single-fragment group when it carries ``tool_valid`` and arrives on the first fragment's
+  tap, or otherwise into the free list of the tool, subject to the append rule above.
 * A second first fragment of a released context is sent to the context's tool like a
   later fragment. The owner sends an open notice for it as well, with its own tap, so the
   parser of that tap covers the datagram's later fragments too.
@@ -436,8 +444,9 @@ list's tail, or the next entry starts a group or is a mark. Only an empty group 
 group mark, a single beat that the crossbar consumes. When a fragment carrying
 ``tool_valid`` finds no released or complete context of that tool (its context was closed
 or reclaimed after the parser's table was updated, or a fingerprint collision in the table
-gave it another datagram's tool), the owner answers the placeholder at once with an empty
-group (the mark alone) and then handles the fragment as uncovered.
+gave it another datagram's tool), or arrives after the release on a tap other than the
+first fragment's, the owner answers the placeholder at once with an empty group (the mark
+alone) and then handles the fragment as uncovered.
 
 Ranges and flags
 ~~~~~~~~~~~~~~~~

@@ -1187,8 +1187,11 @@ class Broker:
             count("LATE_FRAGMENTS")
 
         # ROUTING
+        # Only the tap of the releasing first fragment covers a fragment. One from another
+        # tap gets a mark and is appended, so it takes no place among that tap's frames.
         if not parsed.first and fragment.covered and (context.state == "holding"
-                                                      or context.tool != fragment.tool):
+                                                      or context.tool != fragment.tool
+                                                      or tap != context.first_tap):
             # the owner answers the placeholder with an empty group
             fragment.covered = False
         if parsed.first:
@@ -1207,7 +1210,7 @@ class Broker:
             else:
                 if fragment.tool != context.tool:
                     raise Ambiguous("first fragments of one datagram map to two tools")
-                fragment.covered = not fragment.queue_full
+                fragment.covered = not fragment.queue_full and tap == context.first_tap
                 self._release_one(context, fragment, now)
         elif context.state == "holding":
             # the owner answers the placeholder with a mark and holds the fragment

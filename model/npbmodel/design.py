@@ -450,3 +450,167 @@ def tool_overload(long):
 
 
 DESIGN_SCENARIOS.append(tool_overload)
+
+
+# ORDER OF ONE TAP'S FRAGMENTS
+ORDER_TOOL, ORDER_OWNER = 1, 2
+
+
+def _order_load(b, taps, start, size, turns, skips=()):
+    """Four frames of size bytes back to back on each tap, then 600-byte frames in turn at
+    the tool's line rate, leaving out the turns in skips."""
+    flows = {tap: b.flow(ORDER_TOOL) for tap in taps}
+    for tap in taps:
+        b.idle(tap, start)
+        for index in range(4):
+            b.send(tap, flows[tap].frame(size), label="L%d.%d" % (tap, index))
+    paced = max(b.next_free[tap] for tap in taps)
+    for turn in range(turns):
+        tap = taps[turn % len(taps)]
+        if turn not in skips:
+            b.send(tap, flows[tap].frame(600), paced + turn * 5 * US, "P%d.%d" % (tap, turn))
+    return paced
+
+
+def _free_list_order(name, title, seed, again, long):
+    b = Builder(name, title, seed, long)
+    b.setup(hold_us=100, reasm_us=200)
+    b.scenario.ppm = [-50] * 4
+    flow = b.flow(ORDER_TOOL)
+    datagram = b.datagram(flow, 12 * 40, ORDER_OWNER)
+    d = datagram.split(40)
+    other = b.datagram(b.flow(ORDER_TOOL), 4 * 40, ORDER_OWNER).split(40)
+    start = TRAFFIC_START + 20 * US
+
+    # RELEASED ON TAP 0
+    b.send(0, d[0], start, "D.0")
+    b.send(0, other[0], start + 5 * US, "G.0")
+    _order_load(b, (1, 3), start + 1400, 700, 10, skips=(4, 6))
+
+    # TAP 2 WITHOUT A TABLE ENTRY
+    later = start + 41 * US
+    for index in (1, 2, 3):
+        b.send(2, other[index], later - (4 - index) * 900, "G.%d" % index)
+    for index in (1, 2, 3, 4):
+        b.send(2, d[index], later + (index - 1) * US, "D.%d" % index)
+
+    # NEW GROUP, THEN TAP 2 AGAIN
+    middle = later + 8200
+    if again:
+        b.send(2, datagram.piece(0, 40, ttl=33), middle, "D.0 again")
+    else:
+        b.send(0, b.flow(ORDER_TOOL).frame(600), middle - 6 * US, "X")
+        b.send(0, d[5], middle, "D.5")
+    for index in range(6, 12):
+        b.send(2, d[index], middle + 5200 + (index - 6) * US, "D.%d" % index)
+    return b.finish()
+
+
+def order_free_list(long):
+    scenario = _free_list_order(
+        "order_free_list", "uncovered fragments of one tap in the free list while a later "
+        "fragment of another tap opens a group", 309, False, long)
+    scenario.notes = [
+        "Datagram D (owner 2, tool 1) has twelve fragments in 78-byte frames. D.0 arrives "
+        "on tap 0 and is",
+        "released. Taps 1 and 3 each send tool 1 four 700-byte frames back to back and then "
+        "take turns",
+        "with 600-byte frames at its line rate, which keeps its transmit FIFO full and its "
+        "release queues",
+        "(1, 1) and (3, 1) loaded, so the scheduler grants owner 2's free list one frame "
+        "a round. Tap 2",
+        "never forwarded D.0, so D.1 to D.4 on tap 2 go uncovered to that free list, behind "
+        "three uncovered",
+        "fragments of datagram G from tap 2. D.5 arrives on tap 0 behind a 600-byte frame, "
+        "takes its tool",
+        "from the table and opens a group, and D.6 to D.11 follow on tap 2 while that group "
+        "waits.",
+        "Checks: D.1 to D.4 and D.6 to D.11 leave in that order (the chain of D's "
+        "fragments from tap 2),",
+        "D.0 and D.5 in order on tap 0, and every counter. The fragments of one datagram "
+        "from two taps",
+        "are 5 us apart and the backlog of tool 1 stays within the burst tolerance of "
+        "4,628 bytes.",
+    ]
+    return scenario
+
+
+DESIGN_SCENARIOS.append(order_free_list)
+
+
+def order_first_again(long):
+    scenario = _free_list_order(
+        "order_first_again", "a first fragment repeated on a tap whose earlier fragments of "
+        "the datagram wait in the free list", 310, True, long)
+    scenario.notes = [
+        "The traffic of order_free_list, except that D.5 and the frame ahead of it are left "
+        "out and D.0",
+        "comes again on tap 2 (TTL 33, so the two frames differ) 5 us after D.4. Tap 2 then "
+        "knows D's tool,",
+        "and its parser writes a placeholder for D.0 and for each of D.6 to D.11 into the "
+        "empty release",
+        "queue (2, 1), while D.1 to D.4 still wait in owner 2's free list. D's first tap is "
+        "tap 0, so the",
+        "owner answers each of these placeholders with a mark. Checks: D.1 to D.4, the "
+        "repeated D.0 and",
+        "D.6 to D.11 leave in that order (the chain of D's fragments from tap 2), the "
+        "repeated D.0 is",
+        "flagged as a duplicate, TX_GROUPS of tool 1 counts the marks, and every counter "
+        "matches.",
+    ]
+    return scenario
+
+
+DESIGN_SCENARIOS.append(order_first_again)
+
+
+def order_two_lists(long):
+    b = Builder("order_two_lists", "one datagram with groups in the lists of two taps, the "
+                "newer group granted first", 311, long)
+    b.setup(hold_us=100, reasm_us=200)
+    b.scenario.ppm = [-50] * 4
+    b.scenario.notes = [
+        "Datagram E (owner 2, tool 1) has nine fragments in 78-byte frames. E.1 to E.6 "
+        "arrive on tap 1 and",
+        "are held. Taps 0 and 3 each send tool 1 four 700-byte frames back to back and "
+        "then take turns with",
+        "600-byte frames at its line rate. E.0 arrives on tap 0 behind them, so its "
+        "placeholder waits in",
+        "release queue (0, 1) while its group holds E.1 to E.6 and E.0. 5 us later E.0 "
+        "comes again on tap 2",
+        "(TTL 33), which puts E into parser 2's table, and release queue (2, 1) is empty. "
+        "E.7 follows on",
+        "tap 1 without a placeholder and E.8 on tap 2 with one, each 5 us after the "
+        "fragment before. E's",
+        "first tap is tap 0, so the owner answers the placeholders of tap 2 with marks. "
+        "Checks: E.1 to E.7",
+        "leave in that order (the chain of E's fragments from tap 1), the repeated E.0 "
+        "ahead of E.8, the",
+        "frame of E's flow before E on tap 0, then E.1 to E.6 and E.0, then the frame of "
+        "the flow after it,",
+        "and every counter.",
+    ]
+    flow = b.flow(ORDER_TOOL)
+    datagram = b.datagram(flow, 9 * 40, ORDER_OWNER)
+    e = datagram.split(40)
+    start = TRAFFIC_START + 20 * US
+
+    # HELD ON TAP 1
+    b.send(0, flow.frame(100), start - 10 * US, "before")
+    for index in range(1, 7):
+        b.send(1, e[index], start + (index - 1) * US, "E.%d" % index)
+
+    # TOOL LOAD, E.0 IN QUEUE (0, 1)
+    # E.0 takes turn 9 of tap 3, right behind tap 0's frame of turn 8
+    paced = _order_load(b, (0, 3), start + 10 * US, 700, 12, skips=(9,))
+    first = b.send(0, e[0], paced + 45 * US, "E.0")
+
+    # TAP 2 REPEATS E.0, LATER FRAGMENTS ON TAPS 1 AND 2
+    b.send(2, datagram.piece(0, 40, ttl=33), first + 5200, "E.0 again")
+    b.send(1, e[7], first + 10400, "E.7")
+    b.send(2, e[8], first + 15600, "E.8")
+    b.send(0, flow.frame(100), label="after")
+    return b.finish()
+
+
+DESIGN_SCENARIOS.append(order_two_lists)

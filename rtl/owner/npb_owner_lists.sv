@@ -1199,6 +1199,70 @@ module npb_owner_lists
   assign close_pending   = group_write_data[15] && group_write_data[9:0] == granted_frame;
   assign group_close     = grant_frame && (granted_ctx_hit ? close_pending : close_ram);
 
+  // FREE-LIST ORDER
+  // A group list holds back a head frame whose context has a free-list frame not yet granted,
+  // so a group never overtakes the earlier uncovered fragments of its datagram. The flag is
+  // sampled at the head load and the block dropped by the registered clear of its context.
+  logic             free_open_head;     // the loading head's context has a free frame waiting
+  logic             free_set;
+  logic             free_close;
+  logic             free_clear;
+  logic [5:0]       free_clear_ctx;
+  logic [9:0]       free_last_ram_data;
+  logic [LISTS-1:0] blocked;            // the head frame waits for its context's free frames
+  logic [5:0]       head_ctx [LISTS];
+
+  // a link ending in a free list is the only pending write with a tail there
+  assign free_set = p_valid && p_tail
+                 && (p_onehot[4] || p_onehot[9] || p_onehot[14] || p_onehot[19]);
+
+  // Not swept after reset: a free-list frame's context has had a free link since then.
+  npb_owner_lutram #(.WIDTH(10), .DEPTH(64)) free_last_ram (
+    .clk, .write(free_set), .write_address(p_ctx), .write_data(p_tail_frame),
+    .read_address(granted_ctx), .read_data(free_last_ram_data)
+  );
+
+  // The flags are a LUT RAM with one write port, because a set and the registered clear
+  // never meet, and the sweep after reset clears them.
+  npb_owner_lutram #(.WIDTH(1), .DEPTH(64)) free_open_ram (
+    .clk, .write(sweeping || free_set || free_clear),
+    .write_address(sweeping ? sweep_index : free_set ? p_ctx : free_clear_ctx),
+    .write_data(!sweeping && free_set), .read_address(p_ctx), .read_data(free_open_head)
+  );
+
+  // a link of the granted frame's context in the grant cycle names the new last frame
+  logic free_ctx_hit;
+
+  assign free_ctx_hit = free_set && p_ctx == granted_ctx;
+  assign free_close   = grant_frame && !group_list_q
+                     && (free_ctx_hit ? p_tail_frame == granted_frame
+                                      : free_last_ram_data == granted_frame);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_clear <= 1'b0;
+      blocked    <= '0;
+    end else begin
+      free_clear <= free_close;
+
+      // A head load is decided outside a grant's cycle, so it never meets the registered
+      // clear. A clear decided in the load's cycle finds the new head context a cycle later.
+      for (int l = 0; l < LISTS; l++) begin
+        if (l % 5 == 4) begin
+          blocked[l] <= 1'b0;
+        end else if (p_valid && p_onehot[l] && p_rec) begin
+          blocked[l] <= free_open_head;
+        end else if (free_clear && free_clear_ctx == head_ctx[l]) begin
+          blocked[l] <= 1'b0;
+        end
+      end
+    end
+    free_clear_ctx <= granted_ctx;
+    for (int l = 0; l < LISTS; l++) begin
+      if (p_valid && p_onehot[l] && p_rec) head_ctx[l] <= p_ctx;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       marks_overflow <= 1'b0;
@@ -1290,8 +1354,8 @@ module npb_owner_lists
       release_start <= 1'b0;
     end else begin
       for (int l = 0; l < LISTS; l++) begin
-        ol_head_valid[l]          <= marks_view[l]
-                                     || (valid_view[l] && loaded_view[l] && prefetched_view[l]);
+        ol_head_valid[l]          <= marks_view[l] || (valid_view[l] && loaded_view[l]
+                                                       && prefetched_view[l] && !blocked[l]);
         ol_head_words[9 * l +: 9] <= marks_view[l] ? 9'd0 : head_words[l];
       end
       release_start     <= raw_mark || raw_frame;
@@ -1325,6 +1389,20 @@ module npb_owner_lists
   logic        checking;
 
   assign checking = reset_seen && !rst && !sweeping;
+
+  // shadow of the free flags, kept by the same set and clear as the flag RAM
+  logic [63:0] free_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_open <= '0;
+    end else begin
+      for (int c = 0; c < 64; c++) begin
+        if (free_set && p_ctx == 6'(c))                 free_open[c] <= 1'b1;
+        else if (free_clear && free_clear_ctx == 6'(c)) free_open[c] <= 1'b0;
+      end
+    end
+  end
 
   // registered queue flags against the count and the operation kind
   always @(posedge clk) begin
@@ -1441,6 +1519,21 @@ module npb_owner_lists
         else $error("lists: group update in a grant's cycle");
       assert (!u_rec || port_refill || (!port_grant && act == A_LINK && !sel_valid))
         else $error("lists: head record written by an action other than a refill or a first link");
+      // the flag RAM against a shadow kept by the same events
+      if (!sweeping && p_valid && p_rec)
+        assert (free_open_head == free_open[p_ctx])
+          else $error("lists: free flag of context %0d read as %0d", p_ctx, free_open_head);
+      // a missed clear would hold a group list for good
+      for (int l = 0; l < LISTS; l++) begin
+        if (l % 5 != 4 && head_valid[l] && head_loaded[l] && blocked[l])
+          assert (free_open[head_ctx[l]])
+            else $error("lists: list %0d blocked by context %0d, which has no free frame waiting",
+                        l, head_ctx[l]);
+      end
+      assert (!(raw_frame && blocked[rl]))
+        else $error("lists: head frame of list %0d granted while blocked", rl);
+      assert (!(free_clear && (free_set || (p_valid && p_rec))))
+        else $error("lists: free-list clear meets a free link or a head load");
       // head words have no bypass, because a head is never offered right after its record
       assert (!(p_valid && p_rec && prefetched_view[p_list]))
         else $error("lists: head words of list %0d written while offered", p_list);

@@ -786,7 +786,9 @@ module npb_owner_match
     frame_rec     = make_rec(c_length, c_src, c_tv, overlap, duplicate);
     m_tool        = m_q[CX_TOOL +: 2];
     holding_like  = c_prev_state == ST_FREE || c_prev_state == ST_HOLDING;
-    covered       = c_tv && c_tool == m_tool;
+    // Only the first tap's placeholders start groups after the release, so every group of a
+    // context lies in one list and is granted in the order it was made.
+    covered       = c_tv && c_tool == m_tool && c_src == m_q[CX_FIRST_TAP +: 2];
 
     d_record = m_q;
     d_record[CX_HAVE_LAST]      = have_last_new;

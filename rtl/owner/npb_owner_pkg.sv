@@ -153,18 +153,19 @@ package npb_owner_pkg;
     return d;
   endfunction
 
-  // Lowest set bit of 16, for the key check's pick
+  // Lowest set bit of 16, for the key check's pick. The groups of four are encoded side by
+  // side and the lowest group with a bit selects its index, so the pick of row 3 reaches the
+  // key RAM address in three LUT levels instead of a carry chain and four OR levels.
   function automatic logic [3:0] lowest_set16(input logic [15:0] vector);
-    logic [15:0] single;
-    logic [3:0]  index;
-    single = vector & (~vector + 16'd1);
-    index  = '0;
-    for (int b = 0; b < 4; b++) begin
-      for (int i = 0; i < 16; i++) begin
-        if (((i >> b) & 1) == 1) index[b] = index[b] | single[i];
-      end
+    logic [2:0] any;
+    logic [1:0] low [4];
+    logic [1:0] group;
+    for (int g = 0; g < 4; g++) begin
+      if (g < 3) any[g] = |vector[4 * g +: 4];
+      low[g] = vector[4 * g] ? 2'd0 : vector[4 * g + 1] ? 2'd1 : vector[4 * g + 2] ? 2'd2 : 2'd3;
     end
-    return index;
+    group = any[0] ? 2'd0 : any[1] ? 2'd1 : any[2] ? 2'd2 : 2'd3;
+    return {group, low[group]};
   endfunction
 
 endpackage

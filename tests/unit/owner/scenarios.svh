@@ -10,6 +10,9 @@
     drain();
     all_lists_empty(what);
     check_identity(what);
+    check(dut.lists.free_open == '0 && (dut.lists.blocked & dut.lists.head_valid) == '0,
+          $sformatf("%s: free frames waiting for contexts %h, lists blocked %h", what,
+                    dut.lists.free_open, dut.lists.blocked & dut.lists.head_valid));
     notices = {};
   endtask
 
@@ -275,7 +278,11 @@
     expect_notice(0, 0, 3, fp[3], "reclaim: the holding context is skipped");
     expect_notice(1, 0, 2, fp[66], "reclaim: open");
     expect_no_notice("reclaim");
-    check(list_count(9) == 2, "reclaim: two uncovered fragments of open datagrams in free list 9");
+    // the repeated first fragment of tap 3 is not the first tap's, so it is appended
+    check(list_count(9) == 3,
+          "reclaim: two uncovered fragments and a repeated first fragment in free list 9");
+    expect_mark();
+    expect_list(8, "reclaim: the repeated first fragment's placeholder answered by a mark");
     forget_releases();
     mark_counters();
     wait_us(HOLD + 20);
@@ -1896,6 +1903,7 @@
     settle("credit meets");
     scenario_pick_order();
     settle("pick order");
+    run_order_scenarios();
     check_conservation("before the reset");
     scenario_reset_sweep();
     settle("reset");

@@ -292,6 +292,12 @@ module tb_owner;
   bit aim_armed = 0;
   int aim_list  = 0;
 
+  // A single grant of one list, at once or aimed so that its registered cycle meets the link
+  // of an enqueue, which follows the enqueue's first step.
+  bit one_armed   = 0;
+  int one_list    = 0;
+  bit one_at_link = 0;
+
   always @(posedge clk) begin
     ol_grant <= 1'b0;
     if (!rst && aim_armed && !sched_busy && ol_head_valid[aim_list] && dut.lists.e_active
@@ -304,6 +310,16 @@ module tb_owner;
       grant_list    <= aim_list;
       grant_words   <= int'(ol_head_words[9 * aim_list +: 9]);
       aim_armed     = 0;
+    end else if (!rst && one_armed && !sched_busy && ol_head_valid[one_list]
+                 && (!one_at_link || (dut.lists.e_active && dut.lists.e_kind == 3'd2
+                                      && dut.lists.e_step == 3'd1))) begin
+      ol_grant      <= 1'b1;
+      ol_grant_list <= 5'(one_list);
+      sched_busy    = 1;
+      grant_cycle   <= cycle + 1;
+      grant_list    <= one_list;
+      grant_words   <= int'(ol_head_words[9 * one_list +: 9]);
+      one_armed     = 0;
     end else if (!rst && grant_enable && !sched_busy) begin
       for (int k = 0; k < 20; k++) begin
         automatic int l = (turn + k) % 20;
@@ -801,6 +817,7 @@ module tb_owner;
   // ==========================================================================================
   `include "scenarios.svh"
   `include "scenarios_match.svh"
+  `include "scenarios_order.svh"
 
   initial begin
     repeat (5) @(posedge clk);
