@@ -192,8 +192,8 @@ Second review
        entry leaves only at the context's close.
      - Fixed in the plan. ``tests/cases/review_table_eviction``, ``models/credit.m``,
        ``tests/cases/flow_order``,
-       ``tests/unit/parser`` (all 64 contexts of an owner, a fifth outstanding first
-       fragment waiting for its notice).
+       ``tests/unit/parser`` (all 64 contexts of an owner, a fifth first fragment
+       dropped while four are outstanding).
    * - B5
      - The protocol field of the IPv6 fragment hash was undefined. Taking the walked
        upper-layer value splits a datagram, because later fragments do not carry the
@@ -808,3 +808,66 @@ Row G4 holds for the released logic as well.
        every VLAN count, both IP versions and MAC frames; ``key_change``, ``map_words``,
        ``commit_in_job``, ``release_room``, ``landed``); old and new hash units side by side,
        0 differences over about 18,600 jobs.
+
+Review of release 2.4
+---------------------
+
+Four defects were shown in simulation of release 2.3, at the top level and in the tap and
+tool units. Each row names the test that failed on release 2.3 and passes on 2.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 28 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Uncovered fragments of tap 2 wait in the owner's free list behind a tool backlog. A
+       table hit of tap 0 then starts a new group, and tap 2's next uncovered fragments are
+       appended to it. The group's placeholder reaches the head of its queue first, so
+       tap 2's later fragments leave ahead of its earlier ones. A first fragment repeated on
+       tap 2, or groups of one datagram in two lists, overtake in the same way.
+     - high
+     - After the release only the first fragment's tap starts groups (a covered fragment of
+       another tap is answered by a mark and appended), so a datagram's groups lie in one
+       list. A group list's head frame is not offered while its context has a free-list frame
+       not yet granted. Free lists wait for nothing, so no wait cycle forms. Every frame of a
+       datagram leaves the owner in the order the owner took it.
+     - ``tests/cases/order_free_list``, ``order_first_again``, ``order_two_lists`` (short
+       list), ``tests/unit/owner`` (``other tap``, ``behind free``, ``clear meets load``,
+       ``reused context``, ``discard last free``), ``models/credit.m`` (order property with
+       the plants of both rules).
+   * - H2
+     - At full skew with first fragments of 24 to 176 bytes, a parser held a first fragment
+       in the admission step while four of its first fragments waited for their open
+       notices, up to 182 cycles at a time. The slice stalled behind it and the receive FIFOs
+       dropped frames, unfragmented ones among them, while the owner refused nothing.
+     - high
+     - Such a first fragment is dropped at admission and counted in
+       ``ADMISSION_DROPS_OWNERk``. It takes no credit and gets no placeholder, so every
+       forwarded first fragment is still in the table and the parser never waits for a
+       notice.
+     - ``skew_small_mixed`` (long list), ``tests/unit/parser`` (the fifth first fragment
+       dropped and counted, then sent after a notice).
+   * - H3
+     - A ``tick_us`` strobe 1 to 5 cycles after a core reset met an interval in which the
+       sampler and divider, still leaving reset, had shown no toggle, and declared a clock
+       loss with RXC running. The tap's receive domain was then held in reset for 100 us.
+     - medium
+     - The interval in which the core reset ends counts as an interval with toggles.
+       ``tick_us`` may have any phase and may run through a core reset. In the broker the
+       first strobe comes about 90 cycles after the reset, so the case did not arise there.
+     - ``tests/unit/tap`` (strobe 1 to 90 cycles after the release, running through the reset
+       and restarted after it).
+   * - H4
+     - A frame cut by a core reset that ended while ``core_rst`` was still asserted in
+       ``tx_clk`` was never counted in ``TX_ABORTS``, because the pending flag sat in the
+       block that the synchronized core reset clears.
+     - medium
+     - The pending flag is reset only by the ``tx_clk`` domain's own reset and cleared when
+       it is counted after ``core_ready``.
+     - ``tests/unit/tool`` (``test_abort_distance``: the reset at 1 to 140 ``tx_clk`` cycles
+       before the end of a 400-byte frame).

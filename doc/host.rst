@@ -276,7 +276,7 @@ host model and an MDIO PHY model. It checks:
   cycle of a core reset (the reset's distribution to the host) and after the sweep's commit,
   with one ``tag_update``. A monitor checks in every cycle that ``tag_*`` change only with
   ``tag_update`` and that ``tag_update`` comes in the cycle after every ``cfg_commit`` and in
-  no other cycle. ``VERSION`` reads 0x00020003.
+  no other cycle. ``VERSION`` reads 0x00020004.
 * the fragment key: its power-up value streamed after the first reset, FRAG_KEY0 to
   FRAG_KEY10 and 0x004B reading zero before and after writes, CONTROL and KEY3 unchanged
   by FRAG_KEY writes, the active copy unchanged until COMMIT, one COMMIT carrying key, map

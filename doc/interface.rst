@@ -131,7 +131,7 @@ the value written, with the bits outside its fields zero.
 Address    Name             Access   Reset         Fields
 =========  ===============  =======  ============  ================================================
 0x0000     ID               RO       0x4E504231    ASCII ``NPB1``
-0x0001     VERSION          RO       0x00020003    major 31:16, minor 15:0
+0x0001     VERSION          RO       0x00020004    major 31:16, minor 15:0
 0x0002     STATUS           RO       --            0 core ready, 7:4 tap clock present,
                                                    11:8 tap link up (in-band status), 12 tx_clk
                                                    domain out of reset, 13 commit pending

@@ -369,68 +369,73 @@ Each scenario has a short variant, committed, of at most a few hundred frames, a
 variant for release runs. Tool shares include preamble, gap and the outer tag. Every tool
 is tagged with the reset settings unless the scenario says otherwise.
 
-==================  ============================================================================
-Scenario            What it checks
-==================  ============================================================================
-``line_rate_min``   64-byte frames back to back on all four taps (offsets +100, -100, +60 and
-                    -60 ppm), half of them two-fragment datagrams spread over the four owners,
-                    each tool fed a quarter of every tap, so 100% of its line rate. Every tag
-                    enable is cleared first, because a tagged tool carries only 84/88 of it
-``skew_530``        full skew: every fragment goes to owner 0 in 530-byte frames (IPv4 with a
-                    4-byte option), four later fragments on one tap and the first fragment
-                    66 us later on another, each tap at 74%. A source's held and waiting
-                    cells reach 221 of its 240 (13 fragments), one fragment short of the
-                    specification's envelope
-``skew_small``      full skew with 198-byte fragments and first fragments late, beside
-                    unfragmented frames at the same taps. Fragments may be dropped at
-                    admission. Unfragmented frames are exact
-``reorder_taps``    ten-fragment datagrams with odd fragments on taps 1 and 3 ahead of even
-                    ones on taps 0 and 2 (five disjoint ranges), eighteen-fragment datagrams
-                    whose nine odd fragments make a ninth interval (untracked), and random
-                    orders over random taps
-``flow_order``      one UDP flow on tap 0 alternating two-fragment datagrams (owners 1, 3, 0
-                    and 2 in turn, every third one with its second fragment first) and
-                    unfragmented frames, with the other taps loading its tool to about 90%
-``flags``           duplicates and overlaps of open and held datagrams, a TCP first fragment of
-                    16 bytes, a non-last fragment below ``TINY_THRESHOLD`` (64), a repeated
-                    first fragment, late duplicates and overlaps on lingering contexts, and a
-                    fragment after the reassembly timeout that holds and expires
-``ipv6_chains``     IPv6 datagrams with Hop-by-Hop, Routing, Destination Options, Mobility, HIP,
-                    Shim6 and AH headers: six headers, a first fragment with seven, headers
-                    ending at byte 254 and at byte 262, VLAN-tagged ones, an atomic fragment,
-                    unfragmented packets with two and seven headers, and ICMPv6
-``collisions``      six datagrams with one identification on owner 2, two datagrams whose
-                    fragment hashes are equal in all 32 bits (a source change solved over
-                    GF(2)), and 70 datagrams open at owner 1 with reclaims and reopened
-                    contexts that expire
-``tap_loss``        tap 2 loses RXC for 40 us inside a first fragment whose later fragments
-                    wait at owner 1 and expire, while the other taps carry on and tap 2
-                    resumes
-``commit``          new key and tool map written to the shadow registers and committed with
-                    datagrams in flight on both sides of the commit
-``drain``           owner 0 is sent more large and small later fragments than its cells and
-                    context credits hold, none ever completes, and after the hold timeout
-                    full-skew traffic must pass exactly
-``reset_core``      core_clk reset in mid-traffic, register writes starting in the first cycle
-                    after it, a scratch read-back and the ID register. Tag settings TPID
-                    0x88A8, PCP 5 and VIDs 101 to 104 are committed before the traffic,
-                    ``TAG_TPID`` reads its reset value after the reset, and new settings
-                    (TPID 0x9100, PCP 3, VIDs 301 to 304) are committed
-``reset_tx``        tx_clk reset in mid-traffic, datagrams released right after it with the
-                    committed tag settings (TPID 0x88A8, PCP 5, VIDs 101 to 104), which the
-                    ``reset_rx`` and ``reset_spi`` scenarios commit as well
-``reset_rx``        rx_clk reset of tap 1 while a frame arrives, a frame starting as the reset
-                    ends
-``reset_spi``       CS_N cuts a write to ``SCRATCH``, a write to ``TINY_THRESHOLD`` starts as
-                    CS_N falls again, and both registers are read back
-``mac_errors``      bad FCS, a 60-byte runt, a 2,001-byte giant, 2,000-byte non-IP and IP
-                    frames, double-tagged 1,526-byte frames, and fragments in 2,000-byte and
-                    double-tagged full-size frames
-``tool_disable``    tool 2 disabled in traffic and read back, then loaded by all four taps at
-                    line rate, six 1,518-byte fragments from one tap to one owner (288 cells,
-                    more than a pool) and a group, then enabled again, with light traffic
-                    to the other tools across both writes
-==================  ============================================================================
+====================  ============================================================================
+Scenario              What it checks
+====================  ============================================================================
+``line_rate_min``     64-byte frames back to back on all four taps (offsets +100, -100, +60 and
+                      -60 ppm), half of them two-fragment datagrams spread over the four owners,
+                      each tool fed a quarter of every tap, so 100% of its line rate. Every tag
+                      enable is cleared first, because a tagged tool carries only 84/88 of it
+``skew_530``          full skew: every fragment goes to owner 0 in 530-byte frames (IPv4 with a
+                      4-byte option), four later fragments on one tap and the first fragment
+                      66 us later on another, each tap at 74%. A source's held and waiting
+                      cells reach 221 of its 240 (13 fragments), one fragment short of the
+                      specification's envelope
+``skew_small``        full skew with 198-byte fragments and first fragments late, beside
+                      unfragmented frames at the same taps. Fragments may be dropped at
+                      admission. Unfragmented frames are exact
+``skew_small_mixed``  full skew at line rate, nine slots in ten a two-fragment datagram for
+                      owner 0 with its first fragment first (24 bytes of payload, 24 to 176 in
+                      every fourth datagram, then 16 bytes), the others unfragmented 64 to
+                      103-byte frames, taps 0 to 100 ppm slow. No receive FIFO drop, every
+                      unfragmented frame sent, fragments dropped only at admission
+``reorder_taps``      ten-fragment datagrams with odd fragments on taps 1 and 3 ahead of even
+                      ones on taps 0 and 2 (five disjoint ranges), eighteen-fragment datagrams
+                      whose nine odd fragments make a ninth interval (untracked), and random
+                      orders over random taps
+``flow_order``        one UDP flow on tap 0 alternating two-fragment datagrams (owners 1, 3, 0
+                      and 2 in turn, every third one with its second fragment first) and
+                      unfragmented frames, with the other taps loading its tool to about 90%
+``flags``             duplicates and overlaps of open and held datagrams, a TCP first fragment of
+                      16 bytes, a non-last fragment below ``TINY_THRESHOLD`` (64), a repeated
+                      first fragment, late duplicates and overlaps on lingering contexts, and a
+                      fragment after the reassembly timeout that holds and expires
+``ipv6_chains``       IPv6 datagrams with Hop-by-Hop, Routing, Destination Options, Mobility, HIP,
+                      Shim6 and AH headers: six headers, a first fragment with seven, headers
+                      ending at byte 254 and at byte 262, VLAN-tagged ones, an atomic fragment,
+                      unfragmented packets with two and seven headers, and ICMPv6
+``collisions``        six datagrams with one identification on owner 2, two datagrams whose
+                      fragment hashes are equal in all 32 bits (a source change solved over
+                      GF(2)), and 70 datagrams open at owner 1 with reclaims and reopened
+                      contexts that expire
+``tap_loss``          tap 2 loses RXC for 40 us inside a first fragment whose later fragments
+                      wait at owner 1 and expire, while the other taps carry on and tap 2
+                      resumes
+``commit``            new key and tool map written to the shadow registers and committed with
+                      datagrams in flight on both sides of the commit
+``drain``             owner 0 is sent more large and small later fragments than its cells and
+                      context credits hold, none ever completes, and after the hold timeout
+                      full-skew traffic must pass exactly
+``reset_core``        core_clk reset in mid-traffic, register writes starting in the first cycle
+                      after it, a scratch read-back and the ID register. Tag settings TPID
+                      0x88A8, PCP 5 and VIDs 101 to 104 are committed before the traffic,
+                      ``TAG_TPID`` reads its reset value after the reset, and new settings
+                      (TPID 0x9100, PCP 3, VIDs 301 to 304) are committed
+``reset_tx``          tx_clk reset in mid-traffic, datagrams released right after it with the
+                      committed tag settings (TPID 0x88A8, PCP 5, VIDs 101 to 104), which the
+                      ``reset_rx`` and ``reset_spi`` scenarios commit as well
+``reset_rx``          rx_clk reset of tap 1 while a frame arrives, a frame starting as the reset
+                      ends
+``reset_spi``         CS_N cuts a write to ``SCRATCH``, a write to ``TINY_THRESHOLD`` starts as
+                      CS_N falls again, and both registers are read back
+``mac_errors``        bad FCS, a 60-byte runt, a 2,001-byte giant, 2,000-byte non-IP and IP
+                      frames, double-tagged 1,526-byte frames, and fragments in 2,000-byte and
+                      double-tagged full-size frames
+``tool_disable``      tool 2 disabled in traffic and read back, then loaded by all four taps at
+                      line rate, six 1,518-byte fragments from one tap to one owner (288 cells,
+                      more than a pool) and a group, then enabled again, with light traffic
+                      to the other tools across both writes
+====================  ============================================================================
 
 Second review scenarios
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -514,6 +519,14 @@ model alone by ``tests/model/test_design.py``.
   ``UNCOVERED_FRAGMENTS``. The frames of the other tools are exact, and after the queues
   have drained the flow and new flows reach tool 2 exactly and in order. On 80fd259 the
   parsers counted 27, 9, 8 and 9 drops and parser 0 counted 118 uncovered fragments.
+* ``order_free_list``: a datagram's uncovered fragments of tap 2 wait in owner 2's free
+  list behind a backlog of tool 1, a table hit on tap 0 starts a new group, and tap 2's
+  next fragments arrive while it waits. Tap 2's fragments must leave in arrival order.
+* ``order_first_again``: the same traffic with the first fragment repeated on tap 2 in
+  place of the table hit.
+* ``order_two_lists``: fragments of tap 1 held before the first fragment on tap 0, the
+  first fragment repeated on tap 2, then later fragments of taps 1 and 2 behind queued
+  frames. Each tap's fragments must leave in arrival order.
 
 Outer tag scenarios
 ~~~~~~~~~~~~~~~~~~~
@@ -527,7 +540,7 @@ description in the files' comment lines and are checked on the model alone by
   values, and tool 3 is untagged. Every tap sends every tool frames with none, one and two
   tags of their own, a double-tagged 2,000-byte frame leaves a tagged tool at 2,004 bytes
   and counts so in ``TX_BYTES``, IPv4 and IPv6 fragments are released by another slice's
-  owner with the VID of their own arrival tap, and ``VERSION`` reads 0x00020001.
+  owner with the VID of their own arrival tap, and ``VERSION`` reads the release's value.
 * ``tag_commit``: new settings (TPID, PCP, VIDs and tool 3's tag enable) are written to the
   shadow in traffic and read back, and committed 65 us later, with ``Y`` lines around the
   commit. Frames between the shadow writes and the commit carry the old settings exactly.

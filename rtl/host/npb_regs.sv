@@ -77,7 +77,7 @@ module npb_regs (
   localparam logic [15:0] ADDRESS_FRAG_KEY0      = 16'h0040;
 
   localparam logic [31:0] ID_VALUE      = 32'h4E504231;
-  localparam logic [31:0] VERSION_VALUE = 32'h00020003;
+  localparam logic [31:0] VERSION_VALUE = 32'h00020004;
   localparam logic [31:0] MAP_RESET     = 32'hE4E4E4E4;
   localparam logic [15:0] TPID_RESET    = 16'h8100;
   localparam logic [7:0]  TAG_CONTROL_RESET = 8'hF0;   // every tool tagged, PCP 0

@@ -106,7 +106,7 @@ def run_one(s, ident, time):
 def test_registers_and_version():
     assert regs.FRAG_KEY_BASE == 0x0040
     assert [regs.frag_key_register(w) for w in (0, 10)] == [0x0040, 0x004A]
-    assert regs.VERSION_VALUE == 0x00020003
+    assert regs.VERSION_VALUE == 0x00020004
 
 
 def test_frag_key_reads_as_zero():
@@ -117,7 +117,7 @@ def test_frag_key_reads_as_zero():
         model._apply_write(access)
     assert all(model.read_register(regs.frag_key_register(w)) == 0 for w in range(11))
     assert model.config.frag_key == TEST_KEY
-    assert model.read_register(regs.VERSION) == 0x00020003
+    assert model.read_register(regs.VERSION) == 0x00020004
     assert model.read_register(regs.KEY_BASE) == key_registers(FRAG_KEY)[0]
 
 

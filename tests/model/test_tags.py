@@ -64,7 +64,7 @@ def test_tag_register_map_and_reset_values():
     assert [regs.tag_vid_register(k) for k in range(4)] == [0x32, 0x33, 0x34, 0x35]
     assert defaults[regs.TAG_TPID] == 0x8100 and defaults[regs.TAG_CONTROL] == 0xF0
     assert [defaults[regs.tag_vid_register(k)] for k in range(4)] == [1, 2, 3, 4]
-    assert regs.VERSION_VALUE == 0x00020003
+    assert regs.VERSION_VALUE == 0x00020004
 
 
 # INSERTION

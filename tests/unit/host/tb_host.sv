@@ -77,7 +77,7 @@ module tb_host;
   localparam logic [15:0] A_SCRATCH = 16'h000F, A_KEY = 16'h0010, A_MAP = 16'h0020;
   localparam logic [15:0] A_TAG_TPID = 16'h0030, A_TAG_CONTROL = 16'h0031, A_TAG_VID = 16'h0032;
   localparam logic [15:0] A_FRAG_KEY = 16'h0040;
-  localparam logic [31:0] VERSION = 32'h00020003;
+  localparam logic [31:0] VERSION = 32'h00020004;
   localparam logic [351:0] KEY_RESET = 352'h6d5a56da255b0ec24167253d43a38fb0d0ca2bcbae7b30b477cb2da38030f20c6a42b73bbeac01fa6d5a56da;
 
   function automatic bit defined_counter(input int index);
