@@ -1037,10 +1037,13 @@ class Broker:
             outstanding_risk = not lossy and self._outstanding_full(tap, arrival.end)
             self._note_first(tap, owner, arrival.end)
             if outstanding_risk:
-                # it may be dropped, so its datagram becomes as uncertain as a lossy one
+                # it may be dropped, so its datagram becomes as uncertain as a lossy one,
+                # the fragments already held for it included
                 lossy = True
                 certain = False
                 fragment.lossy = True
+                if existing is not None:
+                    existing.uncertain = True
         else:
             entry = self._lookup(tap, owner, parsed.fingerprint, arrival.end, arrival.label)
             if entry is not None:
@@ -1094,11 +1097,14 @@ class Broker:
     def _note_first(self, tap, owner, now):
         """Latest time at which the open notice of a first fragment can come back.
 
-        A first fragment for an owner inside a lossy window may wait in flight for as long as
-        the owner stays overloaded, so its notice can come until the queues have cleared
-        after the window. One for an owner that keeps up comes within the release latency.
+        A first fragment for an owner inside a lossy window, or a window in which the
+        scenario sends that owner first fragments faster than it answers them, may wait in
+        flight for as long as the owner stays overloaded, so its notice can come until the
+        queues have cleared after the window. One for an owner that keeps up comes within
+        the release latency.
         """
-        ends = [high for o, low, high in self.scenario.lossy if o == owner and low <= now <= high]
+        windows = self.scenario.lossy + self.scenario.slow_notices
+        ends = [high for o, low, high in windows if o == owner and low <= now <= high]
         if ends:
             self.firsts_sent[tap].append(max(ends) + QUEUE_CLEAR_NS)
         else:

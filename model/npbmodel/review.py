@@ -512,6 +512,14 @@ def review_collision_skew(long):
     for tap, first, label in firsts:
         b.idle(tap, time)
         b.send(tap, first, None, label)
+    if long:
+        # 52 first fragments back to back on four taps outrun owner 0's open notices, so a
+        # parser may find four outstanding and drop a first fragment at admission
+        b.scenario.slow_notices.append((0, time, max(b.next_free) + US))
+        b.scenario.notes.append("In the long variant the 52 first fragments come back to back "
+                                "at full skew, faster than owner 0")
+        b.scenario.notes.append("answers them, so from the fifth on a tap they may be dropped "
+                                "at admission while four are outstanding.")
     return b.finish()
 
 

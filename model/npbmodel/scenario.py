@@ -44,6 +44,7 @@ class Scenario:
     resets: list = field(default_factory=list)
     end: int = 0                    # 0 lets the broker pick the end time
     lossy: list = field(default_factory=list)     # (owner, start ns, end ns)
+    slow_notices: list = field(default_factory=list)  # (owner, start ns, end ns)
     notes: list = field(default_factory=list)     # comment lines under the title
     overloads: list = field(default_factory=list) # (tool, start ns, end ns)
     switch_bounds: bool = False     # frames near a tool enable change give counter bounds

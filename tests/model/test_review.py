@@ -315,8 +315,10 @@ def test_colliding_fragments_at_full_skew_stay_conserved(long):
             (1, address("parser", tap, "ADMISSION_DROPS_OWNER%d" % k)) for k in range(4)]
         assert (offered[tap], terms) in result.sums
 
-    # after the expiry the held datagrams at owner 0 are exact, 13 per tap in the long variant
+    # after the expiry the held datagrams at owner 0 are exact, 13 per tap in the long
+    # variant, except that a parser may drop its fifth and later back-to-back first
+    # fragments while four are outstanding
     held = 13 if long else 2
     assert model.max_holding[(None, 0)] == 4 * held
     exact = [o for o in result.outputs if not o.optional]
-    assert len(exact) == 4 * held * 2 and all(o.owner == 0 for o in exact)
+    assert len(exact) == 4 * min(held, 4) * 2 and all(o.owner == 0 for o in exact)
