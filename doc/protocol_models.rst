@@ -28,9 +28,9 @@ once up to a swap of the slices. Frames, datagrams and contexts are scalarsets t
   The table gets its entry when the first fragment is forwarded and loses it at the close
   notice.
 * Source port: one redirect queue and a release queue of two entries per tool.
-* Owner: two contexts (closed, holding, released) with the opener's context credit and
-  held chains, group lists per (tool, tap) and free lists per tool, the reserve, and the
-  close notice. A datagram takes a closed context when it has none. Each context has an
+* Owner: two contexts (closed, holding, released) with the opener's context credit,
+  held chains, first tap and the taps sent an open notice, group lists per (tool, tap) and
+  free lists per tool, the reserve, and one close notice per notified tap. A datagram takes a closed context when it has none. Each context has an
   open group (flag, list, last frame) beside it, as in the owner's group RAM, which a close
   leaves alone.
 * Walker: a FIFO of two chain records per owner, fed by discards and hold expiries. A
@@ -41,7 +41,30 @@ once up to a swap of the slices. Frames, datagrams and contexts are scalarsets t
 * Returns: cell and context credits travel back on one path per pool and arrive together.
 * Hold timeout and reassembly timeout fire at any time as nondeterministic events.
 
-Unexpected messages are errors: a first fragment at a released context, a credit that
+Order rules of the owner
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A datagram's fragments from one tap can reach the tool by three ways: the context's group
+lists, an append behind the newest group, and the free list. The owner keeps them in the
+order it took them with two rules, and the model follows both:
+
+* Covering. After the release, a later fragment or a repeated first fragment is covered
+  only if it has ``tool_valid``, names the context's tool and arrives on the context's
+  first tap (the tap of the first fragment that released it). Any other fragment has its
+  placeholder answered by a mark and is appended like an uncovered fragment, behind the
+  newest group while that group has a frame not yet granted, else into the free list.
+* Group wait. Each context counts its frames in a free list that are not yet granted. The
+  head frame of a group list is not offered to the scheduler while the count of its
+  context is not zero. Marks ahead of it are still taken, and the free list never waits.
+
+Every group of a released context then lies in list (tool, first tap), and a fragment
+behind a group from the tap of an earlier free-list frame leaves after that frame. The
+count is kept beside the context, like the open group, and survives its close, because a
+free-list frame may still wait when the context is reused. It is then only a delay for the
+new datagram's groups.
+
+Unexpected messages are errors: a first fragment at a released context (where repeats are
+not modelled), a credit that
 would raise a pool above its size, a second close notice of one datagram, a close notice
 for a datagram that the parser does not hold, and overruns of every queue, list and FIFO.
 
@@ -98,6 +121,8 @@ open group                                  an open group names a frame in its o
                                             group of a released context names the last frame of
                                             that context's datagram in the context's list, and
                                             is closed only when the datagram has none there
+free-list count                             a context's count = frames that it linked into a
+                                            free list and that are not yet granted
 no lost or doubled frame                    frames held by the structures = live frames
 data                                        a frame is granted only to its flow's tool
 flow order                                  as above
@@ -116,10 +141,34 @@ whatever they are kept at from then on. We first wrote drain as a Rumur
 ``liveness`` property, but its backward fixpoint proved about a thousand states a second
 with two million to go, so it cannot finish in the time allowed.
 
-The size is two slices, three live frames, at most three arrivals between two empty
-states, and one pool setting, all pools one (cells, context credits, transmit frames).
-The settings with two cells are checked by hand (Results). Plants that need two cells
-from one tap at one owner run at all pools two.
+The model is checked at two sizes, each its own run of ``make model``:
+
+============  ==================================================================
+Size          Traffic and limits
+============  ==================================================================
+default       two slices, two datagram slots of a first fragment and up to two
+              later fragments, unfragmented frames, three live frames, at most
+              three arrivals between two empty states, all pools one, tool enables
+              free
+order         one datagram slot of a first fragment, up to three later fragments
+              and one repeated first fragment, no unfragmented frames, three live
+              frames, at most four arrivals, two cells with one context credit and
+              one transmit frame, every tool enabled
+============  ==================================================================
+
+The default size checks the credits, discards and the order against unfragmented frames.
+It cannot reach the owner's order rules. One datagram sends a fragment from tap B into the
+free list only after its first group is fully granted, and a fragment of B behind a later
+group needs that group and the fragment, four arrivals in all with two cells from B at the
+owner, so the group wait needs the order size. A repeated first fragment on tap B behind a
+held fragment of B is the shortest case for the covering rule (three arrivals), and the
+default size has no repeats. The order size is cut from the message model by
+``models/sizes.py``, which fails if one of its constant lines is not found exactly once.
+At the order size a repeated first fragment arrives only on a tap other than the first
+fragment's and only after the owner has released the context, and a released context
+closes only once its datagram has no frame left inside. The settings with two cells at
+the default size are checked by hand (Results). Plants that need two cells from one tap
+at one owner run at all pools two.
 
 Pipeline model
 --------------
@@ -235,6 +284,14 @@ specification.
 * A datagram whose fragment was sent without ``tool_valid`` because the release queue had
   no room leaves the flow-order rules, towards the earlier frames of its flow as well as
   within itself.
+* A first fragment that reaches the owner after a repeat of it on another tap finds the
+  context released from the repeat's tap, so the owner answers it with a mark and an
+  append, and it can overtake earlier frames of its flow on its own tap. The model found
+  this at once (a repeated first fragment released the context ahead of the original and
+  the original left from the free list ahead of an unfragmented frame of its tap). The
+  specification (Flow order) gives the datagram its place at the copy that the owner takes
+  first, while the model's ghost ranks place it at the copy that arrives first at its tap,
+  so the order size lets a repeat arrive only after the release, where the two agree.
 * A context's group flag names its group by the group's last frame. A grant clears the
   flag only when it grants that frame, so the group of an earlier use of a reclaimed
   context changes nothing.
@@ -289,6 +346,13 @@ Faults found in the plan and the notes
   its size (``APPEND_NEWEST``). The model runs the owner's rule, and the specification
   should say the same.
 
+* The owner let a later fragment overtake earlier fragments of its own datagram from the
+  same tap: those waited in the free list while it was appended behind a newer group,
+  or a repeated first fragment on their tap formed a group of its own. The message model
+  did not reach it at its default size. The covering and group-wait rules above close it,
+  and plants ``group_head_ignores_free_list`` and ``covered_on_any_tap`` bring each case
+  back at the order size.
+
 Counterexamples
 ---------------
 
@@ -324,8 +388,9 @@ Checks seen to fail
 ``make model-faults`` plants each fault into a copy of its model and requires the named
 report. A plant that edits a line not found exactly once in its model fails the run. A plant
 shown to be equivalent stays in the list without a report, and the model with it must then
-find no error. The figures are from one run with ``MODEL_THREADS=3`` on the models as
-committed together with this table.
+find no error. The figures are from one run with ``MODEL_THREADS=3``, the two order
+plants on the models as committed with this table and the others on the message model
+before the owner's order rules.
 
 ======================================  ========  ==================================================  =========  =====
 Fault                                   Model     Report                                              States     Time
@@ -343,6 +408,8 @@ discarded_first_fragment_keeps_group    message   open group names another datag
 discarded_group_without_mark            message   every placeholder is answered by exactly one group  181        0 s
                                                   or mark
 discard_grant_takes_credit              message   release credit conservation                         53         0 s
+group_head_ignores_free_list            order     frame leaves after a frame that had to follow it    61,565     3 s
+covered_on_any_tap                      order     open group is not its datagram's newest group       86         0 s
 fingerprint_stage_sees_old_registers    pipeline  context opened for a key the reference holds        21,155     0 s
 fingerprint_stage_reads_state           pipeline  context opened for a key the reference holds        19,380     0 s
 opening_time_not_written                pipeline  job closed a datagram that its scan did not find    167,802    2 s
@@ -366,6 +433,19 @@ waits in list (B, A) at owner B, A's context closes at the reassembly timeout wi
 group still open, and datagram B's first fragment takes that context while tool B is
 disabled, so B's released context names A's frame. ``no_group_append`` now also sets the
 pool setting to all pools two, because the default setting cannot reach it.
+
+The two order plants run at the order size. ``group_head_ignores_free_list`` removes the
+group wait. Its trace, with owner and tool B: a later fragment L1 arrives on tap B before
+the first fragment F on tap A, F is released and granted, L1 then goes to the free list,
+a covered later fragment L2 on tap A forms a new group, and a repeated first fragment on
+tap B is appended behind L2. L2 and the repeat are granted and sent while L1 still waits in
+the free list, and L1 is reported when it is sent. ``covered_on_any_tap`` removes the first
+tap from the covering rule. A repeated first fragment on tap A then forms its own group
+in list (T, A) although the datagram's first tap is B, which the open-group invariant
+reports before any frame leaves. With the two newest-group assertions removed as well, a
+run by hand reports the flow order after 9,363 states: a later fragment of tap A held
+before the first fragment waits in list (T, B) with it, and the repeat from tap A is sent
+ahead of it.
 
 Three plants cover the opening writes of C0 and C1. ``fingerprint_stage_reads_state``
 qualifies F's rows by the state instead of the open flags, and F's row 0 in C1 then misses
@@ -400,6 +480,9 @@ Message model:
   arrivals between empty states, and five of the eight combinations of pool sizes; the
   default run checks one combination (all pools one), and the settings with two cells
   were run by hand on the model of the Results;
+* at the order size one datagram, no unfragmented frames and no tool discards, a repeat
+  only after the release, and no reassembly close while the datagram has a frame inside,
+  so a repeat never meets a reopened context;
 * at all pools one a tap has at most one fragment at one owner outside the reserve, so the
   default run cannot reach an append behind a group that holds an earlier fragment of the
   append's own tap (plant ``no_group_append`` runs at all pools two);
@@ -414,7 +497,7 @@ Message model:
   is sent);
 * the parser's limit of four outstanding first fragments and its table lookup by
   fingerprint (a datagram is known by its identity, so table collisions are out);
-* second first fragments, duplicates, overlaps, a disagreeing tool, untracked contexts and
+* second first fragments at the default size, more than one repeat, duplicates, overlaps, a disagreeing tool, untracked contexts and
   the lingering state (complete and released contexts behave alike here), and reclaim,
   which the pipeline model covers;
 * resets, the lowest-source-first order of reserve grants, and the crossing of the
@@ -445,16 +528,18 @@ Results
 -------
 
 Rumur v2025.02.02-1, generated C compiled with ``cc -O2 -mcx16`` (GCC 12.4.0),
-``--deadlock-detection stuck``. The first two rows are from ``make model
-MODEL_THREADS=3`` on the models as committed with this table, the message model at its
-default pool setting. The other two are the remaining pool settings of the same message
-model, run by hand on two threads each by setting ``FIRST_POOL`` and ``LAST_POOL``. The
-run records are in ``runs/model/``.
+``--deadlock-detection stuck``, three threads. The message model rows at the default and
+order sizes are from the models as committed with this table, each run alone with the
+same commands as ``make model``. The pipeline row and the two rows by hand (the remaining
+pool settings, set with ``FIRST_POOL`` and ``LAST_POOL``, two threads each) are from the
+message model before the owner's order rules and were not run again. The run records are
+in ``runs/model/``.
 
 ====================================  ==========  ============  ======  ========
 Model                                 States      Rules fired   Time    Result
 ====================================  ==========  ============  ======  ========
-credit, all pools one                 3,383,137   20,203,148    223 s   no error
+credit, all pools one                 3,240,785   19,283,368    296 s   no error
+credit_order (order size)             743,714     3,171,478     49 s    no error
 owner_pipeline                        5,230,064   13,555,184    73 s    no error
 credit, two cells, one context, one   4,547,821   26,824,550    481 s   no error
 transmit frame (by hand)
@@ -462,6 +547,9 @@ credit, all pools two (by hand)       5,010,244   29,636,621    522 s   no error
 ====================================  ==========  ============  ======  ========
 
 No run of the message model found an error on the intended owner discards, so the enable
-gave no new counterexample and no new case in ``tests/cases/``. The three settings
+gave no new counterexample and no new case in ``tests/cases/``. The default size takes
+296 s of the 300 allowed on a machine shared with other jobs, and one ``make model`` run
+under a load average near 20 passed the limit at 2.9 million states, so that size must be
+cut or given more threads before it can be relied on. The three settings
 together take about 13 million states and 20 minutes, which is why the default run keeps
 one of them.

@@ -335,7 +335,10 @@ Flow order
 
 A flow is the set of frames with one sorted flow tuple. A datagram belongs to the flow of
 its first fragment and takes its place in that flow when its first fragment arrives, on
-that tap, because only then is its flow known. The broker keeps these rules:
+that tap, because only then is its flow known. When copies of the first fragment arrive on
+more than one tap, the copy that its owner takes first gives the datagram its place, and
+every other copy is a later fragment of its tap for these rules. The broker keeps these
+rules:
 
 * Frames of one flow that arrive on one tap leave their tool in arrival order,
   unfragmented frames and datagrams alike.

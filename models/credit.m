@@ -11,6 +11,9 @@ const
   CONTEXTS: 2;          -- contexts per owner
   WALKER_DEPTH: 2;      -- chain records in the walker FIFO
   BUDGET: 3;            -- arrivals between two empty states
+  UNFRAGMENTED: 3;      -- unfragmented arrivals among them, at most BUDGET
+  REPEATS: false;       -- a datagram may repeat its first fragment once, on another tap
+  DISCARDS: true;       -- a tool may be disabled
   FIRST_POOL: 0;        -- pool settings checked, of 0..2 (see the start state)
   LAST_POOL: 0;
   APPEND_NEWEST: true;  -- uncovered fragments join the newest group, else the first
@@ -41,6 +44,7 @@ type
     pos: Rank;                  -- place in the flow chain of its tap
     placed: boolean;            -- pos is defined
     overtaken: boolean;         -- a later frame of its chain has left
+    context: CtxId;             -- context that linked it into a list
   end;
 
   QueueEntry: record
@@ -70,6 +74,7 @@ type
     tool: Slice;
     first_tap: Slice;
     opener: Slice;              -- source whose context credit it keeps
+    notified: array [Slice] of boolean;   -- taps sent an open notice
     chain: array [0..LATERS-1] of FrameId;
     chain_len: 0..LATERS;
   end;
@@ -88,6 +93,7 @@ type
     owner: Slice;
     flow: Slice;
     first_arrived: boolean;
+    repeated: boolean;          -- its first fragment came a second time
     laters: 0..LATERS;          -- later fragments arrived
     first_tap: Slice;
     first_admitted: boolean;
@@ -104,6 +110,7 @@ var
 
   -- FRAMES AND DATAGRAMS
   budget: 0..BUDGET;
+  unfragmented: 0..UNFRAGMENTED;
   live: array [FrameId] of boolean;
   fr: array [FrameId] of Frame;
   dg: array [Dgram] of Datagram;
@@ -124,6 +131,7 @@ var
   -- OWNERS
   ctx: array [Slice] of array [CtxId] of Context;                               -- [owner][context]
   group: array [Slice] of array [CtxId] of Group;
+  free_waiting: array [Slice] of array [CtxId] of 0..FRAMES;                     -- free-list frames not yet granted
   reserve_free: array [Slice] of boolean;
   list: array [Slice] of array [Slice] of array [Slice] of array [0..LIST_DEPTH-1] of ListEntry;
   list_len: array [Slice] of array [Slice] of array [Slice] of 0..LIST_DEPTH;   -- [owner][tool][tap]
@@ -142,8 +150,7 @@ var
   reserve_req_owner: array [Slice] of Slice;
   cell_return: array [Slice] of array [Slice] of Count;
   context_return: array [Slice] of array [Slice] of Count;
-  notice: array [Dgram] of boolean;                   -- context closed
-  notice_to: array [Dgram] of Slice;
+  notice: array [Dgram] of array [Slice] of boolean;  -- context closed, per tap
 
 -- FRAME TABLE
 
@@ -218,9 +225,10 @@ begin
   undefine redq[s][redq_len[s]];
 end;
 
-procedure ListPushFrame(o: Slice; t: Slice; s: Slice; x: FrameId; starts: boolean);
+procedure ListPushFrame(o: Slice; t: Slice; s: Slice; x: FrameId; starts: boolean; c: CtxId);
 var e: ListEntry;
 begin
+  fr[x].context := c;
   assert list_len[o][t][s] < LIST_DEPTH "release list overrun";
   undefine e;
   e.mark := false;
@@ -251,9 +259,10 @@ end;
 
 -- The appended frame is linked behind the group's last frame, which moves
 -- the group's end.
-procedure ListInsertAfter(o: Slice; t: Slice; s: Slice; tail: FrameId; x: FrameId);
+procedure ListInsertAfter(o: Slice; t: Slice; s: Slice; tail: FrameId; x: FrameId; c: CtxId);
 var at: 0..LIST_DEPTH; found: boolean; e: ListEntry;
 begin
+  fr[x].context := c;
   found := false;
   at := 0;
   for i := 0 to LIST_DEPTH - 1 do
@@ -278,9 +287,12 @@ begin
   list_len[o][t][s] := list_len[o][t][s] + 1;
 end;
 
-procedure FreePush(o: Slice; t: Slice; x: FrameId);
+-- The context counts its frames in the free list until they are granted.
+procedure FreePush(o: Slice; t: Slice; x: FrameId; c: CtxId);
 begin
   assert free_len[o][t] < FRAMES "free list overrun";
+  fr[x].context := c;
+  free_waiting[o][c] := free_waiting[o][c] + 1;
   free[o][t][free_len[o][t]] := x;
   free_len[o][t] := free_len[o][t] + 1;
 end;
@@ -360,7 +372,7 @@ begin
   end;
   if fr[x].kind = FIRST then
     known[s][d] := true;
-    PlaceFirst(x);
+    if !dg[d].first_admitted then PlaceFirst(x); end;
   end;
 end;
 
@@ -460,10 +472,11 @@ begin
   t := fr[x].flow;
   if dg[d].has_context then c := dg[d].context; else c := pick; end;
 
-  if fr[x].kind = FIRST then
-    if ctx[o][c].state = RELEASED then
-      error "first fragment for a released context";
-    end;
+  if fr[x].kind = FIRST & ctx[o][c].state = RELEASED & !REPEATS then
+    error "first fragment for a released context";
+  end;
+
+  if fr[x].kind = FIRST & ctx[o][c].state != RELEASED then
     if fr[x].context_credit then
       ReturnContext(s, o);
       fr[x].context_credit := false;
@@ -489,32 +502,43 @@ begin
     elsif fr[x].covered then
       for i := 0 to LATERS - 1 do
         if ctx[o][c].state = HOLDING & i < ctx[o][c].chain_len then
-          ListPushFrame(o, t, s, ctx[o][c].chain[i], i = 0);
+          ListPushFrame(o, t, s, ctx[o][c].chain[i], i = 0, c);
         end;
       end;
-      ListPushFrame(o, t, s, x, ctx[o][c].state != HOLDING | ctx[o][c].chain_len = 0);
+      ListPushFrame(o, t, s, x, ctx[o][c].state != HOLDING | ctx[o][c].chain_len = 0, c);
     else
       for i := 0 to LATERS - 1 do
         if ctx[o][c].state = HOLDING & i < ctx[o][c].chain_len then
-          FreePush(o, t, ctx[o][c].chain[i]);
+          FreePush(o, t, ctx[o][c].chain[i], c);
         end;
       end;
-      FreePush(o, t, x);
+      FreePush(o, t, x, c);
     end;
 
     OpenContext(o, c, d, RELEASED);
     ctx[o][c].tool := t;
     ctx[o][c].first_tap := s;
+    for u: Slice do ctx[o][c].notified[u] := (u = s); end;
     return;
   end;
 
-  -- later fragment with tool_valid and a released context
-  if fr[x].covered & ctx[o][c].state = RELEASED then
-    assert ctx[o][c].tool = t "descriptor tool differs from context";
-    ReturnContext(s, o);
-    fr[x].context_credit := false;
+  -- A repeated first fragment of a released context is handled as a later
+  -- fragment, and its open notice adds its tap to the close notices.
+  if fr[x].kind = FIRST then
+    ctx[o][c].notified[s] := true;
+  end;
+
+  -- Covered only with tool_valid, the context's tool and the context's first
+  -- tap. A fragment from another tap would open a group that its own tap's
+  -- earlier fragments, appended behind the newest group or in the free list,
+  -- cannot hold back.
+  if fr[x].covered & ctx[o][c].state = RELEASED & ctx[o][c].tool = t & ctx[o][c].first_tap = s then
+    if fr[x].context_credit then
+      ReturnContext(s, o);
+      fr[x].context_credit := false;
+    end;
     if enabled then
-      ListPushFrame(o, t, s, x, true);
+      ListPushFrame(o, t, s, x, true, c);
       if APPEND_NEWEST then OpenGroup(o, c, t, s, x); end;
     else
       -- the mark answers the placeholder, and the group stays where it was
@@ -525,8 +549,8 @@ begin
     return;
   end;
 
-  -- A placeholder whose context is not released gets an empty group at
-  -- once, because the tool scheduler waits at it for a group.
+  -- A placeholder that is not answered by a group of its own gets an empty
+  -- group at once, because the tool scheduler waits at it for a group.
   if fr[x].covered then
     ListPushMark(o, t, s);
   end;
@@ -541,16 +565,18 @@ begin
     fr[x].context_credit := false;
     Hold(o, c, x);
   else
-    ReturnContext(s, o);
-    fr[x].context_credit := false;
+    if fr[x].context_credit then
+      ReturnContext(s, o);
+      fr[x].context_credit := false;
+    end;
     if !enabled then
       WalkerOpen(o);
       WalkerPush(o, x);
     elsif group[o][c].open then
-      ListInsertAfter(o, group[o][c].tool, group[o][c].tap, group[o][c].tail, x);
+      ListInsertAfter(o, group[o][c].tool, group[o][c].tap, group[o][c].tail, x, c);
       group[o][c].tail := x;
     else
-      FreePush(o, ctx[o][c].tool, x);
+      FreePush(o, ctx[o][c].tool, x, c);
     end;
   end;
 end;
@@ -605,6 +631,7 @@ begin
       end;
     end;
     ReleaseCells(x);
+    undefine fr[x].context;
   end;
   if !discard then
     assert tx_credit[t] > 0 "grant without release credit";
@@ -629,7 +656,7 @@ end;
 function Empty(): boolean;
 begin
   return (forall x: FrameId do !live[x] end)
-       & (forall d: Dgram do !dg[d].active & !notice[d] end)
+       & (forall d: Dgram do !dg[d].active & (forall s: Slice do !notice[d][s] end) end)
        & (forall s: Slice do
             !waiting[s] & !reserve_req[s] & reserve_free[s] & walker_len[s] = 0
             & tx_credit[s] = fifo_size
@@ -649,7 +676,7 @@ end;
 procedure Settle();
 begin
   for d: Dgram do
-    if dg[d].active & !dg[d].has_context & !notice[d] then
+    if dg[d].active & !dg[d].has_context & (forall s: Slice do !notice[d][s] end) then
       if (forall s: Slice do !known[s][d] end) & (forall x: FrameId do !DatagramFrame(x, d) end) then
         undefine dg[d];
         dg[d].active := false;
@@ -657,10 +684,23 @@ begin
       end;
     end;
   end;
-  if Empty() then budget := BUDGET; end;
+  if Empty() then
+    budget := BUDGET;
+    unfragmented := UNFRAGMENTED;
+  end;
 end;
 
 -- RULE GUARDS
+
+-- A first fragment comes again at most once, on a tap other than the one that
+-- forwarded it, and only once the owner has released the context. A repeat
+-- that reached the owner first would make the first one the repeat, which
+-- then has no place in its own tap's flow.
+function RepeatAllowed(d: Dgram; s: Slice): boolean;
+begin
+  if !REPEATS | dg[d].repeated | !dg[d].first_admitted | !dg[d].has_context then return false; end;
+  return ctx[dg[d].owner][dg[d].context].state = RELEASED & dg[d].first_tap != s;
+end;
 
 function ReserveRequestReady(s: Slice): boolean;
 begin
@@ -706,7 +746,7 @@ end;
 -- A discard grant needs no release credit.
 function Grantable(t: Slice; discard: boolean): boolean;
 begin
-  return discard | tx_credit[t] > 0;
+  return (discard ? DISCARDS : tx_credit[t] > 0);
 end;
 
 function QueueFrameReady(t: Slice; s: Slice; discard: boolean): boolean;
@@ -714,12 +754,19 @@ begin
   return relq_len[s][t] > 0 & !relq[s][t][0].placeholder & Grantable(t, discard);
 end;
 
+-- A group's head frame waits while its context has frames in a free list
+-- that are not yet granted. Marks ahead of it are still taken.
 function GroupEntryReady(t: Slice; s: Slice; discard: boolean): boolean;
+var o: Slice; e: ListEntry;
 begin
   if relq_len[s][t] = 0 then return false; end;
   if !relq[s][t][0].placeholder then return false; end;
-  if list_len[relq[s][t][0].owner][t][s] = 0 then return false; end;
-  return !list[relq[s][t][0].owner][t][s][0].mark & Grantable(t, discard);
+  o := relq[s][t][0].owner;
+  if list_len[o][t][s] = 0 then return false; end;
+  e := list[o][t][s][0];
+  if e.mark then return false; end;
+  if free_waiting[o][fr[e.frame].context] > 0 then return false; end;
+  return Grantable(t, discard);
 end;
 
 function GroupMarkReady(t: Slice; s: Slice): boolean;
@@ -763,15 +810,18 @@ begin
   return ctx[dg[d].owner][dg[d].context].state = HOLDING;
 end;
 
+-- With repeated first fragments a context closes only once its datagram has
+-- no frame left inside, so no fragment meets a context reopened by a repeat.
 function ReassemblyTimeoutReady(d: Dgram): boolean;
 begin
   if !dg[d].has_context then return false; end;
+  if REPEATS & (exists x: FrameId do DatagramFrame(x, d) end) then return false; end;
   return ctx[dg[d].owner][dg[d].context].state = RELEASED;
 end;
 
-function NoticeReady(d: Dgram): boolean;
+function NoticeReady(d: Dgram; s: Slice): boolean;
 begin
-  return notice[d];
+  return notice[d][s];
 end;
 
 -- Every rule but the arrivals moves some item one stage on, so without
@@ -790,7 +840,8 @@ begin
                end)
           end)
        | (exists d: Dgram do
-            HoldTimeoutReady(d) | ReassemblyTimeoutReady(d) | NoticeReady(d)
+            HoldTimeoutReady(d) | ReassemblyTimeoutReady(d)
+            | (exists s: Slice do NoticeReady(d, s) end)
           end);
 end;
 
@@ -808,6 +859,7 @@ begin
   k := (p = 2 ? 2 : 1);
   f := (p = 2 ? 2 : 1);
   budget := BUDGET;
+  unfragmented := UNFRAGMENTED;
   cell_pool := c;
   context_pool := k;
   fifo_size := f;
@@ -816,8 +868,7 @@ begin
     undefine dg[d];
     dg[d].active := false;
     dg[d].has_context := false;
-    notice[d] := false;
-    undefine notice_to[d];
+    for s: Slice do notice[d][s] := false; end;
   end;
   for s: Slice do
     for c: CtxId do
@@ -825,6 +876,7 @@ begin
       ctx[s][c].state := CLOSED;
       undefine group[s][c];
       group[s][c].open := false;
+      free_waiting[s][c] := 0;
     end;
     undefine walker[s];
     walker_len[s] := 0;
@@ -862,11 +914,12 @@ end;
 -- Unfragmented frame of flow f on tap s. The tool map sends flow f to tool f.
 ruleset s: Slice; f: Slice do
 rule "arrive unfragmented"
-  !waiting[s] & budget > 0 & FreeFrameExists()
+  !waiting[s] & budget > 0 & FreeFrameExists() & (UNFRAGMENTED >= BUDGET | unfragmented > 0)
 ==>
 var x: FrameId; e: QueueEntry; found: boolean;
 begin
   budget := budget - 1;
+  if UNFRAGMENTED < BUDGET then unfragmented := unfragmented - 1; end;
   found := false;
   for y: FrameId do
     if !found & !live[y] then x := y; found := true; end;
@@ -900,7 +953,8 @@ ruleset s: Slice; d: Dgram; first: boolean; o: Slice; f: Slice do
 rule "arrive fragment"
   !waiting[s] & budget > 0 & FreeFrameExists()
   & (dg[d].active -> (dg[d].owner = o & dg[d].flow = f
-                      & (first ? !dg[d].first_arrived : dg[d].laters < LATERS)))
+                      & (first ? (!dg[d].first_arrived | RepeatAllowed(d, s))
+                               : dg[d].laters < LATERS)))
 ==>
 var x: FrameId; found: boolean; t: Slice;
 begin
@@ -911,12 +965,15 @@ begin
     dg[d].owner := o;
     dg[d].flow := f;
     dg[d].first_arrived := false;
+    dg[d].repeated := false;
     dg[d].laters := 0;
     dg[d].first_admitted := false;
     dg[d].order_lost := false;
     dg[d].has_context := false;
   end;
-  if first then
+  if first & dg[d].first_arrived then
+    dg[d].repeated := true;
+  elsif first then
     dg[d].first_arrived := true;
   else
     dg[d].laters := dg[d].laters + 1;
@@ -1003,7 +1060,8 @@ end;
 -- it, which reaches the same states without the enables in the state.
 ruleset s: Slice; c: CtxId; enabled: boolean do
 rule "redirect frame reaches its owner"
-  RedirectReady(s) & ContextPick(s, c) & (enabled | SamplesEnable(s) & WalkerRoom(dg[fr[redq[s][0]].dgram].owner))
+  RedirectReady(s) & ContextPick(s, c)
+  & (enabled | DISCARDS & SamplesEnable(s) & WalkerRoom(dg[fr[redq[s][0]].dgram].owner))
 ==>
 var x: FrameId;
 begin
@@ -1058,8 +1116,11 @@ ruleset t: Slice; o: Slice; discard: boolean do
 rule "grant from free list"
   FreeListReady(t, o, discard)
 ==>
+var x: FrameId;
 begin
-  Grant(t, free[o][t][0], discard);
+  x := free[o][t][0];
+  free_waiting[o][fr[x].context] := free_waiting[o][fr[x].context] - 1;
+  Grant(t, x, discard);
   FreePop(o, t);
   Settle();
 end;
@@ -1147,28 +1208,35 @@ begin
   Settle();
 end;
 
+-- One close notice goes to every tap that was sent an open notice.
 rule "reassembly timeout"
   ReassemblyTimeoutReady(d)
 ==>
+var o: Slice; c: CtxId;
 begin
-  if notice[d] then error "second close notice in flight"; end;
-  notice[d] := true;
-  notice_to[d] := ctx[dg[d].owner][dg[d].context].first_tap;
+  o := dg[d].owner;
+  c := dg[d].context;
+  for s: Slice do
+    if ctx[o][c].notified[s] then
+      if notice[d][s] then error "second close notice in flight"; end;
+      notice[d][s] := true;
+    end;
+  end;
   CloseContext(d);
   Settle();
 end;
-
-rule "parser takes close notice"
-  NoticeReady(d)
-==>
-begin
-  if !known[notice_to[d]][d] then error "close notice for an unknown datagram"; end;
-  known[notice_to[d]][d] := false;
-  notice[d] := false;
-  undefine notice_to[d];
-  Settle();
 end;
 
+ruleset d: Dgram; s: Slice do
+rule "parser takes close notice"
+  NoticeReady(d, s)
+==>
+begin
+  if !known[s][d] then error "close notice for an unknown datagram"; end;
+  known[s][d] := false;
+  notice[d][s] := false;
+  Settle();
+end;
 end;
 
 -- INVARIANTS
@@ -1346,6 +1414,27 @@ begin
   return true;
 end;
 
+-- A context's count of free-list frames matches the frames that it linked
+-- into a free list and that are not yet granted.
+function FreeCountsConsistent(): boolean;
+var n: 0..FRAMES;
+begin
+  for o: Slice do
+    for c: CtxId do
+      n := 0;
+      for t: Slice do
+        for i := 0 to FRAMES - 1 do
+          if i < free_len[o][t] then
+            if fr[free[o][t][i]].context = c then n := n + 1; end;
+          end;
+        end;
+      end;
+      assert free_waiting[o][c] = n "free-list count of a context";
+    end;
+  end;
+  return true;
+end;
+
 function Consistent(): boolean;
 begin
   for s: Slice do
@@ -1355,7 +1444,7 @@ begin
       if !PoolConsistent(s, u) then return false; end;
     end;
   end;
-  return QueuesConsistent() & GroupsConsistent();
+  return QueuesConsistent() & GroupsConsistent() & FreeCountsConsistent();
 end;
 
 invariant "protocol state consistent"

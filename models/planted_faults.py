@@ -6,6 +6,8 @@ import pathlib
 import subprocess
 import sys
 
+import sizes
+
 ROOT = pathlib.Path(__file__).resolve().parent
 
 # model, name, text to replace and its replacement (or a list of such pairs), message the
@@ -60,11 +62,20 @@ FAULTS = [
      "every placeholder is answered by exactly one group or mark"),
     # a discard grant that reserves release credit like a sent frame
     ("credit", "discard_grant_takes_credit", [
-        ("  return discard | tx_credit[t] > 0;",
+        ("  return (discard ? DISCARDS : tx_credit[t] > 0);",
          "  return tx_credit[t] > 0;"),
         ("    Drop(x);                    -- discard at the grant",
          "    tx_credit[t] := tx_credit[t] - 1;\n    Drop(x);"),
      ], "release credit conservation"),
+    # owner order rules, at the size that reaches a datagram in both a free list and a group
+    ("credit_order", "group_head_ignores_free_list",
+     "  if free_waiting[o][fr[e.frame].context] > 0 then return false; end;\n",
+     "",
+     "frame leaves after a frame that had to follow it"),
+    ("credit_order", "covered_on_any_tap",
+     " & ctx[o][c].tool = t & ctx[o][c].first_tap = s then",
+     " & ctx[o][c].tool = t then",
+     "open group is not its datagram's newest group"),
     ("owner_pipeline", "fingerprint_stage_sees_old_registers",
      "    m.hits[m.step] := old_open[m.step];",
      "    m.hits[m.step] := old_open[m.step] & open_view[m.step];",
@@ -149,10 +160,18 @@ def main():
             edits = [(old, new)]
         else:
             model, name, edits, message = fault
-        text = (ROOT / f"{model}.m").read_text()
+        if model in sizes.SIZES:
+            try:
+                base, text = sizes.variant(model)
+            except ValueError as error:
+                print(f"fault {name}: FAIL, {error}")
+                failed += 1
+                continue
+        else:
+            base, text = model, (ROOT / f"{model}.m").read_text()
         missing = [old for old, _ in edits if text.count(old) != 1]
         if missing:
-            print(f"fault {name}: FAIL, {missing[0].strip()[:60]!r} is not found once in {model}.m")
+            print(f"fault {name}: FAIL, {missing[0].strip()[:60]!r} is not found once in {base}.m")
             failed += 1
             continue
         for old, new in edits:

@@ -319,3 +319,77 @@ reaches the same states), the discard at the tool port, the owner's operation qu
 walker FIFO deeper than two records, the counters that the walker raises, and everything
 the notes list under "What the models leave out". The Rumur package was not on this
 machine and was installed from the distribution for these runs.
+
+## Message model with the owner's order rules
+
+The owner let a later fragment overtake earlier fragments of its own datagram from the
+same tap. Those waited in the free list while the later one was appended behind a newer
+group, or a repeated first fragment on their tap formed a group of its own. The message
+model did not find it, because at its default size one datagram cannot send a fragment
+into the free list and then another from the same tap behind a later group.
+
+The model now follows the two order rules of the owner (protocol model notes, Order rules
+of the owner). A fragment after the release is covered only on the context's first tap
+with the context's tool, every context counts its free-list frames not yet granted, and
+a group's head frame is not offered while that count is not zero. A new invariant checks
+the count. Repeated first fragments, unfragmented-frame and discard limits became
+constants, and `models/sizes.py` cuts an order size from the model (one datagram, a first
+fragment, three later fragments and one repeat, four arrivals, two cells, no unfragmented
+frames, every tool enabled), which `make model` runs as `credit_order`.
+
+The first order size allowed a repeat at any time and found a first fragment overtaken by
+its own repeat. The repeat reached the owner first, released the context from its own tap,
+and the original was appended to the free list ahead of an unfragmented frame of its tap:
+
+```
+Assertion failed: credit_order.m:605.5-78: frame leaves after a frame that had to follow it
+246967 states, 677625 rules fired in 10s.
+```
+
+The Flow order rules do not say which first fragment gives the datagram its place, so the
+repeat now arrives only after the release, and this stays open. The size then ran past the
+limit. One unfragmented frame gave more than 9.6 million states at 575 s, none gave
+6.1 million at 396 s, with tool discards still free 3.25 million at 202 s. Without
+discards it finished at 4.4 million states in 287 s, so we also kept a context from
+closing while its datagram has a frame inside:
+
+| Order size, three threads | States | Time | Result |
+|---|---|---|---|
+| one unfragmented frame, discards | over 9,630,000 | stopped at 600 s | none |
+| no unfragmented frame, discards | over 6,090,000 | stopped at 400 s | none |
+| no discards | 4,436,341 | 287 s | no error |
+| no discards, one context | 3,764,213 | 215 s | no error |
+| no discards, close only when drained (committed) | 743,714 | 49 s | no error |
+
+Runs of the committed models, three threads, on the shared machine with other jobs
+running (load average 4 to 20):
+
+| Model | Before | After |
+|---|---|---|
+| credit, default size | 3,383,137 states, 279 s | 3,240,785 states, 296 s |
+| credit_order | not run | 743,714 states, 49 s |
+
+The group wait removes interleavings, so the default size has fewer states, but each
+state costs more. `make model` itself failed on time once (2,880,000 states at 249 s,
+killed at 300 s, load average near 20), so `owner_pipeline` and `credit_order` were not
+reached in that run. The two figures above come from the same binaries run alone.
+
+`make model-faults MODEL_THREADS=3` gave 22 caught, 1 equivalent and 0 missed in
+8 min 29 s. The two new plants:
+
+```
+fault group_head_ignores_free_list: caught, 'frame leaves after a frame that had to follow it' after 61565 states, 168735 rules fired in 3s.
+fault covered_on_any_tap: caught, "open group is not its datagram's newest group" after 86 states, 116 rules fired in 0s.
+```
+
+Without the group wait, the owner sends a later fragment and a repeat from tap B behind a
+new group of tap A while an earlier fragment of B waits in the free list. Without the first
+tap in the covering rule, the open-group invariant reports the repeat's own group first.
+With that invariant's two newest-group assertions also removed, the flow order property
+reports it by hand after 9,363 states. With both rules removed the open-group invariant fails after 93 states. A
+free-list grant that keeps its count fails the new invariant after 2,106 states.
+
+Not checked: the race in which a repeat reaches the owner before the first fragment, more
+than one repeat, repeats at the default size, tool discards and reassembly closes with
+frames inside at the order size, and the two pool settings by hand, which were not run
+again with the order rules.
