@@ -42,7 +42,7 @@ against the Trellis database, runs the model's tests, the unit testbenches and t
 top-level scenarios, synthesizes the whole design with `synth_ecp5` and checks that no
 register is shared between slices (`scripts/check_slices.py`), packs it for the LFE5U-85F in
 CABGA381, checks that every engineering note parses, and runs the planted-bug check. On a
-clean clone of f9d4fc7 with an empty HOME, `bash .ci/run` took 885 s.
+clean clone of 9695fb6 with an empty HOME, `bash .ci/run` took CI_TIME s.
 
 Outside CI:
 
@@ -71,31 +71,40 @@ Outside CI:
 | `python3 flow/breakdown.py owner` | per-module utilization of one unit (owner, parser, xbar, tool, tap, host) |
 | `python3 flow/congestion.py PREFIX FIRST LAST` | router2 heat maps of `--router2-heatmap PREFIX` summed by band, column group and unit |
 
-`build/` holds every output and is not committed. The design packs into 67,753
-TRELLIS_COMB (81%) and 199 DP16KD (run 40).
+`build/` holds every output and is not committed. The design packs into 69,055
+TRELLIS_COMB (82%) and 199 DP16KD (run 41).
 
 ## Status
 
-Release 2.3 is the RTL and constraints of f9d4fc7. It keeps the logic of release 2.2, with
-the VERSION register at 0x00020003 (2.3), and changes the flow and its checks. Each seed's
-nextpnr is stopped at a wall-clock limit of 45 minutes, so `make full` ends by itself, and
-the report names a stopped seed with router2's last overuse lines and ends with two
-verdicts, the requirements' bar and the aim of all four seeds. The slice check covers the
-crossbar's source and sink ports as well as the slices. `flow/breakdown.py` gives a unit's
-utilization per module and `flow/congestion.py` sums router2's heat maps by floorplan band
-and unit. Its release run, `make full` from a clean clone of f9d4fc7 with an empty build
-folder (runs/pnr, run 40), meets every clock, hold included, on the committed seed 1 and on
-seed 4, with every crossing listed, synchronized and under its bound on both. Seeds 2 and 3
-routed and missed core_clk at 85.3 and 87.3 MHz. The committed seed was chosen before the
-run (flow/full.sh). The same run passed the slice check, the coverage check (97.5%), the
-netlist smoke test on three scenarios, the four-state run, and packed the bitstream.
+Release 2.4 is the RTL and constraints of 9695fb6, with the VERSION register at 0x00020004.
+It repairs four faults of release 2.3:
 
-The logic area was taken from 81% to 74% of the logic cells with the function unchanged
-and every test passing, but four full runs of that design routed worse than release 2.2,
-so it was not released (known issues, item 15, and runs/pnr). The recovered RTL stays in
-the history at 704462f with its tests.
+- The owner kept a datagram's groups and its free-list frames apart, so a later fragment
+  could leave ahead of earlier fragments of its datagram from the same tap. After the
+  release only the first fragment's tap now starts groups, and a group's head frame waits
+  while its context has a free-list frame not yet granted, so every frame of a datagram
+  leaves the owner in the order the owner took it.
+- A parser held a first fragment while four of its first fragments awaited their open
+  notices, which at full skew with small fragments stalled the slice and overflowed the
+  receive FIFO. Such a first fragment is now dropped at admission and counted there.
+- A `tick_us` strobe in the first cycles after a core reset declared a false tap clock loss.
+- A frame cut by a core reset that ended while the reset was held was not counted in
+  `TX_ABORTS`.
 
-The hand-off documents describe f9d4fc7: the pin and bank plan and the floorplan
+Each fault has a test that failed on release 2.3 and passes on 2.4 (doc/design_review.rst,
+rows H1 to H4). The commits after 9695fb6 change only the reference model, the protocol
+model and the records. No ECO was made; the release run is a new layout.
+
+Its release run, `make full` from a clean clone of 9695fb6 with an empty build folder
+(runs/pnr, run 41), meets every clock, hold included, on the committed seed 1, with every
+crossing listed, synchronized and under its bound. It does not meet the requirements' bar
+of one more seed: seed 3 routed and missed core_clk at 86.7 MHz, and seeds 2 and 4 diverged
+in router2 and were stopped at the limit (known issues, item 1). The same run passed the
+slice check, the coverage check (97.5%), the netlist smoke test on three scenarios and the
+four-state run, and packed the bitstream. The committed seed was chosen before the run
+(flow/full.sh).
+
+The hand-off documents describe 9695fb6: the pin and bank plan and the floorplan
 (doc/pin_plan.rst), the clock and reset plan with the clock crossings (doc/specification.rst,
 Clocks and Resets, clock loss and link loss), the I/O timing budgets (doc/io_timing.rst) and
 what is seen at the ports and registers (doc/interface.rst).
@@ -107,39 +116,41 @@ the specification. Nothing below is eased.
 
 | Item | Result | Run, commit |
 |---|---|---|
-| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner with discards for a disabled tool, 64-bit crossbar with discard grants and the low-tool rule, 256-entry datagram tables, SPI, statistics (204 counters), MDIO, tap and tool enable bits, the outer tag, the host-set fragment key | `rtl/`, f9d4fc7 |
-| Every clock, hold included, on the committed seed and on at least one of three others | seeds 1 and 4: core_clk 94.4 and 93.4 MHz (90), tx_clk 159.8 and 157.9 MHz (125), tap clocks 140.2 to 179.4 MHz (125), spi_sclk 144.2 and 146.4 MHz (20), clk_25m 499.0 MHz (25); no hold violation, +0.327 ns at worst; seeds 2 and 3 routed and missed core_clk | runs/pnr, run 40, f9d4fc7 |
-| Clock crossings in routed delays | 238 crossing groups on each of seeds 1 and 4, each synchronized and under its bound, none flagged | runs/pnr, run 40, f9d4fc7 |
-| Ports and I/O standards in the routed design | every port on its site with its I/O standard, unchanged since release 1.1; bank 8 at 3V3 in the configuration | runs/pnr, run 40, f9d4fc7 |
-| Bitstream | `ecppack` of the committed seed 1 | runs/pnr, run 40, f9d4fc7 |
-| Line coverage | 97.5% of 4,059 RTL lines by the short list (bar 90%) | runs/release, run 40, f9d4fc7 |
-| Netlist smoke test | `line_rate_min` (732 checks), the tagged `tag_frames` (345) and `tool_switch_traffic` (434), in which owner 0 frees four fragments for a disabled tool, pass on the synthesized netlist | runs/release, run 40, f9d4fc7 |
-| Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,149 checks) | runs/release, run 40, f9d4fc7 |
-| Rate runs, untagged | `line_rate_min`, `skew_full` (lossless at the envelope), `skew_full_disabled0` to `3` (lossless with each tool disabled in turn, 1,000 frames freed at owner 0), `skew_small`, `skew_min` (drops only at admission), `drain_full`, `tap_loss_rate` and `drain`, and the long variants of the other scenarios | runs/long, RTL of f9d4fc7 |
-| Rate runs, tagged | `line_rate_min_tagged` (three tagged tools at 999.75 to 999.78 Mb/s, 9,200 frames to the disabled tool), `skew_full_tagged` (lossless, tools 921.1 to 925.5 Mb/s against shares of 905.0 to 909.9), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged` | runs/long, RTL of f9d4fc7 |
-| Owner 0's bus load and pools | 89.29% busy in `skew_full`, 71.59% with one tool disabled (89.29% in 2.1), 67.14% in `skew_full_tagged` (88.75%); lowest pool of every source at every owner 2 cells at owner 0 in 2.2 and 2.3, no refusal | runs/long, Releases 2.2 and 2.3 |
-| Owner discards | a held chain freed at its first fragment, later fragments freed on arrival, the open-group rule, the mark in place of a group, the walker FIFO full, the enable's sample at the take to the cycle, holds never discarded, records after appends, splices and discards, expiry at its boundary for every setting width, the owner identity after every scenario (18,432 checks) | `tests/unit/owner`, f9d4fc7 |
+| Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner with discards for a disabled tool, 64-bit crossbar with discard grants and the low-tool rule, 256-entry datagram tables, SPI, statistics (204 counters), MDIO, tap and tool enable bits, the outer tag, the host-set fragment key | `rtl/`, 9695fb6 |
+| Every clock, hold included, on the committed seed | seed 1: core_clk 92.3 MHz (90), tx_clk 133.9 MHz (125), tap clocks 147.5 to 160.1 MHz (125), spi_sclk 179.0 MHz (20), clk_25m 492.1 MHz (25); no hold violation, +0.327 ns at worst. The bar's second seed is open (below) | runs/pnr, run 41, 9695fb6 |
+| Clock crossings in routed delays | 238 crossing groups on seed 1, each synchronized and under its bound, none flagged | runs/pnr, run 41, 9695fb6 |
+| Ports and I/O standards in the routed design | every port on its site with its I/O standard, unchanged since release 1.1; bank 8 at 3V3 in the configuration | runs/pnr, run 41, 9695fb6 |
+| Bitstream | `ecppack` of the committed seed 1 | runs/pnr, run 41, 9695fb6 |
+| Line coverage | 97.5% of 4,085 RTL lines by the short list (bar 90%) | runs/release, run 41, 9695fb6 |
+| Netlist smoke test | `line_rate_min` (732 checks), the tagged `tag_frames` (345) and `tool_switch_traffic` (434), in which owner 0 frees four fragments for a disabled tool, pass on the synthesized netlist | runs/release, run 41, 9695fb6 |
+| Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,149 checks) | runs/release, run 41, 9695fb6 |
+| Rate runs, untagged | `line_rate_min`, `skew_full` (lossless at the envelope), `skew_full_disabled0` to `3` (lossless with each tool disabled in turn, 1,000 frames freed at owner 0), `skew_small`, `skew_small_mixed` (no receive FIFO drop, every unfragmented frame sent), `skew_min` (drops only at admission), `drain_full`, `tap_loss_rate` and `drain`, and the long variants of the other scenarios | runs/long, RTL of 9695fb6 |
+| Rate runs, tagged | `line_rate_min_tagged` (three tagged tools at 999.75 to 999.78 Mb/s, 9,200 frames to the disabled tool), `skew_full_tagged` (lossless, tools 921.1 to 925.5 Mb/s against shares of 905.0 to 909.9), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged` | runs/long, RTL of 9695fb6 |
+| Owner 0's bus load and pools | 89.29% busy in `skew_full`, 71.59% with one tool disabled (89.29% in 2.1), 67.14% in `skew_full_tagged` (88.75%); lowest pool of every source at every owner 2 cells at owner 0 in 2.2, 2.3 and 2.4, no refusal | runs/long, Releases 2.2 to 2.4 |
+| Owner discards and order | a held chain freed at its first fragment, later fragments freed on arrival, the open-group rule, the mark in place of a group, the walker FIFO full, the enable's sample at the take to the cycle, holds never discarded, records after appends, splices and discards, expiry at its boundary for every setting width, the owner identity after every scenario; the first-tap rule, a group held behind its datagram's free-list frames, a clear meeting a head load, a reused context and a discarded last free frame (18,963 checks) | `tests/unit/owner`, 9695fb6 |
 | Fragment key | `FRAG_KEY0` to `FRAG_KEY10` at 0x0040 to 0x004A, read as zero, active on `COMMIT` with the host key and map, kept through a core reset | tests/cases, tests/unit/parser, tests/unit/host |
-| Top-level scenarios against the model | 38 scenarios and 10 checker self-tests of the CI list pass at testbench seeds 1, 3, 4 and 7, `tool_disable_held`, `tool_switch_traffic`, `tool_switch_stalled` and the fragment key scenarios among them | `tests/top/run.sh short` on f9d4fc7 and in CI |
-| Unit testbenches | common, tap, tool, parser (2,680 checks, hashes against an independent Toeplitz for every VLAN count), xbar (13 runs, `queue_edges`, `enable_timing` and `low_tool` among them, free count and credit checked every cycle), owner (18,432 checks), host (11,067 checks) pass | `make unit`, f9d4fc7 |
-| Model tests | 340 pass, the slice check's crossbar cases among them | `tests/model`, `tests/pins`, `tests/flow`, f9d4fc7 |
+| Top-level scenarios against the model | 41 scenarios and 10 checker self-tests of the CI list pass at testbench seeds 1, 3, 4 and 7, the order scenarios `order_free_list`, `order_first_again` and `order_two_lists`, `tool_disable_held`, `tool_switch_traffic`, `tool_switch_stalled` and the fragment key scenarios among them | `tests/top/run.sh short` on 810e9f0 (RTL of 9695fb6) and in CI |
+| Unit testbenches | common, tap (506 checks, a `tick_us` strobe 1 to 90 cycles after a core reset), tool (3,043 checks, a core reset 1 to 140 `tx_clk` cycles before a frame's end), parser (2,695 checks, hashes against an independent Toeplitz for every VLAN count, a fifth first fragment dropped while four are outstanding), xbar (13 runs, `queue_edges`, `enable_timing` and `low_tool` among them, free count and credit checked every cycle), owner (18,963 checks), host (11,067 checks) pass | `make unit`, 9695fb6 |
+| Model tests | 357 pass, the slice check's crossbar cases and the first-tap rule among them | `tests/model`, `tests/pins`, `tests/flow`, bbf0ec6 |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
-| No register shared between slices or crossbar ports | `scripts/check_slices.py` passes on the netlist, fails on those of 2d39bce and 08af884 and on planted merges between crossbar ports | runs/synth, run 40, f9d4fc7 |
-| Planted bugs | 11 rows caught, one in the constraints, two in the tag logic, one in the fragment key logic and two in the owner's discard logic (row M10 functionally equivalent); rows M12 to M17, drawn in the area recovery, left the table with its logic | `make mutants`, CI on f9d4fc7 |
-| Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 128.22/121.85/123.55/121.94 MHz, crossbar 142.21/132.29/131.48/139.28 MHz, parser 158.78/156.76/154.77/156.76 MHz (seed 1 reproduced in run 40); at 166 MHz: tool 171.5 to 177.0 MHz core_clk and 194.0 to 195.7 MHz tx_clk, tap 190.3 to 204.6 MHz rx_clk | runs/ooc, 6b2f073 (the same logic) |
+| No register shared between slices or crossbar ports | `scripts/check_slices.py` passes on the netlist, fails on those of 2d39bce and 08af884 and on planted merges between crossbar ports | runs/synth, run 41, 9695fb6 |
+| Planted bugs | 11 rows caught, one in the constraints, two in the tag logic, one in the fragment key logic and two in the owner's discard logic (row M10 functionally equivalent); rows M12 to M17, drawn in the area recovery, left the table with its logic | `make mutants`, CI on 9695fb6 |
+| Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 127.34/127.55/124.97/126.69 MHz, crossbar 142.21/132.29/131.48/139.28 MHz (RTL unchanged since 6b2f073, seed 1 reproduced in run 41), parser 155.81/162.07/156.84/161.00 MHz; at 166 MHz: tool 168.4 to 186.3 MHz core_clk and 192.6 to 195.7 MHz tx_clk, tap 190.3 to 204.6 MHz rx_clk | runs/ooc, 9695fb6 |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz), MDIO, reference clock and PHY resets, assumed figures marked with their class of part | doc/io_timing.rst |
-| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 40 |
+| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 41 |
 | Protocol models | credit and placeholder model with the tool enables read at every owner operation and grant and the owner's discards, 3,383,137 states in 126 s; owner pipeline model 5,230,064 states; no error; 20 planted faults caught, one equivalent (on 31dd45d); `make model` again on 5405546 for 2.3, the same state counts, the credit model in 269 s beside other jobs | runs/model, `make model` on 31dd45d and 5405546 |
-| Reviews | rows F1 to F4 of release 2.2; rows G1 to G5 of the area recovery, with no difference at a unit's port found, and row G4 open | doc/design_review.rst |
+| Reviews | rows F1 to F4 of release 2.2; rows G1 to G5 of the area recovery, with no difference at a unit's port found, and row G4 open; rows H1 to H4 of the four repairs of release 2.4 | doc/design_review.rst |
 
 ### Open
 
-All four seeds are not met: in the release run seeds 2 and 3 routed and missed core_clk
-(85.3 and 87.3 MHz) on the crossbar's input reset copy and the scheduler's grant (known
-issues, item 1). The logic area stays at 81% of the cells against the aim of 76%, because
-the recovered design did not route (item 15). The credit and placeholder protocol model has
-a reduced form of the tool enable (item 10). Every target of the requirements is met on
-f9d4fc7. The margins and limits that remain are in the known issues.
+The requirements' bar for place and route is not met on release 2.4: the committed seed 1
+meets every clock, but no other seed does. Seed 3 routed and missed core_clk at 86.7 MHz on
+an owner's grant path and the scheduler's grant, and seeds 2 and 4 diverged in router2
+(known issues, item 1). All four seeds are not met either. The logic area is 82% of the
+cells against the aim of 76% (item 15). The credit and placeholder protocol model has a
+reduced form of the tool enable and a second, smaller size for the owner's order rules
+(item 10). Every other target of the requirements is met on 9695fb6. The margins and limits
+that remain are in the known issues.
 
 LUT positions count LUT4, two per CCU2C and six per TRELLIS_DPR16X4, as nextpnr packs them.
 
@@ -170,18 +181,21 @@ times the instance count; the whole design's is from its own synthesis.
 Each item stays here until it is fixed. Rows of the review table (doc/design_review.rst)
 are named where they carry the detail.
 
-1. **Two seeds of four.** The release run of 2.3 (run 40) meets every clock on the committed
-   seed 1 and on seed 4, with 0.52 and 0.40 ns of core_clk slack. Seeds 2 and 3 routed and
-   missed core_clk by 0.61 ns on the crossbar's input reset copy (one route of 11.04 ns
-   across 62 columns) and by 0.34 ns on the scheduler's eight-level grant. Release 2.2's run
-   32 met seeds 1, 2 and 4 of the same logic, with seed 3 diverging in router2. Routing is
-   the limit: runs 29 to 40 missed on single long routes in a different unit each time, and
+1. **One seed of four.** The release run of 2.4 (run 41) meets every clock on the committed
+   seed 1 only, with 0.28 ns of core_clk slack, so the requirements' bar of one more seed is
+   not met. Seed 3 routed and missed core_clk by 0.42 ns on owner 0's grant list into its
+   list RAM copies (one congested route of 5.63 ns over five columns) and by 0.13 ns on the
+   scheduler's grant. Seeds 2 and 4 diverged in router2 (overuse past 10,000 wires) and were
+   stopped at the 45-minute limit. The repairs of 2.4 added 1,302 cells (82%), none of them
+   on a failing path. The release run of 2.3 (run 40) met seeds 1 and 4 of 67,753 cells, and
+   release 2.2's run 32 seeds 1, 2 and 4 of the same logic, with seed 3 diverging in router2.
+   Routing is the limit: runs 29 to 41 missed on single long routes in a different unit each time, and
    the congestion map of run 32 puts router2's overuse in the left third of slices 2 and 3,
    where the parsers and the crossbar sources sit (runs/pnr, Congestion of run 32). Moving
    sources 2 and 3 right routed every seed but moved the misses onto the scheduler (run 34),
    and taking 5,800 cells out of the design did not route (item 15). Four attempts at all
    four seeds were recorded for 2.1, four for 2.2 and five for 2.3 (runs 35, 36, 38, 39 and
-   40), none of which met all four.
+   40), none of which met all four. Release 2.4 has one attempt, run 41.
 2. **Full-skew envelope.** Every full-skew rate run is lossless on the release RTL,
    `skew_full_tagged` among them, but every source's pool at owner 0 still bottoms out at 2
    free cells (238 of 240) in `skew_full`, `skew_full_disabled0` to `3` and
@@ -246,8 +260,8 @@ are named where they carry the detail.
    the count of frames offered to the probed tap, and its bound of one extra `RX_CUT_FRAMES`
    is looser than the specification's rule that a frame in progress when the reset ends
    never enters. The short list runs with testbench seeds 7 (CI), 1, 3 and 4 only. Seeds 1,
-   3 and 4 passed on a clone of f9d4fc7, the release 2.3 commit, and seed 7 in its CI run;
-   on release 2.2 only seed 7 was run. At seed 3 it failed until the transmit enables got their power-up value (6ba2d3c),
+   3 and 4 passed on a clone of 810e9f0, whose RTL is the release 2.4 commit's, and seed 7
+   in its CI run; on release 2.2 only seed 7 was run. At seed 3 it failed until the transmit enables got their power-up value (6ba2d3c),
    and at seed 4 until the event crossing's overflow check waited for its first reset
    (bee2f4a), because the simulator starts flops at random values where the device clears
    them. Removing only the transmit MAC's wait for the first settings word after a `tx_clk`
@@ -290,9 +304,9 @@ are named where they carry the detail.
     the host and the top-level logic are flattened together, and logic that the RTL writes
     outside every instance and named port net (the AND of the owners' ready flags for each
     slice's `credits_ready_copy`) counts as top-level (runs/synth, Crossbar ports).
-12. **Small margins.** Out of context the owner meets 120 MHz on seeds 2 and 4 of the
-    release at 121.85 and 121.94 MHz, 0.13 ns to spare, and one commit before release 2.2
-    seed 3 reached only 110.40 MHz on the unchanged row pick into the key RAM
+12. **Small margins.** Out of context the owner meets 120 MHz on seed 3 of the release at
+    124.97 MHz, 0.33 ns to spare, and a build of release 2.4 with the free flags in
+    registers reached 119.60 MHz on seed 4 on a match path that the change did not touch
     (runs/ooc/owner.md). An SPI counter read must return within 6 SCLK periods since
     MISO leaves on the rising edge, 178 ns of margin at 20 MHz (doc/host.rst).
 13. **Report launch clocks.** nextpnr's JSON gives each net one launch event, so the report
@@ -304,8 +318,8 @@ are named where they carry the detail.
     queue's `ready` is still high, so a word written then is taken in and lost with the
     reset, as in release 2.2. Whether a parser can write in those cycles was not checked
     (review row G4).
-15. **Logic area.** Release 2.3 keeps the logic of release 2.2 at 67,753 TRELLIS_COMB (81%)
-    against the aim of 63,776 (76%). The recovery reached 61,952 (74%) with the function,
+15. **Logic area.** Release 2.4 packs into 69,055 TRELLIS_COMB (82%) against the aim of
+    63,776 (76%); release 2.3 kept the logic of release 2.2 at 67,753 (81%). The recovery reached 61,952 (74%) with the function,
     counters, sizes and queue depths unchanged and every unit testbench, the short list and
     the review by reading passing (704462f: owner 8,599 to 7,870 cells out of context,
     parser 3,797 to 3,611, crossbar 7,553 to 5,495), but four full runs of it (35, 36, 38 and
@@ -314,3 +328,31 @@ are named where they carry the detail.
     costs the routing is not known: the crossbar sinks' per-input bus copies (1,960
     flip-flops more), the parser's byte-lane header RAMs and the owner's picks were not run
     apart. Synthesis settings gained 1% at most (runs/synth).
+16. **Repeated first fragments.** When copies of a first fragment arrive on two taps, the
+    copy that the owner takes first gives the datagram its place (specification, Flow
+    order), and the other copy, like every fragment of a tap other than the first
+    fragment's after the release, is answered with a mark and appended, so it keeps no
+    place among its own tap's frames. A copy that arrives first at its tap but reaches the
+    owner second therefore loses its place there. The reference model places the datagram
+    at the copy that arrives first at a tap and declines first fragments on two taps closer
+    than 5 us, and the protocol model's order size lets a repeat come only after the
+    release, so neither checks that race (doc/protocol_models.rst).
+17. **Waits of the free-list order.** A group list whose head frame waits for its context's
+    free-list frames also holds the frames of other contexts behind that head, and a
+    context reused while its previous datagram's free-list frames wait holds the new
+    datagram's groups until they are granted. Both only delay, and no long run showed a
+    change in bus load or pools, but the delay is not bounded in a document. The unit
+    testbench does not aim a clear at a refill's head load, only at a first link's.
+18. **First fragments dropped on four outstanding.** A parser drops a first fragment while
+    four of its first fragments await their open notices, also in a short burst that the
+    receive FIFO could have absorbed: in the long `review_collision_skew`, 8 of 52 first
+    fragments sent back to back at full skew after the expiry were dropped. The
+    requirements allow drops at admission below 512 bytes, and every full-skew run at 512
+    bytes and up stays lossless. The reference model takes a notice to return within 2 us
+    unless a scenario names a lossy or slow-notice window, so traffic that outruns an
+    owner's notices elsewhere would show as a mismatch, not pass unchecked. The counters do
+    not separate these drops from drops for cells.
+19. **Abort count across resets.** A frame ended with TX_ER is counted in `TX_ABORTS` after
+    `core_ready` also when it ended while the core reset was held. A `tx_clk` domain reset
+    before `core_ready` clears the pending count, and a count pending across a second core
+    reset is made after that reset, in counters the reset has cleared.

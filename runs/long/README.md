@@ -1156,3 +1156,38 @@ probe lowest pools of parser 0 at owners 0 to 3: 2 240 240 240
 The short list also passed at testbench seeds 1, 3 and 4 on a clone of f9d4fc7 (and at seed 7
 in CI). The recovered RTL of 704462f passed the short list at seeds 1, 3 and 4 as well, but
 was not released and had no long run.
+
+## Release 2.4 (9695fb6)
+
+`bash tests/top/run.sh long` on a clean clone of 9695fb6 (six jobs) failed one scenario of
+62: the long variant of `review_collision_skew` (393 passed, 38 failed). After its expiry
+each tap sends 13 first fragments back to back to owner 0, faster than the owner returns
+their open notices, and each parser now drops its later first fragments at admission while
+four are outstanding (`FIRST_FRAGMENTS` 44 of 52 at owner 0), where release 2.3 waited.
+The model held them exact because it takes a notice to return within 2 us outside a lossy
+window. The scenario now names that phase as one of slow notices (810e9f0), so from the
+fifth first fragment of a tap on its datagrams are optional; its first four datagrams a tap
+stay exact. The same run on a clean clone of bbf0ec6, whose RTL is that of 9695fb6: 62
+scenarios and the model check, 0 failed, 684 s. Owner 0's bus is 89.29% busy in
+`skew_full`, 71.58 to 71.59% with one tool disabled and 67.14% in `skew_full_tagged`, as in
+release 2.3. The six full-skew runs with the pool probe (129 s) refuse no fragment, and
+every source's lowest pool is again 2 cells at owner 0 and 240 at the other owners.
+
+The new `skew_small_mixed` (full skew, two-fragment datagrams of 64 to 214-byte frames with
+the first fragment first, one slot in ten an unfragmented 64 to 103-byte frame) failed on
+release 2.3 with 42, 28, 40 and 45 `RX_FIFO_DROPS` on taps 0 to 3, 9 unfragmented frames
+lost and `UNFRAGMENTED` 23 to 25 of 26. On 9695fb6 it passes:
+
+```
+counter 010a (rx 0 RX_FIFO_DROPS) = 0          (taps 1 to 3 also 0)
+counter 0182 (parser 0 UNFRAGMENTED) = 26      (parsers 1 to 3 also 26)
+counter 018a (parser 0 ADMISSION_DROPS_OWNER0) = 104   (parsers 1 to 3: 109, 164, 93)
+rate tap 0: 494 frames, 36470 bytes, 46350 wire bytes from 100.0 to 470.8 us, 1000.000 Mb/s
+owner 0 bus: busy 22058 of 34058 core cycles, 64.77%
+```
+
+Of the admission drops, 78, 78, 141 and 48 are also `CONTEXT_REFUSALS`; the counters do not
+tell how many of the rest are first fragments dropped on four outstanding and how many are
+later fragments dropped for cells. The short list passed at testbench seeds 1, 3 and 4 on
+a clone of 810e9f0, whose RTL is that of 9695fb6 (51 scenarios and checker self-tests,
+each 0 failed).

@@ -597,3 +597,33 @@ Seed 2 of a9da9bd missed 120 MHz from the hit registers of row 3 through its enc
 the key RAM's address (2.39 ns logic, 6.12 ns routing). The top row clears its pick through
 its own subtraction again since 84cdd56, which takes that load off the encoder. The worst
 seed gains 7.8 MHz over release 2.2, and every worst path is back in the list engine.
+
+## Release 2.4 (10c2967)
+
+Release 2.4 adds the first-tap rule for groups and the free-list order (owner note, Context
+states and Free-list order). `flow/ooc.sh npb_owner rtl/owner/files.f 120 DIR SEED` on a copy
+of the owner RTL of 10c2967, 5,745 LUT4, 471 CCU2C, 315 DPR16X4 and 4,159 FF, 8,883 packed
+TRELLIS_COMB (8,599 in release 2.2 and 2.3):
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 6b2f073, release 2.2 and 2.3 | 128.22 MHz | 121.85 MHz | 123.55 MHz | 121.94 MHz |
+| first build, flags in 64 registers | 122.49 MHz | 120.89 MHz | 113.25 MHz | 125.98 MHz |
+| plus the group-of-four row pick | 130.02 MHz | 127.44 MHz | 130.12 MHz | 119.60 MHz |
+| 10c2967, flags in a LUT RAM | 127.34 MHz | 127.55 MHz | 124.97 MHz | 126.69 MHz |
+
+```
+first build seed 3: match.hits_top -> lowest_set16 carry chain -> pick -> key RAM address
+row pick seed 4:    match.row_pairs -> acc_eq/meta_ok -> c_load -> c_phase (CE), 1.84 ns logic, 6.53 ns routing
+10c2967 seed 1:     match.row_pairs -> match.c_phase (CE), 1.84 ns logic, 6.02 ns routing
+10c2967 seed 3:     match.hits_low -> match.pick_low, 3.41 ns logic, 4.59 ns routing
+```
+
+The first build kept the free flags in 64 registers with their own set and clear decode and
+a 64-way select at the head load, 9,115 TRELLIS_COMB. Seed 3 then missed on the row pick's
+carry chain into the key RAM address, which the group-of-four encoder of `lowest_set16`
+takes to three LUT levels. Seed 4 of that version missed by 0.03 ns on the match path of
+release 2.2's seed 2, which the change did not touch. With the flags in a 64 x 1 LUT RAM
+(one write port, since a set and the registered clear never meet) the owner is 232 cells
+smaller and every seed meets 120 MHz, seed 3 by 0.33 ns. None of the worst paths runs
+through the new state.

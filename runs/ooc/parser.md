@@ -526,3 +526,17 @@ A version with the lane read addresses left combinational was 30 cells smaller a
 147 MHz on seed 1, with the end-of-pass compare on the LUT RAM address. Seeds 1 and 2 end
 in the frame store output into `pq_data`, seed 3 in the first destination read, seed 4 in
 the table's partial compares.
+
+## Release 2.4 (9695fb6)
+
+Release 2.4 drops a first fragment at admission while four first fragments are outstanding,
+where the parser waited before. `flow/ooc.sh npb_parser rtl/parser/files.f 120 DIR SEED` on
+an export of 9695fb6 (seed 1 in run 41's `build/full/ooc`), 3,549 LUT4 equivalents:
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| 6b2f073, release 2.2 and 2.3 | 158.78 MHz | 156.76 MHz | 154.77 MHz | 156.76 MHz |
+| 9695fb6, release 2.4 | 155.81 MHz | 162.07 MHz | 156.84 MHz | 161.00 MHz |
+
+Seed 1's worst path runs from the frame store into `pq_data` (6.42 ns), as before. The new
+drop reuses the registered outstanding term and the release path of a frame.

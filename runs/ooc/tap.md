@@ -172,3 +172,12 @@ still missed tap_rxc[1] by 0.85 ns inside tap 1's MAC, spread over 26 columns (r
 
 The tap RTL of 6b2f073 is that of 271199a. The same runs on an export of 6b2f073, seeds 1 to 4,
 gave rgmii_rxc 199.40, 190.29, 196.46 and 204.58 MHz and core_clk 169.15, 161.03, 170.33 and 163.43 MHz at 166 MHz (core_clk judged at 120 MHz), the figures of release 2.1 to the rounding.
+
+## Release 2.4 (9695fb6)
+
+Release 2.4 sets the clock monitor's `active_in_interval` at the core reset instead of
+clearing it. `flow/ooc.sh npb_tap_ooc rtl/tap/ooc.f 166 DIR SEED` on an export of 9695fb6
+gave rgmii_rxc 199.40, 190.29, 196.46 and 204.58 MHz and core_clk 169.15, 161.03, 170.33 and
+163.43 MHz on seeds 1 to 4, the figures of release 2.2 to the rounding (core_clk judged at
+120 MHz, so seeds 2 and 4 again end with status 1 at 166 MHz). `bash tests/unit/tap/run.sh`
+gives `tap: 506 passed, 0 failed`.

@@ -253,3 +253,16 @@ Every seed meets 166 MHz on both clocks.
 
 The tool RTL of 6b2f073 is that of 271199a. The same runs on an export of 6b2f073, seeds 1 to 4,
 gave core_clk 175.62, 171.50, 176.68 and 177.02 MHz and tx_clk 194.93, 194.02, 195.12 and 195.69 MHz at 166 MHz, the figures of release 2.1 to the rounding.
+
+## Release 2.4 (9695fb6)
+
+Release 2.4 moves the tool's abort flag out of the core reset. `flow/ooc.sh npb_tool_ooc
+rtl/tool/ooc.f 166 DIR SEED` on an export of 9695fb6:
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 176.30 MHz | 178.48 MHz | 168.35 MHz | 186.25 MHz |
+| tx_clk | 194.93 MHz | 195.69 MHz | 192.60 MHz | 193.76 MHz |
+
+Every seed meets 166 MHz on both clocks. `bash tests/unit/tool/run.sh` gives
+`tool: 3043 passed, 0 failed`.

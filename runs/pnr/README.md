@@ -65,6 +65,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 38 | e09a7a4 | 61,952 (74%) | `make full`, the recovered area with the crossbar flattened: every seed diverging after 25 minutes of router2, stopped by hand; the slice check flagged the crossbar's shared bus registers |
 | 39 | 3d96758 | 61,952 (74%) | run 38 with sources 2 and 3 moved right: every seed diverging, stopped by hand |
 | 40 | f9d4fc7 | 67,753 (81%) | release run of 2.3, `make full` from a clean clone with an empty build folder, committed seed 1: seeds 1 and 4 meet every clock (core_clk 94.4 and 93.4 MHz), seeds 2 and 3 route and miss core_clk (85.3 and 87.3 MHz); 238 crossing groups, none flagged; every stage passes and `make full` ends with status 0 |
+| 41 | 9695fb6 | 69,055 (82%) | release run of 2.4, `make full` from a clean clone with an empty build folder, committed seed 1: seed 1 meets every clock (core_clk 92.3 MHz), seed 3 routes and misses core_clk (86.7 MHz), seeds 2 and 4 diverge and are stopped at the limit; 238 crossing groups, none flagged; every other stage passes, the bar is not met |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -1481,6 +1482,46 @@ release. The placement picture in this folder is seed 1's. For release 2.3 the a
 all four seeds were runs 35 and 36 (recovered area, crossbar ports kept), runs 38 and 39
 (recovered area, crossbar flattened, with either floorplan) and run 40; none met all four.
 Runs 34 and 40 are the only runs of this release in which every seed routed.
+
+## Run 41: release run of 2.4
+
+`make full` from a clean clone of 9695fb6 with an empty build folder, six jobs at a time,
+the committed seed 1 as in flow/full.sh. Release 2.4 adds four repairs to the logic of
+release 2.3: the owner's first-tap rule and free-list order (owner note, Free-list order),
+the parser's admission drop of a first fragment while four are outstanding, the clock
+monitor's reset value and the tool's abort flag. The owner grew by 284 packed cells out of
+context (runs/ooc/owner.md), and the design packs into 69,055 TRELLIS_COMB (82%), 1,302
+more than release 2.3, with 199 DP16KD. The run took 54 minutes and ended with status 2:
+
+```
+- bar (committed seed and at least one other): NOT met, no seed other than the committed seed 1 meets every clock
+- aim (all four seeds): NOT met, seed 2 stopped at the wall-clock limit of 45 min after 2704 s; seed 3 core_clk at 86.69 MHz; seed 4 stopped at the wall-clock limit of 45 min after 2704 s
+```
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 23 | 92.3 | 133.9 | 179.0 | 492.1 | 157.5 | 157.0 | 147.5 | 160.1 | yes |
+| 2 | stopped at 45 | | | | | | | | | no |
+| 3 | 21 | 86.7 | 149.5 | 159.6 | 464.7 | 167.3 | 152.7 | 162.4 | 169.1 | no |
+| 4 | stopped at 45 | | | | | | | | | no |
+
+```
+- core_clk, seed 1: 10.84 ns, slack +0.28 ns: slices[0].owner.match.job_time[0] -> slices[0].owner.match.j_valid (DI)
+- core_clk, seed 3: 11.53 ns, slack -0.42 ns: slices[0].owner.lists.p_list[1] -> slices[0].owner.lists.granted_tail (DI), 5.63 ns on the grant list's route from the crossbar at (62,8) to the list RAM at (67,9)
+- core_clk, seed 3: 11.24 ns, slack -0.13 ns: xbar.sched.tp_sel[2] -> xbar.sched.con_count[11] (DI)
+- seed 2, router2: iter=160 wires=1450583 overused=11607 overuse=11856
+- seed 4, router2: iter=93 wires=1440130 overused=10456 overuse=10655
+- hold: +0.327 ns at worst on seed 1; 238 crossing groups on seed 1, 0 flagged; bank 8 VCCIO 3V3
+```
+
+Seed 1 meets every clock with 0.28 ns of core_clk slack, on an owner's job path, and its
+bitstream packed. The bar needs one more seed. Seed 3 misses on two paths of earlier runs:
+the owner's grant list into the list RAM copies, here one congested route of 5.63 ns over
+five columns, and the scheduler's grant, which set run 40's seed 3. Seeds 2 and 4 diverged
+in router2 (overuse rising past 10,000 wires), as seed 3 did in runs 31 and 32 at 67,753
+cells. None of the failing paths runs through the new logic. The coverage check (97.5% of
+4,085 lines), the netlist smoke test on three scenarios, the four-state run (129,149
+checks), the slice check and the unit runs passed.
 
 ## Timing closure of release 2.1 against release 2.0
 

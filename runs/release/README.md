@@ -289,3 +289,18 @@ VERSION of 2.3, so the coverage, netlist and four-state figures repeat run 32's.
 | Netlist smoke test | `line_rate_min` 732 checks, `tag_frames` 345, `tool_switch_traffic` 434, 661 s after the build |
 | Four-state run | 129,149 checks, no unknown control output, 119 s |
 | Bitstream | `ecppack` of seed 1 |
+
+## Run 41 (release 2.4)
+
+Run 41 (9695fb6) is the release run of 2.4, `make full` from a clean clone with an empty
+build folder. It ended by itself with status 2, because only the committed seed met every
+clock (runs/pnr). The release checks ran on the RTL of 2.4, with its four repairs and the
+three order scenarios in the short list.
+
+| Check | Run 41 (release) |
+|---|---|
+| Slice check | the four slices and the crossbar's four source and four sink ports, no cell drives another slice or port except through the RTL's wiring |
+| Coverage | 97.5% (3,982 of 4,085 lines), 14 lines excluded, 41 scenarios, 900 s |
+| Netlist smoke test | `line_rate_min` 732 checks, `tag_frames` 345, `tool_switch_traffic` 434, 634 s after a 792 s build |
+| Four-state run | 129,149 checks, no unknown control output, 116 s |
+| Bitstream | `ecppack` of seed 1 |
