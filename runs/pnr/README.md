@@ -1478,7 +1478,7 @@ too, in 20 to 21 minutes, and `make full` ended by itself with status 0:
 The report passes the bar. Seed 2 misses on the crossbar's input reset copy, whose one
 route crosses 62 columns to the tool-side registers it clears, and seed 3 on the
 scheduler's eight-level grant, the path run 34 also showed. Neither path changed in this
-release. The placement picture in this folder is seed 1's. For release 2.3 the attempts at
+release. For release 2.3 the attempts at
 all four seeds were runs 35 and 36 (recovered area, crossbar ports kept), runs 38 and 39
 (recovered area, crossbar flattened, with either floorplan) and run 40; none met all four.
 Runs 34 and 40 are the only runs of this release in which every seed routed.
@@ -1521,7 +1521,8 @@ five columns, and the scheduler's grant, which set run 40's seed 3. Seeds 2 and 
 in router2 (overuse rising past 10,000 wires), as seed 3 did in runs 31 and 32 at 67,753
 cells. None of the failing paths runs through the new logic. The coverage check (97.5% of
 4,085 lines), the netlist smoke test on three scenarios, the four-state run (129,149
-checks), the slice check and the unit runs passed.
+checks), the slice check and the unit runs passed. The placement picture in this folder is
+seed 1's of this run.
 
 ## Timing closure of release 2.1 against release 2.0
 
