@@ -138,7 +138,7 @@ the specification. Nothing below is eased.
 | Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 127.34/127.55/124.97/126.69 MHz, crossbar 142.21/132.29/131.48/139.28 MHz (RTL unchanged since 6b2f073, seed 1 reproduced in run 41), parser 155.81/162.07/156.84/161.00 MHz; at 166 MHz: tool 168.4 to 186.3 MHz core_clk and 192.6 to 195.7 MHz tx_clk, tap 190.3 to 204.6 MHz rx_clk | runs/ooc, 9695fb6 |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz), MDIO, reference clock and PHY resets, assumed figures marked with their class of part | doc/io_timing.rst |
 | Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 41 |
-| Protocol models | credit and placeholder model with the tool enables read at every owner operation and grant and the owner's discards, 3,383,137 states in 126 s; owner pipeline model 5,230,064 states; no error; 20 planted faults caught, one equivalent (on 31dd45d); `make model` again on 5405546 for 2.3, the same state counts, the credit model in 269 s beside other jobs | runs/model, `make model` on 31dd45d and 5405546 |
+| Protocol models | credit and placeholder model with the tool enables read at every owner operation and grant, the owner's discards and its order rules (groups only from the first tap, a group head held while its context has free-list frames waiting), 3,240,785 states in 108 s; an order size of one datagram with three later fragments and a repeated first fragment, 743,714 states, which reaches the reorder when either rule is planted out; owner pipeline model 5,230,064 states; no error; 22 planted faults caught, one equivalent | runs/model, `make model` on bbf0ec6, `make model-faults` on bbf0ec6 |
 | Reviews | rows F1 to F4 of release 2.2; rows G1 to G5 of the area recovery, with no difference at a unit's port found, and row G4 open; rows H1 to H4 of the four repairs of release 2.4 | doc/design_review.rst |
 
 ### Open
@@ -292,7 +292,12 @@ are named where they carry the detail.
     overlaps, and the shared source bus (doc/protocol_models.rst). No planted fault covers
     the owner's scan stage. The owner pipeline model writes an opening's open flag and
     fingerprint row at C0 and its state and opening time at C1, as the RTL does, and has no
-    notices, so the reclaim's close notice, now queued at C3, is not in it.
+    notices, so the reclaim's close notice, now queued at C3, is not in it. The owner's
+    order rules are reached only at the order size (one datagram, a first fragment, three
+    later fragments and one repeat, two cells, no unfragmented frames, no tool discards),
+    and there a context closes only once its datagram has no frame inside. The
+    planted-fault table's figures other than the two order plants are from the model
+    before those rules.
     The reference model's pool check counts a fragment freed for a disabled tool as held
     until the walker has freed it, at four cycles a cell where the walker takes three, so it
     is conservative, and it does not model the walker waiting for the link RAM port.

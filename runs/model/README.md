@@ -346,8 +346,10 @@ Assertion failed: credit_order.m:605.5-78: frame leaves after a frame that had t
 246967 states, 677625 rules fired in 10s.
 ```
 
-The Flow order rules do not say which first fragment gives the datagram its place, so the
-repeat now arrives only after the release, and this stays open. The size then ran past the
+The Flow order rules did not say which first fragment gives the datagram its place. The
+specification now gives it to the copy that the owner takes first, which the model's ghost
+ranks (first at the tap) do not follow, so the repeat arrives only after the release, where
+the two agree, and the race stays unchecked (README, known issues). The size then ran past the
 limit. One unfragmented frame gave more than 9.6 million states at 575 s, none gave
 6.1 million at 396 s, with tool discards still free 3.25 million at 202 s. Without
 discards it finished at 4.4 million states in 287 s, so we also kept a context from
@@ -393,3 +395,12 @@ Not checked: the race in which a repeat reaches the owner before the first fragm
 than one repeat, repeats at the default size, tool discards and reassembly closes with
 frames inside at the order size, and the two pool settings by hand, which were not run
 again with the order rules.
+
+`make model` on the working tree of bbf0ec6 with eight threads (`MODEL_THREADS` now 8), the
+machine running two nextpnr jobs beside it, passed every model within the limit:
+
+```
+model credit: 3240785 states, 19283368 rules fired in 108s.
+model owner_pipeline: 5230064 states, 13555184 rules fired in 34s.
+model credit_order: 743714 states, 3171478 rules fired in 19s.
+```

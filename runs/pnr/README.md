@@ -1524,6 +1524,25 @@ cells. None of the failing paths runs through the new logic. The coverage check 
 checks), the slice check and the unit runs passed. The placement picture in this folder is
 seed 1's of this run.
 
+Seed 2 rerun by hand on run 41's netlist with `--router2-heatmap` placed as in run 41 and
+wandered between 151 and 937 overused wires from iteration 27 to 135, when it was stopped.
+`flow/congestion.py` over iterations 60 to 125 (12,804 overused wires summed, 2 of them in
+columns 48 to 63):
+
+| Seed 2, iterations 60 to 125 | Columns 0-15 | Columns 16-31 | Columns 32-47 | Columns 64-95 | Columns 96-127 |
+|---|---|---|---|---|---|
+| slice 0 (rows 2-22) | 0 | 44 | 70 | 0 | 142 |
+| slice 1 (rows 23-46) | 0 | 2 | 0 | 270 | 8 |
+| slice 2 (rows 47-70) | 1,129 | 1,569 | 8 | 0 | 14 |
+| slice 3 (rows 71-93) | 1,584 | 7,554 | 32 | 76 | 300 |
+
+By unit, parser 3 holds 34%, crossbar source 3 19%, top-level nets 17%, crossbar source 2
+14% and parser 2 8%; the four owners together hold 6%. The hottest tiles are at columns 20
+to 23, rows 78 to 81, just above source 3's queue block RAMs in row 82, and the nets most
+often overused are parser 3's hash indices and header fields. This is the zone of run 32's
+map, and the owners' new logic is not in it. In run 41's seed 1 the scheduler's cells lay
+at columns 39 to 100 and rows 53 to 80 (10th to 90th percentile), next to that zone.
+
 ## Timing closure of release 2.1 against release 2.0
 
 Runs 24 (393adaa, release 2.0) and 27 (271199a, release 2.1), `make full` from clean clones:
