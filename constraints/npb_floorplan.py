@@ -18,10 +18,7 @@ BANDS = [(2, 22), (23, 46), (47, 70), (71, 93)]
 
 # BLOCK RAM ROWS
 # Each row is filled from the left in this order. "spare" leaves sites for the host's
-# block RAMs, which the placer puts. In rows 70 and 82 the spare sites sit between the
-# parser and the crossbar source, which moves the source queues of slices 2 and 3 away
-# from the parser's logic, where router2 found most of its overuse (runs/pnr, runs 32,
-# 34 and 41). Row 46 also holds all four tap FIFOs, which must stay
+# block RAMs, which the placer puts. Row 46 also holds all four tap FIFOs, which must stay
 # near the tap pins (rows 35-53), so two of slice 1's crossbar queues and its parser's
 # block RAMs move up to row 22, at the top edge of slice 1's band.
 RAM_ROWS = {
@@ -30,9 +27,9 @@ RAM_ROWS = {
     46: [("slices[0].tap.fifo.", 2), ("slices[1].tap.fifo.", 2), ("slices[2].tap.fifo.", 2),
          ("slices[3].tap.fifo.", 2), ("xbar.g_source[1].", 8), ("slices[1].owner.", 32),
          ("slices[2].tool.fifo.", 2), ("slices[1].tool.fifo.", 2)],
-    70: [("slices[2].parser.", 3), ("spare", 7), ("xbar.g_source[2].", 10),
+    70: [("slices[2].parser.", 3), ("xbar.g_source[2].", 10), ("spare", 7),
          ("slices[2].owner.", 32)],
-    82: [("slices[3].parser.", 3), ("spare", 5), ("xbar.g_source[3].", 10),
+    82: [("slices[3].parser.", 3), ("xbar.g_source[3].", 10), ("spare", 5),
          ("slices[3].owner.", 32), ("slices[3].tool.fifo.", 2)],
 }
 
@@ -49,12 +46,6 @@ LOGIC_COLUMNS = {
     "tool": (96, LAST_COLUMN),
 }
 
-
-# SCHEDULER
-# Left free, the crossbar's scheduler settles next to the source queues of slices 2 and 3
-# (columns 39 to 100, rows 53 to 80 in run 41) and took long detours there when the queues
-# moved right (run 34). It is held between the four sources and the owners instead.
-SCHEDULER = ("xbar.sched.", 60, 36, 76, 64)
 
 # Flip-flops are not held. With them held, HeAP's legalisation ran for 30 minutes without
 # an end on one seed of two (runs/pnr, run 9), and a flip-flop packed with the LUT that
@@ -101,8 +92,6 @@ def regions():
             # Slice 1's parser reads block RAMs in row 22, one row above its band.
             upper = top - 1 if (unit, slice_index) == ("parser", 1) else top
             plan["%s%d" % (unit, slice_index)] = (unit_prefix(unit, slice_index), left, upper, right, bottom)
-    prefix, x0, y0, x1, y1 = SCHEDULER
-    plan["scheduler"] = ((prefix,), x0, y0, x1, y1)
     return plan
 
 
