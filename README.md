@@ -145,8 +145,9 @@ the specification. Nothing below is eased.
 
 The requirements' bar for place and route is not met on release 2.4: the committed seed 1
 meets every clock, but no other seed does. Seed 3 routed and missed core_clk at 86.7 MHz on
-an owner's grant path and the scheduler's grant, and seeds 2 and 4 diverged in router2
-(known issues, item 1). All four seeds are not met either. The logic area is 82% of the
+an owner's grant path and the scheduler's grant, and seeds 2 and 4 diverged in router2.
+A second attempt with a changed floorplan (run 42) diverged on every seed (known issues,
+item 1). All four seeds are not met either. The logic area is 82% of the
 cells against the aim of 76% (item 15). The credit and placeholder protocol model has a
 reduced form of the tool enable and a second, smaller size for the owner's order rules
 (item 10). Every other target of the requirements is met on 9695fb6. The margins and limits
@@ -195,7 +196,9 @@ are named where they carry the detail.
    sources 2 and 3 right routed every seed but moved the misses onto the scheduler (run 34),
    and taking 5,800 cells out of the design did not route (item 15). Four attempts at all
    four seeds were recorded for 2.1, four for 2.2 and five for 2.3 (runs 35, 36, 38, 39 and
-   40), none of which met all four. Release 2.4 has one attempt, run 41.
+   40), none of which met all four. For release 2.4, run 41 met the committed seed only,
+   and run 42 (source queues of slices 2 and 3 moved right and the scheduler held between
+   the sources and the owners) diverged on all four seeds, so its floorplan was not kept.
 2. **Full-skew envelope.** Every full-skew rate run is lossless on the release RTL,
    `skew_full_tagged` among them, but every source's pool at owner 0 still bottoms out at 2
    free cells (238 of 240) in `skew_full`, `skew_full_disabled0` to `3` and

@@ -66,6 +66,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 39 | 3d96758 | 61,952 (74%) | run 38 with sources 2 and 3 moved right: every seed diverging, stopped by hand |
 | 40 | f9d4fc7 | 67,753 (81%) | release run of 2.3, `make full` from a clean clone with an empty build folder, committed seed 1: seeds 1 and 4 meet every clock (core_clk 94.4 and 93.4 MHz), seeds 2 and 3 route and miss core_clk (85.3 and 87.3 MHz); 238 crossing groups, none flagged; every stage passes and `make full` ends with status 0 |
 | 41 | 9695fb6 | 69,055 (82%) | release run of 2.4, `make full` from a clean clone with an empty build folder, committed seed 1: seed 1 meets every clock (core_clk 92.3 MHz), seed 3 routes and misses core_clk (86.7 MHz), seeds 2 and 4 diverge and are stopped at the limit; 238 crossing groups, none flagged; every other stage passes, the bar is not met |
+| 42 | 96d5338 | 69,055 (82%) | `make full` from a clean clone, the floorplan with the source queues of slices 2 and 3 moved right and the scheduler held in columns 60 to 76 of rows 36 to 64: router2 diverged on every seed (overuse past 11,000 wires after 47 to 261 iterations), stopped by hand after 35 minutes of routing; not committed as the floorplan |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -1542,6 +1543,29 @@ to 23, rows 78 to 81, just above source 3's queue block RAMs in row 82, and the 
 often overused are parser 3's hash indices and header fields. This is the zone of run 32's
 map, and the owners' new logic is not in it. In run 41's seed 1 the scheduler's cells lay
 at columns 39 to 100 and rows 53 to 80 (10th to 90th percentile), next to that zone.
+
+## Run 42: source queues moved right and the scheduler held
+
+Run 41's map and run 34 pointed at the same zone, so we made both of run 34's lessons into
+one floorplan change: in rows 70 and 82 the spare block RAM sites go between the parser and
+the crossbar source, as in run 34, and the scheduler, whose cells run 34 found crowded
+against the moved queues and run 41's seed 1 placed at columns 39 to 100 and rows 53 to 80,
+is held in columns 60 to 76 of rows 36 to 64, between the four sources and the owners.
+`make full` from a clean clone of 96d5338 (that change on 2af2751, whose RTL is 9695fb6's;
+f9c2f73 on main, reverted by 65e4fab) with an empty build folder:
+
+| Seed | Lowest overuse (iteration) | Last overuse (iteration) | core_clk after placement |
+|---|---|---|---|
+| 1 | 1,225 (23) | 13,563 (47) | 85.89 MHz |
+| 2 | 71 (69) | 16,067 (120) | 83.49 MHz |
+| 3 | 4 (116) | 14,272 (261) | 83.93 MHz |
+| 4 | 168 (53) | 11,231 (102) | 81.25 MHz |
+
+Every seed diverged, and the placer's own core_clk estimates (81 to 86 MHz) were below run
+41's, so we stopped the run after about 35 minutes of routing, before its release checks
+ended. Holding the scheduler's 2,176 cells inside the owners' regions of slices 1 and 2
+adds crowding there, and which of the two changes costs more was not run apart. The
+floorplan of release 2.4 stays that of run 41.
 
 ## Timing closure of release 2.1 against release 2.0
 
