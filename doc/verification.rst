@@ -475,7 +475,10 @@ because their full load does not fit the 5 MiB limit of the committed files.
   74-byte later fragments back to back on all four taps for 15 us (60 us in the long
   variant, which reaches the refusals). The burst is optional, and the sums require that
   every fragment is sent or refused at admission and is released or expires. Then two
-  held datagrams per tap (13 in the long variant) are exact.
+  held datagrams per tap (13 in the long variant) follow. They are exact, except that in
+  the long variant the 52 first fragments come back to back faster than owner 0 answers
+  them, so from the fifth of a tap on they may be dropped at admission while four are
+  outstanding.
 
 For them the model gained two rules. Inside a lossy window, the first fragment of a
 datagram whose later fragment was refused opens a context of its own, where the model
