@@ -162,19 +162,19 @@ them. Area was taken out where it helped the placement to route (runs/pnr, runs 
 
 | Unit, all instances | LUT positions | Estimate | DP16KD | Estimate | Why it differs |
 |---|---|---|---|---|---|
-| owner (4) | 33,140 | 20,000 | 128 | 80 | 64-way fingerprint compare and the list engine's registers, the walker's chain FIFO; distributed RAM moved to block RAM to fit |
-| parser (4) | 14,300 | 12,000 | 12 | 8 | header walk, the 256-entry datagram table with its tags, and the fragment key RAM |
+| owner (4) | 34,308 | 20,000 | 128 | 80 | 64-way fingerprint compare and the list engine's registers, the walker's chain FIFO; distributed RAM moved to block RAM to fit |
+| parser (4) | 14,196 | 12,000 | 12 | 8 | header walk, the 256-entry datagram table with its tags, and the fragment key RAM |
 | crossbar (1) | 7,087 | 6,000 | 40 | 32 | five 512-word queues per source (review row C11), the discard grants and the low-tool rule |
 | tap (4) | 3,908 | 4,800 | 8 | 8 | |
-| tool (4) | 3,692 | 6,800 | 8 | 8 | the outer tag adds 135 LUT positions and 440 flip-flops per tool |
-| host (1) | 2,437 | 2,500 | 3 | 4 | |
-| whole design | 64,422 (67,753 TRELLIS_COMB packed, 81%) | 52,100 | 199 | 140 | |
+| tool (4) | 3,696 | 6,800 | 8 | 8 | the outer tag adds 135 LUT positions and 440 flip-flops per tool |
+| host (1) | 2,446 | 2,500 | 3 | 4 | |
+| whole design | 65,740 (69,055 TRELLIS_COMB packed, 82%) | 52,100 | 199 | 140 | |
 
 The recovered design of 704462f, not released (known issues, item 15), packs into 61,952
 TRELLIS_COMB (74%) with owner 7,714, parser 3,418 and crossbar 5,153 LUT positions an
 instance (`flow/breakdown.py`, runs/synth).
 
-Each unit's figure is from the synthesis of one instance in run 40 (`build/full/ooc`),
+Each unit's figure is from the synthesis of one instance in run 41 (`build/full/ooc`),
 times the instance count; the whole design's is from its own synthesis.
 
 ## Known issues
