@@ -21,16 +21,20 @@ BANDS = [(2, 22), (23, 46), (47, 70), (71, 93)]
 # block RAMs, which the placer puts. Row 46 also holds all four tap FIFOs, which must stay
 # near the tap pins (rows 35-53), so two of slice 1's crossbar queues and its parser's
 # block RAMs move up to row 22, at the top edge of slice 1's band.
+# In rows 70 and 82 a spare site follows each queue's pair of block RAMs, so the read data
+# of crossbar sources 2 and 3 leaves the row over 31 columns instead of 22. With the ten
+# RAMs side by side, router2's last overused wires sat on those outputs and on parser 3's
+# nets just above them, and two seeds of four diverged (runs/pnr, runs 41 and 44).
 RAM_ROWS = {
     22: [("slices[0].parser.", 3), ("slices[1].parser.", 3), ("xbar.g_source[0].", 10),
          ("xbar.g_source[1].", 2), ("slices[0].owner.", 32), ("slices[0].tool.fifo.", 2)],
     46: [("slices[0].tap.fifo.", 2), ("slices[1].tap.fifo.", 2), ("slices[2].tap.fifo.", 2),
          ("slices[3].tap.fifo.", 2), ("xbar.g_source[1].", 8), ("slices[1].owner.", 32),
          ("slices[2].tool.fifo.", 2), ("slices[1].tool.fifo.", 2)],
-    70: [("slices[2].parser.", 3), ("xbar.g_source[2].", 10), ("spare", 7),
-         ("slices[2].owner.", 32)],
-    82: [("slices[3].parser.", 3), ("xbar.g_source[3].", 10), ("spare", 5),
-         ("slices[3].owner.", 32), ("slices[3].tool.fifo.", 2)],
+    70: [("slices[2].parser.", 3)] + [("xbar.g_source[2].", 2), ("spare", 1)] * 5
+        + [("spare", 2), ("slices[2].owner.", 32)],
+    82: [("slices[3].parser.", 3)] + [("xbar.g_source[3].", 2), ("spare", 1)] * 5
+        + [("slices[3].owner.", 32), ("slices[3].tool.fifo.", 2)],
 }
 
 # LOGIC REGIONS

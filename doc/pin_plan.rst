@@ -194,9 +194,10 @@ Row      Left to right                                                     Free
          owner 0 (32), tool 0 FIFO (2)
 46       tap FIFOs 0 to 3 (8), source 1 (8), owner 1 (32),                 0
          tool 2 FIFO (2), tool 1 FIFO (2)
-70       parser 2 (3), source 2 (10), free (7), owner 2 (32)               7
-82       parser 3 (3), source 3 (10), free (5), owner 3 (32), tool 3       5
-         FIFO (2)
+70       parser 2 (3), five times source 2 (2) and free (1), free (2),     7
+         owner 2 (32)
+82       parser 3 (3), five times source 3 (2) and free (1), owner 3       5
+         (32), tool 3 FIFO (2)
 =======  ================================================================  ======
 
 * The tap FIFOs stay in row 46, columns 4 to 19, next to the tap pins in rows 35 to 53, so
@@ -210,6 +211,10 @@ Row      Left to right                                                     Free
 * Within an owner the 16 packet buffer RAMs come first, towards the crossbar source that
   sends its releases, and the 12 match RAMs last, so the match logic gathers in one place.
 * The host's three block RAMs are left to the placer, among the 12 free sites.
+* In rows 70 and 82 a free site follows the two block RAMs of each of the five queues of
+  crossbar sources 2 and 3, so their read data leaves the row over 31 columns, 10 to 40,
+  instead of 22. With the ten RAMs side by side, router2's last overused wires lay on their
+  outputs and on parser 3's nets just above them (runs/pnr, run 41).
 
 Regions
 ~~~~~~~
