@@ -72,12 +72,13 @@ Outside CI:
 | `python3 flow/congestion.py PREFIX FIRST LAST` | router2 heat maps of `--router2-heatmap PREFIX` summed by band, column group and unit |
 
 `build/` holds every output and is not committed. The design packs into 69,055
-TRELLIS_COMB (82%) and 199 DP16KD (run 41).
+TRELLIS_COMB (82%) and 199 DP16KD (runs 41 and 45).
 
 ## Status
 
-Release 2.4 is the RTL and constraints of 9695fb6, with the VERSION register at 0x00020004.
-It repairs four faults of release 2.3:
+Release 2.4 is the RTL of 9695fb6, with the VERSION register at 0x00020004, and the
+constraints of 80792ad, whose floorplan puts a spare block RAM site after each queue of
+crossbar sources 2 and 3. It repairs four faults of release 2.3:
 
 - The owner kept a datagram's groups and its free-list frames apart, so a later fragment
   could leave ahead of earlier fragments of its datagram from the same tap. After the
@@ -93,21 +94,22 @@ It repairs four faults of release 2.3:
 
 Each fault has a test that failed on release 2.3 and passes on 2.4 (doc/design_review.rst,
 rows H1 to H4). The commits after 9695fb6 change only the reference model, the protocol
-model and the records. No ECO was made; the release run is a new layout.
+model, the floorplan (80792ad) and the records. No ECO was made; the release run is a new
+layout, and no ECO script or patch exists.
 
-Its release run, `make full` from a clean clone of 9695fb6 with an empty build folder
-(runs/pnr, run 41), meets every clock, hold included, on the committed seed 1, with every
-crossing listed, synchronized and under its bound. It does not meet the requirements' bar
-of one more seed: seed 3 routed and missed core_clk at 86.7 MHz, and seeds 2 and 4 diverged
-in router2 and were stopped at the limit (known issues, item 1). The same run passed the
-slice check, the coverage check (97.5%), the netlist smoke test on three scenarios and the
-four-state run, and packed the bitstream. The committed seed was chosen before the run
-(flow/full.sh).
+Its release run, `make full` from a clean clone of 80792ad with an empty build folder
+(runs/pnr, run 45), meets every clock, hold included, on the committed seed 1 and on seed 2,
+which is the requirements' bar, with every crossing listed, synchronized and under its bound
+on both. Seeds 3 and 4 diverged in router2 and were stopped at the limit, so all four seeds
+are not met (known issues, item 1). The same run passed the slice check, the coverage check
+(97.5%), the netlist smoke test on three scenarios and the four-state run, and packed the
+bitstream. The committed seed was chosen before the run (flow/full.sh). The first release
+run of 2.4 (run 41, the floorplan of 9695fb6) met the committed seed only.
 
-The hand-off documents describe 9695fb6: the pin and bank plan and the floorplan
-(doc/pin_plan.rst), the clock and reset plan with the clock crossings (doc/specification.rst,
-Clocks and Resets, clock loss and link loss), the I/O timing budgets (doc/io_timing.rst) and
-what is seen at the ports and registers (doc/interface.rst).
+The hand-off documents describe 9695fb6 with the floorplan of 80792ad: the pin and bank plan
+and the floorplan (doc/pin_plan.rst), the clock and reset plan with the clock crossings
+(doc/specification.rst, Clocks and Resets, clock loss and link loss), the I/O timing budgets
+(doc/io_timing.rst) and what is seen at the ports and registers (doc/interface.rst).
 
 Figures name the run and commit that made them. Targets are those of the requirements and
 the specification. Nothing below is eased.
@@ -117,13 +119,13 @@ the specification. Nothing below is eased.
 | Item | Result | Run, commit |
 |---|---|---|
 | Whole function in RTL at full size | four slices, 64 contexts and 32 KB per owner with discards for a disabled tool, 64-bit crossbar with discard grants and the low-tool rule, 256-entry datagram tables, SPI, statistics (204 counters), MDIO, tap and tool enable bits, the outer tag, the host-set fragment key | `rtl/`, 9695fb6 |
-| Every clock, hold included, on the committed seed | seed 1: core_clk 92.3 MHz (90), tx_clk 133.9 MHz (125), tap clocks 147.5 to 160.1 MHz (125), spi_sclk 179.0 MHz (20), clk_25m 492.1 MHz (25); no hold violation, +0.327 ns at worst. The bar's second seed is open (below) | runs/pnr, run 41, 9695fb6 |
-| Clock crossings in routed delays | 238 crossing groups on seed 1, each synchronized and under its bound, none flagged | runs/pnr, run 41, 9695fb6 |
-| Ports and I/O standards in the routed design | every port on its site with its I/O standard, unchanged since release 1.1; bank 8 at 3V3 in the configuration | runs/pnr, run 41, 9695fb6 |
-| Bitstream | `ecppack` of the committed seed 1 | runs/pnr, run 41, 9695fb6 |
-| Line coverage | 97.5% of 4,085 RTL lines by the short list (bar 90%) | runs/release, run 41, 9695fb6 |
-| Netlist smoke test | `line_rate_min` (732 checks), the tagged `tag_frames` (345) and `tool_switch_traffic` (434), in which owner 0 frees four fragments for a disabled tool, pass on the synthesized netlist | runs/release, run 41, 9695fb6 |
-| Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,149 checks) | runs/release, run 41, 9695fb6 |
+| Every clock, hold included, on the committed seed and one other (the bar) | seed 1: core_clk 93.9 MHz (90), tx_clk 155.3 MHz (125), tap clocks 127.4 to 160.8 MHz (125), spi_sclk 166.4 MHz (20), clk_25m 499.0 MHz (25); seed 2: core_clk 90.3 MHz, tx_clk 139.2 MHz, tap clocks 151.8 to 182.0 MHz, spi_sclk 158.7 MHz, clk_25m 467.1 MHz; no hold violation, +0.327 ns at worst on both. Margins of 0.04 ns (seed 2, core_clk) and 0.15 ns (seed 1, tap_rxc[1]) | runs/pnr, run 45, 80792ad (RTL of 9695fb6) |
+| Clock crossings in routed delays | 238 crossing groups on each of seeds 1 and 2, each synchronized and under its bound, none flagged | runs/pnr, run 45, 80792ad |
+| Ports and I/O standards in the routed design | every port on its site with its I/O standard, unchanged since release 1.1; bank 8 at 3V3 in the configuration | runs/pnr, run 45, 80792ad |
+| Bitstream | `ecppack` of the committed seed 1 | runs/pnr, run 45, 80792ad |
+| Line coverage | 97.5% of 4,085 RTL lines by the short list (bar 90%) | runs/release, run 45, 80792ad |
+| Netlist smoke test | `line_rate_min` (732 checks), the tagged `tag_frames` (345) and `tool_switch_traffic` (434), in which owner 0 frees four fragments for a disabled tool, pass on the synthesized netlist | runs/release, run 45, 80792ad |
+| Four-state run | no unknown control output after reset, no RTL assertion message, and a frame of tap 0 leaves tool 0 with the committed tag and a good FCS (129,149 checks) | runs/release, run 45, 80792ad |
 | Rate runs, untagged | `line_rate_min`, `skew_full` (lossless at the envelope), `skew_full_disabled0` to `3` (lossless with each tool disabled in turn, 1,000 frames freed at owner 0), `skew_small`, `skew_small_mixed` (no receive FIFO drop, every unfragmented frame sent), `skew_min` (drops only at admission), `drain_full`, `tap_loss_rate` and `drain`, and the long variants of the other scenarios | runs/long, RTL of 9695fb6 |
 | Rate runs, tagged | `line_rate_min_tagged` (three tagged tools at 999.75 to 999.78 Mb/s, 9,200 frames to the disabled tool), `skew_full_tagged` (lossless, tools 921.1 to 925.5 Mb/s against shares of 905.0 to 909.9), `skew_small_tagged`, `skew_min_tagged`, `drain_full_tagged`, `tap_loss_rate_tagged` | runs/long, RTL of 9695fb6 |
 | Owner 0's bus load and pools | 89.29% busy in `skew_full`, 71.59% with one tool disabled (89.29% in 2.1), 67.14% in `skew_full_tagged` (88.75%); lowest pool of every source at every owner 2 cells at owner 0 in 2.2, 2.3 and 2.4, no refusal | runs/long, Releases 2.2 to 2.4 |
@@ -133,25 +135,23 @@ the specification. Nothing below is eased.
 | Unit testbenches | common, tap (506 checks, a `tick_us` strobe 1 to 90 cycles after a core reset), tool (3,043 checks, a core reset 1 to 140 `tx_clk` cycles before a frame's end), parser (2,695 checks, hashes against an independent Toeplitz for every VLAN count, a fifth first fragment dropped while four are outstanding), xbar (13 runs, `queue_edges`, `enable_timing` and `low_tool` among them, free count and credit checked every cycle), owner (18,963 checks), host (11,067 checks) pass | `make unit`, 9695fb6 |
 | Model tests | 357 pass, the slice check's crossbar cases and the first-tap rule among them | `tests/model`, `tests/pins`, `tests/flow`, bbf0ec6 |
 | Pin plan | 59 ports on their planned banks and clock pins, checked against the Trellis database; bank 8 configuration pins accepted as user I/O | `scripts/check_pins.py`, runs/pins |
-| No register shared between slices or crossbar ports | `scripts/check_slices.py` passes on the netlist, fails on those of 2d39bce and 08af884 and on planted merges between crossbar ports | runs/synth, run 41, 9695fb6 |
+| No register shared between slices or crossbar ports | `scripts/check_slices.py` passes on the netlist, fails on those of 2d39bce and 08af884 and on planted merges between crossbar ports | runs/synth, run 45, 80792ad (netlist of 9695fb6) |
 | Planted bugs | 11 rows caught, one in the constraints, two in the tag logic, one in the fragment key logic and two in the owner's discard logic (row M10 functionally equivalent); rows M12 to M17, drawn in the area recovery, left the table with its logic | `make mutants`, CI on 9695fb6 |
 | Unit timing out of context, a third above the clock | at 120 MHz on seeds 1 to 4: owner 127.34/127.55/124.97/126.69 MHz, crossbar 142.21/132.29/131.48/139.28 MHz (RTL unchanged since 6b2f073, seed 1 reproduced in run 41), parser 155.81/162.07/156.84/161.00 MHz; at 166 MHz: tool 168.4 to 186.3 MHz core_clk and 192.6 to 195.7 MHz tx_clk, tap 190.3 to 204.6 MHz rx_clk | runs/ooc, 9695fb6 |
 | Timing budget of every external interface | RGMII receive and transmit, SPI (MISO +24.44 ns setup and +10.13 ns hold at 20 MHz), MDIO, reference clock and PHY resets, assumed figures marked with their class of part | doc/io_timing.rst |
-| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions | doc/pin_plan.rst, runs/pnr, run 41 |
+| Floorplan | one band per slice, every slice and crossbar block RAM on a fixed site, owner, parser, crossbar port and tool LUTs held in regions, a spare block RAM site after each queue of crossbar sources 2 and 3 | doc/pin_plan.rst, runs/pnr, runs 44 and 45, 80792ad |
 | Protocol models | credit and placeholder model with the tool enables read at every owner operation and grant, the owner's discards and its order rules (groups only from the first tap, a group head held while its context has free-list frames waiting), 3,240,785 states in 108 s; an order size of one datagram with three later fragments and a repeated first fragment, 743,714 states, which reaches the reorder when either rule is planted out; owner pipeline model 5,230,064 states; no error; 22 planted faults caught, one equivalent | runs/model, `make model` on bbf0ec6, `make model-faults` on bbf0ec6 |
 | Reviews | rows F1 to F4 of release 2.2; rows G1 to G5 of the area recovery, with no difference at a unit's port found, and row G4 open; rows H1 to H4 of the four repairs of release 2.4 | doc/design_review.rst |
 
 ### Open
 
-The requirements' bar for place and route is not met on release 2.4: the committed seed 1
-meets every clock, but no other seed does. Seed 3 routed and missed core_clk at 86.7 MHz on
-an owner's grant path and the scheduler's grant, and seeds 2 and 4 diverged in router2.
-A second attempt with a changed floorplan (run 42) diverged on every seed (known issues,
-item 1). All four seeds are not met either. The logic area is 82% of the
-cells against the aim of 76% (item 15). The credit and placeholder protocol model has a
-reduced form of the tool enable and a second, smaller size for the owner's order rules
-(item 10). Every other target of the requirements is met on 9695fb6. The margins and limits
-that remain are in the known issues.
+All four seeds are not met: in the release run (run 45) seeds 1 and 2 meet every clock,
+which is the requirements' bar, and seeds 3 and 4 diverged in router2 (known issues, item
+1). The logic area is 82% of the cells against the aim of 76% (item 15). The credit and
+placeholder protocol model has a reduced form of the tool enable and a second, smaller size
+for the owner's order rules (item 10). Every other target of the requirements is met on
+9695fb6 with the floorplan of 80792ad. The margins and limits that remain are in the known
+issues.
 
 LUT positions count LUT4, two per CCU2C and six per TRELLIS_DPR16X4, as nextpnr packs them.
 
@@ -182,23 +182,25 @@ times the instance count; the whole design's is from its own synthesis.
 Each item stays here until it is fixed. Rows of the review table (doc/design_review.rst)
 are named where they carry the detail.
 
-1. **One seed of four.** The release run of 2.4 (run 41) meets every clock on the committed
-   seed 1 only, with 0.28 ns of core_clk slack, so the requirements' bar of one more seed is
-   not met. Seed 3 routed and missed core_clk by 0.42 ns on owner 0's grant list into its
-   list RAM copies (one congested route of 5.63 ns over five columns) and by 0.13 ns on the
-   scheduler's grant. Seeds 2 and 4 diverged in router2 (overuse past 10,000 wires) and were
-   stopped at the 45-minute limit. The repairs of 2.4 added 1,302 cells (82%), none of them
-   on a failing path. The release run of 2.3 (run 40) met seeds 1 and 4 of 67,753 cells, and
-   release 2.2's run 32 seeds 1, 2 and 4 of the same logic, with seed 3 diverging in router2.
-   Routing is the limit: runs 29 to 41 missed on single long routes in a different unit each time, and
-   the congestion map of run 32 puts router2's overuse in the left third of slices 2 and 3,
-   where the parsers and the crossbar sources sit (runs/pnr, Congestion of run 32). Moving
-   sources 2 and 3 right routed every seed but moved the misses onto the scheduler (run 34),
-   and taking 5,800 cells out of the design did not route (item 15). Four attempts at all
-   four seeds were recorded for 2.1, four for 2.2 and five for 2.3 (runs 35, 36, 38, 39 and
-   40), none of which met all four. For release 2.4, run 41 met the committed seed only,
-   and run 42 (source queues of slices 2 and 3 moved right and the scheduler held between
-   the sources and the owners) diverged on all four seeds, so its floorplan was not kept.
+1. **Two seeds of four, with thin margins.** The release run of 2.4 (run 45, 80792ad)
+   meets every clock on the committed seed 1 and on seed 2, the requirements' bar, but with
+   0.04 ns of core_clk slack on seed 2 (owner 2's cover compare) and 0.15 ns of tap_rxc[1]
+   slack on seed 1 (tap 1's receive MAC, a path that run 41's seed 1 met by 1.63 ns).
+   Seeds 3 and 4 diverged in router2 (overuse past 11,000 wires) and were stopped at the
+   45-minute limit, so all four seeds are not met. The first release run of 2.4 (run 41, the
+   floorplan of 9695fb6) met the committed seed only: seed 3 missed core_clk by 0.42 ns on
+   one congested route, and seeds 2 and 4 diverged. Run 41's congestion map put router2's
+   last overused wires on the read data of source 3's ten queue RAMs, side by side in row 82,
+   and on parser 3's nets just above them; with a spare site after each queue's two RAMs in
+   rows 70 and 82, seeds 1 and 2 of the same netlist met every clock (runs 44 and 45).
+   Router2's alternative weights, with and without timing-driven rip-up, did not bring any
+   seed of run 41's placements near zero overuse in 24 minutes (run 43), and the spare sites
+   ahead of the queues (run 34's plan, run 44) and the scheduler held in a region (run 42)
+   made routing worse. Routing remains the limit: runs 29 to 45 missed on single long routes
+   in a different unit each time, and the design packs into 82% of the logic cells (item
+   15). Four attempts at all four seeds were recorded for 2.1, four for 2.2, five for 2.3
+   (runs 35, 36, 38, 39 and 40) and five for 2.4 (runs 41 to 45), none of which met all
+   four.
 2. **Full-skew envelope.** Every full-skew rate run is lossless on the release RTL,
    `skew_full_tagged` among them, but every source's pool at owner 0 still bottoms out at 2
    free cells (238 of 240) in `skew_full`, `skew_full_disabled0` to `3` and

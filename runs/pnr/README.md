@@ -67,6 +67,9 @@ picture and the bitstream are then reported as failed, not skipped.
 | 40 | f9d4fc7 | 67,753 (81%) | release run of 2.3, `make full` from a clean clone with an empty build folder, committed seed 1: seeds 1 and 4 meet every clock (core_clk 94.4 and 93.4 MHz), seeds 2 and 3 route and miss core_clk (85.3 and 87.3 MHz); 238 crossing groups, none flagged; every stage passes and `make full` ends with status 0 |
 | 41 | 9695fb6 | 69,055 (82%) | release run of 2.4, `make full` from a clean clone with an empty build folder, committed seed 1: seed 1 meets every clock (core_clk 92.3 MHz), seed 3 routes and misses core_clk (86.7 MHz), seeds 2 and 4 diverge and are stopped at the limit; 238 crossing groups, none flagged; every other stage passes, the bar is not met |
 | 42 | 96d5338 | 69,055 (82%) | `make full` from a clean clone, the floorplan with the source queues of slices 2 and 3 moved right and the scheduler held in columns 60 to 76 of rows 36 to 64: router2 diverged on every seed (overuse past 11,000 wires after 47 to 261 iterations), stopped by hand after 35 minutes of routing; not committed as the floorplan |
+| 43 | 9695fb6 | 69,055 (82%) | run 41's netlist by hand with router2's alternative congestion weights, and with them and timing-driven rip-up: on all eight runs overuse still fell slowly after 236 to 356 iterations (294 to 698 wires), stopped by hand after about 24 minutes of routing; not taken into the flow |
+| 44 | 9695fb6 | 69,055 (82%) | run 41's netlist by hand with two block RAM plans for rows 70 and 82: with a spare site after each queue of sources 2 and 3, seeds 1 and 2 meet every clock by nextpnr's figures (core_clk 93.88 and 90.34 MHz) and seeds 3 and 4 diverge; with the spare sites ahead of the queues (run 34's plan), seeds 1 and 4 route at 63.5 and 66.0 MHz on the scheduler and seeds 2 and 3 diverge; the first plan committed as 80792ad |
+| 45 | 80792ad | 69,055 (82%) | release run of 2.4, `make full` from a clean clone with an empty build folder, committed seed 1, run 41's netlist with a spare block RAM site after each queue of sources 2 and 3: seeds 1 and 2 meet every clock (core_clk 93.9 and 90.3 MHz), seeds 3 and 4 diverge and are stopped at the limit; 238 crossing groups on each routed seed, none flagged; every other stage passes, the bar is met |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -1566,6 +1569,103 @@ Every seed diverged, and the placer's own core_clk estimates (81 to 86 MHz) were
 ended. Holding the scheduler's 2,176 cells inside the owners' regions of slices 1 and 2
 adds crowding there, and which of the two changes costs more was not run apart. The
 floorplan of release 2.4 stays that of run 41.
+
+## Run 43: router2's alternative weights
+
+Run 41's two diverging seeds came down to 42 (seed 2) and 153 (seed 4) overused
+wires before their overuse grew again, and seed 2's heat map put the last ones in a few
+tiles of slice 3. We ran run 41's netlist by hand on seeds 1 to 4 with nextpnr's
+`--router2-alt-weights`, its other set of congestion weights, and again with `--tmg-ripup`
+added, to see whether the weights or the placement stop the router. The placements were
+run 41's (same wire length at each refinement step). Eight nextpnr runs at two threads shared the machine.
+
+| Seed | Alternative weights: iteration, overused wires | With timing-driven rip-up |
+|---|---|---|
+| 1 | 356, 294 | 318, 306 |
+| 2 | 277, 342 | 268, 378 |
+| 3 | 340, 311 | 260, 473 |
+| 4 | 236, 698 | 242, 579 |
+
+No run diverged, but none came near zero: seed 1 fell from 1,045 overused wires at
+iteration 100 to 294 at iteration 356, where the default weights route a seed in 80 to 115
+iterations. We stopped all eight after about 24 minutes of routing. The weights were not
+taken into the flow, and the timing of these runs is unknown.
+
+## Run 44: spare block RAM sites among the source queues
+
+Run 41's map of seed 2 (iterations 60 to 125) put the overuse at columns 20 to 23 of rows
+78 to 81, over source 3's queue RAMs in row 82, and by iteration 100 the overused nets
+were those RAMs' read data (`q_out`, `q_head`) and parser 3's header and hash nets around
+them. The logic there is not dense: in run 41's seed 1, columns 16 to 31 of slice 3 hold
+62 to 70% of their LUT positions, against 90 to 94% in the owners. What is dense is the
+read data: ten block RAMs side by side in columns 10 to 31, each with 36 outputs. We ran
+run 41's netlist by hand with two block RAM plans for rows 70 and 82, each on seeds 1 to 4,
+eight nextpnr runs at once:
+
+- A: a spare site after each queue's two RAMs, so the queues of sources 2 and 3 take
+  columns 10 to 40 (the placer's host RAMs keep the sites left over);
+- B: the spare sites ahead of the queues, run 34's plan, which routed every seed of release
+  2.2's netlist and moved the misses onto the scheduler.
+
+| Seed | A: core_clk after placement | A: result | B: core_clk after placement | B: result |
+|---|---|---|---|---|
+| 1 | 91.64 | routed in 20 min at iteration 83, every clock met, core_clk 93.88 MHz | 87.53 | routed, core_clk 63.46 MHz |
+| 2 | 94.22 | routed in 18 min at iteration 115, every clock met, core_clk 90.34 MHz | 89.47 | 4,279 overused at iteration 55, growing, stopped |
+| 3 | 88.98 | down to 9 overused wires, then 1,628 at iteration 263, stopped | 88.98 | 3,708 overused at iteration 61, stopped |
+| 4 | 93.14 | down to 131, then 6,809 at iteration 87, stopped | 90.93 | routed, core_clk 66.03 MHz |
+
+Run 41's placements of the same seeds were estimated at 88.49, 90.47, 87.53 and 91.45 MHz.
+
+```
+fpA seed 1: Info: Max frequency for clock '$glbnet$core_clk': 93.88 MHz (PASS at 90.00 MHz)
+fpA seed 2: Info: Max frequency for clock '$glbnet$core_clk': 90.34 MHz (PASS at 90.00 MHz)
+fpB seed 1: ERROR: Max frequency for clock '$glbnet$core_clk': 63.46 MHz (FAIL at 90.00 MHz)
+```
+
+With plan A, seed 1's worst core_clk path is a notice from slice 2 to parser 3 (`cn_tap`,
+one route of 8.72 ns from (84,53) to (9,75)) and seed 2's owner 2's match (`c_start`, a
+route of 6.01 ns). Plan B's seeds 1 and 4 miss on the scheduler (`bus_count` and `r_want`,
+routes of 7.78 and 6.40 ns between rows 57 and 73), as in run 34. These figures are
+nextpnr's only; the report's hold, crossing and bank checks were not run on them. Plan A
+became the floorplan (80792ad), and the release run that follows checks it from a clean
+clone.
+
+## Run 45: release run of 2.4 with the spread source queues
+
+`make full` from a clean clone of 80792ad with an empty build folder, six jobs at a time,
+the committed seed 1 as in flow/full.sh. The RTL is 9695fb6's, and synthesis gave the same
+netlist as run 41 byte for byte (the same MD5 sum), so the only change is run 44's block RAM
+plan A. Seeds 2 to 4 placed as in run 44 to the last refinement step, and seed 1 too, step
+for step. The run took 51 minutes and `make full` ended with the verdicts:
+
+```
+- bar (committed seed and at least one other): met, every clock on the committed seed 1 and on seeds 2
+- aim (all four seeds): NOT met, seed 3 stopped at the wall-clock limit of 45 min after 2703 s; seed 4 stopped at the wall-clock limit of 45 min after 2703 s
+```
+
+| Seed | Minutes | core_clk | tx_clk | spi_sclk | clk_25m | tap_rxc[0] | tap_rxc[1] | tap_rxc[2] | tap_rxc[3] | All met |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 (committed) | 23 | 93.9 | 155.3 | 166.4 | 499.0 | 155.0 | 127.4 | 135.7 | 160.8 | yes |
+| 2 | 19 | 90.3 | 139.2 | 158.7 | 467.1 | 160.3 | 182.0 | 151.8 | 156.2 | yes |
+| 3 | stopped at 45 | | | | | | | | | no |
+| 4 | stopped at 45 | | | | | | | | | no |
+
+```
+- core_clk, seed 1: 10.65 ns, slack +0.46 ns: cn_open[2] -> slices[3].parser.datagram_table.land_arrive[2] (M)
+- tap_rxc[1], seed 1: 7.85 ns, slack +0.15 ns: slices[1].tap.mac.rx_byte[0] -> tap/npb_rx_mac.sv:114 (CE)
+- core_clk, seed 2: 11.07 ns, slack +0.04 ns: slices[2].owner.match.c_end[0] -> slices[2].owner.match.cover_flag[1] (DI)
+- seed 3, router2: iter=283 wires=1452594 overused=11916 overuse=12144
+- seed 4, router2: iter=100 wires=1450061 overused=12097 overuse=12347
+- hold: +0.327 ns at worst on seeds 1 and 2; 238 crossing groups on each, 0 flagged; bank 8 VCCIO 3V3
+```
+
+The bar is met on the committed seed 1 and on seed 2. Both margins are thin: seed 2 meets
+core_clk by 0.04 ns on owner 2's cover compare, and seed 1 meets tap_rxc[1] by 0.15 ns on
+the clock enable of tap 1's frame checks and word assembly, a path inside the receive MAC
+that run 41's seed 1 met by 1.63 ns. Seeds 3 and 4 diverged as in run 44, so all four seeds
+are not met. The slice check, the coverage check (97.5% of 4,085 lines), the netlist smoke
+test on three scenarios, the four-state run (129,149 checks) and the unit runs passed, and
+seed 1's bitstream packed. The placement picture in this folder is seed 1's of this run.
 
 ## Timing closure of release 2.1 against release 2.0
 

@@ -304,3 +304,18 @@ three order scenarios in the short list.
 | Netlist smoke test | `line_rate_min` 732 checks, `tag_frames` 345, `tool_switch_traffic` 434, 634 s after a 792 s build |
 | Four-state run | 129,149 checks, no unknown control output, 116 s |
 | Bitstream | `ecppack` of seed 1 |
+
+## Run 45 (release 2.4, spread source queues)
+
+Run 45 (80792ad) is the release run of 2.4 on the floorplan with a spare block RAM site
+after each queue of crossbar sources 2 and 3, `make full` from a clean clone with an empty
+build folder. Its synthesized netlist is run 41's, byte for byte. The committed seed 1 and
+seed 2 met every clock, and `make full` ended with the bar met (runs/pnr).
+
+| Check | Run 45 (release) |
+|---|---|
+| Slice check | the four slices and the crossbar's four source and four sink ports, no cell drives another slice or port except through the RTL's wiring |
+| Coverage | 97.5% (3,982 of 4,085 lines), 14 lines excluded, 41 scenarios, 704 s |
+| Netlist smoke test | `line_rate_min` 732 checks, `tag_frames` 345, `tool_switch_traffic` 434, 614 s after a 601 s build |
+| Four-state run | 129,149 checks, no unknown control output, 121 s |
+| Bitstream | `ecppack` of seed 1 |
