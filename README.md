@@ -42,7 +42,7 @@ against the Trellis database, runs the model's tests, the unit testbenches and t
 top-level scenarios, synthesizes the whole design with `synth_ecp5` and checks that no
 register is shared between slices (`scripts/check_slices.py`), packs it for the LFE5U-85F in
 CABGA381, checks that every engineering note parses, and runs the planted-bug check. On a
-clean clone of 2af2751 with an empty HOME, `bash .ci/run` took 841 s.
+clean clone of 1b5753f with an empty HOME, `bash .ci/run` took 854 s.
 
 Outside CI:
 
