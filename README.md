@@ -198,9 +198,10 @@ are named where they carry the detail.
    ahead of the queues (run 34's plan, run 44) and the scheduler held in a region (run 42)
    made routing worse. Routing remains the limit: runs 29 to 45 missed on single long routes
    in a different unit each time, and the design packs into 82% of the logic cells (item
-   15). Four attempts at all four seeds were recorded for 2.1, four for 2.2, five for 2.3
-   (runs 35, 36, 38, 39 and 40) and five for 2.4 (runs 41 to 45), none of which met all
-   four.
+   15). After run 45 the last overused wires of seeds 3 and 4 lie over parser 2's block
+   RAMs at the die's left edge, and moving those RAMs right routed worse (run 46). Four
+   attempts at all four seeds were recorded for 2.1, four for 2.2, five for 2.3 (runs 35,
+   36, 38, 39 and 40) and six for 2.4 (runs 41 to 46), none of which met all four.
 2. **Full-skew envelope.** Every full-skew rate run is lossless on the release RTL,
    `skew_full_tagged` among them, but every source's pool at owner 0 still bottoms out at 2
    free cells (238 of 240) in `skew_full`, `skew_full_disabled0` to `3` and

@@ -70,6 +70,7 @@ picture and the bitstream are then reported as failed, not skipped.
 | 43 | 9695fb6 | 69,055 (82%) | run 41's netlist by hand with router2's alternative congestion weights, and with them and timing-driven rip-up: on all eight runs overuse still fell slowly after 236 to 356 iterations (294 to 698 wires), stopped by hand after about 24 minutes of routing; not taken into the flow |
 | 44 | 9695fb6 | 69,055 (82%) | run 41's netlist by hand with two block RAM plans for rows 70 and 82: with a spare site after each queue of sources 2 and 3, seeds 1 and 2 meet every clock by nextpnr's figures (core_clk 93.88 and 90.34 MHz) and seeds 3 and 4 diverge; with the spare sites ahead of the queues (run 34's plan), seeds 1 and 4 route at 63.5 and 66.0 MHz on the scheduler and seeds 2 and 3 diverge; the first plan committed as 80792ad |
 | 45 | 80792ad | 69,055 (82%) | release run of 2.4, `make full` from a clean clone with an empty build folder, committed seed 1, run 41's netlist with a spare block RAM site after each queue of sources 2 and 3: seeds 1 and 2 meet every clock (core_clk 93.9 and 90.3 MHz), seeds 3 and 4 diverge and are stopped at the limit; 238 crossing groups on each routed seed, none flagged; every other stage passes, the bar is met |
+| 46 | 80792ad | 69,055 (82%) | run 45's netlist by hand with parser 2's block RAMs moved off the die's left edge, two plans on seeds 1 to 4: one seed routed (seed 2 of the first plan, core_clk 86.4 MHz), the other seven diverged and were stopped by hand; not committed |
 
 Runs 1 to 4 stopped before or during placement because the netlist did not fit. Run 5 was
 the first placement and run 6 the first routed design (by hand); run 7 is the first
@@ -1666,6 +1667,36 @@ that run 41's seed 1 met by 1.63 ns. Seeds 3 and 4 diverged as in run 44, so all
 are not met. The slice check, the coverage check (97.5% of 4,085 lines), the netlist smoke
 test on three scenarios, the four-state run (129,149 checks) and the unit runs passed, and
 seed 1's bitstream packed. The placement picture in this folder is seed 1's of this run.
+
+## Run 46: parser 2's block RAMs off the edge
+
+Run 45's seeds 3 and 4, rerun by hand with `--router2-heatmap`, placed and routed as in run
+45 (seed 3 down to 9 overused wires at iteration 77, seed 4 to 131 at iteration 42, then
+both growing). Their maps over iterations 40 to 120 (seed 3) and 30 to 60 (seed 4) put 66
+and 68% of the overuse on parser 2, in columns 3 to 10 of rows 62 to 69, over parser 2's
+three block RAMs at columns 4, 6 and 8 of row 70, the first block RAM site from the die's
+left edge. The nets most often overused were the store RAM's read data
+(`store_memory.0.0_DOA0`), the datagram table's landing and the fragment hash bytes. The
+source 3 queue outputs of run 41's map no longer appear. We ran run 45's netlist by hand
+with two changes to row 70 that use its two last spare sites, each on seeds 1 to 4, eight
+nextpnr runs at once:
+
+- C: a spare site between parser 2's RAMs (columns 4, 8 and 13);
+- D: two spare sites ahead of them (columns 8, 10 and 13).
+
+In both, source 2's queues move two sites right (columns 15 to 44), and owner 2 stays at
+column 49.
+
+| Seed | C: core_clk after placement | C: lowest overuse (iteration) | C: result | D: core_clk after placement | D: lowest overuse (iteration) | D: result |
+|---|---|---|---|---|---|---|
+| 1 | 86.13 | 5 (109) | 1,355 at iteration 334, stopped | 98.18 | 1,213 (24) | 7,224 at iteration 45, stopped |
+| 2 | 93.08 | 0 (115) | routed, core_clk 86.42 MHz | 87.05 | 618 (34) | 6,322 at iteration 55, stopped |
+| 3 | 89.97 | 13 (92) | 1,371 at iteration 242, stopped | 94.12 | 49 (89) | 3,939 at iteration 171, stopped |
+| 4 | 90.52 | 131 (57) | 5,255 at iteration 131, stopped | 90.47 | 9 (162) | 1,418 at iteration 272, stopped |
+
+Plan C's seed 2 misses core_clk on parser 3's hash stage (one route of 6.25 ns from (30,83)
+to (12,85)). Both plans route worse than run 45's, which routed seeds 1 and 2, so we stopped
+them after about 25 minutes and kept the floorplan of 80792ad.
 
 ## Timing closure of release 2.1 against release 2.0
 
